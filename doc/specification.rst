@@ -1,0 +1,824 @@
+TPC cluster-finder readout: specification
+=========================================
+
+The board takes zero-suppressed pad-time data from eight front-end cards, finds
+clusters on each link and ships only cluster records to a readout PC over
+gigabit Ethernet. One SystemVerilog source builds two images for the
+LFE5U-85F (speed grade 7, CABGA554). The physics image finds clusters. The
+calibration image also fills per-pad cluster-charge histograms. Both share a
+shell of link receivers, event builder, buffer, Ethernet and control whose
+placement and register map are the same in both.
+
+This document is the reference for the RTL, the bit-exact model and the
+testbenches. Where it differs from the architecture plan, this document
+holds, and the reason is given in the section concerned.
+
+Data path
+---------
+
+Each link is an independent stream from its pins to the buffer::
+
+  pins -> link receiver (link clock) -> elastic FIFO -> decoder (core)
+       -> finder (core) -> normalizer (core, shared by links 2i and 2i+1)
+       -> formatter (core) -> event builder (core) -> SDRAM ring (sdram)
+       -> record sender (eth_tx) -> UDP
+
+A slow or dead link never stalls another one. The only places where data
+can be lost are the elastic FIFO's high-water truncation and the finder
+output. Both are counted and flag the fragment.
+
+Front-end link
+--------------
+
+Physical layer
+~~~~~~~~~~~~~~
+
+A link has three LVDS data pairs and a forwarded 120 MHz clock. Each pair
+carries two bits per link clock (rising edge first), so a 12-bit word takes
+two link clocks and a link delivers 60 M words/s. The first link clock of a
+word carries bits 11:6 and the second bits 5:0. Within a 6-bit half, pair 0
+carries bits 5 and 4, pair 1 bits 3 and 2, pair 2 bits 1 and 0, the higher
+bit on the rising edge.
+
+Words
+~~~~~
+
+A word is ``{type[1:0], payload[9:0]}`` (``type`` is bits 11:10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - payload[9:8]
+     - payload[7:0]
+     - Meaning
+   * - 00
+     - 00
+     - 0xBC
+     - Idle (word 0x0BC). Sent between frames only.
+   * - 00
+     - 01
+     - 0x5A
+     - Start of frame (word 0x15A)
+   * - 00
+     - 10
+     - CRC-8
+     - End of frame
+   * - 00
+     - 11
+     - any
+     - Reserved, a framing error
+   * - 01
+     - sample
+     - sample
+     - ADC sample, 10 bits, 1023 means saturated
+   * - 10
+     - 00
+     - byte
+     - Event header, three words in a row carrying event number bits
+       23:16, 15:8 and 7:0
+   * - 10
+     - 01
+     - status
+     - Event trailer, front-end status (bit 0 front-end buffer overflow)
+   * - 10
+     - 1x
+     - channel
+     - Pad header, payload[8:0] is the front-end channel (0 to 511)
+   * - 11
+     - time
+     - time
+     - Sequence header, payload is the time bin of the first sample (0 to 1023)
+
+A type-00 word other than end of frame inside a frame, or any word other
+than idle and start of frame outside one, is a framing error.
+
+The idle word was chosen so that a word taken half a word late out of a run
+of idles (0xF02) is not an idle, so the word phase is unique.
+
+Frames
+~~~~~~
+
+A frame is a start-of-frame word, 1 to 62 data words (types 01, 10, 11) and
+an end-of-frame word, 64 words at most. Frames may follow each other without
+idles. Headers, sequences and events may span frames. The end-of-frame
+payload[7:0] is a CRC-8 with polynomial x^8 + x^2 + x + 1 (0x07), initial
+value 0xFF, no reflection and no final inversion, over the 12-bit words from
+the start of frame to the last data word, each word shifted in from bit 11
+down to bit 0. The model's unit tests carry worked values.
+
+The 64-word limit bounds how long a lost word phase can go unseen. A receiver
+that slips by half a word inside a long sequence may see only type-01 words
+(a flat baseline near 0x110 to 0x11F shifted by six bits stays type 01), but
+within 64 words it expects an end or start of frame and finds none.
+
+Fragment
+~~~~~~~~
+
+One event on one link is a fragment: the event header (three words), then
+pads, then the event trailer. A pad is its pad header followed by one or more
+sequences. A sequence is its sequence header followed by one or more samples
+at consecutive time bins. Within a fragment, pad headers come in ascending
+order of the pad's (row, pad) address from the decoder table, and within a
+pad the sequences ascend in time and do not overlap.
+
+Link receiver
+~~~~~~~~~~~~~
+
+* Word phase. Out of lock, the receiver assembles words at both phases and
+  locks on the phase that sees four idles in a row.
+* In lock, outside a frame, idles are dropped and a start of frame opens a
+  frame. Inside a frame, data words are collected and the end-of-frame word
+  closes it. Lock is lost on a framing error, on a 64th word that is not an
+  end of frame, and on four consecutive CRC failures. Loss of framing is
+  therefore seen within 64 words (128 link clocks, 1.07 us).
+* A frame is committed to the elastic FIFO only when its CRC is good. A frame
+  that fails is replaced by a frame-dropped marker. The reader never sees the
+  words of a bad frame.
+* Elastic FIFO: 1,024 entries of 16 bits, written in the link domain and read
+  in the core domain. High-water mark at 896 entries. A frame that starts
+  while the fill is at or above the mark is not written, except its event
+  header and event trailer words. The first such frame writes a truncation
+  marker. Truncation ends at the event trailer. The 128 entries above the
+  mark hold the markers and event words, so the FIFO never overflows.
+
+Elastic FIFO entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - 15:14
+     - 00 data word, 01 marker, 10 and 11 unused
+   * - 11:0
+     - data word as received, or marker code: 1 frame dropped (CRC),
+       2 lock lost, 3 high-water truncation, 4 lock acquired
+
+Decoder
+-------
+
+The decoder reads at most one FIFO entry per core cycle and turns words into
+items for the finder. Per channel it holds a 36-bit table entry in one EBR
+(512 x 36), loaded over the register bus:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 35:26
+     - pedestal, 10 bits
+   * - 25:14
+     - gain, unsigned 2.10 (1.0 is 0x400)
+   * - 13:8
+     - row, 0 to 63
+   * - 7:0
+     - pad in row, 0 to 255
+
+Correction of a sample with raw value ``a`` on channel ``ch``::
+
+  d = a - pedestal[ch]                     (signed)
+  if d <= 0: no sample (breaks the run)
+  q = min(1023, (d * gain[ch]) >> 10)      (truncating)
+  if q == 0: no sample (breaks the run)
+
+A sample with ``a == 1023`` is marked saturated. Samples past time bin 1023,
+a sequence that starts at or before the previous sequence's last bin, a pad
+whose (row, pad) is not above the previous one, a sample outside a sequence,
+or a header word in the wrong place are format errors. The decoder drops
+what it cannot place, sets the fragment's format-error flag and
+resynchronises at the next pad header. After a frame-dropped or lock-lost
+marker it does the same and sets the CRC-error or lock-lost flag.
+
+Decoder to finder items (valid and ready, 30 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind[2:0]
+     - Fields
+   * - 0 SAMPLE
+     - time[9:0], charge[9:0] (1 to 1023), saturated
+   * - 1 PAD
+     - row[5:0], pad[7:0], channel[8:0]
+   * - 2 EVENT_START
+     - event[23:0]
+   * - 3 EVENT_END
+     - flags[15:0] (fragment flags, see Fragment flags)
+
+A run is a maximal set of samples on one pad at consecutive time bins. Gaps,
+sequence starts and dropped samples all end runs, because the finder sees
+only the time bin of each sample.
+
+Cluster finder
+--------------
+
+The finder works on one link's items in two stages. The time-split stage
+turns each pad's runs into candidates at one sample per cycle. The merge stage
+walks the candidates of the current pad against the stored clusters of the
+previous pad in one forward pass. Peaks are decided on candidates, not on
+single samples, so neither stage reads back an earlier pad's samples and no
+pad buffer is needed (see Design notes).
+
+Parameters (core registers, per image, same for all links):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Width
+     - Default
+     - Meaning
+   * - peak_threshold
+     - 10
+     - 20
+     - a candidate maximum must exceed it to count as a peak
+   * - split_fraction
+     - 5
+     - 8
+     - f in sixteenths, 0 to 16 (0 disables splitting)
+
+Caps, fixed in the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cap
+     - Value
+   * - samples in one candidate
+     - 64
+   * - candidates kept per pad
+     - 256
+   * - cluster bounding box
+     - 8 pads by 64 time bins
+
+Time split
+~~~~~~~~~~
+
+Along one run, a candidate is cut at the minimum between two maxima when that
+minimum is below f/16 of the smaller maximum. The decision is taken as soon
+as the rising side is high enough, so it needs no look-ahead. State per run:
+the open piece A, a tail R (samples after the valley), the piece maximum M,
+whether a valley is open, the valley value m and its time c, and the tail
+maximum M2. For each sample (t, q) of the run, in time order::
+
+  first sample of a run:  A = {q}; R = {}; M = q; valley = false
+  if t - first(A) == 64:  emit A + R flagged time_cap; restart the run at (t, q)
+  elif not valley:
+      A += q
+      if q > M:  M = q
+      elif q < M:  valley = true; m = q; c = t; M2 = 0
+  elif q < m:  A += R + q; R = {}; m = q; c = t; M2 = 0
+  else:
+      R += q; M2 = max(M2, q)
+      if 16 * m < f * min(M, M2):  emit A (ends at c); A = R; R = {}; M = M2; valley = false
+      elif M2 >= M:  A += R; R = {}; M = M2; valley = false
+  end of run:  emit A + R
+
+The valley sample stays with the earlier piece. A plateau never opens a
+valley. ``first(A)`` is the time bin of A's first sample.
+
+A candidate carries: lo and hi (first and last time bin), Q = sum q,
+T1 = sum q*t, T2 = sum q*t*t, qmax (largest q), the saturated-sample count,
+the pad's row, pad and channel, and the time_cap flag. Sums are exact
+integers in absolute time bins. The 257th and later candidates of a pad are
+dropped, their charge is added to the dropped-charge counter and the
+fragment's candidate-overflow flag is set.
+
+Merge walk
+~~~~~~~~~~
+
+A stored cluster carries the sums Q, T1, T2, P1 = sum Qc*pad and P2 = sum
+Qc*pad*pad over its candidates c, the bounding box (first pad, pad count,
+tmin, tmax), qpeak and the channel of the candidate that first reached it,
+the saturated count, flags, and for its last pad: the extent lo and hi of the
+candidate there, that candidate's charge Qlast and maximum qlast, the largest
+pad charge so far Qmaxpad, and ``cp``, whether that candidate passed the
+backward peak test. It also carries ``peaked``, whether an earlier candidate
+is a confirmed peak.
+
+Two extents overlap when ``a.lo <= b.hi and b.lo <= a.hi``. The previous pad
+is adjacent when it is in the same row and its pad number is one less. If it
+is not, every stored cluster is finished first and the walk starts with an
+empty stored list. The event end finishes every stored cluster.
+
+The walk keeps one pointer into the stored list S (previous pad) and one into
+the candidate list C (current pad), both in time order, and at each step
+advances at least one of them, so a pad costs at most ``|S| + |C|`` steps.
+For each candidate c the walk visits every stored cluster that overlaps it:
+
+* Backward test: ``cp(c)`` is true when ``c.qmax > peak_threshold`` and
+  ``c.qmax > Y.qlast`` for every overlapping stored Y.
+* Forward test: every overlapping Y with ``c.qmax > Y.qlast`` is marked
+  cancelled.
+* Target: the first overlapping Y, in time order, that has not been continued
+  by an earlier candidate of this pad.
+
+When all overlaps of c are seen, c is placed:
+
+* c starts a new cluster if there is no target, or if continuing would give
+  more than 8 pads or a time extent over 64 bins (the target then gets the
+  pad_cap or time_cap flag), or if the pad split applies:
+  ``cp(c) and 16 * Y.Qlast < f * min(Y.Qmaxpad, c.Q)``.
+* Otherwise c continues Y. The new entry has Y's sums plus c's, with
+  ``P1 += c.Q * pad`` and ``P2 += c.Q * pad * pad``,
+  ``peaked = Y.peaked or (Y.cp and c.qmax <= Y.qlast)``,
+  ``cp = cp(c)``, ``Qlast = c.Q``, ``qlast = c.qmax``,
+  ``Qmaxpad = max(Y.Qmaxpad, c.Q)``, and Y is marked continued.
+* A new cluster from c has ``peaked = false``, ``cp = cp(c)`` and
+  ``Qmaxpad = Qlast = c.Q``.
+
+qpeak and the peak channel move to c only when ``c.qmax > qpeak``.
+
+A stored cluster Y is finished when the walk passes it (no later candidate
+can overlap it). If it was continued, nothing more is done. Otherwise:
+
+* It is peaked when ``Y.peaked or (Y.cp and not cancelled)``. A peaked
+  cluster goes to the output.
+* A peakless cluster that overlapped a candidate is merged into the entry of
+  the last candidate it overlapped: sums added, bounding box widened, qpeak
+  and peak channel taken if larger, flags and saturated count ORed and
+  added, and the merged flag set. Pad-charge fields and peak state of the
+  entry do not change. If the merge would break the bounding-box cap, the
+  cluster is dropped as noise instead.
+* A peakless cluster that overlapped no candidate is dropped as noise. Its
+  charge goes to the noise-charge counter.
+
+An entry is written to the new stored list once no unfinished stored cluster
+overlaps its candidate. In the walk order that is never more than one entry
+behind the current candidate, so one pending entry covers every merge.
+
+The walk finishes stored clusters in time order within a pad, and the outputs
+leave the finder in that order. Charge is conserved: the sum of output
+cluster charge, noise charge and dropped charge equals the sum of corrected
+sample charge of the fragment. The model checks this on every case.
+
+Finder output
+~~~~~~~~~~~~~
+
+A finished peaked cluster leaves the finder as a sums item (row, first pad,
+tmin, Q, T1, T2, P1, P2, qpeak, peak channel, saturated count, flags). The
+finder output queue holds 16 items and one reserved place for the event end.
+A cluster that finds the queue full is dropped: the drop counter and the
+dropped-charge counter are incremented and the fragment's output-drop flag is
+set. This is the only place in the core where records are lost.
+
+Widths (exact, from the bounding-box cap): Q < 2^19, T1 < 2^29, T2 < 2^39,
+P1 < 2^27, P2 < 2^35.
+
+Normalizer
+----------
+
+One normalizer serves links 2i and 2i+1 and accepts one cluster per core
+cycle, alternating between its two finders when both have one. With the
+references ``rt = tmin`` and ``rp = first pad``, in exact integers::
+
+  S1t = T1 - rt*Q                 S2t = T2 - 2*rt*T1 + rt*rt*Q
+  S1p = P1 - rp*Q                 S2p = P2 - 2*rp*P1 + rp*rp*Q
+  mt  = floor(64 * S1t / Q)       mp  = floor(64 * S1p / Q)
+  vt  = floor(4096 * S2t / Q) - mt*mt,  0 if negative
+  vp  = floor(4096 * S2p / Q) - mp*mp,  0 if negative
+  time centroid = 64*rt + mt      (unsigned 10.6)
+  pad centroid  = 64*rp + mp      (unsigned 8.6)
+  time width    = min(isqrt(vt), 2047)   (unsigned 5.6)
+  pad width     = min(isqrt(vp), 511)    (unsigned 3.6)
+  total charge  = min(Q, 65535)
+
+``isqrt`` is the integer square root (floor). The centroids follow the
+center-of-gravity method of Benchmarks and Implementation of the ALICE High
+Level Trigger (section on the TPC cluster finder).
+
+Cluster record
+--------------
+
+Three 32-bit words, sent in this order, each most significant byte first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 31:16
+     - time centroid, unsigned 10.6
+   * - 0
+     - 15:2
+     - pad centroid, unsigned 8.6
+   * - 0
+     - 1:0
+     - zero
+   * - 1
+     - 31:21
+     - time width, unsigned 5.6
+   * - 1
+     - 20:12
+     - pad width, unsigned 3.6
+   * - 1
+     - 11:6
+     - row
+   * - 1
+     - 5:2
+     - flags: 5 merged, 4 charge saturated, 3 time_cap, 2 pad_cap
+   * - 1
+     - 1:0
+     - zero (reserved: 1 split flag, 0 row-edge flag)
+   * - 2
+     - 31:16
+     - total charge, saturating
+   * - 2
+     - 15:6
+     - peak charge
+   * - 2
+     - 5:0
+     - zero (reserved: saturated-sample count, saturating at 63)
+
+Ten bits are zero. The later quality field takes word 1 bits 1:0 and word 2
+bits 5:0. Word 0 bits 1:0 stay zero.
+
+Formatter to event builder
+--------------------------
+
+The formatter turns normalizer output into one stream per link (valid and
+ready, kind[1:0] and data[95:0]). The event builder treats a record as three
+opaque words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - data
+   * - 0 RECORD
+     - word 0 in 95:64, word 1 in 63:32, word 2 in 31:0
+   * - 1 FRAGMENT_START
+     - 23:0 front-end event number
+   * - 2 FRAGMENT_END
+     - 15:0 fragment flags, 47:16 dropped cluster count,
+       79:48 noise and dropped charge (saturating)
+
+Fragment flags
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Set by
+     - Meaning
+   * - 0
+     - decoder
+     - CRC error, a frame was dropped
+   * - 1
+     - decoder
+     - lock lost during the fragment
+   * - 2
+     - decoder
+     - elastic FIFO high-water truncation
+   * - 3
+     - decoder
+     - format error
+   * - 4
+     - finder
+     - candidate overflow (more than 256 candidates on a pad)
+   * - 5
+     - finder
+     - output drop (path full)
+   * - 6
+     - event builder
+     - record limit reached, records dropped
+   * - 7
+     - event builder
+     - fragment closed as lost (link excluded or event timed out)
+   * - 8
+     - event builder
+     - event number mismatch
+   * - 9
+     - decoder
+     - front-end trailer status not zero
+
+Event builder
+-------------
+
+Blocks
+~~~~~~
+
+Records of one link and one event are grouped into blocks of up to 64
+records. A block is a two-word header followed by its records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - H0
+     - 31:28
+     - 0x1 record block
+   * - H0
+     - 27:24
+     - link
+   * - H0
+     - 23:0
+     - event number (the event builder's, see below)
+   * - H1
+     - 31:16
+     - fragment flags known when the block was closed
+   * - H1
+     - 15
+     - last block of the fragment
+   * - H1
+     - 14:7
+     - block index in the fragment
+   * - H1
+     - 6:0
+     - record count, 0 to 64
+
+A fragment with no records still writes one block with count 0 and the last
+bit set. Each link has a block buffer of two EBRs. A block is queued for the
+ring only when it is complete, and queued blocks are written in the order they
+complete, so no link waits for another.
+
+Event summary
+~~~~~~~~~~~~~
+
+When every link included for event N has closed it, been excluded or timed
+out, the builder queues a summary block after all blocks of event N:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - S0
+     - 31:28
+     - 0x2 event summary
+   * - S0
+     - 23:0
+     - event number
+   * - S1
+     - 31:0
+     - trigger time stamp, control clock cycles
+   * - S2 to S9
+     - 31:28
+     - link state: 0 closed, 1 timed out, 2 excluded, 3 lost during the
+       fragment, 4 event number mismatch
+   * - S2 to S9
+     - 27:24
+     - link
+   * - S2 to S9
+     - 23:16
+     - blocks written
+   * - S2 to S9
+     - 15:0
+     - records written
+
+Event numbers, exclusion and rejoin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trigger unit numbers accepted triggers with a 24-bit counter. Every
+fragment's event header carries the front-end's event number, and the builder
+compares it with the number it expects from that link:
+
+* equal: the fragment is booked against that event;
+* lower, while the link is rejoining: the fragment is discarded and counted;
+* otherwise: event number mismatch. The fragment is closed as lost and the
+  link is excluded.
+
+An excluded link's open fragment is closed as lost, open events close without
+it and its core pipeline is flushed. It rejoins when its clock and framing
+have been stable for the rejoin time (register, default 100 us): its expected
+event number becomes the next trigger number to be issued, and fragments
+below it are discarded. An event times out after the event timeout (register,
+default 1 ms); after 8 consecutive timeouts the link is excluded until it
+sends a valid event header again.
+
+Per-link record limit
+~~~~~~~~~~~~~~~~~~~~~
+
+Each fragment may write at most L records (register, default 1,024, at most
+16,320). Records past L are counted and the fragment gets the record-limit
+flag. The largest event is then, in 32-bit words::
+
+  S = 8 * (3 * L + 2 * ceil(L / 64)) + 10
+
+which is 24,842 words (99,368 bytes) at the default L.
+
+Buffer and busy
+---------------
+
+The buffer manager keeps the ring of 8 M words (32 MB) with a write pointer,
+a send pointer and an acknowledge pointer. Space is freed only by
+acknowledges. Writes are whole blocks in bank-interleaved bursts and have
+priority over reads. The free space is ``F = 2^23 - (write - acknowledge)``
+words.
+
+Busy is asserted when ``F < (n + 1 + k) * S``, where n is the number of
+events triggered and not yet closed and k covers triggers that can arrive
+within the busy latency (register, default 2). Busy also follows the host's
+run control. A trigger that arrives while busy is refused, counted, not
+numbered and not sent to the front-ends.
+
+Capacity: at the 70% efficiency figure the SDRAM moves 2.24 Gb/s, which is
+23.3 M records/s, or one record per 20.6 link words with all eight links at
+60 M words/s. A denser stream backs up into the finder output queues and is
+dropped there, counted and flagged.
+
+Record transport
+----------------
+
+Records leave in UDP datagrams to the host's record port. Each datagram
+carries whole blocks of the ring, at most 1,456 bytes of blocks after a
+16-byte header, so it fits a 1,472-byte UDP payload.
+
+Datagram header (bytes, network order):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 1
+     - magic 0x5450
+   * - 2
+     - type: 0x01 records
+   * - 3
+     - flags: bit 0 resend
+   * - 4 to 7
+     - session number
+   * - 8 to 15
+     - stream offset of the first byte, in bytes since the session opened
+
+The host acknowledges cumulatively with a 16-byte message to the board's
+record port in the same layout, type 0x02, carrying the session number and the
+offset up to which it holds every byte. The host opens a session with type
+0x03 and a session number that differs from the current one. The board then
+takes that number, restarts its stream offset at 0 at the current
+acknowledge pointer, sets the send pointer to it and starts sending. It
+sends no records after a reset until a session is opened.
+
+An acknowledge is taken only when its session matches and its offset lies
+between the acknowledge offset and the send offset. Others are dropped and
+counted. If the acknowledge pointer has not advanced for the resend timeout
+(register, default 2 ms) while data is outstanding, the sender goes back to
+the acknowledge pointer (go-back-N). An acknowledge that does not advance the
+pointer does not restart the timer. The sender keeps at most the window
+(register, default 256 KB) outstanding, and it reads a whole datagram from the
+ring before it starts the frame, so write priority never underruns a frame.
+
+Register access
+---------------
+
+Register requests arrive on the register port (UDP). A request is an 8-byte
+header and up to 32 operations of 8 bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 1
+     - magic 0x5450
+   * - 2
+     - type: 0x10 request, 0x11 reply
+   * - 3
+     - operation count, 1 to 32
+   * - 4 to 7
+     - sequence number
+   * - 8 + 8i
+     - operation: 0x01 read, 0x02 write; in a reply bit 7 set on error
+   * - 9 + 8i to 11 + 8i
+     - register address (word address, 24 bits)
+   * - 12 + 8i to 15 + 8i
+     - write data, or read data in the reply
+
+Operations run in order. A request from the same source address and port with
+the same sequence number as a stored one is answered from the stored reply
+and not run again. The board stores the last reply of four sources and
+clears them at reset.
+
+Register map
+------------
+
+The shell map is identical in both images.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addresses
+     - Unit
+     - Domain
+   * - 0x000000 to 0x0000FF
+     - identification, run control, resets
+     - control
+   * - 0x000100 to 0x0001FF
+     - trigger, busy, link monitor
+     - control
+   * - 0x000200 to 0x0002FF
+     - buffer manager
+     - sdram
+   * - 0x000300 to 0x0003FF
+     - Ethernet and transport
+     - eth_tx
+   * - 0x000400 to 0x0004FF
+     - flash
+     - control
+   * - 0x001000 to 0x001FFF
+     - core window: decoder tables, finder parameters, counters
+     - core
+   * - 0x008000 to 0x00FFFF
+     - histogram window (calibration), absent-unit error in physics
+     - core
+
+Register 0x000000 reads ``{16'h7C50, version[7:0], variant[7:0]}`` with
+variant 0 for physics and 1 for calibration. The full list is in the
+interface document.
+
+Histograms (calibration)
+------------------------
+
+Behind each finder a histogrammer counts every cluster the finder outputs,
+before the output queue, so histograms stay complete when records are dropped.
+The address is the channel of the cluster's peak charge and the bin is
+``min(15, Q >> hist_shift)`` (register, default 6). Each channel has 16
+counters of 13 bits that saturate at 8,191, in one 216-bit row of six EBRs
+read, incremented and written at one cluster per cycle.
+
+Design notes
+------------
+
+Peaks on candidates. The plan's per-sample 3 x 3 window needed the previous
+and next pads' samples. Scanning pad n against pads n-1 and n+1 makes every
+step as long as the slower of two pads, and a pad pattern of 1,000, 1,000, 1
+and 1 samples then takes about 4,000 core cycles for about 2,010 words, so the
+elastic FIFO overflows on a legal stream. A single scan against the previous
+pad only still needs a validity check of that pad's samples, and every
+stale-proof check we found (walking the previous pad's run list) costs up to
+one cycle per run of the previous pad, which exceeds the 25% margin for a
+pad of many short runs followed by a short pad. Taking the peak test over
+overlapping candidates removes the pad buffers altogether: each pad costs its
+own words in the time-split stage and ``|S| + |C|`` steps in the merge stage.
+A candidate is a peak when its maximum exceeds the threshold, is greater than
+the maxima of the overlapping candidates on the previous pad and not less
+than those on the next pad, which gives exactly one peak per plateau.
+
+Pad split needs a rising peak. A piece that follows a pad-charge minimum but
+does not rise above the previous pad (for example 40, 40, 40 next to a single
+50 after a 400-charge pad) has no backward peak, so it continues the cluster
+instead of starting a peakless one that would have to be merged into a
+cluster already sent.
+
+Absolute sums. Candidate and cluster sums are kept in absolute time bins and
+pad numbers, so continuing and merging are plain additions and the merge loop
+needs no multiplier. The normalizer moves the sums to the bounding-box
+reference before dividing.
+
+Internal interfaces
+-------------------
+
+Streams use ``valid`` and ``ready`` and move a word when both are high.
+Names below are the port names of the units' top modules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Clock
+     - Signals
+   * - link receiver to decoder
+     - core (FIFO read side)
+     - ``fifo_valid``, ``fifo_ready``, ``fifo_data[15:0]`` (elastic FIFO entry)
+   * - decoder to finder
+     - core
+     - ``item_valid``, ``item_ready``, ``item_kind[2:0]``, ``item_data[26:0]``
+       (SAMPLE: time 26:17, charge 16:7, saturated 6; PAD: row 22:17,
+       pad 16:9, channel 8:0; EVENT_START: event 23:0; EVENT_END: flags 15:0)
+   * - finder to normalizer
+     - core
+     - ``sums_valid``, ``sums_ready``, ``sums_kind`` (0 cluster, 1 event
+       start, 2 event end), ``sums_data`` (packed ``cluster_sums_t`` from
+       ``rtl/common/tpc_pkg.sv``)
+   * - formatter to event builder
+     - core
+     - ``rec_valid[7:0]``, ``rec_ready[7:0]``, ``rec_kind[7:0][1:0]``,
+       ``rec_data[7:0][95:0]``
+   * - event builder to buffer manager
+     - core, crossed inside the buffer manager
+     - ``blk_valid``, ``blk_ready``, ``blk_data[31:0]``, ``blk_last``
+       (whole blocks only, the builder starts a block when all of it is
+       in its buffer)
+   * - buffer manager to record sender
+     - eth_tx, crossed inside the buffer manager
+     - ``rd_req_valid``, ``rd_req_ready``, ``rd_req_addr[22:0]``,
+       ``rd_req_len[9:0]`` (words); ``rd_valid``, ``rd_ready``,
+       ``rd_data[31:0]``; ``wr_ptr[23:0]`` (word pointer with a wrap bit,
+       Gray-synchronised); ``ack_ptr[23:0]`` from the sender
+   * - buffer manager to control
+     - control
+     - ``free_words[23:0]`` (synchronised snapshot)
+   * - register bus (master in control)
+     - control
+     - ``reg_req``, ``reg_addr[23:0]``, ``reg_write``, ``reg_wdata[31:0]``;
+       ``reg_ack``, ``reg_rdata[31:0]``, ``reg_error``; one access at a time,
+       a unit in another domain answers through a handshake crossing
