@@ -724,8 +724,11 @@ The shell map is identical in both images.
    * - 0x000400 to 0x0004FF
      - flash
      - control
-   * - 0x001000 to 0x001FFF
+   * - 0x001000 to 0x0017FF
      - core window: decoder tables, finder parameters, counters
+     - core
+   * - 0x001800 to 0x0018FF
+     - event builder: record limit, timeouts, rejoin, busy reserve, counters
      - core
    * - 0x008000 to 0x00FFFF
      - histogram window (calibration), absent-unit error in physics
@@ -744,6 +747,38 @@ The address is the channel of the cluster's peak charge and the bin is
 ``min(15, Q >> hist_shift)`` (register, default 6). Each channel has 16
 counters of 13 bits that saturate at 8,191, in one 216-bit row of six EBRs
 read, incremented and written at one cluster per cycle.
+
+Trigger and command lines
+-------------------------
+
+The experiment trigger is a pulse of at least two control clocks on the
+trigger input. The trigger unit accepts a trigger when busy is low and the
+dead time (register, default 1 us) since the last accepted trigger has
+passed, numbers it, time-stamps it and sends its number to the front-ends.
+Four output pairs serve two groups of four front-ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Content
+   * - fe_command[0]
+     - trigger line, links 0 to 3
+   * - fe_command[1]
+     - command line, links 0 to 3
+   * - fe_command[2]
+     - trigger line, links 4 to 7
+   * - fe_command[3]
+     - command line, links 4 to 7
+
+Both kinds of line are NRZ at one bit per control clock (50 Mb/s), low when
+idle. A trigger message is a start bit (1), the 24-bit event number most
+significant bit first and an odd parity bit over the number, 26 bits in all.
+A command message is a start bit, an 8-bit command (0x01 front-end reset,
+0x02 event counter reset), a 24-bit argument and odd parity, 34 bits in all.
+A front-end sends the fragment of event N only after it has received trigger
+N.
+
 
 Design notes
 ------------

@@ -1,0 +1,23 @@
+#!/usr/bin/env bash
+# Out-of-context synthesis and place-and-route of one unit on the LFE5U-85F.
+# usage: flow/ooc.sh TOP FREQ_MHZ "SEEDS" OUTDIR FILE...
+set -euo pipefail
+top=$1; freq=$2; seeds=$3; out=$4; shift 4
+mkdir -p "$out"
+export TMPDIR=/tmp
+
+# SYNTHESIS
+yosys -q -l "$out/yosys.log" -p "read_slang --top $top $*; synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -o $out/stat.txt stat"
+
+# PLACE AND ROUTE, SEEDS SIDE BY SIDE
+for seed in $seeds; do
+  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+    --freq "$freq" --seed "$seed" --json "$out/$top.json" \
+    --report "$out/report_$seed.json" --log "$out/pnr_$seed.log" --quiet &
+done
+wait
+
+for seed in $seeds; do
+  echo "seed $seed:"
+  grep -E "Max frequency for clock|Max delay" "$out/pnr_$seed.log" | tail -n 4
+done
