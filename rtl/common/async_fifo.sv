@@ -48,6 +48,7 @@ module async_fifo #(
   assign rside_rst_n = w_in_r;
 
   logic [WIDTH-1:0] mem [DEPTH];
+  logic [DEPTH_LOG2:0] read_gray;
 
   // WRITE SIDE
   logic [DEPTH_LOG2:0] write_ptr;
@@ -55,13 +56,27 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] published_gray;
   logic [DEPTH_LOG2:0] read_gray_in_w;
   logic [DEPTH_LOG2:0] read_ptr_in_w;
+  logic [DEPTH_LOG2:0] write_next;
+  logic wfull;
 
   sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) sync_read_ptr (
     .clk(wclk), .rst_n(wside_rst_n), .d(read_gray), .q(read_gray_in_w)
   );
-  assign read_ptr_in_w = from_gray(read_gray_in_w);
+  always_ff @(posedge wclk or negedge wside_rst_n) begin
+    if (!wside_rst_n) read_ptr_in_w <= '0;
+    else read_ptr_in_w <= from_gray(read_gray_in_w);
+  end
+
   assign wfill = write_ptr - read_ptr_in_w;
-  assign wready = wside_rst_n && wfill != (DEPTH_LOG2 + 1)'(DEPTH);
+  assign wready = wside_rst_n && !wfull;
+  assign write_next = write_ptr + (DEPTH_LOG2 + 1)'(wvalid && wready);
+
+  // The full flag is registered and uses the read pointer as last seen, which
+  // only lags, so it may report full one cycle late to free but never early.
+  always_ff @(posedge wclk or negedge wside_rst_n) begin
+    if (!wside_rst_n) wfull <= 1'b0;
+    else wfull <= (write_next - read_ptr_in_w) == (DEPTH_LOG2 + 1)'(DEPTH);
+  end
 
   always_ff @(posedge wclk) begin
     if (wvalid && wready) mem[write_ptr[DEPTH_LOG2-1:0]] <= wdata;
@@ -76,13 +91,10 @@ module async_fifo #(
       if (COMMIT && wrewind) begin
         write_ptr <= published_ptr;
       end else begin
-        if (wvalid && wready) write_ptr <= write_ptr + 1'b1;
-        if (!COMMIT) begin
-          published_ptr <= write_ptr + (wvalid && wready);
-          published_gray <= to_gray(write_ptr + (wvalid && wready));
-        end else if (wcommit) begin
-          published_ptr <= write_ptr + (wvalid && wready);
-          published_gray <= to_gray(write_ptr + (wvalid && wready));
+        write_ptr <= write_next;
+        if (!COMMIT || wcommit) begin
+          published_ptr <= write_next;
+          published_gray <= to_gray(write_next);
         end
       end
     end
@@ -90,7 +102,6 @@ module async_fifo #(
 
   // READ SIDE
   logic [DEPTH_LOG2:0] read_ptr;
-  logic [DEPTH_LOG2:0] read_gray;
   logic [DEPTH_LOG2:0] write_gray_in_r;
   logic [DEPTH_LOG2:0] write_ptr_in_r;
   logic fetch;
@@ -98,7 +109,11 @@ module async_fifo #(
   sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) sync_write_ptr (
     .clk(rclk), .rst_n(rside_rst_n), .d(published_gray), .q(write_gray_in_r)
   );
-  assign write_ptr_in_r = from_gray(write_gray_in_r);
+  always_ff @(posedge rclk or negedge rside_rst_n) begin
+    if (!rside_rst_n) write_ptr_in_r <= '0;
+    else write_ptr_in_r <= from_gray(write_gray_in_r);
+  end
+
   assign rfill = write_ptr_in_r - read_ptr + (DEPTH_LOG2 + 1)'(rvalid);
   assign fetch = rside_rst_n && (write_ptr_in_r != read_ptr) && (!rvalid || rready);
 
