@@ -1,0 +1,245 @@
+// Front-end link receiver with word alignment, deframer, CRC check and elastic FIFO.
+module link_receiver
+  import tpc_pkg::*;
+(
+  input  logic        link_clk,
+  input  logic        link_rst_n,
+  input  logic [2:0]  pair_rise,
+  input  logic [2:0]  pair_fall,
+
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  output logic        fifo_valid,
+  input  logic        fifo_ready,
+  output logic [15:0] fifo_data,
+
+  output logic        locked,
+  output logic        clock_toggle,
+  output logic [15:0] crc_errors,
+  output logic [31:0] frames
+);
+
+  localparam int HIGH_WATER = 896;
+
+  function automatic logic [7:0] crc_step(input logic [7:0] crc, input logic [11:0] word);
+    logic [7:0] value;
+    value = crc;
+    for (int i = 11; i >= 0; i--) begin
+      value = {value[6:0], 1'b0} ^ ((value[7] ^ word[i]) ? 8'h07 : 8'h00);
+    end
+    return value;
+  endfunction
+
+  localparam logic [7:0] CRC_AFTER_SOF = crc_step(8'hFF, WORD_SOF);
+
+  // CLOCK ALIVE
+  logic [4:0] alive_count;
+
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      alive_count <= '0;
+      clock_toggle <= 1'b0;
+    end else begin
+      alive_count <= alive_count + 1'b1;
+      if (alive_count == 5'd31) clock_toggle <= ~clock_toggle;
+    end
+  end
+
+  // WORD ASSEMBLY
+  // Both word phases are formed on every clock from the last two halves. The
+  // phase bit names which of the two is complete now.
+  logic [5:0]  half;
+  logic [5:0]  half_last;
+  logic        phase;
+  logic [11:0] word;
+
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      half <= '0;
+      half_last <= '0;
+      phase <= 1'b0;
+    end else begin
+      half <= {pair_rise[0], pair_fall[0], pair_rise[1], pair_fall[1], pair_rise[2], pair_fall[2]};
+      half_last <= half;
+      phase <= ~phase;
+    end
+  end
+
+  assign word = {half_last, half};
+
+  // WORD CLASSES
+  logic is_idle;
+  logic is_sof;
+  logic is_eof;
+  logic is_data;
+  logic is_event_word;
+  logic is_trailer;
+
+  assign is_idle = word == WORD_IDLE;
+  assign is_sof = word == WORD_SOF;
+  assign is_eof = word[11:8] == 4'b0010;
+  assign is_data = word[11:10] != 2'b00;
+  assign is_event_word = word[11:9] == 3'b100;
+  assign is_trailer = word[11:8] == 4'b1001;
+
+  // ELASTIC FIFO
+  logic        write_valid;
+  logic        write_ready;
+  logic [15:0] write_data;
+  logic        write_commit;
+  logic        write_rewind;
+  logic [10:0] write_fill;
+  logic        fill_high;
+
+  async_fifo #(.WIDTH(FIFO_WIDTH), .DEPTH_LOG2(10), .COMMIT(1'b1)) elastic_fifo (
+    .wclk(link_clk), .wrst_n(link_rst_n),
+    .wvalid(write_valid), .wready(write_ready), .wdata(write_data),
+    .wcommit(write_commit), .wrewind(write_rewind), .wfill(write_fill),
+    .rclk(core_clk), .rrst_n(core_rst_n),
+    .rvalid(fifo_valid), .rready(fifo_ready), .rdata(fifo_data), .rfill()
+  );
+
+  assign fill_high = write_fill >= 11'(HIGH_WATER);
+
+  // A write that meets a full FIFO, or a write side held in reset by the core
+  // side, is refused. The receiver then drops lock so nothing is lost unmarked.
+  logic refused;
+  assign refused = write_valid && !write_ready;
+
+  // DEFRAMER
+  logic [2:0] idle_run [2];
+  logic       lock_phase;
+  logic       word_strobe;
+  logic       in_frame;
+  logic [5:0] frame_words;
+  logic [7:0] crc;
+  logic [1:0] crc_failures;
+  logic       frame_truncated;
+  logic       truncating;
+  logic       truncating_at_start;
+  logic       pending_dropped;
+  logic       pending_lost;
+  logic       pending_acquired;
+  logic       pending_any;
+
+  assign word_strobe = locked && (phase == lock_phase);
+  assign pending_any = pending_dropped || pending_lost || pending_acquired;
+
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      idle_run[0] <= '0;
+      idle_run[1] <= '0;
+      locked <= 1'b0;
+      lock_phase <= 1'b0;
+      in_frame <= 1'b0;
+      frame_words <= '0;
+      crc <= '0;
+      crc_failures <= '0;
+      frame_truncated <= 1'b0;
+      truncating <= 1'b0;
+      truncating_at_start <= 1'b0;
+      pending_dropped <= 1'b0;
+      pending_lost <= 1'b0;
+      pending_acquired <= 1'b0;
+      write_valid <= 1'b0;
+      write_data <= '0;
+      write_commit <= 1'b0;
+      write_rewind <= 1'b0;
+      crc_errors <= '0;
+      frames <= '0;
+    end else begin
+      write_valid <= 1'b0;
+      write_commit <= 1'b0;
+      write_rewind <= 1'b0;
+
+      // Lock loss and refused writes
+      if (refused || (word_strobe && (
+            (!in_frame && !is_idle && !is_sof) ||
+            (!in_frame && is_sof && pending_any) ||
+            (in_frame && !is_eof && (!is_data || frame_words == 6'd63)) ||
+            (in_frame && is_eof && crc != word[7:0] && crc_failures == 2'd3)))) begin
+        locked <= 1'b0;
+        in_frame <= 1'b0;
+        crc_failures <= '0;
+        pending_lost <= 1'b1;
+        pending_acquired <= 1'b0;
+        if (in_frame) begin
+          write_rewind <= 1'b1;
+          truncating <= truncating_at_start;
+        end
+        if (refused) begin
+          pending_dropped <= 1'b0;
+        end else if (in_frame && is_eof) begin
+          pending_dropped <= 1'b1;
+          crc_errors <= crc_errors + 16'(crc_errors != 16'hFFFF);
+        end
+
+      // Framed words
+      end else if (word_strobe) begin
+        if (!in_frame) begin
+          if (is_sof) begin
+            in_frame <= 1'b1;
+            frame_words <= 6'd1;
+            crc <= CRC_AFTER_SOF;
+            frame_truncated <= fill_high;
+            truncating_at_start <= truncating;
+          end
+        end else if (is_eof) begin
+          in_frame <= 1'b0;
+          if (crc == word[7:0]) begin
+            write_commit <= 1'b1;
+            crc_failures <= '0;
+            frames <= frames + 1'b1;
+          end else begin
+            write_rewind <= 1'b1;
+            pending_dropped <= 1'b1;
+            truncating <= truncating_at_start;
+            crc_failures <= crc_failures + 1'b1;
+            crc_errors <= crc_errors + 16'(crc_errors != 16'hFFFF);
+          end
+        end else begin
+          frame_words <= frame_words + 1'b1;
+          crc <= crc_step(crc, word);
+          if (!frame_truncated || is_event_word) begin
+            write_valid <= 1'b1;
+            write_data <= {ENTRY_DATA, 2'b00, word};
+          end else if (!truncating) begin
+            write_valid <= 1'b1;
+            write_data <= {ENTRY_MARKER, 2'b00, MARKER_TRUNCATED};
+            truncating <= 1'b1;
+          end
+          if (is_trailer) truncating <= 1'b0;
+        end
+
+      // Markers in the free cycle between words
+      end else if (pending_any && write_ready) begin
+        write_valid <= 1'b1;
+        write_commit <= 1'b1;
+        if (pending_dropped) begin
+          write_data <= {ENTRY_MARKER, 2'b00, MARKER_FRAME_DROPPED};
+          pending_dropped <= 1'b0;
+        end else if (pending_lost) begin
+          write_data <= {ENTRY_MARKER, 2'b00, MARKER_LOCK_LOST};
+          pending_lost <= 1'b0;
+        end else begin
+          write_data <= {ENTRY_MARKER, 2'b00, MARKER_LOCK_ACQUIRED};
+          pending_acquired <= 1'b0;
+        end
+      end
+
+      // Word phase search
+      if (locked) begin
+        idle_run[0] <= '0;
+        idle_run[1] <= '0;
+      end else begin
+        idle_run[phase] <= is_idle ? idle_run[phase] + 3'(idle_run[phase] != 3'd4) : 3'd0;
+        if (is_idle && idle_run[phase] >= 3'd3 && !pending_any && write_ready && !refused) begin
+          locked <= 1'b1;
+          lock_phase <= phase;
+          pending_acquired <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,368 @@
+#!/usr/bin/env python3
+"""Stimulus, reference and checks for the link receiver testbench."""
+
+import argparse
+import json
+import random
+import sys
+
+IDLE = 0x0BC
+SOF = 0x15A
+MARKER = 0x4000
+DROPPED, LOST, TRUNCATED, ACQUIRED = 1, 2, 3, 4
+HALF_WORD_CLOCKS = 2
+DETECTION_WORDS = 64
+PIPELINE_CLOCKS = 4
+
+
+def crc8(words):
+    crc = 0xFF
+    for word in words:
+        for bit in range(11, -1, -1):
+            feedback = ((crc >> 7) ^ (word >> bit)) & 1
+            crc = ((crc << 1) & 0xFF) ^ (0x07 if feedback else 0)
+    return crc
+
+
+def frame(data, bad_crc=False):
+    crc = crc8([SOF] + data)
+    if bad_crc:
+        crc ^= 0x5A
+    return [SOF] + data + [0x200 | crc]
+
+
+def event_words(rng, number, pads):
+    words = [0x800 | (number >> 16) & 0xFF, 0x800 | (number >> 8) & 0xFF, 0x800 | number & 0xFF]
+    for channel in sorted(rng.sample(range(512), pads)):
+        words.append(0xA00 | channel)
+        time = rng.randrange(0, 200)
+        for _ in range(rng.randint(1, 3)):
+            words.append(0xC00 | time)
+            for _ in range(rng.randint(1, 40)):
+                words.append(0x400 | rng.randrange(272, 288))
+            time += 50
+    words.append(0x900 | rng.choice([0, 0, 0, 1]))
+    return words
+
+
+def random_data(rng, count):
+    return [rng.choice([0x400, 0x800, 0xC00]) | rng.randrange(1024) for _ in range(count)]
+
+
+def framed(rng, data, idle_choices=(0, 0, 1, 2, 5)):
+    """Split a data word list into frames of random length with idles between."""
+    words = []
+    position = 0
+    while position < len(data):
+        length = rng.choice([1, 1, 2, rng.randint(1, 62), 62])
+        words += frame(data[position:position + length])
+        words += [IDLE] * rng.choice(idle_choices)
+        position += length
+    return words
+
+
+def halves_of(words):
+    halves = []
+    for word in words:
+        halves += [word >> 6, word & 0x3F]
+    return halves
+
+
+# SCENARIOS
+
+def scenario_frames(rng):
+    words = [IDLE] * 8
+    for _ in range(40):
+        words += framed(rng, random_data(rng, rng.randint(20, 300)))
+        choice = rng.randrange(8)
+        if choice == 0:
+            words += frame(random_data(rng, rng.randint(1, 62)), bad_crc=True)
+        elif choice == 1:
+            for _ in range(4):
+                words += frame(random_data(rng, rng.randint(1, 20)), bad_crc=True)
+        elif choice == 2:
+            bad = frame(random_data(rng, 10))
+            bad[5] = 0x300 | rng.randrange(256)
+            words += bad
+        elif choice == 3:
+            words += [SOF] + random_data(rng, 63) + [0x200]
+        elif choice == 4:
+            words += [0x400 | rng.randrange(1024)]
+        words += [IDLE] * rng.randint(4, 8)
+    return halves_of(words + [IDLE] * 16), {}
+
+
+def scenario_slip(rng):
+    words = [IDLE] * 8
+    slips = []
+    halves = []
+    for _ in range(12):
+        flat = [0x400 | rng.randrange(272, 288) for _ in range(62 * 20)]
+        block = halves_of(framed(rng, flat, idle_choices=(0,)))
+        cut = rng.randrange(len(block) // 4, 3 * len(block) // 4)
+        start = len(halves_of(words)) + len(halves)
+        if rng.randrange(2):
+            block = block[:cut] + block[cut + 1:]
+        else:
+            block = block[:cut] + [block[cut]] + block[cut:]
+        slips.append(start + cut)
+        halves += block + halves_of([IDLE] * rng.randint(4, 8))
+    return halves_of(words) + halves + halves_of([IDLE] * 16), {"slips": slips}
+
+
+def event_stream(rng, events, pads):
+    words = [IDLE] * 8
+    for number in range(events):
+        words += framed(rng, event_words(rng, number + 1, pads), idle_choices=(0, 0, 1))
+        words += [IDLE] * rng.randint(4, 8)
+    return words + [IDLE] * 16
+
+
+def scenario_high_water(rng):
+    return halves_of(event_stream(rng, 14, 6)), {}
+
+
+def scenario_reset(rng):
+    return halves_of(event_stream(rng, 30, 4)), {}
+
+
+SCENARIOS = {
+    "frames": scenario_frames,
+    "slip": scenario_slip,
+    "high_water": scenario_high_water,
+    "link_reset": scenario_reset,
+    "core_reset": scenario_reset,
+}
+
+
+# REFERENCE
+
+def reference(halves):
+    """Entries, lock changes (half index, state) and counters for a clean reader."""
+    entries = []
+    changes = []
+    runs = [0, 0]
+    locked = False
+    lock_phase = 0
+    in_frame = False
+    pending = []
+    crc_words = []
+    failures = 0
+    crc_errors = 0
+    frames = 0
+
+    def lose(index):
+        nonlocal locked, in_frame, failures
+        locked = False
+        in_frame = False
+        failures = 0
+        runs[0] = runs[1] = 0
+        entries.append(MARKER | LOST)
+        changes.append((index, 0))
+
+    for index in range(1, len(halves)):
+        word = (halves[index - 1] << 6) | halves[index]
+        phase = index & 1
+        if not locked:
+            runs[phase] = min(runs[phase] + 1, 4) if word == IDLE else 0
+            if runs[phase] == 4:
+                locked = True
+                lock_phase = phase
+                runs[0] = runs[1] = 0
+                entries.append(MARKER | ACQUIRED)
+                changes.append((index, 1))
+            continue
+        if phase != lock_phase:
+            continue
+        kind = word >> 10
+        if not in_frame:
+            if word == SOF:
+                in_frame = True
+                crc_words = [SOF]
+                pending = []
+            elif word != IDLE:
+                lose(index)
+        elif word >> 8 == 0b0010:
+            in_frame = False
+            if crc8(crc_words) == word & 0xFF:
+                entries += pending
+                frames += 1
+                failures = 0
+            else:
+                crc_errors += 1
+                entries.append(MARKER | DROPPED)
+                failures += 1
+                if failures == 4:
+                    lose(index)
+        elif kind == 0 or len(crc_words) == 63:
+            lose(index)
+        else:
+            crc_words.append(word)
+            pending.append(word)
+    return entries, changes, crc_errors, frames
+
+
+# CHECKS
+
+def read_output(path):
+    entries, changes, counters, errors = [], [], None, None
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[0] == "D":
+                entries.append(int(fields[1], 16))
+            elif fields[0] == "L":
+                changes.append((int(fields[1]), int(fields[2])))
+            elif fields[0] == "C":
+                counters = (int(fields[1]), int(fields[2]))
+            elif fields[0] == "E":
+                errors = int(fields[1])
+            else:
+                raise SystemExit(f"unparsed line in {path}: {line!r}")
+    if errors is None or counters is None:
+        raise SystemExit(f"{path} is incomplete, the simulation did not finish")
+    return entries, changes, counters, errors
+
+
+def is_event_word(entry):
+    return entry < MARKER and (entry >> 9) == 0b100
+
+
+def check_exact(expected, observed, messages):
+    if expected != observed:
+        for position, (want, got) in enumerate(zip(expected, observed)):
+            if want != got:
+                messages.append(f"entry {position}: expected {want:04x}, got {got:04x}")
+                break
+        messages.append(f"{len(expected)} entries expected, {len(observed)} read")
+
+
+def check_truncation(expected, observed, messages):
+    position = 0
+    truncating = False
+    markers = 0
+    for got in observed:
+        if got == MARKER | TRUNCATED:
+            truncating = True
+            markers += 1
+            continue
+        while position < len(expected) and expected[position] != got:
+            if not truncating or expected[position] >= MARKER or is_event_word(expected[position]):
+                messages.append(f"entry {expected[position]:04x} at {position} missing before {got:04x}")
+                return
+            position += 1
+        if position == len(expected):
+            messages.append(f"entry {got:04x} not in the reference")
+            return
+        position += 1
+        if got < MARKER and (got >> 8) == 0b1001:
+            truncating = False
+    if position != len(expected):
+        messages.append(f"{len(expected) - position} reference entries never read")
+    if markers == 0:
+        messages.append("no truncation marker, the high-water mark was never reached")
+    print(f"truncation markers: {markers}, entries read: {len(observed)} of {len(expected)} sent")
+
+
+def check_reset(expected, observed, messages):
+    """A prefix of the reference, lock markers, then a suffix of it."""
+    kept = 0
+    while kept < min(len(expected), len(observed)) and expected[kept] == observed[kept]:
+        kept += 1
+    after = observed[kept:]
+    markers = 0
+    while after and after[0] in (MARKER | LOST, MARKER | ACQUIRED):
+        after = after[1:]
+        markers += 1
+    if after != expected[len(expected) - len(after):]:
+        messages.append("entries after the reset are not a suffix of the reference")
+    if kept + len(after) >= len(expected) or kept == 0 or not after:
+        messages.append("the reset did not fall in mid-traffic")
+    if kept + len(after) < len(expected) // 2:
+        messages.append(f"only {kept + len(after)} of {len(expected)} entries kept")
+    print(f"reset: {kept} entries before, {markers} markers, {len(after)} after, "
+          f"{len(expected) - kept - len(after)} lost, {len(expected)} sent")
+
+
+def check(arguments):
+    with open(arguments.meta) as handle:
+        meta = json.load(handle)
+    halves = [int(line, 16) for line in open(arguments.stimulus)]
+    expected, reference_changes, crc_errors, frames = reference(halves)
+    observed, changes, counters, errors = read_output(arguments.output)
+    messages = []
+    if errors:
+        messages.append(f"{errors} testbench assertion failures")
+    scenario = meta["scenario"]
+
+    if scenario in ("frames", "slip"):
+        check_exact(expected, observed, messages)
+        if counters != (crc_errors, frames):
+            messages.append(f"counters {counters}, expected {(crc_errors, frames)}")
+        if [state for _, state in changes] != [state for _, state in reference_changes]:
+            messages.append(f"lock changes {changes} differ from {reference_changes}")
+        else:
+            # the first lock depends on when the testbench releases reset
+            pairs = list(zip(changes, reference_changes))[1:]
+            offsets = {cycle - index for (cycle, _), (index, _) in pairs}
+            if len(offsets) != 1 or not 0 < offsets.pop() <= PIPELINE_CLOCKS:
+                messages.append(f"lock change latency not constant: {sorted(offsets)}")
+        for slip in meta.get("slips", []):
+            losses = [index for index, state in reference_changes if state == 0 and index > slip]
+            if not losses or losses[0] - slip > DETECTION_WORDS * HALF_WORD_CLOCKS:
+                messages.append(f"slip at half {slip} not seen within {DETECTION_WORDS} words")
+            else:
+                print(f"slip at half {slip}: lock lost {(losses[0] - slip) / 2:.1f} words later")
+        print(f"entries: {len(observed)}, lock changes: {len(changes)}, counters: {counters}")
+    elif scenario == "high_water":
+        check_truncation(expected, observed, messages)
+        if any(state == 0 for _, state in changes):
+            messages.append("lock lost during the high-water test")
+    else:
+        check_reset(expected, observed, messages)
+
+    for message in messages:
+        print("MISMATCH:", message)
+    return 1 if messages else 0
+
+
+def generate(arguments):
+    rng = random.Random(arguments.seed)
+    halves, meta = SCENARIOS[arguments.scenario](rng)
+    if len(halves) % 2:
+        halves.append(halves[-2])
+    meta["scenario"] = arguments.scenario
+    link_clocks = len(halves)
+    plusargs = {
+        "high_water": [f"+stall_from={link_clocks // 8}", f"+stall_until={link_clocks // 2}"],
+        "link_reset": [f"+link_reset_at={2 * link_clocks // 5}"],
+        "core_reset": [f"+core_reset_at={link_clocks // 4}"],
+    }.get(arguments.scenario, [])
+    with open(arguments.plusargs, "w") as handle:
+        handle.write(" ".join(plusargs) + "\n")
+    with open(arguments.stimulus, "w") as handle:
+        handle.writelines(f"{half:02x}\n" for half in halves)
+    with open(arguments.meta, "w") as handle:
+        json.dump(meta, handle)
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("command", choices=["generate", "check"])
+    parser.add_argument("--scenario", choices=sorted(SCENARIOS))
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--stimulus", required=True)
+    parser.add_argument("--meta", required=True)
+    parser.add_argument("--output")
+    parser.add_argument("--plusargs")
+    arguments = parser.parse_args()
+    if arguments.command == "generate":
+        return generate(arguments)
+    if not arguments.output:
+        parser.error("check needs --output")
+    return check(arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
