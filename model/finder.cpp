@@ -362,6 +362,10 @@ void Finder::drop_noise(const Cluster& cluster) {
   fragment_lost_ += cluster.sums.q;
   ++stats.noise_drops;
   stats.noise_charge += cluster.sums.q;
+  if (cluster.sums.qpeak > config_.peak_threshold) {
+    ++stats.peaked_noise_drops;
+    stats.peaked_noise_charge += cluster.sums.q;
+  }
 }
 
 void Finder::end_fragment(uint16_t decoder_flags, std::vector<SumsItem>& out) {

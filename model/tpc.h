@@ -161,6 +161,7 @@ struct FinderStats {
   uint64_t cap_splits = 0, cap_split_charge = 0;
   uint64_t peakless_merges = 0, peakless_merge_charge = 0;
   uint64_t noise_drops = 0, noise_charge = 0;
+  uint64_t peaked_noise_drops = 0, peaked_noise_charge = 0;  // qpeak above the threshold
   uint64_t overflow_candidates = 0, overflow_charge = 0;
   uint64_t fragments = 0;
 

@@ -77,6 +77,7 @@ void print_stats(const FinderStats& s, uint64_t link_words) {
   print_fraction("cap splits", s.cap_splits, s.cap_split_charge, s);
   print_fraction("peakless merges", s.peakless_merges, s.peakless_merge_charge, s);
   print_fraction("noise drops", s.noise_drops, s.noise_charge, s);
+  print_fraction("  above threshold", s.peaked_noise_drops, s.peaked_noise_charge, s);
   print_fraction("overflow", s.overflow_candidates, s.overflow_charge, s);
 }
 
