@@ -653,7 +653,10 @@ Datagram header (bytes, network order):
 The host acknowledges cumulatively with a 16-byte message to the board's
 record port in the same layout, type 0x02, carrying the session number and the
 offset up to which it holds every byte. The host opens a session with type
-0x03 and a session number that differs from the current one. The board then
+0x03 and a session number higher than any it used before, and repeats the
+open until the first datagram of that session arrives. The board accepts an
+open only when its number is higher than the last one it accepted, which a
+transport reset keeps and only power-up clears. The board then
 takes that number, restarts its stream offset at 0 at the current
 acknowledge pointer, sets the send pointer to it and starts sending. It
 sends no records after a reset until a session is opened.
@@ -779,6 +782,65 @@ A command message is a start bit, an 8-bit command (0x01 front-end reset,
 A front-end sends the fragment of event N only after it has received trigger
 N.
 
+
+Protocol models
+---------------
+
+The event builder's close, exclude and rejoin rules and the record
+transport's pointer, session and resend rules are model-checked in Murphi
+(``models/``, run by ``make model`` with Debian's rumur). Each model runs at
+the smallest size where requests collide and finishes in well under five
+minutes. ``models/mutants.txt`` seeds one fault per property, and the run
+fails unless each is caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - Properties
+   * - event_builder.m
+     - 2 links, 4 events, front-end queues of 4, one cable drop,
+       exclusion after 2 timeouts
+     - a booked fragment carries its event's number, a closed event waits
+       for no link, an excluded link is pending in no event, every event
+       can still close
+   * - record_transport.m
+     - 4 records of one-record events, ring of 2, window of 2, 2 messages in
+       flight each way with loss, one duplicate and any order, one reset,
+       3 session numbers
+     - pointers stay ordered and never overwrite unacknowledged data, an
+       accepted event always finds ring space, no record lost, reordered or
+       delivered twice within a session, nothing acknowledged that the host
+       does not hold, all records can still be acknowledged
+
+What the models found and what was decided:
+
+* Booking a fragment by the builder's own count books a late fragment into
+  the next event. The trace is two triggers, a timeout of event 0 on link 1,
+  then link 1's fragment of event 0, which lands in event 1. The builder
+  therefore compares the front-end's number on every fragment and advances
+  a link's expected number past a timed-out event.
+* A session number that the host reuses lets old datagrams of that number be
+  delivered twice. The host never reuses a number.
+* A delayed or duplicated open that reaches the board after a transport reset
+  reopened the old session at offset 0, so a record arrived at an offset the
+  host had already seen. The board keeps the last session number it accepted
+  through a transport reset (only power-up clears it) and accepts an open
+  only with a higher number.
+* When an open is lost while an older one is accepted, the board sends in the
+  old session and the host waits in the new one. The host repeats its open
+  until the first datagram of its session arrives.
+* The busy rule with ``n + 1`` reserved events admits no event that can find
+  the ring full, and with ``n`` it does (seeded fault).
+
+What the models leave out: records, blocks and summaries are reduced to
+event numbers and record ids, the exclusion and the rejoin are atomic (their
+10 us bound is a testbench check), the resend timer may fire at any time
+while data is outstanding (so the rule that a non-advancing acknowledge does
+not restart it is checked only in the testbench), the window and ring are
+two records, k is zero, and a power-up with messages still in flight is not
+modelled.
 
 Design notes
 ------------

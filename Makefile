@@ -1,0 +1,66 @@
+# Build, test and full-size runs of the readout FPGA.
+
+BUILD ?= build
+export TMPDIR ?= /tmp
+VARIANTS := physics calibration
+VARIANT_physics := 0
+VARIANT_calibration := 1
+SEED ?= 1
+SEEDS ?= 1 2 3 4
+CELLS_BB := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
+
+RTL := rtl/common/tpc_pkg.sv $(filter-out rtl/common/tpc_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
+LPF := constraints/tpc_top.lpf
+
+.PHONY: test lint refmodel model-tests unit-tests top-tests synth pack pnr release model clean
+
+# CI
+test: lint refmodel model-tests unit-tests top-tests pack
+	@echo "make test: all steps passed"
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
+	  -GVARIANT=0 --top-module tpc_top $(CELLS_BB) $(RTL)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
+	  -GVARIANT=1 --top-module tpc_top $(CELLS_BB) $(RTL)
+
+refmodel:
+	$(MAKE) -C model
+
+model-tests: refmodel
+	python3 model/tests/run_tests.py
+
+unit-tests: refmodel
+	tb/run_units.sh
+
+top-tests: refmodel
+	tb/top/run_ci.sh
+
+# SYNTHESIS AND PACKING
+synth: $(foreach v,$(VARIANTS),$(BUILD)/synth/$(v)/tpc_top.json)
+
+$(BUILD)/synth/%/tpc_top.json: $(RTL) flow/synth.sh
+	flow/synth.sh $(VARIANT_$*) $(BUILD)/synth/$* $(RTL)
+
+pack: $(foreach v,$(VARIANTS),$(BUILD)/synth/$(v)/pack.ok)
+
+$(BUILD)/synth/%/pack.ok: $(BUILD)/synth/%/tpc_top.json $(LPF)
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf $(LPF) --pack-only \
+	  --log $(BUILD)/synth/$*/pack.log --quiet
+	touch $@
+
+# FULL-SIZE RUNS (outside CI)
+pnr: $(foreach v,$(VARIANTS),pnr-$(v))
+
+pnr-%: $(BUILD)/synth/%/tpc_top.json $(LPF)
+	flow/pnr.sh $* $(BUILD)/pnr/$* "$(SEEDS)" $< $(LPF)
+
+release: test pnr
+	flow/release.sh $(BUILD)
+
+# PROTOCOL MODELS (Murphi, outside CI)
+model:
+	models/run.sh $(BUILD)/murphi
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+"""Condense nextpnr reports of one image into a short Markdown excerpt."""
+import argparse
+import json
+import pathlib
+import re
+import subprocess
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--image", required=True)
+parser.add_argument("--seeds", required=True)
+parser.add_argument("--dir", required=True)
+args = parser.parse_args()
+
+folder = pathlib.Path(args.dir)
+seeds = args.seeds.split()
+lines = [f"# {args.image}: place and route excerpt", ""]
+failed = False
+
+# UTILIZATION (committed seed)
+first = seeds[0]
+report_path = folder / f"report_{first}.json"
+if not report_path.exists():
+    sys.exit(f"summarize: {report_path} missing")
+report = json.loads(report_path.read_text())
+lines += ["| Resource | Used | Available | Share |", "|---|---|---|---|"]
+for bel in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B",
+            "EHXPLLL", "IOLOGIC", "TRELLIS_IO", "DCCA"):
+    if bel in report.get("utilization", {}):
+        used = report["utilization"][bel]["used"]
+        available = report["utilization"][bel]["available"]
+        lines.append(f"| {bel} | {used} | {available} | {100 * used / available:.0f}% |")
+lines.append("")
+
+# FMAX PER CLOCK AND SEED
+lines += ["| Clock | Target MHz | " + " | ".join(f"seed {s}" for s in seeds) + " |",
+          "|---|---|" + "---|" * len(seeds)]
+table = {}
+for seed in seeds:
+    path = folder / f"report_{seed}.json"
+    if not path.exists():
+        failed = True
+        continue
+    for clock, figures in json.loads(path.read_text()).get("fmax", {}).items():
+        table.setdefault(clock, {"target": figures["constraint"]})[seed] = figures["achieved"]
+for clock in sorted(table):
+    target = table[clock]["target"]
+    cells = []
+    for seed in seeds:
+        achieved = table[clock].get(seed)
+        if achieved is None:
+            cells.append("no report")
+            failed = True
+        else:
+            cells.append(f"{achieved:.1f}" + ("" if achieved >= target else " FAIL"))
+            failed |= achieved < target
+    lines.append(f"| {clock} | {target:.1f} | " + " | ".join(cells) + " |")
+lines.append("")
+
+# HOLD AND ERRORS FROM THE LOGS
+for seed in seeds:
+    log = folder / f"pnr_{seed}.log"
+    if not log.exists():
+        lines.append(f"- seed {seed}: no log")
+        failed = True
+        continue
+    text = log.read_text(errors="replace")
+    hold = [l for l in text.splitlines() if re.search(r"hold", l, re.I)]
+    errors = [l for l in text.splitlines() if l.startswith("ERROR")]
+    lines.append(f"- seed {seed}: {len(errors)} error lines, hold lines: "
+                 + ("; ".join(h.strip() for h in hold[-3:]) if hold else "none reported"))
+lines.append("")
+
+# PLACEMENT PICTURE
+svg = folder / "placed.svg"
+if svg.exists():
+    png = folder / f"placement_{args.image}.png"
+    subprocess.run(["convert", "-density", "40", str(svg), "-resize", "800x800", str(png)], check=False)
+    if png.exists():
+        lines.append(f"Placement picture: placement_{args.image}.png (seed {first})")
+
+(folder / "summary.md").write_text("\n".join(lines) + "\n")
+print("\n".join(lines))
+sys.exit(1 if failed else 0)

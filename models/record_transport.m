@@ -1,0 +1,249 @@
+-- Record transport: ring pointers, sessions and go-back-N over a lossy channel.
+
+const
+  EVENT_SIZE: 1;        -- records per event, the largest event S
+  EVENTS: 4;
+  RECORDS: 4;           -- EVENTS * EVENT_SIZE
+  RESERVE: 0;           -- k, triggers within the busy latency (none here)
+  RING: 2;              -- ring slots
+  WINDOW: 2;            -- records outstanding at most
+  CHANNEL: 2;           -- messages in flight each way
+  SESSIONS: 3;          -- session numbers the host may open
+  RESETS: 1;
+  DUPLICATES: 1;
+
+type
+  id_t: 0..RECORDS;
+  offset_t: 0..RECORDS;
+  session_t: 0..SESSIONS;   -- 0 is none
+  kind_t: enum { EMPTY, DATA, ACK, OPEN };
+  message_t: record
+    kind: kind_t;
+    session: session_t;
+    offset: offset_t;
+    data: id_t;
+  end;
+
+var
+  -- trigger and busy
+  triggered: 0..EVENTS;
+  to_write: 0..RECORDS;           -- records of accepted events not yet written
+  -- board
+  written: id_t;                  -- write pointer, as a record id
+  sent: id_t;                     -- send pointer
+  acked: id_t;                    -- acknowledge pointer
+  base: id_t;                     -- record id at stream offset 0
+  ring: array [0..RING-1] of id_t;
+  board_open: boolean;
+  board_session: session_t;      -- last session opened, kept through resets
+  resets: 0..RESETS;
+  -- host
+  host_session: session_t;
+  host_open: boolean;
+  expected: offset_t;
+  next_id: id_t;
+  started: boolean;
+  delivered: array [0..RECORDS-1] of 0..2;
+  -- channels
+  to_host: array [0..CHANNEL-1] of message_t;
+  to_board: array [0..CHANNEL-1] of message_t;
+  duplicates: 0..DUPLICATES;
+
+procedure empty(var m: message_t);
+begin
+  m.kind := EMPTY;
+  m.session := 0;
+  m.offset := 0;
+  m.data := 0;
+end;
+
+function free_slot(c: array [0..CHANNEL-1] of message_t): boolean;
+begin
+  return exists i: 0..CHANNEL-1 do c[i].kind = EMPTY endexists;
+end;
+
+procedure send(var c: array [0..CHANNEL-1] of message_t; kind: kind_t; session: session_t;
+              offset: offset_t; data: id_t);
+var done: boolean;
+begin
+  done := false;
+  for i: 0..CHANNEL-1 do
+    if !done & c[i].kind = EMPTY then
+      c[i].kind := kind;
+      c[i].session := session;
+      c[i].offset := offset;
+      c[i].data := data;
+      done := true;
+    endif;
+  endfor;
+end;
+
+-- BOARD
+rule "trigger accepted while busy is low"
+  triggered < EVENTS
+  & RING - (written - acked) >= ((to_write + EVENT_SIZE - 1) / EVENT_SIZE + 1 + RESERVE) * EVENT_SIZE
+==>
+  triggered := triggered + 1;
+  to_write := to_write + EVENT_SIZE;
+endrule;
+
+-- The links cannot wait, so a record of an accepted event must find space.
+rule "record of an accepted event written"
+  to_write > 0
+==>
+  assert written - acked < RING "ring full under an accepted event";
+  ring[written % RING] := written;
+  written := written + 1;
+  to_write := to_write - 1;
+endrule;
+
+rule "send a datagram"
+  board_open & sent < written & sent - acked < WINDOW & free_slot(to_host)
+==>
+  assert ring[sent % RING] = sent "unacknowledged record overwritten";
+  send(to_host, DATA, board_session, sent - base, ring[sent % RING]);
+  sent := sent + 1;
+endrule;
+
+rule "resend timeout, go back to the acknowledge pointer"
+  board_open & acked < sent
+==>
+  sent := acked;
+endrule;
+
+-- Only while the host still has a session number left, so the bounded run
+-- can always recover.
+rule "board reset"
+  resets < RESETS & host_session < SESSIONS
+==>
+  resets := resets + 1;
+  board_open := false;
+  written := written + to_write;
+  to_write := 0;
+  acked := written;
+  sent := written;
+  base := written;
+endrule;
+
+ruleset i: 0..CHANNEL-1 do
+  rule "board takes a message"
+    to_board[i].kind != EMPTY
+  ==>
+    switch to_board[i].kind
+    case ACK:
+      if board_open & to_board[i].session = board_session
+         & to_board[i].offset + base > acked & to_board[i].offset + base <= sent then
+        acked := to_board[i].offset + base;
+      endif;
+    case OPEN:
+      if to_board[i].session > board_session then
+        board_open := true;
+        board_session := to_board[i].session;
+        base := acked;
+        sent := acked;
+      endif;
+    else
+      error "unexpected message at the board";
+    endswitch;
+    empty(to_board[i]);
+  endrule;
+
+  -- HOST
+  rule "host takes a datagram"
+    to_host[i].kind != EMPTY
+  ==>
+    assert to_host[i].kind = DATA "unexpected message at the host";
+    if host_open & to_host[i].session = host_session then
+      if to_host[i].offset = expected then
+        if started then
+          assert to_host[i].data = next_id "record lost or out of order";
+        endif;
+        started := true;
+        next_id := to_host[i].data + 1;
+        delivered[to_host[i].data] := delivered[to_host[i].data] + 1;
+        expected := expected + 1;
+      endif;
+      if free_slot(to_board) then
+        send(to_board, ACK, host_session, expected, 0);
+      endif;
+    endif;
+    empty(to_host[i]);
+  endrule;
+
+  -- CHANNELS
+  rule "datagram lost"
+    to_host[i].kind != EMPTY
+  ==>
+    empty(to_host[i]);
+  endrule;
+
+  rule "acknowledge lost"
+    to_board[i].kind != EMPTY
+  ==>
+    empty(to_board[i]);
+  endrule;
+
+  rule "datagram duplicated"
+    to_host[i].kind != EMPTY & duplicates < DUPLICATES & free_slot(to_host)
+  ==>
+    duplicates := duplicates + 1;
+    send(to_host, to_host[i].kind, to_host[i].session, to_host[i].offset, to_host[i].data);
+  endrule;
+
+  rule "acknowledge duplicated"
+    to_board[i].kind != EMPTY & duplicates < DUPLICATES & free_slot(to_board)
+  ==>
+    duplicates := duplicates + 1;
+    send(to_board, to_board[i].kind, to_board[i].session, to_board[i].offset, 0);
+  endrule;
+endruleset;
+
+rule "host repeats its acknowledge"
+  host_open & free_slot(to_board)
+==>
+  send(to_board, ACK, host_session, expected, 0);
+endrule;
+
+-- The host opens a new session only when it has seen the board stop, which it
+-- learns from the board's registers, and never reuses a number. A session
+-- re-opened without a reset would resend unacknowledged records by design.
+rule "host opens a session"
+  !board_open & host_session < SESSIONS & free_slot(to_board)
+==>
+  host_session := host_session + 1;
+  host_open := true;
+  expected := 0;
+  started := false;
+  send(to_board, OPEN, host_session, 0, 0);
+endrule;
+
+rule "host repeats its open until data of its session arrives"
+  host_open & !started & free_slot(to_board)
+==>
+  send(to_board, OPEN, host_session, 0, 0);
+endrule;
+
+startstate
+begin
+  triggered := 0; to_write := 0;
+  written := 0; sent := 0; acked := 0; base := 0;
+  for i: 0..RING-1 do ring[i] := 0; endfor;
+  board_open := false; board_session := 0; resets := 0;
+  host_session := 0; host_open := false; expected := 0; next_id := 0; started := false;
+  for r: 0..RECORDS-1 do delivered[r] := 0; endfor;
+  for i: 0..CHANNEL-1 do empty(to_host[i]); empty(to_board[i]); endfor;
+  duplicates := 0;
+endstartstate;
+
+-- PROPERTIES
+invariant "pointers in order"
+  acked <= sent & sent <= written & written - acked <= RING;
+
+invariant "no record delivered twice"
+  forall r: 0..RECORDS-1 do delivered[r] <= 1 endforall;
+
+invariant "no record acknowledged that the host does not hold"
+  board_open & host_open & board_session = host_session -> acked <= base + expected;
+
+liveness "all records can be acknowledged"
+  written = RECORDS & acked = written;
