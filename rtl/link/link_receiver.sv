@@ -171,6 +171,7 @@ module link_receiver
           pending_dropped <= 1'b0;
         end else if (in_frame && is_eof) begin
           pending_dropped <= 1'b1;
+          frames <= frames + 1'b1;
           crc_errors <= crc_errors + 16'(crc_errors != 16'hFFFF);
         end
 
@@ -186,10 +187,10 @@ module link_receiver
           end
         end else if (is_eof) begin
           in_frame <= 1'b0;
+          frames <= frames + 1'b1;
           if (crc == word[7:0]) begin
             write_commit <= 1'b1;
             crc_failures <= '0;
-            frames <= frames + 1'b1;
           end else begin
             write_rewind <= 1'b1;
             pending_dropped <= 1'b1;

@@ -4,7 +4,6 @@
 module link_receiver_tb;
 
   // SETTINGS
-  string stimulus_file;
   string output_file;
   int    stall_from = -1;          // core cycles
   int    stall_until = -1;
@@ -15,38 +14,25 @@ module link_receiver_tb;
   int    core_reset_length = 20;
   int    seed = 1;
 
-  // CLOCKS
-  // Both clocks wander by a few hundred ppm in independent random walks.
-  logic link_clk = 1'b0;
-  logic core_clk = 1'b0;
-  int   link_half_period = 4167;
-  int   core_half_period = 6667;
+  // CLOCKS AND SOURCE
+  logic link_clk;
+  logic core_clk;
+  int   link_cycle;
+  int   stimulus_length;
+  logic [2:0] pair_rise;
+  logic [2:0] pair_fall;
 
-  initial begin
-    forever begin
-      #(link_half_period) link_clk = ~link_clk;
-      if (link_clk && $urandom_range(15) == 0)
-        link_half_period = link_half_period + ($urandom_range(1) ? 1 : -1);
-      if (link_half_period > 4170) link_half_period = 4170;
-      if (link_half_period < 4163) link_half_period = 4163;
-    end
-  end
+  drifting_clock #(.HALF_PERIOD(4167), .SPREAD(4)) link_clock (.clk(link_clk));
+  drifting_clock #(.HALF_PERIOD(6667), .SPREAD(5)) core_clock (.clk(core_clk));
 
-  initial begin
-    forever begin
-      #(core_half_period) core_clk = ~core_clk;
-      if (core_clk && $urandom_range(15) == 0)
-        core_half_period = core_half_period + ($urandom_range(1) ? 1 : -1);
-      if (core_half_period > 6672) core_half_period = 6672;
-      if (core_half_period < 6661) core_half_period = 6661;
-    end
-  end
+  half_source source (
+    .clk(link_clk), .enable(1'b1), .pair_rise, .pair_fall,
+    .cycle(link_cycle), .length(stimulus_length)
+  );
 
   // DUT
   logic        link_rst_n = 1'b0;
   logic        core_rst_n = 1'b0;
-  logic [2:0]  pair_rise = '0;
-  logic [2:0]  pair_fall = '0;
   logic        fifo_valid;
   logic        fifo_ready = 1'b0;
   logic [15:0] fifo_data;
@@ -57,17 +43,11 @@ module link_receiver_tb;
 
   link_receiver dut (.*);
 
-  // STIMULUS
-  logic [5:0] halves [$];
-  int         link_cycle = 0;
-  int         core_cycle = 0;
-  int         out;
-  int         errors = 0;
+  int core_cycle = 0;
+  int out;
+  int errors = 0;
 
   initial begin
-    int fd;
-    int value;
-    if (!$value$plusargs("stimulus=%s", stimulus_file)) $fatal(1, "no +stimulus");
     if (!$value$plusargs("output=%s", output_file)) $fatal(1, "no +output");
     void'($value$plusargs("stall_from=%d", stall_from));
     void'($value$plusargs("stall_until=%d", stall_until));
@@ -78,23 +58,12 @@ module link_receiver_tb;
     void'($value$plusargs("core_reset_length=%d", core_reset_length));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    fd = $fopen(stimulus_file, "r");
-    if (fd == 0) $fatal(1, "cannot open %s", stimulus_file);
-    while ($fscanf(fd, "%h", value) == 1) halves.push_back(6'(value));
-    $fclose(fd);
     out = $fopen(output_file, "w");
     if (out == 0) $fatal(1, "cannot open %s", output_file);
   end
 
-  // Link side: one half per clock, the rising-edge bit of each pair first
+  // Link resets, with the source running through them
   always @(posedge link_clk) begin
-    logic [5:0] half;
-    // past the end the last two halves repeat, which the stimulus leaves as idle
-    if (link_cycle < halves.size()) half = halves[link_cycle];
-    else half = halves[halves.size() - 2 + ((link_cycle - halves.size()) % 2)];
-    pair_rise <= {half[1], half[3], half[5]};
-    pair_fall <= {half[0], half[2], half[4]};
-    link_cycle <= link_cycle + 1;
     if (link_cycle == 8) link_rst_n <= 1'b1;
     if (link_cycle == link_reset_at) link_rst_n <= 1'b0;
     if (link_cycle == link_reset_at + link_reset_length) link_rst_n <= 1'b1;
@@ -130,6 +99,16 @@ module link_receiver_tb;
     end
   end
 
+  int fill_peak = 0;
+
+  always @(posedge link_clk) begin
+    if (int'(dut.write_fill) > fill_peak) fill_peak = int'(dut.write_fill);
+    if (dut.write_fill > 11'd1024) begin
+      $display("ERROR: FIFO fill %0d", dut.write_fill);
+      errors++;
+    end
+  end
+
   logic locked_last = 1'b0;
   logic toggle_last = 1'b0;
   int   toggle_cycle = -1;
@@ -156,9 +135,10 @@ module link_receiver_tb;
 
   // END
   initial begin
-    wait (halves.size() > 0);
-    wait (link_cycle >= halves.size() + 2000 && core_cycle > stall_until + 2000);
+    wait (stimulus_length > 0);
+    wait (link_cycle >= stimulus_length + 2000 && core_cycle > stall_until + 2000);
     $fwrite(out, "C %0d %0d\n", crc_errors, frames);
+    $fwrite(out, "F %0d\n", fill_peak);
     $fwrite(out, "E %0d\n", errors);
     $fclose(out);
     $finish;

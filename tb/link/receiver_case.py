@@ -184,9 +184,9 @@ def reference(halves):
                 lose(index)
         elif word >> 8 == 0b0010:
             in_frame = False
+            frames += 1
             if crc8(crc_words) == word & 0xFF:
                 entries += pending
-                frames += 1
                 failures = 0
             else:
                 crc_errors += 1
@@ -215,6 +215,8 @@ def read_output(path):
                 changes.append((int(fields[1]), int(fields[2])))
             elif fields[0] == "C":
                 counters = (int(fields[1]), int(fields[2]))
+            elif fields[0] == "F":
+                print(f"peak FIFO fill: {fields[1]} entries")
             elif fields[0] == "E":
                 errors = int(fields[1])
             else:

@@ -27,7 +27,7 @@ fi
 if [[ " $steps " == *" receiver "* ]]; then
   verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module link_receiver_tb \
     -Mdir "$out/receiver_obj" -o link_receiver_tb \
-    $common rtl/link/link_receiver.sv tb/link/link_receiver_tb.sv > "$out/receiver_build.log" 2>&1 \
+    $common rtl/link/link_receiver.sv tb/link/link_source.sv tb/link/link_receiver_tb.sv > "$out/receiver_build.log" 2>&1 \
     || { cat "$out/receiver_build.log"; exit 1; }
 
   run_receiver() {

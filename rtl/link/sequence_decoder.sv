@@ -1,0 +1,346 @@
+// Sequence decoder: link words to corrected samples and pad, event items.
+module sequence_decoder
+  import tpc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        flush,
+
+  input  logic        fifo_valid,
+  output logic        fifo_ready,
+  input  logic [15:0] fifo_data,
+
+  output logic        item_valid,
+  input  logic        item_ready,
+  output logic [2:0]  item_kind,
+  output logic [26:0] item_data,
+
+  input  logic        table_write,
+  input  logic [8:0]  table_address,
+  input  logic [35:0] table_write_data,
+  output logic [35:0] table_read_data,
+
+  output logic [15:0] format_errors
+);
+
+  // Every stage moves together and holds while the output is stalled.
+  logic advance;
+  assign advance = !item_valid || item_ready;
+
+  // TABLE
+  // One read port serves both the register window and the pad lookups. The
+  // register side takes it whenever its address changes or after a write, so
+  // table_read_data always follows table_address one cycle later. A pad
+  // header waits in the FIFO for that cycle.
+  logic        register_read;
+  logic        register_stale;
+  logic [8:0]  shown_address;
+  logic        register_read_last;
+  logic [35:0] read_hold;
+  logic        lookup;
+  logic        lookup_last;
+  logic [35:0] entry_hold;
+  logic [35:0] table_entry;
+  logic [35:0] ram_data;
+  logic        head_is_pad;
+
+  assign register_read = rst_n && (register_stale || table_address != shown_address);
+  assign head_is_pad = fifo_data[15:14] == ENTRY_DATA && fifo_data[11:9] == 3'b101;
+  assign fifo_ready = rst_n && advance && !(head_is_pad && register_read);
+  assign lookup = fifo_valid && fifo_ready && head_is_pad;
+
+  ram_sdp #(.WIDTH(36), .DEPTH(512)) table_ram (
+    .wclk(clk), .wen(table_write && rst_n), .waddr(table_address), .wdata(table_write_data),
+    .rclk(clk), .ren(lookup || register_read),
+    .raddr(lookup ? fifo_data[8:0] : table_address), .rdata(ram_data)
+  );
+
+  assign table_read_data = register_read_last ? ram_data : read_hold;
+  assign table_entry = lookup_last ? ram_data : entry_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      register_stale <= 1'b1;
+      shown_address <= '0;
+      register_read_last <= 1'b0;
+      read_hold <= '0;
+      lookup_last <= 1'b0;
+      entry_hold <= '0;
+    end else begin
+      register_stale <= table_write;
+      if (register_read) shown_address <= table_address;
+      register_read_last <= register_read && !lookup;
+      read_hold <= table_read_data;
+      lookup_last <= lookup;
+      entry_hold <= table_entry;
+    end
+  end
+
+  // INPUT STAGES
+  logic        fetched_valid;
+  logic [15:0] fetched_entry;
+  logic        parse_valid;
+  logic [15:0] parse_entry;
+  logic [35:0] parse_table;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetched_valid <= 1'b0;
+      fetched_entry <= '0;
+      parse_valid <= 1'b0;
+      parse_entry <= '0;
+      parse_table <= '0;
+    end else if (advance) begin
+      fetched_valid <= fifo_valid && fifo_ready;
+      fetched_entry <= fifo_data;
+      parse_valid <= fetched_valid;
+      parse_entry <= fetched_entry;
+      parse_table <= table_entry;
+    end
+  end
+
+  // ENTRY CLASSES
+  logic [11:0] word;
+  logic        is_marker;
+  logic        is_word;
+  logic        is_sample;
+  logic        is_sequence;
+  logic        is_header;
+  logic        is_trailer;
+  logic        is_pad;
+
+  assign word = parse_entry[11:0];
+  assign is_marker = parse_valid && parse_entry[15:14] == ENTRY_MARKER;
+  assign is_word = parse_valid && parse_entry[15:14] == ENTRY_DATA;
+  assign is_sample = is_word && word[11:10] == 2'b01;
+  assign is_sequence = is_word && word[11:10] == 2'b11;
+  assign is_header = is_word && word[11:8] == 4'b1000;
+  assign is_trailer = is_word && word[11:8] == 4'b1001;
+  assign is_pad = is_word && word[11:9] == 3'b101;
+
+  // FRAGMENT STATE
+  logic        flushing;
+  logic        fragment_open;
+  logic [1:0]  header_words;
+  logic [15:0] event_high;
+  logic        stray;
+  logic        resync;
+  logic        pad_open;
+  logic        sequence_open;
+  logic        has_last_pad;
+  logic [13:0] last_pad;
+  logic [10:0] next_time;
+  logic [9:0]  pedestal;
+  logic [11:0] gain;
+  logic [15:0] fragment_flags;
+
+  logic        flush_now;
+  logic        close_for_flush;
+  logic [15:0] trailer_flags;
+  assign flush_now = flush || flushing;
+  assign close_for_flush = flush_now && fragment_open;
+
+  always_comb begin
+    trailer_flags = fragment_flags;
+    if (word[7:0] != 8'd0) trailer_flags[FLAG_FRONT_END] = 1'b1;
+  end
+
+  // CORRECTION STAGE REGISTERS
+  logic        correct_valid;
+  logic [2:0]  correct_kind;
+  logic [26:0] correct_data;
+  logic [10:0] difference;     // signed
+  logic [11:0] correct_gain;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flushing <= 1'b0;
+      fragment_open <= 1'b0;
+      header_words <= '0;
+      event_high <= '0;
+      stray <= 1'b0;
+      resync <= 1'b0;
+      pad_open <= 1'b0;
+      sequence_open <= 1'b0;
+      has_last_pad <= 1'b0;
+      last_pad <= '0;
+      next_time <= '0;
+      pedestal <= '0;
+      gain <= '0;
+      fragment_flags <= '0;
+      format_errors <= '0;
+      correct_valid <= 1'b0;
+      correct_kind <= '0;
+      correct_data <= '0;
+      difference <= '0;
+      correct_gain <= '0;
+    end else begin
+      if (flush) flushing <= 1'b1;
+
+      if (advance) begin
+        correct_valid <= 1'b0;
+        correct_kind <= ITEM_EVENT_END;
+        correct_data <= 27'(fragment_flags | 16'(1 << FLAG_LOST));
+
+        // Flush closes the open fragment
+        if (close_for_flush) begin
+          correct_valid <= 1'b1;
+          fragment_open <= 1'b0;
+        end
+
+        // Event header
+        if (is_header && !flush) begin
+          flushing <= 1'b0;
+          stray <= 1'b0;
+          case (header_words)
+            2'd0: begin
+              event_high[15:8] <= word[7:0];
+              header_words <= 2'd1;
+              if (fragment_open && !close_for_flush) begin
+                correct_valid <= 1'b1;
+                correct_data <= 27'(fragment_flags | 16'(1 << FLAG_FORMAT));
+                fragment_open <= 1'b0;
+                format_errors <= format_errors + 16'(format_errors != 16'hFFFF);
+              end
+            end
+            2'd1: begin
+              event_high[7:0] <= word[7:0];
+              header_words <= 2'd2;
+            end
+            default: begin
+              header_words <= 2'd0;
+              correct_valid <= 1'b1;
+              correct_kind <= ITEM_EVENT_START;
+              correct_data <= 27'({event_high, word[7:0]});
+              fragment_open <= 1'b1;
+              fragment_flags <= '0;
+              resync <= 1'b0;
+              pad_open <= 1'b0;
+              sequence_open <= 1'b0;
+              has_last_pad <= 1'b0;
+            end
+          endcase
+
+        end else if (flush_now) begin
+          if (is_header) header_words <= '0;
+
+        // Broken event header
+        end else if (header_words != 2'd0 && parse_valid) begin
+          header_words <= '0;
+          if (!is_marker) begin
+            stray <= 1'b1;
+            format_errors <= format_errors + 16'(format_errors != 16'hFFFF);
+          end
+
+        // Markers inside a fragment
+        end else if (is_marker) begin
+          if (fragment_open) begin
+            resync <= 1'b1;
+            case (parse_entry[13:0])
+              {2'b00, MARKER_FRAME_DROPPED}: fragment_flags[FLAG_CRC] <= 1'b1;
+              {2'b00, MARKER_TRUNCATED}: fragment_flags[FLAG_HIGH_WATER] <= 1'b1;
+              default: fragment_flags[FLAG_LOCK_LOST] <= 1'b1;
+            endcase
+          end
+
+        // Words outside a fragment
+        end else if (parse_valid && !fragment_open) begin
+          if (!stray) format_errors <= format_errors + 16'(format_errors != 16'hFFFF);
+          stray <= 1'b1;
+
+        // Event trailer
+        end else if (is_trailer) begin
+          correct_valid <= 1'b1;
+          correct_data <= 27'(trailer_flags);
+          fragment_open <= 1'b0;
+
+        // Pad header
+        end else if (is_pad) begin
+          if (has_last_pad && parse_table[13:0] <= last_pad) begin
+            resync <= 1'b1;
+            if (!resync) begin
+              fragment_flags[FLAG_FORMAT] <= 1'b1;
+              format_errors <= format_errors + 16'(format_errors != 16'hFFFF);
+            end
+          end else begin
+            correct_valid <= 1'b1;
+            correct_kind <= ITEM_PAD;
+            correct_data <= 27'({parse_table[13:0], word[8:0]});
+            resync <= 1'b0;
+            pad_open <= 1'b1;
+            sequence_open <= 1'b0;
+            next_time <= '0;
+            has_last_pad <= 1'b1;
+            last_pad <= parse_table[13:0];
+            pedestal <= parse_table[35:26];
+            gain <= parse_table[25:14];
+          end
+
+        // Sequences and samples
+        end else if (parse_valid && !resync) begin
+          if (is_sequence && pad_open && {1'b0, word[9:0]} >= next_time) begin
+            sequence_open <= 1'b1;
+            next_time <= {1'b0, word[9:0]};
+          end else if (is_sample && sequence_open && !next_time[10]) begin
+            correct_valid <= 1'b1;
+            correct_kind <= ITEM_SAMPLE;
+            correct_data <= 27'({next_time[9:0], 10'd0, word[9:0] == 10'd1023, 6'd0});
+            difference <= {1'b0, word[9:0]} - {1'b0, pedestal};
+            correct_gain <= gain;
+            next_time <= next_time + 1'b1;
+          end else begin
+            resync <= 1'b1;
+            fragment_flags[FLAG_FORMAT] <= 1'b1;
+            format_errors <= format_errors + 16'(format_errors != 16'hFFFF);
+          end
+        end
+      end
+    end
+  end
+
+  // GAIN
+  logic        product_valid;
+  logic [2:0]  product_kind;
+  logic [26:0] product_data;
+  logic        product_positive;
+  logic [11:0] charge_full;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_kind <= '0;
+      product_data <= '0;
+      product_positive <= 1'b0;
+      charge_full <= '0;
+    end else if (advance) begin
+      product_valid <= correct_valid;
+      product_kind <= correct_kind;
+      product_data <= correct_data;
+      product_positive <= !difference[10] && difference != '0;
+      charge_full <= 12'((22'(difference[9:0]) * 22'(correct_gain)) >> 10);
+    end
+  end
+
+  // OUTPUT
+  // A sample whose corrected charge is zero or negative is dropped here,
+  // which leaves a bubble and ends the run for the finder.
+  logic [9:0]  charge;
+  logic        sample_kept;
+
+  assign charge = charge_full > 12'd1023 ? 10'd1023 : charge_full[9:0];
+  assign sample_kept = product_positive && charge != 10'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      item_valid <= 1'b0;
+      item_kind <= '0;
+      item_data <= '0;
+    end else if (advance) begin
+      item_valid <= product_valid && (product_kind != ITEM_SAMPLE || sample_kept);
+      item_kind <= product_kind;
+      item_data <= product_kind == ITEM_SAMPLE ? {product_data[26:17], charge, product_data[6:0]}
+                                               : product_data;
+    end
+  end
+
+endmodule
