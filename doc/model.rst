@@ -174,9 +174,9 @@ Numbers are decimal unless stated. Hex fields are lower case and zero-padded
        format_errors, clusters_out, clusters_dropped, noise_clusters, records
        and records_over_limit
 
-The histogram accumulates over the whole case. Counters that have a register
-(frames, crc_errors, format_errors, clusters_out, clusters_dropped,
-noise_clusters) are given modulo their register width.
+The histogram accumulates over the whole case. Counters are printed in full.
+The committed cases stay far below the register widths, so whether a
+register wraps or saturates is not modelled.
 
 Decisions
 ---------

@@ -178,20 +178,19 @@ int run(const std::string& case_dir, const std::string& out_dir, bool stats) {
     total.add(finder.stats);
   }
 
-  // counters, wrapped to their register widths
+  // counters
   {
     Output out(out_dir + "/counters.txt");
     for (int link = 0; link < config.links; ++link) {
       const LinkCounters& c = counters[link];
-      std::fprintf(out.get(), "frames %d %llu\n", link, (unsigned long long)(c.receiver.frames & 0xFFFFFFFF));
-      std::fprintf(out.get(), "crc_errors %d %llu\n", link, (unsigned long long)(c.receiver.crc_errors & 0xFFFF));
-      std::fprintf(out.get(), "lock_losses %d %llu\n", link, (unsigned long long)c.receiver.lock_losses);
-      std::fprintf(out.get(), "format_errors %d %llu\n", link, (unsigned long long)(c.format_errors & 0xFFFF));
-      std::fprintf(out.get(), "clusters_out %d %llu\n", link, (unsigned long long)(c.clusters_out & 0xFFFFFFFF));
-      std::fprintf(out.get(), "clusters_dropped %d %llu\n", link, (unsigned long long)c.clusters_dropped);
-      std::fprintf(out.get(), "noise_clusters %d %llu\n", link, (unsigned long long)(c.noise_clusters & 0xFFFFFFFF));
-      std::fprintf(out.get(), "records %d %llu\n", link, (unsigned long long)c.records);
-      std::fprintf(out.get(), "records_over_limit %d %llu\n", link, (unsigned long long)c.records_over_limit);
+      const std::pair<const char*, uint64_t> values[] = {
+          {"frames", c.receiver.frames},         {"crc_errors", c.receiver.crc_errors},
+          {"lock_losses", c.receiver.lock_losses}, {"format_errors", c.format_errors},
+          {"clusters_out", c.clusters_out},      {"clusters_dropped", c.clusters_dropped},
+          {"noise_clusters", c.noise_clusters},  {"records", c.records},
+          {"records_over_limit", c.records_over_limit}};
+      for (const auto& [name, value] : values)
+        std::fprintf(out.get(), "%s %d %llu\n", name, link, (unsigned long long)value);
     }
   }
 
