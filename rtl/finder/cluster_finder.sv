@@ -1,0 +1,151 @@
+// Cluster finder of one link: time split, peak test and merge walk.
+module cluster_finder
+  import tpc_pkg::*;
+  import finder_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [9:0]            peak_threshold,
+  input  logic [4:0]            split_fraction,
+
+  input  logic                  item_valid,
+  output logic                  item_ready,
+  input  logic [2:0]            item_kind,
+  input  logic [26:0]           item_data,
+
+  output logic                  sums_valid,
+  input  logic                  sums_ready,
+  output logic [1:0]            sums_kind,
+  output logic [SUMS_WIDTH-1:0] sums_data,
+
+  output logic                  hist_valid,
+  output logic [8:0]            hist_channel,
+  output logic [18:0]           hist_charge,
+
+  output logic [31:0]           clusters_out,
+  output logic [31:0]           clusters_dropped,
+  output logic [31:0]           noise_clusters
+);
+
+  localparam int QUEUE_DEPTH = 32;
+
+  // TIME SPLIT
+  logic       split_valid;
+  logic       split_ready;
+  token_t     split_token;
+  candidate_t split_candidate;
+  probe_t     split_probe;
+  logic       token_in_ready;
+  logic       probe_in_ready;
+
+  finder_split time_split (
+    .clk(clk),
+    .rst_n(rst_n),
+    .split_fraction(split_fraction),
+    .item_valid(item_valid),
+    .item_ready(item_ready),
+    .item_kind(item_kind),
+    .item_data(item_data),
+    .token_valid(split_valid),
+    .token_ready(split_ready),
+    .token(split_token)
+  );
+
+  assign split_ready = token_in_ready && probe_in_ready;
+  assign split_candidate = split_token.data;
+
+  always_comb begin
+    split_probe.kind = split_token.kind;
+    split_probe.lo = split_candidate.lo;
+    split_probe.hi = split_candidate.hi;
+    split_probe.qmax = split_candidate.qmax;
+    if (split_token.kind == TOKEN_PAD) begin
+      split_probe.lo = 10'(split_token.data[22:17]);
+      split_probe.hi = 10'(split_token.data[16:9]);
+    end
+  end
+
+  // CANDIDATE QUEUES
+  logic   token_valid;
+  token_t token;
+  logic   token_pop;
+  logic   probe_valid;
+  probe_t probe;
+  logic   probe_pop;
+
+  finder_queue #(.WIDTH(TOKEN_WIDTH), .DEPTH(QUEUE_DEPTH)) token_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(split_valid && split_ready),
+    .in_ready(token_in_ready),
+    .in_data(split_token),
+    .head_valid(token_valid),
+    .head_data(token),
+    .pop(token_pop)
+  );
+
+  finder_queue #(.WIDTH(PROBE_WIDTH), .DEPTH(QUEUE_DEPTH)) probe_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(split_valid && split_ready),
+    .in_ready(probe_in_ready),
+    .in_data(split_probe),
+    .head_valid(probe_valid),
+    .head_data(probe),
+    .pop(probe_pop)
+  );
+
+  // PEAK TEST
+  logic peak_in_valid;
+  logic peak_in_ready;
+  logic peak_in;
+  logic peak_valid;
+  logic peak;
+  logic peak_pop;
+
+  finder_peak peak_test (
+    .clk(clk),
+    .rst_n(rst_n),
+    .peak_threshold(peak_threshold),
+    .probe_valid(probe_valid),
+    .probe(probe),
+    .probe_pop(probe_pop),
+    .peak_valid(peak_in_valid),
+    .peak_ready(peak_in_ready),
+    .peak(peak_in)
+  );
+
+  finder_queue #(.WIDTH(1), .DEPTH(QUEUE_DEPTH)) peak_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(peak_in_valid),
+    .in_ready(peak_in_ready),
+    .in_data(peak_in),
+    .head_valid(peak_valid),
+    .head_data(peak),
+    .pop(peak_pop)
+  );
+
+  // MERGE WALK
+  finder_merge merge_walk (
+    .clk(clk),
+    .rst_n(rst_n),
+    .token_valid(token_valid),
+    .token(token),
+    .token_pop(token_pop),
+    .peak_valid(peak_valid),
+    .peak(peak),
+    .peak_pop(peak_pop),
+    .sums_valid(sums_valid),
+    .sums_ready(sums_ready),
+    .sums_kind(sums_kind),
+    .sums_data(sums_data),
+    .hist_valid(hist_valid),
+    .hist_channel(hist_channel),
+    .hist_charge(hist_charge),
+    .clusters_out(clusters_out),
+    .clusters_dropped(clusters_dropped),
+    .noise_clusters(noise_clusters)
+  );
+
+endmodule

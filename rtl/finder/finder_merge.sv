@@ -1,0 +1,503 @@
+// Merge walk of each pad's candidates against the previous pad's stored clusters.
+module finder_merge
+  import tpc_pkg::*;
+  import finder_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  token_valid,
+  input  token_t                token,
+  output logic                  token_pop,
+  input  logic                  peak_valid,
+  input  logic                  peak,
+  output logic                  peak_pop,
+
+  output logic                  sums_valid,
+  input  logic                  sums_ready,
+  output logic [1:0]            sums_kind,
+  output logic [SUMS_WIDTH-1:0] sums_data,
+  output logic                  hist_valid,
+  output logic [8:0]            hist_channel,
+  output logic [18:0]           hist_charge,
+  output logic [31:0]           clusters_out,
+  output logic [31:0]           clusters_dropped,
+  output logic [31:0]           noise_clusters
+);
+
+  localparam int OUTPUT_DEPTH = 16;
+
+  // STORED LIST
+  logic    list_push;
+  stored_t list_push_data;
+  logic    list_valid;
+  stored_t stored;
+  logic    list_pop;
+
+  finder_list #(.WIDTH(STORED_WIDTH), .DEPTH(2 * CANDIDATES_PER_PAD)) list (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(list_push),
+    .push_data(list_push_data),
+    .head_valid(list_valid),
+    .head_data(stored),
+    .pop(list_pop)
+  );
+
+  // WALK STATE
+  logic [8:0] remaining;               // stored clusters of the previous pad left
+  logic [8:0] current_count;           // entries made on this pad
+  logic       pad_valid;
+  logic [5:0] row;
+  logic [7:0] pad;
+  logic [8:0] channel;
+  logic       placed;                  // candidate has its entry
+  logic       s_overlapped;            // head stored cluster overlapped the last candidate
+  logic       s_cancelled;
+  logic       s_continued;
+  logic       s_time_cap;
+  logic       s_pad_cap;
+  logic [9:0] flush_remaining;         // unvisited clusters finished beside the walk
+  logic [4:0] output_total;
+  logic       marker_room;
+
+  candidate_t candidate;
+  pad_info_t  pad_info;
+  logic is_candidate;
+  logic have_stored;
+  logic ends_before;
+  logic overlap;
+  logic adjacent;
+  logic flushing;
+  logic flush_step;
+  logic stored_usable;
+  logic case_finish_early;             // head ends before the candidate, or no candidate is left
+  logic case_no_overlap;               // candidate has seen all its overlaps
+  logic case_overlap;
+  logic pad_step;
+  logic event_convert;
+  logic event_step;
+  logic marker_step;
+
+  assign candidate = token.data;
+  assign pad_info = token.data[$bits(pad_info_t)-1:0];
+  assign is_candidate = token_valid && token.kind == TOKEN_CANDIDATE;
+  assign have_stored = remaining != 9'd0;
+  assign ends_before = stored.hi < candidate.lo;
+  assign overlap = stored.lo <= candidate.hi;
+  assign adjacent = pad_valid && pad_info.row == row
+                 && {1'b0, pad_info.pad} == {1'b0, pad} + 9'd1;
+
+  // Clusters that no candidate can reach any more are finished one per cycle
+  // beside the walk, so a pad gap or a pad's tail costs no walk steps. They
+  // sit at the head of the list, ahead of the clusters the walk compares.
+  assign flushing = flush_remaining != 10'd0;
+  assign flush_step = flushing && list_valid;
+  assign stored_usable = !flushing && have_stored && list_valid;
+
+  assign case_finish_early = token_valid && stored_usable
+                          && (is_candidate ? ends_before : s_overlapped);
+  assign case_no_overlap = is_candidate && peak_valid
+                        && (!have_stored || (stored_usable && !ends_before && !overlap));
+  assign case_overlap = is_candidate && peak_valid && stored_usable && !ends_before && overlap;
+  assign pad_step = token_valid && token.kind == TOKEN_PAD && !s_overlapped;
+  assign event_convert = token_valid && (token.kind == TOKEN_EVENT_START || token.kind == TOKEN_EVENT_END)
+                      && (have_stored || current_count != 9'd0) && !s_overlapped;
+  assign event_step = token_valid && (token.kind == TOKEN_EVENT_START || token.kind == TOKEN_EVENT_END)
+                   && !have_stored && current_count == 9'd0 && !flushing && marker_room;
+  assign marker_step = pad_step || event_step;
+
+  // PLACEMENT
+  logic        cancel;
+  logic        target;
+  logic        pad_break;
+  logic        time_break;
+  logic [19:0] q_last_scaled;
+  logic        pad_split;
+  logic        continue_target;
+  logic        finish_now;
+
+  assign cancel = s_cancelled || candidate.qmax > stored.qmax_last;
+  assign target = !placed && !s_continued;
+  assign pad_break = pad - stored.first_pad >= 8'(CLUSTER_MAX_PADS);
+  assign time_break = candidate.hi - stored.tmin >= 10'(CLUSTER_MAX_TIME)
+                   || stored.tmax - candidate.lo >= 10'(CLUSTER_MAX_TIME);
+  assign q_last_scaled = {stored.q_last, 4'b0};
+  assign pad_split = peak && 21'(q_last_scaled) < stored.fq_max_pad
+                  && 21'(q_last_scaled) < candidate.fq;
+  assign continue_target = target && !pad_break && !time_break && !pad_split;
+  assign finish_now = stored.hi <= candidate.hi;
+
+  // ACTION REGISTER
+  logic       a_valid;
+  logic       a_place;
+  logic       a_continue;
+  logic       a_finish;
+  logic       a_continued;
+  logic       a_peaked;
+  logic       a_merge_current;
+  logic       a_merge_pending;
+  logic       a_release_now;
+  logic       a_release_next;
+  logic       a_current_to_pending;
+  logic       a_marker;
+  logic [1:0] a_marker_kind;
+  stored_t    a_stored;
+  candidate_t a_candidate;
+  logic       a_peak;
+  logic [5:0] a_row;
+  logic [7:0] a_pad;
+  logic [8:0] a_channel;
+
+  logic candidate_done;
+  logic finish_step;
+
+  assign candidate_done = case_no_overlap || (case_overlap && !finish_now);
+  assign finish_step = case_finish_early || (case_overlap && finish_now);
+  assign list_pop = finish_step || flush_step;
+  assign token_pop = candidate_done || marker_step;
+  assign peak_pop = candidate_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+      a_finish <= 1'b0;
+      a_marker <= 1'b0;
+      a_place <= 1'b0;
+      a_current_to_pending <= 1'b0;
+      a_release_now <= 1'b0;
+      a_release_next <= 1'b0;
+      a_merge_pending <= 1'b0;
+      a_merge_current <= 1'b0;
+    end else begin
+      a_valid <= finish_step || flush_step || candidate_done || marker_step;
+      a_place <= (case_overlap && !placed && (!s_continued || !finish_now))
+              || (case_no_overlap && !placed);
+      a_finish <= finish_step || flush_step;
+      a_merge_pending <= case_finish_early && s_overlapped;
+      a_merge_current <= case_overlap && finish_now;
+      a_release_now <= case_overlap && s_overlapped;
+      a_release_next <= (case_finish_early && s_overlapped) || case_no_overlap;
+      a_current_to_pending <= candidate_done;
+      a_marker <= event_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_continue <= case_overlap && continue_target;
+    a_continued <= s_continued || (case_overlap && continue_target);
+    a_peaked <= stored.peaked
+             || (stored.peak_test && !(case_overlap ? cancel : s_cancelled));
+    a_marker_kind <= token.kind;
+    a_stored <= stored;
+    a_stored.time_cap <= stored.time_cap || s_time_cap
+                      || (case_overlap && target && time_break);
+    a_stored.pad_cap <= stored.pad_cap || s_pad_cap
+                     || (case_overlap && target && pad_break);
+    a_candidate <= candidate;
+    a_peak <= peak;
+    a_row <= row;
+    a_pad <= pad;
+    a_channel <= channel;
+  end
+
+  // WALK UPDATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= '0;
+      current_count <= '0;
+      flush_remaining <= '0;
+      pad_valid <= 1'b0;
+      placed <= 1'b0;
+      s_overlapped <= 1'b0;
+      s_cancelled <= 1'b0;
+      s_continued <= 1'b0;
+      s_time_cap <= 1'b0;
+      s_pad_cap <= 1'b0;
+    end else begin
+      if (finish_step || flush_step) begin
+        s_overlapped <= 1'b0;
+        s_cancelled <= 1'b0;
+        s_continued <= 1'b0;
+        s_time_cap <= 1'b0;
+        s_pad_cap <= 1'b0;
+      end else if (case_overlap) begin
+        s_overlapped <= 1'b1;
+        s_cancelled <= cancel;
+        s_continued <= s_continued || continue_target;
+        if (target && time_break) s_time_cap <= 1'b1;
+        if (target && pad_break) s_pad_cap <= 1'b1;
+      end
+
+      if (candidate_done) begin
+        current_count <= current_count + 9'd1;
+        placed <= 1'b0;
+      end else if (case_overlap && target) begin
+        placed <= 1'b1;
+      end
+
+      // The unvisited tail of the previous pad, and this pad's clusters at a
+      // pad gap or an event boundary, join the flush.
+      if (finish_step) remaining <= remaining - 9'd1;
+      flush_remaining <= flush_remaining - 10'(flush_step)
+                       + (pad_step || event_convert ? 10'(remaining) : 10'd0)
+                       + ((pad_step && !adjacent) || event_convert ? 10'(current_count) : 10'd0);
+      if (pad_step) begin
+        remaining <= adjacent ? current_count : 9'd0;
+        current_count <= '0;
+        pad_valid <= 1'b1;
+        row <= pad_info.row;
+        pad <= pad_info.pad;
+        channel <= pad_info.channel;
+      end
+      if (event_convert) begin
+        remaining <= '0;
+        current_count <= '0;
+        pad_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ENTRY ARITHMETIC
+  stored_t current, pending;
+  logic    pending_valid;
+  logic    pending_release;
+  stored_t fresh;
+  stored_t base;
+  stored_t continued_entry;
+  stored_t merged_entry;
+  stored_t current_base;
+  stored_t current_after;
+  logic    merge_fits;
+  logic    outputs_cluster;
+  logic    peakless;
+  logic    is_noise;
+  logic    write_now;
+  logic [7:0] first_pad_min;
+  logic [9:0] tmin_min;
+  logic [9:0] tmax_max;
+
+  function automatic logic [5:0] saturated_add(input logic [5:0] a, input logic [6:0] b);
+    logic [7:0] total;
+    total = 8'(a) + 8'(b);
+    return total > 8'd63 ? 6'd63 : total[5:0];
+  endfunction
+
+  always_comb begin
+    fresh = '0;
+    fresh.q = 19'(a_candidate.q);
+    fresh.t1 = 29'(a_candidate.t1);
+    fresh.t2 = 39'(a_candidate.t2);
+    fresh.p1 = 27'(a_candidate.p1);
+    fresh.p2 = 35'(a_candidate.p2);
+    fresh.row = a_row;
+    fresh.first_pad = a_pad;
+    fresh.tmin = a_candidate.lo;
+    fresh.tmax = a_candidate.hi;
+    fresh.qpeak = a_candidate.qmax;
+    fresh.peak_channel = a_channel;
+    fresh.saturated = saturated_add(6'd0, a_candidate.saturated);
+    fresh.time_cap = a_candidate.time_cap;
+    fresh.lo = a_candidate.lo;
+    fresh.hi = a_candidate.hi;
+    fresh.q_last = a_candidate.q;
+    fresh.qmax_last = a_candidate.qmax;
+    fresh.fq_max_pad = a_candidate.fq;
+    fresh.peak_test = a_peak;
+  end
+
+  // One set of adders serves continuation and both merges.
+  always_comb begin
+    base = a_merge_pending ? pending : a_place ? fresh : current;
+    first_pad_min = a_stored.first_pad < base.first_pad ? a_stored.first_pad : base.first_pad;
+    tmin_min = a_stored.tmin < base.tmin ? a_stored.tmin : base.tmin;
+    tmax_max = a_stored.tmax > base.tmax ? a_stored.tmax : base.tmax;
+
+    merged_entry = base;
+    merged_entry.q = base.q + a_stored.q;
+    merged_entry.t1 = base.t1 + a_stored.t1;
+    merged_entry.t2 = base.t2 + a_stored.t2;
+    merged_entry.p1 = base.p1 + a_stored.p1;
+    merged_entry.p2 = base.p2 + a_stored.p2;
+    merged_entry.first_pad = first_pad_min;
+    merged_entry.tmin = tmin_min;
+    merged_entry.tmax = tmax_max;
+    if (a_stored.qpeak > base.qpeak) begin
+      merged_entry.qpeak = a_stored.qpeak;
+      merged_entry.peak_channel = a_stored.peak_channel;
+    end
+    merged_entry.saturated = saturated_add(base.saturated, 7'(a_stored.saturated));
+    merged_entry.merged = 1'b1;
+    merged_entry.time_cap = base.time_cap || a_stored.time_cap;
+    merged_entry.pad_cap = base.pad_cap || a_stored.pad_cap;
+    merge_fits = a_pad - first_pad_min < 8'(CLUSTER_MAX_PADS)
+              && tmax_max - tmin_min < 10'(CLUSTER_MAX_TIME);
+
+    continued_entry = merged_entry;
+    continued_entry.first_pad = a_stored.first_pad;
+    continued_entry.qpeak = a_stored.qpeak;
+    continued_entry.peak_channel = a_stored.peak_channel;
+    if (a_candidate.qmax > a_stored.qpeak) begin
+      continued_entry.qpeak = a_candidate.qmax;
+      continued_entry.peak_channel = a_channel;
+    end
+    continued_entry.merged = a_stored.merged;
+    continued_entry.pad_cap = a_stored.pad_cap;
+    continued_entry.fq_max_pad = a_stored.fq_max_pad > a_candidate.fq
+                               ? a_stored.fq_max_pad : a_candidate.fq;
+    continued_entry.peaked = a_stored.peaked
+                          || (a_stored.peak_test && a_candidate.qmax <= a_stored.qmax_last);
+
+    current_base = a_place ? (a_continue ? continued_entry : fresh) : current;
+    current_after = current_base;
+    if (peakless && a_merge_current && merge_fits) current_after = merged_entry;
+  end
+
+  // FINISHING
+  assign outputs_cluster = a_valid && a_finish && !a_continued && a_peaked;
+  assign peakless = a_valid && a_finish && !a_continued && !a_peaked;
+  assign is_noise = peakless && (!(a_merge_current || a_merge_pending) || !merge_fits);
+  assign write_now = pending_valid && (pending_release || (a_valid && a_release_now));
+  assign list_push = write_now;
+  assign list_push_data = pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+      pending_release <= 1'b0;
+    end else if (a_valid && a_current_to_pending) begin
+      pending_valid <= 1'b1;
+      pending_release <= a_release_next;
+    end else if (write_now) begin
+      pending_valid <= 1'b0;
+      pending_release <= 1'b0;
+    end else if (a_valid && a_release_next && pending_valid) begin
+      pending_release <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_valid && a_current_to_pending) pending <= current_after;
+    else if (peakless && a_merge_pending && merge_fits) pending <= merged_entry;
+    if (a_valid && (a_place || a_merge_current)) current <= current_after;
+  end
+
+  // OUTPUT QUEUE
+  logic                  queue_write;
+  logic [SUMS_WIDTH+1:0] queue_data;
+  logic                  queue_valid;
+  logic                  queue_ready;
+  logic [SUMS_WIDTH+1:0] queue_head;
+  logic [4:0]            queue_fill;
+  logic                  head_valid;
+  cluster_sums_t         cluster;
+  event_end_t            event_end;
+  end_info_t             end_info;
+  logic                  fits_queue;
+  logic [31:0]           lost_charge;
+  logic [31:0]           drop_count;
+  logic                  dropped;
+  logic [32:0]           lost_sum;
+  logic [32:0]           lost_total;
+
+  sync_fifo #(.WIDTH(SUMS_WIDTH + 2), .DEPTH(OUTPUT_DEPTH)) output_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(queue_write),
+    .in_ready(),
+    .in_data(queue_data),
+    .out_valid(queue_valid),
+    .out_ready(queue_ready),
+    .out_data(queue_head),
+    .fill(queue_fill)
+  );
+
+  // Clusters take the first 16 places, event markers may take the 17th.
+  assign output_total = queue_fill + 5'(head_valid);
+  assign fits_queue = output_total < 5'(OUTPUT_DEPTH);
+  assign marker_room = output_total + 5'(a_valid && (a_finish || a_marker)) <= 5'(OUTPUT_DEPTH);
+  assign queue_ready = !head_valid || sums_ready;
+
+  always_comb begin
+    cluster.row = a_stored.row;
+    cluster.first_pad = a_stored.first_pad;
+    cluster.tmin = a_stored.tmin;
+    cluster.q = a_stored.q;
+    cluster.t1 = a_stored.t1;
+    cluster.t2 = a_stored.t2;
+    cluster.p1 = a_stored.p1;
+    cluster.p2 = a_stored.p2;
+    cluster.qpeak = a_stored.qpeak;
+    cluster.peak_channel = a_stored.peak_channel;
+    cluster.saturated = a_stored.saturated;
+    cluster.merged = a_stored.merged;
+    cluster.time_cap = a_stored.time_cap;
+    cluster.pad_cap = a_stored.pad_cap;
+
+    end_info = a_candidate[$bits(end_info_t)-1:0];
+    lost_total = {1'b0, lost_charge} + {1'b0, end_info.overflow_charge};
+    event_end.flags = end_info.flags;
+    event_end.flags[FLAG_OUTPUT_DROP] = end_info.flags[FLAG_OUTPUT_DROP] || dropped;
+    event_end.drop_count = drop_count;
+    event_end.lost_charge = lost_total[32] ? '1 : lost_total[31:0];
+
+    queue_write = 1'b0;
+    queue_data = {SUMS_CLUSTER, SUMS_WIDTH'(cluster)};
+    if (outputs_cluster && fits_queue) queue_write = 1'b1;
+    if (a_valid && a_marker) begin
+      queue_write = 1'b1;
+      if (a_marker_kind == TOKEN_EVENT_START)
+        queue_data = {SUMS_EVENT_START, SUMS_WIDTH'(a_candidate[23:0])};
+      else
+        queue_data = {SUMS_EVENT_END, SUMS_WIDTH'(event_end)};
+    end
+  end
+
+  assign lost_sum = {1'b0, lost_charge} + 33'(a_stored.q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_charge <= '0;
+      drop_count <= '0;
+      dropped <= 1'b0;
+      clusters_out <= '0;
+      clusters_dropped <= '0;
+      noise_clusters <= '0;
+      hist_valid <= 1'b0;
+    end else begin
+      hist_valid <= outputs_cluster;
+      if (outputs_cluster && fits_queue) clusters_out <= clusters_out + 32'd1;
+      if (outputs_cluster && !fits_queue) begin
+        clusters_dropped <= clusters_dropped + 32'd1;
+        drop_count <= drop_count + 32'd1;
+        dropped <= 1'b1;
+      end
+      if (is_noise) noise_clusters <= noise_clusters + 32'd1;
+      if ((outputs_cluster && !fits_queue) || is_noise)
+        lost_charge <= lost_sum[32] ? '1 : lost_sum[31:0];
+      if (a_valid && a_marker) begin
+        lost_charge <= '0;
+        drop_count <= '0;
+        dropped <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hist_channel <= a_stored.peak_channel;
+    hist_charge <= a_stored.q;
+  end
+
+  // REGISTERED HEAD
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) head_valid <= 1'b0;
+    else if (queue_ready) head_valid <= queue_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_ready && queue_valid) {sums_kind, sums_data} <= queue_head;
+  end
+
+  assign sums_valid = head_valid;
+
+endmodule

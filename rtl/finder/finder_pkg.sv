@@ -1,0 +1,105 @@
+// Token and stored-entry formats inside the cluster finder.
+package finder_pkg;
+
+  // TOKEN KINDS
+  localparam logic [1:0] TOKEN_CANDIDATE = 2'd0;
+  localparam logic [1:0] TOKEN_PAD = 2'd1;
+  localparam logic [1:0] TOKEN_EVENT_START = 2'd2;
+  localparam logic [1:0] TOKEN_EVENT_END = 2'd3;
+
+  typedef struct packed {
+    logic [9:0]  lo;
+    logic [9:0]  hi;
+    logic [15:0] q;             // sum q, at most 64 samples
+    logic [25:0] t1;            // sum q*t
+    logic [35:0] t2;            // sum q*t*t
+    logic [9:0]  qmax;
+    logic [6:0]  saturated;
+    logic        time_cap;
+    logic [23:0] p1;            // q * pad
+    logic [31:0] p2;            // q * pad * pad
+    logic [20:0] fq;            // split_fraction * q
+  } candidate_t;
+
+  localparam int CANDIDATE_WIDTH = $bits(candidate_t);
+
+  // Marker payloads share the candidate bits from the bottom up
+  typedef struct packed {
+    logic [5:0] row;
+    logic [7:0] pad;
+    logic [8:0] channel;
+  } pad_info_t;
+
+  typedef struct packed {
+    logic [31:0] overflow_charge;
+    logic [15:0] flags;
+  } end_info_t;
+
+  typedef struct packed {
+    logic [1:0]                 kind;
+    logic [CANDIDATE_WIDTH-1:0] data;
+  } token_t;
+
+  localparam int TOKEN_WIDTH = $bits(token_t);
+
+  // Narrow copy of a token for the peak test
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [9:0] lo;             // row on a pad token
+    logic [9:0] hi;             // pad on a pad token
+    logic [9:0] qmax;
+  } probe_t;
+
+  localparam int PROBE_WIDTH = $bits(probe_t);
+
+  typedef struct packed {
+    logic [9:0] lo;
+    logic [9:0] hi;
+    logic [9:0] qmax;
+  } extent_t;
+
+  localparam int EXTENT_WIDTH = $bits(extent_t);
+
+  typedef struct packed {
+    logic [5:0]  row;
+    logic [18:0] q;
+    logic [28:0] t1;
+    logic [38:0] t2;
+    logic [26:0] p1;
+    logic [34:0] p2;
+    logic [7:0]  first_pad;
+    logic [9:0]  tmin;
+    logic [9:0]  tmax;
+    logic [9:0]  qpeak;
+    logic [8:0]  peak_channel;
+    logic [5:0]  saturated;
+    logic        merged;
+    logic        time_cap;
+    logic        pad_cap;
+    logic [9:0]  lo;            // extent on the last pad
+    logic [9:0]  hi;
+    logic [15:0] q_last;        // charge of the last pad's candidate
+    logic [9:0]  qmax_last;     // its largest sample
+    logic [20:0] fq_max_pad;    // split_fraction times the largest pad charge
+    logic        peak_test;     // backward peak test of the last candidate
+    logic        peaked;
+  } stored_t;
+
+  localparam int STORED_WIDTH = $bits(stored_t);
+
+  // Running sums of a piece in the time split
+  typedef struct packed {
+    logic [15:0] q;
+    logic [25:0] t1;
+    logic [35:0] t2;
+    logic [6:0]  saturated;
+  } piece_t;
+
+  function automatic piece_t piece_add(input piece_t a, input piece_t b);
+    piece_add.q = a.q + b.q;
+    piece_add.t1 = a.t1 + b.t1;
+    piece_add.t2 = a.t2 + b.t2;
+    piece_add.saturated = a.saturated + b.saturated;
+  endfunction
+
+endpackage

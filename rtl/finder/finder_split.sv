@@ -1,0 +1,360 @@
+// Time split of each pad's runs into candidates, one item per cycle.
+module finder_split
+  import tpc_pkg::*;
+  import finder_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [4:0]             split_fraction,
+
+  input  logic                   item_valid,
+  output logic                   item_ready,
+  input  logic [2:0]             item_kind,
+  input  logic [ITEM_WIDTH-1:0]  item_data,
+
+  output logic                   token_valid,
+  input  logic                   token_ready,
+  output token_t                 token
+);
+
+  // The whole pipeline stalls when a queue behind it is full.
+  logic run;
+  logic hold;
+  logic advance;
+
+  assign run = token_ready;
+  assign advance = run && !hold;
+  assign item_ready = advance && rst_n;
+
+  // INPUT STAGE
+  logic                  in_valid;
+  logic [2:0]            in_kind;
+  logic [ITEM_WIDTH-1:0] in_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else if (advance) begin
+      in_valid <= item_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      in_kind <= item_kind;
+      in_data <= item_data;
+    end
+  end
+
+  // PRODUCTS
+  logic                  m1_valid, m2_valid;
+  logic [2:0]            m1_kind, m2_kind;
+  logic [ITEM_WIDTH-1:0] m1_data, m2_data;
+  logic [19:0]           m1_qt;
+  logic [14:0]           m1_fq, m2_fq;
+  logic [15:0]           m1_pad_square, m2_pad_square;
+  logic [19:0]           m2_qt;
+  logic [29:0]           m2_qtt;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m1_valid <= 1'b0;
+      m2_valid <= 1'b0;
+    end else if (advance) begin
+      m1_valid <= in_valid;
+      m2_valid <= m1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      m1_kind <= in_kind;
+      m1_data <= in_data;
+      m1_qt <= in_data[16:7] * in_data[26:17];
+      m1_fq <= in_data[16:7] * split_fraction;
+      m1_pad_square <= in_data[16:9] * in_data[16:9];
+
+      m2_kind <= m1_kind;
+      m2_data <= m1_data;
+      m2_qt <= m1_qt;
+      m2_qtt <= m1_qt * m1_data[26:17];
+      m2_fq <= m1_fq;
+      m2_pad_square <= m1_pad_square;
+    end
+  end
+
+  // SPLIT STATE
+  logic        run_open;
+  logic [10:0] last_time;
+  logic [9:0]  first_time;
+  piece_t      piece_a, piece_r;
+  logic [9:0]  max_a;                // M
+  logic [14:0] fmax_a;               // f * M
+  logic        valley;
+  logic [9:0]  valley_q;             // m
+  logic [9:0]  valley_time;          // c
+  logic [9:0]  max_r;                // M2
+  logic [14:0] fmax_r;               // f * M2
+  logic [8:0]  pad_candidates;
+  logic [7:0]  pad;
+  logic [15:0] pad_square;
+
+  logic [9:0]  sample_time;
+  logic [9:0]  sample_q;
+  piece_t      sample;
+  logic        is_sample;
+  logic        consecutive;
+  logic        capped;
+  logic [14:0] valley_scaled;
+  logic        split;
+  logic [9:0]  max_r_next;
+  logic [14:0] fmax_r_next;
+  piece_t      a_plus_sample, r_plus_sample, a_r_sample;
+
+  assign sample_time = m2_data[26:17];
+  assign sample_q = m2_data[16:7];
+  assign sample.q = 16'(sample_q);
+  assign sample.t1 = 26'(m2_qt);
+  assign sample.t2 = 36'(m2_qtt);
+  assign sample.saturated = 7'(m2_data[6]);
+  assign is_sample = m2_valid && m2_kind == ITEM_SAMPLE;
+  assign consecutive = run_open && {1'b0, sample_time} == last_time + 11'd1;
+  assign capped = sample_time - first_time == 10'd64;
+  assign valley_scaled = {1'b0, valley_q, 4'b0};
+  assign split = valley_scaled < fmax_a
+              && (valley_scaled < fmax_r || valley_scaled < m2_fq);
+  assign max_r_next = sample_q > max_r ? sample_q : max_r;
+  assign fmax_r_next = m2_fq > fmax_r ? m2_fq : fmax_r;
+  assign a_plus_sample = piece_add(piece_a, sample);
+  assign r_plus_sample = piece_add(piece_r, sample);
+  assign a_r_sample = piece_add(piece_a, r_plus_sample);
+
+  // A marker behind an open run waits one cycle while the run is emitted.
+  assign hold = m2_valid && m2_kind != ITEM_SAMPLE && run_open;
+
+  // EMIT REGISTER
+  logic        e_valid;
+  logic [1:0]  e_kind;
+  logic        e_drop;
+  piece_t      e_a, e_r;
+  logic [9:0]  e_lo, e_hi, e_qmax;
+  logic        e_time_cap;
+  logic [7:0]  e_pad;
+  logic [15:0] e_pad_square;
+  logic [CANDIDATE_WIDTH-1:0] e_marker;
+
+  logic        emit;
+  logic        emit_with_r;
+  logic [9:0]  emit_hi;
+  logic        emit_time_cap;
+
+  always_comb begin
+    emit = 1'b0;
+    emit_with_r = 1'b1;
+    emit_hi = last_time[9:0];
+    emit_time_cap = 1'b0;
+    if (m2_valid && run_open) begin
+      if (!is_sample || !consecutive) begin
+        emit = 1'b1;
+      end else if (capped) begin
+        emit = 1'b1;
+        emit_time_cap = 1'b1;
+      end else if (valley && sample_q >= valley_q && split) begin
+        emit = 1'b1;
+        emit_with_r = 1'b0;
+        emit_hi = valley_time;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_open <= 1'b0;
+      valley <= 1'b0;
+      pad_candidates <= '0;
+      e_valid <= 1'b0;
+    end else if (run) begin
+      e_valid <= 1'b0;
+      if (emit) begin
+        e_valid <= 1'b1;
+        e_kind <= TOKEN_CANDIDATE;
+        if (pad_candidates != 9'(CANDIDATES_PER_PAD)) pad_candidates <= pad_candidates + 9'd1;
+      end
+
+      if (hold) begin
+        run_open <= 1'b0;
+      end else if (m2_valid && !is_sample) begin
+        e_valid <= 1'b1;
+        e_kind <= m2_kind[1:0] == ITEM_PAD[1:0] ? TOKEN_PAD
+                : m2_kind[1:0] == ITEM_EVENT_START[1:0] ? TOKEN_EVENT_START : TOKEN_EVENT_END;
+        pad_candidates <= '0;
+      end else if (is_sample) begin
+        run_open <= 1'b1;
+        if (!consecutive || capped) begin
+          valley <= 1'b0;
+        end else if (!valley) begin
+          if (sample_q < max_a) valley <= 1'b1;
+        end else if (sample_q >= valley_q && (split || max_r_next >= max_a)) begin
+          valley <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run) begin
+      e_drop <= pad_candidates == 9'(CANDIDATES_PER_PAD);
+      e_a <= piece_a;
+      e_r <= emit_with_r ? piece_r : '0;
+      e_lo <= first_time;
+      e_hi <= emit_hi;
+      e_qmax <= max_a;
+      e_time_cap <= emit_time_cap;
+      e_pad <= pad;
+      e_pad_square <= pad_square;
+      e_marker <= CANDIDATE_WIDTH'(m2_data);
+
+      if (m2_valid && !hold && m2_kind == ITEM_PAD) begin
+        pad <= m2_data[16:9];
+        pad_square <= m2_pad_square;
+      end
+
+      if (is_sample) begin
+        last_time <= {1'b0, sample_time};
+        if (!consecutive || capped) begin
+          piece_a <= sample;
+          piece_r <= '0;
+          first_time <= sample_time;
+          max_a <= sample_q;
+          fmax_a <= m2_fq;
+        end else if (!valley) begin
+          piece_a <= a_plus_sample;
+          if (sample_q > max_a) begin
+            max_a <= sample_q;
+            fmax_a <= m2_fq;
+          end else if (sample_q < max_a) begin
+            valley_q <= sample_q;
+            valley_time <= sample_time;
+            max_r <= '0;
+            fmax_r <= '0;
+          end
+        end else if (sample_q < valley_q) begin
+          piece_a <= a_r_sample;
+          piece_r <= '0;
+          valley_q <= sample_q;
+          valley_time <= sample_time;
+          max_r <= '0;
+          fmax_r <= '0;
+        end else if (split) begin
+          piece_a <= r_plus_sample;
+          piece_r <= '0;
+          first_time <= valley_time + 10'd1;
+          max_a <= max_r_next;
+          fmax_a <= fmax_r_next;
+        end else if (max_r_next >= max_a) begin
+          piece_a <= a_r_sample;
+          piece_r <= '0;
+          max_a <= max_r_next;
+          fmax_a <= fmax_r_next;
+        end else begin
+          piece_r <= r_plus_sample;
+          max_r <= max_r_next;
+          fmax_r <= fmax_r_next;
+        end
+      end
+    end
+  end
+
+  // CANDIDATE SUMS AND OVERFLOW
+  logic        s_valid;
+  logic [1:0]  s_kind;
+  piece_t      s_sums;
+  logic [9:0]  s_lo, s_hi, s_qmax;
+  logic        s_time_cap;
+  logic [7:0]  s_pad;
+  logic [15:0] s_pad_square;
+  logic [CANDIDATE_WIDTH-1:0] s_marker;
+  logic        overflow;
+  logic [31:0] overflow_charge;
+  piece_t      e_sums;
+  logic [32:0] overflow_sum;
+
+  assign e_sums = piece_add(e_a, e_r);
+  assign overflow_sum = {1'b0, overflow_charge} + 33'(e_sums.q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_valid <= 1'b0;
+      overflow <= 1'b0;
+      overflow_charge <= '0;
+    end else if (run) begin
+      s_valid <= e_valid && !(e_kind == TOKEN_CANDIDATE && e_drop);
+      if (e_valid && e_kind == TOKEN_CANDIDATE && e_drop) begin
+        overflow <= 1'b1;
+        overflow_charge <= overflow_sum[32] ? '1 : overflow_sum[31:0];
+      end
+      if (e_valid && (e_kind == TOKEN_EVENT_START || e_kind == TOKEN_EVENT_END)) begin
+        overflow <= 1'b0;
+        overflow_charge <= '0;
+      end
+    end
+  end
+
+  end_info_t end_info;
+
+  always_comb begin
+    end_info.flags = e_marker[15:0];
+    end_info.flags[FLAG_CANDIDATE_OVERFLOW] = e_marker[FLAG_CANDIDATE_OVERFLOW] || overflow;
+    end_info.overflow_charge = overflow_charge;
+  end
+
+  always_ff @(posedge clk) begin
+    if (run) begin
+      s_kind <= e_kind;
+      s_sums <= e_sums;
+      s_lo <= e_lo;
+      s_hi <= e_hi;
+      s_qmax <= e_qmax;
+      s_time_cap <= e_time_cap;
+      s_pad <= e_pad;
+      s_pad_square <= e_pad_square;
+      s_marker <= e_kind == TOKEN_EVENT_END ? CANDIDATE_WIDTH'(end_info) : e_marker;
+    end
+  end
+
+  // PAD PRODUCTS
+  logic       t_valid;
+  candidate_t candidate;
+
+  always_comb begin
+    candidate.lo = s_lo;
+    candidate.hi = s_hi;
+    candidate.q = s_sums.q;
+    candidate.t1 = s_sums.t1;
+    candidate.t2 = s_sums.t2;
+    candidate.qmax = s_qmax;
+    candidate.saturated = s_sums.saturated;
+    candidate.time_cap = s_time_cap;
+    candidate.p1 = s_sums.q * s_pad;
+    candidate.p2 = s_sums.q * s_pad_square;
+    candidate.fq = s_sums.q * split_fraction;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t_valid <= 1'b0;
+    end else if (run) begin
+      t_valid <= s_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run) begin
+      token.kind <= s_kind;
+      token.data <= s_kind == TOKEN_CANDIDATE ? candidate : s_marker;
+    end
+  end
+
+  assign token_valid = t_valid;
+
+endmodule

@@ -1,0 +1,152 @@
+// Queue and walk invariants of the cluster finder, bound into its submodules.
+module finder_merge_checks (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [8:0] remaining,
+  input logic [8:0] current_count,
+  input logic [4:0] output_total,
+  input logic       queue_write,
+  input logic       outputs_cluster,
+  input logic       fits_queue,
+  input logic       a_valid,
+  input logic       a_current_to_pending,
+  input logic       pending_valid,
+  input logic       write_now,
+  input logic       token_pop,
+  input logic       token_valid,
+  input logic       peak_pop,
+  input logic       peak_valid,
+  input logic       sums_valid,
+  input logic       sums_ready,
+  input logic [1:0] sums_kind,
+  input logic       have_stored,
+  input logic       list_valid,
+  input logic       is_candidate,
+  input logic       finish_step,
+  input logic       candidate_done,
+  input logic       marker_step,
+  input logic       flush_step
+);
+
+  // LIST SIZES
+  assert property (@(posedge clk) disable iff (!rst_n) remaining <= 9'd256);
+  assert property (@(posedge clk) disable iff (!rst_n) current_count <= 9'd256);
+
+  // OUTPUT QUEUE
+  assert property (@(posedge clk) disable iff (!rst_n) output_total <= 5'd17);
+  assert property (@(posedge clk) disable iff (!rst_n) queue_write |-> output_total < 5'd17);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (queue_write && outputs_cluster) |-> fits_queue);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (sums_valid && !sums_ready) |=> (sums_valid && $stable(sums_kind)));
+
+  // PENDING ENTRY
+  // A new pending entry may only replace one that is written in the same cycle.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (a_valid && a_current_to_pending && pending_valid) |-> write_now);
+
+  // CANDIDATE AND PEAK QUEUES
+  assert property (@(posedge clk) disable iff (!rst_n) token_pop |-> token_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) peak_pop |-> peak_valid);
+
+  // WALK PROFILE
+  longint steps, waits_list, waits_token, waits_peak, others;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (finish_step || flush_step || candidate_done || marker_step) steps++;
+      else if (token_valid && have_stored && !list_valid) waits_list++;
+      else if (!token_valid) waits_token++;
+      else if (is_candidate && !peak_valid) waits_peak++;
+      else others++;
+    end
+  end
+
+  final begin
+    if ($test$plusargs("profile"))
+      $display("walk profile: steps %0d list %0d token %0d peak %0d other %0d",
+               steps, waits_list, waits_token, waits_peak, others);
+  end
+
+endmodule
+
+module finder_list_checks #(
+  parameter int DEPTH = 512,
+  localparam int ADDR_WIDTH = $clog2(DEPTH)
+) (
+  input logic                clk,
+  input logic                rst_n,
+  input logic                push,
+  input logic                pop,
+  input logic                head_valid,
+  input logic [ADDR_WIDTH:0] write_ptr,
+  input logic [ADDR_WIDTH:0] read_ptr,
+  input logic [1:0]          count,
+  input logic                read_pending
+);
+
+  logic [ADDR_WIDTH:0]   stored;
+  logic [ADDR_WIDTH+1:0] held;
+
+  assign stored = write_ptr - read_ptr;
+  assign held = (ADDR_WIDTH+2)'(stored) + (ADDR_WIDTH+2)'(count) + (ADDR_WIDTH+2)'(read_pending);
+
+  assert property (@(posedge clk) disable iff (!rst_n) held <= (ADDR_WIDTH+2)'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> held < (ADDR_WIDTH+2)'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) count <= 2'd2);
+
+endmodule
+
+module finder_queue_checks (
+  input logic clk,
+  input logic rst_n,
+  input logic in_valid,
+  input logic in_ready,
+  input logic pop,
+  input logic head_valid
+);
+
+  assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> in_ready);
+  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+
+endmodule
+
+bind finder_merge finder_merge_checks merge_checks (.*);
+bind finder_list finder_list_checks #(.DEPTH(DEPTH)) list_checks (.*);
+bind finder_queue finder_queue_checks queue_checks (.*);
+
+module finder_peak_profile (
+  input logic clk,
+  input logic rst_n,
+  input logic probe_valid,
+  input logic probe_pop,
+  input logic list_pop,
+  input logic candidate_done,
+  input logic have_stored,
+  input logic list_valid,
+  input logic peak_ready,
+  input logic is_candidate
+);
+
+  longint steps, waits_list, waits_probe, waits_ready, others;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (list_pop || probe_pop) steps++;
+      else if (!probe_valid) waits_probe++;
+      else if (have_stored && !list_valid) waits_list++;
+      else if (is_candidate && !peak_ready) waits_ready++;
+      else others++;
+    end
+  end
+
+  final begin
+    if ($test$plusargs("profile"))
+      $display("peak profile: steps %0d list %0d probe %0d ready %0d other %0d",
+               steps, waits_list, waits_probe, waits_ready, others);
+  end
+
+endmodule
+
+bind finder_peak finder_peak_profile peak_profile (.*);
