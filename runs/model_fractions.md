@@ -65,10 +65,10 @@ The stress patterns show the same effect more strongly:
 | Case | Clusters out | Link words per cluster | Time splits per cluster | Pad splits per cluster | Noise charge |
 |---|---|---|---|---|---|
 | physics_full | 15,119 | 39.7 | 0.13 | 0.007 | 1.5% |
-| dense_full | 553,827 | 9.5 | 0 | 0.69 | 0 |
+| dense_full | 521,267 | 9.5 | 0 | 0.69 | 0 |
 | long_short_full | 13,480 | 42.8 | 0.96 | 0.03 | 0 |
 | pads_1000_1000_1_1_full | 6,656 | 84.6 | 1.93 | 0 | 8.8% |
-| zigzag_full | 131,072 | 2.2 | 1.00 | 0 | 0 |
+| zigzag_full | 129,024 | 2.2 | 1.00 | 0 | 0 |
 
 In `pads_1000_1000_1_1_full` two adjacent long pads carry peaks of different
 periods, so the second pad has more candidates than the first, and the extra
