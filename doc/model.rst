@@ -24,10 +24,37 @@ We build with a plain Makefile (g++ 12, C++17, no machine-specific flags)::
   build/model/tpcmodel build/cases/basic_clusters build/cases/basic_clusters/expected
 
 ``tpcgen`` writes the case folder from a committed case file. ``tpcmodel``
-reads the case folder and writes the expected files. With ``--stats`` it also
-prints the split and merge fractions of the whole case on standard output.
-Both tools stop with a message and a non-zero exit status on any line they
-cannot parse, a missing file or a value out of range.
+reads the case folder and writes the expected files. Both tools stop with a
+message and a non-zero exit status on any line they cannot parse, a missing
+file or a value out of range. ``make -C model cases`` builds the folder and
+expected files of every short case under ``build/cases/``, and
+``make -C model full-cases`` those of the ``*_full`` cases.
+
+With ``--stats``, ``tpcmodel`` also prints the split and merge fractions of
+the whole case on standard output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Counts
+   * - time splits
+     - valley cuts, with the charge of the candidates that start after them
+   * - time caps
+     - candidates closed at 64 samples
+   * - pad splits, cap splits
+     - candidates that start a new cluster by the pad split or the
+       bounding-box cap
+   * - peakless merges
+     - peakless clusters merged into the next pad's entry, with their charge
+   * - noise drops
+     - peakless clusters dropped, and those among them whose maximum is above
+       the peak threshold
+   * - overflow
+     - candidates past 256 on a pad
+
+Counts are also given per output cluster and charges per corrected sample
+charge. Link words include idles and framing.
 
 Charge conservation
 ~~~~~~~~~~~~~~~~~~~

@@ -1,11 +1,15 @@
 #include <algorithm>
 #include <cstdio>
 #include <cstdlib>
+#include <type_traits>
 
 #include "tpc.h"
 
 namespace tpc {
 
+static_assert(std::is_standard_layout_v<FinderStats> && sizeof(FinderStats) % sizeof(uint64_t) == 0);
+
+// every field is a uint64_t count
 void FinderStats::add(const FinderStats& other) {
   const uint64_t* source = reinterpret_cast<const uint64_t*>(&other);
   uint64_t* target = reinterpret_cast<uint64_t*>(this);
