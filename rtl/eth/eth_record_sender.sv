@@ -1,0 +1,343 @@
+// Record sender: session, datagram planning over whole blocks, prefetch, acknowledges and go-back-N.
+module eth_record_sender
+  import eth_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [21:0] window_words,
+  input  logic [15:0] resend_us,
+
+  input  logic        ack_valid,
+  input  logic        open_valid,
+  input  logic [31:0] message_session,
+  input  logic [63:0] message_offset,
+  input  logic [47:0] peer_mac,
+  input  logic [31:0] peer_ip,
+  input  logic [15:0] peer_port,
+
+  output logic        rd_req_valid,
+  input  logic        rd_req_ready,
+  output logic [22:0] rd_req_addr,
+  output logic [9:0]  rd_req_len,
+  input  logic        rd_valid,
+  output logic        rd_ready,
+  input  logic [31:0] rd_data,
+  input  logic [23:0] wr_ptr,
+  output logic [23:0] ack_ptr,
+
+  output logic        record_pending,
+  output logic [47:0] record_mac,
+  output logic [31:0] record_ip,
+  output logic [15:0] record_host_port,
+  output logic [9:0]  record_base,
+  output logic [8:0]  record_words,
+  output logic [31:0] record_session,
+  output logic [47:0] record_offset,
+  output logic        record_resend,
+  input  logic        record_done,
+  input  logic        record_busy,
+  input  logic [9:0]  record_read_address,
+  output logic [31:0] record_read_data,
+
+  output logic        session_open,
+  output logic [23:0] send_ptr,
+  output logic        count_ack_taken,
+  output logic        count_ack_dropped,
+  output logic        count_open_taken,
+  output logic        count_open_refused,
+  output logic        count_timeout,
+  output logic        count_resent,
+  output logic        count_format_error
+);
+
+  typedef enum logic [2:0] {IDLE, MEASURE, DECIDE, FETCH, PLAN} state_t;
+
+  // SESSION AND POINTERS
+  // Offsets are kept in words relative to base_ptr, the ring pointer at
+  // which the session opened. 46 bits of words give 48 bits of byte offset.
+  logic [31:0] session;
+  logic [23:0] base_ptr;
+  logic [45:0] ack_words;
+  logic [45:0] send_words;
+  logic [45:0] high_words;
+  logic        open_pending;
+  logic [31:0] open_session;
+  logic        goback_pending;
+
+  assign record_session = session;
+  assign send_ptr = base_ptr + send_words[23:0];
+
+  // ACKNOWLEDGE CHECK
+  logic [45:0] offered_words;
+  logic        ack_in_range;
+  logic        ack_take;
+  logic [45:0] ack_next;
+
+  assign offered_words = message_offset[47:2];
+  assign ack_in_range = message_offset[63:48] == '0 && message_offset[1:0] == '0
+                        && offered_words >= ack_words && offered_words <= send_words;
+  assign ack_take = ack_valid && session_open && !open_pending && message_session == session
+                    && ack_in_range;
+  assign ack_next = ack_take ? offered_words : ack_words;
+
+  // RESEND TIMER
+  logic [6:0]  prescale;
+  logic        tick;
+  logic [15:0] elapsed_us;
+  logic        outstanding;
+
+  assign tick = prescale == 7'd124;
+  assign outstanding = session_open && send_words != ack_words;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prescale <= '0;
+      elapsed_us <= '0;
+    end else begin
+      prescale <= tick ? '0 : prescale + 1'b1;
+      if (!outstanding || (ack_take && offered_words != ack_words) || goback_pending) elapsed_us <= '0;
+      else if (tick && elapsed_us != '1) elapsed_us <= elapsed_us + 1'b1;
+    end
+  end
+
+  // DATAGRAM SLOTS
+  // Two slots of the prefetch buffer hold prepared datagrams, so one is read
+  // from the ring while the other is on the wire.
+  logic [1:0]  slot_full;
+  logic [8:0]  slot_words [2];
+  logic [45:0] slot_offset [2];
+  logic [1:0]  slot_resend;
+  logic        fill_slot;
+  logic        send_slot;
+
+  assign record_pending = slot_full[send_slot];
+  assign record_base = {send_slot, 9'd0};
+  assign record_words = slot_words[send_slot];
+  assign record_offset = {slot_offset[send_slot], 2'b00};
+  assign record_resend = slot_resend[send_slot];
+
+  // PREFETCH
+  state_t      state;
+  logic [23:0] available;
+  logic [24:0] room;
+  logic [8:0]  fetch_words;
+  logic [8:0]  fetch_length;
+  logic [9:0]  request_left;
+  logic [22:0] request_addr;
+  logic [23:0] to_ring_end;
+  logic [8:0]  received;
+  logic [8:0]  complete_words;
+  logic [7:0]  block_left;
+  logic        block_start;
+  logic        need_count;
+  logic        waiting;
+  logic [23:0] waiting_wr_ptr;
+  logic [45:0] waiting_ack;
+  logic        retry;
+
+  always_comb begin
+    fetch_length = available < 24'(DATAGRAM_MAX_WORDS) ? available[8:0] : 9'(DATAGRAM_MAX_WORDS);
+    if (room[24]) fetch_length = '0;
+    else if (room < 25'(fetch_length)) fetch_length = room[8:0];
+  end
+
+  assign to_ring_end = 24'h800000 - {1'b0, request_addr};
+  assign rd_req_valid = state == FETCH && request_left != '0;
+  assign rd_req_addr = request_addr;
+  assign rd_req_len = to_ring_end < 24'(request_left) ? to_ring_end[9:0] : request_left;
+  assign rd_ready = state == FETCH;
+  assign retry = !waiting || wr_ptr != waiting_wr_ptr || ack_words != waiting_ack;
+
+  ram_sdp #(.WIDTH(32), .DEPTH(1024)) prefetch (
+    .wclk(clk), .wen(state == FETCH && rd_valid), .waddr({fill_slot, received}), .wdata(rd_data),
+    .rclk(clk), .ren(1'b1), .raddr(record_read_address), .rdata(record_read_data)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      session <= '0;
+      session_open <= 1'b0;
+      base_ptr <= '0;
+      ack_words <= '0;
+      send_words <= '0;
+      high_words <= '0;
+      ack_ptr <= '0;
+      open_pending <= 1'b0;
+      open_session <= '0;
+      goback_pending <= 1'b0;
+      record_mac <= '0;
+      record_ip <= '0;
+      record_host_port <= '0;
+      slot_full <= '0;
+      slot_words <= '{default: '0};
+      slot_offset <= '{default: '0};
+      slot_resend <= '0;
+      fill_slot <= 1'b0;
+      send_slot <= 1'b0;
+      available <= '0;
+      room <= '0;
+      fetch_words <= '0;
+      request_left <= '0;
+      request_addr <= '0;
+      received <= '0;
+      complete_words <= '0;
+      block_left <= '0;
+      block_start <= 1'b1;
+      need_count <= 1'b0;
+      waiting <= 1'b0;
+      waiting_wr_ptr <= '0;
+      waiting_ack <= '0;
+      count_ack_taken <= 1'b0;
+      count_ack_dropped <= 1'b0;
+      count_open_taken <= 1'b0;
+      count_open_refused <= 1'b0;
+      count_timeout <= 1'b0;
+      count_resent <= 1'b0;
+      count_format_error <= 1'b0;
+    end else begin
+      count_ack_taken <= ack_take;
+      count_ack_dropped <= ack_valid && !ack_take;
+      count_open_taken <= 1'b0;
+      count_open_refused <= 1'b0;
+      count_timeout <= 1'b0;
+      count_resent <= record_done && slot_resend[send_slot];
+      count_format_error <= 1'b0;
+
+      ack_words <= ack_next;
+      ack_ptr <= base_ptr + ack_next[23:0];
+
+      // Session open requests and timeouts are applied between prefetches.
+      if (open_valid) begin
+        if (message_session != session) begin
+          open_pending <= 1'b1;
+          open_session <= message_session;
+          record_mac <= peer_mac;
+          record_ip <= peer_ip;
+          record_host_port <= peer_port;
+        end else begin
+          count_open_refused <= 1'b1;
+        end
+      end
+      if (outstanding && tick && elapsed_us >= resend_us) goback_pending <= 1'b1;
+
+      if (record_done) begin
+        slot_full[send_slot] <= 1'b0;
+        send_slot <= ~send_slot;
+      end
+
+      case (state)
+        IDLE: begin
+          if (open_pending || goback_pending) begin
+            // Slots not yet taken by the frame builder are dropped.
+            slot_full[record_busy ? ~send_slot : send_slot] <= 1'b0;
+            if (!record_busy) slot_full[~send_slot] <= 1'b0;
+            fill_slot <= record_busy ? ~send_slot : send_slot;
+            waiting <= 1'b0;
+            goback_pending <= 1'b0;
+            if (open_pending) begin
+              open_pending <= 1'b0;
+              count_open_taken <= 1'b1;
+              session <= open_session;
+              session_open <= 1'b1;
+              base_ptr <= base_ptr + ack_next[23:0];
+              ack_words <= '0;
+              ack_ptr <= base_ptr + ack_next[23:0];
+              send_words <= '0;
+              high_words <= '0;
+            end else begin
+              count_timeout <= 1'b1;
+              send_words <= ack_next;
+            end
+          end else if (session_open && !slot_full[fill_slot] && retry) begin
+            state <= MEASURE;
+          end
+        end
+
+        MEASURE: begin
+          available <= wr_ptr - send_ptr;
+          room <= {3'd0, window_words} - 25'(send_words - ack_words);
+          state <= DECIDE;
+        end
+
+        DECIDE: begin
+          fetch_words <= fetch_length;
+          request_left <= {1'b0, fetch_length};
+          request_addr <= send_ptr[22:0];
+          received <= '0;
+          complete_words <= '0;
+          block_start <= 1'b1;
+          need_count <= 1'b0;
+          if (fetch_length == '0) begin
+            waiting <= 1'b1;
+            waiting_wr_ptr <= wr_ptr;
+            waiting_ack <= ack_next;
+            state <= IDLE;
+          end else begin
+            state <= FETCH;
+          end
+        end
+
+        FETCH: begin
+          if (rd_req_valid && rd_req_ready) begin
+            request_left <= request_left - rd_req_len;
+            request_addr <= request_addr + 23'(rd_req_len);
+          end
+          if (rd_valid) begin
+            received <= received + 1'b1;
+            if (block_start) begin
+              block_start <= 1'b0;
+              if (rd_data[31:28] == 4'h2) begin
+                block_left <= 8'd9;
+              end else if (rd_data[31:28] == 4'h1) begin
+                need_count <= 1'b1;
+              end else begin
+                count_format_error <= 1'b1;
+                block_start <= 1'b1;
+                complete_words <= received + 1'b1;
+              end
+            end else if (need_count) begin
+              need_count <= 1'b0;
+              if (rd_data[6:0] > 7'd64) begin
+                count_format_error <= 1'b1;
+                block_start <= 1'b1;
+                complete_words <= received + 1'b1;
+              end else if (rd_data[6:0] == '0) begin
+                block_start <= 1'b1;
+                complete_words <= received + 1'b1;
+              end else begin
+                block_left <= {rd_data[6:0], 1'b0} + {1'b0, rd_data[6:0]};
+              end
+            end else begin
+              block_left <= block_left - 1'b1;
+              if (block_left == 8'd1) begin
+                block_start <= 1'b1;
+                complete_words <= received + 1'b1;
+              end
+            end
+            if (received + 1'b1 == fetch_words) state <= PLAN;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+          if (complete_words == '0) begin
+            waiting <= 1'b1;
+            waiting_wr_ptr <= wr_ptr;
+            waiting_ack <= ack_next;
+          end else begin
+            slot_full[fill_slot] <= 1'b1;
+            slot_words[fill_slot] <= complete_words;
+            slot_offset[fill_slot] <= send_words;
+            slot_resend[fill_slot] <= send_words < high_words;
+            fill_slot <= ~fill_slot;
+            send_words <= send_words + 46'(complete_words);
+            if (send_words + 46'(complete_words) > high_words) high_words <= send_words + 46'(complete_words);
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,248 @@
+// Register request engine: runs the operations of a request in order and keeps a replay cache.
+module eth_register_engine
+  import eth_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        request_valid,
+  input  logic [47:0] peer_mac,
+  input  logic [31:0] peer_ip,
+  input  logic [15:0] peer_port,
+  input  logic [31:0] request_sequence,
+  input  logic [5:0]  request_count,
+  input  logic        request_write,
+  input  logic [8:0]  request_address,
+  input  logic [7:0]  request_data,
+  output logic        busy,
+
+  input  logic        bus_up,
+  output logic        bus_start,
+  output logic [56:0] bus_request,       // {address, write, write data}
+  input  logic        bus_busy,
+  input  logic        bus_done,
+  input  logic [32:0] bus_response,      // {error, read data}
+
+  output logic        reply_pending,
+  output logic [47:0] reply_mac,
+  output logic [31:0] reply_ip,
+  output logic [15:0] reply_port,
+  output logic [8:0]  reply_base,
+  output logic [8:0]  reply_bytes,
+  input  logic        reply_done,
+  input  logic [8:0]  reply_read_address,
+  output logic [31:0] reply_read_data,
+
+  output logic        count_executed,
+  output logic        count_replayed
+);
+
+  typedef enum logic [3:0] {
+    IDLE, LOOKUP, HEADER, SEQUENCE, FETCH, ISSUE, WAIT, RESULT, DATA, SEND
+  } state_t;
+
+  localparam int SOURCES = 4;
+
+  // REQUEST BUFFER
+  logic [8:0] fetch_address;
+  logic [7:0] fetch_data;
+
+  ram_sdp #(.WIDTH(8), .DEPTH(512)) request_buffer (
+    .wclk(clk), .wen(request_write), .waddr(request_address), .wdata(request_data),
+    .rclk(clk), .ren(1'b1), .raddr(fetch_address), .rdata(fetch_data)
+  );
+
+  // REPLY CACHE
+  // Each source owns 128 words of the cache, enough for the 66-word reply of
+  // a full request, and its last reply is sent again for a repeated sequence.
+  logic                cache_valid [SOURCES];
+  logic [31:0]         cache_ip [SOURCES];
+  logic [15:0]         cache_port [SOURCES];
+  logic [31:0]         cache_sequence [SOURCES];
+  logic [5:0]          cache_count [SOURCES];
+  logic [1:0]          victim;
+  logic                cache_write;
+  logic [8:0]          cache_address;
+  logic [31:0]         cache_data;
+
+  ram_sdp #(.WIDTH(32), .DEPTH(512)) reply_cache (
+    .wclk(clk), .wen(cache_write), .waddr(cache_address), .wdata(cache_data),
+    .rclk(clk), .ren(1'b1), .raddr(reply_read_address), .rdata(reply_read_data)
+  );
+
+  logic       hit;
+  logic [1:0] hit_source;
+  logic       free;
+  logic [1:0] free_source;
+
+  always_comb begin
+    hit = 1'b0;
+    hit_source = '0;
+    free = 1'b0;
+    free_source = '0;
+    for (int i = SOURCES - 1; i >= 0; i--) begin
+      if (cache_valid[i] && cache_ip[i] == reply_ip && cache_port[i] == reply_port) begin
+        hit = 1'b1;
+        hit_source = 2'(i);
+      end
+      if (!cache_valid[i]) begin
+        free = 1'b1;
+        free_source = 2'(i);
+      end
+    end
+  end
+
+  // OPERATIONS
+  state_t      state;
+  logic [1:0]  source;
+  logic [31:0] sequence_number;
+  logic [5:0]  count;
+  logic [5:0]  operation;
+  logic [3:0]  fetch_step;
+  logic [63:0] operation_word;
+  logic        known;
+  logic        error;
+  logic [31:0] result;
+
+  assign busy = state != IDLE;
+  assign reply_pending = state == SEND;
+  assign reply_base = {source, 7'd0};
+  assign reply_bytes = {count, 3'd0} + 9'd8;
+  assign known = operation_word[63:56] == 8'h01 || operation_word[63:56] == 8'h02;
+  assign bus_request = {operation_word[55:32], operation_word[63:56] == 8'h02, operation_word[31:0]};
+  assign bus_start = state == ISSUE && bus_up && !bus_busy && known;
+  assign fetch_address = 9'd8 + {operation[4:0], 3'd0} + 9'(fetch_step[2:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      source <= '0;
+      sequence_number <= '0;
+      count <= '0;
+      operation <= '0;
+      fetch_step <= '0;
+      operation_word <= '0;
+      error <= 1'b0;
+      result <= '0;
+      victim <= '0;
+      reply_mac <= '0;
+      reply_ip <= '0;
+      reply_port <= '0;
+      cache_write <= 1'b0;
+      cache_address <= '0;
+      cache_data <= '0;
+      cache_valid <= '{default: 1'b0};
+      cache_ip <= '{default: '0};
+      cache_port <= '{default: '0};
+      cache_sequence <= '{default: '0};
+      cache_count <= '{default: '0};
+      count_executed <= 1'b0;
+      count_replayed <= 1'b0;
+    end else begin
+      cache_write <= 1'b0;
+      count_executed <= 1'b0;
+      count_replayed <= 1'b0;
+
+      case (state)
+        IDLE: if (request_valid) begin
+          reply_mac <= peer_mac;
+          reply_ip <= peer_ip;
+          reply_port <= peer_port;
+          sequence_number <= request_sequence;
+          count <= request_count;
+          state <= LOOKUP;
+        end
+
+        LOOKUP: begin
+          if (hit && cache_sequence[hit_source] == sequence_number) begin
+            source <= hit_source;
+            count <= cache_count[hit_source];
+            count_replayed <= 1'b1;
+            state <= SEND;
+          end else begin
+            source <= hit ? hit_source : free ? free_source : victim;
+            if (!hit && !free) victim <= victim + 1'b1;
+            state <= HEADER;
+          end
+        end
+
+        HEADER: begin
+          cache_valid[source] <= 1'b1;
+          cache_ip[source] <= reply_ip;
+          cache_port[source] <= reply_port;
+          cache_sequence[source] <= sequence_number;
+          cache_count[source] <= count;
+          cache_write <= 1'b1;
+          cache_address <= {source, 7'd0};
+          cache_data <= {MAGIC, TYPE_REPLY, 2'b00, count};
+          state <= SEQUENCE;
+        end
+
+        SEQUENCE: begin
+          cache_write <= 1'b1;
+          cache_address <= {source, 7'd1};
+          cache_data <= sequence_number;
+          operation <= '0;
+          fetch_step <= '0;
+          state <= FETCH;
+        end
+
+        // Eight byte reads, the last one landing a cycle after its address.
+        FETCH: begin
+          fetch_step <= fetch_step + 1'b1;
+          if (fetch_step != '0) operation_word <= {operation_word[55:0], fetch_data};
+          if (fetch_step == 4'd8) state <= ISSUE;
+        end
+
+        ISSUE: begin
+          if (!known || !bus_up) begin
+            error <= 1'b1;
+            result <= '0;
+            state <= RESULT;
+          end else if (bus_start) begin
+            state <= WAIT;
+          end
+        end
+
+        WAIT: begin
+          if (bus_done) begin
+            error <= bus_response[32];
+            result <= operation_word[63:56] == 8'h02 ? operation_word[31:0] : bus_response[31:0];
+            state <= RESULT;
+          end else if (!bus_up) begin
+            error <= 1'b1;
+            result <= '0;
+            state <= RESULT;
+          end
+        end
+
+        RESULT: begin
+          cache_write <= 1'b1;
+          cache_address <= {source, operation, 1'b0} + 9'd2;
+          cache_data <= {operation_word[63:56] | {error, 7'd0}, operation_word[55:32]};
+          state <= DATA;
+        end
+
+        DATA: begin
+          cache_write <= 1'b1;
+          cache_address <= {source, operation, 1'b1} + 9'd2;
+          cache_data <= result;
+          operation <= operation + 1'b1;
+          fetch_step <= '0;
+          error <= 1'b0;
+          if (operation + 1'b1 == count) begin
+            count_executed <= 1'b1;
+            state <= SEND;
+          end else begin
+            state <= FETCH;
+          end
+        end
+
+        SEND: if (reply_done) state <= IDLE;
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,181 @@
+// Ethernet register window: control-domain slave crossing into the eth_tx register file.
+module eth_registers
+  import eth_pkg::*;
+#(
+  parameter int COUNTERS = 16
+) (
+  input  logic        control_clk,
+  input  logic        control_rst_n,
+  input  logic        reg_req,
+  input  logic [23:0] reg_addr,
+  input  logic        reg_write,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  output logic        reg_error,
+
+  input  logic        tx_clk,
+  input  logic        tx_rst_n,
+  output logic [47:0] board_mac,
+  output logic [31:0] board_ip,
+  output logic [15:0] record_port,
+  output logic [15:0] register_port,
+  output logic [15:0] resend_us,
+  output logic [23:0] window_bytes,
+
+  input  logic [31:0] session,
+  input  logic        session_open,
+  input  logic [23:0] ack_ptr,
+  input  logic [23:0] send_ptr,
+  input  logic [23:0] wr_ptr,
+  input  logic [31:0] host_ip,
+  input  logic [15:0] host_port,
+  input  logic [COUNTERS-1:0] events
+);
+
+  // CONTROL SIDE
+  typedef enum logic [1:0] {IDLE, HOLD, WAIT} state_t;
+
+  state_t      state;
+  logic [5:0]  hold_cycles;
+  logic        link_up;
+  logic        link_start;
+  logic        link_busy;
+  logic        link_done;
+  logic [32:0] link_response;
+  logic [40:0] pending;                 // {offset, write, write data}
+  logic        in_window;
+  logic        access_valid;
+  logic [40:0] access;
+  logic [7:0]  offset;
+  logic        write;
+  logic [31:0] data;
+  logic [31:0] access_data;
+  logic        access_error;
+  logic [31:0] counters [COUNTERS];
+
+  assign link_start = state == HOLD && in_window && link_up && !link_busy;
+
+  eth_handshake #(.REQUEST_WIDTH(41), .RESPONSE_WIDTH(33)) crossing (
+    .src_clk(control_clk), .src_rst_n(control_rst_n),
+    .dst_clk(tx_clk), .dst_rst_n(tx_rst_n),
+    .src_up(link_up), .src_start(link_start), .src_request(pending),
+    .src_busy(link_busy), .src_done(link_done), .src_response(link_response),
+    .dst_valid(access_valid), .dst_request(access), .dst_done(access_valid),
+    .dst_response({access_error, access_data})
+  );
+
+  // An access that finds the eth_tx side in reset waits a few cycles for the
+  // crossing to come up, then answers with an error so the bus never hangs.
+  always_ff @(posedge control_clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      state <= IDLE;
+      hold_cycles <= '0;
+      pending <= '0;
+      in_window <= 1'b0;
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+      reg_error <= 1'b0;
+    end else begin
+      reg_ack <= 1'b0;
+      case (state)
+        IDLE: if (reg_req) begin
+          pending <= {reg_addr[7:0], reg_write, reg_wdata};
+          in_window <= reg_addr[23:8] == 16'h0003;
+          hold_cycles <= '0;
+          state <= HOLD;
+        end
+
+        HOLD: begin
+          hold_cycles <= hold_cycles + 1'b1;
+          if (!in_window) begin
+            reg_ack <= 1'b1;
+            reg_rdata <= '0;
+            reg_error <= 1'b1;
+            state <= IDLE;
+          end else if (link_start) begin
+            state <= WAIT;
+          end else if (hold_cycles == '1) begin
+            reg_ack <= 1'b1;
+            reg_rdata <= '0;
+            reg_error <= 1'b1;
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          if (link_done || !link_up) begin
+            reg_ack <= 1'b1;
+            reg_rdata <= link_done ? link_response[31:0] : '0;
+            reg_error <= link_done ? link_response[32] : 1'b1;
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // REGISTER FILE
+
+  assign offset = access[40:33];
+  assign write = access[32];
+  assign data = access[31:0];
+
+  always_comb begin
+    access_data = '0;
+    access_error = 1'b0;
+    if (offset >= 8'h10 && offset < 8'h10 + 8'(COUNTERS)) begin
+      access_data = counters[offset[3:0]];
+      access_error = write;
+    end else begin
+      case (offset)
+        8'h00: access_data = {16'd0, board_mac[47:32]};
+        8'h01: access_data = board_mac[31:0];
+        8'h02: access_data = board_ip;
+        8'h03: access_data = {16'd0, record_port};
+        8'h04: access_data = {16'd0, register_port};
+        8'h05: access_data = {16'd0, resend_us};
+        8'h06: access_data = {8'd0, window_bytes};
+        8'h08: begin access_data = session; access_error = write; end
+        8'h09: begin access_data = {31'd0, session_open}; access_error = write; end
+        8'h0A: begin access_data = {8'd0, ack_ptr}; access_error = write; end
+        8'h0B: begin access_data = {8'd0, send_ptr}; access_error = write; end
+        8'h0C: begin access_data = {8'd0, wr_ptr}; access_error = write; end
+        8'h0D: begin access_data = host_ip; access_error = write; end
+        8'h0E: begin access_data = {16'd0, host_port}; access_error = write; end
+        default: access_error = 1'b1;
+      endcase
+    end
+  end
+
+  always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      board_mac <= DEFAULT_MAC;
+      board_ip <= DEFAULT_IP;
+      record_port <= DEFAULT_RECORD_PORT;
+      register_port <= DEFAULT_REGISTER_PORT;
+      resend_us <= DEFAULT_RESEND_US;
+      window_bytes <= DEFAULT_WINDOW;
+    end else if (access_valid && write) begin
+      case (offset)
+        8'h00: board_mac[47:32] <= data[15:0];
+        8'h01: board_mac[31:0] <= data;
+        8'h02: board_ip <= data;
+        8'h03: record_port <= data[15:0];
+        8'h04: register_port <= data[15:0];
+        8'h05: resend_us <= data[15:0];
+        8'h06: window_bytes <= data[23:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // COUNTERS
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+      if (!tx_rst_n) counters[i] <= '0;
+      else if (events[i] && counters[i] != '1) counters[i] <= counters[i] + 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,250 @@
+// Receive parser: ARP, IPv4 and UDP checks and dispatch of transport and register messages.
+module eth_rx_parser
+  import eth_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [47:0] board_mac,
+  input  logic [31:0] board_ip,
+  input  logic [15:0] record_port,
+  input  logic [15:0] register_port,
+  input  logic        hold,              // no new frame while a reply is pending
+
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  logic [8:0]  in_data,           // {last, byte}
+
+  output logic        arp_valid,
+  output logic [47:0] peer_mac,
+  output logic [31:0] peer_ip,
+  output logic [15:0] peer_port,
+
+  output logic        ack_valid,
+  output logic        open_valid,
+  output logic [31:0] message_session,
+  output logic [63:0] message_offset,
+
+  output logic        request_valid,
+  output logic [31:0] request_sequence,
+  output logic [5:0]  request_count,
+  output logic        request_write,
+  output logic [8:0]  request_address,
+  output logic [7:0]  request_data,
+
+  output logic        frame_accepted,
+  output logic        frame_ignored
+);
+
+  typedef enum logic [2:0] {RECEIVE, SUM, FOLD, CHECK, DISPATCH, SETTLE} state_t;
+
+  state_t      state;
+  logic [10:0] index;
+  logic [55:0] window;
+  logic [7:0]  data;
+  logic        take;
+
+  assign data = in_data[7:0];
+  assign in_ready = state == RECEIVE && (index != '0 || !hold);
+  assign take = in_valid && in_ready;
+
+  // FIELD CAPTURE
+  logic [63:0] recent;
+  logic        dst_ok;
+  logic [15:0] ethertype;
+  logic [63:0] arp_header;
+  logic [7:0]  ip_version;
+  logic [15:0] ip_total;
+  logic [13:0] ip_fragment;
+  logic [7:0]  ip_protocol;
+  logic [31:0] dst_ip;
+  logic [15:0] dst_port;
+  logic [15:0] udp_length;
+  logic [15:0] udp_checksum;
+  logic [31:0] arp_target;
+  logic [63:0] payload_head;
+  logic [11:0] ip_end;
+  logic [10:0] frame_length;
+
+  assign recent = {window, data};
+  assign ip_end = 12'd14 + ip_total[11:0];
+
+  // CHECKSUMS
+  logic [31:0] ip_sum;
+  logic [31:0] udp_sum;
+  logic [15:0] byte_word;
+  logic [16:0] ip_fold;
+  logic [16:0] udp_fold;
+
+  logic arp_ok;
+  logic ip_ok;
+  logic udp_ok;
+  logic record_ok;
+  logic request_ok;
+  logic [15:0] payload_length;
+
+  assign byte_word = index[0] ? {8'h00, data} : {data, 8'h00};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= RECEIVE;
+      index <= '0;
+      window <= '0;
+      dst_ok <= 1'b0;
+      ethertype <= '0;
+      arp_header <= '0;
+      ip_version <= '0;
+      ip_total <= '0;
+      ip_fragment <= '0;
+      ip_protocol <= '0;
+      dst_ip <= '0;
+      dst_port <= '0;
+      udp_length <= '0;
+      udp_checksum <= '0;
+      arp_target <= '0;
+      payload_head <= '0;
+      frame_length <= '0;
+      ip_sum <= '0;
+      udp_sum <= '0;
+      ip_fold <= '0;
+      udp_fold <= '0;
+      peer_mac <= '0;
+      peer_ip <= '0;
+      peer_port <= '0;
+      message_session <= '0;
+      message_offset <= '0;
+      request_sequence <= '0;
+      request_count <= '0;
+      arp_valid <= 1'b0;
+      ack_valid <= 1'b0;
+      open_valid <= 1'b0;
+      request_valid <= 1'b0;
+      frame_accepted <= 1'b0;
+      frame_ignored <= 1'b0;
+    end else begin
+      arp_valid <= 1'b0;
+      ack_valid <= 1'b0;
+      open_valid <= 1'b0;
+      request_valid <= 1'b0;
+      frame_accepted <= 1'b0;
+      frame_ignored <= 1'b0;
+
+      case (state)
+        RECEIVE: if (take) begin
+          window <= recent[55:0];
+          index <= index + 1'b1;
+          if (index == 11'd0) begin
+            ip_sum <= '0;
+            udp_sum <= '0;
+          end
+          if (index >= 11'd14 && index < 11'd34) ip_sum <= ip_sum + 32'(byte_word);
+          if (index >= 11'd34 && 12'(index) < ip_end) udp_sum <= udp_sum + 32'(byte_word);
+
+          case (index)
+            11'd5:  dst_ok <= recent[47:0] == board_mac || recent[47:0] == '1;
+            11'd11: peer_mac <= recent[47:0];
+            11'd13: ethertype <= recent[15:0];
+            11'd17: begin
+              ip_version <= recent[31:24];
+              ip_total <= recent[15:0];
+            end
+            11'd21: begin
+              arp_header <= recent;
+              ip_fragment <= recent[13:0];
+            end
+            11'd23: ip_protocol <= data;
+            11'd29: peer_ip <= recent[31:0];
+            11'd31: if (ethertype == ETHERTYPE_ARP) peer_ip <= recent[31:0];
+            11'd33: dst_ip <= recent[31:0];
+            11'd37: begin
+              peer_port <= recent[31:16];
+              dst_port <= recent[15:0];
+            end
+            11'd41: begin
+              arp_target <= recent[31:0];
+              udp_length <= recent[31:16];
+              udp_checksum <= recent[15:0];
+            end
+            11'd49: payload_head <= recent;
+            11'd57: message_offset <= recent;
+            default: ;
+          endcase
+          if (index == 11'd27 && ethertype == ETHERTYPE_ARP) peer_mac <= recent[47:0];
+
+          if (in_data[8]) begin
+            frame_length <= index + 1'b1;
+            state <= SUM;
+          end
+        end
+
+        SUM: begin
+          index <= '0;
+          udp_sum <= udp_sum + 32'(peer_ip[31:16]) + 32'(peer_ip[15:0]) + 32'(dst_ip[31:16])
+                   + 32'(dst_ip[15:0]) + 32'(IP_PROTOCOL_UDP) + 32'(udp_length);
+          ip_fold <= {1'b0, ip_sum[15:0]} + {1'b0, ip_sum[31:16]};
+          state <= FOLD;
+        end
+
+        FOLD: begin
+          ip_fold <= {1'b0, ip_fold[15:0]} + 17'(ip_fold[16]);
+          udp_fold <= {1'b0, udp_sum[15:0]} + {1'b0, udp_sum[31:16]};
+          state <= CHECK;
+        end
+
+        CHECK: begin
+          udp_fold <= {1'b0, udp_fold[15:0]} + 17'(udp_fold[16]);
+          state <= DISPATCH;
+        end
+
+        DISPATCH: begin
+          state <= SETTLE;
+          message_session <= payload_head[31:0];
+          request_sequence <= payload_head[31:0];
+          request_count <= payload_head[37:32];
+          if (arp_ok) begin
+            arp_valid <= 1'b1;
+            frame_accepted <= 1'b1;
+          end else if (udp_ok && dst_port == record_port && record_ok) begin
+            ack_valid <= payload_head[47:40] == TYPE_ACK;
+            open_valid <= payload_head[47:40] == TYPE_OPEN;
+            frame_accepted <= 1'b1;
+          end else if (udp_ok && dst_port == register_port && request_ok) begin
+            request_valid <= 1'b1;
+            frame_accepted <= 1'b1;
+          end else begin
+            frame_ignored <= 1'b1;
+          end
+        end
+
+        default: state <= RECEIVE;
+      endcase
+    end
+  end
+
+  // FRAME CHECKS
+  assign payload_length = udp_length - 16'd8;
+
+  assign arp_ok = dst_ok && ethertype == ETHERTYPE_ARP && arp_header == 64'h0001_0800_0604_0001
+                  && arp_target == board_ip;
+
+  assign ip_ok = dst_ok && ethertype == ETHERTYPE_IPV4 && ip_version == 8'h45
+                 && ip_fragment == '0 && ip_protocol == IP_PROTOCOL_UDP && dst_ip == board_ip
+                 && ip_fold == 17'h0FFFF && ip_total >= 16'd28 && ip_total <= 16'd1500
+                 && 12'(frame_length) >= ip_end + 12'd4;
+
+  assign udp_ok = ip_ok && udp_length == ip_total - 16'd20
+                  && (udp_checksum == '0 || udp_fold == 17'h0FFFF);
+
+  assign record_ok = payload_length >= 16'd16 && payload_head[63:48] == MAGIC
+                     && (payload_head[47:40] == TYPE_ACK || payload_head[47:40] == TYPE_OPEN);
+
+  assign request_ok = payload_head[63:48] == MAGIC && payload_head[47:40] == TYPE_REQUEST
+                      && payload_head[39:32] >= 8'd1 && payload_head[39:32] <= 8'(REQUEST_MAX_OPS)
+                      && payload_length == 16'd8 + {5'd0, payload_head[39:32], 3'd0};
+
+  // REQUEST BUFFER WRITE
+  assign request_write = take && index >= 11'd42 && index < 11'd42 + 11'(8 + 8 * REQUEST_MAX_OPS);
+  assign request_address = 9'(index - 11'd42);
+  assign request_data = data;
+
+endmodule

@@ -1,0 +1,300 @@
+// Transmit frame builder: ARP replies, register replies and record datagrams, one at a time.
+module eth_tx_frame
+  import eth_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [47:0] board_mac,
+  input  logic [31:0] board_ip,
+  input  logic [15:0] record_port,
+  input  logic [15:0] register_port,
+
+  input  logic        arp_pending,
+  input  logic [47:0] arp_mac,
+  input  logic [31:0] arp_ip,
+  output logic        arp_done,
+
+  input  logic        reply_pending,
+  input  logic [47:0] reply_mac,
+  input  logic [31:0] reply_ip,
+  input  logic [15:0] reply_port,
+  input  logic [8:0]  reply_base,        // word address of the reply in the cache
+  input  logic [8:0]  reply_bytes,
+  output logic        reply_done,
+  output logic [8:0]  reply_read_address,
+  input  logic [31:0] reply_read_data,
+
+  input  logic        record_pending,
+  input  logic [47:0] record_mac,
+  input  logic [31:0] record_ip,
+  input  logic [15:0] record_host_port,
+  input  logic [9:0]  record_base,       // word address of the datagram in the prefetch buffer
+  input  logic [8:0]  record_words,
+  input  logic [31:0] record_session,
+  input  logic [47:0] record_offset,
+  input  logic        record_resend,
+  output logic        record_done,
+  output logic        record_busy,       // a datagram is taken or on the wire
+  output logic [9:0]  record_read_address,
+  input  logic [31:0] record_read_data,
+
+  output logic        out_valid,
+  output logic [8:0]  out_data,
+  input  logic [4:0]  out_fill
+);
+
+  typedef enum logic [2:0] {IDLE, SUM, CHECKSUM, STREAM, FINISH, DRAIN} state_t;
+  typedef enum logic [1:0] {KIND_ARP, KIND_REPLY, KIND_RECORD} kind_t;
+
+  // FRAME PARAMETERS
+  state_t      state;
+  kind_t       kind;
+  logic [47:0] dst_mac;
+  logic [31:0] dst_ip;
+  logic [15:0] src_port;
+  logic [15:0] dst_port;
+  logic [15:0] ip_total;
+  logic [15:0] ip_id;
+  logic [19:0] ip_sum;
+  logic [15:0] ip_checksum;
+  logic [10:0] frame_bytes;
+  logic [10:0] header_bytes;
+  logic [9:0]  payload_base;
+  logic [31:0] session;
+  logic [47:0] offset;
+  logic        resend;
+  logic [10:0] index;
+  logic        advance;
+
+  assign advance = state == STREAM && out_fill < 5'd12;
+  assign record_busy = state == IDLE ? record_pending && !arp_pending && !reply_pending
+                                     : kind == KIND_RECORD;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      kind <= KIND_ARP;
+      dst_mac <= '0;
+      dst_ip <= '0;
+      src_port <= '0;
+      dst_port <= '0;
+      ip_total <= '0;
+      ip_id <= '0;
+      ip_sum <= '0;
+      ip_checksum <= '0;
+      frame_bytes <= '0;
+      header_bytes <= '0;
+      payload_base <= '0;
+      session <= '0;
+      offset <= '0;
+      resend <= 1'b0;
+      index <= '0;
+      arp_done <= 1'b0;
+      reply_done <= 1'b0;
+      record_done <= 1'b0;
+    end else begin
+      arp_done <= 1'b0;
+      reply_done <= 1'b0;
+      record_done <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          index <= '0;
+          session <= record_session;
+          offset <= record_offset;
+          resend <= record_resend;
+          if (arp_pending) begin
+            kind <= KIND_ARP;
+            dst_mac <= arp_mac;
+            dst_ip <= arp_ip;
+            frame_bytes <= 11'd42;
+            state <= STREAM;
+          end else if (reply_pending) begin
+            kind <= KIND_REPLY;
+            dst_mac <= reply_mac;
+            dst_ip <= reply_ip;
+            src_port <= register_port;
+            dst_port <= reply_port;
+            ip_total <= 16'd28 + 16'(reply_bytes);
+            frame_bytes <= 11'd42 + 11'(reply_bytes);
+            header_bytes <= 11'd42;
+            payload_base <= {1'b0, reply_base};
+            state <= SUM;
+          end else if (record_pending) begin
+            kind <= KIND_RECORD;
+            dst_mac <= record_mac;
+            dst_ip <= record_ip;
+            src_port <= record_port;
+            dst_port <= record_host_port;
+            ip_total <= 16'd44 + {5'd0, record_words, 2'b00};
+            frame_bytes <= 11'd58 + {record_words, 2'b00};
+            header_bytes <= 11'd58;
+            payload_base <= record_base;
+            state <= SUM;
+          end
+        end
+
+        SUM: begin
+          ip_sum <= 20'h4500 + 20'(ip_total) + 20'(ip_id) + 20'h4000 + 20'h4011
+                    + 20'(board_ip[31:16]) + 20'(board_ip[15:0]) + 20'(dst_ip[31:16]) + 20'(dst_ip[15:0]);
+          state <= CHECKSUM;
+        end
+
+        CHECKSUM: begin
+          ip_checksum <= ~fold16(32'(ip_sum));
+          state <= STREAM;
+        end
+
+        STREAM: if (advance) begin
+          index <= index + 1'b1;
+          if (index == frame_bytes - 1'b1) state <= FINISH;
+        end
+
+        // The source clears its pending flag on the done pulse, so one more
+        // cycle passes before the next choice to avoid sending a frame twice.
+        FINISH: begin
+          state <= DRAIN;
+          if (kind != KIND_ARP) ip_id <= ip_id + 1'b1;
+          arp_done <= kind == KIND_ARP;
+          reply_done <= kind == KIND_REPLY;
+          record_done <= kind == KIND_RECORD;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // HEADER BYTES
+  logic [7:0]  header_byte;
+  logic [10:0] payload_index;
+  logic [9:0]  payload_word;
+
+  always_comb begin
+    header_byte = 8'h00;
+    if (kind == KIND_ARP) begin
+      case (index)
+        11'd0, 11'd32: header_byte = dst_mac[47:40];
+        11'd1, 11'd33: header_byte = dst_mac[39:32];
+        11'd2, 11'd34: header_byte = dst_mac[31:24];
+        11'd3, 11'd35: header_byte = dst_mac[23:16];
+        11'd4, 11'd36: header_byte = dst_mac[15:8];
+        11'd5, 11'd37: header_byte = dst_mac[7:0];
+        11'd6, 11'd22: header_byte = board_mac[47:40];
+        11'd7, 11'd23: header_byte = board_mac[39:32];
+        11'd8, 11'd24: header_byte = board_mac[31:24];
+        11'd9, 11'd25: header_byte = board_mac[23:16];
+        11'd10, 11'd26: header_byte = board_mac[15:8];
+        11'd11, 11'd27: header_byte = board_mac[7:0];
+        11'd12, 11'd16: header_byte = 8'h08;
+        11'd13: header_byte = 8'h06;
+        11'd15: header_byte = 8'h01;
+        11'd18: header_byte = 8'h06;
+        11'd19: header_byte = 8'h04;
+        11'd21: header_byte = 8'h02;
+        11'd28: header_byte = board_ip[31:24];
+        11'd29: header_byte = board_ip[23:16];
+        11'd30: header_byte = board_ip[15:8];
+        11'd31: header_byte = board_ip[7:0];
+        11'd38: header_byte = dst_ip[31:24];
+        11'd39: header_byte = dst_ip[23:16];
+        11'd40: header_byte = dst_ip[15:8];
+        11'd41: header_byte = dst_ip[7:0];
+        default: ;
+      endcase
+    end else begin
+      case (index)
+        11'd0: header_byte = dst_mac[47:40];
+        11'd1: header_byte = dst_mac[39:32];
+        11'd2: header_byte = dst_mac[31:24];
+        11'd3: header_byte = dst_mac[23:16];
+        11'd4: header_byte = dst_mac[15:8];
+        11'd5: header_byte = dst_mac[7:0];
+        11'd6: header_byte = board_mac[47:40];
+        11'd7: header_byte = board_mac[39:32];
+        11'd8: header_byte = board_mac[31:24];
+        11'd9: header_byte = board_mac[23:16];
+        11'd10: header_byte = board_mac[15:8];
+        11'd11: header_byte = board_mac[7:0];
+        11'd12: header_byte = 8'h08;
+        11'd14: header_byte = 8'h45;
+        11'd16: header_byte = ip_total[15:8];
+        11'd17: header_byte = ip_total[7:0];
+        11'd18: header_byte = ip_id[15:8];
+        11'd19: header_byte = ip_id[7:0];
+        11'd20: header_byte = 8'h40;
+        11'd22: header_byte = 8'h40;
+        11'd23: header_byte = IP_PROTOCOL_UDP;
+        11'd24: header_byte = ip_checksum[15:8];
+        11'd25: header_byte = ip_checksum[7:0];
+        11'd26: header_byte = board_ip[31:24];
+        11'd27: header_byte = board_ip[23:16];
+        11'd28: header_byte = board_ip[15:8];
+        11'd29: header_byte = board_ip[7:0];
+        11'd30: header_byte = dst_ip[31:24];
+        11'd31: header_byte = dst_ip[23:16];
+        11'd32: header_byte = dst_ip[15:8];
+        11'd33: header_byte = dst_ip[7:0];
+        11'd34: header_byte = src_port[15:8];
+        11'd35: header_byte = src_port[7:0];
+        11'd36: header_byte = dst_port[15:8];
+        11'd37: header_byte = dst_port[7:0];
+        11'd38: header_byte = 8'((ip_total - 16'd20) >> 8);
+        11'd39: header_byte = 8'(ip_total - 16'd20);
+        11'd42: header_byte = MAGIC[15:8];
+        11'd43: header_byte = MAGIC[7:0];
+        11'd44: header_byte = TYPE_RECORDS;
+        11'd45: header_byte = {7'd0, resend};
+        11'd46: header_byte = session[31:24];
+        11'd47: header_byte = session[23:16];
+        11'd48: header_byte = session[15:8];
+        11'd49: header_byte = session[7:0];
+        11'd52: header_byte = offset[47:40];
+        11'd53: header_byte = offset[39:32];
+        11'd54: header_byte = offset[31:24];
+        11'd55: header_byte = offset[23:16];
+        11'd56: header_byte = offset[15:8];
+        11'd57: header_byte = offset[7:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // PAYLOAD READ
+  assign payload_index = index - header_bytes;
+  assign payload_word = payload_base + 10'(payload_index[10:2]);
+  assign reply_read_address = payload_word[8:0];
+  assign record_read_address = payload_word;
+
+  // OUTPUT STAGE
+  // The payload RAMs answer one cycle after the address, so the header byte
+  // and the byte lane are carried along one stage to meet the read data.
+  logic       stage_valid;
+  logic       stage_last;
+  logic       stage_payload;
+  logic [1:0] stage_lane;
+  logic [7:0] stage_header;
+  logic [31:0] stage_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_last <= 1'b0;
+      stage_payload <= 1'b0;
+      stage_lane <= '0;
+      stage_header <= '0;
+    end else begin
+      stage_valid <= advance;
+      stage_last <= index == frame_bytes - 1'b1;
+      stage_payload <= kind != KIND_ARP && index >= header_bytes;
+      stage_lane <= payload_index[1:0];
+      stage_header <= header_byte;
+    end
+  end
+
+  assign stage_word = kind == KIND_RECORD ? record_read_data : reply_read_data;
+  assign out_valid = stage_valid;
+  assign out_data = {stage_last, stage_payload ? stage_word[{~stage_lane, 3'b000} +: 8] : stage_header};
+
+endmodule

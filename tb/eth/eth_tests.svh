@@ -1,0 +1,384 @@
+// Test sequence of the Ethernet unit testbench.
+
+  bytes_t reply_a;
+
+  task automatic expect_silence(int microseconds, string name);
+    bytes_t f;
+    bit got;
+    int records = 0;
+    for (int i = 0; i < microseconds; i++) begin
+      wait_frame(f, got, 1);
+      if (got && is_udp_from(f, RECORD_PORT)) records++;
+    end
+    check(records == 0, name);
+  endtask
+
+  task automatic test_arp();
+    bytes_t f;
+    bit got;
+    host_send(arp_request(HOST_MAC, HOST_IP, BOARD_IP));
+    wait_frame(f, got, 50);
+    check(got && get16(f, 12) == 16'h0806 && get16(f, 20) == 16'd2 && get48(f, 0) == HOST_MAC
+          && get48(f, 22) == BOARD_MAC && get32(f, 28) == BOARD_IP && get48(f, 32) == HOST_MAC
+          && get32(f, 38) == HOST_IP, "ARP reply for the board address");
+    check(f.size() == 60, "ARP reply padded to the minimum frame");
+    host_send(arp_request(HOST_MAC, HOST_IP, 32'hC0A80199));
+    wait_frame(f, got, 30);
+    check(!got, "no ARP reply for another address");
+    host_send(arp_request(HOST_MAC, HOST_IP, BOARD_IP), 1'b1);
+    wait_frame(f, got, 30);
+    check(!got, "no reply to a frame with a bad FCS");
+  endtask
+
+  task automatic test_requests();
+    bytes_t p;
+    bit got;
+    int log_start = bus_log.size();
+    logic [7:0] ops[$];
+    logic [23:0] addrs[$];
+    logic [31:0] data[$];
+
+    host_send(udp_frame(HOST_MAC, HOST_IP, 5000, REGISTER_PORT,
+                        request(7, '{8'h02, 8'h01, 8'h01}, '{24'h10, 24'h10, 24'h900000},
+                                '{32'h1234, 0, 0}), 1));
+    wait_reply(5000, p, got);
+    reply_a = p;
+    check(got && p.size() == 32, "reply of host A has three operations");
+    if (p.size() == 32) begin
+      check(get16(p, 0) == 16'h5450 && p[2] == 8'h11 && p[3] == 8'd3 && get32(p, 4) == 32'd7,
+            "reply header");
+      check(p[8] == 8'h02 && get32(p, 12) == 32'h1234, "write echoed");
+      check(p[16] == 8'h01 && get32(p, 20) == 32'h1234, "read returns the written value");
+      check(p[24] == 8'h81, "failed read has bit 7 set");
+    end
+    check(bus_log.size() == log_start + 3, "three bus accesses for host A");
+
+    host_send(udp_frame(OTHER_MAC, OTHER_IP, 5000, REGISTER_PORT,
+                        request(7, '{8'h02}, '{24'h20}, '{32'hBEEF}), 0));
+    wait_reply(5000, p, got);
+    check(got && p.size() == 16 && bus_regs.exists(32'h20) && bus_regs[32'h20] == 32'hBEEF,
+          "host B with the same sequence number is executed");
+    check(bus_log.size() == log_start + 4, "one bus access for host B");
+
+    host_send(udp_frame(HOST_MAC, HOST_IP, 5000, REGISTER_PORT,
+                        request(7, '{8'h02, 8'h01, 8'h01}, '{24'h10, 24'h10, 24'h900000},
+                                '{32'h1234, 0, 0}), 1));
+    wait_reply(5000, p, got);
+    check(got && p == reply_a, "repeated request of host A answered from the cache");
+    check(bus_log.size() == log_start + 4, "repeated request not executed");
+
+    host_send(udp_frame(HOST_MAC, HOST_IP, 5000, REGISTER_PORT,
+                        request(8, '{8'h02}, '{24'h30}, '{32'h5}), 2));
+    wait_reply(5000, p, got, 30);
+    check(!got && bus_log.size() == log_start + 4, "request with a wrong UDP checksum ignored");
+
+    host_send(udp_frame(HOST_MAC, HOST_IP, 5000, REGISTER_PORT,
+                        request(8, '{8'h07}, '{24'h30}, '{32'h5}), 1));
+    wait_reply(5000, p, got);
+    check(got && p.size() == 16 && p[8] == 8'h87 && bus_log.size() == log_start + 4,
+          "unknown operation answered with an error and not run");
+
+    for (int i = 0; i < 32; i++) begin
+      ops.push_back(i % 2 == 0 ? 8'h02 : 8'h01);
+      addrs.push_back(24'h40 + 24'(i / 2));
+      data.push_back(32'hC0DE0000 + 32'(i));
+    end
+    host_send(udp_frame(HOST_MAC, HOST_IP, 5001, REGISTER_PORT, request(9, ops, addrs, data), 1));
+    wait_reply(5001, p, got);
+    check(got && p.size() == 264, "32 operations answered");
+    if (p.size() == 264) begin
+      bit ok = 1'b1;
+      for (int i = 0; i < 32; i++) begin
+        ok &= p[8 + 8 * i] == ops[i] && get32(p, 12 + 8 * i) == data[i - i % 2];
+      end
+      check(ok, "32 operations run in order");
+    end
+    check(bus_log.size() == log_start + 36, "32 bus accesses");
+  endtask
+
+  task automatic test_records();
+    bit got;
+    bit error;
+    logic [31:0] value;
+    longint stop_at;
+    longint lost_at;
+    longint ends[$];
+    realtime advanced;
+    realtime elapsed;
+    logic [31:0] taken_before;
+    logic [31:0] dropped_before;
+    logic [31:0] taken_after;
+    logic [31:0] dropped_after;
+
+    ring_words_limit = 400000;
+    ring_enable = 1'b1;
+    expect_silence(100, "no records log_start a session is opened");
+    check(ack_ptr == '0, "acknowledge pointer at 0 after reset");
+
+    reg_access(24'h000305, 1'b1, 32'd100, value, error);
+    check(!error, "resend timeout written");
+
+    // Normal flow
+    open_session(session);
+    stream(120000);
+    check(content_ok, "datagrams carry whole blocks and the ring contents");
+    settle_acks(expected);
+    check(longint'(ack_ptr) == expected / 4, "acknowledge pointer follows the host");
+
+    // Open with the current session number
+    read_counter(11, value);
+    open_session(session);
+    stream(expected + 10000);
+    read_counter(11, taken_after);
+    check(taken_after == value + 1 && content_ok, "open with the current session number refused");
+
+    // Lost datagram with repeated non-advancing acknowledges
+    next_datagram(got);
+    send_ack(expected);
+    advanced = $realtime;
+    lost_at = expected;
+    next_datagram(got, 1'b1);
+    forever begin
+      next_datagram(got);
+      if (!got) break;
+      if (last_offset == lost_at) break;
+      send_ack(expected);
+    end
+    elapsed = ($realtime - advanced) / 1.0e6;
+    check(got && last_resend, "datagram after the timeout is flagged as a resend");
+    $display("go-back-N %0.1f us after the last advancing acknowledge", elapsed);
+    check(elapsed >= 100.0 && elapsed <= 150.0,
+          $sformatf("go-back-N after the resend timeout, %0.1f us", elapsed));
+    send_ack(expected);
+    stream(expected + 40000);
+    check(content_ok, "stream complete after a loss");
+
+    // Window
+    reg_access(24'h000306, 1'b1, 32'd8192, value, error);
+    reg_access(24'h000305, 1'b1, 32'd1000, value, error);
+    stream(expected + 20000);
+    stop_at = expected;
+    repeat (3) begin
+      next_datagram(got, 1'b0, 200);
+    end
+    forever begin
+      next_datagram(got, 1'b0, 150);
+      if (!got) break;
+    end
+    check(highest - stop_at <= 8192 && highest - stop_at > 8192 - 1460,
+          $sformatf("window keeps %0d bytes outstanding", highest - stop_at));
+    send_ack(expected);
+    stream(expected + 20000);
+    reg_access(24'h000306, 1'b1, 32'd262144, value, error);
+    reg_access(24'h000305, 1'b1, 32'd100, value, error);
+
+    // Duplicated, reordered and bad acknowledges
+    stream(expected + 4000);
+    repeat (200) @(posedge tx_clk);
+    read_counter(8, taken_before);
+    read_counter(9, dropped_before);
+    repeat (5) begin
+      next_datagram(got);
+      ends.push_back(expected);
+    end
+    send_ack(ends[2]);
+    send_ack(ends[0]);
+    send_ack(ends[2]);
+    send_ack(ends[4] + 1048576);
+    send_ack(ends[1] + 2);
+    send_ack(ends[4], session + 1);
+    send_ack(ends[4]);
+    settle_acks(ends[4]);
+    check(longint'(ack_ptr) == ends[4] / 4, "acknowledge pointer after mixed acknowledges");
+    read_counter(8, taken_after);
+    read_counter(9, dropped_after);
+    check(taken_after - taken_before == 3 && dropped_after - dropped_before == 4,
+          $sformatf("acknowledges taken %0d and dropped %0d", taken_after - taken_before,
+                    dropped_after - dropped_before));
+    stream(expected + 20000);
+    check(content_ok, "stream complete after mixed acknowledges");
+  endtask
+
+  task automatic test_tx_reset();
+    bit got;
+    bit error;
+    logic [31:0] value;
+    longint old_expected;
+    bytes_t f;
+
+    old_expected = expected;
+    allow_bad = 1'b1;
+    @(negedge tx_clk);
+    tx_rst_n = 1'b0;
+    repeat (20) @(negedge control_clk);
+    tx_rst_n = 1'b1;
+    fork
+      reg_access(24'h000302, 1'b0, '0, value, error, 1'b1);
+      host_send(arp_request(HOST_MAC, HOST_IP, BOARD_IP));
+    join
+    check(error || value == BOARD_IP, "register access in the first control cycle after an eth_tx reset");
+    reg_access(24'h000302, 1'b0, '0, value, error);
+    check(!error && value == BOARD_IP, "register window answers after an eth_tx reset");
+    got = 1'b0;
+    for (int i = 0; i < 40 && !got; i++) begin
+      wait_frame(f, got, 1);
+      if (got && get16(f, 12) != 16'h0806) got = 1'b0;
+    end
+    check(got, "ARP request arriving at the end of an eth_tx reset answered");
+    rx_frames.delete();
+    allow_bad = 1'b0;
+    check(ack_ptr == '0, "acknowledge pointer cleared by the eth_tx reset");
+
+    send_ack(old_expected);
+    expect_silence(50, "no records after a reset until a session is opened");
+    check(ack_ptr == '0, "old acknowledge frees nothing after the reset");
+
+    session = session + 1;
+    base_word = 0;
+    expected = 0;
+    highest = 0;
+    reg_access(24'h000305, 1'b1, 32'd100, value, error);
+    open_session(session);
+    stream(30000);
+    check(content_ok, "new session restarts at offset 0 of the acknowledge pointer");
+    repeat (4) next_datagram(got);
+    send_ack(old_expected, session - 1);
+    repeat (50) @(posedge tx_clk);
+    check(longint'(ack_ptr) <= expected / 4, "acknowledge of the old session frees nothing in the new one");
+    stream(expected + 10000);
+    check(content_ok, "stream complete in the new session");
+  endtask
+
+  task automatic test_rx_reset();
+    bytes_t p;
+    bit got;
+    bytes_t f;
+    int log_start = bus_log.size();
+    logic [7:0] ops[$];
+    logic [23:0] addrs[$];
+    logic [31:0] data[$];
+
+    for (int i = 0; i < 32; i++) begin
+      ops.push_back(8'h02);
+      addrs.push_back(24'h200 + 24'(i));
+      data.push_back(32'(i));
+    end
+    ring_enable = 1'b0;
+    repeat (200) @(negedge rx_clk);
+    rx_frames.delete();
+    fork
+      host_send(udp_frame(HOST_MAC, HOST_IP, 5002, REGISTER_PORT, request(50, ops, addrs, data), 1));
+      begin
+        repeat (150) @(negedge rx_clk);
+        rx_rst_n = 1'b0;
+        abort_send = 1'b1;
+      end
+    join
+    abort_send = 1'b0;
+    repeat (8) @(negedge rx_clk);
+    rx_rst_n = 1'b1;
+    host_send(arp_request(HOST_MAC, HOST_IP, BOARD_IP));
+    got = 1'b0;
+    for (int i = 0; i < 40 && !got; i++) begin
+      wait_frame(f, got, 1);
+      if (got && get16(f, 12) != 16'h0806) got = 1'b0;
+    end
+    check(got, "frame starting in the first cycle after an eth_rx reset answered");
+    check(bus_log.size() == log_start, "request cut by the eth_rx reset not executed");
+    host_send(udp_frame(HOST_MAC, HOST_IP, 5002, REGISTER_PORT, request(51, '{8'h01}, '{24'h200}, '{0}), 1));
+    wait_reply(5002, p, got);
+    check(got && p.size() == 16, "register request after an eth_rx reset");
+    ring_enable = 1'b1;
+  endtask
+
+  task automatic test_control_reset();
+    bytes_t p;
+    bit got;
+    bit error;
+    logic [31:0] value;
+    int log_start = bus_log.size();
+    int executed;
+    bit ok;
+    logic [7:0] ops[$];
+    logic [23:0] addrs[$];
+    logic [31:0] data[$];
+
+    for (int i = 0; i < 32; i++) begin
+      ops.push_back(8'h02);
+      addrs.push_back(24'h400 + 24'(i));
+      data.push_back(32'h7000 + 32'(i));
+    end
+    fork
+      host_send(udp_frame(HOST_MAC, HOST_IP, 5003, REGISTER_PORT, request(60, ops, addrs, data), 1));
+      begin
+        wait (bus_log.size() >= log_start + 6);
+        @(negedge control_clk);
+        control_rst_n = 1'b0;
+        repeat (4) @(negedge control_clk);
+        control_rst_n = 1'b1;
+        reg_access(24'h000302, 1'b0, '0, value, error, 1'b1);
+        check(!error && value == BOARD_IP, "register access in the first cycle after a control reset");
+      end
+    join
+    wait_reply(5003, p, got);
+    check(got && p.size() == 264, "request interrupted by a control reset still answered");
+    ok = 1'b1;
+    executed = 0;
+    if (p.size() == 264) begin
+      for (int i = 0; i < 32; i++) begin
+        int seen = 0;
+        for (int j = log_start; j < bus_log.size(); j++) seen += int'(bus_log[j].addr == addrs[i]);
+        if (p[8 + 8 * i] == 8'h02) begin
+          ok &= seen == 1;
+          executed++;
+        end else begin
+          ok &= p[8 + 8 * i] == 8'h82 && seen <= 1;
+        end
+      end
+    end
+    check(ok && executed >= 24 && executed < 32,
+          $sformatf("operations run once or answered with an error (%0d run)", executed));
+    stream(expected + 20000);
+    check(content_ok, "records continue across a control reset");
+  endtask
+
+  initial begin
+    logic [31:0] value;
+    bit error;
+
+    repeat (4) @(negedge control_clk);
+    control_rst_n = 1'b1;
+    @(negedge tx_clk);
+    tx_rst_n = 1'b1;
+    @(negedge rx_clk);
+    rx_rst_n = 1'b1;
+    repeat (20) @(negedge tx_clk);
+
+    reg_access(24'h000301, 1'b0, '0, value, error);
+    check(!error && value == BOARD_MAC[31:0], "board MAC default");
+    reg_access(24'h000303, 1'b0, '0, value, error);
+    check(!error && value == 32'd31000, "record port default");
+    reg_access(24'h0003F0, 1'b0, '0, value, error);
+    check(error, "unused address in the window answers an error");
+    reg_access(24'h000308, 1'b1, 32'd1, value, error);
+    check(error, "write to a read-only register answers an error");
+
+    test_arp();
+    test_requests();
+    test_records();
+    read_counter(2, value);
+    check(value == 32'd1, "one receive frame with a bad FCS counted");
+    test_rx_reset();
+    test_control_reset();
+    test_tx_reset();
+    check(ring_reads > 100 && ring_violations == 0,
+          $sformatf("%0d ring reads, all between the acknowledge and write pointers", ring_reads));
+    read_counter(15, value);
+    check(value == '0, "no transmit underrun");
+    check(shortest_gap >= 12, $sformatf("inter-frame gap at least 12 bytes (%0d)", shortest_gap));
+
+    $display("%0d datagrams, %0d resent, %0d bad frames while allowed", datagrams, resent_seen, bad_frames);
+    $display("%0d passed, %0d failed", passes, failures);
+    if (failures != 0) $fatal(1, "ethernet_unit testbench failed");
+    $finish;
+  end
