@@ -111,6 +111,7 @@ module control_unit #(
   logic [7:0] soft_link;
   logic [7:0] monitor_reset;
   logic [5:0] reset_request_n;
+  logic [7:0] soft_link_active;
 
   reset_controller #(.PHY_RESET_LOG2(PHY_RESET_LOG2)) resets (
     .control_clk, .memory_clk, .core_clk, .tx_clk, .rx_clk, .link_clk,
@@ -118,7 +119,7 @@ module control_unit #(
     .soft_memory, .soft_core, .soft_ethernet, .soft_link,
     .monitor_link(monitor_reset),
     .control_rst_n, .memory_rst_n, .core_rst_n, .tx_rst_n, .rx_rst_n, .link_rst_n,
-    .phy_reset_n, .request_n(reset_request_n)
+    .phy_reset_n, .soft_link_active, .request_n(reset_request_n)
   );
 
   // CONFIGURATION REGISTERS
@@ -187,7 +188,7 @@ module control_unit #(
   link_monitor monitor (
     .clk(control_clk), .rst_n(control_rst_n),
     .clock_toggle(link_clock_toggle), .locked(link_locked),
-    .enable(link_enable), .stable_time,
+    .enable(link_enable), .host_reset(soft_link_active), .stable_time,
     .included, .alive, .locked_status,
     .link_reset(monitor_reset), .exclusions
   );
@@ -217,6 +218,9 @@ module control_unit #(
   logic [31:0] local_rdata;
   logic        local_error;
   logic        cross_req;
+  logic        cross_cancel;
+  logic        issue;
+  logic        bus_timeout;
   logic        cross_ack;
   logic [31:0] cross_rdata;
   logic        cross_error;
@@ -255,7 +259,7 @@ module control_unit #(
           master_ack <= 1'b1;
           master_rdata <= local_ack ? local_rdata : cross_ack ? cross_rdata : eth_reg_rdata;
           master_error <= local_ack ? local_error : cross_ack ? cross_error : eth_reg_error;
-        end else if (bus_timer == ($clog2(BUS_TIMEOUT+1))'(BUS_TIMEOUT)) begin
+        end else if (bus_timeout) begin
           bus_busy <= 1'b0;
           master_ack <= 1'b1;
           master_rdata <= '0;
@@ -266,7 +270,8 @@ module control_unit #(
   end
 
   // One request pulse per access, in the cycle after the decode.
-  logic issue;
+  assign bus_timeout = bus_timer == ($clog2(BUS_TIMEOUT+1))'(BUS_TIMEOUT);
+  assign cross_cancel = bus_busy && bus_timeout && target == TARGET_CORE;
 
   assign issue = bus_busy && bus_timer == '0;
   assign eth_reg_req = issue && target == TARGET_ETHERNET;
@@ -368,7 +373,7 @@ module control_unit #(
 
   register_crossing core_crossing (
     .src_clk(control_clk), .src_rst_n(control_rst_n),
-    .src_req(cross_req), .src_addr(bus_addr), .src_write(bus_write), .src_wdata(bus_wdata),
+    .src_req(cross_req), .src_cancel(cross_cancel), .src_addr(bus_addr), .src_write(bus_write), .src_wdata(bus_wdata),
     .src_ack(cross_ack), .src_rdata(cross_rdata), .src_error(cross_error),
     .dst_clk(core_clk), .dst_rst_n(core_rst_n),
     .dst_req(core_req), .dst_addr(core_addr), .dst_write(core_write), .dst_wdata(core_wdata),

@@ -8,6 +8,7 @@ module link_monitor #(
   input  logic [7:0]  clock_toggle,       // link domains
   input  logic [7:0]  locked,             // link domains
   input  logic [7:0]  enable,
+  input  logic [7:0]  host_reset,         // held while the host resets a link
   input  logic [23:0] stable_time,        // control cycles healthy before a rejoin
 
   output logic [7:0]  included,
@@ -37,7 +38,8 @@ module link_monitor #(
     // CLOCK ALIVE
     // A clock that dies resets its link once, so that the receiver starts
     // clean when the clock returns. The reset is a pulse, because a link held
-    // in reset stops its own toggle.
+    // in reset stops its own toggle. For the same reason the quiet time does
+    // not run during a host reset.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         quiet_count <= '0;
@@ -47,6 +49,8 @@ module link_monitor #(
         if (toggle_sync[k] != toggle_last[k]) begin
           quiet_count <= '0;
           alive[k] <= 1'b1;
+        end else if (host_reset[k]) begin
+          quiet_count <= '0;
         end else if (quiet_count != ($clog2(CLOCK_TIMEOUT+1))'(CLOCK_TIMEOUT)) begin
           quiet_count <= quiet_count + 1'b1;
         end else begin
@@ -61,7 +65,7 @@ module link_monitor #(
     end
 
     assign link_reset[k] = reset_count != '0;
-    assign healthy = alive[k] && locked_status[k] && enable[k] && !link_reset[k];
+    assign healthy = alive[k] && locked_status[k] && enable[k] && !link_reset[k] && !host_reset[k];
 
     // EXCLUSION AND REJOIN
     always_ff @(posedge clk or negedge rst_n) begin

@@ -1,8 +1,9 @@
-// Register access from the control domain into another clock domain by request and acknowledge toggles.
+// Register access from the control domain into another clock domain by a four-phase request and acknowledge.
 module register_crossing (
   input  logic        src_clk,
   input  logic        src_rst_n,
   input  logic        src_req,
+  input  logic        src_cancel,          // the master gave up waiting
   input  logic [23:0] src_addr,
   input  logic        src_write,
   input  logic [31:0] src_wdata,
@@ -21,114 +22,137 @@ module register_crossing (
   input  logic        dst_error
 );
 
-  // RESET HANDSHAKE
-  // Both sides reset together when either domain resets, so a toggle left
-  // over from an aborted access is never taken for a new request.
-  logic src_side_rst_n;
-  logic dst_side_rst_n;
-
-  reset_sync src_reset (.clk(src_clk), .arst_n(src_rst_n & dst_rst_n), .rst_n(src_side_rst_n));
-  reset_sync dst_reset (.clk(dst_clk), .arst_n(src_rst_n & dst_rst_n), .rst_n(dst_side_rst_n));
-
   // SOURCE SIDE
-  // Address and data stay in these registers until the acknowledge returns,
-  // so the destination reads them only while they are stable.
+  // Address and data stay in these registers while the request level is
+  // high, and the reply registers stay put while the acknowledge level is
+  // high, so each side reads the other's data only while it is stable.
+  typedef enum logic [1:0] {SRC_IDLE, SRC_REQUEST, SRC_RELEASE} src_state_t;
+
+  src_state_t  src_state;
+  logic        request_level;
+  logic        ack_level;
+  logic        ack_level_sync;
+  logic        owner;
+  logic        pending;
   logic [23:0] hold_addr;
   logic        hold_write;
   logic [31:0] hold_wdata;
-  logic        request_toggle;
-  logic        ack_toggle;
-  logic        ack_toggle_seen;
-  logic        ack_toggle_sync;
-  logic        busy;
   logic [31:0] reply_rdata;
   logic        reply_error;
 
   sync_bits #(.WIDTH(1)) sync_ack (
-    .clk(src_clk), .rst_n(src_side_rst_n), .d(ack_toggle), .q(ack_toggle_sync)
+    .clk(src_clk), .rst_n(src_rst_n), .d(ack_level), .q(ack_level_sync)
   );
 
-  logic src_side_up;
-
-  always_ff @(posedge src_clk or negedge src_side_rst_n) begin
-    if (!src_side_rst_n) src_side_up <= 1'b0;
-    else src_side_up <= 1'b1;
-  end
-
-  // A request that finds the other domain in reset or a request still in
-  // flight is refused with an error in the next cycle.
+  // A request waits in the hold registers until the previous handshake has
+  // returned to idle. It is refused with an error in the next cycle only
+  // while an earlier request is still unanswered, which needs a cancel.
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
-      src_ack <= 1'b0;
-      src_error <= 1'b0;
-      src_rdata <= '0;
-    end else begin
-      src_ack <= 1'b0;
-      if (src_req && (!src_side_up || busy)) begin
-        src_ack <= 1'b1;
-        src_error <= 1'b1;
-        src_rdata <= '0;
-      end else if (busy && ack_toggle_sync != ack_toggle_seen) begin
-        src_ack <= 1'b1;
-        src_error <= reply_error;
-        src_rdata <= reply_rdata;
-      end
-    end
-  end
-
-  always_ff @(posedge src_clk or negedge src_side_rst_n) begin
-    if (!src_side_rst_n) begin
+      src_state <= SRC_IDLE;
+      request_level <= 1'b0;
+      owner <= 1'b0;
+      pending <= 1'b0;
       hold_addr <= '0;
       hold_write <= 1'b0;
       hold_wdata <= '0;
-      request_toggle <= 1'b0;
-      ack_toggle_seen <= 1'b0;
-      busy <= 1'b0;
-    end else if (!busy && src_req) begin
-      hold_addr <= src_addr;
-      hold_write <= src_write;
-      hold_wdata <= src_wdata;
-      request_toggle <= !request_toggle;
-      busy <= 1'b1;
-    end else if (busy && ack_toggle_sync != ack_toggle_seen) begin
-      ack_toggle_seen <= ack_toggle_sync;
-      busy <= 1'b0;
+      src_ack <= 1'b0;
+      src_rdata <= '0;
+      src_error <= 1'b0;
+    end else begin
+      src_ack <= 1'b0;
+      if (src_cancel) owner <= 1'b0;
+
+      if (src_req) begin
+        if (src_state == SRC_REQUEST || pending) begin
+          src_ack <= 1'b1;
+          src_rdata <= '0;
+          src_error <= 1'b1;
+        end else begin
+          hold_addr <= src_addr;
+          hold_write <= src_write;
+          hold_wdata <= src_wdata;
+          pending <= 1'b1;
+        end
+      end
+
+      unique case (src_state)
+        SRC_IDLE: begin
+          if (pending && !ack_level_sync) begin
+            request_level <= 1'b1;
+            pending <= 1'b0;
+            owner <= 1'b1;
+            src_state <= SRC_REQUEST;
+          end
+        end
+        SRC_REQUEST: begin
+          if (ack_level_sync) begin
+            request_level <= 1'b0;
+            src_state <= SRC_RELEASE;
+            if (owner && !src_cancel) begin
+              src_ack <= 1'b1;
+              src_rdata <= reply_rdata;
+              src_error <= reply_error;
+            end
+            owner <= 1'b0;
+          end
+        end
+        SRC_RELEASE: begin
+          if (!ack_level_sync) src_state <= SRC_IDLE;
+        end
+        default: src_state <= SRC_IDLE;
+      endcase
     end
   end
 
   // DESTINATION SIDE
-  logic request_toggle_sync;
-  logic request_toggle_seen;
-  logic active;
+  // A reset of this side alone drops the acknowledge, so a request still
+  // held high is carried out again once the reset ends.
+  typedef enum logic [1:0] {DST_IDLE, DST_WAIT, DST_DONE} dst_state_t;
+
+  dst_state_t dst_state;
+  logic request_level_sync;
 
   sync_bits #(.WIDTH(1)) sync_request (
-    .clk(dst_clk), .rst_n(dst_side_rst_n), .d(request_toggle), .q(request_toggle_sync)
+    .clk(dst_clk), .rst_n(dst_rst_n), .d(request_level), .q(request_level_sync)
   );
 
   assign dst_addr = hold_addr;
   assign dst_write = hold_write;
   assign dst_wdata = hold_wdata;
 
-  always_ff @(posedge dst_clk or negedge dst_side_rst_n) begin
-    if (!dst_side_rst_n) begin
-      request_toggle_seen <= 1'b0;
-      active <= 1'b0;
+  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
+      dst_state <= DST_IDLE;
       dst_req <= 1'b0;
-      ack_toggle <= 1'b0;
+      ack_level <= 1'b0;
       reply_rdata <= '0;
       reply_error <= 1'b0;
     end else begin
       dst_req <= 1'b0;
-      if (!active && request_toggle_sync != request_toggle_seen) begin
-        request_toggle_seen <= request_toggle_sync;
-        active <= 1'b1;
-        dst_req <= 1'b1;
-      end else if (active && dst_ack) begin
-        reply_rdata <= dst_rdata;
-        reply_error <= dst_error;
-        ack_toggle <= !ack_toggle;
-        active <= 1'b0;
-      end
+      unique case (dst_state)
+        DST_IDLE: begin
+          if (request_level_sync) begin
+            dst_req <= 1'b1;
+            dst_state <= DST_WAIT;
+          end
+        end
+        DST_WAIT: begin
+          if (dst_ack) begin
+            reply_rdata <= dst_rdata;
+            reply_error <= dst_error;
+            ack_level <= 1'b1;
+            dst_state <= DST_DONE;
+          end
+        end
+        DST_DONE: begin
+          if (!request_level_sync) begin
+            ack_level <= 1'b0;
+            dst_state <= DST_IDLE;
+          end
+        end
+        default: dst_state <= DST_IDLE;
+      endcase
     end
   end
 

@@ -27,6 +27,7 @@ module reset_controller #(
   output logic       rx_rst_n,
   output logic [7:0] link_rst_n,
   output logic       phy_reset_n,
+  output logic [7:0] soft_link_active,
   output logic [5:0] request_n          // {links all, rx, tx, core, memory, startup}
 );
 
@@ -99,6 +100,7 @@ module reset_controller #(
     end
   end
 
+  assign soft_link_active = soft_active[10:3];
   assign request_n = {&link_request_n, rx_request_n, tx_request_n, core_request_n,
                       memory_request_n, startup_done};
 

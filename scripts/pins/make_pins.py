@@ -133,6 +133,20 @@ class Plan:
         self.used = set()
         self.checks = []
         self.deviations = []
+        last_row = max(pin.row for pin in pins.values())
+        last_col = max(pin.col for pin in pins.values())
+        self.side = {}
+        for bank, bank_pins in self.by_bank.items():
+            if all(pin.col == 0 for pin in bank_pins):
+                self.side[bank] = "left"
+            elif all(pin.col == last_col for pin in bank_pins):
+                self.side[bank] = "right"
+            elif all(pin.row == 0 for pin in bank_pins):
+                self.side[bank] = "top"
+            elif all(pin.row == last_row for pin in bank_pins):
+                self.side[bank] = "bottom"
+            else:
+                self.side[bank] = "mixed"
 
     # CHECKS
     def check(self, claim, holds, detail=""):
@@ -183,8 +197,9 @@ class Plan:
     # LINK BANKS
     def plan_lvds_bank(self, bank, links):
         pins = self.by_bank[bank]
-        self.check(f"bank {bank} is on the {SIDE[bank]} side and has "
-                   "differential pairs", len(pins) > 0, f"{len(pins)} pins")
+        side = self.side.get(bank, "absent")
+        self.check(f"bank {bank} is on the {SIDE[bank]} side", side == SIDE[bank],
+                   f"{side}, {len(pins)} pins")
         if not pins:
             raise PlanError(f"bank {bank} has no pins in {PACKAGE}")
 
@@ -197,9 +212,10 @@ class Plan:
                 clock_sites.add(clock.site())
         candidates = [pair for pair in self.free_pairs(bank, "A")
                       if pair[0].site() not in clock_sites]
-        self.check(f"bank {bank} has {len(outputs)} A/B pairs for LVDS "
-                   "outputs", len(candidates) >= len(outputs),
-                   f"{len(candidates)} free A/B pairs")
+        if outputs:
+            self.check(f"bank {bank} has {len(outputs)} A/B pairs for LVDS "
+                       "outputs", len(candidates) >= len(outputs),
+                       f"{len(candidates)} free A/B pairs")
         if len(candidates) < len(outputs):
             raise PlanError(f"bank {bank}: not enough A/B pairs for outputs")
         candidates.sort(key=lambda pair: (-pair[0].row, pair[0].col))
@@ -220,10 +236,14 @@ class Plan:
             if good:
                 self.check(claim, True, pin.name)
             else:
+                reserved = {f"PCLKT{bank}_{i}" for i in range(len(links))}
                 spare = [p for p in self.by_bank[bank]
                          if p.function.startswith(("PCLKT", "GR_PCLK"))
+                         and p.function not in reserved
                          and p.pio in "AC" and p.name not in self.used
                          and self.complement(p) is not None]
+                spare.sort(key=lambda p: (not p.function.startswith("PCLKT"),
+                                          p.function))
                 if not spare:
                     raise PlanError(f"no clock-capable pair left for {port}")
                 pin = spare[0]
@@ -261,6 +281,10 @@ class Plan:
     # TOP BANKS
     def plan_top(self):
         top = [pin for bank in TOP_BANKS for pin in self.by_bank[bank]]
+        for bank in TOP_BANKS + (4, 8):
+            self.check(f"bank {bank} is on the {SIDE[bank]} side",
+                       self.side.get(bank) == SIDE[bank],
+                       self.side.get(bank, "absent"))
         ports = 1 + len(RGMII) + 1 + len(SDRAM_COMMAND) + len(SDRAM_DATA)
         self.check(f"the top banks hold {ports} of {len(top)} pins",
                    ports == TOP_PIN_CLAIM and len(top) >= ports,
@@ -411,7 +435,7 @@ def write_doc(plan, ports, path):
         single = len(used) - pairs
         pins_used = 2 * pairs + single
         contents = describe_bank(bank, used)
-        bank_rows.append([str(bank), SIDE.get(bank, ""), bank_voltage(bank),
+        bank_rows.append([str(bank), plan.side[bank], bank_voltage(bank),
                           str(len(plan.by_bank[bank])), str(pins_used),
                           contents])
     lines += table(["Bank", "Side", "VCCIO", "Pins", "Used", "Contents"],
