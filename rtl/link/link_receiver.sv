@@ -45,42 +45,63 @@ module link_receiver
     end
   end
 
+  // DEFRAMER STATE
+  logic       in_frame;
+  logic [5:0] frame_words;
+  logic [7:0] crc;
+
   // WORD ASSEMBLY
-  // Both word phases are formed on every clock from the last two halves. The
-  // phase bit names which of the two is complete now.
+  // Both word phases are formed on every clock from the last two halves and
+  // classified in the same stage, so the deframer starts from registers. The
+  // phase bit names which of the two words is complete.
   logic [5:0]  half;
   logic [5:0]  half_last;
-  logic        phase;
+  logic        half_phase;
+  logic [11:0] assembled;
   logic [11:0] word;
+  logic        phase;
+  logic        is_idle;
+  logic        is_sof;
+  logic        is_eof;
+  logic        is_data;
+  logic        is_event_word;
+  logic        is_trailer;
+  logic        crc_match;
+  logic        frame_full;
+
+  assign assembled = {half_last, half};
 
   always_ff @(posedge link_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       half <= '0;
       half_last <= '0;
+      half_phase <= 1'b0;
+      word <= '0;
       phase <= 1'b0;
+      is_idle <= 1'b0;
+      is_sof <= 1'b0;
+      is_eof <= 1'b0;
+      is_data <= 1'b0;
+      is_event_word <= 1'b0;
+      is_trailer <= 1'b0;
+      crc_match <= 1'b0;
+      frame_full <= 1'b0;
     end else begin
       half <= {pair_rise[0], pair_fall[0], pair_rise[1], pair_fall[1], pair_rise[2], pair_fall[2]};
       half_last <= half;
-      phase <= ~phase;
+      half_phase <= ~half_phase;
+      word <= assembled;
+      phase <= half_phase;
+      is_idle <= assembled == WORD_IDLE;
+      is_sof <= assembled == WORD_SOF;
+      is_eof <= assembled[11:8] == 4'b0010;
+      is_data <= assembled[11:10] != 2'b00;
+      is_event_word <= assembled[11:9] == 3'b100;
+      is_trailer <= assembled[11:8] == 4'b1001;
+      crc_match <= assembled[7:0] == crc;
+      frame_full <= frame_words == 6'd63;
     end
   end
-
-  assign word = {half_last, half};
-
-  // WORD CLASSES
-  logic is_idle;
-  logic is_sof;
-  logic is_eof;
-  logic is_data;
-  logic is_event_word;
-  logic is_trailer;
-
-  assign is_idle = word == WORD_IDLE;
-  assign is_sof = word == WORD_SOF;
-  assign is_eof = word[11:8] == 4'b0010;
-  assign is_data = word[11:10] != 2'b00;
-  assign is_event_word = word[11:9] == 3'b100;
-  assign is_trailer = word[11:8] == 4'b1001;
 
   // ELASTIC FIFO
   logic        write_valid;
@@ -99,7 +120,10 @@ module link_receiver
     .rvalid(fifo_valid), .rready(fifo_ready), .rdata(fifo_data), .rfill()
   );
 
-  assign fill_high = write_fill >= 11'(HIGH_WATER);
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) fill_high <= 1'b0;
+    else fill_high <= write_fill >= 11'(HIGH_WATER);
+  end
 
   // A write that meets a full FIFO, or a write side held in reset by the core
   // side, is refused. The receiver then drops lock so nothing is lost unmarked.
@@ -110,9 +134,6 @@ module link_receiver
   logic [2:0] idle_run [2];
   logic       lock_phase;
   logic       word_strobe;
-  logic       in_frame;
-  logic [5:0] frame_words;
-  logic [7:0] crc;
   logic [1:0] crc_failures;
   logic       frame_truncated;
   logic       truncating;
@@ -156,8 +177,8 @@ module link_receiver
       if (refused || (word_strobe && (
             (!in_frame && !is_idle && !is_sof) ||
             (!in_frame && is_sof && pending_any) ||
-            (in_frame && !is_eof && (!is_data || frame_words == 6'd63)) ||
-            (in_frame && is_eof && crc != word[7:0] && crc_failures == 2'd3)))) begin
+            (in_frame && !is_eof && (!is_data || frame_full)) ||
+            (in_frame && is_eof && !crc_match && crc_failures == 2'd3)))) begin
         locked <= 1'b0;
         in_frame <= 1'b0;
         crc_failures <= '0;
@@ -188,7 +209,7 @@ module link_receiver
         end else if (is_eof) begin
           in_frame <= 1'b0;
           frames <= frames + 1'b1;
-          if (crc == word[7:0]) begin
+          if (crc_match) begin
             write_commit <= 1'b1;
             crc_failures <= '0;
           end else begin

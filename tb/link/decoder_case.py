@@ -1,8 +1,13 @@
 #!/usr/bin/env python3
-"""Link word files to testbench stimulus, and item comparison against the model."""
+"""Link word files to testbench stimulus, a directed decoder case, and item comparison."""
 
 import argparse
+import os
+import random
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from receiver_case import SOF, frame  # noqa: E402
 
 IDLE = 0x0BC
 FLAG_LOST = 1 << 7
@@ -25,6 +30,91 @@ def halves(arguments):
     with open(arguments.output, "w") as handle:
         for word in words:
             handle.write(f"{word >> 6:02x}\n{word & 0x3F:02x}\n")
+    return 0
+
+
+# DIRECTED CASE
+# Each fragment holds one error at its boundary value, next to the legal value
+# one step away. The model gives the expected items.
+
+def pad(channel, *sequences):
+    words = [0xA00 | channel]
+    for start, samples in sequences:
+        words.append(0xC00 | start)
+        words += [0x400 | sample for sample in samples]
+    return words
+
+
+def header(number):
+    return [0x800 | (number >> 16) & 0xFF, 0x800 | (number >> 8) & 0xFF, 0x800 | number & 0xFF]
+
+
+def fragment(number, *pads, status=0):
+    words = header(number)
+    for words_of_pad in pads:
+        words += words_of_pad
+    return words + [0x900 | status]
+
+
+def directed(arguments):
+    rng = random.Random(arguments.seed)
+    table = [(0, 0x400, 63, 255)] * 512
+    table[1] = (100, 0x400, 0, 0)      # unit gain
+    table[2] = (100, 0x001, 0, 1)      # gain of 1/1024, so small differences give zero
+    table[3] = (0, 0xFFF, 0, 2)        # gain just under 4, so large samples saturate
+    table[4] = (1023, 0x400, 0, 3)     # every sample at or below the pedestal
+    table[5] = (100, 0x400, 1, 0)
+    table[6] = (100, 0x400, 0, 2)      # same address as channel 3
+    streams = [
+        fragment(1, pad(1, (10, [101, 150, 100, 99, 1023])), pad(2, (0, [1023, 500, 101])),
+                 pad(3, (5, [1023, 300, 1])), pad(4, (0, [1023, 5]))),
+        fragment(2, pad(1, (10, [120, 130]), (12, [140, 150]), (20, [160]))),
+        fragment(3, pad(1, (10, [120, 130]), (11, [140])), pad(3, (0, [200]))),
+        fragment(4, pad(1, (1021, [120, 130, 140])), pad(5, (1022, [130, 140, 150]))),
+        fragment(5, pad(3, (0, [200])), pad(6, (0, [200])), pad(2, (0, [300])), pad(5, (0, [300])),
+                 status=0x01),
+        fragment(6, [0xA01, 0x450], pad(3, (0, [200]))),
+        fragment(7, [0xC10, 0x450], pad(5, (3, [120])), status=0x80),
+        fragment(8, [0xA01, 0xC02, 0xC05, 0x478]),
+        header(9) + pad(1, (3, [130])),
+        fragment(10, pad(5, (7, [150]))),
+        [0x478, 0xA03, 0x901] + header(11)[:2] + [0xA01] + fragment(12),
+        fragment(13, pad(1, (0, [300 + k for k in range(80)])), pad(5, (0, [300 + k for k in range(60)]))),
+    ]
+
+    words = [0x0BC] * 8
+    numbers = []
+    for number, data in enumerate(streams, 1):
+        numbers.append(len(words))
+        position = 0
+        while position < len(data):
+            length = rng.choice([1, 2, 3, rng.randint(1, 62)])
+            words += frame(data[position:position + length])
+            words += [0x0BC] * rng.choice([0, 0, 1, 4])
+            position += length
+        words += [0x0BC] * 4
+    # a dropped frame and a framing error inside one fragment, then relock
+    numbers.append(len(words))
+    words += frame(header(14) + pad(1, (0, [150, 160])))
+    words += frame(pad(3, (0, [170])), bad_crc=True)
+    words += frame(pad(5, (0, [180])))
+    words += [SOF, 0x0BC] + [0x0BC] * 6
+    words += frame(pad(5, (4, [190])) + [0x900])
+    words += [0x0BC] * 4 + frame(fragment(15, pad(1, (0, [111])))) + [0x0BC] * 8
+
+    os.makedirs(arguments.output, exist_ok=True)
+    with open(os.path.join(arguments.output, "config.txt"), "w") as handle:
+        handle.write("peak_threshold 20\nsplit_fraction 8\nrecord_limit 1024\nhist_shift 6\n"
+                     f"events {len(numbers)}\nlinks 1\n")
+    with open(os.path.join(arguments.output, "table0.hex"), "w") as handle:
+        for pedestal, gain, row, pad_number in table:
+            handle.write(f"{pedestal << 26 | gain << 14 | row << 8 | pad_number:09x}\n")
+    with open(os.path.join(arguments.output, "link0.txt"), "w") as handle:
+        starts = dict((position, number) for number, position in enumerate(numbers, 1))
+        for position, word in enumerate(words):
+            if position in starts:
+                handle.write(f"E {starts[position]:06x}\n")
+            handle.write(f"{word:03x}\n")
     return 0
 
 
@@ -124,8 +214,11 @@ def main():
     compare.add_argument("--mode", choices=["exact", "flush", "reset"], default="exact")
     compare.add_argument("--counters")
     compare.add_argument("--link", type=int, default=0)
+    build = commands.add_parser("directed")
+    build.add_argument("output")
+    build.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
-    return halves(arguments) if arguments.command == "halves" else check(arguments)
+    return {"halves": halves, "check": check, "directed": directed}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

@@ -3,7 +3,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 export TMPDIR=/tmp
-out=build/link/tb
+out=${LINK_TB_OUT:-build/link/tb}
+# LINK_RTL points the tests at another copy of the two units
+rtl=${LINK_RTL:-rtl/link}
 mkdir -p "$out"
 steps=${*:-lint receiver decoder}
 failures=0
@@ -18,7 +20,7 @@ fail() {
 # LINT
 if [[ " $steps " == *" lint "* ]]; then
   for top in link_receiver sequence_decoder; do
-    verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY $common rtl/link/$top.sv --top-module $top \
+    verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY $common $rtl/$top.sv --top-module $top \
       || fail "lint $top"
   done
 fi
@@ -27,7 +29,7 @@ fi
 if [[ " $steps " == *" receiver "* ]]; then
   verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module link_receiver_tb \
     -Mdir "$out/receiver_obj" -o link_receiver_tb \
-    $common rtl/link/link_receiver.sv tb/link/link_source.sv tb/link/link_receiver_tb.sv > "$out/receiver_build.log" 2>&1 \
+    $common $rtl/link_receiver.sv tb/link/link_source.sv tb/link/link_receiver_tb.sv > "$out/receiver_build.log" 2>&1 \
     || { cat "$out/receiver_build.log"; exit 1; }
 
   run_receiver() {

@@ -3,7 +3,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 export TMPDIR=/tmp
-out=build/link/tb
+out=${LINK_TB_OUT:-build/link/tb}
+# LINK_RTL points the tests at another copy of the two units
+rtl=${LINK_RTL:-rtl/link}
 mkdir -p "$out"
 cases=${*:-basic_clusters link_errors format_errors long_short_pads zigzag_samples}
 failures=0
@@ -22,7 +24,7 @@ done
 common="rtl/common/tpc_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv rtl/common/ram_sdp.sv"
 verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module decoder_tb \
   -Mdir "$out/decoder_obj" -o decoder_tb \
-  $common rtl/link/link_receiver.sv rtl/link/sequence_decoder.sv tb/link/link_source.sv tb/link/decoder_tb.sv > "$out/decoder_build.log" 2>&1 \
+  $common $rtl/link_receiver.sv $rtl/sequence_decoder.sv tb/link/link_source.sv tb/link/decoder_tb.sv > "$out/decoder_build.log" 2>&1 \
   || { cat "$out/decoder_build.log"; exit 1; }
 
 run_link() {
@@ -60,6 +62,13 @@ for name in $cases; do
     run_link "${name}_$link" "$case_dir" "$link" exact +seed=$seed +ready_percent=90
   done
 done
+
+# DIRECTED CASE
+# Boundary values of every format rule, with the model as reference.
+case_dir=build/cases/link_directed
+python3 tb/link/decoder_case.py directed "$case_dir" --seed 7
+build/model/tpcmodel "$case_dir" "$case_dir/expected"
+run_link directed "$case_dir" 0 exact +seed=2 +ready_percent=80
 
 # FLUSH AND CORE RESET
 # The flush at core cycle 300 falls between two fragments and must change nothing.
