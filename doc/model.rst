@@ -56,6 +56,11 @@ the whole case on standard output:
 Counts are also given per output cluster and charges per corrected sample
 charge. Link words include idles and framing.
 
+With ``--trace``, ``tpcmodel`` writes ``trace<k>.txt`` beside the expected
+files: every candidate, how it was placed and why, and how every stored
+cluster was finished (output, merged or dropped as noise). It is meant for
+finding the first decision on which the RTL and the model part.
+
 Charge conservation
 ~~~~~~~~~~~~~~~~~~~
 
@@ -201,7 +206,7 @@ Numbers are decimal unless stated. Hex fields are lower case and zero-padded
        format_errors, clusters_out, clusters_dropped, noise_clusters, records
        and records_over_limit
 
-The histogram accumulates over the whole case. Counters are printed in full.
+The histogram accumulates over the whole case and is written for both images. Counters are printed in full.
 The committed cases stay far below the register widths, so whether a
 register wraps or saturates is not modelled.
 

@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <cstdarg>
 #include <cstdio>
 #include <cstdlib>
 #include <type_traits>
@@ -27,12 +28,22 @@ static void fail(const char* what) {
 
 static int saturated_add(int a, int b) { return std::min(SATURATED_MAX, a + b); }
 
+void Finder::note(const char* format, ...) {
+  if (!trace) return;
+  va_list arguments;
+  va_start(arguments, format);
+  std::vfprintf(trace, format, arguments);
+  va_end(arguments);
+  std::fputc('\n', trace);
+}
+
 // ITEMS
 void Finder::push(const Item& item, std::vector<SumsItem>& out) {
   out_ = &out;
   switch (item.kind) {
     case ITEM_EVENT_START: {
       if (open_) fail("event start inside an open fragment");
+      note("event %u", item.event);
       open_ = true;
       flags_ = 0;
       fragment_charge_ = fragment_output_ = fragment_lost_ = 0;
@@ -167,6 +178,8 @@ void Finder::emit(const std::vector<Sample>& samples, bool time_cap) {
     ++stats.time_caps;
     stats.time_cap_charge += c.q;
   }
+  note("candidate row %d pad %d t %d-%d q %lld qmax %d%s", row_, pad_, c.lo, c.hi, (long long)c.q, c.qmax,
+       time_cap ? " time_cap" : "");
   candidates_.push_back(c);
 }
 
@@ -217,6 +230,7 @@ void Finder::walk(std::vector<Cluster>& next) {
 
     // placement
     bool start_new = target < 0;
+    const char* reason = "no target";
     if (target >= 0) {
       Cluster& y = stored_[target];
       int pads = pad_ - y.sums.first_pad + 1;
@@ -227,10 +241,12 @@ void Finder::walk(std::vector<Cluster>& next) {
       if (pad_cap) y.sums.pad_cap = true;
       if (time_cap) y.sums.time_cap = true;
       if (pad_cap || time_cap) {
+        reason = pad_cap ? "pad cap" : "time cap";
         ++stats.cap_splits;
         stats.cap_split_charge += c.q;
         start_new = true;
       } else if (pad_split) {
+        reason = "pad split";
         ++stats.pad_splits;
         stats.pad_split_charge += c.q;
         start_new = true;
@@ -282,6 +298,11 @@ void Finder::walk(std::vector<Cluster>& next) {
     entry.q_last = c.q;
     entry.qmax_last = c.qmax;
     entry.backward_peak = backward_peak;
+    if (start_new)
+      note("  t %d-%d starts a cluster (%s), peak test %d", c.lo, c.hi, reason, backward_peak);
+    else
+      note("  t %d-%d continues t %d-%d, peak test %d, peaked %d", c.lo, c.hi, stored_[target].lo, stored_[target].hi,
+           backward_peak, entry.peaked);
     next.push_back(entry);
   }
 
@@ -298,6 +319,7 @@ void Finder::finish(Cluster& y, std::vector<Cluster>& next) {
     drop_noise(y);
     return;
   }
+  note("  merge t %d-%d into t %d-%d", y.lo, y.hi, next[y.last_entry].lo, next[y.last_entry].hi);
 
   // peakless merge into the entry of the last overlapped candidate
   Cluster& entry = next[y.last_entry];
@@ -349,6 +371,8 @@ void Finder::output(const Cluster& cluster) {
       sums.p1 >= (int64_t(1) << 27) || sums.p2 >= (int64_t(1) << 35))
     fail("cluster sums exceed their widths");
 
+  note("  output row %d pads %d+%d t %d-%d q %lld", sums.row, sums.first_pad, cluster.pad_count, sums.tmin,
+       cluster.tmax, (long long)sums.q);
   SumsItem item{SUMS_CLUSTER};
   item.cluster = sums;
   out_->push_back(item);
@@ -363,6 +387,8 @@ void Finder::output(const Cluster& cluster) {
 }
 
 void Finder::drop_noise(const Cluster& cluster) {
+  note("  noise row %d pads %d+%d t %d-%d q %lld qpeak %d", cluster.sums.row, cluster.sums.first_pad,
+       cluster.pad_count, cluster.sums.tmin, cluster.tmax, (long long)cluster.sums.q, cluster.sums.qpeak);
   fragment_lost_ += cluster.sums.q;
   ++stats.noise_drops;
   stats.noise_charge += cluster.sums.q;

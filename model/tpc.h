@@ -2,6 +2,7 @@
 
 #include <array>
 #include <cstdint>
+#include <cstdio>
 #include <string>
 #include <vector>
 
@@ -176,6 +177,7 @@ class Finder {
   void push(const Item& item, std::vector<SumsItem>& out);
   FinderStats stats;
   Histogram histogram;
+  FILE* trace = nullptr;  // decision log, off when null
 
  private:
   struct Sample {
@@ -198,6 +200,7 @@ class Finder {
     int last_entry = -1;
   };
 
+  void note(const char* format, ...) __attribute__((format(printf, 2, 3)));
   void sample(const Sample& sample);
   void end_run();
   void emit(const std::vector<Sample>& samples, bool time_cap);

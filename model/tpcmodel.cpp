@@ -2,6 +2,7 @@
 #include <cstring>
 #include <filesystem>
 #include <fstream>
+#include <memory>
 #include <stdexcept>
 #include <string>
 #include <vector>
@@ -81,7 +82,7 @@ void print_stats(const FinderStats& s, uint64_t link_words) {
   print_fraction("overflow", s.overflow_candidates, s.overflow_charge, s);
 }
 
-int run(const std::string& case_dir, const std::string& out_dir, bool stats) {
+int run(const std::string& case_dir, const std::string& out_dir, bool stats, bool trace) {
   Config config = read_config(case_dir + "/config.txt");
   std::filesystem::create_directories(out_dir);
 
@@ -121,7 +122,15 @@ int run(const std::string& case_dir, const std::string& out_dir, bool stats) {
     // finder
     Finder finder(config);
     std::vector<SumsItem> sums;
-    for (const Item& item : items) finder.push(item, sums);
+    {
+      std::unique_ptr<Output> trace_file;
+      if (trace) {
+        trace_file = std::make_unique<Output>(out_dir + "/trace" + k + ".txt");
+        finder.trace = trace_file->get();
+      }
+      for (const Item& item : items) finder.push(item, sums);
+      finder.trace = nullptr;
+    }
     {
       Output out(out_dir + "/sums" + k + ".txt");
       for (const SumsItem& s : sums) {
@@ -202,21 +211,23 @@ int run(const std::string& case_dir, const std::string& out_dir, bool stats) {
 
 int main(int argc, char** argv) {
   std::vector<std::string> paths;
-  bool stats = false, unknown = false;
+  bool stats = false, trace = false, unknown = false;
   for (int i = 1; i < argc; ++i) {
     if (std::strcmp(argv[i], "--stats") == 0)
       stats = true;
+    else if (std::strcmp(argv[i], "--trace") == 0)
+      trace = true;
     else if (argv[i][0] == '-')
       unknown = true;
     else
       paths.push_back(argv[i]);
   }
   if (unknown || paths.size() != 2) {
-    std::fprintf(stderr, "usage: tpcmodel CASE_DIR OUT_DIR [--stats]\n");
+    std::fprintf(stderr, "usage: tpcmodel CASE_DIR OUT_DIR [--stats] [--trace]\n");
     return 1;
   }
   try {
-    return run(paths[0], paths[1], stats);
+    return run(paths[0], paths[1], stats, trace);
   } catch (const std::exception& error) {
     std::fprintf(stderr, "tpcmodel: %s\n", error.what());
     return 1;
