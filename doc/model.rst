@@ -90,7 +90,8 @@ folder does not depend on the C++ library.
      - copied to ``config.txt``
    * - ``first_event``
      - 0
-     - event number of the first fragment
+     - event number of the first fragment (the trigger unit counts from 0
+       after reset, so a case for the top level keeps 0)
    * - ``rows``, ``pads``, ``time_bins``
      - 2, 32, 128
      - pad plane of one link, at most 512 pads and 1,024 time bins
