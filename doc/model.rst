@@ -151,7 +151,7 @@ folder does not depend on the C++ library.
      - ``link event row pad time value...``, charge added at consecutive
        time bins (row is the row index of the link)
 
-The patterns are the review's stress streams: pads of ``long_samples``
+The patterns are the stress streams of the design review: pads of ``long_samples``
 alternating with one-sample pads, pads of 1,000, 1,000, 1 and 1 samples,
 alternating high and low samples on every other pad, event pairs where pads
 lose their last sample, and a grid of small clusters at about one cluster per
