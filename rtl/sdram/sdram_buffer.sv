@@ -1,0 +1,461 @@
+// Ring buffer of record blocks in a 32-bit SDR SDRAM, with its controller.
+module sdram_buffer #(
+  parameter int RING_LOG2 = 23,             // ring of 2^RING_LOG2 words
+  parameter int INIT_CYCLES = 20000,        // power-up wait, 200 us at 100 MHz
+  parameter int REFRESH_CYCLES = 1500,      // 15 us, below the 15.6 us average
+  parameter int READ_LATENCY = 5            // READ on sd_* to word 0 on sd_dq_in
+) (
+  input  logic        sdram_clk,
+  input  logic        sdram_rst_n,
+
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        blk_valid,
+  output logic        blk_ready,
+  input  logic [31:0] blk_data,
+  input  logic        blk_last,
+
+  input  logic        tx_clk,
+  input  logic        tx_rst_n,
+  input  logic        rd_req_valid,
+  output logic        rd_req_ready,
+  input  logic [22:0] rd_req_addr,
+  input  logic [9:0]  rd_req_len,
+  output logic        rd_valid,
+  input  logic        rd_ready,
+  output logic [31:0] rd_data,
+  output logic [23:0] wr_ptr,
+  input  logic [23:0] ack_ptr,
+
+  output logic [23:0] free_words,
+
+  output logic        sd_cke,
+  output logic        sd_cs_n,
+  output logic        sd_ras_n,
+  output logic        sd_cas_n,
+  output logic        sd_we_n,
+  output logic [1:0]  sd_ba,
+  output logic [11:0] sd_a,
+  output logic [3:0]  sd_dqm,
+  output logic [31:0] sd_dq_out,
+  output logic        sd_dq_oe,
+  input  logic [31:0] sd_dq_in,
+
+  output logic [23:0] ack_held           // acknowledge pointer as held here, tx domain
+);
+
+  localparam int PTR = RING_LOG2 + 1;       // word pointer with a wrap bit
+  localparam int RING_WORDS = 1 << RING_LOG2;
+  localparam int RETURN_LOG2 = 9;
+  localparam int BURST = 8;
+
+  // Clocks at 100 MHz (see doc/sdram.rst)
+  localparam int T_RP = 2;
+  localparam int T_RFC = 6;
+  localparam int T_MRD = 2;
+  localparam int INIT_REFRESHES = 8;
+  // ACTIVATE spacing, counted from the previous ACTIVATE
+  localparam int ACT_TO_ACT = 8;            // one burst of data
+  localparam int READ_TO_WRITE = 12;        // read data off the bus before write data
+  localparam int SAME_BANK = 13;            // tRCD + burst + tWR + tRP after a write
+  localparam int ALL_IDLE = 13;
+
+  localparam logic [3:0] CMD_NOP = 4'b0111;
+  localparam logic [3:0] CMD_ACTIVE = 4'b0011;
+  localparam logic [3:0] CMD_READ = 4'b0101;
+  localparam logic [3:0] CMD_WRITE = 4'b0100;
+  localparam logic [3:0] CMD_PRECHARGE = 4'b0010;
+  localparam logic [3:0] CMD_REFRESH = 4'b0001;
+  localparam logic [3:0] CMD_MODE = 4'b0000;
+  // Burst length 8, sequential, CAS latency 3, burst writes
+  localparam logic [11:0] MODE_WORD = 12'h033;
+
+  // DOMAIN RESETS SEEN IN THE SDRAM DOMAIN
+  // Same structure as the FIFOs' own reset handshakes, so the engines stop
+  // exactly while the FIFO sides they use are held in reset.
+  logic core_side_rst_n;
+  logic tx_side_rst_n;
+
+  reset_sync sync_core_reset (.clk(sdram_clk), .arst_n(core_rst_n & sdram_rst_n), .rst_n(core_side_rst_n));
+  reset_sync sync_tx_reset (.clk(sdram_clk), .arst_n(tx_rst_n & sdram_rst_n), .rst_n(tx_side_rst_n));
+
+  // BLOCK INPUT, CORE DOMAIN
+  // Words are published to the SDRAM side only at a block's last word. After
+  // an SDRAM-side reset the rest of a block that was under way is dropped.
+  logic sdram_seen_rst_n;
+  logic in_block;
+  logic drop_block;
+  logic block_wready;
+  logic block_push;
+
+  reset_sync sync_sdram_reset (.clk(core_clk), .arst_n(sdram_rst_n & core_rst_n), .rst_n(sdram_seen_rst_n));
+
+  assign block_push = blk_valid && blk_ready && !drop_block;
+  assign blk_ready = core_rst_n && (drop_block || (block_wready && sdram_seen_rst_n));
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      in_block <= 1'b0;
+      drop_block <= 1'b0;
+    end else begin
+      if (blk_valid && blk_ready) in_block <= !blk_last;
+      if (!sdram_seen_rst_n) drop_block <= in_block;
+      else if (blk_valid && blk_ready && blk_last) drop_block <= 1'b0;
+    end
+  end
+
+  logic        block_valid;
+  logic        block_pop;
+  logic [31:0] block_word;
+  logic        block_word_last;
+  logic [RETURN_LOG2:0] block_fill;
+
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .COMMIT(1'b1)) block_fifo (
+    .wclk(core_clk), .wrst_n(core_rst_n), .wvalid(block_push), .wready(block_wready),
+    .wdata({blk_last, blk_data}), .wcommit(block_push && blk_last), .wrewind(1'b0), .wfill(),
+    .rclk(sdram_clk), .rrst_n(sdram_rst_n), .rvalid(block_valid), .rready(block_pop),
+    .rdata({block_word_last, block_word}), .rfill(block_fill)
+  );
+
+  // READ REQUESTS AND DATA, TX DOMAIN
+  logic        request_valid;
+  logic        request_pop;
+  logic [22:0] request_addr;
+  logic [9:0]  request_len;
+  logic        return_push;
+  logic [RETURN_LOG2:0] return_fill;
+
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(4)) request_fifo (
+    .wclk(tx_clk), .wrst_n(tx_rst_n), .wvalid(rd_req_valid), .wready(rd_req_ready),
+    .wdata({rd_req_addr, rd_req_len}), .wcommit(1'b0), .wrewind(1'b0), .wfill(),
+    .rclk(sdram_clk), .rrst_n(sdram_rst_n), .rvalid(request_valid), .rready(request_pop),
+    .rdata({request_addr, request_len}), .rfill()
+  );
+
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(RETURN_LOG2)) return_fifo (
+    .wclk(sdram_clk), .wrst_n(sdram_rst_n), .wvalid(return_push), .wready(),
+    .wdata(sd_dq_in), .wcommit(1'b0), .wrewind(1'b0), .wfill(return_fill),
+    .rclk(tx_clk), .rrst_n(tx_rst_n), .rvalid(rd_valid), .rready(rd_ready),
+    .rdata(rd_data), .rfill()
+  );
+
+  // POINTERS
+  logic [PTR-1:0] write_address;      // next word to be written
+  logic [PTR-1:0] write_published;    // end of the last whole block written
+  logic [PTR-1:0] ack_pointer;
+  logic [23:0]    ack_in_sdram;
+  logic [PTR-1:0] ack_candidate;
+  logic [23:0]    free_in_sdram;
+
+  value_handshake #(.WIDTH(24)) cross_write (
+    .src_clk(sdram_clk), .src_rst_n(sdram_rst_n), .src_value(24'(write_published)),
+    .dst_clk(tx_clk), .dst_rst_n(tx_rst_n), .dst_value(wr_ptr)
+  );
+
+  value_handshake #(.WIDTH(24)) cross_ack (
+    .src_clk(tx_clk), .src_rst_n(tx_rst_n), .src_value(ack_ptr),
+    .dst_clk(sdram_clk), .dst_rst_n(sdram_rst_n), .dst_value(ack_in_sdram)
+  );
+
+  value_handshake #(.WIDTH(24)) cross_ack_held (
+    .src_clk(sdram_clk), .src_rst_n(sdram_rst_n), .src_value(24'(ack_pointer)),
+    .dst_clk(tx_clk), .dst_rst_n(tx_rst_n), .dst_value(ack_held)
+  );
+
+  value_handshake #(.WIDTH(24)) cross_free (
+    .src_clk(sdram_clk), .src_rst_n(sdram_rst_n), .src_value(free_in_sdram),
+    .dst_clk(core_clk), .dst_rst_n(core_rst_n), .dst_value(free_words)
+  );
+
+  assign ack_candidate = ack_in_sdram[PTR-1:0];
+
+  // CONTROLLER STATE
+  typedef enum logic [2:0] {
+    INIT_WAIT, INIT_PRECHARGE, INIT_REFRESH, INIT_MODE, READY
+  } phase_t;
+
+  phase_t      phase;
+  logic [15:0] wait_count;
+  logic [3:0]  init_refreshes;
+  logic [$clog2(REFRESH_CYCLES+1)-1:0] refresh_count;
+  logic        refresh_due;
+  logic [3:0]  since_active;        // saturates at 15
+  logic        last_read;
+  logic [1:0]  last_bank;
+  logic [2:0]  gap;                  // cycles left after REFRESH
+
+  // Column command two cycles after its ACTIVATE
+  logic [1:0]  column_pipe;
+  logic        column_read;
+  logic [PTR-1:0] column_base;
+  logic [2:0]  column_first;        // wanted words of the burst
+  logic [2:0]  column_final;
+
+  // Write data phase
+  logic        data_active;
+  logic [2:0]  data_position;
+  logic [2:0]  data_first;
+  logic [2:0]  data_final;
+  logic [PTR-1:0] data_base;
+  logic        data_broken;
+  logic [RETURN_LOG2:0] reserved;   // words chosen for bursts and not yet taken
+  logic        data_cycle;
+  logic [2:0]  data_now;
+  logic        data_wanted;
+  logic [2:0]  data_first_now;
+  logic [2:0]  data_final_now;
+  logic [PTR-1:0] data_base_now;
+
+  // Read engine
+  logic        read_active;
+  logic [PTR-1:0] read_address;
+  logic [9:0]  read_remaining;
+  logic [10:0] read_in_flight;
+  localparam int CAPTURE = 1 + READ_LATENCY + BURST;
+  logic [CAPTURE-1:0] capture;
+
+  // BURST CHOICE
+  logic [PTR-1:0] ring_used;
+  logic [2:0]  write_offset;
+  logic [RETURN_LOG2:0] write_available;
+  logic [3:0]  write_words;
+  logic        write_possible;
+  logic [2:0]  read_offset;
+  logic [3:0]  read_words;
+  logic        read_possible;
+  logic        start_write;
+  logic        start_read;
+  logic        start_refresh;
+  logic        bus_free;
+  logic [1:0]  burst_bank;
+  logic [PTR-1:0] burst_address;
+  logic        column_now;
+
+  assign ring_used = write_address - ack_pointer;
+  assign write_offset = write_address[2:0];
+  assign write_available = block_fill - reserved;
+  assign write_words = write_available >= (RETURN_LOG2+1)'(BURST - write_offset)
+                       ? 4'(BURST - write_offset) : 4'(write_available);
+  assign write_possible = core_side_rst_n && write_available != '0
+                          && 32'(ring_used) + 32'(write_words) <= RING_WORDS;
+
+  assign read_offset = read_address[2:0];
+  assign read_words = 10'(BURST - read_offset) <= read_remaining
+                      ? 4'(BURST - read_offset) : 4'(read_remaining);
+  assign read_possible = tx_side_rst_n && read_active
+                         && 32'(return_fill) + 32'(read_in_flight) + 32'(read_words) <= (1 << RETURN_LOG2);
+
+  assign column_now = column_pipe[1];
+  assign bus_free = phase == READY && gap == '0 && !column_now && since_active >= 4'(ACT_TO_ACT);
+  assign start_refresh = bus_free && refresh_due && since_active >= 4'(ALL_IDLE);
+  assign burst_address = write_possible ? write_address : read_address;
+  assign burst_bank = burst_address[4:3];
+
+  always_comb begin
+    start_write = 1'b0;
+    start_read = 1'b0;
+    if (bus_free && !refresh_due) begin
+      if (write_possible) begin
+        start_write = (!last_read || since_active >= 4'(READ_TO_WRITE))
+                      && (burst_bank != last_bank || since_active >= 4'(SAME_BANK));
+      end else if (read_possible) begin
+        start_read = burst_bank != last_bank || since_active >= 4'(SAME_BANK);
+      end
+    end
+  end
+
+  // WRITE DATA
+  assign data_cycle = (column_now && !column_read) || data_active;
+  assign data_now = data_active ? data_position : 3'd0;
+  assign data_first_now = data_active ? data_first : column_first;
+  assign data_final_now = data_active ? data_final : column_final;
+  assign data_base_now = data_active ? data_base : column_base;
+  assign data_wanted = data_cycle && data_now >= data_first_now && data_now <= data_final_now;
+  assign block_pop = data_wanted && block_valid && core_side_rst_n;
+
+  // READ CAPTURE
+  assign return_push = capture[0] && tx_side_rst_n;
+
+  // COMMAND SEQUENCER
+  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) begin
+      phase <= INIT_WAIT;
+      wait_count <= 16'(INIT_CYCLES);
+      init_refreshes <= '0;
+      refresh_count <= '0;
+      refresh_due <= 1'b0;
+      since_active <= '1;
+      last_read <= 1'b0;
+      last_bank <= '0;
+      gap <= '0;
+      column_pipe <= '0;
+      column_read <= 1'b0;
+      column_base <= '0;
+      data_active <= 1'b0;
+      data_position <= '0;
+      data_first <= '0;
+      data_final <= '0;
+      data_base <= '0;
+      data_broken <= 1'b0;
+      column_first <= '0;
+      column_final <= '0;
+      reserved <= '0;
+      write_address <= '0;
+      write_published <= '0;
+      ack_pointer <= '0;
+      free_in_sdram <= '0;
+      read_active <= 1'b0;
+      read_address <= '0;
+      read_remaining <= '0;
+      read_in_flight <= '0;
+      capture <= '0;
+      sd_cke <= 1'b1;
+      {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= CMD_NOP;
+      sd_ba <= '0;
+      sd_a <= '0;
+      sd_dqm <= 4'hF;
+      sd_dq_out <= '0;
+      sd_dq_oe <= 1'b0;
+    end else begin
+      sd_cke <= 1'b1;
+      {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= CMD_NOP;
+      sd_dqm <= 4'h0;
+      sd_dq_oe <= 1'b0;
+      if (since_active != '1) since_active <= since_active + 1'b1;
+      if (gap != '0) gap <= gap - 1'b1;
+      column_pipe <= {column_pipe[0], 1'b0};
+
+      // Refresh timer
+      if (phase == READY) begin
+        if (refresh_count == '0) begin
+          refresh_count <= ($clog2(REFRESH_CYCLES+1))'(REFRESH_CYCLES - 1);
+          refresh_due <= 1'b1;
+        end else begin
+          refresh_count <= refresh_count - 1'b1;
+        end
+      end
+
+      // Acknowledge pointer, taken only inside the written part of the ring
+      if (ack_candidate - ack_pointer <= write_published - ack_pointer) ack_pointer <= ack_candidate;
+      free_in_sdram <= 24'(RING_WORDS) - 24'(ring_used);
+
+      // Initialisation
+      unique case (phase)
+        INIT_WAIT: begin
+          if (wait_count == '0) phase <= INIT_PRECHARGE;
+          else wait_count <= wait_count - 1'b1;
+        end
+        INIT_PRECHARGE: begin
+          {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= CMD_PRECHARGE;
+          sd_a <= 12'h400;
+          wait_count <= 16'(T_RP - 1);
+          phase <= INIT_REFRESH;
+        end
+        INIT_REFRESH: begin
+          if (wait_count != '0) wait_count <= wait_count - 1'b1;
+          else if (init_refreshes == 4'(INIT_REFRESHES)) phase <= INIT_MODE;
+          else begin
+            {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= CMD_REFRESH;
+            init_refreshes <= init_refreshes + 1'b1;
+            wait_count <= 16'(T_RFC - 1);
+          end
+        end
+        INIT_MODE: begin
+          {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= CMD_MODE;
+          sd_ba <= '0;
+          sd_a <= MODE_WORD;
+          gap <= 3'(T_MRD);
+          phase <= READY;
+        end
+        default: ;
+      endcase
+
+      // Refresh and ACTIVATE
+      if (start_refresh) begin
+        {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= CMD_REFRESH;
+        refresh_due <= 1'b0;
+        gap <= 3'(T_RFC - 1);
+      end else if (start_write || start_read) begin
+        {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= CMD_ACTIVE;
+        sd_ba <= burst_bank;
+        sd_a <= 12'(burst_address[RING_LOG2-1:0] >> 11);
+        since_active <= 4'd1;
+        last_read <= start_read;
+        last_bank <= burst_bank;
+        column_pipe <= 2'b01;
+        column_read <= start_read;
+        column_base <= {burst_address[PTR-1:3], 3'b000};
+      end
+
+      if (start_write) begin
+        write_address <= write_address + PTR'(write_words);
+        column_first <= write_offset;
+        column_final <= 3'(write_offset + 3'(write_words - 4'd1));
+      end
+
+      if (start_read) begin
+        read_address <= read_address + PTR'(read_words);
+        read_remaining <= read_remaining - 10'(read_words);
+        if (read_remaining == 10'(read_words)) read_active <= 1'b0;
+        column_first <= read_offset;
+        column_final <= 3'(read_offset + 3'(read_words - 4'd1));
+      end
+
+      // Column command with auto precharge
+      if (column_now) begin
+        {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= column_read ? CMD_READ : CMD_WRITE;
+        sd_a <= {1'b0, 1'b1, 1'b0, column_base[10:5], 3'b000};
+        if (!column_read) begin
+          data_active <= 1'b1;
+          data_first <= column_first;
+          data_final <= column_final;
+          data_base <= column_base;
+          data_broken <= 1'b0;
+        end
+      end
+
+      // Write data, word 0 with the WRITE command
+      reserved <= reserved + (start_write ? (RETURN_LOG2+1)'(write_words) : '0)
+                  - (RETURN_LOG2+1)'(data_wanted);
+      if (data_cycle) begin
+        sd_dq_oe <= 1'b1;
+        sd_dq_out <= block_word;
+        sd_dqm <= block_pop ? 4'h0 : 4'hF;
+        if (data_wanted && !block_pop) data_broken <= 1'b1;
+        if (block_pop && block_word_last) write_published <= data_base_now + PTR'(data_now) + 1'b1;
+        data_position <= data_now + 1'b1;
+        if (data_now == 3'd7) data_active <= 1'b0;
+      end
+
+      // A block cut short by a core-side reset is written again from its start
+      if (!core_side_rst_n || (data_cycle && data_now == 3'd7 && (data_broken || (data_wanted && !block_pop)))) begin
+        write_address <= write_published;
+        reserved <= '0;
+      end
+
+      // Read requests
+      if (!read_active && request_valid && tx_side_rst_n) begin
+        read_active <= request_len != '0;
+        read_address <= PTR'(request_addr[RING_LOG2-1:0]);
+        read_remaining <= request_len;
+      end
+
+      // Capture schedule, one bit per data cycle on sd_dq_in
+      capture <= capture >> 1;
+      if (column_now && column_read) begin
+        for (int p = 0; p < BURST; p++)
+          if (3'(p) >= column_first && 3'(p) <= column_final) capture[READ_LATENCY + p] <= 1'b1;
+      end
+      read_in_flight <= read_in_flight + (start_read ? 11'(read_words) : '0) - 11'(return_push);
+
+      if (!tx_side_rst_n) begin
+        read_active <= 1'b0;
+        capture <= '0;
+        read_in_flight <= '0;
+      end
+    end
+  end
+
+  assign request_pop = !read_active && tx_side_rst_n;
+
+endmodule
