@@ -51,7 +51,7 @@ module eth_record_sender
   output logic        count_format_error
 );
 
-  typedef enum logic [2:0] {IDLE, MEASURE, DECIDE, FETCH, PLAN} state_t;
+  typedef enum logic [2:0] {IDLE, MEASURE, DECIDE, SPLIT, FETCH, PLAN, COMMIT} state_t;
 
   // SESSION AND POINTERS
   // Offsets are kept in words relative to base_ptr, the ring pointer at
@@ -61,34 +61,37 @@ module eth_record_sender
   logic [45:0] ack_words;
   logic [45:0] send_words;
   logic [45:0] high_words;
+  logic [24:0] outstanding_words;
+  logic        outstanding;
   logic        open_pending;
   logic [31:0] open_session;
   logic        goback_pending;
 
   assign record_session = session;
-  assign send_ptr = base_ptr + send_words[23:0];
 
-  // ACKNOWLEDGE CHECK
+  // ACKNOWLEDGE PIPELINE
+  // An acknowledge is checked in one cycle and applied in the next. Session
+  // opens and go-back wait until it has settled into ack_ptr.
+  logic        ack_check;
+  logic        ack_take;
+  logic        ack_advances;
+  logic        ack_settle;
+  logic        ack_busy;
+  logic [45:0] ack_offered;
   logic [45:0] offered_words;
   logic        ack_in_range;
-  logic        ack_take;
-  logic [45:0] ack_next;
 
   assign offered_words = message_offset[47:2];
   assign ack_in_range = message_offset[63:48] == '0 && message_offset[1:0] == '0
                         && offered_words >= ack_words && offered_words <= send_words;
-  assign ack_take = ack_valid && session_open && !open_pending && message_session == session
-                    && ack_in_range;
-  assign ack_next = ack_take ? offered_words : ack_words;
+  assign ack_busy = ack_check || ack_take || ack_settle;
 
   // RESEND TIMER
   logic [6:0]  prescale;
   logic        tick;
   logic [15:0] elapsed_us;
-  logic        outstanding;
 
   assign tick = prescale == 7'd124;
-  assign outstanding = session_open && send_words != ack_words;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,7 +99,7 @@ module eth_record_sender
       elapsed_us <= '0;
     end else begin
       prescale <= tick ? '0 : prescale + 1'b1;
-      if (!outstanding || (ack_take && offered_words != ack_words) || goback_pending) elapsed_us <= '0;
+      if (!outstanding || (ack_take && ack_advances) || goback_pending) elapsed_us <= '0;
       else if (tick && elapsed_us != '1) elapsed_us <= elapsed_us + 1'b1;
     end
   end
@@ -121,20 +124,25 @@ module eth_record_sender
   state_t      state;
   logic [23:0] available;
   logic [24:0] room;
-  logic [8:0]  fetch_words;
   logic [8:0]  fetch_length;
+  logic [8:0]  fetch_words;
   logic [9:0]  request_left;
   logic [22:0] request_addr;
   logic [23:0] to_ring_end;
+  logic [9:0]  piece;
   logic [8:0]  received;
   logic [8:0]  complete_words;
+  logic [45:0] send_end;
+  logic        behind;
   logic [7:0]  block_left;
   logic        block_start;
   logic        need_count;
   logic        waiting;
+  logic        waiting_fresh;
+  logic        changed;
   logic [23:0] waiting_wr_ptr;
-  logic [45:0] waiting_ack;
-  logic        retry;
+  logic [23:0] waiting_ack;
+  logic        receiving;
 
   always_comb begin
     fetch_length = available < 24'(DATAGRAM_MAX_WORDS) ? available[8:0] : 9'(DATAGRAM_MAX_WORDS);
@@ -143,14 +151,14 @@ module eth_record_sender
   end
 
   assign to_ring_end = 24'h800000 - {1'b0, request_addr};
+  assign receiving = state == SPLIT || state == FETCH;
   assign rd_req_valid = state == FETCH && request_left != '0;
   assign rd_req_addr = request_addr;
-  assign rd_req_len = to_ring_end < 24'(request_left) ? to_ring_end[9:0] : request_left;
-  assign rd_ready = state == FETCH;
-  assign retry = !waiting || wr_ptr != waiting_wr_ptr || ack_words != waiting_ack;
+  assign rd_req_len = piece;
+  assign rd_ready = receiving;
 
   ram_sdp #(.WIDTH(32), .DEPTH(1024)) prefetch (
-    .wclk(clk), .wen(state == FETCH && rd_valid), .waddr({fill_slot, received}), .wdata(rd_data),
+    .wclk(clk), .wen(receiving && rd_valid), .waddr({fill_slot, received}), .wdata(rd_data),
     .rclk(clk), .ren(1'b1), .raddr(record_read_address), .rdata(record_read_data)
   );
 
@@ -163,7 +171,15 @@ module eth_record_sender
       ack_words <= '0;
       send_words <= '0;
       high_words <= '0;
+      outstanding_words <= '0;
+      outstanding <= 1'b0;
       ack_ptr <= '0;
+      send_ptr <= '0;
+      ack_check <= 1'b0;
+      ack_take <= 1'b0;
+      ack_advances <= 1'b0;
+      ack_settle <= 1'b0;
+      ack_offered <= '0;
       open_pending <= 1'b0;
       open_session <= '0;
       goback_pending <= 1'b0;
@@ -181,12 +197,17 @@ module eth_record_sender
       fetch_words <= '0;
       request_left <= '0;
       request_addr <= '0;
+      piece <= '0;
       received <= '0;
       complete_words <= '0;
+      send_end <= '0;
+      behind <= 1'b0;
       block_left <= '0;
       block_start <= 1'b1;
       need_count <= 1'b0;
       waiting <= 1'b0;
+      waiting_fresh <= 1'b0;
+      changed <= 1'b0;
       waiting_wr_ptr <= '0;
       waiting_ack <= '0;
       count_ack_taken <= 1'b0;
@@ -198,17 +219,31 @@ module eth_record_sender
       count_format_error <= 1'b0;
     end else begin
       count_ack_taken <= ack_take;
-      count_ack_dropped <= ack_valid && !ack_take;
+      count_ack_dropped <= ack_check && !ack_take;
       count_open_taken <= 1'b0;
       count_open_refused <= 1'b0;
       count_timeout <= 1'b0;
       count_resent <= record_done && slot_resend[send_slot];
       count_format_error <= 1'b0;
 
-      ack_words <= ack_next;
-      ack_ptr <= base_ptr + ack_next[23:0];
+      // Registered views used a cycle or more after their sources change
+      outstanding_words <= 25'(send_words - ack_words);
+      outstanding <= session_open && send_words != ack_words;
+      ack_ptr <= base_ptr + ack_words[23:0];
+      send_ptr <= base_ptr + send_words[23:0];
+      changed <= wr_ptr != waiting_wr_ptr || ack_words[23:0] != waiting_ack;
+      waiting_fresh <= 1'b0;
 
-      // Session open requests and timeouts are applied between prefetches.
+      // Acknowledges
+      ack_check <= ack_valid;
+      ack_offered <= offered_words;
+      ack_take <= ack_valid && session_open && !open_pending && message_session == session
+                  && ack_in_range;
+      ack_advances <= offered_words != ack_words;
+      ack_settle <= ack_take;
+      if (ack_take) ack_words <= ack_offered;
+
+      // Session opens and timeouts are applied between prefetches.
       if (open_valid) begin
         if (message_session != session) begin
           open_pending <= 1'b1;
@@ -229,7 +264,7 @@ module eth_record_sender
 
       case (state)
         IDLE: begin
-          if (open_pending || goback_pending) begin
+          if ((open_pending || goback_pending) && !ack_busy) begin
             // Slots not yet taken by the frame builder are dropped.
             slot_full[record_busy ? ~send_slot : send_slot] <= 1'b0;
             if (!record_busy) slot_full[~send_slot] <= 1'b0;
@@ -241,23 +276,24 @@ module eth_record_sender
               count_open_taken <= 1'b1;
               session <= open_session;
               session_open <= 1'b1;
-              base_ptr <= base_ptr + ack_next[23:0];
+              base_ptr <= ack_ptr;
               ack_words <= '0;
-              ack_ptr <= base_ptr + ack_next[23:0];
               send_words <= '0;
               high_words <= '0;
             end else begin
               count_timeout <= 1'b1;
-              send_words <= ack_next;
+              send_words <= ack_words;
             end
-          end else if (session_open && !slot_full[fill_slot] && retry) begin
+          end else if (session_open && !open_pending && !goback_pending && !slot_full[fill_slot]
+                       && (!waiting || (changed && !waiting_fresh))) begin
             state <= MEASURE;
           end
         end
 
         MEASURE: begin
           available <= wr_ptr - send_ptr;
-          room <= {3'd0, window_words} - 25'(send_words - ack_words);
+          room <= {3'd0, window_words} - outstanding_words;
+          behind <= send_words < high_words;
           state <= DECIDE;
         end
 
@@ -271,72 +307,88 @@ module eth_record_sender
           need_count <= 1'b0;
           if (fetch_length == '0) begin
             waiting <= 1'b1;
+            waiting_fresh <= 1'b1;
             waiting_wr_ptr <= wr_ptr;
-            waiting_ack <= ack_next;
+            waiting_ack <= ack_words[23:0];
             state <= IDLE;
           end else begin
-            state <= FETCH;
+            state <= SPLIT;
           end
+        end
+
+        // A request never crosses the end of the ring.
+        SPLIT: begin
+          piece <= to_ring_end < 24'(request_left) ? to_ring_end[9:0] : request_left;
+          state <= FETCH;
         end
 
         FETCH: begin
           if (rd_req_valid && rd_req_ready) begin
-            request_left <= request_left - rd_req_len;
-            request_addr <= request_addr + 23'(rd_req_len);
-          end
-          if (rd_valid) begin
-            received <= received + 1'b1;
-            if (block_start) begin
-              block_start <= 1'b0;
-              if (rd_data[31:28] == 4'h2) begin
-                block_left <= 8'd9;
-              end else if (rd_data[31:28] == 4'h1) begin
-                need_count <= 1'b1;
-              end else begin
-                count_format_error <= 1'b1;
-                block_start <= 1'b1;
-                complete_words <= received + 1'b1;
-              end
-            end else if (need_count) begin
-              need_count <= 1'b0;
-              if (rd_data[6:0] > 7'd64) begin
-                count_format_error <= 1'b1;
-                block_start <= 1'b1;
-                complete_words <= received + 1'b1;
-              end else if (rd_data[6:0] == '0) begin
-                block_start <= 1'b1;
-                complete_words <= received + 1'b1;
-              end else begin
-                block_left <= {rd_data[6:0], 1'b0} + {1'b0, rd_data[6:0]};
-              end
-            end else begin
-              block_left <= block_left - 1'b1;
-              if (block_left == 8'd1) begin
-                block_start <= 1'b1;
-                complete_words <= received + 1'b1;
-              end
-            end
-            if (received + 1'b1 == fetch_words) state <= PLAN;
+            request_left <= request_left - piece;
+            request_addr <= request_addr + 23'(piece);
+            state <= SPLIT;
           end
         end
 
-        default: begin
-          state <= IDLE;
+        PLAN: begin
+          send_end <= send_words + 46'(complete_words);
+          state <= complete_words == '0 ? IDLE : COMMIT;
           if (complete_words == '0) begin
             waiting <= 1'b1;
+            waiting_fresh <= 1'b1;
             waiting_wr_ptr <= wr_ptr;
-            waiting_ack <= ack_next;
+            waiting_ack <= ack_words[23:0];
           end else begin
             slot_full[fill_slot] <= 1'b1;
             slot_words[fill_slot] <= complete_words;
             slot_offset[fill_slot] <= send_words;
-            slot_resend[fill_slot] <= send_words < high_words;
+            slot_resend[fill_slot] <= behind;
             fill_slot <= ~fill_slot;
-            send_words <= send_words + 46'(complete_words);
-            if (send_words + 46'(complete_words) > high_words) high_words <= send_words + 46'(complete_words);
           end
         end
+
+        default: begin
+          send_words <= send_end;
+          if (send_end > high_words) high_words <= send_end;
+          state <= IDLE;
+        end
       endcase
+
+      // Block parser over the words coming back from the ring
+      if (receiving && rd_valid) begin
+        received <= received + 1'b1;
+        if (block_start) begin
+          block_start <= 1'b0;
+          if (rd_data[31:28] == 4'h2) begin
+            block_left <= 8'd9;
+          end else if (rd_data[31:28] == 4'h1) begin
+            need_count <= 1'b1;
+          end else begin
+            count_format_error <= 1'b1;
+            block_start <= 1'b1;
+            complete_words <= received + 1'b1;
+          end
+        end else if (need_count) begin
+          need_count <= 1'b0;
+          if (rd_data[6:0] > 7'd64) begin
+            count_format_error <= 1'b1;
+            block_start <= 1'b1;
+            complete_words <= received + 1'b1;
+          end else if (rd_data[6:0] == '0) begin
+            block_start <= 1'b1;
+            complete_words <= received + 1'b1;
+          end else begin
+            block_left <= {rd_data[6:0], 1'b0} + {1'b0, rd_data[6:0]};
+          end
+        end else begin
+          block_left <= block_left - 1'b1;
+          if (block_left == 8'd1) begin
+            block_start <= 1'b1;
+            complete_words <= received + 1'b1;
+          end
+        end
+        if (received + 1'b1 == fetch_words) state <= PLAN;
+      end
     end
   end
 

@@ -38,7 +38,7 @@ module eth_register_engine
 );
 
   typedef enum logic [3:0] {
-    IDLE, LOOKUP, HEADER, SEQUENCE, FETCH, ISSUE, WAIT, RESULT, DATA, SEND
+    IDLE, LOOKUP, CHOOSE, HEADER, SEQUENCE, FETCH, ISSUE, WAIT, RESULT, DATA, SEND
   } state_t;
 
   localparam int SOURCES = 4;
@@ -70,10 +70,14 @@ module eth_register_engine
     .rclk(clk), .ren(1'b1), .raddr(reply_read_address), .rdata(reply_read_data)
   );
 
-  logic       hit;
-  logic [1:0] hit_source;
-  logic       free;
-  logic [1:0] free_source;
+  // The source match and the sequence compare are registered in LOOKUP and
+  // resolved in CHOOSE.
+  logic [SOURCES-1:0] source_match;
+  logic [SOURCES-1:0] sequence_match;
+  logic               hit;
+  logic [1:0]         hit_source;
+  logic               free;
+  logic [1:0]         free_source;
 
   always_comb begin
     hit = 1'b0;
@@ -81,7 +85,7 @@ module eth_register_engine
     free = 1'b0;
     free_source = '0;
     for (int i = SOURCES - 1; i >= 0; i--) begin
-      if (cache_valid[i] && cache_ip[i] == reply_ip && cache_port[i] == reply_port) begin
+      if (source_match[i]) begin
         hit = 1'b1;
         hit_source = 2'(i);
       end
@@ -128,6 +132,8 @@ module eth_register_engine
       reply_mac <= '0;
       reply_ip <= '0;
       reply_port <= '0;
+      source_match <= '0;
+      sequence_match <= '0;
       cache_write <= 1'b0;
       cache_address <= '0;
       cache_data <= '0;
@@ -154,7 +160,15 @@ module eth_register_engine
         end
 
         LOOKUP: begin
-          if (hit && cache_sequence[hit_source] == sequence_number) begin
+          for (int i = 0; i < SOURCES; i++) begin
+            source_match[i] <= cache_valid[i] && cache_ip[i] == reply_ip && cache_port[i] == reply_port;
+            sequence_match[i] <= cache_sequence[i] == sequence_number;
+          end
+          state <= CHOOSE;
+        end
+
+        CHOOSE: begin
+          if (hit && sequence_match[hit_source]) begin
             source <= hit_source;
             count <= cache_count[hit_source];
             count_replayed <= 1'b1;

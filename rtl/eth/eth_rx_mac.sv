@@ -39,54 +39,55 @@ module eth_rx_mac
   end
 
   // FRAME STATE
+  // The last byte is only known when RX_DV falls, so every byte is held for
+  // one cycle and written with the last flag at the end.
   state_t      state;
   logic [31:0] crc;
   logic [10:0] length;
+  logic        long_enough;
   logic [7:0]  held_byte;
   logic        held;
   logic        errored;
-  logic        overflowed;
   logic        frame_ok;
 
-  // The last byte is only known when RX_DV falls, so every byte is held for
-  // one cycle and written with the last flag at the end.
-  assign frame_ok = !errored && !overflowed && crc == FCS_RESIDUE && length >= 11'd64;
+  assign frame_ok = !errored && long_enough && crc == FCS_RESIDUE;
 
-  always_comb begin
-    fifo_valid = 1'b0;
-    fifo_data = {1'b0, held_byte};
-    fifo_commit = 1'b0;
-    fifo_rewind = 1'b0;
-    if (state == DATA && held && !overflowed) begin
-      if (rx_dv) begin
-        fifo_valid = 1'b1;
-      end else if (frame_ok) begin
-        fifo_valid = 1'b1;
-        fifo_data[8] = 1'b1;
-        fifo_commit = fifo_ready;
-        fifo_rewind = !fifo_ready;
-      end else begin
-        fifo_rewind = 1'b1;
-      end
-    end else if (state == DATA && !rx_dv && held) begin
-      fifo_rewind = 1'b1;
-    end
-  end
+  // WRITE STAGE
+  logic       write_valid;
+  logic [8:0] write_data;
+  logic       write_end;
+  logic       write_good;
+  logic       refused;
+
+  assign fifo_valid = write_valid && !refused;
+  assign fifo_data = write_data;
+  assign fifo_commit = write_end && write_good && fifo_ready && !refused;
+  assign fifo_rewind = write_end && !fifo_commit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       crc <= '1;
       length <= '0;
+      long_enough <= 1'b0;
       held_byte <= '0;
       held <= 1'b0;
       errored <= 1'b0;
-      overflowed <= 1'b0;
+      write_valid <= 1'b0;
+      write_data <= '0;
+      write_end <= 1'b0;
+      write_good <= 1'b0;
+      refused <= 1'b0;
       frame_bad <= 1'b0;
       frame_overflow <= 1'b0;
     end else begin
-      frame_bad <= 1'b0;
-      frame_overflow <= 1'b0;
+      write_valid <= 1'b0;
+      write_end <= 1'b0;
+      frame_bad <= write_end && !write_good;
+      frame_overflow <= write_end && write_good && !fifo_commit;
+
+      if (write_end) refused <= 1'b0;
+      else if (write_valid && !fifo_ready) refused <= 1'b1;
 
       case (state)
         IDLE: begin
@@ -95,9 +96,9 @@ module eth_rx_mac
           else if (rx_dv) state <= DISCARD;
           crc <= '1;
           length <= '0;
+          long_enough <= 1'b0;
           held <= 1'b0;
           errored <= 1'b0;
-          overflowed <= 1'b0;
         end
 
         PREAMBLE: begin
@@ -111,16 +112,18 @@ module eth_rx_mac
             crc <= crc32_byte(crc, rx_byte);
             held_byte <= rx_byte;
             held <= 1'b1;
+            write_valid <= held;
+            write_data <= {1'b0, held_byte};
             if (rx_er) errored <= 1'b1;
+            if (length == 11'd63) long_enough <= 1'b1;
             if (length == 11'(MAX_FRAME_BYTES)) errored <= 1'b1;
             else length <= length + 1'b1;
-            if (fifo_valid && !fifo_ready) overflowed <= 1'b1;
           end else begin
             state <= IDLE;
-            if (held) begin
-              frame_bad <= !frame_ok && !overflowed;
-              frame_overflow <= overflowed || (frame_ok && !fifo_ready);
-            end
+            write_valid <= held && frame_ok;
+            write_data <= {1'b1, held_byte};
+            write_end <= held;
+            write_good <= frame_ok;
           end
         end
 

@@ -36,7 +36,7 @@ module eth_rx_parser
   output logic        frame_ignored
 );
 
-  typedef enum logic [2:0] {RECEIVE, SUM, FOLD, CHECK, DISPATCH, SETTLE} state_t;
+  typedef enum logic [2:0] {RECEIVE, SUM, FOLD, CHECK, VERIFY, DISPATCH, SETTLE} state_t;
 
   state_t      state;
   logic [10:0] index;
@@ -76,11 +76,13 @@ module eth_rx_parser
   logic [16:0] ip_fold;
   logic [16:0] udp_fold;
 
-  logic arp_ok;
-  logic ip_ok;
-  logic udp_ok;
-  logic record_ok;
-  logic request_ok;
+  logic        arp_ok;
+  logic        ip_ok;
+  logic        length_ok;
+  logic        udp_ok;
+  logic        record_ok;
+  logic        request_ok;
+  logic [16:0] udp_pseudo;
   logic [15:0] payload_length;
 
   assign byte_word = index[0] ? {8'h00, data} : {data, 8'h00};
@@ -108,6 +110,13 @@ module eth_rx_parser
       udp_sum <= '0;
       ip_fold <= '0;
       udp_fold <= '0;
+      udp_pseudo <= '0;
+      arp_ok <= 1'b0;
+      ip_ok <= 1'b0;
+      length_ok <= 1'b0;
+      udp_ok <= 1'b0;
+      record_ok <= 1'b0;
+      request_ok <= 1'b0;
       peer_mac <= '0;
       peer_ip <= '0;
       peer_port <= '0;
@@ -138,7 +147,9 @@ module eth_rx_parser
             udp_sum <= '0;
           end
           if (index >= 11'd14 && index < 11'd34) ip_sum <= ip_sum + 32'(byte_word);
-          if (index >= 11'd34 && 12'(index) < ip_end) udp_sum <= udp_sum + 32'(byte_word);
+          // The pseudo header's addresses are summed as they pass.
+          if ((index >= 11'd26 && index < 11'd34) || (index >= 11'd34 && 12'(index) < ip_end))
+            udp_sum <= udp_sum + 32'(byte_word);
 
           case (index)
             11'd5:  dst_ok <= recent[47:0] == board_mac || recent[47:0] == '1;
@@ -163,6 +174,7 @@ module eth_rx_parser
             11'd41: begin
               arp_target <= recent[31:0];
               udp_length <= recent[31:16];
+              udp_pseudo <= {1'b0, recent[31:16]} + 17'(IP_PROTOCOL_UDP);
               udp_checksum <= recent[15:0];
             end
             11'd49: payload_head <= recent;
@@ -179,9 +191,21 @@ module eth_rx_parser
 
         SUM: begin
           index <= '0;
-          udp_sum <= udp_sum + 32'(peer_ip[31:16]) + 32'(peer_ip[15:0]) + 32'(dst_ip[31:16])
-                   + 32'(dst_ip[15:0]) + 32'(IP_PROTOCOL_UDP) + 32'(udp_length);
+          udp_sum <= udp_sum + 32'(udp_pseudo);
           ip_fold <= {1'b0, ip_sum[15:0]} + {1'b0, ip_sum[31:16]};
+          arp_ok <= dst_ok && ethertype == ETHERTYPE_ARP && arp_header == 64'h0001_0800_0604_0001
+                    && arp_target == board_ip;
+          ip_ok <= dst_ok && ethertype == ETHERTYPE_IPV4 && ip_version == 8'h45 && ip_fragment == '0
+                   && ip_protocol == IP_PROTOCOL_UDP && dst_ip == board_ip && ip_total >= 16'd28
+                   && ip_total <= 16'd1500 && 12'(frame_length) >= ip_end + 12'd4;
+          length_ok <= udp_length == ip_total - 16'd20;
+          record_ok <= dst_port == record_port && payload_length >= 16'd16
+                       && payload_head[63:48] == MAGIC
+                       && (payload_head[47:40] == TYPE_ACK || payload_head[47:40] == TYPE_OPEN);
+          request_ok <= dst_port == register_port && payload_head[63:48] == MAGIC
+                        && payload_head[47:40] == TYPE_REQUEST && payload_head[39:32] >= 8'd1
+                        && payload_head[39:32] <= 8'(REQUEST_MAX_OPS)
+                        && payload_length == 16'd8 + {5'd0, payload_head[39:32], 3'd0};
           state <= FOLD;
         end
 
@@ -193,6 +217,12 @@ module eth_rx_parser
 
         CHECK: begin
           udp_fold <= {1'b0, udp_fold[15:0]} + 17'(udp_fold[16]);
+          ip_ok <= ip_ok && ip_fold == 17'h0FFFF && length_ok;
+          state <= VERIFY;
+        end
+
+        VERIFY: begin
+          udp_ok <= ip_ok && (udp_checksum == '0 || udp_fold == 17'h0FFFF);
           state <= DISPATCH;
         end
 
@@ -204,11 +234,11 @@ module eth_rx_parser
           if (arp_ok) begin
             arp_valid <= 1'b1;
             frame_accepted <= 1'b1;
-          end else if (udp_ok && dst_port == record_port && record_ok) begin
+          end else if (udp_ok && record_ok) begin
             ack_valid <= payload_head[47:40] == TYPE_ACK;
             open_valid <= payload_head[47:40] == TYPE_OPEN;
             frame_accepted <= 1'b1;
-          end else if (udp_ok && dst_port == register_port && request_ok) begin
+          end else if (udp_ok && request_ok) begin
             request_valid <= 1'b1;
             frame_accepted <= 1'b1;
           end else begin
@@ -223,24 +253,6 @@ module eth_rx_parser
 
   // FRAME CHECKS
   assign payload_length = udp_length - 16'd8;
-
-  assign arp_ok = dst_ok && ethertype == ETHERTYPE_ARP && arp_header == 64'h0001_0800_0604_0001
-                  && arp_target == board_ip;
-
-  assign ip_ok = dst_ok && ethertype == ETHERTYPE_IPV4 && ip_version == 8'h45
-                 && ip_fragment == '0 && ip_protocol == IP_PROTOCOL_UDP && dst_ip == board_ip
-                 && ip_fold == 17'h0FFFF && ip_total >= 16'd28 && ip_total <= 16'd1500
-                 && 12'(frame_length) >= ip_end + 12'd4;
-
-  assign udp_ok = ip_ok && udp_length == ip_total - 16'd20
-                  && (udp_checksum == '0 || udp_fold == 17'h0FFFF);
-
-  assign record_ok = payload_length >= 16'd16 && payload_head[63:48] == MAGIC
-                     && (payload_head[47:40] == TYPE_ACK || payload_head[47:40] == TYPE_OPEN);
-
-  assign request_ok = payload_head[63:48] == MAGIC && payload_head[47:40] == TYPE_REQUEST
-                      && payload_head[39:32] >= 8'd1 && payload_head[39:32] <= 8'(REQUEST_MAX_OPS)
-                      && payload_length == 16'd8 + {5'd0, payload_head[39:32], 3'd0};
 
   // REQUEST BUFFER WRITE
   assign request_write = take && index >= 11'd42 && index < 11'd42 + 11'(8 + 8 * REQUEST_MAX_OPS);

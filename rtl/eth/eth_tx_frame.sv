@@ -60,14 +60,18 @@ module eth_tx_frame
   logic [15:0] ip_checksum;
   logic [10:0] frame_bytes;
   logic [10:0] header_bytes;
-  logic [9:0]  payload_base;
   logic [31:0] session;
   logic [47:0] offset;
   logic        resend;
   logic [10:0] index;
   logic        advance;
+  logic        last_byte;
+  logic        in_payload;
+  logic [1:0]  lane;
+  logic [9:0]  payload_word;
 
   assign advance = state == STREAM && out_fill < 5'd12;
+  assign last_byte = index == frame_bytes - 1'b1;
   assign record_busy = state == IDLE ? record_pending && !arp_pending && !reply_pending
                                      : kind == KIND_RECORD;
 
@@ -85,7 +89,9 @@ module eth_tx_frame
       ip_checksum <= '0;
       frame_bytes <= '0;
       header_bytes <= '0;
-      payload_base <= '0;
+      payload_word <= '0;
+      in_payload <= 1'b0;
+      lane <= '0;
       session <= '0;
       offset <= '0;
       resend <= 1'b0;
@@ -101,6 +107,8 @@ module eth_tx_frame
       case (state)
         IDLE: begin
           index <= '0;
+          in_payload <= 1'b0;
+          lane <= '0;
           session <= record_session;
           offset <= record_offset;
           resend <= record_resend;
@@ -119,7 +127,7 @@ module eth_tx_frame
             ip_total <= 16'd28 + 16'(reply_bytes);
             frame_bytes <= 11'd42 + 11'(reply_bytes);
             header_bytes <= 11'd42;
-            payload_base <= {1'b0, reply_base};
+            payload_word <= {1'b0, reply_base};
             state <= SUM;
           end else if (record_pending) begin
             kind <= KIND_RECORD;
@@ -130,7 +138,7 @@ module eth_tx_frame
             ip_total <= 16'd44 + {5'd0, record_words, 2'b00};
             frame_bytes <= 11'd58 + {record_words, 2'b00};
             header_bytes <= 11'd58;
-            payload_base <= record_base;
+            payload_word <= record_base;
             state <= SUM;
           end
         end
@@ -148,7 +156,12 @@ module eth_tx_frame
 
         STREAM: if (advance) begin
           index <= index + 1'b1;
-          if (index == frame_bytes - 1'b1) state <= FINISH;
+          if (kind != KIND_ARP && index == header_bytes - 1'b1) in_payload <= 1'b1;
+          if (in_payload) begin
+            lane <= lane + 1'b1;
+            if (lane == 2'd3) payload_word <= payload_word + 1'b1;
+          end
+          if (last_byte) state <= FINISH;
         end
 
         // The source clears its pending flag on the done pulse, so one more
@@ -168,102 +181,98 @@ module eth_tx_frame
 
   // HEADER BYTES
   logic [7:0]  header_byte;
-  logic [10:0] payload_index;
-  logic [9:0]  payload_word;
 
   always_comb begin
     header_byte = 8'h00;
     if (kind == KIND_ARP) begin
-      case (index)
-        11'd0, 11'd32: header_byte = dst_mac[47:40];
-        11'd1, 11'd33: header_byte = dst_mac[39:32];
-        11'd2, 11'd34: header_byte = dst_mac[31:24];
-        11'd3, 11'd35: header_byte = dst_mac[23:16];
-        11'd4, 11'd36: header_byte = dst_mac[15:8];
-        11'd5, 11'd37: header_byte = dst_mac[7:0];
-        11'd6, 11'd22: header_byte = board_mac[47:40];
-        11'd7, 11'd23: header_byte = board_mac[39:32];
-        11'd8, 11'd24: header_byte = board_mac[31:24];
-        11'd9, 11'd25: header_byte = board_mac[23:16];
-        11'd10, 11'd26: header_byte = board_mac[15:8];
-        11'd11, 11'd27: header_byte = board_mac[7:0];
-        11'd12, 11'd16: header_byte = 8'h08;
-        11'd13: header_byte = 8'h06;
-        11'd15: header_byte = 8'h01;
-        11'd18: header_byte = 8'h06;
-        11'd19: header_byte = 8'h04;
-        11'd21: header_byte = 8'h02;
-        11'd28: header_byte = board_ip[31:24];
-        11'd29: header_byte = board_ip[23:16];
-        11'd30: header_byte = board_ip[15:8];
-        11'd31: header_byte = board_ip[7:0];
-        11'd38: header_byte = dst_ip[31:24];
-        11'd39: header_byte = dst_ip[23:16];
-        11'd40: header_byte = dst_ip[15:8];
-        11'd41: header_byte = dst_ip[7:0];
+      case (index[5:0])
+        6'd0, 6'd32: header_byte = dst_mac[47:40];
+        6'd1, 6'd33: header_byte = dst_mac[39:32];
+        6'd2, 6'd34: header_byte = dst_mac[31:24];
+        6'd3, 6'd35: header_byte = dst_mac[23:16];
+        6'd4, 6'd36: header_byte = dst_mac[15:8];
+        6'd5, 6'd37: header_byte = dst_mac[7:0];
+        6'd6, 6'd22: header_byte = board_mac[47:40];
+        6'd7, 6'd23: header_byte = board_mac[39:32];
+        6'd8, 6'd24: header_byte = board_mac[31:24];
+        6'd9, 6'd25: header_byte = board_mac[23:16];
+        6'd10, 6'd26: header_byte = board_mac[15:8];
+        6'd11, 6'd27: header_byte = board_mac[7:0];
+        6'd12, 6'd16: header_byte = 8'h08;
+        6'd13: header_byte = 8'h06;
+        6'd15: header_byte = 8'h01;
+        6'd18: header_byte = 8'h06;
+        6'd19: header_byte = 8'h04;
+        6'd21: header_byte = 8'h02;
+        6'd28: header_byte = board_ip[31:24];
+        6'd29: header_byte = board_ip[23:16];
+        6'd30: header_byte = board_ip[15:8];
+        6'd31: header_byte = board_ip[7:0];
+        6'd38: header_byte = dst_ip[31:24];
+        6'd39: header_byte = dst_ip[23:16];
+        6'd40: header_byte = dst_ip[15:8];
+        6'd41: header_byte = dst_ip[7:0];
         default: ;
       endcase
     end else begin
-      case (index)
-        11'd0: header_byte = dst_mac[47:40];
-        11'd1: header_byte = dst_mac[39:32];
-        11'd2: header_byte = dst_mac[31:24];
-        11'd3: header_byte = dst_mac[23:16];
-        11'd4: header_byte = dst_mac[15:8];
-        11'd5: header_byte = dst_mac[7:0];
-        11'd6: header_byte = board_mac[47:40];
-        11'd7: header_byte = board_mac[39:32];
-        11'd8: header_byte = board_mac[31:24];
-        11'd9: header_byte = board_mac[23:16];
-        11'd10: header_byte = board_mac[15:8];
-        11'd11: header_byte = board_mac[7:0];
-        11'd12: header_byte = 8'h08;
-        11'd14: header_byte = 8'h45;
-        11'd16: header_byte = ip_total[15:8];
-        11'd17: header_byte = ip_total[7:0];
-        11'd18: header_byte = ip_id[15:8];
-        11'd19: header_byte = ip_id[7:0];
-        11'd20: header_byte = 8'h40;
-        11'd22: header_byte = 8'h40;
-        11'd23: header_byte = IP_PROTOCOL_UDP;
-        11'd24: header_byte = ip_checksum[15:8];
-        11'd25: header_byte = ip_checksum[7:0];
-        11'd26: header_byte = board_ip[31:24];
-        11'd27: header_byte = board_ip[23:16];
-        11'd28: header_byte = board_ip[15:8];
-        11'd29: header_byte = board_ip[7:0];
-        11'd30: header_byte = dst_ip[31:24];
-        11'd31: header_byte = dst_ip[23:16];
-        11'd32: header_byte = dst_ip[15:8];
-        11'd33: header_byte = dst_ip[7:0];
-        11'd34: header_byte = src_port[15:8];
-        11'd35: header_byte = src_port[7:0];
-        11'd36: header_byte = dst_port[15:8];
-        11'd37: header_byte = dst_port[7:0];
-        11'd38: header_byte = 8'((ip_total - 16'd20) >> 8);
-        11'd39: header_byte = 8'(ip_total - 16'd20);
-        11'd42: header_byte = MAGIC[15:8];
-        11'd43: header_byte = MAGIC[7:0];
-        11'd44: header_byte = TYPE_RECORDS;
-        11'd45: header_byte = {7'd0, resend};
-        11'd46: header_byte = session[31:24];
-        11'd47: header_byte = session[23:16];
-        11'd48: header_byte = session[15:8];
-        11'd49: header_byte = session[7:0];
-        11'd52: header_byte = offset[47:40];
-        11'd53: header_byte = offset[39:32];
-        11'd54: header_byte = offset[31:24];
-        11'd55: header_byte = offset[23:16];
-        11'd56: header_byte = offset[15:8];
-        11'd57: header_byte = offset[7:0];
+      case (index[5:0])
+        6'd0: header_byte = dst_mac[47:40];
+        6'd1: header_byte = dst_mac[39:32];
+        6'd2: header_byte = dst_mac[31:24];
+        6'd3: header_byte = dst_mac[23:16];
+        6'd4: header_byte = dst_mac[15:8];
+        6'd5: header_byte = dst_mac[7:0];
+        6'd6: header_byte = board_mac[47:40];
+        6'd7: header_byte = board_mac[39:32];
+        6'd8: header_byte = board_mac[31:24];
+        6'd9: header_byte = board_mac[23:16];
+        6'd10: header_byte = board_mac[15:8];
+        6'd11: header_byte = board_mac[7:0];
+        6'd12: header_byte = 8'h08;
+        6'd14: header_byte = 8'h45;
+        6'd16: header_byte = ip_total[15:8];
+        6'd17: header_byte = ip_total[7:0];
+        6'd18: header_byte = ip_id[15:8];
+        6'd19: header_byte = ip_id[7:0];
+        6'd20: header_byte = 8'h40;
+        6'd22: header_byte = 8'h40;
+        6'd23: header_byte = IP_PROTOCOL_UDP;
+        6'd24: header_byte = ip_checksum[15:8];
+        6'd25: header_byte = ip_checksum[7:0];
+        6'd26: header_byte = board_ip[31:24];
+        6'd27: header_byte = board_ip[23:16];
+        6'd28: header_byte = board_ip[15:8];
+        6'd29: header_byte = board_ip[7:0];
+        6'd30: header_byte = dst_ip[31:24];
+        6'd31: header_byte = dst_ip[23:16];
+        6'd32: header_byte = dst_ip[15:8];
+        6'd33: header_byte = dst_ip[7:0];
+        6'd34: header_byte = src_port[15:8];
+        6'd35: header_byte = src_port[7:0];
+        6'd36: header_byte = dst_port[15:8];
+        6'd37: header_byte = dst_port[7:0];
+        6'd38: header_byte = 8'((ip_total - 16'd20) >> 8);
+        6'd39: header_byte = 8'(ip_total - 16'd20);
+        6'd42: header_byte = MAGIC[15:8];
+        6'd43: header_byte = MAGIC[7:0];
+        6'd44: header_byte = TYPE_RECORDS;
+        6'd45: header_byte = {7'd0, resend};
+        6'd46: header_byte = session[31:24];
+        6'd47: header_byte = session[23:16];
+        6'd48: header_byte = session[15:8];
+        6'd49: header_byte = session[7:0];
+        6'd52: header_byte = offset[47:40];
+        6'd53: header_byte = offset[39:32];
+        6'd54: header_byte = offset[31:24];
+        6'd55: header_byte = offset[23:16];
+        6'd56: header_byte = offset[15:8];
+        6'd57: header_byte = offset[7:0];
         default: ;
       endcase
     end
   end
 
   // PAYLOAD READ
-  assign payload_index = index - header_bytes;
-  assign payload_word = payload_base + 10'(payload_index[10:2]);
   assign reply_read_address = payload_word[8:0];
   assign record_read_address = payload_word;
 
@@ -286,9 +295,9 @@ module eth_tx_frame
       stage_header <= '0;
     end else begin
       stage_valid <= advance;
-      stage_last <= index == frame_bytes - 1'b1;
-      stage_payload <= kind != KIND_ARP && index >= header_bytes;
-      stage_lane <= payload_index[1:0];
+      stage_last <= last_byte;
+      stage_payload <= in_payload;
+      stage_lane <= lane;
       stage_header <= header_byte;
     end
   end
