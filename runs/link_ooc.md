@@ -1,0 +1,85 @@
+# Link receiver and sequence decoder, out of context
+
+The receiver is timed at 160 MHz (the 120 MHz link clock plus a third) with its
+core-side FIFO read port on a second clock, and the decoder at 100 MHz (the
+75 MHz core plus a third). Both use flow/ooc.sh, which runs Yosys read_slang and
+synth_ecp5 -nowidelut, then nextpnr-ecp5 --85k --package CABGA554 --speed 7
+--out-of-context --placer static for seeds 1 and 2 side by side.
+
+```
+flow/ooc.sh link_receiver 160 "1 2" build/link/ooc_link_receiver \
+  rtl/common/tpc_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
+  rtl/common/async_fifo.sv rtl/link/link_receiver.sv
+flow/ooc.sh sequence_decoder 100 "1 2" build/link/ooc_sequence_decoder \
+  rtl/common/tpc_pkg.sv rtl/common/ram_sdp.sv rtl/link/sequence_decoder.sv
+```
+
+## Results
+
+| Unit | Clock | Target | Seed 1 | Seed 2 | LUT4 | FF | EBR | MULT18 |
+|---|---|---|---|---|---|---|---|---|
+| link_receiver | link_clk | 160 MHz | 138.06 MHz, fail | 141.70 MHz, fail | 301 | 257 | 1 | 0 |
+| link_receiver | core_clk | 160 MHz | 188.82 MHz | 184.47 MHz | | | | |
+| sequence_decoder | clk | 100 MHz | 125.90 MHz | 130.77 MHz | 395 | 454 | 1 | 1 |
+
+LUT4 counts are nextpnr's "Total LUT4s" (carry cells count twice). The
+requirements estimate 600 LUTs and one RAM for the receiver and 700 LUTs, two
+RAMs and one multiplier for the decoder. The decoder table is one DP16KD in
+512 x 36 mode, so the second RAM is not needed.
+
+## Receiver: cause and fix
+
+The first run failed at 160 MHz on both seeds. Its worst path started in the
+deframer: the word classes and the CRC compare were decoded from the half-word
+registers in the same cycle as the lock-loss decision, seven LUT levels into
+the frame state. We moved the classification, the CRC match, the 64th-word flag
+and the high-water flag into the word assembly stage. Lock changes are one
+clock later, which the testbench's latency check allows for.
+
+That leaves the elastic FIFO's own write side as the limit:
+
+```
+Info: Critical path report for clock 'link_clk' (posedge -> posedge):
+Info:   clk-to-q  0.46  0.46 Source elastic_fifo.r_in_w_TRELLIS_FF_Q.Q
+Info:      logic  0.21  1.71 Source elastic_fifo.mem.0.0_WEA_LUT4_Z.F
+Info:                               rtl/common/async_fifo.sv:72.23-72.70
+Info:      logic  0.40  3.10 Source elastic_fifo.write_next_CCU2C_S1_4$CCU2_COMB0.FCO
+Info:                               rtl/common/async_fifo.sv:78.20-78.46
+Info:      logic  0.35  5.43 Source elastic_fifo.write_next_CCU2C_S0_B0_..._COUT$CCU2_COMB1.F
+Info:      setup  0.00  7.24 Source locked_LUT4_B_Z_TRELLIS_FF_Q.DI
+Info: 2.81 ns logic, 4.43 ns routing
+```
+
+The registered full flag is computed from write_next, so the write strobe,
+the pointer increment, the subtraction and the compare form one path. A copy
+of the FIFO that computes the flag from the current fill instead
+(full when the fill is 1,024, or 1,023 with a write in this cycle) was timed
+from build/link/variant/ and is not committed:
+
+| Receiver version | FIFO | Seed 1 | Seed 2 |
+|---|---|---|---|
+| word classes decoded with the decision | rtl/common | 140.63 MHz | 137.48 MHz |
+| word classes decoded with the decision | full flag from the fill | 160.95 MHz | 156.79 MHz |
+| word classes registered | rtl/common | 138.06 MHz | 141.70 MHz |
+| word classes registered | full flag from the fill | 190.55 MHz | 187.20 MHz |
+
+The receiver meets 160 MHz only with that change to rtl/common/async_fifo.sv,
+so the target is not met as committed.
+
+## Decoder
+
+The decoder passes on both seeds. Its worst path is the table EBR's
+unregistered output (5.05 ns clock to out) into the hold register that keeps a
+looked-up entry during an output stall:
+
+```
+Info:   clk-to-q  5.05  5.05 Source table_ram.mem.0.0.DOB7
+Info: 5.46 ns logic, 2.48 ns routing
+```
+
+## Not checked
+
+- Only seeds 1 and 2 were run, and only out of context.
+- The clock-crossing delays reported here (about 1.1 to 1.4 ns between
+  link_clk and core_clk) are the synchronizer inputs of the FIFO and are not
+  bounded by a constraint in this run.
