@@ -12,7 +12,11 @@ module clock_generator (
 
   // PLL A
   // VCO 600 MHz from 50 MHz / 2 * 3 * 8. The capture phase is 5 VCO cycles
-  // plus 3/8 of one on top of the zero-phase setting (CPHASE 4).
+  // plus 3/8 of one on top of the zero-phase setting (CPHASE 4). PLL A is
+  // held at the upper-left site, whose dedicated input is the oscillator pin,
+  // so the SDRAM clocks see no fabric routing jitter. PLL B takes the
+  // oscillator through the fabric.
+  (* BEL = "X1/Y4/EHXPLL_UL" *)
   (* FREQUENCY_PIN_CLKI = "50" *)
   (* FREQUENCY_PIN_CLKOP = "75" *)
   (* FREQUENCY_PIN_CLKOS = "100" *)

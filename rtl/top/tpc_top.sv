@@ -218,7 +218,10 @@ module tpc_top #(
   logic [23:0] wr_ptr;
   logic [23:0] ack_ptr;
 
-  sdram_buffer buffer (
+  // Read data reaches sd_dq_in eight cycles after the READ leaves sd_*: the
+  // command register of the I/O ring, the inverted SDRAM clock, CAS latency 3,
+  // the capture register and the two-stage move back to memory_clk.
+  sdram_buffer #(.READ_LATENCY(8)) buffer (
     .sdram_clk(memory_clk), .sdram_rst_n(memory_rst_n),
     .core_clk, .core_rst_n,
     .blk_valid, .blk_ready, .blk_data, .blk_last,
@@ -226,7 +229,7 @@ module tpc_top #(
     .rd_req_valid, .rd_req_ready, .rd_req_addr, .rd_req_len,
     .rd_valid, .rd_ready, .rd_data, .wr_ptr, .ack_ptr, .free_words,
     .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm,
-    .sd_dq_out, .sd_dq_oe, .sd_dq_in
+    .sd_dq_out, .sd_dq_oe, .sd_dq_in, .ack_held()
   );
 
   // ETHERNET

@@ -1,0 +1,370 @@
+Clocks, resets and interface timing
+===================================
+
+Clocks
+------
+
+The board oscillator (50 MHz, 3.3 V) enters on the GPLL input pin of bank 0
+and feeds two PLLs. PLL A gives the core, SDRAM, SDRAM read-capture and
+control clocks, and PLL B gives the Ethernet transmit clock. Each front-end
+forwards its own 120 MHz link clock on a PCLK pair, and the PHY drives RXC on
+a PCLK pin of bank 1. Every clock below uses one primary clock network, 14 of
+the device's 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Frequency
+     - Source
+     - Contents
+   * - ``control_clk``
+     - 50 MHz
+     - PLL A CLKOS3
+     - register bus, resets, trigger, busy, link monitor, Ethernet register side
+   * - ``core_clk``
+     - 75 MHz
+     - PLL A CLKOP (also the feedback)
+     - decoders, finders, normalizers, formatter, histograms, event builder
+   * - ``memory_clk``
+     - 100 MHz
+     - PLL A CLKOS
+     - SDRAM controller and buffer manager, SDRAM clock and command pins
+   * - ``capture_clk``
+     - 100 MHz, 322.5 degrees
+     - PLL A CLKOS2
+     - SDRAM data pins, read capture and write launch
+   * - ``tx_clk``
+     - 125 MHz
+     - PLL B CLKOP
+     - MAC transmit, record sender, RGMII TXD and TXC
+   * - ``rgmii_rxc``
+     - 125 MHz
+     - PHY, PCLKT1_1
+     - MAC receive, request parsing
+   * - ``link_clk[k]``
+     - 120 MHz, own oscillator per front-end
+     - PCLK pair of the link's bank
+     - link capture, word alignment, deframer, CRC, elastic FIFO write
+
+PLL settings
+~~~~~~~~~~~~
+
+The settings come from ``ecppll -i 50 -o 75 --clkout1 100 --clkout2 100
+--phase2 322.5 --clkout3 50`` for PLL A and ``ecppll -i 50 -o 125`` for PLL B.
+Both PLLs run their feedback from CLKOP.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PLL
+     - CLKI_DIV
+     - CLKFB_DIV
+     - VCO
+     - Output dividers
+     - Phase
+   * - A
+     - 2
+     - 3
+     - 600 MHz
+     - CLKOP 8, CLKOS 6, CLKOS2 6, CLKOS3 12
+     - CLKOS2 CPHASE 9, FPHASE 3 (others CPHASE 4, FPHASE 0)
+   * - B
+     - 2
+     - 5
+     - 625 MHz
+     - CLKOP 5
+     - CPHASE 2
+
+A CPHASE step is one VCO period (60 degrees of a 100 MHz output) and an
+FPHASE step an eighth of it (7.5 degrees). PLL A is held at the upper-left
+PLL site, whose dedicated input is the oscillator pin, because the SDRAM
+clocks are the ones whose jitter enters a timing budget. PLL B reaches the
+oscillator through the fabric.
+
+Resets
+------
+
+Every domain reset is asserted asynchronously and released on its own clock
+through ``reset_sync``. All requests are registered in the control domain, so
+the asynchronous inputs never see decode glitches.
+
+Power-up runs in this order:
+
+1. The control domain leaves reset three control clocks after PLL A locks.
+2. After 64 further control clocks the memory, core and receive domains are
+   released, and the transmit domain when PLL B is locked as well. The
+   receive domain leaves reset only once RXC runs.
+3. The PHY reset pin is released 2^19 control clocks (10.5 ms) after the
+   control domain, independently of the Ethernet domain resets, because RXC
+   exists only after the PHY reset.
+4. Each link is released with the others and then waits for the link monitor
+   to include it (clock alive and locked for the stable time).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+     - What it does alone
+   * - ``control_rst_n``
+     - loss of PLL A lock
+     - resets every other domain too, because all requests are control
+       registers
+   * - ``memory_rst_n``
+     - host bit 0 of the reset register
+     - SDRAM controller and buffer manager, as the buffer's own document
+       states
+   * - ``core_rst_n``
+     - host bit 1
+     - core and event builder; triggers are refused and counted as busy while
+       the trigger FIFO is held in reset; a core register access waits and is
+       carried out after the reset
+   * - ``tx_rst_n``, ``rx_rst_n``
+     - host bit 2, and loss of PLL B lock for transmit
+     - Ethernet transmit and receive sides
+   * - ``link_rst_n[k]``
+     - host bit 8+k, link monitor on a dead clock
+     - the link is excluded at once and rejoins after the stable time
+   * - ``phy_reset_n`` (pin)
+     - control reset
+     - PHY hardware reset
+
+A host reset bit starts a 64-cycle pulse (1.28 us), so a reset of the
+Ethernet domains can be requested over Ethernet. The link monitor resets a
+link with a 64-cycle pulse when its clock stops, so that the receiver starts
+clean when the clock returns. It does not hold the reset, since a link in
+reset stops its own clock-alive toggle.
+
+Register crossings
+~~~~~~~~~~~~~~~~~~
+
+The core windows are reached through a four-phase request and acknowledge
+handshake. The control side holds address and data while the request level
+is high, and the core side holds the reply while the acknowledge level is
+high. Each side resets only with its own domain:
+
+* A core reset in the middle of an access drops the acknowledge. The request
+  is still high, so it is carried out once more after the reset. A read has
+  no side effect, and a write lands in the freshly reset register.
+* An access that arrives during a core reset waits and completes when the
+  core leaves reset, unless the bus time-out (4,096 control clocks, 82 us)
+  comes first. It then answers an error and cancels the reply. A request
+  that arrives while a cancelled one is still open is refused with an error.
+* A control reset drops the request. The core side finishes the access in
+  progress, sees the request low and returns to idle.
+
+Clock-domain crossings
+----------------------
+
+These are the crossings that the top level and the control unit create. The
+units list their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Synchronizer
+   * - control
+     - core
+     - register request level, address and data
+     - ``sync_bits`` on the level, data held stable (``register_crossing``)
+   * - core
+     - control
+     - register acknowledge level and reply
+     - ``sync_bits`` on the level, reply held stable
+   * - control
+     - core
+     - trigger records (event number and time stamp)
+     - ``async_fifo``, 16 entries of 56 bits
+   * - core
+     - control
+     - ``reserve_busy``
+     - ``sync_bits`` (level, resets to busy)
+   * - control
+     - core
+     - ``link_included[7:0]``
+     - ``sync_bits`` per bit (independent levels)
+   * - link k
+     - control
+     - ``clock_toggle``, ``locked``
+     - ``sync_bits`` (toggle and level)
+   * - control
+     - memory, core, tx, rx, link k
+     - domain reset requests
+     - ``reset_sync``
+   * - PLL B
+     - control
+     - lock
+     - ``sync_bits``, and asynchronously into the transmit reset
+   * - pin
+     - control
+     - ``trigger_in``
+     - ``sync_bits`` and a rising-edge detector
+   * - memory
+     - capture
+     - ``sd_dq_out``, ``sd_dq_oe``
+     - none, fixed phase from one PLL: 8.96 ns from launch to capture
+   * - capture
+     - memory (falling edge)
+     - read data
+     - none, fixed phase: 6.04 ns, then 5 ns to the rising edge
+
+The last two are related clocks of PLL A. nextpnr times each clock net on its
+own and only reports the largest delay between two nets, so the routed
+delays of these two paths must stay below 8.96 ns and 6.04 ns less the
+register setup. The first routed test of the top level reported 1.35 ns for
+the capture-to-memory path.
+
+SDRAM interface
+---------------
+
+The SDRAM clock leaves through an output DDR register driven inverted, so its
+rising edge reaches the device half a period after the command and address
+pins change. Commands use I/O registers on ``memory_clk``. The data pins use
+output and input registers on ``capture_clk``, because the two registers of
+one pin share the I/O logic clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Min
+     - Max
+     - Source
+   * - FPGA clock to pad, I/O register, LVCMOS33
+     - 2.0 ns
+     - 4.0 ns
+     - assumed
+   * - FPGA pad to input register, relative to the same clock tree
+     - 0.5 ns
+     - 1.5 ns
+     - assumed
+   * - Input register setup, hold
+     - 0.3 ns
+     - 0.3 ns
+     - assumed
+   * - Skew between the SDRAM clock pin and other SDRAM pins
+     -
+     - 0.5 ns
+     - assumed
+   * - Board flight, each way
+     - 0.5 ns
+     - 0.5 ns
+     - assumed
+   * - SDRAM tAC (CL 3), tOH
+     - 2.7 ns (tOH)
+     - 5.4 ns (tAC)
+     - assumed, common 8M x 32 part
+   * - SDRAM tIS, tIH
+     - 1.5 ns, 0.8 ns
+     -
+     - assumed, common 8M x 32 part
+
+Commands and address change at the memory edge and are sampled 5 ns later,
+so setup and hold at the device are both 5.0 - 0.5 = 4.5 ns against 1.5 ns
+and 0.8 ns.
+
+Write data leaves on the capture edge 8.96 ns after the memory edge of its
+command and is sampled at the device with that command, 5 ns after the next
+memory edge. Setup is 15 - 8.96 - 0.5 = 5.54 ns and hold is
+18.96 - 15 - 0.5 = 3.46 ns.
+
+Read data of a READ sampled at device edge E is valid at the capture
+register from E + 30 + 4.0 + 0.5 + 5.4 + 0.5 + 1.5 + 0.3 (setup) until
+E + 40 + 2.0 + 0.5 + 2.7 + 0.5 + 0.5 - 0.3 (hold). With E at 15 ns after the
+memory edge that issued the command, the window is 57.2 ns to 60.9 ns, 3.7 ns
+wide, centred at 59.05 ns or 325.8 degrees. The nearest PLL step is
+322.5 degrees (58.96 ns), which leaves 1.76 ns before and 1.94 ns after the
+capture edge.
+
+Read latency. The READ is on ``sd_*`` in cycle 0. The command register puts it
+on the pins at edge 1, the device samples it at 1.5, and the data is captured
+at 5.9 (58.96 ns). The input DDR register presents it at 6.9, the
+falling-edge stage takes it at 7.5 and ``sd_dq_in`` holds it in cycle 8, so the
+top level sets the buffer's ``READ_LATENCY`` to 8.
+
+Simulation has no board or pad delays. To land in the same window, the
+SDRAM model must return read data with a round trip (its ``T_RETURN``) of
+5.0 ns, which is the nominal clock-to-pad, both flights and the pad-to-register
+delay. Any value from 1.3 ns to 8.5 ns captures the same word.
+
+RGMII
+-----
+
+Transmit data and TXC leave from output DDR registers on ``tx_clk``, TXC with
+1 in the first half and 0 in the second, so the clock is edge-aligned with
+the data at the pins. The PHY adds the transmit clock delay (RGMII-ID). The
+pins sit in one bank with the same cell, so the output skew is assumed below
+0.3 ns against the 0.5 ns that a delay-adding PHY tolerates.
+
+Receive data is captured by input DDR registers clocked from RXC through its
+PCLK pin and the primary network. The capture point then lies later than the
+RXC edge at the pin by the clock insertion less the data input delay, called
+D here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - RXC to data at the pins, PHY delay on: setup, hold
+     - 1.0 ns, 1.0 ns
+     - assumed, RGMII with internal delay
+   * - RXC to data at the pins, PHY delay off: skew
+     - within 0.5 ns of the edge
+     - assumed, RGMII without internal delay
+   * - Input register setup, hold
+     - 0.3 ns, 0.3 ns
+     - assumed
+   * - D, PCLK pin through the primary network to edge I/O logic, less the
+       data input delay
+     - 1.5 ns to 3.0 ns
+     - assumed
+
+With the PHY's receive delay on, the capture needs D between -0.7 ns and
+0.7 ns, and the assumed D misses that window. With the receive delay off, the
+data changes within 0.5 ns of each RXC edge and is stable for 3.0 ns, so the
+capture needs D between 0.8 ns and 3.2 ns, which the assumed D meets. The
+PHY must therefore be strapped to add the transmit delay only (RGMII-TXID).
+This departs from the plan, which let the PHY add both delays. D must be
+taken from the routed design before the board is built.
+
+Front-end links
+---------------
+
+The front-ends are ours, so the link launches data edge-aligned with its
+forwarded clock on both edges, 4.167 ns per bit. Capture uses the same PCLK
+structure as RGMII receive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Front-end launch skew, data to clock
+     - 0.3 ns
+     - assumed
+   * - Cable and connector skew between pairs
+     - 0.4 ns
+     - assumed
+   * - Clock jitter, half of peak to peak
+     - 0.1 ns
+     - assumed
+   * - Input register setup, hold
+     - 0.3 ns, 0.3 ns
+     - assumed
+   * - D, as for RGMII
+     - 1.5 ns to 3.0 ns
+     - assumed
+
+Data is stable at the pins from 0.8 ns to 3.37 ns after each clock edge. The
+capture needs D between 1.1 ns and 3.07 ns, which leaves 0.4 ns at the low end
+of the assumed D and 0.07 ns at the high end. The word alignment of the
+receiver does not correct a bit-level skew, so D must be taken from the
+routed design, and the fixed input delay cell (DELAYG) on the data pairs is
+the remedy if it falls outside.

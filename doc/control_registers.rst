@@ -1,0 +1,165 @@
+Control unit registers
+======================
+
+The control unit decodes every register request from the Ethernet unit and
+answers its own registers in the control domain. One access runs at a time.
+Word addresses are 24 bits and registers are 32 bits wide.
+
+Address decode
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addresses
+     - Target
+     - Path
+   * - 0x000000 to 0x0001FF
+     - control unit registers below
+     - local, answered in two control clocks
+   * - 0x000300 to 0x0003FF
+     - Ethernet unit
+     - control-domain slave port
+   * - 0x001000 to 0x0017FF, 0x008000 to 0x00FFFF
+     - readout core (the histogram window answers an error in physics)
+     - four-phase crossing to the core domain
+   * - 0x001800 to 0x0018FF
+     - event builder
+     - four-phase crossing to the core domain
+   * - 0x000200 to 0x0002FF
+     - buffer manager, not connected
+     - error
+   * - 0x000400 to 0x0004FF
+     - flash controller, not built
+     - error
+   * - everything else
+     - none
+     - error
+
+An address inside the local windows that names no register answers an
+error, and so does a write to a read-only register. An access that no slave
+answers within 4,096 control clocks (82 us) answers an error.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000000
+     - ID
+     - R
+     - 0x7C5001vv
+     - 31:16 magic 0x7C50, 15:8 version, 7:0 variant (0 physics, 1
+       calibration)
+   * - 0x000001
+     - RUN_CONTROL
+     - RW
+     - 0
+     - 0 run enable, 1 busy force. Setting run enable clears the trigger
+       counters.
+   * - 0x000002
+     - RESET
+     - W, reads 0
+     - 0
+     - writing 1 starts a 64-clock reset pulse: 0 memory, 1 core, 2 Ethernet
+       transmit and receive, 15:8 link 7 to 0
+   * - 0x000003
+     - STATUS
+     - R
+     -
+     - 0 start-up done, 1 memory, 2 core, 3 transmit, 4 receive released
+       (request side), 5 all links released, 6 PHY reset released
+   * - 0x000004
+     - SCRATCH
+     - RW
+     - 0
+     - free for the host
+   * - 0x000100
+     - DEAD_TIME
+     - RW
+     - 50
+     - 15:0 dead time after an accepted trigger, control clocks (1 us)
+   * - 0x000101
+     - NEXT_EVENT
+     - RW
+     - 0
+     - 23:0 number given to the next accepted trigger
+   * - 0x000102
+     - TRIGGERS_ACCEPTED
+     - R
+     - 0
+     - accepted triggers
+   * - 0x000103
+     - TRIGGERS_BUSY
+     - R
+     - 0
+     - triggers refused while busy
+   * - 0x000104
+     - TRIGGERS_DEAD
+     - R
+     - 0
+     - triggers refused in the dead time or while a trigger message is sent
+   * - 0x000105
+     - TIMESTAMP
+     - R
+     - 0
+     - free-running control clock counter, the time stamp of triggers
+   * - 0x000106
+     - COMMAND
+     - W, R
+     - 0
+     - write 31:24 command, 23:0 argument to send a command message on both
+       command lines (an error while one is being sent); reads 0 busy
+   * - 0x000107
+     - BUSY_STATUS
+     - R
+     -
+     - 0 busy, 1 run stopped, 2 busy force, 3 buffer reserve, 4 trigger path
+       in reset, 5 dead time
+   * - 0x000110
+     - LINK_STATUS
+     - R
+     -
+     - 7:0 included, 15:8 clock alive, 23:16 locked
+   * - 0x000111
+     - LINK_ENABLE
+     - RW
+     - 0xFF
+     - 7:0 links that may be included
+   * - 0x000112
+     - STABLE_TIME
+     - RW
+     - 5000
+     - 23:0 control clocks a link must be alive and locked before it is
+       included again (100 us)
+   * - 0x000118 to 0x00011F
+     - EXCLUSIONS
+     - R
+     - 0
+     - 15:0 exclusions of link 0 to 7, saturating
+
+Busy and triggers
+-----------------
+
+``busy_out`` is high while the run is stopped, the host forces busy, the
+event builder reports its reserve short, the trigger FIFO to the core domain
+cannot take an entry (core reset), or the dead time runs. A trigger edge is
+counted exactly once: as accepted, as refused while busy, or as refused in
+the dead time. Only an accepted trigger is numbered, time-stamped, sent as a
+trigger message and queued for the event builder.
+
+Link supervision
+----------------
+
+A link is healthy when its clock toggle has changed within the last 64
+control clocks (1.28 us), its receiver reports lock, it is enabled and no
+reset is applied to it. It is excluded in the cycle after it stops being
+healthy and included again after it has been healthy for the stable time. A
+lock loss reaches ``link_included`` in the core domain in about 60 ns and a
+stopped clock in about 1.2 us, both in the unit testbench.
