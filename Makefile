@@ -7,9 +7,10 @@ VARIANT_physics := 0
 VARIANT_calibration := 1
 SEED ?= 1
 SEEDS ?= 1 2 3 4
-CELLS_BB := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
+PRIMITIVES := $(sort $(wildcard tb/primitives/*.v))
 
-RTL := rtl/common/tpc_pkg.sv $(filter-out rtl/common/tpc_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
+PACKAGES := rtl/common/tpc_pkg.sv $(filter-out rtl/common/tpc_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
+RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*/*.sv)))
 LPF := constraints/tpc_top.lpf
 
 .PHONY: test lint refmodel model-tests unit-tests top-tests synth pack pnr release model clean
@@ -19,10 +20,10 @@ test: lint refmodel model-tests unit-tests top-tests pack
 	@echo "make test: all steps passed"
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
-	  -GVARIANT=0 --top-module tpc_top $(CELLS_BB) $(RTL)
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
-	  -GVARIANT=1 --top-module tpc_top $(CELLS_BB) $(RTL)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY -Wno-ZERODLY \
+	  -GVARIANT=0 --top-module tpc_top flow/lint.vlt $(PRIMITIVES) $(RTL)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY -Wno-ZERODLY \
+	  -GVARIANT=1 --top-module tpc_top flow/lint.vlt $(PRIMITIVES) $(RTL)
 
 refmodel:
 	$(MAKE) -C model

@@ -741,6 +741,27 @@ Register 0x000000 reads ``{16'h7C50, version[7:0], variant[7:0]}`` with
 variant 0 for physics and 1 for calibration. The full list is in the
 interface document.
 
+Flash and reload
+----------------
+
+The configuration flash holds three images: a golden image at address 0,
+the physics image and the calibration image. The device loads the golden
+image at every power-up, and the golden image is a physics build with the
+full shell. A variant is started only by the host: a reload request names
+the image to load and the variant the host expects to be running, the reply
+is sent first, and then PROGRAMN is pulsed through the board connection from
+bank 4. The physics and calibration images are packed with boot addresses
+that point at each other, so a reload from either one loads the other, and
+a reload from the golden image loads the physics image. A request that names
+the wrong running variant is refused, so a retried request that reaches the
+new image does nothing, and the host confirms the variant from the
+identification register.
+
+An image that configures but cannot reach the host therefore stays only
+until the next power cycle, which brings back the golden image. The flash
+controller refuses writes and erases below the end of the golden image, and
+it refuses a reload while a write or erase is in progress.
+
 Histograms (calibration)
 ------------------------
 

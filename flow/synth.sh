@@ -5,8 +5,10 @@ variant=$1; out=$2; shift 2
 mkdir -p "$out"
 export TMPDIR=/tmp
 
+cells=$(yosys-config --datdir)/ecp5/cells_bb.v
+
 yosys -q -l "$out/yosys.log" -p "
-  read_slang -G VARIANT=$variant --top tpc_top $*
+  read_slang --empty-blackboxes -G VARIANT=$variant --top tpc_top $cells $*
   synth_ecp5 -nowidelut -top tpc_top -json $out/tpc_top.json
   tee -q -o $out/stat.txt stat
 "
