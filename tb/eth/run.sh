@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# Build and run the Ethernet unit testbench in Verilator; exits non-zero on any failure.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/eth/tb}
+rtl=${2:-$root/rtl/eth}
 mkdir -p "$out"
 export TMPDIR=/tmp
 
@@ -10,11 +10,11 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-UNUSED -Wno-DECLFILE
   --top-module tb_ethernet_unit -Mdir "$out/obj" -I"$root/tb/eth" \
   "$root"/rtl/common/reset_sync.sv "$root"/rtl/common/sync_bits.sv "$root"/rtl/common/pulse_sync.sv \
   "$root"/rtl/common/async_fifo.sv "$root"/rtl/common/sync_fifo.sv "$root"/rtl/common/ram_sdp.sv \
-  "$root"/rtl/eth/eth_pkg.sv "$root"/rtl/eth/eth_handshake.sv "$root"/rtl/eth/eth_rx_mac.sv \
-  "$root"/rtl/eth/eth_rx_parser.sv "$root"/rtl/eth/eth_register_engine.sv \
-  "$root"/rtl/eth/eth_record_sender.sv "$root"/rtl/eth/eth_registers.sv \
-  "$root"/rtl/eth/eth_tx_frame.sv "$root"/rtl/eth/eth_tx_mac.sv "$root"/rtl/eth/ethernet_unit.sv \
+  "$rtl"/eth_pkg.sv "$rtl"/eth_handshake.sv "$rtl"/eth_rx_mac.sv "$rtl"/eth_rx_parser.sv \
+  "$rtl"/eth_register_engine.sv "$rtl"/eth_record_sender.sv "$rtl"/eth_registers.sv \
+  "$rtl"/eth_tx_frame.sv "$rtl"/eth_tx_mac.sv "$rtl"/ethernet_unit.sv \
   "$root"/tb/eth/tb_ethernet_unit.sv > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 
-"$out/obj/Vtb_ethernet_unit" | tee "$out/run.log"
+"$out/obj/Vtb_ethernet_unit" > "$out/run.log" 2>&1 || true
+grep -v "^- " "$out/run.log"
 grep -q "^[0-9]* passed, 0 failed$" "$out/run.log"

@@ -479,8 +479,9 @@ module tb_ethernet_unit;
 
   // WATCHDOG
   initial begin
-    #(400_000_000_000);
-    $display("FAIL: watchdog");
+    #(20_000_000_000);
+    check(1'b0, "testbench finishes within 20 ms");
+    $display("%0d passed, %0d failed", passes, failures);
     $fatal(1, "simulation time limit");
   end
 

@@ -1,0 +1,401 @@
+Ethernet transport
+==================
+
+The Ethernet unit (``rtl/eth/ethernet_unit.sv``) connects the board to the
+readout PC over gigabit RGMII. It answers ARP for the board address, carries
+the record stream from the SDRAM ring in UDP datagrams and runs register
+requests on the control-domain register bus. The formats and rules below are
+those of the specification's "Record transport" and "Register access"
+sections, made concrete where the specification leaves a choice open.
+
+Structure
+---------
+
+We split the unit by clock domain:
+
+* eth_rx (PHY RXC): the receive MAC strips preamble and SFD, checks the FCS,
+  RX_ER and the length (64 to 1,536 bytes) and writes each frame into a
+  4,096-byte receive FIFO. A frame is committed only when it is good, so the
+  eth_tx side sees whole, checked frames.
+* eth_tx: the parser reads one frame at a time and checks Ethernet, ARP,
+  IPv4 and UDP. It hands ARP requests to the frame builder, acknowledges and
+  session opens to the record sender, and register requests to the request
+  engine. The record sender reads the ring, the frame builder assembles ARP
+  replies, register replies and record datagrams, and the transmit MAC adds
+  preamble, padding, FCS and the inter-frame gap.
+* control: the bus master port for register requests and the slave port of
+  the unit's own register window. Both cross into eth_tx through a
+  request/acknowledge handshake.
+
+The transmit order is ARP reply, register reply, record datagram. Only one
+frame is built at a time.
+
+Frames accepted
+~~~~~~~~~~~~~~~
+
+A received frame is used when all of these hold, and is otherwise dropped and
+counted as ignored:
+
+* the destination MAC is the board's or broadcast;
+* ARP: Ethernet/IPv4 request (hardware type 1, protocol 0x0800, lengths 6
+  and 4, operation 1) whose target is the board IP;
+* IPv4: version 4 with a 20-byte header (no options), no fragment, protocol
+  UDP, destination the board IP, a correct header checksum and a total
+  length of 28 to 1,500 bytes that fits the frame;
+* UDP: length equal to the IP payload, checksum 0 or correct.
+
+ICMP echo, VLAN tags, IP options and fragments are not supported. The board
+never sends ARP requests. Replies and records go to the MAC, IP and port that
+the request or the session open came from.
+
+Record datagrams
+----------------
+
+A datagram carries whole blocks of the ring (record blocks and event
+summaries, as in the specification's "Blocks" and "Event summary" sections)
+after a 16-byte header, at most 1,456 bytes of blocks. It is sent from the
+board's record port to the port the session was opened from, with UDP
+checksum 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 1
+     - magic 0x5450
+   * - 2
+     - type 0x01
+   * - 3
+     - flags: bit 0 resend (the datagram lies below the highest offset
+       already sent in this session)
+   * - 4 to 7
+     - session number
+   * - 8 to 15
+     - stream offset of the first block byte, bytes 8 and 9 always zero
+   * - 16 onwards
+     - ring words, most significant byte first
+
+The sender parses the block headers while it reads the ring (a record block
+is 2 + 3 x count words, a summary 10 words) and ends the datagram at the last
+block that fits and is complete below the write pointer. A partly written
+block is left for the next datagram. A header of an unknown type, or a record
+block with a count above 64, is counted as a ring format error and passed on
+as a one- or two-word block so the stream keeps moving.
+
+Two datagram buffers of 512 words are used in turn. One is read from the
+ring while the other is on the wire, and a datagram is complete in its buffer
+before its frame starts, so SDRAM write priority never underruns a frame.
+
+Host messages
+-------------
+
+The host sends 16-byte messages to the board's record port in the datagram
+header layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Meaning
+     - Board action
+   * - 0x02
+     - acknowledge: the host holds every byte below the offset
+     - taken when the session matches, a session is open, the offset is a
+       multiple of 4 and lies between the acknowledge offset and the send
+       offset, otherwise dropped and counted
+   * - 0x03
+     - session open with a new session number
+     - taken when the number differs from the current one, otherwise
+       refused and counted
+
+A session open sets the stream offset 0 at the current acknowledge pointer,
+moves the send pointer there and starts sending. After a reset the current
+session number is 0 and no session is open, so nothing is sent until the host
+opens one.
+
+The rules a host must follow:
+
+* acknowledge only whole datagrams (the end offset of a received datagram),
+  because a resend restarts at the acknowledge pointer and must find a block
+  header there;
+* acknowledge cumulatively, in order of offsets;
+* open every session with a number never used before on this board since
+  its last reset, and never with 0, so acknowledges of an earlier session
+  cannot free data of the new one;
+* keep the window (below) at 1,456 bytes or more.
+
+Resend and window
+~~~~~~~~~~~~~~~~~
+
+The resend timer counts microseconds while data is outstanding. It restarts
+only when an acknowledge advances the acknowledge offset. A repeated or
+older acknowledge does not restart it. When it reaches the resend timeout the
+sender drops the datagrams it has prepared but not started, waits for the
+frame on the wire to end and goes back to the acknowledge pointer
+(go-back-N). The datagrams that follow carry the resend flag until they pass
+the highest offset sent before.
+
+The sender starts a datagram only while the bytes between the acknowledge
+offset and the end of that datagram stay within the window.
+
+Register requests
+-----------------
+
+A request arrives on the board's register port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 1
+     - magic 0x5450
+   * - 2
+     - type: 0x10 request, 0x11 reply
+   * - 3
+     - operation count, 1 to 32
+   * - 4 to 7
+     - sequence number
+   * - 8 + 8i
+     - operation: 0x01 read, 0x02 write; in the reply bit 7 is set on error
+   * - 9 + 8i to 11 + 8i
+     - register address (word address)
+   * - 12 + 8i to 15 + 8i
+     - write data, or read data in the reply
+
+A request must be exactly 8 + 8 x count bytes long. The operations run in
+order, one bus access at a time, on the control-domain master port. A write
+is answered with its write data. An unknown operation code is not run and is
+answered with bit 7 set and data 0. An operation whose bus access cannot
+complete because the control or eth_tx domain is in reset is answered with
+bit 7 set, and the request is still answered.
+
+The board keeps the last reply of four sources, a source being the IP
+address and UDP port a request came from. A request from a stored source
+with the stored sequence number is answered from the cache and not run. Any
+other request is run, and its reply replaces that source's entry, or takes
+a free entry, or the oldest-assigned entry in turn. The cache is cleared by an
+eth_tx reset. Two hosts, or two ports of one host, that use the same sequence
+number each have their own request run. Note that a reply with errors is
+cached too, so a retry of a failed request needs a new sequence number.
+
+While a request runs or its reply waits for the wire, the parser does not
+start the next received frame, so acknowledges wait in the receive FIFO
+behind it. A full request takes about 32 bus accesses of under 20 control
+cycles each.
+
+Register window
+---------------
+
+The unit's window is 0x000300 to 0x0003FF. Every register reads back. A
+write to a read-only or unused address, and any access while the eth_tx side
+stays in reset for 64 control cycles, answers ``reg_error``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset value
+   * - 0x000300
+     - board MAC, bits 47:32 in bits 15:0
+     - read/write
+     - 0x0200
+   * - 0x000301
+     - board MAC, bits 31:0
+     - read/write
+     - 0x00545043
+   * - 0x000302
+     - board IP
+     - read/write
+     - 0xC0A80114 (192.168.1.20)
+   * - 0x000303
+     - record port
+     - read/write
+     - 31000
+   * - 0x000304
+     - register port
+     - read/write
+     - 31001
+   * - 0x000305
+     - resend timeout, microseconds
+     - read/write
+     - 2000
+   * - 0x000306
+     - window, bytes (bits 23:0, used in whole words)
+     - read/write
+     - 262144
+   * - 0x000308
+     - session number
+     - read
+     - 0
+   * - 0x000309
+     - bit 0: session open
+     - read
+     - 0
+   * - 0x00030A
+     - acknowledge pointer (ring word, with wrap bit)
+     - read
+     - 0
+   * - 0x00030B
+     - send pointer
+     - read
+     - 0
+   * - 0x00030C
+     - write pointer as seen by the sender
+     - read
+     -
+   * - 0x00030D
+     - session host IP
+     - read
+     - 0
+   * - 0x00030E
+     - session host UDP port
+     - read
+     - 0
+   * - 0x000310 to 0x00031F
+     - counters (below)
+     - read
+     - 0
+
+The configuration registers live in the eth_tx domain and take effect on the
+next frame. The counters are 32 bits, saturate and clear on an eth_tx reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Counts
+   * - 0x000310
+     - received frames used
+   * - 0x000311
+     - received frames ignored
+   * - 0x000312
+     - received frames with a bad FCS, RX_ER or length
+   * - 0x000313
+     - received frames lost to a full receive FIFO
+   * - 0x000314
+     - ARP replies
+   * - 0x000315
+     - register requests run
+   * - 0x000316
+     - register requests answered from the cache
+   * - 0x000317
+     - record datagrams sent
+   * - 0x000318
+     - acknowledges taken
+   * - 0x000319
+     - acknowledges dropped
+   * - 0x00031A
+     - sessions opened
+   * - 0x00031B
+     - session opens refused
+   * - 0x00031C
+     - resend timeouts
+   * - 0x00031D
+     - record datagrams resent
+   * - 0x00031E
+     - ring format errors
+   * - 0x00031F
+     - transmit underruns (never expected)
+
+Resets
+------
+
+Each domain's reset acts on its own part and on the crossings it shares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - eth_rx alone
+     - the frame being received is lost, and the receive FIFO and the parser
+       restart, which also drops frames already queued. Frames that start
+       after the release are received normally.
+   * - eth_tx alone
+     - the frame on the wire is cut short, configuration returns to its
+       reset values, the session closes, the replay cache and the counters
+       clear, and ``ack_ptr`` returns to 0. A register access waits for the
+       crossing and gets an error if it stays down.
+   * - control alone
+     - the register window crossing and the bus master restart. A running
+       request gets errors for the operations that could not complete and
+       is still answered. Records keep flowing.
+
+Note that ``ack_ptr`` is ring state held in the eth_tx domain. An eth_tx
+reset alone returns it to 0 while the ring's write pointer keeps its value,
+so the next session starts at ring word 0 and may send data again that the
+host already had. This is correct only while the ring has not wrapped, so
+the reset controller should reset the sdram domain together with eth_tx.
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Synchronizer
+   * - eth_rx
+     - eth_tx
+     - received frames (9-bit entries)
+     - ``async_fifo`` with frame commit
+   * - eth_rx
+     - eth_tx
+     - bad-frame and overflow events
+     - ``pulse_sync``
+   * - eth_rx and eth_tx resets
+     - eth_tx
+     - parser reset
+     - ``reset_sync``
+   * - eth_tx
+     - control
+     - register request operation and its answer
+     - request/acknowledge handshake (``eth_handshake``)
+   * - control
+     - eth_tx
+     - register window access and its answer
+     - request/acknowledge handshake (``eth_handshake``)
+
+Each handshake restarts on both sides when either domain is reset, so a stale
+toggle is never taken for a new request. Its data words are held by the
+sending side and sampled only after the toggle has passed two flip-flops.
+
+Verification
+------------
+
+``tb/eth/run.sh`` builds the unit testbench in Verilator and exits non-zero
+on any failed check. The testbench has its own RGMII host, a behavioural ring
+in place of the buffer manager's read side (random request acceptance, a
+latency of 24 cycles, random gaps in the read data and blocks published in two
+steps), and a control-bus responder with random latency. It covers:
+
+* ARP for the board address, no reply for another address or a bad FCS;
+* register requests, including two hosts with the same sequence number, a
+  repeated request answered from the cache, a wrong UDP checksum, an unknown
+  operation and a request of 32 operations;
+* no records before a session is opened, record datagrams checked word by
+  word against the ring and block by block for whole blocks, and the
+  acknowledge pointer;
+* a lost datagram with non-advancing acknowledges repeated after every later
+  datagram, where go-back-N must follow the last advancing acknowledge
+  within the timeout plus 50 us;
+* the window, duplicated, reordered, unaligned, out-of-range and wrong-session
+  acknowledges with the taken and dropped counters, and an open with the
+  current session number;
+* an eth_rx reset in the middle of a request with a frame starting in the
+  first cycle after it, a control reset in the middle of a 32-operation
+  request with a register access in the first cycle after it, and an eth_tx
+  reset in the middle of a datagram with a register access and an ARP request
+  in the first cycle after it, followed by an old-session acknowledge that
+  must free nothing and a new session that restarts at offset 0.
+
+``tb/eth/mutants.sh`` runs the same testbench on copies of the RTL with a
+known fault each and fails unless every copy fails the testbench. The ring
+wrap at 2^23 words and frames from the PHY with errors inside the preamble
+are not exercised.

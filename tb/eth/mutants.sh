@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Each mutant is a copy of rtl/eth with one known fault; every one must fail the testbench.
+set -uo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=$root/build/eth/mutants
+rm -rf "$work"
+mkdir -p "$work"
+
+mutants=(
+  "eth_record_sender.sv|(ack_take && ack_advances)|ack_take|repeated acknowledge restarts the resend timer"
+  "eth_register_engine.sv|cache_ip[i] == reply_ip && cache_port[i] == reply_port|1'b1|replay cache keyed by sequence number only"
+  "eth_record_sender.sv|message_session == session|1'b1|acknowledge session not checked"
+  "eth_rx_mac.sv|crc == FCS_RESIDUE|1'b1|receive FCS not checked"
+)
+
+missed=0
+for index in "${!mutants[@]}"; do
+  IFS='|' read -r file pattern replacement name <<< "${mutants[$index]}"
+  copy=$work/m$index/rtl
+  mkdir -p "$copy"
+  cp "$root"/rtl/eth/*.sv "$copy/"
+  python3 - "$copy/$file" "$pattern" "$replacement" <<'PY' || { echo "mutant $index: pattern not found"; missed=1; continue; }
+import sys
+path, pattern, replacement = sys.argv[1:4]
+text = open(path).read()
+if pattern not in text:
+    sys.exit(1)
+open(path, "w").write(text.replace(pattern, replacement, 1))
+PY
+  if "$root/tb/eth/run.sh" "$work/m$index" "$copy" > "$work/m$index.log" 2>&1; then
+    echo "mutant $index ($name): NOT caught"
+    missed=1
+  elif grep -q "passed, [1-9][0-9]* failed" "$work/m$index/run.log"; then
+    echo "mutant $index ($name): caught, $(grep -E 'passed, [0-9]+ failed' "$work/m$index/run.log")"
+  else
+    echo "mutant $index ($name): testbench did not finish"
+    missed=1
+  fi
+done
+exit $missed
