@@ -92,15 +92,33 @@ module decoder_tb;
   int run_cycle = 0;
   int table_index = 0;
   int checked_reads = 0;
-  logic [8:0] address_seen = '0;
-  bit         address_valid = 1'b0;
+  int spare_from = 512;            // channels the link never uses, rewritten during the run
+  logic [35:0] shadow [512];
+  logic [35:0] expected_read = '0;
+  bit          expected_valid = 1'b0;
+
+  initial void'($value$plusargs("spare_from=%d", spare_from));
 
   always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
     if (core_cycle == 4) core_rst_n <= 1'b1;
     table_write <= 1'b0;
 
-    // table load through the register port
+    // Register port: the read data of a cycle is the entry at the address of
+    // the cycle before, as it was before that cycle's write.
+    if (expected_valid && core_rst_n) begin
+      checked_reads++;
+      if (table_read_data !== expected_read) begin
+        $display("ERROR: table read gave %h, expected %h at core cycle %0d", table_read_data,
+                 expected_read, core_cycle);
+        errors++;
+      end
+    end
+    expected_read = shadow[table_address];
+    expected_valid = core_rst_n && loaded;
+    if (table_write && core_rst_n) shadow[table_address] = table_write_data;
+
+    // table load
     if (core_rst_n && !loaded) begin
       if (table_index < 512) begin
         table_write <= 1'b1;
@@ -112,20 +130,15 @@ module decoder_tb;
       end
     end
 
-    // register reads beside the pad lookups, one cycle latency
+    // random reads and spare-channel writes beside the pad lookups
     if (loaded) begin
       run_cycle <= run_cycle + 1;
-      if (address_valid && core_rst_n && !table_write) begin
-        checked_reads++;
-        if (table_read_data !== table_data[address_seen]) begin
-          $display("ERROR: table read of %0d gave %h, expected %h", address_seen,
-                   table_read_data, table_data[address_seen]);
-          errors++;
-        end
-      end
-      address_seen <= table_address;
-      address_valid <= core_rst_n;
       if ($urandom_range(3) == 0) table_address <= 9'($urandom_range(511));
+      if (spare_from < 512 && $urandom_range(15) == 0) begin
+        table_address <= 9'($urandom_range(511, spare_from));
+        table_write <= 1'b1;
+        table_write_data <= {$urandom(), 4'($urandom())};
+      end
 
       if (run_cycle == flush_at) flush <= 1'b1;
       if (run_cycle == flush_at + flush_length) flush <= 1'b0;

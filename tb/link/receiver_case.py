@@ -92,13 +92,27 @@ def scenario_frames(rng):
     return halves_of(words + [IDLE] * 16), {}
 
 
+def flat_frames(rng, frames):
+    """Back-to-back frames of baseline samples whose CRC has bits 5:4 set.
+
+    Taken half a word late, the end and start of frame then read as a data
+    word too, so only the 64th-word rule can see the slip."""
+    words = []
+    for _ in range(frames):
+        while True:
+            data = [0x400 | rng.randrange(272, 288) for _ in range(rng.randint(40, 62))]
+            if crc8([SOF] + data) & 0x30:
+                break
+        words += frame(data)
+    return words
+
+
 def scenario_slip(rng):
     words = [IDLE] * 8
     slips = []
     halves = []
     for _ in range(12):
-        flat = [0x400 | rng.randrange(272, 288) for _ in range(62 * 20)]
-        block = halves_of(framed(rng, flat, idle_choices=(0,)))
+        block = halves_of(flat_frames(rng, 20))
         cut = rng.randrange(len(block) // 4, 3 * len(block) // 4)
         start = len(halves_of(words)) + len(halves)
         if rng.randrange(2):
@@ -122,6 +136,10 @@ def scenario_high_water(rng):
     return halves_of(event_stream(rng, 14, 6)), {}
 
 
+def scenario_overflow(rng):
+    return halves_of(event_stream(rng, 150, 1)), {}
+
+
 def scenario_reset(rng):
     return halves_of(event_stream(rng, 30, 4)), {}
 
@@ -130,6 +148,7 @@ SCENARIOS = {
     "frames": scenario_frames,
     "slip": scenario_slip,
     "high_water": scenario_high_water,
+    "overflow": scenario_overflow,
     "link_reset": scenario_reset,
     "core_reset": scenario_reset,
 }
@@ -205,7 +224,7 @@ def reference(halves):
 # CHECKS
 
 def read_output(path):
-    entries, changes, counters, errors = [], [], None, None
+    entries, changes, counters, errors, fill_peak = [], [], None, None, None
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -216,14 +235,15 @@ def read_output(path):
             elif fields[0] == "C":
                 counters = (int(fields[1]), int(fields[2]))
             elif fields[0] == "F":
-                print(f"peak FIFO fill: {fields[1]} entries")
+                fill_peak = int(fields[1])
+                print(f"peak FIFO fill: {fill_peak} entries")
             elif fields[0] == "E":
                 errors = int(fields[1])
             else:
                 raise SystemExit(f"unparsed line in {path}: {line!r}")
-    if errors is None or counters is None:
+    if errors is None or counters is None or fill_peak is None:
         raise SystemExit(f"{path} is incomplete, the simulation did not finish")
-    return entries, changes, counters, errors
+    return entries, changes, counters, errors, fill_peak
 
 
 def is_event_word(entry):
@@ -239,7 +259,8 @@ def check_exact(expected, observed, messages):
         messages.append(f"{len(expected)} entries expected, {len(observed)} read")
 
 
-def check_truncation(expected, observed, messages):
+def check_truncation(expected, observed, messages, complete=True):
+    """Observed may skip data words of expected only after a truncation marker."""
     position = 0
     truncating = False
     markers = 0
@@ -259,11 +280,36 @@ def check_truncation(expected, observed, messages):
         position += 1
         if got < MARKER and (got >> 8) == 0b1001:
             truncating = False
-    if position != len(expected):
+    if complete and position != len(expected):
         messages.append(f"{len(expected) - position} reference entries never read")
     if markers == 0:
         messages.append("no truncation marker, the high-water mark was never reached")
     print(f"truncation markers: {markers}, entries read: {len(observed)} of {len(expected)} sent")
+
+
+def check_overflow(expected, observed, messages):
+    """Truncation up to a full FIFO, lock lost, then a suffix after relock."""
+    if MARKER | LOST not in observed:
+        messages.append("lock was not lost on the full FIFO")
+        return
+    lost = observed.index(MARKER | LOST)
+    check_truncation(expected, observed[:lost], messages, complete=False)
+    after = observed[lost + 1:]
+    if not after or after[0] != MARKER | ACQUIRED:
+        messages.append("no lock acquired marker follows the lock-lost marker")
+        return
+    # the FIFO is still above the mark at relock, so the tail may be truncated too
+    after = after[1:]
+    first = next((entry for entry in after if entry < MARKER), None)
+    starts = [index for index, entry in enumerate(expected) if entry == first]
+    for start in starts:
+        trial = []
+        check_truncation(expected[start:], after, trial)
+        if not [message for message in trial if not message.startswith("no truncation")]:
+            break
+    else:
+        messages.append("entries after the relock are not a suffix of the reference")
+    print(f"overflow: {lost} entries before the lock loss, {len(after)} after the relock")
 
 
 def check_reset(expected, observed, messages):
@@ -291,7 +337,7 @@ def check(arguments):
         meta = json.load(handle)
     halves = [int(line, 16) for line in open(arguments.stimulus)]
     expected, reference_changes, crc_errors, frames = reference(halves)
-    observed, changes, counters, errors = read_output(arguments.output)
+    observed, changes, counters, errors, fill_peak = read_output(arguments.output)
     messages = []
     if errors:
         messages.append(f"{errors} testbench assertion failures")
@@ -309,13 +355,19 @@ def check(arguments):
             offsets = {cycle - index for (cycle, _), (index, _) in pairs}
             if len(offsets) != 1 or not 0 < offsets.pop() <= PIPELINE_CLOCKS:
                 messages.append(f"lock change latency not constant: {sorted(offsets)}")
+        # the receiver's own lock-loss clock, against the slip's half index
+        limit = DETECTION_WORDS * HALF_WORD_CLOCKS + PIPELINE_CLOCKS
         for slip in meta.get("slips", []):
-            losses = [index for index, state in reference_changes if state == 0 and index > slip]
-            if not losses or losses[0] - slip > DETECTION_WORDS * HALF_WORD_CLOCKS:
+            losses = [cycle for cycle, state in changes if state == 0 and cycle > slip]
+            if not losses or losses[0] - slip > limit:
                 messages.append(f"slip at half {slip} not seen within {DETECTION_WORDS} words")
             else:
-                print(f"slip at half {slip}: lock lost {(losses[0] - slip) / 2:.1f} words later")
+                print(f"slip at half {slip}: lock lost {losses[0] - slip} link clocks later (limit {limit})")
         print(f"entries: {len(observed)}, lock changes: {len(changes)}, counters: {counters}")
+    elif scenario == "overflow":
+        check_overflow(expected, observed, messages)
+        if fill_peak != 1024:
+            messages.append(f"peak fill {fill_peak}, the FIFO never filled")
     elif scenario == "high_water":
         check_truncation(expected, observed, messages)
         if any(state == 0 for _, state in changes):
@@ -337,6 +389,7 @@ def generate(arguments):
     link_clocks = len(halves)
     plusargs = {
         "high_water": [f"+stall_from={link_clocks // 8}", f"+stall_until={link_clocks // 2}"],
+        "overflow": [f"+stall_from={link_clocks // 16}", f"+stall_until={link_clocks // 2}"],
         "link_reset": [f"+link_reset_at={2 * link_clocks // 5}"],
         "core_reset": [f"+core_reset_at={link_clocks // 4}"],
     }.get(arguments.scenario, [])

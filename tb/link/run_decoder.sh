@@ -68,7 +68,7 @@ done
 case_dir=build/cases/link_directed
 python3 tb/link/decoder_case.py directed "$case_dir" --seed 7
 build/model/tpcmodel "$case_dir" "$case_dir/expected"
-run_link directed "$case_dir" 0 exact +seed=2 +ready_percent=80
+run_link directed "$case_dir" 0 exact +seed=2 +ready_percent=80 +spare_from=16
 
 # FLUSH AND CORE RESET
 # The flush at core cycle 300 falls between two fragments and must change nothing.
