@@ -17,6 +17,7 @@ module sdram_model #(
   parameter real T_AC = 5.4,               // clock to data out
   parameter real T_OH = 2.7,               // data out hold
   parameter real T_INPUT = 1.0,            // board delay of command and write data
+  parameter real T_RETURN = 0.0,           // board and input delay of read data
   parameter bit  STOP_ON_ERROR = 1'b0
 ) (
   input         clk,
@@ -50,6 +51,7 @@ module sdram_model #(
   bit [31:0] memory [0:(1 << 23) - 1];
 
   // STATE
+  bit          trace = 1'b0;
   int unsigned errors = 0;
   int unsigned commands = 0;
   int unsigned refreshes = 0;
@@ -123,7 +125,7 @@ module sdram_model #(
   endfunction
 
   task automatic drive_output(input bit [31:0] word, input bit [3:0] mask);
-    #(T_OH) dq_data = 'x;
+    #(T_OH + T_RETURN) dq_data = 'x;
     #(T_AC - T_OH);
     dq_data = word;
     dq_enable = ~mask;
@@ -156,6 +158,7 @@ module sdram_model #(
       bank_auto_precharge[bank] = -1;
     end
     for (int entry = 0; entry < 8; entry++) pipe_valid[entry] = 1'b0;
+    trace = $test$plusargs("sdram_trace");
   end
 
   // CLOCK EDGE
@@ -197,6 +200,9 @@ module sdram_model #(
       if (command != 3'b001)
         check_since(last_refresh, T_RFC, "tRFC");
     end
+
+    if (command_valid && trace)
+      $display("%0t sdram: command %b bank %0d address %h dqm %h", $time, command, bank, a_in, dqm_in);
 
     if (command_valid) begin
       case (command)
@@ -299,6 +305,7 @@ module sdram_model #(
         for (int lane = 0; lane < 4; lane++)
           if (!dqm_in[lane]) memory[address][lane*8 +: 8] = dq_in[lane*8 +: 8];
         bank_last_write[burst_bank] = cycle;
+        if (trace) $display("%0t sdram: write %h = %h mask %h", $time, address, dq_in, dqm_in);
       end else begin
         slot = slot_of(cycle + cas_latency);
         pipe_valid[slot] = 1'b1;
@@ -315,12 +322,14 @@ module sdram_model #(
     slot = slot_of(cycle + 1);
     if (pipe_valid[slot]) begin
       pipe_valid[slot] = 1'b0;
+      if (trace) $display("%0t sdram: read %h = %h mask %h", $time, pipe_address[slot],
+                          memory[pipe_address[slot]], pipe_mask[slot]);
       fork
         drive_output(memory[pipe_address[slot]], pipe_mask[slot]);
       join_none
     end else if (dq_enable != 4'h0) begin
       fork
-        #(T_OH) dq_enable = 4'h0;
+        #(T_OH + T_RETURN) dq_enable = 4'h0;
       join_none
     end
   end

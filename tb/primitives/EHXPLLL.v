@@ -71,10 +71,21 @@ module EHXPLLL #(
       (FEEDBK_PATH == "CLKOS2" || FEEDBK_PATH == "INT_OS2") ? CLKOS2_DIV :
       (FEEDBK_PATH == "CLKOS3" || FEEDBK_PATH == "INT_OS3") ? CLKOS3_DIV : CLKOP_DIV;
 
-  // The primary output carries CPHASE = DIV - 1 for zero phase, so phase is
-  // measured from that point in VCO periods, with FPHASE in eighths.
-  function real phase_vco(input integer div, input integer cphase, input integer fphase);
-    phase_vco = (cphase - (div - 1)) + fphase / 8.0;
+  localparam integer FEEDBACK_CPHASE =
+      (FEEDBK_PATH == "CLKOS"  || FEEDBK_PATH == "INT_OS")  ? CLKOS_CPHASE  :
+      (FEEDBK_PATH == "CLKOS2" || FEEDBK_PATH == "INT_OS2") ? CLKOS2_CPHASE :
+      (FEEDBK_PATH == "CLKOS3" || FEEDBK_PATH == "INT_OS3") ? CLKOS3_CPHASE : CLKOP_CPHASE;
+  localparam integer FEEDBACK_FPHASE =
+      (FEEDBK_PATH == "CLKOS"  || FEEDBK_PATH == "INT_OS")  ? CLKOS_FPHASE  :
+      (FEEDBK_PATH == "CLKOS2" || FEEDBK_PATH == "INT_OS2") ? CLKOS2_FPHASE :
+      (FEEDBK_PATH == "CLKOS3" || FEEDBK_PATH == "INT_OS3") ? CLKOS3_FPHASE : CLKOP_FPHASE;
+
+  // The loop aligns the feedback output with CLKI, so every output is placed
+  // by the difference of its phase counters to the feedback output's, in VCO
+  // periods with FPHASE in eighths. This holds whichever CPHASE value a tool
+  // takes as zero phase.
+  function real phase_vco(input integer cphase, input integer fphase);
+    phase_vco = (cphase - FEEDBACK_CPHASE) + (fphase - FEEDBACK_FPHASE) / 8.0;
   endfunction
 
   assign REFCLK = CLKI;
@@ -137,7 +148,7 @@ module EHXPLLL #(
     real next_edge;
     longint half_count;
     period = vco_period * div;
-    start = reference + phase_vco(div, cphase, fphase) * vco_period;
+    start = reference + phase_vco(cphase, fphase) * vco_period;
     while (start < $realtime) start = start + period;
     half_count = 0;
     while (running) begin

@@ -1,0 +1,32 @@
+#!/usr/bin/env bash
+# usage: tb/top/build.sh VARIANT [coverage]
+set -euo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+variant=${1:-0}
+coverage=${2:-}
+out=$root/build/tb/top/v$variant${coverage:+_coverage}
+mkdir -p "$out"
+export TMPDIR=/tmp
+
+# Packages first, then units, primitives and testbench models
+sources=$(ls "$root"/rtl/*/*_pkg.sv; ls "$root"/rtl/*/*.sv | grep -v '_pkg\.sv$')
+# A unit that has not landed yet is replaced by a local stand-in under build/
+for unit in readout_core; do
+  if ! grep -qs "^module $unit" "$root"/rtl/*/$unit.sv && [ -f "$root/build/tb/stub/$unit.sv" ]; then
+    sources="$sources $root/build/tb/stub/$unit.sv"
+    echo "note: $unit stand-in from build/tb/stub" >&2
+  fi
+done
+models="$root/tb/primitives/*.v $root/tb/models/sdram_model.sv $root/tb/models/link_source.sv
+        $root/tb/models/rgmii_phy.sv $root/tb/models/trigger_source.sv $root/tb/top/tb_top.sv"
+flags=(--cc --exe --build --timing -j 2 --top-module tb_top -GVARIANT=$variant
+       --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD
+       -CFLAGS "-O1 -I$root/tb/top -I$root/tb/models" -Mdir "$out" -o tb_top)
+[ -n "$coverage" ] && flags+=(--coverage-line)
+
+verilator "${flags[@]}" $sources $models \
+  "$root/tb/top/harness.cpp" "$root/tb/models/rgmii_host.cpp" > "$out/build.log" 2>&1 || {
+  grep -E '%Error' "$out/build.log" | head -n 30
+  echo "FAIL: testbench build, see $out/build.log"
+  exit 1
+}

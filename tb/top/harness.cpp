@@ -1,0 +1,975 @@
+#include <array>
+#include <chrono>
+#include <cinttypes>
+#include <cstdarg>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <fstream>
+#include <functional>
+#include <map>
+#include <memory>
+#include <set>
+#include <sstream>
+#include <string>
+#include <vector>
+
+#include "Vtb_top.h"
+#include "registers.h"
+#include "rgmii_host.h"
+#include "svdpi.h"
+#include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
+
+// OPTIONS
+
+static VerilatedContext* context;
+
+static std::string option_text(const char* name, const std::string& fallback) {
+    std::string match = context->commandArgsPlusMatch(name);
+    std::string prefix = std::string("+") + name + "=";
+    if (match.compare(0, prefix.size(), prefix) == 0) return match.substr(prefix.size());
+    return fallback;
+}
+
+static long option_number(const char* name, long fallback) {
+    std::string text = option_text(name, "");
+    return text.empty() ? fallback : strtol(text.c_str(), nullptr, 0);
+}
+
+static bool option_flag(const char* name) {
+    std::string match = context->commandArgsPlusMatch(name);
+    return match == std::string("+") + name;
+}
+
+// FAILURES
+
+static std::vector<std::string> failures;
+static uint64_t now_ps = 0;
+
+static void fail(const char* format, ...) {
+    char text[512];
+    va_list arguments;
+    va_start(arguments, format);
+    vsnprintf(text, sizeof text, format, arguments);
+    va_end(arguments);
+    char stamp[48];
+    snprintf(stamp, sizeof stamp, "[%.3f us] ", now_ps / 1e6);
+    failures.push_back(std::string(stamp) + text);
+    if (failures.size() <= 40) fprintf(stderr, "FAIL %s%s\n", stamp, text);
+}
+
+static void note(const char* format, ...) {
+    va_list arguments;
+    va_start(arguments, format);
+    printf("[%.3f us] ", now_ps / 1e6);
+    vprintf(format, arguments);
+    printf("\n");
+    va_end(arguments);
+}
+
+// Deterministic choices for loss, duplication and reordering
+static uint64_t random_state = 0x9E3779B97F4A7C15ull;
+static unsigned random_percent() {
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return unsigned(random_state % 100);
+}
+
+// CASE FILES
+
+struct Fragment {
+    uint32_t event = 0;
+    std::vector<std::array<uint32_t, 3>> records;
+    uint32_t flags = 0;
+    bool closed = false;
+    // Received side only
+    uint32_t blocks = 0;
+};
+
+struct Summary {
+    uint32_t event;
+    uint32_t time;
+    uint32_t state[8];
+    uint32_t blocks[8];
+    uint32_t records[8];
+};
+
+static std::map<std::string, long> config;
+static std::vector<std::vector<uint64_t>> tables;
+static std::vector<std::set<int>> channels_used;
+static std::vector<std::vector<Fragment>> expected;
+static std::set<uint32_t> expected_events;
+static int links = 0;
+static std::map<std::string, std::map<int, uint64_t>> expected_counters;
+
+static bool read_case(const std::string& directory) {
+    std::ifstream config_file(directory + "/config.txt");
+    if (!config_file) {
+        fail("missing %s/config.txt", directory.c_str());
+        return false;
+    }
+    std::string key;
+    long value;
+    while (config_file >> key >> value) config[key] = value;
+    for (const char* required : {"peak_threshold", "split_fraction", "record_limit", "hist_shift",
+                                 "events", "links"})
+        if (!config.count(required)) {
+            fail("config.txt has no %s", required);
+            return false;
+        }
+    links = int(config["links"]);
+    if (links < 1 || links > 8) {
+        fail("config.txt gives %d links", links);
+        return false;
+    }
+    std::ifstream counters(directory + "/expected/counters.txt");
+    if (!counters) {
+        fail("missing expected/counters.txt");
+        return false;
+    }
+    std::string name;
+    int counter_link;
+    uint64_t counter_value;
+    while (counters >> name >> counter_link >> counter_value)
+        expected_counters[name][counter_link] = counter_value;
+    tables.assign(links, {});
+    channels_used.assign(links, {});
+    expected.assign(links, {});
+
+    for (int k = 0; k < links; k++) {
+        std::ifstream table(directory + "/table" + std::to_string(k) + ".hex");
+        std::string line;
+        while (std::getline(table, line))
+            if (!line.empty()) tables[k].push_back(strtoull(line.c_str(), nullptr, 16));
+        if (tables[k].size() != 512) {
+            fail("table%d.hex has %zu entries, expected 512", k, tables[k].size());
+            return false;
+        }
+
+        // Channels named by pad headers (type 10, payload 1x)
+        std::ifstream stream(directory + "/link" + std::to_string(k) + ".txt");
+        if (!stream) {
+            fail("missing link%d.txt", k);
+            return false;
+        }
+        while (std::getline(stream, line)) {
+            if (line.empty() || line[0] == 'E') continue;
+            unsigned word = strtoul(line.c_str(), nullptr, 16);
+            if ((word >> 9) == 0x5) channels_used[k].insert(word & 0x1FF);
+        }
+
+        std::ifstream records(directory + "/expected/records" + std::to_string(k) + ".txt");
+        if (!records) {
+            fail("missing expected/records%d.txt", k);
+            return false;
+        }
+        int line_number = 0;
+        while (std::getline(records, line)) {
+            line_number++;
+            if (line.empty()) continue;
+            std::istringstream fields(line.substr(1));
+            bool ok = true;
+            if (line[0] == 'F') {
+                Fragment fragment;
+                ok = bool(fields >> std::hex >> fragment.event);
+                expected[k].push_back(fragment);
+                expected_events.insert(fragment.event);
+            } else if (line[0] == 'R' && !expected[k].empty()) {
+                std::array<uint32_t, 3> record;
+                ok = bool(fields >> std::hex >> record[0] >> record[1] >> record[2]);
+                expected[k].back().records.push_back(record);
+            } else if (line[0] == 'X' && !expected[k].empty()) {
+                ok = bool(fields >> std::hex >> expected[k].back().flags);
+                expected[k].back().closed = true;
+            } else {
+                ok = false;
+            }
+            if (!ok) {
+                fail("records%d.txt line %d not understood: %s", k, line_number, line.c_str());
+                return false;
+            }
+        }
+    }
+    return true;
+}
+
+// HOSTS
+
+static const uint32_t board_ip = 0xC0A80114;        // 192.168.1.20
+static const MacAddress board_default_mac = {{0x02, 0x00, 0x00, 0x54, 0x50, 0x43}};
+static const uint16_t board_record_port = 31000;
+static const uint16_t board_register_port = 31001;
+
+static EthernetSegment segment;
+static HostStack host_a("host A", {{0x02, 0x10, 0x00, 0x00, 0x00, 0x0A}}, 0xC0A8010A);
+static HostStack host_b("host B", {{0x02, 0x10, 0x00, 0x00, 0x00, 0x0B}}, 0xC0A8010B);
+static uint16_t ip_identification = 1;
+
+static void send_udp(HostStack& host, uint16_t source_port, uint16_t destination_port,
+                     const Bytes& payload) {
+    const MacAddress& mac = host.board_known ? host.board_mac : board_default_mac;
+    segment.send(host.udp_frame(mac, board_ip, source_port, destination_port, payload,
+                                ip_identification++));
+}
+
+static void put16(Bytes& out, uint32_t value) {
+    out.push_back((value >> 8) & 255);
+    out.push_back(value & 255);
+}
+static void put32(Bytes& out, uint32_t value) {
+    put16(out, value >> 16);
+    put16(out, value & 0xFFFF);
+}
+static uint32_t get32(const uint8_t* p) {
+    return (uint32_t(p[0]) << 24) | (uint32_t(p[1]) << 16) | (uint32_t(p[2]) << 8) | p[3];
+}
+
+// REGISTER CLIENT
+
+struct Operation {
+    bool write;
+    uint32_t address;
+    uint32_t data;
+    bool error = false;
+};
+
+using ReplyCheck = std::function<void(const std::vector<Operation>&)>;
+
+struct RegisterClient {
+    HostStack* host;
+    uint16_t port;
+    uint32_t sequence = 1;
+    bool waiting = false;
+    uint32_t waiting_sequence = 0;
+    Bytes request;
+    uint64_t sent_at = 0;
+    int attempts = 0;
+    std::vector<Operation> operations;
+    ReplyCheck check;
+    uint64_t replies = 0;
+
+    void start(std::vector<Operation> list, ReplyCheck on_reply, uint32_t forced_sequence = 0) {
+        operations = std::move(list);
+        check = std::move(on_reply);
+        waiting_sequence = forced_sequence ? forced_sequence : sequence++;
+        request.clear();
+        put16(request, 0x5450);
+        request.push_back(0x10);
+        request.push_back(uint8_t(operations.size()));
+        put32(request, waiting_sequence);
+        for (const Operation& operation : operations) {
+            request.push_back(operation.write ? 0x02 : 0x01);
+            request.push_back((operation.address >> 16) & 255);
+            put16(request, operation.address & 0xFFFF);
+            put32(request, operation.write ? operation.data : 0);
+        }
+        waiting = true;
+        attempts = 0;
+        transmit();
+    }
+
+    void transmit() {
+        send_udp(*host, port, board_register_port, request);
+        sent_at = now_ps;
+        attempts++;
+    }
+
+    // Retries keep the sequence number, so the board answers from its stored reply
+    void poll() {
+        if (waiting && now_ps - sent_at > 200'000'000ull) {
+            if (attempts >= 5) {
+                fail("%s: no reply to register request %u after %d attempts", host->name.c_str(),
+                     waiting_sequence, attempts);
+                waiting = false;
+            } else {
+                transmit();
+            }
+        }
+    }
+
+    void receive(const Datagram& datagram) {
+        const Bytes& reply = datagram.payload;
+        if (reply.size() < 8 || reply[0] != 0x54 || reply[1] != 0x50 || reply[2] != 0x11) {
+            fail("%s: malformed register reply", host->name.c_str());
+            return;
+        }
+        uint32_t reply_sequence = get32(&reply[4]);
+        if (!waiting || reply_sequence != waiting_sequence) {
+            note("%s: stray register reply %u ignored", host->name.c_str(), reply_sequence);
+            return;
+        }
+        size_t count = reply[3];
+        if (count != operations.size() || reply.size() < 8 + 8 * count) {
+            fail("%s: reply %u carries %zu operations, request had %zu", host->name.c_str(),
+                 reply_sequence, count, operations.size());
+            waiting = false;
+            return;
+        }
+        std::vector<Operation> answered = operations;
+        for (size_t i = 0; i < count; i++) {
+            const uint8_t* entry = &reply[8 + 8 * i];
+            uint32_t address = (uint32_t(entry[1]) << 16) | (uint32_t(entry[2]) << 8) | entry[3];
+            if ((entry[0] & 0x7F) != (operations[i].write ? 0x02 : 0x01) ||
+                address != operations[i].address)
+                fail("%s: reply %u operation %zu is %02x at %06x, request was %s at %06x",
+                     host->name.c_str(), reply_sequence, i, entry[0], address,
+                     operations[i].write ? "write" : "read", operations[i].address);
+            answered[i].error = entry[0] & 0x80;
+            answered[i].data = get32(entry + 4);
+        }
+        waiting = false;
+        replies++;
+        if (check) check(answered);
+    }
+};
+
+static RegisterClient client_a{&host_a, 41001};
+static RegisterClient client_b{&host_b, 42001};
+
+static ReplyCheck expect_no_error(const std::string& what) {
+    return [what](const std::vector<Operation>& answered) {
+        for (const Operation& operation : answered)
+            if (operation.error)
+                fail("%s: register %06x answered with an error", what.c_str(), operation.address);
+    };
+}
+
+// RECORD STREAM
+
+static const uint16_t host_record_port = 41000;
+static uint32_t session = 0x5EED0001;
+static bool session_open = false;
+static Bytes stream;                       // contiguous bytes since the session opened
+static size_t parsed = 0;
+static uint64_t datagrams = 0, resent_datagrams = 0, dropped_datagrams = 0, gap_datagrams = 0;
+static uint64_t acks_sent = 0;
+static std::vector<std::vector<Fragment>> received;
+static std::map<uint32_t, Summary> summaries;
+static std::deque<std::pair<uint64_t, uint64_t>> pending_acks;   // (time, offset)
+
+// Scenario settings for the acknowledge path
+static unsigned datagram_loss = 0, ack_loss = 0, ack_duplicate = 0, ack_reorder = 0;
+static uint64_t holdoff_start_ps = 0, holdoff_end_ps = 0;
+
+static void send_ack(uint64_t offset) {
+    Bytes ack;
+    put16(ack, 0x5450);
+    ack.push_back(0x02);
+    ack.push_back(0);
+    put32(ack, session);
+    put32(ack, uint32_t(offset >> 32));
+    put32(ack, uint32_t(offset));
+    send_udp(host_a, host_record_port, board_record_port, ack);
+    acks_sent++;
+}
+
+static void open_session() {
+    Bytes open;
+    put16(open, 0x5450);
+    open.push_back(0x03);
+    open.push_back(0);
+    put32(open, session);
+    put32(open, 0);
+    put32(open, 0);
+    send_udp(host_a, host_record_port, board_record_port, open);
+}
+
+static void parse_blocks() {
+    while (true) {
+        size_t words = (stream.size() - parsed) / 4;
+        if (words < 2) return;
+        const uint8_t* at = &stream[parsed];
+        uint32_t h0 = get32(at);
+        unsigned type = h0 >> 28;
+        if (type == 1) {
+            uint32_t h1 = get32(at + 4);
+            unsigned count = h1 & 0x7F;
+            if (count > 64) {
+                fail("block at byte %zu has %u records", parsed, count);
+                parsed = stream.size();
+                return;
+            }
+            if (words < 2 + 3 * count) return;
+            unsigned link = (h0 >> 24) & 15;
+            uint32_t event = h0 & 0xFFFFFF;
+            unsigned index = (h1 >> 7) & 0xFF;
+            bool last = (h1 >> 15) & 1;
+            if (link >= 8) {
+                fail("block for link %u", link);
+            } else {
+                auto& list = received[link];
+                if (index == 0) {
+                    Fragment fragment;
+                    fragment.event = event;
+                    list.push_back(fragment);
+                } else if (list.empty() || list.back().event != event || list.back().closed ||
+                           list.back().blocks != index) {
+                    fail("link %u event %06x: block %u out of order", link, event, index);
+                }
+                if (!list.empty()) {
+                    Fragment& fragment = list.back();
+                    for (unsigned r = 0; r < count; r++)
+                        fragment.records.push_back({get32(at + 8 + 12 * r), get32(at + 12 + 12 * r),
+                                                    get32(at + 16 + 12 * r)});
+                    fragment.blocks++;
+                    fragment.flags = h1 >> 16;
+                    fragment.closed = last;
+                }
+            }
+            parsed += 4 * (2 + 3 * count);
+        } else if (type == 2) {
+            if (words < 10) return;
+            Summary summary;
+            summary.event = h0 & 0xFFFFFF;
+            summary.time = get32(at + 4);
+            for (int k = 0; k < 8; k++) {
+                uint32_t entry = get32(at + 8 + 4 * k);
+                summary.state[k] = entry >> 28;
+                if (((entry >> 24) & 15) != unsigned(k))
+                    fail("summary %06x: entry %d names link %u", summary.event, k, (entry >> 24) & 15);
+                summary.blocks[k] = (entry >> 16) & 0xFF;
+                summary.records[k] = entry & 0xFFFF;
+            }
+            if (summaries.count(summary.event)) fail("summary for event %06x twice", summary.event);
+            summaries[summary.event] = summary;
+            parsed += 40;
+        } else {
+            fail("unknown block type %u at stream byte %zu (word %08x)", type, parsed, h0);
+            parsed = stream.size();
+            return;
+        }
+    }
+}
+
+static void receive_records(const Datagram& datagram) {
+    const Bytes& payload = datagram.payload;
+    if (payload.size() < 16 || payload[0] != 0x54 || payload[1] != 0x50) {
+        fail("malformed datagram on the record port");
+        return;
+    }
+    if (payload[2] != 0x01) {
+        fail("record port datagram of type %02x", payload[2]);
+        return;
+    }
+    if (!session_open) {
+        fail("records before a session was opened");
+        return;
+    }
+    if (get32(&payload[4]) != session) {
+        fail("datagram for session %08x, open session is %08x", get32(&payload[4]), session);
+        return;
+    }
+    if (payload.size() - 16 > 1456 || (payload.size() - 16) % 4 != 0) {
+        fail("datagram with %zu bytes of blocks", payload.size() - 16);
+        return;
+    }
+    datagrams++;
+    if (payload[3] & 1) resent_datagrams++;
+    if (datagram_loss && random_percent() < datagram_loss) {
+        dropped_datagrams++;
+        return;
+    }
+
+    uint64_t offset = (uint64_t(get32(&payload[8])) << 32) | get32(&payload[12]);
+    size_t length = payload.size() - 16;
+    if (option_flag("trace_datagrams")) {
+        std::string words;
+        for (size_t i = 16; i + 4 <= payload.size() && i < 16 + 4 * 12; i += 4) {
+            char text[12];
+            snprintf(text, sizeof text, " %08x", get32(&payload[i]));
+            words += text;
+        }
+        note("datagram offset %" PRIu64 " length %zu flags %02x:%s", offset, length, payload[3],
+             words.c_str());
+    }
+    if (offset > stream.size()) {
+        gap_datagrams++;
+    } else {
+        // A resent range must carry the same bytes as before
+        size_t overlap = std::min<size_t>(length, stream.size() - offset);
+        if (memcmp(&stream[offset], &payload[16], overlap) != 0)
+            fail("resent bytes at offset %" PRIu64 " differ from the first copy", offset);
+        stream.insert(stream.end(), payload.begin() + 16 + overlap, payload.end());
+        parse_blocks();
+    }
+
+    // Acknowledge what is held contiguously
+    uint64_t delay = 2'000'000;   // 2 us of host turnaround
+    pending_acks.push_back({now_ps + delay, stream.size()});
+}
+
+static void service_acks() {
+    if (now_ps >= holdoff_start_ps && now_ps < holdoff_end_ps) return;
+    while (!pending_acks.empty() && pending_acks.front().first <= now_ps) {
+        uint64_t offset = pending_acks.front().second;
+        pending_acks.pop_front();
+        if (ack_loss && random_percent() < ack_loss) continue;
+        if (ack_reorder && random_percent() < ack_reorder && !pending_acks.empty()) {
+            // Send the later acknowledge first
+            send_ack(pending_acks.front().second);
+            pending_acks.pop_front();
+        }
+        send_ack(offset);
+        if (ack_duplicate && random_percent() < ack_duplicate) send_ack(offset);
+    }
+}
+
+// LINK NOTES FROM THE FRONT-END MODELS
+
+enum { NOTE_FRAGMENT_START, NOTE_FRAGMENT_END, NOTE_TRIGGER, NOTE_DISTURBED, NOTE_DEAD_START,
+       NOTE_DEAD_END, NOTE_COMMAND, NOTE_LOAD_ERROR, NOTE_PARITY_ERROR };
+
+static std::set<uint32_t> disturbed[8];
+static uint32_t unreliable_from[8];
+static bool unreliable[8];
+static int fragments_started[8], fragments_finished[8], triggers_seen[8];
+static int triggers_fired = 0;
+static int triggers_allowed = 0;
+static int sdram_errors = 0;
+static int board_busy = 0;
+
+// SEQUENCER
+
+using Step = std::function<bool()>;
+static std::deque<Step> steps;
+static bool finished = false;
+static uint64_t phase_start = 0;
+
+static Step wait_until(uint64_t time_ps) {
+    return [time_ps] { return now_ps >= time_ps; };
+}
+
+static Step run_request(RegisterClient& client, std::vector<Operation> operations,
+                        ReplyCheck check, uint32_t sequence = 0) {
+    auto started = std::make_shared<bool>(false);
+    return [&client, operations, check, started, sequence] {
+        if (!*started) {
+            if (client.waiting) return false;
+            client.start(operations, check, sequence);
+            *started = true;
+            return false;
+        }
+        return !client.waiting;
+    };
+}
+
+// Writes in requests of at most 32 operations
+static void queue_writes(RegisterClient& client, const std::vector<Operation>& writes,
+                         const std::string& what) {
+    for (size_t first = 0; first < writes.size(); first += 32) {
+        std::vector<Operation> batch(writes.begin() + first,
+                                     writes.begin() + std::min(writes.size(), first + 32));
+        steps.push_back(run_request(client, batch, expect_no_error(what)));
+    }
+}
+
+static bool records_complete() {
+    for (uint32_t event : expected_events)
+        if (!summaries.count(event)) return false;
+    return true;
+}
+
+static void build_sequence(const std::string& scenario) {
+    steps.push_back(wait_until(uint64_t(option_number("boot_us", 150)) * 1'000'000));
+
+    // ADDRESS RESOLUTION
+    steps.push_back([] {
+        static uint64_t asked = 0;
+        if (host_a.board_known) return true;
+        if (asked == 0 || now_ps - asked > 20'000'000) {
+            segment.send(host_a.arp_frame(false, {}, board_ip));
+            asked = now_ps;
+        }
+        return false;
+    });
+    steps.push_back([] {
+        note("ARP answered by %02x:%02x:%02x:%02x:%02x:%02x", host_a.board_mac.octet[0],
+             host_a.board_mac.octet[1], host_a.board_mac.octet[2], host_a.board_mac.octet[3],
+             host_a.board_mac.octet[4], host_a.board_mac.octet[5]);
+        return true;
+    });
+
+    // IDENTIFICATION
+    int variant = int(option_number("variant", 0));
+    steps.push_back(run_request(client_a, {{false, reg::id, 0}}, [variant](const auto& answered) {
+        uint32_t id = answered[0].data;
+        note("identification %08x", id);
+        if (answered[0].error || (id >> 16) != 0x7C50 || int(id & 0xFF) != variant)
+            fail("identification register %08x, expected magic 7c50 and variant %d", id, variant);
+    }));
+
+    // CONFIGURATION
+    std::vector<Operation> writes;
+    writes.push_back({true, reg::link_enable, uint32_t((1u << links) - 1)});
+    writes.push_back({true, reg::peak_threshold, uint32_t(config["peak_threshold"])});
+    writes.push_back({true, reg::split_fraction, uint32_t(config["split_fraction"])});
+    if (variant == 1) writes.push_back({true, reg::hist_shift, uint32_t(config["hist_shift"])});
+    writes.push_back({true, reg::record_limit, uint32_t(config["record_limit"])});
+    writes.push_back({true, reg::resend_timeout_us, uint32_t(option_number("resend_us", 100))});
+    if (option_number("event_timeout", 0))
+        writes.push_back({true, reg::event_timeout, uint32_t(option_number("event_timeout", 0))});
+    if (option_number("rejoin_time", 0))
+        writes.push_back({true, reg::rejoin_time, uint32_t(option_number("rejoin_time", 0))});
+    bool full_tables = option_flag("full_tables");
+    for (int k = 0; k < links; k++)
+        for (int channel = 0; channel < 512; channel++) {
+            if (!full_tables && !channels_used[k].count(channel)) continue;
+            uint64_t entry = tables[k][channel];
+            writes.push_back({true, reg::table_select, uint32_t(k << 9 | channel)});
+            writes.push_back({true, reg::table_low, uint32_t(entry)});
+            writes.push_back({true, reg::table_high, uint32_t(entry >> 32)});
+        }
+    queue_writes(client_a, writes, "configuration");
+
+    // Read back the parameters
+    steps.push_back(run_request(client_a,
+                                {{false, reg::peak_threshold, 0}, {false, reg::split_fraction, 0},
+                                 {false, reg::record_limit, 0}},
+                                [](const auto& answered) {
+        long wanted[3] = {config["peak_threshold"], config["split_fraction"], config["record_limit"]};
+        for (int i = 0; i < 3; i++)
+            if (answered[i].error || answered[i].data != uint32_t(wanted[i]))
+                fail("register %06x reads %u, written %ld", answered[i].address, answered[i].data,
+                     wanted[i]);
+    }));
+
+    // TWO HOSTS, ONE SEQUENCE NUMBER
+    if (scenario == "two_hosts") {
+        steps.push_back([] {
+            static uint64_t asked = 0;
+            if (host_b.board_known) return true;
+            if (asked == 0 || now_ps - asked > 20'000'000) {
+                segment.send(host_b.arp_frame(false, {}, board_ip));
+                asked = now_ps;
+            }
+            return false;
+        });
+        const uint32_t shared = 0x77;
+        steps.push_back(run_request(client_a, {{true, reg::scratch, 0x11111111}},
+                                    expect_no_error("host A write"), shared));
+        steps.push_back(run_request(client_b, {{false, reg::scratch, 0}}, [](const auto& answered) {
+            if (answered[0].data != 0x11111111)
+                fail("host B read scratch %08x with host A's sequence number, expected 11111111",
+                     answered[0].data);
+        }, shared));
+        steps.push_back(run_request(client_b, {{true, reg::scratch, 0x22222222}},
+                                    expect_no_error("host B write"), shared + 1));
+        // Host A repeats its request: answered from the stored reply, not run again
+        steps.push_back(run_request(client_a, {{true, reg::scratch, 0x11111111}},
+                                    expect_no_error("host A repeat"), shared));
+        steps.push_back(run_request(client_a, {{false, reg::scratch, 0}}, [](const auto& answered) {
+            if (answered[0].data != 0x22222222)
+                fail("scratch %08x after host A repeated its request, expected 22222222 (the "
+                     "repeat ran again)", answered[0].data);
+        }, shared + 1));
+    }
+
+    // RUN
+    steps.push_back(run_request(client_a, {{true, reg::run_control, 1}},
+                                expect_no_error("run control")));
+    steps.push_back([] {
+        open_session();
+        session_open = true;
+        phase_start = now_ps;
+        uint64_t holdoff = uint64_t(option_number("ack_holdoff_us", 0)) * 1'000'000;
+        holdoff_start_ps = now_ps + uint64_t(option_number("ack_holdoff_after_us", 20)) * 1'000'000;
+        holdoff_end_ps = holdoff_start_ps + holdoff;
+        note("session %08x opened, triggers enabled", session);
+        triggers_allowed = int(config["events"]);
+        return true;
+    });
+
+    // RESET OF ONE DOMAIN IN MID-TRAFFIC
+    std::string domain = option_text("reset_domain", "");
+    if (!domain.empty()) {
+        uint32_t bits = domain == "memory" ? 1 : domain == "core" ? 2 : domain == "ethernet" ? 4
+                      : domain.compare(0, 4, "link") == 0 ? (1u << (8 + atoi(domain.c_str() + 4)))
+                      : 0;
+        if (!bits) fail("unknown reset domain %s", domain.c_str());
+        steps.push_back(wait_until(uint64_t(option_number("reset_after_us", 40)) * 1'000'000));
+        // The access right after the reset goes to a register of the same domain
+        uint32_t probe = domain == "core" ? reg::peak_threshold
+                       : domain == "ethernet" ? reg::resend_timeout_us : reg::id;
+        steps.push_back(run_request(client_a, {{true, reg::reset, bits}, {false, probe, 0}},
+                                    [domain](const auto& answered) {
+            note("reset of %s: write %s, following read %s %08x", domain.c_str(),
+                 answered[0].error ? "error" : "ok", answered[1].error ? "error" : "ok",
+                 answered[1].data);
+        }));
+    }
+
+    // RECORDS
+    steps.push_back([] {
+        if (!records_complete()) return false;
+        note("all %zu event summaries received", expected_events.size());
+        return true;
+    });
+    steps.push_back(run_request(client_a,
+                                {{false, reg::triggers_accepted, 0},
+                                 {false, reg::triggers_refused_busy, 0},
+                                 {false, reg::link_status, 0}},
+                                [](const auto& answered) {
+        note("triggers accepted %u, refused while busy %u, link status %08x", answered[0].data,
+             answered[1].data, answered[2].data);
+        if (answered[0].data != uint32_t(triggers_fired) && !option_flag("trigger_ignore_busy"))
+            fail("%d triggers fired, board accepted %u", triggers_fired, answered[0].data);
+    }));
+
+    // Core counters against the model, where no fault was injected
+    std::vector<Operation> counter_reads;
+    for (int k = 0; k < links; k++)
+        for (int index = 0; index < 4; index++)
+            counter_reads.push_back({false, uint32_t(reg::link_counters + 4 * k + index), 0});
+    steps.push_back(run_request(client_a, counter_reads, [](const auto& answered) {
+        static const char* names[4] = {"clusters_out", "clusters_dropped", "noise_clusters",
+                                       "format_errors"};
+        static const uint64_t widths[4] = {1ull << 32, 1ull << 32, 1ull << 32, 1ull << 16};
+        for (size_t i = 0; i < answered.size(); i++) {
+            int k = int(i / 4), index = int(i % 4);
+            if (answered[i].error) {
+                fail("counter register %06x answered with an error", answered[i].address);
+                continue;
+            }
+            if (!expected_counters[names[index]].count(k)) {
+                fail("counters.txt has no %s for link %d", names[index], k);
+                continue;
+            }
+            uint64_t want = expected_counters[names[index]][k] % widths[index];
+            bool lenient = unreliable[k] || !disturbed[k].empty();
+            if (answered[i].data != want && !lenient)
+                fail("link %d %s reads %u, model %" PRIu64, k, names[index], answered[i].data, want);
+        }
+    }));
+    steps.push_back([] {
+        finished = true;
+        return true;
+    });
+}
+
+// CHECKS
+
+static bool records_equal(const Fragment& a, const Fragment& b) { return a.records == b.records; }
+
+static void check_results() {
+    for (int k = 0; k < 8; k++) {
+        const std::vector<Fragment> none;
+        const std::vector<Fragment>& want = k < links ? expected[k] : none;
+        const std::vector<Fragment>& got = received[k];
+        size_t g = 0;
+        size_t matched_records = 0;
+        for (const Fragment& fragment : want) {
+            bool lenient = disturbed[k].count(fragment.event) ||
+                           (unreliable[k] && fragment.event >= unreliable_from[k]);
+            if (g < got.size() && got[g].event == fragment.event) {
+                const Fragment& have = got[g++];
+                if (!have.closed) fail("link %d event %06x: last block never arrived", k, fragment.event);
+                if (!lenient) {
+                    if (!records_equal(have, fragment)) {
+                        size_t n = std::min(have.records.size(), fragment.records.size()), first = 0;
+                        while (first < n && have.records[first] == fragment.records[first]) first++;
+                        fail("link %d event %06x: %zu records received, %zu expected, first "
+                             "difference at record %zu", k, fragment.event, have.records.size(),
+                             fragment.records.size(), first);
+                        if (first < n)
+                            fail("  received %08x %08x %08x, expected %08x %08x %08x",
+                                 have.records[first][0], have.records[first][1], have.records[first][2],
+                                 fragment.records[first][0], fragment.records[first][1],
+                                 fragment.records[first][2]);
+                    } else {
+                        matched_records += have.records.size();
+                    }
+                    if (have.flags != fragment.flags)
+                        fail("link %d event %06x: flags %04x, expected %04x", k, fragment.event,
+                             have.flags, fragment.flags);
+                } else if (!records_equal(have, fragment) && (have.flags & 0x1CF) == 0) {
+                    fail("link %d event %06x: disturbed fragment differs but carries no error "
+                         "flag (%04x)", k, fragment.event, have.flags);
+                } else if (disturbed[k].count(fragment.event) && (have.flags & 0x183) == 0 &&
+                           !records_equal(have, fragment)) {
+                    fail("link %d event %06x: no CRC, lock or lost flag", k, fragment.event);
+                }
+            } else if (!lenient) {
+                fail("link %d event %06x: fragment missing", k, fragment.event);
+            }
+        }
+        while (g < got.size()) {
+            fail("link %d: unexpected fragment for event %06x", k, got[g].event);
+            g++;
+        }
+        if (k < links)
+            note("link %d: %zu fragments expected, %zu received, %zu records matched exactly", k,
+                 want.size(), got.size(), matched_records);
+    }
+
+    // EVENT SUMMARIES
+    for (const auto& [event, summary] : summaries) {
+        if (!expected_events.count(event)) {
+            fail("summary for unexpected event %06x", event);
+            continue;
+        }
+        for (int k = 0; k < 8; k++) {
+            if (k >= links) {
+                if (summary.state[k] == 0 || summary.records[k] != 0)
+                    fail("event %06x: disabled link %d state %u with %u records", event, k,
+                         summary.state[k], summary.records[k]);
+                continue;
+            }
+            const Fragment* want = nullptr;
+            for (const Fragment& fragment : expected[k])
+                if (fragment.event == event) want = &fragment;
+            bool lenient = disturbed[k].count(event) || (unreliable[k] && event >= unreliable_from[k]);
+            if (lenient) continue;
+            size_t records = want ? want->records.size() : 0;
+            uint32_t blocks = records ? uint32_t((records + 63) / 64) : 1;
+            if (summary.state[k] != 0 || summary.records[k] != records || summary.blocks[k] != blocks)
+                fail("event %06x link %d: summary state %u, %u blocks, %u records; expected state 0, "
+                     "%u blocks, %zu records", event, k, summary.state[k], summary.blocks[k],
+                     summary.records[k], blocks, records);
+        }
+    }
+    for (uint32_t event : expected_events)
+        if (!summaries.count(event)) fail("no summary for event %06x", event);
+
+    if (sdram_errors) fail("%d SDRAM timing violations", sdram_errors);
+    for (const std::string& error : segment.errors) fail("Ethernet: %s", error.c_str());
+    if (parsed != stream.size()) fail("%zu stream bytes left unparsed", stream.size() - parsed);
+}
+
+// DPI FUNCTIONS
+
+extern "C" int host_phy_transmit(long long time_ps) {
+    now_ps = uint64_t(time_ps);
+    segment.now_ps = now_ps;
+    while (!steps.empty() && steps.front()()) steps.pop_front();
+    client_a.poll();
+    client_b.poll();
+    service_acks();
+    return segment.transmit_cycle();
+}
+
+extern "C" void host_phy_receive(int enable, int error, int data, long long time_ps) {
+    now_ps = uint64_t(time_ps);
+    segment.now_ps = now_ps;
+    segment.receive_cycle(enable, error, uint8_t(data));
+}
+
+extern "C" void tb_link_note(int link, int kind, int event) {
+    switch (kind) {
+    case NOTE_FRAGMENT_START: fragments_started[link]++; break;
+    case NOTE_FRAGMENT_END: fragments_finished[link]++; break;
+    case NOTE_TRIGGER: triggers_seen[link]++; break;
+    case NOTE_DISTURBED:
+        note("link %d: fault injected in the fragment of event %06x", link, event);
+        if (event >= 0) disturbed[link].insert(uint32_t(event));
+        break;
+    case NOTE_DEAD_START:
+        note("link %d: clock stopped, next fragment %06x", link, event);
+        if (!unreliable[link]) {
+            unreliable[link] = true;
+            unreliable_from[link] = event >= 0 ? uint32_t(event) : 0xFFFFFF;
+        }
+        break;
+    case NOTE_DEAD_END: note("link %d: clock running again", link); break;
+    case NOTE_COMMAND: note("link %d: command %08x", link, event); break;
+    case NOTE_LOAD_ERROR: fail("link %d: link file missing or not understood", link); break;
+    case NOTE_PARITY_ERROR: fail("link %d: parity error on a trigger or command line", link); break;
+    }
+}
+
+extern "C" int tb_triggers_allowed() { return triggers_allowed; }
+extern "C" void tb_trigger_fired(int count) { triggers_fired = count; }
+extern "C" void tb_sdram_errors(int count) { sdram_errors = count; }
+extern "C" void tb_board_status(int busy, int) { board_busy = busy; }
+
+// MAIN
+
+int main(int argc, char** argv) {
+    auto owned_context = std::make_unique<VerilatedContext>();
+    context = owned_context.get();
+    context->commandArgs(argc, argv);
+    context->fatalOnError(false);
+
+    std::string directory = option_text("case_dir", "");
+    std::string scenario = option_text("scenario", "clean");
+    uint64_t time_limit_ps = uint64_t(option_number("time_limit_us", 3000)) * 1'000'000;
+    double wall_limit = double(option_number("wall_limit_s", 600));
+    datagram_loss = unsigned(option_number("datagram_loss", 0));
+    ack_loss = unsigned(option_number("ack_loss", 0));
+    ack_duplicate = unsigned(option_number("ack_duplicate", 0));
+    ack_reorder = unsigned(option_number("ack_reorder", 0));
+    random_state ^= uint64_t(option_number("seed", 1)) * 0x2545F4914F6CDD1Dull;
+    received.assign(8, {});
+
+    segment.board_ip = board_ip;
+    segment.hosts = {&host_a, &host_b};
+    host_a.on_datagram = [](const Datagram& datagram) {
+        if (datagram.source_ip != board_ip) return;
+        if (datagram.destination_port == client_a.port) client_a.receive(datagram);
+        else if (datagram.destination_port == host_record_port) receive_records(datagram);
+    };
+    host_b.on_datagram = [](const Datagram& datagram) {
+        if (datagram.destination_port == client_b.port) client_b.receive(datagram);
+    };
+
+    if (directory.empty()) fail("no +case_dir given");
+    else if (read_case(directory)) build_sequence(scenario);
+
+    auto top = std::make_unique<Vtb_top>(context, "TOP");
+    auto wall_start = std::chrono::steady_clock::now();
+    bool timed_out = false;
+    uint64_t iterations = 0;
+    while (!steps.empty()) {
+        top->eval();
+        if (finished || context->gotFinish()) break;
+        if (!top->eventsPending()) {
+            fail("simulation ran out of events");
+            break;
+        }
+        context->time(top->nextTimeSlot());
+        if (context->time() > time_limit_ps) {
+            fail("time limit of %" PRIu64 " us reached", time_limit_ps / 1'000'000);
+            timed_out = true;
+            break;
+        }
+        if (++iterations % 200000 == 0 &&
+            std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count() >
+                wall_limit) {
+            fail("wall-clock limit of %.0f s reached", wall_limit);
+            timed_out = true;
+            break;
+        }
+    }
+    top->final();
+    double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+
+    if (!finished && !timed_out && failures.empty()) fail("sequence did not finish");
+    if (!steps.empty() && timed_out) {
+        note("sequence stopped with %zu steps left; summaries %zu of %zu, stream %zu bytes", steps.size(),
+             summaries.size(), expected_events.size(), stream.size());
+        for (int k = 0; k < links; k++)
+            note("link %d: triggers seen %d, fragments started %d, finished %d", k, triggers_seen[k],
+                 fragments_started[k], fragments_finished[k]);
+    }
+    if (!directory.empty() && !expected.empty()) check_results();
+
+    printf("datagrams %" PRIu64 " (resent %" PRIu64 ", dropped by host %" PRIu64 ", past a gap %" PRIu64
+           "), acknowledges %" PRIu64 ", stream %zu bytes, summaries %zu, triggers %d\n",
+           datagrams, resent_datagrams, dropped_datagrams, gap_datagrams, acks_sent, stream.size(),
+           summaries.size(), triggers_fired);
+    printf("simulated %.1f us in %.1f s wall time, SDRAM violations %d\n", context->time() / 1e6, wall,
+           sdram_errors);
+#if VM_COVERAGE
+    VerilatedCov::write(option_text("coverage_file", "coverage.dat").c_str());
+#endif
+    if (!failures.empty()) {
+        printf("RESULT FAIL (%zu failures)\n", failures.size());
+        return 1;
+    }
+    printf("RESULT PASS\n");
+    return 0;
+}

@@ -1,0 +1,42 @@
+// Register addresses used by the top-level testbench (24-bit word addresses).
+#pragma once
+
+#include <cstdint>
+
+namespace reg {
+
+// CONTROL UNIT, IDENTIFICATION AND RUN CONTROL
+constexpr uint32_t id = 0x000000;
+constexpr uint32_t run_control = 0x000001;        // bit 0 run enable, bit 1 busy force
+constexpr uint32_t reset = 0x000002;              // 0 sdram, 1 core, 2 Ethernet, 15:8 links
+constexpr uint32_t scratch = 0x000004;
+
+// CONTROL UNIT, TRIGGER AND LINKS
+constexpr uint32_t dead_time = 0x000100;
+constexpr uint32_t next_event = 0x000101;
+constexpr uint32_t triggers_accepted = 0x000102;
+constexpr uint32_t triggers_refused_busy = 0x000103;
+constexpr uint32_t link_status = 0x000110;
+constexpr uint32_t link_enable = 0x000111;
+constexpr uint32_t stable_time = 0x000112;
+
+// ETHERNET AND TRANSPORT
+constexpr uint32_t resend_timeout_us = 0x000305;
+constexpr uint32_t window_bytes = 0x000306;
+
+// CORE WINDOW
+constexpr uint32_t peak_threshold = 0x001000;
+constexpr uint32_t split_fraction = 0x001001;
+constexpr uint32_t hist_shift = 0x001002;
+constexpr uint32_t table_select = 0x001010;       // link in 11:9, channel in 8:0
+constexpr uint32_t table_low = 0x001011;          // entry bits 31:0
+constexpr uint32_t table_high = 0x001012;         // entry bits 35:32, writing stores the entry
+constexpr uint32_t link_counters = 0x001100;      // four per link: clusters out, dropped, noise, format errors
+
+// EVENT BUILDER
+constexpr uint32_t record_limit = 0x001800;
+constexpr uint32_t event_timeout = 0x001801;
+constexpr uint32_t rejoin_time = 0x001802;
+constexpr uint32_t busy_reserve = 0x001803;
+
+}  // namespace reg

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# usage: tb/top/run.sh CASE [SCENARIO]   (COVERAGE=1 builds and runs with line coverage)
+set -euo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+case_name=${1:?usage: tb/top/run.sh CASE [SCENARIO]}
+scenario=${2:-clean}
+export TMPDIR=/tmp
+
+for tool in verilator make g++; do
+  command -v $tool > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
+done
+case_file=$root/tests/cases/$case_name.case
+[ -f "$case_file" ] || { echo "FAIL: no case file $case_file"; exit 1; }
+
+# GOLDEN FILES FROM THE MODEL
+make -s -C "$root/model" > /dev/null
+case_dir=$root/build/cases/$case_name
+"$root/build/model/tpcgen" "$case_file" "$case_dir"
+"$root/build/model/tpcmodel" "$case_dir" "$case_dir/expected"
+
+# TESTBENCH BUILD
+variant=$(sed -n 's/^variant *= *\([0-9]\).*/\1/p' "$case_file")
+variant=${variant:-0}
+flavour=v$variant${COVERAGE:+_coverage}
+"$root/tb/top/build.sh" "$variant" "${COVERAGE:+coverage}"
+binary=$root/build/tb/top/$flavour/tb_top
+
+# SCENARIO
+options=()
+case $scenario in
+  clean) ;;
+  stalls) options+=(+ack_holdoff_us=400 +ack_holdoff_after_us=10) ;;
+  loss) options+=(+datagram_loss=5 +ack_loss=10 +ack_duplicate=10 +ack_reorder=10) ;;
+  crc) options+=(+crc_link=0 +crc_fragment=1) ;;
+  slip) options+=(+slip_link=1 +slip_us=200) ;;
+  drift) options+=(+wander_ppm=250 +wander_period_us=30) ;;
+  dead_clock) options+=(+dead_link=1 +dead_us=200 +dead_length_us=40 +rejoin_time=20) ;;
+  silent) options+=(+silent_link=1 +event_timeout=50) ;;
+  two_hosts) options+=(+scenario=two_hosts) ;;
+  reset_memory|reset_core|reset_ethernet|reset_link0)
+    options+=(+reset_domain=${scenario#reset_} +reset_after_us=40) ;;
+  *) echo "FAIL: unknown scenario $scenario"; exit 1 ;;
+esac
+
+log_dir=$root/build/tb/top/logs
+mkdir -p "$log_dir"
+log=$log_dir/${case_name}_$scenario.log
+coverage_file=$root/build/tb/top/coverage/${case_name}_$scenario.dat
+mkdir -p "$(dirname "$coverage_file")"
+status=0
+"$binary" +case_dir="$case_dir" +links="$(awk '$1=="links"{print $2}' "$case_dir/config.txt")" \
+  +variant=$variant +coverage_file="$coverage_file" "${options[@]}" ${TB_OPTIONS:-} > "$log" 2>&1 || status=$?
+tail -n 30 "$log"
+if [ $status != 0 ] || ! grep -q '^RESULT PASS' "$log"; then
+  echo "FAIL: $case_name $scenario (log $log)"
+  exit 1
+fi
+echo "PASS: $case_name $scenario"

@@ -1,0 +1,97 @@
+// Board-level testbench: the top level with its link sources, SDRAM, PHY and trigger.
+`timescale 1ns / 1ps
+module tb_top;
+
+  import "DPI-C" function void tb_sdram_errors(input int count);
+  import "DPI-C" function void tb_board_status(input int busy, input int leds);
+
+  parameter int VARIANT = 0;
+  parameter int PHY_RESET_LOG2 = 6;
+
+  // Assumed board figures: FPGA output buffer and trace to the SDRAM clock
+  // pin, and SDRAM output, trace and FPGA input buffer on the way back
+  parameter real SDRAM_CLOCK_DELAY = 2.0;
+  parameter real SDRAM_DATA_DELAY = 2.0;
+
+  // BOARD OSCILLATOR
+  logic clk50 = 1'b0;
+  always #10 clk50 = ~clk50;
+
+  // BOARD NETS
+  logic [7:0]  link_clk;
+  logic [23:0] link_data;
+  logic        trigger_in;
+  logic        busy_out;
+  logic [3:0]  fe_command;
+  logic        sdram_clk;
+  logic        sdram_cke;
+  logic        sdram_cs_n;
+  logic        sdram_ras_n;
+  logic        sdram_cas_n;
+  logic        sdram_we_n;
+  logic [1:0]  sdram_ba;
+  logic [11:0] sdram_a;
+  logic [3:0]  sdram_dqm;
+  wire  [31:0] sdram_dq;
+  logic        rgmii_txc;
+  logic        rgmii_tx_ctl;
+  logic [3:0]  rgmii_txd;
+  logic        rgmii_rxc;
+  logic        rgmii_rx_ctl;
+  logic [3:0]  rgmii_rxd;
+  logic        phy_mdc;
+  wire         phy_mdio;
+  logic        phy_reset_n;
+  logic        flash_cs_n;
+  logic        flash_mosi;
+  logic        programn_out;
+  logic [3:0]  led;
+
+  // MDIO pull-up, as on the board
+  assign (weak0, weak1) phy_mdio = 1'b1;
+
+  // DEVICE UNDER TEST
+  tpc_top #(.VARIANT(VARIANT), .PHY_RESET_LOG2(PHY_RESET_LOG2)) board (
+    .clk50, .link_clk, .link_data, .trigger_in, .busy_out, .fe_command,
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,
+    .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
+    .phy_mdc, .phy_mdio, .phy_reset_n,
+    .flash_cs_n, .flash_mosi, .flash_miso(1'b1), .programn_out, .led
+  );
+
+  // FRONT-END LINKS
+  // Links 0 to 3 listen to fe_command[1:0], links 4 to 7 to fe_command[3:2].
+  for (genvar k = 0; k < 8; k++) begin : link
+    link_source #(.INDEX(k)) source (
+      .link_clk(link_clk[k]),
+      .link_data(link_data[3*k +: 3]),
+      .trigger_line(fe_command[k < 4 ? 0 : 2]),
+      .command_line(fe_command[k < 4 ? 1 : 3])
+    );
+  end
+
+  // SDRAM
+  logic sdram_clk_at_device;
+  assign #(SDRAM_CLOCK_DELAY) sdram_clk_at_device = sdram_clk;
+
+  sdram_model #(.T_RETURN(SDRAM_DATA_DELAY)) memory (
+    .clk(sdram_clk_at_device), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+    .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm),
+    .dq(sdram_dq)
+  );
+
+  always @(memory.errors) tb_sdram_errors(int'(memory.errors));
+
+  // ETHERNET PHY
+  rgmii_phy phy (
+    .rxc(rgmii_rxc), .rx_ctl(rgmii_rx_ctl), .rxd(rgmii_rxd),
+    .txc(rgmii_txc), .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd)
+  );
+
+  // TRIGGER
+  trigger_source trigger (.trigger(trigger_in), .busy(busy_out));
+
+  always @(busy_out or led) tb_board_status(int'(busy_out), int'(led));
+
+endmodule
