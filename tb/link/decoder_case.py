@@ -10,6 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from receiver_case import SOF, frame  # noqa: E402
 
 IDLE = 0x0BC
+FLAG_HIGH_WATER = 1 << 2
 FLAG_LOST = 1 << 7
 TRAILING_IDLES = 8
 
@@ -153,6 +154,45 @@ def split_at_gap(expected, observed):
     return kept, tail
 
 
+def fragments(items):
+    groups, current = [], None
+    for item in items:
+        if item.startswith("B "):
+            current = [item]
+        elif current is not None:
+            current.append(item)
+            if item.startswith("X "):
+                groups.append(current)
+                current = None
+    return groups
+
+
+def is_subsequence(part, whole):
+    remaining = iter(whole)
+    return all(item in remaining for item in part)
+
+
+def check_truncated(expected, observed, messages):
+    """Every fragment matches, or lost items and carries the high-water flag."""
+    truncated = 0
+    wanted, got = fragments(expected), fragments(observed)
+    if len(wanted) != len(got):
+        messages.append(f"{len(got)} fragments, model {len(wanted)}")
+    for want, have in zip(wanted, got):
+        if want == have:
+            continue
+        flags = int(have[-1].split()[1], 16)
+        model_flags = int(want[-1].split()[1], 16)
+        if have[0] != want[0] or flags != model_flags | FLAG_HIGH_WATER or \
+                not is_subsequence(have[1:-1], want[1:-1]):
+            messages.append(f"fragment {want[0]} differs without a high-water flag")
+            return
+        truncated += 1
+    if truncated == 0:
+        messages.append("no fragment was truncated")
+    print(f"truncation: {truncated} of {len(wanted)} fragments truncated and flagged")
+
+
 def check(arguments):
     expected, _ = read_items(arguments.expected)
     observed, summary = read_items(arguments.observed)
@@ -176,6 +216,8 @@ def check(arguments):
                     messages.append(f"{name} missing from {arguments.counters}")
                 elif counters[name] != summary.get(name):
                     messages.append(f"{name} {summary.get(name)}, model {counters[name]}")
+    elif arguments.mode == "truncate":
+        check_truncated(expected, observed, messages)
     else:
         # The gap must close the open fragment (flush) or simply cut the
         # stream (core reset), and the stream must resume at an event start.
@@ -198,7 +240,7 @@ def check(arguments):
     for message in messages:
         print("MISMATCH:", message)
     if not messages:
-        print(f"{len(observed)} items match")
+        print(f"{len(observed)} items checked")
     return 1 if messages else 0
 
 
@@ -211,7 +253,7 @@ def main():
     compare = commands.add_parser("check")
     compare.add_argument("expected")
     compare.add_argument("observed")
-    compare.add_argument("--mode", choices=["exact", "flush", "reset"], default="exact")
+    compare.add_argument("--mode", choices=["exact", "flush", "reset", "truncate"], default="exact")
     compare.add_argument("--counters")
     compare.add_argument("--link", type=int, default=0)
     build = commands.add_parser("directed")

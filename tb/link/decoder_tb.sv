@@ -12,6 +12,8 @@ module decoder_tb;
   int    flush_length = 1;
   int    core_reset_at = -1;
   int    core_reset_length = 20;
+  int    stall_from = -1;          // item_ready held low, core cycles after the table load
+  int    stall_until = -1;
   int    seed = 1;
 
   // CLOCKS AND SOURCE
@@ -76,6 +78,8 @@ module decoder_tb;
     void'($value$plusargs("flush_length=%d", flush_length));
     void'($value$plusargs("core_reset_at=%d", core_reset_at));
     void'($value$plusargs("core_reset_length=%d", core_reset_length));
+    void'($value$plusargs("stall_from=%d", stall_from));
+    void'($value$plusargs("stall_until=%d", stall_until));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $readmemh(table_file, table_data);
@@ -144,7 +148,8 @@ module decoder_tb;
       if (run_cycle == flush_at + flush_length) flush <= 1'b0;
       if (run_cycle == core_reset_at) core_rst_n <= 1'b0;
       if (run_cycle == core_reset_at + core_reset_length) core_rst_n <= 1'b1;
-      item_ready <= $urandom_range(99) < ready_percent;
+      item_ready <= $urandom_range(99) < ready_percent
+                    && !(run_cycle >= stall_from && run_cycle < stall_until);
     end
 
     if (item_valid && item_ready) begin

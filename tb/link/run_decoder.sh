@@ -70,6 +70,10 @@ python3 tb/link/decoder_case.py directed "$case_dir" --seed 7
 build/model/tpcmodel "$case_dir" "$case_dir/expected"
 run_link directed "$case_dir" 0 exact +seed=2 +ready_percent=80 +spare_from=16
 
+# TRUNCATION
+# The finder side stalls long enough for the elastic FIFO to pass its high-water mark.
+run_link truncate build/cases/long_short_pads 0 truncate +seed=6 +stall_from=500 +stall_until=3000
+
 # FLUSH AND CORE RESET
 # The flush at core cycle 300 falls between two fragments and must change nothing.
 run_link flush build/cases/basic_clusters 0 flush +seed=3 +ready_percent=95 +flush_at=350 +flush_length=1
