@@ -7,7 +7,8 @@ out=${LINK_TB_OUT:-build/link/tb}
 # LINK_RTL points the tests at another copy of the two units
 rtl=${LINK_RTL:-rtl/link}
 mkdir -p "$out"
-cases=${*:-basic_clusters link_errors format_errors long_short_pads zigzag_samples}
+# every case not named *_full by default
+cases=${*:-$(ls tests/cases/*.case | grep -v '_full\.case$' | xargs -n1 basename | sed 's/\.case$//')}
 failures=0
 
 fail() {
