@@ -211,8 +211,12 @@ units list their own.
      - memory (falling edge)
      - read data
      - none, fixed phase: 6.04 ns, then 5 ns to the rising edge
+   * - memory
+     - capture
+     - ``memory_rst_n`` into the data-pin enable register
+     - asynchronous assertion, release 8.96 ns before the next capture edge
 
-The last two are related clocks of PLL A. nextpnr times each clock net on its
+The last three are related clocks of PLL A. nextpnr times each clock net on its
 own and only reports the largest delay between two nets, so the routed
 delays of these two paths must stay below 8.96 ns and 6.04 ns less the
 register setup. The first routed test of the top level reported 1.35 ns for

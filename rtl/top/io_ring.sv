@@ -25,6 +25,7 @@ module io_ring (
 
   // SDRAM
   input  logic             memory_clk,
+  input  logic             memory_rst_n,
   input  logic             capture_clk,
   input  logic             sd_cke,
   input  logic             sd_cs_n,
@@ -122,14 +123,19 @@ module io_ring (
   // SDRAM DATA
   // Both data registers of a pin share the I/O logic clock, so write data is
   // launched on the capture clock too. It leaves 37.5 degrees before the next
-  // memory_clk edge, which keeps it centred on the inverted SDRAM clock.
+  // memory_clk edge and still has 5.5 ns of setup and 3.5 ns of hold at the
+  // device.
   logic [31:0] dq_drive;
   logic [31:0] dq_pad_in;
   logic [31:0] dq_captured;
   logic [31:0] dq_falling;
   logic dq_tristate;
 
-  always_ff @(posedge capture_clk) dq_tristate <= !sd_dq_oe;
+  // The data pins float while the SDRAM domain is in reset.
+  always_ff @(posedge capture_clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) dq_tristate <= 1'b1;
+    else dq_tristate <= !sd_dq_oe;
+  end
 
   for (genvar i = 0; i < 32; i++) begin : dq
     ODDRX1F drive (

@@ -88,7 +88,7 @@ module tpc_top #(
     .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rxd_rise, .rxd_fall, .rx_ctl_rise, .rx_ctl_fall,
     .tx_clk, .txd_rise, .txd_fall, .tx_ctl_rise, .tx_ctl_fall,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
-    .memory_clk, .capture_clk,
+    .memory_clk, .memory_rst_n, .capture_clk,
     .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm,
     .sd_dq_out, .sd_dq_oe, .sd_dq_in,
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
