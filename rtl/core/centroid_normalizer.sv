@@ -187,18 +187,12 @@ module centroid_normalizer
   end
 
   // STAGE 4: SECOND PRODUCTS
-  // Only the low bits of the upper partial products count, and those come
-  // from shift-and-add logic rather than two more multipliers.
-  function automatic logic [12:0] low_product_13(input logic [9:0] a, input logic [12:0] b);
-    logic [12:0] sum = '0;
-    for (int i = 0; i < 10; i++) if (a[i]) sum += b << i;
-    return sum;
-  endfunction
-
+  // Only the low seven bits of the upper pad product count, so a balanced
+  // shift-and-add tree replaces a second multiplier there.
   function automatic logic [6:0] low_product_7(input logic [7:0] a, input logic [6:0] b);
-    logic [6:0] sum = '0;
-    for (int i = 0; i < 7; i++) if (a[i]) sum += b << i;
-    return sum;
+    logic [6:0] rows [7];
+    for (int i = 0; i < 7; i++) rows[i] = a[i] ? b << i : '0;
+    return ((rows[0] + rows[1]) + (rows[2] + rows[3])) + ((rows[4] + rows[5]) + rows[6]);
   endfunction
 
   logic [30:0] time_square4;
@@ -213,7 +207,7 @@ module centroid_normalizer
       time_square4 <= time_square3;
       pad_square4 <= pad_square3;
       time_correction4 <= 28'(time_ref3) * 28'(time_factor3[17:0]);
-      time_correction_high4 <= low_product_13(time_ref3, time_factor3[30:18]);
+      time_correction_high4 <= 13'(time_ref3) * time_factor3[30:18];
       pad_correction4 <= 26'(pad_ref3) * 26'(pad_factor3[17:0]);
       pad_correction_high4 <= low_product_7(pad_ref3, pad_factor3[24:18]);
     end
@@ -261,20 +255,13 @@ module centroid_normalizer
   );
 
   // SQUARED MEANS
-  // The pad mean is small enough to square in logic.
-  function automatic logic [17:0] square_9(input logic [8:0] a);
-    logic [17:0] sum = '0;
-    for (int i = 0; i < 9; i++) if (a[i]) sum += 18'(a) << i;
-    return sum;
-  endfunction
-
   logic [23:0] mean_time_squared;   // stage MEAN_TIME_READY + 1
   logic [17:0] mean_pad_squared;    // stage MEAN_PAD_READY + 1
 
   always_ff @(posedge clk) begin
     if (advance) begin
       mean_time_squared <= 24'(mean_time) * 24'(mean_time);
-      mean_pad_squared <= square_9(mean_pad);
+      mean_pad_squared <= 18'(mean_pad) * 18'(mean_pad);
     end
   end
 

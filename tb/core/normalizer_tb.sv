@@ -7,11 +7,6 @@ module normalizer_tb;
     logic [SUMS_WIDTH-1:0] data;
   } input_item_t;
 
-  typedef struct {
-    logic [1:0]  kind;
-    logic [95:0] data;
-  } output_item_t;
-
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic [1:0] in_valid = '0;
@@ -28,13 +23,12 @@ module normalizer_tb;
 
   centroid_normalizer dut (.*);
 
+  `include "record_check.svh"
+
   input_item_t inputs [2][$];
-  output_item_t expected [2][$];
-  int errors = 0;
-  int received [2] = '{0, 0};
   int input_percent = 80;
   int output_percent = 70;
-  int record_limit = 1 << 30;
+  int links = 0;
 
   // REFERENCE ARITHMETIC
   function automatic longint isqrt(longint value);
@@ -141,11 +135,6 @@ module normalizer_tb;
   endtask
 
   // MODEL FILES
-  task automatic fail(string message);
-    $display("ERROR: %s", message);
-    $fatal(1);
-  endtask
-
   task automatic read_sums(int link, string path);
     int file = $fopen(path, "r");
     string line;
@@ -187,43 +176,6 @@ module normalizer_tb;
     $fclose(file);
   endtask
 
-  // The model's records have passed the builder's record limit. Records past
-  // the limit are dropped here too, and the builder's flag bit is ignored.
-  task automatic read_records(int link, string path);
-    int file = $fopen(path, "r");
-    string line;
-    output_item_t item;
-    int number, flags, in_fragment = 0;
-    logic [31:0] w0, w1, w2;
-    longint drops, lost;
-    if (file == 0) fail($sformatf("cannot open %s", path));
-    while ($fgets(line, file)) begin
-      if (line.len() < 2) continue;
-      item.data = '0;
-      if (line[0] == "F") begin
-        if ($sscanf(line, "F %h", number) != 1) fail($sformatf("%s: cannot parse '%s'", path, line));
-        item.kind = REC_FRAGMENT_START;
-        item.data[23:0] = 24'(number);
-        in_fragment = 0;
-      end else if (line[0] == "R") begin
-        if ($sscanf(line, "R %h %h %h", w0, w1, w2) != 3)
-          fail($sformatf("%s: cannot parse '%s'", path, line));
-        item.kind = REC_RECORD;
-        item.data = {w0, w1, w2};
-        in_fragment++;
-      end else if (line[0] == "X") begin
-        if ($sscanf(line, "X %h %d %d", flags, drops, lost) != 3)
-          fail($sformatf("%s: cannot parse '%s'", path, line));
-        item.kind = REC_FRAGMENT_END;
-        item.data[79:0] = {32'(lost), 32'(drops), 16'(flags)};
-      end else begin
-        fail($sformatf("%s: unknown line '%s'", path, line));
-      end
-      expected[link].push_back(item);
-    end
-    $fclose(file);
-  endtask
-
   task automatic read_config(string path);
     int file = $fopen(path, "r");
     string line, key;
@@ -231,6 +183,7 @@ module normalizer_tb;
     if (file == 0) fail($sformatf("cannot open %s", path));
     while ($fgets(line, file)) begin
       if ($sscanf(line, "%s %d", key, value) == 2 && key == "record_limit") record_limit = value;
+      if ($sscanf(line, "%s %d", key, value) == 2 && key == "links") links = value;
     end
     $fclose(file);
   endtask
@@ -254,32 +207,8 @@ module normalizer_tb;
   always @(posedge clk) out_ready <= $urandom_range(1, 100) <= output_percent;
 
   // CHECKER
-  int fragment_records [2] = '{0, 0};
-
   always @(posedge clk) begin
-    if (out_valid && out_ready) begin
-      output_item_t item;
-      logic [95:0] mask;
-      received[out_link]++;
-      mask = '1;
-      if (out_kind == REC_FRAGMENT_END) mask[6] = 1'b0;
-      if (out_kind == REC_RECORD && fragment_records[out_link] >= record_limit) begin
-        // past the record limit, not in the model's records
-      end else if (expected[out_link].size() == 0) begin
-        $display("ERROR: link %0d: unexpected output kind %0d data %h", out_link, out_kind, out_data);
-        errors++;
-      end else begin
-        item = expected[out_link].pop_front();
-        if (item.kind != out_kind || ((item.data ^ out_data) & mask) != '0) begin
-          if (errors < 20)
-            $display("ERROR: link %0d output %0d: kind %0d data %h, expected kind %0d data %h",
-                     out_link, received[out_link], out_kind, out_data, item.kind, item.data);
-          errors++;
-        end
-      end
-      if (out_kind == REC_RECORD) fragment_records[out_link]++;
-      else fragment_records[out_link] = 0;
-    end
+    if (out_valid && out_ready) check_output(int'(out_link), out_kind, out_data);
   end
 
   initial begin
@@ -295,7 +224,8 @@ module normalizer_tb;
     end else if ($value$plusargs("cases=%s", directory)) begin
       void'($value$plusargs("pair=%d", pair));
       read_config({directory, "/config.txt"});
-      for (int link = 0; link < 2; link++) begin
+      if (2 * pair >= links) fail($sformatf("the case has %0d links, no pair %0d", links, pair));
+      for (int link = 0; link < 2 && 2 * pair + link < links; link++) begin
         read_sums(link, $sformatf("%s/expected/sums%0d.txt", directory, 2 * pair + link));
         read_records(link, $sformatf("%s/expected/records%0d.txt", directory, 2 * pair + link));
       end
@@ -317,9 +247,8 @@ module normalizer_tb;
 
     for (int link = 0; link < 2; link++) begin
       if (inputs[link].size() != 0 || expected[link].size() != 0) begin
-        $display("ERROR: link %0d: %0d inputs not taken, %0d outputs missing", link,
-                 inputs[link].size(), expected[link].size());
-        errors++;
+        error($sformatf("link %0d: %0d inputs not taken, %0d outputs missing", link,
+                        inputs[link].size(), expected[link].size()));
       end
     end
     if (errors != 0) begin

@@ -1,0 +1,224 @@
+// Register window of the readout core: finder parameters, decoder tables, counters, histograms.
+module core_registers
+  import tpc_pkg::*;
+#(
+  parameter int VARIANT = VARIANT_PHYSICS
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             reg_req,
+  input  logic [23:0]      reg_addr,
+  input  logic             reg_write,
+  input  logic [31:0]      reg_wdata,
+  output logic             reg_ack,
+  output logic [31:0]      reg_rdata,
+  output logic             reg_error,
+
+  output logic [9:0]       peak_threshold,
+  output logic [4:0]       split_fraction,
+  output logic [4:0]       hist_shift,
+
+  output logic [7:0]       table_write,
+  output logic [8:0]       table_address,
+  output logic [35:0]      table_write_data,
+  input  logic [7:0][35:0] table_read_data,
+
+  input  logic [7:0][31:0] clusters_out,
+  input  logic [7:0][31:0] clusters_dropped,
+  input  logic [7:0][31:0] noise_clusters,
+  input  logic [7:0][15:0] format_errors,
+
+  output logic [7:0]       hist_read_request,
+  output logic [12:0]      hist_read_address,
+  input  logic [7:0]       hist_read_done,
+  input  logic [7:0][12:0] hist_read_data,
+  output logic [7:0]       hist_clear_request,
+  input  logic [7:0]       hist_clear_busy
+);
+
+  // ADDRESS MAP
+  localparam logic [23:0] PEAK_THRESHOLD = 24'h001000;
+  localparam logic [23:0] SPLIT_FRACTION = 24'h001001;
+  localparam logic [23:0] HIST_SHIFT = 24'h001002;
+  localparam logic [23:0] TABLE_ADDRESS = 24'h001010;
+  localparam logic [23:0] TABLE_DATA_LOW = 24'h001011;
+  localparam logic [23:0] TABLE_DATA_HIGH = 24'h001012;
+  localparam logic [23:0] COUNTERS = 24'h001100;       // 4 per link, 0x001100 to 0x00111F
+  localparam logic [23:0] HIST_ADDRESS = 24'h008000;
+  localparam logic [23:0] HIST_DATA = 24'h008001;
+  localparam logic [23:0] HIST_CLEAR = 24'h008002;
+  localparam bit HISTOGRAMS = VARIANT == VARIANT_CALIBRATION;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    DECODE,
+    ANSWER,
+    HISTOGRAM
+  } state_t;
+
+  state_t      state;
+  logic [23:0] address;
+  logic        write;
+  logic [31:0] write_data;
+  logic [2:0]  table_link;
+  logic [31:0] table_low;
+  logic [15:0] hist_pointer;   // {link, channel, bin}
+
+  // DECODE
+  // A write whose value does not fit its field is refused with an error and
+  // changes nothing. Counters are read-only.
+  logic known;
+  logic writable;
+  logic fits;
+  logic is_counter;
+  logic is_histogram;
+
+  assign is_counter = address[23:5] == COUNTERS[23:5];
+  assign is_histogram = address == HIST_ADDRESS || address == HIST_DATA || address == HIST_CLEAR;
+
+  always_comb begin
+    known = 1'b1;
+    writable = 1'b1;
+    fits = 1'b1;
+    unique case (address)
+      PEAK_THRESHOLD:  fits = write_data < 32'd1024;
+      SPLIT_FRACTION:  fits = write_data <= 32'd16;
+      HIST_SHIFT:      fits = write_data <= 32'd18;
+      TABLE_ADDRESS:   fits = write_data < 32'd4096;
+      TABLE_DATA_LOW:  fits = 1'b1;
+      TABLE_DATA_HIGH: fits = write_data < 32'd16;
+      HIST_ADDRESS:    fits = write_data < 32'd65536;
+      HIST_DATA:       writable = 1'b0;
+      HIST_CLEAR:      fits = write_data < 32'd256;
+      default: begin
+        known = is_counter;
+        writable = 1'b0;
+      end
+    endcase
+    if (is_histogram && !HISTOGRAMS) known = 1'b0;
+  end
+
+  // READ DATA
+  // The read multiplexer is registered in the DECODE cycle, so the answer
+  // leaves one cycle later.
+  logic [31:0] read_value;
+  logic [35:0] table_entry;
+
+  assign table_entry = table_read_data[table_link];
+
+  always_comb begin
+    read_value = '0;
+    if (is_counter) begin
+      unique case (address[1:0])
+        2'd0: read_value = clusters_out[address[4:2]];
+        2'd1: read_value = clusters_dropped[address[4:2]];
+        2'd2: read_value = noise_clusters[address[4:2]];
+        default: read_value = {16'b0, format_errors[address[4:2]]};
+      endcase
+    end else begin
+      unique case (address)
+        PEAK_THRESHOLD:  read_value = {22'b0, peak_threshold};
+        SPLIT_FRACTION:  read_value = {27'b0, split_fraction};
+        HIST_SHIFT:      read_value = {27'b0, hist_shift};
+        TABLE_ADDRESS:   read_value = {20'b0, table_link, table_address};
+        TABLE_DATA_LOW:  read_value = table_entry[31:0];
+        TABLE_DATA_HIGH: read_value = {28'b0, table_entry[35:32]};
+        HIST_ADDRESS:    read_value = {16'b0, hist_pointer};
+        HIST_CLEAR:      read_value = {24'b0, hist_clear_busy};
+        default:         read_value = '0;
+      endcase
+    end
+  end
+
+  // ACCESS SEQUENCE
+  logic error;
+
+  assign error = !known || (write && (!writable || !fits));
+  assign hist_read_address = hist_pointer[12:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      address <= '0;
+      write <= 1'b0;
+      write_data <= '0;
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+      reg_error <= 1'b0;
+      peak_threshold <= 10'd20;
+      split_fraction <= 5'd8;
+      hist_shift <= 5'd6;
+      table_link <= '0;
+      table_address <= '0;
+      table_low <= '0;
+      table_write <= '0;
+      table_write_data <= '0;
+      hist_pointer <= '0;
+      hist_read_request <= '0;
+      hist_clear_request <= '0;
+    end else begin
+      reg_ack <= 1'b0;
+      table_write <= '0;
+      hist_read_request <= '0;
+      hist_clear_request <= '0;
+
+      unique case (state)
+        IDLE: begin
+          if (reg_req) begin
+            address <= reg_addr;
+            write <= reg_write;
+            write_data <= reg_wdata;
+            state <= DECODE;
+          end
+        end
+
+        DECODE: begin
+          reg_rdata <= write ? '0 : read_value;
+          reg_error <= error;
+          state <= ANSWER;
+          if (!error && write) begin
+            unique case (address)
+              PEAK_THRESHOLD: peak_threshold <= write_data[9:0];
+              SPLIT_FRACTION: split_fraction <= write_data[4:0];
+              HIST_SHIFT:     hist_shift <= write_data[4:0];
+              TABLE_ADDRESS:  {table_link, table_address} <= write_data[11:0];
+              TABLE_DATA_LOW: table_low <= write_data;
+              TABLE_DATA_HIGH: begin
+                table_write[table_link] <= 1'b1;
+                table_write_data <= {write_data[3:0], table_low};
+              end
+              HIST_ADDRESS:   hist_pointer <= write_data[15:0];
+              HIST_CLEAR:     hist_clear_request <= write_data[7:0];
+              default: ;
+            endcase
+          end
+          if (!error && !write && address == HIST_DATA) begin
+            hist_read_request[hist_pointer[15:13]] <= 1'b1;
+            state <= HISTOGRAM;
+          end
+        end
+
+        ANSWER: begin
+          // The channel moves on after a table entry is stored, so a table
+          // loads with one address write and two data writes per entry.
+          if (table_write != '0) table_address <= table_address + 1'b1;
+          reg_ack <= 1'b1;
+          state <= IDLE;
+        end
+
+        HISTOGRAM: begin
+          if (hist_read_done[hist_pointer[15:13]]) begin
+            reg_rdata <= {19'b0, hist_read_data[hist_pointer[15:13]]};
+            reg_ack <= 1'b1;
+            hist_pointer <= hist_pointer + 1'b1;
+            state <= IDLE;
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule

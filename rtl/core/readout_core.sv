@@ -1,0 +1,135 @@
+// Readout core for eight links: decoders, cluster finders, normalizers, histograms and registers.
+module readout_core
+  import tpc_pkg::*;
+#(
+  parameter int VARIANT = VARIANT_PHYSICS
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [7:0]       fifo_valid,
+  output logic [7:0]       fifo_ready,
+  input  logic [7:0][15:0] fifo_data,
+  input  logic [7:0]       link_flush,
+
+  output logic [7:0]       rec_valid,
+  input  logic [7:0]       rec_ready,
+  output logic [7:0][1:0]  rec_kind,
+  output logic [7:0][95:0] rec_data,
+
+  input  logic             reg_req,
+  input  logic [23:0]      reg_addr,
+  input  logic             reg_write,
+  input  logic [31:0]      reg_wdata,
+  output logic             reg_ack,
+  output logic [31:0]      reg_rdata,
+  output logic             reg_error
+);
+
+  // REGISTERS
+  logic [9:0]       peak_threshold;
+  logic [4:0]       split_fraction;
+  logic [4:0]       hist_shift;
+  logic [7:0]       table_write;
+  logic [8:0]       table_address;
+  logic [35:0]      table_write_data;
+  logic [7:0][35:0] table_read_data;
+  logic [7:0][31:0] clusters_out;
+  logic [7:0][31:0] clusters_dropped;
+  logic [7:0][31:0] noise_clusters;
+  logic [7:0][15:0] format_errors;
+  logic [7:0]       hist_read_request;
+  logic [12:0]      hist_read_address;
+  logic [7:0]       hist_read_done;
+  logic [7:0][12:0] hist_read_data;
+  logic [7:0]       hist_clear_request;
+  logic [7:0]       hist_clear_busy;
+
+  core_registers #(.VARIANT(VARIANT)) registers (
+    .clk, .rst_n,
+    .reg_req, .reg_addr, .reg_write, .reg_wdata, .reg_ack, .reg_rdata, .reg_error,
+    .peak_threshold, .split_fraction, .hist_shift,
+    .table_write, .table_address, .table_write_data, .table_read_data,
+    .clusters_out, .clusters_dropped, .noise_clusters, .format_errors,
+    .hist_read_request, .hist_read_address, .hist_read_done, .hist_read_data,
+    .hist_clear_request, .hist_clear_busy
+  );
+
+  // DECODERS AND FINDERS
+  logic [7:0]                  sums_valid;
+  logic [7:0]                  sums_ready;
+  logic [7:0][1:0]             sums_kind;
+  logic [7:0][SUMS_WIDTH-1:0]  sums_data;
+  logic [7:0]                  hist_valid;
+  logic [7:0][8:0]             hist_channel;
+  logic [7:0][18:0]            hist_charge;
+
+  for (genvar link = 0; link < 8; link++) begin : g_link
+    logic        item_valid;
+    logic        item_ready;
+    logic [2:0]  item_kind;
+    logic [26:0] item_data;
+
+    sequence_decoder decoder (
+      .clk, .rst_n, .flush(link_flush[link]),
+      .fifo_valid(fifo_valid[link]), .fifo_ready(fifo_ready[link]), .fifo_data(fifo_data[link]),
+      .item_valid, .item_ready, .item_kind, .item_data,
+      .table_write(table_write[link]), .table_address, .table_write_data,
+      .table_read_data(table_read_data[link]),
+      .format_errors(format_errors[link])
+    );
+
+    cluster_finder finder (
+      .clk, .rst_n, .peak_threshold, .split_fraction,
+      .item_valid, .item_ready, .item_kind, .item_data,
+      .sums_valid(sums_valid[link]), .sums_ready(sums_ready[link]),
+      .sums_kind(sums_kind[link]), .sums_data(sums_data[link]),
+      .hist_valid(hist_valid[link]), .hist_channel(hist_channel[link]),
+      .hist_charge(hist_charge[link]),
+      .clusters_out(clusters_out[link]), .clusters_dropped(clusters_dropped[link]),
+      .noise_clusters(noise_clusters[link])
+    );
+
+    if (VARIANT == VARIANT_CALIBRATION) begin : g_histogram
+      histogrammer histogram (
+        .clk, .rst_n, .hist_shift,
+        .hist_valid(hist_valid[link]), .hist_channel(hist_channel[link]),
+        .hist_charge(hist_charge[link]),
+        .read_request(hist_read_request[link]), .read_address(hist_read_address),
+        .read_done(hist_read_done[link]), .read_data(hist_read_data[link]),
+        .clear_request(hist_clear_request[link]), .clear_busy(hist_clear_busy[link])
+      );
+    end else begin : g_no_histogram
+      assign hist_read_done[link] = 1'b0;
+      assign hist_read_data[link] = '0;
+      assign hist_clear_busy[link] = 1'b0;
+    end
+  end
+
+  // NORMALIZERS
+  // Each serves links 2i and 2i+1 and hands every output to the builder port
+  // of its own link.
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    logic        out_valid;
+    logic        out_ready;
+    logic        out_link;
+    logic [1:0]  out_kind;
+    logic [95:0] out_data;
+
+    centroid_normalizer normalizer (
+      .clk, .rst_n,
+      .in_valid(sums_valid[2*pair +: 2]), .in_ready(sums_ready[2*pair +: 2]),
+      .in_kind(sums_kind[2*pair +: 2]), .in_data(sums_data[2*pair +: 2]),
+      .out_valid, .out_ready, .out_link, .out_kind, .out_data
+    );
+
+    assign rec_valid[2*pair] = out_valid && !out_link;
+    assign rec_valid[2*pair+1] = out_valid && out_link;
+    assign out_ready = rec_ready[2*pair + int'(out_link)];
+    assign rec_kind[2*pair] = out_kind;
+    assign rec_kind[2*pair+1] = out_kind;
+    assign rec_data[2*pair] = out_data;
+    assign rec_data[2*pair+1] = out_data;
+  end
+
+endmodule

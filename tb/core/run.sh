@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# usage: tb/core/run.sh CASE [SEED]
+set -euo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+name=$1
+seed=${2:-1}
+export TMPDIR=/tmp
+
+# MODEL
+make -s -C model
+cases=build/cases/$name
+build/model/tpcgen "tests/cases/$name.case" "$cases"
+build/model/tpcmodel "$cases" "$cases/expected"
+links=$(awk '$1 == "links" { print $2 }' "$cases/config.txt")
+[ -n "$links" ] || { echo "no link count in $cases/config.txt"; exit 1; }
+
+# SIMULATORS
+# A simulator is rebuilt only when one of its sources is newer.
+sim=build/core/sim
+verilate() {
+  local label=$1 top=$2; shift 2
+  local binary=$sim/$label/V$top
+  local sources=()
+  for arg in "$@"; do [[ -f $arg ]] && sources+=("$arg"); done
+  if [[ -x $binary && -z $(find "${sources[@]}" tb/core/run.sh tb/core/record_check.svh -newer "$binary") ]]; then return; fi
+  verilator --binary --timing -O2 -Wno-fatal -Wno-WIDTH -Wno-lint -Itb/core --top-module "$top" \
+    -Mdir "$sim/$label" "$@" > "$sim/$label.build.log" 2>&1 || { tail -20 "$sim/$label.build.log"; exit 1; }
+}
+mkdir -p "$sim"
+verilate normalizer normalizer_tb rtl/common/tpc_pkg.sv rtl/common/sync_fifo.sv \
+  rtl/core/restoring_divider.sv rtl/core/integer_sqrt.sv rtl/core/pipeline_delay.sv \
+  rtl/core/centroid_normalizer.sv tb/core/normalizer_tb.sv
+verilate histogrammer histogrammer_tb rtl/common/sync_fifo.sv rtl/common/ram_sdp.sv \
+  rtl/core/histogrammer.sv tb/core/histogrammer_tb.sv
+core_rtl=(rtl/common/tpc_pkg.sv rtl/finder/finder_pkg.sv $(ls rtl/common/*.sv | grep -v tpc_pkg)
+  rtl/link/sequence_decoder.sv $(ls rtl/finder/*.sv | grep -v finder_pkg) rtl/core/*.sv)
+verilate core_physics readout_core_tb -GVARIANT=0 "${core_rtl[@]}" tb/core/readout_core_tb.sv
+verilate core_calibration readout_core_tb -GVARIANT=1 "${core_rtl[@]}" tb/core/readout_core_tb.sv
+
+# RUNS
+status=0
+run() {
+  local label=$1; shift
+  if "$@" > "$sim/$label.log" 2>&1 && grep -q '^PASS' "$sim/$label.log"; then
+    echo "pass $label: $(grep '^PASS' "$sim/$label.log")"
+  else
+    echo "FAIL $label (log $sim/$label.log)"
+    grep -m 5 ERROR "$sim/$label.log" || tail -5 "$sim/$label.log"
+    status=1
+  fi
+}
+run normalizer_random "$sim/normalizer/Vnormalizer_tb" +random=4000 +seed="$seed"
+run histogrammer_random "$sim/histogrammer/Vhistogrammer_tb" +seed="$seed"
+for ((pair = 0; 2 * pair < links; pair++)); do
+  run "${name}_normalizer_pair$pair" "$sim/normalizer/Vnormalizer_tb" +cases="$cases" +pair=$pair +seed="$seed"
+done
+for ((link = 0; link < links; link++)); do
+  run "${name}_histogrammer_link$link" "$sim/histogrammer/Vhistogrammer_tb" +cases="$cases" +link=$link +seed="$seed"
+done
+for variant in physics calibration; do
+  run "${name}_readout_core_$variant" "$sim/core_$variant/Vreadout_core_tb" +cases="$cases" +seed="$seed"
+done
+exit $status
