@@ -23,7 +23,7 @@ module sequence_decoder
   output logic [15:0] format_errors
 );
 
-  // Every stage moves together and holds while the output is stalled.
+  // PIPELINE ENABLE
   logic advance;
   assign advance = !item_valid || item_ready;
 

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Link word files to testbench stimulus, a directed decoder case, and item comparison."""
-
 import argparse
 import os
 import random

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Stimulus, reference and checks for the link receiver testbench."""
-
 import argparse
 import json
 import random
