@@ -1,5 +1,3 @@
-"""Link word encoder, receiver and decoder written from the specification."""
-
 import os
 
 # WORDS
@@ -108,10 +106,10 @@ class CaseFolder:
     def idles(self, count=8, link=0):
         self.streams[link] += [IDLE] * count
 
-    def send(self, event, body, status=0, length=MAX_DATA_WORDS, link=0):
+    def send(self, event, body, status=0, length=MAX_DATA_WORDS, gap=8, link=0):
         self.event(event, link)
         self.words(frames(fragment(event, body, status), length), link)
-        self.idles(8, link)
+        self.idles(gap, link)
 
     def write(self, folder):
         os.makedirs(folder, exist_ok=True)

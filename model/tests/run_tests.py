@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Black-box tests of tpcmodel against values worked out from the specification."""
-
+import math
 import os
 import shutil
 import subprocess
@@ -8,9 +7,11 @@ import sys
 import unittest
 from collections import namedtuple
 
+# Keep the source folder free of bytecode caches
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import link_words as link  # noqa: E402
-from link_words import frame, frames, pad, pad_header, sequence  # noqa: E402
+from link_words import frame, pad, pad_header, sequence  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 TPCMODEL = os.path.join(ROOT, "build", "model", "tpcmodel")
@@ -21,6 +22,11 @@ CASES = os.path.join(ROOT, "tests", "cases")
 Cluster = namedtuple("Cluster", "row first_pad tmin q t1 t2 p1 p2 qpeak peak_channel "
                                 "saturated merged time_cap pad_cap")
 Fragment = namedtuple("Fragment", "event entries end")
+
+
+class Words(tuple):
+    def __repr__(self):
+        return "(%s)" % " ".join("%08x" % word for word in self)
 
 
 def setUpModule():
@@ -72,7 +78,7 @@ def parse_sums(path):
 
 
 def parse_records(path):
-    return parse_fragments(path, "R", 3, lambda fields: tuple(int(word, 16) for word in fields), 16)
+    return parse_fragments(path, "R", 3, lambda fields: Words(int(word, 16) for word in fields), 16)
 
 
 def parse_counters(path):
@@ -129,6 +135,38 @@ def cluster(row, first_pad, tmin, q, t1, t2, p1, p2, qpeak, peak_channel,
                    saturated, merged, time_cap, pad_cap)
 
 
+def candidate_comb(channel, count):
+    return pad_header(channel) + sum((sequence(2 * index, [30]) for index in range(count)), [])
+
+
+# NORMALIZER AND HISTOGRAM FROM THE SPECIFICATION
+def record_words(sums):
+    reference_time, reference_pad, q = sums.tmin, sums.first_pad, sums.q
+    s1t = sums.t1 - reference_time * q
+    s2t = sums.t2 - 2 * reference_time * sums.t1 + reference_time * reference_time * q
+    s1p = sums.p1 - reference_pad * q
+    s2p = sums.p2 - 2 * reference_pad * sums.p1 + reference_pad * reference_pad * q
+    mean_time = 64 * s1t // q
+    mean_pad = 64 * s1p // q
+    variance_time = max(0, 4096 * s2t // q - mean_time * mean_time)
+    variance_pad = max(0, 4096 * s2p // q - mean_pad * mean_pad)
+    flags = (sums.merged << 3) | (int(sums.saturated > 0 or q > 0xFFFF) << 2) \
+        | (sums.time_cap << 1) | sums.pad_cap
+    word0 = ((64 * reference_time + mean_time) << 16) | ((64 * reference_pad + mean_pad) << 2)
+    word1 = (min(math.isqrt(variance_time), 2047) << 21) \
+        | (min(math.isqrt(variance_pad), 511) << 12) | (sums.row << 6) | (flags << 2)
+    word2 = (min(q, 0xFFFF) << 16) | (sums.qpeak << 6)
+    return Words((word0, word1, word2))
+
+
+def histogram_from_sums(fragments, shift, histogram):
+    for fragment in fragments:
+        for sums in fragment.entries:
+            row = histogram[sums.peak_channel]
+            bin_number = min(15, sums.q >> shift)
+            row[bin_number] = min(8191, row[bin_number] + 1)
+
+
 class ModelTest(unittest.TestCase):
     maxDiff = None
 
@@ -146,6 +184,7 @@ class ModelTest(unittest.TestCase):
             case.channel(channel_base + pad_number, row, pad_number)
 
     def assert_event(self, fragments, index, event, entries, end=(0, 0, 0)):
+        entries = [entry if isinstance(entry, Cluster) else Words(entry) for entry in entries]
         self.assertEqual(fragments[index], Fragment(event, entries, end))
 
 
@@ -216,15 +255,36 @@ class LinkTests(ModelTest):
         case.idles()
         case.words(frame(pad(23, 4, [50]) + link.event_trailer()))
         case.idles()
+        # Event 3: three failures, a good frame, one more failure
+        case.event(3)
+        case.words(frame(link.event_header(3) + pad(21, 4, [30])))
+        for _ in range(3):
+            case.words(frame(pad(22, 4, [40]), crc_error=0x80))
+        case.words(frame(pad(23, 4, [50])))
+        case.words(frame([0x400 | 60], crc_error=0x80))
+        case.words(frame(link.event_trailer()))
+        case.idles()
         result = self.run_case(case)
         kept = [("P", 0, 1, 21), ("S", 4, 30, 0), ("P", 0, 3, 23), ("S", 4, 50, 0)]
         self.assertEqual(result.items(),
                          [("B", 0)] + kept + [("X", link.FLAG_LOCK_LOST)]
                          + [("B", 1)] + kept + [("X", link.FLAG_LOCK_LOST)]
-                         + [("B", 2)] + kept + [("X", link.FLAG_LOCK_LOST | link.FLAG_CRC)])
+                         + [("B", 2)] + kept + [("X", link.FLAG_LOCK_LOST | link.FLAG_CRC)]
+                         + [("B", 3)] + kept + [("X", link.FLAG_CRC)])
         counters = result.counters()
         self.assertEqual(counters[("lock_losses", 0)], 3)
-        self.assertEqual(counters[("crc_errors", 0)], 4)
+        self.assertEqual(counters[("crc_errors", 0)], 8)
+
+    def test_lock_needs_four_idles(self):
+        case = self.new_case()
+        case.channel(21, 0, 1)
+        case.streams[0] = [link.IDLE] * 3
+        case.send(0, pad(21, 4, [30]), gap=4)
+        case.send(1, pad(21, 4, [30]))
+        result = self.run_case(case)
+        # Three idles do not lock, so the first fragment is never seen
+        self.assertEqual(result.items(), [("B", 1), ("P", 0, 1, 21), ("S", 4, 30, 0), ("X", 0)])
+        self.assertEqual(result.counters()[("frames", 0)], 1)
 
 
 # DECODER
@@ -346,6 +406,45 @@ class TimeSplitTests(ModelTest):
             cluster(2, 7, 10, 140, 1440, 14840, 980, 6860, 100, 300),
             cluster(2, 7, 12, 180, 2400, 32120, 1260, 8820, 100, 300)])
 
+    def test_valley_moves_to_deeper_minimum(self):
+        # 60 does not cut at 40 (640 vs 480), 30 deepens the valley, 100 cuts at t13
+        result = self.single_pad([100, 40, 60, 30, 100])
+        # T1 1000+440+720+390, T2 10000+4840+8640+5070
+        self.assert_event(result.sums(), 0, 0, [
+            cluster(2, 7, 10, 230, 2550, 28550, 1610, 11270, 100, 300),
+            cluster(2, 7, 14, 100, 1400, 19600, 700, 4900, 100, 300)])
+
+    def test_rise_above_maximum_rejoins(self):
+        # 100 closes the valley at 40 and sets M = 100, so 45 then 95 cuts: 720 < 8*95
+        result = self.single_pad([60, 40, 100, 45, 95])
+        # T1 600+440+1200+585, T2 6000+4840+14400+7605
+        self.assert_event(result.sums(), 0, 0, [
+            cluster(2, 7, 10, 245, 2825, 32845, 1715, 12005, 100, 300),
+            cluster(2, 7, 14, 95, 1330, 18620, 665, 4655, 95, 300)])
+
+    def test_repeated_valleys(self):
+        result = self.single_pad([100, 20, 100, 20, 100])
+        self.assert_event(result.sums(), 0, 0, [
+            cluster(2, 7, 10, 120, 1220, 12420, 840, 5880, 100, 300),
+            cluster(2, 7, 12, 120, 1460, 17780, 840, 5880, 100, 300),
+            cluster(2, 7, 14, 100, 1400, 19600, 700, 4900, 100, 300)])
+
+    def test_full_fraction_cuts_any_dip(self):
+        # f = 16: 16*99 < 16*100. T1 1000+1089, T2 10000+11979
+        result = self.single_pad([100, 99, 100], split_fraction=16)
+        self.assert_event(result.sums(), 0, 0, [
+            cluster(2, 7, 10, 199, 2089, 21979, 1393, 9751, 100, 300),
+            cluster(2, 7, 12, 100, 1200, 14400, 700, 4900, 100, 300)])
+
+    def test_cap_counts_from_piece_start(self):
+        # Cut at t1, so the second piece starts at t2 and reaches 64 samples at t65
+        result = self.single_pad([100, 10] + [100] * 98, time=0)
+        # t2-65: T1 100*2144, T2 100*(93665-1); t66-99: T1 100*2805, T2 100*(328350-93665)
+        self.assert_event(result.sums(), 0, 0, [
+            cluster(2, 7, 0, 110, 10, 10, 770, 5390, 100, 300),
+            cluster(2, 7, 2, 6400, 214400, 9366400, 44800, 313600, 100, 300, time_cap=1),
+            cluster(2, 7, 66, 3400, 280500, 23468500, 23800, 166600, 100, 300)])
+
     def test_candidate_cap_64_samples(self):
         result = self.single_pad([30] * 70, time=0)
         # t0-63: Q 30*64, T1 30*2016, T2 30*85344; t64-69: T1 30*399, T2 30*26551
@@ -361,18 +460,21 @@ class TimeSplitTests(ModelTest):
 
 # HAND-WORKED CLUSTERS
 class ClusterTests(ModelTest):
+    three_pads = pad(141, 10, [10, 30, 10]) + pad(142, 10, [30, 80, 40]) + pad(143, 10, [15, 35, 20])
+
     def test_single_pad_cluster(self):
         case = self.new_case()
         case.channel(55, 3, 7)
-        case.send(0, pad(55, 20, [30, 90, 40]))
+        case.send(0x123456, pad(55, 20, [30, 90, 40]))
         result = self.run_case(case)
+        self.assertEqual(result.items()[0], ("B", 0x123456))
         # Q 160, T1 600+1890+880, T2 12000+39690+19360, P1 160*7, P2 160*49
-        self.assert_event(result.sums(), 0, 0, [
+        self.assert_event(result.sums(), 0, 0x123456, [
             cluster(3, 7, 20, 160, 3370, 71050, 1120, 7840, 90, 55)])
         # S1t 3370-20*160 = 170, mt 64*170/160 = 68, centroid 1280+68 = 0x544
         # S2t 71050-134800+64000 = 250, vt 4096*250/160 - 68^2 = 1776, width 42
         # pad centroid 64*7 = 448 at bit 2, width 0, row 3 at bit 6
-        self.assert_event(result.records(), 0, 0, [(0x05440700, 0x054000C0, 0x00A01680)])
+        self.assert_event(result.records(), 0, 0x123456, [(0x05440700, 0x054000C0, 0x00A01680)])
         # 160 >> 6 = bin 2 of channel 55
         histogram = result.histogram()
         self.assertEqual(histogram[55], [0, 0, 1] + [0] * 13)
@@ -380,9 +482,9 @@ class ClusterTests(ModelTest):
 
     def test_three_pads_by_three_bins(self):
         case = self.new_case()
+        case.config["hist_shift"] = 5
         self.plane(case, 1, (4, 5, 6), 137)
-        case.send(0, pad(141, 10, [10, 30, 10]) + pad(142, 10, [30, 80, 40])
-                  + pad(143, 10, [15, 35, 20]))
+        case.send(0, self.three_pads)
         result = self.run_case(case)
         # Q 50+150+70, T1 550+1660+775, T2 6070+18440+8615, P1 200+750+420, P2 800+3750+2520
         self.assert_event(result.sums(), 0, 0, [
@@ -391,7 +493,52 @@ class ClusterTests(ModelTest):
         # mp 64*290/270 = 68, vp 4096*430/270 - 68^2 = 6523-4624 = 1899, width 43
         # centroids 640+67 = 707, 256+68 = 324, row 1
         self.assert_event(result.records(), 0, 0, [(0x02C30510, 0x0582B040, 0x010E1400)])
-        self.assertEqual(result.histogram()[142][4], 1)
+        # 270 >> 5 = bin 8 of channel 142
+        self.assertEqual(result.histogram()[142][8], 1)
+
+    def test_fragment_in_one_word_frames(self):
+        case = self.new_case()
+        self.plane(case, 1, (4, 5, 6), 137)
+        case.send(0, self.three_pads, length=1)
+        result = self.run_case(case)
+        # Event header, pads and sequences all span frames: 19 data words, 19 frames
+        self.assertEqual(result.counters()[("frames", 0)], 19)
+        self.assert_event(result.sums(), 0, 0, [
+            cluster(1, 4, 10, 270, 2985, 33125, 1370, 7070, 80, 142)])
+
+    def test_plane_corner(self):
+        case = self.new_case()
+        self.plane(case, 63, (254, 255), 0)
+        case.send(0, pad(254, 1022, [40, 40]) + pad(255, 1022, [40, 40]))
+        result = self.run_case(case)
+        # Equal maxima on both pads give one peak, and the peak channel stays on pad 254.
+        # T1 80*(1022+1023), T2 80*(1022^2+1023^2), P1 80*(254+255), P2 80*(254^2+255^2)
+        self.assert_event(result.sums(), 0, 0, [
+            cluster(63, 254, 1022, 160, 163600, 167281040, 40720, 10363280, 40, 254)])
+        # mt = mp = 32, vt = vp = 4096*80/160 - 32^2 = 1024, widths 32;
+        # centroids 64*1022+32 = 0xffa0 and 64*254+32 = 0x3fa0 at bit 2, row 63
+        self.assert_event(result.records(), 0, 0, [(0xFFA0FE80, 0x04020FC0, 0x00A00A00)])
+
+    def test_links_use_own_tables(self):
+        case = self.new_case(links=2)
+        case.channel(5, 0, 5)
+        case.channel(5, 4, 9, pedestal=10, link=1)
+        for link_number in (0, 1):
+            case.send(0, pad(5, 10, [50]), link=link_number)
+        result = self.run_case(case)
+        # Link 1: 50-10 = 40 on row 4 pad 9, centroids 640 and 576
+        self.assert_event(result.records(0), 0, 0, [(0x02800500, 0x00000000, 0x00320C80)])
+        self.assert_event(result.records(1), 0, 0, [(0x02800900, 0x00000100, 0x00280A00)])
+
+    def test_histogram_saturates(self):
+        case = self.new_case()
+        case.channel(9, 0, 9)
+        for event in range(33):
+            case.send(event, candidate_comb(9, 256))
+        result = self.run_case(case)
+        # 33*256 = 8448 clusters of charge 30 (bin 0) on channel 9, counted up to 8191
+        self.assertEqual(result.counters()[("clusters_out", 0)], 8448)
+        self.assertEqual(result.histogram()[9], [8191] + [0] * 15)
 
     def test_saturated_sample_and_charge(self):
         case = self.new_case()
@@ -484,6 +631,59 @@ class MergeTests(ModelTest):
         # mt 64*2750/1010 = 174, vt 4096*9710/1010 - 174^2 = 9102, width 95
         # mp 64*690/1010 = 43, vp 4096*690/1010 - 43^2 = 949, width 30
         self.assert_event(result.records(), 0, 0, [(0x02AE0AAC, 0x0BE1E060, 0x03F23200)])
+
+    def test_peakless_merged_into_last_overlapping_candidate(self):
+        case = self.new_case()
+        self.plane(case, 0, (0, 1, 2), 0)
+        case.send(0, pad_header(0) + sequence(8, [30, 60, 30]) + sequence(14, [15, 20, 15])
+                  + pad_header(1) + sequence(8, [20, 40, 20]) + sequence(14, [5, 10, 5])
+                  + pad_header(2) + sequence(9, [20, 30, 25, 20, 15, 10]) + sequence(16, [30, 50, 30]))
+        result = self.run_case(case)
+        # The low cluster (50 then 20, never above the threshold) overlaps both pad 2
+        # candidates. The first continues the 60 cluster, the second splits by 16*20 < 8*50,
+        # and the low cluster is merged into the second: 110+50+20 = 180.
+        # First: 120+80+120, P1 80*1+120*2, P2 80*1+120*4
+        # Second: P1 20*1+110*2, P2 20*1+110*4
+        self.assert_event(result.sums(), 0, 0, [
+            cluster(0, 0, 8, 320, 3130, 31320, 320, 560, 60, 0),
+            cluster(0, 0, 14, 180, 2920, 47640, 240, 460, 50, 2, merged=1)])
+        self.assert_event(result.records(), 0, 0, [(0x02720100, 0x0BC37000, 0x01400F00),
+                                                   (0x040E0154, 0x09C38020, 0x00B40C80)])
+
+    def test_adjacency_by_row_and_pad(self):
+        case = self.new_case()
+        case.channel(300, 0, 5)
+        case.channel(12, 0, 6)
+        case.channel(7, 0, 8)
+        case.channel(400, 1, 9)
+        case.send(0, pad(300, 10, [20, 50, 20]) + pad(12, 10, [10, 30, 10])
+                  + pad(7, 10, [20, 40, 20]) + pad(400, 10, [20, 45, 20]))
+        result = self.run_case(case)
+        # Pads 5 and 6 join whatever their channels. Pad 8 follows a gap and row 1 pad 9
+        # is in another row, so each is a cluster of its own.
+        self.assert_event(result.sums(), 0, 0, [
+            cluster(0, 5, 10, 140, 1540, 17000, 750, 4050, 50, 300),
+            cluster(0, 8, 10, 80, 880, 9720, 640, 5120, 40, 7),
+            cluster(1, 9, 10, 85, 935, 10325, 765, 6885, 45, 400)])
+
+    def test_event_end_finishes_clusters(self):
+        case = self.new_case()
+        self.plane(case, 0, (5, 6), 0)
+        case.send(0, pad(5, 10, [20, 50, 20]))
+        case.send(1, pad(6, 10, [20, 40, 20]))
+        result = self.run_case(case)
+        sums = result.sums()
+        self.assert_event(sums, 0, 0, [cluster(0, 5, 10, 90, 990, 10930, 450, 2250, 50, 5)])
+        self.assert_event(sums, 1, 1, [cluster(0, 6, 10, 80, 880, 9720, 480, 2880, 40, 6)])
+
+    def test_peak_threshold_register(self):
+        case = self.new_case()
+        case.config["peak_threshold"] = 100
+        self.plane(case, 0, (5, 9), 0)
+        case.send(0, pad(5, 10, [50, 100, 50]) + pad(9, 10, [50, 101, 50]))
+        result = self.run_case(case)
+        self.assert_event(result.sums(), 0, 0, [
+            cluster(0, 9, 10, 201, 2211, 24421, 1809, 16281, 101, 9)], end=(0, 0, 200))
 
     def test_peakless_without_overlap_dropped_as_noise(self):
         case = self.new_case()
@@ -611,7 +811,7 @@ class FragmentTests(ModelTest):
     def test_candidate_overflow(self):
         case = self.new_case()
         case.channel(9, 0, 9)
-        case.send(0, pad_header(9) + sum((sequence(2 * index, [30]) for index in range(257)), []))
+        case.send(0, candidate_comb(9, 257))
         result = self.run_case(case)
         # Candidates at t0, t2 .. t510 are kept, the one at t512 is dropped with its 30
         sums = result.sums()[0]
@@ -626,12 +826,14 @@ class FragmentTests(ModelTest):
 # GENERATED CASES
 class GeneratedCaseTests(ModelTest):
     NAMES = ("basic_clusters", "dense_clusters", "plane_edges", "peak_pad_dip", "zigzag_samples",
-             "lost_last_sample", "candidate_overflow", "format_errors", "link_errors")
+             "lost_last_sample", "candidate_overflow", "format_errors", "link_errors",
+             "long_short_pads", "pads_1000_1000_1_1", "physics_full")
+    LIMITED = ("record_limit",)
 
     @classmethod
     def setUpClass(cls):
         cls.folders = {}
-        for name in cls.NAMES:
+        for name in cls.NAMES + cls.LIMITED:
             folder = os.path.join(WORK, "generated", name)
             shutil.rmtree(folder, ignore_errors=True)
             run = subprocess.run([TPCGEN, os.path.join(CASES, name + ".case"), folder],
@@ -671,6 +873,35 @@ class GeneratedCaseTests(ModelTest):
                 with self.subTest(case=name, link=link_number):
                     self.check_conservation(items, result.sums(link_number),
                                             result.records(link_number))
+
+    def config(self, name):
+        with open(os.path.join(self.folders[name][0], "config.txt")) as stream:
+            return {key: int(value) for key, value in (line.split() for line in stream if line.strip())}
+
+    def test_records_follow_from_sums(self):
+        for name in self.NAMES + self.LIMITED:
+            config = self.config(name)
+            result = self.folders[name][1]
+            for link_number in range(config["links"]):
+                with self.subTest(case=name, link=link_number):
+                    sums, records = result.sums(link_number), result.records(link_number)
+                    self.assertEqual(len(sums), len(records))
+                    for summed, recorded in zip(sums, records):
+                        kept = summed.entries[:config["record_limit"]]
+                        over = len(summed.entries) > config["record_limit"]
+                        self.assertEqual(recorded.entries, [record_words(entry) for entry in kept])
+                        self.assertEqual(recorded.end, (summed.end[0] | (link.FLAG_RECORD_LIMIT * over),)
+                                         + summed.end[1:])
+
+    def test_histogram_follows_from_sums(self):
+        for name in self.NAMES + self.LIMITED:
+            config = self.config(name)
+            result = self.folders[name][1]
+            for link_number in range(config["links"]):
+                with self.subTest(case=name, link=link_number):
+                    histogram = [[0] * 16 for _ in range(512)]
+                    histogram_from_sums(result.sums(link_number), config["hist_shift"], histogram)
+                    self.assertEqual(result.histogram(link_number), histogram)
 
     def check_conservation(self, items, sums, records):
         fragments = []
