@@ -35,8 +35,8 @@ module cluster_finder
   token_t     split_token;
   candidate_t split_candidate;
   probe_t     split_probe;
-  logic       token_in_ready;
-  logic       probe_in_ready;
+  logic [$clog2(QUEUE_DEPTH):0] token_fill;
+  logic [$clog2(QUEUE_DEPTH):0] probe_fill;
 
   finder_split time_split (
     .clk(clk),
@@ -51,7 +51,14 @@ module cluster_finder
     .token(split_token)
   );
 
-  assign split_ready = token_in_ready && probe_in_ready;
+  // The split stage runs on a registered space check, so the queue fill does
+  // not reach its stall fan-out in the same cycle. One place is kept for the
+  // token that may be written while the check is in flight.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) split_ready <= 1'b0;
+    else split_ready <= token_fill <= ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH - 2)
+                     && probe_fill <= ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH - 2);
+  end
   assign split_candidate = split_token.data;
 
   always_comb begin
@@ -77,22 +84,24 @@ module cluster_finder
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(split_valid && split_ready),
-    .in_ready(token_in_ready),
+    .in_ready(),
     .in_data(split_token),
     .head_valid(token_valid),
     .head_data(token),
-    .pop(token_pop)
+    .pop(token_pop),
+    .fill(token_fill)
   );
 
   finder_queue #(.WIDTH(PROBE_WIDTH), .DEPTH(QUEUE_DEPTH)) probe_queue (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(split_valid && split_ready),
-    .in_ready(probe_in_ready),
+    .in_ready(),
     .in_data(split_probe),
     .head_valid(probe_valid),
     .head_data(probe),
-    .pop(probe_pop)
+    .pop(probe_pop),
+    .fill(probe_fill)
   );
 
   // PEAK TEST
@@ -123,7 +132,8 @@ module cluster_finder
     .in_data(peak_in),
     .head_valid(peak_valid),
     .head_data(peak),
-    .pop(peak_pop)
+    .pop(peak_pop),
+    .fill()
   );
 
   // MERGE WALK

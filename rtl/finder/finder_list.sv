@@ -1,4 +1,4 @@
-// Block-RAM FIFO with a two-entry registered head for one pop per cycle.
+// Block-RAM FIFO with a three-entry registered head for one pop per cycle.
 module finder_list #(
   parameter int WIDTH = 36,
   parameter int DEPTH = 512,
@@ -16,11 +16,13 @@ module finder_list #(
   logic [ADDR_WIDTH:0] write_ptr;
   logic [ADDR_WIDTH:0] read_ptr;
   logic                read_issue;
+  logic                bypass;
   logic                read_pending;
   logic [WIDTH-1:0]    read_data;
   logic [1:0]          count;
   logic [1:0]          kept;
-  logic [WIDTH-1:0]    spare;
+  logic [WIDTH-1:0]    spare [2];
+  logic [WIDTH-1:0]    incoming;
 
   ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH)) memory (
     .wclk(clk),
@@ -33,10 +35,14 @@ module finder_list #(
     .rdata(read_data)
   );
 
-  // Read ahead only while the head registers can take the word.
+  // Reads are issued on the registered count alone, so a pop does not reach
+  // the read pointer in the same cycle. A word pushed into an empty list goes
+  // straight to the head registers.
   assign kept = count - 2'(pop);
-  assign read_issue = read_ptr != write_ptr && kept + 2'(read_pending) <= 2'd1;
+  assign read_issue = read_ptr != write_ptr && 3'(count) + 3'(read_pending) <= 3'd2;
+  assign bypass = push && read_ptr == write_ptr && !read_pending && count != 2'd3;
   assign head_valid = count != 2'd0;
+  assign incoming = read_pending ? read_data : push_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -46,16 +52,18 @@ module finder_list #(
       count <= '0;
     end else begin
       if (push) write_ptr <= write_ptr + 1'b1;
-      if (read_issue) read_ptr <= read_ptr + 1'b1;
+      if (read_issue || bypass) read_ptr <= read_ptr + 1'b1;
       read_pending <= read_issue;
-      count <= kept + 2'(read_pending);
+      count <= kept + 2'(read_pending) + 2'(bypass);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (kept == 2'd0) head_data <= read_data;
-    else if (pop) head_data <= spare;
-    if (kept == 2'd1) spare <= read_data;
+    if (kept == 2'd0) head_data <= incoming;
+    else if (pop) head_data <= spare[0];
+    if (kept == 2'd1) spare[0] <= incoming;
+    else if (pop) spare[0] <= spare[1];
+    if (kept == 2'd2) spare[1] <= incoming;
   end
 
 endmodule

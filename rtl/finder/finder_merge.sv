@@ -58,6 +58,11 @@ module finder_merge
   logic       s_time_cap;
   logic       s_pad_cap;
   logic [9:0] flush_remaining;         // unvisited clusters finished beside the walk
+  logic [9:0] flush_tail;              // of those, the ones behind the last held marker
+  logic       marker_valid [2];        // event markers held until the flush reaches them
+  logic [1:0] marker_kind [2];
+  logic [47:0] marker_data [2];
+  logic [9:0] marker_ahead [2];        // clusters to flush before each marker
   logic [4:0] output_total;
   logic       marker_room;
 
@@ -75,8 +80,10 @@ module finder_merge
   logic case_no_overlap;               // candidate has seen all its overlaps
   logic case_overlap;
   logic pad_step;
-  logic event_convert;
   logic event_step;
+  logic marker_emit;
+  logic [9:0] flush_added;
+  logic [9:0] tail_after;
   logic marker_step;
 
   assign candidate = token.data;
@@ -91,8 +98,10 @@ module finder_merge
   // Clusters that no candidate can reach any more are finished one per cycle
   // beside the walk, so a pad gap or a pad's tail costs no walk steps. They
   // sit at the head of the list, ahead of the clusters the walk compares.
-  assign flushing = flush_remaining != 10'd0;
-  assign flush_step = flushing && list_valid;
+  assign marker_emit = marker_valid[0] && marker_ahead[0] == 10'd0 && marker_room;
+  assign flushing = flush_remaining != 10'd0 || marker_valid[0];
+  assign flush_step = flush_remaining != 10'd0 && list_valid
+                   && !(marker_valid[0] && marker_ahead[0] == 10'd0);
   assign stored_usable = !flushing && have_stored && list_valid;
 
   assign case_finish_early = token_valid && stored_usable
@@ -101,10 +110,14 @@ module finder_merge
                         && (!have_stored || (stored_usable && !ends_before && !overlap));
   assign case_overlap = is_candidate && peak_valid && stored_usable && !ends_before && overlap;
   assign pad_step = token_valid && token.kind == TOKEN_PAD && !s_overlapped;
-  assign event_convert = token_valid && (token.kind == TOKEN_EVENT_START || token.kind == TOKEN_EVENT_END)
-                      && (have_stored || current_count != 9'd0) && !s_overlapped;
+
+  // An event marker turns everything left into flush and waits behind it, so
+  // the next fragment's candidates can go ahead.
   assign event_step = token_valid && (token.kind == TOKEN_EVENT_START || token.kind == TOKEN_EVENT_END)
-                   && !have_stored && current_count == 9'd0 && !flushing && marker_room;
+                   && !s_overlapped && !marker_valid[1];
+  assign flush_added = (pad_step || event_step ? 10'(remaining) : 10'd0)
+                     + ((pad_step && !adjacent) || event_step ? 10'(current_count) : 10'd0);
+  assign tail_after = flush_tail + flush_added - 10'(flush_step && !marker_valid[0]);
   assign marker_step = pad_step || event_step;
 
   // PLACEMENT
@@ -142,12 +155,16 @@ module finder_merge
   logic       a_current_to_pending;
   logic       a_marker;
   logic [1:0] a_marker_kind;
+  logic [47:0] a_marker_data;
   stored_t    a_stored;
   candidate_t a_candidate;
   logic       a_peak;
   logic [5:0] a_row;
   logic [7:0] a_pad;
   logic [8:0] a_channel;
+  logic       a_fits_pads;             // merging the head cluster keeps 8 pads
+  logic [10:0] a_tmin_bound;           // merge keeps 64 bins if tmax stays below
+  logic [11:0] a_tmax_bound;           // and tmin stays at or above
 
   logic candidate_done;
   logic finish_step;
@@ -156,6 +173,7 @@ module finder_merge
   assign finish_step = case_finish_early || (case_overlap && finish_now);
   assign list_pop = finish_step || flush_step;
   assign token_pop = candidate_done || marker_step;
+
   assign peak_pop = candidate_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -170,7 +188,7 @@ module finder_merge
       a_merge_pending <= 1'b0;
       a_merge_current <= 1'b0;
     end else begin
-      a_valid <= finish_step || flush_step || candidate_done || marker_step;
+      a_valid <= finish_step || flush_step || candidate_done || marker_step || marker_emit;
       a_place <= (case_overlap && !placed && (!s_continued || !finish_now))
               || (case_no_overlap && !placed);
       a_finish <= finish_step || flush_step;
@@ -179,7 +197,7 @@ module finder_merge
       a_release_now <= case_overlap && s_overlapped;
       a_release_next <= (case_finish_early && s_overlapped) || case_no_overlap;
       a_current_to_pending <= candidate_done;
-      a_marker <= event_step;
+      a_marker <= marker_emit;
     end
   end
 
@@ -188,7 +206,8 @@ module finder_merge
     a_continued <= s_continued || (case_overlap && continue_target);
     a_peaked <= stored.peaked
              || (stored.peak_test && !(case_overlap ? cancel : s_cancelled));
-    a_marker_kind <= token.kind;
+    a_marker_kind <= marker_kind[0];
+    a_marker_data <= marker_data[0];
     a_stored <= stored;
     a_stored.time_cap <= stored.time_cap || s_time_cap
                       || (case_overlap && target && time_break);
@@ -199,6 +218,9 @@ module finder_merge
     a_row <= row;
     a_pad <= pad;
     a_channel <= channel;
+    a_fits_pads <= pad - stored.first_pad < 8'(CLUSTER_MAX_PADS);
+    a_tmin_bound <= 11'(stored.tmin) + 11'(CLUSTER_MAX_TIME);
+    a_tmax_bound <= 12'(stored.tmax) - 12'(CLUSTER_MAX_TIME - 1);
   end
 
   // WALK UPDATE
@@ -207,6 +229,9 @@ module finder_merge
       remaining <= '0;
       current_count <= '0;
       flush_remaining <= '0;
+      flush_tail <= '0;
+      marker_valid[0] <= 1'b0;
+      marker_valid[1] <= 1'b0;
       pad_valid <= 1'b0;
       placed <= 1'b0;
       s_overlapped <= 1'b0;
@@ -239,9 +264,7 @@ module finder_merge
       // The unvisited tail of the previous pad, and this pad's clusters at a
       // pad gap or an event boundary, join the flush.
       if (finish_step) remaining <= remaining - 9'd1;
-      flush_remaining <= flush_remaining - 10'(flush_step)
-                       + (pad_step || event_convert ? 10'(remaining) : 10'd0)
-                       + ((pad_step && !adjacent) || event_convert ? 10'(current_count) : 10'd0);
+      flush_remaining <= flush_remaining - 10'(flush_step) + flush_added;
       if (pad_step) begin
         remaining <= adjacent ? current_count : 9'd0;
         current_count <= '0;
@@ -250,12 +273,149 @@ module finder_merge
         pad <= pad_info.pad;
         channel <= pad_info.channel;
       end
-      if (event_convert) begin
+      if (event_step) begin
         remaining <= '0;
         current_count <= '0;
         pad_valid <= 1'b0;
       end
+
+      // HELD MARKERS
+      flush_tail <= event_step ? 10'd0 : tail_after;
+      if (flush_step && marker_valid[0]) marker_ahead[0] <= marker_ahead[0] - 10'd1;
+      if (marker_emit) begin
+        marker_valid[0] <= marker_valid[1];
+        marker_kind[0] <= marker_kind[1];
+        marker_data[0] <= marker_data[1];
+        marker_ahead[0] <= marker_ahead[1];
+        marker_valid[1] <= 1'b0;
+      end
+      if (event_step) begin
+        if (!marker_valid[0] || (marker_emit && !marker_valid[1])) begin
+          marker_valid[0] <= 1'b1;
+          marker_kind[0] <= token.kind;
+          marker_data[0] <= token.data[47:0];
+          marker_ahead[0] <= tail_after;
+        end else begin
+          marker_valid[1] <= 1'b1;
+          marker_kind[1] <= token.kind;
+          marker_data[1] <= token.data[47:0];
+          marker_ahead[1] <= tail_after;
+        end
+      end
     end
+  end
+
+  // MERGE DECISION
+  // The time box of the open entries is tracked a cycle ahead of their sums,
+  // so the cap test of a peakless merge does not steer the wide registers.
+  logic [9:0]  current_tmin, current_tmax;
+  logic [9:0]  pending_tmin, pending_tmax;
+  logic [9:0]  base_tmin, base_tmax;
+  logic [9:0]  placed_tmin, placed_tmax;
+  logic [9:0]  merged_tmin, merged_tmax;
+  logic [9:0]  current_tmin_after, current_tmax_after;
+  logic        decide_fits;
+  logic        decide_peakless;
+
+  always_comb begin
+    placed_tmin = a_candidate.lo;
+    placed_tmax = a_candidate.hi;
+    if (a_continue) begin
+      if (a_stored.tmin < placed_tmin) placed_tmin = a_stored.tmin;
+      if (a_stored.tmax > placed_tmax) placed_tmax = a_stored.tmax;
+    end
+    base_tmin = a_merge_pending ? pending_tmin : a_place ? a_candidate.lo : current_tmin;
+    base_tmax = a_merge_pending ? pending_tmax : a_place ? a_candidate.hi : current_tmax;
+    merged_tmin = a_stored.tmin < base_tmin ? a_stored.tmin : base_tmin;
+    merged_tmax = a_stored.tmax > base_tmax ? a_stored.tmax : base_tmax;
+
+    // Both boxes are within the caps, so only the cross terms can break them.
+    decide_fits = a_fits_pads && 11'(base_tmax) < a_tmin_bound
+               && $signed({2'b0, base_tmin}) >= $signed(a_tmax_bound);
+    decide_peakless = a_valid && a_finish && !a_continued && !a_peaked;
+
+    current_tmin_after = a_place ? placed_tmin : current_tmin;
+    current_tmax_after = a_place ? placed_tmax : current_tmax;
+    if (decide_peakless && a_merge_current && decide_fits) begin
+      current_tmin_after = merged_tmin;
+      current_tmax_after = merged_tmax;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_valid && (a_place || a_merge_current)) begin
+      current_tmin <= current_tmin_after;
+      current_tmax <= current_tmax_after;
+    end
+    if (a_valid && a_current_to_pending) begin
+      pending_tmin <= current_tmin_after;
+      pending_tmax <= current_tmax_after;
+    end else if (decide_peakless && a_merge_pending && decide_fits) begin
+      pending_tmin <= merged_tmin;
+      pending_tmax <= merged_tmax;
+    end
+  end
+
+  // APPLY REGISTER
+  logic       b_valid;
+  logic       b_place;
+  logic       b_continue;
+  logic       b_finish;
+  logic       b_continued;
+  logic       b_peaked;
+  logic       b_merge_current;
+  logic       b_merge_pending;
+  logic       b_merge_fits;
+  logic       b_release_now;
+  logic       b_release_next;
+  logic       b_current_to_pending;
+  logic       b_marker;
+  logic [1:0] b_marker_kind;
+  logic [47:0] b_marker_data;
+  stored_t    b_stored;
+  candidate_t b_candidate;
+  logic       b_peak;
+  logic [5:0] b_row;
+  logic [7:0] b_pad;
+  logic [8:0] b_channel;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_valid <= 1'b0;
+      b_place <= 1'b0;
+      b_finish <= 1'b0;
+      b_marker <= 1'b0;
+      b_merge_current <= 1'b0;
+      b_merge_pending <= 1'b0;
+      b_release_now <= 1'b0;
+      b_release_next <= 1'b0;
+      b_current_to_pending <= 1'b0;
+    end else begin
+      b_valid <= a_valid;
+      b_place <= a_place;
+      b_finish <= a_finish;
+      b_marker <= a_marker;
+      b_merge_current <= a_merge_current;
+      b_merge_pending <= a_merge_pending;
+      b_release_now <= a_release_now;
+      b_release_next <= a_release_next;
+      b_current_to_pending <= a_current_to_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_continue <= a_continue;
+    b_continued <= a_continued;
+    b_peaked <= a_peaked;
+    b_merge_fits <= decide_fits;
+    b_marker_kind <= a_marker_kind;
+    b_marker_data <= a_marker_data;
+    b_stored <= a_stored;
+    b_candidate <= a_candidate;
+    b_peak <= a_peak;
+    b_row <= a_row;
+    b_pad <= a_pad;
+    b_channel <= a_channel;
   end
 
   // ENTRY ARITHMETIC
@@ -268,7 +428,6 @@ module finder_merge
   stored_t merged_entry;
   stored_t current_base;
   stored_t current_after;
-  logic    merge_fits;
   logic    outputs_cluster;
   logic    peakless;
   logic    is_noise;
@@ -285,79 +444,78 @@ module finder_merge
 
   always_comb begin
     fresh = '0;
-    fresh.q = 19'(a_candidate.q);
-    fresh.t1 = 29'(a_candidate.t1);
-    fresh.t2 = 39'(a_candidate.t2);
-    fresh.p1 = 27'(a_candidate.p1);
-    fresh.p2 = 35'(a_candidate.p2);
-    fresh.row = a_row;
-    fresh.first_pad = a_pad;
-    fresh.tmin = a_candidate.lo;
-    fresh.tmax = a_candidate.hi;
-    fresh.qpeak = a_candidate.qmax;
-    fresh.peak_channel = a_channel;
-    fresh.saturated = saturated_add(6'd0, a_candidate.saturated);
-    fresh.time_cap = a_candidate.time_cap;
-    fresh.lo = a_candidate.lo;
-    fresh.hi = a_candidate.hi;
-    fresh.q_last = a_candidate.q;
-    fresh.qmax_last = a_candidate.qmax;
-    fresh.fq_max_pad = a_candidate.fq;
-    fresh.peak_test = a_peak;
+    fresh.q = 19'(b_candidate.q);
+    fresh.t1 = 29'(b_candidate.t1);
+    fresh.t2 = 39'(b_candidate.t2);
+    fresh.p1 = 27'(b_candidate.p1);
+    fresh.p2 = 35'(b_candidate.p2);
+    fresh.row = b_row;
+    fresh.first_pad = b_pad;
+    fresh.tmin = b_candidate.lo;
+    fresh.tmax = b_candidate.hi;
+    fresh.qpeak = b_candidate.qmax;
+    fresh.peak_channel = b_channel;
+    fresh.saturated = saturated_add(6'd0, b_candidate.saturated);
+    fresh.time_cap = b_candidate.time_cap;
+    fresh.lo = b_candidate.lo;
+    fresh.hi = b_candidate.hi;
+    fresh.q_last = b_candidate.q;
+    fresh.qmax_last = b_candidate.qmax;
+    fresh.fq_max_pad = b_candidate.fq;
+    fresh.peak_test = b_peak;
   end
 
   // One set of adders serves continuation and both merges.
   always_comb begin
-    base = a_merge_pending ? pending : a_place ? fresh : current;
-    first_pad_min = a_stored.first_pad < base.first_pad ? a_stored.first_pad : base.first_pad;
-    tmin_min = a_stored.tmin < base.tmin ? a_stored.tmin : base.tmin;
-    tmax_max = a_stored.tmax > base.tmax ? a_stored.tmax : base.tmax;
+    base = b_merge_pending ? pending : b_place ? fresh : current;
+    first_pad_min = b_stored.first_pad < base.first_pad ? b_stored.first_pad : base.first_pad;
+    tmin_min = b_stored.tmin < base.tmin ? b_stored.tmin : base.tmin;
+    tmax_max = b_stored.tmax > base.tmax ? b_stored.tmax : base.tmax;
 
     merged_entry = base;
-    merged_entry.q = base.q + a_stored.q;
-    merged_entry.t1 = base.t1 + a_stored.t1;
-    merged_entry.t2 = base.t2 + a_stored.t2;
-    merged_entry.p1 = base.p1 + a_stored.p1;
-    merged_entry.p2 = base.p2 + a_stored.p2;
+    merged_entry.q = base.q + b_stored.q;
+    merged_entry.t1 = base.t1 + b_stored.t1;
+    merged_entry.t2 = base.t2 + b_stored.t2;
+    merged_entry.p1 = base.p1 + b_stored.p1;
+    merged_entry.p2 = base.p2 + b_stored.p2;
     merged_entry.first_pad = first_pad_min;
     merged_entry.tmin = tmin_min;
     merged_entry.tmax = tmax_max;
-    if (a_stored.qpeak > base.qpeak) begin
-      merged_entry.qpeak = a_stored.qpeak;
-      merged_entry.peak_channel = a_stored.peak_channel;
+    if (b_stored.qpeak > base.qpeak) begin
+      merged_entry.qpeak = b_stored.qpeak;
+      merged_entry.peak_channel = b_stored.peak_channel;
     end
-    merged_entry.saturated = saturated_add(base.saturated, 7'(a_stored.saturated));
+    merged_entry.saturated = saturated_add(base.saturated, 7'(b_stored.saturated));
     merged_entry.merged = 1'b1;
-    merged_entry.time_cap = base.time_cap || a_stored.time_cap;
-    merged_entry.pad_cap = base.pad_cap || a_stored.pad_cap;
-    merge_fits = a_pad - first_pad_min < 8'(CLUSTER_MAX_PADS)
-              && tmax_max - tmin_min < 10'(CLUSTER_MAX_TIME);
+    merged_entry.time_cap = base.time_cap || b_stored.time_cap;
+    merged_entry.pad_cap = base.pad_cap || b_stored.pad_cap;
+    // Both boxes are within the caps, so only the cross terms can break them.
 
     continued_entry = merged_entry;
-    continued_entry.first_pad = a_stored.first_pad;
-    continued_entry.qpeak = a_stored.qpeak;
-    continued_entry.peak_channel = a_stored.peak_channel;
-    if (a_candidate.qmax > a_stored.qpeak) begin
-      continued_entry.qpeak = a_candidate.qmax;
-      continued_entry.peak_channel = a_channel;
+    continued_entry.first_pad = b_stored.first_pad;
+    continued_entry.qpeak = b_stored.qpeak;
+    continued_entry.peak_channel = b_stored.peak_channel;
+    if (b_candidate.qmax > b_stored.qpeak) begin
+      continued_entry.qpeak = b_candidate.qmax;
+      continued_entry.peak_channel = b_channel;
     end
-    continued_entry.merged = a_stored.merged;
-    continued_entry.pad_cap = a_stored.pad_cap;
-    continued_entry.fq_max_pad = a_stored.fq_max_pad > a_candidate.fq
-                               ? a_stored.fq_max_pad : a_candidate.fq;
-    continued_entry.peaked = a_stored.peaked
-                          || (a_stored.peak_test && a_candidate.qmax <= a_stored.qmax_last);
+    continued_entry.merged = b_stored.merged;
+    continued_entry.pad_cap = b_stored.pad_cap;
+    continued_entry.fq_max_pad = b_stored.fq_max_pad > b_candidate.fq
+                               ? b_stored.fq_max_pad : b_candidate.fq;
+    continued_entry.peaked = b_stored.peaked
+                          || (b_stored.peak_test && b_candidate.qmax <= b_stored.qmax_last);
 
-    current_base = a_place ? (a_continue ? continued_entry : fresh) : current;
+    current_base = b_place ? (b_continue ? continued_entry : fresh) : current;
     current_after = current_base;
-    if (peakless && a_merge_current && merge_fits) current_after = merged_entry;
+    if (peakless && b_merge_current && b_merge_fits) current_after = merged_entry;
   end
 
   // FINISHING
-  assign outputs_cluster = a_valid && a_finish && !a_continued && a_peaked;
-  assign peakless = a_valid && a_finish && !a_continued && !a_peaked;
-  assign is_noise = peakless && (!(a_merge_current || a_merge_pending) || !merge_fits);
-  assign write_now = pending_valid && (pending_release || (a_valid && a_release_now));
+  assign outputs_cluster = b_valid && b_finish && !b_continued && b_peaked;
+  assign peakless = b_valid && b_finish && !b_continued && !b_peaked;
+  assign is_noise = peakless && (!(b_merge_current || b_merge_pending) || !b_merge_fits);
+  assign write_now = pending_valid && (pending_release || (b_valid && b_release_now));
   assign list_push = write_now;
   assign list_push_data = pending;
 
@@ -365,21 +523,21 @@ module finder_merge
     if (!rst_n) begin
       pending_valid <= 1'b0;
       pending_release <= 1'b0;
-    end else if (a_valid && a_current_to_pending) begin
+    end else if (b_valid && b_current_to_pending) begin
       pending_valid <= 1'b1;
-      pending_release <= a_release_next;
+      pending_release <= b_release_next;
     end else if (write_now) begin
       pending_valid <= 1'b0;
       pending_release <= 1'b0;
-    end else if (a_valid && a_release_next && pending_valid) begin
+    end else if (b_valid && b_release_next && pending_valid) begin
       pending_release <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (a_valid && a_current_to_pending) pending <= current_after;
-    else if (peakless && a_merge_pending && merge_fits) pending <= merged_entry;
-    if (a_valid && (a_place || a_merge_current)) current <= current_after;
+    if (b_valid && b_current_to_pending) pending <= current_after;
+    else if (peakless && b_merge_pending && b_merge_fits) pending <= merged_entry;
+    if (b_valid && (b_place || b_merge_current)) current <= current_after;
   end
 
   // OUTPUT QUEUE
@@ -388,12 +546,12 @@ module finder_merge
   logic                  queue_valid;
   logic                  queue_ready;
   logic [SUMS_WIDTH+1:0] queue_head;
-  logic [4:0]            queue_fill;
   logic                  head_valid;
   cluster_sums_t         cluster;
   event_end_t            event_end;
   end_info_t             end_info;
   logic                  fits_queue;
+  logic                  in_flight;
   logic [31:0]           lost_charge;
   logic [31:0]           drop_count;
   logic                  dropped;
@@ -409,32 +567,40 @@ module finder_merge
     .out_valid(queue_valid),
     .out_ready(queue_ready),
     .out_data(queue_head),
-    .fill(queue_fill)
+    .fill()
   );
 
   // Clusters take the first 16 places, event markers may take the 17th.
-  assign output_total = queue_fill + 5'(head_valid);
+  // The walk holds an event marker back while an action in flight could
+  // still fill the last cluster place.
   assign fits_queue = output_total < 5'(OUTPUT_DEPTH);
-  assign marker_room = output_total + 5'(a_valid && (a_finish || a_marker)) <= 5'(OUTPUT_DEPTH);
+  assign in_flight = (a_valid && (a_finish || a_marker)) || (b_valid && (b_finish || b_marker));
+  assign marker_room = output_total < 5'(OUTPUT_DEPTH)
+                    || (output_total == 5'(OUTPUT_DEPTH) && !in_flight);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) output_total <= '0;
+    else output_total <= output_total + 5'(queue_write) - 5'(sums_valid && sums_ready);
+  end
   assign queue_ready = !head_valid || sums_ready;
 
   always_comb begin
-    cluster.row = a_stored.row;
-    cluster.first_pad = a_stored.first_pad;
-    cluster.tmin = a_stored.tmin;
-    cluster.q = a_stored.q;
-    cluster.t1 = a_stored.t1;
-    cluster.t2 = a_stored.t2;
-    cluster.p1 = a_stored.p1;
-    cluster.p2 = a_stored.p2;
-    cluster.qpeak = a_stored.qpeak;
-    cluster.peak_channel = a_stored.peak_channel;
-    cluster.saturated = a_stored.saturated;
-    cluster.merged = a_stored.merged;
-    cluster.time_cap = a_stored.time_cap;
-    cluster.pad_cap = a_stored.pad_cap;
+    cluster.row = b_stored.row;
+    cluster.first_pad = b_stored.first_pad;
+    cluster.tmin = b_stored.tmin;
+    cluster.q = b_stored.q;
+    cluster.t1 = b_stored.t1;
+    cluster.t2 = b_stored.t2;
+    cluster.p1 = b_stored.p1;
+    cluster.p2 = b_stored.p2;
+    cluster.qpeak = b_stored.qpeak;
+    cluster.peak_channel = b_stored.peak_channel;
+    cluster.saturated = b_stored.saturated;
+    cluster.merged = b_stored.merged;
+    cluster.time_cap = b_stored.time_cap;
+    cluster.pad_cap = b_stored.pad_cap;
 
-    end_info = a_candidate[$bits(end_info_t)-1:0];
+    end_info = b_marker_data;
     lost_total = {1'b0, lost_charge} + {1'b0, end_info.overflow_charge};
     event_end.flags = end_info.flags;
     event_end.flags[FLAG_OUTPUT_DROP] = end_info.flags[FLAG_OUTPUT_DROP] || dropped;
@@ -444,16 +610,16 @@ module finder_merge
     queue_write = 1'b0;
     queue_data = {SUMS_CLUSTER, SUMS_WIDTH'(cluster)};
     if (outputs_cluster && fits_queue) queue_write = 1'b1;
-    if (a_valid && a_marker) begin
+    if (b_valid && b_marker) begin
       queue_write = 1'b1;
-      if (a_marker_kind == TOKEN_EVENT_START)
-        queue_data = {SUMS_EVENT_START, SUMS_WIDTH'(a_candidate[23:0])};
+      if (b_marker_kind == TOKEN_EVENT_START)
+        queue_data = {SUMS_EVENT_START, SUMS_WIDTH'(b_marker_data[23:0])};
       else
         queue_data = {SUMS_EVENT_END, SUMS_WIDTH'(event_end)};
     end
   end
 
-  assign lost_sum = {1'b0, lost_charge} + 33'(a_stored.q);
+  assign lost_sum = {1'b0, lost_charge} + 33'(b_stored.q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -475,7 +641,7 @@ module finder_merge
       if (is_noise) noise_clusters <= noise_clusters + 32'd1;
       if ((outputs_cluster && !fits_queue) || is_noise)
         lost_charge <= lost_sum[32] ? '1 : lost_sum[31:0];
-      if (a_valid && a_marker) begin
+      if (b_valid && b_marker) begin
         lost_charge <= '0;
         drop_count <= '0;
         dropped <= 1'b0;
@@ -484,8 +650,8 @@ module finder_merge
   end
 
   always_ff @(posedge clk) begin
-    hist_channel <= a_stored.peak_channel;
-    hist_charge <= a_stored.q;
+    hist_channel <= b_stored.peak_channel;
+    hist_charge <= b_stored.q;
   end
 
   // REGISTERED HEAD

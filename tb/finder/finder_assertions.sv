@@ -8,8 +8,8 @@ module finder_merge_checks (
   input logic       queue_write,
   input logic       outputs_cluster,
   input logic       fits_queue,
-  input logic       a_valid,
-  input logic       a_current_to_pending,
+  input logic       b_valid,
+  input logic       b_current_to_pending,
   input logic       pending_valid,
   input logic       write_now,
   input logic       token_pop,
@@ -43,7 +43,7 @@ module finder_merge_checks (
   // PENDING ENTRY
   // A new pending entry may only replace one that is written in the same cycle.
   assert property (@(posedge clk) disable iff (!rst_n)
-    (a_valid && a_current_to_pending && pending_valid) |-> write_now);
+    (b_valid && b_current_to_pending && pending_valid) |-> write_now);
 
   // CANDIDATE AND PEAK QUEUES
   assert property (@(posedge clk) disable iff (!rst_n) token_pop |-> token_valid);
@@ -94,7 +94,6 @@ module finder_list_checks #(
   assert property (@(posedge clk) disable iff (!rst_n) held <= (ADDR_WIDTH+2)'(DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) push |-> held < (ADDR_WIDTH+2)'(DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) count <= 2'd2);
 
 endmodule
 
