@@ -9,7 +9,7 @@ cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 
 yosys -q -l "$out/yosys.log" -p "
   read_slang --empty-blackboxes -G VARIANT=$variant --top tpc_top $cells $*
-  synth_ecp5 -nowidelut -top tpc_top -json $out/tpc_top.json
+  synth_ecp5 ${SYNTH_OPTIONS:--nowidelut} -top tpc_top -json $out/tpc_top.json
   tee -q -o $out/stat.txt stat
 "
 grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL" "$out/stat.txt" | tail -n 6

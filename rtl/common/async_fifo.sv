@@ -75,7 +75,8 @@ module async_fifo #(
   // only lags, so it may report full one cycle late to free but never early.
   always_ff @(posedge wclk or negedge wside_rst_n) begin
     if (!wside_rst_n) wfull <= 1'b0;
-    else wfull <= (write_next - read_ptr_in_w) == (DEPTH_LOG2 + 1)'(DEPTH);
+    else wfull <= wfill == (DEPTH_LOG2 + 1)'(DEPTH)
+                  || (wfill == (DEPTH_LOG2 + 1)'(DEPTH - 1) && wvalid && wready);
   end
 
   always_ff @(posedge wclk) begin

@@ -83,3 +83,18 @@ Info: 5.46 ns logic, 2.48 ns routing
 - The clock-crossing delays reported here (about 1.1 to 1.4 ns between
   link_clk and core_clk) are the synchronizer inputs of the FIFO and are not
   bounded by a constraint in this run.
+
+## Full flag from the current fill
+
+The receiver's remaining limit was the FIFO's full flag, built from the
+incremented write pointer, so write enable, increment, subtraction and compare
+formed one path. rtl/common/async_fifo.sv now registers the flag from the
+current fill (full at 1,024 entries, or at 1,023 with a write in this cycle),
+which never reports full later than before. Same command as above:
+
+| Unit | Clock | Target | Seed 1 | Seed 2 |
+|---|---|---|---|---|
+| link_receiver | link_clk | 160 MHz | 175.07 MHz | 187.44 MHz |
+| link_receiver | core_clk | 160 MHz | 221.09 MHz | 193.50 MHz |
+
+tb/link/run.sh receiver passes with the change.
