@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import math
 import os
+import random
 import shutil
 import subprocess
 import sys
@@ -11,6 +12,7 @@ from collections import namedtuple
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import link_words as link  # noqa: E402
+import reference_finder  # noqa: E402
 from link_words import frame, pad, pad_header, sequence  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -157,6 +159,23 @@ def record_words(sums):
         | (min(math.isqrt(variance_pad), 511) << 12) | (sums.row << 6) | (flags << 2)
     word2 = (min(q, 0xFFFF) << 16) | (sums.qpeak << 6)
     return Words((word0, word1, word2))
+
+
+def reference_sums(items, config):
+    finder = reference_finder.Finder(config["peak_threshold"], config["split_fraction"])
+    for item in items:
+        finder.feed(item)
+    return [Fragment(event, [Cluster(*sums) for sums in clusters], end)
+            for event, clusters, end in finder.fragments]
+
+
+def reference_records(sums, limit):
+    fragments = []
+    for fragment in sums:
+        flags = fragment.end[0] | (link.FLAG_RECORD_LIMIT if len(fragment.entries) > limit else 0)
+        fragments.append(Fragment(fragment.event, [record_words(entry) for entry in fragment.entries[:limit]],
+                                  (flags,) + fragment.end[1:]))
+    return fragments
 
 
 def histogram_from_sums(fragments, shift, histogram):
@@ -884,14 +903,17 @@ class GeneratedCaseTests(ModelTest):
             result = self.folders[name][1]
             for link_number in range(config["links"]):
                 with self.subTest(case=name, link=link_number):
-                    sums, records = result.sums(link_number), result.records(link_number)
-                    self.assertEqual(len(sums), len(records))
-                    for summed, recorded in zip(sums, records):
-                        kept = summed.entries[:config["record_limit"]]
-                        over = len(summed.entries) > config["record_limit"]
-                        self.assertEqual(recorded.entries, [record_words(entry) for entry in kept])
-                        self.assertEqual(recorded.end, (summed.end[0] | (link.FLAG_RECORD_LIMIT * over),)
-                                         + summed.end[1:])
+                    self.assertEqual(result.records(link_number),
+                                     reference_records(result.sums(link_number), config["record_limit"]))
+
+    def test_sums_match_reference_finder(self):
+        for name in self.NAMES + self.LIMITED:
+            config = self.config(name)
+            result = self.folders[name][1]
+            for link_number in range(config["links"]):
+                with self.subTest(case=name, link=link_number):
+                    self.assertEqual(result.sums(link_number),
+                                     reference_sums(result.items(link_number), config))
 
     def test_histogram_follows_from_sums(self):
         for name in self.NAMES + self.LIMITED:
@@ -928,6 +950,62 @@ class GeneratedCaseTests(ModelTest):
                 self.assertEqual(sum(charges) + lost, charge, "records of event %d" % event)
             else:
                 self.assertLessEqual(sum(charges) + lost, charge, "records of event %d" % event)
+
+
+# RANDOM STREAMS
+class RandomStreamTests(ModelTest):
+    SEEDS = range(1, 201)
+    VALUES = (1, 2, 5, 10, 19, 20, 21, 30, 40, 50, 60, 99, 100, 101, 200, 400, 1000, 1023)
+
+    def random_case(self, seed):
+        rng = random.Random(seed)
+        case = self.new_case()
+        case.config.update(peak_threshold=rng.choice((0, 5, 20, 50)),
+                           split_fraction=rng.choice((0, 4, 8, 12, 16)),
+                           record_limit=rng.choice((2, 5, 1024)), hist_shift=rng.choice((0, 3, 6)))
+        channels = rng.sample(range(512), 48)
+        for index, channel in enumerate(channels):
+            case.channel(channel, index // 16, index % 16, pedestal=rng.choice((0, 0, 10)),
+                         gain=rng.choice((0x400, 0x400, 0x300, 0x4CD, 0x800)))
+        for event in range(3):
+            body = []
+            for index, channel in enumerate(channels):
+                if rng.random() < 0.35:
+                    continue
+                body += pad_header(channel)
+                time = rng.randrange(0, 40)
+                for _ in range(rng.randint(1, 3)):
+                    length = rng.choice((1, 2, 3, 4, 6, 9, 14, 30, 70))
+                    if time + length > 1023:
+                        break
+                    level = rng.choice(self.VALUES)
+                    raws = []
+                    for _ in range(length):
+                        if rng.random() < 0.4:
+                            level = rng.choice(self.VALUES)
+                        raws.append(level)
+                    body += sequence(time, raws)
+                    time += length + rng.randint(1, 4)
+            case.send(event, body, length=rng.randint(1, 62))
+        return case
+
+    def test_random_streams_against_reference(self):
+        for seed in self.SEEDS:
+            case = self.random_case(seed)
+            folder = os.path.join(WORK, "random", "seed%03d" % seed)
+            shutil.rmtree(folder, ignore_errors=True)
+            case.write(folder)
+            result = run_model(folder)
+            entries, _ = link.receive([word for word in case.streams[0] if not isinstance(word, str)])
+            items, _ = link.decode(entries, case.tables[0])
+            with self.subTest(seed=seed):
+                self.assertEqual(result.items(), items)
+                sums = reference_sums(items, case.config)
+                self.assertEqual(result.sums(), sums)
+                self.assertEqual(result.records(), reference_records(sums, case.config["record_limit"]))
+                histogram = [[0] * 16 for _ in range(512)]
+                histogram_from_sums(sums, case.config["hist_shift"], histogram)
+                self.assertEqual(result.histogram(), histogram)
 
 
 if __name__ == "__main__":
