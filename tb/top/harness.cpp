@@ -105,7 +105,13 @@ static std::vector<std::set<int>> channels_used;
 static std::vector<std::vector<Fragment>> expected;
 static std::set<uint32_t> expected_events;
 static int links = 0;
+
+// Fragments whose records may differ from the model because of an injected fault
+static std::set<uint32_t> disturbed[8];
+static uint32_t unreliable_from[8];
+static bool unreliable[8];
 static std::map<std::string, std::map<int, uint64_t>> expected_counters;
+static std::vector<std::vector<std::array<uint32_t, 16>>> expected_histograms;
 
 static bool read_case(const std::string& directory) {
     std::ifstream config_file(directory + "/config.txt");
@@ -163,6 +169,18 @@ static bool read_case(const std::string& directory) {
             if ((word >> 9) == 0x5) channels_used[k].insert(word & 0x1FF);
         }
 
+        std::ifstream histogram(directory + "/expected/histogram" + std::to_string(k) + ".txt");
+        expected_histograms.push_back({});
+        std::array<uint32_t, 16> bins;
+        while (histogram >> bins[0]) {
+            for (int bin = 1; bin < 16; bin++) histogram >> bins[bin];
+            expected_histograms[k].push_back(bins);
+        }
+        if (expected_histograms[k].size() != 512) {
+            fail("histogram%d.txt has %zu channels, expected 512", k, expected_histograms[k].size());
+            return false;
+        }
+
         std::ifstream records(directory + "/expected/records" + std::to_string(k) + ".txt");
         if (!records) {
             fail("missing expected/records%d.txt", k);
@@ -186,6 +204,11 @@ static bool read_case(const std::string& directory) {
             } else if (line[0] == 'X' && !expected[k].empty()) {
                 ok = bool(fields >> std::hex >> expected[k].back().flags);
                 expected[k].back().closed = true;
+                // The model keeps a link after a lock loss, the board excludes it
+                if ((expected[k].back().flags & 0x2) && !unreliable[k]) {
+                    unreliable[k] = true;
+                    unreliable_from[k] = expected[k].back().event;
+                }
             } else {
                 ok = false;
             }
@@ -194,6 +217,18 @@ static bool read_case(const std::string& directory) {
                 return false;
             }
         }
+    }
+
+    // A fragment the model lost whole (its header was lost) leaves the board's
+    // view of that link open, so the link is taken as unreliable from there
+    for (int k = 0; k < links; k++) {
+        std::set<uint32_t> present;
+        for (const Fragment& fragment : expected[k]) present.insert(fragment.event);
+        for (uint32_t event : expected_events)
+            if (!present.count(event) && (!unreliable[k] || event < unreliable_from[k])) {
+                unreliable[k] = true;
+                unreliable_from[k] = event;
+            }
     }
     return true;
 }
@@ -524,9 +559,6 @@ static void service_acks() {
 enum { NOTE_FRAGMENT_START, NOTE_FRAGMENT_END, NOTE_TRIGGER, NOTE_DISTURBED, NOTE_DEAD_START,
        NOTE_DEAD_END, NOTE_COMMAND, NOTE_LOAD_ERROR, NOTE_PARITY_ERROR };
 
-static std::set<uint32_t> disturbed[8];
-static uint32_t unreliable_from[8];
-static bool unreliable[8];
 static int fragments_started[8], fragments_finished[8], triggers_seen[8];
 static int triggers_fired = 0;
 static int triggers_allowed = 0;
@@ -542,6 +574,15 @@ static uint64_t phase_start = 0;
 
 static Step wait_until(uint64_t time_ps) {
     return [time_ps] { return now_ps >= time_ps; };
+}
+
+// Waits a time from when the step is first polled
+static Step wait_until_relative(uint64_t delay_ps) {
+    auto until = std::make_shared<uint64_t>(0);
+    return [until, delay_ps] {
+        if (*until == 0) *until = now_ps + delay_ps;
+        return now_ps >= *until;
+    };
 }
 
 static Step run_request(RegisterClient& client, std::vector<Operation> operations,
@@ -669,6 +710,32 @@ static void build_sequence(const std::string& scenario) {
         }, shared + 1));
     }
 
+    // Links of the case included before the first trigger
+    steps.push_back([] {
+        static uint64_t asked = 0, first = 0;
+        static bool included = false;
+        uint32_t mask = (1u << links) - 1;
+        if (included) return true;
+        if (first == 0) first = now_ps;
+        if (now_ps - first > 1'000'000'000ull) {
+            fail("links %02x not included within 1 ms", mask);
+            return true;
+        }
+        if (!client_a.waiting && now_ps - asked > 10'000'000) {
+            asked = now_ps;
+            client_a.start({{false, reg::link_status, 0}}, [mask](const auto& answered) {
+                if ((answered[0].data & mask) == mask) {
+                    included = true;
+                    note("link status %08x, case links included", answered[0].data);
+                }
+            });
+        }
+        return false;
+    });
+
+    // The event builder takes a link in only after its own rejoin time
+    steps.push_back(wait_until_relative(uint64_t(option_number("rejoin_time", 100) + 10) * 1'000'000));
+
     // RUN
     steps.push_back(run_request(client_a, {{true, reg::run_control, 1}},
                                 expect_no_error("run control")));
@@ -709,6 +776,21 @@ static void build_sequence(const std::string& scenario) {
         note("all %zu event summaries received", expected_events.size());
         return true;
     });
+
+    // Every byte acknowledged, so the ring must be empty
+    steps.push_back([] { return now_ps >= holdoff_end_ps && pending_acks.empty(); });
+    steps.push_back(wait_until_relative(20'000'000));
+    steps.push_back(run_request(client_a,
+                                {{false, reg::session_ack_pointer, 0},
+                                 {false, reg::session_send_pointer, 0},
+                                 {false, reg::ring_write_pointer, 0}},
+                                [](const auto& answered) {
+        note("ring pointers: acknowledge %06x, send %06x, write %06x", answered[0].data,
+             answered[1].data, answered[2].data);
+        if (answered[0].data != answered[2].data || answered[1].data != answered[2].data)
+            fail("data left unacknowledged or unsent at the end: acknowledge %06x, send %06x, "
+                 "write %06x", answered[0].data, answered[1].data, answered[2].data);
+    }));
     steps.push_back(run_request(client_a,
                                 {{false, reg::triggers_accepted, 0},
                                  {false, reg::triggers_refused_busy, 0},
@@ -745,6 +827,35 @@ static void build_sequence(const std::string& scenario) {
                 fail("link %d %s reads %u, model %" PRIu64, k, names[index], answered[i].data, want);
         }
     }));
+
+    // Histograms of the channels the case uses, two channels a request
+    if (variant == 1) {
+        for (int k = 0; k < links; k++) {
+            std::vector<int> channels(channels_used[k].begin(), channels_used[k].end());
+            for (size_t first = 0; first < channels.size(); first += 2) {
+                std::vector<Operation> reads;
+                for (size_t c = first; c < std::min(channels.size(), first + 2); c++) {
+                    reads.push_back({true, reg::hist_address, uint32_t(k << 13 | channels[c] << 4)});
+                    for (int bin = 0; bin < 16; bin++) reads.push_back({false, reg::hist_data, 0});
+                }
+                steps.push_back(run_request(client_a, reads, [k, channels, first](const auto& answered) {
+                    for (size_t i = 0; i < answered.size(); i++) {
+                        int channel = channels[first + i / 17];
+                        int bin = int(i % 17) - 1;
+                        if (answered[i].error) {
+                            fail("histogram access %06x answered with an error", answered[i].address);
+                            continue;
+                        }
+                        if (bin < 0 || unreliable[k] || !disturbed[k].empty()) continue;
+                        if (answered[i].data != expected_histograms[k][channel][bin])
+                            fail("link %d channel %d bin %d: histogram %u, model %u", k, channel, bin,
+                                 answered[i].data, expected_histograms[k][channel][bin]);
+                    }
+                }));
+            }
+        }
+    }
+
     steps.push_back([] {
         finished = true;
         return true;

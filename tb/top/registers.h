@@ -23,6 +23,9 @@ constexpr uint32_t stable_time = 0x000112;
 // ETHERNET AND TRANSPORT
 constexpr uint32_t resend_timeout_us = 0x000305;
 constexpr uint32_t window_bytes = 0x000306;
+constexpr uint32_t session_ack_pointer = 0x00030A;
+constexpr uint32_t session_send_pointer = 0x00030B;
+constexpr uint32_t ring_write_pointer = 0x00030C;
 
 // CORE WINDOW
 constexpr uint32_t peak_threshold = 0x001000;
@@ -32,6 +35,9 @@ constexpr uint32_t table_select = 0x001010;       // link in 11:9, channel in 8:
 constexpr uint32_t table_low = 0x001011;          // entry bits 31:0
 constexpr uint32_t table_high = 0x001012;         // entry bits 35:32, writing stores the entry
 constexpr uint32_t link_counters = 0x001100;      // four per link: clusters out, dropped, noise, format errors
+
+constexpr uint32_t hist_address = 0x008000;       // link in 15:13, channel in 12:4, bin in 3:0
+constexpr uint32_t hist_data = 0x008001;          // steps HIST_ADDRESS on every read
 
 // EVENT BUILDER
 constexpr uint32_t record_limit = 0x001800;

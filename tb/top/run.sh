@@ -19,8 +19,8 @@ case_dir=$root/build/cases/$case_name
 "$root/build/model/tpcmodel" "$case_dir" "$case_dir/expected"
 
 # TESTBENCH BUILD
-variant=$(sed -n 's/^variant *= *\([0-9]\).*/\1/p' "$case_file")
-variant=${variant:-0}
+variant=0
+[ "$scenario" = calibration ] && variant=1
 flavour=v$variant${COVERAGE:+_coverage}
 "$root/tb/top/build.sh" "$variant" "${COVERAGE:+coverage}"
 binary=$root/build/tb/top/$flavour/tb_top
@@ -28,9 +28,9 @@ binary=$root/build/tb/top/$flavour/tb_top
 # SCENARIO
 options=()
 case $scenario in
-  clean) ;;
+  clean|calibration) ;;
   stalls) options+=(+ack_holdoff_us=400 +ack_holdoff_after_us=10) ;;
-  loss) options+=(+datagram_loss=5 +ack_loss=10 +ack_duplicate=10 +ack_reorder=10) ;;
+  loss) options+=(+datagram_loss=15 +ack_loss=15 +ack_duplicate=15 +ack_reorder=15) ;;
   crc) options+=(+crc_link=0 +crc_fragment=1) ;;
   slip) options+=(+slip_link=1 +slip_us=200) ;;
   drift) options+=(+wander_ppm=250 +wander_period_us=30) ;;
