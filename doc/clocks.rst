@@ -276,24 +276,29 @@ command and is sampled at the device with that command, 5 ns after the next
 memory edge. Setup is 15 - 8.96 - 0.5 = 5.54 ns and hold is
 18.96 - 15 - 0.5 = 3.46 ns.
 
-Read data of a READ sampled at device edge E is valid at the capture
-register from E + 30 + 4.0 + 0.5 + 5.4 + 0.5 + 1.5 + 0.3 (setup) until
-E + 40 + 2.0 + 0.5 + 2.7 + 0.5 + 0.5 - 0.3 (hold). With E at 15 ns after the
-memory edge that issued the command, the window is 57.2 ns to 60.9 ns, 3.7 ns
-wide, centred at 59.05 ns or 325.8 degrees. The nearest PLL step is
-322.5 degrees (58.96 ns), which leaves 1.76 ns before and 1.94 ns after the
+With CAS latency 3, the device drives the data of a READ sampled at edge E
+tAC after E + 20 ns and holds it tOH after E + 30 ns. At the capture register
+it is valid from E + 20 + 4.0 + 0.5 + 5.4 + 0.5 + 1.5 + 0.3 (setup) until
+E + 30 + 2.0 + 0.5 + 2.7 + 0.5 + 0.5 - 0.3 (hold). With E at 15 ns after the
+memory edge that registered the command, the window is 47.2 ns to 50.9 ns,
+3.7 ns wide, centred at 49.05 ns or 325.8 degrees. The nearest PLL step is
+322.5 degrees (48.96 ns), which leaves 1.76 ns before and 1.94 ns after the
 capture edge.
 
 Read latency. The READ is on ``sd_*`` in cycle 0. The command register puts it
 on the pins at edge 1, the device samples it at 1.5, and the data is captured
-at 5.9 (58.96 ns). The input DDR register presents it at 6.9, the
-falling-edge stage takes it at 7.5 and ``sd_dq_in`` holds it in cycle 8, so the
-top level sets the buffer's ``READ_LATENCY`` to 8.
+at 4.9 (48.96 ns). The input DDR register presents it at 5.9, the
+falling-edge stage takes it at 6.5 and ``sd_dq_in`` holds it in cycle 7, so the
+top level sets the buffer's ``READ_LATENCY`` to 7. The I/O ring testbench
+(``tb/control/io_ring_tb.sv``) checks this with the primitive and SDRAM
+models.
 
 Simulation has no board or pad delays. To land in the same window, the
 SDRAM model must return read data with a round trip (its ``T_RETURN``) of
 5.0 ns, which is the nominal clock-to-pad, both flights and the pad-to-register
-delay. Any value from 1.3 ns to 8.5 ns captures the same word.
+delay. Any value from 1.3 ns to 8.5 ns captures the same word. The I/O ring
+testbench passes at 1.5 ns, 5.0 ns and 8.3 ns, and at 0 ns it misses every
+word of the burst.
 
 RGMII
 -----

@@ -218,10 +218,10 @@ module tpc_top #(
   logic [23:0] wr_ptr;
   logic [23:0] ack_ptr;
 
-  // Read data reaches sd_dq_in eight cycles after the READ leaves sd_*: the
+  // Read data reaches sd_dq_in seven cycles after the READ leaves sd_*: the
   // command register of the I/O ring, the inverted SDRAM clock, CAS latency 3,
   // the capture register and the two-stage move back to memory_clk.
-  sdram_buffer #(.READ_LATENCY(8)) buffer (
+  sdram_buffer #(.READ_LATENCY(7)) buffer (
     .sdram_clk(memory_clk), .sdram_rst_n(memory_rst_n),
     .core_clk, .core_rst_n,
     .blk_valid, .blk_ready, .blk_data, .blk_last,
