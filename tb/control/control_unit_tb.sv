@@ -297,6 +297,31 @@ module control_unit_tb;
     endcase
   endtask
 
+  // UNKNOWN OUTPUTS
+  // Meaningful in a four-state simulator: no control output may be unknown
+  // once its domain has left reset.
+  bit powered = 1'b0;
+
+  always @(negedge control_clk) begin
+    if (powered && control_rst_n)
+      check(^{busy_out, fe_command, master_ack, master_error, eth_reg_req,
+                         status_led, phy_reset_n, flash_cs_n, flash_mosi, flash_clock,
+                         flash_clock_tristate, programn_out} !== 1'bx,
+            $sformatf("unknown control-domain output %b %b %b %b %b %b %b %b %b %b %b %b", busy_out, fe_command, master_ack, master_error, eth_reg_req, status_led, phy_reset_n, flash_cs_n, flash_mosi, flash_clock, flash_clock_tristate, programn_out));
+  end
+
+  always @(negedge core_clk) begin
+    if (powered && core_rst_n)
+      check(^{trigger_valid, link_included, core_reg_req, builder_reg_req} !== 1'bx,
+            $sformatf("unknown core-domain output %b %b %b %b", trigger_valid, link_included, core_reg_req, builder_reg_req));
+  end
+
+  always @(negedge control_clk) begin
+    if (powered)
+      check(^{control_rst_n, memory_rst_n, core_rst_n, tx_rst_n, rx_rst_n, link_rst_n} !== 1'bx,
+            $sformatf("unknown domain reset %b %b %b %b %b %b", control_rst_n, memory_rst_n, core_rst_n, tx_rst_n, rx_rst_n, link_rst_n));
+  end
+
   // TESTS
   logic [63:0] line_bits;
   bit twin;
@@ -313,7 +338,8 @@ module control_unit_tb;
     #400 pll_b_locked = 1'b1;
     wait (core_rst_n && tx_rst_n && rx_rst_n && memory_rst_n);
     wait_cycles(2);
-    falls = '{default: 0};
+    for (int i = 0; i < 6; i++) falls[i] = 0;
+    powered = 1'b1;
     check(control_up < memory_up && control_up < core_up && control_up < tx_up && control_up < rx_up,
           $sformatf("control did not leave reset first: %0.0f %0.0f %0.0f %0.0f %0.0f",
                     control_up, memory_up, core_up, tx_up, rx_up));
