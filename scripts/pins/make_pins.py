@@ -213,8 +213,8 @@ class Plan:
         candidates = [pair for pair in self.free_pairs(bank, "A")
                       if pair[0].site() not in clock_sites]
         if outputs:
-            self.check(f"bank {bank} has {len(outputs)} A/B pairs for LVDS "
-                       "outputs", len(candidates) >= len(outputs),
+            self.check(f"bank {bank} has free A/B pairs for its "
+                       f"{len(outputs)} LVDS outputs", len(candidates) >= len(outputs),
                        f"{len(candidates)} free A/B pairs")
         if len(candidates) < len(outputs):
             raise PlanError(f"bank {bank}: not enough A/B pairs for outputs")
