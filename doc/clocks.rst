@@ -216,11 +216,19 @@ units list their own.
      - ``memory_rst_n`` into the data-pin enable register
      - asynchronous assertion, release 8.96 ns before the next capture edge
 
-The last three are related clocks of PLL A. nextpnr times each clock net on its
-own and only reports the largest delay between two nets, so the routed
-delays of these two paths must stay below 8.96 ns and 6.04 ns less the
-register setup. The first routed test of the top level reported 1.35 ns for
-the capture-to-memory path.
+The held address, data and reply of the register crossing are written at
+least two destination clocks before the synchronized level that announces
+them, so their routed delay must stay below two destination periods
+(26.7 ns into the core, 40 ns back to control). A first routed test of the
+top level, with stubs in place of the units, reported at most 2.44 ns from
+control to core and 8.41 ns from core to control over all paths between the
+two nets.
+
+The last three are related clocks of PLL A. nextpnr times each clock net on
+its own and only reports the largest delay between two nets, so the routed
+delays of the memory-to-capture and capture-to-memory paths must stay below
+8.96 ns and 6.04 ns less the register setup. The same test reported 1.35 ns
+for the capture-to-memory path.
 
 SDRAM interface
 ---------------
