@@ -66,10 +66,7 @@ module cluster_finder
     split_probe.lo = split_candidate.lo;
     split_probe.hi = split_candidate.hi;
     split_probe.qmax = split_candidate.qmax;
-    if (split_token.kind == TOKEN_PAD) begin
-      split_probe.lo = 10'(split_token.data[22:17]);
-      split_probe.hi = 10'(split_token.data[16:9]);
-    end
+    if (split_token.kind == TOKEN_PAD) split_probe.qmax = 10'(split_token.data[23]);
   end
 
   // CANDIDATE QUEUES

@@ -47,7 +47,6 @@ module finder_merge
   // WALK STATE
   logic [8:0] remaining;               // stored clusters of the previous pad left
   logic [8:0] current_count;           // entries made on this pad
-  logic       pad_valid;
   logic [5:0] row;
   logic [7:0] pad;
   logic [8:0] channel;
@@ -57,12 +56,12 @@ module finder_merge
   logic       s_continued;
   logic       s_time_cap;
   logic       s_pad_cap;
-  logic [9:0] flush_remaining;         // unvisited clusters finished beside the walk
-  logic [9:0] flush_tail;              // of those, the ones behind the last held marker
-  logic       marker_valid [2];        // event markers held until the flush reaches them
-  logic [1:0] marker_kind [2];
+  logic [10:0] flush_added_total;      // unvisited clusters handed to the flush
+  logic [10:0] flush_done_total;       // and finished beside the walk
+  logic        marker_valid [2];       // event markers held until the flush reaches them
+  logic [1:0]  marker_kind [2];
   logic [47:0] marker_data [2];
-  logic [9:0] marker_ahead [2];        // clusters to flush before each marker
+  logic [10:0] marker_position [2];    // flush count at which each marker leaves
   logic [4:0] output_total;
   logic       marker_room;
 
@@ -83,7 +82,7 @@ module finder_merge
   logic event_step;
   logic marker_emit;
   logic [9:0] flush_added;
-  logic [9:0] tail_after;
+  logic       marker_due;
   logic marker_step;
 
   assign candidate = token.data;
@@ -92,16 +91,15 @@ module finder_merge
   assign have_stored = remaining != 9'd0;
   assign ends_before = stored.hi < candidate.lo;
   assign overlap = stored.lo <= candidate.hi;
-  assign adjacent = pad_valid && pad_info.row == row
-                 && {1'b0, pad_info.pad} == {1'b0, pad} + 9'd1;
+  assign adjacent = pad_info.adjacent;
 
   // Clusters that no candidate can reach any more are finished one per cycle
   // beside the walk, so a pad gap or a pad's tail costs no walk steps. They
   // sit at the head of the list, ahead of the clusters the walk compares.
-  assign marker_emit = marker_valid[0] && marker_ahead[0] == 10'd0 && marker_room;
-  assign flushing = flush_remaining != 10'd0 || marker_valid[0];
-  assign flush_step = flush_remaining != 10'd0 && list_valid
-                   && !(marker_valid[0] && marker_ahead[0] == 10'd0);
+  assign marker_due = marker_valid[0] && marker_position[0] == flush_done_total;
+  assign marker_emit = marker_due && marker_room;
+  assign flushing = flush_added_total != flush_done_total || marker_valid[0];
+  assign flush_step = flush_added_total != flush_done_total && list_valid && !marker_due;
   assign stored_usable = !flushing && have_stored && list_valid;
 
   assign case_finish_early = token_valid && stored_usable
@@ -117,7 +115,6 @@ module finder_merge
                    && !s_overlapped && !marker_valid[1];
   assign flush_added = (pad_step || event_step ? 10'(remaining) : 10'd0)
                      + ((pad_step && !adjacent) || event_step ? 10'(current_count) : 10'd0);
-  assign tail_after = flush_tail + flush_added - 10'(flush_step && !marker_valid[0]);
   assign marker_step = pad_step || event_step;
 
   // PLACEMENT
@@ -228,11 +225,10 @@ module finder_merge
     if (!rst_n) begin
       remaining <= '0;
       current_count <= '0;
-      flush_remaining <= '0;
-      flush_tail <= '0;
+      flush_added_total <= '0;
+      flush_done_total <= '0;
       marker_valid[0] <= 1'b0;
       marker_valid[1] <= 1'b0;
-      pad_valid <= 1'b0;
       placed <= 1'b0;
       s_overlapped <= 1'b0;
       s_cancelled <= 1'b0;
@@ -264,11 +260,11 @@ module finder_merge
       // The unvisited tail of the previous pad, and this pad's clusters at a
       // pad gap or an event boundary, join the flush.
       if (finish_step) remaining <= remaining - 9'd1;
-      flush_remaining <= flush_remaining - 10'(flush_step) + flush_added;
+      flush_added_total <= flush_added_total + 11'(flush_added);
+      if (flush_step) flush_done_total <= flush_done_total + 11'd1;
       if (pad_step) begin
         remaining <= adjacent ? current_count : 9'd0;
         current_count <= '0;
-        pad_valid <= 1'b1;
         row <= pad_info.row;
         pad <= pad_info.pad;
         channel <= pad_info.channel;
@@ -276,17 +272,14 @@ module finder_merge
       if (event_step) begin
         remaining <= '0;
         current_count <= '0;
-        pad_valid <= 1'b0;
       end
 
       // HELD MARKERS
-      flush_tail <= event_step ? 10'd0 : tail_after;
-      if (flush_step && marker_valid[0]) marker_ahead[0] <= marker_ahead[0] - 10'd1;
       if (marker_emit) begin
         marker_valid[0] <= marker_valid[1];
         marker_kind[0] <= marker_kind[1];
         marker_data[0] <= marker_data[1];
-        marker_ahead[0] <= marker_ahead[1];
+        marker_position[0] <= marker_position[1];
         marker_valid[1] <= 1'b0;
       end
       if (event_step) begin
@@ -294,12 +287,12 @@ module finder_merge
           marker_valid[0] <= 1'b1;
           marker_kind[0] <= token.kind;
           marker_data[0] <= token.data[47:0];
-          marker_ahead[0] <= tail_after;
+          marker_position[0] <= flush_added_total + 11'(flush_added);
         end else begin
           marker_valid[1] <= 1'b1;
           marker_kind[1] <= token.kind;
           marker_data[1] <= token.data[47:0];
-          marker_ahead[1] <= tail_after;
+          marker_position[1] <= flush_added_total + 11'(flush_added);
         end
       end
     end
@@ -432,6 +425,7 @@ module finder_merge
   logic    peakless;
   logic    is_noise;
   logic    write_now;
+  logic    write_direct;
   logic [7:0] first_pad_min;
   logic [9:0] tmin_min;
   logic [9:0] tmax_max;
@@ -515,15 +509,18 @@ module finder_merge
   assign outputs_cluster = b_valid && b_finish && !b_continued && b_peaked;
   assign peakless = b_valid && b_finish && !b_continued && !b_peaked;
   assign is_noise = peakless && (!(b_merge_current || b_merge_pending) || !b_merge_fits);
+  // An entry that no merge can reach any more is written at once when the
+  // pending entry is not being written in the same cycle.
   assign write_now = pending_valid && (pending_release || (b_valid && b_release_now));
-  assign list_push = write_now;
-  assign list_push_data = pending;
+  assign write_direct = b_valid && b_current_to_pending && b_release_next && !write_now;
+  assign list_push = write_now || write_direct;
+  assign list_push_data = write_now ? pending : current_after;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
       pending_release <= 1'b0;
-    end else if (b_valid && b_current_to_pending) begin
+    end else if (b_valid && b_current_to_pending && !write_direct) begin
       pending_valid <= 1'b1;
       pending_release <= b_release_next;
     end else if (write_now) begin

@@ -36,9 +36,6 @@ module finder_peak
   logic [8:0] remaining;
   logic [8:0] current_count;
   logic [9:0] flush_remaining;
-  logic       pad_valid;
-  logic [5:0] row;
-  logic [7:0] pad;
   logic       higher_so_far;
 
   logic is_candidate;
@@ -59,7 +56,7 @@ module finder_peak
   assign flush_pop = flush_remaining != 10'd0 && list_valid;
   assign overlap = stored.lo <= probe.hi && probe.lo <= stored.hi;
   assign higher = probe.qmax > stored.qmax;
-  assign adjacent = pad_valid && probe.lo[5:0] == row && {1'b0, probe.hi[7:0]} == {1'b0, pad} + 9'd1;
+  assign adjacent = probe.qmax[0];
   assign pad_step = probe_valid && probe.kind == TOKEN_PAD;
   assign event_step = probe_valid && !is_candidate && !pad_step;
 
@@ -90,7 +87,6 @@ module finder_peak
       remaining <= '0;
       current_count <= '0;
       flush_remaining <= '0;
-      pad_valid <= 1'b0;
       higher_so_far <= 1'b1;
     end else begin
       if (list_pop && !flush_pop) begin
@@ -109,11 +105,6 @@ module finder_peak
       if (pad_step || event_step) begin
         remaining <= pad_step && adjacent ? current_count : 9'd0;
         current_count <= '0;
-        pad_valid <= pad_step;
-      end
-      if (pad_step) begin
-        row <= probe.lo[5:0];
-        pad <= probe.hi[7:0];
       end
     end
   end

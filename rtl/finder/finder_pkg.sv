@@ -25,6 +25,7 @@ package finder_pkg;
 
   // Marker payloads share the candidate bits from the bottom up
   typedef struct packed {
+    logic       adjacent;       // previous pad is in the same row, one lower
     logic [5:0] row;
     logic [7:0] pad;
     logic [8:0] channel;
@@ -47,7 +48,7 @@ package finder_pkg;
     logic [1:0] kind;
     logic [9:0] lo;             // row on a pad token
     logic [9:0] hi;             // pad on a pad token
-    logic [9:0] qmax;
+    logic [9:0] qmax;           // adjacency in bit 0 on a pad token
   } probe_t;
 
   localparam int PROBE_WIDTH = $bits(probe_t);

@@ -85,8 +85,10 @@ module finder_split
 
   // SPLIT STATE
   logic        run_open;
-  logic [10:0] last_time;
+  logic [9:0]  last_time;
+  logic [10:0] next_time;            // last_time + 1
   logic [9:0]  first_time;
+  logic [10:0] cap_time;             // first_time + 64
   piece_t      piece_a, piece_r;
   logic [9:0]  max_a;                // M
   logic [14:0] fmax_a;               // f * M
@@ -97,6 +99,9 @@ module finder_split
   logic [14:0] fmax_r;               // f * M2
   logic [8:0]  pad_candidates;
   logic [7:0]  pad;
+  logic [5:0]  row;
+  logic        pad_seen;             // a pad came before in this fragment
+  logic        adjacent;
   logic [15:0] pad_square;
 
   logic [9:0]  sample_time;
@@ -118,8 +123,8 @@ module finder_split
   assign sample.t2 = 36'(m2_qtt);
   assign sample.saturated = 7'(m2_data[6]);
   assign is_sample = m2_valid && m2_kind == ITEM_SAMPLE;
-  assign consecutive = run_open && {1'b0, sample_time} == last_time + 11'd1;
-  assign capped = sample_time - first_time == 10'd64;
+  assign consecutive = run_open && {1'b0, sample_time} == next_time;
+  assign capped = {1'b0, sample_time} == cap_time;
   assign valley_scaled = {1'b0, valley_q, 4'b0};
   assign split = valley_scaled < fmax_a
               && (valley_scaled < fmax_r || valley_scaled < m2_fq);
@@ -128,6 +133,9 @@ module finder_split
   assign a_plus_sample = piece_add(piece_a, sample);
   assign r_plus_sample = piece_add(piece_r, sample);
   assign a_r_sample = piece_add(piece_a, r_plus_sample);
+
+  // The walks learn from the pad token whether the previous pad is its neighbour.
+  assign adjacent = pad_seen && m2_data[22:17] == row && {1'b0, m2_data[16:9]} == {1'b0, pad} + 9'd1;
 
   // A marker behind an open run waits one cycle while the run is emitted.
   assign hold = m2_valid && m2_kind != ITEM_SAMPLE && run_open;
@@ -151,7 +159,7 @@ module finder_split
   always_comb begin
     emit = 1'b0;
     emit_with_r = 1'b1;
-    emit_hi = last_time[9:0];
+    emit_hi = last_time;
     emit_time_cap = 1'b0;
     if (m2_valid && run_open) begin
       if (!is_sample || !consecutive) begin
@@ -172,6 +180,7 @@ module finder_split
       run_open <= 1'b0;
       valley <= 1'b0;
       pad_candidates <= '0;
+      pad_seen <= 1'b0;
       e_valid <= 1'b0;
     end else if (run) begin
       e_valid <= 1'b0;
@@ -188,6 +197,7 @@ module finder_split
         e_kind <= m2_kind[1:0] == ITEM_PAD[1:0] ? TOKEN_PAD
                 : m2_kind[1:0] == ITEM_EVENT_START[1:0] ? TOKEN_EVENT_START : TOKEN_EVENT_END;
         pad_candidates <= '0;
+        pad_seen <= m2_kind == ITEM_PAD;
       end else if (is_sample) begin
         run_open <= 1'b1;
         if (!consecutive || capped) begin
@@ -213,18 +223,22 @@ module finder_split
       e_pad <= pad;
       e_pad_square <= pad_square;
       e_marker <= CANDIDATE_WIDTH'(m2_data);
+      if (m2_kind == ITEM_PAD) e_marker[23] <= adjacent;
 
       if (m2_valid && !hold && m2_kind == ITEM_PAD) begin
+        row <= m2_data[22:17];
         pad <= m2_data[16:9];
         pad_square <= m2_pad_square;
       end
 
       if (is_sample) begin
-        last_time <= {1'b0, sample_time};
+        last_time <= sample_time;
+        next_time <= 11'(sample_time) + 11'd1;
         if (!consecutive || capped) begin
           piece_a <= sample;
           piece_r <= '0;
           first_time <= sample_time;
+          cap_time <= 11'(sample_time) + 11'(CANDIDATE_MAX_SAMPLES);
           max_a <= sample_q;
           fmax_a <= m2_fq;
         end else if (!valley) begin
@@ -249,6 +263,7 @@ module finder_split
           piece_a <= r_plus_sample;
           piece_r <= '0;
           first_time <= valley_time + 10'd1;
+          cap_time <= 11'(valley_time) + 11'(CANDIDATE_MAX_SAMPLES + 1);
           max_a <= max_r_next;
           fmax_a <= fmax_r_next;
         end else if (max_r_next >= max_a) begin
