@@ -227,8 +227,8 @@ two nets.
 The last three are related clocks of PLL A. nextpnr times each clock net on
 its own and only reports the largest delay between two nets, so the routed
 delays of the memory-to-capture and capture-to-memory paths must stay below
-8.96 ns and 6.04 ns less the register setup. The same test reported 1.35 ns
-for the capture-to-memory path.
+8.96 ns and 6.04 ns less the register setup. The same test reported 1.59 ns
+and 1.35 ns for them.
 
 SDRAM interface
 ---------------
