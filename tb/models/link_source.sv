@@ -22,6 +22,8 @@ module link_source #(
   localparam int NOTE_COMMAND = 6;
   localparam int NOTE_LOAD_ERROR = 7;
   localparam int NOTE_PARITY_ERROR = 8;
+  localparam int NOTE_SLIP = 9;
+  localparam int NOTE_SILENT = 10;
 
   localparam real NOMINAL_PERIOD = 1000.0 / 120.0;   // ns
   localparam real BIT_TIME = 20.0;                    // trigger and command lines, ns
@@ -41,8 +43,10 @@ module link_source #(
   real    wander_ppm = 60.0;
   real    wander_period = 150000.0;                   // ns
   bit     silent = 1'b0;
-  real    slip_time = -1.0;
+  int     slip_fragment = -1;
+  int     slip_words = 30;
   int     crc_fragment = -1;
+  int     dead_fragment = -1;
   real    dead_start = -1.0;
   real    dead_length = 0.0;
 
@@ -229,14 +233,18 @@ module link_source #(
     wander_ppm = real'(option_int("wander_ppm", 60));
     wander_period = 1000.0 * real'(option_int("wander_period_us", 150));
     silent = option_selects("silent_link");
-    if (option_selects("slip_link")) slip_time = 1000.0 * real'(option_int("slip_us", 50));
+    if (option_selects("slip_link")) begin
+      slip_fragment = option_int("slip_fragment", 1);
+      slip_words = option_int("slip_words", 30);
+    end
     if (option_selects("crc_link")) crc_fragment = option_int("crc_fragment", 1);
     if (option_selects("dead_link")) begin
-      dead_start = 1000.0 * real'(option_int("dead_us", 50));
+      dead_fragment = option_int("dead_fragment", 1);
       dead_length = 1000.0 * real'(option_int("dead_length_us", 0));
     end
 
     load_stream();
+    if (silent) tb_link_note(INDEX, NOTE_SILENT, 0);
     if (crc_fragment >= 0 && crc_fragment < fragment_event.size()) begin
       corrupt_fragment(crc_fragment);
       tb_link_note(INDEX, NOTE_DISTURBED, fragment_event[crc_fragment]);
@@ -259,20 +267,20 @@ module link_source #(
         half = part == 0 ? word[11:6] : word[5:0];
 
         // A slip repeats one half, which moves the word boundary for good
-        if (slip_time >= 0.0 && !slipped && $realtime >= slip_time) begin
+        if (!slipped && in_fragment && fragment == slip_fragment &&
+            position - fragment_first[fragment] >= slip_words) begin
           slipped = 1'b1;
-          tb_link_note(INDEX, NOTE_DISTURBED, in_fragment ? fragment_event[fragment] :
-                       fragment < fragment_event.size() ? fragment_event[fragment] : -1);
+          tb_link_note(INDEX, NOTE_SLIP, fragment_event[fragment]);
           part = part - 1;
           half = previous_half;
         end
         previous_half = half;
 
-        if (dead_start >= 0.0 && !dead && $realtime >= dead_start &&
-            (dead_length == 0.0 || $realtime < dead_start + dead_length)) begin
+        // The clock stops inside the chosen fragment, the front-end keeps sending
+        if (dead_start < 0.0 && in_fragment && fragment == dead_fragment) begin
+          dead_start = $realtime;
           dead = 1'b1;
-          tb_link_note(INDEX, NOTE_DEAD_START, in_fragment ? fragment_event[fragment] :
-                       fragment < fragment_event.size() ? fragment_event[fragment] : -1);
+          tb_link_note(INDEX, NOTE_DEAD_START, fragment_event[fragment]);
         end
         if (dead && dead_length > 0.0 && $realtime >= dead_start + dead_length) begin
           dead = 1'b0;

@@ -386,6 +386,9 @@ static uint64_t acks_sent = 0;
 static std::vector<std::vector<Fragment>> received;
 static std::map<uint32_t, Summary> summaries;
 static std::deque<std::pair<uint64_t, uint64_t>> pending_acks;   // (time, offset)
+static uint64_t reset_time_ps = 0;          // end of a domain reset placed by the scenario
+static size_t reopen_offset = 0;            // host stream length when a new session opened
+static std::map<uint32_t, uint64_t> trigger_times;
 
 // Scenario settings for the acknowledge path
 static unsigned datagram_loss = 0, ack_loss = 0, ack_duplicate = 0, ack_reorder = 0;
@@ -434,8 +437,18 @@ static void parse_blocks() {
             uint32_t event = h0 & 0xFFFFFF;
             unsigned index = (h1 >> 7) & 0xFF;
             bool last = (h1 >> 15) & 1;
+            static bool skipping[8];
+            if (link < 8 && index == 0) {
+                skipping[link] = false;
+                // After a scenario reset a fragment may be delivered again from the ring
+                if (reset_time_ps)
+                    for (const Fragment& fragment : received[link])
+                        if (fragment.event == event && fragment.closed) skipping[link] = true;
+            }
             if (link >= 8) {
                 fail("block for link %u", link);
+            } else if (skipping[link]) {
+                note("link %u event %06x block %u delivered again after the reset", link, event, index);
             } else {
                 auto& list = received[link];
                 if (index == 0) {
@@ -470,7 +483,8 @@ static void parse_blocks() {
                 summary.blocks[k] = (entry >> 16) & 0xFF;
                 summary.records[k] = entry & 0xFFFF;
             }
-            if (summaries.count(summary.event)) fail("summary for event %06x twice", summary.event);
+            if (summaries.count(summary.event) && !reset_time_ps)
+                fail("summary for event %06x twice", summary.event);
             summaries[summary.event] = summary;
             parsed += 40;
         } else {
@@ -511,6 +525,7 @@ static void receive_records(const Datagram& datagram) {
     }
 
     uint64_t offset = (uint64_t(get32(&payload[8])) << 32) | get32(&payload[12]);
+    offset += reopen_offset;
     size_t length = payload.size() - 16;
     if (option_flag("trace_datagrams")) {
         std::string words;
@@ -535,7 +550,7 @@ static void receive_records(const Datagram& datagram) {
 
     // Acknowledge what is held contiguously
     uint64_t delay = 2'000'000;   // 2 us of host turnaround
-    pending_acks.push_back({now_ps + delay, stream.size()});
+    pending_acks.push_back({now_ps + delay, stream.size() - reopen_offset});
 }
 
 static void service_acks() {
@@ -557,7 +572,10 @@ static void service_acks() {
 // LINK NOTES FROM THE FRONT-END MODELS
 
 enum { NOTE_FRAGMENT_START, NOTE_FRAGMENT_END, NOTE_TRIGGER, NOTE_DISTURBED, NOTE_DEAD_START,
-       NOTE_DEAD_END, NOTE_COMMAND, NOTE_LOAD_ERROR, NOTE_PARITY_ERROR };
+       NOTE_DEAD_END, NOTE_COMMAND, NOTE_LOAD_ERROR, NOTE_PARITY_ERROR, NOTE_SLIP, NOTE_SILENT };
+
+static bool injected[8];         // slip, dead clock or silence placed by the testbench
+static bool silent[8];
 
 static int fragments_started[8], fragments_finished[8], triggers_seen[8];
 static int triggers_fired = 0;
@@ -609,9 +627,11 @@ static void queue_writes(RegisterClient& client, const std::vector<Operation>& w
     }
 }
 
+static bool near_reset(uint32_t event);
+
 static bool records_complete() {
     for (uint32_t event : expected_events)
-        if (!summaries.count(event)) return false;
+        if (!summaries.count(event) && !near_reset(event)) return false;
     return true;
 }
 
@@ -758,16 +778,45 @@ static void build_sequence(const std::string& scenario) {
                       : domain.compare(0, 4, "link") == 0 ? (1u << (8 + atoi(domain.c_str() + 4)))
                       : 0;
         if (!bits) fail("unknown reset domain %s", domain.c_str());
-        steps.push_back(wait_until(uint64_t(option_number("reset_after_us", 40)) * 1'000'000));
+        steps.push_back(wait_until_relative(uint64_t(option_number("reset_after_us", 40)) * 1'000'000));
+
         // The access right after the reset goes to a register of the same domain
         uint32_t probe = domain == "core" ? reg::peak_threshold
-                       : domain == "ethernet" ? reg::resend_timeout_us : reg::id;
-        steps.push_back(run_request(client_a, {{true, reg::reset, bits}, {false, probe, 0}},
-                                    [domain](const auto& answered) {
-            note("reset of %s: write %s, following read %s %08x", domain.c_str(),
-                 answered[0].error ? "error" : "ok", answered[1].error ? "error" : "ok",
-                 answered[1].data);
+                       : domain == "ethernet" ? reg::resend_timeout_us
+                       : domain == "memory" ? reg::ring_write_pointer : reg::link_status;
+        // The Ethernet unit cannot answer a request that resets it, and a retry
+        // would be run again because the reset clears the stored replies, so
+        // that request is sent once and the probe follows in its own request
+        if (domain == "ethernet") {
+            steps.push_back([bits] {
+                client_a.start({{true, reg::reset, bits}}, nullptr);
+                client_a.waiting = false;
+                reset_time_ps = now_ps;
+                note("Ethernet reset requested without waiting for a reply");
+                return true;
+            });
+            steps.push_back(wait_until_relative(20'000'000));
+        }
+        std::vector<Operation> reset_access = {{true, reg::reset, bits}, {false, probe, 0}};
+        if (domain == "ethernet") reset_access = {{false, probe, 0}};
+        steps.push_back(run_request(client_a, reset_access, [domain](const auto& answered) {
+            reset_time_ps = now_ps;
+            const Operation& read = answered.back();
+            note("reset of %s: %zu operations answered, read of %06x %s %08x", domain.c_str(),
+                 answered.size(), read.address, read.error ? "error" : "ok", read.data);
+            if (answered.size() > 1 && answered[0].error)
+                fail("reset register write answered with an error");
         }));
+
+        // An Ethernet reset ends the session, so the host opens a new one
+        if (domain == "ethernet")
+            steps.push_back([] {
+                session++;
+                reopen_offset = stream.size();
+                open_session();
+                note("session %08x opened after the Ethernet reset", session);
+                return true;
+            });
     }
 
     // RECORDS
@@ -822,7 +871,7 @@ static void build_sequence(const std::string& scenario) {
                 continue;
             }
             uint64_t want = expected_counters[names[index]][k] % widths[index];
-            bool lenient = unreliable[k] || !disturbed[k].empty();
+            bool lenient = unreliable[k] || !disturbed[k].empty() || reset_time_ps;
             if (answered[i].data != want && !lenient)
                 fail("link %d %s reads %u, model %" PRIu64, k, names[index], answered[i].data, want);
         }
@@ -846,7 +895,7 @@ static void build_sequence(const std::string& scenario) {
                             fail("histogram access %06x answered with an error", answered[i].address);
                             continue;
                         }
-                        if (bin < 0 || unreliable[k] || !disturbed[k].empty()) continue;
+                        if (bin < 0 || unreliable[k] || !disturbed[k].empty() || reset_time_ps) continue;
                         if (answered[i].data != expected_histograms[k][channel][bin])
                             fail("link %d channel %d bin %d: histogram %u, model %u", k, channel, bin,
                                  answered[i].data, expected_histograms[k][channel][bin]);
@@ -864,6 +913,16 @@ static void build_sequence(const std::string& scenario) {
 
 // CHECKS
 
+// Events triggered from shortly before a scenario reset until the links are
+// back may be lost, in part or whole, because the specification leaves open
+// what a reset of one domain does to traffic in flight
+static bool near_reset(uint32_t event) {
+    if (reset_time_ps == 0 || !trigger_times.count(event)) return false;
+    uint64_t time = trigger_times[event];
+    uint64_t settle = uint64_t(option_number("reset_settle_us", 300)) * 1'000'000;
+    return time + 100'000'000 >= reset_time_ps && time <= reset_time_ps + settle;
+}
+
 static bool records_equal(const Fragment& a, const Fragment& b) { return a.records == b.records; }
 
 static void check_results() {
@@ -874,7 +933,7 @@ static void check_results() {
         size_t g = 0;
         size_t matched_records = 0;
         for (const Fragment& fragment : want) {
-            bool lenient = disturbed[k].count(fragment.event) ||
+            bool lenient = disturbed[k].count(fragment.event) || near_reset(fragment.event) ||
                            (unreliable[k] && fragment.event >= unreliable_from[k]);
             if (g < got.size() && got[g].event == fragment.event) {
                 const Fragment& have = got[g++];
@@ -904,9 +963,27 @@ static void check_results() {
                            !records_equal(have, fragment)) {
                     fail("link %d event %06x: no CRC, lock or lost flag", k, fragment.event);
                 }
-            } else if (!lenient) {
+            } else if (!lenient || (disturbed[k].count(fragment.event) && !unreliable[k])) {
                 fail("link %d event %06x: fragment missing", k, fragment.event);
             }
+        }
+
+        // An injected CRC error must be flagged on its own fragment
+        for (uint32_t event : disturbed[k]) {
+            bool flagged = false;
+            for (const Fragment& have : got)
+                if (have.event == event && (have.flags & 0x1)) flagged = true;
+            if (!flagged && !(unreliable[k] && event >= unreliable_from[k]))
+                fail("link %d event %06x: injected CRC error not flagged", k, event);
+        }
+
+        // After a slip or a stopped clock the link must be back for the last event
+        if (injected[k] && !silent[k] && option_flag("expect_rejoin") && !want.empty()) {
+            const Fragment& last = want.back();
+            bool back = false;
+            for (const Fragment& have : got)
+                if (have.event == last.event && have.records == last.records && have.closed) back = true;
+            if (!back) fail("link %d: did not rejoin for the last event %06x", k, last.event);
         }
         while (g < got.size()) {
             fail("link %d: unexpected fragment for event %06x", k, got[g].event);
@@ -933,7 +1010,14 @@ static void check_results() {
             const Fragment* want = nullptr;
             for (const Fragment& fragment : expected[k])
                 if (fragment.event == event) want = &fragment;
-            bool lenient = disturbed[k].count(event) || (unreliable[k] && event >= unreliable_from[k]);
+            if (silent[k]) {
+                if ((summary.state[k] != 1 && summary.state[k] != 2) || summary.records[k] != 0)
+                    fail("event %06x: silent link %d has state %u with %u records", event, k,
+                         summary.state[k], summary.records[k]);
+                continue;
+            }
+            bool lenient = disturbed[k].count(event) || near_reset(event) ||
+                           (unreliable[k] && event >= unreliable_from[k]);
             if (lenient) continue;
             size_t records = want ? want->records.size() : 0;
             uint32_t blocks = records ? uint32_t((records + 63) / 64) : 1;
@@ -944,7 +1028,7 @@ static void check_results() {
         }
     }
     for (uint32_t event : expected_events)
-        if (!summaries.count(event)) fail("no summary for event %06x", event);
+        if (!summaries.count(event) && !near_reset(event)) fail("no summary for event %06x", event);
 
     if (sdram_errors) fail("%d SDRAM timing violations", sdram_errors);
     for (const std::string& error : segment.errors) fail("Ethernet: %s", error.c_str());
@@ -973,16 +1057,25 @@ extern "C" void tb_link_note(int link, int kind, int event) {
     switch (kind) {
     case NOTE_FRAGMENT_START: fragments_started[link]++; break;
     case NOTE_FRAGMENT_END: fragments_finished[link]++; break;
-    case NOTE_TRIGGER: triggers_seen[link]++; break;
+    case NOTE_TRIGGER:
+        triggers_seen[link]++;
+        if (!trigger_times.count(uint32_t(event))) trigger_times[uint32_t(event)] = now_ps;
+        break;
     case NOTE_DISTURBED:
         note("link %d: fault injected in the fragment of event %06x", link, event);
         if (event >= 0) disturbed[link].insert(uint32_t(event));
         break;
     case NOTE_DEAD_START:
-        note("link %d: clock stopped, next fragment %06x", link, event);
-        if (!unreliable[link]) {
+    case NOTE_SLIP:
+    case NOTE_SILENT:
+        note("link %d: %s in the fragment of event %06x", link,
+             kind == NOTE_SLIP ? "half-word slip" : kind == NOTE_SILENT ? "silent" : "clock stopped",
+             event);
+        injected[link] = true;
+        silent[link] = kind == NOTE_SILENT;
+        if (!unreliable[link] || uint32_t(event) < unreliable_from[link]) {
             unreliable[link] = true;
-            unreliable_from[link] = event >= 0 ? uint32_t(event) : 0xFFFFFF;
+            unreliable_from[link] = uint32_t(event);
         }
         break;
     case NOTE_DEAD_END: note("link %d: clock running again", link); break;

@@ -32,13 +32,13 @@ case $scenario in
   stalls) options+=(+ack_holdoff_us=400 +ack_holdoff_after_us=10) ;;
   loss) options+=(+datagram_loss=15 +ack_loss=15 +ack_duplicate=15 +ack_reorder=15) ;;
   crc) options+=(+crc_link=0 +crc_fragment=1) ;;
-  slip) options+=(+slip_link=1 +slip_us=200) ;;
+  slip) options+=(+slip_link=1 +slip_fragment=1 +trigger_period_ns=150000 +expect_rejoin) ;;
   drift) options+=(+wander_ppm=250 +wander_period_us=30) ;;
-  dead_clock) options+=(+dead_link=1 +dead_us=200 +dead_length_us=40 +rejoin_time=20) ;;
+  dead_clock) options+=(+dead_link=1 +dead_fragment=1 +dead_length_us=40 +trigger_period_ns=150000 +expect_rejoin) ;;
   silent) options+=(+silent_link=1 +event_timeout=50) ;;
   two_hosts) options+=(+scenario=two_hosts) ;;
   reset_memory|reset_core|reset_ethernet|reset_link0)
-    options+=(+reset_domain=${scenario#reset_} +reset_after_us=40) ;;
+    options+=(+reset_domain=${scenario#reset_} +reset_after_us=90 +trigger_period_ns=60000) ;;
   *) echo "FAIL: unknown scenario $scenario"; exit 1 ;;
 esac
 
