@@ -15,7 +15,7 @@ We split the unit by clock domain:
 
 * eth_rx (PHY RXC): the receive MAC strips preamble and SFD, checks the FCS,
   RX_ER and the length (64 to 1,536 bytes) and writes each frame into a
-  4,096-byte receive FIFO. A frame is committed only when it is good, so the
+  2,048-byte receive FIFO. A frame is committed only when it is good, so the
   eth_tx side sees whole, checked frames.
 * eth_tx: the parser reads one frame at a time and checks Ethernet, ARP,
   IPv4 and UDP. It hands ARP requests to the frame builder, acknowledges and

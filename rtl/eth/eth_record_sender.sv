@@ -51,7 +51,7 @@ module eth_record_sender
   output logic        count_format_error
 );
 
-  typedef enum logic [2:0] {IDLE, MEASURE, DECIDE, SPLIT, FETCH, PLAN, COMMIT} state_t;
+  typedef enum logic [2:0] {IDLE, MEASURE, LIMIT, DECIDE, SPLIT, FETCH, PLAN, COMMIT} state_t;
 
   // SESSION AND POINTERS
   // Offsets are kept in words relative to base_ptr, the ring pointer at
@@ -125,6 +125,8 @@ module eth_record_sender
   logic [23:0] available;
   logic [24:0] room;
   logic [8:0]  fetch_length;
+  logic [8:0]  available_capped;
+  logic        room_short;
   logic [8:0]  fetch_words;
   logic [9:0]  request_left;
   logic [22:0] request_addr;
@@ -144,11 +146,7 @@ module eth_record_sender
   logic [23:0] waiting_ack;
   logic        receiving;
 
-  always_comb begin
-    fetch_length = available < 24'(DATAGRAM_MAX_WORDS) ? available[8:0] : 9'(DATAGRAM_MAX_WORDS);
-    if (room[24]) fetch_length = '0;
-    else if (room < 25'(fetch_length)) fetch_length = room[8:0];
-  end
+  assign fetch_length = room_short && room[8:0] < available_capped ? room[8:0] : available_capped;
 
   assign to_ring_end = 24'h800000 - {1'b0, request_addr};
   assign receiving = state == SPLIT || state == FETCH;
@@ -194,6 +192,8 @@ module eth_record_sender
       send_slot <= 1'b0;
       available <= '0;
       room <= '0;
+      available_capped <= '0;
+      room_short <= 1'b0;
       fetch_words <= '0;
       request_left <= '0;
       request_addr <= '0;
@@ -294,6 +294,13 @@ module eth_record_sender
           available <= wr_ptr - send_ptr;
           room <= {3'd0, window_words} - outstanding_words;
           behind <= send_words < high_words;
+          state <= LIMIT;
+        end
+
+        LIMIT: begin
+          available_capped <= available < 24'(DATAGRAM_MAX_WORDS) ? available[8:0] : 9'(DATAGRAM_MAX_WORDS);
+          room_short <= room[24] || room < 25'(DATAGRAM_MAX_WORDS);
+          if (room[24]) room <= '0;
           state <= DECIDE;
         end
 

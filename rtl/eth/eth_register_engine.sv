@@ -46,6 +46,7 @@ module eth_register_engine
   // REQUEST BUFFER
   logic [8:0] fetch_address;
   logic [7:0] fetch_data;
+  logic [7:0] fetch_byte;
 
   ram_sdp #(.WIDTH(8), .DEPTH(512)) request_buffer (
     .wclk(clk), .wen(request_write), .waddr(request_address), .wdata(request_data),
@@ -116,6 +117,8 @@ module eth_register_engine
   assign bus_request = {operation_word[55:32], operation_word[63:56] == 8'h02, operation_word[31:0]};
   assign bus_start = state == ISSUE && bus_up && !bus_busy && known;
   assign fetch_address = 9'd8 + {operation[4:0], 3'd0} + 9'(fetch_step[2:0]);
+
+  always_ff @(posedge clk) fetch_byte <= fetch_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -201,11 +204,11 @@ module eth_register_engine
           state <= FETCH;
         end
 
-        // Eight byte reads, the last one landing a cycle after its address.
+        // Eight byte reads, each landing two cycles after its address.
         FETCH: begin
           fetch_step <= fetch_step + 1'b1;
-          if (fetch_step != '0) operation_word <= {operation_word[55:0], fetch_data};
-          if (fetch_step == 4'd8) state <= ISSUE;
+          if (fetch_step >= 4'd2) operation_word <= {operation_word[55:0], fetch_byte};
+          if (fetch_step == 4'd9) state <= ISSUE;
         end
 
         ISSUE: begin

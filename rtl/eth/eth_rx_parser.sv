@@ -45,7 +45,9 @@ module eth_rx_parser
   logic        take;
 
   assign data = in_data[7:0];
-  assign in_ready = state == RECEIVE && (index != '0 || !hold);
+  logic        first_byte;
+
+  assign in_ready = state == RECEIVE && !(first_byte && hold);
   assign take = in_valid && in_ready;
 
   // FIELD CAPTURE
@@ -91,6 +93,7 @@ module eth_rx_parser
     if (!rst_n) begin
       state <= RECEIVE;
       index <= '0;
+      first_byte <= 1'b1;
       window <= '0;
       dst_ok <= 1'b0;
       ethertype <= '0;
@@ -140,6 +143,7 @@ module eth_rx_parser
 
       case (state)
         RECEIVE: if (take) begin
+          first_byte <= 1'b0;
           window <= recent[55:0];
           index <= index + 1'b1;
           if (index == 11'd0) begin
@@ -191,6 +195,7 @@ module eth_rx_parser
 
         SUM: begin
           index <= '0;
+          first_byte <= 1'b1;
           udp_sum <= udp_sum + 32'(udp_pseudo);
           ip_fold <= {1'b0, ip_sum[15:0]} + {1'b0, ip_sum[31:16]};
           arp_ok <= dst_ok && ethertype == ETHERTYPE_ARP && arp_header == 64'h0001_0800_0604_0001

@@ -70,7 +70,11 @@ module eth_tx_frame
   logic [1:0]  lane;
   logic [9:0]  payload_word;
 
-  assign advance = state == STREAM && out_fill < 5'd12;
+  logic        space;
+
+  // Four bytes can be in flight behind a registered space flag, so the limit
+  // stays well below the staging FIFO depth of 16.
+  assign advance = state == STREAM && space;
   assign last_byte = index == frame_bytes - 1'b1;
   assign record_busy = state == IDLE ? record_pending && !arp_pending && !reply_pending
                                      : kind == KIND_RECORD;
@@ -96,6 +100,7 @@ module eth_tx_frame
       offset <= '0;
       resend <= 1'b0;
       index <= '0;
+      space <= 1'b0;
       arp_done <= 1'b0;
       reply_done <= 1'b0;
       record_done <= 1'b0;
@@ -103,6 +108,7 @@ module eth_tx_frame
       arp_done <= 1'b0;
       reply_done <= 1'b0;
       record_done <= 1'b0;
+      space <= out_fill < 5'd9;
 
       case (state)
         IDLE: begin
@@ -276,15 +282,22 @@ module eth_tx_frame
   assign reply_read_address = payload_word[8:0];
   assign record_read_address = payload_word;
 
-  // OUTPUT STAGE
-  // The payload RAMs answer one cycle after the address, so the header byte
-  // and the byte lane are carried along one stage to meet the read data.
-  logic       stage_valid;
-  logic       stage_last;
-  logic       stage_payload;
-  logic [1:0] stage_lane;
-  logic [7:0] stage_header;
-  logic [31:0] stage_word;
+  // OUTPUT STAGES
+  // The payload RAMs answer one cycle after the address and their outputs are
+  // registered once more, so the header byte and the byte lane travel along
+  // two stages to meet the read data.
+  logic        stage_valid;
+  logic        stage_last;
+  logic        stage_payload;
+  logic [1:0]  stage_lane;
+  logic [7:0]  stage_header;
+  logic        out_last;
+  logic        out_payload;
+  logic [1:0]  out_lane;
+  logic [7:0]  out_header;
+  logic [31:0] reply_word;
+  logic [31:0] record_word;
+  logic [31:0] payload;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -293,17 +306,31 @@ module eth_tx_frame
       stage_payload <= 1'b0;
       stage_lane <= '0;
       stage_header <= '0;
+      out_valid <= 1'b0;
+      out_last <= 1'b0;
+      out_payload <= 1'b0;
+      out_lane <= '0;
+      out_header <= '0;
     end else begin
       stage_valid <= advance;
       stage_last <= last_byte;
       stage_payload <= in_payload;
       stage_lane <= lane;
       stage_header <= header_byte;
+      out_valid <= stage_valid;
+      out_last <= stage_last;
+      out_payload <= stage_payload;
+      out_lane <= stage_lane;
+      out_header <= stage_header;
     end
   end
 
-  assign stage_word = kind == KIND_RECORD ? record_read_data : reply_read_data;
-  assign out_valid = stage_valid;
-  assign out_data = {stage_last, stage_payload ? stage_word[{~stage_lane, 3'b000} +: 8] : stage_header};
+  always_ff @(posedge clk) begin
+    reply_word <= reply_read_data;
+    record_word <= record_read_data;
+  end
+
+  assign payload = kind == KIND_RECORD ? record_word : reply_word;
+  assign out_data = {out_last, out_payload ? payload[{~out_lane, 3'b000} +: 8] : out_header};
 
 endmodule

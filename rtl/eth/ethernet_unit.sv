@@ -70,7 +70,7 @@ module ethernet_unit
   logic       rx_bad_tx;
   logic       rx_overflow_tx;
 
-  async_fifo #(.WIDTH(9), .DEPTH_LOG2(12), .COMMIT(1'b1)) receive_fifo (
+  async_fifo #(.WIDTH(9), .DEPTH_LOG2(11), .COMMIT(1'b1)) receive_fifo (
     .wclk(rx_clk), .wrst_n(rx_rst_n), .wvalid(rx_fifo_valid), .wready(rx_fifo_ready),
     .wdata(rx_fifo_data), .wcommit(rx_fifo_commit), .wrewind(rx_fifo_rewind), .wfill(),
     .rclk(tx_clk), .rrst_n(tx_rst_n), .rvalid(frame_valid), .rready(frame_ready),
@@ -80,6 +80,24 @@ module ethernet_unit
   // The parser restarts with the FIFO's read side, so a frame cut short by a
   // receive reset is never joined to the next one.
   reset_sync parser_reset (.clk(tx_clk), .arst_n(rx_rst_n & tx_rst_n), .rst_n(parser_rst_n));
+
+  // Block RAM outputs arrive late in the cycle, so the FIFO's read data is
+  // registered once before the parser uses it.
+  logic       slice_valid;
+  logic       slice_ready;
+  logic [8:0] slice_data;
+
+  assign frame_ready = !slice_valid || slice_ready;
+
+  always_ff @(posedge tx_clk or negedge parser_rst_n) begin
+    if (!parser_rst_n) begin
+      slice_valid <= 1'b0;
+      slice_data <= '0;
+    end else if (frame_ready) begin
+      slice_valid <= frame_valid;
+      slice_data <= frame_data;
+    end
+  end
 
   pulse_sync bad_crossing (
     .src_clk(rx_clk), .src_rst_n(rx_rst_n), .src_pulse(rx_bad),
@@ -123,7 +141,7 @@ module ethernet_unit
     .clk(tx_clk), .rst_n(parser_rst_n),
     .board_mac(board_mac), .board_ip(board_ip), .record_port(record_port),
     .register_port(register_port), .hold(hold),
-    .in_valid(frame_valid), .in_ready(frame_ready), .in_data(frame_data),
+    .in_valid(slice_valid), .in_ready(slice_ready), .in_data(slice_data),
     .arp_valid(arp_valid), .peer_mac(peer_mac), .peer_ip(peer_ip), .peer_port(peer_port),
     .ack_valid(ack_valid), .open_valid(open_valid),
     .message_session(message_session), .message_offset(message_offset),
