@@ -2,7 +2,7 @@
 module eth_registers
   import eth_pkg::*;
 #(
-  parameter int COUNTERS = 16
+  localparam int COUNTERS = 16
 ) (
   input  logic        control_clk,
   input  logic        control_rst_n,
@@ -52,7 +52,8 @@ module eth_registers
   logic [31:0] data;
   logic [31:0] access_data;
   logic        access_error;
-  logic [31:0] counters [COUNTERS];
+  logic        counter_access;
+  logic [31:0] counter_value;
 
   assign link_start = state == HOLD && in_window && link_up && !link_busy;
 
@@ -120,12 +121,13 @@ module eth_registers
   assign offset = access[40:33];
   assign write = access[32];
   assign data = access[31:0];
+  assign counter_access = offset[7:4] == 4'h1;
 
   always_comb begin
     access_data = '0;
     access_error = 1'b0;
-    if (offset >= 8'h10 && offset < 8'h10 + 8'(COUNTERS)) begin
-      access_data = counters[offset[3:0]];
+    if (counter_access) begin
+      access_data = counter_value;
       access_error = write;
     end else begin
       case (offset)
@@ -171,10 +173,45 @@ module eth_registers
   end
 
   // COUNTERS
-  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
-    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
-      if (!tx_rst_n) counters[i] <= '0;
-      else if (events[i] && counters[i] != '1) counters[i] <= counters[i] + 1'b1;
+  // The counters live in a 16-word distributed RAM. Events wait in 2-bit
+  // queued counts and a scanner adds them to one word per cycle, which is
+  // far faster than frames can raise them. After reset the scanner first
+  // writes every word to zero.
+  logic [31:0] bank [COUNTERS];
+  logic [1:0]  queued [COUNTERS];
+  logic [3:0]  scan;
+  logic        clearing;
+  logic        scan_hold;
+  logic [3:0]  bank_address;
+  logic [31:0] bank_read;
+  logic [32:0] bank_sum;
+  logic [31:0] bank_write;
+
+  assign scan_hold = access_valid && counter_access;
+  assign bank_address = scan_hold ? offset[3:0] : scan;
+  assign bank_read = bank[bank_address];
+  assign bank_sum = {1'b0, bank_read} + 33'(queued[scan]);
+  assign bank_write = clearing ? '0 : bank_sum[32] ? '1 : bank_sum[31:0];
+  assign counter_value = clearing ? '0 : bank_read;
+
+  always_ff @(posedge tx_clk) begin
+    if (!scan_hold) bank[scan] <= bank_write;
+  end
+
+  always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      scan <= '0;
+      clearing <= 1'b1;
+      queued <= '{default: '0};
+    end else begin
+      if (!scan_hold) begin
+        scan <= scan + 1'b1;
+        if (scan == 4'(COUNTERS - 1)) clearing <= 1'b0;
+      end
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (!scan_hold && !clearing && scan == 4'(i)) queued[i] <= {1'b0, events[i]};
+        else if (events[i] && queued[i] != 2'd3) queued[i] <= queued[i] + 1'b1;
+      end
     end
   end
 
