@@ -1,4 +1,4 @@
-// Block-RAM FIFO with a three-entry registered head for one pop per cycle.
+// Block-RAM FIFO with a four-slot register head for one pop per cycle.
 module finder_list #(
   parameter int WIDTH = 36,
   parameter int DEPTH = 512,
@@ -19,9 +19,10 @@ module finder_list #(
   logic                bypass;
   logic                read_pending;
   logic [WIDTH-1:0]    read_data;
-  logic [1:0]          count;
-  logic [1:0]          kept;
-  logic [WIDTH-1:0]    spare [2];
+  logic [WIDTH-1:0]    slot [4];
+  logic [2:0]          slot_write;
+  logic [2:0]          slot_read;
+  logic [2:0]          count;
   logic [WIDTH-1:0]    incoming;
 
   ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH)) memory (
@@ -35,35 +36,35 @@ module finder_list #(
     .rdata(read_data)
   );
 
-  // Reads are issued on the registered count alone, so a pop does not reach
-  // the read pointer in the same cycle. A word pushed into an empty list goes
-  // straight to the head registers.
-  assign kept = count - 2'(pop);
-  assign read_issue = read_ptr != write_ptr && 3'(count) + 3'(read_pending) <= 3'd2;
-  assign bypass = push && read_ptr == write_ptr && !read_pending && count != 2'd3;
-  assign head_valid = count != 2'd0;
+  // A pop only moves the slot read index, and reads are issued on the
+  // registered count, so the walk decision reaches neither the wide slot
+  // enables nor the read pointer. A word pushed into an empty list goes
+  // straight to a slot.
+  assign count = slot_write - slot_read;
+  assign read_issue = read_ptr != write_ptr && count + 3'(read_pending) <= 3'd2;
+  assign bypass = push && read_ptr == write_ptr && !read_pending && count <= 3'd2;
   assign incoming = read_pending ? read_data : push_data;
+  assign head_valid = count != 3'd0;
+  assign head_data = slot[slot_read[1:0]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
       read_pending <= 1'b0;
-      count <= '0;
+      slot_write <= '0;
+      slot_read <= '0;
     end else begin
       if (push) write_ptr <= write_ptr + 1'b1;
       if (read_issue || bypass) read_ptr <= read_ptr + 1'b1;
       read_pending <= read_issue;
-      count <= kept + 2'(read_pending) + 2'(bypass);
+      if (read_pending || bypass) slot_write <= slot_write + 3'd1;
+      if (pop) slot_read <= slot_read + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (kept == 2'd0) head_data <= incoming;
-    else if (pop) head_data <= spare[0];
-    if (kept == 2'd1) spare[0] <= incoming;
-    else if (pop) spare[0] <= spare[1];
-    if (kept == 2'd2) spare[1] <= incoming;
+    if (read_pending || bypass) slot[slot_write[1:0]] <= incoming;
   end
 
 endmodule

@@ -548,7 +548,6 @@ module finder_merge
   event_end_t            event_end;
   end_info_t             end_info;
   logic                  fits_queue;
-  logic                  in_flight;
   logic [31:0]           lost_charge;
   logic [31:0]           drop_count;
   logic                  dropped;
@@ -568,12 +567,10 @@ module finder_merge
   );
 
   // Clusters take the first 16 places, event markers may take the 17th.
-  // The walk holds an event marker back while an action in flight could
-  // still fill the last cluster place.
+  // An event marker leaves the walk only while two more clusters, the actions
+  // still in flight, would leave its place free.
   assign fits_queue = output_total < 5'(OUTPUT_DEPTH);
-  assign in_flight = (a_valid && (a_finish || a_marker)) || (b_valid && (b_finish || b_marker));
-  assign marker_room = output_total < 5'(OUTPUT_DEPTH)
-                    || (output_total == 5'(OUTPUT_DEPTH) && !in_flight);
+  assign marker_room = output_total <= 5'(OUTPUT_DEPTH - 2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) output_total <= '0;

@@ -1,4 +1,4 @@
-// Distributed-RAM FIFO with a two-entry registered head.
+// Distributed-RAM FIFO with a four-slot register head.
 module finder_queue #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 16,
@@ -18,10 +18,10 @@ module finder_queue #(
   logic             fifo_valid;
   logic             fifo_ready;
   logic [WIDTH-1:0] fifo_data;
-  logic [1:0]       count;
-  logic [1:0]       kept;
-  logic             take;
-  logic [WIDTH-1:0] spare;
+  logic [WIDTH-1:0] slot [4];
+  logic [2:0]       slot_write;
+  logic [2:0]       slot_read;
+  logic [2:0]       count;
 
   sync_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) fifo (
     .clk(clk),
@@ -35,22 +35,25 @@ module finder_queue #(
     .fill(fill)
   );
 
-  // The FIFO is read on the registered count alone, so a pop does not reach
-  // the read pointer in the same cycle.
-  assign fifo_ready = count != 2'd2;
-  assign take = fifo_ready && fifo_valid;
-  assign kept = count - 2'(pop);
-  assign head_valid = count != 2'd0;
+  // The FIFO is read on the registered count alone and a pop only moves the
+  // slot read index.
+  assign count = slot_write - slot_read;
+  assign fifo_ready = count <= 3'd2;
+  assign head_valid = count != 3'd0;
+  assign head_data = slot[slot_read[1:0]];
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) count <= '0;
-    else count <= kept + 2'(take);
+    if (!rst_n) begin
+      slot_write <= '0;
+      slot_read <= '0;
+    end else begin
+      if (fifo_ready && fifo_valid) slot_write <= slot_write + 3'd1;
+      if (pop) slot_read <= slot_read + 3'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (kept == 2'd0) head_data <= fifo_data;
-    else if (pop) head_data <= spare;
-    if (kept == 2'd1) spare <= fifo_data;
+    if (fifo_ready && fifo_valid) slot[slot_write[1:0]] <= fifo_data;
   end
 
 endmodule

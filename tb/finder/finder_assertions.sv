@@ -81,7 +81,7 @@ module finder_list_checks #(
   input logic                head_valid,
   input logic [ADDR_WIDTH:0] write_ptr,
   input logic [ADDR_WIDTH:0] read_ptr,
-  input logic [1:0]          count,
+  input logic [2:0]          count,
   input logic                read_pending
 );
 
@@ -94,6 +94,7 @@ module finder_list_checks #(
   assert property (@(posedge clk) disable iff (!rst_n) held <= (ADDR_WIDTH+2)'(DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) push |-> held < (ADDR_WIDTH+2)'(DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) count <= 3'd4);
 
 endmodule
 
@@ -103,11 +104,13 @@ module finder_queue_checks (
   input logic in_valid,
   input logic in_ready,
   input logic pop,
-  input logic head_valid
+  input logic head_valid,
+  input logic [2:0] count
 );
 
   assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> in_ready);
   assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) count <= 3'd4);
 
 endmodule
 

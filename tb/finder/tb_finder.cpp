@@ -262,6 +262,7 @@ int main(int argc, char** argv) {
   size_t received_ends = 0;
   uint64_t cycle = 0;
   uint64_t last_activity = 0;
+  uint64_t last_item_cycle = 0;
   const uint64_t limit = 200 * items.size() + 100000;
 
   while (true) {
@@ -310,6 +311,7 @@ int main(int argc, char** argv) {
       consumed_words += items[next_item].words;
       ++next_item;
       last_activity = cycle;
+      last_item_cycle = cycle;
     }
     if (options.paced) {
       uint64_t arrived = cycle * 4 / 5;
@@ -382,10 +384,10 @@ int main(int argc, char** argv) {
                  (unsigned long long)expected_noise);
   }
 
-  std::printf("tb_finder: %s link %d items %zu words %llu cycles %llu stalls %llu clusters %zu dropped %u",
+  std::printf("tb_finder: %s link %d items %zu words %llu input_cycles %llu (%.3f per word) stalls %llu clusters %zu dropped %u",
               errors ? "FAIL" : "PASS", options.link, items.size(), (unsigned long long)words,
-              (unsigned long long)cycle, (unsigned long long)stall_cycles, expected_hist.size(),
-              top->clusters_dropped);
+              (unsigned long long)last_item_cycle, words ? double(last_item_cycle) / double(words) : 0.0,
+              (unsigned long long)stall_cycles, expected_hist.size(), top->clusters_dropped);
   if (options.paced) std::printf(" max_backlog_words %llu", (unsigned long long)max_backlog);
   std::printf("\n");
   top->final();
