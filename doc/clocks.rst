@@ -275,6 +275,13 @@ one pin share the I/O logic clock.
      -
      - assumed, common 8M x 32 part
 
+The Trellis timing database for speed grade 7 gives 0.86 ns for the output
+DDR register, 1.90 ns to 2.43 ns for the LVCMOS33 output buffer, 0.96 ns to
+1.06 ns for its input buffer, and 0.35 ns setup and 0.22 ns hold for the
+input DDR register. These lie inside the assumed ranges. The clock tree delay
+cancels, because the SDRAM clock and the capture clock both come from PLL A
+through the primary network to the same kind of I/O logic.
+
 Commands and address change at the memory edge and are sampled 5 ns later,
 so setup and hold at the device are both 5.0 - 0.5 = 4.5 ns against 1.5 ns
 and 0.8 ns.
@@ -334,18 +341,18 @@ D here.
    * - RXC to data at the pins, PHY delay off: skew
      - within 0.5 ns of the edge
      - assumed, RGMII without internal delay
-   * - Input register setup, hold
-     - 0.3 ns, 0.3 ns
-     - assumed
+   * - Input DDR register setup, hold
+     - 0.35 ns, 0.22 ns
+     - Trellis timing database, speed grade 7
    * - D, PCLK pin through the primary network to edge I/O logic, less the
        data input delay
      - 1.5 ns to 3.0 ns
      - assumed
 
-With the PHY's receive delay on, the capture needs D between -0.7 ns and
-0.7 ns, and the assumed D misses that window. With the receive delay off, the
-data changes within 0.5 ns of each RXC edge and is stable for 3.0 ns, so the
-capture needs D between 0.8 ns and 3.2 ns, which the assumed D meets. The
+With the PHY's receive delay on, the capture needs D between -0.65 ns and
+0.78 ns, and the assumed D misses that window. With the receive delay off,
+the data changes within 0.5 ns of each RXC edge and is stable for 3.0 ns, so
+the capture needs D between 0.85 ns and 3.28 ns, which the assumed D meets. The
 PHY must therefore be strapped to add the transmit delay only (RGMII-TXID).
 This departs from the plan, which let the PHY add both delays. D must be
 taken from the routed design before the board is built.
@@ -372,16 +379,16 @@ structure as RGMII receive.
    * - Clock jitter, half of peak to peak
      - 0.1 ns
      - assumed
-   * - Input register setup, hold
-     - 0.3 ns, 0.3 ns
-     - assumed
+   * - Input DDR register setup, hold
+     - 0.35 ns, 0.22 ns
+     - Trellis timing database, speed grade 7
    * - D, as for RGMII
      - 1.5 ns to 3.0 ns
      - assumed
 
 Data is stable at the pins from 0.8 ns to 3.37 ns after each clock edge. The
-capture needs D between 1.1 ns and 3.07 ns, which leaves 0.4 ns at the low end
-of the assumed D and 0.07 ns at the high end. The word alignment of the
+capture needs D between 1.15 ns and 3.15 ns, which leaves 0.35 ns at the low
+end of the assumed D and 0.15 ns at the high end. The word alignment of the
 receiver does not correct a bit-level skew, so D must be taken from the
 routed design, and the fixed input delay cell (DELAYG) on the data pairs is
 the remedy if it falls outside.
