@@ -877,13 +877,13 @@ static void build_sequence(const std::string& scenario) {
         }
     }));
 
-    // Histograms of the channels the case uses, two channels a request
+    // Histograms of the channels the case uses, one channel a request
     if (variant == 1) {
         for (int k = 0; k < links; k++) {
             std::vector<int> channels(channels_used[k].begin(), channels_used[k].end());
-            for (size_t first = 0; first < channels.size(); first += 2) {
+            for (size_t first = 0; first < channels.size(); first++) {
                 std::vector<Operation> reads;
-                for (size_t c = first; c < std::min(channels.size(), first + 2); c++) {
+                for (size_t c = first; c < first + 1; c++) {
                     reads.push_back({true, reg::hist_address, uint32_t(k << 13 | channels[c] << 4)});
                     for (int bin = 0; bin < 16; bin++) reads.push_back({false, reg::hist_data, 0});
                 }
