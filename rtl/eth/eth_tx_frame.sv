@@ -44,7 +44,7 @@ module eth_tx_frame
   input  logic [4:0]  out_fill
 );
 
-  typedef enum logic [2:0] {IDLE, SUM, CHECKSUM, STREAM, FINISH, DRAIN} state_t;
+  typedef enum logic [2:0] {IDLE, SUM, CHECKSUM, LOAD, STREAM, FINISH, DRAIN} state_t;
   typedef enum logic [1:0] {KIND_ARP, KIND_REPLY, KIND_RECORD} kind_t;
 
   // FRAME PARAMETERS
@@ -69,6 +69,22 @@ module eth_tx_frame
   logic        in_payload;
   logic [1:0]  lane;
   logic [9:0]  payload_word;
+
+  // HEADER BYTES
+  // The header is loaded whole into a shift register and shifted out a byte
+  // at a time, which keeps the wide field selection off the byte path.
+  logic [463:0] header_bits;
+  logic [463:0] arp_template;
+  logic [463:0] udp_template;
+  logic [7:0]   header_byte;
+
+  assign arp_template = {dst_mac, board_mac, ETHERTYPE_ARP, 16'h0001, ETHERTYPE_IPV4, 8'h06, 8'h04,
+                         16'h0002, board_mac, board_ip, dst_mac, dst_ip, 128'd0};
+  assign udp_template = {dst_mac, board_mac, ETHERTYPE_IPV4, 8'h45, 8'h00, ip_total, ip_id, 16'h4000,
+                         8'h40, IP_PROTOCOL_UDP, ip_checksum, board_ip, dst_ip, src_port, dst_port,
+                         ip_total - 16'd20, 16'h0000, MAGIC, TYPE_RECORDS, 7'd0, resend, session,
+                         16'h0000, offset};
+  assign header_byte = header_bits[463:456];
 
   logic        space;
 
@@ -101,6 +117,7 @@ module eth_tx_frame
       resend <= 1'b0;
       index <= '0;
       space <= 1'b0;
+      header_bits <= '0;
       arp_done <= 1'b0;
       reply_done <= 1'b0;
       record_done <= 1'b0;
@@ -123,7 +140,7 @@ module eth_tx_frame
             dst_mac <= arp_mac;
             dst_ip <= arp_ip;
             frame_bytes <= 11'd42;
-            state <= STREAM;
+            state <= LOAD;
           end else if (reply_pending) begin
             kind <= KIND_REPLY;
             dst_mac <= reply_mac;
@@ -157,11 +174,17 @@ module eth_tx_frame
 
         CHECKSUM: begin
           ip_checksum <= ~fold16(32'(ip_sum));
+          state <= LOAD;
+        end
+
+        LOAD: begin
+          header_bits <= kind == KIND_ARP ? arp_template : udp_template;
           state <= STREAM;
         end
 
         STREAM: if (advance) begin
           index <= index + 1'b1;
+          header_bits <= {header_bits[455:0], 8'h00};
           if (kind != KIND_ARP && index == header_bytes - 1'b1) in_payload <= 1'b1;
           if (in_payload) begin
             lane <= lane + 1'b1;
@@ -181,99 +204,6 @@ module eth_tx_frame
         end
 
         default: state <= IDLE;
-      endcase
-    end
-  end
-
-  // HEADER BYTES
-  logic [7:0]  header_byte;
-
-  always_comb begin
-    header_byte = 8'h00;
-    if (kind == KIND_ARP) begin
-      case (index[5:0])
-        6'd0, 6'd32: header_byte = dst_mac[47:40];
-        6'd1, 6'd33: header_byte = dst_mac[39:32];
-        6'd2, 6'd34: header_byte = dst_mac[31:24];
-        6'd3, 6'd35: header_byte = dst_mac[23:16];
-        6'd4, 6'd36: header_byte = dst_mac[15:8];
-        6'd5, 6'd37: header_byte = dst_mac[7:0];
-        6'd6, 6'd22: header_byte = board_mac[47:40];
-        6'd7, 6'd23: header_byte = board_mac[39:32];
-        6'd8, 6'd24: header_byte = board_mac[31:24];
-        6'd9, 6'd25: header_byte = board_mac[23:16];
-        6'd10, 6'd26: header_byte = board_mac[15:8];
-        6'd11, 6'd27: header_byte = board_mac[7:0];
-        6'd12, 6'd16: header_byte = 8'h08;
-        6'd13: header_byte = 8'h06;
-        6'd15: header_byte = 8'h01;
-        6'd18: header_byte = 8'h06;
-        6'd19: header_byte = 8'h04;
-        6'd21: header_byte = 8'h02;
-        6'd28: header_byte = board_ip[31:24];
-        6'd29: header_byte = board_ip[23:16];
-        6'd30: header_byte = board_ip[15:8];
-        6'd31: header_byte = board_ip[7:0];
-        6'd38: header_byte = dst_ip[31:24];
-        6'd39: header_byte = dst_ip[23:16];
-        6'd40: header_byte = dst_ip[15:8];
-        6'd41: header_byte = dst_ip[7:0];
-        default: ;
-      endcase
-    end else begin
-      case (index[5:0])
-        6'd0: header_byte = dst_mac[47:40];
-        6'd1: header_byte = dst_mac[39:32];
-        6'd2: header_byte = dst_mac[31:24];
-        6'd3: header_byte = dst_mac[23:16];
-        6'd4: header_byte = dst_mac[15:8];
-        6'd5: header_byte = dst_mac[7:0];
-        6'd6: header_byte = board_mac[47:40];
-        6'd7: header_byte = board_mac[39:32];
-        6'd8: header_byte = board_mac[31:24];
-        6'd9: header_byte = board_mac[23:16];
-        6'd10: header_byte = board_mac[15:8];
-        6'd11: header_byte = board_mac[7:0];
-        6'd12: header_byte = 8'h08;
-        6'd14: header_byte = 8'h45;
-        6'd16: header_byte = ip_total[15:8];
-        6'd17: header_byte = ip_total[7:0];
-        6'd18: header_byte = ip_id[15:8];
-        6'd19: header_byte = ip_id[7:0];
-        6'd20: header_byte = 8'h40;
-        6'd22: header_byte = 8'h40;
-        6'd23: header_byte = IP_PROTOCOL_UDP;
-        6'd24: header_byte = ip_checksum[15:8];
-        6'd25: header_byte = ip_checksum[7:0];
-        6'd26: header_byte = board_ip[31:24];
-        6'd27: header_byte = board_ip[23:16];
-        6'd28: header_byte = board_ip[15:8];
-        6'd29: header_byte = board_ip[7:0];
-        6'd30: header_byte = dst_ip[31:24];
-        6'd31: header_byte = dst_ip[23:16];
-        6'd32: header_byte = dst_ip[15:8];
-        6'd33: header_byte = dst_ip[7:0];
-        6'd34: header_byte = src_port[15:8];
-        6'd35: header_byte = src_port[7:0];
-        6'd36: header_byte = dst_port[15:8];
-        6'd37: header_byte = dst_port[7:0];
-        6'd38: header_byte = 8'((ip_total - 16'd20) >> 8);
-        6'd39: header_byte = 8'(ip_total - 16'd20);
-        6'd42: header_byte = MAGIC[15:8];
-        6'd43: header_byte = MAGIC[7:0];
-        6'd44: header_byte = TYPE_RECORDS;
-        6'd45: header_byte = {7'd0, resend};
-        6'd46: header_byte = session[31:24];
-        6'd47: header_byte = session[23:16];
-        6'd48: header_byte = session[15:8];
-        6'd49: header_byte = session[7:0];
-        6'd52: header_byte = offset[47:40];
-        6'd53: header_byte = offset[39:32];
-        6'd54: header_byte = offset[31:24];
-        6'd55: header_byte = offset[23:16];
-        6'd56: header_byte = offset[15:8];
-        6'd57: header_byte = offset[7:0];
-        default: ;
       endcase
     end
   end

@@ -190,6 +190,7 @@
     send_ack(ends[4]);
     settle_acks(ends[4]);
     check(longint'(ack_ptr) == ends[4] / 4, "acknowledge pointer after mixed acknowledges");
+    repeat (200) @(posedge tx_clk);
     read_counter(8, taken_after);
     read_counter(9, dropped_after);
     check(taken_after - taken_before == 3 && dropped_after - dropped_before == 4,
