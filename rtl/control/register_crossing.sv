@@ -100,7 +100,6 @@ module register_crossing (
         SRC_RELEASE: begin
           if (!ack_level_sync) src_state <= SRC_IDLE;
         end
-        default: src_state <= SRC_IDLE;
       endcase
     end
   end
@@ -151,7 +150,6 @@ module register_crossing (
             dst_state <= DST_IDLE;
           end
         end
-        default: dst_state <= DST_IDLE;
       endcase
     end
   end

@@ -352,6 +352,14 @@ module control_unit_tb;
 
     // REGISTER DECODE
     expect_read(24'h000000, {ID_MAGIC, ID_VERSION, 8'(VARIANT_PHYSICS)});
+    expect_read(24'h000001, 32'd0);
+    expect_read(24'h000002, 32'd0);
+    expect_read(24'h000003, 32'h0000_007F);
+    expect_read(24'h000100, 32'd50);
+    expect_read(24'h000106, 32'd0);
+    expect_read(24'h000107, 32'h0000_0003);
+    expect_read(24'h000111, 32'h0000_00FF);
+    expect_read(24'h000112, 32'd5000);
     expect_error(24'h000000, 1'b1);
     write_register(24'h000004, 32'hDEAD_BEEF);
     expect_read(24'h000004, 32'hDEAD_BEEF);
@@ -395,6 +403,8 @@ module control_unit_tb;
     write_register(24'h000001, 32'd1);
     wait_cycles(5);
     expect_read(24'h000103, 32'd0);
+    expect_read(24'h000001, 32'd1);
+    expect_read(24'h000107, 32'd0);
     check(!busy_out, "busy asserted in a run");
 
     write_register(24'h000001, 32'd3);
@@ -491,6 +501,14 @@ module control_unit_tb;
     expect_read(24'h000118 + 24'd3, 32'd1);
     expect_read(24'h000118 + 24'd5, 32'd1);
     expect_read(24'h000118 + 24'd0, 32'd0);
+
+    // LINK ENABLE
+    write_register(24'h000111, 32'h0000_00BF);
+    wait_cycles(5);
+    check(link_included == 8'hBF, "a disabled link stayed included");
+    write_register(24'h000111, 32'h0000_00FF);
+    wait (link_included == 8'hFF);
+    expect_read(24'h000118 + 24'd6, 32'd1);
 
     // RESET OF EACH DOMAIN ALONE
     // Each reset is started by the host, an access is made during it, and a
