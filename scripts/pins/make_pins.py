@@ -50,6 +50,8 @@ RGMII = (["rgmii_rx_ctl"] + [f"rgmii_rxd[{i}]" for i in range(4)]
          + ["rgmii_txc", "rgmii_tx_ctl"] + [f"rgmii_txd[{i}]" for i in range(4)])
 BOTTOM = (["phy_mdc", "phy_mdio", "phy_reset_n", "programn_out"]
           + [f"led[{i}]" for i in range(4)])
+# MDIO is driven by nobody yet and must not float
+PULL_UP = ("phy_mdio",)
 FLASH = {"flash_cs_n": "SN/CSN", "flash_mosi": "D0/MOSI/IO0",
          "flash_miso": "D1/MISO/IO1"}
 
@@ -398,6 +400,8 @@ def write_lpf(plan, path):
                     and not port.startswith("fe_command"):
                 attributes += " DIFFRESISTOR=100"
             lines.append(f'IOBUF PORT "{port}" {attributes};')
+            if port in PULL_UP:
+                lines[-1] = lines[-1][:-1] + " PULLMODE=UP;"
             if port in PORT_CLOCKS:
                 lines.append(f'FREQUENCY PORT "{port}" {PORT_CLOCKS[port]} MHZ;')
     path.write_text("\n".join(lines) + "\n")
