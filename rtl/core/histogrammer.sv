@@ -138,19 +138,36 @@ module histogrammer (
     else update_operation <= read_operation;
   end
 
+  // The address match for the update stage is taken one cycle early, against
+  // the operation that writes in that cycle, to keep the compare off the
+  // increment path.
+  // The bin is decoded one cycle early as well, so the counter is picked by
+  // an AND-OR rather than a multiplexer tree.
+  logic update_forward;
+  logic [BINS-1:0] update_bin;
+
   always_ff @(posedge clk) begin
     update_address <= read_stage_address;
     update_row <= (last_valid && last_row == read_stage_address[12:4]) ? last_data : read_row;
+    update_forward <= write_enable && write_row == read_stage_address[12:4];
+    update_bin <= BINS'(1) << read_stage_address[3:0];
   end
 
-  assign source_row = (last_valid && last_row == update_address[12:4]) ? last_data : update_row;
-  assign count = source_row[update_address[3:0] * COUNT_WIDTH +: COUNT_WIDTH];
+  assign source_row = update_forward ? last_data : update_row;
+
+  always_comb begin
+    count = '0;
+    for (int i = 0; i < BINS; i++)
+      if (update_bin[i]) count |= source_row[i * COUNT_WIDTH +: COUNT_WIDTH];
+  end
+
   assign count_next = count == '1 ? count : count + 1'b1;
 
   always_comb begin
     write_data = source_row;
-    if (update_operation == OP_CLEAR) write_data = '0;
-    else write_data[update_address[3:0] * COUNT_WIDTH +: COUNT_WIDTH] = count_next;
+    for (int i = 0; i < BINS; i++)
+      if (update_operation == OP_CLEAR) write_data[i * COUNT_WIDTH +: COUNT_WIDTH] = '0;
+      else if (update_bin[i]) write_data[i * COUNT_WIDTH +: COUNT_WIDTH] = count_next;
   end
 
   assign write_enable = update_operation == OP_UPDATE || update_operation == OP_CLEAR;

@@ -112,24 +112,30 @@ module normalizer_tb;
     return s;
   endfunction
 
+  // Fragments of up to 40 clusters between an event start and an event end
+  // with random contents.
   task automatic make_random(int link, int count);
     input_item_t item;
     logic [95:0] event_data;
-    for (int i = 0; i < count; i++) begin
-      int choice = $urandom_range(0, 99);
-      if (choice < 8) begin
-        item.kind = choice < 4 ? SUMS_EVENT_START : SUMS_EVENT_END;
+    int clusters;
+    while (inputs[link].size() < count) begin
+      for (int kind = SUMS_EVENT_START; kind <= SUMS_EVENT_END; kind++) begin
+        item.kind = 2'(kind);
         item.data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
         event_data = '0;
         if (item.kind == SUMS_EVENT_START) event_data[23:0] = item.data[23:0];
         else event_data[79:0] = item.data[79:0];
         inputs[link].push_back(item);
         expected[link].push_back('{kind: item.kind, data: event_data});
-      end else begin
-        item.kind = SUMS_CLUSTER;
-        item.data = random_cluster(choice < 12 ? 1 : choice < 16 ? 2 : 0);
-        inputs[link].push_back(item);
-        expected[link].push_back('{kind: REC_RECORD, data: reference_record(cluster_sums_t'(item.data))});
+        if (item.kind == SUMS_EVENT_END) break;
+        clusters = $urandom_range(0, 40);
+        for (int i = 0; i < clusters; i++) begin
+          int shape = $urandom_range(0, 19);
+          item.kind = SUMS_CLUSTER;
+          item.data = random_cluster(shape == 0 ? 1 : shape == 1 ? 2 : 0);
+          inputs[link].push_back(item);
+          expected[link].push_back('{kind: REC_RECORD, data: reference_record(cluster_sums_t'(item.data))});
+        end
       end
     end
   endtask
@@ -218,6 +224,7 @@ module normalizer_tb;
     void'($urandom(seed));
     void'($value$plusargs("input_percent=%d", input_percent));
     void'($value$plusargs("output_percent=%d", output_percent));
+    void'($value$plusargs("error_limit=%d", error_limit));
     if ($value$plusargs("random=%d", count)) begin
       make_random(0, count);
       make_random(1, count);

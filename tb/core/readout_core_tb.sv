@@ -216,6 +216,8 @@ module readout_core_tb;
     if (links == 0) fail("config.txt has no link count");
   endtask
 
+  // Clusters dropped under back-pressure move from the model's output count
+  // to the drop count.
   task automatic check_counters(string directory);
     int file = $fopen({directory, "/expected/counters.txt"}, "r");
     string line, key;
@@ -232,6 +234,8 @@ module readout_core_tb;
         default: offset = -1;
       endcase
       if (offset < 0) continue;
+      if (offset == 0) value -= extra_drops[link];
+      if (offset == 1) value += extra_drops[link];
       read_register(24'h001100 + 24'(4 * link + offset), actual);
       if (actual != value) error($sformatf("%s of link %0d reads %0d, model %0d", key, link, actual, value));
     end
@@ -264,6 +268,7 @@ module readout_core_tb;
     void'($urandom(seed));
     void'($value$plusargs("input_percent=%d", input_percent));
     void'($value$plusargs("ready_percent=%d", ready_percent));
+    void'($value$plusargs("error_limit=%d", error_limit));
     if (!$value$plusargs("cases=%s", directory)) fail("give +cases=DIRECTORY");
 
     repeat (5) @(posedge clk);
@@ -315,11 +320,15 @@ module readout_core_tb;
     check_counters(directory);
     if (VARIANT == VARIANT_CALIBRATION) check_histograms(directory);
 
+    if ($test$plusargs("no_drops") && drop_fragments != 0)
+      error($sformatf("%0d fragments with output drops where none may occur, %0d clusters",
+                      drop_fragments, extra_drops.sum()));
     if (errors != 0) begin
       $display("FAIL: %0d errors", errors);
       $fatal(1);
     end
-    $display("PASS: %0d outputs on link 0", received[0]);
+    $display("PASS: %0d outputs on link 0, %0d fragments with output drops, %0d clusters dropped",
+             received[0], drop_fragments, extra_drops.sum());
     $finish;
   end
 

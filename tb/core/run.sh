@@ -58,7 +58,8 @@ done
 for ((link = 0; link < links; link++)); do
   run "${name}_histogrammer_link$link" "$sim/histogrammer/Vhistogrammer_tb" +cases="$cases" +link=$link +seed="$seed"
 done
-for variant in physics calibration; do
-  run "${name}_readout_core_$variant" "$sim/core_$variant/Vreadout_core_tb" +cases="$cases" +seed="$seed"
-done
+run "${name}_readout_core_physics" "$sim/core_physics/Vreadout_core_tb" +cases="$cases" +seed="$seed" \
+  +ready_percent=100 +no_drops
+run "${name}_readout_core_calibration" "$sim/core_calibration/Vreadout_core_tb" +cases="$cases" \
+  +seed="$seed" +ready_percent=85
 exit $status
