@@ -135,9 +135,9 @@ Registers
    * - 0x000112
      - STABLE_TIME
      - RW
-     - 5000
+     - 50
      - 23:0 control clocks a link must be alive and locked before it is
-       included again (100 us)
+       included again (1 us)
    * - 0x000118 to 0x00011F
      - EXCLUSIONS
      - R
@@ -163,3 +163,7 @@ reset is applied to it. It is excluded in the cycle after it stops being
 healthy and included again after it has been healthy for the stable time. A
 lock loss reaches ``link_included`` in the core domain in about 60 ns and a
 stopped clock in about 1.2 us, both in the unit testbench.
+
+The stable time is only a debounce. The rejoin time of the specification
+(default 100 us) is the event builder's register, which starts when
+``link_included`` rises, so a link rejoins after the sum of the two.

@@ -295,7 +295,7 @@ module control_unit #(
       scratch <= '0;
       dead_time <= 16'd50;
       link_enable <= '1;
-      stable_time <= 24'd5000;
+      stable_time <= 24'd50;
       clear_counters <= 1'b0;
       load_event <= 1'b0;
       command_start <= 1'b0;

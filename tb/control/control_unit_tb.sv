@@ -359,7 +359,7 @@ module control_unit_tb;
     expect_read(24'h000106, 32'd0);
     expect_read(24'h000107, 32'h0000_0003);
     expect_read(24'h000111, 32'h0000_00FF);
-    expect_read(24'h000112, 32'd5000);
+    expect_read(24'h000112, 32'd50);
     expect_error(24'h000000, 1'b1);
     write_register(24'h000004, 32'hDEAD_BEEF);
     expect_read(24'h000004, 32'hDEAD_BEEF);
