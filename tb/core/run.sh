@@ -28,6 +28,8 @@ verilate() {
     -Mdir "$sim/$label" "$@" > "$sim/$label.build.log" 2>&1 || { tail -20 "$sim/$label.build.log"; exit 1; }
 }
 mkdir -p "$sim"
+exec 9> "$sim/.build.lock"
+flock 9
 verilate normalizer normalizer_tb rtl/common/tpc_pkg.sv rtl/common/sync_fifo.sv \
   rtl/core/restoring_divider.sv rtl/core/integer_sqrt.sv rtl/core/pipeline_delay.sv \
   rtl/core/centroid_normalizer.sv tb/core/normalizer_tb.sv
@@ -37,8 +39,12 @@ core_rtl=(rtl/common/tpc_pkg.sv rtl/finder/finder_pkg.sv $(ls rtl/common/*.sv | 
   rtl/link/sequence_decoder.sv $(ls rtl/finder/*.sv | grep -v finder_pkg) rtl/core/*.sv)
 verilate core_physics readout_core_tb -GVARIANT=0 "${core_rtl[@]}" tb/core/readout_core_tb.sv
 verilate core_calibration readout_core_tb -GVARIANT=1 "${core_rtl[@]}" tb/core/readout_core_tb.sv
+flock -u 9
 
 # RUNS
+# The physics run feeds every link at 80% of core cycles, the link word rate,
+# with the builder always ready, so no cluster may be dropped. The
+# calibration run adds back-pressure, where drops must be counted and flagged.
 status=0
 run() {
   local label=$1; shift
@@ -59,7 +65,7 @@ for ((link = 0; link < links; link++)); do
   run "${name}_histogrammer_link$link" "$sim/histogrammer/Vhistogrammer_tb" +cases="$cases" +link=$link +seed="$seed"
 done
 run "${name}_readout_core_physics" "$sim/core_physics/Vreadout_core_tb" +cases="$cases" +seed="$seed" \
-  +ready_percent=100 +no_drops
+  +input_percent=80 +ready_percent=100 +no_drops
 run "${name}_readout_core_calibration" "$sim/core_calibration/Vreadout_core_tb" +cases="$cases" \
   +seed="$seed" +ready_percent=85
 exit $status

@@ -1,0 +1,91 @@
+# Normalizer, register window and histogrammer, out of context
+
+All three run on the 75 MHz core clock and are timed at 100 MHz, a third
+above it, with flow/ooc.sh (Yosys read_slang and synth_ecp5 -nowidelut, then
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer
+static, seeds 1 and 2 side by side).
+
+```
+flow/ooc.sh centroid_normalizer 100 "1 2" build/core/ooc_centroid_normalizer \
+  rtl/common/tpc_pkg.sv rtl/common/sync_fifo.sv rtl/core/restoring_divider.sv \
+  rtl/core/integer_sqrt.sv rtl/core/pipeline_delay.sv rtl/core/centroid_normalizer.sv
+flow/ooc.sh core_registers 100 "1 2" build/core/ooc_core_registers \
+  rtl/common/tpc_pkg.sv rtl/core/core_registers.sv
+flow/ooc.sh histogrammer 100 "1 2" build/core/ooc_histogrammer \
+  rtl/common/tpc_pkg.sv rtl/common/sync_fifo.sv rtl/common/ram_sdp.sv rtl/core/histogrammer.sv
+```
+
+## Results
+
+| Unit | Seed 1 | Seed 2 | LUT4 | FF | EBR | MULT18 | Estimate (LUT, EBR, MULT) |
+|---|---|---|---|---|---|---|---|
+| centroid_normalizer | 112.61 MHz | 120.26 MHz | 4,292 | 2,343 | 0 | 7 | 1,500, 0, 4 |
+| core_registers | 119.96 MHz | 121.80 MHz | 1,425 | 235 | 0 | 0 | |
+| histogrammer | 109.72 MHz | 108.74 MHz | 1,315 | 710 | 6 | 0 | 600, 6, 0 |
+
+LUT4 counts are nextpnr's "Total LUT4s", in which carry cells count twice and
+distributed RAM counts its LUTs. The normalizer's 4,292 are 2,036 logic,
+1,746 carry, 340 RAM and 170 RAM-write LUTs.
+
+## Normalizer
+
+The normalizer divides exactly, so every quotient bit costs a 20-bit
+subtraction and a 19-bit select. The four quotients (time and pad means, 12
+and 9 bits, and the two second moments, 24 and 18 bits) take 63 steps, two
+per pipeline stage, and the two square roots take 20 more. That is where the
+LUTs go, and it is close to three times the estimate. The pipeline is 24
+stages deep. Fields that need no arithmetic travel through distributed RAM
+instead of registers.
+
+The reference shift needs r Q and r (2 T1 - r Q) for time and pad. The
+products with Q take its low 18 bits in one multiplier and fold Q bit 18
+into the capture stage. The second products are 10 by 31 and 8 by 25 bits,
+kept modulo the width of S2.
+
+| Run | Upper time product, pad upper product, pad mean squared | MULT18 | Seed 1 | Seed 2 |
+|---|---|---|---|---|
+| 1 | shift-and-add chains in LUTs | 5 | 42.11 MHz | 44.60 MHz |
+| 2 | multiplier, balanced LUT tree, shift-and-add chain | 6 | 46.39 MHz | 46.91 MHz |
+| 3 | multiplier, balanced LUT tree, multiplier | 7 | 112.61 MHz | 120.26 MHz |
+
+Runs 1 and 2 failed on the shift-and-add chains, each a ripple of up to ten
+adders in one stage (21.6 ns in run 2, from `mean_pad` through the whole chain to
+`mean_pad_squared`). Moving the pad mean square onto a multiplier in run 3
+leaves a multiplier path as the longest:
+
+```
+Info:   clk-to-q  0.46  0.46 Source time_factor3_TRELLIS_FF_Q_6.Q
+Info:      logic  3.50  6.57 Source time_ref3_MULT18X18D_B9.P19
+Info:      setup  0.00  8.88 Source time_correction4_TRELLIS_FF_Q_24.M
+Info: 3.96 ns logic, 4.92 ns routing
+```
+
+The normalizer now uses seven multipliers against four in the estimate.
+Two of them (the upper time product and the pad mean square) could go back
+to LUTs as trees pipelined over spare stages, at about 200 LUTs and 100
+flip-flops each.
+
+## Register window
+
+The read multiplexer over 32 counters and eight table entries is most of the
+1,425 LUTs. The longest path (8.34 ns, 6.21 ns of it routing) ends on the
+enable of the held table word.
+
+## Histogrammer
+
+| Run | Change | Seed 1 | Seed 2 |
+|---|---|---|---|
+| 1 | forwarding compare and counter select in the update stage | 80.76 MHz | 77.28 MHz |
+| 2 | update-stage address match registered a cycle early | 95.62 MHz | 98.43 MHz |
+| 3 | counter selected from each source before the forwarding select | 99.74 MHz | 94.33 MHz |
+| 4 | bin decoded to one-hot a cycle early, AND-OR counter select | 109.72 MHz | 108.74 MHz |
+
+Run 1 spent 12.4 ns on the row-address compare, the 16-to-1 counter select,
+the saturating increment and the row merge in one cycle. Taking the compare
+and the bin decode into the read stage shortened it to 9.1 ns.
+
+## Not run
+
+The whole readout_core was not placed and routed out of context, so the
+paths between the finders, normalizers and register window are only timed
+in the full-chip runs.
