@@ -72,12 +72,13 @@ module cluster_finder
   // CANDIDATE QUEUES
   logic   token_valid;
   token_t token;
+  logic [19:0] token_key;
   logic   token_pop;
   logic   probe_valid;
   probe_t probe;
   logic   probe_pop;
 
-  finder_queue #(.WIDTH(TOKEN_WIDTH), .DEPTH(QUEUE_DEPTH)) token_queue (
+  finder_queue #(.WIDTH(TOKEN_WIDTH), .DEPTH(QUEUE_DEPTH), .KEY_WIDTH(20)) token_queue (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(split_valid && split_ready),
@@ -85,6 +86,7 @@ module cluster_finder
     .in_data(split_token),
     .head_valid(token_valid),
     .head_data(token),
+    .head_key(token_key),
     .pop(token_pop),
     .fill(token_fill)
   );
@@ -97,6 +99,7 @@ module cluster_finder
     .in_data(split_probe),
     .head_valid(probe_valid),
     .head_data(probe),
+    .head_key(),
     .pop(probe_pop),
     .fill(probe_fill)
   );
@@ -129,6 +132,7 @@ module cluster_finder
     .in_data(peak_in),
     .head_valid(peak_valid),
     .head_data(peak),
+    .head_key(),
     .pop(peak_pop),
     .fill()
   );
@@ -139,6 +143,7 @@ module cluster_finder
     .rst_n(rst_n),
     .token_valid(token_valid),
     .token(token),
+    .token_key(token_key),
     .token_pop(token_pop),
     .peak_valid(peak_valid),
     .peak(peak),

@@ -2,6 +2,7 @@
 module finder_list #(
   parameter int WIDTH = 36,
   parameter int DEPTH = 512,
+  parameter int KEY_WIDTH = 1,
   localparam int ADDR_WIDTH = $clog2(DEPTH)
 ) (
   input  logic             clk,
@@ -10,6 +11,7 @@ module finder_list #(
   input  logic [WIDTH-1:0] push_data,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
+  output logic [KEY_WIDTH-1:0] head_key,
   input  logic             pop
 );
 
@@ -23,6 +25,9 @@ module finder_list #(
   logic [2:0]          slot_write;
   logic [2:0]          slot_read;
   logic [2:0]          count;
+  logic [KEY_WIDTH-1:0] key_slot [4];
+  logic [KEY_WIDTH-1:0] key_stay;
+  logic [KEY_WIDTH-1:0] key_pop;
   logic [WIDTH-1:0]    incoming;
 
   ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH)) memory (
@@ -65,6 +70,16 @@ module finder_list #(
 
   always_ff @(posedge clk) begin
     if (read_pending || bypass) slot[slot_write[1:0]] <= incoming;
+  end
+
+  // The low bits of the head are also kept in a register. Both possible next
+  // values are prepared beside the walk, and the pop only picks one of them.
+  assign key_stay = count == 3'd0 ? incoming[KEY_WIDTH-1:0] : head_key;
+  assign key_pop = count >= 3'd2 ? key_slot[2'(slot_read + 3'd1)] : incoming[KEY_WIDTH-1:0];
+
+  always_ff @(posedge clk) begin
+    head_key <= pop ? key_pop : key_stay;
+    if (read_pending || bypass) key_slot[slot_write[1:0]] <= incoming[KEY_WIDTH-1:0];
   end
 
 endmodule

@@ -8,6 +8,7 @@ module finder_merge
 
   input  logic                  token_valid,
   input  token_t                token,
+  input  logic [19:0]           token_key,
   output logic                  token_pop,
   input  logic                  peak_valid,
   input  logic                  peak,
@@ -34,13 +35,16 @@ module finder_merge
   stored_t stored;
   logic    list_pop;
 
-  finder_list #(.WIDTH(STORED_WIDTH), .DEPTH(2 * CANDIDATES_PER_PAD)) list (
+  logic [19:0] stored_key;              // lo and hi of the head cluster, registered
+
+  finder_list #(.WIDTH(STORED_WIDTH), .DEPTH(2 * CANDIDATES_PER_PAD), .KEY_WIDTH(20)) list (
     .clk(clk),
     .rst_n(rst_n),
     .push(list_push),
     .push_data(list_push_data),
     .head_valid(list_valid),
     .head_data(stored),
+    .head_key(stored_key),
     .pop(list_pop)
   );
 
@@ -89,8 +93,8 @@ module finder_merge
   assign pad_info = token.data[$bits(pad_info_t)-1:0];
   assign is_candidate = token_valid && token.kind == TOKEN_CANDIDATE;
   assign have_stored = remaining != 9'd0;
-  assign ends_before = stored.hi < candidate.lo;
-  assign overlap = stored.lo <= candidate.hi;
+  assign ends_before = stored_key[9:0] < token_key[19:10];
+  assign overlap = stored_key[19:10] <= token_key[9:0];
   assign adjacent = pad_info.adjacent;
 
   // Clusters that no candidate can reach any more are finished one per cycle
@@ -136,7 +140,7 @@ module finder_merge
   assign pad_split = peak && 21'(q_last_scaled) < stored.fq_max_pad
                   && 21'(q_last_scaled) < candidate.fq;
   assign continue_target = target && !pad_break && !time_break && !pad_split;
-  assign finish_now = stored.hi <= candidate.hi;
+  assign finish_now = stored_key[9:0] <= token_key[9:0];
 
   // ACTION REGISTER
   logic       a_valid;
@@ -510,11 +514,12 @@ module finder_merge
   assign peakless = b_valid && b_finish && !b_continued && !b_peaked;
   assign is_noise = peakless && (!(b_merge_current || b_merge_pending) || !b_merge_fits);
   // An entry that no merge can reach any more is written at once when the
-  // pending entry is not being written in the same cycle.
+  // pending entry is not being written in the same cycle. Such a candidate
+  // saw no overlap in its last step, so its entry needs no adder here.
   assign write_now = pending_valid && (pending_release || (b_valid && b_release_now));
   assign write_direct = b_valid && b_current_to_pending && b_release_next && !write_now;
   assign list_push = write_now || write_direct;
-  assign list_push_data = write_now ? pending : current_after;
+  assign list_push_data = write_now ? pending : b_place ? fresh : current;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -29,6 +29,7 @@ module finder_peak
     .push_data(list_push_data),
     .head_valid(list_valid),
     .head_data(stored),
+    .head_key(),
     .pop(list_pop)
   );
 

@@ -8,8 +8,6 @@ package finder_pkg;
   localparam logic [1:0] TOKEN_EVENT_END = 2'd3;
 
   typedef struct packed {
-    logic [9:0]  lo;
-    logic [9:0]  hi;
     logic [15:0] q;             // sum q, at most 64 samples
     logic [25:0] t1;            // sum q*t
     logic [35:0] t2;            // sum q*t*t
@@ -19,6 +17,8 @@ package finder_pkg;
     logic [23:0] p1;            // q * pad
     logic [31:0] p2;            // q * pad * pad
     logic [20:0] fq;            // split_fraction * q
+    logic [9:0]  lo;            // extent at the bottom, where the queue keeps
+    logic [9:0]  hi;            // a registered copy for the walk
   } candidate_t;
 
   localparam int CANDIDATE_WIDTH = $bits(candidate_t);
@@ -77,13 +77,13 @@ package finder_pkg;
     logic        merged;
     logic        time_cap;
     logic        pad_cap;
-    logic [9:0]  lo;            // extent on the last pad
-    logic [9:0]  hi;
     logic [15:0] q_last;        // charge of the last pad's candidate
     logic [9:0]  qmax_last;     // its largest sample
     logic [20:0] fq_max_pad;    // split_fraction times the largest pad charge
     logic        peak_test;     // backward peak test of the last candidate
     logic        peaked;
+    logic [9:0]  lo;            // extent on the last pad, at the bottom
+    logic [9:0]  hi;            // for the registered copy in the list
   } stored_t;
 
   localparam int STORED_WIDTH = $bits(stored_t);

@@ -2,6 +2,7 @@
 module finder_queue #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 16,
+  parameter int KEY_WIDTH = 1,
   localparam int ADDR_WIDTH = $clog2(DEPTH)
 ) (
   input  logic                clk,
@@ -11,6 +12,7 @@ module finder_queue #(
   input  logic [WIDTH-1:0]    in_data,
   output logic                head_valid,
   output logic [WIDTH-1:0]    head_data,
+  output logic [KEY_WIDTH-1:0] head_key,
   input  logic                pop,
   output logic [ADDR_WIDTH:0] fill
 );
@@ -22,6 +24,9 @@ module finder_queue #(
   logic [2:0]       slot_write;
   logic [2:0]       slot_read;
   logic [2:0]       count;
+  logic [KEY_WIDTH-1:0] key_slot [4];
+  logic [KEY_WIDTH-1:0] key_stay;
+  logic [KEY_WIDTH-1:0] key_pop;
 
   sync_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) fifo (
     .clk(clk),
@@ -54,6 +59,16 @@ module finder_queue #(
 
   always_ff @(posedge clk) begin
     if (fifo_ready && fifo_valid) slot[slot_write[1:0]] <= fifo_data;
+  end
+
+  // The low bits of the head are also kept in a register. Both possible next
+  // values are prepared beside the walk, and the pop only picks one of them.
+  assign key_stay = count == 3'd0 ? fifo_data[KEY_WIDTH-1:0] : head_key;
+  assign key_pop = count >= 3'd2 ? key_slot[2'(slot_read + 3'd1)] : fifo_data[KEY_WIDTH-1:0];
+
+  always_ff @(posedge clk) begin
+    head_key <= pop ? key_pop : key_stay;
+    if (fifo_ready && fifo_valid) key_slot[slot_write[1:0]] <= fifo_data[KEY_WIDTH-1:0];
   end
 
 endmodule

@@ -128,6 +128,8 @@ module finder_split
   assign valley_scaled = {1'b0, valley_q, 4'b0};
   assign split = valley_scaled < fmax_a
               && (valley_scaled < fmax_r || valley_scaled < m2_fq);
+  // While a valley is open the tail maximum stays below the piece maximum, so
+  // the tail reaches the piece maximum exactly when the sample does.
   assign max_r_next = sample_q > max_r ? sample_q : max_r;
   assign fmax_r_next = m2_fq > fmax_r ? m2_fq : fmax_r;
   assign a_plus_sample = piece_add(piece_a, sample);
@@ -205,7 +207,7 @@ module finder_split
           valley <= 1'b0;
         end else if (!valley) begin
           if (sample_q < max_a) valley <= 1'b1;
-        end else if (sample_q >= valley_q && (split || max_r_next >= max_a)) begin
+        end else if (sample_q >= valley_q && (split || sample_q >= max_a)) begin
           valley <= 1'b0;
         end
       end
@@ -268,7 +270,7 @@ module finder_split
           cap_time <= 11'(valley_time) + 11'(CANDIDATE_MAX_SAMPLES + 1);
           max_a <= max_r_next;
           fmax_a <= fmax_r_next;
-        end else if (max_r_next >= max_a) begin
+        end else if (sample_q >= max_a) begin
           piece_a <= a_r_sample;
           piece_r <= '0;
           max_a <= max_r_next;
