@@ -132,9 +132,9 @@ Power-up runs in this order:
 
 A host reset bit starts a 64-cycle pulse (1.28 us), so a reset of the
 Ethernet domains can be requested over Ethernet. The link monitor resets a
-link with a 64-cycle pulse when its clock stops, so that the receiver starts
-clean when the clock returns. It does not hold the reset, since a link in
-reset stops its own clock-alive toggle.
+link with a pulse of one to two microseconds when its clock stops, so that
+the receiver starts clean when the clock returns. It does not hold the
+reset, since a link in reset stops its own clock-alive toggle.
 
 Register crossings
 ~~~~~~~~~~~~~~~~~~

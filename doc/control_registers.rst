@@ -135,9 +135,9 @@ Registers
    * - 0x000112
      - STABLE_TIME
      - RW
-     - 50
-     - 23:0 control clocks a link must be alive and locked before it is
-       included again (1 us)
+     - 1
+     - 15:0 microseconds a link must be alive and locked before it is
+       included again
    * - 0x000118 to 0x00011F
      - EXCLUSIONS
      - R
@@ -157,12 +157,14 @@ trigger message and queued for the event builder.
 Link supervision
 ----------------
 
-A link is healthy when its clock toggle has changed within the last 64
-control clocks (1.28 us), its receiver reports lock, it is enabled and no
-reset is applied to it. It is excluded in the cycle after it stops being
+A link is healthy when its clock toggle has changed within the last one to
+two microseconds, its receiver reports lock, it is enabled and no reset is
+applied to it. It is excluded in the cycle after it stops being
 healthy and included again after it has been healthy for the stable time. A
-lock loss reaches ``link_included`` in the core domain in about 60 ns and a
-stopped clock in about 1.2 us, both in the unit testbench.
+lock loss reaches ``link_included`` in the core domain in about 70 ns and a
+stopped clock in at most two microseconds plus the synchronizers (2.0 us in
+the unit testbench). A link
+whose clock stops is also reset by a pulse of one to two microseconds.
 
 The stable time is only a debounce. The rejoin time of the specification
 (default 100 us) is the event builder's register, which starts when

@@ -128,7 +128,7 @@ module control_unit #(
   logic [31:0] scratch;
   logic [15:0] dead_time;
   logic [7:0]  link_enable;
-  logic [23:0] stable_time;
+  logic [15:0] stable_time;
   logic        clear_counters;
   logic        load_event;
   logic        command_start;
@@ -295,7 +295,7 @@ module control_unit #(
       scratch <= '0;
       dead_time <= 16'd50;
       link_enable <= '1;
-      stable_time <= 24'd50;
+      stable_time <= 16'd1;
       clear_counters <= 1'b0;
       load_event <= 1'b0;
       command_start <= 1'b0;
@@ -331,7 +331,7 @@ module control_unit #(
               else command_start <= 1'b1;
             end
             REG_LINK_ENABLE: link_enable <= bus_wdata[7:0];
-            REG_STABLE_TIME: stable_time <= bus_wdata[23:0];
+            REG_STABLE_TIME: stable_time <= bus_wdata[15:0];
             default: local_error <= 1'b1;
           endcase
         end else if (bus_addr[23:3] == REG_EXCLUSIONS[23:3]) begin
@@ -353,7 +353,7 @@ module control_unit #(
             REG_BUSY_STATUS: local_rdata <= {26'd0, busy_status};
             REG_LINK_STATUS: local_rdata <= {8'd0, locked_status, alive, included};
             REG_LINK_ENABLE: local_rdata <= {24'd0, link_enable};
-            REG_STABLE_TIME: local_rdata <= {8'd0, stable_time};
+            REG_STABLE_TIME: local_rdata <= {16'd0, stable_time};
             default: local_error <= 1'b1;
           endcase
         end

@@ -1,7 +1,8 @@
 // Per-link clock and lock supervision with exclusion, rejoin and link resets.
 module link_monitor #(
-  parameter int CLOCK_TIMEOUT = 64,       // control cycles without a toggle change
-  parameter int RESET_CYCLES = 64
+  parameter int TICK_CYCLES = 50,         // control clocks per microsecond tick
+  parameter int QUIET_TICKS = 2,          // ticks without a toggle change before a clock is dead
+  parameter int RESET_TICKS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -9,7 +10,7 @@ module link_monitor #(
   input  logic [7:0]  locked,             // link domains
   input  logic [7:0]  enable,
   input  logic [7:0]  host_reset,         // held while the host resets a link
-  input  logic [23:0] stable_time,        // control cycles healthy before a rejoin
+  input  logic [15:0] stable_time,        // microseconds healthy before a rejoin
 
   output logic [7:0]  included,
   output logic [7:0]  alive,
@@ -17,6 +18,9 @@ module link_monitor #(
   output logic [7:0]  link_reset,         // held while a link is reset
   output logic [7:0][15:0] exclusions
 );
+
+  localparam int QUIET_WIDTH = $clog2(QUIET_TICKS + 1);
+  localparam int RESET_WIDTH = $clog2(RESET_TICKS + 1);
 
   logic [7:0] toggle_sync;
   logic [7:0] toggle_last;
@@ -29,59 +33,76 @@ module link_monitor #(
     else toggle_last <= toggle_sync;
   end
 
+  // MICROSECOND TICK
+  logic [$clog2(TICK_CYCLES)-1:0] tick_count;
+  logic tick;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_count <= '0;
+      tick <= 1'b0;
+    end else begin
+      tick <= tick_count == ($clog2(TICK_CYCLES))'(TICK_CYCLES - 1);
+      if (tick_count == ($clog2(TICK_CYCLES))'(TICK_CYCLES - 1)) tick_count <= '0;
+      else tick_count <= tick_count + 1'b1;
+    end
+  end
+
   for (genvar k = 0; k < 8; k++) begin : link
-    logic [$clog2(CLOCK_TIMEOUT+1)-1:0] quiet_count;
-    logic [$clog2(RESET_CYCLES+1)-1:0] reset_count;
-    logic [23:0] stable_count;
+    logic [QUIET_WIDTH-1:0] quiet;
+    logic [RESET_WIDTH-1:0] reset_left;
+    logic [15:0] stable_left;
+    logic changed;
+    logic dies;
     logic healthy;
 
     // CLOCK ALIVE
-    // A clock that dies resets its link once, so that the receiver starts
+    // A clock counts as dead after one to two microseconds without a toggle
+    // change. Its death resets the link once, so that the receiver starts
     // clean when the clock returns. The reset is a pulse, because a link held
-    // in reset stops its own toggle. For the same reason the quiet time does
-    // not run during a host reset.
+    // in reset stops its own toggle, and for the same reason the quiet time
+    // does not run during a host reset.
+    assign changed = toggle_sync[k] != toggle_last[k];
+    assign dies = alive[k] && !changed && quiet == QUIET_WIDTH'(QUIET_TICKS);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        quiet_count <= '0;
+        quiet <= '0;
         alive[k] <= 1'b0;
-        reset_count <= '0;
+        reset_left <= '0;
       end else begin
-        if (toggle_sync[k] != toggle_last[k]) begin
-          quiet_count <= '0;
+        if (changed) begin
+          quiet <= '0;
           alive[k] <= 1'b1;
-        end else if (host_reset[k]) begin
-          quiet_count <= '0;
-        end else if (quiet_count != ($clog2(CLOCK_TIMEOUT+1))'(CLOCK_TIMEOUT)) begin
-          quiet_count <= quiet_count + 1'b1;
         end else begin
-          alive[k] <= 1'b0;
+          if (host_reset[k]) quiet <= '0;
+          else if (tick && quiet != QUIET_WIDTH'(QUIET_TICKS)) quiet <= quiet + 1'b1;
+          if (dies) alive[k] <= 1'b0;
         end
 
-        if (alive[k] && quiet_count == ($clog2(CLOCK_TIMEOUT+1))'(CLOCK_TIMEOUT))
-          reset_count <= ($clog2(RESET_CYCLES+1))'(RESET_CYCLES);
-        else if (reset_count != '0)
-          reset_count <= reset_count - 1'b1;
+        if (dies) reset_left <= RESET_WIDTH'(RESET_TICKS);
+        else if (tick && reset_left != '0) reset_left <= reset_left - 1'b1;
       end
     end
 
-    assign link_reset[k] = reset_count != '0;
+    assign link_reset[k] = reset_left != '0;
     assign healthy = alive[k] && locked_status[k] && enable[k] && !link_reset[k] && !host_reset[k];
 
     // EXCLUSION AND REJOIN
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         included[k] <= 1'b0;
-        stable_count <= '0;
+        stable_left <= '0;
         exclusions[k] <= '0;
       end else if (!healthy) begin
-        stable_count <= '0;
+        stable_left <= stable_time;
         if (included[k]) begin
           included[k] <= 1'b0;
           if (exclusions[k] != '1) exclusions[k] <= exclusions[k] + 1'b1;
         end
       end else if (!included[k]) begin
-        if (stable_count >= stable_time) included[k] <= 1'b1;
-        else stable_count <= stable_count + 1'b1;
+        if (stable_left == '0) included[k] <= 1'b1;
+        else if (tick) stable_left <= stable_left - 1'b1;
       end
     end
   end

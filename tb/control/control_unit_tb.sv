@@ -359,7 +359,7 @@ module control_unit_tb;
     expect_read(24'h000106, 32'd0);
     expect_read(24'h000107, 32'h0000_0003);
     expect_read(24'h000111, 32'h0000_00FF);
-    expect_read(24'h000112, 32'd50);
+    expect_read(24'h000112, 32'd1);
     expect_error(24'h000000, 1'b1);
     write_register(24'h000004, 32'hDEAD_BEEF);
     expect_read(24'h000004, 32'hDEAD_BEEF);
@@ -472,7 +472,7 @@ module control_unit_tb;
     wait_cycles(40);
 
     // LINK MONITOR
-    write_register(24'h000112, 32'd100);
+    write_register(24'h000112, 32'd4);
     wait (link_included == 8'hFF);
     expect_read(24'h000110, 32'h00FF_FFFF);
 
@@ -486,7 +486,7 @@ module control_unit_tb;
     lock_wanted[3] = 1'b1;
     start = $realtime;
     wait (link_included[3]);
-    check(($realtime - start) / 20.0 >= 100.0, "link 3 rejoined before the stable time");
+    check($realtime - start >= 3000.0, "link 3 rejoined before the stable time");
 
     link_running[5] = 1'b0;
     start = $realtime;
