@@ -23,8 +23,8 @@ flow/ooc.sh control_unit 100 "1 2" build/control/ooc_control_unit \
 | memory, tx, rx, link clocks | 100 MHz | above 600 MHz | above 600 MHz |
 
 The worst control path runs from the latched bus address through the local
-read multiplexer into the read-data register, about 7.5 ns of a 20 ns period,
-most of it routing. The largest delays between clock nets are below 2.8 ns on
+read multiplexer into the read-data register, 7.35 ns of a 20 ns period on
+seed 1, 5.43 ns of it routing. The largest delays between clock nets are below 2.8 ns on
 both seeds, against at least two destination cycles for every synchronized
 crossing.
 
