@@ -117,15 +117,16 @@ Power-up runs in this order:
        states
    * - ``core_rst_n``
      - host bit 1
-     - core and event builder; triggers are refused and counted as busy while
-       the trigger FIFO is held in reset; a core register access waits and is
-       carried out after the reset
+     - core and event builder. Triggers are refused and counted as busy while
+       the trigger FIFO is held in reset, and a core register access waits and
+       is carried out after the reset.
    * - ``tx_rst_n``, ``rx_rst_n``
      - host bit 2, and loss of PLL B lock for transmit
      - Ethernet transmit and receive sides
    * - ``link_rst_n[k]``
      - host bit 8+k, link monitor on a dead clock
-     - the link is excluded at once and rejoins after the stable time
+     - the link is excluded at once and rejoins after the monitor's stable
+       time and the event builder's rejoin time
    * - ``phy_reset_n`` (pin)
      - control reset
      - PHY hardware reset
