@@ -137,35 +137,14 @@ module finder_merge
   assign time_break = candidate.hi - stored.tmin >= 10'(CLUSTER_MAX_TIME)
                    || stored.tmax - candidate.lo >= 10'(CLUSTER_MAX_TIME);
   assign q_last_scaled = {stored.q_last, 4'b0};
-  assign pad_split = peak && 21'(q_last_scaled) < stored.fq_max_pad
-                  && 21'(q_last_scaled) < candidate.fq;
+  assign pad_split = peak && stored.pad_low && 21'(q_last_scaled) < candidate.fq;
   assign continue_target = target && !pad_break && !time_break && !pad_split;
   assign finish_now = stored_key[9:0] <= token_key[9:0];
 
   // ACTION REGISTER
-  logic       a_valid;
-  logic       a_place;
-  logic       a_continue;
-  logic       a_finish;
-  logic       a_continued;
-  logic       a_peaked;
-  logic       a_merge_current;
-  logic       a_merge_pending;
-  logic       a_release_now;
-  logic       a_release_next;
-  logic       a_current_to_pending;
-  logic       a_marker;
-  logic [1:0] a_marker_kind;
-  logic [47:0] a_marker_data;
-  stored_t    a_stored;
-  candidate_t a_candidate;
-  logic       a_peak;
-  logic [5:0] a_row;
-  logic [7:0] a_pad;
-  logic [8:0] a_channel;
-  logic       a_fits_pads;             // merging the head cluster keeps 8 pads
-  logic [10:0] a_tmin_bound;           // merge keeps 64 bins if tmax stays below
-  logic [11:0] a_tmax_bound;           // and tmin stays at or above
+  action_t a;                          // walk step, seen by the merge decision
+  action_t b;                          // the same step a cycle later, applied to the entries
+  logic    b_merge_fits;
 
   logic candidate_done;
   logic finish_step;
@@ -179,49 +158,38 @@ module finder_merge
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_valid <= 1'b0;
-      a_finish <= 1'b0;
-      a_marker <= 1'b0;
-      a_place <= 1'b0;
-      a_current_to_pending <= 1'b0;
-      a_release_now <= 1'b0;
-      a_release_next <= 1'b0;
-      a_merge_pending <= 1'b0;
-      a_merge_current <= 1'b0;
+      a <= '0;
     end else begin
-      a_valid <= finish_step || flush_step || candidate_done || marker_step || marker_emit;
-      a_place <= (case_overlap && !placed && (!s_continued || !finish_now))
+      a.valid <= finish_step || flush_step || candidate_done || marker_step || marker_emit;
+      a.place <= (case_overlap && !placed && (!s_continued || !finish_now))
               || (case_no_overlap && !placed);
-      a_finish <= finish_step || flush_step;
-      a_merge_pending <= case_finish_early && s_overlapped;
-      a_merge_current <= case_overlap && finish_now;
-      a_release_now <= case_overlap && s_overlapped;
-      a_release_next <= (case_finish_early && s_overlapped) || case_no_overlap;
-      a_current_to_pending <= candidate_done;
-      a_marker <= marker_emit;
+      a.finish <= finish_step || flush_step;
+      a.merge_pending <= case_finish_early && s_overlapped;
+      a.merge_current <= case_overlap && finish_now;
+      a.release_now <= case_overlap && s_overlapped;
+      a.release_next <= (case_finish_early && s_overlapped) || case_no_overlap;
+      a.current_to_pending <= candidate_done;
+      a.marker <= marker_emit;
+      a.extend <= case_overlap && continue_target;
+      a.continued <= s_continued || (case_overlap && continue_target);
+      a.peaked <= stored.peaked
+               || (stored.peak_test && !(case_overlap ? cancel : s_cancelled));
+      a.marker_kind <= marker_kind[0];
+      a.marker_data <= marker_data[0];
+      a.stored <= stored;
+      a.stored.time_cap <= stored.time_cap || s_time_cap
+                        || (case_overlap && target && time_break);
+      a.stored.pad_cap <= stored.pad_cap || s_pad_cap
+                       || (case_overlap && target && pad_break);
+      a.candidate <= candidate;
+      a.peak <= peak;
+      a.row <= row;
+      a.pad <= pad;
+      a.channel <= channel;
+      a.fits_pads <= pad - stored.first_pad < 8'(CLUSTER_MAX_PADS);
+      a.tmin_bound <= 11'(stored.tmin) + 11'(CLUSTER_MAX_TIME);
+      a.tmax_bound <= 12'(stored.tmax) - 12'(CLUSTER_MAX_TIME - 1);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    a_continue <= case_overlap && continue_target;
-    a_continued <= s_continued || (case_overlap && continue_target);
-    a_peaked <= stored.peaked
-             || (stored.peak_test && !(case_overlap ? cancel : s_cancelled));
-    a_marker_kind <= marker_kind[0];
-    a_marker_data <= marker_data[0];
-    a_stored <= stored;
-    a_stored.time_cap <= stored.time_cap || s_time_cap
-                      || (case_overlap && target && time_break);
-    a_stored.pad_cap <= stored.pad_cap || s_pad_cap
-                     || (case_overlap && target && pad_break);
-    a_candidate <= candidate;
-    a_peak <= peak;
-    a_row <= row;
-    a_pad <= pad;
-    a_channel <= channel;
-    a_fits_pads <= pad - stored.first_pad < 8'(CLUSTER_MAX_PADS);
-    a_tmin_bound <= 11'(stored.tmin) + 11'(CLUSTER_MAX_TIME);
-    a_tmax_bound <= 12'(stored.tmax) - 12'(CLUSTER_MAX_TIME - 1);
   end
 
   // WALK UPDATE
@@ -315,105 +283,51 @@ module finder_merge
   logic        decide_peakless;
 
   always_comb begin
-    placed_tmin = a_candidate.lo;
-    placed_tmax = a_candidate.hi;
-    if (a_continue) begin
-      if (a_stored.tmin < placed_tmin) placed_tmin = a_stored.tmin;
-      if (a_stored.tmax > placed_tmax) placed_tmax = a_stored.tmax;
+    placed_tmin = a.candidate.lo;
+    placed_tmax = a.candidate.hi;
+    if (a.extend) begin
+      if (a.stored.tmin < placed_tmin) placed_tmin = a.stored.tmin;
+      if (a.stored.tmax > placed_tmax) placed_tmax = a.stored.tmax;
     end
-    base_tmin = a_merge_pending ? pending_tmin : a_place ? a_candidate.lo : current_tmin;
-    base_tmax = a_merge_pending ? pending_tmax : a_place ? a_candidate.hi : current_tmax;
-    merged_tmin = a_stored.tmin < base_tmin ? a_stored.tmin : base_tmin;
-    merged_tmax = a_stored.tmax > base_tmax ? a_stored.tmax : base_tmax;
+    base_tmin = a.merge_pending ? pending_tmin : a.place ? a.candidate.lo : current_tmin;
+    base_tmax = a.merge_pending ? pending_tmax : a.place ? a.candidate.hi : current_tmax;
+    merged_tmin = a.stored.tmin < base_tmin ? a.stored.tmin : base_tmin;
+    merged_tmax = a.stored.tmax > base_tmax ? a.stored.tmax : base_tmax;
 
     // Both boxes are within the caps, so only the cross terms can break them.
-    decide_fits = a_fits_pads && 11'(base_tmax) < a_tmin_bound
-               && $signed({2'b0, base_tmin}) >= $signed(a_tmax_bound);
-    decide_peakless = a_valid && a_finish && !a_continued && !a_peaked;
+    decide_fits = a.fits_pads && 11'(base_tmax) < a.tmin_bound
+               && $signed({2'b0, base_tmin}) >= $signed(a.tmax_bound);
+    decide_peakless = a.valid && a.finish && !a.continued && !a.peaked;
 
-    current_tmin_after = a_place ? placed_tmin : current_tmin;
-    current_tmax_after = a_place ? placed_tmax : current_tmax;
-    if (decide_peakless && a_merge_current && decide_fits) begin
+    current_tmin_after = a.place ? placed_tmin : current_tmin;
+    current_tmax_after = a.place ? placed_tmax : current_tmax;
+    if (decide_peakless && a.merge_current && decide_fits) begin
       current_tmin_after = merged_tmin;
       current_tmax_after = merged_tmax;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (a_valid && (a_place || a_merge_current)) begin
+    if (a.valid && (a.place || a.merge_current)) begin
       current_tmin <= current_tmin_after;
       current_tmax <= current_tmax_after;
     end
-    if (a_valid && a_current_to_pending) begin
+    if (a.valid && a.current_to_pending) begin
       pending_tmin <= current_tmin_after;
       pending_tmax <= current_tmax_after;
-    end else if (decide_peakless && a_merge_pending && decide_fits) begin
+    end else if (decide_peakless && a.merge_pending && decide_fits) begin
       pending_tmin <= merged_tmin;
       pending_tmax <= merged_tmax;
     end
   end
 
   // APPLY REGISTER
-  logic       b_valid;
-  logic       b_place;
-  logic       b_continue;
-  logic       b_finish;
-  logic       b_continued;
-  logic       b_peaked;
-  logic       b_merge_current;
-  logic       b_merge_pending;
-  logic       b_merge_fits;
-  logic       b_release_now;
-  logic       b_release_next;
-  logic       b_current_to_pending;
-  logic       b_marker;
-  logic [1:0] b_marker_kind;
-  logic [47:0] b_marker_data;
-  stored_t    b_stored;
-  candidate_t b_candidate;
-  logic       b_peak;
-  logic [5:0] b_row;
-  logic [7:0] b_pad;
-  logic [8:0] b_channel;
-
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      b_valid <= 1'b0;
-      b_place <= 1'b0;
-      b_finish <= 1'b0;
-      b_marker <= 1'b0;
-      b_merge_current <= 1'b0;
-      b_merge_pending <= 1'b0;
-      b_release_now <= 1'b0;
-      b_release_next <= 1'b0;
-      b_current_to_pending <= 1'b0;
-    end else begin
-      b_valid <= a_valid;
-      b_place <= a_place;
-      b_finish <= a_finish;
-      b_marker <= a_marker;
-      b_merge_current <= a_merge_current;
-      b_merge_pending <= a_merge_pending;
-      b_release_now <= a_release_now;
-      b_release_next <= a_release_next;
-      b_current_to_pending <= a_current_to_pending;
-    end
+    if (!rst_n) b <= '0;
+    else b <= a;
   end
 
-  always_ff @(posedge clk) begin
-    b_continue <= a_continue;
-    b_continued <= a_continued;
-    b_peaked <= a_peaked;
-    b_merge_fits <= decide_fits;
-    b_marker_kind <= a_marker_kind;
-    b_marker_data <= a_marker_data;
-    b_stored <= a_stored;
-    b_candidate <= a_candidate;
-    b_peak <= a_peak;
-    b_row <= a_row;
-    b_pad <= a_pad;
-    b_channel <= a_channel;
-  end
+  always_ff @(posedge clk) b_merge_fits <= decide_fits;
 
   // ENTRY ARITHMETIC
   stored_t current, pending;
@@ -434,112 +348,115 @@ module finder_merge
   logic [9:0] tmin_min;
   logic [9:0] tmax_max;
 
-  function automatic logic [5:0] saturated_add(input logic [5:0] a, input logic [6:0] b);
+  function automatic logic [5:0] saturated_add(input logic [5:0] x, input logic [6:0] y);
     logic [7:0] total;
-    total = 8'(a) + 8'(b);
+    total = 8'(x) + 8'(y);
     return total > 8'd63 ? 6'd63 : total[5:0];
   endfunction
 
   always_comb begin
     fresh = '0;
-    fresh.q = 19'(b_candidate.q);
-    fresh.t1 = 29'(b_candidate.t1);
-    fresh.t2 = 39'(b_candidate.t2);
-    fresh.p1 = 27'(b_candidate.p1);
-    fresh.p2 = 35'(b_candidate.p2);
-    fresh.row = b_row;
-    fresh.first_pad = b_pad;
-    fresh.tmin = b_candidate.lo;
-    fresh.tmax = b_candidate.hi;
-    fresh.qpeak = b_candidate.qmax;
-    fresh.peak_channel = b_channel;
-    fresh.saturated = saturated_add(6'd0, b_candidate.saturated);
-    fresh.time_cap = b_candidate.time_cap;
-    fresh.lo = b_candidate.lo;
-    fresh.hi = b_candidate.hi;
-    fresh.q_last = b_candidate.q;
-    fresh.qmax_last = b_candidate.qmax;
-    fresh.fq_max_pad = b_candidate.fq;
-    fresh.peak_test = b_peak;
+    fresh.q = 19'(b.candidate.q);
+    fresh.t1 = 29'(b.candidate.t1);
+    fresh.t2 = 39'(b.candidate.t2);
+    fresh.p1 = 27'(b.candidate.p1);
+    fresh.p2 = 35'(b.candidate.p2);
+    fresh.row = b.row;
+    fresh.first_pad = b.pad;
+    fresh.tmin = b.candidate.lo;
+    fresh.tmax = b.candidate.hi;
+    fresh.qpeak = b.candidate.qmax;
+    fresh.peak_channel = b.channel;
+    fresh.saturated = saturated_add(6'd0, b.candidate.saturated);
+    fresh.time_cap = b.candidate.time_cap;
+    fresh.lo = b.candidate.lo;
+    fresh.hi = b.candidate.hi;
+    fresh.q_last = b.candidate.q;
+    fresh.qmax_last = b.candidate.qmax;
+    fresh.fq_max_pad = b.candidate.fq;
+    fresh.peak_test = b.peak;
   end
 
   // One set of adders serves continuation and both merges.
   always_comb begin
-    base = b_merge_pending ? pending : b_place ? fresh : current;
-    first_pad_min = b_stored.first_pad < base.first_pad ? b_stored.first_pad : base.first_pad;
-    tmin_min = b_stored.tmin < base.tmin ? b_stored.tmin : base.tmin;
-    tmax_max = b_stored.tmax > base.tmax ? b_stored.tmax : base.tmax;
+    base = b.merge_pending ? pending : b.place ? fresh : current;
+    first_pad_min = b.stored.first_pad < base.first_pad ? b.stored.first_pad : base.first_pad;
+    tmin_min = b.stored.tmin < base.tmin ? b.stored.tmin : base.tmin;
+    tmax_max = b.stored.tmax > base.tmax ? b.stored.tmax : base.tmax;
 
     merged_entry = base;
-    merged_entry.q = base.q + b_stored.q;
-    merged_entry.t1 = base.t1 + b_stored.t1;
-    merged_entry.t2 = base.t2 + b_stored.t2;
-    merged_entry.p1 = base.p1 + b_stored.p1;
-    merged_entry.p2 = base.p2 + b_stored.p2;
+    merged_entry.q = base.q + b.stored.q;
+    merged_entry.t1 = base.t1 + b.stored.t1;
+    merged_entry.t2 = base.t2 + b.stored.t2;
+    merged_entry.p1 = base.p1 + b.stored.p1;
+    merged_entry.p2 = base.p2 + b.stored.p2;
     merged_entry.first_pad = first_pad_min;
     merged_entry.tmin = tmin_min;
     merged_entry.tmax = tmax_max;
-    if (b_stored.qpeak > base.qpeak) begin
-      merged_entry.qpeak = b_stored.qpeak;
-      merged_entry.peak_channel = b_stored.peak_channel;
+    if (b.stored.qpeak > base.qpeak) begin
+      merged_entry.qpeak = b.stored.qpeak;
+      merged_entry.peak_channel = b.stored.peak_channel;
     end
-    merged_entry.saturated = saturated_add(base.saturated, 7'(b_stored.saturated));
+    merged_entry.saturated = saturated_add(base.saturated, 7'(b.stored.saturated));
     merged_entry.merged = 1'b1;
-    merged_entry.time_cap = base.time_cap || b_stored.time_cap;
-    merged_entry.pad_cap = base.pad_cap || b_stored.pad_cap;
+    merged_entry.time_cap = base.time_cap || b.stored.time_cap;
+    merged_entry.pad_cap = base.pad_cap || b.stored.pad_cap;
     // Both boxes are within the caps, so only the cross terms can break them.
 
     continued_entry = merged_entry;
-    continued_entry.first_pad = b_stored.first_pad;
-    continued_entry.qpeak = b_stored.qpeak;
-    continued_entry.peak_channel = b_stored.peak_channel;
-    if (b_candidate.qmax > b_stored.qpeak) begin
-      continued_entry.qpeak = b_candidate.qmax;
-      continued_entry.peak_channel = b_channel;
+    continued_entry.first_pad = b.stored.first_pad;
+    continued_entry.qpeak = b.stored.qpeak;
+    continued_entry.peak_channel = b.stored.peak_channel;
+    if (b.candidate.qmax > b.stored.qpeak) begin
+      continued_entry.qpeak = b.candidate.qmax;
+      continued_entry.peak_channel = b.channel;
     end
-    continued_entry.merged = b_stored.merged;
-    continued_entry.pad_cap = b_stored.pad_cap;
-    continued_entry.fq_max_pad = b_stored.fq_max_pad > b_candidate.fq
-                               ? b_stored.fq_max_pad : b_candidate.fq;
-    continued_entry.peaked = b_stored.peaked
-                          || (b_stored.peak_test && b_candidate.qmax <= b_stored.qmax_last);
+    continued_entry.merged = b.stored.merged;
+    continued_entry.pad_cap = b.stored.pad_cap;
+    continued_entry.fq_max_pad = b.stored.fq_max_pad > b.candidate.fq
+                               ? b.stored.fq_max_pad : b.candidate.fq;
+    continued_entry.peaked = b.stored.peaked
+                          || (b.stored.peak_test && b.candidate.qmax <= b.stored.qmax_last);
 
-    current_base = b_place ? (b_continue ? continued_entry : fresh) : current;
+    current_base = b.place ? (b.extend ? continued_entry : fresh) : current;
     current_after = current_base;
-    if (peakless && b_merge_current && b_merge_fits) current_after = merged_entry;
+    if (peakless && b.merge_current && b_merge_fits) current_after = merged_entry;
   end
 
   // FINISHING
-  assign outputs_cluster = b_valid && b_finish && !b_continued && b_peaked;
-  assign peakless = b_valid && b_finish && !b_continued && !b_peaked;
-  assign is_noise = peakless && (!(b_merge_current || b_merge_pending) || !b_merge_fits);
+  assign outputs_cluster = b.valid && b.finish && !b.continued && b.peaked;
+  assign peakless = b.valid && b.finish && !b.continued && !b.peaked;
+  assign is_noise = peakless && (!(b.merge_current || b.merge_pending) || !b_merge_fits);
   // An entry that no merge can reach any more is written at once when the
   // pending entry is not being written in the same cycle. Such a candidate
   // saw no overlap in its last step, so its entry needs no adder here.
-  assign write_now = pending_valid && (pending_release || (b_valid && b_release_now));
-  assign write_direct = b_valid && b_current_to_pending && b_release_next && !write_now;
+  assign write_now = pending_valid && (pending_release || (b.valid && b.release_now));
+  assign write_direct = b.valid && b.current_to_pending && b.release_next && !write_now;
   assign list_push = write_now || write_direct;
-  assign list_push_data = write_now ? pending : b_place ? fresh : current;
+  always_comb begin
+    list_push_data = write_now ? pending : b.place ? fresh : current;
+    list_push_data.pad_low = {1'b0, list_push_data.q_last, 4'b0} < list_push_data.fq_max_pad;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
       pending_release <= 1'b0;
-    end else if (b_valid && b_current_to_pending && !write_direct) begin
+    end else if (b.valid && b.current_to_pending && !write_direct) begin
       pending_valid <= 1'b1;
-      pending_release <= b_release_next;
+      pending_release <= b.release_next;
     end else if (write_now) begin
       pending_valid <= 1'b0;
       pending_release <= 1'b0;
-    end else if (b_valid && b_release_next && pending_valid) begin
+    end else if (b.valid && b.release_next && pending_valid) begin
       pending_release <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (b_valid && b_current_to_pending) pending <= current_after;
-    else if (peakless && b_merge_pending && b_merge_fits) pending <= merged_entry;
-    if (b_valid && (b_place || b_merge_current)) current <= current_after;
+    if (b.valid && b.current_to_pending) pending <= current_after;
+    else if (peakless && b.merge_pending && b_merge_fits) pending <= merged_entry;
+    if (b.valid && (b.place || b.merge_current)) current <= current_after;
   end
 
   // OUTPUT QUEUE
@@ -584,22 +501,22 @@ module finder_merge
   assign queue_ready = !head_valid || sums_ready;
 
   always_comb begin
-    cluster.row = b_stored.row;
-    cluster.first_pad = b_stored.first_pad;
-    cluster.tmin = b_stored.tmin;
-    cluster.q = b_stored.q;
-    cluster.t1 = b_stored.t1;
-    cluster.t2 = b_stored.t2;
-    cluster.p1 = b_stored.p1;
-    cluster.p2 = b_stored.p2;
-    cluster.qpeak = b_stored.qpeak;
-    cluster.peak_channel = b_stored.peak_channel;
-    cluster.saturated = b_stored.saturated;
-    cluster.merged = b_stored.merged;
-    cluster.time_cap = b_stored.time_cap;
-    cluster.pad_cap = b_stored.pad_cap;
+    cluster.row = b.stored.row;
+    cluster.first_pad = b.stored.first_pad;
+    cluster.tmin = b.stored.tmin;
+    cluster.q = b.stored.q;
+    cluster.t1 = b.stored.t1;
+    cluster.t2 = b.stored.t2;
+    cluster.p1 = b.stored.p1;
+    cluster.p2 = b.stored.p2;
+    cluster.qpeak = b.stored.qpeak;
+    cluster.peak_channel = b.stored.peak_channel;
+    cluster.saturated = b.stored.saturated;
+    cluster.merged = b.stored.merged;
+    cluster.time_cap = b.stored.time_cap;
+    cluster.pad_cap = b.stored.pad_cap;
 
-    end_info = b_marker_data;
+    end_info = b.marker_data;
     lost_total = {1'b0, lost_charge} + {1'b0, end_info.overflow_charge};
     event_end.flags = end_info.flags;
     event_end.flags[FLAG_OUTPUT_DROP] = end_info.flags[FLAG_OUTPUT_DROP] || dropped;
@@ -609,16 +526,16 @@ module finder_merge
     queue_write = 1'b0;
     queue_data = {SUMS_CLUSTER, SUMS_WIDTH'(cluster)};
     if (outputs_cluster && fits_queue) queue_write = 1'b1;
-    if (b_valid && b_marker) begin
+    if (b.valid && b.marker) begin
       queue_write = 1'b1;
-      if (b_marker_kind == TOKEN_EVENT_START)
-        queue_data = {SUMS_EVENT_START, SUMS_WIDTH'(b_marker_data[23:0])};
+      if (b.marker_kind == TOKEN_EVENT_START)
+        queue_data = {SUMS_EVENT_START, SUMS_WIDTH'(b.marker_data[23:0])};
       else
         queue_data = {SUMS_EVENT_END, SUMS_WIDTH'(event_end)};
     end
   end
 
-  assign lost_sum = {1'b0, lost_charge} + 33'(b_stored.q);
+  assign lost_sum = {1'b0, lost_charge} + 33'(b.stored.q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -640,7 +557,7 @@ module finder_merge
       if (is_noise) noise_clusters <= noise_clusters + 32'd1;
       if ((outputs_cluster && !fits_queue) || is_noise)
         lost_charge <= lost_sum[32] ? '1 : lost_sum[31:0];
-      if (b_valid && b_marker) begin
+      if (b.valid && b.marker) begin
         lost_charge <= '0;
         drop_count <= '0;
         dropped <= 1'b0;
@@ -649,8 +566,8 @@ module finder_merge
   end
 
   always_ff @(posedge clk) begin
-    hist_channel <= b_stored.peak_channel;
-    hist_charge <= b_stored.q;
+    hist_channel <= b.stored.peak_channel;
+    hist_charge <= b.stored.q;
   end
 
   // REGISTERED HEAD

@@ -82,11 +82,39 @@ package finder_pkg;
     logic [20:0] fq_max_pad;    // split_fraction times the largest pad charge
     logic        peak_test;     // backward peak test of the last candidate
     logic        peaked;
+    logic        pad_low;       // 16 * q_last < fq_max_pad, set as the entry is written
     logic [9:0]  lo;            // extent on the last pad, at the bottom
     logic [9:0]  hi;            // for the registered copy in the list
   } stored_t;
 
   localparam int STORED_WIDTH = $bits(stored_t);
+
+  // One step of the merge walk, as handed to the entry update
+  typedef struct packed {
+    logic        valid;
+    logic        place;             // the candidate gets its entry
+    logic        extend;            // by continuing the head cluster
+    logic        finish;            // the head cluster is finished
+    logic        continued;
+    logic        peaked;
+    logic        merge_current;     // a peakless head merges into the candidate's entry
+    logic        merge_pending;     // or into the previous candidate's entry
+    logic        release_now;
+    logic        release_next;
+    logic        current_to_pending;
+    logic        marker;
+    logic [1:0]  marker_kind;
+    logic [47:0] marker_data;
+    stored_t     stored;
+    candidate_t  candidate;
+    logic        peak;
+    logic [5:0]  row;
+    logic [7:0]  pad;
+    logic [8:0]  channel;
+    logic        fits_pads;         // merging the head cluster keeps 8 pads
+    logic [10:0] tmin_bound;        // and 64 bins if tmax stays below this
+    logic [11:0] tmax_bound;        // and tmin at or above this
+  } action_t;
 
   // Running sums of a piece in the time split
   typedef struct packed {

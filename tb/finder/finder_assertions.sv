@@ -8,8 +8,7 @@ module finder_merge_checks (
   input logic       queue_write,
   input logic       outputs_cluster,
   input logic       fits_queue,
-  input logic       b_valid,
-  input logic       b_current_to_pending,
+  input finder_pkg::action_t b,
   input logic       pending_valid,
   input logic       write_now,
   input logic       token_pop,
@@ -43,7 +42,7 @@ module finder_merge_checks (
   // PENDING ENTRY
   // A new pending entry may only replace one that is written in the same cycle.
   assert property (@(posedge clk) disable iff (!rst_n)
-    (b_valid && b_current_to_pending && pending_valid) |-> write_now);
+    (b.valid && b.current_to_pending && pending_valid) |-> write_now);
 
   // CANDIDATE AND PEAK QUEUES
   assert property (@(posedge clk) disable iff (!rst_n) token_pop |-> token_valid);
