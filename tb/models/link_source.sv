@@ -141,47 +141,50 @@ module link_source #(
   // SERIAL LINE RECEIVERS
   // Each bit is sampled in its middle, timed from the start-bit edge. A start
   // bit that follows the previous message directly is found by sampling.
-  initial begin : trigger_receiver
-    logic [24:0] bits;
-    logic [23:0] number;
-    forever begin
-      @(posedge trigger_line);
-      #(BIT_TIME / 2.0);
-      while (trigger_line) begin
-        for (int bit_index = 0; bit_index < 25; bit_index++) begin
-          #(BIT_TIME);
-          bits = {bits[23:0], trigger_line};
-        end
-        number = bits[24:1];
-        if (^bits != 1'b1) begin
-          $display("%0t link_source %0d: trigger parity error, number %h", $time, INDEX, number);
-          tb_link_note(INDEX, NOTE_PARITY_ERROR, int'(number));
-        end else begin
-          triggered[int'(number)] = 1'b1;
-          triggers_received++;
-          tb_link_note(INDEX, NOTE_TRIGGER, int'(number));
-        end
-        #(BIT_TIME);
-      end
-    end
-  end
+  function automatic logic line_level(input bit command);
+    return command ? command_line : trigger_line;
+  endfunction
 
-  initial begin : command_receiver
-    logic [32:0] bits;
-    forever begin
-      @(posedge command_line);
-      #(BIT_TIME / 2.0);
-      while (command_line) begin
-        for (int bit_index = 0; bit_index < 33; bit_index++) begin
+  task automatic receive_message(input bit command, input int length, output logic [32:0] bits);
+    bits = '0;
+    for (int bit_index = 0; bit_index < length; bit_index++) begin
+      #(BIT_TIME);
+      bits = {bits[31:0], line_level(command)};
+    end
+  endtask
+
+  task automatic take_message(input bit command, input logic [32:0] bits);
+    if (!command) begin
+      logic [23:0] number;
+      number = bits[24:1];
+      if (^bits[24:0] != 1'b1) begin
+        $display("%0t link_source %0d: trigger parity error, number %h", $time, INDEX, number);
+        tb_link_note(INDEX, NOTE_PARITY_ERROR, int'(number));
+      end else begin
+        triggered[int'(number)] = 1'b1;
+        triggers_received++;
+        tb_link_note(INDEX, NOTE_TRIGGER, int'(number));
+      end
+    end else if (^bits != 1'b1) begin
+      tb_link_note(INDEX, NOTE_PARITY_ERROR, -1);
+    end else begin
+      commands_received++;
+      tb_link_note(INDEX, NOTE_COMMAND, int'(bits[32:1]));
+    end
+  endtask
+
+  for (genvar line = 0; line < 2; line++) begin : receiver
+    initial begin
+      logic [32:0] bits;
+      forever begin
+        if (line == 0) @(posedge trigger_line);
+        else @(posedge command_line);
+        #(BIT_TIME / 2.0);
+        while (line_level(line == 1)) begin
+          receive_message(line == 1, line == 0 ? 25 : 33, bits);
+          take_message(line == 1, bits);
           #(BIT_TIME);
-          bits = {bits[31:0], command_line};
         end
-        if (^bits != 1'b1) tb_link_note(INDEX, NOTE_PARITY_ERROR, -1);
-        else begin
-          commands_received++;
-          tb_link_note(INDEX, NOTE_COMMAND, int'(bits[32:1]));
-        end
-        #(BIT_TIME);
       end
     end
   end

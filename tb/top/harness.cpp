@@ -676,15 +676,19 @@ static void build_sequence(const std::string& scenario) {
         writes.push_back({true, reg::event_timeout, uint32_t(option_number("event_timeout", 0))});
     if (option_number("rejoin_time", 0))
         writes.push_back({true, reg::rejoin_time, uint32_t(option_number("rejoin_time", 0))});
+    // Whole tables lean on the channel step after each entry, short runs write
+    // only the channels that the link files name
     bool full_tables = option_flag("full_tables");
-    for (int k = 0; k < links; k++)
+    for (int k = 0; k < links; k++) {
+        if (full_tables) writes.push_back({true, reg::table_select, uint32_t(k << 9)});
         for (int channel = 0; channel < 512; channel++) {
             if (!full_tables && !channels_used[k].count(channel)) continue;
             uint64_t entry = tables[k][channel];
-            writes.push_back({true, reg::table_select, uint32_t(k << 9 | channel)});
+            if (!full_tables) writes.push_back({true, reg::table_select, uint32_t(k << 9 | channel)});
             writes.push_back({true, reg::table_low, uint32_t(entry)});
             writes.push_back({true, reg::table_high, uint32_t(entry >> 32)});
         }
+    }
     queue_writes(client_a, writes, "configuration");
 
     // Read back the parameters

@@ -13,17 +13,23 @@ case_file=$root/tests/cases/$case_name.case
 [ -f "$case_file" ] || { echo "FAIL: no case file $case_file"; exit 1; }
 
 # GOLDEN FILES FROM THE MODEL
-make -s -C "$root/model" > /dev/null
 case_dir=$root/build/cases/$case_name
-"$root/build/model/tpcgen" "$case_file" "$case_dir"
-"$root/build/model/tpcmodel" "$case_dir" "$case_dir/expected"
+if [ -z "${TB_SKIP_BUILD:-}" ]; then
+  make -s -C "$root/model" > /dev/null
+  "$root/build/model/tpcgen" "$case_file" "$case_dir"
+  "$root/build/model/tpcmodel" "$case_dir" "$case_dir/expected"
+fi
+for file in config.txt expected/records0.txt expected/counters.txt; do
+  [ -f "$case_dir/$file" ] || { echo "FAIL: missing $case_dir/$file"; exit 1; }
+done
 
 # TESTBENCH BUILD
 variant=0
 [ "$scenario" = calibration ] && variant=1
 flavour=v$variant${COVERAGE:+_coverage}
-"$root/tb/top/build.sh" "$variant" "${COVERAGE:+coverage}"
+[ -n "${TB_SKIP_BUILD:-}" ] || "$root/tb/top/build.sh" "$variant" "${COVERAGE:+coverage}"
 binary=$root/build/tb/top/$flavour/tb_top
+[ -x "$binary" ] || { echo "FAIL: no testbench binary $binary"; exit 1; }
 
 # SCENARIO
 options=()

@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# usage: tb/top/regress.sh [ci|full]   runs the top-level case list, two at a time
+set -uo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+list=${1:-ci}
+
+# CI LIST, EACH RUN UNDER A MINUTE OF WALL TIME
+runs=(
+  basic_clusters:clean basic_clusters:calibration basic_clusters:stalls basic_clusters:loss
+  basic_clusters:crc basic_clusters:slip basic_clusters:drift basic_clusters:dead_clock
+  basic_clusters:silent basic_clusters:two_hosts basic_clusters:reset_memory
+  basic_clusters:reset_core basic_clusters:reset_ethernet basic_clusters:reset_link0
+  peak_pad_dip:clean pad_split_400_50_120:clean format_errors:clean link_errors:clean
+  record_limit:clean lost_last_sample:clean plane_edges:clean long_short_pads:clean
+  zigzag_samples:clean pads_1000_1000_1_1:clean dense_clusters:clean
+)
+if [ "$list" = full ]; then
+  export TB_OPTIONS="+full_tables +time_limit_us=20000 +wall_limit_s=3600"
+  runs+=(physics_full:clean physics_full:calibration dense_full:clean long_short_full:clean
+         pads_1000_1000_1_1_full:clean zigzag_full:clean)
+fi
+
+# Golden files and both images are made once before the runs share them
+make -s -C "$root/model" > /dev/null || exit 1
+for case_name in $(printf '%s\n' "${runs[@]}" | cut -d: -f1 | sort -u); do
+  "$root/build/model/tpcgen" "$root/tests/cases/$case_name.case" "$root/build/cases/$case_name" &&
+  "$root/build/model/tpcmodel" "$root/build/cases/$case_name" "$root/build/cases/$case_name/expected" ||
+  { echo "FAIL: model for $case_name"; exit 1; }
+done
+"$root/tb/top/build.sh" 0 || exit 1
+"$root/tb/top/build.sh" 1 || exit 1
+export TB_SKIP_BUILD=1
+
+results=$root/build/tb/top/regress
+rm -rf "$results"
+mkdir -p "$results"
+printf '%s\n' "${runs[@]}" | xargs -P 2 -I{} bash -c '
+  run={}; case_name=${run%%:*}; scenario=${run#*:}
+  if "$0/tb/top/run.sh" "$case_name" "$scenario" > "$1/$case_name.$scenario.log" 2>&1; then
+    echo "PASS $run" > "$1/$case_name.$scenario.result"
+  else
+    echo "FAIL $run" > "$1/$case_name.$scenario.result"
+  fi' "$root" "$results"
+
+status=0
+for run in "${runs[@]}"; do
+  file=$results/${run%%:*}.${run#*:}.result
+  if [ -f "$file" ]; then cat "$file"; else echo "FAIL $run (no result)"; fi
+  grep -q '^PASS' "$file" 2> /dev/null || status=1
+done
+exit $status
