@@ -261,7 +261,9 @@ stays in reset for 64 control cycles, answers ``reg_error``.
      - 0
 
 The configuration registers live in the eth_tx domain and take effect on the
-next frame. The counters are 32 bits, saturate and clear on an eth_tx reset:
+next frame. The counters are 32 bits, saturate and clear on an eth_tx reset.
+They are kept in a distributed RAM that a scanner updates, so a read can lag
+an event by up to 16 eth_tx cycles:
 
 .. list-table::
    :header-rows: 1

@@ -34,13 +34,4 @@ package eth_pkg;
     return c;
   endfunction
 
-  // One's-complement fold of a wide sum to 16 bits.
-  function automatic logic [15:0] fold16(input logic [31:0] sum);
-    logic [16:0] first;
-    logic [16:0] second;
-    first = {1'b0, sum[15:0]} + {1'b0, sum[31:16]};
-    second = {1'b0, first[15:0]} + 17'(first[16]);
-    return second[15:0] + 16'(second[16]);
-  endfunction
-
 endpackage

@@ -174,42 +174,44 @@ module eth_registers
 
   // COUNTERS
   // The counters live in a 16-word distributed RAM. Events wait in 2-bit
-  // queued counts and a scanner adds them to one word per cycle, which is
-  // far faster than frames can raise them. After reset the scanner first
-  // writes every word to zero.
+  // queued counts and a scanner adds them to one word per cycle, reading a
+  // word in one cycle and writing it in the next, which is far faster than
+  // frames can raise them. After reset the scanner first writes every word
+  // to zero.
   logic [31:0] bank [COUNTERS];
   logic [1:0]  queued [COUNTERS];
   logic [3:0]  scan;
+  logic [3:0]  scan_write;
   logic        clearing;
-  logic        scan_hold;
-  logic [3:0]  bank_address;
-  logic [31:0] bank_read;
+  logic        write_clear;
+  logic [31:0] scan_value;
+  logic [1:0]  scan_events;
   logic [32:0] bank_sum;
-  logic [31:0] bank_write;
 
-  assign scan_hold = access_valid && counter_access;
-  assign bank_address = scan_hold ? offset[3:0] : scan;
-  assign bank_read = bank[bank_address];
-  assign bank_sum = {1'b0, bank_read} + 33'(queued[scan]);
-  assign bank_write = clearing ? '0 : bank_sum[32] ? '1 : bank_sum[31:0];
-  assign counter_value = clearing ? '0 : bank_read;
+  assign bank_sum = {1'b0, scan_value} + 33'(scan_events);
+  assign counter_value = clearing ? '0 : bank[offset[3:0]];
 
   always_ff @(posedge tx_clk) begin
-    if (!scan_hold) bank[scan] <= bank_write;
+    bank[scan_write] <= write_clear ? '0 : bank_sum[32] ? '1 : bank_sum[31:0];
+    scan_value <= bank[scan];
   end
 
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
       scan <= '0;
+      scan_write <= '0;
       clearing <= 1'b1;
+      write_clear <= 1'b1;
+      scan_events <= '0;
       queued <= '{default: '0};
     end else begin
-      if (!scan_hold) begin
-        scan <= scan + 1'b1;
-        if (scan == 4'(COUNTERS - 1)) clearing <= 1'b0;
-      end
+      scan <= scan + 1'b1;
+      scan_write <= scan;
+      write_clear <= clearing;
+      if (scan == 4'(COUNTERS - 1)) clearing <= 1'b0;
+      scan_events <= clearing ? 2'd0 : queued[scan];
       for (int i = 0; i < COUNTERS; i++) begin
-        if (!scan_hold && !clearing && scan == 4'(i)) queued[i] <= {1'b0, events[i]};
+        if (!clearing && scan == 4'(i)) queued[i] <= {1'b0, events[i]};
         else if (events[i] && queued[i] != 2'd3) queued[i] <= queued[i] + 1'b1;
       end
     end

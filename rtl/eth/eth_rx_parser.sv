@@ -74,6 +74,7 @@ module eth_rx_parser
   // CHECKSUMS
   logic [31:0] ip_sum;
   logic [31:0] udp_sum;
+  logic        udp_window;
   logic [15:0] byte_word;
   logic [16:0] ip_fold;
   logic [16:0] udp_fold;
@@ -111,6 +112,7 @@ module eth_rx_parser
       frame_length <= '0;
       ip_sum <= '0;
       udp_sum <= '0;
+      udp_window <= 1'b0;
       ip_fold <= '0;
       udp_fold <= '0;
       udp_pseudo <= '0;
@@ -146,14 +148,18 @@ module eth_rx_parser
           first_byte <= 1'b0;
           window <= recent[55:0];
           index <= index + 1'b1;
+          // The pseudo header's addresses are summed as they pass, then the UDP
+          // header and payload up to the end of the IP packet.
+          if (udp_window) udp_sum <= udp_sum + 32'(byte_word);
+          if (index == 11'd25) udp_window <= 1'b1;
+          else if (index >= 11'd33 && 12'(index) + 12'd1 == ip_end) udp_window <= 1'b0;
           if (index == 11'd0) begin
             ip_sum <= '0;
             udp_sum <= '0;
+            udp_window <= 1'b0;
           end
           if (index >= 11'd14 && index < 11'd34) ip_sum <= ip_sum + 32'(byte_word);
-          // The pseudo header's addresses are summed as they pass.
-          if ((index >= 11'd26 && index < 11'd34) || (index >= 11'd34 && 12'(index) < ip_end))
-            udp_sum <= udp_sum + 32'(byte_word);
+
 
           case (index)
             11'd5:  dst_ok <= recent[47:0] == board_mac || recent[47:0] == '1;
@@ -197,6 +203,7 @@ module eth_rx_parser
           index <= '0;
           first_byte <= 1'b1;
           udp_sum <= udp_sum + 32'(udp_pseudo);
+          udp_window <= 1'b0;
           ip_fold <= {1'b0, ip_sum[15:0]} + {1'b0, ip_sum[31:16]};
           arp_ok <= dst_ok && ethertype == ETHERTYPE_ARP && arp_header == 64'h0001_0800_0604_0001
                     && arp_target == board_ip;

@@ -57,6 +57,8 @@ module eth_tx_frame
   logic [15:0] ip_total;
   logic [15:0] ip_id;
   logic [19:0] ip_sum;
+  logic [2:0]  step;
+  logic [15:0] addend;
   logic [15:0] ip_checksum;
   logic [10:0] frame_bytes;
   logic [10:0] header_bytes;
@@ -91,6 +93,17 @@ module eth_tx_frame
   // Four bytes can be in flight behind a registered space flag, so the limit
   // stays well below the staging FIFO depth of 16.
   assign advance = state == STREAM && space;
+
+  always_comb begin
+    case (step)
+      3'd0: addend = ip_total;
+      3'd1: addend = ip_id;
+      3'd2: addend = board_ip[31:16];
+      3'd3: addend = board_ip[15:0];
+      3'd4: addend = dst_ip[31:16];
+      default: addend = dst_ip[15:0];
+    endcase
+  end
   assign last_byte = index == frame_bytes - 1'b1;
   assign record_busy = state == IDLE ? record_pending && !arp_pending && !reply_pending
                                      : kind == KIND_RECORD;
@@ -106,6 +119,7 @@ module eth_tx_frame
       ip_total <= '0;
       ip_id <= '0;
       ip_sum <= '0;
+      step <= '0;
       ip_checksum <= '0;
       frame_bytes <= '0;
       header_bytes <= '0;
@@ -166,15 +180,25 @@ module eth_tx_frame
           end
         end
 
+        // One addition per cycle keeps the header checksum off the timing path.
         SUM: begin
-          ip_sum <= 20'h4500 + 20'(ip_total) + 20'(ip_id) + 20'h4000 + 20'h4011
-                    + 20'(board_ip[31:16]) + 20'(board_ip[15:0]) + 20'(dst_ip[31:16]) + 20'(dst_ip[15:0]);
-          state <= CHECKSUM;
+          step <= step + 1'b1;
+          ip_sum <= (step == '0 ? 20'h0C511 : ip_sum) + 20'(addend);
+          if (step == 3'd5) begin
+            step <= '0;
+            state <= CHECKSUM;
+          end
         end
 
         CHECKSUM: begin
-          ip_checksum <= ~fold16(32'(ip_sum));
-          state <= LOAD;
+          step <= step + 1'b1;
+          if (step == 3'd0) ip_sum <= 20'(ip_sum[15:0]) + 20'(ip_sum[19:16]);
+          if (step == 3'd1) ip_sum <= 20'(ip_sum[15:0]) + 20'(ip_sum[16]);
+          if (step == 3'd2) begin
+            ip_checksum <= ~ip_sum[15:0];
+            step <= '0;
+            state <= LOAD;
+          end
         end
 
         LOAD: begin

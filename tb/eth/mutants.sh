@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Each mutant is a copy of rtl/eth with one known fault; every one must fail the testbench.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$root/build/eth/mutants
