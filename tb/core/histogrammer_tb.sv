@@ -194,6 +194,32 @@ module histogrammer_tb;
       wait_clear();
       foreach (reference[c, b]) reference[c][b] = 0;
       check_all("after clear");
+
+      // Reset in traffic. No port moves during it, a cluster and a read in
+      // the first cycle after it are served, and every counter starts over.
+      for (int i = 0; i < 5; i++) send_cluster(509, 0);
+      run_traffic(3000, 100, 4);
+      repeat (1000) @(posedge clk);
+      #2 rst_n = 1'b0;
+      traffic_cycles = 0;
+      repeat (3) @(posedge clk);
+      if (read_done || dut.update_queue.in_ready) error("a port is open during reset");
+      rst_n <= 1'b1;
+      foreach (reference[c, b]) reference[c][b] = 0;
+      hist_valid <= 1'b1;
+      hist_channel <= 9'd0;
+      hist_charge <= 19'd192;
+      read_request <= 1'b1;
+      read_address <= {9'd509, 4'd0};
+      @(posedge clk);
+      hist_valid <= 1'b0;
+      read_request <= 1'b0;
+      while (!read_done) @(posedge clk);
+      if (read_data != 13'd5 && read_data != 13'd0)
+        error($sformatf("read after reset returns %0d, neither 5 nor 0", read_data));
+      wait_clear();
+      repeat (5) @(posedge clk);
+      check_all("after a reset in traffic");
     end
 
     $display("%0d reads checked", reads_checked);

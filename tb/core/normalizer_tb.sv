@@ -200,6 +200,7 @@ module normalizer_tb;
       if (in_valid[link] && in_ready[link]) begin
         void'(inputs[link].pop_front());
         in_valid[link] <= 1'b0;
+        accepted[link]++;
       end
       if (rst_n && (!in_valid[link] || in_ready[link]) && inputs[link].size() > (in_valid[link] && in_ready[link] ? 1 : 0)
           && $urandom_range(1, 100) <= input_percent) begin
@@ -213,9 +214,52 @@ module normalizer_tb;
   always @(posedge clk) out_ready <= $urandom_range(1, 100) <= output_percent;
 
   // CHECKER
+  // With a reset in the run, outputs are compared one by one, because the
+  // fragments cut by the reset never end.
+  int accepted [2] = '{0, 0};
+  int reset_cycle = 0;
+
   always @(posedge clk) begin
-    if (out_valid && out_ready) check_output(int'(out_link), out_kind, out_data);
+    if (out_valid && out_ready) begin
+      if (reset_cycle == 0) begin
+        check_output(int'(out_link), out_kind, out_data);
+      end else begin
+        output_item_t item;
+        received[out_link]++;
+        if (expected[out_link].size() == 0) error($sformatf("link %0d: unexpected output", out_link));
+        else begin
+          item = expected[out_link].pop_front();
+          if (item.kind != out_kind || item.data != out_data)
+            error($sformatf("link %0d output %0d: kind %0d data %h, expected kind %0d data %h",
+                            out_link, received[out_link], out_kind, out_data, item.kind, item.data));
+        end
+      end
+    end
   end
+
+  // MID-TRAFFIC RESET
+  // The reset is asserted between clock edges and released on one. Nothing
+  // moves while it is asserted, whatever was accepted before it is lost, and
+  // a waiting input must be taken in the first cycle after the release.
+  task automatic reset_in_traffic();
+    int lost;
+    @(posedge clk);
+    #2 rst_n = 1'b0;
+    #1;
+    if (in_ready != '0 || out_valid) error("a port is open during reset");
+    repeat (3) @(posedge clk);
+    if (in_ready != '0 || out_valid) error("a port is open during reset");
+    rst_n <= 1'b1;
+    for (int link = 0; link < 2; link++) begin
+      lost = accepted[link] - received[link];
+      $display("reset at cycle %0d: link %0d loses %0d items in flight", reset_cycle, link, lost);
+      repeat (lost) void'(expected[link].pop_front());
+      received[link] = accepted[link];
+    end
+    #1;
+    if (in_valid != '0 && (in_valid & in_ready) == '0)
+      error("no waiting input was taken in the first cycle after the reset");
+  endtask
 
   initial begin
     string directory;
@@ -242,8 +286,13 @@ module normalizer_tb;
     $display("link %0d: %0d inputs, link %0d: %0d inputs", 2 * pair, inputs[0].size(),
              2 * pair + 1, inputs[1].size());
 
+    void'($value$plusargs("reset_cycle=%d", reset_cycle));
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
+    if (reset_cycle > 0) begin
+      repeat (reset_cycle) @(posedge clk);
+      reset_in_traffic();
+    end
     limit = 100 * (inputs[0].size() + inputs[1].size()) + 1000;
     for (int cycle = 0; cycle < limit; cycle++) begin
       @(posedge clk);

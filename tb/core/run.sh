@@ -24,7 +24,7 @@ verilate() {
   local sources=()
   for arg in "$@"; do [[ -f $arg ]] && sources+=("$arg"); done
   if [[ -x $binary && -z $(find "${sources[@]}" tb/core/run.sh tb/core/record_check.svh -newer "$binary") ]]; then return; fi
-  verilator --binary --timing -O2 -Wno-fatal -Wno-WIDTH -Wno-lint -Itb/core --top-module "$top" \
+  verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-WIDTH -Wno-lint -Itb/core --top-module "$top" \
     -Mdir "$sim/$label" "$@" > "$sim/$label.build.log" 2>&1 || { tail -20 "$sim/$label.build.log"; exit 1; }
 }
 mkdir -p "$sim"
@@ -57,6 +57,7 @@ run() {
   fi
 }
 run normalizer_random "$sim/normalizer/Vnormalizer_tb" +random=4000 +seed="$seed"
+run normalizer_reset "$sim/normalizer/Vnormalizer_tb" +random=3000 +seed="$seed" +reset_cycle=777
 run histogrammer_random "$sim/histogrammer/Vhistogrammer_tb" +seed="$seed"
 for ((pair = 0; 2 * pair < links; pair++)); do
   run "${name}_normalizer_pair$pair" "$sim/normalizer/Vnormalizer_tb" +cases="$cases" +pair=$pair +seed="$seed"
