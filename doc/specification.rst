@@ -370,8 +370,16 @@ P1 < 2^27, P2 < 2^35.
 Normalizer
 ----------
 
-One normalizer serves links 2i and 2i+1 and accepts one cluster per core
-cycle, alternating between its two finders when both have one. With the
+One normalizer serves links 2i and 2i+1 and accepts one cluster every two
+core cycles, alternating between its two finders when both have one. That is
+37.5 M clusters/s per pair, above the 23.3 M records/s that the SDRAM takes
+from all eight links together, so a normalizer never limits the sustained
+record rate, even with one pair carrying all the traffic. Because the finder
+never stalls on its output, a burst above that rate (both links of a pair at
+the alternating high and low pattern, 0.8 clusters per core cycle) fills the
+finder output queues and is dropped there, counted and flagged, and the
+link's framing is never at risk. The plan's rate of one cluster per cycle
+was set when the finder stalled behind the normalizer. With the
 references ``rt = tmin`` and ``rp = first pad``, in exact integers::
 
   S1t = T1 - rt*Q                 S2t = T2 - 2*rt*T1 + rt*rt*Q

@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Unit testbenches on the short cases; exits non-zero if any of them fails.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+
+short_cases="basic_clusters pad_split_400_50_120 peak_pad_dip lost_last_sample zigzag_samples
+  long_short_pads pads_1000_1000_1_1 candidate_overflow plane_edges record_limit"
+
+runs=(
+  "tb/link/run.sh"
+  "tb/finder/run.sh $short_cases"
+  "tb/core/run.sh basic_clusters"
+  "tb/core/run.sh zigzag_samples"
+  "tb/builder/run.sh"
+  "tb/sdram/run.sh"
+  "tb/models/run_sdram_test.sh"
+  "tb/eth/run.sh"
+  "tb/control/run.sh"
+)
+
+failed=()
+log_dir=build/units
+mkdir -p "$log_dir"
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | awk '{print $1}' | tr '/' '_')_$(echo "$run" | awk '{print $2}')
+  start=$(date +%s)
+  if $run > "$log_dir/$name.log" 2>&1; then
+    echo "pass  $run  ($(( $(date +%s) - start )) s)"
+  else
+    echo "FAIL  $run  ($(( $(date +%s) - start )) s), log $log_dir/$name.log"
+    tail -n 15 "$log_dir/$name.log"
+    failed+=("$run")
+  fi
+done
+
+if [ ${#failed[@]} -ne 0 ]; then
+  echo "${#failed[@]} unit run(s) failed"
+  exit 1
+fi
+echo "all unit runs passed"
