@@ -110,6 +110,12 @@ module finder_split
   logic        is_sample;
   logic        consecutive;
   logic        capped;
+  logic        restart;              // first sample of a run, or the cap
+  logic        rising;               // no valley open
+  logic        deeper;               // valley deepens
+  logic        split_now;            // cut at the valley
+  logic        reach;                 // tail reaches the piece maximum
+  logic        tail;                 // sample joins the tail
   logic [14:0] valley_scaled;
   logic        split;
   logic [9:0]  max_r_next;
@@ -128,6 +134,14 @@ module finder_split
   assign valley_scaled = {1'b0, valley_q, 4'b0};
   assign split = valley_scaled < fmax_a
               && (valley_scaled < fmax_r || valley_scaled < m2_fq);
+  // One case per sample, each a flat product of the compares
+  assign restart = !consecutive || capped;
+  assign rising = !restart && !valley;
+  assign deeper = !restart && valley && sample_q < valley_q;
+  assign split_now = !restart && valley && sample_q >= valley_q && split;
+  assign reach = !restart && valley && sample_q >= valley_q && !split && sample_q >= max_a;
+  assign tail = !restart && valley && sample_q >= valley_q && !split && sample_q < max_a;
+
   // While a valley is open the tail maximum stays below the piece maximum, so
   // the tail reaches the piece maximum exactly when the sample does.
   assign max_r_next = sample_q > max_r ? sample_q : max_r;
@@ -159,24 +173,10 @@ module finder_split
   logic [9:0]  emit_hi;
   logic        emit_time_cap;
 
-  always_comb begin
-    emit = 1'b0;
-    emit_with_r = 1'b1;
-    emit_hi = last_time;
-    emit_time_cap = 1'b0;
-    if (m2_valid && run_open) begin
-      if (!is_sample || !consecutive) begin
-        emit = 1'b1;
-      end else if (capped) begin
-        emit = 1'b1;
-        emit_time_cap = 1'b1;
-      end else if (valley && sample_q >= valley_q && split) begin
-        emit = 1'b1;
-        emit_with_r = 1'b0;
-        emit_hi = valley_time;
-      end
-    end
-  end
+  assign emit = m2_valid && run_open && (!is_sample || restart || split_now);
+  assign emit_with_r = !split_now;
+  assign emit_hi = split_now ? valley_time : last_time;
+  assign emit_time_cap = is_sample && consecutive && capped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -203,13 +203,8 @@ module finder_split
         pad_seen <= m2_kind == ITEM_PAD;
       end else if (is_sample) begin
         run_open <= 1'b1;
-        if (!consecutive || capped) begin
-          valley <= 1'b0;
-        end else if (!valley) begin
-          if (sample_q < max_a) valley <= 1'b1;
-        end else if (sample_q >= valley_q && (split || sample_q >= max_a)) begin
-          valley <= 1'b0;
-        end
+        if (restart || split_now || reach) valley <= 1'b0;
+        else if (rising && sample_q < max_a) valley <= 1'b1;
       end
     end
   end
@@ -238,45 +233,32 @@ module finder_split
       if (is_sample) begin
         last_time <= sample_time;
         next_time <= 11'(sample_time) + 11'd1;
-        if (!consecutive || capped) begin
-          piece_a <= sample;
-          piece_r <= '0;
-          first_time <= sample_time;
-          cap_time <= 11'(sample_time) + 11'(CANDIDATE_MAX_SAMPLES);
+        piece_r <= tail ? r_plus_sample : '0;
+        piece_a <= restart ? sample
+                 : rising ? a_plus_sample
+                 : split_now ? r_plus_sample
+                 : tail ? piece_a : a_r_sample;
+
+        if (restart || split_now) begin
+          first_time <= restart ? sample_time : valley_time + 10'd1;
+          cap_time <= restart ? 11'(sample_time) + 11'(CANDIDATE_MAX_SAMPLES)
+                              : 11'(valley_time) + 11'(CANDIDATE_MAX_SAMPLES + 1);
+        end
+
+        if (restart || (rising && sample_q > max_a)) begin
           max_a <= sample_q;
           fmax_a <= m2_fq;
-        end else if (!valley) begin
-          piece_a <= a_plus_sample;
-          if (sample_q > max_a) begin
-            max_a <= sample_q;
-            fmax_a <= m2_fq;
-          end else if (sample_q < max_a) begin
-            valley_q <= sample_q;
-            valley_time <= sample_time;
-            max_r <= '0;
-            fmax_r <= '0;
-          end
-        end else if (sample_q < valley_q) begin
-          piece_a <= a_r_sample;
-          piece_r <= '0;
+        end else if (split_now || reach) begin
+          max_a <= max_r_next;
+          fmax_a <= fmax_r_next;
+        end
+
+        if ((rising && sample_q < max_a) || deeper) begin
           valley_q <= sample_q;
           valley_time <= sample_time;
           max_r <= '0;
           fmax_r <= '0;
-        end else if (split) begin
-          piece_a <= r_plus_sample;
-          piece_r <= '0;
-          first_time <= valley_time + 10'd1;
-          cap_time <= 11'(valley_time) + 11'(CANDIDATE_MAX_SAMPLES + 1);
-          max_a <= max_r_next;
-          fmax_a <= fmax_r_next;
-        end else if (sample_q >= max_a) begin
-          piece_a <= a_r_sample;
-          piece_r <= '0;
-          max_a <= max_r_next;
-          fmax_a <= fmax_r_next;
-        end else begin
-          piece_r <= r_plus_sample;
+        end else if (tail) begin
           max_r <= max_r_next;
           fmax_r <= fmax_r_next;
         end

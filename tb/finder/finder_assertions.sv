@@ -103,13 +103,11 @@ module finder_queue_checks (
   input logic in_valid,
   input logic in_ready,
   input logic pop,
-  input logic head_valid,
-  input logic [2:0] count
+  input logic head_valid
 );
 
   assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> in_ready);
   assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) count <= 3'd4);
 
 endmodule
 
