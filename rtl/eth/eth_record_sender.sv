@@ -51,7 +51,7 @@ module eth_record_sender
   output logic        count_format_error
 );
 
-  typedef enum logic [2:0] {IDLE, MEASURE, LIMIT, DECIDE, SPLIT, FETCH, PLAN, COMMIT} state_t;
+  typedef enum logic [3:0] {IDLE, MEASURE, LIMIT, CHOOSE, DECIDE, SPLIT, FETCH, DRAIN, PLAN, COMMIT} state_t;
 
   // SESSION AND POINTERS
   // Offsets are kept in words relative to base_ptr, the ring pointer at
@@ -145,8 +145,10 @@ module eth_record_sender
   logic [23:0] waiting_wr_ptr;
   logic [23:0] waiting_ack;
   logic        receiving;
+  logic        word_valid;
+  logic [8:0]  accepted;
+  logic [31:0] word;
 
-  assign fetch_length = room_short && room[8:0] < available_capped ? room[8:0] : available_capped;
 
   assign to_ring_end = 24'h800000 - {1'b0, request_addr};
   assign receiving = state == SPLIT || state == FETCH;
@@ -156,7 +158,7 @@ module eth_record_sender
   assign rd_ready = receiving;
 
   ram_sdp #(.WIDTH(32), .DEPTH(1024)) prefetch (
-    .wclk(clk), .wen(receiving && rd_valid), .waddr({fill_slot, received}), .wdata(rd_data),
+    .wclk(clk), .wen(word_valid), .waddr({fill_slot, received}), .wdata(word),
     .rclk(clk), .ren(1'b1), .raddr(record_read_address), .rdata(record_read_data)
   );
 
@@ -194,6 +196,10 @@ module eth_record_sender
       room <= '0;
       available_capped <= '0;
       room_short <= 1'b0;
+      fetch_length <= '0;
+      word_valid <= 1'b0;
+      word <= '0;
+      accepted <= '0;
       fetch_words <= '0;
       request_left <= '0;
       request_addr <= '0;
@@ -301,6 +307,11 @@ module eth_record_sender
           available_capped <= available < 24'(DATAGRAM_MAX_WORDS) ? available[8:0] : 9'(DATAGRAM_MAX_WORDS);
           room_short <= room[24] || room < 25'(DATAGRAM_MAX_WORDS);
           if (room[24]) room <= '0;
+          state <= CHOOSE;
+        end
+
+        CHOOSE: begin
+          fetch_length <= room_short && room[8:0] < available_capped ? room[8:0] : available_capped;
           state <= DECIDE;
         end
 
@@ -309,6 +320,7 @@ module eth_record_sender
           request_left <= {1'b0, fetch_length};
           request_addr <= send_ptr[22:0];
           received <= '0;
+          accepted <= '0;
           complete_words <= '0;
           block_start <= 1'b1;
           need_count <= 1'b0;
@@ -337,6 +349,8 @@ module eth_record_sender
           end
         end
 
+        DRAIN: ;
+
         PLAN: begin
           send_end <= send_words + 46'(complete_words);
           state <= complete_words == '0 ? IDLE : COMMIT;
@@ -361,14 +375,21 @@ module eth_record_sender
         end
       endcase
 
-      // Block parser over the words coming back from the ring
+      // Block parser over the words coming back from the ring, one cycle
+      // behind the ring interface
+      word_valid <= receiving && rd_valid;
+      word <= rd_data;
       if (receiving && rd_valid) begin
+        accepted <= accepted + 1'b1;
+        if (accepted + 1'b1 == fetch_words) state <= DRAIN;
+      end
+      if (word_valid) begin
         received <= received + 1'b1;
         if (block_start) begin
           block_start <= 1'b0;
-          if (rd_data[31:28] == 4'h2) begin
+          if (word[31:28] == 4'h2) begin
             block_left <= 8'd9;
-          end else if (rd_data[31:28] == 4'h1) begin
+          end else if (word[31:28] == 4'h1) begin
             need_count <= 1'b1;
           end else begin
             count_format_error <= 1'b1;
@@ -377,15 +398,15 @@ module eth_record_sender
           end
         end else if (need_count) begin
           need_count <= 1'b0;
-          if (rd_data[6:0] > 7'd64) begin
+          if (word[6:0] > 7'd64) begin
             count_format_error <= 1'b1;
             block_start <= 1'b1;
             complete_words <= received + 1'b1;
-          end else if (rd_data[6:0] == '0) begin
+          end else if (word[6:0] == '0) begin
             block_start <= 1'b1;
             complete_words <= received + 1'b1;
           end else begin
-            block_left <= {rd_data[6:0], 1'b0} + {1'b0, rd_data[6:0]};
+            block_left <= {word[6:0], 1'b0} + {1'b0, word[6:0]};
           end
         end else begin
           block_left <= block_left - 1'b1;

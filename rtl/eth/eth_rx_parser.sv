@@ -9,7 +9,7 @@ module eth_rx_parser
   input  logic [31:0] board_ip,
   input  logic [15:0] record_port,
   input  logic [15:0] register_port,
-  input  logic        hold,              // no new frame while a reply is pending
+  input  logic        hold,              // no new frame while a reply is pending, a cycle late
 
   input  logic        in_valid,
   output logic        in_ready,
@@ -36,7 +36,7 @@ module eth_rx_parser
   output logic        frame_ignored
 );
 
-  typedef enum logic [2:0] {RECEIVE, SUM, FOLD, CHECK, VERIFY, DISPATCH, SETTLE} state_t;
+  typedef enum logic [2:0] {RECEIVE, SUM, FOLD, CHECK, VERIFY, DISPATCH, SETTLE, RELEASE} state_t;
 
   state_t      state;
   logic [10:0] index;
@@ -257,6 +257,9 @@ module eth_rx_parser
             frame_ignored <= 1'b1;
           end
         end
+
+        // The hold input follows a dispatched reply two cycles later.
+        SETTLE: state <= RELEASE;
 
         default: state <= RECEIVE;
       endcase

@@ -81,23 +81,27 @@ module ethernet_unit
   // receive reset is never joined to the next one.
   reset_sync parser_reset (.clk(tx_clk), .arst_n(rx_rst_n & tx_rst_n), .rst_n(parser_rst_n));
 
-  // Block RAM outputs arrive late in the cycle, so the FIFO's read data is
-  // registered once before the parser uses it.
+  // Block RAM outputs arrive late in the cycle, so the FIFO's read data goes
+  // straight into a small distributed-RAM FIFO. Its read enable is a
+  // registered fill flag, two entries below full because the flag lags a cycle.
   logic       slice_valid;
   logic       slice_ready;
   logic [8:0] slice_data;
+  logic [2:0] slice_fill;
+  logic       slice_room;
 
-  assign frame_ready = !slice_valid || slice_ready;
+  assign frame_ready = slice_room;
 
   always_ff @(posedge tx_clk or negedge parser_rst_n) begin
-    if (!parser_rst_n) begin
-      slice_valid <= 1'b0;
-      slice_data <= '0;
-    end else if (frame_ready) begin
-      slice_valid <= frame_valid;
-      slice_data <= frame_data;
-    end
+    if (!parser_rst_n) slice_room <= 1'b0;
+    else slice_room <= slice_fill < 3'd2;
   end
+
+  sync_fifo #(.WIDTH(9), .DEPTH(4)) slice (
+    .clk(tx_clk), .rst_n(parser_rst_n),
+    .in_valid(frame_valid && frame_ready), .in_ready(), .in_data(frame_data),
+    .out_valid(slice_valid), .out_ready(slice_ready), .out_data(slice_data), .fill(slice_fill)
+  );
 
   pulse_sync bad_crossing (
     .src_clk(rx_clk), .src_rst_n(rx_rst_n), .src_pulse(rx_bad),
@@ -191,7 +195,10 @@ module ethernet_unit
   logic        count_executed;
   logic        count_replayed;
 
-  assign hold = engine_busy || arp_pending;
+  always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) hold <= 1'b0;
+    else hold <= engine_busy || arp_pending;
+  end
 
   eth_register_engine engine (
     .clk(tx_clk), .rst_n(tx_rst_n),
