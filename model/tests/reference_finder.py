@@ -79,13 +79,16 @@ class Entry:
         self.cancelled = self.continued = False
         self.last_overlap = None
 
-    def add(self, other):
+    def add_sums(self, other):
         self.q += other.q
         self.t1 += other.t1
         self.t2 += other.t2
         self.p1 += other.p1
         self.p2 += other.p2
         self.saturated += other.saturated
+
+    def add(self, other):
+        self.add_sums(other)
         self.time_cap |= other.time_cap
         self.pad_cap |= other.pad_cap
         self.merged |= other.merged
@@ -184,12 +187,7 @@ class Finder:
                 new.time_cap |= target.time_cap
                 new.pad_cap |= target.pad_cap
                 new.tmin, new.tmax = min(target.tmin, piece.lo), max(target.tmax, piece.hi)
-                new.q += target.q
-                new.t1 += target.t1
-                new.t2 += target.t2
-                new.p1 += target.p1
-                new.p2 += target.p2
-                new.saturated += target.saturated
+                new.add_sums(target)
                 new.merged = target.merged
                 if target.qpeak >= piece.qmax:
                     new.qpeak, new.peak_channel = target.qpeak, target.peak_channel

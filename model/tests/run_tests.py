@@ -3,6 +3,7 @@ import math
 import os
 import random
 import shutil
+import signal
 import subprocess
 import sys
 import unittest
@@ -20,6 +21,7 @@ TPCMODEL = os.path.join(ROOT, "build", "model", "tpcmodel")
 TPCGEN = os.path.join(ROOT, "build", "model", "tpcgen")
 WORK = os.path.join(ROOT, "build", "model-tests")
 CASES = os.path.join(ROOT, "tests", "cases")
+TEST_SECONDS = 90
 
 Cluster = namedtuple("Cluster", "row first_pad tmin q t1 t2 p1 p2 qpeak peak_channel "
                                 "saturated merged time_cap pad_cap")
@@ -186,8 +188,31 @@ def histogram_from_sums(fragments, shift, histogram):
             row[bin_number] = min(8191, row[bin_number] + 1)
 
 
+def first_difference(actual, expected):
+    for index, (left, right) in enumerate(zip(actual, expected)):
+        if left == right:
+            continue
+        if isinstance(left, Fragment) and isinstance(right, Fragment) and left.event == right.event:
+            if left.entries != right.entries:
+                return "in event %d, %s" % (left.event, first_difference(left.entries, right.entries))
+            return "in event %d end: model %r, expected %r" % (left.event, left.end, right.end)
+        return "at %d: model %r, expected %r" % (index, left, right)
+    return "in length: model %d, expected %d" % (len(actual), len(expected))
+
+
+def time_out(number, frame_object):
+    raise TimeoutError("test ran past %d seconds" % TEST_SECONDS)
+
+
 class ModelTest(unittest.TestCase):
     maxDiff = None
+
+    def setUp(self):
+        signal.signal(signal.SIGALRM, time_out)
+        signal.alarm(TEST_SECONDS)
+
+    def tearDown(self):
+        signal.alarm(0)
 
     def new_case(self, links=1):
         return link.CaseFolder(links)
@@ -201,6 +226,11 @@ class ModelTest(unittest.TestCase):
     def plane(self, case, row, pads, channel_base):
         for pad_number in pads:
             case.channel(channel_base + pad_number, row, pad_number)
+
+    def assert_same(self, actual, expected, label):
+        # Long lists are compared without difflib, which takes minutes on them
+        if actual != expected:
+            self.fail("%s differs %s" % (label, first_difference(actual, expected)))
 
     def assert_event(self, fragments, index, event, entries, end=(0, 0, 0)):
         entries = [entry if isinstance(entry, Cluster) else Words(entry) for entry in entries]
@@ -881,7 +911,7 @@ class GeneratedCaseTests(ModelTest):
             model_counters = result.counters()
             for link_number, (items, counters) in links.items():
                 with self.subTest(case=name, link=link_number):
-                    self.assertEqual(result.items(link_number), items)
+                    self.assert_same(result.items(link_number), items, "items")
                     for counter, value in counters.items():
                         self.assertEqual(model_counters[(counter, link_number)], value, counter)
 
@@ -903,8 +933,9 @@ class GeneratedCaseTests(ModelTest):
             result = self.folders[name][1]
             for link_number in range(config["links"]):
                 with self.subTest(case=name, link=link_number):
-                    self.assertEqual(result.records(link_number),
-                                     reference_records(result.sums(link_number), config["record_limit"]))
+                    self.assert_same(result.records(link_number),
+                                     reference_records(result.sums(link_number), config["record_limit"]),
+                                     "records")
 
     def test_sums_match_reference_finder(self):
         for name in self.NAMES + self.LIMITED:
@@ -912,8 +943,8 @@ class GeneratedCaseTests(ModelTest):
             result = self.folders[name][1]
             for link_number in range(config["links"]):
                 with self.subTest(case=name, link=link_number):
-                    self.assertEqual(result.sums(link_number),
-                                     reference_sums(result.items(link_number), config))
+                    self.assert_same(result.sums(link_number),
+                                     reference_sums(result.items(link_number), config), "sums")
 
     def test_histogram_follows_from_sums(self):
         for name in self.NAMES + self.LIMITED:
@@ -923,7 +954,7 @@ class GeneratedCaseTests(ModelTest):
                 with self.subTest(case=name, link=link_number):
                     histogram = [[0] * 16 for _ in range(512)]
                     histogram_from_sums(result.sums(link_number), config["hist_shift"], histogram)
-                    self.assertEqual(result.histogram(link_number), histogram)
+                    self.assert_same(result.histogram(link_number), histogram, "histogram")
 
     def check_conservation(self, items, sums, records):
         fragments = []
@@ -999,13 +1030,14 @@ class RandomStreamTests(ModelTest):
             entries, _ = link.receive([word for word in case.streams[0] if not isinstance(word, str)])
             items, _ = link.decode(entries, case.tables[0])
             with self.subTest(seed=seed):
-                self.assertEqual(result.items(), items)
+                self.assert_same(result.items(), items, "items")
                 sums = reference_sums(items, case.config)
-                self.assertEqual(result.sums(), sums)
-                self.assertEqual(result.records(), reference_records(sums, case.config["record_limit"]))
+                self.assert_same(result.sums(), sums, "sums")
+                self.assert_same(result.records(), reference_records(sums, case.config["record_limit"]),
+                                 "records")
                 histogram = [[0] * 16 for _ in range(512)]
                 histogram_from_sums(sums, case.config["hist_shift"], histogram)
-                self.assertEqual(result.histogram(), histogram)
+                self.assert_same(result.histogram(), histogram, "histogram")
 
 
 if __name__ == "__main__":
