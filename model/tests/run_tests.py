@@ -876,8 +876,9 @@ class FragmentTests(ModelTest):
 class GeneratedCaseTests(ModelTest):
     NAMES = ("basic_clusters", "dense_clusters", "plane_edges", "peak_pad_dip", "zigzag_samples",
              "lost_last_sample", "candidate_overflow", "format_errors", "link_errors",
-             "long_short_pads", "pads_1000_1000_1_1", "physics_full")
+             "long_short_pads", "pads_1000_1000_1_1", "pad_split_400_50_120", "physics_full")
     LIMITED = ("record_limit",)
+    DEFAULTS = {"peak_threshold": 20, "split_fraction": 8, "record_limit": 1024, "hist_shift": 6}
 
     @classmethod
     def setUpClass(cls):
@@ -936,6 +937,52 @@ class GeneratedCaseTests(ModelTest):
                     self.assert_same(result.records(link_number),
                                      reference_records(result.sums(link_number), config["record_limit"]),
                                      "records")
+
+    def test_case_folders_follow_case_files(self):
+        for name in self.NAMES + self.LIMITED:
+            with self.subTest(case=name):
+                with open(os.path.join(CASES, name + ".case")) as stream:
+                    lines = [line.split("#")[0].split("=") for line in stream]
+                keys = {fields[0].strip(): fields[1].strip() for fields in lines if len(fields) == 2}
+                config = self.config(name)
+                for key, default in self.DEFAULTS.items():
+                    self.assertEqual(config[key], int(keys.get(key, default)), key)
+                self.assertEqual((config["events"], config["links"]),
+                                 (int(keys["events"]), int(keys["links"])))
+                for link_number in range(config["links"]):
+                    self.check_link_file(name, link_number, config["events"],
+                                         "crc_errors" not in keys and "lock_losses" not in keys)
+
+    def check_link_file(self, name, link_number, events, clean):
+        folder = self.folders[name][0]
+        link.read_table(os.path.join(folder, "table%d.hex" % link_number))
+        with open(os.path.join(folder, "link%d.txt" % link_number)) as stream:
+            lines = stream.read().split()
+        self.assertEqual(lines[:8], ["0bc"] * 8)
+        # Every trigger line falls between frames
+        in_frame, triggers = False, 0
+        for index, line in enumerate(lines):
+            if line == "E":
+                self.assertFalse(in_frame, "trigger line inside a frame")
+                triggers += 1
+            elif index and lines[index - 1] != "E":
+                word = int(line, 16)
+                in_frame = word == link.START_OF_FRAME or (in_frame and word >> 8 != 2)
+        self.assertEqual(triggers, events)
+        if clean:
+            _, counters = link.receive(link.read_link(os.path.join(folder, "link%d.txt" % link_number)))
+            self.assertEqual((counters["crc_errors"], counters["lock_losses"]), (0, 0))
+
+    def test_committed_worked_cases(self):
+        charges = {}
+        for name in ("pad_split_400_50_120", "peak_pad_dip"):
+            charges[name] = [[words[2] >> 16 for words in fragment.entries]
+                             for fragment in self.folders[name][1].records()]
+        # 400+50+120 in one, then 450 and a rising 30/60/30 of 120
+        self.assertEqual(charges["pad_split_400_50_120"], [[570], [450, 120]])
+        # Dip beside the peak pad: 69+387+710+320+41. Shallow dip on it: 320+817+320.
+        # Deep dip on it: the 190/60 piece of 250 first, then 320+420+320.
+        self.assertEqual(charges["peak_pad_dip"], [[1527], [1457], [250, 1060]])
 
     def test_sums_match_reference_finder(self):
         for name in self.NAMES + self.LIMITED:
