@@ -1,0 +1,403 @@
+// One link of the event builder: event number check, block buffer and link state.
+module builder_link (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Formatter stream
+  input  logic        rec_valid,
+  output logic        rec_ready,
+  input  logic [1:0]  rec_kind,
+  input  logic [95:0] rec_data,
+
+  // Event window and settings
+  input  logic [23:0] next_event,
+  input  logic        numbered,        // a trigger has been seen since reset
+  input  logic        opening,         // a triggered event is being entered
+  input  logic        renumber,        // trigger numbering restarted
+  input  logic [23:0] renumber_event,
+  input  logic [14:0] record_limit,
+  input  logic        included,
+  input  logic        microsecond,
+  input  logic [15:0] rejoin_time,
+  input  logic        timeout_valid,
+  input  logic [23:0] timeout_event,
+
+  // Block and result entry
+  output logic        push_request,
+  input  logic        push_grant,
+  output logic        push_block,
+  output logic        push_result,
+  output logic        push_last,
+  output logic [15:0] push_flags,
+  output logic [23:0] push_event,
+  output logic [7:0]  push_index,
+  output logic [6:0]  push_count,
+  output logic [9:0]  push_start,
+  output logic [2:0]  push_state,
+  output logic [15:0] push_records,
+
+  // Block buffer read port
+  input  logic        read_enable,
+  input  logic [9:0]  read_address,
+  output logic [31:0] read_data,
+  input  logic        release_word,
+
+  // Status
+  output logic [23:0] expected,
+  output logic        pending,
+  output logic        skip,
+  output logic [1:0]  mode_status,
+  output logic [3:0]  timeout_status,
+  output logic        flush,
+  output logic        count_discard,
+  output logic        count_mismatch,
+  output logic        count_timeout,
+  output logic        count_exclusion,
+  output logic        count_over_limit
+);
+
+  import tpc_pkg::*;
+
+  localparam logic [1:0] MODE_ACTIVE = 2'd0;
+  localparam logic [1:0] MODE_DEAD = 2'd1;     // excluded by the link monitor
+  localparam logic [1:0] MODE_SILENT = 2'd2;   // excluded by timeouts or a mismatch
+
+  localparam logic [1:0] FRAG_IDLE = 2'd0;
+  localparam logic [1:0] FRAG_BOOKED = 2'd1;
+  localparam logic [1:0] FRAG_DISCARD = 2'd2;
+
+  localparam logic [2:0] STATE_CLOSED = 3'd0;
+  localparam logic [2:0] STATE_TIMED_OUT = 3'd1;
+  localparam logic [2:0] STATE_LOST = 3'd3;
+  localparam logic [2:0] STATE_MISMATCH = 3'd4;
+
+  localparam int TIMEOUT_LIMIT = 8;
+  localparam int BUFFER_WORDS = 1024;
+  localparam int BLOCK_RECORDS = 64;
+
+  logic [1:0]  mode;
+  logic [1:0]  fragment;
+  logic [3:0]  timeouts;
+  logic [15:0] rejoin_wait;        // microseconds of stable link still needed
+
+  // Open block
+  logic [6:0]  block_count;
+  logic [7:0]  block_index;
+  logic [9:0]  block_start;
+  logic [15:0] fragment_records;
+  logic [15:0] fragment_flags;
+
+  // Pending entry, applied at the grant
+  logic        pend;
+  logic        pend_block;
+  logic        pend_result;
+  logic        pend_last;
+  logic [15:0] pend_flags;
+  logic [2:0]  pend_state;
+  logic        pend_advance;      // expected moves on at the grant
+  logic        pend_silent;       // link leaves to silent exclusion at the grant
+
+  // BUFFER
+  logic [10:0] write_pointer;
+  logic [10:0] read_pointer;
+  logic [1:0]  hold_words;
+  logic [63:0] hold_data;
+  logic        buffer_write;
+  logic [31:0] buffer_data;
+
+  ram_sdp #(.WIDTH(32), .DEPTH(BUFFER_WORDS)) buffer (
+    .wclk(clk), .wen(buffer_write), .waddr(write_pointer[9:0]), .wdata(buffer_data),
+    .rclk(clk), .ren(read_enable), .raddr(read_address), .rdata(read_data)
+  );
+
+  logic        room;
+  assign room = (write_pointer - read_pointer) <= 11'(BUFFER_WORDS - 3);
+
+  // EVENT WINDOW
+  logic [23:0] start_number;
+  logic [23:0] start_offset;
+  logic        expected_open;
+  logic        start_ahead;
+  logic        start_behind;
+  logic        timeout_hit;
+
+  assign start_number = rec_data[23:0];
+  assign start_offset = start_number - expected;
+  assign start_ahead = !start_offset[23] && start_offset != '0;
+  assign start_behind = start_offset[23];
+  // An active link never expects an event below the oldest open one
+  assign expected_open = expected != next_event;
+  assign timeout_hit = timeout_valid && timeout_event == expected && mode == MODE_ACTIVE;
+
+  // ACTIONS
+  logic exclude_now;
+  logic rejoin_now;
+  logic take_item;
+  logic is_start;
+  logic is_record;
+  logic is_end;
+
+  assign is_start = rec_kind == REC_FRAGMENT_START;
+  assign is_record = rec_kind == REC_RECORD;
+  assign is_end = rec_kind == REC_FRAGMENT_END;
+
+  assign exclude_now = !included && mode != MODE_DEAD;
+  assign rejoin_now = mode == MODE_DEAD && included && rejoin_wait == '0;
+
+  always_comb begin
+    take_item = 1'b0;
+    if (rec_valid && !pend && hold_words == 0 && !exclude_now && !rejoin_now && !timeout_hit) begin
+      // A start waits while an event is being opened, so a fragment that
+      // follows its trigger closely is never taken for an unknown event
+      if (is_start && opening) take_item = 1'b0;
+      else if (mode != MODE_ACTIVE || fragment != FRAG_BOOKED) take_item = 1'b1;
+      else if (is_record) take_item = fragment_records >= 16'(record_limit)
+                                      || (block_count != 7'(BLOCK_RECORDS) && room);
+      else take_item = 1'b1;
+    end
+  end
+
+  assign rec_ready = rst_n && take_item;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode <= MODE_ACTIVE;
+      fragment <= FRAG_IDLE;
+      expected <= '0;
+      timeouts <= '0;
+      rejoin_wait <= '0;
+      block_count <= '0;
+      block_index <= '0;
+      block_start <= '0;
+      fragment_records <= '0;
+      fragment_flags <= '0;
+      pend <= 1'b0;
+      pend_block <= 1'b0;
+      pend_result <= 1'b0;
+      pend_last <= 1'b0;
+      pend_flags <= '0;
+      pend_state <= '0;
+      pend_advance <= 1'b0;
+      pend_silent <= 1'b0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      hold_words <= '0;
+      hold_data <= '0;
+      flush <= 1'b0;
+      count_discard <= 1'b0;
+      count_mismatch <= 1'b0;
+      count_timeout <= 1'b0;
+      count_exclusion <= 1'b0;
+      count_over_limit <= 1'b0;
+    end else begin
+      flush <= 1'b0;
+      count_discard <= 1'b0;
+      count_mismatch <= 1'b0;
+      count_timeout <= 1'b0;
+      count_exclusion <= 1'b0;
+      count_over_limit <= 1'b0;
+
+      if (release_word) read_pointer <= read_pointer + 1'b1;
+      if (buffer_write) write_pointer <= write_pointer + 1'b1;
+
+      // Rejoin timer
+      if (!included) rejoin_wait <= rejoin_time;
+      else if (microsecond && rejoin_wait != '0) rejoin_wait <= rejoin_wait - 1'b1;
+
+      // Remaining words of a record
+      if (hold_words != 0) begin
+        hold_words <= hold_words - 1'b1;
+        hold_data <= {hold_data[31:0], 32'h0};
+      end
+
+      // Grant
+      if (push_grant) begin
+        pend <= 1'b0;
+        if (pend_block) begin
+          block_index <= block_index + 1'b1;
+          block_count <= '0;
+          block_start <= write_pointer[9:0];
+        end
+        if (pend_advance) expected <= expected + 1'b1;
+        if (pend_silent) mode <= MODE_SILENT;
+      end
+
+      if (renumber && mode == MODE_ACTIVE && !pend) expected <= renumber_event;
+
+      if (exclude_now && !pend && hold_words == 0) begin
+        // Link monitor exclusion closes an open fragment as lost
+        mode <= MODE_DEAD;
+        flush <= 1'b1;
+        count_exclusion <= 1'b1;
+        if (mode == MODE_ACTIVE && fragment == FRAG_BOOKED) begin
+          pend <= 1'b1;
+          pend_block <= 1'b1;
+          pend_result <= 1'b1;
+          pend_last <= 1'b1;
+          pend_flags <= fragment_flags | 16'(1 << FLAG_LOST);
+          pend_state <= STATE_LOST;
+          pend_advance <= 1'b0;
+          pend_silent <= 1'b0;
+        end
+        fragment <= FRAG_DISCARD;
+      end else if (rejoin_now && !pend) begin
+        mode <= MODE_ACTIVE;
+        fragment <= FRAG_IDLE;
+        expected <= next_event;
+        timeouts <= '0;
+      end else if (timeout_hit && !pend && hold_words == 0) begin
+        // Event timeout, with or without a fragment under way
+        count_timeout <= 1'b1;
+        pend <= 1'b1;
+        pend_block <= fragment == FRAG_BOOKED;
+        pend_result <= 1'b1;
+        pend_last <= 1'b1;
+        pend_flags <= fragment_flags | 16'(1 << FLAG_LOST);
+        pend_state <= STATE_TIMED_OUT;
+        pend_advance <= 1'b1;
+        if (fragment == FRAG_BOOKED) fragment <= FRAG_DISCARD;
+        if (timeouts == 4'(TIMEOUT_LIMIT - 1)) begin
+          timeouts <= '0;
+          pend_silent <= 1'b1;
+          flush <= 1'b1;
+          count_exclusion <= 1'b1;
+        end else begin
+          timeouts <= timeouts + 1'b1;
+          pend_silent <= 1'b0;
+        end
+      end else if (take_item) begin
+        unique case (1'b1)
+
+          // Fragment start
+          is_start: begin
+            if (mode == MODE_DEAD || !numbered) begin
+              count_discard <= 1'b1;
+              fragment <= FRAG_DISCARD;
+            end else if (mode == MODE_SILENT) begin
+              // A header at or above the expected number brings the link back at the next trigger
+              count_discard <= 1'b1;
+              fragment <= FRAG_DISCARD;
+              if (!start_behind) begin
+                mode <= MODE_ACTIVE;
+                expected <= next_event;
+                timeouts <= '0;
+              end
+            end else if (fragment == FRAG_BOOKED) begin
+              // Start inside a fragment, the earlier one is closed as lost
+              pend <= 1'b1;
+              pend_block <= 1'b1;
+              pend_result <= 1'b1;
+              pend_last <= 1'b1;
+              pend_flags <= fragment_flags | 16'(1 << FLAG_LOST);
+                  pend_state <= STATE_LOST;
+              pend_advance <= 1'b1;
+              pend_silent <= 1'b0;
+                    fragment <= FRAG_DISCARD;
+              count_discard <= 1'b1;
+            end else if (start_behind) begin
+              count_discard <= 1'b1;
+              fragment <= FRAG_DISCARD;
+            end else if (start_ahead) begin
+              count_mismatch <= 1'b1;
+              count_exclusion <= 1'b1;
+              flush <= 1'b1;
+              fragment <= FRAG_DISCARD;
+              pend <= 1'b1;
+              pend_block <= expected_open;
+              pend_result <= expected_open;
+              pend_last <= 1'b1;
+              pend_flags <= 16'((1 << FLAG_LOST) | (1 << FLAG_MISMATCH));
+                  pend_state <= STATE_MISMATCH;
+              pend_advance <= expected_open;
+              pend_silent <= 1'b1;
+              block_count <= '0;
+              block_index <= '0;
+              block_start <= write_pointer[9:0];
+              fragment_records <= '0;
+            end else if (expected_open) begin
+              fragment <= FRAG_BOOKED;
+              timeouts <= '0;
+              block_count <= '0;
+              block_index <= '0;
+              block_start <= write_pointer[9:0];
+              fragment_records <= '0;
+              fragment_flags <= '0;
+            end else begin
+              // Its trigger never reached the builder, so it cannot be booked
+              count_discard <= 1'b1;
+              fragment <= FRAG_DISCARD;
+            end
+          end
+
+          // Record
+          is_record: begin
+            if (mode == MODE_ACTIVE && fragment == FRAG_BOOKED) begin
+              if (fragment_records >= 16'(record_limit)) begin
+                count_over_limit <= 1'b1;
+                fragment_flags[FLAG_RECORD_LIMIT] <= 1'b1;
+              end else begin
+                hold_words <= 2'd2;
+                hold_data <= rec_data[63:0];
+                block_count <= block_count + 1'b1;
+                fragment_records <= fragment_records + 1'b1;
+              end
+            end
+          end
+
+          // Fragment end
+          is_end: begin
+            if (mode == MODE_ACTIVE && fragment == FRAG_BOOKED) begin
+              pend <= 1'b1;
+              pend_block <= 1'b1;
+              pend_result <= 1'b1;
+              pend_last <= 1'b1;
+              pend_flags <= fragment_flags | rec_data[15:0];
+                  pend_state <= STATE_CLOSED;
+              pend_advance <= 1'b1;
+              pend_silent <= 1'b0;
+                  end
+            fragment <= FRAG_IDLE;
+          end
+
+          default: ;
+        endcase
+      end else if (rec_valid && !pend && hold_words == 0 && mode == MODE_ACTIVE
+                   && fragment == FRAG_BOOKED && is_record && block_count == 7'(BLOCK_RECORDS)
+                   && !exclude_now && !rejoin_now && !timeout_hit) begin
+        // A full block is closed when the next record arrives, so a fragment of
+        // exactly 64 n records ends on a full block that carries the last bit
+        pend <= 1'b1;
+        pend_block <= 1'b1;
+        pend_result <= 1'b0;
+        pend_last <= 1'b0;
+        pend_flags <= fragment_flags;
+        pend_advance <= 1'b0;
+        pend_silent <= 1'b0;
+      end
+    end
+  end
+
+  // Record words: the first at acceptance, the other two from the hold register
+  assign buffer_write = (take_item && is_record && mode == MODE_ACTIVE && fragment == FRAG_BOOKED
+                         && fragment_records < 16'(record_limit)) || hold_words != 0;
+  assign buffer_data = hold_words != 0 ? hold_data[63:32] : rec_data[95:64];
+
+  // OUTPUTS
+  assign push_request = pend;
+  assign push_block = pend_block;
+  assign push_result = pend_result;
+  assign push_last = pend_last;
+  assign push_flags = pend_flags;
+  assign push_event = expected;
+  assign push_index = block_index;
+  assign push_count = block_count;
+  assign push_start = block_start;
+  assign push_state = pend_state;
+  assign push_records = fragment_records;
+
+  assign pending = pend;
+  assign skip = mode != MODE_ACTIVE;
+  assign mode_status = mode;
+  assign timeout_status = timeouts;
+
+endmodule

@@ -1,0 +1,676 @@
+// Event builder: per-link blocks, event summaries, exclusion and rejoin, busy reserve.
+module event_builder #(
+  parameter int CORE_MHZ = 75
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic [7:0]        rec_valid,
+  output logic [7:0]        rec_ready,
+  input  logic [7:0][1:0]   rec_kind,
+  input  logic [7:0][95:0]  rec_data,
+  output logic [7:0]        link_flush,
+
+  input  logic              trigger_valid,
+  input  logic [23:0]       trigger_event,
+  input  logic [31:0]       trigger_time,
+  input  logic [7:0]        link_included,
+
+  output logic              blk_valid,
+  input  logic              blk_ready,
+  output logic [31:0]       blk_data,
+  output logic              blk_last,
+
+  output logic [7:0]        open_events,
+  input  logic [23:0]       free_words,
+  output logic              reserve_busy,
+
+  input  logic              reg_req,
+  input  logic [23:0]       reg_addr,
+  input  logic              reg_write,
+  input  logic [31:0]       reg_wdata,
+  output logic              reg_ack,
+  output logic [31:0]       reg_rdata,
+  output logic              reg_error
+);
+
+  localparam int LINKS = 8;
+  localparam int SLOTS = 32;                // open events held in the event table
+  localparam int QUEUE_DEPTH = 32;
+  localparam int OUT_DEPTH = 4;
+  localparam int MAX_RECORD_LIMIT = 16320;
+  // Words that can sit between the builder input and the ring without being
+  // counted in free_words: eight block buffers, queue-side FIFOs and the
+  // block FIFO of the buffer manager. Added to the busy reserve.
+  localparam int IN_FLIGHT_WORDS = LINKS * 1024 + 1024;
+
+  // REGISTERS
+  logic [14:0] record_limit;
+  logic [15:0] event_timeout;               // microseconds
+  logic [15:0] rejoin_time;                 // microseconds
+  logic [7:0]  busy_reserve;                // k, triggers within the busy latency
+
+  // TIME BASE
+  logic [$clog2(CORE_MHZ)-1:0] tick_count;
+  logic        microsecond;
+  logic [15:0] now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_count <= '0;
+      microsecond <= 1'b0;
+      now <= '0;
+    end else begin
+      microsecond <= tick_count == ($clog2(CORE_MHZ))'(CORE_MHZ - 1);
+      tick_count <= tick_count == ($clog2(CORE_MHZ))'(CORE_MHZ - 1) ? '0 : tick_count + 1'b1;
+      if (microsecond) now <= now + 1'b1;
+    end
+  end
+
+  // EVENT TABLE
+  // Trigger time stamps and per-link fragment results share one EBR. A
+  // trigger takes its write port for nine cycles: the time stamp, then the
+  // eight result entries of its slot are cleared before the event opens.
+  logic [23:0] oldest_event;
+  logic [23:0] next_event;
+  logic [23:0] open_count;
+  logic [5:0]  slots_used;
+  logic        summary_active;
+  logic [15:0] stamp_table [SLOTS];
+  logic        trigger_pending;
+  logic        pending_renumber;
+  logic [23:0] pending_event;
+  logic [31:0] pending_time;
+  logic [3:0]  clear_step;
+  logic        renumber;
+  logic        numbered;
+  logic        trigger_accept;
+  logic        trigger_error;
+  logic        table_write;
+  logic [8:0]  table_write_address;
+  logic [31:0] table_write_data;
+  logic        table_read;
+  logic [8:0]  table_read_address;
+  logic [31:0] table_read_data;
+
+  assign open_count = next_event - oldest_event;
+  assign slots_used = open_count[5:0] + 6'(summary_active) + 6'(trigger_pending);
+  // Triggers wait in a short queue while an earlier one is being entered
+  logic        trigger_queued;
+  logic        trigger_take;
+  logic        trigger_queue_ready;
+  logic [23:0] queued_event;
+  logic [31:0] queued_time;
+
+  sync_fifo #(.WIDTH(56), .DEPTH(4)) trigger_queue (
+    .clk, .rst_n,
+    .in_valid(trigger_valid), .in_ready(trigger_queue_ready), .in_data({trigger_event, trigger_time}),
+    .out_valid(trigger_queued), .out_ready(trigger_take), .out_data({queued_event, queued_time}),
+    .fill()
+  );
+
+  assign trigger_take = trigger_queued && !trigger_pending;
+  assign trigger_accept = trigger_take
+      && ((open_count == '0 && !summary_active) || (queued_event == next_event && slots_used < 6'(SLOTS)));
+  assign trigger_error = (trigger_valid && !trigger_queue_ready) || (trigger_take && !trigger_accept);
+
+  // The first trigger after reset sets the numbering of every active link
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) numbered <= 1'b0;
+    else if (renumber) numbered <= 1'b1;
+  end
+
+  assign renumber = trigger_pending && clear_step == 4'd8 && pending_renumber;
+  assign open_events = 8'(open_count[5:0]);
+
+  ram_sdp #(.WIDTH(32), .DEPTH(512)) event_table (
+    .wclk(clk), .wen(table_write), .waddr(table_write_address), .wdata(table_write_data),
+    .rclk(clk), .ren(table_read), .raddr(table_read_address), .rdata(table_read_data)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trigger_pending <= 1'b0;
+      pending_renumber <= 1'b0;
+      pending_event <= '0;
+      pending_time <= '0;
+      clear_step <= '0;
+    end else if (trigger_accept) begin
+      trigger_pending <= 1'b1;
+      pending_renumber <= queued_event != next_event || !numbered;
+      pending_event <= queued_event;
+      pending_time <= queued_time;
+      clear_step <= '0;
+    end else if (trigger_pending) begin
+      clear_step <= clear_step + 1'b1;
+      if (clear_step == 4'd8) trigger_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (trigger_pending && clear_step == 4'd8) stamp_table[pending_event[4:0]] <= now;
+  end
+
+  // LINKS
+  logic [LINKS-1:0]       push_request;
+  logic [LINKS-1:0]       push_grant;
+  logic [LINKS-1:0]       push_block;
+  logic [LINKS-1:0]       push_result;
+  logic [LINKS-1:0]       push_last;
+  logic [LINKS-1:0][15:0] push_flags;
+  logic [LINKS-1:0][23:0] push_event;
+  logic [LINKS-1:0][7:0]  push_index;
+  logic [LINKS-1:0][6:0]  push_count;
+  logic [LINKS-1:0][9:0]  push_start;
+  logic [LINKS-1:0][2:0]  push_state;
+  logic [LINKS-1:0][15:0] push_records;
+  logic [LINKS-1:0][31:0] link_read_data;
+  logic [LINKS-1:0]       link_read_enable;
+  logic [LINKS-1:0]       link_release;
+  logic [LINKS-1:0][23:0] expected;
+  logic [LINKS-1:0]       pending;
+  logic [LINKS-1:0]       skip;
+  logic [LINKS-1:0][1:0]  mode_status;
+  logic [LINKS-1:0][3:0]  timeout_status;
+  logic [LINKS-1:0]       count_discard;
+  logic [LINKS-1:0]       count_mismatch;
+  logic [LINKS-1:0]       count_timeout;
+  logic [LINKS-1:0]       count_exclusion;
+  logic [LINKS-1:0]       count_over_limit;
+  logic                   timeout_valid;
+  logic [2:0]             timeout_link;
+  logic [23:0]            timeout_event;
+  logic [9:0]             read_address;
+
+  for (genvar link = 0; link < LINKS; link++) begin : g_link
+    builder_link unit (
+      .clk, .rst_n,
+      .rec_valid(rec_valid[link]), .rec_ready(rec_ready[link]),
+      .rec_kind(rec_kind[link]), .rec_data(rec_data[link]),
+      .next_event, .numbered, .opening(trigger_pending || trigger_queued), .renumber, .renumber_event(pending_event),
+      .record_limit, .included(link_included[link]), .microsecond, .rejoin_time,
+      .timeout_valid(timeout_valid && timeout_link == 3'(link)), .timeout_event,
+      .push_request(push_request[link]), .push_grant(push_grant[link]),
+      .push_block(push_block[link]), .push_result(push_result[link]),
+      .push_last(push_last[link]), .push_flags(push_flags[link]),
+      .push_event(push_event[link]), .push_index(push_index[link]),
+      .push_count(push_count[link]), .push_start(push_start[link]),
+      .push_state(push_state[link]), .push_records(push_records[link]),
+      .read_enable(link_read_enable[link]), .read_address,
+      .read_data(link_read_data[link]), .release_word(link_release[link]),
+      .expected(expected[link]), .pending(pending[link]), .skip(skip[link]),
+      .mode_status(mode_status[link]), .timeout_status(timeout_status[link]),
+      .flush(link_flush[link]),
+      .count_discard(count_discard[link]), .count_mismatch(count_mismatch[link]),
+      .count_timeout(count_timeout[link]), .count_exclusion(count_exclusion[link]),
+      .count_over_limit(count_over_limit[link])
+    );
+  end
+
+  // TIMEOUT SCAN
+  // One link per cycle. The link applies a timeout only if it still expects
+  // that event, so the lag of the scan is harmless.
+  logic [2:0]  scan_link;
+  logic [2:0]  scan_link_q;
+  logic [23:0] scan_event_q;
+  logic        scan_open_q;
+  logic [15:0] scan_stamp_q;
+  logic [23:0] scan_event;
+
+  assign scan_event = expected[scan_link];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_link <= '0;
+      scan_link_q <= '0;
+      scan_event_q <= '0;
+      scan_open_q <= 1'b0;
+      scan_stamp_q <= '0;
+      timeout_valid <= 1'b0;
+      timeout_link <= '0;
+      timeout_event <= '0;
+    end else begin
+      scan_link <= scan_link + 1'b1;
+      scan_link_q <= scan_link;
+      scan_event_q <= scan_event;
+      scan_open_q <= (scan_event - oldest_event) < open_count && !skip[scan_link];
+      scan_stamp_q <= stamp_table[scan_event[4:0]];
+      timeout_valid <= scan_open_q && (now - scan_stamp_q) >= event_timeout;
+      timeout_link <= scan_link_q;
+      timeout_event <= scan_event_q;
+    end
+  end
+
+  // SUMMARY DECISION
+  // A link is done with the oldest event when it has moved past it or is
+  // excluded, and has no entry waiting for the arbiter.
+  logic [LINKS-1:0] finished;
+  logic             summary_start;
+  logic [5:0]       summary_fill;
+
+  for (genvar link = 0; link < LINKS; link++) begin : g_finished
+    assign finished[link] = !pending[link] && (skip[link] || expected[link] != oldest_event);
+  end
+
+  typedef enum logic [1:0] {SUMMARY_IDLE, SUMMARY_PUSH, SUMMARY_WORDS} summary_state_t;
+  summary_state_t summary_state;
+  logic [23:0] summary_event;
+  logic [3:0]  summary_step;
+  logic        summary_word_valid;
+  logic [31:0] summary_word;
+  logic [2:0]  summary_link;
+  logic [2:0]  summary_read_link;
+
+  assign summary_active = summary_state != SUMMARY_IDLE;
+  assign summary_start = summary_state == SUMMARY_IDLE && open_count != '0 && &finished
+                         && summary_fill <= 6'd22;
+
+  // QUEUE ARBITER
+  // Grants are registered: a grant chosen in one cycle writes the queue and
+  // the event table in the next, and the granted link is masked meanwhile.
+  // Entry: summary, link, event, flags, last, index, count, start
+  localparam int ENTRY_WIDTH = 1 + 3 + 24 + 16 + 1 + 8 + 7 + 10;
+  logic                   queue_in_ready;
+  logic                   queue_out_valid;
+  logic                   queue_out_ready;
+  logic [ENTRY_WIDTH-1:0] queue_out_data;
+  logic [$clog2(QUEUE_DEPTH):0] queue_fill;
+  logic                   queue_space;
+  logic                   table_busy;
+  logic [LINKS-1:0]       eligible;
+  logic [2:0]             round_robin;
+  logic                   link_choice;
+  logic [2:0]             choice;
+  logic                   summary_choice;
+  logic [LINKS-1:0]       grant_q;
+  logic [2:0]             grant_link_q;
+  logic                   summary_grant_q;
+  logic                   entry_block_q;
+  logic [ENTRY_WIDTH-1:0] entry_q;
+  logic                   result_q;
+  logic [7:0]             result_address_q;
+  logic [27:0]            result_data_q;
+
+  assign queue_space = queue_fill <= ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH - 2);
+  assign table_busy = trigger_pending || trigger_take;
+
+  for (genvar link = 0; link < LINKS; link++) begin : g_eligible
+    assign eligible[link] = push_request[link] && !grant_q[link] && !table_busy
+                            && (!push_block[link] || queue_space);
+  end
+
+  assign summary_choice = summary_state == SUMMARY_PUSH && !summary_grant_q && queue_space;
+
+  always_comb begin
+    link_choice = 1'b0;
+    choice = '0;
+    for (int offset = LINKS - 1; offset >= 0; offset--) begin
+      if (eligible[3'(round_robin + 3'(offset))]) begin
+        link_choice = !summary_choice;
+        choice = 3'(round_robin + 3'(offset));
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_robin <= '0;
+      grant_q <= '0;
+      grant_link_q <= '0;
+      summary_grant_q <= 1'b0;
+      entry_block_q <= 1'b0;
+      entry_q <= '0;
+      result_q <= 1'b0;
+      result_address_q <= '0;
+      result_data_q <= '0;
+    end else begin
+      grant_q <= link_choice ? 8'(1 << choice) : '0;
+      grant_link_q <= choice;
+      summary_grant_q <= summary_choice;
+      entry_block_q <= summary_choice || (link_choice && push_block[choice]);
+      entry_q <= summary_choice
+          ? {1'b1, (ENTRY_WIDTH-1)'(0)}
+          : {1'b0, choice, push_event[choice], push_flags[choice], push_last[choice],
+             push_index[choice], push_count[choice], push_start[choice]};
+      result_q <= link_choice && push_result[choice];
+      result_address_q <= {push_event[choice][4:0], choice};
+      result_data_q <= {1'b1, push_state[choice],
+                        push_block[choice] ? push_index[choice] + 8'd1 : 8'd0,
+                        push_block[choice] ? push_records[choice] : 16'd0};
+      if (link_choice) round_robin <= choice + 1'b1;
+    end
+  end
+
+  assign push_grant = grant_q;
+
+  sync_fifo #(.WIDTH(ENTRY_WIDTH), .DEPTH(QUEUE_DEPTH)) block_queue (
+    .clk, .rst_n,
+    .in_valid(entry_block_q), .in_ready(queue_in_ready), .in_data(entry_q),
+    .out_valid(queue_out_valid), .out_ready(queue_out_ready), .out_data(queue_out_data),
+    .fill(queue_fill)
+  );
+
+  // EVENT TABLE PORTS
+  // Results at {0, slot, link}, time stamps at {1, 000, slot}; a result entry
+  // is {valid, state, blocks, records, 0000}.
+  always_comb begin
+    table_write = 1'b0;
+    table_write_address = '0;
+    table_write_data = '0;
+    if (trigger_pending) begin
+      table_write = clear_step <= 4'd8;
+      if (clear_step == 4'd0) begin
+        table_write_address = {4'b1000, pending_event[4:0]};
+        table_write_data = pending_time;
+      end else begin
+        table_write_address = {1'b0, pending_event[4:0], 3'(clear_step - 4'd1)};
+      end
+    end else if (result_q) begin
+      table_write = 1'b1;
+      table_write_address = {1'b0, result_address_q};
+      table_write_data = {result_data_q, 4'b0000};
+    end
+  end
+
+  assign summary_read_link = 3'(summary_step - 4'd1);
+  assign table_read = summary_state == SUMMARY_WORDS;
+  assign table_read_address = summary_step == 4'd0 ? {4'b1000, summary_event[4:0]}
+                                                   : {1'b0, summary_event[4:0], summary_read_link};
+
+  // SUMMARY WORDS
+  // The table is read one step ahead of the word that uses it.
+  assign summary_link = 3'(summary_step - 4'd2);
+  assign summary_word_valid = summary_state == SUMMARY_WORDS;
+
+  always_comb begin
+    if (summary_step == 4'd0) summary_word = {4'h2, 4'h0, summary_event};
+    else if (summary_step == 4'd1) summary_word = table_read_data;
+    else if (table_read_data[31])
+      summary_word = {1'b0, table_read_data[30:28], 1'b0, summary_link, table_read_data[27:4]};
+    else summary_word = {4'd2, 1'b0, summary_link, 24'd0};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      summary_state <= SUMMARY_IDLE;
+      summary_event <= '0;
+      summary_step <= '0;
+      oldest_event <= '0;
+      next_event <= '0;
+    end else begin
+      if (renumber) begin
+        oldest_event <= pending_event;
+        next_event <= pending_event + 1'b1;
+      end else if (trigger_pending && clear_step == 4'd8) begin
+        next_event <= next_event + 1'b1;
+      end
+
+      unique case (summary_state)
+        SUMMARY_IDLE: if (summary_start) begin
+          summary_event <= oldest_event;
+          oldest_event <= oldest_event + 1'b1;
+          summary_state <= SUMMARY_PUSH;
+        end
+        SUMMARY_PUSH: if (summary_grant_q) begin
+          summary_step <= '0;
+          summary_state <= SUMMARY_WORDS;
+        end
+        SUMMARY_WORDS: begin
+          summary_step <= summary_step + 1'b1;
+          if (summary_step == 4'd9) summary_state <= SUMMARY_IDLE;
+        end
+        default: summary_state <= SUMMARY_IDLE;
+      endcase
+    end
+  end
+
+  logic        summary_out_valid;
+  logic        summary_out_ready;
+  logic [31:0] summary_out_data;
+
+  sync_fifo #(.WIDTH(32), .DEPTH(32)) summary_fifo (
+    .clk, .rst_n,
+    .in_valid(summary_word_valid), .in_ready(), .in_data(summary_word),
+    .out_valid(summary_out_valid), .out_ready(summary_out_ready), .out_data(summary_out_data),
+    .fill(summary_fill)
+  );
+
+  // BLOCK STREAMER
+  logic                   stream_active;
+  logic                   stream_summary;
+  logic [2:0]             stream_link;
+  logic [23:0]            stream_event;
+  logic [15:0]            stream_flags;
+  logic                   stream_last_block;
+  logic [7:0]             stream_index;
+  logic [6:0]             stream_count;
+  logic [7:0]             stream_position;
+  logic [7:0]             stream_words;
+  logic [9:0]             stream_address;
+  logic                   issue;
+  logic                   issue_ram;
+  logic                   issue_last;
+  logic [31:0]            issue_data;
+  logic                   stage_valid;
+  logic                   stage_ram;
+  logic                   stage_last;
+  logic [2:0]             stage_link;
+  logic [31:0]            stage_data;
+  logic [$clog2(OUT_DEPTH):0] out_fill;
+  logic                   credit;
+
+  assign credit = 32'(out_fill) + 32'(stage_valid) < OUT_DEPTH;
+  assign queue_out_ready = rst_n && !stream_active;
+  assign issue_ram = !stream_summary && stream_position >= 8'd2;
+  assign issue = stream_active && credit && (!stream_summary || summary_out_valid);
+  assign issue_last = stream_position == stream_words - 8'd1;
+  assign summary_out_ready = issue && stream_summary;
+  assign read_address = stream_address;
+
+  always_comb begin
+    if (stream_summary) issue_data = summary_out_data;
+    else if (stream_position == 8'd0) issue_data = {4'h1, 1'b0, stream_link, stream_event};
+    else issue_data = {stream_flags, stream_last_block, stream_index, stream_count};
+  end
+
+  for (genvar link = 0; link < LINKS; link++) begin : g_read
+    assign link_read_enable[link] = issue && issue_ram && stream_link == 3'(link);
+    assign link_release[link] = link_read_enable[link];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_active <= 1'b0;
+      stream_summary <= 1'b0;
+      stream_link <= '0;
+      stream_event <= '0;
+      stream_flags <= '0;
+      stream_last_block <= 1'b0;
+      stream_index <= '0;
+      stream_count <= '0;
+      stream_position <= '0;
+      stream_words <= '0;
+      stream_address <= '0;
+      stage_valid <= 1'b0;
+      stage_ram <= 1'b0;
+      stage_last <= 1'b0;
+      stage_link <= '0;
+      stage_data <= '0;
+    end else begin
+      if (!stream_active && queue_out_valid) begin
+        stream_active <= 1'b1;
+        {stream_summary, stream_link, stream_event, stream_flags, stream_last_block,
+         stream_index, stream_count, stream_address} <= queue_out_data;
+        stream_words <= queue_out_data[ENTRY_WIDTH-1] ? 8'd10
+                        : 8'd2 + 8'(queue_out_data[16:10]) + 8'({queue_out_data[16:10], 1'b0});
+        stream_position <= '0;
+      end else if (issue) begin
+        stream_position <= stream_position + 1'b1;
+        if (issue_ram) stream_address <= stream_address + 1'b1;
+        if (issue_last) stream_active <= 1'b0;
+      end
+
+      stage_valid <= issue;
+      stage_ram <= issue_ram;
+      stage_last <= issue_last;
+      stage_link <= stream_link;
+      stage_data <= issue_data;
+    end
+  end
+
+  sync_fifo #(.WIDTH(33), .DEPTH(OUT_DEPTH)) out_fifo (
+    .clk, .rst_n,
+    .in_valid(stage_valid), .in_ready(),
+    .in_data({stage_last, stage_ram ? link_read_data[stage_link] : stage_data}),
+    .out_valid(blk_valid), .out_ready(blk_ready), .out_data({blk_last, blk_data}),
+    .fill(out_fill)
+  );
+
+  // BUSY RESERVE
+  // The product (n + 1 + k) S is formed by shift and add over ten cycles, which
+  // the busy latency k absorbs, so the builder needs no multiplier.
+  logic [18:0] largest_event;
+  logic [9:0]  reserve_factor;
+  logic [3:0]  multiply_step;
+  logic [28:0] multiply_sum;
+  logic [28:0] reserve_words;
+  logic [14:0] limit_blocks;
+  logic [15:0] limit_span;                  // 3 L + 2 ceil(L / 64)
+
+  assign limit_blocks = (record_limit + 15'd63) >> 6;
+  assign limit_span = 16'(record_limit) + 16'({record_limit, 1'b0}) + 16'({limit_blocks, 1'b0});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      largest_event <= '0;
+      reserve_factor <= '0;
+      multiply_step <= '0;
+      multiply_sum <= '0;
+      reserve_words <= '1;
+      reserve_busy <= 1'b1;
+    end else begin
+      largest_event <= {limit_span, 3'b000} + 19'd10;
+      if (multiply_step == 4'd10) begin
+        reserve_words <= multiply_sum + 29'(IN_FLIGHT_WORDS);
+        multiply_sum <= '0;
+        multiply_step <= '0;
+        reserve_factor <= 10'(open_count[5:0]) + 10'd1 + 10'(busy_reserve);
+      end else begin
+        if (reserve_factor[multiply_step]) multiply_sum <= multiply_sum + (29'(largest_event) << multiply_step);
+        multiply_step <= multiply_step + 1'b1;
+      end
+      reserve_busy <= 29'(free_words) < reserve_words
+                      || 10'(slots_used) + 10'd1 + 10'(busy_reserve) > 10'(SLOTS);
+    end
+  end
+
+  // COUNTERS
+  logic [31:0] records_written;
+  logic [31:0] blocks_written;
+  logic [31:0] summaries_written;
+  logic [31:0] records_over_limit;
+  logic [31:0] fragments_discarded;
+  logic [31:0] mismatches;
+  logic [31:0] timeouts;
+  logic [31:0] exclusions;
+  logic [31:0] trigger_errors;
+
+  function automatic logic [3:0] ones(input logic [LINKS-1:0] bits);
+    ones = '0;
+    for (int i = 0; i < LINKS; i++) ones = ones + 4'(bits[i]);
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      records_written <= '0;
+      blocks_written <= '0;
+      summaries_written <= '0;
+      records_over_limit <= '0;
+      fragments_discarded <= '0;
+      mismatches <= '0;
+      timeouts <= '0;
+      exclusions <= '0;
+      trigger_errors <= '0;
+    end else begin
+      if (entry_block_q && !summary_grant_q) begin
+        records_written <= records_written + 32'(entry_q[16:10]);
+        blocks_written <= blocks_written + 1'b1;
+      end
+      if (summary_grant_q) summaries_written <= summaries_written + 1'b1;
+      records_over_limit <= records_over_limit + 32'(ones(count_over_limit));
+      fragments_discarded <= fragments_discarded + 32'(ones(count_discard));
+      mismatches <= mismatches + 32'(ones(count_mismatch));
+      timeouts <= timeouts + 32'(ones(count_timeout));
+      exclusions <= exclusions + 32'(ones(count_exclusion));
+      if (trigger_error) trigger_errors <= trigger_errors + 1'b1;
+    end
+  end
+
+  // REGISTER SLAVE
+  logic [7:0]  reg_offset;
+  logic [31:0] read_value;
+  logic        read_known;
+  logic        writable;
+  logic [2:0]  status_link;
+
+  assign reg_offset = reg_addr[7:0];
+  assign status_link = reg_offset[2:0];
+
+  always_comb begin
+    read_known = 1'b1;
+    writable = 1'b0;
+    read_value = '0;
+    unique case (reg_offset)
+      8'h00: begin read_value = 32'(record_limit); writable = 1'b1; end
+      8'h01: begin read_value = 32'(event_timeout); writable = 1'b1; end
+      8'h02: begin read_value = 32'(rejoin_time); writable = 1'b1; end
+      8'h03: begin read_value = 32'(busy_reserve); writable = 1'b1; end
+      8'h04: read_value = {22'd0, slots_used, reserve_busy, 3'd0};
+      8'h05: read_value = 32'(reserve_words);
+      8'h06: read_value = 32'(oldest_event);
+      8'h07: read_value = 32'(next_event);
+      8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E, 8'h0F:
+        read_value = {timeout_status[status_link], 2'd0, mode_status[status_link], expected[status_link]};
+      8'h10: read_value = records_written;
+      8'h11: read_value = records_over_limit;
+      8'h12: read_value = blocks_written;
+      8'h13: read_value = summaries_written;
+      8'h14: read_value = fragments_discarded;
+      8'h15: read_value = mismatches;
+      8'h16: read_value = timeouts;
+      8'h17: read_value = exclusions;
+      8'h18: read_value = trigger_errors;
+      default: read_known = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_limit <= 15'd1024;
+      event_timeout <= 16'd1000;
+      rejoin_time <= 16'd100;
+      busy_reserve <= 8'd2;
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+      reg_error <= 1'b0;
+    end else begin
+      reg_ack <= reg_req;
+      reg_error <= reg_req && (!read_known || (reg_write && !writable));
+      reg_rdata <= reg_req && !reg_write ? read_value : '0;
+      if (reg_req && reg_write && writable) begin
+        unique case (reg_offset)
+          8'h00: begin
+            if (reg_wdata == '0) record_limit <= 15'd1;
+            else if (reg_wdata > 32'(MAX_RECORD_LIMIT)) record_limit <= 15'(MAX_RECORD_LIMIT);
+            else record_limit <= reg_wdata[14:0];
+          end
+          8'h01: event_timeout <= reg_wdata[15:0];
+          8'h02: rejoin_time <= reg_wdata[15:0];
+          8'h03: busy_reserve <= reg_wdata[7:0];
+          default: ;
+        endcase
+      end
+    end
+  end
+
+endmodule
