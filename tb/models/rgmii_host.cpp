@@ -108,6 +108,13 @@ Bytes HostStack::arp_frame(bool reply, const MacAddress& target_mac, uint32_t ta
 
 // SEGMENT, TOWARDS THE BOARD
 
+void EthernetSegment::send_now(const Bytes& frame) {
+    send(frame);
+    queue.push_front(queue.back());
+    queue.pop_back();
+    if (position < 0) gap = 0;
+}
+
 void EthernetSegment::send(const Bytes& frame) {
     Bytes wire(7, 0x55);
     wire.push_back(0xD5);

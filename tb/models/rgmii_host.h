@@ -58,6 +58,7 @@ public:
     std::vector<std::string> errors;
 
     void send(const Bytes& frame);               // frame without preamble and FCS
+    void send_now(const Bytes& frame);           // ahead of the queue, no gap, unless one is on the wire
     bool idle() const { return queue.empty() && position < 0; }
 
     // Per 125 MHz cycle, towards the board: -1 for no data, else the byte

@@ -1089,6 +1089,24 @@ extern "C" void tb_link_note(int link, int kind, int event) {
     }
 }
 
+// A frame is put on the wire for the first receive clock after an Ethernet
+// reset, so the receive MAC sees a transfer in its first cycle
+extern "C" void tb_reset_released(int domain, int first_cycle_transfer) {
+    static const char* names[] = {"memory", "core", "", "", "Ethernet receive"};
+    if (!session_open || option_text("reset_domain", "").empty()) return;
+    if (domain >= 8)
+        note("link %d reset released", domain - 8);
+    else
+        note("%s reset released%s", names[domain],
+             domain == 1 ? (first_cycle_transfer ? ", FIFO word taken in the first core cycle"
+                                                 : ", no FIFO word in the first core cycle")
+                         : "");
+    if (domain == 4) {
+        segment.send_now(host_a.arp_frame(false, {}, board_ip));
+        note("ARP request starts on the first receive clock after the reset");
+    }
+}
+
 extern "C" int tb_triggers_allowed() { return triggers_allowed; }
 extern "C" void tb_trigger_fired(int count) { triggers_fired = count; }
 extern "C" void tb_sdram_errors(int count) { sdram_errors = count; }

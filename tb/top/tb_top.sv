@@ -94,4 +94,20 @@ module tb_top;
 
   always @(busy_out or led) tb_board_status(int'(busy_out), int'(led));
 
+  // DOMAIN RESET RELEASES
+  // The host is told when a domain leaves reset, so that it can start a frame
+  // on the first receive clock, and the core records whether its elastic FIFO
+  // read side moved a word in the first core cycle.
+  import "DPI-C" function void tb_reset_released(input int domain, input int first_cycle_transfer);
+
+  always @(posedge board.rx_rst_n) tb_reset_released(4, 0);
+  always @(posedge board.memory_rst_n) tb_reset_released(0, 0);
+  always @(posedge board.core_rst_n) begin
+    @(posedge board.core_clk);
+    #0.1 tb_reset_released(1, int'(|(board.fifo_valid & board.fifo_ready)));
+  end
+  for (genvar k = 0; k < 8; k++) begin : link_reset
+    always @(posedge board.link_rst_n[k]) tb_reset_released(8 + k, 0);
+  end
+
 endmodule
