@@ -253,6 +253,7 @@ class LinkTests(ModelTest):
         case = self.new_case()
         case.channel(10, 1, 3)
         case.event(1)
+        # Event header frame with its CRC typed in: 0xf2 by both forms
         case.words([0x15A, 0x800, 0x800, 0x801] + [0x200 | 0xF2])
         case.words(frame(pad(10, 5, [50]) + link.event_trailer()))
         case.words([0x15A, 0x289])  # empty frame, legal
