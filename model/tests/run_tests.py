@@ -606,6 +606,16 @@ class ClusterTests(ModelTest):
         self.assertEqual(result.histogram()[4][15], 1)
 
 
+    def test_saturated_count_saturates(self):
+        case = self.new_case()
+        self.plane(case, 0, (4, 5), 0)
+        case.send(0, pad(4, 0, [1023] * 40) + pad(5, 0, [1023] * 40))
+        result = self.run_case(case)
+        # 80 saturated samples in a 6-bit count that stops at 63 (cluster_sums_t).
+        # Q 80*1023, T1 2*1023*780, T2 2*1023*20540, P1 40920*9, P2 40920*41
+        self.assert_event(result.sums(), 0, 0, [
+            cluster(0, 4, 0, 81840, 1595880, 42024840, 368280, 1677720, 1023, 4, saturated=63)])
+
 # PAD SPLIT
 class PadSplitTests(ModelTest):
     def split_case(self, third_pad):
