@@ -629,6 +629,15 @@ static void queue_writes(RegisterClient& client, const std::vector<Operation>& w
 
 static bool near_reset(uint32_t event);
 
+// Time for the board to take traffic again after a scenario reset: the links
+// and the event builder wait their stable and rejoin times after a link or
+// core reset
+static uint64_t reset_settle_ps() {
+    std::string domain = option_text("reset_domain", "");
+    long fallback = domain == "core" ? 250 : domain.compare(0, 4, "link") == 0 ? 300 : 50;
+    return uint64_t(option_number("reset_settle_us", fallback)) * 1'000'000;
+}
+
 static bool records_complete() {
     for (uint32_t event : expected_events)
         if (!summaries.count(event) && !near_reset(event)) return false;
@@ -771,7 +780,8 @@ static void build_sequence(const std::string& scenario) {
         holdoff_start_ps = now_ps + uint64_t(option_number("ack_holdoff_after_us", 20)) * 1'000'000;
         holdoff_end_ps = holdoff_start_ps + holdoff;
         note("session %08x opened, triggers enabled", session);
-        triggers_allowed = int(config["events"]);
+        // A reset scenario keeps the last trigger back until the board has settled
+        triggers_allowed = int(config["events"]) - (option_text("reset_domain", "").empty() ? 0 : 1);
         return true;
     });
 
@@ -821,6 +831,15 @@ static void build_sequence(const std::string& scenario) {
                 note("session %08x opened after the Ethernet reset", session);
                 return true;
             });
+    }
+
+    if (!domain.empty()) {
+        steps.push_back(wait_until_relative(reset_settle_ps()));
+        steps.push_back([] {
+            triggers_allowed = int(config["events"]);
+            note("last trigger allowed after the reset has settled");
+            return true;
+        });
     }
 
     // RECORDS
@@ -923,8 +942,7 @@ static void build_sequence(const std::string& scenario) {
 static bool near_reset(uint32_t event) {
     if (reset_time_ps == 0 || !trigger_times.count(event)) return false;
     uint64_t time = trigger_times[event];
-    uint64_t settle = uint64_t(option_number("reset_settle_us", 300)) * 1'000'000;
-    return time + 100'000'000 >= reset_time_ps && time <= reset_time_ps + settle;
+    return time + 100'000'000 >= reset_time_ps && time <= reset_time_ps + reset_settle_ps();
 }
 
 static bool records_equal(const Fragment& a, const Fragment& b) { return a.records == b.records; }
