@@ -135,12 +135,12 @@ module finder_split
   assign split = valley_scaled < fmax_a
               && (valley_scaled < fmax_r || valley_scaled < m2_fq);
   // One case per sample, each a flat product of the compares
-  assign restart = !consecutive || capped;
-  assign rising = !restart && !valley;
-  assign deeper = !restart && valley && sample_q < valley_q;
-  assign split_now = !restart && valley && sample_q >= valley_q && split;
-  assign reach = !restart && valley && sample_q >= valley_q && !split && sample_q >= max_a;
-  assign tail = !restart && valley && sample_q >= valley_q && !split && sample_q < max_a;
+  assign restart = is_sample && (!consecutive || capped);
+  assign rising = is_sample && !restart && !valley;
+  assign deeper = is_sample && !restart && valley && sample_q < valley_q;
+  assign split_now = is_sample && !restart && valley && sample_q >= valley_q && split;
+  assign reach = is_sample && !restart && valley && sample_q >= valley_q && !split && sample_q >= max_a;
+  assign tail = is_sample && !restart && valley && sample_q >= valley_q && !split && sample_q < max_a;
 
   // While a valley is open the tail maximum stays below the piece maximum, so
   // the tail reaches the piece maximum exactly when the sample does.
