@@ -127,7 +127,6 @@ module eth_record_sender
   logic [8:0]  fetch_length;
   logic [8:0]  available_capped;
   logic        room_short;
-  logic [8:0]  fetch_words;
   logic [9:0]  request_left;
   logic [22:0] request_addr;
   logic [23:0] to_ring_end;
@@ -146,7 +145,8 @@ module eth_record_sender
   logic [23:0] waiting_ack;
   logic        receiving;
   logic        word_valid;
-  logic [8:0]  accepted;
+  logic [8:0]  accept_left;
+  logic        word_last;
   logic [31:0] word;
 
 
@@ -199,8 +199,8 @@ module eth_record_sender
       fetch_length <= '0;
       word_valid <= 1'b0;
       word <= '0;
-      accepted <= '0;
-      fetch_words <= '0;
+      accept_left <= '0;
+      word_last <= 1'b0;
       request_left <= '0;
       request_addr <= '0;
       piece <= '0;
@@ -316,11 +316,10 @@ module eth_record_sender
         end
 
         DECIDE: begin
-          fetch_words <= fetch_length;
           request_left <= {1'b0, fetch_length};
           request_addr <= send_ptr[22:0];
           received <= '0;
-          accepted <= '0;
+          accept_left <= fetch_length;
           complete_words <= '0;
           block_start <= 1'b1;
           need_count <= 1'b0;
@@ -380,8 +379,9 @@ module eth_record_sender
       word_valid <= receiving && rd_valid;
       word <= rd_data;
       if (receiving && rd_valid) begin
-        accepted <= accepted + 1'b1;
-        if (accepted + 1'b1 == fetch_words) state <= DRAIN;
+        accept_left <= accept_left - 1'b1;
+        word_last <= accept_left == 9'd1;
+        if (accept_left == 9'd1) state <= DRAIN;
       end
       if (word_valid) begin
         received <= received + 1'b1;
@@ -415,7 +415,7 @@ module eth_record_sender
             complete_words <= received + 1'b1;
           end
         end
-        if (received + 1'b1 == fetch_words) state <= PLAN;
+        if (word_last) state <= PLAN;
       end
     end
   end
