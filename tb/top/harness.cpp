@@ -381,6 +381,7 @@ static uint32_t session = 0x5EED0001;
 static bool session_open = false;
 static Bytes stream;                       // contiguous bytes since the session opened
 static size_t parsed = 0;
+static bool stream_broken = false;          // nothing after a lost block boundary can be checked
 static uint64_t datagrams = 0, resent_datagrams = 0, dropped_datagrams = 0, gap_datagrams = 0;
 static uint64_t acks_sent = 0;
 static std::vector<std::vector<Fragment>> received;
@@ -488,8 +489,10 @@ static void parse_blocks() {
             summaries[summary.event] = summary;
             parsed += 40;
         } else {
-            fail("unknown block type %u at stream byte %zu (word %08x)", type, parsed, h0);
+            fail("unknown block type %u at stream byte %zu (word %08x), stopping the run", type,
+                 parsed, h0);
             parsed = stream.size();
+            stream_broken = true;
             return;
         }
     }
@@ -1169,7 +1172,7 @@ int main(int argc, char** argv) {
     uint64_t iterations = 0;
     while (!steps.empty()) {
         top->eval();
-        if (finished || context->gotFinish()) break;
+        if (finished || stream_broken || context->gotFinish()) break;
         if (!top->eventsPending()) {
             fail("simulation ran out of events");
             break;

@@ -54,8 +54,11 @@ log=$log_dir/${case_name}_$scenario.log
 coverage_file=$root/build/tb/top/coverage/${case_name}_$scenario.dat
 mkdir -p "$(dirname "$coverage_file")"
 status=0
-"$binary" +case_dir="$case_dir" +links="$(awk '$1=="links"{print $2}' "$case_dir/config.txt")" \
-  +variant=$variant +coverage_file="$coverage_file" "${options[@]}" ${TB_OPTIONS:-} > "$log" 2>&1 || status=$?
+# The first of repeated plusargs wins, so a limit in TB_OPTIONS goes first
+limit=2000
+[ "$scenario" = calibration ] && limit=2500
+"$binary" ${TB_OPTIONS:-} +time_limit_us=$limit +case_dir="$case_dir" +links="$(awk '$1=="links"{print $2}' "$case_dir/config.txt")" \
+  +variant=$variant +coverage_file="$coverage_file" "${options[@]}" > "$log" 2>&1 || status=$?
 tail -n 30 "$log"
 if [ $status != 0 ] || ! grep -q '^RESULT PASS' "$log"; then
   echo "FAIL: $case_name $scenario (log $log)"
