@@ -65,6 +65,31 @@ Two of them (the upper time product and the pad mean square) could go back
 to LUTs as trees pipelined over spare stages, at about 200 LUTs and 100
 flip-flops each.
 
+## Throughput of a shared normalizer
+
+One normalizer takes one cluster per core cycle from the two finders of its
+pair. In the readout_core testbench (tb/core/run.sh) every link is fed at 80%
+of core cycles, the link word rate, with the builder always ready, and no
+cluster may be dropped. Three cases fail that way: the finders of both links
+finish long runs of clusters in the same cycles, each then gets half of the
+normalizer, and the 16-entry finder output queues overflow. With a deeper
+queue (a local copy of finder_merge.sv) or with one normalizer per link
+(a local copy of readout_core.sv), the same runs give:
+
+| Case | Clusters | Shared, queue 16 | Shared, queue 32 | Shared, queue 64 | One per link |
+|---|---|---|---|---|---|
+| zigzag_samples | 1,600 | 519 dropped | 263 | 0 | 0 |
+| zigzag_full | 129,024 | 22,650 dropped | 19,402 | 11,790 | 0 |
+| dense_full | 521,267 | 76 dropped | 26 | 0 | 0 |
+
+The zigzag cases are the pattern of one cluster per two words on both links
+of a pair, which the normalizer was sized for. Their average demand is 0.75
+clusters per cycle, but it comes in bursts on both links at once (a pad of
+zigzag_full holds 256 candidates). In zigzag_full both finders of pair 0
+had a cluster waiting in 19% of cycles, and the normalizer never stalled. Every dropped cluster was counted and its fragment
+flagged, so nothing is lost silently. These runs stay in the unit script as
+failing tests.
+
 ## Register window
 
 The read multiplexer over 32 counters and eight table entries is most of the
