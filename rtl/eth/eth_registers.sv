@@ -54,6 +54,8 @@ module eth_registers
   logic        access_error;
   logic        counter_access;
   logic [31:0] counter_value;
+  logic [31:0] counter_read;
+  logic        access_second;
 
   assign link_start = state == HOLD && in_window && link_up && !link_busy;
 
@@ -62,7 +64,7 @@ module eth_registers
     .dst_clk(tx_clk), .dst_rst_n(tx_rst_n),
     .src_up(link_up), .src_start(link_start), .src_request(pending),
     .src_busy(link_busy), .src_done(link_done), .src_response(link_response),
-    .dst_valid(access_valid), .dst_request(access), .dst_done(access_valid),
+    .dst_valid(access_valid), .dst_request(access), .dst_done(access_second),
     .dst_response({access_error, access_data})
   );
 
@@ -158,7 +160,7 @@ module eth_registers
       register_port <= DEFAULT_REGISTER_PORT;
       resend_us <= DEFAULT_RESEND_US;
       window_bytes <= DEFAULT_WINDOW;
-    end else if (access_valid && write) begin
+    end else if (access_second && write) begin
       case (offset)
         8'h00: board_mac[47:32] <= data[15:0];
         8'h01: board_mac[31:0] <= data;
@@ -189,11 +191,19 @@ module eth_registers
   logic [32:0] bank_sum;
 
   assign bank_sum = {1'b0, scan_value} + 33'(scan_events);
-  assign counter_value = clearing ? '0 : bank[offset[3:0]];
+  assign counter_value = counter_read;
 
+  // A window access takes two cycles: the counter word is read into a
+  // register in the first and the answer is given in the second.
   always_ff @(posedge tx_clk) begin
     bank[scan_write] <= write_clear ? '0 : bank_sum[32] ? '1 : bank_sum[31:0];
     scan_value <= bank[scan];
+    counter_read <= clearing ? '0 : bank[offset[3:0]];
+  end
+
+  always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) access_second <= 1'b0;
+    else access_second <= access_valid && !access_second;
   end
 
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin

@@ -59,6 +59,7 @@ module eth_tx_frame
   logic [19:0] ip_sum;
   logic [2:0]  step;
   logic [15:0] addend;
+  logic [15:0] addend_q;
   logic [15:0] ip_checksum;
   logic [10:0] frame_bytes;
   logic [10:0] header_bytes;
@@ -101,7 +102,8 @@ module eth_tx_frame
       3'd2: addend = board_ip[31:16];
       3'd3: addend = board_ip[15:0];
       3'd4: addend = dst_ip[31:16];
-      default: addend = dst_ip[15:0];
+      3'd5: addend = dst_ip[15:0];
+      default: addend = '0;
     endcase
   end
   assign last_byte = index == frame_bytes - 1'b1;
@@ -120,6 +122,7 @@ module eth_tx_frame
       ip_id <= '0;
       ip_sum <= '0;
       step <= '0;
+      addend_q <= '0;
       ip_checksum <= '0;
       frame_bytes <= '0;
       header_bytes <= '0;
@@ -144,6 +147,8 @@ module eth_tx_frame
       case (state)
         IDLE: begin
           index <= '0;
+          ip_sum <= 20'h0C511;
+          addend_q <= '0;
           in_payload <= 1'b0;
           lane <= '0;
           session <= record_session;
@@ -180,11 +185,13 @@ module eth_tx_frame
           end
         end
 
-        // One addition per cycle keeps the header checksum off the timing path.
+        // One registered addend per cycle keeps the header checksum off the
+        // timing path. The sum starts from the constant header words.
         SUM: begin
           step <= step + 1'b1;
-          ip_sum <= (step == '0 ? 20'h0C511 : ip_sum) + 20'(addend);
-          if (step == 3'd5) begin
+          addend_q <= addend;
+          ip_sum <= ip_sum + 20'(addend_q);
+          if (step == 3'd6) begin
             step <= '0;
             state <= CHECKSUM;
           end
