@@ -12,7 +12,8 @@ module centroid_normalizer
   input  logic                       out_ready,
   output logic                       out_link,
   output logic [1:0]                 out_kind,
-  output logic [95:0]                out_data
+  output logic [95:0]                out_data,
+  input  logic [1:0]                 out_space    // the output of link k has room for one more item
 );
 
   // Every register of the pipeline moves on advance. Stage numbers count
@@ -37,16 +38,18 @@ module centroid_normalizer
   logic [LAST:1] valid;
 
   // INPUT ARBITER
-  logic both_valid;
+  // A link whose output has no room is passed over, so a stalled link never
+  // holds up the other one.
+  logic [1:0] eligible;
   logic select;
   logic last_select;
   logic take;
 
-  assign both_valid = in_valid[0] && in_valid[1];
-  assign select = both_valid ? ~last_select : in_valid[1];
-  assign take = advance && rst_n && (in_valid[0] || in_valid[1]);
-  assign in_ready[0] = advance && rst_n && !select;
-  assign in_ready[1] = advance && rst_n && select;
+  assign eligible = in_valid & out_space;
+  assign select = &eligible ? ~last_select : eligible[1];
+  assign take = advance && rst_n && |eligible;
+  assign in_ready[0] = advance && rst_n && out_space[0] && !select;
+  assign in_ready[1] = advance && rst_n && out_space[1] && select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) last_select <= 1'b0;

@@ -107,29 +107,51 @@ module readout_core
   end
 
   // NORMALIZERS
-  // Each serves links 2i and 2i+1 and hands every output to the builder port
-  // of its own link.
+  // Each serves links 2i and 2i+1. Every link has its own output buffer, and
+  // a link's items are only taken in while the buffer has room for all of
+  // them that are still in the pipeline, so the pipeline never waits for
+  // the builder and neither link waits for the other.
+  localparam int LINK_BUFFER_DEPTH = 16;
+
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
     logic        out_valid;
     logic        out_ready;
     logic        out_link;
     logic [1:0]  out_kind;
     logic [95:0] out_data;
+    logic [1:0]  out_space;
+    logic [1:0]  buffer_ready;
 
     centroid_normalizer normalizer (
       .clk, .rst_n,
       .in_valid(sums_valid[2*pair +: 2]), .in_ready(sums_ready[2*pair +: 2]),
       .in_kind(sums_kind[2*pair +: 2]), .in_data(sums_data[2*pair +: 2]),
-      .out_valid, .out_ready, .out_link, .out_kind, .out_data
+      .out_valid, .out_ready, .out_link, .out_kind, .out_data, .out_space
     );
 
-    assign rec_valid[2*pair] = out_valid && !out_link;
-    assign rec_valid[2*pair+1] = out_valid && out_link;
-    assign out_ready = rec_ready[2*pair + int'(out_link)];
-    assign rec_kind[2*pair] = out_kind;
-    assign rec_kind[2*pair+1] = out_kind;
-    assign rec_data[2*pair] = out_data;
-    assign rec_data[2*pair+1] = out_data;
+    assign out_ready = buffer_ready[out_link];
+
+    for (genvar side = 0; side < 2; side++) begin : g_side
+      localparam int LINK = 2 * pair + side;
+      logic [$clog2(LINK_BUFFER_DEPTH):0] outstanding;   // taken in, not yet sent
+
+      sync_fifo #(.WIDTH(98), .DEPTH(LINK_BUFFER_DEPTH)) link_buffer (
+        .clk, .rst_n,
+        .in_valid(out_valid && out_link == 1'(side)), .in_ready(buffer_ready[side]),
+        .in_data({out_kind, out_data}),
+        .out_valid(rec_valid[LINK]), .out_ready(rec_ready[LINK]),
+        .out_data({rec_kind[LINK], rec_data[LINK]}),
+        .fill()
+      );
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) outstanding <= '0;
+        else outstanding <= outstanding + ($clog2(LINK_BUFFER_DEPTH)+1)'(sums_valid[LINK] && sums_ready[LINK])
+                                        - ($clog2(LINK_BUFFER_DEPTH)+1)'(rec_valid[LINK] && rec_ready[LINK]);
+      end
+
+      assign out_space[side] = outstanding < ($clog2(LINK_BUFFER_DEPTH)+1)'(LINK_BUFFER_DEPTH);
+    end
   end
 
 endmodule

@@ -18,6 +18,7 @@ module normalizer_tb;
   logic out_link;
   logic [1:0] out_kind;
   logic [95:0] out_data;
+  logic [1:0] out_space = 2'b11;
 
   always #5 clk = ~clk;
 
@@ -28,6 +29,7 @@ module normalizer_tb;
   input_item_t inputs [2][$];
   int input_percent = 80;
   int output_percent = 70;
+  int space_percent = 85;
   int links = 0;
 
   // REFERENCE ARITHMETIC
@@ -211,7 +213,11 @@ module normalizer_tb;
     assign in_data[link] = inputs[link].size() > 0 ? inputs[link][0].data : '0;
   end
 
-  always @(posedge clk) out_ready <= $urandom_range(1, 100) <= output_percent;
+  // A link's output buffer is full now and then.
+  always @(posedge clk) begin
+    out_ready <= $urandom_range(1, 100) <= output_percent;
+    out_space <= {$urandom_range(1, 100) <= space_percent, $urandom_range(1, 100) <= space_percent};
+  end
 
   // CHECKER
   // With a reset in the run, outputs are compared one by one, because the
@@ -268,6 +274,7 @@ module normalizer_tb;
     void'($urandom(seed));
     void'($value$plusargs("input_percent=%d", input_percent));
     void'($value$plusargs("output_percent=%d", output_percent));
+    void'($value$plusargs("space_percent=%d", space_percent));
     void'($value$plusargs("error_limit=%d", error_limit));
     if ($value$plusargs("random=%d", count)) begin
       make_random(0, count);

@@ -11,7 +11,12 @@ module readout_core_tb;
   logic [7:0][15:0] fifo_data;
   logic [7:0] link_flush = '0;
   logic [7:0] rec_valid;
-  logic [7:0] rec_ready = '0;
+  logic [7:0] rec_ready;
+  logic [7:0] ready_draw = '0;
+  int record_word [8] = '{default: 0};
+  bit builder_cadence = 0;
+  int stall_link = -1;      // the builder takes nothing from this link for stall_cycles
+  int stall_cycles = 0;
   logic [7:0][1:0] rec_kind;
   logic [7:0][95:0] rec_data;
   logic reg_req = 1'b0;
@@ -160,8 +165,16 @@ module readout_core_tb;
           && entries[link].size() > (fifo_valid[link] && fifo_ready[link] ? 1 : 0)
           && $urandom_range(1, 100) <= input_percent)
         fifo_valid[link] <= 1'b1;
-      rec_ready[link] <= traffic && $urandom_range(1, 100) <= ready_percent;
+      ready_draw[link] <= $urandom_range(1, 100) <= ready_percent;
+      if (rec_valid[link] && rec_kind[link] == REC_RECORD)
+        record_word[link] <= record_word[link] == 2 ? 0 : record_word[link] + 1;
     end
+
+    // With the builder's cadence a record is taken in its third cycle and
+    // other items at once, as the event builder does.
+    assign rec_ready[link] = traffic && link != stall_link && (builder_cadence
+                                         ? rec_kind[link] != REC_RECORD || record_word[link] == 2
+                                         : ready_draw[link]);
 
     assign fifo_data[link] = entries[link].size() > 0 ? entries[link][0] : '0;
 
@@ -269,6 +282,9 @@ module readout_core_tb;
     void'($value$plusargs("input_percent=%d", input_percent));
     void'($value$plusargs("ready_percent=%d", ready_percent));
     void'($value$plusargs("error_limit=%d", error_limit));
+    builder_cadence = $test$plusargs("builder_cadence");
+    void'($value$plusargs("stall_link=%d", stall_link));
+    void'($value$plusargs("stall_cycles=%d", stall_cycles));
     if (!$value$plusargs("cases=%s", directory)) fail("give +cases=DIRECTORY");
 
     repeat (5) @(posedge clk);
@@ -305,6 +321,12 @@ module readout_core_tb;
     for (int cycle = 0; cycle < 20_000_000; cycle++) begin
       int left;
       @(posedge clk);
+      if (stall_link >= 0 && cycle == stall_cycles) begin
+        if (expected[stall_link ^ 1].size() != 0)
+          error($sformatf("link %0d waited for stalled link %0d", stall_link ^ 1, stall_link));
+        $display("link %0d released after %0d cycles", stall_link, stall_cycles);
+        stall_link = -1;
+      end
       left = 0;
       for (int link = 0; link < 8; link++) left += entries[link].size() + expected[link].size();
       idle = left == 0 ? idle + 1 : 0;

@@ -44,7 +44,8 @@ flock -u 9
 # RUNS
 # The physics run feeds every link at 80% of core cycles, the link word rate,
 # with the builder always ready, so no cluster may be dropped. The
-# calibration run adds back-pressure, where drops must be counted and flagged.
+# calibration run takes records at the builder's pace of one in three cycles,
+# where drops must be counted and flagged.
 status=0
 run() {
   local label=$1; shift
@@ -68,5 +69,9 @@ done
 run "${name}_readout_core_physics" "$sim/core_physics/Vreadout_core_tb" +cases="$cases" +seed="$seed" \
   +input_percent=80 +ready_percent=100 +no_drops
 run "${name}_readout_core_calibration" "$sim/core_calibration/Vreadout_core_tb" +cases="$cases" \
-  +seed="$seed" +ready_percent=85
+  +seed="$seed" +builder_cadence
+if ((links >= 2)); then
+  run "${name}_readout_core_stalled_link" "$sim/core_physics/Vreadout_core_tb" +cases="$cases" \
+    +seed="$seed" +stall_link=0 +stall_cycles=$((200 * $(wc -l < "$cases/link1.txt")))
+fi
 exit $status
