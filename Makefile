@@ -30,6 +30,7 @@ refmodel:
 
 model-tests: refmodel
 	python3 model/tests/run_tests.py
+	python3 scripts/pins/test_make_pins.py
 
 unit-tests: refmodel
 	tb/run_units.sh
