@@ -125,30 +125,60 @@ module eth_registers
   assign data = access[31:0];
   assign counter_access = offset[7:4] == 4'h1;
 
+  // A window access takes three cycles: two halves of the register file and
+  // the counter word are selected into registers, then one of them is
+  // picked, then the answer is given.
+  logic [31:0] low_data;
+  logic [31:0] high_data;
+  logic [31:0] low_read;
+  logic [31:0] high_read;
+  logic [31:0] access_read;
+  logic        access_fault;
+  logic [1:0]  access_step;
+
   always_comb begin
-    access_data = '0;
-    access_error = 1'b0;
-    if (counter_access) begin
-      access_data = counter_value;
-      access_error = write;
+    case (offset[2:0])
+      3'd0: low_data = {16'd0, board_mac[47:32]};
+      3'd1: low_data = board_mac[31:0];
+      3'd2: low_data = board_ip;
+      3'd3: low_data = {16'd0, record_port};
+      3'd4: low_data = {16'd0, register_port};
+      3'd5: low_data = {16'd0, resend_us};
+      3'd6: low_data = {8'd0, window_bytes};
+      default: low_data = '0;
+    endcase
+    case (offset[2:0])
+      3'd0: high_data = session;
+      3'd1: high_data = {31'd0, session_open};
+      3'd2: high_data = {8'd0, ack_ptr};
+      3'd3: high_data = {8'd0, send_ptr};
+      3'd4: high_data = {8'd0, wr_ptr};
+      3'd5: high_data = host_ip;
+      3'd6: high_data = {16'd0, host_port};
+      default: high_data = '0;
+    endcase
+  end
+
+  assign access_second = access_step == 2'd2;
+  assign access_data = access_read;
+  assign access_error = access_fault;
+
+  always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      access_step <= '0;
+      low_read <= '0;
+      high_read <= '0;
+      access_read <= '0;
+      access_fault <= 1'b0;
     end else begin
-      case (offset)
-        8'h00: access_data = {16'd0, board_mac[47:32]};
-        8'h01: access_data = board_mac[31:0];
-        8'h02: access_data = board_ip;
-        8'h03: access_data = {16'd0, record_port};
-        8'h04: access_data = {16'd0, register_port};
-        8'h05: access_data = {16'd0, resend_us};
-        8'h06: access_data = {8'd0, window_bytes};
-        8'h08: begin access_data = session; access_error = write; end
-        8'h09: begin access_data = {31'd0, session_open}; access_error = write; end
-        8'h0A: begin access_data = {8'd0, ack_ptr}; access_error = write; end
-        8'h0B: begin access_data = {8'd0, send_ptr}; access_error = write; end
-        8'h0C: begin access_data = {8'd0, wr_ptr}; access_error = write; end
-        8'h0D: begin access_data = host_ip; access_error = write; end
-        8'h0E: begin access_data = {16'd0, host_port}; access_error = write; end
-        default: access_error = 1'b1;
-      endcase
+      low_read <= low_data;
+      high_read <= high_data;
+      if (!access_valid || access_second) access_step <= '0;
+      else access_step <= access_step + 1'b1;
+      access_read <= counter_access ? counter_value : offset[3] ? high_read : low_read;
+      if (counter_access) access_fault <= write;
+      else if (offset[7:3] == 5'd1) access_fault <= write || offset[2:0] == 3'd7;
+      else access_fault <= offset[7:3] != 5'd0 || offset[2:0] == 3'd7;
     end
   end
 
@@ -201,10 +231,6 @@ module eth_registers
     counter_read <= clearing ? '0 : bank[offset[3:0]];
   end
 
-  always_ff @(posedge tx_clk or negedge tx_rst_n) begin
-    if (!tx_rst_n) access_second <= 1'b0;
-    else access_second <= access_valid && !access_second;
-  end
 
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin

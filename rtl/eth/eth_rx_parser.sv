@@ -47,7 +47,9 @@ module eth_rx_parser
   assign data = in_data[7:0];
   logic        first_byte;
 
-  assign in_ready = state == RECEIVE && !(first_byte && hold);
+  logic        receiving;
+
+  assign in_ready = receiving && !(first_byte && hold);
   assign take = in_valid && in_ready;
 
   // FIELD CAPTURE
@@ -86,7 +88,7 @@ module eth_rx_parser
   logic        record_ok;
   logic        request_ok;
   logic [16:0] udp_pseudo;
-  logic [15:0] payload_length;
+  logic [15:0] request_length;
 
   assign byte_word = index[0] ? {8'h00, data} : {data, 8'h00};
 
@@ -95,6 +97,7 @@ module eth_rx_parser
       state <= RECEIVE;
       index <= '0;
       first_byte <= 1'b1;
+      receiving <= 1'b1;
       window <= '0;
       dst_ok <= 1'b0;
       ethertype <= '0;
@@ -122,6 +125,7 @@ module eth_rx_parser
       udp_ok <= 1'b0;
       record_ok <= 1'b0;
       request_ok <= 1'b0;
+      request_length <= '0;
       peer_mac <= '0;
       peer_ip <= '0;
       peer_port <= '0;
@@ -195,6 +199,7 @@ module eth_rx_parser
 
           if (in_data[8]) begin
             frame_length <= index + 1'b1;
+            receiving <= 1'b0;
             state <= SUM;
           end
         end
@@ -211,13 +216,13 @@ module eth_rx_parser
                    && ip_protocol == IP_PROTOCOL_UDP && dst_ip == board_ip && ip_total >= 16'd28
                    && ip_total <= 16'd1500 && 12'(frame_length) >= ip_end + 12'd4;
           length_ok <= udp_length == ip_total - 16'd20;
-          record_ok <= dst_port == record_port && payload_length >= 16'd16
+          record_ok <= dst_port == record_port && udp_length >= 16'd24
                        && payload_head[63:48] == MAGIC
                        && (payload_head[47:40] == TYPE_ACK || payload_head[47:40] == TYPE_OPEN);
           request_ok <= dst_port == register_port && payload_head[63:48] == MAGIC
                         && payload_head[47:40] == TYPE_REQUEST && payload_head[39:32] >= 8'd1
-                        && payload_head[39:32] <= 8'(REQUEST_MAX_OPS)
-                        && payload_length == 16'd8 + {5'd0, payload_head[39:32], 3'd0};
+                        && payload_head[39:32] <= 8'(REQUEST_MAX_OPS);
+          request_length <= 16'd16 + {5'd0, payload_head[39:32], 3'd0};
           state <= FOLD;
         end
 
@@ -230,6 +235,7 @@ module eth_rx_parser
         CHECK: begin
           udp_fold <= {1'b0, udp_fold[15:0]} + 17'(udp_fold[16]);
           ip_ok <= ip_ok && ip_fold == 17'h0FFFF && length_ok;
+          request_ok <= request_ok && udp_length == request_length;
           state <= VERIFY;
         end
 
@@ -261,13 +267,15 @@ module eth_rx_parser
         // The hold input follows a dispatched reply two cycles later.
         SETTLE: state <= RELEASE;
 
-        default: state <= RECEIVE;
+        default: begin
+          state <= RECEIVE;
+          receiving <= 1'b1;
+        end
       endcase
     end
   end
 
   // FRAME CHECKS
-  assign payload_length = udp_length - 16'd8;
 
   // REQUEST BUFFER WRITE
   assign request_write = take && index >= 11'd42 && index < 11'd42 + 11'(8 + 8 * REQUEST_MAX_OPS);
