@@ -111,7 +111,7 @@ module readout_core
   // a link's items are only taken in while the buffer has room for all of
   // them that are still in the pipeline, so the pipeline never waits for
   // the builder and neither link waits for the other.
-  localparam int LINK_BUFFER_DEPTH = 16;
+  localparam int LINK_BUFFER_DEPTH = 32;
 
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
     logic        out_valid;

@@ -90,6 +90,18 @@ had a cluster waiting in 19% of cycles, and the normalizer never stalled. Every 
 flagged, so nothing is lost silently. These runs stay in the unit script as
 failing tests.
 
+The event builder takes a record in its third cycle. With one output stream
+per normalizer, a record waiting for link 2i held back link 2i+1 as well, and
+a stalled link stopped its partner altogether. Each link now has a 32-entry
+buffer after the normalizer, and the normalizer takes an item from a link
+only while that link has fewer than 32 items taken and not yet delivered
+(port `out_space`). The stalled-link run of tb/core/run.sh (the builder
+takes nothing from link 0 for the whole case) passes with this and fails
+on the revision before it. A first try with 16 entries capped one link at
+16 items per 27-cycle pipeline pass and dropped 344 clusters of
+candidate_overflow, which the 32 entries do not. The buffers cost 50
+distributed-RAM cells a link.
+
 ## Register window
 
 The read multiplexer over 32 counters and eight table entries is most of the
