@@ -35,6 +35,7 @@ module builder_link (
   output logic [9:0]  push_start,
   output logic [2:0]  push_state,
   output logic [15:0] push_records,
+  output logic [7:0]  push_blocks,
 
   // Block buffer read port
   input  logic        read_enable,
@@ -79,6 +80,7 @@ module builder_link (
   logic [1:0]  fragment;
   logic [3:0]  timeouts;
   logic [15:0] rejoin_wait;        // microseconds of stable link still needed
+  logic        rejoin_due;
 
   // Open block
   logic [6:0]  block_count;
@@ -100,8 +102,7 @@ module builder_link (
   // BUFFER
   logic [10:0] write_pointer;
   logic [10:0] read_pointer;
-  logic [1:0]  hold_words;
-  logic [63:0] hold_data;
+  logic [1:0]  word;              // record word being written
   logic        buffer_write;
   logic [31:0] buffer_data;
 
@@ -110,8 +111,11 @@ module builder_link (
     .rclk(clk), .ren(read_enable), .raddr(read_address), .rdata(read_data)
   );
 
+  // Registered, so one cycle stale: the margin covers the word written meanwhile
   logic        room;
-  assign room = (write_pointer - read_pointer) <= 11'(BUFFER_WORDS - 3);
+  logic [14:0] records_left;
+  logic        limit_reached;
+  assign limit_reached = records_left == '0;
 
   // EVENT WINDOW
   logic [23:0] start_number;
@@ -127,7 +131,11 @@ module builder_link (
   assign start_behind = start_offset[23];
   // An active link never expects an event below the oldest open one
   assign expected_open = expected != next_event;
-  assign timeout_hit = timeout_valid && timeout_event == expected && mode == MODE_ACTIVE;
+  // The timeout match is registered. It is dropped if expected may have
+  // moved in between, and the scan offers it again eight cycles later.
+  logic timeout_match;
+  logic expected_moved;
+  assign timeout_hit = timeout_match && !expected_moved && mode == MODE_ACTIVE;
 
   // ACTIONS
   logic exclude_now;
@@ -142,18 +150,22 @@ module builder_link (
   assign is_end = rec_kind == REC_FRAGMENT_END;
 
   assign exclude_now = !included && mode != MODE_DEAD;
-  assign rejoin_now = mode == MODE_DEAD && included && rejoin_wait == '0;
+  assign rejoin_now = mode == MODE_DEAD && included && rejoin_due;
 
+  // A record is written in three cycles straight from the stream and taken
+  // with its last word.
   always_comb begin
     take_item = 1'b0;
-    if (rec_valid && !pend && hold_words == 0 && !exclude_now && !rejoin_now && !timeout_hit) begin
+    buffer_write = 1'b0;
+    if (rec_valid && word != 0) begin
+      buffer_write = 1'b1;
+      take_item = word == 2'd2;
+    end else if (rec_valid && !pend && !exclude_now && !rejoin_now && !timeout_hit) begin
       // A start waits while an event is being opened, so a fragment that
       // follows its trigger closely is never taken for an unknown event
       if (is_start && opening) take_item = 1'b0;
-      else if (mode != MODE_ACTIVE || fragment != FRAG_BOOKED) take_item = 1'b1;
-      else if (is_record) take_item = fragment_records >= 16'(record_limit)
-                                      || (block_count != 7'(BLOCK_RECORDS) && room);
-      else take_item = 1'b1;
+      else if (mode != MODE_ACTIVE || fragment != FRAG_BOOKED || !is_record || limit_reached) take_item = 1'b1;
+      else buffer_write = block_count != 7'(BLOCK_RECORDS) && room;
     end
   end
 
@@ -166,6 +178,9 @@ module builder_link (
       expected <= '0;
       timeouts <= '0;
       rejoin_wait <= '0;
+      rejoin_due <= 1'b0;
+      timeout_match <= 1'b0;
+      expected_moved <= 1'b0;
       block_count <= '0;
       block_index <= '0;
       block_start <= '0;
@@ -181,8 +196,9 @@ module builder_link (
       pend_silent <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
-      hold_words <= '0;
-      hold_data <= '0;
+      word <= '0;
+      room <= 1'b1;
+      records_left <= '0;
       flush <= 1'b0;
       count_discard <= 1'b0;
       count_mismatch <= 1'b0;
@@ -203,11 +219,20 @@ module builder_link (
       // Rejoin timer
       if (!included) rejoin_wait <= rejoin_time;
       else if (microsecond && rejoin_wait != '0) rejoin_wait <= rejoin_wait - 1'b1;
+      rejoin_due <= included && rejoin_wait == '0;
 
-      // Remaining words of a record
-      if (hold_words != 0) begin
-        hold_words <= hold_words - 1'b1;
-        hold_data <= {hold_data[31:0], 32'h0};
+      timeout_match <= timeout_valid && timeout_event == expected;
+      expected_moved <= (push_grant && pend_advance) || renumber || rejoin_now
+                        || (take_item && is_start && mode == MODE_SILENT);
+
+      room <= (write_pointer - read_pointer) <= 11'(BUFFER_WORDS - 4);
+
+      // Record words
+      if (buffer_write) word <= word == 2'd2 ? 2'd0 : word + 1'b1;
+      if (buffer_write && word == 2'd2) begin
+        block_count <= block_count + 1'b1;
+        fragment_records <= fragment_records + 1'b1;
+        records_left <= records_left - 1'b1;
       end
 
       // Grant
@@ -224,7 +249,7 @@ module builder_link (
 
       if (renumber && mode == MODE_ACTIVE && !pend) expected <= renumber_event;
 
-      if (exclude_now && !pend && hold_words == 0) begin
+      if (exclude_now && !pend && word == 0) begin
         // Link monitor exclusion closes an open fragment as lost
         mode <= MODE_DEAD;
         flush <= 1'b1;
@@ -245,7 +270,7 @@ module builder_link (
         fragment <= FRAG_IDLE;
         expected <= next_event;
         timeouts <= '0;
-      end else if (timeout_hit && !pend && hold_words == 0) begin
+      end else if (timeout_hit && !pend && word == 0) begin
         // Event timeout, with or without a fragment under way
         count_timeout <= 1'b1;
         pend <= 1'b1;
@@ -322,6 +347,7 @@ module builder_link (
               block_start <= write_pointer[9:0];
               fragment_records <= '0;
               fragment_flags <= '0;
+              records_left <= record_limit;
             end else begin
               // Its trigger never reached the builder, so it cannot be booked
               count_discard <= 1'b1;
@@ -331,16 +357,9 @@ module builder_link (
 
           // Record
           is_record: begin
-            if (mode == MODE_ACTIVE && fragment == FRAG_BOOKED) begin
-              if (fragment_records >= 16'(record_limit)) begin
-                count_over_limit <= 1'b1;
-                fragment_flags[FLAG_RECORD_LIMIT] <= 1'b1;
-              end else begin
-                hold_words <= 2'd2;
-                hold_data <= rec_data[63:0];
-                block_count <= block_count + 1'b1;
-                fragment_records <= fragment_records + 1'b1;
-              end
+            if (mode == MODE_ACTIVE && fragment == FRAG_BOOKED && limit_reached && word == 0) begin
+              count_over_limit <= 1'b1;
+              fragment_flags[FLAG_RECORD_LIMIT] <= 1'b1;
             end
           end
 
@@ -361,8 +380,8 @@ module builder_link (
 
           default: ;
         endcase
-      end else if (rec_valid && !pend && hold_words == 0 && mode == MODE_ACTIVE
-                   && fragment == FRAG_BOOKED && is_record && block_count == 7'(BLOCK_RECORDS)
+      end else if (rec_valid && !pend && word == 0 && mode == MODE_ACTIVE
+                   && fragment == FRAG_BOOKED && is_record && !limit_reached && block_count == 7'(BLOCK_RECORDS)
                    && !exclude_now && !rejoin_now && !timeout_hit) begin
         // A full block is closed when the next record arrives, so a fragment of
         // exactly 64 n records ends on a full block that carries the last bit
@@ -377,10 +396,7 @@ module builder_link (
     end
   end
 
-  // Record words: the first at acceptance, the other two from the hold register
-  assign buffer_write = (take_item && is_record && mode == MODE_ACTIVE && fragment == FRAG_BOOKED
-                         && fragment_records < 16'(record_limit)) || hold_words != 0;
-  assign buffer_data = hold_words != 0 ? hold_data[63:32] : rec_data[95:64];
+  assign buffer_data = word == 2'd0 ? rec_data[95:64] : word == 2'd1 ? rec_data[63:32] : rec_data[31:0];
 
   // OUTPUTS
   assign push_request = pend;
@@ -393,7 +409,8 @@ module builder_link (
   assign push_count = block_count;
   assign push_start = block_start;
   assign push_state = pend_state;
-  assign push_records = fragment_records;
+  assign push_records = pend_block ? fragment_records : '0;
+  assign push_blocks = pend_block ? block_index + 1'b1 : '0;
 
   assign pending = pend;
   assign skip = mode != MODE_ACTIVE;

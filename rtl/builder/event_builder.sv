@@ -164,6 +164,7 @@ module event_builder #(
   logic [LINKS-1:0][9:0]  push_start;
   logic [LINKS-1:0][2:0]  push_state;
   logic [LINKS-1:0][15:0] push_records;
+  logic [LINKS-1:0][7:0]  push_blocks;
   logic [LINKS-1:0][31:0] link_read_data;
   logic [LINKS-1:0]       link_read_enable;
   logic [LINKS-1:0]       link_release;
@@ -196,6 +197,7 @@ module event_builder #(
       .push_event(push_event[link]), .push_index(push_index[link]),
       .push_count(push_count[link]), .push_start(push_start[link]),
       .push_state(push_state[link]), .push_records(push_records[link]),
+      .push_blocks(push_blocks[link]),
       .read_enable(link_read_enable[link]), .read_address,
       .read_data(link_read_data[link]), .release_word(link_release[link]),
       .expected(expected[link]), .pending(pending[link]), .skip(skip[link]),
@@ -291,7 +293,12 @@ module event_builder #(
   logic [7:0]             result_address_q;
   logic [27:0]            result_data_q;
 
-  assign queue_space = queue_fill <= ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH - 2);
+  // Registered, so it trails the fill by a cycle: the bound leaves room for
+  // the grant in flight and the one chosen with the stale value
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) queue_space <= 1'b0;
+    else queue_space <= queue_fill <= ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH - 3);
+  end
   assign table_busy = trigger_pending || trigger_take;
 
   for (genvar link = 0; link < LINKS; link++) begin : g_eligible
@@ -301,16 +308,27 @@ module event_builder #(
 
   assign summary_choice = summary_state == SUMMARY_PUSH && !summary_grant_q && queue_space;
 
+  // Round robin as two priority encoders: links at or above the pointer
+  // first, then all links
+  logic [LINKS-1:0] upper;
+  logic             upper_any;
+  logic [2:0]       upper_first;
+  logic [2:0]       any_first;
+
+  assign upper = eligible & ~((8'd1 << round_robin) - 8'd1);
+  assign upper_any = |upper;
+
   always_comb begin
-    link_choice = 1'b0;
-    choice = '0;
-    for (int offset = LINKS - 1; offset >= 0; offset--) begin
-      if (eligible[3'(round_robin + 3'(offset))]) begin
-        link_choice = !summary_choice;
-        choice = 3'(round_robin + 3'(offset));
-      end
+    upper_first = '0;
+    any_first = '0;
+    for (int link = LINKS - 1; link >= 0; link--) begin
+      if (upper[link]) upper_first = 3'(link);
+      if (eligible[link]) any_first = 3'(link);
     end
   end
+
+  assign choice = upper_any ? upper_first : any_first;
+  assign link_choice = |eligible && !summary_choice;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -334,9 +352,7 @@ module event_builder #(
              push_index[choice], push_count[choice], push_start[choice]};
       result_q <= link_choice && push_result[choice];
       result_address_q <= {push_event[choice][4:0], choice};
-      result_data_q <= {1'b1, push_state[choice],
-                        push_block[choice] ? push_index[choice] + 8'd1 : 8'd0,
-                        push_block[choice] ? push_records[choice] : 16'd0};
+      result_data_q <= {1'b1, push_state[choice], push_blocks[choice], push_records[choice]};
       if (link_choice) round_robin <= choice + 1'b1;
     end
   end

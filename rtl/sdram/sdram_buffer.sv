@@ -217,10 +217,13 @@ module sdram_buffer #(
   // BURST CHOICE
   logic [PTR-1:0] ring_used;
   logic [2:0]  write_offset;
-  logic [RETURN_LOG2:0] write_available;
+  logic [3:0]  write_words_now;
+  logic        write_possible_now;
+  logic [2:0]  read_offset;
+  logic [3:0]  read_words_now;
+  logic        read_possible_now;
   logic [3:0]  write_words;
   logic        write_possible;
-  logic [2:0]  read_offset;
   logic [3:0]  read_words;
   logic        read_possible;
   logic        start_write;
@@ -233,32 +236,73 @@ module sdram_buffer #(
 
   assign ring_used = write_address - ack_pointer;
   assign write_offset = write_address[2:0];
-  assign write_available = block_fill - reserved;
-  assign write_words = write_available >= (RETURN_LOG2+1)'(BURST - write_offset)
-                       ? 4'(BURST - write_offset) : 4'(write_available);
-  assign write_possible = core_side_rst_n && write_available != '0
-                          && 32'(ring_used) + 32'(write_words) <= RING_WORDS;
-
   assign read_offset = read_address[2:0];
-  assign read_words = 10'(BURST - read_offset) <= read_remaining
-                      ? 4'(BURST - read_offset) : 4'(read_remaining);
-  assign read_possible = tx_side_rst_n && read_active
-                         && 32'(return_fill) + 32'(read_in_flight) + 32'(read_words) <= (1 << RETURN_LOG2);
+
+  // BURST CHOICE PIPELINE
+  // The next burst is chosen from state three cycles old. Bursts start at
+  // least eight cycles apart, so the choice never predates the last start,
+  // and data arriving, words popped or space freed meanwhile only make it
+  // conservative.
+  logic [RETURN_LOG2:0] fill_q;
+  logic [RETURN_LOG2:0] reserved_q;
+  logic [PTR-1:0]       used_q;
+  logic [RETURN_LOG2:0] return_fill_q;
+  logic [10:0]          in_flight_q;
+  logic [RETURN_LOG2:0] available_q;
+  logic [PTR-1:0]       room_q;
+  logic [11:0]          read_room_q;
+
+  assign write_words_now = available_q >= (RETURN_LOG2+1)'(BURST - write_offset)
+                           ? 4'(BURST - write_offset) : 4'(available_q);
+  assign write_possible_now = available_q != '0 && PTR'(write_words_now) <= room_q;
+  assign read_words_now = 10'(BURST - read_offset) <= read_remaining
+                          ? 4'(BURST - read_offset) : 4'(read_remaining);
+  assign read_possible_now = read_active && 12'(read_words_now) <= read_room_q;
+
+  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) begin
+      fill_q <= '0;
+      reserved_q <= '0;
+      used_q <= '0;
+      return_fill_q <= '0;
+      in_flight_q <= '0;
+      available_q <= '0;
+      room_q <= '0;
+      read_room_q <= '0;
+      write_words <= '0;
+      write_possible <= 1'b0;
+      read_words <= '0;
+      read_possible <= 1'b0;
+    end else begin
+      fill_q <= block_fill;
+      reserved_q <= reserved;
+      used_q <= ring_used;
+      return_fill_q <= return_fill;
+      in_flight_q <= read_in_flight;
+      available_q <= fill_q - reserved_q;
+      room_q <= PTR'(RING_WORDS) - used_q;
+      read_room_q <= 12'(1 << RETURN_LOG2) - 12'(return_fill_q) - 12'(in_flight_q);
+      write_words <= write_words_now;
+      write_possible <= write_possible_now && core_side_rst_n;
+      read_words <= read_words_now;
+      read_possible <= read_possible_now && tx_side_rst_n;
+    end
+  end
 
   assign column_now = column_pipe[1];
   assign bus_free = phase == READY && gap == '0 && !column_now && since_active >= 4'(ACT_TO_ACT);
   assign start_refresh = bus_free && refresh_due && since_active >= 4'(ALL_IDLE);
-  assign burst_address = write_possible ? write_address : read_address;
+  assign burst_address = write_possible && core_side_rst_n ? write_address : read_address;
   assign burst_bank = burst_address[4:3];
 
   always_comb begin
     start_write = 1'b0;
     start_read = 1'b0;
     if (bus_free && !refresh_due) begin
-      if (write_possible) begin
+      if (write_possible && core_side_rst_n) begin
         start_write = (!last_read || since_active >= 4'(READ_TO_WRITE))
                       && (burst_bank != last_bank || since_active >= 4'(SAME_BANK));
-      end else if (read_possible) begin
+      end else if (read_possible && tx_side_rst_n) begin
         start_read = burst_bank != last_bank || since_active >= 4'(SAME_BANK);
       end
     end

@@ -1,0 +1,277 @@
+SDRAM ring buffer
+=================
+
+The buffer manager keeps the record ring in a 32-bit SDR SDRAM of 32 MB
+(4 banks x 4,096 rows x 512 columns) clocked at 100 MHz. The event builder
+streams whole blocks into it from the core domain, and the record sender reads
+it from the eth_tx domain. Both crossings are inside ``sdram_buffer``, so the
+controller and the ring pointers live in the sdram domain only.
+
+Ring and address mapping
+------------------------
+
+The ring holds 2^23 words. The write, acknowledge and read addresses are word
+pointers with a wrap bit (24 bits). A ring word address maps to the SDRAM as
+follows, so that consecutive groups of eight words rotate over the four banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word address bits
+     - SDRAM field
+   * - 2:0
+     - column 2:0 (word within a burst)
+   * - 4:3
+     - bank
+   * - 10:5
+     - column 8:3
+   * - 22:11
+     - row
+
+Every access is a burst of eight with auto precharge (mode register 0x033:
+burst length 8, sequential, CAS latency 3). A burst that covers fewer wanted
+words masks the others with DQM on writes and drops them on reads. No row is
+ever left open, so the controller keeps no row state, and a refresh only waits
+for the last burst's precharge.
+
+Scheduling
+----------
+
+The controller chooses one burst at a time, a cycle before its ACTIVATE, in
+this order: refresh when due, then a write if the block FIFO holds a whole
+block and the ring has room, then a read of the current request. Writes
+therefore have priority over reads, and a block is written without reads in
+between once its first word goes out. The READ or WRITE follows its ACTIVATE
+after tRCD (two clocks), and write data leaves with the WRITE command.
+
+The next ACTIVATE is spaced from the previous one as below. With the bank
+rotation, long writes or long reads keep the data bus busy in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Clocks from ACTIVATE to ACTIVATE
+     - Reason
+   * - any burst after any burst
+     - 8
+     - eight data words per burst
+   * - write after read
+     - 12
+     - read data (CL 3) off the bus, one idle clock, before write data
+   * - same bank again
+     - 13
+     - tRCD + 8 data + tWR + tRP after a write (12 after a read)
+   * - refresh
+     - 13 after the last ACTIVATE, then tRFC before the next one
+     - all banks precharged
+
+A read request is split into bursts only while the return FIFO (512 words)
+has room for every word in flight, so read data never waits on the pins.
+Read data is taken from ``sd_dq_in`` ``READ_LATENCY`` clocks (parameter,
+default 5) after the READ command leaves the controller's output register.
+The default assumes the I/O ring captures DQ on the read-capture clock and
+retimes it once into the sdram clock (CAS latency 3, capture, retiming). The
+top level must set the parameter to match its capture path.
+
+Auto refresh is issued every 1,500 clocks (15 us), below the 15.6 us average
+that 4,096 rows in 64 ms require. Initialisation waits 200 us with NOP and CKE
+high, precharges all banks, gives eight auto refreshes and loads the mode
+register.
+
+Assumed SDRAM timing
+--------------------
+
+These figures are assumed for a common 8M x 32 SDR part at 100 MHz, CAS
+latency 3. They must be checked against the data sheet of the part fitted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Assumed
+     - Clocks used at 10 ns
+   * - tRCD
+     - 18 ns
+     - 2
+   * - tRP
+     - 18 ns
+     - 2
+   * - tRAS (min)
+     - 42 ns
+     - met by 11 (write) and 10 (read) before auto precharge
+   * - tRC
+     - 60 ns
+     - met by 8
+   * - tRRD
+     - 12 ns
+     - met by 8
+   * - tWR
+     - 2 clocks
+     - 2
+   * - tRFC
+     - 60 ns
+     - 6
+   * - tMRD
+     - 2 clocks
+     - 2
+   * - refresh
+     - 4,096 rows per 64 ms
+     - every 1,500 clocks
+   * - power-up wait
+     - 100 us
+     - 200 us
+
+Ring pointers and free space
+----------------------------
+
+Words cross from the core through a 512-word FIFO that publishes them only at
+a block's last word, so the controller never starts a block it cannot finish.
+The write pointer given to the sender (``wr_ptr``) moves only at block ends.
+The acknowledge pointer from the sender is taken only if it lies between the
+current acknowledge pointer and the write pointer, so a stale or reset value
+is ignored. A write burst is started only if its last word stays within 2^23
+words of the acknowledge pointer, so unacknowledged words are never
+overwritten. The free space ``F = 2^23 - (write - acknowledge)`` goes to the
+builder as ``free_words``.
+
+Pointers jump by whole blocks and acknowledges, so they cross by
+request/acknowledge handshake (``value_handshake``) rather than as Gray code.
+Each crossing restarts after a reset of either side and always delivers a
+value that was held stable while it was sampled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Synchronizer
+   * - blk_data, blk_last
+     - core to sdram
+     - async_fifo with frame commit, 512 x 33
+   * - rd_req_addr, rd_req_len
+     - eth_tx to sdram
+     - async_fifo, 16 x 33
+   * - rd_data
+     - sdram to eth_tx
+     - async_fifo, 512 x 32
+   * - wr_ptr, ack_held
+     - sdram to eth_tx
+     - value_handshake
+   * - ack_ptr
+     - eth_tx to sdram
+     - value_handshake
+   * - free_words
+     - sdram to core
+     - value_handshake
+   * - core and eth_tx resets
+     - to sdram
+     - reset_sync on the combined reset
+
+``ack_held`` is an output added after the contract ports: the acknowledge
+pointer as the buffer holds it, so that a sender coming out of its own reset
+can restart from it.
+
+Resets of one domain
+--------------------
+
+* Core reset: the block FIFO is emptied on both sides. Blocks not yet written
+  are lost, and a block whose burst was cut short is written again from its
+  start by the next block, because the write pointer falls back to the last
+  block end.
+* eth_tx reset: the request and return FIFOs are emptied and the read in
+  progress is dropped. The ring, its pointers and the acknowledge pointer are
+  kept.
+* sdram reset: the controller initialises the SDRAM again and the ring
+  restarts empty at word 0. The rest of a block that was entering from the
+  core is dropped up to its last word. The sender sees ``wr_ptr`` fall to 0.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Busy reserve and builder registers
+----------------------------------
+
+The event builder compares ``free_words`` with ``(n + 1 + k) S + B``, where
+``S = 8 (3 L + 2 ceil(L / 64)) + 10``, n is the number of open events and k
+the busy reserve register. B (9,216 words) covers the block buffers and FIFOs
+between the builder input and the ring, which ``free_words`` does not see.
+The product is formed by shift and add over ten clocks. Busy is also asserted
+when the builder's table of 32 open events could overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+   * - 0x001800
+     - record limit L (1 to 16,320, values outside are clamped)
+     - read/write
+     - 1,024
+   * - 0x001801
+     - event timeout, microseconds
+     - read/write
+     - 1,000
+   * - 0x001802
+     - rejoin time, microseconds
+     - read/write
+     - 100
+   * - 0x001803
+     - busy reserve k
+     - read/write
+     - 2
+   * - 0x001804
+     - bits 9:4 event slots in use, bit 3 reserve busy
+     - read
+     - 0
+   * - 0x001805
+     - reserve words
+     - read
+     -
+   * - 0x001806, 0x001807
+     - oldest open event, next event
+     - read
+     - 0
+   * - 0x001808 to 0x00180F
+     - link state: 31:28 consecutive timeouts, 25:24 mode (0 included,
+       1 excluded by the link monitor, 2 excluded by timeouts or mismatch),
+       23:0 expected event
+     - read
+     - 0
+   * - 0x001810 to 0x001818
+     - counters: records written, records over the limit, blocks, summaries,
+       fragments discarded, mismatches, timeouts, exclusions, trigger errors
+     - read
+     - 0
+
+Other offsets in the window and writes to read-only registers answer with
+``reg_error``.
+
+Measured rates
+--------------
+
+The testbench in ``tb/sdram`` runs the buffer against the behavioural SDRAM
+model with its timing checks. ``tb/sdram/run.sh`` prints the rates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Writes
+     - Reads
+   * - core at 75 MHz streaming blocks, sender reading
+     - 2.40 Gb/s
+     - 0.62 Gb/s
+   * - core at 200 MHz (input faster than the SDRAM), sender reading
+     - 3.18 Gb/s
+     - 0.00 Gb/s
+   * - reads alone
+     - 0
+     - 3.0 Gb/s
+
+Writes sustain 3.18 Gb/s, 99% of the 3.2 Gb/s raw rate and above the
+2.24 Gb/s that the specification's capacity needs during readout. The core
+side, at one word per 75 MHz clock, limits them to 2.40 Gb/s in the system.
+Reads get what writes leave, so during a readout burst at full rate they stall
+until the burst ends.
