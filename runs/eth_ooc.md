@@ -1,0 +1,118 @@
+# Ethernet unit, out of context
+
+The unit is timed at 166 MHz, a third above the 125 MHz of eth_tx and eth_rx,
+with the control clock at the same target. It uses flow/ooc.sh, which runs
+Yosys read_slang and synth_ecp5 -nowidelut, then nextpnr-ecp5 --85k --package
+CABGA554 --speed 7 --out-of-context --placer static for seeds 1 and 2 side by
+side.
+
+```
+flow/ooc.sh ethernet_unit 166 "1 2" build/eth/ooc_ethernet_unit \
+  rtl/common/reset_sync.sv rtl/common/sync_bits.sv rtl/common/pulse_sync.sv \
+  rtl/common/async_fifo.sv rtl/common/sync_fifo.sv rtl/common/ram_sdp.sv \
+  rtl/eth/eth_pkg.sv rtl/eth/eth_handshake.sv rtl/eth/eth_rx_mac.sv \
+  rtl/eth/eth_rx_parser.sv rtl/eth/eth_register_engine.sv \
+  rtl/eth/eth_record_sender.sv rtl/eth/eth_registers.sv rtl/eth/eth_tx_frame.sv \
+  rtl/eth/eth_tx_mac.sv rtl/eth/ethernet_unit.sv
+```
+
+## Results
+
+Final netlist (commit "three-cycle register window read"):
+
+| Clock | Target | Seed 1 | Seed 2 |
+|---|---|---|---|
+| tx_clk | 166 MHz | 125.28 MHz, fail | 128.97 MHz, fail |
+| rx_clk | 166 MHz | 171.61 MHz | 179.86 MHz |
+| control_clk | 166 MHz | 185.84 MHz | 199.60 MHz |
+
+| Resource | Count |
+|---|---|
+| Total LUT4s (nextpnr, carry cells count twice) | 5,202 |
+| LUT4 / CCU2C (Yosys) | 3,838 / 616 |
+| Flip-flops | 4,441 |
+| DP16KD | 5 |
+| TRELLIS_DPR16X4 | 22 |
+| MULT18X18D | 0 |
+
+The requirements estimate 3,500 LUTs and 8 RAMs for this unit. The unit
+needs 5,202 LUT4s, half again the estimate. The largest parts are the frame
+builder's 464-bit header shift register, the 46-bit offsets of the record
+sender and the register window.
+
+tx_clk fails the 166 MHz target on both seeds and clears the 125 MHz clock by
+a small margin only. rx_clk and control_clk meet the target.
+
+## Runs
+
+| Run | Change | tx_clk seed 1 | tx_clk seed 2 |
+|---|---|---|---|
+| 1 | first version, 4,096-byte receive FIFO (6 EBRs) | 72.19 MHz (rx_clk 83.83 MHz) | stopped after 10 min in placement |
+| 2 | frame checks, cache lookup and acknowledge path pipelined | no placement | no placement |
+| 3 | receive FIFO 2,048 bytes (5 EBRs) | 92.82 MHz | 90.06 MHz |
+| 4 | every EBR output registered before use | 116.27 MHz | 120.41 MHz |
+| 5 | header from a shift register, counters in distributed RAM | 110.63 MHz | 110.53 MHz |
+| 6 | two-stage counter scanner, one checksum addition per cycle | 117.40 MHz | 118.61 MHz |
+| 7 | slice FIFO after the receive FIFO, registered hold and lengths | 125.33 MHz | 130.28 MHz |
+| 8 | parser byte register, down-counted ring words | 127.65 MHz | 134.30 MHz |
+| 9 | registered checksum addend, two-cycle window access | 138.10 MHz | 141.18 MHz |
+| 10 | three-cycle window access, one-LUT parser accept | 125.28 MHz | 128.97 MHz |
+
+## Cause and fix
+
+In run 2 the static placer never legalised the block RAMs. On seeds 1 to 4
+the RAM overlap stayed at 16.7 % (one of six DP16KD) for more than 13,000
+iterations, and the runs were stopped. The 4,096 x 9 receive FIFO was the only
+RAM split by depth into two DP16KD. With a 2,048-byte FIFO in one DP16KD the
+placer converges in about three minutes. The FIFO holds one full-size frame
+or 32 minimum-size frames.
+
+Run 3 showed the block RAM read delay:
+
+```
+Info:   clk-to-q  5.05  5.05 Source receive_fifo.mem.0.0.DOB1
+Info:      logic  0.21  7.15 Source engine.request_buffer.waddr_...
+Info:                               rtl/eth/eth_rx_parser.sv:156.24-156.48
+Info: 7.07 ns logic, 3.71 ns routing
+```
+
+A DP16KD without its output register has 5.05 ns clock to output, and Yosys
+does not use that register. Every RAM read now lands in a fabric flip-flop or
+a distributed RAM before any logic: the receive FIFO feeds a four-entry
+distributed-RAM FIFO, the frame builder registers both payload RAMs, and the
+request engine registers its request byte.
+
+Runs 4 to 10 removed logic levels in the eth_tx control paths: the header
+multiplexer (8.6 ns, 6.7 ns of it routing), the counters (16 x 32 flip-flops
+and adders replaced by a scanned distributed RAM, 870 flip-flops fewer), the
+IP checksum adder tree, the UDP sum window, the datagram length and ring word
+count in the sender, and the register window read. What is left is routing.
+The worst paths of run 10 have 1.5 to 1.7 ns of logic and 6.3 ns of routing:
+
+```
+Info:   clk-to-q  0.46  0.46 Source sender.complete_words_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  7.98 Source rd_req_ready_LUT4_C_Z_..._TRELLIS_FF_DI_Q_TRE
+Info: 1.71 ns logic, 6.27 ns routing
+Info:   clk-to-q  0.46  0.46 Source slice.out_valid_TRELLIS_FF_DI.Q
+Info:      setup  0.00  7.75 Source parser.peer_ip_TRELLIS_FF_Q_26.CE
+Info: 1.50 ns logic, 6.25 ns routing
+```
+
+The first is the sender's state decision after a prefetch, the second the
+parser's byte enable, which reaches about 400 flip-flops. Run 10 has fewer
+logic levels than run 9 and is slower on both seeds, so the remaining spread
+comes from placement.
+
+The rx_clk limit is the write side of rtl/common/async_fifo.sv (full flag from
+write_next, 5.82 ns, 2.02 ns of it logic), as for the link receiver.
+
+## Not done or not checked
+
+- tx_clk misses 166 MHz by 22 to 25 %. The next steps would be to split the
+  parser's byte enable by field group and to register the sender's plan
+  decision, and a floorplan region for the unit.
+- Cross-domain paths (control to tx_clk up to 5.4 ns) are handshake data and
+  are not constrained. They are held for at least two destination cycles
+  before they are sampled.
+- Hold timing was not looked at.
+- The LUT count is above the requirements' estimate.
