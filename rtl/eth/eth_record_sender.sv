@@ -133,6 +133,7 @@ module eth_record_sender
   logic [9:0]  piece;
   logic [8:0]  received;
   logic [8:0]  complete_words;
+  logic        any_complete;
   logic [45:0] send_end;
   logic        behind;
   logic [7:0]  block_left;
@@ -206,6 +207,7 @@ module eth_record_sender
       piece <= '0;
       received <= '0;
       complete_words <= '0;
+      any_complete <= 1'b0;
       send_end <= '0;
       behind <= 1'b0;
       block_left <= '0;
@@ -321,6 +323,7 @@ module eth_record_sender
           received <= '0;
           accept_left <= fetch_length;
           complete_words <= '0;
+          any_complete <= 1'b0;
           block_start <= 1'b1;
           need_count <= 1'b0;
           if (fetch_length == '0) begin
@@ -352,8 +355,8 @@ module eth_record_sender
 
         PLAN: begin
           send_end <= send_words + 46'(complete_words);
-          state <= complete_words == '0 ? IDLE : COMMIT;
-          if (complete_words == '0) begin
+          state <= any_complete ? COMMIT : IDLE;
+          if (!any_complete) begin
             waiting <= 1'b1;
             waiting_fresh <= 1'b1;
             waiting_wr_ptr <= wr_ptr;
@@ -395,6 +398,7 @@ module eth_record_sender
             count_format_error <= 1'b1;
             block_start <= 1'b1;
             complete_words <= received + 1'b1;
+            any_complete <= 1'b1;
           end
         end else if (need_count) begin
           need_count <= 1'b0;
@@ -402,9 +406,11 @@ module eth_record_sender
             count_format_error <= 1'b1;
             block_start <= 1'b1;
             complete_words <= received + 1'b1;
+            any_complete <= 1'b1;
           end else if (word[6:0] == '0) begin
             block_start <= 1'b1;
             complete_words <= received + 1'b1;
+            any_complete <= 1'b1;
           end else begin
             block_left <= {word[6:0], 1'b0} + {1'b0, word[6:0]};
           end
@@ -413,6 +419,7 @@ module eth_record_sender
           if (block_left == 8'd1) begin
             block_start <= 1'b1;
             complete_words <= received + 1'b1;
+            any_complete <= 1'b1;
           end
         end
         if (word_last) state <= PLAN;

@@ -43,14 +43,30 @@ module eth_rx_parser
   logic [55:0] window;
   logic [7:0]  data;
   logic        take;
-
-  assign data = in_data[7:0];
-  logic        first_byte;
-
+  logic        last;
+  logic        next_first;
   logic        receiving;
 
-  assign in_ready = receiving && !(first_byte && hold);
-  assign take = in_valid && in_ready;
+  // INPUT REGISTER
+  // A byte is taken into a register whenever the parser will be able to
+  // use it, so everything downstream is enabled by a flip-flop. No byte is
+  // taken behind the last byte of a frame or, while a reply is pending,
+  // as the first byte of the next one.
+  assign in_ready = receiving && !(take && last) && !(next_first && hold);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take <= 1'b0;
+      last <= 1'b0;
+      data <= '0;
+      next_first <= 1'b1;
+    end else begin
+      take <= in_valid && in_ready;
+      last <= in_data[8];
+      data <= in_data[7:0];
+      if (in_valid && in_ready) next_first <= in_data[8];
+    end
+  end
 
   // FIELD CAPTURE
   logic [63:0] recent;
@@ -96,7 +112,6 @@ module eth_rx_parser
     if (!rst_n) begin
       state <= RECEIVE;
       index <= '0;
-      first_byte <= 1'b1;
       receiving <= 1'b1;
       window <= '0;
       dst_ok <= 1'b0;
@@ -149,7 +164,6 @@ module eth_rx_parser
 
       case (state)
         RECEIVE: if (take) begin
-          first_byte <= 1'b0;
           window <= recent[55:0];
           index <= index + 1'b1;
           // The pseudo header's addresses are summed as they pass, then the UDP
@@ -197,7 +211,7 @@ module eth_rx_parser
           endcase
           if (index == 11'd27 && ethertype == ETHERTYPE_ARP) peer_mac <= recent[47:0];
 
-          if (in_data[8]) begin
+          if (last) begin
             frame_length <= index + 1'b1;
             receiving <= 1'b0;
             state <= SUM;
@@ -206,7 +220,6 @@ module eth_rx_parser
 
         SUM: begin
           index <= '0;
-          first_byte <= 1'b1;
           udp_sum <= udp_sum + 32'(udp_pseudo);
           udp_window <= 1'b0;
           ip_fold <= {1'b0, ip_sum[15:0]} + {1'b0, ip_sum[31:16]};

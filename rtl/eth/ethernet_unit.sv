@@ -103,24 +103,6 @@ module ethernet_unit
     .out_valid(slice_valid), .out_ready(slice_ready), .out_data(slice_data), .fill(slice_fill)
   );
 
-  // The parser takes its byte from a register, so its many enables start
-  // at a flip-flop.
-  logic       byte_valid;
-  logic       byte_ready;
-  logic [8:0] byte_data;
-
-  assign slice_ready = !byte_valid || byte_ready;
-
-  always_ff @(posedge tx_clk or negedge parser_rst_n) begin
-    if (!parser_rst_n) begin
-      byte_valid <= 1'b0;
-      byte_data <= '0;
-    end else if (slice_ready) begin
-      byte_valid <= slice_valid;
-      byte_data <= slice_data;
-    end
-  end
-
   pulse_sync bad_crossing (
     .src_clk(rx_clk), .src_rst_n(rx_rst_n), .src_pulse(rx_bad),
     .dst_clk(tx_clk), .dst_rst_n(tx_rst_n), .dst_pulse(rx_bad_tx)
@@ -163,7 +145,7 @@ module ethernet_unit
     .clk(tx_clk), .rst_n(parser_rst_n),
     .board_mac(board_mac), .board_ip(board_ip), .record_port(record_port),
     .register_port(register_port), .hold(hold),
-    .in_valid(byte_valid), .in_ready(byte_ready), .in_data(byte_data),
+    .in_valid(slice_valid), .in_ready(slice_ready), .in_data(slice_data),
     .arp_valid(arp_valid), .peer_mac(peer_mac), .peer_ip(peer_ip), .peer_port(peer_port),
     .ack_valid(ack_valid), .open_valid(open_valid),
     .message_session(message_session), .message_offset(message_offset),
