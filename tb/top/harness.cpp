@@ -1,5 +1,6 @@
 #include <array>
 #include <chrono>
+#include <cmath>
 #include <cinttypes>
 #include <cstdarg>
 #include <cstdio>
@@ -1054,6 +1055,19 @@ static void check_results() {
     }
     for (uint32_t event : expected_events)
         if (!summaries.count(event) && !near_reset(event)) fail("no summary for event %06x", event);
+
+    // Time stamps in control clocks follow the trigger messages seen by the front-ends
+    const Summary* previous = nullptr;
+    for (const auto& [event, summary] : summaries) {
+        if (previous && trigger_times.count(event) && trigger_times.count(previous->event)) {
+            double stamped = 20.0e3 * double(uint32_t(summary.time - previous->time));
+            double seen = double(trigger_times[event] - trigger_times[previous->event]);
+            if (std::abs(stamped - seen) > 1.0e6)
+                fail("event %06x: time stamp %.3f us after event %06x, triggers seen %.3f us apart",
+                     event, stamped / 1e6, previous->event, seen / 1e6);
+        }
+        previous = &summary;
+    }
 
     if (sdram_errors) fail("%d SDRAM timing violations", sdram_errors);
     for (const std::string& error : segment.errors) fail("Ethernet: %s", error.c_str());

@@ -15,7 +15,8 @@ runs=(
   zigzag_samples:clean pads_1000_1000_1_1:clean dense_clusters:clean
 )
 if [ "$list" = full ]; then
-  export TB_OPTIONS="+full_tables +time_limit_us=20000 +wall_limit_s=3600"
+  # Whole fragments of the full cases take longer than the default 1 ms event timeout
+  export TB_OPTIONS="+full_tables +event_timeout=60000 +time_limit_us=30000 +wall_limit_s=3600"
   runs+=(physics_full:clean physics_full:calibration dense_full:clean long_short_full:clean
          pads_1000_1000_1_1_full:clean zigzag_full:clean)
 fi
