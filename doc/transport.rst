@@ -263,7 +263,7 @@ stays in reset for 64 control cycles, answers ``reg_error``.
 The configuration registers live in the eth_tx domain and take effect on the
 next frame. The counters are 32 bits, saturate and clear on an eth_tx reset.
 They are kept in a distributed RAM that a scanner updates, so a read can lag
-an event by up to 16 eth_tx cycles:
+an event by up to 18 eth_tx cycles:
 
 .. list-table::
    :header-rows: 1

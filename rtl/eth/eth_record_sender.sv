@@ -66,6 +66,7 @@ module eth_record_sender
   logic        open_pending;
   logic [31:0] open_session;
   logic        goback_pending;
+  logic        slots_hidden;
 
   assign record_session = session;
 
@@ -114,7 +115,10 @@ module eth_record_sender
   logic        fill_slot;
   logic        send_slot;
 
-  assign record_pending = slot_full[send_slot];
+  // A pending session open or go-back hides the prepared datagrams from the
+  // frame builder, so by the time it is applied record_busy only reflects a
+  // datagram that is already on its way.
+  assign record_pending = slot_full[send_slot] && !open_pending && !goback_pending;
   assign record_base = {send_slot, 9'd0};
   assign record_words = slot_words[send_slot];
   assign record_offset = {slot_offset[send_slot], 2'b00};
@@ -184,6 +188,7 @@ module eth_record_sender
       open_pending <= 1'b0;
       open_session <= '0;
       goback_pending <= 1'b0;
+      slots_hidden <= 1'b0;
       record_mac <= '0;
       record_ip <= '0;
       record_host_port <= '0;
@@ -238,6 +243,7 @@ module eth_record_sender
       outstanding_words <= 25'(send_words - ack_words);
       outstanding <= session_open && send_words != ack_words;
       ack_ptr <= base_ptr + ack_words[23:0];
+      slots_hidden <= open_pending || goback_pending;
       send_ptr <= base_ptr + send_words[23:0];
       changed <= wr_ptr != waiting_wr_ptr || ack_words[23:0] != waiting_ack;
       waiting_fresh <= 1'b0;
@@ -272,7 +278,7 @@ module eth_record_sender
 
       case (state)
         IDLE: begin
-          if ((open_pending || goback_pending) && !ack_busy) begin
+          if ((open_pending || goback_pending) && slots_hidden && !ack_busy) begin
             // Slots not yet taken by the frame builder are dropped.
             slot_full[record_busy ? ~send_slot : send_slot] <= 1'b0;
             if (!record_busy) slot_full[~send_slot] <= 1'b0;

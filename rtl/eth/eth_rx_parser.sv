@@ -83,11 +83,11 @@ module eth_rx_parser
   logic [15:0] udp_checksum;
   logic [31:0] arp_target;
   logic [63:0] payload_head;
-  logic [11:0] ip_end;
+  logic [11:0] ip_end;                  // frame bytes up to the end of the IP packet
+  logic [11:0] ip_frame;                // and with the FCS
   logic [10:0] frame_length;
 
   assign recent = {window, data};
-  assign ip_end = 12'd14 + ip_total[11:0];
 
   // CHECKSUMS
   logic [31:0] ip_sum;
@@ -119,6 +119,8 @@ module eth_rx_parser
       arp_header <= '0;
       ip_version <= '0;
       ip_total <= '0;
+      ip_end <= '0;
+      ip_frame <= '0;
       ip_fragment <= '0;
       ip_protocol <= '0;
       dst_ip <= '0;
@@ -186,6 +188,8 @@ module eth_rx_parser
             11'd17: begin
               ip_version <= recent[31:24];
               ip_total <= recent[15:0];
+              ip_end <= 12'd14 + recent[11:0];
+              ip_frame <= 12'd18 + recent[11:0];
             end
             11'd21: begin
               arp_header <= recent;
@@ -227,7 +231,7 @@ module eth_rx_parser
                     && arp_target == board_ip;
           ip_ok <= dst_ok && ethertype == ETHERTYPE_IPV4 && ip_version == 8'h45 && ip_fragment == '0
                    && ip_protocol == IP_PROTOCOL_UDP && dst_ip == board_ip && ip_total >= 16'd28
-                   && ip_total <= 16'd1500 && 12'(frame_length) >= ip_end + 12'd4;
+                   && ip_total <= 16'd1500 && 12'(frame_length) >= ip_frame;
           length_ok <= udp_length == ip_total - 16'd20;
           record_ok <= dst_port == record_port && udp_length >= 16'd24
                        && payload_head[63:48] == MAGIC

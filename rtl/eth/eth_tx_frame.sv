@@ -107,8 +107,7 @@ module eth_tx_frame
     endcase
   end
   assign last_byte = index == frame_bytes - 1'b1;
-  assign record_busy = state == IDLE ? record_pending && !arp_pending && !reply_pending
-                                     : kind == KIND_RECORD;
+  assign record_busy = state != IDLE && kind == KIND_RECORD;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
