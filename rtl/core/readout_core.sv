@@ -112,6 +112,7 @@ module readout_core
   // them that are still in the pipeline, so the pipeline never waits for
   // the builder and neither link waits for the other.
   localparam int LINK_BUFFER_DEPTH = 32;
+  localparam int COUNT_WIDTH = $clog2(LINK_BUFFER_DEPTH) + 1;
 
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
     logic        out_valid;
@@ -133,7 +134,7 @@ module readout_core
 
     for (genvar side = 0; side < 2; side++) begin : g_side
       localparam int LINK = 2 * pair + side;
-      logic [$clog2(LINK_BUFFER_DEPTH):0] outstanding;   // taken in, not yet sent
+      logic [COUNT_WIDTH-1:0] outstanding;   // taken in, not yet sent
 
       sync_fifo #(.WIDTH(98), .DEPTH(LINK_BUFFER_DEPTH)) link_buffer (
         .clk, .rst_n,
@@ -146,11 +147,11 @@ module readout_core
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) outstanding <= '0;
-        else outstanding <= outstanding + ($clog2(LINK_BUFFER_DEPTH)+1)'(sums_valid[LINK] && sums_ready[LINK])
-                                        - ($clog2(LINK_BUFFER_DEPTH)+1)'(rec_valid[LINK] && rec_ready[LINK]);
+        else outstanding <= outstanding + COUNT_WIDTH'(sums_valid[LINK] && sums_ready[LINK])
+                                        - COUNT_WIDTH'(rec_valid[LINK] && rec_ready[LINK]);
       end
 
-      assign out_space[side] = outstanding < ($clog2(LINK_BUFFER_DEPTH)+1)'(LINK_BUFFER_DEPTH);
+      assign out_space[side] = outstanding < COUNT_WIDTH'(LINK_BUFFER_DEPTH);
     end
   end
 

@@ -19,13 +19,13 @@ flow/ooc.sh histogrammer 100 "1 2" build/core/ooc_histogrammer \
 
 | Unit | Seed 1 | Seed 2 | LUT4 | FF | EBR | MULT18 | Estimate (LUT, EBR, MULT) |
 |---|---|---|---|---|---|---|---|
-| centroid_normalizer | 112.61 MHz | 120.26 MHz | 4,292 | 2,343 | 0 | 7 | 1,500, 0, 4 |
+| centroid_normalizer | 117.76 MHz | 115.39 MHz | 4,294 | 2,343 | 0 | 7 | 1,500, 0, 4 |
 | core_registers | 119.96 MHz | 121.80 MHz | 1,425 | 235 | 0 | 0 | |
 | histogrammer | 109.72 MHz | 108.74 MHz | 1,315 | 710 | 6 | 0 | 600, 6, 0 |
 
 LUT4 counts are nextpnr's "Total LUT4s", in which carry cells count twice and
-distributed RAM counts its LUTs. The normalizer's 4,292 are 2,036 logic,
-1,746 carry, 340 RAM and 170 RAM-write LUTs.
+distributed RAM counts its LUTs. Of the normalizer's LUTs, 1,746 are carry,
+340 RAM and 170 RAM-write LUTs.
 
 ## Normalizer
 
@@ -47,6 +47,7 @@ kept modulo the width of S2.
 | 1 | shift-and-add chains in LUTs | 5 | 42.11 MHz | 44.60 MHz |
 | 2 | multiplier, balanced LUT tree, shift-and-add chain | 6 | 46.39 MHz | 46.91 MHz |
 | 3 | multiplier, balanced LUT tree, multiplier | 7 | 112.61 MHz | 120.26 MHz |
+| 4 | as run 3, arbiter passes over a link without output room | 7 | 117.76 MHz | 115.39 MHz |
 
 Runs 1 and 2 failed on the shift-and-add chains, each a ripple of up to ten
 adders in one stage (21.6 ns in run 2, from `mean_pad` through the whole chain to
