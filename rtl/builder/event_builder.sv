@@ -244,14 +244,16 @@ module event_builder #(
   end
 
   // SUMMARY DECISION
-  // A link is done with the oldest event when it has moved past it or is
-  // excluded, and has no entry waiting for the arbiter.
+  // A link is done with the oldest event when it has moved past it, or when
+  // it is excluded and its last entry has been granted. An entry still
+  // waiting always belongs to the link's expected event, so entries for
+  // later events never hold up a summary.
   logic [LINKS-1:0] finished;
   logic             summary_start;
   logic [5:0]       summary_fill;
 
   for (genvar link = 0; link < LINKS; link++) begin : g_finished
-    assign finished[link] = !pending[link] && (skip[link] || expected[link] != oldest_event);
+    assign finished[link] = expected[link] != oldest_event || (skip[link] && !pending[link]);
   end
 
   typedef enum logic [1:0] {SUMMARY_IDLE, SUMMARY_PUSH, SUMMARY_WORDS} summary_state_t;

@@ -12,6 +12,14 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   rtl/builder/builder_link.sv rtl/builder/event_builder.sv tb/builder/tb_event_builder.sv \
   > "$out/build_tb.log" 2>&1 || { tail -n 30 "$out/build_tb.log"; echo "FAIL build"; exit 1; }
 
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  -Mdir "$out/obj_ring" -o tb_builder_ring --top-module tb_builder_ring \
+  rtl/common/tpc_pkg.sv rtl/common/sync_fifo.sv rtl/common/ram_sdp.sv rtl/common/reset_sync.sv \
+  rtl/common/sync_bits.sv rtl/common/async_fifo.sv rtl/builder/builder_link.sv \
+  rtl/builder/event_builder.sv rtl/sdram/value_handshake.sv rtl/sdram/sdram_buffer.sv \
+  tb/models/sdram_model.sv tb/builder/tb_builder_ring.sv \
+  > "$out/build_ring.log" 2>&1 || { tail -n 30 "$out/build_ring.log"; echo "FAIL build ring"; exit 1; }
+
 failed=0
 seed=1
 for test in ${TESTS:-normal limit exclusion rejoin timeout mismatch reset rate}; do
@@ -26,4 +34,14 @@ for test in ${TESTS:-normal limit exclusion rejoin timeout mismatch reset rate};
   fi
   seed=$((seed + 1))
 done
+if [ -z "${TESTS:-}" ]; then
+  if "$out/obj_ring/tb_builder_ring" > "$out/ring.log" 2>&1 && grep -q "^PASS ring" "$out/ring.log"; then
+    grep -E "^held|^released" "$out/ring.log"
+    echo "pass ring"
+  else
+    grep -m 12 -E "ERROR|Fatal|FAIL" "$out/ring.log" || tail -n 12 "$out/ring.log"
+    echo "FAIL ring"
+    failed=1
+  fi
+fi
 exit $failed
