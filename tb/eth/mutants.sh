@@ -26,7 +26,7 @@ if pattern not in text:
     sys.exit(1)
 open(path, "w").write(text.replace(pattern, replacement, 1))
 PY
-  if "$root/tb/eth/run.sh" "$work/m$index" "$copy" > "$work/m$index.log" 2>&1; then
+  if SKIP_LINT=1 "$root/tb/eth/run.sh" "$work/m$index" "$copy" > "$work/m$index.log" 2>&1; then
     echo "mutant $index ($name): NOT caught"
     missed=1
   elif grep -q "passed, [1-9][0-9]* failed" "$work/m$index/run.log"; then

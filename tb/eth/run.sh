@@ -13,9 +13,12 @@ sources=("$root"/rtl/common/reset_sync.sv "$root"/rtl/common/sync_bits.sv "$root
   "$rtl"/eth_tx_frame.sv "$rtl"/eth_tx_mac.sv "$rtl"/ethernet_unit.sv)
 
 # LINT
+# Mutant copies skip it, since a planted fault may leave a signal unused.
+if [ "${SKIP_LINT:-0}" != 1 ]; then
 verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --top-module ethernet_unit "${sources[@]}" > "$out/lint.log" 2>&1 \
   || { cat "$out/lint.log"; exit 1; }
 yosys -q -p "read_slang --top ethernet_unit ${sources[*]}" > "$out/slang.log" 2>&1 || { cat "$out/slang.log"; exit 1; }
+fi
 
 # SIMULATION
 verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-UNUSED -Wno-DECLFILENAME \
