@@ -223,14 +223,11 @@ module eth_registers
   assign bank_sum = {1'b0, scan_value} + 33'(scan_events);
   assign counter_value = counter_read;
 
-  // A window access takes two cycles: the counter word is read into a
-  // register in the first and the answer is given in the second.
   always_ff @(posedge tx_clk) begin
     bank[scan_write] <= write_clear ? '0 : bank_sum[32] ? '1 : bank_sum[31:0];
     scan_value <= bank[scan];
     counter_read <= clearing ? '0 : bank[offset[3:0]];
   end
-
 
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin

@@ -231,7 +231,7 @@ module ethernet_unit
   );
 
   // A bus access is always completed, even when the crossing restarts under
-  // it; its answer is then dropped instead of being given to a new request.
+  // it. Its answer is then dropped instead of being given to a new request.
   always_ff @(posedge control_clk or negedge control_rst_n) begin
     if (!control_rst_n) begin
       master_req <= 1'b0;
