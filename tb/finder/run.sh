@@ -42,8 +42,9 @@ for name in "$@"; do
     || { echo "FAIL $name: config.txt incomplete"; status=1; continue; }
 
   # Full-rate output, random back-pressure, and items paced at the link word rate
+  # with the backlog held below the elastic FIFO's high-water mark
   for ((k = 0; k < links; k++)); do
-    for mode in "--ready 1" "--ready 0.3 --seed $((k + 11))" "--paced"; do
+    for mode in "--ready 1" "--ready 0.3 --seed $((k + 11))" "--paced --max-backlog 896"; do
       if ! $binary --items "$work/expected/items$k.txt" --sums "$work/expected/sums$k.txt" \
           --counters "$work/expected/counters.txt" --link $k \
           --peak-threshold "$threshold" --split-fraction "$fraction" $mode; then

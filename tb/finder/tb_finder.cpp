@@ -177,6 +177,7 @@ struct Options {
   int split_fraction = 8;
   double ready = 1.0;
   bool paced = false;
+  uint64_t max_backlog = 0;  // 0: not checked
   uint64_t seed = 1;
 };
 
@@ -197,6 +198,7 @@ Options parse(int argc, char** argv) {
     else if (arg == "--ready") o.ready = std::stod(value());
     else if (arg == "--seed") o.seed = std::stoull(value());
     else if (arg == "--paced") o.paced = true;
+    else if (arg == "--max-backlog") o.max_backlog = std::stoull(value());
     else if (arg[0] == '+') continue;
     else fail("unknown option " + arg);
   }
@@ -372,6 +374,13 @@ int main(int argc, char** argv) {
     ++errors;
     std::fprintf(stderr, "tb_finder: histogram tap differs (%zu pulses, %zu expected)\n", hist.size(),
                  expected_hist.size());
+  }
+
+  // A backlog above the elastic FIFO's high-water mark would truncate the fragment.
+  if (options.paced && options.max_backlog && max_backlog > options.max_backlog) {
+    ++errors;
+    std::fprintf(stderr, "tb_finder: backlog of %llu words exceeds %llu\n", (unsigned long long)max_backlog,
+                 (unsigned long long)options.max_backlog);
   }
 
   size_t clusters_received = 0;
