@@ -122,6 +122,27 @@ Run 1 spent 12.4 ns on the row-address compare, the 16-to-1 counter select,
 the saturating increment and the row merge in one cycle. Taking the compare
 and the bin decode into the read stage shortened it to 9.1 ns.
 
+## Readout core, synthesis only
+
+The whole core (eight decoders, eight finders, four normalizers with their
+link buffers, the register window and, in calibration, eight histogrammers)
+was synthesized with Yosys alone, once per variant:
+
+```
+yosys -p "read_slang --top readout_core -G VARIANT=0 <core sources>; synth_ecp5 -nowidelut -top readout_core; stat"
+```
+
+| Variant | LUT4 | CCU2C | TRELLIS_DPR16X4 | LUT4 counted as nextpnr does | FF | DP16KD | MULT18 |
+|---|---|---|---|---|---|---|---|
+| physics | 45,324 | 9,567 | 2,780 | 81,138 | 47,092 | 80 | 100 |
+| calibration | 54,991 | 9,755 | 2,812 | 91,373 | 53,020 | 128 | 100 |
+
+The fourth column adds two LUTs per carry cell and six per distributed-RAM
+cell, as the placed normalizer showed. Against the device's 83,640 LUTs the
+calibration core alone does not fit, and the physics core leaves about
+2,500 for the shell. The normalizers with their link buffers account for
+about 19,600 of it and the register window for 1,400.
+
 ## Not run
 
 The whole readout_core was not placed and routed out of context, so the
