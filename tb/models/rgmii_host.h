@@ -1,4 +1,3 @@
-// Readout PC model behind an RGMII-ID PHY: Ethernet, ARP, IPv4 and UDP.
 #pragma once
 
 #include <cstdint>

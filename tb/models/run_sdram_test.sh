@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Runs the SDRAM model check in Icarus and Verilator, clean and with each planted fault.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/tb/sdram_model

@@ -1,4 +1,3 @@
-// Register addresses used by the top-level testbench (24-bit word addresses).
 #pragma once
 
 #include <cstdint>
