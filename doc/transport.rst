@@ -397,6 +397,10 @@ steps), and a control-bus responder with random latency. It covers:
   in the first cycle after it, followed by an old-session acknowledge that
   must free nothing and a new session that restarts at offset 0.
 
+``tb/eth/xcheck.sh`` runs the unit in Icarus with four-state values, resets
+every domain and fails on any unknown transmit, ring, bus or window output
+after reset and on a wrong first register read.
+
 ``tb/eth/mutants.sh`` runs the same testbench on copies of the RTL with a
 known fault each and fails unless every copy fails the testbench. The ring
 wrap at 2^23 words and frames from the PHY with errors inside the preamble

@@ -193,8 +193,10 @@ module eth_record_sender
       record_ip <= '0;
       record_host_port <= '0;
       slot_full <= '0;
-      slot_words <= '{default: '0};
-      slot_offset <= '{default: '0};
+      for (int i = 0; i < 2; i++) begin
+        slot_words[i] <= '0;
+        slot_offset[i] <= '0;
+      end
       slot_resend <= '0;
       fill_slot <= 1'b0;
       send_slot <= 1'b0;
@@ -361,7 +363,8 @@ module eth_record_sender
 
         PLAN: begin
           send_end <= send_words + 46'(complete_words);
-          state <= any_complete ? COMMIT : IDLE;
+          if (any_complete) state <= COMMIT;
+          else state <= IDLE;
           if (!any_complete) begin
             waiting <= 1'b1;
             waiting_fresh <= 1'b1;

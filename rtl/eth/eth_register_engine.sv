@@ -140,11 +140,13 @@ module eth_register_engine
       cache_write <= 1'b0;
       cache_address <= '0;
       cache_data <= '0;
-      cache_valid <= '{default: 1'b0};
-      cache_ip <= '{default: '0};
-      cache_port <= '{default: '0};
-      cache_sequence <= '{default: '0};
-      cache_count <= '{default: '0};
+      for (int i = 0; i < SOURCES; i++) begin
+        cache_valid[i] <= 1'b0;
+        cache_ip[i] <= '0;
+        cache_port[i] <= '0;
+        cache_sequence[i] <= '0;
+        cache_count[i] <= '0;
+      end
       count_executed <= 1'b0;
       count_replayed <= 1'b0;
     end else begin

@@ -236,7 +236,7 @@ module eth_registers
       clearing <= 1'b1;
       write_clear <= 1'b1;
       scan_events <= '0;
-      queued <= '{default: '0};
+      for (int i = 0; i < COUNTERS; i++) queued[i] <= '0;
     end else begin
       scan <= scan + 1'b1;
       scan_write <= scan;

@@ -85,7 +85,8 @@ module eth_tx_mac
             tx_er <= 1'b1;
             underrun <= 1'b1;
           end else if (byte_data[8]) begin
-            state <= length < 11'd59 ? PAD : FCS;
+            if (length < 11'd59) state <= PAD;
+            else state <= FCS;
             count <= '0;
           end
         end
