@@ -86,6 +86,7 @@ module finder_merge
   logic event_step;
   logic marker_emit;
   logic [9:0] flush_added;
+  logic [10:0] flush_after_event;
   logic       marker_due;
   logic marker_step;
 
@@ -117,6 +118,7 @@ module finder_merge
   // the next fragment's candidates can go ahead.
   assign event_step = token_valid && (token.kind == TOKEN_EVENT_START || token.kind == TOKEN_EVENT_END)
                    && !s_overlapped && !marker_valid[1];
+  assign flush_after_event = flush_added_total + 11'(remaining) + 11'(current_count);
   assign flush_added = (pad_step || event_step ? 10'(remaining) : 10'd0)
                      + ((pad_step && !adjacent) || event_step ? 10'(current_count) : 10'd0);
   assign marker_step = pad_step || event_step;
@@ -126,6 +128,9 @@ module finder_merge
   logic        target;
   logic        pad_break;
   logic        time_break;
+  logic [7:0]  pad_span;
+  logic [9:0]  time_span_late;
+  logic [9:0]  time_span_early;
   logic [19:0] q_last_scaled;
   logic        pad_split;
   logic        continue_target;
@@ -133,9 +138,13 @@ module finder_merge
 
   assign cancel = s_cancelled || candidate.qmax > stored.qmax_last;
   assign target = !placed && !s_continued;
-  assign pad_break = pad - stored.first_pad >= 8'(CLUSTER_MAX_PADS);
-  assign time_break = candidate.hi - stored.tmin >= 10'(CLUSTER_MAX_TIME)
-                   || stored.tmax - candidate.lo >= 10'(CLUSTER_MAX_TIME);
+  // Both differences are never negative for an overlapping pair, so a cap is
+  // broken when a difference has a bit set at or above the cap's own bit.
+  assign pad_span = pad - stored.first_pad;
+  assign time_span_late = candidate.hi - stored.tmin;
+  assign time_span_early = stored.tmax - candidate.lo;
+  assign pad_break = |pad_span[7:3];
+  assign time_break = |time_span_late[9:6] || |time_span_early[9:6];
   assign q_last_scaled = {stored.q_last, 4'b0};
   assign pad_split = peak && stored.pad_low && 21'(q_last_scaled) < candidate.fq;
   assign continue_target = target && !pad_break && !time_break && !pad_split;
@@ -186,7 +195,7 @@ module finder_merge
       a.row <= row;
       a.pad <= pad;
       a.channel <= channel;
-      a.fits_pads <= pad - stored.first_pad < 8'(CLUSTER_MAX_PADS);
+      a.fits_pads <= !pad_break;
       a.tmin_bound <= 11'(stored.tmin) + 11'(CLUSTER_MAX_TIME);
       a.tmax_bound <= 12'(stored.tmax) - 12'(CLUSTER_MAX_TIME - 1);
     end
@@ -259,12 +268,12 @@ module finder_merge
           marker_valid[0] <= 1'b1;
           marker_kind[0] <= token.kind;
           marker_data[0] <= token.data[47:0];
-          marker_position[0] <= flush_added_total + 11'(flush_added);
+          marker_position[0] <= flush_after_event;
         end else begin
           marker_valid[1] <= 1'b1;
           marker_kind[1] <= token.kind;
           marker_data[1] <= token.data[47:0];
-          marker_position[1] <= flush_added_total + 11'(flush_added);
+          marker_position[1] <= flush_after_event;
         end
       end
     end
