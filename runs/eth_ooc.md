@@ -18,30 +18,30 @@ flow/ooc.sh ethernet_unit 166 "1 2" build/eth/ooc_ethernet_unit \
 
 ## Results
 
-Final netlist (run 12 below):
+Final netlist (run 13 below):
 
 | Clock | Target | Seed 1 | Seed 2 |
 |---|---|---|---|
-| tx_clk | 166 MHz | 139.90 MHz, fail | 125.69 MHz, fail |
-| rx_clk | 166 MHz | 182.92 MHz | 186.19 MHz |
-| control_clk | 166 MHz | 187.41 MHz | 214.50 MHz |
+| tx_clk | 166 MHz | 140.19 MHz, fail | 135.61 MHz, fail |
+| rx_clk | 166 MHz | 176.46 MHz | 194.59 MHz |
+| control_clk | 166 MHz | 204.12 MHz | 215.10 MHz |
 
 | Resource | Count |
 |---|---|
-| Total LUT4s (nextpnr, carry cells count twice) | 5,176 |
-| LUT4 / CCU2C (Yosys) | 3,810 / 617 |
+| Total LUT4s (nextpnr, carry cells count twice) | 5,195 |
+| LUT4 / CCU2C (Yosys) | 3,829 / 617 |
 | Flip-flops | 4,461 |
 | DP16KD | 5 |
 | TRELLIS_DPR16X4 | 22 |
 | MULT18X18D | 0 |
 
 The requirements estimate 3,500 LUTs and 8 RAMs for this unit. The unit
-needs 5,176 LUT4s, half again the estimate. The largest parts are the frame
+needs 5,195 LUT4s, half again the estimate. The largest parts are the frame
 builder's 464-bit header shift register, the 46-bit offsets of the record
 sender and the register window.
 
-tx_clk fails the 166 MHz target on both seeds and clears the 125 MHz clock by
-a small margin only. rx_clk and control_clk meet the target.
+tx_clk fails the 166 MHz target on both seeds and clears the 125 MHz clock
+(8.0 ns) with 0.6 to 0.9 ns to spare. rx_clk and control_clk meet the target.
 
 ## Runs
 
@@ -60,6 +60,7 @@ a small margin only. rx_clk and control_clk meet the target.
 | 10 | same netlist, seeds 3 and 4 | 127.75 MHz | 131.96 MHz |
 | 11 | parser input register enabled a cycle ahead, registered plan flag | 136.17 MHz | 133.99 MHz |
 | 12 | IP end offsets captured early, datagrams hidden before a go-back | 139.90 MHz | 125.69 MHz |
+| 13 | array resets as loops and explicit state choices, for Icarus | 140.19 MHz | 135.61 MHz |
 
 The seed columns of runs 5 and 6 are in the order the two runs finished,
 because only their summary lines were kept.
@@ -109,18 +110,19 @@ parser's byte enable, which reaches about 400 flip-flops. Run 10 has fewer
 logic levels than run 9 and is slower on both seeds, so the remaining spread
 comes from placement. Runs 11 and 12 moved the sender's plan decision, the
 parser's input enable and the IP length compare off the worst paths, and the
-two seeds of run 12 still lie 14 MHz apart with routing at 6.0 ns of 8.0 ns.
+two seeds of run 12 lie 14 MHz apart with routing at 6.0 ns of 8.0 ns. Run 13
+changes no logic and gives 140.19 and 135.61 MHz.
 
 The rx_clk limit is the write side of rtl/common/async_fifo.sv (full flag from
 write_next), as for the link receiver.
 
 ## Not done or not checked
 
-- tx_clk misses 166 MHz by 16 to 24 % and clears the 125 MHz clock by
-  0.5 % on the worse seed. The next steps would be to split the
+- tx_clk misses 166 MHz by 16 to 18 % on the final netlist, and by up to
+  24 % on other seeds of nearly the same logic (run 12). The next steps would be to split the
   parser's byte enable by field group and to register the sender's plan
   decision, and a floorplan region for the unit.
-- Cross-domain paths (control to tx_clk up to 5.2 ns) are handshake data and
+- Cross-domain paths (control to tx_clk up to 5.7 ns) are handshake data and
   are not constrained. They are held for at least two destination cycles
   before they are sampled.
 - Hold timing was not looked at.
