@@ -4,11 +4,24 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 runs=("$@")
 [ ${#runs[@]} -gt 0 ] || runs=(basic_clusters:clean basic_clusters:calibration link_errors:clean
-                               basic_clusters:reset_core basic_clusters:dead_clock basic_clusters:two_hosts)
+                               basic_clusters:reset_core basic_clusters:dead_clock basic_clusters:two_hosts
+                               basic_clusters:silent basic_clusters:slip basic_clusters:loss
+                               record_limit:clean format_errors:clean)
 threshold=${COVERAGE_THRESHOLD:-90}
 out=$root/build/tb/top/coverage
 mkdir -p "$out"
 command -v verilator_coverage > /dev/null || { echo "FAIL: verilator_coverage not found"; exit 1; }
+
+# BUILDS AND GOLDEN FILES, ONCE
+make -s -C "$root/model" > /dev/null || exit 1
+for case_name in $(printf '%s\n' "${runs[@]}" | cut -d: -f1 | sort -u); do
+  "$root/build/model/tpcgen" "$root/tests/cases/$case_name.case" "$root/build/cases/$case_name" &&
+  "$root/build/model/tpcmodel" "$root/build/cases/$case_name" "$root/build/cases/$case_name/expected" ||
+  { echo "FAIL: model for $case_name"; exit 1; }
+done
+"$root/tb/top/build.sh" 0 coverage || exit 1
+"$root/tb/top/build.sh" 1 coverage || exit 1
+export TB_SKIP_BUILD=1
 
 # RUNS
 # A failing run still counts its coverage, but the script then fails.
