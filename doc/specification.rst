@@ -598,8 +598,9 @@ An excluded link's open fragment is closed as lost, open events close without
 it and its core pipeline is flushed. It rejoins when its clock and framing
 have been stable for the rejoin time (register, default 100 us): its expected
 event number becomes the next trigger number to be issued, and fragments
-below it are discarded. An event times out after the event timeout (register,
-default 1 ms); after 8 consecutive timeouts the link is excluded until it
+below it are discarded. An event times out after the event timeout (register in
+microseconds, default 20 ms, which covers the longest legal fragment of about
+8.7 ms at 60 M words/s); after 8 consecutive timeouts the link is excluded until it
 sends a valid event header again.
 
 Per-link record limit
@@ -811,6 +812,45 @@ A command message is a start bit, an 8-bit command (0x01 front-end reset,
 A front-end sends the fragment of event N only after it has received trigger
 N.
 
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released
+synchronously. Power-up releases control first, then sdram, core and the two
+Ethernet domains after PLL lock. The host can reset each domain except
+control through a register, and the link monitor and the host reset a link.
+Every crossing holds both sides in reset until both have seen the reset, so
+no port accepts a transfer while the logic behind it is in reset. What a
+reset of one domain alone does to traffic in flight:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Effect
+   * - link k
+     - The elastic FIFO empties and the receiver hunts for lock again. The
+       decoder sees a lock-acquired marker inside the open fragment, closes
+       it with the lock-lost flag and waits for the next event header. The
+       link monitor excludes the link until it rejoins.
+   * - core
+     - Decoders, finders, normalizers, formatter and event builder restart
+       empty. Open fragments and records not yet in a complete block are lost.
+       The builder restarts with no open event and every link rejoining at
+       the next trigger. Blocks already in the ring are kept.
+   * - sdram
+     - The ring restarts empty: write, send and acknowledge pointers all
+       return to zero together, the session is closed and the host must open
+       a new one. Records in the ring are lost.
+   * - eth_tx and eth_rx
+     - The session is closed. The acknowledge pointer lives in the sdram
+       domain and is kept, so a new session resends from it and never
+       offers data that the host has acknowledged, nor data that was freed.
+       Register requests in flight get no reply and the replay cache is
+       empty.
+   * - control
+     - Resets every domain.
 
 Protocol models
 ---------------
