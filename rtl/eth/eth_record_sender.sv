@@ -245,6 +245,7 @@ module eth_record_sender
       outstanding_words <= 25'(send_words - ack_words);
       outstanding <= session_open && send_words != ack_words;
       ack_ptr <= base_ptr + ack_words[23:0];
+      behind <= send_words < high_words;
       slots_hidden <= open_pending || goback_pending;
       send_ptr <= base_ptr + send_words[23:0];
       changed <= wr_ptr != waiting_wr_ptr || ack_words[23:0] != waiting_ack;
@@ -309,7 +310,6 @@ module eth_record_sender
         MEASURE: begin
           available <= wr_ptr - send_ptr;
           room <= {3'd0, window_words} - outstanding_words;
-          behind <= send_words < high_words;
           state <= LIMIT;
         end
 

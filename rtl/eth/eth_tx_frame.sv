@@ -61,7 +61,7 @@ module eth_tx_frame
   logic [15:0] addend;
   logic [15:0] addend_q;
   logic [15:0] ip_checksum;
-  logic [10:0] frame_bytes;
+  logic [10:0] last_index;
   logic [10:0] header_bytes;
   logic [31:0] session;
   logic [47:0] offset;
@@ -106,7 +106,7 @@ module eth_tx_frame
       default: addend = '0;
     endcase
   end
-  assign last_byte = index == frame_bytes - 1'b1;
+  assign last_byte = index == last_index;
   assign record_busy = state != IDLE && kind == KIND_RECORD;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -123,7 +123,7 @@ module eth_tx_frame
       step <= '0;
       addend_q <= '0;
       ip_checksum <= '0;
-      frame_bytes <= '0;
+      last_index <= '0;
       header_bytes <= '0;
       payload_word <= '0;
       in_payload <= 1'b0;
@@ -157,7 +157,7 @@ module eth_tx_frame
             kind <= KIND_ARP;
             dst_mac <= arp_mac;
             dst_ip <= arp_ip;
-            frame_bytes <= 11'd42;
+            last_index <= 11'd41;
             state <= LOAD;
           end else if (reply_pending) begin
             kind <= KIND_REPLY;
@@ -166,7 +166,7 @@ module eth_tx_frame
             src_port <= register_port;
             dst_port <= reply_port;
             ip_total <= 16'd28 + 16'(reply_bytes);
-            frame_bytes <= 11'd42 + 11'(reply_bytes);
+            last_index <= 11'd41 + 11'(reply_bytes);
             header_bytes <= 11'd42;
             payload_word <= {1'b0, reply_base};
             state <= SUM;
@@ -177,7 +177,7 @@ module eth_tx_frame
             src_port <= record_port;
             dst_port <= record_host_port;
             ip_total <= 16'd44 + {5'd0, record_words, 2'b00};
-            frame_bytes <= 11'd58 + {record_words, 2'b00};
+            last_index <= 11'd57 + {record_words, 2'b00};
             header_bytes <= 11'd58;
             payload_word <= record_base;
             state <= SUM;
