@@ -36,7 +36,7 @@ unit-tests: refmodel
 	tb/run_units.sh
 
 top-tests: refmodel
-	tb/top/run_ci.sh
+	tb/top/regress.sh ci
 
 # SYNTHESIS AND PACKING
 synth: $(foreach v,$(VARIANTS),$(BUILD)/synth/$(v)/tpc_top.json)

@@ -35,7 +35,7 @@ export TB_SKIP_BUILD=1
 results=$root/build/tb/top/regress
 rm -rf "$results"
 mkdir -p "$results"
-printf '%s\n' "${runs[@]}" | xargs -P 2 -I{} bash -c '
+printf '%s\n' "${runs[@]}" | xargs -P "${JOBS:-4}" -I{} bash -c '
   run={}; case_name=${run%%:*}; scenario=${run#*:}
   if "$0/tb/top/run.sh" "$case_name" "$scenario" > "$1/$case_name.$scenario.log" 2>&1; then
     echo "PASS $run" > "$1/$case_name.$scenario.result"
@@ -43,10 +43,20 @@ printf '%s\n' "${runs[@]}" | xargs -P 2 -I{} bash -c '
     echo "FAIL $run" > "$1/$case_name.$scenario.result"
   fi' "$root" "$results"
 
+# KNOWN MISSES
+# A run listed in tb/known_misses.txt must still fail: it is reported, and a
+# listed run that starts to pass fails the regression until the list is mended.
 status=0
 for run in "${runs[@]}"; do
   file=$results/${run%%:*}.${run#*:}.result
-  if [ -f "$file" ]; then cat "$file"; else echo "FAIL $run (no result)"; fi
-  grep -q '^PASS' "$file" 2> /dev/null || status=1
+  known=$(awk -v run="top:$run" '$1 == run { $1 = ""; print substr($0, 2) }' "$root/tb/known_misses.txt")
+  if grep -q '^PASS' "$file" 2> /dev/null; then
+    if [ -n "$known" ]; then echo "FIXED $run, remove it from tb/known_misses.txt"; status=1; else echo "PASS $run"; fi
+  elif [ -n "$known" ]; then
+    echo "KNOWN MISS $run: $known"
+  else
+    echo "FAIL $run"
+    status=1
+  fi
 done
 exit $status
