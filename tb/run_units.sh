@@ -25,8 +25,16 @@ mkdir -p "$log_dir"
 for run in "${runs[@]}"; do
   name=$(echo "$run" | awk '{print $1}' | tr '/' '_')_$(echo "$run" | awk '{print $2}')
   start=$(date +%s)
+  known=$(awk -v run="unit:$run" 'index($0, run " ") == 1 { print substr($0, length(run) + 2) }' tb/known_misses.txt)
   if $run > "$log_dir/$name.log" 2>&1; then
-    echo "pass  $run  ($(( $(date +%s) - start )) s)"
+    if [ -n "$known" ]; then
+      echo "FIXED $run, remove it from tb/known_misses.txt"
+      failed+=("$run")
+    else
+      echo "pass  $run  ($(( $(date +%s) - start )) s)"
+    fi
+  elif [ -n "$known" ]; then
+    echo "KNOWN MISS $run: $known"
   else
     echo "FAIL  $run  ($(( $(date +%s) - start )) s), log $log_dir/$name.log"
     tail -n 15 "$log_dir/$name.log"
