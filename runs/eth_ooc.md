@@ -18,30 +18,30 @@ flow/ooc.sh ethernet_unit 166 "1 2" build/eth/ooc_ethernet_unit \
 
 ## Results
 
-Final netlist (run 13 below):
+Final netlist (run 14 below):
 
 | Clock | Target | Seed 1 | Seed 2 |
 |---|---|---|---|
-| tx_clk | 166 MHz | 140.19 MHz, fail | 135.61 MHz, fail |
-| rx_clk | 166 MHz | 176.46 MHz | 194.59 MHz |
-| control_clk | 166 MHz | 204.12 MHz | 215.10 MHz |
+| tx_clk | 166 MHz | 146.18 MHz, fail | 139.41 MHz, fail |
+| rx_clk | 166 MHz | 181.03 MHz | 179.69 MHz |
+| control_clk | 166 MHz | 193.42 MHz | 225.28 MHz |
 
 | Resource | Count |
 |---|---|
-| Total LUT4s (nextpnr, carry cells count twice) | 5,195 |
-| LUT4 / CCU2C (Yosys) | 3,829 / 617 |
+| Total LUT4s (nextpnr, carry cells count twice) | 5,175 |
+| LUT4 / CCU2C (Yosys) | 3,819 / 612 |
 | Flip-flops | 4,461 |
 | DP16KD | 5 |
 | TRELLIS_DPR16X4 | 22 |
 | MULT18X18D | 0 |
 
 The requirements estimate 3,500 LUTs and 8 RAMs for this unit. The unit
-needs 5,195 LUT4s, half again the estimate. The largest parts are the frame
+needs 5,175 LUT4s, half again the estimate. The largest parts are the frame
 builder's 464-bit header shift register, the 46-bit offsets of the record
 sender and the register window.
 
 tx_clk fails the 166 MHz target on both seeds and clears the 125 MHz clock
-(8.0 ns) with 0.6 to 0.9 ns to spare. rx_clk and control_clk meet the target.
+(8.0 ns) with 0.8 to 1.2 ns to spare. rx_clk and control_clk meet the target.
 
 ## Runs
 
@@ -61,6 +61,7 @@ tx_clk fails the 166 MHz target on both seeds and clears the 125 MHz clock
 | 11 | parser input register enabled a cycle ahead, registered plan flag | 136.17 MHz | 133.99 MHz |
 | 12 | IP end offsets captured early, datagrams hidden before a go-back | 139.90 MHz | 125.69 MHz |
 | 13 | array resets as loops and explicit state choices, for Icarus | 140.19 MHz | 135.61 MHz |
+| 14 | last byte index latched with the frame, resend flag every cycle | 146.18 MHz | 139.41 MHz |
 
 The seed columns of runs 5 and 6 are in the order the two runs finished,
 because only their summary lines were kept.
@@ -111,14 +112,17 @@ logic levels than run 9 and is slower on both seeds, so the remaining spread
 comes from placement. Runs 11 and 12 moved the sender's plan decision, the
 parser's input enable and the IP length compare off the worst paths, and the
 two seeds of run 12 lie 14 MHz apart with routing at 6.0 ns of 8.0 ns. Run 13
-changes no logic and gives 140.19 and 135.61 MHz.
+changes no logic and gives 140.19 and 135.61 MHz. Run 14 takes the frame
+builder's length subtraction and the sender's 46-bit resend compare off the
+state paths. Its worst paths still have 1.7 to 2.3 ns of logic and 4.5 to
+5.5 ns of routing.
 
 The rx_clk limit is the write side of rtl/common/async_fifo.sv (full flag from
 write_next), as for the link receiver.
 
 ## Not done or not checked
 
-- tx_clk misses 166 MHz by 16 to 18 % on the final netlist, and by up to
+- tx_clk misses 166 MHz by 12 to 16 % on the final netlist, and by up to
   24 % on other seeds of nearly the same logic (run 12). The next steps would be to split the
   parser's byte enable by field group and to register the sender's plan
   decision, and a floorplan region for the unit.
