@@ -123,10 +123,10 @@ write_next), as for the link receiver.
 ## Not done or not checked
 
 - tx_clk misses 166 MHz by 12 to 16 % on the final netlist, and by up to
-  24 % on other seeds of nearly the same logic (run 12). The next steps would be to split the
-  parser's byte enable by field group and to register the sender's plan
-  decision, and a floorplan region for the unit.
-- Cross-domain paths (control to tx_clk up to 5.7 ns) are handshake data and
+  24 % on other seeds of nearly the same logic (run 12). The next steps
+  would be to split the parser's byte enable by field group, to narrow the
+  sender's 46-bit offsets and to give the unit a floorplan region.
+- Cross-domain paths (control to tx_clk up to 5.5 ns) are handshake data and
   are not constrained. They are held for at least two destination cycles
   before they are sampled.
 - Hold timing was not looked at.
