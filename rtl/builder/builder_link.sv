@@ -126,11 +126,25 @@ module builder_link (
   logic        timeout_hit;
 
   assign start_number = rec_data[23:0];
+  // A start is compared with the expected number in one cycle and taken in
+  // the next, if neither the number nor the event window moved in between.
+  logic start_checked;
+  logic start_change;
   assign start_offset = start_number - expected;
-  assign start_ahead = !start_offset[23] && start_offset != '0;
-  assign start_behind = start_offset[23];
   // An active link never expects an event below the oldest open one
-  assign expected_open = expected != next_event;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_checked <= 1'b0;
+      start_ahead <= 1'b0;
+      start_behind <= 1'b0;
+      expected_open <= 1'b0;
+    end else begin
+      start_checked <= rec_valid && is_start && word == 0 && !take_item && !start_change && !opening;
+      start_ahead <= !start_offset[23] && start_offset != '0;
+      start_behind <= start_offset[23];
+      expected_open <= expected != next_event;
+    end
+  end
   // The timeout match is registered. It is dropped if expected may have
   // moved in between, and the scan offers it again eight cycles later.
   logic timeout_match;
@@ -151,6 +165,9 @@ module builder_link (
 
   assign exclude_now = !included && mode != MODE_DEAD;
   assign rejoin_now = mode == MODE_DEAD && included && rejoin_due;
+  assign start_change = (push_grant && pend_advance) || renumber || rejoin_now || exclude_now
+                        || timeout_hit || pend;
+
 
   // A record is written in three cycles straight from the stream and taken
   // with its last word.
@@ -163,7 +180,7 @@ module builder_link (
     end else if (rec_valid && !pend && !exclude_now && !rejoin_now && !timeout_hit) begin
       // A start waits while an event is being opened, so a fragment that
       // follows its trigger closely is never taken for an unknown event
-      if (is_start && opening) take_item = 1'b0;
+      if (is_start && (opening || !start_checked)) take_item = 1'b0;
       else if (mode != MODE_ACTIVE || fragment != FRAG_BOOKED || !is_record || limit_reached) take_item = 1'b1;
       else buffer_write = block_count != 7'(BLOCK_RECORDS) && room;
     end

@@ -252,12 +252,21 @@ module sdram_buffer #(
   logic [PTR-1:0]       room_q;
   logic [11:0]          read_room_q;
 
-  assign write_words_now = available_q >= (RETURN_LOG2+1)'(BURST - write_offset)
-                           ? 4'(BURST - write_offset) : 4'(available_q);
-  assign write_possible_now = available_q != '0 && PTR'(write_words_now) <= room_q;
+  // Room is asked for a whole burst of eight, so the last seven words before
+  // the acknowledge pointer may stay unused until the next acknowledge.
+  logic available_eight;
+  logic room_eight;
+  logic read_room_eight;
+
+  assign write_words_now = available_eight || available_q[3:0] >= 4'(BURST - write_offset)
+                           ? 4'(BURST - write_offset) : available_q[3:0];
+  assign write_possible_now = available_q != '0 && room_eight;
   assign read_words_now = 10'(BURST - read_offset) <= read_remaining
                           ? 4'(BURST - read_offset) : 4'(read_remaining);
-  assign read_possible_now = read_active && 12'(read_words_now) <= read_room_q;
+  assign read_possible_now = read_active && read_room_eight;
+  assign available_eight = available_q >= (RETURN_LOG2+1)'(BURST);
+  assign room_eight = room_q >= PTR'(BURST);
+  assign read_room_eight = read_room_q >= 12'(BURST);
 
   always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
     if (!sdram_rst_n) begin
