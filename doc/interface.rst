@@ -10,16 +10,14 @@ ports, pins and shell register map. The calibration image adds the histogram
 window.
 
 The formats of link words, records, blocks, summaries, datagrams and
-register requests are those of the specification. This note gives what a
-board designer, a host programmer and a verification engineer see at the
-pins and registers, and what happens where requests meet.
+register requests are those of the specification and are not repeated here.
 
 Ports
 -----
 
 Pin numbers, complements and banks per pin are in the pin and bank plan,
-which is generated from the constraints. LVDS ports name the true pin of the
-pair. LVDS inputs use the on-chip 100 ohm termination.
+which is generated together with the constraints. LVDS ports name the true
+pin of the pair. LVDS inputs use the on-chip 100 ohm termination.
 
 .. list-table::
    :header-rows: 1
@@ -185,9 +183,10 @@ Front-end links
 * Each link is a forwarded 120 MHz clock and three data pairs at 240 Mb/s,
   launched edge-aligned with the clock on both edges. The bit order, words,
   frames and fragments are in the specification's "Front-end link" section.
-* The front-ends run from their own oscillators. The receiver tolerates any
-  frequency offset that the elastic FIFO absorbs (the testbench uses up to
-  320 ppm with wander).
+* The front-ends run from their own oscillators. Link words reach the core
+  through the elastic FIFO, so no frequency relation to the board clocks is
+  needed. The top-level testbench runs the links at -310 to +320 ppm with
+  60 ppm of wander.
 * A link is included when its clock toggles, its receiver is locked and it is
   enabled (LINK_ENABLE) for the stable time. It is excluded when any of these
   stops, and the event builder then closes its events without it.
@@ -734,14 +733,14 @@ request. Counters clear at a core reset and are not cleared by reading.
      - TABLE_DATA_LOW
      - rw
      - 31:0
-     - 0
+     - table
      - a write holds entry bits 31:0. A read gives bits 31:0 of the stored
        entry at TABLE_ADDRESS.
    * - 0x001012
      - TABLE_DATA_HIGH
      - rw
      - 3:0
-     - 0
+     - table
      - a write stores ``{data[3:0], held low word}`` at TABLE_ADDRESS and
        steps the channel (511 wraps to 0 in the same link). A read gives
        bits 35:32 of the stored entry.
@@ -772,7 +771,8 @@ request. Counters clear at a core reset and are not cleared by reading.
 
 The entry layout is ``{pedestal[9:0], gain[11:0], row[5:0], pad[7:0]}`` as
 in the specification's "Decoder" section. A table is loaded with one write of
-TABLE_ADDRESS and two writes per entry, low word first.
+TABLE_ADDRESS and two writes per entry, low word first. The tables are not
+cleared by a reset.
 
 Histogram window, 0x008000 to 0x00FFFF
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -825,7 +825,9 @@ Where requests meet
 
 Each row gives what the RTL does when two requests reach one register or
 resource. "Free" means the order is not defined and either outcome is
-correct. Test names are the unit testbenches and the top-level scenarios.
+correct. Names ending in ``_tb.sv`` are unit testbenches, ``test_*`` are the
+tasks of the Ethernet unit testbench (``tb/eth/eth_tests.svh``), and
+scenarios are those of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -876,7 +878,21 @@ correct. Test names are the unit testbenches and the top-level scenarios.
    * - Trigger edge in the cycle that run enable is set
      - The trigger can be accepted while the counter clear of that cycle
        wins, so it is numbered and sent but not counted in
-       TRIGGERS_ACCEPTED.
+       TRIGGERS_ACCEPTED. ``busy_out`` is still high in that cycle, so only
+       a trigger source that ignores busy meets this.
+     - not tested
+   * - BOARD_IP, MAC_HIGH, MAC_LOW, RECORD_PORT or REGISTER_PORT written
+       over UDP
+     - The value applies to the next frame built or parsed, so the reply to
+       the request that wrote it already leaves from the new address or
+       port, and a host that filters on the old one will not see it.
+       Datagrams of an open session also leave from the new address.
+     - not tested
+   * - RESEND_TIMEOUT or WINDOW written while data is outstanding
+     - RESEND_TIMEOUT is compared every microsecond, so a lower value can
+       start a go-back at once. WINDOW applies when the next datagram is
+       planned. A window below the bytes outstanding stops new datagrams
+       until acknowledges free room.
      - not tested
    * - COMMAND written while a command message is on the line
      - Answers an error and the message on the line continues.
@@ -890,7 +906,8 @@ correct. Test names are the unit testbenches and the top-level scenarios.
        after the clear counts and one before is lost. A write during a clear
        restarts it at row 0. A read during a clear gives 0 for rows already
        cleared.
-     - ``tb/core/histogrammer_tb.sv``
+     - ``tb/core/histogrammer_tb.sv`` (reset in traffic), no clear during
+       counting
    * - Two register requests in flight from one host
      - Run one after the other in arrival order, never interleaved. The
        second waits in the 2,048-byte receive FIFO while the first runs and
@@ -900,8 +917,9 @@ correct. Test names are the unit testbenches and the top-level scenarios.
      - ``tb/eth/eth_tests.svh`` (test_requests)
    * - Register requests from two hosts
      - As for one host, in arrival order at the MAC. Each source has its own
-       stored reply, so equal sequence numbers from two sources both run. A
-       fifth source replaces a free entry or the oldest-assigned one in turn.
+       stored reply, so equal sequence numbers from two sources both run. A new
+       source takes a free entry or, when all four are taken, the entries in
+       turn.
      - two_hosts scenario, test_requests
    * - A repeated request
      - From a stored source with the stored sequence number: the stored reply
@@ -929,13 +947,15 @@ correct. Test names are the unit testbenches and the top-level scenarios.
        then restarts from the newly acknowledged pointer.
      - not tested
    * - Core reset during a core or builder register access
-     - The core side drops the acknowledge. The request is still held, so it
-       is carried out again after the reset, on registers that are back at
-       reset values. A repeated TABLE_DATA_HIGH write therefore stores its
-       high bits with a zero low word at link 0, channel 0. An access that
-       arrives during the reset waits and completes after it, or answers an
-       error after the 82 us time-out. An access arriving while a cancelled
-       one is still open answers an error.
+     - An access that arrives during a core reset waits in the crossing and
+       runs once after it, or answers an error after the 82 us time-out. An
+       access arriving while a cancelled one is still open answers an error.
+       If a core reset started while the core side was carrying out an
+       access, the acknowledge would be dropped and the access run again on
+       registers back at reset values (a repeated TABLE_DATA_HIGH stores its
+       high bits with a zero low word at link 0, channel 0). On the board a
+       core reset starts only from a RESET write, which is answered before
+       the next access is issued, so only the first case arises.
      - ``tb/control/control_unit_tb.sv``, reset_core scenario
    * - eth_tx reset during a register request
      - The request and its reply are lost and the stored replies are
@@ -1008,8 +1028,9 @@ the RTL does at the ports.
      - Triggers are refused and counted as busy, and ``busy_out`` is high.
        The elastic FIFOs are held empty, so link data is lost. Records
        already in the ring are still sent.
-     - Decoders, finders and builder start empty. Every histogram is cleared
-       (512 core cycles). Open fragments are lost. The builder takes the
+     - Decoders, finders and builder start empty. Decoder tables keep their
+       contents, and every histogram is cleared (512 core cycles). Open
+       fragments are lost. The builder takes the
        next trigger's number for every link. A pending register access is
        carried out.
    * - eth_tx and eth_rx
