@@ -914,13 +914,15 @@ scenarios are those of the top-level testbench.
        its reply is sent. A frame that finds the FIFO full is dropped and
        counted (FRAMES_LOST), and acknowledges queue behind a running
        request too.
-     - ``tb/eth/eth_tests.svh`` (test_requests)
+     - not tested in flight (test_requests and the two_hosts scenario send
+       one request at a time)
    * - Register requests from two hosts
      - As for one host, in arrival order at the MAC. Each source has its own
        stored reply, so equal sequence numbers from two sources both run. A new
        source takes a free entry or, when all four are taken, the entries in
        turn.
-     - two_hosts scenario, test_requests
+     - two_hosts scenario and test_requests (one request at a time), no
+       fifth source
    * - A repeated request
      - From a stored source with the stored sequence number: the stored reply
        is sent again and nothing runs (REQUESTS_REPLAYED). A request repeated
@@ -1046,3 +1048,35 @@ the RTL does at the ports.
      - The link's data is ignored and the link is excluded.
      - The receiver hunts for lock. The link is included after STABLE_TIME
        and rejoins the event builder after REJOIN_TIME more.
+
+Departures from the specification
+---------------------------------
+
+The RTL differs from the specification in these points that are visible at
+the ports and registers. The tables above give the RTL's behaviour.
+
+* Session opens. The board takes any number that differs from the current
+  one, and the current number returns to 0 at an eth_tx reset. The
+  specification's "Record transport" section takes only a number higher than
+  the last one accepted and keeps it through a transport reset. A host that
+  follows the rules above sees no difference.
+* eth_tx reset. The specification's "Resets" section keeps the acknowledge
+  pointer, so a new session resends from it. The sender instead restarts at
+  ring word 0, so a new session offers data that the host already holds,
+  and after the ring has wrapped, data that was freed.
+* Memory reset. The specification returns the write, send and acknowledge
+  pointers to 0 together and closes the session. The Ethernet unit is not
+  told, so the stream loses its block boundary. This is a listed miss of
+  the top-level regression.
+* EVENT_TIMEOUT resets to 1,000 us, where the specification's "Event
+  numbers, exclusion and rejoin" section gives 20 ms to cover the longest
+  legal fragment (about 8.7 ms). The host must write it before a run with
+  long fragments.
+* The buffer manager window (0x000200 to 0x0002FF) has no registers and
+  answers an error, and the flash window is not built.
+* The specification lets the host acknowledge any offset that it holds. An
+  acknowledge inside a block is taken but makes a later resend start inside
+  that block, so the host rule above allows only datagram ends.
+* The core register crossing resets each side with its own domain, where
+  the specification's "Resets" section has every crossing hold both sides
+  until both have seen the reset.
