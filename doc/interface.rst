@@ -918,16 +918,16 @@ scenarios are those of the top-level testbench.
        one request at a time)
    * - Register requests from two hosts
      - As for one host, in arrival order at the MAC. Each source has its own
-       stored reply, so equal sequence numbers from two sources both run. A new
-       source takes a free entry or, when all four are taken, the entries in
-       turn.
+       stored reply, so equal sequence numbers from two sources both run. A
+       new source takes a free entry or, when all four are taken, the entries
+       in turn.
      - two_hosts scenario and test_requests (one request at a time), no
        fifth source
    * - A repeated request
-     - From a stored source with the stored sequence number: the stored reply
-       is sent again and nothing runs (REQUESTS_REPLAYED). A request repeated
-       after a newer one from the same source, or after its source lost its
-       entry, runs again.
+     - A request from a stored source with the stored sequence number gets
+       the stored reply again and nothing runs (REQUESTS_REPLAYED). A
+       request repeated after a newer one from the same source, or after its
+       source lost its entry, runs again.
      - two_hosts scenario, test_requests
    * - An acknowledge beyond the send pointer
      - Dropped and counted. The send offset is the end of the last prepared
@@ -980,8 +980,9 @@ scenarios are those of the top-level testbench.
      - No register lives in these domains, so the access is not affected.
      - reset_memory and reset_link0 scenarios
    * - Reload during a flash write
-     - The flash controller is not built: 0x000400 to 0x0004FF answers an
-       error, the flash stays deselected and PROGRAMN is never driven. The
+     - The flash controller is not built. Its window (0x000400 to 0x0004FF)
+       answers an error, the flash stays deselected and PROGRAMN is never
+       driven. The
        specification's rule is that a reload is refused while a write or
        erase is in progress, and writes and erases below the end of the
        golden image are refused.
