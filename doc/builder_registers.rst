@@ -155,7 +155,7 @@ When a write takes effect:
 
 * RECORD_LIMIT is copied into each link at its next fragment start. A fragment
   already open keeps the limit it started with, but RESERVE_WORDS uses the new
-  value at once.
+  value from its next computation.
 * EVENT_TIMEOUT is compared with the age of each link's expected event by a
   scan that visits one link per core cycle, so a lower value can time out
   open events a few cycles after the write.
