@@ -131,20 +131,7 @@ module builder_link (
   logic start_checked;
   logic start_change;
   assign start_offset = start_number - expected;
-  // An active link never expects an event below the oldest open one
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      start_checked <= 1'b0;
-      start_ahead <= 1'b0;
-      start_behind <= 1'b0;
-      expected_open <= 1'b0;
-    end else begin
-      start_checked <= rec_valid && is_start && word == 0 && !take_item && !start_change && !opening;
-      start_ahead <= !start_offset[23] && start_offset != '0;
-      start_behind <= start_offset[23];
-      expected_open <= expected != next_event;
-    end
-  end
+
   // The timeout match is registered. It is dropped if expected may have
   // moved in between, and the scan offers it again eight cycles later.
   logic timeout_match;
@@ -168,6 +155,20 @@ module builder_link (
   assign start_change = (push_grant && pend_advance) || renumber || rejoin_now || exclude_now
                         || timeout_hit || pend;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_checked <= 1'b0;
+      start_ahead <= 1'b0;
+      start_behind <= 1'b0;
+      expected_open <= 1'b0;
+    end else begin
+      start_checked <= rec_valid && is_start && word == 0 && !take_item && !start_change && !opening;
+      start_ahead <= !start_offset[23] && start_offset != '0;
+      start_behind <= start_offset[23];
+      // An active link never expects an event below the oldest open one
+      expected_open <= expected != next_event;
+    end
+  end
 
   // A record is written in three cycles straight from the stream and taken
   // with its last word.
