@@ -86,7 +86,8 @@ module link_source #(
       tb_link_note(INDEX, NOTE_LOAD_ERROR, 0);
       return;
     end
-    path = $sformatf("%s/link%0d.txt", directory, INDEX);
+    // A case of fewer links can be repeated on every link (+case_links)
+    path = $sformatf("%s/link%0d.txt", directory, INDEX % option_int("case_links", 8));
     file = $fopen(path, "r");
     if (file == 0) begin
       $display("link_source %0d: cannot open %s", INDEX, path);

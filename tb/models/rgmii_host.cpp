@@ -1,5 +1,6 @@
 #include "rgmii_host.h"
 
+#include <algorithm>
 #include <cstdio>
 #include <cstring>
 
@@ -149,34 +150,59 @@ int EthernetSegment::transmit_cycle() {
 // SEGMENT, FROM THE BOARD
 
 void EthernetSegment::receive_cycle(bool enable, bool error, uint8_t data) {
+    auto where = [this] {
+        char text[64];
+        snprintf(text, sizeof text, "at %.3f us: ", now_ps / 1e6);
+        return std::string(text);
+    };
+
+    // INTER-FRAME GAP
+    // 96 bit times are 12 cycles of the 125 MHz transmit clock
     if (enable) {
+        if (!in_frame && board_frames > 0) {
+            if (shortest_gap == 0 || idle_cycles < shortest_gap) shortest_gap = idle_cycles;
+            if (idle_cycles < 12)
+                errors.push_back(where() + "inter-frame gap of " +
+                                 std::to_string(idle_cycles) + " byte times");
+        }
         in_frame = true;
         incoming.push_back(data);
         if (error) incoming_error = true;
         return;
     }
+    idle_cycles++;
     if (!in_frame) return;
     in_frame = false;
+    idle_cycles = 1;
+    board_frames++;
     Bytes frame;
     frame.swap(incoming);
     bool had_error = incoming_error;
     incoming_error = false;
 
-    char where[64];
-    snprintf(where, sizeof where, "at %.3f us: ", now_ps / 1e6);
     if (had_error) {
-        errors.push_back(std::string(where) + "frame with TX_ER");
+        errors.push_back(where() + "frame with TX_ER");
         return;
     }
     size_t preamble = 0;
     while (preamble < frame.size() && frame[preamble] == 0x55) preamble++;
     if (preamble != 7 || preamble >= frame.size() || frame[preamble] != 0xD5) {
-        errors.push_back(std::string(where) + "bad preamble or start of frame delimiter");
+        errors.push_back(where() + "bad preamble or start of frame delimiter");
         return;
     }
     Bytes body(frame.begin() + preamble + 1, frame.end());
+
+    // TX_CTL must stay high for the whole frame its headers announce
+    size_t announced = 64;
+    if (body.size() >= 18 && get16(&body[12]) == 0x0800)
+        announced = std::max<size_t>(60, 14 + get16(&body[16])) + 4;
+    if (body.size() < announced) {
+        errors.push_back(where() + "TX_CTL dropped inside a frame after " +
+                         std::to_string(body.size()) + " of " + std::to_string(announced) + " bytes");
+        return;
+    }
     if (body.size() < 64) {
-        errors.push_back(std::string(where) + "frame shorter than 64 bytes: " +
+        errors.push_back(where() + "frame shorter than 64 bytes: " +
                          std::to_string(body.size()));
         return;
     }
@@ -184,7 +210,7 @@ void EthernetSegment::receive_cycle(bool enable, bool error, uint8_t data) {
     uint32_t carried = 0;
     for (int i = 0; i < 4; i++) carried |= uint32_t(body[body.size() - 4 + i]) << (8 * i);
     if (crc != carried) {
-        errors.push_back(std::string(where) + "FCS mismatch");
+        errors.push_back(where() + "FCS mismatch");
         return;
     }
     body.resize(body.size() - 4);

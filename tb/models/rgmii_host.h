@@ -54,6 +54,7 @@ public:
     uint64_t frames_received = 0;
     uint64_t arp_replies_received = 0;
     uint64_t ignored_frames = 0;
+    uint64_t shortest_gap = 0;                   // byte times between board frames, 0 before two frames
     std::vector<std::string> errors;
 
     void send(const Bytes& frame);               // frame without preamble and FCS
@@ -76,6 +77,8 @@ private:
     Bytes incoming;
     bool incoming_error = false;
     bool in_frame = false;
+    uint64_t idle_cycles = 0;
+    uint64_t board_frames = 0;
 
     void deliver(const Bytes& frame);
 };

@@ -49,6 +49,15 @@ module rgmii_phy #(
   // FROM THE BOARD
   logic       enable_sample;
   logic [3:0] low_nibble;
+  logic       previous_enable = 1'b0;
+  logic       glitch;
+  int         frames_seen = 0;
+  int         frame_byte = 0;
+  int         glitch_frame = -1;
+
+  // A planted fault for the host's frame checks: TX_CTL low for one byte
+  // time, 100 bytes into the given frame from the board
+  initial void'($value$plusargs("tx_ctl_glitch_frame=%d", glitch_frame));
 
   always @(posedge txc) begin
     #(TX_DELAY);
@@ -58,8 +67,15 @@ module rgmii_phy #(
 
   always @(negedge txc) begin
     #(TX_DELAY);
-    host_phy_receive(int'(enable_sample), int'(enable_sample ^ tx_ctl), int'({txd, low_nibble}),
-                     longint'($realtime * 1000.0));
+    if (enable_sample && !previous_enable) begin
+      frames_seen++;
+      frame_byte = 0;
+    end
+    glitch = enable_sample && frames_seen == glitch_frame && frame_byte == 100;
+    previous_enable = enable_sample;
+    frame_byte++;
+    host_phy_receive(int'(enable_sample && !glitch), int'(enable_sample ^ tx_ctl),
+                     int'({txd, low_nibble}), longint'($realtime * 1000.0));
   end
 
 endmodule

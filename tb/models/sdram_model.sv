@@ -53,6 +53,8 @@ module sdram_model #(
   // STATE
   bit          trace = 1'b0;
   int unsigned errors = 0;
+  int unsigned words_written = 0;
+  int unsigned words_written_in_us [int];        // write rate, per microsecond of simulated time
   int unsigned commands = 0;
   int unsigned refreshes = 0;
   int          cycle = 0;
@@ -305,6 +307,10 @@ module sdram_model #(
         for (int lane = 0; lane < 4; lane++)
           if (!dqm_in[lane]) memory[address][lane*8 +: 8] = dq_in[lane*8 +: 8];
         bank_last_write[burst_bank] = cycle;
+        if (dqm_in != 4'hF) begin
+          words_written++;
+          words_written_in_us[int'($realtime / 1000.0)]++;
+        end
         if (trace) $display("%0t sdram: write %h = %h mask %h", $time, address, dq_in, dqm_in);
       end else begin
         slot = slot_of(cycle + cas_latency);

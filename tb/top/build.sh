@@ -8,11 +8,13 @@ out=$root/build/tb/top/v$variant${coverage:+_coverage}
 mkdir -p "$out"
 export TMPDIR=/tmp
 
-# Packages first, then units, primitives and testbench models
-sources=$(ls "$root"/rtl/*/*_pkg.sv; ls "$root"/rtl/*/*.sv | grep -v '_pkg\.sv$')
+# Packages first, then units, primitives and testbench models. TB_RTL names
+# another copy of rtl/, for example one exported from a commit.
+rtl=${TB_RTL:-$root/rtl}
+sources=$(ls "$rtl"/*/*_pkg.sv; ls "$rtl"/*/*.sv | grep -v '_pkg\.sv$')
 # A unit that has not landed yet is replaced by a local stand-in under build/
 for unit in readout_core; do
-  if ! grep -qs "^module $unit" "$root"/rtl/*/$unit.sv && [ -f "$root/build/tb/stub/$unit.sv" ]; then
+  if ! grep -qs "^module $unit" "$rtl"/*/$unit.sv && [ -f "$root/build/tb/stub/$unit.sv" ]; then
     sources="$sources $root/build/tb/stub/$unit.sv"
     echo "note: $unit stand-in from build/tb/stub" >&2
   fi

@@ -112,6 +112,13 @@ static std::set<uint32_t> disturbed[8];
 static uint32_t unreliable_from[8];
 static bool unreliable[8];
 static std::map<std::string, std::map<int, uint64_t>> expected_counters;
+
+// Clusters that the board dropped at a finder output or lost to a FIFO
+// truncation, which the model does not predict, per link
+static uint64_t missing_records[8];
+static std::map<uint32_t, size_t> short_fragments[8];    // event, records received
+static uint32_t board_counters[8][4];
+static bool counters_read = false;
 static std::vector<std::vector<std::array<uint32_t, 16>>> expected_histograms;
 
 static bool read_case(const std::string& directory) {
@@ -220,6 +227,23 @@ static bool read_case(const std::string& directory) {
         }
     }
 
+    // A case repeated on every link of the board (+replicate_links) expects
+    // the same fragments, counters and histograms on each copy
+    int replicate = int(option_number("replicate_links", 0));
+    if (replicate > links && replicate <= 8) {
+        for (int k = links; k < replicate; k++) {
+            tables.push_back(tables[k % links]);
+            channels_used.push_back(channels_used[k % links]);
+            expected.push_back(expected[k % links]);
+            expected_histograms.push_back(expected_histograms[k % links]);
+            unreliable[k] = unreliable[k % links];
+            unreliable_from[k] = unreliable_from[k % links];
+            for (auto& [name, values] : expected_counters)
+                if (values.count(k % links)) values[k] = values[k % links];
+        }
+        links = replicate;
+    }
+
     // A fragment the model lost whole (its header was lost) leaves the board's
     // view of that link open, so the link is taken as unreliable from there
     for (int k = 0; k < links; k++) {
@@ -246,11 +270,14 @@ static HostStack host_a("host A", {{0x02, 0x10, 0x00, 0x00, 0x00, 0x0A}}, 0xC0A8
 static HostStack host_b("host B", {{0x02, 0x10, 0x00, 0x00, 0x00, 0x0B}}, 0xC0A8010B);
 static uint16_t ip_identification = 1;
 
+// An urgent frame goes on the wire ahead of the queue, with no gap
 static void send_udp(HostStack& host, uint16_t source_port, uint16_t destination_port,
-                     const Bytes& payload) {
+                     const Bytes& payload, bool urgent = false) {
     const MacAddress& mac = host.board_known ? host.board_mac : board_default_mac;
-    segment.send(host.udp_frame(mac, board_ip, source_port, destination_port, payload,
-                                ip_identification++));
+    Bytes frame = host.udp_frame(mac, board_ip, source_port, destination_port, payload,
+                                 ip_identification++);
+    if (urgent) segment.send_now(frame);
+    else segment.send(frame);
 }
 
 static void put16(Bytes& out, uint32_t value) {
@@ -289,7 +316,8 @@ struct RegisterClient {
     ReplyCheck check;
     uint64_t replies = 0;
 
-    void start(std::vector<Operation> list, ReplyCheck on_reply, uint32_t forced_sequence = 0) {
+    void start(std::vector<Operation> list, ReplyCheck on_reply, uint32_t forced_sequence = 0,
+               bool urgent = false) {
         operations = std::move(list);
         check = std::move(on_reply);
         waiting_sequence = forced_sequence ? forced_sequence : sequence++;
@@ -306,11 +334,11 @@ struct RegisterClient {
         }
         waiting = true;
         attempts = 0;
-        transmit();
+        transmit(urgent);
     }
 
-    void transmit() {
-        send_udp(*host, port, board_register_port, request);
+    void transmit(bool urgent = false) {
+        send_udp(*host, port, board_register_port, request, urgent);
         sent_at = now_ps;
         attempts++;
     }
@@ -390,6 +418,7 @@ static std::map<uint32_t, Summary> summaries;
 static std::deque<std::pair<uint64_t, uint64_t>> pending_acks;   // (time, offset)
 static uint64_t reset_time_ps = 0;          // end of a domain reset placed by the scenario
 static size_t reopen_offset = 0;            // host stream length when a new session opened
+static bool first_cycle_probe_sent = false;   // request timed for the first receive clock
 static std::map<uint32_t, uint64_t> trigger_times;
 
 // Scenario settings for the acknowledge path
@@ -408,7 +437,13 @@ static void send_ack(uint64_t offset) {
     acks_sent++;
 }
 
+// The host repeats its open every 20 us until a datagram of the session arrives
+static bool session_confirmed = false;
+static uint64_t session_opened_at = 0;
+
 static void open_session() {
+    session_confirmed = false;
+    session_opened_at = now_ps;
     Bytes open;
     put16(open, 0x5450);
     open.push_back(0x03);
@@ -522,6 +557,7 @@ static void receive_records(const Datagram& datagram) {
         return;
     }
     datagrams++;
+    session_confirmed = true;
     if (payload[3] & 1) resent_datagrams++;
     if (datagram_loss && random_percent() < datagram_loss) {
         dropped_datagrams++;
@@ -631,7 +667,8 @@ static void queue_writes(RegisterClient& client, const std::vector<Operation>& w
     }
 }
 
-static bool near_reset(uint32_t event);
+static bool near_reset(uint32_t event, int link);
+static bool reset_touches(int link);
 
 // Time for the board to take traffic again after a scenario reset: the links
 // and the event builder wait their stable and rejoin times after a link or
@@ -644,7 +681,7 @@ static uint64_t reset_settle_ps() {
 
 static bool records_complete() {
     for (uint32_t event : expected_events)
-        if (!summaries.count(event) && !near_reset(event)) return false;
+        if (!summaries.count(event) && !near_reset(event, -1)) return false;
     return true;
 }
 
@@ -813,18 +850,20 @@ static void build_sequence(const std::string& scenario) {
                 note("Ethernet reset requested without waiting for a reply");
                 return true;
             });
-            steps.push_back(wait_until_relative(20'000'000));
+            // The probe leaves from tb_reset_released on the first receive clock
+            steps.push_back([] { return first_cycle_probe_sent && !client_a.waiting; });
+        } else {
+            std::vector<Operation> reset_access = {{true, reg::reset, bits}, {false, probe, 0}};
+            steps.push_back(run_request(client_a, reset_access, [domain](const auto& answered) {
+                reset_time_ps = now_ps;
+                const Operation& read = answered.back();
+                note("reset of %s: %zu operations answered, read of %06x %s %08x", domain.c_str(),
+                     answered.size(), read.address, read.error ? "error" : "ok", read.data);
+                if (answered[0].error) fail("reset register write answered with an error");
+                if (read.error) fail("read of %06x after the %s reset answered with an error",
+                                     read.address, domain.c_str());
+            }));
         }
-        std::vector<Operation> reset_access = {{true, reg::reset, bits}, {false, probe, 0}};
-        if (domain == "ethernet") reset_access = {{false, probe, 0}};
-        steps.push_back(run_request(client_a, reset_access, [domain](const auto& answered) {
-            reset_time_ps = now_ps;
-            const Operation& read = answered.back();
-            note("reset of %s: %zu operations answered, read of %06x %s %08x", domain.c_str(),
-                 answered.size(), read.address, read.error ? "error" : "ok", read.data);
-            if (answered.size() > 1 && answered[0].error)
-                fail("reset register write answered with an error");
-        }));
 
         // An Ethernet reset ends the session, so the host opens a new one
         if (domain == "ethernet")
@@ -833,6 +872,20 @@ static void build_sequence(const std::string& scenario) {
                 reopen_offset = stream.size();
                 open_session();
                 note("session %08x opened after the Ethernet reset", session);
+                return true;
+            });
+
+        // A memory reset empties the ring and closes the session. Bytes past
+        // the last whole block are lost, and the new session starts at offset 0.
+        if (domain == "memory")
+            steps.push_back([] {
+                session++;
+                stream.resize(parsed);
+                reopen_offset = parsed;
+                pending_acks.clear();
+                open_session();
+                note("session %08x opened after the memory reset, stream cut to %zu bytes", session,
+                     parsed);
                 return true;
             });
     }
@@ -897,8 +950,12 @@ static void build_sequence(const std::string& scenario) {
                 fail("counters.txt has no %s for link %d", names[index], k);
                 continue;
             }
+            board_counters[k][index] = answered[i].data;
+            counters_read = true;
+            // Clusters out and dropped are compared at the end, after the drops are known
+            if (index < 2) continue;
             uint64_t want = expected_counters[names[index]][k] % widths[index];
-            bool lenient = unreliable[k] || !disturbed[k].empty() || reset_time_ps;
+            bool lenient = unreliable[k] || !disturbed[k].empty() || reset_touches(k);
             if (answered[i].data != want && !lenient)
                 fail("link %d %s reads %u, model %" PRIu64, k, names[index], answered[i].data, want);
         }
@@ -940,11 +997,20 @@ static void build_sequence(const std::string& scenario) {
 
 // CHECKS
 
+// Whether a scenario reset may lose traffic of a link (-1 for the event
+// summaries). A link reset loses only its own link's fragments, an Ethernet
+// reset keeps the ring and loses nothing, core and memory resets lose any link.
+static bool reset_touches(int link) {
+    std::string domain = option_text("reset_domain", "");
+    if (reset_time_ps == 0 || domain.empty() || domain == "ethernet") return false;
+    if (domain.compare(0, 4, "link") == 0) return link == atoi(domain.c_str() + 4);
+    return true;
+}
+
 // Events triggered from shortly before a scenario reset until the links are
-// back may be lost, in part or whole, because the specification leaves open
-// what a reset of one domain does to traffic in flight
-static bool near_reset(uint32_t event) {
-    if (reset_time_ps == 0 || !trigger_times.count(event)) return false;
+// back may be lost, in part or whole, where the reset touches the link
+static bool near_reset(uint32_t event, int link) {
+    if (!reset_touches(link) || !trigger_times.count(event)) return false;
     uint64_t time = trigger_times[event];
     return time + 100'000'000 >= reset_time_ps && time <= reset_time_ps + reset_settle_ps();
 }
@@ -952,6 +1018,16 @@ static bool near_reset(uint32_t event) {
 static bool records_equal(const Fragment& a, const Fragment& b) { return a.records == b.records; }
 
 static void check_results() {
+    // Planted faults for the drop checks: one record of link 0's first
+    // fragment changed (+plant_record=flip) or taken out (+plant_record=remove)
+    std::string plant = option_text("plant_record", "");
+    if (!plant.empty() && !received[0].empty() && received[0][0].records.size() > 10) {
+        auto& records = received[0][0].records;
+        if (plant == "flip") records[10][2] ^= 0x40;
+        else records.erase(records.begin() + 10);
+        note("planted fault: record 10 of link 0's first fragment %s", plant == "flip" ? "changed" : "removed");
+    }
+
     for (int k = 0; k < 8; k++) {
         const std::vector<Fragment> none;
         const std::vector<Fragment>& want = k < links ? expected[k] : none;
@@ -959,12 +1035,33 @@ static void check_results() {
         size_t g = 0;
         size_t matched_records = 0;
         for (const Fragment& fragment : want) {
-            bool lenient = disturbed[k].count(fragment.event) || near_reset(fragment.event) ||
+            bool lenient = disturbed[k].count(fragment.event) || near_reset(fragment.event, k) ||
                            (unreliable[k] && fragment.event >= unreliable_from[k]);
             if (g < got.size() && got[g].event == fragment.event) {
                 const Fragment& have = got[g++];
                 if (!have.closed) fail("link %d event %06x: last block never arrived", k, fragment.event);
-                if (!lenient) {
+                // Drops the model cannot predict: output drop and high-water truncation
+                uint32_t timing_flags = have.flags & ~fragment.flags & 0x24;
+                if (!lenient && timing_flags && (have.flags & ~0x24u) == (fragment.flags & ~0x24u)) {
+                    size_t found = 0;
+                    for (const auto& record : fragment.records)
+                        if (found < have.records.size() && have.records[found] == record) found++;
+                    if (found != have.records.size()) {
+                        fail("link %d event %06x: %zu records received with flags %04x are not in "
+                             "order a subsequence of the %zu expected, record %zu not found", k,
+                             fragment.event, have.records.size(), have.flags,
+                             fragment.records.size(), found);
+                        fail("  record %zu is %08x %08x %08x", found, have.records[found][0],
+                             have.records[found][1], have.records[found][2]);
+                    } else {
+                        matched_records += have.records.size();
+                    }
+                    missing_records[k] += fragment.records.size() - have.records.size();
+                    short_fragments[k][fragment.event] = have.records.size();
+                    note("link %d event %06x: flags %04x, %zu of %zu records, %zu missing", k,
+                         fragment.event, have.flags, have.records.size(), fragment.records.size(),
+                         fragment.records.size() - have.records.size());
+                } else if (!lenient) {
                     if (!records_equal(have, fragment)) {
                         size_t n = std::min(have.records.size(), fragment.records.size()), first = 0;
                         while (first < n && have.records[first] == fragment.records[first]) first++;
@@ -1016,9 +1113,25 @@ static void check_results() {
             g++;
         }
         if (k < links)
-            note("link %d: %zu fragments expected, %zu received, %zu records matched exactly", k,
+            note("link %d: %zu fragments expected, %zu received, %zu records matched", k,
                  want.size(), got.size(), matched_records);
+
+        // The core's counters account for every record that did not arrive
+        bool lenient = unreliable[k] || !disturbed[k].empty() || reset_touches(k);
+        if (k < links && counters_read && !lenient) {
+            uint64_t out = (expected_counters["clusters_out"][k] - missing_records[k]) & 0xFFFFFFFFu;
+            uint64_t dropped = (expected_counters["clusters_dropped"][k] + missing_records[k]) & 0xFFFFFFFFu;
+            if (board_counters[k][0] != out || board_counters[k][1] != dropped)
+                fail("link %d: clusters out %u and dropped %u, expected %" PRIu64 " and %" PRIu64
+                     " (model %" PRIu64 " out, %" PRIu64 " records missing)", k, board_counters[k][0],
+                     board_counters[k][1], out, dropped, expected_counters["clusters_out"][k],
+                     missing_records[k]);
+            if (missing_records[k])
+                note("link %d: %" PRIu64 " records missing, drop counter %u", k, missing_records[k],
+                     board_counters[k][1]);
+        }
     }
+    if (finished && !counters_read) fail("core counters were never read");
 
     // EVENT SUMMARIES
     for (const auto& [event, summary] : summaries) {
@@ -1042,10 +1155,11 @@ static void check_results() {
                          summary.state[k], summary.records[k]);
                 continue;
             }
-            bool lenient = disturbed[k].count(event) || near_reset(event) ||
+            bool lenient = disturbed[k].count(event) || near_reset(event, k) ||
                            (unreliable[k] && event >= unreliable_from[k]);
             if (lenient) continue;
             size_t records = want ? want->records.size() : 0;
+            if (short_fragments[k].count(event)) records = short_fragments[k][event];
             uint32_t blocks = records ? uint32_t((records + 63) / 64) : 1;
             if (summary.state[k] != 0 || summary.records[k] != records || summary.blocks[k] != blocks)
                 fail("event %06x link %d: summary state %u, %u blocks, %u records; expected state 0, "
@@ -1054,7 +1168,7 @@ static void check_results() {
         }
     }
     for (uint32_t event : expected_events)
-        if (!summaries.count(event) && !near_reset(event)) fail("no summary for event %06x", event);
+        if (!summaries.count(event) && !near_reset(event, -1)) fail("no summary for event %06x", event);
 
     // Time stamps in control clocks follow the trigger messages seen by the front-ends
     const Summary* previous = nullptr;
@@ -1083,6 +1197,7 @@ extern "C" int host_phy_transmit(long long time_ps) {
     client_a.poll();
     client_b.poll();
     service_acks();
+    if (session_open && !session_confirmed && now_ps - session_opened_at > 20'000'000) open_session();
     return segment.transmit_cycle();
 }
 
@@ -1124,8 +1239,9 @@ extern "C" void tb_link_note(int link, int kind, int event) {
     }
 }
 
-// A frame is put on the wire for the first receive clock after an Ethernet
-// reset, so the receive MAC sees a transfer in its first cycle
+// A register request is put on the wire for the first receive clock after an
+// Ethernet reset, so the receive MAC sees a transfer in its first cycle
+
 extern "C" void tb_reset_released(int domain, int first_cycle_transfer) {
     static const char* names[] = {"memory", "core", "", "", "Ethernet receive"};
     if (!session_open || option_text("reset_domain", "").empty()) return;
@@ -1136,10 +1252,54 @@ extern "C" void tb_reset_released(int domain, int first_cycle_transfer) {
              domain == 1 ? (first_cycle_transfer ? ", FIFO word taken in the first core cycle"
                                                  : ", no FIFO word in the first core cycle")
                          : "");
-    if (domain == 4) {
-        segment.send_now(host_a.arp_frame(false, {}, board_ip));
-        note("ARP request starts on the first receive clock after the reset");
+    if (domain == 4 && !first_cycle_probe_sent && option_text("reset_domain", "") == "ethernet") {
+        first_cycle_probe_sent = true;
+        client_a.start({{false, reg::id, 0}, {false, reg::resend_timeout_us, 0}},
+                       [](const auto& answered) {
+            reset_time_ps = now_ps;
+            note("probe after the Ethernet reset answered: identification %08x, resend timeout %u",
+                 answered[0].data, answered[1].data);
+            if (answered[0].error || answered[1].error || (answered[0].data >> 16) != 0x7C50)
+                fail("probe after the Ethernet reset: identification %08x, errors %d %d",
+                     answered[0].data, answered[0].error, answered[1].error);
+        }, 0, true);
+        note("register request starts on the first receive clock after the reset");
     }
+}
+
+// Where the first access after a domain reset landed
+static int first_access_cycle[16];
+static bool first_access_seen[16];
+static int first_access_value[16];
+
+extern "C" void tb_first_access(int domain, int cycle, int value) {
+    if (!session_open || option_text("reset_domain", "").empty()) return;
+    first_access_seen[domain] = true;
+    first_access_cycle[domain] = cycle;
+    first_access_value[domain] = value;
+    if (domain == 1 && cycle)
+        note("core reset: register request %06x reaches the core in cycle %d after the release", value,
+             cycle);
+    else if (domain == 1)
+        note("core reset: no register request within 256 cycles of the release");
+    else if (domain == 4)
+        note("Ethernet reset: RX_CTL %s on the first receive clock", value ? "high" : "low");
+    else if (domain == 0 && cycle)
+        note("memory reset: first SDRAM command (RAS CAS WE %d) in cycle %d", value, cycle);
+    else if (domain == 0)
+        note("memory reset: no SDRAM command within 256 cycles of the release");
+    else
+        note("link %d reset: pairs %d%d%d on the first link clock", domain - 8, (value >> 2) & 1,
+             (value >> 1) & 1, value & 1);
+}
+
+static int fifo_peak[8];
+static int sdram_words = 0, sdram_busiest_words = 0, sdram_window_us = 1;
+extern "C" void tb_fifo_peak(int link, int fill) { fifo_peak[link & 7] = fill; }
+extern "C" void tb_sdram_writes(int words, int busiest_words, int window_us) {
+    sdram_words = words;
+    sdram_busiest_words = busiest_words;
+    sdram_window_us = window_us;
 }
 
 extern "C" int tb_triggers_allowed() { return triggers_allowed; }
@@ -1217,6 +1377,31 @@ int main(int argc, char** argv) {
                  fragments_started[k], fragments_finished[k]);
     }
     if (!directory.empty() && !expected.empty()) check_results();
+
+    // RATES AND FILL
+    long fifo_limit = option_number("fifo_peak_limit", 896);
+    for (int k = 0; k < links; k++) {
+        printf("elastic FIFO peak fill, link %d: %d of 1024\n", k, fifo_peak[k]);
+        if (fifo_peak[k] >= fifo_limit)
+            fail("link %d: elastic FIFO peak fill %d reaches the limit %ld", k, fifo_peak[k], fifo_limit);
+    }
+    printf("SDRAM words written %d, busiest %d us %d words (%.3f Gb/s)\n", sdram_words,
+           sdram_window_us, sdram_busiest_words, sdram_busiest_words * 32.0 / (sdram_window_us * 1e3));
+    if (segment.shortest_gap)
+        printf("shortest inter-frame gap from the board: %" PRIu64 " byte times\n", segment.shortest_gap);
+
+    // FIRST CYCLE AFTER A RESET
+    std::string reset_domain = option_text("reset_domain", "");
+    if (reset_domain == "core" && !first_access_seen[1])
+        fail("core reset: the register request was not seen in the core");
+    if (reset_domain == "core" && first_access_seen[1] && first_access_cycle[1] == 0)
+        fail("core reset: no register request reached the core within 256 cycles of the release");
+    if (reset_domain == "ethernet" && !first_access_seen[4])
+        fail("Ethernet reset: the release of the receive reset was not seen");
+    if (reset_domain == "ethernet" && first_access_seen[4] && (!first_cycle_probe_sent || !first_access_value[4]))
+        fail("Ethernet reset: the register request did not start on the first receive clock");
+    if (reset_domain.compare(0, 4, "link") == 0 && !first_access_seen[8 + atoi(reset_domain.c_str() + 4)])
+        fail("link reset: the release was not seen");
 
     printf("datagrams %" PRIu64 " (resent %" PRIu64 ", dropped by host %" PRIu64 ", past a gap %" PRIu64
            "), acknowledges %" PRIu64 ", stream %zu bytes, summaries %zu, triggers %d\n",

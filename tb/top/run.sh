@@ -33,6 +33,7 @@ binary=$root/build/tb/top/$flavour/tb_top
 
 # SCENARIO
 options=()
+links=$(awk '$1=="links"{print $2}' "$case_dir/config.txt")
 case $scenario in
   clean|calibration) ;;
   stalls) options+=(+ack_holdoff_us=400 +ack_holdoff_after_us=10) ;;
@@ -43,6 +44,8 @@ case $scenario in
   dead_clock) options+=(+dead_link=1 +dead_fragment=1 +dead_length_us=40 +trigger_period_ns=150000 +expect_rejoin) ;;
   silent) options+=(+silent_link=1 +event_timeout=50) ;;
   two_hosts) options+=(+scenario=two_hosts) ;;
+  eight_links) options+=(+case_links=$links +replicate_links=8); links=8 ;;
+  tx_glitch) options+=(+tx_ctl_glitch_frame=6) ;;
   reset_memory|reset_core|reset_ethernet|reset_link0)
     options+=(+reset_domain=${scenario#reset_} +reset_after_us=90 +trigger_period_ns=60000) ;;
   *) echo "FAIL: unknown scenario $scenario"; exit 1 ;;
@@ -57,7 +60,8 @@ status=0
 # The first of repeated plusargs wins, so a limit in TB_OPTIONS goes first
 limit=2000
 [ "$scenario" = calibration ] && limit=2500
-"$binary" ${TB_OPTIONS:-} +time_limit_us=$limit +case_dir="$case_dir" +links="$(awk '$1=="links"{print $2}' "$case_dir/config.txt")" \
+[ "$scenario" = reset_memory ] && limit=1200
+"$binary" ${TB_OPTIONS:-} +time_limit_us=$limit +case_dir="$case_dir" +links=$links \
   +variant=$variant +coverage_file="$coverage_file" "${options[@]}" > "$log" 2>&1 || status=$?
 tail -n 30 "$log"
 if [ $status != 0 ] || ! grep -q '^RESULT PASS' "$log"; then

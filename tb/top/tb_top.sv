@@ -110,4 +110,75 @@ module tb_top;
     always @(posedge board.link_rst_n[k]) tb_reset_released(8 + k, 0);
   end
 
+  // FIRST CYCLE AFTER A DOMAIN RESET
+  // The host reads a register of the domain across its reset, and the bench
+  // reports in which cycle after the release the request reaches the domain.
+  // Cycle 1 is the first clock edge at which the domain's logic is out of reset.
+  import "DPI-C" function void tb_first_access(input int domain, input int cycle, input int value);
+
+  always @(posedge board.core_rst_n) begin : core_first_request
+    for (int cycle = 1; cycle <= 256; cycle++) begin
+      @(posedge board.core_clk);
+      #0.1;
+      if (board.core_reg_req || board.builder_reg_req) begin
+        tb_first_access(1, cycle, int'(board.core_reg_addr));
+        disable core_first_request;
+      end
+    end
+    tb_first_access(1, 0, 0);
+  end
+
+  always @(posedge board.rx_rst_n) begin
+    @(posedge rgmii_rxc);
+    tb_first_access(4, 1, int'(rgmii_rx_ctl));
+  end
+
+  always @(posedge board.memory_rst_n) begin : memory_first_command
+    for (int cycle = 1; cycle <= 256; cycle++) begin
+      @(posedge board.memory_clk);
+      #0.1;
+      if (!board.sd_cs_n && !(board.sd_ras_n && board.sd_cas_n && board.sd_we_n)) begin
+        tb_first_access(0, cycle, int'({board.sd_ras_n, board.sd_cas_n, board.sd_we_n}));
+        disable memory_first_command;
+      end
+    end
+    tb_first_access(0, 0, 0);
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : link_first_word
+    always @(posedge board.link_rst_n[k]) begin
+      @(posedge link_clk[k]);
+      #0.1;
+      tb_first_access(8 + k, 1, int'(link_data[3*k +: 3]));
+    end
+  end
+
+  // ELASTIC FIFO PEAK FILL
+  import "DPI-C" function void tb_fifo_peak(input int link, input int fill);
+
+  for (genvar k = 0; k < 8; k++) begin : fifo_peak
+    int peak;
+    initial peak = 0;
+    always @(posedge link_clk[k])
+      if (int'(board.link[k].receiver.write_fill) > peak) peak = int'(board.link[k].receiver.write_fill);
+    final tb_fifo_peak(k, peak);
+  end
+
+  // SDRAM WRITE RATE
+  // The busiest 10 us of writes, reported with the total
+  import "DPI-C" function void tb_sdram_writes(input int words, input int busiest_words, input int window_us);
+
+  final begin
+    int busiest;
+    int sum;
+    busiest = 0;
+    foreach (memory.words_written_in_us[us]) begin
+      sum = 0;
+      for (int step = 0; step < 10; step++)
+        if (memory.words_written_in_us.exists(us + step)) sum += memory.words_written_in_us[us + step];
+      if (sum > busiest) busiest = sum;
+    end
+    tb_sdram_writes(int'(memory.words_written), busiest, 10);
+  end
+
 endmodule
