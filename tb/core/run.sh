@@ -72,6 +72,6 @@ run "${name}_readout_core_calibration" "$sim/core_calibration/Vreadout_core_tb" 
   +seed="$seed" +builder_cadence
 if ((links >= 2)); then
   run "${name}_readout_core_stalled_link" "$sim/core_physics/Vreadout_core_tb" +cases="$cases" \
-    +seed="$seed" +stall_link=0 +stall_cycles=$((200 * $(wc -l < "$cases/link1.txt")))
+    +seed="$seed" +stall_link=0 +stall_cycles=$((2 * $(wc -l < "$cases/link1.txt") + 20000))
 fi
 exit $status
