@@ -37,8 +37,9 @@ for the last burst's precharge.
 Scheduling
 ----------
 
-The controller chooses one burst at a time, a cycle before its ACTIVATE, in
-this order: refresh when due, then a write if the block FIFO holds a whole
+The controller chooses one burst at a time from state three clocks old (the
+choice is pipelined, which the eight-clock burst spacing allows), in this
+order: refresh when due, then a write if the block FIFO holds a whole
 block and the ring has room, then a read of the current request. Writes
 therefore have priority over reads, and a block is written without reads in
 between once its first word goes out. The READ or WRITE follows its ACTIVATE
@@ -130,9 +131,10 @@ a block's last word, so the controller never starts a block it cannot finish.
 The write pointer given to the sender (``wr_ptr``) moves only at block ends.
 The acknowledge pointer from the sender is taken only if it lies between the
 current acknowledge pointer and the write pointer, so a stale or reset value
-is ignored. A write burst is started only if its last word stays within 2^23
-words of the acknowledge pointer, so unacknowledged words are never
-overwritten. The free space ``F = 2^23 - (write - acknowledge)`` goes to the
+is ignored. A write burst is started only if at least eight words of room
+remain before the acknowledge pointer, so unacknowledged words are never
+overwritten (up to seven words at the end of the room may wait for the next
+acknowledge). The free space ``F = 2^23 - (write - acknowledge)`` goes to the
 builder as ``free_words``.
 
 Pointers jump by whole blocks and acknowledges, so they cross by
@@ -175,10 +177,10 @@ can restart from it.
 Resets of one domain
 --------------------
 
-* Core reset: the block FIFO is emptied on both sides. Blocks not yet written
-  are lost, and a block whose burst was cut short is written again from its
-  start by the next block, because the write pointer falls back to the last
-  block end.
+* Core reset: the block FIFO is emptied on both sides and blocks not yet
+  written are lost. If a block was being written, the write pointer falls
+  back to the end of the last whole block, so the next block overwrites the
+  partial one and the sender never sees it.
 * eth_tx reset: the request and return FIFOs are emptied and the read in
   progress is dropped. The ring, its pointers and the acknowledge pointer are
   kept.

@@ -106,10 +106,16 @@ module builder_link (
   logic        buffer_write;
   logic [31:0] buffer_data;
 
+  // The EBR output is registered once more, because its clock-to-output
+  // time leaves no room for the link multiplexer behind it.
+  logic [31:0] buffer_read;
+
   ram_sdp #(.WIDTH(32), .DEPTH(BUFFER_WORDS)) buffer (
     .wclk(clk), .wen(buffer_write), .waddr(write_pointer[9:0]), .wdata(buffer_data),
-    .rclk(clk), .ren(read_enable), .raddr(read_address), .rdata(read_data)
+    .rclk(clk), .ren(read_enable), .raddr(read_address), .rdata(buffer_read)
   );
+
+  always_ff @(posedge clk) read_data <= buffer_read;
 
   // Registered, so one cycle stale: the margin covers the word written meanwhile
   logic        room;

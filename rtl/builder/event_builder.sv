@@ -37,7 +37,7 @@ module event_builder #(
   localparam int LINKS = 8;
   localparam int SLOTS = 32;                // open events held in the event table
   localparam int QUEUE_DEPTH = 32;
-  localparam int OUT_DEPTH = 4;
+  localparam int OUT_DEPTH = 8;
   localparam int MAX_RECORD_LIMIT = 16320;
   // Words that can sit between the builder input and the ring without being
   // counted in free_words: eight block buffers, queue-side FIFOs and the
@@ -469,15 +469,20 @@ module event_builder #(
   logic                   issue_ram;
   logic                   issue_last;
   logic [31:0]            issue_data;
-  logic                   stage_valid;
+  logic                   stage_valid;       // RAM read under way
   logic                   stage_ram;
   logic                   stage_last;
   logic [2:0]             stage_link;
   logic [31:0]            stage_data;
+  logic                   late_valid;        // RAM word in the link output register
+  logic                   late_ram;
+  logic                   late_last;
+  logic [2:0]             late_link;
+  logic [31:0]            late_data;
   logic [$clog2(OUT_DEPTH):0] out_fill;
   logic                   credit;
 
-  assign credit = 32'(out_fill) + 32'(stage_valid) < OUT_DEPTH;
+  assign credit = 32'(out_fill) + 32'(stage_valid) + 32'(late_valid) < OUT_DEPTH;
   assign queue_out_ready = rst_n && !stream_active;
   assign issue_ram = !stream_summary && stream_position >= 8'd2;
   assign issue = stream_active && credit && (!stream_summary || summary_out_valid);
@@ -514,6 +519,11 @@ module event_builder #(
       stage_last <= 1'b0;
       stage_link <= '0;
       stage_data <= '0;
+      late_valid <= 1'b0;
+      late_ram <= 1'b0;
+      late_last <= 1'b0;
+      late_link <= '0;
+      late_data <= '0;
     end else begin
       if (!stream_active && queue_out_valid) begin
         stream_active <= 1'b1;
@@ -533,13 +543,18 @@ module event_builder #(
       stage_last <= issue_last;
       stage_link <= stream_link;
       stage_data <= issue_data;
+      late_valid <= stage_valid;
+      late_ram <= stage_ram;
+      late_last <= stage_last;
+      late_link <= stage_link;
+      late_data <= stage_data;
     end
   end
 
   sync_fifo #(.WIDTH(33), .DEPTH(OUT_DEPTH)) out_fifo (
     .clk, .rst_n,
-    .in_valid(stage_valid), .in_ready(),
-    .in_data({stage_last, stage_ram ? link_read_data[stage_link] : stage_data}),
+    .in_valid(late_valid), .in_ready(),
+    .in_data({late_last, late_ram ? link_read_data[late_link] : late_data}),
     .out_valid(blk_valid), .out_ready(blk_ready), .out_data({blk_last, blk_data}),
     .fill(out_fill)
   );

@@ -145,6 +145,9 @@ module sdram_buffer #(
   logic [PTR-1:0] ack_pointer;
   logic [23:0]    ack_in_sdram;
   logic [PTR-1:0] ack_candidate;
+  logic           ack_valid;
+  logic           ack_moved;
+  logic [PTR-1:0] ack_value;
   logic [23:0]    free_in_sdram;
 
   value_handshake #(.WIDTH(24)) cross_write (
@@ -198,7 +201,9 @@ module sdram_buffer #(
   logic [2:0]  data_final;
   logic [PTR-1:0] data_base;
   logic        data_broken;
-  logic [RETURN_LOG2:0] reserved;   // words chosen for bursts and not yet taken
+  logic [RETURN_LOG2:0] chosen;     // words chosen for bursts, running count
+  logic [RETURN_LOG2:0] taken;      // words taken from the block FIFO, running count
+  logic [RETURN_LOG2:0] taken_next;
   logic        data_cycle;
   logic [2:0]  data_now;
   logic        data_wanted;
@@ -284,7 +289,7 @@ module sdram_buffer #(
       read_possible <= 1'b0;
     end else begin
       fill_q <= block_fill;
-      reserved_q <= reserved;
+      reserved_q <= chosen - taken;
       used_q <= ring_used;
       return_fill_q <= return_fill;
       in_flight_q <= read_in_flight;
@@ -325,6 +330,7 @@ module sdram_buffer #(
   assign data_base_now = data_active ? data_base : column_base;
   assign data_wanted = data_cycle && data_now >= data_first_now && data_now <= data_final_now;
   assign block_pop = data_wanted && block_valid && core_side_rst_n;
+  assign taken_next = taken + (RETURN_LOG2+1)'(data_wanted);
 
   // READ CAPTURE
   assign return_push = capture[0] && tx_side_rst_n;
@@ -352,10 +358,14 @@ module sdram_buffer #(
       data_broken <= 1'b0;
       column_first <= '0;
       column_final <= '0;
-      reserved <= '0;
+      chosen <= '0;
+      taken <= '0;
       write_address <= '0;
       write_published <= '0;
       ack_pointer <= '0;
+      ack_valid <= 1'b0;
+      ack_moved <= 1'b0;
+      ack_value <= '0;
       free_in_sdram <= '0;
       read_active <= 1'b0;
       read_address <= '0;
@@ -389,7 +399,12 @@ module sdram_buffer #(
       end
 
       // Acknowledge pointer, taken only inside the written part of the ring
-      if (ack_candidate - ack_pointer <= write_published - ack_pointer) ack_pointer <= ack_candidate;
+      // The check is registered and skipped once after each update, so it
+      // is never applied against an acknowledge pointer it did not see
+      ack_valid <= ack_candidate - ack_pointer <= write_published - ack_pointer && !ack_moved;
+      ack_value <= ack_candidate;
+      ack_moved <= ack_valid && ack_value != ack_pointer;
+      if (ack_valid && !ack_moved) ack_pointer <= ack_value;
       free_in_sdram <= 24'(RING_WORDS) - 24'(ring_used);
 
       // Initialisation
@@ -468,8 +483,8 @@ module sdram_buffer #(
       end
 
       // Write data, word 0 with the WRITE command
-      reserved <= reserved + (start_write ? (RETURN_LOG2+1)'(write_words) : '0)
-                  - (RETURN_LOG2+1)'(data_wanted);
+      if (start_write) chosen <= chosen + (RETURN_LOG2+1)'(write_words);
+      taken <= taken_next;
       if (data_cycle) begin
         sd_dq_oe <= 1'b1;
         sd_dq_out <= block_word;
@@ -483,7 +498,7 @@ module sdram_buffer #(
       // A block cut short by a core-side reset is written again from its start
       if (!core_side_rst_n || (data_cycle && data_now == 3'd7 && (data_broken || (data_wanted && !block_pop)))) begin
         write_address <= write_published;
-        reserved <= '0;
+        chosen <= taken_next;
       end
 
       // Read requests
