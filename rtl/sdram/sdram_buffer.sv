@@ -256,6 +256,11 @@ module sdram_buffer #(
   logic [RETURN_LOG2:0] available_q;
   logic [PTR-1:0]       room_q;
   logic [11:0]          read_room_q;
+  logic [PTR-1:0]       write_next;       // addresses after the chosen burst
+  logic [PTR-1:0]       read_next;
+  logic [9:0]           read_left;
+  logic                 write_bank_new;   // chosen burst in another bank than the last
+  logic                 read_bank_new;
 
   // Room is asked for a whole burst of eight, so the last seven words before
   // the acknowledge pointer may stay unused until the next acknowledge.
@@ -287,6 +292,11 @@ module sdram_buffer #(
       write_possible <= 1'b0;
       read_words <= '0;
       read_possible <= 1'b0;
+      write_next <= '0;
+      read_next <= '0;
+      read_left <= '0;
+      write_bank_new <= 1'b0;
+      read_bank_new <= 1'b0;
     end else begin
       fill_q <= block_fill;
       reserved_q <= chosen - taken;
@@ -300,6 +310,11 @@ module sdram_buffer #(
       write_possible <= write_possible_now && core_side_rst_n;
       read_words <= read_words_now;
       read_possible <= read_possible_now && tx_side_rst_n;
+      write_next <= write_address + PTR'(write_words_now);
+      read_next <= read_address + PTR'(read_words_now);
+      read_left <= read_remaining - 10'(read_words_now);
+      write_bank_new <= write_address[4:3] != last_bank;
+      read_bank_new <= read_address[4:3] != last_bank;
     end
   end
 
@@ -315,9 +330,9 @@ module sdram_buffer #(
     if (bus_free && !refresh_due) begin
       if (write_possible && core_side_rst_n) begin
         start_write = (!last_read || since_active >= 4'(READ_TO_WRITE))
-                      && (burst_bank != last_bank || since_active >= 4'(SAME_BANK));
+                      && (write_bank_new || since_active >= 4'(SAME_BANK));
       end else if (read_possible && tx_side_rst_n) begin
-        start_read = burst_bank != last_bank || since_active >= 4'(SAME_BANK);
+        start_read = read_bank_new || since_active >= 4'(SAME_BANK);
       end
     end
   end
@@ -456,15 +471,15 @@ module sdram_buffer #(
       end
 
       if (start_write) begin
-        write_address <= write_address + PTR'(write_words);
+        write_address <= write_next;
         column_first <= write_offset;
         column_final <= 3'(write_offset + 3'(write_words - 4'd1));
       end
 
       if (start_read) begin
-        read_address <= read_address + PTR'(read_words);
-        read_remaining <= read_remaining - 10'(read_words);
-        if (read_remaining == 10'(read_words)) read_active <= 1'b0;
+        read_address <= read_next;
+        read_remaining <= read_left;
+        if (read_left == '0) read_active <= 1'b0;
         column_first <= read_offset;
         column_final <= 3'(read_offset + 3'(read_words - 4'd1));
       end
