@@ -110,6 +110,9 @@ module finder_split
   logic        is_sample;
   logic        consecutive;
   logic        capped;
+  logic        m2_consecutive;       // run and cap tests of the sample in m2,
+  logic        m2_capped;            // made while it moved up from m1
+  logic [10:0] m1_time;
   logic        restart;              // first sample of a run, or the cap
   logic        rising;               // no valley open
   logic        deeper;               // valley deepens
@@ -129,8 +132,8 @@ module finder_split
   assign sample.t2 = 36'(m2_qtt);
   assign sample.saturated = 7'(m2_data[6]);
   assign is_sample = m2_valid && m2_kind == ITEM_SAMPLE;
-  assign consecutive = run_open && {1'b0, sample_time} == next_time;
-  assign capped = {1'b0, sample_time} == cap_time;
+  assign consecutive = m2_consecutive;
+  assign capped = m2_capped;
   assign valley_scaled = {1'b0, valley_q, 4'b0};
   assign split = valley_scaled < fmax_a
               && (valley_scaled < fmax_r || valley_scaled < m2_fq);
@@ -155,6 +158,28 @@ module finder_split
 
   // A marker behind an open run waits one cycle while the run is emitted.
   assign hold = m2_valid && m2_kind != ITEM_SAMPLE && run_open;
+
+  // RUN AND CAP TESTS AHEAD
+  // The tests of the next sample are made against each state the current one
+  // can leave behind, so the split decision starts from flip-flops.
+  assign m1_time = 11'(m1_data[26:17]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m2_consecutive <= 1'b0;
+      m2_capped <= 1'b0;
+    end else if (advance) begin
+      if (is_sample) begin
+        m2_consecutive <= m1_time == 11'(sample_time) + 11'd1;
+        m2_capped <= restart ? m1_time == 11'(sample_time) + 11'(CANDIDATE_MAX_SAMPLES)
+                   : split_now ? m1_time == 11'(valley_time) + 11'(CANDIDATE_MAX_SAMPLES + 1)
+                   : m1_time == cap_time;
+      end else begin
+        m2_consecutive <= run_open && !m2_valid && m1_time == next_time;
+        m2_capped <= m1_time == cap_time;
+      end
+    end
+  end
 
   // EMIT REGISTER
   logic        e_valid;

@@ -70,40 +70,40 @@ The first version reached 67 MHz. The limiting path ran from the entry update's 
 | 14 | split cases gated by a sample, a functional fix found by the full-length physics case | stopped, router not converged after 35 min | 105.1 | token queue read into the walk decision and a list slot enable |
 | 15 | same netlist, seeds 3 and 4 | 94.6 (seed 3) | 99.2 (seed 4) | stored time box into the time-cap test, event step into the held marker position |
 | 16 | cap tests as high-bit checks of the spans, marker position from registered counts | 89.4 | 101.4 | seed 1: split-stage restart decision placed across the die (two 2.5 ns hops), seed 2: probe queue into the peak test and the peak queue write |
+| 17 | run and cap tests of a sample made a stage earlier against each next run state | 98.3 | 97.4 | seed 1: token queue into the walk decision and the head key, seed 2: split decision into the run sum reset |
 
 Two remarks on the changes. The heads of the stored list and of the candidate queue keep a registered copy of the extent (`lo`, `hi`), and both possible next values are prepared beside the walk, so the walk compares flip-flops with flip-flops and the pop only selects. The merge cap of a peakless merge needs the time box of the open entry, which the entry update tracks one stage ahead of the sums, so the cap decision reaches the 280-bit entry registers from a flip-flop.
 
-The committed RTL is the one of run 16. Over the last two netlists the seeds give 89.4, 94.6, 99.2, 101.4 and 105.1 MHz, so the finder sits at about 100 MHz with a spread of about 15% from placement alone, and seed 1 of run 16 misses by 1.2 ns. Its path is the split stage's restart decision, which the static placer spread over the die:
+The committed RTL is the one of run 17, at 98.3 and 97.4 MHz. Over the last four netlists the seeds gave 89.4 to 105.1 MHz, so the finder sits at about 100 MHz with a spread of about 15% from placement alone. Both paths of run 17 are mostly routing:
 
 ```
-seed 1  clk-to-q 0.46  time_split.m2_data -> cap_time compare -> restart -> emit_with_r
-        routing 2.58 (70,66) -> (40,47), routing 2.52 (40,47) -> (64,67)
-        -> run sum enables                                            11.19 ns
-seed 2  clk-to-q 0.46  probe_queue.read_ptr -> probe_queue.mem (DPRAM) -> peak test compare
-        -> peak_queue write enable                                    9.86 ns, 2.66 ns logic, 7.20 ns routing
+seed 1  clk-to-q 0.46  token_queue.read_ptr -> token_queue.mem (DPRAM) -> walk decision
+        -> token_queue.pop -> token_queue.head_key enable        10.17 ns, 1.92 ns logic, 8.25 ns routing
+seed 2  clk-to-q 0.46  time_split.fmax_r -> split compare -> split_now -> emit_with_r
+        -> first_time -> piece_a reset                          10.27 ns, 3.37 ns logic, 6.90 ns routing
 ```
 
-The next step would be to compute the run and cap tests of a sample one stage earlier, against each of the three possible next states of the run, and to register them beside the sample.
+The next steps would be to keep the candidate queue's kind and valid bits in the registered head key too, and to compare the valley with the next sample against each possible next valley in the stage before, as was done for the run and cap tests.
 
 ## Resources
 
-From nextpnr, run 16, one finder:
+From nextpnr, run 17, one finder:
 
 | Resource | Used |
 |---|---|
-| LUTs (TRELLIS_COMB, including carry and RAM logic) | 7,503 |
-| Flip-flops | 4,298 |
+| LUTs (TRELLIS_COMB, including carry and RAM logic) | 7,498 |
+| Flip-flops | 4,300 |
 | Distributed RAM write ports (TRELLIS_RAMW) | 256 |
 | EBRs (DP16KD) | 9 |
 | MULT18X18D | 8 |
 
-Yosys alone counts 4,141 LUT4, 712 CCU2C and 256 TRELLIS_DPR16X4. The merge walk takes about 4,000 of the LUTs, mostly 280-bit muxes around the open entries, and the time split about 1,200.
+Yosys alone counts 4,138 LUT4, 711 CCU2C and 256 TRELLIS_DPR16X4. The merge walk takes about 4,000 of the LUTs, mostly 280-bit muxes around the open entries, and the time split about 1,200.
 
 The requirements estimate 3,000 LUTs and 6 EBRs per finder. Eight finders at this size take about 60,000 LUTs and 72 EBRs. With the other units at their estimates the physics image would need about 86,000 LUTs, which is more than the 83,640 of the device. The EBR count follows from the specification's widths: a stored cluster with absolute sums is 281 bits, so 512 of them need 8 EBRs, and the extent list needs one more.
 
 ## Not checked
 
-- Timing is out of context only, at 100 MHz, with the static placer. Seed 1 misses on the committed RTL.
+- Timing is out of context only, at 100 MHz, with the static placer. Both seeds of the committed RTL miss 100 MHz by less than 3%.
 - No committed case makes a peakless merge break the time cap. A copy of the RTL with that test removed passed every short case.
 - The worst rate pattern above (zigzag long pads alternating with one-sample pads) is derived, not run. A long stream of adjacent one-sample pads is not among the cases either.
 - The unit testbench does not apply a reset in mid-traffic.
