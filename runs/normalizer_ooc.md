@@ -79,9 +79,12 @@ queue (a local copy of finder_merge.sv) or with one normalizer per link
 
 | Case | Clusters | Shared, queue 16 | Shared, queue 32 | Shared, queue 64 | One per link |
 |---|---|---|---|---|---|
-| zigzag_samples | 1,600 | 519 dropped | 263 | 0 | 0 |
-| zigzag_full | 129,024 | 22,650 dropped | 19,402 | 11,790 | 0 |
-| dense_full | 521,267 | 76 dropped | 26 | 0 | 0 |
+| zigzag_samples | 1,600 | 516 dropped | 260 | 0 | 0 |
+| zigzag_full | 129,024 | 30,223 dropped | 25,661 | 15,997 | 0 |
+| dense_full | 521,267 | 95 dropped | 18 | 0 | 0 |
+
+These are seed 1. Seeds 2 and 3 drop 29,828 and 36,811 clusters of
+zigzag_full with the 16-entry queue.
 
 The zigzag cases are the pattern of one cluster per two words on both links
 of a pair, which the normalizer was sized for. Their average demand is 0.75
