@@ -106,6 +106,18 @@ on the revision before it. A first try with 16 entries capped one link at
 candidate_overflow, which the 32 entries do not. The buffers cost 50
 distributed-RAM cells a link.
 
+The stalled-link run fails on zigzag_full. Link 1 finishes while link 0 is
+held, but link 0 then delivers about 15,000 fewer records than the model
+while its fragment ends count only a few hundred as dropped, and its last
+fragment never ends. The revision without link buffers shows the same on
+both links of the pair, so the loss lies before the normalizer, in the
+finder under long output back-pressure. The failing run is
+
+```
+build/core/sim/core_physics/Vreadout_core_tb +cases=build/cases/zigzag_full +seed=1 \
+  +stall_link=0 +stall_cycles=311296
+```
+
 ## Register window
 
 The read multiplexer over 32 counters and eight table entries is most of the
