@@ -115,7 +115,7 @@ finder under long output back-pressure. The failing run is
 
 ```
 build/core/sim/core_physics/Vreadout_core_tb +cases=build/cases/zigzag_full +seed=1 \
-  +stall_link=0 +stall_cycles=311296
+  +stall_link=0 +stall_cycles=303648
 ```
 
 ## Register window
