@@ -102,7 +102,7 @@ only while that link has fewer than 32 items taken and not yet delivered
 (port `out_space`). The stalled-link run of tb/core/run.sh (the builder
 takes nothing from link 0 for the whole case) passes with this and fails
 on the revision before it. A first try with 16 entries capped one link at
-16 items per 27-cycle pipeline pass and dropped 344 clusters of
+16 items per round trip of about 27 cycles and dropped 344 clusters of
 candidate_overflow, which the 32 entries do not. The buffers cost 50
 distributed-RAM cells a link.
 
