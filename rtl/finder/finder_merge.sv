@@ -410,7 +410,6 @@ module finder_merge
     merged_entry.merged = 1'b1;
     merged_entry.time_cap = base.time_cap || b.stored.time_cap;
     merged_entry.pad_cap = base.pad_cap || b.stored.pad_cap;
-    // Both boxes are within the caps, so only the cross terms can break them.
 
     continued_entry = merged_entry;
     continued_entry.first_pad = b.stored.first_pad;

@@ -46,8 +46,8 @@ package finder_pkg;
   // Narrow copy of a token for the peak test
   typedef struct packed {
     logic [1:0] kind;
-    logic [9:0] lo;             // row on a pad token
-    logic [9:0] hi;             // pad on a pad token
+    logic [9:0] lo;
+    logic [9:0] hi;
     logic [9:0] qmax;           // adjacency in bit 0 on a pad token
   } probe_t;
 
