@@ -929,6 +929,10 @@ static void build_sequence(const std::string& scenario) {
              answered[1].data, answered[2].data);
         if (answered[0].data != uint32_t(triggers_fired) && !option_flag("trigger_ignore_busy"))
             fail("%d triggers fired, board accepted %u", triggers_fired, answered[0].data);
+        // Drops and truncations must never cost a healthy link its place
+        for (int k = 0; k < links; k++)
+            if (!unreliable[k] && !injected[k] && !reset_touches(k) && !(answered[2].data >> k & 1))
+                fail("link %d excluded at the end of the run (link status %08x)", k, answered[2].data);
     }));
 
     // Core counters against the model, where no fault was injected
