@@ -35,7 +35,8 @@ model-tests: refmodel
 unit-tests: refmodel
 	tb/run_units.sh
 
-top-tests: refmodel
+# The unit and top-level runs share case folders, so they take turns.
+top-tests: refmodel unit-tests
 	tb/top/regress.sh ci
 
 # SYNTHESIS AND PACKING

@@ -29,7 +29,7 @@ ecppack, Verilator, Icarus Verilog, g++ and Python 3. `.ci/run` installs the
 Debian packages the scripts use and runs the test command below with an empty
 HOME.
 
-Test command: `make test`
+Test command: `make -j4 test`
 
 `make test` lints both images with Verilator, builds the model and runs its
 unit tests, runs the unit testbenches and the top-level testbench on the short
