@@ -15,8 +15,9 @@ runs=(
   zigzag_samples:clean pads_1000_1000_1_1:clean dense_clusters:clean dense_clusters:eight_links
 )
 if [ "$list" = full ]; then
-  # Whole fragments of the full cases take longer than the default 1 ms event timeout
-  export TB_OPTIONS="+full_tables +event_timeout=60000 +time_limit_us=30000 +wall_limit_s=3600"
+  # Whole fragments of the full cases take longer than the default 1 ms event
+  # timeout, and four dense events on eight links do not leave the board in 30 ms
+  export TB_OPTIONS="+full_tables +event_timeout=60000 +time_limit_us=60000 +wall_limit_s=3600"
   runs+=(physics_full:clean physics_full:calibration dense_full:clean long_short_full:clean
          pads_1000_1000_1_1_full:clean zigzag_full:clean)
 fi
