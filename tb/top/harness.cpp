@@ -618,6 +618,8 @@ static bool injected[8];         // slip, dead clock or silence placed by the te
 static bool silent[8];
 
 static int fragments_started[8], fragments_finished[8], triggers_seen[8];
+static int sending_event[8];
+static int reset_fragment_event = -1;      // fragment in flight when a link reset was requested
 static int triggers_fired = 0;
 static int triggers_allowed = 0;
 static int sdram_errors = 0;
@@ -834,6 +836,17 @@ static void build_sequence(const std::string& scenario) {
                       : 0;
         if (!bits) fail("unknown reset domain %s", domain.c_str());
         steps.push_back(wait_until_relative(uint64_t(option_number("reset_after_us", 40)) * 1'000'000));
+
+        // A link reset can be placed inside a fragment that the link is sending
+        if (option_flag("reset_in_fragment") && domain.compare(0, 4, "link") == 0)
+            steps.push_back([domain] {
+                int link = atoi(domain.c_str() + 4);
+                if (fragments_started[link] <= fragments_finished[link]) return false;
+                reset_fragment_event = sending_event[link];
+                note("link %d reset requested inside the fragment of event %06x", link,
+                     reset_fragment_event);
+                return true;
+            });
 
         // The access right after the reset goes to a register of the same domain
         uint32_t probe = domain == "core" ? reg::peak_threshold
@@ -1174,6 +1187,25 @@ static void check_results() {
     for (uint32_t event : expected_events)
         if (!summaries.count(event) && !near_reset(event, -1)) fail("no summary for event %06x", event);
 
+    // A link reset inside a fragment closes it with the lock-lost flag, or the
+    // builder closes it as lost when the link monitor excludes the link
+    if (reset_fragment_event >= 0) {
+        int link = atoi(option_text("reset_domain", "").c_str() + 4);
+        uint32_t event = uint32_t(reset_fragment_event);
+        const Fragment* have = nullptr;
+        for (const Fragment& fragment : received[link])
+            if (fragment.event == event) have = &fragment;
+        if (!have || !have->closed || !(have->flags & 0x82))
+            fail("link %d event %06x: fragment in flight at the link reset %s", link, event,
+                 !have ? "missing" : !have->closed ? "never closed" : "closed without a lock-lost or lost flag");
+        else
+            note("link %d event %06x: fragment in flight at the reset closed with flags %04x, %zu records",
+                 link, event, have->flags, have->records.size());
+        if (!summaries.count(event) || (summaries[event].state[link] != 2 && summaries[event].state[link] != 3))
+            fail("event %06x: summary does not give link %d as excluded or lost (state %u)", event, link,
+                 summaries.count(event) ? summaries[event].state[link] : 99u);
+    }
+
     // Time stamps in control clocks follow the trigger messages seen by the front-ends
     const Summary* previous = nullptr;
     for (const auto& [event, summary] : summaries) {
@@ -1213,7 +1245,10 @@ extern "C" void host_phy_receive(int enable, int error, int data, long long time
 
 extern "C" void tb_link_note(int link, int kind, int event) {
     switch (kind) {
-    case NOTE_FRAGMENT_START: fragments_started[link]++; break;
+    case NOTE_FRAGMENT_START:
+        fragments_started[link]++;
+        sending_event[link] = event;
+        break;
     case NOTE_FRAGMENT_END: fragments_finished[link]++; break;
     case NOTE_TRIGGER:
         triggers_seen[link]++;

@@ -13,6 +13,7 @@ runs=(
   peak_pad_dip:clean pad_split_400_50_120:clean format_errors:clean link_errors:clean
   record_limit:clean lost_last_sample:clean plane_edges:clean long_short_pads:clean
   zigzag_samples:clean pads_1000_1000_1_1:clean dense_clusters:clean dense_clusters:eight_links
+  dense_clusters:reset_link0_fragment
 )
 if [ "$list" = full ]; then
   # Whole fragments of the full cases take longer than the default 1 ms event

@@ -46,6 +46,8 @@ case $scenario in
   two_hosts) options+=(+scenario=two_hosts) ;;
   eight_links) options+=(+case_links=$links +replicate_links=8); links=8 ;;
   tx_glitch) options+=(+tx_ctl_glitch_frame=6) ;;
+  reset_link0_fragment)
+    options+=(+reset_domain=link0 +reset_in_fragment +reset_after_us=10 +trigger_period_ns=60000) ;;
   reset_memory|reset_core|reset_ethernet|reset_link0)
     options+=(+reset_domain=${scenario#reset_} +reset_after_us=90 +trigger_period_ns=60000) ;;
   *) echo "FAIL: unknown scenario $scenario"; exit 1 ;;
