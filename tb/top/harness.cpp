@@ -1035,10 +1035,15 @@ static bool near_reset(uint32_t event, int link) {
 static bool records_equal(const Fragment& a, const Fragment& b) { return a.records == b.records; }
 
 static void check_results() {
-    // Planted faults for the drop checks: one record of link 0's first
-    // fragment changed (+plant_record=flip) or taken out (+plant_record=remove)
+    // Planted faults for the drop and reset checks: one record of link 0's
+    // first fragment changed (+plant_record=flip) or taken out
+    // (+plant_record=remove), or the flags of link 0's fragments cleared
+    // (+plant_record=unflag)
     std::string plant = option_text("plant_record", "");
-    if (!plant.empty() && !received[0].empty() && received[0][0].records.size() > 10) {
+    if (plant == "unflag") {
+        for (Fragment& fragment : received[0]) fragment.flags = 0;
+        note("planted fault: flags of link 0's fragments cleared");
+    } else if (!plant.empty() && !received[0].empty() && received[0][0].records.size() > 10) {
         auto& records = received[0][0].records;
         if (plant == "flip") records[10][2] ^= 0x40;
         else records.erase(records.begin() + 10);
