@@ -68,6 +68,8 @@ module finder_merge
   logic [10:0] marker_position [2];    // flush count at which each marker leaves
   logic [4:0] output_total;
   logic       marker_room;
+  logic [9:0] list_total;              // entries placed and not yet popped
+  logic       list_room;               // a whole pad more still fits the list
 
   candidate_t candidate;
   pad_info_t  pad_info;
@@ -112,7 +114,7 @@ module finder_merge
   assign case_no_overlap = is_candidate && peak_valid
                         && (!have_stored || (stored_usable && !ends_before && !overlap));
   assign case_overlap = is_candidate && peak_valid && stored_usable && !ends_before && overlap;
-  assign pad_step = token_valid && token.kind == TOKEN_PAD && !s_overlapped;
+  assign pad_step = token_valid && token.kind == TOKEN_PAD && !s_overlapped && list_room;
 
   // An event marker turns everything left into flush and waits behind it, so
   // the next fragment's candidates can go ahead.
@@ -210,6 +212,8 @@ module finder_merge
       flush_done_total <= '0;
       marker_valid[0] <= 1'b0;
       marker_valid[1] <= 1'b0;
+      list_total <= '0;
+      list_room <= 1'b1;
       placed <= 1'b0;
       s_overlapped <= 1'b0;
       s_cancelled <= 1'b0;
@@ -254,6 +258,16 @@ module finder_merge
         remaining <= '0;
         current_count <= '0;
       end
+
+      // A held event marker stops the flush, while pads without stored
+      // clusters keep placing entries. A pad is started only while the list
+      // can take all of its candidates, so the list never overruns its head.
+      list_total <= list_total + 10'(candidate_done) - 10'(list_pop);
+      case ({candidate_done, list_pop})
+        2'b10: list_room <= list_total <= 10'(CANDIDATES_PER_PAD - 1);
+        2'b01: list_room <= list_total <= 10'(CANDIDATES_PER_PAD + 1);
+        default: list_room <= list_total <= 10'(CANDIDATES_PER_PAD);
+      endcase
 
       // HELD MARKERS
       if (marker_emit) begin

@@ -4,6 +4,9 @@ module finder_merge_checks (
   input logic       rst_n,
   input logic [8:0] remaining,
   input logic [8:0] current_count,
+  input logic [9:0] list_total,
+  input logic [10:0] flush_added_total,
+  input logic [10:0] flush_done_total,
   input logic [4:0] output_total,
   input logic       queue_write,
   input logic       outputs_cluster,
@@ -30,6 +33,9 @@ module finder_merge_checks (
   // LIST SIZES
   assert property (@(posedge clk) disable iff (!rst_n) remaining <= 9'd256);
   assert property (@(posedge clk) disable iff (!rst_n) current_count <= 9'd256);
+  assert property (@(posedge clk) disable iff (!rst_n) list_total <= 10'd512);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    32'(list_total) == 32'(remaining) + 32'(current_count) + 32'(11'(flush_added_total - flush_done_total)));
 
   // OUTPUT QUEUE
   assert property (@(posedge clk) disable iff (!rst_n) output_total <= 5'd17);

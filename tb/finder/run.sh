@@ -41,10 +41,14 @@ for name in "$@"; do
   [ -n "$threshold" ] && [ -n "$fraction" ] && [ -n "$links" ] \
     || { echo "FAIL $name: config.txt incomplete"; status=1; continue; }
 
-  # Full-rate output, random back-pressure, and items paced at the link word rate
-  # with the backlog held below the elastic FIFO's high-water mark
+  # Full-rate output, random back-pressure, items paced at the link word rate
+  # with the backlog held below the elastic FIFO's high-water mark, and an
+  # output held for twice the item count, in which every cluster must be
+  # delivered or counted as dropped and every fragment must end
   for ((k = 0; k < links; k++)); do
-    for mode in "--ready 1" "--ready 0.3 --seed $((k + 11))" "--paced --max-backlog 896"; do
+    stall=$((2 * $(wc -l < "$work/expected/items$k.txt")))
+    for mode in "--ready 1" "--ready 0.3 --seed $((k + 11))" "--paced --max-backlog 896" \
+        "--stall-start 500 --stall-cycles $stall"; do
       if ! $binary --items "$work/expected/items$k.txt" --sums "$work/expected/sums$k.txt" \
           --counters "$work/expected/counters.txt" --link $k \
           --peak-threshold "$threshold" --split-fraction "$fraction" $mode; then

@@ -179,6 +179,8 @@ struct Options {
   bool paced = false;
   uint64_t max_backlog = 0;  // 0: not checked
   uint64_t seed = 1;
+  uint64_t stall_start = 0;  // output held from this cycle
+  uint64_t stall_cycles = 0;  // for this many cycles
 };
 
 Options parse(int argc, char** argv) {
@@ -199,6 +201,8 @@ Options parse(int argc, char** argv) {
     else if (arg == "--seed") o.seed = std::stoull(value());
     else if (arg == "--paced") o.paced = true;
     else if (arg == "--max-backlog") o.max_backlog = std::stoull(value());
+    else if (arg == "--stall-start") o.stall_start = std::stoull(value());
+    else if (arg == "--stall-cycles") o.stall_cycles = std::stoull(value());
     else if (arg[0] == '+') continue;
     else fail("unknown option " + arg);
   }
@@ -265,7 +269,7 @@ int main(int argc, char** argv) {
   uint64_t cycle = 0;
   uint64_t last_activity = 0;
   uint64_t last_item_cycle = 0;
-  const uint64_t limit = 200 * items.size() + 100000;
+  const uint64_t limit = 200 * items.size() + 100000 + options.stall_cycles;
 
   while (true) {
     top->clk = 0;
@@ -296,7 +300,8 @@ int main(int argc, char** argv) {
       top->item_data = data;
     }
     top->item_valid = offer;
-    top->sums_ready = chance(options.ready);
+    bool stalled = cycle >= options.stall_start && cycle - options.stall_start < options.stall_cycles;
+    top->sums_ready = chance(options.ready) && !stalled;
     top->eval();
 
     bool item_taken = offer && top->item_ready;
