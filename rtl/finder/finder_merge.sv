@@ -53,6 +53,7 @@ module finder_merge
   logic [8:0] current_count;           // entries made on this pad
   logic [5:0] row;
   logic [7:0] pad;
+  logic [15:0] pad_square;
   logic [8:0] channel;
   logic       placed;                  // candidate has its entry
   logic       s_overlapped;            // head stored cluster overlapped the last candidate
@@ -156,6 +157,7 @@ module finder_merge
   action_t a;                          // walk step, seen by the merge decision
   action_t b;                          // the same step a cycle later, applied to the entries
   logic    b_merge_fits;
+  logic    b_absorb;                   // the entry update adds the head cluster
 
   logic candidate_done;
   logic finish_step;
@@ -196,6 +198,7 @@ module finder_merge
       a.peak <= peak;
       a.row <= row;
       a.pad <= pad;
+      a.pad_square <= pad_square;
       a.channel <= channel;
       a.fits_pads <= !pad_break;
       a.tmin_bound <= 11'(stored.tmin) + 11'(CLUSTER_MAX_TIME);
@@ -252,6 +255,7 @@ module finder_merge
         current_count <= '0;
         row <= pad_info.row;
         pad <= pad_info.pad;
+        pad_square <= pad_info.pad_square;
         channel <= pad_info.channel;
       end
       if (event_step) begin
@@ -350,7 +354,18 @@ module finder_merge
     else b <= a;
   end
 
-  always_ff @(posedge clk) b_merge_fits <= decide_fits;
+  // The pad moments are formed here from the charge, so the candidate queue
+  // and the walk carry only q.
+  logic [23:0] b_p1;
+  logic [31:0] b_p2;
+
+  always_ff @(posedge clk) begin
+    b_merge_fits <= decide_fits;
+    b_absorb <= (a.place && a.extend)
+             || (decide_peakless && decide_fits && (a.merge_current || a.merge_pending));
+    b_p1 <= a.candidate.q * a.pad;
+    b_p2 <= a.candidate.q * a.pad_square;
+  end
 
   // ENTRY ARITHMETIC
   stored_t current, pending;
@@ -362,6 +377,7 @@ module finder_merge
   stored_t merged_entry;
   stored_t current_base;
   stored_t current_after;
+  stored_t pending_after;
   logic    outputs_cluster;
   logic    peakless;
   logic    is_noise;
@@ -382,8 +398,8 @@ module finder_merge
     fresh.q = 19'(b.candidate.q);
     fresh.t1 = 29'(b.candidate.t1);
     fresh.t2 = 39'(b.candidate.t2);
-    fresh.p1 = 27'(b.candidate.p1);
-    fresh.p2 = 35'(b.candidate.p2);
+    fresh.p1 = 27'(b_p1);
+    fresh.p2 = 35'(b_p2);
     fresh.row = b.row;
     fresh.first_pad = b.pad;
     fresh.tmin = b.candidate.lo;
@@ -407,22 +423,27 @@ module finder_merge
     tmin_min = b.stored.tmin < base.tmin ? b.stored.tmin : base.tmin;
     tmax_max = b.stored.tmax > base.tmax ? b.stored.tmax : base.tmax;
 
+    // Every written entry takes its sums, box and saturation count from here,
+    // with the head cluster gated in only where it is absorbed, so these
+    // fields bypass the entry selects below.
     merged_entry = base;
-    merged_entry.q = base.q + b.stored.q;
-    merged_entry.t1 = base.t1 + b.stored.t1;
-    merged_entry.t2 = base.t2 + b.stored.t2;
-    merged_entry.p1 = base.p1 + b.stored.p1;
-    merged_entry.p2 = base.p2 + b.stored.p2;
-    merged_entry.first_pad = first_pad_min;
-    merged_entry.tmin = tmin_min;
-    merged_entry.tmax = tmax_max;
+    merged_entry.q = base.q + (b_absorb ? b.stored.q : '0);
+    merged_entry.t1 = base.t1 + (b_absorb ? b.stored.t1 : '0);
+    merged_entry.t2 = base.t2 + (b_absorb ? b.stored.t2 : '0);
+    merged_entry.p1 = base.p1 + (b_absorb ? b.stored.p1 : '0);
+    merged_entry.p2 = base.p2 + (b_absorb ? b.stored.p2 : '0);
+    if (b_absorb) begin
+      merged_entry.first_pad = first_pad_min;
+      merged_entry.tmin = tmin_min;
+      merged_entry.tmax = tmax_max;
+    end
     if (b.stored.qpeak > base.qpeak) begin
       merged_entry.qpeak = b.stored.qpeak;
       merged_entry.peak_channel = b.stored.peak_channel;
     end
-    merged_entry.saturated = saturated_add(base.saturated, 7'(b.stored.saturated));
+    merged_entry.saturated = saturated_add(base.saturated, b_absorb ? 7'(b.stored.saturated) : 7'd0);
     merged_entry.merged = 1'b1;
-    merged_entry.time_cap = base.time_cap || b.stored.time_cap;
+    merged_entry.time_cap = base.time_cap || (b_absorb && b.stored.time_cap);
     merged_entry.pad_cap = base.pad_cap || b.stored.pad_cap;
 
     continued_entry = merged_entry;
@@ -443,6 +464,28 @@ module finder_merge
     current_base = b.place ? (b.extend ? continued_entry : fresh) : current;
     current_after = current_base;
     if (peakless && b.merge_current && b_merge_fits) current_after = merged_entry;
+    pending_after = b.valid && b.current_to_pending ? current_after : merged_entry;
+
+    current_after.q = merged_entry.q;
+    current_after.t1 = merged_entry.t1;
+    current_after.t2 = merged_entry.t2;
+    current_after.p1 = merged_entry.p1;
+    current_after.p2 = merged_entry.p2;
+    current_after.first_pad = merged_entry.first_pad;
+    current_after.tmin = merged_entry.tmin;
+    current_after.tmax = merged_entry.tmax;
+    current_after.saturated = merged_entry.saturated;
+    current_after.time_cap = merged_entry.time_cap;
+    pending_after.q = merged_entry.q;
+    pending_after.t1 = merged_entry.t1;
+    pending_after.t2 = merged_entry.t2;
+    pending_after.p1 = merged_entry.p1;
+    pending_after.p2 = merged_entry.p2;
+    pending_after.first_pad = merged_entry.first_pad;
+    pending_after.tmin = merged_entry.tmin;
+    pending_after.tmax = merged_entry.tmax;
+    pending_after.saturated = merged_entry.saturated;
+    pending_after.time_cap = merged_entry.time_cap;
   end
 
   // FINISHING
@@ -476,8 +519,8 @@ module finder_merge
   end
 
   always_ff @(posedge clk) begin
-    if (b.valid && b.current_to_pending) pending <= current_after;
-    else if (peakless && b.merge_pending && b_merge_fits) pending <= merged_entry;
+    if ((b.valid && b.current_to_pending) || (peakless && b.merge_pending && b_merge_fits))
+      pending <= pending_after;
     if (b.valid && (b.place || b.merge_current)) current <= current_after;
   end
 

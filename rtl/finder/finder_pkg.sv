@@ -14,8 +14,6 @@ package finder_pkg;
     logic [9:0]  qmax;
     logic [6:0]  saturated;
     logic        time_cap;
-    logic [23:0] p1;            // q * pad
-    logic [31:0] p2;            // q * pad * pad
     logic [20:0] fq;            // split_fraction * q
     logic [9:0]  lo;            // extent at the bottom, where the queue keeps
     logic [9:0]  hi;            // a registered copy for the walk
@@ -25,6 +23,7 @@ package finder_pkg;
 
   // Marker payloads share the candidate bits from the bottom up
   typedef struct packed {
+    logic [15:0] pad_square;
     logic       adjacent;       // previous pad is in the same row, one lower
     logic [5:0] row;
     logic [7:0] pad;
@@ -35,6 +34,8 @@ package finder_pkg;
     logic [31:0] overflow_charge;
     logic [15:0] flags;
   } end_info_t;
+
+  localparam int MARKER_WIDTH = $bits(end_info_t);
 
   typedef struct packed {
     logic [1:0]                 kind;
@@ -110,6 +111,7 @@ package finder_pkg;
     logic        peak;
     logic [5:0]  row;
     logic [7:0]  pad;
+    logic [15:0] pad_square;
     logic [8:0]  channel;
     logic        fits_pads;         // merging the head cluster keeps 8 pads
     logic [10:0] tmin_bound;        // and 64 bins if tmax stays below this

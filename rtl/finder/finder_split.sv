@@ -102,7 +102,6 @@ module finder_split
   logic [5:0]  row;
   logic        pad_seen;             // a pad came before in this fragment
   logic        adjacent;
-  logic [15:0] pad_square;
 
   logic [9:0]  sample_time;
   logic [9:0]  sample_q;
@@ -189,9 +188,7 @@ module finder_split
   logic        e_with_r;
   logic [9:0]  e_lo, e_hi, e_qmax;
   logic        e_time_cap;
-  logic [7:0]  e_pad;
-  logic [15:0] e_pad_square;
-  logic [CANDIDATE_WIDTH-1:0] e_marker;
+  logic [MARKER_WIDTH-1:0] e_marker;
 
   logic        emit;
   logic        emit_with_r;
@@ -244,15 +241,15 @@ module finder_split
       e_hi <= emit_hi;
       e_qmax <= max_a;
       e_time_cap <= emit_time_cap;
-      e_pad <= pad;
-      e_pad_square <= pad_square;
-      e_marker <= CANDIDATE_WIDTH'(m2_data);
-      if (m2_kind == ITEM_PAD) e_marker[23] <= adjacent;
+      e_marker <= MARKER_WIDTH'(m2_data);
+      if (m2_kind == ITEM_PAD) begin
+        e_marker[23] <= adjacent;
+        e_marker[39:24] <= m2_pad_square;
+      end
 
       if (m2_valid && !hold && m2_kind == ITEM_PAD) begin
         row <= m2_data[22:17];
         pad <= m2_data[16:9];
-        pad_square <= m2_pad_square;
       end
 
       if (is_sample) begin
@@ -297,9 +294,7 @@ module finder_split
   piece_t      s_sums;
   logic [9:0]  s_lo, s_hi, s_qmax;
   logic        s_time_cap;
-  logic [7:0]  s_pad;
-  logic [15:0] s_pad_square;
-  logic [CANDIDATE_WIDTH-1:0] s_marker;
+  logic [MARKER_WIDTH-1:0] s_marker;
   logic        overflow;
   logic [31:0] overflow_charge;
   piece_t      e_sums;
@@ -342,13 +337,11 @@ module finder_split
       s_hi <= e_hi;
       s_qmax <= e_qmax;
       s_time_cap <= e_time_cap;
-      s_pad <= e_pad;
-      s_pad_square <= e_pad_square;
-      s_marker <= e_kind == TOKEN_EVENT_END ? CANDIDATE_WIDTH'(end_info) : e_marker;
+      s_marker <= e_kind == TOKEN_EVENT_END ? end_info : e_marker;
     end
   end
 
-  // PAD PRODUCTS
+  // CANDIDATE TOKEN
   logic       t_valid;
   candidate_t candidate;
 
@@ -361,8 +354,6 @@ module finder_split
     candidate.qmax = s_qmax;
     candidate.saturated = s_sums.saturated;
     candidate.time_cap = s_time_cap;
-    candidate.p1 = s_sums.q * s_pad;
-    candidate.p2 = s_sums.q * s_pad_square;
     candidate.fq = s_sums.q * split_fraction;
   end
 
@@ -377,7 +368,9 @@ module finder_split
   always_ff @(posedge clk) begin
     if (run) begin
       token.kind <= s_kind;
-      token.data <= s_kind == TOKEN_CANDIDATE ? candidate : s_marker;
+      // Markers use only the low bits, and the walks never read the rest.
+      token.data <= candidate;
+      if (s_kind != TOKEN_CANDIDATE) token.data[MARKER_WIDTH-1:0] <= s_marker;
     end
   end
 
