@@ -246,7 +246,7 @@ module normalizer_tb;
   // MID-TRAFFIC RESET
   // The reset is asserted between clock edges and released on one. Nothing
   // moves while it is asserted, whatever was accepted before it is lost, and
-  // a waiting input must be taken in the first cycle after the release.
+  // a waiting input must be taken in the first two cycles after the release.
   task automatic reset_in_traffic();
     int lost;
     @(posedge clk);
@@ -262,9 +262,15 @@ module normalizer_tb;
       repeat (lost) void'(expected[link].pop_front());
       received[link] = accepted[link];
     end
+    // One cluster is taken every second cycle, so a waiting input may have to
+    // wait one cycle behind a cluster taken on the releasing edge.
     #1;
-    if (in_valid != '0 && (in_valid & in_ready) == '0)
-      error("no waiting input was taken in the first cycle after the reset");
+    if (in_valid != '0 && (in_valid & in_ready) == '0) begin
+      @(posedge clk);
+      #1;
+      if (in_valid != '0 && (in_valid & in_ready) == '0)
+        error("no waiting input was taken in the first two cycles after the reset");
+    end
   endtask
 
   initial begin
