@@ -157,7 +157,13 @@ module finder_merge
   action_t a;                          // walk step, seen by the merge decision
   action_t b;                          // the same step a cycle later, applied to the entries
   logic    b_merge_fits;
+  logic    absorb;
   logic    b_absorb;                   // the entry update adds the head cluster
+  logic [18:0] addend_q;               // its sums, zero otherwise
+  logic [28:0] addend_t1;
+  logic [38:0] addend_t2;
+  logic [26:0] addend_p1;
+  logic [34:0] addend_p2;
 
   logic candidate_done;
   logic finish_step;
@@ -354,6 +360,23 @@ module finder_merge
     else b <= a;
   end
 
+  // The addend is cleared by the flip-flops' own reset input, which saves the
+  // gate in front of every adder bit.
+  assign absorb = (a.place && a.extend)
+               || (decide_peakless && decide_fits && (a.merge_current || a.merge_pending));
+
+  always_ff @(posedge clk) begin
+    if (!absorb) begin
+      {addend_q, addend_t1, addend_t2, addend_p1, addend_p2} <= '0;
+    end else begin
+      addend_q <= a.stored.q;
+      addend_t1 <= a.stored.t1;
+      addend_t2 <= a.stored.t2;
+      addend_p1 <= a.stored.p1;
+      addend_p2 <= a.stored.p2;
+    end
+  end
+
   // The pad moments are formed here from the charge, so the candidate queue
   // and the walk carry only q.
   logic [23:0] b_p1;
@@ -361,8 +384,7 @@ module finder_merge
 
   always_ff @(posedge clk) begin
     b_merge_fits <= decide_fits;
-    b_absorb <= (a.place && a.extend)
-             || (decide_peakless && decide_fits && (a.merge_current || a.merge_pending));
+    b_absorb <= absorb;
     b_p1 <= a.candidate.q * a.pad;
     b_p2 <= a.candidate.q * a.pad_square;
   end
@@ -427,11 +449,11 @@ module finder_merge
     // with the head cluster gated in only where it is absorbed, so these
     // fields bypass the entry selects below.
     merged_entry = base;
-    merged_entry.q = base.q + (b_absorb ? b.stored.q : '0);
-    merged_entry.t1 = base.t1 + (b_absorb ? b.stored.t1 : '0);
-    merged_entry.t2 = base.t2 + (b_absorb ? b.stored.t2 : '0);
-    merged_entry.p1 = base.p1 + (b_absorb ? b.stored.p1 : '0);
-    merged_entry.p2 = base.p2 + (b_absorb ? b.stored.p2 : '0);
+    merged_entry.q = base.q + addend_q;
+    merged_entry.t1 = base.t1 + addend_t1;
+    merged_entry.t2 = base.t2 + addend_t2;
+    merged_entry.p1 = base.p1 + addend_p1;
+    merged_entry.p2 = base.p2 + addend_p2;
     if (b_absorb) begin
       merged_entry.first_pad = first_pad_min;
       merged_entry.tmin = tmin_min;
