@@ -270,8 +270,9 @@ module event_builder #(
                          && summary_fill <= 6'd22;
 
   // QUEUE ARBITER
-  // Grants are registered: a grant chosen in one cycle writes the queue and
-  // the event table in the next, and the granted link is masked meanwhile.
+  // Grants are registered: a link chosen in one cycle is granted in the next,
+  // when its entry is taken, and the queue and event table are written in
+  // the cycle after. The granted link is masked until its entry is gone.
   // Entry: summary, link, event, flags, last, index, count, start
   localparam int ENTRY_WIDTH = 1 + 3 + 24 + 16 + 1 + 8 + 7 + 10;
   logic                   queue_in_ready;
@@ -289,6 +290,7 @@ module event_builder #(
   logic [LINKS-1:0]       grant_q;
   logic [2:0]             grant_link_q;
   logic                   summary_grant_q;
+  logic                   summary_entry_q;
   logic                   entry_block_q;
   logic [ENTRY_WIDTH-1:0] entry_q;
   logic                   result_q;
@@ -299,9 +301,9 @@ module event_builder #(
   // the grant in flight and the one chosen with the stale value
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) queue_space <= 1'b0;
-    else queue_space <= queue_fill <= ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH - 3);
+    else queue_space <= queue_fill <= ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH - 5);
   end
-  assign table_busy = trigger_pending || trigger_take;
+  assign table_busy = trigger_pending || trigger_queued || trigger_valid;
 
   for (genvar link = 0; link < LINKS; link++) begin : g_eligible
     assign eligible[link] = push_request[link] && !grant_q[link] && !table_busy
@@ -313,11 +315,12 @@ module event_builder #(
   // Round robin as two priority encoders: links at or above the pointer
   // first, then all links
   logic [LINKS-1:0] upper;
+  logic [LINKS-1:0] upper_mask;      // links at or above the pointer, a cycle late
   logic             upper_any;
   logic [2:0]       upper_first;
   logic [2:0]       any_first;
 
-  assign upper = eligible & ~((8'd1 << round_robin) - 8'd1);
+  assign upper = eligible & upper_mask;
   assign upper_any = |upper;
 
   always_comb begin
@@ -335,27 +338,36 @@ module event_builder #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       round_robin <= '0;
+      upper_mask <= '1;
       grant_q <= '0;
       grant_link_q <= '0;
       summary_grant_q <= 1'b0;
+      summary_entry_q <= 1'b0;
       entry_block_q <= 1'b0;
       entry_q <= '0;
       result_q <= 1'b0;
       result_address_q <= '0;
       result_data_q <= '0;
     end else begin
+      // Choice
       grant_q <= link_choice ? 8'(1 << choice) : '0;
       grant_link_q <= choice;
       summary_grant_q <= summary_choice;
-      entry_block_q <= summary_choice || (link_choice && push_block[choice]);
-      entry_q <= summary_choice
-          ? {1'b1, (ENTRY_WIDTH-1)'(0)}
-          : {1'b0, choice, push_event[choice], push_flags[choice], push_last[choice],
-             push_index[choice], push_count[choice], push_start[choice]};
-      result_q <= link_choice && push_result[choice];
-      result_address_q <= {push_event[choice][4:0], choice};
-      result_data_q <= {1'b1, push_state[choice], push_blocks[choice], push_records[choice]};
       if (link_choice) round_robin <= choice + 1'b1;
+      upper_mask <= ~((8'd1 << round_robin) - 8'd1);
+
+      // Entry of the granted link, still stable during its grant cycle
+      summary_entry_q <= summary_grant_q;
+      entry_block_q <= summary_grant_q || (|grant_q && push_block[grant_link_q]);
+      entry_q <= summary_grant_q
+          ? {1'b1, (ENTRY_WIDTH-1)'(0)}
+          : {1'b0, grant_link_q, push_event[grant_link_q], push_flags[grant_link_q],
+             push_last[grant_link_q], push_index[grant_link_q], push_count[grant_link_q],
+             push_start[grant_link_q]};
+      result_q <= |grant_q && push_result[grant_link_q];
+      result_address_q <= {push_event[grant_link_q][4:0], grant_link_q};
+      result_data_q <= {1'b1, push_state[grant_link_q], push_blocks[grant_link_q],
+                        push_records[grant_link_q]};
     end
   end
 
@@ -625,11 +637,11 @@ module event_builder #(
       exclusions <= '0;
       trigger_errors <= '0;
     end else begin
-      if (entry_block_q && !summary_grant_q) begin
+      if (entry_block_q && !summary_entry_q) begin
         records_written <= records_written + 32'(entry_q[16:10]);
         blocks_written <= blocks_written + 1'b1;
       end
-      if (summary_grant_q) summaries_written <= summaries_written + 1'b1;
+      if (summary_entry_q) summaries_written <= summaries_written + 1'b1;
       records_over_limit <= records_over_limit + 32'(ones(count_over_limit));
       fragments_discarded <= fragments_discarded + 32'(ones(count_discard));
       mismatches <= mismatches + 32'(ones(count_mismatch));
