@@ -107,10 +107,10 @@ module readout_core
   end
 
   // NORMALIZERS
-  // Each serves links 2i and 2i+1. Every link has its own output buffer, and
-  // a link's items are only taken in while the buffer has room for all of
-  // them that are still in the pipeline, so the pipeline never waits for
-  // the builder and neither link waits for the other.
+  // Each serves links 2i and 2i+1, and each pair has its output buffers in
+  // block RAM. A link's items are only taken in while its buffer has room
+  // for all of them that are still in the pipeline, so the pipeline never
+  // waits for the builder and neither link waits for the other.
   localparam int LINK_BUFFER_DEPTH = 32;
   localparam int COUNT_WIDTH = $clog2(LINK_BUFFER_DEPTH) + 1;
 
@@ -121,7 +121,7 @@ module readout_core
     logic [1:0]  out_kind;
     logic [95:0] out_data;
     logic [1:0]  out_space;
-    logic [1:0]  buffer_ready;
+    logic [1:0][97:0] buffer_data;
 
     centroid_normalizer normalizer (
       .clk, .rst_n,
@@ -130,20 +130,18 @@ module readout_core
       .out_valid, .out_ready, .out_link, .out_kind, .out_data, .out_space
     );
 
-    assign out_ready = buffer_ready[out_link];
+    pair_buffer #(.WIDTH(98), .DEPTH(LINK_BUFFER_DEPTH)) link_buffer (
+      .clk, .rst_n,
+      .in_valid(out_valid), .in_ready(out_ready), .in_link(out_link), .in_data({out_kind, out_data}),
+      .out_valid(rec_valid[2*pair +: 2]), .out_ready(rec_ready[2*pair +: 2]),
+      .out_data(buffer_data)
+    );
 
     for (genvar side = 0; side < 2; side++) begin : g_side
       localparam int LINK = 2 * pair + side;
       logic [COUNT_WIDTH-1:0] outstanding;   // taken in, not yet sent
 
-      sync_fifo #(.WIDTH(98), .DEPTH(LINK_BUFFER_DEPTH)) link_buffer (
-        .clk, .rst_n,
-        .in_valid(out_valid && out_link == 1'(side)), .in_ready(buffer_ready[side]),
-        .in_data({out_kind, out_data}),
-        .out_valid(rec_valid[LINK]), .out_ready(rec_ready[LINK]),
-        .out_data({rec_kind[LINK], rec_data[LINK]}),
-        .fill()
-      );
+      assign {rec_kind[LINK], rec_data[LINK]} = buffer_data[side];
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) outstanding <= '0;
