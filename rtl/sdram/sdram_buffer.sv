@@ -215,7 +215,8 @@ module sdram_buffer #(
   logic        read_active;
   logic [PTR-1:0] read_address;
   logic [9:0]  read_remaining;
-  logic [10:0] read_in_flight;
+  logic [10:0] read_issued;         // words asked of the SDRAM, running count
+  logic [10:0] read_returned;       // words pushed to the return FIFO, running count
   localparam int CAPTURE = 1 + READ_LATENCY + BURST;
   logic [CAPTURE-1:0] capture;
 
@@ -257,6 +258,8 @@ module sdram_buffer #(
   logic [PTR-1:0]       room_q;
   logic [11:0]          read_room_q;
   logic [PTR-1:0]       write_next;       // addresses after the chosen burst
+  logic [2:0]           write_final;      // last wanted word of the chosen burst
+  logic [2:0]           read_final;
   logic [PTR-1:0]       read_next;
   logic [9:0]           read_left;
   logic                 write_bank_new;   // chosen burst in another bank than the last
@@ -294,6 +297,8 @@ module sdram_buffer #(
       read_possible <= 1'b0;
       write_next <= '0;
       read_next <= '0;
+      write_final <= '0;
+      read_final <= '0;
       read_left <= '0;
       write_bank_new <= 1'b0;
       read_bank_new <= 1'b0;
@@ -302,7 +307,7 @@ module sdram_buffer #(
       reserved_q <= chosen - taken;
       used_q <= ring_used;
       return_fill_q <= return_fill;
-      in_flight_q <= read_in_flight;
+      in_flight_q <= read_issued - read_returned;
       available_q <= fill_q - reserved_q;
       room_q <= PTR'(RING_WORDS) - used_q;
       read_room_q <= 12'(1 << RETURN_LOG2) - 12'(return_fill_q) - 12'(in_flight_q);
@@ -311,6 +316,8 @@ module sdram_buffer #(
       read_words <= read_words_now;
       read_possible <= read_possible_now && tx_side_rst_n;
       write_next <= write_address + PTR'(write_words_now);
+      write_final <= 3'(write_offset + 3'(write_words_now - 4'd1));
+      read_final <= 3'(read_offset + 3'(read_words_now - 4'd1));
       read_next <= read_address + PTR'(read_words_now);
       read_left <= read_remaining - 10'(read_words_now);
       write_bank_new <= write_address[4:3] != last_bank;
@@ -385,7 +392,8 @@ module sdram_buffer #(
       read_active <= 1'b0;
       read_address <= '0;
       read_remaining <= '0;
-      read_in_flight <= '0;
+      read_issued <= '0;
+      read_returned <= '0;
       capture <= '0;
       sd_cke <= 1'b1;
       {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= CMD_NOP;
@@ -473,7 +481,7 @@ module sdram_buffer #(
       if (start_write) begin
         write_address <= write_next;
         column_first <= write_offset;
-        column_final <= 3'(write_offset + 3'(write_words - 4'd1));
+        column_final <= write_final;
       end
 
       if (start_read) begin
@@ -481,7 +489,7 @@ module sdram_buffer #(
         read_remaining <= read_left;
         if (read_left == '0) read_active <= 1'b0;
         column_first <= read_offset;
-        column_final <= 3'(read_offset + 3'(read_words - 4'd1));
+        column_final <= read_final;
       end
 
       // Column command with auto precharge
@@ -529,12 +537,14 @@ module sdram_buffer #(
         for (int p = 0; p < BURST; p++)
           if (3'(p) >= column_first && 3'(p) <= column_final) capture[READ_LATENCY + p] <= 1'b1;
       end
-      read_in_flight <= read_in_flight + (start_read ? 11'(read_words) : '0) - 11'(return_push);
+      if (start_read) read_issued <= read_issued + 11'(read_words);
+      if (return_push) read_returned <= read_returned + 1'b1;
 
       if (!tx_side_rst_n) begin
         read_active <= 1'b0;
         capture <= '0;
-        read_in_flight <= '0;
+        read_issued <= '0;
+        read_returned <= '0;
       end
     end
   end

@@ -245,7 +245,7 @@ module tb_sdram_buffer #(
       fail($sformatf("drain timed out: %0d blocks sent, %0d read", blocks_sent, blocks_read));
       $display("  fill %0d reserved %0d write %0d published %0d ack %0d read_active %0d remaining %0d in flight %0d",
                dut.block_fill, dut.reserved_q, dut.write_address, dut.write_published, dut.ack_pointer,
-               dut.read_active, dut.read_remaining, dut.read_in_flight);
+               dut.read_active, dut.read_remaining, dut.in_flight_q);
       $display("  phase %0d since %0d gap %0d refresh %0d wp %0d rp %0d return_fill %0d words %0d",
                dut.phase, dut.since_active, dut.gap, dut.refresh_due, dut.write_possible,
                dut.read_possible, dut.return_fill, dut.read_words);
