@@ -27,6 +27,8 @@ module finder_merge
 );
 
   localparam int OUTPUT_DEPTH = 16;
+  localparam int END_WIDTH = $bits(event_end_t);
+  localparam int EVENT_WIDTH = 24;
 
   // STORED LIST
   logic    list_push;
@@ -610,15 +612,19 @@ module finder_merge
     event_end.drop_count = drop_count;
     event_end.lost_charge = lost_total[32] ? '1 : lost_total[31:0];
 
+    // A marker leaves the cluster bits above its payload in the queue, and
+    // the output register clears them.
     queue_write = 1'b0;
     queue_data = {SUMS_CLUSTER, SUMS_WIDTH'(cluster)};
     if (outputs_cluster && fits_queue) queue_write = 1'b1;
     if (b.valid && b.marker) begin
       queue_write = 1'b1;
-      if (b.marker_kind == TOKEN_EVENT_START)
-        queue_data = {SUMS_EVENT_START, SUMS_WIDTH'(b.marker_data[23:0])};
-      else
-        queue_data = {SUMS_EVENT_END, SUMS_WIDTH'(event_end)};
+      queue_data[SUMS_WIDTH+1:SUMS_WIDTH] = SUMS_EVENT_END;
+      queue_data[END_WIDTH-1:0] = event_end;
+      if (b.marker_kind == TOKEN_EVENT_START) begin
+        queue_data[SUMS_WIDTH+1:SUMS_WIDTH] = SUMS_EVENT_START;
+        queue_data[EVENT_WIDTH-1:0] = b.marker_data[EVENT_WIDTH-1:0];
+      end
     end
   end
 
@@ -664,7 +670,13 @@ module finder_merge
   end
 
   always_ff @(posedge clk) begin
-    if (queue_ready && queue_valid) {sums_kind, sums_data} <= queue_head;
+    if (queue_ready && queue_valid) begin
+      {sums_kind, sums_data} <= queue_head;
+      if (queue_head[SUMS_WIDTH+1:SUMS_WIDTH] != SUMS_CLUSTER)
+        sums_data[SUMS_WIDTH-1:END_WIDTH] <= '0;
+      if (queue_head[SUMS_WIDTH+1:SUMS_WIDTH] == SUMS_EVENT_START)
+        sums_data[END_WIDTH-1:EVENT_WIDTH] <= '0;
+    end
   end
 
   assign sums_valid = head_valid;

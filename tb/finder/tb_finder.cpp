@@ -138,6 +138,14 @@ Output unpack(int kind, const VlWide<7>& data) {
   return out;
 }
 
+// Bits above a marker's payload must be zero.
+bool marker_padding_clear(int kind, const VlWide<7>& data) {
+  int payload = kind == 1 ? 24 : kind == 2 ? 80 : 201;
+  for (int bit = payload; bit < 201; ++bit)
+    if ((data[bit / 32] >> (bit % 32)) & 1u) return false;
+  return true;
+}
+
 std::string show(const Output& out) {
   std::ostringstream text;
   text << out.kind;
@@ -269,6 +277,7 @@ int main(int argc, char** argv) {
   uint64_t cycle = 0;
   uint64_t last_activity = 0;
   uint64_t last_item_cycle = 0;
+  uint64_t padding_errors = 0;
   const uint64_t limit = 200 * items.size() + 100000 + options.stall_cycles;
 
   while (true) {
@@ -307,7 +316,10 @@ int main(int argc, char** argv) {
     bool item_taken = offer && top->item_ready;
     if (offer && !top->item_ready) ++stall_cycles;
     bool sums_taken = top->sums_valid && top->sums_ready;
-    if (sums_taken) received.push_back(unpack(top->sums_kind, top->sums_data));
+    if (sums_taken) {
+      received.push_back(unpack(top->sums_kind, top->sums_data));
+      if (!marker_padding_clear(top->sums_kind, top->sums_data)) ++padding_errors;
+    }
     if (top->hist_valid) hist.emplace_back(top->hist_channel, top->hist_charge);
 
     top->clk = 1;
@@ -369,6 +381,12 @@ int main(int argc, char** argv) {
   if (!errors && r != received.size()) {
     ++errors;
     std::fprintf(stderr, "tb_finder: %zu extra outputs, first %s\n", received.size() - r, show(received[r]).c_str());
+  }
+
+  if (padding_errors) {
+    ++errors;
+    std::fprintf(stderr, "tb_finder: %llu event markers with bits set above their payload\n",
+                 (unsigned long long)padding_errors);
   }
 
   // Histogram tap sees every cluster, dropped or not.
