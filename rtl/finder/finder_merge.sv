@@ -34,21 +34,51 @@ module finder_merge
   logic    list_push;
   stored_t list_push_data;
   logic    list_valid;
-  stored_t stored;
+  stored_head_t list_head;
+  stored_t stored;                      // sums not valid here
   logic    list_pop;
 
   logic [19:0] stored_key;              // lo and hi of the head cluster, registered
 
-  finder_list #(.WIDTH(STORED_WIDTH), .DEPTH(2 * CANDIDATES_PER_PAD), .KEY_WIDTH(20)) list (
+  finder_list #(.WIDTH($bits(stored_head_t)), .DEPTH(2 * CANDIDATES_PER_PAD), .KEY_WIDTH(20)) list (
     .clk(clk),
     .rst_n(rst_n),
     .push(list_push),
-    .push_data(list_push_data),
+    .push_data(head_of(list_push_data)),
     .head_valid(list_valid),
-    .head_data(stored),
+    .head_data(list_head),
     .head_key(stored_key),
     .pop(list_pop)
   );
+
+  assign stored = joined(list_head, '0);
+
+  // The sums of the head are read beside the list every cycle, so those of a
+  // popped cluster arrive with the step's action register.
+  logic [8:0]   body_write;
+  logic [8:0]   body_read;
+  stored_body_t body;
+
+  ram_sdp #(.WIDTH($bits(stored_body_t)), .DEPTH(2 * CANDIDATES_PER_PAD)) list_body (
+    .wclk(clk),
+    .wen(list_push),
+    .waddr(body_write),
+    .wdata(body_of(list_push_data)),
+    .rclk(clk),
+    .ren(1'b1),
+    .raddr(body_read),
+    .rdata(body)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      body_write <= '0;
+      body_read <= '0;
+    end else begin
+      if (list_push) body_write <= body_write + 9'd1;
+      if (list_pop) body_read <= body_read + 9'd1;
+    end
+  end
 
   // WALK STATE
   logic [8:0] remaining;               // stored clusters of the previous pad left
@@ -358,8 +388,20 @@ module finder_merge
 
   // APPLY REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) b <= '0;
-    else b <= a;
+    if (!rst_n) begin
+      b <= '0;
+    end else begin
+      b <= a;
+      b.stored.row <= body.row;
+      b.stored.q <= body.q;
+      b.stored.t1 <= body.t1;
+      b.stored.t2 <= body.t2;
+      b.stored.p1 <= body.p1;
+      b.stored.p2 <= body.p2;
+      b.stored.qpeak <= body.qpeak;
+      b.stored.peak_channel <= body.peak_channel;
+      b.stored.saturated <= body.saturated;
+    end
   end
 
   // The addend is cleared by the flip-flops' own reset input, which saves the
@@ -371,11 +413,11 @@ module finder_merge
     if (!absorb) begin
       {addend_q, addend_t1, addend_t2, addend_p1, addend_p2} <= '0;
     end else begin
-      addend_q <= a.stored.q;
-      addend_t1 <= a.stored.t1;
-      addend_t2 <= a.stored.t2;
-      addend_p1 <= a.stored.p1;
-      addend_p2 <= a.stored.p2;
+      addend_q <= body.q;
+      addend_t1 <= body.t1;
+      addend_t2 <= body.t2;
+      addend_p1 <= body.p1;
+      addend_p2 <= body.p2;
     end
   end
 
