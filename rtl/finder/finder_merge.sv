@@ -44,14 +44,14 @@ module finder_merge
     .clk(clk),
     .rst_n(rst_n),
     .push(list_push),
-    .push_data(head_of(list_push_data)),
+    .push_data(list_push_data.head),
     .head_valid(list_valid),
     .head_data(list_head),
     .head_key(stored_key),
     .pop(list_pop)
   );
 
-  assign stored = joined(list_head, '0);
+  assign stored = '{body: '0, head: list_head};
 
   // The sums of the head are read beside the list every cycle, so those of a
   // popped cluster arrive with the step's action register.
@@ -63,7 +63,7 @@ module finder_merge
     .wclk(clk),
     .wen(list_push),
     .waddr(body_write),
-    .wdata(body_of(list_push_data)),
+    .wdata(list_push_data.body),
     .rclk(clk),
     .ren(1'b1),
     .raddr(body_read),
@@ -171,17 +171,17 @@ module finder_merge
   logic        continue_target;
   logic        finish_now;
 
-  assign cancel = s_cancelled || candidate.qmax > stored.qmax_last;
+  assign cancel = s_cancelled || candidate.qmax > stored.head.qmax_last;
   assign target = !placed && !s_continued;
   // Both differences are never negative for an overlapping pair, so a cap is
   // broken when a difference has a bit set at or above the cap's own bit.
-  assign pad_span = pad - stored.first_pad;
-  assign time_span_late = candidate.hi - stored.tmin;
-  assign time_span_early = stored.tmax - candidate.lo;
+  assign pad_span = pad - stored.head.first_pad;
+  assign time_span_late = candidate.hi - stored.head.tmin;
+  assign time_span_early = stored.head.tmax - candidate.lo;
   assign pad_break = |pad_span[7:3];
   assign time_break = |time_span_late[9:6] || |time_span_early[9:6];
-  assign q_last_scaled = {stored.q_last, 4'b0};
-  assign pad_split = peak && stored.pad_low && 21'(q_last_scaled) < candidate.fq;
+  assign q_last_scaled = {stored.head.q_last, 4'b0};
+  assign pad_split = peak && stored.head.pad_low && 21'(q_last_scaled) < candidate.fq;
   assign continue_target = target && !pad_break && !time_break && !pad_split;
   assign finish_now = stored_key[9:0] <= token_key[9:0];
 
@@ -223,14 +223,14 @@ module finder_merge
       a.marker <= marker_emit;
       a.extend <= case_overlap && continue_target;
       a.continued <= s_continued || (case_overlap && continue_target);
-      a.peaked <= stored.peaked
-               || (stored.peak_test && !(case_overlap ? cancel : s_cancelled));
+      a.peaked <= stored.head.peaked
+               || (stored.head.peak_test && !(case_overlap ? cancel : s_cancelled));
       a.marker_kind <= marker_kind[0];
       a.marker_data <= marker_data[0];
       a.stored <= stored;
-      a.stored.time_cap <= stored.time_cap || s_time_cap
+      a.stored.head.time_cap <= stored.head.time_cap || s_time_cap
                         || (case_overlap && target && time_break);
-      a.stored.pad_cap <= stored.pad_cap || s_pad_cap
+      a.stored.head.pad_cap <= stored.head.pad_cap || s_pad_cap
                        || (case_overlap && target && pad_break);
       a.candidate <= candidate;
       a.peak <= peak;
@@ -239,8 +239,8 @@ module finder_merge
       a.pad_square <= pad_square;
       a.channel <= channel;
       a.fits_pads <= !pad_break;
-      a.tmin_bound <= 11'(stored.tmin) + 11'(CLUSTER_MAX_TIME);
-      a.tmax_bound <= 12'(stored.tmax) - 12'(CLUSTER_MAX_TIME - 1);
+      a.tmin_bound <= 11'(stored.head.tmin) + 11'(CLUSTER_MAX_TIME);
+      a.tmax_bound <= 12'(stored.head.tmax) - 12'(CLUSTER_MAX_TIME - 1);
     end
   end
 
@@ -351,13 +351,13 @@ module finder_merge
     placed_tmin = a.candidate.lo;
     placed_tmax = a.candidate.hi;
     if (a.extend) begin
-      if (a.stored.tmin < placed_tmin) placed_tmin = a.stored.tmin;
-      if (a.stored.tmax > placed_tmax) placed_tmax = a.stored.tmax;
+      if (a.stored.head.tmin < placed_tmin) placed_tmin = a.stored.head.tmin;
+      if (a.stored.head.tmax > placed_tmax) placed_tmax = a.stored.head.tmax;
     end
     base_tmin = a.merge_pending ? pending_tmin : a.place ? a.candidate.lo : current_tmin;
     base_tmax = a.merge_pending ? pending_tmax : a.place ? a.candidate.hi : current_tmax;
-    merged_tmin = a.stored.tmin < base_tmin ? a.stored.tmin : base_tmin;
-    merged_tmax = a.stored.tmax > base_tmax ? a.stored.tmax : base_tmax;
+    merged_tmin = a.stored.head.tmin < base_tmin ? a.stored.head.tmin : base_tmin;
+    merged_tmax = a.stored.head.tmax > base_tmax ? a.stored.head.tmax : base_tmax;
 
     // Both boxes are within the caps, so only the cross terms can break them.
     decide_fits = a.fits_pads && 11'(base_tmax) < a.tmin_bound
@@ -392,15 +392,7 @@ module finder_merge
       b <= '0;
     end else begin
       b <= a;
-      b.stored.row <= body.row;
-      b.stored.q <= body.q;
-      b.stored.t1 <= body.t1;
-      b.stored.t2 <= body.t2;
-      b.stored.p1 <= body.p1;
-      b.stored.p2 <= body.p2;
-      b.stored.qpeak <= body.qpeak;
-      b.stored.peak_channel <= body.peak_channel;
-      b.stored.saturated <= body.saturated;
+      b.stored.body <= body;
     end
   end
 
@@ -461,97 +453,97 @@ module finder_merge
 
   always_comb begin
     fresh = '0;
-    fresh.q = 19'(b.candidate.q);
-    fresh.t1 = 29'(b.candidate.t1);
-    fresh.t2 = 39'(b.candidate.t2);
-    fresh.p1 = 27'(b_p1);
-    fresh.p2 = 35'(b_p2);
-    fresh.row = b.row;
-    fresh.first_pad = b.pad;
-    fresh.tmin = b.candidate.lo;
-    fresh.tmax = b.candidate.hi;
-    fresh.qpeak = b.candidate.qmax;
-    fresh.peak_channel = b.channel;
-    fresh.saturated = saturated_add(6'd0, b.candidate.saturated);
-    fresh.time_cap = b.candidate.time_cap;
-    fresh.lo = b.candidate.lo;
-    fresh.hi = b.candidate.hi;
-    fresh.q_last = b.candidate.q;
-    fresh.qmax_last = b.candidate.qmax;
-    fresh.fq_max_pad = b.candidate.fq;
-    fresh.peak_test = b.peak;
+    fresh.body.q = 19'(b.candidate.q);
+    fresh.body.t1 = 29'(b.candidate.t1);
+    fresh.body.t2 = 39'(b.candidate.t2);
+    fresh.body.p1 = 27'(b_p1);
+    fresh.body.p2 = 35'(b_p2);
+    fresh.body.row = b.row;
+    fresh.head.first_pad = b.pad;
+    fresh.head.tmin = b.candidate.lo;
+    fresh.head.tmax = b.candidate.hi;
+    fresh.body.qpeak = b.candidate.qmax;
+    fresh.body.peak_channel = b.channel;
+    fresh.body.saturated = saturated_add(6'd0, b.candidate.saturated);
+    fresh.head.time_cap = b.candidate.time_cap;
+    fresh.head.lo = b.candidate.lo;
+    fresh.head.hi = b.candidate.hi;
+    fresh.head.q_last = b.candidate.q;
+    fresh.head.qmax_last = b.candidate.qmax;
+    fresh.head.fq_max_pad = b.candidate.fq;
+    fresh.head.peak_test = b.peak;
   end
 
   // One set of adders serves continuation and both merges.
   always_comb begin
     base = b.merge_pending ? pending : b.place ? fresh : current;
-    first_pad_min = b.stored.first_pad < base.first_pad ? b.stored.first_pad : base.first_pad;
-    tmin_min = b.stored.tmin < base.tmin ? b.stored.tmin : base.tmin;
-    tmax_max = b.stored.tmax > base.tmax ? b.stored.tmax : base.tmax;
+    first_pad_min = b.stored.head.first_pad < base.head.first_pad ? b.stored.head.first_pad : base.head.first_pad;
+    tmin_min = b.stored.head.tmin < base.head.tmin ? b.stored.head.tmin : base.head.tmin;
+    tmax_max = b.stored.head.tmax > base.head.tmax ? b.stored.head.tmax : base.head.tmax;
 
     // Every written entry takes its sums, box and saturation count from here,
     // with the head cluster gated in only where it is absorbed, so these
     // fields bypass the entry selects below.
     merged_entry = base;
-    merged_entry.q = base.q + addend_q;
-    merged_entry.t1 = base.t1 + addend_t1;
-    merged_entry.t2 = base.t2 + addend_t2;
-    merged_entry.p1 = base.p1 + addend_p1;
-    merged_entry.p2 = base.p2 + addend_p2;
+    merged_entry.body.q = base.body.q + addend_q;
+    merged_entry.body.t1 = base.body.t1 + addend_t1;
+    merged_entry.body.t2 = base.body.t2 + addend_t2;
+    merged_entry.body.p1 = base.body.p1 + addend_p1;
+    merged_entry.body.p2 = base.body.p2 + addend_p2;
     if (b_absorb) begin
-      merged_entry.first_pad = first_pad_min;
-      merged_entry.tmin = tmin_min;
-      merged_entry.tmax = tmax_max;
+      merged_entry.head.first_pad = first_pad_min;
+      merged_entry.head.tmin = tmin_min;
+      merged_entry.head.tmax = tmax_max;
     end
-    if (b.stored.qpeak > base.qpeak) begin
-      merged_entry.qpeak = b.stored.qpeak;
-      merged_entry.peak_channel = b.stored.peak_channel;
+    if (b.stored.body.qpeak > base.body.qpeak) begin
+      merged_entry.body.qpeak = b.stored.body.qpeak;
+      merged_entry.body.peak_channel = b.stored.body.peak_channel;
     end
-    merged_entry.saturated = saturated_add(base.saturated, b_absorb ? 7'(b.stored.saturated) : 7'd0);
-    merged_entry.merged = 1'b1;
-    merged_entry.time_cap = base.time_cap || (b_absorb && b.stored.time_cap);
-    merged_entry.pad_cap = base.pad_cap || b.stored.pad_cap;
+    merged_entry.body.saturated = saturated_add(base.body.saturated, b_absorb ? 7'(b.stored.body.saturated) : 7'd0);
+    merged_entry.head.merged = 1'b1;
+    merged_entry.head.time_cap = base.head.time_cap || (b_absorb && b.stored.head.time_cap);
+    merged_entry.head.pad_cap = base.head.pad_cap || b.stored.head.pad_cap;
 
     continued_entry = merged_entry;
-    continued_entry.first_pad = b.stored.first_pad;
-    continued_entry.qpeak = b.stored.qpeak;
-    continued_entry.peak_channel = b.stored.peak_channel;
-    if (b.candidate.qmax > b.stored.qpeak) begin
-      continued_entry.qpeak = b.candidate.qmax;
-      continued_entry.peak_channel = b.channel;
+    continued_entry.head.first_pad = b.stored.head.first_pad;
+    continued_entry.body.qpeak = b.stored.body.qpeak;
+    continued_entry.body.peak_channel = b.stored.body.peak_channel;
+    if (b.candidate.qmax > b.stored.body.qpeak) begin
+      continued_entry.body.qpeak = b.candidate.qmax;
+      continued_entry.body.peak_channel = b.channel;
     end
-    continued_entry.merged = b.stored.merged;
-    continued_entry.pad_cap = b.stored.pad_cap;
-    continued_entry.fq_max_pad = b.stored.fq_max_pad > b.candidate.fq
-                               ? b.stored.fq_max_pad : b.candidate.fq;
-    continued_entry.peaked = b.stored.peaked
-                          || (b.stored.peak_test && b.candidate.qmax <= b.stored.qmax_last);
+    continued_entry.head.merged = b.stored.head.merged;
+    continued_entry.head.pad_cap = b.stored.head.pad_cap;
+    continued_entry.head.fq_max_pad = b.stored.head.fq_max_pad > b.candidate.fq
+                               ? b.stored.head.fq_max_pad : b.candidate.fq;
+    continued_entry.head.peaked = b.stored.head.peaked
+                          || (b.stored.head.peak_test && b.candidate.qmax <= b.stored.head.qmax_last);
 
     current_base = b.place ? (b.extend ? continued_entry : fresh) : current;
     current_after = current_base;
     if (peakless && b.merge_current && b_merge_fits) current_after = merged_entry;
     pending_after = b.valid && b.current_to_pending ? current_after : merged_entry;
 
-    current_after.q = merged_entry.q;
-    current_after.t1 = merged_entry.t1;
-    current_after.t2 = merged_entry.t2;
-    current_after.p1 = merged_entry.p1;
-    current_after.p2 = merged_entry.p2;
-    current_after.first_pad = merged_entry.first_pad;
-    current_after.tmin = merged_entry.tmin;
-    current_after.tmax = merged_entry.tmax;
-    current_after.saturated = merged_entry.saturated;
-    current_after.time_cap = merged_entry.time_cap;
-    pending_after.q = merged_entry.q;
-    pending_after.t1 = merged_entry.t1;
-    pending_after.t2 = merged_entry.t2;
-    pending_after.p1 = merged_entry.p1;
-    pending_after.p2 = merged_entry.p2;
-    pending_after.first_pad = merged_entry.first_pad;
-    pending_after.tmin = merged_entry.tmin;
-    pending_after.tmax = merged_entry.tmax;
-    pending_after.saturated = merged_entry.saturated;
-    pending_after.time_cap = merged_entry.time_cap;
+    current_after.body.q = merged_entry.body.q;
+    current_after.body.t1 = merged_entry.body.t1;
+    current_after.body.t2 = merged_entry.body.t2;
+    current_after.body.p1 = merged_entry.body.p1;
+    current_after.body.p2 = merged_entry.body.p2;
+    current_after.head.first_pad = merged_entry.head.first_pad;
+    current_after.head.tmin = merged_entry.head.tmin;
+    current_after.head.tmax = merged_entry.head.tmax;
+    current_after.body.saturated = merged_entry.body.saturated;
+    current_after.head.time_cap = merged_entry.head.time_cap;
+    pending_after.body.q = merged_entry.body.q;
+    pending_after.body.t1 = merged_entry.body.t1;
+    pending_after.body.t2 = merged_entry.body.t2;
+    pending_after.body.p1 = merged_entry.body.p1;
+    pending_after.body.p2 = merged_entry.body.p2;
+    pending_after.head.first_pad = merged_entry.head.first_pad;
+    pending_after.head.tmin = merged_entry.head.tmin;
+    pending_after.head.tmax = merged_entry.head.tmax;
+    pending_after.body.saturated = merged_entry.body.saturated;
+    pending_after.head.time_cap = merged_entry.head.time_cap;
   end
 
   // FINISHING
@@ -566,7 +558,7 @@ module finder_merge
   assign list_push = write_now || write_direct;
   always_comb begin
     list_push_data = write_now ? pending : b.place ? fresh : current;
-    list_push_data.pad_low = {1'b0, list_push_data.q_last, 4'b0} < list_push_data.fq_max_pad;
+    list_push_data.head.pad_low = {1'b0, list_push_data.head.q_last, 4'b0} < list_push_data.head.fq_max_pad;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -632,20 +624,20 @@ module finder_merge
   assign queue_ready = !head_valid || sums_ready;
 
   always_comb begin
-    cluster.row = b.stored.row;
-    cluster.first_pad = b.stored.first_pad;
-    cluster.tmin = b.stored.tmin;
-    cluster.q = b.stored.q;
-    cluster.t1 = b.stored.t1;
-    cluster.t2 = b.stored.t2;
-    cluster.p1 = b.stored.p1;
-    cluster.p2 = b.stored.p2;
-    cluster.qpeak = b.stored.qpeak;
-    cluster.peak_channel = b.stored.peak_channel;
-    cluster.saturated = b.stored.saturated;
-    cluster.merged = b.stored.merged;
-    cluster.time_cap = b.stored.time_cap;
-    cluster.pad_cap = b.stored.pad_cap;
+    cluster.row = b.stored.body.row;
+    cluster.first_pad = b.stored.head.first_pad;
+    cluster.tmin = b.stored.head.tmin;
+    cluster.q = b.stored.body.q;
+    cluster.t1 = b.stored.body.t1;
+    cluster.t2 = b.stored.body.t2;
+    cluster.p1 = b.stored.body.p1;
+    cluster.p2 = b.stored.body.p2;
+    cluster.qpeak = b.stored.body.qpeak;
+    cluster.peak_channel = b.stored.body.peak_channel;
+    cluster.saturated = b.stored.body.saturated;
+    cluster.merged = b.stored.head.merged;
+    cluster.time_cap = b.stored.head.time_cap;
+    cluster.pad_cap = b.stored.head.pad_cap;
 
     end_info = b.marker_data;
     lost_total = {1'b0, lost_charge} + {1'b0, end_info.overflow_charge};
@@ -670,7 +662,7 @@ module finder_merge
     end
   end
 
-  assign lost_sum = {1'b0, lost_charge} + 33'(b.stored.q);
+  assign lost_sum = {1'b0, lost_charge} + 33'(b.stored.body.q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -701,8 +693,8 @@ module finder_merge
   end
 
   always_ff @(posedge clk) begin
-    hist_channel <= b.stored.peak_channel;
-    hist_charge <= b.stored.q;
+    hist_channel <= b.stored.body.peak_channel;
+    hist_charge <= b.stored.body.q;
   end
 
   // REGISTERED HEAD

@@ -61,20 +61,13 @@ package finder_pkg;
   } extent_t;
 
   localparam int EXTENT_WIDTH = $bits(extent_t);
-
+  // STORED CLUSTER
+  // The head holds what the walk compares and stays in the list, the body
+  // holds the sums, read only by the entry update and the output.
   typedef struct packed {
-    logic [5:0]  row;
-    logic [18:0] q;
-    logic [28:0] t1;
-    logic [38:0] t2;
-    logic [26:0] p1;
-    logic [34:0] p2;
     logic [7:0]  first_pad;
     logic [9:0]  tmin;
     logic [9:0]  tmax;
-    logic [9:0]  qpeak;
-    logic [8:0]  peak_channel;
-    logic [5:0]  saturated;
     logic        merged;
     logic        time_cap;
     logic        pad_cap;
@@ -86,27 +79,6 @@ package finder_pkg;
     logic        pad_low;       // 16 * q_last < fq_max_pad, set as the entry is written
     logic [9:0]  lo;            // extent on the last pad, at the bottom
     logic [9:0]  hi;            // for the registered copy in the list
-  } stored_t;
-
-  localparam int STORED_WIDTH = $bits(stored_t);
-
-  // The list keeps what the walk compares apart from the sums, which are read
-  // only for the entry update and the output.
-  typedef struct packed {
-    logic [7:0]  first_pad;
-    logic [9:0]  tmin;
-    logic [9:0]  tmax;
-    logic        merged;
-    logic        time_cap;
-    logic        pad_cap;
-    logic [15:0] q_last;
-    logic [9:0]  qmax_last;
-    logic [20:0] fq_max_pad;
-    logic        peak_test;
-    logic        peaked;
-    logic        pad_low;
-    logic [9:0]  lo;
-    logic [9:0]  hi;
   } stored_head_t;
 
   typedef struct packed {
@@ -121,60 +93,10 @@ package finder_pkg;
     logic [5:0]  saturated;
   } stored_body_t;
 
-  function automatic stored_head_t head_of(input stored_t entry);
-    head_of.first_pad = entry.first_pad;
-    head_of.tmin = entry.tmin;
-    head_of.tmax = entry.tmax;
-    head_of.merged = entry.merged;
-    head_of.time_cap = entry.time_cap;
-    head_of.pad_cap = entry.pad_cap;
-    head_of.q_last = entry.q_last;
-    head_of.qmax_last = entry.qmax_last;
-    head_of.fq_max_pad = entry.fq_max_pad;
-    head_of.peak_test = entry.peak_test;
-    head_of.peaked = entry.peaked;
-    head_of.pad_low = entry.pad_low;
-    head_of.lo = entry.lo;
-    head_of.hi = entry.hi;
-  endfunction
-
-  function automatic stored_body_t body_of(input stored_t entry);
-    body_of.row = entry.row;
-    body_of.q = entry.q;
-    body_of.t1 = entry.t1;
-    body_of.t2 = entry.t2;
-    body_of.p1 = entry.p1;
-    body_of.p2 = entry.p2;
-    body_of.qpeak = entry.qpeak;
-    body_of.peak_channel = entry.peak_channel;
-    body_of.saturated = entry.saturated;
-  endfunction
-
-  function automatic stored_t joined(input stored_head_t head, input stored_body_t body);
-    joined.row = body.row;
-    joined.q = body.q;
-    joined.t1 = body.t1;
-    joined.t2 = body.t2;
-    joined.p1 = body.p1;
-    joined.p2 = body.p2;
-    joined.first_pad = head.first_pad;
-    joined.tmin = head.tmin;
-    joined.tmax = head.tmax;
-    joined.qpeak = body.qpeak;
-    joined.peak_channel = body.peak_channel;
-    joined.saturated = body.saturated;
-    joined.merged = head.merged;
-    joined.time_cap = head.time_cap;
-    joined.pad_cap = head.pad_cap;
-    joined.q_last = head.q_last;
-    joined.qmax_last = head.qmax_last;
-    joined.fq_max_pad = head.fq_max_pad;
-    joined.peak_test = head.peak_test;
-    joined.peaked = head.peaked;
-    joined.pad_low = head.pad_low;
-    joined.lo = head.lo;
-    joined.hi = head.hi;
-  endfunction
+  typedef struct packed {
+    stored_body_t body;
+    stored_head_t head;
+  } stored_t;
 
   // One step of the merge walk, as handed to the entry update
   typedef struct packed {
