@@ -16,7 +16,6 @@ module histogrammer (
 
   localparam int BINS = 16;
   localparam int COUNT_WIDTH = 13;
-  localparam int ROW_WIDTH = BINS * COUNT_WIDTH;
 
   typedef enum logic [1:0] {
     OP_NONE,
@@ -95,24 +94,46 @@ module histogrammer (
     end
   end
 
-  // COUNTER RAM
-  logic                 write_enable;
-  logic [8:0]           write_row;
-  logic [ROW_WIDTH-1:0] write_data;
-  logic [ROW_WIDTH-1:0] read_row;
+  // STORAGE
+  // Each counter is its own RAM word, so an update reads and writes 13 bits.
+  // A row of marks beside it flags the bins counted since the row was last
+  // cleared, and a clear only zeroes the marks, one row per cycle. A counter
+  // whose mark is clear reads as zero.
+  logic                   write_enable;
+  logic                   count_write;
+  logic [12:0]            write_address;
+  logic [COUNT_WIDTH-1:0] count_next;
+  logic [BINS-1:0]        marks_next;
+  logic [COUNT_WIDTH-1:0] count_read;
+  logic [BINS-1:0]        marks_read;
 
-  ram_sdp #(.WIDTH(ROW_WIDTH), .DEPTH(512)) counters (
-    .wclk(clk), .wen(write_enable), .waddr(write_row), .wdata(write_data),
-    .rclk(clk), .ren(1'b1), .raddr(operation_address[12:4]), .rdata(read_row)
+  // The counters are split 9 + 4 bits wide, which fits six block RAMs
+  // (2K x 9 and 8K x 2) where 13 bits take seven.
+  ram_sdp #(.WIDTH(9), .DEPTH(512 * BINS)) counters_low (
+    .wclk(clk), .wen(count_write), .waddr(write_address), .wdata(count_next[8:0]),
+    .rclk(clk), .ren(1'b1), .raddr(operation_address), .rdata(count_read[8:0])
+  );
+
+  ram_sdp #(.WIDTH(COUNT_WIDTH - 9), .DEPTH(512 * BINS)) counters_high (
+    .wclk(clk), .wen(count_write), .waddr(write_address), .wdata(count_next[COUNT_WIDTH-1:9]),
+    .rclk(clk), .ren(1'b1), .raddr(operation_address), .rdata(count_read[COUNT_WIDTH-1:9])
+  );
+
+  ram_sdp #(.WIDTH(BINS), .DEPTH(512)) marks (
+    .wclk(clk), .wen(write_enable), .waddr(write_address[12:4]), .wdata(marks_next),
+    .rclk(clk), .ren(1'b1), .raddr(operation_address[12:4]), .rdata(marks_read)
   );
 
   // FORWARDING
-  // A row read in the same cycle as its write, or one cycle before it, returns
-  // the old contents, so the last row written overrides the RAM in both the
-  // read stage and the update stage.
-  logic                 last_valid;
-  logic [8:0]           last_row;
-  logic [ROW_WIDTH-1:0] last_data;
+  // A word read in the same cycle as its write, or one cycle before it,
+  // returns the old contents, so the last word written overrides the RAM in
+  // both the read stage and the update stage. Counters match on the whole
+  // address, marks on the row.
+  logic                   last_valid;
+  logic                   last_count_valid;
+  logic [12:0]            last_address;
+  logic [COUNT_WIDTH-1:0] last_count;
+  logic [BINS-1:0]        last_marks;
 
   // READ STAGE
   operation_t read_operation;
@@ -126,61 +147,58 @@ module histogrammer (
   always_ff @(posedge clk) read_stage_address <= operation_address;
 
   // UPDATE STAGE
-  operation_t update_operation;
-  logic [12:0] update_address;
-  logic [ROW_WIDTH-1:0] update_row;
-  logic [ROW_WIDTH-1:0] source_row;
+  // The address matches for the update stage are taken one cycle early,
+  // against the operation that writes in that cycle, to keep the compares off
+  // the increment path.
+  operation_t             update_operation;
+  logic [12:0]            update_address;
+  logic [COUNT_WIDTH-1:0] update_count;
+  logic [BINS-1:0]        update_marks;
+  logic                   count_forward;
+  logic                   marks_forward;
+  logic [BINS-1:0]        update_bin;
+  logic [COUNT_WIDTH-1:0] count_source;
+  logic [BINS-1:0]        marks_source;
   logic [COUNT_WIDTH-1:0] count;
-  logic [COUNT_WIDTH-1:0] count_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) update_operation <= OP_NONE;
     else update_operation <= read_operation;
   end
 
-  // The address match for the update stage is taken one cycle early, against
-  // the operation that writes in that cycle, to keep the compare off the
-  // increment path.
-  // The bin is decoded one cycle early as well, so the counter is picked by
-  // an AND-OR rather than a multiplexer tree.
-  logic update_forward;
-  logic [BINS-1:0] update_bin;
-
   always_ff @(posedge clk) begin
     update_address <= read_stage_address;
-    update_row <= (last_valid && last_row == read_stage_address[12:4]) ? last_data : read_row;
-    update_forward <= write_enable && write_row == read_stage_address[12:4];
+    update_count <= (last_count_valid && last_address == read_stage_address) ? last_count : count_read;
+    update_marks <= (last_valid && last_address[12:4] == read_stage_address[12:4]) ? last_marks : marks_read;
+    count_forward <= count_write && write_address == read_stage_address;
+    marks_forward <= write_enable && write_address[12:4] == read_stage_address[12:4];
     update_bin <= BINS'(1) << read_stage_address[3:0];
   end
 
-  assign source_row = update_forward ? last_data : update_row;
-
-  always_comb begin
-    count = '0;
-    for (int i = 0; i < BINS; i++)
-      if (update_bin[i]) count |= source_row[i * COUNT_WIDTH +: COUNT_WIDTH];
-  end
-
+  assign count_source = count_forward ? last_count : update_count;
+  assign marks_source = marks_forward ? last_marks : update_marks;
+  assign count = (marks_source & update_bin) != '0 ? count_source : '0;
   assign count_next = count == '1 ? count : count + 1'b1;
+  assign marks_next = update_operation == OP_CLEAR ? '0 : marks_source | update_bin;
 
-  always_comb begin
-    write_data = source_row;
-    for (int i = 0; i < BINS; i++)
-      if (update_operation == OP_CLEAR) write_data[i * COUNT_WIDTH +: COUNT_WIDTH] = '0;
-      else if (update_bin[i]) write_data[i * COUNT_WIDTH +: COUNT_WIDTH] = count_next;
-  end
-
-  assign write_enable = update_operation == OP_UPDATE || update_operation == OP_CLEAR;
-  assign write_row = update_address[12:4];
+  assign count_write = update_operation == OP_UPDATE;
+  assign write_enable = count_write || update_operation == OP_CLEAR;
+  assign write_address = update_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) last_valid <= 1'b0;
-    else last_valid <= write_enable;
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+      last_count_valid <= 1'b0;
+    end else begin
+      last_valid <= write_enable;
+      last_count_valid <= count_write;
+    end
   end
 
   always_ff @(posedge clk) begin
-    last_row <= write_row;
-    last_data <= write_data;
+    last_address <= write_address;
+    last_count <= count_next;
+    last_marks <= marks_next;
   end
 
   // READ RESULT
