@@ -4,6 +4,7 @@ module eth_record_sender
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        session_rst_n,     // power-up only, synchronised to clk
 
   input  logic [21:0] window_words,
   input  logic [15:0] resend_us,
@@ -48,7 +49,9 @@ module eth_record_sender
   output logic        count_open_refused,
   output logic        count_timeout,
   output logic        count_resent,
-  output logic        count_format_error
+  output logic        count_format_error,
+
+  input  logic [23:0] ack_held           // acknowledge pointer kept by the ring
 );
 
   typedef enum logic [3:0] {IDLE, MEASURE, LIMIT, CHOOSE, DECIDE, SPLIT, FETCH, DRAIN, PLAN, COMMIT} state_t;
@@ -64,11 +67,25 @@ module eth_record_sender
   logic [24:0] outstanding_words;
   logic        outstanding;
   logic        open_pending;
-  logic [31:0] open_session;
+  logic        open_higher;
+  logic        ring_restarted;
+  logic [5:0]  held_wait;
   logic        goback_pending;
   logic        slots_hidden;
 
   assign record_session = session;
+
+  // LAST SESSION ACCEPTED
+  // Only a power-up clears the number, so a delayed or repeated open of an
+  // earlier session is refused after a transport reset. The header takes the
+  // new number at once, which is safe because the slots stay hidden until
+  // the open is applied.
+  assign open_higher = message_session > session;
+
+  always_ff @(posedge clk or negedge session_rst_n) begin
+    if (!session_rst_n) session <= '0;
+    else if (open_valid && open_higher) session <= message_session;
+  end
 
   // ACKNOWLEDGE PIPELINE
   // An acknowledge is checked in one cycle and applied in the next. Session
@@ -170,7 +187,6 @@ module eth_record_sender
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      session <= '0;
       session_open <= 1'b0;
       base_ptr <= '0;
       ack_words <= '0;
@@ -186,7 +202,8 @@ module eth_record_sender
       ack_settle <= 1'b0;
       ack_offered <= '0;
       open_pending <= 1'b0;
-      open_session <= '0;
+      held_wait <= '0;
+      ring_restarted <= 1'b0;
       goback_pending <= 1'b0;
       slots_hidden <= 1'b0;
       record_mac <= '0;
@@ -260,11 +277,20 @@ module eth_record_sender
       ack_settle <= ack_take;
       if (ack_take) ack_words <= ack_offered;
 
+      // Pointers follow the ring's kept acknowledge pointer until a session
+      // opens. The kept value needs about ten cycles to arrive after a reset,
+      // so an open is applied only after 64.
+      if (!held_wait[5]) held_wait <= held_wait + 1'b1;
+      if (!session_open) base_ptr <= ack_held;
+
+      // A send pointer beyond the ring's write pointer means the ring was
+      // reset under the session, so the session closes.
+      ring_restarted <= send_ptr - ack_held > wr_ptr - ack_held;
+
       // Session opens and timeouts are applied between prefetches.
       if (open_valid) begin
-        if (message_session != session) begin
+        if (open_higher) begin
           open_pending <= 1'b1;
-          open_session <= message_session;
           record_mac <= peer_mac;
           record_ip <= peer_ip;
           record_host_port <= peer_port;
@@ -281,7 +307,7 @@ module eth_record_sender
 
       case (state)
         IDLE: begin
-          if ((open_pending || goback_pending) && slots_hidden && !ack_busy) begin
+          if ((open_pending || goback_pending) && slots_hidden && !ack_busy && held_wait[5]) begin
             // Slots not yet taken by the frame builder are dropped.
             slot_full[record_busy ? ~send_slot : send_slot] <= 1'b0;
             if (!record_busy) slot_full[~send_slot] <= 1'b0;
@@ -291,9 +317,8 @@ module eth_record_sender
             if (open_pending) begin
               open_pending <= 1'b0;
               count_open_taken <= 1'b1;
-              session <= open_session;
               session_open <= 1'b1;
-              base_ptr <= ack_ptr;
+              base_ptr <= session_open ? ack_ptr : ack_held;
               ack_words <= '0;
               send_words <= '0;
               high_words <= '0;
@@ -432,6 +457,18 @@ module eth_record_sender
           end
         end
         if (word_last) state <= PLAN;
+      end
+
+      // A ring reset also ends any read in flight, so the prefetch restarts.
+      if (ring_restarted && session_open) begin
+        state <= IDLE;
+        session_open <= 1'b0;
+        slot_full <= '0;
+        waiting <= 1'b0;
+        goback_pending <= 1'b0;
+        ack_words <= '0;
+        send_words <= '0;
+        high_words <= '0;
       end
     end
   end

@@ -109,6 +109,10 @@ module eth_register_engine
   logic        error;
   logic [31:0] result;
 
+  // The parser holds the requester's address while the engine is busy.
+  assign reply_mac = peer_mac;
+  assign reply_ip = peer_ip;
+  assign reply_port = peer_port;
   assign busy = state != IDLE;
   assign reply_pending = state == SEND;
   assign reply_base = {source, 7'd0};
@@ -116,7 +120,7 @@ module eth_register_engine
   assign known = operation_word[63:56] == 8'h01 || operation_word[63:56] == 8'h02;
   assign bus_request = {operation_word[55:32], operation_word[63:56] == 8'h02, operation_word[31:0]};
   assign bus_start = state == ISSUE && bus_up && !bus_busy && known;
-  assign fetch_address = 9'd8 + {operation[4:0], 3'd0} + 9'(fetch_step[2:0]);
+  assign fetch_address = 9'd50 + {operation[4:0], 3'd0} + 9'(fetch_step[2:0]);
 
   always_ff @(posedge clk) fetch_byte <= fetch_data;
 
@@ -132,9 +136,6 @@ module eth_register_engine
       error <= 1'b0;
       result <= '0;
       victim <= '0;
-      reply_mac <= '0;
-      reply_ip <= '0;
-      reply_port <= '0;
       source_match <= '0;
       sequence_match <= '0;
       cache_write <= 1'b0;
@@ -156,9 +157,6 @@ module eth_register_engine
 
       case (state)
         IDLE: if (request_valid) begin
-          reply_mac <= peer_mac;
-          reply_ip <= peer_ip;
-          reply_port <= peer_port;
           sequence_number <= request_sequence;
           count <= request_count;
           state <= LOOKUP;

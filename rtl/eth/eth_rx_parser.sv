@@ -83,16 +83,19 @@ module eth_rx_parser
   logic [15:0] udp_checksum;
   logic [31:0] arp_target;
   logic [63:0] payload_head;
-  logic [11:0] ip_end;                  // frame bytes up to the end of the IP packet
-  logic [11:0] ip_frame;                // and with the FCS
-  logic [10:0] frame_length;
+  logic [11:0] ip_last;                 // index of the last IP packet byte
+  logic [11:0] ip_frame;                // and of the last FCS byte
+  logic [10:0] frame_last;
 
   assign recent = {window, data};
 
   // CHECKSUMS
-  logic [31:0] ip_sum;
-  logic [31:0] udp_sum;
+  // Ones' complement sums with the carry added back one byte later
+  logic [16:0] ip_sum;
+  logic [17:0] udp_sum;
+  logic        ip_window;
   logic        udp_window;
+  logic        request_window;
   logic [15:0] byte_word;
   logic [16:0] ip_fold;
   logic [16:0] udp_fold;
@@ -119,7 +122,7 @@ module eth_rx_parser
       arp_header <= '0;
       ip_version <= '0;
       ip_total <= '0;
-      ip_end <= '0;
+      ip_last <= '0;
       ip_frame <= '0;
       ip_fragment <= '0;
       ip_protocol <= '0;
@@ -129,10 +132,12 @@ module eth_rx_parser
       udp_checksum <= '0;
       arp_target <= '0;
       payload_head <= '0;
-      frame_length <= '0;
+      frame_last <= '0;
       ip_sum <= '0;
       udp_sum <= '0;
+      ip_window <= 1'b0;
       udp_window <= 1'b0;
+      request_window <= 1'b0;
       ip_fold <= '0;
       udp_fold <= '0;
       udp_pseudo <= '0;
@@ -143,12 +148,8 @@ module eth_rx_parser
       record_ok <= 1'b0;
       request_ok <= 1'b0;
       request_length <= '0;
-      peer_mac <= '0;
-      peer_ip <= '0;
-      peer_port <= '0;
       message_session <= '0;
       message_offset <= '0;
-      request_sequence <= '0;
       request_count <= '0;
       arp_valid <= 1'b0;
       ack_valid <= 1'b0;
@@ -170,39 +171,40 @@ module eth_rx_parser
           index <= index + 1'b1;
           // The pseudo header's addresses are summed as they pass, then the UDP
           // header and payload up to the end of the IP packet.
-          if (udp_window) udp_sum <= udp_sum + 32'(byte_word);
+          // A frame whose IP length ends the window early fails the IP checks.
+          if (udp_window) udp_sum <= 18'(udp_sum[15:0]) + 18'(byte_word) + 18'(udp_sum[17:16]);
           if (index == 11'd25) udp_window <= 1'b1;
-          else if (index >= 11'd33 && 12'(index) + 12'd1 == ip_end) udp_window <= 1'b0;
+          else if (12'(index) == ip_last) udp_window <= 1'b0;
+          if (ip_window) ip_sum <= 17'(ip_sum[15:0]) + 17'(byte_word) + 17'(ip_sum[16]);
+          if (index == 11'd13) ip_window <= 1'b1;
+          else if (index == 11'd33) ip_window <= 1'b0;
+          if (index == 11'd41) request_window <= 1'b1;
+          else if (index == 11'd41 + 11'(8 + 8 * REQUEST_MAX_OPS)) request_window <= 1'b0;
           if (index == 11'd0) begin
             ip_sum <= '0;
             udp_sum <= '0;
             udp_window <= 1'b0;
+            ip_window <= 1'b0;
+            request_window <= 1'b0;
           end
-          if (index >= 11'd14 && index < 11'd34) ip_sum <= ip_sum + 32'(byte_word);
 
 
           case (index)
             11'd5:  dst_ok <= recent[47:0] == board_mac || recent[47:0] == '1;
-            11'd11: peer_mac <= recent[47:0];
             11'd13: ethertype <= recent[15:0];
             11'd17: begin
               ip_version <= recent[31:24];
               ip_total <= recent[15:0];
-              ip_end <= 12'd14 + recent[11:0];
-              ip_frame <= 12'd18 + recent[11:0];
+              ip_last <= 12'd13 + recent[11:0];
+              ip_frame <= 12'd17 + recent[11:0];
             end
             11'd21: begin
               arp_header <= recent;
               ip_fragment <= recent[13:0];
             end
             11'd23: ip_protocol <= data;
-            11'd29: peer_ip <= recent[31:0];
-            11'd31: if (ethertype == ETHERTYPE_ARP) peer_ip <= recent[31:0];
             11'd33: dst_ip <= recent[31:0];
-            11'd37: begin
-              peer_port <= recent[31:16];
-              dst_port <= recent[15:0];
-            end
+            11'd37: dst_port <= recent[15:0];
             11'd41: begin
               arp_target <= recent[31:0];
               udp_length <= recent[31:16];
@@ -213,10 +215,9 @@ module eth_rx_parser
             11'd57: message_offset <= recent;
             default: ;
           endcase
-          if (index == 11'd27 && ethertype == ETHERTYPE_ARP) peer_mac <= recent[47:0];
 
           if (last) begin
-            frame_length <= index + 1'b1;
+            frame_last <= index;
             receiving <= 1'b0;
             state <= SUM;
           end
@@ -224,14 +225,16 @@ module eth_rx_parser
 
         SUM: begin
           index <= '0;
-          udp_sum <= udp_sum + 32'(udp_pseudo);
+          udp_sum <= 18'(udp_sum[15:0]) + 18'(udp_sum[17:16]) + 18'(udp_pseudo);
           udp_window <= 1'b0;
-          ip_fold <= {1'b0, ip_sum[15:0]} + {1'b0, ip_sum[31:16]};
+          ip_window <= 1'b0;
+          request_window <= 1'b0;
+          ip_fold <= 17'(ip_sum[15:0]) + 17'(ip_sum[16]);
           arp_ok <= dst_ok && ethertype == ETHERTYPE_ARP && arp_header == 64'h0001_0800_0604_0001
                     && arp_target == board_ip;
           ip_ok <= dst_ok && ethertype == ETHERTYPE_IPV4 && ip_version == 8'h45 && ip_fragment == '0
                    && ip_protocol == IP_PROTOCOL_UDP && dst_ip == board_ip && ip_total >= 16'd28
-                   && ip_total <= 16'd1500 && 12'(frame_length) >= ip_frame;
+                   && ip_total <= 16'd1500 && 12'(frame_last) >= ip_frame;
           length_ok <= udp_length == ip_total - 16'd20;
           record_ok <= dst_port == record_port && udp_length >= 16'd24
                        && payload_head[63:48] == MAGIC
@@ -245,7 +248,7 @@ module eth_rx_parser
 
         FOLD: begin
           ip_fold <= {1'b0, ip_fold[15:0]} + 17'(ip_fold[16]);
-          udp_fold <= {1'b0, udp_sum[15:0]} + {1'b0, udp_sum[31:16]};
+          udp_fold <= 17'(udp_sum[15:0]) + 17'(udp_sum[17:16]);
           state <= CHECK;
         end
 
@@ -264,7 +267,6 @@ module eth_rx_parser
         DISPATCH: begin
           state <= SETTLE;
           message_session <= payload_head[31:0];
-          request_sequence <= payload_head[31:0];
           request_count <= payload_head[37:32];
           if (arp_ok) begin
             arp_valid <= 1'b1;
@@ -292,11 +294,25 @@ module eth_rx_parser
     end
   end
 
-  // FRAME CHECKS
+  // SENDER ADDRESS
+  // A pending ARP or register reply holds the parser before the next frame,
+  // so the reply takes its destination from here. These registers have no
+  // reset, which keeps that destination through a receive reset.
+  always_ff @(posedge clk) begin
+    if (state == RECEIVE && take) begin
+      if (index == 11'd11 || (index == 11'd27 && ethertype == ETHERTYPE_ARP)) peer_mac <= recent[47:0];
+      if (index == 11'd29 || (index == 11'd31 && ethertype == ETHERTYPE_ARP)) peer_ip <= recent[31:0];
+      if (index == 11'd37) peer_port <= recent[31:16];
+    end
+  end
+
+  assign request_sequence = message_session;
+
 
   // REQUEST BUFFER WRITE
-  assign request_write = take && index >= 11'd42 && index < 11'd42 + 11'(8 + 8 * REQUEST_MAX_OPS);
-  assign request_address = 9'(index - 11'd42);
+  // Requests are written at their frame byte index, from 42 on.
+  assign request_write = take && request_window;
+  assign request_address = index[8:0];
   assign request_data = data;
 
 endmodule

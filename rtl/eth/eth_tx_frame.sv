@@ -55,6 +55,7 @@ module eth_tx_frame
   logic [15:0] src_port;
   logic [15:0] dst_port;
   logic [15:0] ip_total;
+  logic [15:0] udp_length;
   logic [15:0] ip_id;
   logic [19:0] ip_sum;
   logic [2:0]  step;
@@ -74,20 +75,43 @@ module eth_tx_frame
   logic [9:0]  payload_word;
 
   // HEADER BYTES
-  // The header is loaded whole into a shift register and shifted out a byte
-  // at a time, which keeps the wide field selection off the byte path.
-  logic [463:0] header_bits;
-  logic [463:0] arp_template;
-  logic [463:0] udp_template;
-  logic [7:0]   header_byte;
+  // Bytes are selected by a position in the UDP header, registered a byte
+  // ahead. An ARP reply maps its positions onto the UDP fields that carry the
+  // same values, so ARP adds no inputs to the selection.
+  logic [5:0]  look;                    // frame byte two ahead of the current one
+  logic [5:0]  field;                   // UDP position of the next byte
+  logic [5:0]  arp_field;
+  logic [7:0]  header_byte;
+  logic [7:0]  header_next;
 
-  assign arp_template = {dst_mac, board_mac, ETHERTYPE_ARP, 16'h0001, ETHERTYPE_IPV4, 8'h06, 8'h04,
-                         16'h0002, board_mac, board_ip, dst_mac, dst_ip, 128'd0};
-  assign udp_template = {dst_mac, board_mac, ETHERTYPE_IPV4, 8'h45, 8'h00, ip_total, ip_id, 16'h4000,
-                         8'h40, IP_PROTOCOL_UDP, ip_checksum, board_ip, dst_ip, src_port, dst_port,
-                         ip_total - 16'd20, 16'h0000, MAGIC, TYPE_RECORDS, 7'd0, resend, session,
-                         16'h0000, offset};
-  assign header_byte = header_bits[463:456];
+  always_comb begin
+    case (look)
+      6'd12: arp_field = 6'd12;         // 08
+      6'd13: arp_field = 6'd58;         // 06
+      6'd14: arp_field = 6'd15;         // 00
+      6'd15: arp_field = 6'd44;         // 01
+      6'd16: arp_field = 6'd12;
+      6'd17: arp_field = 6'd15;
+      6'd18: arp_field = 6'd58;
+      6'd19: arp_field = 6'd59;         // 04
+      6'd20: arp_field = 6'd15;
+      6'd21: arp_field = 6'd60;         // 02
+      6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27: arp_field = look - 6'd16;
+      6'd28, 6'd29, 6'd30, 6'd31: arp_field = look - 6'd2;
+      6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37: arp_field = look - 6'd32;
+      6'd38, 6'd39, 6'd40, 6'd41: arp_field = look - 6'd8;
+      default: arp_field = look;
+    endcase
+  end
+
+  // UDP header bytes 0 to 57, then the ARP constants 06, 04 and 02
+  logic [487:0] header_fields;
+
+  assign header_fields = {dst_mac, board_mac, ETHERTYPE_IPV4, 8'h45, 8'h00, ip_total, ip_id, 16'h4000,
+                          8'h40, IP_PROTOCOL_UDP, ip_checksum, board_ip, dst_ip, src_port, dst_port,
+                          udp_length, 16'h0000, MAGIC, TYPE_RECORDS, 7'd0, resend, session, 16'h0000,
+                          offset, 8'h06, 8'h04, 8'h02};
+  assign header_next = field > 6'd60 ? 8'h00 : header_fields[8 * (6'd60 - field) +: 8];
 
   logic        space;
 
@@ -118,6 +142,7 @@ module eth_tx_frame
       src_port <= '0;
       dst_port <= '0;
       ip_total <= '0;
+      udp_length <= '0;
       ip_id <= '0;
       ip_sum <= '0;
       step <= '0;
@@ -133,7 +158,9 @@ module eth_tx_frame
       resend <= 1'b0;
       index <= '0;
       space <= 1'b0;
-      header_bits <= '0;
+      look <= '0;
+      field <= '0;
+      header_byte <= '0;
       arp_done <= 1'b0;
       reply_done <= 1'b0;
       record_done <= 1'b0;
@@ -146,6 +173,7 @@ module eth_tx_frame
       case (state)
         IDLE: begin
           index <= '0;
+          look <= '0;
           ip_sum <= 20'h0C511;
           addend_q <= '0;
           in_payload <= 1'b0;
@@ -166,6 +194,7 @@ module eth_tx_frame
             src_port <= register_port;
             dst_port <= reply_port;
             ip_total <= 16'd28 + 16'(reply_bytes);
+            udp_length <= 16'd8 + 16'(reply_bytes);
             last_index <= 11'd41 + 11'(reply_bytes);
             header_bytes <= 11'd42;
             payload_word <= {1'b0, reply_base};
@@ -177,6 +206,7 @@ module eth_tx_frame
             src_port <= record_port;
             dst_port <= record_host_port;
             ip_total <= 16'd44 + {5'd0, record_words, 2'b00};
+            udp_length <= 16'd24 + {5'd0, record_words, 2'b00};
             last_index <= 11'd57 + {record_words, 2'b00};
             header_bytes <= 11'd58;
             payload_word <= record_base;
@@ -207,14 +237,19 @@ module eth_tx_frame
           end
         end
 
+        // Two steps fill the byte pipeline.
         LOAD: begin
-          header_bits <= kind == KIND_ARP ? arp_template : udp_template;
-          state <= STREAM;
+          header_byte <= header_next;
+          field <= kind == KIND_ARP ? arp_field : look;
+          look <= look + 1'b1;
+          if (look == 6'd1) state <= STREAM;
         end
 
         STREAM: if (advance) begin
           index <= index + 1'b1;
-          header_bits <= {header_bits[455:0], 8'h00};
+          header_byte <= header_next;
+          field <= kind == KIND_ARP ? arp_field : look;
+          look <= look + 1'b1;
           if (kind != KIND_ARP && index == header_bytes - 1'b1) in_payload <= 1'b1;
           if (in_payload) begin
             lane <= lane + 1'b1;

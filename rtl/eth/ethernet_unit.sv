@@ -42,7 +42,10 @@ module ethernet_unit
   input  logic [31:0] reg_wdata,
   output logic        reg_ack,
   output logic [31:0] reg_rdata,
-  output logic        reg_error
+  output logic        reg_error,
+
+  input  logic        session_rst_n,     // power-up reset, asynchronous
+  input  logic [23:0] ack_held           // tx domain, acknowledge pointer kept by the ring
 );
 
   // RECEIVE MAC (eth_rx)
@@ -156,20 +159,16 @@ module ethernet_unit
   );
 
   // ARP REPLY
+  // The reply goes to the parser's sender address, which the pending reply
+  // holds by stopping the parser.
   logic        arp_pending;
-  logic [47:0] arp_mac;
-  logic [31:0] arp_ip;
   logic        arp_done;
 
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
       arp_pending <= 1'b0;
-      arp_mac <= '0;
-      arp_ip <= '0;
     end else if (arp_valid) begin
       arp_pending <= 1'b1;
-      arp_mac <= peer_mac;
-      arp_ip <= peer_ip;
     end else if (arp_done) begin
       arp_pending <= 1'b0;
     end
@@ -273,9 +272,13 @@ module ethernet_unit
   logic [23:0] send_ptr;
   logic [6:0]  sender_events;
 
+  logic        session_tx_rst_n;
+
+  reset_sync session_reset (.clk(tx_clk), .arst_n(session_rst_n), .rst_n(session_tx_rst_n));
+
   eth_record_sender sender (
-    .clk(tx_clk), .rst_n(tx_rst_n),
-    
+    .clk(tx_clk), .rst_n(tx_rst_n), .session_rst_n(session_tx_rst_n),
+
     .window_words(window_bytes[23:2]), .resend_us(resend_us),
     .ack_valid(ack_valid), .open_valid(open_valid), .message_session(message_session),
     .message_offset(message_offset), .peer_mac(peer_mac), .peer_ip(peer_ip), .peer_port(peer_port),
@@ -291,7 +294,8 @@ module ethernet_unit
     .count_ack_taken(sender_events[0]), .count_ack_dropped(sender_events[1]),
     .count_open_taken(sender_events[2]), .count_open_refused(sender_events[3]),
     .count_timeout(sender_events[4]), .count_resent(sender_events[5]),
-    .count_format_error(sender_events[6])
+    .count_format_error(sender_events[6]),
+    .ack_held(ack_held)
   );
 
   // TRANSMIT
@@ -304,7 +308,7 @@ module ethernet_unit
     .clk(tx_clk), .rst_n(tx_rst_n),
     .board_mac(board_mac), .board_ip(board_ip), .record_port(record_port),
     .register_port(register_port),
-    .arp_pending(arp_pending), .arp_mac(arp_mac), .arp_ip(arp_ip), .arp_done(arp_done),
+    .arp_pending(arp_pending), .arp_mac(peer_mac), .arp_ip(peer_ip), .arp_done(arp_done),
     .reply_pending(reply_pending), .reply_mac(reply_mac), .reply_ip(reply_ip),
     .reply_port(reply_port), .reply_base(reply_base), .reply_bytes(reply_bytes),
     .reply_done(reply_done), .reply_read_address(reply_read_address),

@@ -205,6 +205,7 @@
     bit error;
     logic [31:0] value;
     longint old_expected;
+    logic [23:0] kept;
     bytes_t f;
 
     old_expected = expected;
@@ -228,26 +229,95 @@
     check(got, "ARP request arriving at the end of an eth_tx reset answered");
     rx_frames.delete();
     allow_bad = 1'b0;
-    check(ack_ptr == '0, "acknowledge pointer cleared by the eth_tx reset");
+    kept = ring_ack;
+    check(kept != '0, "the ring keeps a non-zero acknowledge pointer through the eth_tx reset");
+    check(ack_ptr == kept, "acknowledge pointer taken from the kept value after the eth_tx reset");
+    check(dut.send_ptr == kept, "send pointer taken from the kept value after the eth_tx reset");
 
     send_ack(old_expected);
     expect_silence(50, "no records after a reset until a session is opened");
-    check(ack_ptr == '0, "old acknowledge frees nothing after the reset");
+    check(ack_ptr == kept && ring_ack == kept, "old acknowledge frees nothing after the reset");
+
+    // Opens with the last accepted number and a lower one are refused.
+    open_session(session);
+    open_session(session - 1);
+    expect_silence(50, "no records after opens with an old session number");
+    read_counter(11, value);
+    check(value == 32'd2, $sformatf("two opens with old numbers refused after the reset (%0d)", value));
+    read_counter(10, value);
+    check(value == 32'd0, "no session opened with an old number after the reset");
+    reg_access(24'h000308, 1'b0, '0, value, error);
+    check(!error && value == session, "last accepted session number kept through the eth_tx reset");
 
     session = session + 1;
-    base_word = 0;
+    base_word = longint'(kept);
     expected = 0;
     highest = 0;
     reg_access(24'h000305, 1'b1, 32'd100, value, error);
     open_session(session);
     stream(30000);
-    check(content_ok, "new session restarts at offset 0 of the acknowledge pointer");
+    check(content_ok, "new session restarts at offset 0 of the kept acknowledge pointer");
     repeat (4) next_datagram(got);
     send_ack(old_expected, session - 1);
     repeat (50) @(posedge tx_clk);
-    check(longint'(ack_ptr) <= expected / 4, "acknowledge of the old session frees nothing in the new one");
+    check(longint'(ack_ptr - kept) <= expected / 4, "acknowledge of the old session frees nothing in the new one");
     stream(expected + 10000);
     check(content_ok, "stream complete in the new session");
+  endtask
+
+  // A ring reset empties the ring under an open session. The sender must
+  // close the session and start the next one at the ring's new pointers.
+  task automatic test_ring_restart();
+    bit got;
+    int idle_for;
+
+    ring_enable = 1'b0;
+    repeat (3) next_datagram(got);
+    wait (!ring_busy);
+    @(negedge tx_clk);
+    ring_restart = 1'b1;
+    ring.delete();
+    ring_wr = '0;
+    ring_ack = '0;
+    ring_words_limit = 60000;
+    @(negedge tx_clk);
+    ring_restart = 1'b0;
+    repeat (2000) @(negedge tx_clk);
+    rx_frames.delete();
+    ring_enable = 1'b1;
+    expect_silence(60, "no records after a ring reset until a new session is opened");
+    check(ack_ptr == '0 && dut.send_ptr == '0, "sender pointers follow the ring to 0 after a ring reset");
+
+    session = session + 1;
+    base_word = 0;
+    expected = 0;
+    highest = 0;
+    open_session(session);
+    stream(30000);
+    check(content_ok, "session after a ring reset starts at ring word 0");
+  endtask
+
+  // Power-up clears the last session number, so a low number opens again.
+  task automatic test_power_up();
+    bit got;
+
+    allow_bad = 1'b1;
+    @(negedge tx_clk);
+    tx_rst_n = 1'b0;
+    session_rst_n = 1'b0;
+    repeat (20) @(negedge control_clk);
+    tx_rst_n = 1'b1;
+    session_rst_n = 1'b1;
+    repeat (200) @(negedge tx_clk);
+    rx_frames.delete();
+    allow_bad = 1'b0;
+    session = 32'd1;
+    base_word = longint'(ring_ack);
+    expected = 0;
+    highest = 0;
+    open_session(session);
+    next_datagram(got);
+    check(got && last_offset == 0, "session 1 opens after a power-up reset");
   endtask
 
   task automatic test_rx_reset();
@@ -349,6 +419,7 @@
 
     repeat (4) @(negedge control_clk);
     control_rst_n = 1'b1;
+    session_rst_n = 1'b1;
     @(negedge tx_clk);
     tx_rst_n = 1'b1;
     @(negedge rx_clk);
@@ -372,6 +443,8 @@
     test_rx_reset();
     test_control_reset();
     test_tx_reset();
+    test_ring_restart();
+    test_power_up();
     check(ring_reads > 100 && ring_violations == 0,
           $sformatf("%0d ring reads, all between the acknowledge and write pointers", ring_reads));
     read_counter(15, value);

@@ -10,6 +10,10 @@ mutants=(
   "eth_register_engine.sv|cache_ip[i] == reply_ip && cache_port[i] == reply_port|1'b1|replay cache keyed by sequence number only"
   "eth_record_sender.sv|message_session == session|1'b1|acknowledge session not checked"
   "eth_rx_mac.sv|crc == FCS_RESIDUE|1'b1|receive FCS not checked"
+  "eth_record_sender.sv|message_session > session|message_session != session|open with a lower session number accepted"
+  "ethernet_unit.sv|.session_rst_n(session_tx_rst_n)|.session_rst_n(tx_rst_n)|last session number cleared by an eth_tx reset"
+  "eth_record_sender.sv|if (!session_open) base_ptr <= ack_held;|;|pointers from zero after an eth_tx reset"
+  "eth_record_sender.sv|if (ring_restarted && session_open)|if (1'b0)|session kept over a ring reset"
 )
 
 missed=0

@@ -19,6 +19,7 @@ module tb_ethernet_unit;
   logic rx_rst_n = 1'b0;
   logic tx_rst_n = 1'b0;
   logic control_rst_n = 1'b0;
+  logic session_rst_n = 1'b0;
 
   always #3998 rx_clk = ~rx_clk;
   always #(TX_HALF) tx_clk = ~tx_clk;
@@ -56,6 +57,7 @@ module tb_ethernet_unit;
   logic        reg_ack;
   logic [31:0] reg_rdata;
   logic        reg_error;
+  logic [23:0] ack_held;
 
   ethernet_unit dut (.*);
 
@@ -269,6 +271,10 @@ module tb_ethernet_unit;
   read_t       read_queue[$];
   logic [22:0] stream_addr;
   int          stream_left = 0;
+  bit          ring_restart = 1'b0;
+  bit          ring_busy = 1'b0;
+  logic [23:0] ring_ack = '0;
+  int          held_delay = 0;
 
   assign wr_ptr = ring_wr;
 
@@ -277,6 +283,29 @@ module tb_ethernet_unit;
   endfunction
 
   always @(posedge tx_clk) tx_cycle++;
+
+  // KEPT ACKNOWLEDGE POINTER
+  // The ring takes ack_ptr a few cycles late when it lies between its own
+  // pointer and the write pointer, keeps it through an eth_tx reset, and
+  // shows 0 on ack_held for the first cycles after one, as its crossing does.
+  logic [23:0] ack_delayed [4];
+
+  always @(posedge tx_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      held_delay = 12;
+      ack_held <= '0;
+      for (int i = 0; i < 4; i++) ack_delayed[i] <= '0;
+    end else if (held_delay > 0) begin
+      held_delay--;
+      ack_held <= '0;
+      for (int i = 0; i < 4; i++) ack_delayed[i] <= ring_ack;
+    end else begin
+      ack_delayed[0] <= ack_ptr;
+      for (int i = 1; i < 4; i++) ack_delayed[i] <= ack_delayed[i - 1];
+      if (ack_delayed[3] - ring_ack <= ring_wr - ring_ack) ring_ack = ack_delayed[3];
+      ack_held <= ring_ack;
+    end
+  end
 
   always @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
@@ -289,15 +318,19 @@ module tb_ethernet_unit;
       if (rd_req_valid && rd_req_ready) begin
         logic [23:0] start_distance;
         logic [23:0] filled;
-        start_distance = ({1'b0, rd_req_addr} - ack_ptr) & 24'h7FFFFF;
-        filled = ring_wr - ack_ptr;
+        start_distance = ({1'b0, rd_req_addr} - ring_ack) & 24'h7FFFFF;
+        filled = ring_wr - ring_ack;
         ring_reads++;
         if (int'(start_distance) + int'(rd_req_len) > int'(filled) || rd_req_len == 0) begin
           ring_violations++;
           $display("ring read %0h+%0d outside acknowledge %0h and write %0h pointers",
-                   rd_req_addr, rd_req_len, ack_ptr, ring_wr);
+                   rd_req_addr, rd_req_len, ring_ack, ring_wr);
         end
         read_queue.push_back('{rd_req_addr, int'(rd_req_len), tx_cycle + 24});
+      end
+      if (ring_restart) begin
+        read_queue.delete();
+        stream_left = 0;
       end
       if (rd_valid && rd_ready) begin
         stream_addr = stream_addr + 1'b1;
@@ -308,7 +341,9 @@ module tb_ethernet_unit;
         stream_left = read_queue[0].len;
         void'(read_queue.pop_front());
       end
-      if (rd_valid && !rd_ready) begin
+      if (ring_restart) begin
+        rd_valid <= 1'b0;
+      end else if (rd_valid && !rd_ready) begin
         // hold the offered word
       end else if (stream_left > 0 && $urandom_range(0, 4) != 0) begin
         rd_valid <= 1'b1;
@@ -351,7 +386,11 @@ module tb_ethernet_unit;
   initial begin
     forever begin
       @(negedge tx_clk);
-      if (ring_enable && int'(ring_wr) < ring_words_limit) ring_append(200);
+      if (ring_enable && int'(ring_wr) < ring_words_limit) begin
+        ring_busy = 1'b1;
+        ring_append(200);
+        ring_busy = 1'b0;
+      end
     end
   end
 
