@@ -262,4 +262,9 @@ module tb_builder_ring #(
     $finish;
   end
 
+  initial begin
+    #20ms;
+    $fatal(1, "FAIL ring: time limit");
+  end
+
 endmodule

@@ -402,4 +402,9 @@ module tb_sdram_buffer #(
     $finish;
   end
 
+  initial begin
+    #20ms;
+    $fatal(1, "FAIL %s: time limit", test);
+  end
+
 endmodule
