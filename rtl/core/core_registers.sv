@@ -67,7 +67,8 @@ module core_registers
 
   // DECODE
   // A write whose value does not fit its field is refused with an error and
-  // changes nothing. Counters are read-only.
+  // changes nothing. Counters are read-only. Range checks test the upper bits
+  // for zero rather than compare all 32.
   logic known;
   logic writable;
   logic fits;
@@ -82,15 +83,15 @@ module core_registers
     writable = 1'b1;
     fits = 1'b1;
     unique case (address)
-      PEAK_THRESHOLD:  fits = write_data < 32'd1024;
-      SPLIT_FRACTION:  fits = write_data <= 32'd16;
-      HIST_SHIFT:      fits = write_data <= 32'd18;
-      TABLE_ADDRESS:   fits = write_data < 32'd4096;
+      PEAK_THRESHOLD:  fits = write_data[31:10] == '0;
+      SPLIT_FRACTION:  fits = write_data[31:5] == '0 && write_data[4:0] <= 5'd16;
+      HIST_SHIFT:      fits = write_data[31:5] == '0 && write_data[4:0] <= 5'd18;
+      TABLE_ADDRESS:   fits = write_data[31:12] == '0;
       TABLE_DATA_LOW:  fits = 1'b1;
-      TABLE_DATA_HIGH: fits = write_data < 32'd16;
-      HIST_ADDRESS:    fits = write_data < 32'd65536;
+      TABLE_DATA_HIGH: fits = write_data[31:4] == '0;
+      HIST_ADDRESS:    fits = write_data[31:16] == '0;
       HIST_DATA:       writable = 1'b0;
-      HIST_CLEAR:      fits = write_data < 32'd256;
+      HIST_CLEAR:      fits = write_data[31:8] == '0;
       default: begin
         known = is_counter;
         writable = 1'b0;
@@ -101,34 +102,39 @@ module core_registers
 
   // READ DATA
   // The read multiplexer is registered in the DECODE cycle, so the answer
-  // leaves one cycle later.
+  // leaves one cycle later. Counters and table entries are picked by one-hot
+  // selects decoded a cycle early, so each LUT takes two sources in an AND-OR
+  // rather than one step of a multiplexer tree.
   logic [31:0] read_value;
   logic [35:0] table_entry;
-
-  assign table_entry = table_read_data[table_link];
+  logic [31:0] counter_value;
+  logic [7:0][3:0] counter_select;   // {link, counter}, one-hot, zero off the counters
+  logic [7:0]  table_select;     // table_link, one-hot
 
   always_comb begin
-    read_value = '0;
-    if (is_counter) begin
-      unique case (address[1:0])
-        2'd0: read_value = clusters_out[address[4:2]];
-        2'd1: read_value = clusters_dropped[address[4:2]];
-        2'd2: read_value = noise_clusters[address[4:2]];
-        default: read_value = {16'b0, format_errors[address[4:2]]};
-      endcase
-    end else begin
-      unique case (address)
-        PEAK_THRESHOLD:  read_value = {22'b0, peak_threshold};
-        SPLIT_FRACTION:  read_value = {27'b0, split_fraction};
-        HIST_SHIFT:      read_value = {27'b0, hist_shift};
-        TABLE_ADDRESS:   read_value = {20'b0, table_link, table_address};
-        TABLE_DATA_LOW:  read_value = table_entry[31:0];
-        TABLE_DATA_HIGH: read_value = {28'b0, table_entry[35:32]};
-        HIST_ADDRESS:    read_value = {16'b0, hist_pointer};
-        HIST_CLEAR:      read_value = {24'b0, hist_clear_busy};
-        default:         read_value = '0;
-      endcase
+    table_entry = '0;
+    counter_value = '0;
+    for (int link = 0; link < 8; link++) begin
+      table_entry |= table_select[link] ? table_read_data[link] : '0;
+      counter_value |= counter_select[link][0] ? clusters_out[link] : '0;
+      counter_value |= counter_select[link][1] ? clusters_dropped[link] : '0;
+      counter_value |= counter_select[link][2] ? noise_clusters[link] : '0;
+      counter_value |= counter_select[link][3] ? 32'(format_errors[link]) : '0;
     end
+  end
+
+  always_comb begin
+    unique case (address)
+      PEAK_THRESHOLD:  read_value = {22'b0, peak_threshold};
+      SPLIT_FRACTION:  read_value = {27'b0, split_fraction};
+      HIST_SHIFT:      read_value = {27'b0, hist_shift};
+      TABLE_ADDRESS:   read_value = {20'b0, table_link, table_address};
+      TABLE_DATA_LOW:  read_value = table_entry[31:0];
+      TABLE_DATA_HIGH: read_value = {28'b0, table_entry[35:32]};
+      HIST_ADDRESS:    read_value = {16'b0, hist_pointer};
+      HIST_CLEAR:      read_value = {24'b0, hist_clear_busy};
+      default:         read_value = counter_value;
+    endcase
   end
 
   // ACCESS SEQUENCE
@@ -150,6 +156,8 @@ module core_registers
       split_fraction <= 5'd8;
       hist_shift <= 5'd6;
       table_link <= '0;
+      table_select <= 8'd1;
+      counter_select <= '0;
       table_address <= '0;
       table_low <= '0;
       table_write <= '0;
@@ -167,6 +175,7 @@ module core_registers
         IDLE: begin
           if (reg_req) begin
             address <= reg_addr;
+            counter_select <= reg_addr[23:5] == COUNTERS[23:5] ? 32'd1 << reg_addr[4:0] : '0;
             write <= reg_write;
             write_data <= reg_wdata;
             state <= DECODE;
@@ -182,7 +191,10 @@ module core_registers
               PEAK_THRESHOLD: peak_threshold <= write_data[9:0];
               SPLIT_FRACTION: split_fraction <= write_data[4:0];
               HIST_SHIFT:     hist_shift <= write_data[4:0];
-              TABLE_ADDRESS:  {table_link, table_address} <= write_data[11:0];
+              TABLE_ADDRESS: begin
+                {table_link, table_address} <= write_data[11:0];
+                table_select <= 8'd1 << write_data[11:9];
+              end
               TABLE_DATA_LOW: table_low <= write_data;
               TABLE_DATA_HIGH: begin
                 table_write[table_link] <= 1'b1;
