@@ -347,6 +347,11 @@ module finder_merge
   logic        decide_fits;
   logic        decide_peakless;
 
+  function automatic logic box_fits(input logic [9:0] tmin, input logic [9:0] tmax,
+                                    input logic [10:0] tmin_bound, input logic [11:0] tmax_bound);
+    return 11'(tmax) < tmin_bound && $signed({2'b0, tmin}) >= $signed(tmax_bound);
+  endfunction
+
   always_comb begin
     placed_tmin = a.candidate.lo;
     placed_tmax = a.candidate.hi;
@@ -360,8 +365,12 @@ module finder_merge
     merged_tmax = a.stored.head.tmax > base_tmax ? a.stored.head.tmax : base_tmax;
 
     // Both boxes are within the caps, so only the cross terms can break them.
-    decide_fits = a.fits_pads && 11'(base_tmax) < a.tmin_bound
-               && $signed({2'b0, base_tmin}) >= $signed(a.tmax_bound);
+    // Each possible base is tested before the select, which keeps the compare
+    // chains off the path into the addend reset.
+    decide_fits = a.fits_pads
+               && (a.merge_pending ? box_fits(pending_tmin, pending_tmax, a.tmin_bound, a.tmax_bound)
+                 : a.place ? box_fits(a.candidate.lo, a.candidate.hi, a.tmin_bound, a.tmax_bound)
+                 : box_fits(current_tmin, current_tmax, a.tmin_bound, a.tmax_bound));
     decide_peakless = a.valid && a.finish && !a.continued && !a.peaked;
 
     current_tmin_after = a.place ? placed_tmin : current_tmin;
