@@ -264,7 +264,7 @@ model with its timing checks. ``tb/sdram/run.sh`` prints the rates.
      - Reads
    * - core at 75 MHz streaming blocks, sender reading
      - 2.40 Gb/s
-     - 0.62 Gb/s
+     - 0.61 Gb/s
    * - core at 200 MHz (input faster than the SDRAM), sender reading
      - 3.18 Gb/s
      - 0.00 Gb/s
