@@ -228,7 +228,7 @@ module tb_sdram_buffer #(
     if (dut.return_push) bus_reads++;
   end
 
-  // SCENARIO HELPERS
+  // SCENARIO TASKS
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge core_clk);
   endtask
