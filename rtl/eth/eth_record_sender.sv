@@ -144,6 +144,7 @@ module eth_record_sender
   // PREFETCH
   state_t      state;
   logic [23:0] available;
+  logic [23:0] written;
   logic [24:0] room;
   logic [8:0]  fetch_length;
   logic [8:0]  available_capped;
@@ -218,6 +219,7 @@ module eth_record_sender
       fill_slot <= 1'b0;
       send_slot <= 1'b0;
       available <= '0;
+      written <= '0;
       room <= '0;
       available_capped <= '0;
       room_short <= 1'b0;
@@ -284,8 +286,12 @@ module eth_record_sender
       if (!session_open) base_ptr <= ack_held;
 
       // A send pointer beyond the ring's write pointer means the ring was
-      // reset under the session, so the session closes.
-      ring_restarted <= send_ptr - ack_held > wr_ptr - ack_held;
+      // reset under the session, so the session closes. Measured from the
+      // kept acknowledge pointer, that is the case exactly when the words
+      // available exceed the words written.
+      available <= wr_ptr - send_ptr;
+      written <= wr_ptr - ack_held;
+      ring_restarted <= available > written;
 
       // Session opens and timeouts are applied between prefetches.
       if (open_valid) begin
@@ -333,7 +339,6 @@ module eth_record_sender
         end
 
         MEASURE: begin
-          available <= wr_ptr - send_ptr;
           room <= {3'd0, window_words} - outstanding_words;
           state <= LIMIT;
         end

@@ -38,7 +38,8 @@ module eth_register_engine
 );
 
   typedef enum logic [3:0] {
-    IDLE, LOOKUP, CHOOSE, HEADER, SEQUENCE, FETCH, ISSUE, WAIT, RESULT, DATA, SEND
+    IDLE, LOOKUP, CHOOSE, HEADER, SEQUENCE, SOURCE_IP, SOURCE_PORT, FETCH, ISSUE, WAIT, RESULT, DATA,
+    SEND
   } state_t;
 
   localparam int SOURCES = 4;
@@ -56,40 +57,51 @@ module eth_register_engine
   // REPLY CACHE
   // Each source owns 128 words of the cache, enough for the 66-word reply of
   // a full request, and its last reply is sent again for a repeated sequence.
-  logic                cache_valid [SOURCES];
-  logic [31:0]         cache_ip [SOURCES];
-  logic [15:0]         cache_port [SOURCES];
-  logic [31:0]         cache_sequence [SOURCES];
-  logic [5:0]          cache_count [SOURCES];
+  // Word 0 holds the reply header with the count, word 1 the sequence
+  // number, and words 126 and 127 the source's UDP port and IP address.
+  logic [SOURCES-1:0]  cache_valid;
   logic [1:0]          victim;
   logic                cache_write;
   logic [8:0]          cache_address;
   logic [31:0]         cache_data;
+  logic [8:0]          cache_read_address;
+  logic [8:0]          lookup_address;
 
   ram_sdp #(.WIDTH(32), .DEPTH(512)) reply_cache (
     .wclk(clk), .wen(cache_write), .waddr(cache_address), .wdata(cache_data),
-    .rclk(clk), .ren(1'b1), .raddr(reply_read_address), .rdata(reply_read_data)
+    .rclk(clk), .ren(1'b1), .raddr(cache_read_address), .rdata(reply_read_data)
   );
 
-  // The source match and the sequence compare are registered in LOOKUP and
-  // resolved in CHOOSE.
-  logic [SOURCES-1:0] source_match;
-  logic [SOURCES-1:0] sequence_match;
-  logic               hit;
-  logic [1:0]         hit_source;
-  logic               free;
-  logic [1:0]         free_source;
+  // LOOKUP
+  // The four entries are read one word per cycle: IP address, port, sequence
+  // and header. Each word is registered, compared, and the entry is decided
+  // on its header word.
+  logic [4:0]  lookup_step;
+  logic [3:0]  word_step [2];
+  logic [1:0]  word_valid;
+  logic [31:0] cache_word;
+  logic        source_equal;
+  logic        sequence_equal;
+  logic        hit;
+  logic        hit_sequence;
+  logic [1:0]  hit_source;
+  logic [5:0]  hit_count;
+  logic        free;
+  logic [1:0]  free_source;
 
   always_comb begin
-    hit = 1'b0;
-    hit_source = '0;
+    case (lookup_step[1:0])
+      2'd0: lookup_address = {lookup_step[3:2], 7'd127};
+      2'd1: lookup_address = {lookup_step[3:2], 7'd126};
+      2'd2: lookup_address = {lookup_step[3:2], 7'd1};
+      default: lookup_address = {lookup_step[3:2], 7'd0};
+    endcase
+  end
+
+  always_comb begin
     free = 1'b0;
     free_source = '0;
     for (int i = SOURCES - 1; i >= 0; i--) begin
-      if (source_match[i]) begin
-        hit = 1'b1;
-        hit_source = 2'(i);
-      end
       if (!cache_valid[i]) begin
         free = 1'b1;
         free_source = 2'(i);
@@ -108,6 +120,9 @@ module eth_register_engine
   logic        known;
   logic        error;
   logic [31:0] result;
+
+  // The frame builder reads a reply only while the engine sends it.
+  assign cache_read_address = state == SEND ? reply_read_address : lookup_address;
 
   // The parser holds the requester's address while the engine is busy.
   assign reply_mac = peer_mac;
@@ -136,18 +151,21 @@ module eth_register_engine
       error <= 1'b0;
       result <= '0;
       victim <= '0;
-      source_match <= '0;
-      sequence_match <= '0;
       cache_write <= 1'b0;
       cache_address <= '0;
       cache_data <= '0;
-      for (int i = 0; i < SOURCES; i++) begin
-        cache_valid[i] <= 1'b0;
-        cache_ip[i] <= '0;
-        cache_port[i] <= '0;
-        cache_sequence[i] <= '0;
-        cache_count[i] <= '0;
-      end
+      cache_valid <= '0;
+      lookup_step <= '0;
+      word_valid <= '0;
+      word_step[0] <= '0;
+      word_step[1] <= '0;
+      cache_word <= '0;
+      source_equal <= 1'b0;
+      sequence_equal <= 1'b0;
+      hit <= 1'b0;
+      hit_sequence <= 1'b0;
+      hit_source <= '0;
+      hit_count <= '0;
       count_executed <= 1'b0;
       count_replayed <= 1'b0;
     end else begin
@@ -155,25 +173,45 @@ module eth_register_engine
       count_executed <= 1'b0;
       count_replayed <= 1'b0;
 
+      // Lookup pipeline: address, RAM output, registered word
+      word_valid <= {word_valid[0], state == LOOKUP && !lookup_step[4]};
+      word_step[0] <= lookup_step[3:0];
+      word_step[1] <= word_step[0];
+      cache_word <= reply_read_data;
+      if (word_valid[1]) begin
+        case (word_step[1][1:0])
+          2'd0: source_equal <= cache_word == peer_ip;
+          2'd1: source_equal <= source_equal && cache_word[15:0] == peer_port;
+          2'd2: sequence_equal <= cache_word == sequence_number;
+          default:
+            if (!hit && cache_valid[word_step[1][3:2]] && source_equal) begin
+              hit <= 1'b1;
+              hit_sequence <= sequence_equal;
+              hit_source <= word_step[1][3:2];
+              hit_count <= cache_word[5:0];
+            end
+        endcase
+      end
+
       case (state)
         IDLE: if (request_valid) begin
           sequence_number <= request_sequence;
           count <= request_count;
+          lookup_step <= '0;
+          hit <= 1'b0;
           state <= LOOKUP;
         end
 
+        // Sixteen reads, then three cycles until the last word is decided
         LOOKUP: begin
-          for (int i = 0; i < SOURCES; i++) begin
-            source_match[i] <= cache_valid[i] && cache_ip[i] == reply_ip && cache_port[i] == reply_port;
-            sequence_match[i] <= cache_sequence[i] == sequence_number;
-          end
-          state <= CHOOSE;
+          lookup_step <= lookup_step + 1'b1;
+          if (lookup_step == 5'd18) state <= CHOOSE;
         end
 
         CHOOSE: begin
-          if (hit && sequence_match[hit_source]) begin
+          if (hit && hit_sequence) begin
             source <= hit_source;
-            count <= cache_count[hit_source];
+            count <= hit_count;
             count_replayed <= 1'b1;
             state <= SEND;
           end else begin
@@ -185,10 +223,6 @@ module eth_register_engine
 
         HEADER: begin
           cache_valid[source] <= 1'b1;
-          cache_ip[source] <= reply_ip;
-          cache_port[source] <= reply_port;
-          cache_sequence[source] <= sequence_number;
-          cache_count[source] <= count;
           cache_write <= 1'b1;
           cache_address <= {source, 7'd0};
           cache_data <= {MAGIC, TYPE_REPLY, 2'b00, count};
@@ -199,6 +233,20 @@ module eth_register_engine
           cache_write <= 1'b1;
           cache_address <= {source, 7'd1};
           cache_data <= sequence_number;
+          state <= SOURCE_IP;
+        end
+
+        SOURCE_IP: begin
+          cache_write <= 1'b1;
+          cache_address <= {source, 7'd127};
+          cache_data <= reply_ip;
+          state <= SOURCE_PORT;
+        end
+
+        SOURCE_PORT: begin
+          cache_write <= 1'b1;
+          cache_address <= {source, 7'd126};
+          cache_data <= {16'd0, reply_port};
           operation <= '0;
           fetch_step <= '0;
           state <= FETCH;
