@@ -1,7 +1,9 @@
 // Centroids, widths and record packing for the clusters of two finders.
 module centroid_normalizer
   import tpc_pkg::*;
-(
+#(
+  parameter bit OUTPUT_BUFFER = 1'b1    // without it out_ready must come from registers
+) (
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic [1:0]                 in_valid,
@@ -314,17 +316,24 @@ module centroid_normalizer
 
   // OUTPUT BUFFER
   // Two entries with a registered ready keep out_ready off the input ports.
-  logic output_space;
+  // A consumer whose ready comes straight from registers can do without them.
+  if (OUTPUT_BUFFER) begin : g_output_buffer
+    logic output_space;
 
-  sync_fifo #(.WIDTH(99), .DEPTH(2)) output_buffer (
-    .clk, .rst_n,
-    .in_valid(valid[LAST]), .in_ready(output_space),
-    .in_data({payload_last[82], last_kind, record}),
-    .out_valid, .out_ready,
-    .out_data({out_link, out_kind, out_data}),
-    .fill()
-  );
+    sync_fifo #(.WIDTH(99), .DEPTH(2)) output_buffer (
+      .clk, .rst_n,
+      .in_valid(valid[LAST]), .in_ready(output_space),
+      .in_data({payload_last[82], last_kind, record}),
+      .out_valid, .out_ready,
+      .out_data({out_link, out_kind, out_data}),
+      .fill()
+    );
 
-  assign advance = output_space || !valid[LAST];
+    assign advance = output_space || !valid[LAST];
+  end else begin : g_direct_output
+    assign out_valid = valid[LAST];
+    assign {out_link, out_kind, out_data} = {payload_last[82], last_kind, record};
+    assign advance = out_ready || !valid[LAST];
+  end
 
 endmodule

@@ -123,7 +123,7 @@ module readout_core
     logic [1:0]  out_space;
     logic [1:0][97:0] buffer_data;
 
-    centroid_normalizer normalizer (
+    centroid_normalizer #(.OUTPUT_BUFFER(1'b0)) normalizer (
       .clk, .rst_n,
       .in_valid(sums_valid[2*pair +: 2]), .in_ready(sums_ready[2*pair +: 2]),
       .in_kind(sums_kind[2*pair +: 2]), .in_data(sums_data[2*pair +: 2]),

@@ -1,6 +1,9 @@
 // Normalizer testbench: model files or random clusters, random stalls on both sides.
-module normalizer_tb;
+module normalizer_tb
   import tpc_pkg::*;
+#(
+  parameter bit OUTPUT_BUFFER = 1'b1
+);
 
   typedef struct {
     logic [1:0]            kind;
@@ -22,7 +25,7 @@ module normalizer_tb;
 
   always #5 clk = ~clk;
 
-  centroid_normalizer dut (.*);
+  centroid_normalizer #(.OUTPUT_BUFFER(OUTPUT_BUFFER)) dut (.*);
 
   `include "record_check.svh"
 

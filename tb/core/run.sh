@@ -30,9 +30,10 @@ verilate() {
 mkdir -p "$sim"
 exec 9> "$sim/.build.lock"
 flock 9
-verilate normalizer normalizer_tb rtl/common/tpc_pkg.sv rtl/common/sync_fifo.sv \
-  rtl/core/restoring_divider.sv rtl/core/integer_sqrt.sv rtl/core/pipeline_delay.sv \
-  rtl/core/centroid_normalizer.sv tb/core/normalizer_tb.sv
+normalizer_rtl=(rtl/common/tpc_pkg.sv rtl/common/sync_fifo.sv rtl/core/restoring_divider.sv
+  rtl/core/integer_sqrt.sv rtl/core/pipeline_delay.sv rtl/core/centroid_normalizer.sv)
+verilate normalizer normalizer_tb "${normalizer_rtl[@]}" tb/core/normalizer_tb.sv
+verilate normalizer_direct normalizer_tb -GOUTPUT_BUFFER=0 "${normalizer_rtl[@]}" tb/core/normalizer_tb.sv
 verilate histogrammer histogrammer_tb rtl/common/sync_fifo.sv rtl/common/ram_sdp.sv \
   rtl/core/histogrammer.sv tb/core/histogrammer_tb.sv
 core_rtl=(rtl/common/tpc_pkg.sv rtl/finder/finder_pkg.sv $(ls rtl/common/*.sv | grep -v tpc_pkg)
@@ -59,6 +60,7 @@ run() {
 }
 run normalizer_random "$sim/normalizer/Vnormalizer_tb" +random=4000 +seed="$seed"
 run normalizer_reset "$sim/normalizer/Vnormalizer_tb" +random=3000 +seed="$seed" +reset_cycle=777
+run normalizer_direct_random "$sim/normalizer_direct/Vnormalizer_tb" +random=4000 +seed="$seed"
 run histogrammer_random "$sim/histogrammer/Vhistogrammer_tb" +seed="$seed"
 for ((pair = 0; 2 * pair < links; pair++)); do
   run "${name}_normalizer_pair$pair" "$sim/normalizer/Vnormalizer_tb" +cases="$cases" +pair=$pair +seed="$seed"
