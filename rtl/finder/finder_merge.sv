@@ -239,6 +239,7 @@ module finder_merge
       a.pad_square <= pad_square;
       a.channel <= channel;
       a.fits_pads <= !pad_break;
+      a.fits_time <= !time_break;
       a.tmin_bound <= 11'(stored.head.tmin) + 11'(CLUSTER_MAX_TIME);
       a.tmax_bound <= 12'(stored.head.tmax) - 12'(CLUSTER_MAX_TIME - 1);
     end
@@ -347,11 +348,6 @@ module finder_merge
   logic        decide_fits;
   logic        decide_peakless;
 
-  function automatic logic box_fits(input logic [9:0] tmin, input logic [9:0] tmax,
-                                    input logic [10:0] tmin_bound, input logic [11:0] tmax_bound);
-    return 11'(tmax) < tmin_bound && $signed({2'b0, tmin}) >= $signed(tmax_bound);
-  endfunction
-
   always_comb begin
     placed_tmin = a.candidate.lo;
     placed_tmax = a.candidate.hi;
@@ -365,12 +361,8 @@ module finder_merge
     merged_tmax = a.stored.head.tmax > base_tmax ? a.stored.head.tmax : base_tmax;
 
     // Both boxes are within the caps, so only the cross terms can break them.
-    // Each possible base is tested before the select, which keeps the compare
-    // chains off the path into the addend reset.
-    decide_fits = a.fits_pads
-               && (a.merge_pending ? box_fits(pending_tmin, pending_tmax, a.tmin_bound, a.tmax_bound)
-                 : a.place ? box_fits(a.candidate.lo, a.candidate.hi, a.tmin_bound, a.tmax_bound)
-                 : box_fits(current_tmin, current_tmax, a.tmin_bound, a.tmax_bound));
+    decide_fits = a.fits_pads && 11'(base_tmax) < a.tmin_bound
+               && $signed({2'b0, base_tmin}) >= $signed(a.tmax_bound);
     decide_peakless = a.valid && a.finish && !a.continued && !a.peaked;
 
     current_tmin_after = a.place ? placed_tmin : current_tmin;
@@ -406,9 +398,13 @@ module finder_merge
   end
 
   // The addend is cleared by the flip-flops' own reset input, which saves the
-  // gate in front of every adder bit.
+  // gate in front of every adder bit. The reset is decided from flip-flops
+  // alone. A merge into an open entry loads the addend whether it fits or not,
+  // and the entry is written only when it fits. A merge into a fresh entry
+  // has its fit decided a stage earlier, against the candidate.
   assign absorb = (a.place && a.extend)
-               || (decide_peakless && decide_fits && (a.merge_current || a.merge_pending));
+               || (decide_peakless && (a.merge_pending
+                                       || (a.merge_current && (!a.place || (a.fits_pads && a.fits_time)))));
 
   always_ff @(posedge clk) begin
     if (!absorb) begin
@@ -588,7 +584,7 @@ module finder_merge
   always_ff @(posedge clk) begin
     if ((b.valid && b.current_to_pending) || (peakless && b.merge_pending && b_merge_fits))
       pending <= pending_after;
-    if (b.valid && (b.place || b.merge_current)) current <= current_after;
+    if (b.valid && (b.place || (peakless && b.merge_current && b_merge_fits))) current <= current_after;
   end
 
   // OUTPUT QUEUE

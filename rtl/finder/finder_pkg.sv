@@ -122,6 +122,7 @@ package finder_pkg;
     logic [15:0] pad_square;
     logic [8:0]  channel;
     logic        fits_pads;         // merging the head cluster keeps 8 pads
+    logic        fits_time;         // and the candidate's box keeps 64 bins with it
     logic [10:0] tmin_bound;        // and 64 bins if tmax stays below this
     logic [11:0] tmax_bound;        // and tmin at or above this
   } action_t;
