@@ -184,8 +184,8 @@ module finder_split
   logic        e_valid;
   logic [1:0]  e_kind;
   logic        e_drop;
-  piece_t      e_a;
-  piece_t      e_r;                  // zero when the tail stays behind
+  piece_t      e_a, e_r;
+  logic        e_with_r;
   logic [9:0]  e_lo, e_hi, e_qmax;
   logic        e_time_cap;
   logic [MARKER_WIDTH-1:0] e_marker;
@@ -235,7 +235,8 @@ module finder_split
     if (run) begin
       e_drop <= pad_candidates == 9'(CANDIDATES_PER_PAD);
       e_a <= piece_a;
-      e_r <= emit_with_r ? piece_r : '0;
+      e_r <= piece_r;
+      e_with_r <= emit_with_r;
       e_lo <= first_time;
       e_hi <= emit_hi;
       e_qmax <= max_a;
@@ -299,7 +300,7 @@ module finder_split
   piece_t      e_sums;
   logic [32:0] overflow_sum;
 
-  assign e_sums = piece_add(e_a, e_r);
+  assign e_sums = piece_add(e_a, e_with_r ? e_r : '0);
   assign overflow_sum = {1'b0, overflow_charge} + 33'(e_sums.q);
 
   always_ff @(posedge clk or negedge rst_n) begin
