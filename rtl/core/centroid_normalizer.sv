@@ -104,12 +104,14 @@ module centroid_normalizer
   );
 
   // PAD LANE HOLD
+  // The hold follows the selected input until its pad lane is due, so its
+  // enable stays off the advance path.
   logic [7:0]  pad_reference;
   logic [26:0] pad_first;
   logic [30:0] pad_second;
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (!pad_lane) begin
       pad_reference <= sums.first_pad;
       pad_first <= sums.p1;
       pad_second <= sums.p2[30:0];
