@@ -25,10 +25,38 @@ We split the unit by clock domain:
   preamble, padding, FCS and the inter-frame gap.
 * control: the bus master port for register requests and the slave port of
   the unit's own register window. Both cross into eth_tx through a
-  request/acknowledge handshake.
+  request/acknowledge handshake. The power-up reset (``session_rst_n``) is
+  brought into eth_tx for the last accepted session number only.
 
 The transmit order is ARP reply, register reply, record datagram. Only one
-frame is built at a time.
+frame is built at a time. The frame builder selects each header byte from the
+frame fields by its position in the UDP header and registers it a byte
+ahead. An ARP reply maps its positions onto the UDP positions that hold the
+same field or constant, and the IP header checksum is summed over the same
+byte selection before the frame starts, so neither needs logic of its own.
+
+An ARP or register reply is addressed from the parser's sender fields. The
+parser takes no new frame while such a reply is pending, and these fields
+have no reset, so a receive reset does not change a pending reply's
+destination.
+
+Ports added to the unit's contract:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Domain
+     - Meaning
+   * - ``session_rst_n``
+     - in
+     - asynchronous, power-up
+     - clears the last accepted session number (the control-domain reset)
+   * - ``ack_held[23:0]``
+     - in
+     - eth_tx
+     - the ring's own acknowledge pointer as the buffer manager keeps it
 
 Frames accepted
 ~~~~~~~~~~~~~~~
@@ -106,13 +134,28 @@ header layout:
        offset, otherwise dropped and counted
    * - 0x03
      - session open with a new session number
-     - taken when the number differs from the current one, otherwise
-       refused and counted
+     - taken when the number is higher than the last number accepted,
+       otherwise refused and counted
 
 A session open sets the stream offset 0 at the current acknowledge pointer,
-moves the send pointer there and starts sending. After a reset the current
-session number is 0 and no session is open, so nothing is sent until the host
-opens one.
+moves the send pointer there and starts sending. The last accepted number is
+kept through eth_tx, eth_rx and sdram resets and returns to 0 only at
+power-up, so a delayed or repeated open of an earlier session is refused
+after a transport reset. After any reset no session is open, and nothing is
+sent until the host opens one.
+
+While no session is open, the sender's acknowledge and send pointers follow
+``ack_held``, the acknowledge pointer that the buffer manager keeps in the
+sdram domain. A session opened after an eth_tx reset therefore starts at the
+kept pointer, resends what the host has not acknowledged and never offers
+freed words. The buffer's crossing needs about ten eth_tx cycles to deliver
+the kept value after a reset, so an open is applied no earlier than 64 eth_tx
+cycles after the reset (a frame takes longer than that to be received).
+
+A ring reset under an open session shows as a send pointer beyond the ring's
+write pointer, both measured from ``ack_held``. The sender then closes the
+session, stops any read in flight and drops its prepared datagrams, and its
+pointers follow the emptied ring to word 0.
 
 The rules a host must follow:
 
@@ -120,9 +163,10 @@ The rules a host must follow:
   because a resend restarts at the acknowledge pointer and must find a block
   header there;
 * acknowledge cumulatively, in order of offsets;
-* open every session with a number never used before on this board since
-  its last reset, and never with 0, so acknowledges of an earlier session
-  cannot free data of the new one;
+* open every session with a number higher than any used on this board
+  since power-up, so acknowledges of an earlier session cannot free data of
+  the new one, and repeat the open until the first datagram of the session
+  arrives;
 * keep the window (below) at 1,456 bytes or more.
 
 Resend and window
@@ -172,7 +216,10 @@ complete because the control or eth_tx domain is in reset is answered with
 bit 7 set, and the request is still answered.
 
 The board keeps the last reply of four sources, a source being the IP
-address and UDP port a request came from. A request from a stored source
+address and UDP port a request came from. Each source owns 128 words of the
+reply cache block RAM, which also hold the source's address and port (words
+127 and 126) next to the reply header and sequence number (words 0 and 1).
+A lookup reads the four entries one word per cycle, about 20 cycles in all. A request from a stored source
 with the stored sequence number is answered from the cache and not run. Any
 other request is run, and its reply replaces that source's entry, or takes
 a free entry, or the oldest-assigned entry in turn. The cache is cleared by an
@@ -228,7 +275,7 @@ stays in reset for 64 control cycles, answers ``reg_error``.
      - read/write
      - 262144
    * - 0x000308
-     - session number
+     - last accepted session number, kept until power-up
      - read
      - 0
    * - 0x000309
@@ -320,18 +367,21 @@ Each domain's reset acts on its own part and on the crossings it shares:
    * - eth_tx alone
      - the frame on the wire is cut short, configuration returns to its
        reset values, the session closes, the replay cache and the counters
-       clear, and ``ack_ptr`` returns to 0. A register access waits for the
-       crossing and gets an error if it stays down.
+       clear, and ``ack_ptr`` takes the ring's kept value. The last accepted
+       session number is kept. A register access waits for the crossing and
+       gets an error if it stays down.
+   * - sdram alone
+     - the sender sees its send pointer beyond the emptied ring and closes
+       the session. The host opens a new one, which starts at ring word 0.
    * - control alone
      - the register window crossing and the bus master restart. A running
        request gets errors for the operations that could not complete and
        is still answered. Records keep flowing.
 
-Note that ``ack_ptr`` is ring state held in the eth_tx domain. An eth_tx
-reset alone returns it to 0 while the ring's write pointer keeps its value,
-so the next session starts at ring word 0 and may send data again that the
-host already had. This is correct only while the ring has not wrapped, so
-the reset controller should reset the sdram domain together with eth_tx.
+Note that the buffer manager's crossing of ``ack_ptr`` restarts at 0 after
+an eth_tx reset, so for a few cycles the ring sees a candidate pointer of 0.
+It refuses that value unless 0 lies between its own acknowledge and write
+pointers, which happens only after the pointers have wrapped past 2^24 words.
 
 Clock crossings
 ---------------
@@ -355,6 +405,14 @@ Clock crossings
      - eth_tx
      - parser reset
      - ``reset_sync``
+   * - control (power-up reset)
+     - eth_tx
+     - reset of the last accepted session number
+     - ``reset_sync``
+   * - sdram
+     - eth_tx
+     - ``ack_held`` and ``wr_ptr``
+     - ``value_handshake`` inside the buffer manager
    * - eth_tx
      - control
      - register request operation and its answer
@@ -394,14 +452,31 @@ steps), and a control-bus responder with random latency. It covers:
   first cycle after it, a control reset in the middle of a 32-operation
   request with a register access in the first cycle after it, and an eth_tx
   reset in the middle of a datagram with a register access and an ARP request
-  in the first cycle after it, followed by an old-session acknowledge that
-  must free nothing and a new session that restarts at offset 0.
+  in the first cycle after it;
+* after that eth_tx reset: acknowledge and send pointers equal to the ring's
+  kept, non-zero pointer, an old-session acknowledge that frees nothing, two
+  opens with the last accepted and a lower number refused (counter and no
+  datagram), the kept session number read back, and a new session whose
+  offset 0 is the kept ring word, checked word by word;
+* a ring reset under an open session (ring pointers to 0, reads in flight
+  dropped): no records until a new open, pointers at 0, and the next session
+  starting at ring word 0;
+* a power-up reset (``session_rst_n`` with eth_tx), after which session 1
+  opens again.
+
+The behavioural ring keeps its own acknowledge pointer, takes ``ack_ptr``
+four cycles late only when it lies between that pointer and the write
+pointer, shows 0 on ``ack_held`` for twelve cycles after an eth_tx reset,
+and checks every read against its own pointer.
 
 ``tb/eth/xcheck.sh`` runs the unit in Icarus with four-state values, resets
 every domain and fails on any unknown transmit, ring, bus or window output
 after reset and on a wrong first register read.
 
 ``tb/eth/mutants.sh`` runs the same testbench on copies of the RTL with a
-known fault each and fails unless every copy fails the testbench. The ring
-wrap at 2^23 words and frames from the PHY with errors inside the preamble
-are not exercised.
+known fault each and fails unless every copy fails the testbench. Four of
+the eight faults undo the session and pointer rules above: an open accepted
+when it differs instead of when it is higher, the session number cleared by
+an eth_tx reset, pointers not taken from ``ack_held``, and no close on a ring
+reset. The ring wrap at 2^23 words and frames from the PHY with errors inside
+the preamble are not exercised.

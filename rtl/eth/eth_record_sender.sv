@@ -67,6 +67,7 @@ module eth_record_sender
   logic [24:0] outstanding_words;
   logic        outstanding;
   logic        open_pending;
+  logic        open_check;
   logic        open_higher;
   logic        ring_restarted;
   logic [5:0]  held_wait;
@@ -79,12 +80,11 @@ module eth_record_sender
   // Only a power-up clears the number, so a delayed or repeated open of an
   // earlier session is refused after a transport reset. The header takes the
   // new number at once, which is safe because the slots stay hidden until
-  // the open is applied.
-  assign open_higher = message_session > session;
-
+  // the open is applied. The compare is registered, so an open is checked a
+  // cycle after it arrives, while the parser still holds its fields.
   always_ff @(posedge clk or negedge session_rst_n) begin
     if (!session_rst_n) session <= '0;
-    else if (open_valid && open_higher) session <= message_session;
+    else if (open_check && open_higher) session <= message_session;
   end
 
   // ACKNOWLEDGE PIPELINE
@@ -203,6 +203,8 @@ module eth_record_sender
       ack_settle <= 1'b0;
       ack_offered <= '0;
       open_pending <= 1'b0;
+      open_check <= 1'b0;
+      open_higher <= 1'b0;
       held_wait <= '0;
       ring_restarted <= 1'b0;
       goback_pending <= 1'b0;
@@ -294,7 +296,9 @@ module eth_record_sender
       ring_restarted <= available > written;
 
       // Session opens and timeouts are applied between prefetches.
-      if (open_valid) begin
+      open_check <= open_valid;
+      open_higher <= message_session > session;
+      if (open_check) begin
         if (open_higher) begin
           open_pending <= 1'b1;
           record_mac <= peer_mac;
@@ -344,8 +348,10 @@ module eth_record_sender
         end
 
         LIMIT: begin
-          available_capped <= available < 24'(DATAGRAM_MAX_WORDS) ? available[8:0] : 9'(DATAGRAM_MAX_WORDS);
-          room_short <= room[24] || room < 25'(DATAGRAM_MAX_WORDS);
+          // Compares against the 9-bit datagram size test the high bits for zero
+          available_capped <= available[23:9] == '0 && available[8:0] < 9'(DATAGRAM_MAX_WORDS)
+                              ? available[8:0] : 9'(DATAGRAM_MAX_WORDS);
+          room_short <= room[24:9] != '0 ? room[24] : room[8:0] < 9'(DATAGRAM_MAX_WORDS);
           if (room[24]) room <= '0;
           state <= CHOOSE;
         end
@@ -377,7 +383,7 @@ module eth_record_sender
 
         // A request never crosses the end of the ring.
         SPLIT: begin
-          piece <= to_ring_end < 24'(request_left) ? to_ring_end[9:0] : request_left;
+          piece <= to_ring_end[23:10] == '0 && to_ring_end[9:0] < request_left ? to_ring_end[9:0] : request_left;
           state <= FETCH;
         end
 

@@ -57,10 +57,8 @@ module eth_tx_frame
   logic [15:0] ip_total;
   logic [15:0] udp_length;
   logic [15:0] ip_id;
-  logic [19:0] ip_sum;
-  logic [2:0]  step;
-  logic [15:0] addend;
-  logic [15:0] addend_q;
+  logic [16:0] ip_sum;                  // ones' complement, carry added a byte later
+  logic [1:0]  step;
   logic [15:0] ip_checksum;
   logic [10:0] last_index;
   logic [10:0] header_bytes;
@@ -79,7 +77,8 @@ module eth_tx_frame
   // ahead. An ARP reply maps its positions onto the UDP fields that carry the
   // same values, so ARP adds no inputs to the selection.
   logic [5:0]  look;                    // frame byte two ahead of the current one
-  logic [5:0]  field;                   // UDP position of the next byte
+  logic [5:0]  field;                   // UDP position of that byte
+  logic [5:0]  field_from_end;          // selection index of the next byte, from the end
   logic [5:0]  arp_field;
   logic [7:0]  header_byte;
   logic [7:0]  header_next;
@@ -111,7 +110,8 @@ module eth_tx_frame
                           8'h40, IP_PROTOCOL_UDP, ip_checksum, board_ip, dst_ip, src_port, dst_port,
                           udp_length, 16'h0000, MAGIC, TYPE_RECORDS, 7'd0, resend, session, 16'h0000,
                           offset, 8'h06, 8'h04, 8'h02};
-  assign header_next = field > 6'd60 ? 8'h00 : header_fields[8 * (6'd60 - field) +: 8];
+  assign field = kind == KIND_ARP ? arp_field : look;
+  assign header_next = field_from_end > 6'd60 ? 8'h00 : header_fields[8 * field_from_end +: 8];
 
   logic        space;
 
@@ -119,17 +119,6 @@ module eth_tx_frame
   // stays well below the staging FIFO depth of 16.
   assign advance = state == STREAM && space;
 
-  always_comb begin
-    case (step)
-      3'd0: addend = ip_total;
-      3'd1: addend = ip_id;
-      3'd2: addend = board_ip[31:16];
-      3'd3: addend = board_ip[15:0];
-      3'd4: addend = dst_ip[31:16];
-      3'd5: addend = dst_ip[15:0];
-      default: addend = '0;
-    endcase
-  end
   assign last_byte = index == last_index;
   assign record_busy = state != IDLE && kind == KIND_RECORD;
 
@@ -146,7 +135,6 @@ module eth_tx_frame
       ip_id <= '0;
       ip_sum <= '0;
       step <= '0;
-      addend_q <= '0;
       ip_checksum <= '0;
       last_index <= '0;
       header_bytes <= '0;
@@ -159,7 +147,7 @@ module eth_tx_frame
       index <= '0;
       space <= 1'b0;
       look <= '0;
-      field <= '0;
+      field_from_end <= '0;
       header_byte <= '0;
       arp_done <= 1'b0;
       reply_done <= 1'b0;
@@ -174,8 +162,9 @@ module eth_tx_frame
         IDLE: begin
           index <= '0;
           look <= '0;
-          ip_sum <= 20'h0C511;
-          addend_q <= '0;
+          ip_sum <= '0;
+          ip_checksum <= '0;
+          field_from_end <= 6'd46;
           in_payload <= 1'b0;
           lane <= '0;
           session <= record_session;
@@ -214,23 +203,24 @@ module eth_tx_frame
           end
         end
 
-        // One registered addend per cycle keeps the header checksum off the
-        // timing path. The sum starts from the constant header words.
+        // The header checksum is summed over IP header bytes 14 to 33 as the
+        // byte selection delivers them, with the checksum field still zero.
+        // Each byte reaches header_byte a cycle after its position.
         SUM: begin
-          step <= step + 1'b1;
-          addend_q <= addend;
-          ip_sum <= ip_sum + 20'(addend_q);
-          if (step == 3'd6) begin
-            step <= '0;
-            state <= CHECKSUM;
-          end
+          field_from_end <= field_from_end - 1'b1;
+          header_byte <= header_next;
+          look <= look + 1'b1;
+          if (look != '0)
+            ip_sum <= 17'(ip_sum[15:0]) + 17'(ip_sum[16])
+                      + (look[0] ? {1'b0, header_byte, 8'h00} : {9'd0, header_byte});
+          if (look == 6'd20) state <= CHECKSUM;
         end
 
         CHECKSUM: begin
           step <= step + 1'b1;
-          if (step == 3'd0) ip_sum <= 20'(ip_sum[15:0]) + 20'(ip_sum[19:16]);
-          if (step == 3'd1) ip_sum <= 20'(ip_sum[15:0]) + 20'(ip_sum[16]);
-          if (step == 3'd2) begin
+          look <= '0;
+          if (step != 2'd2) ip_sum <= 17'(ip_sum[15:0]) + 17'(ip_sum[16]);
+          else begin
             ip_checksum <= ~ip_sum[15:0];
             step <= '0;
             state <= LOAD;
@@ -240,7 +230,7 @@ module eth_tx_frame
         // Two steps fill the byte pipeline.
         LOAD: begin
           header_byte <= header_next;
-          field <= kind == KIND_ARP ? arp_field : look;
+          field_from_end <= 6'd60 - field;
           look <= look + 1'b1;
           if (look == 6'd1) state <= STREAM;
         end
@@ -248,7 +238,7 @@ module eth_tx_frame
         STREAM: if (advance) begin
           index <= index + 1'b1;
           header_byte <= header_next;
-          field <= kind == KIND_ARP ? arp_field : look;
+          field_from_end <= 6'd60 - field;
           look <= look + 1'b1;
           if (kind != KIND_ARP && index == header_bytes - 1'b1) in_payload <= 1'b1;
           if (in_payload) begin
