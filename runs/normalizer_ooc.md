@@ -1,14 +1,18 @@
-# Normalizer, register window and histogrammer, out of context
+# Normalizer, link buffers, register window and histogrammer, out of context
 
-All three run on the 75 MHz core clock and are timed at 100 MHz, a third
+All units run on the 75 MHz core clock and are timed at 100 MHz, a third
 above it, with flow/ooc.sh (Yosys read_slang and synth_ecp5 -nowidelut, then
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer
-static, seeds 1 and 2 side by side).
+static, seeds 1 and 2 side by side). Frequencies are the routed `Max frequency`
+lines of `pnr_<seed>.log`, LUT4 counts are nextpnr's "Total LUT4s" (a carry
+cell counts twice, distributed RAM counts its LUTs).
 
 ```
 flow/ooc.sh centroid_normalizer 100 "1 2" build/core/ooc_centroid_normalizer \
   rtl/common/tpc_pkg.sv rtl/common/sync_fifo.sv rtl/core/restoring_divider.sv \
   rtl/core/integer_sqrt.sv rtl/core/pipeline_delay.sv rtl/core/centroid_normalizer.sv
+flow/ooc.sh pair_buffer 100 "1 2" build/core/ooc_pair_buffer \
+  rtl/common/ram_sdp.sv rtl/core/pair_buffer.sv
 flow/ooc.sh core_registers 100 "1 2" build/core/ooc_core_registers \
   rtl/common/tpc_pkg.sv rtl/core/core_registers.sv
 flow/ooc.sh histogrammer 100 "1 2" build/core/ooc_histogrammer \
@@ -17,149 +21,134 @@ flow/ooc.sh histogrammer 100 "1 2" build/core/ooc_histogrammer \
 
 ## Results
 
-| Unit | Seed 1 | Seed 2 | LUT4 | FF | EBR | MULT18 | Estimate (LUT, EBR, MULT) |
-|---|---|---|---|---|---|---|---|
-| centroid_normalizer | 117.76 MHz | 115.39 MHz | 4,294 | 2,343 | 0 | 7 | 1,500, 0, 4 |
-| core_registers | 119.96 MHz | 121.80 MHz | 1,425 | 235 | 0 | 0 | |
-| histogrammer | 109.72 MHz | 108.74 MHz | 1,315 | 710 | 6 | 0 | 600, 6, 0 |
+| Unit | LUT4 before | LUT4 after | FF before | FF after | EBR | MULT18 | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| centroid_normalizer (x4) | 4,294 | 2,910 | 2,343 | 1,561 | 0 | 7 to 4 | 117.04 MHz | 113.60 MHz |
+| link buffers of a pair (x4) | 856 | 57 | 24 | 225 | 0 to 3 | 0 | 140.61 MHz | 123.00 MHz |
+| core_registers | 1,425 | 1,224 | 235 | 275 | 0 | 0 | 133.14 MHz | 129.65 MHz |
+| histogrammer (x8, calibration) | 1,315 | 434 | 710 | 185 | 6 to 7 | 0 | 121.67 MHz | 126.82 MHz |
 
-LUT4 counts are nextpnr's "Total LUT4s", in which carry cells count twice and
-distributed RAM counts its LUTs. Of the normalizer's LUTs, 1,746 are carry,
-340 RAM and 170 RAM-write LUTs.
+The "before" link buffers are two 98-bit, 32-entry sync_fifo instances
+synthesized alone (110 LUT4, 9 CCU2C and 50 DPR16X4 each, a DPR16X4 counted
+as six LUT4s as the placed normalizer showed). Inside the core the
+normalizer also drops its two-entry output FIFO (next section), which
+leaves 2,751 LUT4 and 52 DPR16X4 in Yosys terms.
+
+Summed over the instances, the physics core loses about 9,600 LUT4 (6,170
+in the normalizers, 3,200 in the link buffers, 200 in the register window)
+and gains 12 EBRs and 384 FF. The calibration core loses another 7,050 in
+the histogrammers for 8 more EBRs.
 
 ## Normalizer
 
-The normalizer divides exactly, so every quotient bit costs a 20-bit
-subtraction and a 19-bit select. The four quotients (time and pad means, 12
-and 9 bits, and the two second moments, 24 and 18 bits) take 63 steps, two
-per pipeline stage, and the two square roots take 20 more. That is where the
-LUTs go, and it is close to three times the estimate. The pipeline is 24
-stages deep. Fields that need no arithmetic travel through distributed RAM
-instead of registers.
+The normalizer now takes a cluster every second advance, and the cluster
+passes the arithmetic twice: first its time lane, then one stage behind
+its pad lane. One front end, one divider for the means, one for the second
+moments and one square root serve both lanes, in place of two of each. The
+pad values are kept modulo the time widths (2^25 for S1, 2^31 for S2),
+which hold them exactly because S1p < 8 Q and S2p < 64 Q, and their
+dividends lie below Q 2^9 and Q 2^18, so the 12- and 24-bit quotients of
+the time lane are exact for them with zeros on top. The same holds for the
+11-bit root of a pad variance below 2^18.
 
-The reference shift needs r Q and r (2 T1 - r Q) for time and pad. The
-products with Q take its low 18 bits in one multiplier and fold Q bit 18
-into the capture stage. The second products are 10 by 31 and 8 by 25 bits,
-kept modulo the width of S2.
+The charge chain repeats Q in the pad slot, so every divider stage still
+reads the divisor of the lane it holds without a multiplexer. The pad sums
+wait in a 66-bit hold register for one cycle. Each result leaves the time
+lane one advance before the pad lane, so the packing stage takes the pad
+value directly and the time value from a one-stage register. The mean
+square is formed once on one multiplier for both lanes, and the low-product
+LUT tree of the pad lane is gone.
 
-| Run | Upper time product, pad upper product, pad mean squared | MULT18 | Seed 1 | Seed 2 |
-|---|---|---|---|---|
-| 1 | shift-and-add chains in LUTs | 5 | 42.11 MHz | 44.60 MHz |
-| 2 | multiplier, balanced LUT tree, shift-and-add chain | 6 | 46.39 MHz | 46.91 MHz |
-| 3 | multiplier, balanced LUT tree, multiplier | 7 | 112.61 MHz | 120.26 MHz |
-| 4 | as run 3, arbiter passes over a link without output room | 7 | 117.76 MHz | 115.39 MHz |
+Subtractors in the dividers and the root drop from 83 to 47. That is
+close to the floor of 42 for 83 steps in two cycles. The rest of the cut
+comes from the single front end (the second set of stage registers and
+three multipliers). We did not reach half the LUTs. The pad lane spends
+six of the square divider's 24 steps, three of the mean divider's 12 and
+two of the root's 11 on leading zeros, and the payload delay (42 DPR16X4)
+and the output FIFO (25 DPR16X4) stay as they were.
 
-Runs 1 and 2 failed on the shift-and-add chains, each a ripple of up to ten
-adders in one stage (21.6 ns in run 2, from `mean_pad` through the whole chain to
-`mean_pad_squared`). Moving the pad mean square onto a multiplier in run 3
-leaves a multiplier path as the longest:
+The output FIFO has a parameter, OUTPUT_BUFFER. The core sets it to 0,
+because the pair buffer's ready comes straight from its pointers. The
+unit script runs the random test with both settings.
 
-```
-Info:   clk-to-q  0.46  0.46 Source time_factor3_TRELLIS_FF_Q_6.Q
-Info:      logic  3.50  6.57 Source time_ref3_MULT18X18D_B9.P19
-Info:      setup  0.00  8.88 Source time_correction4_TRELLIS_FF_Q_24.M
-Info: 3.96 ns logic, 4.92 ns routing
-```
-
-The normalizer now uses seven multipliers against four in the estimate.
-Two of them (the upper time product and the pad mean square) could go back
-to LUTs as trees pipelined over spare stages, at about 200 LUTs and 100
-flip-flops each.
-
-## Throughput of a shared normalizer
-
-One normalizer takes one cluster per core cycle from the two finders of its
-pair. In the readout_core testbench (tb/core/run.sh) every link is fed at 80%
-of core cycles, the link word rate, with the builder always ready, and no
-cluster may be dropped. Three cases fail that way: the finders of both links
-finish long runs of clusters in the same cycles, each then gets half of the
-normalizer, and the 16-entry finder output queues overflow. With a deeper
-queue (a local copy of finder_merge.sv) or with one normalizer per link
-(a local copy of readout_core.sv), the same runs give:
-
-| Case | Clusters | Shared, queue 16 | Shared, queue 32 | Shared, queue 64 | One per link |
-|---|---|---|---|---|---|
-| zigzag_samples | 1,600 | 516 dropped | 260 | 0 | 0 |
-| zigzag_full | 129,024 | 30,223 dropped | 25,661 | 15,997 | 0 |
-| dense_full | 521,267 | 95 dropped | 18 | 0 | 0 |
-
-These are seed 1. Seeds 2 and 3 drop 29,828 and 36,811 clusters of
-zigzag_full with the 16-entry queue.
-
-The zigzag cases are the pattern of one cluster per two words on both links
-of a pair, which the normalizer was sized for. Their average demand is 0.75
-clusters per cycle, but it comes in bursts on both links at once (a pad of
-zigzag_full holds 256 candidates). In zigzag_full both finders of pair 0
-had a cluster waiting in 19% of cycles, and the normalizer never stalled. Every dropped cluster was counted and its fragment
-flagged, so nothing is lost silently. These runs stay in the unit script as
-failing tests.
-
-The event builder takes a record in its third cycle. With one output stream
-per normalizer, a record waiting for link 2i held back link 2i+1 as well, and
-a stalled link stopped its partner altogether. Each link now has a 32-entry
-buffer after the normalizer, and the normalizer takes an item from a link
-only while that link has fewer than 32 items taken and not yet delivered
-(port `out_space`). The stalled-link run of tb/core/run.sh (the builder
-takes nothing from link 0 for the whole case) passes with this and fails
-on the revision before it. A first try with 16 entries capped one link at
-16 items per round trip of about 27 cycles and dropped 344 clusters of
-candidate_overflow, which the 32 entries do not. The buffers cost 50
-distributed-RAM cells a link.
-
-The stalled-link run fails on zigzag_full. Link 1 finishes while link 0 is
-held, but link 0 then delivers about 15,000 fewer records than the model
-while its fragment ends count only a few hundred as dropped, and its last
-fragment never ends. The revision without link buffers shows the same on
-both links of the pair, so the loss lies before the normalizer, in the
-finder under long output back-pressure. The failing run is
-
-```
-build/core/sim/core_physics/Vreadout_core_tb +cases=build/cases/zigzag_full +seed=1 \
-  +stall_link=0 +stall_cycles=303648
-```
-
-## Register window
-
-The read multiplexer over 32 counters and eight table entries is most of the
-1,425 LUTs. The longest path (8.34 ns, 6.21 ns of it routing) ends on the
-enable of the held table word.
-
-## Histogrammer
+Timing moved with placement between runs. The first run of the committed
+netlist gave 102.42 and 103.96 MHz, with the longest path from the output
+FIFO through `advance` and `take` to the enables of the pad hold (8.06 ns
+routing). The hold now follows the selected input whenever no pad lane is
+due, so its enable no longer depends on `advance`:
 
 | Run | Change | Seed 1 | Seed 2 |
 |---|---|---|---|
-| 1 | forwarding compare and counter select in the update stage | 80.76 MHz | 77.28 MHz |
-| 2 | update-stage address match registered a cycle early | 95.62 MHz | 98.43 MHz |
-| 3 | counter selected from each source before the forwarding select | 99.74 MHz | 94.33 MHz |
-| 4 | bin decoded to one-hot a cycle early, AND-OR counter select | 109.72 MHz | 108.74 MHz |
+| 1 | shared lanes | 116.60 MHz | 110.68 MHz |
+| 2 | output FIFO made optional | 102.42 MHz | 103.96 MHz |
+| 3 | pad hold enable off the advance path | 117.04 MHz | 113.60 MHz |
 
-Run 1 spent 12.4 ns on the row-address compare, the 16-to-1 counter select,
-the saturating increment and the row merge in one cycle. Taking the compare
-and the bin decode into the read stage shortened it to 9.1 ns.
+## Link buffers
 
-## Readout core, synthesis only
+The two links of a pair now share three DP16KD as a 64 x 98 RAM, with
+32 entries per link. A link is read only while its output register is
+empty or being emptied and no read for it is in flight, so each link gets
+at most one record every second cycle and both links share one read
+port. The builder takes a record from a link every third cycle at best.
+The outstanding count per link (taken in by the normalizer and not yet
+delivered) stays below 32, so the RAM never fills and a stalled link
+never holds up its partner. At one cluster every two cycles a link can
+have at most about 15 items in flight, so 32 entries leave margin. The
+record reaches the builder two cycles later than from the old
+fall-through FIFO.
 
-The whole core (eight decoders, eight finders, four normalizers with their
-link buffers, the register window and, in calibration, eight histogrammers)
-was synthesized with Yosys alone, once per variant:
+## Register window
 
-```
-yosys -p "read_slang --top readout_core -G VARIANT=0 <core sources>; synth_ecp5 -nowidelut -top readout_core; stat"
-```
+The 32-bit range checks of writes were carry chains (72 CCU2C). They now
+test the upper bits for zero. Counters and table entries are picked with
+one-hot selects registered in the IDLE cycle. The acknowledge still comes
+three cycles after the request. Most of the remaining LUTs are the read
+multiplexer over 1,288 input bits (32 counters, eight table entries, eight
+histogram words). Without changing the finder's counter ports or making
+reads of a counter non-atomic, it cannot get much smaller.
 
-| Variant | LUT4 | CCU2C | TRELLIS_DPR16X4 | LUT4 counted as nextpnr does | FF | DP16KD | MULT18 |
-|---|---|---|---|---|---|---|---|
-| physics | 45,324 | 9,567 | 2,780 | 81,138 | 47,092 | 80 | 100 |
-| calibration | 54,991 | 9,755 | 2,812 | 91,373 | 53,020 | 128 | 100 |
+## Histogrammer
 
-The fourth column adds two LUTs per carry cell and six per distributed-RAM
-cell, as the placed normalizer showed. Against the device's 83,640 LUTs the
-calibration core alone does not fit, and the physics core leaves about
-2,500 for the shell. The normalizers with their link buffers account for
-about 19,600 of it and the register window for 1,400.
+Every counter is now its own RAM word (8,192 x 13, split 9 + 4 bits wide
+so that it fits six EBRs instead of seven), and a 512 x 16 RAM of marks
+flags the bins counted since their row was cleared. An update reads and
+writes one 13-bit counter and one 16-bit mark row, where it used to move
+the whole 208-bit row through forwarding, selection and merging. A clear
+writes a zero mark row, still one row per cycle and 512 cycles per link,
+and a counter whose mark is clear reads as zero. Reads return one 13-bit
+word, so they are never torn. The forwarding rules stay as they were,
+with counters matched on the full address and marks on the row.
+
+## Tests
+
+`tb/core/run.sh CASE` was run on basic_clusters, dense_clusters,
+record_limit, plane_edges, long_short_pads, pad_split_400_50_120,
+candidate_overflow and zigzag_samples. The normalizer model comparisons,
+the histogrammer comparisons, the random and mid-traffic reset runs of
+both normalizer settings and the calibration and stalled-link core runs
+all pass. Two physics core runs fail, the ones that allow no drop at
+80% input:
+
+| Case | Links | Before | After |
+|---|---|---|---|
+| candidate_overflow | 1 | pass | 2 fragments with output drops, 452 clusters |
+| zigzag_samples | 2 | fail | 4 fragments with output drops, 928 clusters |
+
+Both come from the half rate. A single link with long runs of candidates
+sends its clusters faster than one in two cycles, and the finder output
+queue drops them, counted and flagged, as the specification's Normalizer
+section now allows. They stay in the script as failing tests. In the
+calibration run candidate_overflow now delivers 420 records (496 before),
+with 608 clusters dropped, all of them counted.
+
+The mid-traffic reset check now allows a waiting input to be taken in
+either of the two cycles after the release. A variant that waits three
+cycles after the reset fails it with "no waiting input was taken in the
+first two cycles after the reset". The top-level bench
+(`tb/top/run.sh basic_clusters`) passes on the tree of commit b3dabc5.
 
 ## Not run
 
-The whole readout_core was not placed and routed out of context, so the
-paths between the finders, normalizers and register window are only timed
-in the full-chip runs.
+The eight-link cases (physics_full, dense_full, zigzag_full) were not run
+with this revision. The whole readout_core was not placed and routed out of
+context, so only the units above have timing figures.
