@@ -6,10 +6,10 @@ The finder of one link is four stages in a row, all on the core clock:
 |---|---|---|---|
 | Time split | `finder_split` | one item per cycle, products in two register stages | run state in registers |
 | Peak test | `finder_peak` | walk of each candidate against the previous pad's extents | 512 x 30 extent list (1 EBR) |
-| Merge walk | `finder_merge` | one walk step per cycle, entry update two cycles behind | 512 x 281 stored list (8 EBRs) |
+| Merge walk | `finder_merge` | one walk step per cycle, entry update two cycles behind | 512 x 101 stored heads (3 EBRs), 512 x 180 stored sums (5 EBRs) |
 | Output | `finder_merge` | one queue write per cycle, drop point, histogram tap | 16 entries plus one place for the event end |
 
-The stored list is a single circular list of 512 entries. The previous pad's 256 clusters are read at its head while the current pad's 256 entries are written behind them, which is the double buffer of the specification without a fixed swap point. Candidates reach the two walks through two queues of 32 tokens in distributed RAM, a narrow one for the peak test and a wide one with the sums for the merge walk. The peak test decides `cp(c)` for every candidate before the merge walk sees it, so the merge walk can place a candidate on the first overlapping stored cluster it meets and finish stored clusters in time order without looking ahead.
+The stored list is a single circular list of 512 entries. The previous pad's 256 clusters are read at its head while the current pad's 256 entries are written behind them, which is the double buffer of the specification without a fixed swap point. Each entry is kept in two parts at the same address. The head part (extents, time box, pad-split and peak state) is what the walk compares, and only it passes through the list's register slots. The body part (row, sums, peak, saturation count) sits in its own block RAM, which is read at the list head every cycle, so the body of a popped cluster arrives together with the walk's action register. Candidates reach the two walks through two queues of 32 tokens in distributed RAM, a narrow one for the peak test and a wide one with the sums for the merge walk. The peak test decides `cp(c)` for every candidate before the merge walk sees it, so the merge walk can place a candidate on the first overlapping stored cluster it meets and finish stored clusters in time order without looking ahead.
 
 ## Rates
 
@@ -19,6 +19,7 @@ We count cycles at 75 MHz against link words at 60 M words/s, so a stage keeps u
 - The peak test and the merge walk advance at least one pointer per step. A pad costs one step for its pad token plus one step per candidate and one per stored cluster that a candidate reaches. Stored clusters that no candidate can reach any more (the tail behind the last candidate, a whole list at a pad gap or row change, everything at an event end) are finished beside the walk at one per cycle, in parallel with candidates that have no stored cluster to compare. So a pad costs at most `1 + |C| + |S|` steps, and usually `1 + |C| + |S reached|`.
 - An entry is readable by the merge walk three cycles after the step that placed it. A pad whose first candidate needs the previous pad's last entry, placed in the step before the pad token, waits one cycle for it. This is the per-pad overhead beyond the pad token.
 - Event markers wait behind the flush in a two-entry holding register and do not stop the walk, so the next fragment's candidates go ahead while the last pad of the previous one is still being finished.
+- A pad token is taken only while at most 256 entries are placed and not yet finished, so the list always has room for a whole pad. In normal traffic the flush keeps the list below this, and none of the figures below changed when the rule was added.
 
 Measured with `tb/finder/run.sh` on the committed cases, which also fails a paced run whose backlog passes the elastic FIFO's high-water mark of 896 words. "Back-to-back" offers items whenever the finder is ready and gives the cycles until the last item was taken. "Paced" offers item i only after `1.25 x` the link words up to it have arrived, and gives the largest number of words that had arrived but were not yet taken. The word count assumes one pad-header word per pad, one sequence-header word per time gap and three event-header words, and ignores framing and idles, so it is smaller than the real stream and the figures are on the safe side.
 
@@ -36,6 +37,22 @@ Measured with `tb/finder/run.sh` on the committed cases, which also fails a pace
 | physics_full (8 links) | 69,234 on the largest link | 0.948 | 4 |
 
 Both review patterns sit at one cycle per word, inside the 25% margin with about 20% to spare. The worst case we can construct on paper, which no committed case contains, is a zigzag pad of 1,024 samples (256 candidates) followed by a one-sample pad in the same row. The short pad's walk reaches up to 256 stored clusters while the split stage produces the next long pad, the 32-token queue fills after about 64 cycles and the split stage stalls for up to about 190 cycles. Per pair of pads that is 1,029 + 190 = 1,219 cycles against 1.25 x 1,029 = 1,286 available, so it still fits, with 5% to spare.
+
+## Output back-pressure
+
+A long stall on `sums_ready` lost clusters without counting them. A held event marker waits for room in the output queue, and the flush stops behind it. Pads with no stored cluster to compare (the first pad of a row, or one after a pad gap) still placed their candidates, so the list grew past 512 entries and its write pointer overran clusters that had not been read. Those clusters vanished from the count, and the marker's flush position was never reached, so the fragment never ended. In the core testbench (zigzag_full, link 0 stalled for 303,648 cycles) this cost about 15,000 records.
+
+The walk now counts the entries placed and not yet popped (`list_total`) and takes a pad token only while that count is at most 256. The compare is registered, with the step's own push and pop folded in, so it is exact. Two assertions hold the count to 512 and to the sum of the stored clusters left, the current pad's entries and the flush backlog.
+
+`tb/finder/run.sh` adds a fourth run per link that holds `sums_ready` low from cycle 500 for twice the item count. It passes only if the delivered clusters are the model's in order with gaps, the drop counter and lost charge of each event end account for every gap, and every event end arrives. On the revision before the fix, zigzag_full fails this run on both links (list assertion, then `list_total <= 512`).
+
+| Case | Clusters per link | Dropped and counted in the stalled run |
+|---|---|---|
+| zigzag_full | 64,512 | 16,112 |
+| long_short_full | 13,480 | 6,712 |
+| pads_1000_1000_1_1_full | 6,656 | 3,260 |
+| dense_full | 65,143 to 65,177 | 16,258 to 16,273 |
+| physics_full | 1,853 to 1,927 | 83 to 92 |
 
 ## Timing runs
 
@@ -71,39 +88,82 @@ The first version reached 67 MHz. The limiting path ran from the entry update's 
 | 15 | same netlist, seeds 3 and 4 | 94.6 (seed 3) | 99.2 (seed 4) | stored time box into the time-cap test, event step into the held marker position |
 | 16 | cap tests as high-bit checks of the spans, marker position from registered counts | 89.4 | 101.4 | seed 1: split-stage restart decision placed across the die (two 2.5 ns hops), seed 2: probe queue into the peak test and the peak queue write |
 | 17 | run and cap tests of a sample made a stage earlier against each next run state | 98.3 | 97.4 | seed 1: token queue into the walk decision and the head key, seed 2: split decision into the run sum reset |
+| 18 | list room check, pad moments formed in the merge | 93.6 | 94.9 | seed 1: list slot count through the flush step into the peak queue pop, seed 2: token queue into the walk decision |
+| 19 | head-cluster addend cleared by its reset input | 88.1 | not finished | seed 1: probe queue into the peak test and the extent list read |
+| 20 | stored sums beside the list, marker padding cleared at the output | 91.2 | 93.2 | seed 1: time-cap fit into the addend reset, seed 2: token queue into the walk decision |
+| 21 | fit tested on each base before the select | 88.6 | 91.1 | time-cap fit into the addend reset (fan-out of 149) |
+| 22 | addend reset from flip-flops only | 81.6 | 96.6 | split decision into the run sum reset, 9.1 ns of it routing |
+| 23 | split tail sums gated at the adder again | 99.0 | 95.3 | seed 1: event step into the held marker position, seed 2: split decision into the run sum reset |
 
 Two remarks on the changes. The heads of the stored list and of the candidate queue keep a registered copy of the extent (`lo`, `hi`), and both possible next values are prepared beside the walk, so the walk compares flip-flops with flip-flops and the pop only selects. The merge cap of a peakless merge needs the time box of the open entry, which the entry update tracks one stage ahead of the sums, so the cap decision reaches the 280-bit entry registers from a flip-flop.
 
-The committed RTL is the one of run 17, at 98.3 and 97.4 MHz. Over the last four netlists the seeds gave 89.4 to 105.1 MHz, so the finder sits at about 100 MHz with a spread of about 15% from placement alone. Both paths of run 17 are mostly routing:
+The committed RTL is the one of run 23, at 99.0 and 95.3 MHz. Run 17 was the last before the output stall fix and the area work, at 98.3 and 97.4 MHz. Over runs 14 to 23 the seeds gave 81.6 to 105.1 MHz, so the finder sits a little below 100 MHz with a spread of about 15% from placement alone. Both paths of run 23 are mostly routing, and neither goes through logic changed since run 17:
 
 ```
-seed 1  clk-to-q 0.46  token_queue.read_ptr -> token_queue.mem (DPRAM) -> walk decision
-        -> token_queue.pop -> token_queue.head_key enable        10.17 ns, 1.92 ns logic, 8.25 ns routing
-seed 2  clk-to-q 0.46  time_split.fmax_r -> split compare -> split_now -> emit_with_r
-        -> first_time -> piece_a reset                          10.27 ns, 3.37 ns logic, 6.90 ns routing
+seed 1  clk-to-q 0.46  merge_walk.flush_after_event -> marker position compare
+        -> marker_position[0] enable                             10.10 ns, 2.12 ns logic, 7.98 ns routing
+seed 2  clk-to-q 0.46  time_split.fmax_r -> split compare -> split_now
+        -> piece_a reset                                         10.49 ns, 3.44 ns logic, 7.06 ns routing
 ```
 
 The next steps would be to keep the candidate queue's kind and valid bits in the registered head key too, and to compare the valley with the next sample against each possible next valley in the stage before, as was done for the run and cap tests.
 
+## Area
+
+Eight finders took more than half of the device, so we removed waste without touching the function. Every step kept the outputs bit-exact against the model on all short cases, and each figure below is one instance measured with
+
+```
+yosys -p "read_slang --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v <finder files>;
+          synth_ecp5 -nowidelut -top cluster_finder; stat"
+```
+
+LUT4 counts a CCU2C as two.
+
+| Step | LUT4 | DPR16X4 | FF | EBR |
+|---|---|---|---|---|
+| Run 17 RTL | 5,560 | 256 | 4,300 | 9 |
+| List room check for the output stall fix | 5,546 | 256 | 4,311 | 9 |
+| Pad moments formed in the merge, markers at their own width, one gated adder for all entry sums | 5,278 | 228 | 4,181 | 9 |
+| Head-cluster addend cleared by the flip-flops' reset input | 5,099 | 228 | 4,330 | 9 |
+| Split tail sums cleared in their register (undone below) | 5,030 | 228 | 4,329 | 9 |
+| Marker padding cleared in the output register | 4,864 | 228 | 4,329 | 9 |
+| Stored sums in their own block RAM beside the list | 4,742 | 183 | 4,177 | 9 |
+| Addend reset decided from flip-flops only | 4,737 | 183 | 4,178 | 9 |
+| Split tail sums gated at the adder again (committed RTL) | 4,856 | 183 | 4,179 | 9 |
+
+The causes, in the order of the table:
+
+- The split stage formed `q * pad` and `q * pad * pad` and carried them (56 bits) through its last stage, the 32-deep token queue and both action registers. The merge now multiplies `q` by the pad and by its square (which rides on the pad token) between the action and apply registers. `split_fraction * q` stays in the token because the walk compares it in the same cycle as the queue read.
+- The entry update had separate paths for a fresh candidate, a continuation and a peakless merge, each with its own copy of the sums, and muxed them at the current and pending registers. All written entries now take their sums, time box and saturation count from one adder whose second operand is the head cluster only where it is absorbed. The operand is a register cleared through its synchronous reset, so the gate in front of each adder bit is gone (149 more flip-flops for 179 fewer LUTs). Its reset first came from the time-cap fit of the merge and made that compare chain the critical path (88 to 91 MHz). The reset now uses flip-flops only. A peakless merge into an open entry loads the addend whether it fits or not, and the fit gates the write of the entry. A merge into a fresh entry takes its fit from the walk stage, where it equals the candidate's own pad and time break tests.
+- The split stage gates the tail sums into the candidate adder. Loading the tail register with zero instead saved about 70 LUTs, but its reset hung 85 more loads on the split decision, which became the critical path at 81.6 MHz, so we went back.
+- Event markers were written into the output queue with zeros above their payload, which put an AND on each of the 121 upper bits. The queue now holds whatever the cluster bits were, and the output register clears them through its reset input. The testbench checks that marker bits above the payload are zero and fails when the clear is removed.
+- The stored list kept all 281 bits of an entry in four register slots in distributed RAM and in the action register. Only 101 of them are compared by the walk. The other 180 now sit in a block RAM addressed by a counter that follows the list, read at the head every cycle. The list needs 3 EBRs and the body 5, the same 8 as before.
+
+What we tried or weighed that did not pay:
+
+- A 16-deep token queue would halve its distributed RAM, but the derived worst rate pattern keeps only 5% margin with 32 places, so we kept the depth.
+- The output queue (16 x 203 bits, 51 DPR16X4) cannot move to block RAM within 10 EBRs, and referring to the body RAM instead would tie the list's room to the output queue.
+- Moving the token queue's `t2` into the tenth EBR would save 18 DPR16X4 and is not done.
+
 ## Resources
 
-From nextpnr, run 17, one finder:
+From nextpnr, one finder:
 
-| Resource | Used |
-|---|---|
-| LUTs (TRELLIS_COMB, including carry and RAM logic) | 7,498 |
-| Flip-flops | 4,300 |
-| Distributed RAM write ports (TRELLIS_RAMW) | 256 |
-| EBRs (DP16KD) | 9 |
-| MULT18X18D | 8 |
+| Resource | Run 17 | Run 23 |
+|---|---|---|
+| LUTs (TRELLIS_COMB, including carry and RAM logic) | 7,498 | 6,372 |
+| Flip-flops | 4,300 | 4,179 |
+| Distributed RAM write ports (TRELLIS_RAMW) | 256 | 183 |
+| EBRs (DP16KD) | 9 | 9 |
+| MULT18X18D | 8 | 8 |
 
-Yosys alone counts 4,138 LUT4, 711 CCU2C and 256 TRELLIS_DPR16X4. The merge walk takes about 4,000 of the LUTs, mostly 280-bit muxes around the open entries, and the time split about 1,200.
+Yosys alone counts 3,394 LUT4, 731 CCU2C and 183 TRELLIS_DPR16X4 for run 23. The merge walk still takes most of the LUTs, in the selects around the open entries, and the time split about 1,200. Most of the distributed RAM is the token queue with its key copy (about 80 cells) and the output queue (51), and the rest holds the list and extent slots and the probe and peak queues.
 
-The requirements estimate 3,000 LUTs and 6 EBRs per finder. Eight finders at this size take about 60,000 LUTs and 72 EBRs. With the other units at their estimates the physics image would need about 86,000 LUTs, which is more than the 83,640 of the device. The EBR count follows from the specification's widths: a stored cluster with absolute sums is 281 bits, so 512 of them need 8 EBRs, and the extent list needs one more.
+The requirements estimate 3,000 LUTs and 6 EBRs per finder. Eight finders at this size take about 51,000 LUTs and 72 EBRs. The EBR count follows from the specification's widths: a stored cluster with absolute sums is 281 bits, which the head and body RAMs hold in 3 and 5 EBRs, and the extent list needs one more.
 
 ## Not checked
 
-- Timing is out of context only, at 100 MHz, with the static placer. Both seeds of the committed RTL miss 100 MHz by less than 3%.
-- No committed case makes a peakless merge break the time cap. A copy of the RTL with that test removed passed every short case.
+- Timing is out of context only, at 100 MHz, with the static placer. Both seeds of the committed RTL miss 100 MHz, by 1% and 5%.
+- No committed case makes a peakless merge break the time cap. A copy of the RTL with that test removed passed every short case. The addend and write-enable rules for that case are argued above, not simulated.
 - The worst rate pattern above (zigzag long pads alternating with one-sample pads) is derived, not run. A long stream of adjacent one-sample pads is not among the cases either.
 - The unit testbench does not apply a reset in mid-traffic.
