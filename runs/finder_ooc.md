@@ -19,7 +19,7 @@ We count cycles at 75 MHz against link words at 60 M words/s, so a stage keeps u
 - The peak test and the merge walk advance at least one pointer per step. A pad costs one step for its pad token plus one step per candidate and one per stored cluster that a candidate reaches. Stored clusters that no candidate can reach any more (the tail behind the last candidate, a whole list at a pad gap or row change, everything at an event end) are finished beside the walk at one per cycle, in parallel with candidates that have no stored cluster to compare. So a pad costs at most `1 + |C| + |S|` steps, and usually `1 + |C| + |S reached|`.
 - An entry is readable by the merge walk three cycles after the step that placed it. A pad whose first candidate needs the previous pad's last entry, placed in the step before the pad token, waits one cycle for it. This is the per-pad overhead beyond the pad token.
 - Event markers wait behind the flush in a two-entry holding register and do not stop the walk, so the next fragment's candidates go ahead while the last pad of the previous one is still being finished.
-- A pad token is taken only while at most 256 entries are placed and not yet finished, so the list always has room for a whole pad. In normal traffic the flush keeps the list below this, and none of the figures below changed when the rule was added.
+- A pad token is taken only while at most 256 entries are placed and not yet finished, so the list always has room for a whole pad. In normal traffic the flush keeps the list below this. With the committed RTL the figures below are unchanged except dense_clusters, which went from 0.726 to 0.729 cycles per word.
 
 Measured with `tb/finder/run.sh` on the committed cases, which also fails a paced run whose backlog passes the elastic FIFO's high-water mark of 896 words. "Back-to-back" offers items whenever the finder is ready and gives the cycles until the last item was taken. "Paced" offers item i only after `1.25 x` the link words up to it have arrived, and gives the largest number of words that had arrived but were not yet taken. The word count assumes one pad-header word per pad, one sequence-header word per time gap and three event-header words, and ignores framing and idles, so it is smaller than the real stream and the figures are on the safe side.
 
