@@ -397,11 +397,10 @@ module finder_merge
     end
   end
 
-  // The addend is cleared by the flip-flops' own reset input, which saves the
-  // gate in front of every adder bit. The reset is decided from flip-flops
-  // alone. A merge into an open entry loads the addend whether it fits or not,
-  // and the entry is written only when it fits. A merge into a fresh entry
-  // has its fit decided a stage earlier, against the candidate.
+  // The addend is cleared through the flip-flops' reset input instead of a
+  // gate per adder bit, so the reset must come from flip-flops. A merge into
+  // an open entry loads it even when it does not fit, and the fit then gates
+  // the entry's write.
   assign absorb = (a.place && a.extend)
                || (decide_peakless && (a.merge_pending
                                        || (a.merge_current && (!a.place || (a.fits_pads && a.fits_time)))));
