@@ -99,9 +99,29 @@ module centroid_normalizer
     end
   end
 
-  pipeline_delay #(.WIDTH(PAYLOAD_WIDTH), .STAGES(LAST)) delay_payload (
-    .clk, .rst_n, .enable(advance), .d(payload_in), .q(payload_last)
+  // The payload travels in two halves, the low half in the time slot and the
+  // high half in the pad slot, which halves the width of the delay RAM.
+  localparam int HALF_WIDTH = (PAYLOAD_WIDTH + 1) / 2;
+  logic [PAYLOAD_WIDTH-HALF_WIDTH-1:0] payload_high;
+  logic [HALF_WIDTH-1:0] payload_slot;
+  logic [HALF_WIDTH-1:0] payload_late;
+  logic [HALF_WIDTH-1:0] payload_low;
+
+  always_ff @(posedge clk) begin
+    if (!pad_lane) payload_high <= payload_in[PAYLOAD_WIDTH-1:HALF_WIDTH];
+  end
+
+  assign payload_slot = pad_lane ? HALF_WIDTH'(payload_high) : payload_in[HALF_WIDTH-1:0];
+
+  pipeline_delay #(.WIDTH(HALF_WIDTH), .STAGES(LAST - 1)) delay_payload (
+    .clk, .rst_n, .enable(advance), .d(payload_slot), .q(payload_late)
   );
+
+  always_ff @(posedge clk) begin
+    if (advance) payload_low <= payload_late;
+  end
+
+  assign payload_last = {payload_late[PAYLOAD_WIDTH-HALF_WIDTH-1:0], payload_low};
 
   // PAD LANE HOLD
   // The hold follows the selected input until its pad lane is due, so its
