@@ -23,7 +23,7 @@ flow/ooc.sh histogrammer 100 "1 2" build/core/ooc_histogrammer \
 
 | Unit | LUT4 before | LUT4 after | FF before | FF after | EBR | MULT18 | Seed 1 | Seed 2 |
 |---|---|---|---|---|---|---|---|---|
-| centroid_normalizer (x4) | 4,294 | 2,910 | 2,343 | 1,561 | 0 | 7 to 4 | 117.04 MHz | 113.60 MHz |
+| centroid_normalizer (x4) | 4,294 | 2,786 | 2,343 | 1,644 | 0 | 7 to 4 | 118.41 MHz | 124.10 MHz |
 | link buffers of a pair (x4) | 856 | 57 | 24 | 225 | 0 to 3 | 0 | 140.61 MHz | 123.00 MHz |
 | core_registers | 1,425 | 1,224 | 235 | 275 | 0 | 0 | 133.14 MHz | 129.65 MHz |
 | histogrammer (x8, calibration) | 1,315 | 434 | 710 | 185 | 6 to 7 | 0 | 121.67 MHz | 126.82 MHz |
@@ -32,11 +32,12 @@ The "before" link buffers are two 98-bit, 32-entry sync_fifo instances
 synthesized alone (110 LUT4, 9 CCU2C and 50 DPR16X4 each, a DPR16X4 counted
 as six LUT4s as the placed normalizer showed). Inside the core the
 normalizer also drops its two-entry output FIFO (next section), which
-leaves 2,751 LUT4 and 52 DPR16X4 in Yosys terms.
+leaves 1,425 LUT4, 505 CCU2C and 32 DPR16X4 in Yosys, about 2,630 LUT4 as
+nextpnr counts them.
 
-Summed over the instances, the physics core loses about 9,600 LUT4 (6,170
+Summed over the instances, the physics core loses about 10,100 LUT4 (6,670
 in the normalizers, 3,200 in the link buffers, 200 in the register window)
-and gains 12 EBRs and 384 FF. The calibration core loses another 7,050 in
+and gains 12 EBRs. The calibration core loses another 7,050 in
 the histogrammers for 8 more EBRs.
 
 ## Normalizer
@@ -64,8 +65,10 @@ close to the floor of 42 for 83 steps in two cycles. The rest of the cut
 comes from the single front end (the second set of stage registers and
 three multipliers). We did not reach half the LUTs. The pad lane spends
 six of the square divider's 24 steps, three of the mean divider's 12 and
-two of the root's 11 on leading zeros, and the payload delay (42 DPR16X4)
-and the output FIFO (25 DPR16X4) stay as they were.
+two of the root's 11 on leading zeros. The non-arithmetic fields travel
+in two halves, the low 42 bits in the time slot and the high 41 in the pad
+slot, so the payload delay RAM is 42 bits wide instead of 83 (22 DPR16X4
+instead of 42).
 
 The output FIFO has a parameter, OUTPUT_BUFFER. The core sets it to 0,
 because the pair buffer's ready comes straight from its pointers. The
@@ -82,6 +85,7 @@ due, so its enable no longer depends on `advance`:
 | 1 | shared lanes | 116.60 MHz | 110.68 MHz |
 | 2 | output FIFO made optional | 102.42 MHz | 103.96 MHz |
 | 3 | pad hold enable off the advance path | 117.04 MHz | 113.60 MHz |
+| 4 | payload in two halves | 118.41 MHz | 124.10 MHz |
 
 ## Link buffers
 
@@ -123,16 +127,17 @@ with counters matched on the full address and marks on the row.
 
 `tb/core/run.sh CASE` was run on basic_clusters, dense_clusters,
 record_limit, plane_edges, long_short_pads, pad_split_400_50_120,
-candidate_overflow and zigzag_samples. The normalizer model comparisons,
-the histogrammer comparisons, the random and mid-traffic reset runs of
-both normalizer settings and the calibration and stalled-link core runs
-all pass. Two physics core runs fail, the ones that allow no drop at
+candidate_overflow and zigzag_samples at commit b3dabc5, and on
+basic_clusters, dense_clusters and plane_edges again after the payload
+split. The normalizer model comparisons, the histogrammer comparisons,
+the random and mid-traffic reset runs of both normalizer settings and the
+calibration and stalled-link core runs all pass. Two physics core runs fail, the ones that allow no drop at
 80% input:
 
 | Case | Links | Before | After |
 |---|---|---|---|
-| candidate_overflow | 1 | pass | 2 fragments with output drops, 452 clusters |
-| zigzag_samples | 2 | fail | 4 fragments with output drops, 928 clusters |
+| candidate_overflow | 1 | pass | 2 fragments, 452 clusters |
+| zigzag_samples | 2 | 4 fragments with output drops, 516 clusters | 4 fragments, 928 clusters |
 
 Both come from the half rate. A single link with long runs of candidates
 sends its clusters faster than one in two cycles, and the finder output
@@ -149,6 +154,9 @@ first two cycles after the reset". The top-level bench
 
 ## Not run
 
-The eight-link cases (physics_full, dense_full, zigzag_full) were not run
-with this revision. The whole readout_core was not placed and routed out of
-context, so only the units above have timing figures.
+physics_full (eight links) passes every run of the script on commit
+c9a7a38, before the payload was split: 1,942 records on link 0 with no drop
+in the physics run, and 68 clusters dropped and counted on the stalled
+link. dense_full and zigzag_full were not run. The whole readout_core
+was not placed and routed out of context, so only the units above have
+timing figures.
