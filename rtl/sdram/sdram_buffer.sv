@@ -41,7 +41,8 @@ module sdram_buffer #(
   output logic        sd_dq_oe,
   input  logic [31:0] sd_dq_in,
 
-  output logic [23:0] ack_held           // acknowledge pointer as held here, tx domain
+  output logic [23:0] ack_held,          // acknowledge pointer as held here, tx domain
+  output logic        ring_ready          // low after every sdram reset, tx domain
 );
 
   localparam int PTR = RING_LOG2 + 1;       // word pointer with a wrap bit
@@ -78,6 +79,10 @@ module sdram_buffer #(
 
   reset_sync sync_core_reset (.clk(sdram_clk), .arst_n(core_rst_n & sdram_rst_n), .rst_n(core_side_rst_n));
   reset_sync sync_tx_reset (.clk(sdram_clk), .arst_n(tx_rst_n & sdram_rst_n), .rst_n(tx_side_rst_n));
+
+  // Seen by the sender for at least two clocks after any sdram reset, with
+  // wr_ptr and ack_held already back at zero
+  reset_sync sync_ring_reset (.clk(tx_clk), .arst_n(sdram_rst_n), .rst_n(ring_ready));
 
   // BLOCK INPUT, CORE DOMAIN
   // Words are published to the SDRAM side only at a block's last word. After
@@ -146,6 +151,7 @@ module sdram_buffer #(
   logic [23:0]    ack_in_sdram;
   logic [PTR-1:0] ack_candidate;
   logic           ack_valid;
+  logic           ack_synced;         // the sender has offered the kept pointer
   logic           ack_moved;
   logic [PTR-1:0] ack_value;
   logic [23:0]    free_in_sdram;
@@ -386,6 +392,7 @@ module sdram_buffer #(
       write_published <= '0;
       ack_pointer <= '0;
       ack_valid <= 1'b0;
+      ack_synced <= 1'b0;
       ack_moved <= 1'b0;
       ack_value <= '0;
       free_in_sdram <= '0;
@@ -424,7 +431,14 @@ module sdram_buffer #(
       // Acknowledge pointer, taken only inside the written part of the ring
       // The check is registered and skipped once after each update, so it
       // is never applied against an acknowledge pointer it did not see
-      ack_valid <= ack_candidate - ack_pointer <= write_published - ack_pointer && !ack_moved;
+      // After a reset of either side the sender's pointer is ignored until it
+      // equals the kept one, which a restarted sender takes from ack_held.
+      // Its reset value or a pointer into a ring that was reset would
+      // otherwise pass the range check once the ring wraps or refills.
+      if (!tx_side_rst_n) ack_synced <= 1'b0;
+      else if (ack_candidate == ack_pointer) ack_synced <= 1'b1;
+      ack_valid <= ack_candidate - ack_pointer <= write_published - ack_pointer && !ack_moved
+                   && ack_synced && tx_side_rst_n;
       ack_value <= ack_candidate;
       ack_moved <= ack_valid && ack_value != ack_pointer;
       if (ack_valid && !ack_moved) ack_pointer <= ack_value;

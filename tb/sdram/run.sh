@@ -34,6 +34,7 @@ build full -GRING_LOG2=23
 build small -GRING_LOG2=12
 run full basic 1
 run small holdoff 2
+run small stale 6
 run full resets 3
 run full rate 4
 build fast -GRING_LOG2=23 -GCORE_PERIOD=5.0

@@ -5,7 +5,7 @@ module tb_sdram_buffer #(
   parameter real CORE_PERIOD = 13.333
 );
 
-  // +test=basic|holdoff|rate|resets, +seed=N
+  // +test=basic|holdoff|rate|resets|stale, +seed=N
   string test = "basic";
   int    seed = 1;
 
@@ -40,6 +40,7 @@ module tb_sdram_buffer #(
   logic [23:0] wr_ptr;
   logic [23:0] ack_ptr = '0;
   logic [23:0] ack_held;
+  logic        ring_ready;
   logic [23:0] free_words;
   logic        sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n;
   logic [1:0]  sd_ba;
@@ -56,7 +57,7 @@ module tb_sdram_buffer #(
     .tx_clk, .tx_rst_n, .rd_req_valid, .rd_req_ready, .rd_req_addr, .rd_req_len,
     .rd_valid, .rd_ready, .rd_data, .wr_ptr, .ack_ptr, .free_words,
     .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm,
-    .sd_dq_out, .sd_dq_oe, .sd_dq_in, .ack_held
+    .sd_dq_out, .sd_dq_oe, .sd_dq_in, .ack_held, .ring_ready
   );
 
   // I/O RING STAND-IN: tristate pins, capture flop and one retiming flop
@@ -131,6 +132,7 @@ module tb_sdram_buffer #(
   logic [PTR-1:0] ack_pointer_tx = '0;
   int  window_words = 1 << 30;
   bit  hold_acks = 1'b0;
+  bit  ack_forced = 1'b0;           // offer the reset value instead of the checked pointer
   bit  reader_run = 1'b0;
   int  request_words = 0;
   int  outstanding = 0;             // words requested and not yet received
@@ -155,6 +157,7 @@ module tb_sdram_buffer #(
       rd_req_valid <= 1'b0;
       outstanding = 0;
       parse_index = 0;
+      if (ack_forced) ack_ptr <= '0;
     end else begin
       if (rd_req_valid && rd_req_ready) rd_req_valid <= 1'b0;
       if (reader_run && !rd_req_valid && outstanding == 0) begin
@@ -202,7 +205,7 @@ module tb_sdram_buffer #(
         end
       end
       if (!hold_acks) ack_pointer_tx <= checked_pointer;
-      ack_ptr <= 24'(ack_pointer_tx);
+      ack_ptr <= ack_forced ? '0 : 24'(ack_pointer_tx);
     end
   end
 
@@ -222,13 +225,49 @@ module tb_sdram_buffer #(
     if (dut.block_pop
         && PTR'(dut.data_base_now + PTR'(dut.data_now)) - ack_seen_sdram >= PTR'(RING_WORDS)) begin
       overwrite_errors++;
-      fail($sformatf("write to ring word %0d with the acknowledge pointer at %0d",
-                     dut.data_base_now + PTR'(dut.data_now), ack_seen_sdram));
+      fail($sformatf("write to ring word %0d with the acknowledge pointer at %0d (buffer's %0d)",
+                     dut.data_base_now + PTR'(dut.data_now), ack_seen_sdram, dut.ack_pointer));
     end
     if (dut.return_push) bus_reads++;
   end
 
+  // RING RESET INDICATION
+  // Every low phase of ring_ready must end with both pointers at zero
+  int ring_resets_seen = 0;
+  logic ring_ready_q = 1'b0;
+
+  always @(posedge tx_clk) begin
+    ring_ready_q <= ring_ready;
+    if (ring_ready && !ring_ready_q && tx_rst_n) begin
+      ring_resets_seen++;
+      if (wr_ptr != '0 || ack_held != '0)
+        fail($sformatf("ring_ready rises with wr_ptr %0d and ack_held %0d", wr_ptr, ack_held));
+    end
+  end
+
   // SCENARIO TASKS
+  // Transmit domain reset: the sender restarts at its own acknowledge pointer,
+  // offering its reset value first if asked to, and the buffer must keep it
+  task automatic sender_reset(input bit offer_zero, input int settle_ns);
+    @(posedge tx_clk);
+    tx_rst_n = 1'b0;
+    ack_forced = offer_zero;
+    saved_ack = ack_pointer_tx;
+    hold_acks = 1'b1;
+    send_pointer = saved_ack;
+    parse_pointer = saved_ack;
+    checked_pointer = saved_ack;
+    last_id = -1;
+    gaps_allowed += 1;
+    #50;
+    tx_rst_n = 1'b1;
+    #(settle_ns);
+    if (ack_held[PTR-1:0] != saved_ack)
+      fail($sformatf("buffer holds acknowledge %0d after the reset, sender had %0d", ack_held, saved_ack));
+    ack_forced = 1'b0;
+    hold_acks = 1'b0;
+  endtask
+
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge core_clk);
   endtask
@@ -351,24 +390,11 @@ module tb_sdram_buffer #(
 
         // Transmit domain alone: the sender restarts at its own acknowledge
         // pointer with a request in the first cycle after the reset
-        @(posedge tx_clk);
-        tx_rst_n = 1'b0;
-        saved_ack = ack_pointer_tx;
-        hold_acks = 1'b1;
-        send_pointer = saved_ack;
-        parse_pointer = saved_ack;
-        checked_pointer = saved_ack;
-        last_id = -1;
-        gaps_allowed += 1;
-        #50;
-        tx_rst_n = 1'b1;
-        #1000;
-        if (ack_held[PTR-1:0] != saved_ack)
-          fail($sformatf("buffer holds acknowledge %0d after the reset, sender had %0d", ack_held, saved_ack));
-        hold_acks = 1'b0;
+        sender_reset(1'b0, 1000);
         #100000;
 
         // SDRAM domain alone: the ring restarts empty
+        ring_resets_seen = 0;
         sdram_rst_n = 1'b0;
         #30;
         reader_run = 1'b0;
@@ -379,6 +405,7 @@ module tb_sdram_buffer #(
         @(posedge tx_clk);
         wait (wr_ptr == '0);
         #200;
+        if (ring_resets_seen != 1) fail($sformatf("%0d ring reset indications, expected 1", ring_resets_seen));
         send_pointer = '0;
         parse_pointer = '0;
         checked_pointer = '0;
@@ -390,6 +417,21 @@ module tb_sdram_buffer #(
         source_run = 1'b0;
         #100000;
         if (blocks_read < 100) fail($sformatf("only %0d blocks read after the resets", blocks_read));
+      end
+
+      "stale": begin
+        // Transmit domain reset while the written part of the ring runs past
+        // word 0: the sender offers its reset value first, which lies inside
+        // that part and must not be taken as an acknowledge
+        reader_run = 1'b1;
+        source_run = 1'b1;
+        wait (ack_pointer_tx >= PTR'(3 * RING_WORDS / 2));
+        hold_acks = 1'b1;
+        wait (ack_held[PTR-1:0] == ack_pointer_tx);
+        wait (written < ack_pointer_tx && written != '0);
+        sender_reset(1'b1, 3000);
+        #100000;
+        drain(1000);
       end
 
       default: $fatal(1, "unknown test %s", test);
