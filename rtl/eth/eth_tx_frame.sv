@@ -77,31 +77,19 @@ module eth_tx_frame
   // ahead. An ARP reply maps its positions onto the UDP fields that carry the
   // same values, so ARP adds no inputs to the selection.
   logic [5:0]  look;                    // frame byte two ahead of the current one
-  logic [5:0]  field;                   // UDP position of that byte
+  logic [5:0]  look_from_end;           // 60 minus look
   logic [5:0]  field_from_end;          // selection index of the next byte, from the end
-  logic [5:0]  arp_field;
   logic [7:0]  header_byte;
   logic [7:0]  header_next;
 
-  always_comb begin
-    case (look)
-      6'd12: arp_field = 6'd12;         // 08
-      6'd13: arp_field = 6'd58;         // 06
-      6'd14: arp_field = 6'd15;         // 00
-      6'd15: arp_field = 6'd44;         // 01
-      6'd16: arp_field = 6'd12;
-      6'd17: arp_field = 6'd15;
-      6'd18: arp_field = 6'd58;
-      6'd19: arp_field = 6'd59;         // 04
-      6'd20: arp_field = 6'd15;
-      6'd21: arp_field = 6'd60;         // 02
-      6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27: arp_field = look - 6'd16;
-      6'd28, 6'd29, 6'd30, 6'd31: arp_field = look - 6'd2;
-      6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37: arp_field = look - 6'd32;
-      6'd38, 6'd39, 6'd40, 6'd41: arp_field = look - 6'd8;
-      default: arp_field = look;
-    endcase
-  end
+  // Selection index of each ARP reply byte. Constants of the reply come from
+  // UDP positions or from the three bytes after the UDP header.
+  localparam logic [5:0] ARP_FROM_END [64] = '{
+    60, 59, 58, 57, 56, 55, 54, 53, 52, 51, 50, 49, 48, 2, 45, 16,
+    48, 45, 2, 1, 45, 0, 54, 53, 52, 51, 50, 49, 34, 33, 32, 31,
+    60, 59, 58, 57, 56, 55, 30, 29, 28, 27, 63, 63, 63, 63, 63, 63,
+    63, 63, 63, 63, 63, 63, 63, 63, 63, 63, 63, 63, 63, 63, 63, 63
+  };
 
   // UDP header bytes 0 to 57, then the ARP constants 06, 04 and 02
   logic [487:0] header_fields;
@@ -110,7 +98,6 @@ module eth_tx_frame
                           8'h40, IP_PROTOCOL_UDP, ip_checksum, board_ip, dst_ip, src_port, dst_port,
                           udp_length, 16'h0000, MAGIC, TYPE_RECORDS, 7'd0, resend, session, 16'h0000,
                           offset, 8'h06, 8'h04, 8'h02};
-  assign field = kind == KIND_ARP ? arp_field : look;
   assign header_next = field_from_end > 6'd60 ? 8'h00 : header_fields[8 * field_from_end +: 8];
 
   logic        space;
@@ -148,6 +135,7 @@ module eth_tx_frame
       space <= 1'b0;
       look <= '0;
       field_from_end <= '0;
+      look_from_end <= 6'd60;
       header_byte <= '0;
       arp_done <= 1'b0;
       reply_done <= 1'b0;
@@ -162,6 +150,7 @@ module eth_tx_frame
         IDLE: begin
           index <= '0;
           look <= '0;
+          look_from_end <= 6'd60;
           ip_sum <= '0;
           ip_checksum <= '0;
           field_from_end <= 6'd46;
@@ -219,6 +208,7 @@ module eth_tx_frame
         CHECKSUM: begin
           step <= step + 1'b1;
           look <= '0;
+          look_from_end <= 6'd60;
           if (step != 2'd2) ip_sum <= 17'(ip_sum[15:0]) + 17'(ip_sum[16]);
           else begin
             ip_checksum <= ~ip_sum[15:0];
@@ -230,7 +220,8 @@ module eth_tx_frame
         // Two steps fill the byte pipeline.
         LOAD: begin
           header_byte <= header_next;
-          field_from_end <= 6'd60 - field;
+          field_from_end <= kind == KIND_ARP ? ARP_FROM_END[look] : look_from_end;
+          look_from_end <= look_from_end - 1'b1;
           look <= look + 1'b1;
           if (look == 6'd1) state <= STREAM;
         end
@@ -238,7 +229,8 @@ module eth_tx_frame
         STREAM: if (advance) begin
           index <= index + 1'b1;
           header_byte <= header_next;
-          field_from_end <= 6'd60 - field;
+          field_from_end <= kind == KIND_ARP ? ARP_FROM_END[look] : look_from_end;
+          look_from_end <= look_from_end - 1'b1;
           look <= look + 1'b1;
           if (kind != KIND_ARP && index == header_bytes - 1'b1) in_payload <= 1'b1;
           if (in_payload) begin
