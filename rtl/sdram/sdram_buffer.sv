@@ -280,7 +280,10 @@ module sdram_buffer #(
   assign write_words_now = available_eight || available_q[3:0] >= 4'(BURST - write_offset)
                            ? 4'(BURST - write_offset) : available_q[3:0];
   assign write_possible_now = available_q != '0 && room_eight;
-  assign read_words_now = 10'(BURST - read_offset) <= read_remaining
+  // The rest of the burst fits when eight or more words remain, so only the
+  // low three bits of the count need a compare
+  assign read_words_now = read_remaining[9:3] != '0
+                          || 4'(read_remaining[2:0]) >= 4'(BURST) - 4'(read_offset)
                           ? 4'(BURST - read_offset) : 4'(read_remaining);
   assign read_possible_now = read_active && read_room_eight;
   assign available_eight = available_q >= (RETURN_LOG2+1)'(BURST);
