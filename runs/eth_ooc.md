@@ -18,30 +18,72 @@ flow/ooc.sh ethernet_unit 166 "1 2" build/eth/ooc_ethernet_unit \
 
 ## Results
 
-Final netlist (run 14 below):
+Final netlist (run 18 below), against the netlist of run 14 measured again
+with the same command:
 
-| Clock | Target | Seed 1 | Seed 2 |
-|---|---|---|---|
-| tx_clk | 166 MHz | 146.18 MHz, fail | 139.41 MHz, fail |
-| rx_clk | 166 MHz | 181.03 MHz | 179.69 MHz |
-| control_clk | 166 MHz | 193.42 MHz | 225.28 MHz |
+| Clock | Target | Run 14, seed 1 | Run 14, seed 2 | Run 18, seed 1 | Run 18, seed 2 |
+|---|---|---|---|---|---|
+| tx_clk | 166 MHz | 146.18 MHz, fail | 139.41 MHz, fail | 139.55 MHz, fail | 134.07 MHz, fail |
+| rx_clk | 166 MHz | 181.03 MHz | 179.69 MHz | 186.15 MHz | 176.52 MHz |
+| control_clk | 166 MHz | 193.42 MHz | 225.28 MHz | 260.01 MHz | 228.99 MHz |
 
-| Resource | Count |
-|---|---|
-| Total LUT4s (nextpnr, carry cells count twice) | 5,175 |
-| LUT4 / CCU2C (Yosys) | 3,819 / 612 |
-| Flip-flops | 4,461 |
-| DP16KD | 5 |
-| TRELLIS_DPR16X4 | 22 |
-| MULT18X18D | 0 |
+| Resource | Run 14 | Run 18 |
+|---|---|---|
+| Total LUT4s (nextpnr, carry cells count twice) | 5,175 | 4,704 |
+| LUT4 / CCU2C (Yosys) | 3,819 / 612 | 3,390 / 591 |
+| Flip-flops | 4,461 | 3,525 |
+| DP16KD | 5 | 5 |
+| TRELLIS_DPR16X4 | 22 | 22 |
+| MULT18X18D | 0 | 0 |
 
-The requirements estimate 3,500 LUTs and 8 RAMs for this unit. The unit
-needs 5,175 LUT4s, half again the estimate. The largest parts are the frame
-builder's 464-bit header shift register, the 46-bit offsets of the record
-sender and the register window.
+The requirements estimate 3,500 LUTs and 8 RAMs for this unit. Run 18 is
+still a third above that estimate. Run 18 also carries the session and
+kept-pointer rules of the specification, which cost about 160 LUT4s in the
+record sender (a 32-bit session compare, the ring reset check and the
+pointer load from ``ack_held``).
 
 tx_clk fails the 166 MHz target on both seeds and clears the 125 MHz clock
-(8.0 ns) with 0.8 to 1.2 ns to spare. rx_clk and control_clk meet the target.
+(8.0 ns) with 0.5 to 0.8 ns to spare. rx_clk and control_clk meet the target.
+
+## Area pass
+
+Per module, in Yosys LUT4s with carry cells counted twice, and flip-flops.
+Each module was synthesized alone, and the whole unit with:
+
+```
+yosys -p "read_slang --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v \
+  rtl/common/*.sv (the six cells above) rtl/eth/*.sv (in the order above); \
+  synth_ecp5 -nowidelut -top ethernet_unit; stat"
+```
+
+| Module | Before | After | Cause of the change |
+|---|---|---|---|
+| eth_tx_frame | 1,230 / 877 FF | 961 / 429 FF | header bytes selected by position from the frame fields instead of a loaded 464-bit shift register, ARP positions mapped onto the UDP fields, IP checksum summed over that selection instead of through a six-way addend multiplexer |
+| eth_register_engine | 680 / 759 FF | 450 / 370 FF | source IP, port, sequence and count of the four cache entries kept in the reply cache block RAM and compared one word per cycle, reply address taken from the parser instead of a copy |
+| eth_rx_parser | 829 / 712 FF | 777 / 687 FF | ones' complement sums in 17 and 18 bits, window flags instead of range compares, request bytes written at their frame index |
+| eth_record_sender | 1,341 / 962 FF | 1,471 / 963 FF | session compare, ring reset check and kept-pointer load added, datagram-size compares on 9 bits |
+| ethernet_unit | | | ARP reply address registers (80 flip-flops) removed |
+
+The ARP and register reply destination is now read from the parser's
+sender fields, which the parser holds while a reply is pending. Those fields
+have no reset, so a receive reset during a pending reply keeps its
+destination, as the separate copies did before.
+
+What did not help:
+
+- Selecting the header bytes by position in a plain 58-way case per kind
+  saved 440 flip-flops but only 30 LUT4s, because ARP and UDP put different
+  fields at the same positions. Mapping ARP onto the UDP positions took
+  another 70.
+- Indexing the selection with ``60 - position`` put a carry chain in front
+  of the seven-level multiplexer and dropped tx_clk to 112 and 122 MHz (run
+  15). The index is now held in a register counting down (run 16) and the
+  ARP positions come from a constant table (run 18).
+- The register window multiplexer (14 registers of up to 32 bits) is about
+  300 LUT4s and has no cheaper form without dropping read-back. It stays.
+- The sender's 46-bit offsets were left at full width. The acknowledge
+  range check needs them, and a distance form of the resend limit saves only
+  about 40 LUT4s with a new ordering hazard at go-back.
 
 ## Runs
 
@@ -62,6 +104,11 @@ tx_clk fails the 166 MHz target on both seeds and clears the 125 MHz clock
 | 12 | IP end offsets captured early, datagrams hidden before a go-back | 139.90 MHz | 125.69 MHz |
 | 13 | array resets as loops and explicit state choices, for Icarus | 140.19 MHz | 135.61 MHz |
 | 14 | last byte index latched with the frame, resend flag every cycle | 146.18 MHz | 139.41 MHz |
+| 15 | session rules, kept pointers, header by position, reply cache keys in block RAM | 112.21 MHz | 122.40 MHz |
+| 16 | checksum over the header selection, selection index in a register, 9-bit size compares | 125.83 MHz | 121.34 MHz |
+| 17 | session-open compare registered | 121.48 MHz | 124.91 MHz |
+| 18 | ARP positions from a constant table and a UDP down-counter | 139.55 MHz | 134.07 MHz |
+| 19 | sender's read-ready as a register instead of a state decode (reverted) | 136.50 MHz | 127.78 MHz |
 
 The seed columns of runs 5 and 6 are in the order the two runs finished,
 because only their summary lines were kept.
@@ -120,14 +167,48 @@ state paths. Its worst paths still have 1.7 to 2.3 ns of logic and 4.5 to
 The rx_clk limit is the write side of rtl/common/async_fifo.sv (full flag from
 write_next), as for the link receiver.
 
+Run 15 had a subtraction (``60 - position``) ahead of the header selection:
+
+```
+Info: 2.46 ns logic, 5.71 ns routing
+Info:   clk-to-q  0.46  0.46 Source builder.header_next_..._CCU2C_..._TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  8.17 Source builder.header_byte_TRELLIS_FF_Q_1.DI
+```
+
+Run 16 showed the session-open compare (32 bits, from the parser's
+session field) driving the clock enable of the host address registers. The
+compare is now registered and the open is taken a cycle later, while the
+parser still holds the frame's fields. Run 17 then showed the ARP position
+adders in front of the selection index, and run 18 replaced them with a
+table. The worst paths of run 18 are again the sender's state decision, with
+1.7 ns of logic and 5.5 ns of routing:
+
+```
+Info:   clk-to-q  0.46  0.46 Source rd_ready_LUT4_D_C_LUT4_B_Z_TRELLIS_FF_DI.Q
+Info:      setup  0.00  7.17 Source sender.behind_..._TRELLIS_FF_Q.CE
+Info: 1.71 ns logic, 5.46 ns routing
+```
+
+Run 19 registered the sender's read-ready flag, which feeds that state
+decision. Both seeds got slower, and its seed 2 path moved to the ring-end
+split of a read request (two carry chains in series, ``0x800000 - address``
+and the compare with the words left), so the change was taken back.
+
+Runs 15 to 18 were made with `build/eth/ooc_ethernet_unit` as the output
+folder and the command above, run 19 with `build/eth/ooc_run19`. Run 14 was measured again into
+`build/eth/ooc_base` from the rtl/eth sources of commit a615a4b and gave the
+same figures.
+
 ## Not done or not checked
 
-- tx_clk misses 166 MHz by 12 to 16 % on the final netlist, and by up to
-  24 % on other seeds of nearly the same logic (run 12). The next steps
-  would be to split the parser's byte enable by field group, to narrow the
-  sender's 46-bit offsets and to give the unit a floorplan region.
+- tx_clk misses 166 MHz by 16 to 19 % on the final netlist (run 18), 4 to
+  5 % below run 14 on the same seeds. The next steps would be to split the
+  ring-end computation of a read request over two cycles, to split the
+  parser's byte enable by field group and to give the unit a floorplan
+  region.
 - Cross-domain paths (control to tx_clk up to 5.5 ns) are handshake data and
   are not constrained. They are held for at least two destination cycles
   before they are sampled.
 - Hold timing was not looked at.
-- The LUT count is above the requirements' estimate.
+- The LUT count (4,704) is above the requirements' estimate of 3,500.
+- Runs 15 to 19 are on seeds 1 and 2 only.
