@@ -82,13 +82,16 @@ module eth_tx_frame
   logic [7:0]  header_byte;
   logic [7:0]  header_next;
 
-  // Selection index of each ARP reply byte. Constants of the reply come from
-  // UDP positions or from the three bytes after the UDP header.
-  localparam logic [5:0] ARP_FROM_END [64] = '{
-    60, 59, 58, 57, 56, 55, 54, 53, 52, 51, 50, 49, 48, 2, 45, 16,
-    48, 45, 2, 1, 45, 0, 54, 53, 52, 51, 50, 49, 34, 33, 32, 31,
-    60, 59, 58, 57, 56, 55, 30, 29, 28, 27, 63, 63, 63, 63, 63, 63,
-    63, 63, 63, 63, 63, 63, 63, 63, 63, 63, 63, 63, 63, 63, 63, 63
+  // Selection index of each ARP reply byte, position 63 first. Constants of
+  // the reply come from UDP positions or from the three bytes after the UDP
+  // header. Entries are a byte wide, so the index is a plain shift.
+  localparam logic [511:0] ARP_FROM_END = {
+    8'd63, 8'd63, 8'd63, 8'd63, 8'd63, 8'd63, 8'd63, 8'd63, 8'd63, 8'd63, 8'd63, 8'd63,
+    8'd63, 8'd63, 8'd63, 8'd63, 8'd63, 8'd63, 8'd63, 8'd63, 8'd63, 8'd63, 8'd27, 8'd28,
+    8'd29, 8'd30, 8'd55, 8'd56, 8'd57, 8'd58, 8'd59, 8'd60, 8'd31, 8'd32, 8'd33, 8'd34,
+    8'd49, 8'd50, 8'd51, 8'd52, 8'd53, 8'd54, 8'd0, 8'd45, 8'd1, 8'd2, 8'd45, 8'd48,
+    8'd16, 8'd45, 8'd2, 8'd48, 8'd49, 8'd50, 8'd51, 8'd52, 8'd53, 8'd54, 8'd55, 8'd56,
+    8'd57, 8'd58, 8'd59, 8'd60
   };
 
   // UDP header bytes 0 to 57, then the ARP constants 06, 04 and 02
@@ -220,7 +223,7 @@ module eth_tx_frame
         // Two steps fill the byte pipeline.
         LOAD: begin
           header_byte <= header_next;
-          field_from_end <= kind == KIND_ARP ? ARP_FROM_END[look] : look_from_end;
+          field_from_end <= kind == KIND_ARP ? ARP_FROM_END[{look, 3'd0} +: 6] : look_from_end;
           look_from_end <= look_from_end - 1'b1;
           look <= look + 1'b1;
           if (look == 6'd1) state <= STREAM;
@@ -229,7 +232,7 @@ module eth_tx_frame
         STREAM: if (advance) begin
           index <= index + 1'b1;
           header_byte <= header_next;
-          field_from_end <= kind == KIND_ARP ? ARP_FROM_END[look] : look_from_end;
+          field_from_end <= kind == KIND_ARP ? ARP_FROM_END[{look, 3'd0} +: 6] : look_from_end;
           look_from_end <= look_from_end - 1'b1;
           look <= look + 1'b1;
           if (kind != KIND_ARP && index == header_bytes - 1'b1) in_payload <= 1'b1;
