@@ -54,7 +54,8 @@ module sdram_model #(
   bit          trace = 1'b0;
   int unsigned errors = 0;
   int unsigned words_written = 0;
-  int unsigned words_written_in_us [int];        // write rate, per microsecond of simulated time
+  localparam int RATE_SPAN_US = 1 << 17;
+  int unsigned words_written_in_us [RATE_SPAN_US];  // write rate, per microsecond of simulated time
   int unsigned commands = 0;
   int unsigned refreshes = 0;
   int          cycle = 0;
@@ -309,7 +310,7 @@ module sdram_model #(
         bank_last_write[burst_bank] = cycle;
         if (dqm_in != 4'hF) begin
           words_written++;
-          words_written_in_us[int'($realtime / 1000.0)]++;
+          if ($realtime / 1000.0 < RATE_SPAN_US) words_written_in_us[int'($realtime / 1000.0)]++;
         end
         if (trace) $display("%0t sdram: write %h = %h mask %h", $time, address, dq_in, dqm_in);
       end else begin

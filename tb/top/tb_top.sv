@@ -172,10 +172,10 @@ module tb_top;
     int busiest;
     int sum;
     busiest = 0;
-    foreach (memory.words_written_in_us[us]) begin
-      sum = 0;
-      for (int step = 0; step < 10; step++)
-        if (memory.words_written_in_us.exists(us + step)) sum += memory.words_written_in_us[us + step];
+    sum = 0;
+    for (int us = 0; us < memory.RATE_SPAN_US; us++) begin
+      sum += memory.words_written_in_us[us];
+      if (us >= 10) sum -= memory.words_written_in_us[us - 10];
       if (sum > busiest) busiest = sum;
     end
     tb_sdram_writes(int'(memory.words_written), busiest, 10);
