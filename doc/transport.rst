@@ -57,6 +57,11 @@ Ports added to the unit's contract:
      - in
      - eth_tx
      - the ring's own acknowledge pointer as the buffer manager keeps it
+   * - ``ring_ready``
+     - in
+     - falls asynchronously, rises on eth_tx
+     - low from every sdram reset until the ring is back, passed through
+       ``sync_bits`` in the unit
 
 Frames accepted
 ~~~~~~~~~~~~~~~
@@ -152,10 +157,9 @@ freed words. The buffer's crossing needs about ten eth_tx cycles to deliver
 the kept value after a reset, so an open is applied no earlier than 64 eth_tx
 cycles after the reset (a frame takes longer than that to be received).
 
-A ring reset under an open session shows as a send pointer beyond the ring's
-write pointer, both measured from ``ack_held``. The sender then closes the
-session, stops any read in flight and drops its prepared datagrams, and its
-pointers follow the emptied ring to word 0.
+A ring reset under an open session lowers ``ring_ready``. The sender then
+closes the session, stops any read in flight and drops its prepared
+datagrams, and its pointers follow the emptied ring to word 0.
 
 The rules a host must follow:
 
@@ -371,17 +375,17 @@ Each domain's reset acts on its own part and on the crossings it shares:
        session number is kept. A register access waits for the crossing and
        gets an error if it stays down.
    * - sdram alone
-     - the sender sees its send pointer beyond the emptied ring and closes
-       the session. The host opens a new one, which starts at ring word 0.
+     - ``ring_ready`` falls and the sender closes the session. The host
+       opens a new one, which starts at ring word 0.
    * - control alone
      - the register window crossing and the bus master restart. A running
        request gets errors for the operations that could not complete and
        is still answered. Records keep flowing.
 
-Note that the buffer manager's crossing of ``ack_ptr`` restarts at 0 after
-an eth_tx reset, so for a few cycles the ring sees a candidate pointer of 0.
-It refuses that value unless 0 lies between its own acknowledge and write
-pointers, which happens only after the pointers have wrapped past 2^24 words.
+Note that ``ack_ptr`` leaves the unit at 0 for the first cycles after an
+eth_tx reset. The buffer manager ignores acknowledges after a reset of
+either side until the sender offers the kept pointer, which it does as soon
+as ``ack_held`` has arrived.
 
 Clock crossings
 ---------------
@@ -413,6 +417,10 @@ Clock crossings
      - eth_tx
      - ``ack_held`` and ``wr_ptr``
      - ``value_handshake`` inside the buffer manager
+   * - sdram reset
+     - eth_tx
+     - ``ring_ready``
+     - ``reset_sync`` inside the buffer manager, then ``sync_bits``
    * - eth_tx
      - control
      - register request operation and its answer
@@ -458,9 +466,9 @@ steps), and a control-bus responder with random latency. It covers:
   opens with the last accepted and a lower number refused (counter and no
   datagram), the kept session number read back, and a new session whose
   offset 0 is the kept ring word, checked word by word;
-* a ring reset under an open session (ring pointers to 0, reads in flight
-  dropped): no records until a new open, pointers at 0, and the next session
-  starting at ring word 0;
+* a ring reset under an open session (``ring_ready`` low for 20 cycles, ring
+  pointers to 0, reads in flight dropped): no records until a new open,
+  pointers at 0, and the next session starting at ring word 0;
 * a power-up reset (``session_rst_n`` with eth_tx), after which session 1
   opens again.
 

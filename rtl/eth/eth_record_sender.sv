@@ -51,7 +51,8 @@ module eth_record_sender
   output logic        count_resent,
   output logic        count_format_error,
 
-  input  logic [23:0] ack_held           // acknowledge pointer kept by the ring
+  input  logic [23:0] ack_held,          // acknowledge pointer kept by the ring
+  input  logic        ring_up            // synchronised, low after every ring reset
 );
 
   typedef enum logic [3:0] {IDLE, MEASURE, LIMIT, CHOOSE, DECIDE, SPLIT, FETCH, DRAIN, PLAN, COMMIT} state_t;
@@ -69,7 +70,6 @@ module eth_record_sender
   logic        open_pending;
   logic        open_check;
   logic        open_higher;
-  logic        ring_restarted;
   logic [5:0]  held_wait;
   logic        goback_pending;
   logic        slots_hidden;
@@ -144,7 +144,6 @@ module eth_record_sender
   // PREFETCH
   state_t      state;
   logic [23:0] available;
-  logic [23:0] written;
   logic [24:0] room;
   logic [8:0]  fetch_length;
   logic [8:0]  available_capped;
@@ -206,7 +205,6 @@ module eth_record_sender
       open_check <= 1'b0;
       open_higher <= 1'b0;
       held_wait <= '0;
-      ring_restarted <= 1'b0;
       goback_pending <= 1'b0;
       slots_hidden <= 1'b0;
       record_mac <= '0;
@@ -221,7 +219,6 @@ module eth_record_sender
       fill_slot <= 1'b0;
       send_slot <= 1'b0;
       available <= '0;
-      written <= '0;
       room <= '0;
       available_capped <= '0;
       room_short <= 1'b0;
@@ -287,13 +284,6 @@ module eth_record_sender
       if (!held_wait[5]) held_wait <= held_wait + 1'b1;
       if (!session_open) base_ptr <= ack_held;
 
-      // A send pointer beyond the ring's write pointer means the ring was
-      // reset under the session, so the session closes. Measured from the
-      // kept acknowledge pointer, that is the case exactly when the words
-      // available exceed the words written.
-      available <= wr_ptr - send_ptr;
-      written <= wr_ptr - ack_held;
-      ring_restarted <= available > written;
 
       // Session opens and timeouts are applied between prefetches.
       open_check <= open_valid;
@@ -343,6 +333,7 @@ module eth_record_sender
         end
 
         MEASURE: begin
+          available <= wr_ptr - send_ptr;
           room <= {3'd0, window_words} - outstanding_words;
           state <= LIMIT;
         end
@@ -470,8 +461,9 @@ module eth_record_sender
         if (word_last) state <= PLAN;
       end
 
-      // A ring reset also ends any read in flight, so the prefetch restarts.
-      if (ring_restarted && session_open) begin
+      // A ring reset empties the ring and ends any read in flight, so the
+      // session closes and the prefetch restarts.
+      if (!ring_up && session_open) begin
         state <= IDLE;
         session_open <= 1'b0;
         slot_full <= '0;

@@ -45,7 +45,8 @@ module ethernet_unit
   output logic        reg_error,
 
   input  logic        session_rst_n,     // power-up reset, asynchronous
-  input  logic [23:0] ack_held           // tx domain, acknowledge pointer kept by the ring
+  input  logic [23:0] ack_held,          // tx domain, acknowledge pointer kept by the ring
+  input  logic        ring_ready         // low from every ring reset until the ring is back
 );
 
   // RECEIVE MAC (eth_rx)
@@ -276,6 +277,11 @@ module ethernet_unit
 
   reset_sync session_reset (.clk(tx_clk), .arst_n(session_rst_n), .rst_n(session_tx_rst_n));
 
+  // The ring's flag falls asynchronously with the sdram reset.
+  logic        ring_up;
+
+  sync_bits #(.WIDTH(1)) ring_sync (.clk(tx_clk), .rst_n(tx_rst_n), .d(ring_ready), .q(ring_up));
+
   eth_record_sender sender (
     .clk(tx_clk), .rst_n(tx_rst_n), .session_rst_n(session_tx_rst_n),
 
@@ -295,7 +301,7 @@ module ethernet_unit
     .count_open_taken(sender_events[2]), .count_open_refused(sender_events[3]),
     .count_timeout(sender_events[4]), .count_resent(sender_events[5]),
     .count_format_error(sender_events[6]),
-    .ack_held(ack_held)
+    .ack_held(ack_held), .ring_up(ring_up)
   );
 
   // TRANSMIT

@@ -218,6 +218,7 @@ module tpc_top #(
   logic [23:0] wr_ptr;
   logic [23:0] ack_ptr;
   logic [23:0] ack_held;
+  logic        ring_ready;
 
   // Read data reaches sd_dq_in seven cycles after the READ leaves sd_*: the
   // command register of the I/O ring, the inverted SDRAM clock, CAS latency 3,
@@ -230,7 +231,7 @@ module tpc_top #(
     .rd_req_valid, .rd_req_ready, .rd_req_addr, .rd_req_len,
     .rd_valid, .rd_ready, .rd_data, .wr_ptr, .ack_ptr, .free_words,
     .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm,
-    .sd_dq_out, .sd_dq_oe, .sd_dq_in, .ack_held
+    .sd_dq_out, .sd_dq_oe, .sd_dq_in, .ack_held, .ring_ready
   );
 
   // ETHERNET
@@ -247,7 +248,7 @@ module tpc_top #(
     .reg_req(eth_reg_req), .reg_addr(eth_reg_addr), .reg_write(eth_reg_write),
     .reg_wdata(eth_reg_wdata), .reg_ack(eth_reg_ack), .reg_rdata(eth_reg_rdata),
     .reg_error(eth_reg_error),
-    .session_rst_n(control_rst_n), .ack_held
+    .session_rst_n(control_rst_n), .ack_held, .ring_ready
   );
 
   logic mdio_unused;

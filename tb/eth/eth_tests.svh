@@ -276,12 +276,15 @@
     wait (!ring_busy);
     @(negedge tx_clk);
     ring_restart = 1'b1;
+    ring_ready = 1'b0;
     ring.delete();
     ring_wr = '0;
     ring_ack = '0;
     ring_words_limit = 60000;
     @(negedge tx_clk);
     ring_restart = 1'b0;
+    repeat (20) @(negedge tx_clk);
+    ring_ready = 1'b1;
     repeat (2000) @(negedge tx_clk);
     rx_frames.delete();
     ring_enable = 1'b1;

@@ -13,7 +13,7 @@ mutants=(
   "eth_record_sender.sv|message_session > session|message_session != session|open with a lower session number accepted"
   "ethernet_unit.sv|.session_rst_n(session_tx_rst_n)|.session_rst_n(tx_rst_n)|last session number cleared by an eth_tx reset"
   "eth_record_sender.sv|if (!session_open) base_ptr <= ack_held;|;|pointers from zero after an eth_tx reset"
-  "eth_record_sender.sv|if (ring_restarted && session_open)|if (1'b0)|session kept over a ring reset"
+  "eth_record_sender.sv|if (!ring_up && session_open)|if (1'b0)|session kept over a ring reset"
 )
 
 missed=0

@@ -48,7 +48,7 @@ module tb_eth_xcheck;
     .master_wdata(master_wdata), .master_ack(1'b0), .master_rdata(32'h0), .master_error(1'b0),
     .reg_req(reg_req), .reg_addr(24'h000302), .reg_write(1'b0), .reg_wdata(32'h0),
     .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_error(reg_error),
-    .session_rst_n(control_rst_n), .ack_held(24'h0)
+    .session_rst_n(control_rst_n), .ack_held(24'h0), .ring_ready(1'b1)
   );
 
   always @(posedge tx_clk) begin

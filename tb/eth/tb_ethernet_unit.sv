@@ -58,6 +58,7 @@ module tb_ethernet_unit;
   logic [31:0] reg_rdata;
   logic        reg_error;
   logic [23:0] ack_held;
+  logic        ring_ready = 1'b1;
 
   ethernet_unit dut (.*);
 
