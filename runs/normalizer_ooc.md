@@ -40,6 +40,31 @@ in the normalizers, 3,200 in the link buffers, 200 in the register window)
 and gains 12 EBRs. The calibration core loses another 7,050 in
 the histogrammers for 8 more EBRs.
 
+## Readout core, synthesis only
+
+The whole core was synthesized with Yosys alone, once from the rtl/core
+files before this work and once after, with the same decoder and finder
+sources (build/core/syn):
+
+```
+yosys -p "read_slang --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v \
+  -G VARIANT=0 --top readout_core <core sources>; synth_ecp5 -nowidelut -top readout_core; stat"
+```
+
+| Variant | Run | LUT4 | CCU2C | DPR16X4 | LUT4 as nextpnr counts | FF | DP16KD | MULT18 |
+|---|---|---|---|---|---|---|---|---|
+| physics | before | 39,894 | 9,761 | 2,196 | 72,592 | 46,108 | 80 | 100 |
+| physics | after | 36,596 | 8,217 | 1,584 | 62,534 | 44,164 | 92 | 88 |
+| calibration | before | 49,404 | 9,949 | 2,228 | 82,670 | 52,036 | 128 | 100 |
+| calibration | after | 39,188 | 8,385 | 1,616 | 65,654 | 45,892 | 148 | 88 |
+
+The fifth column adds two LUTs per carry cell and six per DPR16X4. A run
+at commit b3dabc5, before the pad hold and payload changes, gave 35,665
+LUT4, 8,389 CCU2C and 1,664 DPR16X4 (62,427). The payload split removed 80
+DPR16X4 there, but LUT4 rose by 931 and CCU2C fell by 172 elsewhere in the
+flattened core, so the whole-core totals carry about 1% of mapping noise
+and the per-unit figures above are the better measure of each change.
+
 ## Normalizer
 
 The normalizer now takes a cluster every second advance, and the cluster
@@ -150,7 +175,8 @@ The mid-traffic reset check now allows a waiting input to be taken in
 either of the two cycles after the release. A variant that waits three
 cycles after the reset fails it with "no waiting input was taken in the
 first two cycles after the reset". The top-level bench
-(`tb/top/run.sh basic_clusters`) passes on the tree of commit b3dabc5.
+(`tb/top/run.sh basic_clusters`) passes on the trees of commits b3dabc5
+and 34c4972.
 
 ## Not run
 
