@@ -813,6 +813,91 @@ A front-end sends the fragment of event N only after it has received trigger
 N.
 
 
+Clock crossings
+---------------
+
+Every crossing between the clocks is one of the cells below. The flow reads
+nextpnr's "Max delay" figure for every pair of clocks in the routed design and
+fails when it exceeds the smaller of the two clock periods, which keeps a Gray
+pointer's bits, or a handshake's held data, within one destination cycle of
+each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Cell
+   * - link k
+     - core
+     - elastic FIFO entries (write pointer)
+     - async_fifo with frame commit, Gray pointers in sync_bits
+   * - core
+     - link k
+     - elastic FIFO read pointer
+     - async_fifo, Gray pointer in sync_bits
+   * - link k
+     - control
+     - clock toggle, lock
+     - sync_bits
+   * - control
+     - core
+     - register request with held address and data
+     - four-phase handshake (register_crossing)
+   * - core
+     - control
+     - register acknowledge with held reply, reserve_busy
+     - four-phase handshake, sync_bits
+   * - control
+     - core
+     - trigger records, link_included
+     - async_fifo (16 x 56), sync_bits
+   * - core
+     - sdram
+     - block words
+     - async_fifo with frame commit
+   * - eth_tx
+     - sdram
+     - read requests, acknowledge pointer
+     - async_fifo, value_handshake
+   * - sdram
+     - eth_tx
+     - read data, write pointer, held acknowledge pointer
+     - async_fifo, value_handshake
+   * - sdram
+     - core
+     - free space
+     - value_handshake
+   * - eth_rx
+     - eth_tx
+     - received frame bytes, bad-frame and overflow events
+     - async_fifo with frame commit (2048 x 9), pulse_sync
+   * - eth_tx
+     - control
+     - register operations and window accesses, both ways
+     - toggle handshake with held data (eth_handshake)
+   * - control
+     - every domain
+     - domain resets, PLL lock
+     - reset_sync
+   * - trigger input pin
+     - control
+     - trigger
+     - sync_bits and edge detection
+   * - sdram
+     - sdram capture
+     - SDRAM data out and output enable
+     - none: fixed phase from PLL A, timed as related clocks
+   * - sdram capture
+     - sdram
+     - read data
+     - none: fixed phase, timed on the falling edge
+
+Pointers that move by whole blocks (the ring's write and acknowledge
+pointers) cross by value handshake, not Gray code, because Gray code only
+carries a change of one.
+
 Resets
 ------
 

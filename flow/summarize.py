@@ -58,6 +58,31 @@ for clock in sorted(table):
     lines.append(f"| {clock} | {target:.1f} | " + " | ".join(cells) + " |")
 lines.append("")
 
+# CLOCK CROSSINGS
+# Every routed cross-clock delay must stay within the smaller of the two periods.
+periods = {clock: 1000.0 / figures["target"] for clock, figures in table.items()}
+crossing_lines = []
+for seed in seeds:
+    log = folder / f"pnr_{seed}.log"
+    if not log.exists():
+        continue
+    for match in re.finditer(r"Max delay posedge (\S+) -> posedge (\S+)\s*: ([0-9.]+) ns",
+                             log.read_text(errors="replace")):
+        source, target, delay = match.group(1), match.group(2), float(match.group(3))
+        if source not in periods or target not in periods:
+            crossing_lines.append(f"| {seed} | {source} | {target} | {delay:.2f} | unknown clock |")
+            failed = True
+            continue
+        bound = min(periods[source], periods[target])
+        verdict = "ok" if delay <= bound else "FAIL"
+        failed |= delay > bound
+        crossing_lines.append(f"| {seed} | {source} | {target} | {delay:.2f} | {bound:.2f} {verdict} |")
+if crossing_lines:
+    lines += ["| Seed | From | To | Routed ns | Bound ns |", "|---|---|---|---|---|"] + crossing_lines + [""]
+else:
+    lines.append("- no cross-clock delay lines found in the logs")
+    failed = True
+
 # HOLD AND ERRORS FROM THE LOGS
 for seed in seeds:
     log = folder / f"pnr_{seed}.log"
