@@ -66,9 +66,12 @@ for seed in seeds:
     log = folder / f"pnr_{seed}.log"
     if not log.exists():
         continue
+    # nextpnr reports after placement and again after routing; the last one counts
+    routed = {}
     for match in re.finditer(r"Max delay posedge (\S+) -> posedge (\S+)\s*: ([0-9.]+) ns",
                              log.read_text(errors="replace")):
-        source, target, delay = match.group(1), match.group(2), float(match.group(3))
+        routed[(match.group(1), match.group(2))] = float(match.group(3))
+    for (source, target), delay in sorted(routed.items()):
         if source not in periods or target not in periods:
             crossing_lines.append(f"| {seed} | {source} | {target} | {delay:.2f} | unknown clock |")
             failed = True
