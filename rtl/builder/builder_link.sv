@@ -15,12 +15,11 @@ module builder_link (
   input  logic        opening,         // a triggered event is being entered
   input  logic        renumber,        // trigger numbering restarted
   input  logic [23:0] renumber_event,
-  input  logic [14:0] record_limit,
+  input  logic [14:0] record_last,     // record limit less one
   input  logic        included,
   input  logic        microsecond,
   input  logic [15:0] rejoin_time,
   input  logic        timeout_valid,
-  input  logic [23:0] timeout_event,
 
   // Block and result entry
   output logic        push_request,
@@ -32,16 +31,12 @@ module builder_link (
   output logic [23:0] push_event,
   output logic [7:0]  push_index,
   output logic [6:0]  push_count,
-  output logic [9:0]  push_start,
   output logic [2:0]  push_state,
   output logic [15:0] push_records,
-  output logic [7:0]  push_blocks,
 
   // Block buffer read port
   input  logic        read_enable,
-  input  logic [9:0]  read_address,
-  output logic [31:0] read_data,
-  input  logic        release_word,
+  output logic [31:0] read_data,          // zero unless read two cycles before
 
   // Status
   output logic [23:0] expected,
@@ -85,7 +80,6 @@ module builder_link (
   // Open block
   logic [6:0]  block_count;
   logic [7:0]  block_index;
-  logic [9:0]  block_start;
   logic [15:0] fragment_records;
   logic [15:0] fragment_flags;
 
@@ -106,22 +100,28 @@ module builder_link (
   logic        buffer_write;
   logic [31:0] buffer_data;
 
-  // The EBR output is registered once more, because its clock-to-output
-  // time leaves no room for the link multiplexer behind it.
+  // Blocks leave in the order they were written, so the read pointer is the
+  // start of the next block to stream. The EBR output is registered once
+  // more and cleared unless this link was read, so the builder combines the
+  // links with an OR instead of a multiplexer.
   logic [31:0] buffer_read;
+  logic        read_taken;
 
   ram_sdp #(.WIDTH(32), .DEPTH(BUFFER_WORDS)) buffer (
     .wclk(clk), .wen(buffer_write), .waddr(write_pointer[9:0]), .wdata(buffer_data),
-    .rclk(clk), .ren(read_enable), .raddr(read_address), .rdata(buffer_read)
+    .rclk(clk), .ren(read_enable), .raddr(read_pointer[9:0]), .rdata(buffer_read)
   );
 
-  always_ff @(posedge clk) read_data <= buffer_read;
+  always_ff @(posedge clk) begin
+    read_taken <= read_enable;
+    read_data <= read_taken ? buffer_read : '0;
+  end
 
   // Registered, so one cycle stale: the margin covers the word written meanwhile
   logic        room;
-  logic [14:0] records_left;
+  // Set when the record that reaches the limit is written
+  logic [14:0] fragment_last;
   logic        limit_reached;
-  assign limit_reached = records_left == '0;
 
   // EVENT WINDOW
   logic [23:0] start_number;
@@ -138,11 +138,12 @@ module builder_link (
   logic start_change;
   assign start_offset = start_number - expected;
 
-  // The timeout match is registered. It is dropped if expected may have
-  // moved in between, and the scan offers it again eight cycles later.
-  logic timeout_match;
-  logic expected_moved;
-  assign timeout_hit = timeout_match && !expected_moved && mode == MODE_ACTIVE;
+  // A timeout names the expected number the scan read three cycles earlier.
+  // It is dropped if expected may have moved since, and the scan offers it
+  // again eight cycles later.
+  logic       timeout_match;
+  logic [1:0] expected_moved;
+  assign timeout_hit = timeout_match && !expected_moved[0] && mode == MODE_ACTIVE;
 
   // ACTIONS
   logic exclude_now;
@@ -204,10 +205,9 @@ module builder_link (
       rejoin_wait <= '0;
       rejoin_due <= 1'b0;
       timeout_match <= 1'b0;
-      expected_moved <= 1'b0;
+      expected_moved <= '0;
       block_count <= '0;
       block_index <= '0;
-      block_start <= '0;
       fragment_records <= '0;
       fragment_flags <= '0;
       pend <= 1'b0;
@@ -222,7 +222,8 @@ module builder_link (
       read_pointer <= '0;
       word <= '0;
       room <= 1'b1;
-      records_left <= '0;
+      fragment_last <= '0;
+      limit_reached <= 1'b1;
       flush <= 1'b0;
       count_discard <= 1'b0;
       count_mismatch <= 1'b0;
@@ -237,7 +238,7 @@ module builder_link (
       count_exclusion <= 1'b0;
       count_over_limit <= 1'b0;
 
-      if (release_word) read_pointer <= read_pointer + 1'b1;
+      if (read_enable) read_pointer <= read_pointer + 1'b1;
       if (buffer_write) write_pointer <= write_pointer + 1'b1;
 
       // Rejoin timer
@@ -245,9 +246,9 @@ module builder_link (
       else if (microsecond && rejoin_wait != '0) rejoin_wait <= rejoin_wait - 1'b1;
       rejoin_due <= included && rejoin_wait == '0;
 
-      timeout_match <= timeout_valid && timeout_event == expected;
-      expected_moved <= (push_grant && pend_advance) || renumber || rejoin_now
-                        || (take_item && is_start && mode == MODE_SILENT);
+      timeout_match <= timeout_valid && expected_moved == '0;
+      expected_moved <= {expected_moved[0], (push_grant && pend_advance) || renumber || rejoin_now
+                         || (take_item && is_start && mode == MODE_SILENT)};
 
       room <= (write_pointer - read_pointer) <= 11'(BUFFER_WORDS - 4);
 
@@ -256,7 +257,7 @@ module builder_link (
       if (buffer_write && word == 2'd2) begin
         block_count <= block_count + 1'b1;
         fragment_records <= fragment_records + 1'b1;
-        records_left <= records_left - 1'b1;
+        limit_reached <= fragment_records[14:0] == fragment_last;
       end
 
       // Grant
@@ -265,7 +266,6 @@ module builder_link (
         if (pend_block) begin
           block_index <= block_index + 1'b1;
           block_count <= '0;
-          block_start <= write_pointer[9:0];
         end
         if (pend_advance) expected <= expected + 1'b1;
         if (pend_silent) mode <= MODE_SILENT;
@@ -338,10 +338,10 @@ module builder_link (
               pend_result <= 1'b1;
               pend_last <= 1'b1;
               pend_flags <= fragment_flags | 16'(1 << FLAG_LOST);
-                  pend_state <= STATE_LOST;
+              pend_state <= STATE_LOST;
               pend_advance <= 1'b1;
               pend_silent <= 1'b0;
-                    fragment <= FRAG_DISCARD;
+              fragment <= FRAG_DISCARD;
               count_discard <= 1'b1;
             end else if (start_behind) begin
               count_discard <= 1'b1;
@@ -356,22 +356,21 @@ module builder_link (
               pend_result <= expected_open;
               pend_last <= 1'b1;
               pend_flags <= 16'((1 << FLAG_LOST) | (1 << FLAG_MISMATCH));
-                  pend_state <= STATE_MISMATCH;
+              pend_state <= STATE_MISMATCH;
               pend_advance <= expected_open;
               pend_silent <= 1'b1;
               block_count <= '0;
               block_index <= '0;
-              block_start <= write_pointer[9:0];
               fragment_records <= '0;
             end else if (expected_open) begin
               fragment <= FRAG_BOOKED;
               timeouts <= '0;
               block_count <= '0;
               block_index <= '0;
-              block_start <= write_pointer[9:0];
               fragment_records <= '0;
               fragment_flags <= '0;
-              records_left <= record_limit;
+              fragment_last <= record_last;
+              limit_reached <= 1'b0;
             end else begin
               // Its trigger never reached the builder, so it cannot be booked
               count_discard <= 1'b1;
@@ -395,10 +394,10 @@ module builder_link (
               pend_result <= 1'b1;
               pend_last <= 1'b1;
               pend_flags <= fragment_flags | rec_data[15:0];
-                  pend_state <= STATE_CLOSED;
+              pend_state <= STATE_CLOSED;
               pend_advance <= 1'b1;
               pend_silent <= 1'b0;
-                  end
+            end
             fragment <= FRAG_IDLE;
           end
 
@@ -431,10 +430,8 @@ module builder_link (
   assign push_event = expected;
   assign push_index = block_index;
   assign push_count = block_count;
-  assign push_start = block_start;
   assign push_state = pend_state;
-  assign push_records = pend_block ? fragment_records : '0;
-  assign push_blocks = pend_block ? block_index + 1'b1 : '0;
+  assign push_records = fragment_records;
 
   assign pending = pend;
   assign skip = mode != MODE_ACTIVE;

@@ -36,7 +36,8 @@ module event_builder #(
 
   localparam int LINKS = 8;
   localparam int SLOTS = 32;                // open events held in the event table
-  localparam int QUEUE_DEPTH = 32;
+  localparam int QUEUE_DEPTH = 16;          // a block from every link and a summary
+  localparam int SUMMARY_DEPTH = 16;        // one summary and most of the next
   localparam int OUT_DEPTH = 8;
   localparam int MAX_RECORD_LIMIT = 16320;
   // Words that can sit between the builder input and the ring without being
@@ -46,6 +47,7 @@ module event_builder #(
 
   // REGISTERS
   logic [14:0] record_limit;
+  logic [14:0] record_last;                 // record_limit - 1, registered
   logic [15:0] event_timeout;               // microseconds
   logic [15:0] rejoin_time;                 // microseconds
   logic [7:0]  busy_reserve;                // k, triggers within the busy latency
@@ -151,6 +153,16 @@ module event_builder #(
     if (trigger_pending && clear_step == 4'd8) stamp_table[pending_event[4:0]] <= now;
   end
 
+  // Registered from the trigger input on, so it rises with the queued trigger
+  // as before and falls a cycle after the event opens, which only makes a
+  // start wait one cycle longer
+  logic opening;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) opening <= 1'b0;
+    else opening <= trigger_valid || trigger_queued || trigger_pending;
+  end
+
   // LINKS
   logic [LINKS-1:0]       push_request;
   logic [LINKS-1:0]       push_grant;
@@ -161,13 +173,10 @@ module event_builder #(
   logic [LINKS-1:0][23:0] push_event;
   logic [LINKS-1:0][7:0]  push_index;
   logic [LINKS-1:0][6:0]  push_count;
-  logic [LINKS-1:0][9:0]  push_start;
   logic [LINKS-1:0][2:0]  push_state;
   logic [LINKS-1:0][15:0] push_records;
-  logic [LINKS-1:0][7:0]  push_blocks;
   logic [LINKS-1:0][31:0] link_read_data;
   logic [LINKS-1:0]       link_read_enable;
-  logic [LINKS-1:0]       link_release;
   logic [LINKS-1:0][23:0] expected;
   logic [LINKS-1:0]       pending;
   logic [LINKS-1:0]       skip;
@@ -180,26 +189,22 @@ module event_builder #(
   logic [LINKS-1:0]       count_over_limit;
   logic                   timeout_valid;
   logic [2:0]             timeout_link;
-  logic [23:0]            timeout_event;
-  logic [9:0]             read_address;
 
   for (genvar link = 0; link < LINKS; link++) begin : g_link
     builder_link unit (
       .clk, .rst_n,
       .rec_valid(rec_valid[link]), .rec_ready(rec_ready[link]),
       .rec_kind(rec_kind[link]), .rec_data(rec_data[link]),
-      .next_event, .numbered, .opening(trigger_pending || trigger_queued), .renumber, .renumber_event(pending_event),
-      .record_limit, .included(link_included[link]), .microsecond, .rejoin_time,
-      .timeout_valid(timeout_valid && timeout_link == 3'(link)), .timeout_event,
+      .next_event, .numbered, .opening(opening), .renumber, .renumber_event(pending_event),
+.record_last, .included(link_included[link]), .microsecond, .rejoin_time,
+      .timeout_valid(timeout_valid && timeout_link == 3'(link)),
       .push_request(push_request[link]), .push_grant(push_grant[link]),
       .push_block(push_block[link]), .push_result(push_result[link]),
       .push_last(push_last[link]), .push_flags(push_flags[link]),
       .push_event(push_event[link]), .push_index(push_index[link]),
-      .push_count(push_count[link]), .push_start(push_start[link]),
+      .push_count(push_count[link]),
       .push_state(push_state[link]), .push_records(push_records[link]),
-      .push_blocks(push_blocks[link]),
-      .read_enable(link_read_enable[link]), .read_address,
-      .read_data(link_read_data[link]), .release_word(link_release[link]),
+      .read_enable(link_read_enable[link]), .read_data(link_read_data[link]),
       .expected(expected[link]), .pending(pending[link]), .skip(skip[link]),
       .mode_status(mode_status[link]), .timeout_status(timeout_status[link]),
       .flush(link_flush[link]),
@@ -211,35 +216,36 @@ module event_builder #(
 
   // TIMEOUT SCAN
   // One link per cycle. The link applies a timeout only if it still expects
-  // that event, so the lag of the scan is harmless.
+  // that event, so the lag of the scan is harmless. A register read of a
+  // link's state borrows the scan's link multiplexer for one cycle, and the
+  // link it names is scanned in that cycle instead.
   logic [2:0]  scan_link;
   logic [2:0]  scan_link_q;
-  logic [23:0] scan_event_q;
   logic        scan_open_q;
   logic [15:0] scan_stamp_q;
   logic [23:0] scan_event;
+  logic        status_read;
+  logic [2:0]  probe_link;
 
-  assign scan_event = expected[scan_link];
+  assign status_read = reg_req && reg_addr[7:3] == 5'b00001;
+  assign probe_link = status_read ? reg_addr[2:0] : scan_link;
+  assign scan_event = expected[probe_link];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_link <= '0;
       scan_link_q <= '0;
-      scan_event_q <= '0;
       scan_open_q <= 1'b0;
       scan_stamp_q <= '0;
       timeout_valid <= 1'b0;
       timeout_link <= '0;
-      timeout_event <= '0;
     end else begin
       scan_link <= scan_link + 1'b1;
-      scan_link_q <= scan_link;
-      scan_event_q <= scan_event;
-      scan_open_q <= (scan_event - oldest_event) < open_count && !skip[scan_link];
+      scan_link_q <= probe_link;
+      scan_open_q <= (scan_event - oldest_event) < open_count && !skip[probe_link];
       scan_stamp_q <= stamp_table[scan_event[4:0]];
       timeout_valid <= scan_open_q && (now - scan_stamp_q) >= event_timeout;
       timeout_link <= scan_link_q;
-      timeout_event <= scan_event_q;
     end
   end
 
@@ -250,7 +256,7 @@ module event_builder #(
   // later events never hold up a summary.
   logic [LINKS-1:0] finished;
   logic             summary_start;
-  logic [5:0]       summary_fill;
+  logic [$clog2(SUMMARY_DEPTH):0] summary_fill;
 
   for (genvar link = 0; link < LINKS; link++) begin : g_finished
     assign finished[link] = expected[link] != oldest_event || (skip[link] && !pending[link]);
@@ -267,14 +273,14 @@ module event_builder #(
 
   assign summary_active = summary_state != SUMMARY_IDLE;
   assign summary_start = summary_state == SUMMARY_IDLE && open_count != '0 && &finished
-                         && summary_fill <= 6'd22;
+                         && 32'(summary_fill) <= SUMMARY_DEPTH - 10;
 
   // QUEUE ARBITER
   // Grants are registered: a link chosen in one cycle is granted in the next,
   // when its entry is taken, and the queue and event table are written in
   // the cycle after. The granted link is masked until its entry is gone.
-  // Entry: summary, link, event, flags, last, index, count, start
-  localparam int ENTRY_WIDTH = 1 + 3 + 24 + 16 + 1 + 8 + 7 + 10;
+  // Entry: summary, link, event, flags, last, index, count
+  localparam int ENTRY_WIDTH = 1 + 3 + 24 + 16 + 1 + 8 + 7;
   logic                   queue_in_ready;
   logic                   queue_out_valid;
   logic                   queue_out_ready;
@@ -335,6 +341,31 @@ module event_builder #(
   assign choice = upper_any ? upper_first : any_first;
   assign link_choice = |eligible && !summary_choice;
 
+  // Granted entry, an OR of link entries under the one-hot grant
+  typedef struct packed {
+    logic        block;
+    logic        result;
+    logic        last;
+    logic [2:0]  state;
+    logic [23:0] event_number;
+    logic [15:0] flags;
+    logic [7:0]  index;
+    logic [6:0]  count;
+    logic [15:0] records;
+  } link_entry_t;
+
+  link_entry_t granted;
+
+  always_comb begin
+    granted = '0;
+    for (int link = 0; link < LINKS; link++) begin
+      if (grant_q[link])
+        granted |= {push_block[link], push_result[link], push_last[link], push_state[link],
+                    push_event[link], push_flags[link], push_index[link], push_count[link],
+                    push_records[link]};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       round_robin <= '0;
@@ -358,16 +389,15 @@ module event_builder #(
 
       // Entry of the granted link, still stable during its grant cycle
       summary_entry_q <= summary_grant_q;
-      entry_block_q <= summary_grant_q || (|grant_q && push_block[grant_link_q]);
+      entry_block_q <= summary_grant_q || granted.block;
       entry_q <= summary_grant_q
           ? {1'b1, (ENTRY_WIDTH-1)'(0)}
-          : {1'b0, grant_link_q, push_event[grant_link_q], push_flags[grant_link_q],
-             push_last[grant_link_q], push_index[grant_link_q], push_count[grant_link_q],
-             push_start[grant_link_q]};
-      result_q <= |grant_q && push_result[grant_link_q];
-      result_address_q <= {push_event[grant_link_q][4:0], grant_link_q};
-      result_data_q <= {1'b1, push_state[grant_link_q], push_blocks[grant_link_q],
-                        push_records[grant_link_q]};
+          : {1'b0, grant_link_q, granted.event_number, granted.flags, granted.last,
+             granted.index, granted.count};
+      result_q <= granted.result;
+      result_address_q <= {granted.event_number[4:0], grant_link_q};
+      result_data_q <= {1'b1, granted.state, granted.block ? granted.index + 8'd1 : 8'd0,
+                        granted.block ? granted.records : 16'd0};
     end
   end
 
@@ -458,7 +488,7 @@ module event_builder #(
   logic        summary_out_ready;
   logic [31:0] summary_out_data;
 
-  sync_fifo #(.WIDTH(32), .DEPTH(32)) summary_fifo (
+  sync_fifo #(.WIDTH(32), .DEPTH(SUMMARY_DEPTH)) summary_fifo (
     .clk, .rst_n,
     .in_valid(summary_word_valid), .in_ready(), .in_data(summary_word),
     .out_valid(summary_out_valid), .out_ready(summary_out_ready), .out_data(summary_out_data),
@@ -476,20 +506,15 @@ module event_builder #(
   logic [6:0]             stream_count;
   logic [7:0]             stream_position;
   logic [7:0]             stream_words;
-  logic [9:0]             stream_address;
   logic                   issue;
   logic                   issue_ram;
   logic                   issue_last;
   logic [31:0]            issue_data;
   logic                   stage_valid;       // RAM read under way
-  logic                   stage_ram;
   logic                   stage_last;
-  logic [2:0]             stage_link;
   logic [31:0]            stage_data;
   logic                   late_valid;        // RAM word in the link output register
-  logic                   late_ram;
   logic                   late_last;
-  logic [2:0]             late_link;
   logic [31:0]            late_data;
   logic [$clog2(OUT_DEPTH):0] out_fill;
   logic                   credit;
@@ -500,7 +525,6 @@ module event_builder #(
   assign issue = stream_active && credit && (!stream_summary || summary_out_valid);
   assign issue_last = stream_position == stream_words - 8'd1;
   assign summary_out_ready = issue && stream_summary;
-  assign read_address = stream_address;
 
   always_comb begin
     if (stream_summary) issue_data = summary_out_data;
@@ -510,7 +534,6 @@ module event_builder #(
 
   for (genvar link = 0; link < LINKS; link++) begin : g_read
     assign link_read_enable[link] = issue && issue_ram && stream_link == 3'(link);
-    assign link_release[link] = link_read_enable[link];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -525,48 +548,45 @@ module event_builder #(
       stream_count <= '0;
       stream_position <= '0;
       stream_words <= '0;
-      stream_address <= '0;
       stage_valid <= 1'b0;
-      stage_ram <= 1'b0;
       stage_last <= 1'b0;
-      stage_link <= '0;
       stage_data <= '0;
       late_valid <= 1'b0;
-      late_ram <= 1'b0;
       late_last <= 1'b0;
-      late_link <= '0;
       late_data <= '0;
     end else begin
       if (!stream_active && queue_out_valid) begin
         stream_active <= 1'b1;
         {stream_summary, stream_link, stream_event, stream_flags, stream_last_block,
-         stream_index, stream_count, stream_address} <= queue_out_data;
+         stream_index, stream_count} <= queue_out_data;
         stream_words <= queue_out_data[ENTRY_WIDTH-1] ? 8'd10
-                        : 8'd2 + 8'(queue_out_data[16:10]) + 8'({queue_out_data[16:10], 1'b0});
+                        : 8'd2 + 8'(queue_out_data[6:0]) + 8'({queue_out_data[6:0], 1'b0});
         stream_position <= '0;
       end else if (issue) begin
         stream_position <= stream_position + 1'b1;
-        if (issue_ram) stream_address <= stream_address + 1'b1;
         if (issue_last) stream_active <= 1'b0;
       end
 
       stage_valid <= issue;
-      stage_ram <= issue_ram;
       stage_last <= issue_last;
-      stage_link <= stream_link;
-      stage_data <= issue_data;
+      stage_data <= issue_ram ? '0 : issue_data;
       late_valid <= stage_valid;
-      late_ram <= stage_ram;
       late_last <= stage_last;
-      late_link <= stage_link;
       late_data <= stage_data;
     end
+  end
+
+  logic [31:0] link_words;
+
+  always_comb begin
+    link_words = '0;
+    for (int link = 0; link < LINKS; link++) link_words |= link_read_data[link];
   end
 
   sync_fifo #(.WIDTH(33), .DEPTH(OUT_DEPTH)) out_fifo (
     .clk, .rst_n,
     .in_valid(late_valid), .in_ready(),
-    .in_data({late_last, late_ram ? link_read_data[late_link] : late_data}),
+    .in_data({late_last, late_data | link_words}),
     .out_valid(blk_valid), .out_ready(blk_ready), .out_data({blk_last, blk_data}),
     .fill(out_fill)
   );
@@ -578,6 +598,7 @@ module event_builder #(
   logic [9:0]  reserve_factor;
   logic [3:0]  multiply_step;
   logic [28:0] multiply_sum;
+  logic [28:0] multiply_addend;
   logic [28:0] reserve_words;
   logic [14:0] limit_blocks;
   logic [15:0] limit_span;                  // 3 L + 2 ceil(L / 64)
@@ -591,6 +612,7 @@ module event_builder #(
       reserve_factor <= '0;
       multiply_step <= '0;
       multiply_sum <= '0;
+      multiply_addend <= '0;
       reserve_words <= '1;
       reserve_busy <= 1'b1;
     end else begin
@@ -598,10 +620,13 @@ module event_builder #(
       if (multiply_step == 4'd10) begin
         reserve_words <= multiply_sum + 29'(IN_FLIGHT_WORDS);
         multiply_sum <= '0;
+        multiply_addend <= 29'(largest_event);
         multiply_step <= '0;
         reserve_factor <= 10'(open_count[5:0]) + 10'd1 + 10'(busy_reserve);
       end else begin
-        if (reserve_factor[multiply_step]) multiply_sum <= multiply_sum + (29'(largest_event) << multiply_step);
+        if (reserve_factor[0]) multiply_sum <= multiply_sum + multiply_addend;
+        multiply_addend <= multiply_addend << 1;
+        reserve_factor <= reserve_factor >> 1;
         multiply_step <= multiply_step + 1'b1;
       end
       reserve_busy <= 29'(free_words) < reserve_words
@@ -638,7 +663,7 @@ module event_builder #(
       trigger_errors <= '0;
     end else begin
       if (entry_block_q && !summary_entry_q) begin
-        records_written <= records_written + 32'(entry_q[16:10]);
+        records_written <= records_written + 32'(entry_q[6:0]);
         blocks_written <= blocks_written + 1'b1;
       end
       if (summary_entry_q) summaries_written <= summaries_written + 1'b1;
@@ -675,7 +700,7 @@ module event_builder #(
       8'h06: read_value = 32'(oldest_event);
       8'h07: read_value = 32'(next_event);
       8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E, 8'h0F:
-        read_value = {timeout_status[status_link], 2'd0, mode_status[status_link], expected[status_link]};
+        read_value = {timeout_status[status_link], 2'd0, mode_status[status_link], scan_event};
       8'h10: read_value = records_written;
       8'h11: read_value = records_over_limit;
       8'h12: read_value = blocks_written;
@@ -692,7 +717,8 @@ module event_builder #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_limit <= 15'd1024;
-      event_timeout <= 16'd1000;
+      record_last <= 15'd1023;
+      event_timeout <= 16'd20000;
       rejoin_time <= 16'd100;
       busy_reserve <= 8'd2;
       reg_ack <= 1'b0;
@@ -700,6 +726,7 @@ module event_builder #(
       reg_error <= 1'b0;
     end else begin
       reg_ack <= reg_req;
+      record_last <= record_limit - 1'b1;
       reg_error <= reg_req && (!read_known || (reg_write && !writable));
       reg_rdata <= reg_req && !reg_write ? read_value : '0;
       if (reg_req && reg_write && writable) begin

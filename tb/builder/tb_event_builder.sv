@@ -331,6 +331,14 @@ module tb_event_builder;
     #100;
     rst_n = 1'b1;
     repeat (5) @(posedge clk);
+
+    // Register defaults
+    begin
+      int value;
+      register_read(1, value);
+      if (value != 20000) fail($sformatf("event timeout resets to %0d us, expected 20000", value));
+    end
+
     // Output-bound scenarios run longer than the default event timeout
     if (test != "timeout") register_write(1, 50000);
 
