@@ -130,8 +130,13 @@ Words cross from the core through a 512-word FIFO that publishes them only at
 a block's last word, so the controller never starts a block it cannot finish.
 The write pointer given to the sender (``wr_ptr``) moves only at block ends.
 The acknowledge pointer from the sender is taken only if it lies between the
-current acknowledge pointer and the write pointer, so a stale or reset value
-is ignored. A write burst is started only if at least eight words of room
+current acknowledge pointer and the write pointer. After a reset of either
+side it is also ignored until the sender offers exactly the pointer the
+buffer keeps. A restarted sender takes that value from ``ack_held``, and
+until then it offers its reset value, which lies inside the written part of
+the ring whenever that part runs past word 0.
+
+A write burst is started only if at least eight words of room
 remain before the acknowledge pointer, so unacknowledged words are never
 overwritten (up to seven words at the end of the room may wait for the next
 acknowledge). The free space ``F = 2^23 - (write - acknowledge)`` goes to the
@@ -160,6 +165,9 @@ value that was held stable while it was sampled.
    * - wr_ptr, ack_held
      - sdram to eth_tx
      - value_handshake
+   * - ring_ready
+     - sdram to eth_tx
+     - reset_sync on the sdram reset
    * - ack_ptr
      - eth_tx to sdram
      - value_handshake
@@ -170,9 +178,24 @@ value that was held stable while it was sampled.
      - to sdram
      - reset_sync on the combined reset
 
-``ack_held`` is an output added after the contract ports: the acknowledge
-pointer as the buffer holds it, so that a sender coming out of its own reset
-can restart from it.
+Two outputs follow the contract ports, both in the eth_tx domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Content
+   * - ``ack_held[23:0]``
+     - The acknowledge pointer as the buffer keeps it (word pointer with the
+       wrap bit), which bounds the free space. It follows every accepted
+       acknowledge within a few clocks. It reads 0 while either domain is in
+       reset and for about ten eth_tx clocks after the release, and then
+       carries the kept value again.
+   * - ``ring_ready``
+     - Low from the assertion of the sdram reset until three eth_tx clocks
+       after its release, so the sender sees it low for at least two clocks
+       after every ring reset. ``wr_ptr`` and ``ack_held`` are already 0 when
+       it rises. An eth_tx reset alone does not lower it.
 
 Resets of one domain
 --------------------
@@ -183,10 +206,16 @@ Resets of one domain
   partial one and the sender never sees it.
 * eth_tx reset: the request and return FIFOs are emptied and the read in
   progress is dropped. The ring, its pointers and the acknowledge pointer are
-  kept.
+  kept, and ``ack_held`` returns with the kept value after the release. The
+  sender must restart its acknowledge and send pointers from ``ack_held``,
+  and no acknowledge is taken until it offers that value.
 * sdram reset: the controller initialises the SDRAM again and the ring
-  restarts empty at word 0. The rest of a block that was entering from the
-  core is dropped up to its last word. The sender sees ``wr_ptr`` fall to 0.
+  restarts empty at word 0. Write and acknowledge pointers return to 0
+  together, and the rest of a block that was entering from the core is
+  dropped up to its last word. The sender sees ``ring_ready`` low with
+  ``wr_ptr`` and ``ack_held`` at 0, closes the session and takes 0 as its
+  send and acknowledge pointer. Its old acknowledge pointer is ignored until
+  then.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -214,7 +243,7 @@ when the builder's table of 32 open events could overflow.
    * - 0x001801
      - event timeout, microseconds
      - read/write
-     - 1,000
+     - 20,000
    * - 0x001802
      - rejoin time, microseconds
      - read/write

@@ -43,19 +43,87 @@ and the block buffer word is registered in the link.
 | start compare registered | 84.3 / 86.9 | 6,555 | 1,001 | 3,013 | 17 | 83 | 0 |
 | buffer word registered in the link | 81.4 / 83.8 | 6,571 | 1,003 | 3,309 | 17 | 83 | 0 |
 | arbiter chooses, then takes the entry a cycle later | 93.6 / 103.4 | 6,570 | 1,003 | 3,321 | 17 | 83 | 0 |
+| area steps 1 to 3 (see below) | 88.0 / 91.1 | 5,500 | 936 | 3,213 | 17 | 54 | 0 |
+| start wait registered | 91.1 / 86.6 | | | | | | |
+| record limit flag registered, timeout history checked a cycle earlier | 97.7 / 91.6 | 5,456 | 944 | 3,229 | 17 | 54 | 0 |
 
-The last run passes on seed 2 and misses on seed 1:
+The last run misses 100 MHz on both seeds and meets the 75 MHz core clock:
 
 ```
-seed 1: ERROR: Max frequency for clock 'clk': 93.56 MHz (FAIL at 100.00 MHz)
-seed 2: Info: Max frequency for clock 'clk': 103.35 MHz (PASS at 100.00 MHz)
+seed 1: ERROR: Max frequency for clock 'clk': 97.72 MHz (FAIL at 100.00 MHz)
+seed 2: ERROR: Max frequency for clock 'clk': 91.59 MHz (FAIL at 100.00 MHz)
 ```
 
-The seed 1 path stays inside one link: a state register, the item-taking
-decision (eight LUT levels with the exclusion, rejoin and timeout terms) and
-the next-state logic of the same link, 10.7 ns with 6 ns of it routing. The
-next step is to register the taking decision for records, which arrive every
-third cycle anyway.
+The area cuts first cost timing (88.0 / 91.1 MHz), because the record-limit
+compare and the longer timeout history sat in the item-taking decision. Both
+are registered again: the limit flag is set when the record that reaches the
+limit is written, and the timeout is checked against the older moves when it
+arrives, so the decision sees one flag of each as before. The start wait
+follows the trigger input through a register.
+
+The critical path of both seeds stays inside one link: a state register, the
+item-taking decision (exclusion, rejoin and timeout terms) and the
+next-state logic of the same link, about 11 ns with half of it routing. The
+next step is still to register the taking decision for records, which arrive
+every third cycle anyway.
+
+## Event builder area
+
+The physics image does not fit the device, so the builder was cut with its
+function, ports and outputs unchanged. Counts are from `yosys read_slang
+--empty-blackboxes` with the ECP5 cell library and `synth_ecp5 -nowidelut
+-top event_builder; stat`, one instance. The LUT4 equivalent counts a CCU2C
+as two LUT4s. Step 1 was measured as one change.
+
+| Step | LUT4 | CCU2C | LUT4 equivalent | FF | DPR16X4 | EBR |
+|---|---|---|---|---|---|---|
+| before | 6,570 | 1,003 | 8,576 | 3,321 | 83 | 17 |
+| 1: read words ORed, links read at their own pointer, shared link multiplexer | 5,512 | 937 | 7,386 | 3,217 | 77 | 17 |
+| 2: granted entry as an OR under the one-hot grant | 5,503 | 937 | 7,377 | 3,217 | 77 | 17 |
+| 3: block queue and summary FIFO 16 deep | 5,500 | 936 | 7,372 | 3,213 | 54 | 17 |
+| 4: start wait and record limit registered (timing) | 5,456 | 944 | 7,344 | 3,229 | 54 | 17 |
+
+One link alone went from 521 LUT4 and 78 CCU2C to 419 and 70 in step 1.
+Where the savings of step 1 come from:
+
+* Each link clears its EBR output register unless it was read, so the
+  builder ORs eight words instead of selecting one of eight (about four LUT4
+  per bit).
+* Blocks of one link leave in the order they were written, so a link reads
+  its buffer at its own read pointer. The queue entry loses its 10-bit start
+  address, and the per-link block start registers and the streamer's address
+  counter go.
+* The 24-bit compare of the timeout's event number in every link is replaced
+  by a two-bit history of moves of the expected number, since the scan read
+  that number three cycles before.
+* The record limit is checked against the limit latched at the fragment start
+  instead of counting a 15-bit register down.
+* Result gating and the block count plus one are formed once after the grant
+  instead of in all eight links.
+* The busy reserve product shifts its addend and factor by one bit a step
+  instead of shifting by the step number.
+* A register read of a link's state borrows the timeout scan's 24-bit link
+  multiplexer for one cycle instead of having its own.
+
+Step 3 follows from the need. Eight links can close a block in the same
+round and one summary can follow, so the queue holds 16 entries, and the
+summary FIFO needs room for one summary of ten words. Neither depth can lose
+data, because the arbiter waits for queue room and a summary starts only
+with room for all its words.
+
+Tried and dropped: holding the flags of a pending entry as two bits beside
+the fragment's flags cost 71 LUT4 more, because the OR moved into the
+entry path of every link.
+
+The builder remains far above the 2,500 LUTs of the estimate. What is left
+is mostly per-link logic (about 490 LUT4 equivalent each): the 3-to-1
+multiplexer that writes a record's three words into the block buffer (64
+LUT4 a link), the event-number adders and compares (start offset, expected
+event, rejoin timer) and the block and fragment counters. The register
+window with nine 32-bit counters takes about 800 LUT4 equivalent (measured
+by tying the read data to zero). Writing the three record words into three
+EBR lanes in one cycle would remove the write multiplexer for eight more
+EBRs. It was not attempted in this pass.
 
 ## SDRAM buffer
 
@@ -74,20 +142,35 @@ cycles apart, and room is asked for a whole burst of eight.
 | reserve as two counts, acknowledge check registered | 120.2 and 123.4 | | | | | | |
 | next addresses chosen with the burst | 126.1 / 129.1 | 179 | 192 | 578 | 231 | 1,047 | 2 |
 | word range chosen with the burst, reads in flight as two counts | 127.4 / 134.6 | 178 / 170 | 170 / 148 | 570 | 243 | 1,064 | 2 |
+| acknowledge taken only after the sender offers the kept pointer, ring_ready output | 127.3 / 128.6 | 189 / 183 | 187 / 175 | 606 | 243 | 1,068 | 2 |
+| read burst length from the low three bits of the words left | 131.6 / 133.4 | 182 / 166 | 183 / 203 | 590 | 238 | 1,068 | 2 |
 
 Where the seed of a run was not kept, its two figures are given with "and".
 
 ```
-seed 1: ERROR: Max frequency for clock 'sdram_clk': 127.39 MHz (FAIL at 133.00 MHz)
-seed 2: Info: Max frequency for clock 'sdram_clk': 134.57 MHz (PASS at 133.00 MHz)
+seed 1: ERROR: Max frequency for clock 'sdram_clk': 131.58 MHz (FAIL at 133.00 MHz)
+seed 2: Info: Max frequency for clock 'sdram_clk': 133.35 MHz (PASS at 133.00 MHz)
 ```
 
-The seed 1 path is the read burst length (a 10-bit compare of the words left
-in the request) feeding the next read address. We tried taking the next
+Until the last step the seed 1 path was the read burst length (a 10-bit
+compare of the words left in the request) feeding the next read address.
+With eight or more words left the rest of the burst always fits, so only the
+low three bits need a compare, and that path left the top of the report. The
+seed 1 path is now the block FIFO's EBR output (5.05 ns clock to output)
+through the last-word flag into the enable of the published write pointer. We tried taking the next
 addresses from the registered burst lengths instead; every SDRAM scenario then
 failed with wrong block headers, because a burst that becomes possible when
 data arrives starts before the derived addresses catch up. That change was
 dropped, and the figures above are for the version without it.
+
+A ring reset now clears the write and acknowledge pointers together, and
+after a reset of either side the sender's acknowledge pointer is ignored
+until it equals the kept one. Before, a sender restarting from its reset
+value could free unacknowledged words. The new `stale` scenario of
+`tb/sdram/run.sh` resets eth_tx while the written part of a 4,096-word ring
+runs past word 0. On the committed buffer it failed with writes into the
+unacknowledged part (`write to ring word 2186 with the acknowledge pointer at
+6282 (buffer's 0)`), and it passes now.
 
 The crossings report 1.2 to 1.5 ns between clocks in every run; they are
 synchronizer first stages and Gray or held values, bounded by the cells in
@@ -112,14 +195,16 @@ per 75 MHz cycle, 2.40 Gb/s) is the limit.
 
 ## Not met or not checked
 
-* The event builder misses 100 MHz on seed 1 (93.6 MHz) and meets it on
-  seed 2 (103.4 MHz). It meets its 75 MHz clock on both.
-* The buffer misses 133 MHz on seed 1 (127.4 MHz) and meets it on seed 2
-  (134.6 MHz). It meets its 100 MHz clock on both.
-* The builder uses 6,555 LUT4 and 1,001 CCU2C against the 2,500 LUTs of the
-  resource estimate, and 17 EBRs against 16. The eight copies of the link
-  state (event-number compare, counters, block registers) and the 8-to-1
-  multiplexers for queue entries and buffer words dominate. This stays a known
-  issue.
+* The event builder misses 100 MHz on both seeds (97.7 and 91.6 MHz), where
+  it met it on seed 2 before the area cuts (93.6 / 103.4 MHz). It meets its
+  75 MHz clock on both.
+* The buffer misses 133 MHz on seed 1 (131.6 MHz) and meets it on seed 2
+  (133.4 MHz). It meets its 100 MHz clock on both.
+* The builder uses 7,344 LUT4 equivalent (5,456 LUT4 and 944 CCU2C), down
+  from 8,576, against the 2,500 LUTs of the resource estimate and the 4,000
+  aimed at, and 17 EBRs. This stays a known issue.
+* The ABC step of Yosys aborts in `&mfs` (return code 134) in some of these
+  runs, after the mapped netlist has been written. Yosys continues with that
+  netlist, so cell counts may be slightly above a clean run.
 * No run of the full device was made with these units placed in their shell
   regions.
