@@ -29,7 +29,7 @@ every request one core cycle after it sees it.
      - EVENT_TIMEOUT
      - rw
      - 15:0
-     - 1,000
+     - 20,000
      - microseconds from the event's entry in the builder after which a link
        that has not closed the event is closed as timed out
    * - 0x001802

@@ -1069,10 +1069,6 @@ the ports and registers. The tables above give the RTL's behaviour.
   pointers to 0 together and closes the session. The Ethernet unit is not
   told, so the stream loses its block boundary. This is a listed miss of
   the top-level regression.
-* EVENT_TIMEOUT resets to 1,000 us, where the specification's "Event
-  numbers, exclusion and rejoin" section gives 20 ms to cover the longest
-  legal fragment (about 8.7 ms). The host must write it before a run with
-  long fragments.
 * The buffer manager window (0x000200 to 0x0002FF) has no registers and
   answers an error, and the flash window is not built.
 * The specification lets the host acknowledge any offset that it holds. An
