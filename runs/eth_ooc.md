@@ -18,32 +18,32 @@ flow/ooc.sh ethernet_unit 166 "1 2" build/eth/ooc_ethernet_unit \
 
 ## Results
 
-Final netlist (run 18 below), against the netlist of run 14 measured again
+Final netlist (run 21 below), against the netlist of run 14 measured again
 with the same command:
 
-| Clock | Target | Run 14, seed 1 | Run 14, seed 2 | Run 18, seed 1 | Run 18, seed 2 |
+| Clock | Target | Run 14, seed 1 | Run 14, seed 2 | Run 21, seed 1 | Run 21, seed 2 |
 |---|---|---|---|---|---|
-| tx_clk | 166 MHz | 146.18 MHz, fail | 139.41 MHz, fail | 139.55 MHz, fail | 134.07 MHz, fail |
-| rx_clk | 166 MHz | 181.03 MHz | 179.69 MHz | 186.15 MHz | 176.52 MHz |
-| control_clk | 166 MHz | 193.42 MHz | 225.28 MHz | 260.01 MHz | 228.99 MHz |
+| tx_clk | 166 MHz | 146.18 MHz, fail | 139.41 MHz, fail | 135.45 MHz, fail | 134.86 MHz, fail |
+| rx_clk | 166 MHz | 181.03 MHz | 179.69 MHz | 171.97 MHz | 190.91 MHz |
+| control_clk | 166 MHz | 193.42 MHz | 225.28 MHz | 224.52 MHz | 223.91 MHz |
 
-| Resource | Run 14 | Run 18 |
+| Resource | Run 14 | Run 21 |
 |---|---|---|
-| Total LUT4s (nextpnr, carry cells count twice) | 5,175 | 4,704 |
-| LUT4 / CCU2C (Yosys) | 3,819 / 612 | 3,390 / 591 |
-| Flip-flops | 4,461 | 3,525 |
+| Total LUT4s (nextpnr, carry cells count twice) | 5,175 | 4,647 |
+| LUT4 / CCU2C (Yosys) | 3,819 / 612 | 3,381 / 567 |
+| Flip-flops | 4,461 | 3,502 |
 | DP16KD | 5 | 5 |
 | TRELLIS_DPR16X4 | 22 | 22 |
 | MULT18X18D | 0 | 0 |
 
-The requirements estimate 3,500 LUTs and 8 RAMs for this unit. Run 18 is
-still a third above that estimate. Run 18 also carries the session and
-kept-pointer rules of the specification, which cost about 160 LUT4s in the
-record sender (a 32-bit session compare, the ring reset check and the
-pointer load from ``ack_held``).
+The requirements estimate 3,500 LUTs and 8 RAMs for this unit. Run 21 is
+still a third above that estimate. Run 21 also carries the session and
+kept-pointer rules of the specification, which cost about 90 LUT4s in the
+record sender (a 32-bit session compare, the pointer load from ``ack_held``
+and the close on ``ring_ready``).
 
 tx_clk fails the 166 MHz target on both seeds and clears the 125 MHz clock
-(8.0 ns) with 0.5 to 0.8 ns to spare. rx_clk and control_clk meet the target.
+(8.0 ns) with 0.6 ns to spare. rx_clk and control_clk meet the target.
 
 ## Area pass
 
@@ -61,7 +61,7 @@ yosys -p "read_slang --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v
 | eth_tx_frame | 1,230 / 877 FF | 961 / 429 FF | header bytes selected by position from the frame fields instead of a loaded 464-bit shift register, ARP positions mapped onto the UDP fields, IP checksum summed over that selection instead of through a six-way addend multiplexer |
 | eth_register_engine | 680 / 759 FF | 450 / 370 FF | source IP, port, sequence and count of the four cache entries kept in the reply cache block RAM and compared one word per cycle, reply address taken from the parser instead of a copy |
 | eth_rx_parser | 829 / 712 FF | 777 / 687 FF | ones' complement sums in 17 and 18 bits, window flags instead of range compares, request bytes written at their frame index |
-| eth_record_sender | 1,341 / 962 FF | 1,471 / 963 FF | session compare, ring reset check and kept-pointer load added, datagram-size compares on 9 bits |
+| eth_record_sender | 1,341 / 962 FF | 1,407 / 938 FF | session compare, kept-pointer load and ring-reset close added, datagram-size compares on 9 bits |
 | ethernet_unit | | | ARP reply address registers (80 flip-flops) removed |
 
 The ARP and register reply destination is now read from the parser's
@@ -109,6 +109,8 @@ What did not help:
 | 17 | session-open compare registered | 121.48 MHz | 124.91 MHz |
 | 18 | ARP positions from a constant table and a UDP down-counter | 139.55 MHz | 134.07 MHz |
 | 19 | sender's read-ready as a register instead of a state decode (reverted) | 136.50 MHz | 127.78 MHz |
+| 20 | ARP table as a plain vector for Icarus, same logic as run 18 | 129.20 MHz | 134.37 MHz |
+| 21 | session closed on the buffer's ring_ready instead of a pointer compare | 135.45 MHz | 134.86 MHz |
 
 The seed columns of runs 5 and 6 are in the order the two runs finished,
 because only their summary lines were kept.
@@ -195,20 +197,23 @@ split of a read request (two carry chains in series, ``0x800000 - address``
 and the compare with the words left), so the change was taken back.
 
 Runs 15 to 18 were made with `build/eth/ooc_ethernet_unit` as the output
-folder and the command above, run 19 with `build/eth/ooc_run19`. Run 14 was measured again into
+folder and the command above, run 19 with `build/eth/ooc_run19` and run 21
+with `build/eth/ooc_final`. Runs 18 and 20 have the same logic and lie 10
+and 0.3 MHz apart on the two seeds, which is the spread that placement alone
+gives this unit. Run 14 was measured again into
 `build/eth/ooc_base` from the rtl/eth sources of commit a615a4b and gave the
 same figures.
 
 ## Not done or not checked
 
-- tx_clk misses 166 MHz by 16 to 19 % on the final netlist (run 18), 4 to
-  5 % below run 14 on the same seeds. The next steps would be to split the
+- tx_clk misses 166 MHz by 18 to 19 % on the final netlist (run 21), 3 to
+  7 % below run 14 on the same seeds. The next steps would be to split the
   ring-end computation of a read request over two cycles, to split the
   parser's byte enable by field group and to give the unit a floorplan
   region.
-- Cross-domain paths (control to tx_clk up to 5.5 ns) are handshake data and
+- Cross-domain paths (control to tx_clk up to 5.8 ns) are handshake data and
   are not constrained. They are held for at least two destination cycles
   before they are sampled.
 - Hold timing was not looked at.
 - The LUT count (4,704) is above the requirements' estimate of 3,500.
-- Runs 15 to 19 are on seeds 1 and 2 only.
+- Runs 15 to 21 are on seeds 1 and 2 only.
