@@ -263,9 +263,10 @@ that start with the magic number and ignores any bytes after the first 16.
    * - Host message
      - Board action
    * - open (type 0x03)
-     - taken when its session number differs from the current one. The
-       stream offset restarts at 0 at the current acknowledge pointer.
-       Otherwise refused and counted (OPENS_REFUSED).
+     - taken when its session number is higher than the last one accepted,
+       which only power-up clears (register 0x308 reads it). The stream
+       offset restarts at 0 at the kept acknowledge pointer. Otherwise
+       refused and counted (OPENS_REFUSED).
    * - acknowledge (type 0x02)
      - taken when a session is open, the session matches, no open is
        pending, the offset is a multiple of 4, below 2^48, and lies between
@@ -1022,10 +1023,9 @@ the RTL does at the ports.
      - RESET bit 0
      - SDRAM NOP with CKE high and DQM high, data pins released. No block is
        taken from the core.
-     - SDRAM initialisation (200 us), then the ring restarts empty at word 0.
-       The send and acknowledge pointers of the Ethernet unit keep their
-       values, so the record stream loses its block boundary (a listed
-       miss).
+     - SDRAM initialisation (200 us), then the ring restarts empty at word 0
+       with write, send and acknowledge pointers together. ``ring_ready``
+       closes the session; the host opens a new one.
    * - core
      - RESET bit 1
      - Triggers are refused and counted as busy, and ``busy_out`` is high.
@@ -1041,9 +1041,10 @@ the RTL does at the ports.
      - The frame on the wire is cut short and the RGMII transmit pins go
        idle. Received frames are dropped.
      - Configuration registers are back at their defaults, no session is
-       open, counters and stored replies are clear. The sender's acknowledge
-       and send pointers restart at ring word 0, so the next session resends
-       from word 0.
+       open, counters and stored replies are clear. The last accepted
+       session number is kept. The sender's pointers follow the buffer's
+       kept acknowledge pointer (``ack_held``), so the next session resends
+       from it.
    * - link k
      - RESET bit 8 + k, link monitor on a stopped clock
      - The link's data is ignored and the link is excluded.
@@ -1056,19 +1057,6 @@ Departures from the specification
 The RTL differs from the specification in these points that are visible at
 the ports and registers. The tables above give the RTL's behaviour.
 
-* Session opens. The board takes any number that differs from the current
-  one, and the current number returns to 0 at an eth_tx reset. The
-  specification's "Record transport" section takes only a number higher than
-  the last one accepted and keeps it through a transport reset. A host that
-  follows the rules above sees no difference.
-* eth_tx reset. The specification's "Resets" section keeps the acknowledge
-  pointer, so a new session resends from it. The sender instead restarts at
-  ring word 0, so a new session offers data that the host already holds,
-  and after the ring has wrapped, data that was freed.
-* Memory reset. The specification returns the write, send and acknowledge
-  pointers to 0 together and closes the session. The Ethernet unit is not
-  told, so the stream loses its block boundary. This is a listed miss of
-  the top-level regression.
 * The buffer manager window (0x000200 to 0x0002FF) has no registers and
   answers an error, and the flash window is not built.
 * The specification lets the host acknowledge any offset that it holds. An
