@@ -13,10 +13,10 @@ PACKAGES := rtl/common/tpc_pkg.sv $(filter-out rtl/common/tpc_pkg.sv,$(sort $(wi
 RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*/*.sv)))
 LPF := constraints/tpc_top.lpf
 
-.PHONY: test lint refmodel model-tests unit-tests top-tests synth pack pnr release model clean
+.PHONY: test lint refmodel model-tests unit-tests top-tests mutants synth pack pnr release model clean
 
 # CI
-test: lint refmodel model-tests unit-tests top-tests pack
+test: lint refmodel model-tests unit-tests top-tests pack mutants
 	@echo "make test: all steps passed"
 
 lint:
@@ -38,6 +38,10 @@ unit-tests: refmodel
 # The unit and top-level runs share case folders, so they take turns.
 top-tests: refmodel unit-tests
 	tb/top/regress.sh ci
+
+# The planted faults run on copies of the committed tree, after the unit runs.
+mutants: refmodel unit-tests
+	python3 flow/mutate.py run --jobs 4
 
 # SYNTHESIS AND PACKING
 synth: $(foreach v,$(VARIANTS),$(BUILD)/synth/$(v)/tpc_top.json)
