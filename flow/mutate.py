@@ -128,8 +128,13 @@ def run_one(row):
     work = WORK / index
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
-    archive = subprocess.run(["git", "-C", str(ROOT), "archive", "HEAD"], capture_output=True, check=True)
-    subprocess.run(["tar", "-x", "-C", str(work)], input=archive.stdout, check=True)
+    # A checkout gives its committed tree; an exported tree is copied as it is.
+    archive = subprocess.run(["git", "-C", str(ROOT), "archive", "HEAD"], capture_output=True)
+    if archive.returncode == 0:
+        subprocess.run(["tar", "-x", "-C", str(work)], input=archive.stdout, check=True)
+    else:
+        shutil.copytree(ROOT, work, dirs_exist_ok=True, symlinks=True,
+                        ignore=shutil.ignore_patterns("build", ".git"))
     target = work / path
     lines = target.read_text().splitlines(keepends=True)
     matches = [i for i, text in enumerate(lines) if text.strip() == original]

@@ -43,3 +43,93 @@ Runs outside CI:
 | `make pnr` | both images through nextpnr-ecp5 (four seeds each) and ecppack, with the summary of each in `build/pnr/<image>/summary.md` |
 | `make model` | the Murphi models with rumur (Debian package `rumur`), and the seeded faults they must catch |
 | `make -C model full-cases` | the full-length cases and their expected files |
+
+## Status
+
+Figures name the commit of the tree they were measured on. The checks listed
+under "Build and test" pass at the commit of this README's last change; the
+whole-image figures come from 49d127c, which differs from it in documents
+and tests only.
+
+Met:
+
+- Bit-exact C++ model with a command-line tool, a case generator and 54 unit
+  tests written from the specification by a second engineer, all passing
+  (`make model-tests`). Split and merge fractions are in
+  `runs/model_fractions.md`.
+- Murphi models of the event builder and the record transport: both pass in
+  about two minutes together, and five seeded faults are each caught
+  (`make model`, run at 6b13cfb).
+- Every unit has a self-checking testbench. The finder, decoder, normalizer
+  and histogrammer match the model item for item on every committed case,
+  including the full-length ones (records in `runs/`).
+- The top-level testbench drives the real top level through its pins: eight
+  drifting link sources, an SDR SDRAM model with timing checks, an RGMII host
+  that acknowledges, loses datagrams and sends register requests, and a
+  trigger source. Records arrive over UDP equal to the model's, in order
+  within each link, for the CI list of 27 runs (`tb/top/regress.sh ci`) and
+  for `physics_full` (8 links, 16 events, 15,119 records).
+- Out of context, each unit at about a third above its clock (runs/):
+  decoder 125.9 / 130.8 MHz at 100, link receiver 175.1 / 187.4 MHz at 160,
+  normalizer 118.4 / 124.1 MHz at 100, histogrammer 121.7 / 126.8 MHz at 100,
+  control unit 136.0 / 138.3 MHz at 100.
+- Pin and bank plan generated from the Trellis database with its checks, and
+  every port placed (`doc/pins.rst`).
+- Four planted faults (one in the constraints) drawn into
+  `tests/mutants.tsv` and each caught by its unit's checks in CI.
+
+Open:
+
+- Neither image fits the device: physics packs to 86,706 logic cells and
+  calibration to 90,191 of 83,640 (103% and 107%, `runs/full_image_pack.md`).
+  So no whole image has been placed or routed, and no figure exists for
+  Fmax per clock, hold, routed crossing delays or the placement picture.
+- Units just short of a third above their clock out of context: finder
+  99.0 / 95.3 MHz at 100, event builder 97.7 / 91.6 MHz at 100, SDRAM buffer
+  131.6 / 133.4 MHz at 133, Ethernet transmit 135.5 / 134.9 MHz at 166. Each
+  meets its real clock.
+- The locked shell, the floorplan and the check that compares the shell
+  placement of the two images are not built.
+- Release items not done: four seeds per image, bitstreams, the gate-level
+  smoke test, the four-state Icarus run of the top level (the control unit
+  and the Ethernet unit have their own), and coverage on the final RTL (93.1%
+  of lines over 11 runs at 5377ad2, `tb/top/coverage.sh`).
+
+## Known issues
+
+- Area. Both images are over the device (see Open). The finders' candidate
+  and output queues in distributed RAM cost about 12,000 logic cells, and
+  the finder (4,856 LUT4 each), event builder (7,344) and normalizer (about
+  2,630 each) remain well above the requirements' estimates. One round of
+  reductions (normalizer at half rate, link buffers in EBR, finder, builder
+  and Ethernet slimming) took physics from 117% to 103% of logic cells.
+- Yosys's ABC aborts in its last optimisation step (`&mfs`, an assertion)
+  during whole-image synthesis, after writing its mapping, which Yosys then
+  uses. The cell counts may be a little high because of it.
+- Noise drop of real charge. A candidate whose maximum is above threshold
+  fails the backward peak test when it overlaps a larger neighbouring cluster
+  by one time bin, and is dropped as noise at a row end or a gap: 1.4% of
+  cluster charge on the physics sample, 8.8% on the 1,000/1,000/1/1 pattern
+  (`runs/model_fractions.md`).
+- A cluster's last-pad peak is cancelled only by the candidate that continues
+  it, not by a later, higher candidate of the same pad, so two records can
+  come from what the peak definition calls one peak.
+- Both links of one normalizer pair at the alternating high and low pattern
+  (0.5 clusters per word) lose clusters at the finder output, counted and
+  flagged, as the specification allows for bursts above the half-rate
+  normalizer. The core testbench's no-drop check on `zigzag_samples` stays in
+  as a listed miss (`tb/known_misses.txt`).
+- Under eight dense links the elastic FIFO peaked at 786 of 1,024 entries,
+  110 below the high-water mark.
+- Not built: the flash controller (reload, golden image, write protection;
+  its window answers an error), the buffer manager's register window
+  (0x000200), MDIO and MDC (the PHY must be set by straps), the later
+  per-cluster quality word.
+- The RGMII receive budget rests on an assumed clock-insertion delay, so
+  `doc/clocks.rst` asks for the PHY strapped to RGMII-TXID rather than the
+  plan's RGMII-ID.
+- nextpnr 0.11 reports no hold analysis, so hold is not checked anywhere yet.
+- A register request of more than 32 operations gets no reply; the finder's
+  worst constructed rate pattern (1,024-sample zigzag pads alternating with
+  one-sample pads) is analysed on paper only (5% margin); counter wrap versus
+  saturation differs between model and RTL for the CRC and format counters.
