@@ -60,9 +60,10 @@ Met:
 - Murphi models of the event builder and the record transport: both pass in
   about two minutes together, and five seeded faults are each caught
   (`make model`, run at 6b13cfb).
-- Every unit has a self-checking testbench. The finder, decoder, normalizer
-  and histogrammer match the model item for item on every committed case,
-  including the full-length ones (records in `runs/`).
+- Every unit has a self-checking testbench. The finder and the decoder match
+  the model item for item on every committed case, including the full-length
+  ones; the normalizer and the histogrammer match it on the short cases and
+  `physics_full` (records in `runs/`).
 - The top-level testbench drives the real top level through its pins: eight
   drifting link sources, an SDR SDRAM model with timing checks, an RGMII host
   that acknowledges, loses datagrams and sends register requests, and a
