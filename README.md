@@ -54,7 +54,7 @@ and tests only.
 Met:
 
 - Bit-exact C++ model with a command-line tool, a case generator and 54 unit
-  tests written from the specification by a second engineer, all passing
+  tests written from the specification without reference to the model's source, all passing
   (`make model-tests`). Split and merge fractions are in
   `runs/model_fractions.md`.
 - Murphi models of the event builder and the record transport: both pass in
