@@ -1063,11 +1063,13 @@ Names below are the port names of the units' top modules.
      - eth_tx, crossed inside the buffer manager
      - ``rd_req_valid``, ``rd_req_ready``, ``rd_req_addr[22:0]``,
        ``rd_req_len[9:0]`` (words); ``rd_valid``, ``rd_ready``,
-       ``rd_data[31:0]``; ``wr_ptr[23:0]`` (word pointer with a wrap bit,
-       Gray-synchronised); ``ack_ptr[23:0]`` from the sender
-   * - buffer manager to control
-     - control
-     - ``free_words[23:0]`` (synchronised snapshot)
+       ``rd_data[31:0]``; ``wr_ptr[23:0]`` (word pointer with a wrap bit)
+       and ``ack_held[23:0]`` (the kept acknowledge pointer), both by value
+       handshake; ``ring_ready`` (low from an sdram reset until the ring is
+       empty again); ``ack_ptr[23:0]`` from the sender
+   * - buffer manager to event builder
+     - core
+     - ``free_words[23:0]`` (snapshot by value handshake)
    * - register bus (master in control)
      - control
      - ``reg_req``, ``reg_addr[23:0]``, ``reg_write``, ``reg_wdata[31:0]``;
