@@ -78,7 +78,7 @@ module cluster_finder
   probe_t probe;
   logic   probe_pop;
 
-  finder_queue #(.WIDTH(TOKEN_WIDTH), .DEPTH(QUEUE_DEPTH), .KEY_WIDTH(20)) token_queue (
+  finder_queue #(.WIDTH(TOKEN_WIDTH), .DEPTH(QUEUE_DEPTH), .KEY_WIDTH(20), .KEY_ONLY(1'b1)) token_queue (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(split_valid && split_ready),

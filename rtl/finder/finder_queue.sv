@@ -3,6 +3,7 @@ module finder_queue #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 16,
   parameter int KEY_WIDTH = 1,
+  parameter bit KEY_ONLY = 1'b0,      // low bits kept in the key memory alone
   localparam int ADDR_WIDTH = $clog2(DEPTH)
 ) (
   input  logic                 clk,
@@ -17,7 +18,9 @@ module finder_queue #(
   output logic [ADDR_WIDTH:0]  fill
 );
 
-  logic [WIDTH-1:0]     mem [DEPTH];
+  localparam int BODY_LOW = KEY_ONLY ? KEY_WIDTH : 0;
+
+  logic [WIDTH-1:BODY_LOW] mem [DEPTH];
   logic [KEY_WIDTH-1:0] key_mem [DEPTH];
   logic [ADDR_WIDTH:0]  write_ptr;
   logic [ADDR_WIDTH:0]  read_ptr;
@@ -29,7 +32,7 @@ module finder_queue #(
   assign fill = write_ptr - read_ptr;
   assign in_ready = fill != (ADDR_WIDTH+1)'(DEPTH) && rst_n;
   assign head_valid = write_ptr != read_ptr;
-  assign head_data = mem[read_ptr[ADDR_WIDTH-1:0]];
+  assign head_data[WIDTH-1:BODY_LOW] = mem[read_ptr[ADDR_WIDTH-1:0]];
   assign read_next = read_ptr + 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -49,10 +52,16 @@ module finder_queue #(
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      mem[write_ptr[ADDR_WIDTH-1:0]] <= in_data;
+      mem[write_ptr[ADDR_WIDTH-1:0]] <= in_data[WIDTH-1:BODY_LOW];
       key_mem[write_ptr[ADDR_WIDTH-1:0]] <= in_data[KEY_WIDTH-1:0];
     end
     head_key <= pop ? key_pop : key_stay;
+  end
+
+  // The head's low bits are read from the registered key only, so the queue
+  // holds them once, in the memory read at the next address.
+  if (KEY_ONLY) begin : key_head
+    assign head_data[KEY_WIDTH-1:0] = head_key;
   end
 
 endmodule
