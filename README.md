@@ -76,6 +76,9 @@ Met:
   control unit 136.0 / 138.3 MHz at 100.
 - Pin and bank plan generated from the Trellis database with its checks, and
   every port placed (`doc/pins.rst`).
+- Line coverage of `rtl/` by the top-level testbench: 93.3% over 11 runs at
+  36d7488 (`tb/top/coverage.sh`). Files below 90%: control_unit 73.9%,
+  eth_registers 78.4%, eth_record_sender 87.2%, trigger_unit 88.3%.
 - Four planted faults (one in the constraints) drawn into
   `tests/mutants.tsv` and each caught by its unit's checks in CI.
 
@@ -92,9 +95,8 @@ Open:
 - The locked shell, the floorplan and the check that compares the shell
   placement of the two images are not built.
 - Release items not done: four seeds per image, bitstreams, the gate-level
-  smoke test, the four-state Icarus run of the top level (the control unit
-  and the Ethernet unit have their own), and coverage on the final RTL (93.1%
-  of lines over 11 runs at 5377ad2, `tb/top/coverage.sh`).
+  smoke test and the four-state Icarus run of the top level (the control unit
+  and the Ethernet unit have their own).
 
 ## Known issues
 
