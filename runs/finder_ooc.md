@@ -36,7 +36,14 @@ Measured with `tb/finder/run.sh` on the committed cases, which also fails a pace
 | dense_full (8 links) | 567,538 on the largest link | 0.699 | 3 |
 | physics_full (8 links) | 69,234 on the largest link | 0.948 | 4 |
 
-Both review patterns sit at one cycle per word, inside the 25% margin with about 20% to spare. The worst case we can construct on paper, which no committed case contains, is a zigzag pad of 1,024 samples (256 candidates) followed by a one-sample pad in the same row. The short pad's walk reaches up to 256 stored clusters while the split stage produces the next long pad, the 32-token queue fills after about 64 cycles and the split stage stalls for up to about 190 cycles. Per pair of pads that is 1,029 + 190 = 1,219 cycles against 1.25 x 1,029 = 1,286 available, so it still fits, with 5% to spare.
+Both review patterns sit at one cycle per word, inside the 25% margin with about 20% to spare.
+
+The worst pattern we found is a zigzag pad of 256 candidates followed by a one-sample pad in the same row whose sample lies after all of them, so the short pad's walk passes every stored cluster. On paper a pair of such pads fitted with 5% to spare. Run as a case, it does not:
+
+- The committed RTL stops. The short pad leaves one entry that nothing overlaps, and it reaches the flush only at the next pad token. After the next long pad the list holds 257 entries, so the room check refuses that pad token, and the walk waits for it forever. Every mode of `tb/finder/run.sh` times out after 1.75 M cycles, on the committed RTL and on the revision before it.
+- With the room check removed (a copy, not committed), the outputs match the model, but back-to-back the finder needs 1.358 cycles per word and the paced run reaches a backlog of 861 words of the 896 allowed in two events. A longer run of this pattern would pass the high-water mark.
+
+The case is a single-link event pair of 16 pads, 1,024 time bins, `pattern = zigzag` with `long_samples = 512`, `amplitude = 60 300`, `noise = 0`, `fe_threshold = 2`, and a `signal` of one 200-count sample at bin 1,000 on every odd pad of both events. It is not yet among the committed cases.
 
 ## Output back-pressure
 
@@ -94,10 +101,12 @@ The first version reached 67 MHz. The limiting path ran from the entry update's 
 | 21 | fit tested on each base before the select | 88.6 | 91.1 | time-cap fit into the addend reset (fan-out of 149) |
 | 22 | addend reset from flip-flops only | 81.6 | 96.6 | split decision into the run sum reset, 9.1 ns of it routing |
 | 23 | split tail sums gated at the adder again | 99.0 | 95.3 | seed 1: event step into the held marker position, seed 2: split decision into the run sum reset |
+| 24 | token queue's extent from its key register only | 84.6 | 89.3 | seed 1: split maximum through the cap test into the piece sums, seed 2: token queue read pointer through the pop into the key memory and head key |
+| 25 | same netlist, seeds 3 and 4 | 98.2 (seed 3) | 97.8 (seed 4) | |
 
 Two remarks on the changes. The heads of the stored list and of the candidate queue keep a registered copy of the extent (`lo`, `hi`), and both possible next values are prepared beside the walk, so the walk compares flip-flops with flip-flops and the pop only selects. The merge cap of a peakless merge needs the time box of the open entry, which the entry update tracks one stage ahead of the sums, so the cap decision reaches the 280-bit entry registers from a flip-flop.
 
-The committed RTL is the one of run 23, at 99.0 and 95.3 MHz. Run 17 was the last before the output stall fix and the area work, at 98.3 and 97.4 MHz. Over runs 14 to 23 the seeds gave 81.6 to 105.1 MHz, so the finder sits a little below 100 MHz with a spread of about 15% from placement alone. Both paths of run 23 are mostly routing, and neither goes through logic changed since run 17:
+The committed RTL is the one of runs 24 and 25, at 84.6 to 98.2 MHz over four seeds. Both paths of run 24 are about three quarters routing (8.45 of 11.82 ns and 9.08 of 11.20 ns). The path of seed 2 existed before, and its key register now also feeds the candidate's extent in the action register. Run 23 was at 99.0 and 95.3 MHz. Run 17 was the last before the output stall fix and the area work, at 98.3 and 97.4 MHz. Over runs 14 to 23 the seeds gave 81.6 to 105.1 MHz, so the finder sits a little below 100 MHz with a spread of about 15% from placement alone. Both paths of run 23 are mostly routing, and neither goes through logic changed since run 17:
 
 ```
 seed 1  clk-to-q 0.46  merge_walk.flush_after_event -> marker position compare
@@ -129,7 +138,9 @@ LUT4 counts a CCU2C as two.
 | Marker padding cleared in the output register | 4,864 | 228 | 4,329 | 9 |
 | Stored sums in their own block RAM beside the list | 4,742 | 183 | 4,177 | 9 |
 | Addend reset decided from flip-flops only | 4,737 | 183 | 4,178 | 9 |
-| Split tail sums gated at the adder again (committed RTL) | 4,856 | 183 | 4,179 | 9 |
+| Split tail sums gated at the adder again (run 23) | 4,856 | 183 | 4,179 | 9 |
+| Token queue's extent held in its key memory and head register only (committed RTL) | 4,782 | 173 | 4,179 | 9 |
+| List heads' extent from the key register only (undone below) | 4,840 | 173 | 4,179 | 9 |
 
 The causes, in the order of the table:
 
@@ -141,7 +152,9 @@ The causes, in the order of the table:
 
 What we tried or weighed that did not pay:
 
-- A 16-deep token queue would halve its distributed RAM, but the derived worst rate pattern keeps only 5% margin with 32 places, so we kept the depth.
+- The token queue kept its head's `lo` and `hi` twice, in the data memory read at the head and in the key memory read at the next address. The data memory now stops above them, and the head takes them from the key register, which was already correct whenever the head is valid. That saves 20 bits of a 32-deep queue (10 DPR16X4) and their read multiplexers. The testbench reports the same cycle counts as before on every short case in every mode.
+- The same change on the stored list's register slots added 58 LUT4 and freed no distributed RAM, so we went back.
+- A 16-deep token queue would halve its distributed RAM, but the worst pattern above already needs more than 1.25 cycles per word with 32 places, so the depth stays.
 - The output queue (16 x 203 bits, 51 DPR16X4) cannot move to block RAM within 10 EBRs, and referring to the body RAM instead would tie the list's room to the output queue.
 - Moving the token queue's `t2` into the tenth EBR would save 18 DPR16X4 and is not done.
 
@@ -149,21 +162,23 @@ What we tried or weighed that did not pay:
 
 From nextpnr, one finder:
 
-| Resource | Run 17 | Run 23 |
-|---|---|---|
-| LUTs (TRELLIS_COMB, including carry and RAM logic) | 7,498 | 6,372 |
-| Flip-flops | 4,300 | 4,179 |
-| Distributed RAM write ports (TRELLIS_RAMW) | 256 | 183 |
-| EBRs (DP16KD) | 9 | 9 |
-| MULT18X18D | 8 | 8 |
+| Resource | Run 17 | Run 23 | Run 24 |
+|---|---|---|---|
+| LUTs (TRELLIS_COMB, including carry and RAM logic) | 7,498 | 6,372 | 6,238 |
+| Flip-flops | 4,300 | 4,179 | 4,179 |
+| Distributed RAM write ports (TRELLIS_RAMW) | 256 | 183 | 173 |
+| EBRs (DP16KD) | 9 | 9 | 9 |
+| MULT18X18D | 8 | 8 | 8 |
 
-Yosys alone counts 3,394 LUT4, 731 CCU2C and 183 TRELLIS_DPR16X4 for run 23. The merge walk still takes most of the LUTs, in the selects around the open entries, and the time split about 1,200. Most of the distributed RAM is the token queue with its key copy (about 80 cells) and the output queue (51), and the rest holds the list and extent slots and the probe and peak queues.
+Before packing, nextpnr reports 5,820 LUT4s for run 24 (3,320 logic, 1,462 carry, 692 RAM and 346 RAM write).
 
-The requirements estimate 3,000 LUTs and 6 EBRs per finder. Eight finders at this size take about 51,000 LUTs and 72 EBRs. The EBR count follows from the specification's widths: a stored cluster with absolute sums is 281 bits, which the head and body RAMs hold in 3 and 5 EBRs, and the extent list needs one more.
+Yosys alone counts 3,320 LUT4, 731 CCU2C and 173 TRELLIS_DPR16X4 for run 24. Synthesized on their own, the merge walk (with the output queue) takes 2,299 LUT4, 381 CCU2C and 77 DPR16X4, the time split 638 LUT4 and 267 CCU2C, and the peak test 215 LUT4, 50 CCU2C and 8 DPR16X4. The rest is the token and probe queues, whose distributed RAM (about 88 cells) is now the largest single block.
+
+The requirements estimate 3,000 LUTs and 6 EBRs per finder. Eight finders at this size take about 50,000 LUTs and 72 EBRs. The EBR count follows from the specification's widths: a stored cluster with absolute sums is 281 bits, which the head and body RAMs hold in 3 and 5 EBRs, and the extent list needs one more.
 
 ## Not checked
 
-- Timing is out of context only, at 100 MHz, with the static placer. Both seeds of the committed RTL miss 100 MHz, by 1% and 5%.
+- Timing is out of context only, at 100 MHz, with the static placer. All four seeds of the committed RTL miss 100 MHz, by 2% to 15%. Seeds 3 and 4 were run with `SEEDS="3 4" tb/finder/ooc.sh`.
 - No committed case makes a peakless merge break the time cap. A copy of the RTL with that test removed passed every short case. The addend and write-enable rules for that case are argued above, not simulated.
-- The worst rate pattern above (zigzag long pads alternating with one-sample pads) is derived, not run. A long stream of adjacent one-sample pads is not among the cases either.
+- The worst rate pattern above hangs the committed RTL. No fix is in, and the rate without the room check is over budget. A long stream of adjacent one-sample pads is not among the cases either.
 - The unit testbench does not apply a reset in mid-traffic.
