@@ -147,7 +147,8 @@ module finder_merge
   assign case_no_overlap = is_candidate && peak_valid
                         && (!have_stored || (stored_usable && !ends_before && !overlap));
   assign case_overlap = is_candidate && peak_valid && stored_usable && !ends_before && overlap;
-  assign pad_step = token_valid && token.kind == TOKEN_PAD && !s_overlapped && list_room;
+  assign pad_step = token_valid && token.kind == TOKEN_PAD && !s_overlapped
+                 && (list_room || (adjacent && current_count != 9'd0));
 
   // An event marker turns everything left into flush and waits behind it, so
   // the next fragment's candidates can go ahead.
@@ -305,6 +306,9 @@ module finder_merge
       // A held event marker stops the flush, while pads without stored
       // clusters keep placing entries. A pad is started only while the list
       // can take all of its candidates, so the list never overruns its head.
+      // An adjacent pad with stored clusters is started regardless, because
+      // its candidates place nothing until the flush has drained, and the
+      // unvisited tail it hands to the flush would otherwise block it.
       list_total <= list_total + 10'(candidate_done) - 10'(list_pop);
       case ({candidate_done, list_pop})
         2'b10: list_room <= list_total <= 10'(CANDIDATES_PER_PAD - 1);
