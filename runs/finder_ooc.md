@@ -40,8 +40,8 @@ Both review patterns sit at one cycle per word, inside the 25% margin with about
 
 The worst pattern we found is a zigzag pad of 256 candidates followed by a one-sample pad in the same row whose sample lies after all of them, so the short pad's walk passes every stored cluster. On paper a pair of such pads fitted with 5% to spare. Run as a case, it does not:
 
-- The committed RTL stops. The short pad leaves one entry that nothing overlaps, and it reaches the flush only at the next pad token. After the next long pad the list holds 257 entries, so the room check refuses that pad token, and the walk waits for it forever. Every mode of `tb/finder/run.sh` times out after 1.75 M cycles, on the committed RTL and on the revision before it.
-- With the room check removed (a copy, not committed), the outputs match the model, but back-to-back the finder needs 1.358 cycles per word and the paced run reaches a backlog of 861 words of the 896 allowed in two events. A longer run of this pattern would pass the high-water mark.
+- The finder stopped. The short pad leaves one entry that nothing overlaps, and it reaches the flush only at the next pad token. After the next long pad the list held 257 entries, so the room check refused that pad token, and the walk waited for it forever. Every mode of `tb/finder/run.sh` timed out after 1.75 M cycles. The walk now starts an adjacent pad that has stored clusters even when the room check fails (see the output back-pressure section), and the case passes in every mode, bit-exact.
+- The rate is over budget. Back-to-back the finder needs 1.358 cycles per word, and the paced run reaches a backlog of 861 words of the 896 allowed in two events, so a longer run of this pattern would pass the high-water mark. While the short pad's walk passes the 256 stored clusters, the split stage fills the 32 tokens of the next long pad and then stalls, so the two stages no longer overlap. A deeper token queue, not a shallower one, is what this pattern needs.
 
 The case is a single-link event pair of 16 pads, 1,024 time bins, `pattern = zigzag` with `long_samples = 512`, `amplitude = 60 300`, `noise = 0`, `fe_threshold = 2`, and a `signal` of one 200-count sample at bin 1,000 on every odd pad of both events. It is not yet among the committed cases.
 
@@ -49,7 +49,7 @@ The case is a single-link event pair of 16 pads, 1,024 time bins, `pattern = zig
 
 A long stall on `sums_ready` lost clusters without counting them. A held event marker waits for room in the output queue, and the flush stops behind it. Pads with no stored cluster to compare (the first pad of a row, or one after a pad gap) still placed their candidates, so the list grew past 512 entries and its write pointer overran clusters that had not been read. Those clusters vanished from the count, and the marker's flush position was never reached, so the fragment never ended. In the core testbench (zigzag_full, link 0 stalled for 303,648 cycles) this cost about 15,000 records.
 
-The walk now counts the entries placed and not yet popped (`list_total`) and takes a pad token only while that count is at most 256. The compare is registered, with the step's own push and pop folded in, so it is exact. Two assertions hold the count to 512 and to the sum of the stored clusters left, the current pad's entries and the flush backlog.
+The walk now counts the entries placed and not yet popped (`list_total`) and takes a pad token only while that count is at most 256, or when the pad is adjacent and the previous pad placed entries. Such a pad's candidates have stored clusters to compare, so they place nothing until the flush has drained, and the list then holds at most the previous pad's 256 entries. Without this exception the unvisited tail that only the pad token hands to the flush can block that very pad token. The compare is registered, with the step's own push and pop folded in, so it is exact. Two assertions hold the count to 512 and to the sum of the stored clusters left, the current pad's entries and the flush backlog.
 
 `tb/finder/run.sh` adds a fourth run per link that holds `sums_ready` low from cycle 500 for twice the item count. It passes only if the delivered clusters are the model's in order with gaps, the drop counter and lost charge of each event end account for every gap, and every event end arrives. On the revision before the fix, zigzag_full fails this run on both links (list assertion, then `list_total <= 512`).
 
@@ -60,6 +60,8 @@ The walk now counts the entries placed and not yet popped (`list_total`) and tak
 | pads_1000_1000_1_1_full | 6,656 | 3,260 |
 | dense_full | 65,143 to 65,177 | 16,258 to 16,273 |
 | physics_full | 1,853 to 1,927 | 83 to 92 |
+
+The adjacent-pad exception leaves every figure of this table as it was.
 
 ## Timing runs
 
@@ -103,10 +105,12 @@ The first version reached 67 MHz. The limiting path ran from the entry update's 
 | 23 | split tail sums gated at the adder again | 99.0 | 95.3 | seed 1: event step into the held marker position, seed 2: split decision into the run sum reset |
 | 24 | token queue's extent from its key register only | 84.6 | 89.3 | seed 1: split maximum through the cap test into the piece sums, seed 2: token queue read pointer through the pop into the key memory and head key |
 | 25 | same netlist, seeds 3 and 4 | 98.2 (seed 3) | 97.8 (seed 4) | |
+| 26 | adjacent pad started past the room check | 102.8 | 89.3 | seed 2: split maximum through the first-time test into the piece sums |
+| 27 | same netlist, seeds 3 and 4 | 99.1 (seed 3) | 102.4 (seed 4) | |
 
 Two remarks on the changes. The heads of the stored list and of the candidate queue keep a registered copy of the extent (`lo`, `hi`), and both possible next values are prepared beside the walk, so the walk compares flip-flops with flip-flops and the pop only selects. The merge cap of a peakless merge needs the time box of the open entry, which the entry update tracks one stage ahead of the sums, so the cap decision reaches the 280-bit entry registers from a flip-flop.
 
-The committed RTL is the one of runs 24 and 25, at 84.6 to 98.2 MHz over four seeds. Both paths of run 24 are about three quarters routing (8.45 of 11.82 ns and 9.08 of 11.20 ns). The path of seed 2 existed before, and its key register now also feeds the candidate's extent in the action register. Run 23 was at 99.0 and 95.3 MHz. Run 17 was the last before the output stall fix and the area work, at 98.3 and 97.4 MHz. Over runs 14 to 23 the seeds gave 81.6 to 105.1 MHz, so the finder sits a little below 100 MHz with a spread of about 15% from placement alone. Both paths of run 23 are mostly routing, and neither goes through logic changed since run 17:
+The committed RTL is the one of runs 26 and 27, at 89.3 to 102.8 MHz over four seeds. Both paths of run 24 are about three quarters routing (8.45 of 11.82 ns and 9.08 of 11.20 ns). The path of its seed 2 existed before, and the key register now also feeds the candidate's extent in the action register. The limiting path of run 26 is in the time split, which neither change touched (3.25 ns logic, 7.95 ns routing). Run 23 was at 99.0 and 95.3 MHz. Run 17 was the last before the output stall fix and the area work, at 98.3 and 97.4 MHz. Over runs 14 to 23 the seeds gave 81.6 to 105.1 MHz, so the finder sits a little below 100 MHz with a spread of about 15% from placement alone. Both paths of run 23 are mostly routing, and neither goes through logic changed since run 17:
 
 ```
 seed 1  clk-to-q 0.46  merge_walk.flush_after_event -> marker position compare
@@ -139,8 +143,9 @@ LUT4 counts a CCU2C as two.
 | Stored sums in their own block RAM beside the list | 4,742 | 183 | 4,177 | 9 |
 | Addend reset decided from flip-flops only | 4,737 | 183 | 4,178 | 9 |
 | Split tail sums gated at the adder again (run 23) | 4,856 | 183 | 4,179 | 9 |
-| Token queue's extent held in its key memory and head register only (committed RTL) | 4,782 | 173 | 4,179 | 9 |
+| Token queue's extent held in its key memory and head register only (run 24) | 4,782 | 173 | 4,179 | 9 |
 | List heads' extent from the key register only (undone below) | 4,840 | 173 | 4,179 | 9 |
+| Adjacent pad started past the room check (committed RTL) | 4,799 | 173 | 4,179 | 9 |
 
 The causes, in the order of the table:
 
@@ -162,15 +167,15 @@ What we tried or weighed that did not pay:
 
 From nextpnr, one finder:
 
-| Resource | Run 17 | Run 23 | Run 24 |
-|---|---|---|---|
-| LUTs (TRELLIS_COMB, including carry and RAM logic) | 7,498 | 6,372 | 6,238 |
-| Flip-flops | 4,300 | 4,179 | 4,179 |
-| Distributed RAM write ports (TRELLIS_RAMW) | 256 | 183 | 173 |
-| EBRs (DP16KD) | 9 | 9 | 9 |
-| MULT18X18D | 8 | 8 | 8 |
+| Resource | Run 17 | Run 23 | Run 24 | Run 26 |
+|---|---|---|---|---|
+| LUTs (TRELLIS_COMB, including carry and RAM logic) | 7,498 | 6,372 | 6,238 | 6,255 |
+| Flip-flops | 4,300 | 4,179 | 4,179 | 4,179 |
+| Distributed RAM write ports (TRELLIS_RAMW) | 256 | 183 | 173 | 173 |
+| EBRs (DP16KD) | 9 | 9 | 9 | 9 |
+| MULT18X18D | 8 | 8 | 8 | 8 |
 
-Before packing, nextpnr reports 5,820 LUT4s for run 24 (3,320 logic, 1,462 carry, 692 RAM and 346 RAM write).
+Before packing, nextpnr reports 5,820 LUT4s for run 24 (3,320 logic, 1,462 carry, 692 RAM and 346 RAM write) and 5,837 for run 26.
 
 Yosys alone counts 3,320 LUT4, 731 CCU2C and 173 TRELLIS_DPR16X4 for run 24. Synthesized on their own, the merge walk (with the output queue) takes 2,299 LUT4, 381 CCU2C and 77 DPR16X4, the time split 638 LUT4 and 267 CCU2C, and the peak test 215 LUT4, 50 CCU2C and 8 DPR16X4. The rest is the token and probe queues, whose distributed RAM (about 88 cells) is now the largest single block.
 
@@ -178,7 +183,7 @@ The requirements estimate 3,000 LUTs and 6 EBRs per finder. Eight finders at thi
 
 ## Not checked
 
-- Timing is out of context only, at 100 MHz, with the static placer. All four seeds of the committed RTL miss 100 MHz, by 2% to 15%. Seeds 3 and 4 were run with `SEEDS="3 4" tb/finder/ooc.sh`.
+- Timing is out of context only, at 100 MHz, with the static placer. Two of the four seeds of the committed RTL miss 100 MHz, by 1% and 11%. Seeds 3 and 4 are run with `SEEDS="3 4" tb/finder/ooc.sh`.
 - No committed case makes a peakless merge break the time cap. A copy of the RTL with that test removed passed every short case. The addend and write-enable rules for that case are argued above, not simulated.
-- The worst rate pattern above hangs the committed RTL. No fix is in, and the rate without the room check is over budget. A long stream of adjacent one-sample pads is not among the cases either.
+- The worst rate pattern above needs 1.358 cycles per word. Its case passes only because it is two events long, and it is not yet among the committed cases. A long stream of adjacent one-sample pads is not among the cases either.
 - The unit testbench does not apply a reset in mid-traffic.
