@@ -54,6 +54,7 @@ pack: $(foreach v,$(VARIANTS),$(BUILD)/synth/$(v)/pack.ok)
 $(BUILD)/synth/%/pack.ok: $(BUILD)/synth/%/tpc_top.json $(LPF)
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf $(LPF) --pack-only \
 	  --log $(BUILD)/synth/$*/pack.log --quiet
+	python3 flow/pack_check.py $* $(BUILD)/synth/$*/pack.log
 	touch $@
 
 # FULL-SIZE RUNS (outside CI)

@@ -7,6 +7,15 @@ image=$1; out=$2; seeds=$3; netlist=$4; lpf=$5
 mkdir -p "$out"
 first=${seeds%% *}
 
+# An image over the device never legalises, so it is refused before placement.
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$netlist" --lpf "$lpf" --pack-only \
+  --log "$out/pack.log" --quiet
+python3 flow/pack_check.py "$image" "$out/pack.log" | tee "$out/pack_check.txt"
+if grep -q "KNOWN MISS" "$out/pack_check.txt"; then
+  echo "pnr: $image does not fit the device, no placement attempted"
+  exit 1
+fi
+
 # PLACE AND ROUTE, SEEDS SIDE BY SIDE
 for seed in $seeds; do
   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --seed "$seed" \
