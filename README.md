@@ -132,7 +132,12 @@ Open:
   `doc/clocks.rst` asks for the PHY strapped to RGMII-TXID rather than the
   plan's RGMII-ID.
 - nextpnr 0.11 reports no hold analysis, so hold is not checked anywhere yet.
-- A register request of more than 32 operations gets no reply; the finder's
-  worst constructed rate pattern (1,024-sample zigzag pads alternating with
-  one-sample pads) is analysed on paper only (5% margin); counter wrap versus
-  saturation differs between model and RTL for the CRC and format counters.
+- The finder's rate budget of 1.25 core cycles per link word is not met by
+  one legal pattern: zigzag pads of 256 candidates alternating with
+  one-sample pads late in time (`tests/cases/zigzag_short_late.case`) take
+  1.358 cycles per word, and the paced run's backlog reaches 861 of the 896
+  words below the elastic FIFO's high-water mark, passing only because the
+  case has two events. A longer run of that pattern would truncate fragments.
+- A register request of more than 32 operations gets no reply; counter wrap
+  versus saturation differs between model and RTL for the CRC and format
+  counters.
