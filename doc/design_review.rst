@@ -180,8 +180,8 @@ Second reading
      - Not yet: the flash controller is not built; the rule is in the
        specification.
 
-Found while specifying
-----------------------
+Found while specifying and testing
+----------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +219,27 @@ Found while specifying
      - Open. A candidate that joins the entry being built for the current pad
        halved the loss on physics in a trial.
      - runs/model_fractions.md.
+   * - Under a long stall on the finder output, an event marker waiting for
+       room stopped the flush while pads without stored neighbours kept
+       placing candidates, so the 512-entry stored list wrapped over unread
+       clusters: about 15,000 clusters lost uncounted on zigzag_full and the
+       fragment never ended.
+     - high
+     - A pad is taken only while the list can hold all its candidates.
+     - Finder testbench run with a long stall on the output, with the drop
+       counter accounting for every missing cluster.
+   * - A one-sample pad after a 256-candidate pad left 257 entries, the room
+       check refused the pad token that would flush them, and the walk
+       waited forever.
+     - high
+     - A pad token next to the previous pad is taken even when the room check
+       fails; its candidates place nothing until the flush has drained.
+     - Case ``zigzag_short_late`` in the finder testbench.
+   * - Zigzag pads of 256 candidates alternating with one-sample pads late in
+       time take 1.358 core cycles per link word against 1.25, because the
+       short pad's walk passes every stored cluster while the split stage
+       waits on the full token queue.
+     - medium
+     - Open. A deeper token queue or a bound on candidates per pad relative
+       to the next pad would close it.
+     - Case ``zigzag_short_late`` (backlog 861 of 896 words in two events).
