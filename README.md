@@ -88,6 +88,9 @@ Open:
   calibration to 90,191 of 83,640 (103% and 107%, `runs/full_image_pack.md`).
   So no whole image has been placed or routed, and no figure exists for
   Fmax per clock, hold, routed crossing delays or the placement picture.
+  CI's pack step reports both as listed misses (`tb/known_misses.txt`), and
+  `make pnr` refuses an image that does not fit rather than let the placer
+  run without end.
 - Units just short of a third above their clock out of context: finder
   99.0 / 95.3 MHz at 100, event builder 97.7 / 91.6 MHz at 100, SDRAM buffer
   131.6 / 133.4 MHz at 133, Ethernet transmit 135.5 / 134.9 MHz at 166. Each
