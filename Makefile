@@ -5,7 +5,6 @@ export TMPDIR ?= /tmp
 VARIANTS := physics calibration
 VARIANT_physics := 0
 VARIANT_calibration := 1
-SEED ?= 1
 SEEDS ?= 1 2 3 4
 PRIMITIVES := $(sort $(wildcard tb/primitives/*.v))
 
@@ -13,7 +12,7 @@ PACKAGES := rtl/common/tpc_pkg.sv $(filter-out rtl/common/tpc_pkg.sv,$(sort $(wi
 RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*/*.sv)))
 LPF := constraints/tpc_top.lpf
 
-.PHONY: test lint refmodel model-tests unit-tests top-tests mutants synth pack pnr release model clean
+.PHONY: test lint refmodel model-tests unit-tests top-tests mutants synth pack pnr coverage release model clean
 
 # CI
 test: lint refmodel model-tests unit-tests top-tests pack mutants
@@ -63,8 +62,11 @@ pnr: $(foreach v,$(VARIANTS),pnr-$(v))
 pnr-%: $(BUILD)/synth/%/tpc_top.json $(LPF)
 	flow/pnr.sh $* $(BUILD)/pnr/$* "$(SEEDS)" $< $(LPF)
 
-release: test pnr
-	flow/release.sh $(BUILD)
+coverage: refmodel
+	tb/top/coverage.sh
+
+# Every result that can be rebuilt from the committed files, in one target.
+release: test model coverage pnr
 
 # PROTOCOL MODELS (Murphi, outside CI)
 model:

@@ -28,8 +28,14 @@ status=0
 for job in $(jobs -p); do wait "$job" || status=1; done
 
 # BITSTREAM
-ecppack --compress "$out/seed$first.config" "$out/tpc_$image.bit"
+# nextpnr writes no configuration for a seed that fails timing.
+if [ -f "$out/seed$first.config" ]; then
+  ecppack --compress "$out/seed$first.config" "$out/tpc_$image.bit"
+else
+  echo "pnr: seed $first wrote no configuration, no bitstream"
+  status=1
+fi
 
 # SUMMARY
-python3 flow/summarize.py --image "$image" --seeds "$seeds" --dir "$out"
+python3 flow/summarize.py --image "$image" --seeds "$seeds" --dir "$out" || status=1
 exit $status
