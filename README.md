@@ -43,6 +43,8 @@ Runs outside CI:
 | `make pnr` | both images through nextpnr-ecp5 (four seeds each) and ecppack, with the summary of each in `build/pnr/<image>/summary.md` |
 | `make model` | the Murphi models with rumur (Debian package `rumur`), and the seeded faults they must catch |
 | `make -C model full-cases` | the full-length cases and their expected files |
+| `make coverage` | line coverage of `rtl/` by the top-level testbench, failing below 90% |
+| `make release` | all of the above with `make test` |
 
 ## Status
 
