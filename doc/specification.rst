@@ -362,7 +362,12 @@ tmin, Q, T1, T2, P1, P2, qpeak, peak channel, saturated count, flags). The
 finder output queue holds 16 items and one reserved place for the event end.
 A cluster that finds the queue full is dropped: the drop counter and the
 dropped-charge counter are incremented and the fragment's output-drop flag is
-set. This is the only place in the core where records are lost.
+set. This is the only place in the core where records are lost. Event
+markers are never dropped: an event end waits for its reserved place, and a
+pad is taken only while the stored list can hold all its candidates. So a
+stall behind the finder that lasts longer than its queues stops the finder's
+input, and the elastic FIFO's high-water truncation then protects the link's
+framing.
 
 Widths (exact, from the bounding-box cap): Q < 2^19, T1 < 2^29, T2 < 2^39,
 P1 < 2^27, P2 < 2^35.
