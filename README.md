@@ -48,10 +48,9 @@ Runs outside CI:
 
 ## Status
 
-Figures name the commit of the tree they were measured on. The checks listed
-under "Build and test" pass at the commit of this README's last change; the
-whole-image figures come from 49d127c, which differs from it in documents
-and tests only.
+Figures name the commit of the tree they were measured on. `.ci/run` passed
+on a clean clone at 0fb608e in 869 s; the commits after it change documents,
+the release target and `flow/pnr.sh` only.
 
 Met:
 
@@ -86,8 +85,9 @@ Met:
 
 Open:
 
-- Neither image fits the device: physics packs to 86,706 logic cells and
-  calibration to 90,191 of 83,640 (103% and 107%, `runs/full_image_pack.md`).
+- Neither image fits the device: at 0fb608e physics packs to 86,257 logic
+  cells and calibration to 89,597 of 83,640 (103% and 107%,
+  `runs/full_image_pack.md`).
   So no whole image has been placed or routed, and no figure exists for
   Fmax per clock, hold, routed crossing delays or the placement picture.
   CI's pack step reports both as listed misses (`tb/known_misses.txt`), and

@@ -14,9 +14,15 @@ about 14:45 while units were still landing.
 | 6e88c67 | calibration | 85,569 (102%) | 91,620 (109%) | 56,805 | 180 | 88 |
 | 49d127c | physics | 80,919 (96%) | 86,706 (103%) | 55,017 | 124 | 88 |
 | 49d127c | calibration | 84,312 (100%) | 90,191 (107%) | 56,745 | 180 | 88 |
+| 0fb608e (CI run) | physics | 80,470 (96%) | 86,257 (103%) | 55,017 | 124 | 88 |
+| 0fb608e (CI run) | calibration | 83,718 (100%) | 89,597 (107%) | 56,745 | 180 | 88 |
 
 The device has 83,640 logic cells, 83,640 FFs, 208 EBRs and 156 multipliers.
-At 49d127c nextpnr stops after packing because the logic cells do not fit.
+The 0fb608e rows add the finder's token queue read at one address. nextpnr's
+--pack-only does not check capacity, so `flow/pack_check.py` does, and
+`flow/pnr.sh` refuses an image that does not fit: the static placer ran for
+ten minutes on the 49d127c physics image with a steady 16% logic-cell overlap
+before it was stopped.
 
 ## Where the cells go
 
