@@ -55,8 +55,8 @@ the release target and `flow/pnr.sh` only.
 Met:
 
 - Bit-exact C++ model with a command-line tool, a case generator and 54 unit
-  tests written from the specification without reference to the model's source, all passing
-  (`make model-tests`). Split and merge fractions are in
+  tests written from the specification without reference to the model's
+  source, all passing (`make model-tests`). Split and merge fractions are in
   `runs/model_fractions.md`.
 - Murphi models of the event builder and the record transport: both pass in
   about two minutes together, and five seeded faults are each caught
@@ -93,8 +93,9 @@ Open:
   CI's pack step reports both as listed misses (`tb/known_misses.txt`), and
   `make pnr` refuses an image that does not fit rather than let the placer
   run without end.
-- Units just short of a third above their clock out of context: finder
-  99.0 / 95.3 MHz at 100, event builder 97.7 / 91.6 MHz at 100, SDRAM buffer
+- Units just short of a third above their clock out of context on some
+  seeds: finder 102.8 / 89.3 / 99.1 / 102.4 MHz on seeds 1 to 4 at 100
+  (runs/finder_ooc.md, run 26 and 27), event builder 97.7 / 91.6 MHz at 100, SDRAM buffer
   131.6 / 133.4 MHz at 133, Ethernet transmit 135.5 / 134.9 MHz at 166. Each
   meets its real clock.
 - The locked shell, the floorplan and the check that compares the shell
