@@ -8,6 +8,7 @@ reported as a known miss; a listed image that fits fails until the list is mende
 """
 import pathlib
 import re
+import subprocess
 import sys
 
 image, log_path = sys.argv[1], pathlib.Path(sys.argv[2])
@@ -25,8 +26,9 @@ for name, used, available, _ in rows:
     if used > available:
         over.append(f"{name} {used}/{available}")
 
-known_misses = pathlib.Path(__file__).resolve().parent.parent / "tb" / "known_misses.txt"
-listed = any(line.startswith(f"pack:{image} ") for line in known_misses.read_text().splitlines())
+known_miss = pathlib.Path(__file__).resolve().parent.parent / "tb" / "known_miss.sh"
+listed = subprocess.run([str(known_miss), f"pack:{image}"], capture_output=True, text=True,
+                        check=True).stdout.strip() != ""
 if over and listed:
     print(f"KNOWN MISS pack:{image}: over the device in " + ", ".join(over))
 elif over:

@@ -25,7 +25,7 @@ mkdir -p "$log_dir"
 for run in "${runs[@]}"; do
   name=$(echo "$run" | awk '{print $1}' | tr '/' '_')_$(echo "$run" | awk '{print $2}')
   start=$(date +%s)
-  known=$(awk -v run="unit:$run" 'index($0, run " ") == 1 { print substr($0, length(run) + 2) }' tb/known_misses.txt)
+  known=$(tb/known_miss.sh "unit:$run")
   if $run > "$log_dir/$name.log" 2>&1; then
     if [ -n "$known" ]; then
       echo "FIXED $run, remove it from tb/known_misses.txt"

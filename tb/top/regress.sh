@@ -51,7 +51,7 @@ printf '%s\n' "${runs[@]}" | xargs -P "${JOBS:-4}" -I{} bash -c '
 status=0
 for run in "${runs[@]}"; do
   file=$results/${run%%:*}.${run#*:}.result
-  known=$(awk -v run="top:$run" '$1 == run { $1 = ""; print substr($0, 2) }' "$root/tb/known_misses.txt")
+  known=$("$root/tb/known_miss.sh" "top:$run")
   if grep -q '^PASS' "$file" 2> /dev/null; then
     if [ -n "$known" ]; then echo "FIXED $run, remove it from tb/known_misses.txt"; status=1; else echo "PASS $run"; fi
   elif [ -n "$known" ]; then
