@@ -87,6 +87,8 @@ else:
     failed = True
 
 # HOLD AND ERRORS FROM THE LOGS
+# nextpnr analyses hold after routing and prints a count only when it is not
+# zero, so a log without the routed timing report is a failure, not a pass.
 for seed in seeds:
     log = folder / f"pnr_{seed}.log"
     if not log.exists():
@@ -94,10 +96,15 @@ for seed in seeds:
         failed = True
         continue
     text = log.read_text(errors="replace")
-    hold = [l for l in text.splitlines() if re.search(r"hold", l, re.I)]
-    errors = [l for l in text.splitlines() if l.startswith("ERROR")]
-    lines.append(f"- seed {seed}: {len(errors)} error lines, hold lines: "
-                 + ("; ".join(h.strip() for h in hold[-3:]) if hold else "none reported"))
+    if "Routing complete." not in text or "Program finished normally." not in text:
+        lines.append(f"- seed {seed}: routing or the routed timing report missing from the log")
+        failed = True
+        continue
+    routed_text = text.split("Routing complete.")[-1]
+    hold = sum(int(count) for count in re.findall(r"(\d+) Hold/min time violations", routed_text))
+    errors = [line for line in routed_text.splitlines() if line.startswith("ERROR")]
+    failed |= hold > 0
+    lines.append(f"- seed {seed}: {hold} hold violations after routing, {len(errors)} error lines")
 lines.append("")
 
 # PLACEMENT PICTURE
