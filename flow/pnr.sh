@@ -22,7 +22,7 @@ for seed in $seeds; do
     --json "$netlist" --lpf "$lpf" \
     --textcfg "$out/seed$seed.config" --report "$out/report_$seed.json" \
     --log "$out/pnr_$seed.log" --quiet \
-    $( [ "$seed" = "$first" ] && echo --placed-svg "$out/placed.svg" ) &
+    $( [ "$seed" = "$first" ] && echo --write "$out/routed.json" ) &
 done
 status=0
 for job in $(jobs -p); do wait "$job" || status=1; done
@@ -35,6 +35,9 @@ else
   echo "pnr: seed $first wrote no configuration, no bitstream"
   status=1
 fi
+
+# PLACEMENT PICTURE
+python3 flow/placement_png.py "$out/routed.json" "$out/placement_$image.png" > "$out/placement_units.txt" || status=1
 
 # SUMMARY
 python3 flow/summarize.py --image "$image" --seeds "$seeds" --dir "$out" || status=1

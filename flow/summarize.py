@@ -4,7 +4,6 @@ import argparse
 import json
 import pathlib
 import re
-import subprocess
 import sys
 
 parser = argparse.ArgumentParser()
@@ -108,12 +107,12 @@ for seed in seeds:
 lines.append("")
 
 # PLACEMENT PICTURE
-svg = folder / "placed.svg"
-if svg.exists():
-    png = folder / f"placement_{args.image}.png"
-    subprocess.run(["convert", "-density", "40", str(svg), "-resize", "800x800", str(png)], check=False)
-    if png.exists():
-        lines.append(f"Placement picture: placement_{args.image}.png (seed {first})")
+png = folder / f"placement_{args.image}.png"
+if png.exists():
+    lines.append(f"Placement picture: placement_{args.image}.png (seed {first})")
+else:
+    lines.append("- no placement picture")
+    failed = True
 
 (folder / "summary.md").write_text("\n".join(lines) + "\n")
 print("\n".join(lines))
