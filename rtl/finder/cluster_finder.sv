@@ -27,15 +27,18 @@ module cluster_finder
   output logic [31:0]           noise_clusters
 );
 
-  localparam int QUEUE_DEPTH = 32;
+  localparam int QUEUE_DEPTH = 512;
+  localparam int FORWARD_DEPTH = 32;
 
   // TIME SPLIT
-  logic       split_valid;
-  logic       split_ready;
-  token_t     split_token;
-  candidate_t split_candidate;
-  probe_t     split_probe;
-  logic [$clog2(QUEUE_DEPTH):0] token_fill;
+  logic        split_valid;
+  logic        split_ready;
+  logic        split_push;
+  token_t      split_token;
+  candidate_t  split_candidate;
+  token_sums_t split_sums;
+  probe_t      split_probe;
+  logic [$clog2(QUEUE_DEPTH):0] sums_fill;
   logic [$clog2(QUEUE_DEPTH):0] probe_fill;
 
   finder_split time_split (
@@ -56,53 +59,81 @@ module cluster_finder
   // token that may be written while the check is in flight.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) split_ready <= 1'b0;
-    else split_ready <= token_fill <= ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH - 2)
+    else split_ready <= sums_fill <= ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH - 2)
                      && probe_fill <= ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH - 2);
   end
+  assign split_push = split_valid && split_ready;
   assign split_candidate = split_token.data;
 
   always_comb begin
+    split_sums.q = split_candidate.q;
+    split_sums.t1 = split_candidate.t1;
+    split_sums.t2 = split_candidate.t2;
+    split_sums.saturated = split_candidate.saturated;
+    split_sums.time_cap = split_candidate.time_cap;
+    split_sums.fq = split_candidate.fq;
     split_probe.kind = split_token.kind;
+    split_probe.qmax = split_candidate.qmax;
     split_probe.lo = split_candidate.lo;
     split_probe.hi = split_candidate.hi;
-    split_probe.qmax = split_candidate.qmax;
-    if (split_token.kind == TOKEN_PAD) split_probe.qmax = 10'(split_token.data[23]);
   end
 
   // CANDIDATE QUEUES
-  logic   token_valid;
-  token_t token;
-  logic [19:0] token_key;
-  logic   token_pop;
-  logic   probe_valid;
-  probe_t probe;
-  logic   probe_pop;
+  // Both hold every token and are written together. The sums wait for the
+  // merge walk, the probe for the peak test, which runs ahead.
+  logic        sums_valid_head;
+  token_sums_t sums_head;
+  logic        token_pop;
+  logic        probe_valid;
+  logic        probe_adjacent;
+  probe_t      probe;
+  logic        probe_pop;
 
-  finder_queue #(.WIDTH(TOKEN_WIDTH), .DEPTH(QUEUE_DEPTH), .KEY_WIDTH(20), .KEY_ONLY(1'b1)) token_queue (
+  finder_fifo #(.WIDTH(TOKEN_SUMS_WIDTH), .DEPTH(QUEUE_DEPTH)) sums_queue (
     .clk(clk),
     .rst_n(rst_n),
-    .in_valid(split_valid && split_ready),
-    .in_ready(),
-    .in_data(split_token),
-    .head_valid(token_valid),
-    .head_data(token),
-    .head_key(token_key),
+    .push(split_push),
+    .push_data(split_sums),
+    .head_valid(sums_valid_head),
+    .head_data(sums_head),
     .pop(token_pop),
-    .fill(token_fill)
+    .fill(sums_fill)
   );
 
-  finder_queue #(.WIDTH(PROBE_WIDTH), .DEPTH(QUEUE_DEPTH)) probe_queue (
+  finder_fifo #(.WIDTH(PROBE_WIDTH + 1), .DEPTH(QUEUE_DEPTH)) probe_queue (
     .clk(clk),
     .rst_n(rst_n),
-    .in_valid(split_valid && split_ready),
-    .in_ready(),
-    .in_data(split_probe),
+    .push(split_push),
+    .push_data({split_token.data[23], split_probe}),
     .head_valid(probe_valid),
-    .head_data(probe),
-    .head_key(),
+    .head_data({probe_adjacent, probe}),
     .pop(probe_pop),
     .fill(probe_fill)
   );
+
+  // HAND-OVER TO THE MERGE WALK
+  // The probe head is copied to the merge walk's queue as soon as the peak
+  // test sees it, so the merge walk can finish stored clusters ahead of the
+  // candidate while the peak test is still walking. The room check is
+  // registered and keeps one place for a copy made while it is in flight.
+  logic forwarded;
+  logic forward;
+  logic forward_room;
+  logic probe_seen;
+  logic [$clog2(FORWARD_DEPTH):0] forward_fill;
+
+  assign forward = probe_valid && !forwarded && forward_room;
+  assign probe_seen = probe_valid && (forwarded || forward_room);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forwarded <= 1'b0;
+      forward_room <= 1'b0;
+    end else begin
+      forwarded <= (forwarded || forward) && !probe_pop;
+      forward_room <= forward_fill <= ($clog2(FORWARD_DEPTH)+1)'(FORWARD_DEPTH - 2);
+    end
+  end
 
   // PEAK TEST
   logic peak_in_valid;
@@ -116,15 +147,16 @@ module cluster_finder
     .clk(clk),
     .rst_n(rst_n),
     .peak_threshold(peak_threshold),
-    .probe_valid(probe_valid),
+    .probe_valid(probe_seen),
     .probe(probe),
+    .probe_adjacent(probe_adjacent),
     .probe_pop(probe_pop),
     .peak_valid(peak_in_valid),
     .peak_ready(peak_in_ready),
     .peak(peak_in)
   );
 
-  finder_queue #(.WIDTH(1), .DEPTH(QUEUE_DEPTH)) peak_queue (
+  finder_queue #(.WIDTH(1), .DEPTH(FORWARD_DEPTH)) peak_queue (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(peak_in_valid),
@@ -136,6 +168,42 @@ module cluster_finder
     .pop(peak_pop),
     .fill()
   );
+
+  // TOKEN TO THE MERGE WALK
+  logic        token_valid;
+  logic        walk_valid;
+  probe_t      walk_probe;
+  token_t      token;
+  candidate_t  token_candidate;
+  logic [19:0] token_key;
+
+  finder_queue #(.WIDTH(PROBE_WIDTH), .DEPTH(FORWARD_DEPTH), .KEY_WIDTH(20), .KEY_ONLY(1'b1)) walk_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(forward),
+    .in_ready(),
+    .in_data(probe),
+    .head_valid(walk_valid),
+    .head_data(walk_probe),
+    .head_key(token_key),
+    .pop(token_pop),
+    .fill(forward_fill)
+  );
+
+  assign token_valid = walk_valid && sums_valid_head;
+
+  always_comb begin
+    token_candidate.q = sums_head.q;
+    token_candidate.t1 = sums_head.t1;
+    token_candidate.t2 = sums_head.t2;
+    token_candidate.qmax = walk_probe.qmax;
+    token_candidate.saturated = sums_head.saturated;
+    token_candidate.time_cap = sums_head.time_cap;
+    token_candidate.fq = sums_head.fq;
+    token_candidate.lo = walk_probe.lo;
+    token_candidate.hi = walk_probe.hi;
+  end
+  assign token = '{kind: walk_probe.kind, data: token_candidate};
 
   // MERGE WALK
   finder_merge merge_walk (

@@ -8,6 +8,7 @@ module finder_peak
 
   input  logic       probe_valid,
   input  probe_t     probe,
+  input  logic       probe_adjacent,
   output logic       probe_pop,
 
   output logic       peak_valid,
@@ -57,7 +58,7 @@ module finder_peak
   assign flush_pop = flush_remaining != 10'd0 && list_valid;
   assign overlap = stored.lo <= probe.hi && probe.lo <= stored.hi;
   assign higher = probe.qmax > stored.qmax;
-  assign adjacent = probe.qmax[0];
+  assign adjacent = probe_adjacent;
   assign pad_step = probe_valid && probe.kind == TOKEN_PAD;
   assign event_step = probe_valid && !is_candidate && !pad_step;
 

@@ -44,12 +44,24 @@ package finder_pkg;
 
   localparam int TOKEN_WIDTH = $bits(token_t);
 
-  // Narrow copy of a token for the peak test
+  // Token bits that only the merge walk reads, kept in their own block RAMs
+  typedef struct packed {
+    logic [15:0] q;
+    logic [25:0] t1;
+    logic [35:0] t2;
+    logic [6:0]  saturated;
+    logic        time_cap;
+    logic [20:0] fq;
+  } token_sums_t;
+
+  localparam int TOKEN_SUMS_WIDTH = $bits(token_sums_t);
+
+  // Narrow copy of a token for the peak test and the merge walk
   typedef struct packed {
     logic [1:0] kind;
-    logic [9:0] lo;
+    logic [9:0] qmax;
+    logic [9:0] lo;             // marker payload bits on a marker
     logic [9:0] hi;
-    logic [9:0] qmax;           // adjacency in bit 0 on a pad token
   } probe_t;
 
   localparam int PROBE_WIDTH = $bits(probe_t);

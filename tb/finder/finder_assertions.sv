@@ -117,7 +117,32 @@ module finder_queue_checks (
 
 endmodule
 
+module finder_fifo_checks #(
+  parameter int DEPTH = 512,
+  localparam int ADDR_WIDTH = $clog2(DEPTH)
+) (
+  input logic                clk,
+  input logic                rst_n,
+  input logic                push,
+  input logic                pop,
+  input logic                head_valid,
+  input logic                read_issue,
+  input logic [ADDR_WIDTH:0] write_ptr,
+  input logic [ADDR_WIDTH:0] read_ptr,
+  input logic [ADDR_WIDTH:0] fill
+);
+
+  assert property (@(posedge clk) disable iff (!rst_n) fill <= (ADDR_WIDTH+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> fill < (ADDR_WIDTH+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  // The memory is built without a read-during-write guard.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(push && read_issue && write_ptr[ADDR_WIDTH-1:0] == read_ptr[ADDR_WIDTH-1:0]));
+
+endmodule
+
 bind finder_merge finder_merge_checks merge_checks (.*);
+bind finder_fifo finder_fifo_checks #(.DEPTH(DEPTH)) fifo_checks (.*);
 bind finder_list finder_list_checks #(.DEPTH(DEPTH)) list_checks (.*);
 bind finder_queue finder_queue_checks queue_checks (.*);
 
