@@ -28,7 +28,7 @@ module cluster_finder
 );
 
   localparam int QUEUE_DEPTH = 512;
-  localparam int FORWARD_DEPTH = 32;
+  localparam int FORWARD_DEPTH = 16;
 
   // TIME SPLIT
   logic        split_valid;

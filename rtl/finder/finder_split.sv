@@ -122,7 +122,7 @@ module finder_split
   logic        split;
   logic [9:0]  max_r_next;
   logic [14:0] fmax_r_next;
-  piece_t      a_plus_sample, r_plus_sample, a_r_sample;
+  piece_t      r_plus_sample, a_r_sample;
 
   assign sample_time = m2_data[26:17];
   assign sample_q = m2_data[16:7];
@@ -148,7 +148,8 @@ module finder_split
   // the tail reaches the piece maximum exactly when the sample does.
   assign max_r_next = sample_q > max_r ? sample_q : max_r;
   assign fmax_r_next = m2_fq > fmax_r ? m2_fq : fmax_r;
-  assign a_plus_sample = piece_add(piece_a, sample);
+  // The tail sums are zero whenever no valley is open, so a rising sample
+  // takes the same sum as one that closes the valley.
   assign r_plus_sample = piece_add(piece_r, sample);
   assign a_r_sample = piece_add(piece_a, r_plus_sample);
 
@@ -257,7 +258,6 @@ module finder_split
         next_time <= 11'(sample_time) + 11'd1;
         piece_r <= tail ? r_plus_sample : '0;
         piece_a <= restart ? sample
-                 : rising ? a_plus_sample
                  : split_now ? r_plus_sample
                  : tail ? piece_a : a_r_sample;
 

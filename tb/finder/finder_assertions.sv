@@ -141,7 +141,20 @@ module finder_fifo_checks #(
 
 endmodule
 
+module finder_split_checks (
+  input logic               clk,
+  input logic               rst_n,
+  input logic               rising,
+  input finder_pkg::piece_t piece_r
+);
+
+  // A rising sample shares the adder of a sample that closes the valley.
+  assert property (@(posedge clk) disable iff (!rst_n) rising |-> piece_r == '0);
+
+endmodule
+
 bind finder_merge finder_merge_checks merge_checks (.*);
+bind finder_split finder_split_checks split_checks (.*);
 bind finder_fifo finder_fifo_checks #(.DEPTH(DEPTH)) fifo_checks (.*);
 bind finder_list finder_list_checks #(.DEPTH(DEPTH)) list_checks (.*);
 bind finder_queue finder_queue_checks queue_checks (.*);
