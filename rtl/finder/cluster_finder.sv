@@ -39,7 +39,6 @@ module cluster_finder
   token_sums_t split_sums;
   probe_t      split_probe;
   logic [$clog2(QUEUE_DEPTH):0] sums_fill;
-  logic [$clog2(QUEUE_DEPTH):0] probe_fill;
 
   finder_split time_split (
     .clk(clk),
@@ -56,11 +55,13 @@ module cluster_finder
 
   // The split stage runs on a registered space check, so the queue fill does
   // not reach its stall fan-out in the same cycle. One place is kept for the
-  // token that may be written while the check is in flight.
+  // token that may be written while the check is in flight. The probe memory
+  // is checked through the sums memory: the merge walk pops a token only after
+  // the peak test has, and at most three sums wait outside their memory, so the
+  // probe memory never holds more than three words beyond the sums memory.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) split_ready <= 1'b0;
-    else split_ready <= sums_fill <= ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH - 2)
-                     && probe_fill <= ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH - 2);
+    else split_ready <= sums_fill <= ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH - 5);
   end
   assign split_push = split_valid && split_ready;
   assign split_candidate = split_token.data;
@@ -108,7 +109,7 @@ module cluster_finder
     .head_valid(probe_valid),
     .head_data({probe_adjacent, probe}),
     .pop(probe_pop),
-    .fill(probe_fill)
+    .fill()
   );
 
   // HAND-OVER TO THE MERGE WALK

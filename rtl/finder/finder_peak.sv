@@ -23,15 +23,15 @@ module finder_peak
   extent_t stored;
   logic    list_pop;
 
-  finder_list #(.WIDTH(EXTENT_WIDTH), .DEPTH(512)) list (
+  finder_fifo #(.WIDTH(EXTENT_WIDTH), .DEPTH(512)) list (
     .clk(clk),
     .rst_n(rst_n),
     .push(list_push),
     .push_data(list_push_data),
     .head_valid(list_valid),
     .head_data(stored),
-    .head_key(),
-    .pop(list_pop)
+    .pop(list_pop),
+    .fill()
   );
 
   // WALK

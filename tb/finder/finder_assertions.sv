@@ -153,6 +153,19 @@ module finder_split_checks (
 
 endmodule
 
+module cluster_finder_checks (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [9:0] sums_fill,
+  input logic [9:0] probe_fill
+);
+
+  // The split stage's space check covers the probe memory through the sums memory.
+  assert property (@(posedge clk) disable iff (!rst_n) 11'(probe_fill) <= 11'(sums_fill) + 11'd3);
+
+endmodule
+
+bind cluster_finder cluster_finder_checks finder_checks (.clk, .rst_n, .sums_fill, .probe_fill(probe_queue.fill));
 bind finder_merge finder_merge_checks merge_checks (.*);
 bind finder_split finder_split_checks split_checks (.*);
 bind finder_fifo finder_fifo_checks #(.DEPTH(DEPTH)) fifo_checks (.*);
