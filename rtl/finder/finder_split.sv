@@ -90,6 +90,7 @@ module finder_split
   logic [9:0]  first_time;
   logic [10:0] cap_time;             // first_time + 64
   piece_t      piece_a, piece_r;
+  piece_t      piece_run;            // piece_a + piece_r
   logic [9:0]  max_a;                // M
   logic [14:0] fmax_a;               // f * M
   logic        valley;
@@ -122,7 +123,7 @@ module finder_split
   logic        split;
   logic [9:0]  max_r_next;
   logic [14:0] fmax_r_next;
-  piece_t      r_plus_sample, a_r_sample;
+  piece_t      r_plus_sample, a_r_sample, run_next;
 
   assign sample_time = m2_data[26:17];
   assign sample_q = m2_data[16:7];
@@ -152,6 +153,7 @@ module finder_split
   // takes the same sum as one that closes the valley.
   assign r_plus_sample = piece_add(piece_r, sample);
   assign a_r_sample = piece_add(piece_a, r_plus_sample);
+  assign run_next = restart ? sample : split_now ? r_plus_sample : a_r_sample;
 
   // The walks learn from the pad token whether the previous pad is its neighbour.
   assign adjacent = pad_seen && m2_data[22:17] == row && {1'b0, m2_data[16:9]} == {1'b0, pad} + 9'd1;
@@ -185,7 +187,7 @@ module finder_split
   logic        e_valid;
   logic [1:0]  e_kind;
   logic        e_drop;
-  piece_t      e_a, e_r;
+  piece_t      e_a, e_run;
   logic        e_with_r;
   logic [9:0]  e_lo, e_hi, e_qmax;
   logic        e_time_cap;
@@ -236,7 +238,7 @@ module finder_split
     if (run) begin
       e_drop <= pad_candidates == 9'(CANDIDATES_PER_PAD);
       e_a <= piece_a;
-      e_r <= piece_r;
+      e_run <= piece_run;
       e_with_r <= emit_with_r;
       e_lo <= first_time;
       e_hi <= emit_hi;
@@ -257,9 +259,10 @@ module finder_split
         last_time <= sample_time;
         next_time <= 11'(sample_time) + 11'd1;
         piece_r <= tail ? r_plus_sample : '0;
-        piece_a <= restart ? sample
-                 : split_now ? r_plus_sample
-                 : tail ? piece_a : a_r_sample;
+        // The sum of both pieces is kept beside them, so an emitted
+        // candidate needs no adder.
+        piece_run <= run_next;
+        if (!tail) piece_a <= run_next;
 
         if (restart || split_now) begin
           first_time <= restart ? sample_time : valley_time + 10'd1;
@@ -300,7 +303,7 @@ module finder_split
   piece_t      e_sums;
   logic [32:0] overflow_sum;
 
-  assign e_sums = piece_add(e_a, e_with_r ? e_r : '0);
+  assign e_sums = e_with_r ? e_run : e_a;
   assign overflow_sum = {1'b0, overflow_charge} + 33'(e_sums.q);
 
   always_ff @(posedge clk or negedge rst_n) begin

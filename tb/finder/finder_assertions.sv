@@ -145,11 +145,17 @@ module finder_split_checks (
   input logic               clk,
   input logic               rst_n,
   input logic               rising,
-  input finder_pkg::piece_t piece_r
+  input logic               run_open,
+  input finder_pkg::piece_t piece_a,
+  input finder_pkg::piece_t piece_r,
+  input finder_pkg::piece_t piece_run
 );
 
   // A rising sample shares the adder of a sample that closes the valley.
   assert property (@(posedge clk) disable iff (!rst_n) rising |-> piece_r == '0);
+  // An emitted candidate takes the run sums in place of an adder.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    run_open |-> piece_run == finder_pkg::piece_add(piece_a, piece_r));
 
 endmodule
 
