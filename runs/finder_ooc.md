@@ -5,17 +5,22 @@ The finder of one link is four stages in a row, all on the core clock:
 | Stage | Module | Work per item | Storage |
 |---|---|---|---|
 | Time split | `finder_split` | one item per cycle, products in two register stages | run state in registers |
+| Candidate queues | `finder_fifo`, `finder_queue` | one token in and out per cycle | 512 x 107 sums (3 EBRs), 512 x 33 probes (1 EBR), 16 x 32 walk copies |
 | Peak test | `finder_peak` | walk of each candidate against the previous pad's extents | 512 x 30 extent list (1 EBR) |
 | Merge walk | `finder_merge` | one walk step per cycle, entry update two cycles behind | 512 x 101 stored heads (3 EBRs), 512 x 180 stored sums (5 EBRs) |
 | Output | `finder_merge` | one queue write per cycle, drop point, histogram tap | 16 entries plus one place for the event end |
 
-The stored list is a single circular list of 512 entries. The previous pad's 256 clusters are read at its head while the current pad's 256 entries are written behind them, which is the double buffer of the specification without a fixed swap point. Each entry is kept in two parts at the same address. The head part (extents, time box, pad-split and peak state) is what the walk compares, and only it passes through the list's register slots. The body part (row, sums, peak, saturation count) sits in its own block RAM, which is read at the list head every cycle, so the body of a popped cluster arrives together with the walk's action register. Candidates reach the two walks through two queues of 32 tokens in distributed RAM, a narrow one for the peak test and a wide one with the sums for the merge walk. The peak test decides `cp(c)` for every candidate before the merge walk sees it, so the merge walk can place a candidate on the first overlapping stored cluster it meets and finish stored clusters in time order without looking ahead.
+The stored list is a single circular list of 512 entries. The previous pad's 256 clusters are read at its head while the current pad's 256 entries are written behind them, which is the double buffer of the specification without a fixed swap point. Each entry is kept in two parts at the same address. The head part (extents, time box, pad-split and peak state) is what the walk compares, and only it passes through the list's register slots. The body part (row, sums, peak, saturation count) sits in its own block RAM, which is read at the list head every cycle, so the body of a popped cluster arrives together with the walk's action register. The peak test decides `cp(c)` for every candidate before the merge walk places it, so the merge walk can place a candidate on the first overlapping stored cluster it meets and finish stored clusters in time order without looking ahead.
+
+Every token is written into two block-RAM FIFOs of 512 places at once. The probe FIFO holds what the peak test compares (kind, extent, `qmax`, adjacency, 33 bits) and the sums FIFO holds the rest (`q`, `t1`, `t2`, saturation count, time cap and `fq`, 107 bits). When a probe first reaches the head of its FIFO, its kind, extent and `qmax` are copied into a 16-place walk queue in distributed RAM, which keeps a registered copy of the head's extent as the merge walk's key. The merge walk sees a token when both the walk queue and the sums FIFO have it, and pops both together with the peak bit. Copying at first sight rather than after the peak decision lets the merge walk finish stored clusters that end before a candidate while the peak test is still walking for it, so the two walks overlap as they did with a single token queue.
+
+Each block-RAM FIFO presents its head from two flip-flop slots read through a 2:1 multiplexer, with the RAM output register as a third place. A word moves from the RAM into a slot whenever a slot is free, and a read is issued whenever the output register is empty or moving, both decided on registered slot indices. So a pop only advances the slot read index, the head is valid in the cycle after a pop, and one pop per cycle is sustained. A token written into an empty FIFO reaches its head three cycles later. The peak test's extent list uses the same FIFO.
 
 ## Rates
 
 We count cycles at 75 MHz against link words at 60 M words/s, so a stage keeps up when it needs at most 1.25 cycles per link word on every pattern.
 
-- The time split takes one item per cycle. A pad or event-end item that closes an open run costs one more cycle, which the pad's sequence-header word pays for. It stalls only when a candidate queue has fewer than two free places, and the check is registered.
+- The time split takes one item per cycle. A pad or event-end item that closes an open run costs one more cycle, which the pad's sequence-header word pays for. It stalls only when the sums FIFO's memory holds more than 507 words, and the check is registered. The probe memory needs no check of its own: the merge walk pops a token only after the peak test has, and at most three sums wait outside their memory, so the probe memory holds at most three words more than the sums memory (asserted).
 - The peak test and the merge walk advance at least one pointer per step. A pad costs one step for its pad token plus one step per candidate and one per stored cluster that a candidate reaches. Stored clusters that no candidate can reach any more (the tail behind the last candidate, a whole list at a pad gap or row change, everything at an event end) are finished beside the walk at one per cycle, in parallel with candidates that have no stored cluster to compare. So a pad costs at most `1 + |C| + |S|` steps, and usually `1 + |C| + |S reached|`.
 - An entry is readable by the merge walk three cycles after the step that placed it. A pad whose first candidate needs the previous pad's last entry, placed in the step before the pad token, waits one cycle for it. This is the per-pad overhead beyond the pad token.
 - Event markers wait behind the flush in a two-entry holding register and do not stop the walk, so the next fragment's candidates go ahead while the last pad of the previous one is still being finished.
@@ -30,20 +35,28 @@ Measured with `tb/finder/run.sh` on the committed cases, which also fails a pace
 | zigzag_samples (0.5 clusters per word) | 1,624 | 0.998 | 3 |
 | dense_clusters (about one cluster per 10 words) | 3,466 | 0.726 | 3 |
 | candidate_overflow (600-sample zigzag pads) | 2,416 | 0.998 | 3 |
+| zigzag_short_late (256-candidate pads alternating with late one-sample pads) | 8,280 | 0.999 | 4 |
 | long_short_full | 526,856 | 1.000 | 4 |
 | pads_1000_1000_1_1_full | 514,568 | 1.000 | 4 |
 | zigzag_full (2 links) | 129,544 per link | 1.000 | 3 |
-| dense_full (8 links) | 567,538 on the largest link | 0.699 | 3 |
+| dense_full (8 links) | 567,538 on the largest link | 0.696 | 3 |
 | physics_full (8 links) | 69,234 on the largest link | 0.948 | 4 |
 
-Both review patterns sit at one cycle per word, inside the 25% margin with about 20% to spare.
+Both review patterns sit at one cycle per word, inside the 25% margin with about 20% to spare. The figures are those of the committed RTL. Moving the candidate queues to 512-place block-RAM FIFOs changed only zigzag_short_late (below) and dense_full (0.699 to 0.696). With a long output stall the deeper FIFOs take more items before the input stops, so the stalled runs finish sooner with the same drop counts, and under random output back-pressure a few drop counts move by one or two.
 
 The worst pattern we found is a zigzag pad of 256 candidates followed by a one-sample pad in the same row whose sample lies after all of them, so the short pad's walk passes every stored cluster. On paper a pair of such pads fitted with 5% to spare. Run as a case, it does not:
 
 - The finder stopped. The short pad leaves one entry that nothing overlaps, and it reaches the flush only at the next pad token. After the next long pad the list held 257 entries, so the room check refused that pad token, and the walk waited for it forever. Every mode of `tb/finder/run.sh` timed out after 1.75 M cycles. The walk now starts an adjacent pad that has stored clusters even when the room check fails (see the output back-pressure section), and the case passes in every mode, bit-exact.
-- The rate is over budget. Back-to-back the finder needs 1.358 cycles per word, and the paced run reaches a backlog of 861 words of the 896 allowed in two events, so a longer run of this pattern would pass the high-water mark. While the short pad's walk passes the 256 stored clusters, the split stage fills the 32 tokens of the next long pad and then stalls, so the two stages no longer overlap. A deeper token queue, not a shallower one, is what this pattern needs.
+- The rate was over budget with 32-place token queues. Back-to-back the finder needed 1.358 cycles per word, and the paced run reached a backlog of 861 words of the 896 allowed in two events, so a longer run of this pattern would have passed the high-water mark. While the short pad's walk passes the 256 stored clusters, the split stage filled the 32 tokens of the next long pad and then stalled, so the two stages no longer overlapped. With 512 places the split stage runs a whole long pad ahead, and the case meets the budget:
 
-The case is a single-link event pair of 16 pads, 1,024 time bins, `pattern = zigzag` with `long_samples = 512`, `amplitude = 60 300`, `noise = 0`, `fe_threshold = 2`, and a `signal` of one 200-count sample at bin 1,000 on every odd pad of both events. It is not yet among the committed cases.
+| zigzag_short_late | Back-to-back, cycles per word | Random output ready, cycles per word | Paced, cycles per word | Paced, largest backlog (words) |
+|---|---|---|---|---|
+| 32-place token queues in distributed RAM | 1.358 | 1.358 | 1.375 | 861 |
+| 512-place FIFOs in block RAM | 0.999 | 0.999 | 1.250 | 4 |
+
+We first passed the peak test's result, with kind, extent and `qmax`, to the merge walk through a single 32-place queue written at the peak decision. That gave 1.293 cycles per word and a backlog of 313 words, because the merge walk then saw the short pad's token only after the peak test had walked all 256 stored extents for it, so the two walks of the short pad ran one after the other. Copying the token when the peak test first sees it removed this. A 16-place walk queue gives the same cycle counts as 32 places on every short case and in every mode.
+
+The case is a single-link event pair of 16 pads, 1,024 time bins, `pattern = zigzag` with `long_samples = 512`, `amplitude = 60 300`, `noise = 0`, `fe_threshold = 2`, and a `signal` of one 200-count sample at bin 1,000 on every odd pad of both events (`tests/cases/zigzag_short_late.case`).
 
 ## Output back-pressure
 
@@ -61,7 +74,7 @@ The walk now counts the entries placed and not yet popped (`list_total`) and tak
 | dense_full | 65,143 to 65,177 | 16,258 to 16,273 |
 | physics_full | 1,853 to 1,927 | 83 to 92 |
 
-The adjacent-pad exception leaves every figure of this table as it was.
+The adjacent-pad exception and the block-RAM candidate FIFOs leave every figure of this table as it was.
 
 ## Timing runs
 
@@ -72,9 +85,11 @@ tb/finder/ooc.sh
 # which runs
 flow/ooc.sh cluster_finder 100 "1 2" build/finder/ooc_cluster_finder \
   rtl/common/tpc_pkg.sv rtl/finder/finder_pkg.sv rtl/common/ram_sdp.sv rtl/common/sync_fifo.sv \
-  rtl/finder/finder_list.sv rtl/finder/finder_queue.sv rtl/finder/finder_split.sv \
+  rtl/finder/finder_list.sv rtl/finder/finder_queue.sv rtl/finder/finder_fifo.sv rtl/finder/finder_split.sv \
   rtl/finder/finder_peak.sv rtl/finder/finder_merge.sv rtl/finder/cluster_finder.sv
 ```
+
+Runs 31 and 34 use the same command with seeds `"3 4"` and their own output folder.
 
 The first version reached 67 MHz. The limiting path ran from the entry update's action register through the 3:1 base mux, the min and max of the merged time box and the cap compare, into the clock enables of the 280-bit pending entry. Each following run removed the path that the previous one reported:
 
@@ -107,10 +122,17 @@ The first version reached 67 MHz. The limiting path ran from the entry update's 
 | 25 | same netlist, seeds 3 and 4 | 98.2 (seed 3) | 97.8 (seed 4) | |
 | 26 | adjacent pad started past the room check | 102.8 | 89.3 | seed 2: split maximum through the first-time test into the piece sums |
 | 27 | same netlist, seeds 3 and 4 | 99.1 (seed 3) | 102.4 (seed 4) | |
+| 28 | candidate queues in block RAM, 32-place walk queue | 109.1 | 96.2 | seed 1: list slot index into an action register bit, seed 2: walk queue read pointer through the pop into its head key |
+| 29 | 16-place walk queue, rising-sample adder removed | 104.8 | 93.6 | seed 1: merge walk into an action register bit, seed 2: split maximum into the piece sums reset |
+| 30 | peak test's extent list in the block-RAM FIFO, one space check | 97.1 | 106.5 | seed 1: action register into the held marker position enable, seed 2: split maximum into the piece sums reset |
+| 31 | same netlist, seeds 3 and 4 | 97.1 (seed 3) | 96.8 (seed 4) | seed 3: held marker position into the marker data, seed 4: probe head through the peak decision into the extent list's write enable |
+| 32 | extent list written a cycle after the decision (undone) | 100.8 | 98.9 | split maximum into the piece sums reset, also on seed 3 (94.2) |
+| 33 | run sums kept beside the pieces (committed RTL) | 99.9 | 100.2 | seed 1: split maximum into the valley maximum enable, seed 2: output queue pointer into the output register reset |
+| 34 | same netlist, seeds 3 and 4 | 102.1 (seed 3) | 100.9 (seed 4) | seed 3: list slot index through the walk pop into the walk queue's head key enable, seed 4: output queue pointer into the output register reset |
 
 Two remarks on the changes. The heads of the stored list and of the candidate queue keep a registered copy of the extent (`lo`, `hi`), and both possible next values are prepared beside the walk, so the walk compares flip-flops with flip-flops and the pop only selects. The merge cap of a peakless merge needs the time box of the open entry, which the entry update tracks one stage ahead of the sums, so the cap decision reaches the 280-bit entry registers from a flip-flop.
 
-The committed RTL is the one of runs 26 and 27, at 89.3 to 102.8 MHz over four seeds. Both paths of run 24 are about three quarters routing (8.45 of 11.82 ns and 9.08 of 11.20 ns). The path of its seed 2 existed before, and the key register now also feeds the candidate's extent in the action register. The limiting path of run 26 is in the time split, which neither change touched (3.25 ns logic, 7.95 ns routing). Run 23 was at 99.0 and 95.3 MHz. Run 17 was the last before the output stall fix and the area work, at 98.3 and 97.4 MHz. Over runs 14 to 23 the seeds gave 81.6 to 105.1 MHz, so the finder sits a little below 100 MHz with a spread of about 15% from placement alone. Both paths of run 23 are mostly routing, and neither goes through logic changed since run 17:
+The committed RTL is the one of runs 33 and 34, at 99.9 to 102.1 MHz over four seeds, against 89.3 to 102.8 MHz for runs 26 and 27 before the candidate queues moved to block RAM. Every limiting path of runs 28 to 34 is mostly routing (6.0 to 8.1 ns of 9.2 to 10.7 ns). Three of them touch the candidate queues: the walk queue's head key behind the merge walk's pop, as the token queue's did in runs 18 and 24, and once the probe FIFO's slot multiplexer into the peak decision, as the probe queue's read did in runs 13 and 16. Writing the extent list a cycle late removed the seed 4 path of run 31 but gave a lower mean over four seeds (96.8 against 99.4 MHz), so it was undone. Both paths of run 24 are about three quarters routing (8.45 of 11.82 ns and 9.08 of 11.20 ns). The path of its seed 2 existed before, and the key register now also feeds the candidate's extent in the action register. The limiting path of run 26 is in the time split, which neither change touched (3.25 ns logic, 7.95 ns routing). Run 23 was at 99.0 and 95.3 MHz. Run 17 was the last before the output stall fix and the area work, at 98.3 and 97.4 MHz. Over runs 14 to 23 the seeds gave 81.6 to 105.1 MHz, so the finder sits a little below 100 MHz with a spread of about 15% from placement alone. Both paths of run 23 are mostly routing, and neither goes through logic changed since run 17:
 
 ```
 seed 1  clk-to-q 0.46  merge_walk.flush_after_event -> marker position compare
@@ -145,7 +167,13 @@ LUT4 counts a CCU2C as two.
 | Split tail sums gated at the adder again (run 23) | 4,856 | 183 | 4,179 | 9 |
 | Token queue's extent held in its key memory and head register only (run 24) | 4,782 | 173 | 4,179 | 9 |
 | List heads' extent from the key register only (undone below) | 4,840 | 173 | 4,179 | 9 |
-| Adjacent pad started past the room check (committed RTL) | 4,799 | 173 | 4,179 | 9 |
+| Adjacent pad started past the room check (run 26) | 4,799 | 173 | 4,179 | 9 |
+| Candidate queues in block RAM, 32-place walk queue (run 28) | 4,887 | 103 | 4,499 | 13 |
+| 16-place walk queue | 4,866 | 94 | 4,495 | 13 |
+| Rising-sample adder removed from the time split (run 29) | 4,721 | 94 | 4,495 | 13 |
+| Peak test's extent list in the block-RAM FIFO (run 30) | 4,614 | 86 | 4,482 | 13 |
+| One space check for both candidate FIFOs | 4,613 | 86 | 4,482 | 13 |
+| Run sums kept beside the pieces (committed RTL, run 33) | 4,566 | 86 | 4,567 | 13 |
 
 The causes, in the order of the table:
 
@@ -155,35 +183,56 @@ The causes, in the order of the table:
 - Event markers were written into the output queue with zeros above their payload, which put an AND on each of the 121 upper bits. The queue now holds whatever the cluster bits were, and the output register clears them through its reset input. The testbench checks that marker bits above the payload are zero and fails when the clear is removed.
 - The stored list kept all 281 bits of an entry in four register slots in distributed RAM and in the action register. Only 101 of them are compared by the walk. The other 180 now sit in a block RAM addressed by a counter that follows the list, read at the head every cycle. The list needs 3 EBRs and the body 5, the same 8 as before.
 
+The candidate queues and the time split gave 787 logic cells, measured after packing with
+
+```
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --pack-only --json <yosys output> --log pack.log
+```
+
+| Step | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|
+| Run 26 RTL | 6,255 | 4,179 | 9 | 8 |
+| Token sums and probes in 512-place block-RAM FIFOs, 32-place walk queue | 5,939 | 4,499 | 13 | 8 |
+| 16-place walk queue | 5,852 | 4,495 | 13 | 8 |
+| Rising-sample adder removed | 5,695 | 4,495 | 13 | 8 |
+| Extent list in the block-RAM FIFO | 5,540 | 4,482 | 13 | 8 |
+| One space check | 5,531 | 4,482 | 13 | 8 |
+| Run sums kept beside the pieces | 5,468 | 4,567 | 13 | 8 |
+
+- The token queue (32 x 139 bits) and the probe queue (32 x 32 bits) took 86 DPR16X4 with their read multiplexers. The FIFOs put the same bits into 4 EBRs, and their two head slots cost one 2:1 multiplexer per bit. The walk queue and the peak bits take 9 DPR16X4 at 16 places.
+- A memory written and read at the same clock is built by synthesis with a guard for a read of the address being written: the write data is registered and a multiplexer after the RAM picks it on a collision. The FIFOs never fill their memory, so no read meets a write to the same address, and the memory carries the `no_rw_check` attribute. `ram_sdp` has no such attribute, and the guard cost 300 flip-flops and 153 logic cells on the two candidate FIFOs before it was removed (6,092 to 5,939 TRELLIS_COMB, not a committed step). The extent list built on `finder_list` carried the same guard (61 flip-flops) and four register slots in 8 DPR16X4. The merge walk's list and body memories carry the guard too (564 flip-flops and their multiplexers), which is worth removing where the list room check rules out a collision.
+- With no valley open the tail sums are zero, so `piece_a + sample` equals `piece_a + piece_r + sample`, and the time split now uses the second adder for a rising sample too (asserted).
+- The time split added the tail sums to the piece sums when it emitted a candidate, with a gate in front of the adder. It now keeps `piece_a + piece_r` in a register of its own, loaded from the same multiplexer as `piece_a` but without the hold on a tail sample, and the emit only selects between two registers (asserted equal, 85 more flip-flops).
+- The split stage's space check compares the sums memory only, with three places kept for the probe memory's lead (asserted).
+
 What we tried or weighed that did not pay:
 
 - The token queue kept its head's `lo` and `hi` twice, in the data memory read at the head and in the key memory read at the next address. The data memory now stops above them, and the head takes them from the key register, which was already correct whenever the head is valid. That saves 20 bits of a 32-deep queue (10 DPR16X4) and their read multiplexers. The testbench reports the same cycle counts as before on every short case in every mode.
 - The same change on the stored list's register slots added 58 LUT4 and freed no distributed RAM, so we went back.
-- A 16-deep token queue would halve its distributed RAM, but the worst pattern above already needs more than 1.25 cycles per word with 32 places, so the depth stays.
 - The output queue (16 x 203 bits, 51 DPR16X4) cannot move to block RAM within 10 EBRs, and referring to the body RAM instead would tie the list's room to the output queue.
-- Moving the token queue's `t2` into the tenth EBR would save 18 DPR16X4 and is not done.
 
 ## Resources
 
 From nextpnr, one finder:
 
-| Resource | Run 17 | Run 23 | Run 24 | Run 26 |
-|---|---|---|---|---|
-| LUTs (TRELLIS_COMB, including carry and RAM logic) | 7,498 | 6,372 | 6,238 | 6,255 |
-| Flip-flops | 4,300 | 4,179 | 4,179 | 4,179 |
-| Distributed RAM write ports (TRELLIS_RAMW) | 256 | 183 | 173 | 173 |
-| EBRs (DP16KD) | 9 | 9 | 9 | 9 |
-| MULT18X18D | 8 | 8 | 8 | 8 |
+| Resource | Run 17 | Run 23 | Run 24 | Run 26 | Run 33 |
+|---|---|---|---|---|---|
+| LUTs (TRELLIS_COMB, including carry and RAM logic) | 7,498 | 6,372 | 6,238 | 6,255 | 5,468 |
+| Flip-flops | 4,300 | 4,179 | 4,179 | 4,179 | 4,567 |
+| Distributed RAM write ports (TRELLIS_RAMW) | 256 | 183 | 173 | 173 | 86 |
+| EBRs (DP16KD) | 9 | 9 | 9 | 9 | 13 |
+| MULT18X18D | 8 | 8 | 8 | 8 | 8 |
 
-Before packing, nextpnr reports 5,820 LUT4s for run 24 (3,320 logic, 1,462 carry, 692 RAM and 346 RAM write) and 5,837 for run 26.
+Before packing, nextpnr reports 5,820 LUT4s for run 24 (3,320 logic, 1,462 carry, 692 RAM and 346 RAM write), 5,837 for run 26 and 5,082 for run 33 (3,250 logic, 1,316 carry, 344 RAM and 172 RAM write).
 
 Yosys alone counts 3,320 LUT4, 731 CCU2C and 173 TRELLIS_DPR16X4 for run 24. Synthesized on their own, the merge walk (with the output queue) takes 2,299 LUT4, 381 CCU2C and 77 DPR16X4, the time split 638 LUT4 and 267 CCU2C, and the peak test 215 LUT4, 50 CCU2C and 8 DPR16X4. The rest is the token and probe queues, whose distributed RAM (about 88 cells) is now the largest single block.
 
-The requirements estimate 3,000 LUTs and 6 EBRs per finder. Eight finders at this size take about 50,000 LUTs and 72 EBRs. The EBR count follows from the specification's widths: a stored cluster with absolute sums is 281 bits, which the head and body RAMs hold in 3 and 5 EBRs, and the extent list needs one more.
+The requirements estimate 3,000 LUTs and 6 EBRs per finder. Eight finders at the size of run 26 took about 50,000 LUTs and 72 EBRs, and at run 33 they take about 43,700 LUTs and 104 EBRs. The EBR count follows from the specification's widths: a stored cluster with absolute sums is 281 bits, which the head and body RAMs hold in 3 and 5 EBRs, the extent list needs one more, and the candidate FIFOs hold 140 bits per token in 4.
 
 ## Not checked
 
-- Timing is out of context only, at 100 MHz, with the static placer. Two of the four seeds of the committed RTL miss 100 MHz, by 1% and 11%. Seeds 3 and 4 are run with `SEEDS="3 4" tb/finder/ooc.sh`.
+- Timing is out of context only, at 100 MHz, with the static placer. One of the four seeds of the committed RTL misses 100 MHz, by 0.1%. Seeds 3 and 4 are run with `SEEDS="3 4" tb/finder/ooc.sh`.
 - No committed case makes a peakless merge break the time cap. A copy of the RTL with that test removed passed every short case. The addend and write-enable rules for that case are argued above, not simulated.
-- The worst rate pattern above needs 1.358 cycles per word. Its case passes only because it is two events long, and it is not yet among the committed cases. A long stream of adjacent one-sample pads is not among the cases either.
+- The worst rate pattern above is run for two events only, and it is not among the cases that `tb/run_units.sh` names. A long stream of adjacent one-sample pads is not among the cases either.
 - The unit testbench does not apply a reset in mid-traffic.
+- The candidate FIFOs and the extent list are simulated from their RTL memory, not from the DP16KD cells that synthesis makes of them. That no read meets a write to the same address, which the `no_rw_check` attribute relies on, is asserted in every testbench run, not proven.
