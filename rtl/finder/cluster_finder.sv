@@ -36,6 +36,7 @@ module cluster_finder
   logic        split_push;
   token_t      split_token;
   candidate_t  split_candidate;
+  pad_info_t   split_pad;
   token_sums_t split_sums;
   probe_t      split_probe;
   logic [$clog2(QUEUE_DEPTH):0] sums_fill;
@@ -65,6 +66,7 @@ module cluster_finder
   end
   assign split_push = split_valid && split_ready;
   assign split_candidate = split_token.data;
+  assign split_pad = split_token.data[$bits(pad_info_t)-1:0];
 
   always_comb begin
     split_sums.q = split_candidate.q;
@@ -105,7 +107,7 @@ module cluster_finder
     .clk(clk),
     .rst_n(rst_n),
     .push(split_push),
-    .push_data({split_token.data[23], split_probe}),
+    .push_data({split_pad.adjacent, split_probe}),
     .head_valid(probe_valid),
     .head_data({probe_adjacent, probe}),
     .pop(probe_pop),
