@@ -117,7 +117,64 @@ module finder_queue_checks (
 
 endmodule
 
+module finder_fifo_checks #(
+  parameter int DEPTH = 512,
+  localparam int ADDR_WIDTH = $clog2(DEPTH)
+) (
+  input logic                clk,
+  input logic                rst_n,
+  input logic                push,
+  input logic                pop,
+  input logic                head_valid,
+  input logic                read_issue,
+  input logic [ADDR_WIDTH:0] write_ptr,
+  input logic [ADDR_WIDTH:0] read_ptr,
+  input logic [ADDR_WIDTH:0] fill
+);
+
+  assert property (@(posedge clk) disable iff (!rst_n) fill <= (ADDR_WIDTH+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> fill < (ADDR_WIDTH+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  // The memory is built without a read-during-write guard.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(push && read_issue && write_ptr[ADDR_WIDTH-1:0] == read_ptr[ADDR_WIDTH-1:0]));
+
+endmodule
+
+module finder_split_checks (
+  input logic               clk,
+  input logic               rst_n,
+  input logic               rising,
+  input logic               run_open,
+  input finder_pkg::piece_t piece_a,
+  input finder_pkg::piece_t piece_r,
+  input finder_pkg::piece_t piece_run
+);
+
+  // A rising sample shares the adder of a sample that closes the valley.
+  assert property (@(posedge clk) disable iff (!rst_n) rising |-> piece_r == '0);
+  // An emitted candidate takes the run sums in place of an adder.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    run_open |-> piece_run == finder_pkg::piece_add(piece_a, piece_r));
+
+endmodule
+
+module cluster_finder_checks (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [9:0] sums_fill,
+  input logic [9:0] probe_fill
+);
+
+  // The split stage's space check covers the probe memory through the sums memory.
+  assert property (@(posedge clk) disable iff (!rst_n) 11'(probe_fill) <= 11'(sums_fill) + 11'd3);
+
+endmodule
+
+bind cluster_finder cluster_finder_checks finder_checks (.clk, .rst_n, .sums_fill, .probe_fill(probe_queue.fill));
 bind finder_merge finder_merge_checks merge_checks (.*);
+bind finder_split finder_split_checks split_checks (.*);
+bind finder_fifo finder_fifo_checks #(.DEPTH(DEPTH)) fifo_checks (.*);
 bind finder_list finder_list_checks #(.DEPTH(DEPTH)) list_checks (.*);
 bind finder_queue finder_queue_checks queue_checks (.*);
 
