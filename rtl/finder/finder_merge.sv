@@ -54,21 +54,18 @@ module finder_merge
   assign stored = '{body: '0, head: list_head};
 
   // The sums of the head are read beside the list every cycle, so those of a
-  // popped cluster arrive with the step's action register.
+  // popped cluster arrive with the step's action register. The head's address
+  // is written only when the list is empty and the word is not in use, so
+  // the collision logic is left out as in the list.
   logic [8:0]   body_write;
   logic [8:0]   body_read;
   stored_body_t body;
+  (* no_rw_check *) stored_body_t body_memory [2 * CANDIDATES_PER_PAD];
 
-  ram_sdp #(.WIDTH($bits(stored_body_t)), .DEPTH(2 * CANDIDATES_PER_PAD)) list_body (
-    .wclk(clk),
-    .wen(list_push),
-    .waddr(body_write),
-    .wdata(list_push_data.body),
-    .rclk(clk),
-    .ren(1'b1),
-    .raddr(body_read),
-    .rdata(body)
-  );
+  always_ff @(posedge clk) begin
+    if (list_push) body_memory[body_write] <= list_push_data.body;
+    body <= body_memory[body_read];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -438,20 +435,17 @@ module finder_merge
   logic    pending_valid;
   logic    pending_release;
   stored_t fresh;
+  stored_t direct;                     // the candidate's entry without the head cluster
   stored_t base;
-  stored_t continued_entry;
-  stored_t merged_entry;
-  stored_t current_base;
-  stored_t current_after;
-  stored_t pending_after;
+  stored_t entry;                      // loaded by whichever of current and pending is written
   logic    outputs_cluster;
   logic    peakless;
   logic    is_noise;
+  logic    merge_current_now;
+  logic    merge_pending_now;
+  logic    take_peak;
   logic    write_now;
   logic    write_direct;
-  logic [7:0] first_pad_min;
-  logic [9:0] tmin_min;
-  logic [9:0] tmax_max;
 
   function automatic logic [5:0] saturated_add(input logic [5:0] x, input logic [6:0] y);
     logic [7:0] total;
@@ -482,76 +476,49 @@ module finder_merge
     fresh.head.peak_test = b.peak;
   end
 
-  // One set of adders serves continuation and both merges.
+  // Continuation, both merges and the hand-over to the pending entry all
+  // produce the same value, so current and pending load it under their own
+  // enables with no select in front. The steps that write one or the other
+  // never place a candidate and merge into the pending entry at once.
+  assign merge_current_now = peakless && b.merge_current && b_merge_fits;
+  assign merge_pending_now = peakless && b.merge_pending && b_merge_fits;
+
   always_comb begin
-    base = b.merge_pending ? pending : b.place ? fresh : current;
-    first_pad_min = b.stored.head.first_pad < base.head.first_pad ? b.stored.head.first_pad : base.head.first_pad;
-    tmin_min = b.stored.head.tmin < base.head.tmin ? b.stored.head.tmin : base.head.tmin;
-    tmax_max = b.stored.head.tmax > base.head.tmax ? b.stored.head.tmax : base.head.tmax;
+    direct = b.place ? fresh : current;
+    base = b.merge_pending ? pending : direct;
 
-    // Every written entry takes its sums, box and saturation count from here,
-    // with the head cluster gated in only where it is absorbed, so these
-    // fields bypass the entry selects below.
-    merged_entry = base;
-    merged_entry.body.q = base.body.q + addend_q;
-    merged_entry.body.t1 = base.body.t1 + addend_t1;
-    merged_entry.body.t2 = base.body.t2 + addend_t2;
-    merged_entry.body.p1 = base.body.p1 + addend_p1;
-    merged_entry.body.p2 = base.body.p2 + addend_p2;
+    entry = base;
+    entry.body.q = base.body.q + addend_q;
+    entry.body.t1 = base.body.t1 + addend_t1;
+    entry.body.t2 = base.body.t2 + addend_t2;
+    entry.body.p1 = base.body.p1 + addend_p1;
+    entry.body.p2 = base.body.p2 + addend_p2;
     if (b_absorb) begin
-      merged_entry.head.first_pad = first_pad_min;
-      merged_entry.head.tmin = tmin_min;
-      merged_entry.head.tmax = tmax_max;
+      if (b.stored.head.first_pad < base.head.first_pad) entry.head.first_pad = b.stored.head.first_pad;
+      if (b.stored.head.tmin < base.head.tmin) entry.head.tmin = b.stored.head.tmin;
+      if (b.stored.head.tmax > base.head.tmax) entry.head.tmax = b.stored.head.tmax;
     end
-    if (b.stored.body.qpeak > base.body.qpeak) begin
-      merged_entry.body.qpeak = b.stored.body.qpeak;
-      merged_entry.body.peak_channel = b.stored.body.peak_channel;
+    entry.body.saturated = saturated_add(base.body.saturated, b_absorb ? 7'(b.stored.body.saturated) : 7'd0);
+    entry.head.time_cap = base.head.time_cap || (b_absorb && b.stored.head.time_cap);
+
+    // A continuation keeps the head's peak on a tie, a merge keeps the entry's
+    take_peak = b.extend ? b.stored.body.qpeak >= base.body.qpeak
+                         : (merge_current_now || merge_pending_now) && b.stored.body.qpeak > base.body.qpeak;
+    if (take_peak) begin
+      entry.body.qpeak = b.stored.body.qpeak;
+      entry.body.peak_channel = b.stored.body.peak_channel;
     end
-    merged_entry.body.saturated = saturated_add(base.body.saturated, b_absorb ? 7'(b.stored.body.saturated) : 7'd0);
-    merged_entry.head.merged = 1'b1;
-    merged_entry.head.time_cap = base.head.time_cap || (b_absorb && b.stored.head.time_cap);
-    merged_entry.head.pad_cap = base.head.pad_cap || b.stored.head.pad_cap;
 
-    continued_entry = merged_entry;
-    continued_entry.head.first_pad = b.stored.head.first_pad;
-    continued_entry.body.qpeak = b.stored.body.qpeak;
-    continued_entry.body.peak_channel = b.stored.body.peak_channel;
-    if (b.candidate.qmax > b.stored.body.qpeak) begin
-      continued_entry.body.qpeak = b.candidate.qmax;
-      continued_entry.body.peak_channel = b.channel;
+    if (b.extend) begin
+      entry.head.merged = b.stored.head.merged;
+      entry.head.pad_cap = b.stored.head.pad_cap;
+      entry.head.fq_max_pad = b.stored.head.fq_max_pad > b.candidate.fq ? b.stored.head.fq_max_pad : b.candidate.fq;
+      entry.head.peaked = b.stored.head.peaked
+                       || (b.stored.head.peak_test && b.candidate.qmax <= b.stored.head.qmax_last);
+    end else if (merge_current_now || merge_pending_now) begin
+      entry.head.merged = 1'b1;
+      entry.head.pad_cap = base.head.pad_cap || b.stored.head.pad_cap;
     end
-    continued_entry.head.merged = b.stored.head.merged;
-    continued_entry.head.pad_cap = b.stored.head.pad_cap;
-    continued_entry.head.fq_max_pad = b.stored.head.fq_max_pad > b.candidate.fq
-                               ? b.stored.head.fq_max_pad : b.candidate.fq;
-    continued_entry.head.peaked = b.stored.head.peaked
-                          || (b.stored.head.peak_test && b.candidate.qmax <= b.stored.head.qmax_last);
-
-    current_base = b.place ? (b.extend ? continued_entry : fresh) : current;
-    current_after = current_base;
-    if (peakless && b.merge_current && b_merge_fits) current_after = merged_entry;
-    pending_after = b.valid && b.current_to_pending ? current_after : merged_entry;
-
-    current_after.body.q = merged_entry.body.q;
-    current_after.body.t1 = merged_entry.body.t1;
-    current_after.body.t2 = merged_entry.body.t2;
-    current_after.body.p1 = merged_entry.body.p1;
-    current_after.body.p2 = merged_entry.body.p2;
-    current_after.head.first_pad = merged_entry.head.first_pad;
-    current_after.head.tmin = merged_entry.head.tmin;
-    current_after.head.tmax = merged_entry.head.tmax;
-    current_after.body.saturated = merged_entry.body.saturated;
-    current_after.head.time_cap = merged_entry.head.time_cap;
-    pending_after.body.q = merged_entry.body.q;
-    pending_after.body.t1 = merged_entry.body.t1;
-    pending_after.body.t2 = merged_entry.body.t2;
-    pending_after.body.p1 = merged_entry.body.p1;
-    pending_after.body.p2 = merged_entry.body.p2;
-    pending_after.head.first_pad = merged_entry.head.first_pad;
-    pending_after.head.tmin = merged_entry.head.tmin;
-    pending_after.head.tmax = merged_entry.head.tmax;
-    pending_after.body.saturated = merged_entry.body.saturated;
-    pending_after.head.time_cap = merged_entry.head.time_cap;
   end
 
   // FINISHING
@@ -565,7 +532,7 @@ module finder_merge
   assign write_direct = b.valid && b.current_to_pending && b.release_next && !write_now;
   assign list_push = write_now || write_direct;
   always_comb begin
-    list_push_data = write_now ? pending : b.place ? fresh : current;
+    list_push_data = write_now ? pending : direct;
     list_push_data.head.pad_low = {1'b0, list_push_data.head.q_last, 4'b0} < list_push_data.head.fq_max_pad;
   end
 
@@ -585,9 +552,8 @@ module finder_merge
   end
 
   always_ff @(posedge clk) begin
-    if ((b.valid && b.current_to_pending) || (peakless && b.merge_pending && b_merge_fits))
-      pending <= pending_after;
-    if (b.valid && (b.place || (peakless && b.merge_current && b_merge_fits))) current <= current_after;
+    if ((b.valid && b.current_to_pending) || merge_pending_now) pending <= entry;
+    if ((b.valid && b.place) || merge_current_now) current <= entry;
   end
 
   // OUTPUT QUEUE

@@ -1,0 +1,26 @@
+# Finder merge walk: area
+
+The merge walk, its stored list and its output queue were the largest part of the cluster finder, and eight finders did not fit the device beside the rest of the core. We cut their logic without changing any output, rate or port. Every step below kept `tb/finder/run.sh` bit-exact against the model on the ten short cases of `tb/run_units.sh` and on zigzag_short_late, in all four modes, with the same cycle, stall, backlog and drop figures in every line of its log as before the work.
+
+Each figure is one instance, synthesized with
+
+```
+yosys -p "read_slang --empty-blackboxes --top <top> $(yosys-config --datdir)/ecp5/cells_bb.v \
+  rtl/common/tpc_pkg.sv rtl/finder/finder_pkg.sv rtl/common/sync_fifo.sv rtl/common/ram_sdp.sv \
+  rtl/finder/finder_list.sv rtl/finder/finder_queue.sv rtl/finder/finder_split.sv \
+  rtl/finder/finder_peak.sv rtl/finder/finder_merge.sv rtl/finder/cluster_finder.sv;
+  synth_ecp5 -nowidelut -top <top> -json <top>.json; stat"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --pack-only --json <top>.json
+```
+
+and read from the pack log (logic cells are TRELLIS_COMB).
+
+| Step | Merge walk logic cells | Merge walk FF | Finder logic cells | Finder FF | EBR | MULT18X18D |
+|---|---|---|---|---|---|---|
+| Before (1d9303b) | 3,732 | 2,874 | 6,255 | 4,179 | 9 | 8 |
+| Entry update from one value, list RAMs without collision logic | 3,126 | 2,291 | 5,648 | 3,525 | 9 | 8 |
+
+## Causes
+
+- The entry update built a fresh entry, a continued one and a merged one, and selected among them for the current entry, again for the pending entry and a third time for the list write, 280 bits each time. Continuation, both merges and the hand-over from the current to the pending entry in fact never select between each other in one cycle: the step that merges into the pending entry places no candidate and hands nothing over. So one value (`entry`) is formed from one base, and the current and pending registers load it under their own enables. What remains is one select for the base and one for the list write, both sharing the fresh-or-current select. This took 294 LUT4.
+- Both block RAMs of the list (stored heads and stored sums) were `ram_sdp` instances on one clock. Yosys then keeps a registered copy of the write data and an address compare for every bit, so that a read of the address being written returns the old word, because the ECP5 block RAM does not define it across its two ports. That cost about 290 LUT4 and 583 FF. The list never reads an address in the cycle it is written while the word is in use, because that would be a push into a full list, which the list assertion `push |-> held < DEPTH` rules out. Both memories are now written out in place with the `no_rw_check` attribute. The peak test's extent list uses `finder_list` too and gains the same.
