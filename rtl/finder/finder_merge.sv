@@ -29,6 +29,7 @@ module finder_merge
   localparam int OUTPUT_DEPTH = 16;
   localparam int END_WIDTH = $bits(event_end_t);
   localparam int EVENT_WIDTH = 24;
+  localparam int FLAGS_WIDTH = 16;
 
   // STORED LIST
   logic    list_push;
@@ -348,18 +349,15 @@ module finder_merge
   logic [9:0]  current_tmin_after, current_tmax_after;
   logic        decide_fits;
   logic        decide_peakless;
+  logic [9:0]  b_tmin, b_tmax;
 
   always_comb begin
-    placed_tmin = a.candidate.lo;
-    placed_tmax = a.candidate.hi;
-    if (a.extend) begin
-      if (a.stored.head.tmin < placed_tmin) placed_tmin = a.stored.head.tmin;
-      if (a.stored.head.tmax > placed_tmax) placed_tmax = a.stored.head.tmax;
-    end
     base_tmin = a.merge_pending ? pending_tmin : a.place ? a.candidate.lo : current_tmin;
     base_tmax = a.merge_pending ? pending_tmax : a.place ? a.candidate.hi : current_tmax;
     merged_tmin = a.stored.head.tmin < base_tmin ? a.stored.head.tmin : base_tmin;
     merged_tmax = a.stored.head.tmax > base_tmax ? a.stored.head.tmax : base_tmax;
+    placed_tmin = a.extend ? merged_tmin : a.candidate.lo;
+    placed_tmax = a.extend ? merged_tmax : a.candidate.hi;
 
     // Both boxes are within the caps, so only the cross terms can break them.
     decide_fits = a.fits_pads && 11'(base_tmax) < a.tmin_bound
@@ -374,7 +372,10 @@ module finder_merge
     end
   end
 
+  // The entry update takes its time box from here as well
   always_ff @(posedge clk) begin
+    b_tmin <= absorb ? merged_tmin : base_tmin;
+    b_tmax <= absorb ? merged_tmax : base_tmax;
     if (a.valid && (a.place || a.merge_current)) begin
       current_tmin <= current_tmin_after;
       current_tmax <= current_tmax_after;
@@ -443,6 +444,7 @@ module finder_merge
   logic    is_noise;
   logic    merge_current_now;
   logic    merge_pending_now;
+  logic [10:0] peak_difference;
   logic    take_peak;
   logic    write_now;
   logic    write_direct;
@@ -493,17 +495,16 @@ module finder_merge
     entry.body.t2 = base.body.t2 + addend_t2;
     entry.body.p1 = base.body.p1 + addend_p1;
     entry.body.p2 = base.body.p2 + addend_p2;
-    if (b_absorb) begin
-      if (b.stored.head.first_pad < base.head.first_pad) entry.head.first_pad = b.stored.head.first_pad;
-      if (b.stored.head.tmin < base.head.tmin) entry.head.tmin = b.stored.head.tmin;
-      if (b.stored.head.tmax > base.head.tmax) entry.head.tmax = b.stored.head.tmax;
-    end
+    if (b_absorb && b.stored.head.first_pad < base.head.first_pad) entry.head.first_pad = b.stored.head.first_pad;
+    entry.head.tmin = b_tmin;
+    entry.head.tmax = b_tmax;
     entry.body.saturated = saturated_add(base.body.saturated, b_absorb ? 7'(b.stored.body.saturated) : 7'd0);
     entry.head.time_cap = base.head.time_cap || (b_absorb && b.stored.head.time_cap);
 
     // A continuation keeps the head's peak on a tie, a merge keeps the entry's
-    take_peak = b.extend ? b.stored.body.qpeak >= base.body.qpeak
-                         : (merge_current_now || merge_pending_now) && b.stored.body.qpeak > base.body.qpeak;
+    peak_difference = {1'b0, b.stored.body.qpeak} - {1'b0, base.body.qpeak};
+    take_peak = !peak_difference[10]
+             && (b.extend || ((merge_current_now || merge_pending_now) && peak_difference[9:0] != 10'd0));
     if (take_peak) begin
       entry.body.qpeak = b.stored.body.qpeak;
       entry.body.peak_channel = b.stored.body.peak_channel;
@@ -568,10 +569,11 @@ module finder_merge
   end_info_t             end_info;
   logic                  fits_queue;
   logic [31:0]           lost_charge;
-  logic [31:0]           drop_count;
+  logic [31:0]           dropped_before;       // clusters_dropped at the last event marker
   logic                  dropped;
+  logic [31:0]           lost_addend;
   logic [32:0]           lost_sum;
-  logic [32:0]           lost_total;
+  logic [31:0]           lost_saturated;
 
   sync_fifo #(.WIDTH(SUMS_WIDTH + 2), .DEPTH(OUTPUT_DEPTH)) output_queue (
     .clk(clk),
@@ -614,11 +616,11 @@ module finder_merge
     cluster.pad_cap = b.stored.head.pad_cap;
 
     end_info = b.marker_data;
-    lost_total = {1'b0, lost_charge} + {1'b0, end_info.overflow_charge};
     event_end.flags = end_info.flags;
-    event_end.flags[FLAG_OUTPUT_DROP] = end_info.flags[FLAG_OUTPUT_DROP] || dropped;
-    event_end.drop_count = drop_count;
-    event_end.lost_charge = lost_total[32] ? '1 : lost_total[31:0];
+    event_end.flags[FLAG_OUTPUT_DROP] = end_info.flags[FLAG_OUTPUT_DROP]
+                                     || (dropped && b.marker_kind == TOKEN_EVENT_END);
+    event_end.drop_count = clusters_dropped - dropped_before;
+    event_end.lost_charge = lost_saturated;
 
     // A marker leaves the cluster bits above its payload in the queue, and
     // the output register clears them.
@@ -629,19 +631,24 @@ module finder_merge
       queue_write = 1'b1;
       queue_data[SUMS_WIDTH+1:SUMS_WIDTH] = SUMS_EVENT_END;
       queue_data[END_WIDTH-1:0] = event_end;
+      // The event number shares its low bits with the flags
       if (b.marker_kind == TOKEN_EVENT_START) begin
         queue_data[SUMS_WIDTH+1:SUMS_WIDTH] = SUMS_EVENT_START;
-        queue_data[EVENT_WIDTH-1:0] = b.marker_data[EVENT_WIDTH-1:0];
+        queue_data[EVENT_WIDTH-1:FLAGS_WIDTH] = b.marker_data[EVENT_WIDTH-1:FLAGS_WIDTH];
       end
     end
   end
 
-  assign lost_sum = {1'b0, lost_charge} + 33'(b.stored.body.q);
+  // A marker never finishes a cluster in the same step, so the fragment's
+  // overflow charge and a lost cluster's charge share one adder.
+  assign lost_addend = b.marker ? end_info.overflow_charge : 32'(b.stored.body.q);
+  assign lost_sum = {1'b0, lost_charge} + {1'b0, lost_addend};
+  assign lost_saturated = lost_sum[32] ? '1 : lost_sum[31:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_charge <= '0;
-      drop_count <= '0;
+      dropped_before <= '0;
       dropped <= 1'b0;
       clusters_out <= '0;
       clusters_dropped <= '0;
@@ -652,15 +659,14 @@ module finder_merge
       if (outputs_cluster && fits_queue) clusters_out <= clusters_out + 32'd1;
       if (outputs_cluster && !fits_queue) begin
         clusters_dropped <= clusters_dropped + 32'd1;
-        drop_count <= drop_count + 32'd1;
         dropped <= 1'b1;
       end
       if (is_noise) noise_clusters <= noise_clusters + 32'd1;
       if ((outputs_cluster && !fits_queue) || is_noise)
-        lost_charge <= lost_sum[32] ? '1 : lost_sum[31:0];
+        lost_charge <= lost_saturated;
       if (b.valid && b.marker) begin
         lost_charge <= '0;
-        drop_count <= '0;
+        dropped_before <= clusters_dropped;
         dropped <= 1'b0;
       end
     end
