@@ -487,6 +487,14 @@ module finder_merge
 
   always_comb begin
     direct = b.place ? fresh : current;
+    // The candidate stays in the action register for every step it takes, so
+    // its own fields need no copy in the current entry.
+    direct.body.row = fresh.body.row;
+    direct.head.q_last = fresh.head.q_last;
+    direct.head.qmax_last = fresh.head.qmax_last;
+    direct.head.peak_test = fresh.head.peak_test;
+    direct.head.lo = fresh.head.lo;
+    direct.head.hi = fresh.head.hi;
     base = b.merge_pending ? pending : direct;
 
     entry = base;
