@@ -195,6 +195,8 @@ module finder_merge
   logic [38:0] addend_t2;
   logic [26:0] addend_p1;
   logic [34:0] addend_p2;
+  logic [5:0]  addend_saturated;
+  logic        addend_time_cap;
 
   logic candidate_done;
   logic finish_step;
@@ -409,13 +411,15 @@ module finder_merge
 
   always_ff @(posedge clk) begin
     if (!absorb) begin
-      {addend_q, addend_t1, addend_t2, addend_p1, addend_p2} <= '0;
+      {addend_q, addend_t1, addend_t2, addend_p1, addend_p2, addend_saturated, addend_time_cap} <= '0;
     end else begin
       addend_q <= body.q;
       addend_t1 <= body.t1;
       addend_t2 <= body.t2;
       addend_p1 <= body.p1;
       addend_p2 <= body.p2;
+      addend_saturated <= body.saturated;
+      addend_time_cap <= a.stored.head.time_cap;
     end
   end
 
@@ -506,8 +510,8 @@ module finder_merge
     if (b_absorb && b.stored.head.first_pad < base.head.first_pad) entry.head.first_pad = b.stored.head.first_pad;
     entry.head.tmin = b_tmin;
     entry.head.tmax = b_tmax;
-    entry.body.saturated = saturated_add(base.body.saturated, b_absorb ? 7'(b.stored.body.saturated) : 7'd0);
-    entry.head.time_cap = base.head.time_cap || (b_absorb && b.stored.head.time_cap);
+    entry.body.saturated = saturated_add(base.body.saturated, 7'(addend_saturated));
+    entry.head.time_cap = base.head.time_cap || addend_time_cap;
 
     // A continuation keeps the head's peak on a tie, a merge keeps the entry's
     peak_difference = {1'b0, b.stored.body.qpeak} - {1'b0, base.body.qpeak};

@@ -21,6 +21,7 @@ and read from the pack log (logic cells are TRELLIS_COMB).
 | Entry update from one value, list RAMs without collision logic | 3,126 | 2,291 | 5,648 | 3,525 | 9 | 8 |
 | Event-end arithmetic shared, entry time box from the merge decision | 3,031 | 2,301 | 5,532 | 3,535 | 9 | 8 |
 | Candidate's own fields taken from the action register | 2,918 | 2,248 | 5,505 | 3,482 | 9 | 8 |
+| Saturated count and time-cap flag of the head cluster cleared with the addend | 2,911 | 2,255 | 5,460 | 3,489 | 9 | 8 |
 
 ## Causes
 
@@ -29,3 +30,4 @@ and read from the pack log (logic cells are TRELLIS_COMB).
 - The event end added the fragment's overflow charge to the lost charge in an adder of its own, and kept a per-fragment drop counter beside `clusters_dropped`, cleared at every marker. A marker step never finishes a cluster, so one adder now serves both sums, and the drop count is `clusters_dropped` less its value at the last marker, which wraps exactly as the counter did. The event start takes its low 16 bits through the flags path. This took 35 logic cells.
 - The merge decision already tracks the time box of the current and pending entries a cycle ahead of their sums, and forms the merged box for its cap test. The entry update compared and selected the same box again a cycle later. It now registers the box from the decision, and the placed box of a continuation reuses the merged one. This took 60 logic cells. The two boxes are equal only while the tracking is exact, so a copy of the RTL that recomputed the old box and stopped on any difference was run on the short cases and on physics_full, dense_full, zigzag_full, long_short_full and pads_1000_1000_1_1_full, all modes, without a difference.
 - A candidate stays at the head of the token queue, and so in the action register, for every step it takes, and the peak queue and pad registers hold still beside it. Its own fields in the current entry (row, Qlast, qlast, cp, lo, hi) therefore always equal those of the action register whenever the current entry is used, and the current entry no longer keeps them. The merge walk alone lost 113 logic cells, the finder in context only 27 LUT4 and 53 FF. A copy of the RTL that stopped on any step where the kept fields would have differed ran on the same cases as above without a stop.
+- The saturated count and the time-cap flag of an absorbed head cluster were gated by the absorb bit in front of the entry update. They now sit in the addend register and are cleared through its reset input like the sums. A register that does the same for the first pad (set to all ones instead of cleared) measured 11 logic cells worse and was left out.
