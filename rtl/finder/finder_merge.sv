@@ -55,9 +55,9 @@ module finder_merge
   assign stored = '{body: '0, head: list_head};
 
   // The sums of the head are read beside the list every cycle, so those of a
-  // popped cluster arrive with the step's action register. The head's address
-  // is written only when the list is empty and the word is not in use, so
-  // the collision logic is left out as in the list.
+  // popped cluster arrive with the step's action register. A push reaches the
+  // head's address only when the list is empty, so no read of a word in use
+  // can collide with a write and no_rw_check drops the collision logic.
   logic [8:0]   body_write;
   logic [8:0]   body_read;
   stored_body_t body;
