@@ -29,6 +29,7 @@ module finder_merge
   localparam int OUTPUT_DEPTH = 16;
   localparam int END_WIDTH = $bits(event_end_t);
   localparam int EVENT_WIDTH = 24;
+  localparam int FLAGS_WIDTH = 16;
 
   // STORED LIST
   logic    list_push;
@@ -54,21 +55,18 @@ module finder_merge
   assign stored = '{body: '0, head: list_head};
 
   // The sums of the head are read beside the list every cycle, so those of a
-  // popped cluster arrive with the step's action register.
+  // popped cluster arrive with the step's action register. A push reaches the
+  // head's address only when the list is empty, so no read of a word in use
+  // can collide with a write and no_rw_check drops the collision logic.
   logic [8:0]   body_write;
   logic [8:0]   body_read;
   stored_body_t body;
+  (* no_rw_check *) stored_body_t body_memory [2 * CANDIDATES_PER_PAD];
 
-  ram_sdp #(.WIDTH($bits(stored_body_t)), .DEPTH(2 * CANDIDATES_PER_PAD)) list_body (
-    .wclk(clk),
-    .wen(list_push),
-    .waddr(body_write),
-    .wdata(list_push_data.body),
-    .rclk(clk),
-    .ren(1'b1),
-    .raddr(body_read),
-    .rdata(body)
-  );
+  always_ff @(posedge clk) begin
+    if (list_push) body_memory[body_write] <= list_push_data.body;
+    body <= body_memory[body_read];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -197,6 +195,8 @@ module finder_merge
   logic [38:0] addend_t2;
   logic [26:0] addend_p1;
   logic [34:0] addend_p2;
+  logic [5:0]  addend_saturated;
+  logic        addend_time_cap;
 
   logic candidate_done;
   logic finish_step;
@@ -351,18 +351,15 @@ module finder_merge
   logic [9:0]  current_tmin_after, current_tmax_after;
   logic        decide_fits;
   logic        decide_peakless;
+  logic [9:0]  b_tmin, b_tmax;
 
   always_comb begin
-    placed_tmin = a.candidate.lo;
-    placed_tmax = a.candidate.hi;
-    if (a.extend) begin
-      if (a.stored.head.tmin < placed_tmin) placed_tmin = a.stored.head.tmin;
-      if (a.stored.head.tmax > placed_tmax) placed_tmax = a.stored.head.tmax;
-    end
     base_tmin = a.merge_pending ? pending_tmin : a.place ? a.candidate.lo : current_tmin;
     base_tmax = a.merge_pending ? pending_tmax : a.place ? a.candidate.hi : current_tmax;
     merged_tmin = a.stored.head.tmin < base_tmin ? a.stored.head.tmin : base_tmin;
     merged_tmax = a.stored.head.tmax > base_tmax ? a.stored.head.tmax : base_tmax;
+    placed_tmin = a.extend ? merged_tmin : a.candidate.lo;
+    placed_tmax = a.extend ? merged_tmax : a.candidate.hi;
 
     // Both boxes are within the caps, so only the cross terms can break them.
     decide_fits = a.fits_pads && 11'(base_tmax) < a.tmin_bound
@@ -377,7 +374,10 @@ module finder_merge
     end
   end
 
+  // The entry update takes its time box from here as well
   always_ff @(posedge clk) begin
+    b_tmin <= absorb ? merged_tmin : base_tmin;
+    b_tmax <= absorb ? merged_tmax : base_tmax;
     if (a.valid && (a.place || a.merge_current)) begin
       current_tmin <= current_tmin_after;
       current_tmax <= current_tmax_after;
@@ -411,13 +411,15 @@ module finder_merge
 
   always_ff @(posedge clk) begin
     if (!absorb) begin
-      {addend_q, addend_t1, addend_t2, addend_p1, addend_p2} <= '0;
+      {addend_q, addend_t1, addend_t2, addend_p1, addend_p2, addend_saturated, addend_time_cap} <= '0;
     end else begin
       addend_q <= body.q;
       addend_t1 <= body.t1;
       addend_t2 <= body.t2;
       addend_p1 <= body.p1;
       addend_p2 <= body.p2;
+      addend_saturated <= body.saturated;
+      addend_time_cap <= a.stored.head.time_cap;
     end
   end
 
@@ -438,20 +440,18 @@ module finder_merge
   logic    pending_valid;
   logic    pending_release;
   stored_t fresh;
+  stored_t direct;                     // the candidate's entry without the head cluster
   stored_t base;
-  stored_t continued_entry;
-  stored_t merged_entry;
-  stored_t current_base;
-  stored_t current_after;
-  stored_t pending_after;
+  stored_t entry;                      // loaded by whichever of current and pending is written
   logic    outputs_cluster;
   logic    peakless;
   logic    is_noise;
+  logic    merge_current_now;
+  logic    merge_pending_now;
+  logic [10:0] peak_difference;
+  logic    take_peak;
   logic    write_now;
   logic    write_direct;
-  logic [7:0] first_pad_min;
-  logic [9:0] tmin_min;
-  logic [9:0] tmax_max;
 
   function automatic logic [5:0] saturated_add(input logic [5:0] x, input logic [6:0] y);
     logic [7:0] total;
@@ -482,76 +482,56 @@ module finder_merge
     fresh.head.peak_test = b.peak;
   end
 
-  // One set of adders serves continuation and both merges.
+  // Continuation, both merges and the hand-over to the pending entry all
+  // produce the same value, so current and pending load it under their own
+  // enables with no select in front. The steps that write one or the other
+  // never place a candidate and merge into the pending entry at once.
+  assign merge_current_now = peakless && b.merge_current && b_merge_fits;
+  assign merge_pending_now = peakless && b.merge_pending && b_merge_fits;
+
   always_comb begin
-    base = b.merge_pending ? pending : b.place ? fresh : current;
-    first_pad_min = b.stored.head.first_pad < base.head.first_pad ? b.stored.head.first_pad : base.head.first_pad;
-    tmin_min = b.stored.head.tmin < base.head.tmin ? b.stored.head.tmin : base.head.tmin;
-    tmax_max = b.stored.head.tmax > base.head.tmax ? b.stored.head.tmax : base.head.tmax;
+    direct = b.place ? fresh : current;
+    // The candidate stays in the action register for every step it takes, so
+    // its own fields need no copy in the current entry.
+    direct.body.row = fresh.body.row;
+    direct.head.q_last = fresh.head.q_last;
+    direct.head.qmax_last = fresh.head.qmax_last;
+    direct.head.peak_test = fresh.head.peak_test;
+    direct.head.lo = fresh.head.lo;
+    direct.head.hi = fresh.head.hi;
+    base = b.merge_pending ? pending : direct;
 
-    // Every written entry takes its sums, box and saturation count from here,
-    // with the head cluster gated in only where it is absorbed, so these
-    // fields bypass the entry selects below.
-    merged_entry = base;
-    merged_entry.body.q = base.body.q + addend_q;
-    merged_entry.body.t1 = base.body.t1 + addend_t1;
-    merged_entry.body.t2 = base.body.t2 + addend_t2;
-    merged_entry.body.p1 = base.body.p1 + addend_p1;
-    merged_entry.body.p2 = base.body.p2 + addend_p2;
-    if (b_absorb) begin
-      merged_entry.head.first_pad = first_pad_min;
-      merged_entry.head.tmin = tmin_min;
-      merged_entry.head.tmax = tmax_max;
+    entry = base;
+    entry.body.q = base.body.q + addend_q;
+    entry.body.t1 = base.body.t1 + addend_t1;
+    entry.body.t2 = base.body.t2 + addend_t2;
+    entry.body.p1 = base.body.p1 + addend_p1;
+    entry.body.p2 = base.body.p2 + addend_p2;
+    if (b_absorb && b.stored.head.first_pad < base.head.first_pad) entry.head.first_pad = b.stored.head.first_pad;
+    entry.head.tmin = b_tmin;
+    entry.head.tmax = b_tmax;
+    entry.body.saturated = saturated_add(base.body.saturated, 7'(addend_saturated));
+    entry.head.time_cap = base.head.time_cap || addend_time_cap;
+
+    // A continuation keeps the head's peak on a tie, a merge keeps the entry's
+    peak_difference = {1'b0, b.stored.body.qpeak} - {1'b0, base.body.qpeak};
+    take_peak = !peak_difference[10]
+             && (b.extend || ((merge_current_now || merge_pending_now) && peak_difference[9:0] != 10'd0));
+    if (take_peak) begin
+      entry.body.qpeak = b.stored.body.qpeak;
+      entry.body.peak_channel = b.stored.body.peak_channel;
     end
-    if (b.stored.body.qpeak > base.body.qpeak) begin
-      merged_entry.body.qpeak = b.stored.body.qpeak;
-      merged_entry.body.peak_channel = b.stored.body.peak_channel;
+
+    if (b.extend) begin
+      entry.head.merged = b.stored.head.merged;
+      entry.head.pad_cap = b.stored.head.pad_cap;
+      entry.head.fq_max_pad = b.stored.head.fq_max_pad > b.candidate.fq ? b.stored.head.fq_max_pad : b.candidate.fq;
+      entry.head.peaked = b.stored.head.peaked
+                       || (b.stored.head.peak_test && b.candidate.qmax <= b.stored.head.qmax_last);
+    end else if (merge_current_now || merge_pending_now) begin
+      entry.head.merged = 1'b1;
+      entry.head.pad_cap = base.head.pad_cap || b.stored.head.pad_cap;
     end
-    merged_entry.body.saturated = saturated_add(base.body.saturated, b_absorb ? 7'(b.stored.body.saturated) : 7'd0);
-    merged_entry.head.merged = 1'b1;
-    merged_entry.head.time_cap = base.head.time_cap || (b_absorb && b.stored.head.time_cap);
-    merged_entry.head.pad_cap = base.head.pad_cap || b.stored.head.pad_cap;
-
-    continued_entry = merged_entry;
-    continued_entry.head.first_pad = b.stored.head.first_pad;
-    continued_entry.body.qpeak = b.stored.body.qpeak;
-    continued_entry.body.peak_channel = b.stored.body.peak_channel;
-    if (b.candidate.qmax > b.stored.body.qpeak) begin
-      continued_entry.body.qpeak = b.candidate.qmax;
-      continued_entry.body.peak_channel = b.channel;
-    end
-    continued_entry.head.merged = b.stored.head.merged;
-    continued_entry.head.pad_cap = b.stored.head.pad_cap;
-    continued_entry.head.fq_max_pad = b.stored.head.fq_max_pad > b.candidate.fq
-                               ? b.stored.head.fq_max_pad : b.candidate.fq;
-    continued_entry.head.peaked = b.stored.head.peaked
-                          || (b.stored.head.peak_test && b.candidate.qmax <= b.stored.head.qmax_last);
-
-    current_base = b.place ? (b.extend ? continued_entry : fresh) : current;
-    current_after = current_base;
-    if (peakless && b.merge_current && b_merge_fits) current_after = merged_entry;
-    pending_after = b.valid && b.current_to_pending ? current_after : merged_entry;
-
-    current_after.body.q = merged_entry.body.q;
-    current_after.body.t1 = merged_entry.body.t1;
-    current_after.body.t2 = merged_entry.body.t2;
-    current_after.body.p1 = merged_entry.body.p1;
-    current_after.body.p2 = merged_entry.body.p2;
-    current_after.head.first_pad = merged_entry.head.first_pad;
-    current_after.head.tmin = merged_entry.head.tmin;
-    current_after.head.tmax = merged_entry.head.tmax;
-    current_after.body.saturated = merged_entry.body.saturated;
-    current_after.head.time_cap = merged_entry.head.time_cap;
-    pending_after.body.q = merged_entry.body.q;
-    pending_after.body.t1 = merged_entry.body.t1;
-    pending_after.body.t2 = merged_entry.body.t2;
-    pending_after.body.p1 = merged_entry.body.p1;
-    pending_after.body.p2 = merged_entry.body.p2;
-    pending_after.head.first_pad = merged_entry.head.first_pad;
-    pending_after.head.tmin = merged_entry.head.tmin;
-    pending_after.head.tmax = merged_entry.head.tmax;
-    pending_after.body.saturated = merged_entry.body.saturated;
-    pending_after.head.time_cap = merged_entry.head.time_cap;
   end
 
   // FINISHING
@@ -565,7 +545,7 @@ module finder_merge
   assign write_direct = b.valid && b.current_to_pending && b.release_next && !write_now;
   assign list_push = write_now || write_direct;
   always_comb begin
-    list_push_data = write_now ? pending : b.place ? fresh : current;
+    list_push_data = write_now ? pending : direct;
     list_push_data.head.pad_low = {1'b0, list_push_data.head.q_last, 4'b0} < list_push_data.head.fq_max_pad;
   end
 
@@ -585,9 +565,8 @@ module finder_merge
   end
 
   always_ff @(posedge clk) begin
-    if ((b.valid && b.current_to_pending) || (peakless && b.merge_pending && b_merge_fits))
-      pending <= pending_after;
-    if (b.valid && (b.place || (peakless && b.merge_current && b_merge_fits))) current <= current_after;
+    if ((b.valid && b.current_to_pending) || merge_pending_now) pending <= entry;
+    if ((b.valid && b.place) || merge_current_now) current <= entry;
   end
 
   // OUTPUT QUEUE
@@ -602,10 +581,11 @@ module finder_merge
   end_info_t             end_info;
   logic                  fits_queue;
   logic [31:0]           lost_charge;
-  logic [31:0]           drop_count;
+  logic [31:0]           dropped_before;       // clusters_dropped at the last event marker
   logic                  dropped;
+  logic [31:0]           lost_addend;
   logic [32:0]           lost_sum;
-  logic [32:0]           lost_total;
+  logic [31:0]           lost_saturated;
 
   sync_fifo #(.WIDTH(SUMS_WIDTH + 2), .DEPTH(OUTPUT_DEPTH)) output_queue (
     .clk(clk),
@@ -648,11 +628,11 @@ module finder_merge
     cluster.pad_cap = b.stored.head.pad_cap;
 
     end_info = b.marker_data;
-    lost_total = {1'b0, lost_charge} + {1'b0, end_info.overflow_charge};
     event_end.flags = end_info.flags;
-    event_end.flags[FLAG_OUTPUT_DROP] = end_info.flags[FLAG_OUTPUT_DROP] || dropped;
-    event_end.drop_count = drop_count;
-    event_end.lost_charge = lost_total[32] ? '1 : lost_total[31:0];
+    event_end.flags[FLAG_OUTPUT_DROP] = end_info.flags[FLAG_OUTPUT_DROP]
+                                     || (dropped && b.marker_kind == TOKEN_EVENT_END);
+    event_end.drop_count = clusters_dropped - dropped_before;
+    event_end.lost_charge = lost_saturated;
 
     // A marker leaves the cluster bits above its payload in the queue, and
     // the output register clears them.
@@ -663,19 +643,24 @@ module finder_merge
       queue_write = 1'b1;
       queue_data[SUMS_WIDTH+1:SUMS_WIDTH] = SUMS_EVENT_END;
       queue_data[END_WIDTH-1:0] = event_end;
+      // The event number shares its low bits with the flags
       if (b.marker_kind == TOKEN_EVENT_START) begin
         queue_data[SUMS_WIDTH+1:SUMS_WIDTH] = SUMS_EVENT_START;
-        queue_data[EVENT_WIDTH-1:0] = b.marker_data[EVENT_WIDTH-1:0];
+        queue_data[EVENT_WIDTH-1:FLAGS_WIDTH] = b.marker_data[EVENT_WIDTH-1:FLAGS_WIDTH];
       end
     end
   end
 
-  assign lost_sum = {1'b0, lost_charge} + 33'(b.stored.body.q);
+  // A marker never finishes a cluster in the same step, so the fragment's
+  // overflow charge and a lost cluster's charge share one adder.
+  assign lost_addend = b.marker ? end_info.overflow_charge : 32'(b.stored.body.q);
+  assign lost_sum = {1'b0, lost_charge} + {1'b0, lost_addend};
+  assign lost_saturated = lost_sum[32] ? '1 : lost_sum[31:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_charge <= '0;
-      drop_count <= '0;
+      dropped_before <= '0;
       dropped <= 1'b0;
       clusters_out <= '0;
       clusters_dropped <= '0;
@@ -686,15 +671,14 @@ module finder_merge
       if (outputs_cluster && fits_queue) clusters_out <= clusters_out + 32'd1;
       if (outputs_cluster && !fits_queue) begin
         clusters_dropped <= clusters_dropped + 32'd1;
-        drop_count <= drop_count + 32'd1;
         dropped <= 1'b1;
       end
       if (is_noise) noise_clusters <= noise_clusters + 32'd1;
       if ((outputs_cluster && !fits_queue) || is_noise)
-        lost_charge <= lost_sum[32] ? '1 : lost_sum[31:0];
+        lost_charge <= lost_saturated;
       if (b.valid && b.marker) begin
         lost_charge <= '0;
-        drop_count <= '0;
+        dropped_before <= clusters_dropped;
         dropped <= 1'b0;
       end
     end
