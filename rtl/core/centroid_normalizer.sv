@@ -32,7 +32,6 @@ module centroid_normalizer
   localparam int VARIANCE_READY = SQUARE_READY + 1;
   localparam int ROOT_READY = VARIANCE_READY + ROOT_STAGES;
   localparam int LAST = ROOT_READY + 1;
-  localparam int PAYLOAD_WIDTH = 83;
 
   logic advance;
   logic [LAST:1] valid;
@@ -68,60 +67,51 @@ module centroid_normalizer
 
   cluster_sums_t sums;
   logic [1:0] kind;
+  logic [79:0] raw;
+  logic cluster;
+  logic start;
+  logic other;          // event end, raw in bits 79:0
 
   assign sums = cluster_sums_t'(in_data[select]);
+  assign raw = in_data[select][79:0];
   assign kind = in_kind[select];
+  assign cluster = kind == SUMS_CLUSTER;
+  assign start = kind == SUMS_EVENT_START;
+  assign other = !cluster && !start;
 
   // SIDE PAYLOAD
-  // Fields that need no arithmetic skip the pipeline and meet their cluster
-  // again in the packing stage.
-  logic [PAYLOAD_WIDTH-1:0] payload_in;
-  logic [PAYLOAD_WIDTH-1:0] payload_last;
+  // Fields that need no arithmetic skip the pipeline as an item laid out
+  // like the record, cluster fields where the record has them and marker
+  // data in bits 79:0. Everything a cluster record does not take from the
+  // item is zero in it, so most bits are plain input bits with a
+  // synchronous clear.
+  logic [82:0] item_in;       // link, kind, record bits 79:0
+  logic [82:0] item_first;    // stage 1
+  logic [82:0] item_late;     // stage LAST - 1
   logic charge_clipped;
   logic charge_saturated;
 
-  assign charge_clipped = sums.q > 19'd65535;
+  assign charge_clipped = sums.q[18:16] != '0;
   assign charge_saturated = charge_clipped || sums.saturated != '0;
 
   always_comb begin
-    payload_in = '0;
-    payload_in[82] = select;
-    payload_in[81:80] = kind;
-    if (kind == SUMS_CLUSTER) begin
-      payload_in[53:48] = sums.row;
-      payload_in[47:40] = sums.first_pad;
-      payload_in[39:30] = sums.tmin;
-      payload_in[29:14] = charge_clipped ? 16'hFFFF : sums.q[15:0];
-      payload_in[13:4] = sums.qpeak;
-      payload_in[3:0] = {sums.merged, charge_saturated, sums.time_cap, sums.pad_cap};
-    end else begin
-      payload_in[79:0] = in_data[select][79:0];
+    item_in = {select, kind, raw};
+    if (start) item_in[79:24] = '0;
+    if (cluster) begin
+      item_in[79:0] = '0;
+      item_in[43:34] = {sums.row, sums.merged, charge_saturated, sums.time_cap, sums.pad_cap};
+      item_in[31:16] = sums.q[15:0] | {16{charge_clipped}};
+      item_in[15:6] = sums.qpeak;
     end
   end
 
-  // The payload travels in two halves, the low half in the time slot and the
-  // high half in the pad slot, which halves the width of the delay RAM.
-  localparam int HALF_WIDTH = (PAYLOAD_WIDTH + 1) / 2;
-  logic [PAYLOAD_WIDTH-HALF_WIDTH-1:0] payload_high;
-  logic [HALF_WIDTH-1:0] payload_slot;
-  logic [HALF_WIDTH-1:0] payload_late;
-  logic [HALF_WIDTH-1:0] payload_low;
-
   always_ff @(posedge clk) begin
-    if (!pad_lane) payload_high <= payload_in[PAYLOAD_WIDTH-1:HALF_WIDTH];
+    if (advance) item_first <= item_in;
   end
 
-  assign payload_slot = pad_lane ? HALF_WIDTH'(payload_high) : payload_in[HALF_WIDTH-1:0];
-
-  pipeline_delay #(.WIDTH(HALF_WIDTH), .STAGES(LAST - 1)) delay_payload (
-    .clk, .rst_n, .enable(advance), .d(payload_slot), .q(payload_late)
+  pipeline_delay #(.WIDTH(83), .STAGES(LAST - 2)) delay_item (
+    .clk, .enable(advance), .d(item_first), .q(item_late)
   );
-
-  always_ff @(posedge clk) begin
-    if (advance) payload_low <= payload_late;
-  end
-
-  assign payload_last = {payload_late[PAYLOAD_WIDTH-HALF_WIDTH-1:0], payload_low};
 
   // PAD LANE HOLD
   // The hold follows the selected input until its pad lane is due, so its
@@ -153,63 +143,51 @@ module centroid_normalizer
   // STAGE 1: CAPTURE
   // Both lanes are kept modulo the time widths, which hold the pad results
   // exactly as well. Within the bounding box of 8 pads by 64 time bins,
-  // S1t < 64 Q, S2t < 4096 Q, S1p < 8 Q and S2p < 64 Q. Products with Q
-  // take its low 18 bits in a multiplier, and the term of Q bit 18 is
-  // subtracted here.
+  // S1t < 64 Q, S2t < 4096 Q, S1p < 8 Q and S2p < 64 Q.
   logic [9:0]  lane_reference;
   logic [28:0] lane_first;
   logic [30:0] lane_second;
-  logic [12:0] reference_high;
 
   assign lane_reference = pad_lane ? 10'(pad_reference) : sums.tmin;
   assign lane_first = pad_lane ? 29'(pad_first) : sums.t1;
   assign lane_second = pad_lane ? pad_second : sums.t2[30:0];
-  assign reference_high = charge_in[18] ? 13'(lane_reference) : '0;
 
-  logic [9:0]  reference1;
-  logic [24:0] sum1;          // S1 + rQ - q18 r 2^18
-  logic [30:0] double1;       // 2 S1 + 2 rQ - q18 r 2^18
+  logic [MEAN_READY:1][9:0] reference;    // the lane reference, kept for the centroid
+  logic [28:0] first1;
   logic [30:0] square1;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      reference1 <= lane_reference;
-      sum1 <= {lane_first[24:18] - reference_high[6:0], lane_first[17:0]};
-      double1 <= {{1'b0, lane_first[28:17]} - reference_high, lane_first[16:0], 1'b0};
+      reference <= {reference[MEAN_READY-1:1], lane_reference};
+      first1 <= lane_first;
       square1 <= lane_second;
     end
   end
 
   // STAGE 2: REFERENCE PRODUCT
-  logic [9:0]  reference2;
-  logic [24:0] sum2;
-  logic [30:0] double2;
+  logic [28:0] first2;
   logic [30:0] square2;
-  logic [27:0] offset2;
+  logic [28:0] offset2;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      reference2 <= reference1;
-      sum2 <= sum1;
-      double2 <= double1;
+      first2 <= first1;
       square2 <= square1;
-      offset2 <= 28'(reference1) * 28'(charge[1][17:0]);
+      offset2 <= 29'(reference[1]) * 29'(charge[1]);
     end
   end
 
   // STAGE 3: FIRST MOMENT
-  // S2 = sum2 - r (2 sum1 - r Q), so the second products reuse r Q.
-  logic [9:0]  reference3;
+  // S2 = T2 - r (2 T1 - r Q), so the second products reuse r Q.
   logic [30:0] square3;
   logic [24:0] moment3;
   logic [30:0] factor3;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      reference3 <= reference2;
       square3 <= square2;
-      moment3 <= sum2 - offset2[24:0];
-      factor3 <= double2 - 31'(offset2);
+      moment3 <= first2[24:0] - offset2[24:0];
+      factor3 <= 31'({first2, 1'b0}) - 31'(offset2);
     end
   end
 
@@ -221,16 +199,21 @@ module centroid_normalizer
   always_ff @(posedge clk) begin
     if (advance) begin
       square4 <= square3;
-      correction4 <= 28'(reference3) * 28'(factor3[17:0]);
-      correction_high4 <= 13'(reference3) * factor3[30:18];
+      correction4 <= 28'(reference[3]) * 28'(factor3[17:0]);
+      correction_high4 <= 13'(reference[3]) * factor3[30:18];
     end
   end
 
   // STAGE 5: SECOND MOMENT
+  // The high product only reaches bits 30:18, so its subtractor is written
+  // that narrow.
+  logic [30:0] partial5;
   logic [30:0] moment2_5;
 
+  assign partial5 = square4 - 31'(correction4);
+
   always_ff @(posedge clk) begin
-    if (advance) moment2_5 <= square4 - 31'(correction4) - {correction_high4, 18'b0};
+    if (advance) moment2_5 <= {partial5[30:18] - correction_high4, partial5[17:0]};
   end
 
   // DIVISIONS
@@ -251,90 +234,96 @@ module centroid_normalizer
     .divisor(charge[SQUARE_READY-1:5]), .quotient(square)
   );
 
-  // VARIANCE
-  logic [23:0] mean_squared;        // stage MEAN_READY + 1
-  logic [23:0] mean_squared_late;   // stage SQUARE_READY
-  logic [23:0] variance;
+  // CENTROID AND MEAN SQUARE
+  // The reference of the lane goes onto the mean, so a single adder serves
+  // both lanes and only the centroid travels on. The mean itself waits for
+  // the square, which is half as wide as its square.
+  logic [15:0] centroid;            // stage MEAN_READY + 1
+  logic [11:0] mean_late;           // stage SQUARE_READY - 1
+  logic [23:0] mean_squared;        // stage SQUARE_READY
 
   always_ff @(posedge clk) begin
-    if (advance) mean_squared <= 24'(mean) * 24'(mean);
+    if (advance) centroid <= {reference[MEAN_READY] + 10'(mean[11:6]), mean[5:0]};
   end
 
-  pipeline_delay #(.WIDTH(24), .STAGES(SQUARE_READY - MEAN_READY - 1)) delay_mean_squared (
-    .clk, .rst_n, .enable(advance), .d(mean_squared), .q(mean_squared_late)
+  pipeline_delay #(.WIDTH(12), .STAGES(SQUARE_READY - MEAN_READY - 1)) delay_mean (
+    .clk, .enable(advance), .d(mean), .q(mean_late)
   );
 
   always_ff @(posedge clk) begin
-    if (advance) variance <= (square >= mean_squared_late) ? square - mean_squared_late : '0;
+    if (advance) mean_squared <= 24'(mean_late) * 24'(mean_late);
+  end
+
+  // VARIANCE
+  // A negative difference clears the variance. A time variance of 2^22 or
+  // more has a root above 2047, the width limit, so it only sets the flag.
+  // The pad variance stays below 2^18.
+  logic [24:0] difference;
+  logic [21:0] variance;
+  logic        wide;
+
+  assign difference = {1'b0, square} - {1'b0, mean_squared};
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (difference[24]) begin
+        variance <= '0;
+        wide <= 1'b0;
+      end else begin
+        variance <= difference[21:0];
+        wide <= difference[23:22] != '0;
+      end
+    end
   end
 
   // WIDTH
-  // A time variance of 2^22 or more has a root above 2047, the width limit.
-  // The pad variance stays below 2^18.
   logic [10:0] root;
-  logic        wide;
-  logic [10:0] width;
+  logic        wide_late;
 
   integer_sqrt #(.ROOT_WIDTH(11), .STEPS_PER_STAGE(STEPS_PER_STAGE)) sqrt_variance (
-    .clk, .enable(advance), .radicand(variance[21:0]), .root
+    .clk, .enable(advance), .radicand(variance), .root
   );
 
   pipeline_delay #(.WIDTH(1), .STAGES(ROOT_STAGES)) delay_wide (
-    .clk, .rst_n, .enable(advance), .d(|variance[23:22]), .q(wide)
+    .clk, .enable(advance), .d(wide), .q(wide_late)
   );
-
-  assign width = wide ? 11'd2047 : root;
 
   // LANES TO THE PACKING STAGE
   // Each result leaves its time lane one advance before its pad lane, so the
-  // time value is held one stage while the pad value is taken directly.
-  logic [11:0] mean_late;
-  logic [11:0] mean_time_last;
-  logic [8:0]  mean_pad_last;
-  logic [10:0] time_width_last;
-  logic [8:0]  pad_width_last;
+  // time values are held one stage while the pad values are taken directly.
+  // The marker bits of the time width join it on the way into its register.
+  logic [15:0] centroid_late;
+  logic [82:0] item;
+  logic [15:0] time_centroid;
+  logic [10:0] time_width;
 
-  pipeline_delay #(.WIDTH(12), .STAGES(LAST - MEAN_READY - 1)) delay_mean (
-    .clk, .rst_n, .enable(advance), .d(mean), .q(mean_late)
+  pipeline_delay #(.WIDTH(16), .STAGES(LAST - MEAN_READY - 2)) delay_centroid (
+    .clk, .enable(advance), .d(centroid), .q(centroid_late)
   );
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      mean_time_last <= mean_late;
-      time_width_last <= width;
+      item <= item_late;
+      time_centroid <= item_late[81:80] != SUMS_CLUSTER ? '0 : centroid_late;
+      if (item_late[81:80] != SUMS_CLUSTER) time_width <= item_late[63:53];
+      else time_width <= wide_late ? 11'd2047 : root;
     end
   end
-
-  assign mean_pad_last = mean_late[8:0];
-  assign pad_width_last = width[8:0];
 
   // RECORD PACKING
-  logic [1:0]  last_kind;
+  logic        marker;
   logic [95:0] record;
-  logic [15:0] time_centroid;
-  logic [13:0] pad_centroid;
 
-  assign last_kind = payload_last[81:80];
-  assign time_centroid = {payload_last[39:30], 6'b0} + 16'(mean_time_last);
-  assign pad_centroid = {payload_last[47:40], 6'b0} + 14'(mean_pad_last);
+  assign marker = item[81:80] != SUMS_CLUSTER;
 
-  always_comb begin
-    record = '0;
-    if (last_kind == SUMS_CLUSTER) begin
-      record[95:80] = time_centroid;
-      record[79:66] = pad_centroid;
-      record[63:53] = time_width_last;
-      record[52:44] = pad_width_last;
-      record[43:38] = payload_last[53:48];
-      record[37:34] = payload_last[3:0];
-      record[31:16] = payload_last[29:14];
-      record[15:6] = payload_last[13:4];
-    end else if (last_kind == SUMS_EVENT_START) begin
-      record[23:0] = payload_last[23:0];
-    end else begin
-      record[79:0] = payload_last[79:0];
-    end
-  end
+  assign record = {
+    time_centroid,
+    item[79:66] | centroid_late[13:0] & {14{!marker}},
+    item[65:64],
+    time_width,
+    item[52:44] | root[8:0] & {9{!marker}},
+    item[43:0]
+  };
 
   // OUTPUT BUFFER
   // Two entries with a registered ready keep out_ready off the input ports.
@@ -345,7 +334,7 @@ module centroid_normalizer
     sync_fifo #(.WIDTH(99), .DEPTH(2)) output_buffer (
       .clk, .rst_n,
       .in_valid(valid[LAST]), .in_ready(output_space),
-      .in_data({payload_last[82], last_kind, record}),
+      .in_data({item[82:80], record}),
       .out_valid, .out_ready,
       .out_data({out_link, out_kind, out_data}),
       .fill()
@@ -354,7 +343,7 @@ module centroid_normalizer
     assign advance = output_space || !valid[LAST];
   end else begin : g_direct_output
     assign out_valid = valid[LAST];
-    assign {out_link, out_kind, out_data} = {payload_last[82], last_kind, record};
+    assign {out_link, out_kind, out_data} = {item[82:80], record};
     assign advance = out_ready || !valid[LAST];
   end
 
