@@ -34,6 +34,7 @@ normalizer_rtl=(rtl/common/tpc_pkg.sv rtl/common/sync_fifo.sv rtl/core/restoring
   rtl/core/integer_sqrt.sv rtl/core/pipeline_delay.sv rtl/core/centroid_normalizer.sv)
 verilate normalizer normalizer_tb "${normalizer_rtl[@]}" tb/core/normalizer_tb.sv
 verilate normalizer_direct normalizer_tb -GOUTPUT_BUFFER=0 "${normalizer_rtl[@]}" tb/core/normalizer_tb.sv
+verilate integer_sqrt integer_sqrt_tb rtl/core/integer_sqrt.sv tb/core/integer_sqrt_tb.sv
 verilate histogrammer histogrammer_tb rtl/common/sync_fifo.sv rtl/common/ram_sdp.sv \
   rtl/core/histogrammer.sv tb/core/histogrammer_tb.sv
 core_rtl=(rtl/common/tpc_pkg.sv rtl/finder/finder_pkg.sv $(ls rtl/common/*.sv | grep -v tpc_pkg)
@@ -61,6 +62,7 @@ run() {
 run normalizer_random "$sim/normalizer/Vnormalizer_tb" +random=4000 +seed="$seed"
 run normalizer_reset "$sim/normalizer/Vnormalizer_tb" +random=3000 +seed="$seed" +reset_cycle=777
 run normalizer_direct_random "$sim/normalizer_direct/Vnormalizer_tb" +random=4000 +seed="$seed"
+run integer_sqrt_exhaustive "$sim/integer_sqrt/Vinteger_sqrt_tb" +seed="$seed"
 run histogrammer_random "$sim/histogrammer/Vhistogrammer_tb" +seed="$seed"
 for ((pair = 0; 2 * pair < links; pair++)); do
   run "${name}_normalizer_pair$pair" "$sim/normalizer/Vnormalizer_tb" +cases="$cases" +pair=$pair +seed="$seed"
