@@ -15,16 +15,21 @@ module pair_buffer #(
   output logic [1:0][WIDTH-1:0] out_data
 );
 
+  // The pointers carry a wrap bit, so a link's RAM is empty when they match
+  // and full when they differ in the wrap bit only.
   logic [1:0][ADDRESS_WIDTH:0] write_pointer;
   logic [1:0][ADDRESS_WIDTH:0] read_pointer;
-  logic [1:0][ADDRESS_WIDTH:0] stored;     // in the RAM, not counting the output register
+  logic [1:0] empty;
+  logic [1:0] full;
   logic write;
 
   for (genvar link = 0; link < 2; link++) begin : g_count
-    assign stored[link] = write_pointer[link] - read_pointer[link];
+    assign empty[link] = write_pointer[link] == read_pointer[link];
+    assign full[link] = write_pointer[link] == {~read_pointer[link][ADDRESS_WIDTH],
+                                                read_pointer[link][ADDRESS_WIDTH-1:0]};
   end
 
-  assign in_ready = rst_n && stored[in_link] != (ADDRESS_WIDTH+1)'(DEPTH);
+  assign in_ready = rst_n && !full[in_link];
   assign write = in_valid && in_ready;
 
   // READ SCHEDULE
@@ -38,7 +43,7 @@ module pair_buffer #(
   logic read;
 
   for (genvar link = 0; link < 2; link++) begin : g_want
-    assign wanted[link] = stored[link] != '0 && !pending[link] && (!out_valid[link] || out_ready[link]);
+    assign wanted[link] = !empty[link] && !pending[link] && (!out_valid[link] || out_ready[link]);
   end
 
   assign read_link = &wanted ? ~last_read : wanted[1];

@@ -112,6 +112,131 @@ due, so its enable no longer depends on `advance`:
 | 3 | pad hold enable off the advance path | 117.04 MHz | 113.60 MHz |
 | 4 | payload in two halves | 118.41 MHz | 124.10 MHz |
 
+## Normalizer area cut
+
+Neither image fit the device after packing, so the normalizer was cut
+again, this time counted in nextpnr's logic cells (TRELLIS_COMB) of one
+instance as the core builds it, without the output FIFO:
+
+```
+yosys -p "read_slang --empty-blackboxes -G OUTPUT_BUFFER=0 --top centroid_normalizer \
+  $(yosys-config --datdir)/ecp5/cells_bb.v rtl/common/tpc_pkg.sv rtl/common/sync_fifo.sv \
+  rtl/core/restoring_divider.sv rtl/core/integer_sqrt.sv rtl/core/pipeline_delay.sv \
+  rtl/core/centroid_normalizer.sv; synth_ecp5 -nowidelut -top centroid_normalizer \
+  -json build/normalizer/centroid_normalizer.json; stat"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --pack-only \
+  --json build/normalizer/centroid_normalizer.json --log build/normalizer/pack.log
+```
+
+| Step | Logic cells | FF | DP16KD | MULT18 |
+|---|---|---|---|---|
+| before (1d9303b) | 2,849 | 1,640 | 0 | 4 |
+| delay lines in registers, record-shaped side item, one centroid adder | 2,472 | 3,100 | 0 | 4 |
+| square-root steps at their exact width | 2,405 | 3,075 | 0 | 4 |
+| second-moment subtractor at its width | 2,363 | 3,075 | 0 | 4 |
+| root quotient bit from the shared compare | 2,359 | 3,075 | 0 | 4 |
+| side item carried whole | 2,297 | 4,058 | 0 | 4 |
+| Q bit 18 inside the reference product | 2,282 | 4,041 | 0 | 4 |
+| mean delayed in place of its square | 2,282 | 3,915 | 0 | 4 |
+
+Where the 567 cells came from:
+
+- The four delay lines (side payload, mean square, mean, wide flag) sat in
+  32 DPR16X4 with their pointers and read multiplexers, 268 cells. They are
+  register chains now, which cost flip-flops only.
+- The side item is laid out like the record. Cluster fields sit where the
+  record has them and marker data in bits 79:0, and every bit a cluster
+  record does not take from the item is zero in it, so most item bits are
+  input bits with a synchronous clear. The packing stage lost its 96-bit
+  kind multiplexer, and marker data merges with the results in 34 LUTs.
+- The lane reference is added to the mean once, at stage 10, for both
+  lanes, in place of two centroid adders at the end.
+- Square-root step j works on j + 3 bits, because its remainder never
+  exceeds twice a root of j bits (67 cells).
+- Yosys turned `a - b - {c, 18'b0}` into a macc of 60 LUTs. Written as a
+  31-bit and a 13-bit subtractor it takes 23 carry cells (42 cells).
+- Splitting the item into two 42-bit halves for the time and pad slots
+  needs a slot multiplexer of 42 LUTs. Carried whole, the item costs 983
+  more flip-flops and 34 to 62 fewer cells, depending on mapping noise.
+- Yosys maps the 10 x 19 bit reference product as one MULT18X18D and a
+  short adder, which replaces the two subtractors that took out the Q bit
+  18 term on the sums.
+
+Every carry chain costs four cells more after packing than its carry cells
+count (a feed-in and a feed-out CCU2C), so a chain saved is worth more than
+its width suggests. The figures carry some mapping noise. The root's
+compare shares its subtractor only when Yosys sees identical operands, and
+in some variants of the surrounding logic 5 to 9 steps got a chain of their
+own (14 to 40 cells).
+
+Tried and dropped:
+
+| Change | Logic cells | FF | Why dropped |
+|---|---|---|---|
+| divider quotient bit from a compare | 2,494 | 3,075 | compare and subtractor split in the steps that shift in zeros |
+| charge loaded per stage with its time lane | 2,321 | 3,915 | the stage enables cost what the repeat multiplexer did |
+| pad sums kept modulo 2^25 | 2,312 | 3,906 | worse mapping |
+| item in two 42-bit halves | 2,330 | 2,932 | 48 cells more |
+| clusters taken on even advances only | 2,345 | 2,920 | see below |
+
+With clusters taken only on even advances, the item and charge chains can
+run at half rate and the item chain halves. The rate stays one cluster in
+two cycles, but a cluster arriving on an odd cycle waits one more.
+zigzag_samples then drops 930 clusters in the physics core run instead of
+928 (calibration 917 instead of 911, stalled link 871 instead of 867), so
+the arbitration was left as it was.
+
+We did not reach the 600-cell target. The two dividers and the square root
+take about 1,730 of the 2,282 cells. A divider step costs about 44 (a carry
+chain of 20 bits, its feed cells, a 19-bit restore multiplexer and an
+inverter), and there are 36 of them. A non-restoring step only trades the multiplexer for an XOR in
+Yosys's mapping, because the ECP5 carry cell's spare input is not reachable
+from inferred logic. Most of the rest is the selection of two links and two
+lanes at the input, about two LUTs per bit of 70 lane bits.
+
+Timing of the committed netlist (flow/ooc.sh, output FIFO included, 2,477
+cells):
+
+```
+flow/ooc.sh centroid_normalizer 100 "1 2" build/normalizer/ooc_v9 rtl/common/tpc_pkg.sv \
+  rtl/common/sync_fifo.sv rtl/core/restoring_divider.sv rtl/core/integer_sqrt.sv \
+  rtl/core/pipeline_delay.sv rtl/core/centroid_normalizer.sv
+```
+
+| Run | Seed 1 | Seed 2 |
+|---|---|---|
+| before | 118.41 MHz | 124.10 MHz |
+| after | 120.28 MHz | 116.67 MHz |
+
+The longest path now runs from the charge and reference registers through
+the multiplier and the Q bit 18 adder into `offset2`.
+
+An exhaustive square-root testbench (`integer_sqrt_tb`, every 22-bit
+radicand with random enable gaps) runs in `tb/core/run.sh`. With the
+remainder one bit too narrow it fails first at radicand 1,052,672, which no
+case or random run had reached.
+
+The link buffers of a pair now test empty and full by pointer equality,
+with the wrap bit inverted for full, in place of two 6-bit subtractors:
+75 to 60 logic cells per pair, 3 DP16KD and 225 FFs as before. Yosys
+`equiv_simple -seq 5` and `equiv_induct -seq 5` prove the new buffer equal
+to the old one, and the same check reports an unproven cell when the wrap
+bit is left uninverted. Timed alone with flow/ooc.sh (build/normalizer/ooc_pair_buffer)
+it routes at 145.05 and 147.17 MHz on seeds 1 and 2 (140.61 and 123.00
+before).
+
+Tests of this round, on the committed trees:
+
+- `tb/core/run.sh basic_clusters` and `tb/top/run.sh basic_clusters` pass,
+  and `make lint` passes, before and after the link buffer change.
+- `tb/core/run.sh zigzag_samples` fails as listed in tb/known_misses.txt,
+  exactly as before: 928 clusters dropped in the physics run, 911 and 867
+  counted in the calibration and stalled-link runs.
+- `tb/core/run.sh physics_full` passes every run (1,942 records on link 0,
+  68 clusters dropped and counted on the stalled link), on 47b3ec1, before
+  the link buffer change.
+- dense_full, zigzag_full and the other short cases were not run.
+
 ## Link buffers
 
 The two links of a pair now share three DP16KD as a 64 x 98 RAM, with
