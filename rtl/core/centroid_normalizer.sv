@@ -165,6 +165,8 @@ module centroid_normalizer
   end
 
   // STAGE 2: REFERENCE PRODUCT
+  // The term of Q bit 18 is an adder behind the multiplier, which makes this
+  // the longest path of the unit.
   logic [28:0] first2;
   logic [30:0] square2;
   logic [28:0] offset2;
@@ -236,8 +238,8 @@ module centroid_normalizer
 
   // CENTROID AND MEAN SQUARE
   // The reference of the lane goes onto the mean, so a single adder serves
-  // both lanes and only the centroid travels on. The mean itself waits for
-  // the square, which is half as wide as its square.
+  // both lanes and only the centroid travels on. The 12-bit mean, not its
+  // 24-bit square, waits for the square quotient.
   logic [15:0] centroid;            // stage MEAN_READY + 1
   logic [11:0] mean_late;           // stage SQUARE_READY - 1
   logic [23:0] mean_squared;        // stage SQUARE_READY
