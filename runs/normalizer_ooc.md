@@ -225,6 +225,20 @@ bit is left uninverted. Timed alone with flow/ooc.sh (build/normalizer/ooc_pair_
 it routes at 145.05 and 147.17 MHz on seeds 1 and 2 (140.61 and 123.00
 before).
 
+The whole calibration image of this branch (8fed0a8, flow/synth.sh and
+`nextpnr-ecp5 --pack-only` as in runs/full_image_pack.md) against the same
+run on 1d9303b:
+
+| Tree | Logic cells (TRELLIS_COMB) | FF | DP16KD | MULT18 |
+|---|---|---|---|---|
+| 1d9303b | 89,597 (107%) | 56,745 (67%) | 180 | 88 |
+| 8fed0a8 | 87,315 (104%) | 65,845 (78%) | 180 | 88 |
+
+Both runs log one ABC abort (an assertion in `&mfs`, return code 134)
+while mapping the whole image. Yosys goes on with the mapping written just
+before it, so the figures stand, but that step of the flow is not clean on
+either tree.
+
 Tests of this round, on the committed trees:
 
 - `tb/core/run.sh basic_clusters` and `tb/top/run.sh basic_clusters` pass,
