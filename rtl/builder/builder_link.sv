@@ -13,9 +13,8 @@ module builder_link (
   input  logic [23:0] next_event,
   input  logic        numbered,        // a trigger has been seen since reset
   input  logic        opening,         // a triggered event is being entered
-  input  logic        renumber,        // trigger numbering restarted
-  input  logic [23:0] renumber_event,
-  input  logic [14:0] record_last,     // record limit less one
+  input  logic        renumber,        // trigger numbering restarted, next_event holds the new number
+  input  logic [13:0] record_last,     // record limit less one
   input  logic        included,
   input  logic        microsecond,
   input  logic [15:0] rejoin_time,
@@ -24,15 +23,15 @@ module builder_link (
   // Block and result entry
   output logic        push_request,
   input  logic        push_grant,
+  input  logic [23:0] grant_event,      // expected event of the granted link plus one
+  input  logic [7:0]  grant_index,      // block index of the granted link plus one
   output logic        push_block,
   output logic        push_result,
-  output logic        push_last,
   output logic [15:0] push_flags,
   output logic [23:0] push_event,
   output logic [7:0]  push_index,
   output logic [6:0]  push_count,
   output logic [2:0]  push_state,
-  output logic [15:0] push_records,
 
   // Block buffer read port
   input  logic        read_enable,
@@ -80,15 +79,12 @@ module builder_link (
   // Open block
   logic [6:0]  block_count;
   logic [7:0]  block_index;
-  logic [15:0] fragment_records;
-  logic [15:0] fragment_flags;
+  logic [15:0] fragment_flags;    // also the flags of a pending entry
 
   // Pending entry, applied at the grant
   logic        pend;
   logic        pend_block;
   logic        pend_result;
-  logic        pend_last;
-  logic [15:0] pend_flags;
   logic [2:0]  pend_state;
   logic        pend_advance;      // expected moves on at the grant
   logic        pend_silent;       // link leaves to silent exclusion at the grant
@@ -120,7 +116,7 @@ module builder_link (
   // Registered, so one cycle stale: the margin covers the word written meanwhile
   logic        room;
   // Set when the record that reaches the limit is written
-  logic [14:0] fragment_last;
+  logic [13:0] fragment_last;
   logic        limit_reached;
 
   // EVENT WINDOW
@@ -172,8 +168,9 @@ module builder_link (
       start_checked <= rec_valid && is_start && word == 0 && !take_item && !start_change && !opening;
       start_ahead <= !start_offset[23] && start_offset != '0;
       start_behind <= start_offset[23];
-      // An active link never expects an event below the oldest open one
-      expected_open <= expected != next_event;
+      // An active link expects an event from the oldest open one to
+      // next_event, at most 32 apart, so the low six bits decide
+      expected_open <= expected[5:0] != next_event[5:0];
     end
   end
 
@@ -208,13 +205,10 @@ module builder_link (
       expected_moved <= '0;
       block_count <= '0;
       block_index <= '0;
-      fragment_records <= '0;
       fragment_flags <= '0;
       pend <= 1'b0;
       pend_block <= 1'b0;
       pend_result <= 1'b0;
-      pend_last <= 1'b0;
-      pend_flags <= '0;
       pend_state <= '0;
       pend_advance <= 1'b0;
       pend_silent <= 1'b0;
@@ -256,22 +250,21 @@ module builder_link (
       if (buffer_write) word <= word == 2'd2 ? 2'd0 : word + 1'b1;
       if (buffer_write && word == 2'd2) begin
         block_count <= block_count + 1'b1;
-        fragment_records <= fragment_records + 1'b1;
-        limit_reached <= fragment_records[14:0] == fragment_last;
+        limit_reached <= {block_index, block_count[5:0]} == fragment_last;
       end
 
       // Grant
       if (push_grant) begin
         pend <= 1'b0;
         if (pend_block) begin
-          block_index <= block_index + 1'b1;
+          block_index <= grant_index;
           block_count <= '0;
         end
-        if (pend_advance) expected <= expected + 1'b1;
+        if (pend_advance) expected <= grant_event;
         if (pend_silent) mode <= MODE_SILENT;
       end
 
-      if (renumber && mode == MODE_ACTIVE && !pend) expected <= renumber_event;
+      if (renumber && mode == MODE_ACTIVE && !pend) expected <= next_event;
 
       if (exclude_now && !pend && word == 0) begin
         // Link monitor exclusion closes an open fragment as lost
@@ -282,8 +275,7 @@ module builder_link (
           pend <= 1'b1;
           pend_block <= 1'b1;
           pend_result <= 1'b1;
-          pend_last <= 1'b1;
-          pend_flags <= fragment_flags | 16'(1 << FLAG_LOST);
+          fragment_flags[FLAG_LOST] <= 1'b1;
           pend_state <= STATE_LOST;
           pend_advance <= 1'b0;
           pend_silent <= 1'b0;
@@ -300,8 +292,7 @@ module builder_link (
         pend <= 1'b1;
         pend_block <= fragment == FRAG_BOOKED;
         pend_result <= 1'b1;
-        pend_last <= 1'b1;
-        pend_flags <= fragment_flags | 16'(1 << FLAG_LOST);
+        fragment_flags[FLAG_LOST] <= 1'b1;
         pend_state <= STATE_TIMED_OUT;
         pend_advance <= 1'b1;
         if (fragment == FRAG_BOOKED) fragment <= FRAG_DISCARD;
@@ -336,8 +327,7 @@ module builder_link (
               pend <= 1'b1;
               pend_block <= 1'b1;
               pend_result <= 1'b1;
-              pend_last <= 1'b1;
-              pend_flags <= fragment_flags | 16'(1 << FLAG_LOST);
+              fragment_flags[FLAG_LOST] <= 1'b1;
               pend_state <= STATE_LOST;
               pend_advance <= 1'b1;
               pend_silent <= 1'b0;
@@ -354,20 +344,17 @@ module builder_link (
               pend <= 1'b1;
               pend_block <= expected_open;
               pend_result <= expected_open;
-              pend_last <= 1'b1;
-              pend_flags <= 16'((1 << FLAG_LOST) | (1 << FLAG_MISMATCH));
+              fragment_flags <= 16'((1 << FLAG_LOST) | (1 << FLAG_MISMATCH));
               pend_state <= STATE_MISMATCH;
               pend_advance <= expected_open;
               pend_silent <= 1'b1;
               block_count <= '0;
               block_index <= '0;
-              fragment_records <= '0;
             end else if (expected_open) begin
               fragment <= FRAG_BOOKED;
               timeouts <= '0;
               block_count <= '0;
               block_index <= '0;
-              fragment_records <= '0;
               fragment_flags <= '0;
               fragment_last <= record_last;
               limit_reached <= 1'b0;
@@ -392,8 +379,7 @@ module builder_link (
               pend <= 1'b1;
               pend_block <= 1'b1;
               pend_result <= 1'b1;
-              pend_last <= 1'b1;
-              pend_flags <= fragment_flags | rec_data[15:0];
+              fragment_flags <= fragment_flags | rec_data[15:0];
               pend_state <= STATE_CLOSED;
               pend_advance <= 1'b1;
               pend_silent <= 1'b0;
@@ -411,8 +397,6 @@ module builder_link (
         pend <= 1'b1;
         pend_block <= 1'b1;
         pend_result <= 1'b0;
-        pend_last <= 1'b0;
-        pend_flags <= fragment_flags;
         pend_advance <= 1'b0;
         pend_silent <= 1'b0;
       end
@@ -425,13 +409,11 @@ module builder_link (
   assign push_request = pend;
   assign push_block = pend_block;
   assign push_result = pend_result;
-  assign push_last = pend_last;
-  assign push_flags = pend_flags;
+  assign push_flags = fragment_flags;
   assign push_event = expected;
   assign push_index = block_index;
   assign push_count = block_count;
   assign push_state = pend_state;
-  assign push_records = fragment_records;
 
   assign pending = pend;
   assign skip = mode != MODE_ACTIVE;

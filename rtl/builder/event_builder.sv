@@ -47,7 +47,7 @@ module event_builder #(
 
   // REGISTERS
   logic [14:0] record_limit;
-  logic [14:0] record_last;                 // record_limit - 1, registered
+  logic [13:0] record_last;                 // record_limit - 1, registered
   logic [15:0] event_timeout;               // microseconds
   logic [15:0] rejoin_time;                 // microseconds
   logic [7:0]  busy_reserve;                // k, triggers within the busy latency
@@ -97,19 +97,30 @@ module event_builder #(
 
   assign open_count = next_event - oldest_event;
   assign slots_used = open_count[5:0] + 6'(summary_active) + 6'(trigger_pending);
-  // Triggers wait in a short queue while an earlier one is being entered
+  // A trigger is held in one register while an earlier one is being entered.
+  // The trigger unit sends at most one per 26 control clocks (39 core
+  // clocks) and entering takes ten, so a third trigger in flight can only
+  // come from a fault and is counted as an error.
   logic        trigger_queued;
   logic        trigger_take;
   logic        trigger_queue_ready;
   logic [23:0] queued_event;
   logic [31:0] queued_time;
 
-  sync_fifo #(.WIDTH(56), .DEPTH(4)) trigger_queue (
-    .clk, .rst_n,
-    .in_valid(trigger_valid), .in_ready(trigger_queue_ready), .in_data({trigger_event, trigger_time}),
-    .out_valid(trigger_queued), .out_ready(trigger_take), .out_data({queued_event, queued_time}),
-    .fill()
-  );
+  assign trigger_queue_ready = rst_n && (!trigger_queued || trigger_take);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) trigger_queued <= 1'b0;
+    else if (trigger_valid && trigger_queue_ready) trigger_queued <= 1'b1;
+    else if (trigger_take) trigger_queued <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (trigger_valid && trigger_queue_ready) begin
+      queued_event <= trigger_event;
+      queued_time <= trigger_time;
+    end
+  end
 
   assign trigger_take = trigger_queued && !trigger_pending;
   assign trigger_accept = trigger_take
@@ -166,15 +177,15 @@ module event_builder #(
   // LINKS
   logic [LINKS-1:0]       push_request;
   logic [LINKS-1:0]       push_grant;
+  logic [23:0]            grant_event;
+  logic [7:0]             grant_index;
   logic [LINKS-1:0]       push_block;
   logic [LINKS-1:0]       push_result;
-  logic [LINKS-1:0]       push_last;
   logic [LINKS-1:0][15:0] push_flags;
   logic [LINKS-1:0][23:0] push_event;
   logic [LINKS-1:0][7:0]  push_index;
   logic [LINKS-1:0][6:0]  push_count;
   logic [LINKS-1:0][2:0]  push_state;
-  logic [LINKS-1:0][15:0] push_records;
   logic [LINKS-1:0][31:0] link_read_data;
   logic [LINKS-1:0]       link_read_enable;
   logic [LINKS-1:0][23:0] expected;
@@ -190,20 +201,26 @@ module event_builder #(
   logic                   timeout_valid;
   logic [2:0]             timeout_link;
 
+  // A renumbered link takes the new number through its next event input
+  logic [23:0] window_event;
+
+  assign window_event = renumber ? pending_event : next_event;
+
   for (genvar link = 0; link < LINKS; link++) begin : g_link
     builder_link unit (
       .clk, .rst_n,
       .rec_valid(rec_valid[link]), .rec_ready(rec_ready[link]),
       .rec_kind(rec_kind[link]), .rec_data(rec_data[link]),
-      .next_event, .numbered, .opening(opening), .renumber, .renumber_event(pending_event),
-.record_last, .included(link_included[link]), .microsecond, .rejoin_time,
+      .next_event(window_event), .numbered, .opening(opening), .renumber,
+      .record_last, .included(link_included[link]), .microsecond, .rejoin_time,
       .timeout_valid(timeout_valid && timeout_link == 3'(link)),
       .push_request(push_request[link]), .push_grant(push_grant[link]),
+      .grant_event, .grant_index,
       .push_block(push_block[link]), .push_result(push_result[link]),
-      .push_last(push_last[link]), .push_flags(push_flags[link]),
+      .push_flags(push_flags[link]),
       .push_event(push_event[link]), .push_index(push_index[link]),
       .push_count(push_count[link]),
-      .push_state(push_state[link]), .push_records(push_records[link]),
+      .push_state(push_state[link]),
       .read_enable(link_read_enable[link]), .read_data(link_read_data[link]),
       .expected(expected[link]), .pending(pending[link]), .skip(skip[link]),
       .mode_status(mode_status[link]), .timeout_status(timeout_status[link]),
@@ -242,7 +259,7 @@ module event_builder #(
     end else begin
       scan_link <= scan_link + 1'b1;
       scan_link_q <= probe_link;
-      scan_open_q <= (scan_event - oldest_event) < open_count && !skip[probe_link];
+      scan_open_q <= 6'(scan_event[5:0] - oldest_event[5:0]) < open_count[5:0] && !skip[probe_link];
       scan_stamp_q <= stamp_table[scan_event[4:0]];
       timeout_valid <= scan_open_q && (now - scan_stamp_q) >= event_timeout;
       timeout_link <= scan_link_q;
@@ -253,13 +270,15 @@ module event_builder #(
   // A link is done with the oldest event when it has moved past it, or when
   // it is excluded and its last entry has been granted. An entry still
   // waiting always belongs to the link's expected event, so entries for
-  // later events never hold up a summary.
+  // later events never hold up a summary. A link that is active or still
+  // has an entry waiting expects an event of the open window, so six bits
+  // of the event numbers are compared.
   logic [LINKS-1:0] finished;
   logic             summary_start;
   logic [$clog2(SUMMARY_DEPTH):0] summary_fill;
 
   for (genvar link = 0; link < LINKS; link++) begin : g_finished
-    assign finished[link] = expected[link] != oldest_event || (skip[link] && !pending[link]);
+    assign finished[link] = expected[link][5:0] != oldest_event[5:0] || (skip[link] && !pending[link]);
   end
 
   typedef enum logic [1:0] {SUMMARY_IDLE, SUMMARY_PUSH, SUMMARY_WORDS} summary_state_t;
@@ -344,14 +363,12 @@ module event_builder #(
   // Granted entry, an OR of link entries under the one-hot grant
   typedef struct packed {
     logic        block;
-    logic        result;
-    logic        last;
+    logic        result;               // also the last block of the fragment
     logic [2:0]  state;
     logic [23:0] event_number;
     logic [15:0] flags;
     logic [7:0]  index;
     logic [6:0]  count;
-    logic [15:0] records;
   } link_entry_t;
 
   link_entry_t granted;
@@ -360,11 +377,14 @@ module event_builder #(
     granted = '0;
     for (int link = 0; link < LINKS; link++) begin
       if (grant_q[link])
-        granted |= {push_block[link], push_result[link], push_last[link], push_state[link],
-                    push_event[link], push_flags[link], push_index[link], push_count[link],
-                    push_records[link]};
+        granted |= {push_block[link], push_result[link], push_state[link],
+                    push_event[link], push_flags[link], push_index[link], push_count[link]};
     end
   end
+
+  // Granted link's next event and block index, one adder each for all links
+  assign grant_event = granted.event_number + 1'b1;
+  assign grant_index = granted.index + 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -392,12 +412,14 @@ module event_builder #(
       entry_block_q <= summary_grant_q || granted.block;
       entry_q <= summary_grant_q
           ? {1'b1, (ENTRY_WIDTH-1)'(0)}
-          : {1'b0, grant_link_q, granted.event_number, granted.flags, granted.last,
+          : {1'b0, grant_link_q, granted.event_number, granted.flags, granted.result,
              granted.index, granted.count};
       result_q <= granted.result;
       result_address_q <= {granted.event_number[4:0], grant_link_q};
-      result_data_q <= {1'b1, granted.state, granted.block ? granted.index + 8'd1 : 8'd0,
-                        granted.block ? granted.records : 16'd0};
+      // Every block but the last holds 64 records
+      result_data_q <= {1'b1, granted.state, granted.block ? grant_index : 8'd0,
+                        granted.block ? 16'({9'(granted.index) + 9'(granted.count[6]), granted.count[5:0]})
+                                      : 16'd0};
     end
   end
 
@@ -592,41 +614,44 @@ module event_builder #(
   );
 
   // BUSY RESERVE
-  // The product (n + 1 + k) S is formed by shift and add over ten cycles, which
-  // the busy latency k absorbs, so the builder needs no multiplier.
-  logic [18:0] largest_event;
-  logic [9:0]  reserve_factor;
+  // With S = 8 X + 10 and the factor f = n + 1 + k, f S = 8 f (X + 1) + 2 f.
+  // One multiplier forms f (X + 1) from values latched at the start of a
+  // round, and 2 f is below 1,024, so it shares no bit with the in-flight
+  // words. The result is taken every 11 cycles.
+  logic [8:0]  limit_blocks;                // ceil(L / 64)
+  logic [15:0] limit_span;                  // X + 1 = 3 L + 2 ceil(L / 64) + 1
+  logic [15:0] span_next;
+  logic [15:0] span_q;
+  logic [8:0]  reserve_factor;                // at most 63 + 1 + 255
   logic [3:0]  multiply_step;
-  logic [28:0] multiply_sum;
-  logic [28:0] multiply_addend;
+  logic [25:0] reserve_product;
+  logic [28:0] reserve_sum;
   logic [28:0] reserve_words;
-  logic [14:0] limit_blocks;
-  logic [15:0] limit_span;                  // 3 L + 2 ceil(L / 64)
 
-  assign limit_blocks = (record_limit + 15'd63) >> 6;
-  assign limit_span = 16'(record_limit) + 16'({record_limit, 1'b0}) + 16'({limit_blocks, 1'b0});
+  assign limit_blocks = record_limit[14:6] + 9'(record_limit[5:0] != '0);
+  assign limit_span = 16'(record_limit) + 16'({record_limit, 1'b0}) + 16'({limit_blocks, 1'b1});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      largest_event <= '0;
+      span_next <= '0;
+      span_q <= '0;
       reserve_factor <= '0;
       multiply_step <= '0;
-      multiply_sum <= '0;
-      multiply_addend <= '0;
+      reserve_product <= '0;
+      reserve_sum <= '0;
       reserve_words <= '1;
       reserve_busy <= 1'b1;
     end else begin
-      largest_event <= {limit_span, 3'b000} + 19'd10;
+      span_next <= limit_span;
+      reserve_product <= 26'(reserve_factor) * 26'(span_q);
+      reserve_sum <= {reserve_product + (26'(IN_FLIGHT_WORDS / 8) | 26'(reserve_factor[8:2])),
+                      reserve_factor[1:0], 1'b0};
       if (multiply_step == 4'd10) begin
-        reserve_words <= multiply_sum + 29'(IN_FLIGHT_WORDS);
-        multiply_sum <= '0;
-        multiply_addend <= 29'(largest_event);
+        reserve_words <= reserve_sum;
+        span_q <= span_next;
         multiply_step <= '0;
-        reserve_factor <= 10'(open_count[5:0]) + 10'd1 + 10'(busy_reserve);
+        reserve_factor <= 9'(open_count[5:0]) + 9'd1 + 9'(busy_reserve);
       end else begin
-        if (reserve_factor[0]) multiply_sum <= multiply_sum + multiply_addend;
-        multiply_addend <= multiply_addend << 1;
-        reserve_factor <= reserve_factor >> 1;
         multiply_step <= multiply_step + 1'b1;
       end
       reserve_busy <= 29'(free_words) < reserve_words
@@ -717,7 +742,7 @@ module event_builder #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_limit <= 15'd1024;
-      record_last <= 15'd1023;
+      record_last <= 14'd1023;
       event_timeout <= 16'd20000;
       rejoin_time <= 16'd100;
       busy_reserve <= 8'd2;
@@ -726,7 +751,7 @@ module event_builder #(
       reg_error <= 1'b0;
     end else begin
       reg_ack <= reg_req;
-      record_last <= record_limit - 1'b1;
+      record_last <= 14'(record_limit - 1'b1);
       reg_error <= reg_req && (!read_known || (reg_write && !writable));
       reg_rdata <= reg_req && !reg_write ? read_value : '0;
       if (reg_req && reg_write && writable) begin
