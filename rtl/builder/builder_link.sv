@@ -16,8 +16,8 @@ module builder_link (
   input  logic        renumber,        // trigger numbering restarted, next_event holds the new number
   input  logic [13:0] record_last,     // record limit less one
   input  logic        included,
-  input  logic        microsecond,
-  input  logic [15:0] rejoin_time,
+  input  logic [15:0] now,              // microseconds
+  input  logic [15:0] rejoin_deadline,  // now after the rejoin time, counted from the next cycle
   input  logic        timeout_valid,
 
   // Block and result entry
@@ -73,7 +73,7 @@ module builder_link (
   logic [1:0]  mode;
   logic [1:0]  fragment;
   logic [3:0]  timeouts;
-  logic [15:0] rejoin_wait;        // microseconds of stable link still needed
+  logic [15:0] rejoin_at;          // rejoin time stamp, latched while the link is out
   logic        rejoin_due;
 
   // Open block
@@ -199,13 +199,12 @@ module builder_link (
       fragment <= FRAG_IDLE;
       expected <= '0;
       timeouts <= '0;
-      rejoin_wait <= '0;
+      rejoin_at <= '0;
       rejoin_due <= 1'b0;
       timeout_match <= 1'b0;
       expected_moved <= '0;
       block_count <= '0;
       block_index <= '0;
-      fragment_flags <= '0;
       pend <= 1'b0;
       pend_block <= 1'b0;
       pend_result <= 1'b0;
@@ -235,10 +234,10 @@ module builder_link (
       if (read_enable) read_pointer <= read_pointer + 1'b1;
       if (buffer_write) write_pointer <= write_pointer + 1'b1;
 
-      // Rejoin timer
-      if (!included) rejoin_wait <= rejoin_time;
-      else if (microsecond && rejoin_wait != '0) rejoin_wait <= rejoin_wait - 1'b1;
-      rejoin_due <= included && rejoin_wait == '0;
+      // Rejoin timer. The time stamp counts in steps of one, so it is met
+      // exactly once and the result is held while the link stays included.
+      if (!included) rejoin_at <= rejoin_deadline;
+      rejoin_due <= included && (rejoin_due || now == rejoin_at);
 
       timeout_match <= timeout_valid && expected_moved == '0;
       expected_moved <= {expected_moved[0], (push_grant && pend_advance) || renumber || rejoin_now
@@ -275,7 +274,6 @@ module builder_link (
           pend <= 1'b1;
           pend_block <= 1'b1;
           pend_result <= 1'b1;
-          fragment_flags[FLAG_LOST] <= 1'b1;
           pend_state <= STATE_LOST;
           pend_advance <= 1'b0;
           pend_silent <= 1'b0;
@@ -292,7 +290,6 @@ module builder_link (
         pend <= 1'b1;
         pend_block <= fragment == FRAG_BOOKED;
         pend_result <= 1'b1;
-        fragment_flags[FLAG_LOST] <= 1'b1;
         pend_state <= STATE_TIMED_OUT;
         pend_advance <= 1'b1;
         if (fragment == FRAG_BOOKED) fragment <= FRAG_DISCARD;
@@ -327,7 +324,6 @@ module builder_link (
               pend <= 1'b1;
               pend_block <= 1'b1;
               pend_result <= 1'b1;
-              fragment_flags[FLAG_LOST] <= 1'b1;
               pend_state <= STATE_LOST;
               pend_advance <= 1'b1;
               pend_silent <= 1'b0;
@@ -344,7 +340,6 @@ module builder_link (
               pend <= 1'b1;
               pend_block <= expected_open;
               pend_result <= expected_open;
-              fragment_flags <= 16'((1 << FLAG_LOST) | (1 << FLAG_MISMATCH));
               pend_state <= STATE_MISMATCH;
               pend_advance <= expected_open;
               pend_silent <= 1'b1;
@@ -355,7 +350,6 @@ module builder_link (
               timeouts <= '0;
               block_count <= '0;
               block_index <= '0;
-              fragment_flags <= '0;
               fragment_last <= record_last;
               limit_reached <= 1'b0;
             end else begin
@@ -367,10 +361,8 @@ module builder_link (
 
           // Record
           is_record: begin
-            if (mode == MODE_ACTIVE && fragment == FRAG_BOOKED && limit_reached && word == 0) begin
+            if (mode == MODE_ACTIVE && fragment == FRAG_BOOKED && limit_reached && word == 0)
               count_over_limit <= 1'b1;
-              fragment_flags[FLAG_RECORD_LIMIT] <= 1'b1;
-            end
           end
 
           // Fragment end
@@ -379,7 +371,6 @@ module builder_link (
               pend <= 1'b1;
               pend_block <= 1'b1;
               pend_result <= 1'b1;
-              fragment_flags <= fragment_flags | rec_data[15:0];
               pend_state <= STATE_CLOSED;
               pend_advance <= 1'b1;
               pend_silent <= 1'b0;
@@ -401,6 +392,29 @@ module builder_link (
         pend_silent <= 1'b0;
       end
     end
+  end
+
+  // FRAGMENT FLAGS
+  // Flags matter only while a fragment is booked, and every booking clears
+  // them, so the lost flag is set on any exclusion or timeout and a start
+  // outside a fragment clears them, leaving the mismatch pair if it was ahead.
+  logic booked;
+  logic flags_clear;
+  logic flags_merge;
+  logic flags_lost;
+  logic flags_limit;
+
+  assign booked = mode == MODE_ACTIVE && fragment == FRAG_BOOKED;
+  assign flags_clear = take_item && is_start && !booked;
+  assign flags_merge = take_item && is_end && booked;
+  assign flags_lost = (!pend && word == 0 && (exclude_now || timeout_hit)) || (take_item && is_start && booked);
+  assign flags_limit = take_item && is_record && booked && limit_reached;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) fragment_flags <= '0;
+    else if (flags_clear) fragment_flags <= 16'({start_ahead, start_ahead} << FLAG_LOST);
+    else fragment_flags <= fragment_flags | (flags_merge ? rec_data[15:0] : '0)
+                           | 16'(16'(flags_lost) << FLAG_LOST) | 16'(16'(flags_limit) << FLAG_RECORD_LIMIT);
   end
 
   assign buffer_data = word == 2'd0 ? rec_data[95:64] : word == 2'd1 ? rec_data[63:32] : rec_data[31:0];

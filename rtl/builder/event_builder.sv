@@ -75,7 +75,7 @@ module event_builder #(
   // eight result entries of its slot are cleared before the event opens.
   logic [23:0] oldest_event;
   logic [23:0] next_event;
-  logic [23:0] open_count;
+  logic [5:0]  open_count;                  // at most 32
   logic [5:0]  slots_used;
   logic        summary_active;
   logic [15:0] stamp_table [SLOTS];
@@ -95,8 +95,8 @@ module event_builder #(
   logic [8:0]  table_read_address;
   logic [31:0] table_read_data;
 
-  assign open_count = next_event - oldest_event;
-  assign slots_used = open_count[5:0] + 6'(summary_active) + 6'(trigger_pending);
+  assign open_count = next_event[5:0] - oldest_event[5:0];
+  assign slots_used = open_count + 6'(summary_active) + 6'(trigger_pending);
   // A trigger is held in one register while an earlier one is being entered.
   // The trigger unit sends at most one per 26 control clocks (39 core
   // clocks) and entering takes ten, so a third trigger in flight can only
@@ -134,7 +134,7 @@ module event_builder #(
   end
 
   assign renumber = trigger_pending && clear_step == 4'd8 && pending_renumber;
-  assign open_events = 8'(open_count[5:0]);
+  assign open_events = 8'(open_count);
 
   ram_sdp #(.WIDTH(32), .DEPTH(512)) event_table (
     .wclk(clk), .wen(table_write), .waddr(table_write_address), .wdata(table_write_data),
@@ -203,6 +203,9 @@ module event_builder #(
 
   // A renumbered link takes the new number through its next event input
   logic [23:0] window_event;
+  logic [15:0] rejoin_deadline;
+
+  assign rejoin_deadline = now + 16'(microsecond) + rejoin_time;
 
   assign window_event = renumber ? pending_event : next_event;
 
@@ -212,7 +215,7 @@ module event_builder #(
       .rec_valid(rec_valid[link]), .rec_ready(rec_ready[link]),
       .rec_kind(rec_kind[link]), .rec_data(rec_data[link]),
       .next_event(window_event), .numbered, .opening(opening), .renumber,
-      .record_last, .included(link_included[link]), .microsecond, .rejoin_time,
+      .record_last, .included(link_included[link]), .now, .rejoin_deadline,
       .timeout_valid(timeout_valid && timeout_link == 3'(link)),
       .push_request(push_request[link]), .push_grant(push_grant[link]),
       .grant_event, .grant_index,
@@ -259,7 +262,7 @@ module event_builder #(
     end else begin
       scan_link <= scan_link + 1'b1;
       scan_link_q <= probe_link;
-      scan_open_q <= 6'(scan_event[5:0] - oldest_event[5:0]) < open_count[5:0] && !skip[probe_link];
+      scan_open_q <= 6'(scan_event[5:0] - oldest_event[5:0]) < open_count && !skip[probe_link];
       scan_stamp_q <= stamp_table[scan_event[4:0]];
       timeout_valid <= scan_open_q && (now - scan_stamp_q) >= event_timeout;
       timeout_link <= scan_link_q;
@@ -320,7 +323,7 @@ module event_builder #(
   logic [ENTRY_WIDTH-1:0] entry_q;
   logic                   result_q;
   logic [7:0]             result_address_q;
-  logic [27:0]            result_data_q;
+  logic [26:0]            result_data_q;
 
   // Registered, so it trails the fill by a cycle: the bound leaves room for
   // the grant in flight and the one chosen with the stale value
@@ -365,7 +368,7 @@ module event_builder #(
     logic        block;
     logic        result;               // also the last block of the fragment
     logic [2:0]  state;
-    logic [23:0] event_number;
+    logic [5:0]  event_low;
     logic [15:0] flags;
     logic [7:0]  index;
     logic [6:0]  count;
@@ -378,12 +381,19 @@ module event_builder #(
     for (int link = 0; link < LINKS; link++) begin
       if (grant_q[link])
         granted |= {push_block[link], push_result[link], push_state[link],
-                    push_event[link], push_flags[link], push_index[link], push_count[link]};
+                    push_event[link][5:0], push_flags[link], push_index[link], push_count[link]};
     end
   end
 
-  // Granted link's next event and block index, one adder each for all links
-  assign grant_event = granted.event_number + 1'b1;
+  // A waiting entry belongs to an open event, at most 31 above the oldest,
+  // so the granted event is rebuilt from its low six bits. Its successor and
+  // the next block index are formed here once for all links.
+  logic [5:0]  grant_offset;
+  logic [23:0] grant_number;
+
+  assign grant_offset = granted.event_low - oldest_event[5:0];
+  assign grant_number = oldest_event + 24'(grant_offset);
+  assign grant_event = oldest_event + 24'({1'b0, grant_offset} + 7'd1);
   assign grant_index = granted.index + 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -412,12 +422,12 @@ module event_builder #(
       entry_block_q <= summary_grant_q || granted.block;
       entry_q <= summary_grant_q
           ? {1'b1, (ENTRY_WIDTH-1)'(0)}
-          : {1'b0, grant_link_q, granted.event_number, granted.flags, granted.result,
+          : {1'b0, grant_link_q, grant_number, granted.flags, granted.result,
              granted.index, granted.count};
       result_q <= granted.result;
-      result_address_q <= {granted.event_number[4:0], grant_link_q};
+      result_address_q <= {granted.event_low[4:0], grant_link_q};
       // Every block but the last holds 64 records
-      result_data_q <= {1'b1, granted.state, granted.block ? grant_index : 8'd0,
+      result_data_q <= {granted.state, granted.block ? grant_index : 8'd0,
                         granted.block ? 16'({9'(granted.index) + 9'(granted.count[6]), granted.count[5:0]})
                                       : 16'd0};
     end
@@ -433,8 +443,9 @@ module event_builder #(
   );
 
   // EVENT TABLE PORTS
-  // Results at {0, slot, link}, time stamps at {1, 000, slot}; a result entry
-  // is {valid, state, blocks, records, 0000}.
+  // Results at {0, slot, link}, time stamps at {1, 000, slot}. A result entry
+  // is the summary word without its link, and a cleared one reads as
+  // excluded with nothing written.
   always_comb begin
     table_write = 1'b0;
     table_write_address = '0;
@@ -446,11 +457,12 @@ module event_builder #(
         table_write_data = pending_time;
       end else begin
         table_write_address = {1'b0, pending_event[4:0], 3'(clear_step - 4'd1)};
+        table_write_data = {4'd2, 28'd0};
       end
     end else if (result_q) begin
       table_write = 1'b1;
       table_write_address = {1'b0, result_address_q};
-      table_write_data = {result_data_q, 4'b0000};
+      table_write_data = {1'b0, result_data_q[26:24], 4'b0000, result_data_q[23:0]};
     end
   end
 
@@ -467,9 +479,7 @@ module event_builder #(
   always_comb begin
     if (summary_step == 4'd0) summary_word = {4'h2, 4'h0, summary_event};
     else if (summary_step == 4'd1) summary_word = table_read_data;
-    else if (table_read_data[31])
-      summary_word = {1'b0, table_read_data[30:28], 1'b0, summary_link, table_read_data[27:4]};
-    else summary_word = {4'd2, 1'b0, summary_link, 24'd0};
+    else summary_word = table_read_data | {5'd0, summary_link, 24'd0};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -650,7 +660,7 @@ module event_builder #(
         reserve_words <= reserve_sum;
         span_q <= span_next;
         multiply_step <= '0;
-        reserve_factor <= 9'(open_count[5:0]) + 9'd1 + 9'(busy_reserve);
+        reserve_factor <= 9'(open_count) + 9'd1 + 9'(busy_reserve);
       end else begin
         multiply_step <= multiply_step + 1'b1;
       end
