@@ -35,6 +35,8 @@ module builder_link (
 
   // Block buffer read port
   input  logic        read_enable,
+  input  logic [10:0] read_next,          // read pointer of the link being read, plus one
+  output logic [10:0] read_pointer,
   output logic [31:0] read_data,          // zero unless read two cycles before
 
   // Status
@@ -91,7 +93,6 @@ module builder_link (
 
   // BUFFER
   logic [10:0] write_pointer;
-  logic [10:0] read_pointer;
   logic [1:0]  word;              // record word being written
   logic        buffer_write;
   logic [31:0] buffer_data;
@@ -193,6 +194,30 @@ module builder_link (
 
   assign rec_ready = rst_n && take_item;
 
+  // The actions exclude each other: a taken item, a timeout and an
+  // exclusion need no pending entry and no record under way, and rejoin
+  // and timeout need different modes.
+  logic booked;
+  logic act_exclude;
+  logic act_rejoin;
+  logic act_timeout;
+  logic take_start;
+  logic take_end;
+  logic silent_return;        // a header at or above the expected number, at the next trigger
+  logic start_book;
+  logic entry_mismatch;
+
+  assign booked = mode == MODE_ACTIVE && fragment == FRAG_BOOKED;
+  assign act_exclude = exclude_now && !pend && word == 0;
+  assign act_rejoin = rejoin_now && !pend;
+  assign act_timeout = timeout_hit && !pend && word == 0 && !exclude_now;
+  assign take_start = take_item && is_start;
+  assign take_end = take_item && is_end;
+  assign silent_return = take_start && mode == MODE_SILENT && numbered && !start_behind;
+  assign start_book = take_start && mode == MODE_ACTIVE && numbered && !booked && !start_behind
+                      && !start_ahead && expected_open;
+  assign entry_mismatch = take_start && mode == MODE_ACTIVE && numbered && !booked && start_ahead;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode <= MODE_ACTIVE;
@@ -205,12 +230,6 @@ module builder_link (
       expected_moved <= '0;
       block_count <= '0;
       block_index <= '0;
-      pend <= 1'b0;
-      pend_block <= 1'b0;
-      pend_result <= 1'b0;
-      pend_state <= '0;
-      pend_advance <= 1'b0;
-      pend_silent <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
       word <= '0;
@@ -224,14 +243,7 @@ module builder_link (
       count_exclusion <= 1'b0;
       count_over_limit <= 1'b0;
     end else begin
-      flush <= 1'b0;
-      count_discard <= 1'b0;
-      count_mismatch <= 1'b0;
-      count_timeout <= 1'b0;
-      count_exclusion <= 1'b0;
-      count_over_limit <= 1'b0;
-
-      if (read_enable) read_pointer <= read_pointer + 1'b1;
+      if (read_enable) read_pointer <= read_next;
       if (buffer_write) write_pointer <= write_pointer + 1'b1;
 
       // Rejoin timer. The time stamp counts in steps of one, so it is met
@@ -253,144 +265,43 @@ module builder_link (
       end
 
       // Grant
-      if (push_grant) begin
-        pend <= 1'b0;
-        if (pend_block) begin
-          block_index <= grant_index;
-          block_count <= '0;
-        end
-        if (pend_advance) expected <= grant_event;
-        if (pend_silent) mode <= MODE_SILENT;
+      if (push_grant && pend_block) begin
+        block_index <= grant_index;
+        block_count <= '0;
       end
 
-      if (renumber && mode == MODE_ACTIVE && !pend) expected <= next_event;
+      if (act_exclude) mode <= MODE_DEAD;
+      else if (act_rejoin || silent_return) mode <= MODE_ACTIVE;
+      else if (push_grant && pend_silent) mode <= MODE_SILENT;
 
-      if (exclude_now && !pend && word == 0) begin
-        // Link monitor exclusion closes an open fragment as lost
-        mode <= MODE_DEAD;
-        flush <= 1'b1;
-        count_exclusion <= 1'b1;
-        if (mode == MODE_ACTIVE && fragment == FRAG_BOOKED) begin
-          pend <= 1'b1;
-          pend_block <= 1'b1;
-          pend_result <= 1'b1;
-          pend_state <= STATE_LOST;
-          pend_advance <= 1'b0;
-          pend_silent <= 1'b0;
-        end
-        fragment <= FRAG_DISCARD;
-      end else if (rejoin_now && !pend) begin
-        mode <= MODE_ACTIVE;
-        fragment <= FRAG_IDLE;
-        expected <= next_event;
+      if (act_exclude || (act_timeout && booked) || (take_start && !start_book)) fragment <= FRAG_DISCARD;
+      else if (act_rejoin || take_end) fragment <= FRAG_IDLE;
+      else if (start_book) fragment <= FRAG_BOOKED;
+
+      if (push_grant && pend_advance) expected <= grant_event;
+      else if ((renumber && mode == MODE_ACTIVE && !pend) || act_rejoin || silent_return) expected <= next_event;
+
+      if (act_rejoin || silent_return || start_book || (act_timeout && timeouts == 4'(TIMEOUT_LIMIT - 1)))
         timeouts <= '0;
-      end else if (timeout_hit && !pend && word == 0) begin
-        // Event timeout, with or without a fragment under way
-        count_timeout <= 1'b1;
-        pend <= 1'b1;
-        pend_block <= fragment == FRAG_BOOKED;
-        pend_result <= 1'b1;
-        pend_state <= STATE_TIMED_OUT;
-        pend_advance <= 1'b1;
-        if (fragment == FRAG_BOOKED) fragment <= FRAG_DISCARD;
-        if (timeouts == 4'(TIMEOUT_LIMIT - 1)) begin
-          timeouts <= '0;
-          pend_silent <= 1'b1;
-          flush <= 1'b1;
-          count_exclusion <= 1'b1;
-        end else begin
-          timeouts <= timeouts + 1'b1;
-          pend_silent <= 1'b0;
-        end
-      end else if (take_item) begin
-        unique case (1'b1)
+      else if (act_timeout) timeouts <= timeouts + 1'b1;
 
-          // Fragment start
-          is_start: begin
-            if (mode == MODE_DEAD || !numbered) begin
-              count_discard <= 1'b1;
-              fragment <= FRAG_DISCARD;
-            end else if (mode == MODE_SILENT) begin
-              // A header at or above the expected number brings the link back at the next trigger
-              count_discard <= 1'b1;
-              fragment <= FRAG_DISCARD;
-              if (!start_behind) begin
-                mode <= MODE_ACTIVE;
-                expected <= next_event;
-                timeouts <= '0;
-              end
-            end else if (fragment == FRAG_BOOKED) begin
-              // Start inside a fragment, the earlier one is closed as lost
-              pend <= 1'b1;
-              pend_block <= 1'b1;
-              pend_result <= 1'b1;
-              pend_state <= STATE_LOST;
-              pend_advance <= 1'b1;
-              pend_silent <= 1'b0;
-              fragment <= FRAG_DISCARD;
-              count_discard <= 1'b1;
-            end else if (start_behind) begin
-              count_discard <= 1'b1;
-              fragment <= FRAG_DISCARD;
-            end else if (start_ahead) begin
-              count_mismatch <= 1'b1;
-              count_exclusion <= 1'b1;
-              flush <= 1'b1;
-              fragment <= FRAG_DISCARD;
-              pend <= 1'b1;
-              pend_block <= expected_open;
-              pend_result <= expected_open;
-              pend_state <= STATE_MISMATCH;
-              pend_advance <= expected_open;
-              pend_silent <= 1'b1;
-              block_count <= '0;
-              block_index <= '0;
-            end else if (expected_open) begin
-              fragment <= FRAG_BOOKED;
-              timeouts <= '0;
-              block_count <= '0;
-              block_index <= '0;
-              fragment_last <= record_last;
-              limit_reached <= 1'b0;
-            end else begin
-              // Its trigger never reached the builder, so it cannot be booked
-              count_discard <= 1'b1;
-              fragment <= FRAG_DISCARD;
-            end
-          end
-
-          // Record
-          is_record: begin
-            if (mode == MODE_ACTIVE && fragment == FRAG_BOOKED && limit_reached && word == 0)
-              count_over_limit <= 1'b1;
-          end
-
-          // Fragment end
-          is_end: begin
-            if (mode == MODE_ACTIVE && fragment == FRAG_BOOKED) begin
-              pend <= 1'b1;
-              pend_block <= 1'b1;
-              pend_result <= 1'b1;
-              pend_state <= STATE_CLOSED;
-              pend_advance <= 1'b1;
-              pend_silent <= 1'b0;
-            end
-            fragment <= FRAG_IDLE;
-          end
-
-          default: ;
-        endcase
-      end else if (rec_valid && !pend && word == 0 && mode == MODE_ACTIVE
-                   && fragment == FRAG_BOOKED && is_record && !limit_reached && block_count == 7'(BLOCK_RECORDS)
-                   && !exclude_now && !rejoin_now && !timeout_hit) begin
-        // A full block is closed when the next record arrives, so a fragment of
-        // exactly 64 n records ends on a full block that carries the last bit
-        pend <= 1'b1;
-        pend_block <= 1'b1;
-        pend_result <= 1'b0;
-        pend_advance <= 1'b0;
-        pend_silent <= 1'b0;
+      if (entry_mismatch || start_book) begin
+        block_count <= '0;
+        block_index <= '0;
       end
+
+      if (start_book) begin
+        fragment_last <= record_last;
+        limit_reached <= 1'b0;
+      end
+
+      // Link monitor exclusion, eighth timeout or a mismatch
+      flush <= act_exclude || (act_timeout && timeouts == 4'(TIMEOUT_LIMIT - 1)) || entry_mismatch;
+      count_exclusion <= act_exclude || (act_timeout && timeouts == 4'(TIMEOUT_LIMIT - 1)) || entry_mismatch;
+      count_timeout <= act_timeout;
+      count_mismatch <= entry_mismatch;
+      count_discard <= take_start && !entry_mismatch && !start_book;
+      count_over_limit <= take_item && is_record && word == 0 && booked && limit_reached;
     end
   end
 
@@ -398,13 +309,11 @@ module builder_link (
   // Flags matter only while a fragment is booked, and every booking clears
   // them, so the lost flag is set on any exclusion or timeout and a start
   // outside a fragment clears them, leaving the mismatch pair if it was ahead.
-  logic booked;
   logic flags_clear;
   logic flags_merge;
   logic flags_lost;
   logic flags_limit;
 
-  assign booked = mode == MODE_ACTIVE && fragment == FRAG_BOOKED;
   assign flags_clear = take_item && is_start && !booked;
   assign flags_merge = take_item && is_end && booked;
   assign flags_lost = (!pend && word == 0 && (exclude_now || timeout_hit)) || (take_item && is_start && booked);
@@ -415,6 +324,46 @@ module builder_link (
     else if (flags_clear) fragment_flags <= 16'({start_ahead, start_ahead} << FLAG_LOST);
     else fragment_flags <= fragment_flags | (flags_merge ? rec_data[15:0] : '0)
                            | 16'(16'(flags_lost) << FLAG_LOST) | 16'(16'(flags_limit) << FLAG_RECORD_LIMIT);
+  end
+
+  // PENDING ENTRY
+  // The conditions exclude each other, so the entry fields are loaded
+  // without a priority chain. A full block is closed when the next record
+  // arrives, so a fragment of exactly 64 n records ends on a full block
+  // that carries the last bit.
+  logic entry_exclusion;
+  logic entry_inside;
+  logic entry_end;
+  logic entry_full;
+
+  assign entry_exclusion = act_exclude && booked;
+  assign entry_inside = take_start && booked;
+  assign entry_end = take_end && booked;
+  assign entry_full = rec_valid && !pend && word == 0 && booked && is_record && !limit_reached
+                      && block_count == 7'(BLOCK_RECORDS) && !exclude_now && !timeout_hit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend <= 1'b0;
+      pend_block <= 1'b0;
+      pend_result <= 1'b0;
+      pend_state <= '0;
+      pend_advance <= 1'b0;
+      pend_silent <= 1'b0;
+    end else if (entry_exclusion || act_timeout || entry_inside || entry_mismatch || entry_end || entry_full) begin
+      pend <= 1'b1;
+      pend_block <= entry_exclusion || (act_timeout && booked) || entry_inside
+                    || (entry_mismatch && expected_open) || entry_end || entry_full;
+      pend_result <= entry_exclusion || act_timeout || entry_inside || (entry_mismatch && expected_open)
+                     || entry_end;
+      pend_state <= entry_mismatch ? STATE_MISMATCH
+                  : entry_exclusion || entry_inside ? STATE_LOST
+                  : act_timeout ? STATE_TIMED_OUT : STATE_CLOSED;
+      pend_advance <= act_timeout || entry_inside || (entry_mismatch && expected_open) || entry_end;
+      pend_silent <= (act_timeout && timeouts == 4'(TIMEOUT_LIMIT - 1)) || entry_mismatch;
+    end else if (push_grant) begin
+      pend <= 1'b0;
+    end
   end
 
   assign buffer_data = word == 2'd0 ? rec_data[95:64] : word == 2'd1 ? rec_data[63:32] : rec_data[31:0];

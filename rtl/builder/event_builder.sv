@@ -188,6 +188,8 @@ module event_builder #(
   logic [LINKS-1:0][2:0]  push_state;
   logic [LINKS-1:0][31:0] link_read_data;
   logic [LINKS-1:0]       link_read_enable;
+  logic [LINKS-1:0][10:0] link_read_pointer;
+  logic [10:0]            read_next;
   logic [LINKS-1:0][23:0] expected;
   logic [LINKS-1:0]       pending;
   logic [LINKS-1:0]       skip;
@@ -224,7 +226,8 @@ module event_builder #(
       .push_event(push_event[link]), .push_index(push_index[link]),
       .push_count(push_count[link]),
       .push_state(push_state[link]),
-      .read_enable(link_read_enable[link]), .read_data(link_read_data[link]),
+      .read_enable(link_read_enable[link]), .read_next(read_next),
+      .read_pointer(link_read_pointer[link]), .read_data(link_read_data[link]),
       .expected(expected[link]), .pending(pending[link]), .skip(skip[link]),
       .mode_status(mode_status[link]), .timeout_status(timeout_status[link]),
       .flush(link_flush[link]),
@@ -420,10 +423,10 @@ module event_builder #(
       // Entry of the granted link, still stable during its grant cycle
       summary_entry_q <= summary_grant_q;
       entry_block_q <= summary_grant_q || granted.block;
-      entry_q <= summary_grant_q
-          ? {1'b1, (ENTRY_WIDTH-1)'(0)}
-          : {1'b0, grant_link_q, grant_number, granted.flags, granted.result,
-             granted.index, granted.count};
+      // No link holds the grant while the summary does, so the granted
+      // fields are zero then and the streamer ignores the event and link
+      entry_q <= {summary_grant_q, grant_link_q, grant_number, granted.flags, granted.result,
+                  granted.index, granted.count};
       result_q <= granted.result;
       result_address_q <= {granted.event_low[4:0], grant_link_q};
       // Every block but the last holds 64 records
@@ -537,7 +540,7 @@ module event_builder #(
   logic [7:0]             stream_index;
   logic [6:0]             stream_count;
   logic [7:0]             stream_position;
-  logic [7:0]             stream_words;
+  logic [7:0]             stream_final;      // position of the last word
   logic                   issue;
   logic                   issue_ram;
   logic                   issue_last;
@@ -551,22 +554,27 @@ module event_builder #(
   logic [$clog2(OUT_DEPTH):0] out_fill;
   logic                   credit;
 
-  assign credit = 32'(out_fill) + 32'(stage_valid) + 32'(late_valid) < OUT_DEPTH;
+  // Room for this word and the two still in the read pipeline
+  assign credit = out_fill <= ($clog2(OUT_DEPTH)+1)'(OUT_DEPTH - 3);
   assign queue_out_ready = rst_n && !stream_active;
   assign issue_ram = !stream_summary && stream_position >= 8'd2;
   assign issue = stream_active && credit && (!stream_summary || summary_out_valid);
-  assign issue_last = stream_position == stream_words - 8'd1;
+  assign issue_last = stream_position == stream_final;
   assign summary_out_ready = issue && stream_summary;
 
   always_comb begin
     if (stream_summary) issue_data = summary_out_data;
     else if (stream_position == 8'd0) issue_data = {4'h1, 1'b0, stream_link, stream_event};
-    else issue_data = {stream_flags, stream_last_block, stream_index, stream_count};
+    else if (stream_position == 8'd1) issue_data = {stream_flags, stream_last_block, stream_index, stream_count};
+    else issue_data = '0;
   end
 
   for (genvar link = 0; link < LINKS; link++) begin : g_read
     assign link_read_enable[link] = issue && issue_ram && stream_link == 3'(link);
   end
+
+  // Only the link being streamed moves its read pointer, so one adder serves all
+  assign read_next = link_read_pointer[stream_link] + 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -579,7 +587,7 @@ module event_builder #(
       stream_index <= '0;
       stream_count <= '0;
       stream_position <= '0;
-      stream_words <= '0;
+      stream_final <= '0;
       stage_valid <= 1'b0;
       stage_last <= 1'b0;
       stage_data <= '0;
@@ -591,8 +599,8 @@ module event_builder #(
         stream_active <= 1'b1;
         {stream_summary, stream_link, stream_event, stream_flags, stream_last_block,
          stream_index, stream_count} <= queue_out_data;
-        stream_words <= queue_out_data[ENTRY_WIDTH-1] ? 8'd10
-                        : 8'd2 + 8'(queue_out_data[6:0]) + 8'({queue_out_data[6:0], 1'b0});
+        stream_final <= queue_out_data[ENTRY_WIDTH-1] ? 8'd9
+                        : 8'd1 + 8'(queue_out_data[6:0]) + 8'({queue_out_data[6:0], 1'b0});
         stream_position <= '0;
       end else if (issue) begin
         stream_position <= stream_position + 1'b1;
@@ -601,7 +609,7 @@ module event_builder #(
 
       stage_valid <= issue;
       stage_last <= issue_last;
-      stage_data <= issue_ram ? '0 : issue_data;
+      stage_data <= issue_data;
       late_valid <= stage_valid;
       late_last <= stage_last;
       late_data <= stage_data;
@@ -664,8 +672,8 @@ module event_builder #(
       end else begin
         multiply_step <= multiply_step + 1'b1;
       end
-      reserve_busy <= 29'(free_words) < reserve_words
-                      || 10'(slots_used) + 10'd1 + 10'(busy_reserve) > 10'(SLOTS);
+      reserve_busy <= reserve_words[28:24] != '0 || free_words < reserve_words[23:0]
+                      || 9'(slots_used) + 9'(busy_reserve) >= 9'(SLOTS);
     end
   end
 
