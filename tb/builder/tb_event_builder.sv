@@ -319,6 +319,34 @@ module tb_event_builder;
     always @(posedge clk) if (link_flush[link]) flush_seen[link]++;
   end
 
+  // EVENT WINDOW
+  // The builder compares six bits of event numbers for a link that is active
+  // or has an entry waiting. That holds only while such a link expects an
+  // event from the oldest open one to next_event, at most 32 apart, and one
+  // with a block or result waiting expects an open event.
+  logic [23:0] window_span;
+
+  assign window_span = dut.next_event - dut.oldest_event;
+
+  for (genvar link = 0; link < LINKS; link++) begin : g_window
+    logic [23:0] offset;
+    logic        active;
+    logic        waiting;
+
+    assign offset = dut.g_link[link].unit.expected - dut.oldest_event;
+    assign active = dut.g_link[link].unit.mode == 2'd0 && !dut.g_link[link].unit.pend;
+    assign waiting = dut.g_link[link].unit.pend
+                     && (dut.g_link[link].unit.pend_block || dut.g_link[link].unit.pend_result
+                         || dut.g_link[link].unit.pend_advance);
+
+    always @(posedge clk) if (rst_n) begin
+      if (window_span > 24'd32) fail($sformatf("%0d events open", window_span));
+      if ((active && offset > window_span) || (waiting && offset >= window_span))
+        fail($sformatf("link %0d expects event %0d outside the window %0d to %0d", link,
+                       dut.g_link[link].unit.expected, dut.oldest_event, dut.next_event));
+    end
+  end
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));

@@ -125,6 +125,133 @@ by tying the read data to zero). Writing the three record words into three
 EBR lanes in one cycle would remove the write multiplexer for eight more
 EBRs. It was not attempted in this pass.
 
+## Event builder area, second pass
+
+Neither image fitted the device, so the builder was cut again with its ports,
+registers, outputs and rates unchanged. Figures are for one instance, from the
+pack step:
+
+```
+yosys -p "read_slang --empty-blackboxes --top event_builder $(yosys-config --datdir)/ecp5/cells_bb.v \
+  rtl/common/tpc_pkg.sv rtl/common/sync_fifo.sv rtl/common/ram_sdp.sv \
+  rtl/builder/builder_link.sv rtl/builder/event_builder.sv; \
+  synth_ecp5 -nowidelut -top event_builder -json build/builder/event_builder.json; stat"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --pack-only \
+  --json build/builder/event_builder.json --log build/builder/pack.log
+```
+
+| Step | TRELLIS_COMB | LUT4 | CCU2C | DPR16X4 | TRELLIS_FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| before | 8,166 | 5,456 | 944 | 54 | 3,229 | 17 | 0 |
+| records from block index and count, pending flags in the fragment flags, no separate renumber input | 7,705 | 5,143 | 884 | 54 | 3,075 | 17 | 0 |
+| next event and block index formed once at the grant, six-bit window compares | 7,117 | 4,883 | 750 | 54 | 3,075 | 17 | 0 |
+| busy reserve product on a multiplier | 7,015 | 4,831 | 729 | 54 | 3,087 | 17 | 1 |
+| one held trigger instead of a four-deep queue | 6,860 | 4,760 | 729 | 40 | 3,138 | 17 | 1 |
+| granted event from six bits, six-bit open count | 6,807 | 4,687 | 735 | 40 | 3,138 | 17 | 1 |
+| rejoin by a latched time stamp | 6,656 | 4,676 | 679 | 40 | 3,138 | 17 | 1 |
+| fragment flags without the priority chain | 6,512 | 4,532 | 679 | 40 | 3,138 | 17 | 1 |
+| cleared result entries read as excluded | 6,541 | 4,561 | 679 | 40 | 3,137 | 17 | 1 |
+| last stream position, output credit, busy compares | 6,492 | 4,538 | 670 | 40 | 3,137 | 17 | 1 |
+| one read pointer adder | 6,452 | 4,610 | 628 | 40 | 3,137 | 17 | 1 |
+| summary entry without a zeroing multiplexer | 6,369 | 4,527 | 628 | 40 | 3,133 | 17 | 1 |
+| header words zero outside the header | 6,271 | 4,439 | 625 | 40 | 3,133 | 17 | 1 |
+| pending entry without the priority chain | 6,177 | 4,345 | 625 | 40 | 3,133 | 17 | 1 |
+| link actions decoded once | 5,845 | 4,013 | 625 | 40 | 3,133 | 17 | 1 |
+
+The builder now packs to 5,845 logic cells, 2,321 fewer than before. ABC
+moves the LUT count by about 30 between runs of nearly the same source (the
+step that reads cleared entries as excluded removes logic and still counts
+29 more), so single steps below that are not significant. One link went from
+394 LUT4 and 70 CCU2C to 260 and 32 in a run that keeps the hierarchy.
+
+Where the savings come from:
+
+* The link's main process was one if-else chain (exclusion, rejoin, timeout,
+  taken item, full block), so every register carried the priority of all
+  branches. The actions exclude each other anyway (a taken item, a timeout
+  and an exclusion need no pending entry and no record under way, rejoin and
+  timeout need different modes), so they are decoded once and each register
+  is loaded from its own conditions. The fragment flags, the pending entry
+  and then the rest of the link went this way, about 570 cells in all.
+* A fragment's records are 64 times the block index plus the block count,
+  because every block but the last is full, so the 16-bit record counter and
+  its path through the grant are gone, and the limit compares the index and
+  count with the latched limit.
+* A pending entry's flags are the fragment flags, which cannot change while
+  the entry waits, so the 16-bit pending copy is gone.
+* Only the granted link advances its expected event and block index, so both
+  adders sit once behind the grant. The granted link's event is rebuilt from
+  six bits and the oldest open event, and only the link being streamed moves
+  its read pointer, so one adder serves all read pointers.
+* An active link expects an event from the oldest open one to next_event,
+  at most 32 apart, and a link with a block or result waiting expects an
+  open event, so the open test, the summary's finished test, the timeout
+  scan and the open count compare six bits. The testbench now checks that
+  window every cycle.
+* The rejoin count was a 16-bit down counter in every link. Each link now
+  latches `now` plus the rejoin time while it is out and rejoins when `now`
+  meets it, which happens exactly once because `now` counts in steps of one.
+  The result is held while the link stays included, so rejoin happens in the
+  same cycle as before.
+* The busy reserve uses f S = 8 f (X + 1) + 2 f with S = 8 X + 10. One
+  multiplier forms f (X + 1) from the values latched at the start of a round,
+  2 f shares no bit with the in-flight words, and the result still changes
+  every 11 cycles, reading all ones and then 9,216 after a reset.
+* The trigger unit sends at most one trigger per 26 control clocks (39 core
+  clocks) and entering one takes ten, so a held record beside the one being
+  entered replaces the four-deep queue (14 DPR16X4).
+* The summary's queue entry needs no zeroing, because no link holds the
+  grant while the summary does. The header words are zero past the second
+  word, which removes the separate gate on the stream data.
+* Cleared result entries hold the excluded word, so a summary word is the
+  table word with its link inserted.
+* The output credit stops issue at five words in the output FIFO instead of
+  adding the two words in flight. The FIFO still cannot overflow, and at
+  full rate it holds one word, so the output rate is unchanged.
+
+Three corner cases behave differently. A link that rejoins in the cycle of a
+renumbering trigger now expects the renumbered event, as any other rejoin
+during a trigger's entry does, where before it kept the stale next event.
+More than two triggers in flight at once are counted as trigger errors, which
+the trigger unit's message length rules out. A link that still holds its
+mismatch entry when a renumbering trigger is entered keeps its old event, as
+before, and if that event equals the new one in its low six bits the summary
+waits a few cycles more, until the entry is granted and the link turns silent.
+
+The unit testbench passes with the same rejoin, block, record and rate
+figures as before (`rejoin: link 3 booked again from event 143`,
+`2.57 records per core cycle` burst, `0.341` sustained), and all 27 runs of
+the CI list of `tb/top/regress.sh` pass in both images. The full-size list
+was not run.
+
+The new window check in `tb/builder/tb_event_builder.sv` was run once on a
+planted fault (the granted link advanced by two) and failed as it should:
+
+```
+1233000 ERROR link 5 expects event 2 outside the window 0 to 1
+FAIL normal
+```
+
+Out of context, with the same script and seeds as above:
+
+```
+flow/ooc.sh event_builder 100 "1 2" build/builder/ooc_event_builder \
+  rtl/common/tpc_pkg.sv rtl/common/sync_fifo.sv rtl/common/ram_sdp.sv \
+  rtl/builder/builder_link.sv rtl/builder/event_builder.sv
+seed 1: ERROR: Max frequency for clock 'clk': 97.20 MHz (FAIL at 100.00 MHz)
+seed 2: Info: Max frequency for clock 'clk': 103.70 MHz (PASS at 100.00 MHz)
+```
+
+| Version | Fmax seed 1 / 2 (MHz) | Slower seed |
+|---|---|---|
+| before this pass | 97.7 / 91.6 | 91.6 |
+| after | 97.2 / 103.7 | 97.2 |
+
+Seed 1 is 0.5 MHz below its earlier figure and seed 2 now meets 100 MHz. The
+seed 1 path still runs through a link's item-taking decision (10.3 ns, 8.0 ns
+of it routing), and the seed 2 path goes from the oldest event through the
+open count and the summary start back into the oldest event (9.6 ns).
+
 ## SDRAM buffer
 
 The first version chose its next burst in the same cycle as the ACTIVATE: the
@@ -195,14 +322,13 @@ per 75 MHz cycle, 2.40 Gb/s) is the limit.
 
 ## Not met or not checked
 
-* The event builder misses 100 MHz on both seeds (97.7 and 91.6 MHz), where
-  it met it on seed 2 before the area cuts (93.6 / 103.4 MHz). It meets its
-  75 MHz clock on both.
+* The event builder misses 100 MHz on seed 1 (97.2 MHz) and meets it on
+  seed 2 (103.7 MHz). It meets its 75 MHz clock on both.
 * The buffer misses 133 MHz on seed 1 (131.6 MHz) and meets it on seed 2
   (133.4 MHz). It meets its 100 MHz clock on both.
-* The builder uses 7,344 LUT4 equivalent (5,456 LUT4 and 944 CCU2C), down
-  from 8,576, against the 2,500 LUTs of the resource estimate and the 4,000
-  aimed at, and 17 EBRs. This stays a known issue.
+* The builder uses 5,251 LUT4 equivalent (4,013 LUT4 and 625 CCU2C) and
+  packs to 5,845 logic cells, against the 2,500 LUTs of the resource
+  estimate, with 17 EBRs and one multiplier. This stays a known issue.
 * The ABC step of Yosys aborts in `&mfs` (return code 134) in some of these
   runs, after the mapped netlist has been written. Yosys continues with that
   netlist, so cell counts may be slightly above a clean run.
