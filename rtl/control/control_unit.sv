@@ -86,23 +86,24 @@ module control_unit #(
   import tpc_pkg::*;
 
   // REGISTER ADDRESSES
-  localparam logic [23:0] REG_ID = 24'h000000;
-  localparam logic [23:0] REG_RUN_CONTROL = 24'h000001;
-  localparam logic [23:0] REG_RESET = 24'h000002;
-  localparam logic [23:0] REG_STATUS = 24'h000003;
-  localparam logic [23:0] REG_SCRATCH = 24'h000004;
-  localparam logic [23:0] REG_DEAD_TIME = 24'h000100;
-  localparam logic [23:0] REG_NEXT_EVENT = 24'h000101;
-  localparam logic [23:0] REG_ACCEPTED = 24'h000102;
-  localparam logic [23:0] REG_REFUSED_BUSY = 24'h000103;
-  localparam logic [23:0] REG_REFUSED_DEAD = 24'h000104;
-  localparam logic [23:0] REG_TIMESTAMP = 24'h000105;
-  localparam logic [23:0] REG_COMMAND = 24'h000106;
-  localparam logic [23:0] REG_BUSY_STATUS = 24'h000107;
-  localparam logic [23:0] REG_LINK_STATUS = 24'h000110;
-  localparam logic [23:0] REG_LINK_ENABLE = 24'h000111;
-  localparam logic [23:0] REG_STABLE_TIME = 24'h000112;
-  localparam logic [23:0] REG_EXCLUSIONS = 24'h000118;   // eight registers
+  // Offsets in the local window, 0x000000 to 0x0001FF
+  localparam logic [8:0] REG_ID = 9'h000;
+  localparam logic [8:0] REG_RUN_CONTROL = 9'h001;
+  localparam logic [8:0] REG_RESET = 9'h002;
+  localparam logic [8:0] REG_STATUS = 9'h003;
+  localparam logic [8:0] REG_SCRATCH = 9'h004;
+  localparam logic [8:0] REG_DEAD_TIME = 9'h100;
+  localparam logic [8:0] REG_NEXT_EVENT = 9'h101;
+  localparam logic [8:0] REG_ACCEPTED = 9'h102;
+  localparam logic [8:0] REG_REFUSED_BUSY = 9'h103;
+  localparam logic [8:0] REG_REFUSED_DEAD = 9'h104;
+  localparam logic [8:0] REG_TIMESTAMP = 9'h105;
+  localparam logic [8:0] REG_COMMAND = 9'h106;
+  localparam logic [8:0] REG_BUSY_STATUS = 9'h107;
+  localparam logic [8:0] REG_LINK_STATUS = 9'h110;
+  localparam logic [8:0] REG_LINK_ENABLE = 9'h111;
+  localparam logic [8:0] REG_STABLE_TIME = 9'h112;
+  localparam logic [8:0] REG_EXCLUSIONS = 9'h118;   // eight registers
 
   // RESETS
   logic soft_memory;
@@ -147,6 +148,13 @@ module control_unit #(
   logic [31:0] refused_dead;
   logic [5:0] busy_status;
 
+  logic trigger_up;
+  logic trigger_core_up;
+  logic record_pending;
+  logic record_arrived;
+  logic record_delayed;
+  logic record_ack;
+
   sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_reserve (
     .clk(control_clk), .rst_n(control_rst_n), .d(reserve_busy), .q(reserve_busy_sync)
   );
@@ -154,7 +162,7 @@ module control_unit #(
   trigger_unit trigger (
     .clk(control_clk), .rst_n(control_rst_n),
     .trigger_in, .run_enable, .busy_force,
-    .reserve_busy(reserve_busy_sync), .record_ready,
+    .reserve_busy(reserve_busy_sync), .record_ready, .record_pending,
     .dead_time, .clear_counters,
     .load_event, .load_event_value(master_wdata[23:0]),
     .command_start, .command_word(master_wdata),
@@ -163,21 +171,46 @@ module control_unit #(
     .next_event, .timestamp, .accepted, .refused_busy, .refused_dead, .busy_status
   );
 
-  // Trigger records cross to the core domain. The FIFO refuses writes while
-  // the core domain is in reset, which the trigger unit counts as busy.
-  logic trigger_fifo_valid;
+  // TRIGGER CROSSING
+  // A record crosses to the core domain as a pulse and comes back as an
+  // acknowledge. The record registers hold their value for the 26 clocks of
+  // the trigger message, far longer than the round trip, so the core side
+  // samples them directly. Both sides restart on either reset, and the path
+  // counts as busy until both are out of reset.
+  reset_sync trigger_control_reset (.clk(control_clk), .arst_n(control_rst_n & core_rst_n), .rst_n(trigger_up));
+  reset_sync trigger_core_reset (.clk(core_clk), .arst_n(control_rst_n & core_rst_n), .rst_n(trigger_core_up));
 
-  async_fifo #(.WIDTH(56), .DEPTH_LOG2(4)) trigger_fifo (
-    .wclk(control_clk), .wrst_n(control_rst_n),
-    .wvalid(record_valid), .wready(record_ready),
-    .wdata({record_event, record_time}),
-    .wcommit(1'b0), .wrewind(1'b0), .wfill(),
-    .rclk(core_clk), .rrst_n(core_rst_n),
-    .rvalid(trigger_fifo_valid), .rready(1'b1),
-    .rdata({trigger_event, trigger_time}), .rfill()
+  pulse_sync record_crossing (
+    .src_clk(control_clk), .src_rst_n(trigger_up), .src_pulse(record_valid),
+    .dst_clk(core_clk), .dst_rst_n(trigger_core_up), .dst_pulse(record_arrived)
+  );
+  pulse_sync record_ack_crossing (
+    .src_clk(core_clk), .src_rst_n(trigger_core_up), .src_pulse(trigger_valid),
+    .dst_clk(control_clk), .dst_rst_n(trigger_up), .dst_pulse(record_ack)
   );
 
-  assign trigger_valid = trigger_fifo_valid;
+  assign record_ready = trigger_up;
+
+  always_ff @(posedge control_clk or negedge trigger_up) begin
+    if (!trigger_up) record_pending <= 1'b0;
+    else if (record_valid) record_pending <= 1'b1;
+    else if (record_ack) record_pending <= 1'b0;
+  end
+
+  // Two registers behind the pulse keep trigger_valid four core clocks after
+  // the record, the latency of a dual-clock FIFO.
+  always_ff @(posedge core_clk or negedge trigger_core_up) begin
+    if (!trigger_core_up) begin
+      record_delayed <= 1'b0;
+      trigger_valid <= 1'b0;
+    end else begin
+      record_delayed <= record_arrived;
+      trigger_valid <= record_delayed;
+    end
+  end
+
+  assign trigger_event = record_event;
+  assign trigger_time = record_time;
 
   // LINK MONITOR
   logic [7:0] included;
@@ -281,9 +314,11 @@ module control_unit #(
   assign cross_req = issue && target == TARGET_CORE;
 
   // LOCAL REGISTERS
-  logic local_select;
+  logic       local_select;
+  logic [8:0] local_addr;
 
   assign local_select = issue && target == TARGET_LOCAL;
+  assign local_addr = bus_addr[8:0];
 
   always_ff @(posedge control_clk or negedge control_rst_n) begin
     if (!control_rst_n) begin
@@ -311,7 +346,7 @@ module control_unit #(
 
       if (local_select) begin
         if (bus_write) begin
-          unique case (bus_addr)
+          unique case (local_addr)
             REG_RUN_CONTROL: begin
               run_enable <= bus_wdata[0];
               busy_force <= bus_wdata[1];
@@ -334,10 +369,10 @@ module control_unit #(
             REG_STABLE_TIME: stable_time <= bus_wdata[15:0];
             default: local_error <= 1'b1;
           endcase
-        end else if (bus_addr[23:3] == REG_EXCLUSIONS[23:3]) begin
+        end else if (local_addr[8:3] == REG_EXCLUSIONS[8:3]) begin
           local_rdata <= {16'd0, exclusions[bus_addr[2:0]]};
         end else begin
-          unique case (bus_addr)
+          unique case (local_addr)
             REG_ID: local_rdata <= {ID_MAGIC, ID_VERSION, 8'(VARIANT)};
             REG_RUN_CONTROL: local_rdata <= {30'd0, busy_force, run_enable};
             REG_RESET: local_rdata <= '0;

@@ -7,7 +7,8 @@ module trigger_unit (
   input  logic        run_enable,
   input  logic        busy_force,
   input  logic        reserve_busy,      // already synchronised
-  input  logic        record_ready,      // trigger record FIFO can take an entry
+  input  logic        record_ready,      // trigger path to the core out of reset
+  input  logic        record_pending,    // previous record not yet acknowledged
   input  logic [15:0] dead_time,
   input  logic        clear_counters,
   input  logic        load_event,
@@ -55,7 +56,7 @@ module trigger_unit (
   logic accept;
 
   assign busy = !run_enable || busy_force || reserve_busy || !record_ready;
-  assign dead = dead_count != '0 || trigger_bits_left != '0;
+  assign dead = dead_count != '0 || trigger_bits_left != '0 || record_pending;
   assign accept = trigger_edge && !busy && !dead;
   assign busy_status = {dead, !record_ready, reserve_busy, busy_force, !run_enable, busy};
 

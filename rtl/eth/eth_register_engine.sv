@@ -6,7 +6,6 @@ module eth_register_engine
   input  logic        rst_n,
 
   input  logic        request_valid,
-  input  logic [47:0] peer_mac,
   input  logic [31:0] peer_ip,
   input  logic [15:0] peer_port,
   input  logic [31:0] request_sequence,
@@ -24,8 +23,6 @@ module eth_register_engine
   input  logic [32:0] bus_response,      // {error, read data}
 
   output logic        reply_pending,
-  output logic [47:0] reply_mac,
-  output logic [31:0] reply_ip,
   output logic [15:0] reply_port,
   output logic [8:0]  reply_base,
   output logic [8:0]  reply_bytes,
@@ -125,8 +122,6 @@ module eth_register_engine
   assign cache_read_address = state == SEND ? reply_read_address : lookup_address;
 
   // The parser holds the requester's address while the engine is busy.
-  assign reply_mac = peer_mac;
-  assign reply_ip = peer_ip;
   assign reply_port = peer_port;
   assign busy = state != IDLE;
   assign reply_pending = state == SEND;
@@ -239,7 +234,7 @@ module eth_register_engine
         SOURCE_IP: begin
           cache_write <= 1'b1;
           cache_address <= {source, 7'd127};
-          cache_data <= reply_ip;
+          cache_data <= peer_ip;
           state <= SOURCE_PORT;
         end
 

@@ -127,7 +127,8 @@ module eth_registers
 
   // A window access takes three cycles: two halves of the register file and
   // the counter word are selected into registers, then one of them is
-  // picked, then the answer is given.
+  // picked, then the answer is given. A counter access first waits for the
+  // scanner to write that counter, up to 16 cycles.
   logic [31:0] low_data;
   logic [31:0] high_data;
   logic [31:0] low_read;
@@ -135,6 +136,7 @@ module eth_registers
   logic [31:0] access_read;
   logic        access_fault;
   logic [1:0]  access_step;
+  logic        counter_taken;
 
   always_comb begin
     case (offset[2:0])
@@ -174,7 +176,7 @@ module eth_registers
       low_read <= low_data;
       high_read <= high_data;
       if (!access_valid || access_second) access_step <= '0;
-      else access_step <= access_step + 1'b1;
+      else if (!counter_access || counter_taken) access_step <= access_step + 1'b1;
       access_read <= counter_access ? counter_value : offset[3] ? high_read : low_read;
       if (counter_access) access_fault <= write;
       else if (offset[7:3] == 5'd1) access_fault <= write || offset[2:0] == 3'd7;
@@ -209,7 +211,8 @@ module eth_registers
   // queued counts and a scanner adds them to one word per cycle, reading a
   // word in one cycle and writing it in the next, which is far faster than
   // frames can raise them. After reset the scanner first writes every word
-  // to zero.
+  // to zero. A register read takes the word the scanner writes, so the RAM
+  // needs a single read port.
   logic [31:0] bank [COUNTERS];
   logic [1:0]  queued [COUNTERS];
   logic [3:0]  scan;
@@ -219,14 +222,22 @@ module eth_registers
   logic [31:0] scan_value;
   logic [1:0]  scan_events;
   logic [32:0] bank_sum;
+  logic [31:0] write_value;
 
   assign bank_sum = {1'b0, scan_value} + 33'(scan_events);
+  assign write_value = write_clear ? '0 : bank_sum[32] ? '1 : bank_sum[31:0];
   assign counter_value = counter_read;
 
   always_ff @(posedge tx_clk) begin
-    bank[scan_write] <= write_clear ? '0 : bank_sum[32] ? '1 : bank_sum[31:0];
+    bank[scan_write] <= write_value;
     scan_value <= bank[scan];
-    counter_read <= clearing ? '0 : bank[offset[3:0]];
+    if (scan_write == offset[3:0]) counter_read <= write_value;
+  end
+
+  always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) counter_taken <= 1'b0;
+    else if (!access_valid || access_second) counter_taken <= 1'b0;
+    else if (scan_write == offset[3:0]) counter_taken <= 1'b1;
   end
 
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin

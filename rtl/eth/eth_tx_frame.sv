@@ -10,14 +10,13 @@ module eth_tx_frame
   input  logic [15:0] record_port,
   input  logic [15:0] register_port,
 
+  input  logic [47:0] peer_mac,          // ARP and register replies
+  input  logic [31:0] peer_ip,
+
   input  logic        arp_pending,
-  input  logic [47:0] arp_mac,
-  input  logic [31:0] arp_ip,
   output logic        arp_done,
 
   input  logic        reply_pending,
-  input  logic [47:0] reply_mac,
-  input  logic [31:0] reply_ip,
   input  logic [15:0] reply_port,
   input  logic [8:0]  reply_base,        // word address of the reply in the cache
   input  logic [8:0]  reply_bytes,
@@ -71,6 +70,7 @@ module eth_tx_frame
   logic        in_payload;
   logic [1:0]  lane;
   logic [9:0]  payload_word;
+  logic [10:0] payload_bytes;
 
   // HEADER BYTES
   // Bytes are selected by a position in the UDP header, registered a byte
@@ -110,6 +110,7 @@ module eth_tx_frame
   assign advance = state == STREAM && space;
 
   assign last_byte = index == last_index;
+  assign payload_bytes = reply_pending ? 11'(reply_bytes) : {record_words, 2'b00};
   assign record_busy = state != IDLE && kind == KIND_RECORD;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -162,35 +163,26 @@ module eth_tx_frame
           session <= record_session;
           offset <= record_offset;
           resend <= record_resend;
+          // Fields are loaded on every idle cycle from the reply when one is
+          // pending and from the record otherwise. An ARP reply uses none of
+          // the UDP-only fields.
+          dst_mac <= arp_pending || reply_pending ? peer_mac : record_mac;
+          dst_ip <= arp_pending || reply_pending ? peer_ip : record_ip;
+          src_port <= reply_pending ? register_port : record_port;
+          dst_port <= reply_pending ? reply_port : record_host_port;
+          ip_total <= 16'(payload_bytes) + (reply_pending ? 16'd28 : 16'd44);
+          udp_length <= 16'(payload_bytes) + (reply_pending ? 16'd8 : 16'd24);
+          last_index <= arp_pending ? 11'd41 : payload_bytes + (reply_pending ? 11'd41 : 11'd57);
+          header_bytes <= reply_pending ? 11'd42 : 11'd58;
+          payload_word <= reply_pending ? {1'b0, reply_base} : record_base;
           if (arp_pending) begin
             kind <= KIND_ARP;
-            dst_mac <= arp_mac;
-            dst_ip <= arp_ip;
-            last_index <= 11'd41;
             state <= LOAD;
           end else if (reply_pending) begin
             kind <= KIND_REPLY;
-            dst_mac <= reply_mac;
-            dst_ip <= reply_ip;
-            src_port <= register_port;
-            dst_port <= reply_port;
-            ip_total <= 16'd28 + 16'(reply_bytes);
-            udp_length <= 16'd8 + 16'(reply_bytes);
-            last_index <= 11'd41 + 11'(reply_bytes);
-            header_bytes <= 11'd42;
-            payload_word <= {1'b0, reply_base};
             state <= SUM;
           end else if (record_pending) begin
             kind <= KIND_RECORD;
-            dst_mac <= record_mac;
-            dst_ip <= record_ip;
-            src_port <= record_port;
-            dst_port <= record_host_port;
-            ip_total <= 16'd44 + {5'd0, record_words, 2'b00};
-            udp_length <= 16'd24 + {5'd0, record_words, 2'b00};
-            last_index <= 11'd57 + {record_words, 2'b00};
-            header_bytes <= 11'd58;
-            payload_word <= record_base;
             state <= SUM;
           end
         end

@@ -39,8 +39,10 @@ module eth_tx_mac
   logic [7:0]  tx_byte;
   logic        tx_en;
   logic        tx_er;
+  logic [7:0]  crc_byte;
 
   assign byte_ready = state == DATA;
+  assign crc_byte = state == DATA ? byte_data[7:0] : 8'h00;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -79,7 +81,7 @@ module eth_tx_mac
         // FIFO here is a fault: the byte goes out with TX_ER and is counted.
         DATA: begin
           tx_byte <= byte_data[7:0];
-          crc <= crc32_byte(crc, byte_data[7:0]);
+          crc <= crc32_byte(crc, crc_byte);
           length <= length + 1'b1;
           if (!byte_valid) begin
             tx_er <= 1'b1;
@@ -93,7 +95,7 @@ module eth_tx_mac
 
         PAD: begin
           tx_byte <= '0;
-          crc <= crc32_byte(crc, 8'h00);
+          crc <= crc32_byte(crc, crc_byte);
           length <= length + 1'b1;
           if (length == 11'd59) state <= FCS;
         end

@@ -184,8 +184,6 @@ module ethernet_unit
   logic        bus_done;
   logic [32:0] bus_response;
   logic        reply_pending;
-  logic [47:0] reply_mac;
-  logic [31:0] reply_ip;
   logic [15:0] reply_port;
   logic [8:0]  reply_base;
   logic [8:0]  reply_bytes;
@@ -202,13 +200,13 @@ module ethernet_unit
 
   eth_register_engine engine (
     .clk(tx_clk), .rst_n(tx_rst_n),
-    .request_valid(request_valid), .peer_mac(peer_mac), .peer_ip(peer_ip), .peer_port(peer_port),
+    .request_valid(request_valid), .peer_ip(peer_ip), .peer_port(peer_port),
     .request_sequence(request_sequence), .request_count(request_count),
     .request_write(request_write), .request_address(request_address), .request_data(request_data),
     .busy(engine_busy),
     .bus_up(bus_up), .bus_start(bus_start), .bus_request(bus_request), .bus_busy(bus_busy),
     .bus_done(bus_done), .bus_response(bus_response),
-    .reply_pending(reply_pending), .reply_mac(reply_mac), .reply_ip(reply_ip),
+    .reply_pending(reply_pending),
     .reply_port(reply_port), .reply_base(reply_base), .reply_bytes(reply_bytes),
     .reply_done(reply_done), .reply_read_address(reply_read_address),
     .reply_read_data(reply_read_data),
@@ -314,8 +312,9 @@ module ethernet_unit
     .clk(tx_clk), .rst_n(tx_rst_n),
     .board_mac(board_mac), .board_ip(board_ip), .record_port(record_port),
     .register_port(register_port),
-    .arp_pending(arp_pending), .arp_mac(peer_mac), .arp_ip(peer_ip), .arp_done(arp_done),
-    .reply_pending(reply_pending), .reply_mac(reply_mac), .reply_ip(reply_ip),
+    .peer_mac(peer_mac), .peer_ip(peer_ip),
+    .arp_pending(arp_pending), .arp_done(arp_done),
+    .reply_pending(reply_pending),
     .reply_port(reply_port), .reply_base(reply_base), .reply_bytes(reply_bytes),
     .reply_done(reply_done), .reply_read_address(reply_read_address),
     .reply_read_data(reply_read_data),

@@ -322,6 +322,15 @@ module control_unit_tb;
             $sformatf("unknown domain reset %b %b %b %b %b %b", control_rst_n, memory_rst_n, core_rst_n, tx_rst_n, rx_rst_n, link_rst_n));
   end
 
+  // TRIGGER PATH ROUND TRIP
+  // The record handshake must finish inside the trigger message, so it never
+  // adds dead time of its own.
+  always @(negedge control_clk) begin
+    if (control_rst_n && dut.trigger.trigger_edge && dut.record_pending
+        && dut.trigger.dead_count == '0 && dut.trigger.trigger_bits_left == '0)
+      check(1'b0, "trigger edge refused only by the record handshake");
+  end
+
   // TESTS
   logic [63:0] line_bits;
   bit twin;
@@ -456,6 +465,22 @@ module control_unit_tb;
     expect_read(24'h000104, 32'd1);
     expect_read(24'h000102, 32'd3);
     check(records == 3, "accepted triggers and records differ");
+    write_register(24'h000100, 32'd50);
+
+    // TRIGGERS AT THE MESSAGE RATE
+    // With no dead time the 26-clock message alone spaces the triggers, and
+    // every record must have crossed to the core before the next one.
+    write_register(24'h000100, 32'd0);
+    wait_cycles(250);
+    repeat (8) begin
+      pulse_trigger();
+      wait_cycles(24);
+    end
+    wait_cycles(30);
+    expect_read(24'h000104, 32'd1);
+    expect_read(24'h000102, 32'd11);
+    check(records == 11 && record_event == 24'hA5C3FA,
+          $sformatf("%0d records at the message rate, last event %06h", records, record_event));
     write_register(24'h000100, 32'd50);
 
     // COMMAND MESSAGE
