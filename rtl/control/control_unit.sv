@@ -369,10 +369,8 @@ module control_unit #(
             REG_STABLE_TIME: stable_time <= bus_wdata[15:0];
             default: local_error <= 1'b1;
           endcase
-        end else if (local_addr[8:3] == REG_EXCLUSIONS[8:3]) begin
-          local_rdata <= {16'd0, exclusions[bus_addr[2:0]]};
         end else begin
-          unique case (local_addr)
+          unique casez (local_addr)
             REG_ID: local_rdata <= {ID_MAGIC, ID_VERSION, 8'(VARIANT)};
             REG_RUN_CONTROL: local_rdata <= {30'd0, busy_force, run_enable};
             REG_RESET: local_rdata <= '0;
@@ -389,6 +387,7 @@ module control_unit #(
             REG_LINK_STATUS: local_rdata <= {8'd0, locked_status, alive, included};
             REG_LINK_ENABLE: local_rdata <= {24'd0, link_enable};
             REG_STABLE_TIME: local_rdata <= {16'd0, stable_time};
+            {REG_EXCLUSIONS[8:3], 3'b???}: local_rdata <= {16'd0, exclusions[local_addr[2:0]]};
             default: local_error <= 1'b1;
           endcase
         end

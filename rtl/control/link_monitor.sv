@@ -48,10 +48,27 @@ module link_monitor #(
     end
   end
 
+  // MICROSECOND TIME AND REJOIN DEADLINE
+  // A link rejoins when the shared microsecond count reaches the deadline
+  // taken at its last unhealthy cycle, which is exactly stable_time ticks
+  // later. The deadline counts from the next cycle's time, so a tick in the
+  // unhealthy cycle itself does not count.
+  logic [15:0] now;
+  logic [15:0] now_next;
+  logic [15:0] deadline_next;
+
+  assign now_next = now + 16'(tick);
+  assign deadline_next = now_next + stable_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) now <= '0;
+    else now <= now_next;
+  end
+
   for (genvar k = 0; k < 8; k++) begin : link
     logic [QUIET_WIDTH-1:0] quiet;
     logic [RESET_WIDTH-1:0] reset_left;
-    logic [15:0] stable_left;
+    logic [15:0] deadline;
     logic changed;
     logic dies;
     logic healthy;
@@ -92,17 +109,16 @@ module link_monitor #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         included[k] <= 1'b0;
-        stable_left <= '0;
+        deadline <= '0;
         exclusions[k] <= '0;
       end else if (!healthy) begin
-        stable_left <= stable_time;
+        deadline <= deadline_next;
         if (included[k]) begin
           included[k] <= 1'b0;
           if (exclusions[k] != '1) exclusions[k] <= exclusions[k] + 1'b1;
         end
-      end else if (!included[k]) begin
-        if (stable_left == '0) included[k] <= 1'b1;
-        else if (tick) stable_left <= stable_left - 1'b1;
+      end else if (!included[k] && now == deadline) begin
+        included[k] <= 1'b1;
       end
     end
   end

@@ -56,23 +56,38 @@ module reset_controller #(
   end
 
   // SOFT RESET PULSES
-  localparam int SOFT_WIDTH = $clog2(SOFT_RESET_CYCLES + 1);
+  // Each pulse is timed by a 7-bit LFSR (x^7 + x^6 + 1) instead of a counter,
+  // which needs no carry chain. A start loads the state that reaches
+  // PULSE_END after exactly SOFT_RESET_CYCLES steps, at most 126.
   localparam int DOMAINS = 11;                 // memory, core, ethernet, eight links
+  localparam logic [6:0] PULSE_END = 7'h01;
+
+  function automatic logic [6:0] lfsr_step(input logic [6:0] state);
+    return {state[5:0], state[6] ^ state[5]};
+  endfunction
+
+  function automatic logic [6:0] pulse_seed(input int cycles);
+    logic [6:0] state = PULSE_END;
+    for (int i = 0; i < cycles; i++) state = {state[0] ^ state[6], state[6:1]};
+    return state;
+  endfunction
+
+  localparam logic [6:0] PULSE_SEED = pulse_seed(SOFT_RESET_CYCLES);
 
   logic [DOMAINS-1:0] soft_start;
   logic [DOMAINS-1:0] soft_active;
-  logic [SOFT_WIDTH-1:0] soft_count [DOMAINS];
+  logic [6:0] soft_state [DOMAINS];
 
   assign soft_start = {soft_link, soft_ethernet, soft_core, soft_memory};
 
   for (genvar d = 0; d < DOMAINS; d++) begin : soft_pulse
     always_ff @(posedge control_clk or negedge control_rst_n) begin
-      if (!control_rst_n) soft_count[d] <= '0;
-      else if (soft_start[d]) soft_count[d] <= SOFT_WIDTH'(SOFT_RESET_CYCLES);
-      else if (soft_count[d] != '0) soft_count[d] <= soft_count[d] - 1'b1;
+      if (!control_rst_n) soft_state[d] <= PULSE_END;
+      else if (soft_start[d]) soft_state[d] <= PULSE_SEED;
+      else if (soft_active[d]) soft_state[d] <= lfsr_step(soft_state[d]);
     end
 
-    assign soft_active[d] = soft_count[d] != '0;
+    assign soft_active[d] = soft_state[d] != PULSE_END;
   end
 
   // DOMAIN REQUESTS

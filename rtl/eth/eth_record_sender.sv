@@ -64,7 +64,7 @@ module eth_record_sender
   logic [23:0] base_ptr;
   logic [45:0] ack_words;
   logic [45:0] send_words;
-  logic [45:0] high_words;
+  logic [45:0] high_words;              // never below send_words
   logic [24:0] outstanding_words;
   logic        outstanding;
   logic        open_pending;
@@ -263,7 +263,7 @@ module eth_record_sender
       outstanding_words <= 25'(send_words - ack_words);
       outstanding <= session_open && send_words != ack_words;
       ack_ptr <= base_ptr + ack_words[23:0];
-      behind <= send_words < high_words;
+      behind <= send_words != high_words;
       slots_hidden <= open_pending || goback_pending;
       send_ptr <= base_ptr + send_words[23:0];
       changed <= wr_ptr != waiting_wr_ptr || ack_words[23:0] != waiting_ack;

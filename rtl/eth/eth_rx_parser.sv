@@ -72,22 +72,27 @@ module eth_rx_parser
   logic [63:0] recent;
   logic        dst_ok;
   logic [15:0] ethertype;
-  logic [63:0] arp_header;
+  logic        arp_header_ok;
   logic [7:0]  ip_version;
   logic [15:0] ip_total;
   logic [13:0] ip_fragment;
   logic [7:0]  ip_protocol;
-  logic [31:0] dst_ip;
+  logic        dst_ip_ok;
   logic [15:0] dst_port;
   logic [15:0] udp_length;
   logic [15:0] udp_checksum;
-  logic [31:0] arp_target;
+  logic        arp_target_ok;
   logic [63:0] payload_head;
   logic [11:0] ip_last;                 // index of the last IP packet byte
   logic [11:0] ip_frame;                // and of the last FCS byte
   logic [10:0] frame_last;
 
+  // One address compare serves the IP destination (byte 33) and the ARP
+  // target (byte 41).
+  logic        recent_is_board_ip;
+
   assign recent = {window, data};
+  assign recent_is_board_ip = recent[31:0] == board_ip;
 
   // CHECKSUMS
   // Ones' complement sums with the carry added back one byte later
@@ -119,18 +124,18 @@ module eth_rx_parser
       window <= '0;
       dst_ok <= 1'b0;
       ethertype <= '0;
-      arp_header <= '0;
+      arp_header_ok <= 1'b0;
       ip_version <= '0;
       ip_total <= '0;
       ip_last <= '0;
       ip_frame <= '0;
       ip_fragment <= '0;
       ip_protocol <= '0;
-      dst_ip <= '0;
+      dst_ip_ok <= 1'b0;
       dst_port <= '0;
       udp_length <= '0;
       udp_checksum <= '0;
-      arp_target <= '0;
+      arp_target_ok <= 1'b0;
       payload_head <= '0;
       frame_last <= '0;
       ip_sum <= '0;
@@ -199,14 +204,14 @@ module eth_rx_parser
               ip_frame <= 12'd17 + recent[11:0];
             end
             11'd21: begin
-              arp_header <= recent;
+              arp_header_ok <= recent == 64'h0001_0800_0604_0001;
               ip_fragment <= recent[13:0];
             end
             11'd23: ip_protocol <= data;
-            11'd33: dst_ip <= recent[31:0];
+            11'd33: dst_ip_ok <= recent_is_board_ip;
             11'd37: dst_port <= recent[15:0];
             11'd41: begin
-              arp_target <= recent[31:0];
+              arp_target_ok <= recent_is_board_ip;
               udp_length <= recent[31:16];
               udp_pseudo <= {1'b0, recent[31:16]} + 17'(IP_PROTOCOL_UDP);
               udp_checksum <= recent[15:0];
@@ -230,10 +235,9 @@ module eth_rx_parser
           ip_window <= 1'b0;
           request_window <= 1'b0;
           ip_fold <= 17'(ip_sum[15:0]) + 17'(ip_sum[16]);
-          arp_ok <= dst_ok && ethertype == ETHERTYPE_ARP && arp_header == 64'h0001_0800_0604_0001
-                    && arp_target == board_ip;
+          arp_ok <= dst_ok && ethertype == ETHERTYPE_ARP && arp_header_ok && arp_target_ok;
           ip_ok <= dst_ok && ethertype == ETHERTYPE_IPV4 && ip_version == 8'h45 && ip_fragment == '0
-                   && ip_protocol == IP_PROTOCOL_UDP && dst_ip == board_ip && ip_total >= 16'd28
+                   && ip_protocol == IP_PROTOCOL_UDP && dst_ip_ok && ip_total >= 16'd28
                    && ip_total <= 16'd1500 && 12'(frame_last) >= ip_frame;
           length_ok <= udp_length == ip_total - 16'd20;
           record_ok <= dst_port == record_port && udp_length >= 16'd24

@@ -322,6 +322,29 @@ module control_unit_tb;
             $sformatf("unknown domain reset %b %b %b %b %b %b", control_rst_n, memory_rst_n, core_rst_n, tx_rst_n, rx_rst_n, link_rst_n));
   end
 
+  // SOFT RESET PULSE LENGTH
+  // A host reset pulse lasts exactly 64 control clocks after its last start.
+  int pulse_cycles [11];
+  int pulses_timed = 0;
+
+  always @(negedge control_clk) begin
+    if (control_rst_n) begin
+      for (int d = 0; d < 11; d++) begin
+        if (dut.resets.soft_start[d]) begin
+          pulse_cycles[d] = 0;
+        end else if (dut.resets.soft_active[d]) begin
+          pulse_cycles[d]++;
+        end else if (pulse_cycles[d] != 0) begin
+          check(pulse_cycles[d] == 64, $sformatf("soft reset pulse %0d lasted %0d cycles", d, pulse_cycles[d]));
+          pulses_timed++;
+          pulse_cycles[d] = 0;
+        end
+      end
+    end else begin
+      for (int d = 0; d < 11; d++) pulse_cycles[d] = 0;
+    end
+  end
+
   // TRIGGER PATH ROUND TRIP
   // The record handshake must finish inside the trigger message, so it never
   // adds dead time of its own.
@@ -604,6 +627,7 @@ module control_unit_tb;
     expect_falls(2, 3, 2, 2, 1, 2, "control reset");
     wait (core_rst_n);
     expect_read(24'h00100C, 32'hC000_100C);
+    check(pulses_timed >= 4, $sformatf("only %0d soft reset pulses timed", pulses_timed));
 
     if (errors == 0) $display("PASS control_unit_tb");
     else $display("FAILED control_unit_tb: %0d errors", errors);

@@ -74,6 +74,13 @@ module tb_ethernet_unit;
     end
   endfunction
 
+  // SENDER INVARIANT
+  // The highest offset sent never lies below the send offset, so the resend
+  // flag is a plain inequality.
+  always @(negedge tx_clk)
+    if (tx_rst_n && dut.sender.send_words > dut.sender.high_words)
+      check(1'b0, "sender send offset above the highest offset sent");
+
   // HOST TRANSMIT
   bit abort_send = 1'b0;
 
