@@ -7,7 +7,7 @@ CABGA554 --speed 7 --out-of-context --placer static for seeds 1 and 2 side by
 side.
 
 ```
-flow/ooc.sh ethernet_unit 166 "1 2" build/eth/ooc_ethernet_unit \
+flow/ooc.sh ethernet_unit 166 "1 2" build/eth/ooc_area2 \
   rtl/common/reset_sync.sv rtl/common/sync_bits.sv rtl/common/pulse_sync.sv \
   rtl/common/async_fifo.sv rtl/common/sync_fifo.sv rtl/common/ram_sdp.sv \
   rtl/eth/eth_pkg.sv rtl/eth/eth_handshake.sv rtl/eth/eth_rx_mac.sv \
@@ -18,8 +18,33 @@ flow/ooc.sh ethernet_unit 166 "1 2" build/eth/ooc_ethernet_unit \
 
 ## Results
 
-Final netlist (run 21 below), against the netlist of run 14 measured again
-with the same command:
+After the second area pass (run 22, commit 5adecf2), against run 21:
+
+| Clock | Target | Run 21, seed 1 | Run 21, seed 2 | Run 22, seed 1 | Run 22, seed 2 |
+|---|---|---|---|---|---|
+| tx_clk | 166 MHz | 135.45 MHz, fail | 134.86 MHz, fail | 135.54 MHz, fail | 138.20 MHz, fail |
+| rx_clk | 166 MHz | 171.97 MHz | 190.91 MHz | 188.29 MHz | 196.19 MHz |
+| control_clk | 166 MHz | 224.52 MHz | 223.91 MHz | 182.08 MHz | 204.29 MHz |
+
+| Resource, packed alone (`--pack-only`) | Run 21 | Run 22 |
+|---|---|---|
+| Logic cells (TRELLIS_COMB) | 4,953 | 4,751 |
+| Flip-flops | 3,502 | 3,424 |
+| TRELLIS_DPR16X4 | 22 | 14 |
+| DP16KD | 5 | 5 |
+| MULT18X18D | 0 | 0 |
+
+tx_clk clears the 125 MHz clock with 0.6 ns to spare on seed 1. The worst
+tx_clk paths of run 22 are the ones described below, the sender's state
+decision (seed 1) and the parser's byte enable (seed 2):
+
+```
+Info:      setup  0.00  7.24 Source parser.peer_mac_TRELLIS_FF_Q_23.CE
+Info: 1.50 ns logic, 5.74 ns routing
+```
+
+Earlier figures, run 21 against the netlist of run 14 measured again with
+the same command:
 
 | Clock | Target | Run 14, seed 1 | Run 14, seed 2 | Run 21, seed 1 | Run 21, seed 2 |
 |---|---|---|---|---|---|
@@ -85,6 +110,39 @@ What did not help:
   range check needs them, and a distance form of the resend limit saves only
   about 40 LUT4s with a new ordering hazard at go-back.
 
+## Second area pass
+
+Neither full image fit the device, so the unit was packed alone and cut
+without changing a port, a register, an output or a rate. Logic cells are
+TRELLIS_COMB from the pack of the whole unit:
+
+```
+yosys -p "read_slang --empty-blackboxes --top ethernet_unit \
+  $(yosys-config --datdir)/ecp5/cells_bb.v (the files above); \
+  synth_ecp5 -nowidelut -top ethernet_unit -json build/eth/ethernet_unit.json; stat"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --pack-only \
+  --json build/eth/ethernet_unit.json --log build/eth/pack.log
+```
+
+| Step | Logic cells | Cause of the saving |
+|---|---|---|
+| A counter read takes the word the scanner writes back, after waiting up to 16 cycles for it | 4,953 to 4,909 | the counter bank needs one read port, eight distributed RAMs fewer |
+| Replies take their address from the parser fields in one place, the frame fields are loaded on every idle cycle from the reply or the record, the lengths come from one payload byte count | 4,909 to 4,832 | three-way address selections and six length adders become two-way selections and three adders |
+| One CRC step for data and padding | 4,832 to 4,818 | the padding step was a second 32-bit XOR network |
+| One board IP compare for the IP destination (byte 33) and the ARP target (byte 41), ARP header compared as it passes, resend flag as `send_words != high_words` | 4,818 to 4,751 | a 32-bit compare, 128 flip-flops and a 46-bit magnitude compare |
+
+The counter read still answers within the documented lag of 18 eth_tx
+cycles, because the word is taken when the scanner writes it, events up to
+two cycles earlier included. The resend flag relies on high_words never
+lying below send_words (every change of send_words is a commit that raises
+high_words with it, a go-back to ack_words, or a clear of both). The
+testbench now checks that on every eth_tx cycle, and a sender that never
+raises high_words fails it.
+
+What did not help: one 15-way selection of the register window instead of
+the two registered halves saved 84 LUT4s with eth_registers synthesized
+alone, but cost 16 logic cells in the whole unit, so it was not kept.
+
 ## Runs
 
 | Run | Change | tx_clk seed 1 | tx_clk seed 2 |
@@ -111,6 +169,7 @@ What did not help:
 | 19 | sender's read-ready as a register instead of a state decode (reverted) | 136.50 MHz | 127.78 MHz |
 | 20 | ARP table as a plain vector for Icarus, same logic as run 18 | 129.20 MHz | 134.37 MHz |
 | 21 | session closed on the buffer's ring_ready instead of a pointer compare | 135.45 MHz | 134.86 MHz |
+| 22 | second area pass (above) | 135.54 MHz | 138.20 MHz |
 
 The seed columns of runs 5 and 6 are in the order the two runs finished,
 because only their summary lines were kept.
@@ -198,7 +257,8 @@ and the compare with the words left), so the change was taken back.
 
 Runs 15 to 18 were made with `build/eth/ooc_ethernet_unit` as the output
 folder and the command above, run 19 with `build/eth/ooc_run19` and run 21
-with `build/eth/ooc_final`. Runs 18 and 20 have the same logic and lie 10
+with `build/eth/ooc_final`, run 22 with `build/eth/ooc_area2` (the command
+above). Runs 18 and 20 have the same logic and lie 10
 and 0.3 MHz apart on the two seeds, which is the spread that placement alone
 gives this unit. Run 14 was measured again into
 `build/eth/ooc_base` from the rtl/eth sources of commit a615a4b and gave the
@@ -206,14 +266,14 @@ same figures.
 
 ## Not done or not checked
 
-- tx_clk misses 166 MHz by 18 to 19 % on the final netlist (run 21), 3 to
-  7 % below run 14 on the same seeds. The next steps would be to split the
-  ring-end computation of a read request over two cycles, to split the
-  parser's byte enable by field group and to give the unit a floorplan
-  region.
+- tx_clk misses 166 MHz by 17 to 18 % on the final netlist (run 22). The
+  next steps would be to split the ring-end computation of a read request
+  over two cycles, to split the parser's byte enable by field group and to
+  give the unit a floorplan region.
 - Cross-domain paths (control to tx_clk up to 5.8 ns) are handshake data and
   are not constrained. They are held for at least two destination cycles
   before they are sampled.
 - Hold timing was not looked at.
-- The LUT count (4,704) is above the requirements' estimate of 3,500.
-- Runs 15 to 21 are on seeds 1 and 2 only.
+- The unit (4,751 logic cells packed) is above the requirements' estimate
+  of 3,500 LUTs.
+- Runs 15 to 22 are on seeds 1 and 2 only.
