@@ -117,7 +117,6 @@ module eth_register_engine
   logic        known;
   logic        error;
   logic [31:0] result;
-  logic [7:0]  result_word;             // cache word pair of the operation's answer
 
   // The frame builder reads a reply only while the engine sends it.
   assign cache_read_address = state == SEND ? reply_read_address : lookup_address;
@@ -126,13 +125,12 @@ module eth_register_engine
   assign reply_port = peer_port;
   assign busy = state != IDLE;
   assign reply_pending = state == SEND;
-  assign result_word = {source, operation} + 8'd1;
   assign reply_base = {source, 7'd0};
   assign reply_bytes = {count, 3'd0} + 9'd8;
   assign known = operation_word[63:56] == 8'h01 || operation_word[63:56] == 8'h02;
   assign bus_request = {operation_word[55:32], operation_word[63:56] == 8'h02, operation_word[31:0]};
   assign bus_start = state == ISSUE && bus_up && !bus_busy && known;
-  assign fetch_address = 9'd50 + {operation[4:0], fetch_step[2:0]};
+  assign fetch_address = 9'd50 + {operation[4:0], 3'd0} + 9'(fetch_step[2:0]);
 
   always_ff @(posedge clk) fetch_byte <= fetch_data;
 
@@ -280,14 +278,14 @@ module eth_register_engine
 
         RESULT: begin
           cache_write <= 1'b1;
-          cache_address <= {result_word, 1'b0};
+          cache_address <= {source, operation, 1'b0} + 9'd2;
           cache_data <= {operation_word[63:56] | {error, 7'd0}, operation_word[55:32]};
           state <= DATA;
         end
 
         DATA: begin
           cache_write <= 1'b1;
-          cache_address <= {result_word, 1'b1};
+          cache_address <= {source, operation, 1'b1} + 9'd2;
           cache_data <= result;
           operation <= operation + 1'b1;
           fetch_step <= '0;

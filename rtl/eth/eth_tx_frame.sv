@@ -60,7 +60,7 @@ module eth_tx_frame
   logic [1:0]  step;
   logic [15:0] ip_checksum;
   logic [10:0] last_index;
-  logic [10:0] header_last;             // index of the last header byte
+  logic [10:0] header_bytes;
   logic [31:0] session;
   logic [47:0] offset;
   logic        resend;
@@ -128,7 +128,7 @@ module eth_tx_frame
       step <= '0;
       ip_checksum <= '0;
       last_index <= '0;
-      header_last <= '0;
+      header_bytes <= '0;
       payload_word <= '0;
       in_payload <= 1'b0;
       lane <= '0;
@@ -173,7 +173,7 @@ module eth_tx_frame
           ip_total <= 16'(payload_bytes) + (reply_pending ? 16'd28 : 16'd44);
           udp_length <= 16'(payload_bytes) + (reply_pending ? 16'd8 : 16'd24);
           last_index <= arp_pending ? 11'd41 : payload_bytes + (reply_pending ? 11'd41 : 11'd57);
-          header_last <= reply_pending ? 11'd41 : 11'd57;
+          header_bytes <= reply_pending ? 11'd42 : 11'd58;
           payload_word <= reply_pending ? {1'b0, reply_base} : record_base;
           if (arp_pending) begin
             kind <= KIND_ARP;
@@ -227,7 +227,7 @@ module eth_tx_frame
           field_from_end <= kind == KIND_ARP ? ARP_FROM_END[{look, 3'd0} +: 6] : look_from_end;
           look_from_end <= look_from_end - 1'b1;
           look <= look + 1'b1;
-          if (kind != KIND_ARP && index == header_last) in_payload <= 1'b1;
+          if (kind != KIND_ARP && index == header_bytes - 1'b1) in_payload <= 1'b1;
           if (in_payload) begin
             lane <= lane + 1'b1;
             if (lane == 2'd3) payload_word <= payload_word + 1'b1;
