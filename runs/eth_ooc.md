@@ -139,9 +139,17 @@ high_words with it, a go-back to ack_words, or a clear of both). The
 testbench now checks that on every eth_tx cycle, and a sender that never
 raises high_words fails it.
 
-What did not help: one 15-way selection of the register window instead of
-the two registered halves saved 84 LUT4s with eth_registers synthesized
-alone, but cost 16 logic cells in the whole unit, so it was not kept.
+What did not help:
+
+- One 15-way selection of the register window instead of the two registered
+  halves saved 84 LUT4s with eth_registers synthesized alone, but cost 16
+  logic cells in the whole unit, so it was not kept.
+- Merging adders in the request engine (the answer address as one 8-bit
+  increment, the fetch address as one addition) and holding the last header
+  index in the frame builder saved 16 logic cells (4,735). Run 23 then gave
+  tx_clk 133.74 MHz on seed 1 and rx_clk 161.21 MHz on seed 2, below run 21,
+  so the change was taken back. Its rx_clk logic is the same as in run 22,
+  so the drop comes from placement alone.
 
 ## Runs
 
@@ -170,6 +178,7 @@ alone, but cost 16 logic cells in the whole unit, so it was not kept.
 | 20 | ARP table as a plain vector for Icarus, same logic as run 18 | 129.20 MHz | 134.37 MHz |
 | 21 | session closed on the buffer's ring_ready instead of a pointer compare | 135.45 MHz | 134.86 MHz |
 | 22 | second area pass (above) | 135.54 MHz | 138.20 MHz |
+| 23 | request engine and frame builder adders merged (taken back, rx_clk 179.99 and 161.21 MHz) | 133.74 MHz | 135.14 MHz |
 
 The seed columns of runs 5 and 6 are in the order the two runs finished,
 because only their summary lines were kept.
@@ -258,7 +267,7 @@ and the compare with the words left), so the change was taken back.
 Runs 15 to 18 were made with `build/eth/ooc_ethernet_unit` as the output
 folder and the command above, run 19 with `build/eth/ooc_run19` and run 21
 with `build/eth/ooc_final`, run 22 with `build/eth/ooc_area2` (the command
-above). Runs 18 and 20 have the same logic and lie 10
+above) and run 23 with `build/eth/ooc_area3`. Runs 18 and 20 have the same logic and lie 10
 and 0.3 MHz apart on the two seeds, which is the spread that placement alone
 gives this unit. Run 14 was measured again into
 `build/eth/ooc_base` from the rtl/eth sources of commit a615a4b and gave the
