@@ -322,6 +322,38 @@ module control_unit_tb;
             $sformatf("unknown domain reset %b %b %b %b %b %b", control_rst_n, memory_rst_n, core_rst_n, tx_rst_n, rx_rst_n, link_rst_n));
   end
 
+  // SOFT RESET PULSE LENGTH
+  // A host reset pulse lasts exactly 64 control clocks after its last start.
+  int pulse_cycles [11];
+  int pulses_timed = 0;
+
+  always @(negedge control_clk) begin
+    if (control_rst_n) begin
+      for (int d = 0; d < 11; d++) begin
+        if (dut.resets.soft_start[d]) begin
+          pulse_cycles[d] = 0;
+        end else if (dut.resets.soft_active[d]) begin
+          pulse_cycles[d]++;
+        end else if (pulse_cycles[d] != 0) begin
+          check(pulse_cycles[d] == 64, $sformatf("soft reset pulse %0d lasted %0d cycles", d, pulse_cycles[d]));
+          pulses_timed++;
+          pulse_cycles[d] = 0;
+        end
+      end
+    end else begin
+      for (int d = 0; d < 11; d++) pulse_cycles[d] = 0;
+    end
+  end
+
+  // TRIGGER PATH ROUND TRIP
+  // The record handshake must finish inside the trigger message, so it never
+  // adds dead time of its own.
+  always @(negedge control_clk) begin
+    if (control_rst_n && dut.trigger.trigger_edge && dut.record_pending
+        && dut.trigger.dead_count == '0 && dut.trigger.trigger_bits_left == '0)
+      check(1'b0, "trigger edge refused only by the record handshake");
+  end
+
   // TESTS
   logic [63:0] line_bits;
   bit twin;
@@ -458,6 +490,22 @@ module control_unit_tb;
     check(records == 3, "accepted triggers and records differ");
     write_register(24'h000100, 32'd50);
 
+    // TRIGGERS AT THE MESSAGE RATE
+    // With no dead time the 26-clock message alone spaces the triggers, and
+    // every record must have crossed to the core before the next one.
+    write_register(24'h000100, 32'd0);
+    wait_cycles(250);
+    repeat (8) begin
+      pulse_trigger();
+      wait_cycles(24);
+    end
+    wait_cycles(30);
+    expect_read(24'h000104, 32'd1);
+    expect_read(24'h000102, 32'd11);
+    check(records == 11 && record_event == 24'hA5C3FA,
+          $sformatf("%0d records at the message rate, last event %06h", records, record_event));
+    write_register(24'h000100, 32'd50);
+
     // COMMAND MESSAGE
     wait_cycles(250);
     fork
@@ -579,6 +627,7 @@ module control_unit_tb;
     expect_falls(2, 3, 2, 2, 1, 2, "control reset");
     wait (core_rst_n);
     expect_read(24'h00100C, 32'hC000_100C);
+    check(pulses_timed >= 4, $sformatf("only %0d soft reset pulses timed", pulses_timed));
 
     if (errors == 0) $display("PASS control_unit_tb");
     else $display("FAILED control_unit_tb: %0d errors", errors);
