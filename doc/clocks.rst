@@ -118,8 +118,8 @@ Power-up runs in this order:
    * - ``core_rst_n``
      - host bit 1
      - core and event builder. Triggers are refused and counted as busy while
-       the trigger FIFO is held in reset, and a core register access waits and
-       is carried out after the reset.
+       the trigger path to the core is held in reset, and a core register
+       access waits and is carried out after the reset.
    * - ``tx_rst_n``, ``rx_rst_n``
      - host bit 2, and loss of PLL B lock for transmit
      - Ethernet transmit and receive sides
@@ -179,7 +179,9 @@ units list their own.
    * - control
      - core
      - trigger records (event number and time stamp)
-     - ``async_fifo``, 16 entries of 56 bits
+     - ``pulse_sync`` on the record strobe, with an acknowledge back through
+       ``pulse_sync``; the record is held stable for at least 26 control
+       clocks and sampled by the core on the strobe
    * - core
      - control
      - ``reserve_busy``

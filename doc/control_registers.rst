@@ -148,8 +148,8 @@ Busy and triggers
 -----------------
 
 ``busy_out`` is high while the run is stopped, the host forces busy, the
-event builder reports its reserve short, the trigger FIFO to the core domain
-cannot take an entry (core reset), or the dead time runs. A trigger edge is
+event builder reports its reserve short, the trigger path to the core domain
+is in reset or still carries the previous record, or the dead time runs. A trigger edge is
 counted exactly once: as accepted, as refused while busy, or as refused in
 the dead time. Only an accepted trigger is numbered, time-stamped, sent as a
 trigger message and queued for the event builder.

@@ -240,6 +240,7 @@ Found while specifying and testing
        short pad's walk passes every stored cluster while the split stage
        waits on the full token queue.
      - medium
-     - Open. A deeper token queue or a bound on candidates per pad relative
-       to the next pad would close it.
-     - Case ``zigzag_short_late`` (backlog 861 of 896 words in two events).
+     - Fixed: the token sums and probes sit in 512-deep block-RAM FIFOs, so
+       the split stage runs ahead through the long pad while the walk passes
+       the stored clusters. 0.999 cycles per word, paced backlog 4 words.
+     - Case ``zigzag_short_late`` in the finder testbench, all modes.

@@ -608,6 +608,13 @@ microseconds, default 20 ms, which covers the longest legal fragment of about
 8.7 ms at 60 M words/s); after 8 consecutive timeouts the link is excluded until it
 sends a valid event header again.
 
+At most 32 events are open at once, because busy rises before a trigger could
+open a 33rd (see the builder's registers). Every active or waiting link
+therefore expects an event between the oldest open event and the next trigger
+number, and the builder compares event numbers within that window on their
+low six bits. Accepted triggers reach the builder at least one trigger message
+(26 control clocks) apart, so it holds one trigger at a time.
+
 Per-link record limit
 ~~~~~~~~~~~~~~~~~~~~~
 
