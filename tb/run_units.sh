@@ -8,6 +8,7 @@ short_cases="basic_clusters pad_split_400_50_120 peak_pad_dip lost_last_sample z
   long_short_pads pads_1000_1000_1_1 candidate_overflow plane_edges record_limit"
 
 runs=(
+  "tb/common/run.sh"
   "tb/link/run.sh"
   "tb/finder/run.sh $short_cases"
   "tb/core/run.sh basic_clusters"

@@ -104,7 +104,7 @@ module builder_link (
   logic [31:0] buffer_read;
   logic        read_taken;
 
-  ram_sdp #(.WIDTH(32), .DEPTH(BUFFER_WORDS)) buffer (
+  ram_sdp #(.WIDTH(32), .DEPTH(BUFFER_WORDS), .COLLISION_FREE(1)) buffer (
     .wclk(clk), .wen(buffer_write), .waddr(write_pointer[9:0]), .wdata(buffer_data),
     .rclk(clk), .ren(read_enable), .raddr(read_pointer[9:0]), .rdata(buffer_read)
   );

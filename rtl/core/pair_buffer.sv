@@ -68,7 +68,7 @@ module pair_buffer #(
   // STORAGE
   logic [WIDTH-1:0] read_data;
 
-  ram_sdp #(.WIDTH(WIDTH), .DEPTH(2 * DEPTH)) memory (
+  ram_sdp #(.WIDTH(WIDTH), .DEPTH(2 * DEPTH), .COLLISION_FREE(1)) memory (
     .wclk(clk), .wen(write), .waddr({in_link, write_pointer[in_link][ADDRESS_WIDTH-1:0]}),
     .wdata(in_data),
     .rclk(clk), .ren(read), .raddr({read_link, read_pointer[read_link][ADDRESS_WIDTH-1:0]}),
