@@ -29,12 +29,10 @@ module finder_fifo #(
   // MEMORY
   // The writer never fills the memory, so a read never meets a write to the
   // same address and synthesis need not guard the collision.
-  (* no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
-
-  always_ff @(posedge clk) begin
-    if (push) memory[write_ptr[ADDR_WIDTH-1:0]] <= push_data;
-    if (read_issue) read_data <= memory[read_ptr[ADDR_WIDTH-1:0]];
-  end
+  ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH), .COLLISION_FREE(1)) memory (
+    .wclk(clk), .wen(push), .waddr(write_ptr[ADDR_WIDTH-1:0]), .wdata(push_data),
+    .rclk(clk), .ren(read_issue), .raddr(read_ptr[ADDR_WIDTH-1:0]), .rdata(read_data)
+  );
 
   // The RAM output register is the third place of the head. It holds its word
   // while both slots are full, and every step is decided on registered slot

@@ -31,15 +31,11 @@ module finder_list #(
   logic [WIDTH-1:0]    incoming;
 
   // The memory is never read at the address written in the same cycle, since
-  // that would be a push into a full list. no_rw_check drops the registered
-  // write data and address compare that Yosys otherwise adds to return the
-  // old word on such a collision.
-  (* no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
-
-  always_ff @(posedge clk) begin
-    if (push) memory[write_ptr[ADDR_WIDTH-1:0]] <= push_data;
-    if (read_issue) read_data <= memory[read_ptr[ADDR_WIDTH-1:0]];
-  end
+  // that would be a push into a full list.
+  ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH), .COLLISION_FREE(1)) memory (
+    .wclk(clk), .wen(push), .waddr(write_ptr[ADDR_WIDTH-1:0]), .wdata(push_data),
+    .rclk(clk), .ren(read_issue), .raddr(read_ptr[ADDR_WIDTH-1:0]), .rdata(read_data)
+  );
 
   // A pop only moves the slot read index, and reads are issued on the
   // registered count, so the walk decision reaches neither the wide slot

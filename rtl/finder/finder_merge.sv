@@ -57,16 +57,15 @@ module finder_merge
   // The sums of the head are read beside the list every cycle, so those of a
   // popped cluster arrive with the step's action register. A push reaches the
   // head's address only when the list is empty, so no read of a word in use
-  // can collide with a write and no_rw_check drops the collision logic.
+  // can collide with a write.
   logic [8:0]   body_write;
   logic [8:0]   body_read;
   stored_body_t body;
-  (* no_rw_check *) stored_body_t body_memory [2 * CANDIDATES_PER_PAD];
 
-  always_ff @(posedge clk) begin
-    if (list_push) body_memory[body_write] <= list_push_data.body;
-    body <= body_memory[body_read];
-  end
+  ram_sdp #(.WIDTH($bits(stored_body_t)), .DEPTH(2 * CANDIDATES_PER_PAD), .COLLISION_FREE(1)) list_body (
+    .wclk(clk), .wen(list_push), .waddr(body_write), .wdata(list_push_data.body),
+    .rclk(clk), .ren(1'b1), .raddr(body_read), .rdata(body)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
