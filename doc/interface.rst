@@ -813,7 +813,7 @@ calibration image only the three registers below exist.
        gives the links still clearing.
 
 Counters saturate at 8,191. A core reset clears every histogram. A clear
-takes 512 core cycles per link and runs beside cluster counting.
+takes 4,096 core cycles per link and runs beside cluster counting.
 
 Event builder, 0x001800 to 0x0018FF
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1032,7 +1032,7 @@ the RTL does at the ports.
        The elastic FIFOs are held empty, so link data is lost. Records
        already in the ring are still sent.
      - Decoders, finders and builder start empty. Decoder tables keep their
-       contents, and every histogram is cleared (512 core cycles). Open
+       contents, and every histogram is cleared (4,096 core cycles). Open
        fragments are lost. The builder takes the
        next trigger's number for every link. A pending register access is
        carried out.

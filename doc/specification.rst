@@ -783,8 +783,28 @@ Behind each finder a histogrammer counts every cluster the finder outputs,
 before the output queue, so histograms stay complete when records are dropped.
 The address is the channel of the cluster's peak charge and the bin is
 ``min(15, Q >> hist_shift)`` (register, default 6). Each channel has 16
-counters of 13 bits that saturate at 8,191, in one 216-bit row of six EBRs
-read, incremented and written at one cluster per cycle.
+counters of 13 bits that saturate at 8,191. Every counter is one RAM word,
+and the even and odd bins lie in two lanes that share a row address, so the
+8,192 counters of a link fit six EBRs. A cluster is counted by reading,
+incrementing and writing its counter, at up to one cluster per cycle, and
+a register read of a counter takes a RAM slot between the updates.
+
+A clear writes zero to one row of both lanes, two counters, per RAM slot.
+With no clusters and no reads arriving, it therefore takes 4,096 core cycles
+(54.6 us at 75 MHz). A core reset starts a clear of every link, and a write
+to HIST_CLEAR starts one for each link whose bit is set. A write to a link
+that is still clearing starts its clear again from the first row.
+HIST_CLEAR reads the links whose clear has not finished.
+
+Clusters that arrive during a clear wait in the update queue of the
+histogrammer and are counted once the clear has finished. The queue holds
+four entries, and an update takes the RAM slot ahead of the clear whenever
+three are waiting, so under dense traffic some clusters are counted while
+the clear runs. Such a cluster is kept if the clear has already passed its
+row and is lost otherwise. A read during a clear returns the old count of a
+counter whose row has not been cleared yet. The histograms are exact for
+every cluster that arrives after HIST_CLEAR reads zero for its link, so a
+run clears them before its first trigger.
 
 Trigger and command lines
 -------------------------

@@ -14,8 +14,10 @@ module histogrammer (
   output logic        clear_busy
 );
 
-  localparam int BINS = 16;
   localparam int COUNT_WIDTH = 13;
+  localparam int LANES = 2;
+  localparam int ROWS = 512 * 16 / LANES;
+  localparam int ROW_WIDTH = $clog2(ROWS);
 
   typedef enum logic [1:0] {
     OP_NONE,
@@ -25,11 +27,32 @@ module histogrammer (
   } operation_t;
 
   // BIN SELECTION
-  logic [18:0] shifted;
+  // The shift is split into a coarse step of four bits and a fine step, and
+  // only the four bin bits and the overflow are formed, where a full 19-bit
+  // barrel shifter would build every output bit.
+  logic [22:0] padded;
+  logic [6:0]  window;
+  logic        above_window;
+  logic [6:0]  fine;
   logic [3:0]  bin;
 
-  assign shifted = hist_charge >> hist_shift;
-  assign bin = shifted > 19'd15 ? 4'd15 : shifted[3:0];
+  assign padded = {4'b0, hist_charge};
+
+  always_comb begin
+    window = '0;
+    above_window = 1'b0;
+    unique case (hist_shift[4:2])
+      3'd0: {above_window, window} = {|hist_charge[18:7], padded[6:0]};
+      3'd1: {above_window, window} = {|hist_charge[18:11], padded[10:4]};
+      3'd2: {above_window, window} = {|hist_charge[18:15], padded[14:8]};
+      3'd3: window = padded[18:12];
+      3'd4: window = padded[22:16];
+      default: ;
+    endcase
+  end
+
+  assign fine = window >> hist_shift[1:0];
+  assign bin = above_window || fine[6:4] != '0 ? 4'd15 : fine[3:0];
 
   // UPDATE QUEUE
   // Reads and clear steps borrow a RAM slot only while the queue holds two
@@ -50,11 +73,11 @@ module histogrammer (
   );
 
   // SLOT SELECTION
-  logic       read_pending;
-  logic       clearing;
-  logic [8:0] clear_row;
-  operation_t operation;
-  logic [12:0] operation_address;
+  logic                 read_pending;
+  logic                 clearing;
+  logic [ROW_WIDTH-1:0] clear_row;
+  operation_t           operation;
+  logic [12:0]          operation_address;
 
   always_comb begin
     operation = OP_NONE;
@@ -66,7 +89,7 @@ module histogrammer (
       operation_address = read_address;
     end else if (clearing) begin
       operation = OP_CLEAR;
-      operation_address = {clear_row, 4'd0};
+      operation_address = {clear_row, 1'b0};
     end else if (queued_valid) begin
       operation = OP_UPDATE;
     end
@@ -89,55 +112,55 @@ module histogrammer (
         clear_row <= '0;
       end else if (operation == OP_CLEAR) begin
         clear_row <= clear_row + 1'b1;
-        if (clear_row == 9'd511) clearing <= 1'b0;
+        if (clear_row == ROW_WIDTH'(ROWS - 1)) clearing <= 1'b0;
       end
     end
   end
 
   // STORAGE
-  // Each counter is its own RAM word, so an update reads and writes 13 bits.
-  // A row of marks beside it flags the bins counted since the row was last
-  // cleared, and a clear only zeroes the marks, one row per cycle. A counter
-  // whose mark is clear reads as zero.
-  logic                   write_enable;
+  // Even and odd bins sit in separate lanes that share the row address
+  // {channel, bin[3:1]}, so a clear step zeroes two counters at once and a
+  // clear takes 4,096 slots. Each lane is split 9 + 4 bits wide (2K x 9 and
+  // 4K x 4), which keeps the counters in six block RAMs.
+  logic                   clear_write;
   logic                   count_write;
   logic [12:0]            write_address;
   logic [COUNT_WIDTH-1:0] count_next;
-  logic [BINS-1:0]        marks_next;
-  logic [COUNT_WIDTH-1:0] count_read;
-  logic [BINS-1:0]        marks_read;
+  logic [LANES-1:0][COUNT_WIDTH-1:0] lane_read;
 
-  // The counters are split 9 + 4 bits wide, which fits six block RAMs
-  // (2K x 9 and 8K x 2) where 13 bits take seven.
-  ram_sdp #(.WIDTH(9), .DEPTH(512 * BINS)) counters_low (
-    .wclk(clk), .wen(count_write), .waddr(write_address), .wdata(count_next[8:0]),
-    .rclk(clk), .ren(1'b1), .raddr(operation_address), .rdata(count_read[8:0])
-  );
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic lane_write;
 
-  ram_sdp #(.WIDTH(COUNT_WIDTH - 9), .DEPTH(512 * BINS)) counters_high (
-    .wclk(clk), .wen(count_write), .waddr(write_address), .wdata(count_next[COUNT_WIDTH-1:9]),
-    .rclk(clk), .ren(1'b1), .raddr(operation_address), .rdata(count_read[COUNT_WIDTH-1:9])
-  );
+    assign lane_write = clear_write || (count_write && write_address[0] == lane);
 
-  ram_sdp #(.WIDTH(BINS), .DEPTH(512)) marks (
-    .wclk(clk), .wen(write_enable), .waddr(write_address[12:4]), .wdata(marks_next),
-    .rclk(clk), .ren(1'b1), .raddr(operation_address[12:4]), .rdata(marks_read)
-  );
+    ram_sdp #(.WIDTH(9), .DEPTH(ROWS)) counters_low (
+      .wclk(clk), .wen(lane_write), .waddr(write_address[12:1]), .wdata(count_next[8:0]),
+      .rclk(clk), .ren(1'b1), .raddr(operation_address[12:1]), .rdata(lane_read[lane][8:0])
+    );
+
+    ram_sdp #(.WIDTH(COUNT_WIDTH - 9), .DEPTH(ROWS)) counters_high (
+      .wclk(clk), .wen(lane_write), .waddr(write_address[12:1]),
+      .wdata(count_next[COUNT_WIDTH-1:9]),
+      .rclk(clk), .ren(1'b1), .raddr(operation_address[12:1]),
+      .rdata(lane_read[lane][COUNT_WIDTH-1:9])
+    );
+  end
 
   // FORWARDING
   // A word read in the same cycle as its write, or one cycle before it,
   // returns the old contents, so the last word written overrides the RAM in
-  // both the read stage and the update stage. Counters match on the whole
-  // address, marks on the row.
+  // both the read stage and the update stage. An update matches on the whole
+  // address, a clear step on the row.
   logic                   last_valid;
-  logic                   last_count_valid;
+  logic                   last_clear;
   logic [12:0]            last_address;
   logic [COUNT_WIDTH-1:0] last_count;
-  logic [BINS-1:0]        last_marks;
 
   // READ STAGE
-  operation_t read_operation;
+  operation_t  read_operation;
   logic [12:0] read_stage_address;
+  logic        last_match;
+  logic        write_match;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) read_operation <= OP_NONE;
@@ -146,6 +169,11 @@ module histogrammer (
 
   always_ff @(posedge clk) read_stage_address <= operation_address;
 
+  assign last_match = last_valid && last_address[12:1] == read_stage_address[12:1]
+                      && (last_clear || last_address[0] == read_stage_address[0]);
+  assign write_match = (count_write || clear_write) && write_address[12:1] == read_stage_address[12:1]
+                       && (clear_write || write_address[0] == read_stage_address[0]);
+
   // UPDATE STAGE
   // The address matches for the update stage are taken one cycle early,
   // against the operation that writes in that cycle, to keep the compares off
@@ -153,12 +181,7 @@ module histogrammer (
   operation_t             update_operation;
   logic [12:0]            update_address;
   logic [COUNT_WIDTH-1:0] update_count;
-  logic [BINS-1:0]        update_marks;
   logic                   count_forward;
-  logic                   marks_forward;
-  logic [BINS-1:0]        update_bin;
-  logic [COUNT_WIDTH-1:0] count_source;
-  logic [BINS-1:0]        marks_source;
   logic [COUNT_WIDTH-1:0] count;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -168,37 +191,30 @@ module histogrammer (
 
   always_ff @(posedge clk) begin
     update_address <= read_stage_address;
-    update_count <= (last_count_valid && last_address == read_stage_address) ? last_count : count_read;
-    update_marks <= (last_valid && last_address[12:4] == read_stage_address[12:4]) ? last_marks : marks_read;
-    count_forward <= count_write && write_address == read_stage_address;
-    marks_forward <= write_enable && write_address[12:4] == read_stage_address[12:4];
-    update_bin <= BINS'(1) << read_stage_address[3:0];
+    update_count <= last_match ? last_count : lane_read[read_stage_address[0]];
+    count_forward <= write_match;
   end
 
-  assign count_source = count_forward ? last_count : update_count;
-  assign marks_source = marks_forward ? last_marks : update_marks;
-  assign count = (marks_source & update_bin) != '0 ? count_source : '0;
-  assign count_next = count == '1 ? count : count + 1'b1;
-  assign marks_next = update_operation == OP_CLEAR ? '0 : marks_source | update_bin;
+  assign count = count_forward ? last_count : update_count;
+  assign count_next = clear_write ? '0 : count == '1 ? count : count + 1'b1;
 
   assign count_write = update_operation == OP_UPDATE;
-  assign write_enable = count_write || update_operation == OP_CLEAR;
+  assign clear_write = update_operation == OP_CLEAR;
   assign write_address = update_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_valid <= 1'b0;
-      last_count_valid <= 1'b0;
+      last_clear <= 1'b0;
     end else begin
-      last_valid <= write_enable;
-      last_count_valid <= count_write;
+      last_valid <= count_write || clear_write;
+      last_clear <= clear_write;
     end
   end
 
   always_ff @(posedge clk) begin
     last_address <= write_address;
     last_count <= count_next;
-    last_marks <= marks_next;
   end
 
   // READ RESULT

@@ -19,6 +19,8 @@ module histogrammer_tb;
   histogrammer dut (.*);
 
   int reference [512][16];
+  int lower [512][16];   // clusters that must have been counted
+  bit lossy = 1'b0;      // set while a clear in traffic may lose clusters
   int errors = 0;
   int reads_checked = 0;
 
@@ -48,6 +50,7 @@ module histogrammer_tb;
       int bin;
       bin = bin_of(hist_charge);
       if (reference[hist_channel][bin] < 8191) reference[hist_channel][bin]++;
+      if (!(lossy && clear_busy) && lower[hist_channel][bin] < 8191) lower[hist_channel][bin]++;
     end
   end
 
@@ -59,10 +62,10 @@ module histogrammer_tb;
     hist_valid <= 1'b0;
   endtask
 
-  // A read must return a count between the reference at the request and the
+  // A read must return a count between the lower bound at the request and the
   // reference at the answer, which rules out a torn or stale row.
   task automatic read_counter(int channel, int bin, output int value);
-    int low = reference[channel][bin];
+    int low = lower[channel][bin];
     read_request <= 1'b1;
     read_address <= 13'({channel[8:0], bin[3:0]});
     @(posedge clk);
@@ -81,6 +84,20 @@ module histogrammer_tb;
     for (int channel = 0; channel < 512; channel++)
       for (int bin = 0; bin < 16; bin++) read_counter(channel, bin, value);
     $display("%s: all 8192 counters read, %0d errors", label, errors - errors_before);
+  endtask
+
+  task automatic forget_counts();
+    foreach (reference[c, b]) begin
+      reference[c][b] = 0;
+      lower[c][b] = 0;
+    end
+  endtask
+
+  task automatic request_clear();
+    clear_request <= 1'b1;
+    @(posedge clk);
+    clear_request <= 1'b0;
+    forget_counts();
   endtask
 
   task automatic wait_clear();
@@ -152,10 +169,10 @@ module histogrammer_tb;
 
   initial begin
     string directory;
-    int link = 0, seed = 1, value;
+    int link = 0, seed = 1, value, clear_cycles, lost;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    foreach (reference[c, b]) reference[c][b] = 0;
+    forget_counts();
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     wait_clear();
@@ -187,13 +204,35 @@ module histogrammer_tb;
       read_counter(500, 1, value);
       if (value != 8191) error($sformatf("saturated counter reads %0d", value));
 
-      // Clear, then reads find zero everywhere.
-      clear_request <= 1'b1;
-      @(posedge clk);
-      clear_request <= 1'b0;
-      wait_clear();
-      foreach (reference[c, b]) reference[c][b] = 0;
+      // Clear, then reads find zero everywhere, the saturated counter too.
+      // Without traffic a clear takes one slot per row of two counters.
+      request_clear();
+      clear_cycles = 0;
+      while (clear_busy) begin
+        @(posedge clk);
+        clear_cycles++;
+      end
+      if (clear_cycles != 4096) error($sformatf("an idle clear took %0d cycles, not 4096", clear_cycles));
       check_all("after clear");
+
+      // Clear in traffic. A counter must hold at least the clusters sent
+      // after the clear ended and at most those sent after the request.
+      run_traffic(20000, 30, 13);
+      while (traffic_cycles > 0) @(posedge clk);
+      repeat (5) @(posedge clk);
+      read_counter(37, 0, value);
+      if (value == 0) error("no count on channel 37 bin 0 before the clear in traffic");
+      lossy = 1'b1;
+      request_clear();
+      run_traffic(12000, 30, 13);
+      wait_clear();
+      while (traffic_cycles > 0) @(posedge clk);
+      repeat (5) @(posedge clk);
+      lossy = 1'b0;
+      check_all("after a clear in traffic");
+      lost = 0;
+      foreach (reference[c, b]) lost += reference[c][b] - lower[c][b];
+      $display("%0d clusters sent during the clear in traffic", lost);
 
       // Reset in traffic. No port moves during it, a cluster and a read in
       // the first cycle after it are served, and every counter starts over.
@@ -205,7 +244,7 @@ module histogrammer_tb;
       repeat (3) @(posedge clk);
       if (read_done || dut.update_queue.in_ready) error("a port is open during reset");
       rst_n <= 1'b1;
-      foreach (reference[c, b]) reference[c][b] = 0;
+      forget_counts();
       hist_valid <= 1'b1;
       hist_channel <= 9'd0;
       hist_charge <= 19'd192;
