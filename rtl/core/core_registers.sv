@@ -102,40 +102,45 @@ module core_registers
 
   // READ DATA
   // The read multiplexer is registered in the DECODE cycle, so the answer
-  // leaves one cycle later. Counters and table entries are picked by one-hot
-  // selects decoded a cycle early, so each LUT takes two sources in an AND-OR
-  // rather than one step of a multiplexer tree.
+  // leaves one cycle later. Every source is picked by a one-hot select
+  // decoded from the request a cycle early, so the whole multiplexer is one
+  // AND-OR where each LUT takes two sources.
   logic [31:0] read_value;
-  logic [35:0] table_entry;
+  logic [31:0] table_low_value;
+  logic [3:0]  table_high_value;
   logic [31:0] counter_value;
+  logic [31:0] setting_value;
   logic [7:0][3:0] counter_select;   // {link, counter}, one-hot, zero off the counters
-  logic [7:0]  table_select;     // table_link, one-hot
+  logic [7:0]  table_select;         // table_link, one-hot
+  logic [7:0]  table_low_select;     // table_select on a TABLE_DATA_LOW request
+  logic [7:0]  table_high_select;    // table_select on a TABLE_DATA_HIGH request
+  logic [5:0]  setting_select;       // one-hot over the settings below
+  logic [7:0]  hist_select;          // link of a pending HIST_DATA read, one-hot
+  logic [12:0] hist_value;
 
   always_comb begin
-    table_entry = '0;
+    table_low_value = '0;
+    table_high_value = '0;
     counter_value = '0;
+    hist_value = '0;
     for (int link = 0; link < 8; link++) begin
-      table_entry |= table_select[link] ? table_read_data[link] : '0;
+      table_low_value |= table_low_select[link] ? table_read_data[link][31:0] : '0;
+      table_high_value |= table_high_select[link] ? table_read_data[link][35:32] : '0;
       counter_value |= counter_select[link][0] ? clusters_out[link] : '0;
       counter_value |= counter_select[link][1] ? clusters_dropped[link] : '0;
       counter_value |= counter_select[link][2] ? noise_clusters[link] : '0;
       counter_value |= counter_select[link][3] ? 32'(format_errors[link]) : '0;
+      hist_value |= hist_select[link] ? hist_read_data[link] : '0;
     end
   end
 
-  always_comb begin
-    unique case (address)
-      PEAK_THRESHOLD:  read_value = {22'b0, peak_threshold};
-      SPLIT_FRACTION:  read_value = {27'b0, split_fraction};
-      HIST_SHIFT:      read_value = {27'b0, hist_shift};
-      TABLE_ADDRESS:   read_value = {20'b0, table_link, table_address};
-      TABLE_DATA_LOW:  read_value = table_entry[31:0];
-      TABLE_DATA_HIGH: read_value = {28'b0, table_entry[35:32]};
-      HIST_ADDRESS:    read_value = {16'b0, hist_pointer};
-      HIST_CLEAR:      read_value = {24'b0, hist_clear_busy};
-      default:         read_value = counter_value;
-    endcase
-  end
+  assign setting_value = (setting_select[0] ? 32'(peak_threshold) : '0)
+                       | (setting_select[1] ? 32'(split_fraction) : '0)
+                       | (setting_select[2] ? 32'(hist_shift) : '0)
+                       | (setting_select[3] ? 32'({table_link, table_address}) : '0)
+                       | (setting_select[4] ? 32'(hist_pointer) : '0)
+                       | (setting_select[5] ? 32'(hist_clear_busy) : '0);
+  assign read_value = counter_value | table_low_value | 32'(table_high_value) | setting_value;
 
   // ACCESS SEQUENCE
   logic error;
@@ -158,6 +163,10 @@ module core_registers
       table_link <= '0;
       table_select <= 8'd1;
       counter_select <= '0;
+      table_low_select <= '0;
+      table_high_select <= '0;
+      setting_select <= '0;
+      hist_select <= '0;
       table_address <= '0;
       table_low <= '0;
       table_write <= '0;
@@ -176,6 +185,10 @@ module core_registers
           if (reg_req) begin
             address <= reg_addr;
             counter_select <= reg_addr[23:5] == COUNTERS[23:5] ? 32'd1 << reg_addr[4:0] : '0;
+            table_low_select <= reg_addr == TABLE_DATA_LOW ? table_select : '0;
+            table_high_select <= reg_addr == TABLE_DATA_HIGH ? table_select : '0;
+            setting_select <= {reg_addr == HIST_CLEAR, reg_addr == HIST_ADDRESS, reg_addr == TABLE_ADDRESS,
+                               reg_addr == HIST_SHIFT, reg_addr == SPLIT_FRACTION, reg_addr == PEAK_THRESHOLD};
             write <= reg_write;
             write_data <= reg_wdata;
             state <= DECODE;
@@ -207,6 +220,7 @@ module core_registers
           end
           if (!error && !write && address == HIST_DATA) begin
             hist_read_request[hist_pointer[15:13]] <= 1'b1;
+            hist_select <= 8'd1 << hist_pointer[15:13];
             state <= HISTOGRAM;
           end
         end
@@ -220,8 +234,8 @@ module core_registers
         end
 
         HISTOGRAM: begin
-          if (hist_read_done[hist_pointer[15:13]]) begin
-            reg_rdata <= {19'b0, hist_read_data[hist_pointer[15:13]]};
+          if ((hist_read_done & hist_select) != '0) begin
+            reg_rdata <= 32'(hist_value);
             reg_ack <= 1'b1;
             hist_pointer <= hist_pointer + 1'b1;
             state <= IDLE;

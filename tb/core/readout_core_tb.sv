@@ -273,6 +273,40 @@ module readout_core_tb;
     end
   endtask
 
+  // A clear through HIST_CLEAR: the first counted bin of link 0 reads
+  // nonzero before it, HIST_CLEAR reads busy until it ends, and then every
+  // counter of the link reads zero.
+  task automatic check_clear(string directory);
+    int file, expected_count, counted = -1, polls = 0;
+    logic [31:0] value;
+    file = $fopen({directory, "/expected/histogram0.txt"}, "r");
+    if (file == 0) fail("cannot open histogram0.txt");
+    for (int counter = 0; counter < 8192 && counted < 0; counter++) begin
+      if ($fscanf(file, "%d", expected_count) != 1) fail("histogram file too short");
+      if (expected_count != 0) counted = counter;
+    end
+    $fclose(file);
+    if (counted < 0) fail("link 0 counted no cluster, so the clear cannot be checked");
+    write_register(24'h008000, 32'(counted));
+    read_register(24'h008001, value);
+    if (value == 0) error($sformatf("counter %0d of link 0 reads zero before the clear", counted));
+    write_register(24'h008002, 32'hFF);
+    read_register(24'h008002, value);
+    if (value != 32'hFF) error($sformatf("HIST_CLEAR reads %h right after the clear started", value));
+    while (value != 0 && polls < 100_000) begin
+      read_register(24'h008002, value);
+      polls++;
+    end
+    if (value != 0) error("HIST_CLEAR still busy after 100,000 reads");
+    write_register(24'h008000, 32'd0);
+    for (int counter = 0; counter < 8192; counter++) begin
+      read_register(24'h008001, value);
+      if (value != 0) error($sformatf("link 0 counter %0d reads %0d after the clear", counter, value));
+    end
+    $display("histogram clear: counter %0d of link 0 nonzero before, all zero after %0d busy polls", counted,
+             polls);
+  endtask
+
   initial begin
     string directory;
     int seed = 1, idle = 0;
@@ -340,7 +374,10 @@ module readout_core_tb;
                         entries[link].size(), expected[link].size()));
     end
     check_counters(directory);
-    if (VARIANT == VARIANT_CALIBRATION) check_histograms(directory);
+    if (VARIANT == VARIANT_CALIBRATION) begin
+      check_histograms(directory);
+      check_clear(directory);
+    end
 
     if ($test$plusargs("no_drops") && drop_fragments != 0)
       error($sformatf("%0d fragments with output drops where none may occur, %0d clusters",
