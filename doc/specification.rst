@@ -783,14 +783,14 @@ Behind each finder a histogrammer counts every cluster the finder outputs,
 before the output queue, so histograms stay complete when records are dropped.
 The address is the channel of the cluster's peak charge and the bin is
 ``min(15, Q >> hist_shift)`` (register, default 6). Each channel has 16
-counters of 13 bits that saturate at 8,191. Every counter is one RAM word,
-and the even and odd bins lie in two lanes that share a row address, so the
-8,192 counters of a link fit six EBRs. A cluster is counted by reading,
+counters of 13 bits that saturate at 8,191. Every counter is one RAM word.
+The two counters of a row (channel and bin[3:1]) lie in different RAMs, and
+the 8,192 counters of a link fit six EBRs. A cluster is counted by reading,
 incrementing and writing its counter, at up to one cluster per cycle, and
 a register read of a counter takes a RAM slot between the updates.
 
-A clear writes zero to one row of both lanes, two counters, per RAM slot.
-With no clusters and no reads arriving, it therefore takes 4,096 core cycles
+A clear writes zero to one row, two counters, per RAM slot. With no
+clusters and no reads arriving, it therefore takes 4,096 core cycles
 (54.6 us at 75 MHz). A core reset starts a clear of every link, and a write
 to HIST_CLEAR starts one for each link whose bit is set. A write to a link
 that is still clearing starts its clear again from the first row.

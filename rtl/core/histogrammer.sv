@@ -15,8 +15,7 @@ module histogrammer (
 );
 
   localparam int COUNT_WIDTH = 13;
-  localparam int LANES = 2;
-  localparam int ROWS = 512 * 16 / LANES;
+  localparam int ROWS = 4096;   // {channel, bin[3:1]}, two counters each
   localparam int ROW_WIDTH = $clog2(ROWS);
 
   typedef enum logic [1:0] {
@@ -118,31 +117,39 @@ module histogrammer (
   end
 
   // STORAGE
-  // Even and odd bins sit in separate lanes that share the row address
-  // {channel, bin[3:1]}, so a clear step zeroes two counters at once and a
-  // clear takes 4,096 slots. Each lane is split 9 + 4 bits wide (2K x 9 and
-  // 4K x 4), which keeps the counters in six block RAMs.
+  // The low nine bits of a counter sit in four 2K x 9 RAMs picked by
+  // bin[1:0], the high four bits in two 4K x 4 RAMs picked by bin[0]. A clear
+  // step zeroes one row of two counters, 4,096 slots in all. No RAM is
+  // cascaded in depth, because the cascaded arrangement kept nextpnr's static
+  // placer from converging.
   logic                   clear_write;
   logic                   count_write;
   logic [12:0]            write_address;
   logic [COUNT_WIDTH-1:0] count_next;
-  logic [LANES-1:0][COUNT_WIDTH-1:0] lane_read;
+  logic [3:0][8:0]        low_read;
+  logic [1:0][COUNT_WIDTH-10:0] high_read;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+  for (genvar lane = 0; lane < 4; lane++) begin : g_low
+    logic lane_write;
+
+    assign lane_write = clear_write ? write_address[1] == lane[1]
+                                    : count_write && write_address[1:0] == lane;
+
+    ram_sdp #(.WIDTH(9), .DEPTH(ROWS / 2)) counters_low (
+      .wclk(clk), .wen(lane_write), .waddr(write_address[12:2]), .wdata(count_next[8:0]),
+      .rclk(clk), .ren(1'b1), .raddr(operation_address[12:2]), .rdata(low_read[lane])
+    );
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_high
     logic lane_write;
 
     assign lane_write = clear_write || (count_write && write_address[0] == lane);
 
-    ram_sdp #(.WIDTH(9), .DEPTH(ROWS)) counters_low (
-      .wclk(clk), .wen(lane_write), .waddr(write_address[12:1]), .wdata(count_next[8:0]),
-      .rclk(clk), .ren(1'b1), .raddr(operation_address[12:1]), .rdata(lane_read[lane][8:0])
-    );
-
     ram_sdp #(.WIDTH(COUNT_WIDTH - 9), .DEPTH(ROWS)) counters_high (
       .wclk(clk), .wen(lane_write), .waddr(write_address[12:1]),
       .wdata(count_next[COUNT_WIDTH-1:9]),
-      .rclk(clk), .ren(1'b1), .raddr(operation_address[12:1]),
-      .rdata(lane_read[lane][COUNT_WIDTH-1:9])
+      .rclk(clk), .ren(1'b1), .raddr(operation_address[12:1]), .rdata(high_read[lane])
     );
   end
 
@@ -191,7 +198,8 @@ module histogrammer (
 
   always_ff @(posedge clk) begin
     update_address <= read_stage_address;
-    update_count <= last_match ? last_count : lane_read[read_stage_address[0]];
+    update_count <= last_match ? last_count
+                  : {high_read[read_stage_address[0]], low_read[read_stage_address[1:0]]};
     count_forward <= write_match;
   end
 
