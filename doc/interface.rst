@@ -907,8 +907,7 @@ scenarios are those of the top-level testbench.
        after the clear counts and one before is lost. A write during a clear
        restarts it at row 0. A read during a clear gives 0 for rows already
        cleared.
-     - ``tb/core/histogrammer_tb.sv`` (reset in traffic), no clear during
-       counting
+     - ``tb/core/histogrammer_tb.sv`` (clear in traffic, reset in traffic)
    * - Two register requests in flight from one host
      - Run one after the other in arrival order, never interleaved. The
        second waits in the 2,048-byte receive FIFO while the first runs and
