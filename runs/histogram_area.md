@@ -94,8 +94,14 @@ All were run on the final tree:
 - `tb/core/run.sh basic_clusters`: every run passes, including the
   histogrammer random run, both model histogram comparisons and the
   calibration core run.
+- `tb/core/run.sh zigzag_samples`: the calibration and stalled-link core
+  runs and both histogram comparisons pass. The physics run at 80% input
+  fails as it did before (4 fragments with output drops, 928 clusters), a
+  listed known miss.
 - `tb/top/run.sh basic_clusters` and `tb/top/run.sh basic_clusters
-  calibration` (the only calibration run in `tb/top/regress.sh ci`): pass.
+  calibration`: pass.
+- `JOBS=2 tb/top/regress.sh ci`: all 27 runs pass, among them
+  basic_clusters:calibration, the only calibration run in the list.
 - `make lint`: clean.
 
 The histogrammer testbench gained two checks. An idle clear must keep
@@ -109,5 +115,5 @@ reads a counted bin, writes HIST_CLEAR, checks that it reads 0xFF at once
 and zero after 1,024 polls, and reads all 8,192 counters of link 0 as zero.
 With the HIST_CLEAR write disabled in core_registers it fails.
 
-Not run: the full `tb/top/regress.sh ci` list (only its calibration run),
-`tb/run_units.sh`, and the other core cases.
+Not run: `tb/run_units.sh` as a whole, the core testbench on other cases,
+the full-length regression list and a pack of the whole calibration image.
