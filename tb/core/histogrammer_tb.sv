@@ -169,7 +169,7 @@ module histogrammer_tb;
 
   initial begin
     string directory;
-    int link = 0, seed = 1, value, clear_cycles, lost;
+    int link = 0, seed = 1, value, clear_cycles, sent_during_clear;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     forget_counts();
@@ -230,9 +230,9 @@ module histogrammer_tb;
       repeat (5) @(posedge clk);
       lossy = 1'b0;
       check_all("after a clear in traffic");
-      lost = 0;
-      foreach (reference[c, b]) lost += reference[c][b] - lower[c][b];
-      $display("%0d clusters sent during the clear in traffic", lost);
+      sent_during_clear = 0;
+      foreach (reference[c, b]) sent_during_clear += reference[c][b] - lower[c][b];
+      $display("%0d clusters sent during the clear in traffic", sent_during_clear);
 
       // Reset in traffic. No port moves during it, a cluster and a read in
       // the first cycle after it are served, and every counter starts over.
