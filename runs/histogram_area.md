@@ -39,7 +39,10 @@ flow/ooc.sh core_registers 100 "1 2" build/hist/ooc_core_registers \
 
 The "before" frequencies are those recorded in runs/normalizer_ooc.md. The
 calibration image gains 8 EBRs and about 860 logic cells (eight
-histogrammers and one register window).
+histogrammers and one register window). Yosys alone on the whole
+calibration core of the final tree (`read_slang -G VARIANT=1 --top
+readout_core`, then `synth_ecp5 -nowidelut`) gives 140 DP16KD, 38,525 LUT4,
+8,322 CCU2C and 1,536 DPR16X4.
 
 ## Where the histogrammer cells went
 
@@ -117,3 +120,4 @@ With the HIST_CLEAR write disabled in core_registers it fails.
 
 Not run: `tb/run_units.sh` as a whole, the core testbench on other cases,
 the full-length regression list and a pack of the whole calibration image.
+The synthesis of the core above was not packed.
