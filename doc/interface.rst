@@ -813,7 +813,7 @@ calibration image only the three registers below exist.
        gives the links still clearing.
 
 Counters saturate at 8,191. A core reset clears every histogram. A clear
-takes 512 core cycles per link and runs beside cluster counting.
+takes 4,096 core cycles per link and runs beside cluster counting.
 
 Event builder, 0x001800 to 0x0018FF
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -907,8 +907,7 @@ scenarios are those of the top-level testbench.
        after the clear counts and one before is lost. A write during a clear
        restarts it at row 0. A read during a clear gives 0 for rows already
        cleared.
-     - ``tb/core/histogrammer_tb.sv`` (reset in traffic), no clear during
-       counting
+     - ``tb/core/histogrammer_tb.sv`` (clear in traffic, reset in traffic)
    * - Two register requests in flight from one host
      - Run one after the other in arrival order, never interleaved. The
        second waits in the 2,048-byte receive FIFO while the first runs and
@@ -1032,7 +1031,7 @@ the RTL does at the ports.
        The elastic FIFOs are held empty, so link data is lost. Records
        already in the ring are still sent.
      - Decoders, finders and builder start empty. Decoder tables keep their
-       contents, and every histogram is cleared (512 core cycles). Open
+       contents, and every histogram is cleared (4,096 core cycles). Open
        fragments are lost. The builder takes the
        next trigger's number for every link. A pending register access is
        carried out.
