@@ -130,7 +130,7 @@ while clusters are being counted returns the counter either before or after
 the concurrent increment.
 
 A core reset clears every histogram, and so does a write to HIST_CLEAR for
-the links it names. The clear takes 512 core cycles per link and runs
+the links it names. The clear takes 4,096 core cycles per link and runs
 beside cluster counting. A row is cleared at one instant, so a cluster is
 counted if it reaches its row after that row was cleared and is lost
 otherwise. HIST_CLEAR reads nonzero until the last row is done.
