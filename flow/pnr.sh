@@ -6,9 +6,10 @@ set -euo pipefail
 image=$1; out=$2; seeds=$3; netlist=$4; lpf=$5
 mkdir -p "$out"
 first=${seeds%% *}
+device=(--85k --package CABGA554 --speed 7)
 
 # An image over the device never legalises, so it is refused before placement.
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$netlist" --lpf "$lpf" --pack-only \
+nextpnr-ecp5 "${device[@]}" --json "$netlist" --lpf "$lpf" --pack-only \
   --log "$out/pack.log" --quiet
 python3 flow/pack_check.py "$image" "$out/pack.log" | tee "$out/pack_check.txt"
 if grep -q "KNOWN MISS" "$out/pack_check.txt"; then
@@ -17,18 +18,19 @@ if grep -q "KNOWN MISS" "$out/pack_check.txt"; then
 fi
 
 # PLACE AND ROUTE, SEEDS SIDE BY SIDE
+# router2 negotiates congestion; router1 stalled on the whole image with
+# three quarters of its arcs left after 15 minutes.
+status=0
 for seed in $seeds; do
-  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --seed "$seed" \
+  nextpnr-ecp5 "${device[@]}" --placer static --router router2 --seed "$seed" \
     --json "$netlist" --lpf "$lpf" \
     --textcfg "$out/seed$seed.config" --report "$out/report_$seed.json" \
     --log "$out/pnr_$seed.log" --quiet \
     $( [ "$seed" = "$first" ] && echo --write "$out/routed.json" ) &
 done
-status=0
 for job in $(jobs -p); do wait "$job" || status=1; done
 
 # BITSTREAM
-# nextpnr writes no configuration for a seed that fails timing.
 if [ -f "$out/seed$first.config" ]; then
   ecppack --compress "$out/seed$first.config" "$out/tpc_$image.bit"
 else
