@@ -1,7 +1,8 @@
 # Whole images: synthesis and packing
 
-Neither image fits the LFE5U-85F yet, so no placement or routing of a whole
-image exists. Every figure below comes from `flow/synth.sh` (Yosys
+Both images fit the LFE5U-85F from 4fefb29 on, after a second round of area
+cuts in every large unit. Before it neither fitted, so no placement or routing
+of a whole image existed. Every figure below comes from `flow/synth.sh` (Yosys
 `read_slang`, `synth_ecp5 -nowidelut`) and `nextpnr-ecp5 --85k --package
 CABGA554 --speed 7 --pack-only` on a tree exported with `git archive` at the
 commit named, except the first row, which was taken from the working tree at
@@ -16,6 +17,8 @@ about 14:45 while units were still landing.
 | 49d127c | calibration | 84,312 (100%) | 90,191 (107%) | 56,745 | 180 | 88 |
 | 0fb608e (CI run) | physics | 80,470 (96%) | 86,257 (103%) | 55,017 | 124 | 88 |
 | 0fb608e (CI run) | calibration | 83,718 (100%) | 89,597 (107%) | 56,745 | 180 | 88 |
+| 4fefb29 (CI run) | physics | 61,165 (73%) | 66,152 (79%) | 61,428 | 156 | 89 |
+| 4fefb29 (CI run) | calibration | 63,757 (76%) | 68,812 (82%) | 62,734 | 204 | 89 |
 
 The device has 83,640 logic cells, 83,640 FFs, 208 EBRs and 156 multipliers.
 The 0fb608e rows add the finder's token queue read at one address. nextpnr's
@@ -24,7 +27,36 @@ The 0fb608e rows add the finder's token queue read at one address. nextpnr's
 ten minutes on the 49d127c physics image with a steady 16% logic-cell overlap
 before it was stopped.
 
-## Where the cells go
+## Second round, 0fb608e to 4fefb29
+
+Each large unit was cut on its own, with its outputs, ports, registers and
+rates unchanged and its testbench and the top-level run passing, and then the
+units were merged. Figures are nextpnr's logic cells of one instance packed
+alone, except where noted.
+
+| Unit | Before | After | Main causes |
+|---|---|---|---|
+| cluster finder (x8), queues | 6,255 | 5,468 | token sums and probes in 512-deep block-RAM FIFOs (9 to 13 EBRs), a cheaper time split |
+| cluster finder (x8), merge walk | 6,255 | 5,460 | one entry value for the current, pending and continued entries, no read-during-write logic on the list RAMs |
+| centroid normalizer (x4) | 2,849 | 2,282 | delay lines in registers (1,640 to 3,915 FF), record-shaped side item, exact root widths |
+| event builder | 8,166 | 5,845 | decoded link actions instead of one priority chain, shared adders, six-bit window compares |
+| Ethernet unit | 4,953 | 4,751 | one counter read port, one board-IP compare, shared CRC step |
+| control unit | 2,282 | 1,772 | trigger records by handshake instead of a 16-entry FIFO, one rejoin timer |
+| histogrammer (x8, calibration) | 448 | 346 | counters cleared in place, so the row of marks and its EBR are gone (7 to 6 EBRs) |
+| core register window | 1,234 | 1,187 | one-hot read select set up with the request |
+
+The two finder rows were measured separately against the same base. The
+merged finder at 91c5071, with the collision-free RAMs below, packs alone to
+4,666 logic cells, 3,948 FFs, 13 EBRs and 8 multipliers, 1,589 cells fewer
+than before. On top of the
+units, `ram_sdp` gained a collision-free option that drops Yosys's
+read-during-write logic (about one LUT4 and two FFs per data bit) where a read
+never uses a word written in the same cycle. The pair buffers, the builder's
+block buffers and the finder's list and FIFO RAMs use it, and simulation
+returns such a colliding read inverted, so every testbench would see a use of
+it. The calibration image now holds 204 of the 208 EBRs.
+
+## Where the cells went before the second round
 
 Per-unit synthesis of one instance at 49d127c (Yosys, carry cells counted
 twice), from the units' own run records:
@@ -69,5 +101,5 @@ lever left.
 - In both images Yosys's ABC aborted in its last optimisation step (`&mfs`,
   an assertion in abc_global.h) after it had written its mapping, and Yosys
   took that mapping, so the counts above may be a little high.
-- No placement, routing, timing, hold or clock-crossing figures exist for a
-  whole image, and no placement picture.
+- Placement, routing and timing of the whole images are in
+  runs/full_image_pnr.md.
