@@ -26,7 +26,7 @@ done
 # TESTBENCH BUILD
 variant=0
 [ "$scenario" = calibration ] && variant=1
-flavour=v$variant${COVERAGE:+_coverage}
+flavour=v$variant${COVERAGE:+_coverage}${TB_NETLIST:+_gate}
 [ -n "${TB_SKIP_BUILD:-}" ] || "$root/tb/top/build.sh" "$variant" "${COVERAGE:+coverage}"
 binary=$root/build/tb/top/$flavour/tb_top
 [ -x "$binary" ] || { echo "FAIL: no testbench binary $binary"; exit 1; }
@@ -55,7 +55,7 @@ esac
 
 log_dir=$root/build/tb/top/logs
 mkdir -p "$log_dir"
-log=$log_dir/${case_name}_$scenario.log
+log=$log_dir/${case_name}_$scenario${TB_NETLIST:+_gate}.log
 coverage_file=$root/build/tb/top/coverage/${case_name}_$scenario.dat
 mkdir -p "$(dirname "$coverage_file")"
 status=0

@@ -51,7 +51,12 @@ module tb_top;
   assign (weak0, weak1) phy_mdio = 1'b1;
 
   // DEVICE UNDER TEST
+  // A synthesized netlist (GATE_NETLIST) has its parameters built in.
+`ifdef GATE_NETLIST
+  tpc_top board (
+`else
   tpc_top #(.VARIANT(VARIANT), .PHY_RESET_LOG2(PHY_RESET_LOG2)) board (
+`endif
     .clk50, .link_clk, .link_data, .trigger_in, .busy_out, .fe_command,
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,
@@ -94,6 +99,9 @@ module tb_top;
 
   always @(busy_out or led) tb_board_status(int'(busy_out), int'(led));
 
+  // The probes below reach signals that a flattened netlist renames or
+  // removes, so the reset scenarios and the FIFO peak need the RTL.
+`ifndef GATE_NETLIST
   // DOMAIN RESET RELEASES
   // The host is told when a domain leaves reset, so that it can start a frame
   // on the first receive clock, and the core records whether its elastic FIFO
@@ -163,6 +171,9 @@ module tb_top;
       if (int'(board.link[k].receiver.write_fill) > peak) peak = int'(board.link[k].receiver.write_fill);
     final tb_fifo_peak(k, peak);
   end
+`else
+  initial $display("note: elastic FIFO fill is not probed in the netlist, its peaks read 0");
+`endif
 
   // SDRAM WRITE RATE
   // The busiest 10 us of writes, reported with the total
