@@ -1,4 +1,4 @@
-// Behavioural ECP5 block RAM (DP16KD) for the gate-level testbench, 9, 18 and 36-bit ports.
+// Behavioural ECP5 block RAM (DP16KD) for the gate-level testbench.
 `timescale 1ns / 1ps
 module DP16KD (
   input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
@@ -92,8 +92,9 @@ module DP16KD (
   parameter [319:0] INITVAL_3F = 320'h0;
 
   // STORAGE
-  // 1,024 rows of 18 bits. A 9-bit word is one half of a row, and a 36-bit
-  // word is two rows, low half first. Each INITVAL holds 16 rows in 20-bit
+  // 1,024 rows of 18 bits. A 9-bit word is one half of a row and a 36-bit
+  // word two rows, low half first. The 1, 2 and 4-bit words fill the 16 data
+  // bits of a row, bits 7:0 and 16:9. Each INITVAL holds 16 rows in 20-bit
   // fields.
   localparam [20479:0] INIT_ALL = {
     INITVAL_3F, INITVAL_3E, INITVAL_3D, INITVAL_3C, INITVAL_3B, INITVAL_3A, INITVAL_39,
@@ -110,123 +111,145 @@ module DP16KD (
 
   reg [17:0] memory [0:1023];
 
+  // Row and bit of data bit number 0 to 16,383
+  function integer data_row(input integer position);
+    data_row = position / 16;
+  endfunction
+
+  function integer data_column(input integer position);
+    data_column = position % 16 < 8 ? position % 16 : position % 16 + 1;
+  endfunction
+
+  function modelled(input integer width);
+    modelled = width == 1 || width == 2 || width == 4 || width == 9 || width == 18 || width == 36;
+  endfunction
+
   integer row;
   initial begin
     for (row = 0; row < 1024; row = row + 1)
       memory[row] = INIT_ALL[row * 20 +: 18];
-    if (!(DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18 || DATA_WIDTH_A == 36) ||
-        !(DATA_WIDTH_B == 9 || DATA_WIDTH_B == 18 || DATA_WIDTH_B == 36) ||
-        (DATA_WIDTH_A == 36) != (DATA_WIDTH_B == 36))
+    if (!modelled(DATA_WIDTH_A) || !modelled(DATA_WIDTH_B) ||
+        (DATA_WIDTH_A != DATA_WIDTH_B && (DATA_WIDTH_A < 9 || DATA_WIDTH_B < 9 || DATA_WIDTH_A == 36 ||
+                                          DATA_WIDTH_B == 36)))
       $fatal(1, "DP16KD %m: data widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
     if (RESETMODE != "ASYNC" && RESETMODE != "SYNC")
       $fatal(1, "DP16KD %m: reset mode %0s is not modelled", RESETMODE);
   end
 
   // PORT SIGNALS
-  wire [17:0] data_a = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
-  wire [17:0] data_b = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
-  wire [13:0] address_a = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
-  wire [13:0] address_b = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
-  wire clock_a = (CLKAMUX == "INV") ? ~CLKA : CLKA;
-  wire clock_b = (CLKBMUX == "INV") ? ~CLKB : CLKB;
+  wire [17:0] data [0:1];
+  wire [13:0] address [0:1];
+  wire [1:0] clock;
+  wire [1:0] enable;
+  wire [1:0] write;
+  wire [1:0] reset;
+  wire [1:0] output_enable;
+
+  assign data[0] = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
+  assign data[1] = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
+  assign address[0] = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
+  assign address[1] = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
+  assign clock = {CLKBMUX == "INV" ? ~CLKB : CLKB, CLKAMUX == "INV" ? ~CLKA : CLKA};
+  assign write = {WEB, WEA};
+  assign reset = {RSTB, RSTA};
+  assign output_enable = {OCEB, OCEA};
 
   // Chip select decode from the last three characters of "0bXYZ"
-  wire [2:0] select_a = {CSDECODE_A[23:16] == "1", CSDECODE_A[15:8] == "1", CSDECODE_A[7:0] == "1"};
-  wire [2:0] select_b = {CSDECODE_B[23:16] == "1", CSDECODE_B[15:8] == "1", CSDECODE_B[7:0] == "1"};
-  wire enable_a = CEA && {CSA2, CSA1, CSA0} == select_a;
-  wire enable_b = CEB && {CSB2, CSB1, CSB0} == select_b;
-  wire reset_a = RSTA && RESETMODE == "ASYNC";
-  wire reset_b = RSTB && RESETMODE == "ASYNC";
+  assign enable[0] = CEA && {CSA2, CSA1, CSA0} ==
+                     {CSDECODE_A[23:16] == "1", CSDECODE_A[15:8] == "1", CSDECODE_A[7:0] == "1"};
+  assign enable[1] = CEB && {CSB2, CSB1, CSB0} ==
+                     {CSDECODE_B[23:16] == "1", CSDECODE_B[15:8] == "1", CSDECODE_B[7:0] == "1"};
 
   // In the 36-bit mode port A writes {DIB, DIA} with ADA[3:0] as byte
   // enables and port B reads {DOB, DOA}.
   localparam WIDE = DATA_WIDTH_A == 36;
 
-  reg [17:0] latch_a;
-  reg [17:0] latch_b;
-  reg [35:0] latch_wide;
-  reg [17:0] out_a;
-  reg [17:0] out_b;
-  reg [35:0] out_wide;
+  wire [17:0] read [0:1];
+  reg  [35:0] latch_wide;
+  reg  [35:0] out_wide;
 
-  // PORT A
-  always @(posedge clock_a) begin
-    if (enable_a && WEA) begin
-      if (WIDE) begin
-        if (ADA0) memory[{ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, 1'b0}][8:0] <= data_a[8:0];
-        if (ADA1) memory[{ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, 1'b0}][17:9] <= data_a[17:9];
-        if (ADA2) memory[{ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, 1'b1}][8:0] <= data_b[8:0];
-        if (ADA3) memory[{ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, 1'b1}][17:9] <= data_b[17:9];
-      end else if (DATA_WIDTH_A == 18) begin
-        if (ADA0) memory[address_a[13:4]][8:0] <= data_a[8:0];
-        if (ADA1) memory[address_a[13:4]][17:9] <= data_a[17:9];
-      end else if (ADA3) begin
-        memory[address_a[13:4]][17:9] <= data_a[8:0];
-      end else begin
-        memory[address_a[13:4]][8:0] <= data_a[8:0];
+  genvar port;
+  generate
+    for (port = 0; port < 2; port = port + 1) begin : side
+      localparam integer WIDTH = port == 0 ? DATA_WIDTH_A : DATA_WIDTH_B;
+      localparam [8*15-1:0] MODE = port == 0 ? WRITEMODE_A : WRITEMODE_B;
+      localparam OUTREG = (port == 0 ? REGMODE_A : REGMODE_B) == "OUTREG";
+      wire [9:0] row_address = address[port][13:4];
+      wire half = address[port][3];
+      wire reset_async = reset[port] && RESETMODE == "ASYNC";
+      integer write_bit;
+      integer write_position;
+      integer read_bit;
+      integer read_position;
+      reg [17:0] latch;
+      reg [17:0] out;
+
+      // WRITE
+      always @(posedge clock[port]) begin
+        if (enable[port] && write[port]) begin
+          if (WIDE && port == 0) begin
+            if (ADA0) memory[{address[0][13:5], 1'b0}][8:0] <= data[0][8:0];
+            if (ADA1) memory[{address[0][13:5], 1'b0}][17:9] <= data[0][17:9];
+            if (ADA2) memory[{address[0][13:5], 1'b1}][8:0] <= data[1][8:0];
+            if (ADA3) memory[{address[0][13:5], 1'b1}][17:9] <= data[1][17:9];
+          end else if (WIDTH == 18) begin
+            if (address[port][0]) memory[row_address][8:0] <= data[port][8:0];
+            if (address[port][1]) memory[row_address][17:9] <= data[port][17:9];
+          end else if (WIDTH == 9) begin
+            if (half) memory[row_address][17:9] <= data[port][8:0];
+            else memory[row_address][8:0] <= data[port][8:0];
+          end else if (WIDTH < 9) begin
+            for (write_bit = 0; write_bit < WIDTH; write_bit = write_bit + 1) begin
+              write_position = address[port] / WIDTH * WIDTH + write_bit;
+              memory[data_row(write_position)][data_column(write_position)] <= data[port][write_bit];
+            end
+          end
+        end
       end
-    end
-  end
 
-  always @(posedge clock_a or posedge reset_a) begin
-    if (RSTA) latch_a <= 18'h0;
-    else if (enable_a && !WIDE) begin
-      if (WEA && WRITEMODE_A == "NORMAL") latch_a <= latch_a;
-      else if (WEA && WRITEMODE_A == "WRITETHROUGH")
-        latch_a <= DATA_WIDTH_A == 18 ? data_a : {9'h0, data_a[8:0]};
-      else if (DATA_WIDTH_A == 18) latch_a <= memory[address_a[13:4]];
-      else latch_a <= {9'h0, ADA3 ? memory[address_a[13:4]][17:9] : memory[address_a[13:4]][8:0]};
-    end
-  end
-
-  // PORT B
-  always @(posedge clock_b) begin
-    if (enable_b && WEB && !WIDE) begin
-      if (DATA_WIDTH_B == 18) begin
-        if (ADB0) memory[address_b[13:4]][8:0] <= data_b[8:0];
-        if (ADB1) memory[address_b[13:4]][17:9] <= data_b[17:9];
-      end else if (ADB3) begin
-        memory[address_b[13:4]][17:9] <= data_b[8:0];
-      end else begin
-        memory[address_b[13:4]][8:0] <= data_b[8:0];
+      // READ
+      // NORMAL keeps the output during a write, WRITETHROUGH shows the new
+      // word and READBEFOREWRITE the old one.
+      always @(posedge clock[port] or posedge reset_async) begin
+        if (reset[port]) latch <= 18'h0;
+        else if (enable[port] && !WIDE) begin
+          if (write[port] && MODE == "NORMAL") latch <= latch;
+          else if (write[port] && MODE == "WRITETHROUGH")
+            latch <= WIDTH == 18 ? data[port] : data[port] & ((18'h1 << WIDTH) - 1'b1);
+          else if (WIDTH == 18) latch <= memory[row_address];
+          else if (WIDTH == 9) latch <= {9'h0, half ? memory[row_address][17:9] : memory[row_address][8:0]};
+          else begin
+            latch <= 18'h0;
+            for (read_bit = 0; read_bit < WIDTH; read_bit = read_bit + 1) begin
+              read_position = address[port] / WIDTH * WIDTH + read_bit;
+              latch[read_bit] <= memory[data_row(read_position)][data_column(read_position)];
+            end
+          end
+        end
       end
+
+      always @(posedge clock[port] or posedge reset_async)
+        if (reset[port]) out <= 18'h0;
+        else if (output_enable[port]) out <= latch;
+
+      assign read[port] = OUTREG ? out : latch;
     end
+  endgenerate
+
+  // 36-BIT READ
+  always @(posedge clock[1] or posedge side[1].reset_async) begin
+    if (RSTB) latch_wide <= 36'h0;
+    else if (enable[1] && WIDE)
+      latch_wide <= {memory[{address[1][13:5], 1'b1}], memory[{address[1][13:5], 1'b0}]};
   end
 
-  always @(posedge clock_b or posedge reset_b) begin
-    if (RSTB) begin
-      latch_b <= 18'h0;
-      latch_wide <= 36'h0;
-    end else if (enable_b) begin
-      if (WIDE)
-        latch_wide <= {memory[{address_b[13:5], 1'b1}], memory[{address_b[13:5], 1'b0}]};
-      else if (WEB && WRITEMODE_B == "NORMAL") latch_b <= latch_b;
-      else if (WEB && WRITEMODE_B == "WRITETHROUGH")
-        latch_b <= DATA_WIDTH_B == 18 ? data_b : {9'h0, data_b[8:0]};
-      else if (DATA_WIDTH_B == 18) latch_b <= memory[address_b[13:4]];
-      else latch_b <= {9'h0, ADB3 ? memory[address_b[13:4]][17:9] : memory[address_b[13:4]][8:0]};
-    end
-  end
-
-  // OUTPUT REGISTERS
-  always @(posedge clock_a or posedge reset_a)
-    if (RSTA) out_a <= 18'h0;
-    else if (OCEA) out_a <= latch_a;
-
-  always @(posedge clock_b or posedge reset_b)
-    if (RSTB) begin
-      out_b <= 18'h0;
-      out_wide <= 36'h0;
-    end else if (OCEB) begin
-      out_b <= latch_b;
-      out_wide <= latch_wide;
-    end
+  always @(posedge clock[1] or posedge side[1].reset_async)
+    if (RSTB) out_wide <= 36'h0;
+    else if (OCEB) out_wide <= latch_wide;
 
   wire [35:0] read_wide = REGMODE_B == "OUTREG" ? out_wide : latch_wide;
-  wire [17:0] read_a = WIDE ? read_wide[17:0] : (REGMODE_A == "OUTREG" ? out_a : latch_a);
-  wire [17:0] read_b = WIDE ? read_wide[35:18] : (REGMODE_B == "OUTREG" ? out_b : latch_b);
 
-  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = read_a;
-  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = read_b;
+  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = WIDE ? read_wide[17:0] : read[0];
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = WIDE ? read_wide[35:18] : read[1];
 
 endmodule
