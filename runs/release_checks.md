@@ -175,6 +175,16 @@ synthesis rule and conversion ran too.
 | whole Verilator build | 2,533 s | 2,169 s |
 | basic_clusters, clean (physics) and calibration scenarios | 529 us simulated in 157 s, pass | 1,495 us simulated in 610 s, pass |
 
+The default RTL bench, built after the `GATE_NETLIST` switches went into
+`tb_top.sv`, ran the same physics case for comparison:
+
+| basic_clusters, clean | RTL | Netlist |
+|---|---|---|
+| Verilator build and model, wall | 55 s | 2,533 s |
+| 529.0 us simulated, wall | 19.4 s | 156.7 s |
+| records matched, links 0 and 1 | 16 and 16 | 16 and 16 |
+| result | pass | pass |
+
 The calibration scenario also reads back and checks the histograms of the
 channels that the case uses, which is why it runs three times longer.
 
