@@ -12,7 +12,7 @@ PACKAGES := rtl/common/tpc_pkg.sv $(filter-out rtl/common/tpc_pkg.sv,$(sort $(wi
 RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*/*.sv)))
 LPF := constraints/tpc_top.lpf
 
-.PHONY: test lint refmodel model-tests unit-tests top-tests mutants synth pack pnr coverage release model clean
+.PHONY: test lint refmodel model-tests unit-tests top-tests mutants synth pack pnr coverage release release-checks model clean
 
 # CI
 test: lint refmodel model-tests unit-tests top-tests pack mutants
@@ -65,8 +65,17 @@ pnr-%: $(BUILD)/synth/%/tpc_top.json $(LPF)
 coverage: refmodel
 	tb/top/coverage.sh
 
+# Four-state run of the top level in Icarus, with a planted missing reset that
+# must be caught, and the top-level smoke test on the synthesized netlists.
+release-checks:
+	tb/xcheck/run.sh physics
+	tb/xcheck/plant.sh physics
+	tb/xcheck/run.sh calibration
+	tb/gate/run.sh physics basic_clusters
+	tb/gate/run.sh calibration basic_clusters
+
 # Every result that can be rebuilt from the committed files, in one target.
-release: test model coverage pnr
+release: test model coverage pnr release-checks
 
 # PROTOCOL MODELS (Murphi, outside CI)
 model:
