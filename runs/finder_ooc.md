@@ -130,6 +130,7 @@ The first version reached 67 MHz. The limiting path ran from the entry update's 
 | 33 | run sums kept beside the pieces (committed RTL) | 99.9 | 100.2 | seed 1: split maximum into the valley maximum enable, seed 2: output queue pointer into the output register reset |
 | 34 | same netlist, seeds 3 and 4 | 102.1 (seed 3) | 100.9 (seed 4) | seed 3: list slot index through the walk pop into the walk queue's head key enable, seed 4: output queue pointer into the output register reset |
 | 35 | queue and merge-walk cuts together, list RAMs through ram_sdp's collision-free option (91c5071) | 100.8 | 107.6 | seed 1: list slot index through the walk into an action register bit (2.79 ns logic, 7.13 ns routing), seed 2: valley value through the split decision into the tail sums reset (2.89 ns logic, 6.40 ns routing) |
+| 36 | same netlist, seeds 3 and 4 | 98.5 (seed 3) | 100.5 (seed 4) | both seeds: tail maximum through the split decision into the piece maximum enable (3.02 ns logic, 7.14 and 6.94 ns routing) |
 
 Two remarks on the changes. The heads of the stored list and of the candidate queue keep a registered copy of the extent (`lo`, `hi`), and both possible next values are prepared beside the walk, so the walk compares flip-flops with flip-flops and the pop only selects. The merge cap of a peakless merge needs the time box of the open entry, which the entry update tracks one stage ahead of the sums, so the cap decision reaches the 280-bit entry registers from a flip-flop.
 
