@@ -106,12 +106,6 @@ Open:
 
 ## Known issues
 
-- Area. Both images are over the device (see Open). The finders' candidate
-  and output queues in distributed RAM cost about 12,000 logic cells, and
-  the finder (4,856 LUT4 each), event builder (7,344) and normalizer (about
-  2,630 each) remain well above the requirements' estimates. One round of
-  reductions (normalizer at half rate, link buffers in EBR, finder, builder
-  and Ethernet slimming) took physics from 117% to 103% of logic cells.
 - Yosys's ABC aborts in its last optimisation step (`&mfs`, an assertion)
   during whole-image synthesis, after writing its mapping, which Yosys then
   uses. The cell counts may be a little high because of it.
@@ -127,23 +121,44 @@ Open:
   (0.5 clusters per word) lose clusters at the finder output, counted and
   flagged, as the specification allows for bursts above the half-rate
   normalizer. The core testbench's no-drop check on `zigzag_samples` stays in
-  as a listed miss (`tb/known_misses.txt`).
+  as a listed miss (`tb/known_misses.txt`). The same check fails in the
+  physics run of `candidate_overflow` (452 clusters dropped in 2 fragments),
+  a case that CI runs only through the finder testbench.
 - Under eight dense links the elastic FIFO peaked at 786 of 1,024 entries,
   110 below the high-water mark.
 - Not built: the flash controller (reload, golden image, write protection;
   its window answers an error), the buffer manager's register window
   (0x000200), MDIO and MDC (the PHY must be set by straps), the later
   per-cluster quality word.
+- The locked shell, the floorplan and the check that compares the shell
+  placement of the two images are not built, so the two images place their
+  shell independently.
 - The RGMII receive budget rests on an assumed clock-insertion delay, so
   `doc/clocks.rst` asks for the PHY strapped to RGMII-TXID rather than the
   plan's RGMII-ID.
-- nextpnr 0.11 reports no hold analysis, so hold is not checked anywhere yet.
-- The finder's rate budget of 1.25 core cycles per link word is not met by
-  one legal pattern: zigzag pads of 256 candidates alternating with
-  one-sample pads late in time (`tests/cases/zigzag_short_late.case`) take
-  1.358 cycles per word, and the paced run's backlog reaches 861 of the 896
-  words below the elastic FIFO's high-water mark, passing only because the
-  case has two events. A longer run of that pattern would truncate fragments.
+- Hold is taken from nextpnr's own analysis after routing, which prints a
+  count only when it finds violations. `flow/summarize.py` fails a log that
+  lacks the routed timing report, but no hold violation has been seen, so
+  the check has only been shown to fail on a constructed log.
+- RAMs declared collision-free (`ram_sdp`, the finder's lists and FIFOs, the
+  pair buffers and the builder's block buffers) rely on no read using a word
+  written in the same cycle. Simulation returns such a read inverted, so the
+  testbenches would see its use, but it is not proven.
+- A histogram clear takes 4,096 core cycles per link. Clusters that arrive
+  during it are kept only if their row was already cleared, and reads during
+  it return old counts, so a host should clear before the first trigger.
+- Trigger records reach the core through a handshake. If the core clock
+  stopped without a core reset, triggers would be refused, not queued.
+- The event builder compares event numbers on six bits within its window of
+  32 open events. A link that rejoins in the very cycle of a renumbering
+  trigger expects the renumbered event, and a third trigger in flight is
+  counted as a trigger error (the trigger unit's message length rules it
+  out).
 - A register request of more than 32 operations gets no reply; counter wrap
   versus saturation differs between model and RTL for the CRC and format
   counters.
+- The gate-level smoke test and the four-state run were made at 1d9303b
+  (`runs/release_checks.md`); only the physics four-state run was repeated,
+  at 2aaa329, and passed. The gate-level run checks the clean scenario only,
+  because the netlist lacks the internal names that the other scenarios
+  probe.

@@ -75,6 +75,7 @@ initialises nothing else.
 | physics, reset of `control.run_enable` removed (`tb/xcheck/plant.sh 0`) | 237 s | 320 s | busy_out and led, every sample: fails as it must |
 | calibration (`tb/xcheck/run.sh 1`, conversion 10 s) | 231 s | 305 s | none |
 | physics again from the committed script (`tb/xcheck/run.sh 0`, conversion 12 s) | 127 s | 303 s | none |
+| physics on the area-cut RTL at 2aaa329 (`tb/xcheck/run.sh physics`, conversion 11 s) | 256 s | 530 s | none |
 
 The planted fault is made by `tb/xcheck/plant.sh`, which rewrites the
 register's `always` block in a copy of the converted netlist without its
