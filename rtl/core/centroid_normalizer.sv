@@ -110,7 +110,7 @@ module centroid_normalizer
   end
 
   pipeline_delay #(.WIDTH(83), .STAGES(LAST - 2)) delay_item (
-    .clk, .enable(advance), .d(item_first), .q(item_late)
+    .clk, .rst_n, .enable(advance), .d(item_first), .q(item_late)
   );
 
   // PAD LANE HOLD
@@ -249,7 +249,7 @@ module centroid_normalizer
   end
 
   pipeline_delay #(.WIDTH(12), .STAGES(SQUARE_READY - MEAN_READY - 1)) delay_mean (
-    .clk, .enable(advance), .d(mean), .q(mean_late)
+    .clk, .rst_n, .enable(advance), .d(mean), .q(mean_late)
   );
 
   always_ff @(posedge clk) begin
@@ -287,7 +287,7 @@ module centroid_normalizer
   );
 
   pipeline_delay #(.WIDTH(1), .STAGES(ROOT_STAGES)) delay_wide (
-    .clk, .enable(advance), .d(wide), .q(wide_late)
+    .clk, .rst_n, .enable(advance), .d(wide), .q(wide_late)
   );
 
   // LANES TO THE PACKING STAGE
@@ -300,7 +300,7 @@ module centroid_normalizer
   logic [10:0] time_width;
 
   pipeline_delay #(.WIDTH(16), .STAGES(LAST - MEAN_READY - 2)) delay_centroid (
-    .clk, .enable(advance), .d(centroid), .q(centroid_late)
+    .clk, .rst_n, .enable(advance), .d(centroid), .q(centroid_late)
   );
 
   always_ff @(posedge clk) begin
