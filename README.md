@@ -40,17 +40,20 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make pnr` | both images through nextpnr-ecp5 (four seeds each) and ecppack, with the summary of each in `build/pnr/<image>/summary.md` |
+| `make pnr` | both images through nextpnr-ecp5 (static placer, router2, four seeds each) and ecppack, with the summary, the placement picture and the bitstream of each in `build/pnr/<image>/` |
 | `make model` | the Murphi models with rumur (Debian package `rumur`), and the seeded faults they must catch |
 | `make -C model full-cases` | the full-length cases and their expected files |
 | `make coverage` | line coverage of `rtl/` by the top-level testbench, failing below 90% |
+| `make release-checks` | the four-state run of the top level in Icarus (both images, and a planted missing reset) and the gate-level smoke test on both synthesized netlists, about 2.5 h |
 | `make release` | all of the above with `make test` |
 
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run` passed
-on a clean clone at 0fb608e in 869 s; the commits after it change documents,
-the release target and `flow/pnr.sh` only.
+on a clean clone at 4fefb29 in 1,206 s; the commits after it add the
+release checks, change the place-and-route flow and documents, and move the
+finder's RAMs and two others onto `ram_sdp`'s collision-free option
+(unit, core and top-level runs repeated, see below).
 
 Met:
 
@@ -69,40 +72,52 @@ Met:
   drifting link sources, an SDR SDRAM model with timing checks, an RGMII host
   that acknowledges, loses datagrams and sends register requests, and a
   trigger source. Records arrive over UDP equal to the model's, in order
-  within each link, for the CI list of 27 runs (`tb/top/regress.sh ci`) and
-  for `physics_full` (8 links, 16 events, 15,119 records).
-- Out of context, each unit at about a third above its clock (runs/):
+  within each link, for the CI list of 27 runs (`tb/top/regress.sh ci`, at
+  4fefb29) and for `physics_full` (8 links, 16 events, 15,119 records, at
+  2aaa329, 7.7 ms simulated in 318 s).
+- Both images fit the device: at fa5a896 physics packs to 67,783 logic cells
+  (81%), 52,764 FFs, 156 EBRs and 89 multipliers, calibration to 70,444
+  (84%), 54,070 FFs, 204 EBRs and 89 multipliers (`runs/full_image_pack.md`).
+- The finder's rate: 0.999 cycles per link word at full rate on every
+  committed case, including `zigzag_short_late` (paced backlog 4 words), with
+  the candidate queues 512 deep in block RAM.
+- Out of context, at about a third above their clocks (runs/): finder 100.8 /
+  107.6 / 98.5 / 100.5 MHz on seeds 1 to 4 at 100 (91c5071, runs 35 and 36),
   decoder 125.9 / 130.8 MHz at 100, link receiver 175.1 / 187.4 MHz at 160,
-  normalizer 118.4 / 124.1 MHz at 100, histogrammer 121.7 / 126.8 MHz at 100,
-  control unit 136.0 / 138.3 MHz at 100.
+  normalizer 120.3 / 116.7 MHz at 100, histogrammer 119.3 / 119.7 MHz at 100,
+  control unit 149.1 / 142.7 MHz at 100.
 - Pin and bank plan generated from the Trellis database with its checks, and
   every port placed (`doc/pins.rst`).
-- Line coverage of `rtl/` by the top-level testbench: 93.3% over 11 runs at
-  36d7488 (`tb/top/coverage.sh`). Files below 90%: control_unit 73.9%,
-  eth_registers 78.4%, eth_record_sender 87.2%, trigger_unit 88.3%.
+- Line coverage of `rtl/` by the top-level testbench: 94.5% over 11 runs at
+  2aaa329 (`tb/top/coverage.sh`). Files below 90%: control_unit 76.0%,
+  eth_registers 79.3%, histogrammer 87.1%, eth_record_sender 87.2%,
+  reset_controller 88.2%, trigger_unit 88.3%.
 - Four planted faults (one in the constraints) drawn into
   `tests/mutants.tsv` and each caught by its unit's checks in CI.
+- Four-state run of the whole top level in Icarus: no unknown control output
+  after reset in either image, and a planted missing reset is caught
+  (`tb/xcheck/`, `runs/release_checks.md`). Gate-level smoke test: the
+  top-level testbench passes on the synthesized netlists of both images
+  (`tb/gate/`, at 1d9303b).
 
 Open:
 
-- Neither image fits the device: at 0fb608e physics packs to 86,257 logic
-  cells and calibration to 89,597 of 83,640 (103% and 107%,
-  `runs/full_image_pack.md`).
-  So no whole image has been placed or routed, and no figure exists for
-  Fmax per clock, hold, routed crossing delays or the placement picture.
-  CI's pack step reports both as listed misses (`tb/known_misses.txt`), and
-  `make pnr` refuses an image that does not fit rather than let the placer
-  run without end.
-- Units just short of a third above their clock out of context on some
-  seeds: finder 102.8 / 89.3 / 99.1 / 102.4 MHz on seeds 1 to 4 at 100
-  (runs/finder_ooc.md, run 26 and 27), event builder 97.7 / 91.6 MHz at 100, SDRAM buffer
-  131.6 / 133.4 MHz at 133, Ethernet transmit 135.5 / 134.9 MHz at 166. Each
-  meets its real clock.
-- The locked shell, the floorplan and the check that compares the shell
-  placement of the two images are not built.
-- Release items not done: four seeds per image, bitstreams, the gate-level
-  smoke test and the four-state Icarus run of the top level (the control unit
-  and the Ethernet unit have their own).
+- Timing is not closed, and no whole image has been routed, so there is no
+  routed Fmax, hold result, routed crossing delay, bitstream or placement
+  picture yet (`runs/full_image_pnr.md`). At fa5a896 the static placer
+  places both images in about 25 minutes, after the normalizer's delay lines
+  went back to distributed RAM to relieve the flip-flop sites, but router2
+  was still negotiating about 10,000 to 25,000 overused wires when the runs
+  were stopped, and nextpnr's estimate after placement puts the core clock at
+  about 36 MHz against 75. Each unit meets about a third above its clock
+  alone, so the loss is in routing between units across the die. Registered
+  unit boundaries and a floorplan are the next steps.
+- `make pnr` routes with router2, because router1 stalled with 277,581 of
+  323,522 arcs left after 15 minutes on the physics image.
+
+- Units just short of a third above their clock out of context: event
+  builder 97.2 / 103.7 MHz at 100, SDRAM buffer 131.6 / 133.4 MHz at 133,
+  Ethernet transmit 135.5 / 138.2 MHz at 166. Each meets its real clock.
 
 ## Known issues
 

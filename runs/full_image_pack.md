@@ -19,6 +19,8 @@ about 14:45 while units were still landing.
 | 0fb608e (CI run) | calibration | 83,718 (100%) | 89,597 (107%) | 56,745 | 180 | 88 |
 | 4fefb29 (CI run) | physics | 61,165 (73%) | 66,152 (79%) | 61,428 | 156 | 89 |
 | 4fefb29 (CI run) | calibration | 63,757 (76%) | 68,812 (82%) | 62,734 | 204 | 89 |
+| fa5a896 (CI run) | physics | 62,764 (75%) | 67,783 (81%) | 52,764 | 156 | 89 |
+| fa5a896 (CI run) | calibration | 65,357 (78%) | 70,444 (84%) | 54,070 | 204 | 89 |
 
 The device has 83,640 logic cells, 83,640 FFs, 208 EBRs and 156 multipliers.
 The 0fb608e rows add the finder's token queue read at one address. nextpnr's
@@ -55,6 +57,11 @@ never uses a word written in the same cycle. The pair buffers, the builder's
 block buffers and the finder's list and FIFO RAMs use it, and simulation
 returns such a colliding read inverted, so every testbench would see a use of
 it. The calibration image now holds 204 of the 208 EBRs.
+
+At fa5a896 the normalizer's delay lines of four or more stages went back to
+distributed RAM, which adds about 1,600 logic cells and removes about 8,700
+FFs, because the placer could not legalise the FF-heavy netlist
+(runs/full_image_pnr.md).
 
 ## Where the cells went before the second round
 
