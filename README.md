@@ -50,10 +50,9 @@ Runs outside CI:
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run` passed
-on a clean clone at 4fefb29 in 1,206 s; the commits after it add the
-release checks, change the place-and-route flow and documents, and move the
-finder's RAMs and two others onto `ram_sdp`'s collision-free option
-(unit, core and top-level runs repeated, see below).
+on a clean clone at fa5a896 in 1,377 s, with eight place-and-route runs
+sharing the machine; the commits after it change documents and run records
+only.
 
 Met:
 
