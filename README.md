@@ -102,8 +102,9 @@ Met:
 Open:
 
 - Timing is not closed, and no whole image has been routed, so there is no
-  routed Fmax, hold result, routed crossing delay, bitstream or placement
-  picture yet (`runs/full_image_pnr.md`). At fa5a896 the static placer
+  routed Fmax, hold result, routed crossing delay or bitstream yet
+  (`runs/full_image_pnr.md`, with a placement picture of each image from a
+  placement-only run). At fa5a896 the static placer
   places both images in about 25 minutes, after the normalizer's delay lines
   went back to distributed RAM to relieve the flip-flop sites, but router2
   was still negotiating about 10,000 to 25,000 overused wires when the runs

@@ -61,21 +61,53 @@ Info:     iter=10 wires=1441373 overused=13472 overuse=13568 archfail=NA
 Info:     iter=16 wires=1472536 overused=14341 overuse=14494 archfail=NA
 ```
 
-ROUTING_PLACEHOLDER
+On fa5a896 the static placements of both images went to router2 as well.
+Physics reached its least overuse around the tenth iteration and then grew
+again, as on the early merge. The calibration runs had just started routing
+when the session ended. State of each run at the end (00:25):
+
+| Image, seed | router2 iteration | Overused wires, first iteration | Overused wires, last |
+|---|---|---|---|
+| physics 1 | 21 | 95,917 | 18,661 (least 11,885 at iteration 16) |
+| physics 2 | 15 | 98,234 | 27,689 |
+| physics 3 | 16 | 100,573 | 41,156 |
+| calibration 1 | 5 | 108,791 | 38,577 |
+| calibration 2 | 3 | 108,165 | 54,896 |
+| calibration 3 | 6 | 106,907 | 27,875 |
+
+The heap placer with a density limit of 0.8 (`--placer-heap-beta 0.8`)
+legalised the fa5a896 physics netlist too, with 25% more wire than the
+static placer (849,739 against 605,331 to 684,380 during refinement) and a
+core clock estimate of 39.3 MHz; it had not reached routing at the end.
+
+A placement picture of each image comes from a placement-only run
+(`--no-route --write`, physics seed 3, calibration seed 1) drawn by
+`flow/placement_png.py`. Colours: finders red, normalizers orange, decoders
+yellow, core registers olive, link receivers light blue, event builder
+green, SDRAM buffer teal, Ethernet blue, control grey, histogrammers
+purple. The finders fill most
+of the die, the normalizers sit in the top left, the shell units share the
+top right with the finders, and the link receivers sit near their pins on the
+left and right edges. Nothing keeps a unit together, which is what the
+floorplan is for.
+
+![physics placement](placement_physics.png)
+
+![calibration placement](placement_calibration.png)
 
 ## Timing after placement
 
-nextpnr's estimates after placement, before routing, for fa5a896 physics
-seed 3 (placement delays, so only the order of magnitude counts):
+nextpnr's estimates after placement, before routing, on fa5a896 (placement
+delays, so only the order of magnitude counts):
 
-| Clock | Target MHz | Estimate MHz |
-|---|---|---|
-| core_clk | 75 | 35.8 |
-| memory_clk | 100 | 82.9 |
-| tx_clk | 125 | 80.4 |
-| rgmii_rxc | 125 | 87.8 |
-| control_clk | 50 | 74.4 |
-| link_clk[0 to 7] | 120 | 75.6 to 164.2 |
+| Clock | Target MHz | Physics seed 1 | Physics seed 2 | Physics seed 3 | Calibration seed 1 |
+|---|---|---|---|---|---|
+| core_clk | 75 | 48.4 | 38.5 | 35.8 | 43.3 |
+| memory_clk | 100 | | | 82.9 | 95.1 |
+| tx_clk | 125 | | | 80.4 | 95.1 |
+| rgmii_rxc | 125 | | | 87.8 | 100.3 |
+| control_clk | 50 | | | 74.4 | 67.3 |
+| link_clk[0 to 7] | 120 | | | 75.6 to 164.2 | 67.7 to 145.7 |
 
 Every unit was timed alone at about a third above its clock (runs/*_ooc.md),
 so most of the gap is routing between units placed across the die. The next
@@ -85,8 +117,7 @@ floorplan for the core and shell regions, then the same runs again.
 ## Unchecked
 
 - No routed result exists for either image, so Fmax, hold, the routed
-  cross-clock delays, the placement picture and the bitstreams are missing.
-- The calibration image was placed only on the 4fefb29 netlist (stalled) and
-  on fa5a896 (in progress when this record was written).
-- The heap placer was tried again on fa5a896 with a density limit of 0.8
-  (`--placer-heap-beta 0.8`); see above for its state.
+  cross-clock delays and the bitstreams are missing. The placement pictures
+  come from placement-only runs.
+- The unit colours come from cell names, so a few cells of one unit are
+  drawn in another's colour.
