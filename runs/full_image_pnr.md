@@ -80,9 +80,17 @@ legalised the fa5a896 physics netlist too, with 25% more wire than the
 static placer (849,739 against 605,331 to 684,380 during refinement) and a
 core clock estimate of 39.3 MHz; it had not reached routing at the end.
 
-A placement picture of each image comes from a placement-only run
-(`--no-route --write`, physics seed 3, calibration seed 1) drawn by
-`flow/placement_png.py`. Colours: finders red, normalizers orange, decoders
+A placement picture of each image comes from a placement-only run drawn by
+`flow/placement_png.py`:
+
+```
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --seed 3 \
+  --json build/synth/physics/tpc_top.json --lpf constraints/tpc_top.lpf \
+  --no-route --write physics_placed.json
+python3 flow/placement_png.py physics_placed.json runs/placement_physics.png
+```
+
+and the same for calibration with seed 1. Colours: finders red, normalizers orange, decoders
 yellow, core registers olive, link receivers light blue, event builder
 green, SDRAM buffer teal, Ethernet blue, control grey, histogrammers
 purple. The finders fill most
