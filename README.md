@@ -174,6 +174,8 @@ Open:
   counters.
 - The gate-level smoke test and the four-state run were made at 1d9303b
   (`runs/release_checks.md`); only the physics four-state run was repeated,
-  at 2aaa329, and passed. The gate-level run checks the clean scenario only,
+  at 2aaa329, and passed. The physics gate-level run used the first version
+  of the testbench's block-RAM model, not the committed one. The gate-level
+  run checks the clean scenario only,
   because the netlist lacks the internal names that the other scenarios
   probe.
