@@ -104,17 +104,16 @@ Open:
 - Timing is not closed, and no whole image has been routed, so there is no
   routed Fmax, hold result, routed crossing delay or bitstream yet
   (`runs/full_image_pnr.md`, with a placement picture of each image from a
-  placement-only run). At fa5a896 the static placer
-  places both images in about 25 minutes, after the normalizer's delay lines
-  went back to distributed RAM to relieve the flip-flop sites, but router2
-  was still negotiating about 10,000 to 25,000 overused wires when the runs
-  were stopped, and nextpnr's estimate after placement puts the core clock at
-  about 36 MHz against 75. Each unit meets about a third above its clock
-  alone, so the loss is in routing between units across the die. Registered
-  unit boundaries and a floorplan are the next steps.
+  placement-only run). At fa5a896 the static placer places both images in
+  about 25 minutes, after the normalizer's delay lines went back to
+  distributed RAM to relieve the flip-flop sites, but router2 still had
+  18,000 to 55,000 overused wires when the runs were stopped, and nextpnr's
+  estimate after placement puts the core clock at 36 to 48 MHz against 75.
+  Each unit meets about a third above its clock alone, so the loss is in
+  routing between units across the die. Registered unit boundaries and a
+  floorplan are the next steps.
 - `make pnr` routes with router2, because router1 stalled with 277,581 of
   323,522 arcs left after 15 minutes on the physics image.
-
 - Units just short of a third above their clock out of context: event
   builder 97.2 / 103.7 MHz at 100, SDRAM buffer 131.6 / 133.4 MHz at 133,
   Ethernet transmit 135.5 / 138.2 MHz at 166. Each meets its real clock.
