@@ -50,9 +50,9 @@ Runs outside CI:
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run` passed
-on a clean clone at fa5a896 in 1,377 s, with eight place-and-route runs
-sharing the machine; the commits after it change documents and run records
-only.
+on a clean clone at 806d871 in 1,083 s (and at fa5a896, the last change to
+the design, in 1,377 s with eight place-and-route runs sharing the machine);
+the commit after it changes this paragraph only.
 
 Met:
 
