@@ -89,6 +89,15 @@ Every domain reset is asserted asynchronously and released on its own clock
 through ``reset_sync``. All requests are registered in the control domain, so
 the asynchronous inputs never see decode glitches.
 
+The core reset reaches about 15,600 flip-flops, so it is not one net. Each
+core-domain unit (every decoder, finder, histogrammer, normalizer, record
+buffer, builder link, the core registers and the core sides of the link
+FIFOs, the buffer manager and the control unit) takes a registered copy
+(``reset_copy``) and the largest copy drives about 1,200 loads. Every copy
+sits one core clock behind the synchronizer, so all core units still leave
+reset in the same cycle. The copies carry a keep attribute, because Yosys
+would otherwise merge them back into one flip-flop.
+
 Power-up runs in this order:
 
 1. The control domain leaves reset three control clocks after PLL A locks.

@@ -34,6 +34,11 @@ module event_builder #(
   output logic              reg_error
 );
 
+  // RESET COPIES
+  logic own_rst_n;
+
+  reset_copy own_reset (.clk, .rst_n, .unit_rst_n(own_rst_n));
+
   localparam int LINKS = 8;
   localparam int SLOTS = 32;                // open events held in the event table
   localparam int QUEUE_DEPTH = 16;          // a block from every link and a summary
@@ -57,8 +62,8 @@ module event_builder #(
   logic        microsecond;
   logic [15:0] now;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge own_rst_n) begin
+    if (!own_rst_n) begin
       tick_count <= '0;
       microsecond <= 1'b0;
       now <= '0;
@@ -107,10 +112,10 @@ module event_builder #(
   logic [23:0] queued_event;
   logic [31:0] queued_time;
 
-  assign trigger_queue_ready = rst_n && (!trigger_queued || trigger_take);
+  assign trigger_queue_ready = own_rst_n && (!trigger_queued || trigger_take);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) trigger_queued <= 1'b0;
+  always_ff @(posedge clk or negedge own_rst_n) begin
+    if (!own_rst_n) trigger_queued <= 1'b0;
     else if (trigger_valid && trigger_queue_ready) trigger_queued <= 1'b1;
     else if (trigger_take) trigger_queued <= 1'b0;
   end
@@ -128,8 +133,8 @@ module event_builder #(
   assign trigger_error = (trigger_valid && !trigger_queue_ready) || (trigger_take && !trigger_accept);
 
   // The first trigger after reset sets the numbering of every active link
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) numbered <= 1'b0;
+  always_ff @(posedge clk or negedge own_rst_n) begin
+    if (!own_rst_n) numbered <= 1'b0;
     else if (renumber) numbered <= 1'b1;
   end
 
@@ -141,8 +146,8 @@ module event_builder #(
     .rclk(clk), .ren(table_read), .raddr(table_read_address), .rdata(table_read_data)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge own_rst_n) begin
+    if (!own_rst_n) begin
       trigger_pending <= 1'b0;
       pending_renumber <= 1'b0;
       pending_event <= '0;
@@ -169,8 +174,8 @@ module event_builder #(
   // start wait one cycle longer
   logic opening;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) opening <= 1'b0;
+  always_ff @(posedge clk or negedge own_rst_n) begin
+    if (!own_rst_n) opening <= 1'b0;
     else opening <= trigger_valid || trigger_queued || trigger_pending;
   end
 
@@ -212,10 +217,26 @@ module event_builder #(
   assign window_event = renumber ? pending_event : next_event;
 
   for (genvar link = 0; link < LINKS; link++) begin : g_link
+    logic        link_rst_n;
+    logic        slice_valid;
+    logic        slice_ready;
+    logic [1:0]  slice_kind;
+    logic [95:0] slice_data;
+
+    reset_copy link_reset (.clk, .rst_n, .unit_rst_n(link_rst_n));
+
+    // The record buffers sit beside their normalizers, so records cross the
+    // die through one register stage.
+    register_slice #(.WIDTH(98)) record_slice (
+      .clk, .rst_n(link_rst_n),
+      .in_valid(rec_valid[link]), .in_ready(rec_ready[link]), .in_data({rec_kind[link], rec_data[link]}),
+      .out_valid(slice_valid), .out_ready(slice_ready), .out_data({slice_kind, slice_data})
+    );
+
     builder_link unit (
-      .clk, .rst_n,
-      .rec_valid(rec_valid[link]), .rec_ready(rec_ready[link]),
-      .rec_kind(rec_kind[link]), .rec_data(rec_data[link]),
+      .clk, .rst_n(link_rst_n),
+      .rec_valid(slice_valid), .rec_ready(slice_ready),
+      .rec_kind(slice_kind), .rec_data(slice_data),
       .next_event(window_event), .numbered, .opening(opening), .renumber,
       .record_last, .included(link_included[link]), .now, .rejoin_deadline,
       .timeout_valid(timeout_valid && timeout_link == 3'(link)),
@@ -254,8 +275,8 @@ module event_builder #(
   assign probe_link = status_read ? reg_addr[2:0] : scan_link;
   assign scan_event = expected[probe_link];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge own_rst_n) begin
+    if (!own_rst_n) begin
       scan_link <= '0;
       scan_link_q <= '0;
       scan_open_q <= 1'b0;
@@ -330,8 +351,8 @@ module event_builder #(
 
   // Registered, so it trails the fill by a cycle: the bound leaves room for
   // the grant in flight and the one chosen with the stale value
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) queue_space <= 1'b0;
+  always_ff @(posedge clk or negedge own_rst_n) begin
+    if (!own_rst_n) queue_space <= 1'b0;
     else queue_space <= queue_fill <= ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH - 5);
   end
   assign table_busy = trigger_pending || trigger_queued || trigger_valid;
@@ -399,8 +420,8 @@ module event_builder #(
   assign grant_event = oldest_event + 24'({1'b0, grant_offset} + 7'd1);
   assign grant_index = granted.index + 1'b1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge own_rst_n) begin
+    if (!own_rst_n) begin
       round_robin <= '0;
       upper_mask <= '1;
       grant_q <= '0;
@@ -439,7 +460,7 @@ module event_builder #(
   assign push_grant = grant_q;
 
   sync_fifo #(.WIDTH(ENTRY_WIDTH), .DEPTH(QUEUE_DEPTH)) block_queue (
-    .clk, .rst_n,
+    .clk, .rst_n(own_rst_n),
     .in_valid(entry_block_q), .in_ready(queue_in_ready), .in_data(entry_q),
     .out_valid(queue_out_valid), .out_ready(queue_out_ready), .out_data(queue_out_data),
     .fill(queue_fill)
@@ -485,8 +506,8 @@ module event_builder #(
     else summary_word = table_read_data | {5'd0, summary_link, 24'd0};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge own_rst_n) begin
+    if (!own_rst_n) begin
       summary_state <= SUMMARY_IDLE;
       summary_event <= '0;
       summary_step <= '0;
@@ -524,7 +545,7 @@ module event_builder #(
   logic [31:0] summary_out_data;
 
   sync_fifo #(.WIDTH(32), .DEPTH(SUMMARY_DEPTH)) summary_fifo (
-    .clk, .rst_n,
+    .clk, .rst_n(own_rst_n),
     .in_valid(summary_word_valid), .in_ready(), .in_data(summary_word),
     .out_valid(summary_out_valid), .out_ready(summary_out_ready), .out_data(summary_out_data),
     .fill(summary_fill)
@@ -556,7 +577,7 @@ module event_builder #(
 
   // Room for this word and the two still in the read pipeline
   assign credit = out_fill <= ($clog2(OUT_DEPTH)+1)'(OUT_DEPTH - 3);
-  assign queue_out_ready = rst_n && !stream_active;
+  assign queue_out_ready = own_rst_n && !stream_active;
   assign issue_ram = !stream_summary && stream_position >= 8'd2;
   assign issue = stream_active && credit && (!stream_summary || summary_out_valid);
   assign issue_last = stream_position == stream_final;
@@ -576,8 +597,8 @@ module event_builder #(
   // Only the link being streamed moves its read pointer, so one adder serves all
   assign read_next = link_read_pointer[stream_link] + 1'b1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge own_rst_n) begin
+    if (!own_rst_n) begin
       stream_active <= 1'b0;
       stream_summary <= 1'b0;
       stream_link <= '0;
@@ -624,7 +645,7 @@ module event_builder #(
   end
 
   sync_fifo #(.WIDTH(33), .DEPTH(OUT_DEPTH)) out_fifo (
-    .clk, .rst_n,
+    .clk, .rst_n(own_rst_n),
     .in_valid(late_valid), .in_ready(),
     .in_data({late_last, late_data | link_words}),
     .out_valid(blk_valid), .out_ready(blk_ready), .out_data({blk_last, blk_data}),
@@ -649,8 +670,8 @@ module event_builder #(
   assign limit_blocks = record_limit[14:6] + 9'(record_limit[5:0] != '0);
   assign limit_span = 16'(record_limit) + 16'({record_limit, 1'b0}) + 16'({limit_blocks, 1'b1});
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge own_rst_n) begin
+    if (!own_rst_n) begin
       span_next <= '0;
       span_q <= '0;
       reserve_factor <= '0;
@@ -693,8 +714,8 @@ module event_builder #(
     for (int i = 0; i < LINKS; i++) ones = ones + 4'(bits[i]);
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge own_rst_n) begin
+    if (!own_rst_n) begin
       records_written <= '0;
       blocks_written <= '0;
       summaries_written <= '0;
@@ -757,8 +778,8 @@ module event_builder #(
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge own_rst_n) begin
+    if (!own_rst_n) begin
       record_limit <= 15'd1024;
       record_last <= 14'd1023;
       event_timeout <= 16'd20000;

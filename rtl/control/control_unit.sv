@@ -226,8 +226,12 @@ module control_unit #(
     .link_reset(monitor_reset), .exclusions
   );
 
+  logic core_side_rst_n;
+
+  reset_copy core_side_reset (.clk(core_clk), .rst_n(core_rst_n), .unit_rst_n(core_side_rst_n));
+
   sync_bits #(.WIDTH(8)) sync_included (
-    .clk(core_clk), .rst_n(core_rst_n), .d(included), .q(link_included)
+    .clk(core_clk), .rst_n(core_side_rst_n), .d(included), .q(link_included)
   );
 
   // BUS DECODE
@@ -409,7 +413,7 @@ module control_unit #(
     .src_clk(control_clk), .src_rst_n(control_rst_n),
     .src_req(cross_req), .src_cancel(cross_cancel), .src_addr(bus_addr), .src_write(bus_write), .src_wdata(bus_wdata),
     .src_ack(cross_ack), .src_rdata(cross_rdata), .src_error(cross_error),
-    .dst_clk(core_clk), .dst_rst_n(core_rst_n),
+    .dst_clk(core_clk), .dst_rst_n(core_side_rst_n),
     .dst_req(core_req), .dst_addr(core_addr), .dst_write(core_write), .dst_wdata(core_wdata),
     .dst_ack(core_ack), .dst_rdata(core_rdata), .dst_error(core_error)
   );

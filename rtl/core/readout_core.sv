@@ -45,8 +45,12 @@ module readout_core
   logic [7:0]       hist_clear_request;
   logic [7:0]       hist_clear_busy;
 
+  logic registers_rst_n;
+
+  reset_copy registers_reset (.clk, .rst_n, .unit_rst_n(registers_rst_n));
+
   core_registers #(.VARIANT(VARIANT)) registers (
-    .clk, .rst_n,
+    .clk, .rst_n(registers_rst_n),
     .reg_req, .reg_addr, .reg_write, .reg_wdata, .reg_ack, .reg_rdata, .reg_error,
     .peak_threshold, .split_fraction, .hist_shift,
     .table_write, .table_address, .table_write_data, .table_read_data,
@@ -69,10 +73,34 @@ module readout_core
     logic        item_ready;
     logic [2:0]  item_kind;
     logic [26:0] item_data;
+    logic        decoder_rst_n;
+    logic        finder_rst_n;
+
+    logic        word_valid;
+    logic        word_ready;
+    logic [15:0] word_data;
+    logic [9:0]  link_peak_threshold;
+    logic [4:0]  link_split_fraction;
+
+    reset_copy decoder_reset (.clk, .rst_n, .unit_rst_n(decoder_rst_n));
+    reset_copy finder_reset (.clk, .rst_n, .unit_rst_n(finder_rst_n));
+
+    // The elastic FIFOs sit beside their pins and the finders across the
+    // die, so each stream and the thresholds are registered once between.
+    register_slice #(.WIDTH(16)) word_slice (
+      .clk, .rst_n(decoder_rst_n),
+      .in_valid(fifo_valid[link]), .in_ready(fifo_ready[link]), .in_data(fifo_data[link]),
+      .out_valid(word_valid), .out_ready(word_ready), .out_data(word_data)
+    );
+
+    always_ff @(posedge clk) begin
+      link_peak_threshold <= peak_threshold;
+      link_split_fraction <= split_fraction;
+    end
 
     sequence_decoder decoder (
-      .clk, .rst_n, .flush(link_flush[link]),
-      .fifo_valid(fifo_valid[link]), .fifo_ready(fifo_ready[link]), .fifo_data(fifo_data[link]),
+      .clk, .rst_n(decoder_rst_n), .flush(link_flush[link]),
+      .fifo_valid(word_valid), .fifo_ready(word_ready), .fifo_data(word_data),
       .item_valid, .item_ready, .item_kind, .item_data,
       .table_write(table_write[link]), .table_address, .table_write_data,
       .table_read_data(table_read_data[link]),
@@ -80,7 +108,8 @@ module readout_core
     );
 
     cluster_finder finder (
-      .clk, .rst_n, .peak_threshold, .split_fraction,
+      .clk, .rst_n(finder_rst_n),
+      .peak_threshold(link_peak_threshold), .split_fraction(link_split_fraction),
       .item_valid, .item_ready, .item_kind, .item_data,
       .sums_valid(sums_valid[link]), .sums_ready(sums_ready[link]),
       .sums_kind(sums_kind[link]), .sums_data(sums_data[link]),
@@ -91,8 +120,12 @@ module readout_core
     );
 
     if (VARIANT == VARIANT_CALIBRATION) begin : g_histogram
+      logic histogram_rst_n;
+
+      reset_copy histogram_reset (.clk, .rst_n, .unit_rst_n(histogram_rst_n));
+
       histogrammer histogram (
-        .clk, .rst_n, .hist_shift,
+        .clk, .rst_n(histogram_rst_n), .hist_shift,
         .hist_valid(hist_valid[link]), .hist_channel(hist_channel[link]),
         .hist_charge(hist_charge[link]),
         .read_request(hist_read_request[link]), .read_address(hist_read_address),
@@ -122,16 +155,34 @@ module readout_core
     logic [95:0] out_data;
     logic [1:0]  out_space;
     logic [1:0][97:0] buffer_data;
+    logic        normalizer_rst_n;
+    logic        buffer_rst_n;
+    logic [1:0]  in_valid;
+    logic [1:0]  in_ready;
+    logic [1:0][1:0] in_kind;
+    logic [1:0][SUMS_WIDTH-1:0] in_data;
+
+    reset_copy normalizer_reset (.clk, .rst_n, .unit_rst_n(normalizer_rst_n));
+    reset_copy buffer_reset (.clk, .rst_n, .unit_rst_n(buffer_rst_n));
+
+    for (genvar side = 0; side < 2; side++) begin : g_input
+      register_slice #(.WIDTH(SUMS_WIDTH + 2)) sums_slice (
+        .clk, .rst_n(normalizer_rst_n),
+        .in_valid(sums_valid[2*pair + side]), .in_ready(sums_ready[2*pair + side]),
+        .in_data({sums_kind[2*pair + side], sums_data[2*pair + side]}),
+        .out_valid(in_valid[side]), .out_ready(in_ready[side]),
+        .out_data({in_kind[side], in_data[side]})
+      );
+    end
 
     centroid_normalizer #(.OUTPUT_BUFFER(1'b0)) normalizer (
-      .clk, .rst_n,
-      .in_valid(sums_valid[2*pair +: 2]), .in_ready(sums_ready[2*pair +: 2]),
-      .in_kind(sums_kind[2*pair +: 2]), .in_data(sums_data[2*pair +: 2]),
+      .clk, .rst_n(normalizer_rst_n),
+      .in_valid, .in_ready, .in_kind, .in_data,
       .out_valid, .out_ready, .out_link, .out_kind, .out_data, .out_space
     );
 
     pair_buffer #(.WIDTH(98), .DEPTH(LINK_BUFFER_DEPTH)) link_buffer (
-      .clk, .rst_n,
+      .clk, .rst_n(buffer_rst_n),
       .in_valid(out_valid), .in_ready(out_ready), .in_link(out_link), .in_data({out_kind, out_data}),
       .out_valid(rec_valid[2*pair +: 2]), .out_ready(rec_ready[2*pair +: 2]),
       .out_data(buffer_data)
@@ -143,8 +194,8 @@ module readout_core
 
       assign {rec_kind[LINK], rec_data[LINK]} = buffer_data[side];
 
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) outstanding <= '0;
+      always_ff @(posedge clk or negedge buffer_rst_n) begin
+        if (!buffer_rst_n) outstanding <= '0;
         else outstanding <= outstanding + COUNT_WIDTH'(sums_valid[LINK] && sums_ready[LINK])
                                         - COUNT_WIDTH'(rec_valid[LINK] && rec_ready[LINK]);
       end

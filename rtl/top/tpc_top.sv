@@ -163,10 +163,14 @@ module tpc_top #(
   logic [7:0][15:0] fifo_data;
 
   for (genvar k = 0; k < 8; k++) begin : link
+    logic read_rst_n;
+
+    reset_copy read_reset (.clk(core_clk), .rst_n(core_rst_n), .unit_rst_n(read_rst_n));
+
     link_receiver receiver (
       .link_clk(link_clk[k]), .link_rst_n(link_rst_n[k]),
       .pair_rise(pair_rise[k]), .pair_fall(pair_fall[k]),
-      .core_clk, .core_rst_n,
+      .core_clk, .core_rst_n(read_rst_n),
       .fifo_valid(fifo_valid[k]), .fifo_ready(fifo_ready[k]), .fifo_data(fifo_data[k]),
       .locked(link_locked[k]), .clock_toggle(link_clock_toggle[k]),
       .crc_errors(), .frames()
@@ -223,9 +227,13 @@ module tpc_top #(
   // Read data reaches sd_dq_in seven cycles after the READ leaves sd_*: the
   // command register of the I/O ring, the inverted SDRAM clock, CAS latency 3,
   // the capture register and the two-stage move back to memory_clk.
+  logic buffer_core_rst_n;
+
+  reset_copy buffer_core_reset (.clk(core_clk), .rst_n(core_rst_n), .unit_rst_n(buffer_core_rst_n));
+
   sdram_buffer #(.READ_LATENCY(7)) buffer (
     .sdram_clk(memory_clk), .sdram_rst_n(memory_rst_n),
-    .core_clk, .core_rst_n,
+    .core_clk, .core_rst_n(buffer_core_rst_n),
     .blk_valid, .blk_ready, .blk_data, .blk_last,
     .tx_clk, .tx_rst_n,
     .rd_req_valid, .rd_req_ready, .rd_req_addr, .rd_req_len,
