@@ -217,26 +217,14 @@ module event_builder #(
   assign window_event = renumber ? pending_event : next_event;
 
   for (genvar link = 0; link < LINKS; link++) begin : g_link
-    logic        link_rst_n;
-    logic        slice_valid;
-    logic        slice_ready;
-    logic [1:0]  slice_kind;
-    logic [95:0] slice_data;
+    logic link_rst_n;
 
     reset_copy link_reset (.clk, .rst_n, .unit_rst_n(link_rst_n));
 
-    // The record buffers sit beside their normalizers, so records cross the
-    // die through one register stage.
-    register_slice #(.WIDTH(98)) record_slice (
-      .clk, .rst_n(link_rst_n),
-      .in_valid(rec_valid[link]), .in_ready(rec_ready[link]), .in_data({rec_kind[link], rec_data[link]}),
-      .out_valid(slice_valid), .out_ready(slice_ready), .out_data({slice_kind, slice_data})
-    );
-
     builder_link unit (
       .clk, .rst_n(link_rst_n),
-      .rec_valid(slice_valid), .rec_ready(slice_ready),
-      .rec_kind(slice_kind), .rec_data(slice_data),
+      .rec_valid(rec_valid[link]), .rec_ready(rec_ready[link]),
+      .rec_kind(rec_kind[link]), .rec_data(rec_data[link]),
       .next_event(window_event), .numbered, .opening(opening), .renumber,
       .record_last, .included(link_included[link]), .now, .rejoin_deadline,
       .timeout_valid(timeout_valid && timeout_link == 3'(link)),

@@ -157,27 +157,14 @@ module readout_core
     logic [1:0][97:0] buffer_data;
     logic        normalizer_rst_n;
     logic        buffer_rst_n;
-    logic [1:0]  in_valid;
-    logic [1:0]  in_ready;
-    logic [1:0][1:0] in_kind;
-    logic [1:0][SUMS_WIDTH-1:0] in_data;
 
     reset_copy normalizer_reset (.clk, .rst_n, .unit_rst_n(normalizer_rst_n));
     reset_copy buffer_reset (.clk, .rst_n, .unit_rst_n(buffer_rst_n));
 
-    for (genvar side = 0; side < 2; side++) begin : g_input
-      register_slice #(.WIDTH(SUMS_WIDTH + 2)) sums_slice (
-        .clk, .rst_n(normalizer_rst_n),
-        .in_valid(sums_valid[2*pair + side]), .in_ready(sums_ready[2*pair + side]),
-        .in_data({sums_kind[2*pair + side], sums_data[2*pair + side]}),
-        .out_valid(in_valid[side]), .out_ready(in_ready[side]),
-        .out_data({in_kind[side], in_data[side]})
-      );
-    end
-
     centroid_normalizer #(.OUTPUT_BUFFER(1'b0)) normalizer (
       .clk, .rst_n(normalizer_rst_n),
-      .in_valid, .in_ready, .in_kind, .in_data,
+      .in_valid(sums_valid[2*pair +: 2]), .in_ready(sums_ready[2*pair +: 2]),
+      .in_kind(sums_kind[2*pair +: 2]), .in_data(sums_data[2*pair +: 2]),
       .out_valid, .out_ready, .out_link, .out_kind, .out_data, .out_space
     );
 
