@@ -18,15 +18,33 @@ if grep -q "KNOWN MISS" "$out/pack_check.txt"; then
 fi
 
 # PLACE AND ROUTE, SEEDS SIDE BY SIDE
-# router2 negotiates congestion; router1 stalled on the whole image with
-# three quarters of its arcs left after 15 minutes.
+# Placement is wirelength-driven: with timing-driven placement router2 never
+# got below about 11,900 overused wires on the physics image (runs/).
+# router2 negotiates congestion over the whole design; router1 stalled on the
+# whole image with three quarters of its arcs left after 15 minutes. router2
+# never gives up on its own, so each routing run has a time limit. Routing
+# starts from the placed netlist, so the placement picture exists whatever the
+# router does; route_clocks.py restores the LPF clocks, which packing renamed.
+route_limit=${PNR_ROUTE_LIMIT:-3h}
+export PNR_LPF=$lpf
+
+# PNR_FLOORPLAN=1 boxes each link's decoder and finder (flow/floorplan.py).
+# It made routing worse on the static placer, so it is off by default.
+floorplan=()
+if [ "${PNR_FLOORPLAN:-0}" = 1 ]; then
+  floorplan=(--pre-place flow/floorplan.py)
+fi
 status=0
 for seed in $seeds; do
-  nextpnr-ecp5 "${device[@]}" --placer static --router router2 --seed "$seed" \
-    --json "$netlist" --lpf "$lpf" \
-    --textcfg "$out/seed$seed.config" --report "$out/report_$seed.json" \
-    --log "$out/pnr_$seed.log" --quiet \
-    $( [ "$seed" = "$first" ] && echo --write "$out/routed.json" ) &
+  (
+    nextpnr-ecp5 "${device[@]}" --placer static --router router2 --no-tmdriv --seed "$seed" \
+      "${floorplan[@]}" --json "$netlist" --lpf "$lpf" --no-route --write "$out/placed_$seed.json" \
+      --log "$out/place_$seed.log" --quiet
+    timeout "$route_limit" nextpnr-ecp5 "${device[@]}" --json "$out/placed_$seed.json" --no-place \
+      --pre-route flow/route_clocks.py \
+      --textcfg "$out/seed$seed.config" --report "$out/report_$seed.json" \
+      --log "$out/pnr_$seed.log" --quiet
+  ) &
 done
 for job in $(jobs -p); do wait "$job" || status=1; done
 
@@ -39,7 +57,7 @@ else
 fi
 
 # PLACEMENT PICTURE
-python3 flow/placement_png.py "$out/routed.json" "$out/placement_$image.png" > "$out/placement_units.txt" || status=1
+python3 flow/placement_png.py "$out/placed_$first.json" "$out/placement_$image.png" > "$out/placement_units.txt" || status=1
 
 # SUMMARY
 python3 flow/summarize.py --image "$image" --seeds "$seeds" --dir "$out" || status=1

@@ -2,10 +2,10 @@
 
 The images were run through `nextpnr-ecp5 --85k --package CABGA554 --speed 7`
 (nextpnr 0.11.1) with the committed LPF, several seeds side by side, from the
-netlists that `flow/synth.sh` writes. None of the runs below has finished
-routing, so there is no routed Fmax, hold result, routed crossing delay,
-bitstream or placement picture of a whole image yet. What follows is what
-each attempt showed and what was changed because of it.
+netlists that `flow/synth.sh` writes. No run of a whole image has finished
+routing with router2, so there is no routed Fmax, hold result, routed
+crossing delay or bitstream from it. What follows is what each attempt
+showed and what was changed because of it, oldest first.
 
 ## Router1 stalls on congestion
 
@@ -80,24 +80,25 @@ legalised the fa5a896 physics netlist too, with 25% more wire than the
 static placer (849,739 against 605,331 to 684,380 during refinement) and a
 core clock estimate of 39.3 MHz; it had not reached routing at the end.
 
-A placement picture of each image comes from a placement-only run drawn by
-`flow/placement_png.py`:
+The calibration picture comes from a placement-only run of fa5a896, seed 1,
+drawn by `flow/placement_png.py`:
 
 ```
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --seed 3 \
-  --json build/synth/physics/tpc_top.json --lpf constraints/tpc_top.lpf \
-  --no-route --write physics_placed.json
-python3 flow/placement_png.py physics_placed.json runs/placement_physics.png
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --seed 1 \
+  --json build/synth/calibration/tpc_top.json --lpf constraints/tpc_top.lpf \
+  --no-route --write calibration_placed.json
+python3 flow/placement_png.py calibration_placed.json runs/placement_calibration.png
 ```
 
-and the same for calibration with seed 1. Colours: finders red, normalizers orange, decoders
+The physics picture is newer: `make pnr-physics SEEDS=1 PNR_ROUTE_LIMIT=25m`
+on e0f3e0f (wirelength-driven placement, below) drew it from the placed
+netlist of seed 1. Colours: finders red, normalizers orange, decoders
 yellow, core registers olive, link receivers light blue, event builder
 green, SDRAM buffer teal, Ethernet blue, control grey, histogrammers
-purple. The finders fill most
-of the die, the normalizers sit in the top left, the shell units share the
-top right with the finders, and the link receivers sit near their pins on the
-left and right edges. Nothing keeps a unit together, which is what the
-floorplan is for.
+purple. In both, the finders fill most of the die with nothing keeping a
+finder together, the shell units share the top right, and in the newer one
+the eight decoders sit together left of the middle, away from their
+finders and their link receivers.
 
 ![physics placement](placement_physics.png)
 
@@ -121,6 +122,96 @@ Every unit was timed alone at about a third above its clock (runs/*_ooc.md),
 so most of the gap is routing between units placed across the die. The next
 steps are registered unit boundaries on the paths that cross the die and a
 floorplan for the core and shell regions, then the same runs again.
+
+## One core reset net
+
+A fanout count of the fa5a896 physics netlist showed the core reset on one
+net of 15,599 LSR pins, spread over every core unit. After placement that
+net spanned the die, and strict legalisation of the static placer had to
+keep every tile on one LSR net. The fa5a896 netlist on seed 1 was still in
+strict legalisation after 90 minutes (three runs sharing the machine) and
+was stopped. From c509d6b each core unit takes a registered copy of the
+reset (`reset_copy`, doc/clocks.rst), so the largest reset net has 1,839
+loads (transmit domain) and the largest core copy 1,238 (a finder and its
+slice of the netlist). With that change alone (netlist r1, not on main
+by itself) seeds 1 and 2 of physics and seed 1 of calibration placed in 13
+to 16 minutes, three side by side.
+
+Estimates after placement of r1 (timing-driven static placer, MHz):
+
+| Clock | Target | Physics 1 | Physics 2 | Calibration 1 |
+|---|---|---|---|---|
+| core_clk | 75 | 43.6 | 48.4 | 43.2 |
+| memory_clk | 100 | 80.3 | 81.5 | 95.2 |
+| tx_clk | 125 | 79.8 | 81.2 | 90.6 |
+| rgmii_rxc | 125 | 82.6 | 95.5 | 125.2 |
+| link_clk, worst of 8 | 120 | 54.6 | 85.8 | 68.2 |
+
+router2 from these placements (started from the placed netlists) stayed
+above 14,600 overused wires (physics 2, least at iteration 13) and 36,200
+(calibration 1). `--router2-alt-weights` on physics 2 came down more slowly,
+to 15,233 at iteration 29. A router2 heatmap of physics 1 showed the
+overuse spread over the whole die, a little denser in the middle, mostly on
+the x2 and x6 wires and the slice input multiplexers. By net, 53% of the
+overuse was on finder nets, 14% on the event builder and 10% on the
+normalizers, about their share of the wire.
+
+The placed r1 netlist shows why. Summing the half-perimeter of every net,
+each finder's own nets take 5.5% to 7.7% of the total, and the reset net of
+a single finder spans 180 to 190 tiles: each finder is spread over most of
+the die. The decoders sit together instead (runs/placement_physics.png),
+most likely pulled by the table bus that the core registers share with all
+eight.
+
+## Floorplan boxes
+
+`flow/floorplan.py` (a `--pre-place` script, `PNR_FLOORPLAN=1` in
+`flow/pnr.sh`) puts each link's decoder and finder into a box of half the
+die width and a quarter of its height that holds one multiplier row and at
+least one EBR row, and the link receivers beside their pins. Carry cells,
+which packing renames, follow the unit of most of their neighbours. With
+the static placer (r1, physics seed 1) every link clock met its target after
+placement (136.6 to 195.1 MHz) and the core estimate rose to 53.9 MHz, but
+the transmit clock fell to 66.6 MHz and router2 did worse, 27,740 overused
+wires at iteration 8 against 17,246 without boxes. The static placer
+honours regions only when it legalises, so the wire grew from 483,000 to
+784,000 in that step. The heap placer, which keeps regions throughout,
+failed to legalise a cell in a link box (physics) and in a finder box
+(calibration), probably because a LUT and its flip-flop named after two
+different units were put in two boxes. A second floorplan that also boxed
+the normalizers, the builder and the shell had not left the static
+placer's global stage after 50 minutes and was stopped.
+
+## Register slices
+
+c509d6b put two-entry register slices on the elastic FIFO outputs, the finder
+sums and the normalized records. On the sums (212 bits) and records (98 bits)
+they raised the physics netlist from 39,226 to 41,768 LUT4s and from
+52,808 to 57,815 FFs, so e0f3e0f removed those two and kept the FIFO slices
+and the per-link threshold registers (+226 LUT4s, +287 FFs).
+
+## Wirelength-driven placement
+
+With `--no-tmdriv` the static placer ends at 538,600 to 560,000 of wire
+against 714,000 timing-driven (physics, r1 and r3 netlists), and router2
+gets closer than ever before, but still turns back:
+
+| Netlist, seed | Overused wires, first iteration | Least | Last |
+|---|---|---|---|
+| r1 physics 1 | 94,280 | 3,052 at 19 | 5,528 at 26 |
+| r1 physics 2 | 94,587 | 10,067 at 10 | 10,430 at 13 |
+| r3 physics 3 | 94,633 | 8,181 at 13 | 24,926 at 25 |
+| r3 physics 4 | 95,462 | 5,357 at 14 | 20,149 at 26 |
+| r3 physics 1 (`make pnr`, 25 minute limit) | 99,352 | 17,241 at 9 | 17,610 at 10 |
+
+In every run the overuse falls for 10 to 20 iterations and then grows, with
+the wire count, as the present-congestion weight keeps rising; router2 has
+no iteration limit, so `flow/pnr.sh` now stops each routing run after
+`PNR_ROUTE_LIMIT` (3 h by default). The core estimate after placement is no
+worse without timing-driven placement (44.5 to 48.9 MHz against 43.6 to
+48.4). `--parallel-refine` gave 593,000 of wire, the heap placer at density
+0.8 838,000, and the SA placer had not finished its initial placement after
+20 minutes.
 
 ## Unchecked
 
