@@ -40,7 +40,7 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make pnr` | both images through nextpnr-ecp5 (static placer, router2, four seeds each) and ecppack, with the summary, the placement picture and the bitstream of each in `build/pnr/<image>/` |
+| `make pnr` | both images through nextpnr-ecp5 (wirelength-driven static placement, then router2 from the placed netlist under `PNR_ROUTE_LIMIT`, 3 h by default, four seeds each) and ecppack, with the summary, the placement picture and the bitstream of each in `build/pnr/<image>/`; `PNR_FLOORPLAN=1` adds the finder boxes of `flow/floorplan.py` |
 | `make model` | the Murphi models with rumur (Debian package `rumur`), and the seeded faults they must catch |
 | `make -C model full-cases` | the full-length cases and their expected files |
 | `make coverage` | line coverage of `rtl/` by the top-level testbench, failing below 90% |
@@ -50,9 +50,8 @@ Runs outside CI:
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run` passed
-on a clean clone at 806d871 in 1,083 s (and at fa5a896, the last change to
-the design, in 1,377 s with eight place-and-route runs sharing the machine);
-the commit after it changes this paragraph only.
+on a clean clone at de827f1 in 1,175 s, and de827f1 is the last change to
+the design and the flow; the commits after it change documents only.
 
 Met:
 
@@ -101,19 +100,19 @@ Met:
 
 Open:
 
-- Timing is not closed, and no whole image has been routed, so there is no
-  routed Fmax, hold result, routed crossing delay or bitstream yet
-  (`runs/full_image_pnr.md`, with a placement picture of each image from a
-  placement-only run). At fa5a896 the static placer places both images in
-  about 25 minutes, after the normalizer's delay lines went back to
-  distributed RAM to relieve the flip-flop sites, but router2 still had
-  18,000 to 55,000 overused wires when the runs were stopped, and nextpnr's
-  estimate after placement puts the core clock at 36 to 48 MHz against 75.
-  Each unit meets about a third above its clock alone, so the loss is in
-  routing between units across the die. Registered unit boundaries and a
-  floorplan are the next steps.
-- `make pnr` routes with router2, because router1 stalled with 277,581 of
-  323,522 arcs left after 15 minutes on the physics image.
+- Timing is not closed, and no whole image has been routed with router2, so
+  there is no routed Fmax, hold result, routed crossing delay or bitstream
+  from `make pnr` yet (`runs/full_image_pnr.md`). From c509d6b each core unit
+  has its own copy of the core reset, which was one net of 15,599 loads, and
+  the static placer places either image in about 15 minutes. With
+  wirelength-driven placement (`--no-tmdriv`, 538,600 to 560,000 of wire
+  against 714,000) router2 comes down to 3,052 to 17,241 overused wires
+  within 10 to 20 iterations on the physics image and then turns back up, so
+  `flow/pnr.sh` stops each routing run after `PNR_ROUTE_LIMIT`. Each finder
+  is spread over most of the die, and finder nets carry half the overuse.
+  nextpnr's estimate after placement puts the core clock at 43.6 to 48.9 MHz
+  against 75, and a floorplan with a box per finder raised it to 53.9 MHz
+  while making routing worse.
 - Units just short of a third above their clock out of context: event
   builder 97.2 / 103.7 MHz at 100, SDRAM buffer 131.6 / 133.4 MHz at 133,
   Ethernet transmit 135.5 / 138.2 MHz at 166. Each meets its real clock.
@@ -144,9 +143,16 @@ Open:
   its window answers an error), the buffer manager's register window
   (0x000200), MDIO and MDC (the PHY must be set by straps), the later
   per-cluster quality word.
-- The locked shell, the floorplan and the check that compares the shell
-  placement of the two images are not built, so the two images place their
-  shell independently.
+- The locked shell and the check that compares the shell placement of the
+  two images are not built, so the two images place their shell
+  independently. The only floorplan is the optional finder boxes of
+  `flow/floorplan.py`, which the heap placer could not legalise and which
+  made routing worse on the static placer.
+- `make pnr` places for wirelength only (`--no-tmdriv`), because that is the
+  only placement router2 has come close to routing, so timing is left to the
+  router. A reduced image with four finders routes, and its core clock is
+  held to 64.4 MHz by the ready chain from a record buffer through a
+  normalizer into a finder (`runs/full_image_pnr.md`).
 - The RGMII receive budget rests on an assumed clock-insertion delay, so
   `doc/clocks.rst` asks for the PHY strapped to RGMII-TXID rather than the
   plan's RGMII-ID.

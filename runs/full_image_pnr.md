@@ -213,6 +213,30 @@ worse without timing-driven placement (44.5 to 48.9 MHz against 43.6 to
 0.8 838,000, and the SA placer had not finished its initial placement after
 20 minutes.
 
+## A reduced image that routes
+
+To see which paths limit the core clock once routed, a copy of the e0f3e0f
+tree with the finders of links 4 to 7 replaced by stubs (their decoders,
+normalizers and the whole shell kept; built in `build/`, not committed) went
+through the same flow with timing-driven placement, seeds 1 and 2. At 42,116
+logic cells (50%) router2 finished seed 1 in 61 iterations; seed 2 was at 3
+overused wires after 120. Seed 1, routed:
+
+| Clock | Target MHz | Achieved MHz | Worst path |
+|---|---|---|---|
+| core_clk | 75 | 64.4 | record buffer full flag, normalizer advance (1,700 loads), finder output queue ready, clear of the finder's sums register: 15.5 ns, 12.6 of it routing |
+| memory_clk | 100 | 80.5 | block FIFO read-side reset, SDRAM command logic, CAS register beside its pin: 12.4 ns, 10.5 routing |
+| tx_clk | 125 | 96.7 | register crossing acknowledge to the Ethernet builder's enables: 8.6 ns of routing |
+| link_clk, worst of 8 | 120 | 110.6 | link reset synchronizer to the clock-toggle register |
+| rgmii_rxc | 125 | 146.5 | |
+| control_clk | 50 | 91.1 | |
+
+No hold violation was reported. Every limiting path is mostly wire between
+cells that the placer spread apart, and the core path runs through the
+ready chain from a record buffer through its normalizer into a finder, so the
+next changes are a registered ready between finder and normalizer (cheaper
+than the 212-bit slice above) and keeping each unit together.
+
 ## Unchecked
 
 - No routed result exists for either image, so Fmax, hold, the routed
