@@ -73,9 +73,9 @@ Met:
   within each link, for the CI list of 27 runs (`tb/top/regress.sh ci`, at
   4fefb29) and for `physics_full` (8 links, 16 events, 15,119 records, at
   2aaa329, 7.7 ms simulated in 318 s).
-- Both images fit the device: at fa5a896 physics packs to 67,783 logic cells
-  (81%), 52,764 FFs, 156 EBRs and 89 multipliers, calibration to 70,444
-  (84%), 54,070 FFs, 204 EBRs and 89 multipliers (`runs/full_image_pack.md`).
+- Both images fit the device: at e0f3e0f physics packs to 68,065 logic cells
+  (81%), 53,095 FFs, 156 EBRs and 89 multipliers, calibration to 70,784
+  (84%), 54,409 FFs, 204 EBRs and 89 multipliers (`runs/full_image_pack.md`).
 - The finder's rate: 0.999 cycles per link word at full rate on every
   committed case, including `zigzag_short_late` (paced backlog 4 words), with
   the candidate queues 512 deep in block RAM.

@@ -21,6 +21,8 @@ about 14:45 while units were still landing.
 | 4fefb29 (CI run) | calibration | 63,757 (76%) | 68,812 (82%) | 62,734 | 204 | 89 |
 | fa5a896 (CI run) | physics | 62,764 (75%) | 67,783 (81%) | 52,764 | 156 | 89 |
 | fa5a896 (CI run) | calibration | 65,357 (78%) | 70,444 (84%) | 54,070 | 204 | 89 |
+| e0f3e0f | physics | 63,046 (75%) | 68,065 (81%) | 53,095 | 156 | 89 |
+| e0f3e0f | calibration | 65,697 (78%) | 70,784 (84%) | 54,409 | 204 | 89 |
 
 The device has 83,640 logic cells, 83,640 FFs, 208 EBRs and 156 multipliers.
 The 0fb608e rows add the finder's token queue read at one address. nextpnr's
@@ -57,6 +59,10 @@ never uses a word written in the same cycle. The pair buffers, the builder's
 block buffers and the finder's list and FIFO RAMs use it, and simulation
 returns such a colliding read inverted, so every testbench would see a use of
 it. The calibration image now holds 204 of the 208 EBRs.
+
+The e0f3e0f rows add a registered copy of the core reset per unit, a
+register slice between each elastic FIFO and its decoder and a register for
+each link's thresholds (runs/full_image_pnr.md).
 
 At fa5a896 the normalizer's delay lines of four or more stages went back to
 distributed RAM, which adds about 1,600 logic cells and removes about 8,700

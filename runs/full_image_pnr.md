@@ -193,8 +193,8 @@ and the per-link threshold registers (+226 LUT4s, +287 FFs).
 ## Wirelength-driven placement
 
 With `--no-tmdriv` the static placer ends at 538,600 to 560,000 of wire
-against 714,000 timing-driven (physics, r1 and r3 netlists), and router2
-gets closer than ever before, but still turns back:
+against 714,000 timing-driven (physics, r1 and r3 netlists; r3 is e0f3e0f),
+and router2 gets closer than ever before, but still turns back:
 
 | Netlist, seed | Overused wires, first iteration | Least | Last |
 |---|---|---|---|
@@ -203,6 +203,7 @@ gets closer than ever before, but still turns back:
 | r3 physics 3 | 94,633 | 8,181 at 13 | 24,926 at 25 |
 | r3 physics 4 | 95,462 | 5,357 at 14 | 20,149 at 26 |
 | r3 physics 1 (`make pnr`, 25 minute limit) | 99,352 | 17,241 at 9 | 17,610 at 10 |
+| r3 calibration 1 | 106,259 | 23,153 at 8 | 50,190 at 17 |
 
 In every run the overuse falls for 10 to 20 iterations and then grows, with
 the wire count, as the present-congestion weight keeps rising; router2 has
