@@ -18,14 +18,15 @@ if grep -q "KNOWN MISS" "$out/pack_check.txt"; then
 fi
 
 # PLACE AND ROUTE, SEEDS SIDE BY SIDE
-# Placement is wirelength-driven: with timing-driven placement router2 never
-# got below about 11,900 overused wires on the physics image (runs/).
-# router2 negotiates congestion over the whole design; router1 stalled on the
-# whole image with three quarters of its arcs left after 15 minutes. router2
-# never gives up on its own, so each routing run has a time limit. Routing
+# Placement is wirelength-driven: with timing-driven placement neither router
+# came near the end on the physics image. On the wirelength-driven placement
+# router2 turned back after 10 to 20 iterations, while router1 was still
+# working through its last 59,000 arcs of 314,000 after an hour (runs/), so
+# routing uses router1, whose choice the placed netlist carries. Neither
+# router gives up on its own, so each routing run has a time limit. Routing
 # starts from the placed netlist, so the placement picture exists whatever the
 # router does; route_clocks.py restores the LPF clocks, which packing renamed.
-route_limit=${PNR_ROUTE_LIMIT:-3h}
+route_limit=${PNR_ROUTE_LIMIT:-4h}
 export PNR_LPF=$lpf
 
 # PNR_FLOORPLAN=1 boxes each link's decoder and finder (flow/floorplan.py).
@@ -37,7 +38,7 @@ fi
 status=0
 for seed in $seeds; do
   (
-    nextpnr-ecp5 "${device[@]}" --placer static --router router2 --no-tmdriv --seed "$seed" \
+    nextpnr-ecp5 "${device[@]}" --placer static --router router1 --no-tmdriv --seed "$seed" \
       "${floorplan[@]}" --json "$netlist" --lpf "$lpf" --no-route --write "$out/placed_$seed.json" \
       --log "$out/place_$seed.log" --quiet
     timeout "$route_limit" nextpnr-ecp5 "${device[@]}" --json "$out/placed_$seed.json" --no-place \

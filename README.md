@@ -40,7 +40,7 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make pnr` | both images through nextpnr-ecp5 (wirelength-driven static placement, then router2 from the placed netlist under `PNR_ROUTE_LIMIT`, 3 h by default, four seeds each) and ecppack, with the summary, the placement picture and the bitstream of each in `build/pnr/<image>/`; `PNR_FLOORPLAN=1` adds the finder boxes of `flow/floorplan.py` |
+| `make pnr` | both images through nextpnr-ecp5 (wirelength-driven static placement, then router1 from the placed netlist under `PNR_ROUTE_LIMIT`, 4 h by default, four seeds each) and ecppack, with the summary, the placement picture and the bitstream of each in `build/pnr/<image>/`; `PNR_FLOORPLAN=1` adds the finder boxes of `flow/floorplan.py` |
 | `make model` | the Murphi models with rumur (Debian package `rumur`), and the seeded faults they must catch |
 | `make -C model full-cases` | the full-length cases and their expected files |
 | `make coverage` | line coverage of `rtl/` by the top-level testbench, failing below 90% |
@@ -51,7 +51,8 @@ Runs outside CI:
 
 Figures name the commit of the tree they were measured on. `.ci/run` passed
 on a clean clone at de827f1 in 1,175 s, and de827f1 is the last change to
-the design and the flow; the commits after it change documents only.
+the design; the commits after it change documents and `flow/pnr.sh`, which
+CI does not run.
 
 Met:
 
@@ -100,19 +101,21 @@ Met:
 
 Open:
 
-- Timing is not closed, and no whole image has been routed with router2, so
-  there is no routed Fmax, hold result, routed crossing delay or bitstream
-  from `make pnr` yet (`runs/full_image_pnr.md`). From c509d6b each core unit
-  has its own copy of the core reset, which was one net of 15,599 loads, and
-  the static placer places either image in about 15 minutes. With
+- Timing is not closed, and no whole image has finished routing, so there is
+  no routed Fmax, hold result, routed crossing delay or bitstream from
+  `make pnr` yet (`runs/full_image_pnr.md`). From c509d6b each core unit has
+  its own copy of the core reset, which was one net of 15,599 loads, and the
+  static placer places either image in about 15 minutes. With
   wirelength-driven placement (`--no-tmdriv`, 538,600 to 560,000 of wire
-  against 714,000) router2 comes down to 3,052 to 17,241 overused wires
-  within 10 to 20 iterations on the physics image and then turns back up, so
-  `flow/pnr.sh` stops each routing run after `PNR_ROUTE_LIMIT`. Each finder
-  is spread over most of the die, and finder nets carry half the overuse.
-  nextpnr's estimate after placement puts the core clock at 43.6 to 48.9 MHz
-  against 75, and a floorplan with a box per finder raised it to 53.9 MHz
-  while making routing worse.
+  against 714,000) router2 comes down to 3,052 to 17,241 overused wires within
+  10 to 20 iterations on the physics image and then turns back up. router1 on
+  the same placement had routed all but 58,872 of 314,324 arcs after 63
+  minutes and was still going when it had to be left, so `make pnr` now
+  routes with router1 under a time limit. Each finder is spread over most of
+  the die, and finder nets carry half the overuse. nextpnr's estimate after
+  placement puts the core clock at 43.6 to 48.9 MHz against 75, and a
+  floorplan with a box per finder raised it to 53.9 MHz while making routing
+  worse.
 - Units just short of a third above their clock out of context: event
   builder 97.2 / 103.7 MHz at 100, SDRAM buffer 131.6 / 133.4 MHz at 133,
   Ethernet transmit 135.5 / 138.2 MHz at 166. Each meets its real clock.

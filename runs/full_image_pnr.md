@@ -3,8 +3,8 @@
 The images were run through `nextpnr-ecp5 --85k --package CABGA554 --speed 7`
 (nextpnr 0.11.1) with the committed LPF, several seeds side by side, from the
 netlists that `flow/synth.sh` writes. No run of a whole image has finished
-routing with router2, so there is no routed Fmax, hold result, routed
-crossing delay or bitstream from it. What follows is what each attempt
+routing, so there is no routed Fmax, hold result, routed crossing delay or
+bitstream of a whole image. What follows is what each attempt
 showed and what was changed because of it, oldest first.
 
 ## Router1 stalls on congestion
@@ -213,6 +213,25 @@ worse without timing-driven placement (44.5 to 48.9 MHz against 43.6 to
 48.4). `--parallel-refine` gave 593,000 of wire, the heap placer at density
 0.8 838,000, and the SA placer had not finished its initial placement after
 20 minutes.
+
+## router1 on the wirelength-driven placement
+
+router1 was started on the placed netlist of `make pnr-physics` seed 1
+(e0f3e0f), the placement whose router2 run stopped at 17,610 overused wires.
+Unlike on the timing-driven placement, where it stalled in 15 minutes, it
+kept going, though more slowly each batch:
+
+| Time | Arcs left |
+|---|---|
+| 13 s | 314,324 |
+| 10 minutes | 186,021 |
+| 23 minutes | 125,242 |
+| 40 minutes | 82,947 |
+| 63 minutes | 58,872 |
+
+It was still running, 63 minutes in, when this record was written, and it
+ends with the session, so whether it would have finished is not known. `flow/pnr.sh` now routes with router1 under a time limit of
+four hours.
 
 ## A reduced image that routes
 
