@@ -14,7 +14,3 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ram_sdp
   -o ram_sdp_tb rtl/common/ram_sdp.sv tb/common/ram_sdp_tb.sv > "$out/verilator_build.log"
 "$out/verilator/ram_sdp_tb" | tee "$out/ram_sdp_verilator.log"
 grep -q "^PASS ram_sdp collisions" "$out/ram_sdp_verilator.log"
-
-iverilog -g2012 -o "$out/register_slice_tb" rtl/common/register_slice.sv tb/common/register_slice_tb.sv
-vvp -n "$out/register_slice_tb" | tee "$out/register_slice.log"
-grep -q "^PASS register_slice" "$out/register_slice.log"

@@ -188,7 +188,9 @@ c509d6b put two-entry register slices on the elastic FIFO outputs, the finder
 sums and the normalized records. On the sums (212 bits) and records (98 bits)
 they raised the physics netlist from 39,226 to 41,768 LUT4s and from
 52,808 to 57,815 FFs, so e0f3e0f removed those two and kept the FIFO slices
-and the per-link threshold registers (+226 LUT4s, +287 FFs).
+and the per-link threshold registers (+226 LUT4s, +287 FFs). The FIFO slices are
+now two-entry `sync_fifo`s, the same buffer the normalizer uses for its
+registered ready, in place of a separate slice module.
 
 ## Wirelength-driven placement
 
