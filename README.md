@@ -50,9 +50,11 @@ Runs outside CI:
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run` passed
-on a clean clone at de827f1 in 1,175 s, and de827f1 is the last change to
-the design; the commits after it change documents and `flow/pnr.sh`, which
-CI does not run.
+on a clean clone at de827f1 in 1,175 s. The one design change after it,
+59925bc (the elastic FIFO slices as two-entry `sync_fifo`s), passed lint,
+the common, core and builder unit runs and the 27 top-level CI runs, but
+not yet `.ci/run` as a whole; the other later commits change documents and
+`flow/pnr.sh`, which CI does not run.
 
 Met:
 
