@@ -12,10 +12,10 @@ PACKAGES := rtl/common/tpc_pkg.sv $(filter-out rtl/common/tpc_pkg.sv,$(sort $(wi
 RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*/*.sv)))
 LPF := constraints/tpc_top.lpf
 
-.PHONY: test lint refmodel model-tests unit-tests top-tests mutants synth pack pnr coverage release release-checks model clean
+.PHONY: test lint refmodel model-tests flow-tests unit-tests top-tests mutants synth pack pnr coverage release release-checks model clean
 
 # CI
-test: lint refmodel model-tests unit-tests top-tests pack mutants
+test: lint refmodel model-tests flow-tests unit-tests top-tests pack mutants
 	@echo "make test: all steps passed"
 
 lint:
@@ -30,6 +30,10 @@ refmodel:
 model-tests: refmodel
 	python3 model/tests/run_tests.py
 	python3 scripts/pins/test_make_pins.py
+
+# Checks of the flow's own scripts on constructed inputs
+flow-tests:
+	flow/test_crossing_paths.sh
 
 unit-tests: refmodel
 	tb/run_units.sh

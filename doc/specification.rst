@@ -848,11 +848,29 @@ N.
 Clock crossings
 ---------------
 
-Every crossing between the clocks is one of the cells below. The flow reads
-nextpnr's "Max delay" figure for every pair of clocks in the routed design and
-fails when it exceeds the smaller of the two clock periods, which keeps a Gray
-pointer's bits, or a handshake's held data, within one destination cycle of
-each other.
+Every crossing between the clocks is one of the cells below. After routing,
+``flow/crossing_paths.py`` follows every routed path from a register or RAM
+output in one clock to a register or RAM input in another, using the routed
+delay of each arc and the slowest LUT and clock-to-output delays of the
+speed 7 timing database. Each path must match a row of ``flow/crossings.tsv``
+(by clocks and by the source files of its launch and capture cells) and stay
+within its bound, every row must be found, and a path that matches no row
+fails the check. The bounds are:
+
+* a Gray-coded pointer bit, the smaller of the two clock periods, so the bits
+  of one pointer arrive within one cycle of each other;
+* the held data of a handshake (register requests and replies, the pointer
+  and free-space values, trigger records), the destination period, because
+  the data is held for at least two destination cycles before the request
+  that announces it has been synchronized;
+* a single-bit level or toggle into ``sync_bits`` (lock, clock toggle,
+  ``reserve_busy``, ``link_included``, handshake requests and acknowledges),
+  the destination period;
+* a reset request into ``reset_sync``, 20 ns (one control clock), because a
+  request is held for 64 control clocks and only its release is timed, by
+  the synchronizer;
+* the SDRAM output and capture registers (memory and capture clocks from one
+  PLL), no bound of ours, because nextpnr times them as related clocks.
 
 .. list-table::
    :header-rows: 1
