@@ -34,6 +34,7 @@ model-tests: refmodel
 # Checks of the flow's own scripts on constructed inputs
 flow-tests:
 	flow/test_crossing_paths.sh
+	flow/test_hold_report.sh
 
 unit-tests: refmodel
 	tb/run_units.sh

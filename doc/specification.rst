@@ -860,9 +860,9 @@ fails the check. The bounds are:
 * a Gray-coded pointer bit, the smaller of the two clock periods, so the bits
   of one pointer arrive within one cycle of each other;
 * the held data of a handshake (register requests and replies, the pointer
-  and free-space values, trigger records), the destination period, because
-  the data is held for at least two destination cycles before the request
-  that announces it has been synchronized;
+  and free-space values, trigger records) and a word of a FIFO's LUT RAM,
+  two destination periods, because the data is written at least two
+  destination cycles before the synchronized level that announces it;
 * a single-bit level or toggle into ``sync_bits`` (lock, clock toggle,
   ``reserve_busy``, ``link_included``, handshake requests and acknowledges),
   the destination period;
@@ -870,7 +870,9 @@ fails the check. The bounds are:
   request is held for 64 control clocks and only its release is timed, by
   the synchronizer;
 * the SDRAM output and capture registers (memory and capture clocks from one
-  PLL), no bound of ours, because nextpnr times them as related clocks.
+  PLL with a fixed phase), 8.96 ns from memory to capture and 6.04 ns from
+  capture to the falling memory edge, less the register setup, as derived in
+  the clock document.
 
 .. list-table::
    :header-rows: 1

@@ -249,6 +249,8 @@ def bound_ns(rule, launch, capture):
         return min(period(launch), period(capture))
     if rule == "destination":
         return period(capture)
+    if rule == "two_destination":
+        return 2 * period(capture)
     if rule == "related":
         return None
     match = re.fullmatch(r"(\d+(\.\d+)?)ns", rule)
