@@ -23,6 +23,8 @@ lint:
 	  -GVARIANT=0 --top-module tpc_top flow/lint.vlt $(PRIMITIVES) $(RTL)
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY -Wno-ZERODLY \
 	  -GVARIANT=1 --top-module tpc_top flow/lint.vlt $(PRIMITIVES) $(RTL)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY -Wno-ZERODLY \
+	  -GVARIANT=2 --top-module tpc_top flow/lint.vlt $(PRIMITIVES) $(RTL)
 
 refmodel:
 	$(MAKE) -C model

@@ -79,6 +79,7 @@ package tpc_pkg;
   // VARIANTS
   localparam int VARIANT_PHYSICS = 0;
   localparam int VARIANT_CALIBRATION = 1;
+  localparam int VARIANT_GOLDEN = 2;       // physics build, loaded at power-up
   localparam logic [15:0] ID_MAGIC = 16'h7C50;
   localparam logic [7:0] ID_VERSION = 8'h01;
 

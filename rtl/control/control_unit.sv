@@ -1,6 +1,5 @@
-// Register bus, identification, run control, resets, trigger, busy and link supervision.
+// Register bus, identification, run control, resets, trigger, busy, link supervision, flash and PHY management.
 module control_unit #(
-  parameter int VARIANT = tpc_pkg::VARIANT_PHYSICS,
   parameter int PHY_RESET_LOG2 = 19,
   parameter int BUS_TIMEOUT = 4096
 ) (
@@ -13,6 +12,7 @@ module control_unit #(
   input  logic [7:0]  link_clk,
   input  logic        pll_a_locked,
   input  logic        pll_b_locked,
+  input  logic [7:0]  image_variant,      // constant from the core
 
   // RESETS
   output logic        control_rst_n,
@@ -59,6 +59,15 @@ module control_unit #(
   input  logic [31:0] builder_reg_rdata,
   input  logic        builder_reg_error,
 
+  // BUFFER MANAGER SLAVE (MEMORY DOMAIN)
+  output logic        buffer_reg_req,
+  output logic [7:0]  buffer_reg_addr,
+  output logic        buffer_reg_write,
+  output logic [31:0] buffer_reg_wdata,
+  input  logic        buffer_reg_ack,
+  input  logic [31:0] buffer_reg_rdata,
+  input  logic        buffer_reg_error,
+
   // TRIGGER AND BUSY
   input  logic        trigger_in,
   output logic        busy_out,
@@ -67,6 +76,7 @@ module control_unit #(
   output logic [23:0] trigger_event,
   output logic [31:0] trigger_time,
   input  logic        reserve_busy,       // core domain
+  output logic        refused_reserve_toggle,
 
   // LINKS
   input  logic [7:0]  link_locked,        // link domains
@@ -80,7 +90,13 @@ module control_unit #(
   output logic        flash_mosi,
   input  logic        flash_miso,
   output logic        programn_out,
-  output logic [3:0]  status_led
+  output logic [3:0]  status_led,
+
+  // PHY MANAGEMENT
+  output logic        mdc,
+  output logic        mdio_out,
+  output logic        mdio_oe,
+  input  logic        mdio_in
 );
 
   import tpc_pkg::*;
@@ -92,6 +108,8 @@ module control_unit #(
   localparam logic [8:0] REG_RESET = 9'h002;
   localparam logic [8:0] REG_STATUS = 9'h003;
   localparam logic [8:0] REG_SCRATCH = 9'h004;
+  localparam logic [8:0] REG_MDIO_COMMAND = 9'h010;
+  localparam logic [8:0] REG_MDIO_DATA = 9'h011;
   localparam logic [8:0] REG_DEAD_TIME = 9'h100;
   localparam logic [8:0] REG_NEXT_EVENT = 9'h101;
   localparam logic [8:0] REG_ACCEPTED = 9'h102;
@@ -133,6 +151,9 @@ module control_unit #(
   logic        clear_counters;
   logic        load_event;
   logic        command_start;
+  logic        mdio_start;
+  logic        mdio_busy;
+  logic [15:0] mdio_read_data;
 
   // TRIGGER
   logic reserve_busy_sync;
@@ -168,7 +189,8 @@ module control_unit #(
     .command_start, .command_word(master_wdata),
     .record_valid, .record_event, .record_time,
     .busy_out, .fe_command, .command_busy,
-    .next_event, .timestamp, .accepted, .refused_busy, .refused_dead, .busy_status
+    .next_event, .timestamp, .accepted, .refused_busy, .refused_dead, .busy_status,
+    .refused_reserve_toggle
   );
 
   // TRIGGER CROSSING
@@ -235,14 +257,18 @@ module control_unit #(
   );
 
   // BUS DECODE
-  typedef enum logic [1:0] {TARGET_LOCAL, TARGET_ETHERNET, TARGET_CORE, TARGET_NONE} target_t;
+  typedef enum logic [2:0] {
+    TARGET_LOCAL, TARGET_ETHERNET, TARGET_CORE, TARGET_BUFFER, TARGET_FLASH, TARGET_NONE
+  } target_t;
 
   function automatic target_t decode(input logic [23:8] page);
     if (page[23:9] == '0) return TARGET_LOCAL;                          // 0x000000-0x0001FF
+    if (page == 16'h0002) return TARGET_BUFFER;
     if (page == 16'h0003) return TARGET_ETHERNET;
+    if (page == 16'h0004) return TARGET_FLASH;
     if (page[23:12] == 12'h001 && page[11:8] <= 4'h8) return TARGET_CORE;
     if (page[23:15] == 9'h001) return TARGET_CORE;                      // 0x008000-0x00FFFF
-    return TARGET_NONE;                                                 // buffer, flash, gaps
+    return TARGET_NONE;
   endfunction
 
   logic        bus_busy;
@@ -261,6 +287,18 @@ module control_unit #(
   logic        cross_ack;
   logic [31:0] cross_rdata;
   logic        cross_error;
+  logic        buffer_req;
+  logic        buffer_cancel;
+  logic        buffer_ack;
+  logic [31:0] buffer_rdata;
+  logic        buffer_error;
+  logic        flash_select;
+  logic        flash_ack;
+  logic [31:0] flash_rdata;
+  logic        flash_error;
+  logic        slave_ack;
+  logic [31:0] slave_rdata;
+  logic        slave_error;
 
   always_ff @(posedge control_clk or negedge control_rst_n) begin
     if (!control_rst_n) begin
@@ -291,11 +329,11 @@ module control_unit #(
           master_ack <= 1'b1;
           master_rdata <= '0;
           master_error <= 1'b1;
-        end else if (local_ack || (target == TARGET_ETHERNET && eth_reg_ack) || cross_ack) begin
+        end else if (slave_ack) begin
           bus_busy <= 1'b0;
           master_ack <= 1'b1;
-          master_rdata <= local_ack ? local_rdata : cross_ack ? cross_rdata : eth_reg_rdata;
-          master_error <= local_ack ? local_error : cross_ack ? cross_error : eth_reg_error;
+          master_rdata <= slave_rdata;
+          master_error <= slave_error;
         end else if (bus_timeout) begin
           bus_busy <= 1'b0;
           master_ack <= 1'b1;
@@ -306,9 +344,16 @@ module control_unit #(
     end
   end
 
+  assign slave_ack = local_ack || flash_ack || cross_ack || buffer_ack || (target == TARGET_ETHERNET && eth_reg_ack);
+  assign slave_rdata = local_ack ? local_rdata : flash_ack ? flash_rdata : cross_ack ? cross_rdata :
+                       buffer_ack ? buffer_rdata : eth_reg_rdata;
+  assign slave_error = local_ack ? local_error : flash_ack ? flash_error : cross_ack ? cross_error :
+                       buffer_ack ? buffer_error : eth_reg_error;
+
   // One request pulse per access, in the cycle after the decode.
   assign bus_timeout = bus_timer == ($clog2(BUS_TIMEOUT+1))'(BUS_TIMEOUT);
   assign cross_cancel = bus_busy && bus_timeout && target == TARGET_CORE;
+  assign buffer_cancel = bus_busy && bus_timeout && target == TARGET_BUFFER;
 
   assign issue = bus_busy && bus_timer == '0;
   assign eth_reg_req = issue && target == TARGET_ETHERNET;
@@ -316,6 +361,8 @@ module control_unit #(
   assign eth_reg_write = bus_write;
   assign eth_reg_wdata = bus_wdata;
   assign cross_req = issue && target == TARGET_CORE;
+  assign buffer_req = issue && target == TARGET_BUFFER;
+  assign flash_select = issue && target == TARGET_FLASH;
 
   // LOCAL REGISTERS
   logic       local_select;
@@ -338,6 +385,7 @@ module control_unit #(
       clear_counters <= 1'b0;
       load_event <= 1'b0;
       command_start <= 1'b0;
+      mdio_start <= 1'b0;
       {soft_link, soft_ethernet, soft_core, soft_memory} <= '0;
     end else begin
       local_ack <= local_select;
@@ -346,6 +394,7 @@ module control_unit #(
       clear_counters <= 1'b0;
       load_event <= 1'b0;
       command_start <= 1'b0;
+      mdio_start <= 1'b0;
       {soft_link, soft_ethernet, soft_core, soft_memory} <= '0;
 
       if (local_select) begin
@@ -363,6 +412,10 @@ module control_unit #(
               soft_link <= bus_wdata[15:8];
             end
             REG_SCRATCH: scratch <= bus_wdata;
+            REG_MDIO_COMMAND: begin
+              if (mdio_busy) local_error <= 1'b1;
+              else mdio_start <= 1'b1;
+            end
             REG_DEAD_TIME: dead_time <= bus_wdata[15:0];
             REG_NEXT_EVENT: load_event <= 1'b1;
             REG_COMMAND: begin
@@ -375,11 +428,13 @@ module control_unit #(
           endcase
         end else begin
           unique casez (local_addr)
-            REG_ID: local_rdata <= {ID_MAGIC, ID_VERSION, 8'(VARIANT)};
+            REG_ID: local_rdata <= {ID_MAGIC, ID_VERSION, image_variant};
             REG_RUN_CONTROL: local_rdata <= {30'd0, busy_force, run_enable};
             REG_RESET: local_rdata <= '0;
             REG_STATUS: local_rdata <= {25'd0, phy_reset_n, reset_request_n};
             REG_SCRATCH: local_rdata <= scratch;
+            REG_MDIO_COMMAND: local_rdata <= {31'd0, mdio_busy};
+            REG_MDIO_DATA: local_rdata <= {16'd0, mdio_read_data};
             REG_DEAD_TIME: local_rdata <= {16'd0, dead_time};
             REG_NEXT_EVENT: local_rdata <= {8'd0, next_event};
             REG_ACCEPTED: local_rdata <= accepted;
@@ -433,17 +488,39 @@ module control_unit #(
   assign core_rdata = builder_selected ? builder_reg_rdata : core_reg_rdata;
   assign core_error = builder_selected ? builder_reg_error : core_reg_error;
 
-  // FLASH AND RELOAD
-  // No flash controller is built yet. Its window answers with an error, the
-  // flash stays deselected and PROGRAMN is never driven.
-  assign flash_clock = 1'b0;
-  assign flash_clock_tristate = 1'b1;
-  assign flash_cs_n = 1'b1;
-  assign flash_mosi = 1'b0;
-  assign programn_out = 1'b1;
+  // BUFFER MANAGER SLAVE
+  logic memory_side_rst_n;
+  logic [23:0] buffer_addr;
 
-  logic flash_unused;
-  assign flash_unused = flash_miso;
+  reset_copy memory_side_reset (.clk(memory_clk), .rst_n(memory_rst_n), .unit_rst_n(memory_side_rst_n));
+
+  register_crossing buffer_crossing (
+    .src_clk(control_clk), .src_rst_n(control_rst_n),
+    .src_req(buffer_req), .src_cancel(buffer_cancel), .src_addr(bus_addr), .src_write(bus_write), .src_wdata(bus_wdata),
+    .src_ack(buffer_ack), .src_rdata(buffer_rdata), .src_error(buffer_error),
+    .dst_clk(memory_clk), .dst_rst_n(memory_side_rst_n),
+    .dst_req(buffer_reg_req), .dst_addr(buffer_addr), .dst_write(buffer_reg_write), .dst_wdata(buffer_reg_wdata),
+    .dst_ack(buffer_reg_ack), .dst_rdata(buffer_reg_rdata), .dst_error(buffer_reg_error)
+  );
+
+  assign buffer_reg_addr = buffer_addr[7:0];
+
+  // FLASH AND RELOAD
+  flash_controller flash (
+    .clk(control_clk), .rst_n(control_rst_n), .image_variant,
+    .reg_select(flash_select), .reg_addr(bus_addr[7:0]), .reg_write(bus_write), .reg_wdata(bus_wdata),
+    .reg_ack(flash_ack), .reg_rdata(flash_rdata), .reg_error(flash_error),
+    .flash_clock, .flash_clock_tristate, .flash_cs_n, .flash_mosi, .flash_miso, .programn_out
+  );
+
+  // PHY MANAGEMENT
+  mdio_master management (
+    .clk(control_clk), .rst_n(control_rst_n),
+    .start(mdio_start), .write(bus_wdata[26]), .phy_address(bus_wdata[25:21]),
+    .register_address(bus_wdata[20:16]), .write_data(bus_wdata[15:0]),
+    .busy(mdio_busy), .read_data(mdio_read_data),
+    .mdc, .mdio_out, .mdio_oe, .mdio_in
+  );
 
   // STATUS LIGHTS
   always_ff @(posedge control_clk or negedge control_rst_n) begin

@@ -28,7 +28,8 @@ module trigger_unit (
   output logic [31:0] accepted,
   output logic [31:0] refused_busy,
   output logic [31:0] refused_dead,
-  output logic [5:0]  busy_status        // {dead, record path, reserve, force, stopped, busy}
+  output logic [5:0]  busy_status,       // {dead, record path, reserve, force, stopped, busy}
+  output logic        refused_reserve_toggle
 );
 
   localparam int TRIGGER_BITS = 26;
@@ -82,9 +83,11 @@ module trigger_unit (
       record_valid <= 1'b0;
       record_event <= '0;
       record_time <= '0;
+      refused_reserve_toggle <= 1'b0;
     end else begin
       timestamp <= timestamp + 1'b1;
       record_valid <= accept;
+      if (trigger_edge && reserve_busy) refused_reserve_toggle <= !refused_reserve_toggle;
 
       if (accept) begin
         record_event <= next_event;

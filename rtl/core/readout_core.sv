@@ -23,8 +23,12 @@ module readout_core
   input  logic [31:0]      reg_wdata,
   output logic             reg_ack,
   output logic [31:0]      reg_rdata,
-  output logic             reg_error
+  output logic             reg_error,
+
+  output logic [7:0]       image_variant
 );
+
+  assign image_variant = 8'(VARIANT);
 
   // REGISTERS
   logic [9:0]       peak_threshold;

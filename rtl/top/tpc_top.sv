@@ -79,6 +79,8 @@ module tpc_top #(
   logic [31:0] sd_dq_out;
   logic sd_dq_oe;
   logic [31:0] sd_dq_in;
+  logic mdio_out;
+  logic mdio_oe;
   logic mdio_in;
   logic flash_clock;
   logic flash_clock_tristate;
@@ -93,12 +95,9 @@ module tpc_top #(
     .sd_dq_out, .sd_dq_oe, .sd_dq_in,
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,
-    .mdio_out(1'b1), .mdio_oe(1'b0), .mdio_in, .phy_mdio,
+    .mdio_out, .mdio_oe, .mdio_in, .phy_mdio,
     .flash_clock, .flash_clock_tristate
   );
-
-  // PHY management is not driven, MDC idles low and MDIO floats.
-  assign phy_mdc = 1'b0;
 
   // CONTROL
   logic master_req;
@@ -136,10 +135,19 @@ module tpc_top #(
   logic [7:0] link_locked;
   logic [7:0] link_clock_toggle;
   logic [7:0] link_included;
+  logic [7:0] image_variant;
+  logic buffer_reg_req;
+  logic [7:0] buffer_reg_addr;
+  logic buffer_reg_write;
+  logic [31:0] buffer_reg_wdata;
+  logic buffer_reg_ack;
+  logic [31:0] buffer_reg_rdata;
+  logic buffer_reg_error;
+  logic refused_reserve_toggle;
 
-  control_unit #(.VARIANT(VARIANT), .PHY_RESET_LOG2(PHY_RESET_LOG2)) control (
+  control_unit #(.PHY_RESET_LOG2(PHY_RESET_LOG2)) control (
     .control_clk, .memory_clk, .core_clk, .tx_clk, .rx_clk(rgmii_rxc), .link_clk,
-    .pll_a_locked, .pll_b_locked,
+    .pll_a_locked, .pll_b_locked, .image_variant,
     .control_rst_n, .memory_rst_n, .core_rst_n, .tx_rst_n, .rx_rst_n, .link_rst_n,
     .phy_reset_n,
     .master_req, .master_addr, .master_write, .master_wdata,
@@ -150,11 +158,14 @@ module tpc_top #(
     .core_reg_ack, .core_reg_rdata, .core_reg_error,
     .builder_reg_req, .builder_reg_addr, .builder_reg_write, .builder_reg_wdata,
     .builder_reg_ack, .builder_reg_rdata, .builder_reg_error,
+    .buffer_reg_req, .buffer_reg_addr, .buffer_reg_write, .buffer_reg_wdata,
+    .buffer_reg_ack, .buffer_reg_rdata, .buffer_reg_error,
     .trigger_in, .busy_out, .fe_command,
-    .trigger_valid, .trigger_event, .trigger_time, .reserve_busy,
+    .trigger_valid, .trigger_event, .trigger_time, .reserve_busy, .refused_reserve_toggle,
     .link_locked, .link_clock_toggle, .link_included,
     .flash_clock, .flash_clock_tristate, .flash_cs_n, .flash_mosi, .flash_miso,
-    .programn_out, .status_led(led)
+    .programn_out, .status_led(led),
+    .mdc(phy_mdc), .mdio_out, .mdio_oe, .mdio_in
   );
 
   // LINK RECEIVERS
@@ -190,7 +201,7 @@ module tpc_top #(
     .rec_valid, .rec_ready, .rec_kind, .rec_data,
     .reg_req(core_reg_req), .reg_addr(core_reg_addr), .reg_write(core_reg_write),
     .reg_wdata(core_reg_wdata), .reg_ack(core_reg_ack), .reg_rdata(core_reg_rdata),
-    .reg_error(core_reg_error)
+    .reg_error(core_reg_error), .image_variant
   );
 
   // EVENT BUILDER
@@ -245,6 +256,12 @@ module tpc_top #(
     .sd_dq_out, .sd_dq_oe, .sd_dq_in, .ack_held, .ring_ready
   );
 
+  // The buffer has no register port or refusal count yet. Its window is held
+  // unanswered, so every access ends in the bus time-out with an error.
+  assign buffer_reg_ack = 1'b0;
+  assign buffer_reg_rdata = '0;
+  assign buffer_reg_error = 1'b0;
+
   // ETHERNET
   ethernet_unit ethernet (
     .rx_clk(rgmii_rxc), .rx_rst_n,
@@ -261,8 +278,5 @@ module tpc_top #(
     .reg_error(eth_reg_error),
     .session_rst_n(control_rst_n), .ack_held, .ring_ready
   );
-
-  logic mdio_unused;
-  assign mdio_unused = mdio_in;
 
 endmodule

@@ -63,11 +63,16 @@ module control_unit_tb;
   logic flash_clock, flash_clock_tristate, flash_cs_n, flash_mosi, programn_out;
   logic [3:0] status_led;
 
+  logic buffer_reg_req, buffer_reg_write;
+  logic [7:0] buffer_reg_addr;
+  logic [31:0] buffer_reg_wdata;
+  logic refused_reserve_toggle, mdc, mdio_out, mdio_oe;
+
   control_unit #(
-    .VARIANT(VARIANT_PHYSICS), .PHY_RESET_LOG2(PHY_RESET_LOG2), .BUS_TIMEOUT(BUS_TIMEOUT)
+    .PHY_RESET_LOG2(PHY_RESET_LOG2), .BUS_TIMEOUT(BUS_TIMEOUT)
   ) dut (
     .control_clk, .memory_clk, .core_clk, .tx_clk, .rx_clk, .link_clk,
-    .pll_a_locked, .pll_b_locked,
+    .pll_a_locked, .pll_b_locked, .image_variant(8'(VARIANT_PHYSICS)),
     .control_rst_n, .memory_rst_n, .core_rst_n, .tx_rst_n, .rx_rst_n, .link_rst_n, .phy_reset_n,
     .master_req, .master_addr, .master_write, .master_wdata,
     .master_ack, .master_rdata, .master_error,
@@ -77,11 +82,14 @@ module control_unit_tb;
     .core_reg_ack, .core_reg_rdata, .core_reg_error,
     .builder_reg_req, .builder_reg_addr, .builder_reg_write, .builder_reg_wdata,
     .builder_reg_ack, .builder_reg_rdata, .builder_reg_error,
+    .buffer_reg_req, .buffer_reg_addr, .buffer_reg_write, .buffer_reg_wdata,
+    .buffer_reg_ack(1'b0), .buffer_reg_rdata(32'd0), .buffer_reg_error(1'b0),
     .trigger_in, .busy_out, .fe_command,
-    .trigger_valid, .trigger_event, .trigger_time, .reserve_busy,
+    .trigger_valid, .trigger_event, .trigger_time, .reserve_busy, .refused_reserve_toggle,
     .link_locked, .link_clock_toggle, .link_included,
     .flash_clock, .flash_clock_tristate, .flash_cs_n, .flash_mosi, .flash_miso(1'b0),
-    .programn_out, .status_led
+    .programn_out, .status_led,
+    .mdc, .mdio_out, .mdio_oe, .mdio_in(1'b1)
   );
 
   // CHECKING
@@ -306,8 +314,9 @@ module control_unit_tb;
     if (powered && control_rst_n)
       check(^{busy_out, fe_command, master_ack, master_error, eth_reg_req,
                          status_led, phy_reset_n, flash_cs_n, flash_mosi, flash_clock,
-                         flash_clock_tristate, programn_out} !== 1'bx,
-            $sformatf("unknown control-domain output %b %b %b %b %b %b %b %b %b %b %b %b", busy_out, fe_command, master_ack, master_error, eth_reg_req, status_led, phy_reset_n, flash_cs_n, flash_mosi, flash_clock, flash_clock_tristate, programn_out));
+                         flash_clock_tristate, programn_out, mdc, mdio_out, mdio_oe,
+                         refused_reserve_toggle} !== 1'bx,
+            $sformatf("unknown control-domain output %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b", busy_out, fe_command, master_ack, master_error, eth_reg_req, status_led, phy_reset_n, flash_cs_n, flash_mosi, flash_clock, flash_clock_tristate, programn_out, mdc, mdio_out, mdio_oe, refused_reserve_toggle));
   end
 
   always @(negedge core_clk) begin
@@ -400,7 +409,7 @@ module control_unit_tb;
     expect_error(24'h000102, 1'b1);
     expect_error(24'h000200, 1'b0);
     expect_error(24'h0002FF, 1'b1);
-    expect_error(24'h000400, 1'b0);
+    expect_error(24'h000407, 1'b0);
     expect_error(24'h000500, 1'b0);
     expect_error(24'h000FFF, 1'b0);
     expect_error(24'h001900, 1'b0);

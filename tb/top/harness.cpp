@@ -1004,6 +1004,11 @@ static void build_sequence(const std::string& scenario) {
                 }));
             }
         }
+    } else {
+        // Physics and golden images have no histogrammers
+        steps.push_back(run_request(client_a, {{false, reg::hist_data, 0}}, [](const auto& answered) {
+            if (!answered[0].error) fail("histogram window answered without an error outside calibration");
+        }));
     }
 
     steps.push_back([] {

@@ -6,7 +6,7 @@ list=${1:-ci}
 
 # CI LIST, EACH RUN UNDER A MINUTE OF WALL TIME
 runs=(
-  basic_clusters:clean basic_clusters:calibration basic_clusters:stalls basic_clusters:loss
+  basic_clusters:clean basic_clusters:calibration basic_clusters:golden basic_clusters:stalls basic_clusters:loss
   basic_clusters:crc basic_clusters:slip basic_clusters:drift basic_clusters:dead_clock
   basic_clusters:silent basic_clusters:two_hosts basic_clusters:reset_memory
   basic_clusters:reset_core basic_clusters:reset_ethernet basic_clusters:reset_link0
@@ -32,6 +32,7 @@ for case_name in $(printf '%s\n' "${runs[@]}" | cut -d: -f1 | sort -u); do
 done
 "$root/tb/top/build.sh" 0 || exit 1
 "$root/tb/top/build.sh" 1 || exit 1
+"$root/tb/top/build.sh" 2 || exit 1
 export TB_SKIP_BUILD=1
 
 results=$root/build/tb/top/regress

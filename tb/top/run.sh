@@ -26,6 +26,7 @@ done
 # TESTBENCH BUILD
 variant=0
 [ "$scenario" = calibration ] && variant=1
+[ "$scenario" = golden ] && variant=2
 flavour=v$variant${COVERAGE:+_coverage}${TB_NETLIST:+_gate}
 [ -n "${TB_SKIP_BUILD:-}" ] || "$root/tb/top/build.sh" "$variant" "${COVERAGE:+coverage}"
 binary=$root/build/tb/top/$flavour/tb_top
@@ -35,7 +36,7 @@ binary=$root/build/tb/top/$flavour/tb_top
 options=()
 links=$(awk '$1=="links"{print $2}' "$case_dir/config.txt")
 case $scenario in
-  clean|calibration) ;;
+  clean|calibration|golden) ;;
   stalls) options+=(+ack_holdoff_us=400 +ack_holdoff_after_us=10) ;;
   loss) options+=(+datagram_loss=15 +ack_loss=15 +ack_duplicate=15 +ack_reorder=15) ;;
   crc) options+=(+crc_link=0 +crc_fragment=1) ;;
