@@ -27,18 +27,22 @@ Address decode
      - event builder
      - four-phase crossing to the core domain
    * - 0x000200 to 0x0002FF
-     - buffer manager, not connected
-     - error
+     - buffer manager in the SDRAM buffer
+     - four-phase crossing to the memory domain, ``buffer_reg_*`` with
+       address bits 7:0
    * - 0x000400 to 0x0004FF
-     - flash controller, not built
-     - error
+     - flash controller
+     - local, answered in two control clocks, three for the page buffer
    * - everything else
      - none
      - error
 
 An address inside the local windows that names no register answers an
 error, and so does a write to a read-only register. An access that no slave
-answers within 4,096 control clocks (82 us) answers an error.
+answers within 4,096 control clocks (82 us) answers an error, and the
+crossing of the core or buffer window that carried it is cancelled. A new
+access through a crossing whose cancelled access is still open answers an
+error at once.
 
 Registers
 ---------
@@ -56,7 +60,7 @@ Registers
      - R
      - 0x7C5001vv
      - 31:16 magic 0x7C50, 15:8 version, 7:0 variant (0 physics, 1
-       calibration)
+       calibration, 2 golden), from the ``image_variant`` input
    * - 0x000001
      - RUN_CONTROL
      - RW
@@ -80,6 +84,18 @@ Registers
      - RW
      - 0
      - free for the host
+   * - 0x000010
+     - MDIO_COMMAND
+     - W, R
+     - 0
+     - write 15:0 data, 20:16 register, 25:21 PHY address, 26 operation (1
+       write, 0 read) to send one management frame (an error while one is
+       being sent); reads 0 busy
+   * - 0x000011
+     - MDIO_DATA
+     - R
+     - 0
+     - 15:0 data of the last read frame
    * - 0x000100
      - DEAD_TIME
      - RW
@@ -154,6 +170,11 @@ counted exactly once: as accepted, as refused while busy, or as refused in
 the dead time. Only an accepted trigger is numbered, time-stamped, sent as a
 trigger message and queued for the event builder.
 
+The trigger unit also toggles ``refused_reserve_toggle`` once for every
+trigger edge that arrives while the buffer reserve is short (BUSY_STATUS
+bit 3), whatever else holds busy. The buffer manager counts the toggles as
+REFUSED_TRIGGERS in the memory domain.
+
 Link supervision
 ----------------
 
@@ -169,3 +190,26 @@ whose clock stops is also reset by a pulse of one to two microseconds.
 The stable time is only a debounce. The rejoin time of the specification
 (default 100 us) is the event builder's register, which starts when
 ``link_included`` rises, so a link rejoins after the sum of the two.
+
+Flash and reload
+----------------
+
+The flash controller's registers are listed in the interface document's
+"Flash registers" section. An SPI bit takes four control clocks. SCK and
+MOSI change together at the start of a bit and SCK rises two clocks later,
+so MOSI has 40 ns of setup and 40 ns of hold at the flash. MISO is
+registered every clock and the value registered in the middle of the high
+half (60 ns after the falling edge that launched it) is shifted in. The
+page buffer is one 64 x 32 ``ram_sdp``, read and written by the host while
+the controller is idle and by the SPI engine while it is busy, so the two
+never meet. The reload count starts at the controller's acknowledge, one
+clock ahead of the bus acknowledge, and is loaded with RELOAD_DELAY + 1.
+
+PHY management
+--------------
+
+``mdio_master`` sends one clause 22 frame of 64 MDC periods for each
+MDIO_COMMAND write. An MDC period is 20 control clocks, low for the first
+ten. MDIO changes one clock after MDC falls, and the value registered at
+the clock that raises MDC is shifted in. In a read the board releases MDIO
+from the first turnaround bit and keeps the last 16 bits as MDIO_DATA.

@@ -90,7 +90,9 @@ Plan review
      - medium
      - Physics and calibration point at each other, the request names the
        expected running variant, the reply goes out before PROGRAMN.
-     - Not yet: the flash controller is not built.
+     - Not yet: the flash controller refuses a reload with the wrong variant
+       or image, but neither its unit testbench nor a release check of the
+       boot addresses exists.
    * - A repeated acknowledge that does not advance the pointer restarted the
        resend timer, so a host repeating its acknowledge stalls the resend.
      - low

@@ -122,15 +122,15 @@ pin of the pair. LVDS inputs use the on-chip 100 ohm termination.
      - 1
      - LVCMOS33
      - 4
-     - none
-     - held low, PHY management is not used
+     - control
+     - PHY management clock, 2.5 MHz during a frame, low otherwise
    * - ``phy_mdio``
      - inout
      - 1
      - LVCMOS33, pull-up
      - 4
-     - none
-     - never driven
+     - control
+     - PHY management data, released when the board does not drive it
    * - ``phy_reset_n``
      - out
      - 1
@@ -144,21 +144,21 @@ pin of the pair. LVDS inputs use the on-chip 100 ohm termination.
      - LVCMOS33
      - 8
      - control
-     - configuration flash, held deselected (``flash_cs_n`` high)
+     - configuration flash chip select and data in (D0), SPI mode 0
    * - ``flash_miso``
      - in
      - 1
      - LVCMOS33
      - 8
      - control
-     - configuration flash, unused
+     - configuration flash data out (D1)
    * - ``programn_out``
      - out
      - 1
      - LVCMOS33
      - 4
      - control
-     - PROGRAMN drive for a reload, held high
+     - PROGRAMN drive, high except for the 1 us pulse of a reload
    * - ``led[3:0]``
      - out
      - 4
@@ -168,8 +168,8 @@ pin of the pair. LVDS inputs use the on-chip 100 ohm termination.
      - 0 core reset released, 1 run enable, 2 busy, 3 all eight links
        included
 
-The flash clock leaves through USRMCLK and has no port. It is held
-tristated.
+The flash clock leaves through USRMCLK and has no port. It is driven low
+between transfers and runs at 12.5 MHz (control clock / 4) during one.
 
 Board-level interfaces
 ----------------------
@@ -233,8 +233,12 @@ RGMII and PHY
 * The rising-edge nibble is bits 3:0 of each byte on both directions.
 * ``phy_reset_n`` is low from the control reset until 2^19 control clocks
   (10.5 ms) later. It does not follow the Ethernet domain resets.
-* MDC is held low and MDIO is never driven, so the PHY keeps its strapped
-  configuration.
+* PHY management uses IEEE 802.3 clause 22 frames with a 32-bit preamble
+  at 2.5 MHz (control clock / 20). The board changes MDIO one control clock
+  (20 ns) after the falling edge of MDC and samples it at the rising edge.
+  MDC idles low and MDIO is released between frames and from the first
+  turnaround bit of a read. The PHY keeps its strapped configuration until
+  the host writes it.
 
 Host protocol
 -------------
@@ -332,17 +336,17 @@ control clocks (82 us) answers ``reg_error``.
      - control
      - local, two control clocks
    * - 0x000200 to 0x0002FF
-     - buffer manager, no registers
-     - none
-     - error
+     - buffer manager (register table in the SDRAM ring buffer note)
+     - memory
+     - four-phase crossing from control
    * - 0x000300 to 0x0003FF
      - Ethernet and transport
      - eth_tx
      - handshake from control
    * - 0x000400 to 0x0004FF
-     - flash controller, not built
-     - none
-     - error
+     - flash controller, reload
+     - control
+     - local, two control clocks (three for the page buffer)
    * - 0x001000 to 0x0017FF
      - core window
      - core
@@ -381,7 +385,7 @@ Writes are not range-checked. Bits above a register's field are ignored.
      - 31:0
      - 0x7C5001vv
      - 31:16 magic 0x7C50, 15:8 version, 7:0 variant (0 physics, 1
-       calibration)
+       calibration, 2 golden)
    * - 0x000001
      - RUN_CONTROL
      - rw
@@ -410,6 +414,21 @@ Writes are not range-checked. Bits above a register's field are ignored.
      - 31:0
      - 0
      - free for the host
+   * - 0x000010
+     - MDIO_COMMAND
+     - w, r
+     - 26:0
+     - 0
+     - a write sends one management frame: 15:0 write data, 20:16
+       register, 25:21 PHY address, 26 operation (1 write, 0 read). It
+       answers an error while a frame is on the line. A read gives bit 0,
+       frame on the line.
+   * - 0x000011
+     - MDIO_DATA
+     - r
+     - 15:0
+     - 0
+     - data of the last read frame
    * - 0x000100
      - DEAD_TIME
      - rw
@@ -687,6 +706,139 @@ eth_tx reset and can lag their event by up to 18 eth_tx cycles.
      - 31:0
      - 0
      - transmit underruns, never expected
+
+Buffer manager, 0x000200 to 0x0002FF
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window is answered by the buffer manager in the memory domain, through
+a four-phase crossing from control like the core's. Its register table is in
+the SDRAM ring buffer note. An access waits while the memory domain is in
+reset and answers an error after the 82 us bus time-out.
+
+Flash registers, 0x000400 to 0x0004FF
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flash controller runs one operation at a time on the configuration
+flash (SPI mode 0, 12.5 MHz). Program page and erase sector send write
+enable, then the program or erase, and then read the status register until
+WIP is 0. Chip select stays high for 120 ns between frames. Addresses of the window that
+are not listed answer an error, and so does a write to a read-only
+register. The counters saturate and clear only at a control reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 8 10 42
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x000400
+     - FLASH_COMMAND
+     - w, r
+     - 7:0
+     - 0
+     - a write of 3:0 starts an operation: 1 identify, 2 read status, 3
+       read page, 4 program page, 5 erase sector. A write while busy or
+       while a reload is pending, or of another value, answers an error and
+       changes nothing. Read: 0 busy, 1 last operation refused, 2 last
+       operation timed out, 7:4 last operation.
+   * - 0x000401
+     - FLASH_ADDRESS
+     - rw
+     - 23:0
+     - 0
+     - byte address. Read page and program page use 23:8, erase uses
+       23:12, and the lower bits are taken as 0. An operation uses the
+       address written before its FLASH_COMMAND write.
+   * - 0x000402
+     - FLASH_STATUS
+     - r
+     - 7:0
+     - 0
+     - the flash's status register as last read (0 WIP, 1 WEL)
+   * - 0x000403
+     - FLASH_ID
+     - r
+     - 23:0
+     - 0
+     - JEDEC identification as last read: 23:16 manufacturer, 15:8 type,
+       7:0 capacity (0xEF4018 expected)
+   * - 0x000404
+     - FLASH_REFUSED
+     - r
+     - 31:0
+     - 0
+     - 15:0 program and erase commands refused for the golden region, 31:16
+       refused reloads
+   * - 0x000405
+     - RELOAD
+     - w, r
+     - 31:0
+     - 0
+     - a write requests a reload: 31:16 key 0x7C50, 15:8 image to load (0
+       physics, 1 calibration), 7:0 variant the host expects to be running.
+       Read: 0 reload pending, from the acknowledge to the end of the
+       PROGRAMN pulse.
+   * - 0x000406
+     - FLASH_PROTECTED
+     - r
+     - 23:0
+     - 0x400000
+     - first byte address outside the golden image
+   * - 0x000440 + i
+     - FLASH_PAGE i
+     - rw
+     - 31:0
+     - kept
+     - page buffer word i (i = 0 to 63), bytes 4i to 4i + 3 of the page with
+       byte 4i in 31:24. An access while busy answers an error.
+
+Identify, read status and read page fill FLASH_ID, FLASH_STATUS or the page
+buffer. A program or erase whose address is below 0x400000 is refused: the
+FLASH_COMMAND write answers an error, nothing is sent to the flash,
+FLASH_REFUSED 15:0 counts it and FLASH_COMMAND reads bit 1 set with the
+refused operation in 7:4. The status polling of a program ends with bit 2
+set if WIP is still 1 at the first status read after 2^19 control clocks
+(10.5 ms), and that of an erase after 2^26 control clocks (1.34 s). The
+clocks are counted from the end of the program or erase command. After a
+time-out the flash may still be busy, so the host reads status until WIP is
+0 before the next program or erase. The controller does not check WEL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Operation
+     - SPI frames
+     - Busy, control clocks
+   * - identify
+     - 0x9F, 3 bytes in
+     - 135
+   * - read status
+     - 0x05, 1 byte in
+     - 71
+   * - read page
+     - 0x03, address, 256 bytes in
+     - 8,327
+   * - program page
+     - 0x06, then 0x02, address, 256 bytes out, then status reads
+     - 8,366 plus 71 per status read
+   * - erase sector
+     - 0x06, then 0x20, address, then status reads
+     - 174 plus 71 per status read
+
+A RELOAD write is accepted only when the key is 0x7C50, the expected
+variant equals the running one, the image to load is the running image's
+boot target (physics for the golden and the calibration image, calibration
+for the physics image), no program or erase is in progress and no reload is
+pending. Any other RELOAD write answers an error and is counted. An
+accepted reload is acknowledged at once, ``programn_out`` falls 10,000
+control clocks (200 us) after the bus acknowledge and stays low for 50
+control clocks (1 us), and the device then reconfigures. If it does not,
+the pending bit clears at the end of the pulse and a new request is taken.
 
 Core window, 0x001000 to 0x0017FF
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -976,17 +1128,33 @@ scenarios are those of the top-level testbench.
        side reset, answers the operations that could not complete with bit 7
        set and still sends the reply.
      - test_control_reset
-   * - Memory or link reset during a register access
-     - No register lives in these domains, so the access is not affected.
+   * - Memory reset during a buffer manager access
+     - The memory side of the buffer crossing resets with the memory
+       domain, as the core side does with the core. An access that arrives
+       during the reset waits and runs once after it, or answers an error
+       after the 82 us time-out.
+     - not tested in the repository
+   * - Memory or link reset during any other register access
+     - No other register lives in these domains, so the access is not
+       affected.
      - reset_memory and reset_link0 scenarios
    * - Reload during a flash write
-     - The flash controller is not built. Its window (0x000400 to 0x0004FF)
-       answers an error, the flash stays deselected and PROGRAMN is never
-       driven. The
-       specification's rule is that a reload is refused while a write or
-       erase is in progress, and writes and erases below the end of the
-       golden image are refused.
-     - not built
+     - A RELOAD write while a program or erase is in progress answers an
+       error and is counted in FLASH_REFUSED 31:16, and the operation runs
+       on. Once a reload is pending, every FLASH_COMMAND write answers an
+       error, so no program or erase can start before PROGRAMN falls. An
+       identify, status read or page read that is running when the reload is
+       accepted ends within 8,327 control clocks, before the pulse, so the
+       flash is deselected when the device reconfigures.
+     - not tested in the repository
+   * - FLASH_ADDRESS or FLASH_PAGE written during a flash operation
+     - FLASH_ADDRESS is taken and applies to the next operation, because
+       an operation keeps the address it started with. A FLASH_PAGE access
+       answers an error and leaves the buffer unchanged.
+     - not tested in the repository
+   * - MDIO_COMMAND written while a frame is on the line
+     - Answers an error and the frame on the line continues.
+     - not tested in the repository
    * - Ring write and ring read
      - Block writes have priority, and a datagram is complete in its buffer
        before its frame starts, so the wire never waits on the SDRAM.
@@ -997,8 +1165,8 @@ Resets at the ports
 
 Every domain reset is asserted asynchronously and released on its own clock.
 A host reset bit gives a 64-clock pulse (1.28 us). Each crossing holds both
-sides in reset until both have seen the reset, except the core register
-crossing, whose sides reset with their own domain. The specification's
+sides in reset until both have seen the reset, except the core and buffer
+register crossings, whose sides reset with their own domain. The specification's
 "Resets" section states the intended effect on traffic. The table gives what
 the RTL does at the ports.
 
@@ -1014,10 +1182,15 @@ the RTL does at the ports.
      - power-up, loss of PLL A lock
      - Every other domain is in reset. ``busy_out`` high, ``fe_command``
        low, ``phy_reset_n`` low, LEDs off, SDRAM as for memory, RGMII
-       transmit idle.
+       transmit idle. The flash is deselected at once (``flash_cs_n``
+       high, ``flash_mosi`` low, USRMCLK driven low), ``programn_out`` is
+       high, MDC is low and MDIO is released.
      - Memory, core and receive leave reset 64 control clocks later,
        transmit when PLL B is locked too. ``phy_reset_n`` rises 10.5 ms
        after the control release. Busy stays high until run enable is set.
+       The flash controller is idle with its registers and counters at 0
+       and no reload pending. The page buffer keeps its contents. See the
+       table below for a flash operation cut short.
    * - memory
      - RESET bit 0
      - SDRAM NOP with CKE high and DQM high, data pins released. No block is
@@ -1050,17 +1223,46 @@ the RTL does at the ports.
      - The receiver hunts for lock. The link is included after STABLE_TIME
        and rejoins the event builder after REJOIN_TIME more.
 
+A control reset in the middle of a flash operation raises chip select
+within one control clock of the reset. What the flash then does follows
+from the W25Q128JV class of part and is assumed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cut short during
+     - Flash after the reset
+   * - identify, status read, page read, write enable
+     - Nothing changes. The next operation starts cleanly because chip
+       select has been high.
+   * - page program command or data
+     - A program whose chip select rises inside a byte is not carried out,
+       and one cut at a byte boundary after the address programs the bytes
+       sent so far. WEL may be left set.
+   * - sector erase command
+     - An erase cut before its 32nd bit is not carried out, and WEL may be
+       left set.
+   * - status polling of a program or erase
+     - The program or erase completes in the flash on its own.
+
+The host therefore reads status until WIP is 0 after a control reset, then
+erases the sector that was being written and programs it again.
+
 Departures from the specification
 ---------------------------------
 
 The RTL differs from the specification in these points that are visible at
 the ports and registers. The tables above give the RTL's behaviour.
 
-* The buffer manager window (0x000200 to 0x0002FF) has no registers and
-  answers an error, and the flash window is not built.
+* The SDRAM buffer does not answer register accesses yet
+  (``buffer_reg_ack`` is tied low in ``tpc_top``). The first access to the
+  buffer manager window (0x000200 to 0x0002FF) answers an error after the
+  82 us bus time-out, and later ones answer an error at once because the
+  crossing still holds the first.
 * The specification lets the host acknowledge any offset that it holds. An
   acknowledge inside a block is taken but makes a later resend start inside
   that block, so the host rule above allows only datagram ends.
-* The core register crossing resets each side with its own domain, where
-  the specification's "Resets" section has every crossing hold both sides
-  until both have seen the reset.
+* The core and buffer register crossings reset each side with its own
+  domain, where the specification's "Resets" section has every crossing
+  hold both sides until both have seen the reset.

@@ -741,7 +741,7 @@ The shell map is identical in both images.
      - control
    * - 0x000200 to 0x0002FF
      - buffer manager
-     - sdram
+     - memory
    * - 0x000300 to 0x0003FF
      - Ethernet and transport
      - eth_tx
@@ -759,29 +759,95 @@ The shell map is identical in both images.
      - core
 
 Register 0x000000 reads ``{16'h7C50, version[7:0], variant[7:0]}`` with
-variant 0 for physics and 1 for calibration. The full list is in the
-interface document.
+variant 0 for physics, 1 for calibration and 2 for the golden image. The
+variant is a constant of the readout core, so the shell netlist is the same
+in every image. The full list is in the interface document.
 
 Flash and reload
 ----------------
 
 The configuration flash holds three images: a golden image at address 0,
-the physics image and the calibration image. The device loads the golden
-image at every power-up, and the golden image is a physics build with the
-full shell. A variant is started only by the host: a reload request names
-the image to load and the variant the host expects to be running, the reply
-is sent first, and then PROGRAMN is pulsed through the board connection from
-bank 4. The physics and calibration images are packed with boot addresses
-that point at each other, so a reload from either one loads the other, and
-a reload from the golden image loads the physics image. A request that names
-the wrong running variant is refused, so a retried request that reaches the
-new image does nothing, and the host confirms the variant from the
-identification register.
+the physics image and the calibration image. The golden image is a physics
+build (no histogrammers, histogram window answers an error) that reports
+variant 2. A variant is started only by the host. A reload request names the
+image to load and the variant the host expects to be running, the reply is
+sent first, and then PROGRAMN is pulsed through the board connection from
+bank 4. A request that names the wrong running variant is refused, so a
+retried request that reaches the new image does nothing, and the host
+confirms the variant from the identification register.
+
+We assume a 128 Mbit SPI NOR flash of the Winbond W25Q128JV class (JEDEC
+identification 0xEF4018) with 256-byte pages and 4 KB sectors. The flash
+controller uses its single-bit commands only: identification (0x9F), read
+status (0x05), read (0x03), write enable (0x06), page program (0x02) and
+4 KB sector erase (0x20), each with a 24-bit address where one is needed.
+The flash is divided into four 4 MB slots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte addresses
+     - Contents
+     - Boot address packed into the image
+   * - 0x000000 to 0x3FFFFF
+     - golden image
+     - 0x400000 (physics)
+   * - 0x400000 to 0x7FFFFF
+     - physics image
+     - 0x800000 (calibration)
+   * - 0x800000 to 0xBFFFFF
+     - calibration image
+     - 0x400000 (physics)
+   * - 0xC00000 to 0xFFFFFF
+     - unused
+     -
+
+A packed LFE5U-85F image is about 1.8 MB (1,799,438 bytes for a routed
+physics image, from a run whose commit is not recorded in runs/), so each
+slot holds one image with room to spare. The boot address is set with
+``ecppack --bootaddr``.
+
+The scheme rests on the ECP5 multi-boot behaviour, which we assume from the
+device family and have not shown on a board:
+
+* At power-up the device configures from flash address 0, the golden image.
+* A falling PROGRAMN starts a new configuration from the boot address held
+  in the running image, so a reload from the golden or the calibration image
+  loads physics, and a reload from physics loads calibration.
+* A configuration that fails (no image or a bad CRC at the boot address)
+  falls back to the golden image.
 
 An image that configures but cannot reach the host therefore stays only
-until the next power cycle, which brings back the golden image. The flash
-controller refuses writes and erases below the end of the golden image, and
-it refuses a reload while a write or erase is in progress.
+until the next power cycle, which brings back the golden image.
+
+The flash figures below are assumed from the data sheets of this class of
+part and are not measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (assumed)
+     - Typical
+     - Maximum
+     - Controller time-out
+   * - page program (256 bytes)
+     - 0.7 ms
+     - 3 ms
+     - 2^19 control clocks (10.5 ms)
+   * - 4 KB sector erase
+     - 45 ms
+     - 400 ms
+     - 2^26 control clocks (1.34 s)
+
+The controller refuses a program or erase whose address lies below 0x400000,
+in logic and before anything is sent to the flash, and counts each refusal.
+The flash's own protection bits are not used. A reload is accepted only with
+the key 0x7C50, the running variant and the running image's boot target, and
+never while a program or erase is in progress. An accepted reload is
+answered at once, and PROGRAMN falls 10,000 control clocks (200 us) later for
+50 control clocks (1 us), so the reply has left the board before the device
+reconfigures. A new image is written by erasing its sectors, programming it
+page by page and reading it back before a reload.
 
 Histograms (calibration)
 ------------------------
@@ -967,7 +1033,9 @@ reset of one domain alone does to traffic in flight:
        Register requests in flight get no reply and the replay cache is
        empty.
    * - control
-     - Resets every domain.
+     - Resets every domain. The flash is deselected at once, so a program or
+       erase command cut short is not carried out in full, while one already
+       running inside the flash completes on its own.
 
 Protocol models
 ---------------

@@ -177,10 +177,11 @@ Open:
   a case that CI runs only through the finder testbench.
 - Under eight dense links the elastic FIFO peaked at 786 of 1,024 entries,
   110 below the high-water mark.
-- Not built: the flash controller (reload, golden image, write protection;
-  its window answers an error), the buffer manager's register window
-  (0x000200), MDIO and MDC (the PHY must be set by straps), the later
-  per-cluster quality word.
+- Not built: the buffer manager's register port in the SDRAM buffer (its
+  window, 0x000200, answers an error after the bus time-out), the later
+  per-cluster quality word. The flash controller and the MDIO master have
+  no unit testbench and no flash or PHY model in the top-level testbench,
+  and no bitstream carries a boot address yet.
 - The locked shell and the check that compares the shell placement of the
   two images are not built, so the two images place their shell
   independently. The only floorplan is the optional one of
