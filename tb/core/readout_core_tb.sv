@@ -26,6 +26,7 @@ module readout_core_tb;
   logic reg_ack;
   logic [31:0] reg_rdata;
   logic reg_error;
+  logic [7:0] image_variant;
 
   always #5 clk = ~clk;
 
@@ -352,7 +353,8 @@ module readout_core_tb;
     expect_refusal(24'h001100, 1'b1, 32'd1);
     expect_refusal(24'h001003, 1'b0, 32'd0);
     expect_refusal(24'h0017FF, 1'b0, 32'd0);
-    if (VARIANT == VARIANT_PHYSICS) begin
+    if (image_variant !== 8'(VARIANT)) fail($sformatf("image_variant %0d, variant %0d", image_variant, VARIANT));
+    if (VARIANT != VARIANT_CALIBRATION) begin
       expect_refusal(24'h008000, 1'b0, 32'd0);
       expect_refusal(24'h008001, 1'b0, 32'd0);
       expect_refusal(24'h00FFFF, 1'b1, 32'd0);
