@@ -50,7 +50,7 @@ RGMII = (["rgmii_rx_ctl"] + [f"rgmii_rxd[{i}]" for i in range(4)]
          + ["rgmii_txc", "rgmii_tx_ctl"] + [f"rgmii_txd[{i}]" for i in range(4)])
 BOTTOM = (["phy_mdc", "phy_mdio", "phy_reset_n", "programn_out"]
           + [f"led[{i}]" for i in range(4)])
-# MDIO is driven by nobody yet and must not float
+# MDIO is released between frames and must not float
 PULL_UP = ("phy_mdio",)
 FLASH = {"flash_cs_n": "SN/CSN", "flash_mosi": "D0/MOSI/IO0",
          "flash_miso": "D1/MISO/IO1"}

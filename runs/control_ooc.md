@@ -125,3 +125,41 @@ saturation) and the three trigger counters with their clear (about 190)
 stay as they were. By our estimate a shared incrementer with pending counts saves
 about 50 once the read path adds the pending counts back, and a reset clear that
 reuses the flip-flops' set/reset input would need a synchronous reset.
+
+## Flash controller, MDIO master and buffer window
+
+The control unit gained the flash controller with its 64 x 32 page buffer,
+the MDIO master and a second register crossing, to the memory domain
+(commit 8eec66e against 29f63cd). It was timed at 66 MHz, the 50 MHz
+control clock plus a third, seed 1:
+
+```
+flow/ooc.sh control_unit 66 "1" build/control/ooc_new \
+  rtl/common/tpc_pkg.sv rtl/common/reset_sync.sv rtl/common/reset_copy.sv \
+  rtl/common/sync_bits.sv rtl/common/pulse_sync.sv rtl/common/ram_sdp.sv rtl/control/*.sv
+```
+
+| Resource or clock | 29f63cd | 8eec66e |
+|---|---|---|
+| LUT4 (Yosys) | 1,334 | 2,085 |
+| CCU2C (Yosys) | 194 | 256 |
+| LUT4 (nextpnr total, carry cells twice) | 1,722 | 2,597 |
+| Flip-flops | 1,237 | 1,871 |
+| DP16KD | 0 | 1 (page buffer) |
+| control_clk | 153.21 MHz | 125.55 MHz |
+| core_clk | 302.85 MHz | 284.90 MHz |
+
+The worst control path now starts at the page buffer's block RAM, whose
+output register is off (5.05 ns clock-to-output), and ends in the register
+read multiplexer:
+
+```
+Info:   clk-to-q  5.05  5.05 Source flash.page.g_checked.mem.0.0.DOB7
+Info: 5.67 ns logic, 2.30 ns routing
+```
+
+In the whole physics image (`make build/synth/physics/tpc_top.json`) the
+same change adds 664 LUT4s (40,242 to 40,906), 518 flip-flops (58,073 to
+58,591) and one DP16KD. The image has fewer new flip-flops than the unit
+alone because the buffer crossing's memory side has no slave yet and is
+partly removed.
