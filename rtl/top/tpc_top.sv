@@ -257,7 +257,8 @@ module tpc_top #(
   );
 
   // The buffer has no register port or refusal count yet. Its window is held
-  // unanswered, so every access ends in the bus time-out with an error.
+  // unanswered, so the first access ends in the bus time-out with an error
+  // and the crossing refuses the later ones at once.
   assign buffer_reg_ack = 1'b0;
   assign buffer_reg_rdata = '0;
   assign buffer_reg_error = 1'b0;
