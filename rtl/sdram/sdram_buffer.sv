@@ -42,7 +42,17 @@ module sdram_buffer #(
   input  logic [31:0] sd_dq_in,
 
   output logic [23:0] ack_held,          // acknowledge pointer as held here, tx domain
-  output logic        ring_ready          // low after every sdram reset, tx domain
+  output logic        ring_ready,         // low after every sdram reset, tx domain
+
+  input  logic        reg_req,
+  input  logic [7:0]  reg_addr,
+  input  logic        reg_write,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  output logic        reg_error,
+  input  logic        reserve_busy,       // core domain
+  input  logic        refused_reserve_toggle  // control domain
 );
 
   localparam int PTR = RING_LOG2 + 1;       // word pointer with a wrap bit
@@ -670,6 +680,30 @@ module sdram_buffer #(
   end
 
   assign request_pop = !read_active && read_rst_n;
+
+  // REGISTER WINDOW
+  // The window reads controller registers and the two terms below, and
+  // drives nothing back into the controller.
+  logic reserve_busy_sync;
+  logic refused_toggle_sync;
+
+  sync_bits #(.WIDTH(1)) sync_reserve_busy (
+    .clk(sdram_clk), .rst_n(sdram_rst_n), .d(reserve_busy), .q(reserve_busy_sync)
+  );
+
+  sync_bits #(.WIDTH(1)) sync_refused_toggle (
+    .clk(sdram_clk), .rst_n(sdram_rst_n), .d(refused_reserve_toggle), .q(refused_toggle_sync)
+  );
+
+  buffer_registers #(.RING_LOG2(RING_LOG2)) registers (
+    .clk(sdram_clk), .rst_n(sdram_rst_n),
+    .reg_req, .reg_addr, .reg_write, .reg_ack, .reg_rdata, .reg_error,
+    .initialised(phase_ready), .write_pointer(write_published), .ack_pointer,
+    .request_taken(request_valid && request_pop), .request_addr(request_addr[RING_LOG2-1:0]),
+    .request_len, .block_written(popped && popped_last),
+    .block_waiting(available_q != '0 && !room_eight),
+    .reserve_busy(reserve_busy_sync), .refused_toggle(refused_toggle_sync)
+  );
 
   // RELAY AND PIN REGISTERS
   // The command pins and the data pins sit at opposite ends of the top edge.

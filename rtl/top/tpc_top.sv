@@ -242,7 +242,10 @@ module tpc_top #(
     .rd_req_valid, .rd_req_ready, .rd_req_addr, .rd_req_len,
     .rd_valid, .rd_ready, .rd_data, .wr_ptr, .ack_ptr, .free_words,
     .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm,
-    .sd_dq_out, .sd_dq_oe, .sd_dq_in, .ack_held, .ring_ready
+    .sd_dq_out, .sd_dq_oe, .sd_dq_in, .ack_held, .ring_ready,
+    .reg_req(1'b0), .reg_addr(8'd0), .reg_write(1'b0), .reg_wdata(32'd0),
+    .reg_ack(), .reg_rdata(), .reg_error(),
+    .reserve_busy, .refused_reserve_toggle(1'b0)
   );
 
   // ETHERNET
