@@ -332,9 +332,9 @@ control clocks (82 us) answers ``reg_error``.
      - control
      - local, two control clocks
    * - 0x000200 to 0x0002FF
-     - buffer manager, no registers
-     - none
-     - error
+     - buffer manager
+     - memory
+     - four-phase crossing from control
    * - 0x000300 to 0x0003FF
      - Ethernet and transport
      - eth_tx
@@ -487,6 +487,12 @@ Writes are not range-checked. Bits above a register's field are ignored.
      - 15:0
      - 0
      - exclusions of link k by the link monitor, saturating
+
+Buffer manager, 0x000200 to 0x0002FF
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: buffer_registers.rst
+   :start-after: .. register-table
 
 Ethernet registers, 0x000300 to 0x0003FF
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -976,9 +982,14 @@ scenarios are those of the top-level testbench.
        side reset, answers the operations that could not complete with bit 7
        set and still sends the reply.
      - test_control_reset
-   * - Memory or link reset during a register access
-     - No register lives in these domains, so the access is not affected.
-     - reset_memory and reset_link0 scenarios
+   * - Memory reset during a buffer manager access
+     - The reset clears the window. The register crossing's memory side
+       drops its acknowledge, so a request still held is carried out again
+       after the reset, as for the core window.
+     - not tested
+   * - Link reset during a register access
+     - No register lives in the link domains, so the access is not affected.
+     - reset_link0 scenario
    * - Reload during a flash write
      - The flash controller is not built. Its window (0x000400 to 0x0004FF)
        answers an error, the flash stays deselected and PROGRAMN is never
@@ -1056,8 +1067,10 @@ Departures from the specification
 The RTL differs from the specification in these points that are visible at
 the ports and registers. The tables above give the RTL's behaviour.
 
-* The buffer manager window (0x000200 to 0x0002FF) has no registers and
-  answers an error, and the flash window is not built.
+* ``sdram_buffer`` answers the buffer manager window, but the top level
+  ties its request off until the control unit's crossing to the memory
+  domain is connected, so the window still answers an error on the bus.
+  The flash window is not built.
 * The specification lets the host acknowledge any offset that it holds. An
   acknowledge inside a block is taken but makes a later resend start inside
   that block, so the host rule above allows only datagram ends.

@@ -148,10 +148,11 @@ burst commands. The mode register wait is therefore counted from the phase
 change with one clock added, and the device sees at least three clocks from
 MODE REGISTER SET to the next command (tMRD is two).
 
-Placed and routed alone at 133 MHz, the buffer reaches 163 MHz and 159 MHz
-in its sdram domain on two seeds. Its longest paths are the block FIFO's EBR
-output into the write data register and the burst choice (the words of the
-next write burst into the next write address), both inside the unit.
+Placed and routed alone at 133 MHz with its register window, the buffer
+reaches 148 to 156 MHz in its sdram domain on six seeds (7803b00). Its
+longest paths are the block FIFO's EBR output into its slot registers and
+the burst choice (the words of the next write burst into the next write
+address), both inside the unit.
 
 Assumed SDRAM timing
 --------------------
@@ -250,6 +251,15 @@ value that was held stable while it was sampled.
    * - core and eth_tx resets
      - to sdram
      - reset_sync on the combined reset
+   * - reserve_busy
+     - core to sdram
+     - sync_bits
+   * - refused_reserve_toggle
+     - control to sdram
+     - sync_bits and edge detection
+   * - register requests and replies
+     - control to sdram and back
+     - register_crossing, in the control unit
 
 Two outputs follow the contract ports, both in the eth_tx domain:
 
@@ -293,6 +303,29 @@ Resets of one domain
   then.
 
 No port accepts a transfer while the logic behind it is in reset.
+
+Register window
+---------------
+
+The window (``buffer_registers``) sits beside the controller on the memory
+clock. Every signal it takes from the controller (``phase_ready``,
+``write_published``, ``ack_pointer``, the request taken from the request
+FIFO, the block end in ``popped`` and ``popped_last``, and the wait
+condition) enters a register of the window first. The controller therefore
+sees one more load on each of these nets and no new logic, and the window
+drives nothing back. The block FIFO's read side is not tapped. The decode
+is registered as one-hot selects, and the read multiplexer is an AND-OR of
+window registers into ``reg_rdata``. The two extra clocks this costs are
+nothing against the 4,096 control clocks that the control side waits.
+
+The event builder's ``reserve_busy`` (core domain) and the control unit's
+``refused_reserve_toggle`` (control domain) pass a two-stage ``sync_bits``
+each. The toggle changes at most once per trigger, far below the memory
+clock, so every change is seen. BUSY_TIME and WAIT_TIME count clocks with
+their condition in a 7-bit prescaler and step once per 100 clocks.
+
+.. include:: buffer_registers.rst
+   :start-after: .. register-table
 
 Busy reserve and builder registers
 ----------------------------------

@@ -852,7 +852,8 @@ Every crossing between the clocks is one of the cells below. The flow reads
 nextpnr's "Max delay" figure for every pair of clocks in the routed design and
 fails when it exceeds the smaller of the two clock periods, which keeps a Gray
 pointer's bits, or a handshake's held data, within one destination cycle of
-each other.
+each other. Between control and sdram, which the buffer manager's registers
+and the refused-trigger toggle cross, that bound is 10 ns both ways.
 
 .. list-table::
    :header-rows: 1
@@ -885,10 +886,22 @@ each other.
      - core
      - trigger records, link_included
      - async_fifo (16 x 56), sync_bits
+   * - control
+     - sdram
+     - buffer register request with held address and data
+     - four-phase handshake (register_crossing)
+   * - sdram
+     - control
+     - buffer register acknowledge with held reply
+     - four-phase handshake
+   * - control
+     - sdram
+     - refused_reserve_toggle
+     - sync_bits and edge detection
    * - core
      - sdram
-     - block words
-     - async_fifo with frame commit
+     - block words, reserve_busy
+     - async_fifo with frame commit, sync_bits
    * - eth_tx
      - sdram
      - read requests, acknowledge pointer

@@ -96,9 +96,10 @@ Met:
   (a559fc2), normalizer 120.3 / 116.7 MHz at 100, histogrammer 119.3 / 119.7
   MHz at 100, control unit 149.1 / 142.7 MHz at 100, event builder 120.7 /
   119.3 MHz at 100 (`runs/builder_ooc.md`), SDRAM buffer on its memory clock
-  at 133: 163.4 / 158.9 MHz with the relay stage (ac5cb90) and 162.2 / 155.8
-  / 154.5 MHz with the registered FIFO read side (109f810), not yet timed
-  with both (`runs/sdram_timing.md`).
+  at 133: 156.2 / 148.4 / 156.3 / 153.0 / 148.4 / 152.1 MHz on seeds 1 to 6
+  with its register window (7803b00), against 146.1 to 160.8 MHz without it
+  (29f63cd), every worst path a controller path of before
+  (`runs/sdram_timing.md`).
 - Every multiplier of the readout core (56 in the finders, 8 in the
   decoders, 16 in the normalizers) is a `dsp_multiply` cell with its
   operands and product registered inside the DSP block and at most one LUT
@@ -178,9 +179,11 @@ Open:
 - Under eight dense links the elastic FIFO peaked at 786 of 1,024 entries,
   110 below the high-water mark.
 - Not built: the flash controller (reload, golden image, write protection;
-  its window answers an error), the buffer manager's register window
-  (0x000200), MDIO and MDC (the PHY must be set by straps), the later
-  per-cluster quality word.
+  its window answers an error), MDIO and MDC (the PHY must be set by
+  straps), the later per-cluster quality word. The buffer manager's register
+  window is built in `sdram_buffer`, but the top level ties its request off
+  until the control unit's crossing to the memory domain is connected, so
+  0x000200 to 0x0002FF still answer an error.
 - The locked shell and the check that compares the shell placement of the
   two images are not built, so the two images place their shell
   independently. The only floorplan is the optional one of

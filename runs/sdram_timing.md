@@ -362,3 +362,51 @@ inputs swapped in a copy, the async_fifo testbench fails
 
 Not run: the full image, so neither the 9.95 ns nor the 8.47 ns path is
 measured after the change. Hold is not reported by these runs.
+
+## Register window (7803b00)
+
+The buffer manager's register window (`buffer_registers`) was added inside
+`sdram_buffer`. It takes `phase_ready`, `write_published`, `ack_pointer`,
+the request taken from the request FIFO, `popped` with `popped_last` and the
+wait condition into registers of its own, and drives nothing back, so the
+controller only gains a load on each of these nets. Out of context its
+`reg_*` ports are top-level ports, so none of it is optimized away. The
+base is 29f63cd (the buffer's sources are those of 4a418a4):
+
+```
+flow/ooc.sh sdram_buffer 133 "1 2 3" build/ooc_after \
+  rtl/common/reset_sync.sv rtl/common/reset_copy.sv rtl/common/sync_bits.sv \
+  rtl/common/async_fifo.sv rtl/sdram/value_handshake.sv \
+  rtl/sdram/buffer_registers.sv rtl/sdram/sdram_buffer.sv
+```
+
+The same command ran with seeds "4 5 6", and with the base's file list on
+29f63cd. Routed `Max frequency`, MHz, and cells from `stat.txt`:
+
+| Version | sdram_clk, seeds 1 to 6 | core_clk, seeds 1 to 3 | tx_clk, seeds 1 to 3 | LUT4 | CCU2C | FF | EBR |
+|---|---|---|---|---|---|---|---|
+| 29f63cd | 151.7 / 156.3 / 155.0 / 146.1 / 149.3 / 160.8 | 183.8 / 178.4 / 174.9 | 166.4 / 166.8 / 160.0 | 766 | 249 | 1,612 | 2 |
+| 7803b00 | 156.2 / 148.4 / 156.3 / 153.0 / 148.4 / 152.1 | 179.8 / 188.1 / 188.9 | 165.8 / 165.2 / 161.0 | 1,253 | 388 | 2,039 | 2 |
+
+The window adds 487 LUT4, 139 CCU2C and 427 flip-flops. Alone
+(`flow/ooc.sh buffer_registers 133 "1"`) it has 489 LUT4, 139 CCU2C and
+423 flip-flops and reaches 201.8 MHz on a path of five LUTs (4.95 ns, 1.50
+ns of it logic). On every seed of both versions the memory clock ends on a path
+that was there before: the burst choice (the compare of `available_q`
+through `write_words_now` into the next write address, 3.17 to 3.23 ns of
+logic on both versions) or the block FIFO's RAM into its slots (5.05 ns
+clock to output). No window register appears on a worst path, so we take
+the spread of 146 to 161 MHz to be placement.
+
+Tests on 7803b00: `make lint` passes, `tb/sdram/run.sh` passes all six runs
+with the rates of 29f63cd (2.401 / 0.603, 2.369, 2.964, and 3.177, 3.179,
+2.940 Gb/s), and `tb/builder/run.sh` passes with the ring (59,340 busy
+cycles, as before), and `JOBS=3 tb/top/regress.sh ci` passes 27 of 27
+runs. The window itself was checked with a testbench that is
+not committed (pointers, fill and peak, a request end on either side of the
+wrap, busy and wait times, the refused-trigger count across a memory reset,
+the error answers, BUFFER_CLEAR). It fails on a copy with the wrap-bit
+choice or the toggle's reference after reset removed.
+
+Not run: synthesis, packing and routing of the images. The top level ties the window's request off, so
+synthesis of the images removes it until the control unit is connected.
