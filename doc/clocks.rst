@@ -149,8 +149,8 @@ reset, since a link in reset stops its own clock-alive toggle.
 Register crossings
 ~~~~~~~~~~~~~~~~~~
 
-The core windows are reached through a four-phase request and acknowledge
-handshake. The control side holds address and data while the request level
+The core windows and the buffer manager's window (memory domain) are
+reached through a four-phase request and acknowledge handshake. The control side holds address and data while the request level
 is high, and the core side holds the reply while the acknowledge level is
 high. Each side resets only with its own domain:
 

@@ -507,6 +507,12 @@ Writes are not range-checked. Bits above a register's field are ignored.
      - 0
      - exclusions of link k by the link monitor, saturating
 
+Buffer manager, 0x000200 to 0x0002FF
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: buffer_registers.rst
+   :start-after: .. register-table
+
 Ethernet registers, 0x000300 to 0x0003FF
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1130,14 +1136,13 @@ scenarios are those of the top-level testbench.
      - test_control_reset
    * - Memory reset during a buffer manager access
      - The memory side of the buffer crossing resets with the memory
-       domain, as the core side does with the core. An access that arrives
-       during the reset waits and runs once after it, or answers an error
-       after the 82 us time-out.
+       domain, as the core side does with the core. The reset clears the
+       window's counters. An access that arrives during the reset waits and
+       runs once after it, or answers an error after the 82 us time-out.
      - not tested in the repository
-   * - Memory or link reset during any other register access
-     - No other register lives in these domains, so the access is not
-       affected.
-     - reset_memory and reset_link0 scenarios
+   * - Link reset during a register access
+     - No register lives in the link domains, so the access is not affected.
+     - reset_link0 scenario
    * - Reload during a flash write
      - A RELOAD write while a program or erase is in progress answers an
        error and is counted in FLASH_REFUSED 31:16, and the operation runs
@@ -1255,11 +1260,6 @@ Departures from the specification
 The RTL differs from the specification in these points that are visible at
 the ports and registers. The tables above give the RTL's behaviour.
 
-* The SDRAM buffer does not answer register accesses yet
-  (``buffer_reg_ack`` is tied low in ``tpc_top``). The first access to the
-  buffer manager window (0x000200 to 0x0002FF) answers an error after the
-  82 us bus time-out, and later ones answer an error at once because the
-  crossing still holds the first.
 * The specification lets the host acknowledge any offset that it holds. An
   acknowledge inside a block is taken but makes a later resend start inside
   that block, so the host rule above allows only datagram ends.

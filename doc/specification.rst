@@ -971,10 +971,22 @@ fails the check. The bounds are:
      - core
      - trigger records, link_included
      - async_fifo (16 x 56), sync_bits
+   * - control
+     - sdram
+     - buffer register request with held address and data
+     - four-phase handshake (register_crossing)
+   * - sdram
+     - control
+     - buffer register acknowledge with held reply
+     - four-phase handshake
+   * - control
+     - sdram
+     - refused_reserve_toggle
+     - sync_bits and edge detection
    * - core
      - sdram
-     - block words
-     - async_fifo with frame commit
+     - block words, reserve_busy
+     - async_fifo with frame commit, sync_bits
    * - eth_tx
      - sdram
      - read requests, acknowledge pointer
