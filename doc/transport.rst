@@ -32,8 +32,16 @@ The transmit order is ARP reply, register reply, record datagram. Only one
 frame is built at a time. The frame builder selects each header byte from the
 frame fields by its position in the UDP header and registers it a byte
 ahead. An ARP reply maps its positions onto the UDP positions that hold the
-same field or constant, and the IP header checksum is summed over the same
-byte selection before the frame starts, so neither needs logic of its own.
+same field or constant, so it needs no selection logic of its own.
+
+The IP header checksum is summed from the header fields as a tree of
+two-operand additions, folded twice, in the five cycles after a frame is
+chosen. The next frame is chosen two cycles after the last byte of the
+previous one has entered the MAC's staging FIFO, and its first byte reaches
+the MAC while the MAC still sends the bytes held in that FIFO, the FCS and
+the inter-frame gap. The MAC starts a waiting frame in the cycle that ends
+the gap, so back-to-back datagrams leave the port 12 byte times apart, which
+is 96 bit times, the minimum of IEEE 802.3.
 
 An ARP or register reply is addressed from the parser's sender fields. The
 parser takes no new frame while such a reply is pending, and these fields

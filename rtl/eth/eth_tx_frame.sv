@@ -43,7 +43,7 @@ module eth_tx_frame
   input  logic [4:0]  out_fill
 );
 
-  typedef enum logic [2:0] {IDLE, SUM, CHECKSUM, LOAD, STREAM, FINISH, DRAIN} state_t;
+  typedef enum logic [2:0] {IDLE, SUM, LOAD, STREAM, FINISH, DRAIN} state_t;
   typedef enum logic [1:0] {KIND_ARP, KIND_REPLY, KIND_RECORD} kind_t;
 
   // FRAME PARAMETERS
@@ -56,10 +56,13 @@ module eth_tx_frame
   logic [15:0] ip_total;
   logic [15:0] udp_length;
   logic [15:0] ip_id;
-  logic [20:0] ip_sum;                  // carries folded in after the last word
-  logic [15:0] sum_addend;
-  logic [1:0]  step;
-  logic [15:0] ip_checksum;
+  logic [16:0] local_sum;               // board IP halves
+  logic [16:0] peer_sum;                // destination IP halves
+  logic [17:0] fixed_sum;               // constant words, identification and total length
+  logic [17:0] address_sum;
+  logic [18:0] ip_sum;
+  logic [2:0]  step;
+  logic [15:0] header_sum;            // ones' complement sum, sent inverted
   logic [10:0] last_index;
   logic [10:0] header_last;             // index of the last header byte
   logic [31:0] session;
@@ -108,7 +111,7 @@ module eth_tx_frame
   logic [487:0] header_fields;
 
   assign header_fields = {dst_mac, board_mac, ETHERTYPE_IPV4, 8'h45, 8'h00, ip_total, ip_id, 16'h4000,
-                          8'h40, IP_PROTOCOL_UDP, ip_checksum, board_ip, dst_ip, src_port, dst_port,
+                          8'h40, IP_PROTOCOL_UDP, ~header_sum, board_ip, dst_ip, src_port, dst_port,
                           udp_length, 16'h0000, MAGIC, TYPE_RECORDS, 7'd0, resend, session, 16'h0000,
                           offset, 8'h06, 8'h04, 8'h02};
 
@@ -122,7 +125,7 @@ module eth_tx_frame
 
   assign header_padded = {24'd0, header_fields};
   assign header_byte = group_bytes[8 * group_pick +: 8];
-  assign header_load = state == SUM || state == LOAD || advance;
+  assign header_load = state == LOAD || advance;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -153,10 +156,13 @@ module eth_tx_frame
       ip_total <= '0;
       udp_length <= '0;
       ip_id <= '0;
+      local_sum <= '0;
+      peer_sum <= '0;
+      fixed_sum <= '0;
+      address_sum <= '0;
       ip_sum <= '0;
-      sum_addend <= '0;
       step <= '0;
-      ip_checksum <= '0;
+      header_sum <= '0;
       last_index <= '0;
       header_last <= '0;
       payload_bytes <= '0;
@@ -202,9 +208,7 @@ module eth_tx_frame
           look <= '0;
           arp_from_end <= ARP_FROM_END[5:0];
           look_from_end <= 6'd60;
-          ip_sum <= 21'h04500;
-          ip_checksum <= '0;
-          field_from_end <= 6'd42;
+          step <= '0;
           in_payload <= 1'b0;
           lane <= '0;
           session <= record_session;
@@ -235,35 +239,27 @@ module eth_tx_frame
           end
         end
 
-        // The header checksum starts from the constant first word (45 00)
-        // and sums IP header bytes 18 to 33 as the byte selection delivers
-        // them, with the checksum field still zero. Each byte reaches
-        // header_byte a cycle after its position and is added a cycle later
-        // from a register. The total length, computed here, is added last.
+        // The header checksum is summed as a tree of two-operand additions
+        // over the header words, one level per step, and folded twice. The
+        // constant words 4500, 4000 and 4011 enter as C511.
         SUM: begin
-          if (look == '0) begin
+          step <= step + 1'b1;
+          if (step == 3'd0) begin
             ip_total <= 16'(payload_bytes) + (kind == KIND_REPLY ? 16'd28 : 16'd44);
             udp_length <= 16'(payload_bytes) + (kind == KIND_REPLY ? 16'd8 : 16'd24);
             last_index <= payload_bytes + (kind == KIND_REPLY ? 11'd41 : 11'd57);
+            local_sum <= 17'(board_ip[31:16]) + 17'(board_ip[15:0]);
+            peer_sum <= 17'(dst_ip[31:16]) + 17'(dst_ip[15:0]);
+            fixed_sum <= 18'(ip_id) + 18'h0C511;
           end
-          field_from_end <= field_from_end - 1'b1;
-          look <= look + 1'b1;
-          sum_addend <= look[0] ? {header_byte, 8'h00} : {8'h00, header_byte};
-          if (look[5:1] != '0) ip_sum <= ip_sum + 21'(sum_addend);
-          if (look == 6'd17) state <= CHECKSUM;
-        end
-
-        CHECKSUM: begin
-          step <= step + 1'b1;
-          look <= '0;
-          arp_from_end <= ARP_FROM_END[5:0];
-          look_from_end <= 6'd60;
-          if (step == 2'd0) ip_sum <= ip_sum + 21'(ip_total);
-          else if (step == 2'd1) ip_sum <= 21'(ip_sum[15:0]) + 21'(ip_sum[20:16]);
-          else if (step == 2'd2) ip_sum <= 21'(ip_sum[15:0]) + 21'(ip_sum[16]);
-          else begin
-            ip_checksum <= ~ip_sum[15:0];
-            step <= '0;
+          if (step == 3'd1) begin
+            address_sum <= 18'(local_sum) + 18'(peer_sum);
+            fixed_sum <= fixed_sum + 18'(ip_total);
+          end
+          if (step == 3'd2) ip_sum <= 19'(address_sum) + 19'(fixed_sum);
+          if (step == 3'd3) ip_sum <= 19'(ip_sum[15:0]) + 19'(ip_sum[18:16]);
+          if (step == 3'd4) begin
+            header_sum <= ip_sum[15:0] + 16'(ip_sum[16]);
             state <= LOAD;
           end
         end

@@ -127,11 +127,18 @@ module eth_tx_mac
           end
         end
 
+        // A frame waiting at the end of the gap starts at once, so frames
+        // are exactly 12 byte times apart.
         default: begin
           tx_en <= 1'b0;
           tx_byte <= '0;
           count <= count + 1'b1;
-          if (count == 4'd11) state <= IDLE;
+          if (count == 4'd11) begin
+            count <= '0;
+            length <= '0;
+            crc <= '1;
+            state <= byte_valid ? PREAMBLE : IDLE;
+          end
         end
       endcase
     end

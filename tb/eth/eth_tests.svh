@@ -366,6 +366,71 @@
     check(ring_end_reads > 0, $sformatf("%0d ring reads end exactly at the end of the ring", ring_end_reads));
   endtask
 
+  // Record throughput at the port. The ring holds record blocks of 64 and
+  // 56 records in turn (194 and 170 words), so every datagram carries exactly
+  // 1,456 bytes of blocks. The rate is taken from the first preamble byte of
+  // the tenth datagram to that of the last, against the line's limit for
+  // this frame: 8 bytes of preamble and SFD, 14 of Ethernet header, 20 of
+  // IPv4, 8 of UDP, 16 of datagram header, the blocks, 4 of FCS and a gap of
+  // 12, 1,538 byte times of 8 ns in all.
+  task automatic measure_throughput();
+    localparam int DATAGRAMS = 60;
+    localparam int FIRST = 10;
+    bit in_order;
+    longint cycles;
+    real measured;
+    real limit;
+
+    ring_enable = 1'b0;
+    wait (!ring_busy);
+    @(negedge tx_clk);
+    ring_restart = 1'b1;
+    ring_ready = 1'b0;
+    ring.delete();
+    ring_wr = '0;
+    ring_ack = '0;
+    for (int d = 0; d < 2 * DATAGRAMS; d++) begin
+      int count = d % 2 == 0 ? 64 : 56;
+      ring[int'(ring_wr)] = {4'h1, 4'(d % 8), 24'(d)};
+      ring[int'(ring_wr) + 1] = {16'h0000, 1'b1, 8'(d), 7'(count)};
+      for (int i = 0; i < 3 * count; i++) ring[int'(ring_wr) + 2 + i] = $urandom;
+      ring_wr = ring_wr + 24'(2 + 3 * count);
+    end
+    ring_words_limit = int'(ring_wr) + 20000;
+    @(negedge tx_clk);
+    ring_restart = 1'b0;
+    repeat (20) @(negedge tx_clk);
+    ring_ready = 1'b1;
+    repeat (2000) @(negedge tx_clk);
+    rx_frames.delete();
+    record_starts.delete();
+
+    session = session + 1;
+    base_word = 0;
+    expected = 0;
+    highest = 0;
+    open_session(session);
+    stream(longint'(DATAGRAMS) * 1456);
+    check(content_ok, "records complete in the throughput run");
+    in_order = 1'b1;
+    for (int d = FIRST; d <= DATAGRAMS - 1; d++) begin
+      in_order &= record_starts.exists(longint'(d) * 1456);
+      if (d > FIRST && in_order)
+        in_order &= record_starts[longint'(d) * 1456] > record_starts[longint'(d - 1) * 1456];
+    end
+    check(in_order && record_starts.size() == DATAGRAMS,
+          $sformatf("throughput run sends %0d datagrams of 1,456 bytes of blocks in order (%0d)",
+                    DATAGRAMS, record_starts.size()));
+    if (in_order) begin
+      cycles = record_starts[longint'(DATAGRAMS - 1) * 1456] - record_starts[longint'(FIRST) * 1456];
+      measured = real'(DATAGRAMS - 1 - FIRST) * 1456.0 * 8.0 / (real'(cycles) * 8.0e-9) / 1.0e6;
+      limit = 1456.0 * 8.0 / (1538.0 * 8.0e-9) / 1.0e6;
+      $display("record throughput %.2f Mb/s over %0d datagrams (%0d byte times each), line limit %.2f Mb/s",
+               measured, DATAGRAMS - 1 - FIRST, cycles / (DATAGRAMS - 1 - FIRST), limit);
+    end
+    ring_enable = 1'b1;
+  endtask
+
   // Power-up clears the last session number, so a low number opens again.
   task automatic test_power_up();
     bit got;
@@ -515,6 +580,7 @@
     test_tx_reset();
     test_ring_restart();
     test_ring_wrap();
+    measure_throughput();
     test_power_up();
     check(ring_reads > 100 && ring_violations == 0,
           $sformatf("%0d ring reads, all between the acknowledge and write pointers", ring_reads));

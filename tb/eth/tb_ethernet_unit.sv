@@ -117,6 +117,8 @@ module tb_ethernet_unit;
   int     idle_cycles = 100;
   int     shortest_gap = 100;
   int     gap_counts [int];             // frames by idle cycles before them, below 40
+  longint frame_start = 0;              // tx_clk cycle of the first preamble byte
+  longint record_starts [longint];      // first start of each record datagram, by offset
 
   function automatic void finish_frame(bytes_t w);
     bytes_t f;
@@ -129,8 +131,13 @@ module tb_ethernet_unit;
       fcs = {w[w.size() - 1], w[w.size() - 2], w[w.size() - 3], w[w.size() - 4]};
       ok &= fcs == fcs_of(f);
     end
-    if (ok) rx_frames.push_back(f);
-    else begin
+    if (ok) begin
+      rx_frames.push_back(f);
+      if (is_udp_from(f, RECORD_PORT) && f.size() >= 58) begin
+        longint offset = longint'({get32(f, 50), get32(f, 54)});
+        if (!record_starts.exists(offset)) record_starts[offset] = frame_start;
+      end
+    end else begin
       bad_frames++;
       if (!allow_bad) check(1'b0, "transmitted frame has a good preamble, length and FCS");
     end
@@ -138,6 +145,7 @@ module tb_ethernet_unit;
 
   always @(posedge tx_clk) begin
     if (tx_ctl_rise) begin
+      if (wire_bytes.size() == 0) frame_start = tx_cycle;
       if (wire_bytes.size() == 0 && idle_cycles < shortest_gap) shortest_gap = idle_cycles;
       if (wire_bytes.size() == 0 && idle_cycles < 40)
         gap_counts[idle_cycles] = gap_counts.exists(idle_cycles) ? gap_counts[idle_cycles] + 1 : 1;

@@ -222,9 +222,6 @@ Open:
 - Synthesis merges identical `reset_sync` chains of different instances
   despite their keep attribute, so the SDRAM buffer's transmit-side resets
   became one net of 157 loads.
-- Back-to-back datagrams leave 21 idle cycles between frames, because the
-  frame builder sets up each header checksum before the frame, so records
-  leave at about 941 Mb/s.
 - `async_fifo` holds one word more than its depth (the word in the RAM
   output or the second slot), which `wfill` leaves out, and its interface
   is not written in `doc/`. Its testbench (`tb/common/async_fifo_tb.sv`)
