@@ -15,6 +15,16 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ram_sdp
 "$out/verilator/ram_sdp_tb" | tee "$out/ram_sdp_verilator.log"
 grep -q "^PASS ram_sdp collisions" "$out/ram_sdp_verilator.log"
 
+outreg="rtl/common/ram_sdp_outreg.sv tb/primitives/DP16KD.v tb/common/ram_sdp_outreg_tb.sv"
+iverilog -g2012 -s ram_sdp_outreg_tb -o "$out/ram_sdp_outreg_tb" $outreg
+vvp -n "$out/ram_sdp_outreg_tb" | tee "$out/ram_sdp_outreg_icarus.log"
+grep -q "^PASS ram_sdp_outreg$" "$out/ram_sdp_outreg_icarus.log"
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ram_sdp_outreg_tb -Mdir "$out/ram_sdp_outreg" \
+  -o ram_sdp_outreg_tb $outreg > "$out/ram_sdp_outreg_build.log" 2>&1 || { tail -n 30 "$out/ram_sdp_outreg_build.log"; exit 1; }
+"$out/ram_sdp_outreg/ram_sdp_outreg_tb" | tee "$out/ram_sdp_outreg_verilator.log"
+grep -q "^PASS ram_sdp_outreg$" "$out/ram_sdp_outreg_verilator.log"
+
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module async_fifo_tb -Mdir "$out/async_fifo" \
   -o async_fifo_tb rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/ram_sdp.sv rtl/common/async_fifo.sv \
   tb/common/async_fifo_tb.sv > "$out/async_fifo_build.log" 2>&1 || { tail -n 30 "$out/async_fifo_build.log"; exit 1; }

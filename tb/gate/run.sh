@@ -48,7 +48,7 @@ for cell in $(awk '$1 ~ /^[0-9]+$/ && NF == 2 && $2 ~ /^[A-Z$]/ {print $2}' "$ou
     *) pattern="module $cell\\b" ;;
   esac
   grep -qE "^\s*$pattern" "$cells"/ecp5/common_sim.vh "$cells"/ecp5/ccu2c_sim.vh \
-    "$cells"/ecp5/cells_ff.vh "$cells"/simcells.v "$root"/tb/gate/*.v "$root"/tb/primitives/*.v ||
+    "$cells"/ecp5/cells_ff.vh "$cells"/simcells.v "$root"/tb/primitives/*.v ||
     { echo "FAIL: no simulation model of $cell"; exit 1; }
 done
 

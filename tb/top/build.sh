@@ -21,14 +21,13 @@ for unit in readout_core; do
 done
 # TB_NETLIST names a synthesized netlist in Verilog that replaces rtl/. The
 # installed ECP5 cell models come from the files that cells_sim.v includes,
-# because its DP16KD is an empty black box. tb/gate models DP16KD,
-# tb/primitives MULT18X18D, and Yosys's simcells.v the tristate buffers.
+# because its DP16KD is an empty black box. tb/primitives models DP16KD and
+# MULT18X18D, and Yosys's simcells.v the tristate buffers.
 defines=()
 if [ -n "${TB_NETLIST:-}" ]; then
   [ -f "$TB_NETLIST" ] || { echo "FAIL: no netlist $TB_NETLIST"; exit 1; }
   cells=$(yosys-config --datdir)
-  sources="$TB_NETLIST $cells/ecp5/common_sim.vh $cells/ecp5/ccu2c_sim.vh $cells/simcells.v
-           $root/tb/gate/DP16KD.v"
+  sources="$TB_NETLIST $cells/ecp5/common_sim.vh $cells/ecp5/ccu2c_sim.vh $cells/simcells.v"
   defines=(+define+GATE_NETLIST +incdir+$cells/ecp5)
 fi
 models="$root/tb/primitives/*.v $root/tb/models/sdram_model.sv $root/tb/models/link_source.sv

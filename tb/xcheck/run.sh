@@ -28,10 +28,13 @@ if [ -z "${XCHECK_NETLIST:-}" ]; then
         $(ls rtl/*/*.sv | grep -v '_pkg\.sv$'))
   cells=$(yosys-config --datdir)/ecp5/cells_bb.v
   [ -f "$cells" ] || { echo "FAIL: no $cells"; exit 1; }
+  block_ram=$out/DP16KD_ports.v
+  awk '/^module DP16KD\(/,/^endmodule/' "$(yosys-config --datdir)/ecp5/cells_sim.v" > "$block_ram"
+  grep -q '^endmodule' "$block_ram" || { echo "FAIL: no DP16KD in cells_sim.v"; exit 1; }
   rm -f "$netlist"
   start=$(date +%s)
   timeout 1200 yosys -q -l "$out/yosys.log" -p "
-    read_slang --empty-blackboxes -G VARIANT=$variant --top tpc_top $cells $rtl
+    read_slang --empty-blackboxes --blackboxed-module DP16KD -G VARIANT=$variant --top tpc_top $cells $block_ram $rtl
     hierarchy -top tpc_top
     proc
     memory_collect

@@ -1,4 +1,4 @@
-// Behavioural ECP5 block RAM (DP16KD) for the gate-level testbench.
+// Behavioural ECP5 block RAM (DP16KD) for the RTL and gate-level testbenches.
 `timescale 1ns / 1ps
 module DP16KD (
   input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
@@ -109,7 +109,10 @@ module DP16KD (
     INITVAL_00
   };
 
+  // Both ports write the one array from their own clocks.
+  /* verilator lint_off MULTIDRIVEN */
   reg [17:0] memory [0:1023];
+  /* verilator lint_on MULTIDRIVEN */
 
   // Row and bit of data bit number 0 to 16,383
   function integer data_row(input integer position);
@@ -160,6 +163,61 @@ module DP16KD (
   assign enable[1] = CEB && {CSB2, CSB1, CSB0} ==
                      {CSDECODE_B[23:16] == "1", CSDECODE_B[15:8] == "1", CSDECODE_B[7:0] == "1"};
 
+  // COLLISIONS
+  // A read of a word that the other port writes at the same instant gives an
+  // unknown word, whichever port's process runs first. The read and write
+  // processes record the bits they touch, and the later of the two marks the
+  // read latch.
+  real    read_time [0:1];
+  real    write_time [0:1];
+  integer read_first [0:1];
+  integer read_last [0:1];
+  integer write_first [0:1];
+  integer write_last [0:1];
+  reg     [1:0] collided;
+
+  initial begin
+    read_time[0] = -1.0; read_time[1] = -1.0;
+    write_time[0] = -1.0; write_time[1] = -1.0;
+    collided = 2'b00;
+  end
+
+  // First and last of the 16,384 data bits that the word at an address holds
+  function integer first_bit(input integer width, input [13:0] word_address);
+    if (width == 36) first_bit = word_address[13:5] * 32;
+    else if (width == 18) first_bit = word_address[13:4] * 16;
+    else if (width == 9) first_bit = word_address[13:3] * 8;
+    else first_bit = word_address / width * width;
+  endfunction
+
+  function integer last_bit(input integer width, input [13:0] word_address);
+    last_bit = first_bit(width, word_address) + (width == 36 ? 32 : width == 18 ? 16 : width == 9 ? 8 : width) - 1;
+  endfunction
+
+  function overlap(input integer first_a, input integer last_a, input integer first_b, input integer last_b);
+    overlap = !(last_a < first_b || last_b < first_a);
+  endfunction
+
+  task note_read(input integer port, input integer first, input integer last);
+    begin
+      read_time[port] = $realtime;
+      read_first[port] = first;
+      read_last[port] = last;
+      collided[port] = write_time[1 - port] == $realtime &&
+                       overlap(first, last, write_first[1 - port], write_last[1 - port]);
+    end
+  endtask
+
+  task note_write(input integer port, input integer first, input integer last);
+    begin
+      write_time[port] = $realtime;
+      write_first[port] = first;
+      write_last[port] = last;
+      if (read_time[1 - port] == $realtime && overlap(first, last, read_first[1 - port], read_last[1 - port]))
+        collided[1 - port] = 1'b1;
+    end
+  endtask
+
   // In the 36-bit mode port A writes {DIB, DIA} with ADA[3:0] as byte
   // enables and port B reads {DOB, DOA}.
   localparam WIDE = DATA_WIDTH_A == 36;
@@ -183,6 +241,7 @@ module DP16KD (
       integer read_position;
       reg [17:0] latch;
       reg [17:0] out;
+      wire [17:0] latch_value = collided[port] ? 18'hx : latch;
 
       // WRITE
       always @(posedge clock[port]) begin
@@ -204,50 +263,59 @@ module DP16KD (
               memory[data_row(write_position)][data_column(write_position)] <= data[port][write_bit];
             end
           end
+          note_write(port, first_bit(WIDTH, address[port]), last_bit(WIDTH, address[port]));
         end
       end
 
-      // READ
+      // READ AND OUTPUT REGISTER
       // NORMAL keeps the output during a write, WRITETHROUGH shows the new
-      // word and READBEFOREWRITE the old one.
+      // word and READBEFOREWRITE the old one. The output register takes the
+      // latch as it was before this edge.
       always @(posedge clock[port] or posedge reset_async) begin
-        if (reset[port]) latch <= 18'h0;
-        else if (enable[port] && !WIDE) begin
+        if (reset[port]) out <= 18'h0;
+        else if (output_enable[port]) out <= latch_value;
+
+        if (reset[port]) begin
+          latch <= 18'h0;
+          note_read(port, -1, -1);
+        end else if (enable[port] && !WIDE) begin
           if (write[port] && MODE == "NORMAL") latch <= latch;
           else if (write[port] && MODE == "WRITETHROUGH")
             latch <= WIDTH == 18 ? data[port] : data[port] & ((18'h1 << WIDTH) - 1'b1);
-          else if (WIDTH == 18) latch <= memory[row_address];
-          else if (WIDTH == 9) latch <= {9'h0, half ? memory[row_address][17:9] : memory[row_address][8:0]};
           else begin
-            latch <= 18'h0;
-            for (read_bit = 0; read_bit < WIDTH; read_bit = read_bit + 1) begin
-              read_position = address[port] / WIDTH * WIDTH + read_bit;
-              latch[read_bit] <= memory[data_row(read_position)][data_column(read_position)];
+            if (WIDTH == 18) latch <= memory[row_address];
+            else if (WIDTH == 9) latch <= {9'h0, half ? memory[row_address][17:9] : memory[row_address][8:0]};
+            else begin
+              latch <= 18'h0;
+              for (read_bit = 0; read_bit < WIDTH; read_bit = read_bit + 1) begin
+                read_position = address[port] / WIDTH * WIDTH + read_bit;
+                latch[read_bit] <= memory[data_row(read_position)][data_column(read_position)];
+              end
             end
+            note_read(port, first_bit(WIDTH, address[port]), last_bit(WIDTH, address[port]));
           end
         end
       end
 
-      always @(posedge clock[port] or posedge reset_async)
-        if (reset[port]) out <= 18'h0;
-        else if (output_enable[port]) out <= latch;
-
-      assign read[port] = OUTREG ? out : latch;
+      assign read[port] = OUTREG ? out : latch_value;
     end
   endgenerate
 
   // 36-BIT READ
+  wire [35:0] latch_wide_value = collided[1] ? 36'hx : latch_wide;
+
   always @(posedge clock[1] or posedge side[1].reset_async) begin
+    if (RSTB) out_wide <= 36'h0;
+    else if (OCEB) out_wide <= latch_wide_value;
+
     if (RSTB) latch_wide <= 36'h0;
-    else if (enable[1] && WIDE)
+    else if (enable[1] && WIDE) begin
       latch_wide <= {memory[{address[1][13:5], 1'b1}], memory[{address[1][13:5], 1'b0}]};
+      note_read(1, first_bit(36, address[1]), last_bit(36, address[1]));
+    end
   end
 
-  always @(posedge clock[1] or posedge side[1].reset_async)
-    if (RSTB) out_wide <= 36'h0;
-    else if (OCEB) out_wide <= latch_wide;
-
-  wire [35:0] read_wide = REGMODE_B == "OUTREG" ? out_wide : latch_wide;
+  wire [35:0] read_wide = REGMODE_B == "OUTREG" ? out_wide : latch_wide_value;
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = WIDE ? read_wide[17:0] : read[0];
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = WIDE ? read_wide[35:18] : read[1];
