@@ -68,7 +68,10 @@ module eth_record_sender
   logic [45:0] send_words;
   logic [45:0] high_words;              // never below send_words
   logic [24:0] outstanding_words;
-  logic        outstanding;
+  logic        outstanding;             // two cycles after its pointers
+  logic        outstanding_high;
+  logic        outstanding_low;
+  logic        open_seen;               // session_open a cycle late
   logic        open_pending;
   logic        open_check;
   logic        open_higher;
@@ -90,13 +93,15 @@ module eth_record_sender
   end
 
   // ACKNOWLEDGE PIPELINE
-  // An acknowledge is compared in one cycle, checked in the next and applied
-  // in the third. Session opens and go-back wait until it has settled into
+  // An acknowledge is compared in halves of 23 bits in one cycle, the halves
+  // are joined in the next, the result is checked in the third and applied
+  // in the fourth. Session opens and go-back wait until it has settled into
   // ack_ptr. The compares run on every cycle against the parser's held
   // fields, so an acknowledge that arrives while an open or go-back changes
   // the pointers is simply checked a cycle later.
   logic        ack_check;
   logic        ack_stale;               // pointers changed under the compare
+  logic        ack_compared;            // halves joined into the range flags
   logic        ack_take;
   logic        ack_refuse;
   logic        ack_advances;
@@ -107,12 +112,19 @@ module eth_record_sender
   logic        ack_format_ok;
   logic        ack_above;
   logic        ack_below;
+  logic        ack_above_high;          // offered > acknowledged, bits 45:23
+  logic        ack_equal_high;          // offered == acknowledged, bits 45:23
+  logic        ack_above_low;           // offered >= acknowledged, bits 22:0
+  logic        ack_differs_low;
+  logic        ack_below_high;          // offered < sent, bits 45:23
+  logic        ack_sent_high;           // offered == sent, bits 45:23
+  logic        ack_below_low;           // offered <= sent, bits 22:0
   logic        ack_session_ok;
   logic        ack_ok;
 
   assign offered_words = message_offset[47:2];
   assign ack_ok = session_open && !open_pending && ack_session_ok && ack_format_ok && ack_above && ack_below;
-  assign ack_busy = ack_check || ack_take || ack_settle;
+  assign ack_busy = ack_check || ack_compared || ack_take || ack_settle;
 
   // RESEND TIMER
   logic [6:0]  prescale;
@@ -164,6 +176,7 @@ module eth_record_sender
   logic [22:0] to_ring_end;             // 0 stands for the whole ring
   logic [9:0]  piece;
   logic [8:0]  received;
+  logic [8:0]  received_next;           // received + 1
   logic [8:0]  complete_words;
   logic        any_complete;
   logic [45:0] send_end;
@@ -172,6 +185,7 @@ module eth_record_sender
   logic        behind_high;
   logic        behind_low;
   logic [7:0]  block_left;
+  logic        block_ending;            // block_left == 1
   logic        block_start;
   logic        need_count;
   logic        waiting;
@@ -186,6 +200,11 @@ module eth_record_sender
   logic        request_more;            // request_left != 0
   logic        word_last;
   logic [31:0] word;
+  logic        word_summary;            // flags of word, decoded from rd_data
+  logic        word_record;
+  logic        word_count_bad;
+  logic        word_count_zero;
+  logic [7:0]  word_count_words;        // three words per record
 
 
   assign rd_req_valid = state == FETCH && request_more;
@@ -194,10 +213,12 @@ module eth_record_sender
   assign rd_ready = receiving;
 
   // The builder reads only a full slot and the ring fills only an empty one,
-  // so a used read never meets a write.
-  ram_sdp #(.WIDTH(32), .DEPTH(1024), .COLLISION_FREE(1)) prefetch (
+  // so a used read never meets a write. The block's output register holds
+  // the word two cycles after its address, so the builder reads it without
+  // a register of its own.
+  ram_sdp_outreg #(.WIDTH(32), .DEPTH(1024)) prefetch (
     .wclk(clk), .wen(word_valid), .waddr({fill_slot, received}), .wdata(word),
-    .rclk(clk), .ren(1'b1), .raddr(record_read_address), .rdata(record_read_data)
+    .rclk(clk), .ren(1'b1), .raddr(record_read_address), .oce(1'b1), .rdata(record_read_data)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -210,15 +231,26 @@ module eth_record_sender
       high_words <= '0;
       outstanding_words <= '0;
       outstanding <= 1'b0;
+      outstanding_high <= 1'b0;
+      outstanding_low <= 1'b0;
+      open_seen <= 1'b0;
       ack_ptr <= '0;
       send_ptr <= '0;
       ack_check <= 1'b0;
       ack_stale <= 1'b0;
+      ack_compared <= 1'b0;
       ack_take <= 1'b0;
       ack_refuse <= 1'b0;
       ack_format_ok <= 1'b0;
       ack_above <= 1'b0;
       ack_below <= 1'b0;
+      ack_above_high <= 1'b0;
+      ack_equal_high <= 1'b0;
+      ack_above_low <= 1'b0;
+      ack_differs_low <= 1'b0;
+      ack_below_high <= 1'b0;
+      ack_sent_high <= 1'b0;
+      ack_below_low <= 1'b0;
       ack_session_ok <= 1'b0;
       ack_advances <= 1'b0;
       ack_settle <= 1'b0;
@@ -249,6 +281,11 @@ module eth_record_sender
       word_valid <= 1'b0;
       receiving <= 1'b0;
       word <= '0;
+      word_summary <= 1'b0;
+      word_record <= 1'b0;
+      word_count_bad <= 1'b0;
+      word_count_zero <= 1'b1;
+      word_count_words <= '0;
       accept_left <= '0;
       accept_one <= 1'b0;
       request_more <= 1'b0;
@@ -258,6 +295,7 @@ module eth_record_sender
       to_ring_end <= '0;
       piece <= '0;
       received <= '0;
+      received_next <= 9'd1;
       complete_words <= '0;
       any_complete <= 1'b0;
       send_end <= '0;
@@ -266,6 +304,7 @@ module eth_record_sender
       behind_high <= 1'b0;
       behind_low <= 1'b0;
       block_left <= '0;
+      block_ending <= 1'b0;
       block_start <= 1'b1;
       need_count <= 1'b0;
       waiting <= 1'b0;
@@ -291,7 +330,10 @@ module eth_record_sender
 
       // Registered views used a cycle or more after their sources change
       outstanding_words <= 25'(send_words - ack_words);
-      outstanding <= session_open && send_words != ack_words;
+      outstanding_high <= send_words[45:23] != ack_words[45:23];
+      outstanding_low <= send_words[22:0] != ack_words[22:0];
+      open_seen <= session_open;
+      outstanding <= open_seen && (outstanding_high || outstanding_low);
       ack_ptr <= base_ptr + ack_words[23:0];
       behind_high <= send_words[45:23] != high_words[45:23];
       behind_low <= send_words[22:0] != high_words[22:0];
@@ -306,12 +348,20 @@ module eth_record_sender
       ack_stale <= state == APPLY;
       ack_offered <= offered_words;
       ack_format_ok <= message_offset[63:48] == '0 && message_offset[1:0] == '0;
-      ack_above <= offered_words >= ack_words;
-      ack_below <= offered_words <= send_words;
+      ack_above_high <= offered_words[45:23] > ack_words[45:23];
+      ack_equal_high <= offered_words[45:23] == ack_words[45:23];
+      ack_above_low <= offered_words[22:0] >= ack_words[22:0];
+      ack_differs_low <= offered_words[22:0] != ack_words[22:0];
+      ack_below_high <= offered_words[45:23] < send_words[45:23];
+      ack_sent_high <= offered_words[45:23] == send_words[45:23];
+      ack_below_low <= offered_words[22:0] <= send_words[22:0];
+      ack_above <= ack_above_high || (ack_equal_high && ack_above_low);
+      ack_below <= ack_below_high || (ack_sent_high && ack_below_low);
+      ack_advances <= !ack_equal_high || ack_differs_low;
       ack_session_ok <= message_session == session;
-      ack_advances <= offered_words != ack_words;
-      ack_take <= ack_check && !ack_stale && ack_ok;
-      ack_refuse <= ack_check && !ack_stale && !ack_ok;
+      ack_compared <= ack_check && !ack_stale;
+      ack_take <= ack_compared && ack_ok;
+      ack_refuse <= ack_compared && !ack_ok;
       ack_settle <= ack_take;
       if (ack_take && session_open) ack_words <= ack_offered;
 
@@ -407,6 +457,7 @@ module eth_record_sender
           request_addr <= send_ptr[22:0];
           to_ring_end <= -send_ptr[22:0];
           received <= '0;
+          received_next <= 9'd1;
           accept_left <= fetch_length;
           accept_one <= fetch_length == 9'd1;
           complete_words <= '0;
@@ -475,9 +526,15 @@ module eth_record_sender
       endcase
 
       // Block parser over the words coming back from the ring, one cycle
-      // behind the ring interface
+      // behind the ring interface. Each word's type and count are decoded as
+      // it is registered, so the parser decides on flags.
       word_valid <= receiving && rd_valid;
       word <= rd_data;
+      word_summary <= rd_data[31:28] == 4'h2;
+      word_record <= rd_data[31:28] == 4'h1;
+      word_count_bad <= rd_data[6:0] > 7'd64;
+      word_count_zero <= rd_data[6:0] == '0;
+      word_count_words <= {rd_data[6:0], 1'b0} + {1'b0, rd_data[6:0]};
       if (receiving && rd_valid) begin
         accept_left <= accept_left - 1'b1;
         accept_one <= accept_left == 9'd2;
@@ -485,38 +542,42 @@ module eth_record_sender
         if (accept_one) receiving <= 1'b0;
       end
       if (word_valid) begin
-        received <= received + 1'b1;
+        received <= received_next;
+        received_next <= received_next + 1'b1;
         if (block_start) begin
           block_start <= 1'b0;
-          if (word[31:28] == 4'h2) begin
+          if (word_summary) begin
             block_left <= 8'd9;
-          end else if (word[31:28] == 4'h1) begin
+            block_ending <= 1'b0;
+          end else if (word_record) begin
             need_count <= 1'b1;
           end else begin
             count_format_error <= 1'b1;
             block_start <= 1'b1;
-            complete_words <= received + 1'b1;
+            complete_words <= received_next;
             any_complete <= 1'b1;
           end
         end else if (need_count) begin
           need_count <= 1'b0;
-          if (word[6:0] > 7'd64) begin
+          if (word_count_bad) begin
             count_format_error <= 1'b1;
             block_start <= 1'b1;
-            complete_words <= received + 1'b1;
+            complete_words <= received_next;
             any_complete <= 1'b1;
-          end else if (word[6:0] == '0) begin
+          end else if (word_count_zero) begin
             block_start <= 1'b1;
-            complete_words <= received + 1'b1;
+            complete_words <= received_next;
             any_complete <= 1'b1;
           end else begin
-            block_left <= {word[6:0], 1'b0} + {1'b0, word[6:0]};
+            block_left <= word_count_words;
+            block_ending <= 1'b0;
           end
         end else begin
           block_left <= block_left - 1'b1;
-          if (block_left == 8'd1) begin
+          block_ending <= block_left == 8'd2;
+          if (block_ending) begin
             block_start <= 1'b1;
-            complete_words <= received + 1'b1;
+            complete_words <= received_next;
             any_complete <= 1'b1;
           end
         end
@@ -543,6 +604,13 @@ module eth_record_sender
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) fetch_empty == (fetch_length == '0))
     else $error("sender empty flag differs from the fetch length");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   received_next == received + 1'b1
+                   && word_summary == (word[31:28] == 4'h2) && word_record == (word[31:28] == 4'h1)
+                   && word_count_bad == (word[6:0] > 7'd64) && word_count_zero == (word[6:0] == '0)
+                   && word_count_words == 8'(3 * word[6:0])
+                   && (block_start || need_count || block_ending == (block_left == 8'd1)))
+    else $error("sender block parser flags differ from the word or the block count");
   /* verilator lint_on SYNCASYNCNET */
 `endif
 

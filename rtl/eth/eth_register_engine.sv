@@ -43,14 +43,13 @@ module eth_register_engine
 
   // REQUEST BUFFER
   logic [8:0] fetch_address;
-  logic [7:0] fetch_data;
   logic [7:0] fetch_byte;
 
   // The parser is held while the engine is busy, so no frame writes here
   // while a request is read.
-  ram_sdp #(.WIDTH(8), .DEPTH(512), .COLLISION_FREE(1)) request_buffer (
+  ram_sdp_outreg #(.WIDTH(8), .DEPTH(512)) request_buffer (
     .wclk(clk), .wen(request_write), .waddr(request_address), .wdata(request_data),
-    .rclk(clk), .ren(1'b1), .raddr(fetch_address), .rdata(fetch_data)
+    .rclk(clk), .ren(1'b1), .raddr(fetch_address), .oce(1'b1), .rdata(fetch_byte)
   );
 
   // REPLY CACHE
@@ -67,11 +66,11 @@ module eth_register_engine
   logic [8:0]          lookup_address;
 
   // No read that is used meets a write to the same word, because the cache
-  // is written only between the lookup and the reply. Declaring that keeps
-  // the collision bypass out of the block RAM's read path.
-  ram_sdp #(.WIDTH(32), .DEPTH(512), .COLLISION_FREE(1)) reply_cache (
+  // is written only between the lookup and the reply. Words leave the
+  // block's output register two cycles after their address.
+  ram_sdp_outreg #(.WIDTH(32), .DEPTH(512)) reply_cache (
     .wclk(clk), .wen(cache_write), .waddr(cache_address), .wdata(cache_data),
-    .rclk(clk), .ren(1'b1), .raddr(cache_read_address), .rdata(reply_read_data)
+    .rclk(clk), .ren(1'b1), .raddr(cache_read_address), .oce(1'b1), .rdata(reply_read_data)
   );
 
   // LOOKUP
@@ -79,8 +78,8 @@ module eth_register_engine
   // and header. Each word is registered, compared, and the entry is decided
   // on its header word.
   logic [4:0]  lookup_step;
-  logic [3:0]  word_step [2];
-  logic [1:0]  word_valid;
+  logic [3:0]  word_step [3];
+  logic [2:0]  word_valid;
   logic [31:0] cache_word;
   logic        source_equal;
   logic        sequence_equal;
@@ -141,8 +140,6 @@ module eth_register_engine
   assign bus_start = issuing && bus_up && !bus_busy && known;
   assign fetch_address = 9'd50 + {operation[4:0], 3'd0} + 9'(fetch_step[2:0]);
 
-  always_ff @(posedge clk) fetch_byte <= fetch_data;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -166,8 +163,7 @@ module eth_register_engine
       cache_valid <= '0;
       lookup_step <= '0;
       word_valid <= '0;
-      word_step[0] <= '0;
-      word_step[1] <= '0;
+      for (int i = 0; i < 3; i++) word_step[i] <= '0;
       cache_word <= '0;
       source_equal <= 1'b0;
       sequence_equal <= 1'b0;
@@ -185,21 +181,22 @@ module eth_register_engine
       count_replayed <= 1'b0;
       reply_bytes <= {count, 3'd0} + 9'd8;
 
-      // Lookup pipeline: address, RAM output, registered word
-      word_valid <= {word_valid[0], state == LOOKUP && !lookup_step[4]};
+      // Lookup pipeline: address, read latch, output register, registered word
+      word_valid <= {word_valid[1:0], state == LOOKUP && !lookup_step[4]};
       word_step[0] <= lookup_step[3:0];
       word_step[1] <= word_step[0];
+      word_step[2] <= word_step[1];
       cache_word <= reply_read_data;
-      if (word_valid[1]) begin
-        case (word_step[1][1:0])
+      if (word_valid[2]) begin
+        case (word_step[2][1:0])
           2'd0: source_equal <= cache_word == peer_ip;
           2'd1: source_equal <= source_equal && cache_word[15:0] == peer_port;
           2'd2: sequence_equal <= cache_word == sequence_number;
           default:
-            if (!hit && cache_valid[word_step[1][3:2]] && source_equal) begin
+            if (!hit && cache_valid[word_step[2][3:2]] && source_equal) begin
               hit <= 1'b1;
               hit_sequence <= sequence_equal;
-              hit_source <= word_step[1][3:2];
+              hit_source <= word_step[2][3:2];
               hit_count <= cache_word[5:0];
             end
         endcase

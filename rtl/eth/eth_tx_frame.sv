@@ -310,10 +310,10 @@ module eth_tx_frame
   assign record_read_address = payload_word;
 
   // OUTPUT STAGES
-  // The payload RAMs answer one cycle after the address and their outputs are
-  // registered once more, so the header byte and the byte lane travel along
-  // two stages to meet the read data. The chosen byte is registered again
-  // before it leaves for the MAC's staging FIFO.
+  // The payload RAMs answer from their output registers two cycles after the
+  // address, so the header byte and the byte lane travel along two stages to
+  // meet the read data. The chosen byte is registered again before it leaves
+  // for the MAC's staging FIFO.
   logic        stage_valid;
   logic        stage_last;
   logic        stage_payload;
@@ -324,11 +324,9 @@ module eth_tx_frame
   logic        pick_payload;
   logic [1:0]  pick_lane;
   logic [7:0]  pick_header;
-  logic [31:0] reply_word;
-  logic [31:0] record_word;
   logic [31:0] payload;
 
-  assign payload = kind == KIND_RECORD ? record_word : reply_word;
+  assign payload = kind == KIND_RECORD ? record_read_data : reply_read_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -358,11 +356,6 @@ module eth_tx_frame
       out_valid <= pick_valid;
       out_data <= {pick_last, pick_payload ? payload[{~pick_lane, 3'b000} +: 8] : pick_header};
     end
-  end
-
-  always_ff @(posedge clk) begin
-    reply_word <= reply_read_data;
-    record_word <= record_read_data;
   end
 
 endmodule

@@ -137,7 +137,8 @@ module eth_tx_mac
             count <= '0;
             length <= '0;
             crc <= '1;
-            state <= byte_valid ? PREAMBLE : IDLE;
+            if (byte_valid) state <= PREAMBLE;
+            else state <= IDLE;
           end
         end
       endcase
