@@ -477,6 +477,9 @@ steps), and a control-bus responder with random latency. It covers:
 * a ring reset under an open session (``ring_ready`` low for 20 cycles, ring
   pointers to 0, reads in flight dropped): no records until a new open,
   pointers at 0, and the next session starting at ring word 0;
+* a session of 60 datagrams of exactly 1,456 bytes of blocks (record blocks
+  of 64 and 56 records in turn), all of which must arrive in order, with the
+  record rate at the RGMII pins printed beside the line's limit;
 * a power-up reset (``session_rst_n`` with eth_tx), after which session 1
   opens again.
 

@@ -73,6 +73,9 @@ Met:
   within each link, for the CI list of 27 runs (`tb/top/regress.sh ci`, at
   4fefb29) and for `physics_full` (8 links, 16 events, 15,119 records, at
   2aaa329, 7.7 ms simulated in 318 s).
+- Back-to-back record datagrams leave the Ethernet port 12 byte times
+  apart, so 1,456-byte datagrams carry 946.68 Mb/s of blocks, the line's
+  limit, against 941.18 Mb/s before (2103271, `runs/eth_throughput.md`).
 - Both images fit the device: at e0f3e0f physics packs to 68,065 logic cells
   (81%), 53,095 FFs, 156 EBRs and 89 multipliers, calibration to 70,784
   (84%), 54,409 FFs, 204 EBRs and 89 multipliers (`runs/full_image_pack.md`).
@@ -150,9 +153,11 @@ Open:
   8.84 and control to tx at 8.33 against 8.00 on 89f5f78 seed 2). They are
   reset requests and `locked` levels into their synchronizers, which the
   per-pair maximum that nextpnr reports cannot tell from data paths.
-- The Ethernet unit alone reaches 142.5 / 152.2 / 155.6 MHz on its
-  transmit clock at 166, a third above 125 (3fd1255), held by block RAM
-  reads into the frame builder and the request buffer (`runs/eth_ooc.md`).
+- The Ethernet unit alone reaches 152.7 / 158.9 / 150.9 MHz on its
+  transmit clock at 166, a third above 125 (9a6cc14), against 153.7 /
+  146.2 / 148.0 on 29f63cd. Its own block RAMs now read through their
+  output registers, and it is held by the receive parser's checksum adders
+  and byte flags and by the receive FIFO's RAM read (`runs/eth_ooc.md`).
 
 ## Known issues
 
@@ -205,8 +210,11 @@ Open:
   89e4c1e), the transmit clock on some seeds (the reply cache, 4.85 ns and
   a 6.56 ns wire on 89e4c1e seed 1) and a decoder's table read on the core
   clock (89f5f78 seed 3), because the wirelength-driven placer does not
-  keep a RAM beside its reader. Out of context they hold the Ethernet
-  unit's transmit side at 142.5 to 155.6 MHz against 166.
+  keep a RAM beside its reader. The Ethernet unit's prefetch RAM, reply
+  cache and request buffer are now `ram_sdp_outreg` cells with the output
+  register on. Its receive FIFO (`async_fifo`) is not, and its read into
+  the FIFO's slots is among the unit's latest paths out of context (6.10
+  to 6.38 ns at 166 MHz).
 - The link receiver decodes each word a clock ahead and predicts its
   pending marker flags from the FIFO's ready (a4d6a87). A wrong prediction
   (the flag forced low while the FIFO is ready) passes every run of
@@ -243,13 +251,10 @@ Open:
   the peak was 24 and 18 items per link on `zigzag_samples`.
 - The FIFO's two Gray compares beside its fetch (4a418a4) are kept apart
   only by `(* keep *)` attributes, since Yosys's `opt_share` merged them
-  back behind the select without them. No check guards that structure. The
-  record sender's acknowledge check `ack_take` (7.21 ns in the routed image
-  of 89e4c1e) and its block parser's `complete_words` are the transmit
-  side's next fabric paths, not yet changed. `tb/eth/xcheck.sh` now runs
-  Icarus with `-gsupported-assertions`, so the four-state run of the
-  Ethernet unit sees none of its concurrent assertions (Verilator checks
-  them).
+  back behind the select without them. No check guards that structure.
+  `tb/eth/xcheck.sh` now runs Icarus with `-gsupported-assertions`, so the
+  four-state run of the Ethernet unit sees none of its concurrent
+  assertions (Verilator checks them).
 - The SDRAM buffer's relay registers are not kept halfway between the
   controller and the pin row, the destination register of the acknowledge
   crossing (`cross_ack`) was spread over 50 to 90 tiles in the placed

@@ -645,3 +645,106 @@ run checks them.
 
 Not run: the full image, so the effect on its 111.8 MHz is not measured.
 Hold is not reported by these runs.
+
+## Block RAM output registers and the sender's pipeline
+
+On 29f63cd every seed of the unit was held at tx_clk by a block RAM read
+(5.05 ns clock to output) into a register: the record sender's prefetch RAM
+into the frame builder's `record_word`, the reply cache into `reply_word`
+and `engine.cache_word`, and the request buffer into `engine.fetch_byte`.
+The latest fabric endpoints were in the sender. The group that the
+late-endpoint list names `ack_take` is, from the cone of its data input in
+the Yosys netlist, the `outstanding` flag (a 46-bit compare of the send and
+acknowledge pointers), and next to it came the block parser's
+`complete_words`, decoded from the returned word over up to six LUTs.
+
+### Changes
+
+- The prefetch RAM, the reply cache and the request buffer are
+  `ram_sdp_outreg` cells, read every cycle with the output register on. The
+  word now leaves the block's output register two cycles after its address,
+  where it used to leave a fabric register, so the builder and the engine
+  read `rdata` directly and no cycle at the unit's ports changes. The
+  engine's lookup keeps `cache_word` behind the output register and one more
+  pipeline stage, and the last entry is still decided in the cycle before
+  CHOOSE.
+- `outstanding` is formed from two registered 23-bit compares and a
+  registered copy of `session_open`, so it follows the pointers two cycles
+  late instead of one. It only holds the resend timer at zero and enables
+  the timeout.
+- The acknowledge range compares (`ack_above`, `ack_below`,
+  `ack_advances`) are split into 23-bit halves in one cycle and joined in
+  the next. `ack_compared` marks the joined flags, so an acknowledge is
+  taken or refused a cycle later, and `ack_busy` covers the new stage.
+- The block parser decodes the returned word's type, its count against 0
+  and 64 and three times the count as the word is registered from
+  `rd_data`, keeps `received + 1` and `block_left == 1` in registers, and
+  loads `complete_words` from `received_next`. An assertion compares these
+  registers with the word and the counts on every cycle. A parser whose
+  count flag tested above 63 instead of 64 stopped on it.
+
+The port trace of `tb/eth/run.sh` (every signal of the testbench's top
+level, which holds every port of the unit, dumped by Verilator) is
+identical between 2103271 and 9a6cc14 without the split acknowledge
+compares. The trace harness was a one-off and is not committed. The split
+compares shift acknowledges by a cycle, and with them the datagram count of
+the run (433 instead of 434).
+
+### Out of context
+
+The command of the previous section with `rtl/common/ram_sdp_outreg.sv`
+added after `rtl/common/ram_sdp.sv`, seeds 1 2 3 at 166 MHz, with the ooc.sh
+that reads the DP16KD ports from the installed `cells_sim.v`. The tree of
+29f63cd went into `build/ooc_base/out`, 9a6cc14 into `build/ooc_b/out`.
+
+| | 29f63cd | 9a6cc14 |
+|---|---|---|
+| tx_clk | 153.68 / 146.24 / 148.02 MHz | 152.65 / 158.91 / 150.92 MHz |
+| rx_clk | 199.20 / 177.59 / 198.53 MHz | 193.09 / 203.79 / 199.84 MHz |
+| control_clk | 182.05 / 205.85 / 200.40 MHz | 192.46 / 171.61 / 181.82 MHz |
+| latest builder endpoint | 6.51 / 6.64 / 6.61 ns (`record_word`) | 6.02 / 6.06 / 6.11 ns (header selection) |
+| latest engine endpoint | 6.41 / 6.31 / 6.34 ns (`fetch_byte`) | 6.03 / 6.06 / 6.12 ns (lookup enables) |
+| latest sender endpoint | 6.32 / 6.84 / 6.41 ns (`outstanding`) | 6.18 / 5.53 / 6.22 ns (request split, `fill_slot`) |
+| `complete_words` | 6.30 / 6.41 / 5.55 ns | 5.35 / 4.64 / 5.44 ns |
+| reply cache read, latest endpoint | 6.59 ns at worst | 2.98 ns at worst |
+| request buffer read, latest endpoint | 6.41 ns at worst | 2.13 ns at worst |
+| LUT4 / CCU2C / FF / DP16KD (Yosys) | 3,307 / 583 / 3,554 / 5 | 3,218 / 610 / 3,571 / 6 |
+| logic cells placed | 4,863 | 4,848 |
+
+The extra DP16KD is the reply cache: `ram_sdp_outreg` tiles at most 18 bits
+wide, so its 32-bit words take two blocks where Yosys had used one block in
+36-bit mode. The LUT count falls by 89 with the fabric read registers and the
+parser's decode gone.
+
+### What limits it now
+
+tx_clk still misses 166 MHz on every seed. No block RAM of `rtl/eth` is on
+a late path any more. The worst paths are:
+
+- the receive parser's checksum accumulators (`udp_sum` and `ip_sum`, from
+  the selected byte) and its address byte flags (`byte_is_mac`), 6.29 to
+  6.63 ns with 4.1 to 5.1 ns of routing;
+- the receive FIFO's block RAM (`async_fifo` in `rtl/common`, output
+  register off) into its slot registers, 6.10 to 6.38 ns, 5.05 ns of it the
+  block's clock to output;
+- the sender's request split (`to_ring_end` against `request_left` into
+  `rd_req_len`), the engine's lookup enables and the builder's header
+  selection, 6.0 to 6.2 ns.
+
+```
+seed 1: 2.13 ns logic, 4.42 ns routing  parser.data -> udp_sum (CCU2C chain)
+seed 2: 2.23 ns logic, 4.06 ns routing  parser.data -> udp_sum (CCU2C chain)
+seed 3: 1.50 ns logic, 5.13 ns routing  slice.read_ptr -> parser.byte_is_mac
+```
+
+### Checks
+
+| Run on 9a6cc14 | Result |
+|---|---|
+| `tb/eth/run.sh` | 515 passed, 0 failed |
+| `tb/eth/xcheck.sh` | 1 passed, 0 failed |
+| `tb/eth/mutants.sh` | 8 of 8 caught |
+| `JOBS=3 tb/top/regress.sh ci` | 27 of 27 pass, about 17 minutes beside other jobs |
+
+Not run: the full image, so the routed transmit clock is not measured
+again. Hold is not reported by these runs.
