@@ -214,7 +214,9 @@ Open:
   cache and request buffer are now `ram_sdp_outreg` cells with the output
   register on. Its receive FIFO (`async_fifo`) is not, and its read into
   the FIFO's slots is among the unit's latest paths out of context (6.10
-  to 6.38 ns at 166 MHz).
+  to 6.38 ns at 166 MHz). `ram_sdp_outreg` tiles at most 18 bits wide, so
+  the 32-bit reply cache takes two blocks where Yosys used one, and the
+  calibration image now packs 205 of its 208 blocks (9a6cc14).
 - The link receiver decodes each word a clock ahead and predicts its
   pending marker flags from the FIFO's ready (a4d6a87). A wrong prediction
   (the flag forced low while the FIFO is ready) passes every run of

@@ -714,7 +714,9 @@ that reads the DP16KD ports from the installed `cells_sim.v`. The tree of
 The extra DP16KD is the reply cache: `ram_sdp_outreg` tiles at most 18 bits
 wide, so its 32-bit words take two blocks where Yosys had used one block in
 36-bit mode. The LUT count falls by 89 with the fabric read registers and the
-parser's decode gone.
+parser's decode gone. `make pack` on 9a6cc14 passes for both images, with
+157 DP16KD in the physics image and 205 of 208 (99%) in the calibration
+image, one more each than the 156 and 204 of e0f3e0f.
 
 ### What limits it now
 
