@@ -19,6 +19,7 @@ runs=(
   "tb/models/run_flash_test.sh"
   "tb/eth/run.sh"
   "tb/control/run.sh"
+  "tb/control/run_flash.sh"
 )
 
 failed=()

@@ -16,7 +16,8 @@ module spi_flash #(
   parameter real COMMAND_PERIOD = 7.5,
   parameter real CS_SETUP = 5.0,
   parameter real CS_HOLD = 5.0,
-  parameter real DESELECT_TIME = 50.0,
+  parameter real DESELECT_AFTER_READ = 10.0,
+  parameter real DESELECT_AFTER_WRITE = 50.0,
   parameter real DATA_SETUP = 2.0,
   parameter real DATA_HOLD = 3.0,
   parameter real OUTPUT_VALID = 6.0,
@@ -40,6 +41,10 @@ module spi_flash #(
     return ~cleared[address];
   endfunction
 
+  task automatic preset(input logic [23:0] address, input logic [7:0] value);
+    cleared[address] = ~value;
+  endtask
+
   // STATE
   int unsigned errors = 0;
   int unsigned selects = 0;            // CS falls
@@ -52,6 +57,7 @@ module spi_flash #(
   bit          trace = 1'b0;
 
   bit          selected = 1'b0;
+  bit          last_was_read = 1'b0;
   bit          wip = 1'b0;
   bit          wel = 1'b0;
   logic [7:0]  opcode;
@@ -124,7 +130,7 @@ module spi_flash #(
   // SELECT
   always @(negedge cs_n) begin
     if (sck !== 1'b0) error("CS fell with SCK not low (mode 0)");
-    if ($realtime - cs_rose < DESELECT_TIME)
+    if ($realtime - cs_rose < (last_was_read ? DESELECT_AFTER_READ : DESELECT_AFTER_WRITE))
       error($sformatf("CS high for %0.1f ns between commands", $realtime - cs_rose));
     selects++;
     selected = 1'b1;
@@ -228,6 +234,7 @@ module spi_flash #(
     if (selected) begin
       selected = 1'b0;
       cs_rose = $realtime;
+      last_was_read = opcode == 8'h03 || opcode == 8'h05 || opcode == 8'h9F;
       if (sck !== 1'b0) error("CS rose with SCK not low (mode 0)");
       out_enable <= #(OUTPUT_VALID) 1'b0;
       out_active = 1'b0;

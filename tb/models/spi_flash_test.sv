@@ -4,7 +4,7 @@ module spi_flash_test;
 
   // +fault=N plants one error: 1 command while WIP, 2 CS rising inside a
   // byte, 3 read clocked at 62.5 MHz, 4 SCK high when CS falls, 5 MOSI
-  // changing with the rising edge, 6 CS high for 30 ns between commands
+  // changing with the rising edge, 6 CS high for 30 ns after a write enable
   int fault = 0;
 
   logic sck = 1'b0;
@@ -192,7 +192,7 @@ module spi_flash_test;
       cs_n = 1'b1;
     end
     if (fault == 6) begin
-      command(8'h05);
+      command(8'h06);
       #(30);
       cs_n = 1'b0;
       #(100);

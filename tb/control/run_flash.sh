@@ -1,0 +1,19 @@
+#!/usr/bin/env bash
+# Runs the flash controller testbench against the flash model; exits non-zero on any failure.
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+out=${BUILD:-build}/flash_controller
+mkdir -p "$out"
+export TMPDIR=/tmp
+sources="rtl/common/tpc_pkg.sv $(ls rtl/common/*.sv | grep -v tpc_pkg) rtl/control/*.sv
+  tb/primitives/USRMCLK.v tb/models/spi_flash.sv tb/control/flash_controller_tb.sv"
+
+verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
+  -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY -Wno-INITIALDLY -Wno-PROCASSINIT -Wno-BLKSEQ -Wno-SYNCASYNCNET \
+  -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
+  -Irtl/common --top-module flash_controller_tb --Mdir "$out/obj" -o flash_controller_tb \
+  $sources > "$out/build.log" 2>&1 || { tail -n 40 "$out/build.log"; echo "flash_controller_tb: build failed"; exit 1; }
+
+"$out/obj/flash_controller_tb" > "$out/flash_controller.log" 2>&1 || true
+cat "$out/flash_controller.log"
+grep -q "^PASS flash_controller_tb" "$out/flash_controller.log"
