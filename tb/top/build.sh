@@ -38,6 +38,7 @@ flags=(--cc --exe --build --timing --assert -j 2 --top-module tb_top -GVARIANT=$
        -CFLAGS "-O1 -I$root/tb/top -I$root/tb/models" -Mdir "$out" -o tb_top)
 [ -n "$coverage" ] && flags+=(--coverage-line)
 flags+=("${defines[@]}")
+models="$models $root/tb/models/spi_flash.sv"
 
 verilator "${flags[@]}" $sources $models \
   "$root/tb/top/harness.cpp" "$root/tb/models/rgmii_host.cpp" > "$out/build.log" 2>&1 || {

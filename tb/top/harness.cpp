@@ -687,6 +687,8 @@ static bool records_complete() {
     return true;
 }
 
+#include "flash_scenarios.h"
+
 static void build_sequence(const std::string& scenario) {
     steps.push_back(wait_until(uint64_t(option_number("boot_us", 150)) * 1'000'000));
 
@@ -715,6 +717,7 @@ static void build_sequence(const std::string& scenario) {
         if (answered[0].error || (id >> 16) != 0x7C50 || int(id & 0xFF) != variant)
             fail("identification register %08x, expected magic 7c50 and variant %d", id, variant);
     }));
+    if (build_flash_sequence(scenario, variant)) return;
 
     // CONFIGURATION
     std::vector<Operation> writes;
@@ -1420,7 +1423,7 @@ int main(int argc, char** argv) {
             note("link %d: triggers seen %d, fragments started %d, finished %d", k, triggers_seen[k],
                  fragments_started[k], fragments_finished[k]);
     }
-    if (!directory.empty() && !expected.empty()) check_results();
+    if (!directory.empty() && !expected.empty() && !flash_run) check_results();
 
     // RATES AND FILL
     long fifo_limit = option_number("fifo_peak_limit", 896);

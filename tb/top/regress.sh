@@ -14,6 +14,8 @@ runs=(
   record_limit:clean lost_last_sample:clean plane_edges:clean long_short_pads:clean
   zigzag_samples:clean pads_1000_1000_1_1:clean dense_clusters:clean dense_clusters:eight_links
   dense_clusters:reset_link0_fragment
+  basic_clusters:flash_identify basic_clusters:flash_slot basic_clusters:flash_golden
+  basic_clusters:reload_erase basic_clusters:reload_physics
 )
 if [ "$list" = full ]; then
   # Whole fragments of the full cases take longer than the default 1 ms event
@@ -32,6 +34,7 @@ for case_name in $(printf '%s\n' "${runs[@]}" | cut -d: -f1 | sort -u); do
 done
 "$root/tb/top/build.sh" 0 || exit 1
 "$root/tb/top/build.sh" 1 || exit 1
+"$root/tb/top/build.sh" 2 || exit 1
 export TB_SKIP_BUILD=1
 
 results=$root/build/tb/top/regress
@@ -44,6 +47,14 @@ printf '%s\n' "${runs[@]}" | xargs -P "${JOBS:-4}" -I{} bash -c '
   else
     echo "FAIL $run" > "$1/$case_name.$scenario.result"
   fi' "$root" "$results"
+
+# RELOAD CHAIN, ONE RUN AFTER ANOTHER
+if "$root/tb/top/reload_chain.sh" "$results" > "$results/reload_chain.txt" 2>&1; then
+  echo "PASS reload_chain" > "$results/reload_chain.result"
+else
+  echo "FAIL reload_chain" > "$results/reload_chain.result"
+fi
+cat "$results/reload_chain.txt"
 
 # KNOWN MISSES
 # A run listed in tb/known_misses.txt must still fail: it is reported, and a
@@ -61,4 +72,13 @@ for run in "${runs[@]}"; do
     status=1
   fi
 done
+known=$("$root/tb/known_miss.sh" "top:reload_chain")
+if grep -q '^PASS' "$results/reload_chain.result"; then
+  if [ -n "$known" ]; then echo "FIXED reload_chain, remove it from tb/known_misses.txt"; status=1; else echo "PASS reload_chain"; fi
+elif [ -n "$known" ]; then
+  echo "KNOWN MISS reload_chain: $known"
+else
+  echo "FAIL reload_chain"
+  status=1
+fi
 exit $status

@@ -44,6 +44,7 @@ module tb_top;
   logic        phy_reset_n;
   logic        flash_cs_n;
   logic        flash_mosi;
+  wire         flash_miso;
   logic        programn_out;
   logic [3:0]  led;
 
@@ -62,7 +63,7 @@ module tb_top;
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
     .phy_mdc, .phy_mdio, .phy_reset_n,
-    .flash_cs_n, .flash_mosi, .flash_miso(1'b1), .programn_out, .led
+    .flash_cs_n, .flash_mosi, .flash_miso, .programn_out, .led
   );
 
   // FRONT-END LINKS
@@ -96,6 +97,25 @@ module tb_top;
 
   // TRIGGER
   trigger_source trigger (.trigger(trigger_in), .busy(busy_out));
+
+  // CONFIGURATION FLASH
+  // SCK is the MCLK of the USRMCLK model, which a netlist names differently,
+  // so the gate-level build leaves the flash unclocked.
+  import "DPI-C" function void tb_programn(input int level);
+  import "DPI-C" function void tb_flash_errors(input int count);
+
+  wire flash_sck;
+  assign (weak0, weak1) flash_miso = 1'b1;
+`ifdef GATE_NETLIST
+  assign flash_sck = 1'b0;
+`else
+  assign flash_sck = board.pins.flash_clock_pin.mclk;
+`endif
+
+  spi_flash flash (.sck(flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso));
+
+  always @(programn_out) tb_programn(int'(programn_out));
+  always @(flash.errors) tb_flash_errors(int'(flash.errors));
 
   always @(busy_out or led) tb_board_status(int'(busy_out), int'(led));
 
