@@ -25,8 +25,10 @@ done
 
 # TESTBENCH BUILD
 variant=0
-[ "$scenario" = calibration ] && variant=1
-case $scenario in reload_golden) variant=2 ;; reload_calibration) variant=1 ;; esac
+case $scenario in
+  calibration|reload_calibration) variant=1 ;;
+  golden|reload_golden) variant=2 ;;
+esac
 flavour=v$variant${COVERAGE:+_coverage}${TB_NETLIST:+_gate}
 [ -n "${TB_SKIP_BUILD:-}" ] || "$root/tb/top/build.sh" "$variant" "${COVERAGE:+coverage}"
 binary=$root/build/tb/top/$flavour/tb_top
@@ -36,7 +38,7 @@ binary=$root/build/tb/top/$flavour/tb_top
 options=()
 links=$(awk '$1=="links"{print $2}' "$case_dir/config.txt")
 case $scenario in
-  clean|calibration) ;;
+  clean|calibration|golden) ;;
   stalls) options+=(+ack_holdoff_us=400 +ack_holdoff_after_us=10) ;;
   loss) options+=(+datagram_loss=15 +ack_loss=15 +ack_duplicate=15 +ack_reorder=15) ;;
   crc) options+=(+crc_link=0 +crc_fragment=1) ;;
