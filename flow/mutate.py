@@ -50,6 +50,7 @@ CHECKS = [
     ("rtl/builder/", "tb/builder/run.sh"),
     ("rtl/sdram/", "tb/sdram/run.sh"),
     ("rtl/eth/", "tb/eth/run.sh"),
+    ("rtl/control/flash_controller.sv", "tb/control/run_flash.sh"),
     ("rtl/control/", "tb/control/run.sh"),
     ("rtl/top/", "tb/top/run.sh basic_clusters"),
     ("rtl/common/", "tb/link/run.sh"),

@@ -16,6 +16,7 @@ module flash_controller_tb;
   localparam int PROGRAM_TIMEOUT = 1 << 19;
   localparam int RELOAD_DELAY = 10_000;
   localparam int RELOAD_WIDTH = 50;
+  localparam int PAGE_TRANSFER = 260 * 8 * 4;       // clocks to send a command, address and 256 bytes
 
   // CLOCKS
   // The link clocks stay stopped: the flash lives in the control domain.
@@ -75,11 +76,14 @@ module flash_controller_tb;
     .core_reg_ack(1'b0), .core_reg_rdata(32'd0), .core_reg_error(1'b0),
     .builder_reg_req, .builder_reg_addr, .builder_reg_write, .builder_reg_wdata,
     .builder_reg_ack(1'b0), .builder_reg_rdata(32'd0), .builder_reg_error(1'b0),
+    .buffer_reg_req(), .buffer_reg_addr(), .buffer_reg_write(), .buffer_reg_wdata(),
+    .buffer_reg_ack(1'b0), .buffer_reg_rdata(32'd0), .buffer_reg_error(1'b0),
     .trigger_in(1'b0), .busy_out, .fe_command,
-    .trigger_valid, .trigger_event, .trigger_time, .reserve_busy(1'b0),
+    .trigger_valid, .trigger_event, .trigger_time, .reserve_busy(1'b0), .refused_reserve_toggle(),
     .link_locked(8'd0), .link_clock_toggle(8'd0), .link_included,
     .flash_clock, .flash_clock_tristate, .flash_cs_n, .flash_mosi, .flash_miso,
-    .programn_out, .status_led
+    .programn_out, .status_led,
+    .mdc(), .mdio_out(), .mdio_oe(), .mdio_in(1'b1)
   );
 
   // FLASH
@@ -347,7 +351,7 @@ module flash_controller_tb;
     for (int i = 0; i < 256; i++) flash.preset(24'h4A5B00 + 24'(i), 8'(i * 7 + 3));
     write_register(FLASH_ADDRESS, 32'h004A_5BC3, "read page address");
     expect_read(FLASH_ADDRESS, 32'h004A_5BC3, "FLASH_ADDRESS");
-    run_operation(3, 8192, "read page");
+    run_operation(3, 2 * PAGE_TRANSFER, "read page");
     expect_completed("read page");
     expect_page_buffer(24'h4A5B00, "read page");
     check(page_words[0] == 32'h030A_1118, $sformatf("read page word 0 is %08h, expected 030a1118", page_words[0]));
@@ -368,7 +372,7 @@ module flash_controller_tb;
     read_register(FLASH_STATUS, value);
     check(value[1:0] == 2'b00, $sformatf("FLASH_STATUS %02h after a program, expected WIP and WEL clear", value));
     write_page_buffer(24'h000000);
-    run_operation(3, 8192, "read back");
+    run_operation(3, 2 * PAGE_TRANSFER, "read back");
     expect_page_buffer(24'h500100, "read back of the programmed page");
 
     // ERASE AND READ BACK
@@ -379,10 +383,11 @@ module flash_controller_tb;
     expect_completed("erase sector");
     check(flash.erases == 1, "erase did not reach the flash");
     write_register(FLASH_ADDRESS, 32'h0050_0100, "read back address");
-    run_operation(3, 8192, "read back");
+    run_operation(3, 2 * PAGE_TRANSFER, "read back");
     read_page_buffer();
     begin
-      int ones = 0;
+      int ones;
+      ones = 0;
       for (int i = 0; i < 64; i++) if (page_words[i] == 32'hFFFF_FFFF) ones++;
       check(ones == 64, $sformatf("erased page reads back %0d words of all ones of 64", ones));
     end
@@ -448,7 +453,7 @@ module flash_controller_tb;
     access(FLASH_PAGE, 1'b0, '0, rdata, error);
     check(error, "page buffer read during read page did not answer an error");
     expect_refused(FLASH_PAGE + 24'd63, 32'h0BAD_0BAD, "page buffer write during read page");
-    wait_idle(8192, "read page with accesses");
+    wait_idle(2 * PAGE_TRANSFER, "read page with accesses");
     expect_page_buffer(24'h4A5B00, "read page with refused accesses");
 
     // PROGRAM TIME-OUT
@@ -458,8 +463,9 @@ module flash_controller_tb;
     run_operation(4, 2 * PROGRAM_TIMEOUT, "program that times out");
     check(command_value[2] && !command_value[0],
           $sformatf("FLASH_COMMAND %08h after a program time-out, expected bit 2", command_value));
-    check(busy_cycles >= PROGRAM_TIMEOUT && busy_cycles <= PROGRAM_TIMEOUT + 2048,
-          $sformatf("program timed out after %0d clocks, expected 2^19", busy_cycles));
+    // The limit may count from the write or from the end of the page transfer
+    check(busy_cycles >= PROGRAM_TIMEOUT && busy_cycles <= PROGRAM_TIMEOUT + PAGE_TRANSFER + 1024,
+          $sformatf("program timed out after %0d clocks, expected 2^19 after the write or the transfer", busy_cycles));
     $display("program time-out after %0d clocks", busy_cycles);
     wait (!flash.wip);
     flash.program_time = flash.PROGRAM_TIME;

@@ -8,9 +8,9 @@ export TMPDIR=/tmp
 sources="rtl/common/tpc_pkg.sv $(ls rtl/common/*.sv | grep -v tpc_pkg) rtl/control/*.sv
   tb/primitives/USRMCLK.v tb/models/spi_flash.sv tb/control/flash_controller_tb.sv"
 
-verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
+verilator --binary -j 2 --timing --timescale 1ns/1ps -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
   -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY -Wno-INITIALDLY -Wno-PROCASSINIT -Wno-BLKSEQ -Wno-SYNCASYNCNET \
-  -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
+  -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-ZERODLY \
   -Irtl/common --top-module flash_controller_tb --Mdir "$out/obj" -o flash_controller_tb \
   $sources > "$out/build.log" 2>&1 || { tail -n 40 "$out/build.log"; echo "flash_controller_tb: build failed"; exit 1; }
 
