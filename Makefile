@@ -12,7 +12,7 @@ PACKAGES := rtl/common/tpc_pkg.sv $(filter-out rtl/common/tpc_pkg.sv,$(sort $(wi
 RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*/*.sv)))
 LPF := constraints/tpc_top.lpf
 
-.PHONY: test lint refmodel model-tests unit-tests top-tests mutants synth pack pnr coverage release release-checks model clean
+.PHONY: test lint refmodel model-tests unit-tests top-tests mutants synth pack pnr coverage release release-checks model clean flash-image
 
 # CI
 test: lint refmodel model-tests unit-tests top-tests pack mutants
@@ -63,6 +63,15 @@ pnr: $(foreach v,$(VARIANTS),pnr-$(v))
 
 pnr-%: $(BUILD)/synth/%/tpc_top.json $(LPF)
 	flow/pnr.sh $* $(BUILD)/pnr/$* "$(SEEDS)" $< $(LPF)
+
+# The golden image is the physics build reporting variant 2, synthesized and
+# routed on its own with make pnr-golden.
+VARIANT_golden := 2
+FLASH_SEED ?= 1
+FLASH_CONFIGS ?= $(foreach image,golden physics calibration,$(BUILD)/pnr/$(image)/seed$(FLASH_SEED).config)
+
+flash-image:
+	flow/flash_image.sh $(FLASH_CONFIGS) $(BUILD)/flash
 
 coverage: refmodel
 	tb/top/coverage.sh

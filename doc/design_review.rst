@@ -90,7 +90,13 @@ Plan review
      - medium
      - Physics and calibration point at each other, the request names the
        expected running variant, the reply goes out before PROGRAMN.
-     - Not yet: the flash controller is not built.
+     - Flash controller testbench (reload refused on a wrong key, variant or
+       image, during an erase or program and while one is pending; PROGRAMN
+       timing per variant); top-level runs ``basic_clusters:reload_physics``
+       (reply at the host before PROGRAMN), ``basic_clusters:reload_erase``
+       and the reload chain (golden, physics, calibration, physics);
+       ``make flash-image`` (outside CI), whose check reads each image's
+       next boot address back and fails on the image that ecpmulti chains.
    * - A repeated acknowledge that does not advance the pointer restarted the
        resend timer, so a host repeating its acknowledge stalls the resend.
      - low
@@ -177,8 +183,11 @@ Second reading
      - high
      - The golden image loads at every power-up and a variant starts only on
        the host's command.
-     - Not yet: the flash controller is not built; the rule is in the
-       specification.
+     - Partly. Golden program and erase refused in the flash controller
+       testbench and the top-level run ``basic_clusters:flash_golden``; the
+       golden image at address 0 in ``make flash-image`` (outside CI). The
+       power-up load of address 0 and the fall-back to it rest on ECP5
+       multi-boot and are assumed, not simulated.
 
 Found while specifying and testing
 ----------------------------------

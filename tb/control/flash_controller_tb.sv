@@ -302,9 +302,10 @@ module flash_controller_tb;
     wait (programn_falls != falls || cycle > reload_ack_cycle + 2 * RELOAD_DELAY);
     fell_at = programn_fell;
     check(programn_falls == falls + 1, {what, ": PROGRAMN did not fall"});
-    check(fell_at - reload_ack_cycle >= RELOAD_DELAY - 1 && fell_at - reload_ack_cycle <= RELOAD_DELAY + 1,
-          $sformatf("%s: PROGRAMN fell %0d clocks after the acknowledge, expected %0d", what,
-                    fell_at - reload_ack_cycle, RELOAD_DELAY));
+    if (programn_falls == falls + 1)
+      check(fell_at - reload_ack_cycle >= RELOAD_DELAY - 1 && fell_at - reload_ack_cycle <= RELOAD_DELAY + 1,
+            $sformatf("%s: PROGRAMN fell %0d clocks after the acknowledge, expected %0d", what,
+                      fell_at - reload_ack_cycle, RELOAD_DELAY));
     wait (programn_out || cycle > fell_at + 4 * RELOAD_WIDTH);
     wait_cycles(2);
     check(programn_out && programn_width >= RELOAD_WIDTH - 1 && programn_width <= RELOAD_WIDTH + 1,

@@ -31,16 +31,16 @@ static uint64_t reload_reply_ps = 0;
 static uint64_t programn_fall_ps = 0;
 static uint64_t programn_rise_ps = 0;
 static int programn_falls = 0;
-static int programn_level = 1;
+static int programn_level = -1;           // unknown until the first report
 
 extern "C" void tb_programn(int level) {
-    if (programn_level && !level) {
+    if (programn_level == 1 && !level) {
         programn_falls++;
         programn_fall_ps = now_ps;
         note("PROGRAMN fell");
         if (!reload_accepted) fail("PROGRAMN fell without an accepted reload");
     }
-    if (!programn_level && level) programn_rise_ps = now_ps;
+    if (programn_level == 0 && level) programn_rise_ps = now_ps;
     programn_level = level;
 }
 
@@ -156,22 +156,25 @@ static bool build_flash_sequence(const std::string& scenario, int variant) {
         steps.push_back(expect_register(reg::flash_status, 0x03, 0x00, "status"));
 
     } else if (scenario == "flash_slot") {
-        // A few pages of the other variant's slot, erased, programmed and read back
-        uint32_t slot = slot_address[boot_target(variant)];
-        flash_operation(FLASH_ERASE, slot + 0x0ABC, "erase of the slot's first sector");
-        for (uint32_t page : {slot, slot + 0x100, slot + 0xF00}) {
-            flash_operation(FLASH_READ_PAGE, page, "read of an erased page");
-            check_page_buffer(page, true, "erased page");
-        }
-        for (uint32_t page : {slot, slot + 0x100, slot + 0xF00}) {
-            fill_page_buffer(page);
-            flash_operation(FLASH_PROGRAM, page + 0x40, "program");
-        }
-        for (uint32_t page : {slot + 0xF00, slot, slot + 0x100}) {
-            flash_operation(FLASH_READ_PAGE, page, "read back");
-            check_page_buffer(page, false, "read back");
-        }
+        // The last page of the first sector of the other variant's slot. A
+        // second page is programmed and erased in flash_erase, because two
+        // pages here take over a minute of wall time.
+        uint32_t page = slot_address[boot_target(variant)] + 0xF00;
+        flash_operation(FLASH_ERASE, page - 0xABC, "erase of the slot's first sector");
+        fill_page_buffer(page);
+        flash_operation(FLASH_PROGRAM, page + 0x40, "program");
+        flash_operation(FLASH_READ_PAGE, page, "read back");
+        check_page_buffer(page, false, "read back");
         steps.push_back(expect_register(reg::flash_refused, 0xFFFFFFFF, 0, "FLASH_REFUSED"));
+
+    } else if (scenario == "flash_erase") {
+        // A programmed page of the slot's second sector reads all ones after the erase
+        uint32_t page = slot_address[boot_target(variant)] + 0x1200;
+        fill_page_buffer(page);
+        flash_operation(FLASH_PROGRAM, page, "program");
+        flash_operation(FLASH_ERASE, page + 0x123, "erase of the programmed page's sector");
+        flash_operation(FLASH_READ_PAGE, page, "read back");
+        check_page_buffer(page, true, "erased page");
 
     } else if (scenario == "flash_golden") {
         // Refused at the write, so the golden page still reads erased

@@ -14,8 +14,8 @@ runs=(
   record_limit:clean lost_last_sample:clean plane_edges:clean long_short_pads:clean
   zigzag_samples:clean pads_1000_1000_1_1:clean dense_clusters:clean dense_clusters:eight_links
   dense_clusters:reset_link0_fragment
-  basic_clusters:flash_identify basic_clusters:flash_slot basic_clusters:flash_golden
-  basic_clusters:reload_erase basic_clusters:reload_physics
+  basic_clusters:flash_identify basic_clusters:flash_slot basic_clusters:flash_erase
+  basic_clusters:flash_golden basic_clusters:reload_erase basic_clusters:reload_physics
 )
 if [ "$list" = full ]; then
   # Whole fragments of the full cases take longer than the default 1 ms event

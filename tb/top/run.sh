@@ -49,10 +49,10 @@ case $scenario in
   two_hosts) options+=(+scenario=two_hosts) ;;
   eight_links) options+=(+case_links=$links +replicate_links=8); links=8 ;;
   tx_glitch) options+=(+tx_ctl_glitch_frame=6) ;;
-  flash_identify|flash_slot|flash_golden|reload_erase) options+=(+scenario=$scenario) ;;
+  flash_identify|flash_slot|flash_erase|flash_golden|reload_erase) options+=(+scenario=$scenario +boot_us=30) ;;
   reload_golden|reload_physics|reload_calibration)
     mkdir -p "$root/build/tb/top/reload"
-    options+=(+scenario=reload +next_image_file="$root/build/tb/top/reload/$scenario.next") ;;
+    options+=(+scenario=reload +boot_us=30 +next_image_file="$root/build/tb/top/reload/$scenario.next") ;;
   reset_link0_fragment)
     options+=(+reset_domain=link0 +reset_in_fragment +reset_after_us=10 +trigger_period_ns=60000) ;;
   reset_memory|reset_core|reset_ethernet|reset_link0)
