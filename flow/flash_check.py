@@ -53,7 +53,7 @@ def structure(image, name, start):
     if second >= 0:
         problems.append(f"{name}: a second bitstream preamble at {start + second:#08x}, inside this bitstream")
     size = end - preamble
-    print(f"{name}: bitstream at {start + preamble:#08x} to {start + end - 1:#08x}, {size} bytes, "
+    print(f"{name}: preamble at {start + preamble:#08x}, DONE ends at {start + end - 1:#08x}, {size} bytes, "
           f"{100 * size / SLOT_SIZE:.1f}% of the slot")
     return problems, b"\xff\x00\xff" + slot[preamble:end] + b"\xff" * 4
 

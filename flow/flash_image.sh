@@ -22,7 +22,7 @@ python3 flow/flash_check.py "$out/tpc_flash.bin"
 # last one's to 0, whatever ecppack wrote, so its image sends a reload from
 # calibration to the golden image and must fail the check on exactly that.
 ecpmulti --flashsize 128 --input "$out/golden.bit" --input "$out/physics.bit" --input "$out/calibration.bit" \
-  --address 0x400000 --address 0x800000 "$out/ecpmulti.bin" > "$out/ecpmulti.log"
+  --address 0x400000 --address 0x800000 "$out/ecpmulti.bin" > "$out/ecpmulti.log" 2>&1
 if python3 flow/flash_check.py "$out/ecpmulti.bin" > "$out/ecpmulti_check.txt" 2>&1; then
   echo "FAIL flash-image: the ecpmulti image passed the check"; exit 1
 fi

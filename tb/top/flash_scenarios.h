@@ -95,10 +95,15 @@ static void check_page_buffer(uint32_t page, bool erased, const std::string& wha
             int wrong = 0;
             for (int i = 0; i < 32; i++) {
                 uint32_t want = erased ? 0xFFFFFFFFu : page_pattern(page, 32 * half + i);
-                if (answered[i].error || answered[i].data != want) {
+                uint32_t data = answered[i].data;
+                if (option_text("plant_flash", "") == "page" && half == 1 && i == 5) {
+                    data ^= 0x00010000;
+                    note("planted fault: bit 16 of page word 37 inverted");
+                }
+                if (answered[i].error || data != want) {
                     if (wrong == 0)
                         fail("%s: page %06x word %d reads %08x%s, expected %08x", what.c_str(), page,
-                             32 * half + i, answered[i].data, answered[i].error ? " (error)" : "", want);
+                             32 * half + i, data, answered[i].error ? " (error)" : "", want);
                     wrong++;
                 }
             }
@@ -220,25 +225,32 @@ static bool build_flash_sequence(const std::string& scenario, int variant) {
         uint32_t request = 0x7C500000u | uint32_t(target) << 8 | uint32_t(variant);
         steps.push_back(run_request(client_a, {{true, reg::reload, request}}, [variant, target](const auto& answered) {
             reload_reply_ps = now_ps;
+            if (option_text("plant_flash", "") == "reply") {
+                reload_reply_ps += 201'000'000;
+                note("planted fault: the reply is taken as seen 201 us later");
+            }
             reload_accepted = !answered[0].error;
             note("reload of %s from %s: reply at the host", variant_name[target], variant_name[variant]);
             if (answered[0].error) fail("reload of image %d from variant %d refused", target, variant);
             if (programn_falls) fail("PROGRAMN fell before the reload reply reached the host");
         }));
         steps.push_back([] {
-            if (programn_falls == 0 && now_ps - reload_reply_ps < 400'000'000) return false;
+            if (programn_falls == 0 && now_ps < reload_reply_ps + 400'000'000) return false;
             if (programn_falls != 1) {
                 fail("PROGRAMN fell %d times within 400 us of the reload reply", programn_falls);
                 return true;
             }
             double lead_us = (double(programn_fall_ps) - double(reload_reply_ps)) / 1e6;
             note("PROGRAMN fell %.3f us after the reply reached the host", lead_us);
-            if (lead_us < 150.0 || lead_us > 200.0)
+            if (lead_us <= 0.0)
+                fail("PROGRAMN fell %.3f us before the reply reached the host", -lead_us);
+            else if (lead_us < 150.0 || lead_us > 200.0)
                 fail("PROGRAMN fell %.3f us after the reply, expected just under 200 us", lead_us);
             return true;
         });
         steps.push_back([] { return programn_level == 1 || now_ps - programn_fall_ps > 10'000'000; });
         steps.push_back([variant] {
+            if (programn_falls != 1) return true;
             double width_us = (double(programn_rise_ps) - double(programn_fall_ps)) / 1e6;
             note("PROGRAMN low for %.3f us", width_us);
             if (!programn_level || width_us < 0.98 || width_us > 1.02)

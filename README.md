@@ -41,6 +41,7 @@ Runs outside CI:
 | Command | What it does |
 |---|---|
 | `make pnr` | both images through nextpnr-ecp5 (wirelength-driven static placement, then router1 from the placed netlist under `PNR_ROUTE_LIMIT`, 4 h by default, four seeds each) and ecppack, with the summary, the placement picture and the bitstream of each in `build/pnr/<image>/`; `PNR_FLOORPLAN=1` adds the boxes of `flow/floorplan.py` |
+| `make pnr-golden`, `make flash-image` | the golden image (the physics build reporting variant 2) through the same flow, then the configuration flash image of golden, physics and calibration in `build/flash/`, read back and checked (`doc/flash_image.rst`) |
 | `make model` | the Murphi models with rumur (Debian package `rumur`), and the seeded faults they must catch |
 | `make -C model full-cases` | the full-length cases and their expected files |
 | `make coverage` | line coverage of `rtl/` by the top-level testbench, failing below 90% |
