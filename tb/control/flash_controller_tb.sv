@@ -254,6 +254,7 @@ module flash_controller_tb;
   endfunction
 
   logic [31:0] refused_before;
+  int selects_before;
 
   task automatic expect_reload_refused(input logic [31:0] word, input string what);
     int falls;
@@ -299,6 +300,10 @@ module flash_controller_tb;
     read_register(FLASH_REFUSED, refused_before);
     expect_refused(RELOAD, reload_word(image, variant), {what, ", repeated while pending"});
     expect_read(FLASH_REFUSED, refused_before + 32'h0001_0000, {what, ", refused while pending, count"});
+    selects_before = int'(flash.selects);
+    expect_refused(FLASH_COMMAND, 32'd1, {what, ", identify while pending"});
+    wait_cycles(100);
+    check(int'(flash.selects) == selects_before, {what, ": identify while pending selected the flash"});
     wait (programn_falls != falls || cycle > reload_ack_cycle + 2 * RELOAD_DELAY);
     fell_at = programn_fell;
     check(programn_falls == falls + 1, {what, ": PROGRAMN did not fall"});
@@ -319,7 +324,6 @@ module flash_controller_tb;
   // TESTS
   logic [31:0] value;
   logic [31:0] refused;
-  int selects_before;
   realtime started;
 
   initial begin
