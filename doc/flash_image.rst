@@ -92,7 +92,7 @@ ECP5 multi-boot and are assumed.
 Trial
 -----
 
-``make flash-image`` ran at commit cbdb933 on routed configurations of
+``make flash-image`` ran at commit 3483cb9 on routed configurations of
 earlier runs: physics seed 2 standing in for the golden image (no golden
 image was routed), physics seed 1, and calibration seed 1 of an older
 netlist. It took about four minutes on a loaded machine.
