@@ -76,9 +76,11 @@ flash-image:
 coverage: refmodel
 	tb/top/coverage.sh
 
-# Four-state run of the top level in Icarus, with a planted missing reset that
-# must be caught, and the top-level smoke test on the synthesized netlists.
+# Four-state runs of the flash controller testbench and of the top level in
+# Icarus, with a planted missing reset that must be caught, and the top-level
+# smoke test on the synthesized netlists.
 release-checks:
+	tb/control/run_flash.sh four-state
 	tb/xcheck/run.sh physics
 	tb/xcheck/plant.sh physics
 	tb/xcheck/run.sh calibration

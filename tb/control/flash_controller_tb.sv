@@ -213,8 +213,14 @@ module flash_controller_tb;
 
   logic [31:0] page_words [64];
 
+  // Icarus does not return an output argument into an array element, so
+  // each word goes through a variable.
   task automatic read_page_buffer();
-    for (int i = 0; i < 64; i++) read_register(FLASH_PAGE + 24'(i), page_words[i]);
+    logic [31:0] word;
+    for (int i = 0; i < 64; i++) begin
+      read_register(FLASH_PAGE + 24'(i), word);
+      page_words[i] = word;
+    end
   endtask
 
   function automatic logic [31:0] flash_word(input logic [23:0] address);

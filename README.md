@@ -45,7 +45,7 @@ Runs outside CI:
 | `make model` | the Murphi models with rumur (Debian package `rumur`), and the seeded faults they must catch |
 | `make -C model full-cases` | the full-length cases and their expected files |
 | `make coverage` | line coverage of `rtl/` by the top-level testbench, failing below 90% |
-| `make release-checks` | the four-state run of the top level in Icarus (both images, and a planted missing reset) and the gate-level smoke test on both synthesized netlists, about 2.5 h |
+| `make release-checks` | the four-state runs of the flash controller testbench and of the top level in Icarus (both images, and a planted missing reset) and the gate-level smoke test on both synthesized netlists, about 2.5 h |
 | `make release` | all of the above with `make test` |
 
 ## Status
