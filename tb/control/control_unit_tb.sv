@@ -190,32 +190,7 @@ module control_unit_tb;
     end
   end
 
-  // BUS ACCESS
-  // Requests are driven and replies sampled on the falling edge.
-  logic [31:0] rdata;
-  logic error;
-
-  task automatic access(input logic [23:0] address, input logic write, input logic [31:0] wdata,
-                        output logic [31:0] data, output logic failed);
-    int cycles = 0;
-    @(negedge control_clk);
-    master_req = 1'b1;
-    master_addr = address;
-    master_write = write;
-    master_wdata = wdata;
-    @(negedge control_clk);
-    master_req = 1'b0;
-    while (!master_ack) begin
-      @(negedge control_clk);
-      cycles++;
-      if (cycles > 4 * BUS_TIMEOUT) begin
-        check(0, $sformatf("no acknowledge for address %06h", address));
-        break;
-      end
-    end
-    data = master_rdata;
-    failed = master_error;
-  endtask
+  `include "register_bus.svh"
 
   task automatic expect_read(input logic [23:0] address, input logic [31:0] value);
     access(address, 1'b0, '0, rdata, error);
@@ -233,20 +208,11 @@ module control_unit_tb;
     check(!error, $sformatf("write %06h answered an error", address));
   endtask
 
-  task automatic read_register(input logic [23:0] address, output logic [31:0] value);
-    access(address, 1'b0, '0, value, error);
-    check(!error, $sformatf("read %06h answered an error", address));
-  endtask
-
   task automatic pulse_trigger();
     @(negedge control_clk);
     trigger_in = 1'b1;
     repeat (3) @(negedge control_clk);
     trigger_in = 1'b0;
-  endtask
-
-  task automatic wait_cycles(input int cycles);
-    repeat (cycles) @(negedge control_clk);
   endtask
 
   // Serial line capture: wait for the start bit, then take the bits after it.

@@ -129,34 +129,7 @@ module flash_controller_tb;
 
   always @(posedge programn_out) if (programn_fell >= 0) programn_width = int'(cycle - programn_fell);
 
-  // BUS ACCESS
-  // Requests are driven and replies sampled on the falling edge.
-  logic [31:0] rdata;
-  logic error;
-  longint ack_cycle;
-
-  task automatic access(input logic [23:0] address, input logic write, input logic [31:0] wdata,
-                        output logic [31:0] data, output logic failed);
-    int cycles = 0;
-    @(negedge control_clk);
-    master_req = 1'b1;
-    master_addr = address;
-    master_write = write;
-    master_wdata = wdata;
-    @(negedge control_clk);
-    master_req = 1'b0;
-    while (!master_ack) begin
-      @(negedge control_clk);
-      cycles++;
-      if (cycles > 4 * BUS_TIMEOUT) begin
-        check(0, $sformatf("no acknowledge for address %06h", address));
-        break;
-      end
-    end
-    ack_cycle = cycle;
-    data = master_rdata;
-    failed = master_error;
-  endtask
+  `include "register_bus.svh"
 
   task automatic expect_read(input logic [23:0] address, input logic [31:0] value, input string what);
     access(address, 1'b0, '0, rdata, error);
@@ -172,15 +145,6 @@ module flash_controller_tb;
   task automatic expect_refused(input logic [23:0] address, input logic [31:0] value, input string what);
     access(address, 1'b1, value, rdata, error);
     check(error, $sformatf("%s: write %08h to %06h did not answer an error", what, value, address));
-  endtask
-
-  task automatic read_register(input logic [23:0] address, output logic [31:0] value);
-    access(address, 1'b0, '0, value, error);
-    check(!error, $sformatf("read %06h answered an error", address));
-  endtask
-
-  task automatic wait_cycles(input int cycles);
-    repeat (cycles) @(negedge control_clk);
   endtask
 
   // FLASH OPERATIONS
@@ -300,7 +264,7 @@ module flash_controller_tb;
     what = $sformatf("reload of image %0d from variant %0d", image, variant);
     falls = programn_falls;
     write_register(RELOAD, reload_word(image, variant), what);
-    reload_ack_cycle = ack_cycle;
+    reload_ack_cycle = cycle;
     check(programn_out, {what, ": PROGRAMN fell with the acknowledge"});
     expect_read(RELOAD, 32'd1, {what, ", pending"});
     read_register(FLASH_REFUSED, refused_before);
