@@ -289,6 +289,8 @@ module flash_controller_tb;
              fell_at - reload_ack_cycle, programn_width);
     wait_cycles(2 * RELOAD_DELAY);
     check(programn_falls == falls + 1 && programn_out, {what, ": PROGRAMN pulsed again"});
+    // In simulation the device does not reconfigure, so the request clears
+    expect_read(RELOAD, 32'd0, {what, ", pending after the pulse"});
   endtask
 
   // TESTS
