@@ -12,7 +12,7 @@ PACKAGES := rtl/common/tpc_pkg.sv $(filter-out rtl/common/tpc_pkg.sv,$(sort $(wi
 RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*/*.sv)))
 LPF := constraints/tpc_top.lpf
 
-.PHONY: test lint refmodel model-tests flow-tests unit-tests top-tests mutants synth pack pnr coverage release release-checks model clean
+.PHONY: test lint refmodel model-tests flow-tests unit-tests top-tests mutants synth pack pnr coverage release release-checks model clean flash-image
 
 # CI
 test: lint refmodel model-tests flow-tests unit-tests top-tests pack mutants
@@ -69,12 +69,23 @@ pnr: $(foreach v,$(VARIANTS),pnr-$(v))
 pnr-%: $(BUILD)/synth/%/tpc_top.json $(LPF)
 	flow/pnr.sh $* $(BUILD)/pnr/$* "$(SEEDS)" $< $(LPF)
 
+# The golden image is the physics build reporting variant 2, synthesized and
+# routed on its own with make pnr-golden.
+VARIANT_golden := 2
+FLASH_SEED ?= 1
+FLASH_CONFIGS ?= $(foreach image,golden physics calibration,$(BUILD)/pnr/$(image)/seed$(FLASH_SEED).config)
+
+flash-image:
+	flow/flash_image.sh $(FLASH_CONFIGS) $(BUILD)/flash
+
 coverage: refmodel
 	tb/top/coverage.sh
 
-# Four-state run of the top level in Icarus, with a planted missing reset that
-# must be caught, and the top-level smoke test on the synthesized netlists.
+# Four-state runs of the flash controller testbench and of the top level in
+# Icarus, with a planted missing reset that must be caught, and the top-level
+# smoke test on the synthesized netlists.
 release-checks:
+	tb/control/run_flash.sh four-state
 	tb/xcheck/run.sh physics
 	tb/xcheck/plant.sh physics
 	tb/xcheck/run.sh calibration

@@ -16,8 +16,10 @@ runs=(
   "tb/builder/run.sh"
   "tb/sdram/run.sh"
   "tb/models/run_sdram_test.sh"
+  "tb/models/run_flash_test.sh"
   "tb/eth/run.sh"
   "tb/control/run.sh"
+  "tb/control/run_flash.sh"
 )
 
 failed=()
