@@ -5,6 +5,7 @@ export TMPDIR ?= /tmp
 VARIANTS := physics calibration
 VARIANT_physics := 0
 VARIANT_calibration := 1
+VARIANT_golden := 2
 SEEDS ?= 1 2 3 4
 PRIMITIVES := $(sort $(wildcard tb/primitives/*.v))
 
@@ -12,7 +13,8 @@ PACKAGES := rtl/common/tpc_pkg.sv $(filter-out rtl/common/tpc_pkg.sv,$(sort $(wi
 RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*/*.sv)))
 LPF := constraints/tpc_top.lpf
 
-.PHONY: test lint refmodel model-tests unit-tests top-tests mutants synth pack pnr coverage release release-checks model clean
+.PHONY: test lint refmodel model-tests unit-tests top-tests mutants synth synth-whole pack shell-variants pnr coverage \
+  release release-checks model clean
 
 # CI
 test: lint refmodel model-tests unit-tests top-tests pack mutants
@@ -43,10 +45,30 @@ mutants: refmodel unit-tests
 	python3 flow/mutate.py run --jobs 4
 
 # SYNTHESIS AND PACKING
-synth: $(foreach v,$(VARIANTS),$(BUILD)/synth/$(v)/tpc_top.json)
+# The shell (tpc_top with the readout core as a black box) is synthesized
+# once, each image's core on its own, and the two are joined without further
+# optimisation, so every image holds the same shell cells.
+SPLIT := $(BUILD)/split
+SHELL_NETLIST := $(SPLIT)/shell/shell.json
+SHELL_FLOW := flow/shell_cells.py flow/shell_netlist.py
 
-$(BUILD)/synth/%/tpc_top.json: $(RTL) flow/synth.sh
-	flow/synth.sh $(VARIANT_$*) $(BUILD)/synth/$* $(RTL)
+synth: $(foreach v,$(VARIANTS) golden,$(BUILD)/synth/$(v)/tpc_top.json)
+
+$(SHELL_NETLIST): $(RTL) flow/synth_shell.sh $(SHELL_FLOW)
+	flow/synth_shell.sh $(SPLIT)/shell $(RTL)
+
+.PRECIOUS: $(SPLIT)/core_%/readout_core.json
+$(SPLIT)/core_%/readout_core.json: $(RTL) flow/synth.sh
+	SYNTH_TOP=readout_core flow/synth.sh $(VARIANT_$*) $(SPLIT)/core_$* $(RTL)
+
+$(BUILD)/synth/%/tpc_top.json: $(SHELL_NETLIST) $(SPLIT)/core_%/readout_core.json flow/join.sh $(SHELL_FLOW)
+	flow/join.sh $(SHELL_NETLIST) $(SPLIT)/core_$*/readout_core.json $(BUILD)/synth/$*
+
+# Whole-image synthesis, kept for comparison with the joined images.
+synth-whole: $(foreach v,$(VARIANTS),$(BUILD)/whole/$(v)/tpc_top.json)
+
+$(BUILD)/whole/%/tpc_top.json: $(RTL) flow/synth.sh
+	flow/synth.sh $(VARIANT_$*) $(BUILD)/whole/$* $(RTL)
 
 pack: $(foreach v,$(VARIANTS),$(BUILD)/synth/$(v)/pack.ok)
 
@@ -55,6 +77,12 @@ $(BUILD)/synth/%/pack.ok: $(BUILD)/synth/%/tpc_top.json $(LPF)
 	  --log $(BUILD)/synth/$*/pack.log --quiet
 	python3 flow/pack_check.py $* $(BUILD)/synth/$*/pack.log
 	touch $@
+
+# The shell must not depend on the image: synthesized for the calibration
+# variant it must equal the shell of every image.
+shell-variants: $(SHELL_NETLIST)
+	SHELL_VARIANT=$(VARIANT_calibration) flow/synth_shell.sh $(SPLIT)/shell_calibration $(RTL)
+	python3 flow/shell_netlist.py compare --known-miss shell:variant $(SHELL_NETLIST) $(SPLIT)/shell_calibration/shell.json
 
 # FULL-SIZE RUNS (outside CI)
 pnr: $(foreach v,$(VARIANTS),pnr-$(v))

@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# usage: flow/synth_shell.sh OUTDIR FILE...
+# tpc_top with the readout core as a black box, synthesized once for every
+# image. SHELL_VARIANT sets tpc_top's VARIANT, which only the core may use.
+set -euo pipefail
+out=$1; shift
+mkdir -p "$out"
+export TMPDIR=/tmp
+variant=${SHELL_VARIANT:-0}
+
+cells=$(yosys-config --datdir)/ecp5/cells_bb.v
+
+# ELABORATE
+yosys -q -l "$out/read.log" -p "
+  read_slang --empty-blackboxes --blackboxed-module readout_core -G VARIANT=$variant --top tpc_top $cells $*
+  write_rtlil $out/elaborated.il
+"
+
+# The black-boxed core instance carries the core's own parameters and
+# localparams, which the box does not declare, so hierarchy refuses it.
+# They are dropped, since the core is synthesized on its own.
+awk '/^  cell \\readout_core /{inside=1} inside && /^    parameter /{next} /^  end$/{inside=0} {print}' \
+  "$out/elaborated.il" > "$out/shell.il"
+
+# SYNTHESIS
+yosys -q -l "$out/yosys.log" -p "
+  read_rtlil $out/shell.il
+  synth_ecp5 ${SYNTH_OPTIONS:--nowidelut} -top tpc_top
+  tee -q -o $out/stat.txt stat
+  select tpc_top
+  write_json -selected $out/shell.json
+"
+rm "$out/elaborated.il"
+python3 flow/shell_netlist.py digest "$out/shell.json" > "$out/shell.digest"
+grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D" "$out/stat.txt" | tail -n 4
+echo "shell digest $(cat "$out/shell.digest")"
