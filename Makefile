@@ -13,11 +13,11 @@ PACKAGES := rtl/common/tpc_pkg.sv $(filter-out rtl/common/tpc_pkg.sv,$(sort $(wi
 RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*/*.sv)))
 LPF := constraints/tpc_top.lpf
 
-.PHONY: test lint refmodel model-tests unit-tests top-tests mutants synth synth-whole pack shell-variants pnr coverage \
-  release release-checks model clean
+.PHONY: test lint refmodel model-tests unit-tests top-tests mutants synth synth-whole pack shell-tests shell-variants \
+  shell-reference pnr coverage release release-checks model clean
 
 # CI
-test: lint refmodel model-tests unit-tests top-tests pack mutants
+test: lint refmodel model-tests unit-tests top-tests pack shell-tests mutants
 	@echo "make test: all steps passed"
 
 lint:
@@ -84,11 +84,34 @@ shell-variants: $(SHELL_NETLIST)
 	SHELL_VARIANT=$(VARIANT_calibration) flow/synth_shell.sh $(SPLIT)/shell_calibration $(RTL)
 	python3 flow/shell_netlist.py compare --known-miss shell:variant $(SHELL_NETLIST) $(SPLIT)/shell_calibration/shell.json
 
-# FULL-SIZE RUNS (outside CI)
-pnr: $(foreach v,$(VARIANTS),pnr-$(v))
+shell-tests:
+	python3 flow/test_shell_check.py
 
-pnr-%: $(BUILD)/synth/%/tpc_top.json $(LPF)
-	flow/pnr.sh $* $(BUILD)/pnr/$* "$(SEEDS)" $< $(LPF)
+# FULL-SIZE RUNS (outside CI)
+# The reference run places the physics image without constraints, and
+# flow/shell_placement.py turns it into the committed shell placement, which
+# binds the shell of both images in make pnr.
+SHELL_PLACEMENT := constraints/shell_placement.tsv
+REFERENCE := $(BUILD)/reference
+
+shell-reference: $(BUILD)/synth/physics/tpc_top.json $(LPF)
+	PNR_PLACE_ONLY=1 flow/pnr.sh physics $(REFERENCE) "$(firstword $(SEEDS))" $< $(LPF)
+	python3 flow/shell_placement.py $(REFERENCE)/placed_$(firstword $(SEEDS)).json $(SHELL_PLACEMENT) \
+	  --run "physics seed $(firstword $(SEEDS)) of $$(git rev-parse --short HEAD)"
+
+# With PNR_PLACE_ONLY=1 the placed images are compared instead of the routed.
+CHECKED := $(if $(filter 1,$(PNR_PLACE_ONLY)),placed,routed)
+
+pnr: $(foreach v,$(VARIANTS),pnr-$(v))
+	python3 flow/shell_check.py --placement $(SHELL_PLACEMENT) \
+	  $(BUILD)/pnr/physics/$(CHECKED)_$(firstword $(SEEDS)).json \
+	  $(BUILD)/pnr/calibration/$(CHECKED)_$(firstword $(SEEDS)).json
+
+pnr-%: $(BUILD)/synth/%/tpc_top.json $(LPF) $(SHELL_PLACEMENT)
+	PNR_SHELL_PLACEMENT=$(SHELL_PLACEMENT) flow/pnr.sh $* $(BUILD)/pnr/$* "$(SEEDS)" $< $(LPF)
+
+$(SHELL_PLACEMENT):
+	@echo "$@ is missing: make shell-reference writes it from the placed physics image"; exit 1
 
 coverage: refmodel
 	tb/top/coverage.sh

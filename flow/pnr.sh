@@ -31,19 +31,52 @@ export PNR_LPF=$lpf
 
 # PNR_FLOORPLAN=1 adds the boxes of flow/floorplan.py (runs/floorplan.md).
 # It made routing worse on the static placer, so it is off by default.
-floorplan=()
+# PNR_SHELL_PLACEMENT names a shell placement file (flow/shell_placement.py),
+# whose cells flow/shell_lock.py binds before placement.
+pre_place=()
 if [ "${PNR_FLOORPLAN:-0}" = 1 ]; then
-  floorplan=(--pre-place flow/floorplan.py)
+  pre_place=(--pre-place flow/floorplan.py)
 fi
+if [ -n "${PNR_SHELL_PLACEMENT:-}" ]; then
+  [ "${PNR_FLOORPLAN:-0}" = 1 ] && { echo "pnr: the floorplan boxes and the shell placement exclude each other"; exit 1; }
+  python3 flow/shell_placement.py --match "$PNR_SHELL_PLACEMENT" "$netlist"
+  export SHELL_PLACEMENT=$PNR_SHELL_PLACEMENT
+  pre_place=(--pre-place flow/shell_lock.py)
+fi
+
+# PNR_TMDRIV=1 places for timing as well, for comparison with the default.
+placer=(--placer static --router router1 --no-tmdriv)
+if [ "${PNR_TMDRIV:-0}" = 1 ]; then
+  placer=(--placer static --router router1)
+fi
+
+# A placement that stalls in legalisation never ends on its own, so each one
+# has a time limit, and a seed that reaches it is recorded as failed.
+# PNR_PLACE_ONLY=1 stops after placement.
+place_limit=${PNR_PLACE_LIMIT:-45m}
+place_only=${PNR_PLACE_ONLY:-0}
 status=0
 for seed in $seeds; do
   (
-    nextpnr-ecp5 "${device[@]}" --placer static --router router1 --no-tmdriv --seed "$seed" \
-      "${floorplan[@]}" --json "$netlist" --lpf "$lpf" --no-route --write "$out/placed_$seed.json" \
-      --log "$out/place_$seed.log" --quiet
+    start=$(date +%s)
+    placed=0
+    timeout "$place_limit" nextpnr-ecp5 "${device[@]}" "${placer[@]}" --seed "$seed" \
+      "${pre_place[@]}" --json "$netlist" --lpf "$lpf" --no-route --write "$out/placed_$seed.json" \
+      --log "$out/place_$seed.log" --quiet || placed=$?
+    seconds=$(( $(date +%s) - start ))
+    case $placed in
+      0) echo "placed in $seconds s" > "$out/place_$seed.status" ;;
+      124) echo "FAIL placement stopped at the limit of $place_limit" > "$out/place_$seed.status" ;;
+      *) echo "FAIL placement ended with status $placed after $seconds s" > "$out/place_$seed.status" ;;
+    esac
+    if [ "$placed" != 0 ]; then
+      rm -f "$out/placed_$seed.json"
+      exit 1
+    fi
+    [ "$place_only" = 1 ] && exit 0
     routed=0
     timeout "$route_limit" nextpnr-ecp5 "${device[@]}" --json "$out/placed_$seed.json" --no-place \
-      --pre-route flow/route_clocks.py \
+      --pre-route flow/route_clocks.py --write "$out/routed_$seed.json" \
       --textcfg "$out/seed$seed.config" --report "$out/report_$seed.json" --detailed-timing-report \
       --log "$out/pnr_$seed.log" --quiet || routed=$?
 
@@ -56,6 +89,11 @@ for seed in $seeds; do
   ) &
 done
 for job in $(jobs -p); do wait "$job" || status=1; done
+
+if [ "$place_only" = 1 ]; then
+  python3 flow/summarize.py --image "$image" --seeds "$seeds" --dir "$out" --lpf "$lpf" --place-only || status=1
+  exit $status
+fi
 
 # BITSTREAM
 if [ -f "$out/seed$first.config" ]; then

@@ -14,7 +14,7 @@ CORE = "core"
 CLUSTER_PORTS = {"DI", "FCI", "F1", "FXA", "FXB", "WD", "WD0", "WD1", "WAD0", "WAD1", "WAD2", "WAD3"}
 CLUSTER_DRIVERS = {"TRELLIS_COMB", "TRELLIS_RAMW"}
 
-# The packer's shared constant drivers belong to neither part.
+# The packer's constant drivers serve both parts.
 SHARED = {"$PACKER_GND", "$PACKER_VCC"}
 
 # Cells that the packer creates under a running number, whose number can
@@ -88,11 +88,11 @@ def classify(cells):
         if len(parts) > 1:
             mixed.append(sorted(members))
         for name in members:
-            if name in SHARED:
-                owner[name] = "shared"
-            elif NUMBERED.match(name):
-                # A numbered cell goes with the named cells of its group.
-                owner[name] = "core" if parts == {"core"} else "shell" if parts else "shared"
+            if name in SHARED or NUMBERED.match(name):
+                # The packer's cells go with the named cells of their cluster.
+                # A constant driver shares a slice with the flip-flop whose
+                # data input it ties, so it is bound where that one is.
+                owner[name] = "core" if parts == {"core"} else "shell" if parts == {"shell"} else "shared"
             else:
                 owner[name] = "core" if is_core_name(name) else "shell"
     return owner, mixed

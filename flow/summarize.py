@@ -11,6 +11,7 @@ parser.add_argument("--image", required=True)
 parser.add_argument("--seeds", required=True)
 parser.add_argument("--dir", required=True)
 parser.add_argument("--lpf", required=True)
+parser.add_argument("--place-only", action="store_true", help="the run stopped after placement")
 args = parser.parse_args()
 
 folder = pathlib.Path(args.dir)
@@ -18,11 +19,34 @@ seeds = args.seeds.split()
 lines = [f"# {args.image}: place and route excerpt", ""]
 failed = False
 
+# PLACEMENT PER SEED
+# flow/pnr.sh writes one status line per seed, and a placement that reached
+# its time limit or failed has no placed netlist.
+lines += ["| Seed | Placement |", "|---|---|"]
+for seed in seeds:
+    status_path = folder / f"place_{seed}.status"
+    status = status_path.read_text().strip() if status_path.exists() else "FAIL no placement status"
+    failed |= not status.startswith("placed")
+    lines.append(f"| {seed} | {status} |")
+lines.append("")
+
+
+def finish():
+    (folder / "summary.md").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    sys.exit(1 if failed else 0)
+
+
+if args.place_only:
+    finish()
+
 # UTILIZATION (committed seed)
 first = seeds[0]
 report_path = folder / f"report_{first}.json"
 if not report_path.exists():
-    sys.exit(f"summarize: {report_path} missing")
+    lines.append(f"- seed {first}: no report, {report_path} missing")
+    failed = True
+    finish()
 report = json.loads(report_path.read_text())
 lines += ["| Resource | Used | Available | Share |", "|---|---|---|---|"]
 for bel in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B",
@@ -149,6 +173,4 @@ else:
     lines.append("- no placement picture")
     failed = True
 
-(folder / "summary.md").write_text("\n".join(lines) + "\n")
-print("\n".join(lines))
-sys.exit(1 if failed else 0)
+finish()
