@@ -97,7 +97,7 @@ REFERENCE := $(BUILD)/reference
 shell-reference: $(BUILD)/synth/physics/tpc_top.json $(LPF)
 	PNR_PLACE_ONLY=1 flow/pnr.sh physics $(REFERENCE) "$(firstword $(SEEDS))" $< $(LPF)
 	python3 flow/shell_placement.py $(REFERENCE)/placed_$(firstword $(SEEDS)).json $(SHELL_PLACEMENT) \
-	  --run "physics seed $(firstword $(SEEDS)) of $$(git rev-parse --short HEAD)"
+	  --run "physics seed $(firstword $(SEEDS)) of $$(git describe --always --dirty)"
 
 # With PNR_PLACE_ONLY=1 the placed images are compared instead of the routed.
 CHECKED := $(if $(filter 1,$(PNR_PLACE_ONLY)),placed,routed)
