@@ -52,7 +52,9 @@ Placement
 ~~~~~~~~~
 
 The shell placement is taken from one placement of the physics image without
-constraints (``make shell-reference``, the first seed of ``SEEDS``).
+constraints (``make shell-reference``, the first seed of ``SEEDS``). Every
+image inherits the shell's paths from it, so the reference should be a seed
+whose shell clocks meet their targets once routed.
 ``flow/shell_placement.py`` writes every shell cell of it with its BEL into
 ``constraints/shell_placement.tsv``, whose first line names the generator,
 the shell digest and the run. The file is generated, committed with its

@@ -18,6 +18,7 @@ and include that load.
 | `make -j4 synth`, shell and three cores side by side, then three joins | 781 s |
 | `make shell-variants` | 340 s |
 | `make -j4 pack shell-tests` from an empty build folder, later at lower load | 541 s |
+| `make -j4 test` on fbb1939, all steps passed | 741 s |
 
 The critical path of the split flow is one core and its join, about what one
 whole image took, so CI's `make pack` now uses the joined images. It runs
@@ -39,7 +40,8 @@ Cells of the joined images against whole-image synthesis of the same RTL
 The joined images cost 34 and 38 logic cells, which synthesis no longer
 shares across the core boundary. Both pass `flow/pack_check.py`. The golden
 image (core VARIANT 2) joins to the same counts as physics, because the core
-treats every variant but calibration alike. It was joined, not packed.
+treats every variant but calibration alike, and packs to 70,205 logic cells
+(`make build/synth/golden/pack.ok`, PASS).
 
 The shell netlist has 25,540 cells (10,917 LUT4, 12,452 FF, 1,915 CCU2C, 63
 TRELLIS_DPR16X4, 32 DP16KD, one MULT18X18D) and the digest
@@ -136,6 +138,20 @@ placement has 13% more wire than the free placement of the same seed,
 because the shell sits where it suited the core of another placement.
 Neither was routed, so what this costs in timing is not known.
 
+nextpnr's estimates after placement (MHz, before routing) show the point of
+the lock. Every shell clock comes out the same in the reference and in both
+bound placements, since their paths lie inside the bound shell, and only the
+core clock moves. `PNR_TMDRIV=1` placed the bound physics image in 844 s with
+841,683 of wire, and its shell check against the bound calibration image and
+the file passed as well.
+
+| Placement, physics | core_clk | tx_clk | memory_clk | control_clk | worst link_clk |
+|---|---|---|---|---|---|
+| seed 1, free (reference) | 48.9 | 103.4 | 85.2 | 104.8 | 91.7 |
+| seed 2, free | 41.0 | 104.8 | 76.5 | 83.4 | 116.1 |
+| seed 2, shell bound | 42.3 | 103.4 | 85.2 | 104.8 | 91.7 |
+| seed 2, shell bound, timing-driven | 35.0 | 103.4 | 85.2 | 104.8 | 91.7 |
+
 `flow/shell_check.py` takes 22 s on two placed images. It was seen to fail
 on the first file as above, on a copy of the calibration image with one
 shell flip-flop moved a row
@@ -168,8 +184,9 @@ its missing report fails the summary.
 
 - No locked image was routed, so there is no timing figure with the shell
   bound, and the check has not run on routed images.
-- Timing-driven placement (`PNR_TMDRIV=1`) was not run.
-- The golden image was joined but not packed or placed.
+- Timing-driven placement (`PNR_TMDRIV=1`) was run once, bound and on one
+  seed, and not routed.
+- The golden image was packed but not placed.
 - No shell placement file is committed: the shell RTL is about to change,
   and the file must be made again from the new shell digest.
 - `tb/gate/run.sh calibration` was not run on the joined image. It checks
