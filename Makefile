@@ -5,6 +5,7 @@ export TMPDIR ?= /tmp
 VARIANTS := physics calibration
 VARIANT_physics := 0
 VARIANT_calibration := 1
+VARIANT_golden := 2
 SEEDS ?= 1 2 3 4
 PRIMITIVES := $(sort $(wildcard tb/primitives/*.v))
 
@@ -12,10 +13,11 @@ PACKAGES := rtl/common/tpc_pkg.sv $(filter-out rtl/common/tpc_pkg.sv,$(sort $(wi
 RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*/*.sv)))
 LPF := constraints/tpc_top.lpf
 
-.PHONY: test lint refmodel model-tests flow-tests unit-tests top-tests mutants synth pack pnr coverage release release-checks model clean flash-image
+.PHONY: test lint refmodel model-tests flow-tests unit-tests top-tests mutants synth synth-whole pack shell-tests \
+  shell-variants shell-reference pnr coverage release release-checks model clean flash-image
 
 # CI
-test: lint refmodel model-tests flow-tests unit-tests top-tests pack mutants
+test: lint refmodel model-tests flow-tests unit-tests top-tests pack shell-tests mutants
 	@echo "make test: all steps passed"
 
 lint:
@@ -50,10 +52,30 @@ mutants: refmodel unit-tests
 	python3 flow/mutate.py run --jobs 4
 
 # SYNTHESIS AND PACKING
-synth: $(foreach v,$(VARIANTS),$(BUILD)/synth/$(v)/tpc_top.json)
+# The shell (tpc_top with the readout core as a black box) is synthesized
+# once, each image's core on its own, and the two are joined without further
+# optimisation, so every image holds the same shell cells.
+SPLIT := $(BUILD)/split
+SHELL_NETLIST := $(SPLIT)/shell/shell.json
+SHELL_FLOW := flow/shell_cells.py flow/shell_netlist.py
 
-$(BUILD)/synth/%/tpc_top.json: $(RTL) flow/synth.sh
-	flow/synth.sh $(VARIANT_$*) $(BUILD)/synth/$* $(RTL)
+synth: $(foreach v,$(VARIANTS) golden,$(BUILD)/synth/$(v)/tpc_top.json)
+
+$(SHELL_NETLIST): $(RTL) flow/synth_shell.sh $(SHELL_FLOW)
+	flow/synth_shell.sh $(SPLIT)/shell $(RTL)
+
+.PRECIOUS: $(SPLIT)/core_%/readout_core.json
+$(SPLIT)/core_%/readout_core.json: $(RTL) flow/synth.sh
+	SYNTH_TOP=readout_core flow/synth.sh $(VARIANT_$*) $(SPLIT)/core_$* $(RTL)
+
+$(BUILD)/synth/%/tpc_top.json: $(SHELL_NETLIST) $(SPLIT)/core_%/readout_core.json flow/join.sh $(SHELL_FLOW)
+	flow/join.sh $(SHELL_NETLIST) $(SPLIT)/core_$*/readout_core.json $(BUILD)/synth/$*
+
+# Whole-image synthesis, kept for comparison with the joined images.
+synth-whole: $(foreach v,$(VARIANTS),$(BUILD)/whole/$(v)/tpc_top.json)
+
+$(BUILD)/whole/%/tpc_top.json: $(RTL) flow/synth.sh
+	flow/synth.sh $(VARIANT_$*) $(BUILD)/whole/$* $(RTL)
 
 pack: $(foreach v,$(VARIANTS),$(BUILD)/synth/$(v)/pack.ok)
 
@@ -63,11 +85,40 @@ $(BUILD)/synth/%/pack.ok: $(BUILD)/synth/%/tpc_top.json $(LPF)
 	python3 flow/pack_check.py $* $(BUILD)/synth/$*/pack.log
 	touch $@
 
-# FULL-SIZE RUNS (outside CI)
-pnr: $(foreach v,$(VARIANTS),pnr-$(v))
+# The shell must not depend on the image: synthesized for the calibration
+# variant it must equal the shell of every image.
+shell-variants: $(SHELL_NETLIST)
+	SHELL_VARIANT=$(VARIANT_calibration) flow/synth_shell.sh $(SPLIT)/shell_calibration $(RTL)
+	python3 flow/shell_netlist.py compare $(SHELL_NETLIST) $(SPLIT)/shell_calibration/shell.json
 
-pnr-%: $(BUILD)/synth/%/tpc_top.json $(LPF)
-	flow/pnr.sh $* $(BUILD)/pnr/$* "$(SEEDS)" $< $(LPF)
+shell-tests:
+	python3 flow/test_shell_check.py
+
+# FULL-SIZE RUNS (outside CI)
+# The reference run places the physics image without constraints, and
+# flow/shell_placement.py turns it into the committed shell placement, which
+# binds the shell of both images in make pnr.
+SHELL_PLACEMENT := constraints/shell_placement.tsv
+REFERENCE := $(BUILD)/reference
+
+shell-reference: $(BUILD)/synth/physics/tpc_top.json $(LPF)
+	PNR_PLACE_ONLY=1 flow/pnr.sh physics $(REFERENCE) "$(firstword $(SEEDS))" $< $(LPF)
+	python3 flow/shell_placement.py $(REFERENCE)/placed_$(firstword $(SEEDS)).json $(SHELL_PLACEMENT) \
+	  --run "physics seed $(firstword $(SEEDS)) of $$(git describe --always --dirty)"
+
+# With PNR_PLACE_ONLY=1 the placed images are compared instead of the routed.
+CHECKED := $(if $(filter 1,$(PNR_PLACE_ONLY)),placed,routed)
+
+pnr: $(foreach v,$(VARIANTS),pnr-$(v))
+	python3 flow/shell_check.py --placement $(SHELL_PLACEMENT) \
+	  $(BUILD)/pnr/physics/$(CHECKED)_$(firstword $(SEEDS)).json \
+	  $(BUILD)/pnr/calibration/$(CHECKED)_$(firstword $(SEEDS)).json
+
+pnr-%: $(BUILD)/synth/%/tpc_top.json $(LPF) $(SHELL_PLACEMENT)
+	PNR_SHELL_PLACEMENT=$(SHELL_PLACEMENT) flow/pnr.sh $* $(BUILD)/pnr/$* "$(SEEDS)" $< $(LPF)
+
+$(SHELL_PLACEMENT):
+	@echo "$@ is missing: make shell-reference writes it from the placed physics image"; exit 1
 
 # The golden image is the physics build reporting variant 2, synthesized and
 # routed on its own with make pnr-golden.
