@@ -75,8 +75,9 @@ for seed in $seeds; do
     fi
     [ "$place_only" = 1 ] && exit 0
     routed=0
-    timeout "$route_limit" nextpnr-ecp5 "${device[@]}" --json "$out/placed_$seed.json" --no-place \
-      --pre-route flow/route_clocks.py --write "$out/routed_$seed.json" \
+    PNR_ARCS=$out/arcs_$seed.json.gz timeout "$route_limit" nextpnr-ecp5 "${device[@]}" \
+      --json "$out/placed_$seed.json" --no-place \
+      --pre-route flow/route_clocks.py --post-route flow/route_arcs.py --write "$out/routed_$seed.json" \
       --textcfg "$out/seed$seed.config" --report "$out/report_$seed.json" --detailed-timing-report \
       --log "$out/pnr_$seed.log" --quiet || routed=$?
 
@@ -85,6 +86,14 @@ for seed in $seeds; do
     if [ -f "$out/report_$seed.json" ]; then
       python3 flow/late_endpoints.py --margin 1 "$out/report_$seed.json" > "$out/late_$seed.txt"
     fi
+
+    # CROSSINGS AND PINS
+    # route_arcs.py runs only when routing finishes, so a missing dump fails.
+    crossings=0
+    python3 flow/crossing_paths.py --arcs "$out/arcs_$seed.json.gz" --list flow/crossings.tsv \
+      --out "$out/crossings_$seed.md" > "$out/crossings_$seed.log" || crossings=1
+    python3 flow/pin_timing.py "$out/arcs_$seed.json.gz" > "$out/pins_$seed.md" || crossings=1
+    [ "$routed" = 0 ] && exit $crossings
     exit $routed
   ) &
 done

@@ -144,6 +144,19 @@ else:
     lines.append("- no cross-clock delay lines found in the logs")
     failed = True
 
+# CROSSINGS PER PATH
+# flow/crossing_paths.py checks every routed path between clocks against the
+# crossing list; its last line gives the verdict.
+for seed in seeds:
+    log = folder / f"crossings_{seed}.log"
+    verdict = log.read_text(errors="replace").strip().splitlines()[-1:] if log.exists() else []
+    if verdict == ["crossing_paths: PASS"]:
+        lines.append(f"- seed {seed}: every routed crossing path listed and within its bound (crossings_{seed}.md)")
+    else:
+        lines.append(f"- seed {seed}: crossing check {verdict[0] if verdict else 'missing'} (crossings_{seed}.md)")
+        failed = True
+lines.append("")
+
 # HOLD AND ERRORS FROM THE LOGS
 # nextpnr analyses hold after routing and prints a count only when it is not
 # zero, so a log without the routed timing report is a failure, not a pass.
