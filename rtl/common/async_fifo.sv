@@ -2,7 +2,8 @@
 module async_fifo #(
   parameter int WIDTH = 16,
   parameter int DEPTH_LOG2 = 10,
-  parameter bit COMMIT = 1'b0
+  parameter bit COMMIT = 1'b0,
+  parameter bit OUTPUT_REGISTER = 1'b0  // RAM on DP16KD with its output register, one more read cycle
 ) (
   input  logic                wclk,
   input  logic                wrst_n,
@@ -47,7 +48,6 @@ module async_fifo #(
   assign wside_rst_n = r_in_w;
   assign rside_rst_n = w_in_r;
 
-  logic [WIDTH-1:0] mem [DEPTH];
   logic [DEPTH_LOG2:0] read_gray;
 
   // WRITE SIDE
@@ -79,10 +79,6 @@ module async_fifo #(
                   || (wfill == (DEPTH_LOG2 + 1)'(DEPTH - 1) && wvalid && wready);
   end
 
-  always_ff @(posedge wclk) begin
-    if (wvalid && wready) mem[write_ptr[DEPTH_LOG2-1:0]] <= wdata;
-  end
-
   always_ff @(posedge wclk or negedge wside_rst_n) begin
     if (!wside_rst_n) begin
       write_ptr <= '0;
@@ -103,13 +99,15 @@ module async_fifo #(
 
   // READ SIDE
   // The RAM's address and enable come from registers, and its word goes
-  // straight into one of two output slots, so no reader logic reaches the
+  // straight into one of the output slots, so no reader logic reaches the
   // RAM or follows its slow clock-to-output. The enable is a registered
   // compare of Gray codes that is set only while the word at the address has
   // crossed, so the RAM never reads a word that is being written. A word is
   // fetched only when a slot will be free as it arrives. The read pointer
   // that the writer sees counts words popped or at the output, so a word in
-  // the second slot or the RAM output still counts in wfill.
+  // a later slot or the RAM output still counts in wfill. With the output
+  // register the word takes one more cycle to its slot, so a third slot
+  // keeps one word a cycle flowing.
   logic [DEPTH_LOG2:0] fetch_ptr;         // next word to take from the RAM
   logic [DEPTH_LOG2:0] fetch_gray;
   logic [DEPTH_LOG2:0] fetch_gray_ahead;  // Gray code of fetch_ptr + 1
@@ -121,13 +119,15 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] write_ptr_in_r;
   logic [WIDTH-1:0]    ram_word;
   logic                ram_word_valid;
-  logic [WIDTH-1:0]    slot_zero;
-  logic [WIDTH-1:0]    slot_one;
-  logic                slot_put;
-  logic                slot_take;
+  localparam int SLOTS = OUTPUT_REGISTER ? 3 : 2;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+
+  logic [WIDTH-1:0]    slot [SLOTS];
+  logic [SLOT_BITS-1:0] slot_put;
+  logic [SLOT_BITS-1:0] slot_take;
   logic [1:0]          slot_count;
   logic [1:0]          slot_count_next;
-  logic [1:0]          held;              // slots in use plus the word in the RAM output
+  logic [1:0]          held;              // slots in use plus the words in the RAM
   logic                fetch;
   logic                pop;
   logic                advance;
@@ -146,20 +146,50 @@ module async_fifo #(
   assign crossed_here = write_gray_in_r != fetch_gray;
   assign crossed_ahead = write_gray_in_r != fetch_gray_ahead;
   assign pop = rvalid && rready;
-  assign fetch = ram_enable && (held != 2'd2 || pop);
+  assign fetch = ram_enable && (held != 2'(SLOTS) || pop);
   assign slot_count_next = slot_count + 2'(ram_word_valid) - 2'(pop);
   assign advance = slot_count_next != 2'd0 && (pop || !rvalid);
   assign rfill = write_ptr_in_r - read_ptr + (DEPTH_LOG2 + 1)'(rvalid);
-  assign rdata = slot_take ? slot_one : slot_zero;
+  assign rdata = slot[slot_take];
 
-  always_ff @(posedge rclk) begin
-    if (ram_enable) ram_word <= mem[fetch_ptr[DEPTH_LOG2-1:0]];
+  // RAM
+  if (OUTPUT_REGISTER) begin : g_register_ram
+    logic latch_valid;  // the block's read latch holds a fetched word
+
+    ram_sdp_outreg #(.WIDTH(WIDTH), .DEPTH(DEPTH)) ram (
+      .wclk, .wen(wvalid && wready), .waddr(write_ptr[DEPTH_LOG2-1:0]), .wdata,
+      .rclk, .ren(ram_enable), .raddr(fetch_ptr[DEPTH_LOG2-1:0]), .oce(1'b1), .rdata(ram_word)
+    );
+
+    always_ff @(posedge rclk or negedge rside_rst_n) begin
+      if (!rside_rst_n) begin
+        latch_valid <= 1'b0;
+        ram_word_valid <= 1'b0;
+      end else begin
+        latch_valid <= fetch;
+        ram_word_valid <= latch_valid;
+      end
+    end
+  end else begin : g_plain_ram
+    logic [WIDTH-1:0] mem [DEPTH];
+
+    always_ff @(posedge wclk) begin
+      if (wvalid && wready) mem[write_ptr[DEPTH_LOG2-1:0]] <= wdata;
+    end
+
+    always_ff @(posedge rclk) begin
+      if (ram_enable) ram_word <= mem[fetch_ptr[DEPTH_LOG2-1:0]];
+    end
+
+    always_ff @(posedge rclk or negedge rside_rst_n) begin
+      if (!rside_rst_n) ram_word_valid <= 1'b0;
+      else ram_word_valid <= fetch;
+    end
   end
 
   // OUTPUT SLOTS
   always_ff @(posedge rclk) begin
-    if (ram_word_valid && !slot_put) slot_zero <= ram_word;
-    if (ram_word_valid && slot_put) slot_one <= ram_word;
+    if (ram_word_valid) slot[slot_put] <= ram_word;
   end
 
   always_ff @(posedge rclk or negedge rside_rst_n) begin
@@ -170,9 +200,8 @@ module async_fifo #(
       ram_enable <= 1'b0;
       read_ptr <= '0;
       read_gray <= '0;
-      ram_word_valid <= 1'b0;
-      slot_put <= 1'b0;
-      slot_take <= 1'b0;
+      slot_put <= '0;
+      slot_take <= '0;
       slot_count <= '0;
       held <= '0;
       rvalid <= 1'b0;
@@ -183,11 +212,10 @@ module async_fifo #(
         fetch_gray_ahead <= to_gray(fetch_ptr + (DEPTH_LOG2 + 1)'(2));
       end
       ram_enable <= fetch ? crossed_ahead : crossed_here;
-      ram_word_valid <= fetch;
       held <= held + 2'(fetch) - 2'(pop);
 
-      if (ram_word_valid) slot_put <= !slot_put;
-      if (pop) slot_take <= !slot_take;
+      if (ram_word_valid) slot_put <= slot_put == SLOT_BITS'(SLOTS - 1) ? '0 : slot_put + 1'b1;
+      if (pop) slot_take <= slot_take == SLOT_BITS'(SLOTS - 1) ? '0 : slot_take + 1'b1;
       slot_count <= slot_count_next;
       rvalid <= slot_count_next != 2'd0;
 

@@ -124,7 +124,7 @@ module sdram_buffer #(
   logic        block_word_last;
   logic [RETURN_LOG2:0] block_fill;
 
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .COMMIT(1'b1)) block_fifo (
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .COMMIT(1'b1), .OUTPUT_REGISTER(1'b1)) block_fifo (
     .wclk(core_clk), .wrst_n(core_rst_n), .wvalid(block_push), .wready(block_wready),
     .wdata({blk_last, blk_data}), .wcommit(block_push && blk_last), .wrewind(1'b0), .wfill(),
     .rclk(sdram_clk), .rrst_n(sdram_rst_n), .rvalid(block_valid), .rready(block_pop),

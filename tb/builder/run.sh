@@ -8,14 +8,15 @@ export TMPDIR=/tmp
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   -Mdir "$out/obj_tb" -o tb_event_builder --top-module tb_event_builder \
-  rtl/common/tpc_pkg.sv rtl/common/sync_fifo.sv rtl/common/ram_sdp.sv rtl/common/reset_copy.sv \
-  rtl/builder/builder_link.sv rtl/builder/event_builder.sv tb/builder/tb_event_builder.sv \
+  rtl/common/tpc_pkg.sv rtl/common/sync_fifo.sv rtl/common/ram_sdp.sv rtl/common/ram_sdp_outreg.sv \
+  tb/primitives/DP16KD.v rtl/common/reset_copy.sv rtl/builder/builder_link.sv rtl/builder/event_builder.sv tb/builder/tb_event_builder.sv \
   > "$out/build_tb.log" 2>&1 || { tail -n 30 "$out/build_tb.log"; echo "FAIL build"; exit 1; }
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   -Mdir "$out/obj_ring" -o tb_builder_ring --top-module tb_builder_ring \
   rtl/common/tpc_pkg.sv rtl/common/sync_fifo.sv rtl/common/ram_sdp.sv rtl/common/reset_sync.sv rtl/common/reset_copy.sv \
-  rtl/common/sync_bits.sv rtl/common/async_fifo.sv rtl/builder/builder_link.sv \
+  rtl/common/sync_bits.sv rtl/common/ram_sdp_outreg.sv tb/primitives/DP16KD.v rtl/common/async_fifo.sv \
+  rtl/builder/builder_link.sv \
   rtl/builder/event_builder.sv rtl/sdram/value_handshake.sv rtl/sdram/sdram_buffer.sv \
   tb/models/sdram_model.sv tb/builder/tb_builder_ring.sv \
   > "$out/build_ring.log" 2>&1 || { tail -n 30 "$out/build_ring.log"; echo "FAIL build ring"; exit 1; }

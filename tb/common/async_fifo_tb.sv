@@ -5,6 +5,7 @@ module async_fifo_check #(
   parameter int  WIDTH = 16,
   parameter int  DEPTH_LOG2 = 10,
   parameter bit  COMMIT = 1'b0,
+  parameter bit  OUTPUT_REGISTER = 1'b0,
   parameter int  SEED = 1,
   parameter int  PHASES = 24,
   parameter real WRITE_BASE = 8.33,        // ns
@@ -47,7 +48,7 @@ module async_fifo_check #(
   logic [WIDTH-1:0] rdata;
   logic [DEPTH_LOG2:0] rfill;
 
-  async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .COMMIT(COMMIT)) dut (.*);
+  async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .COMMIT(COMMIT), .OUTPUT_REGISTER(OUTPUT_REGISTER)) dut (.*);
 
   // DRIFTING CLOCKS
   real write_period = WRITE_BASE;
@@ -171,7 +172,8 @@ module async_fifo_check #(
   int shown = 0;
   function automatic void fail(string message);
     errors++;
-    if (shown < 12) $display("FAIL async_fifo %0d/%0d/%0d at %0t: %s", WIDTH, DEPTH_LOG2, COMMIT, $realtime, message);
+    if (shown < 12) $display("FAIL async_fifo %0d/%0d/%0d/%0d at %0t: %s", WIDTH, DEPTH_LOG2, COMMIT, OUTPUT_REGISTER,
+                             $realtime, message);
     shown++;
   endfunction
 
@@ -454,8 +456,8 @@ module async_fifo_check #(
     if (write_faster < 1000 || read_faster < 1000)
       fail($sformatf("clocks did not cross: write faster for %0d cycles, read for %0d", write_faster, read_faster));
     if (write_resets < 2 || read_resets < 2) fail($sformatf("only %0d write and %0d read resets", write_resets, read_resets));
-    $display("async_fifo %0d/%0d/%0d: %0d words read, %0d commits, %0d rewinds, %0d full, %0d empty, resets %0d write %0d read, first-cycle writes %0d of %0d taken, first write after %0d cycles at most, %0d errors",
-             WIDTH, DEPTH_LOG2, COMMIT, words_read, commits, rewinds, refused_full, empty_reads,
+    $display("async_fifo %0d/%0d/%0d/%0d: %0d words read, %0d commits, %0d rewinds, %0d full, %0d empty, resets %0d write %0d read, first-cycle writes %0d of %0d taken, first write after %0d cycles at most, %0d errors",
+             WIDTH, DEPTH_LOG2, COMMIT, OUTPUT_REGISTER, words_read, commits, rewinds, refused_full, empty_reads,
              write_resets, read_resets, first_writes_taken, first_writes, longest_first_wait, errors);
     done = 1'b1;
   end
@@ -464,7 +466,7 @@ endmodule
 
 module async_fifo_tb;
 
-  localparam int CHECKS = 6;
+  localparam int CHECKS = 8;
   logic [CHECKS-1:0] done;
   int errors [CHECKS];
 
@@ -481,6 +483,10 @@ module async_fifo_tb;
                      .DRIFT_TIME(500000.0)) return_data (.done(done[4]), .errors(errors[4]));
   async_fifo_check #(.WIDTH(8), .DEPTH_LOG2(3), .COMMIT(1), .SEED(6), .WRITE_BASE(9.0), .READ_BASE(11.0),
                      .DRIFT_TIME(60000.0), .PHASES(36)) small_commit (.done(done[5]), .errors(errors[5]));
+  async_fifo_check #(.WIDTH(33), .DEPTH_LOG2(9), .COMMIT(1), .OUTPUT_REGISTER(1), .SEED(7), .WRITE_BASE(13.33),
+                     .READ_BASE(7.5), .DRIFT_TIME(500000.0)) block_registered (.done(done[6]), .errors(errors[6]));
+  async_fifo_check #(.WIDTH(8), .DEPTH_LOG2(3), .COMMIT(1), .OUTPUT_REGISTER(1), .SEED(8), .WRITE_BASE(9.0),
+                     .READ_BASE(11.0), .DRIFT_TIME(60000.0), .PHASES(36)) small_registered (.done(done[7]), .errors(errors[7]));
 
   initial begin
     int total;

@@ -26,7 +26,8 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ram_sdp
 grep -q "^PASS ram_sdp_outreg$" "$out/ram_sdp_outreg_verilator.log"
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module async_fifo_tb -Mdir "$out/async_fifo" \
-  -o async_fifo_tb rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/ram_sdp.sv rtl/common/async_fifo.sv \
+  -o async_fifo_tb rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/ram_sdp_outreg.sv tb/primitives/DP16KD.v \
+  rtl/common/async_fifo.sv \
   tb/common/async_fifo_tb.sv > "$out/async_fifo_build.log" 2>&1 || { tail -n 30 "$out/async_fifo_build.log"; exit 1; }
 "$out/async_fifo/async_fifo_tb" | tee "$out/async_fifo.log"
 grep -q "^PASS async_fifo$" "$out/async_fifo.log"

@@ -10,7 +10,8 @@ build() {
   local name=$1; shift
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     -Mdir "$out/obj_$name" -o tb_$name --top-module tb_sdram_buffer "$@" \
-    rtl/common/reset_sync.sv rtl/common/reset_copy.sv rtl/common/sync_bits.sv rtl/common/async_fifo.sv \
+    rtl/common/reset_sync.sv rtl/common/reset_copy.sv rtl/common/sync_bits.sv rtl/common/ram_sdp_outreg.sv \
+    tb/primitives/DP16KD.v rtl/common/async_fifo.sv \
     rtl/sdram/value_handshake.sv rtl/sdram/sdram_buffer.sv \
     tb/models/sdram_model.sv tb/sdram/tb_sdram_buffer.sv > "$out/build_$name.log" 2>&1 \
     || { tail -n 30 "$out/build_$name.log"; echo "FAIL build $name"; exit 1; }
