@@ -122,7 +122,7 @@ module async_fifo #(
   localparam int SLOTS = OUTPUT_REGISTER ? 3 : 2;
   localparam int SLOT_BITS = $clog2(SLOTS);
 
-  logic [WIDTH-1:0]    slot [SLOTS];
+  logic [SLOTS-1:0][WIDTH-1:0] slot;     // packed, so the slots stay flip-flops
   logic [SLOT_BITS-1:0] slot_put;
   logic [SLOT_BITS-1:0] slot_take;
   logic [1:0]          slot_count;
