@@ -29,75 +29,104 @@ module sequence_decoder
 
   // TABLE
   // One read port serves both the register window and the pad lookups. The
-  // register side takes it whenever its address changes or after a write,
-  // and the word it reads is registered, so table_read_data always follows
-  // table_address two cycles later. A pad header waits in the FIFO for the
-  // read cycle. The register keeps the block RAM's output delay off the
-  // long way to the core registers.
+  // block RAM's output register is on, so a word is in ram_data two cycles
+  // after its read and table_read_data follows table_address three cycles
+  // later. The register side takes the port whenever its address changes or
+  // after a write. A pad header waits in the FIFO for a read cycle. Neither
+  // side reads while a table word is written, because a read of the word
+  // being written is undefined in the block RAM, so the register side shows
+  // the new word instead of the old one a cycle later.
   logic        register_read;
   logic        register_stale;
   logic [8:0]  shown_address;
   logic        register_read_last;
+  logic        register_read_ready;
   logic [35:0] read_hold;
   logic        lookup;
   logic        lookup_last;
-  logic [35:0] entry_hold;
-  logic [35:0] table_entry;
+  logic        lookup_moved;   // the pad header moved on in the cycle after its lookup
+  logic        lookup_ready;   // its entry is in ram_data
   logic [35:0] ram_data;
   logic        head_is_pad;
 
-  assign register_read = rst_n && (register_stale || table_address != shown_address);
+  assign register_read = rst_n && !table_write && (register_stale || table_address != shown_address);
   assign head_is_pad = fifo_data[15:14] == ENTRY_DATA && fifo_data[11:9] == 3'b101;
-  assign fifo_ready = rst_n && advance && !(head_is_pad && register_read);
+  assign fifo_ready = rst_n && advance && !(head_is_pad && (register_read || table_write));
   assign lookup = fifo_valid && fifo_ready && head_is_pad;
 
-  ram_sdp #(.WIDTH(36), .DEPTH(512)) table_ram (
+  ram_sdp_outreg #(.WIDTH(36), .DEPTH(512)) table_ram (
     .wclk(clk), .wen(table_write && rst_n), .waddr(table_address), .wdata(table_write_data),
     .rclk(clk), .ren(lookup || register_read),
-    .raddr(lookup ? fifo_data[8:0] : table_address), .rdata(ram_data)
+    .raddr(lookup ? fifo_data[8:0] : table_address), .oce(1'b1), .rdata(ram_data)
   );
 
   assign table_read_data = read_hold;
-  assign table_entry = lookup_last ? ram_data : entry_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       register_stale <= 1'b1;
       shown_address <= '0;
       register_read_last <= 1'b0;
+      register_read_ready <= 1'b0;
       read_hold <= '0;
       lookup_last <= 1'b0;
-      entry_hold <= '0;
+      lookup_moved <= 1'b0;
+      lookup_ready <= 1'b0;
     end else begin
       register_stale <= table_write;
       if (register_read) shown_address <= table_address;
       register_read_last <= register_read && !lookup;
-      if (register_read_last) read_hold <= ram_data;
+      register_read_ready <= register_read_last;
+      if (register_read_ready) read_hold <= ram_data;
       lookup_last <= lookup;
-      entry_hold <= table_entry;
+      lookup_moved <= lookup_last && advance;
+      lookup_ready <= lookup_last;
     end
   end
 
   // INPUT STAGES
+  // A pad header reaches the parse stage two moves after its lookup, at the
+  // earliest when its entry is in ram_data. The entry is taken into the
+  // table register of the stage the header is in, or is moving to, and
+  // moves on with it.
   logic        fetched_valid;
   logic [15:0] fetched_entry;
+  logic [35:0] fetched_table;
+  logic        staged_valid;
+  logic [15:0] staged_entry;
+  logic [35:0] staged_table;
   logic        parse_valid;
   logic [15:0] parse_entry;
   logic [35:0] parse_table;
+  logic        entry_for_fetched;
+  logic        entry_for_staged;
+
+  assign entry_for_fetched = lookup_ready && !lookup_moved;
+  assign entry_for_staged = lookup_ready && lookup_moved;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetched_valid <= 1'b0;
       fetched_entry <= '0;
+      fetched_table <= '0;
+      staged_valid <= 1'b0;
+      staged_entry <= '0;
+      staged_table <= '0;
       parse_valid <= 1'b0;
       parse_entry <= '0;
       parse_table <= '0;
     end else if (advance) begin
       fetched_valid <= fifo_valid && fifo_ready;
       fetched_entry <= fifo_data;
-      parse_valid <= fetched_valid;
-      parse_entry <= fetched_entry;
-      parse_table <= table_entry;
+      staged_valid <= fetched_valid;
+      staged_entry <= fetched_entry;
+      staged_table <= entry_for_fetched ? ram_data : fetched_table;
+      parse_valid <= staged_valid;
+      parse_entry <= staged_entry;
+      parse_table <= entry_for_staged ? ram_data : staged_table;
+    end else begin
+      if (entry_for_fetched) fetched_table <= ram_data;
+      if (entry_for_staged) staged_table <= ram_data;
     end
   end
 

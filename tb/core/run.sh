@@ -39,7 +39,8 @@ verilate integer_sqrt integer_sqrt_tb rtl/core/integer_sqrt.sv tb/core/integer_s
 verilate histogrammer histogrammer_tb rtl/common/sync_fifo.sv rtl/common/ram_sdp.sv \
   rtl/core/histogrammer.sv tb/core/histogrammer_tb.sv
 core_rtl=(rtl/common/tpc_pkg.sv rtl/finder/finder_pkg.sv $(ls rtl/common/*.sv | grep -v tpc_pkg)
-  rtl/link/sequence_decoder.sv $(ls rtl/finder/*.sv | grep -v finder_pkg) rtl/core/*.sv tb/primitives/MULT18X18D.v)
+  rtl/link/sequence_decoder.sv $(ls rtl/finder/*.sv | grep -v finder_pkg) rtl/core/*.sv tb/primitives/MULT18X18D.v
+  tb/primitives/DP16KD.v)
 verilate core_physics readout_core_tb -GVARIANT=0 "${core_rtl[@]}" tb/core/readout_core_tb.sv
 verilate core_calibration readout_core_tb -GVARIANT=1 "${core_rtl[@]}" tb/core/readout_core_tb.sv
 flock -u 9

@@ -10,7 +10,8 @@ mkdir -p "$out"
 steps=${*:-lint receiver decoder}
 failures=0
 
-common="rtl/common/tpc_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv rtl/common/ram_sdp.sv"
+common="rtl/common/tpc_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv rtl/common/ram_sdp.sv
+        rtl/common/ram_sdp_outreg.sv tb/primitives/DP16KD.v"
 multiplier="tb/primitives/MULT18X18D.v rtl/common/dsp_multiply.sv"
 
 fail() {

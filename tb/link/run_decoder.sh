@@ -22,7 +22,8 @@ for tool in build/model/tpcgen build/model/tpcmodel; do
   [[ -x $tool ]] || { echo "FAIL: $tool was not built"; exit 1; }
 done
 
-common="rtl/common/tpc_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv rtl/common/ram_sdp.sv"
+common="rtl/common/tpc_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv rtl/common/ram_sdp.sv
+        rtl/common/ram_sdp_outreg.sv tb/primitives/DP16KD.v"
 verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module decoder_tb \
   -Mdir "$out/decoder_obj" -o decoder_tb \
   $common rtl/common/dsp_multiply.sv tb/primitives/MULT18X18D.v $rtl/link_receiver.sv $rtl/sequence_decoder.sv \
