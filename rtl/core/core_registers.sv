@@ -53,6 +53,7 @@ module core_registers
   typedef enum logic [2:0] {
     IDLE,
     TABLE_WAIT,
+    TABLE_SETTLE,
     DECODE,
     ANSWER,
     HISTOGRAM
@@ -65,6 +66,29 @@ module core_registers
   logic [2:0]  table_link;
   logic [31:0] table_low;
   logic [15:0] hist_pointer;   // {link, channel, bin}
+
+  // REQUEST REGISTER
+  // The request is taken into flip-flops beside the window, so the decode
+  // below starts at a register rather than at the far end of the crossing.
+  // The crossing holds address and data while its request is open.
+  logic        request;
+  logic [23:0] request_addr;
+  logic        request_write;
+  logic [31:0] request_wdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+      request_addr <= '0;
+      request_write <= 1'b0;
+      request_wdata <= '0;
+    end else begin
+      request <= reg_req;
+      request_addr <= reg_addr;
+      request_write <= reg_write;
+      request_wdata <= reg_wdata;
+    end
+  end
 
   // DECODE
   // A write whose value does not fit its field is refused with an error and
@@ -183,23 +207,26 @@ module core_registers
 
       unique case (state)
         IDLE: begin
-          if (reg_req) begin
-            address <= reg_addr;
-            counter_select <= reg_addr[23:5] == COUNTERS[23:5] ? 32'd1 << reg_addr[4:0] : '0;
-            table_low_select <= reg_addr == TABLE_DATA_LOW ? table_select : '0;
-            table_high_select <= reg_addr == TABLE_DATA_HIGH ? table_select : '0;
-            setting_select <= {reg_addr == HIST_CLEAR, reg_addr == HIST_ADDRESS, reg_addr == TABLE_ADDRESS,
-                               reg_addr == HIST_SHIFT, reg_addr == SPLIT_FRACTION, reg_addr == PEAK_THRESHOLD};
-            write <= reg_write;
-            write_data <= reg_wdata;
-            state <= !reg_write && (reg_addr == TABLE_DATA_LOW || reg_addr == TABLE_DATA_HIGH)
+          if (request) begin
+            address <= request_addr;
+            counter_select <= request_addr[23:5] == COUNTERS[23:5] ? 32'd1 << request_addr[4:0] : '0;
+            table_low_select <= request_addr == TABLE_DATA_LOW ? table_select : '0;
+            table_high_select <= request_addr == TABLE_DATA_HIGH ? table_select : '0;
+            setting_select <= {request_addr == HIST_CLEAR, request_addr == HIST_ADDRESS,
+                               request_addr == TABLE_ADDRESS, request_addr == HIST_SHIFT,
+                               request_addr == SPLIT_FRACTION, request_addr == PEAK_THRESHOLD};
+            write <= request_write;
+            write_data <= request_wdata;
+            state <= !request_write && (request_addr == TABLE_DATA_LOW || request_addr == TABLE_DATA_HIGH)
                      ? TABLE_WAIT : DECODE;
           end
         end
 
-        // The decoders show a table word two cycles after its address
-        // changes, and the address moves on in ANSWER.
-        TABLE_WAIT: state <= DECODE;
+        // The decoders show a table word three cycles after its address
+        // changes, and the address moves on in ANSWER or DECODE. The read
+        // data is taken in DECODE, at least four cycles after either.
+        TABLE_WAIT: state <= TABLE_SETTLE;
+        TABLE_SETTLE: state <= DECODE;
 
         DECODE: begin
           reg_rdata <= write ? '0 : read_value;
