@@ -197,9 +197,9 @@ module event_builder #(
   end
   assign open_events = 8'(open_count);
 
-  ram_sdp #(.WIDTH(32), .DEPTH(512)) event_table (
+  ram_sdp_outreg #(.WIDTH(32), .DEPTH(512)) event_table (
     .wclk(clk), .wen(table_write), .waddr(table_write_address), .wdata(table_write_data),
-    .rclk(clk), .ren(table_read), .raddr(table_read_address), .rdata(table_read_data)
+    .rclk(clk), .ren(table_read), .raddr(table_read_address), .oce(1'b1), .rdata(table_read_data)
   );
 
   always_ff @(posedge clk or negedge own_rst_n) begin
@@ -382,7 +382,6 @@ module event_builder #(
   logic        summary_word_valid;
   logic [31:0] summary_word;
   logic [2:0]  summary_link;
-  logic [2:0]  summary_read_link;
 
   assign summary_active = summary_state != SUMMARY_IDLE;
   // Registered, and set only from an idle cycle. Only a summary start moves
@@ -588,13 +587,14 @@ module event_builder #(
     end
   end
 
-  assign summary_read_link = 3'(summary_step - 4'd1);
-  assign table_read = summary_state == SUMMARY_WORDS;
-  assign table_read_address = summary_step == 4'd0 ? {4'b1000, summary_event[4:0]}
-                                                   : {1'b0, summary_event[4:0], summary_read_link};
+  // The block RAM's output register is on, so the table is read two steps
+  // ahead of the word that uses it: the time stamp in every cycle of
+  // SUMMARY_PUSH, which lasts at least two cycles, and result k in step k.
+  assign table_read = summary_state == SUMMARY_PUSH || (summary_state == SUMMARY_WORDS && !summary_step[3]);
+  assign table_read_address = summary_state == SUMMARY_PUSH ? {4'b1000, summary_event[4:0]}
+                                                            : {1'b0, summary_event[4:0], summary_step[2:0]};
 
   // SUMMARY WORDS
-  // The table is read one step ahead of the word that uses it.
   assign summary_link = 3'(summary_step - 4'd2);
   assign summary_word_valid = summary_state == SUMMARY_WORDS;
 

@@ -358,6 +358,9 @@ module tb_event_builder;
   always @(posedge clk) if (rst_n) begin
     if (dut.entry_block_q && !dut.queue_in_ready) fail("block queue overflow");
     if (dut.summary_word_valid && dut.summary_fill == 5'd16) fail("summary FIFO overflow");
+    // The event table's read of an entry written in the same cycle is undefined
+    if (dut.table_read && dut.table_write && dut.table_read_address == dut.table_write_address)
+      fail($sformatf("event table entry %h read and written in one cycle", dut.table_read_address));
   end
 
   for (genvar link = 0; link < LINKS; link++) begin : g_input
