@@ -1107,3 +1107,64 @@ Names below are the port names of the units' top modules.
      - ``reg_req``, ``reg_addr[23:0]``, ``reg_write``, ``reg_wdata[31:0]``;
        ``reg_ack``, ``reg_rdata[31:0]``, ``reg_error``; one access at a time,
        a unit in another domain answers through a handshake crossing
+
+Block RAM with output register
+------------------------------
+
+A block RAM read without its output register gives its word 5.03 ns after
+the clock (speed 7, DP16KD ``CLKB`` to ``DOB`` with ``REGMODE_B = NOREG``),
+against 0.81 ns with ``REGMODE_B = OUTREG``. Yosys never sets the output
+register when it maps a memory, so the reads that sit on long paths use
+``ram_sdp_outreg`` (``rtl/common``), which instantiates DP16KD blocks with it.
+Port A of every block writes and port B reads, both at the same width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Meaning
+   * - ``WIDTH``, ``DEPTH``
+     - word width and number of words (parameters)
+   * - ``wclk``, ``wen``, ``waddr``, ``wdata``
+     - write port, one word per ``wclk`` edge with ``wen`` high
+   * - ``rclk``, ``ren``, ``raddr``
+     - read port: an ``rclk`` edge with ``ren`` high loads the word at
+       ``raddr`` into the block's read latch
+   * - ``oce``
+     - an ``rclk`` edge with ``oce`` high loads the read latch into ``rdata``
+   * - ``rdata``
+     - the output register
+
+The word read on one edge is therefore in ``rdata`` after the next edge with
+``oce`` high, two edges after the address at the earliest, and ``rdata``
+holds while ``oce`` is low. A read and a write of the same word on the same
+instant give an undefined word, and the DP16KD model in ``tb/primitives``
+returns it unknown. The cell tiles the memory with the block shape (1, 2, 4,
+9 or 18 bits wide, 16,384 to 1,024 words deep) that needs the fewest blocks,
+and of equal counts the fewest banks in depth. A word wider than 18 bits
+takes two or more blocks side by side, so 36 x 512 takes two blocks where
+Yosys's 36-bit mapping takes one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - User
+     - Size, blocks
+     - Read stage added
+   * - SDRAM buffer, block FIFO (``async_fifo`` with ``OUTPUT_REGISTER``)
+     - 33 x 512, 2
+     - a third output slot keeps one word per memory clock, a word reaches
+       the FIFO output one memory clock later
+   * - decoder table, per link
+     - 36 x 512, 2
+     - a stage between fetch and parse, so items leave one core cycle later;
+       ``table_read_data`` follows ``table_address`` three cycles later, and
+       nothing reads the table while a word is written
+   * - event builder, event table
+     - 32 x 512, 2
+     - the time stamp is read during ``SUMMARY_PUSH`` and each result one step
+       earlier, so the summary keeps its ten cycles
+
+The core registers take a register request into flip-flops on entry and wait
+two cycles before they take a table word, so a core register access takes one
+cycle longer and a table read two.

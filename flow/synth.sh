@@ -19,3 +19,4 @@ yosys -q -l "$out/yosys.log" -p "
   tee -q -o $out/stat.txt stat
 "
 grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL" "$out/stat.txt" | tail -n 6
+python3 "$(dirname "$0")/outreg_check.py" "$out/tpc_top.json"
