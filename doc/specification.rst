@@ -159,7 +159,7 @@ Decoder
 -------
 
 The decoder reads at most one FIFO entry per core cycle and turns words into
-items for the finder. Per channel it holds a 36-bit table entry in one EBR
+items for the finder. Per channel it holds a 36-bit table entry in two EBRs
 (512 x 36), loaded over the register bus:
 
 .. list-table::
