@@ -9,7 +9,8 @@ export TMPDIR=/tmp
 # SYNTHESIS
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 block_ram=$out/DP16KD_ports.v
-awk '/^module DP16KD\(/,/^endmodule/' "$(yosys-config --datdir)/ecp5/cells_sim.v" > "$block_ram"
+awk '/^module DP16KD\(/,/^endmodule/' "$(yosys-config --datdir)/ecp5/cells_sim.v" |
+  sed -E '/parameter ([A-Z0-9]+)MUX = "\1";/d' > "$block_ram"
 grep -q '^endmodule' "$block_ram" || { echo "FAIL: no DP16KD in cells_sim.v"; exit 1; }
 yosys -q -l "$out/yosys.log" -p "read_slang --empty-blackboxes --blackboxed-module DP16KD --top $top $cells $block_ram $*; synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -o $out/stat.txt stat"
 

@@ -8,9 +8,12 @@ export TMPDIR=/tmp
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 
 # cells_bb.v has no DP16KD, so the instantiated blocks take their ports and
-# parameters from the installed simulation library and stay black boxes.
+# parameters from the installed simulation library and stay black boxes. The
+# pin multiplexer settings that name their own pin are left out, so the blocks
+# carry only parameters that the DP16KD model in tb/primitives declares.
 block_ram=$out/DP16KD_ports.v
-awk '/^module DP16KD\(/,/^endmodule/' "$(yosys-config --datdir)/ecp5/cells_sim.v" > "$block_ram"
+awk '/^module DP16KD\(/,/^endmodule/' "$(yosys-config --datdir)/ecp5/cells_sim.v" |
+  sed -E '/parameter ([A-Z0-9]+)MUX = "\1";/d' > "$block_ram"
 grep -q '^endmodule' "$block_ram" || { echo "FAIL: no DP16KD in cells_sim.v"; exit 1; }
 
 yosys -q -l "$out/yosys.log" -p "

@@ -29,7 +29,8 @@ if [ -z "${XCHECK_NETLIST:-}" ]; then
   cells=$(yosys-config --datdir)/ecp5/cells_bb.v
   [ -f "$cells" ] || { echo "FAIL: no $cells"; exit 1; }
   block_ram=$out/DP16KD_ports.v
-  awk '/^module DP16KD\(/,/^endmodule/' "$(yosys-config --datdir)/ecp5/cells_sim.v" > "$block_ram"
+  awk '/^module DP16KD\(/,/^endmodule/' "$(yosys-config --datdir)/ecp5/cells_sim.v" |
+    sed -E '/parameter ([A-Z0-9]+)MUX = "\1";/d' > "$block_ram"
   grep -q '^endmodule' "$block_ram" || { echo "FAIL: no DP16KD in cells_sim.v"; exit 1; }
   rm -f "$netlist"
   start=$(date +%s)

@@ -87,6 +87,13 @@ The cell's testbench is minimal: four shapes on one clock, random traffic
 against a cycle model, and one directed latency sequence. The collision rule
 of the DP16KD model is seen to make an unknown word only for the order in
 which the write runs first, and the model loads no INITVAL into the RAM, so
-an unwritten word reads unknown. Neither the gate-level run nor the
-four-state top-level run (`make release-checks`) was made with the moved
-model, and no placement or routing of a whole image was made.
+an unwritten word reads unknown. The four-state top-level run
+(`tb/xcheck/run.sh physics`) first failed to build in Icarus, because the
+instantiated blocks carried every pin multiplexer setting of the installed
+DP16KD, which the model does not declare. The flows now leave out the
+settings that name their own pin, and the run passes (no unknown output
+sample, 444 s). The physics image counts above were taken before that
+change, which only drops those default settings (the decoder out of context
+gives the same 155.30 MHz on seed 1 after it). The gate-level run
+(`tb/gate/run.sh`) was not made, and no placement or routing of a whole
+image was made.
