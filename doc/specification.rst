@@ -159,7 +159,7 @@ Decoder
 -------
 
 The decoder reads at most one FIFO entry per core cycle and turns words into
-items for the finder. Per channel it holds a 36-bit table entry in two EBRs
+items for the finder. Per channel it holds a 36-bit table entry in one EBR
 (512 x 36), loaded over the register bus:
 
 .. list-table::
@@ -1125,6 +1125,9 @@ Port A of every block writes and port B reads, both at the same width.
      - Meaning
    * - ``WIDTH``, ``DEPTH``
      - word width and number of words (parameters)
+   * - ``ONE_CLOCK``
+     - parameter, 1 when ``wclk`` and ``rclk`` are one clock, which allows
+       36-bit blocks (default 0)
    * - ``wclk``, ``wen``, ``waddr``, ``wdata``
      - write port, one word per ``wclk`` edge with ``wen`` high
    * - ``rclk``, ``ren``, ``raddr``
@@ -1140,10 +1143,14 @@ The word read on one edge is therefore in ``rdata`` after the next edge with
 holds while ``oce`` is low. A read and a write of the same word on the same
 instant give an undefined word, and the DP16KD model in ``tb/primitives``
 returns it unknown. The cell tiles the memory with the block shape (1, 2, 4,
-9 or 18 bits wide, 16,384 to 1,024 words deep) that needs the fewest blocks,
-and of equal counts the fewest banks in depth. A word wider than 18 bits
-takes two or more blocks side by side, so 36 x 512 takes two blocks where
-Yosys's 36-bit mapping takes one.
+9 or 18 bits wide, 16,384 to 1,024 words deep, and with ``ONE_CLOCK`` also
+36 x 512) that needs the fewest blocks, and of equal counts the fewest banks
+in depth. A 36-bit block gives the low half of its word on DOA. Lattice's
+tools turn on the output register of both ports in that mode, and which
+clock loads the DOA half is not documented, so the cell uses it only with
+one clock and sets both registers, with both enables on ``oce``. With two
+clocks a word of 19 to 36 bits takes two 18-bit blocks, where Yosys's mapping
+takes one.
 
 .. list-table::
    :header-rows: 1
@@ -1152,16 +1159,16 @@ Yosys's 36-bit mapping takes one.
      - Size, blocks
      - Read stage added
    * - SDRAM buffer, block FIFO (``async_fifo`` with ``OUTPUT_REGISTER``)
-     - 33 x 512, 2
+     - 33 x 512, 2 (two clocks)
      - a third output slot keeps one word per memory clock, a word reaches
        the FIFO output one memory clock later
    * - decoder table, per link
-     - 36 x 512, 2
+     - 36 x 512, 1
      - a stage between fetch and parse, so items leave one core cycle later;
        ``table_read_data`` follows ``table_address`` three cycles later, and
        nothing reads the table while a word is written
    * - event builder, event table
-     - 32 x 512, 2
+     - 32 x 512, 1
      - the time stamp is read during ``SUMMARY_PUSH`` and each result one step
        earlier, so the summary keeps its ten cycles
 

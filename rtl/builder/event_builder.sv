@@ -197,7 +197,7 @@ module event_builder #(
   end
   assign open_events = 8'(open_count);
 
-  ram_sdp_outreg #(.WIDTH(32), .DEPTH(512)) event_table (
+  ram_sdp_outreg #(.WIDTH(32), .DEPTH(512), .ONE_CLOCK(1)) event_table (
     .wclk(clk), .wen(table_write), .waddr(table_write_address), .wdata(table_write_data),
     .rclk(clk), .ren(table_read), .raddr(table_read_address), .oce(1'b1), .rdata(table_read_data)
   );

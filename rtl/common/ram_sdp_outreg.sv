@@ -2,6 +2,7 @@
 module ram_sdp_outreg #(
   parameter int WIDTH = 18,
   parameter int DEPTH = 1024,
+  parameter bit ONE_CLOCK = 1'b0,  // wclk and rclk are one clock, which allows 36-bit blocks
   localparam int ADDR_WIDTH = $clog2(DEPTH)
 ) (
   input  logic                  wclk,
@@ -18,18 +19,24 @@ module ram_sdp_outreg #(
   // TILE SHAPE
   // Every block is one DP16KD with the same width on both ports. The shape
   // takes the fewest blocks, and of equal counts the fewest banks in depth.
+  // A 36-bit block reads its low half on DOA. Lattice's own tools set the
+  // output register of both ports for that mode, and which clock and enable
+  // load the DOA half is not documented, so it is used only with one clock,
+  // with both enables driven by oce. Port A's register is set in every block
+  // and stays unused where port A only writes.
   function automatic int tile_width(int index);
     case (index)
       0: return 18;
       1: return 9;
       2: return 4;
       3: return 2;
-      default: return 1;
+      4: return 1;
+      default: return 36;
     endcase
   endfunction
 
   function automatic int tile_depth(int width);
-    return width == 18 ? 1024 : width == 9 ? 2048 : 16384 / width;
+    return width == 36 ? 512 : width == 18 ? 1024 : width == 9 ? 2048 : 16384 / width;
   endfunction
 
   function automatic int bank_count(int width);
@@ -42,7 +49,7 @@ module ram_sdp_outreg #(
 
   function automatic int best_width();
     int best = 18;
-    for (int index = 1; index < 5; index++) begin
+    for (int index = 1; index < (ONE_CLOCK ? 6 : 5); index++) begin
       int width = tile_width(index);
       if (tile_count(width) < tile_count(best) ||
           (tile_count(width) == tile_count(best) && bank_count(width) < bank_count(best)))
@@ -59,6 +66,7 @@ module ram_sdp_outreg #(
   localparam int BANK_BITS = BANKS > 1 ? $clog2(BANKS) : 1;
   localparam int WORD_ABITS = ADDR_WIDTH < TILE_ABITS ? ADDR_WIDTH : TILE_ABITS;
   localparam int ADDRESS_SHIFT = 14 - TILE_ABITS;  // word address sits in the top bits of AD[13:0]
+  localparam bit WIDE = TILE_WIDTH == 36;
 
   if (WIDTH < 1 || DEPTH < 2) begin : g_size_check
     $error("ram_sdp_outreg: WIDTH must be at least 1 and DEPTH at least 2");
@@ -78,8 +86,8 @@ module ram_sdp_outreg #(
     assign write_bank = '0;
   end
 
-  // With WIDTH 18, AD[1:0] of the write port are the byte enables.
-  localparam logic [13:0] WRITE_LOW_BITS = TILE_WIDTH == 18 ? 14'h3 : 14'h0;
+  // With 18 bits AD[1:0] of the write port are the byte enables, with 36 AD[3:0].
+  localparam logic [13:0] WRITE_LOW_BITS = WIDE ? 14'hF : TILE_WIDTH == 18 ? 14'h3 : 14'h0;
 
   // BLOCKS
   logic [COLUMNS*TILE_WIDTH-1:0] write_word;
@@ -92,21 +100,24 @@ module ram_sdp_outreg #(
     assign bank_write = wen && write_bank == BANK_BITS'(bank);
 
     for (genvar column = 0; column < COLUMNS; column++) begin : g_column
-      logic [17:0] di;
+      logic [35:0] di;   // {DIB, DIA}, DIB only in the 36-bit mode
       logic [13:0] ada;
       logic [13:0] adb;
       /* verilator lint_off UNUSEDSIGNAL */
-      logic [17:0] dob;  // bits above the tile width stay unused
+      logic [35:0] do_;  // {DOB, DOA}, bits above the tile width stay unused
       /* verilator lint_on UNUSEDSIGNAL */
+      logic [17:0] doa;
+      logic [17:0] dob;
 
-      assign di = 18'(write_word[column*TILE_WIDTH +: TILE_WIDTH]);
+      assign di = 36'(write_word[column*TILE_WIDTH +: TILE_WIDTH]);
       assign ada = write_address | WRITE_LOW_BITS;
       assign adb = read_address;
-      assign bank_word[bank][column*TILE_WIDTH +: TILE_WIDTH] = dob[TILE_WIDTH-1:0];
+      assign do_ = WIDE ? {dob, doa} : {18'h0, dob};
+      assign bank_word[bank][column*TILE_WIDTH +: TILE_WIDTH] = do_[TILE_WIDTH-1:0];
 
       DP16KD #(
         .DATA_WIDTH_A(TILE_WIDTH), .DATA_WIDTH_B(TILE_WIDTH),
-        .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
+        .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG"),
         .RESETMODE("SYNC"), .ASYNC_RESET_RELEASE("SYNC"),
         .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
         .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"),
@@ -118,13 +129,14 @@ module ram_sdp_outreg #(
         .ADA13(ada[13]), .ADA12(ada[12]), .ADA11(ada[11]), .ADA10(ada[10]), .ADA9(ada[9]), .ADA8(ada[8]),
         .ADA7(ada[7]), .ADA6(ada[6]), .ADA5(ada[5]), .ADA4(ada[4]), .ADA3(ada[3]), .ADA2(ada[2]),
         .ADA1(ada[1]), .ADA0(ada[0]),
-        .CEA(bank_write), .OCEA(1'b0), .CLKA(wclk), .WEA(bank_write), .RSTA(1'b0),
+        .CEA(bank_write), .OCEA(WIDE ? oce : 1'b0), .CLKA(wclk), .WEA(bank_write), .RSTA(1'b0),
         .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
-        .DOA17(), .DOA16(), .DOA15(), .DOA14(), .DOA13(), .DOA12(), .DOA11(), .DOA10(), .DOA9(),
-        .DOA8(), .DOA7(), .DOA6(), .DOA5(), .DOA4(), .DOA3(), .DOA2(), .DOA1(), .DOA0(),
-        .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0),
-        .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0),
-        .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+        .DOA17(doa[17]), .DOA16(doa[16]), .DOA15(doa[15]), .DOA14(doa[14]), .DOA13(doa[13]), .DOA12(doa[12]),
+        .DOA11(doa[11]), .DOA10(doa[10]), .DOA9(doa[9]), .DOA8(doa[8]), .DOA7(doa[7]), .DOA6(doa[6]),
+        .DOA5(doa[5]), .DOA4(doa[4]), .DOA3(doa[3]), .DOA2(doa[2]), .DOA1(doa[1]), .DOA0(doa[0]),
+        .DIB17(di[35]), .DIB16(di[34]), .DIB15(di[33]), .DIB14(di[32]), .DIB13(di[31]), .DIB12(di[30]),
+        .DIB11(di[29]), .DIB10(di[28]), .DIB9(di[27]), .DIB8(di[26]), .DIB7(di[25]), .DIB6(di[24]),
+        .DIB5(di[23]), .DIB4(di[22]), .DIB3(di[21]), .DIB2(di[20]), .DIB1(di[19]), .DIB0(di[18]),
         .ADB13(adb[13]), .ADB12(adb[12]), .ADB11(adb[11]), .ADB10(adb[10]), .ADB9(adb[9]), .ADB8(adb[8]),
         .ADB7(adb[7]), .ADB6(adb[6]), .ADB5(adb[5]), .ADB4(adb[4]), .ADB3(adb[3]), .ADB2(adb[2]),
         .ADB1(adb[1]), .ADB0(adb[0]),

@@ -54,7 +54,7 @@ module sequence_decoder
   assign fifo_ready = rst_n && advance && !(head_is_pad && (register_read || table_write));
   assign lookup = fifo_valid && fifo_ready && head_is_pad;
 
-  ram_sdp_outreg #(.WIDTH(36), .DEPTH(512)) table_ram (
+  ram_sdp_outreg #(.WIDTH(36), .DEPTH(512), .ONE_CLOCK(1)) table_ram (
     .wclk(clk), .wen(table_write && rst_n), .waddr(table_address), .wdata(table_write_data),
     .rclk(clk), .ren(lookup || register_read),
     .raddr(lookup ? fifo_data[8:0] : table_address), .oce(1'b1), .rdata(ram_data)

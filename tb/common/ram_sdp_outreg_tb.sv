@@ -4,6 +4,7 @@
 module ram_sdp_outreg_check #(
   parameter int WIDTH = 33,
   parameter int DEPTH = 512,
+  parameter bit ONE_CLOCK = 1'b0,
   parameter int SEED = 1,
   parameter int CYCLES = 6000
 ) (
@@ -22,7 +23,7 @@ module ram_sdp_outreg_check #(
   logic                  oce = 1'b0;
   logic [WIDTH-1:0]      rdata;
 
-  ram_sdp_outreg #(.WIDTH(WIDTH), .DEPTH(DEPTH)) dut (
+  ram_sdp_outreg #(.WIDTH(WIDTH), .DEPTH(DEPTH), .ONE_CLOCK(ONE_CLOCK)) dut (
     .wclk(clk), .wen, .waddr, .wdata, .rclk(clk), .ren, .raddr, .oce, .rdata
   );
 
@@ -142,8 +143,8 @@ module ram_sdp_outreg_check #(
 `ifndef VERILATOR
     if (collisions_checked == 0) fail("no collision checked");
 `endif
-    $display("ram_sdp_outreg %0dx%0d: %0d checks, %0d collision checks, %0d errors",
-             WIDTH, DEPTH, checked, collisions_checked, errors);
+    $display("ram_sdp_outreg %0dx%0d, %0d-bit blocks: %0d checks, %0d collision checks, %0d errors",
+             WIDTH, DEPTH, dut.TILE_WIDTH, checked, collisions_checked, errors);
     done = 1'b1;
   end
 
@@ -154,19 +155,26 @@ module ram_sdp_outreg_tb;
   logic clk = 1'b0;
   always #5 clk = ~clk;
 
-  // One DP16KD column pair, three banks, 4-bit tiles and one 9-bit tile
-  logic [3:0] done;
-  int errors [4];
+  // One DP16KD column pair, three banks, 4-bit tiles, one 9-bit tile, and
+  // 36-bit tiles with one clock
+  localparam int CHECKS = 6;
+  logic [CHECKS-1:0] done;
+  int errors [CHECKS];
 
   ram_sdp_outreg_check #(.WIDTH(33), .DEPTH(512), .SEED(1)) wide (.clk, .done(done[0]), .errors(errors[0]));
   ram_sdp_outreg_check #(.WIDTH(18), .DEPTH(3000), .SEED(2)) banked (.clk, .done(done[1]), .errors(errors[1]));
   ram_sdp_outreg_check #(.WIDTH(5), .DEPTH(4096), .SEED(3)) narrow (.clk, .done(done[2]), .errors(errors[2]));
   ram_sdp_outreg_check #(.WIDTH(9), .DEPTH(2048), .SEED(4)) byte_wide (.clk, .done(done[3]), .errors(errors[3]));
+  ram_sdp_outreg_check #(.WIDTH(36), .DEPTH(512), .ONE_CLOCK(1), .SEED(5)) table_shape (.clk, .done(done[4]),
+                                                                                         .errors(errors[4]));
+  ram_sdp_outreg_check #(.WIDTH(50), .DEPTH(300), .ONE_CLOCK(1), .SEED(6)) two_wide (.clk, .done(done[5]),
+                                                                                      .errors(errors[5]));
 
   initial begin
     int total;
     wait (&done);
-    total = errors[0] + errors[1] + errors[2] + errors[3];
+    total = 0;
+    for (int i = 0; i < CHECKS; i++) total += errors[i];
     if (total == 0) $display("PASS ram_sdp_outreg");
     else $display("FAIL ram_sdp_outreg: %0d errors", total);
     $finish(total != 0);
