@@ -13,7 +13,8 @@ cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 # cells_bb.v has no DP16KD, so the instantiated blocks take their ports and
 # parameters from the installed simulation library and stay black boxes.
 block_ram=$out/DP16KD_ports.v
-awk '/^module DP16KD\(/,/^endmodule/' "$(yosys-config --datdir)/ecp5/cells_sim.v" > "$block_ram"
+awk '/^module DP16KD\(/,/^endmodule/' "$(yosys-config --datdir)/ecp5/cells_sim.v" |
+  sed -E '/parameter ([A-Z0-9]+)MUX = "\1";/d' > "$block_ram"
 grep -q '^endmodule' "$block_ram" || { echo "FAIL: no DP16KD in cells_sim.v"; exit 1; }
 
 # ELABORATE
@@ -41,3 +42,4 @@ rm "$out/elaborated.il"
 python3 flow/shell_netlist.py digest "$out/shell.json" > "$out/shell.digest"
 grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D" "$out/stat.txt" | tail -n 4
 echo "shell digest $(cat "$out/shell.digest")"
+python3 flow/outreg_check.py "$out/shell.json"
