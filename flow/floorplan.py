@@ -1,88 +1,212 @@
-# nextpnr-ecp5 --pre-place script: each link's decoder and finder in a box of
-# its own, each normalizer pair between its two finders, the link receivers
-# beside their pins and the shell at the top and bottom edges.
 import collections
+import json
+import os
 import re
+import sys
 
-# BOXES
-# Tile coordinates of the LFE5U-85F: logic in columns 2 to 124 and rows 2 to
-# 93 from the top, multipliers in rows 10, 34 and 58, EBRs in rows 22, 46, 70
-# and 82. The finders take four columns of two bands each. Every band holds
-# at least one multiplier row and two EBR rows, because a finder and its
-# decoder need 9 multipliers and 14 EBRs. Links 0 to 3 have their pins on the
-# left edge and links 4 to 7 on the right, all between rows 35 and 56, and
-# normalizer pair p serves links 2p and 2p+1.
-COLUMNS = [(2, 33), (31, 64), (61, 94), (92, 124)]
+# DEVICE
+# LFE5U-85F tiles: logic in columns 2 to 124 and rows 2 to 93, except the
+# multiplier rows 10, 34 and 58 and the EBR rows 22, 46, 70 and 82. Every
+# hard row has 28 sites left of the centre column gap (x 65 to 68) and 24
+# right of it. Link pins are on the left (links 0 to 3) and right (links 4
+# to 7) edges, rows 35 to 56, the SDRAM and RGMII pins along the top.
+LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF")
+HARD_TYPES = ("DP16KD", "MULT18X18D")
+SITE_TYPES = LOGIC_TYPES + ("TRELLIS_RAMW",) + HARD_TYPES
+FILL_LIMIT = 0.75
+
+# REGIONS
+# Logic rectangles (x0, y0, x1, y1, inclusive) may overlap: the normalizer of
+# each pair lies across its two finders and the receivers across the outer
+# finders, because the image fills 84% of the logic cells and a partition
+# into regions of at most 75% each cannot hold it. EBR and multiplier sites
+# are never shared, see HARD_ROWS.
 UPPER = (10, 46)
-LOWER = (46, 82)
-FINDER_SLOTS = [
-    (COLUMNS[0], UPPER), (COLUMNS[1], UPPER), (COLUMNS[0], LOWER), (COLUMNS[1], LOWER),
-    (COLUMNS[3], UPPER), (COLUMNS[2], UPPER), (COLUMNS[3], LOWER), (COLUMNS[2], LOWER),
+LOWER = (47, 82)
+SLOTS = {0: (2, 33), 1: (34, 64), 2: (2, 33), 3: (34, 64),
+         4: (95, 124), 5: (65, 94), 6: (95, 124), 7: (65, 94)}
+REGIONS = {}
+for link, (x0, x1) in SLOTS.items():
+    y0, y1 = UPPER if link in (0, 1, 4, 5) else LOWER
+    REGIONS["link%d" % link] = [(x0, y0, x1, y1)]
+REGIONS["pair0"] = [(18, 23, 49, 45)]
+REGIONS["pair1"] = [(18, 47, 49, 69)]
+REGIONS["pair2"] = [(80, 23, 109, 45)]
+REGIONS["pair3"] = [(80, 47, 109, 69)]
+REGIONS["receivers_left"] = [(2, 34, 13, 58)]
+REGIONS["receivers_right"] = [(113, 34, 124, 58)]
+REGIONS["shell_top"] = [(2, 2, 124, 11), (48, 12, 76, 21)]
+REGIONS["shell_bottom"] = [(2, 78, 124, 93)]
+
+# HARD SITES
+# Each hard row is handed out from left to right, so many sites to each
+# region in turn. The calibration image uses 204 of the 208 EBRs, so every
+# EBR row is given out in full; its four spare sites are in links 0, 1, 5 and
+# 6. Multiplier row 10 is left to nobody, because rows 34 and 58 hold the 80
+# multipliers of the core, and the builder's one multiplier is placed freely.
+HARD_ROWS = {
+    ("DP16KD", 22): [("link0", 14), ("link1", 7), ("shell_top", 7), ("link5", 12), ("link4", 12)],
+    ("DP16KD", 46): [("receivers_left", 4), ("link0", 6), ("pair0", 3), ("link0", 1), ("link1", 14),
+                     ("link5", 9), ("pair2", 3), ("link4", 8), ("receivers_right", 4)],
+    ("DP16KD", 70): [("link2", 13), ("pair1", 3), ("link3", 12), ("link7", 12), ("pair3", 3), ("link6", 9)],
+    ("DP16KD", 82): [("link2", 7), ("shell_bottom", 13), ("link3", 8), ("link7", 8), ("shell_bottom", 4),
+                     ("link6", 12)],
+    ("MULT18X18D", 34): [("link0", 12), ("pair0", 4), ("link1", 12), ("link5", 10), ("pair2", 4), ("link4", 10)],
+    ("MULT18X18D", 58): [("link2", 12), ("pair1", 4), ("link3", 12), ("link7", 10), ("pair3", 4), ("link6", 10)],
+}
+
+# UNITS BY HIERARCHY NAME, FIRST MATCH WINS
+# Units that are left out (core registers, clocks, the builder's multiplier)
+# are placed freely.
+UNITS = [
+    (r"core\.g_link\[(\d)\]\.(finder|finder_reset)\.", "finder{0}", "link{0}"),
+    (r"core\.g_link\[(\d)\]\.(decoder|decoder_reset|word_slice)\.", "decoder{0}", "link{0}"),
+    (r"core\.g_link\[(\d)\]\.g_histogram\.", "histogrammer{0}", "link{0}"),
+    (r"core\.g_pair\[(\d)\]\.", "normalizer{0}", "pair{0}"),
+    (r"link\[([0-3])\]\.", "receiver{0}", "receivers_left"),
+    (r"link\[([4-7])\]\.", "receiver{0}", "receivers_right"),
+    (r"(ethernet|buffer|buffer_core_reset|buffer_tx_reset)\.", "{0}", "shell_top"),
+    (r"(builder|control)\.", "{0}", "shell_bottom"),
+    (r"core\.(registers)\.", "core_{0}", None),
 ]
-NORMALIZER_COLUMNS = [(16, 48), (77, 109)]
-
-boxes = {}
-for link, ((x0, x1), (y0, y1)) in enumerate(FINDER_SLOTS):
-    boxes["finder%d" % link] = (x0, y0, x1, y1)
-for pair in range(4):
-    x0, x1 = NORMALIZER_COLUMNS[pair // 2]
-    y0, y1 = UPPER if pair % 2 == 0 else LOWER
-    boxes["normalizer%d" % pair] = (x0, y0, x1, y1)
-boxes["links_left"] = (2, 30, 14, 61)
-boxes["links_right"] = (112, 30, 124, 61)
-boxes["shell_top"] = (2, 2, 124, 12)
-boxes["shell_bottom"] = (2, 82, 124, 93)
-
-# UNITS BY NAME, FIRST MATCH WINS
-# Units that are left out (core registers, the link FIFO slices) are placed
-# freely into the room that the boxes leave.
-PATTERNS = [
-    (r"core\.g_link\[(\d)\]\.(finder|decoder|word_slice)\.", "finder{0}"),
-    (r"core\.g_pair\[(\d)\]\.", "normalizer{0}"),
-    (r"link\[(\d)\]\.", "links_side{0}"),
-    (r"(ethernet|buffer)[._]", "shell_top"),
-    (r"(builder|control)[._]", "shell_bottom"),
-]
 
 
-def box_of(name):
-    for pattern, box in PATTERNS:
+def unit_of(name):
+    for pattern, unit, region in UNITS:
         match = re.match(pattern, name)
         if match:
-            if box == "links_side{0}":
-                return "links_left" if int(match.group(1)) < 4 else "links_right"
-            return box.format(match.group(1))
-    return None
+            return unit.format(match.group(1)), region and region.format(match.group(1))
+    return None, None
 
 
-for name, (x0, y0, x1, y1) in boxes.items():
-    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+def in_rectangles(rectangles, x, y):
+    return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in rectangles)
 
-# SITES PER BOX
-site_types = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"}
-sites = collections.defaultdict(collections.Counter)
+
+def hard_sites(bels):
+    """Region of every EBR and multiplier site, from HARD_ROWS."""
+    owner = {}
+    rows = collections.defaultdict(list)
+    for bel, bel_type, x, y in bels:
+        if bel_type in HARD_TYPES:
+            rows[(bel_type, y)].append((x, bel))
+    for key, shares in HARD_ROWS.items():
+        sites = sorted(rows[key])
+        if sum(count for _, count in shares) > len(sites):
+            raise SystemExit("floorplan: %s row %d has %d sites, fewer than its shares" % (key[0], key[1], len(sites)))
+        position = 0
+        for region, count in shares:
+            for x, bel in sites[position:position + count]:
+                owner[bel] = region
+            position += count
+    return owner
+
+
+def region_sites(bels, owner):
+    sites = collections.defaultdict(collections.Counter)
+    members = collections.defaultdict(list)
+    for bel, bel_type, x, y in bels:
+        if bel_type in HARD_TYPES:
+            if bel in owner:
+                sites[owner[bel]][bel_type] += 1
+                members[owner[bel]].append(bel)
+            continue
+        for region, rectangles in REGIONS.items():
+            if in_rectangles(rectangles, x, y):
+                sites[region][bel_type] += 1
+                members[region].append(bel)
+    return sites, members
+
+
+def table(counts):
+    """RST table of every region against its sites, from the reports of the images."""
+    images = list(counts)
+    first = counts[images[0]]
+    lines = [".. Generated by flow/floorplan.py from the pre-place reports of %s. Do not edit." % " and ".join(images), ""]
+    lines += [".. list-table::", "   :header-rows: 1", ""]
+    header = ["Region", "Tiles x0 y0 x1 y1", "Units"]
+    for label in ("Logic cells", "FFs", "EBRs", "Multipliers"):
+        header.append("%s (%s) of sites" % (label, " / ".join(images)))
+    lines.append("   * - " + "\n     - ".join(header))
+    for region in list(REGIONS) + ["free"]:
+        units = sorted({unit for image in images for unit in counts[image]["units"].get(region, {})},
+                       key=lambda unit: (re.sub(r"\d", "", unit), unit))
+        row = [region, "; ".join("%d %d %d %d" % rectangle for rectangle in REGIONS.get(region, [])) or "-",
+               ", ".join(compress(units)) or "-"]
+        for bel_type in SITE_TYPES:
+            if bel_type == "TRELLIS_RAMW":
+                continue
+            used = [counts[image]["used"].get(region, {}).get(bel_type, 0) for image in images]
+            available = first["sites"].get(region, {}).get(bel_type, 0)
+            text = " / ".join("{:,}".format(value) for value in used)
+            if region != "free":
+                text += " of {:,}".format(available)
+                if bel_type in LOGIC_TYPES and available:
+                    text += " (%s)" % " / ".join("%d%%" % round(100 * value / available) for value in used)
+            row.append(text)
+        lines.append("   * - " + "\n     - ".join(row))
+    return "\n".join(lines) + "\n"
+
+
+def compress(units):
+    """finder0, finder1, ... as finder 0 to 7."""
+    groups = collections.OrderedDict()
+    for unit in units:
+        match = re.match(r"([a-z_]+?)(\d)$", unit)
+        if match:
+            groups.setdefault(match.group(1), []).append(match.group(2))
+        else:
+            groups.setdefault(unit, [])
+    text = []
+    for base, numbers in groups.items():
+        if not numbers:
+            text.append(base)
+        elif len(numbers) == 1:
+            text.append("%s %s" % (base, numbers[0]))
+        else:
+            text.append("%s %s to %s" % (base, numbers[0], numbers[-1]))
+    return text
+
+
+# TABLE FROM THE REPORTS (python3 flow/floorplan.py IMAGE=REPORT.json ...)
+if "ctx" not in globals():
+    reports = collections.OrderedDict()
+    for argument in sys.argv[1:]:
+        image, path = argument.split("=", 1)
+        with open(path) as handle:
+            reports[image] = json.load(handle)
+    if not reports:
+        raise SystemExit("usage: flow/floorplan.py IMAGE=REPORT.json ...")
+    sys.stdout.write(table(reports))
+    raise SystemExit(0)
+
+# SITES PER REGION
+bels = []
 for bel in ctx.getBels():
     bel_type = ctx.getBelType(bel)
-    if bel_type not in site_types:
-        continue
-    loc = ctx.getBelLocation(bel)
-    for name, (x0, y0, x1, y1) in boxes.items():
-        if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
-            sites[name][bel_type] += 1
+    if bel_type in SITE_TYPES:
+        loc = ctx.getBelLocation(bel)
+        bels.append((bel, bel_type, loc.x, loc.y))
+owner = hard_sites(bels)
+sites, members = region_sites(bels, owner)
+for region in REGIONS:
+    ctx.createRectangularRegion(region, 1, 1, 0, 0)
+    for bel in members[region]:
+        ctx.addBelToRegion(region, bel)
 
 cells = {}
 for name, ci in ctx.cells:
-    if ci.type in site_types and ci.bel is None:
+    if ci.type in SITE_TYPES and ci.bel is None:
         cells[name] = ci
 
 # PLACEMENT GROUPS
 # nextpnr packs a LUT and the flip-flop on its output, the two halves of a
 # carry cell, a whole carry chain and a distributed RAM with its write port
 # into one cluster, which is placed as a unit, so every cell of a cluster must
-# get the same box or the heap placer cannot legalise it. The Python API does
-# not expose the cluster, so the groups are rebuilt from the ports that only
-# a cluster uses: DI of a paired flip-flop, FCI of a carry cell, F1, FXA and
-# FXB of the wide-LUT multiplexers and the write address and data of a RAM.
+# get the same region or it cannot be legalised. The Python API does not
+# expose the cluster, so the groups are rebuilt from the ports that only a
+# cluster uses: DI of a paired flip-flop, FCI of a carry cell, F1, FXA and FXB
+# of the wide-LUT multiplexers and the write address and data of a RAM.
 CLUSTER_PORTS = {"DI", "FCI", "F1", "FXA", "FXB", "WD", "WD0", "WD1", "WAD0", "WAD1", "WAD2", "WAD3"}
 parent = {name: name for name in cells}
 
@@ -106,21 +230,22 @@ groups = collections.defaultdict(list)
 for name in cells:
     groups[root_of(name)].append(name)
 
-# BOX PER GROUP
-# A group takes the box that most of its named cells belong to. Packing
-# names carry cells $nextpnr_CCU2C_*, so a group without a named cell takes
-# the box of most of its neighbours, and stays free if they do not agree.
-box = {}
+# UNIT PER GROUP
+# A group takes the unit of most of its named cells. Packing names carry
+# cells $nextpnr_CCU2C_*, so a group without a named cell takes the unit of
+# most of its neighbours, and stays free if they do not agree.
+unit = {}
 split_groups = 0
-for members in groups.values():
-    votes = collections.Counter(box_of(name) for name in members if not name.startswith("$"))
+for group in groups.values():
+    votes = collections.Counter(unit_of(name) for name in group if not name.startswith("$"))
     if len(votes) > 1:
         split_groups += 1
+    choice = (None, None)
     if votes:
         choice = votes.most_common(1)[0][0]
     else:
         neighbours = collections.Counter()
-        for name in members:
+        for name in group:
             for _, port in cells[name].ports:
                 net = port.net
                 if net is None or len(net.users) > 16:
@@ -129,58 +254,90 @@ for members in groups.values():
                 if net.driver.cell is not None:
                     others.append(net.driver.cell.name)
                 for other in others:
-                    if other not in members and not other.startswith("$"):
-                        neighbours[box_of(other)] += 1
-        choice = None
+                    if other not in group and not other.startswith("$"):
+                        neighbours[unit_of(other)] += 1
         if neighbours:
-            best, count = neighbours.most_common(1)[0]
-            if 2 * count > sum(neighbours.values()):
+            best, votes_for = neighbours.most_common(1)[0]
+            if 2 * votes_for > sum(neighbours.values()):
                 choice = best
-    for name in members:
-        box[name] = choice
+    for name in group:
+        unit[name] = choice
 
 # CONSTRAINTS
-# A cell whose type has no site in its box stays free, for example the EBRs
-# of the top shell strip.
-count = collections.defaultdict(collections.Counter)
+# A cell whose type has no site in its region stays free (the builder's
+# multiplier).
+logic = os.environ.get("FLOORPLAN_LOGIC", "1") == "1"
+used = collections.defaultdict(collections.Counter)
+units = collections.defaultdict(lambda: collections.defaultdict(collections.Counter))
+constrained = collections.defaultdict(list)
 for name, ci in cells.items():
-    region = box[name]
-    if region is None:
-        count["free"][ci.type] += 1
-    elif sites[region][ci.type] == 0:
-        count["free"][ci.type] += 1
+    unit_name, region = unit[name]
+    if region is not None and sites[region][ci.type] == 0:
         print("floorplan: %s (%s) left free, no %s site in %s" % (name, ci.type, ci.type, region))
-    else:
+        region = None
+    region = region or "free"
+    used[region][ci.type] += 1
+    units[region][unit_name or "other"][ci.type] += 1
+    if region != "free" and (logic or ci.type in HARD_TYPES):
         ctx.constrainCellToRegion(name, region)
-        count[region][ci.type] += 1
+        constrained[region].append(name)
 
-print("floorplan: %d placement groups, %d with cells of more than one box" % (len(groups), split_groups))
-print("floorplan: %-13s %-18s %13s %13s %9s %7s %7s" % ("box", "x0 y0 x1 y1", "LUT", "FF", "RAMW", "EBR", "MULT"))
-for region in sorted(count):
-    used = count[region]
-    if region == "free":
-        extent = "-"
-        capacity = collections.Counter()
-    else:
-        extent = "%d %d %d %d" % boxes[region]
-        capacity = sites[region]
+# HARD CELLS BOUND IN THEIR REGIONS
+# The static placer keeps to regions only when it legalises, after a global
+# placement that knows nothing of them. Binding every EBR and multiplier of a
+# region to a site of its own before placement pulls the region's logic
+# towards them from the start. The binding is strong, so the final annealing
+# may still swap them within the region.
+anchor = os.environ.get("FLOORPLAN_ANCHOR", "0") == "1"
+location = {bel: (x, y) for bel, _, x, y in bels}
+if anchor:
+    for region in REGIONS:
+        x0, y0, x1, y1 = REGIONS[region][0]
+        centre = ((x0 + x1) / 2, (y0 + y1) / 2)
+        for bel_type in HARD_TYPES:
+            names = sorted(name for name in constrained[region] if cells[name].type == bel_type)
+            free = [bel for bel in members[region] if ctx.getBelType(bel) == bel_type]
+            free.sort(key=lambda bel: abs(location[bel][0] - centre[0]) + abs(location[bel][1] - centre[1]))
+            chosen = sorted(free[:len(names)], key=lambda bel: (location[bel][1], location[bel][0]))
+            for name, bel in zip(names, chosen):
+                ctx.bindBel(bel, cells[name], STRENGTH_STRONG)
+                if not ctx.isBelLocationValid(bel, False):
+                    raise SystemExit("floorplan: %s is not valid at %s" % (name, bel))
+
+# REPORT
+print("floorplan: %d placement groups, %d with cells of more than one unit, hard cells %s" %
+      (len(groups), split_groups, "bound" if anchor else "free"))
+print("floorplan: %-16s %15s %15s %9s %7s %7s" % ("region", "LUT", "FF", "RAMW", "EBR", "MULT"))
+for region in list(REGIONS) + ["free"]:
     columns = []
-    for bel_type in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"):
-        if capacity[bel_type]:
-            columns.append("%d/%d" % (used[bel_type], capacity[bel_type]))
+    for bel_type in SITE_TYPES:
+        if region == "free":
+            columns.append("%d" % used[region][bel_type])
         else:
-            columns.append("%d" % used[bel_type])
-    print("floorplan: %-13s %-18s %13s %13s %9s %7s %7s" % tuple([region, extent] + columns))
+            columns.append("%d/%d" % (used[region][bel_type], sites[region][bel_type]))
+    print("floorplan: %-16s %15s %15s %9s %7s %7s" % tuple([region] + columns))
+
+report = os.environ.get("FLOORPLAN_REPORT")
+if report:
+    with open(report, "w") as handle:
+        json.dump({"sites": sites, "used": used, "units": units}, handle, indent=1, sort_keys=True)
 
 # CHECKS
-# An empty box means that a hierarchy name has changed, and a box with more
-# cells of a type than sites never legalises, so both stop the run here.
+# An empty region means that a hierarchy name has changed, and a region with
+# more cells of a type than sites never legalises, so both stop the run. A
+# region above the fill limit is only reported.
 errors = []
-for region in boxes:
-    if not count[region]:
-        errors.append("no cell in box %s" % region)
-    for bel_type, used in count[region].items():
-        if used > sites[region][bel_type]:
-            errors.append("%d %s cells in box %s, which has %d sites" % (used, bel_type, region, sites[region][bel_type]))
+for region in REGIONS:
+    if not used[region]:
+        errors.append("no cell in region %s" % region)
+    for bel_type, count in used[region].items():
+        if count > sites[region][bel_type]:
+            errors.append("%d %s cells in region %s, which has %d sites" % (count, bel_type, region, sites[region][bel_type]))
+    for bel_type in LOGIC_TYPES:
+        if sites[region][bel_type] and used[region][bel_type] > FILL_LIMIT * sites[region][bel_type]:
+            print("floorplan: %s fills %d%% of its %s sites" %
+                  (region, round(100 * used[region][bel_type] / sites[region][bel_type]), bel_type))
 if errors:
     raise SystemExit("floorplan: " + "; ".join(errors))
+if os.environ.get("FLOORPLAN_STOP") == "1":
+    raise SystemExit("floorplan: stopped after the report, as FLOORPLAN_STOP asks")
