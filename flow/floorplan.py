@@ -18,9 +18,9 @@ FILL_LIMIT = 0.75
 # REGIONS
 # Logic rectangles (x0, y0, x1, y1, inclusive) may overlap: the normalizer of
 # each pair lies across its two finders and the receivers across the outer
-# finders, because the image fills 84% of the logic cells and a partition
-# into regions of at most 75% each cannot hold it. EBR and multiplier sites
-# are never shared, see HARD_ROWS.
+# finders, because the images fill 84% and 87% of the logic cells and a
+# partition into regions of at most 75% each cannot hold them. EBR and
+# multiplier sites are never shared (HARD_ROWS).
 UPPER = (10, 46)
 LOWER = (47, 82)
 SLOTS = {0: (2, 33), 1: (34, 64), 2: (2, 33), 3: (34, 64),
@@ -41,8 +41,8 @@ REGIONS["shell_bottom"] = [(2, 78, 124, 93)]
 # HARD SITES
 # Each hard row is handed out from left to right, so many sites to each
 # region in turn. The calibration image uses 204 of the 208 EBRs, so every
-# EBR row is given out in full; its four spare sites are in links 0, 1, 5 and
-# 6. Multiplier row 10 is left to nobody, because rows 34 and 58 hold the 80
+# EBR row is given out in full, with the four spare sites in links 0, 1, 5
+# and 6. Multiplier row 10 is left to nobody, because rows 34 and 58 hold the 80
 # multipliers of the core, and the builder's one multiplier is placed freely.
 HARD_ROWS = {
     ("DP16KD", 22): [("link0", 14), ("link1", 7), ("shell_top", 7), ("link5", 12), ("link4", 12)],
@@ -264,9 +264,13 @@ for group in groups.values():
         unit[name] = choice
 
 # CONSTRAINTS
-# A cell whose type has no site in its region stays free (the builder's
-# multiplier).
-logic = os.environ.get("FLOORPLAN_LOGIC", "1") == "1"
+# Only the EBRs and multipliers are held in their regions unless
+# FLOORPLAN_LOGIC=1. The static placer ignores regions until it legalises, and
+# with the logic constrained too its strict legalisation did not end, while
+# the logic follows its block RAMs and multipliers well enough on its own
+# (runs/floorplan.md). A cell whose type has no site in its region stays free
+# (the builder's multiplier).
+logic = os.environ.get("FLOORPLAN_LOGIC", "0") == "1"
 used = collections.defaultdict(collections.Counter)
 units = collections.defaultdict(lambda: collections.defaultdict(collections.Counter))
 constrained = collections.defaultdict(list)
@@ -282,31 +286,9 @@ for name, ci in cells.items():
         ctx.constrainCellToRegion(name, region)
         constrained[region].append(name)
 
-# HARD CELLS BOUND IN THEIR REGIONS
-# The static placer keeps to regions only when it legalises, after a global
-# placement that knows nothing of them. Binding every EBR and multiplier of a
-# region to a site of its own before placement pulls the region's logic
-# towards them from the start. The binding is strong, so the final annealing
-# may still swap them within the region.
-anchor = os.environ.get("FLOORPLAN_ANCHOR", "0") == "1"
-location = {bel: (x, y) for bel, _, x, y in bels}
-if anchor:
-    for region in REGIONS:
-        x0, y0, x1, y1 = REGIONS[region][0]
-        centre = ((x0 + x1) / 2, (y0 + y1) / 2)
-        for bel_type in HARD_TYPES:
-            names = sorted(name for name in constrained[region] if cells[name].type == bel_type)
-            free = [bel for bel in members[region] if ctx.getBelType(bel) == bel_type]
-            free.sort(key=lambda bel: abs(location[bel][0] - centre[0]) + abs(location[bel][1] - centre[1]))
-            chosen = sorted(free[:len(names)], key=lambda bel: (location[bel][1], location[bel][0]))
-            for name, bel in zip(names, chosen):
-                ctx.bindBel(bel, cells[name], STRENGTH_STRONG)
-                if not ctx.isBelLocationValid(bel, False):
-                    raise SystemExit("floorplan: %s is not valid at %s" % (name, bel))
-
 # REPORT
-print("floorplan: %d placement groups, %d with cells of more than one unit, hard cells %s" %
-      (len(groups), split_groups, "bound" if anchor else "free"))
+print("floorplan: %d placement groups, %d with cells of more than one unit, %s constrained" %
+      (len(groups), split_groups, "every cell" if logic else "EBRs and multipliers"))
 print("floorplan: %-16s %15s %15s %9s %7s %7s" % ("region", "LUT", "FF", "RAMW", "EBR", "MULT"))
 for region in list(REGIONS) + ["free"]:
     columns = []
