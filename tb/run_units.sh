@@ -16,6 +16,7 @@ runs=(
   "tb/builder/run.sh"
   "tb/sdram/run.sh"
   "tb/models/run_sdram_test.sh"
+  "tb/models/run_mdio_test.sh"
   "tb/eth/run.sh"
   "tb/control/run.sh"
 )
