@@ -52,6 +52,8 @@ module mdio_phy #(
   initial load_defaults();
 
   // OUTPUT
+  // A bench can change output_delay between frames.
+  real  output_delay = OUTPUT_DELAY;
   logic phy_oe = 1'b0;
   logic phy_out = 1'b1;
   bit   phy_turn = 1'b0;                    // bits in which the PHY owns MDIO
@@ -62,7 +64,7 @@ module mdio_phy #(
   task automatic drive_after_delay(input logic enable, input logic value);
     fork
       begin
-        #(OUTPUT_DELAY);
+        #(output_delay);
         phy_oe = enable;
         phy_out = value;
         // The release is the PHY's own change, so its turn ends just after it

@@ -29,6 +29,15 @@ run() {
   fi
 }
 
+# The register testbench takes every common and SDRAM unit, so new helpers need no list
+build_registers() {
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    -Mdir "$out/obj_registers" -o tb_registers --top-module tb_buffer_registers -GRING_LOG2=12 \
+    rtl/common/tpc_pkg.sv $(ls rtl/common/*.sv | grep -v tpc_pkg) rtl/sdram/*.sv tb/primitives/*.v \
+    tb/models/sdram_model.sv tb/sdram/tb_buffer_registers.sv > "$out/build_registers.log" 2>&1 \
+    || { grep -E '%Error' "$out/build_registers.log" | head -n 30; echo "FAIL build registers"; failed=1; return 1; }
+}
+
 failed=0
 build full -GRING_LOG2=23
 build small -GRING_LOG2=12
@@ -39,4 +48,14 @@ run full resets 3
 run full rate 4
 build fast -GRING_LOG2=23 -GCORE_PERIOD=5.0
 run fast rate 5
+if build_registers; then
+  if "$out/obj_registers/tb_registers" > "$out/registers.log" 2>&1 && grep -q "^PASS registers" "$out/registers.log"; then
+    grep -E "^(BUSY_TIME|WAIT_TIME|longest)" "$out/registers.log" || true
+    echo "pass registers"
+  else
+    grep -E "ERROR|FAIL" "$out/registers.log" | head -n 30
+    echo "FAIL registers"
+    failed=1
+  fi
+fi
 exit $failed
