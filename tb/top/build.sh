@@ -33,6 +33,7 @@ if [ -n "${TB_NETLIST:-}" ]; then
 fi
 models="$root/tb/primitives/*.v $root/tb/models/sdram_model.sv $root/tb/models/link_source.sv
         $root/tb/models/rgmii_phy.sv $root/tb/models/trigger_source.sv $root/tb/top/tb_top.sv"
+models="$root/tb/models/mdio_phy.sv $models"
 flags=(--cc --exe --build --timing --assert -j 2 --top-module tb_top -GVARIANT=$variant
        --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD
        -CFLAGS "-O1 -I$root/tb/top -I$root/tb/models" -Mdir "$out" -o tb_top)

@@ -687,6 +687,8 @@ static bool records_complete() {
     return true;
 }
 
+#include "shell_map.h"
+
 static void build_sequence(const std::string& scenario) {
     steps.push_back(wait_until(uint64_t(option_number("boot_us", 150)) * 1'000'000));
 
@@ -721,7 +723,9 @@ static void build_sequence(const std::string& scenario) {
     writes.push_back({true, reg::link_enable, uint32_t((1u << links) - 1)});
     writes.push_back({true, reg::peak_threshold, uint32_t(config["peak_threshold"])});
     writes.push_back({true, reg::split_fraction, uint32_t(config["split_fraction"])});
-    if (variant == 1) writes.push_back({true, reg::hist_shift, uint32_t(config["hist_shift"])});
+    // The shell map runs write it in every image, so that their requests match
+    if (variant == 1 || scenario == "shell_map")
+        writes.push_back({true, reg::hist_shift, uint32_t(config["hist_shift"])});
     writes.push_back({true, reg::record_limit, uint32_t(config["record_limit"])});
     writes.push_back({true, reg::resend_timeout_us, uint32_t(option_number("resend_us", 100))});
     if (option_number("event_timeout", 0))
@@ -947,6 +951,8 @@ static void build_sequence(const std::string& scenario) {
             if (!unreliable[k] && !injected[k] && !reset_touches(k) && !(answered[2].data >> k & 1))
                 fail("link %d excluded at the end of the run (link status %08x)", k, answered[2].data);
     }));
+
+    if (scenario == "shell_map") shell_map_steps(variant);
 
     // Core counters against the model, where no fault was injected
     std::vector<Operation> counter_reads;

@@ -14,6 +14,7 @@ runs=(
   record_limit:clean lost_last_sample:clean plane_edges:clean long_short_pads:clean
   zigzag_samples:clean pads_1000_1000_1_1:clean dense_clusters:clean dense_clusters:eight_links
   dense_clusters:reset_link0_fragment
+  basic_clusters:shell_map basic_clusters:shell_map_calibration basic_clusters:shell_map_golden
 )
 if [ "$list" = full ]; then
   # Whole fragments of the full cases take longer than the default 1 ms event
@@ -32,10 +33,11 @@ for case_name in $(printf '%s\n' "${runs[@]}" | cut -d: -f1 | sort -u); do
 done
 "$root/tb/top/build.sh" 0 || exit 1
 "$root/tb/top/build.sh" 1 || exit 1
+"$root/tb/top/build.sh" 2 || exit 1
 export TB_SKIP_BUILD=1
 
 results=$root/build/tb/top/regress
-rm -rf "$results"
+rm -rf "$results" "$root/build/tb/top/shell_map"
 mkdir -p "$results"
 printf '%s\n' "${runs[@]}" | xargs -P "${JOBS:-4}" -I{} bash -c '
   run={}; case_name=${run%%:*}; scenario=${run#*:}
@@ -61,4 +63,26 @@ for run in "${runs[@]}"; do
     status=1
   fi
 done
+
+# SHELL MAPS OF THE THREE IMAGES
+maps=$root/build/tb/top/shell_map
+known=$("$root/tb/known_miss.sh" "top:shell_map:compare")
+if python3 "$root/tb/top/compare_shell_maps.py" "$maps/basic_clusters.v0.txt" "$maps/basic_clusters.v1.txt" \
+     "$maps/basic_clusters.v2.txt" > "$results/shell_map_compare.log" 2>&1; then
+  if [ -n "$known" ]; then echo "FIXED shell_map:compare, remove it from tb/known_misses.txt"; status=1
+  else echo "PASS shell_map:compare"; fi
+elif [ -n "$known" ]; then
+  echo "KNOWN MISS shell_map:compare: $known"
+else
+  head -n 20 "$results/shell_map_compare.log"
+  echo "FAIL shell_map:compare"
+  status=1
+fi
+# A planted difference in SCRATCH must fail the comparison
+awk '$1 == "000004" { $2 = "00000001" } 1' "$maps/basic_clusters.v0.txt" > "$maps/planted.txt"
+if python3 "$root/tb/top/compare_shell_maps.py" "$maps/basic_clusters.v0.txt" "$maps/planted.txt" \
+     > "$results/shell_map_planted.log" 2>&1; then
+  echo "FAIL shell_map:compare passed a planted difference"
+  status=1
+fi
 exit $status

@@ -26,6 +26,8 @@ done
 # TESTBENCH BUILD
 variant=0
 [ "$scenario" = calibration ] && variant=1
+[ "$scenario" = shell_map_calibration ] && variant=1
+[ "$scenario" = shell_map_golden ] && variant=2
 flavour=v$variant${COVERAGE:+_coverage}${TB_NETLIST:+_gate}
 [ -n "${TB_SKIP_BUILD:-}" ] || "$root/tb/top/build.sh" "$variant" "${COVERAGE:+coverage}"
 binary=$root/build/tb/top/$flavour/tb_top
@@ -46,6 +48,9 @@ case $scenario in
   two_hosts) options+=(+scenario=two_hosts) ;;
   eight_links) options+=(+case_links=$links +replicate_links=8); links=8 ;;
   tx_glitch) options+=(+tx_ctl_glitch_frame=6) ;;
+  shell_map|shell_map_calibration|shell_map_golden)
+    mkdir -p "$root/build/tb/top/shell_map"
+    options+=(+scenario=shell_map +shell_map_dump=$root/build/tb/top/shell_map/$case_name.v$variant.txt) ;;
   reset_link0_fragment)
     options+=(+reset_domain=link0 +reset_in_fragment +reset_after_us=10 +trigger_period_ns=60000) ;;
   reset_memory|reset_core|reset_ethernet|reset_link0)

@@ -94,6 +94,13 @@ module tb_top;
     .txc(rgmii_txc), .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd)
   );
 
+  // PHY MANAGEMENT
+  import "DPI-C" function void tb_mdio_errors(input int count);
+
+  mdio_phy #(.ADDRESS(5'd1)) management (.mdc(phy_mdc), .mdio(phy_mdio), .driving());
+
+  always @(management.errors) tb_mdio_errors(management.errors);
+
   // TRIGGER
   trigger_source trigger (.trigger(trigger_in), .busy(busy_out));
 
