@@ -6,7 +6,7 @@ list=${1:-ci}
 
 # CI LIST, EACH RUN UNDER A MINUTE OF WALL TIME
 runs=(
-  basic_clusters:clean basic_clusters:calibration basic_clusters:stalls basic_clusters:loss
+  basic_clusters:clean basic_clusters:calibration basic_clusters:golden basic_clusters:stalls basic_clusters:loss
   basic_clusters:crc basic_clusters:slip basic_clusters:drift basic_clusters:dead_clock
   basic_clusters:silent basic_clusters:two_hosts basic_clusters:reset_memory
   basic_clusters:reset_core basic_clusters:reset_ethernet basic_clusters:reset_link0
