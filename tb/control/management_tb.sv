@@ -114,13 +114,14 @@ module management_tb;
     if (!control_rst_n || !phy_reset_n) check(!mdc && !mdio_oe, "MDC or MDIO active in reset");
 
   // MDC PERIOD AND FRAME LENGTH
-  // MDC is the control clock divided by 20, and each frame is 64 MDC cycles
+  // MDC is the control clock divided by 20 inside a frame of 64 MDC cycles,
+  // and the frame length is checked per command, so the period is taken
+  // from the second rising edge of each frame on
   realtime last_mdc_rise = 0.0;
   int mdc_rises = 0;
-  int frame_rises = 0;
 
   always @(posedge mdc) begin
-    if (mdc_rises > 0 && $realtime - last_mdc_rise < 1000.0)
+    if (mdc_rises % 64 != 0)
       check($realtime - last_mdc_rise > 399.9 && $realtime - last_mdc_rise < 400.1,
             $sformatf("MDC period %.1f ns, expected 400", $realtime - last_mdc_rise));
     last_mdc_rise = $realtime;
