@@ -1255,11 +1255,6 @@ Departures from the specification
 The RTL differs from the specification in these points that are visible at
 the ports and registers. The tables above give the RTL's behaviour.
 
-* The SDRAM buffer does not answer register accesses yet
-  (``buffer_reg_ack`` is tied low in ``tpc_top``). The first access to the
-  buffer manager window (0x000200 to 0x0002FF) answers an error after the
-  82 us bus time-out, and later ones answer an error at once because the
-  crossing still holds the first.
 * The specification lets the host acknowledge any offset that it holds. An
   acknowledge inside a block is taken but makes a later resend start inside
   that block, so the host rule above allows only datagram ends.

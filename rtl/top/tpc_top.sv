@@ -254,16 +254,11 @@ module tpc_top #(
     .rd_valid, .rd_ready, .rd_data, .wr_ptr, .ack_ptr, .free_words,
     .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm,
     .sd_dq_out, .sd_dq_oe, .sd_dq_in, .ack_held, .ring_ready,
-    .reg_req(1'b0), .reg_addr(8'd0), .reg_write(1'b0), .reg_wdata(32'd0),
-    .reg_ack(), .reg_rdata(), .reg_error(),
-    .reserve_busy, .refused_reserve_toggle(1'b0)
+    .reg_req(buffer_reg_req), .reg_addr(buffer_reg_addr), .reg_write(buffer_reg_write),
+    .reg_wdata(buffer_reg_wdata), .reg_ack(buffer_reg_ack), .reg_rdata(buffer_reg_rdata),
+    .reg_error(buffer_reg_error),
+    .reserve_busy, .refused_reserve_toggle
   );
-
-  // The buffer has no register port or refusal count yet. Its window is held
-  // unanswered, so every access ends in the bus time-out with an error.
-  assign buffer_reg_ack = 1'b0;
-  assign buffer_reg_rdata = '0;
-  assign buffer_reg_error = 1'b0;
 
   // ETHERNET
   ethernet_unit ethernet (

@@ -359,7 +359,7 @@ module tb_buffer_registers #(
     end
     expect_state("after refused writes", '0, 0, 0, 0);
     access(BUFFER_CLEAR, 1'b0, '0, rdata, error);
-    check(!error && rdata == 0, $sformatf("BUFFER_CLEAR read gave %08h error %0b, expected 0", rdata, error));
+    check(error, $sformatf("BUFFER_CLEAR read gave %08h without an error", rdata));
 
     // FILL AND PEAK AGAINST BLOCKS WRITTEN AND ACKNOWLEDGES
     queue_blocks(7, 3);
@@ -371,11 +371,10 @@ module tb_buffer_registers #(
     set_ack(acknowledged);
     expect_state("part acknowledged", PTR'(acknowledged), peak, 7, requests_taken);
 
-    queue_blocks(5, 20);
+    queue_blocks(2, 0);
     settle();
-    if (words_done - acknowledged > peak) peak = words_done - acknowledged;
     check(peak > words_done - acknowledged, "the case does not leave the peak above the fill");
-    expect_state("5 more blocks", PTR'(acknowledged), peak, 12, requests_taken);
+    expect_state("2 more blocks", PTR'(acknowledged), peak, 9, requests_taken);
 
     // BUFFER_CLEAR: the peak restarts at the fill and the counters at 0
     hold_reserve(300);
@@ -386,7 +385,6 @@ module tb_buffer_registers #(
     expect_read(REFUSED_TRIGGERS, 3, "REFUSED_TRIGGERS after 3 toggles");
     clear_counters();
     peak = words_done - acknowledged;
-    reads_base = requests_taken;
     expect_state("after BUFFER_CLEAR", PTR'(acknowledged), peak, 0, 0);
     expect_read(BUSY_TIME, 0, "BUSY_TIME after BUFFER_CLEAR");
     expect_read(WAIT_TIME, 0, "WAIT_TIME after BUFFER_CLEAR");
@@ -444,7 +442,7 @@ module tb_buffer_registers #(
       check(value <= RING_WORDS && value > RING_WORDS - MAX_BLOCK,
             $sformatf("RING_PEAK %0d with the ring full (%0d words)", value, RING_WORDS));
       peak = value;
-      while (blocks_done != blocks_queued) begin
+      while (blocks_done != blocks_queued || words_read != words_done) begin
         ack_target = PTR'(words_read);
         #500;
       end

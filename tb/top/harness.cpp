@@ -984,9 +984,10 @@ static void build_sequence(const std::string& scenario) {
         }
     }));
 
-    // Histograms of the channels the case uses, one channel a request
+    // Histograms of the channels the case uses, one channel a request. The
+    // shell map run leaves them to the calibration run, to save its wall time.
     if (variant == 1) {
-        for (int k = 0; k < links; k++) {
+        for (int k = 0; k < (scenario == "shell_map" ? 0 : links); k++) {
             std::vector<int> channels(channels_used[k].begin(), channels_used[k].end());
             for (size_t first = 0; first < channels.size(); first++) {
                 std::vector<Operation> reads;

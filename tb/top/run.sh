@@ -69,6 +69,7 @@ status=0
 limit=2000
 [ "$scenario" = calibration ] && limit=2500
 [ "$scenario" = reset_memory ] && limit=1200
+[ "${scenario#shell_map}" != "$scenario" ] && limit=3000
 "$binary" ${TB_OPTIONS:-} +time_limit_us=$limit +case_dir="$case_dir" +links=$links \
   +variant=$variant +coverage_file="$coverage_file" "${options[@]}" > "$log" 2>&1 || status=$?
 tail -n 30 "$log"

@@ -89,7 +89,7 @@ static const std::vector<Entry> table = {
     {0x000204, "RING_FILL", 0xFFFFFF}, {0x000205, "RING_PEAK", 0xFFFFFF},
     {0x000206, "BUSY_TIME", 0xFFFFFFFF}, {0x000207, "WAIT_TIME", 0xFFFFFFFF},
     {0x000208, "BLOCKS_WRITTEN", 0xFFFFFFFF}, {0x000209, "READ_REQUESTS", 0xFFFFFFFF},
-    {0x00020A, "REFUSED_TRIGGERS", 0xFFFFFFFF}, {0x00020F, "BUFFER_CLEAR", 0},
+    {0x00020A, "REFUSED_TRIGGERS", 0xFFFFFFFF},
 
     {0x000300, "MAC_HIGH", 0xFFFF}, {0x000301, "MAC_LOW", 0xFFFFFFFF},
     {0x000302, "BOARD_IP", 0xFFFFFFFF}, {0x000303, "RECORD_PORT", 0xFFFF},
@@ -127,6 +127,8 @@ static const std::vector<Entry> table = {
     {0x001818, "TRIGGER_ERRORS", 0xFFFFFFFF},
 };
 
+// BUFFER_CLEAR is write-only (no "reads 0" in its access), so a read of it
+// answers an error like an unknown address.
 // The flash page buffer is RAM without a reset value, so only its answer is checked
 static bool flash_page(uint32_t address) { return address >= 0x000440 && address <= 0x00047F; }
 
@@ -237,7 +239,6 @@ static void check_answers(int variant) {
     expect_true(0x000209, value(0x000209) >= 1, "the sender read the ring");
     expect_true(0x00020A, value(0x00020A) <= value(0x000103),
                 "triggers refused by the reserve are among the triggers refused while busy");
-    expect_value(0x00020F, 0, "BUFFER_CLEAR reads 0");
 
     // Ethernet and transport
     expect_value(0x000300, 0x0200, "MAC_HIGH default");
