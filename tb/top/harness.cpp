@@ -688,6 +688,7 @@ static bool records_complete() {
 }
 
 #include "shell_map.h"
+#include "busy_run.h"
 
 static void build_sequence(const std::string& scenario) {
     steps.push_back(wait_until(uint64_t(option_number("boot_us", 150)) * 1'000'000));
@@ -789,6 +790,8 @@ static void build_sequence(const std::string& scenario) {
                      "repeat ran again)", answered[0].data);
         }, shared + 1));
     }
+
+    if (scenario == "busy") busy_setup_steps();
 
     // Links of the case included before the first trigger
     steps.push_back([] {
@@ -916,6 +919,8 @@ static void build_sequence(const std::string& scenario) {
         });
     }
 
+    if (scenario == "busy") busy_run_steps();
+
     // RECORDS
     steps.push_back([] {
         if (!records_complete()) return false;
@@ -953,6 +958,7 @@ static void build_sequence(const std::string& scenario) {
     }));
 
     if (scenario == "shell_map") shell_map_steps(variant);
+    if (scenario == "busy") busy_check_steps();
 
     // Core counters against the model, where no fault was injected
     std::vector<Operation> counter_reads;

@@ -4,7 +4,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 list=${1:-ci}
 
-# CI LIST, EACH RUN UNDER A MINUTE OF WALL TIME
+# CI LIST, EACH RUN UNDER A MINUTE OF WALL TIME APART FROM shell_map (75 s) AND busy (150 s)
 runs=(
   basic_clusters:clean basic_clusters:calibration basic_clusters:golden basic_clusters:stalls basic_clusters:loss
   basic_clusters:crc basic_clusters:slip basic_clusters:drift basic_clusters:dead_clock
@@ -15,6 +15,7 @@ runs=(
   zigzag_samples:clean pads_1000_1000_1_1:clean dense_clusters:clean dense_clusters:eight_links
   dense_clusters:reset_link0_fragment
   basic_clusters:shell_map basic_clusters:shell_map_calibration basic_clusters:shell_map_golden
+  busy_fill:busy
 )
 if [ "$list" = full ]; then
   # Whole fragments of the full cases take longer than the default 1 ms event

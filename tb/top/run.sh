@@ -49,6 +49,7 @@ case $scenario in
   two_hosts) options+=(+scenario=two_hosts) ;;
   eight_links) options+=(+case_links=$links +replicate_links=8); links=8 ;;
   tx_glitch) options+=(+tx_ctl_glitch_frame=6) ;;
+  busy) options+=(+scenario=busy +ack_holdoff_us=1000000 +ack_holdoff_after_us=0) ;;
   shell_map|shell_map_calibration|shell_map_golden)
     mkdir -p "$root/build/tb/top/shell_map"
     options+=(+scenario=shell_map +shell_map_dump=$root/build/tb/top/shell_map/$case_name.v$variant.txt) ;;
@@ -70,6 +71,7 @@ limit=2000
 [ "$scenario" = calibration ] && limit=2500
 [ "$scenario" = reset_memory ] && limit=1200
 [ "${scenario#shell_map}" != "$scenario" ] && limit=3000
+[ "$scenario" = busy ] && limit=6000
 "$binary" ${TB_OPTIONS:-} +time_limit_us=$limit +case_dir="$case_dir" +links=$links \
   +variant=$variant +coverage_file="$coverage_file" "${options[@]}" > "$log" 2>&1 || status=$?
 tail -n 30 "$log"

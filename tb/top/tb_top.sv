@@ -102,7 +102,24 @@ module tb_top;
   always @(management.errors) tb_mdio_errors(management.errors);
 
   // TRIGGER
-  trigger_source trigger (.trigger(trigger_in), .busy(busy_out));
+  logic source_trigger;
+
+  trigger_source trigger (.trigger(source_trigger), .busy(busy_out));
+
+  // The busy scenario fires triggers of its own while the board holds busy
+  import "DPI-C" function int tb_busy_probe();
+
+  logic busy_probe = 1'b0;
+  assign trigger_in = source_trigger | busy_probe;
+
+  initial forever begin
+    #1000;
+    if (tb_busy_probe() != 0) begin
+      busy_probe = 1'b1;
+      #100;
+      busy_probe = 1'b0;
+    end
+  end
 
   always @(busy_out or led) tb_board_status(int'(busy_out), int'(led));
 
