@@ -336,7 +336,7 @@ control clocks (82 us) answers ``reg_error``.
      - control
      - local, two control clocks
    * - 0x000200 to 0x0002FF
-     - buffer manager (register table in the SDRAM ring buffer note)
+     - buffer manager
      - memory
      - four-phase crossing from control
    * - 0x000300 to 0x0003FF
@@ -506,6 +506,12 @@ Writes are not range-checked. Bits above a register's field are ignored.
      - 15:0
      - 0
      - exclusions of link k by the link monitor, saturating
+
+Buffer manager, 0x000200 to 0x0002FF
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: buffer_registers.rst
+   :start-after: .. register-table
 
 Ethernet registers, 0x000300 to 0x0003FF
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -706,14 +712,6 @@ eth_tx reset and can lag their event by up to 18 eth_tx cycles.
      - 31:0
      - 0
      - transmit underruns, never expected
-
-Buffer manager, 0x000200 to 0x0002FF
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The window is answered by the buffer manager in the memory domain, through
-a four-phase crossing from control like the core's. Its register table is in
-the SDRAM ring buffer note. An access waits while the memory domain is in
-reset and answers an error after the 82 us bus time-out.
 
 Flash registers, 0x000400 to 0x0004FF
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1129,11 +1127,14 @@ scenarios are those of the top-level testbench.
        set and still sends the reply.
      - test_control_reset
    * - Memory reset during a buffer manager access
-     - The memory side of the buffer crossing resets with the memory
-       domain, as the core side does with the core. An access that arrives
-       during the reset waits and runs once after it, or answers an error
-       after the 82 us time-out.
-     - not tested in the repository
+     - The reset clears the window's pointers and counters. The memory side
+       of the buffer crossing resets with the memory domain, as the core
+       side does with the core. An access that arrives during the reset
+       waits and runs once after it, or answers an error after the 82 us
+       time-out, and a request still held when the reset starts is carried
+       out again after it.
+     - registers after a memory reset in ``tb/sdram/tb_buffer_registers.sv``,
+       the crossing across the reset not tested
    * - Memory or link reset during any other register access
      - No other register lives in these domains, so the access is not
        affected.
@@ -1154,7 +1155,7 @@ scenarios are those of the top-level testbench.
      - not tested in the repository
    * - MDIO_COMMAND written while a frame is on the line
      - Answers an error and the frame on the line continues.
-     - not tested in the repository
+     - ``tb/control/management_tb.sv``
    * - Ring write and ring read
      - Block writes have priority, and a datagram is complete in its buffer
        before its frame starts, so the wire never waits on the SDRAM.
