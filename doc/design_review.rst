@@ -76,7 +76,10 @@ Plan review
      - Busy when F < (n + 1 + k) S; a trigger during busy is refused and
        counted.
      - Record-transport Murphi model (seeded fault with n instead of n + 1 is
-       caught); event builder testbench with acknowledges held off.
+       caught); event builder testbench with acknowledges held off;
+       top-level ``busy`` run on ``busy_fill`` (acknowledges held until the
+       usable ring is full, triggers during busy refused and counted, every
+       record delivered).
    * - Link 3 drops during event 100, its front-end queues 101 to 140, and
        after rejoin at 141 its fragment 101 is booked as 141 for the rest of
        the run.
