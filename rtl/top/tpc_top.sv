@@ -256,8 +256,7 @@ module tpc_top #(
     .sd_dq_out, .sd_dq_oe, .sd_dq_in, .ack_held, .ring_ready,
     .reg_req(buffer_reg_req), .reg_addr(buffer_reg_addr), .reg_write(buffer_reg_write),
     .reg_wdata(buffer_reg_wdata), .reg_ack(buffer_reg_ack), .reg_rdata(buffer_reg_rdata),
-    .reg_error(buffer_reg_error),
-    .reserve_busy, .refused_reserve_toggle
+    .reg_error(buffer_reg_error), .reserve_busy, .refused_reserve_toggle
   );
 
   // ETHERNET
