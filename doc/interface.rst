@@ -1127,18 +1127,16 @@ scenarios are those of the top-level testbench.
        set and still sends the reply.
      - test_control_reset
    * - Memory reset during a buffer manager access
-     - The reset clears the window's pointers and counters. The memory side
-       of the buffer crossing resets with the memory domain, as the core
-       side does with the core. An access that arrives during the reset
-       waits and runs once after it, or answers an error after the 82 us
-       time-out, and a request still held when the reset starts is carried
-       out again after it.
+     - The memory side of the buffer crossing resets with the memory
+       domain, as the core side does with the core. The reset clears the
+       window's pointers and counters. An access that arrives during the
+       reset waits and runs once after it, or answers an error after the
+       82 us time-out.
      - registers after a memory reset in ``tb/sdram/tb_buffer_registers.sv``,
        the crossing across the reset not tested
-   * - Memory or link reset during any other register access
-     - No other register lives in these domains, so the access is not
-       affected.
-     - reset_memory and reset_link0 scenarios
+   * - Link reset during a register access
+     - No register lives in the link domains, so the access is not affected.
+     - reset_link0 scenario
    * - Reload during a flash write
      - A RELOAD write while a program or erase is in progress answers an
        error and is counted in FLASH_REFUSED 31:16, and the operation runs

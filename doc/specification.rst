@@ -914,12 +914,31 @@ N.
 Clock crossings
 ---------------
 
-Every crossing between the clocks is one of the cells below. The flow reads
-nextpnr's "Max delay" figure for every pair of clocks in the routed design and
-fails when it exceeds the smaller of the two clock periods, which keeps a Gray
-pointer's bits, or a handshake's held data, within one destination cycle of
-each other. Between control and sdram, which the buffer manager's registers
-and the refused-trigger toggle cross, that bound is 10 ns both ways.
+Every crossing between the clocks is one of the cells below. After routing,
+``flow/crossing_paths.py`` follows every routed path from a register or RAM
+output in one clock to a register or RAM input in another, using the routed
+delay of each arc and the slowest LUT and clock-to-output delays of the
+speed 7 timing database. Each path must match a row of ``flow/crossings.tsv``
+(by clocks and by the source files of its launch and capture cells) and stay
+within its bound, every row must be found, and a path that matches no row
+fails the check. The bounds are:
+
+* a Gray-coded pointer bit, the smaller of the two clock periods, so the bits
+  of one pointer arrive within one cycle of each other;
+* the held data of a handshake (register requests and replies, the pointer
+  and free-space values, trigger records) and a word of a FIFO's LUT RAM,
+  two destination periods, because the data is written at least two
+  destination cycles before the synchronized level that announces it;
+* a single-bit level or toggle into ``sync_bits`` (lock, clock toggle,
+  ``reserve_busy``, ``link_included``, handshake requests and acknowledges),
+  the destination period;
+* a reset request into ``reset_sync``, 20 ns (one control clock), because a
+  request is held for 64 control clocks and only its release is timed, by
+  the synchronizer;
+* the SDRAM output and capture registers (memory and capture clocks from one
+  PLL with a fixed phase), 8.96 ns from memory to capture and 6.04 ns from
+  capture to the falling memory edge, less the register setup, as derived in
+  the clock document.
 
 .. list-table::
    :header-rows: 1
