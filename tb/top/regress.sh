@@ -4,7 +4,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 list=${1:-ci}
 
-# CI LIST, EACH RUN UNDER A MINUTE OF WALL TIME APART FROM shell_map (75 s) AND busy (150 s)
+# CI LIST, EACH RUN UNDER A MINUTE OF WALL TIME APART FROM shell_map (40 TO 70 s) AND busy (80 TO 140 s)
 runs=(
   basic_clusters:clean basic_clusters:calibration basic_clusters:golden basic_clusters:stalls basic_clusters:loss
   basic_clusters:crc basic_clusters:slip basic_clusters:drift basic_clusters:dead_clock
