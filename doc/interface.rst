@@ -1132,8 +1132,9 @@ scenarios are those of the top-level testbench.
        window's pointers and counters. An access that arrives during the
        reset waits and runs once after it, or answers an error after the
        82 us time-out.
-     - registers after a memory reset in ``tb/sdram/tb_buffer_registers.sv``,
-       the crossing across the reset not tested
+     - ``tb/control/management_tb.sv`` (an access arriving during the
+       reset), ``tb/sdram/tb_buffer_registers.sv`` (registers after the
+       reset); a request held when the reset starts is not tested
    * - Link reset during a register access
      - No register lives in the link domains, so the access is not affected.
      - reset_link0 scenario

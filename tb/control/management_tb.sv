@@ -132,6 +132,7 @@ module management_tb;
   // Answers two cycles after the rising edge of the request with the offset
   // in the data, and an error for offsets from 0x80 up.
   int buffer_requests = 0;
+  realtime buffer_request_time = 0.0;
   logic [7:0] buffer_last_addr;
   logic [31:0] buffer_last_write;
   logic buffer_last_was_write;
@@ -143,6 +144,7 @@ module management_tb;
     buffer_req_seen <= buffer_reg_req;
     if (buffer_reg_req && !buffer_req_seen) begin
       buffer_requests <= buffer_requests + 1;
+      buffer_request_time <= $realtime;
       buffer_last_addr <= buffer_reg_addr;
       buffer_last_was_write <= buffer_reg_write;
       if (buffer_reg_write) buffer_last_write <= buffer_reg_wdata;
@@ -329,6 +331,28 @@ module management_tb;
     check(buffer_last_addr == 8'hC3 && buffer_last_was_write, "buffer write offset C3 not delivered");
     check(buffer_requests - buffer_before == 6,
           $sformatf("buffer slave saw %0d requests, expected 6", buffer_requests - buffer_before));
+
+    // ACCESS DURING A MEMORY RESET
+    // The crossing holds the request until the memory domain leaves reset
+    begin
+      realtime memory_released;
+      fork
+        begin
+          @(negedge memory_rst_n);
+          @(posedge memory_rst_n);
+          memory_released = $realtime;
+        end
+        begin
+          write_register(24'h000002, 32'h1);
+          expect_read(24'h000205, 32'hB500_0005);
+        end
+      join
+      $display("access during the memory reset reached the buffer %.0f ns after the release",
+               buffer_request_time - memory_released);
+      check(buffer_request_time > memory_released,
+            $sformatf("buffer request at %.0f ns, memory reset released at %.0f ns",
+                      buffer_request_time, memory_released));
+    end
 
     // REFUSED TRIGGER TOGGLE
     // One toggle per trigger refused while the reserve holds busy, none for
