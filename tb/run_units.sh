@@ -17,8 +17,10 @@ runs=(
   "tb/sdram/run.sh"
   "tb/models/run_sdram_test.sh"
   "tb/models/run_mdio_test.sh"
+  "tb/models/run_flash_test.sh"
   "tb/eth/run.sh"
   "tb/control/run.sh"
+  "tb/control/run_flash.sh"
 )
 
 failed=()

@@ -169,11 +169,22 @@ module management_tb;
   int toggles = 0;
   always @(refused_reserve_toggle) if (control_rst_n) toggles++;
 
-  // BUS ACCESS
-  `include "bus_access.svh"
+  `include "register_bus.svh"
 
-  task automatic wait_cycles(input int cycles);
-    repeat (cycles) @(negedge control_clk);
+  task automatic expect_read(input logic [23:0] address, input logic [31:0] value);
+    access(address, 1'b0, '0, rdata, error);
+    check(!error && rdata == value,
+          $sformatf("read %06h gave %08h error %0b, expected %08h", address, rdata, error, value));
+  endtask
+
+  task automatic expect_error(input logic [23:0] address, input logic write);
+    access(address, write, 32'h5A5A_5A5A, rdata, error);
+    check(error, $sformatf("%s %06h did not answer an error", write ? "write" : "read", address));
+  endtask
+
+  task automatic write_register(input logic [23:0] address, input logic [31:0] value);
+    access(address, 1'b1, value, rdata, error);
+    check(!error, $sformatf("write %06h answered an error", address));
   endtask
 
   task automatic pulse_trigger();

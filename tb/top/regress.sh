@@ -16,6 +16,8 @@ runs=(
   dense_clusters:reset_link0_fragment
   basic_clusters:shell_map basic_clusters:shell_map_calibration basic_clusters:shell_map_golden
   busy_fill:busy
+  basic_clusters:flash_identify basic_clusters:flash_slot basic_clusters:flash_erase
+  basic_clusters:flash_golden basic_clusters:reload_erase basic_clusters:reload_physics
 )
 if [ "$list" = full ]; then
   # Whole fragments of the full cases take longer than the default 1 ms event
@@ -47,6 +49,14 @@ printf '%s\n' "${runs[@]}" | xargs -P "${JOBS:-4}" -I{} bash -c '
   else
     echo "FAIL $run" > "$1/$case_name.$scenario.result"
   fi' "$root" "$results"
+
+# RELOAD CHAIN, ONE RUN AFTER ANOTHER
+if "$root/tb/top/reload_chain.sh" "$results" > "$results/reload_chain.txt" 2>&1; then
+  echo "PASS reload_chain" > "$results/reload_chain.result"
+else
+  echo "FAIL reload_chain" > "$results/reload_chain.result"
+fi
+cat "$results/reload_chain.txt"
 
 # KNOWN MISSES
 # A run listed in tb/known_misses.txt must still fail: it is reported, and a
@@ -84,6 +94,16 @@ awk '$1 == "000004" { $2 = "00000001" } 1' "$maps/basic_clusters.v0.txt" > "$map
 if python3 "$root/tb/top/compare_shell_maps.py" "$maps/basic_clusters.v0.txt" "$maps/planted.txt" \
      > "$results/shell_map_planted.log" 2>&1; then
   echo "FAIL shell_map:compare passed a planted difference"
+  status=1
+fi
+
+known=$("$root/tb/known_miss.sh" "top:reload_chain")
+if grep -q '^PASS' "$results/reload_chain.result"; then
+  if [ -n "$known" ]; then echo "FIXED reload_chain, remove it from tb/known_misses.txt"; status=1; else echo "PASS reload_chain"; fi
+elif [ -n "$known" ]; then
+  echo "KNOWN MISS reload_chain: $known"
+else
+  echo "FAIL reload_chain"
   status=1
 fi
 exit $status

@@ -25,10 +25,10 @@ done
 
 # TESTBENCH BUILD
 variant=0
-[ "$scenario" = calibration ] && variant=1
-[ "$scenario" = golden ] && variant=2
-[ "$scenario" = shell_map_calibration ] && variant=1
-[ "$scenario" = shell_map_golden ] && variant=2
+case $scenario in
+  calibration|reload_calibration|shell_map_calibration) variant=1 ;;
+  golden|reload_golden|shell_map_golden) variant=2 ;;
+esac
 flavour=v$variant${COVERAGE:+_coverage}${TB_NETLIST:+_gate}
 [ -n "${TB_SKIP_BUILD:-}" ] || "$root/tb/top/build.sh" "$variant" "${COVERAGE:+coverage}"
 binary=$root/build/tb/top/$flavour/tb_top
@@ -53,6 +53,10 @@ case $scenario in
   shell_map|shell_map_calibration|shell_map_golden)
     mkdir -p "$root/build/tb/top/shell_map"
     options+=(+scenario=shell_map +shell_map_dump=$root/build/tb/top/shell_map/$case_name.v$variant.txt) ;;
+  flash_identify|flash_slot|flash_erase|flash_golden|reload_erase) options+=(+scenario=$scenario +boot_us=30) ;;
+  reload_golden|reload_physics|reload_calibration)
+    mkdir -p "$root/build/tb/top/reload"
+    options+=(+scenario=reload +boot_us=30 +next_image_file="$root/build/tb/top/reload/$scenario.next") ;;
   reset_link0_fragment)
     options+=(+reset_domain=link0 +reset_in_fragment +reset_after_us=10 +trigger_period_ns=60000) ;;
   reset_memory|reset_core|reset_ethernet|reset_link0)
