@@ -29,6 +29,17 @@ vvp -n "$out/control_unit_iv" > "$out/control_unit_iv.log" 2>&1 || true
 grep -E "^(PASS|FAIL)" "$out/control_unit_iv.log" | sed 's/^/four-state: /' || true
 grep -q "^PASS control_unit_tb" "$out/control_unit_iv.log" || status=1
 
+# PHY MANAGEMENT, BUFFER WINDOW AND REFUSED TRIGGERS, VERILATOR
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Irtl/common -Itb/control --top-module management_tb --Mdir "$out/management" -o management_tb \
+  rtl/common/tpc_pkg.sv rtl/common/reset_sync.sv rtl/common/reset_copy.sv rtl/common/sync_bits.sv rtl/common/pulse_sync.sv rtl/common/ram_sdp.sv \
+  rtl/control/*.sv tb/models/mdio_phy.sv tb/control/management_tb.sv > "$out/management_build.log" 2>&1 || {
+  grep -E '%Error' "$out/management_build.log" | head -n 20; echo "management_tb: build failed"; exit 1; }
+
+"$out/management/management_tb" > "$out/management.log" 2>&1 || true
+grep -E "^(PASS|FAIL)|MDIO PHY ERROR" "$out/management.log" | head -n 40 || true
+grep -q "^PASS management_tb" "$out/management.log" || status=1
+
 # I/O RING, ICARUS
 iverilog -g2012 -o "$out/io_ring_tb" -s io_ring_tb \
   tb/primitives/EHXPLLL.v tb/primitives/IDDRX1F.v tb/primitives/ODDRX1F.v tb/primitives/USRMCLK.v \

@@ -687,6 +687,8 @@ static bool records_complete() {
     return true;
 }
 
+#include "shell_map.h"
+#include "busy_run.h"
 #include "flash_scenarios.h"
 
 static void build_sequence(const std::string& scenario) {
@@ -724,7 +726,9 @@ static void build_sequence(const std::string& scenario) {
     writes.push_back({true, reg::link_enable, uint32_t((1u << links) - 1)});
     writes.push_back({true, reg::peak_threshold, uint32_t(config["peak_threshold"])});
     writes.push_back({true, reg::split_fraction, uint32_t(config["split_fraction"])});
-    if (variant == 1) writes.push_back({true, reg::hist_shift, uint32_t(config["hist_shift"])});
+    // The shell map runs write it in every image, so that their requests match
+    if (variant == 1 || scenario == "shell_map")
+        writes.push_back({true, reg::hist_shift, uint32_t(config["hist_shift"])});
     writes.push_back({true, reg::record_limit, uint32_t(config["record_limit"])});
     writes.push_back({true, reg::resend_timeout_us, uint32_t(option_number("resend_us", 100))});
     if (option_number("event_timeout", 0))
@@ -788,6 +792,8 @@ static void build_sequence(const std::string& scenario) {
                      "repeat ran again)", answered[0].data);
         }, shared + 1));
     }
+
+    if (scenario == "busy") busy_setup_steps();
 
     // Links of the case included before the first trigger
     steps.push_back([] {
@@ -915,6 +921,8 @@ static void build_sequence(const std::string& scenario) {
         });
     }
 
+    if (scenario == "busy") busy_run_steps();
+
     // RECORDS
     steps.push_back([] {
         if (!records_complete()) return false;
@@ -951,6 +959,9 @@ static void build_sequence(const std::string& scenario) {
                 fail("link %d excluded at the end of the run (link status %08x)", k, answered[2].data);
     }));
 
+    if (scenario == "shell_map") shell_map_steps(variant);
+    if (scenario == "busy") busy_check_steps();
+
     // Core counters against the model, where no fault was injected
     std::vector<Operation> counter_reads;
     for (int k = 0; k < links; k++)
@@ -981,9 +992,10 @@ static void build_sequence(const std::string& scenario) {
         }
     }));
 
-    // Histograms of the channels the case uses, one channel a request
+    // Histograms of the channels the case uses, one channel a request. The
+    // shell map run leaves them to the calibration run, to save its wall time.
     if (variant == 1) {
-        for (int k = 0; k < links; k++) {
+        for (int k = 0; k < (scenario == "shell_map" ? 0 : links); k++) {
             std::vector<int> channels(channels_used[k].begin(), channels_used[k].end());
             for (size_t first = 0; first < channels.size(); first++) {
                 std::vector<Operation> reads;

@@ -26,8 +26,8 @@ done
 # TESTBENCH BUILD
 variant=0
 case $scenario in
-  calibration|reload_calibration) variant=1 ;;
-  golden|reload_golden) variant=2 ;;
+  calibration|reload_calibration|shell_map_calibration) variant=1 ;;
+  golden|reload_golden|shell_map_golden) variant=2 ;;
 esac
 flavour=v$variant${COVERAGE:+_coverage}${TB_NETLIST:+_gate}
 [ -n "${TB_SKIP_BUILD:-}" ] || "$root/tb/top/build.sh" "$variant" "${COVERAGE:+coverage}"
@@ -49,6 +49,10 @@ case $scenario in
   two_hosts) options+=(+scenario=two_hosts) ;;
   eight_links) options+=(+case_links=$links +replicate_links=8); links=8 ;;
   tx_glitch) options+=(+tx_ctl_glitch_frame=6) ;;
+  busy) options+=(+scenario=busy +ack_holdoff_us=1000000 +ack_holdoff_after_us=0) ;;
+  shell_map|shell_map_calibration|shell_map_golden)
+    mkdir -p "$root/build/tb/top/shell_map"
+    options+=(+scenario=shell_map +shell_map_dump=$root/build/tb/top/shell_map/$case_name.v$variant.txt) ;;
   flash_identify|flash_slot|flash_erase|flash_golden|reload_erase) options+=(+scenario=$scenario +boot_us=30) ;;
   reload_golden|reload_physics|reload_calibration)
     mkdir -p "$root/build/tb/top/reload"
@@ -70,6 +74,8 @@ status=0
 limit=2000
 [ "$scenario" = calibration ] && limit=2500
 [ "$scenario" = reset_memory ] && limit=1200
+[ "${scenario#shell_map}" != "$scenario" ] && limit=3000
+[ "$scenario" = busy ] && limit=6000
 "$binary" ${TB_OPTIONS:-} +time_limit_us=$limit +case_dir="$case_dir" +links=$links \
   +variant=$variant +coverage_file="$coverage_file" "${options[@]}" > "$log" 2>&1 || status=$?
 tail -n 30 "$log"

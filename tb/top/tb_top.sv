@@ -95,8 +95,32 @@ module tb_top;
     .txc(rgmii_txc), .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd)
   );
 
+  // PHY MANAGEMENT
+  import "DPI-C" function void tb_mdio_errors(input int count);
+
+  mdio_phy #(.ADDRESS(5'd1)) management (.mdc(phy_mdc), .mdio(phy_mdio), .driving());
+
+  always @(management.errors) tb_mdio_errors(management.errors);
+
   // TRIGGER
-  trigger_source trigger (.trigger(trigger_in), .busy(busy_out));
+  logic source_trigger;
+
+  trigger_source trigger (.trigger(source_trigger), .busy(busy_out));
+
+  // The busy scenario fires triggers of its own while the board holds busy
+  import "DPI-C" function int tb_busy_probe();
+
+  logic busy_probe = 1'b0;
+  assign trigger_in = source_trigger | busy_probe;
+
+  initial forever begin
+    #1000;
+    if (tb_busy_probe() != 0) begin
+      busy_probe = 1'b1;
+      #100;
+      busy_probe = 1'b0;
+    end
+  end
 
   // CONFIGURATION FLASH
   // SCK is the MCLK of the USRMCLK model, which a netlist names differently,

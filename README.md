@@ -184,9 +184,9 @@ Open:
   a case that CI runs only through the finder testbench.
 - Under eight dense links the elastic FIFO peaked at 786 of 1,024 entries,
   110 below the high-water mark.
-- Not built: the later per-cluster quality word. The flash controller, the
-  MDIO master and the buffer manager's register window have no committed
-  unit testbench yet, and no bitstream carries a boot address yet.
+- Not built: the later per-cluster quality word. The flash controller has
+  no committed unit testbench yet, and no bitstream carries a boot address
+  yet.
 - The locked shell and the check that compares the shell placement of the
   two images are not built, so the two images place their shell
   independently. The only floorplan is the optional one of
