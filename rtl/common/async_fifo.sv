@@ -171,7 +171,9 @@ module async_fifo #(
       end
     end
   end else begin : g_plain_ram
-    logic [WIDTH-1:0] mem [DEPTH];
+    // A word is fetched only after its write pointer has crossed, so the
+    // collision bypass Yosys would add is a combinational crossing and is left out.
+    (* no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
 
     always_ff @(posedge wclk) begin
       if (wvalid && wready) mem[write_ptr[DEPTH_LOG2-1:0]] <= wdata;
