@@ -95,14 +95,14 @@ shell-tests:
 	python3 flow/test_shell_check.py
 
 # FULL-SIZE RUNS (outside CI)
-# The reference run places the physics image without constraints, and
-# flow/shell_placement.py turns it into the committed shell placement, which
-# binds the shell of both images in make pnr.
+# The reference run places the physics image with the floorplan's block RAM
+# and multiplier regions, and flow/shell_placement.py turns it into the
+# committed shell placement, which binds the shell of both images in make pnr.
 SHELL_PLACEMENT := constraints/shell_placement.tsv
 REFERENCE := $(BUILD)/reference
 
 shell-reference: $(BUILD)/synth/physics/tpc_top.json $(LPF)
-	PNR_PLACE_ONLY=1 flow/pnr.sh physics $(REFERENCE) "$(firstword $(SEEDS))" $< $(LPF)
+	PNR_FLOORPLAN=1 PNR_PLACE_ONLY=1 flow/pnr.sh physics $(REFERENCE) "$(firstword $(SEEDS))" $< $(LPF)
 	python3 flow/shell_placement.py $(REFERENCE)/placed_$(firstword $(SEEDS)).json $(SHELL_PLACEMENT) \
 	  --run "physics seed $(firstword $(SEEDS)) of $$(git describe --always --dirty)"
 
@@ -115,7 +115,7 @@ pnr: $(foreach v,$(VARIANTS),pnr-$(v))
 	  $(BUILD)/pnr/calibration/$(CHECKED)_$(firstword $(SEEDS)).json
 
 pnr-%: $(BUILD)/synth/%/tpc_top.json $(LPF) $(SHELL_PLACEMENT)
-	PNR_SHELL_PLACEMENT=$(SHELL_PLACEMENT) flow/pnr.sh $* $(BUILD)/pnr/$* "$(SEEDS)" $< $(LPF)
+	PNR_FLOORPLAN=1 PNR_SHELL_PLACEMENT=$(SHELL_PLACEMENT) flow/pnr.sh $* $(BUILD)/pnr/$* "$(SEEDS)" $< $(LPF)
 
 $(SHELL_PLACEMENT):
 	@echo "$@ is missing: make shell-reference writes it from the placed physics image"; exit 1

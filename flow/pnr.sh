@@ -29,19 +29,19 @@ fi
 route_limit=${PNR_ROUTE_LIMIT:-4h}
 export PNR_LPF=$lpf
 
-# PNR_FLOORPLAN=1 adds the boxes of flow/floorplan.py (runs/floorplan.md).
-# It made routing worse on the static placer, so it is off by default.
-# PNR_SHELL_PLACEMENT names a shell placement file (flow/shell_placement.py),
-# whose cells flow/shell_lock.py binds before placement.
+# PNR_FLOORPLAN=1 puts the block RAMs and multipliers of each unit in the
+# sites of its region (flow/floorplan.py). PNR_SHELL_PLACEMENT names a shell
+# placement file (flow/shell_placement.py), whose cells flow/shell_lock.py
+# binds before placement. With both, the reference must have been placed with
+# the same floorplan, so every bound shell block lies in its own region.
 pre_place=()
 if [ "${PNR_FLOORPLAN:-0}" = 1 ]; then
-  pre_place=(--pre-place flow/floorplan.py)
+  pre_place+=(--pre-place flow/floorplan.py)
 fi
 if [ -n "${PNR_SHELL_PLACEMENT:-}" ]; then
-  [ "${PNR_FLOORPLAN:-0}" = 1 ] && { echo "pnr: the floorplan boxes and the shell placement exclude each other"; exit 1; }
   python3 flow/shell_placement.py --match "$PNR_SHELL_PLACEMENT" "$netlist"
   export SHELL_PLACEMENT=$PNR_SHELL_PLACEMENT
-  pre_place=(--pre-place flow/shell_lock.py)
+  pre_place+=(--pre-place flow/shell_lock.py)
 fi
 
 # PNR_TMDRIV=1 places for timing as well, for comparison with the default.
