@@ -15,12 +15,13 @@ digest=$(python3 flow/shell_netlist.py digest "$shell")
 # A constant that the core drives out (its image variant) would otherwise
 # become a constant on the shell pins after the flatten, so the core's
 # constants come from VLO and VHI cells, which nextpnr packs into its own
-# constant nets.
+# constant nets. Each constant bit gets a cell of its own, because one shared
+# cell would join the shell nets it drives into one net and rename them.
 yosys -q -l "$out/join.log" -p "
   read_verilog -lib +/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v
   blackbox =*
   read_json $core
-  hilomap -singleton -hicell VHI Z -locell VLO Z readout_core
+  hilomap -hicell VHI Z -locell VLO Z readout_core
   read_json $shell
   hierarchy -top tpc_top
   flatten -noscopeinfo
