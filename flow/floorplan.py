@@ -40,17 +40,17 @@ REGIONS["shell_bottom"] = [(2, 78, 124, 93)]
 
 # HARD SITES
 # Each hard row is handed out from left to right, so many sites to each
-# region in turn. The calibration image uses 204 of the 208 EBRs, so every
-# EBR row is given out in full, with the four spare sites in links 0, 1, 5
-# and 6. Multiplier row 10 is left to nobody, because rows 34 and 58 hold the 80
+# region in turn. The calibration image uses 207 of the 208 EBRs (the shell
+# 35, each link 20, each pair 3), so every EBR row is given out in full, with
+# the one spare site in link 0. Multiplier row 10 is left to nobody, because rows 34 and 58 hold the 80
 # multipliers of the core, and the builder's one multiplier is placed freely.
 HARD_ROWS = {
-    ("DP16KD", 22): [("link0", 14), ("link1", 7), ("shell_top", 7), ("link5", 12), ("link4", 12)],
+    ("DP16KD", 22): [("link0", 14), ("link1", 6), ("shell_top", 9), ("link5", 11), ("link4", 12)],
     ("DP16KD", 46): [("receivers_left", 4), ("link0", 6), ("pair0", 3), ("link0", 1), ("link1", 14),
                      ("link5", 9), ("pair2", 3), ("link4", 8), ("receivers_right", 4)],
     ("DP16KD", 70): [("link2", 13), ("pair1", 3), ("link3", 12), ("link7", 12), ("pair3", 3), ("link6", 9)],
-    ("DP16KD", 82): [("link2", 7), ("shell_bottom", 13), ("link3", 8), ("link7", 8), ("shell_bottom", 4),
-                     ("link6", 12)],
+    ("DP16KD", 82): [("link2", 7), ("shell_bottom", 13), ("link3", 8), ("link7", 8), ("shell_bottom", 5),
+                     ("link6", 11)],
     ("MULT18X18D", 34): [("link0", 12), ("pair0", 4), ("link1", 12), ("link5", 10), ("pair2", 4), ("link4", 10)],
     ("MULT18X18D", 58): [("link2", 12), ("pair1", 4), ("link3", 12), ("link7", 10), ("pair3", 4), ("link6", 10)],
 }
