@@ -37,6 +37,7 @@ export PNR_LPF=$lpf
 pre_place=()
 if [ "${PNR_FLOORPLAN:-0}" = 1 ]; then
   pre_place+=(--pre-place flow/floorplan.py)
+  export FLOORPLAN_REPORT=$out/floorplan.json
 fi
 if [ -n "${PNR_SHELL_PLACEMENT:-}" ]; then
   python3 flow/shell_placement.py --match "$PNR_SHELL_PLACEMENT" "$netlist"
