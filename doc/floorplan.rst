@@ -34,19 +34,15 @@ copies into the netlists it writes.
 
 A constant driven out of the core would become a constant on the shell pins
 once the core is flattened into the shell, and the shell cells would then
-differ between images. The join therefore draws the core's constants from
-VLO and VHI cells, which nextpnr packs into its own constant nets. This is
-needed for the core's ``image_variant`` output, the only constant output
-planned.
+differ between images. The join therefore draws each constant bit of the
+core from a VLO or VHI cell of its own, which nextpnr packs into its own
+constant nets. One shared cell would join the shell nets it drives into one
+net and rename them. This is needed for the core's ``image_variant`` output,
+which the control unit reads for its identification register.
 
 Nothing that the shell uses may depend on the image. ``make shell-variants``
 synthesizes the shell once more with ``tpc_top`` at the calibration variant
-and requires the same digest. While ``control_unit`` still takes VARIANT as a
-parameter for its identification register, the two shells differ and the
-check is a listed known miss (``shell:variant``). Because of this
-parameter, the calibration image built from the one shell also reads
-variant 0 in its identification register until ``control_unit`` takes
-``image_variant`` from the core.
+and requires the same digest.
 
 Placement
 ~~~~~~~~~

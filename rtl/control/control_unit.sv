@@ -475,7 +475,13 @@ module control_unit #(
 
   assign builder_selected = core_addr[23:8] == 16'h0018;
 
-  assign core_reg_req = core_req && !builder_selected;
+  // The core's request leaves from a flip-flop, so that no shell LUT is
+  // packed with the core's input register into one slice.
+  always_ff @(posedge core_clk or negedge core_side_rst_n) begin
+    if (!core_side_rst_n) core_reg_req <= 1'b0;
+    else core_reg_req <= core_req && !builder_selected;
+  end
+
   assign core_reg_addr = core_addr;
   assign core_reg_write = core_write;
   assign core_reg_wdata = core_wdata;
