@@ -47,18 +47,16 @@ and requires the same digest.
 Placement
 ~~~~~~~~~
 
-The shell placement is taken from one placement of the physics image without
-constraints (``make shell-reference``, the first seed of ``SEEDS``). Every
-image inherits the shell's paths from it, so the reference should be a seed
-whose shell clocks meet their targets once routed.
-``flow/shell_placement.py`` writes every shell cell of it with its BEL into
-``constraints/shell_placement.tsv``, whose first line names the generator,
-the shell digest and the run. The file is generated, committed with its
-generator, and made again whenever the shell digest changes. On the RTL of
-29f63cd it binds 29,037 of the 129,716 packed cells of the physics image
-(3.2 MB). The placer then legalises about a quarter fewer cells, and the
-bound placements of both images took 11 to 19 minutes against 20 to 26
-minutes for free ones on the same shared machine (runs/shell_lock.md).
+The shell placement is taken from one placement of the physics image with
+the block RAM and multiplier regions of the floorplan below (``make
+shell-reference``, the first seed of ``SEEDS``). Every image inherits the
+shell's paths from it, so the reference should be a seed whose shell clocks
+meet their targets once routed. ``flow/shell_placement.py`` writes every
+shell cell of it with its BEL into ``constraints/shell_placement.tsv``, whose
+first line names the generator, the shell digest and the run. The file is
+generated, committed with its generator, and made again whenever the shell
+digest changes. On the RTL of 99d6b19 it binds 31,856 of the 132,700 packed
+cells of the physics image (3.5 MB).
 
 ``make pnr`` gives the file to ``flow/pnr.sh`` (``PNR_SHELL_PLACEMENT``),
 which checks that the image carries the file's shell digest and runs
