@@ -13,7 +13,7 @@ import argparse
 import collections
 import sys
 
-from shell_cells import NetlistError, placed_image, site
+from shell_cells import SHARED, NetlistError, placed_image, site
 from shell_placement import read_placement
 
 MAX_LISTED = 10
@@ -23,7 +23,8 @@ def shell_of(path):
     digest, cells, owner, stable = placed_image(path)
     shell = {stable[name]: (cell["type"], site(cell)) for name, cell in cells.items() if owner[name] == "shell"}
     every = {stable[name]: site(cell) for name, cell in cells.items()}
-    return digest, shell, every
+    core_drivers = {name for name in SHARED if owner.get(name) == "core"}
+    return digest, shell, every, core_drivers
 
 
 def main():
@@ -33,9 +34,19 @@ def main():
     parser.add_argument("--placement", help="shell placement file that both images were placed with")
     args = parser.parse_args()
 
-    digest_a, shell_a, sites_a = shell_of(args.image_a)
-    digest_b, shell_b, sites_b = shell_of(args.image_b)
+    digest_a, shell_a, sites_a, core_drivers_a = shell_of(args.image_a)
+    digest_b, shell_b, sites_b, core_drivers_b = shell_of(args.image_b)
     problems = collections.defaultdict(list)
+
+    # A constant driver that the packer paired with a core flip-flop belongs
+    # to the core in that image and is placed with it (flow/shell_lock.py).
+    notes = []
+    for name in sorted(core_drivers_a | core_drivers_b):
+        for path, drivers, shell in ((args.image_a, core_drivers_a, shell_a), (args.image_b, core_drivers_b, shell_b)):
+            if name in drivers:
+                notes.append(f"{name} goes with a core flip-flop in {path}")
+        shell_a.pop(name, None)
+        shell_b.pop(name, None)
 
     # DIGEST
     if digest_a != digest_b:
@@ -58,7 +69,9 @@ def main():
         if placement_digest != digest_a:
             problems["digest"].append(f"{placement_digest} in {args.placement}, {digest_a} in the images")
         for name, bel in placement.items():
-            for path, sites in ((args.image_a, sites_a), (args.image_b, sites_b)):
+            for path, sites, drivers in ((args.image_a, sites_a, core_drivers_a), (args.image_b, sites_b, core_drivers_b)):
+                if name in drivers:
+                    continue
                 if name not in sites:
                     problems["missing"].append(f"{name} of {args.placement} missing from {path}")
                 elif sites[name] != bel:
@@ -68,6 +81,8 @@ def main():
           f"digest {digest_a}")
     if args.placement:
         print(f"shell_check: {len(placement)} cells bound by {args.placement}")
+    for line in notes:
+        print(f"shell_check: {line}, not compared")
     for kind in sorted(problems):
         lines = problems[kind]
         print(f"FAIL {kind}: {len(lines)}")

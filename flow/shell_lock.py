@@ -34,10 +34,14 @@ def carry_cell(key):
     return ctx.cells[name] if name is not None and name in ctx.cells else None
 
 
-# BIND
+# CONSTANT DRIVERS
+# The packer pairs each constant driver with one flip-flop whose data input
+# it ties, and which flip-flop it takes can change with the core. A driver
+# is bound only where its partner in this image is the one of the file, in
+# the same slice. Otherwise it is left to the placer with its new partner,
+# because a bound driver would hold that flip-flop nowhere.
+entries = []
 errors = []
-bound = 0
-already = 0
 for line in lines[1:]:
     if line.startswith("#") or not line:
         continue
@@ -45,7 +49,31 @@ for line in lines[1:]:
     if len(fields) != 2:
         errors.append("unparsed line: " + line)
         continue
-    name, site = fields
+    entries.append(fields)
+sites = dict(entries)
+
+skipped = []
+for driver, net_name in (("$PACKER_VCC", "$PACKER_VCC_NET"), ("$PACKER_GND", "$PACKER_GND_NET")):
+    if driver not in sites:
+        continue
+    partners = []
+    for name, net in ctx.nets:
+        if name != net_name:
+            continue
+        for user in net.users:
+            if user.cell is not None and str(user.port) == "DI" and str(user.cell.type) == "TRELLIS_FF":
+                partners.append(user.cell.name)
+    slice_site = sites[driver].rsplit(".", 1)[0]
+    if len(partners) != 1 or sites.get(partners[0], "").rsplit(".", 1)[0] != slice_site:
+        skipped.append(driver)
+        print("shell_lock: %s left to the placer, its flip-flop here is %s" % (driver, ", ".join(partners) or "none"))
+
+# BIND
+bound = 0
+already = 0
+for name, site in entries:
+    if name in skipped:
+        continue
     if re.match(r"carry[+-]\d+:", name):
         cell = carry_cell(name)
     else:

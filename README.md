@@ -40,7 +40,7 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make pnr` | both images through nextpnr-ecp5 (wirelength-driven static placement, then router1 from the placed netlist under `PNR_ROUTE_LIMIT`, 4 h by default, four seeds each) and ecppack, with the summary, the placement picture and the bitstream of each in `build/pnr/<image>/`; `PNR_FLOORPLAN=1` adds the boxes of `flow/floorplan.py` |
+| `make shell-reference`, `make pnr` | the reference placement of the physics image and the shell placement written from it (`constraints/shell_placement.tsv`, generated), then both images through nextpnr-ecp5 with that shell placement bound and the floorplan's block RAM and multiplier regions (`doc/floorplan.rst`), four seeds each side by side: static placement under `PNR_PLACE_LIMIT` (45 min), router1 under `PNR_ROUTE_LIMIT` (4 h), the per-path crossing check and the pin timing table of each seed, ecppack of the first seed, the placement picture, the summary in `build/pnr/<image>/`, and the cell-by-cell shell check of the two images |
 | `make pnr-golden`, `make flash-image` | the golden image (the physics build reporting variant 2) through the same flow, then the configuration flash image of golden, physics and calibration in `build/flash/`, read back and checked (`doc/flash_image.rst`) |
 | `make model` | the Murphi models with rumur (Debian package `rumur`), and the seeded faults they must catch |
 | `make -C model full-cases` | the full-length cases and their expected files |

@@ -503,9 +503,8 @@ receivers. Measured from the cell positions of seed 1 of 5740750, each
 finder keeps to a patch with a standard deviation of 9 to 21 tiles about its
 centre, but a normalizer pair can sit 40 to 60 tiles from its two finders.
 
-![physics placement](placement_physics.png)
-
-![calibration placement](placement_calibration.png)
+The two pictures in runs/ now show the locked-shell placements of b717abe
+(runs/locked_shell_pnr.md), which replaced these.
 
 ## Timing after placement
 
