@@ -11,6 +11,7 @@ module link_source #(
 );
 
   import "DPI-C" function void tb_link_note(input int link, input int kind, input int event_number);
+  import "DPI-C" function int tb_link_muted(input int link, input int event_number);
 
   // Note kinds passed to the harness
   localparam int NOTE_FRAGMENT_START = 0;
@@ -24,6 +25,7 @@ module link_source #(
   localparam int NOTE_PARITY_ERROR = 8;
   localparam int NOTE_SLIP = 9;
   localparam int NOTE_SILENT = 10;
+  localparam int NOTE_MUTED = 11;
 
   localparam real NOMINAL_PERIOD = 1000.0 / 120.0;   // ns
   localparam real BIT_TIME = 20.0;                    // trigger and command lines, ns
@@ -204,6 +206,13 @@ module link_source #(
     end
     if (!in_fragment && !silent && fragment < fragment_event.size() &&
         triggered.exists(fragment_event[fragment])) begin
+      // A muted front-end drops the fragment and keeps sending idles
+      if (tb_link_muted(INDEX, fragment_event[fragment]) != 0) begin
+        tb_link_note(INDEX, NOTE_MUTED, fragment_event[fragment]);
+        fragment++;
+        if (fragment >= fragment_event.size()) all_sent = 1'b1;
+        return IDLE;
+      end
       in_fragment = 1'b1;
       position = fragment_first[fragment];
       tb_link_note(INDEX, NOTE_FRAGMENT_START, fragment_event[fragment]);

@@ -294,6 +294,8 @@ static uint32_t get32(const uint8_t* p) {
 
 // REGISTER CLIENT
 
+static uint64_t last_write_ps = 0;           // the last request that wrote a register
+
 struct Operation {
     bool write;
     uint32_t address;
@@ -334,6 +336,8 @@ struct RegisterClient {
         }
         waiting = true;
         attempts = 0;
+        for (const Operation& operation : operations)
+            if (operation.write) last_write_ps = now_ps;
         transmit(urgent);
     }
 
@@ -690,6 +694,7 @@ static bool records_complete() {
 #include "shell_map.h"
 #include "busy_run.h"
 #include "flash_scenarios.h"
+#include "link_faults.h"
 
 static void build_sequence(const std::string& scenario) {
     steps.push_back(wait_until(uint64_t(option_number("boot_us", 150)) * 1'000'000));
@@ -839,7 +844,7 @@ static void build_sequence(const std::string& scenario) {
 
     // RESET OF ONE DOMAIN IN MID-TRAFFIC
     std::string domain = option_text("reset_domain", "");
-    if (!domain.empty()) {
+    if (!domain.empty() && !forced_reset_steps(domain)) {
         uint32_t bits = domain == "memory" ? 1 : domain == "core" ? 2 : domain == "ethernet" ? 4
                       : domain.compare(0, 4, "link") == 0 ? (1u << (8 + atoi(domain.c_str() + 4)))
                       : 0;
@@ -876,8 +881,10 @@ static void build_sequence(const std::string& scenario) {
             steps.push_back([] { return first_cycle_probe_sent && !client_a.waiting; });
         } else {
             std::vector<Operation> reset_access = {{true, reg::reset, bits}, {false, probe, 0}};
+            if (domain == "core") reset_access.push_back({false, reg::records_written, 0});
             steps.push_back(run_request(client_a, reset_access, [domain](const auto& answered) {
                 reset_time_ps = now_ps;
+                reset_answers = answered;
                 const Operation& read = answered.back();
                 note("reset of %s: %zu operations answered, read of %06x %s %08x", domain.c_str(),
                      answered.size(), read.address, read.error ? "error" : "ok", read.data);
@@ -921,6 +928,7 @@ static void build_sequence(const std::string& scenario) {
         });
     }
 
+    link_fault_steps();
     if (scenario == "busy") busy_run_steps();
 
     // RECORDS
@@ -951,8 +959,9 @@ static void build_sequence(const std::string& scenario) {
                                 [](const auto& answered) {
         note("triggers accepted %u, refused while busy %u, link status %08x", answered[0].data,
              answered[1].data, answered[2].data);
-        if (answered[0].data != uint32_t(triggers_fired) && !option_flag("trigger_ignore_busy"))
-            fail("%d triggers fired, board accepted %u", triggers_fired, answered[0].data);
+        uint32_t fired = uint32_t(triggers_fired - triggers_before_restart);
+        if (answered[0].data != fired && !option_flag("trigger_ignore_busy"))
+            fail("%u triggers fired, board accepted %u", fired, answered[0].data);
         // Drops and truncations must never cost a healthy link its place
         for (int k = 0; k < links; k++)
             if (!unreliable[k] && !injected[k] && !reset_touches(k) && !(answered[2].data >> k & 1))
@@ -1039,7 +1048,9 @@ static void build_sequence(const std::string& scenario) {
 // reset keeps the ring and loses nothing, core and memory resets lose any link.
 static bool reset_touches(int link) {
     std::string domain = option_text("reset_domain", "");
-    if (reset_time_ps == 0 || domain.empty() || domain == "ethernet") return false;
+    if (reset_time_ps == 0 || domain.empty() || domain == "ethernet" || domain == "transmit" ||
+        domain == "receive")
+        return false;
     if (domain.compare(0, 4, "link") == 0) return link == atoi(domain.c_str() + 4);
     return true;
 }
@@ -1234,7 +1245,8 @@ static void check_results() {
     // Time stamps in control clocks follow the trigger messages seen by the front-ends
     const Summary* previous = nullptr;
     for (const auto& [event, summary] : summaries) {
-        if (previous && trigger_times.count(event) && trigger_times.count(previous->event)) {
+        if (previous && trigger_times.count(event) && trigger_times.count(previous->event) &&
+            timestamps_comparable(previous->event, event)) {
             double stamped = 20.0e3 * double(uint32_t(summary.time - previous->time));
             double seen = double(trigger_times[event] - trigger_times[previous->event]);
             if (std::abs(stamped - seen) > 1.0e6)
@@ -1247,6 +1259,8 @@ static void check_results() {
     if (sdram_errors) fail("%d SDRAM timing violations", sdram_errors);
     for (const std::string& error : segment.errors) fail("Ethernet: %s", error.c_str());
     if (parsed != stream.size()) fail("%zu stream bytes left unparsed", stream.size() - parsed);
+    link_fault_checks();
+    reset_outcome_checks();
 }
 
 // DPI FUNCTIONS
@@ -1269,6 +1283,7 @@ extern "C" void host_phy_receive(int enable, int error, int data, long long time
 }
 
 extern "C" void tb_link_note(int link, int kind, int event) {
+    link_fault_note(link, kind, event);
     switch (kind) {
     case NOTE_FRAGMENT_START:
         fragments_started[link]++;
@@ -1321,6 +1336,8 @@ extern "C" void tb_reset_released(int domain, int first_cycle_transfer) {
         client_a.start({{false, reg::id, 0}, {false, reg::resend_timeout_us, 0}},
                        [](const auto& answered) {
             reset_time_ps = now_ps;
+            ethernet_probe_answered = true;
+            ethernet_probe_timeout = answered[1].data;
             note("probe after the Ethernet reset answered: identification %08x, resend timeout %u",
                  answered[0].data, answered[1].data);
             if (answered[0].error || answered[1].error || (answered[0].data >> 16) != 0x7C50)

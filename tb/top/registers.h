@@ -43,5 +43,6 @@ constexpr uint32_t record_limit = 0x001800;
 constexpr uint32_t event_timeout = 0x001801;
 constexpr uint32_t rejoin_time = 0x001802;
 constexpr uint32_t busy_reserve = 0x001803;
+constexpr uint32_t records_written = 0x001810;
 
 }  // namespace reg

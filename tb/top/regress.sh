@@ -14,6 +14,8 @@ runs=(
   record_limit:clean lost_last_sample:clean plane_edges:clean long_short_pads:clean
   zigzag_samples:clean pads_1000_1000_1_1:clean dense_clusters:clean dense_clusters:eight_links
   dense_clusters:reset_link0_fragment
+  flat_baseline:slip twelve_events:silent_rejoin basic_clusters:reset_link1 basic_clusters:reset_control
+  basic_clusters:reset_transmit basic_clusters:reset_receive
   basic_clusters:shell_map basic_clusters:shell_map_calibration basic_clusters:shell_map_golden
   busy_fill:busy
   basic_clusters:flash_identify basic_clusters:flash_slot basic_clusters:flash_erase

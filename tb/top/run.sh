@@ -42,10 +42,15 @@ case $scenario in
   stalls) options+=(+ack_holdoff_us=400 +ack_holdoff_after_us=10) ;;
   loss) options+=(+datagram_loss=15 +ack_loss=15 +ack_duplicate=15 +ack_reorder=15) ;;
   crc) options+=(+crc_link=0 +crc_fragment=1) ;;
-  slip) options+=(+slip_link=1 +slip_fragment=1 +trigger_period_ns=150000 +expect_rejoin) ;;
+  slip)
+    options+=(+slip_link=1 +slip_fragment=1 +fault_link=1 +trigger_period_ns=20000 +expect_rejoin)
+    # Inside the 1,024-sample sequence of the flat baseline
+    [ "$case_name" = flat_baseline ] && options+=(+slip_words=300) ;;
   drift) options+=(+wander_ppm=250 +wander_period_us=30) ;;
-  dead_clock) options+=(+dead_link=1 +dead_fragment=1 +dead_length_us=40 +trigger_period_ns=150000 +expect_rejoin) ;;
+  dead_clock)
+    options+=(+dead_link=1 +dead_fragment=1 +dead_length_us=40 +fault_link=1 +trigger_period_ns=20000 +expect_rejoin) ;;
   silent) options+=(+silent_link=1 +event_timeout=50) ;;
+  silent_rejoin) options+=(+fault_link=1 +muted_from=1 +event_timeout=20 +trigger_period_ns=30000) ;;
   two_hosts) options+=(+scenario=two_hosts) ;;
   eight_links) options+=(+case_links=$links +replicate_links=8); links=8 ;;
   tx_glitch) options+=(+tx_ctl_glitch_frame=6) ;;
@@ -59,7 +64,7 @@ case $scenario in
     options+=(+scenario=reload +boot_us=30 +next_image_file="$root/build/tb/top/reload/$scenario.next") ;;
   reset_link0_fragment)
     options+=(+reset_domain=link0 +reset_in_fragment +reset_after_us=10 +trigger_period_ns=60000) ;;
-  reset_memory|reset_core|reset_ethernet|reset_link0)
+  reset_memory|reset_core|reset_ethernet|reset_link[0-7]|reset_control|reset_transmit|reset_receive)
     options+=(+reset_domain=${scenario#reset_} +reset_after_us=90 +trigger_period_ns=60000) ;;
   *) echo "FAIL: unknown scenario $scenario"; exit 1 ;;
 esac

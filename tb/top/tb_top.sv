@@ -111,7 +111,8 @@ module tb_top;
   import "DPI-C" function int tb_busy_probe();
 
   logic busy_probe = 1'b0;
-  assign trigger_in = source_trigger | busy_probe;
+  logic reset_probe = 1'b0;
+  assign trigger_in = source_trigger | busy_probe | reset_probe;
 
   initial forever begin
     #1000;
@@ -203,6 +204,76 @@ module tb_top;
       #0.1;
       tb_first_access(8 + k, 1, int'(link_data[3*k +: 3]));
     end
+  end
+
+  // LINK EXCLUSION AND REJOIN
+  // The host-visible included bit of LINK_STATUS and the builder's mode of
+  // LINK_STATE k are reported on every change, so that exclusion times are
+  // measured to the picosecond rather than to the host's polling.
+  import "DPI-C" function void tb_link_state(input int link, input int source, input int value);
+
+  for (genvar k = 0; k < 8; k++) begin : link_state
+    always @(board.link_included[k]) tb_link_state(k, 0, int'(board.link_included[k]));
+    always @(board.builder.mode_status[k]) tb_link_state(k, 1, int'(board.builder.mode_status[k]));
+  end
+
+  // RESETS WITHOUT A HOST REGISTER
+  // Control resets on a loss of PLL A lock and transmit alone on a loss of
+  // PLL B lock. Receive has no reset source of its own on the board, so its
+  // request is forced for the 64 control clocks of a host pulse.
+  import "DPI-C" function int tb_forced_reset();
+  import "DPI-C" function void tb_forced_release(input int domain);
+  import "DPI-C" function void tb_forced_first_access(input int domain, input int value);
+
+  int forced_domain = 0;
+  int forced_now;
+
+  initial forever begin
+    #1000;
+    forced_now = tb_forced_reset();
+    if (forced_now != 0) forced_domain = forced_now;
+    case (forced_now)
+      // A released lock net keeps its forced value in Verilator, so the
+      // lock is forced high again rather than released
+      1: begin force board.pll_a_locked = 1'b0; #2000; force board.pll_a_locked = 1'b1; end
+      2: begin force board.pll_b_locked = 1'b0; #2000; force board.pll_b_locked = 1'b1; end
+      3: begin
+        force board.control.resets.rx_request_n = 1'b0;
+        #1280;
+        release board.control.resets.rx_request_n;
+      end
+      default: ;
+    endcase
+  end
+
+  // A trigger on the first control clock after a control reset, a register
+  // request on the first receive clock after a transmit or receive reset
+  always @(posedge board.control_rst_n) if (forced_domain == 1) begin
+    tb_forced_release(1);
+    #1 reset_probe = !$test$plusargs("plant_no_trigger");
+    @(posedge board.control_clk);
+    #0.1 tb_forced_first_access(1, trigger_in ? 1 : 0);
+    #100 reset_probe = 1'b0;
+  end
+
+  // The host places a byte 2 ns ahead of each receive clock, so a request
+  // started by a release inside that window begins on the second clock
+  always @(posedge board.tx_rst_n) if (forced_domain == 2) begin : transmit_first_request
+    tb_forced_release(2);
+    for (int cycle = 1; cycle <= 2; cycle++) begin
+      @(posedge rgmii_rxc);
+      #0.1;
+      if (rgmii_rx_ctl || cycle == 2) begin
+        tb_forced_first_access(2, rgmii_rx_ctl ? cycle : 0);
+        disable transmit_first_request;
+      end
+    end
+  end
+
+  always @(posedge board.rx_rst_n) if (forced_domain == 3) begin
+    tb_forced_release(3);
+    @(posedge rgmii_rxc);
+    #0.1 tb_forced_first_access(3, rgmii_rx_ctl ? 1 : 0);
   end
 
   // ELASTIC FIFO PEAK FILL
