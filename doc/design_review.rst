@@ -87,7 +87,9 @@ Plan review
      - The front-end's event number is compared on every fragment, older
        fragments are discarded at rejoin, a mismatch excludes the link.
      - Event-builder Murphi model (seeded fault caught); event builder
-       testbench rejoin case.
+       testbench rejoin case; top-level ``basic_clusters:dead_clock`` and
+       ``basic_clusters:slip`` (excluded within 10 us, rejoin at an event
+       boundary, with no fragments queued at the front-end).
    * - ecpmulti chains boot addresses in list order, so a reload can load the
        golden image, and a retried reload moves one image further.
      - medium
@@ -109,7 +111,10 @@ Plan review
      - low
      - Excluded after 8 consecutive event timeouts until it sends a valid
        event header.
-     - Event builder testbench; top-level ``silent`` scenario.
+     - Event builder testbench; top-level ``silent`` scenario and
+       ``twelve_events:silent_rejoin`` (a front-end silent in mid-run is
+       excluded at its eighth timeout, the next event closes without it,
+       and it rejoins at the event after its first header).
    * - Pads of alternating high and low samples give 0.5 clusters per word,
        30 M clusters/s per finder, against a normalizer taking one cluster
        every two cycles, and the FIFO filled in 45 us.
@@ -179,7 +184,9 @@ Second reading
      - high
      - Frames of at most 64 words with a counted end of frame; a slip is seen
        within 64 words (1.07 us).
-     - Link receiver testbench (12 slips, lock lost 6 to 130 link clocks
+     - Top-level run ``flat_baseline:slip`` (the slip 300 words into such a
+       sequence, link excluded 0.45 us later, rejoin at an event boundary);
+       link receiver testbench (12 slips, lock lost 6 to 130 link clocks
        later).
    * - An image that configures but has no working Ethernet is loaded at
        every power-up, and the host can no longer reach the board.
