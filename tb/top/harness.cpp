@@ -1044,8 +1044,9 @@ static void build_sequence(const std::string& scenario) {
 // CHECKS
 
 // Whether a scenario reset may lose traffic of a link (-1 for the event
-// summaries). A link reset loses only its own link's fragments, an Ethernet
-// reset keeps the ring and loses nothing, core and memory resets lose any link.
+// summaries). A link reset loses only its own link's fragments, Ethernet,
+// transmit and receive resets keep the ring and lose nothing, and control,
+// core and memory resets lose any link.
 static bool reset_touches(int link) {
     std::string domain = option_text("reset_domain", "");
     if (reset_time_ps == 0 || domain.empty() || domain == "ethernet" || domain == "transmit" ||
