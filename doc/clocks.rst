@@ -404,3 +404,72 @@ end of the assumed D and 0.15 ns at the high end. The word alignment of the
 receiver does not correct a bit-level skew, so D must be taken from the
 routed design, and the fixed input delay cell (DELAYG) on the data pairs is
 the remedy if it falls outside.
+
+Configuration flash
+-------------------
+
+The flash controller runs on ``control_clk`` (50 MHz) and makes each SPI
+bit of four control clocks, so SCK runs at 12.5 MHz. MOSI changes with the
+falling SCK at the start of a bit, SCK rises 40 ns later, and MISO is
+registered 60 ns into the bit, in the middle of the high half. SCK leaves
+through USRMCLK, whose path to the CCLK pin runs through the configuration
+logic and has no figure in the Trellis timing database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - USRMCLK input to the CCLK pin
+     - 2 ns to 10 ns
+     - assumed
+   * - FPGA clock to MOSI and CS_N pads, LVCMOS33
+     - 2.0 ns to 4.0 ns
+     - assumed, as for the SDRAM pins
+   * - Board flight, each way
+     - 0.5 ns
+     - assumed
+   * - Flash tDVCH, tCHDX (data setup, hold to SCK)
+     - 2 ns, 5 ns
+     - assumed, W25Q128JV class
+   * - Flash tSLCH, tCHSH (CS_N setup, hold to SCK)
+     - 5 ns, 5 ns
+     - assumed, W25Q128JV class
+   * - Flash tCLQV (SCK low to MISO valid)
+     - 7 ns
+     - assumed, W25Q128JV class
+
+MOSI setup at the flash is at least 40 - 4.0 + 2 - 0.5 = 37.5 ns against
+2 ns, and its hold 40 - 10 + 2 - 0.5 = 31.5 ns against 5 ns. MISO is valid
+at most 10 + 7 + 0.5 + 1.06 = 18.6 ns after the falling SCK that starts the
+bit and is taken at 60 ns, so the margin is about 41 ns less the input
+register's setup. CS_N falls a whole bit ahead of the first rising SCK and
+rises two control clocks after the last falling one. Every margin is tens of
+nanoseconds, so the flash pins carry no constraint beyond the control
+clock, and only the USRMCLK delay, which is assumed, could change that.
+
+PHY management
+--------------
+
+The MDIO master runs on ``control_clk`` with MDC at 2.5 MHz (200 ns high,
+200 ns low). MDIO changes one control clock after the falling MDC, and is
+registered on the control clock that raises MDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - PHY MDIO setup, hold to rising MDC
+     - 10 ns, 10 ns
+     - IEEE 802.3 clause 22, assumed met by the PHY
+   * - PHY MDC rising to MDIO valid on a read
+     - 0 ns to 300 ns
+     - IEEE 802.3 clause 22, assumed met by the PHY
+
+A write gives the PHY 200 - 20 - 4.0 - 0.5 = 175.5 ns of setup and at least
+200 + 20 ns of hold. On a read the PHY drives the bit after one rising MDC
+and the master registers it on the next, 400 ns later, so the PHY's 300 ns
+leave about 95 ns after the pad and flight delays.
