@@ -690,6 +690,7 @@ static bool records_complete() {
 #include "shell_map.h"
 #include "busy_run.h"
 #include "flash_scenarios.h"
+#include "register_races.h"
 
 static void build_sequence(const std::string& scenario) {
     steps.push_back(wait_until(uint64_t(option_number("boot_us", 150)) * 1'000'000));
@@ -922,6 +923,7 @@ static void build_sequence(const std::string& scenario) {
     }
 
     if (scenario == "busy") busy_run_steps();
+    race_run_steps(scenario);
 
     // RECORDS
     steps.push_back([] {
@@ -961,6 +963,7 @@ static void build_sequence(const std::string& scenario) {
 
     if (scenario == "shell_map") shell_map_steps(variant);
     if (scenario == "busy") busy_check_steps();
+    race_check_steps(scenario);
 
     // Core counters against the model, where no fault was injected
     std::vector<Operation> counter_reads;
@@ -1396,6 +1399,7 @@ int main(int argc, char** argv) {
         if (datagram.source_ip != board_ip) return;
         if (datagram.destination_port == client_a.port) client_a.receive(datagram);
         else if (datagram.destination_port == host_record_port) receive_records(datagram);
+        else if (datagram.destination_port == races::flight_port) races::flight_receive(datagram);
     };
     host_b.on_datagram = [](const Datagram& datagram) {
         if (datagram.destination_port == client_b.port) client_b.receive(datagram);

@@ -26,7 +26,7 @@ done
 # TESTBENCH BUILD
 variant=0
 case $scenario in
-  calibration|reload_calibration|shell_map_calibration) variant=1 ;;
+  calibration|reload_calibration|shell_map_calibration|histogram_reads) variant=1 ;;
   golden|reload_golden|shell_map_golden) variant=2 ;;
 esac
 flavour=v$variant${COVERAGE:+_coverage}${TB_NETLIST:+_gate}
@@ -50,6 +50,8 @@ case $scenario in
   eight_links) options+=(+case_links=$links +replicate_links=8); links=8 ;;
   tx_glitch) options+=(+tx_ctl_glitch_frame=6) ;;
   busy) options+=(+scenario=busy +ack_holdoff_us=1000000 +ack_holdoff_after_us=0) ;;
+  limit_write|requests_in_flight|histogram_reads) options+=(+scenario=$scenario) ;;
+  ack_beyond) options+=(+scenario=ack_beyond +resend_us=1000) ;;
   shell_map|shell_map_calibration|shell_map_golden)
     mkdir -p "$root/build/tb/top/shell_map"
     options+=(+scenario=shell_map +shell_map_dump=$root/build/tb/top/shell_map/$case_name.v$variant.txt) ;;

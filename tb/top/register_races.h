@@ -1,0 +1,589 @@
+// REGISTER AND ACKNOWLEDGE RACES
+// Included by harness.cpp ahead of build_sequence. Each scenario meets one
+// row of the interface document's "Where requests meet" table during the
+// record stream: a record limit written while a fragment is in flight,
+// register requests sent before the reply to the one ahead, acknowledges
+// beyond the send offset, and histogram reads while clusters are counted.
+
+#pragma once
+
+#include <algorithm>
+
+namespace races {
+
+constexpr uint32_t records_over_limit = 0x001811;
+constexpr uint32_t reserve_words = 0x001805;
+constexpr uint32_t busy_reserve_default = 2;
+constexpr uint32_t frames_lost = 0x000313;
+constexpr uint32_t requests_run = 0x000315;
+constexpr uint32_t requests_replayed = 0x000316;
+constexpr uint32_t acks_taken = 0x000318;
+constexpr uint32_t acks_dropped = 0x000319;
+constexpr uint32_t resend_timeouts = 0x00031C;
+constexpr uint32_t datagrams_resent = 0x00031D;
+constexpr uint32_t window_default = 262144;
+constexpr uint64_t counter_settle_ps = 5'000'000;   // Ethernet counters lag by up to 18 eth_tx cycles
+
+static bool any_error(const std::vector<Operation>& answered, const char* what) {
+    bool error = false;
+    for (const Operation& operation : answered)
+        if (operation.error) {
+            fail("%s: register %06x answered with an error", what, operation.address);
+            error = true;
+        }
+    return error;
+}
+
+// RECORD LIMIT WRITTEN IN MID-FRAGMENT
+
+static uint32_t new_limit = 0;
+static uint32_t event_in_flight = 0;
+static bool limit_placed = false;
+static uint64_t over_limit = 0;
+static uint64_t fragment_seen_at[8];
+static int fragment_seen_count[8];
+
+static uint64_t largest_event(uint64_t limit) {
+    return 8 * (3 * limit + 2 * ((limit + 63) / 64)) + 10;
+}
+
+// The fragments that start after the write keep the first L records of the
+// model's list and carry the record-limit flag (bit 6) if more were found
+static void apply_new_limit() {
+    std::string plant = option_text("plant_race", "");
+    for (int k = 0; k < links; k++)
+        for (Fragment& fragment : expected[k])
+            if (fragment.event >= event_in_flight + (plant == "limit" ? 0 : 1) && fragment.records.size() > new_limit) {
+                over_limit += fragment.records.size() - new_limit;
+                fragment.records.resize(new_limit);
+                fragment.flags |= 0x40;
+            }
+}
+
+static void limit_write_steps() {
+    new_limit = uint32_t(option_number("new_limit", 20));
+    size_t target = size_t(option_number("limit_fragment", 1));
+    for (int k = 0; k < links; k++) {
+        if (expected[k].size() <= target + 1) {
+            fail("limit write: link %d has no fragment after fragment %zu", k, target);
+            return;
+        }
+        if (expected[k][target].records.size() <= new_limit ||
+            expected[k][target + 1].records.size() <= new_limit)
+            fail("limit write: link %d fragments %zu and %zu have %zu and %zu records, not above the new "
+                 "limit %u, so the run cannot tell the limits apart", k, target, target + 1,
+                 expected[k][target].records.size(), expected[k][target + 1].records.size(), new_limit);
+    }
+    event_in_flight = expected[0][target].event;
+
+    // Every link at least 15 us into the target fragment and none past its end
+    uint64_t inside_ps = uint64_t(option_number("limit_inside_us", 15)) * 1'000'000;
+    steps.push_back([target, inside_ps] {
+        bool ready = true;
+        for (int k = 0; k < links; k++) {
+            if (fragments_started[k] != fragment_seen_count[k]) {
+                fragment_seen_count[k] = fragments_started[k];
+                fragment_seen_at[k] = now_ps;
+            }
+            if (fragments_finished[k] > int(target)) {
+                fail("limit write: link %d finished the fragment of event %06x before the write was placed", k,
+                     event_in_flight);
+                return true;
+            }
+            if (fragments_started[k] != int(target) + 1 || now_ps - fragment_seen_at[k] < inside_ps)
+                ready = false;
+        }
+        return ready;
+    });
+    steps.push_back(run_request(client_a, {{true, reg::record_limit, new_limit}, {false, reg::record_limit, 0}},
+                                [target](const auto& answered) {
+        if (any_error(answered, "limit write")) return;
+        if (answered[1].data != new_limit)
+            fail("limit write: RECORD_LIMIT reads %u after writing %u", answered[1].data, new_limit);
+        for (int k = 0; k < links; k++)
+            if (fragments_finished[k] > int(target) || sending_event[k] != int(event_in_flight)) {
+                fail("limit write: link %d left the fragment of event %06x before the reply", k, event_in_flight);
+                return;
+            }
+        limit_placed = true;
+        apply_new_limit();
+        note("limit write: RECORD_LIMIT %u answered while every link sends event %06x", new_limit,
+             event_in_flight);
+    }));
+}
+
+static void limit_write_checks() {
+    steps.push_back(run_request(client_a, {{false, records_over_limit, 0}, {false, reserve_words, 0}},
+                                [](const auto& answered) {
+        if (!limit_placed) fail("limit write: the write was never placed inside a fragment");
+        if (any_error(answered, "limit write")) return;
+        uint64_t reserve = (1 + busy_reserve_default) * largest_event(new_limit) + 9216;
+        note("limit write: RECORDS_OVER_LIMIT %u (expected %" PRIu64 "), RESERVE_WORDS %u (expected %" PRIu64 ")",
+             answered[0].data, over_limit, answered[1].data, reserve);
+        if (answered[0].data != over_limit)
+            fail("limit write: RECORDS_OVER_LIMIT reads %u, the fragments after event %06x drop %" PRIu64,
+                 answered[0].data, event_in_flight, over_limit);
+        if (answered[1].data != reserve)
+            fail("limit write: RESERVE_WORDS reads %u, expected (1 + k) S + 9,216 = %" PRIu64 " at L = %u",
+                 answered[1].data, reserve, new_limit);
+    }));
+}
+
+// REGISTER REQUESTS IN FLIGHT
+
+constexpr uint16_t flight_port = 41002;
+
+struct FlightRequest {
+    std::string name;
+    uint32_t sequence;
+    std::vector<Operation> operations;
+    Bytes payload;
+    Bytes reply;
+    int arrival = 0;                 // order of the reply, from 1
+};
+
+static std::vector<FlightRequest> flight;
+static int flight_replies = 0;
+static uint64_t flight_frames_before = 0;
+static uint64_t flight_sent_at = 0;
+static bool flight_overlap = false;
+static uint32_t counters_before[3];
+
+static void flight_receive(const Datagram& datagram) {
+    const Bytes& reply = datagram.payload;
+    if (reply.size() < 8 || reply[0] != 0x54 || reply[1] != 0x50 || reply[2] != 0x11) {
+        fail("requests in flight: malformed reply");
+        return;
+    }
+    uint32_t sequence = get32(&reply[4]);
+    flight_replies++;
+    if (flight_replies == 1) {
+        // Every request must have left the host before the first reply came back
+        flight_overlap = segment.frames_sent >= flight_frames_before + flight.size();
+        note("requests in flight: first reply %.3f us after the %zu requests were queued, %" PRIu64
+             " frames sent to the board since then", (now_ps - flight_sent_at) / 1e6, flight.size(),
+             segment.frames_sent - flight_frames_before);
+    }
+    for (FlightRequest& request : flight)
+        if (request.sequence == sequence && request.arrival == 0) {
+            request.arrival = flight_replies;
+            request.reply = reply;
+            return;
+        }
+    fail("requests in flight: reply %d with sequence %u matches no outstanding request", flight_replies, sequence);
+}
+
+// The data of operation i of a reply, or of an error
+static uint32_t reply_data(const FlightRequest& request, size_t i, bool* error) {
+    const uint8_t* entry = &request.reply[8 + 8 * i];
+    *error = entry[0] & 0x80;
+    return get32(entry + 4);
+}
+
+static void requests_in_flight_steps() {
+    const uint32_t before = 0xA0000000, first = 0xA1111111, second = 0xB2222222;
+
+    // Counters and SCRATCH before the requests
+    steps.push_back(wait_until_relative(uint64_t(option_number("flight_after_us", 15)) * 1'000'000));
+    steps.push_back(run_request(client_a, {{false, requests_run, 0}, {false, requests_replayed, 0},
+                                           {false, frames_lost, 0}, {true, reg::scratch, before}},
+                                [](const auto& answered) {
+        if (any_error(answered, "requests in flight")) return;
+        for (int i = 0; i < 3; i++) counters_before[i] = answered[i].data;
+    }));
+
+    // The first request runs 32 accesses, most of them through the core
+    // crossing, so that the others wait in the receive FIFO behind it
+    std::vector<Operation> long_request = {{false, reg::scratch, 0}, {true, reg::scratch, first}};
+    static const uint32_t slow[] = {reg::peak_threshold, reg::split_fraction, reg::hist_shift, reg::record_limit,
+                                    reg::event_timeout, reg::rejoin_time, reg::busy_reserve};
+    while (long_request.size() < 31) {
+        size_t i = long_request.size();
+        long_request.push_back({false, i % 3 == 0 ? uint32_t(reg::link_counters + i % 8) : slow[i % 7], 0});
+    }
+    long_request.push_back({false, reg::scratch, 0});
+    std::vector<Operation> short_request = {{false, reg::scratch, 0}, {true, reg::scratch, second},
+                                            {false, reg::scratch, 0}, {false, reg::peak_threshold, 0}};
+    uint32_t repeat_sequence = option_text("plant_race", "") == "flight" ? 0x4F000003 : 0x4F000001;
+    flight = {{"first request", 0x4F000001, long_request, {}, {}, 0},
+              {"repeat of the first request", repeat_sequence, long_request, {}, {}, 0},
+              {"second request", 0x4F000002, short_request, {}, {}, 0}};
+
+    // Queued back to back once no other frame waits on the host side
+    steps.push_back([] { return segment.idle() && !client_a.waiting; });
+    steps.push_back([] {
+        flight_frames_before = segment.frames_sent;
+        flight_sent_at = now_ps;
+        // The clients only build and send, the replies come to flight_receive
+        RegisterClient sender{&host_a, flight_port};
+        for (FlightRequest& request : flight) {
+            sender.start(request.operations, nullptr, request.sequence);
+            request.payload = sender.request;
+        }
+        note("requests in flight: %zu requests queued back to back", flight.size());
+        return true;
+    });
+    steps.push_back([] {
+        static uint64_t first = 0;
+        if (first == 0) first = now_ps;
+        if (flight_replies >= int(flight.size())) return true;
+        if (now_ps - first > 500'000'000ull) {
+            fail("requests in flight: %d of %zu replies within 500 us", flight_replies, flight.size());
+            return true;
+        }
+        return false;
+    });
+    steps.push_back(wait_until_relative(counter_settle_ps));
+
+    steps.push_back(run_request(client_a, {{false, requests_run, 0}, {false, requests_replayed, 0},
+                                           {false, frames_lost, 0}, {false, reg::scratch, 0}},
+                                [before, first, second](const auto& answered) {
+        if (!flight_overlap) fail("requests in flight: the first reply arrived before every request was sent");
+
+        // Replies in arrival order, whole and with the contents of one request run after the other
+        for (size_t r = 0; r < flight.size(); r++) {
+            const FlightRequest& request = flight[r];
+            if (request.arrival == 0) continue;
+            if (request.arrival != int(r) + 1)
+                fail("requests in flight: %s answered as reply %d, expected %zu", request.name.c_str(),
+                     request.arrival, r + 1);
+            if (request.reply.size() != request.payload.size() || request.reply[3] != request.payload[3]) {
+                fail("requests in flight: %s answered with %zu bytes, request had %zu", request.name.c_str(),
+                     request.reply.size(), request.payload.size());
+                continue;
+            }
+            for (size_t i = 0; i < request.operations.size(); i++) {
+                const uint8_t* entry = &request.reply[8 + 8 * i];
+                if ((entry[0] & 0x7F) != request.payload[8 + 8 * i] ||
+                    memcmp(entry + 1, &request.payload[9 + 8 * i], 3) != 0 || (entry[0] & 0x80))
+                    fail("requests in flight: %s operation %zu answered %02x at %02x%02x%02x", request.name.c_str(),
+                         i, entry[0], entry[1], entry[2], entry[3]);
+            }
+        }
+        const FlightRequest &long_one = flight[0], &repeat = flight[1], &short_one = flight[2];
+        bool error;
+        if (long_one.arrival && long_one.reply.size() == long_one.payload.size()) {
+            uint32_t start = reply_data(long_one, 0, &error), end = reply_data(long_one, 31, &error);
+            note("requests in flight: first request read SCRATCH %08x and %08x", start, end);
+            if (start != before || end != first)
+                fail("requests in flight: first request read SCRATCH %08x then %08x, expected %08x then %08x "
+                     "(another request ran inside it)", start, end, before, first);
+        }
+        if (repeat.arrival && repeat.reply != long_one.reply)
+            fail("requests in flight: the repeat was not answered with the stored reply of the first request");
+        if (short_one.arrival && short_one.reply.size() == short_one.payload.size()) {
+            uint32_t start = reply_data(short_one, 0, &error), end = reply_data(short_one, 2, &error);
+            note("requests in flight: second request read SCRATCH %08x and %08x", start, end);
+            if (start != first || end != second)
+                fail("requests in flight: second request read SCRATCH %08x then %08x, expected %08x then %08x",
+                     start, end, first, second);
+        }
+
+        // The first and second requests run, the repeat is replayed, and one
+        // of the two counter reads counts itself
+        if (any_error(answered, "requests in flight")) return;
+        uint32_t run = answered[0].data - counters_before[0], replayed = answered[1].data - counters_before[1],
+                 lost = answered[2].data - counters_before[2];
+        note("requests in flight: REQUESTS_RUN +%u, REQUESTS_REPLAYED +%u, FRAMES_LOST +%u, SCRATCH %08x", run,
+             replayed, lost, answered[3].data);
+        if (run != 3 || replayed != 1 || lost != 0)
+            fail("requests in flight: REQUESTS_RUN +%u, REQUESTS_REPLAYED +%u, FRAMES_LOST +%u, expected +3, +1 "
+                 "and +0", run, replayed, lost);
+        if (answered[3].data != second)
+            fail("requests in flight: SCRATCH reads %08x at the end, expected %08x", answered[3].data, second);
+    }));
+}
+
+// ACKNOWLEDGES BEYOND THE SEND OFFSET
+
+constexpr uint32_t window = 0x000306;
+constexpr uint32_t small_window = 1456;
+
+static uint32_t taken_before = 0, dropped_before = 0;
+static uint32_t base_word = 0;            // ring word at stream offset base_offset
+static uint64_t base_offset = 0;
+static uint32_t held_pointers[3];         // acknowledge, send and write while acknowledges are held
+static uint64_t bogus_acks = 0;
+
+static void send_bogus_ack(uint64_t offset, const char* what) {
+    send_ack(offset);
+    acks_sent--;
+    bogus_acks++;
+    note("acknowledge beyond: offset %" PRIu64 " (%s) sent", offset, what);
+}
+
+static uint64_t stream_offset(uint32_t word) {
+    return base_offset + uint64_t((word - base_word) & 0xFFFFFF) * 4;
+}
+
+static const std::vector<Operation> transport_reads = {
+    {false, acks_taken, 0}, {false, acks_dropped, 0}, {false, reg::session_ack_pointer, 0},
+    {false, reg::session_send_pointer, 0}, {false, reg::ring_write_pointer, 0}};
+
+// The counters moved by the acknowledges since the last call, and the pointers unchanged
+static void expect_all_dropped(const std::vector<Operation>& answered, const uint32_t pointers[3], uint64_t acks,
+                               bool check_write, const char* when) {
+    uint32_t taken = answered[0].data - taken_before, dropped = answered[1].data - dropped_before;
+    note("acknowledge beyond: %s, ACKS_TAKEN +%u, ACKS_DROPPED +%u, pointers %06x %06x %06x", when, taken, dropped,
+         answered[2].data, answered[3].data, answered[4].data);
+    if (taken != 0 || dropped != acks)
+        fail("acknowledge beyond: ACKS_TAKEN +%u and ACKS_DROPPED +%u %s, expected +0 and +%" PRIu64, taken, dropped,
+             when, acks);
+    for (int i = 0; i < (check_write ? 3 : 2); i++)
+        if (answered[2 + i].data != pointers[i])
+            fail("acknowledge beyond: %s pointer %06x moved to %06x %s", i == 0 ? "acknowledge" : i == 1 ? "send" : "write",
+                 pointers[i], answered[2 + i].data, when);
+    taken_before = answered[0].data;
+    dropped_before = answered[1].data;
+}
+
+static void ack_beyond_steps() {
+    // IDLE STREAM
+    // After the first event everything is sent and acknowledged, so the send
+    // offset is the host's stream end and every offset below lies past it.
+    // The ring aliases (2^25 and 2^26 bytes further) and the stream end with
+    // bit 48 set name the ring word of the send pointer.
+    steps.push_back([] {
+        triggers_allowed = 1;
+        return true;
+    });
+    steps.push_back([] { return !summaries.empty() && pending_acks.empty() && segment.idle() && !client_a.waiting; });
+    steps.push_back(wait_until_relative(20'000'000));
+    steps.push_back(run_request(client_a, transport_reads, [](const auto& answered) {
+        if (any_error(answered, "acknowledge beyond")) return;
+        note("acknowledge beyond: idle, ACKS_TAKEN %u, ACKS_DROPPED %u, pointers %06x %06x %06x", answered[0].data,
+             answered[1].data, answered[2].data, answered[3].data, answered[4].data);
+        if (answered[2].data != answered[3].data || answered[3].data != answered[4].data)
+            fail("acknowledge beyond: the stream is not idle (acknowledge %06x, send %06x, write %06x)",
+                 answered[2].data, answered[3].data, answered[4].data);
+        taken_before = answered[0].data;
+        dropped_before = answered[1].data;
+        base_word = answered[2].data;
+        base_offset = stream.size() - reopen_offset;
+    }));
+    steps.push_back([] {
+        uint64_t end = base_offset;
+        if (option_text("plant_race", "") == "beyond") send_bogus_ack(end, "planted: the send offset itself");
+        else send_bogus_ack(end + 4, "one word past the send offset");
+        send_bogus_ack(end + (1ull << 25), "one ring length past");
+        send_bogus_ack(end + (1ull << 26), "two ring lengths past");
+        send_bogus_ack(end + (1ull << 32), "bit 32 set");
+        send_bogus_ack((1ull << 48) - 4, "last word below 2^48");
+        send_bogus_ack(end | (1ull << 48), "the stream end with bit 48 set");
+        return true;
+    });
+    steps.push_back([] { return segment.idle(); });
+    steps.push_back(wait_until_relative(counter_settle_ps));
+    steps.push_back(run_request(client_a, transport_reads, [](const auto& answered) {
+        if (any_error(answered, "acknowledge beyond")) return;
+        uint32_t pointers[3] = {base_word, base_word, base_word};
+        expect_all_dropped(answered, pointers, bogus_acks, true, "after the acknowledges of the idle stream");
+    }));
+
+    // BLOCKS WRITTEN BUT NOT SENT
+    // A small window and held acknowledges keep written blocks in the ring
+    // behind the send pointer. Acknowledges one word past the send offset
+    // and at the write pointer name data the host never received. The send
+    // pointer moves whenever a datagram is prepared, so the acknowledges
+    // wait until it has stood still for three polls with data outstanding,
+    // which only a full window explains.
+    steps.push_back(run_request(client_a, {{true, window, small_window}}, expect_no_error("WINDOW")));
+    steps.push_back([] {
+        holdoff_start_ps = now_ps;
+        holdoff_end_ps = ~0ull;
+        triggers_allowed = int(config["events"]);
+        return true;
+    });
+    auto previous_send = std::make_shared<uint32_t>(0xFFFFFFFF);
+    auto last_poll = std::make_shared<uint64_t>(0);
+    auto first_poll = std::make_shared<uint64_t>(0);
+    auto settled = std::make_shared<bool>(false);
+    auto polls_unchanged = std::make_shared<int>(0);
+    steps.push_back([previous_send, last_poll, first_poll, settled, polls_unchanged] {
+        if (*settled) return true;
+        if (*first_poll == 0) *first_poll = now_ps;
+        if (now_ps - *first_poll > 500'000'000ull) {
+            fail("acknowledge beyond: no written block waited behind the send pointer within 500 us");
+            return true;
+        }
+        if (client_a.waiting || now_ps - *last_poll < 5'000'000) return false;
+        *last_poll = now_ps;
+        client_a.start(transport_reads, [previous_send, settled, polls_unchanged](const auto& answered) {
+            if (any_error(answered, "acknowledge beyond")) return;
+            uint32_t acknowledged = answered[2].data, send = answered[3].data, write = answered[4].data;
+            bool received = stream.size() - reopen_offset == stream_offset(send);
+            *polls_unchanged = send == *previous_send ? *polls_unchanged + 1 : 0;
+            *previous_send = send;
+            if (*polls_unchanged >= 3 && acknowledged != send && write != send && received) {
+                for (int i = 0; i < 3; i++) held_pointers[i] = answered[2 + i].data;
+                *settled = true;
+            }
+        });
+        return false;
+    });
+    steps.push_back([] {
+        uint64_t send = stream_offset(held_pointers[1]), write = stream_offset(held_pointers[2]);
+        note("acknowledge beyond: acknowledges held, offsets acknowledge %" PRIu64 ", send %" PRIu64 ", write %" PRIu64,
+             stream_offset(held_pointers[0]), send, write);
+        bogus_acks = 0;
+        send_bogus_ack(send + 4, "one word past the send offset, below the write offset");
+        send_bogus_ack(write, "the write offset, a block boundary not yet sent");
+        return true;
+    });
+    steps.push_back([] { return segment.idle(); });
+    steps.push_back(wait_until_relative(counter_settle_ps));
+    steps.push_back(run_request(client_a, transport_reads, [](const auto& answered) {
+        if (any_error(answered, "acknowledge beyond")) return;
+        expect_all_dropped(answered, held_pointers, bogus_acks, false, "after the acknowledges of unsent blocks");
+    }));
+
+    // One more past the window while data is outstanding, ahead of the held
+    // acknowledges, and then the stream goes on
+    steps.push_back([] {
+        bogus_acks = 0;
+        send_bogus_ack(stream.size() - reopen_offset + window_default + 4, "a default window past the held stream");
+        holdoff_end_ps = now_ps;
+        return true;
+    });
+
+    // A stream that stops with records missing is reported with the pointers
+    auto last_datagrams = std::make_shared<uint64_t>(0);
+    auto last_change = std::make_shared<uint64_t>(0);
+    steps.push_back([last_datagrams, last_change] {
+        if (records_complete()) return true;
+        if (datagrams != *last_datagrams || *last_change == 0) {
+            *last_datagrams = datagrams;
+            *last_change = now_ps;
+        }
+        if (now_ps - *last_change < 300'000'000ull || client_a.waiting) return false;
+        client_a.start(transport_reads, [](const auto& answered) {
+            fail("acknowledge beyond: no datagram for 300 us with %zu of %zu summaries in, acknowledge %06x, send "
+                 "%06x, write %06x", summaries.size(), expected_events.size(), answered[2].data, answered[3].data,
+                 answered[4].data);
+            finished = true;
+        });
+        *last_change = now_ps;
+        return false;
+    });
+}
+
+static void ack_beyond_checks() {
+    steps.push_back(wait_until_relative(counter_settle_ps));
+    steps.push_back(run_request(client_a, {{false, acks_dropped, 0}, {false, resend_timeouts, 0},
+                                           {false, datagrams_resent, 0}},
+                                [](const auto& answered) {
+        if (any_error(answered, "acknowledge beyond")) return;
+        uint32_t dropped = answered[0].data - dropped_before;
+        note("acknowledge beyond: at the end ACKS_DROPPED +%u since the held acknowledges, RESEND_TIMEOUTS %u, "
+             "DATAGRAMS_RESENT %u, %" PRIu64 " datagrams resent as seen by the host", dropped, answered[1].data,
+             answered[2].data, resent_datagrams);
+        if (dropped != bogus_acks)
+            fail("acknowledge beyond: ACKS_DROPPED +%u for %" PRIu64 " acknowledge past the window during the stream",
+                 dropped, bogus_acks);
+        if (answered[1].data || answered[2].data || resent_datagrams)
+            fail("acknowledge beyond: %u resend timeouts and %u datagrams resent, none expected", answered[1].data,
+                 answered[2].data);
+    }));
+}
+
+// HISTOGRAM READS WHILE CLUSTERS ARE COUNTED
+
+struct Counter {
+    int link, channel, bin;
+    uint32_t final_count;
+    uint32_t last_read = 0;
+};
+
+static std::vector<Counter> hot;
+static uint64_t histogram_reads = 0, reads_between = 0, read_requests = 0, requests_while_sending = 0;
+
+static bool links_sending() {
+    for (int k = 0; k < links; k++)
+        if (fragments_started[k] > fragments_finished[k]) return true;
+    return false;
+}
+
+static uint32_t counter_address(const Counter& counter) {
+    return uint32_t(counter.link << 13 | counter.channel << 4 | counter.bin);
+}
+
+static void histogram_read_steps() {
+    // The fifteen counters with the highest final counts
+    for (int k = 0; k < links; k++)
+        for (int channel = 0; channel < 512; channel++)
+            for (int bin = 0; bin < 16; bin++)
+                if (expected_histograms[k][channel][bin])
+                    hot.push_back({k, channel, bin, expected_histograms[k][channel][bin]});
+    std::sort(hot.begin(), hot.end(), [](const Counter& a, const Counter& b) {
+        return a.final_count != b.final_count ? a.final_count > b.final_count
+                                              : counter_address(a) < counter_address(b);
+    });
+    if (hot.size() > 15) hot.resize(15);
+    if (!hot.empty() && option_text("plant_race", "") == "histogram") hot.front().final_count--;
+    if (hot.empty()) {
+        fail("histogram reads: the case counts no cluster");
+        return;
+    }
+    note("histogram reads: %zu counters polled, final counts %u to %u", hot.size(), hot.back().final_count,
+         hot.front().final_count);
+
+    // Each request reads every polled counter after writing its address, and
+    // then HIST_ADDRESS, which must have stepped past the last one
+    steps.push_back([] {
+        if (records_complete()) return true;
+        if (client_a.waiting) return false;
+        std::vector<Operation> reads;
+        for (const Counter& counter : hot) {
+            reads.push_back({true, reg::hist_address, counter_address(counter)});
+            reads.push_back({false, reg::hist_data, 0});
+        }
+        reads.push_back({false, reg::hist_address, 0});
+        read_requests++;
+        bool sending = links_sending();
+        client_a.start(reads, [sending](const auto& answered) {
+            if (sending && links_sending()) requests_while_sending++;
+            if (any_error(answered, "histogram reads")) return;
+            for (size_t i = 0; i < hot.size(); i++) {
+                Counter& counter = hot[i];
+                uint32_t value = answered[2 * i + 1].data;
+                histogram_reads++;
+                if (value > 0 && value < counter.final_count) reads_between++;
+                if (value > counter.final_count || value < counter.last_read)
+                    fail("histogram reads: link %d channel %d bin %d reads %u after %u, final count %u",
+                         counter.link, counter.channel, counter.bin, value, counter.last_read,
+                         counter.final_count);
+                counter.last_read = std::max(counter.last_read, value);
+            }
+            uint32_t stepped = (counter_address(hot.back()) + 1) & 0xFFFF;
+            if (answered.back().data != stepped)
+                fail("histogram reads: HIST_ADDRESS reads %04x after a read at %04x", answered.back().data,
+                     counter_address(hot.back()));
+        });
+        return false;
+    });
+    steps.push_back([] { return !client_a.waiting; });
+    steps.push_back([] {
+        note("histogram reads: %" PRIu64 " requests (%" PRIu64 " sent and answered while a link sent a fragment), %"
+             PRIu64 " counter reads, %" PRIu64 " of them between zero and the final count", read_requests,
+             requests_while_sending, histogram_reads, reads_between);
+        if (reads_between == 0 || requests_while_sending == 0)
+            fail("histogram reads: no read fell between the first and the last count while clusters were counted");
+        return true;
+    });
+}
+
+}  // namespace races
+
+// Steps during the record stream, placed ahead of the wait for the summaries
+static void race_run_steps(const std::string& scenario) {
+    if (scenario == "limit_write") races::limit_write_steps();
+    if (scenario == "requests_in_flight") races::requests_in_flight_steps();
+    if (scenario == "ack_beyond") races::ack_beyond_steps();
+    if (scenario == "histogram_reads") races::histogram_read_steps();
+}
+
+// Checks after the records and ring pointers
+static void race_check_steps(const std::string& scenario) {
+    if (scenario == "limit_write") races::limit_write_checks();
+    if (scenario == "ack_beyond") races::ack_beyond_checks();
+}
