@@ -34,11 +34,11 @@ static bool any_error(const std::vector<Operation>& answered, const char* what) 
     return error;
 }
 
-// RECORD LIMIT WRITTEN IN MID-FRAGMENT
+// PARAMETERS WRITTEN IN MID-FRAGMENT
 
 static uint32_t new_limit = 0;
 static uint32_t event_in_flight = 0;
-static bool limit_placed = false;
+static bool write_placed = false;
 static uint64_t over_limit = 0;
 static uint64_t fragment_seen_at[8];
 static int fragment_seen_count[8];
@@ -47,38 +47,19 @@ static uint64_t largest_event(uint64_t limit) {
     return 8 * (3 * limit + 2 * ((limit + 63) / 64)) + 10;
 }
 
-// The fragments that start after the write keep the first L records of the
-// model's list and carry the record-limit flag (bit 6) if more were found
-static void apply_new_limit() {
-    std::string plant = option_text("plant_race", "");
+// Sends the writes once every link has been inside fragment `target` for
+// +inside_us and none has finished it, and checks that the reply comes back
+// before any link ends that fragment
+static void write_in_fragment(size_t target, std::vector<Operation> operations, const char* what,
+                              std::function<void()> on_placed) {
     for (int k = 0; k < links; k++)
-        for (Fragment& fragment : expected[k])
-            if (fragment.event >= event_in_flight + (plant == "limit" ? 0 : 1) && fragment.records.size() > new_limit) {
-                over_limit += fragment.records.size() - new_limit;
-                fragment.records.resize(new_limit);
-                fragment.flags |= 0x40;
-            }
-}
-
-static void limit_write_steps() {
-    new_limit = uint32_t(option_number("new_limit", 20));
-    size_t target = size_t(option_number("limit_fragment", 1));
-    for (int k = 0; k < links; k++) {
         if (expected[k].size() <= target + 1) {
-            fail("limit write: link %d has no fragment after fragment %zu", k, target);
+            fail("%s: link %d has no fragment after fragment %zu", what, k, target);
             return;
         }
-        if (expected[k][target].records.size() <= new_limit ||
-            expected[k][target + 1].records.size() <= new_limit)
-            fail("limit write: link %d fragments %zu and %zu have %zu and %zu records, not above the new "
-                 "limit %u, so the run cannot tell the limits apart", k, target, target + 1,
-                 expected[k][target].records.size(), expected[k][target + 1].records.size(), new_limit);
-    }
     event_in_flight = expected[0][target].event;
-
-    // Every link at least 15 us into the target fragment and none past its end
-    uint64_t inside_ps = uint64_t(option_number("limit_inside_us", 15)) * 1'000'000;
-    steps.push_back([target, inside_ps] {
+    uint64_t inside_ps = uint64_t(option_number("inside_us", 15)) * 1'000'000;
+    steps.push_back([target, inside_ps, what] {
         bool ready = true;
         for (int k = 0; k < links; k++) {
             if (fragments_started[k] != fragment_seen_count[k]) {
@@ -86,7 +67,7 @@ static void limit_write_steps() {
                 fragment_seen_at[k] = now_ps;
             }
             if (fragments_finished[k] > int(target)) {
-                fail("limit write: link %d finished the fragment of event %06x before the write was placed", k,
+                fail("%s: link %d finished the fragment of event %06x before the write was placed", what, k,
                      event_in_flight);
                 return true;
             }
@@ -95,27 +76,51 @@ static void limit_write_steps() {
         }
         return ready;
     });
-    steps.push_back(run_request(client_a, {{true, reg::record_limit, new_limit}, {false, reg::record_limit, 0}},
-                                [target](const auto& answered) {
-        if (any_error(answered, "limit write")) return;
-        if (answered[1].data != new_limit)
-            fail("limit write: RECORD_LIMIT reads %u after writing %u", answered[1].data, new_limit);
+    steps.push_back(run_request(client_a, operations, [target, what, operations, on_placed](const auto& answered) {
+        if (any_error(answered, what)) return;
+        for (size_t i = 0; i + 1 < answered.size(); i += 2)
+            if (answered[i + 1].data != operations[i].data)
+                fail("%s: register %06x reads %u after writing %u", what, answered[i + 1].address,
+                     answered[i + 1].data, operations[i].data);
         for (int k = 0; k < links; k++)
             if (fragments_finished[k] > int(target) || sending_event[k] != int(event_in_flight)) {
-                fail("limit write: link %d left the fragment of event %06x before the reply", k, event_in_flight);
+                fail("%s: link %d left the fragment of event %06x before the reply", what, k, event_in_flight);
                 return;
             }
-        limit_placed = true;
-        apply_new_limit();
-        note("limit write: RECORD_LIMIT %u answered while every link sends event %06x", new_limit,
-             event_in_flight);
+        write_placed = true;
+        on_placed();
+        note("%s: answered while every link sends event %06x", what, event_in_flight);
     }));
+}
+
+// RECORD_LIMIT: the fragments that start after the write keep the first L
+// records of the model's list and carry the record-limit flag (bit 6) if
+// more were found
+static void limit_write_steps() {
+    new_limit = uint32_t(option_number("new_limit", 20));
+    size_t target = size_t(option_number("limit_fragment", 1));
+    for (int k = 0; k < links && expected[k].size() > target + 1; k++)
+        if (expected[k][target].records.size() <= new_limit || expected[k][target + 1].records.size() <= new_limit)
+            fail("limit write: link %d fragments %zu and %zu have %zu and %zu records, not above the new "
+                 "limit %u, so the run cannot tell the limits apart", k, target, target + 1,
+                 expected[k][target].records.size(), expected[k][target + 1].records.size(), new_limit);
+    write_in_fragment(target, {{true, reg::record_limit, new_limit}, {false, reg::record_limit, 0}}, "limit write", [] {
+        std::string plant = option_text("plant_race", "");
+        for (int k = 0; k < links; k++)
+            for (Fragment& fragment : expected[k])
+                if (fragment.event >= event_in_flight + (plant == "limit" ? 0 : 1) &&
+                    fragment.records.size() > new_limit) {
+                    over_limit += fragment.records.size() - new_limit;
+                    fragment.records.resize(new_limit);
+                    fragment.flags |= 0x40;
+                }
+    });
 }
 
 static void limit_write_checks() {
     steps.push_back(run_request(client_a, {{false, records_over_limit, 0}, {false, reserve_words, 0}},
                                 [](const auto& answered) {
-        if (!limit_placed) fail("limit write: the write was never placed inside a fragment");
+        if (!write_placed) fail("limit write: the write was never placed inside a fragment");
         if (any_error(answered, "limit write")) return;
         uint64_t reserve = (1 + busy_reserve_default) * largest_event(new_limit) + 9216;
         note("limit write: RECORDS_OVER_LIMIT %u (expected %" PRIu64 "), RESERVE_WORDS %u (expected %" PRIu64 ")",
@@ -126,6 +131,106 @@ static void limit_write_checks() {
         if (answered[1].data != reserve)
             fail("limit write: RESERVE_WORDS reads %u, expected (1 + k) S + 9,216 = %" PRIu64 " at L = %u",
                  answered[1].data, reserve, new_limit);
+    }));
+}
+
+// PEAK_THRESHOLD: the fragments that start after the write follow the model
+// run at the new threshold. The fragment in flight may be processed partly
+// with each value, so it is checked for its form: closed, with the model's
+// flags, counted by its summary and by CLUSTERS_OUT.
+static std::vector<std::vector<Fragment>> threshold_expected;
+
+static bool read_records(const std::string& file, std::vector<Fragment>& fragments) {
+    std::ifstream records(file);
+    std::string line;
+    while (std::getline(records, line)) {
+        std::istringstream fields(line.size() > 1 ? line.substr(1) : "");
+        if (line.empty()) continue;
+        if (line[0] == 'F') {
+            fragments.push_back({});
+            fields >> std::hex >> fragments.back().event;
+        } else if (line[0] == 'R' && !fragments.empty()) {
+            std::array<uint32_t, 3> record;
+            fields >> std::hex >> record[0] >> record[1] >> record[2];
+            fragments.back().records.push_back(record);
+        } else if (line[0] == 'X' && !fragments.empty()) {
+            fields >> std::hex >> fragments.back().flags;
+            fragments.back().closed = true;
+        }
+        if (fields.fail()) return false;
+    }
+    return !fragments.empty();
+}
+
+static Fragment* fragment_of(std::vector<Fragment>& fragments, uint32_t event) {
+    for (Fragment& fragment : fragments)
+        if (fragment.event == event) return &fragment;
+    return nullptr;
+}
+
+static void threshold_write_steps() {
+    uint32_t threshold = uint32_t(option_number("new_threshold", 120));
+    std::string twin = option_text("second_case_dir", "");
+    size_t target = 1;
+    threshold_expected.assign(links, {});
+    for (int k = 0; k < links; k++) {
+        std::string file = twin + "/expected/records" + std::to_string(k) + ".txt";
+        if (!read_records(file, threshold_expected[k]) || threshold_expected[k].size() != expected[k].size()) {
+            fail("threshold write: %s missing or not understood", file.c_str());
+            return;
+        }
+        if (expected[k].size() > target + 1 && threshold_expected[k][target + 1].records == expected[k][target + 1].records)
+            fail("threshold write: link %d fragment %zu is the same at both thresholds", k, target + 1);
+    }
+    write_in_fragment(target, {{true, reg::peak_threshold, threshold}, {false, reg::peak_threshold, 0}},
+                      "threshold write", [] {
+        // The planted fault expects the new value from the fragment before
+        uint32_t first = option_text("plant_race", "") == "threshold" ? event_in_flight - 1 : event_in_flight + 1;
+        for (int k = 0; k < links; k++)
+            for (Fragment& fragment : expected[k])
+                if (fragment.event >= first && fragment.event != event_in_flight)
+                    fragment = *fragment_of(threshold_expected[k], fragment.event);
+    });
+}
+
+static void threshold_write_checks() {
+    steps.push_back([] {
+        if (!write_placed) fail("threshold write: the write was never placed inside a fragment");
+        for (int k = 0; k < links && write_placed; k++) {
+            Fragment* want = fragment_of(expected[k], event_in_flight);
+            Fragment* have = fragment_of(received[k], event_in_flight);
+            Fragment* high = fragment_of(threshold_expected[k], event_in_flight);
+            if (!have || !have->closed) {
+                fail("threshold write: link %d event %06x in flight at the write %s", k, event_in_flight,
+                     have ? "never closed" : "missing");
+                continue;
+            }
+            note("threshold write: link %d event %06x in flight, %zu records, %zu at the old threshold and %zu at "
+                 "the new", k, event_in_flight, have->records.size(), want->records.size(), high->records.size());
+            if (have->flags != want->flags && have->flags != high->flags)
+                fail("threshold write: link %d event %06x flags %04x, the model gives %04x and %04x", k,
+                     event_in_flight, have->flags, want->flags, high->flags);
+            want->records = have->records;
+            want->flags = have->flags;
+
+            // Nothing is dropped, so CLUSTERS_OUT counts the records of every fragment
+            uint64_t total = 0;
+            for (const Fragment& fragment : expected[k]) total += fragment.records.size();
+            expected_counters["clusters_out"][k] = total;
+        }
+        return true;
+    });
+
+    // The noise count of the fragment in flight is not known, so NOISE_CLUSTERS
+    // is only reported
+    std::vector<Operation> reads;
+    for (int k = 0; k < links; k++) reads.push_back({false, uint32_t(reg::link_counters + 4 * k + 2), 0});
+    steps.push_back(run_request(client_a, reads, [](const auto& answered) {
+        if (any_error(answered, "threshold write")) return;
+        for (int k = 0; k < links; k++) {
+            note("threshold write: link %d NOISE_CLUSTERS %u, not predicted", k, answered[k].data);
+            expected_counters["noise_clusters"][k] = answered[k].data;
+        }
     }));
 }
 
@@ -577,6 +682,7 @@ static void histogram_read_steps() {
 // Steps during the record stream, placed ahead of the wait for the summaries
 static void race_run_steps(const std::string& scenario) {
     if (scenario == "limit_write") races::limit_write_steps();
+    if (scenario == "threshold_write") races::threshold_write_steps();
     if (scenario == "requests_in_flight") races::requests_in_flight_steps();
     if (scenario == "ack_beyond") races::ack_beyond_steps();
     if (scenario == "histogram_reads") races::histogram_read_steps();
@@ -585,5 +691,6 @@ static void race_run_steps(const std::string& scenario) {
 // Checks after the records and ring pointers
 static void race_check_steps(const std::string& scenario) {
     if (scenario == "limit_write") races::limit_write_checks();
+    if (scenario == "threshold_write") races::threshold_write_checks();
     if (scenario == "ack_beyond") races::ack_beyond_checks();
 }

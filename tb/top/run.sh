@@ -52,6 +52,14 @@ case $scenario in
   busy) options+=(+scenario=busy +ack_holdoff_us=1000000 +ack_holdoff_after_us=0) ;;
   limit_write|requests_in_flight|histogram_reads) options+=(+scenario=$scenario) ;;
   ack_beyond) options+=(+scenario=ack_beyond +resend_us=1000) ;;
+  threshold_write)
+    # The model's records at the new threshold, from the same link files
+    twin=$root/build/cases/${case_name}_threshold
+    rm -rf "$twin" && mkdir -p "$twin"
+    find "$case_dir" -maxdepth 1 -type f -exec cp {} "$twin" \;
+    sed -i 's/^peak_threshold .*/peak_threshold 120/' "$twin/config.txt"
+    "$root/build/model/tpcmodel" "$twin" "$twin/expected" > /dev/null || { echo "FAIL: model at the new threshold"; exit 1; }
+    options+=(+scenario=threshold_write +new_threshold=120 +second_case_dir=$twin) ;;
   shell_map|shell_map_calibration|shell_map_golden)
     mkdir -p "$root/build/tb/top/shell_map"
     options+=(+scenario=shell_map +shell_map_dump=$root/build/tb/top/shell_map/$case_name.v$variant.txt) ;;
