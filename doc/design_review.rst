@@ -52,7 +52,9 @@ Plan review
      - low to medium
      - Key on source address, source port and sequence number; cleared at
        reset.
-     - Ethernet unit testbench and the top-level ``two_hosts`` scenario.
+     - Ethernet unit testbench, the top-level ``two_hosts`` scenario and
+       ``basic_clusters:requests_in_flight`` (a repeat sent before the first
+       reply is answered from the store and not run).
    * - With three pad buffers, pads alternating 1,024 and one sample need
        about 2,050 cycles per pair for 1,029 words and the elastic FIFO
        overflows in the second pair.
@@ -79,7 +81,8 @@ Plan review
        caught); event builder testbench with acknowledges held off;
        top-level ``busy`` run on ``busy_fill`` (acknowledges held until the
        usable ring is full, triggers during busy refused and counted, every
-       record delivered).
+       record delivered); ``limit_change:limit_write`` (RESERVE_WORDS follows
+       a record limit written while fragments are open).
    * - Link 3 drops during event 100, its front-end queues 101 to 140, and
        after rejoin at 141 its fragment 101 is booked as 141 for the rest of
        the run.
@@ -166,7 +169,9 @@ Second reading
        number, datagrams and acknowledges carry it, others are ignored, and
        nothing is sent after a reset until a session is opened.
      - Record-transport Murphi model (seeded faults caught); Ethernet unit
-       testbench reset case.
+       testbench reset case; top-level ``limit_change:ack_beyond``
+       (acknowledges past the send offset, ring aliases and bit 48 included,
+       dropped and counted without moving a pointer).
    * - Pad charges 400, 50, 120 with a flat third pad (40, 40, 40): the third
        pad starts a peakless cluster after the first has been sent, so its
        120 counts are lost or form a false record.
@@ -256,3 +261,14 @@ Found while specifying and testing
        the split stage runs ahead through the long pad while the walk passes
        the stored clusters. 0.999 cycles per word, paced backlog 4 words.
      - Case ``zigzag_short_late`` in the finder testbench, all modes.
+   * - With WINDOW at 1,456 bytes and acknowledges held, the record sender
+       measured 140 words of room, fetched them, found no whole block and
+       waited for the acknowledge or write pointer to change. The
+       acknowledge taken during the fetch was already in its snapshot, so
+       the sender waited for good with 1,668 bytes of the last event in the
+       ring and nothing outstanding to time out.
+     - high
+     - Open, because the shell is locked. On a copy of the RTL the snapshot
+       taken when the room is measured (``eth_record_sender.sv``,
+       ``waiting_ack`` and ``waiting_wr_ptr``) lets the run pass.
+     - ``limit_change:ack_beyond``, a listed known miss.

@@ -992,8 +992,9 @@ scenarios are those of the top-level testbench.
        compare or multiply after the write, so a fragment in flight can be
        processed partly with each value. The model assumes fixed values, so
        the host writes them only while no event is open (OLDEST_EVENT equals
-       BUILDER_NEXT_EVENT and run enable is clear).
-     - not tested
+       BUILDER_NEXT_EVENT and run enable is clear). Fragments that start
+       after the reply are processed wholly with the new value.
+     - threshold_write scenario (PEAK_THRESHOLD only)
    * - HIST_SHIFT written during an event
      - Applies to the next cluster that the histogrammer bins.
      - not tested
@@ -1007,7 +1008,7 @@ scenarios are those of the top-level testbench.
      - Each link copies it at its next fragment start, so open fragments keep
        the old limit. RESERVE_WORDS uses the new value at once, so lowering L
        while events are open under-reserves those events.
-     - not tested
+     - limit_write scenario
    * - EVENT_TIMEOUT, REJOIN_TIME, BUSY_RESERVE written during an event
      - EVENT_TIMEOUT is compared live and can time out open events a few
        cycles after the write. REJOIN_TIME applies to links that are
@@ -1049,9 +1050,11 @@ scenarios are those of the top-level testbench.
      - Answers an error and the message on the line continues.
      - ``tb/control/control_unit_tb.sv``
    * - HIST_DATA read while clusters are counted
-     - Returns the counter before or after the concurrent increment (free).
-       A read waits while three updates are queued, at most a few cycles.
-     - ``tb/core/histogrammer_tb.sv``
+     - Returns the counter before or after the concurrent increment (free),
+       never a mixture, so repeated reads of a counter never fall while no
+       clear runs. A read waits while three updates are queued, at most a few
+       cycles, and HIST_ADDRESS steps once per read.
+     - ``tb/core/histogrammer_tb.sv``, histogram_reads scenario
    * - HIST_CLEAR written during counting or during a clear
      - A row is cleared at one instant, so a cluster that reaches its row
        after the clear counts and one before is lost. A write during a clear
@@ -1063,9 +1066,10 @@ scenarios are those of the top-level testbench.
        second waits in the 2,048-byte receive FIFO while the first runs and
        its reply is sent. A frame that finds the FIFO full is dropped and
        counted (FRAMES_LOST), and acknowledges queue behind a running
-       request too.
-     - not tested in flight (test_requests and the two_hosts scenario send
-       one request at a time)
+       request too. A repeat of the running request, sent before its reply,
+       therefore finds the reply stored and is answered from it.
+     - requests_in_flight scenario (a request, its repeat and a second
+       request sent back to back), no full FIFO
    * - Register requests from two hosts
      - As for one host, in arrival order at the MAC. Each source has its own
        stored reply, so equal sequence numbers from two sources both run. A
@@ -1082,8 +1086,10 @@ scenarios are those of the top-level testbench.
    * - An acknowledge beyond the send pointer
      - Dropped and counted. The send offset is the end of the last prepared
        datagram, which may not yet be on the wire, so an acknowledge up to it
-       is taken.
-     - test_records (out-of-range acknowledge)
+       is taken. Offsets are compared whole, so an offset that names the
+       send pointer's ring word (2^25 or 2^26 bytes further on) is dropped
+       as well, and the pointers do not move.
+     - test_records (out-of-range acknowledge), ack_beyond scenario
    * - An acknowledge of another session
      - Dropped and counted, and so is an acknowledge that arrives while an
        open is pending.
