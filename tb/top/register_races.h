@@ -1,9 +1,10 @@
 // REGISTER AND ACKNOWLEDGE RACES
 // Included by harness.cpp ahead of build_sequence. Each scenario meets one
 // row of the interface document's "Where requests meet" table during the
-// record stream: a record limit written while a fragment is in flight,
-// register requests sent before the reply to the one ahead, acknowledges
-// beyond the send offset, and histogram reads while clusters are counted.
+// record stream: a record limit or a peak threshold written while a
+// fragment is in flight, register requests sent before the reply to the one
+// ahead, acknowledges beyond the send offset, and histogram reads while
+// clusters are counted.
 
 #pragma once
 
@@ -278,11 +279,8 @@ static void flight_receive(const Datagram& datagram) {
     fail("requests in flight: reply %d with sequence %u matches no outstanding request", flight_replies, sequence);
 }
 
-// The data of operation i of a reply, or of an error
-static uint32_t reply_data(const FlightRequest& request, size_t i, bool* error) {
-    const uint8_t* entry = &request.reply[8 + 8 * i];
-    *error = entry[0] & 0x80;
-    return get32(entry + 4);
+static uint32_t reply_data(const FlightRequest& request, size_t i) {
+    return get32(&request.reply[12 + 8 * i]);
 }
 
 static void requests_in_flight_steps() {
@@ -366,9 +364,8 @@ static void requests_in_flight_steps() {
             }
         }
         const FlightRequest &long_one = flight[0], &repeat = flight[1], &short_one = flight[2];
-        bool error;
         if (long_one.arrival && long_one.reply.size() == long_one.payload.size()) {
-            uint32_t start = reply_data(long_one, 0, &error), end = reply_data(long_one, 31, &error);
+            uint32_t start = reply_data(long_one, 0), end = reply_data(long_one, 31);
             note("requests in flight: first request read SCRATCH %08x and %08x", start, end);
             if (start != before || end != first)
                 fail("requests in flight: first request read SCRATCH %08x then %08x, expected %08x then %08x "
@@ -377,7 +374,7 @@ static void requests_in_flight_steps() {
         if (repeat.arrival && repeat.reply != long_one.reply)
             fail("requests in flight: the repeat was not answered with the stored reply of the first request");
         if (short_one.arrival && short_one.reply.size() == short_one.payload.size()) {
-            uint32_t start = reply_data(short_one, 0, &error), end = reply_data(short_one, 2, &error);
+            uint32_t start = reply_data(short_one, 0), end = reply_data(short_one, 2);
             note("requests in flight: second request read SCRATCH %08x and %08x", start, end);
             if (start != first || end != second)
                 fail("requests in flight: second request read SCRATCH %08x then %08x, expected %08x then %08x",
@@ -599,7 +596,7 @@ struct Counter {
     uint32_t last_read = 0;
 };
 
-static std::vector<Counter> hot;
+static std::vector<Counter> swept, hot;
 static uint64_t histogram_reads = 0, reads_between = 0, read_requests = 0, requests_while_sending = 0;
 
 static bool links_sending() {
@@ -612,32 +609,51 @@ static uint32_t counter_address(const Counter& counter) {
     return uint32_t(counter.link << 13 | counter.channel << 4 | counter.bin);
 }
 
+// A read of one counter, checked against the last value read and the model's final count
+static void check_counter(Counter& counter, uint32_t value) {
+    histogram_reads++;
+    if (value > 0 && value < counter.final_count) reads_between++;
+    if (value > counter.final_count || value < counter.last_read)
+        fail("histogram reads: link %d channel %d bin %d reads %u after %u, final count %u", counter.link,
+             counter.channel, counter.bin, value, counter.last_read, counter.final_count);
+    counter.last_read = std::max(counter.last_read, value);
+}
+
 static void histogram_read_steps() {
-    // The fifteen counters with the highest final counts
+    std::vector<Counter> counters;
     for (int k = 0; k < links; k++)
         for (int channel = 0; channel < 512; channel++)
             for (int bin = 0; bin < 16; bin++)
                 if (expected_histograms[k][channel][bin])
-                    hot.push_back({k, channel, bin, expected_histograms[k][channel][bin]});
-    std::sort(hot.begin(), hot.end(), [](const Counter& a, const Counter& b) {
+                    counters.push_back({k, channel, bin, expected_histograms[k][channel][bin]});
+    std::sort(counters.begin(), counters.end(), [](const Counter& a, const Counter& b) {
         return a.final_count != b.final_count ? a.final_count > b.final_count
                                               : counter_address(a) < counter_address(b);
     });
-    if (hot.size() > 15) hot.resize(15);
-    if (!hot.empty() && option_text("plant_race", "") == "histogram") hot.front().final_count--;
-    if (hot.empty()) {
+    if (counters.empty()) {
         fail("histogram reads: the case counts no cluster");
         return;
     }
-    note("histogram reads: %zu counters polled, final counts %u to %u", hot.size(), hot.back().final_count,
-         hot.front().final_count);
 
-    // Each request reads every polled counter after writing its address, and
-    // then HIST_ADDRESS, which must have stepped past the last one
+    // The 16 bins of the channel of the busiest counter are read in one sweep
+    // from its bin 0, the seven busiest counters of other channels each
+    // after an address write
+    const Counter busiest = counters.front();
+    for (int bin = 0; bin < 16; bin++)
+        swept.push_back({busiest.link, busiest.channel, bin, expected_histograms[busiest.link][busiest.channel][bin]});
+    for (const Counter& counter : counters)
+        if (hot.size() < 7 && (counter.link != busiest.link || counter.channel != busiest.channel))
+            hot.push_back(counter);
+    if (option_text("plant_race", "") == "histogram") swept[busiest.bin].final_count--;
+    note("histogram reads: link %d channel %d swept (busiest bin %d, final count %u), %zu more counters polled",
+         busiest.link, busiest.channel, busiest.bin, busiest.final_count, hot.size());
+
+    // HIST_ADDRESS is read last and must have stepped past the last counter
     steps.push_back([] {
         if (records_complete()) return true;
         if (client_a.waiting) return false;
-        std::vector<Operation> reads;
+        std::vector<Operation> reads = {{true, reg::hist_address, counter_address(swept.front())}};
+        for (size_t bin = 0; bin < swept.size(); bin++) reads.push_back({false, reg::hist_data, 0});
         for (const Counter& counter : hot) {
             reads.push_back({true, reg::hist_address, counter_address(counter)});
             reads.push_back({false, reg::hist_data, 0});
@@ -648,21 +664,11 @@ static void histogram_read_steps() {
         client_a.start(reads, [sending](const auto& answered) {
             if (sending && links_sending()) requests_while_sending++;
             if (any_error(answered, "histogram reads")) return;
-            for (size_t i = 0; i < hot.size(); i++) {
-                Counter& counter = hot[i];
-                uint32_t value = answered[2 * i + 1].data;
-                histogram_reads++;
-                if (value > 0 && value < counter.final_count) reads_between++;
-                if (value > counter.final_count || value < counter.last_read)
-                    fail("histogram reads: link %d channel %d bin %d reads %u after %u, final count %u",
-                         counter.link, counter.channel, counter.bin, value, counter.last_read,
-                         counter.final_count);
-                counter.last_read = std::max(counter.last_read, value);
-            }
-            uint32_t stepped = (counter_address(hot.back()) + 1) & 0xFFFF;
-            if (answered.back().data != stepped)
-                fail("histogram reads: HIST_ADDRESS reads %04x after a read at %04x", answered.back().data,
-                     counter_address(hot.back()));
+            for (size_t bin = 0; bin < swept.size(); bin++) check_counter(swept[bin], answered[1 + bin].data);
+            for (size_t i = 0; i < hot.size(); i++) check_counter(hot[i], answered[swept.size() + 2 + 2 * i].data);
+            uint32_t last = counter_address(hot.empty() ? swept.back() : hot.back());
+            if (answered.back().data != ((last + 1) & 0xFFFF))
+                fail("histogram reads: HIST_ADDRESS reads %04x after a read at %04x", answered.back().data, last);
         });
         return false;
     });
