@@ -98,7 +98,7 @@ static void write_in_fragment(size_t target, std::vector<Operation> operations, 
 // records of the model's list and carry the record-limit flag (bit 6) if
 // more were found
 static void limit_write_steps() {
-    new_limit = uint32_t(option_number("new_limit", 20));
+    new_limit = uint32_t(option_number("new_limit", 40));
     size_t target = size_t(option_number("limit_fragment", 1));
     for (int k = 0; k < links && expected[k].size() > target + 1; k++)
         if (expected[k][target].records.size() <= new_limit || expected[k][target + 1].records.size() <= new_limit)
