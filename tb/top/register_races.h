@@ -597,7 +597,8 @@ struct Counter {
 };
 
 static std::vector<Counter> swept, hot;
-static uint64_t histogram_reads = 0, reads_between = 0, read_requests = 0, requests_while_sending = 0;
+static uint64_t histogram_reads = 0, reads_between = 0, reads_above_511 = 0, read_requests = 0,
+                requests_while_sending = 0;
 
 static bool links_sending() {
     for (int k = 0; k < links; k++)
@@ -613,6 +614,7 @@ static uint32_t counter_address(const Counter& counter) {
 static void check_counter(Counter& counter, uint32_t value) {
     histogram_reads++;
     if (value > 0 && value < counter.final_count) reads_between++;
+    if (value > 511 && value < counter.final_count) reads_above_511++;
     if (value > counter.final_count || value < counter.last_read)
         fail("histogram reads: link %d channel %d bin %d reads %u after %u, final count %u", counter.link,
              counter.channel, counter.bin, value, counter.last_read, counter.final_count);
@@ -675,8 +677,8 @@ static void histogram_read_steps() {
     steps.push_back([] { return !client_a.waiting; });
     steps.push_back([] {
         note("histogram reads: %" PRIu64 " requests (%" PRIu64 " sent and answered while a link sent a fragment), %"
-             PRIu64 " counter reads, %" PRIu64 " of them between zero and the final count", read_requests,
-             requests_while_sending, histogram_reads, reads_between);
+             PRIu64 " counter reads, %" PRIu64 " of them between zero and the final count (%" PRIu64 " above 511)",
+             read_requests, requests_while_sending, histogram_reads, reads_between, reads_above_511);
         if (reads_between == 0 || requests_while_sending == 0)
             fail("histogram reads: no read fell between the first and the last count while clusters were counted");
         return true;
