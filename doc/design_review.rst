@@ -271,4 +271,6 @@ Found while specifying and testing
      - Open, because the shell is locked. On a copy of the RTL the snapshot
        taken when the room is measured (``eth_record_sender.sv``,
        ``waiting_ack`` and ``waiting_wr_ptr``) lets the run pass.
-     - ``limit_change:ack_beyond``, a listed known miss.
+     - ``limit_change:ack_beyond`` and ``limit_change:ack_repeat``, which
+       meets it with repeats of the acknowledged offset only, both listed
+       known misses.

@@ -407,11 +407,21 @@ static uint64_t base_offset = 0;
 static uint32_t held_pointers[3];         // acknowledge, send and write while acknowledges are held
 static uint64_t bogus_acks = 0;
 
+// The repeat run sends the acknowledged offset again in place of each
+// acknowledge past the send offset, with the same frame at the same time,
+// which a host may do, so every one of them is taken and none moves a pointer
+static bool repeat_run = false;
+static const char* label = "acknowledge beyond";
+static uint64_t repeat_offset = 0;
+
 static void send_bogus_ack(uint64_t offset, const char* what) {
+    // The planted fault keeps the first acknowledge of each group past the send offset
+    bool planted = option_text("plant_race", "") == "repeat" && bogus_acks == 0;
+    if (repeat_run && !planted) offset = repeat_offset;
     send_ack(offset);
     acks_sent--;
     bogus_acks++;
-    note("acknowledge beyond: offset %" PRIu64 " (%s) sent", offset, what);
+    note("%s: offset %" PRIu64 " (%s%s) sent", label, offset, repeat_run ? "in place of " : "", what);
 }
 
 static uint64_t stream_offset(uint32_t word) {
@@ -423,23 +433,26 @@ static const std::vector<Operation> transport_reads = {
     {false, reg::session_send_pointer, 0}, {false, reg::ring_write_pointer, 0}};
 
 // The counters moved by the acknowledges since the last call, and the pointers unchanged
-static void expect_all_dropped(const std::vector<Operation>& answered, const uint32_t pointers[3], uint64_t acks,
-                               bool check_write, const char* when) {
+static void expect_acks(const std::vector<Operation>& answered, const uint32_t pointers[3], uint64_t acks,
+                        bool check_write, const char* when) {
     uint32_t taken = answered[0].data - taken_before, dropped = answered[1].data - dropped_before;
-    note("acknowledge beyond: %s, ACKS_TAKEN +%u, ACKS_DROPPED +%u, pointers %06x %06x %06x", when, taken, dropped,
+    uint64_t want_taken = repeat_run ? acks : 0, want_dropped = repeat_run ? 0 : acks;
+    note("%s: %s, ACKS_TAKEN +%u, ACKS_DROPPED +%u, pointers %06x %06x %06x", label, when, taken, dropped,
          answered[2].data, answered[3].data, answered[4].data);
-    if (taken != 0 || dropped != acks)
-        fail("acknowledge beyond: ACKS_TAKEN +%u and ACKS_DROPPED +%u %s, expected +0 and +%" PRIu64, taken, dropped,
-             when, acks);
+    if (taken != want_taken || dropped != want_dropped)
+        fail("%s: ACKS_TAKEN +%u and ACKS_DROPPED +%u %s, expected +%" PRIu64 " and +%" PRIu64, label, taken,
+             dropped, when, want_taken, want_dropped);
     for (int i = 0; i < (check_write ? 3 : 2); i++)
         if (answered[2 + i].data != pointers[i])
-            fail("acknowledge beyond: %s pointer %06x moved to %06x %s", i == 0 ? "acknowledge" : i == 1 ? "send" : "write",
+            fail("%s: %s pointer %06x moved to %06x %s", label, i == 0 ? "acknowledge" : i == 1 ? "send" : "write",
                  pointers[i], answered[2 + i].data, when);
     taken_before = answered[0].data;
     dropped_before = answered[1].data;
 }
 
-static void ack_beyond_steps() {
+static void ack_beyond_steps(bool repeat) {
+    repeat_run = repeat;
+    if (repeat) label = "acknowledge repeat";
     // IDLE STREAM
     // After the first event everything is sent and acknowledged, so the send
     // offset is the host's stream end and every offset below lies past it.
@@ -452,11 +465,11 @@ static void ack_beyond_steps() {
     steps.push_back([] { return !summaries.empty() && pending_acks.empty() && segment.idle() && !client_a.waiting; });
     steps.push_back(wait_until_relative(20'000'000));
     steps.push_back(run_request(client_a, transport_reads, [](const auto& answered) {
-        if (any_error(answered, "acknowledge beyond")) return;
-        note("acknowledge beyond: idle, ACKS_TAKEN %u, ACKS_DROPPED %u, pointers %06x %06x %06x", answered[0].data,
+        if (any_error(answered, label)) return;
+        note("%s: idle, ACKS_TAKEN %u, ACKS_DROPPED %u, pointers %06x %06x %06x", label, answered[0].data,
              answered[1].data, answered[2].data, answered[3].data, answered[4].data);
         if (answered[2].data != answered[3].data || answered[3].data != answered[4].data)
-            fail("acknowledge beyond: the stream is not idle (acknowledge %06x, send %06x, write %06x)",
+            fail("%s: the stream is not idle (acknowledge %06x, send %06x, write %06x)", label,
                  answered[2].data, answered[3].data, answered[4].data);
         taken_before = answered[0].data;
         dropped_before = answered[1].data;
@@ -465,6 +478,7 @@ static void ack_beyond_steps() {
     }));
     steps.push_back([] {
         uint64_t end = base_offset;
+        repeat_offset = base_offset;
         if (option_text("plant_race", "") == "beyond") send_bogus_ack(end, "planted: the send offset itself");
         else send_bogus_ack(end + 4, "one word past the send offset");
         send_bogus_ack(end + (1ull << 25), "one ring length past");
@@ -477,9 +491,9 @@ static void ack_beyond_steps() {
     steps.push_back([] { return segment.idle(); });
     steps.push_back(wait_until_relative(counter_settle_ps));
     steps.push_back(run_request(client_a, transport_reads, [](const auto& answered) {
-        if (any_error(answered, "acknowledge beyond")) return;
+        if (any_error(answered, label)) return;
         uint32_t pointers[3] = {base_word, base_word, base_word};
-        expect_all_dropped(answered, pointers, bogus_acks, true, "after the acknowledges of the idle stream");
+        expect_acks(answered, pointers, bogus_acks, true, "after the acknowledges of the idle stream");
     }));
 
     // BLOCKS WRITTEN BUT NOT SENT
@@ -505,13 +519,13 @@ static void ack_beyond_steps() {
         if (*settled) return true;
         if (*first_poll == 0) *first_poll = now_ps;
         if (now_ps - *first_poll > 500'000'000ull) {
-            fail("acknowledge beyond: no written block waited behind the send pointer within 500 us");
+            fail("%s: no written block waited behind the send pointer within 500 us", label);
             return true;
         }
         if (client_a.waiting || now_ps - *last_poll < 5'000'000) return false;
         *last_poll = now_ps;
         client_a.start(transport_reads, [previous_send, settled, polls_unchanged](const auto& answered) {
-            if (any_error(answered, "acknowledge beyond")) return;
+            if (any_error(answered, label)) return;
             uint32_t acknowledged = answered[2].data, send = answered[3].data, write = answered[4].data;
             bool received = stream.size() - reopen_offset == stream_offset(send);
             *polls_unchanged = send == *previous_send ? *polls_unchanged + 1 : 0;
@@ -525,9 +539,10 @@ static void ack_beyond_steps() {
     });
     steps.push_back([] {
         uint64_t send = stream_offset(held_pointers[1]), write = stream_offset(held_pointers[2]);
-        note("acknowledge beyond: acknowledges held, offsets acknowledge %" PRIu64 ", send %" PRIu64 ", write %" PRIu64,
+        note("%s: acknowledges held, offsets acknowledge %" PRIu64 ", send %" PRIu64 ", write %" PRIu64, label,
              stream_offset(held_pointers[0]), send, write);
         bogus_acks = 0;
+        repeat_offset = stream_offset(held_pointers[0]);
         send_bogus_ack(send + 4, "one word past the send offset, below the write offset");
         send_bogus_ack(write, "the write offset, a block boundary not yet sent");
         return true;
@@ -535,8 +550,8 @@ static void ack_beyond_steps() {
     steps.push_back([] { return segment.idle(); });
     steps.push_back(wait_until_relative(counter_settle_ps));
     steps.push_back(run_request(client_a, transport_reads, [](const auto& answered) {
-        if (any_error(answered, "acknowledge beyond")) return;
-        expect_all_dropped(answered, held_pointers, bogus_acks, false, "after the acknowledges of unsent blocks");
+        if (any_error(answered, label)) return;
+        expect_acks(answered, held_pointers, bogus_acks, false, "after the acknowledges of unsent blocks");
     }));
 
     // One more past the window while data is outstanding, ahead of the held
@@ -559,8 +574,8 @@ static void ack_beyond_steps() {
         }
         if (now_ps - *last_change < 300'000'000ull || client_a.waiting) return false;
         client_a.start(transport_reads, [](const auto& answered) {
-            fail("acknowledge beyond: no datagram for 300 us with %zu of %zu summaries in, acknowledge %06x, send "
-                 "%06x, write %06x", summaries.size(), expected_events.size(), answered[2].data, answered[3].data,
+            fail("%s: no datagram for 300 us with %zu of %zu summaries in, acknowledge %06x, send "
+                 "%06x, write %06x", label, summaries.size(), expected_events.size(), answered[2].data, answered[3].data,
                  answered[4].data);
             finished = true;
         });
@@ -574,16 +589,16 @@ static void ack_beyond_checks() {
     steps.push_back(run_request(client_a, {{false, acks_dropped, 0}, {false, resend_timeouts, 0},
                                            {false, datagrams_resent, 0}},
                                 [](const auto& answered) {
-        if (any_error(answered, "acknowledge beyond")) return;
+        if (any_error(answered, label)) return;
         uint32_t dropped = answered[0].data - dropped_before;
-        note("acknowledge beyond: at the end ACKS_DROPPED +%u since the held acknowledges, RESEND_TIMEOUTS %u, "
-             "DATAGRAMS_RESENT %u, %" PRIu64 " datagrams resent as seen by the host", dropped, answered[1].data,
+        note("%s: at the end ACKS_DROPPED +%u since the held acknowledges, RESEND_TIMEOUTS %u, "
+             "DATAGRAMS_RESENT %u, %" PRIu64 " datagrams resent as seen by the host", label, dropped, answered[1].data,
              answered[2].data, resent_datagrams);
-        if (dropped != bogus_acks)
-            fail("acknowledge beyond: ACKS_DROPPED +%u for %" PRIu64 " acknowledge past the window during the stream",
-                 dropped, bogus_acks);
+        if (dropped != (repeat_run ? 0 : bogus_acks))
+            fail("%s: ACKS_DROPPED +%u after %" PRIu64 " acknowledge sent as the stream went on", label, dropped,
+                 bogus_acks);
         if (answered[1].data || answered[2].data || resent_datagrams)
-            fail("acknowledge beyond: %u resend timeouts and %u datagrams resent, none expected", answered[1].data,
+            fail("%s: %u resend timeouts and %u datagrams resent, none expected", label, answered[1].data,
                  answered[2].data);
     }));
 }
@@ -692,7 +707,7 @@ static void race_run_steps(const std::string& scenario) {
     if (scenario == "limit_write") races::limit_write_steps();
     if (scenario == "threshold_write") races::threshold_write_steps();
     if (scenario == "requests_in_flight") races::requests_in_flight_steps();
-    if (scenario == "ack_beyond") races::ack_beyond_steps();
+    if (scenario == "ack_beyond" || scenario == "ack_repeat") races::ack_beyond_steps(scenario == "ack_repeat");
     if (scenario == "histogram_reads") races::histogram_read_steps();
 }
 
@@ -700,5 +715,5 @@ static void race_run_steps(const std::string& scenario) {
 static void race_check_steps(const std::string& scenario) {
     if (scenario == "limit_write") races::limit_write_checks();
     if (scenario == "threshold_write") races::threshold_write_checks();
-    if (scenario == "ack_beyond") races::ack_beyond_checks();
+    if (scenario == "ack_beyond" || scenario == "ack_repeat") races::ack_beyond_checks();
 }

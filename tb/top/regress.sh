@@ -18,7 +18,8 @@ runs=(
   busy_fill:busy
   basic_clusters:flash_identify basic_clusters:flash_slot basic_clusters:flash_erase
   basic_clusters:flash_golden basic_clusters:reload_erase basic_clusters:reload_physics
-  limit_change:limit_write limit_change:threshold_write basic_clusters:requests_in_flight limit_change:ack_beyond histogram_dense:histogram_reads
+  limit_change:limit_write limit_change:threshold_write basic_clusters:requests_in_flight limit_change:ack_beyond
+  limit_change:ack_repeat histogram_dense:histogram_reads
 )
 if [ "$list" = full ]; then
   # Whole fragments of the full cases take longer than the default 1 ms event

@@ -51,7 +51,7 @@ case $scenario in
   tx_glitch) options+=(+tx_ctl_glitch_frame=6) ;;
   busy) options+=(+scenario=busy +ack_holdoff_us=1000000 +ack_holdoff_after_us=0) ;;
   limit_write|requests_in_flight|histogram_reads) options+=(+scenario=$scenario) ;;
-  ack_beyond) options+=(+scenario=ack_beyond +resend_us=1000) ;;
+  ack_beyond|ack_repeat) options+=(+scenario=$scenario +resend_us=1000) ;;
   threshold_write)
     # The model's records at the new threshold, from the same link files
     twin=$root/build/cases/${case_name}_threshold
