@@ -665,25 +665,42 @@ static void histogram_read_steps() {
     note("histogram reads: link %d channel %d swept (busiest bin %d, final count %u), %zu more counters polled",
          busiest.link, busiest.channel, busiest.bin, busiest.final_count, hot.size());
 
-    // HIST_ADDRESS is read last and must have stepped past the last counter
-    steps.push_back([] {
+    // Every other request reads the busiest counter 15 times over, so that
+    // more of its reads meet one of its own updates. HIST_ADDRESS is read
+    // last and must have stepped past the last counter read.
+    steps.push_back([busiest] {
         if (records_complete()) return true;
         if (client_a.waiting) return false;
-        std::vector<Operation> reads = {{true, reg::hist_address, counter_address(swept.front())}};
-        for (size_t bin = 0; bin < swept.size(); bin++) reads.push_back({false, reg::hist_data, 0});
-        for (const Counter& counter : hot) {
-            reads.push_back({true, reg::hist_address, counter_address(counter)});
-            reads.push_back({false, reg::hist_data, 0});
+        std::vector<Counter*> order;
+        std::vector<Operation> reads;
+        if (read_requests % 2) {
+            for (int i = 0; i < 15; i++) {
+                reads.push_back({true, reg::hist_address, counter_address(busiest)});
+                reads.push_back({false, reg::hist_data, 0});
+                order.push_back(&swept[busiest.bin]);
+            }
+        } else {
+            reads.push_back({true, reg::hist_address, counter_address(swept.front())});
+            for (Counter& counter : swept) {
+                reads.push_back({false, reg::hist_data, 0});
+                order.push_back(&counter);
+            }
+            for (Counter& counter : hot) {
+                reads.push_back({true, reg::hist_address, counter_address(counter)});
+                reads.push_back({false, reg::hist_data, 0});
+                order.push_back(&counter);
+            }
         }
         reads.push_back({false, reg::hist_address, 0});
         read_requests++;
         bool sending = links_sending();
-        client_a.start(reads, [sending](const auto& answered) {
+        client_a.start(reads, [sending, order](const auto& answered) {
             if (sending && links_sending()) requests_while_sending++;
             if (any_error(answered, "histogram reads")) return;
-            for (size_t bin = 0; bin < swept.size(); bin++) check_counter(swept[bin], answered[1 + bin].data);
-            for (size_t i = 0; i < hot.size(); i++) check_counter(hot[i], answered[swept.size() + 2 + 2 * i].data);
-            uint32_t last = counter_address(hot.empty() ? swept.back() : hot.back());
+            size_t next = 0;
+            for (size_t i = 0; i + 1 < answered.size(); i++)
+                if (!answered[i].write) check_counter(*order[next++], answered[i].data);
+            uint32_t last = counter_address(*order.back());
             if (answered.back().data != ((last + 1) & 0xFFFF))
                 fail("histogram reads: HIST_ADDRESS reads %04x after a read at %04x", answered.back().data, last);
         });
