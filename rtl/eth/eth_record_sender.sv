@@ -193,6 +193,7 @@ module eth_record_sender
   logic        changed;
   logic [23:0] waiting_wr_ptr;
   logic [23:0] waiting_ack;
+  logic [23:0] ack_seen;        // the acknowledge behind outstanding_words
   logic        receiving;               // from the first request until the last word
   logic        word_valid;
   logic [8:0]  accept_left;
@@ -312,6 +313,7 @@ module eth_record_sender
       changed <= 1'b0;
       waiting_wr_ptr <= '0;
       waiting_ack <= '0;
+      ack_seen <= '0;
       count_ack_taken <= 1'b0;
       count_ack_dropped <= 1'b0;
       count_open_taken <= 1'b0;
@@ -330,6 +332,7 @@ module eth_record_sender
 
       // Registered views used a cycle or more after their sources change
       outstanding_words <= 25'(send_words - ack_words);
+      ack_seen <= ack_words[23:0];
       outstanding_high <= send_words[45:23] != ack_words[45:23];
       outstanding_low <= send_words[22:0] != ack_words[22:0];
       open_seen <= session_open;
@@ -428,9 +431,15 @@ module eth_record_sender
           state <= IDLE;
         end
 
+        // The wait snapshot holds the pointers that this measurement used,
+        // so an acknowledge or a write taken during the fetch wakes the
+        // sender. Taken later, it would hide them and the sender could wait
+        // for good with nothing outstanding.
         MEASURE: begin
           available <= wr_ptr - send_ptr;
           room <= {3'd0, window_words} - outstanding_words;
+          waiting_wr_ptr <= wr_ptr;
+          waiting_ack <= ack_seen;
           state <= LIMIT;
         end
 
@@ -467,8 +476,6 @@ module eth_record_sender
           if (fetch_empty) begin
             waiting <= 1'b1;
             waiting_fresh <= 1'b1;
-            waiting_wr_ptr <= wr_ptr;
-            waiting_ack <= ack_words[23:0];
             state <= IDLE;
           end else begin
             receiving <= 1'b1;
@@ -502,8 +509,6 @@ module eth_record_sender
           if (!any_complete) begin
             waiting <= 1'b1;
             waiting_fresh <= 1'b1;
-            waiting_wr_ptr <= wr_ptr;
-            waiting_ack <= ack_words[23:0];
           end else begin
             slot_full[fill_slot] <= 1'b1;
             slot_words[fill_slot] <= complete_words;
