@@ -28,10 +28,23 @@ module async_fifo #(
     return b ^ (b >> 1);
   endfunction
 
-  function automatic logic [DEPTH_LOG2:0] from_gray(input logic [DEPTH_LOG2:0] g);
+  // Gray to binary in two register stages, the upper half first. In one
+  // stage synthesis builds an XOR chain five LUTs deep wherever the path is
+  // not critical in the whole netlist, and in the routed image that chain set
+  // the link clock. The pointer seen across only lags one more cycle.
+  localparam int HALF = (DEPTH_LOG2 + 1) / 2;
+
+  function automatic logic [DEPTH_LOG2:0] upper_from_gray(input logic [DEPTH_LOG2:0] g);
     logic [DEPTH_LOG2:0] b;
-    b[DEPTH_LOG2] = g[DEPTH_LOG2];
-    for (int i = DEPTH_LOG2 - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    b = g;
+    for (int i = DEPTH_LOG2 - 1; i >= HALF; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  function automatic logic [DEPTH_LOG2:0] lower_from_gray(input logic [DEPTH_LOG2:0] h);
+    logic [DEPTH_LOG2:0] b;
+    b = h;
+    for (int i = HALF - 1; i >= 0; i--) b[i] = b[i+1] ^ h[i];
     return b;
   endfunction
 
@@ -62,9 +75,16 @@ module async_fifo #(
   sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) sync_read_ptr (
     .clk(wclk), .rst_n(wside_rst_n), .d(read_gray), .q(read_gray_in_w)
   );
+  logic [DEPTH_LOG2:0] read_half_in_w;  // upper bits binary, lower bits Gray
+
   always_ff @(posedge wclk or negedge wside_rst_n) begin
-    if (!wside_rst_n) read_ptr_in_w <= '0;
-    else read_ptr_in_w <= from_gray(read_gray_in_w);
+    if (!wside_rst_n) begin
+      read_half_in_w <= '0;
+      read_ptr_in_w <= '0;
+    end else begin
+      read_half_in_w <= upper_from_gray(read_gray_in_w);
+      read_ptr_in_w <= lower_from_gray(read_half_in_w);
+    end
   end
 
   assign wfill = write_ptr - read_ptr_in_w;
@@ -135,9 +155,16 @@ module async_fifo #(
   sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) sync_write_ptr (
     .clk(rclk), .rst_n(rside_rst_n), .d(published_gray), .q(write_gray_in_r)
   );
+  logic [DEPTH_LOG2:0] write_half_in_r;  // upper bits binary, lower bits Gray
+
   always_ff @(posedge rclk or negedge rside_rst_n) begin
-    if (!rside_rst_n) write_ptr_in_r <= '0;
-    else write_ptr_in_r <= from_gray(write_gray_in_r);
+    if (!rside_rst_n) begin
+      write_half_in_r <= '0;
+      write_ptr_in_r <= '0;
+    end else begin
+      write_half_in_r <= upper_from_gray(write_gray_in_r);
+      write_ptr_in_r <= lower_from_gray(write_half_in_r);
+    end
   end
 
   // Both compares come from registers and the fetch only picks one, which

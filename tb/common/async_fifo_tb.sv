@@ -22,9 +22,10 @@ module async_fifo_check #(
   localparam real PI = 3.14159265358979;
 
   // Latest time a pointer change takes to reach the far side: source register,
-  // two synchronizer stages, decode and fill registers, and a phase margin.
+  // two synchronizer stages, two decode stages, the fill register and a phase
+  // margin.
   localparam int SOURCE_CYCLES = 3;
-  localparam int DESTINATION_CYCLES = 5;
+  localparam int DESTINATION_CYCLES = 6;
   localparam int OWN_CYCLES = 3;           // own registers in front of a fill or flag
   localparam int SETTLE_CYCLES = 24;       // after a reset edge, of the slower clock
   localparam int STUCK_LIMIT = 40;
