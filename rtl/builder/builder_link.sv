@@ -36,7 +36,6 @@ module builder_link (
 
   // Block buffer read port
   input  logic        read_enable,
-  input  logic [10:0] read_next,          // read pointer of the link being read, plus one
   output logic [10:0] read_pointer,
   output logic [31:0] read_data,          // zero unless read two cycles before
 
@@ -299,7 +298,7 @@ module builder_link (
       count_exclusion <= 1'b0;
       count_over_limit <= 1'b0;
     end else begin
-      if (read_enable) read_pointer <= read_next;
+      if (read_enable) read_pointer <= read_pointer + 1'b1;
       if (buffer_write) write_pointer <= write_pointer + 1'b1;
 
       // Rejoin timer. The time stamp counts in steps of one, so it is met

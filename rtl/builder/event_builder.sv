@@ -253,7 +253,6 @@ module event_builder #(
   logic [LINKS-1:0][31:0] link_read_data;
   logic [LINKS-1:0]       link_read_enable;
   logic [LINKS-1:0][10:0] link_read_pointer;
-  logic [10:0]            read_next;
   logic [LINKS-1:0][23:0] expected;
   logic [LINKS-1:0]       pending;
   logic [LINKS-1:0]       skip;
@@ -301,7 +300,7 @@ module event_builder #(
       .push_event(push_event[link]), .push_index(push_index[link]),
       .push_count(push_count[link]),
       .push_state(push_state[link]),
-      .read_enable(link_read_enable[link]), .read_next(read_next),
+      .read_enable(link_read_enable[link]),
       .read_pointer(link_read_pointer[link]), .read_data(link_read_data[link]),
       .expected(expected[link]), .pending(pending[link]), .skip(skip[link]),
       .mode_status(mode_status[link]), .timeout_status(timeout_status[link]),
@@ -692,9 +691,6 @@ module event_builder #(
   for (genvar link = 0; link < LINKS; link++) begin : g_read
     assign link_read_enable[link] = stream_active && credit && stream_ram && stream_select[link];
   end
-
-  // Only the link being streamed moves its read pointer, so one adder serves all
-  assign read_next = link_read_pointer[stream_link] + 1'b1;
 
   always_ff @(posedge clk or negedge own_rst_n) begin
     if (!own_rst_n) begin
