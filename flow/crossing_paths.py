@@ -102,7 +102,7 @@ def source_file(cell_name):
 # input) with the clock that times it, or a combinational pass.
 COMBINATIONAL = {"TRELLIS_COMB", "TRELLIS_RAMW"}
 IGNORED = {"DCCA", "EHXPLLL", "USRMCLK", "TRELLIS_IO", "DCSC", "EHXPLLL"}
-RAM_WRITE = re.compile(r"^(WD\d|WAD\d|WRE)$")
+RAM_WRITE = re.compile(r"^(WD\d?|WAD\d|WRE)$")
 CLOCK_PINS = {"CLK", "WCK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "ECLK", "SCLK"}
 
 
@@ -110,6 +110,8 @@ CLOCK_PINS = {"CLK", "WCK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "ECL
 # outputs belong to the read port, which in the 36-bit mode drives DOA and DOB
 # together, so the read clock is the one of the port without write enable or
 # write data (or, with neither driven, the one port with a clock enable).
+# Data entering on both ports is the 36-bit write, which Yosys's mapping and
+# ram_sdp_outreg both give to port A with its enable tied, so B reads.
 ram_pins = defaultdict(set)
 for net, driver, driver_pin, user, user_pin, delay in arcs:
     match = re.match(r"^(WE|DI|CE)([AB])", user_pin)
@@ -123,6 +125,8 @@ def read_port(cell_name):
         written = {letter for letter in "AB" if kind + letter in pins}
         if len(written) == 1:
             return ({"A", "B"} - written).pop()
+    if {"DIA", "DIB"} <= pins:
+        return "B"
     enabled = {letter for letter in "AB" if "CE" + letter in pins}
     if len(enabled) == 1:
         return enabled.pop()

@@ -96,6 +96,31 @@ for name, site in entries:
         ctx.bindBel(bel, cell, STRENGTH_USER)
         bound += 1
 
+# DATA INPUTS ACROSS SLICES
+# The packer pairs a flip-flop with the LUT on its data input where it can,
+# and which pairs it makes can change with the core. A flip-flop's DI is
+# reachable only from a LUT of its own slice, so a bound flip-flop whose LUT
+# is bound in another slice takes its data on M, as in the reference image.
+rewired = []
+for name, cell in ctx.cells:
+    if str(cell.type) != "TRELLIS_FF" or cell.bel is None or cell.belStrength != STRENGTH_USER:
+        continue
+    for port_name, port in cell.ports:
+        if port_name != "DI" or port.net is None or port.net.driver.cell is None:
+            continue
+        driver = port.net.driver.cell
+        if driver.bel is not None and str(driver.bel).rsplit(".", 1)[0] != str(cell.bel).rsplit(".", 1)[0]:
+            rewired.append((name, port.net.name))
+for name, net_name in rewired:
+    cell = ctx.cells[name]
+    ctx.disconnectPort(name, "DI")
+    if "M" not in [port_name for port_name, _ in cell.ports]:
+        cell.addInput("M")
+    ctx.connectPort(net_name, name, "M")
+    cell.setParam("SD", "0")
+if rewired:
+    print("shell_lock: %d flip-flops take their data on M, first %s" % (len(rewired), rewired[0][0]))
+
 # A slice whose bound cells disagree on clock, enable or reset is illegal,
 # which the placer would only find after it had spread the core around it.
 for name, cell in ctx.cells:
