@@ -114,7 +114,10 @@ for name, cell in ctx.cells:
 for name, net_name in rewired:
     cell = ctx.cells[name]
     ctx.disconnectPort(name, "DI")
-    if "M" not in [port_name for port_name, _ in cell.ports]:
+    has_m = False
+    for port_name, _ in cell.ports:
+        has_m = has_m or port_name == "M"
+    if not has_m:
         cell.addInput("M")
     ctx.connectPort(net_name, name, "M")
     cell.setParam("SD", "0")

@@ -1,0 +1,69 @@
+# Locked shell place and route
+
+The first full runs with the shell bound from `constraints/shell_placement.tsv`
+and the floorplan's block RAM and multiplier regions, on the netlists of
+99d6b19 (b717abe adds only the placement file and documents). The reference
+is physics seed 1, placed with the same regions in 483 s. Four reference
+seeds were placed, and seed 1 had the best worst shell-clock estimate
+(link 0 at 90.3 MHz against 71.3 to 73.0 for the worst clock of the others).
+
+## Round 1, b717abe
+
+`make pnr` and `make pnr-golden`, four seeds side by side, static placer
+without timing, router1 from the placed netlist. Every bound placement took
+7 to 9 minutes (416 to 527 s), against 15 to 19 minutes for free placements
+of 879c881. Router1 finished the physics seeds in 20 to 27 minutes, where it
+had needed 61 to 94 minutes before.
+
+| Clock | Target MHz | seed 1 | seed 2 | seed 3 | seed 4 | golden seed 1 |
+|---|---|---|---|---|---|---|
+| core_clk | 75 | 60.0 FAIL | 68.4 FAIL | 69.8 FAIL | 65.5 FAIL | 60.0 FAIL |
+| link_clk[0] | 120 | 114.3 FAIL | 107.2 FAIL | 112.7 FAIL | 111.2 FAIL | 114.3 FAIL |
+| link_clk[1..7], worst | 120 | 134.2 | 129.0 | 135.9 | 130.9 | 134.2 |
+| memory_clk | 100 | 115.3 | 108.6 | 113.2 | 110.4 | 115.3 |
+| tx_clk | 125 | 132.3 | 128.3 | 128.2 | 127.3 | 132.4 |
+| rgmii_rxc | 125 | 153.3 | 157.6 | 162.1 | 162.1 | 153.3 |
+| control_clk | 50 | 86.9 | 86.1 | 82.3 | 84.5 | 86.9 |
+
+Memory and transmit now meet their clocks on every seed, which no earlier
+tree did. nextpnr printed no hold violation on any seed. The crossing check
+passed on seed 1 and on the golden image; on seeds 2 to 4 it stopped at a
+finder list RAM in the 36-bit mode, whose read port it could not tell. With
+that fixed (below) seeds 2 to 4 pass as well: 1,571 crossing arcs, 96 listed
+pairs, none unlisted.
+
+The calibration image did not route. All four seeds stopped first at "No
+wire found for port Q" on a core reset flip-flop and, after that was
+mended, at "Failed to find a route" for a link 3 receiver net. Both come
+from packing that differs between the images while the shell cells are bound
+where the reference put them:
+
+- The packer pairs each constant driver with one flip-flop whose data input
+  it ties. In calibration `$PACKER_VCC` took a core flip-flop, which stayed
+  unplaced behind the bound driver. The driver is now bound only where its
+  partner is the reference's.
+- The packer pairs a flip-flop with the LUT on its data input where it can.
+  In calibration it paired a link 3 phase flip-flop that the physics image
+  fed on M, so its DI had to be reached from a LUT in another slice, which
+  no wire does. `flow/shell_lock.py` now moves such a flip-flop's data to M
+  (SD 0), as the reference has it.
+
+What limits each clock:
+
+- core_clk: the finder's stored-list compare into the list pop and the body
+  read enables (`core.g_link[3].finder.merge_walk`, 16.66 ns on seed 1, 13.66
+  ns of it wire between rows 66 and 91), the walk queue, the core registers,
+  and the event builder's shared read-pointer adder, whose carry chain fed
+  every link's pointer (14.32 ns on seed 3).
+- link_clk[0]: the elastic FIFO's Gray-to-binary conversion of the read
+  pointer, which synthesis built as a chain of five LUTs (8.88 ns on seed 3,
+  7.17 ns of it wire), because the path is not critical in the whole shell
+  netlist. The receiver alone reaches 177 to 187 MHz.
+
+Fixed for the next round: the builder links each increment their own read
+pointer, and `async_fifo` converts the pointer in two register stages.
+
+A timing-driven placement of the same physics netlist (seed 5,
+`PNR_TMDRIV=1`) took 644 s and estimated the core clock at 45.7 MHz against
+49.1 to 59.2 without timing; router1 still had 29,501 arcs left after 1,157 s,
+where the others had finished.
