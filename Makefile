@@ -133,8 +133,9 @@ coverage: refmodel
 	tb/top/coverage.sh
 
 # Four-state runs of the flash controller testbench and of the top level in
-# Icarus, with a planted missing reset that must be caught, and the top-level
-# smoke test on the synthesized netlists.
+# Icarus, with a planted missing reset that must be caught, the top-level
+# smoke test on the synthesized netlists, and the full-length rate run of the
+# top level (eight links, Ethernet and SDRAM).
 release-checks:
 	tb/control/run_flash.sh four-state
 	tb/xcheck/run.sh physics
@@ -142,6 +143,8 @@ release-checks:
 	tb/xcheck/run.sh calibration
 	tb/gate/run.sh physics basic_clusters
 	tb/gate/run.sh calibration basic_clusters
+	tb/top/rates.sh capacity_full
+	tb/top/rates.sh gigabit_full +rate_ethernet_with_links
 
 # Every result that can be rebuilt from the committed files, in one target.
 release: test model coverage pnr release-checks

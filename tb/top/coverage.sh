@@ -6,7 +6,10 @@ runs=("$@")
 [ ${#runs[@]} -gt 0 ] || runs=(basic_clusters:clean basic_clusters:calibration link_errors:clean
                                basic_clusters:reset_core basic_clusters:dead_clock basic_clusters:two_hosts
                                basic_clusters:silent basic_clusters:slip basic_clusters:loss
-                               record_limit:clean format_errors:clean)
+                               record_limit:clean format_errors:clean
+                               basic_clusters:shell_map basic_clusters:shell_map_calibration busy_fill:busy
+                               basic_clusters:flash_identify basic_clusters:flash_slot basic_clusters:flash_erase
+                               basic_clusters:flash_golden basic_clusters:reload_erase basic_clusters:reload_physics)
 threshold=${COVERAGE_THRESHOLD:-90}
 out=$root/build/tb/top/coverage
 mkdir -p "$out"

@@ -534,6 +534,20 @@ static void parse_blocks() {
     }
 }
 
+// Arrival of every record datagram at the host, for the rate at the RGMII port
+struct DatagramTime {
+    uint64_t time_ps;
+    uint64_t offset;
+    size_t length;
+    bool resent;
+};
+static std::vector<DatagramTime> datagram_times;
+
+static void record_datagram_time(const Bytes& payload) {
+    uint64_t offset = (uint64_t(get32(&payload[8])) << 32) | get32(&payload[12]);
+    datagram_times.push_back({now_ps, offset, payload.size() - 16, bool(payload[3] & 1)});
+}
+
 static void receive_records(const Datagram& datagram) {
     const Bytes& payload = datagram.payload;
     if (payload.size() < 16 || payload[0] != 0x54 || payload[1] != 0x50) {
@@ -559,6 +573,7 @@ static void receive_records(const Datagram& datagram) {
     datagrams++;
     session_confirmed = true;
     if (payload[3] & 1) resent_datagrams++;
+    record_datagram_time(payload);
     if (datagram_loss && random_percent() < datagram_loss) {
         dropped_datagrams++;
         return;
@@ -618,6 +633,7 @@ static bool injected[8];         // slip, dead clock or silence placed by the te
 static bool silent[8];
 
 static int fragments_started[8], fragments_finished[8], triggers_seen[8];
+static uint64_t last_fragment_end_ps = 0;
 static int sending_event[8];
 static int reset_fragment_event = -1;      // fragment in flight when a link reset was requested
 static int triggers_fired = 0;
@@ -1274,7 +1290,10 @@ extern "C" void tb_link_note(int link, int kind, int event) {
         fragments_started[link]++;
         sending_event[link] = event;
         break;
-    case NOTE_FRAGMENT_END: fragments_finished[link]++; break;
+    case NOTE_FRAGMENT_END:
+        fragments_finished[link]++;
+        last_fragment_end_ps = now_ps;
+        break;
     case NOTE_TRIGGER:
         triggers_seen[link]++;
         if (!trigger_times.count(uint32_t(event))) trigger_times[uint32_t(event)] = now_ps;
@@ -1355,6 +1374,127 @@ extern "C" void tb_first_access(int domain, int cycle, int value) {
     else
         note("link %d reset: pairs %d%d%d on the first link clock", domain - 8, (value >> 2) & 1,
              (value >> 1) & 1, value & 1);
+}
+
+struct LinkRate {
+    bool reported = false;
+    int fragments = 0;
+    long long words = 0, written = 0, read = 0;
+    double span_ns = 0, slowest = 0;
+    int refused = 0, lock_losses = 0;
+};
+static LinkRate link_rates[8];
+extern "C" void tb_link_rate(int link, int fragments, long long words, double span_ns, double slowest,
+                             long long written, long long read, int refused, int lock_losses) {
+    link_rates[link & 7] = {true, fragments, words, written, read, span_ns, slowest, refused, lock_losses};
+}
+
+struct SdramRate {
+    bool reported = false;
+    long long busy_clocks = 0, clocks = 0, written = 0, read = 0;
+    int busiest_write = 0, busiest_read = 0, busiest_total = 0, window_us = 1;
+};
+static SdramRate sdram_rate;
+extern "C" void tb_sdram_rate(long long busy_clocks, long long clocks, long long written, long long read,
+                              int busiest_write, int busiest_read, int busiest_total, int window_us) {
+    sdram_rate = {true, busy_clocks, clocks, written, read, busiest_write, busiest_read, busiest_total,
+                  window_us};
+}
+
+// RATE REPORT (+rates)
+// Each figure is printed on a RATE line and fails the run below its bound.
+// The Ethernet rate of first copies of record datagrams is taken from 1 ms
+// after the first datagram to the end of the last fragment at the links, and
+// from 50 us after that to the last 5% of the stream, when the ring holds a
+// backlog. It is compared with the line limit of the same datagrams (82 bytes
+// of preamble, headers, FCS and gap each, 8 ns a byte). The stretch with
+// links running is checked only with +rate_ethernet_with_links, because at
+// the buffer's capacity the writes take precedence.
+static void report_rates() {
+    double link_bound = double(option_number("rate_link_kwords", 60000)) / 1e3;
+    for (int k = 0; k < links; k++) {
+        const LinkRate& rate = link_rates[k];
+        if (!rate.reported || rate.fragments == 0 || rate.span_ns <= 0) {
+            fail("link %d: no rate measured", k);
+            continue;
+        }
+        double mean = 1e3 * double(rate.words - rate.fragments) / rate.span_ns;
+        printf("RATE link %d: %d fragments, %lld words in %.1f us, %.4f M words/s (slowest fragment "
+               "%.4f), FIFO writes %lld, core reads %lld, refused %d, lock losses %d\n", k, rate.fragments,
+               rate.words, rate.span_ns / 1e3, mean, rate.slowest, rate.written, rate.read, rate.refused,
+               rate.lock_losses);
+        if (rate.slowest < link_bound)
+            fail("link %d: slowest fragment %.4f M words/s, below %.1f", k, rate.slowest, link_bound);
+        if (rate.refused || rate.lock_losses || rate.written != rate.read)
+            fail("link %d: %d words refused, %d lock losses, %lld FIFO writes against %lld core reads", k,
+                 rate.refused, rate.lock_losses, rate.written, rate.read);
+    }
+    int flagged = 0;
+    uint64_t missing = 0;
+    for (int k = 0; k < links; k++) {
+        missing += missing_records[k];
+        for (const Fragment& fragment : received[k])
+            if (fragment.flags & 0x24) flagged++;
+    }
+    printf("RATE drops: %d fragments flagged for a FIFO truncation or finder drop, %" PRIu64
+           " records missing\n", flagged, missing);
+    if (option_flag("no_drops") && (flagged || missing))
+        fail("%d fragments flagged for drops, %" PRIu64 " records missing", flagged, missing);
+
+    // Ethernet
+    uint64_t total = stream.size();
+    auto ethernet_rate = [&](const char* name, uint64_t from_ps, uint64_t to_ps, bool required) {
+        std::vector<const DatagramTime*> stretch;
+        for (const DatagramTime& datagram : datagram_times)
+            if (!datagram.resent && datagram.time_ps >= from_ps && datagram.time_ps <= to_ps &&
+                datagram.offset + datagram.length <= total * 19 / 20)
+                stretch.push_back(&datagram);
+        size_t resent = 0;
+        for (const DatagramTime& datagram : datagram_times)
+            if (datagram.resent && datagram.time_ps >= from_ps && datagram.time_ps <= to_ps) resent++;
+        if (stretch.size() < 20) {
+            if (required) fail("Ethernet %s: %zu datagrams, too few for a rate", name, stretch.size());
+            else printf("RATE ethernet %s: %zu datagrams, too few for a rate\n", name, stretch.size());
+            return;
+        }
+        uint64_t bytes = 0, byte_times = 0;
+        for (size_t i = 1; i < stretch.size(); i++) {
+            bytes += stretch[i]->length;
+            byte_times += stretch[i]->length + 82;
+        }
+        uint64_t span_ps = stretch.back()->time_ps - stretch.front()->time_ps;
+        double measured = 8e6 * double(bytes) / double(span_ps);
+        double limit = 1e3 * double(bytes) / double(byte_times);
+        printf("RATE ethernet %s: %zu datagrams in %.1f us, %.1f bytes of blocks on average, %.2f Mb/s, "
+               "line limit %.2f Mb/s (%.2f%%), %zu resent\n", name, stretch.size() - 1, span_ps / 1e6,
+               double(bytes) / double(stretch.size() - 1), measured, limit, 100.0 * measured / limit, resent);
+        if (required && span_ps > byte_times * 8000)
+            fail("Ethernet %s: %.2f Mb/s of blocks, below the line limit of %.2f Mb/s", name, measured, limit);
+    };
+    uint64_t first_ps = datagram_times.empty() ? 0 : datagram_times.front().time_ps;
+    ethernet_rate("with links", first_ps + 1'000'000'000, last_fragment_end_ps,
+                  option_flag("rate_ethernet_with_links"));
+    ethernet_rate("after links", last_fragment_end_ps + 50'000'000, UINT64_MAX, true);
+
+    // SDRAM
+    if (!sdram_rate.reported || sdram_rate.busy_clocks == 0) {
+        fail("SDRAM: no rate measured");
+        return;
+    }
+    double efficiency = double(sdram_rate.written + sdram_rate.read) / double(sdram_rate.busy_clocks);
+    double capacity = 3.2 * efficiency;
+    double window = sdram_rate.window_us * 1e3;
+    double bound = double(option_number("rate_sdram_mbps", 2240)) / 1e3;
+    printf("RATE sdram: %lld words written, %lld read, %lld busy of %lld clocks, efficiency %.2f%%, "
+           "%.3f Gb/s; busiest %d us: writes %.3f, reads %.3f, together %.3f Gb/s\n", sdram_rate.written,
+           sdram_rate.read, sdram_rate.busy_clocks, sdram_rate.clocks, 100.0 * efficiency, capacity,
+           sdram_rate.window_us, 32.0 * sdram_rate.busiest_write / window, 32.0 * sdram_rate.busiest_read / window,
+           32.0 * sdram_rate.busiest_total / window);
+    if (capacity < bound)
+        fail("SDRAM: %.3f Gb/s at the measured efficiency, below %.2f", capacity, bound);
+    if (32.0 * sdram_rate.busiest_total / window < bound)
+        fail("SDRAM: busiest %d us moved %.3f Gb/s, below %.2f", sdram_rate.window_us,
+             32.0 * sdram_rate.busiest_total / window, bound);
 }
 
 static int fifo_peak[8];
@@ -1466,6 +1606,8 @@ int main(int argc, char** argv) {
         fail("Ethernet reset: the register request did not start on the first receive clock");
     if (reset_domain.compare(0, 4, "link") == 0 && !first_access_seen[8 + atoi(reset_domain.c_str() + 4)])
         fail("link reset: the release was not seen");
+
+    if (option_flag("rates")) report_rates();
 
     printf("datagrams %" PRIu64 " (resent %" PRIu64 ", dropped by host %" PRIu64 ", past a gap %" PRIu64
            "), acknowledges %" PRIu64 ", stream %zu bytes, summaries %zu, triggers %d\n",

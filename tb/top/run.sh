@@ -48,6 +48,12 @@ case $scenario in
   silent) options+=(+silent_link=1 +event_timeout=50) ;;
   two_hosts) options+=(+scenario=two_hosts) ;;
   eight_links) options+=(+case_links=$links +replicate_links=8); links=8 ;;
+  rates)
+    # Every link at or above 60 M words/s through its wander
+    options+=(+case_links=$links +replicate_links=8 +rates +no_drops +event_timeout=60000 +wall_limit_s=10800
+              +link0_ppm=320 +link1_ppm=240 +link2_ppm=150 +link3_ppm=100 +link4_ppm=130 +link5_ppm=180
+              +link6_ppm=260 +link7_ppm=210)
+    links=8 ;;
   tx_glitch) options+=(+tx_ctl_glitch_frame=6) ;;
   busy) options+=(+scenario=busy +ack_holdoff_us=1000000 +ack_holdoff_after_us=0) ;;
   shell_map|shell_map_calibration|shell_map_golden)
@@ -76,6 +82,7 @@ limit=2000
 [ "$scenario" = reset_memory ] && limit=1200
 [ "${scenario#shell_map}" != "$scenario" ] && limit=3000
 [ "$scenario" = busy ] && limit=6000
+[ "$scenario" = rates ] && limit=80000
 "$binary" ${TB_OPTIONS:-} +time_limit_us=$limit +case_dir="$case_dir" +links=$links \
   +variant=$variant +coverage_file="$coverage_file" "${options[@]}" > "$log" 2>&1 || status=$?
 tail -n 30 "$log"

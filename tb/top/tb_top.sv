@@ -215,6 +215,107 @@ module tb_top;
       if (int'(board.link[k].receiver.write_fill) > peak) peak = int'(board.link[k].receiver.write_fill);
     final tb_fifo_peak(k, peak);
   end
+
+  // LINK RATES (+rates)
+  // Each receiver counts the words of its locked phase while its source is
+  // inside a fragment, and the words its elastic FIFO passes to the core.
+  // A fragment's rate runs from its first to its last word at the receiver.
+  import "DPI-C" function void tb_link_rate(input int link, input int fragments, input longint words,
+                                            input real span_ns, input real slowest, input longint written,
+                                            input longint read, input int refused, input int lock_losses);
+
+  bit rates_on;
+  initial rates_on = $test$plusargs("rates");
+
+  for (genvar k = 0; k < 8; k++) begin : link_rate
+    longint words = 0;
+    longint written = 0;
+    longint read = 0;
+    longint fragment_words = 0;
+    real    first_ns;
+    real    last_ns;
+    real    span_ns = 0.0;
+    real    slowest = 1.0e9;          // M words/s
+    int     fragments = 0;
+    int     refused = 0;
+    int     lock_losses = 0;
+    bit     was_locked = 1'b0;
+
+    always @(posedge board.link[k].receiver.link_clk) if (rates_on) begin
+      if (board.link[k].receiver.word_due && link[k].source.in_fragment) begin
+        if (fragment_words == 0) first_ns = $realtime;
+        last_ns = $realtime;
+        fragment_words++;
+      end else if (!link[k].source.in_fragment && fragment_words > 1) begin
+        fragments++;
+        words += fragment_words;
+        span_ns += last_ns - first_ns;
+        if (1.0e3 * real'(fragment_words - 1) / (last_ns - first_ns) < slowest)
+          slowest = 1.0e3 * real'(fragment_words - 1) / (last_ns - first_ns);
+        fragment_words = 0;
+      end
+      if (board.link[k].receiver.write_valid && board.link[k].receiver.write_ready) written++;
+      if (board.link[k].receiver.write_valid && !board.link[k].receiver.write_ready) refused++;
+      if (was_locked && !board.link[k].receiver.locked) lock_losses++;
+      was_locked = board.link[k].receiver.locked;
+    end
+
+    always @(posedge board.core_clk)
+      if (rates_on && board.fifo_valid[k] && board.fifo_ready[k]) read++;
+
+    final if (rates_on) tb_link_rate(k, fragments, words, span_ns, slowest, written, read, refused, lock_losses);
+  end
+
+  // SDRAM RATES (+rates)
+  // A memory clock is busy while the controller has a write or read it may
+  // start, or a burst on the data bus. Useful words are the unmasked writes at
+  // the device and the read words that enter the return FIFO.
+  import "DPI-C" function void tb_sdram_rate(input longint busy_clocks, input longint clocks,
+                                             input longint written, input longint read,
+                                             input int busiest_write, input int busiest_read,
+                                             input int busiest_total, input int window_us);
+
+  localparam int RATE_WINDOW_US = 100;
+
+  int     words_read_in_us [memory.RATE_SPAN_US];
+  longint memory_clocks = 0;
+  longint memory_busy = 0;
+  longint memory_read = 0;
+
+  always @(posedge board.memory_clk) if (rates_on) begin
+    memory_clocks++;
+    if (board.buffer.write_possible || board.buffer.read_possible || board.buffer.data_active) memory_busy++;
+    if (board.buffer.return_push) begin
+      memory_read++;
+      if ($realtime / 1000.0 < memory.RATE_SPAN_US) words_read_in_us[int'($realtime / 1000.0)]++;
+    end
+  end
+
+  final if (rates_on) begin
+    int write_sum;
+    int read_sum;
+    int busiest_write;
+    int busiest_read;
+    int busiest_total;
+    write_sum = 0;
+    read_sum = 0;
+    busiest_write = 0;
+    busiest_read = 0;
+    busiest_total = 0;
+    for (int us = 0; us < memory.RATE_SPAN_US; us++) begin
+      write_sum += memory.words_written_in_us[us];
+      read_sum += words_read_in_us[us];
+      if (us >= RATE_WINDOW_US) begin
+        write_sum -= memory.words_written_in_us[us - RATE_WINDOW_US];
+        read_sum -= words_read_in_us[us - RATE_WINDOW_US];
+      end
+      if (write_sum > busiest_write) busiest_write = write_sum;
+      if (read_sum > busiest_read) busiest_read = read_sum;
+      if (write_sum + read_sum > busiest_total) busiest_total = write_sum + read_sum;
+    end
+    tb_sdram_rate(memory_busy, memory_clocks, longint'(memory.words_written), memory_read,
+                  busiest_write, busiest_read, busiest_total, RATE_WINDOW_US);
+  end
 `else
   initial $display("note: elastic FIFO fill is not probed in the netlist, its peaks read 0");
 `endif
