@@ -45,7 +45,7 @@ Runs outside CI:
 | `make model` | the Murphi models with rumur (Debian package `rumur`), and the seeded faults they must catch |
 | `make -C model full-cases` | the full-length cases and their expected files |
 | `make coverage` | line coverage of `rtl/` by the top-level testbench, failing below 90% |
-| `make release-checks` | the four-state runs of the flash controller testbench and of the top level in Icarus (both images, and a planted missing reset) and the gate-level smoke test on both synthesized netlists, about 2.5 h |
+| `make release-checks` | the four-state runs of the flash controller testbench and of the top level in Icarus (both images, and a planted missing reset), the gate-level smoke test on both synthesized netlists, about 2.5 h, and the full-length rate runs of `tb/top/rates.sh` (`runs/release_rates.md`) |
 | `make release` | all of the above with `make test` |
 
 ## Status
@@ -113,10 +113,19 @@ Met:
   (`runs/normalizer_ooc.md`).
 - Pin and bank plan generated from the Trellis database with its checks, and
   every port placed (`doc/pins.rst`).
-- Line coverage of `rtl/` by the top-level testbench: 94.5% over 11 runs at
-  2aaa329 (`tb/top/coverage.sh`). Files below 90%: control_unit 76.0%,
-  eth_registers 79.3%, histogrammer 87.1%, eth_record_sender 87.2%,
-  reset_controller 88.2%, trigger_unit 88.3%.
+- Line coverage of `rtl/` by the top-level testbench: 96.0% (3,974 of
+  4,141 line points) over 20 runs, with the flash, reload, shell_map and
+  busy runs added, on the RTL of dab4ce9 with the run list of 1e8b31d
+  (`tb/top/coverage.sh`), against 94.5% over 11 runs at 2aaa329. The flash
+  controller reaches 92.6%, the MDIO master 100% and the buffer registers
+  95.2%. Four files stay below 90%:
+
+  | File | Lines | Reason |
+  |---|---|---|
+  | `common/ram_sdp_outreg.sv` | 4.5% (1 of 22) | 21 of the points are the tile-shape constant functions, which run only at elaboration |
+  | `eth/eth_registers.sv` | 85.3% (99 of 116) | the bench never writes the board MAC, IP or ports, and never reaches the error answers of an access outside the window or one held while the transmit side is in reset |
+  | `core/histogrammer.sv` | 87.1% (61 of 70) | no run sets HIST_SHIFT in its three highest ranges, the bench issues no histogram clear, and the update queue never holds three entries |
+  | `control/reset_controller.sv` | 88.2% (30 of 34) | the four missed points are the pulse-seed constant function |
 - Four planted faults (one in the constraints) drawn into
   `tests/mutants.tsv` and each caught by its unit's checks in CI.
 - Four-state run of the whole top level in Icarus: no unknown control output
