@@ -414,3 +414,11 @@ Writes sustain 3.18 Gb/s, 99% of the 3.2 Gb/s raw rate and above the
 side, at one word per 75 MHz clock, limits them to 2.40 Gb/s in the system.
 Reads get what writes leave, so during a readout burst at full rate they stall
 until the burst ends.
+
+At the top level, with eight links at 60 M words/s (``tb/top/rates.sh``),
+the buffer moves useful words in 97% of the memory clocks in which it has
+work, 3.1 Gb/s against the 2.24 Gb/s that 70% would give. The loss is
+refresh, write-after-read turnarounds and partly masked bursts. Reads there
+are 1.87 times the words the record sender transmits, because it fetches a
+whole datagram of 364 words and sends only the whole blocks that fit
+(``runs/release_rates.md``).

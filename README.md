@@ -77,6 +77,15 @@ Met:
 - Back-to-back record datagrams leave the Ethernet port 12 byte times
   apart, so 1,456-byte datagrams carry 946.68 Mb/s of blocks, the line's
   limit, against 941.18 Mb/s before (2103271, `runs/eth_throughput.md`).
+- Full-length rate runs of the top level (`tb/top/rates.sh`, in `make
+  release-checks`): on `capacity_full` (a867580) and `gigabit_full`
+  (1e8b31d), three whole events on eight links, every link takes
+  60 M words/s with no word refused and no loss of lock, records leave at
+  the line limit of the datagrams used (904.57 and 904.45 Mb/s, one 776-byte
+  block per datagram) once the links stop, and the SDRAM buffer moves useful
+  words in 97% of its busy clocks, 3.11 Gb/s against the 2.24 Gb/s assumed
+  (`runs/release_rates.md`). Both runs still fail, on the two misses under
+  Open.
 - Both images fit the device: at e0f3e0f physics packs to 68,065 logic cells
   (81%), 53,095 FFs, 156 EBRs and 89 multipliers, calibration to 70,784
   (84%), 54,409 FFs, 204 EBRs and 89 multipliers (`runs/full_image_pack.md`).
@@ -170,8 +179,28 @@ Open:
   output registers, and it is held by the receive parser's checksum adders
   and byte flags and by the receive FIFO's RAM read (`runs/eth_ooc.md`).
 
+- The rate runs fail. Clusters are dropped at the finder output at the end
+  of fragments (642 of 244,060 records on `capacity_full`, 79 of 121,532 on
+  `gigabit_full`, flagged and counted), and while the links send about
+  1.1 Gb/s of records the Ethernet port carries 690.77 Mb/s of blocks, 76% of
+  its limit (causes in the known issues, `runs/release_rates.md`).
+
 ## Known issues
 
+- At the end of a fragment, which ends its last row, the finder closes the
+  open candidates of the last pads together, up to 58 clusters in 64 core
+  cycles, while its output queue holds 16 and the pair's normalizer takes
+  one cluster every two cycles. Clusters are then dropped (flag bit 5) at
+  densities at or below the capacity of one record per 20.6 link words, up
+  to 36 per fragment in the rate runs. Whether the first row end of a
+  two-row fragment drops too was not probed.
+- The record sender fetches a whole datagram of 364 words from the ring and
+  sends only the whole blocks that fit, one 194-word block and at most a
+  summary when blocks are full. It therefore reads 1.87 times the words it
+  sends, about 1.7 Gb/s at the line rate, and while the links write to the
+  ring a fetch no longer finishes within a frame. Full blocks also cap the
+  datagram at 776 bytes of blocks, a line limit of 904.5 Mb/s against
+  946.68 Mb/s for 1,456-byte datagrams.
 - Yosys's ABC aborts in its last optimisation step (`&mfs`, an assertion)
   during whole-image synthesis, after writing its mapping, which Yosys then
   uses. The cell counts may be a little high because of it.

@@ -1,0 +1,145 @@
+# Full-length rate runs of the top level
+
+`tb/top/rates.sh CASE` runs the top-level testbench on a full-length case
+with the case's two links repeated on all eight (`+case_links=2
++replicate_links=8`), each copy with its own clock, and prints one `RATE`
+line per figure. `make release-checks` runs it on two cases:
+
+| Case | Clusters | Link words per record | Records in, all links | Fragments |
+|---|---|---|---|---|
+| `capacity_full` | dense grid, 1.5 to 1.8 bins wide | 20.6 | 2.23 Gb/s, the buffer's capacity | 3 events, 210,000 words (3.5 ms) per link |
+| `gigabit_full` | dense grid, 3.5 to 4.0 bins wide | 42.6 | 1.08 Gb/s | 3 events, 216,000 words (3.6 ms) per link |
+
+Every link clock is set between +100 and +320 ppm, so with its 60 ppm
+wander each front-end sends at or above 60 M words/s through the whole
+event, and the fragments of the three events follow each other on the link
+without a gap. The bounds are those of the requirements: 60 M words/s per
+link with nothing dropped, records at the Ethernet line rate, and 2.24 Gb/s
+through the SDRAM buffer. The line limit depends on the datagram size. The
+builder closes a block every 64 records (776 bytes), two full blocks do not
+fit in 1,456 bytes, and so a datagram carries one block and at most a
+summary, with a limit of about 904.5 Mb/s against 946.68 Mb/s for the
+1,456-byte datagrams of `runs/eth_throughput.md`.
+
+## Results
+
+Physics image, Verilator 5.046. `gigabit_full` ran on 1e8b31d and
+`capacity_full` on a867580, which has the same testbench and RTL.
+
+| Figure | Bound | `capacity_full` | `gigabit_full` |
+|---|---|---|---|
+| slowest fragment of any link | 60 M words/s | 60.0060 | 60.0060 |
+| words refused, lock losses, FIFO writes less core reads | 0 | 0, 0, 0 | 0, 0, 0 |
+| elastic FIFO peak (high-water mark 896) | | 66 | 65 |
+| records missing against the model | 0 | 642 of 244,060, 24 of 24 fragments flagged | 79 of 121,532, 14 of 24 fragments flagged |
+| Ethernet while the links send | line limit, `gigabit_full` only | 398.12 Mb/s of 904.43 (44.02%), not checked | 690.77 Mb/s of 904.53 (76.37%) |
+| Ethernet after the links | line limit | 904.57 Mb/s of 904.57 (100.00%) | 904.45 Mb/s of 904.45 (100.00%) |
+| SDRAM efficiency and capacity | 2.24 Gb/s | 97.32%, 3.114 Gb/s | 97.13%, 3.108 Gb/s |
+| SDRAM busiest 100 us: writes, reads, together | together 2.24 Gb/s | 2.384, 1.747, 3.030 Gb/s | 1.491, 1.747, 2.602 Gb/s |
+| simulated, wall time | | 40.8 ms, 844 s | 24.5 ms, 520 s |
+| result | | fails | fails |
+
+```
+RATE link 3: 3 fragments, 630898 words in 10513.9 us, 60.0060 M words/s (slowest fragment 60.0060), FIFO writes 576235, core reads 576235, refused 0, lock losses 0
+RATE drops: 24 fragments flagged for a FIFO truncation or finder drop, 642 records missing
+RATE ethernet with links: 605 datagrams in 9433.9 us, 776.0 bytes of blocks on average, 398.12 Mb/s, line limit 904.43 Mb/s (44.02%), 0 resent
+RATE ethernet after links: 2931 datagrams in 20148.5 us, 777.3 bytes of blocks on average, 904.57 Mb/s, line limit 904.57 Mb/s (100.00%), 0 resent
+RATE sdram: 737916 words written, 1381413 read, 2177751 busy of 4081764 clocks, efficiency 97.32%, 3.114 Gb/s; busiest 100 us: writes 2.384, reads 1.747, together 3.030 Gb/s
+```
+
+```
+RATE link 3: 3 fragments, 647045 words in 10783.0 us, 60.0060 M words/s (slowest fragment 60.0060), FIFO writes 591105, core reads 591105, refused 0, lock losses 0
+RATE drops: 14 fragments flagged for a FIFO truncation or finder drop, 79 records missing
+RATE ethernet with links: 1076 datagrams in 9681.2 us, 776.9 bytes of blocks on average, 690.77 Mb/s, line limit 904.53 Mb/s (76.37%), 0 resent
+RATE ethernet after links: 606 datagrams in 4160.6 us, 776.2 bytes of blocks on average, 904.45 Mb/s, line limit 904.45 Mb/s (100.00%), 0 resent
+RATE sdram: 368213 words written, 689872 read, 1089294 busy of 2445268 clocks, efficiency 97.13%, 3.108 Gb/s; busiest 100 us: writes 1.491, reads 1.747, together 2.602 Gb/s
+```
+
+Met: every link takes 60 M words/s for whole events with no word refused
+and no loss of lock, the elastic FIFOs stay under 70 entries, records leave
+at the line limit whenever the ring holds a backlog and the writes have
+stopped, and the buffer moves 3.1 Gb/s at 97% efficiency, well above the
+2.24 Gb/s at 70% that the requirements assume. Both runs fail on the two
+misses below, which stay in `make release` and in `tb/known_misses.txt`.
+
+## Clusters dropped at the end of fragments
+
+Both cases lose clusters at the finder output, flagged (bit 5) and counted,
+although on average they stay at or below the capacity of one record per
+20.6 link words. The loss is not a rate limit of the shared path. The
+capacity case cut to one row of 128 pads on its own two links (no
+replication, so the builder carries 17.5 M words/s) loses 16 to 20 records
+per fragment, about as many as on eight links (21 on average). A probe of
+the finder's output queue, added to a copy of the bench for that run and
+not committed, gave:
+
+```
+queue probe link 0: output_total peak 16, most clusters in 64 cycles 58, cycles without room 36
+queue probe link 1: output_total peak 16, most clusters in 64 cycles 53, cycles without room 39
+```
+
+Every drop fell within about 100 link words after the last word of a
+fragment, which in that case also ends its only row. There the finder
+closes every open candidate of the last pads together, up to 58 clusters in
+64 core cycles, while the queue holds 16 and the pair's normalizer takes
+one cluster every two cycles, alternating with the other finder of the
+pair, which ends its fragment at about the same time. The specification allows drops for
+bursts above the normalizer's rate, but these come from densities at or
+below the capacity, at the end of fragments. The two-row cases were
+not probed, so whether their first row end drops as well is not known.
+
+A deeper output queue (about 64 entries) or a finder that paces its flush
+should remove the drops. Neither was tried, because the finder RTL was not
+part of this change.
+
+## Ethernet below the line rate while the links send
+
+While records enter at 1.08 Gb/s, the port carries 690.77 Mb/s of blocks,
+76% of its limit, and the ring grows. The SDRAM is not the limit (97%
+efficiency, 2.60 Gb/s in the busiest 100 us of 3.1 Gb/s). The record
+sender asks the ring for a whole datagram of 364 words, takes only the
+whole blocks that fit (one 194-word block, sometimes with a summary), and
+reads the rest again for the next datagram. Reads are therefore 1.87 times
+the words sent (689,872 against 368,213), and about 1.7 Gb/s of reads are
+needed for the line rate, close to the busiest 100 us of reads in every run
+(1.747 Gb/s). With the
+writes taking precedence, a fetch no longer finishes within the frame on
+the wire. Once the links stop, the same sender reaches the line limit
+exactly (12 idle byte times between frames).
+
+At the buffer's capacity (`capacity_full`) the writes take 2.24 Gb/s, as
+the requirements intend, and the port falls to 44% of its
+limit until the links stop. That stretch is printed but not checked.
+
+Fetching only as far as the blocks that fit, or blocks that fit twice into
+a datagram (56 records, 1,360 bytes, a limit of 943 Mb/s), would bring the
+reads down to the words sent. Both change the shell (record sender or
+builder), which is locked, so neither was tried.
+
+## Checks seen to fail
+
+Each check was run against a planted fault on the capacity case cut to one
+row of 128 pads and two events (7.9 ms simulated, about 3 minutes), in a
+copy of the tree, with `TB_RTL` pointing at a changed copy of `rtl/`:
+
+| Fault | Check that failed | Printed |
+|---|---|---|
+| link 0 clock at -310 ppm (`+link0_ppm=-310`) | link rate | slowest fragment 59.9814 M words/s, below 60.0 |
+| transmit MAC gap of 13 byte times | Ethernet after links | 903.93 Mb/s of blocks, below the line limit of 904.98 Mb/s |
+| `ACT_TO_ACT` of 12 clocks in `sdram_buffer` | SDRAM capacity and busiest window | 2.122 Gb/s at the measured efficiency (66.32%), below 2.24; busiest 100 us moved 2.125 Gb/s |
+| `dense_clusters` (one record per 9.6 words, above capacity) | drops | 6 fragments flagged for drops, 179 records missing |
+
+The unchanged RTL passed every check there except the drops (342 records
+missing) and printed 904.98 Mb/s after the links against a limit of
+904.98 Mb/s and 96.94% efficiency.
+
+## Not run
+
+- The calibration and golden images and the synthesized netlists at full
+  rate. Only the physics image was run.
+- Front-ends slower than nominal. A link below 60 M words/s sends less than
+  the stated rate, so the rate runs set every offset positive.
+- Lost datagrams, resends and register traffic during the rate runs, and
+  the rate with `physics_full` or other record densities.
+- The rest of `make release` (place and route, the four-state and
+  gate-level runs, `make test`) was not run for this record.
