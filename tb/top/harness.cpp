@@ -1411,7 +1411,7 @@ extern "C" void tb_sdram_rate(long long busy_clocks, long long clocks, long long
 // links running is checked only with +rate_ethernet_with_links, because at
 // the buffer's capacity the writes take precedence.
 static void report_rates() {
-    double link_bound = double(option_number("rate_link_kwords", 60000)) / 1e3;
+    const double link_bound = 60.0;    // M words/s
     for (int k = 0; k < links; k++) {
         const LinkRate& rate = link_rates[k];
         if (!rate.reported || rate.fragments == 0 || rate.span_ns <= 0) {
@@ -1484,7 +1484,7 @@ static void report_rates() {
     double efficiency = double(sdram_rate.written + sdram_rate.read) / double(sdram_rate.busy_clocks);
     double capacity = 3.2 * efficiency;
     double window = sdram_rate.window_us * 1e3;
-    double bound = double(option_number("rate_sdram_mbps", 2240)) / 1e3;
+    const double bound = 2.24;         // Gb/s
     printf("RATE sdram: %lld words written, %lld read, %lld busy of %lld clocks, efficiency %.2f%%, "
            "%.3f Gb/s; busiest %d us: writes %.3f, reads %.3f, together %.3f Gb/s\n", sdram_rate.written,
            sdram_rate.read, sdram_rate.busy_clocks, sdram_rate.clocks, 100.0 * efficiency, capacity,

@@ -124,8 +124,8 @@ Met:
   every port placed (`doc/pins.rst`).
 - Line coverage of `rtl/` by the top-level testbench: 96.0% (3,974 of
   4,141 line points) over 20 runs, with the flash, reload, shell_map and
-  busy runs added, on the RTL of dab4ce9 with the run list of 1e8b31d
-  (`tb/top/coverage.sh`), against 94.5% over 11 runs at 2aaa329. The flash
+  busy runs added, at a867580 (`tb/top/coverage.sh`, every run passing),
+  against 94.5% over 11 runs at 2aaa329. The flash
   controller reaches 92.6%, the MDIO master 100% and the buffer registers
   95.2%. Four files stay below 90%:
 

@@ -24,7 +24,8 @@ summary, with a limit of about 904.5 Mb/s against 946.68 Mb/s for the
 ## Results
 
 Physics image, Verilator 5.046. `gigabit_full` ran on 1e8b31d and
-`capacity_full` on a867580, which has the same testbench and RTL.
+`capacity_full` on a867580, which has the same testbench and RTL. The
+bounds have since become constants in the harness, with the same values.
 
 | Figure | Bound | `capacity_full` | `gigabit_full` |
 |---|---|---|---|
@@ -129,9 +130,23 @@ copy of the tree, with `TB_RTL` pointing at a changed copy of `rtl/`:
 | `ACT_TO_ACT` of 12 clocks in `sdram_buffer` | SDRAM capacity and busiest window | 2.122 Gb/s at the measured efficiency (66.32%), below 2.24; busiest 100 us moved 2.125 Gb/s |
 | `dense_clusters` (one record per 9.6 words, above capacity) | drops | 6 fragments flagged for drops, 179 records missing |
 
+`dense_clusters` also fails the Ethernet check (885.27 Mb/s after the links
+against 906.36), because its fragments last 63 us and its stream starts
+only as the links stop, so the first datagrams of the stretch leave 18 us
+apart while the ring is still filling.
+
 The unchanged RTL passed every check there except the drops (342 records
 missing) and printed 904.98 Mb/s after the links against a limit of
 904.98 Mb/s and 96.94% efficiency.
+
+## CI
+
+The rate runs are outside CI. The probes they use sit in the bench behind
+`+rates`, and the CI runs do not pass it. `basic_clusters:clean` and
+`dense_clusters:eight_links`, each run twice on one core at dab4ce9 and at
+a867580, took 10.5 / 10.5 against 10.8 / 10.3 s and 30.1 / 32.4 against
+30.3 / 29.6 s of wall time. The full CI list was not run on the new bench,
+but the twenty coverage runs of a867580, which use it, all passed.
 
 ## Not run
 
