@@ -131,9 +131,12 @@ copy of the tree, with `TB_RTL` pointing at a changed copy of `rtl/`:
 | `dense_clusters` (one record per 9.6 words, above capacity) | drops | 6 fragments flagged for drops, 179 records missing |
 
 `dense_clusters` also fails the Ethernet check (885.27 Mb/s after the links
-against 906.36), because its fragments last 63 us and its stream starts
-only as the links stop, so the first datagrams of the stretch leave 18 us
-apart while the ring is still filling.
+against 906.36). Its records outrun the builder, which is still writing
+them into the ring when the stretch begins, and with the writes first a
+364-word fetch took 18 us there (a trace of the sender's states in a copy
+of the bench), so the first datagrams of the stretch leave 18 us apart.
+The full-length cases measure 20.1 ms (`capacity_full`) and 4.2 ms
+(`gigabit_full`) after the links, and reach the limit there.
 
 The unchanged RTL passed every check there except the drops (342 records
 missing) and printed 904.98 Mb/s after the links against a limit of
