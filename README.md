@@ -179,21 +179,20 @@ Open:
   output registers, and it is held by the receive parser's checksum adders
   and byte flags and by the receive FIFO's RAM read (`runs/eth_ooc.md`).
 
-- The rate runs fail. Clusters are dropped at the finder output at the end
-  of fragments (642 of 244,060 records on `capacity_full`, 79 of 121,532 on
+- The rate runs fail. Clusters are dropped at the finder output at every
+  row end (642 of 244,060 records on `capacity_full`, 79 of 121,532 on
   `gigabit_full`, flagged and counted), and while the links send about
   1.1 Gb/s of records the Ethernet port carries 690.77 Mb/s of blocks, 76% of
   its limit (causes in the known issues, `runs/release_rates.md`).
 
 ## Known issues
 
-- At the end of a fragment, which ends its last row, the finder closes the
-  open candidates of the last pads together, up to 58 clusters in 64 core
-  cycles, while its output queue holds 16 and the pair's normalizer takes
-  one cluster every two cycles. Clusters are then dropped (flag bit 5) at
-  densities at or below the capacity of one record per 20.6 link words, up
-  to 36 per fragment in the rate runs. Whether the first row end of a
-  two-row fragment drops too was not probed.
+- At every row end the finder closes the open candidates of the last pads
+  together, up to 58 clusters in 64 core cycles, while its output queue
+  holds 16 and the pair's normalizer takes one cluster every two cycles.
+  Clusters are then dropped (flag bit 5) at densities at or below the
+  capacity of one record per 20.6 link words, up to 36 per fragment in the
+  rate runs.
 - The record sender fetches a whole datagram of 364 words from the ring and
   sends only the whole blocks that fit, one 194-word block and at most a
   summary when blocks are full. It therefore reads 1.87 times the words it

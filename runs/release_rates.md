@@ -63,7 +63,7 @@ stopped, and the buffer moves 3.1 Gb/s at 97% efficiency, well above the
 2.24 Gb/s at 70% that the requirements assume. Both runs fail on the two
 misses below, which stay in `make release` and in `tb/known_misses.txt`.
 
-## Clusters dropped at the end of fragments
+## Clusters dropped at row ends
 
 Both cases lose clusters at the finder output, flagged (bit 5) and counted,
 although on average they stay at or below the capacity of one record per
@@ -71,46 +71,48 @@ although on average they stay at or below the capacity of one record per
 capacity case cut to one row of 128 pads on its own two links (no
 replication, so the builder carries 17.5 M words/s) loses 16 to 20 records
 per fragment, about as many as on eight links (21 on average). A probe of
-the finder's output queue, added to a copy of the bench for that run and
-not committed, gave:
+the finder's output queue, added to a copy of the bench and not committed,
+gave for that run:
 
 ```
 queue probe link 0: output_total peak 16, most clusters in 64 cycles 58, cycles without room 36
 queue probe link 1: output_total peak 16, most clusters in 64 cycles 53, cycles without room 39
 ```
 
-Every drop fell within about 100 link words after the last word of a
-fragment, which in that case also ends its only row. There the finder
-closes every open candidate of the last pads together, up to 58 clusters in
-64 core cycles, while the queue holds 16 and the pair's normalizer takes
-one cluster every two cycles, alternating with the other finder of the
-pair, which ends its fragment at about the same time. The specification allows drops for
-bursts above the normalizer's rate, but these come from densities at or
-below the capacity, at the end of fragments. The two-row cases were
-not probed, so whether their first row end drops as well is not known.
+The same case cut to two rows of 64 pads lost 31 to 36 records per
+fragment. Its drops on link 0 came in four groups, by the position of the
+link source when they happened: near the middle of each fragment, where
+its first row ends (link words 25,852 and 77,493), 61 words after the end
+of the first fragment (51,655), and after the last word of the stream. At
+a row end the finder closes every open candidate of the last pads together,
+up to 58 clusters in 64 core cycles, while the queue holds 16 and the
+pair's normalizer takes one cluster every two cycles, alternating with the
+other finder of the pair, which reaches its row end at about the same time.
+The specification allows drops for bursts above the normalizer's rate, but
+these come from densities at or below the capacity, at every row end.
 
-A deeper output queue (about 64 entries) or a finder that paces its flush
-should remove the drops. Neither was tried, because the finder RTL was not
-part of this change.
+A deeper output queue (about 64 entries) or a finder that paces its
+row-end flush should remove the drops. Neither was tried, because the
+finder RTL was not part of this change.
 
 ## Ethernet below the line rate while the links send
 
 While records enter at 1.08 Gb/s, the port carries 690.77 Mb/s of blocks,
-76% of its limit, and the ring grows. The SDRAM is not the limit (97%
-efficiency, 2.60 Gb/s in the busiest 100 us of 3.1 Gb/s). The record
+76% of its limit, and the ring grows. The SDRAM is not the limit: it works
+at 97% efficiency, and its busiest 100 us moved 2.60 Gb/s of the 3.1 Gb/s
+it can. The record
 sender asks the ring for a whole datagram of 364 words, takes only the
 whole blocks that fit (one 194-word block, sometimes with a summary), and
 reads the rest again for the next datagram. Reads are therefore 1.87 times
 the words sent (689,872 against 368,213), and about 1.7 Gb/s of reads are
 needed for the line rate, close to the busiest 100 us of reads in every run
-(1.747 Gb/s). With the
-writes taking precedence, a fetch no longer finishes within the frame on
-the wire. Once the links stop, the same sender reaches the line limit
+(1.747 Gb/s). With the writes taking precedence, a fetch no longer
+finishes within the frame on the wire. Once the links stop, the same sender reaches the line limit
 exactly (12 idle byte times between frames).
 
 At the buffer's capacity (`capacity_full`) the writes take 2.24 Gb/s, as
-the requirements intend, and the port falls to 44% of its
-limit until the links stop. That stretch is printed but not checked.
+the requirements intend, and the port falls to 44% of its limit until the
+links stop. That stretch is printed but not checked.
 
 Fetching only as far as the blocks that fit, or blocks that fit twice into
 a datagram (56 records, 1,360 bytes, a limit of 943 Mb/s), would bring the
@@ -130,6 +132,10 @@ copy of the tree, with `TB_RTL` pointing at a changed copy of `rtl/`:
 | `ACT_TO_ACT` of 12 clocks in `sdram_buffer` | SDRAM capacity and busiest window | 2.122 Gb/s at the measured efficiency (66.32%), below 2.24; busiest 100 us moved 2.125 Gb/s |
 | `dense_clusters` (one record per 9.6 words, above capacity) | drops | 6 fragments flagged for drops, 179 records missing |
 
+The unchanged RTL passed every check on that case except the drops (342
+records missing), with 904.98 Mb/s after the links against a limit of
+904.98 Mb/s and 96.94% efficiency. The plants ran on the tree of 1e8b31d.
+
 `dense_clusters` also fails the Ethernet check (885.27 Mb/s after the links
 against 906.36). Its records outrun the builder, which is still writing
 them into the ring when the stretch begins, and with the writes first a
@@ -137,10 +143,6 @@ them into the ring when the stretch begins, and with the writes first a
 of the bench), so the first datagrams of the stretch leave 18 us apart.
 The full-length cases measure 20.1 ms (`capacity_full`) and 4.2 ms
 (`gigabit_full`) after the links, and reach the limit there.
-
-The unchanged RTL passed every check there except the drops (342 records
-missing) and printed 904.98 Mb/s after the links against a limit of
-904.98 Mb/s and 96.94% efficiency.
 
 ## CI
 
