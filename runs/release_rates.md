@@ -107,7 +107,12 @@ reads the rest again for the next datagram. Reads are therefore 1.87 times
 the words sent (689,872 against 368,213), and about 1.7 Gb/s of reads are
 needed for the line rate, close to the busiest 100 us of reads in every run
 (1.747 Gb/s). With the writes taking precedence, a fetch no longer
-finishes within the frame on the wire. Once the links stop, the same sender reaches the line limit
+finishes within the frame on the wire. A trace of the sender's states on
+`gigabit_full` cut to one row of 128 pads and two events (a copy of the
+bench, not committed) gave 78 fetches of 364 words while the links sent,
+6.95 us on average and 18.55 us at most, and datagrams 8.91 us apart,
+against 3.96 us per fetch and 6.87 us apart after the links (the port then
+at 100.00% of its limit, and at 76.61% before, as on the full case). Once the links stop, the same sender reaches the line limit
 exactly (12 idle byte times between frames).
 
 At the buffer's capacity (`capacity_full`) the writes take 2.24 Gb/s, as
