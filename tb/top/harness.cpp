@@ -540,12 +540,28 @@ struct DatagramTime {
     uint64_t offset;
     size_t length;
     bool resent;
+    unsigned records;
 };
 static std::vector<DatagramTime> datagram_times;
 
+// A datagram carries whole blocks, so its records are counted from its own headers
 static void record_datagram_time(const Bytes& payload) {
     uint64_t offset = (uint64_t(get32(&payload[8])) << 32) | get32(&payload[12]);
-    datagram_times.push_back({now_ps, offset, payload.size() - 16, bool(payload[3] & 1)});
+    unsigned records = 0;
+    size_t at = 16;
+    while (at + 8 <= payload.size()) {
+        unsigned type = get32(&payload[at]) >> 28;
+        unsigned count = get32(&payload[at + 4]) & 0x7F;
+        if (type == 1) {
+            records += count;
+            at += 4 * (2 + 3 * count);
+        } else if (type == 2) {
+            at += 40;
+        } else {
+            break;
+        }
+    }
+    datagram_times.push_back({now_ps, offset, payload.size() - 16, bool(payload[3] & 1), records});
 }
 
 static void receive_records(const Datagram& datagram) {
@@ -1457,17 +1473,19 @@ static void report_rates() {
             else printf("RATE ethernet %s: %zu datagrams, too few for a rate\n", name, stretch.size());
             return;
         }
-        uint64_t bytes = 0, byte_times = 0;
+        uint64_t bytes = 0, byte_times = 0, records = 0;
         for (size_t i = 1; i < stretch.size(); i++) {
             bytes += stretch[i]->length;
             byte_times += stretch[i]->length + 82;
+            records += stretch[i]->records;
         }
         uint64_t span_ps = stretch.back()->time_ps - stretch.front()->time_ps;
         double measured = 8e6 * double(bytes) / double(span_ps);
         double limit = 1e3 * double(bytes) / double(byte_times);
-        printf("RATE ethernet %s: %zu datagrams in %.1f us, %.1f bytes of blocks on average, %.2f Mb/s, "
-               "line limit %.2f Mb/s (%.2f%%), %zu resent\n", name, stretch.size() - 1, span_ps / 1e6,
-               double(bytes) / double(stretch.size() - 1), measured, limit, 100.0 * measured / limit, resent);
+        printf("RATE ethernet %s: %zu datagrams in %.1f us, %.1f bytes of blocks on average, %.3f M records/s, "
+               "%.2f Mb/s, line limit %.2f Mb/s (%.2f%%), %zu resent\n", name, stretch.size() - 1, span_ps / 1e6,
+               double(bytes) / double(stretch.size() - 1), 1e6 * double(records) / double(span_ps), measured,
+               limit, 100.0 * measured / limit, resent);
         if (required && span_ps > byte_times * 8000)
             fail("Ethernet %s: %.2f Mb/s of blocks, below the line limit of %.2f Mb/s", name, measured, limit);
     };
