@@ -7,9 +7,10 @@ shift
 out=$root/build/tb/top/rates
 mkdir -p "$out"
 
+log=$root/build/tb/top/logs/${case_name}_rates.log
+rm -f "$log"
 TB_OPTIONS="$* ${TB_OPTIONS:-}" "$root/tb/top/run.sh" "$case_name" rates > "$out/$case_name.run.log" 2>&1
 status=$?
-log=$root/build/tb/top/logs/${case_name}_rates.log
 [ -f "$log" ] || { cat "$out/$case_name.run.log"; echo "FAIL: no log from the rate run"; exit 1; }
 
 # Every figure must be present, whatever the run's result
