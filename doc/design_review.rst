@@ -46,7 +46,8 @@ Plan review
        blocks, whole-datagram prefetch, capacity stated as one record per
        20.6 link words.
      - SDRAM buffer testbench write rate (runs/builder_ooc.md); case
-       ``dense_clusters`` in the top-level testbench.
+       ``dense_clusters`` in the top-level testbench; the full-length rate
+       runs ``capacity_full`` and ``gigabit_full`` (runs/release_rates.md).
    * - Replay keyed on the sequence number alone answers run control's
        "start run" (seq 1) with a monitor's stored read reply (seq 1).
      - low to medium
