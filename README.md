@@ -78,10 +78,10 @@ Met:
   apart, so 1,456-byte datagrams carry 946.68 Mb/s of blocks, the line's
   limit, against 941.18 Mb/s before (2103271, `runs/eth_throughput.md`).
 - Full-length rate runs of the top level (`tb/top/rates.sh`, in `make
-  release-checks`): on `capacity_full` (a867580) and `gigabit_full`
-  (1e8b31d), three whole events on eight links, every link takes
-  60 M words/s with no word refused and no loss of lock, records leave at
-  the line limit of the datagrams used (904.57 and 904.45 Mb/s, one 776-byte
+  release-checks`): on `capacity_full` and `gigabit_full` (6170a91),
+  three whole events on eight links, every link takes 60 M words/s with no
+  word refused and no loss of lock, records leave at the line limit of the
+  datagrams used (9.32 M records/s, 904.57 and 904.45 Mb/s, one 776-byte
   block per datagram) once the links stop, and the SDRAM buffer moves useful
   words in 97% of its busy clocks, 3.11 Gb/s against the 2.24 Gb/s assumed
   (`runs/release_rates.md`). Both runs still fail, on the two misses under

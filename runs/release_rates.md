@@ -23,9 +23,9 @@ summary, with a limit of about 904.5 Mb/s against 946.68 Mb/s for the
 
 ## Results
 
-Physics image, Verilator 5.046. `gigabit_full` ran on 1e8b31d and
-`capacity_full` on a867580, which has the same testbench and RTL. The
-bounds have since become constants in the harness, with the same values.
+Physics image, Verilator 5.046, both cases on 6170a91 (run side by side,
+one core each). Earlier runs of the same RTL and checks on 1e8b31d and
+a867580 gave the same figures, without the records per second.
 
 | Figure | Bound | `capacity_full` | `gigabit_full` |
 |---|---|---|---|
@@ -33,26 +33,26 @@ bounds have since become constants in the harness, with the same values.
 | words refused, lock losses, FIFO writes less core reads | 0 | 0, 0, 0 | 0, 0, 0 |
 | elastic FIFO peak (high-water mark 896) | | 66 | 65 |
 | records missing against the model | 0 | 642 of 244,060, 24 of 24 fragments flagged | 79 of 121,532, 14 of 24 fragments flagged |
-| Ethernet while the links send | line limit, `gigabit_full` only | 398.12 Mb/s of 904.43 (44.02%), not checked | 690.77 Mb/s of 904.53 (76.37%) |
-| Ethernet after the links | line limit | 904.57 Mb/s of 904.57 (100.00%) | 904.45 Mb/s of 904.45 (100.00%) |
+| Ethernet while the links send | line limit, `gigabit_full` only | 4.104 M records/s, 398.12 Mb/s of 904.43 (44.02%), not checked | 7.121 M records/s, 690.77 Mb/s of 904.53 (76.37%) |
+| Ethernet after the links | line limit | 9.325 M records/s, 904.57 Mb/s of 904.57 (100.00%) | 9.323 M records/s, 904.45 Mb/s of 904.45 (100.00%) |
 | SDRAM efficiency and capacity | 2.24 Gb/s | 97.32%, 3.114 Gb/s | 97.13%, 3.108 Gb/s |
 | SDRAM busiest 100 us: writes, reads, together | together 2.24 Gb/s | 2.384, 1.747, 3.030 Gb/s | 1.491, 1.747, 2.602 Gb/s |
-| simulated, wall time | | 40.8 ms, 844 s | 24.5 ms, 520 s |
+| simulated, wall time | | 40.8 ms, 882 s | 24.5 ms, 510 s |
 | result | | fails | fails |
 
 ```
 RATE link 3: 3 fragments, 630898 words in 10513.9 us, 60.0060 M words/s (slowest fragment 60.0060), FIFO writes 576235, core reads 576235, refused 0, lock losses 0
 RATE drops: 24 fragments flagged for a FIFO truncation or finder drop, 642 records missing
-RATE ethernet with links: 605 datagrams in 9433.9 us, 776.0 bytes of blocks on average, 398.12 Mb/s, line limit 904.43 Mb/s (44.02%), 0 resent
-RATE ethernet after links: 2931 datagrams in 20148.5 us, 777.3 bytes of blocks on average, 904.57 Mb/s, line limit 904.57 Mb/s (100.00%), 0 resent
+RATE ethernet with links: 605 datagrams in 9433.9 us, 776.0 bytes of blocks on average, 4.104 M records/s, 398.12 Mb/s, line limit 904.43 Mb/s (44.02%), 0 resent
+RATE ethernet after links: 2931 datagrams in 20148.5 us, 777.3 bytes of blocks on average, 9.325 M records/s, 904.57 Mb/s, line limit 904.57 Mb/s (100.00%), 0 resent
 RATE sdram: 737916 words written, 1381413 read, 2177751 busy of 4081764 clocks, efficiency 97.32%, 3.114 Gb/s; busiest 100 us: writes 2.384, reads 1.747, together 3.030 Gb/s
 ```
 
 ```
 RATE link 3: 3 fragments, 647045 words in 10783.0 us, 60.0060 M words/s (slowest fragment 60.0060), FIFO writes 591105, core reads 591105, refused 0, lock losses 0
 RATE drops: 14 fragments flagged for a FIFO truncation or finder drop, 79 records missing
-RATE ethernet with links: 1076 datagrams in 9681.2 us, 776.9 bytes of blocks on average, 690.77 Mb/s, line limit 904.53 Mb/s (76.37%), 0 resent
-RATE ethernet after links: 606 datagrams in 4160.6 us, 776.2 bytes of blocks on average, 904.45 Mb/s, line limit 904.45 Mb/s (100.00%), 0 resent
+RATE ethernet with links: 1076 datagrams in 9681.2 us, 776.9 bytes of blocks on average, 7.121 M records/s, 690.77 Mb/s, line limit 904.53 Mb/s (76.37%), 0 resent
+RATE ethernet after links: 606 datagrams in 4160.6 us, 776.2 bytes of blocks on average, 9.323 M records/s, 904.45 Mb/s, line limit 904.45 Mb/s (100.00%), 0 resent
 RATE sdram: 368213 words written, 689872 read, 1089294 busy of 2445268 clocks, efficiency 97.13%, 3.108 Gb/s; busiest 100 us: writes 1.491, reads 1.747, together 2.602 Gb/s
 ```
 
@@ -97,8 +97,9 @@ finder RTL was not part of this change.
 
 ## Ethernet below the line rate while the links send
 
-While records enter at 1.08 Gb/s, the port carries 690.77 Mb/s of blocks,
-76% of its limit, and the ring grows. The SDRAM is not the limit: it works
+While records enter at 1.08 Gb/s (11.3 M records/s), the port carries
+7.12 M records/s, 690.77 Mb/s of blocks and 76% of its limit, and the ring
+grows. The SDRAM is not the limit: it works
 at 97% efficiency, and its busiest 100 us moved 2.60 Gb/s of the 3.1 Gb/s
 it can. The record
 sender asks the ring for a whole datagram of 364 words, takes only the
