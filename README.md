@@ -45,7 +45,7 @@ Runs outside CI:
 | `make model` | the Murphi models with rumur (Debian package `rumur`), and the seeded faults they must catch |
 | `make -C model full-cases` | the full-length cases and their expected files |
 | `make coverage` | line coverage of `rtl/` by the top-level testbench, failing below 90% |
-| `make release-checks` | the four-state runs of the flash controller testbench and of the top level in Icarus (both images, and a planted missing reset), the gate-level smoke test on both synthesized netlists, about 2.5 h, and the full-length rate runs of `tb/top/rates.sh` (`runs/release_rates.md`) |
+| `make release-checks` | the four-state runs of the flash controller testbench and of the top level in Icarus (both images, and a planted missing reset) and the gate-level smoke test on both synthesized netlists, about 2.5 h, then the two full-length rate runs of `tb/top/rates.sh`, about 15 and 9 minutes (`runs/release_rates.md`) |
 | `make release` | all of the above with `make test` |
 
 ## Status
@@ -125,9 +125,9 @@ Met:
 - Line coverage of `rtl/` by the top-level testbench: 96.0% (3,974 of
   4,141 line points) over 20 runs, with the flash, reload, shell_map and
   busy runs added, at a867580 (`tb/top/coverage.sh`, every run passing),
-  against 94.5% over 11 runs at 2aaa329. The flash
-  controller reaches 92.6%, the MDIO master 100% and the buffer registers
-  95.2%. Four files stay below 90%:
+  against 94.5% over 11 runs at 2aaa329. The flash controller reaches
+  92.6%, the MDIO master 100% and the buffer registers 95.2%. Four files
+  stay below 90%:
 
   | File | Lines | Reason |
   |---|---|---|
@@ -178,7 +178,6 @@ Open:
   146.2 / 148.0 on 29f63cd. Its own block RAMs now read through their
   output registers, and it is held by the receive parser's checksum adders
   and byte flags and by the receive FIFO's RAM read (`runs/eth_ooc.md`).
-
 - The rate runs fail. Clusters are dropped at the finder output at every
   row end (642 of 244,060 records on `capacity_full`, 79 of 121,532 on
   `gigabit_full`, flagged and counted), and while the links send about
