@@ -156,8 +156,10 @@ The rate runs are outside CI. The probes they use sit in the bench behind
 `+rates`, and the CI runs do not pass it. `basic_clusters:clean` and
 `dense_clusters:eight_links`, each run twice on one core at dab4ce9 and at
 a867580, took 10.5 / 10.5 against 10.8 / 10.3 s and 30.1 / 32.4 against
-30.3 / 29.6 s of wall time. The full CI list was not run on the new bench,
-but the twenty coverage runs of a867580, which use it, all passed.
+30.3 / 29.6 s of wall time. `JOBS=3 tb/top/regress.sh ci` on 812c527, with
+the final bench, passed all 38 runs, the reload chain and the shell map
+comparison in about 8 minutes, and the twenty coverage runs of a867580
+passed as well. The rest of `make test` was not run.
 
 ## Not run
 
