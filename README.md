@@ -45,7 +45,7 @@ Runs outside CI:
 | `make model` | the Murphi models with rumur (Debian package `rumur`), and the seeded faults they must catch |
 | `make -C model full-cases` | the full-length cases and their expected files |
 | `make coverage` | line coverage of `rtl/` by the top-level testbench, failing below 90% |
-| `make release-checks` | the four-state runs of the flash controller testbench and of the top level in Icarus (both images, and a planted missing reset) and the gate-level smoke test on both synthesized netlists, about 2.5 h |
+| `make release-checks` | the four-state runs of the flash controller testbench and of the top level in Icarus (both images, and a planted missing reset) and the gate-level smoke test on both synthesized netlists, about 2.5 h, then the two full-length rate runs of `tb/top/rates.sh`, about 15 and 9 minutes (`runs/release_rates.md`) |
 | `make release` | all of the above with `make test` |
 
 ## Status
@@ -77,6 +77,15 @@ Met:
 - Back-to-back record datagrams leave the Ethernet port 12 byte times
   apart, so 1,456-byte datagrams carry 946.68 Mb/s of blocks, the line's
   limit, against 941.18 Mb/s before (2103271, `runs/eth_throughput.md`).
+- Full-length rate runs of the top level (`tb/top/rates.sh`, in `make
+  release-checks`): on `capacity_full` and `gigabit_full` (6170a91),
+  three whole events on eight links, every link takes 60 M words/s with no
+  word refused and no loss of lock, records leave at the line limit of the
+  datagrams used (9.32 M records/s, 904.57 and 904.45 Mb/s, one 776-byte
+  block per datagram) once the links stop, and the SDRAM buffer moves useful
+  words in 97% of its busy clocks, 3.11 Gb/s against the 2.24 Gb/s assumed
+  (`runs/release_rates.md`). Both runs still fail, on the two misses under
+  Open.
 - Both images fit the device: at e0f3e0f physics packs to 68,065 logic cells
   (81%), 53,095 FFs, 156 EBRs and 89 multipliers, calibration to 70,784
   (84%), 54,409 FFs, 204 EBRs and 89 multipliers (`runs/full_image_pack.md`).
@@ -113,10 +122,19 @@ Met:
   (`runs/normalizer_ooc.md`).
 - Pin and bank plan generated from the Trellis database with its checks, and
   every port placed (`doc/pins.rst`).
-- Line coverage of `rtl/` by the top-level testbench: 94.5% over 11 runs at
-  2aaa329 (`tb/top/coverage.sh`). Files below 90%: control_unit 76.0%,
-  eth_registers 79.3%, histogrammer 87.1%, eth_record_sender 87.2%,
-  reset_controller 88.2%, trigger_unit 88.3%.
+- Line coverage of `rtl/` by the top-level testbench: 96.0% (3,974 of
+  4,141 line points) over 20 runs, with the flash, reload, shell_map and
+  busy runs added, at a867580 (`tb/top/coverage.sh`, every run passing),
+  against 94.5% over 11 runs at 2aaa329. The flash controller reaches
+  92.6%, the MDIO master 100% and the buffer registers 95.2%. Four files
+  stay below 90%:
+
+  | File | Lines | Reason |
+  |---|---|---|
+  | `common/ram_sdp_outreg.sv` | 4.5% (1 of 22) | 21 of the points are the tile-shape constant functions, which run only at elaboration |
+  | `eth/eth_registers.sv` | 85.3% (99 of 116) | the bench never writes the board MAC, IP or ports, and never reaches the error answers of an access outside the window or one held while the transmit side is in reset |
+  | `core/histogrammer.sv` | 87.1% (61 of 70) | no run sets HIST_SHIFT in its three highest ranges, the bench issues no histogram clear, and the update queue never holds three entries |
+  | `control/reset_controller.sv` | 88.2% (30 of 34) | the four missed points are the pulse-seed constant function |
 - Four planted faults (one in the constraints) drawn into
   `tests/mutants.tsv` and each caught by its unit's checks in CI.
 - Four-state run of the whole top level in Icarus: no unknown control output
@@ -160,9 +178,27 @@ Open:
   146.2 / 148.0 on 29f63cd. Its own block RAMs now read through their
   output registers, and it is held by the receive parser's checksum adders
   and byte flags and by the receive FIFO's RAM read (`runs/eth_ooc.md`).
+- The rate runs fail. Clusters are dropped at the finder output at every
+  row end (642 of 244,060 records on `capacity_full`, 79 of 121,532 on
+  `gigabit_full`, flagged and counted), and while the links send about
+  1.1 Gb/s of records the Ethernet port carries 690.77 Mb/s of blocks, 76% of
+  its limit (causes in the known issues, `runs/release_rates.md`).
 
 ## Known issues
 
+- At every row end the finder closes the open candidates of the last pads
+  together, up to 58 clusters in 64 core cycles, while its output queue
+  holds 16 and the pair's normalizer takes one cluster every two cycles.
+  Clusters are then dropped (flag bit 5) at densities at or below the
+  capacity of one record per 20.6 link words, up to 36 per fragment in the
+  rate runs.
+- The record sender fetches a whole datagram of 364 words from the ring and
+  sends only the whole blocks that fit, one 194-word block and at most a
+  summary when blocks are full. It therefore reads 1.87 times the words it
+  sends, about 1.7 Gb/s at the line rate, and while the links write to the
+  ring a fetch no longer finishes within a frame. Full blocks also cap the
+  datagram at 776 bytes of blocks, a line limit of 904.5 Mb/s against
+  946.68 Mb/s for 1,456-byte datagrams.
 - Yosys's ABC aborts in its last optimisation step (`&mfs`, an assertion)
   during whole-image synthesis, after writing its mapping, which Yosys then
   uses. The cell counts may be a little high because of it.
