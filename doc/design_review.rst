@@ -276,9 +276,11 @@ Found while specifying and testing
        the sender waited for good with 1,668 bytes of the last event in the
        ring and nothing outstanding to time out.
      - high
-     - Open, because the shell is locked. On a copy of the RTL the snapshot
-       taken when the room is measured (``eth_record_sender.sv``,
-       ``waiting_ack`` and ``waiting_wr_ptr``) lets the run pass.
+     - Fixed: the snapshot (``waiting_ack`` and ``waiting_wr_ptr`` in
+       ``eth_record_sender.sv``) is taken when the room is measured, from
+       the acknowledge that the outstanding count used, so an acknowledge or
+       a write taken during the fetch wakes the sender. The shell placement
+       was made again for it.
      - ``limit_change:ack_beyond`` and ``limit_change:ack_repeat``, which
-       meets it with repeats of the acknowledged offset only, both listed
-       known misses.
+       meets it with repeats of the acknowledged offset only; both pass at
+       713219f.

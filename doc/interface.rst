@@ -1089,8 +1089,7 @@ scenarios are those of the top-level testbench.
        is taken. Offsets are compared whole, so an offset that names the
        send pointer's ring word (2^25 or 2^26 bytes further on) is dropped
        as well, and the pointers do not move.
-     - test_records (out-of-range acknowledge), ack_beyond scenario (a
-       listed miss, because the sender stalls later in the run)
+     - test_records (out-of-range acknowledge), ack_beyond scenario
    * - An acknowledge of another session
      - Dropped and counted, and so is an acknowledge that arrives while an
        open is pending.
