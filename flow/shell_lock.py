@@ -53,9 +53,9 @@ for line in lines[1:]:
 sites = dict(entries)
 
 skipped = []
+extra = {}
+used_sites = set(sites.values())
 for driver, net_name in (("$PACKER_VCC", "$PACKER_VCC_NET"), ("$PACKER_GND", "$PACKER_GND_NET")):
-    if driver not in sites:
-        continue
     partners = []
     for name, net in ctx.nets:
         if name != net_name:
@@ -63,10 +63,92 @@ for driver, net_name in (("$PACKER_VCC", "$PACKER_VCC_NET"), ("$PACKER_GND", "$P
         for user in net.users:
             if user.cell is not None and str(user.port) == "DI" and str(user.cell.type) == "TRELLIS_FF":
                 partners.append(user.cell.name)
-    slice_site = sites[driver].rsplit(".", 1)[0]
-    if len(partners) != 1 or sites.get(partners[0], "").rsplit(".", 1)[0] != slice_site:
+    partner_site = sites.get(partners[0], "") if len(partners) == 1 else ""
+    if driver in sites and partner_site.rsplit(".", 1)[0] == sites[driver].rsplit(".", 1)[0]:
+        continue
+    if driver in sites:
         skipped.append(driver)
+    if partner_site:
+        # A shell flip-flop here pairs with the driver, so the driver must sit
+        # in its slice, on the LUT beside it, or both are left to the placer.
+        lut_site = partner_site[:-3] + "K" + partner_site[-1]
+        if partner_site[-3:-1] == "FF" and lut_site not in used_sites:
+            extra[driver] = lut_site
+            used_sites.add(lut_site)
+            print("shell_lock: %s bound at %s beside its flip-flop %s" % (driver, lut_site, partners[0]))
+        else:
+            skipped.append(partners[0])
+            print("shell_lock: %s and its flip-flop %s left to the placer" % (driver, partners[0]))
+    elif driver in sites:
         print("shell_lock: %s left to the placer, its flip-flop here is %s" % (driver, ", ".join(partners) or "none"))
+entries.extend(extra.items())
+
+# PAIRS THE REFERENCE DID NOT MAKE
+# The packer pairs a flip-flop with the LUT or carry on its data input where
+# it can, and which pairs it makes can change with the core. DI is reachable
+# only from its own slice, so a pair that the reference placed in two slices
+# cannot be bound there. Moving such a flip-flop to M after packing leaves it
+# in its cluster, and binding part of a cluster stopped the placer's
+# refinement on an assertion, so the driver's whole cluster (the LUT, or
+# the carry chain, with every flip-flop paired with it) is left to the
+# placer, and the shell check reports those cells.
+def data_driver(cell):
+    for port_name, port in cell.ports:
+        if port_name == "DI" and port.net is not None and port.net.driver.cell is not None:
+            return port.net
+    return None
+
+
+# SHELL_LOCK_REWIRE=1 instead moves a flip-flop paired with a LUT to M, as
+# the packer gives an unpaired one, and binds both where the reference has them.
+# SHELL_LOCK_REWIRE=2 does the same for a flip-flop paired with a carry.
+rewire_luts = os.environ.get("SHELL_LOCK_REWIRE", "0") in ("1", "2")
+rewire_all = os.environ.get("SHELL_LOCK_REWIRE", "0") == "2"
+rewire = []
+drivers = []
+for name, cell in ctx.cells:
+    if str(cell.type) != "TRELLIS_FF" or name not in sites:
+        continue
+    net = data_driver(cell)
+    if net is None:
+        continue
+    driver = net.driver.cell.name
+    if driver in sites and sites[driver].rsplit(".", 1)[0] != sites[name].rsplit(".", 1)[0]:
+        if rewire_all or rewire_luts and driver not in before and driver not in after:
+            rewire.append((name, net.name))
+        else:
+            drivers.append(driver)
+
+released = set()
+for start in drivers:
+    first = start
+    while first in before:
+        first = before[first]
+    member = first
+    while member is not None:
+        released.add(member)
+        member = after.get(member)
+for name, cell in ctx.cells:
+    if str(cell.type) == "TRELLIS_FF":
+        net = data_driver(cell)
+        if net is not None and net.driver.cell.name in released:
+            released.add(name)
+if drivers:
+    print("shell_lock: %d clusters with %d cells left to the placer, paired here but not in the reference, first %s"
+          % (len(drivers), len(released), drivers[0]))
+
+for name, net_name in rewire:
+    cell = ctx.cells[name]
+    ctx.disconnectPort(name, "DI")
+    has_m = False
+    for port_name, _ in cell.ports:
+        has_m = has_m or port_name == "M"
+    if not has_m:
+        cell.addInput("M")
+    ctx.connectPort(net_name, name, "M")
+    cell.setParam("SD", "0")
+if rewire:
+    print("shell_lock: %d flip-flops paired with a LUT here take their data on M, first %s" % (len(rewire), rewire[0][0]))
 
 # BIND
 bound = 0
@@ -80,6 +162,8 @@ for name, site in entries:
         cell = ctx.cells[name] if name in ctx.cells else None
     if cell is None:
         errors.append("no cell " + name)
+        continue
+    if cell.name in released:
         continue
     bel = bels.get(site)
     if bel is None:
@@ -95,34 +179,6 @@ for name, site in entries:
     else:
         ctx.bindBel(bel, cell, STRENGTH_USER)
         bound += 1
-
-# DATA INPUTS ACROSS SLICES
-# The packer pairs a flip-flop with the LUT on its data input where it can,
-# and which pairs it makes can change with the core. A flip-flop's DI is
-# reachable only from a LUT of its own slice, so a bound flip-flop whose LUT
-# is bound in another slice takes its data on M, as in the reference image.
-rewired = []
-for name, cell in ctx.cells:
-    if str(cell.type) != "TRELLIS_FF" or cell.bel is None or cell.belStrength != STRENGTH_USER:
-        continue
-    for port_name, port in cell.ports:
-        if port_name != "DI" or port.net is None or port.net.driver.cell is None:
-            continue
-        driver = port.net.driver.cell
-        if driver.bel is not None and str(driver.bel).rsplit(".", 1)[0] != str(cell.bel).rsplit(".", 1)[0]:
-            rewired.append((name, port.net.name))
-for name, net_name in rewired:
-    cell = ctx.cells[name]
-    ctx.disconnectPort(name, "DI")
-    has_m = False
-    for port_name, _ in cell.ports:
-        has_m = has_m or port_name == "M"
-    if not has_m:
-        cell.addInput("M")
-    ctx.connectPort(net_name, name, "M")
-    cell.setParam("SD", "0")
-if rewired:
-    print("shell_lock: %d flip-flops take their data on M, first %s" % (len(rewired), rewired[0][0]))
 
 # A slice whose bound cells disagree on clock, enable or reset is illegal,
 # which the placer would only find after it had spread the core around it.

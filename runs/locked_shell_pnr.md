@@ -67,3 +67,54 @@ A timing-driven placement of the same physics netlist (seed 5,
 `PNR_TMDRIV=1`) took 644 s and estimated the core clock at 45.7 MHz against
 49.1 to 59.2 without timing; router1 still had 29,501 arcs left after 1,157 s,
 where the others had finished.
+
+## Round 2, fb368f0
+
+The record sender, `async_fifo` and event builder changes renamed about half
+of the shell's cells, so the shell was placed again (physics seed 3 of
+2cb0098, the best worst shell-clock estimate of four reference placements;
+seed 1 stayed in strict legalisation). Bound placements took 7 to 8
+minutes, router1 22 to 31 minutes.
+
+| Clock | Target MHz | seed 1 | seed 2 | seed 3 | seed 4 | golden seed 1 |
+|---|---|---|---|---|---|---|
+| core_clk | 75 | 58.9 FAIL | 61.6 FAIL | 60.6 FAIL | 62.5 FAIL | 58.9 FAIL |
+| link_clk[0] | 120 | 145.0 | 136.2 | 130.0 | 146.3 | 145.0 |
+| link_clk[6] | 120 | 109.6 FAIL | 115.4 FAIL | 114.6 FAIL | 106.9 FAIL | 109.6 FAIL |
+| other links, worst | 120 | 138.7 | 138.9 | 134.2 | 138.3 | 138.7 |
+| memory_clk | 100 | 97.2 FAIL | 95.5 FAIL | 97.2 FAIL | 91.9 FAIL | 97.2 FAIL |
+| tx_clk | 125 | 138.2 | 123.4 FAIL | 134.6 | 135.3 | 138.2 |
+| rgmii_rxc | 125 | 156.4 | 150.8 | 152.1 | 151.0 | 156.5 |
+| control_clk | 50 | 81.8 | 82.9 | 80.4 | 80.5 | 81.8 |
+
+The two-stage pointer conversion took link 0 from 107.2 to 114.3 MHz up to
+130.0 to 146.3. The crossing check passed on every seed, with no unlisted
+crossing, and nextpnr printed no hold violation.
+
+This reference placed the shell worse than the first one. Link 6's
+loss-of-framing logic (`link[6].receiver.loses`, 9.35 ns, 7.64 ns of it
+wire) and the buffer window's ring fill (`buffer.ring_used`, 10.88 ns,
+7.42 ns of it wire) are spread across the reference placement, and every
+bound image inherits them. The estimates after placement did not predict
+this (link 6 at 97.8 MHz and memory at 80.9 MHz were the worst two of the
+reference, and routing gained less on them than on the first reference),
+so the next reference is chosen from routed seeds.
+
+The core clock is set by the finder on link 3 on every seed: the stored
+list's key compare into the list pop and the body read enables
+(`core.g_link[3].finder.merge_walk`, 16.0 to 17.0 ns) and its walk queue.
+The same path meets about 100 MHz out of context; here its cells spread over
+about 25 rows, because only the block RAMs and multipliers are held in the
+link's region. A placement that also held the logic (`FLOORPLAN_LOGIC=1`,
+seed 5) was still in global placement after 45 minutes and was stopped at
+the limit.
+
+The calibration image stopped in the static placer's refinement on every
+seed, on an assertion (`slot == nullptr`, ecp5/arch.h:585). The packer had
+paired `$PACKER_VCC` with a shell flip-flop, while the physics reference had
+paired it with a core one, so the driver was left unbound with a bound
+flip-flop in its cluster. `flow/shell_lock.py` now binds the driver on the
+LUT beside that flip-flop. The packer also paired a relay LUT and a carry
+output with flip-flops that the reference had fed on M; these are either
+left to the placer with their clusters (37 shell cells, which the shell
+check then reports) or moved to M (`SHELL_LOCK_REWIRE`).
