@@ -425,8 +425,8 @@ logic and has no figure in the Trellis timing database.
      - 2 ns to 10 ns
      - assumed
    * - FPGA clock to MOSI and CS_N pads, LVCMOS33
-     - 2.0 ns to 4.0 ns
-     - assumed, as for the SDRAM pins
+     - 6.2 ns to 7.5 ns
+     - routed wire below, with the Trellis output buffer
    * - Board flight, each way
      - 0.5 ns
      - assumed
@@ -440,11 +440,14 @@ logic and has no figure in the Trellis timing database.
      - 7 ns
      - assumed, W25Q128JV class
 
-MOSI setup at the flash is at least 40 - 4.0 + 2 - 0.5 = 37.5 ns against
-2 ns, and its hold 40 - 10 + 2 - 0.5 = 31.5 ns against 5 ns. MISO is valid
-at most 10 + 7 + 0.5 + 1.06 = 18.6 ns after the falling SCK that starts the
-bit and is taken at 60 ns, so the margin is about 41 ns less the input
-register's setup. CS_N falls a whole bit ahead of the first rising SCK and
+MOSI and CS_N leave from fabric flip-flops, and the routed images give
+4.34 ns to 5.11 ns from the flip-flop to the pad (below), so with the
+output buffer's 2.43 ns at most the pad changes 7.5 ns after the control
+edge. MOSI setup at the flash is then at least 40 - 7.5 + 2 - 0.5 = 34.0 ns
+against 2 ns, and its hold 40 - 10 + 2 - 0.5 = 31.5 ns against 5 ns. MISO
+is valid at most 10 + 7 + 0.5 + 1.06 + 4.30 = 22.9 ns after the falling SCK
+that starts the bit and is taken at 60 ns, so the margin is about 37 ns less
+the register's setup. CS_N falls a whole bit ahead of the first rising SCK and
 rises two control clocks after the last falling one. Every margin is tens of
 nanoseconds, so the flash pins carry no constraint beyond the control
 clock, and only the USRMCLK delay, which is assumed, could change that.
@@ -473,3 +476,39 @@ A write gives the PHY 200 - 20 - 4.0 - 0.5 = 175.5 ns of setup and at least
 200 + 20 ns of hold. On a read the PHY drives the bit after one rising MDC
 and the master registers it on the next, 400 ns later, so the PHY's 300 ns
 leave about 95 ns after the pad and flight delays.
+
+Routed pin delays
+-----------------
+
+``flow/pin_timing.py`` reads every routed arc between a pad and the first
+register or I/O logic cell behind it. These are the physics seeds 1 to 4
+of fb368f0, whose shell is bound from one placement, so the calibration
+image binds the same cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Register
+     - Routed pad to register or register to pad
+   * - Link data, RGMII receive, SDRAM data in
+     - input register in the I/O logic
+     - 0.05 ns (RXC to its clock buffer 0.60 ns, link clocks 0.25 ns)
+   * - SDRAM clock, command and data out, RGMII transmit
+     - output register in the I/O logic
+     - 0.10 ns
+   * - SDRAM data output enable
+     - fabric LUT into the tristate
+     - 0.40 ns to 1.40 ns
+   * - Flash MOSI and CS_N, MISO
+     - fabric flip-flops
+     - 4.34 ns to 5.11 ns out, 3.78 ns to 4.30 ns in
+   * - MDC, MDIO
+     - fabric flip-flops
+     - 1.98 ns to 2.42 ns out, 2.17 ns to 2.19 ns in
+
+nextpnr gives the primary clock network no delay in its routed arcs, so the
+clock side of each capture reads 0.00 ns and D of the link and RGMII
+budgets above stays the assumed 1.5 ns to 3.0 ns. The I/O-register
+interfaces do not depend on the placement, and the fabric ones keep tens of
+nanoseconds of margin.
