@@ -86,56 +86,26 @@ entries.extend(extra.items())
 # PAIRS THE REFERENCE DID NOT MAKE
 # The packer pairs a flip-flop with the LUT or carry on its data input where
 # it can, and which pairs it makes can change with the core. DI is reachable
-# only from its own slice, so a pair that the reference placed in two slices
-# cannot be bound there. Moving such a flip-flop to M after packing leaves it
-# in its cluster, and binding part of a cluster stopped the placer's
-# refinement on an assertion, so the driver's whole cluster (the LUT, or
-# the carry chain, with every flip-flop paired with it) is left to the
-# placer, and the shell check reports those cells.
-def data_driver(cell):
+# only from its own slice, so a flip-flop that the reference placed away
+# from its driver takes its data on M (SD 0), as the packer gives an
+# unpaired one, and both stay where the reference put them.
+def data_input(cell):
     for port_name, port in cell.ports:
         if port_name == "DI" and port.net is not None and port.net.driver.cell is not None:
             return port.net
     return None
 
 
-# SHELL_LOCK_REWIRE=1 instead moves a flip-flop paired with a LUT to M, as
-# the packer gives an unpaired one, and binds both where the reference has them.
-# SHELL_LOCK_REWIRE=2 does the same for a flip-flop paired with a carry.
-rewire_luts = os.environ.get("SHELL_LOCK_REWIRE", "0") in ("1", "2")
-rewire_all = os.environ.get("SHELL_LOCK_REWIRE", "0") == "2"
 rewire = []
-drivers = []
 for name, cell in ctx.cells:
     if str(cell.type) != "TRELLIS_FF" or name not in sites:
         continue
-    net = data_driver(cell)
+    net = data_input(cell)
     if net is None:
         continue
     driver = net.driver.cell.name
     if driver in sites and sites[driver].rsplit(".", 1)[0] != sites[name].rsplit(".", 1)[0]:
-        if rewire_all or rewire_luts and driver not in before and driver not in after:
-            rewire.append((name, net.name))
-        else:
-            drivers.append(driver)
-
-released = set()
-for start in drivers:
-    first = start
-    while first in before:
-        first = before[first]
-    member = first
-    while member is not None:
-        released.add(member)
-        member = after.get(member)
-for name, cell in ctx.cells:
-    if str(cell.type) == "TRELLIS_FF":
-        net = data_driver(cell)
-        if net is not None and net.driver.cell.name in released:
-            released.add(name)
-if drivers:
-    print("shell_lock: %d clusters with %d cells left to the placer, paired here but not in the reference, first %s"
-          % (len(drivers), len(released), drivers[0]))
+        rewire.append((name, net.name))
 
 for name, net_name in rewire:
     cell = ctx.cells[name]
@@ -148,7 +118,7 @@ for name, net_name in rewire:
     ctx.connectPort(net_name, name, "M")
     cell.setParam("SD", "0")
 if rewire:
-    print("shell_lock: %d flip-flops paired with a LUT here take their data on M, first %s" % (len(rewire), rewire[0][0]))
+    print("shell_lock: %d flip-flops take their data on M, as in the reference, first %s" % (len(rewire), rewire[0][0]))
 
 # BIND
 bound = 0
@@ -162,8 +132,6 @@ for name, site in entries:
         cell = ctx.cells[name] if name in ctx.cells else None
     if cell is None:
         errors.append("no cell " + name)
-        continue
-    if cell.name in released:
         continue
     bel = bels.get(site)
     if bel is None:
