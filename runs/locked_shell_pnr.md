@@ -48,6 +48,15 @@ where the reference put them:
   no wire does. `flow/shell_lock.py` now moves such a flip-flop's data to M
   (SD 0), as the reference has it.
 
+With the constant driver bound only beside its own partner and the two
+flip-flops given their data on M, the calibration netlist of b717abe placed
+with the same shell placement in 404 s (seed 1) and router1 finished it in
+about 57 minutes: core 69.0 MHz, link 0 113.5, the other links 133.4 to
+153.8, memory 109.1, transmit 134.7, RGMII receive 159.5, control 80.6. The
+crossing check passed (1,571 arcs, 96 listed pairs, none unlisted) and no
+hold violation was printed. The physics image of that round had been
+deleted by then, so the two were not compared cell by cell.
+
 What limits each clock:
 
 - core_clk: the finder's stored-list compare into the list pop and the body
