@@ -306,14 +306,15 @@ if report:
 
 # CHECKS
 # An empty region means that a hierarchy name has changed, and a region with
-# more cells of a type than sites never legalises, so both stop the run. A
-# region above the fill limit is only reported.
+# more constrained cells of a type than sites never legalises, so both stop
+# the run. A region above the fill limit is only reported, and so is one
+# whose units hold more logic cells than it has, while the logic is free.
 errors = []
 for region in REGIONS:
     if not used[region]:
         errors.append("no cell in region %s" % region)
     for bel_type, count in used[region].items():
-        if count > sites[region][bel_type]:
+        if (logic or bel_type in HARD_TYPES) and count > sites[region][bel_type]:
             errors.append("%d %s cells in region %s, which has %d sites" % (count, bel_type, region, sites[region][bel_type]))
     for bel_type in LOGIC_TYPES:
         if sites[region][bel_type] and used[region][bel_type] > FILL_LIMIT * sites[region][bel_type]:
