@@ -95,16 +95,22 @@ shell-tests:
 	python3 flow/test_shell_check.py
 
 # FULL-SIZE RUNS (outside CI)
-# The reference run places the physics image with the floorplan's block RAM
-# and multiplier regions, and flow/shell_placement.py turns it into the
-# committed shell placement, which binds the shell of both images in make pnr.
+# The reference runs place and route the physics image with the floorplan's
+# block RAM and multiplier regions and no bound shell. Estimates after
+# placement did not tell which seed's shell would meet its clocks, so the
+# seeds are routed and flow/pick_reference.py takes the one that meets every
+# shell clock with the most margin. flow/shell_placement.py turns it into
+# the committed shell placement, which binds the shell of both images in
+# make pnr.
 SHELL_PLACEMENT := constraints/shell_placement.tsv
 REFERENCE := $(BUILD)/reference
+REFERENCE_SEEDS ?= 11 12 13 14
 
 shell-reference: $(BUILD)/synth/physics/tpc_top.json $(LPF)
-	PNR_FLOORPLAN=1 PNR_PLACE_ONLY=1 flow/pnr.sh physics $(REFERENCE) "$(firstword $(SEEDS))" $< $(LPF)
-	python3 flow/shell_placement.py $(REFERENCE)/placed_$(firstword $(SEEDS)).json $(SHELL_PLACEMENT) \
-	  --run "physics seed $(firstword $(SEEDS)) of $$(git describe --always --dirty)"
+	-PNR_FLOORPLAN=1 flow/pnr.sh physics $(REFERENCE) "$(REFERENCE_SEEDS)" $< $(LPF)
+	seed=$$(python3 flow/pick_reference.py $(REFERENCE) $(REFERENCE_SEEDS)) && \
+	python3 flow/shell_placement.py $(REFERENCE)/placed_$$seed.json $(SHELL_PLACEMENT) \
+	  --run "physics seed $$seed of $$(git describe --always --dirty), routed: every shell clock met"
 
 # With PNR_PLACE_ONLY=1 the placed images are compared instead of the routed.
 CHECKED := $(if $(filter 1,$(PNR_PLACE_ONLY)),placed,routed)

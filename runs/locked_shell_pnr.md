@@ -127,3 +127,34 @@ LUT beside that flip-flop. The packer also paired a relay LUT and a carry
 output with flip-flops that the reference had fed on M; these are either
 left to the placer with their clusters (37 shell cells, which the shell
 check then reports) or moved to M (`SHELL_LOCK_REWIRE`).
+
+## Round 3, 467fd8e
+
+The reference was chosen from routed seeds this time: four physics seeds of
+22d9b81 placed with the floorplan's regions and routed without a bound
+shell, and seed 12 was the one that met every shell clock (links 135.3 to
+165.5 MHz, memory 112.0, transmit 134.4, RGMII receive 170.1, control 81.0;
+seeds 13 and 14 left link 0 at 120.7 and link 2 at 117.5 MHz). Its core
+reached 66.8 MHz; seed 14's reached 73.9.
+
+| Clock | Target MHz | seed 1 | seed 2 | seed 3 | seed 4 | golden seed 1 |
+|---|---|---|---|---|---|---|
+| core_clk | 75 | 74.0 FAIL | 72.9 FAIL | 59.6 FAIL | 71.5 FAIL | 74.0 FAIL |
+| link_clk[0..7], worst | 120 | 143.9 | 136.9 | 132.3 | 123.1 | 143.9 |
+| memory_clk | 100 | 108.4 | 107.4 | 115.8 | 108.2 | 108.4 |
+| tx_clk | 125 | 132.6 | 130.3 | 131.4 | 130.3 | 132.6 |
+| rgmii_rxc | 125 | 169.4 | 166.1 | 174.9 | 169.5 | 169.4 |
+| control_clk | 50 | 87.3 | 83.1 | 82.5 | 79.8 | 87.3 |
+
+Every shell clock meets its target on every physics seed, the crossing
+check passes on each with no unlisted crossing, and no hold violation was
+printed. Placement took 386 to 447 s and routing 16 to 25 minutes.
+
+The core clock misses by 1.3% on seed 1 (13.51 ns against 13.33, 74 late
+endpoints at a 1 ns margin). The late endpoints are the finders' merge walk
+and walk queue: on seed 1 the entry update of link 2's walk (`merge_walk.b`
+through the entry compare's carry chain into `merge_walk.current`, 2.93 ns
+of logic and 10.57 ns of wire, from row 83 to row 69 and back to row 86),
+and on seed 3 the links 3 and 7 walks (305 late endpoints). A finder alone
+meets the path at about 100 MHz; in the image only its block RAMs and
+multipliers are held in its region, so its logic spreads over 15 to 25 rows.
