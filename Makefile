@@ -39,6 +39,7 @@ model-tests: refmodel
 flow-tests:
 	flow/test_crossing_paths.sh
 	flow/test_hold_report.sh
+	flow/test_pick_reference.sh
 
 unit-tests: refmodel
 	tb/run_units.sh
