@@ -92,10 +92,10 @@ ECP5 multi-boot and are assumed.
 Trial
 -----
 
-``make flash-image`` ran at commit 3483cb9 on routed configurations of
-earlier runs: physics seed 2 standing in for the golden image (no golden
-image was routed), physics seed 1, and calibration seed 1 of an older
-netlist. It took about four minutes on a loaded machine.
+``make flash-image`` ran at commit 467fd8e on the routed configurations of
+``make pnr-golden`` (seed 1), ``make pnr`` physics seed 1 and calibration
+seed 4 (``FLASH_CONFIGS``), all three with the same shell placement. It
+took 24 s.
 
 .. list-table::
    :header-rows: 1
@@ -104,20 +104,21 @@ netlist. It took about four minutes on a loaded machine.
      - Bitstream
      - Slot used
      - Next boot address
-   * - golden (stand-in)
-     - 1,808,419 bytes
-     - 43.1%
+   * - golden
+     - 1,836,471 bytes
+     - 43.8%
      - 0x400000
    * - physics
-     - 1,816,852 bytes
-     - 43.3%
+     - 1,836,472 bytes
+     - 43.8%
      - 0x800000
    * - calibration
-     - 1,967,698 bytes
-     - 46.9%
+     - 1,996,845 bytes
+     - 47.6%
      - 0x400000
 
 The image passed. ecpmulti's image failed on exactly one point (calibration
 next boot address 0x000000, expected 0x400000), and the planted overlap
 failed twice (a second preamble inside the physics bitstream, no preamble in
-the calibration slot).
+the calibration slot). An earlier trial at 3483cb9, with physics seed 2
+standing in for the golden image, gave the same verdicts.

@@ -51,8 +51,8 @@ Runs outside CI:
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run` passed
-on a clean clone at 8b84ac2 in 972 s (and at 7fa83d6 in 1,143 s beside
-place-and-route runs); the later commits change documents only.
+on a clean clone at b5a9a6d in 928 s (beside place-and-route runs); the
+later commits change documents and run records only.
 
 Met:
 
@@ -63,71 +63,51 @@ Met:
 - Murphi models of the event builder and the record transport: both pass in
   about two minutes together, and five seeded faults are each caught
   (`make model`, run at 6b13cfb).
-- Every unit has a self-checking testbench. The finder and the decoder match
-  the model item for item on every committed case, including the full-length
-  ones; the normalizer and the histogrammer match it on the short cases and
-  `physics_full` (records in `runs/`).
+- Every unit has a self-checking testbench, the flash controller and the
+  MDIO master included (`tb/control/`). The finder and the decoder match
+  the model item for item on every committed case, including the
+  full-length ones; the normalizer and the histogrammer match it on the
+  short cases and `physics_full`.
 - The top-level testbench drives the real top level through its pins: eight
-  drifting link sources, an SDR SDRAM model with timing checks, an RGMII host
-  that acknowledges, loses datagrams and sends register requests, and a
-  trigger source. Records arrive over UDP equal to the model's, in order
-  within each link, for the CI list of 27 runs (`tb/top/regress.sh ci`, at
-  4fefb29) and for `physics_full` (8 links, 16 events, 15,119 records, at
-  2aaa329, 7.7 ms simulated in 318 s).
+  drifting link sources, an SDR SDRAM model with timing checks, an SPI flash
+  model with busy times, an MDIO PHY model, an RGMII host that acknowledges,
+  loses datagrams and sends register requests, and a trigger source. All 50
+  runs of the CI list pass, with the shell map comparison and the reload
+  chain (`tb/top/regress.sh ci` in `.ci/run` at b5a9a6d), among them:
+  - link exclusion for loss of clock and the half-word slips, the
+    flat-baseline one included, 0.16 to 1.63 us after the fault against
+    10 us, and for a silent link after the specification's eight event
+    timeouts, with the events closed without the link and its rejoin at an
+    event boundary without a register write (`tb/top/README.rst`, 57eae9c);
+  - a reset of each clock domain alone in mid-traffic (every link, core,
+    memory, transmit, receive and control) with an access at the release;
+  - a register write during an event, two requests in flight, acknowledges
+    beyond the send pointer and repeated, and histogram reads during
+    updates, with the outcomes `doc/interface.rst` gives;
+  - flash identification, erase, program and read-back of a variant's slot,
+    refused program and erase of a golden sector, a reload refused during
+    an erase, a reload whose reply reaches the host 199 us before PROGRAMN
+    falls, and the power-up chain golden, physics, calibration, physics;
+  - the shell register maps of the physics, calibration and golden images,
+    read address by address and equal apart from the variant and the
+    histogram window;
+  - the busy run: records above what Ethernet carries with acknowledges held,
+    six triggers refused and counted during busy, busy falling 6.2 us after
+    the acknowledges resume, and all 11,520 records arriving in order.
 - Back-to-back record datagrams leave the Ethernet port 12 byte times
   apart, so 1,456-byte datagrams carry 946.68 Mb/s of blocks, the line's
-  limit, against 941.18 Mb/s before (2103271, `runs/eth_throughput.md`).
-- Full-length rate runs of the top level (`tb/top/rates.sh`, in `make
-  release-checks`): on `capacity_full` and `gigabit_full` (6170a91),
-  three whole events on eight links, every link takes 60 M words/s with no
-  word refused and no loss of lock, records leave at the line limit of the
-  datagrams used (9.32 M records/s, 904.57 and 904.45 Mb/s, one 776-byte
-  block per datagram) once the links stop, and the SDRAM buffer moves useful
-  words in 97% of its busy clocks, 3.11 Gb/s against the 2.24 Gb/s assumed
-  (`runs/release_rates.md`). Both runs still fail, on the two misses under
-  Open.
-- Both images fit the device: at e0f3e0f physics packs to 68,065 logic cells
-  (81%), 53,095 FFs, 156 EBRs and 89 multipliers, calibration to 70,784
-  (84%), 54,409 FFs, 204 EBRs and 89 multipliers (`runs/full_image_pack.md`).
-- Both images place and route. `make pnr-physics` on 879c881 placed three
-  seeds in 15 to 19 minutes each (wirelength-driven static placer), router1
-  routed them in 61 to 94 minutes, ecppack packed the bitstream of seed 1,
-  and nextpnr printed no hold violation (`runs/full_image_pnr.md`,
-  with the placement picture of seed 1 in `runs/placement_physics.png`).
-  The RGMII receive and control clocks meet their targets on every seed,
-  and seed 1 also meets the transmit clock (129.4 MHz) and every link; the
-  core and memory clocks do not (below). The
-  calibration image of 89e4c1e routed on one seed.
-- The finder's rate: 0.999 cycles per link word at full rate on every
-  committed case, including `zigzag_short_late` (paced backlog 4 words), with
-  the candidate queues 512 deep in block RAM.
-- Out of context, at about a third above their clocks (runs/): finder 102.3 /
-  101.2 / 100.9 MHz on seeds 1 to 3 at 100 (549c773, with every finder
-  multiplier registered inside its DSP block and the control-path changes of
-  `runs/finder_ooc.md`), decoder 127.7 / 129.5 / 126.6
-  MHz at 100 (7ae0a9d), link receiver 187.2 / 179.2 / 177.2 MHz at 160
-  (a559fc2), normalizer 120.3 / 116.7 MHz at 100, histogrammer 119.3 / 119.7
-  MHz at 100, control unit 149.1 / 142.7 MHz at 100, event builder 120.7 /
-  119.3 MHz at 100 (`runs/builder_ooc.md`), SDRAM buffer on its memory clock
-  at 133: 156.2 / 148.4 / 156.3 / 153.0 / 148.4 / 152.1 MHz on seeds 1 to 6
-  with its register window (7803b00), against 146.1 to 160.8 MHz without it
-  (29f63cd), every worst path a controller path of before
-  (`runs/sdram_timing.md`).
-- Every multiplier of the readout core (56 in the finders, 8 in the
-  decoders, 16 in the normalizers) is a `dsp_multiply` cell with its
-  operands and product registered inside the DSP block and at most one LUT
-  level on either side, which `flow/dsp_paths.py` checks on the synthesized
-  core (f6ef7e9). The normalizer reaches 126.2 / 112.9 / 129.9 MHz at 100
-  out of context on seeds 1 to 3, against 114.4 / 114.8 / 115.5 on 4041ef2
-  (`runs/normalizer_ooc.md`).
-- Pin and bank plan generated from the Trellis database with its checks, and
-  every port placed (`doc/pins.rst`).
-- Line coverage of `rtl/` by the top-level testbench: 96.0% (3,974 of
-  4,141 line points) over 20 runs, with the flash, reload, shell_map and
-  busy runs added, at a867580 (`tb/top/coverage.sh`, every run passing),
-  against 94.5% over 11 runs at 2aaa329. The flash controller reaches
-  92.6%, the MDIO master 100% and the buffer registers 95.2%. Four files
-  stay below 90%:
+  limit (2103271, `runs/eth_throughput.md`).
+- Full-length rate runs (`tb/top/rates.sh`, in `make release-checks`) on
+  `capacity_full` and `gigabit_full` (6170a91): every link takes 60 M
+  words/s for three whole events with no word refused, records leave at
+  the datagram line limit once the links stop (9.32 M records/s, 904.57
+  Mb/s), and the SDRAM buffer moves useful words in 97% of its busy clocks,
+  3.11 Gb/s against the 2.24 Gb/s assumed (`runs/release_rates.md`). Both
+  runs still fail on the two misses under Open.
+- Line coverage of `rtl/` by the top-level testbench: 96.0% (3,974 of 4,141
+  line points) over 20 runs at a867580 (`tb/top/coverage.sh`). The flash
+  controller reaches 92.6%, the MDIO master 100% and the buffer registers
+  95.2%. Four files stay below 90%:
 
   | File | Lines | Reason |
   |---|---|---|
@@ -135,73 +115,145 @@ Met:
   | `eth/eth_registers.sv` | 85.3% (99 of 116) | the bench never writes the board MAC, IP or ports, and never reaches the error answers of an access outside the window or one held while the transmit side is in reset |
   | `core/histogrammer.sv` | 87.1% (61 of 70) | no run sets HIST_SHIFT in its three highest ranges, the bench issues no histogram clear, and the update queue never holds three entries |
   | `control/reset_controller.sv` | 88.2% (30 of 34) | the four missed points are the pulse-seed constant function |
+
+- Flash controller on the configuration flash pins with USRMCLK, golden
+  image at power-up, variants only on command, golden sectors refused in
+  logic, reload refused during a write (`doc/specification.rst`), and
+  `make flash-image`, which packs golden, physics and calibration at the
+  slot addresses and checks the layout: at 467fd8e it packed the routed
+  golden, physics and calibration images (43.8%, 43.8% and 47.6% of their
+  4 MB slots) and rejected ecpmulti's image and a planted overlap
+  (`doc/flash_image.rst`).
+- The buffer manager's register window and the MDIO master are in the
+  shell, and both images present the same shell map.
+- Locked shell: the shell is synthesized once, its cells are byte-identical
+  in all three images (`make synth` compares them), its placement comes
+  from one reference run through `flow/shell_placement.py` into the
+  generated `constraints/shell_placement.tsv`, and `make pnr` binds it
+  before placement in every image. The shell check compares two images
+  cell by cell, fails on a planted move (`make shell-tests`) and passes
+  between routed physics seed 1 and calibration seeds 1 and 4 of 467fd8e
+  (32,079 shell cells).
+- Both images fit the device at 2cb0098: physics packs to 72,086 logic cells
+  (86%), 59,397 FFs, 159 EBRs and 81 multipliers, calibration to 75,001
+  (90%), 60,711 FFs, 207 EBRs and 81 multipliers.
+- Physics place and route with the locked shell: `make pnr` at 467fd8e
+  meets every shell clock on all four seeds (links 123.1 MHz at worst
+  against 120, memory 107.4 against 100, transmit 130.3 and RGMII receive
+  166.1 against 125, control 79.8 against 50), the golden image and three
+  of four further seeds as well (seed 8 left transmit at 124.5 MHz), with
+  no hold violation printed (`runs/locked_shell_pnr.md`). Placement
+  takes 6 to 8 minutes and router1 16 to 25 minutes, against 15 to 19 and
+  61 to 94 minutes for free placements of 879c881.
+- Clock crossings are checked per path on every routed seed
+  (`flow/crossing_paths.py` against `flow/crossings.tsv`): every listed
+  crossing is found and within its bound, no routed crossing is unlisted,
+  and the check fails on a planted unlisted crossing and on a path over its
+  bound (`make flow-tests`). nextpnr printed no hold violation on any routed
+  image, and it does print one on a constructed design that has one
+  (`runs/hold_check.md`).
+- Out of context, at about a third above their clocks (runs/): finder 102.3 /
+  101.2 / 100.9 MHz at 100 (549c773), decoder 143.0 to 144.5 MHz at 100,
+  link receiver 187.2 / 179.2 / 177.2 MHz at 160 (a559fc2), normalizer 126.2
+  / 112.9 / 129.9 MHz at 100, histogrammer 119.3 / 119.7 MHz at 100, control
+  unit 125.6 MHz at 66, event builder 118.3 / 122.2 / 123.0 MHz at 100,
+  SDRAM buffer 158.3 / 148.3 / 164.2 MHz at 133, Ethernet unit 152.7 / 158.9
+  / 150.9 MHz at 166.
+- Every multiplier of the readout core is a `dsp_multiply` cell with its
+  operands and product registered inside the DSP block (`flow/dsp_paths.py`),
+  and every block RAM instantiated through `ram_sdp_outreg` has its output
+  register on (`flow/outreg_check.py`).
+- Pin and bank plan generated from the Trellis database with its checks, and
+  every port placed (`doc/pins.rst`). Timing budgets for the links, SDRAM,
+  RGMII, the flash and PHY management are in `doc/clocks.rst`.
 - Four planted faults (one in the constraints) drawn into
   `tests/mutants.tsv` and each caught by its unit's checks in CI.
 - Four-state run of the whole top level in Icarus: no unknown control output
   after reset in either image, and a planted missing reset is caught
-  (`tb/xcheck/`, `runs/release_checks.md`). Gate-level smoke test: the
-  top-level testbench passes on the synthesized netlists of both images
-  (`tb/gate/`, at 1d9303b).
+  (`tb/xcheck/`, `runs/release_checks.md`). Gate-level smoke test on both
+  synthesized netlists (`tb/gate/`, at 1d9303b).
 
 Open:
 
-- Timing is not closed on the routed physics image. The core clock has
-  gone from 52.7 to 54.4 MHz against 75 on 5740750 to 62.7 and 70.5 MHz on
-  39de61a, and stays between 54.8 and 69.5 MHz on every tree since, because
-  the class that sets it changes from seed to seed with a placement made
-  for wirelength only. 89e4c1e (every finder and decoder multiplier
-  registered) gives 63.9 / 65.3 / 54.8 MHz on seeds 1 to 3, and 89f5f78
-  (normalizer multipliers registered, finder control paths) 65.8 / 55.8 /
-  68.1 MHz, with late core endpoints down from 241 to 498 per seed to 34 to
-  207. The transmit clock reaches 87.6 to 111.8 MHz against 125, the
-  memory clock 89.6 to 104.8 against 100, and links miss 120 MHz on
-  three of these six seeds (107.7 MHz at worst). On 879c881, the last tree,
-  seeds 1 to 3 reach 69.5 / 65.9 / 65.2 MHz on the core clock, 129.4 /
-  113.3 / 111.8 on the transmit clock and 85.1 / 89.5 / 100.3 on the memory
-  clock, and every link meets 120 MHz except link 1 on seed 2 (117.3). The
-  core clock is now set by the register request path into the core
-  registers, a decoder's table read and the peak test's list pop, and the
-  memory clock by the block FIFO's RAM output. What limits
-  each clock is listed in the known issues and in `runs/full_image_pnr.md`.
-- The calibration image routes (89e4c1e, seed 1, router1 in 161 minutes,
-  no hold violation printed) and misses: core 59.5 MHz, memory 94.8 (75.1
-  on 39de61a, before the SDRAM relay stage), transmit 108.8, links 1 and 3
-  at 115.1 and 118.1 (`runs/full_image_pnr.md`,
-  `runs/placement_calibration.png`).
-- Cross-clock pairs over their bound appear on some seeds (link 2 to
-  control at 9.43 ns against 8.33 on 89e4c1e seed 1, control to link 3 at
-  8.84 and control to tx at 8.33 against 8.00 on 89f5f78 seed 2). They are
-  reset requests and `locked` levels into their synchronizers, which the
-  per-pair maximum that nextpnr reports cannot tell from data paths.
-- The Ethernet unit alone reaches 152.7 / 158.9 / 150.9 MHz on its
-  transmit clock at 166, a third above 125 (9a6cc14), against 153.7 /
-  146.2 / 148.0 on 29f63cd. Its own block RAMs now read through their
-  output registers, and it is held by the receive parser's checksum adders
-  and byte flags and by the receive FIFO's RAM read (`runs/eth_ooc.md`).
-- The rate runs fail. Clusters are dropped at the finder output at every
-  row end (642 of 244,060 records on `capacity_full`, 79 of 121,532 on
-  `gigabit_full`, flagged and counted), and while the links send about
-  1.1 Gb/s of records the Ethernet port carries 690.77 Mb/s of blocks, 76% of
-  its limit (causes in the known issues, `runs/release_rates.md`).
+- Timing is not closed. The core clock misses 75 MHz on every routed seed:
+  74.0 / 72.9 / 59.6 / 71.5 MHz on the physics seeds of 467fd8e (13.51 ns
+  against 13.33 on seed 1, 74 late endpoints at a 1 ns margin). It is set
+  by the finders' merge walk and walk queue, whose logic spreads over 15 to
+  25 rows because only the block RAMs and multipliers are held in the
+  link's region; a floorplan that also holds the logic did not finish
+  global placement within 45 minutes. Three attempts are recorded in
+  `runs/locked_shell_pnr.md` (a wirelength-driven and a timing-driven
+  placement, and logic regions).
+- The calibration image places and routes with the same shell placement
+  (the shell check passes between routed physics seed 1 and calibration
+  seed 1 of 467fd8e), and seeds 1 and 2 meet every shell clock, but its
+  core reaches only 50.8 / 56.5 / 65.2 / 53.5 MHz, and seeds 3 and 4 miss
+  memory (98.1 MHz) and link 0 (118.9 MHz) (`runs/locked_shell_pnr.md`).
+- Both full-length rate runs fail: clusters are dropped at the finder output
+  at every row end (642 of 244,060 records on `capacity_full`, 79 of
+  121,532 on `gigabit_full`, flagged and counted), and while the links send
+  about 1.1 Gb/s of records the Ethernet port carries 690.77 Mb/s of blocks,
+  76% of its limit (`runs/release_rates.md`).
+- The finder's charge rule (no above-threshold charge lost as noise, one
+  record per peak) is not in this tree: a form that meets it costs 16% more
+  finder logic than the calibration floorplan holds (known issues).
+- The routed pin-to-register delays are in `flow/pin_timing.py`'s table of
+  each seed, but the clock insertion delay D of the link and RGMII capture
+  cannot be read from nextpnr, so those budgets keep an assumed D.
+
+## Resources
+
+LUT4 equivalents (a CCU2C counts two, a 16 x 4 distributed RAM four), FFs,
+block RAMs and multipliers of each unit, per instance, from the synthesized
+netlists of 2cb0098 (`flow/unit_counts.py`), against the requirements'
+estimates in parentheses. A cell belongs to the unit whose instance path
+it carries; Yosys names a LUT after a net it drives, so the LUT split
+between neighbouring units is close but not exact, and the totals are
+exact.
+
+| Unit | Count | LUTs | FFs | EBRs | MULTs | Cause of a difference above a quarter |
+|---|---|---|---|---|---|---|
+| Link receiver, deframer, CRC, elastic FIFO | 8 | 304 (600) | 303 | 1 (1) | 0 (0) | |
+| Sequence decoder, pedestal and gain correction | 8 | 380 / 368 (700) | 448 / 440 | 1 (2) | 1 (1) | |
+| Cluster finder | 8 | 4,220 / 4,244 (3,000) | 3,966 / 3,990 | 13 (6) | 7 (8) | the merge walk (2,478 LUTs, 8 EBRs for the 512-deep stored list and its moments) and the time split (1,035 LUTs); the token sums and probes sit in 512-deep block-RAM FIFOs (4 EBRs) so that the finder keeps one link word a cycle on `zigzag_short_late` |
+| Centroid and width normalizer | 4 | 2,262 (1,500) | 2,086 | 0 (0) | 4 (4) | dividers and square root pipelined with two subtractions per stage to take one cluster every two cycles |
+| Per-pad charge histogrammer (calibration) | 8 | 312 (600) | 138 | 6 (6) | 0 (0) | |
+| Event builder and record formatter | 1 | 7,145 / 7,350 (2,500) | 5,598 / 5,677 | 29 (16) | 1 (0) | the count includes the core registers (1,642 LUTs) and the normalizer pair buffers (12 EBRs); the eight builder links hold 3,239 LUTs and two EBRs each for their block buffers; the multiplier is the busy reserve factor |
+| SDRAM controller and buffer manager | 1 | 2,204 (2,500) | 2,178 | 3 (8) | 0 (0) | |
+| Ethernet MAC, UDP and register bus | 1 | 4,383 (3,500) | 3,513 | 6 (8) | 0 (0) | just above a quarter: the record sender with 46-bit offsets and go-back (1,040), the counters of the register window (922) and the receive parser (729) |
+| Clocks, resets, trigger, busy, link monitor | 1 | 2,412 (1,500) | 1,859 | 1 (0) | 0 (0) | the flash controller (717 LUTs and its page buffer EBR) and the MDIO master (107) were not in the estimate, and the link monitor takes 1,127 |
+| Rest of the top level | 1 | 266 | 172 | 0 | 0 | |
+
+Where two figures are given they are physics / calibration. Physics totals
+64,693 LUT4 equivalents, 59,397 FFs, 159 EBRs and 81 multipliers against the
+requirements' 50,400, 104 and 88; calibration 67,476, 60,711, 207 and 81
+against 55,200, 152 and 88.
 
 ## Known issues
 
+- nextpnr 0.11.1 pairs flip-flops with the LUT, carry or constant driver
+  on their data input, and some pairs differ between images although the
+  shell netlist is the same. `flow/shell_lock.py` binds a constant driver
+  beside the flip-flop it pairs with in each image and moves a flip-flop
+  whose pair the reference did not make to M, so every shell cell keeps the
+  reference's site. The rules rest on the pairs seen so far (two flip-flops
+  and `$PACKER_VCC` in the calibration image); a kind of cluster not yet
+  met could still stop a placement, as a bound part of a cluster did
+  (an unplaced cell, no route to a DI, or an assertion in the static
+  placer's refinement, `runs/locked_shell_pnr.md`).
 - At every row end the finder closes the open candidates of the last pads
   together, up to 58 clusters in 64 core cycles, while its output queue
   holds 16 and the pair's normalizer takes one cluster every two cycles.
   Clusters are then dropped (flag bit 5) at densities at or below the
   capacity of one record per 20.6 link words, up to 36 per fragment in the
-  rate runs.
+  rate runs (`runs/release_rates.md`).
 - The record sender fetches a whole datagram of 364 words from the ring and
   sends only the whole blocks that fit, one 194-word block and at most a
   summary when blocks are full. It therefore reads 1.87 times the words it
-  sends, about 1.7 Gb/s at the line rate, and while the links write to the
-  ring a fetch no longer finishes within a frame. Full blocks also cap the
-  datagram at 776 bytes of blocks, a line limit of 904.5 Mb/s against
-  946.68 Mb/s for 1,456-byte datagrams.
-- Yosys's ABC aborts in its last optimisation step (`&mfs`, an assertion)
-  during whole-image synthesis, after writing its mapping, which Yosys then
-  uses. The cell counts may be a little high because of it.
+  sends, and while the links write to the ring a fetch no longer finishes
+  within a frame (76% of the line at about 1.1 Gb/s of records). Full
+  blocks also cap the datagram at 776 bytes of blocks, a line limit of
+  904.5 Mb/s against 946.68 Mb/s for 1,456-byte datagrams.
 - Noise drop of real charge. A candidate whose maximum is above threshold
   fails the backward peak test when it overlaps a larger neighbouring cluster
   by one time bin, and is dropped as noise at a row end or a gap: 1.4% of
@@ -210,135 +262,123 @@ Open:
 - A cluster's last-pad peak is cancelled only by the candidate that continues
   it, not by a later, higher candidate of the same pad, so two records can
   come from what the peak definition calls one peak.
+- A charge rule that ends both finder issues above was written into the
+  specification and the model and built in the finder, outside this tree:
+  candidates above threshold join or attach to a neighbouring entry instead
+  of being dropped, a continuation's provisional peak is withdrawn beside a
+  higher candidate, and what is still left over is a counted charge drop
+  (fragment flag 10). On `physics_full` it takes the noise drop from 571
+  clusters (1.4% of the charge) and the records without a peak from 142 to
+  none, leaving 66 counted charge drops (0.33%). It adds 771 logic cells and
+  77 flip-flops per finder, whose out-of-context timing falls to 95.4 /
+  99.4 / 101.7 MHz at 100, the physics image then packs to 94% and the
+  calibration image to 97% of the logic cells, the units of link 4 alone
+  hold 8,118 logic cells against the 7,920 sites of their region, and the
+  top-level threshold-write run no longer matches the model's drop count.
+  Joined to the locked shell, its physics image routed with the core at
+  59.9 and 59.4 MHz against 74.0 and 72.9 without it
+  (`runs/locked_shell_pnr.md`). It is therefore not taken, and a cheaper
+  form of the rule is open.
 - Both links of one normalizer pair at the alternating high and low pattern
   (0.5 clusters per word) lose clusters at the finder output, counted and
   flagged, as the specification allows for bursts above the half-rate
-  normalizer (939 clusters at 956ee0d, 928 before the normalizer granted a
-  cycle ahead). The core testbench's no-drop check on `zigzag_samples` stays in
+  normalizer. The core testbench's no-drop check on `zigzag_samples` stays in
   as a listed miss (`tb/known_misses.txt`). The same check fails in the
   physics run of `candidate_overflow` (452 clusters dropped in 2 fragments),
   a case that CI runs only through the finder testbench.
+- The unit LUT counts exceed the requirements' estimates for the finder,
+  the normalizer, the event builder with the core registers, the Ethernet
+  unit and the control unit (table above), and the calibration image holds
+  207 of the 208 block RAMs, so one spare site is left for any change.
+- The timing-driven static placer gave a worse core estimate than the
+  wirelength-driven one on the locked-shell netlist (45.7 MHz against 49.1
+  to 59.2) and routed more slowly, and a floorplan that also holds the logic
+  in its regions (`FLOORPLAN_LOGIC=1`) did not leave global placement
+  within the 45-minute limit, so only the block RAMs and multipliers are
+  held and the finders' logic still spreads across rows (the finder's list
+  pop path crosses 25 rows on link 3).
+- The link and RGMII receive budgets rest on an assumed clock insertion
+  delay. nextpnr gives the primary clock network no delay in its routed
+  arcs (0.00 ns to every capture register in `flow/pin_timing.py`), so D
+  cannot be read from the routed images, and `doc/clocks.rst` asks for the
+  PHY strapped to RGMII-TXID rather than the plan's RGMII-ID.
+- The flash controller takes a missing flash (MISO held low) as a part
+  that answers with zeros, and its pins and the USRMCLK path have no
+  timing constraint beyond the control clock; the budget in
+  `doc/clocks.rst` rests on an assumed USRMCLK delay. Boot from the
+  bitstream's boot address, reload on PROGRAMN and fallback to address 0
+  after a failed configuration are ECP5 multi-boot behaviour that has not
+  been shown on a device (`doc/flash_image.rst`).
+- ecpmulti rewrites every input's boot address to the next input's and the
+  last one's to 0, so `make flash-image` places the bitstreams itself and
+  keeps ecpmulti's image only as the bad input of its check.
+- BUSY_TIME and WAIT_TIME saturate after 71.6 minutes of busy.
+- nextpnr 0.11.1 mirrors its hold check between related clocks (fixed
+  upstream by "timing: Fix sign of related clock-to-clock delay"), so a
+  hold figure between two PLL outputs is not to be trusted
+  (`runs/hold_check.md`); no hold violation was printed on any routed
+  image.
+- `ram_sdp_outreg` in its 36-bit mode with both output registers on rests
+  on a register arrangement that the ECP5 documents do not describe; the
+  cell's testbench models it, which is not a silicon result.
+- The link exclusion runs measure a silent link against the specification's
+  rule of eight event timeouts, not against 10 us, and the RTL discards the
+  fragment that carries the first valid header after a rejoin, which the
+  specification leaves open.
+- The histogram read run cannot show that a read met an update of its own
+  counter, because a read one increment old also passes the rule.
+- Yosys's ABC aborts in its last optimisation step (`&mfs`, an assertion)
+  during whole-image synthesis (`make synth-whole`), after writing its
+  mapping, which Yosys then uses.
 - Under eight dense links the elastic FIFO peaked at 786 of 1,024 entries,
-  110 below the high-water mark.
-- Not built: the later per-cluster quality word. The flash controller has
-  no committed unit testbench yet, and no bitstream carries a boot address
-  yet.
-- The locked shell and the check that compares the shell placement of the
-  two images are not built, so the two images place their shell
-  independently. The only floorplan is the optional one of
-  `flow/floorplan.py` (boxes for each link's finder and decoder, the
-  normalizer pairs, the receivers and two shell strips, following nextpnr's
-  clusters). The heap placer legalises it but then stops making progress in
-  its refinement, and with the static placer router1 still had 62,078 of
-  297,057 arcs left after 59 minutes, so `make pnr` leaves it off
-  (`runs/floorplan.md`).
-- `make pnr` places for wirelength only (`--no-tmdriv`), because router1
-  finishes such a placement in about 40 minutes. A timing-driven static
-  placement of 956ee0d left router1 with 86,433 of 311,640 arcs after 91
-  minutes, when it was stopped. Timing is therefore left to the router,
-  and the placer does not keep a multiplier near its finder or a transmit
-  FIFO near the frame builder (`runs/full_image_pnr.md`).
-- Every block RAM is built with its output register off, so its 5.03 ns
-  clock-to-output (Trellis database, speed 7) reaches the logic behind it,
-  against 0.81 ns with `REGMODE_B = OUTREG`. Yosys's ECP5 block RAM mapping
-  never sets the output register, so only an instantiated DP16KD could use
-  it. In the routed images such reads set the memory clock (the block
-  FIFO's RAM into its slots, 10.55 ns on the calibration image of
-  89e4c1e), the transmit clock on some seeds (the reply cache, 4.85 ns and
-  a 6.56 ns wire on 89e4c1e seed 1) and a decoder's table read on the core
-  clock (89f5f78 seed 3), because the wirelength-driven placer does not
-  keep a RAM beside its reader. The Ethernet unit's prefetch RAM, reply
-  cache and request buffer are now `ram_sdp_outreg` cells with the output
-  register on. Its receive FIFO (`async_fifo`) is not, and its read into
-  the FIFO's slots is among the unit's latest paths out of context (6.10
-  to 6.38 ns at 166 MHz). `ram_sdp_outreg` tiles at most 18 bits wide, so
-  the 32-bit reply cache takes two blocks where Yosys used one, and the
-  calibration image now packs 205 of its 208 blocks (9a6cc14).
+  110 below the high-water mark (before the two-stage pointer conversion
+  of ca14444, which lets it look one word fuller for one more cycle).
+- Not built: the later per-cluster quality word.
 - The link receiver decodes each word a clock ahead and predicts its
   pending marker flags from the FIFO's ready (a4d6a87). A wrong prediction
   (the flag forced low while the FIFO is ready) passes every run of
   `tb/link/run.sh`, and only a bounded equivalence check against 4041ef2 (40
   clocks, SymbiYosys, not committed) finds it, because the case needs two
-  markers pending at once. Out of context the receiver is now held by the
-  FIFO's write side (write pointer to full flag, 5.3 to 5.6 ns at 160 MHz).
+  markers pending at once.
 - The Ethernet parser compares each byte with the board addresses and ports
   as it enters its window (9b3cbc3), so an address or port written during
-  a frame applies from the next byte, where the port used to be read at the
-  end of the frame. Its next limit out of context is the checksum adders
-  and `request_ok` (about 6.0 to 6.3 ns at 166 MHz).
+  a frame applies from the next byte.
 - Synthesis merges identical `reset_sync` chains of different instances
   despite their keep attribute, so the SDRAM buffer's transmit-side resets
   became one net of 157 loads.
 - `async_fifo` holds one word more than its depth (the word in the RAM
   output or the second slot), which `wfill` leaves out, and its interface
-  is not written in `doc/`. Its testbench (`tb/common/async_fifo_tb.sv`)
-  runs in two-state Verilator only, and 6 of the 34 faults planted in it
-  while it was written went uncaught. They were judged equivalent at the
-  ports by reading them, which is not a proof.
-  The faults that CI plants in `rtl/common/` are checked only by the link
-  testbench, and the multiplier testbench has no width-1 case.
+  is not written in `doc/`. Its testbench runs in two-state Verilator only,
+  and 6 of the 34 faults planted in it while it was written went uncaught;
+  they were judged equivalent at the ports by reading them, which is not a
+  proof. The faults that CI plants in `rtl/common/` are checked only by the
+  link testbench, and the multiplier testbench has no width-1 case.
 - The normalizer's dividers and square root make two chained subtractions
-  per stage, and in the routed image of 89f5f78 a square-divider stage set
-  the core clock on two of three seeds (17.58 ns at worst, with a 4.3 to
-  6.3 ns wire in front of the carry chains). One subtraction per stage
-  reaches 181.2 / 176.5 / 161.7 MHz out of context against 126.2 / 112.9 /
-  129.9, but adds 4,000 flip-flops (62,056 in the physics image), and the
-  placement of seed 3 then stayed in strict legalisation for over 30
-  minutes, so it is not taken (`runs/normalizer_ooc.md`). The core
-  testbench now fails a physics run whenever the room count of the 32-item
-  link buffer holds an item back. At one subtraction per stage (46 stages)
-  the peak was 24 and 18 items per link on `zigzag_samples`.
+  per stage. One subtraction per stage reaches 181.2 / 176.5 / 161.7 MHz
+  out of context against 126.2 / 112.9 / 129.9, but adds 4,000 flip-flops,
+  so it is not taken (`runs/normalizer_ooc.md`).
 - The FIFO's two Gray compares beside its fetch (4a418a4) are kept apart
   only by `(* keep *)` attributes, since Yosys's `opt_share` merged them
   back behind the select without them. No check guards that structure.
-  `tb/eth/xcheck.sh` now runs Icarus with `-gsupported-assertions`, so the
+  `tb/eth/xcheck.sh` runs Icarus with `-gsupported-assertions`, so the
   four-state run of the Ethernet unit sees none of its concurrent
   assertions (Verilator checks them).
-- The SDRAM buffer's relay registers are not kept halfway between the
-  controller and the pin row, the destination register of the acknowledge
-  crossing (`cross_ack`) was spread over 50 to 90 tiles in the placed
-  calibration image, the enable of `sd_dq_oe` into the 32 output-enable
-  registers spans about 40 tiles, and the block FIFO's block RAM can land far
-  from its slots (`runs/sdram_timing.md`).
-- A register request reaches the core registers' enables through seven
-  LUT levels from the event builder's crossing register (`builder.reg_req`
-  into `core.registers.table_write_data`, 15.33 ns with two wires of about
-  3 ns on 879c881 seed 3), and `core.registers` leads the late core
-  endpoints of seeds 2 and 3. The decode is not yet registered.
-- The finder's merge decision (from the action register through the base
-  select and the `decide_fits` compares into the time box) limits every
-  out-of-context seed of 549c773 (9.77 ns at worst), followed by the stored
-  list's `read_issue` and the peak test's list enables. In the routed image
-  of 89f5f78 (seed 2) the new flag `valley_below_fmax_r` was still reached
-  at 16.91 ns, on its LSR pin. The compare flags
-  that the time split keeps a stage ahead have no reset and are read only
-  after a valley has opened. The four-state run of the physics image found
-  no unknown control output with them, and the calibration image's was not
-  run.
+- The compare flags that the finder's time split keeps a stage ahead have
+  no reset and are read only after a valley has opened. The four-state run
+  of the physics image found no unknown control output with them, and the
+  calibration image's was not run.
 - nextpnr's heap placer, timing-driven with `--placer-heap-beta 0.8`, failed
   to legalise a finder flip-flop after 10,001 attempts on the a2f336b
   netlist, so only the static placer has produced whole-image placements.
-- The static placer's strict legalisation can stall without output at the
-  present flip-flop count (about 58,000, 69%): physics seed 2 of 9f90434,
-  physics seed 3 of db65525 and calibration seed 1 of 9f90434 were stopped
-  after 31, 36 and 33 minutes, while ten other physics seeds of four trees
-  placed in 14 to 25 minutes. `flow/pnr.sh` sets no time limit
-  on placement, so such a seed holds `make pnr` until it is stopped by
-  hand, and 4,000 more flip-flops (one subtraction per divider stage) made
-  it stall on the one seed tried.
+  The static placer's strict legalisation can stall (one of four reference
+  seeds of 2cb0098); each placement now ends at `PNR_PLACE_LIMIT`.
 - `tb/builder/tb_builder_ring.sv` reads two internal registers of the SDRAM
   buffer by name, so a rename there breaks that testbench.
-- The RGMII receive budget rests on an assumed clock-insertion delay, so
-  `doc/clocks.rst` asks for the PHY strapped to RGMII-TXID rather than the
-  plan's RGMII-ID.
-- Hold is taken from nextpnr's own analysis after routing, which prints a
-  count only when it finds violations. `flow/summarize.py` fails a log that
-  lacks the routed timing report, but no hold violation has been seen, so
-  the check has only been shown to fail on a constructed log.
 - RAMs declared collision-free (`ram_sdp`, the finder's lists and FIFOs, the
-  pair buffers and the builder's block buffers) rely on no read using a word
-  written in the same cycle. Simulation returns such a read inverted, so the
-  testbenches would see its use, but it is not proven.
+  pair buffers, the builder's block buffers and now the distributed-RAM
+  branch of `async_fifo`) rely on no read using a word written in the same
+  cycle. Simulation returns such a read inverted, so the testbenches would
+  see its use, but it is not proven.
 - A histogram clear takes 4,096 core cycles per link. Clusters that arrive
   during it are kept only if their row was already cleared, and reads during
   it return old counts, so a host should clear before the first trigger.
@@ -354,8 +394,5 @@ Open:
   counters.
 - The gate-level smoke test and the four-state run were made at 1d9303b
   (`runs/release_checks.md`); only the physics four-state run was repeated,
-  at 2aaa329, and passed. The physics gate-level run used the first version
-  of the testbench's block-RAM model, not the committed one. The gate-level
-  run checks the clean scenario only,
-  because the netlist lacks the internal names that the other scenarios
-  probe.
+  at 2aaa329. The gate-level run checks the clean scenario only, because
+  the netlist lacks the internal names that the other scenarios probe.

@@ -158,3 +158,40 @@ of logic and 10.57 ns of wire, from row 83 to row 69 and back to row 86),
 and on seed 3 the links 3 and 7 walks (305 late endpoints). A finder alone
 meets the path at about 100 MHz; in the image only its block RAMs and
 multipliers are held in its region, so its logic spreads over 15 to 25 rows.
+
+Four more physics seeds (5 to 8, same netlists and placement file) gave
+core 70.1 / 65.9 / 69.0 / 71.2 MHz; every shell clock met on seeds 5 to 7,
+and seed 8 left the transmit clock at 124.5 MHz against 125. The crossing
+check passed on all of them.
+
+The calibration image now places with every shell cell at the reference's
+site (424 to 636 s): `flow/shell_lock.py` bound `$PACKER_VCC` beside the
+shell flip-flop it pairs with here and gave two flip-flops their data on M.
+Router1 took 52 to 70 minutes:
+
+| Clock | Target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75 | 50.8 FAIL | 56.5 FAIL | 65.2 FAIL | 53.5 FAIL |
+| link_clk[0..7], worst | 120 | 126.6 | 133.1 | 136.1 | 118.9 FAIL (link 0) |
+| memory_clk | 100 | 105.9 | 109.2 | 98.1 FAIL | 114.2 |
+| tx_clk | 125 | 133.3 | 133.8 | 135.3 | 129.0 |
+| rgmii_rxc | 125 | 170.1 | 166.6 | 164.3 | 169.5 |
+| control_clk | 50 | 74.7 | 70.8 | 72.6 | 74.8 |
+
+Seeds 1 and 2 meet every shell clock; seeds 3 and 4 each miss one.
+
+The shell check passed between physics seed 1 and calibration seeds 1 and
+4, all routed: 32,079 shell cells at the same sites and the same shell
+digest (`$PACKER_VCC` belongs to the core in the physics image and is left
+out). The crossing check passed on every calibration seed and no hold
+violation was printed. At 90% of the logic cells the calibration core spreads further
+than the physics one: on seed 4 link 4's time split reaches
+`valley_below_fmax_r` in 18.69 ns, 17.40 ns of it wire.
+
+The charge rule build of the finder (see the README's known issues), joined
+to the same shell, placed with this placement file in both images (physics
+94% and calibration 97% of the logic cells). Its physics seeds 1 and 2
+routed with every shell clock met and the core at 59.9 and 59.4 MHz,
+against 74.0 and 72.9 without the rule; its calibration seeds still had
+75,500 and 88,189 arcs to route after 55 minutes when the session's runs
+were stopped.
