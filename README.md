@@ -187,7 +187,7 @@ Open:
 - The calibration image places and routes with the same shell placement
   (the shell check passes between routed physics seed 1 and calibration
   seed 1 of 467fd8e), and seeds 1 and 2 meet every shell clock, but its
-  core reaches only 50.8 / 56.5 / 65.2 / 53.5 MHz, and seeds 3 and 4 miss
+  core reaches only 50.7 / 56.5 / 65.2 / 53.5 MHz, and seeds 3 and 4 miss
   memory (98.1 MHz) and link 0 (118.9 MHz) (`runs/locked_shell_pnr.md`).
 - Both full-length rate runs fail: clusters are dropped at the finder output
   at every row end (642 of 244,060 records on `capacity_full`, 79 of

@@ -171,7 +171,7 @@ Router1 took 52 to 70 minutes:
 
 | Clock | Target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|
-| core_clk | 75 | 50.8 FAIL | 56.5 FAIL | 65.2 FAIL | 53.5 FAIL |
+| core_clk | 75 | 50.7 FAIL | 56.5 FAIL | 65.2 FAIL | 53.5 FAIL |
 | link_clk[0..7], worst | 120 | 126.6 | 133.1 | 136.1 | 118.9 FAIL (link 0) |
 | memory_clk | 100 | 105.9 | 109.2 | 98.1 FAIL | 114.2 |
 | tx_clk | 125 | 133.3 | 133.8 | 135.3 | 129.0 |
@@ -195,3 +195,17 @@ routed with every shell clock met and the core at 59.9 and 59.4 MHz,
 against 74.0 and 72.9 without the rule; its calibration seeds still had
 75,500 and 88,189 arcs to route after 55 minutes when the session's runs
 were stopped.
+
+Utilization after packing, 467fd8e (summaries of `make pnr`):
+
+| Resource | Physics | Calibration | Available |
+|---|---|---|---|
+| TRELLIS_COMB | 72,086 (86%) | 75,001 (90%) | 83,640 |
+| TRELLIS_FF | 59,397 (71%) | 60,711 (73%) | 83,640 |
+| DP16KD | 159 (76%) | 207 (100%) | 208 |
+| MULT18X18D | 81 (52%) | 81 (52%) | 156 |
+| TRELLIS_IO | 118 | 118 | 365 |
+| DCCA | 14 | 14 | 56 |
+
+`runs/placement_physics.png` and `runs/placement_calibration.png` are
+seed 1 of each image of this round, one colour per unit.
