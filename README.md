@@ -51,8 +51,8 @@ Runs outside CI:
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run` passed
-on a clean clone at b5a9a6d in 928 s (beside place-and-route runs); the
-later commits change documents and run records only.
+on a clean clone at 19fbc1d in 765 s (and at b5a9a6d in 928 s beside
+place-and-route runs); the later commit changes this line only.
 
 Met:
 
