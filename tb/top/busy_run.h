@@ -10,17 +10,6 @@
 
 namespace busy {
 
-constexpr uint32_t busy_reserve = 0x001803;
-constexpr uint32_t reserve_words = 0x001805;
-constexpr uint32_t next_event = 0x000101;
-constexpr uint32_t triggers_busy = 0x000103;
-constexpr uint32_t busy_status = 0x000107;
-constexpr uint32_t ring_fill = 0x000204;
-constexpr uint32_t ring_peak = 0x000205;
-constexpr uint32_t busy_time = 0x000206;
-constexpr uint32_t wait_time = 0x000207;
-constexpr uint32_t refused_triggers = 0x00020A;
-
 constexpr uint64_t ring_words = 1ull << 23;
 constexpr int probes = 6;
 
@@ -75,10 +64,10 @@ static void busy_setup_steps() {
         return;
     }
     busy::usable = busy::ring_words - reserve_words;
-    steps.push_back(run_request(client_a, {{true, busy::busy_reserve, busy::reserve}},
+    steps.push_back(run_request(client_a, {{true, reg::busy_reserve, busy::reserve}},
                                 expect_no_error("BUSY_RESERVE")));
     steps.push_back(wait_until_relative(2'000'000));
-    steps.push_back(run_request(client_a, {{false, busy::reserve_words, 0}}, [reserve_words](const auto& answered) {
+    steps.push_back(run_request(client_a, {{false, reg::reserve_words, 0}}, [reserve_words](const auto& answered) {
         note("busy scenario: RESERVE_WORDS %u, %" PRIu64 " ring words usable with no event open",
              answered[0].data, busy::usable);
         if (answered[0].error || answered[0].data != reserve_words)
@@ -90,8 +79,8 @@ static void busy_setup_steps() {
 // During the run: the ring fills, triggers during busy, then acknowledges again
 static void busy_run_steps() {
     using namespace busy;
-    steps.push_back(poll_until({{false, ring_fill, 0}, {false, busy_status, 0}, {false, triggers_busy, 0},
-                                {false, next_event, 0}},
+    steps.push_back(poll_until({{false, reg::ring_fill, 0}, {false, reg::busy_status, 0},
+                                {false, reg::triggers_refused_busy, 0}, {false, reg::next_event, 0}},
                                [](const auto& answered) {
         if (answered[0].data <= usable || !(answered[1].data & 0x8) || board_busy == 0) return false;
         note("busy scenario: ring fill %u words above the %" PRIu64 " usable, BUSY_STATUS %02x, %u triggers "
@@ -111,8 +100,8 @@ static void busy_run_steps() {
     });
     steps.push_back([] { return probes_pending == 0; });
     steps.push_back(wait_until_relative(10'000'000));
-    steps.push_back(run_request(client_a, {{false, triggers_busy, 0}, {false, refused_triggers, 0},
-                                           {false, next_event, 0}, {false, busy_status, 0}},
+    steps.push_back(run_request(client_a, {{false, reg::triggers_refused_busy, 0}, {false, reg::refused_triggers, 0},
+                                           {false, reg::next_event, 0}, {false, reg::busy_status, 0}},
                                 [](const auto& answered) {
         int seen = 0;
         for (int k = 0; k < links; k++) seen += triggers_seen[k];
@@ -156,9 +145,9 @@ static void busy_run_steps() {
 // After the records: the buffer's account of the run
 static void busy_check_steps() {
     using namespace busy;
-    steps.push_back(run_request(client_a, {{false, ring_peak, 0}, {false, busy_time, 0}, {false, wait_time, 0},
-                                           {false, triggers_busy, 0}, {false, refused_triggers, 0},
-                                           {false, next_event, 0}},
+    steps.push_back(run_request(client_a, {{false, reg::ring_peak, 0}, {false, reg::busy_time, 0},
+                                           {false, reg::wait_time, 0}, {false, reg::triggers_refused_busy, 0},
+                                           {false, reg::refused_triggers, 0}, {false, reg::next_event, 0}},
                                 [](const auto& answered) {
         note("busy scenario: RING_PEAK %u, BUSY_TIME %u us, WAIT_TIME %u us, TRIGGERS_BUSY %u, "
              "REFUSED_TRIGGERS %u, next event %u", answered[0].data, answered[1].data, answered[2].data,

@@ -12,16 +12,7 @@
 
 namespace races {
 
-constexpr uint32_t records_over_limit = 0x001811;
-constexpr uint32_t reserve_words = 0x001805;
 constexpr uint32_t busy_reserve_default = 2;
-constexpr uint32_t frames_lost = 0x000313;
-constexpr uint32_t requests_run = 0x000315;
-constexpr uint32_t requests_replayed = 0x000316;
-constexpr uint32_t acks_taken = 0x000318;
-constexpr uint32_t acks_dropped = 0x000319;
-constexpr uint32_t resend_timeouts = 0x00031C;
-constexpr uint32_t datagrams_resent = 0x00031D;
 constexpr uint32_t window_default = 262144;
 constexpr uint64_t counter_settle_ps = 5'000'000;   // Ethernet counters lag by up to 18 eth_tx cycles
 
@@ -119,7 +110,7 @@ static void limit_write_steps() {
 }
 
 static void limit_write_checks() {
-    steps.push_back(run_request(client_a, {{false, records_over_limit, 0}, {false, reserve_words, 0}},
+    steps.push_back(run_request(client_a, {{false, reg::records_over_limit, 0}, {false, reg::reserve_words, 0}},
                                 [](const auto& answered) {
         if (!write_placed) fail("limit write: the write was never placed inside a fragment");
         if (any_error(answered, "limit write")) return;
@@ -288,8 +279,8 @@ static void requests_in_flight_steps() {
 
     // Counters and SCRATCH before the requests
     steps.push_back(wait_until_relative(uint64_t(option_number("flight_after_us", 15)) * 1'000'000));
-    steps.push_back(run_request(client_a, {{false, requests_run, 0}, {false, requests_replayed, 0},
-                                           {false, frames_lost, 0}, {true, reg::scratch, before}},
+    steps.push_back(run_request(client_a, {{false, reg::requests_run, 0}, {false, reg::requests_replayed, 0},
+                                           {false, reg::frames_lost, 0}, {true, reg::scratch, before}},
                                 [](const auto& answered) {
         if (any_error(answered, "requests in flight")) return;
         for (int i = 0; i < 3; i++) counters_before[i] = answered[i].data;
@@ -338,8 +329,8 @@ static void requests_in_flight_steps() {
     });
     steps.push_back(wait_until_relative(counter_settle_ps));
 
-    steps.push_back(run_request(client_a, {{false, requests_run, 0}, {false, requests_replayed, 0},
-                                           {false, frames_lost, 0}, {false, reg::scratch, 0}},
+    steps.push_back(run_request(client_a, {{false, reg::requests_run, 0}, {false, reg::requests_replayed, 0},
+                                           {false, reg::frames_lost, 0}, {false, reg::scratch, 0}},
                                 [before, first, second](const auto& answered) {
         if (!flight_overlap) fail("requests in flight: the first reply arrived before every request was sent");
 
@@ -398,7 +389,6 @@ static void requests_in_flight_steps() {
 
 // ACKNOWLEDGES BEYOND THE SEND OFFSET
 
-constexpr uint32_t window = 0x000306;
 constexpr uint32_t small_window = 1456;
 
 static uint32_t taken_before = 0, dropped_before = 0;
@@ -429,7 +419,7 @@ static uint64_t stream_offset(uint32_t word) {
 }
 
 static const std::vector<Operation> transport_reads = {
-    {false, acks_taken, 0}, {false, acks_dropped, 0}, {false, reg::session_ack_pointer, 0},
+    {false, reg::acks_taken, 0}, {false, reg::acks_dropped, 0}, {false, reg::session_ack_pointer, 0},
     {false, reg::session_send_pointer, 0}, {false, reg::ring_write_pointer, 0}};
 
 // The counters moved by the acknowledges since the last call, and the pointers unchanged
@@ -503,7 +493,7 @@ static void ack_beyond_steps(bool repeat) {
     // pointer moves whenever a datagram is prepared, so the acknowledges
     // wait until it has stood still for three polls with data outstanding,
     // which only a full window explains.
-    steps.push_back(run_request(client_a, {{true, window, small_window}}, expect_no_error("WINDOW")));
+    steps.push_back(run_request(client_a, {{true, reg::window_bytes, small_window}}, expect_no_error("WINDOW")));
     steps.push_back([] {
         holdoff_start_ps = now_ps;
         holdoff_end_ps = ~0ull;
@@ -586,8 +576,8 @@ static void ack_beyond_steps(bool repeat) {
 
 static void ack_beyond_checks() {
     steps.push_back(wait_until_relative(counter_settle_ps));
-    steps.push_back(run_request(client_a, {{false, acks_dropped, 0}, {false, resend_timeouts, 0},
-                                           {false, datagrams_resent, 0}},
+    steps.push_back(run_request(client_a, {{false, reg::acks_dropped, 0}, {false, reg::resend_timeouts, 0},
+                                           {false, reg::datagrams_resent, 0}},
                                 [](const auto& answered) {
         if (any_error(answered, label)) return;
         uint32_t dropped = answered[0].data - dropped_before;
