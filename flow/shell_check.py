@@ -42,7 +42,7 @@ def main():
     # to the core in that image and is placed with it (flow/shell_lock.py).
     notes = []
     for name in sorted(core_drivers_a | core_drivers_b):
-        for path, drivers, shell in ((args.image_a, core_drivers_a, shell_a), (args.image_b, core_drivers_b, shell_b)):
+        for path, drivers in ((args.image_a, core_drivers_a), (args.image_b, core_drivers_b)):
             if name in drivers:
                 notes.append(f"{name} goes with a core flip-flop in {path}")
         shell_a.pop(name, None)

@@ -37,9 +37,10 @@ def carry_cell(key):
 # CONSTANT DRIVERS
 # The packer pairs each constant driver with one flip-flop whose data input
 # it ties, and which flip-flop it takes can change with the core. A driver
-# is bound only where its partner in this image is the one of the file, in
-# the same slice. Otherwise it is left to the placer with its new partner,
-# because a bound driver would hold that flip-flop nowhere.
+# is bound where the file has it only when its partner here is the file's.
+# With another shell flip-flop as partner it is bound on the LUT beside
+# that flip-flop, and with a core one it is left to the placer, because a
+# bound driver would hold an unbound partner nowhere.
 entries = []
 errors = []
 for line in lines[1:]:
