@@ -51,7 +51,7 @@ Runs outside CI:
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run` passed
-on a clean clone at 19fbc1d in 765 s (and at b5a9a6d in 928 s beside
+on a clean clone at 8d81ece in 750 s (and at b5a9a6d in 928 s beside
 place-and-route runs); the later commit changes this line only.
 
 Met:
