@@ -20,12 +20,13 @@ fi
 # PLACE AND ROUTE, SEEDS SIDE BY SIDE
 # Placement is wirelength-driven: with timing-driven placement neither router
 # came near the end on the physics image. On the wirelength-driven placement
-# router2 turned back after 10 to 20 iterations, while router1 was still
-# working through its last 59,000 arcs of 314,000 after an hour (runs/), so
-# routing uses router1, whose choice the placed netlist carries. Neither
-# router gives up on its own, so each routing run has a time limit. Routing
-# starts from the placed netlist, so the placement picture exists whatever the
-# router does; route_clocks.py restores the LPF clocks, which packing renamed.
+# router2 turned back after 10 to 20 iterations, so routing uses router1, whose
+# choice the placed netlist carries, with timing-driven rip-up: from the same
+# placements it met the core clock where plain router1 left it 1 to 3% short
+# (runs/locked_shell_pnr.md). Neither router gives up on its own, so each
+# routing run has a time limit. Routing starts from the placed netlist, so the
+# placement picture exists whatever the router does; route_clocks.py restores
+# the LPF clocks, which packing renamed.
 route_limit=${PNR_ROUTE_LIMIT:-4h}
 export PNR_LPF=$lpf
 
@@ -77,7 +78,7 @@ for seed in $seeds; do
     [ "$place_only" = 1 ] && exit 0
     routed=0
     PNR_ARCS=$out/arcs_$seed.json.gz timeout "$route_limit" nextpnr-ecp5 "${device[@]}" \
-      --json "$out/placed_$seed.json" --no-place \
+      --json "$out/placed_$seed.json" --no-place --tmg-ripup \
       --pre-route flow/route_clocks.py --post-route flow/route_arcs.py --write "$out/routed_$seed.json" \
       --textcfg "$out/seed$seed.config" --report "$out/report_$seed.json" --detailed-timing-report \
       --log "$out/pnr_$seed.log" --quiet || routed=$?

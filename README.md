@@ -40,7 +40,7 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make shell-reference`, `make pnr` | the routed reference runs of the physics image, the seed whose shell clocks all meet (`flow/pick_reference.py`) and the shell placement written from it (`constraints/shell_placement.tsv`, generated), then both images through nextpnr-ecp5 with that shell placement bound and the floorplan's block RAM and multiplier regions (`doc/floorplan.rst`), four seeds each side by side: static placement under `PNR_PLACE_LIMIT` (45 min), router1 under `PNR_ROUTE_LIMIT` (4 h), the per-path crossing check and the pin timing table of each seed, ecppack of the first seed, the placement picture, the summary in `build/pnr/<image>/`, and the cell-by-cell shell check of the two images |
+| `make shell-reference`, `make pnr` | the routed reference runs of the physics image, the seed whose shell clocks all meet (`flow/pick_reference.py`) and the shell placement written from it (`constraints/shell_placement.tsv`, generated), then both images through nextpnr-ecp5 with that shell placement bound and the floorplan's block RAM and multiplier regions (`doc/floorplan.rst`), four seeds each side by side: static placement under `PNR_PLACE_LIMIT` (45 min), router1 with timing-driven rip-up under `PNR_ROUTE_LIMIT` (4 h), the per-path crossing check and the pin timing table of each seed, ecppack of the first seed, the placement picture, the summary in `build/pnr/<image>/`, and the cell-by-cell shell check of the two images |
 | `make pnr-golden`, `make flash-image` | the golden image (the physics build reporting variant 2) through the same flow, then the configuration flash image of golden, physics and calibration in `build/flash/`, read back and checked (`doc/flash_image.rst`) |
 | `make model` | the Murphi models with rumur (Debian package `rumur`), and the seeded faults they must catch |
 | `make -C model full-cases` | the full-length cases and their expected files |
@@ -175,20 +175,24 @@ Met:
 
 Open:
 
-- Timing is not closed. The core clock misses 75 MHz on every routed seed:
-  74.0 / 72.9 / 59.6 / 71.5 MHz on the physics seeds of 467fd8e (13.51 ns
-  against 13.33 on seed 1, 74 late endpoints at a 1 ns margin). It is set
-  by the finders' merge walk and walk queue, whose logic spreads over 15 to
-  25 rows because only the block RAMs and multipliers are held in the
-  link's region; a floorplan that also holds the logic did not finish
-  global placement within 45 minutes. Three attempts are recorded in
-  `runs/locked_shell_pnr.md` (a wirelength-driven and a timing-driven
-  placement, and logic regions).
+- Timing is closed on the physics image only. With timing-driven rip-up in
+  router1 (`--tmg-ripup`, now in `flow/pnr.sh`), physics seeds 1 and 2 of
+  ad6be10 meet every clock (core 75.53 and 75.71 MHz, links 136.6 and 131.6
+  at worst, memory 113.96 and 112.68, transmit 125.42 and 137.61), with the
+  crossing check passing and no hold violation printed, where plain router1
+  on the same placements left the core at 72.67 and 73.90 MHz. Seed 3, whose
+  placement left the core at 60.34 MHz, was still cycling on its last 130
+  arcs after 7,483 s (`runs/locked_shell_pnr.md`, round 4). The late
+  endpoints are the finders' walk queue and merge walk, whose logic spreads
+  over 15 to 25 rows because only the block RAMs and multipliers are held in
+  the link's region.
 - The calibration image places and routes with the same shell placement
   (the shell check passes between routed physics seed 1 and calibration
-  seed 1 of 467fd8e), and seeds 1 and 2 meet every shell clock, but its
-  core reaches only 50.7 / 56.5 / 65.2 / 53.5 MHz, and seeds 3 and 4 miss
-  memory (98.1 MHz) and link 0 (118.9 MHz) (`runs/locked_shell_pnr.md`).
+  seed 1 of ad6be10), but its core reaches only 49.17 / 63.13 MHz with plain
+  router1 (ad6be10) and 50.7 / 56.5 / 65.2 / 53.5 MHz at 467fd8e, and
+  memory missed on some seeds (99.38 MHz). Its rip-up routes had 9,556 and
+  5,303 arcs left after about two hours and were stopped with the session,
+  so it has no rip-up figure yet (`runs/locked_shell_pnr.md`).
 - Both full-length rate runs fail: clusters are dropped at the finder output
   at every row end (642 of 244,060 records on `capacity_full`, 79 of
   121,532 on `gigabit_full`, flagged and counted), and while the links send
@@ -290,6 +294,10 @@ against 55,200, 152 and 88.
   the normalizer, the event builder with the core registers, the Ethernet
   unit and the control unit (table above), and the calibration image holds
   207 of the 208 block RAMs, so one spare site is left for any change.
+- router1 with `--tmg-ripup` can cycle without finishing: physics seed 3 of
+  ad6be10 kept ripping up its last 130 to 190 arcs for more than two hours,
+  and both calibration seeds were still routing after two hours. Such a seed
+  ends at `PNR_ROUTE_LIMIT` as a recorded failure.
 - The timing-driven static placer gave a worse core estimate than the
   wirelength-driven one on the locked-shell netlist (45.7 MHz against 49.1
   to 59.2) and routed more slowly, and a floorplan that also holds the logic

@@ -196,6 +196,61 @@ against 74.0 and 72.9 without the rule; its calibration seeds still had
 75,500 and 88,189 arcs to route after 55 minutes when the session's runs
 were stopped.
 
+## Round 4, ad6be10: timing-driven rip-up in the router
+
+The netlists of ad6be10 (synthesized again on a new machine; the RTL is that
+of 467fd8e) were placed by `flow/pnr.sh` with `PNR_PLACE_ONLY=1` and the
+placement file of round 3, physics seeds 1 to 3 in 290 to 356 s and
+calibration seeds 1 and 2 in 514 and 378 s. Each placement was then routed
+twice side by side, once with the committed router1 command and once with
+`--tmg-ripup` added, which lets router1 rip up arcs for timing as well as for
+overuse.
+
+| Clock (physics) | Target MHz | seed 1 | seed 1, rip-up | seed 2 | seed 2, rip-up | seed 3 |
+|---|---|---|---|---|---|---|
+| core_clk | 75 | 72.67 FAIL | 75.53 | 73.90 FAIL | 75.71 | 60.34 FAIL |
+| link_clk[0..7], worst | 120 | 145.7 | 136.6 | 136.4 | 131.6 | 141.3 |
+| memory_clk | 100 | 111.15 | 113.96 | 97.87 FAIL | 112.68 | 115.92 |
+| tx_clk | 125 | 125.30 | 125.42 | 131.61 | 137.61 | 136.57 |
+| rgmii_rxc | 125 | 167.81 | 174.89 | 168.07 | 170.50 | 170.10 |
+| control_clk | 50 | 83.89 | 82.89 | 80.83 | 76.34 | 81.18 |
+| routing time | | 930 s | 922 s | 1,066 s | 1,043 s | 1,212 s |
+
+With rip-up both seeds meet every clock. The rip-up run of seed 3, whose
+placement left the core at 60.34 MHz, still had 130 arcs to route after
+7,483 s and was cycling between the same arcs when the session's runs were
+stopped, so it is recorded as not finished. No hold violation count was
+printed on any finished run. The late endpoints at a 1 ns margin are the
+walk queue and merge walk of the finder on link 1 (73 endpoints on seed 1, 31
+on seed 2), and the worst one reads the sums FIFO's move flag into the walk
+queue's head key enables.
+
+The two rip-up runs were made without the post-route arc dump, so the
+routed netlists were loaded again with `flow/route_arcs.py` as post-route
+script (the router found nothing to route and kept 75.53 MHz). The crossing
+check then passed on both: 1,571 crossing arcs, 96 listed pairs, none
+unlisted. The shell check passed between the routed physics rip-up seed 1
+and the routed calibration seed 1 (same placement for both routers): 32,079
+shell cells, digest 903b3620.
+
+| Clock (calibration) | Target MHz | seed 1 | seed 2 |
+|---|---|---|---|
+| core_clk | 75 | 49.17 FAIL | 63.13 FAIL |
+| link_clk[0..7], worst | 120 | 139.3 | 127.3 |
+| memory_clk | 100 | 99.38 FAIL | 104.29 |
+| tx_clk | 125 | 133.14 | 126.45 |
+| rgmii_rxc | 125 | 171.56 | 167.03 |
+| control_clk | 50 | 76.95 | 77.33 |
+
+These are the committed router1 runs. The rip-up runs of the calibration
+seeds still had 9,556 and 5,303 arcs left after about 7,200 s and were
+stopped with the session, so rip-up gives the calibration image no figure
+yet. `flow/pnr.sh` now routes with `--tmg-ripup`. Its 4-hour route limit
+ends a cycling seed as a recorded failure.
+
+`runs/placement_physics.png` and `runs/placement_calibration.png` are seed 1
+of each image of this round.
+
 Utilization after packing, 467fd8e (summaries of `make pnr`):
 
 | Resource | Physics | Calibration | Available |
@@ -207,5 +262,5 @@ Utilization after packing, 467fd8e (summaries of `make pnr`):
 | TRELLIS_IO | 118 | 118 | 365 |
 | DCCA | 14 | 14 | 56 |
 
-`runs/placement_physics.png` and `runs/placement_calibration.png` are
-seed 1 of each image of this round, one colour per unit.
+The placement pictures of round 3 were seed 1 of each image, one colour per
+unit. Round 4 replaced them with its own seed 1.
