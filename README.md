@@ -52,7 +52,8 @@ Runs outside CI:
 
 Figures name the commit of the tree they were measured on. `.ci/run` passed
 on a clean clone at 8d81ece in 750 s (and at b5a9a6d in 928 s beside
-place-and-route runs); the later commit changes this line only.
+place-and-route runs); the later commits change this README, the run
+records and `flow/pnr.sh`'s routing option, which CI does not run.
 
 Met:
 
