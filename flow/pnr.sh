@@ -22,7 +22,7 @@ fi
 # came near the end on the physics image. On the wirelength-driven placement
 # router2 turned back after 10 to 20 iterations, so routing uses router1, whose
 # choice the placed netlist carries, with timing-driven rip-up: from the same
-# placements it met the core clock where plain router1 left it 1 to 3% short
+# placements it met the core clock where plain router1 left it 1.5 to 3.1% short
 # (runs/locked_shell_pnr.md). Neither router gives up on its own, so each
 # routing run has a time limit. Routing starts from the placed netlist, so the
 # placement picture exists whatever the router does; route_clocks.py restores

@@ -227,7 +227,7 @@ queue's head key enables.
 
 The two rip-up runs were made without the post-route arc dump, so the
 routed netlists were loaded again with `flow/route_arcs.py` as post-route
-script (the router found nothing to route and kept 75.53 MHz). The crossing
+script (the router found nothing to route and kept 75.53 and 75.71 MHz). The crossing
 check then passed on both: 1,571 crossing arcs, 96 listed pairs, none
 unlisted. The shell check passed between the routed physics rip-up seed 1
 and the routed calibration seed 1 (same placement for both routers): 32,079
