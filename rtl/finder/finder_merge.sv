@@ -407,9 +407,23 @@ module finder_merge
   logic [9:0]  placed_tmin, placed_tmax;
   logic [9:0]  merged_tmin, merged_tmax;
   logic [9:0]  current_tmin_after, current_tmax_after;
+  logic [1:0]  fits_time_after;         // pending and current box with the head keep 64 bins
   logic        decide_fits;
   logic        decide_peakless;
   logic [9:0]  b_tmin, b_tmax;
+
+  // The fit and peak compares are made against each base entry, and the base
+  // select then picks a result, so no compare waits for the select.
+  function automatic logic base_pick(input logic merge_pending, input logic place,
+                                     input logic pending_result, input logic fresh_result,
+                                     input logic current_result);
+    return merge_pending ? pending_result : place ? fresh_result : current_result;
+  endfunction
+
+  function automatic logic box_fits(input logic [9:0] tmin, input logic [9:0] tmax,
+                                    input logic [10:0] tmin_bound, input logic [11:0] tmax_bound);
+    return 11'(tmax) < tmin_bound && $signed({2'b0, tmin}) >= $signed(tmax_bound);
+  endfunction
 
   always_comb begin
     base_tmin = a.merge_pending ? pending_tmin : a.place ? a.candidate.lo : current_tmin;
@@ -420,8 +434,12 @@ module finder_merge
     placed_tmax = a.extend ? merged_tmax : a.candidate.hi;
 
     // Both boxes are within the caps, so only the cross terms can break them.
-    decide_fits = a.fits_pads && 11'(base_tmax) < a.tmin_bound
-               && $signed({2'b0, base_tmin}) >= $signed(a.tmax_bound);
+    // A merge into a fresh entry overlaps the candidate, so its fit is the
+    // walk's own time test.
+    fits_time_after = {box_fits(current_tmin, current_tmax, a.tmin_bound, a.tmax_bound),
+                       box_fits(pending_tmin, pending_tmax, a.tmin_bound, a.tmax_bound)};
+    decide_fits = a.fits_pads && base_pick(a.merge_pending, a.place, fits_time_after[0], a.fits_time,
+                                           fits_time_after[1]);
     decide_peakless = a.valid && a.finish && !a.continued && !a.peaked;
 
     current_tmin_after = a.place ? placed_tmin : current_tmin;
@@ -513,10 +531,13 @@ module finder_merge
   logic    is_noise;
   logic    merge_current_now;
   logic    merge_pending_now;
-  logic [10:0] peak_difference;
   logic    take_peak;
   logic    write_now;
   logic    write_direct;
+  logic [1:0] head_first_pad;          // head first_pad below that of pending and current
+  logic [2:0] head_peak_above;         // head qpeak above pending, fresh and current
+  logic    head_peak_fresh;            // head qpeak at or above the candidate's
+  logic    take_first_pad;
 
   function automatic logic [5:0] saturated_add(input logic [5:0] x, input logic [6:0] y);
     logic [7:0] total;
@@ -564,20 +585,29 @@ module finder_merge
     direct.head.hi = fresh.head.hi;
     base = b.merge_pending ? pending : direct;
 
+    head_first_pad = {b.stored.head.first_pad < current.head.first_pad,
+                      b.stored.head.first_pad < pending.head.first_pad};
+    head_peak_above = {b.stored.body.qpeak > current.body.qpeak, b.stored.body.qpeak > b.candidate.qmax,
+                       b.stored.body.qpeak > pending.body.qpeak};
+    head_peak_fresh = b.stored.body.qpeak >= b.candidate.qmax;
+
     entry = base;
     entry.body.q = base.body.q + addend_q;
     entry.body.t1 = base.body.t1 + addend_t1;
     entry.body.t2 = base.body.t2 + addend_t2;
-    if (b_absorb && b.stored.head.first_pad < base.head.first_pad) entry.head.first_pad = b.stored.head.first_pad;
+    // A stored cluster starts on an earlier pad than the candidate's
+    take_first_pad = b_absorb && base_pick(b.merge_pending, b.place, head_first_pad[0], 1'b1, head_first_pad[1]);
+    if (take_first_pad) entry.head.first_pad = b.stored.head.first_pad;
     entry.head.tmin = b_tmin;
     entry.head.tmax = b_tmax;
     entry.body.saturated = saturated_add(base.body.saturated, 7'(addend_saturated));
     entry.head.time_cap = base.head.time_cap || addend_time_cap;
 
-    // A continuation keeps the head's peak on a tie, a merge keeps the entry's
-    peak_difference = {1'b0, b.stored.body.qpeak} - {1'b0, base.body.qpeak};
-    take_peak = !peak_difference[10]
-             && (b.extend || ((merge_current_now || merge_pending_now) && peak_difference[9:0] != 10'd0));
+    // A continuation keeps the head's peak on a tie, a merge keeps the entry's.
+    // A continuation always places the candidate, so its base is the fresh entry.
+    take_peak = (b.extend && head_peak_fresh)
+             || ((merge_current_now || merge_pending_now) && base_pick(b.merge_pending, b.place, head_peak_above[0],
+                                                                       head_peak_above[1], head_peak_above[2]));
     if (take_peak) begin
       entry.body.qpeak = b.stored.body.qpeak;
       entry.body.peak_channel = b.stored.body.peak_channel;

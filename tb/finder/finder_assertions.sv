@@ -30,7 +30,17 @@ module finder_merge_checks (
   input logic       flush_step,
   input logic [1:0] marker_write,
   input logic [1:0] marker_read,
-  input logic       flush_open
+  input logic       flush_open,
+  input finder_pkg::action_t a,
+  input logic [9:0] base_tmin,
+  input logic [9:0] base_tmax,
+  input logic       decide_fits,
+  input finder_pkg::stored_t base,
+  input logic       b_absorb,
+  input logic       merge_current_now,
+  input logic       merge_pending_now,
+  input logic       take_first_pad,
+  input logic       take_peak
 );
 
   // LIST SIZES
@@ -57,6 +67,24 @@ module finder_merge_checks (
   // A new pending entry may only replace one that is written in the same cycle.
   assert property (@(posedge clk) disable iff (!rst_n)
     (b.valid && b.current_to_pending && pending_valid) |-> write_now);
+
+  // COMPARES AGAINST EACH BASE
+  // The result picked by the base select equals the compare against the base.
+  logic [10:0] peak_difference;
+
+  assign peak_difference = {1'b0, b.stored.body.qpeak} - {1'b0, base.body.qpeak};
+
+  // The fit is read only for a peakless merge, where a fresh base overlaps the
+  // head cluster and the walk's time test gives the same answer.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (a.valid && a.finish && !a.continued && !a.peaked && (a.merge_current || a.merge_pending))
+    |-> decide_fits == (a.fits_pads && 11'(base_tmax) < a.tmin_bound
+                        && $signed({2'b0, base_tmin}) >= $signed(a.tmax_bound)));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    take_first_pad == (b_absorb && b.stored.head.first_pad < base.head.first_pad));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    take_peak == (!peak_difference[10] && (b.extend || ((merge_current_now || merge_pending_now)
+                                                        && peak_difference[9:0] != 10'd0))));
 
   // CANDIDATE AND PEAK QUEUES
   assert property (@(posedge clk) disable iff (!rst_n) token_pop |-> token_valid);
