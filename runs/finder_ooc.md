@@ -339,3 +339,67 @@ The fastest figure does not follow the endpoint count. On 549c773 every seed is 
 On 549c773 the deepest control paths after the time box are the stored list's `read_issue` (9.46 ns on seed 1), the probe pop into the peak test list's enables (9.37 ns), the peak queue's write enable (8.81 ns), the stored list's slot read index (8.75 ns) and the merge walk's `event_step` (8.55 ns).
 
 Not run: the routed full image, which is the only place where the 75 MHz core clock can be judged. The out-of-context placer keeps the finder in a few tiles, so its figures show logic depth and not the wires of a finder spread over 45 tiles. `tb/finder/ooc.sh` itself writes no detailed timing report, so `flow/late_endpoints.py` fails on its reports and the endpoint counts above come from the separate runs.
+
+## Merge walk compares against each base
+
+In both routed images the late core-clock endpoints sit in the finders, and the worst of them out of context was the merge decision's time box: from the action register through the base select, the cap compares of `decide_fits` and the select of `current_tmin_after` into `pending_tmin`. The finder's logic spreads over 15 to 25 rows in the full image, so a path of several levels gains several ns of wire there, and the finder needs far more slack out of context than its 75 MHz clock suggests.
+
+The merge walk now makes its compares against every base the entry update can take (pending, fresh and current) side by side, and the base select picks one result:
+
+- `decide_fits` compares the pending and the current time box with the head's bounds. For a fresh base it takes the walk's own time test (`a.fits_time`), which is equal whenever the fit is read, because a peakless merge into a fresh entry overlaps the candidate.
+- The first-pad test of an absorbed head compares against the pending and the current entry. A fresh entry starts on the walk's pad, which is always later than the head's first pad.
+- The peak test compares the head's `qpeak` with that of the pending, fresh and current entry. A continuation always places the candidate, so its tie rule needs the fresh compare only.
+
+Four assertions hold each picked result equal to the compare against the selected base (`decide_fits` wherever a peakless merge reads it). We planted faults one at a time. An inverted fresh fit, a fresh first-pad result of zero and a peak tie taken as a loss were caught on `basic_clusters`, and an inverted pending fit on `plane_edges`. A wrong tie rule for the pending peak was not caught on any short case, because no case makes a peakless merge with equal peaks.
+
+Out of context at 100 MHz, seeds 1 to 4 side by side, on d7d29c7 and 3bdd540:
+
+```
+flow/ooc.sh cluster_finder 100 "1 2 3 4" <out> <the files of tb/finder/ooc.sh>
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --pack-only --json <out>/cluster_finder.json
+```
+
+| Seed | d7d29c7 (MHz) | 3bdd540 (MHz) |
+|---|---|---|
+| 1 | 102.34 | 114.48 |
+| 2 | 101.17 | 115.63 |
+| 3 | 100.86 | 112.30 |
+| 4 | 111.54 | 106.35 |
+| Mean | 104.0 | 112.2 |
+| 5 to 8 | not run | 115.89, 110.07, 109.82, 115.74 |
+
+| Resource, one finder | d7d29c7 | 3bdd540 |
+|---|---|---|
+| TRELLIS_COMB | 4,851 | 4,962 |
+| TRELLIS_FF | 4,065 | 4,065 |
+| LUT4 (Yosys) | 2,627 | 2,690 |
+| CCU2C (Yosys) | 658 | 675 |
+| DP16KD | 13 | 13 |
+| MULT18X18D | 7 | 7 |
+
+The change costs 111 logic cells per finder. A first version also compared the merged time box against each base and the fresh entry's first pad and fit in full. It gave 113.64, 112.51, 109.22 and 109.83 MHz for 225 logic cells, so we dropped those compares. `flow/dsp_paths.py` passes all 7 multipliers.
+
+No seed of 3bdd540 is limited by the merge decision's time box. The remaining paths:
+
+- Seeds 3 and 4: the list's `slot_read` through the slot memory, the pad-span subtract of the cap test and four LUTs into the action register (9.40 ns on seed 4, 2.79 ns logic and 6.61 ns routing).
+- Seed 1: the walk queue's `head_key` through the walk's compares and `token_pop` into the sums FIFO's slot index (8.73 ns, 1.92 ns logic).
+- Seed 2: the apply register through a peak compare and `take_peak` into the pending entry's `peak_channel` (8.65 ns, 2.14 ns logic).
+
+The output of `tb/finder/run.sh` on the ten short cases of `tb/run_units.sh` and on zigzag_short_late is identical line for line to that of d7d29c7, in every mode, including cycle counts, stalls, backlogs and drop counts. `make lint` passes.
+
+### Tried and not kept
+
+We also registered the sums and probe FIFOs' head flags, moved the output queue to a `finder_queue` whose head kind is a register (so the clear of `sums_data` starts from flip-flops), and set the pad cap as one compare against `pad - 7`, registered at the pad token. The logs stayed identical, for 43 logic cells and 15 flip-flops more, but the figures fell on seven of eight seeds:
+
+| Seeds | 3bdd540 (MHz) | With the three changes (MHz) |
+|---|---|---|
+| 1 to 4 | 114.48, 115.63, 112.30, 106.35 | 106.67, 105.93, 109.96, 105.74 |
+| 5 to 8 | 115.89, 110.07, 109.82, 115.74 | 107.38, 101.30, 109.17, 108.23 |
+
+Each path left by these changes had 2.1 to 2.9 ns of logic and 6.3 to 7.3 ns of routing, so the out-of-context figure follows placement more than logic depth.
+
+### Not run
+
+- The routed physics and calibration images, where alone the 75 MHz core clock can be judged.
+- The full-length finder cases (`make -C model full-cases`) and `tb/core/run.sh`.
+- The time split's `valley_below_fmax_r` path. It does not appear among the endpoints later than 8.5 ns on any seed out of context.
