@@ -296,7 +296,7 @@ the saturated count, flags, and for its last pad: the extent lo and hi of the
 candidate there, that candidate's charge Qlast and maximum qlast, the largest
 pad charge so far Qmaxpad, and ``cp``, whether that candidate passed the
 backward peak test. It also carries ``peaked``, whether an earlier candidate
-is a confirmed peak.
+is a confirmed peak or holds a provisional one (below).
 
 Two extents overlap when ``a.lo <= b.hi and b.lo <= a.hi``. The previous pad
 is adjacent when it is in the same row and its pad number is one less. If it
@@ -323,13 +323,22 @@ When all overlaps of c are seen, c is placed:
   ``cp(c) and 16 * Y.Qlast < f * min(Y.Qmaxpad, c.Q)``.
 * Otherwise c continues Y. The new entry has Y's sums plus c's, with
   ``P1 += c.Q * pad`` and ``P2 += c.Q * pad * pad``,
-  ``peaked = Y.peaked or (Y.cp and c.qmax <= Y.qlast)``,
+  ``peaked = Y.peaked or (Y.cp and Y is not cancelled)``,
   ``cp = cp(c)``, ``Qlast = c.Q``, ``qlast = c.qmax``,
-  ``Qmaxpad = max(Y.Qmaxpad, c.Q)``, and Y is marked continued.
+  ``Qmaxpad = max(Y.Qmaxpad, c.Q)``, and Y is marked continued. Y's
+  cancellation here includes the forward test of c and of every earlier
+  candidate of the pad.
 * A new cluster from c has ``peaked = false``, ``cp = cp(c)`` and
   ``Qmaxpad = Qlast = c.Q``.
 
 qpeak and the peak channel move to c only when ``c.qmax > qpeak``.
+
+A continuation that takes its peak from ``Y.cp`` holds it provisionally,
+because a later candidate of the pad can still cancel Y. When the candidate
+that directly follows the continuation on the pad cancels Y, the peak is
+withdrawn and the continuation keeps only ``Y.peaked``. A cancel by any later
+candidate comes too late and leaves the peak in place. The model counts these
+late cancels.
 
 A stored cluster Y is finished when the walk passes it (no later candidate
 can overlap it). If it was continued, nothing more is done. Otherwise:
@@ -341,9 +350,17 @@ can overlap it). If it was continued, nothing more is done. Otherwise:
   and peak channel taken if larger, flags and saturated count ORed and
   added, and the merged flag set. Pad-charge fields and peak state of the
   entry do not change. If the merge would break the bounding-box cap, the
-  cluster is dropped as noise instead.
-* A peakless cluster that overlapped no candidate is dropped as noise. Its
-  charge goes to the noise-charge counter.
+  cluster is left over instead.
+* A peakless cluster that overlapped no candidate is left over.
+
+A left-over cluster whose qpeak exceeds ``peak_threshold`` goes to the output
+as a peakless record, with its sums, flags and peak channel as they are and
+qpeak set to zero. Any other left-over cluster is dropped as noise, and its
+charge goes to the noise-charge counter. Clusters finished at a pad gap, a
+row change or the event end follow the same rules with no candidate to
+overlap. So the charge of a candidate above the threshold always leaves in a
+record or in a counted output drop, and a record's peak charge is zero
+exactly when no candidate of it is a confirmed peak.
 
 An entry is written to the new stored list once no unfinished stored cluster
 overlaps its candidate. In the walk order that is never more than one entry
@@ -357,17 +374,17 @@ sample charge of the fragment. The model checks this on every case.
 Finder output
 ~~~~~~~~~~~~~
 
-A finished peaked cluster leaves the finder as a sums item (row, first pad,
-tmin, Q, T1, T2, P1, P2, qpeak, peak channel, saturated count, flags). The
-finder output queue holds 16 items and one reserved place for the event end.
-A cluster that finds the queue full is dropped: the drop counter and the
-dropped-charge counter are incremented and the fragment's output-drop flag is
-set. This is the only place in the core where records are lost. Event
-markers are never dropped: an event end waits for its reserved place, and a
-pad is taken only while the stored list can hold all its candidates. So a
-stall behind the finder that lasts longer than its queues stops the finder's
-input, and the elastic FIFO's high-water truncation then protects the link's
-framing.
+A finished peaked cluster or a peakless record leaves the finder as a sums
+item (row, first pad, tmin, Q, T1, T2, P1, P2, qpeak, peak channel, saturated
+count, flags). The finder output queue holds 16 items and one reserved place
+for the event end. A cluster that finds the queue full is dropped: the drop
+counter and the dropped-charge counter are incremented and the fragment's
+output-drop flag is set. This is the only place in the core where records are
+lost. Event markers are never dropped: an event end waits for its reserved
+place, and a pad is taken only while the stored list can hold all its
+candidates. So a stall behind the finder that lasts longer than its queues
+stops the finder's input, and the elastic FIFO's high-water truncation then
+protects the link's framing.
 
 Widths (exact, from the bounding-box cap): Q < 2^19, T1 < 2^29, T2 < 2^39,
 P1 < 2^27, P2 < 2^35.
@@ -442,7 +459,7 @@ Three 32-bit words, sent in this order, each most significant byte first.
      - total charge, saturating
    * - 2
      - 15:6
-     - peak charge
+     - peak charge, zero in a peakless record
    * - 2
      - 5:0
      - zero (reserved: saturated-sample count, saturating at 63)
@@ -1145,6 +1162,17 @@ own words in the time-split stage and ``|S| + |C|`` steps in the merge stage.
 A candidate is a peak when its maximum exceeds the threshold, is greater than
 the maxima of the overlapping candidates on the previous pad and not less
 than those on the next pad, which gives exactly one peak per plateau.
+
+Peakless records. A candidate above the threshold can fail the backward test
+beside a larger neighbour (for example one that overlaps it by a single time
+bin), or find every overlapping cluster already continued, and then starts a
+cluster that no peak confirms. Joining such a candidate to the entry of the
+candidate before it would need a second operand path into the entry adder,
+which we estimate at about 150 logic cells per finder for its multiplexers
+alone, and at a row end or pad gap no open entry is left to take it at all.
+Keeping the cluster as a record of its own costs one compare of qpeak where it
+would have been dropped, and peak charge zero tells it apart from a record
+with a peak. The fractions of such records are in the model run record.
 
 Pad split needs a rising peak. A piece that follows a pad-charge minimum but
 does not rise above the previous pad (for example 40, 40, 40 next to a single

@@ -224,6 +224,15 @@ void Finder::walk(std::vector<Cluster>& next) {
       if (!overlap(y.lo, y.hi, c.lo, c.hi)) fail("stored list out of time order");
       if (c.qmax <= y.qmax_last) backward_peak = false;
       if (c.qmax > y.qmax_last) y.cancelled = true;
+
+      // a continuation still open as the previous candidate's entry loses its provisional peak
+      if (y.cancelled && y.continued && y.continuation == int(next.size()) - 1 && next.back().provisional) {
+        note("  t %d-%d withdraws the peak of t %d-%d", c.lo, c.hi, next.back().lo, next.back().hi);
+        next.back().peaked = false;
+        next.back().provisional = false;
+        next.back().origin = ORIGIN_WITHDRAWN;
+        ++stats.withdrawn_peaks;
+      }
       y.last_entry = int(next.size());
       if (target < 0 && !y.continued) target = int(j);
     }
@@ -231,6 +240,7 @@ void Finder::walk(std::vector<Cluster>& next) {
     // placement
     bool start_new = target < 0;
     const char* reason = "no target";
+    Origin origin = target < 0 && end > passed ? ORIGIN_TAKEN : ORIGIN_FRESH;
     if (target >= 0) {
       Cluster& y = stored_[target];
       int pads = pad_ - y.sums.first_pad + 1;
@@ -242,6 +252,7 @@ void Finder::walk(std::vector<Cluster>& next) {
       if (time_cap) y.sums.time_cap = true;
       if (pad_cap || time_cap) {
         reason = pad_cap ? "pad cap" : "time cap";
+        origin = ORIGIN_CAP;
         ++stats.cap_splits;
         stats.cap_split_charge += c.q;
         start_new = true;
@@ -272,6 +283,7 @@ void Finder::walk(std::vector<Cluster>& next) {
       entry.tmax = c.hi;
       entry.q_max_pad = c.q;
       entry.peaked = false;
+      entry.origin = origin;
     } else {
       Cluster& y = stored_[target];
       entry.sums = y.sums;
@@ -290,8 +302,11 @@ void Finder::walk(std::vector<Cluster>& next) {
       sums.saturated = saturated_add(sums.saturated, c.saturated);
       sums.time_cap = sums.time_cap || c.time_cap;
       entry.q_max_pad = std::max(y.q_max_pad, c.q);
-      entry.peaked = y.peaked || (y.backward_peak && c.qmax <= y.qmax_last);
+      entry.provisional = !y.peaked && y.backward_peak && !y.cancelled;
+      entry.peaked = y.peaked || entry.provisional;
+      entry.origin = y.origin;
       y.continued = true;
+      y.continuation = int(next.size());
     }
     entry.lo = c.lo;
     entry.hi = c.hi;
@@ -310,13 +325,16 @@ void Finder::walk(std::vector<Cluster>& next) {
 }
 
 void Finder::finish(Cluster& y, std::vector<Cluster>& next) {
-  if (y.continued) return;
+  if (y.continued) {
+    if (y.cancelled && next[y.continuation].provisional) ++stats.late_cancels;
+    return;
+  }
   if (y.peaked || (y.backward_peak && !y.cancelled)) {
-    output(y);
+    output(y, false);
     return;
   }
   if (y.last_entry < 0) {
-    drop_noise(y);
+    leave(y);
     return;
   }
   note("  merge t %d-%d into t %d-%d", y.lo, y.hi, next[y.last_entry].lo, next[y.last_entry].hi);
@@ -329,7 +347,7 @@ void Finder::finish(Cluster& y, std::vector<Cluster>& next) {
   int tmin = std::min(sums.tmin, y.sums.tmin);
   int tmax = std::max(entry.tmax, y.tmax);
   if (entry_last_pad - first_pad + 1 > CLUSTER_MAX_PADS || tmax - tmin + 1 > CLUSTER_MAX_TIME) {
-    drop_noise(y);
+    leave(y);
     return;
   }
   entry.pad_count = entry_last_pad - first_pad + 1;
@@ -356,23 +374,37 @@ void Finder::finish(Cluster& y, std::vector<Cluster>& next) {
 void Finder::finish_all() {
   for (Cluster& y : stored_) {
     if (y.peaked || y.backward_peak)
-      output(y);
+      output(y, false);
     else
-      drop_noise(y);
+      leave(y);
   }
   stored_.clear();
   have_stored_pad_ = false;
 }
 
+// A peakless cluster that no entry takes keeps its charge in a record of its
+// own when a candidate of it passed the threshold, and is noise otherwise.
+void Finder::leave(const Cluster& y) {
+  if (y.sums.qpeak <= config_.peak_threshold) {
+    drop_noise(y);
+    return;
+  }
+  ++stats.peakless_records;
+  stats.peakless_charge += y.sums.q;
+  ++stats.peakless_by_origin[y.origin];
+  output(y, true);
+}
+
 // OUTPUT
-void Finder::output(const Cluster& cluster) {
-  const ClusterSums& sums = cluster.sums;
+void Finder::output(const Cluster& cluster, bool peakless) {
+  ClusterSums sums = cluster.sums;
+  if (peakless) sums.qpeak = 0;
   if (sums.q >= (1 << 19) || sums.t1 >= (int64_t(1) << 29) || sums.t2 >= (int64_t(1) << 39) ||
       sums.p1 >= (int64_t(1) << 27) || sums.p2 >= (int64_t(1) << 35))
     fail("cluster sums exceed their widths");
 
-  note("  output row %d pads %d+%d t %d-%d q %lld", sums.row, sums.first_pad, cluster.pad_count, sums.tmin,
-       cluster.tmax, (long long)sums.q);
+  note("  output row %d pads %d+%d t %d-%d q %lld%s", sums.row, sums.first_pad, cluster.pad_count, sums.tmin,
+       cluster.tmax, (long long)sums.q, peakless ? " peakless" : "");
   SumsItem item{SUMS_CLUSTER};
   item.cluster = sums;
   out_->push_back(item);

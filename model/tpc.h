@@ -163,6 +163,10 @@ struct FinderStats {
   uint64_t peakless_merges = 0, peakless_merge_charge = 0;
   uint64_t noise_drops = 0, noise_charge = 0;
   uint64_t peaked_noise_drops = 0, peaked_noise_charge = 0;  // qpeak above the threshold
+  uint64_t peakless_records = 0, peakless_charge = 0;
+  uint64_t peakless_by_origin[4] = {};
+  uint64_t withdrawn_peaks = 0;
+  uint64_t late_cancels = 0;  // provisional peaks cancelled after their entry was written
   uint64_t overflow_candidates = 0, overflow_charge = 0;
   uint64_t fragments = 0;
 
@@ -189,6 +193,9 @@ class Finder {
     int qmax, saturated;
     bool time_cap, after_split;
   };
+  // How a cluster without a confirmed peak began, for the statistics only
+  enum Origin : int { ORIGIN_FRESH, ORIGIN_TAKEN, ORIGIN_CAP, ORIGIN_WITHDRAWN };
+
   struct Cluster {
     ClusterSums sums;
     int pad_count = 1, tmax = 0;
@@ -196,8 +203,11 @@ class Finder {
     int64_t q_last = 0, q_max_pad = 0;
     int qmax_last = 0;
     bool backward_peak = false, peaked = false;
+    bool provisional = false;  // peaked only through the previous pad's backward peak
     bool continued = false, cancelled = false;
     int last_entry = -1;
+    int continuation = -1;
+    Origin origin = ORIGIN_FRESH;
   };
 
   void note(const char* format, ...) __attribute__((format(printf, 2, 3)));
@@ -208,7 +218,8 @@ class Finder {
   void walk(std::vector<Cluster>& next);
   void finish(Cluster& stored, std::vector<Cluster>& next);
   void finish_all();
-  void output(const Cluster& cluster);
+  void leave(const Cluster& cluster);
+  void output(const Cluster& cluster, bool peakless);
   void drop_noise(const Cluster& cluster);
   void end_fragment(uint16_t decoder_flags, std::vector<SumsItem>& out);
 

@@ -80,6 +80,12 @@ void print_stats(const FinderStats& s, uint64_t link_words) {
   print_fraction("noise drops", s.noise_drops, s.noise_charge, s);
   print_fraction("  above threshold", s.peaked_noise_drops, s.peaked_noise_charge, s);
   print_fraction("overflow", s.overflow_candidates, s.overflow_charge, s);
+  print_fraction("peakless records", s.peakless_records, s.peakless_charge, s);
+  std::printf("  beside a continued cluster %llu, after a cap %llu, peak withdrawn %llu, other %llu\n",
+              (unsigned long long)s.peakless_by_origin[1], (unsigned long long)s.peakless_by_origin[2],
+              (unsigned long long)s.peakless_by_origin[3], (unsigned long long)s.peakless_by_origin[0]);
+  std::printf("withdrawn peaks    %9llu\n", (unsigned long long)s.withdrawn_peaks);
+  std::printf("late cancels       %9llu\n", (unsigned long long)s.late_cancels);
 }
 
 int run(const std::string& case_dir, const std::string& out_dir, bool stats, bool trace) {

@@ -75,9 +75,9 @@ class Entry:
         self.lo, self.hi = piece.lo, piece.hi
         self.q_last = self.q_max_pad = piece.q
         self.q_last_max = piece.qmax
-        self.peak, self.peaked = peak, False
+        self.peak, self.peaked, self.provisional = peak, False, False
         self.cancelled = self.continued = False
-        self.last_overlap = None
+        self.last_overlap = self.continuation = None
 
     def add_sums(self, other):
         self.q += other.q
@@ -143,6 +143,9 @@ class Finder:
                                            max(entry.tmax, target.tmax)):
                 target.add(entry)
                 target.merged = 1
+            elif entry.qpeak > self.threshold:
+                entry.qpeak = 0
+                self.clusters.append(entry.sums())
             else:
                 self.lost += entry.q
 
@@ -171,6 +174,8 @@ class Finder:
             for entry in overlaps:
                 if piece.qmax > entry.q_last_max:
                     entry.cancelled = True
+                if entry.cancelled and placed and entry.continuation is placed[-1] and placed[-1].provisional:
+                    placed[-1].peaked = placed[-1].provisional = False
             target = next((entry for entry in overlaps if not entry.continued), None)
             new = Entry(row, pad_number, channel, piece, peak)
             continued = target is not None
@@ -183,6 +188,7 @@ class Finder:
                     continued = False
             if continued:
                 target.continued = True
+                target.continuation = new
                 new.first_pad = target.first_pad
                 new.time_cap |= target.time_cap
                 new.pad_cap |= target.pad_cap
@@ -191,7 +197,8 @@ class Finder:
                 new.merged = target.merged
                 if target.qpeak >= piece.qmax:
                     new.qpeak, new.peak_channel = target.qpeak, target.peak_channel
-                new.peaked = target.peaked or (target.peak and piece.qmax <= target.q_last_max)
+                new.provisional = not target.peaked and target.peak and not target.cancelled
+                new.peaked = target.peaked or new.provisional
                 new.q_max_pad = max(target.q_max_pad, piece.q)
             for entry in overlaps:
                 entry.last_overlap = new

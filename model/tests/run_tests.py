@@ -668,14 +668,49 @@ class MergeTests(ModelTest):
         case.send(0, pad(40, 10, [20, 40, 60, 80, 100, 80, 60, 40, 20])
                   + pad_header(41) + sequence(10, [30, 50, 30]) + sequence(16, [60, 120, 60]))
         result = self.run_case(case)
-        # The first candidate continues the cluster, the second finds it taken and starts
-        # its own, a peak since 120 > 100.
+        # The first candidate continues the cluster and takes its peak provisionally. The
+        # second finds it taken and starts its own, a peak since 120 > 100, and cancels the
+        # pad 20 peak while the continuation is still open, which withdraws that peak. The
+        # continuation leaves at the event end as a peakless record, peak charge 0.
         # 500+110: T1 7000+1210, T2 97000+16370, P1 500*20+110*21, P2 500*400+110*441
         self.assert_event(result.sums(), 0, 0, [
-            cluster(0, 20, 10, 610, 8210, 113370, 12310, 248510, 100, 40),
+            cluster(0, 20, 10, 610, 8210, 113370, 12310, 248510, 0, 40),
             cluster(0, 21, 16, 240, 4080, 69480, 5040, 105840, 120, 41)])
-        self.assert_event(result.records(), 0, 0, [(0x035D142C, 0x11618000, 0x02621900),
+        self.assert_event(result.records(), 0, 0, [(0x035D142C, 0x11618000, 0x02620000),
                                                    (0x04401500, 0x05A00000, 0x00F01E00)])
+
+    def test_cancel_before_continuation(self):
+        case = self.new_case()
+        self.plane(case, 0, (10, 11), 60)
+        case.send(0, pad_header(70) + sequence(10, [20, 50, 20]) + sequence(14, [30, 60, 80, 100, 80, 60, 30])
+                  + pad_header(71) + sequence(11, [40, 90, 150, 90, 40]) + sequence(17, [30, 60, 30]))
+        result = self.run_case(case)
+        # The 150 candidate continues the t10-12 cluster and cancels the t14-20 one (150 > 100).
+        # The t17-19 candidate then continues t14-20, which was cancelled before, so it gets no
+        # peak and leaves at the event end as a peakless record.
+        # First: 90+410, T1 990+5330, T2 10930+69790, P1 900+4510, P2 9000+49610
+        # Second: 440+120, T1 7480+2160, T2 128340+38940, P1 4400+1320, P2 44000+14520
+        self.assert_event(result.sums(), 0, 0, [
+            cluster(0, 10, 10, 500, 6320, 80720, 5410, 58610, 150, 71),
+            cluster(0, 10, 14, 560, 9640, 167280, 5720, 58520, 0, 70)])
+        self.assertEqual(result.counters()[("noise_clusters", 0)], 0)
+
+    def test_late_cancel_keeps_peak(self):
+        case = self.new_case()
+        self.plane(case, 0, (10, 11), 60)
+        case.send(0, pad(70, 10, [40] * 10 + [100] + [40] * 10)
+                  + pad_header(71) + sequence(10, [30, 50, 30]) + sequence(15, [30, 40, 30])
+                  + sequence(20, [60, 150, 60]))
+        result = self.run_case(case)
+        # The t10-12 candidate continues the pad 10 cluster with a provisional peak. The
+        # t15-17 candidate (40) is taken and peakless, and its entry is the open one when
+        # the t20-22 candidate cancels the pad 10 peak, so that peak stays.
+        # First: 900+110, T1 18000+1210, T2 390800+13370, P1 9000+1210, P2 90000+13310
+        # Second: 100 at t15-17, P1 1100, P2 12100. Third: 270 at t20-22, P1 2970, P2 32670
+        self.assert_event(result.sums(), 0, 0, [
+            cluster(0, 10, 10, 1010, 19210, 404170, 10210, 103310, 100, 70),
+            cluster(0, 11, 15, 100, 1600, 25660, 1100, 12100, 0, 71),
+            cluster(0, 11, 20, 270, 5670, 119190, 2970, 32670, 150, 71)])
 
     def test_peakless_piece_merged(self):
         case = self.new_case()
@@ -780,22 +815,55 @@ class MergeTests(ModelTest):
         return self.run_case(case)
 
     def test_time_cap_closes_target(self):
-        # t0-39 and t30-69 would span 70 bins. The pad 3 piece (25 < 30) is peakless noise.
+        # t0-39 and t30-69 would span 70 bins. The pad 3 piece (25 < 30) has no peak, but 25
+        # is above the threshold, so it leaves as a peakless record.
         result = self.time_cap_case(30, 25)
-        # Q 40*30, T1 30*780, T2 30*20540
+        # Q 40*30, T1 30*780, T2 30*20540. Peakless: Q 40*25, T1 25*1980, T2 25*103340
         self.assert_event(result.sums(), 0, 0, [
-            cluster(0, 2, 0, 1200, 23400, 616200, 2400, 4800, 30, 52, time_cap=1)],
-            end=(0, 0, 1000))
-        # mt 64*23400/1200 = 1248, vt 4096*513.5 - 1248^2 = 545792, width 738
-        self.assert_event(result.records(), 0, 0, [(0x04E00200, 0x5C400008, 0x04B00780)],
-                          end=(0, 0, 1000))
+            cluster(0, 2, 0, 1200, 23400, 616200, 2400, 4800, 30, 52, time_cap=1),
+            cluster(0, 3, 30, 1000, 49500, 2583500, 3000, 9000, 0, 53)])
+        # mt 64*23400/1200 = 1248, vt 4096*513.5 - 1248^2 = 545792, width 738. The peakless
+        # record has the same widths, time centroid 1920+1248, pad centroid 192, peak charge 0.
+        self.assert_event(result.records(), 0, 0, [(0x04E00200, 0x5C400008, 0x04B00780),
+                                                   (0x0C600300, 0x5C400000, 0x03E80000)])
 
     def test_time_cap_blocks_peakless_merge(self):
-        # Pad 2 is cancelled by 40 > 30, and merging it would span 70 bins: noise
+        # Pad 2 is cancelled by 40 > 30, and merging it would span 70 bins, so it leaves as
+        # a peakless record when the pad 3 walk passes it.
         result = self.time_cap_case(30, 40)
         # Q 40*40, T1 40*1980, T2 40*103340
         self.assert_event(result.sums(), 0, 0, [
-            cluster(0, 3, 30, 1600, 79200, 4133600, 4800, 14400, 40, 53)], end=(0, 0, 1200))
+            cluster(0, 2, 0, 1200, 23400, 616200, 2400, 4800, 0, 52, time_cap=1),
+            cluster(0, 3, 30, 1600, 79200, 4133600, 4800, 14400, 40, 53)])
+        self.assertEqual(result.counters()[("noise_clusters", 0)], 0)
+
+    def test_hidden_peak_kept_at_each_end(self):
+        case = self.new_case()
+        self.plane(case, 0, (5, 6, 7, 9, 10, 20, 21), 0)
+        self.plane(case, 1, (0,), 100)
+        # A 200 cluster on the first pad, its continuation and a 90 candidate that touches it
+        # at t14 on the second. The 90 is no backward peak and its cluster was continued, so
+        # it starts a peakless cluster that nothing takes: at a row change, a pad gap, a
+        # short next pad and the event end.
+        pair = lambda first: (pad(first, 10, [40, 100, 200, 100, 40])
+                              + pad_header(first + 1) + sequence(9, [30, 80, 30, 10])
+                              + sequence(14, [60, 90, 60]))
+        case.send(0, pair(5) + pad(100, 30, [50]))
+        case.send(1, pair(5) + pad(9, 30, [50]))
+        case.send(2, pair(5) + pad(7, 2, [50]))
+        case.send(3, pair(20))
+        result = self.run_case(case)
+        # 480+150 on pads p and p+1, T1 5760+1520, T2 69640+15500, and the peakless 210 at
+        # t14-16 on p+1, T1 840+1350+960, T2 11760+20250+15360
+        for event, first in ((0, 5), (1, 5), (2, 5), (3, 20)):
+            sums = result.sums()[event]
+            self.assertEqual(sums.entries[:2], [
+                cluster(0, first, 9, 630, 7280, 85140, 480 * first + 150 * (first + 1),
+                        480 * first ** 2 + 150 * (first + 1) ** 2, 200, first),
+                cluster(0, first + 1, 14, 210, 3150, 47370, 210 * (first + 1), 210 * (first + 1) ** 2,
+                        0, first + 1)], "event %d" % event)
+            self.assertEqual(sums.end, (0, 0, 0))
+        self.assertEqual(result.counters()[("noise_clusters", 0)], 0)
 
     def test_time_extent_of_64_bins_continues(self):
         result = self.time_cap_case(24, 25)
@@ -887,7 +955,8 @@ class FragmentTests(ModelTest):
 class GeneratedCaseTests(ModelTest):
     NAMES = ("basic_clusters", "dense_clusters", "plane_edges", "peak_pad_dip", "zigzag_samples",
              "lost_last_sample", "candidate_overflow", "format_errors", "link_errors",
-             "long_short_pads", "pads_1000_1000_1_1", "pad_split_400_50_120", "physics_full")
+             "long_short_pads", "pads_1000_1000_1_1", "pad_split_400_50_120", "hidden_peak_ends",
+             "late_higher_candidate", "physics_full")
     LIMITED = ("record_limit",)
     DEFAULTS = {"peak_threshold": 20, "split_fraction": 8, "record_limit": 1024, "hist_shift": 6}
 
@@ -994,6 +1063,18 @@ class GeneratedCaseTests(ModelTest):
         # Dip beside the peak pad: 69+387+710+320+41. Shallow dip on it: 320+817+320.
         # Deep dip on it: the 190/60 piece of 250 first, then 320+420+320.
         self.assertEqual(charges["peak_pad_dip"], [[1527], [1457], [250, 1060]])
+
+        # Peak charge 0 marks a peakless record
+        records = {name: [[(words[2] >> 16, (words[2] >> 6) & 0x3FF) for words in fragment.entries]
+                          for fragment in self.folders[name][1].records()]
+                   for name in ("hidden_peak_ends", "late_higher_candidate")}
+        # 480+150 with its peak of 200, the hidden 90 piece of 210, and a 50 on the other pad
+        self.assertEqual(records["hidden_peak_ends"], [[(630, 200), (210, 0), (50, 50)]] * 3
+                         + [[(630, 200), (210, 0)]])
+        # Withdrawn (610 and 240), cancelled before the continuation (500 and 560), and a
+        # late cancel that leaves the 100 peak of 1010, beside the peakless 40 piece of 100
+        self.assertEqual(records["late_higher_candidate"], [[(610, 0), (240, 120)], [(500, 150), (560, 0)],
+                                                            [(1010, 100), (100, 0), (270, 150)]])
 
     def test_sums_match_reference_finder(self):
         for name in self.NAMES + self.LIMITED:
