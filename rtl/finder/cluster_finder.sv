@@ -216,6 +216,7 @@ module cluster_finder
   finder_merge merge_walk (
     .clk(clk),
     .rst_n(rst_n),
+    .peak_threshold(peak_threshold),
     .token_valid(token_valid),
     .token(token),
     .token_key(token_key),

@@ -5,6 +5,7 @@ module finder_merge
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic [9:0]            peak_threshold,
 
   input  logic                  token_valid,
   input  token_t                token,
@@ -277,6 +278,7 @@ module finder_merge
       a.continued <= s_continued || (case_overlap && continue_target);
       a.peaked <= stored.head.peaked
                || (stored.head.peak_test && !(case_overlap ? cancel : s_cancelled));
+      a.cancel <= cancel;
       a.marker_kind <= marker_kind[marker_read[0]];
       a.marker_data <= marker_data[marker_read[0]];
       a.stored <= stored;
@@ -528,6 +530,9 @@ module finder_merge
   stored_t entry;                      // loaded by whichever of current and pending is written
   logic    outputs_cluster;
   logic    peakless;
+  logic    left_over;                  // peakless and merged nowhere
+  logic    b_above;                    // the head cluster's qpeak exceeds the threshold
+  logic    withdraw;
   logic    is_noise;
   logic    merge_current_now;
   logic    merge_pending_now;
@@ -617,8 +622,7 @@ module finder_merge
       entry.head.merged = b.stored.head.merged;
       entry.head.pad_cap = b.stored.head.pad_cap;
       entry.head.fq_max_pad = b.stored.head.fq_max_pad > b.candidate.fq ? b.stored.head.fq_max_pad : b.candidate.fq;
-      entry.head.peaked = b.stored.head.peaked
-                       || (b.stored.head.peak_test && b.candidate.qmax <= b.stored.head.qmax_last);
+      entry.head.peaked = b.peaked;
     end else if (merge_current_now || merge_pending_now) begin
       entry.head.merged = 1'b1;
       entry.head.pad_cap = base.head.pad_cap || b.stored.head.pad_cap;
@@ -626,17 +630,31 @@ module finder_merge
   end
 
   // FINISHING
-  assign outputs_cluster = b.valid && b.finish && !b.continued && b.peaked;
+  // A left-over cluster with a sample above the threshold is output as a
+  // peakless record, so only clusters below it are noise.
+  always_ff @(posedge clk) begin
+    b_above <= body.qpeak > peak_threshold;
+  end
+
   assign peakless = b.valid && b.finish && !b.continued && !b.peaked;
-  assign is_noise = peakless && (!(b.merge_current || b.merge_pending) || !b_merge_fits);
+  assign left_over = peakless && (!(b.merge_current || b.merge_pending) || !b_merge_fits);
+  assign outputs_cluster = (b.valid && b.finish && !b.continued && b.peaked) || (left_over && b_above);
+  assign is_noise = left_over && !b_above;
   // An entry that no merge can reach any more is written at once when the
   // pending entry is not being written in the same cycle. Such a candidate
   // saw no overlap in its last step, so its entry needs no adder here.
   assign write_now = pending_valid && (pending_release || (b.valid && b.release_now));
   assign write_direct = b.valid && b.current_to_pending && b.release_next && !write_now;
   assign list_push = write_now || write_direct;
+
+  // The pending entry is written when the next candidate first meets the head
+  // cluster, and that is the last step in which a cancel of the head can
+  // still withdraw the peak its continuation took from it provisionally.
+  assign withdraw = b.valid && b.release_now && b.cancel && b.continued && !b.extend && !b.stored.head.peaked;
+
   always_comb begin
     list_push_data = write_now ? pending : direct;
+    if (write_now && withdraw) list_push_data.head.peaked = 1'b0;
     list_push_data.head.pad_low = {1'b0, list_push_data.head.q_last, 4'b0} < list_push_data.head.fq_max_pad;
   end
 
@@ -778,7 +796,7 @@ module finder_merge
     cluster.t2 = b.stored.body.t2;
     cluster.p1 = b.stored.body.p1;
     cluster.p2 = b.stored.body.p2;
-    cluster.qpeak = b.stored.body.qpeak;
+    cluster.qpeak = b.peaked ? b.stored.body.qpeak : '0;
     cluster.peak_channel = b.stored.body.peak_channel;
     cluster.saturated = b.stored.body.saturated;
     cluster.merged = b.stored.head.merged;

@@ -118,6 +118,7 @@ package finder_pkg;
     logic        finish;            // the head cluster is finished
     logic        continued;
     logic        peaked;
+    logic        cancel;            // the head cluster is cancelled so far
     logic        merge_current;     // a peakless head merges into the candidate's entry
     logic        merge_pending;     // or into the previous candidate's entry
     logic        release_now;
