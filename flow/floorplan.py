@@ -44,16 +44,27 @@ REGIONS["shell_bottom"] = [(2, 78, 124, 93)]
 # 35, each link 20, each pair 3), so every EBR row is given out in full, with
 # the one spare site in link 0. Multiplier row 10 is left to nobody, because rows 34 and 58 hold the 80
 # multipliers of the core, and the builder's one multiplier is placed freely.
+#
+# A share named REGION.finder holds the EBRs of that link's finder, and the
+# region's other units take its remaining sites. Left to choose among all 20
+# sites of its link, the placer split six calibration finders over two EBR
+# rows 12 to 24 rows apart, and the finder's logic spread between them. Each
+# finder now has 13 sites in one row, except links 3 and 6, whose rows are
+# shared with shell sites of the reference placement (12 + 1 and 11 + 2).
 HARD_ROWS = {
-    ("DP16KD", 22): [("link0", 14), ("link1", 6), ("shell_top", 9), ("link5", 11), ("link4", 12)],
-    ("DP16KD", 46): [("receivers_left", 4), ("link0", 6), ("pair0", 3), ("link0", 1), ("link1", 14),
-                     ("link5", 9), ("pair2", 3), ("link4", 8), ("receivers_right", 4)],
-    ("DP16KD", 70): [("link2", 13), ("pair1", 3), ("link3", 12), ("link7", 12), ("pair3", 3), ("link6", 9)],
-    ("DP16KD", 82): [("link2", 7), ("shell_bottom", 13), ("link3", 8), ("link7", 8), ("shell_bottom", 5),
-                     ("link6", 11)],
+    ("DP16KD", 22): [("link0.finder", 13), ("link0", 1), ("link1", 6), ("shell_top", 9), ("link5", 7),
+                     ("link4", 3), ("link4.finder", 13)],
+    ("DP16KD", 46): [("receivers_left", 4), ("link0", 6), ("pair0", 3), ("link0", 1), ("link1", 1),
+                     ("link1.finder", 13), ("link5.finder", 13), ("pair2", 3), ("link4", 4),
+                     ("receivers_right", 4)],
+    ("DP16KD", 70): [("link2.finder", 13), ("pair1", 3), ("link3.finder", 12), ("link7.finder", 13),
+                     ("pair3", 3), ("link6", 6), ("link6.finder", 2)],
+    ("DP16KD", 82): [("link2", 7), ("shell_bottom", 13), ("link3.finder", 1), ("link3", 7), ("link7", 7),
+                     ("link6", 1), ("shell_bottom", 5), ("link6.finder", 11)],
     ("MULT18X18D", 34): [("link0", 12), ("pair0", 4), ("link1", 12), ("link5", 10), ("pair2", 4), ("link4", 10)],
     ("MULT18X18D", 58): [("link2", 12), ("pair1", 4), ("link3", 12), ("link7", 10), ("pair3", 4), ("link6", 10)],
 }
+SUBREGIONS = ("finder",)
 
 # UNITS BY HIERARCHY NAME, FIRST MATCH WINS
 # Units that are left out (core registers, clocks, the builder's multiplier)
@@ -84,7 +95,7 @@ def in_rectangles(rectangles, x, y):
 
 
 def hard_sites(bels):
-    """Region of every EBR and multiplier site, from HARD_ROWS."""
+    """Share (region or region.unit) of every EBR and multiplier site, from HARD_ROWS."""
     owner = {}
     rows = collections.defaultdict(list)
     for bel, bel_type, x, y in bels:
@@ -95,9 +106,9 @@ def hard_sites(bels):
         if sum(count for _, count in shares) > len(sites):
             raise SystemExit("floorplan: %s row %d has %d sites, fewer than its shares" % (key[0], key[1], len(sites)))
         position = 0
-        for region, count in shares:
+        for share, count in shares:
             for x, bel in sites[position:position + count]:
-                owner[bel] = region
+                owner[bel] = share
             position += count
     return owner
 
@@ -108,8 +119,10 @@ def region_sites(bels, owner):
     for bel, bel_type, x, y in bels:
         if bel_type in HARD_TYPES:
             if bel in owner:
-                sites[owner[bel]][bel_type] += 1
-                members[owner[bel]].append(bel)
+                region = owner[bel].split(".")[0]
+                sites[region][bel_type] += 1
+                members[region].append(bel)
+                members[owner[bel] if "." in owner[bel] else region + ".rest"].append(bel)
             continue
         for region, rectangles in REGIONS.items():
             if in_rectangles(rectangles, x, y):
@@ -194,6 +207,26 @@ for region in REGIONS:
     for bel in members[region]:
         ctx.addBelToRegion(region, bel)
 
+# A region with a finder share keeps its other hard sites in REGION.rest.
+hard_regions = {}
+for region in REGIONS:
+    if not any(share.startswith(region + ".") for share in owner.values()):
+        continue
+    for part in SUBREGIONS + ("rest",):
+        name = "%s.%s" % (region, part)
+        ctx.createRectangularRegion(name, 1, 1, 0, 0)
+        for bel in members[name]:
+            ctx.addBelToRegion(name, bel)
+        hard_regions[name] = collections.Counter(ctx.getBelType(bel) for bel in members[name])
+
+
+def hard_region(unit_name, region, cell_type):
+    part = re.sub(r"\d+$", "", unit_name or "")
+    for name in ("%s.%s" % (region, part), region + ".rest"):
+        if hard_regions.get(name, {}).get(cell_type):
+            return name
+    return region
+
 cells = {}
 for name, ci in ctx.cells:
     if ci.type in SITE_TYPES and ci.bel is None:
@@ -274,6 +307,7 @@ logic = os.environ.get("FLOORPLAN_LOGIC", "0") == "1"
 used = collections.defaultdict(collections.Counter)
 units = collections.defaultdict(lambda: collections.defaultdict(collections.Counter))
 constrained = collections.defaultdict(list)
+hard_used = collections.defaultdict(collections.Counter)
 for name, ci in cells.items():
     unit_name, region = unit[name]
     if region is not None and sites[region][ci.type] == 0:
@@ -282,7 +316,12 @@ for name, ci in cells.items():
     region = region or "free"
     used[region][ci.type] += 1
     units[region][unit_name or "other"][ci.type] += 1
-    if region != "free" and (logic or ci.type in HARD_TYPES):
+    if region != "free" and ci.type in HARD_TYPES:
+        share = hard_region(unit_name, region, ci.type)
+        hard_used[share][ci.type] += 1
+        ctx.constrainCellToRegion(name, share)
+        constrained[region].append(name)
+    elif region != "free" and logic:
         ctx.constrainCellToRegion(name, region)
         constrained[region].append(name)
 
@@ -298,6 +337,9 @@ for region in list(REGIONS) + ["free"]:
         else:
             columns.append("%d/%d" % (used[region][bel_type], sites[region][bel_type]))
     print("floorplan: %-16s %15s %15s %9s %7s %7s" % tuple([region] + columns))
+for share in sorted(hard_regions):
+    print("floorplan: %-16s EBR %d/%d, MULT %d/%d" % (share, hard_used[share]["DP16KD"], hard_regions[share]["DP16KD"],
+                                                   hard_used[share]["MULT18X18D"], hard_regions[share]["MULT18X18D"]))
 
 report = os.environ.get("FLOORPLAN_REPORT")
 if report:
@@ -316,6 +358,11 @@ for region in REGIONS:
     for bel_type, count in used[region].items():
         if (logic or bel_type in HARD_TYPES) and count > sites[region][bel_type]:
             errors.append("%d %s cells in region %s, which has %d sites" % (count, bel_type, region, sites[region][bel_type]))
+for share, counts in hard_used.items():
+    if share in hard_regions:
+        for bel_type, count in counts.items():
+            if count > hard_regions[share][bel_type]:
+                errors.append("%d %s cells in %s, which has %d sites" % (count, bel_type, share, hard_regions[share][bel_type]))
     for bel_type in LOGIC_TYPES:
         if sites[region][bel_type] and used[region][bel_type] > FILL_LIMIT * sites[region][bel_type]:
             print("floorplan: %s fills %d%% of its %s sites" %
