@@ -54,34 +54,54 @@ fi
 
 # A placement that stalls in legalisation never ends on its own, so each one
 # has a time limit, and a seed that reaches it is recorded as failed.
-# PNR_PLACE_ONLY=1 stops after placement.
+# PNR_PLACE_ONLY=1 stops after placement, and PNR_ROUTE_ONLY=1 routes the
+# placements that an earlier run left in OUTDIR.
 place_limit=${PNR_PLACE_LIMIT:-45m}
 place_only=${PNR_PLACE_ONLY:-0}
+route_only=${PNR_ROUTE_ONLY:-0}
+
+# flow/spill_refine.py moves core flip-flops that legalisation left far from
+# their logic before routing starts (PNR_SPILL_REFINE=0 leaves them).
+pre_route=(--pre-route flow/route_clocks.py)
+if [ "${PNR_SPILL_REFINE:-1}" = 1 ]; then
+  pre_route+=(--pre-route flow/spill_refine.py)
+fi
+export SPILL_RADIUS=${SPILL_RADIUS:-30}
 status=0
 for seed in $seeds; do
   (
-    start=$(date +%s)
-    placed=0
-    timeout "$place_limit" nextpnr-ecp5 "${device[@]}" "${placer[@]}" --seed "$seed" \
-      "${pre_place[@]}" --json "$netlist" --lpf "$lpf" --no-route --write "$out/placed_$seed.json" \
-      --log "$out/place_$seed.log" --quiet || placed=$?
-    seconds=$(( $(date +%s) - start ))
-    case $placed in
-      0) echo "placed in $seconds s" > "$out/place_$seed.status" ;;
-      124) echo "FAIL placement stopped at the limit of $place_limit" > "$out/place_$seed.status" ;;
-      *) echo "FAIL placement ended with status $placed after $seconds s" > "$out/place_$seed.status" ;;
-    esac
-    if [ "$placed" != 0 ]; then
-      rm -f "$out/placed_$seed.json"
-      exit 1
+    if [ "$route_only" = 1 ]; then
+      [ -f "$out/placed_$seed.json" ] || exit 1
+    else
+      start=$(date +%s)
+      placed=0
+      timeout "$place_limit" nextpnr-ecp5 "${device[@]}" "${placer[@]}" --seed "$seed" \
+        "${pre_place[@]}" --json "$netlist" --lpf "$lpf" --no-route --write "$out/placed_$seed.json" \
+        --log "$out/place_$seed.log" --quiet || placed=$?
+      seconds=$(( $(date +%s) - start ))
+      case $placed in
+        0) echo "placed in $seconds s" > "$out/place_$seed.status" ;;
+        124) echo "FAIL placement stopped at the limit of $place_limit" > "$out/place_$seed.status" ;;
+        *) echo "FAIL placement ended with status $placed after $seconds s" > "$out/place_$seed.status" ;;
+      esac
+      if [ "$placed" != 0 ]; then
+        rm -f "$out/placed_$seed.json"
+        exit 1
+      fi
+      [ "$place_only" = 1 ] && exit 0
     fi
-    [ "$place_only" = 1 ] && exit 0
+    start=$(date +%s)
     routed=0
-    PNR_ARCS=$out/arcs_$seed.json.gz timeout "$route_limit" nextpnr-ecp5 "${device[@]}" \
+    SPILL_REPORT=$out/spill_$seed.tsv PNR_ARCS=$out/arcs_$seed.json.gz timeout "$route_limit" nextpnr-ecp5 "${device[@]}" \
       --json "$out/placed_$seed.json" --no-place --tmg-ripup \
-      --pre-route flow/route_clocks.py --post-route flow/route_arcs.py --write "$out/routed_$seed.json" \
+      "${pre_route[@]}" --post-route flow/route_arcs.py --write "$out/routed_$seed.json" \
       --textcfg "$out/seed$seed.config" --report "$out/report_$seed.json" --detailed-timing-report \
       --log "$out/pnr_$seed.log" --quiet || routed=$?
+    seconds=$(( $(date +%s) - start ))
+    case $routed in
+      124) echo "FAIL routing stopped at the limit of $route_limit" > "$out/route_$seed.status" ;;
+      *) echo "routing ended with status $routed after $seconds s" > "$out/route_$seed.status" ;;
+    esac
 
     # nextpnr exits non-zero on a failing clock, and the late endpoints are
     # what tells the causes apart, so they are listed whenever a report exists.
