@@ -1168,11 +1168,12 @@ beside a larger neighbour (for example one that overlaps it by a single time
 bin), or find every overlapping cluster already continued, and then starts a
 cluster that no peak confirms. Joining such a candidate to the entry of the
 candidate before it would need a second operand path into the entry adder,
-which we estimate at about 150 logic cells per finder for its multiplexers
-alone, and at a row end or pad gap no open entry is left to take it at all.
-Keeping the cluster as a record of its own costs one compare of qpeak where it
-would have been dropped, and peak charge zero tells it apart from a record
-with a peak. The fractions of such records are in the model run record.
+whose multiplexers alone took 138 logic cells per finder in a trial
+synthesis, and at a row end or pad gap no open entry is left to take it at
+all. Keeping the cluster as a record of its own costs one compare of qpeak
+where it would have been dropped, and peak charge zero tells it apart from a
+record with a peak. The fractions of such records are in the model run
+record, and the area figures in the charge-rule run record.
 
 Pad split needs a rising peak. A piece that follows a pad-charge minimum but
 does not rise above the previous pad (for example 40, 40, 40 next to a single
