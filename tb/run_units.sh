@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
 short_cases="basic_clusters pad_split_400_50_120 peak_pad_dip lost_last_sample zigzag_samples
-  long_short_pads pads_1000_1000_1_1 candidate_overflow plane_edges record_limit"
+  long_short_pads pads_1000_1000_1_1 candidate_overflow plane_edges record_limit
+  hidden_peak_ends late_higher_candidate"
 
 runs=(
   "tb/common/run.sh"
