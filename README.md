@@ -57,10 +57,20 @@ records and `flow/pnr.sh`'s routing option, which CI does not run.
 
 Met:
 
-- Bit-exact C++ model with a command-line tool, a case generator and 54 unit
-  tests written from the specification without reference to the model's
-  source, all passing (`make model-tests`). Split and merge fractions are in
+- Bit-exact C++ model with a command-line tool, a case generator and 57 unit
+  tests, all passing (`make model-tests`): 54 written from the specification
+  without reference to the model's source, and three for the charge rule
+  written beside the rule's model code. Split and merge fractions are in
   `runs/model_fractions.md`.
+- Finder charge rule (specification, model and RTL at ed805a7): a peakless
+  cluster above the peak threshold that no entry takes leaves as a record
+  with peak charge zero instead of as noise, and a continuation's peak is
+  withdrawn when the candidate after it cancels it. On `physics_full` the
+  noise drop above the threshold goes from 571 clusters (1.4% of the charge)
+  to none, and on the 1,000/1,000/1/1 pattern from 1,209 (8.8%) to none
+  (`runs/model_fractions.md`). It costs 28 logic cells per finder
+  (`runs/finder_charge_rule.md`), and the finder matches the model record for
+  record on every committed case, the two new ones included.
 - Murphi models of the event builder and the record transport: both pass in
   about two minutes together, and five seeded faults are each caught
   (`make model`, run at 6b13cfb).
@@ -135,9 +145,9 @@ Met:
   cell by cell, fails on a planted move (`make shell-tests`) and passes
   between routed physics seed 1 and calibration seeds 1 and 4 of 467fd8e
   (32,079 shell cells).
-- Both images fit the device at 2cb0098: physics packs to 72,086 logic cells
-  (86%), 59,397 FFs, 159 EBRs and 81 multipliers, calibration to 75,001
-  (90%), 60,711 FFs, 207 EBRs and 81 multipliers.
+- Both images fit the device at 9f118c4: physics packs to 73,219 logic cells
+  (87.5%), 59,245 FFs, 159 EBRs and 81 multipliers, calibration to 75,893
+  (90.7%), 60,559 FFs, 207 EBRs and 81 multipliers.
 - Physics place and route with the locked shell: `make pnr` at 467fd8e
   meets every shell clock on all four seeds (links 123.1 MHz at worst
   against 120, memory 107.4 against 100, transmit 130.3 and RGMII receive
@@ -199,9 +209,6 @@ Open:
   121,532 on `gigabit_full`, flagged and counted), and while the links send
   about 1.1 Gb/s of records the Ethernet port carries 690.77 Mb/s of blocks,
   76% of its limit (`runs/release_rates.md`).
-- The finder's charge rule (no above-threshold charge lost as noise, one
-  record per peak) is not in this tree: a form that meets it costs 16% more
-  finder logic than the calibration floorplan holds (known issues).
 - The routed pin-to-register delays are in `flow/pin_timing.py`'s table of
   each seed, but the clock insertion delay D of the link and RGMII capture
   cannot be read from nextpnr, so those budgets keep an assumed D.
@@ -210,7 +217,7 @@ Open:
 
 LUT4 equivalents (a CCU2C counts two, a 16 x 4 distributed RAM four), FFs,
 block RAMs and multipliers of each unit, per instance, from the synthesized
-netlists of 2cb0098 (`flow/unit_counts.py`), against the requirements'
+netlists of 9f118c4 (`flow/unit_counts.py`), against the requirements'
 estimates in parentheses. A cell belongs to the unit whose instance path
 it carries; Yosys names a LUT after a net it drives, so the LUT split
 between neighbouring units is close but not exact, and the totals are
@@ -219,19 +226,19 @@ exact.
 | Unit | Count | LUTs | FFs | EBRs | MULTs | Cause of a difference above a quarter |
 |---|---|---|---|---|---|---|
 | Link receiver, deframer, CRC, elastic FIFO | 8 | 304 (600) | 303 | 1 (1) | 0 (0) | |
-| Sequence decoder, pedestal and gain correction | 8 | 380 / 368 (700) | 448 / 440 | 1 (2) | 1 (1) | |
-| Cluster finder | 8 | 4,220 / 4,244 (3,000) | 3,966 / 3,990 | 13 (6) | 7 (8) | the merge walk (2,478 LUTs, 8 EBRs for the 512-deep stored list and its moments) and the time split (1,035 LUTs); the token sums and probes sit in 512-deep block-RAM FIFOs (4 EBRs) so that the finder keeps one link word a cycle on `zigzag_short_late` |
+| Sequence decoder, pedestal and gain correction | 8 | 364 / 363 (700) | 441 | 1 (2) | 1 (1) | |
+| Cluster finder | 8 | 4,344 / 4,335 (3,000) | 3,946 / 3,970 | 13 (6) | 7 (8) | the merge walk (2,478 LUTs at 2cb0098, 8 EBRs for the 512-deep stored list and its moments) and the time split (1,035 LUTs); the token sums and probes sit in 512-deep block-RAM FIFOs (4 EBRs) so that the finder keeps one link word a cycle on `zigzag_short_late` |
 | Centroid and width normalizer | 4 | 2,262 (1,500) | 2,086 | 0 (0) | 4 (4) | dividers and square root pipelined with two subtractions per stage to take one cluster every two cycles |
-| Per-pad charge histogrammer (calibration) | 8 | 312 (600) | 138 | 6 (6) | 0 (0) | |
-| Event builder and record formatter | 1 | 7,145 / 7,350 (2,500) | 5,598 / 5,677 | 29 (16) | 1 (0) | the count includes the core registers (1,642 LUTs) and the normalizer pair buffers (12 EBRs); the eight builder links hold 3,239 LUTs and two EBRs each for their block buffers; the multiplier is the busy reserve factor |
+| Per-pad charge histogrammer (calibration) | 8 | 309 (600) | 136 | 6 (6) | 0 (0) | |
+| Event builder and record formatter | 1 | 7,261 / 7,414 (2,500) | 5,660 / 5,689 | 29 (16) | 1 (0) | the count includes the core registers (1,642 LUTs at 2cb0098) and the normalizer pair buffers (12 EBRs); the eight builder links hold 3,239 LUTs and two EBRs each for their block buffers; the multiplier is the busy reserve factor |
 | SDRAM controller and buffer manager | 1 | 2,204 (2,500) | 2,178 | 3 (8) | 0 (0) | |
 | Ethernet MAC, UDP and register bus | 1 | 4,383 (3,500) | 3,513 | 6 (8) | 0 (0) | just above a quarter: the record sender with 46-bit offsets and go-back (1,040), the counters of the register window (922) and the receive parser (729) |
 | Clocks, resets, trigger, busy, link monitor | 1 | 2,412 (1,500) | 1,859 | 1 (0) | 0 (0) | the flash controller (717 LUTs and its page buffer EBR) and the MDIO master (107) were not in the estimate, and the link monitor takes 1,127 |
 | Rest of the top level | 1 | 266 | 172 | 0 | 0 | |
 
 Where two figures are given they are physics / calibration. Physics totals
-64,693 LUT4 equivalents, 59,397 FFs, 159 EBRs and 81 multipliers against the
-requirements' 50,400, 104 and 88; calibration 67,476, 60,711, 207 and 81
+65,666 LUT4 equivalents, 59,245 FFs, 159 EBRs and 81 multipliers against the
+requirements' 50,400, 104 and 88; calibration 68,208, 60,559, 207 and 81
 against 55,200, 152 and 88.
 
 ## Known issues
@@ -259,31 +266,27 @@ against 55,200, 152 and 88.
   within a frame (76% of the line at about 1.1 Gb/s of records). Full
   blocks also cap the datagram at 776 bytes of blocks, a line limit of
   904.5 Mb/s against 946.68 Mb/s for 1,456-byte datagrams.
-- Noise drop of real charge. A candidate whose maximum is above threshold
-  fails the backward peak test when it overlaps a larger neighbouring cluster
-  by one time bin, and is dropped as noise at a row end or a gap: 1.4% of
-  cluster charge on the physics sample, 8.8% on the 1,000/1,000/1/1 pattern
-  (`runs/model_fractions.md`).
-- A cluster's last-pad peak is cancelled only by the candidate that continues
-  it, not by a later, higher candidate of the same pad, so two records can
-  come from what the peak definition calls one peak.
-- A charge rule that ends both finder issues above was written into the
-  specification and the model and built in the finder, outside this tree:
-  candidates above threshold join or attach to a neighbouring entry instead
-  of being dropped, a continuation's provisional peak is withdrawn beside a
-  higher candidate, and what is still left over is a counted charge drop
-  (fragment flag 10). On `physics_full` it takes the noise drop from 571
-  clusters (1.4% of the charge) and the records without a peak from 142 to
-  none, leaving 66 counted charge drops (0.33%). It adds 771 logic cells and
-  77 flip-flops per finder, whose out-of-context timing falls to 95.4 /
-  99.4 / 101.7 MHz at 100, the physics image then packs to 94% and the
-  calibration image to 97% of the logic cells, the units of link 4 alone
-  hold 8,118 logic cells against the 7,920 sites of their region, and the
-  top-level threshold-write run no longer matches the model's drop count.
-  Joined to the locked shell, its physics image routed with the core at
-  59.9 and 59.4 MHz against 74.0 and 72.9 without it
-  (`runs/locked_shell_pnr.md`). It is therefore not taken, and a cheaper
-  form of the rule is open.
+- The charge rule leaves fragments. A peakless cluster above the threshold
+  that no entry takes now leaves as its own record (peak charge zero), so no
+  such charge is lost, but on `physics_full` 413 of the 689 peakless records
+  start beside a cluster already continued on their pad and 93 are
+  continuations whose provisional peak was withdrawn, so many are likely
+  pieces of a cluster that also has a peaked record (the model's bookkeeping,
+  `runs/model_fractions.md`; the case generator writes no ground truth to
+  check it). Joining such a candidate to the entry before it would end them,
+  but its operand path alone measured 138 more logic cells per finder
+  (`runs/finder_charge_rule.md`), and it is not built.
+- A peak that a candidate cancels after the one that follows the
+  continuation comes too late to be withdrawn (one case on `physics_full`),
+  as the specification states, so one record per peak holds except there.
+- A peakless record is told apart only by its zero peak charge. The sums
+  item and the record have no free flag bit without a change to the shell's
+  `cluster_sums_t` and the normalizer.
+- An earlier, full form of the charge rule (candidates joined or attached to
+  a neighbouring entry, counted charge drops) was built outside this tree and
+  not taken: it added 771 logic cells per finder, the images packed to 94%
+  and 97%, and the physics core routed at 59.9 and 59.4 MHz against 74.0 and
+  72.9 without it (`runs/locked_shell_pnr.md`).
 - Both links of one normalizer pair at the alternating high and low pattern
   (0.5 clusters per word) lose clusters at the finder output, counted and
   flagged, as the specification allows for bursts above the half-rate
