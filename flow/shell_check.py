@@ -38,10 +38,13 @@ def main():
     digest_b, shell_b, sites_b, core_drivers_b = shell_of(args.image_b)
     problems = collections.defaultdict(list)
 
-    # A constant driver that the packer paired with a core flip-flop belongs
-    # to the core in that image and is placed with it (flow/shell_lock.py).
+    # The packer's constant drivers are not cells of the shell netlist. Which
+    # flip-flop each one pairs with changes with the core, and
+    # flow/shell_lock.py binds it beside a shell flip-flop, leaves it to the
+    # placer beside a core one, or gives the shell flip-flop the constant on
+    # M, so the drivers are left out of the comparison.
     notes = []
-    for name in sorted(core_drivers_a | core_drivers_b):
+    for name in sorted(SHARED):
         for path, drivers in ((args.image_a, core_drivers_a), (args.image_b, core_drivers_b)):
             if name in drivers:
                 notes.append(f"{name} goes with a core flip-flop in {path}")

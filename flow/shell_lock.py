@@ -55,6 +55,7 @@ sites = dict(entries)
 
 skipped = []
 extra = {}
+constant_on_m = []
 used_sites = set(sites.values())
 for driver, net_name in (("$PACKER_VCC", "$PACKER_VCC_NET"), ("$PACKER_GND", "$PACKER_GND_NET")):
     partners = []
@@ -73,13 +74,18 @@ for driver, net_name in (("$PACKER_VCC", "$PACKER_VCC_NET"), ("$PACKER_GND", "$P
         # A shell flip-flop here pairs with the driver, so the driver must sit
         # in its slice, on the LUT beside it, or both are left to the placer.
         lut_site = partner_site[:-3] + "K" + partner_site[-1]
+        # Where the file has a shell LUT beside it, the flip-flop takes the
+        # constant on M instead, keeps its site, and the driver is left to
+        # the placer.
         if partner_site[-3:-1] == "FF" and lut_site not in used_sites:
             extra[driver] = lut_site
             used_sites.add(lut_site)
             print("shell_lock: %s bound at %s beside its flip-flop %s" % (driver, lut_site, partners[0]))
         else:
-            skipped.append(partners[0])
-            print("shell_lock: %s and its flip-flop %s left to the placer" % (driver, partners[0]))
+            constant_on_m.append((partners[0], net_name))
+            if driver in sites:
+                skipped.append(driver)
+            print("shell_lock: %s left to the placer, its flip-flop %s takes the constant on M" % (driver, partners[0]))
     elif driver in sites:
         print("shell_lock: %s left to the placer, its flip-flop here is %s" % (driver, ", ".join(partners) or "none"))
 entries.extend(extra.items())
@@ -108,6 +114,7 @@ for name, cell in ctx.cells:
     if driver in sites and sites[driver].rsplit(".", 1)[0] != sites[name].rsplit(".", 1)[0]:
         rewire.append((name, net.name))
 
+rewire.extend(pair for pair in constant_on_m if pair not in rewire)
 for name, net_name in rewire:
     cell = ctx.cells[name]
     ctx.disconnectPort(name, "DI")

@@ -246,13 +246,17 @@ against 55,200, 152 and 88.
 - nextpnr 0.11.1 pairs flip-flops with the LUT, carry or constant driver
   on their data input, and some pairs differ between images although the
   shell netlist is the same. `flow/shell_lock.py` binds a constant driver
-  beside the flip-flop it pairs with in each image and moves a flip-flop
-  whose pair the reference did not make to M, so every shell cell keeps the
-  reference's site. The rules rest on the pairs seen so far (two flip-flops
-  and `$PACKER_VCC` in the calibration image); a kind of cluster not yet
-  met could still stop a placement, as a bound part of a cluster did
-  (an unplaced cell, no route to a DI, or an assertion in the static
-  placer's refinement, `runs/locked_shell_pnr.md`).
+  beside the shell flip-flop it pairs with in each image, or gives that
+  flip-flop the constant on M where the reference has a shell LUT beside it,
+  and moves a flip-flop whose pair the reference did not make to M, so every
+  shell cell keeps the reference's site. The constant drivers themselves are
+  left out of the shell check. The rules rest on the pairs seen so far (up to
+  three flip-flops and `$PACKER_VCC` with a shell flip-flop in both images at
+  5a1033a); a kind of cluster not yet met could still stop a placement, as a
+  bound part of a cluster did (an unplaced cell, no route to a DI, or an
+  assertion in the static placer's refinement, `runs/locked_shell_pnr.md`),
+  and the placed check of the first `make pnr` run of 9f118c4 found a shell
+  flip-flop that the earlier rule had left to the placer.
 - At every row end the finder closes the open candidates of the last pads
   together, up to 58 clusters in 64 core cycles, while its output queue
   holds 16 and the pair's normalizer takes one cluster every two cycles.
