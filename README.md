@@ -270,6 +270,15 @@ against 55,200, 152 and 88.
   within a frame (76% of the line at about 1.1 Gb/s of records). Full
   blocks also cap the datagram at 776 bytes of blocks, a line limit of
   904.5 Mb/s against 946.68 Mb/s for 1,456-byte datagrams.
+- A sender that keeps the words fetched past the last whole block for the
+  next datagram, and so reads every ring word once, was built outside this
+  tree on d7d29c7 with four datagram slots. Its `gigabit_full` rate run
+  carried 842.75 Mb/s of blocks while the links sent (93.17% of the 904.5
+  Mb/s limit, against 76.37%), and the run still failed on the finder's
+  row-end drops. It changes the shell, so it waits for a new reference run of
+  the shell placement and is not in this tree. Two full blocks (388 words)
+  do not fit a datagram's 364, so lifting the 776-byte cap needs the builder
+  to close blocks at 60 records, a change of the specification's block size.
 - The charge rule leaves fragments. A peakless cluster above the threshold
   that no entry takes now leaves as its own record (peak charge zero), so no
   such charge is lost, but on `physics_full` 413 of the 689 peakless records

@@ -264,3 +264,62 @@ Utilization after packing, 467fd8e (summaries of `make pnr`):
 
 The placement pictures of round 3 were seed 1 of each image, one colour per
 unit. Round 4 replaced them with its own seed 1.
+
+## Round 5, 9f118c4: finder block RAM rows, spilled flip-flops, constant pairs
+
+The netlists of 9f118c4 add the merge walk's side-by-side compares
+(`runs/finder_ooc.md`) and the charge rule (`runs/finder_charge_rule.md`) to
+the core: physics packs to 73,219 logic cells (87.5%), calibration to 75,893
+(90.7%). The shell and its placement file are those of round 3.
+
+### What round 4's calibration placements showed
+
+Four calibration placements of the previous core (ad6be10 RTL, 90.0%) were
+made again with the round 4 floorplan and routed with plain router1.
+Seed 4 finished after 6,326 s with the core at 53.93 MHz, memory at 98.67
+and transmit at 123.38 MHz. Seed 3 was still routing after 100 minutes and
+was stopped.
+
+- The placer split the finders' block RAMs between the two EBR rows of their
+  link. On seed 1, six finders had 3 to 7 of their 13 block RAMs in the other
+  row, 12 to 24 tile rows away (links 1, 2, 3, 5, 6, 7), and link 4 had one.
+  The merge walk's eight list RAMs were split too (four and four on link 1).
+- The worst core path of seed 4 starts and ends at one flip-flop of link 4's
+  time split, `valley_below_fmax_r`, placed at (60,74) while its logic lies
+  at (104,14) to (118,4): 13.3 of its 18.18 ns are the two wires to and from
+  it. Of the core flip-flops of the placement that take their data on M,
+  7,181 have their farthest connection more than 20 tiles away, and for 612
+  core flip-flops even the nearest driver is 30 or more tiles away. These flip-flops have a clock enable or
+  a reset of their own, and at this fill the legaliser found no slice near
+  their logic whose control set they could share.
+
+### Changes
+
+- Floorplan: the 13 block RAMs of each finder have their own sites in one
+  EBR row of the link (`doc/floorplan.rst`), links 3 and 6 with 12 + 1 and
+  11 + 2 because the reference's shell sites share their rows.
+- `flow/spill_refine.py`, a pre-route script of `flow/pnr.sh`, moves every
+  core flip-flop that stands alone (data on M) and lies more than 20 tiles
+  from its farthest connection to the nearest free site around the middle of
+  its connections that the slice's control sets allow, within 30 tiles. On
+  seed 4 above it moved 4,018 of the 7,181 and `valley_below_fmax_r` from
+  129 to 34 tiles from its farthest connection. `m1_qtt_high` of the same
+  time split (126 tiles) found no legal site.
+- `flow/shell_lock.py`: in the physics image of 9f118c4 the packer paired
+  `$PACKER_VCC` with the shell flip-flop `buffer.read_reset.unit_rst_n`,
+  whose LUT beside it in the reference is a shell LUT. The rule then left
+  both to the placer, and the placed shell check of the first `make pnr`
+  run failed with the flip-flop 48 tiles from its site. Such a flip-flop now
+  takes the constant on M and keeps its site, and the check leaves the
+  packer's constant drivers out.
+
+### Placement
+
+`make pnr` placed both images with the new floorplan: physics seeds 1 to 4
+first in 788 to 838 s (then again after the shell lock change), calibration
+in 923 to 1,029 s, under a load of 15 to 30 processes on the 15 cores. The
+heap placer was tried on calibration once more: with the logic held in its
+regions (`FLOORPLAN_LOGIC=1`) it stopped after 206,628,389 attempts to
+legalise a decoder LUT of link 1, with or without timing, and with only the
+hard blocks held its legal wirelength after 15 iterations was 1,019,294
+against 670,237 to 739,280 for the static placer, so it was stopped there.
