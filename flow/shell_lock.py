@@ -56,6 +56,23 @@ sites = dict(entries)
 skipped = []
 extra = {}
 constant_on_m = []
+
+
+def free_lut_site(near):
+    match = re.match(r"X(\d+)/Y(\d+)/", near)
+    x, y = int(match.group(1)), int(match.group(2))
+    for radius in range(4):
+        for dx in range(-radius, radius + 1):
+            for dy in range(-radius, radius + 1):
+                if max(abs(dx), abs(dy)) != radius:
+                    continue
+                for slice_name in "ABCD":
+                    for lut in "01":
+                        candidate = "X%d/Y%d/SLICE%s.K%s" % (x + dx, y + dy, slice_name, lut)
+                        if candidate in bels and candidate not in used_sites:
+                            return candidate
+    return None
+
 used_sites = set(sites.values())
 for driver, net_name in (("$PACKER_VCC", "$PACKER_VCC_NET"), ("$PACKER_GND", "$PACKER_GND_NET")):
     partners = []
@@ -71,21 +88,26 @@ for driver, net_name in (("$PACKER_VCC", "$PACKER_VCC_NET"), ("$PACKER_GND", "$P
     if driver in sites:
         skipped.append(driver)
     if partner_site:
-        # A shell flip-flop here pairs with the driver, so the driver must sit
-        # in its slice, on the LUT beside it, or both are left to the placer.
+        # A shell flip-flop here pairs with the driver, so the driver sits in
+        # its slice, on the LUT beside it. Where the file has a shell LUT
+        # there, the flip-flop takes the constant on M instead and keeps its
+        # site. The packer's cluster still holds both, and the placer would
+        # move a cluster with an unbound cell, so the driver is bound on the
+        # nearest LUT site that the file leaves free.
         lut_site = partner_site[:-3] + "K" + partner_site[-1]
-        # Where the file has a shell LUT beside it, the flip-flop takes the
-        # constant on M instead, keeps its site, and the driver is left to
-        # the placer.
         if partner_site[-3:-1] == "FF" and lut_site not in used_sites:
             extra[driver] = lut_site
             used_sites.add(lut_site)
             print("shell_lock: %s bound at %s beside its flip-flop %s" % (driver, lut_site, partners[0]))
         else:
+            free_site = free_lut_site(partner_site)
+            if free_site is None:
+                errors.append("no free LUT site near %s for %s" % (partner_site, driver))
+                continue
             constant_on_m.append((partners[0], net_name))
-            if driver in sites:
-                skipped.append(driver)
-            print("shell_lock: %s left to the placer, its flip-flop %s takes the constant on M" % (driver, partners[0]))
+            extra[driver] = free_site
+            used_sites.add(free_site)
+            print("shell_lock: %s bound at %s, its flip-flop %s takes the constant on M" % (driver, free_site, partners[0]))
     elif driver in sites:
         print("shell_lock: %s left to the placer, its flip-flop here is %s" % (driver, ", ".join(partners) or "none"))
 entries.extend(extra.items())
