@@ -247,7 +247,9 @@ against 55,200, 152 and 88.
   on their data input, and some pairs differ between images although the
   shell netlist is the same. `flow/shell_lock.py` binds a constant driver
   beside the shell flip-flop it pairs with in each image, or gives that
-  flip-flop the constant on M where the reference has a shell LUT beside it,
+  flip-flop the constant on M where the reference has a shell LUT beside it
+  (binding the driver on a free LUT site nearby, since the packer's cluster
+  still holds both),
   and moves a flip-flop whose pair the reference did not make to M, so every
   shell cell keeps the reference's site. The constant drivers themselves are
   left out of the shell check. The rules rest on the pairs seen so far (up to
