@@ -51,9 +51,9 @@ Runs outside CI:
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run` passed
-on a clean clone at 8d81ece in 750 s (and at b5a9a6d in 928 s beside
-place-and-route runs); the later commits change this README, the run
-records and `flow/pnr.sh`'s routing option, which CI does not run.
+on a clean clone at 9556512 in 1,709 s, beside ten place-and-route runs (at
+8d81ece it took 750 s alone); the later commits change only the documents
+and run records.
 
 Met:
 
@@ -144,7 +144,8 @@ Met:
   before placement in every image. The shell check compares two images
   cell by cell, fails on a planted move (`make shell-tests`) and passes
   between routed physics seed 1 and calibration seeds 1 and 4 of 467fd8e
-  (32,079 shell cells).
+  (32,079 shell cells) and between the placed seeds 1 of 9f118c4 (32,078,
+  the constant drivers left out).
 - Both images fit the device at 9f118c4: physics packs to 73,219 logic cells
   (87.5%), 59,245 FFs, 159 EBRs and 81 multipliers, calibration to 75,893
   (90.7%), 60,559 FFs, 207 EBRs and 81 multipliers.
@@ -163,8 +164,8 @@ Met:
   bound (`make flow-tests`). nextpnr printed no hold violation on any routed
   image, and it does print one on a constructed design that has one
   (`runs/hold_check.md`).
-- Out of context, at about a third above their clocks (runs/): finder 102.3 /
-  101.2 / 100.9 MHz at 100 (549c773), decoder 143.0 to 144.5 MHz at 100,
+- Out of context, at about a third above their clocks (runs/): finder 109.2 /
+  111.2 / 104.3 / 109.5 MHz at 100 (ed805a7), decoder 143.0 to 144.5 MHz at 100,
   link receiver 187.2 / 179.2 / 177.2 MHz at 160 (a559fc2), normalizer 126.2
   / 112.9 / 129.9 MHz at 100, histogrammer 119.3 / 119.7 MHz at 100, control
   unit 125.6 MHz at 66, event builder 118.3 / 122.2 / 123.0 MHz at 100,
@@ -186,24 +187,32 @@ Met:
 
 Open:
 
-- Timing is closed on the physics image only. With timing-driven rip-up in
-  router1 (`--tmg-ripup`, now in `flow/pnr.sh`), physics seeds 1 and 2 of
-  ad6be10 meet every clock (core 75.53 and 75.71 MHz, links 136.6 and 131.6
-  at worst, memory 113.96 and 112.68, transmit 125.42 and 137.61), with the
-  crossing check passing and no hold violation printed, where plain router1
-  on the same placements left the core at 72.67 and 73.90 MHz. Seed 3, whose
-  placement left the core at 60.34 MHz, was still cycling on its last 130
-  arcs after 7,483 s (`runs/locked_shell_pnr.md`, round 4). The late
-  endpoints are the finders' walk queue and merge walk, whose logic spreads
-  over 15 to 25 rows because only the block RAMs and multipliers are held in
-  the link's region.
-- The calibration image places and routes with the same shell placement
-  (the shell check passes between routed physics seed 1 and calibration
-  seed 1 of ad6be10), but its core reaches only 49.17 / 63.13 MHz with plain
-  router1 (ad6be10) and 50.7 / 56.5 / 65.2 / 53.5 MHz at 467fd8e, and
-  memory missed on some seeds (99.38 MHz). Its rip-up routes had 9,556 and
-  5,303 arcs left after about two hours and were stopped with the session,
-  so it has no rip-up figure yet (`runs/locked_shell_pnr.md`).
+- Timing closure of both images on the current core is not shown. The
+  last closed figures are those of the physics image at ad6be10: with
+  timing-driven rip-up in router1 (`--tmg-ripup`), seeds 1 and 2 met every
+  clock (core 75.53 and 75.71 MHz, links 136.6 and 131.6 at worst, memory
+  113.96 and 112.68, transmit 125.42 and 137.61), with the crossing check
+  passing and no hold violation printed, where plain router1 on the same
+  placements left the core at 72.67 and 73.90 MHz, and seed 3 was still
+  cycling on its last 130 arcs after 7,483 s (`runs/locked_shell_pnr.md`,
+  round 4).
+- The core of 9f118c4 (finder compares side by side, charge rule) was placed
+  in both images with the finders' block RAMs in one EBR row each and routed
+  with the spilled flip-flops moved first (round 5). Routing was much slower
+  than in round 4: after about 65 minutes the physics seeds still had 43,522
+  to 53,343 arcs to route, and the calibration seeds 99,828 to 111,724 after
+  53 minutes, when the calibration seeds and physics seeds 3 and 4 were
+  stopped to finish physics seeds 1 and 2 within the session. Calibration
+  placements of the same floorplan routed slower than those of the round 4
+  floorplan run beside them (88,437 against 58,503 arcs left after 2,200 s),
+  so the one-row finder floorplan costs routability, and whether it gains
+  timing is not yet measured.
+- The calibration image has never met its core clock: 49.17 / 63.13 MHz with
+  plain router1 at ad6be10, 50.7 / 56.5 / 65.2 / 53.5 MHz at 467fd8e and
+  53.93 MHz on a new placement of the RTL of ad6be10 with the round 4
+  floorplan (round 5), and memory missed on some seeds (98.67 and 99.38
+  MHz). Its late paths are flip-flops that legalisation put far from
+  their logic and the finders' logic spread between two EBR rows.
 - Both full-length rate runs fail: clusters are dropped at the finder output
   at every row end (642 of 244,060 records on `capacity_full`, 79 of
   121,532 on `gigabit_full`, flagged and counted), and while the links send
