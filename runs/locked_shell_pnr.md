@@ -315,9 +315,46 @@ was stopped.
 
 ### Placement
 
-`make pnr` placed both images with the new floorplan: physics seeds 1 to 4
-first in 788 to 838 s (then again after the shell lock change), calibration
-in 923 to 1,029 s, under a load of 15 to 30 processes on the 15 cores. The
+`make pnr` with `PNR_PLACE_ONLY=1` placed both images with the new
+floorplan, calibration seeds 1 to 4 in 836 to 1,029 s and physics in 788 to
+838 s, under a load of 15 to 30 processes on the 15 cores. Its placed shell
+check failed (the constant-pair case above), and physics was placed twice
+more with the two fixes of `flow/shell_lock.py`, the last time in 571 to
+614 s. The placed shell check then passed between physics and calibration
+seed 1: 32,078 shell cells at the same sites, digest 903b3620.
+
+Before routing, `flow/spill_refine.py` moved 4,476 to 4,809 of the 7,354 to
+8,088 stand-alone physics flip-flops that lay more than 20 tiles from their
+farthest connection, and 4,329 to 4,508 of 8,456 to 9,109 calibration ones.
+
+### Routing
+
+Routing was much slower than in round 4, where the physics seeds routed in
+15 to 18 minutes. Physics seeds 1 to 4 were routed with `flow/pnr.sh`
+(`PNR_ROUTE_ONLY=1`, rip-up), and seeds 1 and 2 once more with plain router1
+as a fallback. Calibration seeds 1 to 4 were routed with plain router1
+(the same command without `--tmg-ripup`, because rip-up had not finished a
+calibration seed in two hours in round 4). To let physics seeds 1 and 2
+finish within the session, the others were stopped:
+
+| Run | Stopped after (s of routing) | Arcs left |
+|---|---|---|
+| physics seed 3, rip-up | 2,461 | 76,617 |
+| physics seed 4, rip-up | 2,415 | 77,272 |
+| calibration seed 1, plain | 3,172 | 103,181 |
+| calibration seed 2, plain | 3,170 | 99,732 |
+| calibration seed 3, plain | 2,861 | 111,580 |
+| calibration seed 4, plain | 2,865 | 110,966 |
+
+The placements of the one-row floorplan route slower than those of the
+round 4 floorplan. Two calibration placements of each, routed with plain
+router1 side by side under the same load, had 88,437 (new, RTL of 2806908)
+and 58,503 (round 4, RTL of d7d29c7) arcs left after 2,200 s of routing, and
+a physics placement of the new floorplan (RTL of 2806908, without the spill
+step) still had 4,214 arcs left after 4,949 s of rip-up routing, where round
+4's seeds had finished in about 1,000 s. The finders' logic, held around one
+EBR row each, is denser there, which the router has to resolve.
+ The
 heap placer was tried on calibration once more: with the logic held in its
 regions (`FLOORPLAN_LOGIC=1`) it stopped after 206,628,389 attempts to
 legalise a decoder LUT of link 1, with or without timing, and with only the
