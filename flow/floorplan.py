@@ -44,14 +44,27 @@ REGIONS["shell_bottom"] = [(2, 78, 124, 93)]
 # 35, each link 20, each pair 3), so every EBR row is given out in full, with
 # the one spare site in link 0. Multiplier row 10 is left to nobody, because rows 34 and 58 hold the 80
 # multipliers of the core, and the builder's one multiplier is placed freely.
-#
+HARD_ROWS = {
+    ("DP16KD", 22): [("link0", 14), ("link1", 6), ("shell_top", 9), ("link5", 11), ("link4", 12)],
+    ("DP16KD", 46): [("receivers_left", 4), ("link0", 6), ("pair0", 3), ("link0", 1), ("link1", 14),
+                     ("link5", 9), ("pair2", 3), ("link4", 8), ("receivers_right", 4)],
+    ("DP16KD", 70): [("link2", 13), ("pair1", 3), ("link3", 12), ("link7", 12), ("pair3", 3), ("link6", 9)],
+    ("DP16KD", 82): [("link2", 7), ("shell_bottom", 13), ("link3", 8), ("link7", 8), ("shell_bottom", 5),
+                     ("link6", 11)],
+    ("MULT18X18D", 34): [("link0", 12), ("pair0", 4), ("link1", 12), ("link5", 10), ("pair2", 4), ("link4", 10)],
+    ("MULT18X18D", 58): [("link2", 12), ("pair1", 4), ("link3", 12), ("link7", 10), ("pair3", 4), ("link6", 10)],
+}
+
+# FINDER ROWS (FLOORPLAN_FINDER_ROWS=1)
 # A share named REGION.finder holds the EBRs of that link's finder, and the
 # region's other units take its remaining sites. Left to choose among all 20
 # sites of its link, the placer split six calibration finders over two EBR
-# rows 12 to 24 rows apart, and the finder's logic spread between them. Each
-# finder now has 13 sites in one row, except links 3 and 6, whose rows are
-# shared with shell sites of the reference placement (12 + 1 and 11 + 2).
-HARD_ROWS = {
+# rows 12 to 24 rows apart, and the finder's logic spread between them. With
+# these shares each finder has 13 sites in one row, except links 3 and 6,
+# whose rows are shared with shell sites of the reference placement (12 + 1
+# and 11 + 2). Routing these placements took much longer
+# (runs/locked_shell_pnr.md, round 5), so they are not the default.
+FINDER_ROWS = {
     ("DP16KD", 22): [("link0.finder", 13), ("link0", 1), ("link1", 6), ("shell_top", 9), ("link5", 7),
                      ("link4", 3), ("link4.finder", 13)],
     ("DP16KD", 46): [("receivers_left", 4), ("link0", 6), ("pair0", 3), ("link0", 1), ("link1", 1),
@@ -61,9 +74,9 @@ HARD_ROWS = {
                      ("pair3", 3), ("link6", 6), ("link6.finder", 2)],
     ("DP16KD", 82): [("link2", 7), ("shell_bottom", 13), ("link3.finder", 1), ("link3", 7), ("link7", 7),
                      ("link6", 1), ("shell_bottom", 5), ("link6.finder", 11)],
-    ("MULT18X18D", 34): [("link0", 12), ("pair0", 4), ("link1", 12), ("link5", 10), ("pair2", 4), ("link4", 10)],
-    ("MULT18X18D", 58): [("link2", 12), ("pair1", 4), ("link3", 12), ("link7", 10), ("pair3", 4), ("link6", 10)],
 }
+if os.environ.get("FLOORPLAN_FINDER_ROWS", "0") == "1":
+    HARD_ROWS.update(FINDER_ROWS)
 SUBREGIONS = ("finder",)
 
 # UNITS BY HIERARCHY NAME, FIRST MATCH WINS

@@ -206,7 +206,9 @@ Open:
   placements of the same floorplan routed slower than those of the round 4
   floorplan run beside them (88,437 against 58,503 arcs left after 2,200 s),
   so the one-row finder floorplan costs routability, and whether it gains
-  timing is not yet measured.
+  timing is not yet measured. It is kept behind `FLOORPLAN_FINDER_ROWS=1`,
+  and `make pnr` uses the round 4 shares again, with which the core of
+  9f118c4 has not been routed.
 - The calibration image has never met its core clock: 49.17 / 63.13 MHz with
   plain router1 at ad6be10, 50.7 / 56.5 / 65.2 / 53.5 MHz at 467fd8e and
   53.93 MHz on a new placement of the RTL of ad6be10 with the round 4

@@ -360,3 +360,15 @@ regions (`FLOORPLAN_LOGIC=1`) it stopped after 206,628,389 attempts to
 legalise a decoder LUT of link 1, with or without timing, and with only the
 hard blocks held its legal wirelength after 15 iterations was 1,019,294
 against 670,237 to 739,280 for the static placer, so it was stopped there.
+
+### Where this leaves the flow
+
+No routed figure came out of this round. Because the one-row shares cost
+routing time and their timing gain is unmeasured, `flow/floorplan.py` keeps
+them behind `FLOORPLAN_FINDER_ROWS=1` and `make pnr` goes back to the round 4
+shares, with which physics met every clock at ad6be10. The spill step stays
+in the routing command. Its effect on routed timing has not been measured:
+the comparison of one physics placement routed with and without it was
+stopped with the other runs. The core of 9f118c4 has not been routed with
+the round 4 shares.
+
