@@ -52,8 +52,8 @@ Runs outside CI:
 
 Figures name the commit of the tree they were measured on. `.ci/run` passed
 on a clean clone at 9556512 in 1,709 s, beside ten place-and-route runs (at
-8d81ece it took 750 s alone); the later commits change only the documents
-and run records.
+8d81ece it took 750 s alone); the later commits change the documents, the
+run records and `flow/floorplan.py`, which CI does not run.
 
 Met:
 

@@ -372,3 +372,6 @@ the comparison of one physics placement routed with and without it was
 stopped with the other runs. The core of 9f118c4 has not been routed with
 the round 4 shares.
 
+`runs/placement_physics.png` and `runs/placement_calibration.png` are now
+seed 1 of each image of this round, placed with the one-row shares.
+
