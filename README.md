@@ -324,6 +324,12 @@ against 55,200, 152 and 88.
   the normalizer, the event builder with the core registers, the Ethernet
   unit and the control unit (table above), and the calibration image holds
   207 of the 208 block RAMs, so one spare site is left for any change.
+- `flow/spill_refine.py` moves 4,300 to 4,800 core flip-flops per image
+  before routing (round 5), but no routing run has finished with it, so its
+  effect on routed timing and routing time is not measured. It leaves the
+  flip-flops whose control sets find no legal slice within 30 tiles, among
+  them the peak-threshold copies of link 7 (80 to 88 tiles from their
+  farthest load on calibration seed 1).
 - router1 with `--tmg-ripup` can cycle without finishing: physics seed 3 of
   ad6be10 kept ripping up its last 130 to 190 arcs for more than two hours,
   and both calibration seeds were still routing after two hours. Such a seed
@@ -408,6 +414,11 @@ against 55,200, 152 and 88.
 - nextpnr's heap placer, timing-driven with `--placer-heap-beta 0.8`, failed
   to legalise a finder flip-flop after 10,001 attempts on the a2f336b
   netlist, so only the static placer has produced whole-image placements.
+  On the calibration image it failed again to legalise a decoder LUT with
+  the logic held in its regions (RTL of d7d29c7), and with only the hard
+  blocks held (RTL of 2806908) it reached a legal wirelength of 1,019,294
+  after 15 iterations against 670,237 to 739,280 for the static placer
+  (round 5).
   The static placer's strict legalisation can stall (one of four reference
   seeds of 2cb0098); each placement now ends at `PNR_PLACE_LIMIT`.
 - `tb/builder/tb_builder_ring.sv` reads two internal registers of the SDRAM
