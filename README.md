@@ -51,9 +51,8 @@ Runs outside CI:
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run` passed
-on a clean clone at 9556512 in 1,709 s, beside ten place-and-route runs (at
-8d81ece it took 750 s alone); the later commits change the documents, the
-run records and `flow/floorplan.py`, which CI does not run.
+on a clean clone at e0d392e in 1,727 s, beside four place-and-route runs (at
+8d81ece it took 750 s alone); the later commits change only this README.
 
 Met:
 
@@ -199,10 +198,12 @@ Open:
 - The core of 9f118c4 (finder compares side by side, charge rule) was placed
   in both images with the finders' block RAMs in one EBR row each and routed
   with the spilled flip-flops moved first (round 5). Routing was much slower
-  than in round 4: after about 65 minutes the physics seeds still had 43,522
-  to 53,343 arcs to route, and the calibration seeds 99,828 to 111,724 after
-  53 minutes, when the calibration seeds and physics seeds 3 and 4 were
-  stopped to finish physics seeds 1 and 2 within the session. Calibration
+  than in round 4. The calibration seeds had 99,732 to 111,580 arcs to
+  route after 48 to 53 minutes and physics seeds 3 and 4 about 77,000 after
+  40, when they were stopped to let physics seeds 1 and 2 finish, and those
+  still had 16,333 and 26,345 arcs left after 117 minutes (with rip-up; the
+  plain router1 runs on the same placements 17,971 and 26,467) at the last
+  check before the session ended. Calibration
   placements of the same floorplan routed slower than those of the round 4
   floorplan run beside them (88,437 against 58,503 arcs left after 2,200 s),
   so the one-row finder floorplan costs routability, and whether it gains

@@ -363,7 +363,10 @@ against 670,237 to 739,280 for the static placer, so it was stopped there.
 
 ### Where this leaves the flow
 
-No routed figure came out of this round. Because the one-row shares cost
+Physics seeds 1 and 2 still had 26,345 and 16,333 arcs to route after
+7,033 and 7,009 s of rip-up routing (plain router1 on the same placements
+26,467 and 17,971 after 6,915 and 6,926 s) at the last check before the
+session ended, so no routed figure came out of this round. Because the one-row shares cost
 routing time and their timing gain is unmeasured, `flow/floorplan.py` keeps
 them behind `FLOORPLAN_FINDER_ROWS=1` and `make pnr` goes back to the round 4
 shares, with which physics met every clock at ad6be10. The spill step stays
