@@ -371,15 +371,14 @@ for region in REGIONS:
     for bel_type, count in used[region].items():
         if (logic or bel_type in HARD_TYPES) and count > sites[region][bel_type]:
             errors.append("%d %s cells in region %s, which has %d sites" % (count, bel_type, region, sites[region][bel_type]))
-for share, counts in hard_used.items():
-    if share in hard_regions:
-        for bel_type, count in counts.items():
-            if count > hard_regions[share][bel_type]:
-                errors.append("%d %s cells in %s, which has %d sites" % (count, bel_type, share, hard_regions[share][bel_type]))
     for bel_type in LOGIC_TYPES:
         if sites[region][bel_type] and used[region][bel_type] > FILL_LIMIT * sites[region][bel_type]:
             print("floorplan: %s fills %d%% of its %s sites" %
                   (region, round(100 * used[region][bel_type] / sites[region][bel_type]), bel_type))
+for share, counts in hard_used.items():
+    for bel_type, count in counts.items():
+        if share in hard_regions and count > hard_regions[share][bel_type]:
+            errors.append("%d %s cells in %s, which has %d sites" % (count, bel_type, share, hard_regions[share][bel_type]))
 if errors:
     raise SystemExit("floorplan: " + "; ".join(errors))
 if os.environ.get("FLOORPLAN_STOP") == "1":
