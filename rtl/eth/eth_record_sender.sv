@@ -56,7 +56,7 @@ module eth_record_sender
 );
 
   typedef enum logic [3:0] {
-    IDLE, APPLY, MEASURE, LIMIT, CHOOSE, DECIDE, SPLIT, FETCH, PLAN, RAISE, COMMIT
+    IDLE, APPLY, MEASURE, LIMIT, CHOOSE, TRIM, DECIDE, SPLIT, FETCH, PLAN, RAISE, COMMIT
   } state_t;
 
   // SESSION AND POINTERS
@@ -145,9 +145,11 @@ module eth_record_sender
   end
 
   // DATAGRAM SLOTS
-  // Two slots of the prefetch buffer hold prepared datagrams, so one is read
-  // from the ring while the other is on the wire.
+  // Two slots hold prepared datagrams, so one is read from the ring while the
+  // other is on the wire. Their words lie in the prefetch buffer one after
+  // the other, followed by the words already fetched for the next datagram.
   logic [1:0]  slot_full;
+  logic [9:0]  slot_base [2];
   logic [8:0]  slot_words [2];
   logic [45:0] slot_offset [2];
   logic [1:0]  slot_resend;
@@ -158,7 +160,7 @@ module eth_record_sender
   // frame builder, so by the time it is applied record_busy only reflects a
   // datagram that is already on its way.
   assign record_pending = slot_full[send_slot] && !open_pending && !goback_pending;
-  assign record_base = {send_slot, 9'd0};
+  assign record_base = slot_base[send_slot];
   assign record_words = slot_words[send_slot];
   assign record_offset = {slot_offset[send_slot], 2'b00};
   assign record_resend = slot_resend[send_slot];
@@ -167,6 +169,11 @@ module eth_record_sender
   state_t      state;
   logic [23:0] available;
   logic [24:0] room;
+  logic [8:0]  reach;                   // datagram words from send_ptr the ring and window allow
+  logic [8:0]  carried;                 // words of a partial block already in the buffer
+  logic [22:0] fetch_address;           // send_ptr + carried, without the wrap bit
+  logic [9:0]  fill_base;               // buffer address of the next datagram
+  logic [9:0]  fill_address;            // fill_base + received
   logic [8:0]  fetch_length;
   logic        fetch_empty;             // fetch_length == 0
   logic [8:0]  available_capped;
@@ -213,12 +220,13 @@ module eth_record_sender
   assign rd_req_len = piece;
   assign rd_ready = receiving;
 
-  // The builder reads only a full slot and the ring fills only an empty one,
-  // so a used read never meets a write. The block's output register holds
-  // the word two cycles after its address, so the builder reads it without
-  // a register of its own.
+  // The builder reads only a full slot, and the ring writes past the last
+  // full slot, at most 728 words after the start of the older one, so a used
+  // read never meets a write. The block's output register holds the word two
+  // cycles after its address, so the builder reads it without a register of
+  // its own.
   ram_sdp_outreg #(.WIDTH(32), .DEPTH(1024)) prefetch (
-    .wclk(clk), .wen(word_valid), .waddr({fill_slot, received}), .wdata(word),
+    .wclk(clk), .wen(word_valid), .waddr(fill_address), .wdata(word),
     .rclk(clk), .ren(1'b1), .raddr(record_read_address), .oce(1'b1), .rdata(record_read_data)
   );
 
@@ -267,6 +275,7 @@ module eth_record_sender
       record_host_port <= '0;
       slot_full <= '0;
       for (int i = 0; i < 2; i++) begin
+        slot_base[i] <= '0;
         slot_words[i] <= '0;
         slot_offset[i] <= '0;
       end
@@ -277,6 +286,11 @@ module eth_record_sender
       room <= '0;
       available_capped <= '0;
       room_short <= 1'b0;
+      reach <= '0;
+      carried <= '0;
+      fetch_address <= '0;
+      fill_base <= '0;
+      fill_address <= '0;
       fetch_length <= '0;
       fetch_empty <= 1'b1;
       word_valid <= 1'b0;
@@ -343,6 +357,7 @@ module eth_record_sender
       behind <= behind_high || behind_low;
       slots_hidden <= open_pending || goback_pending;
       send_ptr <= base_ptr + send_words[23:0];
+      fetch_address <= send_ptr[22:0] + 23'(carried);
       changed <= wr_ptr != waiting_wr_ptr || ack_words[23:0] != waiting_ack;
       waiting_fresh <= 1'b0;
 
@@ -395,6 +410,8 @@ module eth_record_sender
         send_slot <= ~send_slot;
       end
 
+      if (word_valid) fill_address <= fill_address + 1'b1;
+
       case (state)
         // The open or go-back is decided here and applied in the next cycle,
         // which keeps the decision off the wide pointer loads. An
@@ -410,10 +427,19 @@ module eth_record_sender
         end
 
         APPLY: begin
-          // Slots not yet taken by the frame builder are dropped.
+          // Slots not yet taken by the frame builder are dropped, and so are
+          // the words fetched for the next datagram. A datagram on the wire
+          // keeps its words, and the fill restarts half the buffer away.
           slot_full[record_busy ? ~send_slot : send_slot] <= 1'b0;
           if (!record_busy) slot_full[~send_slot] <= 1'b0;
           fill_slot <= record_busy ? ~send_slot : send_slot;
+          fill_base <= record_busy ? slot_base[send_slot] ^ 10'h200 : fill_base;
+          fill_address <= record_busy ? slot_base[send_slot] ^ 10'h200 : fill_base;
+          carried <= '0;
+          received <= '0;
+          received_next <= 9'd1;
+          block_start <= 1'b1;
+          need_count <= 1'b0;
           waiting <= 1'b0;
           goback_pending <= 1'b0;
           if (open_pending) begin
@@ -452,27 +478,33 @@ module eth_record_sender
           state <= CHOOSE;
         end
 
-        // The empty flag is formed from the inputs of the choice, so DECIDE
-        // and the 48-bit wait snapshot are enabled from a register.
         CHOOSE: begin
-          fetch_length <= room_short && room[8:0] < available_capped ? room[8:0] : available_capped;
-          fetch_empty <= (room_short && room[8:0] == '0) || available_capped == '0;
+          reach <= room_short && room[8:0] < available_capped ? room[8:0] : available_capped;
+          state <= TRIM;
+        end
+
+        // Only the words past those carried are fetched. The carried words
+        // lie below the write pointer and inside the window as they were
+        // when fetched, so only a window written smaller leaves the reach
+        // below them. The empty flag is a register, so DECIDE and the 48-bit
+        // wait snapshot are enabled from it.
+        TRIM: begin
+          fetch_length <= reach > carried ? reach - carried : '0;
+          fetch_empty <= reach <= carried;
           state <= DECIDE;
         end
 
+        // The block parser and the buffer position continue from the
+        // carried words, so they are set only when a stream starts.
         DECIDE: begin
           request_left <= {1'b0, fetch_length};
           request_more <= !fetch_empty;
-          request_addr <= send_ptr[22:0];
-          to_ring_end <= -send_ptr[22:0];
-          received <= '0;
-          received_next <= 9'd1;
+          request_addr <= fetch_address;
+          to_ring_end <= -fetch_address;
           accept_left <= fetch_length;
           accept_one <= fetch_length == 9'd1;
           complete_words <= '0;
           any_complete <= 1'b0;
-          block_start <= 1'b1;
-          need_count <= 1'b0;
           if (fetch_empty) begin
             waiting <= 1'b1;
             waiting_fresh <= 1'b1;
@@ -502,8 +534,13 @@ module eth_record_sender
           end
         end
 
+        // The words past the last whole block stay in the buffer as the
+        // start of the next datagram, which begins with that block.
         PLAN: begin
           send_end <= send_words + 46'(complete_words);
+          carried <= received - complete_words;
+          received <= received - complete_words;
+          received_next <= received - complete_words + 1'b1;
           if (any_complete) state <= RAISE;
           else state <= IDLE;
           if (!any_complete) begin
@@ -511,10 +548,12 @@ module eth_record_sender
             waiting_fresh <= 1'b1;
           end else begin
             slot_full[fill_slot] <= 1'b1;
+            slot_base[fill_slot] <= fill_base;
             slot_words[fill_slot] <= complete_words;
             slot_offset[fill_slot] <= send_words;
             slot_resend[fill_slot] <= behind;
             fill_slot <= ~fill_slot;
+            fill_base <= fill_base + 10'(complete_words);
           end
         end
 
@@ -609,6 +648,8 @@ module eth_record_sender
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) fetch_empty == (fetch_length == '0))
     else $error("sender empty flag differs from the fetch length");
+  assert property (@(posedge clk) disable iff (!rst_n) fill_address == fill_base + 10'(received))
+    else $error("sender buffer address differs from the datagram start and its words");
   assert property (@(posedge clk) disable iff (!rst_n)
                    received_next == received + 1'b1
                    && word_summary == (word[31:28] == 4'h2) && word_record == (word[31:28] == 4'h1)

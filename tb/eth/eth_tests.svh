@@ -431,6 +431,65 @@
     ring_enable = 1'b1;
   endtask
 
+  // Words read from the ring per word sent. The ring holds full blocks of 64
+  // records (194 words), one of which fits a datagram, with a summary after
+  // every eighth, so a sender that fetches a whole datagram and keeps only
+  // the blocks that fit reads nearly twice what it sends. Without a loss
+  // every ring word is read exactly once.
+  task automatic test_fetch_once();
+    localparam int BLOCKS = 80;
+    longint read_before;
+    longint read_words;
+    longint sent_words;
+    int resent_before;
+
+    ring_enable = 1'b0;
+    wait (!ring_busy);
+    @(negedge tx_clk);
+    ring_restart = 1'b1;
+    ring_ready = 1'b0;
+    ring.delete();
+    ring_wr = '0;
+    ring_ack = '0;
+    for (int b = 0; b < BLOCKS; b++) begin
+      ring[int'(ring_wr)] = {4'h1, 4'(b % 8), 24'(b / 8)};
+      ring[int'(ring_wr) + 1] = {16'h0000, b % 8 == 7, 8'(b / 8), 7'd64};
+      for (int i = 0; i < 192; i++) ring[int'(ring_wr) + 2 + i] = $urandom;
+      ring_wr = ring_wr + 24'd194;
+      if (b % 8 == 7) begin
+        ring[int'(ring_wr)] = {4'h2, 4'h0, 24'(b / 8)};
+        for (int i = 1; i < 10; i++) ring[int'(ring_wr) + i] = $urandom;
+        ring_wr = ring_wr + 24'd10;
+      end
+    end
+    @(negedge tx_clk);
+    ring_restart = 1'b0;
+    repeat (20) @(negedge tx_clk);
+    ring_ready = 1'b1;
+    repeat (2000) @(negedge tx_clk);
+    rx_frames.delete();
+
+    session = session + 1;
+    base_word = 0;
+    expected = 0;
+    highest = 0;
+    resent_before = resent_seen;
+    read_before = ring_words_read;
+    open_session(session);
+    stream(longint'(ring_wr) * 4);
+    repeat (2000) @(posedge tx_clk);
+    read_words = ring_words_read - read_before;
+    sent_words = expected / 4;
+    check(content_ok && sent_words == longint'(ring_wr) && resent_seen == resent_before,
+          "full blocks sent once each in order");
+    $display("fetch of full blocks: %0d ring words read for %0d sent (%.3f)",
+             read_words, sent_words, real'(read_words) / real'(sent_words));
+    check(read_words == sent_words,
+          $sformatf("every ring word read once (%0d read for %0d sent)", read_words, sent_words));
+    ring_words_limit = int'(ring_wr) + 20000;
+    ring_enable = 1'b1;
+  endtask
+
   // Power-up clears the last session number, so a low number opens again.
   task automatic test_power_up();
     bit got;
@@ -581,6 +640,7 @@
     test_ring_restart();
     test_ring_wrap();
     measure_throughput();
+    test_fetch_once();
     test_power_up();
     check(ring_reads > 100 && ring_violations == 0,
           $sformatf("%0d ring reads, all between the acknowledge and write pointers", ring_reads));

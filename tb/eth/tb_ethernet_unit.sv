@@ -276,6 +276,7 @@ module tb_ethernet_unit;
   logic [23:0] ring_wr = '0;
   int          ring_blocks = 0;
   int          ring_reads = 0;
+  longint      ring_words_read = 0;
   int          ring_violations = 0;
   int          ring_end_reads = 0;
   bit          ring_enable = 1'b0;
@@ -341,6 +342,7 @@ module tb_ethernet_unit;
         start_distance = ({1'b0, rd_req_addr} - ring_ack) & 24'h7FFFFF;
         filled = ring_wr - ring_ack;
         ring_reads++;
+        ring_words_read += longint'(rd_req_len);
         if (int'(start_distance) + int'(rd_req_len) > int'(filled) || rd_req_len == 0) begin
           ring_violations++;
           $display("ring read %0h+%0d outside acknowledge %0h and write %0h pointers",
