@@ -119,14 +119,29 @@ checksum 0.
 
 The sender parses the block headers while it reads the ring (a record block
 is 2 + 3 x count words, a summary 10 words) and ends the datagram at the last
-block that fits and is complete below the write pointer. A partly written
-block is left for the next datagram. A header of an unknown type, or a record
-block with a count above 64, is counted as a ring format error and passed on
-as a one- or two-word block so the stream keeps moving.
+block that fits and is complete below the write pointer. A header of an
+unknown type, or a record block with a count above 64, is counted as a ring
+format error and passed on as a one- or two-word block so the stream keeps
+moving.
 
-Two datagram buffers of 512 words are used in turn. One is read from the
-ring while the other is on the wire, and a datagram is complete in its buffer
-before its frame starts, so SDRAM write priority never underruns a frame.
+Each datagram is planned as the words from the send pointer up to the
+nearest of the write pointer, the window and 364 words. The words of the
+block that does not fit are already in the prefetch buffer when the datagram
+is closed. They stay there as the start of the next datagram, and only the
+words past them are fetched for it, so without a loss every ring word is
+read once. The carried words are always part of one block, at most 193
+words. With blocks of 64 records (194 words) a datagram carries one of them
+and at most a summary, and the next block, up to 170 words of it, is carried.
+A go-back or a session open drops the carried words with the prepared
+datagrams.
+
+The prefetch buffer holds 1,024 words, filled in order as a ring. Two
+descriptors hold the prepared datagrams, one read from the ring while the
+other is on the wire, and the words fetched for the next datagram follow the
+last one. The buffer in use therefore spans at most 728 words. After a go-back
+or an open under a datagram on the wire, the fill restarts 512 words from that
+datagram's start. A datagram is complete in the buffer before its frame
+starts, so SDRAM write priority never underruns a frame.
 
 Host messages
 -------------
@@ -480,6 +495,8 @@ steps), and a control-bus responder with random latency. It covers:
 * a session of 60 datagrams of exactly 1,456 bytes of blocks (record blocks
   of 64 and 56 records in turn), all of which must arrive in order, with the
   record rate at the RGMII pins printed beside the line's limit;
+* a session over 80 full blocks of 64 records with a summary after every
+  eighth, in which the words read from the ring must equal the words sent;
 * a power-up reset (``session_rst_n`` with eth_tx), after which session 1
   opens again.
 
@@ -494,8 +511,8 @@ after reset and on a wrong first register read.
 
 ``tb/eth/mutants.sh`` runs the same testbench on copies of the RTL with a
 known fault each and fails unless every copy fails the testbench. Four of
-the eight faults undo the session and pointer rules above: an open accepted
+the nine faults undo the session and pointer rules above: an open accepted
 when it differs instead of when it is higher, the session number cleared by
 an eth_tx reset, pointers not taken from ``ack_held``, and no close on a ring
-reset. The ring wrap at 2^23 words and frames from the PHY with errors inside
+reset. Another keeps the carried words over a go-back or an open. The ring wrap at 2^23 words and frames from the PHY with errors inside
 the preamble are not exercised.

@@ -14,6 +14,7 @@ mutants=(
   "ethernet_unit.sv|.session_rst_n(session_tx_rst_n)|.session_rst_n(tx_rst_n)|last session number cleared by an eth_tx reset"
   "eth_record_sender.sv|if (!session_open) base_ptr <= ack_held;|;|pointers from zero after an eth_tx reset"
   "eth_record_sender.sv|if (!ring_up && session_open)|if (1'b0)|session kept over a ring reset"
+  "eth_record_sender.sv|          carried <= '0;|          ;|carried words kept over a go-back or an open"
 )
 
 missed=0

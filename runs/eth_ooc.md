@@ -750,3 +750,35 @@ seed 3: 1.50 ns logic, 5.13 ns routing  slice.read_ptr -> parser.byte_is_mac
 
 Not run: the full image, so the routed transmit clock is not measured
 again. Hold is not reported by these runs.
+
+## Record sender that reads each ring word once
+
+On 9462dbf the sender keeps the words it fetched past the last whole block
+of a datagram in the prefetch buffer as the start of the next one (see the
+record datagrams in `doc/transport.rst`). The change adds a 9-bit carried
+count, a 23-bit fetch address (the send pointer plus the carried count,
+registered), a buffer base per slot and a fill address, and one state
+(TRIM) that subtracts the carried words from the datagram's reach. The
+parser and the buffer address are no longer cleared for every fetch.
+
+The command of the previous section with seeds 1 2 3 at 166 MHz, on copies
+of `rtl/eth` of d7d29c7 (`ooc_base`) and of 9462dbf (`ooc_new1`), in the
+build folder of this change:
+
+| | d7d29c7 | 9462dbf |
+|---|---|---|
+| tx_clk | 157.18 / 155.76 / 160.93 MHz | 157.46 / 166.58 / 163.08 MHz |
+| rx_clk | 185.49 / 189.79 / 184.84 MHz | 189.29 / 198.85 / 183.12 MHz |
+| control_clk | 248.88 / 230.10 / 257.47 MHz | 227.58 / 190.33 / 251.76 MHz |
+| latest sender endpoint | 5.57 / 6.08 / 5.67 ns | 5.37 / 5.58 / 6.05 ns |
+| LUT4 / CCU2C / FF / DP16KD (Yosys) | 3,207 / 610 / 3,607 / 6 | 3,261 / 647 / 3,689 / 6 |
+
+The worst tx_clk path of every seed of both trees is the receive FIFO's
+block RAM into its slot registers (5.05 ns clock to output, 6.2 to 6.4 ns
+in all), which the change does not touch. The sender's latest endpoints are
+the acknowledge check (`ack_take`) and, on seed 3 of 9462dbf, the resend
+flag (`behind`), as before. The sender costs 54 LUT4, 37 CCU2C and 82
+flip-flops more.
+
+Not run: the full image, so the routed transmit clock of the physics image
+is not measured with this sender. Hold is not reported by these runs.

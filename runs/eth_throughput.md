@@ -72,6 +72,59 @@ In the top-level CI list (`JOBS=3 tb/top/regress.sh ci` on 9a6cc14, 27 of
 in 26 runs and 168 in `basic_clusters:silent`, against the check's minimum
 of 12. The rate was not taken from the top-level runs.
 
+## Ring reads per word sent
+
+The sender fetched a whole datagram, up to 364 words, and sent only the
+whole blocks in it. The builder closes a block every 64 records (194
+words), so with full blocks a datagram carried one block and at most a
+summary, and the rest of the fetch, the first 170 words or so of the next
+block, was read again for the next datagram. The ring was read 1.87 times
+per word sent, and while the links write to the SDRAM with priority the
+fetch of a datagram no longer finished within a frame
+(`runs/release_rates.md`).
+
+On 9462dbf the words past the last whole block stay in the prefetch buffer
+as the start of the next datagram, and only the words past them are
+fetched. The datagrams are the same as before (each still ends at the last
+whole block below the nearest of the write pointer, the window and 364
+words). A go-back or an open drops the carried words.
+
+`tb/eth/run.sh` now streams a session over 80 full blocks with a summary
+after every eighth (15,620 words) and counts the words that the sender asks
+of the ring. It checks that they equal the words sent, without resends. The
+testbench of 9462dbf was run on both sender versions
+(`tb/eth/run.sh OUT RTL_FOLDER`).
+
+| RTL | Ring words read | Words sent | Read per word sent | Check |
+|---|---|---|---|---|
+| d7d29c7 | 28,960 | 15,620 | 1.854 | fails |
+| 9462dbf | 15,620 | 15,620 | 1.000 | passes |
+
+```
+fetch of full blocks: 28960 ring words read for 15620 sent (1.854)
+FAIL 6077716 ns: every ring word read once (28960 read for 15620 sent)
+fetch of full blocks: 15620 ring words read for 15620 sent (1.000)
+```
+
+On 9462dbf the throughput run still gives 946.68 Mb/s (1,538 byte times per
+datagram) and the usual gap is 12 idle cycles, with 599 checks passed.
+`tb/eth/mutants.sh` has a ninth fault, the carried words kept over a go-back
+or an open, which fails 10 checks. In the top-level CI list
+(`JOBS=3 tb/top/regress.sh ci` on 9462dbf, all 50 runs, the reload chain and
+the shell map comparison pass) the shortest gap between frames from the
+board was 12 byte times in 43 runs and 172 to 228 in the others.
+
+Two full blocks (388 words, 1,552 bytes) do not fit in 1,456 bytes, so
+datagrams of full blocks still carry 776 or 816 bytes of blocks, and their
+line limit stays about 904.5 Mb/s. The datagram format cannot lift this,
+because a datagram carries whole blocks. A builder that closed its blocks
+every 60 records (182 words) would put two of them into exactly 364 words,
+1,456 bytes, with the line limit of 946.68 Mb/s. Such blocks keep the
+block format, whose count goes up to 64, but the builder closes a block at
+64 records and the specification's largest event S counts ceil(L / 64)
+blocks, so the change belongs to the builder and its busy reserve and was
+not made.
+
 ## Not checked
 
 - The testbench ring answers a read after 24 cycles and drops a word in
