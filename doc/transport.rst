@@ -135,13 +135,17 @@ and at most a summary, and the next block, up to 170 words of it, is carried.
 A go-back or a session open drops the carried words with the prepared
 datagrams.
 
-The prefetch buffer holds 1,024 words, filled in order as a ring. Two
-descriptors hold the prepared datagrams, one read from the ring while the
-other is on the wire, and the words fetched for the next datagram follow the
-last one. The buffer in use therefore spans at most 728 words. After a go-back
-or an open under a datagram on the wire, the fill restarts 512 words from that
-datagram's start. A datagram is complete in the buffer before its frame
-starts, so SDRAM write priority never underruns a frame.
+The prefetch buffer holds 1,024 words, filled in order as a ring. Four
+slots describe the datagram on the wire and those prepared behind it, and
+the words fetched for the next datagram follow the last one. A fill starts
+when a slot is free and the buffer from the oldest slot to the fill position
+spans less than 660 words, so the buffer in use never exceeds 1,023 words.
+With full blocks the sender thus prepares up to three datagrams ahead of the
+wire, which covers fetches that SDRAM writes hold back for longer than one
+frame. After a go-back or an open under a datagram on the wire, the fill
+restarts 512 words from that datagram's start. A datagram is complete in the
+buffer before its frame starts, so SDRAM write priority never underruns a
+frame.
 
 Host messages
 -------------

@@ -145,16 +145,22 @@ module eth_record_sender
   end
 
   // DATAGRAM SLOTS
-  // Two slots hold prepared datagrams, so one is read from the ring while the
-  // other is on the wire. Their words lie in the prefetch buffer one after
-  // the other, followed by the words already fetched for the next datagram.
-  logic [1:0]  slot_full;
-  logic [9:0]  slot_base [2];
-  logic [8:0]  slot_words [2];
-  logic [45:0] slot_offset [2];
-  logic [1:0]  slot_resend;
-  logic        fill_slot;
-  logic        send_slot;
+  // Four slots describe the datagrams on the wire and prepared, in order.
+  // Their words lie in the prefetch buffer one after the other, followed by
+  // the words already fetched for the next datagram. A fill starts while
+  // the buffer in use spans less than 660 words, so the next 364 fit, and
+  // the prefetch runs up to three datagrams ahead of the wire.
+  logic [3:0]  slot_full;
+  logic [9:0]  slot_base [4];
+  logic [8:0]  slot_words [4];
+  logic [45:0] slot_offset [4];
+  logic [3:0]  slot_resend;
+  logic [1:0]  fill_slot;
+  logic [1:0]  send_slot;
+  logic        oldest_full;             // slot_full[send_slot] a cycle late
+  logic [9:0]  oldest_base;             // slot_base[send_slot] a cycle late
+  logic [9:0]  buffer_span;             // buffer words from the oldest slot to fill_base
+  logic        buffer_room;             // two cycles behind fill_base, see IDLE
 
   // A pending session open or go-back hides the prepared datagrams from the
   // frame builder, so by the time it is applied record_busy only reflects a
@@ -221,7 +227,7 @@ module eth_record_sender
   assign rd_ready = receiving;
 
   // The builder reads only a full slot, and the ring writes past the last
-  // full slot, at most 728 words after the start of the older one, so a used
+  // full slot, at most 1,023 words after the start of the oldest, so a used
   // read never meets a write. The block's output register holds the word two
   // cycles after its address, so the builder reads it without a register of
   // its own.
@@ -274,14 +280,18 @@ module eth_record_sender
       record_ip <= '0;
       record_host_port <= '0;
       slot_full <= '0;
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < 4; i++) begin
         slot_base[i] <= '0;
         slot_words[i] <= '0;
         slot_offset[i] <= '0;
       end
       slot_resend <= '0;
-      fill_slot <= 1'b0;
-      send_slot <= 1'b0;
+      fill_slot <= '0;
+      send_slot <= '0;
+      oldest_full <= 1'b0;
+      oldest_base <= '0;
+      buffer_span <= '0;
+      buffer_room <= 1'b1;
       available <= '0;
       room <= '0;
       available_capped <= '0;
@@ -357,6 +367,10 @@ module eth_record_sender
       behind <= behind_high || behind_low;
       slots_hidden <= open_pending || goback_pending;
       send_ptr <= base_ptr + send_words[23:0];
+      oldest_full <= slot_full[send_slot];
+      oldest_base <= slot_base[send_slot];
+      buffer_span <= oldest_full ? fill_base - oldest_base : '0;
+      buffer_room <= buffer_span < 10'd660;
       fetch_address <= send_ptr[22:0] + 23'(carried);
       changed <= wr_ptr != waiting_wr_ptr || ack_words[23:0] != waiting_ack;
       waiting_fresh <= 1'b0;
@@ -407,7 +421,7 @@ module eth_record_sender
 
       if (record_done) begin
         slot_full[send_slot] <= 1'b0;
-        send_slot <= ~send_slot;
+        send_slot <= send_slot + 1'b1;
       end
 
       if (word_valid) fill_address <= fill_address + 1'b1;
@@ -417,10 +431,13 @@ module eth_record_sender
         // which keeps the decision off the wide pointer loads. An
         // acknowledge arriving now would be compared with the old pointers
         // and taken after them, so it holds the decision back by a cycle.
+        // The room flag lags fill_base by two cycles and the slots by three.
+        // A finished frame only adds room, and after APPLY, PLAN or a ring
+        // reset the room is there or the flag is fresh before it is used.
         IDLE: begin
           if ((open_pending || goback_pending) && slots_hidden && !ack_busy && !ack_valid && held_wait[5]) begin
             state <= APPLY;
-          end else if (session_open && !open_pending && !goback_pending && !slot_full[fill_slot]
+          end else if (session_open && !open_pending && !goback_pending && !slot_full[fill_slot] && buffer_room
                        && (!waiting || (changed && !waiting_fresh))) begin
             state <= MEASURE;
           end
@@ -430,9 +447,8 @@ module eth_record_sender
           // Slots not yet taken by the frame builder are dropped, and so are
           // the words fetched for the next datagram. A datagram on the wire
           // keeps its words, and the fill restarts half the buffer away.
-          slot_full[record_busy ? ~send_slot : send_slot] <= 1'b0;
-          if (!record_busy) slot_full[~send_slot] <= 1'b0;
-          fill_slot <= record_busy ? ~send_slot : send_slot;
+          for (int i = 0; i < 4; i++) if (!record_busy || 2'(i) != send_slot) slot_full[i] <= 1'b0;
+          fill_slot <= record_busy ? send_slot + 1'b1 : send_slot;
           fill_base <= record_busy ? slot_base[send_slot] ^ 10'h200 : fill_base;
           fill_address <= record_busy ? slot_base[send_slot] ^ 10'h200 : fill_base;
           carried <= '0;
@@ -552,7 +568,7 @@ module eth_record_sender
             slot_words[fill_slot] <= complete_words;
             slot_offset[fill_slot] <= send_words;
             slot_resend[fill_slot] <= behind;
-            fill_slot <= ~fill_slot;
+            fill_slot <= fill_slot + 1'b1;
             fill_base <= fill_base + 10'(complete_words);
           end
         end
@@ -650,6 +666,9 @@ module eth_record_sender
     else $error("sender empty flag differs from the fetch length");
   assert property (@(posedge clk) disable iff (!rst_n) fill_address == fill_base + 10'(received))
     else $error("sender buffer address differs from the datagram start and its words");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   state != MEASURE || !slot_full[send_slot] || 10'(fill_base - slot_base[send_slot]) < 10'd660)
+    else $error("sender fill started with less than a datagram of room in the buffer");
   assert property (@(posedge clk) disable iff (!rst_n)
                    received_next == received + 1'b1
                    && word_summary == (word[31:28] == 4'h2) && word_record == (word[31:28] == 4'h1)
