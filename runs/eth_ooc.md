@@ -759,26 +759,37 @@ record datagrams in `doc/transport.rst`). The change adds a 9-bit carried
 count, a 23-bit fetch address (the send pointer plus the carried count,
 registered), a buffer base per slot and a fill address, and one state
 (TRIM) that subtracts the carried words from the datagram's reach. The
-parser and the buffer address are no longer cleared for every fetch.
+parser and the buffer address are no longer cleared for every fetch. On
+407c80b the sender has four slots instead of two and starts a fill while
+the buffer in use spans less than 660 words.
 
 The command of the previous section with seeds 1 2 3 at 166 MHz, on copies
-of `rtl/eth` of d7d29c7 (`ooc_base`) and of 9462dbf (`ooc_new1`), in the
-build folder of this change:
+of `rtl/eth` of each commit, in the build folder of this change:
 
-| | d7d29c7 | 9462dbf |
-|---|---|---|
-| tx_clk | 157.18 / 155.76 / 160.93 MHz | 157.46 / 166.58 / 163.08 MHz |
-| rx_clk | 185.49 / 189.79 / 184.84 MHz | 189.29 / 198.85 / 183.12 MHz |
-| control_clk | 248.88 / 230.10 / 257.47 MHz | 227.58 / 190.33 / 251.76 MHz |
-| latest sender endpoint | 5.57 / 6.08 / 5.67 ns | 5.37 / 5.58 / 6.05 ns |
-| LUT4 / CCU2C / FF / DP16KD (Yosys) | 3,207 / 610 / 3,607 / 6 | 3,261 / 647 / 3,689 / 6 |
+| | d7d29c7 | 9462dbf | 407c80b |
+|---|---|---|---|
+| tx_clk | 157.18 / 155.76 / 160.93 MHz | 157.46 / 166.58 / 163.08 MHz | 164.23 / 157.93 / 158.20 MHz |
+| rx_clk | 185.49 / 189.79 / 184.84 MHz | 189.29 / 198.85 / 183.12 MHz | 207.56 / 189.00 / 177.40 MHz |
+| control_clk | 248.88 / 230.10 / 257.47 MHz | 227.58 / 190.33 / 251.76 MHz | 218.53 / 212.81 / 220.99 MHz |
+| latest sender endpoint | 5.57 / 6.08 / 5.67 ns | 5.37 / 5.58 / 6.05 ns | 5.76 / 5.97 / 6.15 ns |
+| LUT4 / CCU2C / FF / DP16KD (Yosys) | 3,207 / 610 / 3,607 / 6 | 3,261 / 647 / 3,689 / 6 | 3,417 / 656 / 3,845 / 6 |
 
-The worst tx_clk path of every seed of both trees is the receive FIFO's
-block RAM into its slot registers (5.05 ns clock to output, 6.2 to 6.4 ns
-in all), which the change does not touch. The sender's latest endpoints are
-the acknowledge check (`ack_take`) and, on seed 3 of 9462dbf, the resend
-flag (`behind`), as before. The sender costs 54 LUT4, 37 CCU2C and 82
-flip-flops more.
+The worst tx_clk path of seeds 1 and 3 of every tree is the receive FIFO's
+block RAM into its slot registers (5.05 ns clock to output, 6.1 to 6.4 ns
+in all), which the change does not touch. On seed 2 of 407c80b it is
+`record_pending`, now a four-way select of the slot flags, into the frame
+builder's state (6.33 ns over six LUT levels of sender and builder). The
+sender's own latest endpoints are the acknowledge check (`ack_take` in the
+late-endpoint list), as before.
+
+The first form of the four slots compared the buffer span with 660 in the
+same cycle as the subtraction. It fell to 130.92 / 136.91 / 144.38 MHz,
+limited by that chain of two carry chains (7.64 ns on seed 1). The span is
+now registered and compared in the next cycle. The room flag is then two
+cycles behind the buffer position, which is safe because a finished frame
+only adds room and a fill decided after APPLY or PLAN sees a fresh flag. An
+assertion checks the room whenever a fill starts, and a copy whose room
+flag was held high stopped on it in `tb/eth/run.sh`.
 
 Not run: the full image, so the routed transmit clock of the physics image
 is not measured with this sender. Hold is not reported by these runs.

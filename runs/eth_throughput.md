@@ -87,7 +87,12 @@ On 9462dbf the words past the last whole block stay in the prefetch buffer
 as the start of the next datagram, and only the words past them are
 fetched. The datagrams are the same as before (each still ends at the last
 whole block below the nearest of the write pointer, the window and 364
-words). A go-back or an open drops the carried words.
+words). A go-back or an open drops the carried words. On 407c80b the sender
+has four datagram slots instead of two and prepares up to three datagrams
+ahead of the wire. In the full-length rate run on `gigabit_full` the port
+then carries 842.75 Mb/s of blocks while the links send, 93.17% of its
+limit of 904.52 Mb/s, against 690.77 Mb/s before and 785.54 Mb/s with two
+slots (`runs/release_rates.md`).
 
 `tb/eth/run.sh` now streams a session over 80 full blocks with a summary
 after every eighth (15,620 words) and counts the words that the sender asks
@@ -106,13 +111,15 @@ FAIL 6077716 ns: every ring word read once (28960 read for 15620 sent)
 fetch of full blocks: 15620 ring words read for 15620 sent (1.000)
 ```
 
-On 9462dbf the throughput run still gives 946.68 Mb/s (1,538 byte times per
-datagram) and the usual gap is 12 idle cycles, with 599 checks passed.
+On 9462dbf and 407c80b the throughput run still gives 946.68 Mb/s (1,538
+byte times per datagram) and the usual gap is 12 idle cycles, with every
+check passed (599 and 594, the count varies with the random stream).
 `tb/eth/mutants.sh` has a ninth fault, the carried words kept over a go-back
 or an open, which fails 10 checks. In the top-level CI list
-(`JOBS=3 tb/top/regress.sh ci` on 9462dbf, all 50 runs, the reload chain and
-the shell map comparison pass) the shortest gap between frames from the
-board was 12 byte times in 43 runs and 172 to 228 in the others.
+(`tb/top/regress.sh ci` on 9462dbf with 3 jobs and on 407c80b with 2, all
+50 runs, the reload chain and the shell map comparison pass) the shortest
+gap between frames from the board was 12 byte times in 43 runs and 172 to
+228 in the others, on both.
 
 Two full blocks (388 words, 1,552 bytes) do not fit in 1,456 bytes, so
 datagrams of full blocks still carry 776 or 816 bytes of blocks, and their
@@ -126,6 +133,9 @@ blocks, so the change belongs to the builder and its busy reserve and was
 not made.
 
 ## Not checked
+
+- The testbench ring has no write traffic, so it cannot show the fetches
+  that SDRAM writes hold back. Only the top-level rate run measures them.
 
 - The testbench ring answers a read after 24 cycles and drops a word in
   five. A slower SDRAM read side could leave a slot empty when the frame

@@ -125,6 +125,52 @@ a datagram (56 records, 1,360 bytes, a limit of 943 Mb/s), would bring the
 reads down to the words sent. Both change the shell (record sender or
 builder), which is locked, so neither was tried.
 
+## Record sender reading each ring word once
+
+The sender now keeps the words it fetched past a datagram's last whole
+block as the start of the next datagram (9462dbf), and it prepares up to
+three datagrams ahead of the wire instead of one (407c80b), see
+`doc/transport.rst`. `TB_SKIP_BUILD=1 tb/top/rates.sh gigabit_full`, physics
+image, after the build of `tb/top/regress.sh ci` on the same tree, one core
+beside the CI runs (without `+rate_ethernet_with_links`):
+
+| Figure | 6170a91 (above) | 9462dbf | 407c80b |
+|---|---|---|---|
+| Ethernet while the links send | 690.77 Mb/s of 904.53 (76.37%) | 785.54 of 904.53 (86.85%) | 842.75 of 904.52 (93.17%) |
+| Ethernet after the links | 904.45 of 904.45 (100.00%) | 904.43 of 904.43 (100.00%) | 904.43 of 904.43 (100.00%) |
+| SDRAM words written, read | 368,213, 689,872 | 368,213, 368,213 | 368,213, 368,213 |
+| SDRAM busiest 100 us: writes, reads, together (bound 2.24) | 1.491, 1.747, 2.602 Gb/s | 1.475, 0.960, 2.200 Gb/s | 1.476, 1.075, 2.275 Gb/s |
+| records missing | 79 of 121,532 | 79 | 79 |
+| simulated, wall time | 24.5 ms, 510 s | 23.4 ms, 893 s | 22.7 ms, 963 s |
+| result | fails (drops) | fails (drops, SDRAM busiest window) | fails (drops) |
+
+```
+RATE ethernet with links: 1313 datagrams in 9682.4 us, 776.8 bytes of blocks on average, 8.687 M records/s, 842.75 Mb/s, line limit 904.52 Mb/s (93.17%), 0 resent
+RATE ethernet after links: 346 datagrams in 2374.9 us, 776.0 bytes of blocks on average, 9.324 M records/s, 904.43 Mb/s, line limit 904.43 Mb/s (100.00%), 0 resent
+RATE sdram: 368213 words written, 368213 read, 764894 busy of 2267128 clocks, efficiency 96.28%, 3.081 Gb/s; busiest 100 us: writes 1.476, reads 1.075, together 2.275 Gb/s
+```
+
+Every ring word is now read once, so the reads equal the writes. With two
+slots the port rose to 86.85% of its limit while the links send, and a fetch
+that the writes held back for longer than a frame still left the line idle.
+Four slots let the sender run up to three datagrams ahead, which gives
+93.17%. The port is still below its limit while the links send. These
+runs were made without `+rate_ethernet_with_links`, which `make
+release-checks` passes for this case, so they did not fail on it, but that
+check would still fail. What holds the remaining 7% back was not traced.
+
+With two slots the run failed a second check: the busiest 100 us of the
+SDRAM moved 2.200 Gb/s against the bound of 2.24. That check measures the
+traffic the case offers, not what the buffer can move, and on `gigabit_full`
+the doubled reads had carried it above the bound. With four slots the reads
+rise with the port and it passes at 2.275 Gb/s, a margin of 1.6%.
+`capacity_full` was not run with the new sender.
+
+The datagrams of full blocks still carry 776 bytes of blocks (one block and
+at most a summary), a limit of about 904.5 Mb/s against 946.68 Mb/s for
+1,456-byte datagrams. Two blocks fit a datagram only if the builder closes
+them at 60 records or fewer (`runs/eth_throughput.md`).
+
 ## Checks seen to fail
 
 Each check was run against a planted fault on the capacity case cut to one
