@@ -377,14 +377,32 @@ Finder output
 A finished peaked cluster or a peakless record leaves the finder as a sums
 item (row, first pad, tmin, Q, T1, T2, P1, P2, qpeak, peak channel, saturated
 count, flags). The finder output queue holds 16 items and one reserved place
-for the event end. A cluster that finds the queue full is dropped: the drop
+for the event end. The time split hands its candidates to the merge walk
+through a candidate queue of 512 tokens, one for each candidate, pad and
+event marker.
+
+The merge walk is paced by its output. While the candidate queue holds fewer
+than 256 tokens, a walk step that may finish a stored cluster is taken only
+when the output queue has room for the cluster, and the other steps on the
+stored list wait with it. The walk sees the queue count of the cycle before,
+with up to three steps on their way to the queue, so it takes such a step
+only while that count is 12 or less. The stored list keeps the waiting
+clusters and the candidate queue takes the items behind them, so the finder's
+input is not held. At a row end the finder finishes the open clusters of the
+last pads within a few dozen cycles, more than the output queue holds, and
+they leave at the normalizer's pace.
+
+Once the candidate queue holds 256 tokens or more, the walk runs at its own
+pace and a cluster that finds the output queue full is dropped: the drop
 counter and the dropped-charge counter are incremented and the fragment's
-output-drop flag is set. This is the only place in the core where records are
-lost. Event markers are never dropped: an event end waits for its reserved
-place, and a pad is taken only while the stored list can hold all its
-candidates. So a stall behind the finder that lasts longer than its queues
-stops the finder's input, and the elastic FIFO's high-water truncation then
-protects the link's framing.
+output-drop flag is set. A drop therefore needs the output to fall behind the
+finder for long enough to back up half the candidate queue, either in a burst
+above the normalizer's rate or in a stall behind it. This is the only place in
+the core where records are lost. Event markers are never dropped: an event end
+waits for its reserved place, and a pad is taken only while the stored list can
+hold all its candidates. So a stall behind the finder that lasts longer than
+its queues stops the finder's input, and the elastic FIFO's high-water
+truncation then protects the link's framing.
 
 Widths (exact, from the bounding-box cap): Q < 2^19, T1 < 2^29, T2 < 2^39,
 P1 < 2^27, P2 < 2^35.
@@ -396,12 +414,15 @@ One normalizer serves links 2i and 2i+1 and accepts one cluster every two
 core cycles, alternating between its two finders when both have one. That is
 37.5 M clusters/s per pair, above the 23.3 M records/s that the SDRAM takes
 from all eight links together, so a normalizer never limits the sustained
-record rate, even with one pair carrying all the traffic. Because the finder
-never stalls on its output, a burst above that rate (both links of a pair at
-the alternating high and low pattern, 0.8 clusters per core cycle) fills the
-finder output queues and is dropped there, counted and flagged, and the
-link's framing is never at risk. The plan's rate of one cluster per cycle
-was set when the finder stalled behind the normalizer. With the
+record rate, even with one pair carrying all the traffic. When both finders
+of a pair have clusters, each is served in one cycle of four. A burst above
+that rate waits in the finder (see Finder output) and is dropped there,
+counted and flagged, only when it backs up half of the finder's candidate
+queue, as both links of a pair at the alternating high and low pattern (0.8
+clusters per core cycle) do when they last long enough. The pacing never
+holds the finder's input, so such a burst does not put the link's framing at
+risk. The plan's rate of one cluster per cycle was set when the finder
+stalled behind the normalizer. With the
 references ``rt = tmin`` and ``rp = first pad``, in exact integers::
 
   S1t = T1 - rt*Q                 S2t = T2 - 2*rt*T1 + rt*rt*Q

@@ -176,6 +176,18 @@ module cluster_finder
     .fill()
   );
 
+  // OUTPUT PACING
+  // A finished cluster waits for room in the output queue while the candidate
+  // queue is less than half full. Beyond that the merge walk runs at its own
+  // pace again and drops what finds the queue full, so the output never holds
+  // the finder's input.
+  logic pace_output;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) pace_output <= 1'b0;
+    else pace_output <= sums_fill < ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH / 2);
+  end
+
   // TOKEN TO THE MERGE WALK
   logic        token_valid;
   logic        walk_valid;
@@ -217,6 +229,7 @@ module cluster_finder
     .clk(clk),
     .rst_n(rst_n),
     .peak_threshold(peak_threshold),
+    .pace_output(pace_output),
     .token_valid(token_valid),
     .token(token),
     .token_key(token_key),

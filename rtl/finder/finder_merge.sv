@@ -6,6 +6,7 @@ module finder_merge
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic [9:0]            peak_threshold,
+  input  logic                  pace_output,      // finishing steps wait for output room
 
   input  logic                  token_valid,
   input  token_t                token,
@@ -153,6 +154,8 @@ module finder_merge
   logic        marker_held;
   logic        marker_full;
   logic [4:0] output_total;
+  logic       output_room;             // a step may finish a cluster
+  logic       finish_allowed;
   logic       marker_room;
   logic [9:0] list_total;              // entries placed and not yet popped
   logic       list_room;               // a whole pad more still fits the list
@@ -191,8 +194,9 @@ module finder_merge
   assign marker_due = marker_held && marker_position[marker_read[0]] == flush_done_total;
   assign marker_emit = marker_due && marker_room;
   assign flushing = flush_open || marker_held;
-  assign flush_step = flush_open && list_valid && !marker_due;
-  assign stored_usable = !flushing && have_stored && list_valid;
+  assign finish_allowed = output_room || !pace_output;
+  assign flush_step = flush_open && list_valid && !marker_due && finish_allowed;
+  assign stored_usable = !flushing && have_stored && list_valid && finish_allowed;
 
   assign case_finish_early = token_valid && stored_usable
                           && (is_candidate ? ends_before : s_overlapped);
@@ -781,9 +785,16 @@ module finder_merge
   assign fits_queue = output_total < 5'(OUTPUT_DEPTH);
   assign marker_room = output_total <= 5'(OUTPUT_DEPTH - 2);
 
+  // A step is paced from the count of the cycle before, so three more steps
+  // may be on their way to the queue when it is taken.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) output_total <= '0;
-    else output_total <= output_total + 5'(queue_write) - 5'(sums_valid && sums_ready);
+    if (!rst_n) begin
+      output_total <= '0;
+      output_room <= 1'b1;
+    end else begin
+      output_total <= output_total + 5'(queue_write) - 5'(sums_valid && sums_ready);
+      output_room <= output_total <= 5'(OUTPUT_DEPTH - 4);
+    end
   end
   assign queue_ready = !head_valid || sums_ready;
 

@@ -8,6 +8,7 @@ module finder_merge_checks (
   input logic [10:0] flush_added_total,
   input logic [10:0] flush_done_total,
   input logic [4:0] output_total,
+  input logic       output_room,
   input logic       queue_write,
   input logic       outputs_cluster,
   input logic       fits_queue,
@@ -59,6 +60,18 @@ module finder_merge_checks (
     (queue_write && outputs_cluster) |-> fits_queue);
   assert property (@(posedge clk) disable iff (!rst_n)
     (sums_valid && !sums_ready) |=> (sums_valid && $stable(sums_kind)));
+
+  // A step taken with output room reaches the apply register two cycles later
+  // and must find a place in the queue there.
+  logic [1:0] roomy_finish;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) roomy_finish <= '0;
+    else roomy_finish <= {roomy_finish[0], (finish_step || flush_step) && output_room};
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) roomy_finish[1] |-> fits_queue);
+  assert property (@(posedge clk) disable iff (!rst_n) output_room == $past(output_total <= 5'd12));
 
   // HELD MARKERS
   assert property (@(posedge clk) disable iff (!rst_n) 2'(marker_write - marker_read) <= 2'd2);

@@ -24,6 +24,8 @@ if [ ! -x $binary ] || [ -n "$(find $sources tb/finder/tb_finder.cpp -newer $bin
     $sources tb/finder/tb_finder.cpp > $build/verilator.log 2>&1 || { cat $build/verilator.log; exit 1; }
 fi
 
+capacity_cases="row_end_capacity capacity_full gigabit_full"
+
 status=0
 for name in "$@"; do
   case_file=tests/cases/$name.case
@@ -44,11 +46,18 @@ for name in "$@"; do
   # Full-rate output, random back-pressure, items paced at the link word rate
   # with the backlog held below the elastic FIFO's high-water mark, and an
   # output held for twice the item count, in which every cluster must be
-  # delivered or counted as dropped and every fragment must end
+  # delivered or counted as dropped and every fragment must end. A case at or
+  # below the buffer's capacity is also paced with its output taken in one
+  # cycle of four, the share of a normalizer that serves both links of its
+  # pair, and must then lose no cluster.
   for ((k = 0; k < links; k++)); do
     stall=$((2 * $(wc -l < "$work/expected/items$k.txt")))
-    for mode in "--ready 1" "--ready 0.3 --seed $((k + 11))" "--paced --max-backlog 896" \
-        "--stall-start 500 --stall-cycles $stall"; do
+    modes=("--ready 1" "--ready 0.3 --seed $((k + 11))" "--paced --max-backlog 896"
+           "--stall-start 500 --stall-cycles $stall")
+    if [[ " $capacity_cases " == *" $name "* ]]; then
+      modes+=("--paced --max-backlog 896 --ready-every 4 --no-drops")
+    fi
+    for mode in "${modes[@]}"; do
       if ! $binary --items "$work/expected/items$k.txt" --sums "$work/expected/sums$k.txt" \
           --counters "$work/expected/counters.txt" --link $k \
           --peak-threshold "$threshold" --split-fraction "$fraction" $mode; then

@@ -184,6 +184,8 @@ struct Options {
   int peak_threshold = 20;
   int split_fraction = 8;
   double ready = 1.0;
+  int ready_every = 1;  // sums_ready offered in one cycle of this many
+  bool no_drops = false;
   bool paced = false;
   uint64_t max_backlog = 0;  // 0: not checked
   uint64_t seed = 1;
@@ -206,6 +208,8 @@ Options parse(int argc, char** argv) {
     else if (arg == "--peak-threshold") o.peak_threshold = std::stoi(value());
     else if (arg == "--split-fraction") o.split_fraction = std::stoi(value());
     else if (arg == "--ready") o.ready = std::stod(value());
+    else if (arg == "--ready-every") o.ready_every = std::stoi(value());
+    else if (arg == "--no-drops") o.no_drops = true;
     else if (arg == "--seed") o.seed = std::stoull(value());
     else if (arg == "--paced") o.paced = true;
     else if (arg == "--max-backlog") o.max_backlog = std::stoull(value());
@@ -214,6 +218,7 @@ Options parse(int argc, char** argv) {
     else if (arg[0] == '+') continue;
     else fail("unknown option " + arg);
   }
+  if (o.ready_every < 1) fail("--ready-every needs a count of at least 1");
   if (o.items.empty() || o.sums.empty() || o.counters.empty())
     fail("usage: tb_finder --items F --sums F --counters F [--link K] [--ready P] [--paced]");
   return o;
@@ -310,7 +315,7 @@ int main(int argc, char** argv) {
     }
     top->item_valid = offer;
     bool stalled = cycle >= options.stall_start && cycle - options.stall_start < options.stall_cycles;
-    top->sums_ready = chance(options.ready) && !stalled;
+    top->sums_ready = chance(options.ready) && !stalled && cycle % options.ready_every == 0;
     top->eval();
 
     bool item_taken = offer && top->item_ready;
@@ -404,6 +409,11 @@ int main(int argc, char** argv) {
     ++errors;
     std::fprintf(stderr, "tb_finder: backlog of %llu words exceeds %llu\n", (unsigned long long)max_backlog,
                  (unsigned long long)options.max_backlog);
+  }
+
+  if (options.no_drops && top->clusters_dropped) {
+    ++errors;
+    std::fprintf(stderr, "tb_finder: %u clusters dropped where none may be\n", top->clusters_dropped);
   }
 
   size_t clusters_received = 0;
