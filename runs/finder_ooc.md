@@ -403,3 +403,91 @@ Each path left by these changes had 2.1 to 2.9 ns of logic and 6.3 to 7.3 ns of 
 - The routed physics and calibration images, where alone the 75 MHz core clock can be judged.
 - The full-length finder cases (`make -C model full-cases`) and `tb/core/run.sh`.
 - The time split's `valley_below_fmax_r` path. It does not appear among the endpoints later than 8.5 ns on any seed out of context.
+
+## Output pacing
+
+At a row end the merge walk finishes the open clusters of the last pads within a few dozen cycles, and it dropped every cluster that found the 16-item output queue full. The pair's normalizer takes one cluster every two cycles and alternates between its two finders, so a finder whose partner reaches its row end at the same time is served in one cycle of four. The full-length rate runs lost 642 records on `capacity_full` and 79 on `gigabit_full` this way (`runs/release_rates.md`), at densities at or below the buffer's capacity, where the specification allows no drop.
+
+The walk now holds such a cluster until the output queue has room (f568976):
+
+- `output_room` is registered from the output count and is set while the count is 12 or less. A step taken in cycle N sees the count of cycle N-1, and the steps of cycles N-3 to N-1 may still be on their way to the queue with one write each, so a cluster finished with room in hand always finds its place. The event end keeps its reserved seventeenth place as before.
+- `flush_step` and `stored_usable` need `output_room` while `pace_output` is set. The other walk steps on the stored list wait with the finishing ones, which puts one more input on two existing terms instead of a second decision on `finish_now`. Candidates of a pad without stored clusters, pad tokens and event markers go on.
+- `pace_output` is registered from the sums FIFO's fill and is set below 256 of its 512 places. The waiting clusters stay in the stored list and the tokens behind them in the candidate FIFOs, so the time split, which stops only above 507, is never held by the pacing. From 256 up the walk runs at its own pace and drops as before.
+
+We kept the drop point instead of pacing without a limit. Without one, a long stall behind the finder or a burst above the normalizer's rate would stop the finder's input, and the elastic FIFO's high-water truncation would then cut the rest of the fragment instead of single clusters. With the limit the stalled runs of `tb/finder/run.sh` on the full cases drop what they dropped before.
+
+Two assertions cover the rule. A step taken with `output_room` set must find `fits_queue` true two cycles later in the apply register, and `output_room` must equal the registered compare it stands for. With the bound planted at 13 instead of 12, the first one failed on both links of `row_end_capacity`, in the random-ready run and in the one-cycle-in-four run below.
+
+### Row-end case
+
+`tests/cases/row_end_capacity.case` is the grid of `capacity_full` at the same density, one record per 20.6 link words, cut to two rows of 64 pads and two events, so each fragment has two row ends (5,023 and 5,021 clusters on its two links). `tb/finder/run.sh` now gives the cases named in its `capacity_cases` list (`row_end_capacity`, `capacity_full`, `gigabit_full`) a fifth run: items paced at 60 M words/s with the 896-word backlog check, `sums_ready` offered in one cycle of four (`--ready-every 4`), and no drop allowed (`--no-drops`). `tb/run_units.sh` runs the case through the finder testbench (5 s) and through `tb/core/run.sh` (28 s), whose physics run takes every link at 80% of the core cycles with the builder always ready and allows no drop.
+
+| Run | e5340dc (before) | f568976 (after) |
+|---|---|---|
+| finder, `row_end_capacity`, one cycle in four, link 0 / 1 | 88 / 97 dropped, fails | 0 / 0, backlog 3 / 3 words |
+| finder, `capacity_full`, one cycle in four | 144 / 142 dropped, fails | 0 / 0, backlog 3 / 3 words |
+| finder, `gigabit_full`, one cycle in four | 30 / 24 dropped, fails | 0 / 0, backlog 3 / 3 words |
+| core, `row_end_capacity`, physics | 93 dropped in 4 fragments, fails | none, passes |
+| core, `zigzag_samples`, physics | 933 dropped in 4 fragments, fails (listed miss) | none, passes |
+| core, `zigzag_samples`, calibration (builder cadence) | 907 dropped | none |
+| core, `zigzag_samples`, link 0 stalled | 880 dropped | 213 dropped |
+
+```
+tb_finder: 88 clusters dropped where none may be
+tb_finder: FAIL link 0 items 86369 words 94294 input_cycles 117869 (1.250 per word) stalls 171 clusters 5023 dropped 88 max_backlog_words 3
+tb_finder: PASS link 0 items 86369 words 94294 input_cycles 117869 (1.250 per word) stalls 171 clusters 5023 dropped 0 max_backlog_words 3
+```
+
+`zigzag_samples` (both links of a pair at 0.5 clusters per word, above the normalizer's rate) no longer drops in the core testbench because its 800 clusters per link fit in the stored list and the candidate FIFOs before half of the FIFO is used. The longer `zigzag_full` still drops in the finder's random-ready run (below), as the specification allows.
+
+### Other runs
+
+`tb/finder/run.sh` on the twelve cases of `tb/run_units.sh`, `zigzag_short_late` and `dense_clusters` gives the same lines as on e5340dc in the full-rate and paced runs, cycle counts and backlogs included. Only drop counts move, in the random-ready and stalled runs:
+
+| Case, run | e5340dc | f568976 |
+|---|---|---|
+| zigzag_samples, random ready, link 0 / 1 | 443 / 445 | 0 / 0 |
+| zigzag_samples, stalled, link 0 / 1 | 208 / 208 | 100 / 100 |
+| long_short_pads, random ready / stalled | 5 / 54 | 0 / 0 |
+| pads_1000_1000_1_1, random ready / stalled | 18 / 47 | 0 / 0 |
+| candidate_overflow, random ready / stalled | 659 / 496 | 0 / 485 |
+| zigzag_short_late, stalled | 2,710 | 2,374 |
+| plane_edges link 1 and record_limit link 0, stalled | 1 and 3 | 0 and 0 |
+
+On the seven full cases (`make -C model full-cases`, then `tb/finder/run.sh` on each, 2 min 50 s on one core) every run passes and every line equals that of e5340dc, cycle counts and the stalled runs' drops included, except the drops of the random-ready runs and the fifth run above:
+
+| Case, random ready | e5340dc | f568976 |
+|---|---|---|
+| capacity_full, link 0 / 1 | 134 / 117 | 0 / 0 |
+| gigabit_full, link 0 / 1 | 19 / 19 | 0 / 0 |
+| dense_full, links 0 to 7 | 303 to 382 | 0 |
+| long_short_full | 1,256 | 0 |
+| pads_1000_1000_1_1_full | 679 | 0 |
+| zigzag_full, link 0 / 1 | 41,351 / 41,401 | 25,186 / 25,328 |
+
+### Area and timing
+
+One finder, synthesized and packed out of context as in the charge-rule record (the figures of e5340dc equal those of ed805a7, whose finder RTL it carries):
+
+| | e5340dc | f568976 |
+|---|---|---|
+| Logic cells (TRELLIS_COMB, pack-only) | 4,990 | 5,002 |
+| LUT4 and CCU2C in the Yosys statistics | 2,704 and 680 | 2,716 and 680 |
+| Flip-flops | 4,046 | 4,048 |
+| EBR, MULT18X18D, TRELLIS_RAMW | 13, 7, 86 | 13, 7, 86 |
+| Fmax at 100 MHz, seeds 1 / 2 / 3 / 4 (MHz) | 109.18 / 111.22 / 104.30 / 109.47 (ed805a7) | 104.05 / 107.34 / 101.53 / 111.62 |
+| Mean of the four seeds (MHz) | 108.5 | 106.1 |
+
+The change costs 12 logic cells and two flip-flops per finder (96 cells for eight) and no block RAM. The seeds were run two at a time with `flow/ooc.sh cluster_finder 100 "1 2"` and `"3 4"` on the files of `tb/finder/ooc.sh`, and `flow/dsp_paths.py` passes all seven multipliers. None of the limiting paths starts or ends at `output_room` or `pace_output`:
+
+- seed 1: output queue write pointer through the ready logic into the clear of `sums_data` (2.40 ns logic, 7.21 ns routing)
+- seed 2: walk queue pop into its head key (2.12 ns logic, 7.19 ns routing)
+- seed 3: a walk-state register through the `flush_after_event` adder and its compares into another walk-state register (3.07 ns logic, 6.78 ns routing)
+- seed 4: action register into the pending entry's `pending_tmin` (2.70 ns logic, 6.26 ns routing)
+
+Paths of these kinds limited earlier runs of this record. The seeds of e5340dc were not run again. We read the 2.4 MHz lower mean as placement spread, which one placement per seed does not show.
+
+### Not run
+
+- The routed physics and calibration images.
+- The pacing limit of 256 tokens is not swept. A stream that backs up half the candidate queue below the normalizer's rate, for example a row end right after a walk-bound stretch such as `zigzag_short_late`, could still drop; no committed case does.

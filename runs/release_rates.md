@@ -65,11 +65,11 @@ misses below, which stay in `make release` and in `tb/known_misses.txt`.
 
 ## Clusters dropped at row ends
 
-Both cases lose clusters at the finder output, flagged (bit 5) and counted,
+Both cases lost clusters at the finder output, flagged (bit 5) and counted,
 although on average they stay at or below the capacity of one record per
-20.6 link words. The loss is not a rate limit of the shared path. The
+20.6 link words. The loss was not a rate limit of the shared path. The
 capacity case cut to one row of 128 pads on its own two links (no
-replication, so the builder carries 17.5 M words/s) loses 16 to 20 records
+replication, so the builder carries 17.5 M words/s) lost 16 to 20 records
 per fragment, about as many as on eight links (21 on average). A probe of
 the finder's output queue, added to a copy of the bench and not committed,
 gave for that run:
@@ -79,21 +79,58 @@ queue probe link 0: output_total peak 16, most clusters in 64 cycles 58, cycles 
 queue probe link 1: output_total peak 16, most clusters in 64 cycles 53, cycles without room 39
 ```
 
-The same case cut to two rows of 64 pads lost 31 to 36 records per
-fragment. Its drops on link 0 came in four groups, by the position of the
-link source when they happened: near the middle of each fragment, where
-its first row ends (link words 25,852 and 77,493), 61 words after the end
-of the first fragment (51,655), and after the last word of the stream. At
-a row end the finder closes every open candidate of the last pads together,
-up to 58 clusters in 64 core cycles, while the queue holds 16 and the
-pair's normalizer takes one cluster every two cycles, alternating with the
-other finder of the pair, which reaches its row end at about the same time.
-The specification allows drops for bursts above the normalizer's rate, but
-these come from densities at or below the capacity, at every row end.
+At a row end the finder closes every open candidate of the last pads
+together, up to 58 clusters in 64 core cycles, while the queue holds 16 and
+the pair's normalizer takes one cluster every two cycles, alternating with
+the other finder of the pair, which reaches its row end at about the same
+time. The same case cut to two rows of 64 pads lost 31 to 36 records per
+fragment, in groups at each row end, at the end of each fragment and after
+the last word of the stream.
 
-A deeper output queue (about 64 entries) or a finder that paces its
-row-end flush should remove the drops. Neither was tried, because the
-finder RTL was not part of this change.
+The merge walk is now paced by its output (f568976). While the candidate
+queue holds fewer than 256 of its 512 tokens, a step that may finish a
+stored cluster waits until the output queue has room, and the candidates
+behind it collect in the candidate queue, so the finder's input is not
+held. Beyond that the walk drops as before (specification, Finder output;
+`runs/finder_ooc.md`, Output pacing). The two rate runs on f568976, physics
+image, Verilator 5.046, the tree exported from the commit, `tb/top/build.sh
+0` and then `TB_SKIP_BUILD=1 tb/top/rates.sh capacity_full` and
+`TB_SKIP_BUILD=1 tb/top/rates.sh gigabit_full +rate_ethernet_with_links`
+side by side, one core each:
+
+| Figure | `capacity_full` 6170a91 | `capacity_full` f568976 | `gigabit_full` 6170a91 | `gigabit_full` f568976 |
+|---|---|---|---|---|
+| records missing against the model | 642 of 244,060 | none | 79 of 121,532 | none |
+| fragments flagged for a truncation or finder drop | 24 of 24 | 0 | 14 of 24 | 0 |
+| elastic FIFO peak fill (high-water mark 896) | 66 | 66 on every link | 65 | 66 on every link |
+| slowest fragment, words refused, lock losses | 60.0060 M words/s, 0, 0 | 60.0060, 0, 0 | 60.0060, 0, 0 | 60.0060, 0, 0 |
+| Ethernet while the links send | 398.12 Mb/s (44.02%), not checked | 697.56 Mb/s (77.13%), not checked | 690.77 Mb/s (76.37%) | 845.76 Mb/s (93.50%) |
+| Ethernet after the links | 904.57 Mb/s (100.00%) | 904.56 Mb/s (100.00%) | 904.45 Mb/s (100.00%) | 904.43 Mb/s (100.00%) |
+| SDRAM efficiency, busiest 100 us together | 97.32%, 3.030 Gb/s | 96.61%, 2.996 Gb/s | 97.13%, 2.602 Gb/s | 96.62%, 2.296 Gb/s |
+| simulated, wall time | 40.8 ms, 882 s | 37.4 ms, 1,507 s | 24.5 ms, 510 s | 22.6 ms, 943 s |
+| result | fails | passes | fails | fails, Ethernet while the links send only |
+
+```
+RATE drops: 0 fragments flagged for a FIFO truncation or finder drop, 0 records missing
+RATE ethernet with links: 1062 datagrams in 9451.4 us, 776.0 bytes of blocks on average, 7.191 M records/s, 697.56 Mb/s, line limit 904.43 Mb/s (77.13%), 0 resent
+RATE sdram: 739838 words written, 739838 read, 1531561 busy of 3744464 clocks, efficiency 96.61%, 3.092 Gb/s; busiest 100 us: writes 2.373, reads 1.015, together 2.996 Gb/s
+RESULT PASS
+```
+
+```
+FAIL [22642.160 us] Ethernet with links: 845.76 Mb/s of blocks, below the line limit of 904.56 Mb/s
+RATE drops: 0 fragments flagged for a FIFO truncation or finder drop, 0 records missing
+RATE ethernet with links: 1317 datagrams in 9682.1 us, 777.2 bytes of blocks on average, 8.718 M records/s, 845.76 Mb/s, line limit 904.56 Mb/s (93.50%), 0 resent
+RESULT FAIL (1 failures)
+```
+
+No fragment was truncated at the elastic FIFO and no cluster was dropped,
+so `capacity_full` passes every check, and `gigabit_full` fails only on the
+Ethernet rate while the links send, the miss of the next two sections. The
+f568976 runs also carry the record sender of e5340dc, which reads each ring
+word once, so the Ethernet and SDRAM figures of the table move for that
+reason and not through the finder. The wall times are longer because the
+runs shared the machine with place-and-route runs and the CI list.
 
 ## Ethernet below the line rate while the links send
 
