@@ -20,9 +20,18 @@ awk '/^module DP16KD\(/,/^endmodule/' "$(yosys-config --datdir)/ecp5/cells_sim.v
   sed -E '/parameter ([A-Z0-9]+)MUX = "\1";/d' > "$block_ram"
 grep -q '^endmodule' "$block_ram" || { echo "FAIL: no DP16KD in cells_sim.v"; exit 1; }
 
+# A clock enable or sync reset shared by fewer than four flip-flops is turned
+# back into logic before the flip-flops are mapped. Such a flip-flop takes a
+# slice half of its own, which legalisation found up to 129 tiles from its
+# logic at 90% fill. On the calibration core this left the LUT count as it was
+# (32,163 against 32,162) and cut the control sets from 1,047 to 694.
+legal_cells='-cell $_DFF_?_ 01 -cell $_DFF_?P?_ r -cell $_SDFF_?P?_ r -cell $_DFFE_??_ 01 -cell $_DFFE_?P??_ r -cell $_SDFFE_?P??_ r -cell $_DLATCH_?_ x'
+min_control=${SYNTH_MIN_CONTROL:-4}
 yosys -q -l "$out/yosys.log" -p "
   read_slang --empty-blackboxes --blackboxed-module DP16KD -G VARIANT=$variant --top $top $cells $block_ram $*
-  synth_ecp5 ${SYNTH_OPTIONS:--nowidelut} -top $top
+  synth_ecp5 ${SYNTH_OPTIONS:--nowidelut} -top $top -run :map_ffs
+  dfflegalize -mince $min_control -minsrst $min_control $legal_cells
+  synth_ecp5 ${SYNTH_OPTIONS:--nowidelut} -top $top -run map_ffs:
   tee -q -o $out/stat.txt stat
   select $top
   write_json -selected $out/$top.json
