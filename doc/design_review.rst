@@ -68,9 +68,11 @@ Plan review
        about 110 us, the finder stalls and the elastic FIFO overflows 33 us
        later, costing a healthy link its framing.
      - high
-     - Nothing from the FIFO to the finder output stalls on what is behind;
-       clusters that find the path full are dropped, counted and flagged;
-       high-water truncation at 896 entries as a last resort.
+     - The finder's input never waits on its output. A merge walk step that
+       may finish a cluster waits for output room only while the candidate
+       queue is under half full, and beyond that clusters that find the path
+       full are dropped, counted and flagged. High-water truncation at 896
+       entries is the last resort.
      - Link receiver testbench (truncation with a stalled reader); case
        ``dense_clusters`` in the core and top-level testbenches.
    * - With n = 5 open events and F = 5S + 1 kB, busy stays low and a sixth
@@ -123,9 +125,10 @@ Plan review
        30 M clusters/s per finder, against a normalizer taking one cluster
        every two cycles, and the FIFO filled in 45 us.
      - high
-     - The finder no longer stalls on its output, so the FIFO cannot fill; a
-       normalizer rate above the ring's capacity (23.3 M records/s) is enough,
-       and a burst above it is dropped at the finder output, counted and
+     - The finder's input never waits on its output, so the FIFO cannot fill.
+       A normalizer rate above the ring's capacity (23.3 M records/s) is
+       enough, and a burst above it backs up into the candidate queue and is
+       dropped at the finder output once that queue is half full, counted and
        flagged.
      - Case ``zigzag_samples`` on both links of one pair in the core and
        top-level testbenches.

@@ -282,7 +282,8 @@ What the model leaves out
 -------------------------
 
 The model has no timing. It assumes that no elastic FIFO reaches its
-high-water mark and that no finder output queue is ever full, so it never
-truncates a fragment or drops a cluster at the finder output. The decoder's
+high-water mark and that no finder drops a cluster at its output, which
+needs the finder's candidate queue half full, so it never truncates a
+fragment or drops a cluster. The decoder's
 flush, the event builder's exclusion, timeouts and event-number checks, the
 block and summary layout, the SDRAM ring and the transport are not modelled.
