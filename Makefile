@@ -107,9 +107,13 @@ SHELL_PLACEMENT := constraints/shell_placement.tsv
 REFERENCE := $(BUILD)/reference
 REFERENCE_SEEDS ?= 11 12 13 14
 
+# Only the shell clocks count here, so plain router1 is enough and the rip-up
+# pass is left out. A seed whose routing reached its limit has no report and
+# is named and left out of the choice.
 shell-reference: $(BUILD)/synth/physics/tpc_top.json $(LPF)
-	-PNR_FLOORPLAN=1 flow/pnr.sh physics $(REFERENCE) "$(REFERENCE_SEEDS)" $< $(LPF)
-	seed=$$(python3 flow/pick_reference.py $(REFERENCE) $(REFERENCE_SEEDS)) && \
+	-PNR_FLOORPLAN=1 PNR_RIPUP=0 flow/pnr.sh physics $(REFERENCE) "$(REFERENCE_SEEDS)" $< $(LPF)
+	routed=$$(for s in $(REFERENCE_SEEDS); do if [ -f $(REFERENCE)/report_$$s.json ]; then echo $$s; else echo "seed $$s has no routed report" >&2; fi; done) && \
+	seed=$$(python3 flow/pick_reference.py $(REFERENCE) $$routed) && \
 	python3 flow/shell_placement.py $(REFERENCE)/placed_$$seed.json $(SHELL_PLACEMENT) \
 	  --run "physics seed $$seed of $$(git describe --always --dirty), routed: every shell clock met"
 

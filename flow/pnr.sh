@@ -21,13 +21,17 @@ fi
 # Placement is wirelength-driven: with timing-driven placement neither router
 # came near the end on the physics image. On the wirelength-driven placement
 # router2 turned back after 10 to 20 iterations, so routing uses router1, whose
-# choice the placed netlist carries, with timing-driven rip-up: from the same
-# placements it met the core clock where plain router1 left it 1.5 to 3.1% short
-# (runs/locked_shell_pnr.md). Neither router gives up on its own, so each
-# routing run has a time limit. Routing starts from the placed netlist, so the
-# placement picture exists whatever the router does; route_clocks.py restores
-# the LPF clocks, which packing renamed.
-route_limit=${PNR_ROUTE_LIMIT:-4h}
+# choice the placed netlist carries. Each placement is routed with plain
+# router1 first, which has always finished. Where that misses a clock, the same
+# placement is routed again with timing-driven rip-up (--tmg-ripup), which met
+# the core clock where plain router1 left it 1.5 to 3.1% short, but cycled
+# without end on placements far from it (runs/locked_shell_pnr.md). The rip-up
+# result replaces the plain one only when it finishes within its own limit, so
+# every placed seed keeps a routed figure. Routing starts from the placed
+# netlist, so the placement picture exists whatever the router does;
+# route_clocks.py restores the LPF clocks, which packing renamed.
+route_limit=${PNR_ROUTE_LIMIT:-3h}
+ripup_limit=${PNR_RIPUP_LIMIT:-90m}
 export PNR_LPF=$lpf
 
 # PNR_FLOORPLAN=1 puts the block RAMs and multipliers of each unit in the
@@ -90,18 +94,51 @@ for seed in $seeds; do
       fi
       [ "$place_only" = 1 ] && exit 0
     fi
+    route() {
+      local name=$1 limit=$2; shift 2
+      SPILL_REPORT=$out/spill_$name.tsv PNR_ARCS=$out/arcs_$name.json.gz timeout "$limit" nextpnr-ecp5 "${device[@]}" \
+        --json "$out/placed_$seed.json" --no-place "$@" \
+        "${pre_route[@]}" --post-route flow/route_arcs.py --write "$out/routed_$name.json" \
+        --textcfg "$out/seed$name.config" --report "$out/report_$name.json" --detailed-timing-report \
+        --log "$out/pnr_$name.log" --quiet
+    }
     start=$(date +%s)
     routed=0
-    SPILL_REPORT=$out/spill_$seed.tsv PNR_ARCS=$out/arcs_$seed.json.gz timeout "$route_limit" nextpnr-ecp5 "${device[@]}" \
-      --json "$out/placed_$seed.json" --no-place --tmg-ripup \
-      "${pre_route[@]}" --post-route flow/route_arcs.py --write "$out/routed_$seed.json" \
-      --textcfg "$out/seed$seed.config" --report "$out/report_$seed.json" --detailed-timing-report \
-      --log "$out/pnr_$seed.log" --quiet || routed=$?
+    rm -f "$out/report_$seed.json" "$out/report_${seed}_ripup.json"
+    route "$seed" "$route_limit" || routed=$?
     seconds=$(( $(date +%s) - start ))
     case $routed in
       124) echo "FAIL routing stopped at the limit of $route_limit" > "$out/route_$seed.status" ;;
-      *) echo "routing ended with status $routed after $seconds s" > "$out/route_$seed.status" ;;
+      *) echo "router1 ended with status $routed after $seconds s" > "$out/route_$seed.status" ;;
     esac
+
+    # A missed clock ends router1 with a non-zero status and a report. The
+    # rip-up run then starts from the same placement if every clock reached at
+    # least PNR_RIPUP_WITHIN of its target, since rip-up gained at most 3.1%
+    # and cycled on placements further off.
+    near=0
+    if [ "$routed" != 0 ] && [ "$routed" != 124 ] && [ -f "$out/report_$seed.json" ]; then
+      python3 -c 'import json, sys; fmax = json.load(open(sys.argv[1]))["fmax"].values(); sys.exit(0 if fmax and min(f["achieved"] / f["constraint"] for f in fmax) >= float(sys.argv[2]) else 1)' \
+        "$out/report_$seed.json" "${PNR_RIPUP_WITHIN:-0.95}" && near=1
+      [ "$near" = 1 ] || echo "rip-up not tried: a clock below ${PNR_RIPUP_WITHIN:-0.95} of its target" >> "$out/route_$seed.status"
+    fi
+    if [ "$near" = 1 ] && [ "${PNR_RIPUP:-1}" = 1 ]; then
+      start=$(date +%s)
+      ripped=0
+      route "${seed}_ripup" "$ripup_limit" --tmg-ripup || ripped=$?
+      seconds=$(( $(date +%s) - start ))
+      if [ "$ripped" = 124 ] || [ ! -f "$out/report_${seed}_ripup.json" ]; then
+        echo "rip-up stopped or failed (status $ripped after $seconds s, limit $ripup_limit), plain router1 kept" >> "$out/route_$seed.status"
+      else
+        echo "rip-up ended with status $ripped after $seconds s and replaces it" >> "$out/route_$seed.status"
+        for kind in routed_%s.json seed%s.config report_%s.json pnr_%s.log arcs_%s.json.gz spill_%s.tsv; do
+          plain=$(printf "$kind" "$seed"); ripup=$(printf "$kind" "${seed}_ripup")
+          [ -f "$out/$plain" ] && mv "$out/$plain" "$out/$(printf "$kind" "${seed}_plain")"
+          [ -f "$out/$ripup" ] && mv "$out/$ripup" "$out/$plain"
+        done
+        routed=$ripped
+      fi
+    fi
 
     # nextpnr exits non-zero on a failing clock, and the late endpoints are
     # what tells the causes apart, so they are listed whenever a report exists.

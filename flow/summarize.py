@@ -22,12 +22,14 @@ failed = False
 # PLACEMENT PER SEED
 # flow/pnr.sh writes one status line per seed, and a placement that reached
 # its time limit or failed has no placed netlist.
-lines += ["| Seed | Placement |", "|---|---|"]
+lines += ["| Seed | Placement | Routing |", "|---|---|---|"]
 for seed in seeds:
     status_path = folder / f"place_{seed}.status"
     status = status_path.read_text().strip() if status_path.exists() else "FAIL no placement status"
     failed |= not status.startswith("placed")
-    lines.append(f"| {seed} | {status} |")
+    route_path = folder / f"route_{seed}.status"
+    route = "; ".join(route_path.read_text().split("\n")).strip("; ") if route_path.exists() else "not routed"
+    lines.append(f"| {seed} | {status} | {route} |")
 lines.append("")
 
 
