@@ -6,12 +6,14 @@ export TMPDIR=/tmp
 
 short_cases="basic_clusters pad_split_400_50_120 peak_pad_dip lost_last_sample zigzag_samples
   long_short_pads pads_1000_1000_1_1 candidate_overflow plane_edges record_limit
-  hidden_peak_ends late_higher_candidate row_end_capacity"
+  hidden_peak_ends late_higher_candidate row_end_capacity row_end_burst"
 
 runs=(
   "tb/common/run.sh"
   "tb/link/run.sh"
   "tb/finder/run.sh $short_cases"
+  "tb/finder/run_pace.sh --pacing"
+  "tb/finder/run_pace.sh --queue-full"
   "tb/core/run.sh basic_clusters"
   "tb/core/run.sh zigzag_samples"
   "tb/core/run.sh row_end_capacity"

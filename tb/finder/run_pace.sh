@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
-# usage: tb/finder/run_pace.sh [--queue-full] [CASE...]   output pacing of the cluster finder against the model
+# usage: tb/finder/run_pace.sh --pacing|--queue-full [CASE...]   output pacing of the cluster finder against the model
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 export TMPDIR=/tmp
 
-queue_full=0
-if [ "${1:-}" = "--queue-full" ]; then
-  queue_full=1
-  shift
-fi
+case "${1:-}" in
+  --pacing) queue_full=0 ;;
+  --queue-full) queue_full=1 ;;
+  *) echo "usage: tb/finder/run_pace.sh --pacing|--queue-full [CASE...]" >&2; exit 2 ;;
+esac
+shift
 dense_cases="zigzag_samples row_end_burst row_end_capacity"
 if [ $# -eq 0 ]; then
   if [ $queue_full = 1 ]; then set -- $dense_cases; else set -- basic_clusters hidden_peak_ends plane_edges $dense_cases; fi

@@ -564,7 +564,7 @@ int main(int argc, char** argv) {
     if (pattern.expect == "none" && peak >= HALF_QUEUE)
       check.error("the pattern let the candidate queue reach " + std::to_string(peak) +
                   " tokens, so it cannot show the no-drop rule");
-    if (pattern.expect == "none" && run.clusters_dropped)
+    else if (pattern.expect == "none" && run.clusters_dropped)
       check.error(std::to_string(run.clusters_dropped) + " clusters dropped below the pacing limit");
     if (pattern.expect == "drops" && !run.clusters_dropped)
       check.error("no cluster dropped, so the run does not show the drop accounting");
