@@ -51,8 +51,8 @@ Runs outside CI:
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run` passed
-on a clean clone at e0d392e in 1,727 s, beside four place-and-route runs (at
-8d81ece it took 750 s alone); the later commits change only this README.
+on a clean clone at e5340dc in 1,684 s, beside place-and-route runs (at
+8d81ece it took 750 s alone).
 
 Met:
 
@@ -108,12 +108,27 @@ Met:
   apart, so 1,456-byte datagrams carry 946.68 Mb/s of blocks, the line's
   limit (2103271, `runs/eth_throughput.md`).
 - Full-length rate runs (`tb/top/rates.sh`, in `make release-checks`) on
-  `capacity_full` and `gigabit_full` (6170a91): every link takes 60 M
-  words/s for three whole events with no word refused, records leave at
-  the datagram line limit once the links stop (9.32 M records/s, 904.57
-  Mb/s), and the SDRAM buffer moves useful words in 97% of its busy clocks,
-  3.11 Gb/s against the 2.24 Gb/s assumed (`runs/release_rates.md`). Both
-  runs still fail on the two misses under Open.
+  `capacity_full` and `gigabit_full` (f568976): every link takes 60 M
+  words/s for three whole events with no word refused, no record is
+  missing against the model and no fragment is truncated (elastic FIFOs at
+  66 of 1,024), records leave at the datagram line limit once the links
+  stop (904.56 Mb/s), and the SDRAM buffer moves useful words in 97% of its
+  busy clocks, about 3.1 Gb/s against the 2.24 Gb/s assumed
+  (`runs/release_rates.md`). `capacity_full` passes. `gigabit_full` fails
+  on the Ethernet rate while the links send (under Open).
+- The finder's output is paced (f568976): while the candidate queue holds
+  fewer than 256 of its 512 tokens, a merge walk step that may finish a
+  cluster waits for room in the output queue, so the clusters closed
+  together at a row end leave at the normalizer's pace. The rate runs lost
+  642 and 79 records at row ends before and none now, the core testbench's
+  no-drop checks on `zigzag_samples` and `row_end_capacity` pass, and the
+  finder costs 12 more logic cells at 104.1 / 107.3 / 101.5 / 111.6 MHz out
+  of context (`runs/finder_ooc.md`).
+- The record sender keeps the words it fetched past the last whole block
+  for the next datagram, with four datagram slots, so it reads each ring
+  word once (e5340dc). While the links send about 1.1 Gb/s of records the
+  port carries 845.76 Mb/s of blocks, 93.50% of the line limit, against
+  690.77 Mb/s (76.37%) before (`runs/release_rates.md`).
 - Line coverage of `rtl/` by the top-level testbench: 96.0% (3,974 of 4,141
   line points) over 20 runs at a867580 (`tb/top/coverage.sh`). The flash
   controller reaches 92.6%, the MDIO master 100% and the buffer registers
@@ -216,11 +231,10 @@ Open:
   floorplan (round 5), and memory missed on some seeds (98.67 and 99.38
   MHz). Its late paths are flip-flops that legalisation put far from
   their logic and the finders' logic spread between two EBR rows.
-- Both full-length rate runs fail: clusters are dropped at the finder output
-  at every row end (642 of 244,060 records on `capacity_full`, 79 of
-  121,532 on `gigabit_full`, flagged and counted), and while the links send
-  about 1.1 Gb/s of records the Ethernet port carries 690.77 Mb/s of blocks,
-  76% of its limit (`runs/release_rates.md`).
+- The `gigabit_full` rate run fails: while the links send about 1.1 Gb/s
+  of records the Ethernet port carries 845.76 Mb/s of blocks, 93.50% of its
+  limit of 904.56 Mb/s (f568976), and what holds back the rest is not
+  traced (`runs/release_rates.md`, `tb/known_misses.txt`).
 - The routed pin-to-register delays are in `flow/pin_timing.py`'s table of
   each seed, but the clock insertion delay D of the link and RGMII capture
   cannot be read from nextpnr, so those budgets keep an assumed D.
@@ -271,28 +285,23 @@ against 55,200, 152 and 88.
   assertion in the static placer's refinement, `runs/locked_shell_pnr.md`),
   and the placed check of the first `make pnr` run of 9f118c4 found a shell
   flip-flop that the earlier rule had left to the placer.
-- At every row end the finder closes the open candidates of the last pads
-  together, up to 58 clusters in 64 core cycles, while its output queue
-  holds 16 and the pair's normalizer takes one cluster every two cycles.
-  Clusters are then dropped (flag bit 5) at densities at or below the
-  capacity of one record per 20.6 link words, up to 36 per fragment in the
-  rate runs (`runs/release_rates.md`).
-- The record sender fetches a whole datagram of 364 words from the ring and
-  sends only the whole blocks that fit, one 194-word block and at most a
-  summary when blocks are full. It therefore reads 1.87 times the words it
-  sends, and while the links write to the ring a fetch no longer finishes
-  within a frame (76% of the line at about 1.1 Gb/s of records). Full
-  blocks also cap the datagram at 776 bytes of blocks, a line limit of
-  904.5 Mb/s against 946.68 Mb/s for 1,456-byte datagrams.
-- A sender that keeps the words fetched past the last whole block for the
-  next datagram, and so reads every ring word once, was built outside this
-  tree on d7d29c7 with four datagram slots. Its `gigabit_full` rate run
-  carried 842.75 Mb/s of blocks while the links sent (93.17% of the 904.5
-  Mb/s limit, against 76.37%), and the run still failed on the finder's
-  row-end drops. It changes the shell, so it waits for a new reference run of
-  the shell placement and is not in this tree. Two full blocks (388 words)
-  do not fit a datagram's 364, so lifting the 776-byte cap needs the builder
-  to close blocks at 60 records, a change of the specification's block size.
+- The finder's output pacing stops at half the candidate queue, so that a
+  long stall behind the finder never holds its input. A stream at or below
+  the capacity could still lose clusters at a row end if a stretch bound by
+  the merge walk had already filled the candidate queue past half; no
+  committed case does this. The 256-token limit was not swept.
+- With its output held, the finder stops taking items once the candidate
+  queue holds 508 tokens, four short of its 512, because the registered
+  space check keeps that margin. The specification's "Finder output" names
+  only the 512-token queue, so the run written from it that holds the output
+  until the queue is full stays a listed miss (`tb/finder/run_pace.sh
+  --queue-full`, `tb/known_misses.txt`).
+- Full blocks cap a datagram at 776 bytes of blocks, a line limit of
+  904.5 Mb/s against 946.68 Mb/s for 1,456-byte datagrams. Two full blocks
+  (388 words) do not fit a datagram's 364, so lifting the cap needs the
+  builder to close blocks at 60 records, a change of the specification's
+  block size. The `tb/top/harness.cpp` check of the SDRAM's busiest 100 us
+  passed only 1.6% above its bound with the four-slot sender (d7d29c7).
 - The charge rule leaves fragments. A peakless cluster above the threshold
   that no entry takes now leaves as its own record (peak charge zero), so no
   such charge is lost, but on `physics_full` 413 of the 689 peakless records
@@ -315,12 +324,11 @@ against 55,200, 152 and 88.
   and 97%, and the physics core routed at 59.9 and 59.4 MHz against 74.0 and
   72.9 without it (`runs/locked_shell_pnr.md`).
 - Both links of one normalizer pair at the alternating high and low pattern
-  (0.5 clusters per word) lose clusters at the finder output, counted and
-  flagged, as the specification allows for bursts above the half-rate
-  normalizer. The core testbench's no-drop check on `zigzag_samples` stays in
-  as a listed miss (`tb/known_misses.txt`). The same check fails in the
-  physics run of `candidate_overflow` (452 clusters dropped in 2 fragments),
-  a case that CI runs only through the finder testbench.
+  (0.5 clusters per word) are a burst above the half-rate normalizer, which
+  the specification lets the finder drop once its candidate queue is half
+  full. With the paced output the core testbench's no-drop checks on
+  `zigzag_samples` and `candidate_overflow` pass (f568976), so that check
+  left the listed misses.
 - The unit LUT counts exceed the requirements' estimates for the finder,
   the normalizer, the event builder with the core registers, the Ethernet
   unit and the control unit (table above), and the calibration image holds
