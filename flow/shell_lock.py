@@ -110,7 +110,7 @@ for driver, net_name in (("$PACKER_VCC", "$PACKER_VCC_NET"), ("$PACKER_GND", "$P
             print("shell_lock: %s bound at %s, its flip-flop %s takes the constant on M" % (driver, free_site, partners[0]))
     elif driver in sites:
         print("shell_lock: %s left to the placer, its flip-flop here is %s" % (driver, ", ".join(partners) or "none"))
-entries.extend(extra.items())
+entries = [entry for entry in entries if entry[0] not in skipped] + list(extra.items())
 
 # PAIRS THE REFERENCE DID NOT MAKE
 # The packer pairs a flip-flop with the LUT or carry on its data input where
@@ -133,7 +133,8 @@ for name, cell in ctx.cells:
     if net is None:
         continue
     driver = net.driver.cell.name
-    if driver in sites and sites[driver].rsplit(".", 1)[0] != sites[name].rsplit(".", 1)[0]:
+    driver_site = extra.get(driver, sites.get(driver))
+    if driver_site is not None and driver_site.rsplit(".", 1)[0] != sites[name].rsplit(".", 1)[0]:
         rewire.append((name, net.name))
 
 rewire.extend(pair for pair in constant_on_m if pair not in rewire)
@@ -147,15 +148,13 @@ for name, net_name in rewire:
         cell.addInput("M")
     ctx.connectPort(net_name, name, "M")
     cell.setParam("SD", "0")
-if rewire:
-    print("shell_lock: %d flip-flops take their data on M, as in the reference, first %s" % (len(rewire), rewire[0][0]))
+for name, net_name in rewire:
+    print("shell_lock: %s takes its data on M, as in the reference" % name)
 
 # BIND
 bound = 0
 already = 0
 for name, site in entries:
-    if name in skipped:
-        continue
     if re.match(r"carry[+-]\d+:", name):
         cell = carry_cell(name)
     else:
