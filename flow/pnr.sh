@@ -64,10 +64,12 @@ place_limit=${PNR_PLACE_LIMIT:-45m}
 place_only=${PNR_PLACE_ONLY:-0}
 route_only=${PNR_ROUTE_ONLY:-0}
 
-# flow/spill_refine.py moves core flip-flops that legalisation left far from
-# their logic before routing starts (PNR_SPILL_REFINE=0 leaves them).
+# PNR_SPILL_REFINE=1 runs flow/spill_refine.py before routing, which moves
+# core flip-flops that legalisation left far from their logic. It is off,
+# because on one physics placement it doubled the routing time and lowered
+# the core clock (5,191 s and 61.5 MHz against 2,652 s and 68.4 MHz).
 pre_route=(--pre-route flow/route_clocks.py)
-if [ "${PNR_SPILL_REFINE:-1}" = 1 ]; then
+if [ "${PNR_SPILL_REFINE:-0}" = 1 ]; then
   pre_route+=(--pre-route flow/spill_refine.py)
 fi
 export SPILL_RADIUS=${SPILL_RADIUS:-30}
