@@ -72,9 +72,9 @@ def main():
         if placement_digest != digest_a:
             problems["digest"].append(f"{placement_digest} in {args.placement}, {digest_a} in the images")
         for name, bel in placement.items():
-            for path, sites, drivers in ((args.image_a, sites_a, core_drivers_a), (args.image_b, sites_b, core_drivers_b)):
-                if name in drivers:
-                    continue
+            if name in SHARED:
+                continue
+            for path, sites in ((args.image_a, sites_a), (args.image_b, sites_b)):
                 if name not in sites:
                     problems["missing"].append(f"{name} of {args.placement} missing from {path}")
                 elif sites[name] != bel:
