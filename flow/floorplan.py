@@ -316,7 +316,10 @@ for group in groups.values():
 # the logic follows its block RAMs and multipliers well enough on its own
 # (runs/floorplan.md). A cell whose type has no site in its region stays free
 # (the builder's multiplier).
+# FLOORPLAN_LOGIC_UNITS=REGEX holds the logic of the matching units only
+# (finder, say), whose one-cycle loops crossed 20 tiles when free.
 logic = os.environ.get("FLOORPLAN_LOGIC", "0") == "1"
+logic_units = re.compile(os.environ.get("FLOORPLAN_LOGIC_UNITS", "$^"))
 used = collections.defaultdict(collections.Counter)
 units = collections.defaultdict(lambda: collections.defaultdict(collections.Counter))
 constrained = collections.defaultdict(list)
@@ -334,7 +337,7 @@ for name, ci in cells.items():
         hard_used[share][ci.type] += 1
         ctx.constrainCellToRegion(name, share)
         constrained[region].append(name)
-    elif region != "free" and logic:
+    elif region != "free" and (logic or logic_units.match(unit_name or "")):
         ctx.constrainCellToRegion(name, region)
         constrained[region].append(name)
 
