@@ -378,3 +378,57 @@ the round 4 shares.
 `runs/placement_physics.png` and `runs/placement_calibration.png` are now
 seed 1 of each image of this round, placed with the one-row shares.
 
+
+## Round 6, b8a63fe: new reference, control sets, spill step measured
+
+The shell now holds the record sender that reads each ring word once
+(e5340dc), so its placement was made again. The core of b8a63fe adds the
+paced finder output (12 logic cells per finder), and core synthesis turns
+clock enables and sync resets shared by fewer than four flip-flops back
+into logic (`flow/synth.sh`): the calibration core's control sets went from
+1,047 to 694, the 241 with a single flip-flop among them, for one LUT more.
+Physics packs to 73,473 logic cells (88%) and calibration to 76,232 (91%).
+
+### Reference
+
+`make shell-reference` placed physics seeds 11 to 14 of e5340dc with the
+floorplan and no bound shell (836 to 909 s; seed 14 stopped in strict
+legalisation at the 45-minute limit). They were routed with plain router1,
+with the spill step, in 5,636 to 7,485 s:
+
+| Clock | Target MHz | seed 11 | seed 12 | seed 13 |
+|---|---|---|---|---|
+| core_clk | 75 | 62.2 FAIL | 65.6 FAIL | 61.5 FAIL |
+| link_clk[0..7], worst | 120 | 125.8 | 116.8 FAIL | 132.1 |
+| memory_clk | 100 | 117.0 | 119.4 | 105.2 |
+| tx_clk | 125 | 127.9 | 128.1 | 133.3 |
+| rgmii_rxc | 125 | 176.6 | 168.9 | 170.4 |
+| control_clk | 50 | 75.2 | 79.5 | 71.6 |
+
+Because routing took so long, the shell placement was written from seed 11
+while the seeds were still routing, on its placement estimates, which were
+the best of the three at the worst shell clock (memory 91.98 MHz estimated).
+Seed 11 then met every shell clock when routed, with transmit at +2.4% the
+smallest margin. `flow/pick_reference.py` would have taken seed 13 (+5.2%).
+The generator line of `constraints/shell_placement.tsv` says so.
+
+### Calibration placements and the constant driver
+
+Every calibration placement of the first `make pnr` run (seeds 1 to 5)
+stopped in the static placer's refinement on an assertion (`slot ==
+nullptr`, arch.h:585) after 410 to 610 s. In calibration the packer pairs
+`$PACKER_VCC` with a shell flip-flop of the SDRAM buffer's reset chain, and
+`flow/shell_lock.py` chose to bind the driver on the LUT beside it but left
+it in its list of skipped drivers, so the flip-flop was bound and its
+driver was not (a pre-place probe counted one such pair). With the driver
+bound, all four calibration seeds placed in 815 to 883 s.
+
+### The spill step
+
+Physics seed 1 was routed twice from one placement: with the spill step
+(4,539 flip-flops moved) in 5,191 s to 61.5 MHz on the core clock, and
+without it in 2,652 s to 68.4 MHz, every shell clock met in both. On
+calibration, seeds routed without it had about as many arcs left after 880 s
+(114,000) as seeds routed with it after 1,250 to 1,300 s. `flow/pnr.sh` now
+leaves the spill step off (`PNR_SPILL_REFINE=1` turns it on), and the
+physics and calibration seeds were routed again without it.
