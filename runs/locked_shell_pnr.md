@@ -432,3 +432,76 @@ calibration, seeds routed without it had about as many arcs left after 880 s
 (114,000) as seeds routed with it after 1,250 to 1,300 s. `flow/pnr.sh` now
 leaves the spill step off (`PNR_SPILL_REFINE=1` turns it on), and the
 physics and calibration seeds were routed again without it.
+
+### Routed, without the spill step
+
+The placements of `make pnr` (physics 717 to 777 s, calibration 815 to 883
+s, under a load of 10 to 14 processes) were routed with plain router1 and
+no spill step. Physics seed 1 is the comparison run above.
+
+| Clock (physics) | Target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75 | 68.4 FAIL | 72.8 FAIL | 69.8 FAIL | 71.3 FAIL |
+| link_clk[0..7], worst | 120 | 129.0 | 124.6 | 126.7 | 129.8 |
+| memory_clk | 100 | 117.4 | 118.1 | 114.3 | 114.5 |
+| tx_clk | 125 | 131.1 | 136.3 | 127.0 | 128.3 |
+| rgmii_rxc | 125 | 166.7 | 175.3 | 192.0 | 187.5 |
+| control_clk | 50 | 75.3 | 72.9 | 77.1 | 79.4 |
+| routing time | | 2,652 s | 2,391 s | 2,287 s | 2,245 s |
+| with the spill step: core, routing time | | 61.5, 5,191 s | 71.0, 5,222 s | 64.3, 5,690 s (tx 122.8 FAIL) | 60.9, 6,078 s |
+
+| Clock (calibration) | Target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75 | 54.5 FAIL | 55.4 FAIL | 62.1 FAIL | 66.1 FAIL |
+| link_clk[0..7], worst | 120 | 128.3 | 125.0 | 128.6 | 128.7 |
+| memory_clk | 100 | 116.1 | 113.9 | 115.3 | 107.6 |
+| tx_clk | 125 | 132.6 | 129.1 | 130.7 | 127.6 |
+| rgmii_rxc | 125 | 170.7 | 169.4 | 182.3 | 184.3 |
+| control_clk | 50 | 74.5 | 77.3 | 76.2 | 74.1 |
+| routing time | | 6,842 s | 6,922 s | 6,696 s | 5,208 s |
+
+Every shell clock meets its target on every seed of both images. No hold
+violation was printed, the crossing check passed on every seed,
+and the routed shell check passed between physics and calibration seed 1
+(32,587 shell cells, digest 6bf4cca4, the constant driver left out). The
+core clock misses on every seed. Physics seeds 2 and 4, within 5% of it,
+were routed again with rip-up: both cycled on their last 1,400 to 3,400 arcs and reached
+the 60-minute limit with 1,621 and 1,394 arcs left, so the plain router1
+figures stand. The other seeds were further than 5% from 75 MHz.
+
+The late core endpoints of physics are the finders' merge walk and walk
+queue again. On reference seed 11 the worst path (16.08 ns) runs from the
+walk queue's head key through the walk's compare carry chain and the pop
+decision to the next head key, 2.8 ns of logic and 13.2 ns of wire between
+six places up to 18 tiles apart, where the finder alone meets 100 MHz. On
+calibration seed 1 the worst path (18.34 ns) feeds link 0's histogram
+update queue from a bin LUT placed at (105,67), 85 tiles from the
+histogrammer at (20,30). Holding the finders' logic in their regions
+(`FLOORPLAN_LOGIC_UNITS=finder`, physics seed 1) did not leave global
+placement within 40 minutes.
+
+The calibration image now reaches 66.1 MHz on seed 4 (65.2 at best
+before, at 467fd8e), still 12% short.
+
+Utilization after packing, b8a63fe (summaries of the routed seeds):
+
+| Resource | Physics | Calibration | Available |
+|---|---|---|---|
+| TRELLIS_COMB | 73,473 (88%) | 76,232 (91%) | 83,640 |
+| TRELLIS_FF | 59,499 (71%) | 60,813 (73%) | 83,640 |
+| TRELLIS_RAMW | 975 (9%) | 1,007 (10%) | 10,455 |
+| DP16KD | 159 (76%) | 207 (100%) | 208 |
+| MULT18X18D | 81 (52%) | 81 (52%) | 156 |
+
+```
+physics seed 2:     ERROR: Max frequency for clock '$glbnet$core_clk': 72.84 MHz (FAIL at 75.00 MHz)
+physics seed 2:     core_clk (13.33 ns): 50 of 133235 endpoints
+                          21  core.g_link[5].finder.merge_walk
+                           8  builder.out_fifo.mem.0
+                           7  core.g_link[5].finder.walk_queue
+calibration seed 1: 18.34  core.g_link[0].g_histogram.histogram.update_queue.mem.0.0$RAMW_SLICE
+                           -> core.g_link[0].g_histogram.histogram.update_queue.mem.0.0$DPRAM_COMB0.WD
+```
+
+`runs/placement_physics.png` and `runs/placement_calibration.png` are seed
+1 of each image of this round.
