@@ -51,8 +51,9 @@ Runs outside CI:
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run` passed
-on a clean clone at e5340dc in 1,684 s, beside place-and-route runs (at
-8d81ece it took 750 s alone).
+on a clean clone at a7cb651 in 1,514 s, beside place-and-route runs (at
+8d81ece it took 750 s alone); the later commits change the run record, this
+README and the shell check's treatment of constant drivers.
 
 Met:
 
@@ -154,23 +155,21 @@ Met:
 - Locked shell: the shell is synthesized once, its cells are byte-identical
   in all three images (`make synth` compares them), its placement comes
   from one reference run through `flow/shell_placement.py` into the
-  generated `constraints/shell_placement.tsv`, and `make pnr` binds it
-  before placement in every image. The shell check compares two images
-  cell by cell, fails on a planted move (`make shell-tests`) and passes
-  between routed physics seed 1 and calibration seeds 1 and 4 of 467fd8e
-  (32,079 shell cells) and between the placed seeds 1 of 9f118c4 (32,078,
-  the constant drivers left out).
-- Both images fit the device at 9f118c4: physics packs to 73,219 logic cells
-  (87.5%), 59,245 FFs, 159 EBRs and 81 multipliers, calibration to 75,893
-  (90.7%), 60,559 FFs, 207 EBRs and 81 multipliers.
-- Physics place and route with the locked shell: `make pnr` at 467fd8e
-  meets every shell clock on all four seeds (links 123.1 MHz at worst
-  against 120, memory 107.4 against 100, transmit 130.3 and RGMII receive
-  166.1 against 125, control 79.8 against 50), the golden image and three
-  of four further seeds as well (seed 8 left transmit at 124.5 MHz), with
-  no hold violation printed (`runs/locked_shell_pnr.md`). Placement
-  takes 6 to 8 minutes and router1 16 to 25 minutes, against 15 to 19 and
-  61 to 94 minutes for free placements of 879c881.
+  generated `constraints/shell_placement.tsv` (physics seed 11 of e5340dc,
+  every shell clock met when routed), and `make pnr` binds it before
+  placement in every image. The shell check compares two images cell by
+  cell, fails on a planted move (`make shell-tests`) and passes between the
+  routed physics and calibration seeds 1 of b8a63fe (32,587 shell cells,
+  digest 6bf4cca4, the packer's constant drivers left out).
+- Both images fit the device at b8a63fe: physics packs to 73,473 logic
+  cells (88%), 59,499 FFs, 159 EBRs and 81 multipliers, calibration to
+  76,232 (91%), 60,813 FFs, 207 EBRs and 81 multipliers.
+- Every shell clock with the locked shell, on all four seeds of both images
+  at b8a63fe (round 6 of `runs/locked_shell_pnr.md`): links 124.6 MHz at
+  worst against 120, memory 107.6 against 100, transmit 127.0 against 125,
+  RGMII receive 166.7 against 125 and control 72.9 against 50, with no hold
+  violation printed. Placement takes 12 to 15 minutes, and plain router1 37
+  to 44 minutes for physics and 87 to 115 minutes for calibration.
 - Clock crossings are checked per path on every routed seed
   (`flow/crossing_paths.py` against `flow/crossings.tsv`): every listed
   crossing is found and within its bound, no routed crossing is unlisted,
@@ -201,40 +200,32 @@ Met:
 
 Open:
 
-- Timing closure of both images on the current core is not shown. The
-  last closed figures are those of the physics image at ad6be10: with
-  timing-driven rip-up in router1 (`--tmg-ripup`), seeds 1 and 2 met every
-  clock (core 75.53 and 75.71 MHz, links 136.6 and 131.6 at worst, memory
-  113.96 and 112.68, transmit 125.42 and 137.61), with the crossing check
-  passing and no hold violation printed, where plain router1 on the same
-  placements left the core at 72.67 and 73.90 MHz, and seed 3 was still
-  cycling on its last 130 arcs after 7,483 s (`runs/locked_shell_pnr.md`,
-  round 4).
-- The core of 9f118c4 (finder compares side by side, charge rule) was placed
-  in both images with the finders' block RAMs in one EBR row each and routed
-  with the spilled flip-flops moved first (round 5). Routing was much slower
-  than in round 4. The calibration seeds had 99,732 to 111,580 arcs to
-  route after 48 to 53 minutes and physics seeds 3 and 4 about 77,000 after
-  40, when they were stopped to let physics seeds 1 and 2 finish, and those
-  still had 16,333 and 26,345 arcs left after 117 minutes (with rip-up; the
-  plain router1 runs on the same placements 17,971 and 26,467) at the last
-  check before the session ended. Calibration
-  placements of the same floorplan routed slower than those of the round 4
-  floorplan run beside them (88,437 against 58,503 arcs left after 2,200 s),
-  so the one-row finder floorplan costs routability, and whether it gains
-  timing is not yet measured. It is kept behind `FLOORPLAN_FINDER_ROWS=1`,
-  and `make pnr` uses the round 4 shares again, with which the core of
-  9f118c4 has not been routed.
-- The calibration image has never met its core clock: 49.17 / 63.13 MHz with
-  plain router1 at ad6be10, 50.7 / 56.5 / 65.2 / 53.5 MHz at 467fd8e and
-  53.93 MHz on a new placement of the RTL of ad6be10 with the round 4
-  floorplan (round 5), and memory missed on some seeds (98.67 and 99.38
-  MHz). Its late paths are flip-flops that legalisation put far from
-  their logic and the finders' logic spread between two EBR rows.
+- The core clock is not met. At b8a63fe with plain router1 the physics image
+  reaches 68.4 / 72.8 / 69.8 / 71.3 MHz and the calibration image 54.5 /
+  55.4 / 62.1 / 66.1 MHz against 75 (`runs/locked_shell_pnr.md`, round 6).
+  Rip-up routing of physics seeds 2 and 4 cycled on its last 1,400 to 3,400
+  arcs until its 60-minute limit. The last closed figures are those of the
+  physics image at ad6be10 (round 4), whose finders were about 150 logic
+  cells each smaller (before the side-by-side compares, the charge rule and
+  the output pacing): with rip-up seeds 1 and 2 reached 75.53 and 75.71 MHz.
+  The late paths are the finders' merge walk and walk queue loops, whose
+  logic the placer spreads over up to 18 tiles where the finder alone meets
+  100 MHz, and in calibration a histogram bin LUT placed 85 tiles from its
+  histogrammer. The calibration image had never passed 65.2 MHz before.
 - The `gigabit_full` rate run fails: while the links send about 1.1 Gb/s
   of records the Ethernet port carries 845.76 Mb/s of blocks, 93.50% of its
-  limit of 904.56 Mb/s (f568976), and what holds back the rest is not
-  traced (`runs/release_rates.md`, `tb/known_misses.txt`).
+  limit of 904.56 Mb/s (f568976, `runs/release_rates.md`,
+  `tb/known_misses.txt`). A probe of the bench found the sender idle for 308
+  transmit cycles before each buffer fill, waiting for a pointer change after
+  the first fill of a session that had found nothing, while the ring held at
+  least 8,924 unsent words. A sender whose wait ends with a fetch, and whose
+  next fill may start while the datagram before it is still on the wire, was
+  built outside this tree on 0c5df12: its `gigabit_full` run carried 904.56
+  Mb/s of blocks while the links sent and passed, with `tb/eth` (612 checks,
+  10 of 10 mutants) and the CI top list passing, and the Ethernet unit out
+  of context at 159.7 / 153.1 / 161.5 / 148.4 MHz on the transmit clock
+  (against 164.2 / 157.9 / 153.5 / 159.3). It changes the shell, so it waits
+  for the next reference run.
 - The routed pin-to-register delays are in `flow/pin_timing.py`'s table of
   each seed, but the clock insertion delay D of the link and RGMII capture
   cannot be read from nextpnr, so those budgets keep an assumed D.
@@ -333,16 +324,24 @@ against 55,200, 152 and 88.
   the normalizer, the event builder with the core registers, the Ethernet
   unit and the control unit (table above), and the calibration image holds
   207 of the 208 block RAMs, so one spare site is left for any change.
-- `flow/spill_refine.py` moves 4,300 to 4,800 core flip-flops per image
-  before routing (round 5), but no routing run has finished with it, so its
-  effect on routed timing and routing time is not measured. It leaves the
-  flip-flops whose control sets find no legal slice within 30 tiles, among
-  them the peak-threshold copies of link 7 (80 to 88 tiles from their
-  farthest load on calibration seed 1).
+- `flow/spill_refine.py` is off. From the same placements it doubled
+  physics routing times and gave 61.5 / 71.0 / 64.3 / 60.9 MHz on the core
+  clock against 68.4 / 72.8 / 69.8 / 71.3 without it (b8a63fe, round 6).
+  Still, 7,000 to 8,200 core flip-flops per placement lie more than 20
+  tiles from their farthest connection.
 - router1 with `--tmg-ripup` can cycle without finishing: physics seed 3 of
   ad6be10 kept ripping up its last 130 to 190 arcs for more than two hours,
-  and both calibration seeds were still routing after two hours. Such a seed
-  ends at `PNR_ROUTE_LIMIT` as a recorded failure.
+  and physics seeds 2 and 4 of b8a63fe, within 3% and 5% of the core
+  clock, cycled on their last 1,400 to 3,400 arcs for an hour.
+  `flow/pnr.sh` therefore routes with plain router1 first and keeps its
+  figures when the rip-up run reaches `PNR_RIPUP_LIMIT`.
+- In the calibration image a bin LUT of link 0's histogrammer was placed
+  85 tiles from it (seed 1 of b8a63fe, 18.34 ns); the histogrammer's input
+  is not registered beside it.
+- The shell placement of e5340dc was written from reference seed 11 on its
+  placement estimates while routing ran; seed 11 then met every shell clock,
+  but `flow/pick_reference.py` would have taken seed 13, whose smallest
+  margin was larger (+5.2% against +2.4% on the transmit clock).
 - The timing-driven static placer gave a worse core estimate than the
   wirelength-driven one on the locked-shell netlist (45.7 MHz against 49.1
   to 59.2) and routed more slowly, and a floorplan that also holds the logic
@@ -429,7 +428,10 @@ against 55,200, 152 and 88.
   after 15 iterations against 670,237 to 739,280 for the static placer
   (round 5).
   The static placer's strict legalisation can stall (one of four reference
-  seeds of 2cb0098); each placement now ends at `PNR_PLACE_LIMIT`.
+  seeds of 2cb0098 and of e5340dc, and a calibration placement of e5340dc);
+  each placement ends at `PNR_PLACE_LIMIT`. With the finders' logic held in
+  their regions as well (`FLOORPLAN_LOGIC_UNITS=finder`) it was still in
+  global placement at the 40-minute limit.
 - `tb/builder/tb_builder_ring.sv` reads two internal registers of the SDRAM
   buffer by name, so a rename there breaks that testbench.
 - RAMs declared collision-free (`ram_sdp`, the finder's lists and FIFOs, the
