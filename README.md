@@ -51,9 +51,8 @@ Runs outside CI:
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run` passed
-on a clean clone at a7cb651 in 1,514 s, beside place-and-route runs (at
-8d81ece it took 750 s alone); the later commits change the run record, this
-README and the shell check's treatment of constant drivers.
+on a clean clone at 081616c in 1,732 s (at 8d81ece it took 750 s alone);
+the later commits change only this README.
 
 Met:
 
