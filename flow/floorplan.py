@@ -343,7 +343,9 @@ for name, ci in cells.items():
 
 # REPORT
 print("floorplan: %d placement groups, %d with cells of more than one unit, %s constrained" %
-      (len(groups), split_groups, "every cell" if logic else "EBRs and multipliers"))
+      (len(groups), split_groups, "every cell" if logic else
+       "EBRs, multipliers and the logic of units matching " + logic_units.pattern
+       if "FLOORPLAN_LOGIC_UNITS" in os.environ else "EBRs and multipliers"))
 print("floorplan: %-16s %15s %15s %9s %7s %7s" % ("region", "LUT", "FF", "RAMW", "EBR", "MULT"))
 for region in list(REGIONS) + ["free"]:
     columns = []

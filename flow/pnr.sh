@@ -135,8 +135,8 @@ for seed in $seeds; do
         echo "rip-up ended with status $ripped after $seconds s and replaces it" >> "$out/route_$seed.status"
         for kind in routed_%s.json seed%s.config report_%s.json pnr_%s.log arcs_%s.json.gz spill_%s.tsv; do
           plain=$(printf "$kind" "$seed"); ripup=$(printf "$kind" "${seed}_ripup")
-          [ -f "$out/$plain" ] && mv "$out/$plain" "$out/$(printf "$kind" "${seed}_plain")"
-          [ -f "$out/$ripup" ] && mv "$out/$ripup" "$out/$plain"
+          if [ -f "$out/$plain" ]; then mv "$out/$plain" "$out/$(printf "$kind" "${seed}_plain")"; fi
+          if [ -f "$out/$ripup" ]; then mv "$out/$ripup" "$out/$plain"; fi
         done
         routed=$ripped
       fi

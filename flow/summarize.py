@@ -28,7 +28,7 @@ for seed in seeds:
     status = status_path.read_text().strip() if status_path.exists() else "FAIL no placement status"
     failed |= not status.startswith("placed")
     route_path = folder / f"route_{seed}.status"
-    route = "; ".join(route_path.read_text().split("\n")).strip("; ") if route_path.exists() else "not routed"
+    route = "; ".join(route_path.read_text().splitlines()) if route_path.exists() else "not routed"
     lines.append(f"| {seed} | {status} | {route} |")
 lines.append("")
 
