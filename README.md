@@ -52,7 +52,8 @@ Runs outside CI:
 
 Figures name the commit of the tree they were measured on. `.ci/run` passed
 on a clean clone at 081616c in 1,732 s (at 8d81ece it took 750 s alone);
-the later commits change only this README.
+the later commits change this README and the wording or structure, not the
+behaviour, of three flow scripts.
 
 Met:
 
