@@ -142,7 +142,10 @@ when a slot is free and the buffer from the oldest slot to the fill position
 spans less than 660 words, so the buffer in use never exceeds 1,023 words.
 With full blocks the sender thus prepares up to three datagrams ahead of the
 wire, which covers fetches that SDRAM writes hold back for longer than one
-frame. After a go-back or an open under a datagram on the wire, the fill
+frame. A fill that finds no whole block beyond the carried words waits until
+the write pointer or the acknowledge pointer moves. Only such an empty fill
+waits. A fill that fetches words ends the wait, so a backlog is prepared
+ahead of the wire without any pointer change. After a go-back or an open under a datagram on the wire, the fill
 restarts 512 words from that datagram's start. A datagram is complete in the
 buffer before its frame starts, so SDRAM write priority never underruns a
 frame.
@@ -501,6 +504,9 @@ steps), and a control-bus responder with random latency. It covers:
   record rate at the RGMII pins printed beside the line's limit;
 * a session over 80 full blocks of 64 records with a summary after every
   eighth, in which the words read from the ring must equal the words sent;
+* a session opened on an empty ring, after which ten full blocks are
+  published in one step and no acknowledge is sent: all ten datagrams must
+  leave 858 byte times apart (one block and the 12-byte gap each);
 * a power-up reset (``session_rst_n`` with eth_tx), after which session 1
   opens again.
 
@@ -515,8 +521,9 @@ after reset and on a wrong first register read.
 
 ``tb/eth/mutants.sh`` runs the same testbench on copies of the RTL with a
 known fault each and fails unless every copy fails the testbench. Four of
-the nine faults undo the session and pointer rules above: an open accepted
+the ten faults undo the session and pointer rules above: an open accepted
 when it differs instead of when it is higher, the session number cleared by
 an eth_tx reset, pointers not taken from ``ack_held``, and no close on a ring
-reset. Another keeps the carried words over a go-back or an open. The ring wrap at 2^23 words and frames from the PHY with errors inside
+reset. Another keeps the carried words over a go-back or an open, and
+another keeps the wait for a pointer change after a fill that fetched words. The ring wrap at 2^23 words and frames from the PHY with errors inside
 the preamble are not exercised.

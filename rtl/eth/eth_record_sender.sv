@@ -511,7 +511,9 @@ module eth_record_sender
         end
 
         // The block parser and the buffer position continue from the
-        // carried words, so they are set only when a stream starts.
+        // carried words, so they are set only when a stream starts. Only an
+        // empty fetch waits for a pointer change. A fetch with words ends the
+        // wait, so the fills behind it can run ahead of the wire.
         DECIDE: begin
           request_left <= {1'b0, fetch_length};
           request_more <= !fetch_empty;
@@ -521,8 +523,8 @@ module eth_record_sender
           accept_one <= fetch_length == 9'd1;
           complete_words <= '0;
           any_complete <= 1'b0;
+          waiting <= fetch_empty;
           if (fetch_empty) begin
-            waiting <= 1'b1;
             waiting_fresh <= 1'b1;
             state <= IDLE;
           end else begin

@@ -490,6 +490,70 @@
     ring_enable = 1'b1;
   endtask
 
+  // Prefetch after a wait. The session opens on an empty ring, so the sender
+  // waits for the write pointer. Full blocks are then published in one step
+  // and the host holds its acknowledges, so neither pointer moves again. Each
+  // datagram carries one block and must follow the one before it after the
+  // 12-byte gap, which needs the slots filled ahead without a pointer change.
+  task automatic test_prefetch_ahead();
+    localparam int BLOCKS = 10;
+    localparam int SPACING = 8 + 14 + 20 + 8 + 16 + 776 + 4 + 12;
+    bit got;
+    bit spaced;
+    longint apart;
+
+    ring_enable = 1'b0;
+    wait (!ring_busy);
+    @(negedge tx_clk);
+    ring_restart = 1'b1;
+    ring_ready = 1'b0;
+    ring.delete();
+    ring_wr = '0;
+    ring_ack = '0;
+    @(negedge tx_clk);
+    ring_restart = 1'b0;
+    repeat (20) @(negedge tx_clk);
+    ring_ready = 1'b1;
+    repeat (2000) @(negedge tx_clk);
+    rx_frames.delete();
+    record_starts.delete();
+
+    session = session + 1;
+    base_word = 0;
+    expected = 0;
+    highest = 0;
+    open_session(session);
+    repeat (5000) @(negedge tx_clk);
+    check(rx_frames.size() == 0, "no datagram from an empty ring");
+
+    for (int b = 0; b < BLOCKS; b++) begin
+      ring[int'(ring_wr) + 194 * b] = {4'h1, 4'(b % 8), 24'(b)};
+      ring[int'(ring_wr) + 194 * b + 1] = {16'h0000, 1'b1, 8'(b), 7'd64};
+      for (int i = 0; i < 192; i++) ring[int'(ring_wr) + 194 * b + 2 + i] = $urandom;
+    end
+    ring_wr = ring_wr + 24'(194 * BLOCKS);
+
+    for (int d = 0; d < BLOCKS; d++) begin
+      next_datagram(got, 1'b0, 60);
+      if (!got) break;
+    end
+    check(content_ok && expected == longint'(BLOCKS) * 776,
+          $sformatf("%0d blocks sent without acknowledges (%0d bytes)", BLOCKS, expected));
+    spaced = record_starts.size() == BLOCKS;
+    for (int d = 1; d < BLOCKS && spaced; d++) begin
+      apart = record_starts[longint'(d) * 776] - record_starts[longint'(d - 1) * 776];
+      if (apart != SPACING) begin
+        spaced = 1'b0;
+        $display("datagram %0d starts %0d byte times after the one before", d, apart);
+      end
+    end
+    check(spaced, $sformatf("datagrams after a wait leave %0d byte times apart", SPACING));
+    send_ack(expected);
+    settle_acks(expected);
+    ring_words_limit = int'(ring_wr) + 20000;
+    ring_enable = 1'b1;
+  endtask
+
   // Power-up clears the last session number, so a low number opens again.
   task automatic test_power_up();
     bit got;
@@ -641,6 +705,7 @@
     test_ring_wrap();
     measure_throughput();
     test_fetch_once();
+    test_prefetch_ahead();
     test_power_up();
     check(ring_reads > 100 && ring_violations == 0,
           $sformatf("%0d ring reads, all between the acknowledge and write pointers", ring_reads));

@@ -15,6 +15,7 @@ mutants=(
   "eth_record_sender.sv|if (!session_open) base_ptr <= ack_held;|;|pointers from zero after an eth_tx reset"
   "eth_record_sender.sv|if (!ring_up && session_open)|if (1'b0)|session kept over a ring reset"
   "eth_record_sender.sv|          carried <= '0;|          ;|carried words kept over a go-back or an open"
+  "eth_record_sender.sv|waiting <= fetch_empty;|if (fetch_empty) waiting <= 1'b1;|wait for a pointer change kept after a fetch"
 )
 
 missed=0
