@@ -138,8 +138,12 @@ datagrams.
 The prefetch buffer holds 1,024 words, filled in order as a ring. Four
 slots describe the datagram on the wire and those prepared behind it, and
 the words fetched for the next datagram follow the last one. A fill starts
-when a slot is free and the buffer from the oldest slot to the fill position
-spans less than 660 words, so the buffer in use never exceeds 1,023 words.
+when a slot is free and the buffer from the first word in use to the fill
+position spans less than 660 words, so the buffer in use never exceeds
+1,023 words. While a datagram is on the wire, its first word in use is the
+frame builder's read address, which only moves forward during a fill.
+Otherwise it is the start of the oldest slot. A fill behind a long datagram
+can therefore start while that datagram is being sent.
 With full blocks the sender thus prepares up to three datagrams ahead of the
 wire, which covers fetches that SDRAM writes hold back for longer than one
 frame. A fill that finds no whole block beyond the carried words waits until
@@ -501,7 +505,9 @@ steps), and a control-bus responder with random latency. It covers:
   pointers at 0, and the next session starting at ring word 0;
 * a session of 60 datagrams of exactly 1,456 bytes of blocks (record blocks
   of 64 and 56 records in turn), all of which must arrive in order, with the
-  record rate at the RGMII pins printed beside the line's limit;
+  record rate at the RGMII pins printed beside the line's limit. Two such
+  datagrams span 728 words, so the run must also start fills behind a
+  datagram being sent;
 * a session over 80 full blocks of 64 records with a summary after every
   eighth, in which the words read from the ring must equal the words sent;
 * a session opened on an empty ring, after which ten full blocks are

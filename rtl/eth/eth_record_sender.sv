@@ -149,7 +149,10 @@ module eth_record_sender
   // Their words lie in the prefetch buffer one after the other, followed by
   // the words already fetched for the next datagram. A fill starts while
   // the buffer in use spans less than 660 words, so the next 364 fit, and
-  // the prefetch runs up to three datagrams ahead of the wire.
+  // the prefetch runs up to three datagrams ahead of the wire. The words of
+  // the datagram on the wire are in use only from the builder's read
+  // address on, which only moves forward during a fill, so a fill behind a
+  // long datagram can start while that datagram is being sent.
   logic [3:0]  slot_full;
   logic [9:0]  slot_base [4];
   logic [8:0]  slot_words [4];
@@ -158,7 +161,7 @@ module eth_record_sender
   logic [1:0]  fill_slot;
   logic [1:0]  send_slot;
   logic        oldest_full;             // slot_full[send_slot] a cycle late
-  logic [9:0]  oldest_base;             // slot_base[send_slot] a cycle late
+  logic [9:0]  oldest_base;             // first word in use, a cycle late
   logic [9:0]  buffer_span;             // buffer words from the oldest slot to fill_base
   logic        buffer_room;             // two cycles behind fill_base, see IDLE
 
@@ -368,7 +371,7 @@ module eth_record_sender
       slots_hidden <= open_pending || goback_pending;
       send_ptr <= base_ptr + send_words[23:0];
       oldest_full <= slot_full[send_slot];
-      oldest_base <= slot_base[send_slot];
+      oldest_base <= record_busy ? record_read_address : slot_base[send_slot];
       buffer_span <= oldest_full ? fill_base - oldest_base : '0;
       buffer_room <= buffer_span < 10'd660;
       fetch_address <= send_ptr[22:0] + 23'(carried);
@@ -669,8 +672,14 @@ module eth_record_sender
   assert property (@(posedge clk) disable iff (!rst_n) fill_address == fill_base + 10'(received))
     else $error("sender buffer address differs from the datagram start and its words");
   assert property (@(posedge clk) disable iff (!rst_n)
-                   state != MEASURE || !slot_full[send_slot] || 10'(fill_base - slot_base[send_slot]) < 10'd660)
+                   state != MEASURE || !slot_full[send_slot]
+                   || 10'(fill_base - (record_busy ? record_read_address : slot_base[send_slot])) < 10'd660)
     else $error("sender fill started with less than a datagram of room in the buffer");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !word_valid || !slot_full[send_slot]
+                   || 11'(10'(fill_base - (record_busy ? record_read_address : slot_base[send_slot])))
+                      + 11'(received) <= 11'd1023)
+    else $error("sender fill wrote over a buffer word still in use");
   assert property (@(posedge clk) disable iff (!rst_n)
                    received_next == received + 1'b1
                    && word_summary == (word[31:28] == 4'h2) && word_record == (word[31:28] == 4'h1)

@@ -711,6 +711,7 @@
           $sformatf("%0d ring reads, all between the acknowledge and write pointers", ring_reads));
     read_counter(15, value);
     check(value == '0, "no transmit underrun");
+    check(early_fills > 0, $sformatf("%0d fills started behind a datagram being sent", early_fills));
     check(shortest_gap >= 12, $sformatf("inter-frame gap at least 12 bytes (%0d)", shortest_gap));
     // Datagrams prefetched while the previous one is on the wire follow it
     // after the builder's fixed setup, 22 idle cycles at most.
@@ -720,6 +721,7 @@
           $sformatf("back-to-back datagrams mostly %0d idle cycles apart (%0d of them)", usual_gap, gap_counts[usual_gap]));
     $display("%0d datagrams, %0d resent, %0d bad frames while allowed, usually %0d idle cycles between frames",
              datagrams, resent_seen, bad_frames, usual_gap);
+    $display("%0d fills started behind a datagram being sent", early_fills);
     $display("%0d passed, %0d failed", passes, failures);
     if (failures != 0) $fatal(1, "ethernet_unit testbench failed");
     $finish;

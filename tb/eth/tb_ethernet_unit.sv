@@ -81,6 +81,16 @@ module tb_ethernet_unit;
     if (tx_rst_n && dut.sender.send_words > dut.sender.high_words)
       check(1'b0, "sender send offset above the highest offset sent");
 
+  // Fills that start while the slot on the wire still holds 660 or more
+  // words before the fill position, which only the builder's read address
+  // allows. The throughput run's datagrams of 364 words need them.
+  int early_fills = 0;
+
+  always @(posedge tx_clk)
+    if (tx_rst_n && dut.sender.state == dut.sender.MEASURE && dut.sender.slot_full[dut.sender.send_slot]
+        && 10'(dut.sender.fill_base - dut.sender.slot_base[dut.sender.send_slot]) >= 10'd660)
+      early_fills++;
+
   // HOST TRANSMIT
   bit abort_send = 1'b0;
 
