@@ -793,3 +793,35 @@ flag was held high stopped on it in `tb/eth/run.sh`.
 
 Not run: the full image, so the routed transmit clock of the physics image
 is not measured with this sender. Hold is not reported by these runs.
+
+## Prefetch lead
+
+69a343b clears the sender's wait flag when a fill fetches words, and
+c1deb1a takes the first word in use of the datagram on the wire from the
+frame builder's read address (`runs/eth_throughput.md`, Prefetch lead while
+the SDRAM writes). The second change adds a 10-bit two-way select in front
+of the registered `oldest_base`. The command of the previous section, with
+`rtl/common/reset_copy.sv` after `reset_sync.sv`, at 166 MHz, seeds 1 2 and
+then 3 4, on the tree of 0c5df12 (main, the sender of e5340dc) and on
+c1deb1a:
+
+| | 0c5df12 | c1deb1a |
+|---|---|---|
+| tx_clk, seeds 1 / 2 / 3 / 4 | 164.23 / 157.93 / 153.47 / 159.34 MHz | 159.69 / 153.12 / 161.50 / 148.43 MHz |
+| rx_clk | 207.56 / 189.00 / 204.88 / 173.37 MHz | 189.25 / 188.18 / 182.88 / 192.68 MHz |
+| control_clk | 218.53 / 212.81 / 243.07 / 216.73 MHz | 211.15 / 207.73 / 221.19 / 200.76 MHz |
+| LUT4 / CCU2C / FF / DP16KD (Yosys) | 3,417 / 656 / 3,845 / 6 | 3,424 / 656 / 3,845 / 6 |
+| logic cells placed, seed 1 | 5,173 | 5,180 |
+
+tx_clk misses 166 MHz on every seed of both trees, as in every earlier run
+of this unit. The mean of the four seeds falls from 158.7 to 155.7 MHz.
+Seeds 2 and 3 of c1deb1a end on the receive FIFO's block RAM (5.05 ns clock
+to output), which the change does not touch. Seed 1 and the slowest, seed
+4, end in the sender's slot logic behind the frame builder's flags, the
+kind of path that seed 2 of 407c80b reported: on seed 4 from the builder's
+`record_done` over five LUT levels to a clock enable in the sender, 1.50 ns
+of logic and 5.24 ns of routing. The lowest figure, 148.43 MHz, is still
+18.7% above the 125 MHz of eth_tx.
+
+Not run: the full image, so the routed transmit clock with this sender is
+not measured. Hold is not reported by these runs.

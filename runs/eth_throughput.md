@@ -141,3 +141,48 @@ not made.
   five. A slower SDRAM read side could leave a slot empty when the frame
   before it ends, which this run does not show.
 - Register and ARP replies between datagrams were not timed.
+
+## Prefetch lead while the SDRAM writes
+
+With the links sending on `gigabit_full`, the sender of e5340dc kept at
+most one datagram prepared behind the one on the wire, and the port carried
+93.50% of its limit (`runs/release_rates.md`, traced section). Its wait
+flag, set by a fill that finds no whole block to fetch, was cleared only by
+a go-back or an open. After the first empty fill of a session every later
+fill therefore waited for a write or an acknowledge, 308 eth_tx cycles on
+average, although a slot was free and the ring held a backlog.
+
+- On 69a343b a fill that fetches words clears the flag, and only an empty
+  fill waits. The port reached 904.52 of 904.56 Mb/s with one gap left.
+- On c1deb1a the datagram on the wire holds prefetch words only from the
+  frame builder's read address on. A fill behind a long datagram then
+  starts while that datagram is sent instead of after its frame, and the
+  port carries 904.56 Mb/s, the limit, with no gap above 12 byte times.
+
+Datagram contents and sizes are unchanged, so the line limit is too. The
+unit testbench gained two checks, each seen to fail on the tree before it:
+
+| Check | Before | After |
+|---|---|---|
+| ten full blocks published at once after an empty-ring wait, no acknowledges: all ten sent, 858 byte times apart | e5340dc sends one block (776 bytes) and fails both checks | passes |
+| throughput run: fills started while the datagram on the wire still spans 660 words or more before the fill position | 69a343b starts none | 432 |
+
+```
+FAIL 6286332 ns: 10 blocks sent without acknowledges (776 bytes)
+FAIL 6286332 ns: datagrams after a wait leave 858 byte times apart
+FAIL 6117940 ns: 0 fills started behind a datagram being sent
+```
+
+A second assertion checks that every word a fill writes lies at most 1,023
+words after the first word still in use. A copy whose room flag allowed a
+span of 900 words stopped on the existing start assertion, and with that
+assertion removed it stopped on the new one.
+
+On c1deb1a `tb/eth/run.sh` passes 612 checks with the throughput run at
+946.68 Mb/s (1,538 byte times per datagram) and the usual gap at 12 idle
+cycles, and the fetch-once run still reads 15,620 words for 15,620 sent.
+`tb/eth/mutants.sh` has a tenth fault, the wait kept after a fill that
+fetched words, which fails 2 checks.
+
+The testbench ring still has no write traffic, so the lead over SDRAM
+writes is measured only by the top-level rate run.

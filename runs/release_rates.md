@@ -254,3 +254,114 @@ passed as well. The rest of `make test` was not run.
   the rate with `physics_full` or other record densities.
 - The rest of `make release` (place and route, the four-state and
   gate-level runs, `make test`) was not run for this record.
+
+## Ethernet rate while the links send, traced
+
+We traced the remaining 6.5% on `gigabit_full` with a copy of the top-level
+bench that carries two probes (not committed, because they reach into the
+sender, the frame builder and the buffer by hierarchical names). The first
+probe counts, for every eth_tx cycle in which the frame builder is idle with
+no datagram pending, what the record sender is doing at that moment: waiting
+for a pointer change (the ring's write pointer or the window), in its own
+planning steps, or fetching. A fetch is split by the buffer's state into
+request crossing, read engine behind a write burst, read bursts under way,
+refresh and read data on its way back. The second probe writes one line per
+fill of a datagram slot, with the cycles the sender spent idle before it and
+why, and the fill's own cycles split the same way. The probes leave the
+figures of the run unchanged (845.76 Mb/s with and without them). The
+stretch with links is the one the rate check uses, 9,844.5 to 19,538.5 us.
+
+On 0c5df12, 219 of the 1,318 frame gaps were longer than 12 byte times, with
+78,673 byte times of excess in all, which is the 6.5% that the port missed.
+Sharing each gap's excess out over the causes seen in its idle builder
+cycles gives:
+
+| Cause while the builder waited | Excess byte times | Share |
+|---|---|---|
+| read engine behind a write burst | 54,843 | 69.7% |
+| read bursts under way | 17,090 | 21.7% |
+| read data on its way back | 6,036 | 7.7% |
+| refresh | 292 | 0.4% |
+| sender steps | 206 | 0.3% |
+| frame builder (its one-cycle registered flag) | 206 | 0.3% |
+| ring write pointer (records not visible), window | 0 | 0 |
+
+By largest cause, 180 gaps were writes, 17 reads under way and 22 the
+return. The gaps had a median of 407 and at most 889 byte times of excess.
+The records were in the ring the whole time: at every frame start the ring
+held 8,924 to 84,584 words (median 48,694) that the sender had not yet
+planned. So the builder's pace and the block closing are not the cause.
+
+Reads behind writes are what the wire saw, but the fill trace shows why the
+fill was late in the first place. The sender never ran more than one
+datagram ahead (at a frame start, 759 frames had no datagram prepared
+behind them, 502 had one and 58 had two), although it has three slots for
+that. Before each fill it sat idle for 308 eth_tx cycles on average with a
+free slot, room in its buffer and a backlog in the ring, waiting for a
+pointer change. Its wait flag is set by a fill that finds nothing to fetch,
+which happens once at the start of the session, and nothing but a go-back or
+an open cleared it. From then on every fill waited for the next write or
+acknowledge. A fill took 593 cycles (300 of them behind writes), so with
+the wait each datagram cost 913 cycles against 858 on the wire.
+
+| Per fill, eth_tx cycles (mean) | 0c5df12 | 69a343b | c1deb1a |
+|---|---|---|---|
+| idle with a free slot and room, waiting for a pointer change | 308.0 | 0 | 0 |
+| idle for a free slot (prepared ahead) | 12.7 | 288.5 | 289.5 |
+| idle for buffer room | 0.3 | 4.1 (at most 1,061) | 0.6 (at most 271) |
+| fill | 593.3 | 562.0 | 564.5 |
+| of it behind writes, reads, return | 300, 248, 31 | 269, 247, 32 | 272, 247, 32 |
+
+On 69a343b a fill that fetches words ends the wait. The sender then keeps
+two or three datagrams prepared, and only one gap of 41 byte times was left,
+at 13,208.8 us, so the port carried 904.52 Mb/s against 904.56 and the run
+still failed. That gap came after fills that waited up to 1,061 cycles for
+buffer room behind a datagram of 318 words on the wire, followed by two
+fills that spent about 1,000 cycles each behind writes. The buffer counted
+the whole datagram on the wire as in use until its frame ended. On c1deb1a
+it counts that datagram only from the frame builder's read address on, so
+the next fill starts while the long datagram is sent (`doc/transport.rst`).
+
+Runs on exported trees of each commit, physics image, Verilator 5.046,
+`make -C model full-cases`, `tb/top/build.sh 0`, then `TB_SKIP_BUILD=1
+tb/top/rates.sh gigabit_full +rate_ethernet_with_links`, one core each. The
+69a343b column comes from the traced copy.
+
+| Figure | 0c5df12 (main) | 69a343b | c1deb1a |
+|---|---|---|---|
+| Ethernet while the links send | 845.76 of 904.56 Mb/s (93.50%) | 904.52 of 904.56 (100.00%, below) | 904.56 of 904.56 (100.00%) |
+| datagrams in the stretch | 1,317 in 9,682.1 us | 1,410 in 9,691.4 us | 1,410 in 9,691.0 us |
+| gaps above 12 byte times | 219 | 1 | 0 |
+| Ethernet after the links | 904.43 of 904.43 (100.00%) | 904.43 (100.00%) | 904.43 (100.00%) |
+| SDRAM efficiency, busiest 100 us together | 96.62%, 2.296 Gb/s | 96.70%, 2.353 Gb/s | 96.70%, 2.353 Gb/s |
+| records missing, slowest fragment, FIFO peak | 0, 60.0060, 66 | 0, 60.0060, 66 | 0, 60.0060, 66 |
+| simulated, wall time | 22.6 ms, 924 s | 21.9 ms, 960 s | 21.9 ms, 800 s |
+| result | fails | fails | passes |
+
+```
+RATE ethernet with links: 1410 datagrams in 9691.0 us, 777.1 bytes of blocks on average, 9.324 M records/s, 904.56 Mb/s, line limit 904.56 Mb/s (100.00%), 0 resent
+RATE ethernet after links: 237 datagrams in 1626.8 us, 776.0 bytes of blocks on average, 9.324 M records/s, 904.43 Mb/s, line limit 904.43 Mb/s (100.00%), 0 resent
+RATE sdram: 368406 words written, 368406 read, 761978 busy of 2192592 clocks, efficiency 96.70%, 3.094 Gb/s; busiest 100 us: writes 1.531, reads 1.106, together 2.353 Gb/s
+RESULT PASS
+```
+
+The SDRAM's read arbitration was left as it is. Writes keep their
+priority, and the sender's lead now covers them on this case.
+
+The margin is small. On c1deb1a, 20 of the 1,411 frames in the stretch
+still started with no datagram prepared behind them, and the longest fill
+took 1,909 cycles (15.3 us, 1,492 of them with the read engine behind
+writes). A case with longer write bursts or more datagrams above one block
+could open gaps again.
+
+Checks on c1deb1a: `JOBS=2 tb/top/regress.sh ci` passed all 50 runs, the
+reload chain and the shell map comparison in 997 s beside the rate run,
+`tb/eth/run.sh` passed 612 checks, `tb/eth/mutants.sh` caught 10 of 10
+faults, `tb/eth/xcheck.sh` passed and `make lint` was clean. The out-of-context
+figures are in `runs/eth_ooc.md`.
+
+Not run for this record: `capacity_full` (its stretch with links is not
+checked), the calibration and golden images at full rate, the full list of
+`make release-checks`, and place and route of the changed shell, which
+needs a new reference placement. `tb/known_misses.txt` still lists the
+`gigabit_full` miss, because the change is not on main.
