@@ -138,11 +138,18 @@ datagrams.
 The prefetch buffer holds 1,024 words, filled in order as a ring. Four
 slots describe the datagram on the wire and those prepared behind it, and
 the words fetched for the next datagram follow the last one. A fill starts
-when a slot is free and the buffer from the oldest slot to the fill position
-spans less than 660 words, so the buffer in use never exceeds 1,023 words.
+when a slot is free and the buffer from the first word in use to the fill
+position spans less than 660 words, so the buffer in use never exceeds
+1,023 words. While a datagram is on the wire, its first word in use is the
+frame builder's read address, which only moves forward during a fill.
+Otherwise it is the start of the oldest slot. A fill behind a long datagram
+can therefore start while that datagram is being sent.
 With full blocks the sender thus prepares up to three datagrams ahead of the
 wire, which covers fetches that SDRAM writes hold back for longer than one
-frame. After a go-back or an open under a datagram on the wire, the fill
+frame. A fill that finds no whole block beyond the carried words waits until
+the write pointer or the acknowledge pointer moves. Only such an empty fill
+waits. A fill that fetches words ends the wait, so a backlog is prepared
+ahead of the wire without any pointer change. After a go-back or an open under a datagram on the wire, the fill
 restarts 512 words from that datagram's start. A datagram is complete in the
 buffer before its frame starts, so SDRAM write priority never underruns a
 frame.
@@ -498,9 +505,14 @@ steps), and a control-bus responder with random latency. It covers:
   pointers at 0, and the next session starting at ring word 0;
 * a session of 60 datagrams of exactly 1,456 bytes of blocks (record blocks
   of 64 and 56 records in turn), all of which must arrive in order, with the
-  record rate at the RGMII pins printed beside the line's limit;
+  record rate at the RGMII pins printed beside the line's limit. Two such
+  datagrams span 728 words, so the run must also start fills behind a
+  datagram being sent;
 * a session over 80 full blocks of 64 records with a summary after every
   eighth, in which the words read from the ring must equal the words sent;
+* a session opened on an empty ring, after which ten full blocks are
+  published in one step and no acknowledge is sent: all ten datagrams must
+  leave 858 byte times apart (one block and the 12-byte gap each);
 * a power-up reset (``session_rst_n`` with eth_tx), after which session 1
   opens again.
 
@@ -515,8 +527,9 @@ after reset and on a wrong first register read.
 
 ``tb/eth/mutants.sh`` runs the same testbench on copies of the RTL with a
 known fault each and fails unless every copy fails the testbench. Four of
-the nine faults undo the session and pointer rules above: an open accepted
+the ten faults undo the session and pointer rules above: an open accepted
 when it differs instead of when it is higher, the session number cleared by
 an eth_tx reset, pointers not taken from ``ack_held``, and no close on a ring
-reset. Another keeps the carried words over a go-back or an open. The ring wrap at 2^23 words and frames from the PHY with errors inside
+reset. Another keeps the carried words over a go-back or an open, and
+another keeps the wait for a pointer change after a fill that fetched words. The ring wrap at 2^23 words and frames from the PHY with errors inside
 the preamble are not exercised.

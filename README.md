@@ -115,8 +115,8 @@ Met:
   66 of 1,024), records leave at the datagram line limit once the links
   stop (904.56 Mb/s), and the SDRAM buffer moves useful words in 97% of its
   busy clocks, about 3.1 Gb/s against the 2.24 Gb/s assumed
-  (`runs/release_rates.md`). `capacity_full` passes. `gigabit_full` fails
-  on the Ethernet rate while the links send (under Open).
+  (`runs/release_rates.md`). `capacity_full` passes, and `gigabit_full`
+  passes with the sender of c1deb1a (below).
 - The finder's output is paced (f568976): while the candidate queue holds
   fewer than 256 of its 512 tokens, a merge walk step that may finish a
   cluster waits for room in the output queue, so the clusters closed
@@ -127,9 +127,15 @@ Met:
   of context (`runs/finder_ooc.md`).
 - The record sender keeps the words it fetched past the last whole block
   for the next datagram, with four datagram slots, so it reads each ring
-  word once (e5340dc). While the links send about 1.1 Gb/s of records the
-  port carries 845.76 Mb/s of blocks, 93.50% of the line limit, against
-  690.77 Mb/s (76.37%) before (`runs/release_rates.md`).
+  word once (e5340dc); only a fill that finds nothing to fetch waits for a
+  pointer change, and a fill may start while the datagram before it is
+  still on the wire (c1deb1a). While the links send about 1.1 Gb/s of
+  records on `gigabit_full` the port carries 904.56 Mb/s of blocks, its
+  line limit, against 845.76 Mb/s at e5340dc and 690.77 Mb/s (76.37%)
+  before the one-read sender (`runs/release_rates.md`). The Ethernet unit
+  reaches 159.7 / 153.1 / 161.5 / 148.4 MHz on the transmit clock out of
+  context (`runs/eth_ooc.md`). This changes the shell, so the locked shell
+  placement of e5340dc no longer applies to it (under Open).
 - Line coverage of `rtl/` by the top-level testbench: 96.0% (3,974 of 4,141
   line points) over 20 runs at a867580 (`tb/top/coverage.sh`). The flash
   controller reaches 92.6%, the MDIO master 100% and the buffer registers
@@ -212,20 +218,10 @@ Open:
   logic the placer spreads over up to 18 tiles where the finder alone meets
   100 MHz, and in calibration a histogram bin LUT placed 85 tiles from its
   histogrammer. The calibration image had never passed 65.2 MHz before.
-- The `gigabit_full` rate run fails: while the links send about 1.1 Gb/s
-  of records the Ethernet port carries 845.76 Mb/s of blocks, 93.50% of its
-  limit of 904.56 Mb/s (f568976, `runs/release_rates.md`,
-  `tb/known_misses.txt`). A probe of the bench found the sender idle for 308
-  transmit cycles before each buffer fill, waiting for a pointer change after
-  the first fill of a session that had found nothing, while the ring held at
-  least 8,924 unsent words. A sender whose wait ends with a fetch, and whose
-  next fill may start while the datagram before it is still on the wire, was
-  built outside this tree on 0c5df12: its `gigabit_full` run carried 904.56
-  Mb/s of blocks while the links sent and passed, with `tb/eth` (612 checks,
-  10 of 10 mutants) and the CI top list passing, and the Ethernet unit out
-  of context at 159.7 / 153.1 / 161.5 / 148.4 MHz on the transmit clock
-  (against 164.2 / 157.9 / 153.5 / 159.3). It changes the shell, so it waits
-  for the next reference run.
+- The shell placement in `constraints/shell_placement.tsv` comes from
+  e5340dc, before the record sender change of c1deb1a, so it no longer
+  matches the shell netlist; a new reference run is needed before the
+  images are placed again.
 - The routed pin-to-register delays are in `flow/pin_timing.py`'s table of
   each seed, but the clock insertion delay D of the link and RGMII capture
   cannot be read from nextpnr, so those budgets keep an assumed D.
