@@ -77,7 +77,7 @@ module event_builder #(
   localparam int SLOTS = 32;                // open events held in the event table
   localparam int QUEUE_DEPTH = 16;          // a block from every link and a summary
   localparam int SUMMARY_DEPTH = 16;        // one summary and most of the next
-  localparam int OUT_DEPTH = 8;
+  localparam int OUT_DEPTH = 16;
   localparam int MAX_RECORD_LIMIT = 16320;
   // Words that can sit between the builder input and the ring without being
   // counted in free_words: eight block buffers, queue-side FIFOs and the
@@ -668,13 +668,17 @@ module event_builder #(
   logic                   late_valid;        // RAM word in the link output register
   logic                   late_last;
   logic [31:0]            late_data;
+  logic                   join_valid;        // link words ORed in two groups
+  logic                   join_last;
+  logic [31:0]            join_data;
+  logic [1:0][31:0]       join_links;
   logic [$clog2(OUT_DEPTH):0] out_fill;
   logic                   credit;
   logic                   stream_ram;        // past the header of a record block
   logic [LINKS-1:0]       stream_select;
 
   // The read enables of eight block buffers come straight from registers.
-  // The credit is a cycle old, so it keeps room for this word, the two in
+  // The credit is a cycle old, so it keeps room for this word, the three in
   // the read pipeline and one issued meanwhile.
   assign queue_out_ready = own_rst_n && !stream_active;
   assign issue = stream_active && credit && (!stream_summary || summary_out_valid);
@@ -713,6 +717,9 @@ module event_builder #(
       late_valid <= 1'b0;
       late_last <= 1'b0;
       late_data <= '0;
+      join_valid <= 1'b0;
+      join_last <= 1'b0;
+      join_data <= '0;
     end else begin
       if (!stream_active && queue_out_valid) begin
         stream_active <= 1'b1;
@@ -728,7 +735,7 @@ module event_builder #(
         if (stream_position == 8'd1 && !stream_summary) stream_ram <= 1'b1;
         if (issue_last) stream_active <= 1'b0;
       end
-      credit <= out_fill <= ($clog2(OUT_DEPTH)+1)'(OUT_DEPTH - 4);
+      credit <= out_fill <= ($clog2(OUT_DEPTH)+1)'(OUT_DEPTH - 5);
 
       stage_valid <= issue;
       stage_last <= issue_last;
@@ -736,15 +743,22 @@ module event_builder #(
       late_valid <= stage_valid;
       late_last <= stage_last;
       late_data <= stage_data;
+      join_valid <= late_valid;
+      join_last <= late_last;
+      join_data <= late_data;
     end
   end
 
-  logic [31:0] link_words;
+  // The eight link buffers sit far apart, so their words are ORed in two
+  // registered groups of four before the output FIFO.
+  logic [1:0][31:0] link_groups;
 
   always_comb begin
-    link_words = '0;
-    for (int link = 0; link < LINKS; link++) link_words |= link_read_data[link];
+    link_groups = '0;
+    for (int link = 0; link < LINKS; link++) link_groups[link / 4] |= link_read_data[link];
   end
+
+  always_ff @(posedge clk) join_links <= link_groups;
 
   logic        out_valid;
   logic        out_ready;
@@ -752,8 +766,8 @@ module event_builder #(
 
   sync_fifo #(.WIDTH(33), .DEPTH(OUT_DEPTH)) out_fifo (
     .clk, .rst_n(own_rst_n),
-    .in_valid(late_valid), .in_ready(),
-    .in_data({late_last, late_data | link_words}),
+    .in_valid(join_valid), .in_ready(),
+    .in_data({join_last, join_data | join_links[0] | join_links[1]}),
     .out_valid, .out_ready, .out_data,
     .fill(out_fill)
   );

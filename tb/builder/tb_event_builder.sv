@@ -354,9 +354,10 @@ module tb_event_builder;
   // every cycle that ready is high. A granted link applies its entry two
   // cycles later and must not be granted again before. The link reads a
   // booked fragment from the fragment state alone. The block queue and the
-  // summary FIFO have room for every entry or word in flight.
+  // summary FIFO and the output FIFO have room for every entry or word in flight.
   always @(posedge clk) if (rst_n) begin
     if (dut.entry_block_q && !dut.queue_in_ready) fail("block queue overflow");
+    if (dut.join_valid && !dut.out_fifo.in_ready) fail("output FIFO overflow");
     if (dut.summary_word_valid && dut.summary_fill == 5'd16) fail("summary FIFO overflow");
     // The event table's read of an entry written in the same cycle is undefined
     if (dut.table_read && dut.table_write && dut.table_read_address == dut.table_write_address)
