@@ -172,6 +172,7 @@ module cluster_finder
     .head_valid(peak_valid),
     .head_data(peak),
     .head_key(),
+    .key_next(),
     .pop(peak_pop),
     .fill()
   );
@@ -195,6 +196,7 @@ module cluster_finder
   token_t      token;
   candidate_t  token_candidate;
   logic [19:0] token_key;
+  logic [19:0] token_key_next;
 
   finder_queue #(.WIDTH(PROBE_WIDTH), .DEPTH(FORWARD_DEPTH), .KEY_WIDTH(20), .KEY_ONLY(1'b1)) walk_queue (
     .clk(clk),
@@ -205,6 +207,7 @@ module cluster_finder
     .head_valid(walk_valid),
     .head_data(walk_probe),
     .head_key(token_key),
+    .key_next(token_key_next),
     .pop(token_pop),
     .fill(forward_fill)
   );
@@ -233,6 +236,8 @@ module cluster_finder
     .token_valid(token_valid),
     .token(token),
     .token_key(token_key),
+    .token_key_valid(walk_valid),
+    .token_key_next(token_key_next),
     .token_pop(token_pop),
     .peak_valid(peak_valid),
     .peak(peak),

@@ -12,6 +12,7 @@ module finder_list #(
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
   output logic [KEY_WIDTH-1:0] head_key,
+  output logic [KEY_WIDTH-1:0] key_next,   // head key after a pop, or with no head shown
   input  logic             pop
 );
 
@@ -86,6 +87,13 @@ module finder_list #(
   // values are prepared beside the walk, and the pop only picks one of them.
   assign key_stay = nonempty ? head_key : incoming[KEY_WIDTH-1:0];
   assign key_pop = count >= 3'd2 ? key_slot[2'(slot_read + 3'd1)] : incoming[KEY_WIDTH-1:0];
+
+  // The key that the head takes when it is popped or shown, for compares
+  // made a cycle ahead. It reads the memory word where the head takes
+  // incoming, because a pushed word that goes straight to the head is hidden
+  // for a cycle, in which its key is already the registered one.
+  assign key_next = count >= 3'd2 || (nonempty && !head_valid) ? (head_valid ? key_slot[2'(slot_read + 3'd1)] : head_key)
+                                                              : read_data[KEY_WIDTH-1:0];
 
   always_ff @(posedge clk) begin
     head_key <= pop ? key_pop : key_stay;

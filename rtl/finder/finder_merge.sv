@@ -11,6 +11,8 @@ module finder_merge
   input  logic                  token_valid,
   input  token_t                token,
   input  logic [19:0]           token_key,
+  input  logic                  token_key_valid,
+  input  logic [19:0]           token_key_next,   // token key after a pop, or with no token
   output logic                  token_pop,
   input  logic                  peak_valid,
   input  logic                  peak,
@@ -42,6 +44,7 @@ module finder_merge
   logic    list_pop;
 
   logic [19:0] stored_key;              // lo and hi of the head cluster, registered
+  logic [19:0] stored_key_next;
 
   finder_list #(.WIDTH($bits(stored_head_t)), .DEPTH(2 * CANDIDATES_PER_PAD), .KEY_WIDTH(20)) list (
     .clk(clk),
@@ -51,6 +54,7 @@ module finder_merge
     .head_valid(list_valid),
     .head_data(list_head),
     .head_key(stored_key),
+    .key_next(stored_key_next),
     .pop(list_pop)
   );
 
@@ -126,6 +130,56 @@ module finder_merge
     end
   end
 
+  // KEY COMPARES
+  // The walk compares are made a cycle ahead against the next keys of both
+  // heads, and the heads' moves pick one result in the next cycle (a head
+  // moves when it is popped or not yet shown). So no carry chain sits between
+  // the pops and the keys they select, and the stored list's block-RAM word
+  // reaches only a carry chain and a register. Each compare is the borrow of
+  // one subtraction, which keeps it on the carry chain, and the two
+  // later-than results are inverted where they are read.
+  typedef struct packed {
+    logic ends_before;                 // stored hi below token lo
+    logic starts_after;                // token hi below stored lo
+    logic ends_after;                  // token hi below stored hi
+  } compares_t;
+
+  compares_t  compares;                // of the current keys while both heads are shown
+  compares_t  compares_held;
+  compares_t  compares_token;          // the stored head with the next token key
+  compares_t  compares_stored;         // the next stored key with the token head
+  compares_t  compares_both;
+  logic [1:0] moved;                   // stored and token head moved in the last cycle
+
+  function automatic logic below(input logic [9:0] x, input logic [9:0] y);
+    logic [10:0] difference;
+    difference = {1'b0, x} - {1'b0, y};
+    return difference[10];
+  endfunction
+
+  function automatic compares_t key_compare(input logic [19:0] stored_next, input logic [19:0] token_next);
+    return '{ends_before: below(stored_next[9:0], token_next[19:10]),
+             starts_after: below(token_next[9:0], stored_next[19:10]),
+             ends_after: below(token_next[9:0], stored_next[9:0])};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    moved <= {list_pop || !list_valid, token_pop || !token_key_valid};
+    compares_held <= compares;
+    compares_token <= key_compare(stored_key, token_key_next);
+    compares_stored <= key_compare(stored_key_next, token_key);
+    compares_both <= key_compare(stored_key_next, token_key_next);
+  end
+
+  always_comb begin
+    case (moved)
+      2'b00: compares = compares_held;
+      2'b01: compares = compares_token;
+      2'b10: compares = compares_stored;
+      default: compares = compares_both;
+    endcase
+  end
+
   // WALK STATE
   logic [8:0] remaining;               // stored clusters of the previous pad left
   logic       have_stored;             // remaining is not zero
@@ -182,8 +236,8 @@ module finder_merge
   assign candidate = token.data;
   assign pad_info = token.data[$bits(pad_info_t)-1:0];
   assign is_candidate = token_valid && token.kind == TOKEN_CANDIDATE;
-  assign ends_before = stored_key[9:0] < token_key[19:10];
-  assign overlap = stored_key[19:10] <= token_key[9:0];
+  assign ends_before = compares.ends_before;
+  assign overlap = !compares.starts_after;
   assign adjacent = pad_info.adjacent;
 
   // Clusters that no candidate can reach any more are finished one per cycle
@@ -240,7 +294,7 @@ module finder_merge
   assign q_last_scaled = {stored.head.q_last, 4'b0};
   assign pad_split = peak && stored.head.pad_low && 21'(q_last_scaled) < candidate.fq;
   assign continue_target = target && !pad_break && !time_break && !pad_split;
-  assign finish_now = stored_key[9:0] <= token_key[9:0];
+  assign finish_now = !compares.ends_after;
 
   // ACTION REGISTER
   action_t a;                          // walk step, seen by the merge decision

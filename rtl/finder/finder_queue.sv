@@ -14,6 +14,7 @@ module finder_queue #(
   output logic                 head_valid,
   output logic [WIDTH-1:0]     head_data,
   output logic [KEY_WIDTH-1:0] head_key,
+  output logic [KEY_WIDTH-1:0] key_next,   // head key after a pop, or with no head
   input  logic                 pop,
   output logic [ADDR_WIDTH:0]  fill
 );
@@ -34,6 +35,7 @@ module finder_queue #(
   assign in_ready = room && rst_n;
   assign head_data[WIDTH-1:BODY_LOW] = mem[read_ptr[ADDR_WIDTH-1:0]];
   assign read_next = read_ptr + 1'b1;
+  assign key_next = key_pop;
 
   // Head and room flags are registered from the step's own push and pop, so
   // the reader and the writer see no pointer compare.

@@ -41,7 +41,13 @@ module finder_merge_checks (
   input logic       merge_current_now,
   input logic       merge_pending_now,
   input logic       take_first_pad,
-  input logic       take_peak
+  input logic       take_peak,
+  input logic [19:0] stored_key,
+  input logic [19:0] token_key,
+  input logic       token_key_valid,
+  input logic       ends_before,
+  input logic       overlap,
+  input logic       finish_now
 );
 
   // LIST SIZES
@@ -98,6 +104,15 @@ module finder_merge_checks (
   assert property (@(posedge clk) disable iff (!rst_n)
     take_peak == (!peak_difference[10] && (b.extend || ((merge_current_now || merge_pending_now)
                                                         && peak_difference[9:0] != 10'd0))));
+
+  // KEY COMPARES
+  // The registered compares equal those of the current keys whenever both
+  // heads are shown, which every step that reads them needs.
+  assert property (@(posedge clk) disable iff (!rst_n) (list_valid && token_key_valid)
+    |-> ends_before == (stored_key[9:0] < token_key[19:10])
+        && overlap == (stored_key[19:10] <= token_key[9:0])
+        && finish_now == (stored_key[9:0] <= token_key[9:0]));
+  assert property (@(posedge clk) disable iff (!rst_n) token_valid |-> token_key_valid);
 
   // CANDIDATE AND PEAK QUEUES
   assert property (@(posedge clk) disable iff (!rst_n) token_pop |-> token_valid);
