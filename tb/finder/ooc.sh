@@ -9,3 +9,8 @@ flow/ooc.sh cluster_finder 100 "${SEEDS:-1 2}" build/finder/ooc_cluster_finder \
 
 # Every multiplier registered on both sides, at most one LUT level to and from it
 python3 flow/dsp_paths.py build/finder/ooc_cluster_finder/cluster_finder.json cluster_finder
+
+# Logic levels in front of the registers of the merge walk's one-cycle loop
+python3 tb/finder/loop_levels.py build/finder/ooc_cluster_finder/cluster_finder.json cluster_finder 8 \
+  walk_queue.head_key walk_queue.read_ptr merge_walk.list.head_key merge_walk.list.slot_read merge_walk.body_read \
+  merge_walk.moved peak_queue.read_ptr

@@ -491,3 +491,82 @@ Paths of these kinds limited earlier runs of this record. The seeds of e5340dc w
 
 - The routed physics and calibration images.
 - The pacing limit of 256 tokens is not swept. A stream that backs up half the candidate queue below the normalizer's rate, for example a row end right after a walk-bound stretch such as `zigzag_short_late`, could still drop; no committed case does.
+
+## Walk compares registered a cycle ahead
+
+Both images were placed and routed with the shell placement locked, and the core clock missed on every seed (68.4 to 72.8 MHz in physics, `runs/locked_shell_pnr.md`). The late endpoints sat on the merge walk's one-cycle loop. The walk queue's registered head key and the stored list's head key fed the 10-bit compares `ends_before`, `overlap` and `finish_now`, these made the case flags and the pops, and the pops selected the next head keys. The worst routed path was 16.08 ns, with 2.8 ns of logic and 13.2 ns of wire over six places. Out of context the finder meets 100 MHz, because the placer keeps the loop in a few tiles, so the loop itself has to get shorter.
+
+The compares are now registered a cycle ahead (b17b5ab):
+
+- Each queue gives the key its head takes when it moves (`key_next`). A head moves when it is popped or not yet shown. For the walk queue this is the existing pop key. For the stored list it is the next slot's key, the registered head key while a bypassed word is hidden, or the block-RAM word where the head would take `incoming`. A pushed word that goes straight to the head is hidden for a cycle, in which its key is already in `head_key`, so the push data never reaches a compare.
+- Three register sets hold the compares of the stored head with the next token key, of the next stored key with the token head, and of both next keys. A fourth holds the last result. The registered moves of the two heads (`moved`) pick one set in the next cycle, so the loop runs from registered compares and move bits through the select, the case logic and the pops, and back to the move bits, with no carry chain in it.
+- Each compare is the borrow of one 11-bit subtraction, and the two later-than results are inverted where they are read.
+
+An assertion holds the picked result equal to the compares of the current keys whenever both heads are shown, which every step that reads them needs. We planted three faults one at a time: the current token key in place of the next one, the stored move without its not-shown term, and the next slot's key for a hidden head. Each failed that assertion on `basic_clusters`.
+
+Two earlier versions were not kept. Selecting among four results with the pops at the end of the cycle, as `head_key` is selected, put the list's block-RAM output (4.85 ns clock to output) through the memory multiplexer, a compare and the select into the register. Every seed then failed, at 85.0 to 89.6 MHz, for 306 more logic cells. With the select after the registers but plain `<` and `<=` compares, Yosys built part of each compare from LUTs behind the carry chain, and the same path gave 99.3, 98.1 and 100.2 MHz.
+
+Out of context at 100 MHz, seeds side by side, and packed alone:
+
+```
+SEEDS="1 2 3" tb/finder/ooc.sh
+# fe17784: flow/ooc.sh cluster_finder 100 "1 2 3" <out> <the files of tb/finder/ooc.sh>
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --pack-only --json <out>/cluster_finder.json
+```
+
+| | fe17784 | b17b5ab |
+|---|---|---|
+| Seed 1 (MHz) | 104.05 | 104.44 |
+| Seed 2 (MHz) | 107.34 | 108.48 |
+| Seed 3 (MHz) | 101.53 | 109.09 |
+| TRELLIS_COMB | 5,002 | 5,148 |
+| TRELLIS_FF | 4,048 | 4,062 |
+| TRELLIS_RAMW, DP16KD, MULT18X18D | 86, 13, 7 | 86, 13, 7 |
+
+The change costs 146 logic cells and 14 flip-flops per finder. The limiting paths:
+
+| Seed | fe17784 | b17b5ab |
+|---|---|---|
+| 1 | output queue write pointer through the ready logic into the clear of `sums_data`, 4 LUTs, 2.40 ns logic, 7.21 ns routing | walk queue read pointer through the head kind (distributed RAM), the case logic and `list_pop` into `body_read`, 7 levels, 1.92 ns logic, 7.66 ns routing |
+| 2 | a walk queue register through the case logic and `token_pop` into the walk queue's `head_key`, 8 LUTs, 2.12 ns logic, 7.19 ns routing | an entry-update register through the entry arithmetic into the pending entry, 8 LUTs, 2.12 ns logic, 7.09 ns routing |
+| 3 | a walk register through the `flush_after_event` adder and its compares, 3.07 ns logic, 6.78 ns routing | the list's slot read through the pad-span subtract into the action register, 2.93 ns logic, 6.23 ns routing |
+
+On fe17784 seed 2 is limited by the loop through the pops, and on b17b5ab seed 1 is. Neither path passes a compare out of context, because the out-of-context placer keeps the compare next to the case logic. What b17b5ab takes out of the loop is the carry chain with its wires to and from the carry column, and in the routed images each of those wires cost about 2 ns.
+
+### Levels left in the loop
+
+`tb/finder/loop_levels.py` counts the logic levels in front of named registers of the synthesized netlist. A LUT, a distributed-RAM read and a carry chain entered through a data input count one level each. `tb/finder/ooc.sh` now runs it on the loop registers with a limit of 8, and it fails with a limit of 7 on b17b5ab and on a register the netlist does not hold.
+
+| Register | fe17784 | b17b5ab |
+|---|---|---|
+| `walk_queue.head_key` | 8 | 8 |
+| `walk_queue.read_ptr` | 6 | 6 |
+| `merge_walk.list.head_key` | 8 | 7 |
+| `merge_walk.list.slot_read` | 7 | 7 |
+| `merge_walk.body_read` | 7 | 7 |
+| `peak_queue.read_ptr` | 5 | 5 |
+| `merge_walk.moved` | none | 7 |
+
+The count hardly moves. It weighs a carry chain as one level, and synthesis maps the walk's case logic, which takes several dozen register outputs, into five or six LUT levels whichever input arrives last. On fe17784 the deepest path into the list's pop starts at `flush_done_total` and passes the 11-bit compare of `marker_due`. On b17b5ab it starts at the walk queue's read pointer and passes the distributed-RAM read of the head token's kind.
+
+### Tried and not kept
+
+We kept the head token's kind in the walk queue's registered key (the probe's fields reordered so that kind, lo and hi sit at the bottom), replaced `current_count != 0` in the pad step by a registered flag, and registered the head flag of both block-RAM FIFOs from their next slot indices. The logs of the short cases, `run_pace.sh --pacing` and `--queue-full` stayed identical, both new flags held their assertions, and the figures were:
+
+| | b17b5ab | With the three changes |
+|---|---|---|
+| Seeds 1 / 2 / 3 (MHz) | 104.44 / 108.48 / 109.09 | 107.12 / 111.26 / 109.83 |
+| TRELLIS_COMB | 5,148 | 5,169 |
+| Levels into `merge_walk.list.slot_read`, `moved`, `walk_queue.head_key` | 7, 7, 8 | 7, 7, 8 |
+
+The levels did not fall. The deepest path into the list's pop then started at `flush_done_total` again, through `marker_due`, and the gain of 0.7 to 2.8 MHz lies inside the spread between placements that this record has shown before. We did not keep the changes for 21 more logic cells. With them, selecting the token's move at the end of the cycle as well, so that the next cycle's select has two inputs instead of four, gave 99.1, 104.9 and 101.7 MHz, because the block-RAM word then passed that select too.
+
+### Other runs
+
+`tb/finder/run.sh` on the fourteen cases of `tb/run_units.sh`, `zigzag_short_late` and `dense_clusters` in every mode, `tb/finder/run_pace.sh --pacing` and `tb/finder/run_pace.sh --queue-full` give logs identical line for line to those of fe17784, records, cycle counts, stalls, backlogs and drops included. `--queue-full` fails on both, as its listed miss says. `tb/finder/run.sh` on the seven full cases (`capacity_full`, `dense_full`, `gigabit_full`, `long_short_full`, `pads_1000_1000_1_1_full`, `physics_full`, `zigzag_full`, 3 min each side) also gives identical logs, and every run passes. `make lint` passes for the three variants. `flow/dsp_paths.py` passes all seven multipliers.
+
+### Not run
+
+- The routed physics and calibration images. Whether the core clock now meets 75 MHz is open.
+- `tb/core/run.sh` and the rest of `tb/run_units.sh`.
+- The peak test's own loop (probe head, extent compares, `probe_pop`) is unchanged. It limited one placement of the last tried version at 10.1 ns, with 1.92 ns of logic.
