@@ -563,10 +563,10 @@ The levels did not fall. The deepest path into the list's pop then started at `f
 
 ### Other runs
 
-`tb/finder/run.sh` on the fourteen cases of `tb/run_units.sh`, `zigzag_short_late` and `dense_clusters` in every mode, `tb/finder/run_pace.sh --pacing` and `tb/finder/run_pace.sh --queue-full` give logs identical line for line to those of fe17784, records, cycle counts, stalls, backlogs and drops included. `--queue-full` fails on both, as its listed miss says. `tb/finder/run.sh` on the seven full cases (`capacity_full`, `dense_full`, `gigabit_full`, `long_short_full`, `pads_1000_1000_1_1_full`, `physics_full`, `zigzag_full`, 3 min each side) also gives identical logs, and every run passes. `make lint` passes for the three variants. `flow/dsp_paths.py` passes all seven multipliers.
+`tb/finder/run.sh` on the fourteen cases of `tb/run_units.sh`, `zigzag_short_late` and `dense_clusters` in every mode, `tb/finder/run_pace.sh --pacing` and `tb/finder/run_pace.sh --queue-full` give logs identical line for line to those of fe17784, records, cycle counts, stalls, backlogs and drops included. `--queue-full` fails on both, as its listed miss says. `tb/finder/run.sh` on the seven full cases (`capacity_full`, `dense_full`, `gigabit_full`, `long_short_full`, `pads_1000_1000_1_1_full`, `physics_full`, `zigzag_full`, 3 min each side) also gives identical logs, and every run passes. `tb/core/run.sh` on `basic_clusters`, `zigzag_samples` and `row_end_capacity` passes with the same output as on fe17784. `make lint` passes for the three variants. `flow/dsp_paths.py` passes all seven multipliers.
 
 ### Not run
 
 - The routed physics and calibration images. Whether the core clock now meets 75 MHz is open.
-- `tb/core/run.sh` and the rest of `tb/run_units.sh`.
+- The rest of `tb/run_units.sh`, which covers no finder RTL beyond the runs above.
 - The peak test's own loop (probe head, extent compares, `probe_pop`) is unchanged. It limited one placement of the last tried version at 10.1 ns, with 1.92 ns of logic.
