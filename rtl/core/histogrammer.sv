@@ -25,6 +25,43 @@ module histogrammer (
     OP_CLEAR
   } operation_t;
 
+  // INPUT REGISTERS
+  // The finder's merge walk and the register window lie far from the
+  // histogram RAMs, so every input is registered here first. Clusters, reads
+  // and clears all arrive one cycle later, which keeps their order. The keep
+  // holds a copy of the shift and of the read address in each histogrammer,
+  // because one merged copy puts the shared bin decode and address wires far
+  // from most of them.
+  logic        cluster_valid;
+  logic [8:0]  cluster_channel;
+  logic [18:0] cluster_charge;
+  logic [4:0]  shift;
+  logic        read_start;
+  logic [12:0] read_word;
+  logic        clear_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cluster_valid <= 1'b0;
+      read_start <= 1'b0;
+      clear_start <= 1'b0;
+    end else begin
+      cluster_valid <= hist_valid;
+      read_start <= read_request;
+      clear_start <= clear_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cluster_channel <= hist_channel;
+    cluster_charge <= hist_charge;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    shift <= hist_shift;
+    read_word <= read_address;
+  end
+
   // BIN SELECTION
   // The shift is split into a coarse step of four bits and a fine step, and
   // only the four bin bits and the overflow are formed, where a full 19-bit
@@ -35,22 +72,22 @@ module histogrammer (
   logic [6:0]  fine;
   logic [3:0]  bin;
 
-  assign padded = {4'b0, hist_charge};
+  assign padded = {4'b0, cluster_charge};
 
   always_comb begin
     window = '0;
     above_window = 1'b0;
-    unique case (hist_shift[4:2])
-      3'd0: {above_window, window} = {|hist_charge[18:7], padded[6:0]};
-      3'd1: {above_window, window} = {|hist_charge[18:11], padded[10:4]};
-      3'd2: {above_window, window} = {|hist_charge[18:15], padded[14:8]};
+    unique case (shift[4:2])
+      3'd0: {above_window, window} = {|cluster_charge[18:7], padded[6:0]};
+      3'd1: {above_window, window} = {|cluster_charge[18:11], padded[10:4]};
+      3'd2: {above_window, window} = {|cluster_charge[18:15], padded[14:8]};
       3'd3: window = padded[18:12];
       3'd4: window = padded[22:16];
       default: ;
     endcase
   end
 
-  assign fine = window >> hist_shift[1:0];
+  assign fine = window >> shift[1:0];
   assign bin = above_window || fine[6:4] != '0 ? 4'd15 : fine[3:0];
 
   // UPDATE QUEUE
@@ -64,8 +101,8 @@ module histogrammer (
 
   sync_fifo #(.WIDTH(13), .DEPTH(4)) update_queue (
     .clk, .rst_n,
-    .in_valid(hist_valid), .in_ready(),
-    .in_data({hist_channel, bin}),
+    .in_valid(cluster_valid), .in_ready(),
+    .in_data({cluster_channel, bin}),
     .out_valid(queued_valid), .out_ready(queued_ready),
     .out_data(queued),
     .fill(queue_fill)
@@ -85,7 +122,7 @@ module histogrammer (
       operation = OP_UPDATE;
     end else if (read_pending) begin
       operation = OP_READ;
-      operation_address = read_address;
+      operation_address = read_word;
     end else if (clearing) begin
       operation = OP_CLEAR;
       operation_address = {clear_row, 1'b0};
@@ -104,9 +141,9 @@ module histogrammer (
       clearing <= 1'b1;
       clear_row <= '0;
     end else begin
-      if (read_request) read_pending <= 1'b1;
+      if (read_start) read_pending <= 1'b1;
       else if (operation == OP_READ) read_pending <= 1'b0;
-      if (clear_request) begin
+      if (clear_start) begin
         clearing <= 1'b1;
         clear_row <= '0;
       end else if (operation == OP_CLEAR) begin

@@ -41,7 +41,7 @@ module histogrammer_tb;
 
   // The queue in front of the RAM must never be full when a cluster arrives.
   always @(posedge clk) begin
-    if (rst_n && hist_valid && !dut.update_queue.in_ready) error("cluster lost at a full update queue");
+    if (rst_n && dut.cluster_valid && !dut.update_queue.in_ready) error("cluster lost at a full update queue");
   end
 
   // Reference counts follow every accepted cluster.
@@ -205,8 +205,11 @@ module histogrammer_tb;
       if (value != 8191) error($sformatf("saturated counter reads %0d", value));
 
       // Clear, then reads find zero everywhere, the saturated counter too.
-      // Without traffic a clear takes one slot per row of two counters.
+      // Without traffic a clear takes one slot per row of two counters. It
+      // starts one cycle after the request, behind the input register.
       request_clear();
+      @(posedge clk);
+      if (!clear_busy) error("an idle clear did not start one cycle after its request");
       clear_cycles = 0;
       while (clear_busy) begin
         @(posedge clk);
