@@ -177,6 +177,7 @@ module sequence_decoder
   end
 
   // CORRECTION STAGE REGISTERS
+  logic        format_error;   // one cycle per error
   logic        correct_valid;
   logic [2:0]  correct_kind;
   logic [26:0] correct_data;
@@ -199,7 +200,7 @@ module sequence_decoder
       pedestal <= '0;
       gain <= '0;
       fragment_flags <= '0;
-      format_errors <= '0;
+      format_error <= 1'b0;
       correct_valid <= 1'b0;
       correct_kind <= '0;
       correct_data <= '0;
@@ -207,6 +208,7 @@ module sequence_decoder
       correct_gain <= '0;
     end else begin
       if (flush) flushing <= 1'b1;
+      format_error <= 1'b0;
 
       if (advance) begin
         correct_valid <= 1'b0;
@@ -231,7 +233,7 @@ module sequence_decoder
                 correct_valid <= 1'b1;
                 correct_data <= 27'(fragment_flags | 16'(1 << FLAG_FORMAT));
                 fragment_open <= 1'b0;
-                format_errors <= format_errors + 16'(format_errors != 16'hFFFF);
+                format_error <= 1'b1;
               end
             end
             2'd1: begin
@@ -260,7 +262,7 @@ module sequence_decoder
           header_words <= '0;
           if (!is_marker) begin
             stray <= 1'b1;
-            format_errors <= format_errors + 16'(format_errors != 16'hFFFF);
+            format_error <= 1'b1;
           end
 
         // Markers inside a fragment
@@ -276,7 +278,7 @@ module sequence_decoder
 
         // Words outside a fragment
         end else if (parse_valid && !fragment_open) begin
-          if (!stray) format_errors <= format_errors + 16'(format_errors != 16'hFFFF);
+          if (!stray) format_error <= 1'b1;
           stray <= 1'b1;
 
         // Event trailer
@@ -291,7 +293,7 @@ module sequence_decoder
             resync <= 1'b1;
             if (!resync) begin
               fragment_flags[FLAG_FORMAT] <= 1'b1;
-              format_errors <= format_errors + 16'(format_errors != 16'hFFFF);
+              format_error <= 1'b1;
             end
           end else begin
             correct_valid <= 1'b1;
@@ -322,11 +324,20 @@ module sequence_decoder
           end else begin
             resync <= 1'b1;
             fragment_flags[FLAG_FORMAT] <= 1'b1;
-            format_errors <= format_errors + 16'(format_errors != 16'hFFFF);
+            format_error <= 1'b1;
           end
         end
       end
     end
+  end
+
+  // FORMAT ERROR COUNTER
+  // The counter is read through the register window and tends to be placed
+  // beside it, so it counts a registered error flag one cycle late instead
+  // of the parse decisions themselves.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) format_errors <= '0;
+    else if (format_error && format_errors != 16'hFFFF) format_errors <= format_errors + 1'b1;
   end
 
   // GAIN
