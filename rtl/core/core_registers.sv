@@ -60,7 +60,6 @@ module core_registers
   } state_t;
 
   state_t      state;
-  logic [23:0] address;
   logic        write;
   logic [31:0] write_data;
   logic [2:0]  table_link;
@@ -93,36 +92,71 @@ module core_registers
   // DECODE
   // A write whose value does not fit its field is refused with an error and
   // changes nothing. Counters are read-only. Range checks test the upper bits
-  // for zero rather than compare all 32.
-  logic known;
-  logic writable;
-  logic fits;
-  logic is_counter;
-  logic is_histogram;
+  // for zero rather than compare all 32. The request is decoded as it is
+  // taken in, so DECODE only applies registered results to registers that
+  // are placed far apart.
+  typedef struct packed {
+    logic peak_threshold;
+    logic split_fraction;
+    logic hist_shift;
+    logic table_address;
+    logic table_low;
+    logic table_high;
+    logic hist_address;
+    logic hist_clear;
+  } store_t;
 
-  assign is_counter = address[23:5] == COUNTERS[23:5];
-  assign is_histogram = address == HIST_ADDRESS || address == HIST_DATA || address == HIST_CLEAR;
+  logic   known;
+  logic   writable;
+  logic   fits;
+  logic   is_counter;
+  logic   is_histogram;
+  logic   error;
+  store_t store_next;
+  store_t store;        // the register an accepted write changes, one-hot
+  logic   refused;
+  logic   hist_fetch;   // an accepted HIST_DATA read
+
+  assign is_counter = request_addr[23:5] == COUNTERS[23:5];
+  assign is_histogram = request_addr == HIST_ADDRESS || request_addr == HIST_DATA
+                        || request_addr == HIST_CLEAR;
 
   always_comb begin
     known = 1'b1;
     writable = 1'b1;
     fits = 1'b1;
-    unique case (address)
-      PEAK_THRESHOLD:  fits = write_data[31:10] == '0;
-      SPLIT_FRACTION:  fits = write_data[31:5] == '0 && write_data[4:0] <= 5'd16;
-      HIST_SHIFT:      fits = write_data[31:5] == '0 && write_data[4:0] <= 5'd18;
-      TABLE_ADDRESS:   fits = write_data[31:12] == '0;
+    unique case (request_addr)
+      PEAK_THRESHOLD:  fits = request_wdata[31:10] == '0;
+      SPLIT_FRACTION:  fits = request_wdata[31:5] == '0 && request_wdata[4:0] <= 5'd16;
+      HIST_SHIFT:      fits = request_wdata[31:5] == '0 && request_wdata[4:0] <= 5'd18;
+      TABLE_ADDRESS:   fits = request_wdata[31:12] == '0;
       TABLE_DATA_LOW:  fits = 1'b1;
-      TABLE_DATA_HIGH: fits = write_data[31:4] == '0;
-      HIST_ADDRESS:    fits = write_data[31:16] == '0;
+      TABLE_DATA_HIGH: fits = request_wdata[31:4] == '0;
+      HIST_ADDRESS:    fits = request_wdata[31:16] == '0;
       HIST_DATA:       writable = 1'b0;
-      HIST_CLEAR:      fits = write_data[31:8] == '0;
+      HIST_CLEAR:      fits = request_wdata[31:8] == '0;
       default: begin
         known = is_counter;
         writable = 1'b0;
       end
     endcase
     if (is_histogram && !HISTOGRAMS) known = 1'b0;
+  end
+
+  assign error = !known || (request_write && (!writable || !fits));
+
+  always_comb begin
+    store_next = '0;
+    if (request_write && !error) begin
+      store_next.peak_threshold = request_addr == PEAK_THRESHOLD;
+      store_next.split_fraction = request_addr == SPLIT_FRACTION;
+      store_next.hist_shift = request_addr == HIST_SHIFT;
+      store_next.table_address = request_addr == TABLE_ADDRESS;
+      store_next.table_low = request_addr == TABLE_DATA_LOW;
+      store_next.table_high = request_addr == TABLE_DATA_HIGH;
+      store_next.hist_address = request_addr == HIST_ADDRESS;
+      store_next.hist_clear = request_addr == HIST_CLEAR;
+    end
   end
 
   // READ DATA
@@ -168,15 +202,24 @@ module core_registers
   assign read_value = counter_value | table_low_value | 32'(table_high_value) | setting_value;
 
   // ACCESS SEQUENCE
-  logic error;
+  // The histogram answer is registered before it is used, because the
+  // histogrammers lie across the die from the window.
+  logic        hist_answer;
+  logic [12:0] hist_word;
 
-  assign error = !known || (write && (!writable || !fits));
   assign hist_read_address = hist_pointer[12:0];
+
+  always_ff @(posedge clk) begin
+    hist_answer <= (hist_read_done & hist_select) != '0;
+    hist_word <= hist_value;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      address <= '0;
+      store <= '0;
+      refused <= 1'b0;
+      hist_fetch <= 1'b0;
       write <= 1'b0;
       write_data <= '0;
       reg_ack <= 1'b0;
@@ -208,7 +251,9 @@ module core_registers
       unique case (state)
         IDLE: begin
           if (request) begin
-            address <= request_addr;
+            store <= store_next;
+            refused <= error;
+            hist_fetch <= !request_write && !error && request_addr == HIST_DATA;
             counter_select <= request_addr[23:5] == COUNTERS[23:5] ? 32'd1 << request_addr[4:0] : '0;
             table_low_select <= request_addr == TABLE_DATA_LOW ? table_select : '0;
             table_high_select <= request_addr == TABLE_DATA_HIGH ? table_select : '0;
@@ -230,28 +275,23 @@ module core_registers
 
         DECODE: begin
           reg_rdata <= write ? '0 : read_value;
-          reg_error <= error;
+          reg_error <= refused;
           state <= ANSWER;
-          if (!error && write) begin
-            unique case (address)
-              PEAK_THRESHOLD: peak_threshold <= write_data[9:0];
-              SPLIT_FRACTION: split_fraction <= write_data[4:0];
-              HIST_SHIFT:     hist_shift <= write_data[4:0];
-              TABLE_ADDRESS: begin
-                {table_link, table_address} <= write_data[11:0];
-                table_select <= 8'd1 << write_data[11:9];
-              end
-              TABLE_DATA_LOW: table_low <= write_data;
-              TABLE_DATA_HIGH: begin
-                table_write[table_link] <= 1'b1;
-                table_write_data <= {write_data[3:0], table_low};
-              end
-              HIST_ADDRESS:   hist_pointer <= write_data[15:0];
-              HIST_CLEAR:     hist_clear_request <= write_data[7:0];
-              default: ;
-            endcase
+          if (store.peak_threshold) peak_threshold <= write_data[9:0];
+          if (store.split_fraction) split_fraction <= write_data[4:0];
+          if (store.hist_shift) hist_shift <= write_data[4:0];
+          if (store.table_address) begin
+            {table_link, table_address} <= write_data[11:0];
+            table_select <= 8'd1 << write_data[11:9];
           end
-          if (!error && !write && address == HIST_DATA) begin
+          if (store.table_low) table_low <= write_data;
+          if (store.table_high) begin
+            table_write[table_link] <= 1'b1;
+            table_write_data <= {write_data[3:0], table_low};
+          end
+          if (store.hist_address) hist_pointer <= write_data[15:0];
+          if (store.hist_clear) hist_clear_request <= write_data[7:0];
+          if (hist_fetch) begin
             hist_read_request[hist_pointer[15:13]] <= 1'b1;
             hist_select <= 8'd1 << hist_pointer[15:13];
             state <= HISTOGRAM;
@@ -267,8 +307,8 @@ module core_registers
         end
 
         HISTOGRAM: begin
-          if ((hist_read_done & hist_select) != '0) begin
-            reg_rdata <= 32'(hist_value);
+          if (hist_answer) begin
+            reg_rdata <= 32'(hist_word);
             reg_ack <= 1'b1;
             hist_pointer <= hist_pointer + 1'b1;
             state <= IDLE;
