@@ -91,13 +91,15 @@ module readout_core
 
     // The elastic FIFOs sit beside their pins and the finders across the
     // die, so each stream and the thresholds are registered once between.
+    // The keep holds one threshold copy per link, because synthesis would
+    // otherwise merge the eight into one register far from most finders.
     sync_fifo #(.WIDTH(16), .DEPTH(2)) word_slice (
       .clk, .rst_n(decoder_rst_n),
       .in_valid(fifo_valid[link]), .in_ready(fifo_ready[link]), .in_data(fifo_data[link]),
       .out_valid(word_valid), .out_ready(word_ready), .out_data(word_data), .fill()
     );
 
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
       link_peak_threshold <= peak_threshold;
       link_split_fraction <= split_fraction;
     end
