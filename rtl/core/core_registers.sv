@@ -53,6 +53,7 @@ module core_registers
   typedef enum logic [2:0] {
     IDLE,
     TABLE_WAIT,
+    TABLE_HOLD,
     TABLE_SETTLE,
     DECODE,
     ANSWER,
@@ -267,10 +268,11 @@ module core_registers
           end
         end
 
-        // The decoders show a table word three cycles after its address
+        // The decoders show a table word four cycles after its address
         // changes, and the address moves on in ANSWER or DECODE. The read
-        // data is taken in DECODE, at least four cycles after either.
-        TABLE_WAIT: state <= TABLE_SETTLE;
+        // data is taken in DECODE, at least five cycles after either.
+        TABLE_WAIT: state <= TABLE_HOLD;
+        TABLE_HOLD: state <= TABLE_SETTLE;
         TABLE_SETTLE: state <= DECODE;
 
         DECODE: begin

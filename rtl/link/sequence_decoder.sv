@@ -30,15 +30,25 @@ module sequence_decoder
   // TABLE
   // One read port serves both the register window and the pad lookups. The
   // block RAM's output register is on, so a word is in ram_data two cycles
-  // after its read and table_read_data follows table_address three cycles
-  // later. The register side takes the port whenever its address changes or
-  // after a write. A pad header waits in the FIFO for a read cycle. Neither
-  // side reads while a table word is written, because a read of the word
-  // being written is undefined in the block RAM, so the register side shows
-  // the new word instead of the old one a cycle later.
+  // after its read. The register window's address, store strobe and word are
+  // taken into flip-flops first, so its side of the port works one cycle
+  // late and table_read_data follows table_address four cycles later. The
+  // register side takes the port whenever its address changes or after a
+  // store, and register_turn says so a cycle ahead, so the read address is
+  // picked between flip-flops. A pad header waits in the FIFO for a read
+  // cycle. Neither side reads while a table word is stored, because a read
+  // of the word being written is undefined in the block RAM, so the register
+  // side shows the new word instead of the old one a cycle later. A pad
+  // header's entry may also be read while the header waits, which changes
+  // nothing because ram_data is taken only two cycles after a lookup or a
+  // register read.
+  logic        table_store;
+  logic [8:0]  store_address;   // also the register side's read address
+  logic [35:0] store_data;
+  logic        register_turn;
   logic        register_read;
-  logic        register_stale;
   logic [8:0]  shown_address;
+  logic [8:0]  shown_next;
   logic        register_read_last;
   logic        register_read_ready;
   logic [35:0] read_hold;
@@ -49,22 +59,33 @@ module sequence_decoder
   logic [35:0] ram_data;
   logic        head_is_pad;
 
-  assign register_read = rst_n && !table_write && (register_stale || table_address != shown_address);
+  assign register_read = rst_n && register_turn && !table_store;
   assign head_is_pad = fifo_data[15:14] == ENTRY_DATA && fifo_data[11:9] == 3'b101;
-  assign fifo_ready = rst_n && advance && !(head_is_pad && (register_read || table_write));
+  assign fifo_ready = rst_n && advance && !(head_is_pad && (register_turn || table_store));
   assign lookup = fifo_valid && fifo_ready && head_is_pad;
+  assign shown_next = register_read ? store_address : shown_address;
 
   ram_sdp_outreg #(.WIDTH(36), .DEPTH(512), .ONE_CLOCK(1)) table_ram (
-    .wclk(clk), .wen(table_write && rst_n), .waddr(table_address), .wdata(table_write_data),
-    .rclk(clk), .ren(lookup || register_read),
-    .raddr(lookup ? fifo_data[8:0] : table_address), .oce(1'b1), .rdata(ram_data)
+    .wclk(clk), .wen(table_store && rst_n), .waddr(store_address), .wdata(store_data),
+    .rclk(clk), .ren(rst_n && !table_store && (register_turn || (fifo_valid && head_is_pad))),
+    .raddr(register_turn ? store_address : fifo_data[8:0]), .oce(1'b1), .rdata(ram_data)
   );
 
   assign table_read_data = read_hold;
 
+  // The keep holds one address copy in each decoder, beside its block RAM,
+  // because the eight copies would otherwise be merged into one.
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) store_address <= '0;
+    else store_address <= table_address;
+  end
+
+  always_ff @(posedge clk) store_data <= table_write_data;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      register_stale <= 1'b1;
+      table_store <= 1'b0;
+      register_turn <= 1'b1;
       shown_address <= '0;
       register_read_last <= 1'b0;
       register_read_ready <= 1'b0;
@@ -73,9 +94,10 @@ module sequence_decoder
       lookup_moved <= 1'b0;
       lookup_ready <= 1'b0;
     end else begin
-      register_stale <= table_write;
-      if (register_read) shown_address <= table_address;
-      register_read_last <= register_read && !lookup;
+      table_store <= table_write;
+      register_turn <= table_store || table_address != shown_next;
+      shown_address <= shown_next;
+      register_read_last <= register_read;
       register_read_ready <= register_read_last;
       if (register_read_ready) read_hold <= ram_data;
       lookup_last <= lookup;

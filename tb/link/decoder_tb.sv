@@ -102,6 +102,8 @@ module decoder_tb;
   bit          expected_valid = 1'b0;
   logic [35:0] expected_middle = '0;
   bit          expected_middle_valid = 1'b0;
+  logic [35:0] expected_early = '0;
+  bit          expected_early_valid = 1'b0;
   logic [35:0] expected_next = '0;
   bit          expected_next_valid = 1'b0;
 
@@ -113,7 +115,7 @@ module decoder_tb;
     table_write <= 1'b0;
 
     // Register port: the read data of a cycle is the entry at the address of
-    // three cycles before. A cycle with a write reads nothing.
+    // four cycles before. A cycle with a write reads nothing.
     if (expected_valid && core_rst_n) begin
       checked_reads++;
       if (table_read_data !== expected_read) begin
@@ -124,8 +126,10 @@ module decoder_tb;
     end
     expected_read = expected_middle;
     expected_valid = expected_middle_valid;
-    expected_middle = expected_next;
-    expected_middle_valid = expected_next_valid;
+    expected_middle = expected_early;
+    expected_middle_valid = expected_early_valid;
+    expected_early = expected_next;
+    expected_early_valid = expected_next_valid;
     expected_next = shadow[table_address];
     expected_next_valid = core_rst_n && loaded && !table_write;
     if (table_write && core_rst_n) shadow[table_address] = table_write_data;

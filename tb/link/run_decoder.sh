@@ -78,9 +78,10 @@ run_link directed "$case_dir" 0 exact +seed=2 +ready_percent=80 +spare_from=16
 run_link truncate build/cases/long_short_pads 0 truncate +seed=6 +stall_from=500 +stall_until=3000
 
 # FLUSH AND CORE RESET
-# The flush at core cycle 300 falls between two fragments and must change nothing.
+# The flush at core cycle 320 falls between two fragments and must change nothing. The
+# gap runs from cycle 302 to about 342 of the run, so the flush sits in its middle.
 run_link flush build/cases/basic_clusters 0 flush +seed=3 +ready_percent=95 +flush_at=350 +flush_length=1
-run_link flush_between build/cases/basic_clusters 0 exact +seed=3 +ready_percent=95 +flush_at=300 +flush_length=1
+run_link flush_between build/cases/basic_clusters 0 exact +seed=3 +ready_percent=95 +flush_at=320 +flush_length=1
 run_link flush_level build/cases/basic_clusters 1 flush +seed=4 +flush_at=250 +flush_length=40
 run_link core_reset build/cases/basic_clusters 0 reset +seed=5 +core_reset_at=330 +core_reset_length=9
 
