@@ -160,6 +160,8 @@ On the branch head:
   basic_clusters:shell_map_calibration, basic_clusters:shell_map,
   basic_clusters:reset_core, basic_clusters:requests_in_flight and
   limit_change:threshold_write: all pass.
+- `tb/xcheck/run.sh calibration` and `tb/xcheck/run.sh physics`: no unknown
+  sample at any board output.
 
 The new idle clear check fails when the clear starts two cycles after its
 request (a mutant of the histogrammer).
