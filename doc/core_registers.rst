@@ -92,7 +92,10 @@ Core registers
 The core window (0x001000 to 0x0017FF) sits in the core clock domain and is
 reached through the control unit's register crossing. Each request gets
 exactly one acknowledge, three core cycles after the request for every
-register except HIST_DATA, which waits for its histogram read.
+register except two. A read of TABLE_DATA_LOW or TABLE_DATA_HIGH is
+acknowledged six cycles after the request, because the decoders show a table
+word four cycles after its address, and HIST_DATA waits for its histogram
+read.
 
 Access rules
 ------------

@@ -1315,7 +1315,8 @@ takes one.
    * - decoder table, per link
      - 36 x 512, 1
      - a stage between fetch and parse, so items leave one core cycle later;
-       ``table_read_data`` follows ``table_address`` three cycles later, and
+       the read address is picked between flip-flops, so
+       ``table_read_data`` follows ``table_address`` four cycles later, and
        nothing reads the table while a word is written
    * - event builder, event table
      - 32 x 512, 1
