@@ -56,13 +56,23 @@ module cluster_finder
     .token(split_token)
   );
 
-  // The split stage runs on a registered space check, so the queue fill does
-  // not reach its stall fan-out in the same cycle. One place is kept for the
-  // token that may be written while the check is in flight. The probe memory
-  // is checked through the sums memory: the merge walk pops a token only after
-  // the peak test has, and at most three sums wait outside their memory, so the
-  // probe memory never holds more than three words beyond the sums memory.
-  assign split_ready_next = sums_fill <= ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH - 5);
+  // SPACE CHECK
+  // The split stage runs on a registered ready, so the queue fill does not
+  // reach its stall fan-out in the same cycle. The ready is loaded with
+  // whether both memories will have a free place in the next cycle. A memory
+  // that holds 511 words or more held a word in the cycle before too, so its
+  // output register is loaded and it is read in this cycle exactly when a
+  // head slot is free. The terms are kept as nets, so that synthesis cannot
+  // fold them into a deeper tree and the ready stays three LUTs behind
+  // flip-flops.
+  (* keep *) logic sums_full, sums_nearly_full;
+  (* keep *) logic probe_full, probe_nearly_full;
+  (* keep *) logic sums_slots_full, probe_slots_full;
+  (* keep *) logic sums_filled, probe_filled;  // full in the next cycle unless read
+
+  assign sums_filled = sums_full || (sums_nearly_full && split_push);
+  assign probe_filled = probe_full || (probe_nearly_full && split_push);
+  assign split_ready_next = !(sums_slots_full && sums_filled) && !(probe_slots_full && probe_filled);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) split_ready <= 1'b0;
@@ -104,7 +114,10 @@ module cluster_finder
     .head_valid(sums_valid_head),
     .head_data(sums_head),
     .pop(token_pop),
-    .fill(sums_fill)
+    .fill(sums_fill),
+    .full(sums_full),
+    .nearly_full(sums_nearly_full),
+    .slots_full(sums_slots_full)
   );
 
   finder_fifo #(.WIDTH(PROBE_WIDTH + 1), .DEPTH(QUEUE_DEPTH)) probe_queue (
@@ -115,7 +128,10 @@ module cluster_finder
     .head_valid(probe_valid),
     .head_data({probe_adjacent, probe}),
     .pop(probe_pop),
-    .fill()
+    .fill(),
+    .full(probe_full),
+    .nearly_full(probe_nearly_full),
+    .slots_full(probe_slots_full)
   );
 
   // HAND-OVER TO THE MERGE WALK

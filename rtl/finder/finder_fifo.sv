@@ -11,7 +11,10 @@ module finder_fifo #(
   output logic              head_valid,
   output logic [WIDTH-1:0]  head_data,
   input  logic              pop,
-  output logic [ADDR_WIDTH:0] fill
+  output logic [ADDR_WIDTH:0] fill,
+  output logic              full,         // fill is DEPTH
+  output logic              nearly_full,  // fill is DEPTH - 1 or more
+  output logic              slots_full    // both head slots hold a word
 );
 
   logic [ADDR_WIDTH:0] write_ptr;
@@ -24,11 +27,11 @@ module finder_fifo #(
   logic [WIDTH-1:0]    slot_odd;
   logic [1:0]          slot_write;
   logic [1:0]          slot_read;
-  logic                slots_full;
 
   // MEMORY
-  // The writer never fills the memory, so a read never meets a write to the
-  // same address and synthesis need not guard the collision.
+  // The writer never writes into a full memory and the reader never reads an
+  // empty one, so a read never meets a write to the same address and
+  // synthesis need not guard the collision.
   ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH), .COLLISION_FREE(1)) memory (
     .wclk(clk), .wen(push), .waddr(write_ptr[ADDR_WIDTH-1:0]), .wdata(push_data),
     .rclk(clk), .ren(read_issue), .raddr(read_ptr[ADDR_WIDTH-1:0]), .rdata(read_data)
@@ -37,8 +40,7 @@ module finder_fifo #(
   // The RAM output register is the third place of the head. It holds its word
   // while both slots are full, and every step is decided on registered slot
   // indices, so the pop reaches neither the RAM nor the wide slot enables.
-  // The writer checks its space a cycle ahead against fill, which counts the
-  // words still in the RAM only.
+  // Fill counts the words still in the RAM only.
   assign fill = write_ptr - read_ptr;
   assign slots_full = slot_write == {~slot_read[1], slot_read[0]};
   assign move = read_valid && !slots_full;
@@ -67,6 +69,51 @@ module finder_fifo #(
   always_ff @(posedge clk) begin
     if (move && !slot_write[0]) slot_even <= read_data;
     if (move && slot_write[0]) slot_odd <= read_data;
+  end
+
+  // FILL FLAGS
+  // The writer checks its space a cycle ahead, which a compare on the
+  // pointers is too slow for. The flags follow from the fill of the cycle
+  // before, kept where it is DEPTH - 2 or more, and the word written and the
+  // word read since, so both are exact and one LUT behind flip-flops. At that
+  // fill the memory has not been empty for two cycles, so its output register
+  // is loaded and a read was issued exactly when a head slot was free, which
+  // is known without the pointer compare of read_issue.
+  logic [1:0] top_last;    // fill of the cycle before less DEPTH - 3, 0 below DEPTH - 2
+  logic       push_last;
+  logic       read_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      top_last <= '0;
+      push_last <= 1'b0;
+      read_last <= 1'b0;
+    end else begin
+      top_last <= fill >= (ADDR_WIDTH+1)'(DEPTH - 2) ? 2'(fill - (ADDR_WIDTH+1)'(DEPTH - 3)) : 2'd0;
+      push_last <= push;
+      read_last <= !slots_full;
+    end
+  end
+
+  always_comb begin
+    case (top_last)
+      2'd3: begin
+        full = !read_last;
+        nearly_full = 1'b1;
+      end
+      2'd2: begin
+        full = push_last && !read_last;
+        nearly_full = push_last || !read_last;
+      end
+      2'd1: begin
+        full = 1'b0;
+        nearly_full = push_last && !read_last;
+      end
+      default: begin
+        full = 1'b0;
+        nearly_full = 1'b0;
+      end
+    endcase
   end
 
 endmodule

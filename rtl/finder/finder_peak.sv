@@ -31,7 +31,10 @@ module finder_peak
     .head_valid(list_valid),
     .head_data(stored),
     .pop(list_pop),
-    .fill()
+    .fill(),
+    .full(),
+    .nearly_full(),
+    .slots_full()
   );
 
   // WALK

@@ -207,7 +207,14 @@ module finder_fifo_checks #(
   input logic                read_issue,
   input logic [ADDR_WIDTH:0] write_ptr,
   input logic [ADDR_WIDTH:0] read_ptr,
-  input logic [ADDR_WIDTH:0] fill
+  input logic [ADDR_WIDTH:0] fill,
+  input logic                full,
+  input logic                nearly_full,
+  input logic                slots_full,
+  input logic                read_valid,
+  input logic [1:0]          top_last,
+  input logic                push_last,
+  input logic                read_last
 );
 
   assert property (@(posedge clk) disable iff (!rst_n) fill <= (ADDR_WIDTH+1)'(DEPTH));
@@ -216,6 +223,18 @@ module finder_fifo_checks #(
   // The memory is built without a read-during-write guard.
   assert property (@(posedge clk) disable iff (!rst_n)
     !(push && read_issue && write_ptr[ADDR_WIDTH-1:0] == read_ptr[ADDR_WIDTH-1:0]));
+
+  // FILL FLAGS
+  // The fill of the cycle before plus the word written less the word read is
+  // the fill from DEPTH - 2 up, and the flags follow the fill itself.
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+    top_last == (32'($past(fill)) >= DEPTH - 2 ? 2'(32'($past(fill)) - (DEPTH - 3)) : 2'd0)
+    && push_last == $past(push));
+  assert property (@(posedge clk) disable iff (!rst_n) top_last != 2'd0 |->
+    read_last == $past(read_issue) && 32'(top_last) + (DEPTH - 3) + 32'(push_last) - 32'(read_last) == 32'(fill));
+  assert property (@(posedge clk) disable iff (!rst_n) full == (32'(fill) == DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) nearly_full == (32'(fill) >= DEPTH - 1));
+  assert property (@(posedge clk) disable iff (!rst_n) nearly_full |-> read_valid && read_issue == !slots_full);
 
 endmodule
 
@@ -288,15 +307,24 @@ module cluster_finder_checks (
   input logic       clk,
   input logic       rst_n,
   input logic [9:0] sums_fill,
-  input logic [9:0] probe_fill
+  input logic [9:0] probe_fill,
+  input logic       split_ready,
+  input logic       split_push
 );
 
   // The split stage's space check covers the probe memory through the sums memory.
   assert property (@(posedge clk) disable iff (!rst_n) 11'(probe_fill) <= 11'(sums_fill) + 11'd3);
 
+  // The split stage's ready is exactly a free place in both memories, so
+  // either fills to its 512 words and neither overflows.
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+    split_ready == (sums_fill < 10'd512 && probe_fill < 10'd512));
+  assert property (@(posedge clk) disable iff (!rst_n) split_push |-> sums_fill < 10'd512 && probe_fill < 10'd512);
+
 endmodule
 
-bind cluster_finder cluster_finder_checks finder_checks (.clk, .rst_n, .sums_fill, .probe_fill(probe_queue.fill));
+bind cluster_finder cluster_finder_checks finder_checks (.clk, .rst_n, .sums_fill, .probe_fill(probe_queue.fill),
+  .split_ready, .split_push);
 bind finder_merge finder_merge_checks merge_checks (.*);
 bind finder_split finder_split_checks split_checks (.*);
 bind finder_fifo finder_fifo_checks #(.DEPTH(DEPTH)) fifo_checks (.*);

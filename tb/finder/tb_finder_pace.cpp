@@ -255,6 +255,8 @@ struct Run {
 };
 
 struct Setup {
+  int argc = 0;
+  char** argv = nullptr;
   std::vector<Item> items;
   std::vector<uint64_t> arrival;
   size_t expected_ends = 0;
@@ -264,6 +266,8 @@ struct Setup {
 Run simulate(const Setup& setup, const Pattern& pattern) {
   Run run;
   auto context = std::make_unique<VerilatedContext>();
+  // Each run has its own context, which the assertion checkers ask for plusargs.
+  context->commandArgs(setup.argc, setup.argv);
   auto top = std::make_unique<Vcluster_finder>(context.get());
   Random random(pattern.seed);
   const std::vector<Item>& items = setup.items;
@@ -503,6 +507,8 @@ int main(int argc, char** argv) {
   int stop_level = QUEUE_TOKENS;
   bool paced = false;
   Setup setup;
+  setup.argc = argc;
+  setup.argv = argv;
   std::vector<Pattern> patterns;
 
   for (int i = 1; i < argc; ++i) {
