@@ -1,0 +1,50 @@
+// Writer of a candidate FIFO that checks its space through the fill flags, for a proof.
+module fifo_flags_formal (
+  input logic clk,
+  input logic offer,
+  input logic pop_request
+);
+
+  localparam int DEPTH = 512;
+
+  logic       rst_n = 1'b0;
+  logic       checked = 1'b0;
+  logic       ready;
+  logic       push;
+  logic       pop;
+  logic       head_valid;
+  logic       full;
+  logic       nearly_full;
+  logic       slots_full;
+  logic [9:0] fill;
+
+  always_ff @(posedge clk) begin
+    rst_n <= 1'b1;
+    checked <= rst_n;
+  end
+
+  assign push = offer && ready;
+  assign pop = pop_request && head_valid;
+
+  finder_fifo #(.WIDTH(1), .DEPTH(DEPTH)) fifo (
+    .clk, .rst_n, .push, .push_data(1'b0), .head_valid, .head_data(), .pop, .fill,
+    .full, .nearly_full, .slots_full
+  );
+
+  // READY AS IN THE CLUSTER FINDER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) ready <= 1'b0;
+    else ready <= !(slots_full && (full || (nearly_full && push)));
+  end
+
+  // FLAGS AND READY AGAINST THE FILL
+  always_comb begin
+    if (checked) begin
+      assert (fill <= 10'(DEPTH));
+      assert (full == (fill == 10'(DEPTH)));
+      assert (nearly_full == (fill >= 10'(DEPTH - 1)));
+      assert (ready == (fill < 10'(DEPTH)));
+    end
+  end
+
+endmodule

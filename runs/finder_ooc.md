@@ -570,3 +570,39 @@ The levels did not fall. The deepest path into the list's pop then started at `f
 - The routed physics and calibration images. Whether the core clock now meets 75 MHz is open.
 - The rest of `tb/run_units.sh`, which covers no finder RTL beyond the runs above.
 - The peak test's own loop (probe head, extent compares, `probe_pop`) is unchanged. It limited one placement of the last tried version at 10.1 ns, with 1.92 ns of logic.
+
+## Space check at the full candidate queue
+
+With the output held, the time split stopped once the sums memory held 508 words. Its ready was registered from `sums_fill <= 507`, which kept one place for the token written while the check was in flight and three for the probe memory, whose fill was only bounded by the sums fill plus three. The specification's "Finder output" gives a queue of 512 tokens, so `tb/finder/run_pace.sh --queue-full` failed on both links of `row_end_burst` and `row_end_capacity`:
+
+```
+tb_finder_pace: link 1 stall=500+173146,expect=drops: item 46683 taken in cycle 173654 instead of 46820, candidate queue at most 508 tokens by then
+```
+
+The ready is now loaded with whether both memories will have a free place in the next cycle (c622f36). Each block-RAM FIFO registers its fill where it is 510 or more, together with its write and its read, and gives exact `full` (512) and `nearly_full` (511 or 512) flags one LUT behind flip-flops. Such a memory has held words for two cycles, so its output register is loaded and it is read exactly when a head slot is free, and `slots_full` stands for the read without the pointer compare of `read_issue`. A memory then stops the split stage when its slots are full and it is full or nearly full with a token written in this cycle. The six terms are kept as nets, because synthesis otherwise built the ready four LUTs deep through the shared `split_push`. The probe memory now has its own check, so the split stage no longer relies on the probe fill staying within three of the sums fill, and the statements above that give 507 as the stop level describe the earlier RTL.
+
+Three checks cover it:
+
+- `finder_fifo_checks` holds the registered fill, write and read to the real fill from 510 up, and `full` and `nearly_full` to the fill.
+- `cluster_finder_checks` holds `split_ready` to a free place in both memories in every cycle after reset, so neither memory overflows and the split stage stops only at 512. `run_pace.sh` now compiles the assertions too.
+- `tb/finder/run_formal.sh` proves the flags and the ready built on them for one FIFO of 512 places by k-induction (depth 24), with the writer offering and the reader popping at random.
+
+We planted three faults and each one failed. Leaving out this cycle's read failed the ready assertion on `row_end_burst`, leaving out this cycle's write failed it too, and setting `nearly_full` at 511 whatever was written and read failed the flag assertion. Taking `full` at 511 as written without its read passed every simulation run, because no committed case writes and reads at 511 in the same cycle, and the proof found it at once.
+
+| | 2ce25e9 | c622f36 |
+|---|---|---|
+| `run_pace.sh --queue-full` | fails on 4 links, queue at most 508 | passes, queue reaches 512 |
+| `run.sh` stalled run of `row_end_capacity`, input cycles link 0 / 1 | 213,131 / 213,659 | 213,099 / 213,627 |
+| `run.sh` stalled run of `row_end_burst`, input cycles link 0 / 1 | 77,350 / 75,682 | 77,329 / 75,660 |
+| Seeds 1 / 2 (MHz) | 104.44 / 108.48 | 111.02 / 108.85 |
+| TRELLIS_COMB / TRELLIS_FF | 5,148 / 4,062 | 5,186 / 4,069 |
+| Levels into `split_ready` / `time_split.item_ready` | 3 / 4, through a carry chain | 3 / 4 |
+| Levels into `merge_walk.list.head_key` | 7 | 8 |
+
+The new flip-flops are at most three levels behind registers, and no limiting path of either seed passes the new logic (seed 1: sums FIFO slot index through the walk into `walk_queue.head_key`, 1.92 ns logic, 7.09 ns routing; seed 2: list slot index into an action register bit, 2.77 ns logic, 6.42 ns routing). The list's head key is one level deeper because synthesis mapped the unchanged walk logic differently, still within the limit of 8. The drop counts of the stalled runs are unchanged. In `run_pace.sh --pacing` the five held runs that reached 508 before now reach 512 and end 20 to 32 cycles sooner with the same drops. Every other line of `tb/finder/run.sh` on the fourteen cases of `tb/run_units.sh` and of `run_pace.sh --pacing` is identical to 2ce25e9, so the finder is unchanged whenever its output is not held. The same holds for `zigzag_short_late`, `dense_clusters` and the seven full cases in every mode of `tb/finder/run.sh`: only the 27 stalled runs change, each ending 7 to 172 cycles sooner with the same clusters and drops. `tb/core/run.sh` on `basic_clusters`, `zigzag_samples` and `row_end_capacity` passes with output identical to 2ce25e9, and `make lint` passes for the three variants.
+
+### Not run
+
+- The routed physics and calibration images, and seeds 3 and 4 out of context.
+- `tb/finder/run_formal.sh` is not yet part of `tb/run_units.sh` or `make test`, so CI does not run the proof.
+- The rest of `tb/run_units.sh`, which covers no finder RTL beyond the runs above.
