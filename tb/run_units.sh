@@ -14,6 +14,7 @@ runs=(
   "tb/finder/run.sh $short_cases"
   "tb/finder/run_pace.sh --pacing"
   "tb/finder/run_pace.sh --queue-full"
+  "tb/finder/run_formal.sh"
   "tb/core/run.sh basic_clusters"
   "tb/core/run.sh zigzag_samples"
   "tb/core/run.sh row_end_capacity"

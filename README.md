@@ -25,7 +25,8 @@ per-pad cluster-charge histograms. Both run a 75 MHz core.
 ## Build and test
 
 The tools are taken from PATH: Yosys with `read_slang`, nextpnr-ecp5,
-ecppack, Verilator, Icarus Verilog, g++ and Python 3. `.ci/run` installs the
+ecppack, Verilator, Icarus Verilog, SymbiYosys (`sby` with `yosys-smtbmc`
+and Yices), g++ and Python 3. `.ci/run` installs the
 Debian packages the scripts use and runs the test command below with an empty
 HOME.
 
@@ -277,12 +278,6 @@ against 55,200, 152 and 88.
   the capacity could still lose clusters at a row end if a stretch bound by
   the merge walk had already filled the candidate queue past half; no
   committed case does this. The 256-token limit was not swept.
-- With its output held, the finder stops taking items once the candidate
-  queue holds 508 tokens, four short of its 512, because the registered
-  space check keeps that margin. The specification's "Finder output" names
-  only the 512-token queue, so the run written from it that holds the output
-  until the queue is full stays a listed miss (`tb/finder/run_pace.sh
-  --queue-full`, `tb/known_misses.txt`).
 - Full blocks cap a datagram at 776 bytes of blocks, a line limit of
   904.5 Mb/s against 946.68 Mb/s for 1,456-byte datagrams. Two full blocks
   (388 words) do not fit a datagram's 364, so lifting the cap needs the
