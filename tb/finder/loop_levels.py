@@ -3,14 +3,18 @@
 netlist (Yosys JSON) and fails when the deepest path into one of them passes
 more than LIMIT levels.
 
-usage: tb/finder/loop_levels.py NETLIST.json TOP LIMIT REGISTER...
+usage: tb/finder/loop_levels.py NETLIST.json TOP LIMIT [--cone NET]... REGISTER...
 
 REGISTER is a net name, and every flip-flop whose output net is that net or
-one of its bits, or whose cell name Yosys derived from it, counts. A LUT, a distributed-RAM read and a carry cell
-entered through a data input each count as one level. A carry cell entered
-through its carry input adds no level, because the carry runs on dedicated
-wiring. Block RAM and multiplier outputs and top-level inputs count as
-registers."""
+one of its bits, or whose cell name Yosys derived from it, counts. Each
+--cone NET adds every flip-flop, block RAM, multiplier and distributed-RAM
+write that the net, or the logic in front of it back to registers, reaches
+through logic. These are grouped by the cell names Yosys gave them, because
+synthesis drops the names of most registers behind the walk decision. A LUT,
+a distributed-RAM read and a carry cell entered through a data input each
+count as one level. A carry cell entered through its carry input adds no
+level, because the carry runs on dedicated wiring. Block RAM and multiplier
+outputs and top-level inputs count as registers."""
 import json
 import sys
 from collections import defaultdict
@@ -36,8 +40,15 @@ def port_base(port):
 
 def main():
     arguments = sys.argv[1:]
-    if len(arguments) < 4:
-        fail("usage: tb/finder/loop_levels.py NETLIST.json TOP LIMIT REGISTER...")
+    cones = []
+    while "--cone" in arguments:
+        index = arguments.index("--cone")
+        if index + 1 >= len(arguments):
+            fail("--cone needs a net name")
+        cones.append(arguments[index + 1])
+        del arguments[index:index + 2]
+    if len(arguments) < 3 or (len(arguments) < 4 and not cones):
+        fail("usage: tb/finder/loop_levels.py NETLIST.json TOP LIMIT [--cone NET]... REGISTER...")
     netlist, top, limit, registers = arguments[0], arguments[1], int(arguments[2]), arguments[3:]
     try:
         with open(netlist) as handle:
@@ -109,7 +120,71 @@ def main():
             for bit in cell["connections"].get("Q", []):
                 by_output[bit].append(name)
 
+    # REGISTERS REACHED FROM THE CONE NETS
+    readers = defaultdict(list)
+    for name, cell in cells.items():
+        for port, bit in inputs(name):
+            readers[bit].append((name, port))
+    endpoints = defaultdict(set)
+    for net in cones:
+        if net not in module["netnames"]:
+            fail(f"no net {net} in {top}")
+        # The logic behind the net, back to registers, and all that it feeds
+        pending = [bit for bit in module["netnames"][net]["bits"] if not isinstance(bit, str)]
+        visited = set(pending)
+        while pending:
+            bit = pending.pop()
+            if bit not in drivers:
+                continue
+            name, port, cell_type = drivers[bit]
+            if cell_type in LUTS or cell_type in (CARRY, RAM):
+                for _, in_bit in inputs(name, ("RAD",) if cell_type == RAM else None):
+                    if in_bit in drivers and in_bit not in visited:
+                        driver_type = drivers[in_bit][2]
+                        if driver_type in LUTS or driver_type in (CARRY, RAM):
+                            visited.add(in_bit)
+                            pending.append(in_bit)
+        pending = list(visited)
+        while pending:
+            bit = pending.pop()
+            for name, port in readers[bit]:
+                cell_type = cells[name]["type"]
+                if cell_type in LUTS or cell_type == CARRY or (cell_type == RAM and port_base(port) == "RAD"):
+                    directions = cells[name].get("port_directions", {})
+                    for out_port, bits in cells[name]["connections"].items():
+                        if directions.get(out_port) == "output":
+                            for out_bit in bits:
+                                if not isinstance(out_bit, str) and out_bit not in visited:
+                                    visited.add(out_bit)
+                                    pending.append(out_bit)
+                elif cell_type in STARTS or cell_type == RAM:
+                    group = name.split("_TRELLIS_FF")[0] if cell_type == "TRELLIS_FF" else name
+                    endpoints[group].add(name)
+                else:
+                    fail(f"unknown reader {cell_type} {name}.{port}")
+
+    # DEEPEST PATH INTO EACH GROUP
+    def report(label, count, unit, ends):
+        worst = None
+        for name, port, bit in ends:
+            levels, carry, path = back(bit)
+            if worst is None or (levels, carry) > worst[:2]:
+                worst = (levels, carry, path, f"{name}.{port}")
+        levels, carry, path, end = worst
+        verdict = "FAIL" if levels > limit else "ok"
+        print(f"{verdict:4} {label} ({count} {unit}): {levels} levels"
+              + (" through a carry chain" if carry else "") + (f", limit {limit}" if levels > limit else ""))
+        print(f"     {' -> '.join(path)} -> {end}")
+        return levels > limit
+
     status = 0
+    for group in sorted(endpoints):
+        ends = [(name, port, bit) for name in sorted(endpoints[group])
+                for port, bit in inputs(name, ("DI", "CE", "LSR", "M") if cells[name]["type"] == "TRELLIS_FF" else None)
+                if not (cells[name]["type"] == RAM and port_base(port) == "RAD")]
+        if report(group, len(endpoints[group]), "cells", ends):
+            status = 1
+
     for register in registers:
         bits = [bit for net, entry in module["netnames"].items()
                 if net == register or net.startswith(register + "[")
@@ -119,18 +194,8 @@ def main():
                           and name.startswith(register + "_TRELLIS_FF")})
         if not flops:
             fail(f"no flip-flop drives {register} in {top}")
-        worst = None
-        for flop in flops:
-            for port, bit in inputs(flop, ("DI", "CE", "LSR", "M")):
-                levels, carry, path = back(bit)
-                if worst is None or (levels, carry) > worst[:2]:
-                    worst = (levels, carry, path, f"{flop}.{port}")
-        levels, carry, path, end = worst
-        verdict = "FAIL" if levels > limit else "ok"
-        print(f"{verdict:4} {register} ({len(flops)} flip-flops): {levels} levels"
-              + (" through a carry chain" if carry else "") + (f", limit {limit}" if levels > limit else ""))
-        print(f"     {' -> '.join(path)} -> {end}")
-        if levels > limit:
+        ends = [(flop, port, bit) for flop in flops for port, bit in inputs(flop, ("DI", "CE", "LSR", "M"))]
+        if report(register, len(flops), "flip-flops", ends):
             status = 1
     sys.exit(status)
 

@@ -606,3 +606,62 @@ The new flip-flops are at most three levels behind registers, and no limiting pa
 - The routed physics and calibration images, and seeds 3 and 4 out of context.
 - `tb/finder/run_formal.sh` is not yet part of `tb/run_units.sh` or `make test`, so CI does not run the proof.
 - The rest of `tb/run_units.sh`, which covers no finder RTL beyond the runs above.
+
+## Loop levels at the pops
+
+Routed in full with the registered walk compares, the physics image reached 66.4 MHz on seed 2 and still ended on the merge walk's loop, from the registered moves through the `ends_before` terms, `list.pop` and the enable of `list.head_key`, seven LUT levels and 15.06 ns, of which 12.93 ns was wire between cells about ten tiles apart. That run is not among the records here. At 13.33 ns and 1 to 2 ns of wire per level, the loop would need at most about four levels from register to register. We set out to get there by registering a cycle ahead what the pops read, and did not.
+
+### Levels of main
+
+`tb/finder/loop_levels.py` now also takes `--cone NET`. It then checks every flip-flop, block RAM, multiplier and distributed-RAM write that the net, or the logic in front of it back to registers, reaches through logic. Synthesis drops the names of most registers behind the walk decision (`remaining`, `have_stored`, `flush_open`, `list_total` and the queue head flags have none in the netlist), so the cone finds them by connection and names them by the cell names Yosys derived. `tb/finder/ooc.sh` runs it on the cones of `token_pop`, `merge_walk.list_pop`, `peak_pop` and `probe_pop` and adds the action register `merge_walk.a`, still with a limit of 8. On 6565f65 it passes at 8 and fails at 7 on 18 groups. It fails on a net the netlist does not hold and on a `--cone` without a net.
+
+| Register (6565f65) | Levels | Deepest path starts at |
+|---|---|---|
+| `walk_queue.head_key` | 8 | registered `token_pop` copy, through the event step |
+| `walk_queue.read_ptr` | 6 | the same |
+| `merge_walk.list.head_key` | 8 | `flush_done_total`, through `marker_due` and the flush step |
+| `merge_walk.list.slot_read` | 7 | the same |
+| `merge_walk.body_read` | 7 | the same |
+| `merge_walk.moved` | 7 | registered `token_pop` copy |
+| `peak_queue.read_ptr` | 5 | walk queue read pointer, through the head kind |
+| `merge_walk.a` | 8, through a carry chain | list slot index, through the head's cap subtractions |
+| peak test list pop, `peak_queue` write side | 8 | probe slot index, through the extent compares |
+
+### Tried and not kept
+
+We registered, a cycle ahead and from the step's own pops, every flag that the pops read and that is known a cycle early, and wrote the pops as sums of products in three levels:
+
+- the walk queue's registered key carries the token's kind and the pad's adjacent flag, the peak bit is read from the peak queue's registered key, and the token's valid flag is one flip-flop loaded from the next head flags of the walk queue and the sums FIFO, which now registers its own head flag
+- `marker_held`, `marker_full`, `current_count != 0` and, for each marker place, whether its position equals `flush_done_total`, the last from a registered `flush_done_total + 1`, so `marker_due` is one LUT
+- `flush_open` is set whenever clusters are handed to the flush and otherwise follows a flush step with the compare of `flush_added_total` against the registered `flush_done_total + 1`
+- the four move combinations one-hot, and per move the picks that the steps need. Both keys run from lo to hi, so `ends_after` alone marks a candidate's last overlap and the terms need no encoded select
+- the walk queue registers its next read address and fill of two or more
+
+With every new flag held to its term by an assertion (`tb/finder/finder_assertions.sv` of that version) and the keys' order asserted, `tb/finder/run.sh` on the fourteen cases of `tb/run_units.sh`, `zigzag_short_late` and `dense_clusters` in every mode, `tb/finder/run_pace.sh --pacing` and `--queue-full` gave logs identical line for line to 6565f65, and `make lint` passed. The levels hardly moved:
+
+| | 6565f65 | Registered flags |
+|---|---|---|
+| `walk_queue.head_key` | 8 | 7 |
+| `walk_queue.read_ptr` | 6 | 6 |
+| `merge_walk.list.head_key` | 8 | 7 |
+| `merge_walk.list.slot_read` | 7 | 6 |
+| `merge_walk.body_read` | 7 | 6 |
+| `merge_walk.moved` | 7 | 8 |
+| `merge_walk.a` | 8 | 9 |
+| Deepest group in the four cones | 8 | 9 |
+| Seeds 1 / 2 / 3 (MHz) | 111.02 / 108.85 / 108.67 | 106.93 / 111.72 / 113.01 |
+| TRELLIS_COMB / TRELLIS_FF / TRELLIS_RAMW, packed alone | 5,186 / 4,069 / 86 | 5,209 / 4,092 / 87 |
+
+The pops' own terms fit three levels: each second-level term joins at most nine flip-flops, and the third level joins at most four such terms. Synthesis did not keep that shape. The usable-candidate term (nine flip-flop inputs) came out three levels deep, the usable-ready term was built from it with one more level, and `token_pop` was six levels deep, as before. Keeping these terms as nets did not change this, because a kept net stays visible to the LUT mapper's rebuilding of the logic behind it. The mapper meets the depth of the finder's longest path and then trades depth for area on every other path. The deepest LUT stretches between registers, carry chains and memories have eight levels (73 endpoints in the pending entry update, the peak test's pop and the time split's second stage, and 139 more at seven), so any path in the finder may be mapped up to that depth, and the loop's count follows them rather than its own logic. We did not keep the change, for 23 more logic cells and flip-flops and no level or Fmax gain outside the spread between placements.
+
+What this leaves for a next attempt:
+
+- The loop can only reach four levels once no LUT stretch in the finder is deeper, or once synthesis is given a depth target. The pending entry update, the peak test's pop and the time split's second stage are the first to shorten.
+- The action register takes the cap, cancel and continuation tests of the head cluster's data (a subtraction or compare of the list slot and the token, then the step), which are not on the pop loop but are seven to nine levels deep. They would need the compares against the next heads, as the key compares have, or the caps accumulated a cycle later from registered raw bits.
+- `list_room` follows both pops at the end of the cycle (a five-input select of three precomputed compares), one level more than the pops.
+- `tb/finder/ooc.sh` runs the out-of-context synthesis without the flow's `dfflegalize -mince 4`, so a clock enable shared by fewer than four flip-flops becomes logic in the images and not in this count.
+
+### Not run
+
+- The routed images, and placement and routing of any version in this section beyond seeds 1 to 3 out of context.
+- The full-length cases, `tb/finder/run_formal.sh` and `tb/core/run.sh` on the version that was not kept, and the planted faults of its new assertions beyond the two recorded with the run.
