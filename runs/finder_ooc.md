@@ -664,4 +664,4 @@ What this leaves for a next attempt:
 ### Not run
 
 - The routed images, and placement and routing of any version in this section beyond seeds 1 to 3 out of context.
-- The full-length cases, `tb/finder/run_formal.sh` and `tb/core/run.sh` on the version that was not kept, and the planted faults of its new assertions beyond the two recorded with the run.
+- The full-length cases, `tb/finder/run_formal.sh` and `tb/core/run.sh` on the version that was not kept. Of the twelve faults planted one at a time in it, eleven failed their own assertion on `basic_clusters` (the head and fill flags of both queue kinds, the held, full and reached marker flags, `count_open`, the registered `flush_done_total + 1`, the token's valid flag, the keys' order, the new `flush_open` rule and the one-hot moves). A marker written in a flush step that took its place without that step passed there and on `twelve_events`, `row_end_burst`, `record_limit` and `candidate_overflow`, so no committed case writes an event marker in the cycle of the flush's last step, and that rule was not seen to fail.
