@@ -27,11 +27,28 @@ grep -q '^endmodule' "$block_ram" || { echo "FAIL: no DP16KD in cells_sim.v"; ex
 # (32,163 against 32,162) and cut the control sets from 1,047 to 694.
 legal_cells='-cell $_DFF_?_ 01 -cell $_DFF_?P?_ r -cell $_SDFF_?P?_ r -cell $_DFFE_??_ 01 -cell $_DFFE_?P??_ r -cell $_SDFFE_?P??_ r -cell $_DLATCH_?_ x'
 min_control=${SYNTH_MIN_CONTROL:-4}
+
+# SYNTH_LUT_DEPTH=1 maps the LUTs of the core with per-output required times
+# (ABC &if -t), so area recovery keeps every register input at the depth of its
+# own fastest mapping instead of the deepest path of the core. It needs the
+# default -nowidelut and leaves the shell and the whole-image build as they are.
+lut_map="synth_ecp5 ${SYNTH_OPTIONS:--nowidelut} -top $top -run map_ffs:"
+if [ "${SYNTH_LUT_DEPTH:-0}" = 1 ]; then
+  [ "$top" = readout_core ] && [ -z "${SYNTH_OPTIONS:-}" ] \
+    || { echo "FAIL: SYNTH_LUT_DEPTH=1 needs SYNTH_TOP=readout_core and no SYNTH_OPTIONS"; exit 1; }
+  lut_map="synth_ecp5 -nowidelut -top $top -run map_ffs:map_luts
+  check -latchonly -assert
+  techmap -map +/lattice/latches_map.v
+  abc9 -maxlut 4 -W 300 -script +&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,-W,300,-t,-v;&mfs
+  clean
+  synth_ecp5 -nowidelut -top $top -run map_cells:"
+fi
+
 yosys -q -l "$out/yosys.log" -p "
   read_slang --empty-blackboxes --blackboxed-module DP16KD -G VARIANT=$variant --top $top $cells $block_ram $*
   synth_ecp5 ${SYNTH_OPTIONS:--nowidelut} -top $top -run :map_ffs
   dfflegalize -mince $min_control -minsrst $min_control $legal_cells
-  synth_ecp5 ${SYNTH_OPTIONS:--nowidelut} -top $top -run map_ffs:
+  $lut_map
   tee -q -o $out/stat.txt stat
   select $top
   write_json -selected $out/$top.json
