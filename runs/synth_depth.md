@@ -21,8 +21,8 @@ All figures are from the RTL of 66caadf. The finder was synthesized out of conte
 The other settings change nothing:
 
 - `synth_ecp5 -abc9`, `-noabc9` and `-abc2` are accepted and ignored by this Yosys. With `-abc9` the netlist is byte-identical to the default.
-- `abc9 -D 2100` (a target of about three levels) gives the same netlist as the default mapping, because `&if` cannot meet a target below its best delay and keeps that delay as the one required time.
-- The legacy `abc -lut 4` has no carry delays. It gives the fewest LUTs, but the walk's action register then takes an 18-cell path and fails 100 MHz on both seeds.
+- `abc9 -D 2100` (a target of about three levels) gives a netlist byte-identical to the same `abc9` call without `-D`, because `&if` cannot meet a target below its best delay and keeps that delay as the one required time.
+- The legacy `abc -lut 4` has no carry delays. It gives the fewest LUTs, but the pending entry update (`merge_walk.b` to `merge_walk.pending`) then takes an 18-cell path and fails 100 MHz on both seeds.
 
 In the form that `tb/finder/ooc.sh` checks (no `dfflegalize`, all four cones), `flow/ooc.sh` with `SYNTH_LUT_DEPTH=1` gives:
 
