@@ -51,10 +51,10 @@ Runs outside CI:
 
 ## Status
 
-Figures name the commit of the tree they were measured on. `.ci/run` passed
-on a clean clone at 081616c in 1,732 s (at 8d81ece it took 750 s alone);
-the later commits change this README and the wording or structure, not the
-behaviour, of three flow scripts.
+Figures name the commit of the tree they were measured on. `.ci/run`
+passed on a clean clone at 6565f65 in 3,400 s beside twelve place-and-route
+runs; the later commits add the opt-in depth mapping (default netlists
+unchanged), the wider finder level check and run records.
 
 Met:
 
@@ -162,21 +162,16 @@ Met:
 - Locked shell: the shell is synthesized once, its cells are byte-identical
   in all three images (`make synth` compares them), its placement comes
   from one reference run through `flow/shell_placement.py` into the
-  generated `constraints/shell_placement.tsv` (physics seed 11 of e5340dc,
-  every shell clock met when routed), and `make pnr` binds it before
-  placement in every image. The shell check compares two images cell by
-  cell, fails on a planted move (`make shell-tests`) and passes between the
-  routed physics and calibration seeds 1 of b8a63fe (32,587 shell cells,
-  digest 6bf4cca4, the packer's constant drivers left out).
-- Both images fit the device at b8a63fe: physics packs to 73,473 logic
-  cells (88%), 59,499 FFs, 159 EBRs and 81 multipliers, calibration to
-  76,232 (91%), 60,813 FFs, 207 EBRs and 81 multipliers.
-- Every shell clock with the locked shell, on all four seeds of both images
-  at b8a63fe (round 6 of `runs/locked_shell_pnr.md`): links 124.6 MHz at
-  worst against 120, memory 107.6 against 100, transmit 127.0 against 125,
-  RGMII receive 166.7 against 125 and control 72.9 against 50, with no hold
-  violation printed. Placement takes 12 to 15 minutes, and plain router1 37
-  to 44 minutes for physics and 87 to 115 minutes for calibration.
+  generated `constraints/shell_placement.tsv` (physics seed 16 of da12128,
+  written by hand because no reference seed met every shell clock, round 7
+  of `runs/locked_shell_pnr.md`), and `make pnr` binds it before placement
+  in every image. The shell check compares two images cell by cell, fails
+  on a planted move (`make shell-tests`) and passed between the routed
+  physics and calibration seeds 1 of b8a63fe; it was not run on round 7,
+  whose calibration seeds did not finish routing.
+- Both images fit the device at da12128: physics packs to 74,927 logic
+  cells (90%), 59,926 FFs, 159 EBRs and 81 multipliers, calibration to
+  77,647 (93%), 61,647 FFs, 207 EBRs and 81 multipliers.
 - Clock crossings are checked per path on every routed seed
   (`flow/crossing_paths.py` against `flow/crossings.tsv`): every listed
   crossing is found and within its bound, no routed crossing is unlisted,
@@ -184,13 +179,16 @@ Met:
   bound (`make flow-tests`). nextpnr printed no hold violation on any routed
   image, and it does print one on a constructed design that has one
   (`runs/hold_check.md`).
-- Out of context, at about a third above their clocks (runs/): finder 109.2 /
-  111.2 / 104.3 / 109.5 MHz at 100 (ed805a7), decoder 143.0 to 144.5 MHz at 100,
-  link receiver 187.2 / 179.2 / 177.2 MHz at 160 (a559fc2), normalizer 126.2
-  / 112.9 / 129.9 MHz at 100, histogrammer 119.3 / 119.7 MHz at 100, control
-  unit 125.6 MHz at 66, event builder 118.3 / 122.2 / 123.0 MHz at 100,
-  SDRAM buffer 158.3 / 148.3 / 164.2 MHz at 133, Ethernet unit 152.7 / 158.9
-  / 150.9 MHz at 166.
+- Out of context, at about a third above their clocks (runs/): finder 111.0
+  / 108.9 MHz at 100 (c622f36), decoder 154.1 / 162.7 / 141.8 MHz at 100,
+  histogrammer 117.2 / 114.2 / 115.6 MHz at 100 and core registers 162.6 /
+  160.7 / 152.4 MHz at 100 (53d922d, `runs/core_paths.md`), link receiver
+  187.2 / 179.2 / 177.2 MHz at 160 (a559fc2), normalizer 126.2 / 112.9 /
+  129.9 MHz at 100, control unit 125.6 MHz at 66, event builder 118.3 /
+  122.2 / 123.0 MHz at 100, SDRAM buffer 158.3 / 148.3 / 164.2 MHz at 133,
+  Ethernet unit 159.7 / 153.1 / 161.5 / 148.4 MHz at 166 (c1deb1a). Out of
+  context the placer keeps a unit within a few tiles, so these figures show
+  logic depth, not the wire of a unit spread over the device.
 - Every multiplier of the readout core is a `dsp_multiply` cell with its
   operands and product registered inside the DSP block (`flow/dsp_paths.py`),
   and every block RAM instantiated through `ram_sdp_outreg` has its output
@@ -207,22 +205,24 @@ Met:
 
 Open:
 
-- The core clock is not met. At b8a63fe with plain router1 the physics image
-  reaches 68.4 / 72.8 / 69.8 / 71.3 MHz and the calibration image 54.5 /
-  55.4 / 62.1 / 66.1 MHz against 75 (`runs/locked_shell_pnr.md`, round 6).
-  Rip-up routing of physics seeds 2 and 4 cycled on its last 1,400 to 3,400
-  arcs until its 60-minute limit. The last closed figures are those of the
-  physics image at ad6be10 (round 4), whose finders were about 150 logic
-  cells each smaller (before the side-by-side compares, the charge rule and
-  the output pacing): with rip-up seeds 1 and 2 reached 75.53 and 75.71 MHz.
-  The late paths are the finders' merge walk and walk queue loops, whose
-  logic the placer spreads over up to 18 tiles where the finder alone meets
-  100 MHz, and in calibration a histogram bin LUT placed 85 tiles from its
-  histogrammer. The calibration image had never passed 65.2 MHz before.
-- The shell placement in `constraints/shell_placement.tsv` comes from
-  e5340dc, before the record sender change of c1deb1a, so it no longer
-  matches the shell netlist; a new reference run is needed before the
-  images are placed again.
+- The core clock is not met. At da12128 with plain router1 the physics
+  image reaches 64.3 / 65.0 / 67.3 / 68.7 MHz with the committed shell
+  placement and 69.8 / 66.4 / 73.5 / 69.5 MHz with the placement of
+  reference seed 12, against 75 (round 7 of `runs/locked_shell_pnr.md`).
+  The calibration image of da12128 was still routing after 8,370 s when the
+  runs ended; at b8a63fe it reached 54.5 / 55.4 / 62.1 / 66.1 MHz. The
+  builder's output FIFO, the histogram queues and the core registers left
+  the late endpoints; the finders' walk loop, still 6 to 9 LUT levels
+  between registers, is what remains. The last closed figures are those of
+  the physics image at ad6be10 (round 4) with rip-up, 75.53 and 75.71 MHz,
+  with smaller finders.
+- Shell clocks with the committed placement (physics, four seeds at
+  da12128): every link, RGMII receive and control clock met; the transmit
+  clock missed on seed 1 (122.9 MHz) and the memory clock on seed 3 (99.5
+  MHz). No reference seed of round 7 met every shell clock (seed 16: memory
+  99.5 and transmit 124.4 MHz), and five of eight reference placements
+  stopped in strict legalisation. No hold violation was printed and the
+  per-path crossing check passed on all eight physics seeds.
 - The routed pin-to-register delays are in `flow/pin_timing.py`'s table of
   each seed, but the clock insertion delay D of the link and RGMII capture
   cannot be read from nextpnr, so those budgets keep an assumed D.
@@ -231,7 +231,7 @@ Open:
 
 LUT4 equivalents (a CCU2C counts two, a 16 x 4 distributed RAM four), FFs,
 block RAMs and multipliers of each unit, per instance, from the synthesized
-netlists of b8a63fe (`flow/unit_counts.py`), against the requirements'
+netlists of b8a63fe (`flow/unit_counts.py`; the table was not brought to da12128), against the requirements'
 estimates in parentheses. A cell belongs to the unit whose instance path
 it carries; Yosys names a LUT after a net it drives, so the LUT split
 between neighbouring units is close but not exact, and the totals are
@@ -326,13 +326,18 @@ against 55,200, 152 and 88.
   clock, cycled on their last 1,400 to 3,400 arcs for an hour.
   `flow/pnr.sh` therefore routes with plain router1 first and keeps its
   figures when the rip-up run reaches `PNR_RIPUP_LIMIT`.
-- In the calibration image a bin LUT of link 0's histogrammer was placed
-  85 tiles from it (seed 1 of b8a63fe, 18.34 ns); the histogrammer's input
-  is not registered beside it.
-- The shell placement of e5340dc was written from reference seed 11 on its
-  placement estimates while routing ran; seed 11 then met every shell clock,
-  but `flow/pick_reference.py` would have taken seed 13, whose smallest
-  margin was larger (+5.2% against +2.4% on the transmit clock).
+- The committed shell placement was written by hand from reference seed 16
+  of da12128, which missed the memory and transmit clocks by 0.5%, because
+  no routed reference seed met every shell clock. Shell-side fixes for the
+  late transmit, link and memory paths of the reference runs exist outside
+  this tree and wait for the next reference run.
+- The floorplan report counts cells by their Yosys names. At da12128 about
+  2,000 cells (among them about 1,000 counter flip-flops with carry chains)
+  carry names derived through link 5's histogram update queue, so the
+  report puts link 5's region of the calibration image at 99% of its logic
+  cells. Only block RAMs and multipliers are held in regions, so this is an
+  accounting error, not a placement limit, but the 75% figure of
+  `doc/floorplan.rst` was not checked against the real owners of these cells.
 - The timing-driven static placer gave a worse core estimate than the
   wirelength-driven one on the locked-shell netlist (45.7 MHz against 49.1
   to 59.2) and routed more slowly, and a floorplan that also holds the logic

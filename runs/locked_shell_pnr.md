@@ -505,3 +505,81 @@ calibration seed 1: 18.34  core.g_link[0].g_histogram.histogram.update_queue.mem
 
 `runs/placement_physics.png` and `runs/placement_calibration.png` are seed
 1 of each image of this round.
+
+## Round 7, da12128: changed shell, registered core boundaries
+
+The shell now holds the record sender of c1deb1a and the event builder's
+registered link OR in front of its output FIFO (9fc30be), so its placement
+was made again (shell digest 4a3f657c, the same for the netlists of 9fc30be
+and da12128). The core adds the finder's walk compares registered a cycle
+ahead (b17b5ab) and registered unit boundaries in the histogrammer, the
+decoder, the core registers and the per-link threshold copies (30d41a1 to
+53d922d, `runs/core_paths.md`). Physics packs to 74,927 logic cells (90%)
+and 59,926 FFs, calibration to 77,647 (93%) and 61,647 FFs, with 159 and 207
+EBRs and 81 multipliers.
+
+### Reference
+
+Physics seeds 11 to 14 (netlist of 9fc30be) and 15 to 18 (da12128) were
+placed with the floorplan and no bound shell. Five of the eight stopped in
+the static placer's strict legalisation at their limit (seeds 13 and 14 at
+40 minutes, 15, 17 and 18 at 30 minutes). The other three were routed with
+plain router1 in 2,605 to 3,310 s:
+
+| Clock | Target MHz | seed 11 | seed 12 | seed 16 |
+|---|---|---|---|---|
+| core_clk | 75 | 69.9 FAIL | 68.7 FAIL | 70.0 FAIL |
+| link_clk[0..7], worst | 120 | 114.0 FAIL | 116.6 FAIL | 130.2 |
+| memory_clk | 100 | 106.2 | 99.0 FAIL | 99.5 FAIL |
+| tx_clk | 125 | 113.9 FAIL | 120.4 FAIL | 124.4 FAIL |
+| rgmii_rxc | 125 | 176.3 | 149.7 | 162.5 |
+| control_clk | 50 | 67.2 | 74.6 | 77.5 |
+
+No seed met every shell clock, so `flow/pick_reference.py` fails and `make
+shell-reference` would write nothing. The shell placement was written by
+hand with `flow/shell_placement.py` from seed 16, 0.5% short on the memory
+and transmit clocks, and its generator line says so. The transmit path of
+seed 11 runs from the sender's accept through the SDRAM buffer's return FIFO
+pop to its pointer enables, four LUT levels and 7.49 ns of wire; link 4's
+runs six LUT levels through the receiver's half-word phase and loss logic.
+
+### Images
+
+Before seed 16 had been routed, both images were placed with seed 12's
+shell bound (`make pnr`). Then both images were placed and routed with seed
+16's shell, the committed one. Plain router1, no spill step, under a load of
+12 to 17 processes:
+
+| Clock | Target MHz | seed 12 shell: physics 1 / 2 / 3 / 4 | seed 16 shell: physics 1 / 2 / 3 / 4 |
+|---|---|---|---|
+| core_clk | 75 | 69.8 / 66.4 / 73.5 / 69.5 FAIL | 64.3 / 65.0 / 67.3 / 68.7 FAIL |
+| link_clk, worst | 120 | 131.5 / 132.3 / 127.3 / 133.7 | 122.9 / 133.7 / 136.2 / 127.4 |
+| memory_clk | 100 | 100.8 / 97.2 / 98.2 / 101.6 | 106.5 / 101.7 / 99.5 / 105.5 |
+| tx_clk | 125 | 131.2 / 129.2 / 135.8 / 131.1 | 122.9 / 128.6 / 127.6 / 125.6 |
+| routing time | | 4,083 to 4,581 s | 3,413 to 4,023 s |
+
+No hold violation was printed and the crossing check passed on all eight
+physics seeds. The calibration placements with seed 12's shell were stopped
+by hand while routing, to free cores for the others. The four calibration
+seeds with seed 16's shell placed in 1,067 to 1,326 s and were still routing
+after 8,370 s (7,166 to 23,553 arcs left) when the session's runs ended, so
+this round has no routed calibration image and no routed shell check. The
+rip-up passes that started (physics seed 3 of the first set, seed 4 of the
+second) were stopped by hand after 1,388 and 331 s.
+
+The event builder's output FIFO, the histogram update queues and the core
+registers no longer appear among the late endpoints. What is left is the
+finders' walk loop (for example 15.55 ns on seed 1 of the second set, from
+the walk queue's key memory to its head key) and a few decoder endpoints.
+The same RTL gave 64.3 to 73.5 MHz on the core clock over eight routings,
+about the spread of earlier rounds, so the registered compares did not
+measurably raise it. The loop still has 6 to 9 LUT levels between registers
+(`runs/finder_ooc.md`, `runs/synth_depth.md`).
+
+The shell clocks of the images differ from those of the reference run whose
+placement they bind: with seed 12's shell every link and the transmit clock
+met on all four physics seeds, where seed 12 itself missed both.
+
+`runs/placement_physics.png` is seed 1 of the second set and
+`runs/placement_calibration.png` the placement of calibration seed 1 with
+seed 16's shell, before routing.
