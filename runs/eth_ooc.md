@@ -902,8 +902,15 @@ which moves when acknowledges arrive a clock later.
 the shell map comparison and the reload chain) in 19 minutes, with the
 sender's new assertion compiled in and never fired.
 
-Not run: the full image, so the routed transmit clock with these changes is
-not measured, and `tb/top/rates.sh gigabit_full`, so the 904.56 Mb/s of the
-line-rate run is not measured again. The unit testbench's own record rate
-is 946.68 Mb/s of a 946.68 Mb/s line limit on both commits. Hold is not
-reported by these runs.
+`tb/top/rates.sh gigabit_full` on bac4326 passes in 945 s of wall time
+and keeps the line rate while the links send:
+
+```
+RATE ethernet with links: 1410 datagrams in 9691.0 us, 777.1 bytes of blocks on average, 9.324 M records/s, 904.56 Mb/s, line limit 904.56 Mb/s (100.00%), 0 resent
+RATE ethernet after links: 237 datagrams in 1626.8 us, 776.0 bytes of blocks on average, 9.324 M records/s, 904.43 Mb/s, line limit 904.43 Mb/s (100.00%), 0 resent
+```
+
+The unit testbench's own record rate is 946.68 Mb/s of a 946.68 Mb/s line
+limit on both commits. Not run: the full image, so the routed transmit
+clock with these changes is not measured. Hold is not reported by these
+runs.
