@@ -231,7 +231,7 @@ Open:
 
 LUT4 equivalents (a CCU2C counts two, a 16 x 4 distributed RAM four), FFs,
 block RAMs and multipliers of each unit, per instance, from the synthesized
-netlists of b8a63fe (`flow/unit_counts.py`; the table was not brought to da12128), against the requirements'
+netlists of 958c9ce (`flow/unit_counts.py`), against the requirements'
 estimates in parentheses. A cell belongs to the unit whose instance path
 it carries; Yosys names a LUT after a net it drives, so the LUT split
 between neighbouring units is close but not exact, and the totals are
@@ -239,21 +239,23 @@ exact.
 
 | Unit | Count | LUTs | FFs | EBRs | MULTs | Cause of a difference above a quarter |
 |---|---|---|---|---|---|---|
-| Link receiver, deframer, CRC, elastic FIFO | 8 | 302 (600) | 303 | 1 (1) | 0 (0) | |
-| Sequence decoder, pedestal and gain correction | 8 | 367 (700) | 440 / 441 | 1 (2) | 1 (1) | |
-| Cluster finder | 8 | 4,308 / 4,313 (3,000) | 3,937 / 3,964 | 13 (6) | 7 (8) | the merge walk (2,478 LUTs at 2cb0098, 8 EBRs for the 512-deep stored list and its moments) and the time split (1,035 LUTs); the token sums and probes sit in 512-deep block-RAM FIFOs (4 EBRs) so that the finder keeps one link word a cycle on `zigzag_short_late` |
-| Centroid and width normalizer | 4 | 2,323 / 2,322 (1,500) | 2,104 | 0 (0) | 4 (4) | dividers and square root pipelined with two subtractions per stage to take one cluster every two cycles |
-| Per-pad charge histogrammer (calibration) | 8 | 320 (600) | 145 | 6 (6) | 0 (0) | |
-| Event builder and record formatter | 1 | 7,292 / 7,315 (2,500) | 5,700 / 5,630 | 29 (16) | 1 (0) | the count includes the core registers (1,642 LUTs at 2cb0098) and the normalizer pair buffers (12 EBRs); the eight builder links hold 3,239 LUTs and two EBRs each for their block buffers; the multiplier is the busy reserve factor |
-| SDRAM controller and buffer manager | 1 | 2,192 (2,500) | 2,178 | 3 (8) | 0 (0) | |
-| Ethernet MAC, UDP and register bus | 1 | 4,676 (3,500) | 3,755 | 6 (8) | 0 (0) | the record sender with 46-bit offsets, go-back and four datagram slots, the counters of the register window and the receive parser (1,040, 922 and 729 LUTs in an earlier count, with the two-slot sender) |
-| Clocks, resets, trigger, busy, link monitor | 1 | 2,499 (1,500) | 1,915 | 1 (0) | 0 (0) | the flash controller (717 LUTs at 2cb0098 and its page buffer EBR) and the MDIO master (107) were not in the estimate, and the link monitor takes 1,127 |
-| Rest of the top level | 1 | 120 | 95 | 0 | 0 | |
+| Link receiver, deframer, CRC, elastic FIFO | 8 | 311 (600) | 311 | 1 (1) | 0 (0) |  |
+| Sequence decoder, pedestal and gain correction | 8 | 576 / 332 (700) | 576 / 442 | 1 (2) | 1 (1) |  |
+| Cluster finder | 8 | 4,463 / 4,486 (3,000) | 3,959 / 3,993 | 13 (6) | 7 (8) | the merge walk (2,478 LUTs at 2cb0098, 8 EBRs for the 512-deep stored list and its moments) and the time split (1,035 LUTs); the token sums and probes sit in 512-deep block-RAM FIFOs (4 EBRs) so that the finder keeps one link word a cycle on `zigzag_short_late` |
+| Centroid and width normalizer | 4 | 2,322 / 2,294 (1,500) | 2,104 / 2,100 | 0 (0) | 4 (4) | dividers and square root pipelined with two subtractions per stage to take one cluster every two cycles |
+| Per-pad charge histogrammer (calibration) | 8 | 555 (600) | 314 | 6 (6) | 0 (0) |  |
+| Event builder and record formatter | 1 | 5,685 / 5,803 (2,500) | 4,920 / 4,937 | 29 (16) | 1 (0) | the count includes the core registers (1,642 LUTs at 2cb0098) and the normalizer pair buffers (12 EBRs); the eight builder links hold 3,239 LUTs and two EBRs each for their block buffers; the multiplier is the busy reserve factor |
+| SDRAM controller and buffer manager | 1 | 2,193 (2,500) | 2,133 | 3 (8) | 0 (0) |  |
+| Ethernet MAC, UDP and register bus | 1 | 4,763 (3,500) | 3,807 | 6 (8) | 0 (0) | the record sender with 46-bit offsets, go-back and four datagram slots, the counters of the register window and the receive parser (1,040, 922 and 729 LUTs in an earlier count, with the two-slot sender) |
+| Clocks, resets, trigger, busy, link monitor | 1 | 2,497 (1,500) | 1,921 | 1 (0) | 0 (0) | the flash controller (717 LUTs at 2cb0098 and its page buffer EBR) and the MDIO master (107) were not in the estimate, and the link monitor takes 1,127 |
+| Rest of the top level | 1 | 124 | 94 | 0 | 0 |  |
 
 Where two figures are given they are physics / calibration. Physics totals
-65,886 LUT4 equivalents, 59,499 FFs, 159 EBRs and 81 multipliers against the
-requirements' 50,400, 104 and 88; calibration 68,513, 60,813, 207 and 81
-against 55,200, 152 and 88.
+67,347 LUT4 equivalents, 60,058 FFs, 159 EBRs and 81 multipliers against the
+requirements' 50,400, 104 and 88; calibration 70,027, 61,779, 207 and 81
+against 55,200, 152 and 88. The decoder's figures differ between the images
+by more than the naming at a unit boundary usually moves, and that
+difference was not traced to its cells.
 
 ## Known issues
 
