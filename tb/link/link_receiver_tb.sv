@@ -13,6 +13,9 @@ module link_receiver_tb;
   int    core_reset_at = -1;       // core cycles
   int    core_reset_length = 20;
   int    seed = 1;
+  string stall_file;
+  int    stall_first [$];        // link clocks, reader held off from first to end
+  int    stall_end [$];
 
   // CLOCKS AND SOURCE
   logic link_clk;
@@ -58,6 +61,19 @@ module link_receiver_tb;
     void'($value$plusargs("core_reset_length=%d", core_reset_length));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    if ($value$plusargs("stall_file=%s", stall_file)) begin
+      int fd;
+      int first;
+      int last;
+      fd = $fopen(stall_file, "r");
+      if (fd == 0) $fatal(1, "cannot open %s", stall_file);
+      while ($fscanf(fd, "%d %d", first, last) == 2) begin
+        stall_first.push_back(first);
+        stall_end.push_back(last);
+      end
+      $fclose(fd);
+      if (stall_first.size() == 0) $fatal(1, "%s holds no stall", stall_file);
+    end
     out = $fopen(output_file, "w");
     if (out == 0) $fatal(1, "cannot open %s", output_file);
   end
@@ -69,6 +85,11 @@ module link_receiver_tb;
     if (link_cycle == link_reset_at + link_reset_length) link_rst_n <= 1'b1;
   end
 
+  function automatic bit link_stall(int cycle);
+    foreach (stall_first[i]) if (cycle >= stall_first[i] && cycle < stall_end[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Core side: reads attempted on every cycle outside a stall, also the
   // first cycle after a reset ends
   always @(posedge core_clk) begin
@@ -76,7 +97,7 @@ module link_receiver_tb;
     if (core_cycle == 8) core_rst_n <= 1'b1;
     if (core_cycle == core_reset_at) core_rst_n <= 1'b0;
     if (core_cycle == core_reset_at + core_reset_length) core_rst_n <= 1'b1;
-    fifo_ready <= !(core_cycle >= stall_from && core_cycle < stall_until)
+    fifo_ready <= !(core_cycle >= stall_from && core_cycle < stall_until) && !link_stall(link_cycle)
                   && $urandom_range(99) < ready_percent;
     if (fifo_valid && fifo_ready) begin
       if ($isunknown(fifo_data)) begin
@@ -106,6 +127,29 @@ module link_receiver_tb;
     if (dut.write_fill > 11'd1024) begin
       $display("ERROR: FIFO fill %0d", dut.write_fill);
       errors++;
+    end
+  end
+
+  // Markers as they enter the FIFO. The receiver must not report lock again
+  // while the lock-lost marker of its last loss still waits for room.
+  logic lost_owed = 1'b0;
+  logic locked_before = 1'b0;
+
+  always @(posedge link_clk) begin
+    if (!link_rst_n) begin
+      lost_owed = 1'b0;
+      locked_before = 1'b0;
+    end else begin
+      if (locked && !locked_before && lost_owed) begin
+        $display("ERROR: lock acquired at link clock %0d before the lock-lost marker was written", link_cycle);
+        errors++;
+      end
+      if (!locked && locked_before) lost_owed = 1'b1;
+      if (dut.write_valid && dut.write_ready && dut.write_data[15:14] == 2'b01) begin
+        $fwrite(out, "M %0d %04h\n", link_cycle, dut.write_data);
+        if (dut.write_data[11:0] == 12'd2) lost_owed = 1'b0;
+      end
+      locked_before = locked;
     end
   end
 

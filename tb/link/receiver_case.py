@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import random
 import sys
 
@@ -11,6 +12,10 @@ DROPPED, LOST, TRUNCATED, ACQUIRED = 1, 2, 3, 4
 HALF_WORD_CLOCKS = 2
 DETECTION_WORDS = 64
 PIPELINE_CLOCKS = 5
+HIGH_WATER = 896
+# A stalled reader holds one entry at the FIFO's output beside the 1,024 in
+# the FIFO, so 1,025 entries are written before the FIFO has no room.
+STALLED_CAPACITY = 1025
 
 
 def crc8(words):
@@ -149,6 +154,83 @@ def scenario_reset(rng):
     return halves_of(event_stream(rng, 30, 4)), {}
 
 
+def scenario_markers(rng):
+    """Markers that wait for room in a full FIFO, two of them at a time.
+
+    Each block stalls the reader while the FIFO is empty, fills it with whole
+    frames to a set number of free entries, and then ends frames with bad
+    CRCs while the frame state is truncating, so no frame word needs room.
+    With three free entries the fourth failure in a row leaves its
+    frame-dropped and lock-lost markers both waiting. With four only the
+    lock-lost marker waits. With none, a framing error outside a frame, or a
+    frame that starts while the frame-dropped marker waits, loses lock. Such
+    a frame has no room, and a lock loss is the only marker that can account
+    for it. The reader comes back in the idles after the errors, one link
+    clock later in each block, so the waiting markers meet both word phases.
+    The fill, the truncation and the markers follow from the stream alone,
+    so the entries are exact."""
+    words = [IDLE] * 8
+    expected = [MARKER | ACQUIRED]
+    stalls = []
+    blocks = []
+    plan = [("crc", 3), ("framing", 0), ("start", 0), ("crc", 4), ("crc", 3),
+            ("framing", 0), ("start", 0), ("crc", 3), ("framing", 0), ("crc", 3)]
+    for offset, (kind, room) in enumerate(plan):
+        # Stall in an idle run, well after the last block has drained
+        words += [IDLE] * 700
+        stall_first = 2 * len(words)
+        words += [IDLE] * 50
+
+        # Whole frames, each starting below the high-water mark
+        entries = 0
+        while entries < HIGH_WATER:
+            data = [0x400 | rng.randrange(1024) for _ in range(62)]
+            words += frame(data)
+            expected += data
+            entries += 62
+
+        # A truncated frame writes one marker, and event headers are still written
+        words += frame([0x400 | rng.randrange(1024)])
+        expected.append(MARKER | TRUNCATED)
+        entries += 1
+        headers = [0x800 | rng.randrange(256) for _ in range(STALLED_CAPACITY - room - entries)]
+        for start in range(0, len(headers), 62):
+            words += frame(headers[start:start + 62])
+        expected += headers
+
+        # Errors with no room left for some of their markers
+        words += [IDLE] * rng.randint(0, 2)
+        if kind == "crc":
+            for _ in range(4):
+                words += frame([0x400 | rng.randrange(1024) for _ in range(rng.randint(1, 20))], bad_crc=True)
+            loss = len(words) - 1
+            markers = [DROPPED] * 4 + [LOST]
+        else:
+            words += frame([0x400 | rng.randrange(1024) for _ in range(rng.randint(1, 20))], bad_crc=True)
+            words += [IDLE] * rng.randint(0, 2)
+            loss = len(words)
+            if kind == "framing":
+                words += [0x400 | rng.randrange(1024)]
+            else:
+                words += frame([0x800 | rng.randrange(256) for _ in range(rng.randint(1, 20))])
+            markers = [DROPPED, LOST]
+        expected += [MARKER | code for code in markers + [ACQUIRED]]
+
+        # Reader back after at least eight idles, then the relock
+        stall_end = 2 * len(words) + 2 * 8 + offset
+        words += [IDLE] * 300
+        stalls.append((stall_first, stall_end))
+        blocks.append({"kind": kind, "stall_end": stall_end, "markers": markers, "waiting": len(markers) - room,
+                       "loss": 2 * loss + 1})
+
+        # The data that follow start below the high-water mark and end truncation
+        data = event_words(rng, offset + 1, 2)
+        words += framed(rng, data, idle_choices=(0, 0, 1))
+        expected += data
+    words += [IDLE] * 1500
+    return halves_of(words), {"expected": expected, "blocks": blocks, "stalls": stalls}
+
+
 SCENARIOS = {
     "frames": scenario_frames,
     "slip": scenario_slip,
@@ -157,6 +239,7 @@ SCENARIOS = {
     "overflow": scenario_overflow,
     "link_reset": scenario_reset,
     "core_reset": scenario_reset,
+    "markers": scenario_markers,
 }
 
 
@@ -231,11 +314,14 @@ def reference(halves):
 
 def read_output(path):
     entries, changes, counters, errors, fill_peak = [], [], None, None, None
+    writes = []
     with open(path) as handle:
         for line in handle:
             fields = line.split()
             if fields[0] == "D":
                 entries.append(int(fields[1], 16))
+            elif fields[0] == "M":
+                writes.append((int(fields[1]), int(fields[2], 16)))
             elif fields[0] == "L":
                 changes.append((int(fields[1]), int(fields[2])))
             elif fields[0] == "C":
@@ -249,7 +335,7 @@ def read_output(path):
                 raise SystemExit(f"unparsed line in {path}: {line!r}")
     if errors is None or counters is None or fill_peak is None:
         raise SystemExit(f"{path} is incomplete, the simulation did not finish")
-    return entries, changes, counters, errors, fill_peak
+    return entries, changes, counters, errors, fill_peak, writes
 
 
 def is_event_word(entry):
@@ -338,12 +424,49 @@ def check_reset(expected, observed, messages):
           f"{len(expected) - kept - len(after)} lost, {len(expected)} sent")
 
 
+def check_markers(meta, writes, changes, messages):
+    """In each block lock was lost at the word that breaks it, the markers that
+    found no room were written only after the stall and the others before
+    it, and the relock came after the lock-lost marker and within a word and
+    the pipeline of it."""
+    codes = [(cycle, entry & 0xFFF) for cycle, entry in writes if entry & 0xFFF != TRUNCATED]
+    blocks = meta["blocks"]
+    states = [state for _, state in changes]
+    if states != [1] + [0, 1] * len(blocks):
+        messages.append(f"lock changes {states}, expected a loss and a relock in each of {len(blocks)} blocks")
+        return
+    # the losses against the half that completes their word, as for the lock changes of "frames"
+    offsets = {changes[1 + 2 * number][0] - block["loss"] for number, block in enumerate(blocks)}
+    if len(offsets) != 1 or not 0 < min(offsets) <= PIPELINE_CLOCKS:
+        messages.append(f"lock loss latency not constant: {sorted(offsets)}")
+    position = 1
+    for number, block in enumerate(blocks):
+        markers = block["markers"]
+        written = codes[position:position + len(markers)]
+        position += len(markers) + 1
+        if [code for _, code in written] != markers:
+            messages.append(f"block {number}: markers written {written}, expected codes {markers}")
+            continue
+        waited = [cycle >= block["stall_end"] for cycle, _ in written]
+        if waited != [False] * (len(markers) - block["waiting"]) + [True] * block["waiting"]:
+            messages.append(f"block {number}: {sum(waited)} markers written after the stall ended at "
+                            f"link clock {block['stall_end']}, expected {block['waiting']} "
+                            f"({[cycle for cycle, _ in written]})")
+        lost = written[-1][0]
+        relock = changes[2 + 2 * number][0]
+        if not 0 < relock - lost <= HALF_WORD_CLOCKS + PIPELINE_CLOCKS:
+            messages.append(f"block {number}: relock at link clock {relock}, lock-lost marker written at {lost}")
+        print(f"block {number} ({block['kind']}): {block['waiting']} of {len(markers)} markers waited, "
+              f"written {written[-block['waiting']][0] - block['stall_end']} link clocks after the stall, "
+              f"relock {relock - lost} link clocks after the lock-lost marker")
+
+
 def check(arguments):
     with open(arguments.meta) as handle:
         meta = json.load(handle)
     halves = [int(line, 16) for line in open(arguments.stimulus)]
     expected, reference_changes, crc_errors, frames = reference(halves)
-    observed, changes, counters, errors, fill_peak = read_output(arguments.output)
+    observed, changes, counters, errors, fill_peak, writes = read_output(arguments.output)
     messages = []
     if errors:
         messages.append(f"{errors} testbench assertion failures")
@@ -370,6 +493,14 @@ def check(arguments):
             else:
                 print(f"slip at half {slip}: lock lost {losses[0] - slip} link clocks later (limit {limit})")
         print(f"entries: {len(observed)}, lock changes: {len(changes)}, counters: {counters}")
+    elif scenario == "markers":
+        check_exact(meta["expected"], observed, messages)
+        # a frame that starts while a marker waits is lost with the lock, never closed
+        frames -= sum(block["kind"] == "start" for block in meta["blocks"])
+        if counters != (crc_errors, frames):
+            messages.append(f"counters {counters}, expected {(crc_errors, frames)}")
+        check_markers(meta, writes, changes, messages)
+        print(f"entries: {len(observed)}, marker writes: {len(writes)}, lock changes: {len(changes)}")
     elif scenario == "overflow":
         check_overflow(expected, observed, messages)
         if fill_peak != 1024:
@@ -400,6 +531,11 @@ def generate(arguments):
         "link_reset": [f"+link_reset_at={2 * link_clocks // 5}"],
         "core_reset": [f"+core_reset_at={link_clocks // 4}"],
     }.get(arguments.scenario, [])
+    if "stalls" in meta:
+        stall_file = os.path.join(os.path.dirname(os.path.abspath(arguments.plusargs)), "stalls.txt")
+        with open(stall_file, "w") as handle:
+            handle.writelines(f"{first} {end}\n" for first, end in meta["stalls"])
+        plusargs.append(f"+stall_file={stall_file}")
     with open(arguments.plusargs, "w") as handle:
         handle.write(" ".join(plusargs) + "\n")
     with open(arguments.stimulus, "w") as handle:

@@ -61,6 +61,7 @@ if [[ " $steps " == *" receiver "* ]]; then
   run_receiver overflow overflow 33
   run_receiver link_reset link_reset 41 +link_reset_length=17
   run_receiver core_reset core_reset 51 +core_reset_length=13
+  run_receiver markers markers 61
 fi
 
 # DECODER
