@@ -2,7 +2,7 @@
 """Planted faults: draw them into tests/mutants.tsv, or run each and require it caught.
 
   flow/mutate.py draw COUNT [--seed N] [--constraints]
-  flow/mutate.py run [--jobs N]
+  flow/mutate.py run [--jobs N] [--rows ID...]
 
 The table is appended to, never rewritten: a row leaves it only by hand, when
 its file no longer builds or its line is gone.
@@ -156,15 +156,19 @@ def run_one(row):
     return index, "SURVIVED", f"{command} passed, log {work / 'check.log'}"
 
 
-def run(jobs):
+def run(jobs, only):
     rows = read_table()
     if len(rows) < 3:
         sys.exit("mutate: fewer than three planted faults in the table")
     if not any(row[1].startswith("constraints/") for row in rows):
         sys.exit("mutate: no planted fault in the constraints")
+    chosen = [row for row in rows if not only or row[0] in only]
+    missing = set(only or []) - {row[0] for row in chosen}
+    if missing:
+        sys.exit(f"mutate: no row {', '.join(sorted(missing))} in {TABLE}")
     failed = False
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        for index, status, note in pool.map(run_one, rows):
+        for index, status, note in pool.map(run_one, chosen):
             row = rows[int(index) - 1]
             print(f"{status:8s} {index}: {row[1]}:{row[2]} {row[3]} ({note})")
             failed |= status in ("SURVIVED", "gone")
@@ -179,8 +183,9 @@ draw_parser.add_argument("--seed", type=int, default=1)
 draw_parser.add_argument("--constraints", action="store_true")
 run_parser = sub.add_parser("run")
 run_parser.add_argument("--jobs", type=int, default=4)
+run_parser.add_argument("--rows", nargs="+", metavar="ID")
 args = parser.parse_args()
 if args.verb == "draw":
     draw(args.count, args.seed, args.constraints)
 else:
-    run(args.jobs)
+    run(args.jobs, args.rows)
