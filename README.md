@@ -383,11 +383,26 @@ against 55,200, 152 and 88.
   of ca14444, which lets it look one word fuller for one more cycle).
 - Not built: the later per-cluster quality word.
 - The link receiver decodes each word a clock ahead and predicts its
-  pending marker flags from the FIFO's ready (a4d6a87). A wrong prediction
-  (the flag forced low while the FIFO is ready) passes every run of
-  `tb/link/run.sh`, and only a bounded equivalence check against 4041ef2 (40
-  clocks, SymbiYosys, not committed) finds it, because the case needs two
-  markers pending at once.
+  pending marker flags from the FIFO's ready (a4d6a87). The `markers` run of
+  `tb/link/run.sh` (674f2e1) stalls the reader, fills the elastic FIFO to
+  its last entry and leaves two markers waiting at once. It fails on the
+  prediction forced low while the FIFO is ready, on its middle term made an
+  AND (row 9 of `tests/mutants.tsv`) and on a lock search that ignores the
+  prediction, which all pass every other link run. Each of them relocks in
+  the clock that writes the lock-lost marker, which a testbench assertion
+  reports, and in one block the lock-acquired marker then finds no room and
+  a second lock loss follows. The run does not catch a frame start that
+  reloads the truncation flags while a marker waits, nor a refused write
+  that keeps a waiting frame-dropped marker. Both were judged unobservable
+  by reading the RTL, which is not a proof. The specification does not say
+  what the receiver does while a marker waits for room, so the run takes
+  two rules from the receiver itself: a frame that starts while a marker
+  waits loses lock, and lock is taken again only after the lock-lost marker
+  is written. Its exact entries also rest on the FIFO holding 1,025 entries
+  behind a stalled reader. CI runs one seed (61), and back-pressure from a
+  core reset is not part of the run. The bounded equivalence check against
+  4041ef2 (40 clocks, SymbiYosys) that first found the fault is still not
+  committed.
 - The Ethernet parser compares each byte with the board addresses and ports
   as it enters its window (9b3cbc3), so an address or port written during
   a frame applies from the next byte.
