@@ -141,6 +141,11 @@ Link receiver
   header and event trailer words. The first such frame writes a truncation
   marker. Truncation ends at the event trailer. The 128 entries above the
   mark hold the markers and event words, so the FIFO never overflows.
+* A marker that finds the FIFO full waits in the receiver until there is
+  room, and markers leave in the order frame dropped, lock lost, lock
+  acquired. A start of frame while a marker waits loses lock, and lock is
+  taken again only after the lock-lost marker has been written, so the
+  reader sees lock lost and lock acquired in the order they happened.
 
 Elastic FIFO entry:
 

@@ -396,11 +396,10 @@ difference was not traced to its cells.
   a second lock loss follows. The run does not catch a frame start that
   reloads the truncation flags while a marker waits, nor a refused write
   that keeps a waiting frame-dropped marker. Both were judged unobservable
-  by reading the RTL, which is not a proof. The specification does not say
-  what the receiver does while a marker waits for room, so the run takes
-  two rules from the receiver itself: a frame that starts while a marker
-  waits loses lock, and lock is taken again only after the lock-lost marker
-  is written. Its exact entries also rest on the FIFO holding 1,025 entries
+  by reading the RTL, which is not a proof. The two rules for a marker
+  that waits for room (a frame start then loses lock, and lock returns only
+  after the lock-lost marker is written) were read from the receiver and
+  then written into the specification's link receiver section. Its exact entries also rest on the FIFO holding 1,025 entries
   behind a stalled reader. CI runs one seed (61), and back-pressure from a
   core reset is not part of the run. The bounded equivalence check against
   4041ef2 (40 clocks, SymbiYosys) that first found the fault is still not
