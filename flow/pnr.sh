@@ -45,7 +45,11 @@ if [ "${PNR_FLOORPLAN:-0}" = 1 ]; then
   export FLOORPLAN_REPORT=$out/floorplan.json
 fi
 if [ -n "${PNR_SHELL_PLACEMENT:-}" ]; then
-  python3 flow/shell_placement.py --match "$PNR_SHELL_PLACEMENT" "$netlist"
+  # A partial lock (flow/shell_lock.py) seeds a reference run from an older
+  # shell, so only a full lock needs the same shell netlist.
+  if [ "${SHELL_LOCK_PARTIAL:-0}" != 1 ]; then
+    python3 flow/shell_placement.py --match "$PNR_SHELL_PLACEMENT" "$netlist"
+  fi
   export SHELL_PLACEMENT=$PNR_SHELL_PLACEMENT
   pre_place+=(--pre-place flow/shell_lock.py)
 fi
