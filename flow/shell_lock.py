@@ -194,6 +194,50 @@ for name, cell in ctx.cells:
         else:
             errors.append("%s at %s is not legal with its neighbours" % (name, cell.bel))
 
+# PACKER CLUSTERS IN A PARTIAL LOCK
+# A carry chain, a flip-flop paired on DI, a wide-function mux or a
+# distributed RAM is one packer cluster, and the static placer's refinement
+# stops on a cluster that is only partly bound. In a partial lock a cluster
+# keeps its sites only when every cell of it is bound.
+CLUSTER_PORTS = {"FCI", "DI", "FXA", "FXB", "WD0", "WD1", "WAD0", "WAD1", "WAD2", "WAD3"}
+if partial:
+    parent = {}
+
+    def root(name):
+        while parent.get(name, name) != name:
+            name = parent[name]
+        return name
+
+    for name, cell in ctx.cells:
+        for port_name, port in cell.ports:
+            if port_name in CLUSTER_PORTS and port.net is not None and port.net.driver.cell is not None \
+                    and not port.net.driver.cell.name.startswith("$PACKER"):
+                a, b = root(name), root(port.net.driver.cell.name)
+                if a != b:
+                    parent[a] = b
+    members = {}
+    for name, _ in ctx.cells:
+        members.setdefault(root(name), []).append(name)
+    while True:
+        split = 0
+        for group in members.values():
+            states = [ctx.cells[name].bel is not None and ctx.cells[name].belStrength == STRENGTH_USER for name in group]
+            if any(states) and not all(states):
+                for name, state in zip(group, states):
+                    if state:
+                        ctx.unbindBel(ctx.cells[name].bel)
+                        bound -= 1
+                left_free.append("cluster of %s only partly bound" % group[0])
+                split += 1
+        for name, cell in ctx.cells:
+            if cell.bel is not None and cell.belStrength == STRENGTH_USER and not ctx.isBelLocationValid(cell.bel, False):
+                left_free.append("%s at %s is not legal with its neighbours" % (name, cell.bel))
+                ctx.unbindBel(cell.bel)
+                bound -= 1
+                split += 1
+        if split == 0:
+            break
+
 if errors:
     raise SystemExit("shell_lock: %d errors, first %s" % (len(errors), "; ".join(errors[:10])))
 for reason in left_free:
