@@ -37,6 +37,7 @@ model-tests: refmodel
 
 # Checks of the flow's own scripts on constructed inputs
 flow-tests:
+	flow/test_cell_owners.sh
 	flow/test_crossing_paths.sh
 	flow/test_hold_report.sh
 	flow/test_pick_reference.sh

@@ -4,6 +4,10 @@ import os
 import re
 import sys
 
+# nextpnr runs this script with its own folder off the module path.
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from cell_owners import owners, unit_of
+
 # DEVICE
 # LFE5U-85F tiles: logic in columns 2 to 124 and rows 2 to 93, except the
 # multiplier rows 10, 34 and 58 and the EBR rows 22, 46, 70 and 82. Every
@@ -78,30 +82,6 @@ FINDER_ROWS = {
 if os.environ.get("FLOORPLAN_FINDER_ROWS", "0") == "1":
     HARD_ROWS.update(FINDER_ROWS)
 SUBREGIONS = ("finder",)
-
-# UNITS BY HIERARCHY NAME, FIRST MATCH WINS
-# Units that are left out (core registers, clocks, the builder's multiplier)
-# are placed freely.
-UNITS = [
-    (r"core\.g_link\[(\d)\]\.(finder|finder_reset)\.", "finder{0}", "link{0}"),
-    (r"core\.g_link\[(\d)\]\.(decoder|decoder_reset|word_slice)\.", "decoder{0}", "link{0}"),
-    (r"core\.g_link\[(\d)\]\.g_histogram\.", "histogrammer{0}", "link{0}"),
-    (r"core\.g_pair\[(\d)\]\.", "normalizer{0}", "pair{0}"),
-    (r"link\[([0-3])\]\.", "receiver{0}", "receivers_left"),
-    (r"link\[([4-7])\]\.", "receiver{0}", "receivers_right"),
-    (r"(ethernet|buffer|buffer_core_reset|buffer_tx_reset)\.", "{0}", "shell_top"),
-    (r"(builder|control)\.", "{0}", "shell_bottom"),
-    (r"core\.(registers)\.", "core_{0}", None),
-]
-
-
-def unit_of(name):
-    for pattern, unit, region in UNITS:
-        match = re.match(pattern, name)
-        if match:
-            return unit.format(match.group(1)), region and region.format(match.group(1))
-    return None, None
-
 
 def in_rectangles(rectangles, x, y):
     return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in rectangles)
@@ -276,10 +256,13 @@ groups = collections.defaultdict(list)
 for name in cells:
     groups[root_of(name)].append(name)
 
-# UNIT PER GROUP
+# UNIT PER GROUP, BY NAME
 # A group takes the unit of most of its named cells. Packing names carry
 # cells $nextpnr_CCU2C_*, so a group without a named cell takes the unit of
-# most of its neighbours, and stays free if they do not agree.
+# most of its neighbours, and stays free if they do not agree. The
+# constraints follow these units, which are exact for the block RAMs and
+# multipliers (instances that keep their names), and they must not move,
+# because the shell placement was made with them.
 unit = {}
 split_groups = 0
 for group in groups.values():
@@ -296,7 +279,9 @@ for group in groups.values():
                 net = port.net
                 if net is None or len(net.users) > 16:
                     continue
-                others = [user.cell.name for user in net.users]
+                others = []
+                for user in net.users:
+                    others.append(user.cell.name)
                 if net.driver.cell is not None:
                     others.append(net.driver.cell.name)
                 for other in others:
@@ -308,6 +293,26 @@ for group in groups.values():
                 choice = best
     for name in group:
         unit[name] = choice
+
+# UNIT PER GROUP, BY CONNECTIVITY
+# Yosys derives most names from a neighbouring net, and about 5,000 cells of
+# each image carry a name from another unit (the finders' statistic counters
+# under link 2's decoder in the physics image), so the report counts each
+# group for the owner that flow/cell_owners.py finds from its connections.
+# nextpnr's user list cannot be iterated inside a list comprehension, so the
+# loops are written out.
+nets = []
+for _, net in ctx.nets:
+    driver = None
+    if net.driver.cell is not None:
+        driver = (net.driver.cell.name, str(net.driver.port))
+    readers = []
+    for user in net.users:
+        readers.append((user.cell.name, str(user.port)))
+    nets.append((driver, readers))
+group_owner = owners(groups, nets)
+owner = {name: group_owner[root] for root, group in groups.items() for name in group}
+moved = sum(1 for name in cells if owner[name] != unit[name])
 
 # CONSTRAINTS
 # Only the EBRs and multipliers are held in their regions unless
@@ -322,6 +327,7 @@ logic = os.environ.get("FLOORPLAN_LOGIC", "0") == "1"
 logic_units = re.compile(os.environ.get("FLOORPLAN_LOGIC_UNITS", "$^"))
 used = collections.defaultdict(collections.Counter)
 units = collections.defaultdict(lambda: collections.defaultdict(collections.Counter))
+held = collections.defaultdict(collections.Counter)
 constrained = collections.defaultdict(list)
 hard_used = collections.defaultdict(collections.Counter)
 for name, ci in cells.items():
@@ -329,23 +335,29 @@ for name, ci in cells.items():
     if region is not None and sites[region][ci.type] == 0:
         print("floorplan: %s (%s) left free, no %s site in %s" % (name, ci.type, ci.type, region))
         region = None
-    region = region or "free"
-    used[region][ci.type] += 1
-    units[region][unit_name or "other"][ci.type] += 1
-    if region != "free" and ci.type in HARD_TYPES:
+    if region is not None and ci.type in HARD_TYPES:
         share = hard_region(unit_name, region, ci.type)
         hard_used[share][ci.type] += 1
         ctx.constrainCellToRegion(name, share)
         constrained[region].append(name)
-    elif region != "free" and (logic or logic_units.match(unit_name or "")):
+        held[region][ci.type] += 1
+    elif region is not None and (logic or logic_units.match(unit_name or "")):
         ctx.constrainCellToRegion(name, region)
         constrained[region].append(name)
+        held[region][ci.type] += 1
+
+    owner_name, owner_region = owner[name]
+    if owner_region is not None and sites[owner_region][ci.type] == 0:
+        owner_region = None
+    used[owner_region or "free"][ci.type] += 1
+    units[owner_region or "free"][owner_name or "other"][ci.type] += 1
 
 # REPORT
 print("floorplan: %d placement groups, %d with cells of more than one unit, %s constrained" %
       (len(groups), split_groups, "every cell" if logic else
        "EBRs, multipliers and the logic of units matching " + logic_units.pattern
        if "FLOORPLAN_LOGIC_UNITS" in os.environ else "EBRs and multipliers"))
+print("floorplan: %d cells counted for another unit than their names give" % moved)
 print("floorplan: %-16s %15s %15s %9s %7s %7s" % ("region", "LUT", "FF", "RAMW", "EBR", "MULT"))
 for region in list(REGIONS) + ["free"]:
     columns = []
@@ -373,8 +385,8 @@ errors = []
 for region in REGIONS:
     if not used[region]:
         errors.append("no cell in region %s" % region)
-    for bel_type, count in used[region].items():
-        if (logic or bel_type in HARD_TYPES) and count > sites[region][bel_type]:
+    for bel_type, count in held[region].items():
+        if count > sites[region][bel_type]:
             errors.append("%d %s cells in region %s, which has %d sites" % (count, bel_type, region, sites[region][bel_type]))
     for bel_type in LOGIC_TYPES:
         if sites[region][bel_type] and used[region][bel_type] > FILL_LIMIT * sites[region][bel_type]:
