@@ -295,7 +295,7 @@ for group in groups.values():
         unit[name] = choice
 
 # UNIT PER GROUP, BY CONNECTIVITY
-# Yosys derives most names from a neighbouring net, and about 5,000 cells of
+# Yosys derives most names from a neighbouring net, and 4,200 to 4,700 cells of
 # each image carry a name from another unit (the finders' statistic counters
 # under link 2's decoder in the physics image), so the report counts each
 # group for the owner that flow/cell_owners.py finds from its connections.

@@ -331,13 +331,18 @@ against 55,200, 152 and 88.
   no routed reference seed met every shell clock. Shell-side fixes for the
   late transmit, link and memory paths of the reference runs exist outside
   this tree and wait for the next reference run.
-- The floorplan report counts cells by their Yosys names. At da12128 about
-  2,000 cells (among them about 1,000 counter flip-flops with carry chains)
-  carry names derived through link 5's histogram update queue, so the
-  report puts link 5's region of the calibration image at 99% of its logic
-  cells. Only block RAMs and multipliers are held in regions, so this is an
-  accounting error, not a placement limit, but the 75% figure of
-  `doc/floorplan.rst` was not checked against the real owners of these cells.
+- Yosys derives most cell names from a neighbouring net, so a name can
+  belong to another unit (on 958c9ce the finders' statistic counters carry
+  names from link 2's decoder, which put link 2 of the physics image at 93%).
+  The floorplan report now counts each placement group for the owner that
+  its connections give (`flow/cell_owners.py`), and with it links 4 to 7 of
+  the calibration image take 75 to 76% of their logic cells, at the
+  floorplan's 75% limit (`doc/floorplan.rst`). The rule is checked on
+  constructed netlists only, and on the images by a one-off count of
+  flip-flops and carry cells by source file (LUTs carry none). The
+  constraints still follow the names, which is exact for block RAMs and
+  multipliers but holds misnamed logic in the wrong region under
+  `FLOORPLAN_LOGIC=1` and `FLOORPLAN_LOGIC_UNITS`.
 - The timing-driven static placer gave a worse core estimate than the
   wirelength-driven one on the locked-shell netlist (45.7 MHz against 49.1
   to 59.2) and routed more slowly, and a floorplan that also holds the logic
