@@ -66,7 +66,7 @@ $(SHELL_NETLIST): $(RTL) flow/synth_shell.sh $(SHELL_FLOW)
 	flow/synth_shell.sh $(SPLIT)/shell $(RTL)
 
 .PRECIOUS: $(SPLIT)/core_%/readout_core.json
-$(SPLIT)/core_%/readout_core.json: $(RTL) flow/synth.sh
+$(SPLIT)/core_%/readout_core.json: $(RTL) flow/synth.sh flow/lut_depth.ys
 	SYNTH_TOP=readout_core flow/synth.sh $(VARIANT_$*) $(SPLIT)/core_$* $(RTL)
 
 $(BUILD)/synth/%/tpc_top.json: $(SHELL_NETLIST) $(SPLIT)/core_%/readout_core.json flow/join.sh $(SHELL_FLOW)

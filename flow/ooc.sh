@@ -16,9 +16,9 @@ grep -q '^endmodule' "$block_ram" || { echo "FAIL: no DP16KD in cells_sim.v"; ex
 # SYNTH_LUT_DEPTH=1 maps the LUTs for the depth of each register input, as in flow/synth.sh
 synth="synth_ecp5 -nowidelut -top $top -json $out/$top.json"
 if [ "${SYNTH_LUT_DEPTH:-0}" = 1 ]; then
-  synth="synth_ecp5 -nowidelut -top $top -run :map_luts; check -latchonly -assert; techmap -map +/lattice/latches_map.v
-    abc9 -maxlut 4 -W 300 -script +&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,-W,300,-t,-v;&mfs
-    clean; synth_ecp5 -nowidelut -top $top -run map_cells: -json $out/$top.json"
+  synth="synth_ecp5 -nowidelut -top $top -run :map_luts
+    $(cat "$(dirname "$0")/lut_depth.ys")
+    synth_ecp5 -nowidelut -top $top -run map_cells: -json $out/$top.json"
 fi
 yosys -q -l "$out/yosys.log" -p "read_slang --empty-blackboxes --blackboxed-module DP16KD --top $top $cells $block_ram $*; $synth; tee -o $out/stat.txt stat"
 

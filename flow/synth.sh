@@ -32,15 +32,16 @@ min_control=${SYNTH_MIN_CONTROL:-4}
 # (ABC &if -t), so area recovery keeps every register input at the depth of its
 # own fastest mapping instead of the deepest path of the core. It needs the
 # default -nowidelut and leaves the shell and the whole-image build as they are.
+# The commands of flow/lut_depth.ys are pasted into the command list, not run
+# with the script command. Yosys frees no unused names between the commands of
+# a script, and the mapped netlist then comes out reordered (same cell counts,
+# different bytes).
 lut_map="synth_ecp5 ${SYNTH_OPTIONS:--nowidelut} -top $top -run map_ffs:"
 if [ "${SYNTH_LUT_DEPTH:-0}" = 1 ]; then
   [ "$top" = readout_core ] && [ -z "${SYNTH_OPTIONS:-}" ] \
     || { echo "FAIL: SYNTH_LUT_DEPTH=1 needs SYNTH_TOP=readout_core and no SYNTH_OPTIONS"; exit 1; }
   lut_map="synth_ecp5 -nowidelut -top $top -run map_ffs:map_luts
-  check -latchonly -assert
-  techmap -map +/lattice/latches_map.v
-  abc9 -maxlut 4 -W 300 -script +&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,-W,300,-t,-v;&mfs
-  clean
+  $(cat "$(dirname "$0")/lut_depth.ys")
   synth_ecp5 -nowidelut -top $top -run map_cells:"
 fi
 

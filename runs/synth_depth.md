@@ -45,7 +45,7 @@ The calibration core (`SYNTH_TOP=readout_core flow/synth.sh 1`) grows from 32,83
 
 `&if -t` removes what made the earlier restructure fail: the loop registers come out at 6 to 7 levels instead of 8 to 9 with the flow's settings, and at 6 instead of 7 to 8 in the `tb/finder/ooc.sh` form, for 7% more LUTs in the finder and 5.4% more in the calibration core. Out of context the Fmax stays within the spread between seeds, because the paths there are short in wire, and with `&if -t` the limiting paths move from the walk's loop (`walk_queue.head_key`, `merge_walk.a`) to the pending entry update (`current_tmin` to `pending_tmax`) and the flush count, 15 to 18 cells through carry chains. The gain should show in the full device, where each level costs more wire, and the routed images are the test. Without `&mfs` the levels drop a little further and the finder reaches 116 MHz, but for 14% more LUTs, which the calibration image cannot take.
 
-`flow/synth.sh` (with `SYNTH_TOP=readout_core` only) and `flow/ooc.sh` take `SYNTH_LUT_DEPTH=1` for the `&if -t` mapping. Unset, both give netlists byte-identical to 66caadf (`cmp` of `readout_core.json` for the calibration core and of `cluster_finder.json`).
+`flow/synth.sh` (with `SYNTH_TOP=readout_core` only) and `flow/ooc.sh` take `SYNTH_LUT_DEPTH=1` for the `&if -t` mapping. Its commands are kept once, in `flow/lut_depth.ys`, and both scripts paste them into their Yosys command list. Unset, both give netlists byte-identical to 66caadf (`cmp` of `readout_core.json` for the calibration core and of `cluster_finder.json`).
 
 ABC's own combinational check (`&verify`) finds the mapped logic equivalent to its input for every `abc9` mapping above, the calibration core's included. The legacy `abc` pass runs no such check. We also ran the testbench of `tb/finder/run.sh` on the gate-level netlist of the `&if -t` finder (flow settings), built with Verilator from the Yosys ECP5 cell models and `tb/primitives`. `basic_clusters` passes in all four modes on both links, bit-exact against the model. With one LUT of `token_pop` changed (INIT 0x0fff to 0x0eff) the same run times out in every mode.
 
