@@ -22,6 +22,11 @@ if [ "${SYNTH_LUT_DEPTH:-0}" = 1 ]; then
 fi
 yosys -q -l "$out/yosys.log" -p "read_slang --empty-blackboxes --blackboxed-module DP16KD --top $top $cells $block_ram $*; $synth; tee -o $out/stat.txt stat"
 
+# An empty or cut-down flow/lut_depth.ys leaves generic gates behind
+if [ "${SYNTH_LUT_DEPTH:-0}" = 1 ] && grep -q ' \$_' "$out/stat.txt"; then
+  echo "FAIL: generic gates left after flow/lut_depth.ys"; exit 1
+fi
+
 # PLACE AND ROUTE, SEEDS SIDE BY SIDE
 for seed in $seeds; do
   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \

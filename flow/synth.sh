@@ -54,5 +54,10 @@ yosys -q -l "$out/yosys.log" -p "
   select $top
   write_json -selected $out/$top.json
 "
+
+# An empty or cut-down flow/lut_depth.ys leaves generic gates behind
+if [ "${SYNTH_LUT_DEPTH:-0}" = 1 ] && grep -q ' \$_' "$out/stat.txt"; then
+  echo "FAIL: generic gates left after flow/lut_depth.ys"; exit 1
+fi
 grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL" "$out/stat.txt" | tail -n 6
 python3 "$(dirname "$0")/outreg_check.py" "$out/$top.json"
