@@ -169,9 +169,9 @@ Met:
   on a planted move (`make shell-tests`) and passed between the routed
   physics and calibration seeds 1 of b8a63fe; it was not run on round 7,
   whose calibration seeds did not finish routing.
-- Both images fit the device at da12128: physics packs to 74,927 logic
-  cells (90%), 59,926 FFs, 159 EBRs and 81 multipliers, calibration to
-  77,647 (93%), 61,647 FFs, 207 EBRs and 81 multipliers.
+- Both images fit the device at a4d390a: physics packs to 75,116 logic
+  cells (90%), 59,982 FFs, 159 EBRs and 81 multipliers, calibration to
+  77,928 (93%), 61,703 FFs, 207 EBRs and 81 multipliers.
 - Clock crossings are checked per path on every routed seed
   (`flow/crossing_paths.py` against `flow/crossings.tsv`): every listed
   crossing is found and within its bound, no routed crossing is unlisted,
@@ -231,7 +231,7 @@ Open:
 
 LUT4 equivalents (a CCU2C counts two, a 16 x 4 distributed RAM four), FFs,
 block RAMs and multipliers of each unit, per instance, from the synthesized
-netlists of 958c9ce (`flow/unit_counts.py`), against the requirements'
+netlists of a4d390a (`flow/unit_counts.py`), against the requirements'
 estimates in parentheses. A cell belongs to the unit whose instance path
 it carries; Yosys names a LUT after a net it drives, so the LUT split
 between neighbouring units is close but not exact, and the totals are
@@ -239,20 +239,20 @@ exact.
 
 | Unit | Count | LUTs | FFs | EBRs | MULTs | Cause of a difference above a quarter |
 |---|---|---|---|---|---|---|
-| Link receiver, deframer, CRC, elastic FIFO | 8 | 311 (600) | 311 | 1 (1) | 0 (0) |  |
+| Link receiver, deframer, CRC, elastic FIFO | 8 | 304 (600) | 303 | 1 (1) | 0 (0) |  |
 | Sequence decoder, pedestal and gain correction | 8 | 576 / 332 (700) | 576 / 442 | 1 (2) | 1 (1) |  |
 | Cluster finder | 8 | 4,463 / 4,486 (3,000) | 3,959 / 3,993 | 13 (6) | 7 (8) | the merge walk (2,478 LUTs at 2cb0098, 8 EBRs for the 512-deep stored list and its moments) and the time split (1,035 LUTs); the token sums and probes sit in 512-deep block-RAM FIFOs (4 EBRs) so that the finder keeps one link word a cycle on `zigzag_short_late` |
 | Centroid and width normalizer | 4 | 2,322 / 2,294 (1,500) | 2,104 / 2,100 | 0 (0) | 4 (4) | dividers and square root pipelined with two subtractions per stage to take one cluster every two cycles |
 | Per-pad charge histogrammer (calibration) | 8 | 555 (600) | 314 | 6 (6) | 0 (0) |  |
-| Event builder and record formatter | 1 | 5,685 / 5,803 (2,500) | 4,920 / 4,937 | 29 (16) | 1 (0) | the count includes the core registers (1,642 LUTs at 2cb0098) and the normalizer pair buffers (12 EBRs); the eight builder links hold 3,239 LUTs and two EBRs each for their block buffers; the multiplier is the busy reserve factor |
-| SDRAM controller and buffer manager | 1 | 2,193 (2,500) | 2,133 | 3 (8) | 0 (0) |  |
-| Ethernet MAC, UDP and register bus | 1 | 4,763 (3,500) | 3,807 | 6 (8) | 0 (0) | the record sender with 46-bit offsets, go-back and four datagram slots, the counters of the register window and the receive parser (1,040, 922 and 729 LUTs in an earlier count, with the two-slot sender) |
-| Clocks, resets, trigger, busy, link monitor | 1 | 2,497 (1,500) | 1,921 | 1 (0) | 0 (0) | the flash controller (717 LUTs at 2cb0098 and its page buffer EBR) and the MDIO master (107) were not in the estimate, and the link monitor takes 1,127 |
-| Rest of the top level | 1 | 124 | 94 | 0 | 0 |  |
+| Event builder and record formatter | 1 | 5,639 / 5,757 (2,500) | 4,903 / 4,920 | 29 (16) | 1 (0) | the count includes the core registers (1,642 LUTs at 2cb0098) and the normalizer pair buffers (12 EBRs); the eight builder links hold 3,239 LUTs and two EBRs each for their block buffers; the multiplier is the busy reserve factor |
+| SDRAM controller and buffer manager | 1 | 2,141 (2,500) | 2,131 | 3 (8) | 0 (0) |  |
+| Ethernet MAC, UDP and register bus | 1 | 4,928 (3,500) | 4,008 | 6 (8) | 0 (0) | the record sender with 46-bit offsets, go-back and four datagram slots, the counters of the register window and the receive parser (1,040, 922 and 729 LUTs in an earlier count, with the two-slot sender) |
+| Clocks, resets, trigger, busy, link monitor | 1 | 2,326 (1,500) | 1,694 | 1 (0) | 0 (0) | the flash controller (717 LUTs at 2cb0098 and its page buffer EBR) and the MDIO master (107) were not in the estimate, and the link monitor takes 1,127 |
+| Rest of the top level | 1 | 196 | 127 | 0 | 0 |  |
 
 Where two figures are given they are physics / calibration. Physics totals
-67,347 LUT4 equivalents, 60,058 FFs, 159 EBRs and 81 multipliers against the
-requirements' 50,400, 104 and 88; calibration 70,027, 61,779, 207 and 81
+67,261 LUT4 equivalents, 59,982 FFs, 159 EBRs and 81 multipliers against the
+requirements' 50,400, 104 and 88; calibration 69,941, 61,703, 207 and 81
 against 55,200, 152 and 88. The decoder's figures differ between the images
 by more than the naming at a unit boundary usually moves, and that
 difference was not traced to its cells.
