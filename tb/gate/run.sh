@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: tb/gate/run.sh VARIANT CASE   (VARIANT 0 or physics, 1 or calibration)
-# GATE_WALL_LIMIT_S bounds the simulation (default 7200 s).
+# GATE_WALL_LIMIT_S bounds the simulation (default 7200 s). GATE_JSON names a
+# synthesized netlist to run in place of the Makefile's synthesis rule.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 export TMPDIR=/tmp
@@ -20,11 +21,16 @@ done
 # NETLIST
 # The Makefile's synthesis rule runs flow/synth.sh when rtl/ is newer.
 cd "$root"
-json=build/synth/$name/tpc_top.json
-start=$(date +%s)
-timeout 3600 make -s BUILD=build "$json" || { echo "FAIL: synthesis of $name"; exit 1; }
+if [ -n "${GATE_JSON:-}" ]; then
+  json=$GATE_JSON
+  echo "netlist $json, written $(date -u -r "$json" '+%Y-%m-%d %H:%M UTC' 2>/dev/null || echo never)"
+else
+  json=build/synth/$name/tpc_top.json
+  start=$(date +%s)
+  timeout 3600 make -s BUILD=build "$json" || { echo "FAIL: synthesis of $name"; exit 1; }
+  echo "synthesis $(( $(date +%s) - start )) s"
+fi
 [ -s "$json" ] || { echo "FAIL: no netlist $json"; exit 1; }
-echo "synthesis $(( $(date +%s) - start )) s"
 
 out=$root/build/gate/$name
 mkdir -p "$out"
