@@ -412,9 +412,10 @@ against 55,200, 152 and 88.
   four-state run of the Ethernet unit sees none of its concurrent
   assertions (Verilator checks them).
 - The compare flags that the finder's time split keeps a stage ahead have
-  no reset and are read only after a valley has opened. The four-state run
-  of the physics image found no unknown control output with them, and the
-  calibration image's was not run.
+  no reset and are read only after a valley has opened. The four-state runs
+  of both images pass at 958c9ce, but their bench sends no samples, so they
+  never read these flags, and no four-state run shows that the flags are
+  written before they are read.
 - nextpnr's heap placer, timing-driven with `--placer-heap-beta 0.8`, failed
   to legalise a finder flip-flop after 10,001 attempts on the a2f336b
   netlist, so only the static placer has produced whole-image placements.
@@ -448,7 +449,10 @@ against 55,200, 152 and 88.
 - A register request of more than 32 operations gets no reply; counter wrap
   versus saturation differs between model and RTL for the CRC and format
   counters.
-- The gate-level smoke test and the four-state run were made at 1d9303b
-  (`runs/release_checks.md`); only the physics four-state run was repeated,
-  at 2aaa329. The gate-level run checks the clean scenario only, because
-  the netlist lacks the internal names that the other scenarios probe.
+- The four-state runs and the gate-level smoke test of both images were
+  last made at 958c9ce, and all passed (`runs/release_checks.md`). The
+  gate-level run is one short case, simulated without delays. It uses the
+  clean scenario for physics and the calibration scenario, because the
+  netlist lacks the internal names that the other scenarios probe. The
+  four-state bench sends only idle link words, so registers that only a
+  transfer loads are not exercised.

@@ -234,6 +234,99 @@ What the gate-level run does not cover:
 - The DP16KD and MULT18X18D models are written here, and a fault in them
   would show as a mismatch in the run, not separately.
 
+## Both checks again at 958c9ce
+
+We ran both checks again on the tree of 958c9ce with the same tool
+versions, because the registered multipliers and block RAM outputs, the
+registered core boundaries, the finder's space check and the shell timing
+fixes all came after 1d9303b. The machine was shared with other jobs, and
+our runs used at most four cores together, so the wall times are longer than
+on an idle machine.
+
+The gate-level runs took their netlists from a synthesis already made at
+this commit (`GATE_JSON`, files written at 15:02 and 15:03 UTC, ten minutes
+after the commit). No file under `rtl/` changed after 958c9ce. To tie the
+netlists to the tree, both images were synthesized again here with the
+Makefile's rule (`make BUILD=build build/synth/<image>/tpc_top.json`, 1.6 min
+for the shell, then 6.5 min for physics and 7.3 min for calibration). Both
+results are byte-identical to the netlists that were run:
+
+| Image | SHA-256 of `tpc_top.json` | Shell digest |
+|---|---|---|
+| physics | fb16a37f24ac88ef... | c8f3c6428c4fa04f... |
+| calibration | 6114251aeb56768f... | c8f3c6428c4fa04f... |
+
+### Results
+
+| Run | Command | Times | Result |
+|---|---|---|---|
+| four-state, physics | `tb/xcheck/run.sh physics` | conversion 14 s, Icarus build 153 s, simulation 347 s | pass, no unknown sample in the 12 output groups |
+| four-state, calibration | `tb/xcheck/run.sh calibration` | conversion 14 s, Icarus build 181 s, simulation 376 s | pass, no unknown sample in the 12 output groups |
+| planted missing reset of `control.run_enable` | `tb/xcheck/plant.sh physics` | Icarus build 153 s, simulation 395 s | the check fails on busy_out and led (230,000 unknown samples each), as it must |
+| flash controller, four-state | `tb/control/run_flash.sh four-state` | 278 s | pass |
+| gate-level, physics | `GATE_JSON=... tb/gate/run.sh physics basic_clusters` | Verilator build 2,018 s, 534.8 us simulated in 201.5 s | pass, 18 and 18 records matched |
+| gate-level, calibration | `GATE_JSON=... tb/gate/run.sh calibration basic_clusters` | Verilator build 1,952 s, 1,538.3 us simulated in 685.6 s | pass, 18 and 18 records matched, histograms read back equal to the model |
+| gate-level, planted Ethernet fault | `TB_NETLIST=... TB_SKIP_BUILD=1 tb/top/run.sh basic_clusters tx_glitch` | 215.7 s | fails with 3 failures, as it must |
+| RTL, physics | `tb/top/run.sh basic_clusters clean` | 68 s with the build | pass |
+| RTL, calibration | `tb/top/run.sh basic_clusters calibration` | 136 s with the build | pass |
+
+The reset releases were the same in both images and the same as at 1d9303b
+(control 3,370 ns, the last domain at 4,703 ns). The log of each netlist run
+equals the log of the RTL run of the same image line for line, apart from
+the wall time and the elastic FIFO peaks (59 and 60 of 1,024 in the RTL, not
+probed in the netlist).
+
+Cells of the two netlists:
+
+| Cell | Physics | Calibration |
+|---|---|---|
+| LUT4 | 42,903 | 45,231 |
+| TRELLIS_FF | 60,058 | 61,779 |
+| CCU2C | 10,272 | 10,384 |
+| TRELLIS_DPR16X4 | 975 | 1,007 |
+| DP16KD | 159 | 207 |
+| MULT18X18D | 81 | 81 |
+| VHI and VLO | 27,277 and 80,449 | 27,766 and 85,685 |
+
+At this commit the DP16KD and MULT18X18D models are those of
+`tb/primitives`, which the RTL runs use too, and the multiplier model
+carries its input, pipeline and output registers. The joined netlists hold
+the core's constants as VHI and VLO cells, which `common_sim.vh` models.
+
+Lines from the runs:
+
+```
+resets released (ns): control 3370.0 memory 4700.0 core 4703.3 tx 4690.0 rx 4692.0 links 4694.4
+230000 samples, SDRAM data driven in 0, 13 SDRAM commands other than NOP
+RESULT PASS
+PASS: four-state check, variant 1
+
+busy_out         230000 unknown samples
+led              230000 unknown samples
+RESULT FAIL (2 output groups unknown after reset)
+PASS: the four-state check caught the missing reset of control.run_enable
+
+[1538.291 us] link 0: 4 fragments expected, 4 received, 18 records matched
+[1538.291 us] link 1: 4 fragments expected, 4 received, 18 records matched
+simulated 1538.3 us in 685.6 s wall time, SDRAM violations 0
+PASS: gate-level calibration basic_clusters
+```
+
+What these runs do not show:
+
+- The four-state bench sends only idle words, with no trigger, register
+  access or frame, so no sample reaches the readout core. The compare flags
+  that the finder's time split keeps a stage ahead have no reset, and they
+  are never read in this run, so it shows nothing about them either way.
+  The same holds for every register that only a transfer loads.
+- The missing reset was planted in the physics image only.
+- The gate-level runs cover one short case, in the clean scenario (physics)
+  and the calibration scenario, without delays. The reset, loss and drift
+  scenarios were not run on the netlists, the elastic FIFO peak is not
+  probed, and the Ethernet fault was planted in the physics netlist only.
+- The full-length rate runs of `make release-checks` (`tb/top/rates.sh`)
+  were not run at this commit, and the target was not run as a whole.
+
 ## Running both checks
 
 ```
@@ -242,7 +335,11 @@ tb/xcheck/plant.sh physics            # after run.sh, must report the fault caug
 tb/xcheck/run.sh calibration
 tb/gate/run.sh physics basic_clusters       # about 1 h with synthesis, two cores
 tb/gate/run.sh calibration basic_clusters   # about 1 h, two cores
+GATE_JSON=build/synth/physics/tpc_top.json tb/gate/run.sh physics basic_clusters
 ```
+
+`GATE_JSON` runs a netlist that is already synthesized instead of the
+Makefile's synthesis rule.
 
 Each exits non-zero on a failed check, a missing tool, file, case or
 netlist, a build error or a time-out (conversion 20 min, Icarus run 1 h,
