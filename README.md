@@ -201,7 +201,8 @@ Met:
 - Four-state run of the whole top level in Icarus: no unknown control output
   after reset in either image, and a planted missing reset is caught
   (`tb/xcheck/`, `runs/release_checks.md`). Gate-level smoke test on both
-  synthesized netlists (`tb/gate/`, at 1d9303b).
+  synthesized netlists (`tb/gate/`). Both were run at 958c9ce, whose core is
+  the current one (see the known issues for its shell).
 
 Open:
 
@@ -332,7 +333,13 @@ difference was not traced to its cells.
   of da12128, which missed the memory and transmit clocks by 0.5%, because
   no routed reference seed met every shell clock. Shell-side fixes for the
   late transmit, link and memory paths of the reference runs exist outside
-  this tree and wait for the next reference run.
+  this tree and wait for a reference run. The attempt of round 8 found no
+  placement: eight unseeded seeds with the fixes stayed in strict
+  legalisation to their 45-minute limit, and three seeds seeded from the
+  committed shell (`SHELL_LOCK_PARTIAL=1`, 12,342 of about 32,700 shell
+  cells bound, because Yosys renamed about half of the shell's cells) aborted
+  in the placer's refinement with an assertion in nextpnr's `bindBel`
+  (`runs/locked_shell_pnr.md`).
 - Yosys derives most cell names from a neighbouring net, so a name can
   belong to another unit (on 958c9ce the finders' statistic counters carry
   names from link 2's decoder, which put link 2 of the physics image at 93%).
@@ -446,7 +453,9 @@ difference was not traced to its cells.
   after 15 iterations against 670,237 to 739,280 for the static placer
   (round 5).
   The static placer's strict legalisation can stall (one of four reference
-  seeds of 2cb0098 and of e5340dc, and a calibration placement of e5340dc);
+  seeds of 2cb0098 and of e5340dc, a calibration placement of e5340dc, five
+  of eight reference seeds of da12128 and all eight of 958c9ce), while every
+  placement with the whole shell bound has placed;
   each placement ends at `PNR_PLACE_LIMIT`. With the finders' logic held in
   their regions as well (`FLOORPLAN_LOGIC_UNITS=finder`) it was still in
   global placement at the 40-minute limit.
@@ -471,7 +480,10 @@ difference was not traced to its cells.
   versus saturation differs between model and RTL for the CRC and format
   counters.
 - The four-state runs and the gate-level smoke test of both images were
-  last made at 958c9ce, and all passed (`runs/release_checks.md`). The
+  last made at 958c9ce, and all passed (`runs/release_checks.md`). That
+  commit held the shell timing fixes that a4d390a took out again, so the
+  shell of the current tree was last run this way at 1d9303b (the physics
+  four-state run also at 2aaa329). The
   gate-level run is one short case, simulated without delays. It uses the
   clean scenario for physics and the calibration scenario, because the
   netlist lacks the internal names that the other scenarios probe. The
