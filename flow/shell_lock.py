@@ -40,6 +40,31 @@ def carry_cell(key):
     return ctx.cells[name] if name is not None and name in ctx.cells else None
 
 
+# PACKER CLUSTERS
+# The placers move a packer cluster as one piece, so a partial lock must
+# bind all of it or none of it. The links are read before the sections
+# below move flip-flops from DI to M, because the packer's cluster still
+# holds such a flip-flop with its LUT. A flip-flop keeps DI only when the
+# packer paired it, also with a constant driver, while a constant net on
+# any other port is shared and links nothing. The two RAMW_BLOCK cells of
+# a distributed RAM have no connections and are known by name only.
+LINK_PORTS = {"FCI", "DI", "F1", "FXA", "FXB", "WD0", "WD1", "WAD0", "WAD1", "WAD2", "WAD3"}
+links = []
+if partial:
+    for name, cell in ctx.cells:
+        if str(cell.type) not in ("TRELLIS_COMB", "TRELLIS_FF"):
+            continue
+        for port_name, port in cell.ports:
+            if port_name not in LINK_PORTS or port.net is None or port.net.driver.cell is None:
+                continue
+            driver = port.net.driver.cell.name
+            if driver.startswith("$PACKER") and port_name != "DI":
+                continue
+            links.append((name, driver))
+        if re.search(r"\$RAMW_BLOCK[01]$", name):
+            links.append((name, name.rsplit("$", 1)[0] + "$DPRAM_COMB0"))
+
+
 # CONSTANT DRIVERS
 # The packer pairs each constant driver with one flip-flop whose data input
 # it ties, and which flip-flop it takes can change with the core. A driver
@@ -194,12 +219,13 @@ for name, cell in ctx.cells:
         else:
             errors.append("%s at %s is not legal with its neighbours" % (name, cell.bel))
 
-# PACKER CLUSTERS IN A PARTIAL LOCK
-# A carry chain, a flip-flop paired on DI, a wide-function mux or a
-# distributed RAM is one packer cluster, and the static placer's refinement
-# stops on a cluster that is only partly bound. In a partial lock a cluster
-# keeps its sites only when every cell of it is bound.
-CLUSTER_PORTS = {"FCI", "DI", "FXA", "FXB", "WD0", "WD1", "WAD0", "WAD1", "WAD2", "WAD3"}
+# PARTLY BOUND CLUSTERS
+# The static placer legalises a cluster from its root and binds every cell
+# at the root's offset, also one this script has bound elsewhere, which
+# leaves that cell's old BEL pointing at it. The refinement then aborts in
+# bindBel (slot == nullptr) when it moves a cell onto that BEL. A cluster
+# whose root is bound and a cell is not leaves that cell unplaced. In a
+# partial lock a cluster keeps its sites only when every cell of it does.
 if partial:
     parent = {}
 
@@ -208,13 +234,10 @@ if partial:
             name = parent[name]
         return name
 
-    for name, cell in ctx.cells:
-        for port_name, port in cell.ports:
-            if port_name in CLUSTER_PORTS and port.net is not None and port.net.driver.cell is not None \
-                    and not port.net.driver.cell.name.startswith("$PACKER"):
-                a, b = root(name), root(port.net.driver.cell.name)
-                if a != b:
-                    parent[a] = b
+    for name, driver in links:
+        a, b = root(name), root(driver)
+        if a != b:
+            parent[a] = b
     members = {}
     for name, _ in ctx.cells:
         members.setdefault(root(name), []).append(name)
