@@ -145,10 +145,12 @@ entries = [entry for entry in entries if entry[0] not in skipped] + list(extra.i
 
 # PAIRS THE REFERENCE DID NOT MAKE
 # The packer pairs a flip-flop with the LUT or carry on its data input where
-# it can, and which pairs it makes can change with the core. DI is reachable
-# only from its own slice, so a flip-flop that the reference placed away
-# from its driver takes its data on M (SD 0), as the packer gives an
-# unpaired one, and both stay where the reference put them.
+# it can, and which pairs it makes can change with the core. DI of FF0 or
+# FF1 is reachable only from K0 or K1 of its own slice, so a flip-flop that
+# the reference placed anywhere else than beside its driver takes its data
+# on M (SD 0), as the packer gives an unpaired one, and both stay where the
+# reference put them. A driver on the other LUT of the same slice counts as
+# away, since the router finds no path from it to DI.
 def data_input(cell):
     for port_name, port in cell.ports:
         if port_name == "DI" and port.net is not None and port.net.driver.cell is not None:
@@ -165,7 +167,7 @@ for name, cell in ctx.cells:
         continue
     driver = net.driver.cell.name
     driver_site = extra.get(driver, sites.get(driver))
-    if driver_site is not None and driver_site.rsplit(".", 1)[0] != sites[name].rsplit(".", 1)[0]:
+    if driver_site is not None and driver_site != sites[name][:-3] + "K" + sites[name][-1]:
         rewire.append((name, net.name))
 
 rewire.extend(pair for pair in constant_on_m if pair not in rewire)
