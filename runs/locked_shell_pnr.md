@@ -583,3 +583,112 @@ met on all four physics seeds, where seed 12 itself missed both.
 `runs/placement_physics.png` is seed 1 of the second set and
 `runs/placement_calibration.png` the placement of calibration seed 1 with
 seed 16's shell, before routing.
+
+## Seeded reference placement
+
+The shell timing fixes (958c9ce) need a new reference placement. Eight
+unseeded reference placements of its physics netlist (synthesized with
+`SYNTH_LUT_DEPTH=1`) stayed in the static placer's strict legalisation of
+79,203 cells until their 45-minute limit, so the reference placement was
+seeded from the committed shell placement with `SHELL_LOCK_PARTIAL=1`. About half
+the shell's cell names had changed, and every seeded placement aborted in
+the simulated-annealing refinement that follows legalisation:
+
+```
+terminate called after throwing an instance of 'nextpnr_ecp5::assertion_failure'
+  what():  Assertion failure: slot == nullptr (/.in/nextpnr/ecp5/arch.h:585)
+```
+
+### Cause
+
+The assertion is in `Arch::bindBel`, which refuses a BEL that already holds
+a cell. In the static placer (`common/place/placer_static.cc` of
+YosysHQ/nextpnr) a packer cluster is legalised from its root, and every
+cell of it is bound at the root's offset without being unbound from where
+it was. A cell that the pre-place script had bound while its root was left
+free therefore ends up at two BELs, and the first move of the refinement
+(`common/place/placer1.cc`) onto the stale one trips the assertion. The
+round 6 calibration abort was the same case with `$PACKER_VCC`. The abort
+was not traced to one cell (the binary is stripped), but with no partly
+bound cluster left both seeds ran through the refinement.
+
+The partial lock already freed every cluster that it found partly bound,
+but it found clusters by connectivity, and two kinds were invisible to it.
+A pre-place probe that rebuilt the clusters from the netlist as packed
+(before `flow/shell_lock.py` rewires anything) counted 254 bound cells
+whose cluster was not bound whole on the 958c9ce netlist:
+
+| Cluster kind | Bound cells | Why the lock missed it |
+|---|---|---|
+| Flip-flop paired with its LUT, flip-flop bound, LUT free | 219 | the flip-flop had been moved from DI to M, so no link was left |
+| Same, LUT bound, flip-flop free | 15 | as above |
+| RAMW_BLOCK cell of a distributed RAM, the RAM free | 20 | the packer's two block cells have no connections |
+
+Moving a flip-flop to M changes its connections but not the packer's
+cluster, which still holds it with its LUT. The ECP5 packer
+(`ecp5/pack.cc`) builds clusters for carry chains (FCI), flip-flops paired
+on DI, LUT5 pairs (F1), wide muxes (FXA, FXB) and distributed RAMs (WD,
+WAD and the two RAMW_BLOCK cells). The sources read were public copies not
+matched line by line to the installed nextpnr-0.11.1, and the Python API
+of the installed binary gives no cluster information to check them
+against. This netlist has no LUT5 pairs or wide muxes.
+
+### Fix
+
+`flow/shell_lock.py` now reads the cluster links in a partial lock before
+any flip-flop is rewired, takes DI from a constant driver as a link, joins
+the RAMW_BLOCK cells to their RAM by name and adds F1. With it, the same
+probe finds no partly bound cluster.
+
+The first routing of a seeded placement then failed on one arc
+(`Failed to find a route for arc 0 of net builder.reg_req_LUT4_D_Z_LUT4_D_Z[2]`).
+The flip-flop `builder.probe_link_TRELLIS_FF_Q` was bound at
+`X70/Y54/SLICEA.FF0` on DI and its LUT at `X70/Y54/SLICEA.K1`. The rewire
+rule moved a flip-flop to M only when its driver lay in another slice, but
+DI of FF0 is reached only from K0. The rule now moves a flip-flop to M
+whenever its driver is not on the LUT of the same index in its slice, which
+moved 1,324 flip-flops to M in the seeded run instead of 1,264.
+
+### Runs
+
+All placements were made on the physics netlist of 958c9ce with the
+committed shell placement (shell digest 4a3f657c), `PNR_FLOORPLAN=1`, one
+core each, beside other place-and-route runs on the machine.
+
+| Run | Seed | Shell cells bound / left to the placer | Outcome |
+|---|---|---|---|
+| before the fix | 41 | 12,345 / 19,368 | aborted in the refinement (status 134) after 479 s |
+| cluster links (a371348) | 41 | 12,082 / 19,387 | placed in 942 s |
+| cluster links (a371348) | 42 | 12,082 / 19,387 | placed in 870 s, routing failed on one arc after 215 s |
+| same-index rewire (6baeb32) | 41 | 12,082 / 19,387 | placed in 812 s |
+| same-index rewire (6baeb32) | 42 | 12,082 / 19,387 | placed in 784 s |
+
+The placement estimates of the last two seeds put the memory clock at 76.0
+and 74.4 MHz and the transmit clock at 106.0 and 103.4 MHz, against 89.6
+and 106.5 MHz for the committed image with the full lock. These are
+estimates before routing, and half the shell was placed afresh.
+
+### Full lock unchanged
+
+The full lock does not read the cluster links, and the new rewire rule
+moves no further flip-flop there. On the committed physics netlist (shell
+check `--match` passed) the old and the new script printed the same four
+`shell_lock` lines, ending in `shell_lock: 32755 shell cells bound from
+constraints/shell_placement.tsv, 14 were placed by the packer`. A
+place-only run of seed 1 with the script of a371348 placed in 786 s. The
+script of 6baeb32 was compared on the pre-place lines only.
+
+### Unseeded stalls
+
+We found no confirmed cause for the unseeded stalls. In
+`placer_static.cc` the strict legaliser tries random sites for one cell or
+cluster until it places it. Its error limit counts cells taken from the
+queue, not attempts, so a cluster with no legal site anywhere is tried
+without end instead of failing. A cluster may only displace unclustered
+cells that the placer bound weakly, so at 92% of the logic cells a late
+cluster can run out of sites. Because the binary is stripped, the stalled
+cell could not be named, and this stays a reading of the source that no run
+has confirmed. A bound shell leaves fewer cells and clusters to strict
+legalisation (79,203 unseeded and 72,065 seeded on 958c9ce, 59,788 with
+the full lock on the committed netlist), and bound placements have always
+finished.
