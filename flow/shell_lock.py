@@ -60,9 +60,9 @@ if partial:
             driver = port.net.driver.cell.name
             if driver.startswith("$PACKER") and port_name != "DI":
                 continue
-            links.append((name, driver))
+            links.append((name, driver, port_name))
         if re.search(r"\$RAMW_BLOCK[01]$", name):
-            links.append((name, name.rsplit("$", 1)[0] + "$DPRAM_COMB0"))
+            links.append((name, name.rsplit("$", 1)[0] + "$DPRAM_COMB0", "RAMW_BLOCK"))
 
 
 # CONSTANT DRIVERS
@@ -236,13 +236,50 @@ if partial:
             name = parent[name]
         return name
 
-    for name, driver in links:
+    for name, driver, _ in links:
         a, b = root(name), root(driver)
         if a != b:
             parent[a] = b
     members = {}
     for name, _ in ctx.cells:
         members.setdefault(root(name), []).append(name)
+
+    # A cluster bound whole must also keep the packer's shape, because a
+    # renamed netlist can chain the old sites in another order. A carry
+    # link runs to the next LUT of the chain (SLICED.K1 to SLICEA.K0 of the
+    # next tile to the right), and the other links stay in their tile.
+    def position(cell):
+        match = re.match(r"X(\d+)/Y(\d+)/SLICE([ABCD])\.[A-Z]+(\d?)$", str(cell.bel))
+        if match is None:
+            return None
+        return int(match.group(1)), int(match.group(2)), "ABCD".index(match.group(3)) * 2 + int(match.group(4) or 0)
+
+    misplaced = set()
+    for name, driver, port_name in links:
+        if driver not in ctx.cells:
+            continue
+        here, there = ctx.cells[name], ctx.cells[driver]
+        if here.bel is None or there.bel is None or here.belStrength != STRENGTH_USER or there.belStrength != STRENGTH_USER:
+            continue
+        a, b = position(here), position(there)
+        if a is None or b is None:
+            fits = False
+        elif port_name == "FCI":
+            fits = b == ((a[0], a[1], a[2] - 1) if a[2] > 0 else (a[0] - 1, a[1], 7))
+        elif port_name == "DI":
+            fits = True
+        else:
+            fits = a[:2] == b[:2]
+        if not fits:
+            misplaced.add(root(name))
+    for key in misplaced:
+        for name in members[key]:
+            cell = ctx.cells[name]
+            if cell.bel is not None and cell.belStrength == STRENGTH_USER:
+                ctx.unbindBel(cell.bel)
+                bound -= 1
+        left_free.append("cluster of %s not in the packer's shape" % members[key][0])
+
     while True:
         split = 0
         for group in members.values():
