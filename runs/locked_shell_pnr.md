@@ -649,6 +649,18 @@ DI of FF0 is reached only from K0. The rule now moves a flip-flop to M
 whenever its driver is not on the LUT of the same index in its slice, which
 moved 1,324 flip-flops to M in the seeded run instead of 1,264.
 
+Routing the next two placements failed on a carry link each. On seed 41
+the carry out of `…_CCU2C_S1_7$CCU2_COMB1` at `X52/Y18/SLICEB.K1` fed
+`…_CCU2C_A0_1$CCU2_COMB0` at `X51/Y18/SLICEC.K0`, both bound from the
+file. The chain cells kept their names, but the new netlist chains them in
+another order, so a cluster bound whole can still break the packer's
+shape. A partial lock now also frees every cluster in which a bound carry
+link does not run to the next site of the chain (K0 to K1 in a slice, K1
+to K0 of the next slice, SLICED to SLICEA of the next tile to the right),
+or in which another link leaves its tile. This freed 33 carry chains (154 cells) on
+958c9ce. A partial lock of the committed netlist, whose shell is the
+file's, still bound all 32,755 cells and freed none.
+
 ### Runs
 
 All placements were made on the physics netlist of 958c9ce with the
@@ -660,13 +672,20 @@ core each, beside other place-and-route runs on the machine.
 | before the fix | 41 | 12,345 / 19,368 | aborted in the refinement (status 134) after 479 s |
 | cluster links (a371348) | 41 | 12,082 / 19,387 | placed in 942 s |
 | cluster links (a371348) | 42 | 12,082 / 19,387 | placed in 870 s, routing failed on one arc after 215 s |
-| same-index rewire (6baeb32) | 41 | 12,082 / 19,387 | placed in 812 s |
-| same-index rewire (6baeb32) | 42 | 12,082 / 19,387 | placed in 784 s |
+| same-index rewire (6baeb32) | 41 | 12,082 / 19,387 | placed in 812 s, routing failed on one carry arc after 293 s |
+| same-index rewire (6baeb32) | 42 | 12,082 / 19,387 | placed in 784 s, routing failed on one carry arc after 321 s |
+| packer's shape (2685423) | 41 | 11,928 / 19,390 | placed in 863 s, routing not finished |
+| packer's shape (2685423) | 42 | 11,928 / 19,390 | placed in 838 s, routing not finished |
 
-The placement estimates of the last two seeds put the memory clock at 76.0
-and 74.4 MHz and the transmit clock at 106.0 and 103.4 MHz, against 89.6
+The routing of the last two placements (plain router1, 45-minute limit) had
+passed 620 s with 125,430 and 130,797 arcs left and no arc reported
+unroutable when this record was written, so no routed figure exists yet and
+the shell clocks of a seeded reference are unmeasured.
+
+The placement estimates of the 2685423 seeds put the memory clock at 76.0
+and 74.4 MHz and the transmit clock at 106.0 and 100.5 MHz, against 89.6
 and 106.5 MHz for the committed image with the full lock. These are
-estimates before routing, and half the shell was placed afresh.
+estimates before routing, and more than half the shell was placed afresh.
 
 ### Full lock unchanged
 
@@ -675,8 +694,9 @@ moves no further flip-flop there. On the committed physics netlist (shell
 check `--match` passed) the old and the new script printed the same four
 `shell_lock` lines, ending in `shell_lock: 32755 shell cells bound from
 constraints/shell_placement.tsv, 14 were placed by the packer`. A
-place-only run of seed 1 with the script of a371348 placed in 786 s. The
-script of 6baeb32 was compared on the pre-place lines only.
+place-only run of seed 1 placed in 786 s with the script of a371348 and in
+685 s with that of 6baeb32. The script of 2685423 changes only the partial
+lock and was compared on the pre-place lines.
 
 ### Unseeded stalls
 
@@ -692,3 +712,12 @@ has confirmed. A bound shell leaves fewer cells and clusters to strict
 legalisation (79,203 unseeded and 72,065 seeded on 958c9ce, 59,788 with
 the full lock on the committed netlist), and bound placements have always
 finished.
+
+### Not run
+
+No seeded placement has been routed to the end, so none of them is a
+reference yet, and `make shell-reference` still places without a seed. The
+calibration image was not placed with a partial lock. The cluster probe
+that counted the partly bound clusters was a pre-place script outside the
+repository, and the cluster kinds come from reading the packer's source,
+so a cluster kind that the packer adds later would again go unseen.
