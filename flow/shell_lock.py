@@ -40,6 +40,31 @@ def carry_cell(key):
     return ctx.cells[name] if name is not None and name in ctx.cells else None
 
 
+# PACKER CLUSTERS
+# The placers move a packer cluster as one piece, so a partial lock must
+# bind all of it or none of it. The links are read before the sections
+# below move flip-flops from DI to M, because the packer's cluster still
+# holds such a flip-flop with its LUT. A flip-flop keeps DI only when the
+# packer paired it, also with a constant driver, while a constant net on
+# any other port is shared and links nothing. The two RAMW_BLOCK cells of
+# a distributed RAM have no connections and are known by name only.
+LINK_PORTS = {"FCI", "DI", "F1", "FXA", "FXB", "WD0", "WD1", "WAD0", "WAD1", "WAD2", "WAD3"}
+links = []
+if partial:
+    for name, cell in ctx.cells:
+        if str(cell.type) not in ("TRELLIS_COMB", "TRELLIS_FF"):
+            continue
+        for port_name, port in cell.ports:
+            if port_name not in LINK_PORTS or port.net is None or port.net.driver.cell is None:
+                continue
+            driver = port.net.driver.cell.name
+            if driver.startswith("$PACKER") and port_name != "DI":
+                continue
+            links.append((name, driver, port_name))
+        if re.search(r"\$RAMW_BLOCK[01]$", name):
+            links.append((name, name.rsplit("$", 1)[0] + "$DPRAM_COMB0", "RAMW_BLOCK"))
+
+
 # CONSTANT DRIVERS
 # The packer pairs each constant driver with one flip-flop whose data input
 # it ties, and which flip-flop it takes can change with the core. A driver
@@ -120,10 +145,12 @@ entries = [entry for entry in entries if entry[0] not in skipped] + list(extra.i
 
 # PAIRS THE REFERENCE DID NOT MAKE
 # The packer pairs a flip-flop with the LUT or carry on its data input where
-# it can, and which pairs it makes can change with the core. DI is reachable
-# only from its own slice, so a flip-flop that the reference placed away
-# from its driver takes its data on M (SD 0), as the packer gives an
-# unpaired one, and both stay where the reference put them.
+# it can, and which pairs it makes can change with the core. DI of FF0 or
+# FF1 is reachable only from K0 or K1 of its own slice, so a flip-flop that
+# the reference placed anywhere else than beside its driver takes its data
+# on M (SD 0), as the packer gives an unpaired one, and both stay where the
+# reference put them. A driver on the other LUT of the same slice counts as
+# away, since the router finds no path from it to DI.
 def data_input(cell):
     for port_name, port in cell.ports:
         if port_name == "DI" and port.net is not None and port.net.driver.cell is not None:
@@ -140,7 +167,7 @@ for name, cell in ctx.cells:
         continue
     driver = net.driver.cell.name
     driver_site = extra.get(driver, sites.get(driver))
-    if driver_site is not None and driver_site.rsplit(".", 1)[0] != sites[name].rsplit(".", 1)[0]:
+    if driver_site is not None and driver_site != sites[name][:-3] + "K" + sites[name][-1]:
         rewire.append((name, net.name))
 
 rewire.extend(pair for pair in constant_on_m if pair not in rewire)
@@ -194,12 +221,13 @@ for name, cell in ctx.cells:
         else:
             errors.append("%s at %s is not legal with its neighbours" % (name, cell.bel))
 
-# PACKER CLUSTERS IN A PARTIAL LOCK
-# A carry chain, a flip-flop paired on DI, a wide-function mux or a
-# distributed RAM is one packer cluster, and the static placer's refinement
-# stops on a cluster that is only partly bound. In a partial lock a cluster
-# keeps its sites only when every cell of it is bound.
-CLUSTER_PORTS = {"FCI", "DI", "FXA", "FXB", "WD0", "WD1", "WAD0", "WAD1", "WAD2", "WAD3"}
+# PARTLY BOUND CLUSTERS
+# The static placer legalises a cluster from its root and binds every cell
+# at the root's offset, also one this script has bound elsewhere, which
+# leaves that cell's old BEL pointing at it. The refinement then aborts in
+# bindBel (slot == nullptr) when it moves a cell onto that BEL. A cluster
+# whose root is bound and a cell is not leaves that cell unplaced. In a
+# partial lock a cluster keeps its sites only when every cell of it does.
 if partial:
     parent = {}
 
@@ -208,16 +236,50 @@ if partial:
             name = parent[name]
         return name
 
-    for name, cell in ctx.cells:
-        for port_name, port in cell.ports:
-            if port_name in CLUSTER_PORTS and port.net is not None and port.net.driver.cell is not None \
-                    and not port.net.driver.cell.name.startswith("$PACKER"):
-                a, b = root(name), root(port.net.driver.cell.name)
-                if a != b:
-                    parent[a] = b
+    for name, driver, _ in links:
+        a, b = root(name), root(driver)
+        if a != b:
+            parent[a] = b
     members = {}
     for name, _ in ctx.cells:
         members.setdefault(root(name), []).append(name)
+
+    # A cluster bound whole must also keep the packer's shape, because a
+    # renamed netlist can chain the old sites in another order. A carry
+    # link runs to the next LUT of the chain (SLICED.K1 to SLICEA.K0 of the
+    # next tile to the right), and the other links stay in their tile.
+    def position(cell):
+        match = re.match(r"X(\d+)/Y(\d+)/SLICE([ABCD])\.[A-Z]+(\d?)$", str(cell.bel))
+        if match is None:
+            return None
+        return int(match.group(1)), int(match.group(2)), "ABCD".index(match.group(3)) * 2 + int(match.group(4) or 0)
+
+    misplaced = set()
+    for name, driver, port_name in links:
+        if driver not in ctx.cells:
+            continue
+        here, there = ctx.cells[name], ctx.cells[driver]
+        if here.bel is None or there.bel is None or here.belStrength != STRENGTH_USER or there.belStrength != STRENGTH_USER:
+            continue
+        a, b = position(here), position(there)
+        if a is None or b is None:
+            fits = False
+        elif port_name == "FCI":
+            fits = b == ((a[0], a[1], a[2] - 1) if a[2] > 0 else (a[0] - 1, a[1], 7))
+        elif port_name == "DI":
+            fits = True
+        else:
+            fits = a[:2] == b[:2]
+        if not fits:
+            misplaced.add(root(name))
+    for key in misplaced:
+        for name in members[key]:
+            cell = ctx.cells[name]
+            if cell.bel is not None and cell.belStrength == STRENGTH_USER:
+                ctx.unbindBel(cell.bel)
+                bound -= 1
+        left_free.append("cluster of %s not in the packer's shape" % members[key][0])
+
     while True:
         split = 0
         for group in members.values():
