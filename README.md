@@ -52,9 +52,9 @@ Runs outside CI:
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run`
-passed on a clean clone at 6565f65 in 3,400 s beside twelve place-and-route
-runs; the later commits add the opt-in depth mapping (default netlists
-unchanged), the wider finder level check and run records.
+passed on a clean clone at 6e0bb5e in 2,004 s beside ten place-and-route
+runs; the later commits change the README, run records and the gate-level
+script of `make release-checks`, which CI does not run.
 
 Met:
 
@@ -167,8 +167,7 @@ Met:
   of `runs/locked_shell_pnr.md`), and `make pnr` binds it before placement
   in every image. The shell check compares two images cell by cell, fails
   on a planted move (`make shell-tests`) and passed between the routed
-  physics and calibration seeds 1 of b8a63fe; it was not run on round 7,
-  whose calibration seeds did not finish routing.
+  physics and calibration seeds 1 of a4d390a (round 8).
 - Both images fit the device at a4d390a: physics packs to 75,116 logic
   cells (90%), 59,982 FFs, 159 EBRs and 81 multipliers, calibration to
   77,928 (93%), 61,703 FFs, 207 EBRs and 81 multipliers.
@@ -206,24 +205,32 @@ Met:
 
 Open:
 
-- The core clock is not met. At da12128 with plain router1 the physics
-  image reaches 64.3 / 65.0 / 67.3 / 68.7 MHz with the committed shell
-  placement and 69.8 / 66.4 / 73.5 / 69.5 MHz with the placement of
-  reference seed 12, against 75 (round 7 of `runs/locked_shell_pnr.md`).
-  The calibration image of da12128 was still routing after 8,370 s when the
-  runs ended; at b8a63fe it reached 54.5 / 55.4 / 62.1 / 66.1 MHz. The
-  builder's output FIFO, the histogram queues and the core registers left
-  the late endpoints; the finders' walk loop, still 6 to 9 LUT levels
-  between registers, is what remains. The last closed figures are those of
-  the physics image at ad6be10 (round 4) with rip-up, 75.53 and 75.71 MHz,
-  with smaller finders.
-- Shell clocks with the committed placement (physics, four seeds at
-  da12128): every link, RGMII receive and control clock met; the transmit
-  clock missed on seed 1 (122.9 MHz) and the memory clock on seed 3 (99.5
-  MHz). No reference seed of round 7 met every shell clock (seed 16: memory
-  99.5 and transmit 124.4 MHz), and five of eight reference placements
-  stopped in strict legalisation. No hold violation was printed and the
-  per-path crossing check passed on all eight physics seeds.
+- The core clock is not met on any seed that meets every other clock. In
+  round 8 of `runs/locked_shell_pnr.md` (a4d390a, committed shell
+  placement, plain router1) the physics image reaches 71.5 / 72.3 / 73.4 /
+  64.7 MHz against 75, ending on the finders' peak queue and merge walk.
+  The same netlist with the core mapped by `SYNTH_LUT_DEPTH=1` reaches
+  77.4 / 79.5 / 71.3 / 69.7 MHz, the first core figures above 75 MHz since
+  ad6be10, but its two closed seeds leave the transmit clock at 110.2 and
+  114.7 MHz and the memory clock at 99.0 and 95.1 MHz. The depth mapping
+  stays opt-in until it has been routed with the shell timing fixes and
+  in the calibration image, where it adds about 1,800 LUT4s to an image
+  already at 93% of the logic cells (`runs/synth_depth.md`).
+- The calibration image of a4d390a, with the same shell, reaches 63.0 /
+  66.5 / 59.1 MHz on the core clock on seeds 1, 2 and 4 (seed 3 still had
+  12,606 arcs to route after 10,731 s and was stopped), ending on the
+  finders' merge walk and walk queue, and misses the transmit clock on all
+  three (116.6 to 121.8 MHz), the memory clock on seeds 1 and 4 and link 4
+  on seed 1 (111.4 MHz). Router1 took 8,560 to 10,451 s.
+- Shell clocks with the committed placement (physics, plain router1, four
+  seeds of a4d390a): every link, RGMII receive and control clock met; the
+  transmit clock missed on seeds 1 and 3 (120.5 and 123.8 MHz) and the
+  memory clock on seed 3 (99.9 MHz). The shell timing fixes for these paths
+  are outside this tree until a reference placement is routed for them:
+  seeded reference placements now place (`SHELL_LOCK_PARTIAL=1`, seeds 41
+  and 42), and their routing had not ended when the runs stopped. No hold
+  violation was printed and the per-path crossing check passed on every
+  routed seed.
 - The routed pin-to-register delays are in `flow/pin_timing.py`'s table of
   each seed, but the clock insertion delay D of the link and RGMII capture
   cannot be read from nextpnr, so those budgets keep an assumed D.

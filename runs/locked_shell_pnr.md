@@ -721,3 +721,115 @@ calibration image was not placed with a partial lock. The cluster probe
 that counted the partly bound clusters was a pre-place script outside the
 repository, and the cluster kinds come from reading the packer's source,
 so a cluster kind that the packer adds later would again go unseen.
+
+## Round 8: reference attempt for the shell timing fixes, images on the committed shell
+
+### Reference
+
+The shell timing fixes (link receiver word classes a clock ahead, the
+sender's ring read held ready, the SDRAM buffer's next addresses beside the
+burst choice, the Ethernet receive FIFO's output register) were merged at
+958c9ce and synthesized (physics 75,202 logic cells, 90%). Six physics seeds
+(21 to 26) were placed by `make shell-reference` with the floorplan and no
+bound shell, and two more (31, 32) with the core mapped by
+`SYNTH_LUT_DEPTH=1` (76,825 cells, 92%). Global placement ended after about
+7 minutes on every seed, and all eight then stayed in strict legalisation
+until their 45-minute limit. Every image placement of round 7, with the whole
+shell bound, placed in 1,008 to 1,326 s.
+
+Three seeds (41 to 43) were then placed with the committed shell as a seed
+(`SHELL_LOCK_PARTIAL=1`): the cells of `constraints/shell_placement.tsv`
+that the new netlist still holds, at sites that still suit them. Yosys had
+renamed about half of the shell's cells (17,467 of 32,756 entries had no
+cell), so 14,911 were bound. All three passed strict legalisation in about
+nine minutes and then aborted in the simulated-annealing refinement:
+
+```
+terminate called after throwing an instance of 'nextpnr_ecp5::assertion_failure'
+  what():  Assertion failure: slot == nullptr (/.in/nextpnr/ecp5/arch.h:585)
+```
+
+Keeping a packer cluster bound only when all of its cells are, with the
+clusters found by connectivity, left 12,342 cells bound and gave the same
+abort on all three seeds. The section "Seeded reference placement" above
+gives the cause (clusters the connectivity could not see) and the fix, with
+which seeds 41 and 42 placed. Their routing (plain router1, no time limit)
+was restarted at 18:46 and still had 30,149 and 23,414 arcs to route at
+19:45, when the runs were stopped. With no routed
+reference, a4d390a took the shell fixes out again, and the images below bind
+the committed placement.
+
+### Images
+
+Both images of a4d390a (core unchanged since c622f36, shell digest 4a3f657c)
+were placed with the committed shell placement and the floorplan, four seeds
+each, placing in 960 to 1,160 s. Two more physics images joined the same
+shell with the core mapped by `SYNTH_LUT_DEPTH=1` (`runs/synth_depth.md`,
+76,739 logic cells, 92%), seeds 1 to 4. Plain router1 first; physics seeds
+within 5% of every clock were routed again with rip-up.
+
+| Clock | Target MHz | physics 1 / 2 / 3 / 4 | physics, depth mapping 1 / 2 / 3 / 4 |
+|---|---|---|---|
+| core_clk | 75 | 71.5 / 72.3 / 73.4 / 64.7 FAIL | 77.4 / 79.5 / 71.3 FAIL / 69.7 FAIL |
+| link_clk, worst | 120 | 127.0 / 125.4 / 131.7 / 131.6 | 122.6 / 136.4 / 128.3 / 124.4 |
+| memory_clk | 100 | 101.2 / 101.8 / 99.9 FAIL / 109.6 | 99.0 FAIL / 95.1 FAIL / 99.4 FAIL / 107.9 |
+| tx_clk | 125 | 120.5 FAIL / 125.2 / 123.8 FAIL / 126.0 | 110.2 FAIL / 114.7 FAIL / 118.4 FAIL / 125.3 |
+| rgmii_rxc | 125 | 158.9 / 162.0 / 156.0 / 157.8 | 158.2 / 155.5 / 156.3 / 158.8 |
+| control_clk | 50 | 77.8 / 79.3 / 77.3 / 78.8 | 72.0 / 71.9 / 77.2 / 78.4 |
+| routing time, plain router1 | | 4,217 / 5,531 / 3,062 / 2,891 s | 4,370 / 4,175 / 3,422 / 3,946 s |
+
+Rip-up ran on physics seeds 1 to 3 (within 5% of every clock). On seed 1 it
+finished in 4,079 s and replaced the plain result, as `flow/pnr.sh` does,
+although it was worse on the core clock: 69.3 MHz against 71.5 (transmit
+121.6, memory 106.3). On seed 3 it cycled on its last 2,300 to 2,600 arcs
+until its 90-minute limit, and on seed 2 it cycled on 1,100 to 2,400 arcs
+and was stopped by hand after 3,791 s; both keep plain router1. The table
+gives the plain router1 figures, and `flow/pnr.sh`'s rule of taking any
+finished rip-up result is now doubtful.
+
+The depth mapping takes the core clock above its target on two of four
+seeds, 77.4 and 79.5 MHz, the first core figures above 75 MHz since
+ad6be10, and its mean over the four seeds is 74.5 MHz against 70.5 with
+the default mapping. Seeds 3 and 4 stay at 71.3 and 69.7 MHz, so the
+placement still decides. With the default mapping
+the core stays at 64.7 to 73.4 MHz, ending on the finders' peak queue and
+walk (`core.g_link[0].finder.peak_queue`, 15.45 ns on seed 4, 42 of 110 late
+endpoints). With the depth mapping seed 2 has 10 endpoints within 1 ns of
+the period and its worst, 12.48 ns, is the merge walk's list slot write.
+
+The shell clocks trade against the core. With the default core the transmit
+clock misses on seeds 1 and 3 and the memory clock on seed 3, by 0.1 to
+3.6%, as in round 7. With the depth-mapped core, the two seeds that met the
+core clock left the transmit clock at 110.2 and 114.7 MHz and the memory
+clock at 99.0 and 95.1 MHz, although the shell's cells sit at the same
+sites, while seed 4 met every shell clock and missed the core. The late
+transmit endpoints of seed 2 are the SDRAM buffer's return FIFO, the
+Ethernet parser and the register bank, and its late memory endpoints the
+buffer's `ring_used` adder into the burst choice: the paths that the shell
+timing fixes shorten. The denser core (92% against 90% of the logic cells)
+is the likely cause of the longer shell routes; it was not traced. No seed
+of either mapping met every clock.
+
+The calibration image with the same shell placed in 1,016 to 1,160 s and
+routed in 8,560 to 10,451 s. Seed 3 still had 12,606 arcs to route after
+10,731 s and was stopped.
+
+| Clock | Target MHz | calibration 1 / 2 / 4 |
+|---|---|---|
+| core_clk | 75 | 63.0 FAIL / 66.5 FAIL / 59.1 FAIL |
+| link_clk, worst | 120 | 111.4 FAIL (link 4) / 133.4 / 127.9 |
+| memory_clk | 100 | 99.1 FAIL / 107.8 / 96.1 FAIL |
+| tx_clk | 125 | 121.8 FAIL / 119.1 FAIL / 116.6 FAIL |
+| rgmii_rxc | 125 | 160.4 / 148.8 / 160.5 |
+| control_clk | 50 | 73.2 / 74.6 / 71.8 |
+
+Its late core endpoints on seed 1 are the finders' merge walk and walk queue
+(175 within 1 ns of the period, 71 of them in link 2's merge walk). The
+shell check passed between the routed physics and calibration seeds 1
+(`flow/shell_check.py`, every shell cell at the same site, the constant
+drivers left out as before).
+
+No hold violation was printed on any routed seed, and the per-path crossing
+check passed on every routed seed. `runs/placement_physics.png` and
+`runs/placement_calibration.png` are seed 1 of each image of this round
+(placed; the pictures still colour cells by their Yosys names).
