@@ -340,13 +340,16 @@ difference was not traced to its cells.
   of da12128, which missed the memory and transmit clocks by 0.5%, because
   no routed reference seed met every shell clock. Shell-side fixes for the
   late transmit, link and memory paths of the reference runs exist outside
-  this tree and wait for a reference run. The attempt of round 8 found no
-  placement: eight unseeded seeds with the fixes stayed in strict
-  legalisation to their 45-minute limit, and three seeds seeded from the
-  committed shell (`SHELL_LOCK_PARTIAL=1`, 12,342 of about 32,700 shell
-  cells bound, because Yosys renamed about half of the shell's cells) aborted
-  in the placer's refinement with an assertion in nextpnr's `bindBel`
-  (`runs/locked_shell_pnr.md`).
+  this tree and wait for a reference run. In round 8 eight unseeded seeds
+  with the fixes stayed in strict legalisation to their 45-minute limit.
+  Seeded from the committed shell (`SHELL_LOCK_PARTIAL=1`, about 12,000 of
+  32,700 shell cells bound, because Yosys renamed about half of the shell's
+  cells) the placement first aborted on partly bound packer clusters; with
+  the cluster rules of `flow/shell_lock.py` seeds 41 and 42 placed, and
+  their routing had not ended when the runs stopped (`runs/locked_shell_pnr.md`).
+- `flow/pnr.sh` keeps any rip-up result that finishes, also a worse one: on
+  physics seed 1 of a4d390a rip-up gave 69.3 MHz on the core clock against
+  71.5 from plain router1.
 - Yosys derives most cell names from a neighbouring net, so a name can
   belong to another unit (on 958c9ce the finders' statistic counters carry
   names from link 2's decoder, which put link 2 of the physics image at 93%).
