@@ -1249,8 +1249,9 @@ Names below are the port names of the units' top modules.
    * - buffer manager to record sender
      - eth_tx, crossed inside the buffer manager
      - ``rd_req_valid``, ``rd_req_ready``, ``rd_req_addr[22:0]``,
-       ``rd_req_len[9:0]`` (words); ``rd_valid``, ``rd_ready``,
-       ``rd_data[31:0]``; ``wr_ptr[23:0]`` (word pointer with a wrap bit)
+       ``rd_req_len[9:0]`` (words); ``rd_valid``, ``rd_ready`` (held
+       high by the sender, which takes a word on every clock of a fetch and
+       is offered words only for the fetch under way), ``rd_data[31:0]``; ``wr_ptr[23:0]`` (word pointer with a wrap bit)
        and ``ack_held[23:0]`` (the kept acknowledge pointer), both by value
        handshake; ``ring_ready`` (low from an sdram reset until the ring is
        empty again); ``ack_ptr[23:0]`` from the sender

@@ -227,7 +227,14 @@ module eth_record_sender
   assign rd_req_valid = state == FETCH && request_more;
   assign rd_req_addr = request_addr;
   assign rd_req_len = piece;
-  assign rd_ready = receiving;
+
+  // The ring returns words only for requests of the fetch under way, the
+  // parser takes one on every clock, and a ring reset empties the return
+  // FIFO, so the sender is always ready. Tied high, the FIFO's pop reduces to
+  // its own valid flag, which keeps this unit's registers and wires off the
+  // FIFO's pointer enables. The FIFO's read side is reset with this unit and
+  // released after it, so no word is offered while the sender is in reset.
+  assign rd_ready = 1'b1;
 
   // The builder reads only a full slot, and the ring writes past the last
   // full slot, at most 1,023 words after the start of the oldest, so a used
@@ -667,6 +674,8 @@ module eth_record_sender
 
 `ifndef SYNTHESIS
   /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) !rd_valid || (rst_n && receiving))
+    else $error("sender offered a ring word outside a fetch");
   assert property (@(posedge clk) disable iff (!rst_n) fetch_empty == (fetch_length == '0))
     else $error("sender empty flag differs from the fetch length");
   assert property (@(posedge clk) disable iff (!rst_n) fill_address == fill_base + 10'(received))

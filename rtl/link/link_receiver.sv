@@ -101,7 +101,9 @@ module link_receiver
   // changes only through a refusal, after which no word is taken, or through
   // a marker write, whose pending flags are predicted from the FIFO's ready.
   // The decisions below are therefore exact when word_due is set, and the
-  // deframer only selects between them and the refusal.
+  // deframer only selects between them and the refusal. The word's classes
+  // and its CRC match are registered a clock ahead, from the stored half and
+  // the half arriving at the pins, so the decisions start from flip-flops.
   logic [5:0]  half;
   logic [5:0]  half_last;
   logic        half_phase;
@@ -127,10 +129,35 @@ module link_receiver
   logic [1:0]  crc_failures_after;
   logic        truncating_after;
 
-  // Classes of the assembled word
+  // Classes of the assembled word, registered from the next one
+  typedef struct packed {
+    logic sof;
+    logic eof;
+    logic idle;
+    logic stray;                  // neither idle nor start of frame
+    logic event_word;
+    logic trailer;
+    logic low_type;               // type bits 00, a framing error inside a frame
+  } word_class_t;
+
+  function automatic word_class_t classify(input logic [11:0] w);
+    word_class_t c;
+    c.sof = w == WORD_SOF;
+    c.eof = w[11:8] == 4'b0010;
+    c.idle = w == WORD_IDLE;
+    c.stray = w != WORD_IDLE && w != WORD_SOF;
+    c.event_word = w[11:9] == 3'b100;
+    c.trailer = w[11:8] == 4'b1001;
+    c.low_type = w[11:10] == 2'b00;
+    return c;
+  endfunction
+
+  logic [5:0]  half_next;
+  logic [11:0] assembled_next;
+  word_class_t word_class;
   logic sof;
   logic eof;
-  logic stray;                    // neither idle nor start of frame
+  logic stray;
   logic event_word;
   logic trailer;
   logic crc_good;
@@ -140,14 +167,15 @@ module link_receiver
   logic framed;                   // a word of the open frame
   logic marks;
 
+  assign half_next = {pair_rise[0], pair_fall[0], pair_rise[1], pair_fall[1], pair_rise[2], pair_fall[2]};
+  assign assembled_next = {half, half_next};
   assign assembled = {half_last, half};
-  assign sof = assembled == WORD_SOF;
-  assign eof = assembled[11:8] == 4'b0010;
-  assign stray = assembled != WORD_IDLE && !sof;
-  assign event_word = assembled[11:9] == 3'b100;
-  assign trailer = assembled[11:8] == 4'b1001;
-  assign crc_good = assembled[7:0] == crc;
-  assign breaks = !eof && (assembled[11:10] == 2'b00 || frame_full);
+  assign sof = word_class.sof;
+  assign eof = word_class.eof;
+  assign stray = word_class.stray;
+  assign event_word = word_class.event_word;
+  assign trailer = word_class.trailer;
+  assign breaks = !eof && (word_class.low_type || frame_full);
   assign fatal = eof && !crc_good && crc_failures == 2'd3;
   assign loses = in_frame ? breaks || fatal : stray || (sof && pending_next);
   assign framed = in_frame && !eof && !breaks;
@@ -164,6 +192,8 @@ module link_receiver
       half <= '0;
       half_last <= '0;
       half_phase <= 1'b0;
+      word_class <= classify('0);
+      crc_good <= 1'b1;           // the zero word against the zero CRC
       word <= '0;
       phase <= 1'b0;
       is_idle <= 1'b0;
@@ -184,13 +214,18 @@ module link_receiver
       crc_failures_after <= '0;
       truncating_after <= 1'b0;
     end else begin
-      half <= {pair_rise[0], pair_fall[0], pair_rise[1], pair_fall[1], pair_rise[2], pair_fall[2]};
+      half <= half_next;
       half_last <= half;
       half_phase <= ~half_phase;
       word <= assembled;
       phase <= half_phase;
-      is_idle <= assembled == WORD_IDLE;
-      lock_ready <= !locked && !refused && !pending_next && assembled == WORD_IDLE
+
+      // The deframer's CRC of the next clock is its own next value
+      word_class <= classify(assembled_next);
+      crc_good <= assembled_next[7:0] == (word_due && !refused ? crc_after : crc);
+
+      is_idle <= word_class.idle;
+      lock_ready <= !locked && !refused && !pending_next && word_class.idle
                     && idle_run[half_phase] >= 3'd3;
       word_due <= locked && !refused && phase != lock_phase;
 
@@ -210,7 +245,8 @@ module link_receiver
       frame_words_after <= !in_frame ? 6'd1 : frame_words + 1'b1;
       frame_full_after <= in_frame && frame_words == 6'd62;
       crc_after <= !in_frame ? CRC_AFTER_SOF : crc_step(crc, assembled);
-      if (loses || (in_frame && eof && crc_good)) crc_failures_after <= '0;
+      // A fourth failure in a row wraps the count to zero, as its loss of lock does
+      if (in_frame ? (eof ? crc_good : breaks) : loses) crc_failures_after <= '0;
       else if (in_frame && eof) crc_failures_after <= crc_failures + 1'b1;
       else crc_failures_after <= crc_failures;
       if (in_frame && (breaks || (eof && !crc_good))) truncating_after <= truncating_at_start;

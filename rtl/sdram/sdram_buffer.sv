@@ -314,14 +314,24 @@ module sdram_buffer #(
   logic room_eight;
   logic read_room_eight;
 
-  assign write_words_now = available_eight || available_q[3:0] >= 4'(BURST - write_offset)
-                           ? 4'(BURST - write_offset) : available_q[3:0];
+  // A burst either runs to the end of its group of eight or ends short of it,
+  // so the next address is the next group or the same group with a larger
+  // offset. Both are formed beside the choice, which only selects between
+  // them, to keep the compares out of the address adders.
+  logic write_fills;                // the rest of the group is written
+  logic read_fills;
+  logic [PTR-4:0] write_group_next;
+  logic [PTR-4:0] read_group_next;
+
+  assign write_fills = available_eight || available_q[3:0] >= 4'(BURST - write_offset);
+  assign write_words_now = write_fills ? 4'(BURST - write_offset) : available_q[3:0];
   assign write_possible_now = available_q != '0 && room_eight;
   // The rest of the burst fits when eight or more words remain, so only the
   // low three bits of the count need a compare
-  assign read_words_now = read_remaining[9:3] != '0
-                          || 4'(read_remaining[2:0]) >= 4'(BURST) - 4'(read_offset)
-                          ? 4'(BURST - read_offset) : 4'(read_remaining);
+  assign read_fills = read_remaining[9:3] != '0 || 4'(read_remaining[2:0]) >= 4'(BURST) - 4'(read_offset);
+  assign read_words_now = read_fills ? 4'(BURST - read_offset) : 4'(read_remaining);
+  assign write_group_next = write_address[PTR-1:3] + 1'b1;
+  assign read_group_next = read_address[PTR-1:3] + 1'b1;
   assign read_possible_now = read_active && read_room_eight;
   assign available_eight = available_q >= (RETURN_LOG2+1)'(BURST);
   assign room_eight = room_q >= PTR'(BURST);
@@ -361,11 +371,14 @@ module sdram_buffer #(
       write_possible <= write_possible_now && write_rst_n;
       read_words <= read_words_now;
       read_possible <= read_possible_now && read_rst_n;
-      write_next <= write_address + PTR'(write_words_now);
-      write_final <= 3'(write_offset + 3'(write_words_now - 4'd1));
-      read_final <= 3'(read_offset + 3'(read_words_now - 4'd1));
-      read_next <= read_address + PTR'(read_words_now);
-      read_left <= read_remaining - 10'(read_words_now);
+      // Short of the group end, the words and the offset stay below eight
+      write_next <= write_fills ? {write_group_next, 3'b000}
+                                : {write_address[PTR-1:3], write_offset + available_q[2:0]};
+      write_final <= write_fills ? 3'd7 : 3'(write_offset + available_q[2:0] - 3'd1);
+      read_final <= read_fills ? 3'd7 : 3'(read_offset + read_remaining[2:0] - 3'd1);
+      read_next <= read_fills ? {read_group_next, 3'b000}
+                              : {read_address[PTR-1:3], read_offset + read_remaining[2:0]};
+      read_left <= read_fills ? read_remaining + 10'(read_offset) - 10'(BURST) : '0;
       write_bank_new <= write_address[4:3] != last_bank;
       read_bank_new <= read_address[4:3] != last_bank;
     end

@@ -825,3 +825,92 @@ of logic and 5.24 ns of routing. The lowest figure, 148.43 MHz, is still
 
 Not run: the full image, so the routed transmit clock with this sender is
 not measured. Hold is not reported by these runs.
+
+## Constant ring ready and the receive FIFO's output register
+
+On the physics reference runs of 9fc30be the transmit clock missed 125 MHz on
+both seeds (113.93 and 120.35 MHz). Both paths start in the record sender's
+`receiving` register, which was `rd_ready`, and end on the return FIFO's
+pointer enables in the SDRAM buffer, four LUT levels and 7.0 to 7.5 ns of
+routing later (runs/sdram_timing.md).
+
+The ring returns words only for requests of the fetch under way, and the
+block parser takes one on every clock while `receiving` is set. The sender
+therefore drives `rd_ready` high, and after flattening the return FIFO's pop
+is its own valid flag. Its read side is reset with the transmit reset
+(through the buffer's reset copy and the FIFO's reset handshake) and
+released at least two clocks after the sender's own reset copy, so no word
+is offered while the sender is in reset. An assertion stops on a word offered while the sender is in reset
+or outside a fetch. A copy that ends its fetch one word early stops on it in
+`tb/eth/run.sh`.
+
+Out of context the next worst transmit paths were the receive FIFO's block
+RAM read into its slot registers (seeds 2 and 3, 5.05 ns of clock to output)
+and the sender's slot flags into the frame builder (seed 1). The receive FIFO
+now uses `async_fifo`'s `OUTPUT_REGISTER` option, so its block RAM is a
+`ram_sdp_outreg` cell with the output register on and a third slot keeps one
+byte a clock flowing. A received byte reaches the parser one transmit clock
+later.
+
+The command of the Prefetch lead section with `rtl/common/ram_sdp_outreg.sv`
+after `ram_sdp.sv`, at 166 MHz, one seed per call and two calls at a time.
+2ce25e9 is the tree before, dd06039 the constant ready, and the third column
+the receive FIFO change (bac4326):
+
+| Seeds 1 / 2 / 3 | 2ce25e9 | dd06039 | bac4326 |
+|---|---|---|---|
+| tx_clk | 159.69 / 153.12 / 161.50 MHz | 157.51 / 158.76 / 146.20 MHz | 156.94 / 157.28 / 158.76 MHz |
+| rx_clk | 189.25 / 188.18 / 182.88 MHz | 195.05 / 172.29 / 195.85 MHz | 190.66 / 199.16 / 190.40 MHz |
+| control_clk | 211.15 / 207.73 / 221.19 MHz | 193.35 / 183.45 / 199.60 MHz | 207.94 / 255.56 / 214.18 MHz |
+| LUT4 / CCU2C / FF / DP16KD (Yosys) | 3,424 / 656 / 3,845 / 6 | 3,424 / 656 / 3,845 / 6 | 3,449 / 656 / 3,857 / 6 |
+
+Out of context `rd_ready` is an output port, so dd06039 changes the unit's
+netlist only in the mapping around `receiving`. Its seed 3 ended in the
+register engine (`cache_word` into the enable of `word_valid`, 6.84 ns,
+5.13 ns of it routing), a path the change does not touch, and we read the
+fall to 146.20 MHz as placement. With the receive FIFO register no seed ends
+on a block RAM read. The worst transmit paths are now fabric paths of five
+or six LUT levels with 4.6 to 5.1 ns of routing:
+
+```
+seed 1: 1.71 ns logic, 4.66 ns routing  sender rd_req_len -> rd_req_valid (request split)
+seed 2: 1.29 ns logic, 5.07 ns routing  slice.read_ptr -> parser.byte_is_mac
+seed 3: 1.71 ns logic, 4.59 ns routing  sender behind -> sender
+```
+
+The second is also the next worst transmit group of the reference run after
+the return FIFO (31 `ethernet.parser` endpoints 7.6 to 7.7 ns into the
+parser's byte compares on seed 11), so storing the compare flags with each
+byte in the slice FIFO is the next step there. The sender's slot flags into
+the builder (`record_pending` into the builder's IDLE choice, 6.26 ns on
+seed 1 of 2ce25e9) need a registered `record_pending`, which must keep the
+builder's extra cycle after `record_done` that stops a frame being sent
+twice. Neither was changed.
+
+### Checks
+
+| Run | dd06039 | bac4326 |
+|---|---|---|
+| `tb/eth/run.sh` | 612 passed, 0 failed | 604 passed, 0 failed |
+| `tb/eth/mutants.sh` | 10 of 10 caught | 10 of 10 caught |
+| `tb/eth/xcheck.sh` | pass | pass |
+| `make lint` | not run | clean |
+
+The count of checks follows the count of datagrams in the run (531 and 523),
+which moves when acknowledges arrive a clock later.
+`JOBS=2 tb/top/regress.sh ci` on bac4326 passes all 51 results (49 runs,
+the shell map comparison and the reload chain) in 19 minutes, with the
+sender's new assertion compiled in and never fired.
+
+`tb/top/rates.sh gigabit_full` on bac4326 passes in 945 s of wall time
+and keeps the line rate while the links send:
+
+```
+RATE ethernet with links: 1410 datagrams in 9691.0 us, 777.1 bytes of blocks on average, 9.324 M records/s, 904.56 Mb/s, line limit 904.56 Mb/s (100.00%), 0 resent
+RATE ethernet after links: 237 datagrams in 1626.8 us, 776.0 bytes of blocks on average, 9.324 M records/s, 904.43 Mb/s, line limit 904.43 Mb/s (100.00%), 0 resent
+```
+
+The unit testbench's own record rate is 946.68 Mb/s of a 946.68 Mb/s line
+limit on both commits. Not run: the full image, so the routed transmit
+clock with these changes is not measured. Hold is not reported by these
+runs.

@@ -321,3 +321,61 @@ Not checked: the physics image was not placed and routed with this
 receiver, so the 105 to 110 MHz routed links are not measured again. The
 equivalence check is bounded, not a proof. An unbounded PDR run was
 stopped after about 80 seconds without a result.
+
+## Word classes a clock ahead
+
+The physics reference runs of 9fc30be missed link 4 on seed 11 (114.01 MHz)
+and link 5 on seed 12 (116.55 MHz). On seed 11 the path ran from the half-word
+register through three LUTs that decode the assembled word and three more of
+the lock-loss decision into a deframer register:
+
+```
+Info:   clk-to-q  0.46  0.46 Source link[4].receiver.half_TRELLIS_FF_Q_5.Q
+Info:      setup  0.00  8.77 Source link[4].receiver.loses_LUT4_D_Z_TRELLIS_FF_DI.DI
+Info: 1.71 ns logic, 7.06 ns routing
+```
+
+The word's classes (start and end of frame, idle, stray, event word, trailer,
+type bits 00) and its CRC match are now registered in the clock before the
+word is assembled, from the stored half and the half arriving at the pins.
+The CRC compared is the deframer's next CRC, which is `crc_after` after a word
+of the locked phase and `crc` otherwise, so the registered match equals the
+old compare in every clock. The CRC failure count is reset from the frame
+terms directly, since a fourth failure wraps the two-bit count to zero exactly
+as its loss of lock did. No cycle changes.
+
+The receiver testbench (`tb/link/run.sh receiver`) writes the same output
+files on 2ce25e9 and 293d5bf in all eight runs. A copy that compares against
+`crc` instead of the next CRC fails all eight. `tb/link/run.sh lint` passes,
+and on bac4326, which holds this receiver, `make lint` is clean and
+`JOBS=2 tb/top/regress.sh ci` passes all 51 results, the link faults and
+slips and the link resets included.
+
+Out of context with flow/ooc.sh at 160 MHz, one seed per call, two calls at a
+time, with the file list above:
+
+```
+flow/ooc.sh link_receiver 160 "$seed" OUT rtl/common/tpc_pkg.sv rtl/common/sync_bits.sv \
+  rtl/common/reset_sync.sv rtl/common/async_fifo.sv rtl/link/link_receiver.sv
+```
+
+| Seeds 1 / 2 / 3 | 2ce25e9 | 293d5bf |
+|---|---|---|
+| link_clk | 187.34 / 198.97 / 196.16 MHz | 203.54 / 187.41 / 208.99 MHz |
+| core_clk | 165.48 / 166.28 / 166.28 MHz | 165.73 / 165.73 / 166.64 MHz |
+| latest receiver endpoint, FIFO left out | 5.34 / 5.03 / 5.10 ns | 4.48 / 4.53 / 4.78 ns |
+| LUT levels from the half-word registers, deepest | 5 (into the lock-loss register) | 4 (the CRC step into `crc_after`, as before), none into the lock-loss register |
+| LUT4 / CCU2C / FF (Yosys) | 250 / 59 / 352 | 256 / 59 / 360 |
+
+The latest receiver endpoints come from `flow/late_endpoints.py --margin 4`
+on the same reports, and the LUT levels from a count over the Yosys netlist
+(a script in the build folder, not committed). Every seed of 293d5bf ends in
+the elastic FIFO's write side (write pointer, increment and full flag,
+4.91 to 5.34 ns), which is rtl/common/async_fifo.sv and was not changed.
+
+Still five LUT levels deep: the lock-loss register and the CRC failure
+count behind the FIFO's ready (`wready`, from the FIFO's write-side reset and
+full flag) through the prediction of the pending markers. Writing the
+prediction out for ready and not ready, with the two results kept, did not
+lower the count, so it was not kept. Not run: the physics image, so the
+routed link clocks with this receiver are not known.

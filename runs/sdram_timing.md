@@ -410,3 +410,76 @@ choice or the toggle's reference after reset removed.
 
 Not run: synthesis, packing and routing of the images. The top level ties the window's request off, so
 synthesis of the images removes it until the control unit is connected.
+
+## Burst address beside the choice, and the sender's constant ready
+
+The physics reference runs of 9fc30be missed memory_clk on seed 12 (98.99
+MHz) and tx_clk on both seeds (113.93 and 120.35 MHz), each on a path of this
+unit.
+
+Memory clock. The burst choice compared `available_q` with the rest of the
+group of eight, picked the word count and added it to the 24-bit write
+address in the same clock:
+
+```
+Info:   clk-to-q  0.46  0.46 Source buffer.block_fill_..._TRELLIS_FF_Q.Q      (available_q)
+Info:      logic  0.21  5.84 Source buffer.write_words_now_LUT4_Z.F
+Info:      logic  0.38  9.98 Source buffer.ring_used_..._CCU2C_S1$CCU2_COMB1.F  (write_next)
+Info: 3.40 ns logic, 6.70 ns routing
+```
+
+A burst runs either to the end of its group of eight or ends short of it,
+and in the second case the offset plus the words stays below eight. The next
+write and read addresses are therefore the next group (`write_address[23:3]
++ 1`, formed from the address register alone) or the same group with the
+offset moved, and the choice only selects between them. `write_final`,
+`read_final` and `read_left` are formed the same way. The logic is equivalent
+and no cycle changes.
+
+Transmit clock. The return FIFO's pointer enables (`read_ptr`, `read_gray`)
+came from the record sender's `receiving` register through the FIFO's pop,
+`slot_count_next` and `advance`, four LUT levels and two long wires:
+
+```
+Info:   clk-to-q  0.46  0.46 Source ethernet.sender.accept_one_LUT4_B_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+Info:    routing  2.62  8.78 Net buffer.return_fifo.advance (54,7) -> (91,2)
+Info: 1.29 ns logic, 7.49 ns routing
+```
+
+The sender now drives `rd_ready` high (runs/eth_ooc.md), so after
+flattening the FIFO's pop is its own `rvalid`. Counted on the Yosys netlist
+of the buffer behind a wrapper that ties `rd_ready` high (the wrapper is a
+measurement aid in the build folder, not committed), the enables of
+`read_ptr` and `read_gray` sit two LUT levels after flip-flops of the FIFO,
+against four behind the `rd_ready` port on the buffer alone. The buffer
+itself is unchanged for this, and its own testbench still drives `rd_ready`.
+
+Out of context, the command of the previous section, one seed per call, two
+calls at a time. 2ce25e9 is the tree before, e5b262d the burst change:
+
+| Seeds 1 / 2 / 3 | 2ce25e9 | e5b262d |
+|---|---|---|
+| sdram_clk | 148.26 / 163.72 / 157.01 MHz | 162.71 / 184.33 / 176.55 MHz |
+| core_clk | 185.91 / 193.01 / 173.22 MHz | 189.25 / 182.05 / 188.82 MHz |
+| tx_clk | 163.11 / 166.72 / 165.37 MHz | 165.59 / 164.74 / 166.75 MHz |
+
+The memory clock of 2ce25e9 ends in the burst choice on seed 1 (6.74 ns,
+3.23 ns of it logic). On e5b262d no seed ends there: seeds 1 and 3 end in the
+register window's read value (`request_end` and `fill` into `read_value`,
+6.15 and 5.66 ns) and seed 2 in the return FIFO's write pointer into the
+acknowledge crossing's reset term (5.43 ns). Out of context `rd_ready` is a
+port of the buffer, so the transmit figures do not contain the return FIFO
+change.
+
+Checks on e5b262d: `tb/sdram/run.sh` passes all seven runs and every log is
+identical to that of 2ce25e9 apart from the simulator's wall time (rates
+2.399 / 0.608, 2.369, 2.964, and 3.177, 3.179, 2.940 Gb/s), and
+`tb/builder/run.sh` gives the same output (59,407 busy cycles). A copy whose
+full burst stays in its group (`{write_address[23:3], 3'b111}`) fails every
+scenario. `JOBS=2 tb/top/regress.sh ci` on bac4326, which also holds the
+sender's constant ready, passes all 51 results, the reset of each clock domain
+in mid-traffic included, and `make lint` is clean there.
+
+Not run: the routed images, so neither 10.10 ns nor 8.78 ns is measured
+again, and the two wires of the transmit path remain as long as the
+placement makes them. Hold is not reported by these runs.
