@@ -27,7 +27,8 @@ fi
 # the core clock where plain router1 left it 1.5 to 3.1% short, but cycled
 # without end on placements far from it (runs/locked_shell_pnr.md). The rip-up
 # result replaces the plain one only when it finishes within its own limit, so
-# every placed seed keeps a routed figure. Routing starts from the placed
+# every placed seed keeps a routed figure, and only when its worst clock is
+# better. Routing starts from the placed
 # netlist, so the placement picture exists whatever the router does;
 # route_clocks.py restores the LPF clocks, which packing renamed.
 route_limit=${PNR_ROUTE_LIMIT:-3h}
@@ -54,10 +55,11 @@ if [ -n "${PNR_SHELL_PLACEMENT:-}" ]; then
   pre_place+=(--pre-place flow/shell_lock.py)
 fi
 
-# PNR_TMDRIV=1 places for timing as well, for comparison with the default.
-placer=(--placer static --router router1 --no-tmdriv)
+# PNR_TMDRIV=1 places for timing as well, for comparison with the default;
+# PNR_PLACER=heap takes the analytic placer instead of the static one.
+placer=(--placer "${PNR_PLACER:-static}" --router router1 --no-tmdriv)
 if [ "${PNR_TMDRIV:-0}" = 1 ]; then
-  placer=(--placer static --router router1)
+  placer=(--placer "${PNR_PLACER:-static}" --router router1)
 fi
 
 # A placement that stalls in legalisation never ends on its own, so each one
@@ -133,8 +135,18 @@ for seed in $seeds; do
       ripped=0
       route "${seed}_ripup" "$ripup_limit" --tmg-ripup || ripped=$?
       seconds=$(( $(date +%s) - start ))
+      # The rip-up result is kept only when its worst clock, as a fraction of
+      # its target, is above plain router1's: on physics seed 1 of a4d390a a
+      # finished rip-up run gave 69.3 MHz on the core clock against 71.5.
+      better=0
+      if [ "$ripped" != 124 ] && [ -f "$out/report_${seed}_ripup.json" ]; then
+        python3 -c 'import json, sys; worst = lambda p: min(f["achieved"] / f["constraint"] for f in json.load(open(p))["fmax"].values()); sys.exit(0 if worst(sys.argv[2]) > worst(sys.argv[1]) else 1)' \
+          "$out/report_$seed.json" "$out/report_${seed}_ripup.json" && better=1
+      fi
       if [ "$ripped" = 124 ] || [ ! -f "$out/report_${seed}_ripup.json" ]; then
         echo "rip-up stopped or failed (status $ripped after $seconds s, limit $ripup_limit), plain router1 kept" >> "$out/route_$seed.status"
+      elif [ "$better" != 1 ]; then
+        echo "rip-up ended with status $ripped after $seconds s with a worst clock no better than plain router1's, plain router1 kept" >> "$out/route_$seed.status"
       else
         echo "rip-up ended with status $ripped after $seconds s and replaces it" >> "$out/route_$seed.status"
         for kind in routed_%s.json seed%s.config report_%s.json pnr_%s.log arcs_%s.json.gz spill_%s.tsv; do
