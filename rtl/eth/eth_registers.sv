@@ -208,11 +208,15 @@ module eth_registers
 
   // COUNTERS
   // The counters live in a 16-word distributed RAM. Events wait in 2-bit
-  // queued counts and a scanner adds them to one word per cycle, reading a
-  // word in one cycle and writing it in the next, which is far faster than
-  // frames can raise them. After reset the scanner first writes every word
-  // to zero. A register read takes the word the scanner writes, so the RAM
-  // needs a single read port.
+  // queued counts and a scanner adds them to one word per cycle: it reads a
+  // word in one cycle, registers the saturated sum in the next and writes it
+  // in the third, which is far faster than frames can raise them. The sum
+  // register keeps the 33-bit adder off the RAM's write data, which were the
+  // transmit clock's latest paths in the full image. A word is read again
+  // only 16 cycles after its read, so the write two cycles later never
+  // races a read of the same word. After reset the scanner first writes
+  // every word to zero. A register read takes the word the scanner writes,
+  // so the RAM needs a single read port.
   logic [31:0] bank [COUNTERS];
   logic [1:0]  queued [COUNTERS];
   logic [3:0]  scan;
@@ -222,28 +226,30 @@ module eth_registers
   logic [31:0] scan_value;
   logic [1:0]  scan_events;
   logic [32:0] bank_sum;
-  logic [31:0] write_value;
+  logic [31:0] sum_value;
+  logic [3:0]  sum_index;
 
   assign bank_sum = {1'b0, scan_value} + 33'(scan_events);
-  assign write_value = write_clear ? '0 : bank_sum[32] ? '1 : bank_sum[31:0];
   assign counter_value = counter_read;
 
   always_ff @(posedge tx_clk) begin
-    bank[scan_write] <= write_value;
     scan_value <= bank[scan];
-    if (scan_write == offset[3:0]) counter_read <= write_value;
+    sum_value <= write_clear ? '0 : bank_sum[32] ? '1 : bank_sum[31:0];
+    bank[sum_index] <= sum_value;
+    if (sum_index == offset[3:0]) counter_read <= sum_value;
   end
 
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) counter_taken <= 1'b0;
     else if (!access_valid || access_second) counter_taken <= 1'b0;
-    else if (scan_write == offset[3:0]) counter_taken <= 1'b1;
+    else if (sum_index == offset[3:0]) counter_taken <= 1'b1;
   end
 
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
       scan <= '0;
       scan_write <= '0;
+      sum_index <= '0;
       clearing <= 1'b1;
       write_clear <= 1'b1;
       scan_events <= '0;
@@ -251,6 +257,7 @@ module eth_registers
     end else begin
       scan <= scan + 1'b1;
       scan_write <= scan;
+      sum_index <= scan_write;
       write_clear <= clearing;
       if (scan == 4'(COUNTERS - 1)) clearing <= 1'b0;
       scan_events <= clearing ? 2'd0 : queued[scan];

@@ -85,10 +85,13 @@ module eth_tx_frame
   // same values, so ARP adds no inputs to the selection.
   logic [5:0]  look;                    // frame byte two ahead of the current one
   logic [5:0]  look_from_end;           // 60 minus look
-  logic [5:0]  field_from_end;          // selection index of the next byte, from the end
+  logic [2:0]  field_group;             // selection index of the next byte, from the end:
+  logic [7:0]  field_low_hot;           // its high three bits, and its low three one-hot
+  logic [5:0]  next_from_end;           // the selection index that these take next
   logic [7:0]  header_byte;
   logic [63:0] group_bytes;             // one byte of each group of eight positions
-  logic [2:0]  group_pick;
+  logic [63:0] group_next;
+  logic [7:0]  group_hot;               // group of the current byte, one-hot
 
   // Selection index of each ARP reply byte, position 63 first. Constants of
   // the reply come from UDP positions or from the three bytes after the UDP
@@ -119,21 +122,33 @@ module eth_tx_frame
   // eight positions to one byte in a register, and the high bits, registered
   // beside them, pick the group. header_byte therefore changes exactly when
   // a single register holding it would, and positions above 60 read as zero
-  // from the padding.
+  // from the padding. Both selects are registered one-hot, so each is an
+  // AND-OR of two LUT levels instead of a binary multiplexer of three or
+  // four, whose routes between the scattered header fields made the
+  // transmit clock's latest path in the full image.
   logic [511:0] header_padded;
   logic         header_load;
 
   assign header_padded = {24'd0, header_fields};
-  assign header_byte = group_bytes[8 * group_pick +: 8];
+  assign next_from_end = kind == KIND_ARP ? arp_from_end : look_from_end;
+
+  always_comb begin
+    header_byte = '0;
+    for (int g = 0; g < 8; g++) header_byte |= group_hot[g] ? group_bytes[8 * g +: 8] : 8'd0;
+    group_next = '0;
+    for (int g = 0; g < 8; g++)
+      for (int b = 0; b < 8; b++)
+        group_next[8 * g +: 8] |= field_low_hot[b] ? header_padded[64 * g + 8 * b +: 8] : 8'd0;
+  end
   assign header_load = state == LOAD || advance;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_bytes <= '0;
-      group_pick <= '0;
+      group_hot <= 8'd1;
     end else if (header_load) begin
-      for (int g = 0; g < 8; g++) group_bytes[8 * g +: 8] <= header_padded[64 * g + 8 * field_from_end[2:0] +: 8];
-      group_pick <= field_from_end[5:3];
+      group_bytes <= group_next;
+      group_hot <= 8'd1 << field_group;
     end
   end
 
@@ -179,7 +194,8 @@ module eth_tx_frame
       space <= 1'b0;
       look <= '0;
       arp_from_end <= ARP_FROM_END[5:0];
-      field_from_end <= '0;
+      field_group <= '0;
+      field_low_hot <= 8'd1;
       look_from_end <= 6'd60;
       arp_done <= 1'b0;
       reply_done <= 1'b0;
@@ -266,7 +282,8 @@ module eth_tx_frame
 
         // Two steps fill the byte pipeline.
         LOAD: begin
-          field_from_end <= kind == KIND_ARP ? arp_from_end : look_from_end;
+          field_group <= next_from_end[5:3];
+          field_low_hot <= 8'd1 << next_from_end[2:0];
           arp_from_end <= ARP_AFTER[{look, 3'd0} +: 6];
           look_from_end <= look_from_end - 1'b1;
           look <= look + 1'b1;
@@ -275,7 +292,8 @@ module eth_tx_frame
 
         STREAM: if (advance) begin
           index <= index + 1'b1;
-          field_from_end <= kind == KIND_ARP ? arp_from_end : look_from_end;
+          field_group <= next_from_end[5:3];
+          field_low_hot <= 8'd1 << next_from_end[2:0];
           arp_from_end <= ARP_AFTER[{look, 3'd0} +: 6];
           look_from_end <= look_from_end - 1'b1;
           look <= look + 1'b1;

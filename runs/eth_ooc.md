@@ -914,3 +914,47 @@ The unit testbench's own record rate is 946.68 Mb/s of a 946.68 Mb/s line
 limit on both commits. Not run: the full image, so the routed transmit
 clock with these changes is not measured. Hold is not reported by these
 runs.
+
+## Counter scan and header select (full-image transmit paths)
+
+The two seeded reference placements of 698d7cc (`runs/locked_shell_pnr.md`,
+round 9) missed the transmit clock at 109.8 and 118.0 MHz. Seed 42 ended on
+the register window's counter scan: the scanned word's flip-flop, the 33-bit
+saturating add and its saturation LUT into the distributed RAM's write data
+(8.47 ns, 2.14 + 1.19 + 1.73 ns of it routing), and the same sum into
+`counter_read`. Seed 41 ended on the frame builder's header select: the
+selection index through four LUT levels into `group_bytes` (9.11 ns, 7.5 ns
+of it routing between the scattered header fields).
+
+Changes: the counter scan registers the saturated sum and writes it a cycle
+later (the word is read again only 16 cycles after its read, so the later
+write never races a read of it, and a register read of a counter still waits
+for the scanner's write of that counter); the header select keeps the low
+three bits of the index and the group as one-hot registers, so both selects
+are AND-OR trees of two LUT levels instead of binary multiplexers. Frames
+and the register map are unchanged; a counter read still waits for the
+scanner to write that counter.
+
+Out of context at 166 MHz (`flow/ooc.sh ethernet_unit 166 "1 2 3"`, the
+file list above with `rtl/common/reset_copy.sv` and
+`rtl/common/ram_sdp_outreg.sv` added, which the unit now instantiates):
+
+| Seeds 1 / 2 / 3 | 698d7cc | counter scan and header select |
+|---|---|---|
+| tx_clk | 156.9 / 157.3 / 158.8 MHz | 158.9 / 147.3 / 166.7 MHz |
+| rx_clk | 190.7 / 199.2 / 190.4 MHz | 180.4 / 187.1 / 185.6 MHz |
+| control_clk | 207.9 / 255.6 / 214.2 MHz | 231.0 / 245.8 / 236.4 MHz |
+| LUT4 / CCU2C / FF / DPR16X4 (Yosys) | 3,449 / 656 / 3,857 / 14 | 3,400 / 656 / 3,903 / 14 |
+
+Out of context neither path was the limit before, and seed 2's worst
+transmit path after the change is the sender's request split
+(`rd_req_valid` into `rd_req_len`, 6.79 ns, 4.46 ns routing), which the
+change does not touch; the spread of the three seeds is placement. The
+change is for the full image, where these two paths crossed the device.
+
+### Checks
+
+`tb/eth/run.sh`: 604 passed, 0 failed. `tb/eth/mutants.sh`: 10 of 10
+caught. `tb/eth/xcheck.sh`: pass. `JOBS=3 tb/top/regress.sh ci`: every
+result passes (56 PASS lines, the shell map comparison and the reload chain
+among them).
