@@ -66,9 +66,18 @@ synth: $(foreach v,$(VARIANTS) golden,$(BUILD)/synth/$(v)/tpc_top.json)
 $(SHELL_NETLIST): $(RTL) flow/synth_shell.sh $(SHELL_FLOW)
 	flow/synth_shell.sh $(SPLIT)/shell $(RTL)
 
+# The physics core (and the golden image, its copy) is mapped for the depth
+# of each register input (flow/lut_depth.ys): on the same shell placement its
+# core clock came out at 70.6 to 74.8 MHz against 59.6 and 66.6 with the
+# default mapping (runs/locked_shell_pnr.md, round 9). The calibration core
+# keeps the default mapping, which leaves more of its logic cells free.
+LUT_DEPTH_physics := 1
+LUT_DEPTH_golden := 1
+LUT_DEPTH_calibration := 0
+
 .PRECIOUS: $(SPLIT)/core_%/readout_core.json
 $(SPLIT)/core_%/readout_core.json: $(RTL) flow/synth.sh flow/lut_depth.ys
-	SYNTH_TOP=readout_core flow/synth.sh $(VARIANT_$*) $(SPLIT)/core_$* $(RTL)
+	SYNTH_LUT_DEPTH=$(LUT_DEPTH_$*) SYNTH_TOP=readout_core flow/synth.sh $(VARIANT_$*) $(SPLIT)/core_$* $(RTL)
 
 $(BUILD)/synth/%/tpc_top.json: $(SHELL_NETLIST) $(SPLIT)/core_%/readout_core.json flow/join.sh $(SHELL_FLOW)
 	flow/join.sh $(SHELL_NETLIST) $(SPLIT)/core_$*/readout_core.json $(BUILD)/synth/$*
@@ -110,13 +119,19 @@ REFERENCE_SEEDS ?= 11 12 13 14
 
 # Only the shell clocks count here, so plain router1 is enough and the rip-up
 # pass is left out. A seed whose routing reached its limit has no report and
-# is named and left out of the choice.
+# is named and left out of the choice. Unseeded placements of the shell of
+# 958c9ce all stalled in the static placer's strict legalisation, so by
+# default the reference run is seeded from the committed shell placement
+# (REFERENCE_FROM): flow/shell_lock.py binds the cells that still exist there
+# and leaves the rest to the placer. REFERENCE_FROM= places without a seed.
+REFERENCE_FROM ?= $(SHELL_PLACEMENT)
 shell-reference: $(BUILD)/synth/physics/tpc_top.json $(LPF)
-	-PNR_FLOORPLAN=1 PNR_RIPUP=0 flow/pnr.sh physics $(REFERENCE) "$(REFERENCE_SEEDS)" $< $(LPF)
+	-$(if $(REFERENCE_FROM),SHELL_LOCK_PARTIAL=1 PNR_SHELL_PLACEMENT=$(REFERENCE_FROM)) \
+	  PNR_FLOORPLAN=1 PNR_RIPUP=0 flow/pnr.sh physics $(REFERENCE) "$(REFERENCE_SEEDS)" $< $(LPF)
 	routed=$$(for s in $(REFERENCE_SEEDS); do if [ -f $(REFERENCE)/report_$$s.json ]; then echo $$s; else echo "seed $$s has no routed report" >&2; fi; done) && \
 	seed=$$(python3 flow/pick_reference.py $(REFERENCE) $$routed) && \
 	python3 flow/shell_placement.py $(REFERENCE)/placed_$$seed.json $(SHELL_PLACEMENT) \
-	  --run "physics seed $$seed of $$(git describe --always --dirty), routed: every shell clock met"
+	  --run "physics seed $$seed of $$(git describe --always --dirty), routed: every shell clock met$(if $(REFERENCE_FROM), (seeded from the shell placement before it))"
 
 # With PNR_PLACE_ONLY=1 the placed images are compared instead of the routed.
 CHECKED := $(if $(filter 1,$(PNR_PLACE_ONLY)),placed,routed)

@@ -41,7 +41,7 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make shell-reference`, `make pnr` | the routed reference runs of the physics image, the seed whose shell clocks all meet (`flow/pick_reference.py`) and the shell placement written from it (`constraints/shell_placement.tsv`, generated), then both images through nextpnr-ecp5 with that shell placement bound and the floorplan's block RAM and multiplier regions (`doc/floorplan.rst`), four seeds each side by side: static placement under `PNR_PLACE_LIMIT` (45 min), router1 with timing-driven rip-up under `PNR_ROUTE_LIMIT` (4 h), the per-path crossing check and the pin timing table of each seed, ecppack of the first seed, the placement picture, the summary in `build/pnr/<image>/`, and the cell-by-cell shell check of the two images |
+| `make shell-reference`, `make pnr` | the routed reference runs of the physics image, seeded by default from the committed shell placement (`REFERENCE_FROM`, the cells that still exist are bound and the rest placed), the seed whose shell clocks all meet (`flow/pick_reference.py`) and the shell placement written from it (`constraints/shell_placement.tsv`, generated), then both images through nextpnr-ecp5 with that shell placement bound and the floorplan's block RAM and multiplier regions (`doc/floorplan.rst`), four seeds each side by side: static placement under `PNR_PLACE_LIMIT` (45 min), plain router1 under `PNR_ROUTE_LIMIT` (3 h), then timing-driven rip-up under `PNR_RIPUP_LIMIT` (90 min) where every clock is within 5% of its target, kept only when its worst clock is better, the per-path crossing check and the pin timing table of each seed, ecppack of the first seed, the placement picture, the summary in `build/pnr/<image>/`, and the cell-by-cell shell check of the two images |
 | `make pnr-golden`, `make flash-image` | the golden image (the physics build reporting variant 2) through the same flow, then the configuration flash image of golden, physics and calibration in `build/flash/`, read back and checked (`doc/flash_image.rst`) |
 | `make model` | the Murphi models with rumur (Debian package `rumur`), and the seeded faults they must catch |
 | `make -C model full-cases` | the full-length cases and their expected files |
@@ -239,7 +239,7 @@ Open:
 
 LUT4 equivalents (a CCU2C counts two, a 16 x 4 distributed RAM four), FFs,
 block RAMs and multipliers of each unit, per instance, from the synthesized
-netlists of a4d390a (`flow/unit_counts.py`), against the requirements'
+netlists of 5797657 (`flow/unit_counts.py`), against the requirements'
 estimates in parentheses. A cell belongs to the unit whose instance path
 it carries; Yosys names a LUT after a net it drives, so the LUT split
 between neighbouring units is close but not exact, and the totals are
@@ -247,20 +247,20 @@ exact.
 
 | Unit | Count | LUTs | FFs | EBRs | MULTs | Cause of a difference above a quarter |
 |---|---|---|---|---|---|---|
-| Link receiver, deframer, CRC, elastic FIFO | 8 | 304 (600) | 303 | 1 (1) | 0 (0) |  |
+| Link receiver, deframer, CRC, elastic FIFO | 8 | 312 (600) | 311 | 1 (1) | 0 (0) |  |
 | Sequence decoder, pedestal and gain correction | 8 | 576 / 332 (700) | 576 / 442 | 1 (2) | 1 (1) |  |
 | Cluster finder | 8 | 4,463 / 4,486 (3,000) | 3,959 / 3,993 | 13 (6) | 7 (8) | the merge walk (2,478 LUTs at 2cb0098, 8 EBRs for the 512-deep stored list and its moments) and the time split (1,035 LUTs); the token sums and probes sit in 512-deep block-RAM FIFOs (4 EBRs) so that the finder keeps one link word a cycle on `zigzag_short_late` |
 | Centroid and width normalizer | 4 | 2,322 / 2,294 (1,500) | 2,104 / 2,100 | 0 (0) | 4 (4) | dividers and square root pipelined with two subtractions per stage to take one cluster every two cycles |
 | Per-pad charge histogrammer (calibration) | 8 | 555 (600) | 314 | 6 (6) | 0 (0) |  |
-| Event builder and record formatter | 1 | 5,639 / 5,757 (2,500) | 4,903 / 4,920 | 29 (16) | 1 (0) | the count includes the core registers (1,642 LUTs at 2cb0098) and the normalizer pair buffers (12 EBRs); the eight builder links hold 3,239 LUTs and two EBRs each for their block buffers; the multiplier is the busy reserve factor |
-| SDRAM controller and buffer manager | 1 | 2,141 (2,500) | 2,131 | 3 (8) | 0 (0) |  |
-| Ethernet MAC, UDP and register bus | 1 | 4,928 (3,500) | 4,008 | 6 (8) | 0 (0) | the record sender with 46-bit offsets, go-back and four datagram slots, the counters of the register window and the receive parser (1,040, 922 and 729 LUTs in an earlier count, with the two-slot sender) |
-| Clocks, resets, trigger, busy, link monitor | 1 | 2,326 (1,500) | 1,694 | 1 (0) | 0 (0) | the flash controller (717 LUTs at 2cb0098 and its page buffer EBR) and the MDIO master (107) were not in the estimate, and the link monitor takes 1,127 |
-| Rest of the top level | 1 | 196 | 127 | 0 | 0 |  |
+| Event builder and record formatter | 1 | 5,684 / 5,802 (2,500) | 4,917 / 4,934 | 29 (16) | 1 (0) | the count includes the core registers (1,642 LUTs at 2cb0098) and the normalizer pair buffers (12 EBRs); the eight builder links hold 3,239 LUTs and two EBRs each for their block buffers; the multiplier is the busy reserve factor |
+| SDRAM controller and buffer manager | 1 | 2,211 (2,500) | 2,145 | 3 (8) | 0 (0) |  |
+| Ethernet MAC, UDP and register bus | 1 | 4,909 (3,500) | 4,061 | 6 (8) | 0 (0) | the record sender with 46-bit offsets, go-back and four datagram slots, the counters of the register window and the receive parser (1,040, 922 and 729 LUTs in an earlier count, with the two-slot sender) |
+| Clocks, resets, trigger, busy, link monitor | 1 | 2,276 (1,500) | 1,667 | 1 (0) | 0 (0) | the flash controller (717 LUTs at 2cb0098 and its page buffer EBR) and the MDIO master (107) were not in the estimate, and the link monitor takes 1,127 |
+| Rest of the top level | 1 | 204 | 131 | 0 | 0 |  |
 
 Where two figures are given they are physics / calibration. Physics totals
-67,261 LUT4 equivalents, 59,982 FFs, 159 EBRs and 81 multipliers against the
-requirements' 50,400, 104 and 88; calibration 69,941, 61,703, 207 and 81
+67,380 LUT4 equivalents, 60,104 FFs, 159 EBRs and 81 multipliers against the
+requirements' 50,400, 104 and 88; calibration 70,060, 61,825, 207 and 81
 against 55,200, 152 and 88. The decoder's figures differ between the images
 by more than the naming at a unit boundary usually moves, and that
 difference was not traced to its cells.
