@@ -68,7 +68,7 @@ $(SHELL_NETLIST): $(RTL) flow/synth_shell.sh $(SHELL_FLOW)
 
 # The physics core (and the golden image, its copy) is mapped for the depth
 # of each register input (flow/lut_depth.ys): on the same shell placement its
-# core clock came out at 70.6 to 74.8 MHz against 59.6 and 66.6 with the
+# core clock came out at 67.8 to 74.8 MHz against 59.6 and 66.6 with the
 # default mapping (runs/locked_shell_pnr.md, round 9). The calibration core
 # keeps the default mapping, which leaves more of its logic cells free.
 LUT_DEPTH_physics := 1
@@ -115,7 +115,11 @@ shell-tests:
 # make pnr.
 SHELL_PLACEMENT := constraints/shell_placement.tsv
 REFERENCE := $(BUILD)/reference
-REFERENCE_SEEDS ?= 11 12 13 14
+# The committed placement is seed 41 of 5797657, placed and routed with the
+# physics core in its default mapping just before the depth mapping became
+# the physics default, so this target, run on the same tree, places the
+# same shell around a differently mapped core.
+REFERENCE_SEEDS ?= 41 43 44 45 46 47
 
 # Only the shell clocks count here, so plain router1 is enough and the rip-up
 # pass is left out. A seed whose routing reached its limit has no report and

@@ -347,9 +347,6 @@ difference was not traced to its cells.
   cells) the placement first aborted on partly bound packer clusters; with
   the cluster rules of `flow/shell_lock.py` seeds 41 and 42 placed, and
   their routing had not ended when the runs stopped (`runs/locked_shell_pnr.md`).
-- `flow/pnr.sh` keeps any rip-up result that finishes, also a worse one: on
-  physics seed 1 of a4d390a rip-up gave 69.3 MHz on the core clock against
-  71.5 from plain router1.
 - Yosys derives most cell names from a neighbouring net, so a name can
   belong to another unit (on 958c9ce the finders' statistic counters carry
   names from link 2's decoder, which put link 2 of the physics image at 93%).
@@ -462,11 +459,19 @@ difference was not traced to its cells.
   blocks held (RTL of 2806908) it reached a legal wirelength of 1,019,294
   after 15 iterations against 670,237 to 739,280 for the static placer
   (round 5).
+  On 698d7cc with the floorplan's hard-block regions it wrote nothing in 43
+  minutes of its main analytical placement (`PNR_PLACER=heap`, round 9).
   The static placer's strict legalisation can stall (one of four reference
   seeds of 2cb0098 and of e5340dc, a calibration placement of e5340dc, five
-  of eight reference seeds of da12128 and all eight of 958c9ce), while every
-  placement with the whole shell bound has placed;
-  each placement ends at `PNR_PLACE_LIMIT`. With the finders' logic held in
+  of eight reference seeds of da12128 and all eight of 958c9ce; the one
+  unseeded seed of 698d7cc tried was stopped by hand after 8 minutes in it,
+  where a seeded placement takes 9 to 11 minutes in all), while every placement with the whole
+  shell bound, and every seeded one since the cluster rules, has placed;
+  each placement ends at `PNR_PLACE_LIMIT`. Read from the placer's source
+  (a public copy, not matched line by line to the installed 0.11.1), the
+  search for one cluster's site has no attempt limit and cannot rip up
+  another cluster's cells, so a cluster with no free site would loop without
+  end; which cluster does so was not found, the binary being stripped. With the finders' logic held in
   their regions as well (`FLOORPLAN_LOGIC_UNITS=finder`) it was still in
   global placement at the 40-minute limit.
 - `tb/builder/tb_builder_ring.sv` reads two internal registers of the SDRAM
