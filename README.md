@@ -162,15 +162,19 @@ Met:
 - Locked shell: the shell is synthesized once, its cells are byte-identical
   in all three images (`make synth` compares them), its placement comes
   from one reference run through `flow/shell_placement.py` into the
-  generated `constraints/shell_placement.tsv` (physics seed 16 of da12128,
-  written by hand because no reference seed met every shell clock, round 7
-  of `runs/locked_shell_pnr.md`), and `make pnr` binds it before placement
-  in every image. The shell check compares two images cell by cell, fails
-  on a planted move (`make shell-tests`) and passed between the routed
-  physics and calibration seeds 1 of a4d390a (round 8).
-- Both images fit the device at a4d390a: physics packs to 75,116 logic
-  cells (90%), 59,982 FFs, 159 EBRs and 81 multipliers, calibration to
-  77,928 (93%), 61,703 FFs, 207 EBRs and 81 multipliers.
+  generated `constraints/shell_placement.tsv` (seeded reference seed 41 of
+  5797657, chosen by hand because no reference seed met every shell clock,
+  round 9 of `runs/locked_shell_pnr.md`), and `make pnr` binds it before
+  placement in every image (`flow/shell_lock.py` bound 32,997 cells in
+  physics and 32,998 in calibration, and the packer placed 14). The
+  shell check compares two images cell by cell, fails on a planted move
+  (`make shell-tests`) and passed between the placed physics and
+  calibration seeds 1 of 6a1f34e (round 9); the last routed pair it passed
+  on is seed 1 of a4d390a, on the shell placement before.
+- Both images fit the device at 7611727: physics (core mapped with
+  `SYNTH_LUT_DEPTH=1`) packs to 76,858 logic cells (92%), 60,104 FFs, 159
+  EBRs and 81 multipliers, calibration to 78,047 (93%), 61,825 FFs, 207
+  EBRs and 81 multipliers.
 - Clock crossings are checked per path on every routed seed
   (`flow/crossing_paths.py` against `flow/crossings.tsv`): every listed
   crossing is found and within its bound, no routed crossing is unlisted,
@@ -200,8 +204,8 @@ Met:
 - Four-state run of the whole top level in Icarus: no unknown control output
   after reset in either image, and a planted missing reset is caught
   (`tb/xcheck/`, `runs/release_checks.md`). Gate-level smoke test on both
-  synthesized netlists (`tb/gate/`). Both were run at 958c9ce, whose core is
-  the current one (see the known issues for its shell).
+  synthesized netlists (`tb/gate/`). Both were run at 958c9ce, whose RTL
+  698d7cc repeats (see the known issues for what changed since).
 
 Open:
 
@@ -239,7 +243,9 @@ Open:
 
 LUT4 equivalents (a CCU2C counts two, a 16 x 4 distributed RAM four), FFs,
 block RAMs and multipliers of each unit, per instance, from the synthesized
-netlists of 5797657 (`flow/unit_counts.py`), against the requirements'
+netlists of 7611727 (the physics core mapped with `SYNTH_LUT_DEPTH=1`,
+the calibration core with the default mapping; `flow/unit_counts.py`),
+against the requirements'
 estimates in parentheses. A cell belongs to the unit whose instance path
 it carries; Yosys names a LUT after a net it drives, so the LUT split
 between neighbouring units is close but not exact, and the totals are
@@ -248,18 +254,18 @@ exact.
 | Unit | Count | LUTs | FFs | EBRs | MULTs | Cause of a difference above a quarter |
 |---|---|---|---|---|---|---|
 | Link receiver, deframer, CRC, elastic FIFO | 8 | 312 (600) | 311 | 1 (1) | 0 (0) |  |
-| Sequence decoder, pedestal and gain correction | 8 | 576 / 332 (700) | 576 / 442 | 1 (2) | 1 (1) |  |
-| Cluster finder | 8 | 4,463 / 4,486 (3,000) | 3,959 / 3,993 | 13 (6) | 7 (8) | the merge walk (2,478 LUTs at 2cb0098, 8 EBRs for the 512-deep stored list and its moments) and the time split (1,035 LUTs); the token sums and probes sit in 512-deep block-RAM FIFOs (4 EBRs) so that the finder keeps one link word a cycle on `zigzag_short_late` |
-| Centroid and width normalizer | 4 | 2,322 / 2,294 (1,500) | 2,104 / 2,100 | 0 (0) | 4 (4) | dividers and square root pipelined with two subtractions per stage to take one cluster every two cycles |
+| Sequence decoder, pedestal and gain correction | 8 | 580 / 332 (700) | 564 / 442 | 1 (2) | 1 (1) |  |
+| Cluster finder | 8 | 4,643 / 4,486 (3,000) | 3,971 / 3,993 | 13 (6) | 7 (8) | the merge walk (2,478 LUTs at 2cb0098, 8 EBRs for the 512-deep stored list and its moments) and the time split (1,035 LUTs); the token sums and probes sit in 512-deep block-RAM FIFOs (4 EBRs) so that the finder keeps one link word a cycle on `zigzag_short_late` |
+| Centroid and width normalizer | 4 | 2,347 / 2,294 (1,500) | 2,104 / 2,100 | 0 (0) | 4 (4) | dividers and square root pipelined with two subtractions per stage to take one cluster every two cycles |
 | Per-pad charge histogrammer (calibration) | 8 | 555 (600) | 314 | 6 (6) | 0 (0) |  |
-| Event builder and record formatter | 1 | 5,684 / 5,802 (2,500) | 4,917 / 4,934 | 29 (16) | 1 (0) | the count includes the core registers (1,642 LUTs at 2cb0098) and the normalizer pair buffers (12 EBRs); the eight builder links hold 3,239 LUTs and two EBRs each for their block buffers; the multiplier is the busy reserve factor |
+| Event builder and record formatter | 1 | 5,699 / 5,802 (2,500) | 4,912 / 4,934 | 29 (16) | 1 (0) | the count includes the core registers (1,642 LUTs at 2cb0098) and the normalizer pair buffers (12 EBRs); the eight builder links hold 3,239 LUTs and two EBRs each for their block buffers; the multiplier is the busy reserve factor |
 | SDRAM controller and buffer manager | 1 | 2,211 (2,500) | 2,145 | 3 (8) | 0 (0) |  |
 | Ethernet MAC, UDP and register bus | 1 | 4,909 (3,500) | 4,061 | 6 (8) | 0 (0) | the record sender with 46-bit offsets, go-back and four datagram slots, the counters of the register window and the receive parser (1,040, 922 and 729 LUTs in an earlier count, with the two-slot sender) |
 | Clocks, resets, trigger, busy, link monitor | 1 | 2,276 (1,500) | 1,667 | 1 (0) | 0 (0) | the flash controller (717 LUTs at 2cb0098 and its page buffer EBR) and the MDIO master (107) were not in the estimate, and the link monitor takes 1,127 |
 | Rest of the top level | 1 | 204 | 131 | 0 | 0 |  |
 
 Where two figures are given they are physics / calibration. Physics totals
-67,380 LUT4 equivalents, 60,104 FFs, 159 EBRs and 81 multipliers against the
+68,971 LUT4 equivalents, 60,104 FFs, 159 EBRs and 81 multipliers against the
 requirements' 50,400, 104 and 88; calibration 70,060, 61,825, 207 and 81
 against 55,200, 152 and 88. The decoder's figures differ between the images
 by more than the naming at a unit boundary usually moves, and that
@@ -336,17 +342,23 @@ difference was not traced to its cells.
   clock, cycled on their last 1,400 to 3,400 arcs for an hour.
   `flow/pnr.sh` therefore routes with plain router1 first and keeps its
   figures when the rip-up run reaches `PNR_RIPUP_LIMIT`.
-- The committed shell placement was written by hand from reference seed 16
-  of da12128, which missed the memory and transmit clocks by 0.5%, because
-  no routed reference seed met every shell clock. Shell-side fixes for the
-  late transmit, link and memory paths of the reference runs exist outside
-  this tree and wait for a reference run. In round 8 eight unseeded seeds
-  with the fixes stayed in strict legalisation to their 45-minute limit.
-  Seeded from the committed shell (`SHELL_LOCK_PARTIAL=1`, about 12,000 of
-  32,700 shell cells bound, because Yosys renamed about half of the shell's
-  cells) the placement first aborted on partly bound packer clusters; with
-  the cluster rules of `flow/shell_lock.py` seeds 41 and 42 placed, and
-  their routing had not ended when the runs stopped (`runs/locked_shell_pnr.md`).
+- The committed shell placement was written by hand from seeded reference
+  seed 41 of 5797657, which met every shell clock but the transmit clock
+  (124.0 MHz, 0.8% short), because none of the six routed reference seeds
+  met every shell clock (round 9 of `runs/locked_shell_pnr.md`). The
+  memory clock missed on four of the six (92.3 to 94.0 MHz), each worst on
+  the block FIFO's read data into one bit of the SDRAM write data register,
+  and the transmit clock on all six
+  (109.1 to 124.0 MHz), on paths spread over the register engine, the
+  builder's payload staging and the parser. The reference runs are seeded
+  from the shell placement before them (`SHELL_LOCK_PARTIAL=1`), since
+  unseeded placements stall; Yosys renames about half of the shell's cells
+  between such netlists, so a seeded reference binds only the cells whose
+  names survived (11,625 to 11,924 of about 33,000 in round 9), and the rest of the
+  shell is placed again. Seed 41 was placed and routed with the physics
+  core in its default mapping, which the Makefile replaced by the depth
+  mapping in the same round, so `make shell-reference` on this tree would
+  place the shell around a differently mapped core.
 - Yosys derives most cell names from a neighbouring net, so a name can
   belong to another unit (on 958c9ce the finders' statistic counters carry
   names from link 2's decoder, which put link 2 of the physics image at 93%).
@@ -495,11 +507,12 @@ difference was not traced to its cells.
   versus saturation differs between model and RTL for the CRC and format
   counters.
 - The four-state runs and the gate-level smoke test of both images were
-  last made at 958c9ce, and all passed (`runs/release_checks.md`). That
-  commit held the shell timing fixes that a4d390a took out again, so the
-  shell of the current tree was last run this way at 1d9303b (the physics
-  four-state run also at 2aaa329). The
-  gate-level run is one short case, simulated without delays. It uses the
+  last made at 958c9ce, and all passed (`runs/release_checks.md`). Its RTL
+  is that of 698d7cc; 5797657 changed two Ethernet files since (the
+  Ethernet unit's own four-state run passes on them), and the physics
+  netlist is now mapped with `SYNTH_LUT_DEPTH=1`, so neither the whole top
+  level of the current tree in four-state nor its physics netlist at gate
+  level has been run. The gate-level run is one short case, simulated without delays. It uses the
   clean scenario for physics and the calibration scenario, because the
   netlist lacks the internal names that the other scenarios probe. The
   four-state bench sends only idle link words, so registers that only a

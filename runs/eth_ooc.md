@@ -958,3 +958,15 @@ change is for the full image, where these two paths crossed the device.
 caught. `tb/eth/xcheck.sh`: pass. `JOBS=3 tb/top/regress.sh ci`: every
 result passes (56 PASS lines, the shell map comparison and the reload chain
 among them).
+
+`tb/top/rates.sh gigabit_full +rate_ethernet_with_links` on dfd0b18 (the
+same RTL as 5797657) passes in 9.1 minutes with the figures of bac4326:
+
+```
+RATE ethernet with links: 1410 datagrams in 9691.0 us, 777.1 bytes of blocks on average, 9.324 M records/s, 904.56 Mb/s, line limit 904.56 Mb/s (100.00%), 0 resent
+RATE ethernet after links: 237 datagrams in 1626.8 us, 776.0 bytes of blocks on average, 9.324 M records/s, 904.43 Mb/s, line limit 904.43 Mb/s (100.00%), 0 resent
+RATE sdram: 368406 words written, 368406 read, 761902 busy of 2192596 clocks, efficiency 96.71%, 3.095 Gb/s; busiest 100 us: writes 1.531, reads 1.106, together 2.353 Gb/s
+```
+
+The four-state runs of the whole top level (`tb/xcheck/run.sh physics` and
+`calibration`) pass on the same tree.

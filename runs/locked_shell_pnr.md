@@ -833,3 +833,137 @@ No hold violation was printed on any routed seed, and the per-path crossing
 check passed on every routed seed. `runs/placement_physics.png` and
 `runs/placement_calibration.png` are seed 1 of each image of this round
 (placed; the pictures still colour cells by their Yosys names).
+
+## Round 9, 698d7cc and 5797657: seeded references of the shell timing fixes
+
+### Shell timing fixes back
+
+698d7cc brings back the shell timing fixes that a4d390a took out (its RTL
+equals 958c9ce's). `make test` passed on it. Synthesized, the physics
+image packs to 75,202 logic cells (90%) and the calibration image to
+78,014 (93%); the shell holds 28,925 cells (digest c8f3c642).
+
+### Unseeded placements
+
+An unseeded physics placement of 698d7cc with the floorplan (static placer,
+seed 15) entered strict legalisation of 79,203 cells about 4 minutes after
+it started and was still there when it was stopped 8 minutes later, while
+each seeded placement below took 9 to 11 minutes in all; the eight unseeded
+seeds of round 8 had stayed there for 45 minutes. The analytic placer
+(`PNR_PLACER=heap`, seed 11, same floorplan) wrote nothing after entering
+its main analytical placement, 2 minutes after it started, until the
+45-minute limit ended it (two more heap seeds were stopped after 12 minutes
+to free cores). Read from the static placer's source (`legalise_placement_strict`
+in `common/place/placer_static.cc` of YosysHQ/nextpnr, a public copy not
+matched line by line to the installed 0.11.1): a cluster is placed only at a
+site where none of its target BELs holds another cluster's cell or a
+strongly bound cell, the search loop for one cell has no attempt limit, and
+the placer's give-up count advances only per cell taken from the queue. A
+cluster with no such site anywhere would therefore loop without end, which
+matches what the log shows; which cluster it is was not found (the binary is
+stripped).
+
+### Seeded reference of 698d7cc
+
+`SHELL_LOCK_PARTIAL=1`, seeded from the committed shell placement (11,924
+of its cells bound, 19,406 left to the placer), four seeds (41 to 44), plain
+router1. All four placed (558 to 654 s); seeds 43 and
+44 were stopped after placement to free cores for the images below, and 41
+and 42 routed in 3,871 and 3,738 s.
+
+| Clock | Target MHz | seed 41 | seed 42 |
+|---|---|---|---|
+| core_clk | 75 | 76.0 | 70.2 FAIL |
+| link_clk, worst | 120 | 119.0 FAIL (link 0) | 114.1 FAIL (link 0), 119.3 FAIL (link 3) |
+| memory_clk | 100 | 101.5 | 94.6 FAIL |
+| tx_clk | 125 | 109.8 FAIL | 118.0 FAIL |
+| rgmii_rxc | 125 | 153.0 | 140.7 |
+| control_clk | 50 | 69.4 | 63.6 |
+
+`flow/pick_reference.py` found no seed that meets every shell clock. The
+late transmit paths are the register window's counter scan (the scanned
+word through the 33-bit saturating add into the distributed RAM's write
+data, 8.47 ns on seed 42) and the frame builder's header select (the
+selection index through four LUT levels into `group_bytes`, 9.11 ns on seed
+41, 7.5 ns of it routing). Link 0 ends on its elastic FIFO's write pointer
+(the read pointer in the write domain, two LUTs, the increment's carry chain
+and the Gray conversion into `published_gray`, 8.4 to 8.8 ns), the memory
+clock of seed 42 on the burst start decision into the enables of the read
+address and `ring_used` (10.57 ns, 9.5 ns of it routing). The physics core
+of seed 41, placed together with its shell, reached 76.0 MHz with the
+default mapping.
+
+### Images on seed 42's shell (698d7cc)
+
+So as not to wait for the reference's routing, the images were placed with
+the shell of seed 42 as soon as it had placed (written by
+`flow/shell_placement.py` to a file outside the tree, 32,932 shell cells),
+before its routing showed that it misses the transmit, memory and link 0
+clocks. They are kept for their core figures, since the core does not
+change in 5797657. Physics with the default mapping (seeds 1, 2), physics
+with `SYNTH_LUT_DEPTH=1` (seeds 1 to 4), calibration (seeds 1 to 4, seeds 3
+and 4 stopped after placement to free cores for the second reference) and
+calibration with `SYNTH_LUT_DEPTH=1` (seed 1; seed 2 stopped in placement).
+Every placement took 558 to 705 s. Plain router1; no seed came within 5% of
+every clock, so rip-up was not tried.
+
+| Clock | Target MHz | physics 1 / 2 | physics, depth mapping 1 / 2 / 3 / 4 |
+|---|---|---|---|
+| core_clk | 75 | 66.6 FAIL / 59.6 FAIL | 70.6 FAIL / 67.8 FAIL / 72.4 FAIL / 74.8 FAIL |
+| link_clk, worst | 120 | 119.8 FAIL (link 3) / 114.7 FAIL (link 0) | 133.5 / 130.5 / 124.5 / 130.0 |
+| memory_clk | 100 | 109.5 / 100.3 | 103.7 / 100.6 / 105.2 / 99.1 FAIL |
+| tx_clk | 125 | 110.8 FAIL / 113.2 FAIL | 108.6 FAIL / 108.0 FAIL / 106.1 FAIL / 118.0 FAIL |
+| rgmii_rxc | 125 | 144.2 / 135.8 | 140.4 / 139.5 / 136.7 / 151.9 |
+| control_clk | 50 | 64.2 / 71.5 | 72.5 / 71.6 / 69.0 / 67.8 |
+| routing time, plain router1 | | 3,781 / 4,401 s | 5,425 / 6,454 / 5,648 / 5,713 s |
+
+On the same shell placement the depth-mapped core reaches 67.8 to 74.8 MHz
+where the default mapping reaches 66.6 and 59.6; in round 8, on the
+committed shell, the means over four seeds were 74.5 and 70.5 MHz. The
+physics image is therefore synthesized with the depth mapping from this
+round on (`LUT_DEPTH_physics` in the Makefile, also for the golden image).
+The transmit clock missed on every seed, as in the reference it came from.
+
+The calibration placements routed far more slowly. When they were stopped,
+at 00:24 to free cores for the images of the committed shell, seeds 1 and 2
+still had 43,311 and 60,574 arcs to route after 8,832 and 8,786 s, and the
+depth-mapped seed 1 had 62,210 after 8,652 s, so this round has no routed
+calibration figure.
+
+### Transmit fixes and the second seeded reference (5797657)
+
+5797657 adds two transmit-side changes for the paths above (the counter
+scan's sum registered before the RAM write and a one-hot header select,
+`runs/eth_ooc.md`). Its shell holds 33,011 placed cells (digest 1eea455d).
+Six seeded reference seeds, each from the committed shell placement of
+da12128: 41, 43 and 44 with the physics core in its default mapping, 45 to
+47 with `SYNTH_LUT_DEPTH=1` (11,625 and 11,677 cells bound, about 19,700
+left to the placer). All six placed in 533 to 568 s. Plain router1.
+
+| Clock | Target MHz | 41 | 43 | 44 | 45 (depth) | 46 (depth) | 47 (depth) |
+|---|---|---|---|---|---|---|---|
+| core_clk | 75 | 75.2 | 67.4 FAIL | 71.6 FAIL | 71.6 FAIL | 69.7 FAIL | 69.9 FAIL |
+| link_clk, worst | 120 | 122.0 | 121.9 | 117.7 FAIL | 124.6 | 121.6 | 117.3 FAIL |
+| memory_clk | 100 | 102.8 | 102.6 | 94.0 FAIL | 92.3 FAIL | 93.6 FAIL | 93.5 FAIL |
+| tx_clk | 125 | 124.0 FAIL | 109.1 FAIL | 122.2 FAIL | 121.4 FAIL | 120.7 FAIL | 115.0 FAIL |
+| rgmii_rxc | 125 | 157.6 | 140.0 | 159.4 | 140.6 | 148.7 | 148.0 |
+| control_clk | 50 | 72.8 | 70.9 | 69.1 | 61.7 | 75.6 | 67.9 |
+| routing time | | 2,919 s | 3,976 s | 3,083 s | 4,340 s | 3,943 s | 4,868 s |
+
+The transmit clock went from 109.8 and 118.0 MHz to 109.1 to 124.0 MHz
+(four of six seeds above 120) and no longer ends on the counter scan or the header select; seed 41's late
+transmit endpoints are the register engine's `reply_pending` enable
+(8.07 ns), the builder's payload staging into `out_data` and the parser's
+address compares, 7.4 to 8.1 ns. The memory clock missed on four seeds,
+each time worst on the same path: the block FIFO's read data through one
+LUT into bit 28 of `dq_word`, the SDRAM write data register (10.64 to
+10.84 ns), followed on seeds 46 and 47 by the burst start decision into the
+enables of the read word count and the burst address (9.8 to 10.3 ns) and
+on seed 44 by the block FIFO's advance into its read pointer and
+`block_fill`. One bit ending the same way on four placements suggests that
+the bound part of the seeded shell keeps that register far from the block
+FIFO; it was not traced further. `flow/pick_reference.py` again found no seed that
+meets every shell clock. Seed 41 misses only the transmit clock, by 0.8%,
+and meets every other clock, the core's included (75.2 MHz), so its shell
+was written to `constraints/shell_placement.tsv` by hand, as in round 7,
+with the run noted in the file's header.
