@@ -508,11 +508,11 @@ difference was not traced to its cells.
   counters.
 - The four-state runs and the gate-level smoke test of both images were
   last made at 958c9ce, and all passed (`runs/release_checks.md`). Its RTL
-  is that of 698d7cc; 5797657 changed two Ethernet files since (the
-  Ethernet unit's own four-state run passes on them), and the physics
-  netlist is now mapped with `SYNTH_LUT_DEPTH=1`, so neither the whole top
-  level of the current tree in four-state nor its physics netlist at gate
-  level has been run. The gate-level run is one short case, simulated without delays. It uses the
+  is that of 698d7cc; 5797657 changed two Ethernet files since, on
+  which the four-state runs of both images pass again (dfd0b18, the RTL of
+  5797657, `runs/eth_ooc.md`), and the physics netlist is now mapped with
+  `SYNTH_LUT_DEPTH=1`; gate-level runs of the current netlists are listed in
+  `runs/release_checks.md` only where they were made. The gate-level run is one short case, simulated without delays. It uses the
   clean scenario for physics and the calibration scenario, because the
   netlist lacks the internal names that the other scenarios probe. The
   four-state bench sends only idle link words, so registers that only a
