@@ -52,9 +52,9 @@ Runs outside CI:
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run`
-passed on a clean clone at 6e0bb5e in 2,004 s beside ten place-and-route
-runs; the later commits change the README, run records and the gate-level
-script of `make release-checks`, which CI does not run.
+passed on a clean clone at 7611727 in 982 s and again at 81f99b2 in
+1,032 s, each beside six to ten place-and-route runs; the commits after
+81f99b2 change only run records and the README.
 
 Met:
 
@@ -189,7 +189,8 @@ Met:
   187.2 / 179.2 / 177.2 MHz at 160 (a559fc2), normalizer 126.2 / 112.9 /
   129.9 MHz at 100, control unit 125.6 MHz at 66, event builder 118.3 /
   122.2 / 123.0 MHz at 100, SDRAM buffer 158.3 / 148.3 / 164.2 MHz at 133,
-  Ethernet unit 159.7 / 153.1 / 161.5 / 148.4 MHz at 166 (c1deb1a). Out of
+  Ethernet unit 158.9 / 147.3 / 166.7 MHz at 166 (dfd0b18, the RTL of
+  5797657, `runs/eth_ooc.md`). Out of
   context the placer keeps a unit within a few tiles, so these figures show
   logic depth, not the wire of a unit spread over the device.
 - Every multiplier of the readout core is a `dsp_multiply` cell with its
@@ -204,37 +205,37 @@ Met:
 - Four-state run of the whole top level in Icarus: no unknown control output
   after reset in either image, and a planted missing reset is caught
   (`tb/xcheck/`, `runs/release_checks.md`). Gate-level smoke test on both
-  synthesized netlists (`tb/gate/`). Both were run at 958c9ce, whose RTL
-  698d7cc repeats (see the known issues for what changed since).
+  synthesized netlists (`tb/gate/`), the physics one mapped with
+  `SYNTH_LUT_DEPTH=1`. All were run again at dfd0b18, the RTL of 5797657
+  and of the current tree (`runs/release_checks.md`).
 
 Open:
 
-- The core clock is not met on any seed that meets every other clock. In
-  round 8 of `runs/locked_shell_pnr.md` (a4d390a, committed shell
-  placement, plain router1) the physics image reaches 71.5 / 72.3 / 73.4 /
-  64.7 MHz against 75, ending on the finders' peak queue and merge walk.
-  The same netlist with the core mapped by `SYNTH_LUT_DEPTH=1` reaches
-  77.4 / 79.5 / 71.3 / 69.7 MHz, the first core figures above 75 MHz since
-  ad6be10, but its two closed seeds leave the transmit clock at 110.2 and
-  114.7 MHz and the memory clock at 99.0 and 95.1 MHz. The depth mapping
-  stays opt-in until it has been routed with the shell timing fixes and
-  in the calibration image, where it adds about 1,800 LUT4s to an image
-  already at 93% of the logic cells (`runs/synth_depth.md`).
-- The calibration image of a4d390a, with the same shell, reaches 63.0 /
-  66.5 / 59.1 MHz on the core clock on seeds 1, 2 and 4 (seed 3 still had
-  12,606 arcs to route after 10,731 s and was stopped), ending on the
-  finders' merge walk and walk queue, and misses the transmit clock on all
-  three (116.6 to 121.8 MHz), the memory clock on seeds 1 and 4 and link 4
-  on seed 1 (111.4 MHz). Router1 took 8,560 to 10,451 s.
-- Shell clocks with the committed placement (physics, plain router1, four
-  seeds of a4d390a): every link, RGMII receive and control clock met; the
-  transmit clock missed on seeds 1 and 3 (120.5 and 123.8 MHz) and the
-  memory clock on seed 3 (99.9 MHz). The shell timing fixes for these paths
-  are outside this tree until a reference placement is routed for them:
-  seeded reference placements now place (`SHELL_LOCK_PARTIAL=1`, seeds 41
-  and 42), and their routing had not ended when the runs stopped. No hold
-  violation was printed and the per-path crossing check passed on every
-  routed seed.
+- No image meets every clock. On the committed shell placement (round 9 of
+  `runs/locked_shell_pnr.md`, 7611727 with the shell of 6a1f34e, plain
+  router1) the physics image with its core mapped by `SYNTH_LUT_DEPTH=1`
+  reaches 70.5 and 70.1 MHz on the core clock (seeds 2 and 4; seeds 1 and 3
+  were still routing when the runs stopped), and two seeds with the default
+  mapping 73.6 and 65.4 MHz, ending on the finders' merge walk and peak
+  queue. Its reference seed, placed together with its shell, reached 75.2
+  MHz with the default mapping, and on seed 42's shell the depth mapping
+  gave 67.8 to 74.8 MHz against 59.6 and 66.6, which is why the Makefile
+  maps the physics core that way; on the committed shell the two routed
+  seeds of each mapping do not confirm that choice.
+- Shell clocks on the committed shell, physics: link 2 missed on three of
+  four routed seeds (117.2 to 120.0 MHz, its elastic FIFO's write pointer
+  into the Gray register), the transmit clock on three (112.2 to 118.8;
+  126.5 on the fourth) and the memory clock on two (97.0 and 97.3). The
+  reference seed itself missed only the transmit clock (124.0 MHz). No
+  hold violation was printed and the per-path crossing check passed on
+  every routed seed.
+- The calibration image has no routed figure on the committed shell: its
+  four seeds were placed (587 to 905 s; seed 2 stalled in strict
+  legalisation to the 45-minute limit), and its routing, which ran past
+  8,700 s on every seed this round, was not started. The last routed
+  calibration figures are those of a4d390a on the shell placement before
+  (63.0 / 66.5 / 59.1 MHz on the core clock, round 8), ending on the
+  finders' merge walk and walk queue.
 - The routed pin-to-register delays are in `flow/pin_timing.py`'s table of
   each seed, but the clock insertion delay D of the link and RGMII capture
   cannot be read from nextpnr, so those budgets keep an assumed D.
@@ -477,9 +478,11 @@ difference was not traced to its cells.
   seeds of 2cb0098 and of e5340dc, a calibration placement of e5340dc, five
   of eight reference seeds of da12128 and all eight of 958c9ce; the one
   unseeded seed of 698d7cc tried was stopped by hand after 8 minutes in it,
-  where a seeded placement takes 9 to 11 minutes in all), while every placement with the whole
-  shell bound, and every seeded one since the cluster rules, has placed;
-  each placement ends at `PNR_PLACE_LIMIT`. Read from the placer's source
+  where a seeded placement takes 9 to 11 minutes in all). Every seeded
+  placement since the cluster rules has placed, and every placement with
+  the whole shell bound but one: calibration seed 2 of 7611727 stayed in
+  strict legalisation of 63,105 cells to its 45-minute limit (round 9).
+  Each placement ends at `PNR_PLACE_LIMIT`. Read from the placer's source
   (a public copy, not matched line by line to the installed 0.11.1), the
   search for one cluster's site has no attempt limit and cannot rip up
   another cluster's cells, so a cluster with no free site would loop without
@@ -507,12 +510,9 @@ difference was not traced to its cells.
   versus saturation differs between model and RTL for the CRC and format
   counters.
 - The four-state runs and the gate-level smoke test of both images were
-  last made at 958c9ce, and all passed (`runs/release_checks.md`). Its RTL
-  is that of 698d7cc; 5797657 changed two Ethernet files since, on
-  which the four-state runs of both images pass again (dfd0b18, the RTL of
-  5797657, `runs/eth_ooc.md`), and the physics netlist is now mapped with
-  `SYNTH_LUT_DEPTH=1`; gate-level runs of the current netlists are listed in
-  `runs/release_checks.md` only where they were made. The gate-level run is one short case, simulated without delays. It uses the
+  last made at dfd0b18 (the RTL of 5797657 and of the current tree, the
+  physics netlist mapped with `SYNTH_LUT_DEPTH=1`), and all passed
+  (`runs/release_checks.md`). The gate-level run is one short case, simulated without delays. It uses the
   clean scenario for physics and the calibration scenario, because the
   netlist lacks the internal names that the other scenarios probe. The
   four-state bench sends only idle link words, so registers that only a

@@ -967,3 +967,54 @@ meets every shell clock. Seed 41 misses only the transmit clock, by 0.8%,
 and meets every other clock, the core's included (75.2 MHz), so its shell
 was written to `constraints/shell_placement.tsv` by hand, as in round 7,
 with the run noted in the file's header.
+
+### Images on the committed shell (6a1f34e)
+
+Both images of 7611727 were placed with the committed shell placement
+bound (`flow/shell_lock.py` bound 32,997 cells in physics and 32,998 in
+calibration, the packer placed 14) and the floorplan: physics with its core
+mapped by `SYNTH_LUT_DEPTH=1` (the Makefile's mapping, seeds 1 to 4; 590,
+510, 508 and 518 s), two more physics seeds with the default mapping for
+comparison, and calibration placed only (`PNR_PLACE_ONLY=1`, seeds 1 to 4;
+587 s, limit, 889 and 905 s: seed 2 stayed in strict legalisation of 63,105 cells to the 45-minute limit, the first stall with the whole shell bound), since its routing took more than 8,700 s in this round
+and would not have ended before the session's runs stopped. Plain router1,
+no rip-up (`PNR_RIPUP=0`), to save the time.
+
+| Clock | Target MHz | physics, depth mapping 1 / 2 / 3 / 4 | physics, default mapping 1 / 2 |
+|---|---|---|---|
+| core_clk | 75 | — / 70.5 FAIL / — / 70.1 FAIL | 73.6 FAIL / 65.4 FAIL |
+| link_clk, worst | 120 | — / 120.0 FAIL (link 2, rounded) / — / 125.8 | 117.2 FAIL (link 2) / 118.8 FAIL (link 2) |
+| memory_clk | 100 | — / 97.0 FAIL / — / 100.3 | 103.1 / 97.3 FAIL |
+| tx_clk | 125 | — / 118.8 FAIL / — / 112.9 FAIL | 112.2 FAIL / 126.5 |
+| rgmii_rxc | 125 | — / 154.9 / — / 157.1 | 156.3 / 159.9 |
+| control_clk | 50 | — / 75.3 / — / 72.4 | 75.3 / 71.2 |
+| routing time, plain router1 | | — / 6,498 / — / 6,360 s | 4,520 / 4,835 s |
+
+Depth-mapped seeds 1 and 3 were still routing when the session's runs
+stopped (seed 1 about 22,000 arcs left after 6,650 s, seed 3 a few
+thousand after 6,740 s), so they have no figures.
+
+The shell check passed between the placed physics and calibration seeds 1
+(`flow/shell_check.py --placement constraints/shell_placement.tsv`: 33,010
+shell cells in each, every one at the same site, `$PACKER_GND` paired with
+a core flip-flop and left out). No routed calibration image exists for
+this shell, so the routed comparison was not made.
+
+No seed meets every clock. The core clock reaches 70.1 to 73.6 MHz; the
+depth-mapped seeds end on the finders' merge walk and peak queue (seed 2,
+link 3) and on link 1's finder (seed 4), the default-mapped ones on the
+merge walk of links 2, 6 and 7. On this shell the depth mapping did not
+beat the default one (70.5 and 70.1 against 73.6 and 65.4 MHz), unlike on
+seed 42's shell, so the choice rests on rounds 8 and 9 together and two
+routed seeds here. The link clock misses on link 2 on three of the four
+routed seeds, all on its elastic FIFO's write pointer into the Gray
+register (`published_gray`, 8.34 to 8.53 ns), the path that link 0 ended on
+in the first reference. The transmit clock met on one seed (126.5 MHz)
+and missed on three (112.2 to 118.8), ending in the register window, the
+parser and the register engine; the memory clock missed on two (97.0 and
+97.3 MHz).
+
+On every routed seed the per-path crossing check passed (1,571 crossing
+arcs traced, 96 listed pairs, none unlisted) and no hold violation was
+printed. `runs/placement_physics.png` is physics seed 1 (placed, depth
+mapping) and `runs/placement_calibration.png` calibration seed 1 (placed).

@@ -327,6 +327,26 @@ What these runs do not show:
 - The full-length rate runs of `make release-checks` (`tb/top/rates.sh`)
   were not run at this commit, and the target was not run as a whole.
 
+## Again on the transmit fixes and the depth-mapped physics core
+
+dfd0b18 carries the RTL of 5797657 (two Ethernet files changed against
+958c9ce), and from 7611727 the physics core is mapped with
+`SYNTH_LUT_DEPTH=1`. Run on dfd0b18's tree, beside place-and-route runs:
+
+| Check | Result |
+|---|---|
+| `tb/xcheck/run.sh physics` | PASS (simulation 182 s) |
+| `tb/xcheck/run.sh calibration` | PASS (simulation 212 s) |
+| `tb/xcheck/plant.sh physics` | PASS, the missing reset of `control.run_enable` caught |
+| `GATE_JSON=<the depth-mapped physics netlist> tb/gate/run.sh physics basic_clusters` | PASS: Verilator build 1,113 s, 534.8 us simulated in 113.7 s, no SDRAM violation |
+| `tb/gate/run.sh calibration basic_clusters` | PASS: Verilator build 1,253 s, 1,538.3 us simulated in 347.5 s, no SDRAM violation |
+
+The depth-mapped physics netlist is the one the Makefile's rule now writes
+(`flow/synth.sh` with `SYNTH_LUT_DEPTH=1` and `SYNTH_TOP=readout_core`,
+joined by `flow/join.sh` to the shell); it was made by those commands
+outside the Makefile, on the same tree. The limits listed above for
+958c9ce hold for these runs too.
+
 ## Running both checks
 
 ```
