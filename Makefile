@@ -67,10 +67,14 @@ $(SHELL_NETLIST): $(RTL) flow/synth_shell.sh $(SHELL_FLOW)
 	flow/synth_shell.sh $(SPLIT)/shell $(RTL)
 
 # The physics core (and the golden image, its copy) is mapped for the depth
-# of each register input (flow/lut_depth.ys): on the same shell placement its
-# core clock came out at 67.8 to 74.8 MHz against 59.6 and 66.6 with the
-# default mapping (runs/locked_shell_pnr.md, round 9). The calibration core
-# keeps the default mapping, which leaves more of its logic cells free.
+# of each register input (flow/lut_depth.ys): on a provisional shell
+# placement its core clock came out at 67.8 to 74.8 MHz against 59.6 and
+# 66.6 with the default mapping, and in round 8 its four-seed mean was 74.5
+# against 70.5 MHz; on the committed shell placement the two routed seeds of
+# each mapping gave 70.5 / 70.1 against 73.6 / 65.4 MHz, which does not
+# confirm the choice (runs/locked_shell_pnr.md, rounds 8 and 9). The
+# calibration core keeps the default mapping, which leaves more of its logic
+# cells free.
 LUT_DEPTH_physics := 1
 LUT_DEPTH_golden := 1
 LUT_DEPTH_calibration := 0
