@@ -232,17 +232,21 @@ module sdram_buffer #(
   logic [1:0]  column_pipe;
   logic        column_read;
   logic [PTR-1:0] column_base;
-  logic [2:0]  column_first;        // wanted words of the burst
-  logic [2:0]  column_final;
-  logic [BURST-1:0] column_mask;
+  logic [BURST-1:0] write_mask;     // wanted words of the burst
+  logic [BURST-1:0] read_mask;
 
-  // Write data phase
+  // Write data phase, one clock ahead of the write data register
   logic        data_active;
   logic [2:0]  data_now;            // word of the burst in this data cycle
   logic [BURST-1:0] wanted;         // bit 0 is the current word
   logic [PTR-1:0] data_base_now;    // ring address of word 0
   logic        data_broken;
-  logic        data_wanted;
+  logic        data_wanted;         // equals data_active && wanted[0]
+  logic        data_wanted_next;
+  logic        data_last;           // equals data_active && data_now == 7
+  logic [31:0] staged_word;
+  logic [3:0]  staged_mask;
+  logic        staged_drive;
   logic        popped;              // a word left the block FIFO last cycle
   logic        popped_last;
   logic [PTR-1:0] popped_end;       // ring address after that word
@@ -275,10 +279,15 @@ module sdram_buffer #(
   logic        write_possible;
   logic [3:0]  read_words;
   logic        read_possible;
-  logic        start_write;
+  logic        start_write;         // command and spacing registers
   logic        start_read;
+  logic        engine_write;        // address and count registers
+  logic        engine_read;
+  logic        data_write;          // data phase registers
+  logic        data_read;
   logic        start_refresh;
-  logic        bus_free;
+  logic [2:0]  write_allowed;       // every start term but the burst itself, one copy a group
+  logic [2:0]  read_allowed;
   logic [1:0]  burst_bank;
   logic [PTR-1:0] burst_address;
   logic        column_now;
@@ -305,8 +314,6 @@ module sdram_buffer #(
   logic [2:0]           read_final;
   logic [PTR-1:0]       read_next;
   logic [9:0]           read_left;
-  logic                 write_bank_new;   // chosen burst in another bank than the last
-  logic                 read_bank_new;
 
   // Room is asked for a whole burst of eight, so the last seven words before
   // the acknowledge pointer may stay unused until the next acknowledge.
@@ -356,8 +363,6 @@ module sdram_buffer #(
       write_final <= '0;
       read_final <= '0;
       read_left <= '0;
-      write_bank_new <= 1'b0;
-      read_bank_new <= 1'b0;
     end else begin
       fill_q <= block_fill;
       reserved_q <= chosen - taken;
@@ -379,37 +384,97 @@ module sdram_buffer #(
       read_next <= read_fills ? {read_group_next, 3'b000}
                               : {read_address[PTR-1:3], read_offset + read_remaining[2:0]};
       read_left <= read_fills ? read_remaining + 10'(read_offset) - 10'(BURST) : '0;
-      write_bank_new <= write_address[4:3] != last_bank;
-      read_bank_new <= read_address[4:3] != last_bank;
     end
   end
 
   // BURST START
-  // The spacing, gap and phase compares are kept as flags, so every term
-  // of the start decision is a register
+  // The bus, spacing and bank terms are registered a clock ahead from the
+  // next values of their own flags, so each start is one LUT after registers.
+  // Each register group has its own copy of the decision to split the
+  // clock enable fan-out.
   assign column_now = column_pipe[1];
-  assign bus_free = phase_ready && gap_zero && !column_now && act_spaced;
-  assign start_refresh = bus_free && refresh_due && idle_spaced;
   assign burst_address = write_possible ? write_address : read_address;
   assign burst_bank = burst_address[4:3];
 
+  assign start_write = write_allowed[0] && write_possible && write_rst_n;
+  assign start_read = read_allowed[0] && read_possible && !write_possible && read_rst_n;
+  assign engine_write = write_allowed[1] && write_possible && write_rst_n;
+  assign engine_read = read_allowed[1] && read_possible && !write_possible && read_rst_n;
+  assign data_write = write_allowed[2] && write_possible && write_rst_n;
+  assign data_read = read_allowed[2] && read_possible && !write_possible && read_rst_n;
+
+  logic phase_ready_next;
+  logic gap_zero_next;
+  logic refresh_due_next;
+  logic act_spaced_next;
+  logic turn_spaced_next;
+  logic bank_spaced_next;
+  logic idle_spaced_next;
+  logic bus_free_next;
+  logic burst_free_next;
+
   always_comb begin
-    start_write = 1'b0;
-    start_read = 1'b0;
-    if (bus_free && !refresh_due) begin
-      if (write_possible) begin
-        start_write = write_rst_n && (!last_read || turn_spaced) && (write_bank_new || bank_spaced);
-      end else if (read_possible) begin
-        start_read = read_rst_n && (read_bank_new || bank_spaced);
+    phase_ready_next = phase == READY;
+
+    gap_zero_next = gap_zero;
+    if (gap != '0) gap_zero_next = gap == 3'd1;
+    if (phase == INIT_MODE || start_refresh) gap_zero_next = 1'b0;
+
+    refresh_due_next = refresh_due;
+    if (phase == READY && refresh_count == '0) refresh_due_next = 1'b1;
+    if (start_refresh) refresh_due_next = 1'b0;
+
+    act_spaced_next = act_spaced;
+    turn_spaced_next = turn_spaced;
+    bank_spaced_next = bank_spaced;
+    idle_spaced_next = idle_spaced;
+    if (start_write || start_read) begin
+      act_spaced_next = 1'b0;
+      turn_spaced_next = 1'b0;
+      bank_spaced_next = 1'b0;
+      idle_spaced_next = 1'b0;
+    end else if (since_active != '1) begin
+      act_spaced_next = since_active >= 4'(ACT_TO_ACT - 1);
+      turn_spaced_next = since_active >= 4'(READ_TO_WRITE - 1);
+      bank_spaced_next = since_active >= 4'(SAME_BANK - 1);
+      idle_spaced_next = since_active >= 4'(ALL_IDLE - 1);
+    end
+
+    // column_pipe[0] is the next column_now, as a start here leaves it low
+    bus_free_next = phase_ready_next && gap_zero_next && !column_pipe[0] && act_spaced_next;
+    burst_free_next = bus_free_next && !refresh_due_next;
+  end
+
+  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) start_refresh <= 1'b0;
+    else start_refresh <= bus_free_next && refresh_due_next && idle_spaced_next;
+  end
+
+  // One block a copy, as the keep stops synthesis from merging separate
+  // flip-flops but not the bits of one
+  for (genvar k = 0; k < 3; k++) begin : g_allowed
+    (* keep *) always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+      if (!sdram_rst_n) begin
+        write_allowed[k] <= 1'b0;
+        read_allowed[k] <= 1'b0;
+      end else begin
+        write_allowed[k] <= burst_free_next && (!last_read || turn_spaced_next)
+                            && (write_address[4:3] != last_bank || bank_spaced_next);
+        read_allowed[k] <= burst_free_next && (read_address[4:3] != last_bank || bank_spaced_next);
       end
     end
   end
 
-  assign column_mask = (BURST'('1) << column_first) & (BURST'('1) >> (3'd7 - column_final));
+  // Masks of the wanted words, selected at the start like the burst address
+  assign write_mask = (BURST'('1) << write_offset) & (BURST'('1) >> (3'd7 - write_final));
+  assign read_mask = (BURST'('1) << read_offset) & (BURST'('1) >> (3'd7 - read_final));
 
   // WRITE DATA
-  assign data_wanted = data_active && wanted[0];
+  // The data phase runs a clock ahead of the WRITE, so the FIFO output goes
+  // into staged_word beside the FIFO and reaches dq_word as a plain wire.
   assign block_pop = data_wanted && block_valid;
+  assign data_wanted_next = data_write || data_read ? data_write && write_offset == '0
+                                                    : data_active && data_now != 3'd7 && wanted[1];
   assign taken_next = taken + (RETURN_LOG2+1)'(data_wanted);
   assign published_now = popped && popped_last ? popped_end : write_published;
 
@@ -455,13 +520,16 @@ module sdram_buffer #(
       column_pipe <= '0;
       column_read <= 1'b0;
       column_base <= '0;
-      column_first <= '0;
-      column_final <= '0;
       data_active <= 1'b0;
       data_now <= '0;
       wanted <= '0;
       data_base_now <= '0;
       data_broken <= 1'b0;
+      data_wanted <= 1'b0;
+      data_last <= 1'b0;
+      staged_word <= '0;
+      staged_mask <= 4'hF;
+      staged_drive <= 1'b0;
       popped <= 1'b0;
       popped_last <= 1'b0;
       popped_end <= '0;
@@ -494,39 +562,25 @@ module sdram_buffer #(
       command <= init_command;
       init_command <= CMD_NOP;
       init_load <= 1'b0;
-      dq_mask <= 4'h0;
-      dq_drive <= 1'b0;
-      phase_ready <= phase == READY;
+      phase_ready <= phase_ready_next;
       column_pipe <= {column_pipe[0], 1'b0};
 
       // Spacing flags, each equal to its compare with since_active
-      if (start_write || start_read) begin
-        since_active <= 4'd1;
-        act_spaced <= 1'b0;
-        turn_spaced <= 1'b0;
-        bank_spaced <= 1'b0;
-        idle_spaced <= 1'b0;
-      end else if (since_active != '1) begin
-        since_active <= since_active + 1'b1;
-        act_spaced <= since_active >= 4'(ACT_TO_ACT - 1);
-        turn_spaced <= since_active >= 4'(READ_TO_WRITE - 1);
-        bank_spaced <= since_active >= 4'(SAME_BANK - 1);
-        idle_spaced <= since_active >= 4'(ALL_IDLE - 1);
-      end
+      act_spaced <= act_spaced_next;
+      turn_spaced <= turn_spaced_next;
+      bank_spaced <= bank_spaced_next;
+      idle_spaced <= idle_spaced_next;
+      if (start_write || start_read) since_active <= 4'd1;
+      else if (since_active != '1) since_active <= since_active + 1'b1;
 
-      if (gap != '0) begin
-        gap <= gap - 1'b1;
-        gap_zero <= gap == 3'd1;
-      end
+      gap_zero <= gap_zero_next;
+      if (gap != '0) gap <= gap - 1'b1;
 
       // Refresh timer
+      refresh_due <= refresh_due_next;
       if (phase == READY) begin
-        if (refresh_count == '0) begin
-          refresh_count <= ($clog2(REFRESH_CYCLES+1))'(REFRESH_CYCLES - 1);
-          refresh_due <= 1'b1;
-        end else begin
-          refresh_count <= refresh_count - 1'b1;
-        end
+        if (refresh_count == '0) refresh_count <= ($clog2(REFRESH_CYCLES+1))'(REFRESH_CYCLES - 1);
+        else refresh_count <= refresh_count - 1'b1;
       end
 
       // Acknowledge pointer, taken only inside the written part of the ring
@@ -583,7 +637,6 @@ module sdram_buffer #(
           init_load <= 1'b1;
           // Counted from here, a cycle before the mode command is issued
           gap <= 3'(T_MRD + 1);
-          gap_zero <= 1'b0;
           phase <= READY;
         end
         default: ;
@@ -594,13 +647,13 @@ module sdram_buffer #(
         command_address <= init_address;
       end
 
-      // Refresh and ACTIVATE
+      // Refresh and ACTIVATE, never in the same clock
       if (start_refresh) begin
         command <= CMD_REFRESH;
-        refresh_due <= 1'b0;
         gap <= 3'(T_RFC - 1);
-        gap_zero <= 1'b0;
-      end else if (start_write || start_read) begin
+      end
+
+      if (start_write || start_read) begin
         command <= CMD_ACTIVE;
         command_bank <= burst_bank;
         command_address <= 12'(burst_address[RING_LOG2-1:0] >> 11);
@@ -611,18 +664,12 @@ module sdram_buffer #(
         column_base <= {burst_address[PTR-1:3], 3'b000};
       end
 
-      if (start_write) begin
-        write_address <= write_next;
-        column_first <= write_offset;
-        column_final <= write_final;
-      end
+      if (engine_write) write_address <= write_next;
 
-      if (start_read) begin
+      if (engine_read) begin
         read_address <= read_next;
         read_remaining <= read_left;
         if (read_left == '0) read_active <= 1'b0;
-        column_first <= read_offset;
-        column_final <= read_final;
       end
 
       // Column command with auto precharge
@@ -631,17 +678,26 @@ module sdram_buffer #(
         command_address <= {1'b0, 1'b1, 1'b0, column_base[10:5], 3'b000};
       end
 
-      // Write data, word 0 with the WRITE command
-      if (start_write) chosen <= chosen + (RETURN_LOG2+1)'(write_words);
+      // Write data, popped a clock before it reaches dq_word with the WRITE
+      if (engine_write) chosen <= chosen + (RETURN_LOG2+1)'(write_words);
       taken <= taken_next;
+      data_wanted <= data_wanted_next;
+      data_last <= !(data_write || data_read) && data_active && data_now == 3'd6;
+      staged_drive <= data_active;
       if (data_active) begin
-        dq_drive <= 1'b1;
-        dq_word <= block_word;
-        dq_mask <= block_pop ? 4'h0 : 4'hF;
+        staged_word <= block_word;
+        staged_mask <= block_pop ? 4'h0 : 4'hF;
         if (data_wanted && !block_pop) data_broken <= 1'b1;
         wanted <= wanted >> 1;
         data_now <= data_now + 1'b1;
         if (data_now == 3'd7) data_active <= 1'b0;
+      end
+
+      dq_drive <= staged_drive;
+      dq_mask <= 4'h0;
+      if (staged_drive) begin
+        dq_word <= staged_word;
+        dq_mask <= staged_mask;
       end
 
       // The block FIFO's EBR output goes straight into registers, so a block
@@ -651,18 +707,18 @@ module sdram_buffer #(
       popped_end <= data_base_now + PTR'(data_now) + 1'b1;
       write_published <= published_now;
 
-      // Burst words and data phase, loaded a cycle before the column command.
-      // The last word of the burst before may still be under way.
-      if (column_pipe[0]) begin
-        wanted <= column_mask;
-        data_active <= !column_read;
+      // Burst words and data phase, loaded with the ACTIVATE. The last word
+      // of the burst before may still be under way.
+      if (data_write || data_read) begin
+        wanted <= write_possible ? write_mask : read_mask;
+        data_active <= data_write;
         data_now <= '0;
-        data_base_now <= column_base;
+        data_base_now <= {burst_address[PTR-1:3], 3'b000};
         data_broken <= 1'b0;
       end
 
       // A block cut short by a core-side reset is written again from its start
-      if (!write_rst_n || (data_active && data_now == 3'd7 && (data_broken || (data_wanted && !block_pop)))) begin
+      if (!write_rst_n || (data_last && (data_broken || (data_wanted && !block_pop)))) begin
         write_address <= published_now;
         chosen <= taken_next;
       end
@@ -680,7 +736,7 @@ module sdram_buffer #(
         for (int p = 0; p < BURST; p++)
           if (wanted[p]) capture[RETURN_DELAY + p] <= 1'b1;
       end
-      if (start_read) read_issued <= read_issued + 11'(read_words);
+      if (engine_read) read_issued <= read_issued + 11'(read_words);
       if (return_push) read_returned <= read_returned + 1'b1;
 
       if (!read_rst_n) begin
@@ -761,5 +817,30 @@ module sdram_buffer #(
       sd_dq_oe <= relay_drive;
     end
   end
+
+`ifndef SYNTHESIS
+  // CHECKS OF THE REGISTERED TERMS
+  // Each registered term must equal the compare it replaces
+  logic bus_free;
+
+  assign bus_free = phase_ready && gap_zero && !column_now && act_spaced;
+
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
+                   data_wanted == (data_active && wanted[0]) && data_last == (data_active && data_now == 3'd7))
+    else $error("data phase flags differ from the data phase");
+  assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
+                   start_refresh == (bus_free && refresh_due && idle_spaced))
+    else $error("start_refresh differs from the refresh terms");
+  assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
+                   write_allowed == {3{bus_free && !refresh_due && (!last_read || turn_spaced)
+                                       && ($past(write_address[4:3] != last_bank) || bank_spaced)}})
+    else $error("write_allowed differs from the start terms");
+  assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
+                   read_allowed == {3{bus_free && !refresh_due
+                                      && ($past(read_address[4:3] != last_bank) || bank_spaced)}})
+    else $error("read_allowed differs from the start terms");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

@@ -8,7 +8,7 @@ export TMPDIR=/tmp
 
 build() {
   local name=$1; shift
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     -Mdir "$out/obj_$name" -o tb_$name --top-module tb_sdram_buffer "$@" \
     rtl/common/reset_sync.sv rtl/common/reset_copy.sv rtl/common/sync_bits.sv rtl/common/ram_sdp_outreg.sv \
     tb/primitives/DP16KD.v rtl/common/async_fifo.sv \
@@ -32,7 +32,7 @@ run() {
 
 # The register testbench takes every common and SDRAM unit, so new helpers need no list
 build_registers() {
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     -Mdir "$out/obj_registers" -o tb_registers --top-module tb_buffer_registers -GRING_LOG2=12 \
     rtl/common/tpc_pkg.sv $(ls rtl/common/*.sv | grep -v tpc_pkg) rtl/sdram/*.sv tb/primitives/*.v \
     tb/models/sdram_model.sv tb/sdram/tb_buffer_registers.sv > "$out/build_registers.log" 2>&1 \
