@@ -80,14 +80,20 @@ Controller pipeline
 
 The controller decides on registers only and reaches the pins through two
 more registers, so no logic lies between a decision and the pins. The start
-of a burst reads the burst choice, the refresh request and flags that equal
-the compares of the ACTIVATE spacing counter, the refresh or mode gap and the
-initialisation phase. Each decision goes into the command register
-(``command``, ``command_bank``, ``command_address``, ``dq_mask``,
-``dq_word``, ``dq_drive``). A relay register (``relay_*``) copies it a clock
-later and the pin registers (``sd_*``) a clock after that. Only the I/O
-ring's output cells load the pin registers, so they can be placed beside the
-pins. Every command, address, mask and write word takes the same path, so
+of a burst is one LUT after registers: the burst choice (``write_possible``,
+``read_possible``), the engine resets and a flag (``write_allowed``,
+``read_allowed``) that holds every other term. That flag covers the
+initialisation phase, the refresh or mode gap, the pending refresh, the
+ACTIVATE spacing and the bank of the chosen burst, and it is loaded a clock
+ahead from the next values of the flags that equal those compares. The
+refresh start is registered the same way. The command, address and count
+registers, and the data phase registers, each take their own copy of the
+flag, so no start net loads all of them. Each decision goes into the
+command register (``command``, ``command_bank``, ``command_address``,
+``dq_mask``, ``dq_word``, ``dq_drive``). A relay register (``relay_*``)
+copies it a clock later and the pin registers (``sd_*``) a clock after
+that. Only the I/O ring's output cells load the pin registers, so they can
+be placed beside the pins. Every command, address, mask and write word takes the same path, so
 write data still leaves with its WRITE and the spacing at the device is the
 same as in the command register. The I/O ring gives every DQ pin its own
 output-enable register, loaded from ``sd_dq_oe`` on the capture clock.
@@ -131,12 +137,17 @@ buffer itself (``RETURN_DELAY`` is ``READ_LATENCY + 4``), so the parameter
 does not change with them.
 
 Write data is taken from the block FIFO by a registered mask of the wanted
-words, loaded a clock before the WRITE leaves the command register. The
-block FIFO's EBR output goes straight into registers (5.05 ns clock to
-output), so the end of a block is published a clock after its last word is
-taken. The acknowledge check takes two register stages and is skipped for
-two clocks after each update, so it is never applied against a pointer it
-did not see.
+words, loaded with the ACTIVATE. The FIFO is popped a clock before the word
+is due in ``dq_word``, and its output slot multiplexer ends on
+``staged_word``, which copies into ``dq_word`` with no logic between. The
+block FIFO can therefore be placed away from the data pins without a path
+that carries logic along the row. The pop itself reads one register
+(``data_wanted``, equal to the current bit of the mask during the data
+phase) and the FIFO's ``rvalid``. The end of a block is published a clock
+after its last word is popped, which is a clock before that word reaches
+``dq_word``, and many clocks before a read of it can start. The
+acknowledge check takes two register stages and is skipped for two clocks
+after each update, so it is never applied against a pointer it did not see.
 
 The two engines take registered copies of the core-side and eth_tx-side
 resets (``reset_copy``). They assert with the synchronizer outputs and

@@ -483,3 +483,135 @@ in mid-traffic included, and `make lint` is clean there.
 Not run: the routed images, so neither 10.10 ns nor 8.78 ns is measured
 again, and the two wires of the transmit path remain as long as the
 placement makes them. Hold is not reported by these runs.
+
+## Write data staged at the FIFO, start decision a clock ahead
+
+The routed physics images of round 9 (seeds 2 and 4) missed memory_clk at
+96.97 and 97.3 MHz, and four of the six seeded reference runs missed it on
+the same endpoint. The block FIFO's output slots sit with its RAM, away from
+the data pins, while `dq_word` sits near them, so the slot multiplexer's
+two LUTs were spread along three long wires:
+
+```
+Info:   clk-to-q  0.46 buffer.block_fifo.slot_TRELLIS_FF_Q_44
+Info:    routing  3.73 -> buffer.block_fifo.rdata_LUT4_Z_10_D_LUT4_Z
+Info:    routing  3.28 -> buffer.block_fifo.rdata_LUT4_Z_10
+Info:    routing  2.43 -> buffer.dq_word_TRELLIS_FF_Q_28
+```
+
+The other late endpoints were the clock enables of the burst registers, up
+to 10.27 ns. The start decision was three LUTs after registers (the bank and
+spacing compares, the burst choice, the bus terms) and then drove about 140
+enables, with 3.45 ns of wire to the read counters. The command address
+input (10.01 ns) had the same start decision and the refresh priority in
+front of its multiplexer. The block FIFO's `advance` enables (9.53 to 9.90
+ns on reference seeds 41 and 44) start at the buffer's pop, which was formed
+from `data_active` and `wanted[0]`.
+
+We made these changes in 79402f2:
+
+- The data phase, the wanted mask and the pop run a clock earlier, loaded
+  with the ACTIVATE instead of a clock after it. The FIFO output goes into
+  `staged_word` and `staged_mask`, which `dq_word` and `dq_mask` copy a
+  clock later, so word 0 still leaves with the WRITE. The slot multiplexer
+  ends on a register that can be placed beside the FIFO.
+- The pop reads one register (`data_wanted`), loaded a clock ahead with the
+  next value of `data_active && wanted[0]`. The last data clock is a
+  register too (`data_last`).
+- Every start term apart from the burst choice and the engine resets is
+  registered a clock ahead in `write_allowed` and `read_allowed`, from the
+  next values of the phase, gap, refresh and spacing flags and the bank
+  compare. The refresh start is a register in the same way. A start is now
+  one LUT after registers. The flags come in three copies (command and
+  spacing, address and count, data phase), and a keep attribute on each
+  copy's own block stops Yosys from merging them.
+- Refresh and ACTIVATE no longer share one priority branch. A refresh
+  needs a pending refresh and a burst start needs none, so the two never
+  come in the same clock.
+
+Simulation assertions compare every registered term with the compare that
+it replaces, and `tb/sdram/run.sh` now builds with `--assert`. With the
+prediction of `data_last` moved a clock early, every scenario stops on
+`data phase flags differ from the data phase`. With the turnaround term of
+`write_allowed` replaced by the bank term, every scenario stops on
+`write_allowed differs from the start terms`. Dropping `!column_pipe[0]`
+from the bus term passes everything, because the spacing flag is already
+low within two clocks of a start, so that mutation is equivalent.
+
+## Pin sequence and tests
+
+The pins of the `basic`, `resets` and `rate` scenarios were recorded on every
+clock on b4a58ef and 79402f2, using a one-off copy of the testbench that is
+not committed. Commands, bank, address, mask and output enable are identical
+on every clock in all three scenarios, and so is the write data of every
+unmasked word. In `resets` one word differs. A core-side reset cuts a burst
+at clock 10,313, and the earlier pop takes one more word of the cut block
+before the FIFO is reset (mask 0 instead of F, 33,505 words on the bus
+instead of 33,504). The block is written again from its start in both
+versions.
+
+| Run | Result on 79402f2 |
+|---|---|
+| `tb/sdram/run.sh` | all seven runs pass, rates equal to those of b4a58ef (2.399 / 0.608, 2.369, 2.964, and 3.177, 3.179, 2.940 Gb/s) |
+| `tb/models/run_sdram_test.sh` | pass, every planted fault caught |
+| `make lint` | clean |
+| `JOBS=3 tb/top/regress.sh ci` | 51 of 51 results pass, the reset of every clock domain in mid-traffic and the reload chain included |
+
+## Out of context
+
+The same command on b4a58ef into `build/ooc_before` and on 79402f2 into
+`build/ooc_after`, seeds side by side:
+
+```
+flow/ooc.sh sdram_buffer 133 "1 2 3" build/ooc_after \
+  rtl/common/reset_sync.sv rtl/common/reset_copy.sv rtl/common/sync_bits.sv \
+  rtl/common/ram_sdp_outreg.sv rtl/common/async_fifo.sv rtl/sdram/value_handshake.sv \
+  rtl/sdram/buffer_registers.sv rtl/sdram/sdram_buffer.sv
+```
+
+`async_fifo` now instantiates `ram_sdp_outreg`, so that file joins the list.
+Routed `Max frequency`, MHz, and cells from `stat.txt`:
+
+| Seeds 1 / 2 / 3 | b4a58ef | 79402f2 |
+|---|---|---|
+| sdram_clk | 162.71 / 184.33 / 176.55 | 181.92 / 178.44 / 178.22 |
+| core_clk | 189.25 / 182.05 / 188.82 | 178.51 / 187.51 / 193.31 |
+| tx_clk | 165.59 / 164.74 / 166.75 | 160.67 / 166.81 / 163.75 |
+| LUT4 / CCU2C / FF | 1,340 / 386 / 2,110 | 1,345 / 386 / 2,133 |
+
+On b4a58ef the worst memory paths are in the register window (seeds 1 and
+3, 6.15 and 5.66 ns) and the return FIFO's pointer into the acknowledge
+crossing's reset (seed 2, 5.43 ns). On 79402f2 every seed ends in the burst
+choice, in the compare of `available_q` that sizes the next write burst
+(5.50 to 5.61 ns, six LUTs, which this change does not touch). Out of
+context the unit is placed within a few tiles, so neither changed path was
+critical before, and these figures show depth rather than the wires of the
+full image. The core and transmit sides did not change. Their spread of 5
+to 10 MHz is placement, and the transmit path is still the return FIFO's
+RAM read into a slot.
+
+Logic levels of the two paths, counted on the Yosys netlists of the runs
+above (LUTs and carry cells after flip-flops, with a one-off script that is
+not committed) and on the routed report of physics seed 4:
+
+| Path | b4a58ef | 79402f2 |
+|---|---|---|
+| FIFO slot to the write data register | 2 LUTs (the slot multiplexer) into `dq_word`, long wires between | 2 LUTs into `staged_word`, none into `dq_word` |
+| mask into `dq_mask` | 3 | 1 |
+| start decision | 3 LUTs after registers in the routed path | 1 LUT |
+| enables of the 34-load burst groups | 4 and 3 levels | 2 and 3 levels (the 3 also takes the block rewind) |
+| command and command address inputs | 6 | 4 |
+| block FIFO `advance` | 5 | 4 (the rest is inside `async_fifo`) |
+
+The unit grew by 23 flip-flops and 5 LUTs. It gained `staged_word`, the
+staged mask and drive, the flag copies, the refresh start and the two data
+phase flags, and lost the column mask registers and the bank compares of the
+burst choice.
+
+## Not run
+
+- The routed images, so the 10.6 to 10.8 ns path and the enable paths are
+  not measured after the change.
+- Hold is not reported by these runs.
+- `async_fifo` was not changed. The rest of the `advance` cone (the slot
+  count and the pop) lies inside it.
