@@ -556,6 +556,18 @@ versions.
 | `tb/models/run_sdram_test.sh` | pass, every planted fault caught |
 | `make lint` | clean |
 | `JOBS=3 tb/top/regress.sh ci` | 51 of 51 results pass, the reset of every clock domain in mid-traffic and the reload chain included |
+| `tb/builder/run.sh` | pass, ring included (59,407 busy cycles, as before) |
+| `tb/top/rates.sh gigabit_full +rate_ethernet_with_links` | passes on both trees, SDRAM efficiency 96.71% on b4a58ef and 96.72% on 79402f2 |
+
+The rate runs of both trees ran side by side (527 s each) and give the same
+words and Ethernet figures. The buffer is counted busy while a burst is
+chosen or its data phase runs, and the data phase now ends a clock earlier,
+so the busy count fell by 123 clocks:
+
+```
+b4a58ef: RATE sdram: 368406 words written, 368406 read, 761902 busy of 2192596 clocks, efficiency 96.71%, 3.095 Gb/s; busiest 100 us: writes 1.531, reads 1.106, together 2.353 Gb/s
+79402f2: RATE sdram: 368406 words written, 368406 read, 761779 busy of 2192596 clocks, efficiency 96.72%, 3.095 Gb/s; busiest 100 us: writes 1.531, reads 1.106, together 2.353 Gb/s
+```
 
 ## Out of context
 
@@ -612,6 +624,7 @@ burst choice.
 
 - The routed images, so the 10.6 to 10.8 ns path and the enable paths are
   not measured after the change.
+- The longer rate case (`capacity_full`).
 - Hold is not reported by these runs.
 - `async_fifo` was not changed. The rest of the `advance` cone (the slot
   count and the pop) lies inside it.
