@@ -99,21 +99,21 @@ module async_fifo #(
                   || (wfill == (DEPTH_LOG2 + 1)'(DEPTH - 1) && wvalid && wready);
   end
 
+  // The Gray code follows the registered published pointer a cycle later,
+  // which keeps the ready logic and the increment off the crossing register.
+  // The reader only sees each word a cycle later.
   always_ff @(posedge wclk or negedge wside_rst_n) begin
     if (!wside_rst_n) begin
       write_ptr <= '0;
       published_ptr <= '0;
       published_gray <= '0;
     end else begin
-      if (COMMIT && wrewind) begin
-        write_ptr <= published_ptr;
-      end else begin
+      if (COMMIT && wrewind) write_ptr <= published_ptr;
+      else begin
         write_ptr <= write_next;
-        if (!COMMIT || wcommit) begin
-          published_ptr <= write_next;
-          published_gray <= to_gray(write_next);
-        end
+        if (!COMMIT || wcommit) published_ptr <= write_next;
       end
+      published_gray <= to_gray(published_ptr);
     end
   end
 
@@ -248,10 +248,8 @@ module async_fifo #(
       slot_count <= slot_count_next;
       rvalid <= slot_count_next != 2'd0;
 
-      if (advance) begin
-        read_ptr <= read_ptr + 1'b1;
-        read_gray <= to_gray(read_ptr + 1'b1);
-      end
+      if (advance) read_ptr <= read_ptr + 1'b1;
+      read_gray <= to_gray(read_ptr);  // a cycle behind, as on the write side
     end
   end
 

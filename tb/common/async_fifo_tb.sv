@@ -21,9 +21,9 @@ module async_fifo_check #(
   localparam int PHASE_CYCLES = DEPTH < 200 ? 800 : 3 * DEPTH;
   localparam real PI = 3.14159265358979;
 
-  // Latest time a pointer change takes to reach the far side: source register,
-  // two synchronizer stages, two decode stages, the fill register and a phase
-  // margin.
+  // Latest time a pointer change takes to reach the far side: source pointer
+  // and Gray registers, two synchronizer stages, two decode stages, the fill
+  // register and a phase margin.
   localparam int SOURCE_CYCLES = 3;
   localparam int DESTINATION_CYCLES = 6;
   localparam int OWN_CYCLES = 3;           // own registers in front of a fill or flag
