@@ -6,7 +6,7 @@ Event builder registers
 The event builder answers its own window, 0x001800 to 0x0018FF, in the core
 clock domain. The control unit reaches it through the same register crossing
 as the core window and picks the builder by address. The builder registers
-every request on entry and acknowledges it two core cycles after the request.
+every request on entry and acknowledges it three core cycles after the request.
 
 .. list-table::
    :header-rows: 1

@@ -878,41 +878,83 @@ module event_builder #(
   end
 
   // REGISTER SLAVE
+  // A read takes two stages, so the offset decode stays shallow although the
+  // counters sit all over the builder. The first picks one register in each
+  // group of four offsets and the second picks the group, with the
+  // acknowledge and error a cycle later to match. The status group is
+  // registered in the request cycle, the one cycle in which the scan holds
+  // the requested link.
+  localparam int GROUPS = 6;
+
   logic [7:0]  reg_offset;
-  logic [31:0] read_value;
+  logic [2:0]  status_link;
+  logic        read_request;
   logic        read_known;
   logic        writable;
-  logic [2:0]  status_link;
+  logic [GROUPS-1:0][31:0] group_value;   // one register of each group
+  logic [GROUPS-1:0]       group_read;    // one-hot, the group being read
+  logic        ack_stage;
+  logic        error_stage;
+  logic [31:0] read_value;
 
   assign reg_offset = request_offset;
   assign status_link = reg_offset[2:0];
+  assign read_request = request && !request_write;
+  assign read_known = reg_offset <= 8'h18;
+  assign writable = reg_offset[7:2] == 6'h00;
 
-  always_comb begin
-    read_known = 1'b1;
-    writable = 1'b0;
-    read_value = '0;
-    unique case (reg_offset)
-      8'h00: begin read_value = 32'(record_limit); writable = 1'b1; end
-      8'h01: begin read_value = 32'(event_timeout); writable = 1'b1; end
-      8'h02: begin read_value = 32'(rejoin_time); writable = 1'b1; end
-      8'h03: begin read_value = 32'(busy_reserve); writable = 1'b1; end
-      8'h04: read_value = {22'd0, slots_used, reserve_busy, 3'd0};
-      8'h05: read_value = 32'(reserve_words);
-      8'h06: read_value = 32'(oldest_event);
-      8'h07: read_value = 32'(next_event);
-      8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E, 8'h0F:
-        read_value = {timeout_status[status_link], 2'd0, mode_status[status_link], scan_event};
-      8'h10: read_value = records_written;
-      8'h11: read_value = records_over_limit;
-      8'h12: read_value = blocks_written;
-      8'h13: read_value = summaries_written;
-      8'h14: read_value = fragments_discarded;
-      8'h15: read_value = mismatches;
-      8'h16: read_value = timeouts;
-      8'h17: read_value = exclusions;
-      8'h18: read_value = trigger_errors;
-      default: read_known = 1'b0;
+  function automatic logic [31:0] pick(input logic [31:0] first, input logic [31:0] second,
+                                       input logic [31:0] third, input logic [31:0] fourth,
+                                       input logic [1:0] index);
+    unique case (index)
+      2'd0: return first;
+      2'd1: return second;
+      2'd2: return third;
+      default: return fourth;
     endcase
+  endfunction
+
+  // Within the groups
+  always_ff @(posedge clk) begin
+    group_value[0] <= pick(32'(record_limit), 32'(event_timeout), 32'(rejoin_time), 32'(busy_reserve),
+                           reg_offset[1:0]);
+    group_value[1] <= pick({22'd0, slots_used, reserve_busy, 3'd0}, 32'(reserve_words), 32'(oldest_event),
+                           32'(next_event), reg_offset[1:0]);
+    group_value[2] <= {timeout_status[status_link], 2'd0, mode_status[status_link], scan_event};
+    group_value[3] <= pick(records_written, records_over_limit, blocks_written, summaries_written,
+                           reg_offset[1:0]);
+    group_value[4] <= pick(fragments_discarded, mismatches, timeouts, exclusions, reg_offset[1:0]);
+    group_value[5] <= trigger_errors;
+  end
+
+  // Group select
+  always_comb begin
+    read_value = '0;
+    for (int g = 0; g < GROUPS; g++) read_value |= group_read[g] ? group_value[g] : '0;
+  end
+
+  always_ff @(posedge clk or negedge own_rst_n) begin
+    if (!own_rst_n) begin
+      group_read <= '0;
+      ack_stage <= 1'b0;
+      error_stage <= 1'b0;
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+      reg_error <= 1'b0;
+    end else begin
+      group_read[0] <= read_request && reg_offset[7:2] == 6'h00;
+      group_read[1] <= read_request && reg_offset[7:2] == 6'h01;
+      group_read[2] <= read_request && reg_offset[7:3] == 5'h01;
+      group_read[3] <= read_request && reg_offset[7:2] == 6'h04;
+      group_read[4] <= read_request && reg_offset[7:2] == 6'h05;
+      group_read[5] <= read_request && reg_offset == 8'h18;
+      ack_stage <= request;
+      error_stage <= request && (!read_known || (request_write && !writable));
+
+      reg_ack <= ack_stage;
+      reg_rdata <= read_value;
+      reg_error <= error_stage;
+    end
   end
 
   always_ff @(posedge clk or negedge own_rst_n) begin
@@ -922,14 +964,8 @@ module event_builder #(
       event_timeout <= 16'd20000;
       rejoin_time <= 16'd100;
       busy_reserve <= 8'd2;
-      reg_ack <= 1'b0;
-      reg_rdata <= '0;
-      reg_error <= 1'b0;
     end else begin
-      reg_ack <= request;
       record_last <= 14'(record_limit - 1'b1);
-      reg_error <= request && (!read_known || (request_write && !writable));
-      reg_rdata <= request && !request_write ? read_value : '0;
       if (request && request_write && writable) begin
         unique case (reg_offset)
           8'h00: begin

@@ -211,7 +211,7 @@ module tb_builder_ring #(
     reg_wdata = 32'(value);
     @(negedge core_clk);
     reg_req = 1'b0;
-    @(negedge core_clk);
+    repeat (2) @(negedge core_clk);
     if (!reg_ack || reg_error) fail("register write");
   endtask
 

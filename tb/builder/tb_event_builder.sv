@@ -123,7 +123,7 @@ module tb_event_builder;
   endtask
 
   // REGISTER ACCESS
-  task automatic register_access(input bit write, input int offset, input int data, output int value);
+  task automatic register_raw(input bit write, input int offset, input int data, output int value, output bit error);
     @(negedge clk);
     reg_req = 1'b1;
     reg_write = write;
@@ -131,10 +131,19 @@ module tb_event_builder;
     reg_wdata = 32'(data);
     @(negedge clk);
     reg_req = 1'b0;
-    // The request is registered on entry, so the acknowledge follows two cycles after it
+    // Entry register and two read stages, so the acknowledge follows three cycles after the request
     @(negedge clk);
-    if (!reg_ack || reg_error) fail($sformatf("register %s %h", write ? "write" : "read", offset));
+    if (reg_ack) fail($sformatf("register %s %h acknowledged early", write ? "write" : "read", offset));
+    @(negedge clk);
+    if (!reg_ack) fail($sformatf("register %s %h not acknowledged", write ? "write" : "read", offset));
     value = int'(reg_rdata);
+    error = reg_error;
+  endtask
+
+  task automatic register_access(input bit write, input int offset, input int data, output int value);
+    bit error;
+    register_raw(write, offset, data, value, error);
+    if (error) fail($sformatf("register %s %h answered an error", write ? "write" : "read", offset));
   endtask
 
   task automatic register_write(input int offset, input int data);
@@ -392,8 +401,29 @@ module tb_event_builder;
     // Register defaults
     begin
       int value;
-      register_read(1, value);
-      if (value != 20000) fail($sformatf("event timeout resets to %0d us, expected 20000", value));
+      bit error;
+      int defaults [4] = '{1024, 20000, 100, 2};
+      for (int offset = 0; offset < 4; offset++) begin
+        register_read(offset, value);
+        if (value != defaults[offset])
+          fail($sformatf("register %0h resets to %0d, expected %0d", offset, value, defaults[offset]));
+      end
+      for (int offset = 8'h10; offset <= 8'h18; offset++) begin
+        register_read(offset, value);
+        if (value != 0) fail($sformatf("counter %0h reads %0d after reset", offset, value));
+      end
+      for (int link = 0; link < LINKS; link++) begin
+        register_read(8 + link, value);
+        if (value != 0) fail($sformatf("link %0d state reads %0h after reset", link, value));
+      end
+      register_raw(1'b0, 8'h19, 0, value, error);
+      if (!error || value != 0) fail($sformatf("unknown offset 19 answers error %0b, data %0h", error, value));
+      register_raw(1'b1, 8'h10, 5, value, error);
+      if (!error) fail("a write to a counter answers no error");
+      register_write(2, 37);
+      register_read(2, value);
+      if (value != 37) fail($sformatf("rejoin time reads %0d after writing 37", value));
+      register_write(2, 100);
     end
 
     // Output-bound scenarios run longer than the default event timeout
