@@ -473,7 +473,13 @@ module control_unit #(
     .dst_ack(core_ack), .dst_rdata(core_rdata), .dst_error(core_error)
   );
 
-  assign builder_selected = core_addr[23:8] == 16'h0018;
+  // The window select is a core register, so the reply multiplexer below is
+  // one LUT deep. The address is held from before the request level rises,
+  // so the select has settled for several core cycles when core_req arrives.
+  always_ff @(posedge core_clk or negedge core_side_rst_n) begin
+    if (!core_side_rst_n) builder_selected <= 1'b0;
+    else builder_selected <= core_addr[23:8] == 16'h0018;
+  end
 
   // The core's request leaves from a flip-flop, so that no shell LUT is
   // packed with the core's input register into one slice.

@@ -168,11 +168,24 @@ module control_unit_tb;
   end
 
   // EVENT BUILDER SLAVE
-  // Answers in the cycle of the request.
+  // Answers three cycles after the request, as the event builder does.
   int builder_requests = 0;
+  logic [2:0]  builder_stage;
+  logic [31:0] builder_answer [3];
 
-  assign builder_reg_ack = builder_reg_req;
-  assign builder_reg_rdata = {8'hB0, builder_reg_addr};
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) builder_stage <= '0;
+    else builder_stage <= {builder_stage[1:0], builder_reg_req};
+  end
+
+  always_ff @(posedge core_clk) begin
+    builder_answer[0] <= {8'hB0, builder_reg_addr};
+    builder_answer[1] <= builder_answer[0];
+    builder_answer[2] <= builder_answer[1];
+  end
+
+  assign builder_reg_ack = builder_stage[2];
+  assign builder_reg_rdata = builder_stage[2] ? builder_answer[2] : '0;
   assign builder_reg_error = 1'b0;
 
   always_ff @(posedge core_clk) if (builder_reg_req) builder_requests <= builder_requests + 1;
