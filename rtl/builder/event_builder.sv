@@ -67,10 +67,26 @@ module event_builder #(
     end
   end
 
+  // The offset is also decoded on entry, which keeps the decode out of the
+  // read and write paths behind the request registers.
+  localparam int GROUPS = 6;                // read groups of the register slave
+
+  logic              request_known;
+  logic              request_writable;
+  logic [GROUPS-1:0] request_group;         // one-hot, the read group of the offset
+
   always_ff @(posedge clk) begin
     request_offset <= reg_addr[7:0];
     request_write <= reg_write;
     request_data <= reg_wdata;
+    request_known <= reg_addr[7:0] <= 8'h18;
+    request_writable <= reg_addr[7:2] == 6'h00;
+    request_group[0] <= reg_addr[7:2] == 6'h00;
+    request_group[1] <= reg_addr[7:2] == 6'h01;
+    request_group[2] <= reg_addr[7:3] == 5'h01;
+    request_group[3] <= reg_addr[7:2] == 6'h04;
+    request_group[4] <= reg_addr[7:2] == 6'h05;
+    request_group[5] <= reg_addr[7:0] == 8'h18;
   end
 
   localparam int LINKS = 8;
@@ -878,19 +894,13 @@ module event_builder #(
   end
 
   // REGISTER SLAVE
-  // A read takes two stages, so the offset decode stays shallow although the
+  // A read takes two stages, so the offset stays shallow although the
   // counters sit all over the builder. The first picks one register in each
   // group of four offsets and the second picks the group, with the
-  // acknowledge and error a cycle later to match. The status group is
-  // registered in the request cycle, the one cycle in which the scan holds
-  // the requested link.
-  localparam int GROUPS = 6;
-
+  // acknowledge and error a cycle later to match. The link status is taken
+  // through probe_link, which holds the requested link in the request cycle.
   logic [7:0]  reg_offset;
-  logic [2:0]  status_link;
   logic        read_request;
-  logic        read_known;
-  logic        writable;
   logic [GROUPS-1:0][31:0] group_value;   // one register of each group
   logic [GROUPS-1:0]       group_read;    // one-hot, the group being read
   logic        ack_stage;
@@ -898,10 +908,7 @@ module event_builder #(
   logic [31:0] read_value;
 
   assign reg_offset = request_offset;
-  assign status_link = reg_offset[2:0];
   assign read_request = request && !request_write;
-  assign read_known = reg_offset <= 8'h18;
-  assign writable = reg_offset[7:2] == 6'h00;
 
   function automatic logic [31:0] pick(input logic [31:0] first, input logic [31:0] second,
                                        input logic [31:0] third, input logic [31:0] fourth,
@@ -920,7 +927,7 @@ module event_builder #(
                            reg_offset[1:0]);
     group_value[1] <= pick({22'd0, slots_used, reserve_busy, 3'd0}, 32'(reserve_words), 32'(oldest_event),
                            32'(next_event), reg_offset[1:0]);
-    group_value[2] <= {timeout_status[status_link], 2'd0, mode_status[status_link], scan_event};
+    group_value[2] <= {timeout_status[probe_link], 2'd0, mode_status[probe_link], scan_event};
     group_value[3] <= pick(records_written, records_over_limit, blocks_written, summaries_written,
                            reg_offset[1:0]);
     group_value[4] <= pick(fragments_discarded, mismatches, timeouts, exclusions, reg_offset[1:0]);
@@ -942,14 +949,9 @@ module event_builder #(
       reg_rdata <= '0;
       reg_error <= 1'b0;
     end else begin
-      group_read[0] <= read_request && reg_offset[7:2] == 6'h00;
-      group_read[1] <= read_request && reg_offset[7:2] == 6'h01;
-      group_read[2] <= read_request && reg_offset[7:3] == 5'h01;
-      group_read[3] <= read_request && reg_offset[7:2] == 6'h04;
-      group_read[4] <= read_request && reg_offset[7:2] == 6'h05;
-      group_read[5] <= read_request && reg_offset == 8'h18;
+      group_read <= read_request ? request_group : '0;
       ack_stage <= request;
-      error_stage <= request && (!read_known || (request_write && !writable));
+      error_stage <= request && (!request_known || (request_write && !request_writable));
 
       reg_ack <= ack_stage;
       reg_rdata <= read_value;
@@ -966,17 +968,16 @@ module event_builder #(
       busy_reserve <= 8'd2;
     end else begin
       record_last <= 14'(record_limit - 1'b1);
-      if (request && request_write && writable) begin
-        unique case (reg_offset)
-          8'h00: begin
+      if (request && request_write && request_writable) begin
+        unique case (reg_offset[1:0])
+          2'd0: begin
             if (request_data == '0) record_limit <= 15'd1;
             else if (request_data > 32'(MAX_RECORD_LIMIT)) record_limit <= 15'(MAX_RECORD_LIMIT);
             else record_limit <= request_data[14:0];
           end
-          8'h01: event_timeout <= request_data[15:0];
-          8'h02: rejoin_time <= request_data[15:0];
-          8'h03: busy_reserve <= request_data[7:0];
-          default: ;
+          2'd1: event_timeout <= request_data[15:0];
+          2'd2: rejoin_time <= request_data[15:0];
+          default: busy_reserve <= request_data[7:0];
         endcase
       end
     end
