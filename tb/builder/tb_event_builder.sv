@@ -449,6 +449,10 @@ module tb_event_builder;
         for (int e = 0; e < 30; e++)
           for (int l = 0; l < LINKS; l++) expect_fragment(e, l, 0, sizes[key(e, l)]);
         if (flags_seen[key(5, 4)] != 16'h0201) fail("fragment flags not carried to the last block");
+        for (int l = 0; l < LINKS; l++) begin
+          register_read(8 + l, value);
+          if (value != 30) fail($sformatf("link %0d state reads %0h after 30 events", l, value));
+        end
       end
 
       // Record limit 64: 64 records fill one block exactly, more are counted and flagged
@@ -530,6 +534,11 @@ module tb_event_builder;
           trigger();
           for (int l = 0; l < LINKS; l++) fragment(l, e, 5 + e % 4);
           #1000;
+        end
+        for (int l = 2; l <= 4; l++) begin
+          register_read(8 + l, value);
+          if (value[25:24] != (l == 3 ? 2'd1 : 2'd0))
+            fail($sformatf("link %0d state reads mode %0d while link 3 is excluded", l, value[25:24]));
         end
         link_included[3] = 1'b1;
         link_gap[3] = 95;
