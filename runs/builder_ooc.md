@@ -435,6 +435,97 @@ The crossings report 1.2 to 1.5 ns between clocks in every run; they are
 synchronizer first stages and Gray or held values, bounded by the cells in
 `rtl/common`, and carry no timing exception.
 
+## Register reads in two stages
+
+In both routed physics seeds of round 9 the register read of the builder was
+at or near the worst core path. It ran from `request_offset` through the
+25-way read multiplexer (counters, link status, limits) into `reg_rdata`,
+whose flip-flops then feed the window multiplexer of the control unit in
+front of the core crossing:
+
+```
+core_clk (13.33 ns): 47 of 133846 endpoints
+   14.18  builder.g_link[4].unit.count_exclusion_CCU2C_B0_S1_CCU2C_S1_8_A1_LUT4_A_B_LUT4_C_Z_CCU2...
+          -> control.core_crossing.dst_rdata_LUT4_Z_5_B_TRELLIS_FF_Q.DI
+```
+
+Out of context it was the critical path on both seeds, with 6.1 of 8.1 ns
+in routing, because the counters sit all over the builder:
+
+```
+clk-to-q  0.46  0.46 Source request_offset_TRELLIS_FF_Q_3.Q
+setup  0.00  8.05 Source reg_rdata_TRELLIS_FF_Q_19.DI
+1.92 ns logic, 6.13 ns routing
+```
+
+The read now has two registered stages. The first loads one register per
+group of four offsets (limits, builder state, link status, two groups of
+counters, trigger errors), picked by the two low offset bits. The second ORs
+the groups under a one-hot select. The offset is decoded into the known,
+writable and group flags on entry, beside `request_offset`, and the link
+status is taken through `probe_link`, which already holds the requested
+link in the request cycle. The acknowledge and the error follow a cycle
+later, three core cycles after the request, and writes still take effect in
+the request cycle. doc/builder_registers.rst gives the new latency.
+
+In the control unit the builder window select (`builder_selected`) is now a
+core register instead of a 16-bit compare of the held address. The reply
+multiplexer into the core crossing is then one LUT from registers on both
+sides. The held address is stable from before the request level rises, so
+the select has settled several core cycles before `core_req`. Its routed
+path from the crossing's hold registers is covered by the existing
+`core_request_data` row of flow/crossings.tsv (two destination periods).
+
+LUT levels from `request_offset`, counted over the Yosys netlist of seed 1
+(a script in the build folder, not committed):
+
+| Endpoint | b4a58ef | 46c5f82 |
+|---|---|---|
+| `reg_rdata` | 7 | 2 (from the stage registers) |
+| `reg_error` | 6 | none (from the stage registers) |
+| first read stage | | 3 |
+| register writes (enables) | 3 | 1 |
+
+Commands, before on b4a58ef and after on 46c5f82, one seed per call, two
+at a time:
+
+```
+flow/ooc.sh event_builder 100 "$seed" OUT \
+  rtl/common/tpc_pkg.sv rtl/common/sync_fifo.sv rtl/common/ram_sdp.sv rtl/common/ram_sdp_outreg.sv \
+  rtl/common/reset_copy.sv rtl/builder/builder_link.sv rtl/builder/event_builder.sv
+```
+
+The builder now also needs `rtl/common/ram_sdp_outreg.sv`, which the
+earlier commands above do not list.
+
+| Version | Fmax seed 1 | Fmax seed 2 | Latest read endpoint, seed 1 / 2 | LUT4 | CCU2C | FF |
+|---|---|---|---|---|---|---|
+| b4a58ef | 124.30 MHz | 127.58 MHz | 8.05 / 7.84 ns | 3,593 | 661 | 3,630 |
+| 62686a4, two stages, offset decoded behind the entry register | 125.96 MHz | 122.37 MHz | 7.07 / 7.83 ns | 3,646 | 663 | 3,809 |
+| 46c5f82, offset decoded on entry | 132.21 MHz | 112.20 MHz | 6.57 / 6.53 ns | 3,646 | 663 | 3,810 |
+
+After the change the critical paths are elsewhere in the builder: a link's
+commit into its block buffer write enable on seed 1 (7.56 ns) and a link's
+record-limit flag into the grant enables on seed 2 (8.91 ns, 7.20 ns of it
+routing). The seed 2 loss is that routing, not the read. The latest read
+endpoint is now a first-stage register loaded from the slot count adder
+(`slots_used`), 6.5 ns.
+
+`tb/builder/run.sh` passes all nine scenarios. Its register tasks expect
+the acknowledge exactly three cycles after the request and none earlier.
+The testbench now also reads every register after reset (limits, counters
+and link status), an unknown offset and a write to a counter (both must
+answer an error), the link status of every link after 30 events, and the
+link modes while link 3 is excluded. A copy that reads the link status
+through the scan's `scan_link` instead of `probe_link` fails the rejoin
+scenario with `link 3 state reads mode 0 while link 3 is excluded`. The
+ring run of the same script waits for
+the later acknowledge and passes. `tb/control/run.sh` passes with its
+builder slave answering three cycles after the request.
+
+Not run: the physics image, so the routed core figure with this change is
+not known, and the control unit was not timed out of context.
+
 ## Rates
 
 From `tb/builder/run.sh` and `tb/sdram/run.sh` (Verilator, behavioural SDRAM

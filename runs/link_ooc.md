@@ -379,3 +379,66 @@ full flag) through the prediction of the pending markers. Writing the
 prediction out for ready and not ready, with the two results kept, did not
 lower the count, so it was not kept. Not run: the physics image, so the
 routed link clocks with this receiver are not known.
+
+## Gray codes from the registered pointers
+
+In the routed physics image (round 9, seeds 2 and 4) the link 2 clock missed
+at 119.98 MHz. Its late endpoints were the inputs of the elastic FIFO's Gray
+register:
+
+```
+link_clk[2]$TRELLIS_IO_IN (8.33 ns): 12 of 451 endpoints
+      12  link[2].receiver.elastic_fifo
+    8.34  link[2].receiver.elastic_fifo.published_gray_TRELLIS_FF_Q_DI_LUT4_Z_6
+          -> link[2].receiver.elastic_fifo.published_gray_TRELLIS_FF_Q_5.M
+```
+
+The path ran from the write side's reset (`r_in_w`) through `wready`, the
+`write_next` carry chain and the Gray encoding into `published_gray`. The
+Gray register now encodes the registered `published_ptr`, so it changes a
+cycle after the pointer and sees no ready logic and no adder. The read side
+had the same shape (`read_ptr + 1` under `advance`, which depends on
+`rready`, into `read_gray`) and now encodes the registered `read_ptr` in the
+same way. The Gray registers keep their names, so flow/crossings.tsv is
+unchanged.
+
+Each pointer reaches the far side one cycle later. The writer then sees the
+read pointer later, so the full flag can only stay set a cycle longer and
+`wfill` can only read higher. The reader fetches a word only once its
+published pointer has crossed, and that pointer never runs ahead of the
+written words. A rewind loads `write_ptr` from `published_ptr` as before.
+The full flag is computed from the fill and feeds no crossing register, so
+it was left alone.
+
+Before is b4a58ef, after is ae038a9 (the receiver and FIFO sources are the
+same on the later commits of this pass). Commands, one seed per call, run
+side by side:
+
+```
+flow/ooc.sh link_receiver 160 "$seed" OUT rtl/common/tpc_pkg.sv rtl/common/sync_bits.sv \
+  rtl/common/reset_sync.sv rtl/common/async_fifo.sv rtl/link/link_receiver.sv
+```
+
+| Seed | link_clk before | link_clk after | core_clk before | core_clk after |
+|---|---|---|---|---|
+| 1 | 203.54 MHz | 190.51 MHz | 165.73 MHz | 164.69 MHz |
+| 2 | 187.41 MHz | 198.85 MHz | 165.73 MHz | 163.61 MHz |
+
+Latest arrival at the Gray registers, from the report JSON of each seed:
+
+| Seed | `published_gray` before | after | `read_gray` before | after |
+|---|---|---|---|---|
+| 1 | 4.51 ns | 2.08 ns | 4.14 ns | 2.82 ns |
+| 2 | 4.77 ns | 2.31 ns | 4.09 ns | 2.83 ns |
+
+Out of context the Gray register was not the worst path before, so Fmax
+moves only with placement. The worst link paths after are the write pointer
+itself (`wready` through the increment into `write_ptr`, 5.25 ns on seed 1)
+and the fill compare into the full flag (5.03 ns on seed 2). In the routed
+image the increment into `write_ptr` was at 7.51 ns, so it is the next limit
+of the link clock.
+
+`tb/common/run.sh` (every parameter set of the FIFO, commits, rewinds and
+resets on both sides), `tb/link/run.sh`, `tb/sdram/run.sh` and
+`tb/eth/run.sh` pass. Not run: the physics image and the routed crossing
+check, so the routed link 2 figure with this change is not known.
