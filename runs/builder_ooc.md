@@ -523,6 +523,9 @@ ring run of the same script waits for
 the later acknowledge and passes. `tb/control/run.sh` passes with its
 builder slave answering three cycles after the request.
 
+On 46c5f82, which also holds the FIFO change, `make lint` is clean and
+`JOBS=3 tb/top/regress.sh ci` passes all 56 results.
+
 Not run: the physics image, so the routed core figure with this change is
 not known, and the control unit was not timed out of context.
 

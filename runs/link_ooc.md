@@ -440,5 +440,6 @@ of the link clock.
 
 `tb/common/run.sh` (every parameter set of the FIFO, commits, rewinds and
 resets on both sides), `tb/link/run.sh`, `tb/sdram/run.sh` and
-`tb/eth/run.sh` pass. Not run: the physics image and the routed crossing
+`tb/eth/run.sh` pass, and on 46c5f82 `make lint` is clean and
+`JOBS=3 tb/top/regress.sh ci` passes all 56 results. Not run: the physics image and the routed crossing
 check, so the routed link 2 figure with this change is not known.
