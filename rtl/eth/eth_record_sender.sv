@@ -167,8 +167,15 @@ module eth_record_sender
 
   // A pending session open or go-back hides the prepared datagrams from the
   // frame builder, so by the time it is applied record_busy only reflects a
-  // datagram that is already on its way.
-  assign record_pending = slot_full[send_slot] && !open_pending && !goback_pending;
+  // datagram that is already on its way. record_pending is registered to
+  // keep the slot select off the builder's start decision. It looks past a
+  // done pulse to the next slot, so the builder keeps its start cycle. A
+  // slot filled, or an open or go-back raised, shows a cycle later, which is
+  // safe because APPLY waits for slots_hidden and still sees record_busy of
+  // a frame taken in that cycle.
+  logic [1:0]  next_send_slot;
+
+  assign next_send_slot = record_done ? send_slot + 1'b1 : send_slot;
   assign record_base = slot_base[send_slot];
   assign record_words = slot_words[send_slot];
   assign record_offset = {slot_offset[send_slot], 2'b00};
@@ -286,6 +293,7 @@ module eth_record_sender
       held_wait <= '0;
       goback_pending <= 1'b0;
       slots_hidden <= 1'b0;
+      record_pending <= 1'b0;
       record_mac <= '0;
       record_ip <= '0;
       record_host_port <= '0;
@@ -376,6 +384,8 @@ module eth_record_sender
       behind_low <= send_words[22:0] != high_words[22:0];
       behind <= behind_high || behind_low;
       slots_hidden <= open_pending || goback_pending;
+      record_pending <= slot_full[next_send_slot] && !open_pending && !goback_pending
+                        && (ring_up || !session_open);
       send_ptr <= base_ptr + send_words[23:0];
       oldest_full <= slot_full[send_slot];
       oldest_base <= record_busy ? record_read_address : slot_base[send_slot];

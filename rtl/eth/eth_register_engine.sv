@@ -65,6 +65,13 @@ module eth_register_engine
   logic [8:0]          cache_read_address;
   logic [8:0]          lookup_address;
 
+  // The state only names the word to write, and the data register picks it
+  // a cycle later from the one-hot kind, which keeps the state decode and
+  // the six-way select apart.
+  logic                write_pending;
+  logic [8:0]          write_address;
+  logic [5:0]          write_kind;      // header, sequence, IP, port, operation, result
+
   // No read that is used meets a write to the same word, because the cache
   // is written only between the lookup and the reply. Words leave the
   // block's output register two cycles after their address.
@@ -75,13 +82,16 @@ module eth_register_engine
 
   // LOOKUP
   // The four entries are read one word per cycle: IP address, port, sequence
-  // and header. Each word is registered, compared, and the entry is decided
-  // on its header word.
+  // and header. Each word is compared in halves as it is registered, and the
+  // entry is decided on its header word.
   logic [4:0]  lookup_step;
   logic [3:0]  word_step [3];
   logic [2:0]  word_valid;
-  logic [31:0] cache_word;
+  logic [5:0]  cache_word;              // count field of the word
   logic        source_equal;
+  logic [1:0]  ip_equal;                // halves of the word against peer_ip
+  logic        port_equal;
+  logic [1:0]  sequence_halves_equal;
   logic        sequence_equal;
   logic        hit;
   logic        hit_sequence;
@@ -160,12 +170,18 @@ module eth_register_engine
       cache_write <= 1'b0;
       cache_address <= '0;
       cache_data <= '0;
+      write_pending <= 1'b0;
+      write_address <= '0;
+      write_kind <= '0;
       cache_valid <= '0;
       lookup_step <= '0;
       word_valid <= '0;
       for (int i = 0; i < 3; i++) word_step[i] <= '0;
       cache_word <= '0;
       source_equal <= 1'b0;
+      ip_equal <= '0;
+      port_equal <= 1'b0;
+      sequence_halves_equal <= '0;
       sequence_equal <= 1'b0;
       hit <= 1'b0;
       hit_sequence <= 1'b0;
@@ -176,22 +192,37 @@ module eth_register_engine
       reply_pending <= 1'b0;
       reply_bytes <= '0;
     end else begin
-      cache_write <= 1'b0;
       count_executed <= 1'b0;
       count_replayed <= 1'b0;
       reply_bytes <= {count, 3'd0} + 9'd8;
+
+      // Cache write, a cycle behind its state
+      write_pending <= 1'b0;
+      write_kind <= '0;
+      cache_write <= write_pending;
+      cache_address <= write_address;
+      cache_data <= ({32{write_kind[0]}} & {MAGIC, TYPE_REPLY, 2'b00, count})
+                  | ({32{write_kind[1]}} & sequence_number)
+                  | ({32{write_kind[2]}} & peer_ip)
+                  | ({32{write_kind[3]}} & {16'd0, reply_port})
+                  | ({32{write_kind[4]}} & {operation_word[63:56] | {error, 7'd0}, operation_word[55:32]})
+                  | ({32{write_kind[5]}} & result);
 
       // Lookup pipeline: address, read latch, output register, registered word
       word_valid <= {word_valid[1:0], state == LOOKUP && !lookup_step[4]};
       word_step[0] <= lookup_step[3:0];
       word_step[1] <= word_step[0];
       word_step[2] <= word_step[1];
-      cache_word <= reply_read_data;
+      cache_word <= reply_read_data[5:0];
+      ip_equal <= {reply_read_data[31:16] == peer_ip[31:16], reply_read_data[15:0] == peer_ip[15:0]};
+      port_equal <= reply_read_data[15:0] == peer_port;
+      sequence_halves_equal <= {reply_read_data[31:16] == sequence_number[31:16],
+                                reply_read_data[15:0] == sequence_number[15:0]};
       if (word_valid[2]) begin
         case (word_step[2][1:0])
-          2'd0: source_equal <= cache_word == peer_ip;
-          2'd1: source_equal <= source_equal && cache_word[15:0] == peer_port;
-          2'd2: sequence_equal <= cache_word == sequence_number;
+          2'd0: source_equal <= &ip_equal;
+          2'd1: source_equal <= source_equal && port_equal;
+          2'd2: sequence_equal <= &sequence_halves_equal;
           default:
             if (!hit && cache_valid[word_step[2][3:2]] && source_equal) begin
               hit <= 1'b1;
@@ -246,30 +277,30 @@ module eth_register_engine
 
         HEADER: begin
           cache_valid[source] <= 1'b1;
-          cache_write <= 1'b1;
-          cache_address <= {source, 7'd0};
-          cache_data <= {MAGIC, TYPE_REPLY, 2'b00, count};
+          write_pending <= 1'b1;
+          write_address <= {source, 7'd0};
+          write_kind <= 6'b000001;
           state <= SEQUENCE;
         end
 
         SEQUENCE: begin
-          cache_write <= 1'b1;
-          cache_address <= {source, 7'd1};
-          cache_data <= sequence_number;
+          write_pending <= 1'b1;
+          write_address <= {source, 7'd1};
+          write_kind <= 6'b000010;
           state <= SOURCE_IP;
         end
 
         SOURCE_IP: begin
-          cache_write <= 1'b1;
-          cache_address <= {source, 7'd127};
-          cache_data <= peer_ip;
+          write_pending <= 1'b1;
+          write_address <= {source, 7'd127};
+          write_kind <= 6'b000100;
           state <= SOURCE_PORT;
         end
 
         SOURCE_PORT: begin
-          cache_write <= 1'b1;
-          cache_address <= {source, 7'd126};
-          cache_data <= {16'd0, reply_port};
+          write_pending <= 1'b1;
+          write_address <= {source, 7'd126};
+          write_kind <= 6'b001000;
           operation <= '0;
           fetch_step <= '0;
           state <= FETCH;
@@ -307,16 +338,16 @@ module eth_register_engine
 
         RESULT: begin
           operation_last <= operation + 1'b1 == count;
-          cache_write <= 1'b1;
-          cache_address <= {source, operation, 1'b0} + 9'd2;
-          cache_data <= {operation_word[63:56] | {error, 7'd0}, operation_word[55:32]};
+          write_pending <= 1'b1;
+          write_address <= {source, operation, 1'b0} + 9'd2;
+          write_kind <= 6'b010000;
           state <= DATA;
         end
 
         DATA: begin
-          cache_write <= 1'b1;
-          cache_address <= {source, operation, 1'b1} + 9'd2;
-          cache_data <= result;
+          write_pending <= 1'b1;
+          write_address <= {source, operation, 1'b1} + 9'd2;
+          write_kind <= 6'b100000;
           operation <= operation + 1'b1;
           fetch_step <= '0;
           error <= 1'b0;

@@ -331,7 +331,9 @@ module eth_tx_frame
   // The payload RAMs answer from their output registers two cycles after the
   // address, so the header byte and the byte lane travel along two stages to
   // meet the read data. The chosen byte is registered again before it leaves
-  // for the MAC's staging FIFO.
+  // for the MAC's staging FIFO. The pick stage holds the RAM and lane choice
+  // one-hot, with the header byte cleared in payload bytes, so the output
+  // byte is an AND-OR of the two read words.
   logic        stage_valid;
   logic        stage_last;
   logic        stage_payload;
@@ -339,12 +341,18 @@ module eth_tx_frame
   logic [7:0]  stage_header;
   logic        pick_valid;
   logic        pick_last;
-  logic        pick_payload;
-  logic [1:0]  pick_lane;
+  logic [3:0]  pick_record;             // byte of the record word, one-hot, lane 0 high
+  logic [3:0]  pick_reply;
   logic [7:0]  pick_header;
-  logic [31:0] payload;
+  logic [7:0]  payload_byte;
 
-  assign payload = kind == KIND_RECORD ? record_read_data : reply_read_data;
+  always_comb begin
+    payload_byte = pick_header;
+    for (int b = 0; b < 4; b++) begin
+      payload_byte |= pick_record[b] ? record_read_data[8 * b +: 8] : 8'd0;
+      payload_byte |= pick_reply[b] ? reply_read_data[8 * b +: 8] : 8'd0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -355,8 +363,8 @@ module eth_tx_frame
       stage_header <= '0;
       pick_valid <= 1'b0;
       pick_last <= 1'b0;
-      pick_payload <= 1'b0;
-      pick_lane <= '0;
+      pick_record <= '0;
+      pick_reply <= '0;
       pick_header <= '0;
       out_valid <= 1'b0;
       out_data <= '0;
@@ -368,11 +376,11 @@ module eth_tx_frame
       stage_header <= header_byte;
       pick_valid <= stage_valid;
       pick_last <= stage_last;
-      pick_payload <= stage_payload;
-      pick_lane <= stage_lane;
-      pick_header <= stage_header;
+      pick_record <= stage_payload && kind == KIND_RECORD ? 4'b1000 >> stage_lane : 4'd0;
+      pick_reply <= stage_payload && kind != KIND_RECORD ? 4'b1000 >> stage_lane : 4'd0;
+      pick_header <= stage_payload ? 8'd0 : stage_header;
       out_valid <= pick_valid;
-      out_data <= {pick_last, pick_payload ? payload[{~pick_lane, 3'b000} +: 8] : pick_header};
+      out_data <= {pick_last, payload_byte};
     end
   end
 
