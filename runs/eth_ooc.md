@@ -970,3 +970,108 @@ RATE sdram: 368406 words written, 368406 read, 761902 busy of 2192596 clocks, ef
 
 The four-state runs of the whole top level (`tb/xcheck/run.sh physics` and
 `calibration`) pass on the same tree.
+
+## Transmit paths of the routed images (LUT levels)
+
+The routed physics images and the six seeded reference runs of 5797657
+missed the transmit clock at 112.2 to 124.0 MHz. Their late transmit
+endpoints came back in the same classes on most seeds, each a short path
+that crossed the device with 1 to 2.3 ns per wire:
+
+```
+8.86  ethernet.engine.fetch_address_CCU2C_S1_2_A1_..._LUT4_Z_1_B...  -> engine.cache_data (five LUTs)
+9.17  ethernet.engine.reply_pending_TRELLIS_FF_Q_CE_LUT4_Z_D_...     (engine state into the cache write)
+8.42  ethernet.builder.last_byte_LUT4_D_Z_LUT4_D_Z_LUT4_Z_1_D_LUT4_D (sender slot flags into a builder enable)
+7.95  ethernet.builder.stage_payload_TRELLIS_FF_DI_Q_LUT4_B_Z_LUT4_Z_5 -> builder.out_data
+```
+
+We cut the levels in front of these registers:
+
+- The register engine names the cache word to write in its state and
+  writes it a cycle later, with the data picked by a registered one-hot
+  kind (an AND-OR of two LUT levels instead of the state decode followed by
+  a six-way select). The last word of a reply now lands three cycles after
+  DATA, long before the builder reads it behind the 42 header bytes.
+- The engine compares each reply cache word in halves against the peer
+  address, port and sequence number as the word is registered, so the
+  lookup step only ANDs two flags.
+- The record sender's `record_pending` is a register. It looks past the
+  done pulse to the next slot, so the builder still starts in its first
+  idle cycle. A fill, open or go-back shows a cycle later, and APPLY still
+  sees `record_busy` of a frame taken in that cycle, because it waits for
+  `slots_hidden`.
+- The builder's last stage holds the payload RAM and byte lane one-hot,
+  with the header byte cleared in payload bytes, so the output byte is an
+  AND-OR of the two read words.
+
+Out of context at 166 MHz, commit 34ab547 against the tree before it
+(b4a58ef), seeds 1, 2 and 3 side by side:
+
+```
+flow/ooc.sh ethernet_unit 166 "1 2 3" build/eth/ooc_after \
+  rtl/common/reset_sync.sv rtl/common/sync_bits.sv rtl/common/pulse_sync.sv \
+  rtl/common/reset_copy.sv rtl/common/async_fifo.sv rtl/common/sync_fifo.sv \
+  rtl/common/ram_sdp.sv rtl/common/ram_sdp_outreg.sv \
+  rtl/eth/eth_pkg.sv rtl/eth/eth_handshake.sv rtl/eth/eth_rx_mac.sv \
+  rtl/eth/eth_rx_parser.sv rtl/eth/eth_register_engine.sv \
+  rtl/eth/eth_record_sender.sv rtl/eth/eth_registers.sv rtl/eth/eth_tx_frame.sv \
+  rtl/eth/eth_tx_mac.sv rtl/eth/ethernet_unit.sv
+```
+
+| Clock, seeds 1 / 2 / 3 | b4a58ef | 34ab547 |
+|---|---|---|
+| tx_clk | 158.86 / 147.25 / 166.67 MHz | 164.42 / 166.78 / 165.70 MHz |
+| rx_clk | 180.44 / 187.13 / 185.60 MHz | 192.79 / 176.62 / 191.83 MHz |
+| control_clk | 231.00 / 245.76 / 236.35 MHz | 223.46 / 207.86 / 223.91 MHz |
+| LUT4 / CCU2C / FF (Yosys) | 3,400 / 656 / 3,903 | 3,392 / 656 / 3,904 |
+
+We counted LUT levels on the synthesized netlist, a carry chain as one
+level, from every flip-flop or RAM output to every flip-flop and RAM input
+(all clocks together):
+
+| Register inputs behind | b4a58ef | 34ab547 |
+|---|---|---|
+| 6 LUT levels | 6 | 3 |
+| 5 LUT levels | 72 | 50 |
+| of these, register engine | 21 | 7 |
+| of these, frame builder | 5 | 3 |
+| of these, record sender | 37 | 29 |
+
+The worst transmit paths out of context after the change have three to five
+levels with 4.0 to 4.6 ns of routing:
+
+```
+seed 1: 5 levels, 6.08 ns (4.58 routing) slice.read_ptr -> parser.byte_is_register_port
+seed 2: 5 levels, 6.00 ns (4.50 routing) slice.read_ptr -> parser.byte_is_register_port
+seed 3: 3 levels, 6.03 ns (3.97 routing) parser.data -> parser.ip_total
+```
+
+Not done, and so not yet at three to four levels everywhere:
+
+- The engine's lookup enables (`hit` and its fields, seven inputs at five
+  levels) and the sender's request split (`rd_req_len`, the 27 remaining
+  sender inputs at five levels).
+- The parser's compares of received fields. They are registered per byte
+  already, and the full-image paths there are three levels with a
+  high-fanout `data` register (3.3 ns on its first wire), so a copy of
+  `data` for the compares is the next step.
+- The `buffer.return_fifo` endpoints are inside the FIFO's read side. The
+  sender's `rd_ready` is already the constant 1, so nothing is left to
+  change from the sender side.
+
+The routed images were not rebuilt with this change, so its effect on the
+transmit clock in the full device is not measured.
+
+### Checks
+
+- `tb/eth/run.sh`: 603 passed, 0 failed (604 on b4a58ef with the same
+  523 datagrams). The one check fewer is a "record datagram arrives"
+  check, because a datagram whose slot is filled while the builder waits
+  now starts a cycle later, which moves the random stream's resends (26
+  against 23). The record rate is unchanged at 946.68 Mb/s (1,538 byte
+  times per datagram, usually 12 idle cycles between frames).
+- `tb/eth/mutants.sh`: all 10 planted faults caught.
+- `tb/eth/xcheck.sh`: pass (376 outputs sampled, 0 unknown or wrong).
+- `make lint`: clean.
+- `JOBS=3 tb/top/regress.sh ci` on 34ab547: every result passes (56 PASS
+  lines, the shell map comparison and the reload chain among them).
