@@ -46,6 +46,8 @@ module eth_rx_parser
   logic        last;
   logic        next_first;
   logic        receiving;
+  logic [7:0]  compare_byte;            // copy of data for the address compares
+  logic        compared;                // byte_is_* hold the byte taken a cycle ago
   logic [3:0]  byte_is_ip;              // data against board_ip, first byte on the wire at 0
   logic [5:0]  byte_is_mac;             // data against board_mac
   logic        byte_is_ones;
@@ -56,9 +58,7 @@ module eth_rx_parser
   // A byte is taken into a register whenever the parser will be able to
   // use it, so everything downstream is enabled by a flip-flop. No byte is
   // taken behind the last byte of a frame or, while a reply is pending,
-  // as the first byte of the next one. Each byte is also compared here with
-  // every byte of the board's addresses, so the address checks below read
-  // flip-flops instead of the byte window.
+  // as the first byte of the next one.
   assign in_ready = receiving && !(take && last) && !(next_first && hold);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -67,23 +67,39 @@ module eth_rx_parser
       last <= 1'b0;
       data <= '0;
       next_first <= 1'b1;
+    end else begin
+      take <= in_valid && in_ready;
+      last <= in_data[8];
+      data <= in_data[7:0];
+      if (in_valid && in_ready) next_first <= in_data[8];
+    end
+  end
+
+  // ADDRESS COMPARES
+  // Each byte is compared with every byte of the board's addresses a cycle
+  // after it is taken, from its own copy of the byte register, so the
+  // compares sit neither behind the slice FIFO's read nor on the wide
+  // fanout of data. The copy has no reset, which also keeps Yosys from
+  // merging it with data.
+  always_ff @(posedge clk) compare_byte <= in_data[7:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compared <= 1'b0;
       byte_is_ip <= '0;
       byte_is_mac <= '0;
       byte_is_ones <= 1'b0;
       byte_is_record_port <= '0;
       byte_is_register_port <= '0;
     end else begin
-      take <= in_valid && in_ready;
-      last <= in_data[8];
-      data <= in_data[7:0];
-      for (int i = 0; i < 4; i++) byte_is_ip[i] <= in_data[7:0] == board_ip[31 - 8 * i -: 8];
-      for (int i = 0; i < 6; i++) byte_is_mac[i] <= in_data[7:0] == board_mac[47 - 8 * i -: 8];
-      byte_is_ones <= in_data[7:0] == 8'hFF;
+      compared <= take;
+      for (int i = 0; i < 4; i++) byte_is_ip[i] <= compare_byte == board_ip[31 - 8 * i -: 8];
+      for (int i = 0; i < 6; i++) byte_is_mac[i] <= compare_byte == board_mac[47 - 8 * i -: 8];
+      byte_is_ones <= compare_byte == 8'hFF;
       for (int i = 0; i < 2; i++) begin
-        byte_is_record_port[i] <= in_data[7:0] == record_port[15 - 8 * i -: 8];
-        byte_is_register_port[i] <= in_data[7:0] == register_port[15 - 8 * i -: 8];
+        byte_is_record_port[i] <= compare_byte == record_port[15 - 8 * i -: 8];
+        byte_is_register_port[i] <= compare_byte == register_port[15 - 8 * i -: 8];
       end
-      if (in_valid && in_ready) next_first <= in_data[8];
     end
   end
 
@@ -147,6 +163,10 @@ module eth_rx_parser
   logic at_offset;                      // 57
   logic at_request_end;
   logic at_ip_last;
+  logic check_destination;              // the compares of bytes 5, 33, 37 and 41
+  logic check_ip_destination;
+  logic check_ports;
+  logic check_udp_header;
 
   function automatic logic reaching(logic [10:0] position, int field);
     return position == 11'(field - 1);
@@ -184,6 +204,18 @@ module eth_rx_parser
       // Before byte 18 this compares with the previous frame's value, while
       // the UDP window is still closed.
       at_ip_last <= 12'(index) == ip_before_last;
+    end
+  end
+
+  // The address checks follow their byte by a cycle, with the compares.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      {check_destination, check_ip_destination, check_ports, check_udp_header} <= '0;
+    end else begin
+      check_destination <= take && at_destination;
+      check_ip_destination <= take && at_ip_destination;
+      check_ports <= take && at_ports;
+      check_udp_header <= take && at_udp_header;
     end
   end
 
@@ -279,11 +311,6 @@ module eth_rx_parser
       case (state)
         RECEIVE: if (take) begin
           window <= recent[55:0];
-          ip_run <= {ip_run[1:0] & byte_is_ip[2:1], byte_is_ip[0]};
-          mac_run <= {mac_run[3:0] & byte_is_mac[4:1], byte_is_mac[0]};
-          ones_run <= {ones_run[3:0] & {4{byte_is_ones}}, byte_is_ones};
-          record_port_run <= byte_is_record_port[0];
-          register_port_run <= byte_is_register_port[0];
           index <= index + 1'b1;
           // The pseudo header's addresses are summed as they pass, then the UDP
           // header and payload up to the end of the IP packet.
@@ -305,7 +332,6 @@ module eth_rx_parser
           end
 
 
-          if (at_destination) dst_ok <= recent_is_board_mac;
           if (at_ethertype) begin
             ethertype <= recent[15:0];
             arp_frame <= recent[15:0] == ETHERTYPE_ARP;
@@ -321,13 +347,7 @@ module eth_rx_parser
             ip_fragment <= recent[13:0];
           end
           if (at_protocol) ip_protocol <= data;
-          if (at_ip_destination) dst_ip_ok <= recent_is_board_ip;
-          if (at_ports) begin
-            to_record_port <= record_port_run && byte_is_record_port[1];
-            to_register_port <= register_port_run && byte_is_register_port[1];
-          end
           if (at_udp_header) begin
-            arp_target_ok <= recent_is_board_ip;
             udp_length <= recent[31:16];
             udp_pseudo <= {1'b0, recent[31:16]} + 17'(IP_PROTOCOL_UDP);
             udp_checksum <= recent[15:0];
@@ -412,6 +432,25 @@ module eth_rx_parser
           receiving <= 1'b1;
         end
       endcase
+
+      // ADDRESS CHECKS
+      // These land a cycle after their byte. The receive MAC passes no frame
+      // below 64 bytes, so the last of them (byte 41) is written long before
+      // SUM reads it.
+      if (compared) begin
+        ip_run <= {ip_run[1:0] & byte_is_ip[2:1], byte_is_ip[0]};
+        mac_run <= {mac_run[3:0] & byte_is_mac[4:1], byte_is_mac[0]};
+        ones_run <= {ones_run[3:0] & {4{byte_is_ones}}, byte_is_ones};
+        record_port_run <= byte_is_record_port[0];
+        register_port_run <= byte_is_register_port[0];
+      end
+      if (check_destination) dst_ok <= recent_is_board_mac;
+      if (check_ip_destination) dst_ip_ok <= recent_is_board_ip;
+      if (check_ports) begin
+        to_record_port <= record_port_run && byte_is_record_port[1];
+        to_register_port <= register_port_run && byte_is_register_port[1];
+      end
+      if (check_udp_header) arp_target_ok <= recent_is_board_ip;
     end
   end
 
@@ -429,6 +468,15 @@ module eth_rx_parser
   end
 
   assign request_sequence = message_session;
+
+`ifndef SYNTHESIS
+  // A late address check must never fall after the frame's last byte.
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(check_destination || check_ip_destination || check_ports || check_udp_header) || state == RECEIVE)
+    else $error("parser address check after the end of a frame");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 
   // REQUEST BUFFER WRITE
