@@ -198,6 +198,9 @@ module eth_record_sender
   logic [22:0] request_addr;
   logic [22:0] to_ring_end;             // 0 stands for the whole ring
   logic [9:0]  piece;
+  logic        piece_short;             // piece stops at the ring end, before request_left
+  logic        ring_end_near;           // to_ring_end within 1 to 1,023 words
+  logic        ring_end_first;
   logic [8:0]  received;
   logic [8:0]  received_next;           // received + 1
   logic [8:0]  complete_words;
@@ -234,6 +237,7 @@ module eth_record_sender
   assign rd_req_valid = state == FETCH && request_more;
   assign rd_req_addr = request_addr;
   assign rd_req_len = piece;
+  assign ring_end_first = ring_end_near && to_ring_end[9:0] < request_left;
 
   // The ring returns words only for requests of the fetch under way, the
   // parser takes one on every clock, and a ring reset empties the return
@@ -337,6 +341,8 @@ module eth_record_sender
       request_addr <= '0;
       to_ring_end <= '0;
       piece <= '0;
+      piece_short <= 1'b0;
+      ring_end_near <= 1'b0;
       received <= '0;
       received_next <= 9'd1;
       complete_words <= '0;
@@ -539,6 +545,7 @@ module eth_record_sender
           request_more <= !fetch_empty;
           request_addr <= fetch_address;
           to_ring_end <= -fetch_address;
+          ring_end_near <= &fetch_address[22:10] && fetch_address[9:0] != '0;
           accept_left <= fetch_length;
           accept_one <= fetch_length == 9'd1;
           complete_words <= '0;
@@ -555,19 +562,25 @@ module eth_record_sender
 
         // A request never crosses the end of the ring. The distance to the
         // end is kept beside the address, so this compare is the only carry
-        // chain in front of the piece length.
+        // chain in front of the piece length. Whether the end lies within
+        // 1,023 words is decided from fetch_address in DECIDE. After a
+        // request it is false, because a short piece ends exactly at the ring
+        // end and a full piece leaves nothing to request. A short piece
+        // leaves more to request, kept as a flag so that the request
+        // acknowledge does not wait on a 10-bit compare.
         SPLIT: begin
-          piece <= to_ring_end[22:10] == '0 && to_ring_end[9:0] != '0 && to_ring_end[9:0] < request_left
-                   ? to_ring_end[9:0] : request_left;
+          piece_short <= ring_end_first;
+          piece <= ring_end_first ? to_ring_end[9:0] : request_left;
           state <= FETCH;
         end
 
         FETCH: begin
           if (rd_req_valid && rd_req_ready) begin
             request_left <= request_left - piece;
-            request_more <= request_left != piece;
+            request_more <= piece_short;
             request_addr <= request_addr + 23'(piece);
             to_ring_end <= to_ring_end - 23'(piece);
+            ring_end_near <= 1'b0;
             state <= SPLIT;
           end
         end
@@ -686,6 +699,10 @@ module eth_record_sender
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) !rd_valid || (rst_n && receiving))
     else $error("sender offered a ring word outside a fetch");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   state != SPLIT || !request_more
+                   || ring_end_near == (to_ring_end[22:10] == '0 && to_ring_end[9:0] != '0))
+    else $error("sender ring end flag differs from the distance to the end");
   assert property (@(posedge clk) disable iff (!rst_n) fetch_empty == (fetch_length == '0))
     else $error("sender empty flag differs from the fetch length");
   assert property (@(posedge clk) disable iff (!rst_n) fill_address == fill_base + 10'(received))
