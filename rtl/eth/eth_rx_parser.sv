@@ -226,7 +226,7 @@ module eth_rx_parser
   logic        ip_window;
   logic        udp_window;
   logic        request_window;
-  logic [15:0] byte_word;
+  logic [15:0] byte_word;               // data in its half of the checksum word
   logic [16:0] ip_fold;
   logic [16:0] udp_fold;
 
@@ -242,7 +242,14 @@ module eth_rx_parser
   logic [16:0] udp_pseudo;
   logic [15:0] request_length;
 
-  assign byte_word = index[0] ? {8'h00, data} : {data, 8'h00};
+  // The byte is placed in its half of the word as it is taken, from the
+  // parity that index will have, so the checksum adders read their own
+  // register instead of data.
+  logic odd_next;
+
+  assign odd_next = state == SUM ? 1'b0 : index[0] ^ (state == RECEIVE && take);
+
+  always_ff @(posedge clk) byte_word <= odd_next ? {8'h00, in_data[7:0]} : {in_data[7:0], 8'h00};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
