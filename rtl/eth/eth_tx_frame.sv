@@ -63,7 +63,7 @@ module eth_tx_frame
   logic [18:0] ip_sum;
   logic [2:0]  step;
   logic [15:0] header_sum;            // ones' complement sum, sent inverted
-  logic [10:0] last_index;
+  logic [10:0] last_before;             // index of the byte before the last
   logic [10:0] header_last;             // index of the last header byte
   logic [31:0] session;
   logic [47:0] offset;
@@ -158,7 +158,6 @@ module eth_tx_frame
   // stays well below the staging FIFO depth of 16.
   assign advance = state == STREAM && space;
 
-  assign last_byte = index == last_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -178,7 +177,8 @@ module eth_tx_frame
       ip_sum <= '0;
       step <= '0;
       header_sum <= '0;
-      last_index <= '0;
+      last_before <= '0;
+      last_byte <= 1'b0;
       header_last <= '0;
       payload_bytes <= '0;
       saw_arp <= 1'b0;
@@ -235,7 +235,8 @@ module eth_tx_frame
           src_port <= saw_reply ? register_port : record_port;
           dst_port <= saw_reply ? reply_port : record_host_port;
           payload_bytes <= saw_reply ? 11'(reply_bytes) : {record_words, 2'b00};
-          last_index <= 11'd41;
+          last_before <= 11'd40;
+          last_byte <= 1'b0;
           header_last <= saw_reply ? 11'd41 : 11'd57;
           payload_word <= saw_reply ? {1'b0, reply_base} : record_base;
           if (arp_pending) begin
@@ -263,7 +264,7 @@ module eth_tx_frame
           if (step == 3'd0) begin
             ip_total <= 16'(payload_bytes) + (kind == KIND_REPLY ? 16'd28 : 16'd44);
             udp_length <= 16'(payload_bytes) + (kind == KIND_REPLY ? 16'd8 : 16'd24);
-            last_index <= payload_bytes + (kind == KIND_REPLY ? 11'd41 : 11'd57);
+            last_before <= payload_bytes + (kind == KIND_REPLY ? 11'd40 : 11'd56);
             local_sum <= 17'(board_ip[31:16]) + 17'(board_ip[15:0]);
             peer_sum <= 17'(dst_ip[31:16]) + 17'(dst_ip[15:0]);
             fixed_sum <= 18'(ip_id) + 18'h0C511;
@@ -290,8 +291,10 @@ module eth_tx_frame
           if (look == 6'd1) state <= STREAM;
         end
 
+        // Last-byte flag set a byte ahead
         STREAM: if (advance) begin
           index <= index + 1'b1;
+          last_byte <= index == last_before;
           field_group <= next_from_end[5:3];
           field_low_hot <= 8'd1 << next_from_end[2:0];
           arp_from_end <= ARP_AFTER[{look, 3'd0} +: 6];
@@ -383,5 +386,12 @@ module eth_tx_frame
       out_data <= {pick_last, payload_byte};
     end
   end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) state != STREAM || last_byte == (index == 11'(last_before + 1'b1)))
+    else $error("builder last byte flag differs from the index");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule
