@@ -1075,3 +1075,129 @@ transmit clock in the full device is not measured.
 - `make lint`: clean.
 - `JOBS=3 tb/top/regress.sh ci` on 34ab547: every result passes (56 PASS
   lines, the shell map comparison and the reload chain among them).
+
+## Second pass on the transmit levels
+
+The worst transmit path of 34ab547 on seeds 1 and 2 ran from the slice
+FIFO's read pointer through the distributed-RAM read into the parser's byte
+compares, five LUT levels, because Yosys chained each 8-bit compare over four
+LUTs behind the RAM read:
+
+```
+5 levels, 6.08 ns (4.58 routing) slice.read_ptr -> parser.byte_is_register_port
+```
+
+We made four changes, one commit each:
+
+- Parser compares (ca3f6dd). The address compares read their own copy of
+  the byte register, which has no reset so that Yosys keeps it apart from
+  `data`, and their flags land a cycle after the byte. The run flags and the
+  four address checks (bytes 5, 33, 37 and 41) follow a cycle later with
+  them. The receive MAC commits no frame below 64 bytes, so the last check
+  is written long before SUM reads it. An assertion stops on a check that
+  falls outside the receive state.
+- Request split (f74c271). Whether the ring end lies within 1,023 words is
+  decided from `fetch_address` in DECIDE and cleared after each request,
+  because a short piece ends exactly at the ring end and a full piece leaves
+  nothing to request. `request_more` is taken from a registered short-piece
+  flag instead of `request_left != piece`. An assertion checks the flag in
+  SPLIT, and a copy that never sets it stops on that assertion in
+  `tb/eth/run.sh`.
+- Parser checksums (c4cd175). With the compares gone, `data` into the
+  ones' complement adders was the worst path of all three seeds (three
+  levels, 3.5 to 4.3 ns of routing and up to 2.3 ns of it on the first wire).
+  The adders now read their own byte register, loaded from the slice FIFO
+  already placed in its half of the word by the parity that `index` will
+  have.
+- Builder last byte (63ec32f). `last_byte` was an 11-bit compare of
+  `index` with `last_index` in front of the state and the staging flags,
+  the end of six-level paths on seeds 1 and 3 after the checksum change. It
+  is now a register, set as the byte before the last is taken, and an
+  assertion compares it with the index in STREAM. The assertion checks the
+  flag, not the frame length, so a copy that ends record frames one byte
+  late passes it but fails `tb/eth/run.sh` (605 passed, 1 failed, on the
+  gap between datagrams).
+
+The testbench's summary lines are those of 34ab547 after every step (523 datagrams, 26 resent, go-back-N 120.3
+us after the last advancing acknowledge, 432 fills behind a datagram being
+sent).
+
+### Out of context
+
+The command of the previous section, seeds 1, 2 and 3 side by side, into
+`build/eth/ooc_after` (34ab547), `ooc_parser`, `ooc_sender`,
+`ooc_checksum` and `ooc_final`:
+
+| tx_clk, seeds 1 / 2 / 3 | MHz |
+|---|---|
+| 34ab547 | 164.42 / 166.78 / 165.70 |
+| parser compares | 170.91 / 156.18 / 165.18 |
+| request split | 170.21 / 162.65 / 160.62 |
+| parser checksums | 161.16 / 171.20 / 171.14 |
+| builder last byte | 167.14 / 171.44 / 176.06 |
+
+| Clock, seeds 1 / 2 / 3 | 34ab547 | after the four changes |
+|---|---|---|
+| tx_clk | 164.42 / 166.78 / 165.70 MHz | 167.14 / 171.44 / 176.06 MHz |
+| rx_clk | 192.79 / 176.62 / 191.83 MHz | 169.78 / 190.04 / 198.06 MHz |
+| control_clk | 223.46 / 207.86 / 223.91 MHz | 238.66 / 247.52 / 219.06 MHz |
+| LUT4 / CCU2C / FF (Yosys) | 3,392 / 656 / 3,904 | 3,370 / 642 / 3,922 |
+
+tx_clk meets 166 MHz on all three seeds of 63ec32f. No worst transmit path
+is in the parser or the builder now:
+
+```
+seed 1: 6 levels, 5.98 ns (4.28 routing) engine.word_valid -> engine.word_valid
+seed 2: 6 levels, 5.83 ns (4.12 routing) sender ack_refuse -> sender ack_refuse
+seed 3: 3 levels, 5.68 ns (4.60 routing) ring_sync.q -> sender ack_refuse
+```
+
+rx_clk seed 1 drops to 169.78 MHz on logic this pass does not touch, and
+still meets the target.
+
+Seed 2 of the compare change fell on the `data` to checksum path, which that
+change does not lengthen, so we read it as placement of the high-fanout
+`data` register. The checksum change then removed that path.
+
+### LUT levels
+
+Counted on the synthesized netlist as before, a carry chain as one level,
+over all clocks:
+
+| Register inputs behind | 34ab547 | parser compares | request split | parser checksums | builder last byte |
+|---|---|---|---|---|---|
+| 6 LUT levels | 3 | 8 | 2 | 3 | 7 |
+| 5 LUT levels | 50 | 40 | 51 | 48 | 85 |
+
+The target paths leave the list (`byte_is_*` behind the slice read,
+`rd_req_len` and `request_more`, `last_byte`), but the totals do not fall.
+Of the 85 endpoints at five levels on 63ec32f, 46 are clock enables in the
+transmit MAC behind one decode of its state register, which ABC mapped a
+level deeper on this netlist although eth_tx_mac.sv did not change.
+ABC maps the untouched logic differently on each netlist, so endpoints in
+the register engine, the register crossing, the register window and the
+sender's acknowledge logic move between four, five and six levels from one
+step to the next. A bound of four levels on every tx_clk path therefore
+needs those paths cut by registers or a depth-oriented mapping, not only
+the cuts made here.
+
+Not done:
+
+- The register engine's lookup enables (`hit`), left as they are.
+- The sender's acknowledge and accept logic (`ack_take`, `accept_one`) and
+  the register window's `high_data` into the sender, which are at five or six
+  levels in most of these netlists.
+- The routed images, so the effect in the full device is not measured.
+
+### Checks
+
+On the last commit:
+
+- `tb/eth/run.sh`: 603 passed, 0 failed, the count and summary lines of
+  34ab547. Record rate 946.68 Mb/s of a 946.68 Mb/s line limit.
+- `tb/eth/mutants.sh`: all 10 planted faults caught.
+- `tb/eth/xcheck.sh`: pass.
+- `make lint`: clean.
+- `JOBS=3 tb/top/regress.sh ci`: every result passes (56 PASS lines, the
+  shell map comparison and the reload chain among them). It also passes on
+  ca3f6dd and c4cd175.
