@@ -970,3 +970,234 @@ RATE sdram: 368406 words written, 368406 read, 761902 busy of 2192596 clocks, ef
 
 The four-state runs of the whole top level (`tb/xcheck/run.sh physics` and
 `calibration`) pass on the same tree.
+
+## Transmit paths of the routed images (LUT levels)
+
+The routed physics images and the six seeded reference runs of 5797657
+missed the transmit clock at 112.2 to 124.0 MHz. Their late transmit
+endpoints came back in the same classes on most seeds, each a short path
+that crossed the device with 1 to 2.3 ns per wire:
+
+```
+8.86  ethernet.engine.fetch_address_CCU2C_S1_2_A1_..._LUT4_Z_1_B...  -> engine.cache_data (five LUTs)
+9.17  ethernet.engine.reply_pending_TRELLIS_FF_Q_CE_LUT4_Z_D_...     (engine state into the cache write)
+8.42  ethernet.builder.last_byte_LUT4_D_Z_LUT4_D_Z_LUT4_Z_1_D_LUT4_D (sender slot flags into a builder enable)
+7.95  ethernet.builder.stage_payload_TRELLIS_FF_DI_Q_LUT4_B_Z_LUT4_Z_5 -> builder.out_data
+```
+
+We cut the levels in front of these registers:
+
+- The register engine names the cache word to write in its state and
+  writes it a cycle later, with the data picked by a registered one-hot
+  kind (an AND-OR of two LUT levels instead of the state decode followed by
+  a six-way select). The last word of a reply now lands three cycles after
+  DATA, long before the builder reads it behind the 42 header bytes.
+- The engine compares each reply cache word in halves against the peer
+  address, port and sequence number as the word is registered, so the
+  lookup step only ANDs two flags.
+- The record sender's `record_pending` is a register. It looks past the
+  done pulse to the next slot, so the builder still starts in its first
+  idle cycle. A fill, open or go-back shows a cycle later, and APPLY still
+  sees `record_busy` of a frame taken in that cycle, because it waits for
+  `slots_hidden`.
+- The builder's last stage holds the payload RAM and byte lane one-hot,
+  with the header byte cleared in payload bytes, so the output byte is an
+  AND-OR of the two read words.
+
+Out of context at 166 MHz, commit 34ab547 against the tree before it
+(b4a58ef), seeds 1, 2 and 3 side by side:
+
+```
+flow/ooc.sh ethernet_unit 166 "1 2 3" build/eth/ooc_after \
+  rtl/common/reset_sync.sv rtl/common/sync_bits.sv rtl/common/pulse_sync.sv \
+  rtl/common/reset_copy.sv rtl/common/async_fifo.sv rtl/common/sync_fifo.sv \
+  rtl/common/ram_sdp.sv rtl/common/ram_sdp_outreg.sv \
+  rtl/eth/eth_pkg.sv rtl/eth/eth_handshake.sv rtl/eth/eth_rx_mac.sv \
+  rtl/eth/eth_rx_parser.sv rtl/eth/eth_register_engine.sv \
+  rtl/eth/eth_record_sender.sv rtl/eth/eth_registers.sv rtl/eth/eth_tx_frame.sv \
+  rtl/eth/eth_tx_mac.sv rtl/eth/ethernet_unit.sv
+```
+
+| Clock, seeds 1 / 2 / 3 | b4a58ef | 34ab547 |
+|---|---|---|
+| tx_clk | 158.86 / 147.25 / 166.67 MHz | 164.42 / 166.78 / 165.70 MHz |
+| rx_clk | 180.44 / 187.13 / 185.60 MHz | 192.79 / 176.62 / 191.83 MHz |
+| control_clk | 231.00 / 245.76 / 236.35 MHz | 223.46 / 207.86 / 223.91 MHz |
+| LUT4 / CCU2C / FF (Yosys) | 3,400 / 656 / 3,903 | 3,392 / 656 / 3,904 |
+
+We counted LUT levels on the synthesized netlist, a carry chain as one
+level, from every flip-flop or RAM output to every flip-flop and RAM input
+(all clocks together):
+
+| Register inputs behind | b4a58ef | 34ab547 |
+|---|---|---|
+| 6 LUT levels | 6 | 3 |
+| 5 LUT levels | 72 | 50 |
+| of these, register engine | 21 | 7 |
+| of these, frame builder | 5 | 3 |
+| of these, record sender | 37 | 29 |
+
+The worst transmit paths out of context after the change have three to five
+levels with 4.0 to 4.6 ns of routing:
+
+```
+seed 1: 5 levels, 6.08 ns (4.58 routing) slice.read_ptr -> parser.byte_is_register_port
+seed 2: 5 levels, 6.00 ns (4.50 routing) slice.read_ptr -> parser.byte_is_register_port
+seed 3: 3 levels, 6.03 ns (3.97 routing) parser.data -> parser.ip_total
+```
+
+Not done, and so not yet at three to four levels everywhere:
+
+- The engine's lookup enables (`hit` and its fields, seven inputs at five
+  levels) and the sender's request split (`rd_req_len`, the 27 remaining
+  sender inputs at five levels).
+- The parser's compares of received fields. They are registered per byte
+  already, and the full-image paths there are three levels with a
+  high-fanout `data` register (3.3 ns on its first wire), so a copy of
+  `data` for the compares is the next step.
+- The `buffer.return_fifo` endpoints are inside the FIFO's read side. The
+  sender's `rd_ready` is already the constant 1, so nothing is left to
+  change from the sender side.
+
+The routed images were not rebuilt with this change, so its effect on the
+transmit clock in the full device is not measured.
+
+### Checks
+
+- `tb/eth/run.sh`: 603 passed, 0 failed (604 on b4a58ef with the same
+  523 datagrams). The one check fewer is a "record datagram arrives"
+  check, because a datagram whose slot is filled while the builder waits
+  now starts a cycle later, which moves the random stream's resends (26
+  against 23). The record rate is unchanged at 946.68 Mb/s (1,538 byte
+  times per datagram, usually 12 idle cycles between frames).
+- `tb/eth/mutants.sh`: all 10 planted faults caught.
+- `tb/eth/xcheck.sh`: pass (376 outputs sampled, 0 unknown or wrong).
+- `make lint`: clean.
+- `JOBS=3 tb/top/regress.sh ci` on 34ab547: every result passes (56 PASS
+  lines, the shell map comparison and the reload chain among them).
+
+## Second pass on the transmit levels
+
+The worst transmit path of 34ab547 on seeds 1 and 2 ran from the slice
+FIFO's read pointer through the distributed-RAM read into the parser's byte
+compares, five LUT levels, because Yosys chained each 8-bit compare over four
+LUTs behind the RAM read:
+
+```
+5 levels, 6.08 ns (4.58 routing) slice.read_ptr -> parser.byte_is_register_port
+```
+
+We made four changes, one commit each:
+
+- Parser compares (ca3f6dd). The address compares read their own copy of
+  the byte register, which has no reset so that Yosys keeps it apart from
+  `data`, and their flags land a cycle after the byte. The run flags and the
+  four address checks (bytes 5, 33, 37 and 41) follow a cycle later with
+  them. The receive MAC commits no frame below 64 bytes, so the last check
+  is written long before SUM reads it. An assertion stops on a check that
+  falls outside the receive state.
+- Request split (f74c271). Whether the ring end lies within 1,023 words is
+  decided from `fetch_address` in DECIDE and cleared after each request,
+  because a short piece ends exactly at the ring end and a full piece leaves
+  nothing to request. `request_more` is taken from a registered short-piece
+  flag instead of `request_left != piece`. An assertion checks the flag in
+  SPLIT, and a copy that never sets it stops on that assertion in
+  `tb/eth/run.sh`.
+- Parser checksums (c4cd175). With the compares gone, `data` into the
+  ones' complement adders was the worst path of all three seeds (three
+  levels, 3.5 to 4.3 ns of routing and up to 2.3 ns of it on the first wire).
+  The adders now read their own byte register, loaded from the slice FIFO
+  already placed in its half of the word by the parity that `index` will
+  have.
+- Builder last byte (63ec32f). `last_byte` was an 11-bit compare of
+  `index` with `last_index` in front of the state and the staging flags,
+  the end of six-level paths on seeds 1 and 3 after the checksum change. It
+  is now a register, set as the byte before the last is taken, and an
+  assertion compares it with the index in STREAM. The assertion checks the
+  flag, not the frame length, so a copy that ends record frames one byte
+  late passes it but fails `tb/eth/run.sh` (605 passed, 1 failed, on the
+  gap between datagrams).
+
+The testbench's summary lines are those of 34ab547 after every step (523 datagrams, 26 resent, go-back-N 120.3
+us after the last advancing acknowledge, 432 fills behind a datagram being
+sent).
+
+### Out of context
+
+The command of the previous section, seeds 1, 2 and 3 side by side, into
+`build/eth/ooc_after` (34ab547), `ooc_parser`, `ooc_sender`,
+`ooc_checksum` and `ooc_final`:
+
+| tx_clk, seeds 1 / 2 / 3 | MHz |
+|---|---|
+| 34ab547 | 164.42 / 166.78 / 165.70 |
+| parser compares | 170.91 / 156.18 / 165.18 |
+| request split | 170.21 / 162.65 / 160.62 |
+| parser checksums | 161.16 / 171.20 / 171.14 |
+| builder last byte | 167.14 / 171.44 / 176.06 |
+
+| Clock, seeds 1 / 2 / 3 | 34ab547 | after the four changes |
+|---|---|---|
+| tx_clk | 164.42 / 166.78 / 165.70 MHz | 167.14 / 171.44 / 176.06 MHz |
+| rx_clk | 192.79 / 176.62 / 191.83 MHz | 169.78 / 190.04 / 198.06 MHz |
+| control_clk | 223.46 / 207.86 / 223.91 MHz | 238.66 / 247.52 / 219.06 MHz |
+| LUT4 / CCU2C / FF (Yosys) | 3,392 / 656 / 3,904 | 3,370 / 642 / 3,922 |
+
+tx_clk meets 166 MHz on all three seeds of 63ec32f. No worst transmit path
+is in the parser or the builder now:
+
+```
+seed 1: 6 levels, 5.98 ns (4.28 routing) engine.word_valid -> engine.word_valid
+seed 2: 6 levels, 5.83 ns (4.12 routing) sender ack_refuse -> sender ack_refuse
+seed 3: 3 levels, 5.68 ns (4.60 routing) ring_sync.q -> sender ack_refuse
+```
+
+rx_clk seed 1 drops to 169.78 MHz on logic this pass does not touch, and
+still meets the target.
+
+Seed 2 of the compare change fell on the `data` to checksum path, which that
+change does not lengthen, so we read it as placement of the high-fanout
+`data` register. The checksum change then removed that path.
+
+### LUT levels
+
+Counted on the synthesized netlist as before, a carry chain as one level,
+over all clocks:
+
+| Register inputs behind | 34ab547 | parser compares | request split | parser checksums | builder last byte |
+|---|---|---|---|---|---|
+| 6 LUT levels | 3 | 8 | 2 | 3 | 7 |
+| 5 LUT levels | 50 | 40 | 51 | 48 | 85 |
+
+The target paths leave the list (`byte_is_*` behind the slice read,
+`rd_req_len` and `request_more`, `last_byte`), but the totals do not fall.
+Of the 85 endpoints at five levels on 63ec32f, 46 are clock enables in the
+transmit MAC behind one decode of its state register, which ABC mapped a
+level deeper on this netlist although eth_tx_mac.sv did not change.
+ABC maps the untouched logic differently on each netlist, so endpoints in
+the register engine, the register crossing, the register window and the
+sender's acknowledge logic move between four, five and six levels from one
+step to the next. A bound of four levels on every tx_clk path therefore
+needs those paths cut by registers or a depth-oriented mapping, not only
+the cuts made here.
+
+Not done:
+
+- The register engine's lookup enables (`hit`), left as they are.
+- The sender's acknowledge and accept logic (`ack_take`, `accept_one`) and
+  the register window's `high_data` into the sender, which are at five or six
+  levels in most of these netlists.
+- The routed images, so the effect in the full device is not measured.
+
+### Checks
+
+On the last commit:
+
+- `tb/eth/run.sh`: 603 passed, 0 failed, the count and summary lines of
+  34ab547. Record rate 946.68 Mb/s of a 946.68 Mb/s line limit.
+- `tb/eth/mutants.sh`: all 10 planted faults caught.
+- `tb/eth/xcheck.sh`: pass.
+- `make lint`: clean.
+- `JOBS=3 tb/top/regress.sh ci`: every result passes (56 PASS lines, the
+  shell map comparison and the reload chain among them). It also passes on
+  ca3f6dd and c4cd175.
