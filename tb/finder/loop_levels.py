@@ -3,13 +3,15 @@
 netlist (Yosys JSON) and fails when the deepest path into one of them passes
 more than LIMIT levels.
 
-usage: tb/finder/loop_levels.py NETLIST.json TOP LIMIT [--cone NET]... REGISTER...
+usage: tb/finder/loop_levels.py NETLIST.json TOP LIMIT [--all] [--cone NET]... REGISTER...
 
 REGISTER is a net name, and every flip-flop whose output net is that net or
 one of its bits, or whose cell name Yosys derived from it, counts. Each
 --cone NET adds every flip-flop, block RAM, multiplier and distributed-RAM
 write that the net, or the logic in front of it back to registers, reaches
-through logic. These are grouped by the cell names Yosys gave them, because
+through logic. --all adds every register, block RAM, multiplier and
+distributed-RAM write of the module, prints how many inputs sit at each
+depth, and reports only the groups deeper than LIMIT. These are grouped by the cell names Yosys gave them, because
 synthesis drops the names of most registers behind the walk decision. A LUT,
 a distributed-RAM read and a carry cell entered through a data input each
 count as one level. A carry cell entered through its carry input adds no
@@ -17,6 +19,8 @@ level, because the carry runs on dedicated wiring. Block RAM and multiplier
 outputs and top-level inputs count as registers."""
 import json
 import sys
+
+sys.setrecursionlimit(100000)
 from collections import defaultdict
 
 LUTS = {"LUT4", "PFUMX", "L6MUX21"}
@@ -40,6 +44,8 @@ def port_base(port):
 
 def main():
     arguments = sys.argv[1:]
+    every = "--all" in arguments
+    arguments = [argument for argument in arguments if argument != "--all"]
     cones = []
     while "--cone" in arguments:
         index = arguments.index("--cone")
@@ -47,8 +53,8 @@ def main():
             fail("--cone needs a net name")
         cones.append(arguments[index + 1])
         del arguments[index:index + 2]
-    if len(arguments) < 3 or (len(arguments) < 4 and not cones):
-        fail("usage: tb/finder/loop_levels.py NETLIST.json TOP LIMIT [--cone NET]... REGISTER...")
+    if len(arguments) < 3 or (len(arguments) < 4 and not cones and not every):
+        fail("usage: tb/finder/loop_levels.py NETLIST.json TOP LIMIT [--all] [--cone NET]... REGISTER...")
     netlist, top, limit, registers = arguments[0], arguments[1], int(arguments[2]), arguments[3:]
     try:
         with open(netlist) as handle:
@@ -163,14 +169,34 @@ def main():
                 else:
                     fail(f"unknown reader {cell_type} {name}.{port}")
 
+    def endpoint_inputs(name):
+        cell_type = cells[name]["type"]
+        return [(name, port, bit) for port, bit in inputs(name, ("DI", "CE", "LSR", "M") if cell_type == "TRELLIS_FF" else None)
+                if not (cell_type == RAM and port_base(port) == "RAD")]
+
+    # EVERY ENDPOINT OF THE MODULE
+    # Groups within the limit are left out of the listing, cone groups aside.
+    shown = set(endpoints)
+    if every:
+        depths = defaultdict(int)
+        for name, cell in cells.items():
+            if cell["type"] in STARTS or cell["type"] == RAM:
+                group = name.split("_TRELLIS_FF")[0] if cell["type"] == "TRELLIS_FF" else name
+                endpoints[group].add(name)
+                for _, _, bit in endpoint_inputs(name):
+                    depths[back(bit)[0]] += 1
+        print("inputs by depth: " + ", ".join(f"{level}: {count}" for level, count in sorted(depths.items())))
+
     # DEEPEST PATH INTO EACH GROUP
-    def report(label, count, unit, ends):
+    def report(label, count, unit, ends, always=True):
         worst = None
         for name, port, bit in ends:
             levels, carry, path = back(bit)
             if worst is None or (levels, carry) > worst[:2]:
                 worst = (levels, carry, path, f"{name}.{port}")
         levels, carry, path, end = worst
+        if levels <= limit and not always:
+            return False
         verdict = "FAIL" if levels > limit else "ok"
         print(f"{verdict:4} {label} ({count} {unit}): {levels} levels"
               + (" through a carry chain" if carry else "") + (f", limit {limit}" if levels > limit else ""))
@@ -179,10 +205,8 @@ def main():
 
     status = 0
     for group in sorted(endpoints):
-        ends = [(name, port, bit) for name in sorted(endpoints[group])
-                for port, bit in inputs(name, ("DI", "CE", "LSR", "M") if cells[name]["type"] == "TRELLIS_FF" else None)
-                if not (cells[name]["type"] == RAM and port_base(port) == "RAD")]
-        if report(group, len(endpoints[group]), "cells", ends):
+        ends = [end for name in sorted(endpoints[group]) for end in endpoint_inputs(name)]
+        if ends and report(group, len(endpoints[group]), "cells", ends, group in shown):
             status = 1
 
     for register in registers:
