@@ -211,10 +211,14 @@ module cluster_finder
   probe_t      walk_probe;
   token_t      token;
   candidate_t  token_candidate;
+  logic [21:0] walk_key;               // kind, lo and hi of the head
+  logic [21:0] walk_key_next;
   logic [19:0] token_key;
   logic [19:0] token_key_next;
 
-  finder_queue #(.WIDTH(PROBE_WIDTH), .DEPTH(FORWARD_DEPTH), .KEY_WIDTH(20), .KEY_ONLY(1'b1)) walk_queue (
+  // The head's kind comes from the key register too, so the walk decision
+  // starts from flip-flops and not from a distributed-RAM read.
+  finder_queue #(.WIDTH(PROBE_WIDTH), .DEPTH(FORWARD_DEPTH), .KEY_WIDTH(22), .KEY_ONLY(1'b1)) walk_queue (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(forward),
@@ -222,12 +226,14 @@ module cluster_finder
     .in_data(probe),
     .head_valid(walk_valid),
     .head_data(walk_probe),
-    .head_key(token_key),
-    .key_next(token_key_next),
+    .head_key(walk_key),
+    .key_next(walk_key_next),
     .pop(token_pop),
     .fill(forward_fill)
   );
 
+  assign token_key = walk_key[19:0];
+  assign token_key_next = walk_key_next[19:0];
   assign token_valid = walk_valid && sums_valid_head;
 
   always_comb begin

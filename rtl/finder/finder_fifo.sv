@@ -40,12 +40,12 @@ module finder_fifo #(
   // The RAM output register is the third place of the head. It holds its word
   // while both slots are full, and every step is decided on registered slot
   // indices, so the pop reaches neither the RAM nor the wide slot enables.
+  // The head flag is registered as well, from the step's own move and pop.
   // Fill counts the words still in the RAM only.
   assign fill = write_ptr - read_ptr;
   assign slots_full = slot_write == {~slot_read[1], slot_read[0]};
   assign move = read_valid && !slots_full;
   assign read_issue = read_ptr != write_ptr && (!read_valid || move);
-  assign head_valid = slot_write != slot_read;
   assign head_data = slot_read[0] ? slot_odd : slot_even;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -55,12 +55,14 @@ module finder_fifo #(
       read_valid <= 1'b0;
       slot_write <= '0;
       slot_read <= '0;
+      head_valid <= 1'b0;
     end else begin
       if (push) write_ptr <= write_ptr + 1'b1;
       if (read_issue) read_ptr <= read_ptr + 1'b1;
       if (read_issue || move) read_valid <= read_issue;
       if (move) slot_write <= slot_write + 2'd1;
       if (pop) slot_read <= slot_read + 2'd1;
+      head_valid <= move || (pop ? slots_full : head_valid);
     end
   end
 

@@ -198,20 +198,23 @@ module finder_merge
   logic [10:0] flush_done_total;       // and finished beside the walk
   logic        flush_open;             // the two totals differ
   logic [10:0] flush_added_pad;
-  logic [10:0] flush_done_next;
+  logic [10:0] flush_done_next;        // flush_done_total + 1, registered
   // Packed, so synthesis keeps the two places in flip-flops
   logic [1:0][1:0]  marker_kind;       // event markers held until the flush reaches them
   logic [1:0][47:0] marker_data;
   logic [1:0][10:0] marker_position;   // flush count at which each marker leaves
   logic [1:0]  marker_write;
   logic [1:0]  marker_read;
-  logic        marker_held;
+  logic [1:0]  marker_at;              // each place's position equals flush_done_total
+  logic        marker_held;            // marker_write != marker_read, registered
   logic        marker_full;
   logic [4:0] output_total;
   logic       output_room;             // a step may finish a cluster
   logic       finish_allowed;
   logic       marker_room;
   logic [9:0] list_total;              // entries placed and not yet popped
+  logic [9:0] list_total_up;
+  logic [9:0] list_total_down;
   logic       list_room;               // a whole pad more still fits the list
 
   candidate_t candidate;
@@ -243,9 +246,8 @@ module finder_merge
   // Clusters that no candidate can reach any more are finished one per cycle
   // beside the walk, so a pad gap or a pad's tail costs no walk steps. They
   // sit at the head of the list, ahead of the clusters the walk compares.
-  assign marker_held = marker_write != marker_read;
   assign marker_full = marker_write == {~marker_read[1], marker_read[0]};
-  assign marker_due = marker_held && marker_position[marker_read[0]] == flush_done_total;
+  assign marker_due = marker_held && marker_at[marker_read[0]];
   assign marker_emit = marker_due && marker_room;
   assign flushing = flush_open || marker_held;
   assign finish_allowed = output_room || !pace_output;
@@ -265,8 +267,23 @@ module finder_merge
   assign event_step = token_valid && (token.kind == TOKEN_EVENT_START || token.kind == TOKEN_EVENT_END)
                    && !s_overlapped && !marker_full;
   assign flush_after_event = flush_added_total + 11'(remaining) + 11'(current_count);
+  assign list_total_up = list_total + 10'd1;
+  assign list_total_down = list_total - 10'd1;
+
+  // An event step hands the flush backlog, the unvisited tail and the current
+  // pad's entries to the flush. None of them is negative and their sum stays
+  // far below 2,048, so the sum is zero only when all three are, and one only
+  // when exactly one of them is.
+  logic flush_ahead_none;              // flush_after_event equals flush_done_total
+  logic flush_ahead_one;               // and flush_done_next
+  logic backlog_one;
+
+  assign backlog_one = flush_added_total == flush_done_next;
+  assign flush_ahead_none = !flush_open && !have_stored && current_count == 9'd0;
+  assign flush_ahead_one = (backlog_one && !have_stored && current_count == 9'd0)
+                        || (!flush_open && remaining == 9'd1 && current_count == 9'd0)
+                        || (!flush_open && !have_stored && current_count == 9'd1);
   assign flush_added_pad = flush_added_total + 11'(remaining);
-  assign flush_done_next = flush_done_total + 11'd1;
   assign marker_step = pad_step || event_step;
 
   // PLACEMENT
@@ -364,9 +381,12 @@ module finder_merge
       current_count <= '0;
       flush_added_total <= '0;
       flush_done_total <= '0;
+      flush_done_next <= 11'd1;
       flush_open <= 1'b0;
       marker_write <= '0;
       marker_read <= '0;
+      marker_held <= 1'b0;
+      marker_at <= '0;
       list_total <= '0;
       list_room <= 1'b1;
       placed <= 1'b0;
@@ -407,7 +427,10 @@ module finder_merge
       // only selects one
       if (pad_step && adjacent) flush_added_total <= flush_added_pad;
       else if (marker_step) flush_added_total <= flush_after_event;
-      if (flush_step) flush_done_total <= flush_done_next;
+      if (flush_step) begin
+        flush_done_total <= flush_done_next;
+        flush_done_next <= flush_done_next + 11'd1;
+      end
 
       if (pad_step && adjacent) flush_open <= flush_step ? flush_added_pad != flush_done_next
                                                          : flush_added_pad != flush_done_total;
@@ -435,16 +458,32 @@ module finder_merge
       // An adjacent pad with stored clusters is started regardless, because
       // its candidates place nothing until the flush has drained, and the
       // unvisited tail it hands to the flush would otherwise block it.
-      list_total <= list_total + 10'(candidate_done) - 10'(list_pop);
       case ({candidate_done, list_pop})
-        2'b10: list_room <= list_total <= 10'(CANDIDATES_PER_PAD - 1);
-        2'b01: list_room <= list_total <= 10'(CANDIDATES_PER_PAD + 1);
+        2'b10: begin
+          list_total <= list_total_up;
+          list_room <= list_total <= 10'(CANDIDATES_PER_PAD - 1);
+        end
+        2'b01: begin
+          list_total <= list_total_down;
+          list_room <= list_total <= 10'(CANDIDATES_PER_PAD + 1);
+        end
         default: list_room <= list_total <= 10'(CANDIDATES_PER_PAD);
       endcase
 
       // HELD MARKERS
       if (marker_emit) marker_read <= marker_read + 2'd1;
       if (event_step) marker_write <= marker_write + 2'd1;
+      marker_held <= event_step || (marker_emit ? marker_full : marker_held);
+
+      // Whether a place has come due is kept as a flag, so the flush step sees
+      // no compare. A new marker is due when nothing is left to flush before
+      // it, or only the one cluster that this cycle's flush step finishes.
+      for (int place = 0; place < 2; place++) begin
+        if (event_step && marker_write[0] == 1'(place))
+          marker_at[place] <= flush_step ? flush_ahead_one : flush_ahead_none;
+        else if (flush_step)
+          marker_at[place] <= marker_position[place] == flush_done_next;
+      end
     end
   end
 

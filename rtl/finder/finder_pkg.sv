@@ -57,9 +57,10 @@ package finder_pkg;
   localparam int TOKEN_SUMS_WIDTH = $bits(token_sums_t);
 
   // Narrow copy of a token for the peak test and the merge walk
+  // Kind, lo and hi sit at the bottom, where the walk queue keeps its key.
   typedef struct packed {
-    logic [1:0] kind;
     logic [9:0] qmax;
+    logic [1:0] kind;
     logic [9:0] lo;             // marker payload bits on a marker
     logic [9:0] hi;
   } probe_t;

@@ -26,6 +26,7 @@ module finder_queue #(
   logic [ADDR_WIDTH:0]  write_ptr;
   logic [ADDR_WIDTH:0]  read_ptr;
   logic [ADDR_WIDTH:0]  read_next;
+  logic                 several;          // fill is two or more
   logic [KEY_WIDTH-1:0] key_stay;
   logic [KEY_WIDTH-1:0] key_pop;
   logic                 room;
@@ -34,21 +35,28 @@ module finder_queue #(
   assign fill = write_ptr - read_ptr;
   assign in_ready = room && rst_n;
   assign head_data[WIDTH-1:BODY_LOW] = mem[read_ptr[ADDR_WIDTH-1:0]];
-  assign read_next = read_ptr + 1'b1;
   assign key_next = key_pop;
 
-  // Head and room flags are registered from the step's own push and pop, so
-  // the reader and the writer see no pointer compare.
+  // Head and room flags, the next read address and whether a second word
+  // waits are registered from the step's own push and pop, so the reader and
+  // the writer see no pointer compare or increment.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
+      read_next <= (ADDR_WIDTH+1)'(1);
+      several <= 1'b0;
       head_valid <= 1'b0;
       room <= 1'b1;
     end else begin
       if (in_valid) write_ptr <= write_ptr + 1'b1;
-      if (pop) read_ptr <= read_next;
-      head_valid <= in_valid || (pop ? fill >= (ADDR_WIDTH+1)'(2) : head_valid);
+      if (pop) begin
+        read_ptr <= read_next;
+        read_next <= read_next + 1'b1;
+      end
+      head_valid <= in_valid || (pop ? several : head_valid);
+      several <= pop ? (in_valid ? several : fill >= (ADDR_WIDTH+1)'(3))
+                     : (in_valid ? head_valid : several);
       room <= pop || (in_valid ? fill != (ADDR_WIDTH+1)'(DEPTH - 1) : room);
     end
   end
@@ -56,7 +64,7 @@ module finder_queue #(
   // Both possible next heads are prepared beside the reader, and the pop only
   // picks one of them.
   assign key_stay = head_valid ? head_key : in_data[KEY_WIDTH-1:0];
-  assign key_pop = fill >= (ADDR_WIDTH+1)'(2) ? key_mem[read_next[ADDR_WIDTH-1:0]] : in_data[KEY_WIDTH-1:0];
+  assign key_pop = several ? key_mem[read_next[ADDR_WIDTH-1:0]] : in_data[KEY_WIDTH-1:0];
 
   always_ff @(posedge clk) begin
     if (in_valid) begin

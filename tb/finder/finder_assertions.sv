@@ -7,6 +7,7 @@ module finder_merge_checks (
   input logic [9:0] list_total,
   input logic [10:0] flush_added_total,
   input logic [10:0] flush_done_total,
+  input logic [10:0] flush_done_next,
   input logic [4:0] output_total,
   input logic       output_room,
   input logic       queue_write,
@@ -31,6 +32,9 @@ module finder_merge_checks (
   input logic       flush_step,
   input logic [1:0] marker_write,
   input logic [1:0] marker_read,
+  input logic       marker_held,
+  input logic [1:0] marker_at,
+  input logic [1:0][10:0] marker_position,
   input logic       flush_open,
   input finder_pkg::action_t a,
   input logic [9:0] base_tmin,
@@ -80,7 +84,15 @@ module finder_merge_checks (
   assert property (@(posedge clk) disable iff (!rst_n) output_room == $past(output_total <= 5'd12));
 
   // HELD MARKERS
+  // The registered flags follow the places and the flush count. A place that
+  // holds no marker is not checked, because its position is never cleared.
   assert property (@(posedge clk) disable iff (!rst_n) 2'(marker_write - marker_read) <= 2'd2);
+  assert property (@(posedge clk) disable iff (!rst_n) marker_held == (marker_write != marker_read));
+  assert property (@(posedge clk) disable iff (!rst_n) flush_done_next == flush_done_total + 11'd1);
+  assert property (@(posedge clk) disable iff (!rst_n) marker_held
+    |-> marker_at[marker_read[0]] == (marker_position[marker_read[0]] == flush_done_total));
+  assert property (@(posedge clk) disable iff (!rst_n) 2'(marker_write - marker_read) == 2'd2
+    |-> marker_at[~marker_read[0]] == (marker_position[~marker_read[0]] == flush_done_total));
 
   // PENDING ENTRY
   // A new pending entry may only replace one that is written in the same cycle.
@@ -184,7 +196,10 @@ module finder_queue_checks #(
   input logic                in_ready,
   input logic                pop,
   input logic                head_valid,
-  input logic [ADDR_WIDTH:0] fill
+  input logic [ADDR_WIDTH:0] fill,
+  input logic [ADDR_WIDTH:0] read_ptr,
+  input logic [ADDR_WIDTH:0] read_next,
+  input logic                several
 );
 
   assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> in_ready);
@@ -192,6 +207,8 @@ module finder_queue_checks #(
   // The registered flags follow the pointers.
   assert property (@(posedge clk) disable iff (!rst_n) head_valid == (fill != '0));
   assert property (@(posedge clk) disable iff (!rst_n) in_ready == (fill != (ADDR_WIDTH+1)'(DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n) several == (fill >= (ADDR_WIDTH+1)'(2)));
+  assert property (@(posedge clk) disable iff (!rst_n) read_next == read_ptr + 1'b1);
 
 endmodule
 
@@ -212,6 +229,8 @@ module finder_fifo_checks #(
   input logic                nearly_full,
   input logic                slots_full,
   input logic                read_valid,
+  input logic [1:0]          slot_write,
+  input logic [1:0]          slot_read,
   input logic [1:0]          top_last,
   input logic                push_last,
   input logic                read_last
@@ -220,6 +239,7 @@ module finder_fifo_checks #(
   assert property (@(posedge clk) disable iff (!rst_n) fill <= (ADDR_WIDTH+1)'(DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) push |-> fill < (ADDR_WIDTH+1)'(DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) head_valid == (slot_write != slot_read));
   // The memory is built without a read-during-write guard.
   assert property (@(posedge clk) disable iff (!rst_n)
     !(push && read_issue && write_ptr[ADDR_WIDTH-1:0] == read_ptr[ADDR_WIDTH-1:0]));
