@@ -270,19 +270,25 @@ module finder_merge
   assign list_total_up = list_total + 10'd1;
   assign list_total_down = list_total - 10'd1;
 
-  // An event step hands the flush backlog, the unvisited tail and the current
-  // pad's entries to the flush. None of them is negative and their sum stays
-  // far below 2,048, so the sum is zero only when all three are, and one only
-  // when exactly one of them is.
+  // The compares of a new flush total with flush_done_total and
+  // flush_done_next are made without its adders. An event step hands the
+  // flush backlog, the unvisited tail and the current pad's entries to the
+  // flush, and an adjacent pad step the first two. None of them is negative
+  // and their sum stays far below 2,048, so the sum is zero only when all its
+  // terms are. The compare with flush_done_next is read only in a flush step,
+  // which needs a backlog, so the sum is one only when the backlog is one
+  // and the other terms are zero.
   logic flush_ahead_none;              // flush_after_event equals flush_done_total
   logic flush_ahead_one;               // and flush_done_next
+  logic pad_ahead_none;                // flush_added_pad equals flush_done_total
+  logic pad_ahead_one;                 // and flush_done_next
   logic backlog_one;
 
   assign backlog_one = flush_added_total == flush_done_next;
+  assign pad_ahead_none = !flush_open && !have_stored;
+  assign pad_ahead_one = backlog_one && !have_stored;
   assign flush_ahead_none = !flush_open && !have_stored && current_count == 9'd0;
-  assign flush_ahead_one = (backlog_one && !have_stored && current_count == 9'd0)
-                        || (!flush_open && remaining == 9'd1 && current_count == 9'd0)
-                        || (!flush_open && !have_stored && current_count == 9'd1);
+  assign flush_ahead_one = backlog_one && !have_stored && current_count == 9'd0;
   assign flush_added_pad = flush_added_total + 11'(remaining);
   assign marker_step = pad_step || event_step;
 
@@ -432,11 +438,9 @@ module finder_merge
         flush_done_next <= flush_done_next + 11'd1;
       end
 
-      if (pad_step && adjacent) flush_open <= flush_step ? flush_added_pad != flush_done_next
-                                                         : flush_added_pad != flush_done_total;
-      else if (marker_step) flush_open <= flush_step ? flush_after_event != flush_done_next
-                                                     : flush_after_event != flush_done_total;
-      else if (flush_step) flush_open <= flush_added_total != flush_done_next;
+      if (pad_step && adjacent) flush_open <= flush_step ? !pad_ahead_one : !pad_ahead_none;
+      else if (marker_step) flush_open <= flush_step ? !flush_ahead_one : !flush_ahead_none;
+      else if (flush_step) flush_open <= !backlog_one;
       if (pad_step) begin
         remaining <= adjacent ? current_count : 9'd0;
         have_stored <= adjacent && current_count != 9'd0;
