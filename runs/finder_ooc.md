@@ -665,3 +665,96 @@ What this leaves for a next attempt:
 
 - The routed images, and placement and routing of any version in this section beyond seeds 1 to 3 out of context.
 - The full-length cases, `tb/finder/run_formal.sh` and `tb/core/run.sh` on the version that was not kept. Of the twelve faults planted one at a time in it, eleven failed their own assertion on `basic_clusters` (the head and fill flags of both queue kinds, the held, full and reached marker flags, `count_open`, the registered `flush_done_total + 1`, the token's valid flag, the keys' order, the new `flush_open` rule and the one-hot moves). A marker written in a flush step that took its place without that step passed there and on `twelve_events`, `row_end_burst`, `record_limit` and `candidate_overflow`, so no committed case writes an event marker in the cycle of the flush's last step, and that rule was not seen to fail.
+
+## Logic levels of the walk loops
+
+In the routed physics images of round 9 the core clock ended on the finders on every seed (65.4 to 74.8 MHz). The late paths are short in logic and long in wire, and each LUT level in the full device costs 1 to 2 ns of routing:
+
+```
+15.02 ns  token_pop -> candidate_done (5 LUTs) -> list.pop (2 LUTs) -> adjacent (2 LUTs)        img/physics seed 2
+14.26 ns  list.pop -> marker position compare (3 LUTs) -> flush_step -> LUT -> 10-bit carry      pnr9/physics seed 4
+```
+
+The second path runs through the compare of the held marker's position with `flush_done_total`, which sat inside `flush_step` and so inside the list pop. We took out of the walk loop what can be known a cycle earlier, in two commits:
+
+- `marker_at` keeps, for each marker place, whether its position equals `flush_done_total`. A flush step loads it from a compare of the position with a registered `flush_done_total + 1`, and an event step from flags of the terms the marker waits for. `marker_held` is a register too, so `marker_due` is one LUT (2f09684).
+- `list_total` takes `list_total + 1` or `- 1`, formed beside the step, instead of an adder with the pops on its carry input (2f09684).
+- The walk queue keeps the head's kind in its key register (`probe_t` now has kind, lo and hi at the bottom), so the walk decision no longer starts with a distributed-RAM read (2f09684).
+- Both `finder_queue`s register their next read address and whether two or more words wait, and the block-RAM FIFO registers its head flag from its own move and pop (2f09684).
+- `flush_open` is loaded from the same flags instead of the compares of `flush_after_event` and `flush_added_pad` with the done totals, which passed two adders and an 11-bit compare. The backlog, the unvisited tail and the current pad's entries are never negative, so their sum is zero only when each is, and a flush step needs a backlog, so the sum is one there only when the backlog is one and the rest zero.
+
+Every new flag has an assertion against what it replaces (`tb/finder/finder_assertions.sv`), and `flush_open` keeps its own. We planted five faults one at a time, and each failed an assertion: the new-marker rule without the one-cluster case (on `plane_edges`, not on `basic_clusters`, `record_limit`, `row_end_burst` or `candidate_overflow`), the two-or-more flag taken at a fill of two, the FIFO head flag cleared on every pop, `marker_held` cleared on every emit and `flush_open` set on every flush step (these four on `basic_clusters`). A first version of the flags also carried the terms in which the tail or the current pad is the one cluster. These are read only without a backlog, where no flush step happens, and removing one passed `basic_clusters`, `record_limit`, `row_end_burst` and `plane_edges`, so they were left out.
+
+### Levels
+
+`tb/finder/loop_levels.py --all` now counts the levels in front of every register, block-RAM, multiplier and distributed-RAM input of the netlist and lists the groups deeper than the limit. The physics image maps its core for the depth of each register input (`SYNTH_LUT_DEPTH=1`), so we counted that mapping, and the default mapping of `tb/finder/ooc.sh` beside it:
+
+| Register | b4a58ef, depth mapping | 2f09684, depth mapping | After, depth mapping | b4a58ef, default | After, default |
+|---|---|---|---|---|---|
+| `walk_queue.head_key` | 6 | 5 | 6 | 8 | 8 |
+| `walk_queue.read_ptr` | 5 | 4 | 5 | 6 | 7 |
+| `merge_walk.list.head_key` | 6 | 5 | 5 | 8 | 8 |
+| `merge_walk.list.slot_read` | 6 | 5 | 5 | 7 | 7 |
+| `merge_walk.body_read` | 6 | 5 | 5 | 7 | 7 |
+| `merge_walk.moved` | 6 | 5 | 5 | 7 | 8 |
+| `peak_queue.read_ptr` | 5 | 5 | 5 | 5 | 6 |
+| `merge_walk.a` | 6 | 7 | 7 | 8 | 8 |
+| `probe_pop` (peak test) | 7 | 7 | 7 | 7 | 7 |
+
+| Inputs by depth | 5 | 6 | 7 | 8 | Groups deeper than 4 |
+|---|---|---|---|---|---|
+| b4a58ef, depth mapping | 168 | 155 | 68 | 2 | 84 |
+| 2f09684, depth mapping | 251 | 40 | 59 | 3 | 63 |
+| After, depth mapping | 245 | 58 | 59 | 4 | 67 |
+| b4a58ef, default | 528 | 176 | 175 | 94 | 248 |
+| After, default | 507 | 146 | 218 | 123 | 213 |
+
+With the default mapping the loop counts do not move, as the earlier attempts found, because that mapper relaxes every path to the deepest one in the finder (8 levels before and after). With the depth mapping the pop loop lost one level, and the inputs at six levels or more fell from 225 to 121.
+
+The target of four levels on every finder path is not met. The walk's pops decide in one cycle from about 28 flip-flops (the picked key compares and the moves that pick them, the two queue heads and the token kind, the peak flag, the stored-cluster, flush, marker and output-room flags), which needs three LUT levels at best, and every register the pops update adds at least one. Four is therefore the floor of this loop, and the mapper reaches five. Going lower means splitting a walk step over two cycles, which the design review table rejects for its rate (pads of 512 candidates alternating with one-sample pads need 2,050 cycles per pair against 1,291). The peak test's loop (probe head, extent compares, `probe_pop`) is now the deepest in the depth mapping at seven levels and is unchanged. The action register `a` reaches seven through the cancel compare and the step.
+
+The mapper rebuilds the pop logic differently for every small change, so one netlist per change does not separate the change from the mapping. The last commit alone moved `walk_queue.head_key` from five levels back to six, although it only removed logic from the cone of `flush_open`.
+
+### Timing and area
+
+Out of context at 100 MHz, seeds side by side:
+
+```
+SEEDS="1 2 3" tb/finder/ooc.sh
+SYNTH_LUT_DEPTH=1 flow/ooc.sh cluster_finder 100 "1 2 3" <out> <the files of tb/finder/ooc.sh>
+```
+
+| Seed | b4a58ef, default (MHz) | After, default (MHz) | b4a58ef, depth mapping (MHz) | 2f09684, depth mapping (MHz) | After, depth mapping (MHz) |
+|---|---|---|---|---|---|
+| 1 | 111.02 | 111.38 | 110.42 | 114.53 | 109.31 |
+| 2 | 108.85 | 107.07 | 107.72 | 109.69 | 110.42 |
+| 3 | 108.67 | 108.96 | 109.88 | 115.01 | 112.27 |
+
+| One finder, nextpnr | b4a58ef, default | After, default | b4a58ef, depth mapping | After, depth mapping |
+|---|---|---|---|---|
+| TRELLIS_COMB | 5,186 | 5,200 | 5,336 | 5,373 |
+| TRELLIS_FF | 4,069 | 4,089 | 4,069 | 4,089 |
+| TRELLIS_RAMW | 86 | 87 | 86 | 87 |
+| DP16KD, MULT18X18D | 13, 7 | 13, 7 | 13, 7 | 13, 7 |
+
+The change costs 14 to 37 logic cells and 20 flip-flops per finder (under 1%). Before it, two of the three depth-mapped seeds were limited by the event step's flush total through its compare into a walk flag:
+
+```
+b4a58ef seed 2   event_step -> flush_after_event (two carry chains) -> 5 LUTs -> flag    9.28 ns, 2.77 ns logic, 6.06 ns routing
+```
+
+On 2f09684 this path still limited seed 3 (8.70 ns, 2.49 ns logic), and after the last commit it limits no seed. Seeds 2 and 3 are now limited by the stored list's block-RAM word into `compares_stored` and `compares_both` (4.85 ns clock to output, then a carry chain, 9.06 and 8.91 ns), and seed 1 by the peak test's pop into the peak queue (9.15 ns, 1.46 ns logic, 7.23 ns routing). With the default mapping the limiting paths are the action register into `pending_tmin`, the list's slot index into the action register and into a slot enable, each mostly routing. Every figure lies within the spread that this record has shown between placements, so out of context the change neither gains nor loses, and only the routed images can show what the levels are worth.
+
+### Tried and not kept
+
+Two more flags made the depth-mapped netlist deeper, so we dropped them. A registered `flush_remaining == 0` in the peak test left its loop at seven levels (112.83, 107.77 and 115.74 MHz on top of 2f09684). Adding a registered `current_count != 0` in the merge walk as well put the list pop at seven levels, with 395 inputs deeper than four against 353 (113.52, 113.03 and 114.97 MHz).
+
+### Runs
+
+On the final RTL, `tb/finder/run.sh` on the fourteen short cases of `tb/run_units.sh`, `zigzag_short_late` and `dense_clusters`, `tb/finder/run_pace.sh --pacing` and `--queue-full`, and `tb/finder/run.sh` on the seven full cases (`capacity_full`, `dense_full`, `gigabit_full`, `long_short_full`, `pads_1000_1000_1_1_full`, `physics_full`, `zigzag_full`) all pass, with logs identical line for line to those of b4a58ef (records, cycle counts, backlogs and drops). `tb/core/run.sh` on `basic_clusters`, `zigzag_samples` and `row_end_capacity` passes with output identical to b4a58ef. `tb/finder/run_formal.sh` and `make lint` pass, and `tb/finder/ooc.sh` passes its level limit of 8 and all seven multipliers. The same runs passed on 2f09684.
+
+### Not run
+
+- The routed physics and calibration images, which alone show whether the core clock now reaches 75 MHz.
+- The full readout core synthesized with the depth mapping, in which eight finders are mapped together and the levels may differ from the single finder counted here.
+- More than one placement per seed and mapping, so the Fmax figures above carry the placement spread of earlier runs (81.6 to 115.9 MHz over this record).
