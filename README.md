@@ -182,17 +182,21 @@ Met:
   bound (`make flow-tests`). nextpnr printed no hold violation on any routed
   image, and it does print one on a constructed design that has one
   (`runs/hold_check.md`).
-- Out of context, at about a third above their clocks (runs/): finder 111.0
-  / 108.9 MHz at 100 (c622f36), decoder 154.1 / 162.7 / 141.8 MHz at 100,
-  histogrammer 117.2 / 114.2 / 115.6 MHz at 100 and core registers 162.6 /
-  160.7 / 152.4 MHz at 100 (53d922d, `runs/core_paths.md`), link receiver
-  187.2 / 179.2 / 177.2 MHz at 160 (a559fc2), normalizer 126.2 / 112.9 /
-  129.9 MHz at 100, control unit 125.6 MHz at 66, event builder 118.3 /
-  122.2 / 123.0 MHz at 100, SDRAM buffer 158.3 / 148.3 / 164.2 MHz at 133,
-  Ethernet unit 158.9 / 147.3 / 166.7 MHz at 166 (dfd0b18, the RTL of
-  5797657, `runs/eth_ooc.md`). Out of
+- Out of context, at about a third above their clocks (runs/): finder
+  109.3 / 110.4 / 112.3 MHz at 100 in the depth mapping and 111.4 / 107.1 /
+  109.0 in the default one (d02ed64, `runs/finder_ooc.md`), decoder 154.1 /
+  162.7 / 141.8 MHz at 100, histogrammer 117.2 / 114.2 / 115.6 MHz at 100
+  and core registers 162.6 / 160.7 / 152.4 MHz at 100 (53d922d,
+  `runs/core_paths.md`), link receiver 190.5 / 198.9 MHz at 160 (ae038a9,
+  `runs/link_ooc.md`), normalizer 126.2 / 112.9 / 129.9 MHz at 100, control
+  unit 125.6 MHz at 66, event builder 132.2 / 112.2 MHz at 100 (46c5f82,
+  `runs/builder_ooc.md`), SDRAM buffer 181.9 / 178.4 / 178.2 MHz at 133
+  (79402f2, `runs/sdram_timing.md`), Ethernet unit 167.1 / 171.4 / 176.1
+  MHz on the transmit clock at 166 (63ec32f, `runs/eth_ooc.md`). Out of
   context the placer keeps a unit within a few tiles, so these figures show
-  logic depth, not the wire of a unit spread over the device.
+  logic depth, not the wire of a unit spread over the device, and the
+  pipelining of 4c7d53d was aimed at the LUT levels of the paths that missed
+  in the routed images instead.
 - Every multiplier of the readout core is a `dsp_multiply` cell with its
   operands and product registered inside the DSP block (`flow/dsp_paths.py`),
   and every block RAM instantiated through `ram_sdp_outreg` has its output
@@ -244,7 +248,7 @@ Open:
 
 LUT4 equivalents (a CCU2C counts two, a 16 x 4 distributed RAM four), FFs,
 block RAMs and multipliers of each unit, per instance, from the synthesized
-netlists of 7611727 (the physics core mapped with `SYNTH_LUT_DEPTH=1`,
+netlists of 4c7d53d (the physics core mapped with `SYNTH_LUT_DEPTH=1`,
 the calibration core with the default mapping; `flow/unit_counts.py`),
 against the requirements'
 estimates in parentheses. A cell belongs to the unit whose instance path
@@ -254,23 +258,24 @@ exact.
 
 | Unit | Count | LUTs | FFs | EBRs | MULTs | Cause of a difference above a quarter |
 |---|---|---|---|---|---|---|
-| Link receiver, deframer, CRC, elastic FIFO | 8 | 312 (600) | 311 | 1 (1) | 0 (0) |  |
-| Sequence decoder, pedestal and gain correction | 8 | 580 / 332 (700) | 564 / 442 | 1 (2) | 1 (1) |  |
-| Cluster finder | 8 | 4,643 / 4,486 (3,000) | 3,971 / 3,993 | 13 (6) | 7 (8) | the merge walk (2,478 LUTs at 2cb0098, 8 EBRs for the 512-deep stored list and its moments) and the time split (1,035 LUTs); the token sums and probes sit in 512-deep block-RAM FIFOs (4 EBRs) so that the finder keeps one link word a cycle on `zigzag_short_late` |
-| Centroid and width normalizer | 4 | 2,347 / 2,294 (1,500) | 2,104 / 2,100 | 0 (0) | 4 (4) | dividers and square root pipelined with two subtractions per stage to take one cluster every two cycles |
-| Per-pad charge histogrammer (calibration) | 8 | 555 (600) | 314 | 6 (6) | 0 (0) |  |
-| Event builder and record formatter | 1 | 5,699 / 5,802 (2,500) | 4,912 / 4,934 | 29 (16) | 1 (0) | the count includes the core registers (1,642 LUTs at 2cb0098) and the normalizer pair buffers (12 EBRs); the eight builder links hold 3,239 LUTs and two EBRs each for their block buffers; the multiplier is the busy reserve factor |
-| SDRAM controller and buffer manager | 1 | 2,211 (2,500) | 2,145 | 3 (8) | 0 (0) |  |
-| Ethernet MAC, UDP and register bus | 1 | 4,909 (3,500) | 4,061 | 6 (8) | 0 (0) | the record sender with 46-bit offsets, go-back and four datagram slots, the counters of the register window and the receive parser (1,040, 922 and 729 LUTs in an earlier count, with the two-slot sender) |
-| Clocks, resets, trigger, busy, link monitor | 1 | 2,276 (1,500) | 1,667 | 1 (0) | 0 (0) | the flash controller (717 LUTs at 2cb0098 and its page buffer EBR) and the MDIO master (107) were not in the estimate, and the link monitor takes 1,127 |
-| Rest of the top level | 1 | 204 | 131 | 0 | 0 |  |
+| Link receiver, deframer, CRC, elastic FIFO | 8 | 310 (600) | 313 | 1 (1) | 0 (0) |  |
+| Sequence decoder, pedestal and gain correction | 8 | 578 / 575 (700) | 564 / 575 | 1 (2) | 1 (1) |  |
+| Cluster finder | 8 | 4,668 / 4,476 (3,000) | 3,992 / 4,012 | 13 (6) | 7 (8) | the merge walk (2,478 LUTs at 2cb0098, 8 EBRs for the 512-deep stored list and its moments) and the time split (1,035 LUTs); the token sums and probes sit in 512-deep block-RAM FIFOs (4 EBRs) so that the finder keeps one link word a cycle on `zigzag_short_late` |
+| Centroid and width normalizer | 4 | 2,347 / 2,306 (1,500) | 2,104 / 2,102 | 0 (0) | 4 (4) | dividers and square root pipelined with two subtractions per stage to take one cluster every two cycles |
+| Per-pad charge histogrammer (calibration) | 8 | 308 (600) | 182 | 6 (6) | 0 (0) |  |
+| Event builder and record formatter | 1 | 5,772 / 5,863 (2,500) | 5,094 / 5,112 | 29 (16) | 1 (0) | the count includes the core registers (1,642 LUTs at 2cb0098) and the normalizer pair buffers (12 EBRs); the eight builder links hold 3,239 LUTs and two EBRs each for their block buffers; the multiplier is the busy reserve factor |
+| SDRAM controller and buffer manager | 1 | 2,189 (2,500) | 2,172 | 3 (8) | 0 (0) |  |
+| Ethernet MAC, UDP and register bus | 1 | 4,569 (3,500) | 3,816 | 6 (8) | 0 (0) | the record sender with 46-bit offsets, go-back and four datagram slots, the counters of the register window and the receive parser (1,040, 922 and 729 LUTs in an earlier count, with the two-slot sender) |
+| Clocks, resets, trigger, busy, link monitor | 1 | 2,549 (1,500) | 1,969 | 1 (0) | 0 (0) | the flash controller (717 LUTs at 2cb0098 and its page buffer EBR) and the MDIO master (107) were not in the estimate, and the link monitor takes 1,127 |
+| Rest of the top level | 1 | 152 | 102 | 0 | 0 |  |
 
 Where two figures are given they are physics / calibration. Physics totals
-68,971 LUT4 equivalents, 60,104 FFs, 159 EBRs and 81 multipliers against the
-requirements' 50,400, 104 and 88; calibration 70,060, 61,825, 207 and 81
-against 55,200, 152 and 88. The decoder's figures differ between the images
-by more than the naming at a unit boundary usually moves, and that
-difference was not traced to its cells.
+69,067 LUT4 equivalents, 60,520 FFs, 159 EBRs and 81 multipliers against the
+requirements' 50,400, 104 and 88; calibration 69,901, 62,241, 207 and 81
+against 55,200, 152 and 88. The histogrammer's RTL is unchanged since
+7611727, where the same count gave it 555 LUTs and 314 FFs, so its share
+moves with the names Yosys gives at the unit boundary (the totals are
+exact); the cells behind that move were not traced.
 
 ## Known issues
 
@@ -453,6 +458,17 @@ difference was not traced to its cells.
   per stage. One subtraction per stage reaches 181.2 / 176.5 / 161.7 MHz
   out of context against 126.2 / 112.9 / 129.9, but adds 4,000 flip-flops,
   so it is not taken (`runs/normalizer_ooc.md`).
+- In the FIFOs with frame commit (the link elastic FIFOs, the SDRAM block
+  FIFO and the Ethernet receive FIFO) the published write pointer moves by a
+  whole frame at a commit, so several Gray bits change at once, which the
+  specification's clock crossing section rules out for Gray code. The
+  reader stays safe by reading: it fetches one word a cycle while the
+  crossed pointer differs from its own, and a pointer that differs has moved
+  past it. The read-side fill can be wrong for a cycle, and the block FIFO's
+  fill sizes the SDRAM write bursts; a burst that then finds a word missing
+  is written again from its block's start by the rewind the controller
+  already has for a core reset. No run has shown such a burst, and no proof
+  covers either point.
 - The FIFO's two Gray compares beside its fetch (4a418a4) are kept apart
   only by `(* keep *)` attributes, since Yosys's `opt_share` merged them
   back behind the select without them. No check guards that structure.
