@@ -211,7 +211,7 @@ module eth_registers
   // queued counts and a scanner adds them to one word per cycle: it reads a
   // word in one cycle, registers the saturated sum in the next and writes it
   // in the third, which is far faster than frames can raise them. The sum
-  // register keeps the 33-bit adder off the RAM's write data, which were the
+  // register keeps the adder off the RAM's write data, which were the
   // transmit clock's latest paths in the full image. A word is read again
   // only 16 cycles after its read, so the write two cycles later never
   // races a read of the same word. After reset the scanner first writes
@@ -224,17 +224,24 @@ module eth_registers
   logic        clearing;
   logic        write_clear;
   logic [31:0] scan_value;
+  logic        scan_top_ones;     // scan_value[31:2] all ones
   logic [1:0]  scan_events;
-  logic [32:0] bank_sum;
+  logic        low_carry;         // the low two bits and the events carry
+  logic        saturate;
   logic [31:0] sum_value;
   logic [3:0]  sum_index;
 
-  assign bank_sum = {1'b0, scan_value} + 33'(scan_events);
+  // The sum saturates only from a word whose upper 30 bits are all ones, a
+  // flag read beside the word, so the adder's carry out never has to reach
+  // the 32 sum bits.
+  assign low_carry = 3'(scan_value[1:0]) + 3'(scan_events) > 3'd3;
+  assign saturate = scan_top_ones && low_carry;
   assign counter_value = counter_read;
 
   always_ff @(posedge tx_clk) begin
     scan_value <= bank[scan];
-    sum_value <= write_clear ? '0 : bank_sum[32] ? '1 : bank_sum[31:0];
+    scan_top_ones <= &bank[scan][31:2];
+    sum_value <= write_clear ? '0 : saturate ? '1 : scan_value + 32'(scan_events);
     bank[sum_index] <= sum_value;
     if (sum_index == offset[3:0]) counter_read <= sum_value;
   end
@@ -267,5 +274,14 @@ module eth_registers
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always_ff @(posedge tx_clk) begin
+    if (!write_clear)
+      assert (saturate == (33'(scan_value) + 33'(scan_events) > 33'hFFFF_FFFF))
+        else $error("saturation flag differs from the carry of the sum");
+  end
+`endif
 
 endmodule
