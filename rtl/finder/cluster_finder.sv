@@ -104,6 +104,8 @@ module cluster_finder
   logic        probe_valid;
   logic        probe_adjacent;
   probe_t      probe;
+  probe_t      probe_next;
+  logic [PROBE_WIDTH:0] probe_head_next;
   logic        probe_pop;
 
   finder_fifo #(.WIDTH(TOKEN_SUMS_WIDTH), .DEPTH(QUEUE_DEPTH)) sums_queue (
@@ -113,6 +115,7 @@ module cluster_finder
     .push_data(split_sums),
     .head_valid(sums_valid_head),
     .head_data(sums_head),
+    .head_next(),
     .pop(token_pop),
     .fill(sums_fill),
     .full(sums_full),
@@ -127,12 +130,15 @@ module cluster_finder
     .push_data({split_pad.adjacent, split_probe}),
     .head_valid(probe_valid),
     .head_data({probe_adjacent, probe}),
+    .head_next(probe_head_next),
     .pop(probe_pop),
     .fill(),
     .full(probe_full),
     .nearly_full(probe_nearly_full),
     .slots_full(probe_slots_full)
   );
+
+  assign probe_next = probe_head_next[PROBE_WIDTH-1:0];
 
   // HAND-OVER TO THE MERGE WALK
   // The probe head is copied to the merge walk's queue as soon as the peak
@@ -172,6 +178,7 @@ module cluster_finder
     .peak_threshold(peak_threshold),
     .probe_valid(probe_seen),
     .probe(probe),
+    .probe_next(probe_next),
     .probe_adjacent(probe_adjacent),
     .probe_pop(probe_pop),
     .peak_valid(peak_in_valid),

@@ -10,6 +10,7 @@ module finder_fifo #(
   input  logic [WIDTH-1:0]  push_data,
   output logic              head_valid,
   output logic [WIDTH-1:0]  head_data,
+  output logic [WIDTH-1:0]  head_next,    // head_data of the next cycle
   input  logic              pop,
   output logic [ADDR_WIDTH:0] fill,
   output logic              full,         // fill is DEPTH
@@ -65,6 +66,18 @@ module finder_fifo #(
       head_valid <= move || (pop ? slots_full : head_valid);
     end
   end
+
+  // NEXT HEAD
+  // A reader that registers flags of the head computes them from this word.
+  // A pop makes the other slot the head, and a move fills the slot that
+  // becomes the head when it was empty.
+  logic [WIDTH-1:0] head_stay;
+  logic [WIDTH-1:0] head_after_pop;
+
+  assign head_stay = move && slot_write[0] == slot_read[0] ? read_data : head_data;
+  assign head_after_pop = move && slot_write[0] != slot_read[0] ? read_data
+                        : slot_read[0] ? slot_even : slot_odd;
+  assign head_next = pop ? head_after_pop : head_stay;
 
   // Two plain registers rather than an array, which synthesis would map to
   // distributed RAM.

@@ -151,12 +151,6 @@ module finder_merge
   compares_t  compares_both;
   logic [1:0] moved;                   // stored and token head moved in the last cycle
 
-  function automatic logic below(input logic [9:0] x, input logic [9:0] y);
-    logic [10:0] difference;
-    difference = {1'b0, x} - {1'b0, y};
-    return difference[10];
-  endfunction
-
   function automatic compares_t key_compare(input logic [19:0] stored_next, input logic [19:0] token_next);
     return '{ends_before: below(stored_next[9:0], token_next[19:10]),
              starts_after: below(token_next[9:0], stored_next[19:10]),

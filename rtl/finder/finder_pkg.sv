@@ -155,4 +155,11 @@ package finder_pkg;
     piece_add.saturated = a.saturated + b.saturated;
   endfunction
 
+  // Compare as the borrow of one subtraction, which keeps it on a carry chain
+  function automatic logic below(input logic [9:0] x, input logic [9:0] y);
+    logic [10:0] difference;
+    difference = {1'b0, x} - {1'b0, y};
+    return difference[10];
+  endfunction
+
 endpackage

@@ -27,7 +27,7 @@ module fifo_flags_formal (
   assign pop = pop_request && head_valid;
 
   finder_fifo #(.WIDTH(1), .DEPTH(DEPTH)) fifo (
-    .clk, .rst_n, .push, .push_data(1'b0), .head_valid, .head_data(), .pop, .fill,
+    .clk, .rst_n, .push, .push_data(1'b0), .head_valid, .head_data(), .head_next(), .pop, .fill,
     .full, .nearly_full, .slots_full
   );
 

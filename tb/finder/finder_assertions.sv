@@ -213,6 +213,7 @@ module finder_queue_checks #(
 endmodule
 
 module finder_fifo_checks #(
+  parameter int WIDTH = 36,
   parameter int DEPTH = 512,
   localparam int ADDR_WIDTH = $clog2(DEPTH)
 ) (
@@ -221,6 +222,8 @@ module finder_fifo_checks #(
   input logic                push,
   input logic                pop,
   input logic                head_valid,
+  input logic [WIDTH-1:0]    head_data,
+  input logic [WIDTH-1:0]    head_next,
   input logic                read_issue,
   input logic [ADDR_WIDTH:0] write_ptr,
   input logic [ADDR_WIDTH:0] read_ptr,
@@ -240,6 +243,7 @@ module finder_fifo_checks #(
   assert property (@(posedge clk) disable iff (!rst_n) push |-> fill < (ADDR_WIDTH+1)'(DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
   assert property (@(posedge clk) disable iff (!rst_n) head_valid == (slot_write != slot_read));
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> head_data == $past(head_next));
   // The memory is built without a read-during-write guard.
   assert property (@(posedge clk) disable iff (!rst_n)
     !(push && read_issue && write_ptr[ADDR_WIDTH-1:0] == read_ptr[ADDR_WIDTH-1:0]));
@@ -347,7 +351,7 @@ bind cluster_finder cluster_finder_checks finder_checks (.clk, .rst_n, .sums_fil
   .split_ready, .split_push);
 bind finder_merge finder_merge_checks merge_checks (.*);
 bind finder_split finder_split_checks split_checks (.*);
-bind finder_fifo finder_fifo_checks #(.DEPTH(DEPTH)) fifo_checks (.*);
+bind finder_fifo finder_fifo_checks #(.WIDTH(WIDTH), .DEPTH(DEPTH)) fifo_checks (.*);
 bind finder_list finder_list_checks #(.DEPTH(DEPTH)) list_checks (.*);
 bind finder_queue finder_queue_checks #(.DEPTH(DEPTH)) queue_checks (.*);
 
@@ -388,3 +392,29 @@ module finder_peak_profile (
 endmodule
 
 bind finder_peak finder_peak_profile peak_profile (.*);
+
+module finder_peak_checks (
+  input logic                 clk,
+  input logic                 rst_n,
+  input finder_pkg::probe_t   probe,
+  input finder_pkg::extent_t  stored,
+  input logic                 candidate_head,
+  input logic                 pad_head,
+  input logic                 ends_before,
+  input logic                 starts_after,
+  input logic                 ends_after,
+  input logic                 flush_zero,
+  input logic [9:0]           flush_remaining
+);
+
+  // The registered flags follow the two heads and the flush count.
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+    candidate_head == (probe.kind == finder_pkg::TOKEN_CANDIDATE) && pad_head == (probe.kind == finder_pkg::TOKEN_PAD));
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> ends_before == (stored.hi < probe.lo));
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> starts_after == (probe.hi < stored.lo));
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> ends_after == (probe.hi < stored.hi));
+  assert property (@(posedge clk) disable iff (!rst_n) flush_zero == (flush_remaining == 10'd0));
+
+endmodule
+
+bind finder_peak finder_peak_checks peak_checks (.*);
