@@ -758,3 +758,77 @@ On the final RTL, `tb/finder/run.sh` on the fourteen short cases of `tb/run_unit
 - The routed physics and calibration images, which alone show whether the core clock now reaches 75 MHz.
 - The full readout core synthesized with the depth mapping, in which eight finders are mapped together and the levels may differ from the single finder counted here.
 - More than one placement per seed and mapping, so the Fmax figures above carry the placement spread of earlier runs (81.6 to 115.9 MHz over this record).
+
+### Peak test flags
+
+After the walk flags the peak test's loop was the deepest in the depth mapping. Its step compared the probe head with the stored extent head through the slot muxes of both FIFOs and three 10-bit compares, and tested the flush count for zero, before `probe_pop`. The peak-queue write passed the same compares. In the routed images of round 9 `peak_test` and `peak_queue` held up to 14 and 20 late core-clock endpoints on one seed.
+
+We now register what the step reads from the heads:
+
+- `finder_fifo` prepares `head_next`, the word at its head in the next cycle (the other slot after a pop, the RAM word when it moves into the slot that becomes the head, and the head otherwise).
+- The peak test registers the probe kind (`candidate_head`, `pad_head`) and `ends_before`, `starts_after` and `ends_after` from the next probe and stored heads. Each compare is the borrow of one subtraction, the `below` function that the merge walk already used, now in `finder_pkg`.
+- `flush_zero` replaces `flush_remaining == 0`. The backlog, the unvisited tail and the current pad's entries are never negative, so it is loaded from the zero flags of its terms.
+- `higher` stays a compare of the two heads. It feeds only the peak flag and `higher_so_far`, and registering it as well cost 77 more LUTs for one level on the peak-queue write.
+
+Every flag and `head_next` have an assertion against what they replace (`finder_peak_checks` and `finder_fifo_checks`). We planted one fault in each, one at a time: the two kind flags taken from the current probe head instead of the next, two compares from the current stored head and the third from the current probe head, `flush_zero` without the tail term, and `head_next` reading the wrong slot after a pop. Every fault failed its own assertion on `basic_clusters` and was then removed.
+
+| Register or input, depth mapping | d02ed64 | After |
+|---|---|---|
+| `probe_pop` | 7 | 3 |
+| `peak_queue.mem` (write data) | 7 | 5 |
+| `peak_queue.write_ptr` | 7 | 3 |
+| `peak_test.list.write_ptr` | 7 | 3 |
+| `peak_test` head flags | | 5 |
+| `merge_walk.a` | 7 | 7 |
+| `merge_walk.pending_tmax` | 7 | 7 |
+| `walk_queue.head_key` | 6 | 6 |
+| `merge_walk.list.head_key` | 5 | 6 |
+| `probe_queue.read_ptr` | 5 | 6 |
+
+| Inputs by depth, depth mapping | 5 | 6 | 7 | 8 |
+|---|---|---|---|---|
+| d02ed64 | 245 | 58 | 59 | 4 |
+| After | 245 | 75 | 11 | 0 |
+
+The peak test's loop is now five levels at most, from the pops through the next-head mux and the carry chain into the flags. The inputs at seven levels or more fell from 63 to 11, which belong to `merge_walk.a`, its cancel term and `merge_walk.pending_tmax`. The mapper moved `merge_walk.list.head_key` and the probe FIFO's read pointer (a pointer compare that no pop reaches) from five to six levels, and neither was changed.
+
+Out of context at 100 MHz with the depth mapping (`SYNTH_LUT_DEPTH=1 flow/ooc.sh cluster_finder 100 "1 2 3" <out> <the files of tb/finder/ooc.sh>`). We ran d02ed64 again beside the change, and it gave the figures of the table above to the last digit:
+
+| Seed | d02ed64 (MHz) | After (MHz) |
+|---|---|---|
+| 1 | 109.31 | 106.11 |
+| 2 | 110.42 | 107.18 |
+| 3 | 112.27 | 107.82 |
+
+| One finder, nextpnr | d02ed64 | After |
+|---|---|---|
+| TRELLIS_COMB | 5,373 | 5,546 |
+| TRELLIS_FF | 4,089 | 4,095 |
+| TRELLIS_RAMW | 87 | 87 |
+| DP16KD, MULT18X18D | 13, 7 | 13, 7 |
+
+Every seed is now limited by the block-RAM word of one of the two FIFOs through the next-head mux and a carry chain into a compare flag:
+
+```
+seed 1   probe_queue DOA10 -> head_next (LUTs) -> carry -> peak_test.ends_before    6.31 ns logic, 3.12 ns routing
+seed 2   peak_test.list DOB9 -> head_next (LUTs) -> carry -> peak_test.starts_after  6.31 ns logic, 3.02 ns routing
+```
+
+This path is not a loop, and 4.85 to 5.05 ns of it is the block RAM's clock to output. It leaves about 3.9 ns at 75 MHz out of context, which only the routed images can confirm. Keeping the two mux halves as nets, so that the RAM word passes two LUTs instead of three, gave 105.01, 108.98 and 108.47 MHz on the same path, so we left it out. The change costs 173 logic cells (3%) and 6 flip-flops per finder, about 1,400 cells for the eight finders of an image.
+
+With the default mapping (`SEEDS="1 2 3" tb/finder/ooc.sh`, which passes its level limit of 8 and the multiplier check) `probe_pop` is at four levels, and the inputs at seven and eight levels fell from 218 and 123 to 8 and 2. Fmax is 104.35, 106.12 and 105.80 MHz against 111.38, 107.07 and 108.96 on d02ed64, limited on every seed by the same block-RAM path, at 5,388 logic cells against 5,200.
+
+### Action register and walk queue head
+
+`merge_walk.a` reaches seven levels through `cancel`, which compares the token's `qmax` (a distributed-RAM read) with the stored head's `qmax_last` inside the walk step. We moved that compare into the registered key compares, with `qmax` in the walk queue's key and `qmax_last` in the list's key, and asserted it against the compare it replaced. Records stayed identical and both planted faults failed the assertion. `merge_walk.a` went from seven to six levels and `cancel` from seven to five, but in the same netlist the mapper put `merge_walk.list.slot_read` and `merge_walk.body_read` at six and `merge_walk.adjacent` at seven, with 108 inputs at six levels or more against 86. It cost 50 logic cells and 24 flip-flops and gave 102.01, 108.14 and 107.58 MHz, so we did not keep it. A version that also registered the peak test's `higher` moved `merge_walk.moved` to six and `merge_walk.current_tmax` to seven.
+
+`walk_queue.head_key` is loaded by a 2:1 select on `token_pop`, so it sits one level behind the walk's pop, which the mapper builds at five. It falls to five only with the pop at four, which is the floor of that loop (see above), so we left it.
+
+### Runs of this pass
+
+On the final RTL, `tb/finder/run.sh` on the fourteen short cases of `tb/run_units.sh`, `zigzag_short_late` and `dense_clusters`, `tb/finder/run_pace.sh --pacing` and `--queue-full`, and `tb/core/run.sh` on `basic_clusters`, `zigzag_samples` and `row_end_capacity` pass, with logs identical to those of d02ed64. The seven full cases (`capacity_full`, `dense_full`, `gigabit_full`, `long_short_full`, `pads_1000_1000_1_1_full`, `physics_full`, `zigzag_full`) pass with `tb/finder/run.sh`, with output identical to d02ed64. `tb/finder/run_formal.sh` and `make lint` pass.
+
+Not run in this pass:
+
+- The routed physics and calibration images, so the late endpoints of round 9 are not rechecked.
+- The full readout core synthesized with the depth mapping, and more than one placement per seed.
