@@ -764,7 +764,7 @@ On the final RTL, `tb/finder/run.sh` on the fourteen short cases of `tb/run_unit
 
 After the walk flags the peak test's loop was the deepest in the depth mapping. Its step compared the probe head with the stored extent head through the slot muxes of both FIFOs and three 10-bit compares, and tested the flush count for zero, before `probe_pop`. The peak-queue write passed the same compares. In the routed images of round 9 `peak_test` and `peak_queue` held up to 14 and 20 late core-clock endpoints on one seed.
 
-We built a change, kept out of the tree, that registers what the step reads from the heads:
+We now register what the step reads from the heads:
 
 - `finder_fifo` prepares `head_next`, the word at its head in the next cycle (the other slot after a pop, the RAM word when it moves into the slot that becomes the head, and the head otherwise).
 - The peak test registers the probe kind (`candidate_head`, `pad_head`) and `ends_before`, `starts_after` and `ends_after` from the next probe and stored heads. Each compare is the borrow of one subtraction, the `below` function that the merge walk already used, moved into `finder_pkg`.
@@ -825,9 +825,16 @@ In the default mapping (`SEEDS="1 2 3" tb/finder/ooc.sh`, which passes its level
 
 `walk_queue.head_key` is loaded by a 2:1 select on `token_pop`, so it sits one level behind the walk's pop, which the mapper builds at five. It falls to five only with the pop at four, which is the floor of that loop (see above), so we left it.
 
-### Not taken
+### Taken after round 10
 
-The change is not in the tree. It takes about 1,400 logic cells from images that pack to 92% (physics) and 93% (calibration) of the device, it lowered the out-of-context Fmax on every seed in both mappings, and the routed images of round 10 had to start before any full image with it could be placed. Only the walk flags of d02ed64 went into those images. Whether the peak test's levels or its area weigh more in the routed image is still open.
+The change was first kept out of the images of round 10, because it takes
+about 1,400 logic cells from images that pack to 92% (physics) and 93%
+(calibration) and it lowered the out-of-context Fmax on every seed. Those
+images then ended the core clock on `peak_test` and `peak_queue` on every
+routed seed (four seeded reference seeds and two physics seeds, 67.5 to
+72.7 MHz, `runs/locked_shell_pnr.md`), the loop this change cuts from
+seven levels to five, so it was merged after them. No routed image with it
+existed when it was merged.
 
 ### Runs of this pass
 
