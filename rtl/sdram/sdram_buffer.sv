@@ -410,8 +410,15 @@ module sdram_buffer #(
   logic turn_spaced_next;
   logic bank_spaced_next;
   logic idle_spaced_next;
-  logic bus_free_next;
-  logic burst_free_next;
+  logic act_spaced_kept;
+  logic turn_spaced_kept;
+  logic bank_spaced_kept;
+  logic idle_spaced_kept;
+  logic bus_free_kept;
+  logic burst_free_kept;
+  logic start_any;
+
+  assign start_any = start_write || start_read;
 
   always_comb begin
     phase_ready_next = phase == READY;
@@ -424,30 +431,32 @@ module sdram_buffer #(
     if (phase == READY && refresh_count == '0) refresh_due_next = 1'b1;
     if (start_refresh) refresh_due_next = 1'b0;
 
-    act_spaced_next = act_spaced;
-    turn_spaced_next = turn_spaced;
-    bank_spaced_next = bank_spaced;
-    idle_spaced_next = idle_spaced;
-    if (start_write || start_read) begin
-      act_spaced_next = 1'b0;
-      turn_spaced_next = 1'b0;
-      bank_spaced_next = 1'b0;
-      idle_spaced_next = 1'b0;
-    end else if (since_active != '1) begin
-      act_spaced_next = since_active >= 4'(ACT_TO_ACT - 1);
-      turn_spaced_next = since_active >= 4'(READ_TO_WRITE - 1);
-      bank_spaced_next = since_active >= 4'(SAME_BANK - 1);
-      idle_spaced_next = since_active >= 4'(ALL_IDLE - 1);
+    // Spacing flags as they will be without a start in this clock. A start
+    // clears them all, and it enters only at the last LUT below, so the
+    // start decision stays off the spacing and bus terms.
+    act_spaced_kept = act_spaced;
+    turn_spaced_kept = turn_spaced;
+    bank_spaced_kept = bank_spaced;
+    idle_spaced_kept = idle_spaced;
+    if (since_active != '1) begin
+      act_spaced_kept = since_active >= 4'(ACT_TO_ACT - 1);
+      turn_spaced_kept = since_active >= 4'(READ_TO_WRITE - 1);
+      bank_spaced_kept = since_active >= 4'(SAME_BANK - 1);
+      idle_spaced_kept = since_active >= 4'(ALL_IDLE - 1);
     end
+    act_spaced_next = act_spaced_kept && !start_any;
+    turn_spaced_next = turn_spaced_kept && !start_any;
+    bank_spaced_next = bank_spaced_kept && !start_any;
+    idle_spaced_next = idle_spaced_kept && !start_any;
 
     // column_pipe[0] is the next column_now, as a start here leaves it low
-    bus_free_next = phase_ready_next && gap_zero_next && !column_pipe[0] && act_spaced_next;
-    burst_free_next = bus_free_next && !refresh_due_next;
+    bus_free_kept = phase_ready_next && gap_zero_next && !column_pipe[0] && act_spaced_kept;
+    burst_free_kept = bus_free_kept && !refresh_due_next;
   end
 
   always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
     if (!sdram_rst_n) start_refresh <= 1'b0;
-    else start_refresh <= bus_free_next && refresh_due_next && idle_spaced_next;
+    else start_refresh <= !start_any && bus_free_kept && refresh_due_next && idle_spaced_kept;
   end
 
   // One block a copy, as the keep stops synthesis from merging separate
@@ -458,9 +467,9 @@ module sdram_buffer #(
         write_allowed[k] <= 1'b0;
         read_allowed[k] <= 1'b0;
       end else begin
-        write_allowed[k] <= burst_free_next && (!last_read || turn_spaced_next)
-                            && (write_address[4:3] != last_bank || bank_spaced_next);
-        read_allowed[k] <= burst_free_next && (read_address[4:3] != last_bank || bank_spaced_next);
+        write_allowed[k] <= !start_any && burst_free_kept && (!last_read || turn_spaced_kept)
+                            && (write_address[4:3] != last_bank || bank_spaced_kept);
+        read_allowed[k] <= !start_any && burst_free_kept && (read_address[4:3] != last_bank || bank_spaced_kept);
       end
     end
   end
