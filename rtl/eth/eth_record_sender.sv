@@ -73,6 +73,7 @@ module eth_record_sender
   logic        outstanding_low;
   logic        open_seen;               // session_open a cycle late
   logic        open_pending;
+  logic        apply_open;              // state == APPLY && open_pending
   logic        open_check;
   logic        open_higher;
   logic [5:0]  held_wait;
@@ -103,8 +104,11 @@ module eth_record_sender
   logic        ack_stale;               // pointers changed under the compare
   logic        ack_compared;            // halves joined into the range flags
   logic        ack_take;
+  logic        ack_load;                // ack_take && session_open
+  logic        ack_restart;             // ack_take && ack_advances
   logic        ack_refuse;
   logic        ack_advances;
+  logic        ack_advancing;           // offered != acknowledged
   logic        ack_settle;
   logic        ack_busy;
   logic [45:0] ack_offered;
@@ -125,22 +129,31 @@ module eth_record_sender
   assign offered_words = message_offset[47:2];
   assign ack_ok = session_open && !open_pending && ack_session_ok && ack_format_ok && ack_above && ack_below;
   assign ack_busy = ack_check || ack_compared || ack_take || ack_settle;
+  assign ack_advancing = !(ack_equal_high && !ack_differs_low);
 
   // RESEND TIMER
+  // The tick and the saturation flag are registered a cycle ahead, so the
+  // clear and count enables of elapsed_us take only registers.
   logic [6:0]  prescale;
-  logic        tick;
+  logic        tick;                    // prescale == 124
   logic [15:0] elapsed_us;
+  logic        elapsed_full;            // elapsed_us == '1
+  logic        elapsed_clear;
 
-  assign tick = prescale == 7'd124;
+  assign elapsed_clear = !outstanding || ack_restart || goback_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prescale <= '0;
+      tick <= 1'b0;
       elapsed_us <= '0;
+      elapsed_full <= 1'b0;
     end else begin
       prescale <= tick ? '0 : prescale + 1'b1;
-      if (!outstanding || (ack_take && ack_advances) || goback_pending) elapsed_us <= '0;
-      else if (tick && elapsed_us != '1) elapsed_us <= elapsed_us + 1'b1;
+      tick <= prescale == 7'd123;
+      if (elapsed_clear) elapsed_us <= '0;
+      else if (tick && !elapsed_full) elapsed_us <= elapsed_us + 1'b1;
+      elapsed_full <= !elapsed_clear && (elapsed_full || (tick && elapsed_us == 16'hfffe));
     end
   end
 
@@ -276,6 +289,8 @@ module eth_record_sender
       ack_stale <= 1'b0;
       ack_compared <= 1'b0;
       ack_take <= 1'b0;
+      ack_load <= 1'b0;
+      ack_restart <= 1'b0;
       ack_refuse <= 1'b0;
       ack_format_ok <= 1'b0;
       ack_above <= 1'b0;
@@ -292,6 +307,7 @@ module eth_record_sender
       ack_settle <= 1'b0;
       ack_offered <= '0;
       open_pending <= 1'b0;
+      apply_open <= 1'b0;
       open_check <= 1'b0;
       open_higher <= 1'b0;
       held_wait <= '0;
@@ -415,13 +431,21 @@ module eth_record_sender
       ack_below_low <= offered_words[22:0] <= send_words[22:0];
       ack_above <= ack_above_high || (ack_equal_high && ack_above_low);
       ack_below <= ack_below_high || (ack_sent_high && ack_below_low);
-      ack_advances <= !ack_equal_high || ack_differs_low;
+      ack_advances <= ack_advancing;
       ack_session_ok <= message_session == session;
       ack_compared <= ack_check && !ack_stale;
       ack_take <= ack_compared && ack_ok;
       ack_refuse <= ack_compared && !ack_ok;
       ack_settle <= ack_take;
-      if (ack_take && session_open) ack_words <= ack_offered;
+      if (ack_load) ack_words <= ack_offered;
+      if (apply_open) ack_words <= '0;
+
+      // The ack_words load and the timer clear are formed a cycle ahead from
+      // the registers behind ack_take, to keep these wide enables within two
+      // LUT levels. A session stays open into the next cycle unless the ring
+      // goes down.
+      ack_load <= ack_compared && ack_ok && ring_up;
+      ack_restart <= ack_compared && ack_ok && ack_advancing;
 
       // Pointers follow the ring's kept acknowledge pointer until a session
       // opens. The kept value needs about ten cycles to arrive after a reset,
@@ -433,6 +457,7 @@ module eth_record_sender
       // Session opens and timeouts are applied between prefetches.
       open_check <= open_valid;
       open_higher <= message_session > session;
+      apply_open <= 1'b0;
       if (open_check) begin
         if (open_higher) begin
           open_pending <= 1'b1;
@@ -463,6 +488,7 @@ module eth_record_sender
         IDLE: begin
           if ((open_pending || goback_pending) && slots_hidden && !ack_busy && !ack_valid && held_wait[5]) begin
             state <= APPLY;
+            apply_open <= open_pending || (open_check && open_higher);
           end else if (session_open && !open_pending && !goback_pending && !slot_full[fill_slot] && buffer_room
                        && (!waiting || (changed && !waiting_fresh))) begin
             state <= MEASURE;
@@ -489,7 +515,6 @@ module eth_record_sender
             count_open_taken <= 1'b1;
             session_open <= 1'b1;
             base_ptr <= session_open ? ack_ptr : ack_held;
-            ack_words <= '0;
             send_words <= '0;
             high_words <= '0;
           end else begin
@@ -676,7 +701,10 @@ module eth_record_sender
             any_complete <= 1'b1;
           end
         end
-        if (word_last) state <= PLAN;
+        if (word_last) begin
+          state <= PLAN;
+          apply_open <= 1'b0;
+        end
       end
 
       // A ring reset empties the ring and ends any read in flight, so the
@@ -688,6 +716,7 @@ module eth_record_sender
         slot_full <= '0;
         waiting <= 1'b0;
         goback_pending <= 1'b0;
+        apply_open <= 1'b0;
         ack_words <= '0;
         send_words <= '0;
         high_words <= '0;
@@ -723,6 +752,14 @@ module eth_record_sender
                    && word_count_words == 8'(3 * word[6:0])
                    && (block_start || need_count || block_ending == (block_left == 8'd1)))
     else $error("sender block parser flags differ from the word or the block count");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   ack_load == (ack_take && session_open) && ack_restart == (ack_take && ack_advances))
+    else $error("sender registered acknowledge enables differ from ack_take");
+  assert property (@(posedge clk) disable iff (!rst_n) apply_open == (state == APPLY && open_pending))
+    else $error("sender open flag differs from the APPLY state and the pending open");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   tick == (prescale == 7'd124) && elapsed_full == (elapsed_us == '1))
+    else $error("sender resend timer flags differ from the prescaler or the elapsed time");
   /* verilator lint_on SYNCASYNCNET */
 `endif
 

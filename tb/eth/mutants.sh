@@ -6,7 +6,7 @@ rm -rf "$work"
 mkdir -p "$work"
 
 mutants=(
-  "eth_record_sender.sv|(ack_take && ack_advances)|ack_take|repeated acknowledge restarts the resend timer"
+  "eth_record_sender.sv|!(ack_equal_high && !ack_differs_low)|1'b1|repeated acknowledge restarts the resend timer"
   "eth_register_engine.sv|cache_valid[word_step[2][3:2]] && source_equal|cache_valid[word_step[2][3:2]]|replay cache keyed by sequence number only"
   "eth_record_sender.sv|message_session == session|1'b1|acknowledge session not checked"
   "eth_rx_mac.sv|crc == FCS_RESIDUE|1'b1|receive FCS not checked"
