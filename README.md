@@ -52,9 +52,8 @@ Runs outside CI:
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run`
-passed on a clean clone at 7611727 in 982 s and again at 81f99b2 in
-1,032 s, each beside six to ten place-and-route runs; the commits after
-81f99b2 change only run records and the README.
+passed on a clean clone at 4c7d53d in 3,331 s beside twelve
+place-and-route runs (982 s at 7611727 beside six to ten).
 
 Met:
 
@@ -162,19 +161,22 @@ Met:
 - Locked shell: the shell is synthesized once, its cells are byte-identical
   in all three images (`make synth` compares them), its placement comes
   from one reference run through `flow/shell_placement.py` into the
-  generated `constraints/shell_placement.tsv` (seeded reference seed 41 of
-  5797657, chosen by hand because no reference seed met every shell clock,
-  round 9 of `runs/locked_shell_pnr.md`), and `make pnr` binds it before
-  placement in every image (`flow/shell_lock.py` bound 32,997 cells in
-  physics and 32,998 in calibration, and the packer placed 14). The
-  shell check compares two images cell by cell, fails on a planted move
-  (`make shell-tests`) and passed between the placed physics and
-  calibration seeds 1 of 6a1f34e (round 9); the last routed pair it passed
-  on is seed 1 of a4d390a, on the shell placement before.
-- Both images fit the device at 7611727: physics (core mapped with
-  `SYNTH_LUT_DEPTH=1`) packs to 76,858 logic cells (92%), 60,104 FFs, 159
-  EBRs and 81 multipliers, calibration to 78,047 (93%), 61,825 FFs, 207
-  EBRs and 81 multipliers.
+  generated `constraints/shell_placement.tsv`, and `make pnr` binds it
+  before placement in every image. The committed file is seeded reference
+  seed 44 of 796bdc7 (shell digest f33ae6d9), taken after placement while
+  its routing ran; no reference seed met every shell clock (round 10 of
+  `runs/locked_shell_pnr.md`). Both images of 4c7d53d were placed with it
+  bound (`flow/shell_lock.py` bound 33,153 cells in physics and 33,155 in
+  calibration, and the packer placed 14). The shell check compares two
+  images cell by cell, fails on a planted move (`make shell-tests`), and
+  passed between the placed physics and calibration seeds 2 of 4c7d53d and
+  between the routed physics seeds 1 and 2; no calibration seed of that
+  shell was routed. The shell of the current tree differs (under Open).
+- Both images fit the device at 7b3511f: physics (core mapped with
+  `SYNTH_LUT_DEPTH=1`) packs to 78,608 logic cells (94%), 60,573 FFs, 159
+  EBRs and 81 multipliers, calibration to 79,646 (95%), 62,294 FFs, 207
+  EBRs and 81 multipliers. The finders' peak test flags added about 1,400
+  cells to each (`runs/finder_ooc.md`).
 - Clock crossings are checked per path on every routed seed
   (`flow/crossing_paths.py` against `flow/crossings.tsv`): every listed
   crossing is found and within its bound, no routed crossing is unlisted,
@@ -215,31 +217,30 @@ Met:
 
 Open:
 
-- No image meets every clock. On the committed shell placement (round 9 of
-  `runs/locked_shell_pnr.md`, 7611727 with the shell of 6a1f34e, plain
-  router1) the physics image with its core mapped by `SYNTH_LUT_DEPTH=1`
-  reaches 70.5 and 70.1 MHz on the core clock (seeds 2 and 4; seeds 1 and 3
-  were still routing when the runs stopped), and two seeds with the default
-  mapping 73.6 and 65.4 MHz, ending on the finders' merge walk and peak
-  queue. Its reference seed, placed together with its shell, reached 75.2
-  MHz with the default mapping, and on seed 42's shell the depth mapping
-  gave 67.8 to 74.8 MHz against 59.6 and 66.6, which is why the Makefile
-  maps the physics core that way; on the committed shell the two routed
-  seeds of each mapping do not confirm that choice.
-- Shell clocks on the committed shell, physics: link 2 missed on three of
-  four routed seeds (117.2 to 120.0 MHz, its elastic FIFO's write pointer
-  into the Gray register), the transmit clock on three (112.2 to 118.8;
-  126.5 on the fourth) and the memory clock on two (97.0 and 97.3). The
-  reference seed itself missed only the transmit clock (124.0 MHz). No
-  hold violation was printed and the per-path crossing check passed on
-  every routed seed.
-- The calibration image has no routed figure on the committed shell: its
-  four seeds were placed (587 to 905 s; seed 2 stalled in strict
-  legalisation to the 45-minute limit), and its routing, which ran past
-  8,700 s on every seed this round, was not started. The last routed
-  calibration figures are those of a4d390a on the shell placement before
-  (63.0 / 66.5 / 59.1 MHz on the core clock, round 8), ending on the
-  finders' merge walk and walk queue.
+- No image meets every clock. On the committed shell placement, physics
+  of 4c7d53d (round 10 of `runs/locked_shell_pnr.md`, plain router1, seeds
+  1 to 4) reaches 69.7 / 70.1 / 68.0 / 63.8 MHz on the core clock, ending
+  on the finders' peak test and peak queue and on the merge walk; the
+  transmit clock 108.4 / 92.8 / 110.9 / 111.3 MHz, ending on the counter
+  bank's sum; the memory clock 104.8 / 97.5 / 101.1 / 95.1 MHz, ending on
+  the SDRAM start decision. The link clocks (127.0 to 128.1 MHz, the Gray
+  registers no longer on any late path), RGMII receive and control met on
+  every seed. No hold violation was printed and the per-path crossing check
+  passed on every routed seed.
+- The calibration image has no routed figure on the committed shell: three
+  of its seeds placed, a fourth stalled in strict legalisation and a fifth
+  replaced it, and router1 still had 82,734 to 89,800 arcs to route after
+  about 5,800 s, so the runs were stopped. We think its 207 of 208 block
+  RAMs leave no free routing around the block RAM rows (not traced). The
+  last routed calibration figures are those of a4d390a on an older shell
+  placement (63.0 / 66.5 / 59.1 MHz on the core clock, round 8).
+- The shell of the current tree (7b3511f, digest 6af7270e) is not the one
+  the committed placement was written from: after the images of round 10
+  the counter bank's sum, the SDRAM start decision and the record sender's
+  acknowledge enables were cut to fewer LUT levels, and the finders' peak
+  test flags were merged (physics packs to 94%). `make pnr` refuses the
+  committed placement until `make shell-reference` writes a new one, and
+  no routed image of this tree exists.
 - The routed pin-to-register delays are in `flow/pin_timing.py`'s table of
   each seed, but the clock insertion delay D of the link and RGMII capture
   cannot be read from nextpnr, so those budgets keep an assumed D.
@@ -348,23 +349,16 @@ exact); the cells behind that move were not traced.
   clock, cycled on their last 1,400 to 3,400 arcs for an hour.
   `flow/pnr.sh` therefore routes with plain router1 first and keeps its
   figures when the rip-up run reaches `PNR_RIPUP_LIMIT`.
-- The committed shell placement was written by hand from seeded reference
-  seed 41 of 5797657, which met every shell clock but the transmit clock
-  (124.0 MHz, 0.8% short), because none of the six routed reference seeds
-  met every shell clock (round 9 of `runs/locked_shell_pnr.md`). The
-  memory clock missed on four of the six (92.3 to 94.0 MHz), each worst on
-  the block FIFO's read data into one bit of the SDRAM write data register,
-  and the transmit clock on all six
-  (109.1 to 124.0 MHz), on paths spread over the register engine, the
-  builder's payload staging and the parser. The reference runs are seeded
-  from the shell placement before them (`SHELL_LOCK_PARTIAL=1`), since
-  unseeded placements stall; Yosys renames about half of the shell's cells
-  between such netlists, so a seeded reference binds only the cells whose
-  names survived (11,625 to 11,924 of about 33,000 in round 9), and the rest of the
-  shell is placed again. Seed 41 was placed and routed with the physics
-  core in its default mapping, which the Makefile replaced by the depth
-  mapping in the same round, so `make shell-reference` on this tree would
-  place the shell around a differently mapped core.
+- The committed shell placement is seeded reference seed 44 of 796bdc7,
+  taken after placement and before its routing ended so that the images
+  could start, and none of the routed reference seeds met every shell
+  clock (round 10 of `runs/locked_shell_pnr.md`). Seed 44 missed the
+  transmit clock (103.5 MHz) and met the others. The reference runs are
+  seeded from the shell placement before them (`SHELL_LOCK_PARTIAL=1`),
+  since unseeded placements stall; Yosys renames about two thirds of the
+  shell's cells between such netlists, so a seeded reference binds only the
+  cells whose names survived (11,270 of 33,168 in round 10), and the rest
+  of the shell is placed again.
 - Yosys derives most cell names from a neighbouring net, so a name can
   belong to another unit (on 958c9ce the finders' statistic counters carry
   names from link 2's decoder, which put link 2 of the physics image at 93%).

@@ -1018,3 +1018,153 @@ On every routed seed the per-path crossing check passed (1,571 crossing
 arcs traced, 96 listed pairs, none unlisted) and no hold violation was
 printed. `runs/placement_physics.png` is physics seed 1 (placed, depth
 mapping) and `runs/placement_calibration.png` calibration seed 1 (placed).
+
+## Round 10, 4c7d53d: pipelined shell paths, seeded reference, images on its seed 44
+
+### Shell and core changes
+
+Round 9 left four shell paths that missed on most routed seeds and two
+core paths. Each was cut in LUT levels rather than timed out of context,
+since out of context a unit stays within a few tiles and every path met
+there already:
+
+- link clock: the elastic FIFO's write pointer into its Gray register went
+  through the write ready and the increment (`r_in_w` to `published_gray`,
+  8.3 ns). The Gray code now follows the registered published pointer a
+  cycle later, on both sides of every `async_fifo` (ae038a9).
+- core clock: the event builder's register read passed a 25-way multiplexer
+  of counters spread over the builder (`request_offset` to `reg_rdata`, six
+  LUT levels, 13.5 to 14.2 ns). It now reads in two registered stages with
+  the acknowledge a cycle later, and the control unit's window select is a
+  register (62686a4, 637d41e, 46c5f82).
+- memory clock: the block FIFO's read data reached the SDRAM write data
+  register through the slot multiplexer and a LUT (10.6 to 10.8 ns on four
+  reference seeds). The data phase now starts with the ACTIVATE and the
+  word lands in a staged register beside the FIFO, and the burst start is
+  decided a clock ahead in three copies (79402f2).
+- transmit clock: the register engine's cache write, the sender's start
+  and request split, the frame builder's output byte and last byte, and
+  the parser's compares and checksums were cut to fewer levels (34ab547,
+  ca3f6dd, f74c271, c4cd175, 63ec32f).
+- core clock, finders: the merge walk's pop loop went from six to five LUT
+  levels in the depth mapping, and the finder inputs at six levels or more
+  from 225 to 121 (2f09684, b6ebcc3). A further change to the peak test
+  was built and not taken (`runs/finder_ooc.md`).
+
+Every unit testbench, `tb/top/regress.sh ci` and `.ci/run` on a clean clone
+of 4c7d53d passed (the last in 3,331 s beside twelve place-and-route runs).
+The shell netlist changed (digest f33ae6d9, 33,168 placed cells), so a new
+reference was needed.
+
+### Seeded reference (796bdc7)
+
+Six seeded reference seeds (41, 43 to 47), each from the committed shell
+placement of 5797657 (11,270 cells bound, 20,223 left to the placer), the
+physics core in the depth mapping of the Makefile. All six placed in 583
+to 679 s. Plain router1. The machine also ran eight image seeds, a
+clean-clone CI run and the unit runs beside them, so every routing time of
+this round is about 1.5 times that of round 9. Seeds 46 and 47 were
+stopped by hand after 4,877 and 4,946 s with 20,155 and 29,908 arcs left,
+to give the images the cores.
+
+| Clock | Target MHz | 41 | 43 | 44 | 45 |
+|---|---|---|---|---|---|
+| core_clk | 75 | 72.7 FAIL | 67.5 FAIL | 69.4 FAIL | 69.6 FAIL |
+| link_clk, worst | 120 | 134.4 (link 0) | 129.7 (link 4) | 128.3 (link 0) | 128.5 (link 0) |
+| memory_clk | 100 | 98.5 FAIL | 80.5 FAIL | 106.7 | 106.5 |
+| tx_clk | 125 | 110.2 FAIL | 113.7 FAIL | 103.5 FAIL | 101.7 FAIL |
+| rgmii_rxc | 125 | 164.8 | 162.7 | 164.1 | 166.6 |
+| control_clk | 50 | 65.3 | 66.4 | 65.9 | 70.5 |
+| routing time | | 6,051 s | 6,302 s | 6,457 s | 6,277 s |
+
+The link clocks went from 117.3 to 124.6 MHz at worst in round 9 to 128.3
+to 134.4: the Gray registers no longer end any link path. The memory clock
+met on two seeds (106.7 and 106.5 MHz) and missed on two (98.5 and 80.5),
+and the block FIFO's read data no longer ends it. Both misses end on a new
+path of the registered start decision: a register behind the start flags
+passes the start (two LUTs) into the next values of the spacing flags and
+the bus terms, five LUTs with long wires (10.2 and 12.4 ns). The transmit
+clock missed on every seed (101.7 to 113.7 MHz), on 25 to 34 endpoints of
+the counter bank's sum (`sum_value`, 9.0 to 9.8 ns): the sum's carry out
+selects the saturated value for all 32 bits, a 33-bit carry chain followed
+by a fanout of 32. The engine, builder and parser, which held most of the
+late transmit endpoints in round 9, keep one to four each; the record
+sender's acknowledge enables (6 to 14 endpoints) and the return FIFO's
+slots (4 to 11) remain. The core clock
+(67.5 to 72.7 MHz) ends on the finders' peak test and peak queue on every
+seed, no longer on the merge walk or the builder's register read.
+
+No seed met every shell clock, and `flow/pick_reference.py` found none.
+The images below had already started on seed 44's shell, written by
+`flow/shell_placement.py` as soon as the six placements existed (the
+placer's estimates do not rank routed seeds, so seed 44 was taken for its
+core estimate, the best of the six); it missed the transmit clock at 103.5
+MHz and met the memory clock.
+
+### Images on seed 44's shell (4c7d53d)
+
+Both images of 4c7d53d (the RTL above with the finders' walk flags; shell
+digest f33ae6d9, the same as the reference's) were placed with seed 44's
+shell bound (`flow/shell_lock.py` bound 33,153 cells in physics and 33,155
+in calibration, the packer placed 14) and the floorplan, seeds 1 to 4,
+plain router1, rip-up where every clock was within 5% (none was). Physics
+placed in 476 to 530 s. Calibration seed 1 stayed in strict legalisation
+from its 17th minute and was stopped by hand after 1,678 s; seeds 2 to 4
+placed in 767 to 972 s, and seed 5 was placed in its stead (626 s).
+
+| Clock | Target MHz | physics 1 | 2 | 3 | 4 |
+|---|---|---|---|---|---|
+| core_clk | 75 | 69.7 FAIL | 70.1 FAIL | 68.0 FAIL | 63.8 FAIL |
+| link_clk, worst | 120 | 127.6 (link 2) | 127.8 (link 2) | 127.0 (link 2) | 128.1 (link 0) |
+| memory_clk | 100 | 104.8 | 97.5 FAIL | 101.1 | 95.1 FAIL |
+| tx_clk | 125 | 108.4 FAIL | 92.8 FAIL | 110.9 FAIL | 111.3 FAIL |
+| rgmii_rxc | 125 | 173.9 | 161.6 | 163.2 | 158.8 |
+| control_clk | 50 | 69.5 | 72.4 | 69.9 | 70.1 |
+| routing time | | 5,348 s | 6,332 s | 5,715 s | 6,919 s |
+
+Calibration did not route. At 5,693 and 5,935 s seeds 2 and 3 still had
+89,800 and 82,734 arcs to route, about 5,500 fewer per 1,000 s, so
+they were stopped with seeds 4 and 5 (stopped at 4,422 and 3,056 s) to give
+the last reference of the round the machine. Physics, with 48 fewer block
+RAMs, routed every seed. We think the calibration image's 207 of 208
+block RAMs leave no free routing around the block RAM rows, which the
+histogrammers' six block RAMs per link fill; this was not traced in the
+router.
+
+The physics image meets the link (127.0 to 128.1 MHz), RGMII receive and
+control clocks on every seed, and the memory clock on two (101.1 and 104.8;
+95.1 and 97.5 on the start decision path of the reference). The transmit
+clock misses on every seed (92.8 to 111.3 MHz) on the counter bank's sum
+(and on seed 4 on 53 record sender endpoints as well),
+and the core clock (63.8 to 70.1 MHz) on the peak test and peak queue of
+links 3, 5 and 7 and on the merge walk of link 3.
+
+The shell check passed between the placed physics and calibration seeds 2
+(33,167 shell cells in each, every one at the seed-44 site) and between the
+routed physics seeds 1 and 2. No calibration seed was routed, so no routed
+pair of the two images exists for this shell. On every routed seed of the
+round the per-path crossing check passed (1,502 crossing arcs traced, 96
+listed pairs, none unlisted) and no hold violation was printed.
+`runs/placement_physics.png` is physics seed 1 and
+`runs/placement_calibration.png` calibration seed 2, both placed.
+
+### After the images
+
+The routed figures named three more shell paths and one core loop, and
+each was cut before the round's last reference:
+
+- the counter bank's sum saturates from a flag read beside the word and
+  the carry of its low two bits, so the adder's carry out no longer fans
+  out to the 32 sum bits (ef744d7);
+- the SDRAM start decision enters the next spacing flags and the allowed
+  flags only at their last LUT (9fa36f0);
+- the record sender's acknowledge enables come from registers set a cycle
+  ahead (4553c70);
+- the finders' peak test flags, built before the round and kept out for
+  their area, were merged, since the peak test ended the core clock on
+  every seed (`runs/finder_ooc.md`).
+
+With them the physics image packs to 78,608 logic cells (94%). The shell
+changed (digest 6af7270e), so the committed shell placement, written from
+seed 44 above, no longer matches it, and `make shell-reference` must run
+before `make pnr`.
