@@ -364,3 +364,18 @@ Makefile's synthesis rule.
 Each exits non-zero on a failed check, a missing tool, file, case or
 netlist, a build error or a time-out (conversion 20 min, Icarus run 1 h,
 Verilator build 2 h, gate-level run `GATE_WALL_LIMIT_S`, 2 h by default).
+
+## Four-state runs on the pipelined shell (7b3511f)
+
+The shell and finder pipelining of round 10 changed the RTL of every
+shell unit and of the finders, so the four-state runs were made again on
+7b3511f. The gate-level smoke test was not run again, because its
+Verilator build takes more than half an hour per image and the machine
+was routing the last reference of the round.
+
+| Run | Command | Times | Result |
+|---|---|---|---|
+| four-state, physics | `tb/xcheck/run.sh physics` | conversion 7 s, Icarus build 56 s, simulation 219 s | pass, no unknown sample in the 12 output groups |
+| four-state, calibration | `tb/xcheck/run.sh calibration` | conversion 8 s, Icarus build 57 s, simulation 220 s | pass, no unknown sample in the 12 output groups |
+| planted missing reset of `control.run_enable` | `tb/xcheck/plant.sh physics` | Icarus build 60 s, 298 s in all | the check fails on busy_out and led (230,000 unknown samples each), as it must |
+| flash controller, four-state | `tb/control/run_flash.sh four-state` | 147 s | pass |
