@@ -441,11 +441,11 @@ logic and has no figure in the Trellis timing database.
      - assumed, W25Q128JV class
 
 MOSI and CS_N leave from fabric flip-flops, and the routed images give
-4.34 ns to 5.11 ns from the flip-flop to the pad (below), so with the
-output buffer's 2.43 ns at most the pad changes 7.5 ns after the control
-edge. MOSI setup at the flash is then at least 40 - 7.5 + 2 - 0.5 = 34.0 ns
+3.57 ns to 5.91 ns from the flip-flop to the pad (below), so with the
+output buffer's 2.43 ns at most the pad changes 8.4 ns after the control
+edge. MOSI setup at the flash is then at least 40 - 8.4 + 2 - 0.5 = 33.1 ns
 against 2 ns, and its hold 40 - 10 + 2 - 0.5 = 31.5 ns against 5 ns. MISO
-is valid at most 10 + 7 + 0.5 + 1.06 + 4.30 = 22.9 ns after the falling SCK
+is valid at most 10 + 7 + 0.5 + 1.06 + 4.13 = 22.7 ns after the falling SCK
 that starts the bit and is taken at 60 ns, so the margin is about 37 ns less
 the register's setup. CS_N falls a whole bit ahead of the first rising SCK and
 rises two control clocks after the last falling one. Every margin is tens of
@@ -482,7 +482,7 @@ Routed pin delays
 
 ``flow/pin_timing.py`` reads every routed arc between a pad and the first
 register or I/O logic cell behind it. These are the physics seeds 1 to 4
-of fb368f0, whose shell is bound from one placement, so the calibration
+of 4c7d53d, whose shell is bound from one placement, so the calibration
 image binds the same cells.
 
 .. list-table::
@@ -493,19 +493,19 @@ image binds the same cells.
      - Routed pad to register or register to pad
    * - Link data, RGMII receive, SDRAM data in
      - input register in the I/O logic
-     - 0.05 ns (RXC to its clock buffer 0.60 ns, link clocks 0.25 ns)
+     - 0.05 ns (RXC to its clock buffer 0.60 ns to 1.06 ns, link clocks 0.25 ns)
    * - SDRAM clock, command and data out, RGMII transmit
      - output register in the I/O logic
      - 0.10 ns
    * - SDRAM data output enable
      - fabric LUT into the tristate
-     - 0.40 ns to 1.40 ns
+     - 0.15 ns to 1.91 ns
    * - Flash MOSI and CS_N, MISO
      - fabric flip-flops
-     - 4.34 ns to 5.11 ns out, 3.78 ns to 4.30 ns in
+     - 3.57 ns to 5.91 ns out, 3.94 ns to 4.13 ns in
    * - MDC, MDIO
      - fabric flip-flops
-     - 1.98 ns to 2.42 ns out, 2.17 ns to 2.19 ns in
+     - 1.91 ns to 2.61 ns out, 2.28 ns to 2.50 ns in
 
 nextpnr gives the primary clock network no delay in its routed arcs, so the
 clock side of each capture reads 0.00 ns and D of the link and RGMII
