@@ -52,8 +52,9 @@ Runs outside CI:
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run`
-passed on a clean clone at 4c7d53d in 3,331 s beside twelve
-place-and-route runs (982 s at 7611727 beside six to ten).
+passed on a clean clone at f10b665 (the RTL of 7b3511f) in 1,285 s beside
+ten place-and-route runs, and at 4c7d53d in 3,331 s beside twelve; the
+commits after f10b665 change only run records and documents.
 
 Met:
 
