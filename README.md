@@ -213,9 +213,8 @@ Met:
   after reset in either image, and a planted missing reset is caught
   (`tb/xcheck/`, `runs/release_checks.md`). Gate-level smoke test on both
   synthesized netlists (`tb/gate/`), the physics one mapped with
-  `SYNTH_LUT_DEPTH=1`, passed at dfd0b18 (the RTL of 5797657); the
-  four-state runs and their planted fault were made again at 7b3511f and
-  pass (`runs/release_checks.md`).
+  `SYNTH_LUT_DEPTH=1`. All were made again at 7b3511f and pass
+  (`runs/release_checks.md`).
 
 Open:
 
@@ -521,11 +520,9 @@ exact); the cells behind that move were not traced.
 - A register request of more than 32 operations gets no reply; counter wrap
   versus saturation differs between model and RTL for the CRC and format
   counters.
-- The gate-level smoke test of both images was last made at dfd0b18 (the
-  RTL of 5797657, the physics netlist mapped with `SYNTH_LUT_DEPTH=1`), and
-  it passed; the RTL of every shell unit and of the finders has changed
-  since, and it was not run again (`runs/release_checks.md`). The
-  four-state runs pass at 7b3511f. The gate-level run is one short case, simulated without delays. It uses the
+- The four-state runs and the gate-level smoke test of both images were
+  last made at 7b3511f (the physics netlist mapped with
+  `SYNTH_LUT_DEPTH=1`), and all passed (`runs/release_checks.md`). The gate-level run is one short case, simulated without delays. It uses the
   clean scenario for physics and the calibration scenario, because the
   netlist lacks the internal names that the other scenarios probe. The
   four-state bench sends only idle link words, so registers that only a

@@ -368,10 +368,10 @@ Verilator build 2 h, gate-level run `GATE_WALL_LIMIT_S`, 2 h by default).
 ## Four-state runs on the pipelined shell (7b3511f)
 
 The shell and finder pipelining of round 10 changed the RTL of every
-shell unit and of the finders, so the four-state runs were made again on
-7b3511f. The gate-level smoke test was not run again, because its
-Verilator build takes more than half an hour per image and the machine
-was routing the last reference of the round.
+shell unit and of the finders, so the four-state runs and the gate-level
+smoke test were made again on 7b3511f, the gate-level runs on the
+netlists of `make synth` (physics mapped with `SYNTH_LUT_DEPTH=1`) while
+the machine routed the last reference of the round.
 
 | Run | Command | Times | Result |
 |---|---|---|---|
@@ -379,3 +379,5 @@ was routing the last reference of the round.
 | four-state, calibration | `tb/xcheck/run.sh calibration` | conversion 8 s, Icarus build 57 s, simulation 220 s | pass, no unknown sample in the 12 output groups |
 | planted missing reset of `control.run_enable` | `tb/xcheck/plant.sh physics` | Icarus build 60 s, 298 s in all | the check fails on busy_out and led (230,000 unknown samples each), as it must |
 | flash controller, four-state | `tb/control/run_flash.sh four-state` | 147 s | pass |
+| gate-level, physics | `tb/gate/run.sh physics basic_clusters` | Verilator build 1,334 s, 535.8 us simulated in 120.7 s | pass, 18 and 18 records matched |
+| gate-level, calibration | `tb/gate/run.sh calibration basic_clusters` | Verilator build 1,087 s, 1,538.4 us simulated in 312.6 s | pass, 18 and 18 records matched |
