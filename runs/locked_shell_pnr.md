@@ -1168,3 +1168,34 @@ With them the physics image packs to 78,608 logic cells (94%). The shell
 changed (digest 6af7270e), so the committed shell placement, written from
 seed 44 above, no longer matches it, and `make shell-reference` must run
 before `make pnr`.
+
+### Last reference of the round (7b3511f)
+
+Six seeded reference seeds of 7b3511f, seeded from the committed shell
+placement (seed 44 above; 13,289 cells bound, 18,174 left to the placer),
+placed in 564 to 671 s. The physics image packs to 78,608 logic cells
+(94%). As soon as they were placed, seed 47's shell (33,245 cells, taken
+for the best core estimate again) was written to a file outside the tree
+and physics seeds 1 to 4 were placed with it bound (33,231 cells bound,
+518 to 560 s) and routed beside the reference. Reference seeds 44 and 46
+were stopped by hand after 2,693 and 2,763 s to give the others the
+machine.
+
+None of these routes had ended when the session's runs had to stop. At
+the last reading (about 07:48 UTC) router1 had these arcs left:
+
+| Run | Seconds routed | Arcs left |
+|---|---|---|
+| reference 41 | 4,501 | 29,644 |
+| reference 43 | 4,434 | 24,658 |
+| reference 45 | 4,537 | 35,824 |
+| reference 47 | 4,526 | 47,241 |
+| physics 1 on seed 47's shell | 3,810 | 52,544 |
+| physics 2 | 3,832 | 61,328 |
+| physics 3 | 3,806 | 43,792 |
+| physics 4 | 3,863 | 45,641 |
+
+So the changes made after the images of 4c7d53d (the counter sum, the
+SDRAM start terms, the sender's acknowledge enables and the peak test
+flags) have no routed figure, and the committed shell placement is still
+seed 44's of 796bdc7, which does not match the shell of 7b3511f.
