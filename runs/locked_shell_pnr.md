@@ -1174,7 +1174,7 @@ before `make pnr`.
 Six seeded reference seeds of 7b3511f, seeded from the committed shell
 placement (seed 44 above; 13,289 cells bound, 18,174 left to the placer),
 placed in 564 to 671 s. The physics image packs to 78,608 logic cells
-(94%). As soon as they were placed, seed 47's shell (33,245 cells, taken
+(94%). As soon as they were placed, seed 47's shell (33,244 cells, taken
 for the best core estimate again) was written to a file outside the tree
 and physics seeds 1 to 4 were placed with it bound (33,231 cells bound,
 518 to 560 s) and routed beside the reference. Reference seeds 44 and 46
