@@ -1181,8 +1181,8 @@ and physics seeds 1 to 4 were placed with it bound (33,231 cells bound,
 were stopped by hand after 2,693 and 2,763 s to give the others the
 machine.
 
-None of these routes had ended when the session's runs had to stop. At
-the last reading (about 07:48 UTC) router1 had these arcs left:
+None of these routes had ended when this record was written. At the last
+reading router1 had these arcs left:
 
 | Run | Seconds routed | Arcs left |
 |---|---|---|
