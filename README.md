@@ -244,7 +244,9 @@ Open:
   no routed image of this tree exists: six seeded reference seeds of
   7b3511f and four physics seeds on the shell of its seed 47 were placed,
   and router1 still had 24,658 to 61,328 arcs left on each at the last
-  reading before this was written (round 10).
+  reading before this was written; reference seed 43 alone finished, with
+  the transmit clock met (128.2 MHz), core 73.7, link 3 117.7 and memory
+  100.0 MHz missed (round 10).
 - The routed pin-to-register delays are in `flow/pin_timing.py`'s table of
   each seed, but the clock insertion delay D of the link and RGMII capture
   cannot be read from nextpnr, so those budgets keep an assumed D.

@@ -1199,3 +1199,11 @@ So the changes made after the images of 4c7d53d (the counter sum, the
 SDRAM start terms, the sender's acknowledge enables and the peak test
 flags) have no routed figure, and the committed shell placement is still
 seed 44's of 796bdc7, which does not match the shell of 7b3511f.
+
+Reference seed 43 then finished (router1, 5,541 s): core 73.7 MHz (merge
+walk, link 4 decoder), link 3 117.7 (missed), memory 100.0 (missed by a
+rounding step, 14 buffer endpoints), transmit 128.2 (met, the counter sum
+no longer late; the sender holds 36 endpoints within 1 ns), RGMII receive
+149.1, control 63.2. The crossing check passed and no hold violation was
+printed. It meets neither every shell clock nor the core clock, so its
+shell was not committed.
