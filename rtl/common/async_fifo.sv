@@ -9,6 +9,7 @@ module async_fifo #(
   input  logic                wrst_n,
   input  logic                wvalid,
   output logic                wready,
+  output logic                wheld,      // write side held in reset by either side
   input  logic [WIDTH-1:0]    wdata,
   input  logic                wcommit,
   input  logic                wrewind,
@@ -89,6 +90,7 @@ module async_fifo #(
 
   assign wfill = write_ptr - read_ptr_in_w;
   assign wready = wside_rst_n && !wfull;
+  assign wheld = !wside_rst_n;
   assign write_next = write_ptr + (DEPTH_LOG2 + 1)'(wvalid && wready);
 
   // The full flag is registered and uses the read pointer as last seen, which

@@ -252,7 +252,7 @@ module control_unit #(
 
   reset_copy core_side_reset (.clk(core_clk), .rst_n(core_rst_n), .unit_rst_n(core_side_rst_n));
 
-  sync_bits #(.WIDTH(8)) sync_included (
+  sync_bits #(.WIDTH(8), .RESET_VALUE('1)) sync_included (
     .clk(core_clk), .rst_n(core_side_rst_n), .d(included), .q(link_included)
   );
 

@@ -91,7 +91,7 @@ module ethernet_unit
 
   // The block's output register takes its 5 ns clock to output off the slots
   async_fifo #(.WIDTH(9), .DEPTH_LOG2(11), .COMMIT(1'b1), .OUTPUT_REGISTER(1'b1)) receive_fifo (
-    .wclk(rx_clk), .wrst_n(rx_rst_n), .wvalid(rx_fifo_valid), .wready(rx_fifo_ready),
+    .wclk(rx_clk), .wrst_n(rx_rst_n), .wvalid(rx_fifo_valid), .wready(rx_fifo_ready), .wheld(),
     .wdata(rx_fifo_data), .wcommit(rx_fifo_commit), .wrewind(rx_fifo_rewind), .wfill(),
     .rclk(tx_clk), .rrst_n(tx_shared_rst_n), .rvalid(frame_valid), .rready(frame_ready),
     .rdata(frame_data), .rfill()

@@ -61,10 +61,12 @@ module link_receiver
   logic       pending_any;
   logic       pending_next;
   logic       refused;
+  logic       skipping;           // frame begun before or during a core-side reset, not written
 
   // ELASTIC FIFO
   logic        write_valid;
   logic        write_ready;
+  logic        write_held;
   logic [15:0] write_data;
   logic        write_commit;
   logic        write_rewind;
@@ -73,7 +75,7 @@ module link_receiver
 
   async_fifo #(.WIDTH(FIFO_WIDTH), .DEPTH_LOG2(10), .COMMIT(1'b1)) elastic_fifo (
     .wclk(link_clk), .wrst_n(link_rst_n),
-    .wvalid(write_valid), .wready(write_ready), .wdata(write_data),
+    .wvalid(write_valid), .wready(write_ready), .wheld(write_held), .wdata(write_data),
     .wcommit(write_commit), .wrewind(write_rewind), .wfill(write_fill),
     .rclk(core_clk), .rrst_n(core_rst_n),
     .rvalid(fifo_valid), .rready(fifo_ready), .rdata(fifo_data), .rfill()
@@ -84,14 +86,24 @@ module link_receiver
     else fill_high <= write_fill >= 11'(HIGH_WATER);
   end
 
-  // A write that meets a full FIFO, or a write side held in reset by the core
-  // side, is refused, and the receiver drops lock a clock later so nothing is
-  // lost unmarked. Nothing is written in that clock: a marker waits for the
-  // FIFO's ready, a refused data word is followed by a free clock, and a
-  // refused marker by a word outside a frame, which is never written.
+  // A write that meets a full FIFO is refused, and the receiver drops lock a
+  // clock later so nothing is lost unmarked. Nothing is written in that clock:
+  // a marker waits for the FIFO's ready, a refused data word is followed by a
+  // free clock, and a refused marker by a word outside a frame, which is never
+  // written.
   always_ff @(posedge link_clk or negedge link_rst_n) begin
     if (!link_rst_n) refused <= 1'b0;
-    else refused <= write_valid && !write_ready;
+    else refused <= write_valid && !write_ready && !write_held;
+  end
+
+  // While the core side holds the FIFO in reset the core discards the link's
+  // data anyway, so the receiver keeps lock and leaves out every frame that
+  // was open at any time during the reset; a frame started after it is
+  // written whole.
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) skipping <= 1'b0;
+    else if (write_held) skipping <= 1'b1;
+    else if (word_due && word_starts) skipping <= 1'b0;
   end
 
   // WORD ASSEMBLY
@@ -309,9 +321,9 @@ module link_receiver
         crc <= crc_after;
         crc_failures <= crc_failures_after;
         truncating <= truncating_after;
-        write_valid <= word_writes;
-        write_commit <= word_commits;
-        write_rewind <= word_rewinds;
+        write_valid <= word_writes && !skipping;
+        write_commit <= word_commits && !skipping;
+        write_rewind <= word_rewinds && !skipping;
         if (word_starts) begin
           frame_truncated <= fill_high;
           truncating_at_start <= truncating;

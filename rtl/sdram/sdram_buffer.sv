@@ -135,7 +135,7 @@ module sdram_buffer #(
   logic [RETURN_LOG2:0] block_fill;
 
   async_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .COMMIT(1'b1), .OUTPUT_REGISTER(1'b1)) block_fifo (
-    .wclk(core_clk), .wrst_n(core_rst_n), .wvalid(block_push), .wready(block_wready),
+    .wclk(core_clk), .wrst_n(core_rst_n), .wvalid(block_push), .wready(block_wready), .wheld(),
     .wdata({blk_last, blk_data}), .wcommit(block_push && blk_last), .wrewind(1'b0), .wfill(),
     .rclk(sdram_clk), .rrst_n(sdram_rst_n), .rvalid(block_valid), .rready(block_pop),
     .rdata({block_word_last, block_word}), .rfill(block_fill)
@@ -151,14 +151,14 @@ module sdram_buffer #(
   logic [RETURN_LOG2:0] return_fill;
 
   async_fifo #(.WIDTH(33), .DEPTH_LOG2(4)) request_fifo (
-    .wclk(tx_clk), .wrst_n(tx_rst_n), .wvalid(rd_req_valid), .wready(rd_req_ready),
+    .wclk(tx_clk), .wrst_n(tx_rst_n), .wvalid(rd_req_valid), .wready(rd_req_ready), .wheld(),
     .wdata({rd_req_addr, rd_req_len}), .wcommit(1'b0), .wrewind(1'b0), .wfill(),
     .rclk(sdram_clk), .rrst_n(sdram_rst_n), .rvalid(request_valid), .rready(request_pop),
     .rdata({request_addr, request_len}), .rfill()
   );
 
   async_fifo #(.WIDTH(32), .DEPTH_LOG2(RETURN_LOG2)) return_fifo (
-    .wclk(sdram_clk), .wrst_n(sdram_rst_n), .wvalid(return_push), .wready(),
+    .wclk(sdram_clk), .wrst_n(sdram_rst_n), .wvalid(return_push), .wready(), .wheld(),
     .wdata(read_word), .wcommit(1'b0), .wrewind(1'b0), .wfill(return_fill),
     .rclk(tx_clk), .rrst_n(tx_rst_n), .rvalid(rd_valid), .rready(rd_ready),
     .rdata(rd_data), .rfill()

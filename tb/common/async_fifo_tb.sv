@@ -40,6 +40,7 @@ module async_fifo_check #(
   logic             rrst_n = 1'b0;
   logic             wvalid = 1'b0;
   logic             wready;
+  logic             wheld;
   logic [WIDTH-1:0] wdata = '0;
   logic             wcommit = 1'b0;
   logic             wrewind = 1'b0;
@@ -215,7 +216,9 @@ module async_fifo_check #(
     else read_faster++;
     if (!wrst_n || !rrst_n) begin
       if (wready) fail("wready is high while a side of the FIFO is in reset");
+      if (!wheld) fail("wheld is low while a side of the FIFO is in reset");
     end else begin
+      if (wheld && wready) fail("wheld and wready are high together");
       if (write_in_reset) begin
         first_writes++;
         if (taken) first_writes_taken++;

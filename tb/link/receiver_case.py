@@ -511,6 +511,9 @@ def check(arguments):
             messages.append("lock lost during the high-water test")
     else:
         check_reset(expected, observed, messages)
+        # the core discards the link's data during its reset, so the link keeps lock
+        if scenario == "core_reset" and any(state == 0 for _, state in changes):
+            messages.append("lock lost during the core-side reset")
 
     for message in messages:
         print("MISMATCH:", message)
