@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Planted faults: draw them into tests/mutants.tsv, or run each and require it caught.
 
-  flow/mutate.py draw COUNT [--seed N] [--constraints]
+  flow/mutate.py draw COUNT [--seed N] [--constraints] [--clocks]
   flow/mutate.py run [--jobs N] [--rows ID...]
 
 The table is appended to, never rewritten: a row leaves it only by hand, when
@@ -34,16 +34,24 @@ RTL_OPERATORS = [
     ("minus-one-to-minus-two", r"-\s*1'b1\b|-\s*1\b(?!')", "- 2"),
     ("drop-negation", r"!(?=[A-Za-z_(])", ""),
 ]
+HALVE_FREQUENCY = ("halve-frequency", r'FREQUENCY (PORT|NET) "([^"]+)" ([0-9.]+) MHZ',
+                   lambda m: f'FREQUENCY {m.group(1)} "{m.group(2)}" {float(m.group(3)) / 2:g} MHZ')
 LPF_OPERATORS = [
-    ("halve-frequency", r"FREQUENCY PORT \"(\w+)\" ([0-9.]+) MHz",
-     lambda m: f'FREQUENCY PORT "{m.group(1)}" {float(m.group(2)) / 2:g} MHz'),
+    HALVE_FREQUENCY,
     ("lvds-to-lvcmos25", r"IO_TYPE=LVDS\b", "IO_TYPE=LVCMOS25"),
     ("lvcmos33-to-lvcmos25", r"IO_TYPE=LVCMOS33\b", "IO_TYPE=LVCMOS25"),
 ]
+PLL_OPERATORS = [
+    ("divider-plus-one", r"\.(CLK\w+_DIV)\((\d+)\)",
+     lambda m: f".{m.group(1)}({int(m.group(2)) + 1})"),
+]
+CLOCK_FAULTS = [("constraints/tpc_top.lpf", [HALVE_FREQUENCY]),
+                ("rtl/top/clock_generator.sv", PLL_OPERATORS)]
 
 # CHECK PER FILE
 CHECKS = [
     ("constraints/", "python3 scripts/pins/test_make_pins.py"),
+    ("rtl/top/clock_generator.sv", "python3 scripts/pins/test_make_pins.py"),
     ("rtl/link/", "tb/link/run.sh"),
     ("rtl/finder/", "tb/finder/run.sh basic_clusters pad_split_400_50_120"),
     ("rtl/core/", "tb/core/run.sh basic_clusters"),
@@ -98,13 +106,14 @@ def read_table():
     return rows
 
 
-def draw(count, seed, constraints):
+def draw(count, seed, constraints, clocks):
     rows = read_table()
     taken = {(row[1], row[2]) for row in rows}
     generator = random.Random(seed)
     rtl = sorted(str(p.relative_to(ROOT)) for p in ROOT.glob("rtl/*/*.sv")
                  if not p.name.endswith("_pkg.sv"))
     pool = [("constraints/tpc_top.lpf", LPF_OPERATORS)] if constraints else []
+    pool += CLOCK_FAULTS[::-1] if clocks else []
     added = []
     while len(added) < count:
         path, operators = pool.pop() if pool else (generator.choice(rtl), RTL_OPERATORS)
@@ -162,6 +171,9 @@ def run(jobs, only):
         sys.exit("mutate: fewer than three planted faults in the table")
     if not any(row[1].startswith("constraints/") for row in rows):
         sys.exit("mutate: no planted fault in the constraints")
+    clock_operators = {operator[0] for _, operators in CLOCK_FAULTS for operator in operators}
+    if not any(row[3] in clock_operators for row in rows):
+        sys.exit("mutate: no planted clock fault")
     chosen = [row for row in rows if not only or row[0] in only]
     missing = set(only or []) - {row[0] for row in chosen}
     if missing:
@@ -181,11 +193,13 @@ draw_parser = sub.add_parser("draw")
 draw_parser.add_argument("count", type=int)
 draw_parser.add_argument("--seed", type=int, default=1)
 draw_parser.add_argument("--constraints", action="store_true")
+draw_parser.add_argument("--clocks", action="store_true",
+                         help="one fault in a clock constraint and one in a PLL divider")
 run_parser = sub.add_parser("run")
 run_parser.add_argument("--jobs", type=int, default=4)
 run_parser.add_argument("--rows", nargs="+", metavar="ID")
 args = parser.parse_args()
 if args.verb == "draw":
-    draw(args.count, args.seed, args.constraints)
+    draw(args.count, args.seed, args.constraints, args.clocks)
 else:
     run(args.jobs, args.rows)

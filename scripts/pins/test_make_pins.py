@@ -12,6 +12,9 @@ REPO = Path(__file__).resolve().parents[2]
 SCRIPT = REPO / "scripts/pins/make_pins.py"
 IODB = Path("/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json")
 TOP = REPO / "rtl/top/tpc_top.sv"
+PLLS = REPO / "rtl/top/clock_generator.sv"
+# EHXPLLL VCO range, ECP5 and ECP5-5G Family Data Sheet, "sysCLOCK PLL Timing"
+VCO_MHZ = (400, 800)
 
 
 def run(work, *arguments, top=TOP):
@@ -48,6 +51,42 @@ def drop_top_columns(database):
         del pins[name]
 
 
+def pll_outputs(text):
+    """Output net and frequency of every EHXPLLL output, from its attributes and dividers."""
+    outputs = {}
+    problems = []
+    for attributes, body in re.findall(r"((?:\(\*[^*]*\*\)\s*)+)EHXPLLL\s*#\((.*?)\);", text, re.S):
+        given = dict(re.findall(r'FREQUENCY_PIN_(\w+) = "([0-9.]+)"', attributes))
+        params = dict(re.findall(r"\.(\w+)\(([^()]*)\)", body))
+        divider = {name[:-4]: int(value) for name, value in params.items()
+                   if re.fullmatch(r"CLK\w+_DIV", name)}
+        feedback = params.get("FEEDBK_PATH", '"CLKOP"').strip('"')
+        vco = float(given["CLKI"]) / divider["CLKI"] * divider["CLKFB"] * divider[feedback]
+        if not VCO_MHZ[0] <= vco <= VCO_MHZ[1]:
+            problems.append(f"VCO {vco:g} MHz outside {VCO_MHZ}")
+        for output in ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3"):
+            net = params.get(output, "").strip()
+            if not net:
+                continue
+            mhz = vco / divider[output]
+            outputs[net] = mhz
+            if output not in given or abs(float(given[output]) - mhz) > 1e-6:
+                problems.append(f"{net}: dividers give {mhz:g} MHz, attribute {given.get(output)}")
+    return outputs, problems
+
+
+def clock_problems(plls_text, lpf_text):
+    outputs, problems = pll_outputs(plls_text)
+    nets = {net: float(mhz) for net, mhz in
+            re.findall(r'FREQUENCY NET "([^"]+)" ([0-9.]+) MHZ;', lpf_text)}
+    if not outputs or set(outputs) != set(nets):
+        problems.append(f"PLL outputs {sorted(outputs)} against clock nets {sorted(nets)}")
+    for net in set(outputs) & set(nets):
+        if abs(outputs[net] - nets[net]) > 1e-6:
+            problems.append(f"{net}: PLL gives {outputs[net]:g} MHz, constraint {nets[net]:g} MHz")
+    return problems
+
+
 def main():
     failures = []
 
@@ -75,6 +114,17 @@ def main():
             types = set(re.findall(r'IOBUF PORT "([^"]+)"', lpf.read_text()))
             expect(len(ports) == 118 and ports == types,
                    f"every port has a site and an I/O type ({len(ports)} ports)")
+
+        # CLOCK NETS AGREE WITH THE PLL SETTINGS
+        lpf_text = (REPO / "constraints/tpc_top.lpf").read_text()
+        problems = clock_problems(PLLS.read_text(), lpf_text)
+        expect(not problems, "every PLL output clock matches its dividers, attribute and constraint"
+               + "".join(f"\n     {problem}" for problem in problems))
+        bad = PLLS.read_text().replace(".CLKOS_DIV(6)", ".CLKOS_DIV(7)", 1)
+        expect(bad != PLLS.read_text() and clock_problems(bad, lpf_text),
+               "a changed PLL divider is refused")
+        expect(clock_problems(PLLS.read_text(), lpf_text.replace('"core_clk" 75', '"core_clk" 37.5')),
+               "a changed clock constraint is refused")
 
         # A PORT WITHOUT A PIN
         top = work / "tpc_top.sv"
