@@ -13,7 +13,7 @@ PACKAGES := rtl/common/tpc_pkg.sv $(filter-out rtl/common/tpc_pkg.sv,$(sort $(wi
 RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*/*.sv)))
 LPF := constraints/tpc_top.lpf
 
-.PHONY: test lint refmodel model-tests flow-tests unit-tests top-tests mutants synth synth-whole pack shell-tests \
+.PHONY: pnr-golden-check test lint refmodel model-tests flow-tests unit-tests top-tests mutants synth synth-whole pack shell-tests \
   shell-variants shell-reference pnr coverage release release-checks model clean flash-image
 
 # CI
@@ -149,6 +149,12 @@ pnr: $(foreach v,$(VARIANTS),pnr-$(v))
 	  $(BUILD)/pnr/physics/$(CHECKED)_$(firstword $(SEEDS)).json \
 	  $(BUILD)/pnr/calibration/$(CHECKED)_$(firstword $(SEEDS)).json
 
+# The golden image holds the same shell and is checked against physics.
+pnr-golden-check: pnr-golden
+	python3 flow/shell_check.py --placement $(SHELL_PLACEMENT) \
+	  $(BUILD)/pnr/physics/$(CHECKED)_$(firstword $(SEEDS)).json \
+	  $(BUILD)/pnr/golden/$(CHECKED)_$(firstword $(SEEDS)).json
+
 pnr-%: $(BUILD)/synth/%/tpc_top.json $(LPF) $(SHELL_PLACEMENT)
 	PNR_FLOORPLAN=1 PNR_SHELL_PLACEMENT=$(SHELL_PLACEMENT) flow/pnr.sh $* $(BUILD)/pnr/$* "$(SEEDS)" $< $(LPF)
 
@@ -182,7 +188,9 @@ release-checks:
 	tb/top/rates.sh gigabit_full +rate_ethernet_with_links
 
 # Every result that can be rebuilt from the committed files, in one target.
-release: test model coverage pnr release-checks
+# The flash image takes the first seed of each image.
+release: FLASH_SEED = $(firstword $(SEEDS))
+release: test model coverage pnr pnr-golden-check flash-image release-checks
 
 # PROTOCOL MODELS (Murphi, outside CI)
 model:
