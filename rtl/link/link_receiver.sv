@@ -96,16 +96,6 @@ module link_receiver
     else refused <= write_valid && !write_ready && !write_held;
   end
 
-  // While the core side holds the FIFO in reset the core discards the link's
-  // data anyway, so the receiver keeps lock and leaves out every frame that
-  // was open at any time during the reset; a frame started after it is
-  // written whole.
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
-    if (!link_rst_n) skipping <= 1'b0;
-    else if (write_held) skipping <= 1'b1;
-    else if (word_due && word_starts) skipping <= 1'b0;
-  end
-
   // WORD ASSEMBLY
   // Both word phases are formed on every clock from the last two halves, and
   // each is decoded in that clock into what the deframer will do with it. A
@@ -265,6 +255,16 @@ module link_receiver
       else if (framed && trailer) truncating_after <= 1'b0;
       else truncating_after <= truncating || marks;
     end
+  end
+
+  // While the core side holds the FIFO in reset the core discards the link's
+  // data anyway, so the receiver keeps lock and leaves out every frame that
+  // was open at any time during the reset; a frame started after it is
+  // written whole.
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) skipping <= 1'b0;
+    else if (write_held) skipping <= 1'b1;
+    else if (word_due && word_starts) skipping <= 1'b0;
   end
 
   // DEFRAMER
