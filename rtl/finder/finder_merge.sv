@@ -224,6 +224,8 @@ module finder_merge
   logic case_no_overlap;               // candidate has seen all its overlaps
   logic case_overlap;
   logic pad_step;
+  logic gap_step;                      // hand-over of a full list ahead of a pad after a gap
+  logic gap_held;                      // a pad after a gap met a full list and no backlog
   logic event_step;
   logic marker_emit;
   logic [10:0] flush_after_event;
@@ -256,6 +258,15 @@ module finder_merge
   assign pad_step = token_valid && token.kind == TOKEN_PAD && !s_overlapped
                  && (list_room || (adjacent && current_count != 9'd0));
 
+  // A pad after a gap or a row change that finds the list too full for its
+  // candidates hands the stored and current entries to the flush first, on a
+  // step that does not take the pad, because only the flush can free their
+  // places. The step waits for the flush backlog to drain, so it comes only
+  // where the room check would otherwise hold the pad for good. Nothing moves
+  // while the pad is held there, so the step is taken a cycle later from a
+  // register, which keeps the token decode out of the flush totals' enables.
+  assign gap_step = gap_held && !flush_open;
+
   // An event marker turns everything left into flush and waits behind it, so
   // the next fragment's candidates can go ahead.
   assign event_step = token_valid && (token.kind == TOKEN_EVENT_START || token.kind == TOKEN_EVENT_END)
@@ -265,13 +276,13 @@ module finder_merge
   assign list_total_down = list_total - 10'd1;
 
   // The compares of a new flush total with flush_done_total and
-  // flush_done_next are made without its adders. An event step hands the
-  // flush backlog, the unvisited tail and the current pad's entries to the
-  // flush, and an adjacent pad step the first two. None of them is negative
-  // and their sum stays far below 2,048, so the sum is zero only when all its
-  // terms are. The compare with flush_done_next is read only in a flush step,
-  // which needs a backlog, so the sum is one only when the backlog is one
-  // and the other terms are zero.
+  // flush_done_next are made without its adders. An event step, a gap step
+  // and a pad step after a gap hand the flush backlog, the unvisited tail and
+  // the current pad's entries to the flush, and an adjacent pad step the
+  // first two. None of them is negative and their sum stays far below 2,048,
+  // so the sum is zero only when all its terms are. The compare with
+  // flush_done_next is read only in a flush step, which needs a backlog, so
+  // the sum is one only when the backlog is one and the other terms are zero.
   logic flush_ahead_none;              // flush_after_event equals flush_done_total
   logic flush_ahead_one;               // and flush_done_next
   logic pad_ahead_none;                // flush_added_pad equals flush_done_total
@@ -389,6 +400,7 @@ module finder_merge
       marker_at <= '0;
       list_total <= '0;
       list_room <= 1'b1;
+      gap_held <= 1'b0;
       placed <= 1'b0;
       s_overlapped <= 1'b0;
       s_cancelled <= 1'b0;
@@ -426,14 +438,14 @@ module finder_merge
       // The sums and their compares are formed from flip-flops, and the step
       // only selects one
       if (pad_step && adjacent) flush_added_total <= flush_added_pad;
-      else if (marker_step) flush_added_total <= flush_after_event;
+      else if (marker_step || gap_step) flush_added_total <= flush_after_event;
       if (flush_step) begin
         flush_done_total <= flush_done_next;
         flush_done_next <= flush_done_next + 11'd1;
       end
 
       if (pad_step && adjacent) flush_open <= flush_step ? !pad_ahead_one : !pad_ahead_none;
-      else if (marker_step) flush_open <= flush_step ? !flush_ahead_one : !flush_ahead_none;
+      else if (marker_step || gap_step) flush_open <= flush_step ? !flush_ahead_one : !flush_ahead_none;
       else if (flush_step) flush_open <= !backlog_one;
       if (pad_step) begin
         remaining <= adjacent ? current_count : 9'd0;
@@ -444,18 +456,21 @@ module finder_merge
         pad_square <= pad_info.pad_square;
         channel <= pad_info.channel;
       end
-      if (event_step) begin
+      if (event_step || gap_step) begin
         remaining <= '0;
         have_stored <= 1'b0;
         current_count <= '0;
       end
+      gap_held <= token_valid && token.kind == TOKEN_PAD && !s_overlapped && !adjacent
+               && !list_room && !flush_open;
 
       // A held event marker stops the flush, while pads without stored
       // clusters keep placing entries. A pad is started only while the list
       // can take all of its candidates, so the list never overruns its head.
       // An adjacent pad with stored clusters is started regardless, because
       // its candidates place nothing until the flush has drained, and the
-      // unvisited tail it hands to the flush would otherwise block it.
+      // unvisited tail it hands to the flush would otherwise block it. Any
+      // other pad that finds the list full waits behind a gap step.
       case ({candidate_done, list_pop})
         2'b10: begin
           list_total <= list_total_up;
