@@ -123,13 +123,20 @@ module ethernet_unit
     .out_valid(slice_valid), .out_ready(slice_ready), .out_data(slice_data), .fill(slice_fill)
   );
 
+  // Both sides of the error crossings restart on either reset, so a toggle
+  // left behind by one side is never counted as a frame. The parser reset
+  // is the same combined reset on the transmit clock.
+  logic       error_rx_rst_n;
+
+  reset_sync error_reset (.clk(rx_clk), .arst_n(rx_rst_n & tx_rst_n), .rst_n(error_rx_rst_n));
+
   pulse_sync bad_crossing (
-    .src_clk(rx_clk), .src_rst_n(rx_rst_n), .src_pulse(rx_bad),
-    .dst_clk(tx_clk), .dst_rst_n(tx_shared_rst_n), .dst_pulse(rx_bad_tx)
+    .src_clk(rx_clk), .src_rst_n(error_rx_rst_n), .src_pulse(rx_bad),
+    .dst_clk(tx_clk), .dst_rst_n(parser_rst_n), .dst_pulse(rx_bad_tx)
   );
   pulse_sync overflow_crossing (
-    .src_clk(rx_clk), .src_rst_n(rx_rst_n), .src_pulse(rx_overflow),
-    .dst_clk(tx_clk), .dst_rst_n(tx_shared_rst_n), .dst_pulse(rx_overflow_tx)
+    .src_clk(rx_clk), .src_rst_n(error_rx_rst_n), .src_pulse(rx_overflow),
+    .dst_clk(tx_clk), .dst_rst_n(parser_rst_n), .dst_pulse(rx_overflow_tx)
   );
 
   // CONFIGURATION (eth_tx)
