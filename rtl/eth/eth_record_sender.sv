@@ -67,6 +67,7 @@ module eth_record_sender
   logic [45:0] ack_words;
   logic [45:0] send_words;
   logic [45:0] high_words;              // never below send_words
+  logic [45:0] sent_words;              // end of the highest datagram started on the wire
   logic [24:0] outstanding_words;
   logic        outstanding;             // two cycles after its pointers
   logic        outstanding_high;
@@ -77,8 +78,11 @@ module eth_record_sender
   logic        open_check;
   logic        open_higher;
   logic [5:0]  held_wait;
-  logic        goback_pending;
+  logic        goback_pending;          // go-back after a timeout or an acknowledge past send_words
+  logic        timeout_seen;            // the pending go-back is a timeout
+  logic        ack_ahead;               // ack_words past send_words until APPLY
   logic        slots_hidden;
+  logic        apply_ready;             // slots hidden, and for a go-back no datagram on the wire
 
   assign record_session = session;
 
@@ -100,12 +104,20 @@ module eth_record_sender
   // ack_ptr. The compares run on every cycle against the parser's held
   // fields, so an acknowledge that arrives while an open or go-back changes
   // the pointers is simply checked a cycle later.
+  //
+  // An acknowledge is taken up to high_words, so after a go-back the host
+  // can still acknowledge what it holds while the resend runs behind it.
+  // One taken past send_words drops the prepared datagrams through the
+  // go-back path, without counting a timeout, and sending restarts from it.
+  // ack_ptr stays at its old value until then, so the ring frees no word
+  // that a fill under way may still read.
   logic        ack_check;
   logic        ack_stale;               // pointers changed under the compare
   logic        ack_compared;            // halves joined into the range flags
   logic        ack_take;
   logic        ack_load;                // ack_take && session_open
   logic        ack_restart;             // ack_take && ack_advances
+  logic        ack_skip;                // ack_load of an offset past send_words
   logic        ack_refuse;
   logic        ack_advances;
   logic        ack_advancing;           // offered != acknowledged
@@ -120,9 +132,17 @@ module eth_record_sender
   logic        ack_equal_high;          // offered == acknowledged, bits 45:23
   logic        ack_above_low;           // offered >= acknowledged, bits 22:0
   logic        ack_differs_low;
-  logic        ack_below_high;          // offered < sent, bits 45:23
-  logic        ack_sent_high;           // offered == sent, bits 45:23
-  logic        ack_below_low;           // offered <= sent, bits 22:0
+  logic        ack_below_high;          // offered < high_words, bits 45:23
+  logic        ack_sent_high;           // offered == high_words, bits 45:23
+  logic        ack_below_low;           // offered <= high_words, bits 22:0
+  logic        ack_past_send;
+  logic        ack_past_send_high;      // offered > send_words, bits 45:23
+  logic        ack_send_equal_high;     // offered == send_words, bits 45:23
+  logic        ack_past_send_low;       // offered > send_words, bits 22:0
+  logic        acked_past_sent;         // ack_words > sent_words
+  logic        acked_above_high;        // ack_words > sent_words, bits 45:23
+  logic        acked_equal_high;        // ack_words == sent_words, bits 45:23
+  logic        acked_above_low;         // ack_words > sent_words, bits 22:0
   logic        ack_session_ok;
   logic        ack_ok;
 
@@ -171,6 +191,8 @@ module eth_record_sender
   logic [8:0]  slot_words [4];
   logic [45:0] slot_offset [4];
   logic [3:0]  slot_resend;
+  logic [45:0] slot_end [4];
+  logic [3:0]  slot_raise;              // the datagram raised high_words
   logic [1:0]  fill_slot;
   logic [1:0]  send_slot;
   logic        oldest_full;             // slot_full[send_slot] a cycle late
@@ -180,12 +202,14 @@ module eth_record_sender
 
   // A pending session open or go-back hides the prepared datagrams from the
   // frame builder, so by the time it is applied record_busy only reflects a
-  // datagram that is already on its way. record_pending is registered to
-  // keep the slot select off the builder's start decision. It looks past a
-  // done pulse to the next slot, so the builder keeps its start cycle. A
-  // slot filled, or an open or go-back raised, shows a cycle later, which is
-  // safe because APPLY waits for slots_hidden and still sees record_busy of
-  // a frame taken in that cycle.
+  // datagram that is already on its way. A go-back also waits for that
+  // datagram to end, so the offsets that acknowledges are compared with
+  // keep covering it. record_pending is registered to keep the slot select
+  // off the builder's start decision. It looks past a done pulse to the next
+  // slot, so the builder keeps its start cycle. A slot filled, or an open or
+  // go-back raised, shows a cycle later, which is safe because apply_ready
+  // follows slots_hidden by a cycle and sees record_busy of a frame taken in
+  // that cycle.
   logic [1:0]  next_send_slot;
 
   assign next_send_slot = record_done ? send_slot + 1'b1 : send_slot;
@@ -278,6 +302,7 @@ module eth_record_sender
       ack_words <= '0;
       send_words <= '0;
       high_words <= '0;
+      sent_words <= '0;
       outstanding_words <= '0;
       outstanding <= 1'b0;
       outstanding_high <= 1'b0;
@@ -291,6 +316,7 @@ module eth_record_sender
       ack_take <= 1'b0;
       ack_load <= 1'b0;
       ack_restart <= 1'b0;
+      ack_skip <= 1'b0;
       ack_refuse <= 1'b0;
       ack_format_ok <= 1'b0;
       ack_above <= 1'b0;
@@ -302,6 +328,14 @@ module eth_record_sender
       ack_below_high <= 1'b0;
       ack_sent_high <= 1'b0;
       ack_below_low <= 1'b0;
+      ack_past_send <= 1'b0;
+      ack_past_send_high <= 1'b0;
+      ack_send_equal_high <= 1'b0;
+      ack_past_send_low <= 1'b0;
+      acked_past_sent <= 1'b0;
+      acked_above_high <= 1'b0;
+      acked_equal_high <= 1'b0;
+      acked_above_low <= 1'b0;
       ack_session_ok <= 1'b0;
       ack_advances <= 1'b0;
       ack_settle <= 1'b0;
@@ -312,7 +346,10 @@ module eth_record_sender
       open_higher <= 1'b0;
       held_wait <= '0;
       goback_pending <= 1'b0;
+      timeout_seen <= 1'b0;
+      ack_ahead <= 1'b0;
       slots_hidden <= 1'b0;
+      apply_ready <= 1'b0;
       record_pending <= 1'b0;
       record_mac <= '0;
       record_ip <= '0;
@@ -322,8 +359,10 @@ module eth_record_sender
         slot_base[i] <= '0;
         slot_words[i] <= '0;
         slot_offset[i] <= '0;
+        slot_end[i] <= '0;
       end
       slot_resend <= '0;
+      slot_raise <= '0;
       fill_slot <= '0;
       send_slot <= '0;
       oldest_full <= 1'b0;
@@ -401,11 +440,12 @@ module eth_record_sender
       outstanding_low <= send_words[22:0] != ack_words[22:0];
       open_seen <= session_open;
       outstanding <= open_seen && (outstanding_high || outstanding_low);
-      ack_ptr <= base_ptr + ack_words[23:0];
+      if (!ack_ahead) ack_ptr <= base_ptr + ack_words[23:0];
       behind_high <= send_words[45:23] != high_words[45:23];
       behind_low <= send_words[22:0] != high_words[22:0];
       behind <= behind_high || behind_low;
       slots_hidden <= open_pending || goback_pending;
+      apply_ready <= slots_hidden && (open_pending || !record_busy);
       record_pending <= slot_full[next_send_slot] && !open_pending && !goback_pending
                         && (ring_up || !session_open);
       send_ptr <= base_ptr + send_words[23:0];
@@ -426,11 +466,19 @@ module eth_record_sender
       ack_equal_high <= offered_words[45:23] == ack_words[45:23];
       ack_above_low <= offered_words[22:0] >= ack_words[22:0];
       ack_differs_low <= offered_words[22:0] != ack_words[22:0];
-      ack_below_high <= offered_words[45:23] < send_words[45:23];
-      ack_sent_high <= offered_words[45:23] == send_words[45:23];
-      ack_below_low <= offered_words[22:0] <= send_words[22:0];
+      ack_below_high <= offered_words[45:23] < high_words[45:23];
+      ack_sent_high <= offered_words[45:23] == high_words[45:23];
+      ack_below_low <= offered_words[22:0] <= high_words[22:0];
+      ack_past_send_high <= offered_words[45:23] > send_words[45:23];
+      ack_send_equal_high <= offered_words[45:23] == send_words[45:23];
+      ack_past_send_low <= offered_words[22:0] > send_words[22:0];
       ack_above <= ack_above_high || (ack_equal_high && ack_above_low);
       ack_below <= ack_below_high || (ack_sent_high && ack_below_low);
+      ack_past_send <= ack_past_send_high || (ack_send_equal_high && ack_past_send_low);
+      acked_above_high <= ack_words[45:23] > sent_words[45:23];
+      acked_equal_high <= ack_words[45:23] == sent_words[45:23];
+      acked_above_low <= ack_words[22:0] > sent_words[22:0];
+      acked_past_sent <= acked_above_high || (acked_equal_high && acked_above_low);
       ack_advances <= ack_advancing;
       ack_session_ok <= message_session == session;
       ack_compared <= ack_check && !ack_stale;
@@ -446,6 +494,11 @@ module eth_record_sender
       // goes down.
       ack_load <= ack_compared && ack_ok && ring_up;
       ack_restart <= ack_compared && ack_ok && ack_advancing;
+      ack_skip <= ack_compared && ack_ok && ring_up && ack_past_send;
+      if (ack_skip) begin
+        goback_pending <= 1'b1;
+        ack_ahead <= 1'b1;
+      end
 
       // Pointers follow the ring's kept acknowledge pointer until a session
       // opens. The kept value needs about ten cycles to arrive after a reset,
@@ -468,11 +521,15 @@ module eth_record_sender
           count_open_refused <= 1'b1;
         end
       end
-      if (outstanding && tick && elapsed_us >= resend_us) goback_pending <= 1'b1;
+      if (outstanding && tick && elapsed_us >= resend_us) begin
+        goback_pending <= 1'b1;
+        timeout_seen <= 1'b1;
+      end
 
       if (record_done) begin
         slot_full[send_slot] <= 1'b0;
         send_slot <= send_slot + 1'b1;
+        if (slot_raise[send_slot]) sent_words <= slot_end[send_slot];
       end
 
       if (word_valid) fill_address <= fill_address + 1'b1;
@@ -486,7 +543,7 @@ module eth_record_sender
         // A finished frame only adds room, and after APPLY, PLAN or a ring
         // reset the room is there or the flag is fresh before it is used.
         IDLE: begin
-          if ((open_pending || goback_pending) && slots_hidden && !ack_busy && !ack_valid && held_wait[5]) begin
+          if ((open_pending || goback_pending) && apply_ready && !ack_busy && !ack_valid && held_wait[5]) begin
             state <= APPLY;
             apply_open <= open_pending || (open_check && open_higher);
           end else if (session_open && !open_pending && !goback_pending && !slot_full[fill_slot] && buffer_room
@@ -510,6 +567,8 @@ module eth_record_sender
           need_count <= 1'b0;
           waiting <= 1'b0;
           goback_pending <= 1'b0;
+          timeout_seen <= 1'b0;
+          ack_ahead <= 1'b0;
           if (open_pending) begin
             open_pending <= 1'b0;
             count_open_taken <= 1'b1;
@@ -517,9 +576,15 @@ module eth_record_sender
             base_ptr <= session_open ? ack_ptr : ack_held;
             send_words <= '0;
             high_words <= '0;
+            sent_words <= '0;
+            slot_raise <= '0;
           end else begin
-            count_timeout <= 1'b1;
+            // No datagram is on the wire here, so the dropped ones never
+            // count as sent. An acknowledge of a dropped datagram, which a
+            // host following the rules never sends, still bounds the offsets.
+            count_timeout <= timeout_seen;
             send_words <= ack_words;
+            high_words <= acked_past_sent ? ack_words : sent_words;
           end
           state <= IDLE;
         end
@@ -641,6 +706,8 @@ module eth_record_sender
         default: begin
           send_words <= send_end;
           if (send_end_higher) high_words <= send_end;
+          slot_end[fill_slot - 1'b1] <= send_end;
+          slot_raise[fill_slot - 1'b1] <= send_end_higher;
           state <= IDLE;
         end
       endcase
@@ -716,10 +783,14 @@ module eth_record_sender
         slot_full <= '0;
         waiting <= 1'b0;
         goback_pending <= 1'b0;
+        timeout_seen <= 1'b0;
+        ack_ahead <= 1'b0;
         apply_open <= 1'b0;
         ack_words <= '0;
         send_words <= '0;
         high_words <= '0;
+        sent_words <= '0;
+        slot_raise <= '0;
       end
     end
   end
@@ -757,6 +828,17 @@ module eth_record_sender
     else $error("sender registered acknowledge enables differ from ack_take");
   assert property (@(posedge clk) disable iff (!rst_n) apply_open == (state == APPLY && open_pending))
     else $error("sender open flag differs from the APPLY state and the pending open");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   apply_ready == $past(slots_hidden && (open_pending || !record_busy)))
+    else $error("sender apply flag differs from the hidden slots and the frame on the wire");
+  assert property (@(posedge clk) disable iff (!rst_n) state != APPLY || open_pending || !record_busy)
+    else $error("sender go-back applied under a datagram on the wire");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   state != APPLY || acked_past_sent == (ack_words > sent_words))
+    else $error("sender acknowledge flag at APPLY differs from the pointers");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (!ack_skip || ack_load) && (!ack_ahead || goback_pending) && sent_words <= high_words)
+    else $error("sender skip flags or the highest offset on the wire out of order");
   assert property (@(posedge clk) disable iff (!rst_n)
                    tick == (prescale == 7'd124) && elapsed_full == (elapsed_us == '1))
     else $error("sender resend timer flags differ from the prescaler or the elapsed time");
