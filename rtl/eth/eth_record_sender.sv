@@ -532,6 +532,13 @@ module eth_record_sender
         if (slot_raise[send_slot]) sent_words <= slot_end[send_slot];
       end
 
+      // A frame of the old session may still end in the cycle of an open,
+      // so the clear comes after it. A ring reset leaves both to the open.
+      if (apply_open) begin
+        sent_words <= '0;
+        slot_raise <= '0;
+      end
+
       if (word_valid) fill_address <= fill_address + 1'b1;
 
       case (state)
@@ -576,8 +583,6 @@ module eth_record_sender
             base_ptr <= session_open ? ack_ptr : ack_held;
             send_words <= '0;
             high_words <= '0;
-            sent_words <= '0;
-            slot_raise <= '0;
           end else begin
             // No datagram is on the wire here, so the dropped ones never
             // count as sent. An acknowledge of a dropped datagram, which a
@@ -789,8 +794,6 @@ module eth_record_sender
         ack_words <= '0;
         send_words <= '0;
         high_words <= '0;
-        sent_words <= '0;
-        slot_raise <= '0;
       end
     end
   end
@@ -837,7 +840,7 @@ module eth_record_sender
                    state != APPLY || acked_past_sent == (ack_words > sent_words))
     else $error("sender acknowledge flag at APPLY differs from the pointers");
   assert property (@(posedge clk) disable iff (!rst_n)
-                   (!ack_skip || ack_load) && (!ack_ahead || goback_pending) && sent_words <= high_words)
+                   (!ack_skip || ack_load) && (!ack_ahead || goback_pending) && (!session_open || sent_words <= high_words))
     else $error("sender skip flags or the highest offset on the wire out of order");
   assert property (@(posedge clk) disable iff (!rst_n)
                    tick == (prescale == 7'd124) && elapsed_full == (elapsed_us == '1))
