@@ -12,6 +12,7 @@ runs=(
   "tb/common/run.sh"
   "tb/link/run.sh"
   "tb/finder/run.sh $short_cases"
+  "tb/finder/run.sh full_list_pad_gap full_list_row_change"
   "tb/finder/run_pace.sh --pacing"
   "tb/finder/run_pace.sh --queue-full"
   "tb/finder/run_formal.sh"

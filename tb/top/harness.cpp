@@ -728,6 +728,7 @@ static bool records_complete() {
 #include "flash_scenarios.h"
 #include "link_faults.h"
 #include "register_races.h"
+#include "core_reset.h"
 
 static void build_sequence(const std::string& scenario) {
     steps.push_back(wait_until(uint64_t(option_number("boot_us", 150)) * 1'000'000));
@@ -964,6 +965,7 @@ static void build_sequence(const std::string& scenario) {
     link_fault_steps();
     if (scenario == "busy") busy_run_steps();
     race_run_steps(scenario);
+    core_reset::run_steps(scenario);
 
     // RECORDS
     steps.push_back([] {
@@ -1005,6 +1007,7 @@ static void build_sequence(const std::string& scenario) {
     if (scenario == "shell_map") shell_map_steps(variant);
     if (scenario == "busy") busy_check_steps();
     race_check_steps(scenario);
+    core_reset::check_steps();
 
     // Core counters against the model, where no fault was injected
     std::vector<Operation> counter_reads;
@@ -1084,6 +1087,7 @@ static void build_sequence(const std::string& scenario) {
 // core and memory resets lose any link.
 static bool reset_touches(int link) {
     std::string domain = option_text("reset_domain", "");
+    if (core_reset::touched()) return true;
     if (reset_time_ps == 0 || domain.empty() || domain == "ethernet" || domain == "transmit" ||
         domain == "receive")
         return false;
@@ -1094,6 +1098,7 @@ static bool reset_touches(int link) {
 // Events triggered from shortly before a scenario reset until the links are
 // back may be lost, in part or whole, where the reset touches the link
 static bool near_reset(uint32_t event, int link) {
+    if (core_reset::active) return core_reset::lenient(event);
     if (!reset_touches(link) || !trigger_times.count(event)) return false;
     uint64_t time = trigger_times[event];
     return time + 100'000'000 >= reset_time_ps && time <= reset_time_ps + reset_settle_ps();
@@ -1116,6 +1121,9 @@ static void check_results() {
         else records.erase(records.begin() + 10);
         note("planted fault: record 10 of link 0's first fragment %s", plant == "flip" ? "changed" : "removed");
     }
+
+    // The core reset runs give their own outcome ahead of the record comparison
+    core_reset::checks();
 
     for (int k = 0; k < 8; k++) {
         const std::vector<Fragment> none;

@@ -19,6 +19,7 @@ constexpr uint32_t busy_status = 0x000107;
 constexpr uint32_t link_status = 0x000110;
 constexpr uint32_t link_enable = 0x000111;
 constexpr uint32_t stable_time = 0x000112;
+constexpr uint32_t exclusions = 0x000118;        // one per link
 
 // BUFFER MANAGER
 constexpr uint32_t ring_fill = 0x000204;
@@ -59,7 +60,12 @@ constexpr uint32_t event_timeout = 0x001801;
 constexpr uint32_t rejoin_time = 0x001802;
 constexpr uint32_t busy_reserve = 0x001803;
 constexpr uint32_t reserve_words = 0x001805;
+constexpr uint32_t oldest_event = 0x001806;
+constexpr uint32_t builder_next_event = 0x001807;
+constexpr uint32_t link_state = 0x001808;         // one per link
 constexpr uint32_t records_written = 0x001810;
 constexpr uint32_t records_over_limit = 0x001811;
+constexpr uint32_t fragments_discarded = 0x001814;
+constexpr uint32_t builder_exclusions = 0x001817;
 
 }  // namespace reg

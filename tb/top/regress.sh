@@ -22,6 +22,7 @@ runs=(
   basic_clusters:flash_golden basic_clusters:reload_erase basic_clusters:reload_physics
   limit_change:limit_write limit_change:threshold_write basic_clusters:requests_in_flight limit_change:ack_beyond
   limit_change:ack_repeat histogram_dense:histogram_reads
+  full_list_pad_gap:clean four_links:core_reset_idle four_links:core_reset_traffic
 )
 if [ "$list" = full ]; then
   # Whole fragments of the full cases take longer than the default 1 ms event

@@ -63,6 +63,8 @@ case $scenario in
   busy) options+=(+scenario=busy +ack_holdoff_us=1000000 +ack_holdoff_after_us=0) ;;
   limit_write|requests_in_flight|histogram_reads) options+=(+scenario=$scenario) ;;
   ack_beyond|ack_repeat) options+=(+scenario=$scenario +resend_us=1000) ;;
+  # The harness paces these triggers itself, 6 to 12 us apart
+  core_reset_idle|core_reset_traffic) options+=(+scenario=$scenario +trigger_period_ns=2000) ;;
   threshold_write)
     # The model's records at the new threshold, from the same link files
     twin=$root/build/cases/${case_name}_threshold
@@ -98,6 +100,8 @@ limit=2000
 [ "${scenario#shell_map}" != "$scenario" ] && limit=3000
 [ "$scenario" = busy ] && limit=6000
 [ "$scenario" = rates ] && limit=80000
+# A finder that stops shows as a time-out long before this
+[ "$case_name" = full_list_pad_gap ] && limit=1200
 "$binary" ${TB_OPTIONS:-} +time_limit_us=$limit +case_dir="$case_dir" +links=$links \
   +variant=$variant +coverage_file="$coverage_file" "${options[@]}" > "$log" 2>&1 || status=$?
 tail -n 30 "$log"

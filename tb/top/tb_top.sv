@@ -206,6 +206,30 @@ module tb_top;
     end
   end
 
+  // LINK TRAFFIC DURING A CORE RESET
+  // At each release the host gets, per link, the link clocks of the pulse
+  // spent inside a fragment and the words the elastic FIFO refused, and at
+  // both edges the triggers fired so far.
+  import "DPI-C" function void tb_core_reset_asserted(input int fired);
+  import "DPI-C" function void tb_core_reset_traffic(input int link, input int clocks, input int refused,
+                                                     input int fired);
+
+  always @(negedge board.core_rst_n) tb_core_reset_asserted(trigger.fired);
+
+  for (genvar k = 0; k < 8; k++) begin : core_reset_traffic
+    int clocks = 0;
+    int refused = 0;
+    always @(posedge link_clk[k]) if (!board.core_rst_n) begin
+      if (link[k].source.in_fragment) clocks++;
+      if (board.link[k].receiver.write_valid && !board.link[k].receiver.write_ready) refused++;
+    end
+    always @(posedge board.core_rst_n) begin
+      tb_core_reset_traffic(k, clocks, refused, trigger.fired);
+      clocks = 0;
+      refused = 0;
+    end
+  end
+
   // LINK EXCLUSION AND REJOIN
   // The host-visible included bit of LINK_STATUS and the builder's mode of
   // LINK_STATE k are reported on every change, so that exclusion times are
