@@ -670,6 +670,363 @@
     check(content_ok, "records continue across a control reset");
   endtask
 
+  // GO-BACK TESTS
+  // Each starts on an empty ring with a new session and writes its own
+  // blocks, so the datagrams end where the test expects them. A pair of
+  // blocks of 64 and 56 records fills a datagram of 1,456 bytes.
+  task automatic empty_ring();
+    ring_enable = 1'b0;
+    wait (!ring_busy);
+    @(negedge tx_clk);
+    ring_restart = 1'b1;
+    ring_ready = 1'b0;
+    ring.delete();
+    ring_wr = '0;
+    ring_ack = '0;
+    @(negedge tx_clk);
+    ring_restart = 1'b0;
+    repeat (20) @(negedge tx_clk);
+    ring_ready = 1'b1;
+    repeat (2000) @(negedge tx_clk);
+    rx_frames.delete();
+    record_starts.delete();
+  endtask
+
+  task automatic write_blocks(int counts[$]);
+    int at = int'(ring_wr);
+    foreach (counts[b]) begin
+      ring[at] = {4'h1, 4'(ring_blocks % 8), 24'(ring_blocks)};
+      ring[at + 1] = {16'h0000, 1'b1, 8'(ring_blocks), 7'(counts[b])};
+      for (int i = 0; i < 3 * counts[b]; i++) ring[at + 2 + i] = $urandom;
+      at += 2 + 3 * counts[b];
+      ring_blocks++;
+    end
+    @(negedge tx_clk);
+    ring_wr = 24'(at);
+  endtask
+
+  task automatic write_datagrams(int count);
+    repeat (count) write_blocks('{64, 56});
+  endtask
+
+  task automatic open_next_session();
+    session = session + 1;
+    base_word = longint'(ring_ack);
+    expected = 0;
+    highest = 0;
+    open_session(session);
+  endtask
+
+  // The host acknowledges every datagram until it holds all bytes up to
+  // total, giving up after a number of datagrams.
+  task automatic drain(longint total, int limit = 100);
+    bit got = 1'b1;
+    for (int i = 0; i < limit && got && expected < total; i++) begin
+      next_datagram(got, 1'b0, 200);
+      if (got) send_ack(expected);
+    end
+  endtask
+
+  task automatic read_acks(output logic [31:0] taken, output logic [31:0] dropped);
+    repeat (200) @(posedge tx_clk);
+    read_counter(8, taken);
+    read_counter(9, dropped);
+  endtask
+
+  task automatic read_ack_pointer(output longint offset);
+    logic [31:0] value;
+    bit error;
+    repeat (200) @(posedge tx_clk);
+    reg_access(24'h00030A, 1'b0, '0, value, error);
+    offset = 4 * longint'(24'(value[23:0] - 24'(base_word)));
+  endtask
+
+  // The resend timeout of 25 us ends early in the fourth datagram after the
+  // acknowledge of the first. The host acknowledges the end of the third
+  // datagram 5 us into the fourth, after the time-out and before that frame
+  // ends, so the acknowledge must be taken and the go-back must start there.
+  task automatic test_ack_in_goback_wait();
+    localparam int DATAGRAMS = 12;
+    bit got;
+    bit error;
+    logic [31:0] value;
+    logic [31:0] taken_before;
+    logic [31:0] dropped_before;
+    logic [31:0] taken_after;
+    logic [31:0] dropped_after;
+    longint held;
+    longint pointer;
+
+    empty_ring();
+    write_datagrams(DATAGRAMS);
+    reg_access(24'h000305, 1'b1, 32'd25, value, error);
+    read_acks(taken_before, dropped_before);
+    open_next_session();
+    next_datagram(got);
+    send_ack(expected);
+    repeat (2) next_datagram(got);
+    held = expected;
+    repeat (5 * 125) @(posedge tx_clk);
+    send_ack(held);
+    next_datagram(got);
+    next_datagram(got);
+    check(got && last_offset == held && last_resend,
+          $sformatf("go-back starts at the acknowledge taken while the frame on the wire ends (%0d, wanted %0d)",
+                    last_offset, held));
+    read_acks(taken_after, dropped_after);
+    read_ack_pointer(pointer);
+    check(taken_after - taken_before == 2 && dropped_after - dropped_before == 0 && pointer == held,
+          $sformatf("acknowledge during the go-back's wait taken (%0d taken, %0d dropped, pointer %0d)",
+                    taken_after - taken_before, dropped_after - dropped_before, pointer));
+    drain(longint'(DATAGRAMS) * 1456);
+    check(content_ok && expected == longint'(DATAGRAMS) * 1456,
+          $sformatf("stream complete after an acknowledge during the go-back's wait (%0d bytes)", expected));
+  endtask
+
+  // Two datagrams to resend (1,452 and 1,288 bytes) against a resend timeout of
+  // 15 us. Their first transmission is lost, and on every resend the host
+  // acknowledges each datagram as it ends, while the next is on the wire.
+  // Every such acknowledge must be taken and the stream must go on.
+  task automatic test_short_timeout_goback();
+    bit got;
+    bit error;
+    bit moved_on;
+    logic [31:0] value;
+    logic [31:0] taken_before;
+    logic [31:0] dropped_before;
+    logic [31:0] taken_after;
+    logic [31:0] dropped_after;
+    longint pointer;
+
+    empty_ring();
+    write_blocks('{13});
+    reg_access(24'h000305, 1'b1, 32'd15, value, error);
+    read_acks(taken_before, dropped_before);
+    open_next_session();
+    next_datagram(got);
+    send_ack(expected);
+    write_blocks('{64, 50, 5, 64, 42});
+    repeat (2) next_datagram(got, 1'b1);
+    for (int i = 0; i < 40 && got && expected < 2904; i++) begin
+      next_datagram(got, 1'b0, 200);
+      if (got) send_ack(expected);
+    end
+    write_datagrams(1);
+    moved_on = 1'b0;
+    for (int i = 0; i < 40 && got && !moved_on; i++) begin
+      next_datagram(got, 1'b0, 200);
+      if (got) send_ack(expected);
+      moved_on = got && last_offset == 2904 && !last_resend;
+    end
+    read_acks(taken_after, dropped_after);
+    read_ack_pointer(pointer);
+    check(moved_on && pointer == 2904 + 1456,
+          $sformatf("stream moves on after go-backs with a 15 us resend timeout (pointer %0d)", pointer));
+    check(dropped_after == dropped_before,
+          $sformatf("acknowledges of resent datagrams taken (%0d taken, %0d dropped)",
+                    taken_after - taken_before, dropped_after - dropped_before));
+  endtask
+
+  // The acknowledges of three datagrams are lost. In order of offsets the
+  // host can then only repeat the end of the third, which it does at the end
+  // of each datagram that reaches it. Resending the three takes longer than
+  // the resend timeout, so the repeated acknowledge arrives after the next
+  // time-out. New blocks are written after the first go-back.
+  task automatic test_lost_acks();
+    localparam longint HELD = 3 * 1456;
+    bit got;
+    bit error;
+    bit new_bytes;
+    bit new_flag;
+    logic [31:0] value;
+    logic [31:0] taken_before;
+    logic [31:0] dropped_before;
+    logic [31:0] taken_after;
+    logic [31:0] dropped_after;
+    longint pointer;
+
+    empty_ring();
+    write_datagrams(3);
+    reg_access(24'h000305, 1'b1, 32'd30, value, error);
+    read_acks(taken_before, dropped_before);
+    open_next_session();
+    repeat (3) begin
+      next_datagram(got);
+      send_ack(expected, session, 1'b1);
+    end
+    new_bytes = 1'b0;
+    new_flag = 1'b1;
+    for (int i = 0; i < 40 && got && !new_bytes; i++) begin
+      next_datagram(got, 1'b0, 200);
+      if (got && i == 0) write_datagrams(3);
+      new_bytes = got && last_offset >= HELD;
+      if (new_bytes) new_flag = last_resend;
+      if (got && last_offset + last_bytes >= expected) send_ack(expected);
+    end
+    read_ack_pointer(pointer);
+    check(new_bytes && !new_flag && pointer >= HELD,
+          $sformatf("new bytes sent after the acknowledges of three datagrams were lost (pointer %0d)", pointer));
+    drain(2 * HELD);
+    read_acks(taken_after, dropped_after);
+    read_ack_pointer(pointer);
+    check(dropped_after == dropped_before && pointer == 2 * HELD,
+          $sformatf("repeated acknowledges of the held offset taken (%0d taken, %0d dropped, pointer %0d)",
+                    taken_after - taken_before, dropped_after - dropped_before, pointer));
+  endtask
+
+  // The host acknowledges the first datagram and then holds its
+  // acknowledges, so the go-back drops the datagrams prepared behind the
+  // frame on the wire. The first datagram of bytes that never went on the
+  // wire must not carry the resend flag, and only the datagrams below the
+  // highest offset sent are counted as resent.
+  task automatic test_resend_flag_new_bytes();
+    localparam int DATAGRAMS = 10;
+    bit got;
+    bit error;
+    bit back;
+    bit found;
+    bit first_flag;
+    int flagged;
+    int below;
+    longint sent_end;
+    longint held;
+    logic [31:0] value;
+    logic [31:0] resent_before;
+    logic [31:0] resent_after;
+
+    empty_ring();
+    write_datagrams(DATAGRAMS);
+    reg_access(24'h000305, 1'b1, 32'd40, value, error);
+    read_counter(13, resent_before);
+    open_next_session();
+    next_datagram(got);
+    send_ack(expected);
+    back = 1'b0;
+    for (int i = 0; i < DATAGRAMS && got && !back; i++) begin
+      sent_end = highest;
+      next_datagram(got, 1'b0, 200);
+      back = got && last_offset < sent_end;
+    end
+    held = sent_end;
+    found = 1'b0;
+    first_flag = 1'b1;
+    flagged = 0;
+    below = 0;
+    for (int i = 0; i < 40 && back && got && expected < longint'(DATAGRAMS) * 1456; i++) begin
+      if (i > 0) next_datagram(got, 1'b0, 200);
+      if (!got) break;
+      flagged += int'(last_resend);
+      below += int'(last_offset < held);
+      if (!found && last_offset >= held) begin
+        found = 1'b1;
+        first_flag = last_resend;
+      end
+      send_ack(expected);
+    end
+    repeat (2000) @(posedge tx_clk);
+    read_counter(13, resent_after);
+    check(back && found && !first_flag,
+          $sformatf("first datagram after a go-back of bytes never sent has no resend flag (offset %0d)", held));
+    check(resent_after - resent_before == flagged && flagged == below,
+          $sformatf("datagrams resent counts those below the highest offset sent (%0d counted, %0d flagged, %0d below)",
+                    resent_after - resent_before, flagged, below));
+    check(content_ok && expected == longint'(DATAGRAMS) * 1456, "stream complete after the go-back");
+  endtask
+
+  // RECEIVE ERROR CROSSINGS
+  // A slow bus holds the parser on a register request while three large
+  // frames arrive, so the last finds the receive FIFO full and is lost.
+  task automatic lose_frame(logic [31:0] sequence_number);
+    bytes_t p;
+    bytes_t filler;
+    bit got;
+    logic [7:0] ops[$];
+    logic [23:0] addrs[$];
+    logic [31:0] data[$];
+
+    for (int i = 0; i < 32; i++) begin
+      ops.push_back(8'h02);
+      addrs.push_back(24'h600 + 24'(i));
+      data.push_back(32'(i));
+    end
+    repeat (960) filler.push_back(8'h5A);
+    bus_delay = 100;
+    host_send(udp_frame(HOST_MAC, HOST_IP, 5004, REGISTER_PORT, request(sequence_number, ops, addrs, data), 1));
+    repeat (3) host_send(udp_frame(HOST_MAC, HOST_IP, 5005, 40001, filler, 1));
+    wait_reply(5004, p, got, 400);
+    bus_delay = 0;
+  endtask
+
+  task automatic receive_errors(logic [31:0] sequence_number);
+    logic [31:0] bad_before;
+    logic [31:0] lost_before;
+    logic [31:0] bad_after;
+    logic [31:0] lost_after;
+
+    read_counter(2, bad_before);
+    read_counter(3, lost_before);
+    repeat (3) host_send(arp_request(HOST_MAC, HOST_IP, BOARD_IP), 1'b1);
+    lose_frame(sequence_number);
+    repeat (200) @(posedge tx_clk);
+    read_counter(2, bad_after);
+    read_counter(3, lost_after);
+    check(bad_after - bad_before == 3 && lost_after - lost_before == 1,
+          $sformatf("three bad frames and one lost frame counted (%0d and %0d)",
+                    bad_after - bad_before, lost_after - lost_before));
+  endtask
+
+  // Three bad frames and one lost frame leave both toggles of the crossings
+  // at 1. A receive-only reset must not count them again, and a
+  // transmit-only reset, which clears the counters, must leave them at 0.
+  task automatic test_error_crossing_resets();
+    logic [31:0] bad_value;
+    logic [31:0] lost_value;
+    logic [31:0] bad_later;
+    logic [31:0] lost_later;
+
+    // A first eth_rx reset clears the toggles, whatever came before.
+    ring_enable = 1'b0;
+    @(negedge rx_clk);
+    rx_rst_n = 1'b0;
+    repeat (8) @(negedge rx_clk);
+    rx_rst_n = 1'b1;
+    repeat (200) @(posedge tx_clk);
+    receive_errors(70);
+    read_counter(2, bad_value);
+    read_counter(3, lost_value);
+
+    // Receive side alone
+    @(negedge rx_clk);
+    rx_rst_n = 1'b0;
+    repeat (8) @(negedge rx_clk);
+    rx_rst_n = 1'b1;
+    repeat (200) @(posedge tx_clk);
+    read_counter(2, bad_later);
+    read_counter(3, lost_later);
+    check(bad_later == bad_value && lost_later == lost_value,
+          $sformatf("eth_rx reset after odd counts adds no bad or lost frame (%0d and %0d more)",
+                    bad_later - bad_value, lost_later - lost_value));
+
+    // Transmit side alone
+    receive_errors(71);
+    allow_bad = 1'b1;
+    @(negedge tx_clk);
+    tx_rst_n = 1'b0;
+    repeat (20) @(negedge control_clk);
+    tx_rst_n = 1'b1;
+    repeat (200) @(negedge tx_clk);
+    allow_bad = 1'b0;
+    read_counter(2, bad_value);
+    read_counter(3, lost_value);
+    repeat (20 * 125) @(posedge tx_clk);
+    read_counter(2, bad_later);
+    read_counter(3, lost_later);
+    check(bad_value == 0 && lost_value == 0 && bad_later == 0 && lost_later == 0,
+          $sformatf("eth_tx reset after odd counts leaves bad and lost frames at 0 (%0d %0d, then %0d %0d)",
+                    bad_value, lost_value, bad_later, lost_later));
+    rx_frames.delete();
+  endtask
+
   initial begin
     logic [31:0] value;
     int usual_gap;
@@ -706,6 +1063,13 @@
     measure_throughput();
     test_fetch_once();
     test_prefetch_ahead();
+    test_ack_in_goback_wait();
+    test_short_timeout_goback();
+    test_lost_acks();
+    test_resend_flag_new_bytes();
+    test_error_crossing_resets();
+    ring_words_limit = int'(ring_wr) + 20000;
+    ring_enable = 1'b1;
     test_power_up();
     check(ring_reads > 100 && ring_violations == 0,
           $sformatf("%0d ring reads, all between the acknowledge and write pointers", ring_reads));

@@ -204,9 +204,10 @@ module tb_ethernet_unit;
   access_t     bus_current;
   logic [31:0] bus_regs [int];
   int          bus_wait = 0;
+  int          bus_delay = 0;          // control cycles added to every access
 
   // The control unit's side: one access at a time, answered after 1 to 6
-  // cycles, and dropped by a control reset like the real bus.
+  // cycles plus bus_delay, and dropped by a control reset like the real bus.
   always @(posedge control_clk or negedge control_rst_n) begin
     if (!control_rst_n) begin
       master_ack <= 1'b0;
@@ -229,7 +230,7 @@ module tb_ethernet_unit;
       end else if (master_req) begin
         bus_current = '{master_addr, master_write, master_wdata};
         bus_log.push_back(bus_current);
-        bus_wait = $urandom_range(1, 6);
+        bus_wait = $urandom_range(1, 6) + bus_delay;
       end
     end
   end
@@ -470,9 +471,9 @@ module tb_ethernet_unit;
     return ok && at == words;
   endfunction
 
-  task automatic send_ack(longint offset, logic [31:0] with_session = session);
+  task automatic send_ack(longint offset, logic [31:0] with_session = session, bit lost = 1'b0);
     host_send(udp_frame(HOST_MAC, HOST_IP, HOST_PORT, RECORD_PORT,
-                        transport_message(8'h02, with_session, 64'(offset)), 1));
+                        transport_message(8'h02, with_session, 64'(offset)), 1), lost);
   endtask
 
   task automatic open_session(logic [31:0] number);
