@@ -76,9 +76,10 @@ every request on entry and acknowledges it three core cycles after the request.
      - r
      - 31:0
      - 0
-     - 31:28 consecutive timeouts, 25:24 mode (0 included, 1 excluded by the
-       link monitor, 2 excluded by timeouts or an event number mismatch),
-       23:0 event number expected next
+     - 31:28 consecutive timeouts (0 again once the eighth excludes the
+       link), 25:24 mode (0 included, 1 excluded by the link monitor, 2
+       excluded by timeouts or an event number mismatch), 23:0 event number
+       expected next
    * - 0x001810
      - RECORDS_WRITTEN
      - r
@@ -128,7 +129,9 @@ every request on entry and acknowledges it three core cycles after the request.
      - 31:0
      - 0
      - exclusions by the link monitor, by 8 consecutive timeouts and by
-       mismatches, all links together
+       mismatches, all links together. When the core leaves reset, each link
+       that the monitor does not include is excluded and counted once, so
+       after power-up it reads up to 8.
    * - 0x001818
      - TRIGGER_ERRORS
      - r

@@ -447,8 +447,9 @@ edge. MOSI setup at the flash is then at least 40 - 8.4 + 2 - 0.5 = 33.1 ns
 against 2 ns, and its hold 40 - 10 + 2 - 0.5 = 31.5 ns against 5 ns. MISO
 is valid at most 10 + 7 + 0.5 + 1.06 + 4.13 = 22.7 ns after the falling SCK
 that starts the bit and is taken at 60 ns, so the margin is about 37 ns less
-the register's setup. CS_N falls a whole bit ahead of the first rising SCK and
-rises two control clocks after the last falling one. Every margin is tens of
+the register's setup. CS_N falls two control clocks (40 ns) before the first
+rising SCK and rises one control clock (20 ns) after the last falling SCK,
+well clear of the assumed tSLCH and tCHSH of 5 ns. Every margin is tens of
 nanoseconds, so the flash pins carry no constraint beyond the control
 clock, and only the USRMCLK delay, which is assumed, could change that.
 

@@ -136,8 +136,8 @@ Registers
      - BUSY_STATUS
      - R
      -
-     - 0 busy, 1 run stopped, 2 busy force, 3 buffer reserve, 4 trigger path
-       in reset, 5 dead time
+     - 0 busy from causes 1 to 4, 1 run stopped, 2 busy force, 3 buffer
+       reserve, 4 trigger path in reset, 5 dead time or trigger message
    * - 0x000110
      - LINK_STATUS
      - R

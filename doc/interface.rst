@@ -194,10 +194,10 @@ Front-end links
 Trigger, busy and message lines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``trigger_in`` must stay high for at least two control clocks (40 ns). It
-  passes two flip-flops and a rising-edge detector, so each rising edge is
-  one trigger, counted as accepted, refused while busy or refused in the
-  dead time.
+* ``trigger_in`` must stay high for at least two control clocks (40 ns) and
+  low for at least two control clocks between pulses. It passes two
+  flip-flops and a rising-edge detector, so each rising edge is one trigger,
+  counted as accepted, refused while busy or refused in the dead time.
 * ``busy_out`` is registered on the control clock. It is high while the run
   is stopped, busy is forced, the builder reserve is short, the trigger path
   to the core is in reset, a trigger message is on the line or the dead time
@@ -273,19 +273,18 @@ that start with the magic number and ignores any bytes after the first 16.
        refused and counted (OPENS_REFUSED).
    * - acknowledge (type 0x02)
      - taken when a session is open, the session matches, no open is
-       pending, the offset is a multiple of 4, below 2^48, and lies between
-       the acknowledge offset and the send offset. Otherwise dropped and
-       counted (ACKS_DROPPED).
+       pending, the offset is a multiple of 4, below 2^48, and lies in the
+       range of the specification's "Record transport" section. Otherwise
+       dropped and counted (ACKS_DROPPED).
 
 Rules for the host:
 
 * Open every session with a nonzero number that is higher than any number
   used before on this board, and repeat the open until the first datagram of
   that session arrives.
-* Acknowledge cumulatively and only at the end offset of a received
-  datagram, because a resend restarts at the acknowledge pointer and must
-  find a block header there.
-* Keep WINDOW at 1,456 bytes or more and RESEND_TIMEOUT above the round trip.
+* Acknowledge and set RESEND_TIMEOUT by the rules of the specification's
+  "Record transport" section.
+* Keep WINDOW at 1,456 bytes or more.
 * Take a datagram with the resend flag as a repeat of bytes already offered.
   A datagram below the highest offset received so far must carry the same
   bytes.
@@ -305,7 +304,9 @@ port of the request.
   run and is answered with bit 7 set and data 0.
 * An operation whose access fails (unknown address, write to a read-only
   register, value out of range in the core window, bus time-out) is answered
-  with bit 7 set. The remaining operations still run.
+  with bit 7 set. The remaining operations still run. A failed read answers
+  data 0 only in the buffer window, and undefined data elsewhere (the
+  Ethernet window answers 0x00000200 at 0x000320).
 * A request that sets RESET bit 2 (Ethernet) gets no reply, because the
   reset closes the path it came in on. The host confirms it by reading
   STATUS.
@@ -479,8 +480,10 @@ Writes are not range-checked. Bits above a register's field are ignored.
      - r
      - 5:0
      - live
-     - 0 busy, 1 run stopped, 2 busy force, 3 builder reserve, 4 trigger path
-       in reset, 5 dead time or trigger message
+     - 0 busy from causes 1 to 4, 1 run stopped, 2 busy force, 3 builder
+       reserve, 4 trigger path in reset, 5 dead time or trigger message. In
+       the dead time or a trigger message ``busy_out`` is high and bit 0 is
+       clear.
    * - 0x000110
      - LINK_STATUS
      - r
@@ -567,7 +570,8 @@ eth_tx reset and can lag their event by up to 18 eth_tx cycles.
      - rw
      - 15:0
      - 2000
-     - microseconds without an advancing acknowledge before go-back-N
+     - microseconds from the last advancing acknowledge or go-back to the
+       next go-back-N
    * - 0x000306
      - WINDOW
      - rw
@@ -633,7 +637,8 @@ eth_tx reset and can lag their event by up to 18 eth_tx cycles.
      - r
      - 31:0
      - 0
-     - received frames with a bad FCS, RX_ER or length
+     - received frames with a bad FCS, RX_ER or length. A frame with RX_ER
+       or a wrong byte before its SFD is dropped and counted nowhere.
    * - 0x000313
      - FRAMES_LOST
      - r
@@ -900,7 +905,8 @@ request. Counters clear at a core reset and are not cleared by reading.
      - r
      - 31:0
      - 0
-     - clusters output by finder k, wrapping
+     - clusters that entered the output queue of finder k, wrapping. The
+       dropped ones (CLUSTERS_DROPPED) are not in it.
    * - 0x001101 + 4k
      - CLUSTERS_DROPPED k
      - r
@@ -1083,12 +1089,13 @@ scenarios are those of the top-level testbench.
        request repeated after a newer one from the same source, or after its
        source lost its entry, runs again.
      - two_hosts scenario, test_requests
-   * - An acknowledge beyond the send pointer
-     - Dropped and counted. The send offset is the end of the last prepared
-       datagram, which may not yet be on the wire, so an acknowledge up to it
-       is taken. Offsets are compared whole, so an offset that names the
-       send pointer's ring word (2^25 or 2^26 bytes further on) is dropped
-       as well, and the pointers do not move.
+   * - An acknowledge beyond the highest offset sent
+     - Dropped and counted. Between go-backs the highest offset sent includes
+       the end of every prepared datagram, which may not yet be on the wire,
+       so an acknowledge up to the send offset is taken. Offsets are compared
+       whole, so an offset that names the same ring word as the highest
+       offset sent (2^25 or 2^26 bytes further on) is dropped as well, and
+       the pointers do not move.
      - test_records (out-of-range acknowledge), ack_beyond scenario
    * - An acknowledge of another session
      - Dropped and counted, and so is an acknowledge that arrives while an
@@ -1258,12 +1265,9 @@ erases the sector that was being written and programs it again.
 Departures from the specification
 ---------------------------------
 
-The RTL differs from the specification in these points that are visible at
-the ports and registers. The tables above give the RTL's behaviour.
+The RTL differs from the specification in one point that is visible at the
+ports and registers. The tables above give the RTL's behaviour.
 
-* The specification lets the host acknowledge any offset that it holds. An
-  acknowledge inside a block is taken but makes a later resend start inside
-  that block, so the host rule above allows only datagram ends.
 * The core and buffer register crossings reset each side with its own
   domain, where the specification's "Resets" section has every crossing
   hold both sides until both have seen the reset.

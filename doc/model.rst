@@ -222,7 +222,10 @@ Link receiver:
 * The files hold words at the true word phase, so the model locks after four
   idle words in a row and does not model the other phase.
 * A lock-acquired marker is written at every lock, the first one after reset
-  included. The decoder ignores it.
+  included. Inside a fragment the decoder sets the lock-lost flag and
+  resynchronises at the next pad header, as for a lock-lost marker. The model
+  skips it, because in its streams a lock-acquired marker inside a fragment
+  always follows a lock-lost marker directly.
 * A frame cut short by a lock loss writes only the lock-lost marker. The
   fourth CRC failure in a row writes the frame-dropped marker and then the
   lock-lost marker.
@@ -236,8 +239,10 @@ Decoder:
 * An event header is three event-header words in a row. A marker or any other
   word in between abandons the header, and the other word counts one format
   error.
-* An event header that arrives while a fragment is open counts a format error,
-  closes the open fragment with the format-error flag and starts the new one.
+* The first event-header word inside a fragment counts a format error and
+  closes the fragment with the format-error flag. Words up to the next whole
+  event header are dropped, so a broken header also drops the pads and the
+  trailer after it.
 * Outside a fragment every word other than an event header is dropped. The
   first of such a run counts one format error, and no flag is set because
   there is no fragment. Markers outside a fragment are ignored.

@@ -191,10 +191,14 @@ Correction of a sample with raw value ``a`` on channel ``ch``::
 A sample with ``a == 1023`` is marked saturated. Samples past time bin 1023,
 a sequence that starts at or before the previous sequence's last bin, a pad
 whose (row, pad) is not above the previous one, a sample outside a sequence,
-or a header word in the wrong place are format errors. The decoder drops
-what it cannot place, sets the fragment's format-error flag and
-resynchronises at the next pad header. After a frame-dropped or lock-lost
-marker it does the same and sets the CRC-error or lock-lost flag.
+or a header word in the wrong place are format errors. An empty sequence at
+time bin t counts as ending at t - 1, so the next sequence may start at t.
+The decoder drops what it cannot place, sets the fragment's format-error flag
+and resynchronises at the next pad header. An event-header word inside a
+fragment closes it with the format-error flag, and words up to the next whole
+event header are dropped. After a frame-dropped marker the decoder
+resynchronises in the same way and sets the CRC-error flag, and after a
+lock-lost or lock-acquired marker it does so with the lock-lost flag.
 
 Decoder to finder items (valid and ready, 30 bits):
 
@@ -591,15 +595,17 @@ records. A block is a two-word header followed by its records.
      - record count, 0 to 64
 
 A fragment with no records still writes one block with count 0 and the last
-bit set. Each link has a block buffer of two EBRs. A block is queued for the
-ring only when it is complete, and queued blocks are written in the order they
-complete, so no link waits for another.
+bit set. A link that times out or is excluded before its fragment starts
+writes no block. Each link has a block buffer of two EBRs. A block is queued
+for the ring only when it is complete, and queued blocks are written in the
+order they complete, so no link waits for another.
 
 Event summary
 ~~~~~~~~~~~~~
 
 When every link included for event N has closed it, been excluded or timed
-out, the builder queues a summary block after all blocks of event N:
+out, the builder queues a summary block after all blocks of event N.
+Summaries are written in trigger order.
 
 .. list-table::
    :header-rows: 1
@@ -638,18 +644,21 @@ fragment's event header carries the front-end's event number, and the builder
 compares it with the number it expects from that link:
 
 * equal: the fragment is booked against that event;
-* lower, while the link is rejoining: the fragment is discarded and counted;
-* otherwise: event number mismatch. The fragment is closed as lost and the
+* lower: the fragment is discarded and counted;
+* higher: event number mismatch. The fragment is closed as lost and the
   link is excluded.
 
 An excluded link's open fragment is closed as lost, open events close without
-it and its core pipeline is flushed. It rejoins when its clock and framing
-have been stable for the rejoin time (register, default 100 us): its expected
-event number becomes the next trigger number to be issued, and fragments
-below it are discarded. An event times out after the event timeout (register in
-microseconds, default 20 ms, which covers the longest legal fragment of about
-8.7 ms at 60 M words/s); after 8 consecutive timeouts the link is excluded until it
-sends a valid event header again.
+it and its core pipeline is flushed. A link excluded by the link monitor
+rejoins when its clock and framing have been stable for the rejoin time
+(register, default 100 us): its expected event number becomes the next
+trigger number to be issued, and fragments below it are discarded. An event
+times out after the event timeout (register in microseconds, default 20 ms,
+which covers the longest legal fragment of about 8.7 ms at 60 M words/s).
+After 8 consecutive timeouts the link is excluded.
+A link excluded by timeouts or a mismatch returns when it sends an event
+header at or above its expected number. That fragment is discarded, and the
+link is booked from the next trigger.
 
 At most 32 events are open at once, because busy rises before a trigger could
 open a 33rd (see the builder's registers). Every active or waiting link
@@ -714,25 +723,51 @@ Datagram header (bytes, network order):
    * - 8 to 15
      - stream offset of the first byte, in bytes since the session opened
 
-The host acknowledges cumulatively with a 16-byte message to the board's
-record port in the same layout, type 0x02, carrying the session number and the
-offset up to which it holds every byte. The host opens a session with type
-0x03 and a session number higher than any it used before, and repeats the
-open until the first datagram of that session arrives. The board accepts an
-open only when its number is higher than the last one it accepted, which a
-transport reset keeps and only power-up clears. The board then
-takes that number, restarts its stream offset at 0 at the current
-acknowledge pointer, sets the send pointer to it and starts sending. It
-sends no records after a reset until a session is opened.
+The host acknowledges with a 16-byte message to the board's record port in
+the same layout, type 0x02, carrying the session number and an offset. The
+host opens a session with type 0x03 and a session number higher than any it
+used before, and repeats the open until the first datagram of that session
+arrives. The board accepts an open only when its number is higher than the
+last one it accepted, which a transport reset keeps and only power-up clears.
+The board then takes that number, restarts its stream offset at 0 at the
+current acknowledge pointer, sets the send pointer to it and starts sending.
+It sends no records after a reset until a session is opened.
 
-An acknowledge is taken only when its session matches and its offset lies
-between the acknowledge offset and the send offset. Others are dropped and
-counted. If the acknowledge pointer has not advanced for the resend timeout
-(register, default 2 ms) while data is outstanding, the sender goes back to
-the acknowledge pointer (go-back-N). An acknowledge that does not advance the
-pointer does not restart the timer. The sender keeps at most the window
+An acknowledge is taken when its session matches and its offset lies between
+the acknowledge offset and the highest offset sent in the session, both
+included. The highest offset sent is the end of the highest datagram that has
+started on the wire, or that has been prepared since the session opened or
+since the last go-back. Other acknowledges are dropped and counted. One equal
+to the acknowledge offset is counted in ACKS_TAKEN but does not restart the
+resend timer. One above the send offset (the end of the last prepared
+datagram), which can arrive while the sender resends after a go-back, moves
+the send offset up to it, and the datagrams prepared below it are dropped.
+
+The resend timer runs while data is outstanding. It restarts when an
+acknowledge advances the acknowledge offset and at each go-back. When it
+reaches the resend timeout (register, default 2 ms), the sender goes back to
+the acknowledge pointer (go-back-N). The sender keeps at most the window
 (register, default 256 KB) outstanding, and it reads a whole datagram from the
 ring before it starts the frame, so write priority never underruns a frame.
+
+The host must follow two rules for the stream to move on:
+
+* Acknowledge cumulatively, with the end of the contiguous bytes it holds.
+  That offset is always the end of a received datagram, also after a go-back,
+  so a resend that starts there finds a block header. Any such offset is
+  taken, since it cannot exceed the highest offset sent.
+* Keep RESEND_TIMEOUT above the time of one whole frame on the wire (the
+  frame that may be on the wire at the time-out), plus one datagram of the
+  largest size at the line rate, plus the host's turnaround and the
+  acknowledge frame's time to the board. With a shorter timeout, every
+  go-back can time out again before the first resent datagram is
+  acknowledged.
+
+A datagram of 1,456 bytes of blocks is a frame of 1,518 bytes, which takes
+1,538 byte times with preamble and inter-frame gap, or 12.3 us at 1 Gb/s. An
+acknowledge is a minimum frame of 84 byte times (0.7 us). With a host
+turnaround of 1 ms (assumed), RESEND_TIMEOUT must therefore be at least
+1,026 us, and the default of 2 ms allows a turnaround of up to about 1.97 ms.
 
 Register access
 ---------------
@@ -1013,7 +1048,8 @@ fails the check. The bounds are:
    * - control
      - core
      - trigger records, link_included
-     - async_fifo (16 x 56), sync_bits
+     - pulse_sync each way with the record held (a trigger is refused while
+       the previous record is unacknowledged), sync_bits
    * - control
      - sdram
      - buffer register request with held address and data
@@ -1088,10 +1124,11 @@ reset of one domain alone does to traffic in flight:
    * - Domain
      - Effect
    * - link k
-     - The elastic FIFO empties and the receiver hunts for lock again. The
-       decoder sees a lock-acquired marker inside the open fragment, closes
-       it with the lock-lost flag and waits for the next event header. The
-       link monitor excludes the link until it rejoins.
+     - The elastic FIFO empties and the receiver hunts for lock again. A
+       lock-acquired marker inside the open fragment sets the lock-lost flag
+       and the decoder resynchronises at the next pad header. The link
+       monitor excludes the link until it rejoins, and the exclusion closes
+       the fragment as lost.
    * - core
      - Decoders, finders, normalizers, formatter and event builder restart
        empty. Open fragments and records not yet in a complete block are lost.

@@ -169,8 +169,8 @@ header layout:
    * - 0x02
      - acknowledge: the host holds every byte below the offset
      - taken when the session matches, a session is open, the offset is a
-       multiple of 4 and lies between the acknowledge offset and the send
-       offset, otherwise dropped and counted
+       multiple of 4 and lies in the range of the specification's "Record
+       transport" section, otherwise dropped and counted
    * - 0x03
      - session open with a new session number
      - taken when the number is higher than the last number accepted,
@@ -197,10 +197,8 @@ datagrams, and its pointers follow the emptied ring to word 0.
 
 The rules a host must follow:
 
-* acknowledge only whole datagrams (the end offset of a received datagram),
-  because a resend restarts at the acknowledge pointer and must find a block
-  header there;
-* acknowledge cumulatively, in order of offsets;
+* acknowledge and set the resend timeout as the specification's "Record
+  transport" section requires;
 * open every session with a number higher than any used on this board
   since power-up, so acknowledges of an earlier session cannot free data of
   the new one, and repeat the open until the first datagram of the session
@@ -211,12 +209,13 @@ Resend and window
 ~~~~~~~~~~~~~~~~~
 
 The resend timer counts microseconds while data is outstanding. It restarts
-only when an acknowledge advances the acknowledge offset. A repeated or
-older acknowledge does not restart it. When it reaches the resend timeout the
-sender drops the datagrams it has prepared but not started, waits for the
-frame on the wire to end and goes back to the acknowledge pointer
-(go-back-N). The datagrams that follow carry the resend flag until they pass
-the highest offset sent before.
+when an acknowledge advances the acknowledge offset and at each go-back.
+When it reaches the resend timeout the sender drops the datagrams it has
+prepared but not started, waits for the frame on the wire to end and goes
+back to the acknowledge pointer (go-back-N). An acknowledge that arrives
+during that wait is judged against the offsets before the go-back, and if it
+is taken the go-back starts from it. The datagrams that follow carry the
+resend flag until they pass the highest offset sent before.
 
 The sender starts a datagram only while the bytes between the acknowledge
 offset and the end of that datagram stay within the window.

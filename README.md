@@ -409,9 +409,7 @@ exact); the cells behind that move were not traced.
   on a register arrangement that the ECP5 documents do not describe; the
   cell's testbench models it, which is not a silicon result.
 - The link exclusion runs measure a silent link against the specification's
-  rule of eight event timeouts, not against 10 us, and the RTL discards the
-  fragment that carries the first valid header after a rejoin, which the
-  specification leaves open.
+  rule of eight event timeouts, not against 10 us.
 - The histogram read run cannot show that a read met an update of its own
   counter, because a read one increment old also passes the rule.
 - Yosys's ABC aborts in its last optimisation step (`&mfs`, an assertion)
