@@ -756,18 +756,19 @@ The host must follow two rules for the stream to move on:
   That offset is always the end of a received datagram, also after a go-back,
   so a resend that starts there finds a block header. Any such offset is
   taken, since it cannot exceed the highest offset sent.
-* Keep RESEND_TIMEOUT above the time of one whole frame on the wire (the
-  frame that may be on the wire at the time-out), plus one datagram of the
-  largest size at the line rate, plus the host's turnaround and the
-  acknowledge frame's time to the board. With a shorter timeout, every
-  go-back can time out again before the first resent datagram is
-  acknowledged.
+* Keep RESEND_TIMEOUT above the time from a go-back to the arrival of the
+  acknowledge of its first datagram. The timer does not run while the
+  go-back waits for the frame on the wire, so with a shorter timeout every
+  go-back can time out again before its first datagram is acknowledged, and
+  the stream stops.
 
-A datagram of 1,456 bytes of blocks is a frame of 1,518 bytes, which takes
-1,538 byte times with preamble and inter-frame gap, or 12.3 us at 1 Gb/s. An
-acknowledge is a minimum frame of 84 byte times (0.7 us). With a host
-turnaround of 1 ms (assumed), RESEND_TIMEOUT must therefore be at least
-1,026 us, and the default of 2 ms allows a turnaround of up to about 1.97 ms.
+That time is the ring read of the first datagram (about 5 us), the datagram
+itself at the line rate (a frame of 1,518 bytes takes 1,538 byte times with
+preamble and inter-frame gap, 12.3 us at 1 Gb/s), the host's turnaround, the
+acknowledge frame (84 byte times, 0.7 us) and up to 13 us for an acknowledge
+queued behind a full register request, about 31 us besides the turnaround. The lowest
+RESEND_TIMEOUT with which the stream always moves on is therefore 40 us plus
+the host's turnaround, and the default of 2 ms leaves the host about 1.96 ms.
 
 Register access
 ---------------

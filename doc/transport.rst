@@ -513,7 +513,15 @@ steps), and a control-bus responder with random latency. It covers:
   published in one step and no acknowledge is sent: all ten datagrams must
   leave 858 byte times apart (one block and the 12-byte gap each);
 * a power-up reset (``session_rst_n`` with eth_tx), after which session 1
-  opens again.
+  opens again;
+* go-backs: an acknowledge that arrives while the go-back waits for the frame
+  on the wire (taken, and the resend starts from it), acknowledges of resent
+  datagrams with a 15 us timeout, three lost acknowledges that the host can
+  only repeat as the resent datagrams arrive, and the resend flag and
+  DATAGRAMS_RESENT of the first datagram of new bytes after a go-back;
+* an eth_tx reset and an eth_rx reset after an odd number of bad and lost
+  frames, after which FRAMES_BAD and FRAMES_LOST count no frame that never
+  came.
 
 The behavioural ring keeps its own acknowledge pointer, takes ``ack_ptr``
 four cycles late only when it lies between that pointer and the write
