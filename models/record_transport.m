@@ -31,6 +31,7 @@ var
   -- board
   written: id_t;                  -- write pointer, as a record id
   sent: id_t;                     -- send pointer
+  high: id_t;                     -- highest record sent in the session, plus one
   acked: id_t;                    -- acknowledge pointer
   base: id_t;                     -- record id at stream offset 0
   ring: array [0..RING-1] of id_t;
@@ -103,6 +104,7 @@ rule "send a datagram"
   assert ring[sent % RING] = sent "unacknowledged record overwritten";
   send(to_host, DATA, board_session, sent - base, ring[sent % RING]);
   sent := sent + 1;
+  if sent > high then high := sent; endif;
 endrule;
 
 rule "resend timeout, go back to the acknowledge pointer"
@@ -122,6 +124,7 @@ rule "board reset"
   to_write := 0;
   acked := written;
   sent := written;
+  high := written;
   base := written;
 endrule;
 
@@ -132,8 +135,9 @@ ruleset i: 0..CHANNEL-1 do
     switch to_board[i].kind
     case ACK:
       if board_open & to_board[i].session = board_session
-         & to_board[i].offset + base > acked & to_board[i].offset + base <= sent then
+         & to_board[i].offset + base > acked & to_board[i].offset + base <= high then
         acked := to_board[i].offset + base;
+        if sent < acked then sent := acked; endif;
       endif;
     case OPEN:
       if to_board[i].session > board_session then
@@ -141,6 +145,7 @@ ruleset i: 0..CHANNEL-1 do
         board_session := to_board[i].session;
         base := acked;
         sent := acked;
+        high := acked;
       endif;
     else
       error "unexpected message at the board";
@@ -226,7 +231,7 @@ endrule;
 startstate
 begin
   triggered := 0; to_write := 0;
-  written := 0; sent := 0; acked := 0; base := 0;
+  written := 0; sent := 0; high := 0; acked := 0; base := 0;
   for i: 0..RING-1 do ring[i] := 0; endfor;
   board_open := false; board_session := 0; resets := 0;
   host_session := 0; host_open := false; expected := 0; next_id := 0; started := false;
@@ -237,7 +242,7 @@ endstartstate;
 
 -- PROPERTIES
 invariant "pointers in order"
-  acked <= sent & sent <= written & written - acked <= RING;
+  acked <= sent & sent <= high & high <= written & written - acked <= RING;
 
 invariant "no record delivered twice"
   forall r: 0..RECORDS-1 do delivered[r] <= 1 endforall;
