@@ -1201,3 +1201,29 @@ On the last commit:
 - `JOBS=3 tb/top/regress.sh ci`: every result passes (56 PASS lines, the
   shell map comparison and the reload chain among them). It also passes on
   ca3f6dd and c4cd175.
+
+## Go-back and acknowledge bound (e9ab350)
+
+The go-back now waits for the frame on the wire, an acknowledge is taken up
+to the highest offset sent in the session and may move the send offset up,
+and the resend flag follows a new register of the highest datagram that
+started on the wire (`sent_words`). The sender grew by about 250 flip-flops
+and 460 logic cells. Out of context (`flow/ooc.sh ethernet_unit 166`, the
+file list of 34ab547):
+
+| Seed | 7b3511f | f285537 | e9ab350 |
+|---|---|---|---|
+| 1 | 167.53 MHz | 135.87 MHz | 149.70 MHz |
+| 2 | 160.69 MHz | not run | 159.26 MHz |
+| 3 | 167.00 MHz | not run | 158.88 MHz |
+
+e9ab350 clears `sent_words` and its per-slot flags from the registered open
+flag only. The worst paths now run from the sender's state register through
+four LUTs, and about two thirds of their delay is routing. Seed 1 is 10%
+below the third-above-the-clock target of 166 MHz; cutting it further would
+need less stored per slot or a registered state decode, which was not tried.
+
+`tb/eth/run.sh` passes 686 checks (603 before the tests of the go-back and
+the receive-error crossings were added), `tb/eth/mutants.sh` catches all 10
+planted faults on f285537 (not rerun on e9ab350), and `tb/eth/xcheck.sh`
+passes on both.

@@ -844,3 +844,29 @@ Not run in this pass:
 
 - The routed physics and calibration images, so the late endpoints of round 9 are not rechecked.
 - The full readout core synthesized with the depth mapping, and more than one placement per seed.
+
+## Full stored list at a pad gap (84dcb59)
+
+A pad after a gap or a row change waited until the stored list held at most
+256 entries, but only that pad's own step handed the unvisited stored
+clusters and the pad before's entries to the flush, so a list of 257 or more
+entries with no flush backlog never drained and the finder stopped. A gap
+step now makes the hand-over alone when such a pad meets a full list and an
+empty flush; the pad then waits for room as the flush drains. The condition
+is registered and the step taken a cycle later, since nothing changes while
+the pad is held. Without the register the pop logic went from five to six
+levels in the default mapping.
+
+| One finder, 3 seeds | Before | After |
+|---|---|---|
+| Default mapping (`tb/finder/ooc.sh`) | 104.35 / 106.12 / 105.80 MHz | 105.02 / 105.57 / 107.34 MHz |
+| Logic cells, default | 5,388 | 5,381 |
+| Depth mapping (`SYNTH_LUT_DEPTH=1`) | 106.11 / 107.18 / 107.82 MHz | 108.67 / 108.37 / 108.13 MHz |
+| Logic cells, depth | 5,546 | 5,560 |
+| Flip-flops | 4,095 | 4,096 |
+
+`full_list_pad_gap` and `full_list_row_change` (tests/cases) time out in
+every mode of `tb/finder/run.sh` before the change and pass with 261
+clusters after it. The 23 short cases, the seven full-length ones and
+`run_pace.sh --pacing` and `--queue-full` give output identical to the tree
+before. Cycle-by-cycle traces were not compared.
