@@ -1207,3 +1207,81 @@ no longer late; the sender holds 36 endpoints within 1 ns), RGMII receive
 149.1, control 63.2. The crossing check passed and no hold violation was
 printed. It meets neither every shell clock nor the core clock, so its
 shell was not committed.
+
+## Round 11, 1b18ad4: mends after layout, all three images placed on a new shell, not routed
+
+### Changes
+
+The RTL mends of this round reach both images and the golden one: the
+finder's gap step (the hand-over of a full stored list at a pad gap or row
+change), the control unit's included flags reset to ones, the link
+receiver's skip of frames met by a core-side reset (the FIFO cell reports
+a write side held in reset), the record sender's go-back (it waits for the
+frame on the wire, takes acknowledges up to the highest offset sent and
+keeps the highest datagram on the wire for the resend flag) and the
+receive-error crossings held on one reset. The shell digest went from
+6af7270e to 81201281. Physics packs to 79,111 logic cells (95%, was 94%),
+60,838 FFs and 159 EBRs; calibration to 79,995 (96%), 62,559 FFs and 207
+EBRs.
+
+### Seeded reference and shell placement
+
+Seeds 41, 43 and 44 of the physics image of 7d4438c (the RTL of 1b18ad4)
+were placed with the floorplan, seeded from the shell placement before it
+(seed 44 of 796bdc7; 12,863 cells bound, 58 placed by the packer, 18,535
+left to the placer). Seeds 41 and 43 placed in 1,048 and 1,015 s; seed 44
+was stopped once they had. Their placement estimates were close (seed 41:
+core 63.4, memory 87.3, transmit 113.5 MHz; seed 43: 60.7, 83.7, 111.7),
+and seed 41's shell was written to `constraints/shell_placement.tsv`
+(33,953 cells) at once, without routing the reference, so that the images
+could start.
+
+### Images on seed 41's shell
+
+Physics seeds 1 to 4, calibration seeds 1 to 4 and golden seeds 1 and 2
+were placed with the shell bound (`flow/shell_lock.py` bound 33,939 cells
+in physics and golden and 33,940 in calibration, the packer placed 14) and
+the floorplan, plain router1, rip-up where every clock was within 5%.
+Physics placed in 1,481 to 1,762 s, golden in 1,730 and 1,990 s, under a
+load of 15 to 20 processes (the CI run, the gate-level builds and the
+release checks beside them). Calibration seeds 1 and 4 placed in 2,052 and
+1,937 s; seeds 2 and 3 reached the 45-minute limit in strict legalisation,
+as did seed 5, started in their stead, and seeds 6 and 7 placed in 1,673
+and 1,842 s. Golden seeds 3 and 4 placed in 1,587 and 1,556 s. Golden 3
+and 4 and calibration 6 and 7 were stopped by hand while routing, to give
+the first seeds the machine.
+
+### Routing did not finish
+
+Every routed seed reached `PNR_ROUTE_LIMIT` (3 h) in plain router1, so this
+round has no timing report, crossing check, pin table, bitstream or flash
+image. The arcs router1 still had at readings during the run:
+
+| Run | 10:07 | 10:27 | 11:03 | 11:46 | at the 3 h limit |
+|---|---|---|---|---|---|
+| physics 1 | 139,302 | 113,488 | 88,751 | 68,105 | 52,645 |
+| physics 2 | 139,986 | 111,601 | 90,313 | 67,584 | 48,436 |
+| physics 3 | 135,665 | 118,176 | 88,857 | 68,237 | 53,544 |
+| physics 4 | 142,102 | 116,170 | 89,757 | 69,628 | 58,950 |
+| golden 1 | 140,208 | 113,968 | 86,870 | 67,880 | 52,510 |
+| golden 2 | 147,710 | 116,520 | 92,332 | 70,098 | 49,147 |
+| calibration 1 | 176,520 | 147,414 | 119,860 | stopped at 112,760 (about 5,900 s) | |
+| calibration 4 | 181,788 | 155,848 | 132,177 | stopped at 126,122 (about 6,000 s) | |
+
+In round 10 the physics seeds of 4c7d53d (94% of the logic cells) routed
+in 5,348 to 6,919 s, with 43,792 to 61,328 arcs left after about 3,800 s.
+Here the same count was left only at the 3 h limit, about 10,800 s. The
+images now pack to 95% (physics) and 96% (calibration), and the machine ran
+15 to 20 processes on 15 cores for the first two hours (the CI run, two
+gate-level builds of 6 GB each and the release checks beside the routers);
+which of the two slowed router1 more was not separated.
+
+The shell check passed on the placements: between physics and calibration
+seeds 1 and between physics and golden seeds 1 (33,952 shell cells, digest
+81201281, `$PACKER_GND` left out). `runs/placement_physics.png` and
+`runs/placement_calibration.png` are the placements of seeds 1 of this
+round.
+
+The placements are kept in `build/pnr/` of the machine, so
+`PNR_ROUTE_ONLY=1` can route them again with a longer `PNR_ROUTE_LIMIT`
+while the tree's shell matches the committed placement.
