@@ -42,19 +42,20 @@ Runs outside CI:
 | Command | What it does |
 |---|---|
 | `make shell-reference`, `make pnr` | the routed reference runs of the physics image, seeded by default from the committed shell placement (`REFERENCE_FROM`, the cells that still exist are bound and the rest placed), the seed whose shell clocks all meet (`flow/pick_reference.py`) and the shell placement written from it (`constraints/shell_placement.tsv`, generated), then both images through nextpnr-ecp5 with that shell placement bound and the floorplan's block RAM and multiplier regions (`doc/floorplan.rst`), four seeds each side by side: static placement under `PNR_PLACE_LIMIT` (45 min), plain router1 under `PNR_ROUTE_LIMIT` (3 h), then timing-driven rip-up under `PNR_RIPUP_LIMIT` (90 min) where every clock is within 5% of its target, kept only when its worst clock is better, the per-path crossing check and the pin timing table of each seed, ecppack of the first seed, the placement picture, the summary in `build/pnr/<image>/`, and the cell-by-cell shell check of the two images |
-| `make pnr-golden`, `make flash-image` | the golden image (the physics build reporting variant 2) through the same flow, then the configuration flash image of golden, physics and calibration in `build/flash/`, read back and checked (`doc/flash_image.rst`) |
+| `make pnr-golden-check`, `make flash-image` | the golden image (the physics build reporting variant 2) through the same flow (`make pnr-golden`) and its shell checked cell by cell against physics, then the configuration flash image of golden, physics and calibration in `build/flash/`, read back and checked (`doc/flash_image.rst`) |
 | `make model` | the Murphi models with rumur (Debian package `rumur`), and the seeded faults they must catch |
 | `make -C model full-cases` | the full-length cases and their expected files |
 | `make coverage` | line coverage of `rtl/` by the top-level testbench, failing below 90% |
 | `make release-checks` | the four-state runs of the flash controller testbench and of the top level in Icarus (both images, and a planted missing reset) and the gate-level smoke test on both synthesized netlists, about 2.5 h, then the two full-length rate runs of `tb/top/rates.sh`, about 15 and 9 minutes (`runs/release_rates.md`) |
-| `make release` | all of the above with `make test` |
+| `make release` | `make test`, `model`, `coverage`, `pnr`, `pnr-golden-check`, `flash-image` (first seed of each image) and `release-checks`, from the committed files; `shell-reference` is run by hand before it when the shell changes |
 
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run`
-passed on a clean clone at f10b665 (the RTL of 7b3511f) in 1,285 s beside
-ten place-and-route runs, and at 4c7d53d in 3,331 s beside twelve; the
-commits after f10b665 change only run records and documents.
+passed on a clean clone of 4ea4d00 (the RTL of 1b18ad4) in 5,010 s beside
+ten place-and-route runs and the release checks, and at f10b665 in 1,285 s;
+the commits after 4ea4d00 change only run records, documents and the
+placement pictures.
 
 Met:
 
@@ -83,9 +84,9 @@ Met:
 - The top-level testbench drives the real top level through its pins: eight
   drifting link sources, an SDR SDRAM model with timing checks, an SPI flash
   model with busy times, an MDIO PHY model, an RGMII host that acknowledges,
-  loses datagrams and sends register requests, and a trigger source. All 50
+  loses datagrams and sends register requests, and a trigger source. All 53
   runs of the CI list pass, with the shell map comparison and the reload
-  chain (`tb/top/regress.sh ci` in `.ci/run` at b5a9a6d), among them:
+  chain (`tb/top/regress.sh ci` at 1b18ad4), among them:
   - link exclusion for loss of clock and the half-word slips, the
     flat-baseline one included, 0.16 to 1.63 us after the fault against
     10 us, and for a silent link after the specification's eight event
@@ -103,6 +104,12 @@ Met:
   - the shell register maps of the physics, calibration and golden images,
     read address by address and equal apart from the variant and the
     histogram window;
+  - a core reset with no event open and one during traffic with a link's
+    frame on the wire (`four_links`, `core_reset_idle` and
+    `core_reset_traffic`): every link is in the next event and none is
+    excluded or counted in EXCLUSIONS;
+  - a full stored list finished at a pad gap (`full_list_pad_gap`): every
+    record of the model leaves and the event closes normally;
   - the busy run: records above what Ethernet carries with acknowledges held,
     six triggers refused and counted during busy, busy falling 6.2 us after
     the acknowledges resume, and all 11,520 records arriving in order.
@@ -137,17 +144,18 @@ Met:
   reaches 159.7 / 153.1 / 161.5 / 148.4 MHz on the transmit clock out of
   context (`runs/eth_ooc.md`). This changes the shell, so the locked shell
   placement of e5340dc no longer applies to it (under Open).
-- Line coverage of `rtl/` by the top-level testbench: 96.0% (3,974 of 4,141
-  line points) over 20 runs at a867580 (`tb/top/coverage.sh`). The flash
+- Line coverage of `rtl/` by the top-level testbench: 96.0% (4,312 of 4,493
+  line points) over 20 runs at 1b18ad4 (`tb/top/coverage.sh`). The flash
   controller reaches 92.6%, the MDIO master 100% and the buffer registers
-  95.2%. Four files stay below 90%:
+  95.2%. Five files stay below 90%:
 
   | File | Lines | Reason |
   |---|---|---|
   | `common/ram_sdp_outreg.sv` | 4.5% (1 of 22) | 21 of the points are the tile-shape constant functions, which run only at elaboration |
-  | `eth/eth_registers.sv` | 85.3% (99 of 116) | the bench never writes the board MAC, IP or ports, and never reaches the error answers of an access outside the window or one held while the transmit side is in reset |
-  | `core/histogrammer.sv` | 87.1% (61 of 70) | no run sets HIST_SHIFT in its three highest ranges, the bench issues no histogram clear, and the update queue never holds three entries |
+  | `eth/eth_registers.sv` | 86.0% (104 of 121) | the bench never writes the board MAC, IP or ports, and never reaches the error answers of an access outside the window or one held while the transmit side is in reset |
+  | `core/histogrammer.sv` | 89.4% (76 of 85) | no run sets HIST_SHIFT in its three highest ranges, the bench issues no histogram clear, and the update queue never holds three entries |
   | `control/reset_controller.sv` | 88.2% (30 of 34) | the four missed points are the pulse-seed constant function |
+  | `finder/finder_fifo.sv` | 80.4% (37 of 46) | the nine missed points are the full and nearly-full flags of the last three places, which no top-level run reaches; `tb/finder/run_formal.sh` proves those flags against the fill |
 
 - Flash controller on the configuration flash pins with USRMCLK, golden
   image at power-up, variants only on command, golden sectors refused in
@@ -164,20 +172,18 @@ Met:
   from one reference run through `flow/shell_placement.py` into the
   generated `constraints/shell_placement.tsv`, and `make pnr` binds it
   before placement in every image. The committed file is seeded reference
-  seed 44 of 796bdc7 (shell digest f33ae6d9), taken after placement while
-  its routing ran; no reference seed met every shell clock (round 10 of
-  `runs/locked_shell_pnr.md`). Both images of 4c7d53d were placed with it
-  bound (`flow/shell_lock.py` bound 33,153 cells in physics and 33,155 in
-  calibration, and the packer placed 14). The shell check compares two
-  images cell by cell, fails on a planted move (`make shell-tests`), and
-  passed between the placed physics and calibration seeds 2 of 4c7d53d and
-  between the routed physics seeds 1 and 2; no calibration seed of that
-  shell was routed. The shell of the current tree differs (under Open).
-- Both images fit the device at 7b3511f: physics (core mapped with
-  `SYNTH_LUT_DEPTH=1`) packs to 78,608 logic cells (94%), 60,573 FFs, 159
-  EBRs and 81 multipliers, calibration to 79,646 (95%), 62,294 FFs, 207
-  EBRs and 81 multipliers. The finders' peak test flags added about 1,400
-  cells to each (`runs/finder_ooc.md`).
+  seed 41 of 7d4438c (shell digest 81201281, the RTL of 1b18ad4), taken
+  after placement and not routed (round 11 of `runs/locked_shell_pnr.md`).
+  Physics, calibration and golden of that RTL were placed with it bound
+  (`flow/shell_lock.py` bound 33,939 cells in physics and golden and
+  33,940 in calibration, and the packer placed 14). The shell check
+  compares two images cell by cell, fails on a planted move (`make
+  shell-tests`), and passed between the placed seeds 1 of physics and
+  calibration and of physics and golden (33,952 shell cells).
+- Both images fit the device at 1b18ad4: physics (core mapped with
+  `SYNTH_LUT_DEPTH=1`) packs to 79,111 logic cells (95%), 60,838 FFs, 159
+  EBRs and 81 multipliers, calibration to 79,995 (96%), 62,559 FFs, 207
+  EBRs and 81 multipliers.
 - Clock crossings are checked per path on every routed seed
   (`flow/crossing_paths.py` against `flow/crossings.tsv`): every listed
   crossing is found and within its bound, no routed crossing is unlisted,
@@ -207,46 +213,37 @@ Met:
 - Pin and bank plan generated from the Trellis database with its checks, and
   every port placed (`doc/pins.rst`). Timing budgets for the links, SDRAM,
   RGMII, the flash and PHY management are in `doc/clocks.rst`.
-- Four planted faults (one in the constraints) drawn into
-  `tests/mutants.tsv` and each caught by its unit's checks in CI.
+- Eleven planted faults drawn into `tests/mutants.tsv`, one in an I/O
+  standard, one in a clock constraint and one in a PLL divider among them,
+  each caught by its unit's checks in CI (`.ci/run` at 4ea4d00). The PLL
+  outputs are checked against their dividers, attributes and LPF clock
+  constraints (`scripts/pins/test_make_pins.py`).
 - Four-state run of the whole top level in Icarus: no unknown control output
   after reset in either image, and a planted missing reset is caught
   (`tb/xcheck/`, `runs/release_checks.md`). Gate-level smoke test on both
   synthesized netlists (`tb/gate/`), the physics one mapped with
-  `SYNTH_LUT_DEPTH=1`. All were made again at 7b3511f and pass
+  `SYNTH_LUT_DEPTH=1`. The four-state runs, both gate-level runs and the
+  two rate runs were made again at 1b18ad4 and pass
   (`runs/release_checks.md`).
 
 Open:
 
-- No image meets every clock. On the committed shell placement, physics
-  of 4c7d53d (round 10 of `runs/locked_shell_pnr.md`, plain router1, seeds
-  1 to 4) reaches 69.7 / 70.1 / 68.0 / 63.8 MHz on the core clock, ending
-  on the finders' peak test and peak queue and on the merge walk; the
-  transmit clock 108.4 / 92.8 / 110.9 / 111.3 MHz, ending on the counter
-  bank's sum; the memory clock 104.8 / 97.5 / 101.1 / 95.1 MHz, ending on
-  the SDRAM start decision. The link clocks (127.0 to 128.1 MHz, the Gray
-  registers no longer on any late path), RGMII receive and control met on
-  every seed. No hold violation was printed and the per-path crossing check
-  passed on every routed seed.
-- The calibration image has no routed figure on the committed shell: three
-  of its seeds placed, a fourth stalled in strict legalisation and a fifth
-  replaced it, and router1 still had 82,734 to 89,800 arcs to route after
-  about 5,800 s, so the runs were stopped. We think its 207 of 208 block
-  RAMs leave no free routing around the block RAM rows (not traced). The
-  last routed calibration figures are those of a4d390a on an older shell
-  placement (63.0 / 66.5 / 59.1 MHz on the core clock, round 8).
-- The shell of the current tree (7b3511f, digest 6af7270e) is not the one
-  the committed placement was written from: after the images of round 10
-  the counter bank's sum, the SDRAM start decision and the record sender's
-  acknowledge enables were cut to fewer LUT levels, and the finders' peak
-  test flags were merged (physics packs to 94%). `make pnr` refuses the
-  committed placement until `make shell-reference` writes a new one, and
-  no routed image of this tree exists: six seeded reference seeds of
-  7b3511f and four physics seeds on the shell of its seed 47 were placed,
-  and router1 still had 24,658 to 61,328 arcs left on each at the last
-  reading before this was written; reference seed 43 alone finished, with
-  the transmit clock met (128.2 MHz), core 73.7, link 3 117.7 and memory
-  100.0 MHz missed (round 10).
+- No routed image of the current RTL exists. On the committed shell
+  placement the physics seeds 1 to 4 and golden seeds 1 and 2 of 1b18ad4
+  were placed and routed with plain router1, and every one reached the 3 h
+  routing limit with 48,436 to 58,950 arcs left (round 11 of
+  `runs/locked_shell_pnr.md`). Calibration seeds 1 and 4 had 112,760 and
+  126,122 arcs left after about 5,900 and 6,000 s and were stopped by hand
+  to give the other images the machine; three more calibration seeds
+  stalled in placement. The layout of this round therefore has no timing,
+  crossing or pin figures, no bitstream and no flash image.
+- The last routed figures are of 4c7d53d on an older shell placement
+  (round 10): physics core 63.8 to 70.1 MHz, transmit 92.8 to 111.3 and
+  memory 95.1 to 104.8 missed, links, RGMII receive and control met, and no
+  routed calibration image on that shell either. The calibration image's
+  routing does not converge at 207 of 208 block RAMs and 96% of the logic
+  cells (not traced in the router); its last routed figures are those of
+  a4d390a (round 8, core 54.5 to 66.1 MHz).
 - The routed pin-to-register delays are in `flow/pin_timing.py`'s table of
   each seed, but the clock insertion delay D of the link and RGMII capture
   cannot be read from nextpnr, so those budgets keep an assumed D.
@@ -355,16 +352,30 @@ exact); the cells behind that move were not traced.
   clock, cycled on their last 1,400 to 3,400 arcs for an hour.
   `flow/pnr.sh` therefore routes with plain router1 first and keeps its
   figures when the rip-up run reaches `PNR_RIPUP_LIMIT`.
-- The committed shell placement is seeded reference seed 44 of 796bdc7,
-  taken after placement and before its routing ended so that the images
-  could start, and none of the routed reference seeds met every shell
-  clock (round 10 of `runs/locked_shell_pnr.md`). Seed 44 missed the
-  transmit clock (103.5 MHz) and met the others. The reference runs are
-  seeded from the shell placement before them (`SHELL_LOCK_PARTIAL=1`),
-  since unseeded placements stall; Yosys renames about two thirds of the
-  shell's cells between such netlists, so a seeded reference binds only the
-  cells whose names survived (11,270 of 33,168 in round 10), and the rest
-  of the shell is placed again.
+- The committed shell placement is physics seed 41 of a seeded reference of
+  7d4438c (the RTL of 1b18ad4), taken after placement and not routed, so
+  that the images could start at once (round 11 of
+  `runs/locked_shell_pnr.md`); no routed reference stands behind it. The
+  reference runs are seeded from the shell placement before them
+  (`SHELL_LOCK_PARTIAL=1`), since unseeded placements stall; Yosys renames
+  about two thirds of the shell's cells between such netlists, so a seeded
+  reference binds only the cells whose names survived, and the rest of the
+  shell is placed again.
+- Calibration placements stall in the static placer's strict legalisation:
+  seeds 2 and 3 of round 11 reached the 45-minute limit there, as seed 1 of
+  round 10 did, and seeds 6 and 7 were placed in their stead.
+- While an acknowledge taken past the send offset waits for the go-back
+  that restarts sending from it (a few microseconds), ACK_POINTER (0x30A)
+  still reads the old pointer, so the ring frees no word that a fill under
+  way may read. A session opened in that window starts at the pointer the
+  ring holds.
+- The record sender's go-back mend (the wait for the frame on the wire, the
+  acknowledge bound at the highest offset sent and the register of the
+  highest datagram on the wire) took the Ethernet unit from 167.5 / 160.7 /
+  167.0 to 149.7 / 159.3 / 158.9 MHz on the transmit clock out of context
+  (`runs/eth_ooc.md`), below the third above 125 MHz kept for the other
+  units; the worst paths run from the sender's state register through four
+  LUTs.
 - Yosys derives most cell names from a neighbouring net, so a name can
   belong to another unit (on 958c9ce the finders' statistic counters carry
   names from link 2's decoder, which put link 2 of the physics image at 93%).
@@ -523,9 +534,9 @@ exact); the cells behind that move were not traced.
 - A register request of more than 32 operations gets no reply; counter wrap
   versus saturation differs between model and RTL for the CRC and format
   counters.
-- The four-state runs and the gate-level smoke test of both images were
-  last made at 7b3511f (the physics netlist mapped with
-  `SYNTH_LUT_DEPTH=1`), and all passed (`runs/release_checks.md`). The gate-level run is one short case, simulated without delays. It uses the
+- The four-state runs and the gate-level smoke test were last made at
+  1b18ad4 (the physics netlist mapped with `SYNTH_LUT_DEPTH=1`,
+  `runs/release_checks.md`). The gate-level run is one short case, simulated without delays. It uses the
   clean scenario for physics and the calibration scenario, because the
   netlist lacks the internal names that the other scenarios probe. The
   four-state bench sends only idle link words, so registers that only a

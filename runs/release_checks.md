@@ -381,3 +381,29 @@ the machine routed the last reference of the round.
 | flash controller, four-state | `tb/control/run_flash.sh four-state` | 147 s | pass |
 | gate-level, physics | `tb/gate/run.sh physics basic_clusters` | Verilator build 1,334 s, 535.8 us simulated in 120.7 s | pass, 18 and 18 records matched |
 | gate-level, calibration | `tb/gate/run.sh calibration basic_clusters` | Verilator build 1,087 s, 1,538.4 us simulated in 312.6 s | pass, 18 and 18 records matched |
+
+## Four-state and rate runs on the mended RTL (1b18ad4)
+
+The mends of the finder's full stored list, the core reset's link handling
+and the record sender's go-back changed the RTL of the finders, the link
+receivers, the control unit, the FIFO cell and the Ethernet unit, so the
+release checks were made again on 1b18ad4 (the RTL of every later commit of
+this round), the gate-level runs on the netlists of `make synth`, while the
+machine placed and routed the images of round 11 and ran `.ci/run`.
+
+| Run | Command | Times | Result |
+|---|---|---|---|
+| four-state, physics | `tb/xcheck/run.sh physics` | conversion 14 s, Icarus build 357 s, simulation 426 s | pass, no unknown sample in the 12 output groups |
+| four-state, calibration | `tb/xcheck/run.sh calibration` | conversion 21 s, Icarus build 748 s, simulation 731 s | pass, no unknown sample in the 12 output groups |
+| planted missing reset of `control.run_enable` | `tb/xcheck/plant.sh physics` | Icarus build 620 s, simulation 732 s | the check fails on busy_out and led, as it must |
+| flash controller, four-state | `tb/control/run_flash.sh four-state` | | pass |
+| gate-level, physics | `tb/gate/run.sh physics basic_clusters` | Verilator build 3,820 s, 535.8 us simulated in 443.2 s | pass, 18 and 18 records matched |
+| gate-level, calibration | `tb/gate/run.sh calibration basic_clusters` | see result | pass, 18 and 18 records matched (1,538.4 us simulated in 1,085.8 s, from a restarted build) |
+| rates, `capacity_full` | `tb/top/rates.sh capacity_full` | | pass; 703.73 Mb/s while the links send, 904.56 Mb/s (100.00% of the line limit) after |
+| rates, `gigabit_full` | `tb/top/rates.sh gigabit_full +rate_ethernet_with_links` | | pass; 904.56 Mb/s (100.00%) while the links send, no datagram resent |
+
+The first gate-level calibration build was stopped by hand after 40 minutes
+to free memory for the routers (47 GB in use); it was started again once
+the load fell and reused the objects already compiled. The line coverage
+run (`tb/top/coverage.sh`, 20 runs) failed once on the 600 s wall limit of
+a run under that load, was stopped, and passed when run again at 96.0%.
