@@ -52,10 +52,9 @@ Runs outside CI:
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run`
-passed on a clean clone of 4ea4d00 (the RTL of 1b18ad4) in 5,010 s beside
-ten place-and-route runs and the release checks, and at f10b665 in 1,285 s;
-the commits after 4ea4d00 change only run records, documents and the
-placement pictures.
+passed on a clean clone of 2ac73d4 (the RTL of 1b18ad4) in 2,126 s with the
+machine otherwise idle, and of 4ea4d00 in 5,010 s beside ten
+place-and-route runs; the commit after 2ac73d4 changes only this paragraph.
 
 Met:
 
