@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 export TMPDIR=/tmp
-out=build/common
+out=${BUILD:-build}/common
 mkdir -p "$out"
 
 iverilog -g2012 -o "$out/ram_sdp_tb" rtl/common/ram_sdp.sv tb/common/ram_sdp_tb.sv

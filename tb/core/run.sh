@@ -9,7 +9,7 @@ export TMPDIR=/tmp
 
 # MODEL
 make -s -C model
-cases=build/cases/$name
+cases=${BUILD:-build}/cases/$name
 build/model/tpcgen "tests/cases/$name.case" "$cases"
 build/model/tpcmodel "$cases" "$cases/expected"
 links=$(awk '$1 == "links" { print $2 }' "$cases/config.txt")
@@ -17,7 +17,7 @@ links=$(awk '$1 == "links" { print $2 }' "$cases/config.txt")
 
 # SIMULATORS
 # A simulator is rebuilt only when one of its sources is newer.
-sim=build/core/sim
+sim=${BUILD:-build}/core/sim
 verilate() {
   local label=$1 top=$2; shift 2
   local binary=$sim/$label/V$top

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=${1:-$root/build/eth/tb}
+out=${1:-${BUILD:-$root/build}/eth/tb}
 rtl=${2:-$root/rtl/eth}
 mkdir -p "$out"
 export TMPDIR=/tmp

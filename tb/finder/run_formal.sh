@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 export TMPDIR=/tmp
 
-work=build/finder/formal
+work=${BUILD:-build}/finder/formal
 mkdir -p $work
 sby -f -d $work/fifo_flags tb/finder/fifo_flags.sby > $work/fifo_flags.log 2>&1 || true
 if grep -q "DONE (PASS" $work/fifo_flags.log; then

@@ -16,7 +16,7 @@ if [ $# -eq 0 ]; then
 fi
 
 # MODEL AND TESTBENCH
-build=build/finder_pace
+build=${BUILD:-build}/finder_pace
 sources="rtl/common/tpc_pkg.sv rtl/finder/finder_pkg.sv rtl/common/ram_sdp.sv rtl/common/sync_fifo.sv rtl/common/dsp_multiply.sv
   rtl/finder/finder_list.sv rtl/finder/finder_queue.sv rtl/finder/finder_fifo.sv rtl/finder/finder_split.sv rtl/finder/finder_peak.sv
   rtl/finder/finder_merge.sv rtl/finder/cluster_finder.sv tb/finder/finder_assertions.sv tb/primitives/MULT18X18D.v"

@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 export TMPDIR=/tmp
-out=${LINK_TB_OUT:-build/link/tb}
+out=${LINK_TB_OUT:-${BUILD:-build}/link/tb}
 # LINK_RTL points the tests at another copy of the two units
 rtl=${LINK_RTL:-rtl/link}
 mkdir -p "$out"

@@ -3,7 +3,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 export TMPDIR=/tmp
-out=${LINK_TB_OUT:-build/link/tb}
+out=${LINK_TB_OUT:-${BUILD:-build}/link/tb}
+case_root=${BUILD:-build}/cases
 # LINK_RTL points the tests at another copy of the two units
 rtl=${LINK_RTL:-rtl/link}
 mkdir -p "$out"
@@ -55,7 +56,7 @@ run_link() {
 # MODEL CASES
 seed=1
 for name in $cases; do
-  case_dir=build/cases/$name
+  case_dir=$case_root/$name
   [[ -f tests/cases/$name.case ]] || { fail "tests/cases/$name.case missing"; continue; }
   build/model/tpcgen "tests/cases/$name.case" "$case_dir"
   build/model/tpcmodel "$case_dir" "$case_dir/expected"
@@ -68,22 +69,22 @@ done
 
 # DIRECTED CASE
 # Boundary values of every format rule, with the model as reference.
-case_dir=build/cases/link_directed
+case_dir=$case_root/link_directed
 python3 tb/link/decoder_case.py directed "$case_dir" --seed 7
 build/model/tpcmodel "$case_dir" "$case_dir/expected"
 run_link directed "$case_dir" 0 exact +seed=2 +ready_percent=80 +spare_from=16
 
 # TRUNCATION
 # The finder side stalls long enough for the elastic FIFO to pass its high-water mark.
-run_link truncate build/cases/long_short_pads 0 truncate +seed=6 +stall_from=500 +stall_until=3000
+run_link truncate $case_root/long_short_pads 0 truncate +seed=6 +stall_from=500 +stall_until=3000
 
 # FLUSH AND CORE RESET
 # The flush at core cycle 320 falls between two fragments and must change nothing. The
 # gap runs from cycle 302 to about 342 of the run, so the flush sits in its middle.
-run_link flush build/cases/basic_clusters 0 flush +seed=3 +ready_percent=95 +flush_at=350 +flush_length=1
-run_link flush_between build/cases/basic_clusters 0 exact +seed=3 +ready_percent=95 +flush_at=320 +flush_length=1
-run_link flush_level build/cases/basic_clusters 1 flush +seed=4 +flush_at=250 +flush_length=40
-run_link core_reset build/cases/basic_clusters 0 reset +seed=5 +core_reset_at=330 +core_reset_length=9
+run_link flush $case_root/basic_clusters 0 flush +seed=3 +ready_percent=95 +flush_at=350 +flush_length=1
+run_link flush_between $case_root/basic_clusters 0 exact +seed=3 +ready_percent=95 +flush_at=320 +flush_length=1
+run_link flush_level $case_root/basic_clusters 1 flush +seed=4 +flush_at=250 +flush_length=40
+run_link core_reset $case_root/basic_clusters 0 reset +seed=5 +core_reset_at=330 +core_reset_length=9
 
 if ((failures)); then
   echo "$failures decoder failures"

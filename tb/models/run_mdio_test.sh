@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/tb/mdio_model
+out=${BUILD:-$root/build}/tb/mdio_model
 mkdir -p "$out"
 export TMPDIR=/tmp
 sources="$root/tb/models/mdio_phy.sv $root/tb/models/mdio_phy_test.sv"

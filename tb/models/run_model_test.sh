@@ -7,7 +7,7 @@ top=$1
 sources=$(for file in $2; do echo "$root/tb/models/$file"; done)
 shift 2
 expected=("" "$@")
-out=$root/build/tb/$top
+out=${BUILD:-$root/build}/tb/$top
 mkdir -p "$out"
 export TMPDIR=/tmp
 status=0
