@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tb/top/regress.sh [ci|full]   runs the top-level case list, two at a time
+# usage: tb/top/regress.sh [ci|full]   runs the top-level case list, JOBS at a time (4 by default)
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 list=${1:-ci}
@@ -32,41 +32,74 @@ if [ "$list" = full ]; then
          pads_1000_1000_1_1_full:clean zigzag_full:clean)
 fi
 
-# Golden files and both images are made once before the runs share them
-make -s -C "$root/model" > /dev/null || exit 1
-for case_name in $(printf '%s\n' "${runs[@]}" | cut -d: -f1 | sort -u); do
-  "$root/build/model/tpcgen" "$root/tests/cases/$case_name.case" "$root/build/cases/$case_name" &&
-  "$root/build/model/tpcmodel" "$root/build/cases/$case_name" "$root/build/cases/$case_name/expected" ||
-  { echo "FAIL: model for $case_name"; exit 1; }
-done
-"$root/tb/top/build.sh" 0 || exit 1
-"$root/tb/top/build.sh" 1 || exit 1
-"$root/tb/top/build.sh" 2 || exit 1
-export TB_SKIP_BUILD=1
-
 results=$root/build/tb/top/regress
 rm -rf "$results" "$root/build/tb/top/shell_map"
 mkdir -p "$results"
-printf '%s\n' "${runs[@]}" | xargs -P "${JOBS:-4}" -I{} bash -c '
-  run={}; case_name=${run%%:*}; scenario=${run#*:}
-  if "$0/tb/top/run.sh" "$case_name" "$scenario" > "$1/$case_name.$scenario.log" 2>&1; then
-    echo "PASS $run" > "$1/$case_name.$scenario.result"
-  else
-    echo "FAIL $run" > "$1/$case_name.$scenario.result"
-  fi' "$root" "$results"
 
-# RELOAD CHAIN, ONE RUN AFTER ANOTHER
-if "$root/tb/top/reload_chain.sh" "$results" > "$results/reload_chain.txt" 2>&1; then
-  echo "PASS reload_chain" > "$results/reload_chain.result"
-else
-  echo "FAIL reload_chain" > "$results/reload_chain.result"
-fi
+# TESTBENCH BUILDS AND GOLDEN FILES
+# The three images are built side by side while the model writes the golden
+# files, and all runs then share them.
+make -s -C "$root/model" > /dev/null || exit 1
+builds=()
+for variant in 0 1 2; do
+  "$root/tb/top/build.sh" $variant > "$results/build_v$variant.txt" 2>&1 &
+  builds+=($!)
+done
+status=0
+for case_name in $(printf '%s\n' "${runs[@]}" | cut -d: -f1 | sort -u); do
+  "$root/build/model/tpcgen" "$root/tests/cases/$case_name.case" "$root/build/cases/$case_name" &&
+  "$root/build/model/tpcmodel" "$root/build/cases/$case_name" "$root/build/cases/$case_name/expected" ||
+  { echo "FAIL: model for $case_name"; status=1; break; }
+done
+for variant in 0 1 2; do
+  wait "${builds[$variant]}" || status=1
+  cat "$results/build_v$variant.txt"
+done
+[ $status = 0 ] || exit 1
+export TB_SKIP_BUILD=1
+
+run_listed() {
+  local run=$1 case_name=${1%%:*} scenario=${1#*:}
+  if "$root/tb/top/run.sh" "$case_name" "$scenario" > "$results/$case_name.$scenario.log" 2>&1; then
+    echo "PASS $run" > "$results/$case_name.$scenario.result"
+  else
+    echo "FAIL $run" > "$results/$case_name.$scenario.result"
+  fi
+}
+export -f run_listed
+export root results
+
+# RELOAD CHAIN BESIDE THE RUNS
+# The chain's physics power-up writes the same log and next-image file as the
+# listed basic_clusters:reload_physics, so that run follows the chain.
+held=basic_clusters:reload_physics
+(
+  if "$root/tb/top/reload_chain.sh" "$results" > "$results/reload_chain.txt" 2>&1; then
+    echo "PASS reload_chain" > "$results/reload_chain.result"
+  else
+    echo "FAIL reload_chain" > "$results/reload_chain.result"
+  fi
+  if [[ " ${runs[*]} " == *" $held "* ]]; then run_listed $held; fi
+) &
+chain=$!
+
+# LISTED RUNS
+# The slowest start first, so that none of them is left running alone at the end.
+slow="busy_fill:busy basic_clusters:shell_map basic_clusters:shell_map_calibration basic_clusters:shell_map_golden
+  basic_clusters:calibration dense_clusters:eight_links limit_change:ack_beyond"
+printf '%s\n' "${runs[@]}" | awk -v slow="$slow" -v held=$held '
+  BEGIN { count = split(slow, names); for (i = 1; i <= count; i++) rank[names[i]] = i }
+  $0 == held { next }
+  $0 in rank { first[rank[$0]] = $0; next }
+  { rest = rest $0 "\n" }
+  END { for (i = 1; i <= count; i++) if (i in first) print first[i]; printf "%s", rest }' |
+  xargs -P "${JOBS:-4}" -I{} bash -c 'run_listed {}'
+wait $chain
 cat "$results/reload_chain.txt"
 
 # KNOWN MISSES
 # A run listed in tb/known_misses.txt must still fail: it is reported, and a
 # listed run that starts to pass fails the regression until the list is mended.
-status=0
 for run in "${runs[@]}"; do
   file=$results/${run%%:*}.${run#*:}.result
   known=$("$root/tb/known_miss.sh" "top:$run")
