@@ -17,7 +17,16 @@ LPF := constraints/tpc_top.lpf
   shell-variants shell-reference pnr coverage release release-checks model clean flash-image
 
 # CI
-test: lint refmodel model-tests flow-tests unit-tests top-tests pack shell-tests mutants
+# make -j4 starts the steps in this order, each once a slot is free, and takes
+# up a step whose prerequisites are still being made in its next round. The
+# short checks and the model come first, so that synthesis and the unit runs
+# hold their slots from the start. The unit runs, the top-level runs and the
+# planted faults each run up to JOBS parts side by side, in build folders of
+# their own. Six parts a step, beside synthesis, keep the 15 cores of the CI
+# machine busy. A top-level testbench build peaks at 1.2 GB and a run at
+# 60 MB, so memory does not limit the count.
+JOBS ?= 6
+test: lint flow-tests shell-tests refmodel pack unit-tests top-tests mutants model-tests
 	@echo "make test: all steps passed"
 
 lint:
@@ -43,15 +52,14 @@ flow-tests:
 	flow/test_pick_reference.sh
 
 unit-tests: refmodel
-	tb/run_units.sh
+	JOBS=$(JOBS) tb/run_units.sh
 
-# The unit and top-level runs share case folders, so they take turns.
-top-tests: refmodel unit-tests
-	tb/top/regress.sh ci
+top-tests: refmodel
+	JOBS=$(JOBS) tb/top/regress.sh ci
 
-# The planted faults run on copies of the committed tree, after the unit runs.
-mutants: refmodel unit-tests
-	python3 flow/mutate.py run --jobs 4
+# The planted faults run on copies of the committed tree.
+mutants:
+	python3 flow/mutate.py run --jobs $(JOBS)
 
 # SYNTHESIS AND PACKING
 # The shell (tpc_top with the readout core as a black box) is synthesized
