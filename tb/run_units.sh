@@ -32,7 +32,9 @@ runs=(
 )
 
 # Every run builds, generates its cases and logs under its own folder, which
-# the scripts take from BUILD.
+# the scripts take from BUILD. The model they share is built first, so that
+# no two of them build it at once.
+make -s -C model || exit 1
 work=$PWD/build/units
 mkdir -p "$work"
 
