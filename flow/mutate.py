@@ -9,6 +9,7 @@ its file no longer builds or its line is gone.
 """
 import argparse
 import concurrent.futures
+import os
 import pathlib
 import random
 import re
@@ -155,11 +156,16 @@ def run_one(row):
     lines[line] = indent + fault + "\n"
     target.write_text("".join(lines))
     command = check_for(path)
+    # A check that times out or cannot start has decided nothing, so the fault
+    # counts as neither caught nor survived, and the run fails.
     try:
-        result = subprocess.run(command, shell=True, cwd=work, capture_output=True, text=True, timeout=1200)
+        result = subprocess.run(command, shell=True, cwd=work, capture_output=True, text=True,
+                                timeout=int(os.environ.get("MUTATE_TIMEOUT", "1200")))
     except subprocess.TimeoutExpired:
-        return index, "caught", f"{command}: timed out"
+        return index, "UNDECIDED", f"{command}: timed out"
     (work / "check.log").write_text(result.stdout + result.stderr)
+    if result.returncode in (126, 127):
+        return index, "UNDECIDED", f"{command}: could not run (exit {result.returncode}), log {work / 'check.log'}"
     if result.returncode != 0:
         return index, "caught", f"{command}: exit {result.returncode}"
     return index, "SURVIVED", f"{command} passed, log {work / 'check.log'}"
@@ -183,7 +189,7 @@ def run(jobs, only):
         for index, status, note in pool.map(run_one, chosen):
             row = rows[int(index) - 1]
             print(f"{status:8s} {index}: {row[1]}:{row[2]} {row[3]} ({note})")
-            failed |= status in ("SURVIVED", "gone")
+            failed |= status in ("SURVIVED", "gone", "UNDECIDED")
     sys.exit(1 if failed else 0)
 
 
