@@ -35,7 +35,9 @@ Test command: `make -j4 test`
 `make test` lints both images with Verilator, builds the model and runs its
 unit tests, runs the unit testbenches and the top-level testbench on the short
 cases, synthesizes both images with Yosys and packs them with
-`nextpnr-ecp5 --pack-only`.
+`nextpnr-ecp5 --pack-only`. The unit runs, the top-level runs and the
+planted faults each run up to `JOBS` (6) parts side by side, each unit run
+in its own build folder.
 
 Runs outside CI:
 
@@ -214,9 +216,10 @@ Met:
   RGMII, the flash and PHY management are in `doc/clocks.rst`.
 - Eleven planted faults drawn into `tests/mutants.tsv`, one in an I/O
   standard, one in a clock constraint and one in a PLL divider among them,
-  each caught by its unit's checks in CI (`.ci/run` at 4ea4d00). The PLL
-  outputs are checked against their dividers, attributes and LPF clock
-  constraints (`scripts/pins/test_make_pins.py`).
+  each caught by its unit's checks in CI (`.ci/run` at b711e6b). A check
+  that times out or cannot start leaves its fault undecided and fails the
+  run. The PLL outputs are checked against their dividers, attributes and
+  LPF clock constraints (`scripts/pins/test_make_pins.py`).
 - Four-state run of the whole top level in Icarus: no unknown control output
   after reset in either image, and a planted missing reset is caught
   (`tb/xcheck/`, `runs/release_checks.md`). Gate-level smoke test on both
@@ -340,6 +343,18 @@ exact); the cells behind that move were not traced.
   the normalizer, the event builder with the core registers, the Ethernet
   unit and the control unit (table above), and the calibration image holds
   207 of the 208 block RAMs, so one spare site is left for any change.
+- The unit counts above leave out two costs of packing. nextpnr adds a
+  feed-in and a feed-out carry cell to every carry chain, and a 16 x 4
+  distributed RAM packs to six logic cells (four RAM and two write-port
+  cells), not four. One finder synthesized out of context at 1585c5b
+  (`flow/ooc.sh`, default mapping, `nextpnr-ecp5 --out-of-context
+  --pack-only`) has 743 CCU2C cells in the Yosys netlist and 1,942 carry
+  logic cells after packing, 456 more than its 114 chains' own cells, out
+  of 5,381 logic cells.
+- Top-level runs made by hand while `make test` runs (`tb/top/run.sh`,
+  `coverage.sh`, `rates.sh`, `tb/gate`, `tb/xcheck`) rewrite the case
+  folders and testbench builds under `build/cases` and `build/tb/top` that
+  the regression's runs share.
 - `flow/spill_refine.py` is off. From the same placements it doubled
   physics routing times and gave 61.5 / 71.0 / 64.3 / 60.9 MHz on the core
   clock against 68.4 / 72.8 / 69.8 / 71.3 without it (b8a63fe, round 6).
