@@ -74,21 +74,26 @@ synth: $(foreach v,$(VARIANTS) golden,$(BUILD)/synth/$(v)/tpc_top.json)
 $(SHELL_NETLIST): $(RTL) flow/synth_shell.sh $(SHELL_FLOW)
 	flow/synth_shell.sh $(SPLIT)/shell $(RTL)
 
-# The physics core (and the golden image, its copy) is mapped for the depth
-# of each register input (flow/lut_depth.ys): on a provisional shell
-# placement its core clock came out at 67.8 to 74.8 MHz against 59.6 and
-# 66.6 with the default mapping, and in round 8 its four-seed mean was 74.5
-# against 70.5 MHz; on the committed shell placement the two routed seeds of
-# each mapping gave 70.5 / 70.1 against 73.6 / 65.4 MHz, which does not
-# confirm the choice (runs/locked_shell_pnr.md, rounds 8 and 9). The
-# calibration core keeps the default mapping, which leaves more of its logic
-# cells free.
-LUT_DEPTH_physics := 1
-LUT_DEPTH_golden := 1
+# Every core takes the default LUT mapping. The depth mapping of
+# flow/lut_depth.ys (SYNTH_LUT_DEPTH=1) gave the physics core a better core
+# clock in round 8 and no clear gain in round 9 (runs/locked_shell_pnr.md),
+# and costs 1,915 logic cells: physics packs to 79,111 cells (95%) with it
+# and 77,196 (92%) without, and at 95% router1 did not finish physics in
+# more than four hours (round 12).
+LUT_DEPTH_physics := 0
+LUT_DEPTH_golden := 0
 LUT_DEPTH_calibration := 0
 
-.PRECIOUS: $(SPLIT)/core_%/readout_core.json
-$(SPLIT)/core_%/readout_core.json: $(RTL) flow/synth.sh flow/lut_depth.ys
+# The mapping file changes only when the core's mapping does, so a core is
+# synthesized again after a change of its setting.
+.PRECIOUS: $(SPLIT)/core_%/readout_core.json $(SPLIT)/core_%/lut_depth
+$(SPLIT)/core_%/lut_depth: FORCE
+	@mkdir -p $(@D)
+	@echo $(LUT_DEPTH_$*) | cmp -s - $@ || echo $(LUT_DEPTH_$*) > $@
+
+FORCE:
+
+$(SPLIT)/core_%/readout_core.json: $(RTL) flow/synth.sh flow/lut_depth.ys $(SPLIT)/core_%/lut_depth
 	SYNTH_LUT_DEPTH=$(LUT_DEPTH_$*) SYNTH_TOP=readout_core flow/synth.sh $(VARIANT_$*) $(SPLIT)/core_$* $(RTL)
 
 $(BUILD)/synth/%/tpc_top.json: $(SHELL_NETLIST) $(SPLIT)/core_%/readout_core.json flow/join.sh $(SHELL_FLOW)
