@@ -54,9 +54,10 @@ Runs outside CI:
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run`
-passed on a clean clone of 2ac73d4 (the RTL of 1b18ad4) in 2,126 s with the
-machine otherwise idle, and of 4ea4d00 in 5,010 s beside ten
-place-and-route runs; the commit after 2ac73d4 changes only this paragraph.
+passed on a clean clone of d45461b in 1,799 s at `nice -n 19` beside nine
+place-and-route runs and a gate-level build, and of b711e6b in 1,362 s
+beside eight; the commits after d45461b change only documents and run
+records.
 
 Met:
 
@@ -181,10 +182,12 @@ Met:
   compares two images cell by cell, fails on a planted move (`make
   shell-tests`), and passed between the placed seeds 1 of physics and
   calibration and of physics and golden (33,952 shell cells).
-- Both images fit the device at 1b18ad4: physics (core mapped with
-  `SYNTH_LUT_DEPTH=1`) packs to 79,111 logic cells (95%), 60,838 FFs, 159
-  EBRs and 81 multipliers, calibration to 79,995 (96%), 62,559 FFs, 207
-  EBRs and 81 multipliers.
+- Both images fit the device. Every core now takes the default LUT
+  mapping, and at d45461b physics and golden pack to 77,196 logic cells
+  (92%), 60,838 FFs, 159 EBRs and 81 multipliers, against 79,111 (95%) with
+  the depth mapping (`SYNTH_LUT_DEPTH=1`) of 1b18ad4. Calibration, always
+  in the default mapping, packs to 79,995 (96%), 62,559 FFs, 207 EBRs and
+  81 multipliers (1b18ad4, the same RTL).
 - Clock crossings are checked per path on every routed seed
   (`flow/crossing_paths.py` against `flow/crossings.tsv`): every listed
   crossing is found and within its bound, no routed crossing is unlisted,
@@ -223,29 +226,39 @@ Met:
 - Four-state run of the whole top level in Icarus: no unknown control output
   after reset in either image, and a planted missing reset is caught
   (`tb/xcheck/`, `runs/release_checks.md`). Gate-level smoke test on both
-  synthesized netlists (`tb/gate/`), the physics one mapped with
-  `SYNTH_LUT_DEPTH=1`. The four-state runs, both gate-level runs and the
-  two rate runs were made again at 1b18ad4 and pass
-  (`runs/release_checks.md`).
+  synthesized netlists (`tb/gate/`). The four-state runs, both gate-level
+  runs and the two rate runs were made again at 1b18ad4 and pass
+  (`runs/release_checks.md`), and the gate-level run of the physics netlist
+  in the default mapping passes at d45461b.
 
 Open:
 
-- No routed image of the current RTL exists. On the committed shell
-  placement the physics seeds 1 to 4 and golden seeds 1 and 2 of 1b18ad4
-  were placed and routed with plain router1, and every one reached the 3 h
-  routing limit with 48,436 to 58,950 arcs left (round 11 of
-  `runs/locked_shell_pnr.md`). Calibration seeds 1 and 4 had 112,760 and
-  126,122 arcs left after about 5,900 and 6,000 s and were stopped by hand
-  to give the other images the machine; three more calibration seeds
-  stalled in placement. The layout of this round therefore has no timing,
-  crossing or pin figures, no bitstream and no flash image.
-- The last routed figures are of 4c7d53d on an older shell placement
-  (round 10): physics core 63.8 to 70.1 MHz, transmit 92.8 to 111.3 and
-  memory 95.1 to 104.8 missed, links, RGMII receive and control met, and no
-  routed calibration image on that shell either. The calibration image's
-  routing does not converge at 207 of 208 block RAMs and 96% of the logic
-  cells (not traced in the router); its last routed figures are those of
-  a4d390a (round 8, core 54.5 to 66.1 MHz).
+- One image of the current RTL is routed: physics seed 1 of round 12
+  (the RTL of 1b18ad4 with the physics core in the depth mapping, on the
+  committed shell placement, router1 in 18,507 s; round 12 of
+  `runs/locked_shell_pnr.md`). It misses the core clock at 70.75 MHz
+  (merge walks of links 1 to 3), the memory clock at 95.32 (SDRAM buffer)
+  and the transmit clock at 115.45 (record sender and counter sum), and
+  meets the links (122.93 MHz at worst), RGMII receive and control. Its
+  crossing check passed, no hold violation was printed and its bitstream
+  was packed. Golden seed 2 and physics seed 2 still had 3,646 and
+  2,413 arcs left when this was written, so no golden image is routed. No calibration seed routed (seed 1 had
+  80,838 arcs left after 12,900 s), so there is no flash image and no
+  routed pair of the two images on this shell.
+- The physics and golden cores now take the default LUT mapping (92%).
+  Physics seeds 1 to 4 and golden seeds 1 and 2 of d45461b were started on
+  the committed shell placement (the shell digest is unchanged, 81201281)
+  and placed (physics 1 to 3 and golden 1 and 2; physics 4 stalled in
+  strict legalisation), and were not routed within the session.
+- The calibration image does not route at 96% of the logic cells. A
+  router2 congestion map of its seed 1 (round 12) put 52.6% of the
+  overused wires on finder nets and none on block RAM wires, so its logic,
+  not its 207 block RAMs, is the limit. Its last routed figures are those
+  of a4d390a (round 8, core 54.5 to 66.1 MHz).
+- The routed core clock of physics has stayed below its target in every
+  round: 63.8 to 70.1 MHz on the four seeds of 4c7d53d (round 10, an
+  older shell placement), with transmit 92.8 to 111.3 and memory 95.1 to
+  104.8, and 70.75 on the one routed seed of round 12.
 - The routed pin-to-register delays are in `flow/pin_timing.py`'s table of
   each seed, but the clock insertion delay D of the link and RGMII capture
   cannot be read from nextpnr, so those budgets keep an assumed D.
@@ -549,8 +562,8 @@ exact); the cells behind that move were not traced.
   versus saturation differs between model and RTL for the CRC and format
   counters.
 - The four-state runs and the gate-level smoke test were last made at
-  1b18ad4 (the physics netlist mapped with `SYNTH_LUT_DEPTH=1`,
-  `runs/release_checks.md`). The gate-level run is one short case, simulated without delays. It uses the
+  1b18ad4 (`runs/release_checks.md`), and the physics gate-level run again
+  at d45461b in the default mapping; the calibration netlist did not change. The gate-level run is one short case, simulated without delays. It uses the
   clean scenario for physics and the calibration scenario, because the
   netlist lacks the internal names that the other scenarios probe. The
   four-state bench sends only idle link words, so registers that only a

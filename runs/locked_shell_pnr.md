@@ -1285,3 +1285,121 @@ round.
 The placements are kept in `build/pnr/` of the machine, so
 `PNR_ROUTE_ONLY=1` can route them again with a longer `PNR_ROUTE_LIMIT`
 while the tree's shell matches the committed placement.
+
+## Round 12, 1b18ad4: the placements of round 11 routed again
+
+### Runs
+
+The placements of round 11 (physics seeds 1 to 4, golden 1 and 2,
+calibration 1, 4, 6 and 7, all on the committed shell placement) were
+routed again from their placed netlists with plain router1
+(`PNR_ROUTE_ONLY=1`, `PNR_ROUTE_LIMIT=250m`), ten runs side by side and no
+other work on the machine for the first half hour. Later, two analysis and
+test jobs and one clean-clone CI run shared the machine at `nice -n 19`.
+Router1 ran about 1.5 to 1.7 times as fast as in round 11: physics seed 2
+was at iteration 223,000 after 584 s against 195,000 after 898 s then, and
+at the 3 h mark (10,765 s), where round 11 stopped, it had 38,593 arcs left
+against 48,436.
+
+Calibration seeds 6 and 7 were stopped after about 4,800 s with 125,183
+and 127,933 arcs left, and seed 4 after 8,240 s with 104,436, because their
+pace (about 4 arcs a second) would not finish within the session. After about
+6,000 s of routing the time limits of the eight runs left were lifted
+(their `timeout` processes stopped, the routers left running), so that a
+run could go past 250 minutes, and the post-routing steps of a finished
+run were made by hand with the commands of `flow/pnr.sh`.
+
+Arcs left at readings during the run (seconds of routing):
+
+| Run | 1,010 s | 4,050 s | 8,240 s | 10,765 s | end |
+|---|---|---|---|---|---|
+| physics 1 | 140,431 | 85,225 | 53,088 | 40,252 | routed in 18,507 s |
+| physics 2 | 138,083 | 87,090 | 52,152 | 38,593 | 2,413 at 19,097 s, still routing when this was written |
+| physics 3 | 136,189 | 84,275 | 54,323 | 41,339 | 23,963 at 15,222 s, stopped |
+| physics 4 | 142,894 | 85,971 | 59,066 | 44,079 | 34,228 at 12,904 s, stopped |
+| golden 1 | 143,510 | 86,820 | 56,908 | 43,431 | 26,796 at 15,218 s, stopped |
+| golden 2 | 141,021 | 88,137 | 52,737 | 39,054 | 3,646 at 19,057 s, still routing when this was written |
+| calibration 1 | 174,107 | 117,178 | 94,854 | 87,648 | 80,838 at 12,900 s, stopped |
+| calibration 4 | 181,239 | 125,779 | 104,436 (stopped) | |  |
+
+### Physics seed 1 routed
+
+Physics seed 1 finished after 18,507 s of router1 (1,276,838 iterations;
+the last 1,630 arcs took the final 130 s). Its netlist is the RTL of
+1b18ad4, unchanged since, with the physics core in the depth mapping.
+
+| Clock | Target MHz | physics 1 |
+|---|---|---|
+| core_clk | 75 | 70.75 FAIL |
+| link_clk, worst | 120 | 122.93 (link 4), others 127.93 to 147.93 |
+| memory_clk | 100 | 95.32 FAIL |
+| tx_clk | 125 | 115.45 FAIL |
+| rgmii_rxc | 125 | 145.58 |
+| control_clk | 50 | 68.53 |
+
+The core clock misses on 51 of 134,645 endpoints, 36 of them in the merge
+walks of links 1 to 3 (the worst 14.13 ns, from the walk's marker emit to
+its action register `a` on link 3), five in link 0's decoder and four in
+the builder. The memory clock misses on 18 endpoints of the SDRAM buffer
+(the staged word and the block FIFO's fill and read pointer enables). The
+transmit clock misses on 172 endpoints, 135 of them in the record sender
+and 16 on the counter bank's sum. The late link endpoints are the elastic
+FIFOs' published pointers (7.47 to 7.82 ns against 8.33). The per-path
+crossing check passed (1,505 crossing arcs traced, 96 listed pairs, none
+unlisted), the pin table was written, nextpnr printed no hold violation,
+and ecppack wrote the bitstream. The shell check passed between routed
+physics seed 1 and placed calibration seed 1 (33,953 bound cells,
+`$PACKER_GND` left out).
+
+### Where calibration is congested
+
+Round 10 put the calibration image's failure to route down to its 207 of
+208 block RAMs, without tracing it in the router. To test that,
+calibration seed 1 was also routed with router2 and its congestion
+heatmaps (`--router2-heatmap`, with the placed netlist's router setting
+changed to router2). Overused wires fell from 138,264 in the first
+iteration to 62,309 in the fifth and rose again to 73,477 by the eighth,
+where the run was stopped. In the fifth iteration no block RAM wire was
+used more than once. The overuse lay on the x2 and x6 wires and the slice
+inputs, spread over the die and densest in rows 17 to 33 and 60 to 85.
+By net, 52.6% of it was on finder nets, 6.5% on the normalizers, 5.6% on
+the event builder, 5.1% on the histogrammers and 5.1% on the decoders.
+So the block RAM rows are not what stops the calibration image. The
+finders' logic is, as it was for physics in `runs/full_image_pnr.md`.
+
+One finder synthesized out of context at 1585c5b (`flow/ooc.sh`, default
+mapping) and packed with `nextpnr-ecp5 --out-of-context --pack-only` takes
+5,381 logic cells and 4,096 flip-flops. The merge walk with its stored list
+and output queue holds about 61% of the logic and 55% of the flip-flops,
+the time split 22% and 32%. The netlist has 743 CCU2C cells in 114 carry
+chains, and the packer adds a feed-in and a feed-out carry cell to each
+chain (456 logic cells, 8.5% of the finder). Each 16 x 4 distributed RAM
+packs to six logic cells. Neither cost is in the unit counts of the README.
+
+### Default mapping for the physics core
+
+The physics and golden cores had been mapped for the depth of each
+register input (`SYNTH_LUT_DEPTH=1`, `runs/synth_depth.md`), which gave a
+better core clock in round 8 and no clear gain in round 9. The same
+netlist in the default mapping (d45461b) packs to 77,196 logic cells (92%)
+against 79,111 (95%), with the same 60,838 flip-flops and the same shell
+netlist (digest 81201281), so the committed shell placement still binds it
+(`flow/shell_placement.py --match` passed). Since no seed at 95% finished
+routing in more than four hours while the seeds of round 10 at 94%
+finished in 5,348 to 6,919 s, every core now takes the default mapping.
+
+Physics seeds 1 to 4 and golden seeds 1 and 2 of d45461b were started
+with the shell bound and the floorplan while the routes above went on.
+Physics seeds 1 to 3 placed in 1,152 to 1,471 s (core estimate 59.7, 53.7
+and 52.7 MHz against 58.1 for seed 1 of round 11) and golden seeds 1 and 2
+in 1,123 and 1,117 s. Physics seed 4 reached the 45-minute limit in strict
+legalisation. Their routing was stopped after a few minutes to give the
+routes above the machine, so the placements wait in `build/pnr12/`.
+
+### Not done
+
+Only physics seed 1 finished routing. No calibration seed routed, so no
+routed pair of the two images exists for this shell and no flash image
+could be built (it needs a routed calibration configuration). The default
+mapping has no routed figure yet. The router2 run was a probe only, with
+the router setting of one placed netlist changed by hand.

@@ -407,3 +407,15 @@ to free memory for the routers (47 GB in use); it was started again once
 the load fell and reused the objects already compiled. The line coverage
 run (`tb/top/coverage.sh`, 20 runs) failed once on the 600 s wall limit of
 a run under that load, was stopped, and passed when run again at 96.0%.
+
+## Physics gate-level run in the default mapping (d45461b)
+
+The physics and golden cores moved from the depth mapping to the default
+one, so the gate-level smoke test was run again on the physics netlist of
+d45461b (`GATE_JSON` naming the netlist of `make synth` with that setting,
+`tb/gate/run.sh physics basic_clusters`): 44,383 LUT4, 10,431 CCU2C, 983
+TRELLIS_DPR16X4 and 60,838 flip-flops. The Verilator build took 2,413 s
+beside nine place-and-route runs, the simulation 260 s, and the run
+passed: on both links 4 fragments and 18 records matched the model, with
+no SDRAM timing error (`PASS: gate-level physics basic_clusters`). The four-state runs
+were not made again; they run on the RTL, which did not change.
