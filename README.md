@@ -233,16 +233,17 @@ Met:
 
 Open:
 
-- One image of the current RTL is routed: physics seed 1 of round 12
+- One image of the current RTL is routed: physics seeds 1 and 2 of round 12
   (the RTL of 1b18ad4 with the physics core in the depth mapping, on the
-  committed shell placement, router1 in 18,507 s; round 12 of
-  `runs/locked_shell_pnr.md`). It misses the core clock at 70.75 MHz
+  committed shell placement, router1 in 18,507 and 19,755 s; round 12 of
+  `runs/locked_shell_pnr.md`). Seed 1 misses the core clock at 70.75 MHz
   (merge walks of links 1 to 3), the memory clock at 95.32 (SDRAM buffer)
   and the transmit clock at 115.45 (record sender and counter sum), and
-  meets the links (122.93 MHz at worst), RGMII receive and control. Its
-  crossing check passed, no hold violation was printed and its bitstream
-  was packed. Golden seed 2 and physics seed 2 still had 3,646 and
-  2,413 arcs left when this was written, so no golden image is routed. No calibration seed routed (seed 1 had
+  meets the links (122.93 MHz at worst), RGMII receive and control. Seed
+  2 gives core 69.8, link 4 114.1 (missed), memory 105.5 (met) and
+  transmit 121.6 MHz. The crossing check passed on both, no hold violation
+  was printed and the bitstream of seed 1 was packed. Golden seed 2 was
+  still routing when this was written, so no golden image is routed. No calibration seed routed (seed 1 had
   80,838 arcs left after 12,900 s), so there is no flash image and no
   routed pair of the two images on this shell.
 - The physics and golden cores now take the default LUT mapping (92%).

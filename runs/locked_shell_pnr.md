@@ -1314,15 +1314,15 @@ Arcs left at readings during the run (seconds of routing):
 | Run | 1,010 s | 4,050 s | 8,240 s | 10,765 s | end |
 |---|---|---|---|---|---|
 | physics 1 | 140,431 | 85,225 | 53,088 | 40,252 | routed in 18,507 s |
-| physics 2 | 138,083 | 87,090 | 52,152 | 38,593 | 2,413 at 19,097 s, still routing when this was written |
+| physics 2 | 138,083 | 87,090 | 52,152 | 38,593 | routed in 19,755 s |
 | physics 3 | 136,189 | 84,275 | 54,323 | 41,339 | 23,963 at 15,222 s, stopped |
 | physics 4 | 142,894 | 85,971 | 59,066 | 44,079 | 34,228 at 12,904 s, stopped |
 | golden 1 | 143,510 | 86,820 | 56,908 | 43,431 | 26,796 at 15,218 s, stopped |
-| golden 2 | 141,021 | 88,137 | 52,737 | 39,054 | 3,646 at 19,057 s, still routing when this was written |
+| golden 2 | 141,021 | 88,137 | 52,737 | 39,054 | 622 at 19,901 s, still routing when this was written |
 | calibration 1 | 174,107 | 117,178 | 94,854 | 87,648 | 80,838 at 12,900 s, stopped |
 | calibration 4 | 181,239 | 125,779 | 104,436 (stopped) | |  |
 
-### Physics seed 1 routed
+### Physics seeds 1 and 2 routed
 
 Physics seed 1 finished after 18,507 s of router1 (1,276,838 iterations;
 the last 1,630 arcs took the final 130 s). Its netlist is the RTL of
@@ -1337,7 +1337,13 @@ the last 1,630 arcs took the final 130 s). Its netlist is the RTL of
 | rgmii_rxc | 125 | 145.58 |
 | control_clk | 50 | 68.53 |
 
-The core clock misses on 51 of 134,645 endpoints, 36 of them in the merge
+Physics seed 2 finished after 19,755 s: core 69.8 MHz (34 late endpoints,
+18 in link 1's merge walk), link 4 114.1 (missed; the other links 132.5 or
+more), memory 105.5 (met), transmit 121.6 (212 late endpoints, 193 in the
+record sender), RGMII receive 140.4 and control 65.9. Its crossing check
+passed as well and no hold violation was printed.
+
+On seed 1 the core clock misses on 51 of 134,645 endpoints, 36 of them in the merge
 walks of links 1 to 3 (the worst 14.13 ns, from the walk's marker emit to
 its action register `a` on link 3), five in link 0's decoder and four in
 the builder. The memory clock misses on 18 endpoints of the SDRAM buffer
@@ -1398,7 +1404,7 @@ routes above the machine, so the placements wait in `build/pnr12/`.
 
 ### Not done
 
-Only physics seed 1 finished routing. No calibration seed routed, so no
+Only physics seeds 1 and 2 finished routing. No calibration seed routed, so no
 routed pair of the two images exists for this shell and no flash image
 could be built (it needs a routed calibration configuration). The default
 mapping has no routed figure yet. The router2 run was a probe only, with
