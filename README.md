@@ -233,8 +233,8 @@ Met:
 
 Open:
 
-- One image of the current RTL is routed: physics seeds 1 and 2 of round 12
-  (the RTL of 1b18ad4 with the physics core in the depth mapping, on the
+- Physics and golden of the current RTL are routed, calibration is not:
+  physics seeds 1 and 2 of round 12 (the RTL of 1b18ad4 with the physics core in the depth mapping, on the
   committed shell placement, router1 in 18,507 and 19,755 s; round 12 of
   `runs/locked_shell_pnr.md`). Seed 1 misses the core clock at 70.75 MHz
   (merge walks of links 1 to 3), the memory clock at 95.32 (SDRAM buffer)
@@ -242,10 +242,12 @@ Open:
   meets the links (122.93 MHz at worst), RGMII receive and control. Seed
   2 gives core 69.8, link 4 114.1 (missed), memory 105.5 (met) and
   transmit 121.6 MHz. The crossing check passed on both, no hold violation
-  was printed and the bitstream of seed 1 was packed. Golden seed 2 was
-  still routing when this was written, so no golden image is routed. No calibration seed routed (seed 1 had
-  80,838 arcs left after 12,900 s), so there is no flash image and no
-  routed pair of the two images on this shell.
+  was printed and the bitstream of seed 1 was packed. Golden seed 2
+  routed with the same figures as physics seed 2, and the shell check
+  passed between routed physics seed 1 and routed golden seed 2. No
+  calibration seed routed (seed 1 had 80,838 arcs left after 12,900 s), so
+  there is no flash image and no routed pair of the two images on this
+  shell.
 - The physics and golden cores now take the default LUT mapping (92%).
   Physics seeds 1 to 4 and golden seeds 1 and 2 of d45461b were started on
   the committed shell placement (the shell digest is unchanged, 81201281)

@@ -1318,11 +1318,11 @@ Arcs left at readings during the run (seconds of routing):
 | physics 3 | 136,189 | 84,275 | 54,323 | 41,339 | 23,963 at 15,222 s, stopped |
 | physics 4 | 142,894 | 85,971 | 59,066 | 44,079 | 34,228 at 12,904 s, stopped |
 | golden 1 | 143,510 | 86,820 | 56,908 | 43,431 | 26,796 at 15,218 s, stopped |
-| golden 2 | 141,021 | 88,137 | 52,737 | 39,054 | 622 at 19,901 s, still routing when this was written |
+| golden 2 | 141,021 | 88,137 | 52,737 | 39,054 | routed in 20,102 s |
 | calibration 1 | 174,107 | 117,178 | 94,854 | 87,648 | 80,838 at 12,900 s, stopped |
 | calibration 4 | 181,239 | 125,779 | 104,436 (stopped) | |  |
 
-### Physics seeds 1 and 2 routed
+### Physics seeds 1 and 2 and golden seed 2 routed
 
 Physics seed 1 finished after 18,507 s of router1 (1,276,838 iterations;
 the last 1,630 arcs took the final 130 s). Its netlist is the RTL of
@@ -1342,6 +1342,12 @@ Physics seed 2 finished after 19,755 s: core 69.8 MHz (34 late endpoints,
 more), memory 105.5 (met), transmit 121.6 (212 late endpoints, 193 in the
 record sender), RGMII receive 140.4 and control 65.9. Its crossing check
 passed as well and no hold violation was printed.
+
+Golden seed 2 finished after 20,102 s with the same router iteration
+count (1,364,791) and the same clock figures as physics seed 2, since the
+golden image differs from physics only in the variant it reports. Its
+crossing check passed, ecppack packed its bitstream, and the shell check
+passed between routed physics seed 1 and routed golden seed 2.
 
 On seed 1 the core clock misses on 51 of 134,645 endpoints, 36 of them in the merge
 walks of links 1 to 3 (the worst 14.13 ns, from the walk's marker emit to
@@ -1404,7 +1410,7 @@ routes above the machine, so the placements wait in `build/pnr12/`.
 
 ### Not done
 
-Only physics seeds 1 and 2 finished routing. No calibration seed routed, so no
+Only physics seeds 1 and 2 and golden seed 2 finished routing. No calibration seed routed, so no
 routed pair of the two images exists for this shell and no flash image
 could be built (it needs a routed calibration configuration). The default
 mapping has no routed figure yet. The router2 run was a probe only, with
