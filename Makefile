@@ -50,6 +50,7 @@ flow-tests:
 	flow/test_crossing_paths.sh
 	flow/test_hold_report.sh
 	flow/test_pick_reference.sh
+	flow/test_carry_ends.sh
 
 unit-tests: refmodel
 	JOBS=$(JOBS) tb/run_units.sh

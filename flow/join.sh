@@ -33,4 +33,9 @@ yosys -q -l "$out/join.log" -p "
 python3 flow/shell_netlist.py compare "$shell" "$out/tpc_top.json" > "$out/shell_compare.txt" || {
   cat "$out/shell_compare.txt"; exit 1; }
 tail -n 1 "$out/shell_compare.txt"
+
+# Carry chains that need no feed-in or feed-out slice from nextpnr. The digest
+# and the compare above are of the netlist as synthesized, and the rewrite
+# gives every image's shell the same cells.
+python3 flow/carry_ends.py "$out/tpc_top.json"
 grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D" "$out/stat.txt" | tail -n 4

@@ -26,6 +26,7 @@ yosys -q -l "$out/yosys.log" -p "read_slang --empty-blackboxes --blackboxed-modu
 if [ "${SYNTH_LUT_DEPTH:-0}" = 1 ] && grep -q ' \$_' "$out/stat.txt"; then
   echo "FAIL: generic gates left after flow/lut_depth.ys"; exit 1
 fi
+python3 "$(dirname "$0")/carry_ends.py" "$out/$top.json"
 
 # PLACE AND ROUTE, SEEDS SIDE BY SIDE
 for seed in $seeds; do

@@ -42,6 +42,8 @@ if [ ! -s "$netlist" ] || [ "$json" -nt "$netlist" ]; then
     tee -q -o $out/cells.txt stat
     write_verilog -noattr $netlist
   " > /dev/null 2>&1 || { echo "FAIL: netlist to Verilog, see $out/write.log"; exit 1; }
+  # carry outputs that flow/carry_ends.py left open
+  sed -i -E 's/\.(COUT|S0)\(1'"'"'hx\)/.\1()/' "$netlist"
 fi
 grep -E '^\s+[0-9]+\s+(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|MULT18X18D)$' "$out/cells.txt"
 

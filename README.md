@@ -34,8 +34,9 @@ Test command: `make -j4 test`
 
 `make test` lints both images with Verilator, builds the model and runs its
 unit tests, runs the unit testbenches and the top-level testbench on the short
-cases, synthesizes both images with Yosys and packs them with
-`nextpnr-ecp5 --pack-only`. The unit runs, the top-level runs and the
+cases, synthesizes both images with Yosys, opens the carry chain ends that
+need no feed cell (`flow/carry_ends.py`, `doc/floorplan.rst`) and packs
+them with `nextpnr-ecp5 --pack-only`. The unit runs, the top-level runs and the
 planted faults each run up to `JOBS` (6) parts side by side, each unit run
 in its own build folder.
 
@@ -359,14 +360,12 @@ exact); the cells behind that move were not traced.
   the normalizer, the event builder with the core registers, the Ethernet
   unit and the control unit (table above), and the calibration image holds
   207 of the 208 block RAMs, so one spare site is left for any change.
-- The unit counts above leave out two costs of packing. nextpnr adds a
-  feed-in and a feed-out carry cell to every carry chain, and a 16 x 4
+- The unit counts above leave out two costs of packing. A 16 x 4
   distributed RAM packs to six logic cells (four RAM and two write-port
-  cells), not four. One finder synthesized out of context at 1585c5b
-  (`flow/ooc.sh`, default mapping, `nextpnr-ecp5 --out-of-context
-  --pack-only`) has 743 CCU2C cells in the Yosys netlist and 1,942 carry
-  logic cells after packing, 456 more than its 114 chains' own cells, out
-  of 5,381 logic cells.
+  cells), not four. nextpnr still adds a feed cell where
+  `flow/carry_ends.py` cannot open a chain's end: at the 6 chains of the
+  physics image whose carry input comes from logic and at the 354 whose
+  last carry output is read (netlist of b16409f).
 - Top-level runs made by hand while `make test` runs (`tb/top/run.sh`,
   `coverage.sh`, `rates.sh`, `tb/gate`, `tb/xcheck`) rewrite the case
   folders and testbench builds under `build/cases` and `build/tb/top` that
