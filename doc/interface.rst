@@ -1107,6 +1107,15 @@ scenarios are those of the top-level testbench.
        the pipeline has settled, and the new stream starts at offset 0 at
        the acknowledge pointer. An open with the current number is refused.
      - test_records, reset_ethernet scenario
+   * - A session open or an eth_tx reset after an acknowledge past the send
+       offset, before its go-back
+     - The acknowledge is in ACK_POINTER and in the ring's kept pointer once
+       it has settled, so the open, or an open after the reset, starts the
+       new stream at offset 0 at the acknowledged ring word. The ring writes
+       none of the acknowledged words again until the go-back or the open
+       has dropped the fill that may still read them, or the reset has
+       ended it.
+     - not tested in the repository
    * - Resend timeout and an advancing acknowledge in the same cycle
      - The go-back still happens. It waits for the acknowledge to settle and
        then restarts from the newly acknowledged pointer.

@@ -221,11 +221,16 @@ buffer keeps. A restarted sender takes that value from ``ack_held``, and
 until then it offers its reset value, which lies inside the written part of
 the ring whenever that part runs past word 0.
 
-A write burst is started only if at least eight words of room
-remain before the acknowledge pointer, so unacknowledged words are never
-overwritten (up to seven words at the end of the room may wait for the next
-acknowledge). The free space ``F = 2^23 - (write - acknowledge)`` goes to the
-builder as ``free_words``.
+A write burst is started only if at least eight words of room remain before
+the free pointer, so unacknowledged words are never overwritten (up to seven
+words at the end of the room may wait for the next acknowledge). The free
+pointer follows every accepted acknowledge except one that the sender flags
+with ``ack_ahead``. Such an acknowledge lies past the sender's send pointer,
+and a fill that the sender started before it may still read the words it
+acknowledges. The buffer therefore takes it as its acknowledge pointer at
+once and moves the free pointer up to it only when the flag falls, which the
+sender does at the go-back or open that follows. The free space
+``F = 2^23 - (write - free)`` goes to the builder as ``free_words``.
 
 Pointers jump by whole blocks and acknowledges, so they cross by
 request/acknowledge handshake (``value_handshake``) rather than as Gray code.
@@ -253,9 +258,9 @@ value that was held stable while it was sampled.
    * - ring_ready
      - sdram to eth_tx
      - reset_sync on the sdram reset
-   * - ack_ptr
+   * - ack_ptr with ack_ahead
      - eth_tx to sdram
-     - value_handshake
+     - value_handshake, one for both
    * - free_words
      - sdram to core
      - value_handshake
@@ -272,19 +277,22 @@ value that was held stable while it was sampled.
      - control to sdram and back
      - register_crossing, in the control unit
 
-Two outputs follow the contract ports, both in the eth_tx domain:
+Three ports follow the contract ports, all in the eth_tx domain:
 
 .. list-table::
    :header-rows: 1
 
    * - Port
      - Content
+   * - ``ack_ahead`` (in)
+     - High while ``ack_ptr`` lies past the sender's send pointer. The
+       acknowledge pointer takes such a pointer, the free pointer does not.
    * - ``ack_held[23:0]``
      - The acknowledge pointer as the buffer keeps it (word pointer with the
-       wrap bit), which bounds the free space. It follows every accepted
-       acknowledge within a few clocks. It reads 0 while either domain is in
-       reset and for about ten eth_tx clocks after the release, and then
-       carries the kept value again.
+       wrap bit). It follows every accepted acknowledge within a few clocks,
+       flagged ones included. It reads 0 while either domain is in reset and
+       for about ten eth_tx clocks after the release, and then carries the
+       kept value again.
    * - ``ring_ready``
      - Low from the assertion of the sdram reset until three eth_tx clocks
        after its release, so the sender sees it low for at least two clocks
@@ -304,10 +312,12 @@ Resets of one domain
   acknowledge that was still crossing when the reset arrived is lost, so
   ``ack_held`` can lie behind the sender's last acknowledge. The sender must
   restart its acknowledge and send pointers from ``ack_held``, and no
-  acknowledge is taken until it offers that value.
+  acknowledge is taken until it offers that value. The reset drops every
+  read that could still fetch the words a flagged acknowledge held back, so
+  the free pointer moves up to the kept pointer at once.
 * sdram reset: the controller initialises the SDRAM again and the ring
-  restarts empty at word 0. Write and acknowledge pointers return to 0
-  together, and the rest of a block that was entering from the core is
+  restarts empty at word 0. Write, acknowledge and free pointers return to
+  0 together, and the rest of a block that was entering from the core is
   dropped up to its last word. The sender sees ``ring_ready`` low with
   ``wr_ptr`` and ``ack_held`` at 0, closes the session and takes 0 as its
   send and acknowledge pointer. Its old acknowledge pointer is ignored until

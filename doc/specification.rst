@@ -741,7 +741,8 @@ since the last go-back. Other acknowledges are dropped and counted. One equal
 to the acknowledge offset is counted in ACKS_TAKEN but does not restart the
 resend timer. One above the send offset (the end of the last prepared
 datagram), which can arrive while the sender resends after a go-back, moves
-the send offset up to it, and the datagrams prepared below it are dropped.
+the acknowledge pointer at once like any other. The send offset then moves up
+to it, and the datagrams prepared below it are dropped.
 
 The resend timer runs while data is outstanding. It restarts when an
 acknowledge advances the acknowledge offset and at each go-back. When it
@@ -1069,7 +1070,7 @@ fails the check. The bounds are:
      - async_fifo with frame commit, sync_bits
    * - eth_tx
      - sdram
-     - read requests, acknowledge pointer
+     - read requests, acknowledge pointer with its ahead flag
      - async_fifo, value_handshake
    * - sdram
      - eth_tx
@@ -1174,12 +1175,14 @@ fails unless each is caught.
        can still close
    * - record_transport.m
      - 4 records of one-record events, ring of 2, window of 2, 2 messages in
-       flight each way with loss, one duplicate and any order, one reset,
-       3 session numbers
+       flight each way with loss, one duplicate and any order, one ring or
+       transport reset, 3 session numbers
      - pointers stay ordered and never overwrite unacknowledged data, an
-       accepted event always finds ring space, no record lost, reordered or
-       delivered twice within a session, nothing acknowledged that the host
-       does not hold, all records can still be acknowledged
+       accepted event always finds ring space, no record lost or reordered
+       within a session, no record delivered twice unless the board had not
+       taken its acknowledge when the host opened again, nothing
+       acknowledged that the host does not hold, all records can still be
+       acknowledged
 
 What the models found and what was decided:
 
@@ -1200,6 +1203,12 @@ What the models found and what was decided:
   until the first datagram of its session arrives.
 * The busy rule with ``n + 1`` reserved events admits no event that can find
   the ring full, and with ``n`` it does (seeded fault).
+* An acknowledge past the send offset is taken into the acknowledge pointer
+  at once, and only the ring's free pointer waits for the go-back, because a
+  fill started before the acknowledge may still read the words it frees. An
+  open or a transport reset that restarts from the held pointer instead
+  offers acknowledged records again, which the model reports as a record
+  delivered twice (two seeded faults).
 
 What the models leave out: records, blocks and summaries are reduced to
 event numbers and record ids, the exclusion and the rejoin are atomic (their
@@ -1207,7 +1216,10 @@ event numbers and record ids, the exclusion and the rejoin are atomic (their
 while data is outstanding (so the rule that a non-advancing acknowledge does
 not restart it is checked only in the testbench), the window and ring are
 two records, k is zero, and a power-up with messages still in flight is not
-modelled.
+modelled. A datagram is read from the ring as it is sent, so the fill under
+way that keeps the free pointer back is not modelled either. The host opens
+during traffic only once the board has taken an acknowledge of all it holds,
+and a run has one reset of either kind.
 
 Design notes
 ------------

@@ -61,6 +61,11 @@ Ports added to the unit's contract:
      - in
      - asynchronous, power-up
      - clears the last accepted session number (the control-domain reset)
+   * - ``ack_ahead``
+     - out
+     - eth_tx
+     - ``ack_ptr`` lies past the send pointer, so the ring must not free its
+       words yet
    * - ``ack_held[23:0]``
      - in
      - eth_tx
@@ -216,6 +221,13 @@ back to the acknowledge pointer (go-back-N). An acknowledge that arrives
 during that wait is judged against the offsets before the go-back, and if it
 is taken the go-back starts from it. The datagrams that follow carry the
 resend flag until they pass the highest offset sent before.
+
+An acknowledge past the send offset drops the prepared datagrams in the same
+way, without counting a timeout, and sending restarts from it once the frame
+on the wire has ended. ``ack_ptr`` takes it at once. ``ack_ahead`` stays
+high until the go-back or an open, and the ring frees none of the
+acknowledged words meanwhile ("Ring pointers and free space" in
+``doc/sdram.rst``).
 
 The sender starts a datagram only while the bytes between the acknowledge
 offset and the end of that datagram stay within the window.
@@ -526,7 +538,8 @@ steps), and a control-bus responder with random latency. It covers:
 The behavioural ring keeps its own acknowledge pointer, takes ``ack_ptr``
 four cycles late only when it lies between that pointer and the write
 pointer, shows 0 on ``ack_held`` for twelve cycles after an eth_tx reset,
-and checks every read against its own pointer.
+frees words only up to a pointer that arrives with ``ack_ahead`` low, and
+checks every read against the freed pointer.
 
 ``tb/eth/xcheck.sh`` runs the unit in Icarus with four-state values, resets
 every domain and fails on any unknown transmit, ring, bus or window output

@@ -32,12 +32,14 @@ var
   written: id_t;                  -- write pointer, as a record id
   sent: id_t;                     -- send pointer
   high: id_t;                     -- highest record sent in the session, plus one
-  acked: id_t;                    -- acknowledge pointer
+  acked: id_t;                    -- acknowledge pointer, as the ring keeps it
+  freed: id_t;                    -- ring slots before it may be written again
+  ahead: boolean;                 -- acked past sent until the go-back
   base: id_t;                     -- record id at stream offset 0
   ring: array [0..RING-1] of id_t;
   board_open: boolean;
   board_session: session_t;      -- last session opened, kept through resets
-  resets: 0..RESETS;
+  resets: 0..RESETS;              -- ring and transport resets together
   -- host
   host_session: session_t;
   host_open: boolean;
@@ -79,10 +81,21 @@ begin
   endfor;
 end;
 
+-- Every board pointer at one ring slot, with no go-back pending
+procedure restart(pointer: id_t);
+begin
+  acked := pointer;
+  freed := pointer;
+  ahead := false;
+  sent := pointer;
+  high := pointer;
+  base := pointer;
+end;
+
 -- BOARD
 rule "trigger accepted while busy is low"
   triggered < EVENTS
-  & RING - (written - acked) >= ((to_write + EVENT_SIZE - 1) / EVENT_SIZE + 1 + RESERVE) * EVENT_SIZE
+  & RING - (written - freed) >= ((to_write + EVENT_SIZE - 1) / EVENT_SIZE + 1 + RESERVE) * EVENT_SIZE
 ==>
   triggered := triggered + 1;
   to_write := to_write + EVENT_SIZE;
@@ -92,14 +105,14 @@ endrule;
 rule "record of an accepted event written"
   to_write > 0
 ==>
-  assert written - acked < RING "ring full under an accepted event";
+  assert written - freed < RING "ring full under an accepted event";
   ring[written % RING] := written;
   written := written + 1;
   to_write := to_write - 1;
 endrule;
 
 rule "send a datagram"
-  board_open & sent < written & sent - acked < WINDOW & free_slot(to_host)
+  board_open & !ahead & sent < written & sent - acked < WINDOW & free_slot(to_host)
 ==>
   assert ring[sent % RING] = sent "unacknowledged record overwritten";
   send(to_host, DATA, board_session, sent - base, ring[sent % RING]);
@@ -113,6 +126,17 @@ rule "resend timeout, go back to the acknowledge pointer"
   sent := acked;
 endrule;
 
+-- The go-back waits for the frame on the wire, so an open or a reset can
+-- come first. Only then are the acknowledged slots freed, since a fill under
+-- way in the sender may still read them.
+rule "go-back to an acknowledge past the send pointer"
+  ahead
+==>
+  sent := acked;
+  freed := acked;
+  ahead := false;
+endrule;
+
 -- Only while the host still has a session number left, so the bounded run
 -- can always recover.
 rule "board reset"
@@ -122,10 +146,17 @@ rule "board reset"
   board_open := false;
   written := written + to_write;
   to_write := 0;
-  acked := written;
-  sent := written;
-  high := written;
-  base := written;
+  restart(written);
+endrule;
+
+-- An eth_tx reset alone closes the session, and the sender restarts from the
+-- pointer that the ring keeps.
+rule "transport reset"
+  resets < RESETS & host_session < SESSIONS
+==>
+  resets := resets + 1;
+  board_open := false;
+  restart(acked);
 endrule;
 
 ruleset i: 0..CHANNEL-1 do
@@ -137,15 +168,14 @@ ruleset i: 0..CHANNEL-1 do
       if board_open & to_board[i].session = board_session
          & to_board[i].offset + base > acked & to_board[i].offset + base <= high then
         acked := to_board[i].offset + base;
-        if sent < acked then sent := acked; endif;
+        if sent < acked then ahead := true; endif;
+        if !ahead then freed := acked; endif;
       endif;
     case OPEN:
       if to_board[i].session > board_session then
         board_open := true;
         board_session := to_board[i].session;
-        base := acked;
-        sent := acked;
-        high := acked;
+        restart(acked);
       endif;
     else
       error "unexpected message at the board";
@@ -209,16 +239,23 @@ rule "host repeats its acknowledge"
   send(to_board, ACK, host_session, expected, 0);
 endrule;
 
--- The host opens a new session only when it has seen the board stop, which it
--- learns from the board's registers, and never reuses a number. A session
--- re-opened without a reset would resend unacknowledged records by design.
+-- The host never reuses a number. It opens a session when it has seen the
+-- board stop, or during traffic once the board has taken an acknowledge of
+-- all it holds, both of which it learns from the board's registers. The new
+-- session resends the records past the acknowledge pointer, some of which
+-- the host may hold already because their acknowledges were lost, so only
+-- those may arrive twice.
 rule "host opens a session"
-  !board_open & host_session < SESSIONS & free_slot(to_board)
+  host_session < SESSIONS & free_slot(to_board)
+  & (!board_open | host_open & board_session = host_session & acked = base + expected)
 ==>
   host_session := host_session + 1;
   host_open := true;
   expected := 0;
   started := false;
+  for r: 0..RECORDS-1 do
+    if r >= acked then delivered[r] := 0; endif;
+  endfor;
   send(to_board, OPEN, host_session, 0, 0);
 endrule;
 
@@ -231,7 +268,7 @@ endrule;
 startstate
 begin
   triggered := 0; to_write := 0;
-  written := 0; sent := 0; high := 0; acked := 0; base := 0;
+  written := 0; sent := 0; high := 0; acked := 0; freed := 0; ahead := false; base := 0;
   for i: 0..RING-1 do ring[i] := 0; endfor;
   board_open := false; board_session := 0; resets := 0;
   host_session := 0; host_open := false; expected := 0; next_id := 0; started := false;
@@ -242,7 +279,8 @@ endstartstate;
 
 -- PROPERTIES
 invariant "pointers in order"
-  acked <= sent & sent <= high & high <= written & written - acked <= RING;
+  freed <= acked & acked <= high & (ahead -> sent < acked) & (!ahead -> acked <= sent & freed = acked)
+  & sent <= high & high <= written & written - freed <= RING;
 
 invariant "no record delivered twice"
   forall r: 0..RECORDS-1 do delivered[r] <= 1 endforall;

@@ -26,6 +26,7 @@ module eth_record_sender
   input  logic [31:0] rd_data,
   input  logic [23:0] wr_ptr,
   output logic [23:0] ack_ptr,
+  output logic        ack_ahead,         // ack_ptr frees no ring word yet
 
   output logic        record_pending,
   output logic [47:0] record_mac,
@@ -80,7 +81,6 @@ module eth_record_sender
   logic [5:0]  held_wait;
   logic        goback_pending;          // go-back after a timeout or an acknowledge past send_words
   logic        timeout_seen;            // the pending go-back is a timeout
-  logic        ack_ahead;               // ack_words past send_words until APPLY
   logic        slots_hidden;
   logic        apply_ready;             // slots hidden, and for a go-back no datagram on the wire
 
@@ -109,8 +109,10 @@ module eth_record_sender
   // can still acknowledge what it holds while the resend runs behind it.
   // One taken past send_words drops the prepared datagrams through the
   // go-back path, without counting a timeout, and sending restarts from it.
-  // ack_ptr stays at its old value until then, so the ring frees no word
-  // that a fill under way may still read.
+  // A fill under way may still read the words it acknowledges, so ack_ahead
+  // tells the ring to free none of them until then. ack_ptr itself moves at
+  // once, because an open, the ring's kept pointer and ACK_POINTER must all
+  // see the acknowledge.
   logic        ack_check;
   logic        ack_stale;               // pointers changed under the compare
   logic        ack_compared;            // halves joined into the range flags
@@ -440,7 +442,7 @@ module eth_record_sender
       outstanding_low <= send_words[22:0] != ack_words[22:0];
       open_seen <= session_open;
       outstanding <= open_seen && (outstanding_high || outstanding_low);
-      if (!ack_ahead) ack_ptr <= base_ptr + ack_words[23:0];
+      ack_ptr <= base_ptr + ack_words[23:0];
       behind_high <= send_words[45:23] != high_words[45:23];
       behind_low <= send_words[22:0] != high_words[22:0];
       behind <= behind_high || behind_low;
@@ -842,6 +844,9 @@ module eth_record_sender
   assert property (@(posedge clk) disable iff (!rst_n)
                    (!ack_skip || ack_load) && (!ack_ahead || goback_pending) && (!session_open || sent_words <= high_words))
     else $error("sender skip flags or the highest offset on the wire out of order");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !apply_open || !session_open || ack_ptr == base_ptr + ack_words[23:0])
+    else $error("sender open applied at a ring word other than the acknowledged one");
   assert property (@(posedge clk) disable iff (!rst_n)
                    tick == (prescale == 7'd124) && elapsed_full == (elapsed_us == '1))
     else $error("sender resend timer flags differ from the prescaler or the elapsed time");

@@ -25,6 +25,7 @@ module ethernet_unit
   input  logic [31:0] rd_data,
   input  logic [23:0] wr_ptr,
   output logic [23:0] ack_ptr,
+  output logic        ack_ahead,         // ack_ptr frees no ring word yet
 
   input  logic        control_clk,
   input  logic        control_rst_n,
@@ -311,7 +312,7 @@ module ethernet_unit
     .message_offset(message_offset), .peer_mac(peer_mac), .peer_ip(peer_ip), .peer_port(peer_port),
     .rd_req_valid(rd_req_valid), .rd_req_ready(rd_req_ready), .rd_req_addr(rd_req_addr),
     .rd_req_len(rd_req_len), .rd_valid(rd_valid), .rd_ready(rd_ready), .rd_data(rd_data),
-    .wr_ptr(wr_ptr), .ack_ptr(ack_ptr),
+    .wr_ptr(wr_ptr), .ack_ptr(ack_ptr), .ack_ahead(ack_ahead),
     .record_pending(record_pending), .record_mac(record_mac), .record_ip(record_ip),
     .record_host_port(record_host_port), .record_base(record_base), .record_words(record_words),
     .record_session(record_session), .record_offset(record_offset), .record_resend(record_resend),

@@ -26,6 +26,7 @@ module sdram_buffer #(
   output logic [31:0] rd_data,
   output logic [23:0] wr_ptr,
   input  logic [23:0] ack_ptr,
+  input  logic        ack_ahead,          // ack_ptr frees no ring word yet
 
   output logic [23:0] free_words,
 
@@ -168,7 +169,8 @@ module sdram_buffer #(
   logic [PTR-1:0] write_address;      // next word to be written
   logic [PTR-1:0] write_published;    // end of the last whole block written
   logic [PTR-1:0] ack_pointer;
-  logic [23:0]    ack_in_sdram;
+  logic [PTR-1:0] free_pointer;       // words behind it may be written again
+  logic [24:0]    ack_in_sdram;       // ack_ahead and ack_ptr
   logic [PTR-1:0] ack_candidate;
   logic           ack_valid;
   logic           ack_synced;         // the sender has offered the kept pointer
@@ -185,8 +187,8 @@ module sdram_buffer #(
     .dst_clk(tx_clk), .dst_rst_n(tx_rst_n), .dst_value(wr_ptr)
   );
 
-  value_handshake #(.WIDTH(24)) cross_ack (
-    .src_clk(tx_clk), .src_rst_n(tx_rst_n), .src_value(ack_ptr),
+  value_handshake #(.WIDTH(25)) cross_ack (
+    .src_clk(tx_clk), .src_rst_n(tx_rst_n), .src_value({ack_ahead, ack_ptr}),
     .dst_clk(sdram_clk), .dst_rst_n(sdram_rst_n), .dst_value(ack_in_sdram)
   );
 
@@ -292,7 +294,7 @@ module sdram_buffer #(
   logic [PTR-1:0] burst_address;
   logic        column_now;
 
-  assign ring_used = write_address - ack_pointer;
+  assign ring_used = write_address - free_pointer;
   assign write_offset = write_address[2:0];
   assign read_offset = read_address[2:0];
 
@@ -316,7 +318,7 @@ module sdram_buffer #(
   logic [9:0]           read_left;
 
   // Room is asked for a whole burst of eight, so the last seven words before
-  // the acknowledge pointer may stay unused until the next acknowledge.
+  // the free pointer may stay unused until the next acknowledge.
   logic available_eight;
   logic room_eight;
   logic read_room_eight;
@@ -547,6 +549,7 @@ module sdram_buffer #(
       write_address <= '0;
       write_published <= '0;
       ack_pointer <= '0;
+      free_pointer <= '0;
       ack_valid <= 1'b0;
       ack_synced <= 1'b0;
       ack_moved <= '0;
@@ -608,6 +611,14 @@ module sdram_buffer #(
       ack_value <= ack_seen;
       ack_moved <= {ack_moved[0], ack_update && ack_value != ack_pointer};
       if (ack_update) ack_pointer <= ack_value;
+
+      // A pointer that the sender flags as ahead of its send pointer is kept
+      // at once but frees no words while the flag is up, because a fill under
+      // way in the sender may still read them. Values arrive in order, so
+      // once the newest comes without the flag, every pointer kept before it
+      // may free its words.
+      if (!ack_in_sdram[24]) free_pointer <= ack_pointer;
+
       free_in_sdram <= 24'(PTR'(RING_WORDS) - used_q);
 
       // Initialisation

@@ -232,6 +232,7 @@ module tpc_top #(
   logic [31:0] rd_data;
   logic [23:0] wr_ptr;
   logic [23:0] ack_ptr;
+  logic        ack_ahead;
   logic [23:0] ack_held;
   logic        ring_ready;
 
@@ -251,7 +252,7 @@ module tpc_top #(
     .blk_valid, .blk_ready, .blk_data, .blk_last,
     .tx_clk, .tx_rst_n(buffer_tx_rst_n),
     .rd_req_valid, .rd_req_ready, .rd_req_addr, .rd_req_len,
-    .rd_valid, .rd_ready, .rd_data, .wr_ptr, .ack_ptr, .free_words,
+    .rd_valid, .rd_ready, .rd_data, .wr_ptr, .ack_ptr, .ack_ahead, .free_words,
     .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm,
     .sd_dq_out, .sd_dq_oe, .sd_dq_in, .ack_held, .ring_ready,
     .reg_req(buffer_reg_req), .reg_addr(buffer_reg_addr), .reg_write(buffer_reg_write),
@@ -266,7 +267,7 @@ module tpc_top #(
     .tx_clk, .tx_rst_n,
     .txd_rise, .txd_fall, .tx_ctl_rise, .tx_ctl_fall,
     .rd_req_valid, .rd_req_ready, .rd_req_addr, .rd_req_len,
-    .rd_valid, .rd_ready, .rd_data, .wr_ptr, .ack_ptr,
+    .rd_valid, .rd_ready, .rd_data, .wr_ptr, .ack_ptr, .ack_ahead,
     .control_clk, .control_rst_n,
     .master_req, .master_addr, .master_write, .master_wdata,
     .master_ack, .master_rdata, .master_error,

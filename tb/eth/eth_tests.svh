@@ -1072,7 +1072,7 @@
     ring_enable = 1'b1;
     test_power_up();
     check(ring_reads > 100 && ring_violations == 0,
-          $sformatf("%0d ring reads, all between the acknowledge and write pointers", ring_reads));
+          $sformatf("%0d ring reads, all between the free and write pointers", ring_reads));
     read_counter(15, value);
     check(value == '0, "no transmit underrun");
     check(early_fills > 0, $sformatf("%0d fills started behind a datagram being sent", early_fills));

@@ -43,6 +43,7 @@ module tb_ethernet_unit;
   logic [31:0] rd_data;
   logic [23:0] wr_ptr;
   logic [23:0] ack_ptr;
+  logic        ack_ahead;
   logic        master_req;
   logic [23:0] master_addr;
   logic        master_write;
@@ -306,6 +307,7 @@ module tb_ethernet_unit;
   bit          ring_restart = 1'b0;
   bit          ring_busy = 1'b0;
   logic [23:0] ring_ack = '0;
+  logic [23:0] ring_free = '0;          // words behind it may be written again
   int          held_delay = 0;
 
   assign wr_ptr = ring_wr;
@@ -320,21 +322,36 @@ module tb_ethernet_unit;
   // The ring takes ack_ptr a few cycles late when it lies between its own
   // pointer and the write pointer, keeps it through an eth_tx reset, and
   // shows 0 on ack_held for the first cycles after one, as its crossing does.
+  // It frees words only up to a pointer that came without ack_ahead.
   logic [23:0] ack_delayed [4];
+  logic        ahead_delayed [4];
 
   always @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
       held_delay = 12;
       ack_held <= '0;
-      for (int i = 0; i < 4; i++) ack_delayed[i] <= '0;
+      ring_free = ring_ack;
+      for (int i = 0; i < 4; i++) begin
+        ack_delayed[i] <= '0;
+        ahead_delayed[i] <= 1'b0;
+      end
     end else if (held_delay > 0) begin
       held_delay--;
       ack_held <= '0;
-      for (int i = 0; i < 4; i++) ack_delayed[i] <= ring_ack;
+      ring_free = ring_ack;
+      for (int i = 0; i < 4; i++) begin
+        ack_delayed[i] <= ring_ack;
+        ahead_delayed[i] <= 1'b0;
+      end
     end else begin
       ack_delayed[0] <= ack_ptr;
-      for (int i = 1; i < 4; i++) ack_delayed[i] <= ack_delayed[i - 1];
+      ahead_delayed[0] <= ack_ahead;
+      for (int i = 1; i < 4; i++) begin
+        ack_delayed[i] <= ack_delayed[i - 1];
+        ahead_delayed[i] <= ahead_delayed[i - 1];
+      end
       if (ack_delayed[3] - ring_ack <= ring_wr - ring_ack) ring_ack = ack_delayed[3];
+      if (!ahead_delayed[3]) ring_free = ring_ack;
       ack_held <= ring_ack;
     end
   end
@@ -350,14 +367,14 @@ module tb_ethernet_unit;
       if (rd_req_valid && rd_req_ready) begin
         logic [23:0] start_distance;
         logic [23:0] filled;
-        start_distance = ({1'b0, rd_req_addr} - ring_ack) & 24'h7FFFFF;
-        filled = ring_wr - ring_ack;
+        start_distance = ({1'b0, rd_req_addr} - ring_free) & 24'h7FFFFF;
+        filled = ring_wr - ring_free;
         ring_reads++;
         ring_words_read += longint'(rd_req_len);
         if (int'(start_distance) + int'(rd_req_len) > int'(filled) || rd_req_len == 0) begin
           ring_violations++;
-          $display("ring read %0h+%0d outside acknowledge %0h and write %0h pointers",
-                   rd_req_addr, rd_req_len, ring_ack, ring_wr);
+          $display("ring read %0h+%0d outside free %0h and write %0h pointers",
+                   rd_req_addr, rd_req_len, ring_free, ring_wr);
         end
         if (int'(rd_req_addr) + int'(rd_req_len) > 32'h800000) begin
           ring_violations++;

@@ -233,7 +233,12 @@ Met:
 
 Open:
 
-- Physics and golden of the current RTL are routed, calibration is not:
+- The record sender and the buffer manager now take an acknowledge past
+  the send offset into the acknowledge pointer at once and hold back only
+  the ring's free pointer. This changes the shell's RTL after every image
+  below was placed or routed, and no image of it has been synthesized,
+  placed or routed, so the committed shell placement predates it too.
+- Physics and golden are routed, calibration is not:
   physics seeds 1 and 2 of round 12 (the RTL of 1b18ad4 with the physics core in the depth mapping, on the
   committed shell placement, router1 in 18,507 and 19,755 s; round 12 of
   `runs/locked_shell_pnr.md`). Seed 1 misses the core clock at 70.75 MHz
@@ -394,11 +399,6 @@ exact); the cells behind that move were not traced.
 - Calibration placements stall in the static placer's strict legalisation:
   seeds 2 and 3 of round 11 reached the 45-minute limit there, as seed 1 of
   round 10 did, and seeds 6 and 7 were placed in their stead.
-- While an acknowledge taken past the send offset waits for the go-back
-  that restarts sending from it (a few microseconds), ACK_POINTER (0x30A)
-  still reads the old pointer, so the ring frees no word that a fill under
-  way may read. A session opened in that window starts at the pointer the
-  ring holds.
 - The record sender's go-back mend (the wait for the frame on the wire, the
   acknowledge bound at the highest offset sent and the register of the
   highest datagram on the wire) took the Ethernet unit from 167.5 / 160.7 /
