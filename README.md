@@ -57,7 +57,8 @@ Figures name the commit of the tree they were measured on. `.ci/run`
 passed on a clean clone of d45461b in 1,799 s at `nice -n 19` beside nine
 place-and-route runs and a gate-level build, and of b711e6b in 1,362 s
 beside eight; the commits after d45461b change only documents and run
-records.
+records, apart from 49834b5 (the acknowledge pointer, below), which did
+not run through `.ci/run`.
 
 Met:
 
@@ -75,9 +76,17 @@ Met:
   (`runs/model_fractions.md`). It costs 28 logic cells per finder
   (`runs/finder_charge_rule.md`), and the finder matches the model record for
   record on every committed case, the two new ones included.
-- Murphi models of the event builder and the record transport: both pass in
-  about two minutes together, and five seeded faults are each caught
-  (`make model`, run at 6b13cfb).
+- Murphi models of the event builder and the record transport: both pass
+  (79 and 147 s on four cores, the record transport in 7,384,543 states),
+  and seven seeded faults are each caught (`make model`, run at 49834b5).
+- An acknowledge taken past the send offset moves the acknowledge pointer
+  at once, so ACK_POINTER and the ring's kept pointer show it, and a
+  session opened before its go-back, directly or after an eth_tx reset,
+  starts at the acknowledged ring word, while the ring's free pointer waits
+  for the go-back (49834b5). At 49834b5 lint, the Ethernet unit testbench with its
+  ten faults and four-state run, the SDRAM testbench and the CI list of the
+  top-level testbench pass. No committed testbench case drives an open or
+  an eth_tx reset in that window yet.
 - Every unit has a self-checking testbench, the flash controller and the
   MDIO master included (`tb/control/`). The finder and the decoder match
   the model item for item on every committed case, including the
