@@ -58,7 +58,8 @@ Figures name the commit of the tree they were measured on. `.ci/run`
 passed on a clean clone of d45461b in 1,799 s at `nice -n 19` beside nine
 place-and-route runs and a gate-level build, and of b711e6b in 1,362 s
 beside eight; the commits after d45461b change only documents and run
-records.
+records, apart from 49834b5 (the acknowledge pointer, below), which did
+not run through `.ci/run`.
 
 Met:
 
@@ -76,9 +77,17 @@ Met:
   (`runs/model_fractions.md`). It costs 28 logic cells per finder
   (`runs/finder_charge_rule.md`), and the finder matches the model record for
   record on every committed case, the two new ones included.
-- Murphi models of the event builder and the record transport: both pass in
-  about two minutes together, and five seeded faults are each caught
-  (`make model`, run at 6b13cfb).
+- Murphi models of the event builder and the record transport: both pass
+  (79 and 147 s on four cores, the record transport in 7,384,543 states),
+  and seven seeded faults are each caught (`make model`, run at 49834b5).
+- An acknowledge taken past the send offset moves the acknowledge pointer
+  at once, so ACK_POINTER and the ring's kept pointer show it, and a
+  session opened before its go-back, directly or after an eth_tx reset,
+  starts at the acknowledged ring word, while the ring's free pointer waits
+  for the go-back (49834b5). At 49834b5 lint, the Ethernet unit testbench with its
+  ten faults and four-state run, the SDRAM testbench and the CI list of the
+  top-level testbench pass. No committed testbench case drives an open or
+  an eth_tx reset in that window yet.
 - Every unit has a self-checking testbench, the flash controller and the
   MDIO master included (`tb/control/`). The finder and the decoder match
   the model item for item on every committed case, including the
@@ -234,7 +243,12 @@ Met:
 
 Open:
 
-- Physics and golden of the current RTL are routed, calibration is not:
+- The record sender and the buffer manager now take an acknowledge past
+  the send offset into the acknowledge pointer at once and hold back only
+  the ring's free pointer. This changes the shell's RTL after every image
+  below was placed or routed, and no image of it has been synthesized,
+  placed or routed, so the committed shell placement predates it too.
+- Physics and golden are routed, calibration is not:
   physics seeds 1 and 2 of round 12 (the RTL of 1b18ad4 with the physics core in the depth mapping, on the
   committed shell placement, router1 in 18,507 and 19,755 s; round 12 of
   `runs/locked_shell_pnr.md`). Seed 1 misses the core clock at 70.75 MHz
@@ -393,11 +407,6 @@ exact); the cells behind that move were not traced.
 - Calibration placements stall in the static placer's strict legalisation:
   seeds 2 and 3 of round 11 reached the 45-minute limit there, as seed 1 of
   round 10 did, and seeds 6 and 7 were placed in their stead.
-- While an acknowledge taken past the send offset waits for the go-back
-  that restarts sending from it (a few microseconds), ACK_POINTER (0x30A)
-  still reads the old pointer, so the ring frees no word that a fill under
-  way may read. A session opened in that window starts at the pointer the
-  ring holds.
 - The record sender's go-back mend (the wait for the frame on the wire, the
   acknowledge bound at the highest offset sent and the register of the
   highest datagram on the wire) took the Ethernet unit from 167.5 / 160.7 /
