@@ -310,19 +310,16 @@ module finder_split
   logic        e_valid;
   logic [1:0]  e_kind;
   logic        e_drop;
-  piece_t      e_a, e_run;
-  logic        e_with_r;
+  piece_t      e_sums;               // the piece alone at a split, else the run
   logic [9:0]  e_lo, e_hi, e_qmax;
   logic        e_time_cap;
   logic [MARKER_WIDTH-1:0] e_marker;
 
   logic        emit;
-  logic        emit_with_r;
   logic [9:0]  emit_hi;
   logic        emit_time_cap;
 
   assign emit = m2_valid && run_open && (!is_sample || restart || split_now);
-  assign emit_with_r = !split_now;
   assign emit_hi = split_now ? valley_time : last_time;
   assign emit_time_cap = is_sample && consecutive && capped;
 
@@ -360,9 +357,7 @@ module finder_split
   always_ff @(posedge clk) begin
     if (run) begin
       e_drop <= pad_candidates == 9'(CANDIDATES_PER_PAD);
-      e_a <= piece_a;
-      e_run <= piece_run;
-      e_with_r <= emit_with_r;
+      e_sums <= split_now ? piece_a : piece_run;
       e_lo <= first_time;
       e_hi <= emit_hi;
       e_qmax <= max_a;
@@ -432,10 +427,8 @@ module finder_split
   logic [MARKER_WIDTH-1:0] s_marker;
   logic        overflow;
   logic [31:0] overflow_charge;
-  piece_t      e_sums;
   logic [32:0] overflow_sum;
 
-  assign e_sums = e_with_r ? e_run : e_a;
   assign overflow_sum = {1'b0, overflow_charge} + 33'(e_sums.q);
 
   always_ff @(posedge clk or negedge rst_n) begin
