@@ -390,6 +390,16 @@ for the event end. The time split hands its candidates to the merge walk
 through a candidate queue of 512 tokens, one for each candidate, pad and
 event marker.
 
+The queue keeps each token's kind, extent and maximum in one block-RAM FIFO
+of 512 words, read by the peak test, and its Q and f * Q in a second one,
+read by the merge walk. The sums that only the entry update reads (T1, T2,
+the saturated count and time_cap) sit in a third 512-word memory, written at
+the second FIFO's write address and read in place at the walk's head. Such a
+word must stay until the cycle after its token is taken, so at most 512
+tokens may wait. The second FIFO holds three tokens outside its memory (the
+block RAM's output register and two head slots), so its memory stops at 509
+words.
+
 The merge walk is paced by its output. While the candidate queue holds fewer
 than 256 tokens, a walk step that may finish a stored cluster is taken only
 when the output queue has room for the cluster, and the other steps on the

@@ -29,6 +29,7 @@ runs=(
   "finder_queue_full tb/finder/run_pace.sh --queue-full"
   "finder_formal tb/finder/run_formal.sh"
   "finder_full_list tb/finder/run.sh full_list_pad_gap full_list_row_change"
+  "finder_overflow_charge tb/finder/run.sh overflow_charge_wide"
 )
 
 # Every run builds, generates its cases and logs under its own folder, which

@@ -29,6 +29,7 @@ module cluster_finder
 
   localparam int QUEUE_DEPTH = 512;
   localparam int FORWARD_DEPTH = 16;
+  localparam int MARKER_HIGH = 40;      // marker bits above the probe's lo and hi and the walk's fq
 
   // TIME SPLIT
   logic        split_valid;
@@ -37,7 +38,8 @@ module cluster_finder
   token_t      split_token;
   candidate_t  split_candidate;
   pad_info_t   split_pad;
-  token_sums_t split_sums;
+  token_walk_sums_t  split_walk_sums;
+  token_entry_sums_t split_entry_sums;
   probe_t      split_probe;
   logic [$clog2(QUEUE_DEPTH):0] sums_fill;
   logic        split_ready_next;
@@ -60,8 +62,8 @@ module cluster_finder
   // The split stage runs on a registered ready, so the queue fill does not
   // reach its stall fan-out in the same cycle. The ready is loaded with
   // whether both memories will have a free place in the next cycle. A memory
-  // that holds 511 words or more held a word in the cycle before too, so its
-  // output register is loaded and it is read in this cycle exactly when a
+  // within one word of its capacity held a word in the cycle before too, so
+  // its output register is loaded and it is read in this cycle exactly when a
   // head slot is free. The terms are kept as nets, so that synthesis cannot
   // fold them into a deeper tree and the ready stays three LUTs behind
   // flip-flops.
@@ -82,13 +84,18 @@ module cluster_finder
   assign split_candidate = split_token.data;
   assign split_pad = split_token.data[$bits(pad_info_t)-1:0];
 
+  // A marker's payload bits from MARKER_HIGH up (the top of an event end's
+  // overflow charge) ride in the low bits of q, which a marker does not use,
+  // because the other candidate fields in their place skip the sums FIFO.
   always_comb begin
-    split_sums.q = split_candidate.q;
-    split_sums.t1 = split_candidate.t1;
-    split_sums.t2 = split_candidate.t2;
-    split_sums.saturated = split_candidate.saturated;
-    split_sums.time_cap = split_candidate.time_cap;
-    split_sums.fq = split_candidate.fq;
+    split_walk_sums.q = split_candidate.q;
+    if (split_token.kind != TOKEN_CANDIDATE)
+      split_walk_sums.q[MARKER_WIDTH-MARKER_HIGH-1:0] = split_token.data[MARKER_WIDTH-1:MARKER_HIGH];
+    split_walk_sums.fq = split_candidate.fq[19:0];
+    split_entry_sums.t1 = split_candidate.t1;
+    split_entry_sums.t2 = split_candidate.t2;
+    split_entry_sums.saturated = split_candidate.saturated;
+    split_entry_sums.time_cap = split_candidate.time_cap;
     split_probe.kind = split_token.kind;
     split_probe.qmax = split_candidate.qmax;
     split_probe.lo = split_candidate.lo;
@@ -97,9 +104,12 @@ module cluster_finder
 
   // CANDIDATE QUEUES
   // Both hold every token and are written together. The sums wait for the
-  // merge walk, the probe for the peak test, which runs ahead.
+  // merge walk, the probe for the peak test, which runs ahead. The sums FIFO
+  // stops three words short of its memory, so that no more than 512 tokens
+  // are ever in flight and the entry sums below stay in place until used.
   logic        sums_valid_head;
-  token_sums_t sums_head;
+  token_walk_sums_t sums_head;
+  logic [$clog2(QUEUE_DEPTH)-1:0] sums_write_address;
   logic        token_pop;
   logic        probe_valid;
   logic        probe_adjacent;
@@ -108,11 +118,11 @@ module cluster_finder
   logic [PROBE_WIDTH:0] probe_head_next;
   logic        probe_pop;
 
-  finder_fifo #(.WIDTH(TOKEN_SUMS_WIDTH), .DEPTH(QUEUE_DEPTH)) sums_queue (
+  finder_fifo #(.WIDTH($bits(token_walk_sums_t)), .DEPTH(QUEUE_DEPTH), .CAPACITY(QUEUE_DEPTH - 3)) sums_queue (
     .clk(clk),
     .rst_n(rst_n),
     .push(split_push),
-    .push_data(split_sums),
+    .push_data(split_walk_sums),
     .head_valid(sums_valid_head),
     .head_data(sums_head),
     .head_next(),
@@ -120,7 +130,8 @@ module cluster_finder
     .fill(sums_fill),
     .full(sums_full),
     .nearly_full(sums_nearly_full),
-    .slots_full(sums_slots_full)
+    .slots_full(sums_slots_full),
+    .write_address(sums_write_address)
   );
 
   finder_fifo #(.WIDTH(PROBE_WIDTH + 1), .DEPTH(QUEUE_DEPTH)) probe_queue (
@@ -135,10 +146,29 @@ module cluster_finder
     .fill(),
     .full(probe_full),
     .nearly_full(probe_nearly_full),
-    .slots_full(probe_slots_full)
+    .slots_full(probe_slots_full),
+    .write_address()
   );
 
   assign probe_next = probe_head_next[PROBE_WIDTH-1:0];
+
+  // ENTRY SUMS
+  // The sums that only the entry update reads are read in place at the merge
+  // walk's head token every cycle, so they arrive with the action register, as
+  // the stored list's body does. A token reaches the walk at least three
+  // cycles after its push, so no read of a word in use meets its write.
+  token_entry_sums_t entry_sums;
+  logic [$clog2(QUEUE_DEPTH)-1:0] entry_sums_read;
+
+  ram_sdp #(.WIDTH($bits(token_entry_sums_t)), .DEPTH(QUEUE_DEPTH), .COLLISION_FREE(1)) entry_sums_memory (
+    .wclk(clk), .wen(split_push), .waddr(sums_write_address), .wdata(split_entry_sums),
+    .rclk(clk), .ren(1'b1), .raddr(entry_sums_read), .rdata(entry_sums)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) entry_sums_read <= '0;
+    else if (token_pop) entry_sums_read <= entry_sums_read + 1'b1;
+  end
 
   // HAND-OVER TO THE MERGE WALK
   // The probe head is copied to the merge walk's queue as soon as the peak
@@ -243,18 +273,21 @@ module cluster_finder
   assign token_key_next = walk_key_next[19:0];
   assign token_valid = walk_valid && sums_valid_head;
 
+  // t1, t2, the saturated count and the time cap come a cycle later as entry_sums
   always_comb begin
     token_candidate.q = sums_head.q;
-    token_candidate.t1 = sums_head.t1;
-    token_candidate.t2 = sums_head.t2;
+    token_candidate.t1 = '0;
+    token_candidate.t2 = '0;
     token_candidate.qmax = walk_probe.qmax;
-    token_candidate.saturated = sums_head.saturated;
-    token_candidate.time_cap = sums_head.time_cap;
-    token_candidate.fq = sums_head.fq;
+    token_candidate.saturated = '0;
+    token_candidate.time_cap = 1'b0;
+    token_candidate.fq = 21'(sums_head.fq);
     token_candidate.lo = walk_probe.lo;
     token_candidate.hi = walk_probe.hi;
+    token = '{kind: walk_probe.kind, data: token_candidate};
+    if (walk_probe.kind != TOKEN_CANDIDATE)
+      token.data[MARKER_WIDTH-1:MARKER_HIGH] = sums_head.q[MARKER_WIDTH-MARKER_HIGH-1:0];
   end
-  assign token = '{kind: walk_probe.kind, data: token_candidate};
 
   // MERGE WALK
   finder_merge merge_walk (
@@ -268,6 +301,7 @@ module cluster_finder
     .token_key_valid(walk_valid),
     .token_key_next(token_key_next),
     .token_pop(token_pop),
+    .token_sums(entry_sums),
     .peak_valid(peak_valid),
     .peak(peak),
     .peak_pop(peak_pop),

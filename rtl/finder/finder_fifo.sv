@@ -2,6 +2,7 @@
 module finder_fifo #(
   parameter int WIDTH = 36,
   parameter int DEPTH = 512,
+  parameter int CAPACITY = DEPTH,       // words the writer may leave in the memory
   localparam int ADDR_WIDTH = $clog2(DEPTH)
 ) (
   input  logic              clk,
@@ -13,9 +14,10 @@ module finder_fifo #(
   output logic [WIDTH-1:0]  head_next,    // head_data of the next cycle
   input  logic              pop,
   output logic [ADDR_WIDTH:0] fill,
-  output logic              full,         // fill is DEPTH
-  output logic              nearly_full,  // fill is DEPTH - 1 or more
-  output logic              slots_full    // both head slots hold a word
+  output logic              full,         // fill is CAPACITY
+  output logic              nearly_full,  // fill is CAPACITY - 1 or more
+  output logic              slots_full,   // both head slots hold a word
+  output logic [ADDR_WIDTH-1:0] write_address
 );
 
   logic [ADDR_WIDTH:0] write_ptr;
@@ -44,6 +46,7 @@ module finder_fifo #(
   // The head flag is registered as well, from the step's own move and pop.
   // Fill counts the words still in the RAM only.
   assign fill = write_ptr - read_ptr;
+  assign write_address = write_ptr[ADDR_WIDTH-1:0];
   assign slots_full = slot_write == {~slot_read[1], slot_read[0]};
   assign move = read_valid && !slots_full;
   assign read_issue = read_ptr != write_ptr && (!read_valid || move);
@@ -89,12 +92,12 @@ module finder_fifo #(
   // FILL FLAGS
   // The writer checks its space a cycle ahead, which a compare on the
   // pointers is too slow for. The flags follow from the fill of the cycle
-  // before, kept where it is DEPTH - 2 or more, and the word written and the
+  // before, kept where it is CAPACITY - 2 or more, and the word written and the
   // word read since, so both are exact and one LUT behind flip-flops. At that
   // fill the memory has not been empty for two cycles, so its output register
   // is loaded and a read was issued exactly when a head slot was free, which
   // is known without the pointer compare of read_issue.
-  logic [1:0] top_last;    // fill of the cycle before less DEPTH - 3, 0 below DEPTH - 2
+  logic [1:0] top_last;    // fill of the cycle before less CAPACITY - 3, 0 below CAPACITY - 2
   logic       push_last;
   logic       read_last;
 
@@ -104,7 +107,7 @@ module finder_fifo #(
       push_last <= 1'b0;
       read_last <= 1'b0;
     end else begin
-      top_last <= fill >= (ADDR_WIDTH+1)'(DEPTH - 2) ? 2'(fill - (ADDR_WIDTH+1)'(DEPTH - 3)) : 2'd0;
+      top_last <= fill >= (ADDR_WIDTH+1)'(CAPACITY - 2) ? 2'(fill - (ADDR_WIDTH+1)'(CAPACITY - 3)) : 2'd0;
       push_last <= push;
       read_last <= !slots_full;
     end

@@ -14,6 +14,7 @@ module finder_merge
   input  logic                  token_key_valid,
   input  logic [19:0]           token_key_next,   // token key after a pop, or with no token
   output logic                  token_pop,
+  input  token_entry_sums_t     token_sums,       // of the token at the head in the cycle before
   input  logic                  peak_valid,
   input  logic                  peak,
   output logic                  peak_pop,
@@ -586,6 +587,10 @@ module finder_merge
     end else begin
       b <= a;
       b.stored.body <= body;
+      b.candidate.t1 <= token_sums.t1;
+      b.candidate.t2 <= token_sums.t2;
+      b.candidate.saturated <= token_sums.saturated;
+      b.candidate.time_cap <= token_sums.time_cap;
     end
   end
 

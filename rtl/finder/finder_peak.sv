@@ -37,7 +37,8 @@ module finder_peak
     .fill(),
     .full(),
     .nearly_full(),
-    .slots_full()
+    .slots_full(),
+    .write_address()
   );
 
   // WALK

@@ -44,17 +44,20 @@ package finder_pkg;
 
   localparam int TOKEN_WIDTH = $bits(token_t);
 
-  // Token bits that only the merge walk reads, kept in their own block RAMs
+  // Token bits that only the merge walk reads, kept in their own block RAMs.
+  // The walk compares fq and multiplies q at its head, the entry update reads
+  // the rest a cycle later. fq fits 20 bits because split_fraction is at most 16.
   typedef struct packed {
     logic [15:0] q;
+    logic [19:0] fq;
+  } token_walk_sums_t;
+
+  typedef struct packed {
     logic [25:0] t1;
     logic [35:0] t2;
     logic [6:0]  saturated;
     logic        time_cap;
-    logic [20:0] fq;
-  } token_sums_t;
-
-  localparam int TOKEN_SUMS_WIDTH = $bits(token_sums_t);
+  } token_entry_sums_t;
 
   // Narrow copy of a token for the peak test and the merge walk
   // Kind, lo and hi sit at the bottom, where the walk queue keeps its key.

@@ -1,5 +1,7 @@
 // Writer of a candidate FIFO that checks its space through the fill flags, for a proof.
-module fifo_flags_formal (
+module fifo_flags_formal #(
+  parameter int CAPACITY = 512
+) (
   input logic clk,
   input logic offer,
   input logic pop_request
@@ -26,9 +28,9 @@ module fifo_flags_formal (
   assign push = offer && ready;
   assign pop = pop_request && head_valid;
 
-  finder_fifo #(.WIDTH(1), .DEPTH(DEPTH)) fifo (
+  finder_fifo #(.WIDTH(1), .DEPTH(DEPTH), .CAPACITY(CAPACITY)) fifo (
     .clk, .rst_n, .push, .push_data(1'b0), .head_valid, .head_data(), .head_next(), .pop, .fill,
-    .full, .nearly_full, .slots_full
+    .full, .nearly_full, .slots_full, .write_address()
   );
 
   // READY AS IN THE CLUSTER FINDER
@@ -40,10 +42,10 @@ module fifo_flags_formal (
   // FLAGS AND READY AGAINST THE FILL
   always_comb begin
     if (checked) begin
-      assert (fill <= 10'(DEPTH));
-      assert (full == (fill == 10'(DEPTH)));
-      assert (nearly_full == (fill >= 10'(DEPTH - 1)));
-      assert (ready == (fill < 10'(DEPTH)));
+      assert (fill <= 10'(CAPACITY));
+      assert (full == (fill == 10'(CAPACITY)));
+      assert (nearly_full == (fill >= 10'(CAPACITY - 1)));
+      assert (ready == (fill < 10'(CAPACITY)));
     end
   end
 

@@ -215,6 +215,7 @@ endmodule
 module finder_fifo_checks #(
   parameter int WIDTH = 36,
   parameter int DEPTH = 512,
+  parameter int CAPACITY = DEPTH,
   localparam int ADDR_WIDTH = $clog2(DEPTH)
 ) (
   input logic                clk,
@@ -239,8 +240,8 @@ module finder_fifo_checks #(
   input logic                read_last
 );
 
-  assert property (@(posedge clk) disable iff (!rst_n) fill <= (ADDR_WIDTH+1)'(DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> fill < (ADDR_WIDTH+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) fill <= (ADDR_WIDTH+1)'(CAPACITY));
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> fill < (ADDR_WIDTH+1)'(CAPACITY));
   assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
   assert property (@(posedge clk) disable iff (!rst_n) head_valid == (slot_write != slot_read));
   assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> head_data == $past(head_next));
@@ -250,14 +251,14 @@ module finder_fifo_checks #(
 
   // FILL FLAGS
   // The fill of the cycle before plus the word written less the word read is
-  // the fill from DEPTH - 2 up, and the flags follow the fill itself.
+  // the fill from CAPACITY - 2 up, and the flags follow the fill itself.
   assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
-    top_last == (32'($past(fill)) >= DEPTH - 2 ? 2'(32'($past(fill)) - (DEPTH - 3)) : 2'd0)
+    top_last == (32'($past(fill)) >= CAPACITY - 2 ? 2'(32'($past(fill)) - (CAPACITY - 3)) : 2'd0)
     && push_last == $past(push));
   assert property (@(posedge clk) disable iff (!rst_n) top_last != 2'd0 |->
-    read_last == $past(read_issue) && 32'(top_last) + (DEPTH - 3) + 32'(push_last) - 32'(read_last) == 32'(fill));
-  assert property (@(posedge clk) disable iff (!rst_n) full == (32'(fill) == DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) nearly_full == (32'(fill) >= DEPTH - 1));
+    read_last == $past(read_issue) && 32'(top_last) + (CAPACITY - 3) + 32'(push_last) - 32'(read_last) == 32'(fill));
+  assert property (@(posedge clk) disable iff (!rst_n) full == (32'(fill) == CAPACITY));
+  assert property (@(posedge clk) disable iff (!rst_n) nearly_full == (32'(fill) >= CAPACITY - 1));
   assert property (@(posedge clk) disable iff (!rst_n) nearly_full |-> read_valid && read_issue == !slots_full);
 
 endmodule
@@ -330,28 +331,54 @@ endmodule
 module cluster_finder_checks (
   input logic       clk,
   input logic       rst_n,
+  input logic [4:0] split_fraction,
   input logic [9:0] sums_fill,
+  input logic       sums_read_valid,
+  input logic [1:0] sums_slot_write,
+  input logic [1:0] sums_slot_read,
+  input logic       sums_valid_head,
+  input logic [8:0] sums_write_address,
+  input logic [8:0] entry_sums_read,
   input logic [9:0] probe_fill,
   input logic       split_ready,
   input logic       split_push
 );
 
+  // The candidate's f*q is kept in 20 bits.
+  assert property (@(posedge clk) disable iff (!rst_n) split_fraction <= 5'd16);
+
   // The split stage's space check covers the probe memory through the sums memory.
   assert property (@(posedge clk) disable iff (!rst_n) 11'(probe_fill) <= 11'(sums_fill) + 11'd3);
 
-  // The split stage's ready is exactly a free place in both memories, so
-  // either fills to its 512 words and neither overflows.
+  // The split stage's ready is exactly a free place in both memories, so the
+  // sums memory fills to its 509 words, the probe memory to 512 at most, and
+  // neither overflows.
   assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
-    split_ready == (sums_fill < 10'd512 && probe_fill < 10'd512));
-  assert property (@(posedge clk) disable iff (!rst_n) split_push |-> sums_fill < 10'd512 && probe_fill < 10'd512);
+    split_ready == (sums_fill < 10'd509 && probe_fill < 10'd512));
+  assert property (@(posedge clk) disable iff (!rst_n) split_push |-> sums_fill < 10'd509 && probe_fill < 10'd512);
+
+  // ENTRY SUMS IN PLACE
+  // Every token pushed and not yet popped holds its word of the entry sums
+  // memory, at most 512 of them, from the head token's word at the read
+  // address up to the write address. A push beside a head token therefore
+  // never writes the word read for it.
+  logic [10:0] in_flight;
+
+  assign in_flight = 11'(sums_fill) + 11'(sums_read_valid) + 11'(2'(sums_slot_write - sums_slot_read));
+
+  assert property (@(posedge clk) disable iff (!rst_n) in_flight <= 11'd512);
+  assert property (@(posedge clk) disable iff (!rst_n) 9'(sums_write_address - entry_sums_read) == in_flight[8:0]);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (split_push && sums_valid_head) |-> sums_write_address != entry_sums_read);
 
 endmodule
 
-bind cluster_finder cluster_finder_checks finder_checks (.clk, .rst_n, .sums_fill, .probe_fill(probe_queue.fill),
-  .split_ready, .split_push);
+bind cluster_finder cluster_finder_checks finder_checks (.clk, .rst_n, .split_fraction, .sums_fill,
+  .sums_read_valid(sums_queue.read_valid), .sums_slot_write(sums_queue.slot_write), .sums_slot_read(sums_queue.slot_read),
+  .sums_valid_head, .sums_write_address, .entry_sums_read, .probe_fill(probe_queue.fill), .split_ready, .split_push);
 bind finder_merge finder_merge_checks merge_checks (.*);
 bind finder_split finder_split_checks split_checks (.*);
-bind finder_fifo finder_fifo_checks #(.WIDTH(WIDTH), .DEPTH(DEPTH)) fifo_checks (.*);
+bind finder_fifo finder_fifo_checks #(.WIDTH(WIDTH), .DEPTH(DEPTH), .CAPACITY(CAPACITY)) fifo_checks (.*);
 bind finder_list finder_list_checks #(.DEPTH(DEPTH)) list_checks (.*);
 bind finder_queue finder_queue_checks #(.DEPTH(DEPTH)) queue_checks (.*);
 

@@ -46,7 +46,7 @@ below="every=1,expect=none every=2,expect=none every=4,expect=none ready=0.25,se
 # Beyond it the output is held long enough to back up half the candidate queue.
 # The items come as fast as the finder takes them, and the item timing is
 # compared up to the first cycle in which the candidate queue reaches half
-# full or, with --queue-full, its 512 tokens.
+# full or, with --queue-full, the 509 words at which the sums memory stops.
 status=0
 for name in "$@"; do
   case_file=tests/cases/$name.case
@@ -83,7 +83,7 @@ for name in "$@"; do
     patterns=(--pattern "stall=$((items / 3))+4000,every=4" --pattern "stall=500+3000"
       --pattern "stall=500+$((2 * items)),expect=$expect")
     level=256
-    [ $queue_full = 1 ] && level=512
+    [ $queue_full = 1 ] && level=509
     $binary "${common[@]}" --stop-level $level "${patterns[@]}" \
       || { echo "FAIL $name link $k (beyond the limit, stop level $level)"; status=1; }
   done

@@ -15,7 +15,7 @@
 namespace {
 
 const int HALF_QUEUE = 256;
-const int QUEUE_TOKENS = 512;
+const int SUMS_CAPACITY = 509;  // words of the sums memory, 512 tokens with its three head places
 
 // The walk sees the candidate queue of the cycle before and up to three steps
 // are on their way to the output queue, and the drop counter is registered, so
@@ -504,7 +504,7 @@ int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   std::string items_path, sums_path, counters_path;
   int link = 0;
-  int stop_level = QUEUE_TOKENS;
+  int stop_level = SUMS_CAPACITY;
   bool paced = false;
   Setup setup;
   setup.argc = argc;
