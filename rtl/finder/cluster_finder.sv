@@ -103,13 +103,14 @@ module cluster_finder
   end
 
   // CANDIDATE QUEUES
-  // Both hold every token and are written together. The sums wait for the
-  // merge walk, the probe for the peak test, which runs ahead. The sums FIFO
-  // stops three words short of its memory, so that no more than 512 tokens
-  // are ever in flight and the entry sums below stay in place until used.
+  // Both hold every token and are written together at one write pointer. The
+  // sums wait for the merge walk, the probe for the peak test, which runs
+  // ahead. The sums FIFO stops three words short of its memory, so that no
+  // more than 512 tokens are ever in flight and the entry sums below stay in
+  // place until used.
+  logic [$clog2(QUEUE_DEPTH):0] token_write;
   logic        sums_valid_head;
   token_walk_sums_t sums_head;
-  logic [$clog2(QUEUE_DEPTH)-1:0] sums_write_address;
   logic        token_pop;
   logic        probe_valid;
   logic        probe_adjacent;
@@ -118,11 +119,17 @@ module cluster_finder
   logic [PROBE_WIDTH:0] probe_head_next;
   logic        probe_pop;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) token_write <= '0;
+    else if (split_push) token_write <= token_write + 1'b1;
+  end
+
   finder_fifo #(.WIDTH($bits(token_walk_sums_t)), .DEPTH(QUEUE_DEPTH), .CAPACITY(QUEUE_DEPTH - 3)) sums_queue (
     .clk(clk),
     .rst_n(rst_n),
     .push(split_push),
     .push_data(split_walk_sums),
+    .write_ptr(token_write),
     .head_valid(sums_valid_head),
     .head_data(sums_head),
     .head_next(),
@@ -130,8 +137,7 @@ module cluster_finder
     .fill(sums_fill),
     .full(sums_full),
     .nearly_full(sums_nearly_full),
-    .slots_full(sums_slots_full),
-    .write_address(sums_write_address)
+    .slots_full(sums_slots_full)
   );
 
   finder_fifo #(.WIDTH(PROBE_WIDTH + 1), .DEPTH(QUEUE_DEPTH)) probe_queue (
@@ -139,6 +145,7 @@ module cluster_finder
     .rst_n(rst_n),
     .push(split_push),
     .push_data({split_pad.adjacent, split_probe}),
+    .write_ptr(token_write),
     .head_valid(probe_valid),
     .head_data({probe_adjacent, probe}),
     .head_next(probe_head_next),
@@ -146,8 +153,7 @@ module cluster_finder
     .fill(),
     .full(probe_full),
     .nearly_full(probe_nearly_full),
-    .slots_full(probe_slots_full),
-    .write_address()
+    .slots_full(probe_slots_full)
   );
 
   assign probe_next = probe_head_next[PROBE_WIDTH-1:0];
@@ -161,7 +167,7 @@ module cluster_finder
   logic [$clog2(QUEUE_DEPTH)-1:0] entry_sums_read;
 
   ram_sdp #(.WIDTH($bits(token_entry_sums_t)), .DEPTH(QUEUE_DEPTH), .COLLISION_FREE(1)) entry_sums_memory (
-    .wclk(clk), .wen(split_push), .waddr(sums_write_address), .wdata(split_entry_sums),
+    .wclk(clk), .wen(split_push), .waddr(token_write[$clog2(QUEUE_DEPTH)-1:0]), .wdata(split_entry_sums),
     .rclk(clk), .ren(1'b1), .raddr(entry_sums_read), .rdata(entry_sums)
   );
 

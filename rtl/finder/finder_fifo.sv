@@ -9,6 +9,7 @@ module finder_fifo #(
   input  logic              rst_n,
   input  logic              push,
   input  logic [WIDTH-1:0]  push_data,
+  input  logic [ADDR_WIDTH:0] write_ptr,  // pushes so far, kept by the writer
   output logic              head_valid,
   output logic [WIDTH-1:0]  head_data,
   output logic [WIDTH-1:0]  head_next,    // head_data of the next cycle
@@ -16,11 +17,9 @@ module finder_fifo #(
   output logic [ADDR_WIDTH:0] fill,
   output logic              full,         // fill is CAPACITY
   output logic              nearly_full,  // fill is CAPACITY - 1 or more
-  output logic              slots_full,   // both head slots hold a word
-  output logic [ADDR_WIDTH-1:0] write_address
+  output logic              slots_full    // both head slots hold a word
 );
 
-  logic [ADDR_WIDTH:0] write_ptr;
   logic [ADDR_WIDTH:0] read_ptr;
   logic                read_issue;
   logic                read_valid;      // read_data holds a word not yet in a slot
@@ -46,7 +45,6 @@ module finder_fifo #(
   // The head flag is registered as well, from the step's own move and pop.
   // Fill counts the words still in the RAM only.
   assign fill = write_ptr - read_ptr;
-  assign write_address = write_ptr[ADDR_WIDTH-1:0];
   assign slots_full = slot_write == {~slot_read[1], slot_read[0]};
   assign move = read_valid && !slots_full;
   assign read_issue = read_ptr != write_ptr && (!read_valid || move);
@@ -54,14 +52,12 @@ module finder_fifo #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_ptr <= '0;
       read_ptr <= '0;
       read_valid <= 1'b0;
       slot_write <= '0;
       slot_read <= '0;
       head_valid <= 1'b0;
     end else begin
-      if (push) write_ptr <= write_ptr + 1'b1;
       if (read_issue) read_ptr <= read_ptr + 1'b1;
       if (read_issue || move) read_valid <= read_issue;
       if (move) slot_write <= slot_write + 2'd1;

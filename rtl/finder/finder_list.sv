@@ -9,6 +9,7 @@ module finder_list #(
   input  logic             rst_n,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
+  input  logic [ADDR_WIDTH:0] write_ptr,   // pushes so far, kept by the writer
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
   output logic [KEY_WIDTH-1:0] head_key,
@@ -16,7 +17,6 @@ module finder_list #(
   input  logic             pop
 );
 
-  logic [ADDR_WIDTH:0] write_ptr;
   logic [ADDR_WIDTH:0] read_ptr;
   logic                read_issue;
   logic                bypass;
@@ -59,7 +59,6 @@ module finder_list #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_ptr <= '0;
       read_ptr <= '0;
       read_pending <= 1'b0;
       bypassed <= 1'b0;
@@ -68,7 +67,6 @@ module finder_list #(
       nonempty <= 1'b0;
       head_valid <= 1'b0;
     end else begin
-      if (push) write_ptr <= write_ptr + 1'b1;
       if (read_issue || bypass) read_ptr <= read_ptr + 1'b1;
       read_pending <= read_issue;
       bypassed <= bypass;

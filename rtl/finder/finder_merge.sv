@@ -39,6 +39,7 @@ module finder_merge
   // STORED LIST
   logic    list_push;
   stored_t list_push_data;
+  logic [9:0] list_write;              // entries written, also the address of their body
   logic    list_valid;
   stored_head_t list_head;
   stored_t stored;                      // sums not valid here
@@ -47,11 +48,17 @@ module finder_merge
   logic [19:0] stored_key;              // lo and hi of the head cluster, registered
   logic [19:0] stored_key_next;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) list_write <= '0;
+    else if (list_push) list_write <= list_write + 10'd1;
+  end
+
   finder_list #(.WIDTH($bits(stored_head_t)), .DEPTH(2 * CANDIDATES_PER_PAD), .KEY_WIDTH(20)) list (
     .clk(clk),
     .rst_n(rst_n),
     .push(list_push),
     .push_data(list_push_data.head),
+    .write_ptr(list_write),
     .head_valid(list_valid),
     .head_data(list_head),
     .head_key(stored_key),
@@ -84,9 +91,8 @@ module finder_merge
     logic [9:0]  qpeak;
   } body_moments_t;
 
-  logic [8:0]    body_write;
   logic [8:0]    body_read;
-  logic [8:0]    moments_write;
+  logic [8:0]    moments_write;         // the list's write address a cycle late
   logic          moments_push;
   body_sums_t    sums_write_data, sums_read_data;
   body_moments_t moments_write_data, moments_read_data;
@@ -98,7 +104,7 @@ module finder_merge
                              saturated: list_push_data.body.saturated};
 
   ram_sdp #(.WIDTH($bits(body_sums_t)), .DEPTH(2 * CANDIDATES_PER_PAD), .COLLISION_FREE(1)) list_body (
-    .wclk(clk), .wen(list_push), .waddr(body_write), .wdata(sums_write_data),
+    .wclk(clk), .wen(list_push), .waddr(list_write[8:0]), .wdata(sums_write_data),
     .rclk(clk), .ren(1'b1), .raddr(body_read), .rdata(sums_read_data)
   );
 
@@ -121,12 +127,10 @@ module finder_merge
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      body_write <= '0;
       moments_write <= '0;
       body_read <= '0;
     end else begin
-      if (list_push) body_write <= body_write + 9'd1;
-      if (moments_push) moments_write <= moments_write + 9'd1;
+      moments_write <= list_write[8:0];
       if (list_pop) body_read <= body_read + 9'd1;
     end
   end

@@ -20,16 +20,23 @@ module finder_peak
   // PREVIOUS PAD EXTENTS
   logic    list_push;
   extent_t list_push_data;
+  logic [9:0] list_write;
   logic    list_valid;
   extent_t stored;
   extent_t stored_next;
   logic    list_pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) list_write <= '0;
+    else if (list_push) list_write <= list_write + 10'd1;
+  end
 
   finder_fifo #(.WIDTH(EXTENT_WIDTH), .DEPTH(512)) list (
     .clk(clk),
     .rst_n(rst_n),
     .push(list_push),
     .push_data(list_push_data),
+    .write_ptr(list_write),
     .head_valid(list_valid),
     .head_data(stored),
     .head_next(stored_next),
@@ -37,8 +44,7 @@ module finder_peak
     .fill(),
     .full(),
     .nearly_full(),
-    .slots_full(),
-    .write_address()
+    .slots_full()
   );
 
   // WALK

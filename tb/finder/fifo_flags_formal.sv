@@ -19,6 +19,7 @@ module fifo_flags_formal #(
   logic       nearly_full;
   logic       slots_full;
   logic [9:0] fill;
+  logic [9:0] write_ptr;
 
   always_ff @(posedge clk) begin
     rst_n <= 1'b1;
@@ -28,9 +29,14 @@ module fifo_flags_formal #(
   assign push = offer && ready;
   assign pop = pop_request && head_valid;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) write_ptr <= '0;
+    else if (push) write_ptr <= write_ptr + 10'd1;
+  end
+
   finder_fifo #(.WIDTH(1), .DEPTH(DEPTH), .CAPACITY(CAPACITY)) fifo (
-    .clk, .rst_n, .push, .push_data(1'b0), .head_valid, .head_data(), .head_next(), .pop, .fill,
-    .full, .nearly_full, .slots_full, .write_address()
+    .clk, .rst_n, .push, .push_data(1'b0), .write_ptr, .head_valid, .head_data(), .head_next(), .pop, .fill,
+    .full, .nearly_full, .slots_full
   );
 
   // READY AS IN THE CLUSTER FINDER

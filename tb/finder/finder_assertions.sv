@@ -174,6 +174,8 @@ module finder_list_checks #(
   assign stored = write_ptr - read_ptr;
   assign held = (ADDR_WIDTH+2)'(stored) + (ADDR_WIDTH+2)'(count) + (ADDR_WIDTH+2)'(read_pending);
 
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+    write_ptr == $past(write_ptr) + (ADDR_WIDTH+1)'($past(push)));
   assert property (@(posedge clk) disable iff (!rst_n) held <= (ADDR_WIDTH+2)'(DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) push |-> held < (ADDR_WIDTH+2)'(DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
@@ -240,6 +242,9 @@ module finder_fifo_checks #(
   input logic                read_last
 );
 
+  // The writer's pointer counts its pushes.
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+    write_ptr == $past(write_ptr) + (ADDR_WIDTH+1)'($past(push)));
   assert property (@(posedge clk) disable iff (!rst_n) fill <= (ADDR_WIDTH+1)'(CAPACITY));
   assert property (@(posedge clk) disable iff (!rst_n) push |-> fill < (ADDR_WIDTH+1)'(CAPACITY));
   assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
@@ -375,7 +380,7 @@ endmodule
 
 bind cluster_finder cluster_finder_checks finder_checks (.clk, .rst_n, .split_fraction, .sums_fill,
   .sums_read_valid(sums_queue.read_valid), .sums_slot_write(sums_queue.slot_write), .sums_slot_read(sums_queue.slot_read),
-  .sums_valid_head, .sums_write_address, .entry_sums_read, .probe_fill(probe_queue.fill), .split_ready, .split_push);
+  .sums_valid_head, .sums_write_address(token_write[8:0]), .entry_sums_read, .probe_fill(probe_queue.fill), .split_ready, .split_push);
 bind finder_merge finder_merge_checks merge_checks (.*);
 bind finder_split finder_split_checks split_checks (.*);
 bind finder_fifo finder_fifo_checks #(.WIDTH(WIDTH), .DEPTH(DEPTH), .CAPACITY(CAPACITY)) fifo_checks (.*);
