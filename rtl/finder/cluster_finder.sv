@@ -91,7 +91,7 @@ module cluster_finder
     split_walk_sums.q = split_candidate.q;
     if (split_token.kind != TOKEN_CANDIDATE)
       split_walk_sums.q[MARKER_WIDTH-MARKER_HIGH-1:0] = split_token.data[MARKER_WIDTH-1:MARKER_HIGH];
-    split_walk_sums.fq = split_candidate.fq[19:0];
+    split_walk_sums.fq = split_candidate.fq;
     split_entry_sums.t1 = split_candidate.t1;
     split_entry_sums.t2 = split_candidate.t2;
     split_entry_sums.saturated = split_candidate.saturated;
@@ -279,21 +279,21 @@ module cluster_finder
   assign token_key_next = walk_key_next[19:0];
   assign token_valid = walk_valid && sums_valid_head;
 
-  // t1, t2, the saturated count and the time cap come a cycle later as entry_sums
+  // t1, t2, the saturated count and the time cap come a cycle later as
+  // entry_sums. The last two sit in the marker bits from MARKER_HIGH up, so
+  // those bits are taken from q for every token and no select on the kind
+  // is needed.
   always_comb begin
     token_candidate.q = sums_head.q;
     token_candidate.t1 = '0;
     token_candidate.t2 = '0;
     token_candidate.qmax = walk_probe.qmax;
-    token_candidate.saturated = '0;
-    token_candidate.time_cap = 1'b0;
-    token_candidate.fq = 21'(sums_head.fq);
+    {token_candidate.saturated, token_candidate.time_cap} = sums_head.q[MARKER_WIDTH-MARKER_HIGH-1:0];
+    token_candidate.fq = sums_head.fq;
     token_candidate.lo = walk_probe.lo;
     token_candidate.hi = walk_probe.hi;
-    token = '{kind: walk_probe.kind, data: token_candidate};
-    if (walk_probe.kind != TOKEN_CANDIDATE)
-      token.data[MARKER_WIDTH-1:MARKER_HIGH] = sums_head.q[MARKER_WIDTH-MARKER_HIGH-1:0];
   end
+  assign token = '{kind: walk_probe.kind, data: token_candidate};
 
   // MERGE WALK
   finder_merge merge_walk (

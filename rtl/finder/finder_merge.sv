@@ -325,7 +325,7 @@ module finder_merge
   assign pad_break = |pad_span[7:3];
   assign time_break = |time_span_late[9:6] || |time_span_early[9:6];
   assign q_last_scaled = {stored.head.q_last, 4'b0};
-  assign pad_split = peak && stored.head.pad_low && 21'(q_last_scaled) < candidate.fq;
+  assign pad_split = peak && stored.head.pad_low && q_last_scaled < candidate.fq;
   assign continue_target = target && !pad_break && !time_break && !pad_split;
   assign finish_now = !compares.ends_after;
 
@@ -774,7 +774,7 @@ module finder_merge
   always_comb begin
     list_push_data = write_now ? pending : direct;
     if (write_now && withdraw) list_push_data.head.peaked = 1'b0;
-    list_push_data.head.pad_low = {1'b0, list_push_data.head.q_last, 4'b0} < list_push_data.head.fq_max_pad;
+    list_push_data.head.pad_low = {list_push_data.head.q_last, 4'b0} < list_push_data.head.fq_max_pad;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -14,7 +14,7 @@ package finder_pkg;
     logic [9:0]  qmax;
     logic [6:0]  saturated;
     logic        time_cap;
-    logic [20:0] fq;            // split_fraction * q
+    logic [19:0] fq;            // split_fraction * q, split_fraction at most 16
     logic [9:0]  lo;            // extent at the bottom, where the queue keeps
     logic [9:0]  hi;            // a registered copy for the walk
   } candidate_t;
@@ -46,7 +46,7 @@ package finder_pkg;
 
   // Token bits that only the merge walk reads, kept in their own block RAMs.
   // The walk compares fq and multiplies q at its head, the entry update reads
-  // the rest a cycle later. fq fits 20 bits because split_fraction is at most 16.
+  // the rest a cycle later.
   typedef struct packed {
     logic [15:0] q;
     logic [19:0] fq;
@@ -89,7 +89,7 @@ package finder_pkg;
     logic        pad_cap;
     logic [15:0] q_last;        // charge of the last pad's candidate
     logic [9:0]  qmax_last;     // its largest sample
-    logic [20:0] fq_max_pad;    // split_fraction times the largest pad charge
+    logic [19:0] fq_max_pad;    // split_fraction times the largest pad charge
     logic        peak_test;     // backward peak test of the last candidate
     logic        peaked;
     logic        pad_low;       // 16 * q_last < fq_max_pad, set as the entry is written

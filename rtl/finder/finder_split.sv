@@ -515,7 +515,7 @@ module finder_split
 
   always_comb begin
     t_candidate = t_token.data;
-    if (t_token.kind == TOKEN_CANDIDATE) t_candidate.fq = t_fq;
+    if (t_token.kind == TOKEN_CANDIDATE) t_candidate.fq = t_fq[19:0];
     token = '{kind: t_token.kind, data: t_candidate};
   end
 
