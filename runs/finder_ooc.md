@@ -870,3 +870,121 @@ every mode of `tb/finder/run.sh` before the change and pass with 261
 clusters after it. The 23 short cases, the seven full-length ones and
 `run_pace.sh --pacing` and `--queue-full` give output identical to the tree
 before. Cycle-by-cycle traces were not compared.
+
+## Finder area: entry sums in place, one emit register, shared pointers (0090b4a to cd71246)
+
+The calibration image packs to 96% of the device's logic cells and has not
+routed, and the physics image packs to 92%. The eight finders are half of
+either image, so four changes take cells and flip-flops out of each finder
+without changing its records:
+
+- The time split's emit register takes the piece at a split and the run
+  otherwise (`e_sums`), where it kept both and picked one a stage later
+  (0090b4a).
+- T1, T2, the saturated count and the time cap of a token no longer pass the
+  sums FIFO's head slots and the action register. They sit in a 512-word
+  block RAM beside the FIFO, written at its write address and read in place
+  at the walk's head, and reach `b` with the stored list's body. The sums
+  FIFO keeps q and f*q in 36 bits (one EBR), so the finder still has 13. A
+  word must stay until the cycle after its token is taken, so the FIFO's
+  memory now stops at 509 words (`CAPACITY` of `finder_fifo`), which the
+  specification's "Finder output" derives (d65786d).
+- The sums and probe FIFOs and the entry-sums memory are written at one
+  pointer, and the stored list and its body memory at another, each kept by
+  its writer. The moments memory takes the list's address a cycle late
+  instead of counting its own pushes (13c92fa).
+- f*q is 20 bits in the candidate and in the stored head's `fq_max_pad`,
+  which the core registers' refusal of split fractions above 16 allows. The
+  stored head is 100 bits and one DPR16X4 smaller (cd71246).
+
+The entry-sums change was first built outside the tree. That version also
+zeroed the candidate fields in token bits 40 to 47 at the walk's head, where
+a marker keeps the top of its payload, so an event end lost the top byte of
+its overflow charge. No committed case had 2^24 of overflow charge in one
+fragment. The new case `overflow_charge_wide` (100 zigzag pads of 512
+candidates, 19,307,423 of overflow charge) failed in every mode of
+`tb/finder/run.sh`:
+
+```
+tb_finder: mismatch at build/finder/cases/overflow_charge_wide/expected/sums0.txt line 25602
+  expected X 10 0 19307423
+  received X 10 0 2530207
+```
+
+A marker's bits 40 to 47 now ride in the low bits of q through the sums FIFO,
+and the case passes on main and on cd71246. Against that first version,
+synthesized here the same way, the fix costs 36 flip-flops (3,807 against
+3,771) and no LUTs (2,826 LUT4 against 2,832).
+
+The figures are of one finder out of context with the default mapping
+(`SEEDS="1 2 3" tb/finder/ooc.sh`, static placer, 100 MHz), with the cells
+from `nextpnr-ecp5 --out-of-context --pack-only` on the same netlist.
+b16409f gave the figures of "Full stored list at a pad gap" to the last
+digit.
+
+| One finder | b16409f | 0090b4a emit | d65786d entry sums | 13c92fa pointers | cd71246 20-bit f*q |
+|---|---|---|---|---|---|
+| LUT4 / CCU2C / DPR16X4 | 2,915 / 743 / 87 | 2,903 / 743 / 87 | 2,826 / 749 / 87 | 2,843 / 734 / 87 | 2,827 / 734 / 86 |
+| Logic cells (TRELLIS_COMB) | 5,381 | 5,369 | 5,308 | 5,283 | 5,261 |
+| Flip-flops | 4,096 | 4,010 | 3,807 | 3,788 | 3,781 |
+| DP16KD / MULT18X18D | 13 / 7 | 13 / 7 | 13 / 7 | 13 / 7 | 13 / 7 |
+| Seeds 1 / 2 / 3 (MHz) | 105.02 / 105.57 / 107.34 | 107.52 / 109.53 / 108.26 | 108.15 / 107.30 / 107.72 | 105.24 / 105.81 / 107.71 | 103.19 / 107.35 / 105.86 |
+
+The four changes save 120 logic cells (2.2%) and 315 flip-flops (7.7%) per
+finder, about 960 cells and 2,520 flip-flops for the eight finders of an
+image. With the depth mapping (`SYNTH_LUT_DEPTH=1`, synthesis and packing
+only) the finder has 5,414 logic cells against 5,560. Every seed of every
+column is limited by the path that limits main, a block-RAM read of the probe
+FIFO or the peak test's extent FIFO through the next-head select into a
+compare flag, which none of the changes touches:
+
+```
+cd71246 seed 1   probe_queue memory -> peak_test.starts_after      9.69 ns, 6.31 ns logic, 3.38 ns routing
+b16409f seed 1   peak_test.list memory -> peak_test.starts_after   9.52 ns, 6.31 ns logic, 3.21 ns routing
+```
+
+`tb/finder/ooc.sh` passes its level limit of 8 and all seven multipliers on
+every column. In the default mapping the last change moved
+`merge_walk.list.head_key` from 6 to 7 levels, `list.slot_read` and
+`body_read` from 5 to 6, and `merge_walk.a` from 7 back to 8. In the
+depth mapping the named loop registers end at their levels on main or one
+below (`walk_queue.head_key` 5 against 6, `walk_queue.read_ptr` 4 against 5).
+
+In `tb/finder/finder_assertions.sv` the FIFO checks take `CAPACITY`, and new
+checks hold the tokens in flight to 512, the entry-sums addresses to that
+count, a push off the head token's word, each writer's pointer to its pushes
+and split_fraction to 16 or less. Each new check failed on a fault planted in
+a copy: the sums FIFO at 512 words (the push onto the head's word, and with
+that check removed the tokens in flight), the read pointer one ahead, a
+pointer that skipped markers or a push beside a pop, and a split fraction of
+17. `tb/finder/run_formal.sh` also proves the flags for a capacity of 509 and
+failed with the flags left at the memory's depth. With its old stop level of
+512, `run_pace.sh --queue-full` fails on link 1 of `row_end_burst`, and it
+passes at 509.
+
+On cd71246 and on b16409f, each in its own build folder, the following pass:
+`tb/finder/run.sh` on the fourteen short cases of `tb/run_units.sh`,
+`zigzag_short_late`, `full_list_pad_gap`, `full_list_row_change`,
+`overflow_charge_wide` and `physics_full`, `run_pace.sh --pacing` and
+`--queue-full`, `run_formal.sh`, `make lint`, `tb/core/run.sh
+basic_clusters` and `tb/top/regress.sh ci`. `run_formal.sh` now prints a
+line for each of its two proofs. The other logs are identical line for line,
+the top-level ones once wall times and folder names are set aside, except in
+the runs that hold the output until the candidate queue fills. There the
+sums memory stops three tokens earlier, the run takes 6 to 25 more cycles
+and every cluster and drop count is unchanged:
+
+- `tb/finder/run.sh`, the held mode: `row_end_capacity` and `row_end_burst`
+  on both links, `zigzag_short_late`, and the eight links of `physics_full`
+  (for example 213,099 against 213,123 cycles, 2,497 dropped in both).
+- `run_pace.sh --pacing` and `--queue-full`, the same five runs in each:
+  `peak_fill 509` against 512 and 12 to 25 more cycles.
+
+Not run:
+
+- The routed physics and calibration images, so the saving in the packed
+  images and the routed core clock are not known.
+- Placement and routing with the depth mapping, and more than one placement
+  per seed.
+- The other six full-length cases, `tb/core/run.sh` beyond `basic_clusters`,
+  `make test`, and the four-state, gate-level and coverage runs.
