@@ -2,23 +2,24 @@
 module finder_fifo #(
   parameter int WIDTH = 36,
   parameter int DEPTH = 512,
+  parameter int CAPACITY = DEPTH,       // words the writer may leave in the memory
   localparam int ADDR_WIDTH = $clog2(DEPTH)
 ) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              push,
   input  logic [WIDTH-1:0]  push_data,
+  input  logic [ADDR_WIDTH:0] write_ptr,  // pushes so far, kept by the writer
   output logic              head_valid,
   output logic [WIDTH-1:0]  head_data,
   output logic [WIDTH-1:0]  head_next,    // head_data of the next cycle
   input  logic              pop,
   output logic [ADDR_WIDTH:0] fill,
-  output logic              full,         // fill is DEPTH
-  output logic              nearly_full,  // fill is DEPTH - 1 or more
+  output logic              full,         // fill is CAPACITY
+  output logic              nearly_full,  // fill is CAPACITY - 1 or more
   output logic              slots_full    // both head slots hold a word
 );
 
-  logic [ADDR_WIDTH:0] write_ptr;
   logic [ADDR_WIDTH:0] read_ptr;
   logic                read_issue;
   logic                read_valid;      // read_data holds a word not yet in a slot
@@ -51,14 +52,12 @@ module finder_fifo #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_ptr <= '0;
       read_ptr <= '0;
       read_valid <= 1'b0;
       slot_write <= '0;
       slot_read <= '0;
       head_valid <= 1'b0;
     end else begin
-      if (push) write_ptr <= write_ptr + 1'b1;
       if (read_issue) read_ptr <= read_ptr + 1'b1;
       if (read_issue || move) read_valid <= read_issue;
       if (move) slot_write <= slot_write + 2'd1;
@@ -89,12 +88,12 @@ module finder_fifo #(
   // FILL FLAGS
   // The writer checks its space a cycle ahead, which a compare on the
   // pointers is too slow for. The flags follow from the fill of the cycle
-  // before, kept where it is DEPTH - 2 or more, and the word written and the
+  // before, kept where it is CAPACITY - 2 or more, and the word written and the
   // word read since, so both are exact and one LUT behind flip-flops. At that
   // fill the memory has not been empty for two cycles, so its output register
   // is loaded and a read was issued exactly when a head slot was free, which
   // is known without the pointer compare of read_issue.
-  logic [1:0] top_last;    // fill of the cycle before less DEPTH - 3, 0 below DEPTH - 2
+  logic [1:0] top_last;    // fill of the cycle before less CAPACITY - 3, 0 below CAPACITY - 2
   logic       push_last;
   logic       read_last;
 
@@ -104,7 +103,7 @@ module finder_fifo #(
       push_last <= 1'b0;
       read_last <= 1'b0;
     end else begin
-      top_last <= fill >= (ADDR_WIDTH+1)'(DEPTH - 2) ? 2'(fill - (ADDR_WIDTH+1)'(DEPTH - 3)) : 2'd0;
+      top_last <= fill >= (ADDR_WIDTH+1)'(CAPACITY - 2) ? 2'(fill - (ADDR_WIDTH+1)'(CAPACITY - 3)) : 2'd0;
       push_last <= push;
       read_last <= !slots_full;
     end

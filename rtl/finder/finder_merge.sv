@@ -14,6 +14,7 @@ module finder_merge
   input  logic                  token_key_valid,
   input  logic [19:0]           token_key_next,   // token key after a pop, or with no token
   output logic                  token_pop,
+  input  token_entry_sums_t     token_sums,       // of the token at the head in the cycle before
   input  logic                  peak_valid,
   input  logic                  peak,
   output logic                  peak_pop,
@@ -38,6 +39,7 @@ module finder_merge
   // STORED LIST
   logic    list_push;
   stored_t list_push_data;
+  logic [9:0] list_write;              // entries written, also the address of their body
   logic    list_valid;
   stored_head_t list_head;
   stored_t stored;                      // sums not valid here
@@ -46,11 +48,17 @@ module finder_merge
   logic [19:0] stored_key;              // lo and hi of the head cluster, registered
   logic [19:0] stored_key_next;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) list_write <= '0;
+    else if (list_push) list_write <= list_write + 10'd1;
+  end
+
   finder_list #(.WIDTH($bits(stored_head_t)), .DEPTH(2 * CANDIDATES_PER_PAD), .KEY_WIDTH(20)) list (
     .clk(clk),
     .rst_n(rst_n),
     .push(list_push),
     .push_data(list_push_data.head),
+    .write_ptr(list_write),
     .head_valid(list_valid),
     .head_data(list_head),
     .head_key(stored_key),
@@ -83,9 +91,8 @@ module finder_merge
     logic [9:0]  qpeak;
   } body_moments_t;
 
-  logic [8:0]    body_write;
   logic [8:0]    body_read;
-  logic [8:0]    moments_write;
+  logic [8:0]    moments_write;         // the list's write address a cycle late
   logic          moments_push;
   body_sums_t    sums_write_data, sums_read_data;
   body_moments_t moments_write_data, moments_read_data;
@@ -97,7 +104,7 @@ module finder_merge
                              saturated: list_push_data.body.saturated};
 
   ram_sdp #(.WIDTH($bits(body_sums_t)), .DEPTH(2 * CANDIDATES_PER_PAD), .COLLISION_FREE(1)) list_body (
-    .wclk(clk), .wen(list_push), .waddr(body_write), .wdata(sums_write_data),
+    .wclk(clk), .wen(list_push), .waddr(list_write[8:0]), .wdata(sums_write_data),
     .rclk(clk), .ren(1'b1), .raddr(body_read), .rdata(sums_read_data)
   );
 
@@ -120,12 +127,10 @@ module finder_merge
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      body_write <= '0;
       moments_write <= '0;
       body_read <= '0;
     end else begin
-      if (list_push) body_write <= body_write + 9'd1;
-      if (moments_push) moments_write <= moments_write + 9'd1;
+      moments_write <= list_write[8:0];
       if (list_pop) body_read <= body_read + 9'd1;
     end
   end
@@ -320,7 +325,7 @@ module finder_merge
   assign pad_break = |pad_span[7:3];
   assign time_break = |time_span_late[9:6] || |time_span_early[9:6];
   assign q_last_scaled = {stored.head.q_last, 4'b0};
-  assign pad_split = peak && stored.head.pad_low && 21'(q_last_scaled) < candidate.fq;
+  assign pad_split = peak && stored.head.pad_low && q_last_scaled < candidate.fq;
   assign continue_target = target && !pad_break && !time_break && !pad_split;
   assign finish_now = !compares.ends_after;
 
@@ -586,6 +591,10 @@ module finder_merge
     end else begin
       b <= a;
       b.stored.body <= body;
+      b.candidate.t1 <= token_sums.t1;
+      b.candidate.t2 <= token_sums.t2;
+      b.candidate.saturated <= token_sums.saturated;
+      b.candidate.time_cap <= token_sums.time_cap;
     end
   end
 
@@ -765,7 +774,7 @@ module finder_merge
   always_comb begin
     list_push_data = write_now ? pending : direct;
     if (write_now && withdraw) list_push_data.head.peaked = 1'b0;
-    list_push_data.head.pad_low = {1'b0, list_push_data.head.q_last, 4'b0} < list_push_data.head.fq_max_pad;
+    list_push_data.head.pad_low = {list_push_data.head.q_last, 4'b0} < list_push_data.head.fq_max_pad;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
