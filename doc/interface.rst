@@ -1106,7 +1106,9 @@ scenarios are those of the top-level testbench.
        datagrams are dropped. The open is applied once an acknowledge in
        the pipeline has settled, and the new stream starts at offset 0 at
        the acknowledge pointer. An open with the current number is refused.
-     - test_records, reset_ethernet scenario
+     - test_records, reset_ethernet scenario, and an open 0.3 to 6 us after
+       an acknowledge above the send offset (test_open_after_ack_ahead,
+       open_after_ack_ahead scenario)
    * - Resend timeout and an advancing acknowledge in the same cycle
      - The go-back still happens. It waits for the acknowledge to settle and
        then restarts from the newly acknowledged pointer.

@@ -519,6 +519,13 @@ steps), and a control-bus responder with random latency. It covers:
   datagrams with a 15 us timeout, three lost acknowledges that the host can
   only repeat as the resent datagrams arrive, and the resend flag and
   DATAGRAMS_RESENT of the first datagram of new bytes after a go-back;
+* an acknowledge of six held datagrams, above the send offset, that ends
+  while the second datagram after a go-back is on the wire, followed 0.3 to
+  6 us later by the next session's open, or 3.5 and 6 us later by an eth_tx
+  reset and then the open: the acknowledge taken, ``ack_ptr`` at the
+  acknowledged word within 2 us, ACK_POINTER there then and again after the
+  new session's first datagram, and the new session starting at that word
+  and sending each later word once;
 * an eth_tx reset and an eth_rx reset after an odd number of bad and lost
   frames, after which FRAMES_BAD and FRAMES_LOST count no frame that never
   came.

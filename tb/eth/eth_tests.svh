@@ -933,6 +933,116 @@
     check(content_ok && expected == longint'(DATAGRAMS) * 1456, "stream complete after the go-back");
   endtask
 
+  // The host holds six datagrams until the resend timeout and, while the
+  // second resent datagram is on the wire, acknowledges all it holds, which
+  // lies above the send offset. After the delay it opens the next session,
+  // or resets eth_tx first. The acknowledge is taken, so the new session
+  // must start at the acknowledged word and send each later word once.
+  task automatic test_open_after_ack_ahead(int delay_ns, bit reset_first);
+    localparam int HELD = 6;
+    bit got;
+    bit error;
+    bit ack_on_wire;
+    bit placed_on_wire;
+    int follow_cycles;
+    string step;
+    string what;
+    logic [31:0] value;
+    logic [31:0] pointer_read;
+    logic [31:0] taken_before;
+    logic [31:0] dropped_before;
+    logic [31:0] taken_after;
+    logic [31:0] dropped_after;
+    logic [23:0] old_pointer;
+    logic [23:0] acknowledged;
+    longint held;
+    longint resent_frame;
+    longint total;
+
+    step = "open";
+    if (reset_first) step = "eth_tx reset";
+    what = $sformatf("%s %0d ns after an acknowledge above the send offset", step, delay_ns);
+    empty_ring();
+    write_datagrams(HELD);
+    reg_access(24'h000305, 1'b1, 32'd100, value, error);
+    content_ok = 1'b1;
+    open_next_session();
+    old_pointer = 24'(base_word);
+    repeat (HELD) next_datagram(got);
+    held = expected;
+    acknowledged = 24'(base_word + held / 4);
+    read_acks(taken_before, dropped_before);
+
+    // Go-back, then the acknowledge under the second resent datagram
+    next_datagram(got, 1'b0, 200);
+    check(got && last_offset == 0 && last_resend, $sformatf("%s: go-back to offset 0 at the resend timeout", what));
+    send_ack(held);
+    resent_frame = frame_start;
+    ack_on_wire = wire_bytes.size() > 0;
+
+    fork
+      begin
+        #(longint'(delay_ns) * 1000);
+        if (reset_first) begin
+          placed_on_wire = wire_bytes.size() > 0 && frame_start == resent_frame;
+          allow_bad = 1'b1;
+          @(negedge tx_clk);
+          tx_rst_n = 1'b0;
+          repeat (20) @(negedge control_clk);
+          tx_rst_n = 1'b1;
+          repeat (200) @(negedge tx_clk);
+          rx_frames.delete();
+          allow_bad = 1'b0;
+        end
+        session = session + 1;
+        base_word = longint'(acknowledged);
+        expected = 0;
+        highest = 0;
+        open_session(session);
+        if (!reset_first) placed_on_wire = wire_bytes.size() > 0 && frame_start == resent_frame;
+        write_datagrams(3);
+      end
+      begin
+        follow_cycles = 0;
+        while (ack_ptr != acknowledged && follow_cycles < 250) begin
+          @(posedge tx_clk);
+          follow_cycles++;
+        end
+        repeat (20) @(posedge tx_clk);
+        read_counter(8, taken_after);
+        read_counter(9, dropped_after);
+        reg_access(24'h00030A, 1'b0, '0, pointer_read, error);
+      end
+    join
+
+    check(ack_on_wire && placed_on_wire,
+          $sformatf("%s: acknowledge and %s fall inside the second resent datagram", what, step));
+    check(taken_after - taken_before == 1 && dropped_after == dropped_before,
+          $sformatf("%s: acknowledge taken (%0d taken, %0d dropped)", what, taken_after - taken_before,
+                    dropped_after - dropped_before));
+    check(follow_cycles < 250 && pointer_read[23:0] == acknowledged,
+          $sformatf("%s: acknowledge pointer at word %06x once the acknowledge is taken (port %06x after %0d cycles, ACK_POINTER %06x)",
+                    what, acknowledged, ack_ptr, follow_cycles, pointer_read[23:0]));
+
+    // New session
+    next_datagram(got, 1'b0, 200);
+    check(got && last_offset == 0 && last_first_word == ring_word(23'(acknowledged)),
+          $sformatf("%s: new session starts at word %06x, the first not acknowledged (first word %08x, %08x wanted, %08x at the old pointer %06x)",
+                    what, acknowledged, last_first_word, ring_word(23'(acknowledged)), ring_word(23'(old_pointer)),
+                    old_pointer));
+    reg_access(24'h00030A, 1'b0, '0, pointer_read, error);
+    check(pointer_read[23:0] == acknowledged,
+          $sformatf("%s: ACK_POINTER %06x before the new session's first acknowledge, %06x wanted", what,
+                    pointer_read[23:0], acknowledged));
+    total = 4 * longint'(24'(ring_wr - acknowledged));
+    send_ack(expected);
+    drain(total);
+    expect_silence(60, $sformatf("%s: nothing sent after the last ring word", what));
+    check(content_ok && expected == total,
+          $sformatf("%s: the new session sends the words after the acknowledged one, each once (%0d of %0d bytes, content_ok %0d)",
+                    what, expected, total, content_ok));
+  endtask
+
   // RECEIVE ERROR CROSSINGS
   // A slow bus holds the parser on a register request while three large
   // frames arrive, so the last finds the receive FIFO full and is lost.
@@ -1031,6 +1141,8 @@
     logic [31:0] value;
     int usual_gap;
     bit error;
+    int ack_open_delays[] = '{300, 1000, 2240, 4000, 6000};
+    int ack_reset_delays[] = '{3500, 6000};
 
     repeat (4) @(negedge control_clk);
     control_rst_n = 1'b1;
@@ -1067,6 +1179,8 @@
     test_short_timeout_goback();
     test_lost_acks();
     test_resend_flag_new_bytes();
+    foreach (ack_open_delays[i]) test_open_after_ack_ahead(ack_open_delays[i], 1'b0);
+    foreach (ack_reset_delays[i]) test_open_after_ack_ahead(ack_reset_delays[i], 1'b1);
     test_error_crossing_resets();
     ring_words_limit = int'(ring_wr) + 20000;
     ring_enable = 1'b1;

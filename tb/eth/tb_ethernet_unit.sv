@@ -442,6 +442,7 @@ module tb_ethernet_unit;
   int          stale_datagrams = 0;
   longint      last_offset = 0;
   int          last_bytes = 0;
+  logic [31:0] last_first_word = '0;
   bit          last_resend = 1'b0;
   bit          content_ok = 1'b1;
 
@@ -493,6 +494,7 @@ module tb_ethernet_unit;
         stale_datagrams++;
       end
     end
+    last_first_word = get32(f, 58);
     if (!datagram_ok(f, last_offset, last_bytes, last_resend)) begin
       content_ok = 1'b0;
       $display("bad datagram at offset %0d, %0d bytes", last_offset, last_bytes);

@@ -425,6 +425,10 @@ static size_t reopen_offset = 0;            // host stream length when a new ses
 static bool first_cycle_probe_sent = false;   // request timed for the first receive clock
 static std::map<uint32_t, uint64_t> trigger_times;
 
+// A scenario may look at each record datagram first, and takes it out of the
+// stream by returning true
+static std::function<bool(const Bytes&)> record_watch;
+
 // Scenario settings for the acknowledge path
 static unsigned datagram_loss = 0, ack_loss = 0, ack_duplicate = 0, ack_reorder = 0;
 static uint64_t holdoff_start_ps = 0, holdoff_end_ps = 0;
@@ -578,6 +582,7 @@ static void receive_records(const Datagram& datagram) {
         fail("record port datagram of type %02x", payload[2]);
         return;
     }
+    if (record_watch && record_watch(payload)) return;
     if (!session_open) {
         fail("records before a session was opened");
         return;
@@ -863,14 +868,17 @@ static void build_sequence(const std::string& scenario) {
     // RUN
     steps.push_back(run_request(client_a, {{true, reg::run_control, 1}},
                                 expect_no_error("run control")));
-    steps.push_back([] {
-        open_session();
-        session_open = true;
+    // The open_after_ack_ahead run opens its first session once a backlog waits in the ring
+    bool open_later = scenario == "open_after_ack_ahead";
+    steps.push_back([open_later] {
+        if (!open_later) open_session();
+        session_open = !open_later;
         phase_start = now_ps;
         uint64_t holdoff = uint64_t(option_number("ack_holdoff_us", 0)) * 1'000'000;
         holdoff_start_ps = now_ps + uint64_t(option_number("ack_holdoff_after_us", 20)) * 1'000'000;
         holdoff_end_ps = holdoff_start_ps + holdoff;
-        note("session %08x opened, triggers enabled", session);
+        if (open_later) note("triggers enabled, no session open");
+        else note("session %08x opened, triggers enabled", session);
         // A reset scenario keeps the last trigger back until the board has settled
         triggers_allowed = int(config["events"]) - (option_text("reset_domain", "").empty() ? 0 : 1);
         return true;

@@ -3,8 +3,9 @@
 // row of the interface document's "Where requests meet" table during the
 // record stream: a record limit or a peak threshold written while a
 // fragment is in flight, register requests sent before the reply to the one
-// ahead, acknowledges beyond the send offset, and histogram reads while
-// clusters are counted.
+// ahead, acknowledges beyond the send offset, a session open right after an
+// acknowledge above the send offset, and histogram reads while clusters are
+// counted.
 
 #pragma once
 
@@ -593,6 +594,223 @@ static void ack_beyond_checks() {
     }));
 }
 
+// SESSION OPEN AFTER AN ACKNOWLEDGE ABOVE THE SEND OFFSET
+// A backlog waits in the ring before the first session opens. The host holds
+// every datagram unacknowledged until the go-back, acknowledges all it holds
+// as the first resent datagram ends, which lies above the send offset while
+// the second is on the wire, and opens the next session a little later. The
+// acknowledge is taken, so the new session starts at the first word not
+// acknowledged and no record leaves twice as new bytes.
+
+static int ahead_phase = 0;               // 1 holding, 2 acknowledged, 3 next session opened, 4 its first datagram
+static uint32_t ahead_session = 0;        // the session of the held datagrams
+static uint32_t ahead_start_word = 0;     // ACK_POINTER as that session opened
+static uint64_t ahead_held = 0;           // bytes held and acknowledged
+static uint64_t ahead_first_resent_ps = 0, ahead_ack_end_ps = 0, ahead_open_end_ps = 0;
+static uint64_t ahead_second_ps = 0, ahead_second_offset = 0;
+static size_t ahead_second_length = 0;
+static uint64_t ahead_old_datagrams = 0;
+static bool ahead_pointer_read = false;
+
+static uint32_t ahead_word() { return (ahead_start_word + uint32_t(ahead_held / 4)) & 0xFFFFFF; }
+
+// Whether the block at the start of a payload was already received
+static bool block_held(const uint8_t* at, std::string& name) {
+    uint32_t h0 = get32(at), h1 = get32(at + 4);
+    char text[96];
+    if (h0 >> 28 == 2) {
+        snprintf(text, sizeof text, "summary of event %06x", h0 & 0xFFFFFF);
+        name = text;
+        return summaries.count(h0 & 0xFFFFFF) != 0;
+    }
+    unsigned link = (h0 >> 24) & 15, index = (h1 >> 7) & 0xFF;
+    snprintf(text, sizeof text, "link %u event %06x block %u", link, h0 & 0xFFFFFF, index);
+    name = text;
+    if (link >= 8) return false;
+    for (const Fragment& fragment : received[link])
+        if (fragment.event == (h0 & 0xFFFFFF) && fragment.blocks > index) return true;
+    return false;
+}
+
+static bool ahead_watch(const Bytes& payload) {
+    uint32_t from = get32(&payload[4]);
+    uint64_t offset = (uint64_t(get32(&payload[8])) << 32) | get32(&payload[12]);
+    size_t length = payload.size() - 16;
+    bool resend = payload[3] & 1;
+    if (from == ahead_session && resend && offset > 0 && ahead_second_ps == 0 && ahead_phase >= 2) {
+        ahead_second_ps = now_ps;
+        ahead_second_offset = offset;
+        ahead_second_length = length;
+    }
+
+    // The first resent datagram at the go-back
+    if (ahead_phase == 1 && from == ahead_session && resend && offset == 0) {
+        ahead_held = stream.size() - reopen_offset;
+        ahead_first_resent_ps = now_ps;
+        send_ack(ahead_held);
+        ahead_phase = 2;
+        note("open after acknowledge: resent datagram 0 to %zu of session %u ends, %" PRIu64
+             " bytes held and acknowledged", length, from, ahead_held);
+        return false;
+    }
+
+    // The frame on the wire at the open ends with the old number, and only a
+    // resend of bytes the host holds can be on the wire then
+    if (ahead_phase >= 3 && from == ahead_session) {
+        ahead_old_datagrams++;
+        note("open after acknowledge: datagram %" PRIu64 " to %" PRIu64 " of session %u after the open, resend "
+             "flag %d", offset, offset + length, from, resend);
+        if (!resend || offset + length > ahead_held)
+            fail("open after acknowledge: datagram %" PRIu64 " to %" PRIu64 " of session %u with resend flag %d "
+                 "after session %u was opened", offset, offset + length, from, resend, session);
+        return true;
+    }
+
+    // The next session's first datagram
+    if (ahead_phase == 3 && from == session) {
+        ahead_phase = 4;
+        std::string name;
+        bool held = length >= 8 && block_held(&payload[16], name);
+        uint32_t first_word = length >= 4 ? get32(&payload[16]) : 0;
+        uint32_t old_first = stream.size() >= 4 ? get32(&stream[0]) : 0;
+        note("open after acknowledge: session %u starts at offset %" PRIu64 " with word %08x (%s), resend flag "
+             "%d", from, offset, first_word, name.c_str(), resend);
+        if (offset != 0 || resend)
+            fail("open after acknowledge: first datagram of session %u at offset %" PRIu64 " with resend flag %d",
+                 from, offset, resend);
+        if (held)
+            fail("open after acknowledge: session %u starts with the %s, which the host holds and acknowledged "
+                 "in session %u, instead of at ring word %06x%s", from, name.c_str(), ahead_session, ahead_word(),
+                 first_word == old_first ? " (it starts with the first word of the old session)" : "");
+    }
+    return false;
+}
+
+static void open_after_ack_steps() {
+    ahead_session = uint32_t(option_number("first_session", 30));
+    uint32_t backlog = uint32_t(option_number("backlog_words", 1415));
+    uint64_t delay_ps = uint64_t(option_number("open_delay_ns", 2240)) * 1000;
+    record_watch = ahead_watch;
+
+    // BACKLOG
+    auto last_poll = std::make_shared<uint64_t>(0);
+    auto first_poll = std::make_shared<uint64_t>(0);
+    auto ready = std::make_shared<bool>(false);
+    steps.push_back([backlog, last_poll, first_poll, ready] {
+        if (*ready) return true;
+        if (*first_poll == 0) *first_poll = now_ps;
+        if (now_ps - *first_poll > 1'000'000'000ull) {
+            fail("open after acknowledge: fewer than %u ring words waiting after 1 ms", backlog);
+            return true;
+        }
+        if (client_a.waiting || now_ps - *last_poll < 2'000'000) return false;
+        *last_poll = now_ps;
+        client_a.start({{false, reg::session_ack_pointer, 0}, {false, reg::ring_write_pointer, 0}},
+                       [backlog, ready](const auto& answered) {
+            if (any_error(answered, "open after acknowledge")) return;
+            uint32_t waiting = (answered[1].data - answered[0].data) & 0xFFFFFF;
+            if (waiting < backlog) return;
+            ahead_start_word = answered[0].data;
+            *ready = true;
+            note("open after acknowledge: %u ring words waiting from word %06x", waiting, ahead_start_word);
+        });
+        return false;
+    });
+
+    // HELD SESSION
+    steps.push_back([] {
+        session = ahead_session;
+        open_session();
+        session_open = true;
+        holdoff_start_ps = now_ps;
+        holdoff_end_ps = ~0ull;
+        ahead_phase = 1;
+        note("open after acknowledge: session %u opened, acknowledges held", session);
+        return true;
+    });
+    steps.push_back([] {
+        if (ahead_phase < 2 || !segment.idle()) return false;
+        ahead_ack_end_ps = now_ps;
+        note("open after acknowledge: last byte of the acknowledge of %" PRIu64 " sent", ahead_held);
+        return true;
+    });
+
+    // NEXT SESSION
+    steps.push_back(wait_until_relative(delay_ps));
+    steps.push_back([] {
+        pending_acks.clear();
+        session = ahead_session + 1;
+        reopen_offset = stream.size();
+        open_session();
+        ahead_phase = 3;
+        return true;
+    });
+    steps.push_back([] {
+        if (!segment.idle()) return false;
+        ahead_open_end_ps = now_ps;
+        note("open after acknowledge: last byte of the open of session %u sent %.3f us after the acknowledge",
+             session, (ahead_open_end_ps - ahead_ack_end_ps) / 1e6);
+        return true;
+    });
+
+    // The acknowledge pointer before the next session's first acknowledge
+    steps.push_back(run_request(client_a, {{false, reg::session_ack_pointer, 0}, {false, reg::acks_taken, 0},
+                                           {false, reg::acks_dropped, 0}},
+                                [](const auto& answered) {
+        holdoff_end_ps = now_ps;
+        if (any_error(answered, "open after acknowledge")) return;
+        ahead_pointer_read = true;
+        note("open after acknowledge: ACK_POINTER %06x, ACKS_TAKEN %u, ACKS_DROPPED %u with %" PRIu64
+             " acknowledge sent", answered[0].data, answered[1].data, answered[2].data, acks_sent);
+        if (answered[1].data != acks_sent || answered[2].data != 0)
+            fail("open after acknowledge: ACKS_TAKEN %u and ACKS_DROPPED %u after %" PRIu64 " acknowledge",
+                 answered[1].data, answered[2].data, acks_sent);
+        if (answered[0].data != ahead_word())
+            fail("open after acknowledge: ACK_POINTER reads %06x after the acknowledge of %" PRIu64
+                 " bytes from word %06x was taken, expected %06x", answered[0].data, ahead_held,
+                 ahead_start_word, ahead_word());
+    }));
+}
+
+static void open_after_ack_checks() {
+    steps.push_back([] {
+        // The acknowledge and the open both fall inside the second resent datagram
+        uint64_t second_start_ps = ahead_second_ps - (ahead_second_length + 16 + 8 + 20 + 14 + 8 + 4) * 8000;
+        note("open after acknowledge: first resent datagram ended at %.3f us, second (%" PRIu64 " to %" PRIu64
+             ") on the wire from %.3f to %.3f us, acknowledge sent by %.3f us, open by %.3f us",
+             ahead_first_resent_ps / 1e6, ahead_second_offset, ahead_second_offset + ahead_second_length,
+             second_start_ps / 1e6, ahead_second_ps / 1e6, ahead_ack_end_ps / 1e6, ahead_open_end_ps / 1e6);
+        if (ahead_second_ps == 0 || ahead_ack_end_ps <= second_start_ps || ahead_open_end_ps >= ahead_second_ps)
+            fail("open after acknowledge: the acknowledge and the open did not both fall inside the second "
+                 "resent datagram");
+        if (ahead_phase < 4) fail("open after acknowledge: no datagram of session %u arrived", ahead_session + 1);
+        if (!ahead_pointer_read) fail("open after acknowledge: ACK_POINTER was not read");
+
+        // Every block and summary once in the new bytes, and every record
+        std::set<std::array<uint32_t, 3>> blocks;
+        uint64_t records = 0, repeated = 0, wanted = 0;
+        for (size_t at = 0; at + 8 <= parsed;) {
+            uint32_t h0 = get32(&stream[at]), h1 = get32(&stream[at + 4]);
+            bool summary = h0 >> 28 == 2;
+            std::array<uint32_t, 3> key = {h0 >> 24, h0 & 0xFFFFFF, summary ? 0 : (h1 >> 7) & 0xFF};
+            if (!blocks.insert(key).second && ++repeated <= 4)
+                fail("open after acknowledge: %s of link %u event %06x again at stream byte %zu",
+                     summary ? "summary" : "block", (h0 >> 24) & 15, h0 & 0xFFFFFF, at);
+            if (!summary) records += h1 & 0x7F;
+            at += summary ? 40 : 4 * (2 + 3 * (h1 & 0x7F));
+        }
+        for (int k = 0; k < links; k++)
+            for (const Fragment& fragment : expected[k]) wanted += fragment.records.size();
+        note("open after acknowledge: %" PRIu64 " records in the new bytes of both sessions, model %" PRIu64
+             ", %" PRIu64 " blocks or summaries repeated, %" PRIu64 " datagrams of session %u after the open",
+             records, wanted, repeated, ahead_old_datagrams, ahead_session);
+        if (repeated || records != wanted)
+            fail("open after acknowledge: %" PRIu64 " records as new bytes with %" PRIu64 " blocks repeated, the "
+                 "model gives %" PRIu64 " records each once", records, repeated, wanted);
+        return true;
+    });
+}
+
 // HISTOGRAM READS WHILE CLUSTERS ARE COUNTED
 
 struct Counter {
@@ -716,6 +934,7 @@ static void race_run_steps(const std::string& scenario) {
     if (scenario == "requests_in_flight") races::requests_in_flight_steps();
     if (scenario == "ack_beyond" || scenario == "ack_repeat") races::ack_beyond_steps(scenario == "ack_repeat");
     if (scenario == "histogram_reads") races::histogram_read_steps();
+    if (scenario == "open_after_ack_ahead") races::open_after_ack_steps();
 }
 
 // Checks after the records and ring pointers
@@ -723,4 +942,5 @@ static void race_check_steps(const std::string& scenario) {
     if (scenario == "limit_write") races::limit_write_checks();
     if (scenario == "threshold_write") races::threshold_write_checks();
     if (scenario == "ack_beyond" || scenario == "ack_repeat") races::ack_beyond_checks();
+    if (scenario == "open_after_ack_ahead") races::open_after_ack_checks();
 }

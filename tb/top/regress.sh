@@ -23,6 +23,7 @@ runs=(
   limit_change:limit_write limit_change:threshold_write basic_clusters:requests_in_flight limit_change:ack_beyond
   limit_change:ack_repeat histogram_dense:histogram_reads
   full_list_pad_gap:clean four_links:core_reset_idle four_links:core_reset_traffic
+  four_links_backlog:open_after_ack_ahead
 )
 if [ "$list" = full ]; then
   # Whole fragments of the full cases take longer than the default 1 ms event

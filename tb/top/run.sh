@@ -63,6 +63,7 @@ case $scenario in
   busy) options+=(+scenario=busy +ack_holdoff_us=1000000 +ack_holdoff_after_us=0) ;;
   limit_write|requests_in_flight|histogram_reads) options+=(+scenario=$scenario) ;;
   ack_beyond|ack_repeat) options+=(+scenario=$scenario +resend_us=1000) ;;
+  open_after_ack_ahead) options+=(+scenario=$scenario +resend_us=50 +trigger_period_ns=5000) ;;
   # The harness paces these triggers itself, 6 to 12 us apart
   core_reset_idle|core_reset_traffic) options+=(+scenario=$scenario +trigger_period_ns=2000) ;;
   threshold_write)
