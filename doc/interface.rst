@@ -1115,7 +1115,8 @@ scenarios are those of the top-level testbench.
        none of the acknowledged words again until the go-back or the open
        has dropped the fill that may still read them, or the reset has
        ended it.
-     - not tested in the repository
+     - test_open_after_ack_ahead (an open 0.3 to 6 us, or an eth_tx reset
+       3.5 and 6 us, after the acknowledge), open_after_ack_ahead scenario
    * - Resend timeout and an advancing acknowledge in the same cycle
      - The go-back still happens. It waits for the acknowledge to settle and
        then restarts from the newly acknowledged pointer.
