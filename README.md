@@ -55,11 +55,10 @@ Runs outside CI:
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run`
-passed on a clean clone of d45461b in 1,799 s at `nice -n 19` beside nine
-place-and-route runs and a gate-level build, and of b711e6b in 1,362 s
-beside eight; the commits after d45461b change only documents and run
-records, apart from 49834b5 (the acknowledge pointer, below), which did
-not run through `.ci/run`.
+passed on a clean clone of 1d7277c in 1,224 s at `nice -n 15` beside
+eleven place-and-route runs, and of d45461b in 1,799 s beside nine; the
+commits after 1d7277c change only documents, run records and the generated
+shell placement.
 
 Met:
 
@@ -84,10 +83,13 @@ Met:
   at once, so ACK_POINTER and the ring's kept pointer show it, and a
   session opened before its go-back, directly or after an eth_tx reset,
   starts at the acknowledged ring word, while the ring's free pointer waits
-  for the go-back (49834b5). At 49834b5 lint, the Ethernet unit testbench with its
-  ten faults and four-state run, the SDRAM testbench and the CI list of the
-  top-level testbench pass. No committed testbench case drives an open or
-  an eth_tx reset in that window yet.
+  for the go-back (49834b5). The Ethernet unit testbench opens 0.3 to 6 us,
+  or resets eth_tx 3.5 and 6 us, after such an acknowledge
+  (`test_open_after_ack_ahead`), and the top-level run
+  `four_links_backlog:open_after_ack_ahead` opens session 31 2.24 us after
+  it: both failed before the mend (the next session started at the old
+  ring word and sent acknowledged records again as new bytes) and pass at
+  1d7277c.
 - Every unit has a self-checking testbench, the flash controller and the
   MDIO master included (`tb/control/`). The finder and the decoder match
   the model item for item on every committed case, including the
@@ -96,9 +98,9 @@ Met:
 - The top-level testbench drives the real top level through its pins: eight
   drifting link sources, an SDR SDRAM model with timing checks, an SPI flash
   model with busy times, an MDIO PHY model, an RGMII host that acknowledges,
-  loses datagrams and sends register requests, and a trigger source. All 53
+  loses datagrams and sends register requests, and a trigger source. All 54
   runs of the CI list pass, with the shell map comparison and the reload
-  chain (`tb/top/regress.sh ci` at 1b18ad4), among them:
+  chain (`tb/top/regress.sh ci` at 1d7277c), among them:
   - link exclusion for loss of clock and the half-word slips, the
     flat-baseline one included, 0.16 to 1.63 us after the fault against
     10 us, and for a silent link after the specification's eight event
@@ -284,35 +286,35 @@ Open:
 ## Resources
 
 LUT4 equivalents (a CCU2C counts two, a 16 x 4 distributed RAM four), FFs,
-block RAMs and multipliers of each unit, per instance, from the synthesized
-netlists of 4c7d53d (the physics core mapped with `SYNTH_LUT_DEPTH=1`,
-the calibration core with the default mapping; `flow/unit_counts.py`),
-against the requirements'
-estimates in parentheses. A cell belongs to the unit whose instance path
-it carries; Yosys names a LUT after a net it drives, so the LUT split
-between neighbouring units is close but not exact, and the totals are
-exact.
+block RAMs and multipliers of each unit, per instance, from the joined and
+rewritten netlists of 1d7277c (every core in the default mapping;
+`flow/unit_counts.py`), against the requirements' estimates in
+parentheses. A cell belongs to the unit whose instance path it carries;
+Yosys names a LUT after a net it drives, so the LUT split between
+neighbouring units is close but not exact (the decoder and the event
+builder trade about 1,800 LUTs between the two images for that reason),
+and the totals are exact.
 
 | Unit | Count | LUTs | FFs | EBRs | MULTs | Cause of a difference above a quarter |
 |---|---|---|---|---|---|---|
-| Link receiver, deframer, CRC, elastic FIFO | 8 | 310 (600) | 313 | 1 (1) | 0 (0) |  |
-| Sequence decoder, pedestal and gain correction | 8 | 578 / 575 (700) | 564 / 575 | 1 (2) | 1 (1) |  |
-| Cluster finder | 8 | 4,668 / 4,476 (3,000) | 3,992 / 4,012 | 13 (6) | 7 (8) | the merge walk (2,478 LUTs at 2cb0098, 8 EBRs for the 512-deep stored list and its moments) and the time split (1,035 LUTs); the token sums and probes sit in 512-deep block-RAM FIFOs (4 EBRs) so that the finder keeps one link word a cycle on `zigzag_short_late` |
-| Centroid and width normalizer | 4 | 2,347 / 2,306 (1,500) | 2,104 / 2,102 | 0 (0) | 4 (4) | dividers and square root pipelined with two subtractions per stage to take one cluster every two cycles |
-| Per-pad charge histogrammer (calibration) | 8 | 308 (600) | 182 | 6 (6) | 0 (0) |  |
-| Event builder and record formatter | 1 | 5,772 / 5,863 (2,500) | 5,094 / 5,112 | 29 (16) | 1 (0) | the count includes the core registers (1,642 LUTs at 2cb0098) and the normalizer pair buffers (12 EBRs); the eight builder links hold 3,239 LUTs and two EBRs each for their block buffers; the multiplier is the busy reserve factor |
-| SDRAM controller and buffer manager | 1 | 2,189 (2,500) | 2,172 | 3 (8) | 0 (0) |  |
-| Ethernet MAC, UDP and register bus | 1 | 4,569 (3,500) | 3,816 | 6 (8) | 0 (0) | the record sender with 46-bit offsets, go-back and four datagram slots, the counters of the register window and the receive parser (1,040, 922 and 729 LUTs in an earlier count, with the two-slot sender) |
-| Clocks, resets, trigger, busy, link monitor | 1 | 2,549 (1,500) | 1,969 | 1 (0) | 0 (0) | the flash controller (717 LUTs at 2cb0098 and its page buffer EBR) and the MDIO master (107) were not in the estimate, and the link monitor takes 1,127 |
-| Rest of the top level | 1 | 152 | 102 | 0 | 0 |  |
+| Link receiver, deframer, CRC, elastic FIFO | 8 | 314 (600) | 314 | 1 (1) | 0 (0) |  |
+| Sequence decoder, pedestal and gain correction | 8 | 345 / 332 (700) | 447 / 443 | 1 (2) | 1 (1) |  |
+| Cluster finder | 8 | 4,581 / 4,587 (3,000) | 3,671 / 3,705 | 13 (6) | 7 (8) | the merge walk (2,478 LUTs at 2cb0098, 8 EBRs for the 512-deep stored list and its moments) and the time split (1,035 LUTs); the token sums and probes sit in 512-deep block-RAM FIFOs (4 EBRs) so that the finder keeps one link word a cycle on `zigzag_short_late` |
+| Centroid and width normalizer | 4 | 2,326 / 2,314 (1,500) | 2,104 / 2,102 | 0 (0) | 4 (4) | dividers and square root pipelined with two subtractions per stage to take one cluster every two cycles |
+| Per-pad charge histogrammer (calibration) | 8 | 561 (600) | 307 | 6 (6) | 0 (0) |  |
+| Event builder and record formatter | 1 | 7,680 / 5,866 (2,500) | 6,137 / 5,167 | 29 (16) | 1 (0) | the count includes the core registers (1,642 LUTs at 2cb0098) and the normalizer pair buffers (12 EBRs); the eight builder links hold 3,239 LUTs and two EBRs each for their block buffers; the multiplier is the busy reserve factor |
+| SDRAM controller and buffer manager | 1 | 2,246 (2,500) | 2,232 | 3 (8) | 0 (0) |  |
+| Ethernet MAC, UDP and register bus | 1 | 5,056 (3,500) | 4,067 | 6 (8) | 0 (0) | the record sender with 46-bit offsets, go-back and four datagram slots, the counters of the register window and the receive parser (1,040, 922 and 729 LUTs in an earlier count, with the two-slot sender) |
+| Clocks, resets, trigger, busy, link monitor | 1 | 2,484 (1,500) | 1,905 | 1 (0) | 0 (0) | the flash controller (717 LUTs at 2cb0098 and its page buffer EBR) and the MDIO master (107) were not in the estimate, and the link monitor takes 1,127 |
+| Rest of the top level | 1 | 238 | 135 | 0 | 0 |  |
 
 Where two figures are given they are physics / calibration. Physics totals
-69,067 LUT4 equivalents, 60,520 FFs, 159 EBRs and 81 multipliers against the
-requirements' 50,400, 104 and 88; calibration 69,901, 62,241, 207 and 81
-against 55,200, 152 and 88. The histogrammer's RTL is unchanged since
-7611727, where the same count gave it 555 LUTs and 314 FFs, so its share
-moves with the names Yosys gives at the unit boundary (the totals are
-exact); the cells behind that move were not traced.
+68,927 LUT4 equivalents, 58,344 FFs, 159 EBRs and 81 multipliers against
+the requirements' 50,400, 104 and 88; calibration 71,504, 60,065, 207 and
+81 against 55,200, 152 and 88. Packed, physics takes 71,634 logic cells
+(86%) and calibration 74,275 (89%); the LUT4 equivalents count neither the
+feed cells that nextpnr still adds to a carry chain nor the two extra
+cells of each distributed RAM (known issues).
 
 ## Known issues
 
