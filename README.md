@@ -186,20 +186,27 @@ Met:
   from one reference run through `flow/shell_placement.py` into the
   generated `constraints/shell_placement.tsv`, and `make pnr` binds it
   before placement in every image. The committed file is seeded reference
-  seed 41 of 7d4438c (shell digest 81201281, the RTL of 1b18ad4), taken
-  after placement and not routed (round 11 of `runs/locked_shell_pnr.md`).
-  Physics, calibration and golden of that RTL were placed with it bound
-  (`flow/shell_lock.py` bound 33,939 cells in physics and golden and
-  33,940 in calibration, and the packer placed 14). The shell check
-  compares two images cell by cell, fails on a planted move (`make
-  shell-tests`), and passed between the placed seeds 1 of physics and
-  calibration and of physics and golden (33,952 shell cells).
-- Both images fit the device. Every core now takes the default LUT
-  mapping, and at d45461b physics and golden pack to 77,196 logic cells
-  (92%), 60,838 FFs, 159 EBRs and 81 multipliers, against 79,111 (95%) with
-  the depth mapping (`SYNTH_LUT_DEPTH=1`) of 1b18ad4. Calibration, always
-  in the default mapping, packs to 79,995 (96%), 62,559 FFs, 207 EBRs and
-  81 multipliers (1b18ad4, the same RTL).
+  seed 41 of 1d7277c (shell digest 6a300c22), taken after placement and
+  before routing (round 13 of `runs/locked_shell_pnr.md`). Physics,
+  calibration and golden of that tree were placed with it bound
+  (`flow/shell_lock.py` bound 32,877 cells, the packer placed 14). The
+  shell check compares two images cell by cell, fails on a planted move
+  (`make shell-tests`), and passed between placed physics seed 1 and
+  placed calibration seed 1, and between placed physics seed 1 and placed
+  golden seed 1 (32,890 shell cells each).
+- The core clock met its target on a routed image for the first time:
+  82.66 MHz on reference seed 41 of 1d7277c (router1 in 4,868 s), with
+  no core endpoint within a nanosecond of its period, and 75.23 MHz on
+  physics seed 1 on that seed's shell (router1 in 6,938 s). Golden seed 1
+  reached 74.12 MHz (round 13).
+- Both images fit the device. Every core takes the default LUT mapping,
+  and the joined netlists go through `flow/carry_ends.py`, which opens
+  the carry chain ends that need no nextpnr feed cell
+  (`doc/floorplan.rst`). At 1d7277c physics and golden pack to 71,634
+  logic cells (86%), 58,344 FFs, 159 EBRs and 81 multipliers, and
+  calibration to 74,275 (89%), 60,065 FFs, 207 EBRs and 81 multipliers.
+  The same tree without the rewrite and without the finder area changes
+  (b16409f) packed to 77,196 (92%) and 79,995 (96%).
 - Clock crossings are checked per path on every routed seed
   (`flow/crossing_paths.py` against `flow/crossings.tsv`): every listed
   crossing is found and within its bound, no routed crossing is unlisted,
@@ -208,8 +215,10 @@ Met:
   image, and it does print one on a constructed design that has one
   (`runs/hold_check.md`).
 - Out of context, at about a third above their clocks (runs/): finder
-  109.3 / 110.4 / 112.3 MHz at 100 in the depth mapping and 111.4 / 107.1 /
-  109.0 in the default one (d02ed64, `runs/finder_ooc.md`), decoder 154.1 /
+  103.2 / 107.4 / 105.9 MHz at 100 in the default mapping at cd71246, with
+  5,261 logic cells and 3,781 FFs against 5,381 and 4,096 before its area
+  changes (`runs/finder_ooc.md`; the flow of b16409f, before the carry
+  rewrite), decoder 154.1 /
   162.7 / 141.8 MHz at 100, histogrammer 117.2 / 114.2 / 115.6 MHz at 100
   and core registers 162.6 / 160.7 / 152.4 MHz at 100 (53d922d,
   `runs/core_paths.md`), link receiver 190.5 / 198.9 MHz at 160 (ae038a9,
@@ -238,47 +247,41 @@ Met:
 - Four-state run of the whole top level in Icarus: no unknown control output
   after reset in either image, and a planted missing reset is caught
   (`tb/xcheck/`, `runs/release_checks.md`). Gate-level smoke test on both
-  synthesized netlists (`tb/gate/`). The four-state runs, both gate-level
-  runs and the two rate runs were made again at 1b18ad4 and pass
-  (`runs/release_checks.md`), and the gate-level run of the physics netlist
-  in the default mapping passes at d45461b.
+  synthesized netlists (`tb/gate/`). The four-state runs, the flash
+  controller's four-state run, both gate-level runs (the first on netlists
+  rewritten by `flow/carry_ends.py`) and the two rate runs were made again
+  at 1d7277c and pass (`runs/release_checks.md`).
 
 Open:
 
-- The record sender and the buffer manager now take an acknowledge past
-  the send offset into the acknowledge pointer at once and hold back only
-  the ring's free pointer. This changes the shell's RTL after every image
-  below was placed or routed, and no image of it has been synthesized,
-  placed or routed, so the committed shell placement predates it too.
-- Physics and golden are routed, calibration is not:
-  physics seeds 1 and 2 of round 12 (the RTL of 1b18ad4 with the physics core in the depth mapping, on the
-  committed shell placement, router1 in 18,507 and 19,755 s; round 12 of
-  `runs/locked_shell_pnr.md`). Seed 1 misses the core clock at 70.75 MHz
-  (merge walks of links 1 to 3), the memory clock at 95.32 (SDRAM buffer)
-  and the transmit clock at 115.45 (record sender and counter sum), and
-  meets the links (122.93 MHz at worst), RGMII receive and control. Seed
-  2 gives core 69.8, link 4 114.1 (missed), memory 105.5 (met) and
-  transmit 121.6 MHz. The crossing check passed on both, no hold violation
-  was printed and the bitstream of seed 1 was packed. Golden seed 2
-  routed with the same figures as physics seed 2, and the shell check
-  passed between routed physics seed 1 and routed golden seed 2. No
-  calibration seed routed (seed 1 had 80,838 arcs left after 12,900 s), so
-  there is no flash image and no routed pair of the two images on this
-  shell.
-- The physics and golden cores now take the default LUT mapping (92%).
-  Physics seeds 1 to 4 and golden seeds 1 and 2 of d45461b were started on
-  the committed shell placement (the shell digest is unchanged, 81201281)
-  and placed (physics 1 to 3 and golden 1 and 2; physics 4 stalled in
-  strict legalisation), and were not routed within the session.
-- The calibration image does not route at 96% of the logic cells. A
-  router2 congestion map of its seed 1 (round 12) put 52.6% of the
-  overused wires on finder nets and none on block RAM wires, so its logic,
-  not its 207 block RAMs, is the limit. Its last routed figures are those
-  of a4d390a (round 8, core 54.5 to 66.1 MHz).
-- The routed core clock of physics has stayed below its target in every
-  round: 63.8 to 70.1 MHz on the four seeds of 4c7d53d (round 10, an
-  older shell placement), with transmit 92.8 to 111.3 and memory 95.1 to
-  104.8, and 70.75 on the one routed seed of round 12.
+- The images of 1d7277c on the committed shell placement are routed only
+  in part (round 13 of `runs/locked_shell_pnr.md`). Golden seed 1 routed
+  in 5,292 s: core 74.12 MHz, link 4 113.47, transmit 114.14 and memory
+  96.38 missed, the other links (135.03 MHz at worst), RGMII receive
+  141.06 and control 70.03 met; the crossing check passed, no hold
+  violation was printed and ecppack packed its bitstream. Physics seed 1
+  routed in 6,938 s: core 75.23 MHz met, link 4 111.07, transmit 114.57
+  and memory 93.36 missed, with the same checks passing; the shell check
+  passed between routed physics 1 and routed golden 1. No calibration
+  seed routed within the session: seed 2 had 57,470 arcs left after
+  7,007 s of router1, where round 12's seed 1 at 96% had 94,854 after
+  8,240 s, and its pace had fallen to 4 to 10 arcs a second. So there is
+  no flash image of this tree yet and no routed layout of all three
+  images.
+- The shell clocks missed on every routed seed of 1d7277c: link 4 (the
+  elastic FIFO's published pointer into its write pointer, 111.07 to
+  113.47 MHz), transmit (the counter bank's sum, the register engine's
+  fetch address enables, the ring's return FIFO and the record sender,
+  111.91 to 114.57 MHz) and memory (the SDRAM buffer's bank and turn
+  spacing terms and command address enables, 93.36 to 96.38 MHz). The
+  committed shell placement was taken after placement, before routing,
+  from a seed that misses them; `make shell-reference` would pick a seed
+  whose routed shell clocks all meet.
+- The core clock met on reference seed 41 (82.66 MHz) and physics seed 1
+  (75.23) and missed by 1.2% on golden seed 1 (74.12 MHz, the marker emit
+  of the finder merge walks of links 1 and 7 into the walk's action
+  register). In earlier rounds it stayed below its target: 63.8 to 70.1
+  MHz on the four seeds of 4c7d53d and 70.75 on round 12's physics seed 1.
 - The routed pin-to-register delays are in `flow/pin_timing.py`'s table of
   each seed, but the clock insertion delay D of the link and RGMII capture
   cannot be read from nextpnr, so those budgets keep an assumed D.
@@ -376,6 +379,13 @@ cells of each distributed RAM (known issues).
   the normalizer, the event builder with the core registers, the Ethernet
   unit and the control unit (table above), and the calibration image holds
   207 of the 208 block RAMs, so one spare site is left for any change.
+- `flow/carry_ends.py` leaves a rewritten chain's carry input open and
+  relies on the first slice's LUT4 reading 0 through C0 and D0 tied high,
+  so that its carry is the LUT2's whatever arrives on the hardware carry
+  input. nextpnr's own feed-in cell relies on the same behaviour. The
+  rewrite was checked in simulation with the installed CCU2C model
+  (`flow/test_carry_ends.sh` and the gate-level smoke tests of both
+  images at 1d7277c), not on a device.
 - The unit counts above leave out two costs of packing. A 16 x 4
   distributed RAM packs to six logic cells (four RAM and two write-port
   cells), not four. nextpnr still adds a feed cell where

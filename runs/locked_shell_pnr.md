@@ -1415,3 +1415,172 @@ routed pair of the two images exists for this shell and no flash image
 could be built (it needs a routed calibration configuration). The default
 mapping has no routed figure yet. The router2 run was a probe only, with
 the router setting of one placed netlist changed by hand.
+## Round 13, 1d7277c: open carry chain ends, new shell, all three images placed
+
+### Carry chain ends
+
+nextpnr 0.11.1 puts a feed-in CCU2C ahead of every carry chain whose CIN has
+a net, constants included, and a feed-out CCU2C behind every chain whose last
+COUT has a net, whether anything reads it or not (`ecp5/pack.cc`,
+`split_carry_chain`). Yosys connects both ends of every chain, so each of the
+1,504 chains of the physics image of b16409f cost four logic cells more than
+its own CCU2Cs, about 6,000 cells or 7% of the device. 1,498 of those chains
+start from a constant carry with a constant subtract input, and 1,150 end in
+a COUT that nothing reads.
+
+`flow/carry_ends.py` (918dbfb) rewrites the joined image: the first slice of
+such a chain forms the carry into bit 1 from its LUT2 with its LUT4 held at
+0 (C0 and D0 tied high, the way nextpnr's own feed-in works), its CIN is
+left open, and a bit 0 sum that is read moves to a LUT4 (500 of them); an
+unread last COUT is left open.
+
+| Tree of b16409f, packed | Physics | Calibration |
+|---|---|---|
+| Logic cells before | 77,196 (92%) | 79,995 (96%) |
+| Logic cells after | 72,400 (87%) | 75,130 (90%) |
+
+The gate-level smoke test passes on the rewritten physics netlist
+(`tb/gate/run.sh physics basic_clusters`, 18 records on each of two links),
+and `flow/test_carry_ends.sh` compares a rewritten netlist of adders with
+the original on 20,000 random inputs in Icarus and catches a planted carry
+table.
+
+### Runs on the tree of b16409f with the rewrite
+
+Physics seeds 1 and 2 and calibration seeds 1 to 3 of b16409f's tree with the
+rewrite were placed with the floorplan and seeded from the committed shell
+placement of that time (`SHELL_LOCK_PARTIAL=1`, the reference flow), and
+routed with plain router1 beside the later runs of this round. Physics placed
+in 784 and 957 s, calibration 2 and 3 in 893 and 954 s, and calibration 1
+reached the 45-minute limit in strict legalisation. These runs tell how far
+the rewrite alone moves routing; their shell predates the acknowledge mend.
+
+### New shell placement
+
+The acknowledge pointer mend (49834b5) changes the shell, and the rewrite
+gives it new cells, so the shell digest went from 81201281 to 6a300c22 and
+the committed shell placement no longer bound. The finder area changes
+(0090b4a to cd71246) came in before synthesis. Physics packs to 71,634
+logic cells (86%), 58,344 FFs and 159 EBRs, calibration to 74,275 (89%),
+60,065 FFs and 207 EBRs.
+
+Physics seeds 41, 42 and 43 of 1d7277c were placed with the floorplan,
+seeded from the old shell placement (13,481 shell cells still bound by name,
+54 placed by the packer, 18,950 left to the placer), in 849, 760 and 700 s.
+Their placement estimates were core 69.1, 64.3 and 65.0 MHz and transmit
+120.0, 118.2 and 111.5. Seed 41's shell went into
+`constraints/shell_placement.tsv` (32,891 cells) at once, without routing,
+so that the images could start; seed 41 itself was routed beside them.
+
+### Seed 41 routed
+
+Router1 finished seed 41 in 4,868 s (436,644 arcs), against 18,507 s for
+physics seed 1 of round 12 at 95%. For the first time the core clock meets
+its target.
+
+| Clock | Target MHz | Round 12, physics 1 | Round 13, reference 41 |
+|---|---|---|---|
+| core_clk | 75 | 70.75 FAIL | 82.66 |
+| link_clk, worst | 120 | 122.93 | 111.41 FAIL (link 4), others 138.35 to 156.03 |
+| memory_clk | 100 | 95.32 FAIL | 96.19 FAIL |
+| tx_clk | 125 | 115.45 FAIL | 111.91 FAIL |
+| rgmii_rxc | 125 | 145.58 | 145.56 |
+| control_clk | 50 | 68.53 | 75.55 |
+
+No core endpoint is within a nanosecond of its period (0 of 129,310). Link
+4 misses on nine endpoints of its elastic FIFO (the published pointer into
+the write pointer, up to 8.98 ns against 8.33). Memory misses on 12
+endpoints of the SDRAM buffer, the bank and turn spacing terms (10.40 ns)
+and the command address enables. Transmit misses on 53 endpoints: the
+register window's counter sum (22), the register engine's fetch address
+enables (11), the frame builder's header byte (7), the ring's return FIFO
+(7) and the sender's acknowledge refusal (4). The per-path crossing check
+passed (1,506 crossing arcs, 96 listed pairs, none unlisted) and nextpnr
+printed no hold violation.
+
+Physics seed 1 of b16409f's tree with the rewrite (above) routed in 9,701 s
+beside up to eleven other runs: core 69.51 MHz (45 late endpoints, 36 of them
+on an enable in link 0's decoder), link 4 108.11, memory 96.53 and transmit
+118.96 missed, the other links (128.73 MHz at worst), RGMII receive 145.33
+and control 70.50 met, crossing check passed. Its seed 2 was stopped at
+33,339 arcs after 7,500 s, and calibration seeds 2 and 3 at about 95,500
+after 6,000 s (about 5 arcs a second), to give the runs of 1d7277c the
+machine.
+
+### Images on seed 41's shell
+
+Physics seed 1, golden seed 1 and calibration seeds 1 to 3 of 1d7277c were
+placed with the shell bound (`flow/shell_lock.py` bound 32,877 cells, the
+packer placed 14) and the floorplan, in 607, 565, 858, 690 and 773 s. The
+shell check passed between placed physics 1 and placed calibration 1, between
+placed physics 1 and placed golden 1, and between reference seed 41 and
+placed calibration 1 (32,890 shell cells, the constant drivers left out).
+`runs/placement_physics.png` and `runs/placement_calibration.png` are seed 1
+of physics and calibration.
+
+Golden seed 1 routed in 5,292 s. Its core misses by 1.2%, on 37 endpoints in
+the merge walks of links 1 and 7 (the walk's marker emit into `a`, 13.49 ns
+against 13.33).
+
+| Clock | Target MHz | Golden 1 |
+|---|---|---|
+| core_clk | 75 | 74.12 FAIL |
+| link_clk, worst | 120 | 113.47 FAIL (link 4), others 135.03 to 164.12 |
+| memory_clk | 100 | 96.38 FAIL |
+| tx_clk | 125 | 114.14 FAIL (63 endpoints: counter sum 22, return FIFO 12, engine 8, sender 7, builder 6) |
+| rgmii_rxc | 125 | 141.06 |
+| control_clk | 50 | 70.03 |
+
+The crossing check passed, nextpnr printed no hold violation, and ecppack
+packed the bitstream. Rip-up was not tried, since transmit is below 95% of
+its target.
+
+Physics seed 1 routed in 6,938 s (the last 1,500 arcs took about 800 s). Its
+core meets, by 0.3%, and the same three shell clocks miss.
+
+| Clock | Target MHz | Physics 1 |
+|---|---|---|
+| core_clk | 75 | 75.23 |
+| link_clk, worst | 120 | 111.07 FAIL (link 4), others 135.67 to 164.04 |
+| memory_clk | 100 | 93.36 FAIL |
+| tx_clk | 125 | 114.57 FAIL |
+| rgmii_rxc | 125 | 136.18 |
+| control_clk | 50 | 76.32 |
+
+Twenty core endpoints are within a nanosecond of the period, 19 of them the
+same marker-emit path of link 1's merge walk as on golden 1 (13.29 ns). The
+crossing check passed, nextpnr printed no hold violation, ecppack packed the
+bitstream, and the shell check passed between routed physics 1 and routed
+golden 1.
+
+### Calibration not routed in the session
+
+Arcs left at readings (seconds of routing), against round 12's calibration
+seed 1 (96% of the logic cells) and the calibration runs of b16409f's tree
+with the rewrite:
+
+| Run | 1,000 s | 2,000 s | 4,000 s | 6,000 s | 7,000 s |
+|---|---|---|---|---|---|
+| round 12, calibration 1 | 174,107 | | 117,178 (4,050 s) | | |
+| b16409f + rewrite, calibration 2 | 172,862 | 137,288 | 108,700 | 95,791 | stopped |
+| b16409f + rewrite, calibration 3 | 167,292 | 136,886 | 109,739 | stopped | |
+| 1d7277c, calibration 1 | 150,499 | 119,355 | 91,319 | 75,180 | 66,472 |
+| 1d7277c, calibration 2 | 140,859 | 111,001 | 82,595 | 65,437 | 57,470 |
+| 1d7277c, calibration 3 | 161,715 | 129,030 | 95,850 | 78,802 | 71,776 |
+
+Round 12's seed 1 still had 80,838 arcs after 12,900 s. The calibration
+image of 1d7277c routes faster, but at about 4 to 10 arcs a second after
+6,000 s it was not going to finish within the session, and no calibration
+image of this tree is routed. Its placements stay for a route-only run.
+
+A physics seed of 1d7277c with the core in the depth mapping
+(`LUT_DEPTH_physics=1`, 73,235 logic cells, 88%) was placed on the same
+shell in 727 s to compare the core clock at this fill; it was still routing
+(34,487 arcs after 4,699 s) when this record was written.
+
+### Not run
+
+`make shell-reference` (the reference seeds were not routed before the
+shell was taken), rip-up (every routed seed had a clock below 95% of its
+target), the flash image (no routed calibration), and physics seeds other
+than 1 on this shell.

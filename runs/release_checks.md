@@ -419,3 +419,25 @@ beside nine place-and-route runs, the simulation 260 s, and the run
 passed: on both links 4 fragments and 18 records matched the model, with
 no SDRAM timing error (`PASS: gate-level physics basic_clusters`). The four-state runs
 were not made again; they run on the RTL, which did not change.
+
+## Release checks of the acknowledge mend, the finder area changes and the carry rewrite (1d7277c)
+
+The RTL changed in the record sender, the buffer manager and the finder, and
+the joined netlists now go through `flow/carry_ends.py`, so the checks were
+run again on the tree of 1d7277c beside the place-and-route runs of round 13
+of `runs/locked_shell_pnr.md`.
+
+| Check | Command | Result |
+|---|---|---|
+| Four-state run, physics | `tb/xcheck/run.sh physics` | PASS (Icarus build 277 s, simulation 377 s) |
+| Four-state run, calibration | `tb/xcheck/run.sh calibration` | PASS |
+| Planted missing reset | `tb/xcheck/plant.sh physics` | caught (`control.run_enable`, `busy_out` and `led` unknown) |
+| Flash controller four-state | `tb/control/run_flash.sh four-state` | PASS (18,797 selects, 5 programs, 4 erases, no protocol error) |
+| Gate level, physics | `GATE_JSON=<make synth netlist> tb/gate/run.sh physics basic_clusters` | PASS, 18 records on each of two links (44,309 LUT4, 10,359 CCU2C, 975 DPR16X4, 58,344 FFs; Verilator build 1,885 s) |
+| Gate level, calibration | `GATE_JSON=<make synth netlist> tb/gate/run.sh calibration basic_clusters` | PASS, 18 records on each of two links (46,534 LUT4, 10,471 CCU2C, 1,007 DPR16X4, 60,065 FFs; Verilator build 1,952 s, simulation 789 s) |
+| Rates, `capacity_full` | `tb/top/rates.sh capacity_full` | PASS: every link at 60.0 M words/s with no word refused, no record missing, 904.56 Mb/s once the links stop, SDRAM busy 96.64% of its clocks at 3.092 Gb/s |
+| Rates, `gigabit_full` | `tb/top/rates.sh gigabit_full +rate_ethernet_with_links` | PASS: 904.56 Mb/s of blocks (the line limit) while the links send, no record missing |
+
+The gate-level runs are the first on netlists rewritten by
+`flow/carry_ends.py`. Coverage (`make coverage`) was not run again at this
+tree.
