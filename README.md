@@ -158,8 +158,8 @@ Met:
   reaches 159.7 / 153.1 / 161.5 / 148.4 MHz on the transmit clock out of
   context (`runs/eth_ooc.md`). This changes the shell, so the locked shell
   placement of e5340dc no longer applies to it (under Open).
-- Line coverage of `rtl/` by the top-level testbench: 96.0% (4,312 of 4,493
-  line points) over 20 runs at 1b18ad4 (`tb/top/coverage.sh`). The flash
+- Line coverage of `rtl/` by the top-level testbench: 96.0% (4,322 of 4,503
+  line points) over 20 runs at 1d7277c (`tb/top/coverage.sh`). The flash
   controller reaches 92.6%, the MDIO master 100% and the buffer registers
   95.2%. Five files stay below 90%:
 
@@ -169,7 +169,7 @@ Met:
   | `eth/eth_registers.sv` | 86.0% (104 of 121) | the bench never writes the board MAC, IP or ports, and never reaches the error answers of an access outside the window or one held while the transmit side is in reset |
   | `core/histogrammer.sv` | 89.4% (76 of 85) | no run sets HIST_SHIFT in its three highest ranges, the bench issues no histogram clear, and the update queue never holds three entries |
   | `control/reset_controller.sv` | 88.2% (30 of 34) | the four missed points are the pulse-seed constant function |
-  | `finder/finder_fifo.sv` | 80.4% (37 of 46) | the nine missed points are the full and nearly-full flags of the last three places, which no top-level run reaches; `tb/finder/run_formal.sh` proves those flags against the fill |
+  | `finder/finder_fifo.sv` | 79.5% (35 of 44) | the nine missed points are the full and nearly-full flags of the last three places, which no top-level run reaches; `tb/finder/run_formal.sh` proves those flags against the fill, at the full depth and at the sums FIFO's 509 words |
 
 - Flash controller on the configuration flash pins with USRMCLK, golden
   image at power-up, variants only on command, golden sectors refused in

@@ -439,5 +439,6 @@ of `runs/locked_shell_pnr.md`.
 | Rates, `gigabit_full` | `tb/top/rates.sh gigabit_full +rate_ethernet_with_links` | PASS: 904.56 Mb/s of blocks (the line limit) while the links send, no record missing |
 
 The gate-level runs are the first on netlists rewritten by
-`flow/carry_ends.py`. Coverage (`make coverage`) was not run again at this
-tree.
+`flow/carry_ends.py`. `make coverage` gives 96.0% of the RTL's line points
+(4,322 of 4,503), with the same five files below 90% as before;
+`finder_fifo.sv` is at 79.5% (35 of 44) with its smaller sums FIFO.
