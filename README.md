@@ -55,10 +55,10 @@ Runs outside CI:
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run`
-passed on a clean clone of 1d7277c in 1,224 s at `nice -n 15` beside
-eleven place-and-route runs, and of d45461b in 1,799 s beside nine; the
-commits after 1d7277c change only documents, run records and the generated
-shell placement.
+passed on a clean clone of 52c51b5 in 922 s at `nice -n 5` beside five
+place-and-route runs, and of 1d7277c in 1,224 s at `nice -n 15` beside
+eleven; the commits after 1d7277c change only documents, run records and
+the generated shell placement.
 
 Met:
 
