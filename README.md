@@ -280,8 +280,11 @@ Open:
 - The core clock met on reference seed 41 (82.66 MHz) and physics seed 1
   (75.23) and missed by 1.2% on golden seed 1 (74.12 MHz, the marker emit
   of the finder merge walks of links 1 and 7 into the walk's action
-  register). In earlier rounds it stayed below its target: 63.8 to 70.1
-  MHz on the four seeds of 4c7d53d and 70.75 on round 12's physics seed 1.
+  register). The same physics seed with the core in the depth mapping
+  (88% of the logic cells) reached 80.25 MHz, with the shell clocks lower
+  (link 4 106.18, memory 90.39, transmit 112.31). In earlier rounds the
+  core stayed below its target: 63.8 to 70.1 MHz on the four seeds of
+  4c7d53d and 70.75 on round 12's physics seed 1.
 - The routed pin-to-register delays are in `flow/pin_timing.py`'s table of
   each seed, but the clock insertion delay D of the link and RGMII capture
   cannot be read from nextpnr, so those budgets keep an assumed D.

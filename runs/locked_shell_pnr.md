@@ -1573,10 +1573,25 @@ image of 1d7277c routes faster, but at about 4 to 10 arcs a second after
 6,000 s it was not going to finish within the session, and no calibration
 image of this tree is routed. Its placements stay for a route-only run.
 
+### Depth mapping at this fill
+
 A physics seed of 1d7277c with the core in the depth mapping
-(`LUT_DEPTH_physics=1`, 73,235 logic cells, 88%) was placed on the same
-shell in 727 s to compare the core clock at this fill; it was still routing
-(34,487 arcs after 4,699 s) when this record was written.
+(`make LUT_DEPTH_physics=1`, 73,235 logic cells, 88%) was placed on the same
+shell with seed 1 in 727 s, to compare the core clock at this fill, and
+router1 finished it in 6,777 s.
+
+| Clock | Target MHz | Physics 1, default | Physics 1, depth |
+|---|---|---|---|
+| core_clk | 75 | 75.23 | 80.25 |
+| link_clk[4] | 120 | 111.07 FAIL | 106.18 FAIL |
+| memory_clk | 100 | 93.36 FAIL | 90.39 FAIL |
+| tx_clk | 125 | 114.57 FAIL | 112.31 FAIL |
+
+Only one core endpoint comes within a nanosecond of the period (link 3's peak
+queue write, 12.46 ns). The shell clocks came out lower on this seed, and
+with one seed of each the shell figures tell nothing about the mapping. The
+crossing check passed. The committed default stays as it is until more seeds
+of both mappings are routed on one shell.
 
 ### Not run
 
