@@ -411,9 +411,11 @@ cells of each distributed RAM (known issues).
   `flow/pnr.sh` therefore routes with plain router1 first and keeps its
   figures when the rip-up run reaches `PNR_RIPUP_LIMIT`.
 - The committed shell placement is physics seed 41 of a seeded reference of
-  7d4438c (the RTL of 1b18ad4), taken after placement and not routed, so
-  that the images could start at once (round 11 of
-  `runs/locked_shell_pnr.md`); no routed reference stands behind it. The
+  1d7277c, taken after placement and before routing, so that the images
+  could start at once (round 13 of `runs/locked_shell_pnr.md`). Routed
+  afterwards, that seed missed link 4, transmit and memory, as every image
+  on its shell did, so no reference whose shell clocks all meet stands
+  behind it. The
   reference runs are seeded from the shell placement before them
   (`SHELL_LOCK_PARTIAL=1`), since unseeded placements stall; Yosys renames
   about two thirds of the shell's cells between such netlists, so a seeded
@@ -421,7 +423,8 @@ cells of each distributed RAM (known issues).
   shell is placed again.
 - Calibration placements stall in the static placer's strict legalisation:
   seeds 2 and 3 of round 11 reached the 45-minute limit there, as seed 1 of
-  round 10 did, and seeds 6 and 7 were placed in their stead.
+  round 10 did and calibration seed 1 of b16409f's tree with the carry
+  rewrite in round 13, and other seeds were placed in their stead.
 - The record sender's go-back mend (the wait for the frame on the wire, the
   acknowledge bound at the highest offset sent and the register of the
   highest datagram on the wire) took the Ethernet unit from 167.5 / 160.7 /
@@ -587,9 +590,9 @@ cells of each distributed RAM (known issues).
 - A register request of more than 32 operations gets no reply; counter wrap
   versus saturation differs between model and RTL for the CRC and format
   counters.
-- The four-state runs and the gate-level smoke test were last made at
-  1b18ad4 (`runs/release_checks.md`), and the physics gate-level run again
-  at d45461b in the default mapping; the calibration netlist did not change. The gate-level run is one short case, simulated without delays. It uses the
+- The four-state runs and the gate-level smoke tests were last made at
+  1d7277c (`runs/release_checks.md`). The gate-level run is one short case,
+  simulated without delays. It uses the
   clean scenario for physics and the calibration scenario, because the
   netlist lacks the internal names that the other scenarios probe. The
   four-state bench sends only idle link words, so registers that only a
