@@ -263,9 +263,9 @@ Open:
   routed in 6,938 s: core 75.23 MHz met, link 4 111.07, transmit 114.57
   and memory 93.36 missed, with the same checks passing; the shell check
   passed between routed physics 1 and routed golden 1. No calibration
-  seed routed within the session: seed 2 had 57,470 arcs left after
-  7,007 s of router1, where round 12's seed 1 at 96% had 94,854 after
-  8,240 s, and its pace had fallen to 4 to 10 arcs a second. So there is
+  seed routed within the session: seed 2 had 32,359 arcs left after
+  10,486 s of router1, where round 12's seed 1 at 96% had 80,838 after
+  12,900 s, and its pace had fallen to about one arc a second. So there is
   no flash image of this tree yet and no routed layout of all three
   images.
 - The shell clocks missed on every routed seed of 1d7277c: link 4 (the

@@ -1559,19 +1559,19 @@ Arcs left at readings (seconds of routing), against round 12's calibration
 seed 1 (96% of the logic cells) and the calibration runs of b16409f's tree
 with the rewrite:
 
-| Run | 1,000 s | 2,000 s | 4,000 s | 6,000 s | 7,000 s |
-|---|---|---|---|---|---|
-| round 12, calibration 1 | 174,107 | | 117,178 (4,050 s) | | |
-| b16409f + rewrite, calibration 2 | 172,862 | 137,288 | 108,700 | 95,791 | stopped |
-| b16409f + rewrite, calibration 3 | 167,292 | 136,886 | 109,739 | stopped | |
-| 1d7277c, calibration 1 | 150,499 | 119,355 | 91,319 | 75,180 | 66,472 |
-| 1d7277c, calibration 2 | 140,859 | 111,001 | 82,595 | 65,437 | 57,470 |
-| 1d7277c, calibration 3 | 161,715 | 129,030 | 95,850 | 78,802 | 71,776 |
+| Run | 1,000 s | 2,000 s | 4,000 s | 6,000 s | 7,000 s | last reading |
+|---|---|---|---|---|---|---|
+| round 12, calibration 1 | 174,107 | | 117,178 (4,050 s) | | | 80,838 at 12,900 s |
+| b16409f + rewrite, calibration 2 | 172,862 | 137,288 | 108,700 | 95,791 | | stopped |
+| b16409f + rewrite, calibration 3 | 167,292 | 136,886 | 109,739 | | | stopped |
+| 1d7277c, calibration 1 | 150,499 | 119,355 | 91,319 | 75,180 | 66,472 | 44,636 at 10,328 s |
+| 1d7277c, calibration 2 | 140,859 | 111,001 | 82,595 | 65,437 | 57,470 | 32,359 at 10,486 s |
+| 1d7277c, calibration 3 | 161,715 | 129,030 | 95,850 | 78,802 | 71,776 | 48,673 at 10,419 s |
 
-Round 12's seed 1 still had 80,838 arcs after 12,900 s. The calibration
-image of 1d7277c routes faster, but at about 4 to 10 arcs a second after
-6,000 s it was not going to finish within the session, and no calibration
-image of this tree is routed. Its placements stay for a route-only run.
+The calibration image of 1d7277c routes faster than round 12's, but seed 2
+went from 36,620 to 32,359 arcs between 9,400 and 10,486 s, about one arc a
+second at the end, so no calibration image of this tree routed within the
+session. Its placements stay for a route-only run.
 
 ### Depth mapping at this fill
 
