@@ -268,6 +268,11 @@ Open:
   12,900 s, and its pace had fallen to about one arc a second. So there is
   no flash image of this tree yet and no routed layout of all three
   images.
+- Calibration is the image that routes slowest. A router2 congestion map
+  of round 12's seed 1 put 52.6% of the overused wires on finder nets and
+  none on block RAM wires, so its logic, not its 207 block RAMs, is the
+  limit. Its last routed figures are those of a4d390a (round 8, core 54.5
+  to 66.1 MHz).
 - The shell clocks missed on every routed seed of 1d7277c: link 4 (the
   elastic FIFO's published pointer into its write pointer, 111.07 to
   113.47 MHz), transmit (the counter bank's sum, the register engine's
