@@ -1551,7 +1551,7 @@ Twenty core endpoints are within a nanosecond of the period, 19 of them the
 same marker-emit path of link 1's merge walk as on golden 1 (13.29 ns). Link
 4's worst path runs from the elastic FIFO's synchronized read pointer at
 tile (118, 59) through logic at (119, 38) into the write pointer's carry
-chain at (118, 47), 3.9 ns of routing in 9.0 ns, so link 4 is limited by
+chain at (118, 47) and on (6.76 ns of routing and 2.25 ns of logic), so link 4 is limited by
 where the shell placement put its receiver, not by logic depth. The
 crossing check passed, nextpnr printed no hold violation, ecppack packed the
 bitstream, and the shell check passed between routed physics 1 and routed
