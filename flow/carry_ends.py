@@ -137,7 +137,6 @@ def rewrite(module):
 
 def count(module):
     carry, heads, ends = chains(module)
-    read = readers(module)
     feed_in = sum(1 for name in heads if carry[name]["connections"]["CIN"][0] != "x")
     feed_out = sum(1 for name in ends if isinstance(carry[name]["connections"]["COUT"][0], int))
     return len(carry), len(heads), feed_in, feed_out

@@ -21,13 +21,17 @@ for cell in module["cells"].values():
 json.dump(netlist, open(sys.argv[2], "w"))
 PY
 
+# The compare bench instantiates adders_before and adders_after
+to_verilog() {
+  yosys -q -p "read_json $out/$1.json; rename adders adders_$2; write_verilog -noattr $out/$1.v"
+  sed -i -E 's/\.(COUT|S0)\(1'"'"'hx\)/.\1()/' "$out/$1.v"
+}
+to_verilog before before
+to_verilog after after
+to_verilog planted after
+
 differences() {
-  for side in before "$1"; do
-    name=$side; [ "$side" = before ] || name=after
-    yosys -q -p "read_json $out/$side.json; rename adders adders_$name; write_verilog -noattr $out/${side}_$1.v"
-    sed -i -E 's/\.(COUT|S0)\(1'"'"'hx\)/.\1()/' "$out/${side}_$1.v"
-  done
-  iverilog -g2012 -I"$models" -o "$out/compare_$1" $cases/compare.sv "$out/before_$1.v" "$out/$1_$1.v" \
+  iverilog -g2012 -I"$models" -o "$out/compare_$1" $cases/compare.sv "$out/before.v" "$out/$1.v" \
     "$models/common_sim.vh" "$models/ccu2c_sim.vh"
   vvp -n "$out/compare_$1" | sed -n 's/^differences //p'
 }
