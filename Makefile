@@ -51,6 +51,7 @@ flow-tests:
 	flow/test_hold_report.sh
 	flow/test_pick_reference.sh
 	flow/test_carry_ends.sh
+	flow/test_logic_levels.sh
 
 unit-tests: refmodel
 	JOBS=$(JOBS) tb/run_units.sh
