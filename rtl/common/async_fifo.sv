@@ -29,23 +29,28 @@ module async_fifo #(
     return b ^ (b >> 1);
   endfunction
 
-  // Gray to binary in two register stages, the upper half first. In one
-  // stage synthesis builds an XOR chain five LUTs deep wherever the path is
-  // not critical in the whole netlist, and in the routed image that chain set
-  // the link clock. The pointer seen across only lags one more cycle.
-  localparam int HALF = (DEPTH_LOG2 + 1) / 2;
+  // Gray to binary in two register stages. The first holds the parity of
+  // each bit and those above it within its group of four, the second adds the
+  // parities of the groups above. Each stage is then an XOR of at most four
+  // inputs, where one stage per half built chains five LUTs deep.
+  localparam int GROUP = 4;
 
-  function automatic logic [DEPTH_LOG2:0] upper_from_gray(input logic [DEPTH_LOG2:0] g);
-    logic [DEPTH_LOG2:0] b;
-    b = g;
-    for (int i = DEPTH_LOG2 - 1; i >= HALF; i--) b[i] = b[i+1] ^ g[i];
-    return b;
+  function automatic logic [DEPTH_LOG2:0] group_parity(input logic [DEPTH_LOG2:0] g);
+    logic [DEPTH_LOG2:0] p;
+    p = g;
+    for (int i = DEPTH_LOG2 - 1; i >= 0; i--)
+      if ((DEPTH_LOG2 - i) % GROUP != 0) p[i] = p[i+1] ^ g[i];
+    return p;
   endfunction
 
-  function automatic logic [DEPTH_LOG2:0] lower_from_gray(input logic [DEPTH_LOG2:0] h);
+  function automatic logic [DEPTH_LOG2:0] from_group_parity(input logic [DEPTH_LOG2:0] p);
     logic [DEPTH_LOG2:0] b;
-    b = h;
-    for (int i = HALF - 1; i >= 0; i--) b[i] = b[i+1] ^ h[i];
+    b = p;
+    for (int i = DEPTH_LOG2 - GROUP; i >= 0; i--) begin
+      for (int above = i + 1; above <= DEPTH_LOG2; above++)
+        if ((DEPTH_LOG2 - above) % GROUP == GROUP - 1 && (DEPTH_LOG2 - above) / GROUP < (DEPTH_LOG2 - i) / GROUP)
+          b[i] ^= p[above];
+    end
     return b;
   endfunction
 
@@ -69,6 +74,7 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] published_ptr;
   logic [DEPTH_LOG2:0] published_gray;
   logic [DEPTH_LOG2:0] read_gray_in_w;
+  logic [DEPTH_LOG2:0] read_parity_in_w;
   logic [DEPTH_LOG2:0] read_ptr_in_w;
   logic [DEPTH_LOG2:0] write_next;
   logic wfull;
@@ -76,15 +82,14 @@ module async_fifo #(
   sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) sync_read_ptr (
     .clk(wclk), .rst_n(wside_rst_n), .d(read_gray), .q(read_gray_in_w)
   );
-  logic [DEPTH_LOG2:0] read_half_in_w;  // upper bits binary, lower bits Gray
 
   always_ff @(posedge wclk or negedge wside_rst_n) begin
     if (!wside_rst_n) begin
-      read_half_in_w <= '0;
+      read_parity_in_w <= '0;
       read_ptr_in_w <= '0;
     end else begin
-      read_half_in_w <= upper_from_gray(read_gray_in_w);
-      read_ptr_in_w <= lower_from_gray(read_half_in_w);
+      read_parity_in_w <= group_parity(read_gray_in_w);
+      read_ptr_in_w <= from_group_parity(read_parity_in_w);
     end
   end
 
@@ -138,6 +143,7 @@ module async_fifo #(
   (* keep *) logic     crossed_ahead;     // the word at fetch_ptr + 1 has crossed
   logic [DEPTH_LOG2:0] read_ptr;          // words popped or at the output
   logic [DEPTH_LOG2:0] write_gray_in_r;
+  logic [DEPTH_LOG2:0] write_parity_in_r;
   logic [DEPTH_LOG2:0] write_ptr_in_r;
   logic [WIDTH-1:0]    ram_word;
   logic                ram_word_valid;
@@ -157,15 +163,14 @@ module async_fifo #(
   sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) sync_write_ptr (
     .clk(rclk), .rst_n(rside_rst_n), .d(published_gray), .q(write_gray_in_r)
   );
-  logic [DEPTH_LOG2:0] write_half_in_r;  // upper bits binary, lower bits Gray
 
   always_ff @(posedge rclk or negedge rside_rst_n) begin
     if (!rside_rst_n) begin
-      write_half_in_r <= '0;
+      write_parity_in_r <= '0;
       write_ptr_in_r <= '0;
     end else begin
-      write_half_in_r <= upper_from_gray(write_gray_in_r);
-      write_ptr_in_r <= lower_from_gray(write_half_in_r);
+      write_parity_in_r <= group_parity(write_gray_in_r);
+      write_ptr_in_r <= from_group_parity(write_parity_in_r);
     end
   end
 
