@@ -70,14 +70,21 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] read_gray;
 
   // WRITE SIDE
+  // The ready flag and the incremented pointer are registers, so a write
+  // takes one LUT in front of the pointers and no carry chain sits behind the
+  // ready. The flag uses the read pointer as last seen, which only lags, so it
+  // may report full one cycle late to free but never early. The full pointer
+  // is the read pointer plus the depth, which only inverts its top bit.
   logic [DEPTH_LOG2:0] write_ptr;
+  logic [DEPTH_LOG2:0] write_ptr_plus;    // write_ptr + 1
   logic [DEPTH_LOG2:0] published_ptr;
   logic [DEPTH_LOG2:0] published_gray;
   logic [DEPTH_LOG2:0] read_gray_in_w;
   logic [DEPTH_LOG2:0] read_parity_in_w;
   logic [DEPTH_LOG2:0] read_ptr_in_w;
-  logic [DEPTH_LOG2:0] write_next;
-  logic wfull;
+  logic [DEPTH_LOG2:0] full_ptr;
+  logic                write_ready;
+  logic                write;
 
   sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) sync_read_ptr (
     .clk(wclk), .rst_n(wside_rst_n), .d(read_gray), .q(read_gray_in_w)
@@ -93,17 +100,15 @@ module async_fifo #(
     end
   end
 
+  assign full_ptr = read_ptr_in_w ^ (DEPTH_LOG2 + 1)'(DEPTH);
   assign wfill = write_ptr - read_ptr_in_w;
-  assign wready = wside_rst_n && !wfull;
+  assign wready = write_ready;
   assign wheld = !wside_rst_n;
-  assign write_next = write_ptr + (DEPTH_LOG2 + 1)'(wvalid && wready);
+  assign write = wvalid && write_ready;
 
-  // The full flag is registered and uses the read pointer as last seen, which
-  // only lags, so it may report full one cycle late to free but never early.
   always_ff @(posedge wclk or negedge wside_rst_n) begin
-    if (!wside_rst_n) wfull <= 1'b0;
-    else wfull <= wfill == (DEPTH_LOG2 + 1)'(DEPTH)
-                  || (wfill == (DEPTH_LOG2 + 1)'(DEPTH - 1) && wvalid && wready);
+    if (!wside_rst_n) write_ready <= 1'b0;
+    else write_ready <= write_ptr != full_ptr && !(write && write_ptr_plus == full_ptr);
   end
 
   // The Gray code follows the registered published pointer a cycle later,
@@ -112,14 +117,18 @@ module async_fifo #(
   always_ff @(posedge wclk or negedge wside_rst_n) begin
     if (!wside_rst_n) begin
       write_ptr <= '0;
+      write_ptr_plus <= (DEPTH_LOG2 + 1)'(1);
       published_ptr <= '0;
       published_gray <= '0;
     end else begin
-      if (COMMIT && wrewind) write_ptr <= published_ptr;
-      else begin
-        write_ptr <= write_next;
-        if (!COMMIT || wcommit) published_ptr <= write_next;
+      if (COMMIT && wrewind) begin
+        write_ptr <= published_ptr;
+        write_ptr_plus <= published_ptr + 1'b1;
+      end else if (write) begin
+        write_ptr <= write_ptr_plus;
+        write_ptr_plus <= write_ptr_plus + 1'b1;
       end
+      if (!COMMIT || (wcommit && !wrewind)) published_ptr <= write ? write_ptr_plus : write_ptr;
       published_gray <= to_gray(published_ptr);
     end
   end
@@ -191,7 +200,7 @@ module async_fifo #(
     logic latch_valid;  // the block's read latch holds a fetched word
 
     ram_sdp_outreg #(.WIDTH(WIDTH), .DEPTH(DEPTH)) ram (
-      .wclk, .wen(wvalid && wready), .waddr(write_ptr[DEPTH_LOG2-1:0]), .wdata,
+      .wclk, .wen(write), .waddr(write_ptr[DEPTH_LOG2-1:0]), .wdata,
       .rclk, .ren(ram_enable), .raddr(fetch_ptr[DEPTH_LOG2-1:0]), .oce(1'b1), .rdata(ram_word)
     );
 
@@ -210,7 +219,7 @@ module async_fifo #(
     (* no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
 
     always_ff @(posedge wclk) begin
-      if (wvalid && wready) mem[write_ptr[DEPTH_LOG2-1:0]] <= wdata;
+      if (write) mem[write_ptr[DEPTH_LOG2-1:0]] <= wdata;
     end
 
     always_ff @(posedge rclk) begin
