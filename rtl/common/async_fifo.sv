@@ -165,6 +165,11 @@ module async_fifo #(
   logic [1:0]          slot_count;
   logic [1:0]          slot_count_next;
   logic [1:0]          held;              // slots in use plus the words in the RAM
+  (* keep *) logic [1:0] held_if_pop;    // held after this cycle, with a pop
+  (* keep *) logic [1:0] held_if_not;
+  (* keep *) logic     room_if_pop;
+  (* keep *) logic     room_if_not;
+  logic                room;              // held below SLOTS
   logic                fetch;
   logic                pop;
   logic                advance;
@@ -186,12 +191,22 @@ module async_fifo #(
   // Both compares come from registers and the fetch only picks one, which
   // keeps the reader's ready off the wide compare. The keep attributes stop
   // Yosys (opt_share) from merging them back into one compare behind a mux.
+  // The slot count and rvalid are written from slot_count, which is nonzero
+  // exactly while rvalid is set, so the ready meets them in one LUT, as it
+  // meets the read pointer's advance.
   assign crossed_here = write_gray_in_r != fetch_gray;
   assign crossed_ahead = write_gray_in_r != fetch_gray_ahead;
   assign pop = rvalid && rready;
-  assign fetch = ram_enable && (held != 2'(SLOTS) || pop);
-  assign slot_count_next = slot_count + 2'(ram_word_valid) - 2'(pop);
-  assign advance = slot_count_next != 2'd0 && (pop || !rvalid);
+  assign fetch = ram_enable && (room || pop);
+  assign slot_count_next = slot_count + 2'(ram_word_valid) - 2'(slot_count != 2'd0 && rready);
+
+  // The held count is worked out for both outcomes of the reader's ready,
+  // which then only selects, one LUT from rready to the register.
+  assign held_if_pop = held + 2'(ram_enable) - 2'd1;
+  assign held_if_not = held + 2'(ram_enable && room);
+  assign room_if_pop = held_if_pop != 2'(SLOTS);
+  assign room_if_not = held_if_not != 2'(SLOTS);
+  assign advance = rvalid ? rready && (slot_count[1] || ram_word_valid) : ram_word_valid;
   assign rfill = write_ptr_in_r - read_ptr + (DEPTH_LOG2 + 1)'(rvalid);
   assign rdata = slot[slot_take];
 
@@ -249,6 +264,7 @@ module async_fifo #(
       slot_take <= '0;
       slot_count <= '0;
       held <= '0;
+      room <= 1'b1;
       rvalid <= 1'b0;
     end else begin
       if (fetch) begin
@@ -257,7 +273,8 @@ module async_fifo #(
         fetch_gray_ahead <= to_gray(fetch_ptr + (DEPTH_LOG2 + 1)'(2));
       end
       ram_enable <= fetch ? crossed_ahead : crossed_here;
-      held <= held + 2'(fetch) - 2'(pop);
+      held <= pop ? held_if_pop : held_if_not;
+      room <= pop ? room_if_pop : room_if_not;
 
       if (ram_word_valid) slot_put <= slot_put == SLOT_BITS'(SLOTS - 1) ? '0 : slot_put + 1'b1;
       if (pop) slot_take <= slot_take == SLOT_BITS'(SLOTS - 1) ? '0 : slot_take + 1'b1;
