@@ -59,7 +59,7 @@ module link_receiver
   logic       pending_lost;
   logic       pending_acquired;
   logic       pending_any;
-  logic       pending_next;
+  (* keep *) logic pending_next;
   logic       refused;
   logic       skipping;           // frame begun before or during a core-side reset, not written
 
@@ -103,9 +103,11 @@ module link_receiver
   // changes only through a refusal, after which no word is taken, or through
   // a marker write, whose pending flags are predicted from the FIFO's ready.
   // The decisions below are therefore exact when word_due is set, and the
-  // deframer only selects between them and the refusal. The word's classes
-  // and its CRC match are registered a clock ahead, from the stored half and
-  // the half arriving at the pins, so the decisions start from flip-flops.
+  // deframer only selects between them and the refusal. The word's classes,
+  // its CRC match and its framing error are registered a clock ahead, from
+  // the stored half and the half arriving at the pins, so the decisions start
+  // from flip-flops. Like the CRC match, the framing error takes the frame
+  // state that the deframer will hold in the next clock.
   logic [5:0]  half;
   logic [5:0]  half_last;
   logic        half_phase;
@@ -139,7 +141,6 @@ module link_receiver
     logic stray;                  // neither idle nor start of frame
     logic event_word;
     logic trailer;
-    logic low_type;               // type bits 00, a framing error inside a frame
   } word_class_t;
 
   function automatic word_class_t classify(input logic [11:0] w);
@@ -150,12 +151,15 @@ module link_receiver
     c.stray = w != WORD_IDLE && w != WORD_SOF;
     c.event_word = w[11:9] == 3'b100;
     c.trailer = w[11:8] == 4'b1001;
-    c.low_type = w[11:10] == 2'b00;
     return c;
   endfunction
 
   logic [5:0]  half_next;
   logic [11:0] assembled_next;
+  (* keep *) logic [3:0] crc_pairs_after;   // two bits each against crc_after
+  (* keep *) logic [3:0] crc_pairs_now;
+  (* keep *) logic       crc_matches_after;
+  (* keep *) logic       crc_matches_now;
   word_class_t word_class;
   logic sof;
   logic eof;
@@ -163,25 +167,40 @@ module link_receiver
   logic event_word;
   logic trailer;
   logic crc_good;
-  logic breaks;                   // inside a frame, a framing error
-  logic fatal;                    // a fourth CRC failure in a row
+  logic breaks;                   // inside a frame, a framing error, registered with the classes
+  (* keep *) logic fatal;         // a fourth CRC failure in a row
+  (* keep *) logic loses_outside; // outside a frame, a stray word or a start with a marker pending
   logic loses;
   logic framed;                   // a word of the open frame
+  (* keep *) logic truncating_framed;  // truncating after a word of the open frame
   logic marks;
 
   assign half_next = {pair_rise[0], pair_fall[0], pair_rise[1], pair_fall[1], pair_rise[2], pair_fall[2]};
   assign assembled_next = {half, half_next};
   assign assembled = {half_last, half};
+
+  // The CRC is matched in pairs of bits against both candidates before the
+  // select. The keep attributes hold these cuts and the decision terms
+  // below. Without them Yosys maps the match and the lock-loss decision as
+  // chains up to five LUTs deep to share logic, because the carry chains of
+  // the receiver leave these cones timing slack in its delay model.
+  for (genvar p = 0; p < 4; p++) begin : g_crc_pairs
+    assign crc_pairs_after[p] = assembled_next[2*p +: 2] == crc_after[2*p +: 2];
+    assign crc_pairs_now[p] = assembled_next[2*p +: 2] == crc[2*p +: 2];
+  end
+  assign crc_matches_after = &crc_pairs_after;
+  assign crc_matches_now = &crc_pairs_now;
   assign sof = word_class.sof;
   assign eof = word_class.eof;
   assign stray = word_class.stray;
   assign event_word = word_class.event_word;
   assign trailer = word_class.trailer;
-  assign breaks = !eof && (word_class.low_type || frame_full);
   assign fatal = eof && !crc_good && crc_failures == 2'd3;
-  assign loses = in_frame ? breaks || fatal : stray || (sof && pending_next);
+  assign loses_outside = stray || (sof && pending_next);
+  assign loses = in_frame ? breaks || fatal : loses_outside;
   assign framed = in_frame && !eof && !breaks;
   assign marks = framed && frame_truncated && !event_word && !truncating;
+  assign truncating_framed = !trailer && (truncating || (frame_truncated && !event_word));
 
   // Pending flags after this clock's marker write, if no word is taken
   assign pending_any = pending_dropped || pending_lost || pending_acquired;
@@ -196,6 +215,7 @@ module link_receiver
       half_phase <= 1'b0;
       word_class <= classify('0);
       crc_good <= 1'b1;           // the zero word against the zero CRC
+      breaks <= 1'b1;             // the zero word has type bits 00
       word <= '0;
       phase <= 1'b0;
       is_idle <= 1'b0;
@@ -224,7 +244,9 @@ module link_receiver
 
       // The deframer's CRC of the next clock is its own next value
       word_class <= classify(assembled_next);
-      crc_good <= assembled_next[7:0] == (word_due && !refused ? crc_after : crc);
+      crc_good <= word_due && !refused ? crc_matches_after : crc_matches_now;
+      breaks <= assembled_next[11:8] != 4'b0010
+                && (assembled_next[11:10] == 2'b00 || (word_due && !refused ? frame_full_after : frame_full));
 
       is_idle <= word_class.idle;
       lock_ready <= !locked && !refused && !pending_next && word_class.idle
@@ -248,12 +270,13 @@ module link_receiver
       frame_full_after <= in_frame && frame_words == 6'd62;
       crc_after <= !in_frame ? CRC_AFTER_SOF : crc_step(crc, assembled);
       // A fourth failure in a row wraps the count to zero, as its loss of lock does
-      if (in_frame ? (eof ? crc_good : breaks) : loses) crc_failures_after <= '0;
+      if (in_frame ? (eof ? crc_good : breaks) : loses_outside) crc_failures_after <= '0;
       else if (in_frame && eof) crc_failures_after <= crc_failures + 1'b1;
       else crc_failures_after <= crc_failures;
-      if (in_frame && (breaks || (eof && !crc_good))) truncating_after <= truncating_at_start;
-      else if (framed && trailer) truncating_after <= 1'b0;
-      else truncating_after <= truncating || marks;
+      if (!in_frame) truncating_after <= truncating;
+      else if (eof) truncating_after <= crc_good ? truncating : truncating_at_start;
+      else if (breaks) truncating_after <= truncating_at_start;
+      else truncating_after <= truncating_framed;
     end
   end
 
