@@ -73,8 +73,8 @@ module async_fifo #(
   // The ready flag and the incremented pointer are registers, so a write
   // takes one LUT in front of the pointers and no carry chain sits behind the
   // ready. The flag uses the read pointer as last seen, which only lags, so it
-  // may report full one cycle late to free but never early. The full pointer
-  // is the read pointer plus the depth, which only inverts its top bit.
+  // may report full one cycle late to free but never early. The fill never
+  // exceeds the depth, so its top bit is the full test.
   logic [DEPTH_LOG2:0] write_ptr;
   logic [DEPTH_LOG2:0] write_ptr_plus;    // write_ptr + 1
   logic [DEPTH_LOG2:0] published_ptr;
@@ -82,7 +82,6 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] read_gray_in_w;
   logic [DEPTH_LOG2:0] read_parity_in_w;
   logic [DEPTH_LOG2:0] read_ptr_in_w;
-  logic [DEPTH_LOG2:0] full_ptr;
   logic                write_ready;
   logic                write;
 
@@ -100,7 +99,6 @@ module async_fifo #(
     end
   end
 
-  assign full_ptr = read_ptr_in_w ^ (DEPTH_LOG2 + 1)'(DEPTH);
   assign wfill = write_ptr - read_ptr_in_w;
   assign wready = write_ready;
   assign wheld = !wside_rst_n;
@@ -108,7 +106,7 @@ module async_fifo #(
 
   always_ff @(posedge wclk or negedge wside_rst_n) begin
     if (!wside_rst_n) write_ready <= 1'b0;
-    else write_ready <= write_ptr != full_ptr && !(write && write_ptr_plus == full_ptr);
+    else write_ready <= !wfill[DEPTH_LOG2] && !(write && &wfill[DEPTH_LOG2-1:0]);
   end
 
   // The Gray code follows the registered published pointer a cycle later,
