@@ -171,8 +171,10 @@ module link_receiver
   (* keep *) logic fatal;         // a fourth CRC failure in a row
   (* keep *) logic loses_outside; // outside a frame, a stray word or a start with a marker pending
   logic loses;
-  logic framed;                   // a word of the open frame
+  (* keep *) logic framed;        // a word of the open frame
+  (* keep *) logic rewinds;       // a word that drops the open frame
   (* keep *) logic truncating_framed;  // truncating after a word of the open frame
+  (* keep *) logic [1:0] crc_failures_in_frame;  // the count after a word of the open frame
   logic marks;
 
   assign half_next = {pair_rise[0], pair_fall[0], pair_rise[1], pair_fall[1], pair_rise[2], pair_fall[2]};
@@ -199,8 +201,11 @@ module link_receiver
   assign loses_outside = stray || (sof && pending_next);
   assign loses = in_frame ? breaks || fatal : loses_outside;
   assign framed = in_frame && !eof && !breaks;
+  assign rewinds = in_frame && (breaks || (eof && !crc_good));
   assign marks = framed && frame_truncated && !event_word && !truncating;
   assign truncating_framed = !trailer && (truncating || (frame_truncated && !event_word));
+  // A fourth failure in a row wraps the count to zero, as its loss of lock does
+  assign crc_failures_in_frame = eof ? (crc_good ? 2'd0 : crc_failures + 1'b1) : (breaks ? 2'd0 : crc_failures);
 
   // Pending flags after this clock's marker write, if no word is taken
   assign pending_any = pending_dropped || pending_lost || pending_acquired;
@@ -259,7 +264,7 @@ module link_receiver
       word_ends_frame <= in_frame && eof;
       word_crc_bad <= in_frame && eof && !crc_good;
       word_commits <= in_frame && eof && crc_good;
-      word_rewinds <= in_frame && (breaks || (eof && !crc_good));
+      word_rewinds <= rewinds;
       word_writes <= framed && (!frame_truncated || event_word || !truncating);
       word_marks <= marks;
 
@@ -269,14 +274,12 @@ module link_receiver
       frame_words_after <= !in_frame ? 6'd1 : frame_words + 1'b1;
       frame_full_after <= in_frame && frame_words == 6'd62;
       crc_after <= !in_frame ? CRC_AFTER_SOF : crc_step(crc, assembled);
-      // A fourth failure in a row wraps the count to zero, as its loss of lock does
-      if (in_frame ? (eof ? crc_good : breaks) : loses_outside) crc_failures_after <= '0;
-      else if (in_frame && eof) crc_failures_after <= crc_failures + 1'b1;
+      if (in_frame) crc_failures_after <= crc_failures_in_frame;
+      else if (loses_outside) crc_failures_after <= '0;
       else crc_failures_after <= crc_failures;
-      if (!in_frame) truncating_after <= truncating;
-      else if (eof) truncating_after <= crc_good ? truncating : truncating_at_start;
-      else if (breaks) truncating_after <= truncating_at_start;
-      else truncating_after <= truncating_framed;
+      if (rewinds) truncating_after <= truncating_at_start;
+      else if (framed) truncating_after <= truncating_framed;
+      else truncating_after <= truncating;
     end
   end
 
