@@ -29,23 +29,28 @@ module async_fifo #(
     return b ^ (b >> 1);
   endfunction
 
-  // Gray to binary in two register stages, the upper half first. In one
-  // stage synthesis builds an XOR chain five LUTs deep wherever the path is
-  // not critical in the whole netlist, and in the routed image that chain set
-  // the link clock. The pointer seen across only lags one more cycle.
-  localparam int HALF = (DEPTH_LOG2 + 1) / 2;
+  // Gray to binary in two register stages. The first holds the parity of
+  // each bit and those above it within its group of four, the second adds the
+  // parities of the groups above. Each stage is then an XOR of at most four
+  // inputs, where one stage per half built chains five LUTs deep.
+  localparam int GROUP = 4;
 
-  function automatic logic [DEPTH_LOG2:0] upper_from_gray(input logic [DEPTH_LOG2:0] g);
-    logic [DEPTH_LOG2:0] b;
-    b = g;
-    for (int i = DEPTH_LOG2 - 1; i >= HALF; i--) b[i] = b[i+1] ^ g[i];
-    return b;
+  function automatic logic [DEPTH_LOG2:0] group_parity(input logic [DEPTH_LOG2:0] g);
+    logic [DEPTH_LOG2:0] p;
+    p = g;
+    for (int i = DEPTH_LOG2 - 1; i >= 0; i--)
+      if ((DEPTH_LOG2 - i) % GROUP != 0) p[i] = p[i+1] ^ g[i];
+    return p;
   endfunction
 
-  function automatic logic [DEPTH_LOG2:0] lower_from_gray(input logic [DEPTH_LOG2:0] h);
+  function automatic logic [DEPTH_LOG2:0] from_group_parity(input logic [DEPTH_LOG2:0] p);
     logic [DEPTH_LOG2:0] b;
-    b = h;
-    for (int i = HALF - 1; i >= 0; i--) b[i] = b[i+1] ^ h[i];
+    b = p;
+    for (int i = DEPTH_LOG2 - GROUP; i >= 0; i--) begin
+      for (int above = i + 1; above <= DEPTH_LOG2; above++)
+        if ((DEPTH_LOG2 - above) % GROUP == GROUP - 1 && (DEPTH_LOG2 - above) / GROUP < (DEPTH_LOG2 - i) / GROUP)
+          b[i] ^= p[above];
+    end
     return b;
   endfunction
 
@@ -65,40 +70,43 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] read_gray;
 
   // WRITE SIDE
+  // The ready flag and the incremented pointer are registers, so a write
+  // takes one LUT in front of the pointers and no carry chain sits behind the
+  // ready. The flag uses the read pointer as last seen, which only lags, so it
+  // may report full one cycle late to free but never early. The fill never
+  // exceeds the depth, so its top bit is the full test.
   logic [DEPTH_LOG2:0] write_ptr;
+  logic [DEPTH_LOG2:0] write_ptr_plus;    // write_ptr + 1
   logic [DEPTH_LOG2:0] published_ptr;
   logic [DEPTH_LOG2:0] published_gray;
   logic [DEPTH_LOG2:0] read_gray_in_w;
+  logic [DEPTH_LOG2:0] read_parity_in_w;
   logic [DEPTH_LOG2:0] read_ptr_in_w;
-  logic [DEPTH_LOG2:0] write_next;
-  logic wfull;
+  logic                write_ready;
+  logic                write;
 
   sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) sync_read_ptr (
     .clk(wclk), .rst_n(wside_rst_n), .d(read_gray), .q(read_gray_in_w)
   );
-  logic [DEPTH_LOG2:0] read_half_in_w;  // upper bits binary, lower bits Gray
 
   always_ff @(posedge wclk or negedge wside_rst_n) begin
     if (!wside_rst_n) begin
-      read_half_in_w <= '0;
+      read_parity_in_w <= '0;
       read_ptr_in_w <= '0;
     end else begin
-      read_half_in_w <= upper_from_gray(read_gray_in_w);
-      read_ptr_in_w <= lower_from_gray(read_half_in_w);
+      read_parity_in_w <= group_parity(read_gray_in_w);
+      read_ptr_in_w <= from_group_parity(read_parity_in_w);
     end
   end
 
   assign wfill = write_ptr - read_ptr_in_w;
-  assign wready = wside_rst_n && !wfull;
+  assign wready = write_ready;
   assign wheld = !wside_rst_n;
-  assign write_next = write_ptr + (DEPTH_LOG2 + 1)'(wvalid && wready);
+  assign write = wvalid && write_ready;
 
-  // The full flag is registered and uses the read pointer as last seen, which
-  // only lags, so it may report full one cycle late to free but never early.
   always_ff @(posedge wclk or negedge wside_rst_n) begin
-    if (!wside_rst_n) wfull <= 1'b0;
-    else wfull <= wfill == (DEPTH_LOG2 + 1)'(DEPTH)
-                  || (wfill == (DEPTH_LOG2 + 1)'(DEPTH - 1) && wvalid && wready);
+    if (!wside_rst_n) write_ready <= 1'b0;
+    else write_ready <= !wfill[DEPTH_LOG2] && !(write && &wfill[DEPTH_LOG2-1:0]);
   end
 
   // The Gray code follows the registered published pointer a cycle later,
@@ -107,14 +115,18 @@ module async_fifo #(
   always_ff @(posedge wclk or negedge wside_rst_n) begin
     if (!wside_rst_n) begin
       write_ptr <= '0;
+      write_ptr_plus <= (DEPTH_LOG2 + 1)'(1);
       published_ptr <= '0;
       published_gray <= '0;
     end else begin
-      if (COMMIT && wrewind) write_ptr <= published_ptr;
-      else begin
-        write_ptr <= write_next;
-        if (!COMMIT || wcommit) published_ptr <= write_next;
+      if (COMMIT && wrewind) begin
+        write_ptr <= published_ptr;
+        write_ptr_plus <= published_ptr + 1'b1;
+      end else if (write) begin
+        write_ptr <= write_ptr_plus;
+        write_ptr_plus <= write_ptr_plus + 1'b1;
       end
+      if (!COMMIT || (wcommit && !wrewind)) published_ptr <= write ? write_ptr_plus : write_ptr;
       published_gray <= to_gray(published_ptr);
     end
   end
@@ -138,6 +150,7 @@ module async_fifo #(
   (* keep *) logic     crossed_ahead;     // the word at fetch_ptr + 1 has crossed
   logic [DEPTH_LOG2:0] read_ptr;          // words popped or at the output
   logic [DEPTH_LOG2:0] write_gray_in_r;
+  logic [DEPTH_LOG2:0] write_parity_in_r;
   logic [DEPTH_LOG2:0] write_ptr_in_r;
   logic [WIDTH-1:0]    ram_word;
   logic                ram_word_valid;
@@ -150,6 +163,11 @@ module async_fifo #(
   logic [1:0]          slot_count;
   logic [1:0]          slot_count_next;
   logic [1:0]          held;              // slots in use plus the words in the RAM
+  (* keep *) logic [1:0] held_if_pop;    // held after this cycle, with a pop
+  (* keep *) logic [1:0] held_if_not;
+  (* keep *) logic     room_if_pop;
+  (* keep *) logic     room_if_not;
+  logic                room;              // held below SLOTS
   logic                fetch;
   logic                pop;
   logic                advance;
@@ -157,27 +175,36 @@ module async_fifo #(
   sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) sync_write_ptr (
     .clk(rclk), .rst_n(rside_rst_n), .d(published_gray), .q(write_gray_in_r)
   );
-  logic [DEPTH_LOG2:0] write_half_in_r;  // upper bits binary, lower bits Gray
 
   always_ff @(posedge rclk or negedge rside_rst_n) begin
     if (!rside_rst_n) begin
-      write_half_in_r <= '0;
+      write_parity_in_r <= '0;
       write_ptr_in_r <= '0;
     end else begin
-      write_half_in_r <= upper_from_gray(write_gray_in_r);
-      write_ptr_in_r <= lower_from_gray(write_half_in_r);
+      write_parity_in_r <= group_parity(write_gray_in_r);
+      write_ptr_in_r <= from_group_parity(write_parity_in_r);
     end
   end
 
   // Both compares come from registers and the fetch only picks one, which
   // keeps the reader's ready off the wide compare. The keep attributes stop
   // Yosys (opt_share) from merging them back into one compare behind a mux.
+  // The slot count and rvalid are written from slot_count, which is nonzero
+  // exactly while rvalid is set, so the ready meets them in one LUT, as it
+  // meets the read pointer's advance.
   assign crossed_here = write_gray_in_r != fetch_gray;
   assign crossed_ahead = write_gray_in_r != fetch_gray_ahead;
   assign pop = rvalid && rready;
-  assign fetch = ram_enable && (held != 2'(SLOTS) || pop);
-  assign slot_count_next = slot_count + 2'(ram_word_valid) - 2'(pop);
-  assign advance = slot_count_next != 2'd0 && (pop || !rvalid);
+  assign fetch = ram_enable && (room || pop);
+  assign slot_count_next = slot_count + 2'(ram_word_valid) - 2'(slot_count != 2'd0 && rready);
+
+  // The held count is worked out for both outcomes of the reader's ready,
+  // which then only selects, one LUT from rready to the register.
+  assign held_if_pop = held + 2'(ram_enable) - 2'd1;
+  assign held_if_not = held + 2'(ram_enable && room);
+  assign room_if_pop = held_if_pop != 2'(SLOTS);
+  assign room_if_not = held_if_not != 2'(SLOTS);
+  assign advance = rvalid ? rready && (slot_count[1] || ram_word_valid) : ram_word_valid;
   assign rfill = write_ptr_in_r - read_ptr + (DEPTH_LOG2 + 1)'(rvalid);
   assign rdata = slot[slot_take];
 
@@ -186,7 +213,7 @@ module async_fifo #(
     logic latch_valid;  // the block's read latch holds a fetched word
 
     ram_sdp_outreg #(.WIDTH(WIDTH), .DEPTH(DEPTH)) ram (
-      .wclk, .wen(wvalid && wready), .waddr(write_ptr[DEPTH_LOG2-1:0]), .wdata,
+      .wclk, .wen(write), .waddr(write_ptr[DEPTH_LOG2-1:0]), .wdata,
       .rclk, .ren(ram_enable), .raddr(fetch_ptr[DEPTH_LOG2-1:0]), .oce(1'b1), .rdata(ram_word)
     );
 
@@ -205,7 +232,7 @@ module async_fifo #(
     (* no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
 
     always_ff @(posedge wclk) begin
-      if (wvalid && wready) mem[write_ptr[DEPTH_LOG2-1:0]] <= wdata;
+      if (write) mem[write_ptr[DEPTH_LOG2-1:0]] <= wdata;
     end
 
     always_ff @(posedge rclk) begin
@@ -235,6 +262,7 @@ module async_fifo #(
       slot_take <= '0;
       slot_count <= '0;
       held <= '0;
+      room <= 1'b1;
       rvalid <= 1'b0;
     end else begin
       if (fetch) begin
@@ -243,7 +271,8 @@ module async_fifo #(
         fetch_gray_ahead <= to_gray(fetch_ptr + (DEPTH_LOG2 + 1)'(2));
       end
       ram_enable <= fetch ? crossed_ahead : crossed_here;
-      held <= held + 2'(fetch) - 2'(pop);
+      held <= pop ? held_if_pop : held_if_not;
+      room <= pop ? room_if_pop : room_if_not;
 
       if (ram_word_valid) slot_put <= slot_put == SLOT_BITS'(SLOTS - 1) ? '0 : slot_put + 1'b1;
       if (pop) slot_take <= slot_take == SLOT_BITS'(SLOTS - 1) ? '0 : slot_take + 1'b1;
