@@ -21,6 +21,8 @@ module finder_fifo #(
 );
 
   logic [ADDR_WIDTH:0] read_ptr;
+  logic [ADDR_WIDTH:0] read_next;       // read_ptr + 1
+  logic                unread;          // read_ptr differs from write_ptr
   logic                read_issue;
   logic                read_valid;      // read_data holds a word not yet in a slot
   logic [WIDTH-1:0]    read_data;
@@ -42,23 +44,30 @@ module finder_fifo #(
   // The RAM output register is the third place of the head. It holds its word
   // while both slots are full, and every step is decided on registered slot
   // indices, so the pop reaches neither the RAM nor the wide slot enables.
-  // The head flag is registered as well, from the step's own move and pop.
-  // Fill counts the words still in the RAM only.
+  // The head flag and whether the RAM holds an unread word are registered as
+  // well, from the step's own move, pop, push and read. Fill counts the words
+  // still in the RAM only.
   assign fill = write_ptr - read_ptr;
   assign slots_full = slot_write == {~slot_read[1], slot_read[0]};
   assign move = read_valid && !slots_full;
-  assign read_issue = read_ptr != write_ptr && (!read_valid || move);
+  assign read_issue = unread && (!read_valid || move);
   assign head_data = slot_read[0] ? slot_odd : slot_even;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_ptr <= '0;
+      read_next <= (ADDR_WIDTH+1)'(1);
+      unread <= 1'b0;
       read_valid <= 1'b0;
       slot_write <= '0;
       slot_read <= '0;
       head_valid <= 1'b0;
     end else begin
-      if (read_issue) read_ptr <= read_ptr + 1'b1;
+      if (read_issue) begin
+        read_ptr <= read_next;
+        read_next <= read_next + 1'b1;
+      end
+      unread <= push || (read_issue ? write_ptr != read_next : unread);
       if (read_issue || move) read_valid <= read_issue;
       if (move) slot_write <= slot_write + 2'd1;
       if (pop) slot_read <= slot_read + 2'd1;

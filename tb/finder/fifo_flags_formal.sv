@@ -55,4 +55,12 @@ module fifo_flags_formal #(
     end
   end
 
+  // The registered read state follows the pointers, which the induction needs
+  always_comb begin
+    if (checked) begin
+      assert (fifo.unread == (fifo.read_ptr != write_ptr));
+      assert (fifo.read_next == fifo.read_ptr + 10'd1);
+    end
+  end
+
 endmodule

@@ -230,6 +230,8 @@ module finder_fifo_checks #(
   input logic                read_issue,
   input logic [ADDR_WIDTH:0] write_ptr,
   input logic [ADDR_WIDTH:0] read_ptr,
+  input logic [ADDR_WIDTH:0] read_next,
+  input logic                unread,
   input logic [ADDR_WIDTH:0] fill,
   input logic                full,
   input logic                nearly_full,
@@ -249,6 +251,7 @@ module finder_fifo_checks #(
   assert property (@(posedge clk) disable iff (!rst_n) push |-> fill < (ADDR_WIDTH+1)'(CAPACITY));
   assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
   assert property (@(posedge clk) disable iff (!rst_n) head_valid == (slot_write != slot_read));
+  assert property (@(posedge clk) disable iff (!rst_n) unread == (read_ptr != write_ptr) && read_next == read_ptr + 1'b1);
   assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> head_data == $past(head_next));
   // The memory is built without a read-during-write guard.
   assert property (@(posedge clk) disable iff (!rst_n)
