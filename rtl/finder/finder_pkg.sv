@@ -165,4 +165,11 @@ package finder_pkg;
     return difference[10];
   endfunction
 
+  // The same for charges scaled by the split fraction
+  function automatic logic below_scaled(input logic [19:0] x, input logic [19:0] y);
+    logic [20:0] difference;
+    difference = {1'b0, x} - {1'b0, y};
+    return difference[20];
+  endfunction
+
 endpackage

@@ -292,17 +292,18 @@ module finder_split
   // behind is compared in m1, and the case of the current sample picks one.
   always_ff @(posedge clk) begin
     if (advance) begin
-      m2_below_valley <= set_valley ? m1_q < sample_q : m1_q < valley_q;
-      m2_below_max <= sample_max_to_a ? m1_q < sample_q
-                    : tail_max_to_a ? m1_q < max_r : m1_q < max_a;
-      m2_above_max <= sample_max_to_a ? m1_q > sample_q
-                    : tail_max_to_a ? m1_q > max_r : m1_q > max_a;
+      m2_below_valley <= set_valley ? below(m1_q, sample_q) : below(m1_q, valley_q);
+      m2_below_max <= sample_max_to_a ? below(m1_q, sample_q)
+                    : tail_max_to_a ? below(m1_q, max_r) : below(m1_q, max_a);
+      m2_above_max <= sample_max_to_a ? below(sample_q, m1_q)
+                    : tail_max_to_a ? below(max_r, m1_q) : below(max_a, m1_q);
       m2_above_max_r <= set_valley ? m1_q != 10'd0
-                      : tail && m2_above_max_r ? m1_q > sample_q : m1_q > max_r;
+                      : tail && m2_above_max_r ? below(sample_q, m1_q) : below(max_r, m1_q);
       m2_above_fmax_r <= set_valley ? m1_fq != 15'd0
-                       : tail && m2_above_fmax_r ? m1_fq > m2_fq : m1_fq > fmax_r;
-      m2_valley_below_fq <= set_valley ? {1'b0, sample_q, 4'b0} < m1_fq
-                          : {1'b0, valley_q, 4'b0} < m1_fq;
+                       : tail && m2_above_fmax_r ? below_scaled(20'(m2_fq), 20'(m1_fq))
+                                                 : below_scaled(20'(fmax_r), 20'(m1_fq));
+      m2_valley_below_fq <= set_valley ? below_scaled(20'({sample_q, 4'b0}), 20'(m1_fq))
+                          : below_scaled(20'({valley_q, 4'b0}), 20'(m1_fq));
     end
   end
 
