@@ -254,14 +254,14 @@ module cluster_finder
   probe_t      walk_probe;
   token_t      token;
   candidate_t  token_candidate;
-  logic [21:0] walk_key;               // kind, lo and hi of the head
-  logic [21:0] walk_key_next;
-  logic [19:0] token_key;
-  logic [19:0] token_key_next;
+  logic [PROBE_WIDTH-1:0] walk_key;    // the whole probe of the head
+  logic [PROBE_WIDTH-1:0] walk_key_next;
+  logic [29:0] token_key;              // qmax, lo and hi
+  logic [29:0] token_key_next;
 
-  // The head's kind comes from the key register too, so the walk decision
-  // starts from flip-flops and not from a distributed-RAM read.
-  finder_queue #(.WIDTH(PROBE_WIDTH), .DEPTH(FORWARD_DEPTH), .KEY_WIDTH(22), .KEY_ONLY(1'b1)) walk_queue (
+  // The whole head comes from the key register, so the walk decision and the
+  // qmax compare start from flip-flops and not from a distributed-RAM read.
+  finder_queue #(.WIDTH(PROBE_WIDTH), .DEPTH(FORWARD_DEPTH), .KEY_WIDTH(PROBE_WIDTH), .KEY_ONLY(1'b1)) walk_queue (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(forward),
@@ -275,8 +275,8 @@ module cluster_finder
     .fill(forward_fill)
   );
 
-  assign token_key = walk_key[19:0];
-  assign token_key_next = walk_key_next[19:0];
+  assign token_key = {walk_key[PROBE_WIDTH-1 -: 10], walk_key[19:0]};
+  assign token_key_next = {walk_key_next[PROBE_WIDTH-1 -: 10], walk_key_next[19:0]};
   assign token_valid = walk_valid && sums_valid_head;
 
   // t1, t2, the saturated count and the time cap come a cycle later as

@@ -26,6 +26,7 @@ module finder_list #(
   logic [WIDTH-1:0]    slot [4];
   logic [2:0]          slot_write;
   logic [2:0]          slot_read;
+  logic [1:0]          slot_after;     // slot_read + 1, the slot of the next head
   logic [2:0]          count;
   logic                nonempty;       // count is not zero
   logic                stay_valid;
@@ -64,6 +65,7 @@ module finder_list #(
       bypassed <= 1'b0;
       slot_write <= '0;
       slot_read <= '0;
+      slot_after <= 2'd1;
       nonempty <= 1'b0;
       head_valid <= 1'b0;
     end else begin
@@ -71,7 +73,10 @@ module finder_list #(
       read_pending <= read_issue;
       bypassed <= bypass;
       if (read_pending || bypass) slot_write <= slot_write + 3'd1;
-      if (pop) slot_read <= slot_read + 3'd1;
+      if (pop) begin
+        slot_read <= slot_read + 3'd1;
+        slot_after <= slot_after + 2'd1;
+      end
       nonempty <= read_pending || bypass || stay_valid;
       head_valid <= read_pending || stay_valid;
     end
@@ -84,13 +89,13 @@ module finder_list #(
   // The low bits of the head are also kept in a register. Both possible next
   // values are prepared beside the walk, and the pop only picks one of them.
   assign key_stay = nonempty ? head_key : incoming[KEY_WIDTH-1:0];
-  assign key_pop = count >= 3'd2 ? key_slot[2'(slot_read + 3'd1)] : incoming[KEY_WIDTH-1:0];
+  assign key_pop = count >= 3'd2 ? key_slot[slot_after] : incoming[KEY_WIDTH-1:0];
 
   // The key that the head takes when it is popped or shown, for compares
   // made a cycle ahead. It reads the memory word where the head takes
   // incoming, because a pushed word that goes straight to the head is hidden
   // for a cycle, in which its key is already the registered one.
-  assign key_next = count >= 3'd2 || (nonempty && !head_valid) ? (head_valid ? key_slot[2'(slot_read + 3'd1)] : head_key)
+  assign key_next = count >= 3'd2 || (nonempty && !head_valid) ? (head_valid ? key_slot[slot_after] : head_key)
                                                               : read_data[KEY_WIDTH-1:0];
 
   always_ff @(posedge clk) begin

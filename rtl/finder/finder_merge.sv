@@ -10,9 +10,9 @@ module finder_merge
 
   input  logic                  token_valid,
   input  token_t                token,
-  input  logic [19:0]           token_key,
+  input  logic [29:0]           token_key,        // qmax, lo and hi
   input  logic                  token_key_valid,
-  input  logic [19:0]           token_key_next,   // token key after a pop, or with no token
+  input  logic [29:0]           token_key_next,   // token key after a pop, or with no token
   output logic                  token_pop,
   input  token_entry_sums_t     token_sums,       // of the token at the head in the cycle before
   input  logic                  peak_valid,
@@ -45,15 +45,15 @@ module finder_merge
   stored_t stored;                      // sums not valid here
   logic    list_pop;
 
-  logic [19:0] stored_key;              // lo and hi of the head cluster, registered
-  logic [19:0] stored_key_next;
+  logic [29:0] stored_key;              // qmax_last, lo and hi of the head cluster, registered
+  logic [29:0] stored_key_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) list_write <= '0;
     else if (list_push) list_write <= list_write + 10'd1;
   end
 
-  finder_list #(.WIDTH($bits(stored_head_t)), .DEPTH(2 * CANDIDATES_PER_PAD), .KEY_WIDTH(20)) list (
+  finder_list #(.WIDTH($bits(stored_head_t)), .DEPTH(2 * CANDIDATES_PER_PAD), .KEY_WIDTH(30)) list (
     .clk(clk),
     .rst_n(rst_n),
     .push(list_push),
@@ -147,6 +147,7 @@ module finder_merge
     logic ends_before;                 // stored hi below token lo
     logic starts_after;                // token hi below stored lo
     logic ends_after;                  // token hi below stored hi
+    logic higher;                      // stored qmax_last below token qmax
   } compares_t;
 
   compares_t  compares;                // of the current keys while both heads are shown
@@ -156,10 +157,11 @@ module finder_merge
   compares_t  compares_both;
   logic [1:0] moved;                   // stored and token head moved in the last cycle
 
-  function automatic compares_t key_compare(input logic [19:0] stored_next, input logic [19:0] token_next);
+  function automatic compares_t key_compare(input logic [29:0] stored_next, input logic [29:0] token_next);
     return '{ends_before: below(stored_next[9:0], token_next[19:10]),
              starts_after: below(token_next[9:0], stored_next[19:10]),
-             ends_after: below(token_next[9:0], stored_next[9:0])};
+             ends_after: below(token_next[9:0], stored_next[9:0]),
+             higher: below(stored_next[29:20], token_next[29:20])};
   endfunction
 
   always_ff @(posedge clk) begin
@@ -315,7 +317,7 @@ module finder_merge
   logic        continue_target;
   logic        finish_now;
 
-  assign cancel = s_cancelled || candidate.qmax > stored.head.qmax_last;
+  assign cancel = s_cancelled || compares.higher;
   assign target = !placed && !s_continued;
   // Both differences are never negative for an overlapping pair, so a cap is
   // broken when a difference has a bit set at or above the cap's own bit.

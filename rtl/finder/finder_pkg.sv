@@ -88,13 +88,13 @@ package finder_pkg;
     logic        time_cap;
     logic        pad_cap;
     logic [15:0] q_last;        // charge of the last pad's candidate
-    logic [9:0]  qmax_last;     // its largest sample
     logic [19:0] fq_max_pad;    // split_fraction times the largest pad charge
     logic        peak_test;     // backward peak test of the last candidate
     logic        peaked;
     logic        pad_low;       // 16 * q_last < fq_max_pad, set as the entry is written
-    logic [9:0]  lo;            // extent on the last pad, at the bottom
-    logic [9:0]  hi;            // for the registered copy in the list
+    logic [9:0]  qmax_last;     // largest sample of the last pad's candidate,
+    logic [9:0]  lo;            // and its extent, at the bottom for the
+    logic [9:0]  hi;            // registered copy in the list
   } stored_head_t;
 
   typedef struct packed {

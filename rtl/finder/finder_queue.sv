@@ -21,7 +21,6 @@ module finder_queue #(
 
   localparam int BODY_LOW = KEY_ONLY ? KEY_WIDTH : 0;
 
-  logic [WIDTH-1:BODY_LOW] mem [DEPTH];
   logic [KEY_WIDTH-1:0] key_mem [DEPTH];
   logic [ADDR_WIDTH:0]  write_ptr;
   logic [ADDR_WIDTH:0]  read_ptr;
@@ -34,7 +33,6 @@ module finder_queue #(
   // The writer checks for space a cycle ahead, so a write is never gated here.
   assign fill = write_ptr - read_ptr;
   assign in_ready = room && rst_n;
-  assign head_data[WIDTH-1:BODY_LOW] = mem[read_ptr[ADDR_WIDTH-1:0]];
   assign key_next = key_pop;
 
   // Head and room flags, the next read address and whether a second word
@@ -67,11 +65,19 @@ module finder_queue #(
   assign key_pop = several ? key_mem[read_next[ADDR_WIDTH-1:0]] : in_data[KEY_WIDTH-1:0];
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      mem[write_ptr[ADDR_WIDTH-1:0]] <= in_data[WIDTH-1:BODY_LOW];
-      key_mem[write_ptr[ADDR_WIDTH-1:0]] <= in_data[KEY_WIDTH-1:0];
-    end
+    if (in_valid) key_mem[write_ptr[ADDR_WIDTH-1:0]] <= in_data[KEY_WIDTH-1:0];
     head_key <= pop ? key_pop : key_stay;
+  end
+
+  // The rest of each word is read in place at the head
+  if (BODY_LOW < WIDTH) begin : body
+    logic [WIDTH-1:BODY_LOW] mem [DEPTH];
+
+    always_ff @(posedge clk) begin
+      if (in_valid) mem[write_ptr[ADDR_WIDTH-1:0]] <= in_data[WIDTH-1:BODY_LOW];
+    end
+
+    assign head_data[WIDTH-1:BODY_LOW] = mem[read_ptr[ADDR_WIDTH-1:0]];
   end
 
   // The head's low bits are read from the registered key only, so the queue

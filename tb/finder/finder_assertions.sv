@@ -46,12 +46,14 @@ module finder_merge_checks (
   input logic       merge_pending_now,
   input logic       take_first_pad,
   input logic       take_peak,
-  input logic [19:0] stored_key,
-  input logic [19:0] token_key,
+  input logic [29:0] stored_key,
+  input logic [29:0] token_key,
   input logic       token_key_valid,
   input logic       ends_before,
   input logic       overlap,
-  input logic       finish_now
+  input logic       finish_now,
+  input logic       cancel,
+  input logic       s_cancelled
 );
 
   // LIST SIZES
@@ -123,7 +125,8 @@ module finder_merge_checks (
   assert property (@(posedge clk) disable iff (!rst_n) (list_valid && token_key_valid)
     |-> ends_before == (stored_key[9:0] < token_key[19:10])
         && overlap == (stored_key[19:10] <= token_key[9:0])
-        && finish_now == (stored_key[9:0] <= token_key[9:0]));
+        && finish_now == (stored_key[9:0] <= token_key[9:0])
+        && cancel == (s_cancelled || stored_key[29:20] < token_key[29:20]));
   assert property (@(posedge clk) disable iff (!rst_n) token_valid |-> token_key_valid);
 
   // CANDIDATE AND PEAK QUEUES
@@ -152,7 +155,9 @@ module finder_merge_checks (
 endmodule
 
 module finder_list_checks #(
+  parameter int WIDTH = 36,
   parameter int DEPTH = 512,
+  parameter int KEY_WIDTH = 1,
   localparam int ADDR_WIDTH = $clog2(DEPTH)
 ) (
   input logic                clk,
@@ -165,7 +170,11 @@ module finder_list_checks #(
   input logic [2:0]          count,
   input logic                read_pending,
   input logic                nonempty,
-  input logic                bypassed
+  input logic                bypassed,
+  input logic [WIDTH-1:0]    head_data,
+  input logic [KEY_WIDTH-1:0] head_key,
+  input logic [2:0]          slot_read,
+  input logic [1:0]          slot_after
 );
 
   logic [ADDR_WIDTH:0]   stored;
@@ -185,6 +194,10 @@ module finder_list_checks #(
   assert property (@(posedge clk) disable iff (!rst_n) nonempty == (count != 3'd0));
   assert property (@(posedge clk) disable iff (!rst_n)
     head_valid == (count != 3'd0 && !(count == 3'd1 && bypassed)));
+  // The registered key is the low bits of the head, and the next head's slot
+  // is kept beside the head's.
+  assert property (@(posedge clk) disable iff (!rst_n) head_valid |-> head_key == head_data[KEY_WIDTH-1:0]);
+  assert property (@(posedge clk) disable iff (!rst_n) slot_after == 2'(slot_read + 3'd1));
 
 endmodule
 
@@ -387,7 +400,7 @@ bind cluster_finder cluster_finder_checks finder_checks (.clk, .rst_n, .split_fr
 bind finder_merge finder_merge_checks merge_checks (.*);
 bind finder_split finder_split_checks split_checks (.*);
 bind finder_fifo finder_fifo_checks #(.WIDTH(WIDTH), .DEPTH(DEPTH), .CAPACITY(CAPACITY)) fifo_checks (.*);
-bind finder_list finder_list_checks #(.DEPTH(DEPTH)) list_checks (.*);
+bind finder_list finder_list_checks #(.WIDTH(WIDTH), .DEPTH(DEPTH), .KEY_WIDTH(KEY_WIDTH)) list_checks (.*);
 bind finder_queue finder_queue_checks #(.DEPTH(DEPTH)) queue_checks (.*);
 
 module finder_peak_profile (

@@ -15,5 +15,5 @@ python3 flow/dsp_paths.py build/finder/ooc_cluster_finder/cluster_finder.json cl
 # pops reaches, the peak test's included
 python3 tb/finder/loop_levels.py build/finder/ooc_cluster_finder/cluster_finder.json cluster_finder 8 \
   --cone token_pop --cone merge_walk.list_pop --cone peak_pop --cone probe_pop \
-  walk_queue.head_key walk_queue.read_ptr merge_walk.list.head_key merge_walk.list.slot_read merge_walk.body_read \
+  walk_queue.head_key walk_queue.read_next merge_walk.list.head_key merge_walk.list.slot_read merge_walk.body_read \
   merge_walk.moved peak_queue.read_ptr merge_walk.a
