@@ -309,7 +309,6 @@ module finder_merge
   logic        target;
   logic        pad_break;
   logic        time_break;
-  logic [7:0]  pad_span;
   logic [9:0]  time_span_late;
   logic [9:0]  time_span_early;
   logic [19:0] q_last_scaled;
@@ -319,13 +318,16 @@ module finder_merge
 
   assign cancel = s_cancelled || compares.higher;
   assign target = !placed && !s_continued;
-  // Both differences are never negative for an overlapping pair, so a cap is
-  // broken when a difference has a bit set at or above the cap's own bit.
-  assign pad_span = pad - stored.head.first_pad;
+  // A stored cluster keeps its caps, so it starts 1 to 8 pads behind the
+  // walk, and the pad cap is broken exactly when its first pad and the walk's
+  // pad agree in the low three bits. An overlapping candidate of at most 64
+  // samples reaches at most 127 bins past the box, and both time differences
+  // are never negative for such a pair, so each time cap test is the single
+  // bit of its difference at the cap.
   assign time_span_late = candidate.hi - stored.head.tmin;
   assign time_span_early = stored.head.tmax - candidate.lo;
-  assign pad_break = |pad_span[7:3];
-  assign time_break = |time_span_late[9:6] || |time_span_early[9:6];
+  assign pad_break = stored.head.first_pad[2:0] == pad[2:0];
+  assign time_break = time_span_late[6] || time_span_early[6];
   assign q_last_scaled = {stored.head.q_last, 4'b0};
   assign pad_split = peak && stored.head.pad_low && q_last_scaled < candidate.fq;
   assign continue_target = target && !pad_break && !time_break && !pad_split;
@@ -335,6 +337,9 @@ module finder_merge
   action_t a;                          // walk step, seen by the merge decision
   action_t b;                          // the same step a cycle later, applied to the entries
   logic    b_merge_fits;
+  logic    b_merge_now;                // a peakless head merges into an open entry
+  logic    b_peak_fresh;               // head qpeak at or above the candidate's
+  logic    b_peak_above_fresh;         // and above it
   logic    absorb;
   logic    b_absorb;                   // the entry update adds the head cluster
   logic [18:0] addend_q;               // its sums, zero otherwise
@@ -368,7 +373,7 @@ module finder_merge
       a.current_to_pending <= candidate_done;
       a.marker <= marker_emit;
       a.extend <= case_overlap && continue_target;
-      a.continued <= s_continued || (case_overlap && continue_target);
+      a.continued <= s_continued;
       a.peaked <= stored.head.peaked
                || (stored.head.peak_test && !(case_overlap ? cancel : s_cancelled));
       a.cancel <= cancel;
@@ -559,7 +564,7 @@ module finder_merge
                        box_fits(pending_tmin, pending_tmax, a.tmin_bound, a.tmax_bound)};
     decide_fits = a.fits_pads && base_pick(a.merge_pending, a.place, fits_time_after[0], a.fits_time,
                                            fits_time_after[1]);
-    decide_peakless = a.valid && a.finish && !a.continued && !a.peaked;
+    decide_peakless = a.valid && a.finish && !a.continued && !a.extend && !a.peaked;
 
     current_tmin_after = a.place ? placed_tmin : current_tmin;
     current_tmax_after = a.place ? placed_tmax : current_tmax;
@@ -638,6 +643,9 @@ module finder_merge
 
   always_ff @(posedge clk) begin
     b_merge_fits <= decide_fits;
+    b_merge_now <= decide_peakless && (a.merge_current || a.merge_pending) && decide_fits;
+    b_peak_fresh <= !below(body.qpeak, a.candidate.qmax);
+    b_peak_above_fresh <= below(a.candidate.qmax, body.qpeak);
     b_absorb <= absorb;
   end
 
@@ -661,8 +669,7 @@ module finder_merge
   logic    write_now;
   logic    write_direct;
   logic [1:0] head_first_pad;          // head first_pad below that of pending and current
-  logic [2:0] head_peak_above;         // head qpeak above pending, fresh and current
-  logic    head_peak_fresh;            // head qpeak at or above the candidate's
+  logic [1:0] head_peak_above;         // head qpeak above current and pending
   logic    take_first_pad;
 
   function automatic logic [5:0] saturated_add(input logic [5:0] x, input logic [6:0] y);
@@ -711,11 +718,11 @@ module finder_merge
     direct.head.hi = fresh.head.hi;
     base = b.merge_pending ? pending : direct;
 
+    head_peak_above = {below(current.body.qpeak, b.stored.body.qpeak),
+                       below(pending.body.qpeak, b.stored.body.qpeak)};
+
     head_first_pad = {b.stored.head.first_pad < current.head.first_pad,
                       b.stored.head.first_pad < pending.head.first_pad};
-    head_peak_above = {b.stored.body.qpeak > current.body.qpeak, b.stored.body.qpeak > b.candidate.qmax,
-                       b.stored.body.qpeak > pending.body.qpeak};
-    head_peak_fresh = b.stored.body.qpeak >= b.candidate.qmax;
 
     entry = base;
     entry.body.q = base.body.q + addend_q;
@@ -731,9 +738,9 @@ module finder_merge
 
     // A continuation keeps the head's peak on a tie, a merge keeps the entry's.
     // A continuation always places the candidate, so its base is the fresh entry.
-    take_peak = (b.extend && head_peak_fresh)
-             || ((merge_current_now || merge_pending_now) && base_pick(b.merge_pending, b.place, head_peak_above[0],
-                                                                       head_peak_above[1], head_peak_above[2]));
+    take_peak = (b.extend && b_peak_fresh)
+             || (b_merge_now && base_pick(b.merge_pending, b.place, head_peak_above[0], b_peak_above_fresh,
+                                          head_peak_above[1]));
     if (take_peak) begin
       entry.body.qpeak = b.stored.body.qpeak;
       entry.body.peak_channel = b.stored.body.peak_channel;
@@ -757,9 +764,9 @@ module finder_merge
     b_above <= body.qpeak > peak_threshold;
   end
 
-  assign peakless = b.valid && b.finish && !b.continued && !b.peaked;
+  assign peakless = b.valid && b.finish && !b.continued && !b.extend && !b.peaked;
   assign left_over = peakless && (!(b.merge_current || b.merge_pending) || !b_merge_fits);
-  assign outputs_cluster = (b.valid && b.finish && !b.continued && b.peaked) || (left_over && b_above);
+  assign outputs_cluster = (b.valid && b.finish && !b.continued && !b.extend && b.peaked) || (left_over && b_above);
   assign is_noise = left_over && !b_above;
   // An entry that no merge can reach any more is written at once when the
   // pending entry is not being written in the same cycle. Such a candidate

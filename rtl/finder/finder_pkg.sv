@@ -120,7 +120,7 @@ package finder_pkg;
     logic        place;             // the candidate gets its entry
     logic        extend;            // by continuing the head cluster
     logic        finish;            // the head cluster is finished
-    logic        continued;
+    logic        continued;         // before this step, which continues it too when extend is set
     logic        peaked;
     logic        cancel;            // the head cluster is cancelled so far
     logic        merge_current;     // a peakless head merges into the candidate's entry

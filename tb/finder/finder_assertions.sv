@@ -53,7 +53,13 @@ module finder_merge_checks (
   input logic       overlap,
   input logic       finish_now,
   input logic       cancel,
-  input logic       s_cancelled
+  input logic       s_cancelled,
+  input logic       stored_usable,
+  input logic       case_overlap,
+  input logic [7:0] pad,
+  input finder_pkg::stored_t stored,
+  input logic [9:0] time_span_late,
+  input logic [9:0] time_span_early
 );
 
   // LIST SIZES
@@ -110,7 +116,7 @@ module finder_merge_checks (
   // The fit is read only for a peakless merge, where a fresh base overlaps the
   // head cluster and the walk's time test gives the same answer.
   assert property (@(posedge clk) disable iff (!rst_n)
-    (a.valid && a.finish && !a.continued && !a.peaked && (a.merge_current || a.merge_pending))
+    (a.valid && a.finish && !a.continued && !a.extend && !a.peaked && (a.merge_current || a.merge_pending))
     |-> decide_fits == (a.fits_pads && 11'(base_tmax) < a.tmin_bound
                         && $signed({2'b0, base_tmin}) >= $signed(a.tmax_bound)));
   assert property (@(posedge clk) disable iff (!rst_n)
@@ -128,6 +134,17 @@ module finder_merge_checks (
         && finish_now == (stored_key[9:0] <= token_key[9:0])
         && cancel == (s_cancelled || stored_key[29:20] < token_key[29:20]));
   assert property (@(posedge clk) disable iff (!rst_n) token_valid |-> token_key_valid);
+
+  // CAP TESTS
+  // The cap tests read one bit of each difference, which holds while every
+  // stored cluster and candidate keeps its caps.
+  logic [7:0] pad_span;
+
+  assign pad_span = pad - stored.head.first_pad;
+
+  assert property (@(posedge clk) disable iff (!rst_n) stored_usable |-> pad_span >= 8'd1 && pad_span <= 8'd8);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    case_overlap |-> time_span_late < 10'd128 && time_span_early < 10'd128);
 
   // CANDIDATE AND PEAK QUEUES
   assert property (@(posedge clk) disable iff (!rst_n) token_pop |-> token_valid);
