@@ -212,7 +212,7 @@ module finder_merge
   logic [4:0] output_total;
   logic       output_room;             // a step may finish a cluster
   logic       finish_allowed;
-  logic       marker_room;
+  logic       marker_room;             // output_total is 14 or less, registered
   logic [9:0] list_total;              // entries placed and not yet popped
   logic [9:0] list_total_up;
   logic [9:0] list_total_down;
@@ -905,9 +905,12 @@ module finder_merge
 
   // Clusters take the first 16 places, event markers may take the 17th.
   // An event marker leaves the walk only while two more clusters, the actions
-  // still in flight, would leave its place free.
+  // still in flight, would leave its place free. That test is registered from
+  // the next count, so the emit reads no count.
+  logic [4:0] output_total_next;
+
   assign fits_queue = output_total < 5'(OUTPUT_DEPTH);
-  assign marker_room = output_total <= 5'(OUTPUT_DEPTH - 2);
+  assign output_total_next = output_total + 5'(queue_write) - 5'(sums_valid && sums_ready);
 
   // A step is paced from the count of the cycle before, so three more steps
   // may be on their way to the queue when it is taken.
@@ -915,9 +918,11 @@ module finder_merge
     if (!rst_n) begin
       output_total <= '0;
       output_room <= 1'b1;
+      marker_room <= 1'b1;
     end else begin
-      output_total <= output_total + 5'(queue_write) - 5'(sums_valid && sums_ready);
+      output_total <= output_total_next;
       output_room <= output_total <= 5'(OUTPUT_DEPTH - 4);
+      marker_room <= below(10'(output_total_next), 10'(OUTPUT_DEPTH - 1));
     end
   end
   assign queue_ready = !head_valid || sums_ready;

@@ -10,6 +10,7 @@ module finder_merge_checks (
   input logic [10:0] flush_done_next,
   input logic [4:0] output_total,
   input logic       output_room,
+  input logic       marker_room,
   input logic       queue_write,
   input logic       outputs_cluster,
   input logic       fits_queue,
@@ -90,6 +91,7 @@ module finder_merge_checks (
 
   assert property (@(posedge clk) disable iff (!rst_n) roomy_finish[1] |-> fits_queue);
   assert property (@(posedge clk) disable iff (!rst_n) output_room == $past(output_total <= 5'd12));
+  assert property (@(posedge clk) disable iff (!rst_n) marker_room == (output_total <= 5'd14));
 
   // HELD MARKERS
   // The registered flags follow the places and the flush count. A place that
