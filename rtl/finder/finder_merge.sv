@@ -10,9 +10,9 @@ module finder_merge
 
   input  logic                  token_valid,
   input  token_t                token,
-  input  logic [19:0]           token_key,
+  input  logic [29:0]           token_key,        // qmax, lo and hi
   input  logic                  token_key_valid,
-  input  logic [19:0]           token_key_next,   // token key after a pop, or with no token
+  input  logic [29:0]           token_key_next,   // token key after a pop, or with no token
   output logic                  token_pop,
   input  token_entry_sums_t     token_sums,       // of the token at the head in the cycle before
   input  logic                  peak_valid,
@@ -45,15 +45,15 @@ module finder_merge
   stored_t stored;                      // sums not valid here
   logic    list_pop;
 
-  logic [19:0] stored_key;              // lo and hi of the head cluster, registered
-  logic [19:0] stored_key_next;
+  logic [29:0] stored_key;              // qmax_last, lo and hi of the head cluster, registered
+  logic [29:0] stored_key_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) list_write <= '0;
     else if (list_push) list_write <= list_write + 10'd1;
   end
 
-  finder_list #(.WIDTH($bits(stored_head_t)), .DEPTH(2 * CANDIDATES_PER_PAD), .KEY_WIDTH(20)) list (
+  finder_list #(.WIDTH($bits(stored_head_t)), .DEPTH(2 * CANDIDATES_PER_PAD), .KEY_WIDTH(30)) list (
     .clk(clk),
     .rst_n(rst_n),
     .push(list_push),
@@ -147,6 +147,7 @@ module finder_merge
     logic ends_before;                 // stored hi below token lo
     logic starts_after;                // token hi below stored lo
     logic ends_after;                  // token hi below stored hi
+    logic higher;                      // stored qmax_last below token qmax
   } compares_t;
 
   compares_t  compares;                // of the current keys while both heads are shown
@@ -156,10 +157,11 @@ module finder_merge
   compares_t  compares_both;
   logic [1:0] moved;                   // stored and token head moved in the last cycle
 
-  function automatic compares_t key_compare(input logic [19:0] stored_next, input logic [19:0] token_next);
+  function automatic compares_t key_compare(input logic [29:0] stored_next, input logic [29:0] token_next);
     return '{ends_before: below(stored_next[9:0], token_next[19:10]),
              starts_after: below(token_next[9:0], stored_next[19:10]),
-             ends_after: below(token_next[9:0], stored_next[9:0])};
+             ends_after: below(token_next[9:0], stored_next[9:0]),
+             higher: below(stored_next[29:20], token_next[29:20])};
   endfunction
 
   always_ff @(posedge clk) begin
@@ -210,7 +212,7 @@ module finder_merge
   logic [4:0] output_total;
   logic       output_room;             // a step may finish a cluster
   logic       finish_allowed;
-  logic       marker_room;
+  logic       marker_room;             // output_total is 14 or less, registered
   logic [9:0] list_total;              // entries placed and not yet popped
   logic [9:0] list_total_up;
   logic [9:0] list_total_down;
@@ -307,7 +309,6 @@ module finder_merge
   logic        target;
   logic        pad_break;
   logic        time_break;
-  logic [7:0]  pad_span;
   logic [9:0]  time_span_late;
   logic [9:0]  time_span_early;
   logic [19:0] q_last_scaled;
@@ -315,15 +316,18 @@ module finder_merge
   logic        continue_target;
   logic        finish_now;
 
-  assign cancel = s_cancelled || candidate.qmax > stored.head.qmax_last;
+  assign cancel = s_cancelled || compares.higher;
   assign target = !placed && !s_continued;
-  // Both differences are never negative for an overlapping pair, so a cap is
-  // broken when a difference has a bit set at or above the cap's own bit.
-  assign pad_span = pad - stored.head.first_pad;
+  // A stored cluster keeps its caps, so it starts 1 to 8 pads behind the
+  // walk, and the pad cap is broken exactly when its first pad and the walk's
+  // pad agree in the low three bits. An overlapping candidate of at most 64
+  // samples reaches at most 127 bins past the box, and both time differences
+  // are never negative for such a pair, so each time cap test is the single
+  // bit of its difference at the cap.
   assign time_span_late = candidate.hi - stored.head.tmin;
   assign time_span_early = stored.head.tmax - candidate.lo;
-  assign pad_break = |pad_span[7:3];
-  assign time_break = |time_span_late[9:6] || |time_span_early[9:6];
+  assign pad_break = stored.head.first_pad[2:0] == pad[2:0];
+  assign time_break = time_span_late[6] || time_span_early[6];
   assign q_last_scaled = {stored.head.q_last, 4'b0};
   assign pad_split = peak && stored.head.pad_low && q_last_scaled < candidate.fq;
   assign continue_target = target && !pad_break && !time_break && !pad_split;
@@ -333,6 +337,9 @@ module finder_merge
   action_t a;                          // walk step, seen by the merge decision
   action_t b;                          // the same step a cycle later, applied to the entries
   logic    b_merge_fits;
+  logic    b_merge_now;                // a peakless head merges into an open entry
+  logic    b_peak_fresh;               // head qpeak at or above the candidate's
+  logic    b_peak_above_fresh;         // and above it
   logic    absorb;
   logic    b_absorb;                   // the entry update adds the head cluster
   logic [18:0] addend_q;               // its sums, zero otherwise
@@ -366,7 +373,7 @@ module finder_merge
       a.current_to_pending <= candidate_done;
       a.marker <= marker_emit;
       a.extend <= case_overlap && continue_target;
-      a.continued <= s_continued || (case_overlap && continue_target);
+      a.continued <= s_continued;
       a.peaked <= stored.head.peaked
                || (stored.head.peak_test && !(case_overlap ? cancel : s_cancelled));
       a.cancel <= cancel;
@@ -557,7 +564,7 @@ module finder_merge
                        box_fits(pending_tmin, pending_tmax, a.tmin_bound, a.tmax_bound)};
     decide_fits = a.fits_pads && base_pick(a.merge_pending, a.place, fits_time_after[0], a.fits_time,
                                            fits_time_after[1]);
-    decide_peakless = a.valid && a.finish && !a.continued && !a.peaked;
+    decide_peakless = a.valid && a.finish && !a.continued && !a.extend && !a.peaked;
 
     current_tmin_after = a.place ? placed_tmin : current_tmin;
     current_tmax_after = a.place ? placed_tmax : current_tmax;
@@ -636,6 +643,9 @@ module finder_merge
 
   always_ff @(posedge clk) begin
     b_merge_fits <= decide_fits;
+    b_merge_now <= decide_peakless && (a.merge_current || a.merge_pending) && decide_fits;
+    b_peak_fresh <= !below(body.qpeak, a.candidate.qmax);
+    b_peak_above_fresh <= below(a.candidate.qmax, body.qpeak);
     b_absorb <= absorb;
   end
 
@@ -659,8 +669,7 @@ module finder_merge
   logic    write_now;
   logic    write_direct;
   logic [1:0] head_first_pad;          // head first_pad below that of pending and current
-  logic [2:0] head_peak_above;         // head qpeak above pending, fresh and current
-  logic    head_peak_fresh;            // head qpeak at or above the candidate's
+  logic [1:0] head_peak_above;         // head qpeak above current and pending
   logic    take_first_pad;
 
   function automatic logic [5:0] saturated_add(input logic [5:0] x, input logic [6:0] y);
@@ -709,11 +718,11 @@ module finder_merge
     direct.head.hi = fresh.head.hi;
     base = b.merge_pending ? pending : direct;
 
+    head_peak_above = {below(current.body.qpeak, b.stored.body.qpeak),
+                       below(pending.body.qpeak, b.stored.body.qpeak)};
+
     head_first_pad = {b.stored.head.first_pad < current.head.first_pad,
                       b.stored.head.first_pad < pending.head.first_pad};
-    head_peak_above = {b.stored.body.qpeak > current.body.qpeak, b.stored.body.qpeak > b.candidate.qmax,
-                       b.stored.body.qpeak > pending.body.qpeak};
-    head_peak_fresh = b.stored.body.qpeak >= b.candidate.qmax;
 
     entry = base;
     entry.body.q = base.body.q + addend_q;
@@ -729,9 +738,9 @@ module finder_merge
 
     // A continuation keeps the head's peak on a tie, a merge keeps the entry's.
     // A continuation always places the candidate, so its base is the fresh entry.
-    take_peak = (b.extend && head_peak_fresh)
-             || ((merge_current_now || merge_pending_now) && base_pick(b.merge_pending, b.place, head_peak_above[0],
-                                                                       head_peak_above[1], head_peak_above[2]));
+    take_peak = (b.extend && b_peak_fresh)
+             || (b_merge_now && base_pick(b.merge_pending, b.place, head_peak_above[0], b_peak_above_fresh,
+                                          head_peak_above[1]));
     if (take_peak) begin
       entry.body.qpeak = b.stored.body.qpeak;
       entry.body.peak_channel = b.stored.body.peak_channel;
@@ -755,9 +764,9 @@ module finder_merge
     b_above <= body.qpeak > peak_threshold;
   end
 
-  assign peakless = b.valid && b.finish && !b.continued && !b.peaked;
+  assign peakless = b.valid && b.finish && !b.continued && !b.extend && !b.peaked;
   assign left_over = peakless && (!(b.merge_current || b.merge_pending) || !b_merge_fits);
-  assign outputs_cluster = (b.valid && b.finish && !b.continued && b.peaked) || (left_over && b_above);
+  assign outputs_cluster = (b.valid && b.finish && !b.continued && !b.extend && b.peaked) || (left_over && b_above);
   assign is_noise = left_over && !b_above;
   // An entry that no merge can reach any more is written at once when the
   // pending entry is not being written in the same cycle. Such a candidate
@@ -896,9 +905,12 @@ module finder_merge
 
   // Clusters take the first 16 places, event markers may take the 17th.
   // An event marker leaves the walk only while two more clusters, the actions
-  // still in flight, would leave its place free.
+  // still in flight, would leave its place free. That test is registered from
+  // the next count, so the emit reads no count.
+  logic [4:0] output_total_next;
+
   assign fits_queue = output_total < 5'(OUTPUT_DEPTH);
-  assign marker_room = output_total <= 5'(OUTPUT_DEPTH - 2);
+  assign output_total_next = output_total + 5'(queue_write) - 5'(sums_valid && sums_ready);
 
   // A step is paced from the count of the cycle before, so three more steps
   // may be on their way to the queue when it is taken.
@@ -906,9 +918,11 @@ module finder_merge
     if (!rst_n) begin
       output_total <= '0;
       output_room <= 1'b1;
+      marker_room <= 1'b1;
     end else begin
-      output_total <= output_total + 5'(queue_write) - 5'(sums_valid && sums_ready);
+      output_total <= output_total_next;
       output_room <= output_total <= 5'(OUTPUT_DEPTH - 4);
+      marker_room <= below(10'(output_total_next), 10'(OUTPUT_DEPTH - 1));
     end
   end
   assign queue_ready = !head_valid || sums_ready;

@@ -88,13 +88,13 @@ package finder_pkg;
     logic        time_cap;
     logic        pad_cap;
     logic [15:0] q_last;        // charge of the last pad's candidate
-    logic [9:0]  qmax_last;     // its largest sample
     logic [19:0] fq_max_pad;    // split_fraction times the largest pad charge
     logic        peak_test;     // backward peak test of the last candidate
     logic        peaked;
     logic        pad_low;       // 16 * q_last < fq_max_pad, set as the entry is written
-    logic [9:0]  lo;            // extent on the last pad, at the bottom
-    logic [9:0]  hi;            // for the registered copy in the list
+    logic [9:0]  qmax_last;     // largest sample of the last pad's candidate,
+    logic [9:0]  lo;            // and its extent, at the bottom for the
+    logic [9:0]  hi;            // registered copy in the list
   } stored_head_t;
 
   typedef struct packed {
@@ -120,7 +120,7 @@ package finder_pkg;
     logic        place;             // the candidate gets its entry
     logic        extend;            // by continuing the head cluster
     logic        finish;            // the head cluster is finished
-    logic        continued;
+    logic        continued;         // before this step, which continues it too when extend is set
     logic        peaked;
     logic        cancel;            // the head cluster is cancelled so far
     logic        merge_current;     // a peakless head merges into the candidate's entry
@@ -163,6 +163,13 @@ package finder_pkg;
     logic [10:0] difference;
     difference = {1'b0, x} - {1'b0, y};
     return difference[10];
+  endfunction
+
+  // The same for charges scaled by the split fraction
+  function automatic logic below_scaled(input logic [19:0] x, input logic [19:0] y);
+    logic [20:0] difference;
+    difference = {1'b0, x} - {1'b0, y};
+    return difference[20];
   endfunction
 
 endpackage

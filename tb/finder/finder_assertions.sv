@@ -10,6 +10,7 @@ module finder_merge_checks (
   input logic [10:0] flush_done_next,
   input logic [4:0] output_total,
   input logic       output_room,
+  input logic       marker_room,
   input logic       queue_write,
   input logic       outputs_cluster,
   input logic       fits_queue,
@@ -46,12 +47,20 @@ module finder_merge_checks (
   input logic       merge_pending_now,
   input logic       take_first_pad,
   input logic       take_peak,
-  input logic [19:0] stored_key,
-  input logic [19:0] token_key,
+  input logic [29:0] stored_key,
+  input logic [29:0] token_key,
   input logic       token_key_valid,
   input logic       ends_before,
   input logic       overlap,
-  input logic       finish_now
+  input logic       finish_now,
+  input logic       cancel,
+  input logic       s_cancelled,
+  input logic       stored_usable,
+  input logic       case_overlap,
+  input logic [7:0] pad,
+  input finder_pkg::stored_t stored,
+  input logic [9:0] time_span_late,
+  input logic [9:0] time_span_early
 );
 
   // LIST SIZES
@@ -82,6 +91,7 @@ module finder_merge_checks (
 
   assert property (@(posedge clk) disable iff (!rst_n) roomy_finish[1] |-> fits_queue);
   assert property (@(posedge clk) disable iff (!rst_n) output_room == $past(output_total <= 5'd12));
+  assert property (@(posedge clk) disable iff (!rst_n) marker_room == (output_total <= 5'd14));
 
   // HELD MARKERS
   // The registered flags follow the places and the flush count. A place that
@@ -108,7 +118,7 @@ module finder_merge_checks (
   // The fit is read only for a peakless merge, where a fresh base overlaps the
   // head cluster and the walk's time test gives the same answer.
   assert property (@(posedge clk) disable iff (!rst_n)
-    (a.valid && a.finish && !a.continued && !a.peaked && (a.merge_current || a.merge_pending))
+    (a.valid && a.finish && !a.continued && !a.extend && !a.peaked && (a.merge_current || a.merge_pending))
     |-> decide_fits == (a.fits_pads && 11'(base_tmax) < a.tmin_bound
                         && $signed({2'b0, base_tmin}) >= $signed(a.tmax_bound)));
   assert property (@(posedge clk) disable iff (!rst_n)
@@ -123,8 +133,20 @@ module finder_merge_checks (
   assert property (@(posedge clk) disable iff (!rst_n) (list_valid && token_key_valid)
     |-> ends_before == (stored_key[9:0] < token_key[19:10])
         && overlap == (stored_key[19:10] <= token_key[9:0])
-        && finish_now == (stored_key[9:0] <= token_key[9:0]));
+        && finish_now == (stored_key[9:0] <= token_key[9:0])
+        && cancel == (s_cancelled || stored_key[29:20] < token_key[29:20]));
   assert property (@(posedge clk) disable iff (!rst_n) token_valid |-> token_key_valid);
+
+  // CAP TESTS
+  // The cap tests read one bit of each difference, which holds while every
+  // stored cluster and candidate keeps its caps.
+  logic [7:0] pad_span;
+
+  assign pad_span = pad - stored.head.first_pad;
+
+  assert property (@(posedge clk) disable iff (!rst_n) stored_usable |-> pad_span >= 8'd1 && pad_span <= 8'd8);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    case_overlap |-> time_span_late < 10'd128 && time_span_early < 10'd128);
 
   // CANDIDATE AND PEAK QUEUES
   assert property (@(posedge clk) disable iff (!rst_n) token_pop |-> token_valid);
@@ -152,7 +174,9 @@ module finder_merge_checks (
 endmodule
 
 module finder_list_checks #(
+  parameter int WIDTH = 36,
   parameter int DEPTH = 512,
+  parameter int KEY_WIDTH = 1,
   localparam int ADDR_WIDTH = $clog2(DEPTH)
 ) (
   input logic                clk,
@@ -165,7 +189,11 @@ module finder_list_checks #(
   input logic [2:0]          count,
   input logic                read_pending,
   input logic                nonempty,
-  input logic                bypassed
+  input logic                bypassed,
+  input logic [WIDTH-1:0]    head_data,
+  input logic [KEY_WIDTH-1:0] head_key,
+  input logic [2:0]          slot_read,
+  input logic [1:0]          slot_after
 );
 
   logic [ADDR_WIDTH:0]   stored;
@@ -185,6 +213,10 @@ module finder_list_checks #(
   assert property (@(posedge clk) disable iff (!rst_n) nonempty == (count != 3'd0));
   assert property (@(posedge clk) disable iff (!rst_n)
     head_valid == (count != 3'd0 && !(count == 3'd1 && bypassed)));
+  // The registered key is the low bits of the head, and the next head's slot
+  // is kept beside the head's.
+  assert property (@(posedge clk) disable iff (!rst_n) head_valid |-> head_key == head_data[KEY_WIDTH-1:0]);
+  assert property (@(posedge clk) disable iff (!rst_n) slot_after == 2'(slot_read + 3'd1));
 
 endmodule
 
@@ -230,6 +262,8 @@ module finder_fifo_checks #(
   input logic                read_issue,
   input logic [ADDR_WIDTH:0] write_ptr,
   input logic [ADDR_WIDTH:0] read_ptr,
+  input logic [ADDR_WIDTH:0] read_next,
+  input logic                unread,
   input logic [ADDR_WIDTH:0] fill,
   input logic                full,
   input logic                nearly_full,
@@ -249,6 +283,7 @@ module finder_fifo_checks #(
   assert property (@(posedge clk) disable iff (!rst_n) push |-> fill < (ADDR_WIDTH+1)'(CAPACITY));
   assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
   assert property (@(posedge clk) disable iff (!rst_n) head_valid == (slot_write != slot_read));
+  assert property (@(posedge clk) disable iff (!rst_n) unread == (read_ptr != write_ptr) && read_next == read_ptr + 1'b1);
   assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> head_data == $past(head_next));
   // The memory is built without a read-during-write guard.
   assert property (@(posedge clk) disable iff (!rst_n)
@@ -384,7 +419,7 @@ bind cluster_finder cluster_finder_checks finder_checks (.clk, .rst_n, .split_fr
 bind finder_merge finder_merge_checks merge_checks (.*);
 bind finder_split finder_split_checks split_checks (.*);
 bind finder_fifo finder_fifo_checks #(.WIDTH(WIDTH), .DEPTH(DEPTH), .CAPACITY(CAPACITY)) fifo_checks (.*);
-bind finder_list finder_list_checks #(.DEPTH(DEPTH)) list_checks (.*);
+bind finder_list finder_list_checks #(.WIDTH(WIDTH), .DEPTH(DEPTH), .KEY_WIDTH(KEY_WIDTH)) list_checks (.*);
 bind finder_queue finder_queue_checks #(.DEPTH(DEPTH)) queue_checks (.*);
 
 module finder_peak_profile (
