@@ -310,8 +310,11 @@ module sequence_decoder
           fragment_open <= 1'b0;
 
         // Pad header
+        // Both order compares are written as a negated less-than, which
+        // maps to the carry chain alone. Yosys builds <= and >= with an
+        // equality term that adds two LUT levels behind the chain.
         end else if (is_pad) begin
-          if (has_last_pad && parse_table[13:0] <= last_pad) begin
+          if (has_last_pad && !(last_pad < parse_table[13:0])) begin
             resync <= 1'b1;
             if (!resync) begin
               fragment_flags[FLAG_FORMAT] <= 1'b1;
@@ -333,7 +336,7 @@ module sequence_decoder
 
         // Sequences and samples
         end else if (parse_valid && !resync) begin
-          if (is_sequence && pad_open && {1'b0, word[9:0]} >= next_time) begin
+          if (is_sequence && pad_open && !({1'b0, word[9:0]} < next_time)) begin
             sequence_open <= 1'b1;
             next_time <= {1'b0, word[9:0]};
           end else if (is_sample && sequence_open && !next_time[10]) begin
