@@ -117,14 +117,47 @@ module sequence_decoder
   logic        staged_valid;
   logic [15:0] staged_entry;
   logic [35:0] staged_table;
-  logic        parse_valid;
-  logic [15:0] parse_entry;
   logic [35:0] parse_table;
   logic        entry_for_fetched;
   logic        entry_for_staged;
 
   assign entry_for_fetched = lookup_ready && !lookup_moved;
   assign entry_for_staged = lookup_ready && lookup_moved;
+
+  // ENTRY CLASSES
+  // The staged entry is classified as it moves on, so the parse decisions
+  // start from flip-flops.
+  logic [11:0] staged_word;
+  logic        staged_data;
+  logic        staged_marker;
+  logic        staged_header;
+  logic        staged_trailer;
+  logic        staged_pad;
+  logic        staged_sequence;
+  logic        staged_sample;
+
+  assign staged_word = staged_entry[11:0];
+  assign staged_data = staged_valid && staged_entry[15:14] == ENTRY_DATA;
+  assign staged_marker = staged_valid && staged_entry[15:14] == ENTRY_MARKER;
+  assign staged_header = staged_data && staged_word[11:8] == 4'b1000;
+  assign staged_trailer = staged_data && staged_word[11:8] == 4'b1001;
+  assign staged_pad = staged_data && staged_word[11:9] == 3'b101;
+  assign staged_sequence = staged_data && staged_word[11:10] == 2'b11;
+  assign staged_sample = staged_data && staged_word[11:10] == 2'b01;
+
+  logic [9:0]  word;
+  logic        is_marker;
+  logic        is_header;
+  logic        is_trailer;
+  logic        is_pad;
+  logic        is_sequence;
+  logic        is_sample;
+  logic        is_other;          // valid, neither a marker nor an event header word
+  logic        is_body;           // valid sample, sequence header or unknown entry
+  logic        is_crc_marker;
+  logic        is_high_water_marker;
+  logic        is_saturated;
+  logic        has_front_end_flags;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,42 +167,45 @@ module sequence_decoder
       staged_valid <= 1'b0;
       staged_entry <= '0;
       staged_table <= '0;
-      parse_valid <= 1'b0;
-      parse_entry <= '0;
       parse_table <= '0;
+      word <= '0;
+      is_marker <= 1'b0;
+      is_header <= 1'b0;
+      is_trailer <= 1'b0;
+      is_pad <= 1'b0;
+      is_sequence <= 1'b0;
+      is_sample <= 1'b0;
+      is_other <= 1'b0;
+      is_body <= 1'b0;
+      is_crc_marker <= 1'b0;
+      is_high_water_marker <= 1'b0;
+      is_saturated <= 1'b0;
+      has_front_end_flags <= 1'b0;
     end else if (advance) begin
       fetched_valid <= fifo_valid && fifo_ready;
       fetched_entry <= fifo_data;
       staged_valid <= fetched_valid;
       staged_entry <= fetched_entry;
       staged_table <= entry_for_fetched ? ram_data : fetched_table;
-      parse_valid <= staged_valid;
-      parse_entry <= staged_entry;
       parse_table <= entry_for_staged ? ram_data : staged_table;
+      word <= staged_word[9:0];
+      is_marker <= staged_marker;
+      is_header <= staged_header;
+      is_trailer <= staged_trailer;
+      is_pad <= staged_pad;
+      is_sequence <= staged_sequence;
+      is_sample <= staged_sample;
+      is_other <= staged_valid && !staged_marker && !staged_header;
+      is_body <= staged_valid && !staged_marker && !staged_header && !staged_trailer && !staged_pad;
+      is_crc_marker <= staged_marker && staged_entry[13:0] == {2'b00, MARKER_FRAME_DROPPED};
+      is_high_water_marker <= staged_marker && staged_entry[13:0] == {2'b00, MARKER_TRUNCATED};
+      is_saturated <= staged_word[9:0] == 10'd1023;
+      has_front_end_flags <= staged_word[7:0] != 8'd0;
     end else begin
       if (entry_for_fetched) fetched_table <= ram_data;
       if (entry_for_staged) staged_table <= ram_data;
     end
   end
-
-  // ENTRY CLASSES
-  logic [11:0] word;
-  logic        is_marker;
-  logic        is_word;
-  logic        is_sample;
-  logic        is_sequence;
-  logic        is_header;
-  logic        is_trailer;
-  logic        is_pad;
-
-  assign word = parse_entry[11:0];
-  assign is_marker = parse_valid && parse_entry[15:14] == ENTRY_MARKER;
-  assign is_word = parse_valid && parse_entry[15:14] == ENTRY_DATA;
-  assign is_sample = is_word && word[11:10] == 2'b01;
-  assign is_sequence = is_word && word[11:10] == 2'b11;
-  assign is_header = is_word && word[11:8] == 4'b1000;
-  assign is_trailer = is_word && word[11:8] == 4'b1001;
-  assign is_pad = is_word && word[11:9] == 3'b101;
 
   // FRAGMENT STATE
   logic        flushing;
@@ -186,17 +222,85 @@ module sequence_decoder
   logic [9:0]  pedestal;
   logic [11:0] gain;
   logic [15:0] fragment_flags;
+  logic        body_ready;         // fragment open, no header words, no flush pending
 
+  // PARSE DECISIONS
+  // A flush closes the open fragment, and until the next event header only
+  // header words are counted.
   logic        flush_now;
+  logic        normal;             // no flush now or pending
   logic        close_for_flush;
-  logic [15:0] trailer_flags;
+  logic        header_taken;
+  logic        close_for_format;
+  logic        event_start;
+  logic        header_broken;
+  logic        body_open;          // inside a fragment, past its event header
+  logic        body_closed;
+  logic        stray_word;
+  logic        take_marker;
+  logic        take_trailer;
+  logic        pad_late;
+  logic        take_pad;
+  logic        refuse_pad;
+  logic        checking;
+  logic        take_sequence;
+  logic        take_sample;
+  logic        refuse_body;
+
   assign flush_now = flush || flushing;
+  assign normal = !flush && !flushing;
   assign close_for_flush = flush_now && fragment_open;
 
+  assign header_taken = is_header && !flush;
+  assign event_start = header_taken && header_words[1];
+  assign header_broken = normal && header_words != 2'd0 && (is_other || is_marker);
+
+  assign body_open = !flush && body_ready;
+  assign body_closed = normal && header_words == 2'd0 && !fragment_open;
+  assign close_for_format = body_open && is_header;
+  assign stray_word = body_closed && is_other;
+  assign take_marker = body_open && is_marker;
+  assign take_trailer = body_open && is_trailer;
+
+  // Both compares are written as a negated less-than, which maps to the
+  // carry chain alone. Yosys builds <= and >= with an equality term that
+  // adds two LUT levels behind the chain.
+  assign pad_late = has_last_pad && !(last_pad < parse_table[13:0]);
+  assign take_pad = body_open && is_pad && !pad_late;
+  assign refuse_pad = body_open && is_pad && pad_late;
+
+  assign checking = body_open && !resync;
+  assign take_sequence = checking && is_sequence && pad_open && !({1'b0, word} < next_time);
+  assign take_sample = checking && is_sample && sequence_open && !next_time[10];
+  assign refuse_body = checking && is_body && !take_sequence && !take_sample;
+
+  // ITEM FIELDS
+  // Only the item of a valid step needs its kind and data, so they are
+  // picked by the entry class.
+  logic        select_pad;
+  logic        select_sample;
+  logic        select_flags;
+  logic [15:0] item_flags;
+  logic [2:0]  item_kind_next;
+  logic [26:0] item_data_next;
+
+  assign select_pad = normal && is_pad;
+  assign select_sample = normal && is_sample;
+  assign select_flags = !event_start && !select_pad && !select_sample;
+
   always_comb begin
-    trailer_flags = fragment_flags;
-    if (word[7:0] != 8'd0) trailer_flags[FLAG_FRONT_END] = 1'b1;
+    item_flags = fragment_flags;
+    if (!normal) item_flags[FLAG_LOST] = 1'b1;
+    if (normal && is_header) item_flags[FLAG_FORMAT] = 1'b1;
+    if (normal && is_trailer && has_front_end_flags) item_flags[FLAG_FRONT_END] = 1'b1;
   end
+
+  assign item_kind_next = event_start ? ITEM_EVENT_START : select_pad ? ITEM_PAD
+                        : select_sample ? ITEM_SAMPLE : ITEM_EVENT_END;
+  assign item_data_next = ({27{event_start}} & 27'({event_high, word[7:0]}))
+                        | ({27{select_pad}} & 27'({parse_table[13:0], word[8:0]}))
+                        | ({27{select_sample}} & 27'({next_time[9:0], 10'd0, is_saturated, 6'd0}))
+                        | ({27{select_flags}} & 27'(item_flags));
 
   // CORRECTION STAGE REGISTERS
   logic        format_error;   // one cycle per error
@@ -222,6 +326,7 @@ module sequence_decoder
       pedestal <= '0;
       gain <= '0;
       fragment_flags <= '0;
+      body_ready <= 1'b0;
       format_error <= 1'b0;
       correct_valid <= 1'b0;
       correct_kind <= '0;
@@ -229,129 +334,84 @@ module sequence_decoder
       difference <= '0;
       correct_gain <= '0;
     end else begin
-      if (flush) flushing <= 1'b1;
+      if (flush) begin
+        flushing <= 1'b1;
+        body_ready <= 1'b0;
+      end
       format_error <= 1'b0;
 
       if (advance) begin
-        correct_valid <= 1'b0;
-        correct_kind <= ITEM_EVENT_END;
-        correct_data <= 27'(fragment_flags | 16'(1 << FLAG_LOST));
+        correct_valid <= close_for_flush || close_for_format || event_start || take_trailer || take_pad
+                         || take_sample;
+        correct_kind <= item_kind_next;
+        correct_data <= item_data_next;
 
-        // Flush closes the open fragment
-        if (close_for_flush) begin
-          correct_valid <= 1'b1;
-          fragment_open <= 1'b0;
-        end
+        // Every entry loads the sample fields, which only a sample's item uses
+        difference <= {1'b0, word} - {1'b0, pedestal};
+        correct_gain <= gain;
 
-        // Event header
-        if (is_header && !flush) begin
+        // Event header words
+        if (header_taken) begin
           flushing <= 1'b0;
           stray <= 1'b0;
-          case (header_words)
-            2'd0: begin
-              event_high[15:8] <= word[7:0];
-              header_words <= 2'd1;
-              if (fragment_open && !close_for_flush) begin
-                correct_valid <= 1'b1;
-                correct_data <= 27'(fragment_flags | 16'(1 << FLAG_FORMAT));
-                fragment_open <= 1'b0;
-                format_error <= 1'b1;
-              end
-            end
-            2'd1: begin
-              event_high[7:0] <= word[7:0];
-              header_words <= 2'd2;
-            end
-            default: begin
-              header_words <= 2'd0;
-              correct_valid <= 1'b1;
-              correct_kind <= ITEM_EVENT_START;
-              correct_data <= 27'({event_high, word[7:0]});
-              fragment_open <= 1'b1;
-              fragment_flags <= '0;
-              resync <= 1'b0;
-              pad_open <= 1'b0;
-              sequence_open <= 1'b0;
-              has_last_pad <= 1'b0;
-            end
-          endcase
-
-        end else if (flush_now) begin
-          if (is_header) header_words <= '0;
-
-        // Broken event header
-        end else if (header_words != 2'd0 && parse_valid) begin
+          header_words <= header_words == 2'd0 ? 2'd1 : header_words == 2'd1 ? 2'd2 : 2'd0;
+        end else if ((is_header && flush) || header_broken) begin
           header_words <= '0;
-          if (!is_marker) begin
-            stray <= 1'b1;
-            format_error <= 1'b1;
-          end
+        end
+        if (header_taken && header_words == 2'd0) event_high[15:8] <= word[7:0];
+        if (header_taken && header_words == 2'd1) event_high[7:0] <= word[7:0];
 
-        // Markers inside a fragment
-        end else if (is_marker) begin
-          if (fragment_open) begin
-            resync <= 1'b1;
-            case (parse_entry[13:0])
-              {2'b00, MARKER_FRAME_DROPPED}: fragment_flags[FLAG_CRC] <= 1'b1;
-              {2'b00, MARKER_TRUNCATED}: fragment_flags[FLAG_HIGH_WATER] <= 1'b1;
-              default: fragment_flags[FLAG_LOCK_LOST] <= 1'b1;
-            endcase
-          end
+        // Fragment open and close. An open fragment never has header words
+        // counted, because the first of them closes it.
+        body_ready <= event_start || (body_open && !is_header && !is_trailer);
+        if (close_for_flush || close_for_format || take_trailer) fragment_open <= 1'b0;
+        if (event_start) begin
+          fragment_open <= 1'b1;
+          resync <= 1'b0;
+          pad_open <= 1'b0;
+          sequence_open <= 1'b0;
+          has_last_pad <= 1'b0;
+        end
 
-        // Words outside a fragment
-        end else if (parse_valid && !fragment_open) begin
-          if (!stray) format_error <= 1'b1;
-          stray <= 1'b1;
+        // Words outside a fragment or a broken event header
+        if (stray_word || (header_broken && !is_marker)) stray <= 1'b1;
 
-        // Event trailer
-        end else if (is_trailer) begin
-          correct_valid <= 1'b1;
-          correct_data <= 27'(trailer_flags);
-          fragment_open <= 1'b0;
+        // Markers
+        if (take_marker) begin
+          resync <= 1'b1;
+          if (is_crc_marker) fragment_flags[FLAG_CRC] <= 1'b1;
+          else if (is_high_water_marker) fragment_flags[FLAG_HIGH_WATER] <= 1'b1;
+          else fragment_flags[FLAG_LOCK_LOST] <= 1'b1;
+        end
 
-        // Pad header
-        // Both order compares are written as a negated less-than, which
-        // maps to the carry chain alone. Yosys builds <= and >= with an
-        // equality term that adds two LUT levels behind the chain.
-        end else if (is_pad) begin
-          if (has_last_pad && !(last_pad < parse_table[13:0])) begin
-            resync <= 1'b1;
-            if (!resync) begin
-              fragment_flags[FLAG_FORMAT] <= 1'b1;
-              format_error <= 1'b1;
-            end
-          end else begin
-            correct_valid <= 1'b1;
-            correct_kind <= ITEM_PAD;
-            correct_data <= 27'({parse_table[13:0], word[8:0]});
-            resync <= 1'b0;
-            pad_open <= 1'b1;
-            sequence_open <= 1'b0;
-            next_time <= '0;
-            has_last_pad <= 1'b1;
-            last_pad <= parse_table[13:0];
-            pedestal <= parse_table[35:26];
-            gain <= parse_table[25:14];
-          end
+        // Pad headers. The pedestal and gain of a refused pad are never used,
+        // because no sample is taken before the next pad header is.
+        if (is_pad) begin
+          pedestal <= parse_table[35:26];
+          gain <= parse_table[25:14];
+        end
+        if (take_pad) begin
+          resync <= 1'b0;
+          pad_open <= 1'b1;
+          sequence_open <= 1'b0;
+          has_last_pad <= 1'b1;
+          last_pad <= parse_table[13:0];
+          next_time <= '0;
+        end
+        if (refuse_pad || refuse_body) resync <= 1'b1;
+        if ((refuse_pad && !resync) || refuse_body) fragment_flags[FLAG_FORMAT] <= 1'b1;
 
         // Sequences and samples
-        end else if (parse_valid && !resync) begin
-          if (is_sequence && pad_open && !({1'b0, word[9:0]} < next_time)) begin
-            sequence_open <= 1'b1;
-            next_time <= {1'b0, word[9:0]};
-          end else if (is_sample && sequence_open && !next_time[10]) begin
-            correct_valid <= 1'b1;
-            correct_kind <= ITEM_SAMPLE;
-            correct_data <= 27'({next_time[9:0], 10'd0, word[9:0] == 10'd1023, 6'd0});
-            difference <= {1'b0, word[9:0]} - {1'b0, pedestal};
-            correct_gain <= gain;
-            next_time <= next_time + 1'b1;
-          end else begin
-            resync <= 1'b1;
-            fragment_flags[FLAG_FORMAT] <= 1'b1;
-            format_error <= 1'b1;
-          end
+        if (take_sequence) begin
+          sequence_open <= 1'b1;
+          next_time <= {1'b0, word};
         end
+        if (take_sample) next_time <= next_time + 1'b1;
+
+        if (event_start) fragment_flags <= '0;
+
+        format_error <= close_for_format || (header_broken && !is_marker) || (stray_word && !stray)
+                        || (refuse_pad && !resync) || refuse_body;
       end
     end
   end
