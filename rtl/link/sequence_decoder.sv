@@ -52,17 +52,15 @@ module sequence_decoder
   logic        register_read_last;
   logic        register_read_ready;
   logic [35:0] read_hold;
-  logic        lookup;
-  logic        lookup_last;
+  logic        lookup_last;    // a pad header moved into the fetch stage in the last cycle
   logic        lookup_moved;   // the pad header moved on in the cycle after its lookup
   logic        lookup_ready;   // its entry is in ram_data
   logic [35:0] ram_data;
   logic        head_is_pad;
 
-  assign register_read = rst_n && register_turn && !table_store;
+  assign register_read = register_turn && !table_store;
   assign head_is_pad = fifo_data[15:14] == ENTRY_DATA && fifo_data[11:9] == 3'b101;
   assign fifo_ready = rst_n && advance && !(head_is_pad && (register_turn || table_store));
-  assign lookup = fifo_valid && fifo_ready && head_is_pad;
   assign shown_next = register_read ? store_address : shown_address;
 
   ram_sdp_outreg #(.WIDTH(36), .DEPTH(512), .ONE_CLOCK(1)) table_ram (
@@ -90,7 +88,6 @@ module sequence_decoder
       register_read_last <= 1'b0;
       register_read_ready <= 1'b0;
       read_hold <= '0;
-      lookup_last <= 1'b0;
       lookup_moved <= 1'b0;
       lookup_ready <= 1'b0;
     end else begin
@@ -100,7 +97,6 @@ module sequence_decoder
       register_read_last <= register_read;
       register_read_ready <= register_read_last;
       if (register_read_ready) read_hold <= ram_data;
-      lookup_last <= lookup;
       lookup_moved <= lookup_last && advance;
       lookup_ready <= lookup_last;
     end
@@ -112,6 +108,7 @@ module sequence_decoder
   // table register of the stage the header is in, or is moving to, and
   // moves on with it.
   logic        fetched_valid;
+  logic        fetched_moved;
   logic [15:0] fetched_entry;
   logic [35:0] fetched_table;
   logic        staged_valid;
@@ -121,6 +118,10 @@ module sequence_decoder
   logic        entry_for_fetched;
   logic        entry_for_staged;
 
+  // The lookup is known again from the fetch stage a cycle later, which
+  // keeps the FIFO head's decode out of its flip-flop.
+  assign lookup_last = fetched_moved && fetched_valid && fetched_entry[15:14] == ENTRY_DATA
+                       && fetched_entry[11:9] == 3'b101;
   assign entry_for_fetched = lookup_ready && !lookup_moved;
   assign entry_for_staged = lookup_ready && lookup_moved;
 
@@ -162,6 +163,7 @@ module sequence_decoder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetched_valid <= 1'b0;
+      fetched_moved <= 1'b0;
       fetched_entry <= '0;
       fetched_table <= '0;
       staged_valid <= 1'b0;
@@ -183,6 +185,7 @@ module sequence_decoder
       has_front_end_flags <= 1'b0;
     end else if (advance) begin
       fetched_valid <= fifo_valid && fifo_ready;
+      fetched_moved <= 1'b1;
       fetched_entry <= fifo_data;
       staged_valid <= fetched_valid;
       staged_entry <= fetched_entry;
@@ -202,6 +205,7 @@ module sequence_decoder
       is_saturated <= staged_word[9:0] == 10'd1023;
       has_front_end_flags <= staged_word[7:0] != 8'd0;
     end else begin
+      fetched_moved <= 1'b0;
       if (entry_for_fetched) fetched_table <= ram_data;
       if (entry_for_staged) staged_table <= ram_data;
     end
