@@ -87,6 +87,12 @@ module eth_record_sender
   assign record_session = session;
 
   // LAST SESSION ACCEPTED
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0] session_difference;      // borrow set for message_session > session
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign session_difference = {1'b0, session} - {1'b0, message_session};
+
   // Only a power-up clears the number, so a delayed or repeated open of an
   // earlier session is refused after a transport reset. The header takes the
   // new number at once, which is safe because the slots stay hidden until
@@ -147,6 +153,21 @@ module eth_record_sender
   logic        acked_above_low;         // ack_words > sent_words, bits 22:0
   logic        ack_session_ok;
   logic        ack_ok;
+
+  // Magnitude compares take the borrow of a subtraction, one carry chain,
+  // instead of the compare cells' LUT tree of five levels. Equality is an
+  // XOR and OR tree of its own, so it is not merged into such a chain.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic below(input logic [22:0] a, input logic [22:0] b);
+    logic [23:0] difference;
+    difference = {1'b0, a} - {1'b0, b};
+    return difference[23];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic differs(input logic [22:0] a, input logic [22:0] b);
+    return |(a ^ b);
+  endfunction
 
   assign offered_words = message_offset[47:2];
   assign ack_ok = session_open && !open_pending && ack_session_ok && ack_format_ok && ack_above && ack_below;
@@ -246,6 +267,9 @@ module eth_record_sender
   logic        any_complete;
   logic [45:0] send_end;
   logic        send_end_higher;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [46:0] raise_difference;        // borrow set for send_end > high_words
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        behind;                  // two cycles after its pointers
   logic        behind_high;
   logic        behind_low;
@@ -277,6 +301,7 @@ module eth_record_sender
   assign rd_req_addr = request_addr;
   assign rd_req_len = piece;
   assign ring_end_first = ring_end_near && to_ring_end[9:0] < request_left;
+  assign raise_difference = {1'b0, high_words} - {1'b0, send_end};
 
   // The ring returns words only for requests of the fetch under way, the
   // parser takes one on every clock, and a ring reset empties the return
@@ -464,25 +489,25 @@ module eth_record_sender
       ack_stale <= state == APPLY;
       ack_offered <= offered_words;
       ack_format_ok <= message_offset[63:48] == '0 && message_offset[1:0] == '0;
-      ack_above_high <= offered_words[45:23] > ack_words[45:23];
-      ack_equal_high <= offered_words[45:23] == ack_words[45:23];
-      ack_above_low <= offered_words[22:0] >= ack_words[22:0];
-      ack_differs_low <= offered_words[22:0] != ack_words[22:0];
-      ack_below_high <= offered_words[45:23] < high_words[45:23];
-      ack_sent_high <= offered_words[45:23] == high_words[45:23];
-      ack_below_low <= offered_words[22:0] <= high_words[22:0];
-      ack_past_send_high <= offered_words[45:23] > send_words[45:23];
-      ack_send_equal_high <= offered_words[45:23] == send_words[45:23];
-      ack_past_send_low <= offered_words[22:0] > send_words[22:0];
+      ack_above_high <= below(ack_words[45:23], offered_words[45:23]);
+      ack_equal_high <= !differs(offered_words[45:23], ack_words[45:23]);
+      ack_above_low <= !below(offered_words[22:0], ack_words[22:0]);
+      ack_differs_low <= differs(offered_words[22:0], ack_words[22:0]);
+      ack_below_high <= below(offered_words[45:23], high_words[45:23]);
+      ack_sent_high <= !differs(offered_words[45:23], high_words[45:23]);
+      ack_below_low <= !below(high_words[22:0], offered_words[22:0]);
+      ack_past_send_high <= below(send_words[45:23], offered_words[45:23]);
+      ack_send_equal_high <= !differs(offered_words[45:23], send_words[45:23]);
+      ack_past_send_low <= below(send_words[22:0], offered_words[22:0]);
       ack_above <= ack_above_high || (ack_equal_high && ack_above_low);
       ack_below <= ack_below_high || (ack_sent_high && ack_below_low);
       ack_past_send <= ack_past_send_high || (ack_send_equal_high && ack_past_send_low);
-      acked_above_high <= ack_words[45:23] > sent_words[45:23];
-      acked_equal_high <= ack_words[45:23] == sent_words[45:23];
-      acked_above_low <= ack_words[22:0] > sent_words[22:0];
+      acked_above_high <= below(sent_words[45:23], ack_words[45:23]);
+      acked_equal_high <= !differs(ack_words[45:23], sent_words[45:23]);
+      acked_above_low <= below(sent_words[22:0], ack_words[22:0]);
       acked_past_sent <= acked_above_high || (acked_equal_high && acked_above_low);
       ack_advances <= ack_advancing;
-      ack_session_ok <= message_session == session;
+      ack_session_ok <= !(|(message_session ^ session));
       ack_compared <= ack_check && !ack_stale;
       ack_take <= ack_compared && ack_ok;
       ack_refuse <= ack_compared && !ack_ok;
@@ -511,7 +536,7 @@ module eth_record_sender
 
       // Session opens and timeouts are applied between prefetches.
       open_check <= open_valid;
-      open_higher <= message_session > session;
+      open_higher <= session_difference[32];
       apply_open <= 1'b0;
       if (open_check) begin
         if (open_higher) begin
@@ -688,7 +713,7 @@ module eth_record_sender
           send_end <= send_words + 46'(complete_words);
           carried <= received - complete_words;
           received <= received - complete_words;
-          received_next <= received - complete_words + 1'b1;
+          received_next <= received_next - complete_words;
           if (any_complete) state <= RAISE;
           else state <= IDLE;
           if (!any_complete) begin
@@ -706,7 +731,7 @@ module eth_record_sender
         end
 
         RAISE: begin
-          send_end_higher <= send_end > high_words;
+          send_end_higher <= raise_difference[46];
           state <= COMMIT;
         end
 
