@@ -241,6 +241,10 @@ module eth_rx_parser
   logic        request_ok;
   logic [16:0] udp_pseudo;
   logic [15:0] request_length;
+  logic        head_magic;              // payload_head carries MAGIC
+  logic        head_record;             // an acknowledge or open
+  logic        head_request;            // a request of 1 to REQUEST_MAX_OPS operations
+  logic        request_length_ok;       // udp_length == request_length
 
   // The byte is placed in its half of the word as it is taken, from the
   // parity that index will have, so the checksum adders read their own
@@ -297,6 +301,10 @@ module eth_rx_parser
       udp_ok <= 1'b0;
       record_ok <= 1'b0;
       request_ok <= 1'b0;
+      head_magic <= 1'b0;
+      head_record <= 1'b0;
+      head_request <= 1'b0;
+      request_length_ok <= 1'b0;
       request_length <= '0;
       message_session <= '0;
       message_offset <= '0;
@@ -314,6 +322,15 @@ module eth_rx_parser
       request_valid <= 1'b0;
       frame_accepted <= 1'b0;
       frame_ignored <= 1'b0;
+
+      // The head of the payload is loaded at byte 49 and the request length
+      // in SUM, so these flags are settled long before SUM and CHECK read
+      // them, and the message checks take one LUT level there.
+      head_magic <= payload_head[63:48] == MAGIC;
+      head_record <= payload_head[47:40] == TYPE_ACK || payload_head[47:40] == TYPE_OPEN;
+      head_request <= payload_head[47:40] == TYPE_REQUEST && payload_head[39:32] >= 8'd1
+                      && payload_head[39:32] <= 8'(REQUEST_MAX_OPS);
+      request_length_ok <= udp_length == request_length;
 
       case (state)
         RECEIVE: if (take) begin
@@ -382,12 +399,8 @@ module eth_rx_parser
                           && ip_protocol == IP_PROTOCOL_UDP && dst_ip_ok;
           ip_size_ok <= ip_total >= 16'd28 && ip_total <= 16'd1500 && 12'(frame_last) >= ip_frame;
           ip_payload <= ip_total - 16'd20;
-          record_ok <= to_record_port && udp_length >= 16'd24
-                       && payload_head[63:48] == MAGIC
-                       && (payload_head[47:40] == TYPE_ACK || payload_head[47:40] == TYPE_OPEN);
-          request_ok <= to_register_port && payload_head[63:48] == MAGIC
-                        && payload_head[47:40] == TYPE_REQUEST && payload_head[39:32] >= 8'd1
-                        && payload_head[39:32] <= 8'(REQUEST_MAX_OPS);
+          record_ok <= to_record_port && udp_length >= 16'd24 && head_magic && head_record;
+          request_ok <= to_register_port && head_magic && head_request;
           request_length <= 16'd16 + {5'd0, payload_head[39:32], 3'd0};
           state <= FOLD;
         end
@@ -403,7 +416,7 @@ module eth_rx_parser
         CHECK: begin
           udp_fold <= {1'b0, udp_fold[15:0]} + 17'(udp_fold[16]);
           ip_ok <= ip_ok && ip_fold == 17'h0FFFF && length_ok;
-          request_ok <= request_ok && udp_length == request_length;
+          request_ok <= request_ok && request_length_ok;
           state <= VERIFY;
         end
 
@@ -482,6 +495,11 @@ module eth_rx_parser
   assert property (@(posedge clk) disable iff (!rst_n)
     !(check_destination || check_ip_destination || check_ports || check_udp_header) || state == RECEIVE)
     else $error("parser address check after the end of a frame");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (state != SUM || (head_magic == (payload_head[63:48] == MAGIC)
+                      && head_record == (payload_head[47:40] == TYPE_ACK || payload_head[47:40] == TYPE_OPEN)))
+    && (state != CHECK || request_length_ok == (udp_length == request_length)))
+    else $error("parser message flags differ from the payload head or the request length");
   /* verilator lint_on SYNCASYNCNET */
 `endif
 
