@@ -85,6 +85,7 @@ module eth_register_engine
   // and header. Each word is compared in halves as it is registered, and the
   // entry is decided on its header word.
   logic [4:0]  lookup_step;
+  logic        lookup_last;             // lookup_step == 18
   logic [3:0]  word_step [3];
   logic [2:0]  word_valid;
   logic [5:0]  cache_word;              // count field of the word
@@ -128,6 +129,7 @@ module eth_register_engine
   logic [5:0]  operation;
   logic        operation_last;
   logic [3:0]  fetch_step;
+  logic        fetch_last;              // fetch_step == 9
   logic [63:0] operation_word;
   logic        known;                   // operation code 01 or 02
   logic        operation_write;         // operation code 02
@@ -175,6 +177,8 @@ module eth_register_engine
       write_kind <= '0;
       cache_valid <= '0;
       lookup_step <= '0;
+      lookup_last <= 1'b0;
+      fetch_last <= 1'b0;
       word_valid <= '0;
       for (int i = 0; i < 3; i++) word_step[i] <= '0;
       cache_word <= '0;
@@ -195,6 +199,11 @@ module eth_register_engine
       count_executed <= 1'b0;
       count_replayed <= 1'b0;
       reply_bytes <= {count, 3'd0} + 9'd8;
+
+      // The step counters move only in their own states and restart from
+      // zero, so the flags of their last step are compared a cycle early.
+      lookup_last <= lookup_step == 5'd17;
+      fetch_last <= fetch_step == 4'd8;
 
       // Cache write, a cycle behind its state
       write_pending <= 1'b0;
@@ -258,7 +267,7 @@ module eth_register_engine
         // Sixteen reads, then three cycles until the last word is decided
         LOOKUP: begin
           lookup_step <= lookup_step + 1'b1;
-          if (lookup_step == 5'd18) state <= CHOOSE;
+          if (lookup_last) state <= CHOOSE;
         end
 
         CHOOSE: begin
@@ -314,7 +323,7 @@ module eth_register_engine
             known <= operation_word[55:48] == 8'h01 || operation_word[55:48] == 8'h02;
             operation_write <= operation_word[55:48] == 8'h02;
           end
-          if (fetch_step == 4'd9) begin
+          if (fetch_last) begin
             issuing <= 1'b1;
             state <= ISSUE;
           end
@@ -377,6 +386,10 @@ module eth_register_engine
                    && known == (operation_word[63:56] == 8'h01 || operation_word[63:56] == 8'h02)
                    && operation_write == (operation_word[63:56] == 8'h02))
     else $error("engine flags differ from the state or the operation code");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (state != LOOKUP || lookup_last == (lookup_step == 5'd18))
+                   && (state != FETCH || fetch_last == (fetch_step == 4'd9)))
+    else $error("engine last-step flags differ from the step counters");
   /* verilator lint_on SYNCASYNCNET */
 `endif
 
