@@ -71,8 +71,7 @@ module eth_record_sender
   logic [45:0] sent_words;              // end of the highest datagram started on the wire
   logic [24:0] outstanding_words;
   logic        outstanding;             // two cycles after its pointers
-  logic        outstanding_high;
-  logic        outstanding_low;
+  logic        outstanding_differs;     // send_words != ack_words
   logic        open_seen;               // session_open a cycle late
   logic        open_pending;
   logic        apply_open;              // state == APPLY && open_pending
@@ -89,9 +88,11 @@ module eth_record_sender
   // LAST SESSION ACCEPTED
   /* verilator lint_off UNUSEDSIGNAL */
   logic [32:0] session_difference;      // borrow set for message_session > session
+  logic [32:0] session_excess;          // borrow set for session > message_session
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign session_difference = {1'b0, session} - {1'b0, message_session};
+  assign session_excess = {1'b0, message_session} - {1'b0, session};
 
   // Only a power-up clears the number, so a delayed or repeated open of an
   // earlier session is refused after a transport reset. The header takes the
@@ -104,9 +105,9 @@ module eth_record_sender
   end
 
   // ACKNOWLEDGE PIPELINE
-  // An acknowledge is compared in halves of 23 bits in one cycle, the halves
-  // are joined in the next, the result is checked in the third and applied
-  // in the fourth. Session opens and go-back wait until it has settled into
+  // An acknowledge is compared in one cycle, the flags are registered again
+  // in the next, the result is checked in the third and applied in the
+  // fourth. Session opens and go-back wait until it has settled into
   // ack_ptr. The compares run on every cycle against the parser's held
   // fields, so an acknowledge that arrives while an open or go-back changes
   // the pointers is simply checked a cycle later.
@@ -121,14 +122,14 @@ module eth_record_sender
   // see the acknowledge.
   logic        ack_check;
   logic        ack_stale;               // pointers changed under the compare
-  logic        ack_compared;            // halves joined into the range flags
+  logic        ack_compared;            // range flags registered
   logic        ack_take;
   logic        ack_load;                // ack_take && session_open
   logic        ack_restart;             // ack_take && ack_advances
   logic        ack_skip;                // ack_load of an offset past send_words
   logic        ack_refuse;
   logic        ack_advances;
-  logic        ack_advancing;           // offered != acknowledged
+  logic        ack_advancing;           // offered > acknowledged
   logic        ack_settle;
   logic        ack_busy;
   logic [45:0] ack_offered;
@@ -136,43 +137,26 @@ module eth_record_sender
   logic        ack_format_ok;
   logic        ack_above;
   logic        ack_below;
-  logic        ack_above_high;          // offered > acknowledged, bits 45:23
-  logic        ack_equal_high;          // offered == acknowledged, bits 45:23
-  logic        ack_above_low;           // offered >= acknowledged, bits 22:0
-  logic        ack_differs_low;
-  logic        ack_below_high;          // offered < high_words, bits 45:23
-  logic        ack_sent_high;           // offered == high_words, bits 45:23
-  logic        ack_below_low;           // offered <= high_words, bits 22:0
+  logic        ack_above_first;         // offered >= acknowledged, a cycle before ack_above
+  logic        ack_below_first;         // offered <= high_words
   logic        ack_past_send;
-  logic        ack_past_send_high;      // offered > send_words, bits 45:23
-  logic        ack_send_equal_high;     // offered == send_words, bits 45:23
-  logic        ack_past_send_low;       // offered > send_words, bits 22:0
+  logic        ack_past_send_first;     // offered > send_words
   logic        acked_past_sent;         // ack_words > sent_words
-  logic        acked_above_high;        // ack_words > sent_words, bits 45:23
-  logic        acked_equal_high;        // ack_words == sent_words, bits 45:23
-  logic        acked_above_low;         // ack_words > sent_words, bits 22:0
+  logic        acked_past_first;
   logic        ack_session_ok;
   logic        ack_ok;
 
-  // Magnitude compares take the borrow of a subtraction, one carry chain,
-  // instead of the compare cells' LUT tree of five levels. Equality is an
-  // XOR and OR tree of its own, so it is not merged into such a chain.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic below(input logic [22:0] a, input logic [22:0] b);
-    logic [23:0] difference;
-    difference = {1'b0, a} - {1'b0, b};
-    return difference[23];
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  function automatic logic differs(input logic [22:0] a, input logic [22:0] b);
-    return |(a ^ b);
+  // Offsets and pointers are compared by the borrow of a subtraction, one
+  // carry chain and a single LUT level, and unequal values by a borrow in
+  // either direction. Compare cells would map to LUT trees of four to six
+  // levels, which area recovery deepens further.
+  function automatic logic offset_below(input logic [45:0] a, input logic [45:0] b);
+    return 1'(({1'b0, a} - {1'b0, b}) >> 46);
   endfunction
 
   assign offered_words = message_offset[47:2];
   assign ack_ok = session_open && !open_pending && ack_session_ok && ack_format_ok && ack_above && ack_below;
   assign ack_busy = ack_check || ack_compared || ack_take || ack_settle;
-  assign ack_advancing = !(ack_equal_high && !ack_differs_low);
 
   // RESEND TIMER
   // The tick and the saturation flag are registered a cycle ahead, so the
@@ -271,8 +255,7 @@ module eth_record_sender
   logic [46:0] raise_difference;        // borrow set for send_end > high_words
   /* verilator lint_on UNUSEDSIGNAL */
   logic        behind;                  // two cycles after its pointers
-  logic        behind_high;
-  logic        behind_low;
+  logic        behind_first;            // send_words < high_words
   logic [7:0]  block_left;
   logic        block_ending;            // block_left == 1
   logic        block_start;
@@ -297,10 +280,27 @@ module eth_record_sender
   logic [7:0]  word_count_words;        // three words per record
 
 
+  function automatic logic pointer_below(input logic [23:0] a, input logic [23:0] b);
+    return 1'(({1'b0, a} - {1'b0, b}) >> 24);
+  endfunction
+
   assign rd_req_valid = state == FETCH && request_more;
   assign rd_req_addr = request_addr;
   assign rd_req_len = piece;
-  assign ring_end_first = ring_end_near && to_ring_end[9:0] < request_left;
+  assign ring_end_first = ring_end_near && 1'(({1'b0, to_ring_end[9:0]} - {1'b0, request_left}) >> 10);
+
+  // Datagram size limits
+  logic        available_short;         // available < DATAGRAM_MAX_WORDS
+  logic        room_below;              // room[23:0] < DATAGRAM_MAX_WORDS
+  logic        room_under_available;    // room[8:0] < available_capped
+  logic [9:0]  trim_difference;         // reach - carried, borrow in bit 9
+  logic        reach_covered;           // reach <= carried
+
+  assign available_short = pointer_below(available, 24'(DATAGRAM_MAX_WORDS));
+  assign room_below = pointer_below(room[23:0], 24'(DATAGRAM_MAX_WORDS));
+  assign room_under_available = 1'(({1'b0, room[8:0]} - {1'b0, available_capped}) >> 9);
+  assign trim_difference = {1'b0, reach} - {1'b0, carried};
+  assign reach_covered = !1'(({1'b0, carried} - {1'b0, reach}) >> 9);
   assign raise_difference = {1'b0, high_words} - {1'b0, send_end};
 
   // The ring returns words only for requests of the fetch under way, the
@@ -332,8 +332,7 @@ module eth_record_sender
       sent_words <= '0;
       outstanding_words <= '0;
       outstanding <= 1'b0;
-      outstanding_high <= 1'b0;
-      outstanding_low <= 1'b0;
+      outstanding_differs <= 1'b0;
       open_seen <= 1'b0;
       ack_ptr <= '0;
       send_ptr <= '0;
@@ -348,21 +347,13 @@ module eth_record_sender
       ack_format_ok <= 1'b0;
       ack_above <= 1'b0;
       ack_below <= 1'b0;
-      ack_above_high <= 1'b0;
-      ack_equal_high <= 1'b0;
-      ack_above_low <= 1'b0;
-      ack_differs_low <= 1'b0;
-      ack_below_high <= 1'b0;
-      ack_sent_high <= 1'b0;
-      ack_below_low <= 1'b0;
+      ack_above_first <= 1'b0;
+      ack_below_first <= 1'b0;
       ack_past_send <= 1'b0;
-      ack_past_send_high <= 1'b0;
-      ack_send_equal_high <= 1'b0;
-      ack_past_send_low <= 1'b0;
+      ack_past_send_first <= 1'b0;
       acked_past_sent <= 1'b0;
-      acked_above_high <= 1'b0;
-      acked_equal_high <= 1'b0;
-      acked_above_low <= 1'b0;
+      acked_past_first <= 1'b0;
+      ack_advancing <= 1'b0;
       ack_session_ok <= 1'b0;
       ack_advances <= 1'b0;
       ack_settle <= 1'b0;
@@ -432,8 +423,7 @@ module eth_record_sender
       send_end <= '0;
       send_end_higher <= 1'b0;
       behind <= 1'b0;
-      behind_high <= 1'b0;
-      behind_low <= 1'b0;
+      behind_first <= 1'b0;
       block_left <= '0;
       block_ending <= 1'b0;
       block_start <= 1'b1;
@@ -463,14 +453,12 @@ module eth_record_sender
       // Registered views used a cycle or more after their sources change
       outstanding_words <= 25'(send_words - ack_words);
       ack_seen <= ack_words[23:0];
-      outstanding_high <= send_words[45:23] != ack_words[45:23];
-      outstanding_low <= send_words[22:0] != ack_words[22:0];
+      outstanding_differs <= offset_below(send_words, ack_words) || offset_below(ack_words, send_words);
       open_seen <= session_open;
-      outstanding <= open_seen && (outstanding_high || outstanding_low);
+      outstanding <= open_seen && outstanding_differs;
       ack_ptr <= base_ptr + ack_words[23:0];
-      behind_high <= send_words[45:23] != high_words[45:23];
-      behind_low <= send_words[22:0] != high_words[22:0];
-      behind <= behind_high || behind_low;
+      behind_first <= offset_below(send_words, high_words);
+      behind <= behind_first;
       slots_hidden <= open_pending || goback_pending;
       apply_ready <= slots_hidden && (open_pending || !record_busy);
       record_pending <= slot_full[next_send_slot] && !open_pending && !goback_pending
@@ -481,7 +469,8 @@ module eth_record_sender
       buffer_span <= oldest_full ? fill_base - oldest_base : '0;
       buffer_room <= buffer_span < 10'd660;
       fetch_address <= send_ptr[22:0] + 23'(carried);
-      changed <= wr_ptr != waiting_wr_ptr || ack_words[23:0] != waiting_ack;
+      changed <= pointer_below(wr_ptr, waiting_wr_ptr) || pointer_below(waiting_wr_ptr, wr_ptr)
+                 || pointer_below(ack_words[23:0], waiting_ack) || pointer_below(waiting_ack, ack_words[23:0]);
       waiting_fresh <= 1'b0;
 
       // Acknowledges
@@ -489,25 +478,17 @@ module eth_record_sender
       ack_stale <= state == APPLY;
       ack_offered <= offered_words;
       ack_format_ok <= message_offset[63:48] == '0 && message_offset[1:0] == '0;
-      ack_above_high <= below(ack_words[45:23], offered_words[45:23]);
-      ack_equal_high <= !differs(offered_words[45:23], ack_words[45:23]);
-      ack_above_low <= !below(offered_words[22:0], ack_words[22:0]);
-      ack_differs_low <= differs(offered_words[22:0], ack_words[22:0]);
-      ack_below_high <= below(offered_words[45:23], high_words[45:23]);
-      ack_sent_high <= !differs(offered_words[45:23], high_words[45:23]);
-      ack_below_low <= !below(high_words[22:0], offered_words[22:0]);
-      ack_past_send_high <= below(send_words[45:23], offered_words[45:23]);
-      ack_send_equal_high <= !differs(offered_words[45:23], send_words[45:23]);
-      ack_past_send_low <= below(send_words[22:0], offered_words[22:0]);
-      ack_above <= ack_above_high || (ack_equal_high && ack_above_low);
-      ack_below <= ack_below_high || (ack_sent_high && ack_below_low);
-      ack_past_send <= ack_past_send_high || (ack_send_equal_high && ack_past_send_low);
-      acked_above_high <= below(sent_words[45:23], ack_words[45:23]);
-      acked_equal_high <= !differs(ack_words[45:23], sent_words[45:23]);
-      acked_above_low <= below(sent_words[22:0], ack_words[22:0]);
-      acked_past_sent <= acked_above_high || (acked_equal_high && acked_above_low);
+      ack_above_first <= !offset_below(offered_words, ack_words);
+      ack_advancing <= offset_below(ack_words, offered_words);
+      ack_below_first <= !offset_below(high_words, offered_words);
+      ack_past_send_first <= offset_below(send_words, offered_words);
+      ack_above <= ack_above_first;
+      ack_below <= ack_below_first;
+      ack_past_send <= ack_past_send_first;
+      acked_past_first <= offset_below(sent_words, ack_words);
+      acked_past_sent <= acked_past_first;
       ack_advances <= ack_advancing;
-      ack_session_ok <= !(|(message_session ^ session));
+      ack_session_ok <= !session_difference[32] && !session_excess[32];
       ack_compared <= ack_check && !ack_stale;
       ack_take <= ack_compared && ack_ok;
       ack_refuse <= ack_compared && !ack_ok;
@@ -634,16 +615,14 @@ module eth_record_sender
         end
 
         LIMIT: begin
-          // Compares against the 9-bit datagram size test the high bits for zero
-          available_capped <= available[23:9] == '0 && available[8:0] < 9'(DATAGRAM_MAX_WORDS)
-                              ? available[8:0] : 9'(DATAGRAM_MAX_WORDS);
-          room_short <= room[24:9] != '0 ? room[24] : room[8:0] < 9'(DATAGRAM_MAX_WORDS);
+          available_capped <= available_short ? available[8:0] : 9'(DATAGRAM_MAX_WORDS);
+          room_short <= room[24] || room_below;
           if (room[24]) room <= '0;
           state <= CHOOSE;
         end
 
         CHOOSE: begin
-          reach <= room_short && room[8:0] < available_capped ? room[8:0] : available_capped;
+          reach <= room_short && room_under_available ? room[8:0] : available_capped;
           state <= TRIM;
         end
 
@@ -653,8 +632,8 @@ module eth_record_sender
         // below them. The empty flag is a register, so DECIDE and the 48-bit
         // wait snapshot are enabled from it.
         TRIM: begin
-          fetch_length <= reach > carried ? reach - carried : '0;
-          fetch_empty <= reach <= carried;
+          fetch_length <= trim_difference[9] ? '0 : trim_difference[8:0];
+          fetch_empty <= reach_covered;
           state <= DECIDE;
         end
 
@@ -867,7 +846,8 @@ module eth_record_sender
                    state != APPLY || acked_past_sent == (ack_words > sent_words))
     else $error("sender acknowledge flag at APPLY differs from the pointers");
   assert property (@(posedge clk) disable iff (!rst_n)
-                   (!ack_skip || ack_load) && (!ack_ahead || goback_pending) && (!session_open || sent_words <= high_words))
+                   (!ack_skip || ack_load) && (!ack_ahead || goback_pending) && (!session_open || sent_words <= high_words)
+                   && send_words <= high_words)
     else $error("sender skip flags or the highest offset on the wire out of order");
   assert property (@(posedge clk) disable iff (!rst_n)
                    !apply_open || !session_open || ack_ptr == base_ptr + ack_words[23:0])
