@@ -218,13 +218,14 @@ module eth_registers
   // every word to zero. A register read takes the word the scanner writes,
   // so the RAM needs a single read port.
   logic [31:0] bank [COUNTERS];
+  logic        top_ones [COUNTERS];   // bits 31:2 of the word all ones
   logic [1:0]  queued [COUNTERS];
   logic [3:0]  scan;
   logic [3:0]  scan_write;
   logic        clearing;
   logic        write_clear;
   logic [31:0] scan_value;
-  logic        scan_top_ones;     // scan_value[31:2] all ones
+  logic        scan_top_ones;     // top_ones of the word read
   logic [1:0]  scan_events;
   logic        low_carry;         // the low two bits and the events carry
   logic        saturate;
@@ -232,17 +233,18 @@ module eth_registers
   logic [3:0]  sum_index;
 
   // The sum saturates only from a word whose upper 30 bits are all ones, a
-  // flag read beside the word, so the adder's carry out never has to reach
-  // the 32 sum bits.
+  // flag written and read beside the word, so neither the adder's carry out
+  // nor a 30-bit AND behind the RAM read reaches the sum.
   assign low_carry = 3'(scan_value[1:0]) + 3'(scan_events) > 3'd3;
   assign saturate = scan_top_ones && low_carry;
   assign counter_value = counter_read;
 
   always_ff @(posedge tx_clk) begin
     scan_value <= bank[scan];
-    scan_top_ones <= &bank[scan][31:2];
+    scan_top_ones <= top_ones[scan];
     sum_value <= write_clear ? '0 : saturate ? '1 : scan_value + 32'(scan_events);
     bank[sum_index] <= sum_value;
+    top_ones[sum_index] <= &sum_value[31:2];
     if (sum_index == offset[3:0]) counter_read <= sum_value;
   end
 

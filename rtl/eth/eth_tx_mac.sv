@@ -52,6 +52,7 @@ module eth_tx_mac
   state_t      state;
   logic [3:0]  count;
   logic [10:0] length;
+  logic        length_full;             // length >= 59, no padding needed
   logic [31:0] crc;
   logic [7:0]  tx_byte;
   logic        tx_en;
@@ -66,6 +67,7 @@ module eth_tx_mac
       state <= IDLE;
       count <= '0;
       length <= '0;
+      length_full <= 1'b0;
       crc <= '1;
       tx_byte <= '0;
       tx_en <= 1'b0;
@@ -83,6 +85,7 @@ module eth_tx_mac
           tx_byte <= '0;
           count <= '0;
           length <= '0;
+          length_full <= 1'b0;
           crc <= '1;
           if (byte_valid) state <= PREAMBLE;
         end
@@ -100,11 +103,12 @@ module eth_tx_mac
           tx_byte <= byte_data[7:0];
           crc <= crc32_byte(crc, crc_byte);
           length <= length + 1'b1;
+          if (length == 11'd58) length_full <= 1'b1;
           if (!byte_valid) begin
             tx_er <= 1'b1;
             underrun <= 1'b1;
           end else if (byte_data[8]) begin
-            if (length < 11'd59) state <= PAD;
+            if (!length_full) state <= PAD;
             else state <= FCS;
             count <= '0;
           end
@@ -114,7 +118,8 @@ module eth_tx_mac
           tx_byte <= '0;
           crc <= crc32_byte(crc, crc_byte);
           length <= length + 1'b1;
-          if (length == 11'd59) state <= FCS;
+          if (length == 11'd58) length_full <= 1'b1;
+          if (length_full) state <= FCS;
         end
 
         FCS: begin
@@ -136,6 +141,7 @@ module eth_tx_mac
           if (count == 4'd11) begin
             count <= '0;
             length <= '0;
+            length_full <= 1'b0;
             crc <= '1;
             if (byte_valid) state <= PREAMBLE;
             else state <= IDLE;
@@ -144,6 +150,13 @@ module eth_tx_mac
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) length_full == (length >= 11'd59))
+    else $error("transmit MAC length flag differs from the length");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   // RGMII OUTPUT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
