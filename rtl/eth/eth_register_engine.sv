@@ -135,6 +135,7 @@ module eth_register_engine
   logic        operation_write;         // operation code 02
   logic        issuing;                 // state == ISSUE
   logic        waiting;                 // state == WAIT
+  logic        looking;                 // state == LOOKUP
   logic        error;
   logic [31:0] result;
 
@@ -143,7 +144,6 @@ module eth_register_engine
 
   // The parser holds the requester's address while the engine is busy.
   assign reply_port = peer_port;
-  assign busy = state != IDLE;
   assign reply_base = {source, 7'd0};
   // The start and the 57-bit request load of the crossing are enabled from
   // registers only. The code flags are decoded from the byte that is about
@@ -166,6 +166,8 @@ module eth_register_engine
       operation_write <= 1'b0;
       issuing <= 1'b0;
       waiting <= 1'b0;
+      looking <= 1'b0;
+      busy <= 1'b0;
       error <= 1'b0;
       result <= '0;
       victim <= '0;
@@ -218,7 +220,7 @@ module eth_register_engine
                   | ({32{write_kind[5]}} & result);
 
       // Lookup pipeline: address, read latch, output register, registered word
-      word_valid <= {word_valid[1:0], state == LOOKUP && !lookup_step[4]};
+      word_valid <= {word_valid[1:0], looking && !lookup_step[4]};
       word_step[0] <= lookup_step[3:0];
       word_step[1] <= word_step[0];
       word_step[2] <= word_step[1];
@@ -261,13 +263,18 @@ module eth_register_engine
           count <= request_count;
           lookup_step <= '0;
           hit <= 1'b0;
+          looking <= 1'b1;
+          busy <= 1'b1;
           state <= LOOKUP;
         end
 
         // Sixteen reads, then three cycles until the last word is decided
         LOOKUP: begin
           lookup_step <= lookup_step + 1'b1;
-          if (lookup_last) state <= CHOOSE;
+          if (lookup_last) begin
+            looking <= 1'b0;
+            state <= CHOOSE;
+          end
         end
 
         CHOOSE: begin
@@ -371,10 +378,15 @@ module eth_register_engine
 
         SEND: if (reply_done) begin
           reply_pending <= 1'b0;
+          busy <= 1'b0;
           state <= IDLE;
         end
 
-        default: state <= IDLE;
+        default: begin
+          looking <= 1'b0;
+          busy <= 1'b0;
+          state <= IDLE;
+        end
       endcase
     end
   end
@@ -383,6 +395,7 @@ module eth_register_engine
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n)
                    issuing == (state == ISSUE) && waiting == (state == WAIT)
+                   && looking == (state == LOOKUP) && busy == (state != IDLE)
                    && known == (operation_word[63:56] == 8'h01 || operation_word[63:56] == 8'h02)
                    && operation_write == (operation_word[63:56] == 8'h02))
     else $error("engine flags differ from the state or the operation code");
