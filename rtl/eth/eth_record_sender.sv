@@ -251,6 +251,8 @@ module eth_record_sender
   logic        any_complete;
   logic [45:0] send_end;
   logic        send_end_higher;
+  logic        commit_raise;            // COMMIT raises high_words
+  logic [3:0]  commit_slot;             // COMMIT writes this slot's end, one-hot
   /* verilator lint_off UNUSEDSIGNAL */
   logic [46:0] raise_difference;        // borrow set for send_end > high_words
   /* verilator lint_on UNUSEDSIGNAL */
@@ -422,6 +424,8 @@ module eth_record_sender
       any_complete <= 1'b0;
       send_end <= '0;
       send_end_higher <= 1'b0;
+      commit_raise <= 1'b0;
+      commit_slot <= '0;
       behind <= 1'b0;
       behind_first <= 1'b0;
       block_left <= '0;
@@ -548,6 +552,18 @@ module eth_record_sender
       end
 
       if (word_valid) fill_address <= fill_address + 1'b1;
+
+      // The commit of a datagram's end is enabled by flags set in RAISE, so
+      // the wide loads of COMMIT take no state decode.
+      commit_raise <= 1'b0;
+      commit_slot <= '0;
+      if (commit_raise) high_words <= send_end;
+      for (int i = 0; i < 4; i++) begin
+        if (commit_slot[i]) begin
+          slot_end[i] <= send_end;
+          slot_raise[i] <= send_end_higher;
+        end
+      end
 
       case (state)
         // The open or go-back is decided here and applied in the next cycle,
@@ -711,14 +727,13 @@ module eth_record_sender
 
         RAISE: begin
           send_end_higher <= raise_difference[46];
+          commit_raise <= raise_difference[46];
+          commit_slot <= 4'd1 << (fill_slot - 1'b1);
           state <= COMMIT;
         end
 
         default: begin
           send_words <= send_end;
-          if (send_end_higher) high_words <= send_end;
-          slot_end[fill_slot - 1'b1] <= send_end;
-          slot_raise[fill_slot - 1'b1] <= send_end_higher;
           state <= IDLE;
         end
       endcase
@@ -837,6 +852,10 @@ module eth_record_sender
     else $error("sender registered acknowledge enables differ from ack_take");
   assert property (@(posedge clk) disable iff (!rst_n) apply_open == (state == APPLY && open_pending))
     else $error("sender open flag differs from the APPLY state and the pending open");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   commit_slot == (state == COMMIT ? 4'd1 << (fill_slot - 1'b1) : 4'd0)
+                   && commit_raise == (state == COMMIT && send_end_higher))
+    else $error("sender commit flags differ from the COMMIT state and its slot");
   assert property (@(posedge clk) disable iff (!rst_n)
                    apply_ready == $past(slots_hidden && (open_pending || !record_busy)))
     else $error("sender apply flag differs from the hidden slots and the frame on the wire");
