@@ -131,7 +131,7 @@ module eth_record_sender
   logic        ack_advances;
   logic        ack_advancing;           // offered > acknowledged
   logic        ack_settle;
-  logic        ack_busy;
+  logic        ack_busy;                // an acknowledge in the pipeline, registered
   logic [45:0] ack_offered;
   logic [45:0] offered_words;
   logic        ack_format_ok;
@@ -156,7 +156,6 @@ module eth_record_sender
 
   assign offered_words = message_offset[47:2];
   assign ack_ok = session_open && !open_pending && ack_session_ok && ack_format_ok && ack_above && ack_below;
-  assign ack_busy = ack_check || ack_compared || ack_take || ack_settle;
 
   // RESEND TIMER
   // The tick and the saturation flag are registered a cycle ahead, so the
@@ -339,6 +338,7 @@ module eth_record_sender
       ack_ptr <= '0;
       send_ptr <= '0;
       ack_check <= 1'b0;
+      ack_busy <= 1'b0;
       ack_stale <= 1'b0;
       ack_compared <= 1'b0;
       ack_take <= 1'b0;
@@ -497,6 +497,7 @@ module eth_record_sender
       ack_take <= ack_compared && ack_ok;
       ack_refuse <= ack_compared && !ack_ok;
       ack_settle <= ack_take;
+      ack_busy <= ack_valid || ack_check || (ack_compared && ack_ok) || ack_take;
       if (ack_load) ack_words <= ack_offered;
       if (apply_open) ack_words <= '0;
 
@@ -850,6 +851,8 @@ module eth_record_sender
   assert property (@(posedge clk) disable iff (!rst_n)
                    ack_load == (ack_take && session_open) && ack_restart == (ack_take && ack_advances))
     else $error("sender registered acknowledge enables differ from ack_take");
+  assert property (@(posedge clk) disable iff (!rst_n) ack_busy == (ack_check || ack_compared || ack_take || ack_settle))
+    else $error("sender acknowledge busy flag differs from the pipeline");
   assert property (@(posedge clk) disable iff (!rst_n) apply_open == (state == APPLY && open_pending))
     else $error("sender open flag differs from the APPLY state and the pending open");
   assert property (@(posedge clk) disable iff (!rst_n)
