@@ -85,6 +85,7 @@ module eth_register_engine
   // and header. Each word is compared in halves as it is registered, and the
   // entry is decided on its header word.
   logic [4:0]  lookup_step;
+  logic        lookup_last;             // lookup_step == 18
   logic [3:0]  word_step [3];
   logic [2:0]  word_valid;
   logic [5:0]  cache_word;              // count field of the word
@@ -128,11 +129,13 @@ module eth_register_engine
   logic [5:0]  operation;
   logic        operation_last;
   logic [3:0]  fetch_step;
+  logic        fetch_last;              // fetch_step == 9
   logic [63:0] operation_word;
   logic        known;                   // operation code 01 or 02
   logic        operation_write;         // operation code 02
   logic        issuing;                 // state == ISSUE
   logic        waiting;                 // state == WAIT
+  logic        looking;                 // state == LOOKUP
   logic        error;
   logic [31:0] result;
 
@@ -141,7 +144,6 @@ module eth_register_engine
 
   // The parser holds the requester's address while the engine is busy.
   assign reply_port = peer_port;
-  assign busy = state != IDLE;
   assign reply_base = {source, 7'd0};
   // The start and the 57-bit request load of the crossing are enabled from
   // registers only. The code flags are decoded from the byte that is about
@@ -164,6 +166,8 @@ module eth_register_engine
       operation_write <= 1'b0;
       issuing <= 1'b0;
       waiting <= 1'b0;
+      looking <= 1'b0;
+      busy <= 1'b0;
       error <= 1'b0;
       result <= '0;
       victim <= '0;
@@ -175,6 +179,8 @@ module eth_register_engine
       write_kind <= '0;
       cache_valid <= '0;
       lookup_step <= '0;
+      lookup_last <= 1'b0;
+      fetch_last <= 1'b0;
       word_valid <= '0;
       for (int i = 0; i < 3; i++) word_step[i] <= '0;
       cache_word <= '0;
@@ -196,6 +202,11 @@ module eth_register_engine
       count_replayed <= 1'b0;
       reply_bytes <= {count, 3'd0} + 9'd8;
 
+      // The step counters move only in their own states and restart from
+      // zero, so the flags of their last step are compared a cycle early.
+      lookup_last <= lookup_step == 5'd17;
+      fetch_last <= fetch_step == 4'd8;
+
       // Cache write, a cycle behind its state
       write_pending <= 1'b0;
       write_kind <= '0;
@@ -209,7 +220,7 @@ module eth_register_engine
                   | ({32{write_kind[5]}} & result);
 
       // Lookup pipeline: address, read latch, output register, registered word
-      word_valid <= {word_valid[1:0], state == LOOKUP && !lookup_step[4]};
+      word_valid <= {word_valid[1:0], looking && !lookup_step[4]};
       word_step[0] <= lookup_step[3:0];
       word_step[1] <= word_step[0];
       word_step[2] <= word_step[1];
@@ -252,13 +263,18 @@ module eth_register_engine
           count <= request_count;
           lookup_step <= '0;
           hit <= 1'b0;
+          looking <= 1'b1;
+          busy <= 1'b1;
           state <= LOOKUP;
         end
 
         // Sixteen reads, then three cycles until the last word is decided
         LOOKUP: begin
           lookup_step <= lookup_step + 1'b1;
-          if (lookup_step == 5'd18) state <= CHOOSE;
+          if (lookup_last) begin
+            looking <= 1'b0;
+            state <= CHOOSE;
+          end
         end
 
         CHOOSE: begin
@@ -314,7 +330,7 @@ module eth_register_engine
             known <= operation_word[55:48] == 8'h01 || operation_word[55:48] == 8'h02;
             operation_write <= operation_word[55:48] == 8'h02;
           end
-          if (fetch_step == 4'd9) begin
+          if (fetch_last) begin
             issuing <= 1'b1;
             state <= ISSUE;
           end
@@ -362,10 +378,15 @@ module eth_register_engine
 
         SEND: if (reply_done) begin
           reply_pending <= 1'b0;
+          busy <= 1'b0;
           state <= IDLE;
         end
 
-        default: state <= IDLE;
+        default: begin
+          looking <= 1'b0;
+          busy <= 1'b0;
+          state <= IDLE;
+        end
       endcase
     end
   end
@@ -374,9 +395,14 @@ module eth_register_engine
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n)
                    issuing == (state == ISSUE) && waiting == (state == WAIT)
+                   && looking == (state == LOOKUP) && busy == (state != IDLE)
                    && known == (operation_word[63:56] == 8'h01 || operation_word[63:56] == 8'h02)
                    && operation_write == (operation_word[63:56] == 8'h02))
     else $error("engine flags differ from the state or the operation code");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (state != LOOKUP || lookup_last == (lookup_step == 5'd18))
+                   && (state != FETCH || fetch_last == (fetch_step == 4'd9)))
+    else $error("engine last-step flags differ from the step counters");
   /* verilator lint_on SYNCASYNCNET */
 `endif
 
