@@ -99,6 +99,17 @@ module buffer_registers #(
   logic                 end_pending;
   logic [RING_LOG2-1:0] request_end;
   logic [PTR-1:0]       send_pointer;
+  logic [PTR:0]         peak_margin;   // peak - fill, negative when fill is higher
+  logic [RING_LOG2:0]   end_margin;    // write pointer - request end, negative when the end is ahead
+  logic [PTR:0]         write_ahead;   // ack_q - write_q, negative when the ring holds words
+  logic [PTR:0]         ack_ahead;     // write_q - ack_q
+
+  // The compares are written as subtractions, so that each is one carry
+  // chain rather than a tree of LUTs
+  assign peak_margin = {1'b0, peak} - {1'b0, fill};
+  assign end_margin = {1'b0, write_q[RING_LOG2-1:0]} - {1'b0, request_end};
+  assign write_ahead = {1'b0, ack_q} - {1'b0, write_q};
+  assign ack_ahead = {1'b0, write_q} - {1'b0, ack_q};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,13 +120,13 @@ module buffer_registers #(
       request_end <= '0;
       send_pointer <= '0;
     end else begin
-      empty <= write_q == ack_q;
-      fill <= write_q - ack_q;
-      if (clear || fill > peak) peak <= fill;
+      empty <= !write_ahead[PTR] && !ack_ahead[PTR];
+      fill <= ack_ahead[PTR-1:0];
+      if (clear || peak_margin[PTR]) peak <= fill;
       end_pending <= taken_q;
       if (taken_q) request_end <= request_base + RING_LOG2'(request_length);
       if (end_pending)
-        send_pointer <= {write_q[PTR-1] ^ (request_end > write_q[RING_LOG2-1:0]), request_end};
+        send_pointer <= {write_q[PTR-1] ^ end_margin[RING_LOG2], request_end};
     end
   end
 
@@ -128,6 +139,11 @@ module buffer_registers #(
   logic                wait_step;
   logic [31:0]         busy_time;
   logic [31:0]         wait_time;
+  logic [32:0]         busy_time_next;   // carry set when busy_time is saturated
+  logic [32:0]         wait_time_next;
+
+  assign busy_time_next = {1'b0, busy_time} + 1'b1;
+  assign wait_time_next = {1'b0, wait_time} + 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,8 +161,8 @@ module buffer_registers #(
         wait_clocks <= wait_clocks == PRESCALE'(CLOCKS_PER_US - 1) ? '0 : wait_clocks + 1'b1;
         wait_step <= wait_clocks == PRESCALE'(CLOCKS_PER_US - 1);
       end
-      if (busy_step && busy_time != '1) busy_time <= busy_time + 1'b1;
-      if (wait_step && wait_time != '1) wait_time <= wait_time + 1'b1;
+      if (busy_step && !busy_time_next[32]) busy_time <= busy_time_next[31:0];
+      if (wait_step && !wait_time_next[32]) wait_time <= wait_time_next[31:0];
     end
   end
 
