@@ -173,9 +173,16 @@ module sdram_buffer #(
   logic [24:0]    ack_in_sdram;       // ack_ahead and ack_ptr
   logic [PTR-1:0] ack_candidate;
   logic           ack_valid;
+  logic           ack_matches;        // the sender's pointer equalled the kept one
   logic           ack_synced;         // the sender has offered the kept pointer
+  logic           ack_differs;        // ack_value is not the kept pointer
   logic [1:0]     ack_moved;          // pointer moved one and two cycles ago
   logic           ack_update;
+  logic [PTR:0]   ack_below;          // ack_candidate - ack_pointer with its borrow
+  logic [PTR:0]   ack_above;          // ack_pointer - ack_candidate
+  logic [PTR:0]   ack_room;           // ack_span - ack_offset, negative past the written words
+  logic [PTR:0]   seen_below;         // ack_seen - ack_pointer
+  logic [PTR:0]   seen_above;
   logic [PTR-1:0] ack_seen;
   logic [PTR-1:0] ack_offset;         // sender's pointer past the kept one
   logic [PTR-1:0] ack_span;           // written words past the kept one
@@ -203,6 +210,14 @@ module sdram_buffer #(
   );
 
   assign ack_candidate = ack_in_sdram[PTR-1:0];
+
+  // The pointer compares are the borrows of subtractions, one carry chain
+  // each, instead of trees of LUTs
+  assign ack_below = {1'b0, ack_candidate} - {1'b0, ack_pointer};
+  assign ack_above = {1'b0, ack_pointer} - {1'b0, ack_candidate};
+  assign ack_room = {1'b0, ack_span} - {1'b0, ack_offset};
+  assign seen_below = {1'b0, ack_seen} - {1'b0, ack_pointer};
+  assign seen_above = {1'b0, ack_pointer} - {1'b0, ack_seen};
   assign ack_update = ack_valid && ack_moved == '0;
 
   // CONTROLLER STATE
@@ -551,7 +566,9 @@ module sdram_buffer #(
       ack_pointer <= '0;
       free_pointer <= '0;
       ack_valid <= 1'b0;
+      ack_matches <= 1'b0;
       ack_synced <= 1'b0;
+      ack_differs <= 1'b0;
       ack_moved <= '0;
       ack_seen <= '0;
       ack_offset <= '0;
@@ -602,14 +619,19 @@ module sdram_buffer #(
       // equals the kept one, which a restarted sender takes from ack_held.
       // Its reset value or a pointer into a ring that was reset would
       // otherwise pass the range check once the ring wraps or refills.
+      // The compare is registered, so the pointer is taken a cycle later.
+      ack_matches <= !ack_below[PTR] && !ack_above[PTR] && read_rst_n;
       if (!read_rst_n) ack_synced <= 1'b0;
-      else if (ack_candidate == ack_pointer) ack_synced <= 1'b1;
+      else if (ack_matches) ack_synced <= 1'b1;
       ack_seen <= ack_candidate;
-      ack_offset <= ack_candidate - ack_pointer;
+      ack_offset <= ack_below[PTR-1:0];
       ack_span <= write_published - ack_pointer;
-      ack_valid <= ack_offset <= ack_span && ack_synced && read_rst_n;
+      ack_valid <= !ack_room[PTR] && ack_synced && read_rst_n;
       ack_value <= ack_seen;
-      ack_moved <= {ack_moved[0], ack_update && ack_value != ack_pointer};
+      // The kept pointer does not move in the cycle before an update, so
+      // ack_differs may compare with its value of that cycle
+      ack_differs <= seen_below[PTR] || seen_above[PTR];
+      ack_moved <= {ack_moved[0], ack_update && ack_differs};
       if (ack_update) ack_pointer <= ack_value;
 
       // A pointer that the sender flags as ahead of its send pointer is kept
@@ -846,6 +868,8 @@ module sdram_buffer #(
   assign bus_free = phase_ready && gap_zero && !column_now && act_spaced;
 
   /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n) ack_update |-> ack_differs == (ack_value != ack_pointer))
+    else $error("ack_differs differs from the pointer compare");
   assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
                    data_wanted == (data_active && wanted[0]) && data_last == (data_active && data_now == 3'd7))
     else $error("data phase flags differ from the data phase");
