@@ -251,6 +251,7 @@ module sdram_buffer #(
   logic [PTR-1:0] column_base;
   logic [BURST-1:0] write_mask;     // wanted words of the burst
   logic [BURST-1:0] read_mask;
+  logic [BURST-1:0] read_lower;     // words from read_offset on
 
   // Write data phase, one clock ahead of the write data register
   logic        data_active;
@@ -264,8 +265,7 @@ module sdram_buffer #(
   logic [31:0] staged_word;
   logic [3:0]  staged_mask;
   logic        staged_drive;
-  logic        popped;              // a word left the block FIFO last cycle
-  logic        popped_last;
+  logic        popped_end_valid;    // the last word of a block left the block FIFO last cycle
   logic [PTR-1:0] popped_end;       // ring address after that word
   logic [PTR-1:0] published_now;
   logic [RETURN_LOG2:0] chosen;     // words chosen for bursts, running count
@@ -324,17 +324,18 @@ module sdram_buffer #(
   logic [RETURN_LOG2:0] return_fill_q;
   logic [10:0]          in_flight_q;
   logic [RETURN_LOG2:0] available_q;
-  logic [PTR-1:0]       room_q;
-  logic [11:0]          read_room_q;
+  logic [RETURN_LOG2:0] available_next;
   logic [PTR-1:0]       write_next;       // addresses after the chosen burst
-  logic [2:0]           write_final;      // last wanted word of the chosen burst
-  logic [2:0]           read_final;
+  logic [BURST-1:0]     write_upper;      // words up to the last wanted one of the chosen burst
+  logic [BURST-1:0]     read_upper;
   logic [PTR-1:0]       read_next;
   logic [9:0]           read_left;
+  logic                 read_ends;        // read_left is zero
 
   // Room is asked for a whole burst of eight, so the last seven words before
-  // the free pointer may stay unused until the next acknowledge.
-  logic available_eight;
+  // the free pointer may stay unused until the next acknowledge. The compares
+  // are registered beside the values they test.
+  logic available_any;
   logic room_eight;
   logic read_room_eight;
 
@@ -344,22 +345,35 @@ module sdram_buffer #(
   // them, to keep the compares out of the address adders.
   logic write_fills;                // the rest of the group is written
   logic read_fills;
+  // Words and offset added, and the sums less eight, negative when the burst
+  // ends short. Each compare is the sign of a carry chain, so that it stays
+  // two levels whatever the mapping does with the logic around it.
+  logic [RETURN_LOG2+1:0] write_sum;
+  logic [RETURN_LOG2+1:0] write_over;
+  logic [2:0]  write_final;         // last wanted word of the chosen burst
+  logic [10:0] read_sum;
+  logic [10:0] read_over;
+  logic [10:0] read_beyond;         // read_sum - 9, negative when the request ends with the burst
+  logic [2:0]  read_final;
   logic [PTR-4:0] write_group_next;
   logic [PTR-4:0] read_group_next;
 
-  assign write_fills = available_eight || available_q[3:0] >= 4'(BURST - write_offset);
+  assign write_sum = (RETURN_LOG2+2)'(available_q) + (RETURN_LOG2+2)'(write_offset);
+  assign write_over = write_sum - (RETURN_LOG2+2)'(BURST);
+  assign write_fills = !write_over[RETURN_LOG2+1];
+  assign write_final = write_fills ? 3'd7 : 3'(write_sum[2:0] - 3'd1);
   assign write_words_now = write_fills ? 4'(BURST - write_offset) : available_q[3:0];
-  assign write_possible_now = available_q != '0 && room_eight;
-  // The rest of the burst fits when eight or more words remain, so only the
-  // low three bits of the count need a compare
-  assign read_fills = read_remaining[9:3] != '0 || 4'(read_remaining[2:0]) >= 4'(BURST) - 4'(read_offset);
+  assign write_possible_now = available_any && room_eight;
+  assign read_sum = 11'(read_remaining) + 11'(read_offset);
+  assign read_over = read_sum - 11'(BURST);
+  assign read_beyond = read_sum - 11'(BURST + 1);
+  assign read_fills = !read_over[10];
+  assign read_final = read_fills ? 3'd7 : 3'(read_sum[2:0] - 3'd1);
   assign read_words_now = read_fills ? 4'(BURST - read_offset) : 4'(read_remaining);
   assign write_group_next = write_address[PTR-1:3] + 1'b1;
   assign read_group_next = read_address[PTR-1:3] + 1'b1;
   assign read_possible_now = read_active && read_room_eight;
-  assign available_eight = available_q >= (RETURN_LOG2+1)'(BURST);
-  assign room_eight = room_q >= PTR'(BURST);
-  assign read_room_eight = read_room_q >= 12'(BURST);
+  assign available_next = fill_q - reserved_q;
 
   always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
     if (!sdram_rst_n) begin
@@ -369,38 +383,42 @@ module sdram_buffer #(
       return_fill_q <= '0;
       in_flight_q <= '0;
       available_q <= '0;
-      room_q <= '0;
-      read_room_q <= '0;
+      available_any <= 1'b0;
+      room_eight <= 1'b0;
+      read_room_eight <= 1'b0;
       write_words <= '0;
       write_possible <= 1'b0;
       read_words <= '0;
       read_possible <= 1'b0;
       write_next <= '0;
       read_next <= '0;
-      write_final <= '0;
-      read_final <= '0;
+      write_upper <= '0;
+      read_upper <= '0;
       read_left <= '0;
+      read_ends <= 1'b1;
     end else begin
       fill_q <= block_fill;
       reserved_q <= chosen - taken;
       used_q <= ring_used;
       return_fill_q <= return_fill;
       in_flight_q <= read_issued - read_returned;
-      available_q <= fill_q - reserved_q;
-      room_q <= PTR'(RING_WORDS) - used_q;
-      read_room_q <= 12'(1 << RETURN_LOG2) - 12'(return_fill_q) - 12'(in_flight_q);
+      available_q <= available_next;
+      available_any <= available_next != '0;
+      room_eight <= PTR'(PTR'(RING_WORDS) - used_q) >= PTR'(BURST);
+      read_room_eight <= 12'(12'(1 << RETURN_LOG2) - 12'(return_fill_q) - 12'(in_flight_q)) >= 12'(BURST);
       write_words <= write_words_now;
       write_possible <= write_possible_now && write_rst_n;
       read_words <= read_words_now;
       read_possible <= read_possible_now && read_rst_n;
       // Short of the group end, the words and the offset stay below eight
-      write_next <= write_fills ? {write_group_next, 3'b000}
-                                : {write_address[PTR-1:3], write_offset + available_q[2:0]};
-      write_final <= write_fills ? 3'd7 : 3'(write_offset + available_q[2:0] - 3'd1);
-      read_final <= read_fills ? 3'd7 : 3'(read_offset + read_remaining[2:0] - 3'd1);
-      read_next <= read_fills ? {read_group_next, 3'b000}
-                              : {read_address[PTR-1:3], read_offset + read_remaining[2:0]};
-      read_left <= read_fills ? read_remaining + 10'(read_offset) - 10'(BURST) : '0;
+      write_next <= write_fills ? {write_group_next, 3'b000} : {write_address[PTR-1:3], write_sum[2:0]};
+      write_upper <= BURST'('1) >> (3'd7 - write_final);
+      read_upper <= BURST'('1) >> (3'd7 - read_final);
+      read_next <= read_fills ? {read_group_next, 3'b000} : {read_address[PTR-1:3], read_sum[2:0]};
+      read_left <= read_fills ? read_over[9:0] : '0;
+      // read_left is zero exactly when the words and the offset add up to
+      // eight or less
+      read_ends <= read_beyond[10];
     end
   end
 
@@ -491,18 +509,33 @@ module sdram_buffer #(
     end
   end
 
-  // Masks of the wanted words, selected at the start like the burst address
-  assign write_mask = (BURST'('1) << write_offset) & (BURST'('1) >> (3'd7 - write_final));
-  assign read_mask = (BURST'('1) << read_offset) & (BURST'('1) >> (3'd7 - read_final));
+  // Masks of the wanted words, selected at the start like the burst address.
+  // The data phase terms are kept as nets of their own, so that the mapping
+  // cannot spread them over more levels.
+  (* keep *) logic data_start;
+  (* keep *) logic [BURST-1:0] burst_mask;
+  (* keep *) logic [BURST-1:0] wanted_kept;   // wanted without a start
+  (* keep *) logic write_first;                // a write burst wants its word 0
+  (* keep *) logic wanted_more;                // the data phase goes on to a wanted word
+  (* keep *) logic write_rewind;
+
+  assign write_mask = (BURST'('1) << write_offset) & write_upper;
+  assign read_mask = read_lower & read_upper;
+  assign data_start = data_write || data_read;
+  assign burst_mask = write_possible ? write_mask : read_mask;
+  assign wanted_kept = data_active ? wanted >> 1 : wanted;
 
   // WRITE DATA
   // The data phase runs a clock ahead of the WRITE, so the FIFO output goes
   // into staged_word beside the FIFO and reaches dq_word as a plain wire.
+  // A start with write_possible is a write.
   assign block_pop = data_wanted && block_valid;
-  assign data_wanted_next = data_write || data_read ? data_write && write_offset == '0
-                                                    : data_active && data_now != 3'd7 && wanted[1];
+  assign write_first = write_possible && write_offset == '0;
+  assign wanted_more = data_active && !data_last && wanted[1];
+  assign data_wanted_next = data_start ? write_first : wanted_more;
   assign taken_next = taken + (RETURN_LOG2+1)'(data_wanted);
-  assign published_now = popped && popped_last ? popped_end : write_published;
+  assign published_now = popped_end_valid ? popped_end : write_published;
+  assign write_rewind = !write_rst_n || (data_last && (data_broken || (data_wanted && !block_pop)));
 
   // READ CAPTURE
   logic [31:0] read_relay;
@@ -556,8 +589,7 @@ module sdram_buffer #(
       staged_word <= '0;
       staged_mask <= 4'hF;
       staged_drive <= 1'b0;
-      popped <= 1'b0;
-      popped_last <= 1'b0;
+      popped_end_valid <= 1'b0;
       popped_end <= '0;
       chosen <= '0;
       taken <= '0;
@@ -577,6 +609,7 @@ module sdram_buffer #(
       free_in_sdram <= '0;
       read_active <= 1'b0;
       read_address <= '0;
+      read_lower <= '1;
       read_remaining <= '0;
       read_issued <= '0;
       read_returned <= '0;
@@ -710,8 +743,9 @@ module sdram_buffer #(
 
       if (engine_read) begin
         read_address <= read_next;
+        read_lower <= BURST'('1) << read_next[2:0];
         read_remaining <= read_left;
-        if (read_left == '0) read_active <= 1'b0;
+        if (read_ends) read_active <= 1'b0;
       end
 
       // Column command with auto precharge
@@ -724,13 +758,12 @@ module sdram_buffer #(
       if (engine_write) chosen <= chosen + (RETURN_LOG2+1)'(write_words);
       taken <= taken_next;
       data_wanted <= data_wanted_next;
-      data_last <= !(data_write || data_read) && data_active && data_now == 3'd6;
+      data_last <= !data_start && data_active && data_now == 3'd6;
       staged_drive <= data_active;
       if (data_active) begin
         staged_word <= block_word;
         staged_mask <= block_pop ? 4'h0 : 4'hF;
         if (data_wanted && !block_pop) data_broken <= 1'b1;
-        wanted <= wanted >> 1;
         data_now <= data_now + 1'b1;
         if (data_now == 3'd7) data_active <= 1'b0;
       end
@@ -744,15 +777,14 @@ module sdram_buffer #(
 
       // The block FIFO's EBR output goes straight into registers, so a block
       // end is published a cycle after its last word left the FIFO
-      popped <= block_pop;
-      popped_last <= block_word_last;
+      popped_end_valid <= block_pop && block_word_last;
       popped_end <= data_base_now + PTR'(data_now) + 1'b1;
       write_published <= published_now;
 
       // Burst words and data phase, loaded with the ACTIVATE. The last word
       // of the burst before may still be under way.
-      if (data_write || data_read) begin
-        wanted <= write_possible ? write_mask : read_mask;
+      wanted <= data_start ? burst_mask : wanted_kept;
+      if (data_start) begin
         data_active <= data_write;
         data_now <= '0;
         data_base_now <= {burst_address[PTR-1:3], 3'b000};
@@ -760,7 +792,7 @@ module sdram_buffer #(
       end
 
       // A block cut short by a core-side reset is written again from its start
-      if (!write_rst_n || (data_last && (data_broken || (data_wanted && !block_pop)))) begin
+      if (write_rewind) begin
         write_address <= published_now;
         chosen <= taken_next;
       end
@@ -769,6 +801,7 @@ module sdram_buffer #(
       if (!read_active && request_valid && read_rst_n) begin
         read_active <= request_len != '0;
         read_address <= PTR'(request_addr[RING_LOG2-1:0]);
+        read_lower <= BURST'('1) << request_addr[2:0];
         read_remaining <= request_len;
       end
 
@@ -811,8 +844,8 @@ module sdram_buffer #(
     .reg_req, .reg_addr, .reg_write, .reg_ack, .reg_rdata, .reg_error,
     .initialised(phase_ready), .write_pointer(write_published), .ack_pointer,
     .request_taken(request_valid && request_pop), .request_addr(request_addr[RING_LOG2-1:0]),
-    .request_len, .block_written(popped && popped_last),
-    .block_waiting(available_q != '0 && !room_eight),
+    .request_len, .block_written(popped_end_valid),
+    .block_waiting(available_any && !room_eight),
     .reserve_busy(reserve_busy_sync), .refused_toggle(refused_toggle_sync)
   );
 
@@ -868,8 +901,14 @@ module sdram_buffer #(
   assign bus_free = phase_ready && gap_zero && !column_now && act_spaced;
 
   /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
+                   available_any == (available_q != '0) && read_ends == (read_left == '0))
+    else $error("burst choice flags differ from their compares");
   assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n) ack_update |-> ack_differs == (ack_value != ack_pointer))
     else $error("ack_differs differs from the pointer compare");
+  assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
+                   read_lower == BURST'('1) << read_offset)
+    else $error("read_lower differs from the read offset");
   assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
                    data_wanted == (data_active && wanted[0]) && data_last == (data_active && data_now == 3'd7))
     else $error("data phase flags differ from the data phase");
