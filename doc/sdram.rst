@@ -80,8 +80,8 @@ Controller pipeline
 
 The controller decides on registers only and reaches the pins through two
 more registers, so no logic lies between a decision and the pins. The start
-of a burst is one LUT after registers: the burst choice (``write_possible``,
-``read_possible``), the engine resets and a flag (``write_allowed``,
+of a burst is one LUT after registers: a burst choice flag that holds the
+engine reset (``write_go``, ``read_go``) and a flag (``write_allowed``,
 ``read_allowed``) that holds every other term. That flag covers the
 initialisation phase, the refresh or mode gap, the pending refresh, the
 ACTIVATE spacing and the bank of the chosen burst, and it is loaded a clock

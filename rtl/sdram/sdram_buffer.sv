@@ -71,6 +71,7 @@ module sdram_buffer #(
   localparam int READ_TO_WRITE = 12;        // read data off the bus before write data
   localparam int SAME_BANK = 13;            // tRCD + burst + tWR + tRP after a write
   localparam int ALL_IDLE = 13;
+  localparam int LONGEST = SAME_BANK > ALL_IDLE ? SAME_BANK : ALL_IDLE;
 
   localparam logic [3:0] CMD_NOP = 4'b0111;
   localparam logic [3:0] CMD_ACTIVE = 4'b0011;
@@ -226,24 +227,24 @@ module sdram_buffer #(
   } phase_t;
 
   phase_t      phase;
-  logic        phase_ready;
+  logic        ready_now;           // phase is READY
+  logic        phase_ready;         // phase was READY a cycle ago
   logic [15:0] wait_count;
   logic        wait_done;           // wait_count is zero
+  logic [16:0] wait_margin;         // wait_count - 2, negative on the last count
   logic [3:0]  init_refreshes;
   logic [3:0]  init_command;        // issued a cycle after the phase logic chose it
   logic [11:0] init_address;
   logic        init_load;
   logic [$clog2(REFRESH_CYCLES+1)-1:0] refresh_count;
+  logic        refresh_zero;        // refresh_count is zero
   logic        refresh_due;
-  logic [3:0]  since_active;        // saturates at 15
-  logic        act_spaced;          // since_active at least ACT_TO_ACT
-  logic        turn_spaced;         // at least READ_TO_WRITE
-  logic        bank_spaced;         // at least SAME_BANK
-  logic        idle_spaced;         // at least ALL_IDLE
+  logic [LONGEST:1] elapsed;        // bit k: k or more cycles since the last ACTIVATE
   logic        last_read;
   logic [1:0]  last_bank;
   logic [2:0]  gap;                  // cycles left after REFRESH or MODE
-  logic        gap_zero;
+  logic [2:0]  gap_next;
+  logic        gap_low;             // gap is at most one
 
   // Column command two cycles after its ACTIVATE
   logic [1:0]  column_pipe;
@@ -296,8 +297,8 @@ module sdram_buffer #(
   logic        write_possible;
   logic [3:0]  read_words;
   logic        read_possible;
-  logic        start_write;         // command and spacing registers
-  logic        start_read;
+  (* keep *) logic start_write;     // command and spacing registers
+  (* keep *) logic start_read;
   logic        engine_write;        // address and count registers
   logic        engine_read;
   logic        data_write;          // data phase registers
@@ -431,67 +432,72 @@ module sdram_buffer #(
   assign burst_address = write_possible ? write_address : read_address;
   assign burst_bank = burst_address[4:3];
 
-  assign start_write = write_allowed[0] && write_possible && write_rst_n;
-  assign start_read = read_allowed[0] && read_possible && !write_possible && read_rst_n;
-  assign engine_write = write_allowed[1] && write_possible && write_rst_n;
-  assign engine_read = read_allowed[1] && read_possible && !write_possible && read_rst_n;
-  assign data_write = write_allowed[2] && write_possible && write_rst_n;
-  assign data_read = read_allowed[2] && read_possible && !write_possible && read_rst_n;
+  // write_go equals write_possible && write_rst_n, and read_go equals
+  // read_possible && !write_possible && read_rst_n. Each is cleared by its
+  // engine reset directly, so every start term is a two-input AND.
+  logic write_go;
+  logic read_go;
 
-  logic phase_ready_next;
-  logic gap_zero_next;
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge sdram_clk or negedge write_rst_n) begin
+    if (!write_rst_n) write_go <= 1'b0;
+    else write_go <= write_possible_now;
+  end
+
+  always_ff @(posedge sdram_clk or negedge read_rst_n) begin
+    if (!read_rst_n) read_go <= 1'b0;
+    else read_go <= read_possible_now && !(write_possible_now && write_rst_n);
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
+  assign start_write = write_allowed[0] && write_go;
+  assign start_read = read_allowed[0] && read_go;
+  assign engine_write = write_allowed[1] && write_go;
+  assign engine_read = read_allowed[1] && read_go;
+  assign data_write = write_allowed[2] && write_go;
+  assign data_read = read_allowed[2] && read_go;
+
+  // The keep attributes hold these terms as nets of their own, so that the
+  // LUT mapping cannot spread each register input over more levels
   logic refresh_due_next;
-  logic act_spaced_next;
-  logic turn_spaced_next;
-  logic bank_spaced_next;
-  logic idle_spaced_next;
-  logic act_spaced_kept;
-  logic turn_spaced_kept;
-  logic bank_spaced_kept;
-  logic idle_spaced_kept;
-  logic bus_free_kept;
-  logic burst_free_kept;
-  logic start_any;
+  (* keep *) logic burst_free_kept;
+  (* keep *) logic refresh_free_kept;
+  (* keep *) logic write_spaced_kept; // direction and bank spacing
+  (* keep *) logic read_spaced_kept;
+  (* keep *) logic start_any;
 
   assign start_any = start_write || start_read;
 
+  // Terms as they will be in the next cycle if no burst starts in this one.
+  // Each reads registers that equal the compares they stand for (ready_now,
+  // gap_low, refresh_zero and the spacing bits of elapsed), so the burst
+  // start enters only at the last LUT.
+  assign refresh_due_next = (refresh_due || (ready_now && refresh_zero)) && !start_refresh;
+  // A refresh start comes only with refresh_due, so refresh_due_next is low
+  // exactly when neither refresh_due nor refresh_zero is set
+  assign burst_free_kept = ready_now && gap_low && !column_pipe[0] && elapsed[ACT_TO_ACT - 1]
+                           && !refresh_due && !refresh_zero;
+  // ALL_IDLE spacing covers the ACTIVATE spacing
+  assign refresh_free_kept = ready_now && gap_low && !start_refresh && !column_pipe[0]
+                             && (refresh_due || refresh_zero) && elapsed[ALL_IDLE - 1];
+  assign write_spaced_kept = (!last_read || elapsed[READ_TO_WRITE - 1])
+                             && (write_address[4:3] != last_bank || elapsed[SAME_BANK - 1]);
+  assign read_spaced_kept = read_address[4:3] != last_bank || elapsed[SAME_BANK - 1];
+
+  // A count runs only while wait_done is low, and then it is one or more
+  assign wait_margin = {1'b0, wait_count} - 17'd2;
+
+  // Gap after REFRESH, and after MODE counted from a cycle before the mode
+  // command is issued
   always_comb begin
-    phase_ready_next = phase == READY;
-
-    gap_zero_next = gap_zero;
-    if (gap != '0) gap_zero_next = gap == 3'd1;
-    if (phase == INIT_MODE || start_refresh) gap_zero_next = 1'b0;
-
-    refresh_due_next = refresh_due;
-    if (phase == READY && refresh_count == '0) refresh_due_next = 1'b1;
-    if (start_refresh) refresh_due_next = 1'b0;
-
-    // Spacing flags as they will be without a start in this clock. A start
-    // clears them all, and it enters only at the last LUT below, so the
-    // start decision stays off the spacing and bus terms.
-    act_spaced_kept = act_spaced;
-    turn_spaced_kept = turn_spaced;
-    bank_spaced_kept = bank_spaced;
-    idle_spaced_kept = idle_spaced;
-    if (since_active != '1) begin
-      act_spaced_kept = since_active >= 4'(ACT_TO_ACT - 1);
-      turn_spaced_kept = since_active >= 4'(READ_TO_WRITE - 1);
-      bank_spaced_kept = since_active >= 4'(SAME_BANK - 1);
-      idle_spaced_kept = since_active >= 4'(ALL_IDLE - 1);
-    end
-    act_spaced_next = act_spaced_kept && !start_any;
-    turn_spaced_next = turn_spaced_kept && !start_any;
-    bank_spaced_next = bank_spaced_kept && !start_any;
-    idle_spaced_next = idle_spaced_kept && !start_any;
-
-    // column_pipe[0] is the next column_now, as a start here leaves it low
-    bus_free_kept = phase_ready_next && gap_zero_next && !column_pipe[0] && act_spaced_kept;
-    burst_free_kept = bus_free_kept && !refresh_due_next;
+    gap_next = gap - 3'(gap != '0);
+    if (phase == INIT_MODE) gap_next = 3'(T_MRD + 1);
+    if (start_refresh) gap_next = 3'(T_RFC - 1);
   end
 
   always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
     if (!sdram_rst_n) start_refresh <= 1'b0;
-    else start_refresh <= !start_any && bus_free_kept && refresh_due_next && idle_spaced_kept;
+    else start_refresh <= !start_any && refresh_free_kept;
   end
 
   // One block a copy, as the keep stops synthesis from merging separate
@@ -502,9 +508,8 @@ module sdram_buffer #(
         write_allowed[k] <= 1'b0;
         read_allowed[k] <= 1'b0;
       end else begin
-        write_allowed[k] <= !start_any && burst_free_kept && (!last_read || turn_spaced_kept)
-                            && (write_address[4:3] != last_bank || bank_spaced_kept);
-        read_allowed[k] <= !start_any && burst_free_kept && (read_address[4:3] != last_bank || bank_spaced_kept);
+        write_allowed[k] <= !start_any && burst_free_kept && write_spaced_kept;
+        read_allowed[k] <= !start_any && burst_free_kept && read_spaced_kept;
       end
     end
   end
@@ -558,6 +563,7 @@ module sdram_buffer #(
   always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
     if (!sdram_rst_n) begin
       phase <= INIT_WAIT;
+      ready_now <= 1'b0;
       phase_ready <= 1'b0;
       wait_count <= 16'(INIT_CYCLES);
       wait_done <= INIT_CYCLES == 0;
@@ -566,16 +572,13 @@ module sdram_buffer #(
       init_address <= '0;
       init_load <= 1'b0;
       refresh_count <= '0;
+      refresh_zero <= 1'b1;
       refresh_due <= 1'b0;
-      since_active <= '1;
-      act_spaced <= 1'b1;
-      turn_spaced <= 1'b1;
-      bank_spaced <= 1'b1;
-      idle_spaced <= 1'b1;
+      elapsed <= '1;
       last_read <= 1'b0;
       last_bank <= '0;
       gap <= '0;
-      gap_zero <= 1'b1;
+      gap_low <= 1'b1;
       column_pipe <= '0;
       column_read <= 1'b0;
       column_base <= '0;
@@ -624,25 +627,21 @@ module sdram_buffer #(
       command <= init_command;
       init_command <= CMD_NOP;
       init_load <= 1'b0;
-      phase_ready <= phase_ready_next;
+      phase_ready <= ready_now;
       column_pipe <= {column_pipe[0], 1'b0};
 
-      // Spacing flags, each equal to its compare with since_active
-      act_spaced <= act_spaced_next;
-      turn_spaced <= turn_spaced_next;
-      bank_spaced <= bank_spaced_next;
-      idle_spaced <= idle_spaced_next;
-      if (start_write || start_read) since_active <= 4'd1;
-      else if (since_active != '1) since_active <= since_active + 1'b1;
+      // ACTIVATE spacing as a thermometer, shifted up every cycle
+      elapsed <= start_any ? LONGEST'(1) : {elapsed[LONGEST-1:1], 1'b1};
 
-      gap_zero <= gap_zero_next;
-      if (gap != '0) gap <= gap - 1'b1;
+      gap <= gap_next;
+      gap_low <= gap_next <= 3'd1;
 
       // Refresh timer
       refresh_due <= refresh_due_next;
-      if (phase == READY) begin
+      if (ready_now) begin
         if (refresh_count == '0) refresh_count <= ($clog2(REFRESH_CYCLES+1))'(REFRESH_CYCLES - 1);
         else refresh_count <= refresh_count - 1'b1;
+        refresh_zero <= refresh_count == '0 ? REFRESH_CYCLES == 1 : refresh_count == ($clog2(REFRESH_CYCLES+1))'(1);
       end
 
       // Acknowledge pointer, taken only inside the written part of the ring
@@ -683,7 +682,7 @@ module sdram_buffer #(
             phase <= INIT_PRECHARGE;
           end else begin
             wait_count <= wait_count - 1'b1;
-            wait_done <= wait_count == 16'd1;
+            wait_done <= wait_margin[16];
           end
         end
         INIT_PRECHARGE: begin
@@ -697,7 +696,7 @@ module sdram_buffer #(
         INIT_REFRESH: begin
           if (!wait_done) begin
             wait_count <= wait_count - 1'b1;
-            wait_done <= wait_count == 16'd1;
+            wait_done <= wait_margin[16];
           end else if (init_refreshes == 4'(INIT_REFRESHES)) phase <= INIT_MODE;
           else begin
             init_command <= CMD_REFRESH;
@@ -710,9 +709,8 @@ module sdram_buffer #(
           init_command <= CMD_MODE;
           init_address <= MODE_WORD;
           init_load <= 1'b1;
-          // Counted from here, a cycle before the mode command is issued
-          gap <= 3'(T_MRD + 1);
           phase <= READY;
+          ready_now <= 1'b1;
         end
         default: ;
       endcase
@@ -723,10 +721,7 @@ module sdram_buffer #(
       end
 
       // Refresh and ACTIVATE, never in the same clock
-      if (start_refresh) begin
-        command <= CMD_REFRESH;
-        gap <= 3'(T_RFC - 1);
-      end
+      if (start_refresh) command <= CMD_REFRESH;
 
       if (start_write || start_read) begin
         command <= CMD_ACTIVE;
@@ -895,33 +890,53 @@ module sdram_buffer #(
 
 `ifndef SYNTHESIS
   // CHECKS OF THE REGISTERED TERMS
-  // Each registered term must equal the compare it replaces
-  logic bus_free;
+  // Each registered term must equal the compare it replaces. since_active
+  // counts cycles from the last ACTIVATE and saturates at 15.
+  logic [3:0] since_active;
+  logic       bus_free;
 
-  assign bus_free = phase_ready && gap_zero && !column_now && act_spaced;
+  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) since_active <= '1;
+    else if (start_any) since_active <= 4'd1;
+    else if (since_active != '1) since_active <= since_active + 1'b1;
+  end
+
+  assign bus_free = phase_ready && gap == '0 && !column_now && since_active >= 4'(ACT_TO_ACT);
 
   /* verilator lint_off SYNCASYNCNET */
+  for (genvar k = 1; k <= LONGEST; k++) begin : g_elapsed_check
+    assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n) elapsed[k] == (since_active >= 4'(k)))
+      else $error("elapsed[%0d] differs from the cycles since the last ACTIVATE", k);
+  end
+  assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
+                   ready_now == (phase == READY) && gap_low == (gap <= 3'd1) && refresh_zero == (refresh_count == '0))
+    else $error("phase, gap or refresh flags differ from their compares");
   assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
                    available_any == (available_q != '0) && read_ends == (read_left == '0))
     else $error("burst choice flags differ from their compares");
   assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n) ack_update |-> ack_differs == (ack_value != ack_pointer))
     else $error("ack_differs differs from the pointer compare");
   assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
+                   write_go == (write_possible && write_rst_n) && read_go == (read_possible && !write_possible && read_rst_n))
+    else $error("write_go or read_go differs from the burst choice");
+  assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
                    read_lower == BURST'('1) << read_offset)
     else $error("read_lower differs from the read offset");
+  assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n) !wait_done |-> wait_count != '0)
+    else $error("wait count runs out before wait_done");
   assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
                    data_wanted == (data_active && wanted[0]) && data_last == (data_active && data_now == 3'd7))
     else $error("data phase flags differ from the data phase");
   assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
-                   start_refresh == (bus_free && refresh_due && idle_spaced))
+                   start_refresh == (bus_free && refresh_due && since_active >= 4'(ALL_IDLE)))
     else $error("start_refresh differs from the refresh terms");
   assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
-                   write_allowed == {3{bus_free && !refresh_due && (!last_read || turn_spaced)
-                                       && ($past(write_address[4:3] != last_bank) || bank_spaced)}})
+                   write_allowed == {3{bus_free && !refresh_due && (!last_read || since_active >= 4'(READ_TO_WRITE))
+                                       && ($past(write_address[4:3] != last_bank) || since_active >= 4'(SAME_BANK))}})
     else $error("write_allowed differs from the start terms");
   assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
                    read_allowed == {3{bus_free && !refresh_due
-                                      && ($past(read_address[4:3] != last_bank) || bank_spaced)}})
+                                      && ($past(read_address[4:3] != last_bank) || since_active >= 4'(SAME_BANK))}})
     else $error("read_allowed differs from the start terms");
   /* verilator lint_on SYNCASYNCNET */
 `endif
