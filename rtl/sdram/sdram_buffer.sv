@@ -322,7 +322,7 @@ module sdram_buffer #(
   logic [RETURN_LOG2:0] fill_q;
   logic [RETURN_LOG2:0] reserved_q;
   logic [PTR-1:0]       used_q;
-  logic [RETURN_LOG2:0] return_fill_q;
+  logic [12:0]          read_base_q;      // return FIFO room less a burst, 504 - return_fill
   logic [10:0]          in_flight_q;
   logic [RETURN_LOG2:0] available_q;
   logic [RETURN_LOG2:0] available_next;
@@ -335,10 +335,13 @@ module sdram_buffer #(
 
   // Room is asked for a whole burst of eight, so the last seven words before
   // the free pointer may stay unused until the next acknowledge. The compares
-  // are registered beside the values they test.
+  // are registered beside the values they test, the room compares as the
+  // signs of single subtractions.
   logic available_any;
   logic room_eight;
   logic read_room_eight;
+  logic [PTR:0] room_short;         // RING_WORDS - BURST - used_q, negative without room
+  logic [12:0]  read_room_short;    // read_base_q - in_flight_q, negative without room
 
   // A burst either runs to the end of its group of eight or ends short of it,
   // so the next address is the next group or the same group with a larger
@@ -375,13 +378,15 @@ module sdram_buffer #(
   assign read_group_next = read_address[PTR-1:3] + 1'b1;
   assign read_possible_now = read_active && read_room_eight;
   assign available_next = fill_q - reserved_q;
+  assign room_short = {1'b0, PTR'(RING_WORDS - BURST)} - {1'b0, used_q};
+  assign read_room_short = read_base_q - 13'(in_flight_q);
 
   always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
     if (!sdram_rst_n) begin
       fill_q <= '0;
       reserved_q <= '0;
       used_q <= '0;
-      return_fill_q <= '0;
+      read_base_q <= '0;
       in_flight_q <= '0;
       available_q <= '0;
       available_any <= 1'b0;
@@ -401,12 +406,14 @@ module sdram_buffer #(
       fill_q <= block_fill;
       reserved_q <= chosen - taken;
       used_q <= ring_used;
-      return_fill_q <= return_fill;
+      read_base_q <= 13'((1 << RETURN_LOG2) - BURST) - 13'(return_fill);
       in_flight_q <= read_issued - read_returned;
       available_q <= available_next;
       available_any <= available_next != '0;
-      room_eight <= PTR'(PTR'(RING_WORDS) - used_q) >= PTR'(BURST);
-      read_room_eight <= 12'(12'(1 << RETURN_LOG2) - 12'(return_fill_q) - 12'(in_flight_q)) >= 12'(BURST);
+      // The ring never holds more than RING_WORDS words, nor the return FIFO
+      // and the reads in flight more than its 512, so neither difference wraps
+      room_eight <= !room_short[PTR];
+      read_room_eight <= !read_room_short[12];
       write_words <= write_words_now;
       write_possible <= write_possible_now && write_rst_n;
       read_words <= read_words_now;
@@ -892,13 +899,27 @@ module sdram_buffer #(
   // CHECKS OF THE REGISTERED TERMS
   // Each registered term must equal the compare it replaces. since_active
   // counts cycles from the last ACTIVATE and saturates at 15.
-  logic [3:0] since_active;
-  logic       bus_free;
+  // room_q and read_room_q are the room counts as registered before their
+  // compares were.
+  logic [3:0]           since_active;
+  logic                 bus_free;
+  logic [PTR-1:0]       room_q;
+  logic [RETURN_LOG2:0] return_fill_q;
+  logic [11:0]          read_room_q;
 
   always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-    if (!sdram_rst_n) since_active <= '1;
-    else if (start_any) since_active <= 4'd1;
-    else if (since_active != '1) since_active <= since_active + 1'b1;
+    if (!sdram_rst_n) begin
+      since_active <= '1;
+      room_q <= '0;
+      return_fill_q <= '0;
+      read_room_q <= '0;
+    end else begin
+      if (start_any) since_active <= 4'd1;
+      else if (since_active != '1) since_active <= since_active + 1'b1;
+      room_q <= PTR'(RING_WORDS) - used_q;
+      return_fill_q <= return_fill;
+      read_room_q <= 12'(1 << RETURN_LOG2) - 12'(return_fill_q) - 12'(in_flight_q);
+    end
   end
 
   assign bus_free = phase_ready && gap == '0 && !column_now && since_active >= 4'(ACT_TO_ACT);
@@ -914,6 +935,9 @@ module sdram_buffer #(
   assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
                    available_any == (available_q != '0) && read_ends == (read_left == '0))
     else $error("burst choice flags differ from their compares");
+  assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
+                   room_eight == (room_q >= PTR'(BURST)) && read_room_eight == (read_room_q >= 12'(BURST)))
+    else $error("room flags differ from the room compares");
   assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n) ack_update |-> ack_differs == (ack_value != ack_pointer))
     else $error("ack_differs differs from the pointer compare");
   assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
