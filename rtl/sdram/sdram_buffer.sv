@@ -71,6 +71,7 @@ module sdram_buffer #(
   localparam int READ_TO_WRITE = 12;        // read data off the bus before write data
   localparam int SAME_BANK = 13;            // tRCD + burst + tWR + tRP after a write
   localparam int ALL_IDLE = 13;
+  localparam int LONGEST = SAME_BANK > ALL_IDLE ? SAME_BANK : ALL_IDLE;
 
   localparam logic [3:0] CMD_NOP = 4'b0111;
   localparam logic [3:0] CMD_ACTIVE = 4'b0011;
@@ -173,9 +174,16 @@ module sdram_buffer #(
   logic [24:0]    ack_in_sdram;       // ack_ahead and ack_ptr
   logic [PTR-1:0] ack_candidate;
   logic           ack_valid;
+  logic           ack_matches;        // the sender's pointer equalled the kept one
   logic           ack_synced;         // the sender has offered the kept pointer
+  logic           ack_differs;        // ack_value is not the kept pointer
   logic [1:0]     ack_moved;          // pointer moved one and two cycles ago
   logic           ack_update;
+  logic [PTR:0]   ack_below;          // ack_candidate - ack_pointer with its borrow
+  logic [PTR:0]   ack_above;          // ack_pointer - ack_candidate
+  logic [PTR:0]   ack_room;           // ack_span - ack_offset, negative past the written words
+  logic [PTR:0]   seen_below;         // ack_seen - ack_pointer
+  logic [PTR:0]   seen_above;
   logic [PTR-1:0] ack_seen;
   logic [PTR-1:0] ack_offset;         // sender's pointer past the kept one
   logic [PTR-1:0] ack_span;           // written words past the kept one
@@ -203,6 +211,14 @@ module sdram_buffer #(
   );
 
   assign ack_candidate = ack_in_sdram[PTR-1:0];
+
+  // The pointer compares are the borrows of subtractions, one carry chain
+  // each, instead of trees of LUTs
+  assign ack_below = {1'b0, ack_candidate} - {1'b0, ack_pointer};
+  assign ack_above = {1'b0, ack_pointer} - {1'b0, ack_candidate};
+  assign ack_room = {1'b0, ack_span} - {1'b0, ack_offset};
+  assign seen_below = {1'b0, ack_seen} - {1'b0, ack_pointer};
+  assign seen_above = {1'b0, ack_pointer} - {1'b0, ack_seen};
   assign ack_update = ack_valid && ack_moved == '0;
 
   // CONTROLLER STATE
@@ -211,24 +227,24 @@ module sdram_buffer #(
   } phase_t;
 
   phase_t      phase;
-  logic        phase_ready;
+  logic        ready_now;           // phase is READY
+  logic        phase_ready;         // phase was READY a cycle ago
   logic [15:0] wait_count;
   logic        wait_done;           // wait_count is zero
+  logic [16:0] wait_margin;         // wait_count - 2, negative on the last count
   logic [3:0]  init_refreshes;
   logic [3:0]  init_command;        // issued a cycle after the phase logic chose it
   logic [11:0] init_address;
   logic        init_load;
   logic [$clog2(REFRESH_CYCLES+1)-1:0] refresh_count;
+  logic        refresh_zero;        // refresh_count is zero
   logic        refresh_due;
-  logic [3:0]  since_active;        // saturates at 15
-  logic        act_spaced;          // since_active at least ACT_TO_ACT
-  logic        turn_spaced;         // at least READ_TO_WRITE
-  logic        bank_spaced;         // at least SAME_BANK
-  logic        idle_spaced;         // at least ALL_IDLE
+  logic [LONGEST:1] elapsed;        // bit k: k or more cycles since the last ACTIVATE
   logic        last_read;
   logic [1:0]  last_bank;
   logic [2:0]  gap;                  // cycles left after REFRESH or MODE
-  logic        gap_zero;
+  logic [2:0]  gap_next;
+  logic        gap_low;             // gap is at most one
 
   // Column command two cycles after its ACTIVATE
   logic [1:0]  column_pipe;
@@ -236,6 +252,7 @@ module sdram_buffer #(
   logic [PTR-1:0] column_base;
   logic [BURST-1:0] write_mask;     // wanted words of the burst
   logic [BURST-1:0] read_mask;
+  logic [BURST-1:0] read_lower;     // words from read_offset on
 
   // Write data phase, one clock ahead of the write data register
   logic        data_active;
@@ -249,8 +266,7 @@ module sdram_buffer #(
   logic [31:0] staged_word;
   logic [3:0]  staged_mask;
   logic        staged_drive;
-  logic        popped;              // a word left the block FIFO last cycle
-  logic        popped_last;
+  logic        popped_end_valid;    // the last word of a block left the block FIFO last cycle
   logic [PTR-1:0] popped_end;       // ring address after that word
   logic [PTR-1:0] published_now;
   logic [RETURN_LOG2:0] chosen;     // words chosen for bursts, running count
@@ -281,8 +297,8 @@ module sdram_buffer #(
   logic        write_possible;
   logic [3:0]  read_words;
   logic        read_possible;
-  logic        start_write;         // command and spacing registers
-  logic        start_read;
+  (* keep *) logic start_write;     // command and spacing registers
+  (* keep *) logic start_read;
   logic        engine_write;        // address and count registers
   logic        engine_read;
   logic        data_write;          // data phase registers
@@ -306,22 +322,26 @@ module sdram_buffer #(
   logic [RETURN_LOG2:0] fill_q;
   logic [RETURN_LOG2:0] reserved_q;
   logic [PTR-1:0]       used_q;
-  logic [RETURN_LOG2:0] return_fill_q;
+  logic [12:0]          read_base_q;      // return FIFO room less a burst, 504 - return_fill
   logic [10:0]          in_flight_q;
   logic [RETURN_LOG2:0] available_q;
-  logic [PTR-1:0]       room_q;
-  logic [11:0]          read_room_q;
+  logic [RETURN_LOG2:0] available_next;
   logic [PTR-1:0]       write_next;       // addresses after the chosen burst
-  logic [2:0]           write_final;      // last wanted word of the chosen burst
-  logic [2:0]           read_final;
+  logic [BURST-1:0]     write_upper;      // words up to the last wanted one of the chosen burst
+  logic [BURST-1:0]     read_upper;
   logic [PTR-1:0]       read_next;
   logic [9:0]           read_left;
+  logic                 read_ends;        // read_left is zero
 
   // Room is asked for a whole burst of eight, so the last seven words before
-  // the free pointer may stay unused until the next acknowledge.
-  logic available_eight;
+  // the free pointer may stay unused until the next acknowledge. The compares
+  // are registered beside the values they test, the room compares as the
+  // signs of single subtractions.
+  logic available_any;
   logic room_eight;
   logic read_room_eight;
+  logic [PTR:0] room_short;         // RING_WORDS - BURST - used_q, negative without room
+  logic [12:0]  read_room_short;    // read_base_q - in_flight_q, negative without room
 
   // A burst either runs to the end of its group of eight or ends short of it,
   // so the next address is the next group or the same group with a larger
@@ -329,63 +349,84 @@ module sdram_buffer #(
   // them, to keep the compares out of the address adders.
   logic write_fills;                // the rest of the group is written
   logic read_fills;
+  // Words and offset added, and the sums less eight, negative when the burst
+  // ends short. Each compare is the sign of a carry chain, so that it stays
+  // two levels whatever the mapping does with the logic around it.
+  logic [RETURN_LOG2+1:0] write_sum;
+  logic [RETURN_LOG2+1:0] write_over;
+  logic [2:0]  write_final;         // last wanted word of the chosen burst
+  logic [10:0] read_sum;
+  logic [10:0] read_over;
+  logic [10:0] read_beyond;         // read_sum - 9, negative when the request ends with the burst
+  logic [2:0]  read_final;
   logic [PTR-4:0] write_group_next;
   logic [PTR-4:0] read_group_next;
 
-  assign write_fills = available_eight || available_q[3:0] >= 4'(BURST - write_offset);
+  assign write_sum = (RETURN_LOG2+2)'(available_q) + (RETURN_LOG2+2)'(write_offset);
+  assign write_over = write_sum - (RETURN_LOG2+2)'(BURST);
+  assign write_fills = !write_over[RETURN_LOG2+1];
+  assign write_final = write_fills ? 3'd7 : 3'(write_sum[2:0] - 3'd1);
   assign write_words_now = write_fills ? 4'(BURST - write_offset) : available_q[3:0];
-  assign write_possible_now = available_q != '0 && room_eight;
-  // The rest of the burst fits when eight or more words remain, so only the
-  // low three bits of the count need a compare
-  assign read_fills = read_remaining[9:3] != '0 || 4'(read_remaining[2:0]) >= 4'(BURST) - 4'(read_offset);
+  assign write_possible_now = available_any && room_eight;
+  assign read_sum = 11'(read_remaining) + 11'(read_offset);
+  assign read_over = read_sum - 11'(BURST);
+  assign read_beyond = read_sum - 11'(BURST + 1);
+  assign read_fills = !read_over[10];
+  assign read_final = read_fills ? 3'd7 : 3'(read_sum[2:0] - 3'd1);
   assign read_words_now = read_fills ? 4'(BURST - read_offset) : 4'(read_remaining);
   assign write_group_next = write_address[PTR-1:3] + 1'b1;
   assign read_group_next = read_address[PTR-1:3] + 1'b1;
   assign read_possible_now = read_active && read_room_eight;
-  assign available_eight = available_q >= (RETURN_LOG2+1)'(BURST);
-  assign room_eight = room_q >= PTR'(BURST);
-  assign read_room_eight = read_room_q >= 12'(BURST);
+  assign available_next = fill_q - reserved_q;
+  assign room_short = {1'b0, PTR'(RING_WORDS - BURST)} - {1'b0, used_q};
+  assign read_room_short = read_base_q - 13'(in_flight_q);
 
   always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
     if (!sdram_rst_n) begin
       fill_q <= '0;
       reserved_q <= '0;
       used_q <= '0;
-      return_fill_q <= '0;
+      read_base_q <= '0;
       in_flight_q <= '0;
       available_q <= '0;
-      room_q <= '0;
-      read_room_q <= '0;
+      available_any <= 1'b0;
+      room_eight <= 1'b0;
+      read_room_eight <= 1'b0;
       write_words <= '0;
       write_possible <= 1'b0;
       read_words <= '0;
       read_possible <= 1'b0;
       write_next <= '0;
       read_next <= '0;
-      write_final <= '0;
-      read_final <= '0;
+      write_upper <= '0;
+      read_upper <= '0;
       read_left <= '0;
+      read_ends <= 1'b1;
     end else begin
       fill_q <= block_fill;
       reserved_q <= chosen - taken;
       used_q <= ring_used;
-      return_fill_q <= return_fill;
+      read_base_q <= 13'((1 << RETURN_LOG2) - BURST) - 13'(return_fill);
       in_flight_q <= read_issued - read_returned;
-      available_q <= fill_q - reserved_q;
-      room_q <= PTR'(RING_WORDS) - used_q;
-      read_room_q <= 12'(1 << RETURN_LOG2) - 12'(return_fill_q) - 12'(in_flight_q);
+      available_q <= available_next;
+      available_any <= available_next != '0;
+      // The ring never holds more than RING_WORDS words, nor the return FIFO
+      // and the reads in flight more than its 512, so neither difference wraps
+      room_eight <= !room_short[PTR];
+      read_room_eight <= !read_room_short[12];
       write_words <= write_words_now;
       write_possible <= write_possible_now && write_rst_n;
       read_words <= read_words_now;
       read_possible <= read_possible_now && read_rst_n;
       // Short of the group end, the words and the offset stay below eight
-      write_next <= write_fills ? {write_group_next, 3'b000}
-                                : {write_address[PTR-1:3], write_offset + available_q[2:0]};
-      write_final <= write_fills ? 3'd7 : 3'(write_offset + available_q[2:0] - 3'd1);
-      read_final <= read_fills ? 3'd7 : 3'(read_offset + read_remaining[2:0] - 3'd1);
-      read_next <= read_fills ? {read_group_next, 3'b000}
-                              : {read_address[PTR-1:3], read_offset + read_remaining[2:0]};
-      read_left <= read_fills ? read_remaining + 10'(read_offset) - 10'(BURST) : '0;
+      write_next <= write_fills ? {write_group_next, 3'b000} : {write_address[PTR-1:3], write_sum[2:0]};
+      write_upper <= BURST'('1) >> (3'd7 - write_final);
+      read_upper <= BURST'('1) >> (3'd7 - read_final);
+      read_next <= read_fills ? {read_group_next, 3'b000} : {read_address[PTR-1:3], read_sum[2:0]};
+      read_left <= read_fills ? read_over[9:0] : '0;
+      // read_left is zero exactly when the words and the offset add up to
+      // eight or less
+      read_ends <= read_beyond[10];
     end
   end
 
@@ -398,67 +439,72 @@ module sdram_buffer #(
   assign burst_address = write_possible ? write_address : read_address;
   assign burst_bank = burst_address[4:3];
 
-  assign start_write = write_allowed[0] && write_possible && write_rst_n;
-  assign start_read = read_allowed[0] && read_possible && !write_possible && read_rst_n;
-  assign engine_write = write_allowed[1] && write_possible && write_rst_n;
-  assign engine_read = read_allowed[1] && read_possible && !write_possible && read_rst_n;
-  assign data_write = write_allowed[2] && write_possible && write_rst_n;
-  assign data_read = read_allowed[2] && read_possible && !write_possible && read_rst_n;
+  // write_go equals write_possible && write_rst_n, and read_go equals
+  // read_possible && !write_possible && read_rst_n. Each is cleared by its
+  // engine reset directly, so every start term is a two-input AND.
+  logic write_go;
+  logic read_go;
 
-  logic phase_ready_next;
-  logic gap_zero_next;
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge sdram_clk or negedge write_rst_n) begin
+    if (!write_rst_n) write_go <= 1'b0;
+    else write_go <= write_possible_now;
+  end
+
+  always_ff @(posedge sdram_clk or negedge read_rst_n) begin
+    if (!read_rst_n) read_go <= 1'b0;
+    else read_go <= read_possible_now && !(write_possible_now && write_rst_n);
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
+  assign start_write = write_allowed[0] && write_go;
+  assign start_read = read_allowed[0] && read_go;
+  assign engine_write = write_allowed[1] && write_go;
+  assign engine_read = read_allowed[1] && read_go;
+  assign data_write = write_allowed[2] && write_go;
+  assign data_read = read_allowed[2] && read_go;
+
+  // The keep attributes hold these terms as nets of their own, so that the
+  // LUT mapping cannot spread each register input over more levels
   logic refresh_due_next;
-  logic act_spaced_next;
-  logic turn_spaced_next;
-  logic bank_spaced_next;
-  logic idle_spaced_next;
-  logic act_spaced_kept;
-  logic turn_spaced_kept;
-  logic bank_spaced_kept;
-  logic idle_spaced_kept;
-  logic bus_free_kept;
-  logic burst_free_kept;
-  logic start_any;
+  (* keep *) logic burst_free_kept;
+  (* keep *) logic refresh_free_kept;
+  (* keep *) logic write_spaced_kept; // direction and bank spacing
+  (* keep *) logic read_spaced_kept;
+  (* keep *) logic start_any;
 
   assign start_any = start_write || start_read;
 
+  // Terms as they will be in the next cycle if no burst starts in this one.
+  // Each reads registers that equal the compares they stand for (ready_now,
+  // gap_low, refresh_zero and the spacing bits of elapsed), so the burst
+  // start enters only at the last LUT.
+  assign refresh_due_next = (refresh_due || (ready_now && refresh_zero)) && !start_refresh;
+  // A refresh start comes only with refresh_due, so refresh_due_next is low
+  // exactly when neither refresh_due nor refresh_zero is set
+  assign burst_free_kept = ready_now && gap_low && !column_pipe[0] && elapsed[ACT_TO_ACT - 1]
+                           && !refresh_due && !refresh_zero;
+  // ALL_IDLE spacing covers the ACTIVATE spacing
+  assign refresh_free_kept = ready_now && gap_low && !start_refresh && !column_pipe[0]
+                             && (refresh_due || refresh_zero) && elapsed[ALL_IDLE - 1];
+  assign write_spaced_kept = (!last_read || elapsed[READ_TO_WRITE - 1])
+                             && (write_address[4:3] != last_bank || elapsed[SAME_BANK - 1]);
+  assign read_spaced_kept = read_address[4:3] != last_bank || elapsed[SAME_BANK - 1];
+
+  // A count runs only while wait_done is low, and then it is one or more
+  assign wait_margin = {1'b0, wait_count} - 17'd2;
+
+  // Gap after REFRESH, and after MODE counted from a cycle before the mode
+  // command is issued
   always_comb begin
-    phase_ready_next = phase == READY;
-
-    gap_zero_next = gap_zero;
-    if (gap != '0) gap_zero_next = gap == 3'd1;
-    if (phase == INIT_MODE || start_refresh) gap_zero_next = 1'b0;
-
-    refresh_due_next = refresh_due;
-    if (phase == READY && refresh_count == '0) refresh_due_next = 1'b1;
-    if (start_refresh) refresh_due_next = 1'b0;
-
-    // Spacing flags as they will be without a start in this clock. A start
-    // clears them all, and it enters only at the last LUT below, so the
-    // start decision stays off the spacing and bus terms.
-    act_spaced_kept = act_spaced;
-    turn_spaced_kept = turn_spaced;
-    bank_spaced_kept = bank_spaced;
-    idle_spaced_kept = idle_spaced;
-    if (since_active != '1) begin
-      act_spaced_kept = since_active >= 4'(ACT_TO_ACT - 1);
-      turn_spaced_kept = since_active >= 4'(READ_TO_WRITE - 1);
-      bank_spaced_kept = since_active >= 4'(SAME_BANK - 1);
-      idle_spaced_kept = since_active >= 4'(ALL_IDLE - 1);
-    end
-    act_spaced_next = act_spaced_kept && !start_any;
-    turn_spaced_next = turn_spaced_kept && !start_any;
-    bank_spaced_next = bank_spaced_kept && !start_any;
-    idle_spaced_next = idle_spaced_kept && !start_any;
-
-    // column_pipe[0] is the next column_now, as a start here leaves it low
-    bus_free_kept = phase_ready_next && gap_zero_next && !column_pipe[0] && act_spaced_kept;
-    burst_free_kept = bus_free_kept && !refresh_due_next;
+    gap_next = gap - 3'(gap != '0);
+    if (phase == INIT_MODE) gap_next = 3'(T_MRD + 1);
+    if (start_refresh) gap_next = 3'(T_RFC - 1);
   end
 
   always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
     if (!sdram_rst_n) start_refresh <= 1'b0;
-    else start_refresh <= !start_any && bus_free_kept && refresh_due_next && idle_spaced_kept;
+    else start_refresh <= !start_any && refresh_free_kept;
   end
 
   // One block a copy, as the keep stops synthesis from merging separate
@@ -469,25 +515,39 @@ module sdram_buffer #(
         write_allowed[k] <= 1'b0;
         read_allowed[k] <= 1'b0;
       end else begin
-        write_allowed[k] <= !start_any && burst_free_kept && (!last_read || turn_spaced_kept)
-                            && (write_address[4:3] != last_bank || bank_spaced_kept);
-        read_allowed[k] <= !start_any && burst_free_kept && (read_address[4:3] != last_bank || bank_spaced_kept);
+        write_allowed[k] <= !start_any && burst_free_kept && write_spaced_kept;
+        read_allowed[k] <= !start_any && burst_free_kept && read_spaced_kept;
       end
     end
   end
 
-  // Masks of the wanted words, selected at the start like the burst address
-  assign write_mask = (BURST'('1) << write_offset) & (BURST'('1) >> (3'd7 - write_final));
-  assign read_mask = (BURST'('1) << read_offset) & (BURST'('1) >> (3'd7 - read_final));
+  // Masks of the wanted words, selected at the start like the burst address.
+  // The data phase terms are kept as nets of their own, so that the mapping
+  // cannot spread them over more levels.
+  (* keep *) logic data_start;
+  (* keep *) logic [BURST-1:0] burst_mask;
+  (* keep *) logic [BURST-1:0] wanted_kept;   // wanted without a start
+  (* keep *) logic write_first;                // a write burst wants its word 0
+  (* keep *) logic wanted_more;                // the data phase goes on to a wanted word
+  (* keep *) logic write_rewind;
+
+  assign write_mask = (BURST'('1) << write_offset) & write_upper;
+  assign read_mask = read_lower & read_upper;
+  assign data_start = data_write || data_read;
+  assign burst_mask = write_possible ? write_mask : read_mask;
+  assign wanted_kept = data_active ? wanted >> 1 : wanted;
 
   // WRITE DATA
   // The data phase runs a clock ahead of the WRITE, so the FIFO output goes
   // into staged_word beside the FIFO and reaches dq_word as a plain wire.
+  // A start with write_possible is a write.
   assign block_pop = data_wanted && block_valid;
-  assign data_wanted_next = data_write || data_read ? data_write && write_offset == '0
-                                                    : data_active && data_now != 3'd7 && wanted[1];
+  assign write_first = write_possible && write_offset == '0;
+  assign wanted_more = data_active && !data_last && wanted[1];
+  assign data_wanted_next = data_start ? write_first : wanted_more;
   assign taken_next = taken + (RETURN_LOG2+1)'(data_wanted);
-  assign published_now = popped && popped_last ? popped_end : write_published;
+  assign published_now = popped_end_valid ? popped_end : write_published;
+  assign write_rewind = !write_rst_n || (data_last && (data_broken || (data_wanted && !block_pop)));
 
   // READ CAPTURE
   logic [31:0] read_relay;
@@ -510,6 +570,7 @@ module sdram_buffer #(
   always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
     if (!sdram_rst_n) begin
       phase <= INIT_WAIT;
+      ready_now <= 1'b0;
       phase_ready <= 1'b0;
       wait_count <= 16'(INIT_CYCLES);
       wait_done <= INIT_CYCLES == 0;
@@ -518,16 +579,13 @@ module sdram_buffer #(
       init_address <= '0;
       init_load <= 1'b0;
       refresh_count <= '0;
+      refresh_zero <= 1'b1;
       refresh_due <= 1'b0;
-      since_active <= '1;
-      act_spaced <= 1'b1;
-      turn_spaced <= 1'b1;
-      bank_spaced <= 1'b1;
-      idle_spaced <= 1'b1;
+      elapsed <= '1;
       last_read <= 1'b0;
       last_bank <= '0;
       gap <= '0;
-      gap_zero <= 1'b1;
+      gap_low <= 1'b1;
       column_pipe <= '0;
       column_read <= 1'b0;
       column_base <= '0;
@@ -541,8 +599,7 @@ module sdram_buffer #(
       staged_word <= '0;
       staged_mask <= 4'hF;
       staged_drive <= 1'b0;
-      popped <= 1'b0;
-      popped_last <= 1'b0;
+      popped_end_valid <= 1'b0;
       popped_end <= '0;
       chosen <= '0;
       taken <= '0;
@@ -551,7 +608,9 @@ module sdram_buffer #(
       ack_pointer <= '0;
       free_pointer <= '0;
       ack_valid <= 1'b0;
+      ack_matches <= 1'b0;
       ack_synced <= 1'b0;
+      ack_differs <= 1'b0;
       ack_moved <= '0;
       ack_seen <= '0;
       ack_offset <= '0;
@@ -560,6 +619,7 @@ module sdram_buffer #(
       free_in_sdram <= '0;
       read_active <= 1'b0;
       read_address <= '0;
+      read_lower <= '1;
       read_remaining <= '0;
       read_issued <= '0;
       read_returned <= '0;
@@ -574,25 +634,21 @@ module sdram_buffer #(
       command <= init_command;
       init_command <= CMD_NOP;
       init_load <= 1'b0;
-      phase_ready <= phase_ready_next;
+      phase_ready <= ready_now;
       column_pipe <= {column_pipe[0], 1'b0};
 
-      // Spacing flags, each equal to its compare with since_active
-      act_spaced <= act_spaced_next;
-      turn_spaced <= turn_spaced_next;
-      bank_spaced <= bank_spaced_next;
-      idle_spaced <= idle_spaced_next;
-      if (start_write || start_read) since_active <= 4'd1;
-      else if (since_active != '1) since_active <= since_active + 1'b1;
+      // ACTIVATE spacing as a thermometer, shifted up every cycle
+      elapsed <= start_any ? LONGEST'(1) : {elapsed[LONGEST-1:1], 1'b1};
 
-      gap_zero <= gap_zero_next;
-      if (gap != '0) gap <= gap - 1'b1;
+      gap <= gap_next;
+      gap_low <= gap_next <= 3'd1;
 
       // Refresh timer
       refresh_due <= refresh_due_next;
-      if (phase == READY) begin
+      if (ready_now) begin
         if (refresh_count == '0) refresh_count <= ($clog2(REFRESH_CYCLES+1))'(REFRESH_CYCLES - 1);
         else refresh_count <= refresh_count - 1'b1;
+        refresh_zero <= refresh_count == '0 ? REFRESH_CYCLES == 1 : refresh_count == ($clog2(REFRESH_CYCLES+1))'(1);
       end
 
       // Acknowledge pointer, taken only inside the written part of the ring
@@ -602,14 +658,19 @@ module sdram_buffer #(
       // equals the kept one, which a restarted sender takes from ack_held.
       // Its reset value or a pointer into a ring that was reset would
       // otherwise pass the range check once the ring wraps or refills.
+      // The compare is registered, so the pointer is taken a cycle later.
+      ack_matches <= !ack_below[PTR] && !ack_above[PTR] && read_rst_n;
       if (!read_rst_n) ack_synced <= 1'b0;
-      else if (ack_candidate == ack_pointer) ack_synced <= 1'b1;
+      else if (ack_matches) ack_synced <= 1'b1;
       ack_seen <= ack_candidate;
-      ack_offset <= ack_candidate - ack_pointer;
+      ack_offset <= ack_below[PTR-1:0];
       ack_span <= write_published - ack_pointer;
-      ack_valid <= ack_offset <= ack_span && ack_synced && read_rst_n;
+      ack_valid <= !ack_room[PTR] && ack_synced && read_rst_n;
       ack_value <= ack_seen;
-      ack_moved <= {ack_moved[0], ack_update && ack_value != ack_pointer};
+      // The kept pointer does not move in the cycle before an update, so
+      // ack_differs may compare with its value of that cycle
+      ack_differs <= seen_below[PTR] || seen_above[PTR];
+      ack_moved <= {ack_moved[0], ack_update && ack_differs};
       if (ack_update) ack_pointer <= ack_value;
 
       // A pointer that the sender flags as ahead of its send pointer is kept
@@ -628,7 +689,7 @@ module sdram_buffer #(
             phase <= INIT_PRECHARGE;
           end else begin
             wait_count <= wait_count - 1'b1;
-            wait_done <= wait_count == 16'd1;
+            wait_done <= wait_margin[16];
           end
         end
         INIT_PRECHARGE: begin
@@ -642,7 +703,7 @@ module sdram_buffer #(
         INIT_REFRESH: begin
           if (!wait_done) begin
             wait_count <= wait_count - 1'b1;
-            wait_done <= wait_count == 16'd1;
+            wait_done <= wait_margin[16];
           end else if (init_refreshes == 4'(INIT_REFRESHES)) phase <= INIT_MODE;
           else begin
             init_command <= CMD_REFRESH;
@@ -655,9 +716,8 @@ module sdram_buffer #(
           init_command <= CMD_MODE;
           init_address <= MODE_WORD;
           init_load <= 1'b1;
-          // Counted from here, a cycle before the mode command is issued
-          gap <= 3'(T_MRD + 1);
           phase <= READY;
+          ready_now <= 1'b1;
         end
         default: ;
       endcase
@@ -668,10 +728,7 @@ module sdram_buffer #(
       end
 
       // Refresh and ACTIVATE, never in the same clock
-      if (start_refresh) begin
-        command <= CMD_REFRESH;
-        gap <= 3'(T_RFC - 1);
-      end
+      if (start_refresh) command <= CMD_REFRESH;
 
       if (start_write || start_read) begin
         command <= CMD_ACTIVE;
@@ -688,8 +745,9 @@ module sdram_buffer #(
 
       if (engine_read) begin
         read_address <= read_next;
+        read_lower <= BURST'('1) << read_next[2:0];
         read_remaining <= read_left;
-        if (read_left == '0) read_active <= 1'b0;
+        if (read_ends) read_active <= 1'b0;
       end
 
       // Column command with auto precharge
@@ -702,13 +760,12 @@ module sdram_buffer #(
       if (engine_write) chosen <= chosen + (RETURN_LOG2+1)'(write_words);
       taken <= taken_next;
       data_wanted <= data_wanted_next;
-      data_last <= !(data_write || data_read) && data_active && data_now == 3'd6;
+      data_last <= !data_start && data_active && data_now == 3'd6;
       staged_drive <= data_active;
       if (data_active) begin
         staged_word <= block_word;
         staged_mask <= block_pop ? 4'h0 : 4'hF;
         if (data_wanted && !block_pop) data_broken <= 1'b1;
-        wanted <= wanted >> 1;
         data_now <= data_now + 1'b1;
         if (data_now == 3'd7) data_active <= 1'b0;
       end
@@ -722,15 +779,14 @@ module sdram_buffer #(
 
       // The block FIFO's EBR output goes straight into registers, so a block
       // end is published a cycle after its last word left the FIFO
-      popped <= block_pop;
-      popped_last <= block_word_last;
+      popped_end_valid <= block_pop && block_word_last;
       popped_end <= data_base_now + PTR'(data_now) + 1'b1;
       write_published <= published_now;
 
       // Burst words and data phase, loaded with the ACTIVATE. The last word
       // of the burst before may still be under way.
-      if (data_write || data_read) begin
-        wanted <= write_possible ? write_mask : read_mask;
+      wanted <= data_start ? burst_mask : wanted_kept;
+      if (data_start) begin
         data_active <= data_write;
         data_now <= '0;
         data_base_now <= {burst_address[PTR-1:3], 3'b000};
@@ -738,7 +794,7 @@ module sdram_buffer #(
       end
 
       // A block cut short by a core-side reset is written again from its start
-      if (!write_rst_n || (data_last && (data_broken || (data_wanted && !block_pop)))) begin
+      if (write_rewind) begin
         write_address <= published_now;
         chosen <= taken_next;
       end
@@ -747,6 +803,7 @@ module sdram_buffer #(
       if (!read_active && request_valid && read_rst_n) begin
         read_active <= request_len != '0;
         read_address <= PTR'(request_addr[RING_LOG2-1:0]);
+        read_lower <= BURST'('1) << request_addr[2:0];
         read_remaining <= request_len;
       end
 
@@ -789,8 +846,8 @@ module sdram_buffer #(
     .reg_req, .reg_addr, .reg_write, .reg_ack, .reg_rdata, .reg_error,
     .initialised(phase_ready), .write_pointer(write_published), .ack_pointer,
     .request_taken(request_valid && request_pop), .request_addr(request_addr[RING_LOG2-1:0]),
-    .request_len, .block_written(popped && popped_last),
-    .block_waiting(available_q != '0 && !room_eight),
+    .request_len, .block_written(popped_end_valid),
+    .block_waiting(available_any && !room_eight),
     .reserve_busy(reserve_busy_sync), .refused_toggle(refused_toggle_sync)
   );
 
@@ -840,25 +897,70 @@ module sdram_buffer #(
 
 `ifndef SYNTHESIS
   // CHECKS OF THE REGISTERED TERMS
-  // Each registered term must equal the compare it replaces
-  logic bus_free;
+  // Each registered term must equal the compare it replaces. since_active
+  // counts cycles from the last ACTIVATE and saturates at 15.
+  // room_q and read_room_q are the room counts as registered before their
+  // compares were.
+  logic [3:0]           since_active;
+  logic                 bus_free;
+  logic [PTR-1:0]       room_q;
+  logic [RETURN_LOG2:0] return_fill_q;
+  logic [11:0]          read_room_q;
 
-  assign bus_free = phase_ready && gap_zero && !column_now && act_spaced;
+  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) begin
+      since_active <= '1;
+      room_q <= '0;
+      return_fill_q <= '0;
+      read_room_q <= '0;
+    end else begin
+      if (start_any) since_active <= 4'd1;
+      else if (since_active != '1) since_active <= since_active + 1'b1;
+      room_q <= PTR'(RING_WORDS) - used_q;
+      return_fill_q <= return_fill;
+      read_room_q <= 12'(1 << RETURN_LOG2) - 12'(return_fill_q) - 12'(in_flight_q);
+    end
+  end
+
+  assign bus_free = phase_ready && gap == '0 && !column_now && since_active >= 4'(ACT_TO_ACT);
 
   /* verilator lint_off SYNCASYNCNET */
+  for (genvar k = 1; k <= LONGEST; k++) begin : g_elapsed_check
+    assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n) elapsed[k] == (since_active >= 4'(k)))
+      else $error("elapsed[%0d] differs from the cycles since the last ACTIVATE", k);
+  end
+  assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
+                   ready_now == (phase == READY) && gap_low == (gap <= 3'd1) && refresh_zero == (refresh_count == '0))
+    else $error("phase, gap or refresh flags differ from their compares");
+  assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
+                   available_any == (available_q != '0) && read_ends == (read_left == '0))
+    else $error("burst choice flags differ from their compares");
+  assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
+                   room_eight == (room_q >= PTR'(BURST)) && read_room_eight == (read_room_q >= 12'(BURST)))
+    else $error("room flags differ from the room compares");
+  assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n) ack_update |-> ack_differs == (ack_value != ack_pointer))
+    else $error("ack_differs differs from the pointer compare");
+  assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
+                   write_go == (write_possible && write_rst_n) && read_go == (read_possible && !write_possible && read_rst_n))
+    else $error("write_go or read_go differs from the burst choice");
+  assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
+                   read_lower == BURST'('1) << read_offset)
+    else $error("read_lower differs from the read offset");
+  assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n) !wait_done |-> wait_count != '0)
+    else $error("wait count runs out before wait_done");
   assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
                    data_wanted == (data_active && wanted[0]) && data_last == (data_active && data_now == 3'd7))
     else $error("data phase flags differ from the data phase");
   assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
-                   start_refresh == (bus_free && refresh_due && idle_spaced))
+                   start_refresh == (bus_free && refresh_due && since_active >= 4'(ALL_IDLE)))
     else $error("start_refresh differs from the refresh terms");
   assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
-                   write_allowed == {3{bus_free && !refresh_due && (!last_read || turn_spaced)
-                                       && ($past(write_address[4:3] != last_bank) || bank_spaced)}})
+                   write_allowed == {3{bus_free && !refresh_due && (!last_read || since_active >= 4'(READ_TO_WRITE))
+                                       && ($past(write_address[4:3] != last_bank) || since_active >= 4'(SAME_BANK))}})
     else $error("write_allowed differs from the start terms");
   assert property (@(posedge sdram_clk) disable iff (!sdram_rst_n)
                    read_allowed == {3{bus_free && !refresh_due
-                                      && ($past(read_address[4:3] != last_bank) || bank_spaced)}})
+                                      && ($past(read_address[4:3] != last_bank) || since_active >= 4'(SAME_BANK))}})
     else $error("read_allowed differs from the start terms");
   /* verilator lint_on SYNCASYNCNET */
 `endif
