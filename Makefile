@@ -73,8 +73,19 @@ SHELL_FLOW := flow/shell_cells.py flow/shell_netlist.py
 
 synth: $(foreach v,$(VARIANTS) golden,$(BUILD)/synth/$(v)/tpc_top.json)
 
-$(SHELL_NETLIST): $(RTL) flow/synth_shell.sh $(SHELL_FLOW)
-	flow/synth_shell.sh $(SPLIT)/shell $(RTL)
+# The shell takes the depth mapping of flow/lut_depth.ys: in the default
+# mapping area recovery let its register inputs grow to the depth of its
+# slowest path, up to seven LUT levels on the memory clock, and those paths
+# set the shell clocks in the routed images.
+$(SHELL_NETLIST): $(RTL) flow/synth_shell.sh flow/lut_depth.ys $(SHELL_FLOW)
+	SHELL_LUT_DEPTH=1 flow/synth_shell.sh $(SPLIT)/shell $(RTL)
+	python3 flow/logic_levels.py --list 3 --paths 0 $(SHELL_LEVELS) $@
+
+# Every register input of the transmit, memory and link clocks within four
+# LUT levels: in the routed images of 1d7277c each level cost 0.21 ns of
+# logic and 0.8 to 1.8 ns of routing, and the paths that missed were five to
+# seven levels deep.
+SHELL_LEVELS := --budget tx_clk=4 --budget memory_clk=4 $(foreach n,0 1 2 3 4 5 6 7,--budget link_clk[$(n)]=4)
 
 # Every core takes the default LUT mapping. The depth mapping of
 # flow/lut_depth.ys (SYNTH_LUT_DEPTH=1) gave the physics core a better core
@@ -118,14 +129,14 @@ $(BUILD)/synth/%/pack.ok: $(BUILD)/synth/%/tpc_top.json $(LPF)
 # The shell must not depend on the image: synthesized for the calibration
 # variant it must equal the shell of every image.
 shell-variants: $(SHELL_NETLIST)
-	SHELL_VARIANT=$(VARIANT_calibration) flow/synth_shell.sh $(SPLIT)/shell_calibration $(RTL)
+	SHELL_LUT_DEPTH=1 SHELL_VARIANT=$(VARIANT_calibration) flow/synth_shell.sh $(SPLIT)/shell_calibration $(RTL)
 	python3 flow/shell_netlist.py compare $(SHELL_NETLIST) $(SPLIT)/shell_calibration/shell.json
 
 shell-tests:
 	python3 flow/test_shell_check.py
 
 # FULL-SIZE RUNS (outside CI)
-# The reference runs place and route the physics image with the floorplan's
+# The reference runs place and route one image with the floorplan's
 # block RAM and multiplier regions and no bound shell. Estimates after
 # placement did not tell which seed's shell would meet its clocks, so the
 # seeds are routed and flow/pick_reference.py takes the one that meets every
@@ -148,13 +159,17 @@ REFERENCE_SEEDS ?= 41 43 44 45 46 47
 # (REFERENCE_FROM): flow/shell_lock.py binds the cells that still exist there
 # and leaves the rest to the placer. REFERENCE_FROM= places without a seed.
 REFERENCE_FROM ?= $(SHELL_PLACEMENT)
-shell-reference: $(BUILD)/synth/physics/tpc_top.json $(LPF)
+# The floorplan's regions are the same in every image, so any image can be
+# the reference. REFERENCE_IMAGE=calibration places the shell around the
+# fullest core.
+REFERENCE_IMAGE ?= physics
+shell-reference: $(BUILD)/synth/$(REFERENCE_IMAGE)/tpc_top.json $(LPF)
 	-$(if $(REFERENCE_FROM),SHELL_LOCK_PARTIAL=1 PNR_SHELL_PLACEMENT=$(REFERENCE_FROM)) \
-	  PNR_FLOORPLAN=1 PNR_RIPUP=0 flow/pnr.sh physics $(REFERENCE) "$(REFERENCE_SEEDS)" $< $(LPF)
+	  PNR_FLOORPLAN=1 PNR_RIPUP=0 flow/pnr.sh $(REFERENCE_IMAGE) $(REFERENCE) "$(REFERENCE_SEEDS)" $< $(LPF)
 	routed=$$(for s in $(REFERENCE_SEEDS); do if [ -f $(REFERENCE)/report_$$s.json ]; then echo $$s; else echo "seed $$s has no routed report" >&2; fi; done) && \
 	seed=$$(python3 flow/pick_reference.py $(REFERENCE) $$routed) && \
 	python3 flow/shell_placement.py $(REFERENCE)/placed_$$seed.json $(SHELL_PLACEMENT) \
-	  --run "physics seed $$seed of $$(git describe --always --dirty), routed: every shell clock met$(if $(REFERENCE_FROM), (seeded from the shell placement before it))"
+	  --run "$(REFERENCE_IMAGE) seed $$seed of $$(git describe --always --dirty), routed: every shell clock met$(if $(REFERENCE_FROM), (seeded from the shell placement before it))"
 
 # With PNR_PLACE_ONLY=1 the placed images are compared instead of the routed.
 CHECKED := $(if $(filter 1,$(PNR_PLACE_ONLY)),placed,routed)

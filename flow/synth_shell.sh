@@ -31,13 +31,27 @@ awk '/^  cell \\readout_core /{inside=1} inside && /^    parameter /{next} /^  e
   "$out/elaborated.il" > "$out/shell.il"
 
 # SYNTHESIS
+# SHELL_LUT_DEPTH=1 maps the shell's LUTs with per-output required times, as
+# SYNTH_LUT_DEPTH=1 does for a core, so area recovery leaves each register
+# input at the depth of its own fastest mapping.
+lut_map="synth_ecp5 ${SYNTH_OPTIONS:--nowidelut} -top tpc_top"
+if [ "${SHELL_LUT_DEPTH:-0}" = 1 ]; then
+  [ -z "${SYNTH_OPTIONS:-}" ] || { echo "FAIL: SHELL_LUT_DEPTH=1 needs no SYNTH_OPTIONS"; exit 1; }
+  lut_map="synth_ecp5 -nowidelut -top tpc_top -run :map_luts
+  $(cat "$(dirname "$0")/lut_depth.ys")
+  synth_ecp5 -nowidelut -top tpc_top -run map_cells:"
+fi
 yosys -q -l "$out/yosys.log" -p "
   read_rtlil $out/shell.il
-  synth_ecp5 ${SYNTH_OPTIONS:--nowidelut} -top tpc_top
+  $lut_map
   tee -q -o $out/stat.txt stat
   select tpc_top
   write_json -selected $out/shell.json
 "
+# The MDIO pin's tristate stays a generic $_TBUF_ in either mapping
+if [ "${SHELL_LUT_DEPTH:-0}" = 1 ] && grep ' \$_' "$out/stat.txt" | grep -qv ' \$_TBUF_$'; then
+  echo "FAIL: generic gates left after flow/lut_depth.ys"; exit 1
+fi
 rm "$out/elaborated.il"
 python3 flow/shell_netlist.py digest "$out/shell.json" > "$out/shell.digest"
 grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D" "$out/stat.txt" | tail -n 4
