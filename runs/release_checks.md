@@ -442,3 +442,26 @@ The gate-level runs are the first on netlists rewritten by
 `flow/carry_ends.py`. `make coverage` gives 96.0% of the RTL's line points
 (4,322 of 4,503), with the same five files below 90% as before;
 `finder_fifo.sv` is at 79.5% (35 of 44) with its smaller sums FIFO.
+
+## Release checks of the level cuts (f479c8a)
+
+The level cuts changed the async FIFO, the link receiver, the decoder, the
+finder, the SDRAM buffer and the Ethernet unit, and the shell now takes the
+depth mapping (`runs/shell_levels.md`), so the checks were run again on a
+clean clone of f479c8a beside the place-and-route runs of round 14 of
+`runs/locked_shell_pnr.md`.
+
+| Check | Command | Result |
+|---|---|---|
+| Four-state run, physics | `tb/xcheck/run.sh physics` | PASS (Icarus build 312 s, simulation 408 s) |
+| Four-state run, calibration | `tb/xcheck/run.sh calibration` | PASS (Icarus build 228 s, simulation 390 s) |
+| Planted missing reset | `tb/xcheck/plant.sh physics` | caught (`control.run_enable`, two output groups unknown) |
+| Flash controller four-state | `tb/control/run_flash.sh four-state` | PASS (18,797 selects, 5 programs, 4 erases, no protocol error) |
+| Gate level, physics | `GATE_JSON=<make synth netlist> tb/gate/run.sh physics basic_clusters` | PASS, 18 records on each of two links (44,245 LUT4, 11,040 CCU2C, 59,056 FFs; Verilator build 2,123 s, simulation 237 s) |
+| Gate level, calibration | `GATE_JSON=<make synth netlist> tb/gate/run.sh calibration basic_clusters` | PASS, 18 records on each of two links (46,520 LUT4, 11,152 CCU2C, 1,008 DPR16X4, 60,777 FFs; Verilator build 2,094 s, simulation 891 s) |
+| Rates, `capacity_full` | `tb/top/rates.sh capacity_full` | PASS: every link at 60.0 M words/s with no word refused, no record missing, 904.56 Mb/s once the links stop, SDRAM busy 96.64% of its clocks at 3.092 Gb/s |
+| Rates, `gigabit_full` | `tb/top/rates.sh gigabit_full +rate_ethernet_with_links` | PASS: 904.56 Mb/s of blocks (the line limit) while the links send, no record missing |
+
+`make coverage` gives 96.0% of the RTL's line points (4,358 of 4,541), with
+the same five files below 90% as before; `finder_fifo.sv` is at 81.6% (40 of
+49) with its registered unread-word flag.
