@@ -34,9 +34,11 @@ Test command: `make -j4 test`
 
 `make test` lints both images with Verilator, builds the model and runs its
 unit tests, runs the unit testbenches and the top-level testbench on the short
-cases, synthesizes both images with Yosys, opens the carry chain ends that
-need no feed cell (`flow/carry_ends.py`, `doc/floorplan.rst`) and packs
-them with `nextpnr-ecp5 --pack-only`. The unit runs, the top-level runs and the
+cases, synthesizes both images with Yosys, checks the shell's transmit,
+memory and link clocks against a budget of four LUT levels
+(`flow/logic_levels.py`), opens the carry chain ends that need no feed cell
+(`flow/carry_ends.py`, `doc/floorplan.rst`) and packs them with
+`nextpnr-ecp5 --pack-only`. The unit runs, the top-level runs and the
 planted faults each run up to `JOBS` (6) parts side by side, each unit run
 in its own build folder.
 
@@ -44,7 +46,7 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make shell-reference`, `make pnr` | the routed reference runs of the physics image, seeded by default from the committed shell placement (`REFERENCE_FROM`, the cells that still exist are bound and the rest placed), the seed whose shell clocks all meet (`flow/pick_reference.py`) and the shell placement written from it (`constraints/shell_placement.tsv`, generated), then both images through nextpnr-ecp5 with that shell placement bound and the floorplan's block RAM and multiplier regions (`doc/floorplan.rst`), four seeds each side by side: static placement under `PNR_PLACE_LIMIT` (45 min), plain router1 under `PNR_ROUTE_LIMIT` (3 h), then timing-driven rip-up under `PNR_RIPUP_LIMIT` (90 min) where every clock is within 5% of its target, kept only when its worst clock is better, the per-path crossing check and the pin timing table of each seed, ecppack of the first seed, the placement picture, the summary in `build/pnr/<image>/`, and the cell-by-cell shell check of the two images |
+| `make shell-reference`, `make pnr` | the routed reference runs of one image (`REFERENCE_IMAGE`, physics by default), seeded by default from the committed shell placement (`REFERENCE_FROM`, the cells that still exist are bound and the rest placed), the seed whose shell clocks all meet (`flow/pick_reference.py`) and the shell placement written from it (`constraints/shell_placement.tsv`, generated), then both images through nextpnr-ecp5 with that shell placement bound and the floorplan's block RAM and multiplier regions (`doc/floorplan.rst`), four seeds each side by side: static placement under `PNR_PLACE_LIMIT` (45 min), plain router1 under `PNR_ROUTE_LIMIT` (3 h), then timing-driven rip-up under `PNR_RIPUP_LIMIT` (90 min) where every clock is within 5% of its target, kept only when its worst clock is better, the per-path crossing check and the pin timing table of each seed, ecppack of the first seed, the placement picture, the summary in `build/pnr/<image>/`, and the cell-by-cell shell check of the two images |
 | `make pnr-golden-check`, `make flash-image` | the golden image (the physics build reporting variant 2) through the same flow (`make pnr-golden`) and its shell checked cell by cell against physics, then the configuration flash image of golden, physics and calibration in `build/flash/`, read back and checked (`doc/flash_image.rst`) |
 | `make model` | the Murphi models with rumur (Debian package `rumur`), and the seeded faults they must catch |
 | `make -C model full-cases` | the full-length cases and their expected files |
@@ -55,10 +57,10 @@ Runs outside CI:
 ## Status
 
 Figures name the commit of the tree they were measured on. `.ci/run`
-passed on a clean clone of 52c51b5 in 922 s at `nice -n 5` beside five
-place-and-route runs, and of 1d7277c in 1,224 s at `nice -n 15` beside
-eleven; the commits after 1d7277c change only documents, run records and
-the generated shell placement.
+passed on a clean clone of f479c8a in 1,072 s at `nice -n 5` beside seven
+place-and-route runs and the release checks; the commits after f479c8a
+change only documents, run records, the placement pictures and the
+generated shell placement.
 
 Met:
 
@@ -89,7 +91,7 @@ Met:
   `four_links_backlog:open_after_ack_ahead` opens session 31 2.24 us after
   it: both failed before the mend (the next session started at the old
   ring word and sent acknowledged records again as new bytes) and pass at
-  1d7277c.
+  f479c8a.
 - Every unit has a self-checking testbench, the flash controller and the
   MDIO master included (`tb/control/`). The finder and the decoder match
   the model item for item on every committed case, including the
@@ -100,7 +102,7 @@ Met:
   model with busy times, an MDIO PHY model, an RGMII host that acknowledges,
   loses datagrams and sends register requests, and a trigger source. All 54
   runs of the CI list pass, with the shell map comparison and the reload
-  chain (`tb/top/regress.sh ci` at 1d7277c), among them:
+  chain (`tb/top/regress.sh ci` at f479c8a), among them:
   - link exclusion for loss of clock and the half-word slips, the
     flat-baseline one included, 0.16 to 1.63 us after the fault against
     10 us, and for a silent link after the specification's eight event
@@ -158,18 +160,18 @@ Met:
   reaches 159.7 / 153.1 / 161.5 / 148.4 MHz on the transmit clock out of
   context (`runs/eth_ooc.md`). This changes the shell, so the locked shell
   placement of e5340dc no longer applies to it (under Open).
-- Line coverage of `rtl/` by the top-level testbench: 96.0% (4,322 of 4,503
-  line points) over 20 runs at 1d7277c (`tb/top/coverage.sh`). The flash
+- Line coverage of `rtl/` by the top-level testbench: 96.0% (4,358 of 4,541
+  line points) over 20 runs at f479c8a (`tb/top/coverage.sh`). The flash
   controller reaches 92.6%, the MDIO master 100% and the buffer registers
   95.2%. Five files stay below 90%:
 
   | File | Lines | Reason |
   |---|---|---|
   | `common/ram_sdp_outreg.sv` | 4.5% (1 of 22) | 21 of the points are the tile-shape constant functions, which run only at elaboration |
-  | `eth/eth_registers.sv` | 86.0% (104 of 121) | the bench never writes the board MAC, IP or ports, and never reaches the error answers of an access outside the window or one held while the transmit side is in reset |
+  | `eth/eth_registers.sv` | 86.1% (105 of 122) | the bench never writes the board MAC, IP or ports, and never reaches the error answers of an access outside the window or one held while the transmit side is in reset |
   | `core/histogrammer.sv` | 89.4% (76 of 85) | no run sets HIST_SHIFT in its three highest ranges, the bench issues no histogram clear, and the update queue never holds three entries |
   | `control/reset_controller.sv` | 88.2% (30 of 34) | the four missed points are the pulse-seed constant function |
-  | `finder/finder_fifo.sv` | 79.5% (35 of 44) | the nine missed points are the full and nearly-full flags of the last three places, which no top-level run reaches; `tb/finder/run_formal.sh` proves those flags against the fill, at the full depth and at the sums FIFO's 509 words |
+  | `finder/finder_fifo.sv` | 81.6% (40 of 49) | the nine missed points are the full and nearly-full flags of the last three places, which no top-level run reaches; `tb/finder/run_formal.sh` proves those flags against the fill, at the full depth and at the sums FIFO's 509 words |
 
 - Flash controller on the configuration flash pins with USRMCLK, golden
   image at power-up, variants only on command, golden sectors refused in
@@ -185,28 +187,42 @@ Met:
   in all three images (`make synth` compares them), its placement comes
   from one reference run through `flow/shell_placement.py` into the
   generated `constraints/shell_placement.tsv`, and `make pnr` binds it
-  before placement in every image. The committed file is seeded reference
-  seed 41 of 1d7277c (shell digest 6a300c22), taken after placement and
-  before routing (round 13 of `runs/locked_shell_pnr.md`). Physics,
-  calibration and golden of that tree were placed with it bound
-  (`flow/shell_lock.py` bound 32,877 cells, the packer placed 14). The
+  before placement in every image. The committed file is calibration seed
+  44 of a seeded reference of f479c8a (shell digest 06ed8249), taken after
+  placement and before routing (round 14 of `runs/locked_shell_pnr.md`).
+  Physics, calibration and golden of that tree were placed with it bound
+  (`flow/shell_lock.py` bound 34,235 cells, the packer placed 14). The
   shell check compares two images cell by cell, fails on a planted move
   (`make shell-tests`), and passed between placed physics seed 1 and
-  placed calibration seed 1, and between placed physics seed 1 and placed
-  golden seed 1 (32,890 shell cells each).
-- The core clock met its target on a routed image for the first time:
-  82.66 MHz on reference seed 41 of 1d7277c (router1 in 4,868 s), with
-  no core endpoint within a nanosecond of its period, and 75.23 MHz on
-  physics seed 1 on that seed's shell (router1 in 6,938 s). Golden seed 1
-  reached 74.12 MHz (round 13).
+  placed calibration seed 1, between placed physics seed 1 and placed
+  golden seed 1, and between reference seed 44 and both (34,248 shell
+  cells each).
+- Every shell clock met on physics seed 1 and golden seed 1 of f479c8a on
+  the committed shell (round 14 of `runs/locked_shell_pnr.md`): links
+  142.27 to 196.31 MHz against 120, transmit 126.44 and 127.99 against
+  125, memory 103.85 and 103.16 against 100, RGMII receive 179.50 and
+  180.25 against 125, control 78.05 and 79.72 against 50. On every routed
+  seed of 1d7277c link 4, transmit and memory had missed. Physics seed 2
+  met the core clock at 79.10 MHz and every shell clock but transmit
+  (118.37, below under Open). The per-path crossing check passed on all
+  three (1,506 crossing arcs, 96 listed pairs, none unlisted), nextpnr
+  printed no hold violation, ecppack packed the physics and golden
+  bitstreams, and the shell check passed between routed physics 1 and
+  routed golden 1.
 - Both images fit the device. Every core takes the default LUT mapping,
-  and the joined netlists go through `flow/carry_ends.py`, which opens
-  the carry chain ends that need no nextpnr feed cell
-  (`doc/floorplan.rst`). At 1d7277c physics and golden pack to 71,634
-  logic cells (86%), 58,344 FFs, 159 EBRs and 81 multipliers, and
-  calibration to 74,275 (89%), 60,065 FFs, 207 EBRs and 81 multipliers.
-  The same tree without the rewrite and without the finder area changes
-  (b16409f) packed to 77,196 (92%) and 79,995 (96%).
+  the shell the depth mapping, and the joined netlists go through
+  `flow/carry_ends.py`, which opens the carry chain ends that need no
+  nextpnr feed cell (`doc/floorplan.rst`). At f479c8a physics and golden
+  pack to 72,702 logic cells (87%), 59,056 FFs, 159 EBRs and 81
+  multipliers, and calibration to 75,393 (90%), 60,777 FFs, 207 EBRs and
+  81 multipliers.
+- Every register input of the transmit, memory and link clocks in the
+  shell is within four LUT levels (`flow/logic_levels.py`, a budget that
+  fails `make synth`), where the paths that missed in the routed images of
+  1d7277c were five to seven deep. The level cuts of 38a60c8, 38543eb and
+  3437a3d and the shell's depth mapping did it, with no added cycle on any
+  data path, and the same work took the decoders to four levels and the
+  finders to six out of context (`runs/shell_levels.md`).
 - Clock crossings are checked per path on every routed seed
   (`flow/crossing_paths.py` against `flow/crossings.tsv`): every listed
   crossing is found and within its bound, no routed crossing is unlisted,
@@ -215,22 +231,19 @@ Met:
   image, and it does print one on a constructed design that has one
   (`runs/hold_check.md`).
 - Out of context, at about a third above their clocks (runs/): finder
-  103.2 / 107.4 / 105.9 MHz at 100 in the default mapping at cd71246, with
-  5,261 logic cells and 3,781 FFs against 5,381 and 4,096 before its area
-  changes (`runs/finder_ooc.md`; the flow of b16409f, before the carry
-  rewrite), decoder 154.1 /
-  162.7 / 141.8 MHz at 100, histogrammer 117.2 / 114.2 / 115.6 MHz at 100
+  100.9 / 109.7 / 107.3 MHz at 100 in the default mapping, decoder 195.5 /
+  195.6 / 193.6 MHz at 100, link receiver 214.9 / 209.1 / 216.7 MHz at 160,
+  SDRAM buffer 157.8 / 157.9 / 153.9 MHz at 133 (all at f479c8a's RTL,
+  `runs/shell_levels.md`), histogrammer 117.2 / 114.2 / 115.6 MHz at 100
   and core registers 162.6 / 160.7 / 152.4 MHz at 100 (53d922d,
-  `runs/core_paths.md`), link receiver 190.5 / 198.9 MHz at 160 (ae038a9,
-  `runs/link_ooc.md`), normalizer 126.2 / 112.9 / 129.9 MHz at 100, control
-  unit 125.6 MHz at 66, event builder 132.2 / 112.2 MHz at 100 (46c5f82,
-  `runs/builder_ooc.md`), SDRAM buffer 181.9 / 178.4 / 178.2 MHz at 133
-  (79402f2, `runs/sdram_timing.md`), Ethernet unit 167.1 / 171.4 / 176.1
-  MHz on the transmit clock at 166 (63ec32f, `runs/eth_ooc.md`). Out of
-  context the placer keeps a unit within a few tiles, so these figures show
-  logic depth, not the wire of a unit spread over the device, and the
-  pipelining of 4c7d53d was aimed at the LUT levels of the paths that missed
-  in the routed images instead.
+  `runs/core_paths.md`), normalizer 126.2 / 112.9 / 129.9 MHz at 100,
+  control unit 125.6 MHz at 66, event builder 132.2 / 112.2 MHz at 100
+  (46c5f82, `runs/builder_ooc.md`). The Ethernet unit reaches 175.6 / 159.4
+  / 169.4 MHz on the transmit clock at 166, so one seed of three is below
+  the third (known issues). Out of context the placer keeps a unit within
+  a few tiles, so these figures show logic depth, not the wire of a unit
+  spread over the device, which is why the shell clocks are also held to
+  a LUT level budget.
 - Every multiplier of the readout core is a `dsp_multiply` cell with its
   operands and product registered inside the DSP block (`flow/dsp_paths.py`),
   and every block RAM instantiated through `ram_sdp_outreg` has its output
@@ -248,48 +261,35 @@ Met:
   after reset in either image, and a planted missing reset is caught
   (`tb/xcheck/`, `runs/release_checks.md`). Gate-level smoke test on both
   synthesized netlists (`tb/gate/`). The four-state runs, the flash
-  controller's four-state run, both gate-level runs (the first on netlists
-  rewritten by `flow/carry_ends.py`) and the two rate runs were made again
-  at 1d7277c and pass (`runs/release_checks.md`).
+  controller's four-state run, both gate-level runs and the two rate runs
+  were made again at f479c8a and pass (`runs/release_checks.md`).
 
 Open:
 
-- The images of 1d7277c on the committed shell placement are routed only
-  in part (round 13 of `runs/locked_shell_pnr.md`). Golden seed 1 routed
-  in 5,292 s: core 74.12 MHz, link 4 113.47, transmit 114.14 and memory
-  96.38 missed, the other links (135.03 MHz at worst), RGMII receive
-  141.06 and control 70.03 met; the crossing check passed, no hold
-  violation was printed and ecppack packed its bitstream. Physics seed 1
-  routed in 6,938 s: core 75.23 MHz met, link 4 111.07, transmit 114.57
-  and memory 93.36 missed, with the same checks passing; the shell check
-  passed between routed physics 1 and routed golden 1. No calibration
-  seed routed within the session: seed 2 had 32,359 arcs left after
-  10,486 s of router1, where round 12's seed 1 at 96% had 80,838 after
-  12,900 s, and its pace had fallen to about one arc a second. So there is
-  no flash image of this tree yet and no routed layout of all three
-  images.
+- No routed image of f479c8a meets every clock yet. The core clock
+  missed on physics seed 1 at 74.66 MHz (0.5% short; 16 endpoints within
+  a nanosecond of the period, the worst the block-RAM read into link 5's
+  peak test compare, 13.39 ns against 13.33) and on golden seed 1 at
+  72.08 (3.9% short; the merge walk's action register of link 1, 13.87
+  ns), and met on physics seed 2 at 79.10 MHz, where transmit missed at
+  118.37 MHz on the sender's acknowledge compare, a 46-bit carry chain
+  (3.43 ns of carry logic, 4.35 ns of routing in all, 8.45 ns against
+  8.00). Router1 took 7,020, 7,208 and 8,019 s. The core met before on
+  reference seed 41 (82.66 MHz) and physics seed 1 (75.23) of 1d7277c.
+- No calibration seed of f479c8a routed within the session: reference
+  seed 44 (whose shell is the committed one) and calibration seeds 1 and
+  2 on it had 39,329, 60,987 and 54,859 arcs left after 8,869, 8,107 and
+  8,078 s of router1, at the pace of round 13's calibration runs, which
+  also did not finish. So there is no flash image of this tree and no
+  routed layout of all three images.
 - Calibration is the image that routes slowest. A router2 congestion map
   of round 12's seed 1 put 52.6% of the overused wires on finder nets and
   none on block RAM wires, so its logic, not its 207 block RAMs, is the
-  limit. Its last routed figures are those of a4d390a (round 8, core 54.5
-  to 66.1 MHz).
-- The shell clocks missed on every routed seed of 1d7277c: link 4 (the
-  elastic FIFO's published pointer into its write pointer, 111.07 to
-  113.47 MHz), transmit (the counter bank's sum, the register engine's
-  fetch address enables, the ring's return FIFO and the record sender,
-  111.91 to 114.57 MHz) and memory (the SDRAM buffer's bank and turn
-  spacing terms and command address enables, 93.36 to 96.38 MHz). The
-  committed shell placement was taken after placement, before routing,
-  from a seed that misses them; `make shell-reference` would pick a seed
-  whose routed shell clocks all meet.
-- The core clock met on reference seed 41 (82.66 MHz) and physics seed 1
-  (75.23) and missed by 1.2% on golden seed 1 (74.12 MHz, the marker emit
-  of the finder merge walks of links 1 and 7 into the walk's action
-  register). The same physics seed with the core in the depth mapping
-  (88% of the logic cells) reached 80.25 MHz, with the shell clocks lower
-  (link 4 106.18, memory 90.39, transmit 112.31). In earlier rounds the
-  core stayed below its target: 63.8 to 70.1 MHz on the four seeds of
-  4c7d53d and 70.75 on round 12's physics seed 1.
+  limit, and router2 on a calibration placement of 1d7277c turned back
+  after its sixth iteration (40,847 overused wires, 64,527 in the
+  thirteenth). Taking the shell from a calibration placement (round 14)
+  did not change its pace. Its last routed figures are those of a4d390a
+  (round 8, core 54.5 to 66.1 MHz).
 - The routed pin-to-register delays are in `flow/pin_timing.py`'s table of
   each seed, but the clock insertion delay D of the link and RGMII capture
   cannot be read from nextpnr, so those budgets keep an assumed D.
@@ -298,32 +298,32 @@ Open:
 
 LUT4 equivalents (a CCU2C counts two, a 16 x 4 distributed RAM four), FFs,
 block RAMs and multipliers of each unit, per instance, from the joined and
-rewritten netlists of 1d7277c (every core in the default mapping;
-`flow/unit_counts.py`), against the requirements' estimates in
-parentheses. A cell belongs to the unit whose instance path it carries;
+rewritten netlists of f479c8a (every core in the default mapping, the shell
+in the depth mapping; `flow/unit_counts.py`), against the requirements'
+estimates in parentheses. A cell belongs to the unit whose instance path it carries;
 Yosys names a LUT after a net it drives, so the LUT split between
-neighbouring units is close but not exact (the decoder and the event
-builder trade about 1,800 LUTs between the two images for that reason),
-and the totals are exact.
+neighbouring units is close but not exact (the histogrammer's count fell
+from 561 to 314 between 1d7277c and f479c8a with its RTL unchanged, for
+that reason), and the totals are exact.
 
 | Unit | Count | LUTs | FFs | EBRs | MULTs | Cause of a difference above a quarter |
 |---|---|---|---|---|---|---|
-| Link receiver, deframer, CRC, elastic FIFO | 8 | 314 (600) | 314 | 1 (1) | 0 (0) |  |
-| Sequence decoder, pedestal and gain correction | 8 | 345 / 332 (700) | 447 / 443 | 1 (2) | 1 (1) |  |
-| Cluster finder | 8 | 4,581 / 4,587 (3,000) | 3,671 / 3,705 | 13 (6) | 7 (8) | the merge walk (2,478 LUTs at 2cb0098, 8 EBRs for the 512-deep stored list and its moments) and the time split (1,035 LUTs); the token sums and probes sit in 512-deep block-RAM FIFOs (4 EBRs) so that the finder keeps one link word a cycle on `zigzag_short_late` |
-| Centroid and width normalizer | 4 | 2,326 / 2,314 (1,500) | 2,104 / 2,102 | 0 (0) | 4 (4) | dividers and square root pipelined with two subtractions per stage to take one cluster every two cycles |
-| Per-pad charge histogrammer (calibration) | 8 | 561 (600) | 307 | 6 (6) | 0 (0) |  |
-| Event builder and record formatter | 1 | 7,680 / 5,866 (2,500) | 6,137 / 5,167 | 29 (16) | 1 (0) | the count includes the core registers (1,642 LUTs at 2cb0098) and the normalizer pair buffers (12 EBRs); the eight builder links hold 3,239 LUTs and two EBRs each for their block buffers; the multiplier is the busy reserve factor |
-| SDRAM controller and buffer manager | 1 | 2,246 (2,500) | 2,232 | 3 (8) | 0 (0) |  |
-| Ethernet MAC, UDP and register bus | 1 | 5,056 (3,500) | 4,067 | 6 (8) | 0 (0) | the record sender with 46-bit offsets, go-back and four datagram slots, the counters of the register window and the receive parser (1,040, 922 and 729 LUTs in an earlier count, with the two-slot sender) |
-| Clocks, resets, trigger, busy, link monitor | 1 | 2,484 (1,500) | 1,905 | 1 (0) | 0 (0) | the flash controller (717 LUTs at 2cb0098 and its page buffer EBR) and the MDIO master (107) were not in the estimate, and the link monitor takes 1,127 |
-| Rest of the top level | 1 | 238 | 135 | 0 | 0 |  |
+| Link receiver, deframer, CRC, elastic FIFO | 8 | 369 (600) | 326 | 1 (1) | 0 (0) |  |
+| Sequence decoder, pedestal and gain correction | 8 | 547 (700) | 584 | 1 (2) | 1 (1) |  |
+| Cluster finder | 8 | 4,630 / 4,642 (3,000) | 3,734 / 3,763 | 13 (6) | 7 (8) | the merge walk (2,478 LUTs at 2cb0098, 8 EBRs for the 512-deep stored list and its moments) and the time split (1,035 LUTs); the token sums and probes sit in 512-deep block-RAM FIFOs (4 EBRs) so that the finder keeps one link word a cycle on `zigzag_short_late` |
+| Centroid and width normalizer | 4 | 2,326 / 2,303 (1,500) | 2,104 / 2,101 | 0 (0) | 4 (4) | dividers and square root pipelined with two subtractions per stage to take one cluster every two cycles |
+| Per-pad charge histogrammer (calibration) | 8 | 314 (600) | 182 | 6 (6) | 0 (0) |  |
+| Event builder and record formatter | 1 | 5,997 / 6,108 (2,500) | 5,068 / 5,117 | 29 (16) | 1 (0) | the count includes the core registers (1,642 LUTs at 2cb0098) and the normalizer pair buffers (12 EBRs); the eight builder links hold 3,239 LUTs and two EBRs each for their block buffers; the multiplier is the busy reserve factor |
+| SDRAM controller and buffer manager | 1 | 2,296 (2,500) | 2,233 | 3 (8) | 0 (0) |  |
+| Ethernet MAC, UDP and register bus | 1 | 5,342 (3,500) | 4,135 | 6 (8) | 0 (0) | the record sender with 46-bit offsets, go-back and four datagram slots, the counters of the register window and the receive parser (1,040, 922 and 729 LUTs in an earlier count, with the two-slot sender) |
+| Clocks, resets, trigger, busy, link monitor | 1 | 2,728 (1,500) | 1,928 | 1 (0) | 0 (0) | the flash controller (717 LUTs at 2cb0098 and its page buffer EBR) and the MDIO master (107) were not in the estimate, and the link monitor takes 1,127 |
+| Rest of the top level | 1 | 194 | 116 | 0 | 0 |  |
 
 Where two figures are given they are physics / calibration. Physics totals
-68,927 LUT4 equivalents, 58,344 FFs, 159 EBRs and 81 multipliers against
-the requirements' 50,400, 104 and 88; calibration 71,504, 60,065, 207 and
-81 against 55,200, 152 and 88. Packed, physics takes 71,634 logic cells
-(86%) and calibration 74,275 (89%); the LUT4 equivalents count neither the
+70,229 LUT4 equivalents, 59,056 FFs, 159 EBRs and 81 multipliers against
+the requirements' 50,400, 104 and 88; calibration 72,856, 60,777, 207 and
+81 against 55,200, 152 and 88. Packed, physics takes 72,702 logic cells
+(87%) and calibration 75,393 (90%); the LUT4 equivalents count neither the
 feed cells that nextpnr still adds to a carry chain nor the two extra
 cells of each distributed RAM (known issues).
 
@@ -393,7 +393,7 @@ cells of each distributed RAM (known issues).
   input. nextpnr's own feed-in cell relies on the same behaviour. The
   rewrite was checked in simulation with the installed CCU2C model
   (`flow/test_carry_ends.sh` and the gate-level smoke tests of both
-  images at 1d7277c), not on a device.
+  images at 1d7277c and f479c8a), not on a device.
 - The unit counts above leave out two costs of packing. A 16 x 4
   distributed RAM packs to six logic cells (four RAM and two write-port
   cells), not four. nextpnr still adds a feed cell where
@@ -415,28 +415,45 @@ cells of each distributed RAM (known issues).
   clock, cycled on their last 1,400 to 3,400 arcs for an hour.
   `flow/pnr.sh` therefore routes with plain router1 first and keeps its
   figures when the rip-up run reaches `PNR_RIPUP_LIMIT`.
-- The committed shell placement is physics seed 41 of a seeded reference of
-  1d7277c, taken after placement and before routing, so that the images
-  could start at once (round 13 of `runs/locked_shell_pnr.md`). Routed
-  afterwards, that seed missed link 4, transmit and memory, as every image
-  on its shell did, so no reference whose shell clocks all meet stands
-  behind it. The
+- The committed shell placement is calibration seed 44 of a seeded
+  reference of f479c8a, taken after placement and before routing, so that
+  the images could start at once (round 14 of `runs/locked_shell_pnr.md`),
+  so no routed reference stands behind it; physics seed 1 and golden seed
+  1 routed on it meet every shell clock, and the reference seed itself did
+  not finish routing. The
   reference runs are seeded from the shell placement before them
   (`SHELL_LOCK_PARTIAL=1`), since unseeded placements stall; Yosys renames
-  about two thirds of the shell's cells between such netlists, so a seeded
-  reference binds only the cells whose names survived, and the rest of the
-  shell is placed again.
+  most of the shell's cells between such netlists (10,119 of 31,569 were
+  bound this time), so a seeded reference binds only the cells whose names
+  survived, and the rest of the shell is placed again.
 - Calibration placements stall in the static placer's strict legalisation:
   seeds 2 and 3 of round 11 reached the 45-minute limit there, as seed 1 of
   round 10 did and calibration seed 1 of b16409f's tree with the carry
   rewrite in round 13, and other seeds were placed in their stead.
-- The record sender's go-back mend (the wait for the frame on the wire, the
-  acknowledge bound at the highest offset sent and the register of the
-  highest datagram on the wire) took the Ethernet unit from 167.5 / 160.7 /
-  167.0 to 149.7 / 159.3 / 158.9 MHz on the transmit clock out of context
-  (`runs/eth_ooc.md`), below the third above 125 MHz kept for the other
-  units; the worst paths run from the sender's state register through four
-  LUTs.
+- Out of context the Ethernet unit reaches 159.4 MHz on the transmit clock
+  on one seed of three (175.6 and 169.4 on the others), below the third
+  above 125 MHz kept for the other units; that seed's worst path runs from
+  the ring's up flag through five LUTs into the sender's state, with 4.77 ns
+  of routing. The SDRAM buffer fell from 177.8 / 190.2 / 187.9 to 157.8 /
+  157.9 / 153.9 MHz at 133 with the level cuts, because its burst choice
+  now runs two short carry chains in series (`runs/shell_levels.md`).
+- The level counts of `flow/logic_levels.py` depend on ABC's area
+  recovery. In the default mapping, which the cores take, an unrelated
+  edit can deepen a cone to the netlist's deepest path: deleting one unused
+  wire moved 56 finder inputs to seven levels out of context during the
+  level cuts, and in the joined physics core 366 inputs remain at seven
+  (f479c8a). A carry chain counts as one level whatever its length, and
+  the transmit miss of physics seed 2 is a 46-bit chain of the sender's
+  acknowledge compare, 3.43 ns of carry logic at one level. Only
+  the shell's transmit, memory and link clocks have a budget that fails
+  the build.
+- Two faults planted in the finder's new peak-select terms (the pending and
+  current compares swapped, and the merge decision without the fit) pass
+  every committed case, `physics_full` included, because those merges
+  never occur in the cases; the `take_peak` assertion would catch them if
+  they did. An off-by-one planted in the SDRAM buffer's return FIFO room
+  flag passes every `tb/sdram` scenario, whose reader never drops its
+  ready, with the old compare as with the new one.
 - Yosys derives most cell names from a neighbouring net, so a name can
   belong to another unit (on 958c9ce the finders' statistic counters carry
   names from link 2's decoder, which put link 2 of the physics image at 93%).
@@ -596,7 +613,7 @@ cells of each distributed RAM (known issues).
   versus saturation differs between model and RTL for the CRC and format
   counters.
 - The four-state runs and the gate-level smoke tests were last made at
-  1d7277c (`runs/release_checks.md`). The gate-level run is one short case,
+  f479c8a (`runs/release_checks.md`). The gate-level run is one short case,
   simulated without delays. It uses the
   clean scenario for physics and the calibration scenario, because the
   netlist lacks the internal names that the other scenarios probe. The

@@ -1603,3 +1603,151 @@ of both mappings are routed on one shell.
 shell was taken), rip-up (every routed seed had a clock below 95% of its
 target), the flash image (no routed calibration), and physics seeds other
 than 1 on this shell.
+
+## Round 14, f479c8a: shell clocks within four LUT levels, shell from a calibration placement
+
+### Calibration of 1d7277c routed again
+
+The three calibration placements of round 13 were routed again from the
+start of this session with plain router1 (`PNR_ROUTE_ONLY=1`), beside two
+new calibration placements on the same shell (seeds 4 and 5, placed in 888
+and 933 s) and one router2 run of seed 2 (the placed netlist's router
+setting changed by hand). Router2 brought the overused wires from 128,069
+in its first iteration to 40,847 in its sixth and then rose every
+iteration, to 64,527 in the thirteenth, so it was stopped after 26 minutes.
+The router1 runs were stopped when the RTL below changed:
+
+| Run | Arcs left | At |
+|---|---|---|
+| 1d7277c calibration 1 | 62,482 | 7,672 s |
+| 1d7277c calibration 2 | 57,958 | 7,697 s |
+| 1d7277c calibration 3 | 68,837 | 7,670 s |
+| 1d7277c calibration 4 | 81,303 | 6,368 s |
+| 1d7277c calibration 5 | 73,570 | 6,320 s |
+
+Seed 2 had 59,678 arcs left at 7,364 s against 57,470 at 7,000 s in round
+13, beside a heavier load, so a route-only run from the start of a session
+is no faster than the first.
+
+### Shell clocks
+
+The transmit, memory and link 4 misses of round 13 were paths five to
+seven LUT levels deep, each level costing 0.8 to 1.8 ns of routing in the
+full device. The level cuts and the shell's depth mapping
+(`runs/shell_levels.md`) leave every register input of those clocks
+within four levels, and `make synth` now fails beyond that. The shell
+digest went from 6a300c22 to 06ed8249. Physics packs to 72,702 logic cells
+(87%) and calibration to 75,393 (90%).
+
+### Shell from a calibration placement
+
+Every calibration image of rounds 10 to 13 placed its core around a shell
+taken from a physics placement and routed more slowly than physics. This
+time the reference is the calibration image (`REFERENCE_IMAGE=calibration`),
+so the shell is placed around the fullest core and physics and golden,
+with 48 fewer block RAMs and 2,700 fewer logic cells, place around it.
+Calibration seeds 41 to 44 were placed with the floorplan, seeded from the
+old shell placement (10,119 cells still bound by name, 16 placed by the
+packer, 21,434 left to the placer), in 995, 949, 953 and 903 s.
+
+| Seed | Wire | core | tx | memory | link 4 (placer estimates, MHz) |
+|---|---|---|---|---|---|
+| 41 | 739,400 | 59.7 | 120.0 | 100.2 | 117.1 |
+| 42 | 742,793 | 63.2 | 120.0 | 100.2 | 127.8 |
+| 43 | 723,058 | 65.8 | 120.0 | 95.4 | 123.5 |
+| 44 | 718,815 | 64.3 | 120.0 | 94.8 | 131.1 |
+
+Estimates after placement have not ranked routed seeds before, so seed 44
+was taken for its wire, the least of the four, and its shell went into
+`constraints/shell_placement.tsv` (34,248 cells) at once. Seed 44 itself
+was routed beside the images.
+
+### Images on seed 44's shell
+
+Physics seeds 1 and 2, golden seed 1 and calibration seeds 1 and 2 of
+f479c8a were placed with the shell bound and the floorplan, in 623, 601,
+607, 772 and 789 s. The shell check passed between placed physics 1
+and placed calibration 1, placed physics 1 and placed golden 1, and
+reference seed 44 and placed physics 1 and placed calibration 1 (34,248
+shell cells, the constant drivers left out).
+
+Router1 finished physics seed 1 in 7,020 s and golden seed 1 in 7,208 s.
+Every shell clock meets on both, where every routed seed of round 13
+missed three of them:
+
+| Clock | Target MHz | Round 13, physics 1 | Physics 1 | Golden 1 | Physics 2 |
+|---|---|---|---|---|---|
+| core_clk | 75 | 75.23 | 74.66 FAIL | 72.08 FAIL | 79.10 |
+| link_clk, worst | 120 | 111.07 FAIL (link 4) | 142.27 (link 4) | 149.37 (link 4) | 138.58 (link 4) |
+| memory_clk | 100 | 93.36 FAIL | 103.85 | 103.16 | 107.41 |
+| tx_clk | 125 | 114.57 FAIL | 126.44 | 127.99 | 118.37 FAIL |
+| rgmii_rxc | 125 | 136.18 | 179.50 | 180.25 | 186.99 |
+| control_clk | 50 | 76.32 | 78.05 | 79.72 | 79.36 |
+| router1 | | 6,938 s | 7,020 s | 7,208 s | 8,019 s |
+
+The core misses on 16 endpoints of physics 1 and 8 of golden 1 within a
+nanosecond of the period: the block-RAM read into link 5's peak test
+compare (`ends_before`, 13.39 ns against 13.33), link 3's and link 1's
+merge walk action register (13.05 ns on physics, 13.87 ns on golden) and
+single endpoints of the time split, a normalizer and the builder. The
+per-path crossing check passed on both (1,506 crossing arcs traced, 96
+listed pairs, none unlisted), nextpnr printed no hold violation, ecppack
+packed both configurations, and the shell check passed between routed
+physics 1 and routed golden 1 (34,248 shell cells). Both seeds were within
+5% of every target, so `flow/pnr.sh` started its timing-driven rip-up run
+on each.
+
+Physics seed 2 meets the core clock with 5% to spare but misses transmit
+on 11 endpoints. The worst is the sender's acknowledge compare
+(`ack_past_send_first`), a borrow along a 46-bit carry chain: 0.46 ns
+clock to output, 2.74 ns of routing into the chain, 3.43 ns of carry
+logic over 44 cells, then 1.49 ns of routing and one LUT, 8.45 ns against
+8.00. `flow/logic_levels.py` counts that chain as one level, which is
+right for its routing and wrong for its length. Splitting the compare into
+halves of 23 bits joined a cycle later, as before the level cuts, would
+halve the chain. The crossing check passed (1,506 arcs) and no hold
+violation was printed.
+
+Utilisation of physics seed 1 (the golden image's is the same), from the
+nextpnr log:
+
+```
+Info: 	              DP16KD:     159/    208    76%
+Info: 	          MULT18X18D:      81/    156    51%
+Info: 	          TRELLIS_FF:   59056/  83640    70%
+Info: 	        TRELLIS_COMB:   72702/  83640    86%
+Info: 	        TRELLIS_RAMW:     976/  10455     9%
+```
+
+The rip-up runs start again from the placement and take at least as long
+as router1, so under the 40-minute `PNR_RIPUP_LIMIT` of these runs they
+could not finish. They were stopped by hand after 518 and 347 s, and
+`flow/pnr.sh` kept router1's figures above. `runs/placement_physics.png` is physics seed 1 and
+`runs/placement_calibration.png` calibration seed 1, both placed.
+
+### Calibration not routed
+
+Arcs left at readings (seconds of router1), against round 13's best
+calibration seed:
+
+| Run | 1,000 s | 2,000 s | 4,000 s | 6,000 s | 7,000 s | last reading |
+|---|---|---|---|---|---|---|
+| 1d7277c, calibration 2 (round 13) | 140,859 | 111,001 | 82,595 | 65,437 | 57,470 | 32,359 at 10,486 s |
+| f479c8a, reference 44 | 137,791 | 102,422 | 79,116 | 59,919 | 53,502 | 39,329 at 8,869 s |
+| f479c8a, calibration 1 | 140,252 | 111,749 | 88,445 | 76,039 | 68,314 | 60,987 at 8,107 s |
+| f479c8a, calibration 2 | 133,998 | 108,115 | 85,486 | 69,134 | 61,348 | 54,859 at 8,078 s |
+
+Reference seed 44, whose core was placed around the shell it then gave,
+routes a little ahead of round 13's best seed (53,502 against 57,470 arcs
+at 7,000 s), and the two calibration seeds placed on its shell route at
+round 13's pace. So taking the shell from the calibration image did not
+change how far its core is from routing within a session; the runs were
+still going when the session's results were written, and those readings
+are the last. The three placements stay in the machine's cache for a
+route-only run.
+
+### Not run
+
+`make shell-reference` (the reference seeds were not routed before the
+shell was taken), the flash image (no routed calibration), rip-up to its
+end, and the routed shell check of physics against calibration.
