@@ -56,11 +56,13 @@ Runs outside CI:
 
 ## Status
 
-Figures name the commit of the tree they were measured on. `.ci/run`
-passed on a clean clone of f479c8a in 1,072 s at `nice -n 5` beside seven
-place-and-route runs and the release checks; the commits after f479c8a
-change only documents, run records, the placement pictures and the
-generated shell placement.
+Figures name the commit of the tree they were measured on. The laid-out
+tree is f479c8a: golden, physics and calibration are routed on its
+committed shell placement and packed into one flash image (round 15 of
+`runs/locked_shell_pnr.md`). `.ci/run` passed on clean clones of f479c8a
+(1,072 s) and af992ce (1,074 s) at `nice -n 5` beside place-and-route
+runs; the commits after f479c8a change only documents, run records, the
+placement pictures and the generated shell placement.
 
 Met:
 
@@ -177,10 +179,8 @@ Met:
   image at power-up, variants only on command, golden sectors refused in
   logic, reload refused during a write (`doc/specification.rst`), and
   `make flash-image`, which packs golden, physics and calibration at the
-  slot addresses and checks the layout: at 467fd8e it packed the routed
-  golden, physics and calibration images (43.8%, 43.8% and 47.6% of their
-  4 MB slots) and rejected ecpmulti's image and a planted overlap
-  (`doc/flash_image.rst`).
+  slot addresses and checks the layout (`doc/flash_image.rst`; the image
+  of f479c8a is in the item above).
 - The buffer manager's register window and the MDIO master are in the
   shell, and both images present the same shell map.
 - Locked shell: the shell is synthesized once, its cells are byte-identical
@@ -189,26 +189,31 @@ Met:
   generated `constraints/shell_placement.tsv`, and `make pnr` binds it
   before placement in every image. The committed file is calibration seed
   44 of a seeded reference of f479c8a (shell digest 06ed8249), taken after
-  placement and before routing (round 14 of `runs/locked_shell_pnr.md`).
-  Physics, calibration and golden of that tree were placed with it bound
+  placement (rounds 14 and 15 of `runs/locked_shell_pnr.md`). Physics,
+  calibration and golden of that tree were placed with it bound
   (`flow/shell_lock.py` bound 34,235 cells, the packer placed 14). The
   shell check compares two images cell by cell, fails on a planted move
-  (`make shell-tests`), and passed between placed physics seed 1 and
-  placed calibration seed 1, between placed physics seed 1 and placed
-  golden seed 1, and between reference seed 44 and both (34,248 shell
-  cells each).
-- Every shell clock met on physics seed 1 and golden seed 1 of f479c8a on
-  the committed shell (round 14 of `runs/locked_shell_pnr.md`): links
-  142.27 to 196.31 MHz against 120, transmit 126.44 and 127.99 against
-  125, memory 103.85 and 103.16 against 100, RGMII receive 179.50 and
-  180.25 against 125, control 78.05 and 79.72 against 50. On every routed
-  seed of 1d7277c link 4, transmit and memory had missed. Physics seed 2
-  met the core clock at 79.10 MHz and every shell clock but transmit
-  (118.37, below under Open). The per-path crossing check passed on all
-  three (1,506 crossing arcs, 96 listed pairs, none unlisted), nextpnr
-  printed no hold violation, ecppack packed the physics and golden
-  bitstreams, and the shell check passed between routed physics 1 and
-  routed golden 1.
+  (`make shell-tests`), and passed between the routed images of the flash
+  image (34,248 shell cells each).
+- The physics and golden images of f479c8a meet every clock on the
+  committed shell: physics seed 1 and golden seed 1, routed with
+  timing-driven rip-up (`--tmg-ripup`, 7,221 and 7,111 s), reach core
+  75.73 MHz against 75, links 136.20 to 189.50 against 120, memory 105.92
+  against 100, transmit 128.72 against 125, RGMII receive 170.50 against
+  125 and control 77.51 against 50 (round 15 of
+  `runs/locked_shell_pnr.md`). The per-path crossing check passed on both
+  (1,506 crossing arcs, 96 listed pairs, none unlisted), nextpnr printed
+  no hold violation, and the shell check passed between the two routed
+  images.
+- All three images of f479c8a are routed on one shell placement, and the
+  configuration flash image holds them: golden 1 and physics 1 with
+  rip-up and calibration seed 2, which meets every clock but the core
+  (69.13 MHz, below under Open). The shell check passed between routed
+  calibration 2 and each of the other two, its crossing check passed and
+  no hold violation was printed. `flow/flash_image.sh` packed the three
+  (44.5%, 44.5% and 48.4% of their 4 MB slots), its check of the written
+  image found each bitstream in its slot with its boot address, and it
+  rejected ecpmulti's image and a planted overlap (round 15).
 - Both images fit the device. Every core takes the default LUT mapping,
   the shell the depth mapping, and the joined netlists go through
   `flow/carry_ends.py`, which opens the carry chain ends that need no
@@ -266,30 +271,36 @@ Met:
 
 Open:
 
-- No routed image of f479c8a meets every clock yet. The core clock
-  missed on physics seed 1 at 74.66 MHz (0.5% short; 16 endpoints within
-  a nanosecond of the period, the worst the block-RAM read into link 5's
-  peak test compare, 13.39 ns against 13.33) and on golden seed 1 at
-  72.08 (3.9% short; the merge walk's action register of link 1, 13.87
-  ns), and met on physics seed 2 at 79.10 MHz, where transmit missed at
-  118.37 MHz on the sender's acknowledge compare, a 46-bit carry chain
-  (3.43 ns of carry logic, 4.35 ns of routing in all, 8.45 ns against
-  8.00). Router1 took 7,020, 7,208 and 8,019 s. The core met before on
-  reference seed 41 (82.66 MHz) and physics seed 1 (75.23) of 1d7277c.
-- No calibration seed of f479c8a routed within the session: reference
-  seed 44 (whose shell is the committed one) and calibration seeds 1 and
-  2 on it had 39,329, 60,987 and 54,859 arcs left after 8,869, 8,107 and
-  8,078 s of router1, at the pace of round 13's calibration runs, which
-  also did not finish. So there is no flash image of this tree and no
-  routed layout of all three images.
-- Calibration is the image that routes slowest. A router2 congestion map
+- The calibration image misses the core clock. Calibration seed 2 of
+  f479c8a (router1, 13,174 s) reaches 69.13 MHz (7.8% short; 45 late
+  endpoints, 32 of them link 3's walk queue head; the worst, 14.47 ns
+  against 13.33, runs from the merge walk's output total through its
+  candidate-done and token-pop terms into the walk queue's head
+  registers, six LUTs and 12.3 ns of routing), and every other clock
+  meets (transmit 128.85, memory 102.52). Reference seed 44, routed
+  beside it, ends on the same path (68.71 MHz), and four other seeds
+  reach 53.31 to 67.25 MHz. All are beyond the 5%
+  within which rip-up is tried, and a rip-up run of calibration would take
+  longer than router1 (round 15 of `runs/locked_shell_pnr.md`). The flash
+  image holds seed 2.
+- The transmit clock depends on the route into the sender's acknowledge
+  compare (`ack_past_send_first`), one 46-bit carry chain with 3.43 ns of
+  carry logic: with plain router1 it missed on physics seeds 2 and 3 and
+  golden seed 2 (118.37, 124.04 and 120.32 MHz) and on five of the six
+  routed calibration placements (115.75 to 124.98), and met with rip-up
+  on physics 1 and golden 1 (128.72) and with router1 on calibration 2
+  (128.85). From a
+  reading of the sender, two 23-bit compares joined a cycle later would
+  fit its acknowledge pipeline; that changes the shell, so all three
+  images would be laid out again.
+- Calibration is the image that routes slowest: router1 took 11,806 s
+  on reference 44 and 13,174 to 16,369 s on five seeds placed with the
+  committed shell, against 4,629 to 5,404 s for physics (round 15). A
+  router2 congestion map
   of round 12's seed 1 put 52.6% of the overused wires on finder nets and
   none on block RAM wires, so its logic, not its 207 block RAMs, is the
   limit, and router2 on a calibration placement of 1d7277c turned back
-  after its sixth iteration (40,847 overused wires, 64,527 in the
-  thirteenth). Taking the shell from a calibration placement (round 14)
-  did not change its pace. Its last routed figures are those of a4d390a
-  (round 8, core 54.5 to 66.1 MHz).
+  after its sixth iteration.
 - The routed pin-to-register delays are in `flow/pin_timing.py`'s table of
   each seed, but the clock insertion delay D of the link and RGMII capture
   cannot be read from nextpnr, so those budgets keep an assumed D.
@@ -414,13 +425,20 @@ cells of each distributed RAM (known issues).
   and physics seeds 2 and 4 of b8a63fe, within 3% and 5% of the core
   clock, cycled on their last 1,400 to 3,400 arcs for an hour.
   `flow/pnr.sh` therefore routes with plain router1 first and keeps its
-  figures when the rip-up run reaches `PNR_RIPUP_LIMIT`.
+  figures when the rip-up run reaches `PNR_RIPUP_LIMIT`. Its default of 90
+  minutes is shorter than the rip-up runs that met every clock on physics 1
+  and golden 1 of f479c8a (7,221 and 7,111 s, up to 16 runs side by
+  side), and calibration seed 2's router1 took 13,174 s against the
+  3-hour `PNR_ROUTE_LIMIT`, so `make pnr` gives these layouts only with both
+  limits raised; the commands of the flash image's three layouts are in
+  round 15 of `runs/locked_shell_pnr.md`.
 - The committed shell placement is calibration seed 44 of a seeded
   reference of f479c8a, taken after placement and before routing, so that
   the images could start at once (round 14 of `runs/locked_shell_pnr.md`),
-  so no routed reference stands behind it; physics seed 1 and golden seed
-  1 routed on it meet every shell clock, and the reference seed itself did
-  not finish routing. The
+  not by `flow/pick_reference.py` from routed seeds: the reference seed,
+  routed later (round 15), misses transmit (120.99 MHz) on the sender's
+  acknowledge compare, while physics 1 and golden 1 with rip-up and
+  calibration 2 on the same shell meet it. The
   reference runs are seeded from the shell placement before them
   (`SHELL_LOCK_PARTIAL=1`), since unseeded placements stall; Yosys renames
   most of the shell's cells between such netlists (10,119 of 31,569 were

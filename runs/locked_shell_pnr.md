@@ -1751,3 +1751,198 @@ route-only run.
 `make shell-reference` (the reference seeds were not routed before the
 shell was taken), the flash image (no routed calibration), rip-up to its
 end, and the routed shell check of physics against calibration.
+
+## Round 15, f479c8a: all three images routed again, rip-up on the committed shell
+
+### Same netlists, same placements
+
+`make synth` at af992ce, whose RTL, constraints and flow are those of
+f479c8a, gave the shell digest 06ed8249 of the committed shell placement in
+all three images (`flow/shell_placement.py --match`). Reference seed 44 was
+placed again as in round 14 (calibration, seeded from the shell placement
+before it, `SHELL_LOCK_PARTIAL=1`) and ended at the same wirelength,
+718,815, and physics seed 1 and golden seed 1 on the committed shell gave
+round 14's router1 figures to the hundredth of a MHz (74.66 and 72.08 MHz
+on the core clock), and physics seed 1's placement picture is the same
+file as round 14's, so these runs repeat round 14's layouts. The placed
+golden seed 1 and physics seed 1 netlists, compared cell by cell, differ
+only in the initial values of four LUTs, which hold the variant: every
+cell sits at the same site. Seed 2 of both ends at the same wirelength
+too (678,135; 670,628 for seed 1).
+
+Runs, started side by side on a 15-core machine: physics seeds 1 to 3,
+golden seeds 1 and 2 and calibration seeds 1 to 8 with the committed shell
+bound and the floorplan (`flow/pnr.sh`, `PNR_RIPUP=0`, `PNR_ROUTE_LIMIT=420m`),
+and reference seed 44. Calibration seed 4 stopped in strict legalisation at
+the 45-minute limit; the others placed in 574 to 790 s.
+
+### Router1
+
+| Clock | Target MHz | Physics 1 | Physics 2 | Physics 3 | Golden 1 | Golden 2 |
+|---|---|---|---|---|---|---|
+| core_clk | 75 | 74.66 FAIL | 79.10 | 75.23 | 72.08 FAIL | 75.09 |
+| link_clk, worst | 120 | 142.27 (link 4) | 138.58 (link 4) | 145.05 (link 4) | 149.37 (link 4) | 136.74 (link 4) |
+| memory_clk | 100 | 103.85 | 107.41 | 108.13 | 103.16 | 102.70 |
+| tx_clk | 125 | 126.44 | 118.37 FAIL | 124.04 FAIL | 127.99 | 120.32 FAIL |
+| rgmii_rxc | 125 | 179.50 | 186.99 | 172.18 | 180.25 | 182.35 |
+| control_clk | 50 | 78.05 | 79.36 | 79.13 | 79.72 | 81.37 |
+| router1 | | 4,629 s | 5,384 s | 5,404 s | 4,845 s | 4,992 s |
+
+The three transmit misses have one endpoint each, the sender's
+acknowledge compare (`ack_past_send_first`, the 46-bit carry chain of round
+14): 8.45, 8.06 and 8.31 ns against 8.00. The shell's cells sit at the same
+sites in all five, so the routes into that chain decide it.
+
+### Timing-driven rip-up
+
+Physics 1 and golden 1, each within 4% of every target, were routed again
+from their placements with `--tmg-ripup`, with the route command of
+`flow/pnr.sh` run by hand under a five-hour limit, since round 14 showed
+that these runs take longer than the 90-minute `PNR_RIPUP_LIMIT`. Physics 3
+and golden 2 were started the same way an hour later and stopped after
+about 4,300 s (17,316 and 18,238 arcs left), once the first two had met.
+
+| Clock | Target MHz | Physics 1, rip-up | Golden 1, rip-up |
+|---|---|---|---|
+| core_clk | 75 | 75.73 | 75.73 |
+| link_clk[0..7] | 120 | 136.20 (link 4) to 189.50 | same |
+| memory_clk | 100 | 105.92 | 105.92 |
+| tx_clk | 125 | 128.72 | 128.72 |
+| rgmii_rxc | 125 | 170.50 | 170.50 |
+| control_clk | 50 | 77.51 | 77.51 |
+| router1 with rip-up | | 7,221 s | 7,111 s |
+
+Both meet every clock. The two rip-up runs routed the same: their
+iteration lines, reports and configurations agree but for the four variant
+LUTs (16 lines of the text configuration), where plain router1 had routed
+the same placement differently for the two netlists; why was not traced.
+Within a nanosecond of the period, physics 1 with rip-up has 6 core
+endpoints (the worst link 1's merge walk action register, 13.20 ns, and
+link 5's peak test compares, 13.12 and 13.08 ns), 8 transmit (the
+acknowledge compare at 7.77 ns), 9 memory and one of link 4. The per-path
+crossing check passed on both (1,506 crossing arcs, 96 listed pairs, none
+unlisted), nextpnr printed no hold violation (no `Hold/min` line), and the
+shell check passed between routed physics 1 and routed golden 1 with
+rip-up (34,248 shell cells, the constant drivers left out).
+
+Utilisation of physics 1 (golden is the same), from the nextpnr log:
+
+```
+DP16KD 159/208 76%, MULT18X18D 81/156 51%, TRELLIS_FF 59056/83640 70%,
+TRELLIS_COMB 72702/83640 86%, TRELLIS_RAMW 976/10455 9%
+```
+
+### Calibration routed
+
+Calibration seeds 1 to 8 on the committed shell (`make pnr`'s placement)
+and reference seed 44 were routed side by side with plain router1, the
+first routed calibration images since a4d390a. Arcs left at readings
+(seconds of router1):
+
+| Run | Wire after placement | 1,000 s | 4,000 s | 7,000 s | 10,000 s | End or last reading |
+|---|---|---|---|---|---|---|
+| reference 44 | 718,815 | 128,223 | 65,412 | 34,436 | 20,432 | routed, 11,806 s |
+| calibration 2 | 747,410 | 123,477 | 65,715 | 35,422 | 22,351 | routed, 13,174 s |
+| calibration 1 | 755,228 | 133,580 | 76,783 | 48,064 | 32,153 | routed, 15,859 s |
+| calibration 5 | 747,306 | 142,075 | 77,653 | 47,818 | 33,260 | routed, 16,369 s |
+| calibration 7 | 764,565 | 130,030 | 76,135 | 46,422 | 27,240 | routed, 14,480 s |
+| calibration 8 | 738,366 | 129,698 | 71,650 | 46,132 | 27,700 | routed, 14,093 s |
+| calibration 3 | 760,167 | | | | | stopped, 36,764 at 9,613 s |
+| calibration 6 | 772,664 | | | | | stopped, 38,603 at 9,586 s |
+
+Seeds 3 and 6, the slowest, were stopped to give the others the machine.
+Reference seed 44 had 34,436 arcs left at 7,000 s here against 53,502 in
+round 14, on a machine running up to 16 place-and-route runs side by side.
+
+| Clock | Target MHz | Calibration 2 | Reference 44 | Calibration 1 | Calibration 5 | Calibration 7 | Calibration 8 |
+|---|---|---|---|---|---|---|---|
+| core_clk | 75 | 69.13 FAIL | 68.71 FAIL | 53.31 FAIL | 65.21 FAIL | 67.25 FAIL | 66.15 FAIL |
+| link_clk, worst | 120 | 140.35 | 138.43 | 138.62 | 145.50 | 146.52 | 131.58 |
+| memory_clk | 100 | 102.52 | 100.43 | 102.53 | 101.24 | 93.52 FAIL | 101.29 |
+| tx_clk | 125 | 128.85 | 120.99 FAIL | 124.98 FAIL | 119.75 FAIL | 115.75 FAIL | 121.43 FAIL |
+| rgmii_rxc | 125 | 183.12 | 177.53 | 174.92 | 179.44 | 168.35 | 182.58 |
+| control_clk | 50 | 73.88 | 73.75 | 69.32 | 77.09 | 73.24 | 75.59 |
+
+The worst link clock is link 4's on every seed.
+
+On seed 2 and reference 44 the core misses in link 3's finder, on the
+same path: from the
+merge walk's output total register through its candidate-done, end
+compare and token-pop terms into the walk queue's head registers, six
+LUTs with 12.3 ns of routing on seed 2 (14.47 ns against 13.33) and 12.8
+ns on reference 44 (14.55 ns). The last LUT carries a Yosys name from the
+finder's `sums_slots_full`. 32 of seed 2's 45 late core endpoints (51 of
+56 on reference 44) are that walk queue's head; seed 2 has 241 core
+endpoints within a nanosecond of the period. Link 3's merge walk and walk
+queue also hold most late core endpoints of seed 1 (192 of 206, worst
+18.76 ns) and the worst of seed 7 (a stored-list slot write, 14.87 ns);
+seeds 5 and 8 end in link 2's merge walk (20 of 25 on seed 5; 15.12 ns
+on seed 8), and seed 7's memory miss
+is the buffer's ring fill count into the write spacing term (10.69 ns).
+Every transmit miss is the sender's acknowledge compare (8.27 ns on
+reference 44, 8.00 to 8.64 ns on the others; seed 1 misses by 0.02 MHz).
+Every calibration seed's core clock was 7.8% or more short, beyond the 5%
+within which `flow/pnr.sh` tries rip-up, and a rip-up run of a
+calibration placement would take longer than router1, so none was
+started. On all six the crossing check passed
+(1,506 crossing arcs, none unlisted) and nextpnr printed no hold
+violation. The shell check passed between routed calibration 2 and each
+of routed physics 1 and golden 1 with rip-up, and between routed
+reference 44 and each of them (34,248 shell cells, the constant drivers
+left out).
+
+Utilisation of the calibration image, from the nextpnr log:
+
+```
+DP16KD 207/208 99%, MULT18X18D 81/156 51%, TRELLIS_FF 60777/83640 72%,
+TRELLIS_COMB 75393/83640 90%, TRELLIS_RAMW 1008/10455 9%
+```
+
+`runs/placement_physics.png` is physics seed 1 (the same placement as
+round 14's, so the same picture) and `runs/placement_calibration.png`
+calibration seed 2, both placed.
+
+### Flash image
+
+`flow/flash_image.sh` packed golden 1 and physics 1 with rip-up and
+calibration seed 2:
+
+```
+golden: preamble at 0x00011d, DONE ends at 0x1c823d, 1868065 bytes, 44.5% of the slot
+physics: preamble at 0x40011d, DONE ends at 0x5c823b, 1868063 bytes, 44.5% of the slot
+calibration: preamble at 0x80011d, DONE ends at 0x9ef2f1, 2027989 bytes, 48.4% of the slot
+physics: next boot address 0x800000, control register 0 40100000
+calibration: next boot address 0x400000, control register 0 40100000
+golden: next boot address 0x400000, control register 0 40100000
+PASS flash image: three bitstreams in their slots with their boot addresses
+```
+
+The ecpmulti image failed the check on the calibration boot address alone
+and the planted overlap on two problems, as the script requires. The
+image's SHA-256 begins 365dfe926ebc3b48. An image with reference 44 as the
+calibration image passed the same checks before seed 2 finished. No image
+was loaded on a board.
+
+### Commands
+
+From a tree with f479c8a's RTL, constraints and flow, after `make synth`:
+
+```
+make pnr-physics pnr-golden SEEDS=1 PNR_ROUTE_LIMIT=7h PNR_RIPUP_LIMIT=5h
+make pnr-calibration SEEDS=2 PNR_ROUTE_LIMIT=7h
+make flash-image FLASH_CONFIGS="build/pnr/golden/seed1.config build/pnr/physics/seed1.config build/pnr/calibration/seed2.config"
+```
+
+Here the rip-up runs were `flow/pnr.sh`'s route command with
+`--tmg-ripup`, started by hand from router1's placed netlists, since the
+image runs had `PNR_RIPUP=0`; `make pnr-physics` runs the same command
+after plain router1, when every clock is within 5%, and keeps the rip-up
+result when its worst clock is better, as both were here.
+
+### Not run
+
+The release checks were not run again: the RTL is f479c8a's, where they
+passed (`runs/release_checks.md`). Not run either: `make shell-reference`
+(the committed shell stays), rip-up of any calibration placement, rip-up
+of physics 3 and golden 2 to their end, and any load of an image on a
+board.
