@@ -1797,8 +1797,9 @@ sites in all five, so the routes into that chain decide it.
 
 Physics 1 and golden 1, each within 4% of every target, were routed again
 from their placements with `--tmg-ripup`, with the route command of
-`flow/pnr.sh` run by hand under a five-hour limit, since round 14 showed
-that these runs take longer than the 90-minute `PNR_RIPUP_LIMIT`. Physics 3
+`flow/pnr.sh` run by hand under a five-hour limit: a rip-up run starts
+again from the placement, and router1 alone took about 7,000 s on these
+placements in round 14, beyond the 90-minute `PNR_RIPUP_LIMIT`. Physics 3
 and golden 2 were started the same way an hour later and stopped after
 about 4,300 s (17,316 and 18,238 arcs left), once the first two had met.
 
